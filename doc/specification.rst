@@ -1,0 +1,407 @@
+eslate-alg specification
+========================
+
+eslate-alg is the application-level gateway rewrite engine of the firewall chip.
+It takes TCP segments of FTP and SIP control flows from the classifier, finds the
+address and port text that NAT must translate, fetches the external binding of
+each field from the NAT mapping table, writes the new text in, and fixes the
+checksum and the sequence and acknowledgment numbers. For fields that announce a
+data or media flow it asks the firewall to open a pinhole. The chip has four
+engines, one per port group, and each is one instance of this block, closed flat
+in ASAP7 at 889 ps.
+
+The port list, the register map and every rule that can be seen at the block's
+edge are in the interface specification (doc/interface.rst). This document gives
+the function, the pipeline, the memories, clocking and reset, and the sizes.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Level (revision A0) and top module
+     - ``eslate_alg``
+   * - Metal-only respin (revision B1)
+     - ``eslate_alg_b1``
+   * - Clocks
+     - ``clk`` (889 ps), ``pclk`` (5 ns, asynchronous to ``clk``)
+   * - Resets
+     - ``rst_n`` for the clk domain, ``presetn`` for the pclk domain, both active
+       low, asynchronous at the pins and synchronized inside
+   * - Modes
+     - ``func``, and ``shift`` (scan shift, clk and pclk both at 10 ns)
+   * - Converter count P
+     - 4 (accepted range 2 to 6)
+
+Segments
+--------
+
+A segment is a TCP segment, header first. Beat ``b`` of a segment carries
+segment bytes ``16b`` to ``16b+15``, and byte ``k`` of a beat is on data bits
+``8k+7`` to ``8k`` (byte 0 on the low bits). Multi-byte header fields are in
+network order, so the sequence number is bytes 4 to 7 with byte 4 the most
+significant. The engine reads these header fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bytes
+   * - Sequence number
+     - 4 to 7
+   * - Acknowledgment number
+     - 8 to 11
+   * - Data offset (header length in 32-bit words)
+     - byte 12, bits 7 to 4
+   * - Flags (FIN bit 0, SYN bit 1, RST bit 2, ACK bit 4)
+     - byte 13
+   * - Checksum
+     - 16 and 17
+
+The payload starts at the header length. Because the header length is a multiple
+of four, a payload byte's parity (even or odd segment offset) is also its parity
+within the payload, which the checksum rules below rely on.
+
+A segment is malformed when it is shorter than 20 bytes, its data offset is below
+5, its header is longer than the segment, or it is cut short by a new first beat.
+A malformed segment is forwarded exactly as received and counted. A segment of
+more than 4,096 bytes is oversize. It is forwarded with its sequence and
+acknowledgment numbers translated and its checksum adjusted for them, and its
+payload unchanged.
+
+Fields
+------
+
+Keywords are matched at the start of a line, with letters in either case. A line
+ends with LF, and a field line ends with CR LF. One line holds at most one
+field. The field is the text that is replaced, and a field longer than 23 bytes,
+or one that does not parse, is left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (code)
+     - Protocol
+     - Line starts with
+     - Field text
+     - Ends before
+     - Pinhole
+   * - PORT (0)
+     - FTP
+     - ``PORT``, space
+     - ``h1,h2,h3,h4,p1,p2``
+     - CR
+     - yes
+   * - EPRT (1)
+     - FTP
+     - ``EPRT |1|``
+     - ``a.b.c.d|port``
+     - ``|`` CR
+     - yes
+   * - 227 reply (2)
+     - FTP
+     - ``227``, space, and text up to ``(``
+     - ``h1,h2,h3,h4,p1,p2``
+     - ``)``
+     - yes
+   * - 229 reply (3)
+     - FTP
+     - ``229``, space, and text up to ``(|||``
+     - ``port``
+     - ``|)``
+     - yes
+   * - SDP connection (4)
+     - SIP body
+     - ``c=IN IP4``, space
+     - ``a.b.c.d``
+     - CR
+     - no
+   * - SDP media (5)
+     - SIP body
+     - ``m=``, a media name, space
+     - ``port``
+     - space
+     - yes
+   * - Via (6)
+     - SIP header
+     - ``Via: SIP/2.0/`` or ``v: SIP/2.0/``, a three-letter transport, space
+     - ``a.b.c.d`` or ``a.b.c.d:port``
+     - ``;``, space or CR
+     - no
+   * - Contact (7)
+     - SIP header
+     - ``Contact:`` or ``m:``, space, text up to the first ``@``
+     - ``a.b.c.d`` or ``a.b.c.d:port``
+     - ``>``, ``;`` or CR
+     - no
+   * - Content-Length
+     - SIP header
+     - ``Content-Length:`` or ``l:``, space
+     - decimal length
+     - CR
+     - no
+
+Address parts are decimal numbers from 0 to 255 and ports from 0 to 65535, with
+one to three or one to five digits. The converter sends the parsed address and
+port in its binding request (0 where the text has none, as for the 229 reply and
+SDP media) and writes the response's address and port back in the same format,
+in decimal without leading zeros. Via and Contact keep ``:port`` only where the
+original had it. The longest text is 23 bytes (``255,255,255,255,255,255``).
+
+A binding that fails (``bind_rsp_ok`` low), times out, or would overflow the
+flow's delta leaves its field unchanged. A field of the pinhole kinds whose
+rewrite is made gives one pinhole-create message with the response's address and
+port, in field order, when its segment is finalized.
+
+Each segment may have at most ``4P`` fields rewritten (16 at P = 4). Later
+fields pass unchanged and are counted, so a segment never waits for converter
+records that only its own departure frees.
+
+SIP messages
+~~~~~~~~~~~~
+
+A SIP message is rewritten only when its start line, headers and whole body (by
+Content-Length) lie in one segment. A start line is a line that begins with
+``SIP/2.0``, space, or ends with space, ``SIP/2.0``, CR LF. The end of the body
+counts as a line end. A segment that begins inside a message is scanned from the
+next start line. Only the first complete message of a segment is rewritten;
+fields of later messages in the same segment pass unchanged and are counted as
+unsupported. The delta unit computes the new Content-Length from the body's
+length change at finalize, and the re-serializer writes it in by position.
+
+Flow entry
+----------
+
+The flow table holds one 128-bit entry for each of the 1,024 flows. Each
+direction has one half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits (in each 64-bit half)
+     - Name
+     - Meaning
+   * - 63 to 32
+     - boundary
+     - first sequence number that takes the delta after
+   * - 31 to 12
+     - delta_after
+     - signed byte change of this direction after the boundary
+   * - 11 to 0
+     - change
+     - signed byte change of the segment at the boundary
+
+Direction 0 is bits 63 to 0 and direction 1 bits 127 to 64. The delta before
+the boundary is ``delta_after - change``.
+
+We call a sequence number ``s`` after the boundary ``B`` of its half when the
+change is zero or ``s >= B``. Revision A0 builds ``s >= B`` as the unsigned
+compare ``x ? s[31] : low_ge``, with ``x = s[31] ^ B[31]`` and ``low_ge`` the
+31-bit compare of the low bits, kept as a net. Revision B1 changes the select to
+``x ^ low_ge``, the serial-number compare. A zero change means the entry has
+never recorded an edit, so every segment is after its boundary in either
+revision.
+
+For a segment of direction ``d``, with ``o`` the other direction:
+
+* its sequence number ``s`` leaves as ``s + delta_after`` of ``d`` when after,
+  else ``s + delta_after - change``;
+* when its ACK flag is set, its acknowledgment ``a`` is tested with
+  ``a - (delta_after - change)`` of ``o`` against ``o``'s boundary, and leaves as
+  ``a - delta_after`` when after, else ``a - (delta_after - change)``;
+* when its payload length changed by ``delta`` (not zero) and ``s`` is after,
+  the half of ``d`` is written with boundary ``s + 1``, delta_after
+  ``delta_after + delta`` and change ``delta``.
+
+A change that would take delta_after outside 20 bits or change outside 12 bits
+(signed) is not made. The segment then leaves with every field unchanged and the
+event is counted. A segment that is not after its boundary is a retransmission
+of an older one, and it is edited in the same way but leaves the entry as it
+was. A SYN without ACK clears the whole entry and both context entries of the
+flow. A SYN with ACK, such as a retransmitted SYN-ACK, changes neither.
+
+The entry is read when the segment reaches the head of the in-order finalize
+queue, so every earlier segment's write is either in the table or in the flow
+unit's write buffer, which a read of the same flow takes its data from.
+
+Context and carry
+-----------------
+
+The context table has one 8-bit entry for each flow and direction, eight to a
+row: entry ``{flow, dir}`` is in row ``flow[9:2]``, position ``{flow[1:0],
+dir}``. Bit 7 set means that bits 6 to 0 are a carry slot number. Otherwise bits
+1 to 0 are the scanner state at the end of the last segment: 0 at a line start,
+1 inside a line that holds no field, 2 inside a SIP message that is not
+rewritten. The macro has no write mask, so the flow unit reads a segment's row
+at its first beat, keeps the row, takes every later write to the same row into
+its kept copy, and writes the whole row once at the segment's end. That is two
+accesses a segment, so back-to-back two-beat segments keep line rate. A segment
+of the same flow and direction that follows one still in the scanner takes the
+scanner's end state directly.
+
+Carries are made for FTP only, since a SIP message that spans segments is not
+rewritten. A segment that ends inside an undecided FTP line (one whose bytes so
+far start a keyword, or whose field has begun and not ended) is trimmed at that
+line's start when the tail is at most 64 bytes and a slot is free. The tail and
+the scanner's state record wait in the slot, with the tail's sequence range. The
+next segment of that flow and direction whose sequence number equals the end of
+the tail takes the tail in front of its payload, and its sequence number moves
+back by the tail length. Any other segment of that flow and direction, a SYN, a
+FIN or RST, or the age drops the slot. A segment that finds its context pointing
+at a slot whose tail it does not take is not trimmed itself, so a retransmission
+can never loop. With no free slot the segment passes untrimmed and the carry
+overflow event is counted. Carries cost no ingress cycles, because the scanner
+resumes from the saved state instead of scanning the tail again.
+
+Checksum
+--------
+
+The output checksum is the input checksum updated incrementally (ones'
+complement) for every changed byte and for the change of the TCP length in the
+pseudo-header. An output segment therefore verifies with the same pseudo-header
+as its input, with the new length, and an input checksum that was wrong stays
+wrong by the same amount. The scanner keeps ones'-complement sums of the payload
+by byte parity, so that text moved by an odd number of bytes is summed in its new
+position without reading it again.
+
+Latency and throughput
+----------------------
+
+Latency is counted to the cycle in which the first beat of a segment is valid at
+egress, from the latest of three cycles: the one in which its last beat is
+accepted, the one after the previous segment's last beat leaves, and the one
+after the last binding response of its fields arrives. It is counted with egress
+ready. The bound is 14 cycles, and the pipeline spends 12 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Ingress skid buffer
+     - 1
+   * - Flow unit
+     - 1
+   * - Scanner on the last beat
+     - 3
+   * - Finalize (flow read at the head of the queue, seq and ack, Content-Length, checksum fold)
+     - 5
+   * - Header patch on the preloaded first word
+     - 1
+   * - Egress skid buffer
+     - 1
+
+Throughput is 16 bytes per cycle while at most P address fields start in any 64
+bytes. Because one line holds at most one field and the shortest field line is
+18 bytes, at most four fields start in 64 bytes, and one binding request a cycle
+serves every P from 2 to 6.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingress
+     - ``alg_ingress``
+     - Skid buffer, framing checks, header fields.
+   * - Flow unit
+     - ``alg_flow``
+     - Flow and context tables, the flow-table port of the delta unit with its
+       write buffer, and the clear after reset (256 cycles, with ``in_ready``
+       low).
+   * - Scanner
+     - ``alg_scan``
+     - 16 byte lanes, keyword and field search against the previous beat,
+       parity sums, staging writes, carry state.
+   * - Converters
+     - ``alg_conv`` (P copies), ``alg_bind``
+     - Field queues of 8 records, parsing, binding requests with tags from a
+       shared pool of 64, formatting, and texts in field order.
+   * - Re-serializer
+     - ``alg_reser``
+     - Staging reads in 32-byte words, a 32-byte window over two of them, the
+       splice of up to two edits a beat, header patch, tail copy and splice,
+       egress skid buffer.
+   * - Delta and pinhole unit
+     - ``alg_delta``
+     - In-order finalize, flow-entry read-modify-write, sequence and
+       acknowledgment translation, Content-Length, checksum fold, pinhole
+       queue of 8 messages.
+   * - Registers
+     - ``alg_regs``, ``alg_apb_bridge``
+     - Register block in the clk domain, and the APB bridge with a four-phase
+       request and acknowledge.
+
+The units are grouped as ``alg_front`` (ingress, flow unit, scanner and the
+field dispatch), ``alg_convert`` (converters and binding arbiter) and
+``alg_back`` (delta unit and re-serializer). The records between them are
+defined in ``alg_pkg``. Field records are dealt to the converters in turn, so
+field order is recovered by reading the converters in the same turn. All offsets
+in the records count in the spliced segment: header, then any carried tail, then
+this segment's staged payload.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Organization
+   * - Flow table
+     - 4 x fakeram_256x128
+     - flow ``f`` in bank ``f[1:0]``, row ``f[9:2]``
+   * - Context table
+     - 1 x fakeram_256x64
+     - eight 8-bit entries a row
+   * - Carry buffer
+     - 4 x fakeram_256x128
+     - 128 slots. The two tail macros hold four 16-byte beats of tail a slot
+       (row ``{slot, beat[0]}`` of macro ``beat[1]``). The two state macros
+       hold the scanner's state record, 256 bits a slot in one row of each
+   * - Staging
+     - 2 x fakeram_256x128
+     - one circular buffer of 256 words of 32 bytes, the two macros side by
+       side, write and read cycles alternating
+
+Each macro is behind ``alg_sram_256x128`` or ``alg_sram_256x64``. The macros
+have no reset, so the flow unit clears the flow and context tables after reset.
+A macro's read data is valid only in the cycle after the read.
+
+Clocks, reset and test
+----------------------
+
+All flops have synchronous resets, because no ASAP7 scan flop has an
+asynchronous one. Each reset passes a two-flop synchronizer in its own domain,
+which scan_mode holds inactive during shift. The crossings are the APB bridge's
+request and acknowledge (synchronized), its held address, write data and read
+data (qualified by them), and the resets. Each crossing is bounded by one clk
+period.
+
+A reset of one domain alone leaves the other running, and no port accepts a
+transfer while the logic behind it is in reset. ``rst_n`` must be low for at
+least 4 clk cycles and ``presetn`` for at least 4 pclk cycles. These lengths
+cover the two synchronizer stages and the cycle in which the synchronous resets
+act. The clk domain then clears its tables for 256 cycles with ``in_ready`` low,
+and the APB bridge answers every access in that time with an error, so the
+pclk side always sees the clk domain's reset. A reset of pclk alone abandons the
+access in progress, and the clk side completes its handshake when the request
+falls.
+
+Eight scan chains are stitched by location in the layout, seven on clk and one
+on pclk. Clock gates (``alg_clock_gate``, the kit's ICG) take ``scan_en`` as test
+enable.
+
+Sizes
+-----
+
+The floorplan, power grid and clock tree are described with their sizes in the
+physical design notes (doc/physical.rst).

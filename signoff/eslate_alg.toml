@@ -1,0 +1,21 @@
+include = "signoff/eslate_alg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/eslate_alg/1_synth.v"
+odb = "build/eslate_alg/6_final.odb"
+gds = "build/eslate_alg/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
