@@ -190,6 +190,12 @@ can still come. After ``rst_n`` rises the engine sends no request for 1,024
 cycles. The NAT table must answer every request within that time, so that no
 response from before a reset can meet a new tag.
 
+A response is in time when it arrives at most ``BIND_TIMEOUT`` cycles after its
+request's transfer, each request keeping the deadline set at its own transfer.
+``BIND_FAILS`` counts only responses that were in time. A late response counts
+once in ``BIND_TIMEOUTS`` (for its request) and once in ``STALE_RESPONSES``. The
+tag given out is the lowest free one, and the converters are served in turn.
+
 Pinhole
 -------
 
@@ -298,10 +304,52 @@ acknowledge each pass a synchronizer.
      - SIP messages not rewritten because they span segments or follow the
        first in a segment
 
-Counters wrap at 2^32. Writes to read-only registers are ignored without error.
+Counters wrap at 2^32, and a read is exact up to the increments of the last two
+cycles. Writes to read-only registers are ignored without error, and a write
+returns read data zero. Addresses that are not word-aligned are unmapped.
 An access to any other address completes with ``pslverr`` high, reads zero and
 changes nothing. An access while the clk domain is in reset or clearing its
 tables completes with ``pslverr`` high, reads zero and changes nothing.
+
+Resets and the APB bridge
+-------------------------
+
+An APB access crosses to clk as a four-phase handshake of one request and one
+acknowledge. The outcome of a reset of either side in each phase of that
+handshake is given below. No case deadlocks, performs an access twice, or
+performs one after the pclk side gave up on it, with clk at its period of 889
+ps. (With clk much slower than pclk, 5 ns or more, a pclk reset alone could let
+the next access take the acknowledge of the abandoned one. That ratio is outside
+this block's operation.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset arrives
+     - rst_n (clk side)
+     - presetn (pclk side)
+   * - No access, or before the request
+     - Every access until the clear ends completes with ``pslverr`` and reads
+       zero.
+     - The access is abandoned, nothing is sent.
+   * - Request up, not yet taken by clk
+     - The pclk side sees the clk side not ready and completes with
+       ``pslverr``. The access is not performed.
+     - The request falls. The clk side may still take it and performs it once.
+       The APB completion is lost.
+   * - Access performed, acknowledge not yet seen by pclk
+     - ``pslverr``, or an ordinary completion where ready and the acknowledge
+       reach pclk together. A write made just before the reset is undone by it.
+     - Performed once, completion lost. The acknowledge falls when the clk side
+       sees the request low.
+   * - After the reset
+     - The clk side takes no request until it has seen the request low.
+     - The pclk side raises no request until the acknowledge is low, and the
+       first access then completes normally.
+   * - Both resets together
+     - The access is abandoned, and any effect is undone by the clk reset. The
+       first access then completes with ``pslverr`` until the clear ends.
+     - 
 
 Where requests meet
 -------------------

@@ -256,6 +256,54 @@ can never loop. With no free slot the segment passes untrimmed and the carry
 overflow event is counted. Carries cost no ingress cycles, because the scanner
 resumes from the saved state instead of scanning the tail again.
 
+Rules settled by the formal models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Murphi models of the flow-entry rules and of the read-modify-write pipeline
+(doc/models.rst) settled these points, which the rules above left open.
+
+* A segment without payload never takes or drops a carry slot and leaves its
+  context entry alone. A FIN or RST without payload never takes a tail.
+* A segment that drops a slot because its sequence number does not match is
+  scanned from a line start, not from the slot's state record.
+* A slot dropped by age leaves the context entry at "inside a line".
+* A SYN without ACK frees the slots of both directions. After a FIN or RST frees
+  a slot, the context entry returns to "line start".
+* A trimmed segment whose whole payload is the tail leaves with no payload and
+  keeps its acknowledgment.
+* The tail's range ends at the end of the trimmed segment. The segment that
+  takes it is tested, translated and written back at its moved-back sequence
+  number.
+* Overflow is tested on the new delta_after (20 bits) and on the change (12
+  bits).
+* The context macro has one port. A first beat's read goes first, and row
+  writes wait for the next cycle without a read, in segment order.
+* The scanner's end state is forwarded to a later segment of the same flow and
+  direction, and also to either direction behind a SYN of the same flow.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These faults are shown by the models or were found by working cases through
+the rules. They are kept in this revision, as in common ALG practice, and each
+has a bench case that records its outcome.
+
+* One boundary a direction. When two edited segments are in flight and the
+  first is lost, its retransmission is translated with the second one's delta
+  before the boundary and leaves shifted by the second edit's change. A stale
+  duplicate acknowledgment is mistranslated in the same way.
+* A carried line whose edited output segment is lost, and whose first segment
+  is resent alone, goes out unedited at shifted sequence numbers.
+* A retransmission whose first copy went out unedited (no free slot, an aged
+  slot, or a binding that failed only on the first copy) can be edited on its
+  second pass and move the boundary. Preventing it needs a next-sequence number
+  for each direction, which the 128-bit entry has no room for.
+* A retransmitted edited segment that arrives after its slot aged out is scanned
+  as the rest of a line, because the scanner runs before the flow entry tells
+  that the segment is a retransmission.
+* A SIP message that spans segments is not rewritten, so its addresses pass
+  untranslated and no pinhole is created for its media.
+
 Checksum
 --------
 

@@ -6,6 +6,12 @@ synth = "build/eslate_alg/1_synth.v"
 odb = "build/eslate_alg/6_final.odb"
 gds = "build/eslate_alg/6_final.gds"
 
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. Each worked concrete cases through the
+plan and reported only faults that they could show. A second round of cases was
+later worked through the plan and the requirements in the same way. The table
+keeps each failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. Bench runs are named by their plusargs
+(``test=...``), as in the verification plan.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A 93-beat segment and then a 2-beat one back to back: store and forward
+       at equal rates makes the short one wait about 100 cycles, so a bound
+       counted from its last beat in fails on any mix of lengths.
+     - high
+     - Latency counts from the latest of the last beat in, the cycle after the
+       previous segment's last beat out, and the cycle after its last binding
+       response, with egress ready. That is the wait the egress queue sees.
+     - ``test=workload`` prints ``max_latency_cycles`` by this rule, and
+       asserts the short-after-long case.
+   * - An 1,800-byte INVITE over two segments: Content-Length left in the first
+       segment while a body edit in the second changes the body length, so the
+       SIP stream is mis-framed; and within one segment Content-Length comes
+       before the body fields that set it, so the in-order hand-off stalls.
+     - high
+     - A SIP message is rewritten only when it lies wholly in one segment. A
+       segment that starts inside a message is scanned from the next start
+       line. The delta unit computes Content-Length at finalize, and the
+       re-serializer splices it by position.
+     - ``test=sip``: the split INVITE passes unchanged and is counted, and a
+       one-segment INVITE with c= and m= edits gets the model's Content-Length.
+   * - Segment 1 grows by 5 bytes and waits 40 cycles for its binding, while
+       segment 2 of the same flow reads the flow entry at its own last beat and
+       leaves with a sequence number 5 short.
+     - high
+     - The entry is read when the segment is at the head of the in-order
+       finalize queue, with forwarding from the flow unit's write buffer.
+       Finalize is budgeted at 5 cycles.
+     - Pipeline model (formal models, pipeline). ``test=seqmap`` with a slow
+       binding on segment 1 and segment 2 right behind.
+   * - A segment ends mid-line and the next one of its flow follows at once, so
+       its context read comes before the carry is decided; two flows on one
+       context row overwrite each other; rescanning a carried tail holds
+       ingress (14.2 bytes a cycle for 93-beat segments that each carry).
+     - high
+     - The scanner saves its state in the carry slot and resumes from it. The
+       re-serializer copies the tail from staging in the cycles that the trim
+       saved and splices it into the next segment. A same-flow successor takes
+       the state from the scanner. The flow unit keeps each segment's context
+       row, merges later writes to it, and writes it once.
+     - ``test=workload`` with carried lines and back-to-back segments of one
+       flow (bytes_per_cycle at least 16). ``test=carry`` with flows 8 and 9.
+   * - "PORT 10,0,0,1,4,1" grows by 8 bytes at byte 40, so output bytes 64 to
+       79 need input bytes 56 to 71 across two staging words; a 23-to-11-byte
+       shrink needs 28 bytes past the pointer.
+     - medium
+     - The re-serializer holds two staging words with a 32-byte window sliding
+       over them. A beat that needs bytes not yet read waits.
+     - ``test=ftp``: growth across a word boundary and the largest shrink.
+   * - Tag 11 times out at cycle 200, is reused at cycle 203, and the late
+       response at cycle 230 is taken for the new field. Responses from before
+       a reset meet new tags the same way.
+     - high
+     - Tags come from a shared pool of 64, and a timed-out tag stays parked
+       until its response arrives. No request is sent for 1,024 cycles after
+       ``rst_n``.
+     - ``test=bind`` (late response, then a new field), the reset runs with
+       responses in flight.
+   * - A SIP body without a final CRLF is trimmed and retransmitted without
+       end; a lost segment lets a later one splice a tail at the wrong sequence
+       number; a flow that ends without FIN or RST leaks its slot.
+     - high
+     - The slot holds the tail's sequence range and a splice needs an exact
+       match. Any mismatch, SYN, FIN, RST or the age drops the slot, and a
+       segment whose tail was dropped is not trimmed again. The end of a SIP
+       body counts as a line end, and SIP never carries.
+     - ``test=carry``: body without CRLF, lost segment, SYN on a flow with a
+       slot, the age.
+   * - B1's serial compare inverts the 31-bit low compare when the top bits
+       differ, which flat mapping need not keep as a net, and rebuilding two
+       compares would take about 62 spare cells on a critical path. The pclk
+       spare flops were planned beside the clk-domain register block.
+     - medium
+     - A0 builds each boundary test as a kept low compare and a kept top-bit
+       select, so B1 changes only the select. The register block gets clk
+       spare flops, and one pclk spare flop sits by the APB bridge.
+     - The B1 patch sized on the trial netlist. B1 equivalence to its RTL at
+       sign-off.
+   * - At P = 6, six field starts per 64 bytes need 1.5 binding requests a
+       cycle.
+     - medium
+     - None needed: one line holds at most one field and the shortest field
+       line is 18 bytes, so at most four fields start in 64 bytes.
+     - ``test=workload`` and ``test=dense`` at 18-byte field lines.
+   * - The 8-bit context entry cannot hold a carry's slot, length, sequence
+       number and scanner state.
+     - medium
+     - The entry holds a slot number or a two-bit scanner state, and the rest
+       is in the slot's state record.
+     - ``test=carry``.
+   * - A dense 1,480-byte segment has about 91 field starts, and holding every
+       record until the segment leaves would take about 24,000 flops.
+     - medium
+     - At most 4P fields of a segment are rewritten. Later ones pass unchanged
+       and are counted, and a segment never waits for its own records.
+     - ``test=dense``.

@@ -1,0 +1,325 @@
+eslate-alg physical design
+==========================
+
+The block is closed flat in ASAP7 as one rectangle about twice as wide as it is
+tall. Its eleven SRAMs stand upright in one row along the south edge, and the
+logic fills the band above them and the channels between them. Synthesis is
+ORFS's (``make synth``), and every later stage is one of our own Tcl scripts in
+``flow/``, run in OpenROAD on the previous stage's database. The figures below
+come from the placement run recorded in ``runs/placement_a0_p4.rst`` (P = 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database
+   * - Synthesis
+     - ``flow/config.mk`` (ORFS)
+     - ``1_synth.v``
+   * - Outline, rows, tracks, keep-out, netlist clean-up
+     - ``flow/floorplan.tcl``
+     - ``2_1_floorplan.odb``
+   * - SRAM row
+     - ``flow/macros.tcl``
+     - ``2_2_macros.odb``
+   * - Pins
+     - ``flow/pins.tcl``
+     - ``2_3_pins.odb``
+   * - Taps and end caps
+     - ``flow/taps.tcl``
+     - ``2_4_taps.odb``
+   * - Power grid
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``
+   * - Scan flops
+     - ``flow/scan_swap.tcl``
+     - ``4_1_scan_swap.odb``
+   * - Global placement
+     - ``flow/global_place.tcl``
+     - ``4_2_global_place.odb``
+   * - Spare cells
+     - ``flow/spares.tcl``
+     - ``4_3_spares.odb``
+   * - Scan chains
+     - ``flow/scan_stitch.tcl``
+     - ``4_4_scan_stitch.odb``
+   * - Timing repair
+     - ``flow/repair.tcl``
+     - ``4_5_repair.odb``
+   * - Detailed placement and reports
+     - ``flow/detail_place.tcl``
+     - ``4_place.odb``
+
+The databases are in ``build/eslate_alg/``. Each stage runs again when the
+content of its script, ``flow/common.tcl``, ``flow/settings.mk``, the functional
+SDC or an earlier stage's inputs changes. Dates are never used, because a fresh
+checkout gives every file a new one. Every tool runs on four threads. The clock
+tree, routing and finishing start from ``4_place.odb``.
+
+Outline
+-------
+
+The core is sized in ``flow/floorplan.tcl`` from the synthesized netlist. It
+holds the standard cells and the SRAMs at 50% utilization, where utilization is
+standard cells (without fill, taps and decap) plus SRAMs over the core less the
+keep-out. With 23,958 um2 of cells and 14,747 um2 of SRAM:
+
+    core area = (23,958 + 14,747) / 0.50 + 400 = 77,810 um2
+
+The height is the square root of half the area, rounded to 2.16 um, which is the
+least common multiple of the row height (0.27 um) and the M4 track pitch
+(0.048 um). This keeps the rows and the SRAM pins on their grids. The width then
+follows, rounded up to 0.432 um (site and M5 pitch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Core
+     - 396.144 x 196.560 um (77,866 um2)
+   * - Core margin
+     - 2.16 um on every side
+   * - Die
+     - 400.464 x 200.880 um (1.99:1)
+   * - Keep-out
+     - x 378.304 to 400.464, y 0 to 22.160 um
+
+The keep-out is the 20 x 20 um square at the southeast corner of the core,
+carried out to the die edge so that nothing runs round it in the margin. It
+has a hard placement blockage, an obstruction on every routing and cut layer,
+and no rows. The power grid stays out of it because ``pdngen`` honours the
+obstructions.
+
+Note that the synthesized area is about 3.4 times the plan's estimate of
+7,000 um2, so the outline is correspondingly larger than the plan's 300 x 150 um.
+Scan flops add about 2,300 um2 after sizing, and repair and spares add more, so
+the placed utilization comes out above 50% (see the results below).
+
+SRAM row
+--------
+
+The macros stand upright (84 um tall, 16.72 um wide, 42 um for the context
+table) at the core's south edge, in data-flow order from west to east. An R0
+macro has its M4 pins on its west edge and an MY macro on its east edge. Each
+pin edge faces a channel, macros that share buses face each other across one
+channel, and each staging macro has a channel of its own. The gap between the
+carry buffer and staging carries the south pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - x (um)
+     - Space to the east
+   * - ``ctx_ram``
+     - MY
+     - 2.160
+     - channel, 13.57 um
+   * - ``carry_state0``
+     - MY
+     - 32.454
+     - channel, 29.41 um, shared with ``carry_state1``
+   * - ``carry_state1``
+     - R0
+     - 78.624
+     - back to back
+   * - ``carry_tail0``
+     - MY
+     - 95.364
+     - channel, 29.41 um, shared with ``carry_tail1``
+   * - ``carry_tail1``
+     - R0
+     - 141.534
+     - pin gap, 21.94 um
+   * - ``u_staging.u_low``
+     - MY
+     - 180.198
+     - channel, 18.70 um
+   * - ``u_staging.u_high``
+     - MY
+     - 215.676
+     - channel, 18.70 um
+   * - ``flow_bank0``
+     - MY
+     - 251.154
+     - channel, 29.41 um, shared with ``flow_bank1``
+   * - ``flow_bank1``
+     - R0
+     - 297.324
+     - back to back
+   * - ``flow_bank2``
+     - MY
+     - 314.064
+     - channel, 29.41 um, shared with ``flow_bank3``
+   * - ``flow_bank3``
+     - R0
+     - 360.234
+     - 1.35 um to the keep-out's halo
+
+The macros are found by their master and by the name parts above, never by a
+full path. The widths are derived in ``flow/macros.tcl``. The row ends one halo
+(1.08 um) west of the keep-out, which leaves 375.06 um from the core's west
+edge. Of that, the macros take 183.92 um and the pin gap takes the 103 south
+pins at 0.192 um (four M5 tracks) plus a halo on each side, 21.94 um. Every
+channel gets a floor of 8 um, and the remaining 112.6 um is shared out in
+proportion to the macro pins that face the channel (139 for the context table,
+267 for one 256x128 macro, 534 for a facing pair). A facing pair thus gets
+8 + 112.6 x 534 / 2,809 = 29.41 um. Each macro is placed on the site grid in x
+and on the core edge in y, which is a multiple of 2.16 um, so its pins lie on
+the M4 tracks in either orientation. Rows stop 1.08 um from every macro.
+
+Pins
+----
+
+Pins are placed by query on the edge that their interface names. West and east
+pins are on M4 and north and south pins on M5, at least four tracks apart. After
+a first global placement the pins are placed again along their own edges to
+follow the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Edge
+     - Range (um)
+   * - ``in_*``
+     - 148
+     - west
+     - y 88.32 to 197.64, above the SRAM row
+   * - ``out_*``
+     - 148
+     - east
+     - y 88.32 to 197.64, above the SRAM row
+   * - ``bind_*``
+     - 126
+     - north
+     - x 60.07 to 260.30, over the converters
+   * - ``pinhole_*``
+     - 64
+     - north
+     - x 280.32 to 380.44, over the delta unit
+   * - ``apb_*``, clocks, resets, ``scan_*``
+     - 103
+     - south
+     - x 159.33 to 179.12, in the pin gap
+
+Power grid
+----------
+
+``VDD`` and ``VSS`` are connected to every cell by ``global_connect``. The M8 and
+M9 straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, also across the SRAMs' M4 supply bars
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical straps, joining M6 to M8
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal straps
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical straps
+     - 1.6
+     - 21.6
+
+The default V6 array breaks the kit's via spacing, so the M6 to M7 connection
+has a cut pitch of 0.34 x 0.08 um, and the M8 to M9 connection one of
+0.114 um. The M7 to M8 vias keep the default array, which has not been checked
+by DRC yet. The SRAM grid adds the M4 to M5 vias over each macro. One M5 strap
+that falls on the context table's pin edge gets no via to its bars
+(``PDN-0110``), and the straps on either side of it do.
+
+The kit gives M8 and M9 no resistance, so a drop analysis in OpenROAD needs
+``set_layer_rc`` on them first. The static drop has not been analysed yet.
+
+Scan
+----
+
+Synthesis maps every flop to DFFHQNx1, with DFFHQx4 barred because it has no
+scan twin. ``flow/scan_swap.tcl`` replaces each DFFHQN with the SDFH of the same
+drive and Vt, which has the same D to QN function, keeps its name and nets, and
+puts its SE on ``scan_en``. The RTL has no asynchronous reset, and no ASAP7 scan
+flop has one. The clock gates already take ``scan_en`` as their test enable.
+
+After global placement, ``flow/scan_stitch.tcl`` sorts the flops by the clock
+that reaches them and stitches eight chains by location, seven on ``clk`` and
+one on ``pclk``, so that no chain mixes clocks. The clk flops are split into
+seven strips of equal count from west to east. Each chain starts at its
+``scan_in`` pin in the pin gap, runs north along the west half of its strip and
+comes back south along the east half, taking the flops in bands of 5.4 um in
+alternating directions. The first stage of each synchronizer goes into its
+chain right before the second stage that it feeds, so its output reaches only
+that flop and no chain ends on it. The RTL ties ``scan_out`` low through a port
+buffer, and the stitch moves that buffer's input from the tie to the chain's
+last flop. SDFH has only QN, so the chains invert at every flop. The chain
+order is written to ``reports/scan_chains.txt``.
+
+Spare cells
+-----------
+
+Spare groups are added after global placement, so that they sit among the
+placed cells, and before the chains are stitched, so that their flops join
+them. A group holds equal numbers of NAND2, NOR2, INV, XOR2, XNOR2, AO22 and
+AOI22 (the two AO cells serve as muxes, because the kit has no mux cell), one
+SDFH on ``clk`` and a TIELO that holds every input low. The gates, ties and tie
+nets are ``dont_touch``, and the flops are not, so that the clock tree can
+reach them.
+
+The groups stand at the centres of a grid of tiles whose half-diagonal is
+26 um, which leaves 4 um of the 30 um reach for legalization and spread. A
+centre that falls on an SRAM or the keep-out moves to the nearest placeable
+point, and then any point of a 2 um raster that is still more than 26 um from a
+centre gets a group of its own. The number of each gate in a group is the least
+that brings all groups to 2.5% of the standard-cell area at that point, which
+leaves room for the growth in repair before the 2% target. The register block
+gets four more clk spare flops at its centre, for the B1 status bit, and the
+APB bridge gets one pclk spare flop.
+
+Checks
+------
+
+``make ci-flow`` builds through the stitched chains and runs two checks on
+that database. ``flow/check.tcl`` reads both SDCs, each in its own session, and
+fails on a query that matches nothing, an exception that matches no path, a
+path between ``clk`` and ``pclk`` that no ``set_max_delay`` bounds, or an
+endpoint that ``check_setup`` calls unconstrained. In shift mode, OpenSTA passes
+no clock through an ICG whose SE is held at 1, so endpoints that are
+unconstrained only while ``scan_en`` is held are counted apart. The same check
+holds every SRAM to being fixed, in the core, on the manufacturing grid, with
+its pins on the M4 tracks and without overlap, runs ``check_placement`` once
+the cells are legal, and fails on any supply pin that is off its net or a net
+that fails ``check_power_grid``.
+
+``scripts/check_floorplan.tcl`` reads the database into a list of facts
+(``reports/floorplan.facts``) and holds them and ``flow/settings.mk`` to the
+targets: utilization of 50% within 5 points, a die of 1.8:1 to 2.2:1, nothing in
+the keep-out on any layer, each pin on its edge and layer, each macro R0 or MY
+with its pin edge facing a channel of at least 5 um and in data-flow order,
+eight chains (seven clk and one pclk) each ending at its ``scan_out`` and not
+on a synchronizer's first stage, every flop in one chain, signals only on M1 to
+M7, and spare groups within 30 um of every core point at 2% of the cell area or
+more. ``make check-floorplan-bad`` runs it on ``tests/cases/floorplan_bad.facts``
+with ``tests/cases/settings_bad.mk`` and passes only if every rule rejects them.

@@ -1,0 +1,284 @@
+eslate-alg verification
+=======================
+
+The engine is verified at its ports by one self-checking testbench,
+``eslate_alg_tb``, against a reference model written from the eslate-alg
+specification and interface specification alone. The model
+(``model/alg_model.py``) computes the function of the engine on whole segments:
+the egress bytes of every segment, the binding requests and pinhole messages it
+causes, and every register. ``model/gen_cases.py`` builds each run's traffic,
+feeds it through the model and writes one file per run into ``tests/cases/``,
+which the testbench reads with ``$readmemh``. Regenerate the cases with
+``python3 model/gen_cases.py`` after changing either script.
+
+Testbench
+---------
+
+The testbench drives the ports with valid and ready at the block edge (inputs
+change on the falling clock edge and are sampled on the rising one) and plays
+the blocks around the engine:
+
+* The source sends each segment of the case file and can insert random gaps.
+* The NAT table model answers every request exactly once, from the case file's
+  mapping of (flow, dir, kind, addr, port) to (ok, addr, port) and a latency per
+  entry, plus a seeded jitter where a run asks for it. Responses therefore come
+  back out of order, and some fail. Every latency is either far below or far
+  beyond ``BIND_TIMEOUT`` (the model refuses a latency between half and twice
+  the time-out plus 64 cycles), so each field's outcome is certain. When
+  ``rst_n`` falls, every response still due is sent 60 cycles after the clear,
+  inside the drain time, and must then be counted as stale.
+* The egress, binding and pinhole consumers drop ready at random by seed, with
+  long stalls that fill the pinhole queue and the egress path.
+* An APB master on ``pclk`` (5 ns) runs register accesses, reads registers at
+  random in the background, and sweeps resets across accesses. ``clk`` runs at
+  the ``+period_ns`` value, which sign-off appends.
+
+Every egress segment is compared byte for byte with the model, with its flow,
+direction, protocol, ``out_sop``, ``out_eop``, ``out_bytes`` and zero bytes past
+the last valid one. The checksum bytes are judged end to end instead: the ones'
+complement sum of each output segment over its pseudo-header (each flow has its
+own addresses, shared with the model) with the output length must equal that of
+the input segment, so a correct input verifies and a wrong one stays wrong by
+the same amount. Segments that must pass exactly as received are compared on
+every byte. Binding requests are matched by content against the model's list
+(a few, such as fields of a SIP message that is not rewritten, are allowed but
+not required), and pinhole messages must arrive in the model's order. Register
+reads are compared with the model at quiet points, where every output has left.
+
+The port rules are checked in every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+   * - No transfer while in reset
+     - From the fourth rising edge of ``rst_n`` low (two synchronizer stages and
+       the reset edge) ``in_ready``, ``out_valid`` and pinhole transfers are low,
+       and ``pready`` never completes an access from the fourth edge of
+       ``presetn`` low
+   * - Clear after ``rst_n``
+     - ``in_ready``, ``out_valid`` and pinhole transfers stay low for 256 cycles
+       after ``rst_n`` rises, and an APB access in that time ends with
+       ``pslverr`` and reads zero
+   * - Binding drain
+     - No binding request is taken for 1,024 cycles after ``rst_n`` rises
+   * - Tags
+     - A request never carries a tag whose response can still come, including
+       tags parked by a time-out and tags in flight across a reset
+   * - Held outputs
+     - ``out_*``, ``bind_req_*`` and ``pinhole_*`` stay unchanged while valid is
+       high and ready is low
+   * - Errors read zero
+     - Any read that ends with ``pslverr`` reads zero
+   * - First access after a reset
+     - An APB access started on the first pclk cycle after ``rst_n`` rises ends
+       with ``pslverr``, one after ``presetn`` rises completes with the right
+       data, and one on the first pclk cycle after ``in_ready`` rises from the
+       clear reads ``STATUS`` as 1
+
+Each run has a watchdog in cycles, written into its case file, and a second one
+that stops the run when no port has moved for 4,000 cycles. The bench stops
+with ``BENCH FAIL`` after 30 errors. The last line of a passing run is
+``BENCH PASS``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Rule or review case
+   * - ``test=workload``
+     - Sustained traffic with a beat offered in every cycle, egress always
+       ready and a fixed NAT latency of 10 cycles. Field-free segments fill the
+       binding drain after reset, then 24 groups each hold a 93-beat segment
+       followed by a 2-beat one, a dense segment of sixteen 18-byte PORT lines,
+       four back-to-back segments of one flow, a carried PORT line and a SIP
+       INVITE. Bindings keep the text width, so no segment grows. It is the
+       power workload.
+     - Throughput and latency rules; design review cases of the short segment
+       behind a long one and the carried line that costs ingress cycles
+   * - ``test=ftp``
+     - Every FTP kind in both directions with pinholes, ``PORT
+       10,0,0,1,4,1`` growing by 8 at byte 40, the 23-to-11-byte shrink at two
+       offsets, two edits in one output beat, keywords in mixed case, fields that
+       do not parse, header options, an input checksum that is wrong, seven
+       13-byte 229 lines in a row, header-only segments
+     - Field table; design review case of growth across a staging word
+   * - ``test=sip``
+     - One-segment INVITE whose ``c=`` and ``m=`` change length, compact forms
+       with Content-Length going from three to four digits, a response in the
+       other direction, an 1,800-byte INVITE over two segments (unchanged and
+       counted) followed by an ACK that is rewritten, two messages in one
+       segment, a Via with a host name, text before the start line
+     - SIP messages; design review case of the split INVITE
+   * - ``test=carry``
+     - PORT, 227 and EPRT lines split in the keyword and in the field in both
+       directions, a segment that is all tail, a SIP body without a final CRLF,
+       a lost segment, a retransmission covering a held tail, a SYN on a flow
+       that holds a slot, flows 8 and 9 (one context row) carrying at once in
+       both directions, 128 held slots and a carry overflow, and the age with
+       ``CARRY_AGE`` at 1
+     - Context and carry; design review cases of the lost tail, the shared
+       context row and the carry that never ends
+   * - ``test=seqmap``
+     - A segment growing by 5 whose binding takes 40 cycles with two more of its
+       flow right behind, retransmissions before the boundary, acknowledgments
+       after and before the boundary, edits in direction 1 acknowledged by
+       direction 0, a retransmitted SYN-ACK, a SYN that clears the entry and a
+       first edit at 0x90000000, and 2,733 segments of +192 bytes that take
+       delta_after to its limit and past it (the bench steps the sequence number
+       of one stored segment). Reaching the 20-bit limit takes about 87,000
+       cycles at the egress rate, so this is the longest run
+     - Flow entry; design review case of the second segment that reads the
+       entry early
+   * - ``test=bind``
+     - A binding that times out at ``BIND_TIMEOUT`` = 200 and answers at 1,000
+       cycles while 96 more requests cycle the tag pool, failures,
+       out-of-order answers, ``BIND_TIMEOUT`` = 0 with a 900-cycle answer, and
+       ``rst_n`` with six responses in flight that come back as stale after the
+       clear
+     - Binding link; design review case of the reused tag
+   * - ``test=backpressure,seed=1`` and ``seed=2``
+     - Random FTP and SIP traffic by seed with carries, failures and slow
+       answers, under random back-pressure on egress, binding and pinhole (with
+       stalls long enough to fill the pinhole queue), source gaps, NAT jitter
+       and background APB reads (counters may only grow)
+     - Ingress and egress, pinhole queue
+   * - ``test=dense``
+     - Three dense 1,480-byte segments of 81 PORT lines, sent once the binding
+       drain after reset is over (before it the pool has no room), each taken at
+       line rate without a held cycle, with 16 fields rewritten and 65 counted
+       over the limit, then malformed segments (12 bytes, data offset 4, header longer
+       than the segment, cut short by a new first beat), a stray beat, an
+       oversize segment on a flow with a delta and a 4,096-byte segment
+     - Design review cases of the dense segment and of six converters against
+       one request a cycle
+   * - ``test=reset_clk``
+     - Reset values, addresses that complete with ``pslverr``, writes to
+       read-only registers, upper bits of the two RW registers; ``rst_n`` alone
+       at 4 cycles in mid-traffic with a segment half sent and eight responses in
+       flight; ``rst_n`` in each of 46 clk cycles from the start of an APB
+       transfer (reads at even offsets, writes at odd ones), each followed by an
+       access in the first pclk cycle after ``rst_n`` rises
+     - Clocks, reset and test; registers
+   * - ``test=reset_apb``
+     - ``presetn`` alone at 4 cycles in each of 10 pclk cycles of an APB read
+       and of a write, with clk traffic checked in full meanwhile, each followed
+       by an access in the first pclk cycle after ``presetn`` rises, and a
+       12-cycle ``presetn`` with an access held open during it
+     - Clocks, reset and test
+   * - ``test=reset_both,seed=1``
+     - Three rounds of random traffic with background APB reads, then
+       ``rst_n`` and ``presetn`` together at their minimum lengths with
+       ``presetn`` starting 5 ns before to 20 ns after ``rst_n`` (by seed),
+       an access in the first pclk cycle after ``presetn`` rises, reset values
+       and traffic afterwards; then both resets at once in each of 46 clk
+       cycles from the start of an APB transfer, as in ``test=reset_clk``
+     - Clocks, reset and test
+
+Figures
+-------
+
+The workload run prints two figures. ``bytes_per_cycle`` is 16 times the
+ingress beats accepted between the start and the end of the grouped traffic,
+divided by the cycles between them. The source offers a beat in every one of
+those cycles, so any cycle with ``in_ready`` low lowers it. ``max_latency_cycles``
+is the worst latency over every segment of the run, counted from the latest of
+the cycle in which the segment's last beat is accepted, the cycle after the
+previous segment's last beat leaves, and the cycle after the last binding
+response for it arrives, to the first cycle in which its first beat is valid at
+egress. Every 2-beat segment behind a 93-beat one must meet the bound of 14
+cycles, or the run fails. Runs that fail on the current RTL stand in the
+testbench's pending list with their first error.
+
+Behaviour the testbench assumes
+-------------------------------
+
+Where the specifications leave a choice open, the model and the testbench
+take the following behaviour. Each is exercised by the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Assumed behaviour
+     - Run
+   * - Writes to the upper bits of ``BIND_TIMEOUT`` and ``CARRY_AGE``
+     - Ignored, and they read zero
+     - reset_clk
+   * - Counter of a field that does not parse, or of a field in a SIP message
+       that is not rewritten
+     - ``FIELDS_UNCHANGED``, one a field. Fields past the limit count only in
+       ``FIELDS_OVER_LIMIT``
+     - ftp, sip, dense
+   * - A line that starts with a keyword but lacks the rest of its pattern
+       (``227`` with no ``(``, ``EPRT |2|``)
+     - Not a field, not counted
+     - ftp
+   * - Fields that count toward the 4P limit
+     - Every field found in scope, in order, including ones that will not
+       parse. Content-Length is not a field
+     - dense
+   * - Binding requests for fields of a SIP message that is not rewritten, and
+       for fields of an oversize segment
+     - Allowed, not required
+     - sip, dense
+   * - A SIP segment that starts at a line start with lines before its first
+       start line (such as an empty keep-alive line)
+     - Those lines are skipped, and the message after them is rewritten
+     - sip
+   * - ``CARRY_AGE`` written while slots are idle
+     - The new value applies to every tail written after the write
+     - carry
+   * - SIP message without Content-Length
+     - Not used by the cases
+     -
+   * - An FTP line undecided at the segment end
+     - A line start that is a prefix of ``PORT``, ``EPRT |1|``, ``227`` or
+       ``229`` (with the space), or a line that starts with one. Splits in the
+       cases are inside the keyword or the field only
+     - carry
+   * - A trimmed tail and the delta
+     - The trim is not a length change. A segment that takes a tail uses its
+       moved-back sequence number for the boundary test and for the new
+       boundary
+     - carry, workload
+   * - State after a slot is dropped and the next segment does not take it
+     - That segment starts mid-line, so its first line is never a field. The
+       cases keep its first line free of keywords and end it at a line end
+     - carry
+   * - A SYN without ACK on a flow with edits
+     - The cases send it below the boundary with a zero delta before the
+       boundary, so the order of the clear and the translation does not matter
+     - seqmap
+   * - A write abandoned by ``presetn``
+     - The register holds either the old or the new value
+     - reset_apb
+   * - An access in flight when ``rst_n`` falls
+     - Completes, either normally with correct read data or with ``pslverr``
+       and zero
+     - reset_clk
+   * - Request and pinhole outputs while not ready
+     - Held, like egress
+     - backpressure
+   * - First APB access after ``presetn`` rises, while the synchronizer still
+       holds the bridge in reset
+     - Completes with the right data after wait states
+     - reset_apb, reset_both
+
+Not covered
+-----------
+
+The bench runs revision A0 only. A boundary test across sequence wrap, where
+A0's unsigned compare and B1's serial-number compare differ, is kept out of the
+cases, and so is B1's carry-overflow status bit. The shortest field lines are
+shorter than 18 bytes for the 229 reply and SDP media (``229 (|||1|)`` is 13
+bytes), so more than four fields can start in 64 bytes. The ftp run checks the
+result of such a segment but not its rate. A FIN or RST whose sequence number
+matches a held tail, a field at the end of a SIP body without CR, and the
+change field's 12-bit limit (which 16 fields of at most 12 bytes of growth
+cannot reach) are not exercised.

@@ -1,0 +1,209 @@
+# Back-end stages after detailed placement, the hand-off views and the post-layout checks
+
+# This file uses the top-level Makefile's OUT, HASH, LOGS, REPORTS, ROOT,
+# OPENROAD, STAGE_TIMEOUT, COMMON_TCL and stage_hash, so it is included after them.
+
+# threads
+# Detailed routing gets eight threads, the other stages the flow's four.
+ROUTE_THREADS := 8
+ROUTE_OPENROAD := openroad -no_init -exit -threads $(ROUTE_THREADS)
+ROUTE_TIMEOUT := 10800
+
+# kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT_TAGS := L R SL
+export FLOW_HOME
+export LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+export ESLATE_SCRATCH := $(ROOT)/$(BUILD)/backend
+
+# clock tree
+# The tree is built of BUFx12 in the flops' Vt, with its wires estimated on M5.
+export ESLATE_SDC := $(ROOT)/constraints/func.sdc
+export ESLATE_DONT_USE := $(SYNTH_DONT_USE)
+export CTS_MAX_SLEW := 60
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+export CTS_BUFFERS := BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 20
+export CTS_CLUSTER_DIAMETER := 40
+export CTS_SETUP_MARGIN := 10
+export CTS_HOLD_MARGIN := 10
+export CTS_HOLD_BUFFER_PERCENT := 20
+export CTS_REPAIR_ITERATIONS := 3000
+
+# routing
+export ROUTE_CLOCK_BOTTOM_LAYER := M4
+export ROUTE_LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15
+export ROUTE_SETUP_MARGIN := 0
+export ROUTE_HOLD_MARGIN := 5
+export ROUTE_REPAIR_ITERATIONS := 1000
+export ROUTE_END_ITERATION := 64
+
+# Detailed routing is stopped once its violation count has not reached a new
+# low for ROUTE_STALL_ITERATIONS iterations after the first ROUTE_STALL_START.
+ROUTE_STALL_START := 20
+ROUTE_STALL_ITERATIONS := 10
+define ROUTE_WATCH
+{ print; fflush() }
+/Number of violations =/ {
+  count = $$NF + 0
+  iteration++
+  if (iteration == 1 || count < best) { best = count; since = 0 } else { since++ }
+  if (!stopped && count > 0 && iteration > start && since >= stall) {
+    printf "route watch: %d violations after %d iterations, none below %d in the last %d, detailed routing stopped\n", count, iteration, best, since
+    system("kill " pid)
+    stopped = 1
+  }
+}
+END { exit stopped }
+endef
+export ROUTE_WATCH
+
+# finish
+export FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+export IMAGE_RESOLUTION := 0.15
+
+# views
+VIEWS := $(OUT)/views
+VIEW_CORNERS := slow typical fast
+export ESLATE_VIEWS := $(ROOT)/$(VIEWS)
+export ESLATE_LEF := $(ROOT)/$(VIEWS)/$(DESIGN).lef
+export ESLATE_HANDOFF_SDC := $(addprefix $(ROOT)/,$(wildcard constraints/*.sdc))
+
+# checks
+export SLVT_LIMIT_PCT := 25
+# The spare area is held to the specification's 2%, below the spare stage's
+# own target, which leaves room for the cells that the back end adds.
+export SPARE_AREA_LIMIT_PCT := 2
+export SPARE_KINDS := NAND2 NOR2 INV XOR2 XNOR2 AO22 AOI22 flop
+export SPARE_PATTERN := spare*
+export SPARE_GROUP_LINK := 10
+CLOCK_SLEW_MODES := func shift
+
+# Input hashes
+BACKEND_TCL := flow/eco_common.tcl $(COMMON_TCL)
+
+$(eval $(call stage_hash,cts,flow/cts.tcl $(BACKEND_TCL),detail_place,\
+  $(NUM_CORES) $(ESLATE_DONT_USE) $(CTS_MAX_SLEW) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
+  $(CTS_CLUSTER_DIAMETER) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(CTS_HOLD_BUFFER_PERCENT) \
+  $(CTS_REPAIR_ITERATIONS)))
+$(eval $(call stage_hash,route,flow/route.tcl $(BACKEND_TCL),cts,\
+  $(ROUTE_THREADS) $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) \
+  $(ROUTE_HOLD_MARGIN) $(ROUTE_REPAIR_ITERATIONS) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) \
+  $(ROUTE_STALL_ITERATIONS)))
+$(eval $(call stage_hash,finish,flow/finish.tcl $(BACKEND_TCL),route,\
+  $(NUM_CORES) $(FILL_CELLS) $(LEF_FILES) $(GDS_FILES) $(IMAGE_RESOLUTION)))
+$(eval $(call stage_hash,views,flow/views.tcl $(BACKEND_TCL) $(ESLATE_HANDOFF_SDC),finish,\
+  $(NUM_CORES) $(VIEW_CORNERS)))
+
+.PHONY: cts route finish views check-backend check-clock-slew check-slvt check-spares \
+        check-backend-bad check-clock-slew-bad check-slvt-bad check-spares-bad
+
+# Clock tree
+cts: $(OUT)/5_cts.odb
+
+$(OUT)/5_cts.odb: $(HASH)/cts.sha | $(OUT)/4_place.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	ESLATE_INPUT=$(ROOT)/$(OUT)/4_place.odb ESLATE_OUTPUT=$(ROOT)/$@ \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+	@test -s $@
+
+# Routing
+# The watch reads the log as it grows and ends the run, by its process id, when
+# detailed routing stalls.
+route: $(OUT)/6_2_droute.odb
+
+$(OUT)/6_1_groute.odb $(OUT)/6_2_droute.odb &: $(HASH)/route.sha | $(OUT)/5_cts.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	: > $(LOGS)/6_route.log
+	ESLATE_INPUT=$(ROOT)/$(OUT)/5_cts.odb ESLATE_GROUTE_OUTPUT=$(ROOT)/$(OUT)/6_1_groute.odb \
+	  ESLATE_OUTPUT=$(ROOT)/$(OUT)/6_2_droute.odb \
+	  timeout $(ROUTE_TIMEOUT) $(ROUTE_OPENROAD) flow/route.tcl > $(LOGS)/6_route.log 2>&1 & \
+	pid=$$!; \
+	tail --pid=$$pid -n +1 -f $(LOGS)/6_route.log | \
+	  gawk -v pid=$$pid -v start=$(ROUTE_STALL_START) -v stall=$(ROUTE_STALL_ITERATIONS) "$$ROUTE_WATCH"; \
+	wait $$pid
+	@test -s $(OUT)/6_2_droute.odb
+
+# Fill, final database and GDS
+finish: $(OUT)/6_final.gds
+
+$(OUT)/6_final.odb $(OUT)/6_final.gds &: $(HASH)/finish.sha | $(OUT)/6_2_droute.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	ESLATE_INPUT=$(ROOT)/$(OUT)/6_2_droute.odb ESLATE_OUTPUT=$(ROOT)/$(OUT)/6_final.odb \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+	@test -s $(OUT)/6_final.odb
+	@test -s $(OUT)/6_final.gds
+
+# Hand-off views
+# Each corner is written in a session of its own.
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+
+views: $(VIEW_FILES)
+
+$(VIEW_FILES) &: $(HASH)/views.sha | $(OUT)/6_final.odb
+	@mkdir -p $(LOGS) $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  ESLATE_CORNER=$$corner ESLATE_INPUT=$(ROOT)/$(OUT)/6_final.odb \
+	    timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log; \
+	done
+	@for file in $(VIEW_FILES); do test -s $$file; done
+
+# Post-layout checks
+# They run every time and read the final layout, the clock-slew check with the
+# views' parasitics. Each one goes on through every case before it fails.
+CHECK_LAYOUT ?= $(OUT)/6_final.odb
+
+check-backend: check-clock-slew check-slvt check-spares
+
+check-clock-slew: $(VIEW_FILES)
+	@mkdir -p $(LOGS)
+	status=0; \
+	for mode in $(CLOCK_SLEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    ESLATE_INPUT=$(ROOT)/$(CHECK_LAYOUT) ESLATE_SDC=$(ROOT)/constraints/$$mode.sdc \
+	      ESLATE_CORNER=$$corner ESLATE_PARASITICS=$(ROOT)/$(VIEWS)/$(DESIGN)_$$corner.spef \
+	      timeout 1800 $(OPENROAD) scripts/check_clock_slew.tcl > $(LOGS)/check_clock_slew_$${mode}_$$corner.log 2>&1 \
+	      || status=1; \
+	    grep -E "^(PASS|FAIL|Error)" $(LOGS)/check_clock_slew_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+check-slvt: $(CHECK_LAYOUT)
+	@mkdir -p $(LOGS)
+	ESLATE_INPUT=$(ROOT)/$(CHECK_LAYOUT) timeout 1800 $(OPENROAD) scripts/check_slvt.tcl 2>&1 | tee $(LOGS)/check_slvt.log
+
+check-spares: $(CHECK_LAYOUT)
+	@mkdir -p $(LOGS)
+	ESLATE_INPUT=$(ROOT)/$(CHECK_LAYOUT) timeout 1800 $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log
+
+# Each check must reject its bad case, with the reason that the case was
+# written for: name, script, expected line, environment.
+define expect_failure
+	@mkdir -p $(LOGS)
+	@if $(4) timeout 600 $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1; then \
+	  cat $(LOGS)/$(1).log; echo "$(1): the check passed a bad case"; exit 1; fi
+	@grep -E '$(strip $(3))' $(LOGS)/$(1).log || { cat $(LOGS)/$(1).log; echo "$(1): the check failed for another reason"; exit 1; }
+endef
+
+check-backend-bad: check-clock-slew-bad check-slvt-bad check-spares-bad
+
+check-clock-slew-bad:
+	$(call expect_failure,check_clock_slew_bad,scripts/check_clock_slew.tcl,\
+	  ^FAIL clock slew clock_slew_bad typical: [0-9]+ clock pins. [1-9][0-9]* over,\
+	  ESLATE_INPUT=$(ROOT)/tests/cases/clock_slew_bad.def ESLATE_SDC=$(ROOT)/tests/cases/clock_slew_bad.sdc \
+	  ESLATE_CORNER=typical ESLATE_PARASITICS=placement)
+
+check-slvt-bad:
+	$(call expect_failure,check_slvt_bad,scripts/check_slvt.tcl,\
+	  ^FAIL slvt: 3 of 5 standard cells are SLVT,\
+	  ESLATE_INPUT=$(ROOT)/tests/cases/slvt_bad.def)
+
+check-spares-bad:
+	$(call expect_failure,check_spares_bad,scripts/check_spares.tcl,\
+	  ^[ ]+core point [0-9.]+ [0-9.]+ is [0-9.]+ um from the nearest complete group,\
+	  ESLATE_INPUT=$(ROOT)/tests/cases/spares_bad.def)

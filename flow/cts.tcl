@@ -1,0 +1,180 @@
+# Clock tree, SRAM clock hook-up and timing repair after the tree
+
+source $::env(ESLATE_ROOT)/flow/common.tcl
+source $::env(ESLATE_ROOT)/flow/eco_common.tcl
+
+set started [clock seconds]
+load_stage
+set_backend_rc
+set_dont_use $::env(ESLATE_DONT_USE)
+set report [report_file 5_cts.rpt]
+file delete $report
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The tree builder would give the SRAMs a macro tree of their own, clocked well
+# ahead of the registers, which costs hold buffers at every SRAM input. Their
+# clock pins come off the net here and are hung on the register tree below.
+set sram_clocks {}
+foreach inst [macros] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq "" || ![get_property $pin is_register_clock]} continue
+    lappend sram_clocks $iterm $net
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+
+# tree
+# The kit's slew limit of 320 ps would let the builder leave long trunk wires,
+# so it is characterized to a tighter slew, which keeps clock pins near the
+# sign-off limit at the typical corner.
+configure_cts_characterization -max_slew $::env(CTS_MAX_SLEW)
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets
+
+# clock ports
+# The board drives each clock port through a weak buffer, and the tree's root
+# can stand far from the pin, which left the root wire slow. A buffer goes
+# right at each clock pin, ahead of the whole tree.
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max([to_um [expr {([$box xMin] + [$box xMax]) / 2}]], $core_x0), $core_x1)}]
+    set y [expr {min(max([to_um [expr {([$box yMin] + [$box yMax]) / 2}]], $core_y0), $core_y1)}]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [[$bterm getNet] getName] \
+      -location [list $x $y] -buffer_name ${name}_port_buffer -net_name ${name}_port
+  }
+}
+
+# SRAMs on the register tree
+# Each SRAM gets a buffer of its own, driven from the net that drives the
+# register leaf buffer nearest to its clock pin, so that it sits at the
+# registers' depth. A leaf buffer drives registers and no other buffer. The
+# SRAM's buffer goes midway, which splits the long wire between the tree net
+# and the SRAM's clock pin.
+proc leaf_buffers {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      set child [$output getNet]
+      if {$child eq "NULL"} continue
+      set registers 0
+      set buffers 0
+      foreach load [$child getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[$load getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          incr buffers
+        } elseif {![$master isBlock]} {
+          incr registers
+        }
+      }
+      if {$registers && !$buffers} {
+        lappend found $inst $net
+      }
+      lappend nets $child
+    }
+  }
+  return $found
+}
+
+set leaves {}
+foreach {iterm net} $sram_clocks {
+  if {![dict exists $leaves [$net getName]]} {
+    dict set leaves [$net getName] [leaf_buffers $net]
+  }
+}
+
+set index 0
+foreach {iterm net} $sram_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach {leaf parent} [dict get $leaves [$net getName]] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $leaf $parent]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    $iterm connect $net
+    puts "cts: [$iterm getName] has no register leaf and stays on [$net getName]"
+    continue
+  }
+  lassign $best leaf parent
+  set name sram_clock_buffer_$index
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set leaf_net [odb::dbNet_create $block sram_clock_$index]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  lassign [$leaf getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s beside %s, %.1f um away" [$iterm getName] [$parent getName] \
+    [$leaf getName] [to_um $best_distance]]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# constraints after the tree
+# The SDC is read again so that its port budgets count from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(ESLATE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_lines $report [report_stage "cts before repair" {slow fast}]
+write_lines $report [report_clock_arrivals "cts before repair"]
+
+# timing repair
+# Setup and hold are repaired at both corners at once. The fakeram inputs need
+# 50 ps of hold at every corner, so most hold buffers go in front of them.
+# Setup repair is capped, because on paths that no sizing can mend it would
+# run for hours at this size.
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 \
+  -max_iterations $::env(CTS_REPAIR_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
+  -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+write_lines $report [report_stage cts {slow fast}]
+write_lines $report [report_clock_arrivals cts]
+foreach corner {slow fast} {
+  tee -file $report -append [list report_clock_skew -setup -scenes $corner]
+  tee -file $report -append [list report_clock_skew -hold -scenes $corner]
+}
+tee -file $report -append {report_checks -scenes slow -path_delay max -group_path_count 3 -format full_clock_expanded}
+tee -file $report -append {report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded}
+tee -file $report -append {report_design_area}
+save_layout_image [report_file 5_cts.png]
+write_lines $report [list [format "cts: %d s" [expr {[clock seconds] - $started}]]]
+
+save_stage

@@ -1,0 +1,142 @@
+# Back-end helpers shared by the stages after placement, the views, the checks and the ECO
+
+# one corner
+# Views and checks read one corner a session, as sign-off does, because a
+# session with several corners mixes their clock latencies.
+set corner_process {slow SS typical TT fast FF}
+
+proc read_corner_libraries {corner} {
+  suppress_message STA 1111
+  suppress_message STA 1212
+  suppress_message STA 1140
+  suppress_message ODB 227
+  suppress_message ODB 394
+  define_corners $corner
+  foreach lib [cell_libs [dict get $::corner_process $corner]] {
+    read_liberty -corner $corner $lib
+  }
+  foreach master $::sram_masters {
+    read_liberty -corner $corner $::platform/lib/NLDM/$master.lib
+  }
+}
+
+# layout from a database or a DEF
+proc read_layout {file} {
+  if {[file extension $file] eq ".def"} {
+    read_lefs
+    read_def $file
+  } else {
+    read_db $file
+  }
+}
+
+# wire parasitics
+# The platform gives M8 and M9 no resistance, which stops drop analysis
+# (PSM-0021), so they get the extraction rules' values.
+proc set_backend_rc {} {
+  source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+  set_wire_rc -clock -layer M5
+}
+
+# timing summary
+proc scene_slack {corner side} {
+  set scene [sta::find_scene $corner]
+  return [list [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+}
+
+proc report_stage {stage corners} {
+  set lines {}
+  foreach corner $corners {
+    lassign [scene_slack $corner max] setup_wns setup_tns
+    lassign [scene_slack $corner min] hold_wns hold_tns
+    lappend lines [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+      $stage $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+  }
+  foreach line $lines {
+    puts $line
+  }
+  return $lines
+}
+
+# clock arrival
+# Latencies come from the sign-off SDC helper, midway between early and late at
+# each register's active edge, with the SRAMs and clock gates left out. Port
+# registers are those that a port reaches or that reach a port.
+proc port_register_pins {} {
+  set names {}
+  set paths [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    lappend names [get_full_name [[get_property $path endpoint] instance]]
+  }
+  set paths [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1000]
+  foreach path $paths {
+    lappend names [get_full_name [[get_property $path startpoint] instance]]
+  }
+  return [lsort -unique $names]
+}
+
+proc report_clock_arrivals {stage} {
+  set lines {}
+  set port_registers [port_register_pins]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    set port_times {}
+    dict for {pin corners} $pins {
+      set port [expr {[get_full_name [$pin instance]] in $port_registers}]
+      dict for {corner time} $corners {
+        dict lappend times $corner $time
+        if {$port} {
+          dict lappend port_times $corner $time
+        }
+      }
+    }
+    dict for {corner values} $times {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set offset 0
+      if {[dict exists $port_times $corner]} {
+        foreach time [dict get $port_times $corner] {
+          set offset [expr {max($offset, abs($time - $mean))}]
+        }
+      }
+      lappend lines [format "%s %s %s: %d registers, latency %.1f to %.1f ps, mean %.1f ps, port registers within %.1f ps of the mean" \
+        $stage $corner $clock [llength $values] [expr {1e12 * [tcl::mathfunc::min {*}$values]}] \
+        [expr {1e12 * [tcl::mathfunc::max {*}$values]}] [expr {1e12 * $mean}] [expr {1e12 * $offset}]]
+    }
+  }
+  foreach line $lines {
+    puts $line
+  }
+  return $lines
+}
+
+# layout picture
+# The GUI draws it offscreen, with the supply nets hidden so that the cells and
+# signal wires show.
+proc save_layout_image {file {shown {}}} {
+  set ::env(QT_QPA_PLATFORM) offscreen
+  set script [list \
+    {gui::set_display_controls "Nets/Power" visible false} \
+    {gui::set_display_controls "Nets/Ground" visible false} \
+    {gui::set_display_controls "Misc/Instances/names" visible false}]
+  foreach control $shown {
+    lappend script [list gui::set_display_controls $control visible true]
+  }
+  lappend script [list save_image -resolution $::env(IMAGE_RESOLUTION) $file]
+  gui::show [join $script "\n"] false
+  if {![file exists $file]} {
+    error "no layout picture in $file"
+  }
+}
+
+proc write_lines {file lines} {
+  set channel [open $file a]
+  foreach line $lines {
+    puts $channel $line
+  }
+  close $channel
+}

@@ -1,0 +1,19 @@
+# Global placement
+
+source $::env(ESLATE_ROOT)/flow/common.tcl
+
+load_stage
+set_dont_use [setting PLACE_DONT_USE]
+
+# A first pass without the pins places the cells, and the pins then follow
+# them along their own edges.
+global_placement -skip_io -density [setting PLACE_DENSITY] -overflow 0.3
+apply_pin_plan
+
+global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY]
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+save_stage

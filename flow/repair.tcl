@@ -1,0 +1,22 @@
+# Timing repair after placement
+
+source $::env(ESLATE_ROOT)/flow/common.tcl
+
+load_stage
+set_dont_use [setting PLACE_DONT_USE]
+
+# Both corners are loaded, and setup binds at the slow one. Hold waits for the
+# clock tree. Repair works from the worst endpoint down and stops after the
+# share of violating endpoints that the settings give, which bounds its run time.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+repair_design
+repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN] -repair_tns [setting REPAIR_TNS_PCT]
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+save_stage

@@ -1,0 +1,110 @@
+# Global routing, repair on its parasitics, antennas and detailed routing
+
+source $::env(ESLATE_ROOT)/flow/common.tcl
+source $::env(ESLATE_ROOT)/flow/eco_common.tcl
+
+set started [clock seconds]
+set ::clock_tree_built 1
+load_stage
+set_backend_rc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(ESLATE_DONT_USE)
+set report [report_file 6_route.rpt]
+file delete $report
+
+# layers
+# M8 and M9 carry the supply straps only.
+set top_layer [setting MAX_ROUTING_LAYER]
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-$top_layer \
+  -clock $::env(ROUTE_CLOCK_BOTTOM_LAYER)-$top_layer
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+proc overflow {output} {
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $output -> total]} {
+    error "no congestion total in the global router's report"
+  }
+  return $total
+}
+
+pin_access
+tee -variable output [list global_route -congestion_iterations 50 \
+  -congestion_report_file [report_file 6_congestion.rpt] -verbose]
+write_lines $report [list "groute: overflow [overflow $output]"]
+save_layout_image [report_file 6_congestion.png] {{Heat Maps/Routing Congestion}}
+estimate_parasitics -global_routing
+write_lines $report [report_stage "groute before repair" {slow fast}]
+
+# repair on global-route parasitics
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file 6_congestion_repair_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 \
+  -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+  -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose
+global_route -start_incremental
+detailed_placement
+tee -variable output [list global_route -end_incremental \
+  -congestion_report_file [report_file 6_congestion_repair_timing.rpt] -verbose]
+check_placement -verbose
+estimate_parasitics -global_routing
+write_lines $report [list "groute after repair: overflow [overflow $output]"]
+write_lines $report [report_stage groute {slow fast}]
+
+# antennas
+# The kit has neither antenna rules nor a diode cell, so the repair runs only
+# where a diode master exists. check_antennas runs after detailed routing in
+# every case.
+set diodes {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      lappend diodes [$master getName]
+    }
+  }
+}
+if {[llength $diodes]} {
+  repair_antennas [lindex $diodes 0] -iterations 5 -ratio_margin 10
+  check_placement -verbose
+} else {
+  write_lines $report [list "groute: no diode cell in the libraries, antenna repair skipped"]
+}
+
+write_db $::env(ESLATE_GROUTE_OUTPUT)
+write_lines $report [list [format "groute: %d s" [expr {[clock seconds] - $started}]]]
+
+# detailed route
+# The make rule stops this step when the violation count stalls.
+set routed [clock seconds]
+set drc_report [report_file 6_route_drc.rpt]
+detailed_route \
+  -output_drc $drc_report \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -verbose 1
+
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set antennas [check_antennas -report_file [report_file 6_route_antennas.rpt]]
+write_lines $report [list "droute: $violations violations, $antennas antenna violations" \
+  [format "droute: %d s" [expr {[clock seconds] - $routed}]]]
+
+# timing on extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_lines $report [report_stage droute {slow fast}]
+write_lines $report [report_clock_arrivals droute]
+tee -file $report -append {report_checks -scenes slow -path_delay max -group_path_count 3 -format full_clock_expanded}
+tee -file $report -append {report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded}
+save_layout_image [report_file 6_route.png]
+write_lines $report [list [format "route: %d s" [expr {[clock seconds] - $started}]]]
+
+save_stage

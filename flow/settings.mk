@@ -1,0 +1,48 @@
+# Flow settings, read by the Makefile, the stage scripts and the floorplan check
+
+# synthesis
+export SYNTH_CORNER = WC
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export ESLATE_SYNTH_ARGS = -noabc
+
+# floorplan
+export TARGET_UTILIZATION = 50
+export UTILIZATION_TOLERANCE = 5
+export DIE_ASPECT = 2.0
+export CORE_MARGIN = 2.16
+export SRAM_AREA = 14747
+export KEEPOUT_SIZE = 20
+export MACRO_HALO = 1.08
+export MIN_CHANNEL_WIDTH = 8
+export SOUTH_PIN_PITCH = 0.192
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PIN_LAYER_EAST_WEST = M4
+export PIN_LAYER_NORTH_SOUTH = M5
+export PIN_MIN_TRACKS = 4
+
+# power grid
+export PDN_M7_PITCH = 10.8
+export PDN_TOP_PITCH = 21.6
+
+# taps
+export TAP_DISTANCE = 25
+
+# scan
+export SCAN_CHAINS_CLK = 7
+export SCAN_CHAINS_PCLK = 1
+
+# placement
+export PLACE_DENSITY = 0.62
+export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+# spare cells
+export SPARE_REACH = 30
+export SPARE_AREA_PCT = 2.5
+export SPARE_REGS_FLOPS = 4
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0
+export REPAIR_TNS_PCT = 20

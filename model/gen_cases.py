@@ -1,0 +1,953 @@
+#!/usr/bin/env python3
+"""Writes the testbench's stimulus and expected-output files into tests/cases/."""
+
+import os
+import random
+import struct
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from alg_model import (ACK, CONTACT, EPRT, EPSV, FIN, FTP, MASK32, PASV, PORT, SDP_C, SDP_M, SIP, SYN, VIA,
+                       Engine, NatTable, Segment, tcp_header)
+
+MAGIC = 0x414C4743
+
+OP_SEG, OP_WAIT, OP_DRAIN, OP_APB_WRITE, OP_APB_READ, OP_REGS, OP_CFG, OP_RESET = range(1, 9)
+OP_WAIT_RESET, OP_SWEEP, OP_WAIT_CLEAR, OP_MARK, OP_APB_RANDOM, OP_PRESET, OP_END = range(9, 16)
+
+SEG_CUT, SEG_STRAY, SEG_LINE_RATE = 1, 2, 4
+EGRESS_EXACT, EGRESS_LATENCY = 1, 2
+
+CFG_OUT_READY, CFG_OUT_STALL, CFG_BIND_READY, CFG_PINHOLE_READY = 1, 2, 3, 4
+CFG_PINHOLE_STALL, CFG_SOURCE_GAP, CFG_NAT_JITTER, CFG_MEASURE = 5, 6, 7, 8
+
+RESET_CLK, RESET_APB, RESET_BOTH = 1, 2, 3
+
+ID, STATUS, BIND_TIMEOUT, CARRY_AGE = 0x000, 0x004, 0x008, 0x00C
+SEGMENTS = 0x040
+
+
+class Case:
+    def __init__(self, name, latency=10, compress=False):
+        self.name = name
+        self.nat = NatTable(latency)
+        self.engine = Engine(self.nat)
+        self.stim = []
+        self.groups = {}
+        self.compress = compress
+        self.cycles = 2000
+
+    # commands
+
+    def send(self, segment, flags=0, cycles=None):
+        self.engine.process(segment)
+        self.encode_segment(segment, flags, 1, 0)
+        self.cycles += cycles if cycles is not None else 4 + len(segment.data) // 8
+
+    def encode_segment(self, segment, flags, count, step):
+        if segment.cut:
+            flags |= SEG_CUT
+        if segment.stray:
+            flags |= SEG_STRAY
+        data = segment.data
+        self.stim += [(OP_SEG << 24) | flags, segment.flow | (segment.direction << 10) | (segment.proto << 11),
+                      len(data), count, step & MASK32]
+        self.stim += words(data)
+
+    def repeat(self, make, count):
+        """Sends make(0) .. make(count - 1) as one stepped block; their outputs must differ only in seq."""
+        first = len(self.engine.egress)
+        segments = [make(i) for i in range(count)]
+        for segment in segments:
+            self.engine.process(segment)
+        outputs = self.engine.egress[first:]
+        assert len(outputs) == count
+        in_step = (seq_of(segments[1].data) - seq_of(segments[0].data)) & MASK32 if count > 1 else 0
+        out_step = (seq_of(outputs[1].data) - seq_of(outputs[0].data)) & MASK32 if count > 1 else 0
+        for i, (segment, output) in enumerate(zip(segments, outputs)):
+            assert seq_of(segment.data) == (seq_of(segments[0].data) + i * in_step) & MASK32
+            assert seq_of(output.data) == (seq_of(outputs[0].data) + i * out_step) & MASK32
+            assert strip(output.data) == strip(outputs[0].data) and output.in_sum == 0xFFFF
+        self.groups[first] = (count, out_step)
+        self.encode_segment(segments[0], 0, count, in_step)
+        self.cycles += count * (4 + max(len(segments[0].data), len(outputs[0].data)) // 8)
+
+    def wait(self, cycles):
+        self.stim += [(OP_WAIT << 24) | cycles]
+        self.cycles += cycles
+
+    def drain(self):
+        self.stim += [OP_DRAIN << 24]
+        self.cycles += 200
+
+    def apb_write(self, address, value, error=False):
+        if not error:
+            self.engine.write_register(address, value)
+        self.stim += [OP_APB_WRITE << 24, address, value, int(error)]
+        self.cycles += 60
+
+    def apb_read(self, address, expected, mask=MASK32, error=False):
+        self.stim += [OP_APB_READ << 24, address, expected, mask, int(error)]
+        self.cycles += 60
+
+    def regs(self):
+        self.drain()
+        self.stim += [OP_REGS << 24] + self.engine.registers()
+        self.cycles += 16 * 60
+
+    def cfg(self, key, value):
+        self.stim += [OP_CFG << 24, key, value]
+
+    def reset(self, kind, delay):
+        """The reset fires delay cycles from here while the commands up to wait_reset go on."""
+        self.reset_at = len(self.stim)
+        self.stim += [(OP_RESET << 24) | kind, delay, 0, 0, 0]
+        self.cycles += delay + 1400
+
+    def wait_reset(self):
+        self.engine.clk_reset()
+        self.stim[self.reset_at + 2] = self.egress_records()
+        self.stim[self.reset_at + 3] = len(self.pinhole_entries())
+        self.stim[self.reset_at + 4] = self.engine.epoch
+        self.stim += [OP_WAIT_RESET << 24]
+
+    def sweep(self, kind, first, last, address, write=False, value=0, expected=0, step=1):
+        self.stim += [(OP_SWEEP << 24) | kind, first | (step << 16), last, address, int(write), value, expected]
+        self.cycles += ((last - first) // step + 1) * (120 if kind == RESET_APB else 450)
+
+    def wait_clear(self, check_first_access=True):
+        self.stim += [(OP_WAIT_CLEAR << 24) | int(check_first_access)]
+        self.cycles += 400
+
+    def mark(self, which):
+        self.stim += [(OP_MARK << 24) | which]
+
+    def apb_random(self, enable):
+        self.stim += [(OP_APB_RANDOM << 24) | int(enable)]
+
+    def preset(self, length):
+        self.stim += [(OP_PRESET << 24) | length]
+        self.cycles += 6 * length + 120
+
+    # output
+
+    def egress_records(self):
+        count = 0
+        index = 0
+        while index < len(self.engine.egress):
+            index += self.groups.get(index, (1, 0))[0]
+            count += 1
+        return count
+
+    def pinhole_entries(self):
+        entries = []
+        for pinhole in self.engine.pinholes:
+            key = (pinhole.flow, pinhole.direction, pinhole.kind, pinhole.address, pinhole.port, pinhole.epoch)
+            if self.compress and entries and entries[-1][0] == key:
+                entries[-1][1] += 1
+            else:
+                entries.append([key, 1])
+        return entries
+
+    def write(self, directory):
+        self.stim += [OP_END << 24]
+        egress = []
+        index = 0
+        count_records = 0
+        while index < len(self.engine.egress):
+            record = self.engine.egress[index]
+            count, step = self.groups.get(index, (1, 0))
+            flags = (EGRESS_EXACT if record.exact else 0) | getattr(record, "flags", 0)
+            egress += [record.flow | (record.direction << 10) | (record.proto << 11) | (flags << 16),
+                       len(record.data), record.in_sum, count, step]
+            egress += words(record.data)
+            index += count
+            count_records += 1
+        nat = []
+        for key, binding in sorted(self.nat.entries.items()):
+            flow, direction, kind, address, port = key
+            nat += [flow | (direction << 10) | (kind << 11), address, port,
+                    (int(binding.ok) << 31) | binding.latency, binding.address, binding.port]
+        requests = []
+        entries = []
+        for request in self.engine.requests:
+            if (self.compress and entries and entries[-1][0] == request.key
+                    and entries[-1][1] == request.optional and entries[-1][2] == request.epoch):
+                entries[-1][3] += 1
+            else:
+                entries.append([request.key, request.optional, request.epoch, 1, request.segment])
+        for key, optional, epoch, count, segment in entries:
+            flow, direction, kind, address, port = key
+            requests += [flow | (direction << 10) | (kind << 11) | (int(optional) << 16) | (epoch << 20),
+                         address, port, count, segment]
+        pinholes = []
+        for key, count in self.pinhole_entries():
+            flow, direction, kind, address, port, epoch = key
+            pinholes += [flow | (direction << 10) | (kind << 11) | (epoch << 20), address, port, count]
+        header_words = 12
+        sections = [self.stim, egress, nat, requests, pinholes]
+        counts = [len(self.stim), count_records, len(self.nat.entries), len(entries),
+                  len(self.pinhole_entries())]
+        header = [MAGIC]
+        offset = header_words
+        for section, count in zip(sections, counts):
+            header += [offset, count]
+            offset += len(section)
+        header += [self.cycles * 3 + 20000]
+        path = os.path.join(directory, self.name + ".hex")
+        with open(path, "w") as out:
+            out.write("// generated by model/gen_cases.py from model/alg_model.py, do not edit\n")
+            for section in [header] + sections:
+                for word in section:
+                    out.write("%08x\n" % (word & MASK32))
+        return path, offset
+
+
+def words(data):
+    padded = bytes(data) + b"\0" * (-len(data) % 4)
+    return list(struct.unpack("<%dI" % (len(padded) // 4), padded))
+
+
+def seq_of(data):
+    return struct.unpack(">I", data[4:8])[0]
+
+
+def strip(data):
+    return data[:4] + data[8:16] + data[18:]
+
+
+# traffic builders
+
+class Connection:
+    def __init__(self, flow, proto=FTP, seq=(1000, 700000)):
+        self.flow = flow
+        self.proto = proto
+        self.next = list(seq)
+
+    def segment(self, direction, payload, flags=ACK, seq=None, ack=None, options=b"", error=0,
+                advance=True):
+        seq = self.next[direction] if seq is None else seq
+        ack = self.next[1 - direction] if ack is None else ack
+        header = tcp_header(self.flow, direction, seq, ack, payload, flags, options, error)
+        if advance:
+            self.next[direction] = (seq + len(payload) + (1 if flags & (SYN | FIN) else 0)) & MASK32
+        return Segment(self.flow, direction, self.proto, header + payload)
+
+
+def filler(length, rng, prefix=b"NOOP"):
+    out = b""
+    while length > 0:
+        size = min(length, rng.randint(8, 40))
+        if length - size in (1, 2):
+            size = length if length <= 40 else size - 3
+        if size >= 6:
+            line = prefix + b"x" * (size - len(prefix) - 2) + b"\r\n"
+        elif size >= 2:
+            line = b"z" * (size - 2) + b"\r\n"
+        else:
+            line = b"\n"
+        out += line
+        length -= size
+    return out
+
+
+def sdp_filler(length, rng):
+    out = b""
+    while length > 0:
+        size = min(length, rng.randint(10, 60))
+        if length - size in range(1, 5):
+            size = length if length <= 60 else size - 5
+        if size < 5:
+            out += b"\r\n" * (size // 2) + b"\n" * (size % 2)
+        else:
+            out += b"a=" + b"x" * (size - 4) + b"\r\n"
+        length -= size
+    return out
+
+
+def port_line(address, port, keyword=b"PORT"):
+    return b"%s %d,%d,%d,%d,%d,%d\r\n" % (keyword, address >> 24, (address >> 16) & 255, (address >> 8) & 255,
+                                          address & 255, port >> 8, port & 255)
+
+
+def eprt_line(address, port):
+    return b"EPRT |1|%d.%d.%d.%d|%d|\r\n" % (address >> 24, (address >> 16) & 255, (address >> 8) & 255,
+                                              address & 255, port)
+
+
+def pasv_line(address, port):
+    return b"227 Entering Passive Mode (%d,%d,%d,%d,%d,%d).\r\n" % (
+        address >> 24, (address >> 16) & 255, (address >> 8) & 255, address & 255, port >> 8, port & 255)
+
+
+def epsv_line(port, text=b"Entering Extended Passive Mode "):
+    return b"229 %s(|||%d|)\r\n" % (text, port)
+
+
+def ip(text):
+    a, b, c, d = (int(part) for part in text.split("."))
+    return (a << 24) | (b << 16) | (c << 8) | d
+
+
+def sdp(address, port, extra=b"", session_address="10.9.9.9"):
+    return (b"v=0\r\no=user 2890844526 2890844526 IN IP4 " + session_address.encode() + b"\r\ns=-\r\n"
+            + b"c=IN IP4 " + address.encode() + b"\r\nt=0 0\r\n"
+            + b"m=audio %d RTP/AVP 0\r\na=rtpmap:0 PCMU/8000\r\n" % port + extra)
+
+
+def sip_message(start, headers, body=b"", compact=False, length=None):
+    length = len(body) if length is None else length
+    length_line = (b"l: %d" if compact else b"Content-Length: %d") % length
+    return b"\r\n".join([start] + headers + [length_line]) + b"\r\n\r\n" + body
+
+
+def invite_headers(via, contact, compact=False, tag=b"1928301774"):
+    if compact:
+        return [b"v: SIP/2.0/UDP " + via + b";branch=z9hG4bK776asdhds", b"t: <sip:bob@example.com>",
+                b"f: <sip:alice@example.com>;tag=" + tag, b"i: a84b4c76e66710", b"CSeq: 314159 INVITE",
+                b"m: <sip:alice@" + contact + b">", b"c: application/sdp"]
+    return [b"Via: SIP/2.0/UDP " + via + b";branch=z9hG4bK776asdhds", b"Max-Forwards: 70",
+            b"To: Bob <sip:bob@example.com>", b"From: Alice <sip:alice@example.com>;tag=" + tag,
+            b"Call-ID: a84b4c76e66710@example.com", b"CSeq: 314159 INVITE",
+            b"Contact: <sip:alice@" + contact + b">", b"Content-Type: application/sdp"]
+
+
+def prologue(case, check_reset_values=False):
+    case.wait_clear(check_first_access=True)
+    if check_reset_values:
+        case.regs()
+    case.apb_read(ID, 0x414C4701)
+
+
+# runs
+
+def run_workload():
+    case = Case("workload", latency=10)
+    rng = random.Random(101)
+    prologue(case)
+
+    # field-free traffic while the binding drain runs out
+    idle = [Connection(900 + i) for i in range(8)]
+    cycles = 0
+    while cycles < 900:
+        beats = rng.choice((2, 3, 5, 8, 13, 20, 40))
+        connection = rng.choice(idle)
+        case.send(connection.segment(0, filler(beats * 16 - 20 - rng.randint(0, 15), rng)))
+        cycles += beats
+
+    case.mark(1)
+    for group in range(24):
+        base = 10 + 30 * (group % 20)
+
+        # long sparse segment, then a short one right behind it
+        long_flow = Connection(base)
+        fields = port_line(ip("10.%d.1.1" % group), 2000 + group) + eprt_line(ip("10.%d.1.2" % group), 3000 + group)
+        payload = filler(600, rng) + fields + filler(1468 - 600 - len(fields), rng)
+        case.send(long_flow.segment(0, payload))
+        short = Connection(base + 1).segment(0, filler(12, rng))
+        case.send(short)
+        case.engine.egress[-1].flags = EGRESS_LATENCY
+
+        # dense stretch of 18-byte field lines
+        dense = Connection(base + 2)
+        lines = b""
+        for j in range(16):
+            digits = "%06d" % (group * 16 + j + 100000 * (group % 3))
+            values = [int(digit) for digit in digits]
+            lines += b"PORT %d,%d,%d,%d,%d,%d\r\n" % tuple(values)
+        case.send(dense.segment(0, lines))
+
+        # back-to-back segments of one flow
+        train = Connection(base + 3)
+        case.send(train.segment(0, filler(30, rng) + port_line(ip("10.%d.3.1" % group), 4000 + group)
+                                + filler(20, rng)))
+        case.send(train.segment(0, eprt_line(ip("10.%d.3.2" % group), 4100 + group) + filler(40, rng)))
+        case.send(train.segment(1, pasv_line(ip("10.%d.3.3" % group), 4200 + group) + filler(8, rng)))
+        case.send(train.segment(1, epsv_line(4300 + group) + filler(50, rng)))
+
+        # carried line, trimmed at the line start and spliced into the next segment
+        carry = Connection(base + 4)
+        line = port_line(ip("10.%d.4.1" % group), 5000 + group)
+        split = 9 + group % 5
+        head_length = 16 * rng.randint(3, 6) + rng.randint(1, 9) - 20
+        head = filler(head_length - split, rng) + line[:split]
+        case.send(carry.segment(0, head))
+        case.send(carry.segment(0, line[split:] + filler(rng.randint(20, 80), rng)))
+
+        # one SIP message per group, same-width bindings
+        sip = Connection(base + 5, SIP)
+        body = sdp("10.%d.5.1" % group, 20000 + group)
+        message = sip_message(b"INVITE sip:bob@example.com SIP/2.0",
+                              invite_headers(b"10.%d.5.2:5060" % group, b"10.%d.5.3:5062" % group), body)
+        case.send(sip.segment(0, message))
+    case.mark(2)
+    case.cfg(CFG_MEASURE, 1)
+    case.regs()
+    return case
+
+
+def run_ftp():
+    case = Case("ftp", latency=12)
+    rng = random.Random(202)
+    prologue(case)
+    client = Connection(1)
+
+    # growth by 8 at byte 40, across a staging word
+    case.nat.set((1, 0, PORT, ip("10.0.0.1"), 0x401), address=ip("192.168.100.1"), port=5000)
+    payload = b"USER anonymou\r\n" + port_line(ip("10.0.0.1"), 0x401) + filler(70, rng)
+    case.send(client.segment(0, payload))
+
+    # largest shrink, 23 to 11 bytes, at two offsets
+    case.nat.set((1, 0, PORT, ip("255.255.255.255"), 65535), address=ip("1.2.3.4"), port=0x506)
+    payload = b"USER anonymou\r\n" + port_line(ip("255.255.255.255"), 65535) + filler(45, rng)
+    case.send(client.segment(0, payload))
+    payload = filler(64 - 20 - 5 + 9, rng) + port_line(ip("255.255.255.255"), 65535) + filler(33, rng)
+    case.send(client.segment(0, payload))
+
+    # two edits in one output beat, growing and shrinking
+    case.nat.set((1, 0, PORT, ip("10.0.0.2"), 0x402), address=ip("172.16.200.22"), port=0x1F90)
+    case.nat.set((1, 0, PORT, ip("10.0.0.3"), 0x403), address=ip("9.0.0.3"), port=0x103)
+    payload = port_line(ip("10.0.0.2"), 0x402) + port_line(ip("10.0.0.3"), 0x403) + filler(40, rng)
+    case.send(client.segment(0, payload))
+
+    # every FTP kind, both directions, pinholes
+    server = Connection(2)
+    case.nat.set((2, 0, EPRT, ip("10.0.0.5"), 6000), address=ip("198.51.100.77"), port=40000)
+    case.send(server.segment(0, eprt_line(ip("10.0.0.5"), 6000) + filler(30, rng)))
+    case.nat.set((2, 1, PASV, ip("10.0.0.7"), 6001), address=ip("203.0.113.250"), port=50001)
+    case.send(server.segment(1, pasv_line(ip("10.0.0.7"), 6001)))
+    case.nat.set((2, 1, EPSV, 0, 6002), address=ip("203.0.113.9"), port=7)
+    case.send(server.segment(1, b"150 ok\r\n" + epsv_line(6002) + filler(24, rng)))
+    case.send(server.segment(0, b"port 10,0,0,9,4,9\r\n" + b"Eprt |1|10.0.0.10|2049|\r\n"))
+
+    # unparsable fields stay, counted
+    case.send(server.segment(0, port_line(ip("10.0.0.11"), 0x401).replace(b",11,", b",256,") + filler(20, rng)))
+    case.send(server.segment(0, b"EPRT |1|10.0.0.12|70000|\r\n" + b"PORT 1,2,3,4,5\r\n"))
+    case.send(server.segment(0, b"EPRT |2|::1|2049|\r\n" + b"227 no address here\r\n"))
+
+    # header options, a bad input checksum kept as bad
+    options = Connection(3)
+    case.send(options.segment(0, filler(10, rng) + port_line(ip("10.0.3.1"), 0x777) + filler(10, rng),
+                              options=b"\x01\x01\x08\x0a" + b"\0" * 8))
+    case.nat.set((3, 0, PORT, ip("10.0.3.2"), 0x778), address=ip("100.100.100.100"), port=0xFFFF)
+    case.send(options.segment(0, port_line(ip("10.0.3.2"), 0x778) + filler(10, rng), error=0x1234))
+
+    # short 229 lines, more than four field starts in 64 bytes
+    burst = Connection(4)
+    lines = b"".join(b"229 (|||%d|)\r\n" % (i + 1) for i in range(7))
+    for i in range(7):
+        case.nat.set((4, 1, EPSV, 0, i + 1), address=ip("203.0.113.%d" % i), port=60000 + i)
+    case.send(burst.segment(1, lines))
+
+    # one-beat and header-only segments
+    case.send(Connection(5).segment(0, b""))
+    case.send(Connection(5).segment(0, b"\r\n"))
+    case.regs()
+    return case
+
+
+def run_sip():
+    case = Case("sip", latency=15)
+    rng = random.Random(303)
+    prologue(case)
+
+    # one-segment INVITE, body fields change length, Content-Length follows
+    flow = Connection(200, SIP)
+    case.nat.set((200, 0, SDP_C, ip("10.0.0.1"), 0), address=ip("192.168.200.100"))
+    case.nat.set((200, 0, SDP_M, 0, 49170), port=4000)
+    case.nat.set((200, 0, VIA, ip("10.0.0.1"), 5060), address=ip("203.0.113.5"), port=5060)
+    case.nat.set((200, 0, CONTACT, ip("10.0.0.1"), 5060), address=ip("203.0.113.6"), port=15060)
+    body = sdp("10.0.0.1", 49170)
+    invite = sip_message(b"INVITE sip:bob@example.com SIP/2.0", invite_headers(b"10.0.0.1:5060", b"10.0.0.1:5060"),
+                         body)
+    case.send(flow.segment(0, invite))
+
+    # compact forms, no ports, Content-Length from three to four digits
+    flow = Connection(201, SIP)
+    case.nat.set((201, 0, SDP_C, ip("10.0.1.1"), 0), address=ip("192.168.201.111"))
+    case.nat.set((201, 0, VIA, ip("10.0.1.1"), 0), address=ip("1.1.1.1"))
+    case.nat.set((201, 0, CONTACT, ip("10.0.1.2"), 0), address=ip("203.0.113.222"))
+    body = sdp("10.0.1.1", 30000)
+    body = body + sdp_filler(995 - len(body), rng)
+    assert len(body) == 995
+    message = sip_message(b"INVITE sip:carol@example.com SIP/2.0", invite_headers(b"10.0.1.1", b"10.0.1.2",
+                                                                                    compact=True), body,
+                          compact=True)
+    case.send(flow.segment(0, message))
+
+    # a response in the other direction
+    flow = Connection(205, SIP)
+    body = sdp("10.0.5.1", 31000)
+    response = sip_message(b"SIP/2.0 200 OK", [b"Via: SIP/2.0/TCP 10.0.5.9:5070;branch=z9hG4bK1",
+                                              b"Contact: <sip:bob@10.0.5.2:5062;transport=tcp>",
+                                              b"Content-Type: application/sdp"], body)
+    case.send(flow.segment(1, response))
+
+    # an 1,800-byte INVITE over two segments passes unchanged, the next message is rewritten
+    flow = Connection(202, SIP)
+    body = sdp("10.0.2.1", 32000)
+    headers = invite_headers(b"10.0.2.2:5060", b"10.0.2.3:5060")
+    head_length = len(sip_message(b"INVITE sip:dave@example.com SIP/2.0", headers, b"", length=1000))
+    body = body + sdp_filler(1800 - head_length - len(body), rng)
+    message = sip_message(b"INVITE sip:dave@example.com SIP/2.0", headers, body)
+    assert len(message) == 1800
+    case.send(flow.segment(0, message[:1200]))
+    ack = sip_message(b"ACK sip:dave@example.com SIP/2.0", [b"Via: SIP/2.0/UDP 10.0.2.2:5060;branch=z9hG4bK2",
+                                                          b"CSeq: 314159 ACK"])
+    case.send(flow.segment(0, message[1200:] + ack))
+
+    # two messages in one segment, the second passes unchanged
+    flow = Connection(203, SIP)
+    first = sip_message(b"SIP/2.0 180 Ringing", [b"Via: SIP/2.0/UDP 10.0.3.1:5060;branch=z9hG4bK3",
+                                                 b"Contact: <sip:bob@10.0.3.2>"])
+    second = sip_message(b"SIP/2.0 200 OK", [b"Via: SIP/2.0/UDP 10.0.3.1:5060;branch=z9hG4bK3",
+                                             b"Contact: <sip:bob@10.0.3.3>"], sdp("10.0.3.4", 33000))
+    case.send(flow.segment(1, first + second))
+
+    # host names do not parse
+    flow = Connection(204, SIP)
+    message = sip_message(b"OPTIONS sip:erin@example.com SIP/2.0",
+                          [b"Via: SIP/2.0/TCP client.example.com:5060;branch=z9hG4bK4",
+                           b"Contact: <sip:erin@10.0.4.1:5064>"])
+    case.send(flow.segment(0, message))
+
+    # text before the first start line is skipped
+    flow = Connection(206, SIP)
+    message = sip_message(b"BYE sip:bob@example.com SIP/2.0", [b"Via: SIP/2.0/UDP 10.0.6.1:5060;branch=z9hG4bK6"])
+    case.send(flow.segment(0, b"\r\n" + message))
+    case.regs()
+    return case
+
+
+def run_carry():
+    case = Case("carry", latency=10)
+    rng = random.Random(404)
+    prologue(case)
+
+    # a PORT line split inside the field, then in the keyword
+    flow = Connection(20)
+    line = port_line(ip("10.0.20.1"), 0x501)
+    case.nat.set((20, 0, PORT, ip("10.0.20.1"), 0x501), address=ip("192.168.20.201"), port=0xC350)
+    case.send(flow.segment(0, filler(40, rng) + line[:9]))
+    case.send(flow.segment(0, line[9:] + filler(30, rng)))
+    line = port_line(ip("10.0.20.2"), 0x502)
+    case.send(flow.segment(0, filler(17, rng) + line[:2]))
+    case.send(flow.segment(0, line[2:] + filler(3, rng)))
+
+    # a 227 reply split in the other direction, and a whole segment that is only a tail
+    line = pasv_line(ip("10.0.20.3"), 0x503)
+    case.send(flow.segment(1, filler(25, rng) + line[:30]))
+    case.send(flow.segment(1, line[30:]))
+    line = eprt_line(ip("10.0.20.4"), 2504)
+    case.send(flow.segment(0, line[:12]))
+    case.send(flow.segment(0, line[12:] + filler(9, rng)))
+
+    # SIP body without a final CRLF, then the next message
+    sip = Connection(210, SIP)
+    body = sdp("10.0.21.1", 34000, extra=b"a=sendrecv")
+    message = sip_message(b"INVITE sip:bob@example.com SIP/2.0", invite_headers(b"10.0.21.2:5060",
+                                                                                  b"10.0.21.3:5060"), body)
+    case.send(sip.segment(0, message))
+    message = sip_message(b"BYE sip:bob@example.com SIP/2.0", [b"Via: SIP/2.0/UDP 10.0.21.4:5060;branch=z9hG4bK7"])
+    case.send(sip.segment(0, message))
+
+    # lost segment: the tail is dropped and the later segment is not trimmed
+    flow = Connection(21)
+    line = port_line(ip("10.0.21.5"), 0x505)
+    case.send(flow.segment(0, filler(30, rng) + line[:10]))
+    flow.next[0] += 100
+    partial = port_line(ip("10.0.21.6"), 0x506)
+    case.send(flow.segment(0, b"lost\r\n" + port_line(ip("10.0.21.7"), 0x507) + partial[:11]))
+    case.send(flow.segment(0, partial[11:] + port_line(ip("10.0.21.8"), 0x508)))
+
+    # retransmission of a trimmed segment covers the held tail
+    flow = Connection(24)
+    line = port_line(ip("10.0.24.1"), 0x509)
+    head = filler(30, rng) + line[:10]
+    case.send(flow.segment(0, head))
+    case.send(flow.segment(0, head, seq=flow.next[0] - len(head)))
+    case.send(flow.segment(0, line[10:] + port_line(ip("10.0.24.2"), 0x50A)))
+
+    # SYN on a flow that holds a slot
+    flow = Connection(22)
+    line = port_line(ip("10.0.22.1"), 0x50B)
+    case.send(flow.segment(0, filler(30, rng) + line[:10]))
+    restart = Connection(22, seq=(77777, 88888))
+    case.send(restart.segment(0, b"", flags=SYN, ack=0))
+    case.send(restart.segment(1, b"", flags=SYN | ACK))
+    case.send(restart.segment(0, port_line(ip("10.0.22.2"), 0x50C) + filler(12, rng)))
+
+    # flows 8 and 9 share a context row and carry at once, with flow 8's other direction
+    rows = [Connection(8), Connection(9)]
+    lines = {}
+    for index, (connection, direction) in enumerate(((rows[0], 0), (rows[1], 0), (rows[0], 1), (rows[1], 1))):
+        line = port_line(ip("10.0.8.%d" % (index + 1)), 0x600 + index)
+        lines[index] = line
+        case.send(connection.segment(direction, filler(20 + 8 * index, rng) + line[:8 + index]))
+    for index, (connection, direction) in enumerate(((rows[0], 0), (rows[1], 0), (rows[0], 1), (rows[1], 1))):
+        case.send(connection.segment(direction, lines[index][8 + index:] + filler(16, rng)))
+
+    # no free slot: 128 tails held, the next one passes untrimmed
+    held = []
+    for index in range(128):
+        connection = Connection(300 + index)
+        line = port_line(ip("10.1.%d.%d" % (index // 200, index % 200)), 0x700 + index)
+        case.send(connection.segment(0, filler(12, rng) + line[:12]))
+        held.append((connection, line))
+    spare = Connection(428)
+    case.send(spare.segment(0, filler(12, rng) + port_line(ip("10.1.9.9"), 0x799)[:12]))
+    for connection, line in held:
+        case.send(connection.segment(0, line[12:]))
+    case.send(spare.segment(0, port_line(ip("10.1.9.9"), 0x799)[12:] + port_line(ip("10.1.9.10"), 0x79A)))
+    case.regs()
+
+    # the age drops a slot that nothing takes
+    case.apb_write(CARRY_AGE, 1)
+    case.apb_read(CARRY_AGE, 1)
+    flow = Connection(23)
+    line = port_line(ip("10.0.23.1"), 0x50D)
+    case.send(flow.segment(0, filler(30, rng) + line[:10]))
+    case.wait(600)
+    case.engine.age_out()
+    case.send(flow.segment(0, line[10:] + port_line(ip("10.0.23.2"), 0x50E)))
+    case.apb_write(CARRY_AGE, 0x100)
+    case.regs()
+    return case
+
+
+def run_seqmap():
+    case = Case("seqmap", latency=10, compress=True)
+    rng = random.Random(505)
+    prologue(case)
+
+    # segment 1 grows by 5 and waits 40 cycles, segment 2 follows at once
+    flow = Connection(30, seq=(0x10000, 0x800000))
+    case.nat.set((30, 0, PORT, ip("10.0.30.1"), 0x401), address=ip("10.100.130.1"), port=0xC801, latency=40)
+    first_seq = flow.next[0]
+    first = flow.segment(0, filler(20, rng) + port_line(ip("10.0.30.1"), 0x401) + filler(20, rng))
+    second = flow.segment(0, port_line(ip("10.0.30.2"), 0x402) + filler(30, rng))
+    third_seq = flow.next[0]
+    case.nat.set((30, 0, PORT, ip("10.0.30.3"), 0x403), address=ip("10.0.30.103"), port=0x403)
+    third = flow.segment(0, port_line(ip("10.0.30.3"), 0x403) + filler(10, rng))
+    case.send(first)
+    case.send(second)
+    case.send(third)
+    case.send(flow.segment(0, filler(40, rng)))
+
+    # retransmissions before the boundary
+    case.send(Segment(30, 0, FTP, third.data))
+    case.send(Segment(30, 0, FTP, second.data))
+
+    # acknowledgments in the other direction, after and before the boundary
+    case.send(flow.segment(1, b"200 ok\r\n", ack=(flow.next[0] + 7) & MASK32))
+    case.send(flow.segment(1, b"200 ok\r\n", ack=(third_seq + 5) & MASK32))
+    case.send(flow.segment(1, b"200 ok\r\n", ack=first_seq))
+
+    # edits in direction 1, then direction 0 acknowledges them
+    case.nat.set((30, 1, PASV, ip("10.0.30.9"), 0x409), address=ip("203.0.113.199"), port=0xEA60)
+    case.send(flow.segment(1, pasv_line(ip("10.0.30.9"), 0x409)))
+    case.send(flow.segment(0, filler(20, rng), ack=(flow.next[1] + 9) & MASK32))
+
+    # a retransmitted SYN-ACK mid-connection leaves the entry
+    case.send(flow.segment(1, b"", flags=SYN | ACK, seq=0x800000 - 1, ack=0x10000, advance=False))
+    case.send(flow.segment(0, port_line(ip("10.0.30.4"), 0x404) + filler(10, rng)))
+
+    # SYN without ACK clears the entry, then a first edit at 0x90000000
+    flow = Connection(31, seq=(0x5000, 0x900000))
+    case.nat.set((31, 0, PORT, ip("10.0.31.1"), 0x401), address=ip("10.100.131.1"), port=0x401)
+    case.send(flow.segment(0, port_line(ip("10.0.31.1"), 0x401)))
+    case.send(flow.segment(0, b"", flags=SYN, seq=0x4000, ack=0))
+    flow = Connection(31, seq=(0x90000000, 0x900000))
+    case.nat.set((31, 0, PORT, ip("10.0.31.2"), 0x402), address=ip("10.0.131.2"), port=0x402)
+    edited = flow.segment(0, port_line(ip("10.0.31.2"), 0x402) + filler(14, rng))
+    case.send(edited)
+    case.send(flow.segment(0, filler(30, rng) + port_line(ip("10.0.31.3"), 0x403)))
+    case.send(Segment(31, 0, FTP, edited.data))
+    case.regs()
+
+    # delta overflow: +192 a segment until delta_after would leave 20 bits
+    flow = Connection(32, seq=(0x1000, 0x2000))
+    grow = (32, 0, PORT, ip("1.1.1.1"), 0x101)
+    case.nat.set(grow, address=ip("255.255.255.255"), port=0xFFFF)
+    shrink = (32, 0, PORT, ip("255.255.255.254"), 0xFFFF)
+    case.nat.set(shrink, address=ip("1.1.1.2"), port=0x101)
+    grow_payload = port_line(ip("1.1.1.1"), 0x101) * 16
+    shrink_payload = port_line(ip("255.255.255.254"), 0xFFFF) * 16
+    start = flow.next[0]
+    steps = (1 << 19) // 192 - 1
+    case.repeat(lambda i: flow.segment(0, grow_payload, seq=start + i * len(grow_payload)), steps)
+    flow.next[0] = start + steps * len(grow_payload)
+    case.send(flow.segment(0, grow_payload))
+    case.send(flow.segment(0, grow_payload))
+    case.send(flow.segment(0, shrink_payload))
+    case.send(flow.segment(0, grow_payload))
+    case.send(flow.segment(0, grow_payload))
+    case.regs()
+    return case
+
+
+def run_bind():
+    case = Case("bind", latency=20)
+    rng = random.Random(606)
+    prologue(case)
+    case.apb_write(BIND_TIMEOUT, 200)
+
+    # a binding that times out and answers late, then fields right behind it
+    slow = Connection(40)
+    case.nat.set((40, 0, PORT, ip("10.0.40.1"), 0x401), latency=1000)
+    case.send(slow.segment(0, filler(20, rng) + port_line(ip("10.0.40.1"), 0x401) + filler(10, rng)))
+    for index in range(24):
+        connection = Connection(41 + index % 6)
+        payload = b""
+        for j in range(4):
+            key_address = ip("10.0.%d.%d" % (41 + index, j + 1))
+            latency = rng.randint(1, 60)
+            ok = (index * 4 + j) % 9 != 4
+            case.nat.set((connection.flow, 0, PORT, key_address, 0x500 + j), ok=ok, latency=latency)
+            payload += port_line(key_address, 0x500 + j) + filler(rng.randint(0, 12), rng)
+        case.send(connection.segment(0, payload))
+    case.regs()
+
+    # no time-out at 0: a slow binding is waited for
+    case.apb_write(BIND_TIMEOUT, 0)
+    case.nat.set((47, 0, EPRT, ip("10.0.47.1"), 2047), latency=900, address=ip("100.64.0.1"), port=47)
+    case.send(Connection(47).segment(0, eprt_line(ip("10.0.47.1"), 2047)))
+    case.send(Connection(48).segment(0, port_line(ip("10.0.48.1"), 0x448)))
+    case.regs()
+
+    # stale responses after a reset
+    case.apb_write(BIND_TIMEOUT, 0x400)
+    for index in range(6):
+        connection = Connection(50 + index)
+        key = (50 + index, 0, PORT, ip("10.0.50.%d" % index), 0x450)
+        case.nat.set(key, latency=3000)
+        case.send(connection.segment(0, port_line(ip("10.0.50.%d" % index), 0x450) + filler(20, rng)))
+    case.reset(RESET_CLK, 150)
+    case.wait_reset()
+    for index in range(6):
+        connection = Connection(60 + index)
+        case.send(connection.segment(0, port_line(ip("10.0.60.%d" % index), 0x460) + filler(20, rng)))
+    case.regs()
+    return case
+
+
+def random_traffic(case, rng, count, flows, tag):
+    """Mixed FTP and SIP segments with carries, by seed."""
+    connections = {}
+    pending = {}
+    for index in range(count):
+        flow = rng.choice(flows)
+        proto = SIP if flow % 5 == 4 else FTP
+        connection = connections.setdefault(flow, Connection(flow, proto, seq=(rng.randint(0, 1 << 30),
+                                                                               rng.randint(0, 1 << 30))))
+        direction = rng.randint(0, 1)
+        if proto == SIP:
+            body = sdp("10.%d.%d.1" % (tag, flow % 250), rng.randint(1000, 65000))
+            if rng.random() < 0.5:
+                case.nat.offer((flow, direction, SDP_C, ip("10.%d.%d.1" % (tag, flow % 250)), 0),
+                               address=ip("192.168.%d.%d" % (rng.randint(0, 255), rng.randint(0, 255))))
+            message = sip_message(b"INVITE sip:bob@example.com SIP/2.0",
+                                  invite_headers(b"10.%d.%d.2:5060" % (tag, flow % 250),
+                                                 b"10.%d.%d.3" % (tag, flow % 250)), body)
+            case.send(connection.segment(direction, message))
+            continue
+        payload = pending.pop((flow, direction), b"")
+        for j in range(rng.randint(0, 5)):
+            address = ip("10.%d.%d.%d" % (tag, rng.randint(0, 255), rng.randint(0, 255)))
+            kind = rng.choice((PORT, PORT, EPRT, PASV, EPSV))
+            port = rng.randint(1, 65535)
+            line = {PORT: port_line, EPRT: eprt_line, PASV: pasv_line}.get(kind)
+            line = line(address, port) if line else epsv_line(port)
+            if rng.random() < 0.3:
+                key_address = 0 if kind == EPSV else address
+                case.nat.offer((flow, direction, kind, key_address, port),
+                               address=ip("%d.%d.%d.%d" % tuple(rng.randint(0, 255) for _ in range(4))),
+                               port=rng.randint(0, 65535), ok=rng.random() > 0.1,
+                               latency=rng.randint(1, 100))
+            payload += filler(rng.randint(0, 40), rng) + line
+        payload += filler(rng.randint(0, 60), rng)
+        if rng.random() < 0.25:
+            line = port_line(ip("10.%d.%d.%d" % (tag, flow % 250, index % 250)), 1000 + index)
+            split = rng.randint(1, len(line) - 3)
+            payload += line[:split]
+            pending[(flow, direction)] = line[split:]
+        case.send(connection.segment(direction, payload))
+    for (flow, direction), rest in pending.items():
+        case.send(connections[flow].segment(direction, rest))
+
+
+def run_backpressure(seed):
+    case = Case("backpressure_%d" % seed, latency=30)
+    rng = random.Random(700 + seed)
+    prologue(case)
+    case.cfg(CFG_OUT_READY, 60)
+    case.cfg(CFG_OUT_STALL, 6)
+    case.cfg(CFG_BIND_READY, 50)
+    case.cfg(CFG_PINHOLE_READY, 30)
+    case.cfg(CFG_PINHOLE_STALL, 10)
+    case.cfg(CFG_SOURCE_GAP, 20)
+    case.cfg(CFG_NAT_JITTER, 40)
+    case.apb_random(True)
+    random_traffic(case, rng, 150, list(range(70, 70 + 12)) + [74, 79], seed)
+    case.apb_random(False)
+    case.regs()
+    case.cfg(CFG_OUT_READY, 100)
+    case.cfg(CFG_PINHOLE_READY, 100)
+    return case
+
+
+def run_dense():
+    case = Case("dense", latency=8)
+    rng = random.Random(808)
+    prologue(case)
+
+    # 1,480-byte dense segments at line rate, once the binding drain after reset is over
+    case.send(Connection(79).segment(0, port_line(ip("10.0.79.1"), 0x401)))
+    case.drain()
+    for index in range(3):
+        flow = Connection(80 + index)
+        lines = b""
+        for j in range(81):
+            digits = "%06d" % (index * 1000 + j * 7 + 10000)
+            lines += b"PORT %d,%d,%d,%d,%d,%d\r\n" % tuple(int(digit) for digit in digits)
+        lines += b"\r\n"
+        assert 20 + len(lines) == 1480
+        case.wait(40)
+        case.send(flow.segment(0, lines), flags=SEG_LINE_RATE)
+    case.regs()
+
+    # malformed segments pass exactly as received
+    case.send(Segment(85, 0, FTP, bytes(range(12))))
+    bad = bytearray(Connection(86).segment(0, port_line(ip("10.0.86.1"), 0x401)).data)
+    bad[12] = 0x40
+    case.send(Segment(86, 0, FTP, bytes(bad)))
+    bad = bytearray(Connection(87).segment(0, b"x" * 20).data)
+    bad[12] = 0xF0
+    case.send(Segment(87, 0, FTP, bytes(bad)))
+    cut = Connection(88).segment(0, filler(28, rng)).data
+    case.send(Segment(88, 0, FTP, cut, cut=True))
+    case.send(Connection(89).segment(0, port_line(ip("10.0.89.1"), 0x401) + filler(10, rng)))
+    case.send(Segment(88, 0, FTP, b"\0" * 16, stray=True))
+    case.send(Connection(89).segment(0, port_line(ip("10.0.89.2"), 0x402)))
+
+    # oversize on a flow with a delta: seq and ack move, payload stays
+    flow = Connection(90)
+    case.nat.set((90, 0, PORT, ip("10.0.90.1"), 0x401), address=ip("192.168.190.201"), port=0x401)
+    case.send(flow.segment(0, port_line(ip("10.0.90.1"), 0x401)))
+    case.send(flow.segment(0, filler(4100, rng) + port_line(ip("10.0.90.2"), 0x402)))
+    line = port_line(ip("10.0.90.3"), 0x403)
+    case.send(flow.segment(0, filler(4096 - 20 - len(line), rng) + line))
+    assert len(case.engine.egress[-1].data) == 4096
+    case.regs()
+    return case
+
+
+def run_reset_clk():
+    case = Case("reset_clk", latency=20)
+    rng = random.Random(909)
+    prologue(case, check_reset_values=True)
+
+    # register map errors and read-only writes
+    for address in (0x010, 0x03C, 0x070, 0xFFC, 0x002, 0x041):
+        case.apb_read(address, 0, error=True)
+        case.apb_write(address, 0xFFFFFFFF, error=True)
+    case.apb_write(ID, 0)
+    case.apb_write(STATUS, 0)
+    case.apb_write(SEGMENTS, 5)
+    case.apb_write(BIND_TIMEOUT, 0xFFFF1234)
+    case.apb_write(CARRY_AGE, 0xABCD0042)
+    case.regs()
+
+    # rst_n alone in mid-traffic with responses in flight
+    for index in range(8):
+        connection = Connection(100 + index)
+        case.nat.set((100 + index, 0, PORT, ip("10.0.100.%d" % index), 0x401), latency=500)
+        case.send(connection.segment(0, filler(100, rng) + port_line(ip("10.0.100.%d" % index), 0x401)
+                                     + filler(300, rng)))
+    case.reset(RESET_CLK, 60)
+    for index in range(8):
+        case.send(Connection(110 + index).segment(0, filler(600, rng)))
+    case.wait_reset()
+    for index in range(4):
+        connection = Connection(120 + index)
+        case.send(connection.segment(0, port_line(ip("10.0.120.%d" % index), 0x402) + filler(40, rng)))
+    case.regs()
+
+    # rst_n in every clk cycle of an APB transfer, reads at even offsets and writes at odd ones
+    case.sweep(RESET_CLK, 0, 44, ID, expected=0x414C4701, step=2)
+    case.sweep(RESET_CLK, 1, 45, BIND_TIMEOUT, write=True, value=0x777, expected=0x400, step=2)
+    case.wait_clear()
+    case.engine.reset()
+    case.regs()
+    case.send(Connection(130).segment(0, port_line(ip("10.0.130.1"), 0x403)))
+    case.regs()
+    return case
+
+
+def run_reset_apb():
+    case = Case("reset_apb", latency=10)
+    rng = random.Random(1010)
+    prologue(case)
+    case.apb_write(BIND_TIMEOUT, 0x321)
+
+    # presetn alone in every pclk cycle of an access, with clk traffic going on
+    for index in range(30):
+        connection = Connection(140 + index % 10)
+        case.send(connection.segment(index % 2, filler(rng.randint(10, 200), rng)
+                                     + port_line(ip("10.0.140.%d" % index), 0x400 + index)
+                                     + filler(rng.randint(0, 40), rng)))
+        if index == 2:
+            case.sweep(RESET_APB, 0, 9, SEGMENTS, expected=0)
+        if index == 12:
+            case.sweep(RESET_APB, 0, 9, CARRY_AGE, write=True, value=0x155, expected=0x100)
+    case.drain()
+    case.preset(12)
+    case.apb_read(BIND_TIMEOUT, 0x321)
+    case.apb_write(CARRY_AGE, 0x100)
+    case.regs()
+    return case
+
+
+def run_reset_both(seed):
+    case = Case("reset_both_%d" % seed, latency=25)
+    rng = random.Random(1100 + seed)
+    prologue(case)
+    case.apb_random(True)
+    for round_index in range(3):
+        random_traffic(case, rng, 25, list(range(150, 160)), 20 + round_index)
+        case.reset(RESET_BOTH, rng.randint(10, 300))
+        random_traffic(case, rng, 10, list(range(160, 165)), 40 + round_index)
+        case.wait_reset()
+        case.wait_clear()
+        case.apb_random(False)
+        case.regs()
+        case.apb_random(True)
+    random_traffic(case, rng, 20, list(range(170, 180)), 50)
+    case.apb_random(False)
+    case.regs()
+
+    # both resets at once in every other clk cycle of an APB read and of a write
+    case.sweep(RESET_BOTH, 0, 44, ID, expected=0x414C4701, step=2)
+    case.sweep(RESET_BOTH, 1, 45, BIND_TIMEOUT, write=True, value=0x777, expected=0x400, step=2)
+    case.wait_clear()
+    case.engine.reset()
+    case.regs()
+    case.send(Connection(180).segment(0, port_line(ip("10.0.180.1"), 0x403)))
+    case.regs()
+    return case
+
+
+def main():
+    directory = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    os.makedirs(directory, exist_ok=True)
+    cases = [run_workload(), run_ftp(), run_sip(), run_carry(), run_seqmap(), run_bind(),
+             run_backpressure(1), run_dense(), run_reset_clk(), run_reset_apb(), run_reset_both(1),
+             run_backpressure(2)]
+    for case in cases:
+        path, size = case.write(directory)
+        print("%-16s %7d words %5d segments %4d requests %4d pinholes" % (
+            case.name, size, len(case.engine.egress), len(case.engine.requests), len(case.engine.pinholes)))
+
+
+if __name__ == "__main__":
+    main()

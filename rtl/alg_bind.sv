@@ -1,0 +1,280 @@
+// Binding link: arbiter, tag pool and response capture.
+// One converter request a cycle is granted in round-robin order with the lowest
+// free tag, and waits in a two-entry queue whose head drives the request pins.
+// A tag stays busy until its response arrives, and a converter whose request
+// times out parks it, so a tag is never reused while a response can still come.
+// Responses are captured and broadcast, and the converters match them by tag.
+module alg_bind
+  import alg_pkg::*;
+#(
+  parameter int P = NUM_CONV
+)
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic [15:0]          timeout,
+
+  // converters
+  input  logic [P-1:0]         req_valid,
+  input  logic [2:0]           req_record [P],
+  input  logic [FLOW_W-1:0]    req_flow [P],
+  input  logic                 req_dir [P],
+  input  field_kind_e          req_kind [P],
+  input  logic [31:0]          req_addr [P],
+  input  logic [15:0]          req_port [P],
+  output logic [P-1:0]         grant,
+  output logic [P-1:0]         arm_valid,
+  output logic [2:0]           arm_record,
+  output logic [TAG_W-1:0]     arm_tag,
+  output logic                 arm_enable,
+  output logic [15:0]          arm_deadline,
+  output logic [15:0]          now,
+  input  logic [P-1:0]         park_valid,
+  input  logic [TAG_W-1:0]     park_tag [P],
+  output logic                 rsp_valid,
+  output logic [TAG_W-1:0]     rsp_tag,
+  output logic                 rsp_ok,
+  output logic [31:0]          rsp_addr,
+  output logic [15:0]          rsp_port,
+  output logic                 stale_event,
+
+  // binding link
+  output logic                 bind_req_valid,
+  input  logic                 bind_req_ready,
+  output logic [TAG_W-1:0]     bind_req_tag,
+  output logic [FLOW_W-1:0]    bind_req_flow,
+  output logic                 bind_req_dir,
+  output logic [2:0]           bind_req_kind,
+  output logic [31:0]          bind_req_addr,
+  output logic [15:0]          bind_req_port,
+  input  logic                 bind_rsp_valid,
+  input  logic [TAG_W-1:0]     bind_rsp_tag,
+  input  logic                 bind_rsp_ok,
+  input  logic [31:0]          bind_rsp_addr,
+  input  logic [15:0]          bind_rsp_port
+);
+
+  localparam int CW = (P > 1) ? $clog2(P) : 1;
+
+  typedef struct packed {
+    logic [TAG_W-1:0]  tag;
+    logic [FLOW_W-1:0] flow;
+    logic              dir;
+    logic [2:0]        kind;
+    logic [31:0]       addr;
+    logic [15:0]       port;
+    logic [CW-1:0]     conv;
+    logic [2:0]        record;
+  } request_t;
+
+  // drain after reset, and the cycle count for deadlines
+  logic [10:0] drain_count;
+  logic        drained;
+
+  assign drained = drain_count[10];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_count <= '0;
+      now <= '0;
+    end else begin
+      if (!drained) begin
+        drain_count <= drain_count + 11'd1;
+      end
+      now <= now + 16'd1;
+    end
+  end
+
+  // tag pool, lowest free tag found in groups of eight to keep the path short
+  logic [NUM_TAGS-1:0] busy;
+  logic [NUM_TAGS-1:0] parked;
+  logic [7:0]          group_free;
+  logic [7:0]          group_first;
+  logic [2:0]          group_low [8];
+  logic [7:0]          member_first [8];
+  logic [NUM_TAGS-1:0] free_onehot;
+  logic [TAG_W-1:0]    free_tag;
+  logic                free_any;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      logic [7:0] word;
+      word = busy[8*g +: 8];
+      group_free[g] = word != 8'hff;
+      group_low[g] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (!word[i]) begin
+          group_low[g] = 3'(i);
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        logic [7:0] below;
+        below = (8'd1 << i) - 8'd1;
+        member_first[g][i] = !word[i] && ((word & below) == below);
+      end
+    end
+    free_tag = '0;
+    for (int g = 0; g < 8; g++) begin
+      logic [7:0] below;
+      below = (8'd1 << g) - 8'd1;
+      group_first[g] = group_free[g] && ((group_free & below) == '0);
+      if (group_first[g]) begin
+        free_tag = free_tag | {3'(g), group_low[g]};
+      end
+      for (int i = 0; i < 8; i++) begin
+        free_onehot[8*g + i] = group_first[g] && member_first[g][i];
+      end
+    end
+    free_any = group_free != '0;
+  end
+
+  // arbiter
+  logic          head_valid;
+  logic          skid_valid;
+  request_t      head;
+  request_t      skid;
+  logic [CW-1:0] turn;
+  logic [CW-1:0] winner;
+  logic          asking;
+  logic          granting;
+  request_t      granted;
+
+  always_comb begin
+    logic [P-1:0] upper;
+    winner = '0;
+    asking = req_valid != '0;
+    for (int c = 0; c < P; c++) begin
+      upper[c] = req_valid[c] && (CW'(c) >= turn);
+    end
+    for (int c = P - 1; c >= 0; c--) begin
+      if (req_valid[c]) begin
+        winner = CW'(c);
+      end
+    end
+    for (int c = P - 1; c >= 0; c--) begin
+      if (upper[c]) begin
+        winner = CW'(c);
+      end
+    end
+    granting = asking && drained && free_any && !skid_valid;
+    for (int c = 0; c < P; c++) begin
+      grant[c] = granting && (winner == CW'(c));
+    end
+    granted.tag = free_tag;
+    granted.flow = req_flow[winner];
+    granted.dir = req_dir[winner];
+    granted.kind = req_kind[winner];
+    granted.addr = req_addr[winner];
+    granted.port = req_port[winner];
+    granted.conv = winner;
+    granted.record = req_record[winner];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      turn <= '0;
+    end else if (granting) begin
+      turn <= (winner == CW'(P - 1)) ? '0 : winner + CW'(1);
+    end
+  end
+
+  // request queue, head on the pins
+  logic head_free;
+  logic sent;
+
+  assign head_free = !head_valid || bind_req_ready;
+  assign sent = head_valid && bind_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= skid_valid || granting;
+      skid_valid <= 1'b0;
+    end else if (granting) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head <= skid_valid ? skid : granted;
+    end
+    if (granting) begin
+      skid <= granted;
+    end
+  end
+
+  assign bind_req_valid = head_valid;
+  assign bind_req_tag = head.tag;
+  assign bind_req_flow = head.flow;
+  assign bind_req_dir = head.dir;
+  assign bind_req_kind = head.kind;
+  assign bind_req_addr = head.addr;
+  assign bind_req_port = head.port;
+
+  // tag and deadline of the request sent this cycle, handed to its converter next cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arm_valid <= '0;
+    end else begin
+      for (int c = 0; c < P; c++) begin
+        arm_valid[c] <= sent && (head.conv == CW'(c));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arm_record <= head.record;
+    arm_tag <= head.tag;
+    arm_enable <= timeout != '0;
+    arm_deadline <= now + timeout + 16'd1;
+  end
+
+  // response capture
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= bind_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_tag <= bind_rsp_tag;
+    rsp_ok <= bind_rsp_ok;
+    rsp_addr <= bind_rsp_addr;
+    rsp_port <= bind_rsp_port;
+  end
+
+  assign stale_event = rsp_valid && (!busy[rsp_tag] || parked[rsp_tag]);
+
+  // tag states
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= '0;
+      parked <= '0;
+    end else begin
+      for (int t = 0; t < NUM_TAGS; t++) begin
+        logic answered;
+        logic parking;
+        answered = rsp_valid && (rsp_tag == TAG_W'(t));
+        parking = 1'b0;
+        for (int c = 0; c < P; c++) begin
+          parking = parking || (park_valid[c] && (park_tag[c] == TAG_W'(t)));
+        end
+        if (answered) begin
+          busy[t] <= 1'b0;
+          parked[t] <= 1'b0;
+        end else if (granting && free_onehot[t]) begin
+          busy[t] <= 1'b1;
+          parked[t] <= 1'b0;
+        end else if (parking) begin
+          parked[t] <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

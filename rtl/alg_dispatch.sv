@@ -1,0 +1,225 @@
+// The dispatch hands record n to converter n mod NUM_CONV, and lets a
+// segment's descriptor go only after every record counted in it. Records wait
+// in the scanner's last stage, which stops the scanner while the output
+// register cannot take them.
+module alg_dispatch
+  import alg_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
+
+  // the scanner's oldest waiting record, and whether it was taken
+  input  logic                rec_valid,
+  input  field_rec_t          rec_in,
+  input  logic [43:0]         rec_prefix,
+  input  logic [43:0]         rec_sum,
+  output logic                rec_take,
+
+  // descriptors, with the count of records emitted up to their segment
+  input  logic                desc_push,
+  input  seg_desc_t           desc_in,
+  input  logic [7:0]          desc_records,
+  input  logic                desc_patch,
+  input  logic [1:0]          desc_fc_mode,
+  input  logic [1:0]          desc_extra,
+  input  logic [1:0]          desc_extra_m1,
+  output logic                desc_full,
+
+  output logic [NUM_CONV-1:0] fr_valid,
+  input  logic [NUM_CONV-1:0] fr_ready,
+  output field_rec_t          fr_rec [NUM_CONV],
+
+  output logic                sd_valid,
+  input  logic                sd_ready,
+  output seg_desc_t           sd
+);
+
+  localparam int TURN_W = (NUM_CONV > 4) ? 3 : ((NUM_CONV > 2) ? 2 : 1);
+
+  // ones' complement fold of a 28-bit binary sum plus a 16-bit sum, given as
+  // {sum16, binary28}
+  function automatic logic [15:0] fold(input logic [43:0] x);
+    logic [17:0] t;
+    logic [16:0] s1;
+    t = {2'd0, x[15:0]} + {6'd0, x[27:16]} + {2'd0, x[43:28]};
+    s1 = {1'b0, t[15:0]} + {15'd0, t[17:16]};
+    return s1[15:0] + {15'd0, s1[16]};
+  endfunction
+
+  // Ones' complement fold of 256 e + o plus a 16-bit sum, given as
+  // {sum16, 2'b0, e13, o13}. 256 e is e[12:8] + 256 e[7:0] modulo 0xffff.
+  function automatic logic [15:0] fold_split(input logic [43:0] x);
+    logic [17:0] t;
+    logic [16:0] s1;
+    t = {2'd0, x[20:13], 8'd0} + {13'd0, x[25:21]} + {5'd0, x[12:0]} + {2'd0, x[43:28]};
+    s1 = {1'b0, t[15:0]} + {15'd0, t[17:16]};
+    return s1[15:0] + {15'd0, s1[16]};
+  endfunction
+
+  // output register, shared by every converter port
+  logic              out_valid;
+  field_rec_t        out_rec;
+  logic [TURN_W-1:0] turn;
+  logic              taken;
+  logic [7:0]        handed;
+
+  assign taken = out_valid & fr_ready[turn];
+  assign rec_take = rec_valid & (~out_valid | taken);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      turn <= '0;
+      handed <= 8'd0;
+    end else begin
+      if (rec_take) begin
+        out_valid <= 1'b1;
+      end else if (taken) begin
+        out_valid <= 1'b0;
+      end
+      if (taken) begin
+        turn <= (turn == TURN_W'(NUM_CONV - 1)) ? '0 : turn + 1'b1;
+        handed <= handed + 8'd1;
+      end
+    end
+  end
+
+  logic out_clk;
+
+  alg_clock_gate u_out_gate (
+    .clk    (clk),
+    .enable (rec_take),
+    .scan_en(scan_en),
+    .gclk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_rec <= rec_in;
+    out_rec.prefix <= fold(rec_prefix);
+    out_rec.fsum <= fold_split(rec_sum);
+  end
+
+  always_comb begin
+    for (int c = 0; c < NUM_CONV; c++) begin
+      fr_valid[c] = out_valid & (turn == TURN_W'(c));
+      fr_rec[c] = out_rec;
+    end
+  end
+
+  // Descriptor queue of two. A descriptor is pushed with the record counts
+  // from before its last beat, and that beat's records are added one cycle
+  // later; until then an entry with such records cannot leave.
+  seg_desc_t  dq     [2];
+  logic [7:0] dq_rec [2];
+  logic [4:0] dq_nf  [2];
+  logic [4:0] dq_fc  [2];
+  logic [1:0] dq_mode [2];
+  logic       dq_head;
+  logic       dq_tail;
+  logic [1:0] dq_count;
+  logic       dq_pop;
+  logic       young;
+  logic       young_idx;
+  logic [7:0] behind;
+  logic       young_head;
+
+  assign young_head = young & (young_idx == dq_head) & (desc_extra != 2'd0);
+  assign behind = handed - dq_rec[dq_head];
+  assign sd_valid = (dq_count != 2'd0) & (behind < 8'd128) & ~young_head;
+  assign dq_pop = sd_valid & sd_ready;
+
+  always_comb begin
+    sd = dq[dq_head];
+    sd.num_fields = dq_nf[dq_head];
+    sd.first_cancel = dq_fc[dq_head];
+  end
+
+  // The full flag is registered to keep the back's ready off the scanner's
+  // stall, at the cost of a bubble when the queue has just been emptied.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      desc_full <= 1'b0;
+    end else begin
+      desc_full <= (dq_count + {1'b0, desc_push} - {1'b0, dq_pop}) == 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dq_head <= 1'b0;
+      dq_tail <= 1'b0;
+      dq_count <= 2'd0;
+      young <= 1'b0;
+    end else begin
+      if (desc_push) begin
+        dq_tail <= ~dq_tail;
+      end
+      if (dq_pop) begin
+        dq_head <= ~dq_head;
+      end
+      dq_count <= dq_count + {1'b0, desc_push} - {1'b0, dq_pop};
+      young <= desc_push & desc_patch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_push) begin
+      young_idx <= dq_tail;
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (desc_push & (dq_tail == i[0])) begin
+        dq_rec[i] <= desc_records;
+        dq_nf[i] <= desc_in.num_fields;
+        dq_fc[i] <= desc_in.first_cancel;
+        dq_mode[i] <= desc_fc_mode;
+      end else if (young & (young_idx == i[0])) begin
+        dq_rec[i] <= dq_rec[i] + {6'd0, desc_extra};
+        dq_nf[i] <= dq_nf[i] + {3'd0, desc_extra};
+        if (dq_mode[i] == 2'd1) begin
+          dq_fc[i] <= dq_fc[i] + {3'd0, desc_extra};
+        end else if (dq_mode[i] == 2'd2) begin
+          dq_fc[i] <= dq_fc[i] + {3'd0, desc_extra_m1};
+        end
+      end
+    end
+  end
+
+  logic dq0_clk;
+  logic dq1_clk;
+
+  alg_clock_gate u_dq0_gate (
+    .clk    (clk),
+    .enable (desc_push & ~dq_tail),
+    .scan_en(scan_en),
+    .gclk   (dq0_clk)
+  );
+
+  alg_clock_gate u_dq1_gate (
+    .clk    (clk),
+    .enable (desc_push & dq_tail),
+    .scan_en(scan_en),
+    .gclk   (dq1_clk)
+  );
+
+  seg_desc_t dq0;
+  seg_desc_t dq1;
+
+  always_ff @(posedge dq0_clk) begin
+    dq0 <= desc_in;
+  end
+
+  always_ff @(posedge dq1_clk) begin
+    dq1 <= desc_in;
+  end
+
+  assign dq[0] = dq0;
+  assign dq[1] = dq1;
+
+  always_ff @(posedge clk) begin
+    if (~reset) begin
+      assert (!(desc_push & desc_full));
+    end
+  end
+
+endmodule

@@ -1,0 +1,502 @@
+// The flow unit owns the flow table and the context table and clears both
+// after reset. A segment's context row is read at its first beat and kept
+// until the scanner ends the segment, when the whole row is written back, and
+// every write also updates the kept rows of later segments, because the macro
+// has no write mask. The delta unit's flow-table port goes through a two-entry
+// write buffer that reads of the same flow take their data from.
+module alg_flow
+  import alg_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+  input  logic              run,
+  output logic              init_done,
+
+  // beat from ingress
+  input  logic              b_valid,
+  input  logic [127:0]      b_data,
+  input  logic              b_sop,
+  input  logic              b_eop,
+  input  logic              b_abort,
+  input  logic [3:0]        b_last,
+  input  logic [8:0]        b_index,
+  input  logic [9:0]        b_flow,
+  input  logic              b_dir,
+  input  logic              b_proto,
+  input  logic [5:0]        b_hdr_len,
+  input  logic [7:0]        b_flags,
+  input  logic [7:0]        b_base_word,
+
+  // beat to the scanner
+  output logic              f_valid,
+  output logic [127:0]      f_data,
+  output logic              f_sop,
+  output logic              f_eop,
+  output logic              f_abort,
+  output logic [3:0]        f_last,
+  output logic [8:0]        f_index,
+  output logic [9:0]        f_flow,
+  output logic              f_dir,
+  output logic              f_proto,
+  output logic [5:0]        f_hdr_len,
+  output logic [7:0]        f_flags,
+  output logic [7:0]        f_base_word,
+
+  // context entries
+  output logic              ctx_room,
+  output logic [7:0]        ctx_now,
+  input  logic              ctx_wr_valid,
+  input  logic [7:0]        ctx_wr_value,
+
+  // flow-table port of the delta unit
+  input  logic              fe_rd_valid,
+  input  logic [FLOW_W-1:0] fe_rd_flow,
+  output logic              fe_rd_data_valid,
+  output flow_entry_t       fe_rd_data,
+  input  logic              fe_wr_valid,
+  input  logic [FLOW_W-1:0] fe_wr_flow,
+  input  flow_entry_t       fe_wr_data
+);
+
+  // clear after reset
+  logic       clearing;
+  logic [7:0] clear_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clearing <= 1'b1;
+      clear_row <= 8'd0;
+      init_done <= 1'b0;
+    end else if (clearing) begin
+      clear_row <= clear_row + 8'd1;
+      if (clear_row == 8'hff) begin
+        clearing <= 1'b0;
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  // beat register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      f_valid <= 1'b0;
+    end else if (run) begin
+      f_valid <= b_valid;
+    end
+  end
+
+  logic f_clk;
+
+  alg_clock_gate u_f_gate (
+    .clk    (clk),
+    .enable (run & b_valid),
+    .scan_en(scan_en),
+    .gclk   (f_clk)
+  );
+
+  always_ff @(posedge f_clk) begin
+    f_data <= b_data;
+    f_sop <= b_sop;
+    f_eop <= b_eop;
+    f_abort <= b_abort;
+    f_last <= b_last;
+    f_index <= b_index;
+    f_flow <= b_flow;
+    f_dir <= b_dir;
+    f_proto <= b_proto;
+    f_hdr_len <= b_hdr_len;
+    f_flags <= b_flags;
+    f_base_word <= b_base_word;
+  end
+
+  // context row queue
+  localparam int QDEPTH = 4;
+
+  logic [7:0]  q_row   [QDEPTH];
+  logic [1:0]  q_flow2 [QDEPTH];
+  logic        q_dir   [QDEPTH];
+  logic        q_syn   [QDEPTH];
+  logic [63:0] q_data  [QDEPTH];
+  logic [1:0]  q_head;
+  logic [1:0]  q_tail;
+  logic [2:0]  q_count;
+
+  logic        ctx_read;
+  logic        rd_wait;
+  logic [7:0]  rd_row;
+  logic [1:0]  rd_flow2;
+  logic        rd_dir;
+  logic        rd_syn;
+  logic [63:0] ctx_rdata;
+
+  assign ctx_read = run & b_valid & b_sop & ~b_eop & ~clearing;
+  assign ctx_room = ({1'b0, q_count} + {3'd0, rd_wait}) < 4'd4;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rd_wait <= 1'b0;
+    end else begin
+      rd_wait <= ctx_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctx_read) begin
+      rd_row <= b_flow[9:2];
+      rd_flow2 <= b_flow[1:0];
+      rd_dir <= b_dir;
+      rd_syn <= b_flags[FLAG_SYN] & ~b_flags[FLAG_ACK] & (b_hdr_len >= 6'd20);
+    end
+  end
+
+  // end-of-segment write of the head row
+  logic [63:0] head_row;
+  logic [7:0]  head_addr;
+  logic [1:0]  head_flow2;
+  logic        head_dir;
+  logic [63:0] new_row;
+  logic [15:0] new_pair;
+
+  assign head_row = q_data[q_head];
+  assign head_addr = q_row[q_head];
+  assign head_flow2 = q_flow2[q_head];
+  assign head_dir = q_dir[q_head];
+
+  always_comb begin
+    new_row = head_row;
+    new_row[{head_flow2, head_dir, 3'b000} +: 8] = ctx_wr_value;
+    new_pair = new_row[{head_flow2, 4'b0000} +: 16];
+  end
+
+  // A write that finds the port taken by a read waits one cycle. Reads are at
+  // least two cycles apart, so one waiting write is enough.
+  logic        pend_valid;
+  logic [7:0]  pend_row;
+  logic [1:0]  pend_flow2;
+  logic [63:0] pend_data;
+  logic        write_now;
+  logic        issue_new;
+  logic [7:0]  wr_row;
+  logic [63:0] wr_data;
+  logic [1:0]  wr_flow2;
+
+  assign issue_new = ctx_wr_valid & ~pend_valid & ~ctx_read & ~clearing;
+  assign write_now = (pend_valid & ~ctx_read) | issue_new;
+  assign wr_row = pend_valid ? pend_row : head_addr;
+  assign wr_data = pend_valid ? pend_data : new_row;
+  assign wr_flow2 = pend_valid ? pend_flow2 : head_flow2;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pend_valid <= 1'b0;
+    end else begin
+      if (pend_valid & ~ctx_read) begin
+        pend_valid <= ctx_wr_valid;
+      end else if (ctx_wr_valid & ~issue_new) begin
+        pend_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctx_wr_valid & ~issue_new) begin
+      pend_row <= head_addr;
+      pend_flow2 <= head_flow2;
+      pend_data <= new_row;
+    end
+  end
+
+  // A write updates the kept rows when it reaches the macro, which covers rows
+  // read while it was waiting. Writes come at least two cycles apart and wait
+  // at most one, so every write is merged before the next one is formed. The
+  // entry of the newest segment also takes a write decided in this cycle.
+  logic        merge_a;
+  logic [7:0]  merge_a_row;
+  logic [1:0]  merge_a_flow2;
+  logic [15:0] merge_a_pair;
+  logic        merge_b;
+
+  assign merge_a = ctx_wr_valid;
+  assign merge_a_row = head_addr;
+  assign merge_a_flow2 = head_flow2;
+  assign merge_a_pair = new_pair;
+  assign merge_b = write_now;
+
+  // A write merges the pair of entries of its flow into a kept row. The row of
+  // a SYN keeps its own cleared pair, because every write that can still
+  // arrive for that pair comes from a segment before the SYN.
+  function automatic logic [63:0] merge_row(input logic [63:0] row, input logic [7:0] row_addr,
+                                            input logic syn, input logic [1:0] syn_flow2,
+                                            input logic b, input logic [7:0] b_row, input logic [1:0] b_flow2,
+                                            input logic [63:0] b_row_data);
+    logic [63:0] out;
+    out = row;
+    if (b & (b_row == row_addr) & ~(syn & (b_flow2 == syn_flow2))) begin
+      out[{b_flow2, 4'b0000} +: 16] = b_row_data[{b_flow2, 4'b0000} +: 16];
+    end
+    return out;
+  endfunction
+
+  logic        q_push;
+  logic        q_pop;
+  logic [63:0] push_row;
+
+  assign q_push = rd_wait;
+  assign q_pop = ctx_wr_valid;
+
+  always_comb begin
+    push_row = ctx_rdata;
+    if (rd_syn) begin
+      push_row[{rd_flow2, 4'b0000} +: 16] = 16'h0000;
+    end
+    push_row = merge_row(push_row, rd_row, rd_syn, rd_flow2, merge_b, wr_row, wr_flow2, wr_data);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      q_head <= 2'd0;
+      q_tail <= 2'd0;
+      q_count <= 3'd0;
+    end else begin
+      if (q_push) begin
+        q_tail <= q_tail + 2'd1;
+      end
+      if (q_pop) begin
+        q_head <= q_head + 2'd1;
+      end
+      q_count <= q_count + {2'd0, q_push} - {2'd0, q_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QDEPTH; i++) begin
+      if (q_push & (q_tail == 2'(i))) begin
+        q_row[i] <= rd_row;
+        q_flow2[i] <= rd_flow2;
+        q_dir[i] <= rd_dir;
+        q_syn[i] <= rd_syn;
+        q_data[i] <= push_row;
+      end else begin
+        q_data[i] <= merge_row(q_data[i], q_row[i], q_syn[i], q_flow2[i], merge_b, wr_row, wr_flow2, wr_data);
+      end
+    end
+  end
+
+  // entry of the newest segment, with writes not yet in its kept row
+  logic [1:0]  newest;
+  logic [2:0]  newest_pos;
+  logic [7:0]  newest_row_addr;
+
+  assign newest = q_tail - 2'd1;
+  assign newest_pos = {q_flow2[newest], q_dir[newest]};
+  assign newest_row_addr = q_row[newest];
+
+  always_comb begin
+    ctx_now = q_data[newest][{newest_pos, 3'b000} +: 8];
+    if (pend_valid & (pend_row == newest_row_addr) & (pend_flow2 == newest_pos[2:1]) & ~q_syn[newest]) begin
+      ctx_now = pend_data[{newest_pos, 3'b000} +: 8];
+    end
+    if (merge_a & (merge_a_row == newest_row_addr) & (merge_a_flow2 == newest_pos[2:1]) & ~q_syn[newest]) begin
+      ctx_now = merge_a_pair[{newest_pos[0], 3'b000} +: 8];
+    end
+  end
+
+  // context macro
+  logic        ctx_enable;
+  logic        ctx_write;
+  logic [7:0]  ctx_addr;
+  logic [63:0] ctx_wdata;
+
+  assign ctx_write = clearing | write_now;
+  assign ctx_enable = clearing | ctx_read | write_now;
+  assign ctx_addr = clearing ? clear_row : (ctx_read ? b_flow[9:2] : wr_row);
+  assign ctx_wdata = clearing ? 64'd0 : wr_data;
+
+  alg_sram_256x64 ctx_ram (
+    .clk   (clk),
+    .enable(ctx_enable),
+    .write (ctx_write),
+    .addr  (ctx_addr),
+    .wdata (ctx_wdata),
+    .rdata (ctx_rdata)
+  );
+
+  // flow-table write buffer
+  logic              wb_valid [2];
+  logic [FLOW_W-1:0] wb_flow  [2];
+  flow_entry_t       wb_data  [2];
+  logic              drain;
+  logic [1:0]        rd_bank;
+  logic [1:0]        drain_bank;
+
+  assign rd_bank = fe_rd_flow[1:0];
+  assign drain_bank = wb_flow[0][1:0];
+  assign drain = wb_valid[0] & ~(fe_rd_valid & (rd_bank == drain_bank)) & ~clearing;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wb_valid[0] <= 1'b0;
+      wb_valid[1] <= 1'b0;
+    end else begin
+      if (drain) begin
+        wb_valid[0] <= wb_valid[1] | fe_wr_valid;
+        wb_valid[1] <= wb_valid[1] & fe_wr_valid;
+      end else begin
+        wb_valid[0] <= wb_valid[0] | fe_wr_valid;
+        wb_valid[1] <= wb_valid[1] | (wb_valid[0] & fe_wr_valid);
+      end
+    end
+  end
+
+  logic wb0_clk;
+  logic wb1_clk;
+
+  alg_clock_gate u_wb0_gate (
+    .clk    (clk),
+    .enable (drain | (fe_wr_valid & ~wb_valid[0])),
+    .scan_en(scan_en),
+    .gclk   (wb0_clk)
+  );
+
+  alg_clock_gate u_wb1_gate (
+    .clk    (clk),
+    .enable ((drain & wb_valid[1]) | (~drain & fe_wr_valid & wb_valid[0])),
+    .scan_en(scan_en),
+    .gclk   (wb1_clk)
+  );
+
+  logic [FLOW_W-1:0] wb_flow0;
+  logic [FLOW_W-1:0] wb_flow1;
+  flow_entry_t       wb_data0;
+  flow_entry_t       wb_data1;
+
+  always_ff @(posedge wb0_clk) begin
+    wb_flow0 <= (drain & wb_valid[1]) ? wb_flow1 : fe_wr_flow;
+    wb_data0 <= (drain & wb_valid[1]) ? wb_data1 : fe_wr_data;
+  end
+
+  always_ff @(posedge wb1_clk) begin
+    wb_flow1 <= fe_wr_flow;
+    wb_data1 <= fe_wr_data;
+  end
+
+  assign wb_flow[0] = wb_flow0;
+  assign wb_flow[1] = wb_flow1;
+  assign wb_data[0] = wb_data0;
+  assign wb_data[1] = wb_data1;
+
+  // The delta unit writes at most every other cycle and context writes come
+  // once a segment, so neither buffer can overflow.
+  always_ff @(posedge clk) begin
+    if (~reset) begin
+      assert (!(fe_wr_valid & wb_valid[1] & ~drain));
+      assert (!(ctx_wr_valid & pend_valid & ctx_read));
+    end
+  end
+
+  // forwarding from the buffer as it stood when the read was issued
+  logic              fwd_hit;
+  flow_entry_t       fwd_data;
+  logic              rd_issued;
+  logic [1:0]        rd_sel;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rd_issued <= 1'b0;
+      fe_rd_data_valid <= 1'b0;
+    end else begin
+      rd_issued <= fe_rd_valid;
+      fe_rd_data_valid <= rd_issued;
+    end
+  end
+
+  logic fwd_clk;
+
+  alg_clock_gate u_fwd_gate (
+    .clk    (clk),
+    .enable (fe_rd_valid),
+    .scan_en(scan_en),
+    .gclk   (fwd_clk)
+  );
+
+  always_ff @(posedge fwd_clk) begin
+    rd_sel <= rd_bank;
+    fwd_hit <= (wb_valid[1] & (wb_flow[1] == fe_rd_flow)) | (wb_valid[0] & (wb_flow[0] == fe_rd_flow));
+    fwd_data <= (wb_valid[1] & (wb_flow[1] == fe_rd_flow)) ? wb_data[1] : wb_data[0];
+  end
+
+  // banks
+  logic [127:0] bank_rdata [4];
+  logic [3:0]   bank_enable;
+  logic [3:0]   bank_write;
+  logic [7:0]   bank_addr [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      bank_write[i] = clearing | (drain & (drain_bank == 2'(i)));
+      bank_enable[i] = bank_write[i] | (fe_rd_valid & (rd_bank == 2'(i)) & ~clearing);
+      if (clearing) begin
+        bank_addr[i] = clear_row;
+      end else if (fe_rd_valid & (rd_bank == 2'(i))) begin
+        bank_addr[i] = fe_rd_flow[9:2];
+      end else begin
+        bank_addr[i] = wb_flow[0][9:2];
+      end
+    end
+  end
+
+  logic [127:0] bank_wdata;
+
+  assign bank_wdata = clearing ? 128'd0 : wb_data[0];
+
+  alg_sram_256x128 flow_bank0 (
+    .clk   (clk),
+    .enable(bank_enable[0]),
+    .write (bank_write[0]),
+    .addr  (bank_addr[0]),
+    .wdata (bank_wdata),
+    .rdata (bank_rdata[0])
+  );
+
+  alg_sram_256x128 flow_bank1 (
+    .clk   (clk),
+    .enable(bank_enable[1]),
+    .write (bank_write[1]),
+    .addr  (bank_addr[1]),
+    .wdata (bank_wdata),
+    .rdata (bank_rdata[1])
+  );
+
+  alg_sram_256x128 flow_bank2 (
+    .clk   (clk),
+    .enable(bank_enable[2]),
+    .write (bank_write[2]),
+    .addr  (bank_addr[2]),
+    .wdata (bank_wdata),
+    .rdata (bank_rdata[2])
+  );
+
+  alg_sram_256x128 flow_bank3 (
+    .clk   (clk),
+    .enable(bank_enable[3]),
+    .write (bank_write[3]),
+    .addr  (bank_addr[3]),
+    .wdata (bank_wdata),
+    .rdata (bank_rdata[3])
+  );
+
+  logic out_clk;
+
+  alg_clock_gate u_out_gate (
+    .clk    (clk),
+    .enable (rd_issued),
+    .scan_en(scan_en),
+    .gclk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    fe_rd_data <= fwd_hit ? fwd_data : flow_entry_t'(bank_rdata[rd_sel]);
+  end
+
+endmodule

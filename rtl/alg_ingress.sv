@@ -1,0 +1,222 @@
+// The ingress takes segment beats behind a two-entry skid buffer with a
+// registered in_ready, checks their framing and reads the header fields. The
+// head beat moves on only when staging, the staging writer and the context
+// table have room for it, so nothing behind it stalls on them. A first beat
+// inside an open segment first sends an empty abort beat, which closes the
+// open segment as malformed.
+module alg_ingress
+  import alg_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         init_done,
+  input  logic         run,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [127:0] in_data,
+  input  logic         in_sop,
+  input  logic         in_eop,
+  input  logic [3:0]   in_bytes,
+  input  logic [9:0]   in_flow,
+  input  logic         in_dir,
+  input  logic         in_proto,
+
+  // room behind the buffer
+  input  logic [8:0]   stg_rd_ptr,
+  input  logic         word_close_room,
+  input  logic         ctx_room,
+
+  // beat to the flow unit
+  output logic         beat_valid,
+  output logic [127:0] beat_data,
+  output logic         beat_sop,
+  output logic         beat_eop,
+  output logic         beat_abort,
+  output logic [3:0]   beat_last,
+  output logic [8:0]   beat_index,
+  output logic [9:0]   beat_flow,
+  output logic         beat_dir,
+  output logic         beat_proto,
+  output logic [5:0]   beat_hdr_len,
+  output logic [7:0]   beat_flags,
+  output logic [7:0]   beat_base_word,
+  output logic         beat_new_word,
+  output logic         stray
+);
+
+  localparam int ENTRY_W = 128 + 1 + 1 + 4 + 10 + 1 + 1;
+
+  // skid buffer
+  logic [ENTRY_W-1:0] entry0;
+  logic [ENTRY_W-1:0] entry1;
+  logic [1:0]         count;
+  logic               push;
+  logic               pop;
+  logic [1:0]         count_next;
+  logic [ENTRY_W-1:0] in_entry;
+
+  assign in_entry = {in_data, in_sop, in_eop, in_bytes, in_flow, in_dir, in_proto};
+  assign push = in_valid & in_ready;
+
+  always_comb begin
+    count_next = count;
+    if (push & ~pop) begin
+      count_next = count + 2'd1;
+    end else if (pop & ~push) begin
+      count_next = count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= 2'd0;
+      in_ready <= 1'b0;
+    end else begin
+      count <= count_next;
+      in_ready <= init_done & (count_next < 2'd2);
+    end
+  end
+
+  logic entry0_clk;
+  logic entry1_clk;
+
+  alg_clock_gate u_entry0_gate (
+    .clk    (clk),
+    .enable (pop | (push & (count == 2'd0))),
+    .scan_en(scan_en),
+    .gclk   (entry0_clk)
+  );
+
+  alg_clock_gate u_entry1_gate (
+    .clk    (clk),
+    .enable (push & ((count == 2'd2) | ((count == 2'd1) & ~pop))),
+    .scan_en(scan_en),
+    .gclk   (entry1_clk)
+  );
+
+  always_ff @(posedge entry0_clk) begin
+    entry0 <= (pop & (count == 2'd2)) ? entry1 : in_entry;
+  end
+
+  always_ff @(posedge entry1_clk) begin
+    entry1 <= in_entry;
+  end
+
+  // head beat
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic         head_sop;
+  logic         head_eop;
+  logic [3:0]   head_bytes;
+  logic [9:0]   head_flow;
+  logic         head_dir;
+  logic         head_proto;
+
+  assign head_valid = (count != 2'd0);
+  assign {head_data, head_sop, head_eop, head_bytes, head_flow, head_dir, head_proto} = entry0;
+
+  // framing state
+  logic       open;
+  logic [8:0] index;
+  logic       half;
+  logic [9:0] seg_flow;
+  logic       seg_dir;
+  logic       seg_proto;
+  logic [5:0] seg_hdr_len;
+  logic [7:0] seg_flags;
+  logic [7:0] seg_base_word;
+  logic [8:0] reserve_ptr;
+  logic [8:0] stage_used;
+  logic       staging_room;
+  logic       new_word;
+  logic       room;
+  logic       abort_now;
+  logic       stray_now;
+  logic       pass_now;
+
+  assign stage_used = reserve_ptr - stg_rd_ptr;
+  assign staging_room = stage_used < 9'd256;
+  assign new_word = head_sop | ~half;
+
+  always_comb begin
+    room = 1'b1;
+    if (new_word & ~staging_room) begin
+      room = 1'b0;
+    end
+    if (new_word & head_eop & ~word_close_room) begin
+      room = 1'b0;
+    end
+    if (head_sop & ~head_eop & ~ctx_room) begin
+      room = 1'b0;
+    end
+  end
+
+  // An abort closes a half word, so it needs the same room as a closing beat.
+  assign abort_now = run & head_valid & head_sop & open & word_close_room;
+  assign stray_now = head_valid & ~head_sop & ~open;
+  assign pass_now = run & head_valid & (head_sop ? ~open : open) & room;
+  assign pop = stray_now | pass_now;
+  assign stray = stray_now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open <= 1'b0;
+      index <= 9'd0;
+      half <= 1'b0;
+      reserve_ptr <= 9'd0;
+    end else begin
+      if (abort_now) begin
+        open <= 1'b0;
+        half <= 1'b0;
+      end else if (pass_now) begin
+        open <= ~head_eop;
+        half <= head_eop ? 1'b0 : ~(head_sop ? 1'b0 : half);
+        if (head_sop) begin
+          index <= 9'd1;
+        end else if (~index[8]) begin
+          index <= index + 9'd1;
+        end
+        if (new_word) begin
+          reserve_ptr <= reserve_ptr + 9'd1;
+        end
+      end
+    end
+  end
+
+  // segment fields, held from the first beat
+  logic [5:0] head_hdr_len;
+  logic [7:0] head_flags;
+
+  assign head_hdr_len = {head_data[103:100], 2'b00};
+  assign head_flags = head_data[111:104];
+
+  always_ff @(posedge clk) begin
+    if (pass_now & head_sop) begin
+      seg_flow <= head_flow;
+      seg_dir <= head_dir;
+      seg_proto <= head_proto;
+      seg_hdr_len <= head_hdr_len;
+      seg_flags <= head_flags;
+      seg_base_word <= reserve_ptr[7:0];
+    end
+  end
+
+  // beat out
+  assign beat_valid = abort_now | pass_now;
+  assign beat_data = head_data;
+  assign beat_sop = head_sop & ~abort_now;
+  assign beat_eop = head_eop | abort_now;
+  assign beat_abort = abort_now;
+  assign beat_last = (head_eop & ~abort_now) ? head_bytes : 4'hf;
+  assign beat_index = head_sop & ~abort_now ? 9'd0 : index;
+  assign beat_flow = (head_sop & ~abort_now) ? head_flow : seg_flow;
+  assign beat_dir = (head_sop & ~abort_now) ? head_dir : seg_dir;
+  assign beat_proto = (head_sop & ~abort_now) ? head_proto : seg_proto;
+  assign beat_hdr_len = (head_sop & ~abort_now) ? head_hdr_len : seg_hdr_len;
+  assign beat_flags = (head_sop & ~abort_now) ? head_flags : seg_flags;
+  assign beat_base_word = (head_sop & ~abort_now) ? reserve_ptr[7:0] : seg_base_word;
+  assign beat_new_word = new_word & ~abort_now;
+
+endmodule

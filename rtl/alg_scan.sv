@@ -1,0 +1,1880 @@
+// The scanner finds the address fields of a segment at 16 bytes a cycle.
+// alg_scan_lanes marks where fields start and end in each beat. Here stage C
+// decides whether the segment takes a carried tail, stage D gives each field
+// one of two capture engines and builds the records, the descriptor, the
+// context entry and any new carry, and stage E hands the records on. Spliced
+// sums are kept in the byte parity of the spliced segment.
+module alg_scan
+  import alg_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+  input  logic [15:0]       carry_age,
+  output logic              run,
+
+  // beats as they leave ingress, for staging
+  input  logic              b_valid,
+  input  logic [127:0]      b_data,
+  input  logic              b_eop,
+  input  logic              b_abort,
+  input  logic              b_new_word,
+  input  logic              b_beyond,
+  input  logic [3:0]        b_last,
+  output logic              word_close_room,
+
+  // beat in the flow unit's register
+  input  logic              f_valid,
+  input  logic [127:0]      f_data,
+  input  logic              f_sop,
+  input  logic              f_eop,
+  input  logic              f_abort,
+  input  logic [3:0]        f_last,
+  input  logic [8:0]        f_index,
+  input  logic [9:0]        f_flow,
+  input  logic              f_dir,
+  input  logic              f_proto,
+  input  logic [5:0]        f_hdr_len,
+  input  logic [7:0]        f_flags,
+  input  logic [7:0]        f_base_word,
+
+  // context
+  input  logic [7:0]        ctx_now,
+  output logic              ctx_wr_valid,
+  output logic [7:0]        ctx_wr_value,
+
+  // staging
+  input  logic              stg_write_slot,
+  output logic              stg_wr_valid,
+  output logic [7:0]        stg_wr_addr,
+  output logic [255:0]      stg_wr_data,
+  output logic [8:0]        stg_wr_ptr,
+  output logic              os_end_valid,
+  output logic [15:0]       os_end_len,
+
+  // records and descriptors
+  output logic              rec_valid,
+  output field_rec_t        rec_out,
+  output logic [43:0]       rec_prefix,
+  output logic [43:0]       rec_sum,
+  input  logic              rec_take,
+  output logic              desc_push,
+  output seg_desc_t         desc_out,
+  output logic [7:0]        desc_records,
+  output logic              desc_patch,
+  output logic [1:0]        desc_fc_mode,
+  output logic [1:0]        desc_extra,
+  output logic [1:0]        desc_extra_m1,
+  input  logic              desc_full,
+
+  // event counts of this cycle
+  output logic [1:0]        ev_over_limit,
+  output logic              ev_seg_error,
+  output logic [1:0]        ev_sip_unsupported,
+  output logic              ev_carry_overflow,
+  output logic [1:0]        ev_carry_drop
+);
+
+  localparam logic [7:0] CTX_START = {6'd0, CTX_LINE_START};
+  localparam logic [7:0] CTX_MID = {6'd0, CTX_MID_LINE};
+  localparam logic [7:0] CTX_SKIP = {6'd0, CTX_SIP_SKIP};
+  localparam logic [1:0] R_SKIP = 2'd0;
+  localparam logic [1:0] R_HEAD = 2'd1;
+  localparam logic [1:0] R_BODY = 2'd2;
+  localparam logic [1:0] R_AFTER = 2'd3;
+  localparam logic [1:0] PH_PREFIX = 2'd1;
+  localparam logic [1:0] PH_WAIT = 2'd2;
+  localparam logic [1:0] PH_FIELD = 2'd3;
+
+  // state record of a carry slot
+  typedef struct packed {
+    logic [91:0]       text;
+    logic [15:0]       field_prefix;
+    logic [15:0]       tail_sum;
+    logic [4:0]        n;
+    logic [3:0]        code;
+    logic [1:0]        slot;
+    logic [1:0]        phase;
+    logic [TLEN_W-1:0] tail_len;
+    logic [31:0]       seq_end;
+    logic              dir;
+    logic [FLOW_W-1:0] flow;
+  } carry_rec_t;
+
+  localparam int REC_W = 92 + 16 + 16 + 5 + 4 + 2 + 2 + TLEN_W + 32 + 1 + FLOW_W;
+
+  // ones' complement folds of a 28-bit binary sum, alone or plus a 16-bit sum
+  function automatic logic [15:0] fold(input logic [27:0] x);
+    logic [16:0] s1;
+    s1 = {1'b0, x[15:0]} + {5'd0, x[27:16]};
+    return s1[15:0] + {15'd0, s1[16]};
+  endfunction
+
+  function automatic logic [15:0] fold2(input logic [27:0] x, input logic [15:0] b);
+    logic [17:0] t;
+    logic [16:0] s1;
+    t = {2'd0, x[15:0]} + {6'd0, x[27:16]} + {2'd0, b};
+    s1 = {1'b0, t[15:0]} + {15'd0, t[17:16]};
+    return s1[15:0] + {15'd0, s1[16]};
+  endfunction
+
+  function automatic logic [15:0] swap_bytes(input logic [15:0] x, input logic sw);
+    return sw ? {x[7:0], x[15:8]} : x;
+  endfunction
+
+  // carry text is kept at four bits a byte, which holds every character an
+  // FTP address field can have; any other byte comes back as one that fails
+  // to parse
+  function automatic logic [3:0] pack_char(input logic [7:0] c);
+    logic [3:0] v;
+    if ((c >= "0") && (c <= "9")) begin
+      v = c[3:0];
+    end else if (c == ",") begin
+      v = 4'd10;
+    end else if (c == ".") begin
+      v = 4'd11;
+    end else if (c == "|") begin
+      v = 4'd12;
+    end else begin
+      v = 4'd15;
+    end
+    return v;
+  endfunction
+
+  function automatic logic [7:0] unpack_char(input logic [3:0] v);
+    logic [7:0] c;
+    case (v)
+      4'd10: c = ",";
+      4'd11: c = ".";
+      4'd12: c = "|";
+      4'd13, 4'd14, 4'd15: c = "?";
+      default: c = {4'h3, v};
+    endcase
+    return c;
+  endfunction
+
+  function automatic logic [2:0] kind_of(input logic proto, input logic [2:0] slot);
+    logic [2:0] k;
+    if (~proto) begin
+      k = slot;
+    end else begin
+      case (slot)
+        3'd0: k = KIND_SDP_C;
+        3'd1: k = KIND_VIA;
+        3'd2: k = KIND_SDP_M;
+        default: k = KIND_CONTACT;
+      endcase
+    end
+    return k;
+  endfunction
+
+  // staging writes
+  alg_stage_write u_stage_write (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .b_valid        (b_valid),
+    .b_data         (b_data),
+    .b_eop          (b_eop),
+    .b_abort        (b_abort),
+    .b_new_word     (b_new_word),
+    .b_beyond       (b_beyond),
+    .b_last         (b_last),
+    .word_close_room(word_close_room),
+    .write_slot     (stg_write_slot),
+    .wr_valid       (stg_wr_valid),
+    .wr_addr        (stg_wr_addr),
+    .wr_data        (stg_wr_data),
+    .wr_ptr         (stg_wr_ptr),
+    .os_end_valid   (os_end_valid),
+    .os_end_len     (os_end_len)
+  );
+
+  // ---------------------------------------------------------------- segment starts
+
+  // A segment right after one of the same flow and direction takes that
+  // segment's end state from here, because its context write may still be
+  // on the way.
+  logic       last_valid;
+  logic [9:0] last_flow;
+  logic       last_dir;
+  logic       seg_bypass;
+  logic [1:0] f_seg;
+  logic [1:0] f_seg_now;
+  logic       f_fp;
+
+  assign f_seg_now = f_sop ? f_seg + 2'd1 : f_seg;
+  assign f_fp = ~f_abort & (f_hdr_len >= 6'd20) & (f_index == {7'd0, f_hdr_len[5:4]});
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_valid <= 1'b0;
+      seg_bypass <= 1'b0;
+      f_seg <= 2'd0;
+    end else if (run & f_valid & f_sop) begin
+      f_seg <= f_seg + 2'd1;
+      if (~f_eop) begin
+        last_valid <= 1'b1;
+        last_flow <= f_flow;
+        last_dir <= f_dir;
+        seg_bypass <= last_valid & (last_flow == f_flow) & (last_dir == f_dir)
+                    & ~(f_flags[FLAG_SYN] & ~f_flags[FLAG_ACK] & (f_hdr_len >= 6'd20));
+      end
+    end
+  end
+
+
+  // lookup of a carried state, as the segment's context entry arrives
+  logic              look_valid;
+  logic [255:0]      look_data;
+  logic              look_live;
+  logic [SLOT_W-1:0] look_slot;
+  carry_rec_t        look_rec;
+
+  assign look_valid = run & f_valid & ~f_sop & (f_index == 9'd1) & ctx_now[7] & ~seg_bypass;
+  assign look_rec = carry_rec_t'(look_data[REC_W-1:0]);
+
+  // beat annotations down to stage D
+  logic         a_valid;
+  logic [127:0] a_data;
+  logic         a_sop;
+  logic         a_eop;
+  logic         a_abort;
+  logic [3:0]   a_last;
+  logic [8:0]   a_index;
+  logic [9:0]   a_flow;
+  logic         a_dir;
+  logic         a_proto;
+  logic [5:0]   a_hdr_len;
+  logic [7:0]   a_flags;
+  logic [7:0]   a_base_word;
+  logic         a_fp;
+  logic [7:0]   a_ctx;
+  logic         a_bypass;
+
+  logic         bb_valid;
+  logic [127:0] bb_data;
+  logic         bb_sop;
+  logic         bb_eop;
+  logic         bb_abort;
+  logic [3:0]   bb_last;
+  logic [8:0]   bb_index;
+  logic [9:0]   bb_flow;
+  logic         bb_dir;
+  logic         bb_proto;
+  logic [5:0]   bb_hdr_len;
+  logic [7:0]   bb_flags;
+  logic [7:0]   bb_base_word;
+  logic [1:0]   bb_seg;
+  logic         bb_fp;
+  logic [7:0]   bb_ctx;
+  logic         bb_bypass;
+  logic [1:0]   a_seg;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      a_valid <= 1'b0;
+      bb_valid <= 1'b0;
+    end else if (run) begin
+      a_valid <= f_valid;
+      bb_valid <= a_valid;
+    end
+  end
+
+  logic a_clk;
+  logic bb_clk;
+  logic c_clk;
+  logic c_go;
+
+  alg_clock_gate u_a_gate (
+    .clk    (clk),
+    .enable (run & f_valid),
+    .scan_en(scan_en),
+    .gclk   (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_data <= f_data;
+    a_sop <= f_sop;
+    a_eop <= f_eop;
+    a_abort <= f_abort;
+    a_last <= f_last;
+    a_index <= f_index;
+    a_flow <= f_flow;
+    a_dir <= f_dir;
+    a_proto <= f_proto;
+    a_hdr_len <= f_hdr_len;
+    a_flags <= f_flags;
+    a_base_word <= f_base_word;
+    a_seg <= f_seg_now;
+    a_fp <= f_fp;
+    if (f_sop) begin
+      a_ctx <= f_proto ? CTX_SKIP : CTX_MID;
+      a_bypass <= 1'b0;
+    end else if (f_index == 9'd1) begin
+      a_ctx <= ctx_now;
+      a_bypass <= seg_bypass;
+    end
+  end
+
+  alg_clock_gate u_bb_gate (
+    .clk    (clk),
+    .enable (run & a_valid),
+    .scan_en(scan_en),
+    .gclk   (bb_clk)
+  );
+
+  always_ff @(posedge bb_clk) begin
+    bb_data <= a_data;
+    bb_sop <= a_sop;
+    bb_eop <= a_eop;
+    bb_abort <= a_abort;
+    bb_last <= a_last;
+    bb_index <= a_index;
+    bb_flow <= a_flow;
+    bb_dir <= a_dir;
+    bb_proto <= a_proto;
+    bb_hdr_len <= a_hdr_len;
+    bb_flags <= a_flags;
+    bb_base_word <= a_base_word;
+    bb_seg <= a_seg;
+    bb_fp <= a_fp;
+    bb_ctx <= a_ctx;
+    bb_bypass <= a_bypass;
+  end
+
+  alg_clock_gate u_c_gate (
+    .clk    (clk),
+    .enable (c_go),
+    .scan_en(scan_en),
+    .gclk   (c_clk)
+  );
+
+  // end state of the last segment with a context entry, for its successor
+  logic              tail_ls;
+  logic [7:0]        tail_ctx;
+  logic              p_carried;
+  logic [31:0]       p_seq_end;
+  logic [TLEN_W-1:0] p_tail_len;
+  logic [1:0]        p_phase;
+  logic [1:0]        p_slot;
+  logic [3:0]        p_code;
+  logic [SLOT_W-1:0] p_carry_slot;
+  carry_rec_t        rec_reg;
+
+  // ---------------------------------------------------------------- lanes
+
+  logic [15:0] a_payload;
+  logic [15:0] bb_payload;
+  logic [15:0] bb_lf;
+  logic [15:0] bb_ls;
+  logic        c_valid;
+  logic [15:0] c_payload;
+  logic [15:0] c_lf;
+  logic [1:0]  c_trig_count;
+  logic [3:0]  c_trig_lane [2];
+  logic [2:0]  c_trig_slot [2];
+  logic        c_trig_ok [2];
+  logic        c_trig_m1 [2];
+  logic [1:0]  c_end_count;
+  logic [3:0]  c_end_lane [2];
+  logic [2:0]  c_end_slot [2];
+  logic        c_blank;
+  logic [3:0]  c_blank_lane;
+  logic [1:0]  c_sl_after;
+  logic [4:0]  c_field_open;
+  logic [1:0]  c_wait_open;
+  logic [1:0]  c_region;
+  logic [3:0]  c_end_prefix;
+  logic        c_end_odd;
+  logic        body_end_valid;
+  logic [12:0] body_end;
+  logic [1:0]  body_end_seg;
+
+  logic        init_ls;
+  logic [4:0]  init_field;
+  logic [1:0]  init_wait;
+  logic [3:0]  init_prefix;
+  logic        init_cancel;
+  logic [1:0]  init_region;
+
+  alg_scan_lanes u_lanes (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .run           (run),
+    .f_valid       (f_valid),
+    .f_data        (f_data),
+    .f_sop         (f_sop),
+    .f_eop         (f_eop),
+    .f_abort       (f_abort),
+    .f_last        (f_last),
+    .f_index       (f_index),
+    .f_hdr_len     (f_hdr_len),
+    .f_proto       (f_proto),
+    .a_payload     (a_payload),
+    .init_ls       (init_ls),
+    .init_field    (init_field),
+    .init_wait     (init_wait),
+    .init_prefix   (init_prefix),
+    .init_cancel   (init_cancel),
+    .init_region   (init_region),
+    .body_end_valid(body_end_valid & (body_end_seg == f_seg_now)),
+    .body_end      (body_end),
+    .b_payload     (bb_payload),
+    .b_lf_flags    (bb_lf),
+    .b_line_start  (bb_ls),
+    .c_valid       (c_valid),
+    .c_payload     (c_payload),
+    .c_lf          (c_lf),
+    .c_trig_count  (c_trig_count),
+    .c_trig_lane   (c_trig_lane),
+    .c_trig_slot   (c_trig_slot),
+    .c_trig_ok     (c_trig_ok),
+    .c_trig_m1     (c_trig_m1),
+    .c_end_count   (c_end_count),
+    .c_end_lane    (c_end_lane),
+    .c_end_slot    (c_end_slot),
+    .c_blank       (c_blank),
+    .c_blank_lane  (c_blank_lane),
+    .c_sl_after    (c_sl_after),
+    .c_field_open  (c_field_open),
+    .c_wait_open   (c_wait_open),
+    .c_region      (c_region),
+    .c_end_prefix  (c_end_prefix),
+    .c_end_odd     (c_end_odd)
+  );
+
+  logic [10:0] even_b [9];
+  logic [10:0] odd_b [9];
+  logic [10:0] even_c [9];
+  logic [10:0] odd_c [9];
+  logic [18:0] total_b19;
+  logic [18:0] total_sw_b19;
+
+  alg_scan_sum u_sum (
+    .clk    (clk),
+    .reset  (reset),
+    .scan_en(scan_en),
+    .run   (run),
+    .load  (f_valid),
+    .data  (f_data),
+    .mask  (a_payload),
+    .even_b(even_b),
+    .odd_b (odd_b),
+    .even_c(even_c),
+    .odd_c (odd_c),
+    .total_b   (total_b19),
+    .total_sw_b(total_sw_b19)
+  );
+
+  // segment start state for stage B (the beat in stage A's register)
+  assign init_ls = a_proto | (a_bypass ? tail_ls : (a_ctx == CTX_START));
+
+  // ---------------------------------------------------------------- stage C
+
+  // Taking a carried tail is decided at the first payload beat, or at the
+  // last beat of a segment that ends before its payload.
+  logic              dec_now;
+  logic              dec_done;
+  logic [31:0]       seg_seq_c;
+  logic              src_points;
+  logic              src_valid;
+  logic [31:0]       src_seq_end;
+  logic [TLEN_W-1:0] src_tail_len;
+  logic [1:0]        src_phase;
+  logic [1:0]        src_slot;
+  logic [3:0]        src_code;
+  logic [SLOT_W-1:0] src_carry_slot;
+  logic              bad_flags;
+  logic              splice;
+
+  assign c_go = run & bb_valid;
+  assign dec_now = bb_valid & ~bb_sop & ~dec_done & (bb_fp | bb_eop | bb_abort);
+  assign bad_flags = bb_flags[FLAG_FIN] | bb_flags[FLAG_SYN] | bb_flags[FLAG_RST];
+
+  always_comb begin
+    if (bb_bypass) begin
+      src_points = p_carried;
+      src_valid = p_carried;
+      src_seq_end = p_seq_end;
+      src_tail_len = p_tail_len;
+      src_phase = p_phase;
+      src_slot = p_slot;
+      src_code = p_code;
+      src_carry_slot = p_carry_slot;
+    end else begin
+      src_points = bb_ctx[7];
+      src_valid = bb_ctx[7] & look_live & (look_rec.flow == bb_flow) & (look_rec.dir == bb_dir);
+      src_seq_end = look_rec.seq_end;
+      src_tail_len = look_rec.tail_len;
+      src_phase = look_rec.phase;
+      src_slot = look_rec.slot;
+      src_code = look_rec.code;
+      src_carry_slot = look_slot;
+    end
+  end
+
+  assign splice = src_valid & (seg_seq_c == src_seq_end) & ~bad_flags & ~bb_proto & ~bb_abort
+                & (bb_hdr_len >= 6'd20);
+
+  // the state of the carried line, assumed taken until the decision says not
+  always_comb begin
+    init_field = 5'd0;
+    init_wait = 2'd0;
+    init_prefix = 4'd0;
+    if (src_points & bb_fp) begin
+      if (src_phase == PH_FIELD) begin
+        init_field[{1'b0, src_slot}] = 1'b1;
+      end else if ((src_phase == PH_WAIT) & src_slot[1]) begin
+        init_wait[src_slot[0]] = 1'b1;
+      end else if (src_phase == PH_PREFIX) begin
+        init_prefix = src_code;
+      end
+    end
+  end
+
+  assign init_cancel = src_points & ~splice;
+  assign init_region = (bb_bypass ? tail_ctx : bb_ctx) == CTX_START ? R_HEAD : R_SKIP;
+
+  // a slot not taken is dropped
+  logic slot_release;
+
+  assign slot_release = c_go & dec_now & src_valid;
+
+  // segment state from stage C
+  logic              c_dec;
+  logic              c_splice;
+  logic              c_found;
+  logic [TLEN_W-1:0] c_tail_len;
+  logic [SLOT_W-1:0] c_tail_slot;
+  logic              c_resume;
+  logic              c_bypass;
+  logic [1:0]        c_resume_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dec_done <= 1'b0;
+    end else if (c_go) begin
+      dec_done <= bb_sop ? 1'b0 : (dec_done | dec_now);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_go & bb_sop) begin
+      seg_seq_c <= {bb_data[39:32], bb_data[47:40], bb_data[55:48], bb_data[63:56]};
+    end
+    if (c_go) begin
+      c_dec <= dec_now;
+      if (bb_sop) begin
+        c_splice <= 1'b0;
+        c_found <= 1'b0;
+        c_resume <= 1'b0;
+      end else if (dec_now) begin
+        c_splice <= splice;
+        c_found <= src_points;
+        c_tail_len <= src_tail_len;
+        c_tail_slot <= src_carry_slot;
+        c_resume <= splice & (src_phase == PH_FIELD);
+        c_resume_slot <= src_slot;
+        c_bypass <= bb_bypass;
+      end
+    end
+  end
+
+  // beat annotations at stage C
+  logic [127:0] c_data;
+  logic         c_sop;
+  logic         c_eop;
+  logic         c_abort;
+  logic [3:0]   c_last;
+  logic [8:0]   c_index;
+  logic [9:0]   c_flow;
+  logic         c_dir;
+  logic         c_proto;
+  logic [5:0]   c_hdr_len;
+  logic [7:0]   c_flags;
+  logic [7:0]   c_base_word;
+  logic [1:0]   c_seg;
+  logic [7:0]   c_init_ctx;
+
+  // Running sums: of the staged payload for psum_orig, of the payload with
+  // the spliced byte parity (without the tail) for everything else, and the
+  // narrow even and odd sums for field sums. A field spans at most 23 bytes,
+  // so 13 bits of each are enough for differences.
+  logic [12:0] bb_pos;
+  logic [27:0] run_st;
+  logic [27:0] run_sp;
+  logic [12:0] run_en;
+  logic [12:0] run_on;
+  logic [27:0] c_st_after;
+  logic [27:0] c_sp_before;
+  logic [27:0] c_sp_after;
+  logic [12:0] c_en_before;
+  logic [12:0] c_on_before;
+  logic        c_ls_valid;
+  logic [12:0] c_ls_pos;
+  logic [27:0] c_sp_ls;
+  logic [27:0] ls_part_n;
+  logic [27:0] ls_part_s;
+  logic [27:0] ls_part_r;
+  logic [7:0]  c_prev15;
+  logic        c_swap_reg;
+
+  assign bb_pos = {1'b0, bb_index[7:0], 4'd0};
+
+  // highest set lane, by a tree of pairs
+  function automatic logic [3:0] highest16(input logic [15:0] v);
+    logic [4:0] node [32];
+    for (int i = 0; i < 16; i++) begin
+      node[16 + i] = {v[15 - i], 4'd0};
+    end
+    for (int k = 15; k >= 1; k--) begin
+      int level;
+      level = 3;
+      for (int m = k; m > 1; m = m / 2) begin
+        level = level - 1;
+      end
+      node[k] = node[2*k];
+      if (~node[2*k][4]) begin
+        node[k] = node[2*k+1];
+        node[k][level] = 1'b1;
+      end
+    end
+    return 4'd15 - node[1][3:0];
+  endfunction
+
+  // sum before lane k of a beat, in either byte parity
+  function automatic logic [27:0] lane_part(input logic [4:0] k, input logic sw, input logic [10:0] ev [9],
+                                            input logic [10:0] od [9]);
+    logic [10:0] e;
+    logic [10:0] o;
+    e = ev[4'((k + 5'd1) >> 1)];
+    o = od[4'(k >> 1)];
+    return sw ? ({17'd0, o} << 8) + {17'd0, e} : ({17'd0, e} << 8) + {17'd0, o};
+  endfunction
+
+  logic [3:0]  ls_lane;
+  logic [27:0] total;
+  logic [27:0] total_sw;
+  logic [27:0] st_in;
+  logic [27:0] sp_in;
+  logic        sw_now;
+  logic [27:0] sp_after;
+  logic [27:0] sp_after_n;
+  logic [27:0] sp_after_s;
+
+  assign ls_lane = highest16(bb_ls);
+  assign total = {9'd0, total_b19};
+  assign total_sw = {9'd0, total_sw_b19};
+  assign st_in = bb_sop ? 28'd0 : run_st;
+
+  // At the decision beat no payload comes before, so both parities start at
+  // zero and the late splice decision only selects.
+  always_comb begin
+    if (bb_sop | dec_now) begin
+      sp_in = 28'd0;
+    end else begin
+      sp_in = run_sp;
+    end
+    sw_now = dec_now ? (splice & src_tail_len[0]) : c_swap_reg;
+    ls_part_n = lane_part({1'b0, ls_lane}, 1'b0, even_b, odd_b);
+    ls_part_s = lane_part({1'b0, ls_lane}, 1'b1, even_b, odd_b);
+    ls_part_r = c_swap_reg ? ls_part_s : ls_part_n;
+    sp_after_n = sp_in + (c_swap_reg ? total_sw : total);
+    sp_after_s = (splice & src_tail_len[0]) ? total_sw : total;
+    sp_after = dec_now ? sp_after_s : sp_after_n;
+  end
+
+  always_ff @(posedge c_clk) begin
+    c_st_after <= st_in + total;
+    run_st <= st_in + total;
+    c_sp_before <= sp_in;
+    c_sp_after <= sp_after;
+    run_sp <= sp_after;
+    c_en_before <= bb_sop ? 13'd0 : run_en;
+    c_on_before <= bb_sop ? 13'd0 : run_on;
+    run_en <= (bb_sop ? 13'd0 : run_en) + {2'd0, even_b[8]};
+    run_on <= (bb_sop ? 13'd0 : run_on) + {2'd0, odd_b[8]};
+    c_prev15 <= bb_sop ? 8'd0 : c_data[127:120];
+    if (bb_sop) begin
+      c_ls_valid <= 1'b0;
+      c_swap_reg <= 1'b0;
+    end else begin
+      if (dec_now) begin
+        c_swap_reg <= sw_now;
+      end
+      if (bb_ls != 16'd0) begin
+        c_ls_valid <= 1'b1;
+        c_ls_pos <= bb_pos + {9'd0, ls_lane};
+        c_sp_ls <= dec_now ? ((splice & src_tail_len[0]) ? ls_part_s : ls_part_n) : sp_in + ls_part_r;
+      end
+    end
+  end
+
+  // whether the last segment with a context entry ended at a line start
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_ls <= 1'b1;
+    end else if (c_go & ((bb_eop & ~bb_sop) | bb_abort)) begin
+      if (bb_abort) begin
+        tail_ls <= 1'b0;
+      end else if (bb_payload != 16'd0) begin
+        tail_ls <= bb_lf[bb_last];
+      end else begin
+        tail_ls <= bb_proto | ((bb_bypass ? tail_ctx : bb_ctx) == CTX_START);
+      end
+    end
+  end
+
+  always_ff @(posedge c_clk) begin
+    c_data <= bb_data;
+    c_sop <= bb_sop;
+    c_eop <= bb_eop;
+    c_abort <= bb_abort;
+    c_last <= bb_last;
+    c_index <= bb_index;
+    c_flow <= bb_flow;
+    c_dir <= bb_dir;
+    c_proto <= bb_proto;
+    c_hdr_len <= bb_hdr_len;
+    c_flags <= bb_flags;
+    c_base_word <= bb_base_word;
+    c_seg <= bb_seg;
+    c_init_ctx <= bb_bypass ? tail_ctx : bb_ctx;
+  end
+
+  // ---------------------------------------------------------------- stage D
+
+
+  // D runs when the pipeline runs, or once for a SIP segment's last beat that
+  // then holds the pipeline until its Content-Length value is known.
+  logic        d_hold;
+  logic        d_done;
+  logic        d_go;
+  logic        d_end;
+  logic        d_finish;
+  logic        queue_stall;
+  logic        sip_busy;
+  logic [12:0] beat_pos;
+  logic        e_stall;
+
+  assign d_end = c_eop | c_abort;
+  assign beat_pos = {1'b0, c_index[7:0], 4'd0};
+  assign queue_stall = e_stall | desc_full;
+  assign d_hold = c_valid & d_end & c_proto & ~c_abort & ~c_index[8]
+                & (c_blank | (c_end_count != 2'd0) | sip_busy | d_done);
+  assign d_go = c_valid & ~d_done & ~queue_stall;
+  assign d_finish = d_done & ~sip_busy & ~queue_stall;
+  assign run = ~queue_stall & ~(d_hold & ~d_finish);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      d_done <= 1'b0;
+    end else if (d_finish) begin
+      d_done <= 1'b0;
+    end else if (d_go & d_hold) begin
+      d_done <= 1'b1;
+    end
+  end
+
+  // the carried record, from the predecessor or from the state macros
+  carry_rec_t src_rec;
+
+  assign src_rec = c_bypass ? rec_reg : look_rec;
+
+  // base of the spliced sums: the carried tail's sum
+  logic [15:0] d_base;
+  logic [15:0] base;
+
+  assign base = (c_dec & c_splice) ? src_rec.tail_sum : d_base;
+
+  always_ff @(posedge clk) begin
+    if (d_go & c_sop) begin
+      d_base <= 16'd0;
+    end else if (d_go & c_dec) begin
+      d_base <= c_splice ? src_rec.tail_sum : 16'd0;
+    end
+  end
+
+  // sums before lane k of this beat: spliced parity in full, staged narrow
+  function automatic logic [27:0] full_sum(input logic [4:0] k, input logic sw, input logic [27:0] start_sum,
+                                           input logic [10:0] ev [9], input logic [10:0] od [9]);
+    return start_sum + lane_part(k, sw, ev, od);
+  endfunction
+
+  function automatic logic [25:0] narrow_sum(input logic [4:0] k, input logic [12:0] e, input logic [12:0] o,
+                                             input logic [10:0] ev [9], input logic [10:0] od [9]);
+    logic [12:0] se;
+    logic [12:0] so;
+    se = e + {2'd0, ev[4'((k + 5'd1) >> 1)]};
+    so = o + {2'd0, od[4'(k >> 1)]};
+    return {se, so};
+  endfunction
+
+  // engines
+  logic         eng_next;
+  logic         eng_last;
+  typedef struct packed {
+    logic [13:0]  start;
+    logic [2:0]   slot;
+    logic         ok;
+    logic         m1;
+    logic [27:0]  sum;
+    logic [25:0]  nsum;
+    logic         resumed;
+    logic [15:0]  fp;
+    logic [15:0]  tfp;
+  } engine_t;
+
+  engine_t      eng_q0;
+  engine_t      eng_q1;
+  logic [13:0]  eng_start [2];
+  logic [2:0]   eng_slot [2];
+  logic         eng_ok [2];
+  logic         eng_m1 [2];
+  logic [27:0]  eng_sum [2];
+  logic [25:0]  eng_nsum [2];
+  logic         eng_resumed [2];
+  logic [15:0]  eng_fp [2];
+  logic [15:0]  eng_tfp [2];
+
+  always_comb begin
+    eng_start[0] = eng_q0.start;
+    eng_slot[0] = eng_q0.slot;
+    eng_ok[0] = eng_q0.ok;
+    eng_m1[0] = eng_q0.m1;
+    eng_sum[0] = eng_q0.sum;
+    eng_nsum[0] = eng_q0.nsum;
+    eng_resumed[0] = eng_q0.resumed;
+    eng_fp[0] = eng_q0.fp;
+    eng_tfp[0] = eng_q0.tfp;
+    eng_start[1] = eng_q1.start;
+    eng_slot[1] = eng_q1.slot;
+    eng_ok[1] = eng_q1.ok;
+    eng_m1[1] = eng_q1.m1;
+    eng_sum[1] = eng_q1.sum;
+    eng_nsum[1] = eng_q1.nsum;
+    eng_resumed[1] = eng_q1.resumed;
+    eng_fp[1] = eng_q1.fp;
+    eng_tfp[1] = eng_q1.tfp;
+  end
+  logic [183:0] eng_text [2];
+
+  // A resumed field comes first in the beat, so the triggers of this beat
+  // take the engines after it.
+  logic        resume;
+  logic        first_eng;
+  logic        open_eng;
+  logic [13:0] resume_start;
+  logic [15:0] resume_tfp;
+  logic [183:0] resume_text;
+
+  // the go signal only enables registers, so that the stall stays off the datapath
+  assign resume = c_valid & c_dec & c_resume;
+  assign first_eng = resume ? ~eng_next : eng_next;
+  assign open_eng = resume ? eng_next : eng_last;
+  assign resume_start = {8'd0, c_hdr_len} - {9'd0, src_rec.n};
+
+  always_comb begin
+    logic [16:0] t;
+    t = {1'b0, src_rec.tail_sum} + {1'b0, ~src_rec.field_prefix};
+    resume_tfp = t[15:0] + {15'd0, t[16]};
+    for (int i = 0; i < 23; i++) begin
+      resume_text[8*i +: 8] = unpack_char(src_rec.text[4*i +: 4]);
+    end
+  end
+
+  logic        t_valid [2];
+  logic        t_eng [2];
+  logic [13:0] t_start [2];
+  logic [27:0] t_sum [2];
+  logic [25:0] t_nsum [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      t_valid[i] = (i == 0) ? (c_trig_count != 2'd0) : (c_trig_count == 2'd2);
+      t_eng[i] = (i == 0) ? first_eng : ~first_eng;
+      t_start[i] = {1'b0, beat_pos} + {10'd0, c_trig_lane[i]} + 14'd1;
+      t_sum[i] = full_sum({1'b0, c_trig_lane[i]} + 5'd1, c_swap_reg, c_sp_before, even_c, odd_c);
+      t_nsum[i] = narrow_sum({1'b0, c_trig_lane[i]} + 5'd1, c_en_before, c_on_before, even_c, odd_c);
+    end
+  end
+
+  logic        eng_start_now [2];
+  logic [13:0] eng_start_pos [2];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      eng_start_now[e] = resume & (eng_next == e[0]);
+      eng_start_pos[e] = resume_start;
+      for (int i = 0; i < 2; i++) begin
+        if (t_valid[i] & (t_eng[i] == e[0])) begin
+          eng_start_now[e] = 1'b1;
+          eng_start_pos[e] = t_start[i];
+        end
+      end
+    end
+  end
+
+  // Distance from each engine's field start to this beat's first byte, kept
+  // small and saturated, because a valid field is at most 23 bytes long.
+  logic signed [7:0] eng_dist [2];
+  logic signed [7:0] dist_now [2];
+  logic signed [7:0] resume_dist;
+
+  assign resume_dist = 8'(src_rec.n) - 8'(c_hdr_len[3:0]);
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      dist_now[e] = eng_dist[e];
+      if (eng_start_now[e]) begin
+        dist_now[e] = resume_dist;
+        for (int i = 0; i < 2; i++) begin
+          if (t_valid[i] & (t_eng[i] == e[0])) begin
+            dist_now[e] = -8'(c_trig_lane[i]) - 8'sd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_go) begin
+      for (int e = 0; e < 2; e++) begin
+        eng_dist[e] <= (dist_now[e] > 8'sd40) ? 8'sd56 : dist_now[e] + 8'sd16;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      eng_next <= 1'b0;
+      eng_last <= 1'b0;
+    end else if (d_go) begin
+      if (c_trig_count == 2'd1) begin
+        eng_next <= ~first_eng;
+        eng_last <= first_eng;
+      end else if (c_trig_count == 2'd2) begin
+        eng_next <= first_eng;
+        eng_last <= ~first_eng;
+      end else if (resume) begin
+        eng_next <= ~eng_next;
+        eng_last <= eng_next;
+      end
+    end
+  end
+
+  // engine registers, written when a field starts on them
+  logic        eng0_clk;
+  logic        eng1_clk;
+  logic [13:0] new_start [2];
+  logic [2:0]  new_slot [2];
+  logic        new_ok [2];
+  logic        new_m1 [2];
+  logic [27:0] new_sum [2];
+  logic [25:0] new_nsum [2];
+  logic        new_resumed [2];
+
+  // a trigger in this beat wins over a resume, because it comes later
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      logic t;
+      logic by_trigger;
+      by_trigger = 1'b1;
+      if (t_valid[1] & (t_eng[1] == e[0])) begin
+        t = 1'b1;
+      end else if (t_valid[0] & (t_eng[0] == e[0])) begin
+        t = 1'b0;
+      end else begin
+        t = 1'b0;
+        by_trigger = 1'b0;
+      end
+      new_start[e] = by_trigger ? t_start[t] : resume_start;
+      new_slot[e] = by_trigger ? c_trig_slot[t] : {1'b0, c_resume_slot};
+      new_ok[e] = by_trigger ? c_trig_ok[t] : 1'b1;
+      new_m1[e] = by_trigger & c_trig_m1[t];
+      new_sum[e] = t_sum[t];
+      new_nsum[e] = t_nsum[t];
+      new_resumed[e] = ~by_trigger;
+    end
+  end
+
+  alg_clock_gate u_eng0_gate (
+    .clk    (clk),
+    .enable (d_go & eng_start_now[0]),
+    .scan_en(scan_en),
+    .gclk   (eng0_clk)
+  );
+
+  alg_clock_gate u_eng1_gate (
+    .clk    (clk),
+    .enable (d_go & eng_start_now[1]),
+    .scan_en(scan_en),
+    .gclk   (eng1_clk)
+  );
+
+  always_ff @(posedge eng0_clk) begin
+    eng_q0 <= {new_start[0], new_slot[0], new_ok[0], new_m1[0], new_sum[0], new_nsum[0], new_resumed[0],
+               src_rec.field_prefix, resume_tfp};
+  end
+
+  always_ff @(posedge eng1_clk) begin
+    eng_q1 <= {new_start[1], new_slot[1], new_ok[1], new_m1[1], new_sum[1], new_nsum[1], new_resumed[1],
+               src_rec.field_prefix, resume_tfp};
+  end
+
+  alg_scan_capture u_capture0 (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .run         (d_go),
+    .beat_valid  (1'b1),
+    .data        (c_data),
+    .payload     (c_payload),
+    .distance    (dist_now[0]),
+    .start       (eng_start_now[0]),
+    .preload     (resume & ~eng_next),
+    .preload_text(resume_text),
+    .text        (eng_text[0])
+  );
+
+  alg_scan_capture u_capture1 (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .run         (d_go),
+    .beat_valid  (1'b1),
+    .data        (c_data),
+    .payload     (c_payload),
+    .distance    (dist_now[1]),
+    .start       (eng_start_now[1]),
+    .preload     (resume & eng_next),
+    .preload_text(resume_text),
+    .text        (eng_text[1])
+  );
+
+  // field ends; a field ends before its delimiter, one byte earlier for "|"
+  // CR and "|)"
+  logic        x_valid [2];
+  logic        x_eng [2];
+  logic signed [7:0] x_len [2];
+  logic [13:0] x_start [2];
+  logic [2:0]  x_slot [2];
+  logic        x_ok [2];
+  logic        x_m1 [2];
+  logic        x_resumed [2];
+  logic [27:0] x_begin [2];
+  logic [25:0] x_nbegin [2];
+  logic [25:0] x_finish [2];
+  logic        x_record [2];
+  logic        x_cl [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic [4:0] lane;
+      logic       two;
+      logic       here;
+      logic       t;
+      x_valid[i] = (i == 0) ? (c_end_count != 2'd0) : (c_end_count == 2'd2);
+      two = ~c_proto & ((c_end_slot[i] == 3'd1) | (c_end_slot[i] == 3'd3));
+      if (t_valid[1] & (c_trig_lane[1] < c_end_lane[i])) begin
+        t = 1'b1;
+        here = 1'b1;
+      end else if (t_valid[0] & (c_trig_lane[0] < c_end_lane[i])) begin
+        t = 1'b0;
+        here = 1'b1;
+      end else begin
+        t = 1'b0;
+        here = 1'b0;
+      end
+      x_eng[i] = here ? t_eng[t] : open_eng;
+      x_start[i] = eng_start_now[x_eng[i]] ? eng_start_pos[x_eng[i]] : eng_start[x_eng[i]];
+      x_slot[i] = here ? c_trig_slot[t] : ((resume & ~here) ? {1'b0, c_resume_slot} : eng_slot[x_eng[i]]);
+      x_ok[i] = here ? c_trig_ok[t] : (resume | eng_ok[x_eng[i]]);
+      x_m1[i] = here ? c_trig_m1[t] : (~resume & eng_m1[x_eng[i]]);
+      x_resumed[i] = here ? 1'b0 : (resume | eng_resumed[x_eng[i]]);
+      x_begin[i] = here ? t_sum[t] : eng_sum[x_eng[i]];
+      x_nbegin[i] = here ? t_nsum[t] : eng_nsum[x_eng[i]];
+      lane = {1'b0, c_end_lane[i]} - (two ? 5'd1 : 5'd0);
+      if (two & (c_end_lane[i] == 4'd0)) begin
+        x_finish[i] = {c_en_before, c_on_before - {5'd0, c_prev15}};
+      end else begin
+        x_finish[i] = narrow_sum(lane, c_en_before, c_on_before, even_c, odd_c);
+      end
+      x_len[i] = dist_now[x_eng[i]] + 8'(c_end_lane[i]) - (two ? 8'sd1 : 8'sd0);
+      x_record[i] = x_valid[i] & x_ok[i] & (x_len[i] > 8'sd0) & (x_len[i] <= 8'sd23) & (x_slot[i] != 3'd4);
+      x_cl[i] = x_valid[i] & x_ok[i] & (x_len[i] > 8'sd0) & (x_len[i] <= 8'sd5) & (x_slot[i] == 3'd4);
+    end
+  end
+
+
+  // Field numbering and the per-segment limit. The counts of a beat's records
+  // are added in the next cycle, which keeps them off this stage's path.
+  logic [4:0] seg_q;
+  logic [4:0] m1_q;
+  logic [7:0] all_q;
+  logic [1:0] pend_seg;
+  logic [1:0] pend_m1;
+  logic [4:0] seg_now;
+  logic [4:0] m1_now;
+  logic [7:0] all_now;
+  logic       emit [2];
+  logic [1:0] over;
+  logic [4:0] seg_base;
+  logic [4:0] m1_base;
+  logic [1:0] emit_count;
+  logic [1:0] emit_m1;
+
+  assign seg_now = seg_q + {3'd0, pend_seg};
+  assign m1_now = m1_q + {3'd0, pend_m1};
+  assign all_now = all_q + {6'd0, pend_seg};
+  assign seg_base = c_sop ? 5'd0 : seg_now;
+  assign m1_base = c_sop ? 5'd0 : m1_now;
+
+  always_comb begin
+    logic [4:0] n;
+    n = seg_base;
+    over = 2'd0;
+    emit_count = 2'd0;
+    emit_m1 = 2'd0;
+    for (int i = 0; i < 2; i++) begin
+      emit[i] = 1'b0;
+      if (x_record[i]) begin
+        if (n < 5'(MAX_FIELDS_SEG)) begin
+          emit[i] = 1'b1;
+          n = n + 5'd1;
+          emit_count = emit_count + 2'd1;
+          emit_m1 = emit_m1 + {1'b0, x_m1[i]};
+        end else begin
+          over = over + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seg_q <= 5'd0;
+      m1_q <= 5'd0;
+      all_q <= 8'd0;
+      pend_seg <= 2'd0;
+      pend_m1 <= 2'd0;
+    end else if (d_go) begin
+      seg_q <= seg_base;
+      m1_q <= m1_base;
+      all_q <= all_now;
+      pend_seg <= emit_count;
+      pend_m1 <= emit_m1;
+    end
+  end
+
+  assign ev_over_limit = d_go ? over : 2'd0;
+
+  // ---------------------------------------------------------------- Content-Length
+
+  logic        cl_seen;
+  logic        cl_have;
+  logic        cl_done;
+  logic        cl_stage1;
+  logic        cl_stage2;
+  logic        cl_eng;
+  logic [12:0] cl_start;
+  logic [2:0]  cl_len;
+  logic [27:0] cl_begin;
+  logic [25:0] cl_nbegin;
+  logic [25:0] cl_finish;
+  logic [15:0] cl_prefix;
+  logic [15:0] cl_sum;
+  logic [15:0] cl_value;
+  logic        cl_fire;
+  logic        cl_pick;
+  logic        cl_new;
+
+  assign cl_pick = ~x_cl[0];
+  assign cl_new = (x_cl[0] | x_cl[1]) & x_m1[cl_pick] & ~(cl_seen & ~c_sop);
+  assign cl_fire = d_go & cl_new;
+
+  logic cl_clk;
+
+  alg_clock_gate u_cl_gate (
+    .clk    (clk),
+    .enable (cl_fire),
+    .scan_en(scan_en),
+    .gclk   (cl_clk)
+  );
+
+  always_ff @(posedge cl_clk) begin
+    cl_eng <= x_eng[cl_pick];
+    cl_start <= x_start[cl_pick][12:0];
+    cl_len <= x_len[cl_pick][2:0];
+    cl_begin <= x_begin[cl_pick];
+    cl_nbegin <= x_nbegin[cl_pick];
+    cl_finish <= x_finish[cl_pick];
+  end
+
+  // digits, right-aligned to five places
+  logic [3:0]  cl_digit [5];
+  logic        cl_all_digits;
+  logic        cl_digits_ok;
+  logic [16:0] cl_high;
+  logic [16:0] cl_low;
+
+  always_comb begin
+    cl_all_digits = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      logic [7:0] ch;
+      int src;
+      ch = 8'd0;
+      src = k - (5 - int'(cl_len));
+      cl_digit[k] = 4'd0;
+      if (src >= 0) begin
+        ch = eng_text[cl_eng][8*src +: 8];
+        cl_digit[k] = ch[3:0];
+        cl_all_digits = cl_all_digits & (ch >= "0") & (ch <= "9");
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cl_stage1 <= 1'b0;
+      cl_stage2 <= 1'b0;
+    end else begin
+      cl_stage1 <= cl_fire;
+      cl_stage2 <= cl_stage1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cl_stage1) begin
+      cl_prefix <= fold(cl_begin);
+      cl_sum <= fold(({15'd0, cl_finish[25:13] - cl_nbegin[25:13]} << 8) + {15'd0, cl_finish[12:0] - cl_nbegin[12:0]});
+      cl_high <= 17'(cl_digit[0]) * 17'd10000 + 17'(cl_digit[1]) * 17'd1000;
+      cl_low <= 17'(cl_digit[2]) * 17'd100 + 17'(cl_digit[3]) * 17'd10 + 17'(cl_digit[4]);
+      cl_digits_ok <= cl_all_digits;
+    end
+  end
+
+  logic [17:0] cl_total;
+
+  assign cl_total = {1'b0, cl_high} + {1'b0, cl_low};
+
+  always_ff @(posedge clk) begin
+    if (cl_stage2) begin
+      cl_value <= cl_total[15:0];
+    end
+  end
+
+  // ---------------------------------------------------------------- SIP body
+
+  logic        body_started;
+  logic [12:0] body_start;
+  logic        body_wait;
+  logic [12:0] blank_start;
+
+  assign blank_start = beat_pos + {9'd0, c_blank_lane} + 13'd1;
+  assign sip_busy = cl_stage1 | cl_stage2 | body_wait;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cl_seen <= 1'b0;
+      cl_have <= 1'b0;
+      cl_done <= 1'b0;
+      body_started <= 1'b0;
+      body_wait <= 1'b0;
+      body_end_valid <= 1'b0;
+    end else begin
+      if (d_go & c_sop) begin
+        cl_seen <= 1'b0;
+        cl_have <= 1'b0;
+        cl_done <= 1'b0;
+        body_started <= 1'b0;
+        body_wait <= 1'b0;
+        body_end_valid <= 1'b0;
+      end else begin
+        if (cl_fire) begin
+          cl_seen <= 1'b1;
+        end
+        if (cl_stage2) begin
+          cl_have <= cl_digits_ok & (cl_total[17:16] == 2'd0);
+          cl_done <= 1'b1;
+        end
+        if (d_go & c_blank & ~body_started) begin
+          body_started <= 1'b1;
+          if (cl_seen | cl_fire) begin
+            body_wait <= 1'b1;
+          end else begin
+            body_end_valid <= 1'b1;
+          end
+        end
+        if (body_wait & cl_done) begin
+          body_wait <= 1'b0;
+          body_end_valid <= cl_have;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_go & c_blank & ~body_started) begin
+      body_start <= blank_start;
+      body_end_seg <= c_seg;
+      if (~(cl_seen | cl_fire)) begin
+        body_end <= blank_start;
+      end
+    end else if (body_wait & cl_done) begin
+      body_end <= body_start + cl_value[12:0];
+    end
+  end
+
+  // ---------------------------------------------------------------- segment end
+
+  logic [31:0] seg_seq;
+  logic [31:0] seg_ack;
+  logic [15:0] seg_csum;
+  logic        seg_multi;
+  logic        oversize_sent;
+  logic [12:0] end_len;
+  logic        has_payload;
+  logic        last_lf;
+  logic        malformed;
+  logic        os_start;
+  logic        seg_close;
+  logic        ctx_close;
+
+  always_ff @(posedge clk) begin
+    if (d_go & c_sop) begin
+      seg_seq <= {c_data[39:32], c_data[47:40], c_data[55:48], c_data[63:56]};
+      seg_ack <= {c_data[71:64], c_data[79:72], c_data[87:80], c_data[95:88]};
+    end
+    if (d_go & ~c_sop & (c_index == 9'd1)) begin
+      seg_csum <= {c_data[7:0], c_data[15:8]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seg_multi <= 1'b0;
+      oversize_sent <= 1'b0;
+    end else if (d_go) begin
+      if (c_sop) begin
+        seg_multi <= ~c_eop;
+        oversize_sent <= 1'b0;
+      end else if (os_start) begin
+        oversize_sent <= 1'b1;
+      end
+    end
+  end
+
+  assign os_start = c_index[8] & ~c_abort & ~(oversize_sent & ~c_sop);
+  assign end_len = c_abort ? {1'b0, c_index[7:0], 4'd0} : {1'b0, c_index[7:0], 4'd0} + {9'd0, c_last} + 13'd1;
+  assign has_payload = ~c_abort & (c_hdr_len >= 6'd20) & (end_len > {7'd0, c_hdr_len});
+  assign last_lf = c_lf[c_last];
+  assign malformed = c_abort | (c_hdr_len < 6'd20) | (end_len < 13'd20) | ({7'd0, c_hdr_len} > end_len);
+  assign seg_close = d_end & ~(oversize_sent & ~c_sop);
+  assign ctx_close = d_end & (c_sop ? ~c_eop : seg_multi);
+
+  // carry out of an FTP line that the segment end leaves undecided
+  logic [27:0]       open_sum;
+  logic signed [7:0] open_len;
+  logic [1:0]        co_phase;
+  logic [1:0]        co_slot;
+  logic              co_want;
+  logic              co;
+  logic [12:0]       co_tail;
+  logic              free_avail;
+  logic [SLOT_W-1:0] free_slot;
+
+  always_comb begin
+    logic e;
+    e = t_valid[1] ? t_eng[1] : (t_valid[0] ? t_eng[0] : open_eng);
+    open_sum = t_valid[1] ? t_sum[1] : (t_valid[0] ? t_sum[0] : eng_sum[e]);
+    open_len = dist_now[e] + 8'(c_last) + 8'sd1;
+    co_phase = 2'd0;
+    co_slot = 2'd0;
+    if (c_field_open[3:0] != 4'd0) begin
+      co_phase = PH_FIELD;
+      co_slot = c_field_open[1] ? 2'd1 : (c_field_open[2] ? 2'd2 : (c_field_open[3] ? 2'd3 : 2'd0));
+    end else if (c_wait_open != 2'd0) begin
+      co_phase = PH_WAIT;
+      co_slot = c_wait_open[0] ? 2'd2 : 2'd3;
+    end else if (c_end_prefix != 4'd0) begin
+      co_phase = PH_PREFIX;
+    end
+  end
+
+  assign co_tail = end_len - c_ls_pos;
+  assign co_want = d_end & ~c_proto & ~malformed & ~c_index[8] & ~oversize_sent
+                 & ~(c_flags[FLAG_FIN] | c_flags[FLAG_SYN] | c_flags[FLAG_RST])
+                 & ~(c_found & ~c_splice) & c_ls_valid & (co_tail != 13'd0) & (co_tail <= 13'd64)
+                 & (co_phase != 2'd0)
+                 & ~((co_phase == PH_FIELD) & (open_len > 8'sd23))
+                 & ~(c_end_odd & (((co_phase == PH_FIELD) & co_slot[0]) | ((co_phase == PH_WAIT) & co_slot[0])));
+  assign co = co_want & free_avail;
+  assign ev_carry_overflow = d_go & co_want & ~free_avail;
+
+  // SIP message state at the end
+  logic       m1_complete;
+  logic       boundary;
+  logic [7:0] end_ctx;
+  logic       incomplete;
+  logic [4:0] end_records;
+  logic [4:0] end_m1;
+
+  assign end_records = d_done ? seg_now : seg_base;
+  assign end_m1 = d_done ? m1_now : m1_base;
+  assign m1_complete = (c_region == R_AFTER)
+                     | ((c_region == R_BODY) & body_end_valid & (body_end <= end_len));
+  assign boundary = (c_region != R_SKIP) & body_end_valid & (body_end == end_len);
+  assign incomplete = c_proto & ~malformed & ((c_region == R_HEAD) | (c_region == R_BODY)) & ~m1_complete
+                    & has_payload;
+
+  always_comb begin
+    if (c_abort | c_index[8] | oversize_sent) begin
+      end_ctx = c_proto ? CTX_SKIP : CTX_MID;
+    end else if (co) begin
+      end_ctx = {1'b1, free_slot};
+    end else if (~has_payload) begin
+      end_ctx = c_found ? CTX_MID : c_init_ctx;
+    end else if (c_proto) begin
+      end_ctx = boundary ? CTX_START : CTX_SKIP;
+    end else begin
+      end_ctx = last_lf ? CTX_START : CTX_MID;
+    end
+  end
+
+  // descriptor
+  logic [15:0] psp_line;
+  logic [15:0] psp_all;
+
+  assign psp_line = fold2(c_sp_ls, base);
+  assign psp_all = fold2(c_sp_after, base);
+
+  always_comb begin
+    desc_out = '0;
+    desc_out.flow = c_flow;
+    desc_out.dir = c_dir;
+    desc_out.proto = c_proto;
+    desc_out.seq = c_sop ? {c_data[39:32], c_data[47:40], c_data[55:48], c_data[63:56]} : seg_seq;
+    desc_out.ack = c_sop ? {c_data[71:64], c_data[79:72], c_data[87:80], c_data[95:88]} : seg_ack;
+    desc_out.flags = c_flags;
+    desc_out.hdr_len = c_hdr_len;
+    desc_out.csum = c_sop ? 16'd0 : ((c_index == 9'd1) ? {c_data[7:0], c_data[15:8]} : seg_csum);
+    desc_out.in_len = os_start ? 13'd4096 : end_len;
+    desc_out.base_word = c_base_word;
+    desc_out.malformed = malformed & ~os_start;
+    desc_out.oversize = os_start;
+    desc_out.psum_orig = fold(c_st_after);
+    desc_out.psum_spliced = co ? psp_line : psp_all;
+    desc_out.tail_in = c_splice & ~malformed & ~os_start;
+    desc_out.tail_in_slot = c_tail_slot;
+    desc_out.tail_in_len = c_tail_len;
+    desc_out.tail_out = co;
+    desc_out.tail_out_slot = free_slot;
+    desc_out.tail_out_len = co_tail[TLEN_W-1:0];
+    desc_out.num_fields = end_records;
+    desc_fc_mode = 2'd0;
+    if (malformed | os_start) begin
+      desc_out.first_cancel = 5'd0;
+    end else if (c_proto) begin
+      desc_out.first_cancel = m1_complete ? end_m1 : 5'd0;
+      desc_fc_mode = m1_complete ? 2'd2 : 2'd0;
+    end else begin
+      desc_out.first_cancel = end_records;
+      desc_fc_mode = 2'd1;
+    end
+    desc_out.cl_valid = c_proto & ~malformed & ~os_start & m1_complete & cl_have;
+    desc_out.cl_offset = cl_start;
+    desc_out.cl_len = cl_len;
+    desc_out.cl_value = cl_value;
+    desc_out.body_start = body_start;
+    desc_out.cl_prefix = cl_prefix;
+    desc_out.cl_sum = cl_sum;
+  end
+
+  logic close_now;
+
+  assign close_now = (d_go & ~d_hold) | d_finish;
+  assign desc_push = (close_now & seg_close) | (d_go & os_start & ~seg_close);
+  assign desc_records = all_now;
+  assign desc_patch = ~d_done;
+  assign desc_extra = pend_seg;
+  assign desc_extra_m1 = pend_m1;
+
+  // context entry and carry bookkeeping at the segment's end
+  logic ctx_write;
+  logic alloc;
+
+  assign ctx_write = close_now & ctx_close;
+  assign alloc = close_now & co;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ctx_wr_valid <= 1'b0;
+      tail_ctx <= CTX_START;
+      p_carried <= 1'b0;
+    end else begin
+      ctx_wr_valid <= ctx_write;
+      if (ctx_write) begin
+        tail_ctx <= end_ctx;
+        p_carried <= co;
+      end
+    end
+  end
+
+  logic pend_clk;
+
+  alg_clock_gate u_pend_gate (
+    .clk    (clk),
+    .enable (ctx_write),
+    .scan_en(scan_en),
+    .gclk   (pend_clk)
+  );
+
+  always_ff @(posedge pend_clk) begin
+    ctx_wr_value <= end_ctx;
+    p_seq_end <= seg_seq + {19'd0, end_len} - {26'd0, c_hdr_len};
+    p_tail_len <= co_tail[TLEN_W-1:0];
+    p_phase <= co_phase;
+    p_slot <= co_slot;
+    p_code <= c_end_prefix;
+    p_carry_slot <= free_slot;
+  end
+
+  // events
+  logic [1:0] unsupported;
+
+  always_comb begin
+    unsupported = d_go ? c_sl_after : 2'd0;
+    if (close_now & seg_close & incomplete) begin
+      unsupported = unsupported + 2'd1;
+    end
+  end
+
+  assign ev_sip_unsupported = unsupported;
+  assign ev_seg_error = d_go & ((seg_close & malformed) | os_start);
+
+  // ---------------------------------------------------------------- carry record
+
+  // sums of the tail and of its part before the field, relative to the
+  // tail's own first byte
+  logic        rb_valid;
+  logic        rb_eng;
+  logic [31:0] rb_seq_end;
+  logic [6:0]  rb_tail_len;
+  logic [1:0]  rb_phase;
+  logic [1:0]  rb_slot;
+  logic [3:0]  rb_code;
+  logic [4:0]  rb_n;
+  logic [27:0] rb_tail;
+  logic [27:0] rb_fp;
+  logic        rb_swap;
+  logic [9:0]  rb_flow;
+  logic        rb_dir;
+  logic [SLOT_W-1:0] rb_carry_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rb_valid <= 1'b0;
+    end else begin
+      rb_valid <= alloc;
+    end
+  end
+
+  logic rb_clk;
+
+  alg_clock_gate u_rb_gate (
+    .clk    (clk),
+    .enable (alloc),
+    .scan_en(scan_en),
+    .gclk   (rb_clk)
+  );
+
+  always_ff @(posedge rb_clk) begin
+    rb_eng <= t_valid[1] ? t_eng[1] : (t_valid[0] ? t_eng[0] : open_eng);
+    rb_seq_end <= seg_seq + {19'd0, end_len} - {26'd0, c_hdr_len};
+    rb_tail_len <= co_tail[6:0];
+    rb_phase <= co_phase;
+    rb_slot <= co_slot;
+    rb_code <= c_end_prefix;
+    rb_n <= open_len[4:0];
+    rb_tail <= c_sp_after - c_sp_ls;
+    rb_fp <= open_sum - c_sp_ls;
+    rb_swap <= c_ls_pos[0] ^ (c_splice & c_tail_len[0]);
+    rb_flow <= c_flow;
+    rb_dir <= c_dir;
+    rb_carry_slot <= free_slot;
+  end
+
+  logic rec_clk;
+
+  alg_clock_gate u_rec_gate (
+    .clk    (clk),
+    .enable (rb_valid),
+    .scan_en(scan_en),
+    .gclk   (rec_clk)
+  );
+
+  always_ff @(posedge rec_clk) begin
+    rec_reg.flow <= rb_flow;
+    rec_reg.dir <= rb_dir;
+    rec_reg.seq_end <= rb_seq_end;
+    rec_reg.tail_len <= rb_tail_len;
+    rec_reg.phase <= rb_phase;
+    rec_reg.slot <= rb_slot;
+    rec_reg.code <= rb_code;
+    rec_reg.n <= (rb_phase == PH_FIELD) ? rb_n : 5'd0;
+    rec_reg.tail_sum <= swap_bytes(fold(rb_tail), rb_swap);
+    rec_reg.field_prefix <= swap_bytes(fold(rb_fp), rb_swap);
+    for (int i = 0; i < 23; i++) begin
+      rec_reg.text[4*i +: 4] <= pack_char(eng_text[rb_eng][8*i +: 8]);
+    end
+  end
+
+  logic              rec_written;
+  logic [SLOT_W-1:0] rec_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rec_written <= 1'b0;
+    end else begin
+      rec_written <= rb_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rb_valid) begin
+      rec_slot <= rb_carry_slot;
+    end
+  end
+
+  logic age_drop;
+
+  alg_carry u_carry (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .carry_age     (carry_age),
+    .look_valid    (look_valid),
+    .look_slot     (ctx_now[6:0]),
+    .look_record   (look_data),
+    .look_live     (look_live),
+    .look_slot_kept(look_slot),
+    .free_avail    (free_avail),
+    .free_slot     (free_slot),
+    .alloc         (alloc),
+    .rec_wr_valid  (rec_written),
+    .rec_wr_slot   (rec_slot),
+    .rec_wr_data   ({{(256 - REC_W){1'b0}}, rec_reg}),
+    .release_valid (slot_release),
+    .release_slot  (src_carry_slot),
+    .age_drop      (age_drop)
+  );
+
+  assign ev_carry_drop = {1'b0, age_drop} + {1'b0, slot_release & ~splice};
+
+  // ---------------------------------------------------------------- stage E
+
+  // two waiting records; the dispatch takes the first each cycle it can
+  logic        e_valid [2];
+  logic        e_eng [2];
+  logic [2:0]  e_slot [2];
+  logic [13:0] e_start [2];
+  logic [4:0]  e_len [2];
+  logic        e_resumed [2];
+  logic [27:0] e_begin [2];
+  logic [27:0] e_fsum [2];
+  logic [15:0] e_fp [2];
+  logic [15:0] e_tfp [2];
+  logic [9:0]  e_flow [2];
+  logic        e_dir [2];
+  logic        e_proto [2];
+  logic [6:0]  e_shift [2];
+  logic [15:0] e_base [2];
+
+  assign e_stall = e_valid[1] | (e_valid[0] & ~rec_take);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      e_valid[0] <= 1'b0;
+      e_valid[1] <= 1'b0;
+    end else if (d_go) begin
+      e_valid[0] <= emit[0] | emit[1];
+      e_valid[1] <= emit[0] & emit[1];
+    end else if (rec_take) begin
+      e_valid[0] <= e_valid[1];
+      e_valid[1] <= 1'b0;
+    end
+  end
+
+  // records leaving stage D
+  logic         n_eng [2];
+  logic [2:0]   n_slot [2];
+  logic [13:0]  n_start [2];
+  logic [4:0]   n_len [2];
+  logic         n_resumed [2];
+  logic [27:0]  n_begin [2];
+  logic [27:0]  n_fsum [2];
+  logic [15:0]  n_fp [2];
+  logic [15:0]  n_tfp [2];
+  logic [9:0]   n_flow [2];
+  logic         n_dir [2];
+  logic         n_proto [2];
+  logic [6:0]   n_shift [2];
+  logic [15:0]  n_base [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic src;
+      logic now;
+      logic [12:0] de;
+      logic [12:0] dq;
+      src = (i == 0) ? ~emit[0] : 1'b1;
+      now = x_resumed[src] & resume & (x_eng[src] == eng_next);
+      n_eng[i] = x_eng[src];
+      n_slot[i] = x_slot[src];
+      n_start[i] = x_start[src];
+      n_len[i] = x_len[src][4:0];
+      n_resumed[i] = x_resumed[src];
+      n_begin[i] = x_begin[src];
+      de = x_finish[src][25:13] - (x_resumed[src] ? 13'd0 : x_nbegin[src][25:13]);
+      dq = x_finish[src][12:0] - (x_resumed[src] ? 13'd0 : x_nbegin[src][12:0]);
+      n_fsum[i] = c_swap_reg ? {2'd0, dq, de} : {2'd0, de, dq};
+      n_fp[i] = now ? src_rec.field_prefix : eng_fp[x_eng[src]];
+      n_tfp[i] = now ? resume_tfp : eng_tfp[x_eng[src]];
+      n_flow[i] = c_flow;
+      n_dir[i] = c_dir;
+      n_proto[i] = c_proto;
+      n_shift[i] = c_splice ? c_tail_len : 7'd0;
+      n_base[i] = base;
+    end
+  end
+
+  // the first waiting record also takes the second when the first is taken
+  logic e0_clk;
+  logic e1_clk;
+
+  alg_clock_gate u_e0_gate (
+    .clk    (clk),
+    .enable (d_go | rec_take),
+    .scan_en(scan_en),
+    .gclk   (e0_clk)
+  );
+
+  alg_clock_gate u_e1_gate (
+    .clk    (clk),
+    .enable (d_go),
+    .scan_en(scan_en),
+    .gclk   (e1_clk)
+  );
+
+  typedef struct packed {
+    logic         eng;
+    logic [2:0]   slot;
+    logic [13:0]  start;
+    logic [4:0]   len;
+    logic         resumed;
+    logic [27:0]  begin_v;
+    logic [27:0]  fsum;
+    logic [15:0]  fp;
+    logic [15:0]  tfp;
+    logic [9:0]   flow;
+    logic         dir;
+    logic         proto;
+    logic [6:0]   shift;
+    logic [15:0]  base;
+  } waiting_t;
+
+  waiting_t e_q0;
+  waiting_t e_q1;
+  waiting_t e_n0;
+  waiting_t e_n1;
+
+  always_comb begin
+    e_n0.eng = n_eng[0];
+    e_n0.slot = n_slot[0];
+    e_n0.start = n_start[0];
+    e_n0.len = n_len[0];
+    e_n0.resumed = n_resumed[0];
+    e_n0.begin_v = n_begin[0];
+    e_n0.fsum = n_fsum[0];
+    e_n0.fp = n_fp[0];
+    e_n0.tfp = n_tfp[0];
+    e_n0.flow = n_flow[0];
+    e_n0.dir = n_dir[0];
+    e_n0.proto = n_proto[0];
+    e_n0.shift = n_shift[0];
+    e_n0.base = n_base[0];
+    e_n1.eng = n_eng[1];
+    e_n1.slot = n_slot[1];
+    e_n1.start = n_start[1];
+    e_n1.len = n_len[1];
+    e_n1.resumed = n_resumed[1];
+    e_n1.begin_v = n_begin[1];
+    e_n1.fsum = n_fsum[1];
+    e_n1.fp = n_fp[1];
+    e_n1.tfp = n_tfp[1];
+    e_n1.flow = n_flow[1];
+    e_n1.dir = n_dir[1];
+    e_n1.proto = n_proto[1];
+    e_n1.shift = n_shift[1];
+    e_n1.base = n_base[1];
+    e_eng[0] = e_q0.eng;
+    e_eng[1] = e_q1.eng;
+    e_slot[0] = e_q0.slot;
+    e_slot[1] = e_q1.slot;
+    e_start[0] = e_q0.start;
+    e_start[1] = e_q1.start;
+    e_len[0] = e_q0.len;
+    e_len[1] = e_q1.len;
+    e_resumed[0] = e_q0.resumed;
+    e_resumed[1] = e_q1.resumed;
+    e_begin[0] = e_q0.begin_v;
+    e_begin[1] = e_q1.begin_v;
+    e_fsum[0] = e_q0.fsum;
+    e_fsum[1] = e_q1.fsum;
+    e_fp[0] = e_q0.fp;
+    e_fp[1] = e_q1.fp;
+    e_tfp[0] = e_q0.tfp;
+    e_tfp[1] = e_q1.tfp;
+    e_flow[0] = e_q0.flow;
+    e_flow[1] = e_q1.flow;
+    e_dir[0] = e_q0.dir;
+    e_dir[1] = e_q1.dir;
+    e_proto[0] = e_q0.proto;
+    e_proto[1] = e_q1.proto;
+    e_shift[0] = e_q0.shift;
+    e_shift[1] = e_q1.shift;
+    e_base[0] = e_q0.base;
+    e_base[1] = e_q1.base;
+  end
+
+  always_ff @(posedge e0_clk) begin
+    e_q0 <= d_go ? e_n0 : e_q1;
+  end
+
+  always_ff @(posedge e1_clk) begin
+    e_q1 <= e_n1;
+  end
+
+  // spliced prefix and field sum of the waiting record, folded by the dispatch
+  always_comb begin
+    rec_valid = e_valid[0];
+    rec_out = '0;
+    rec_out.kind = field_kind_e'(kind_of(e_proto[0], e_slot[0]));
+    rec_out.flow = e_flow[0];
+    rec_out.dir = e_dir[0];
+    rec_out.offset = e_start[0][12:0] + {6'd0, e_shift[0]};
+    rec_out.len = e_len[0];
+    rec_out.text = eng_text[e_eng[0]];
+    if (e_resumed[0]) begin
+      rec_prefix = {16'd0, 12'd0, e_fp[0]};
+    end else begin
+      rec_prefix = {e_base[0], e_begin[0]};
+    end
+    rec_sum = {e_resumed[0] ? e_tfp[0] : 16'd0, e_fsum[0]};
+  end
+
+
+endmodule

@@ -1,0 +1,835 @@
+// The scanner lanes turn the 16 bytes of a beat into class flags (stage A),
+// match keywords and delimiters against the previous beat and this one at
+// line starts (stage B), and then add the state carried from the previous beat
+// to find where fields start and end and which SIP message part each lane is
+// in (stage C). A line holds at most one field, so each line piece of a beat
+// has one keyword, one opener and one delimiter to find, and since a segment
+// is either FTP or SIP the nine field kinds share five slots.
+module alg_scan_lanes
+  import alg_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         run,
+
+  // beat in the flow unit's register
+  input  logic         f_valid,
+  input  logic [127:0] f_data,
+  input  logic         f_sop,
+  input  logic         f_eop,
+  input  logic         f_abort,
+  input  logic [3:0]   f_last,
+  input  logic [8:0]   f_index,
+  input  logic [5:0]   f_hdr_len,
+  input  logic         f_proto,
+  output logic [15:0]  a_payload,
+
+  // segment start state
+  input  logic         init_ls,
+  input  logic [4:0]   init_field,
+  input  logic [1:0]   init_wait,
+  input  logic [3:0]   init_prefix,
+  input  logic         init_cancel,
+  input  logic [1:0]   init_region,
+  input  logic         body_end_valid,
+  input  logic [12:0]  body_end,
+
+  // stage B results used before stage C
+  output logic [15:0]  b_payload,
+  output logic [15:0]  b_lf_flags,
+  output logic [15:0]  b_line_start,
+
+  // stage C results
+  output logic         c_valid,
+  output logic [15:0]  c_payload,
+  output logic [15:0]  c_lf,
+  output logic [1:0]   c_trig_count,
+  output logic [3:0]   c_trig_lane [2],
+  output logic [2:0]   c_trig_slot [2],
+  output logic         c_trig_ok [2],
+  output logic         c_trig_m1 [2],
+  output logic [1:0]   c_end_count,
+  output logic [3:0]   c_end_lane [2],
+  output logic [2:0]   c_end_slot [2],
+  output logic         c_blank,
+  output logic [3:0]   c_blank_lane,
+  output logic [1:0]   c_sl_after,
+  output logic [4:0]   c_field_open,
+  output logic [1:0]   c_wait_open,
+  output logic [1:0]   c_region,
+  output logic [3:0]   c_end_prefix,
+  output logic         c_end_odd
+);
+
+  // class flags
+  localparam int NF = 36;
+  localparam logic [5:0] F_A = 6'd0;
+  localparam logic [5:0] F_C = 6'd1;
+  localparam logic [5:0] F_E = 6'd2;
+  localparam logic [5:0] F_G = 6'd3;
+  localparam logic [5:0] F_H = 6'd4;
+  localparam logic [5:0] F_I = 6'd5;
+  localparam logic [5:0] F_L = 6'd6;
+  localparam logic [5:0] F_M = 6'd7;
+  localparam logic [5:0] F_N = 6'd8;
+  localparam logic [5:0] F_O = 6'd9;
+  localparam logic [5:0] F_P = 6'd10;
+  localparam logic [5:0] F_R = 6'd11;
+  localparam logic [5:0] F_S = 6'd12;
+  localparam logic [5:0] F_T = 6'd13;
+  localparam logic [5:0] F_V = 6'd14;
+  localparam logic [5:0] F_D0 = 6'd15;
+  localparam logic [5:0] F_D1 = 6'd16;
+  localparam logic [5:0] F_D2 = 6'd17;
+  localparam logic [5:0] F_D4 = 6'd18;
+  localparam logic [5:0] F_D7 = 6'd19;
+  localparam logic [5:0] F_D9 = 6'd20;
+  localparam logic [5:0] F_SP = 6'd21;
+  localparam logic [5:0] F_COLON = 6'd22;
+  localparam logic [5:0] F_SLASH = 6'd23;
+  localparam logic [5:0] F_DOT = 6'd24;
+  localparam logic [5:0] F_EQ = 6'd25;
+  localparam logic [5:0] F_DASH = 6'd26;
+  localparam logic [5:0] F_BAR = 6'd27;
+  localparam logic [5:0] F_LPAREN = 6'd28;
+  localparam logic [5:0] F_RPAREN = 6'd29;
+  localparam logic [5:0] F_AT = 6'd30;
+  localparam logic [5:0] F_SEMI = 6'd31;
+  localparam logic [5:0] F_GT = 6'd32;
+  localparam logic [5:0] F_CR = 6'd33;
+  localparam logic [5:0] F_LF = 6'd34;
+  localparam logic [5:0] F_ALPHA = 6'd35;
+
+  localparam logic [7:0] LETTER [15] = '{"a", "c", "e", "g", "h", "i", "l", "m", "n", "o", "p", "r", "s", "t", "v"};
+  localparam logic [7:0] OTHER [20] = '{"0", "1", "2", "4", "7", "9", " ", ":", "/", ".", "=", "-", "|", "(", ")",
+                                         "@", ";", ">", 8'h0d, 8'h0a};
+
+  // keyword and pattern tables, as flag indices from the first byte
+  typedef logic [5:0] pat_t [17];
+
+  localparam pat_t P_PORT  = '{F_P, F_O, F_R, F_T, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_EPRT  = '{F_E, F_P, F_R, F_T, F_SP, F_BAR, F_D1, F_BAR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_227   = '{F_D2, F_D2, F_D7, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_229   = '{F_D2, F_D2, F_D9, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_SDPC  = '{F_C, F_EQ, F_I, F_N, F_SP, F_I, F_P, F_D4, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_SDPM  = '{F_M, F_EQ, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_VIA   = '{F_V, F_I, F_A, F_COLON, F_SP, F_S, F_I, F_P, F_SLASH, F_D2, F_DOT, F_D0, F_SLASH,
+                               F_ALPHA, F_ALPHA, F_ALPHA, F_SP};
+  localparam pat_t P_VIAC  = '{F_V, F_COLON, F_SP, F_S, F_I, F_P, F_SLASH, F_D2, F_DOT, F_D0, F_SLASH,
+                               F_ALPHA, F_ALPHA, F_ALPHA, F_SP, 6'd0, 6'd0};
+  localparam pat_t P_CONT  = '{F_C, F_O, F_N, F_T, F_A, F_C, F_T, F_COLON, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_CONTC = '{F_M, F_COLON, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_CL    = '{F_C, F_O, F_N, F_T, F_E, F_N, F_T, F_DASH, F_L, F_E, F_N, F_G, F_T, F_H, F_COLON,
+                               F_SP, 6'd0};
+  localparam pat_t P_CLC   = '{F_L, F_COLON, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_STAT  = '{F_S, F_I, F_P, F_SLASH, F_D2, F_DOT, F_D0, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_REQ   = '{F_SP, F_S, F_I, F_P, F_SLASH, F_D2, F_DOT, F_D0, F_CR, F_LF, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_OPEN  = '{F_LPAREN, F_BAR, F_BAR, F_BAR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_BARCR = '{F_BAR, F_CR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_BARRP = '{F_BAR, F_RPAREN, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+
+  // prefixes of the FTP keywords, for a line cut by the segment end
+  localparam pat_t P_PFX [16] = '{
+    '{6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_P, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_P, F_O, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_P, F_O, F_R, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_P, F_O, F_R, F_T, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_E, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_E, F_P, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_E, F_P, F_R, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_E, F_P, F_R, F_T, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_E, F_P, F_R, F_T, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_E, F_P, F_R, F_T, F_SP, F_BAR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_E, F_P, F_R, F_T, F_SP, F_BAR, F_D1, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_D2, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_D2, F_D2, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_D2, F_D2, F_D7, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_D2, F_D2, F_D9, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0}};
+  localparam int PFX_LEN [16] = '{0, 1, 2, 3, 4, 1, 2, 3, 4, 5, 6, 7, 1, 2, 3, 3};
+
+  // the rest of a keyword after each prefix; prefixes 12 and 13 go on as
+  // either 227 or 229, so they have two
+  localparam pat_t P_REST [17] = '{
+    '{F_O, F_R, F_T, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_R, F_T, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_T, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_P, F_R, F_T, F_SP, F_BAR, F_D1, F_BAR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_R, F_T, F_SP, F_BAR, F_D1, F_BAR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_T, F_SP, F_BAR, F_D1, F_BAR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_SP, F_BAR, F_D1, F_BAR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_BAR, F_D1, F_BAR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_D1, F_BAR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_BAR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_D2, F_D7, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_D2, F_D9, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_D7, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_D9, F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0},
+    '{F_SP, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0}};
+  localparam int REST_LEN [17] = '{4, 3, 2, 1, 7, 6, 5, 4, 3, 2, 1, 3, 3, 2, 2, 1, 1};
+  localparam int REST_SLOT [17] = '{0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 2, 3, 2, 3, 2, 3};
+  localparam int REST_CODE [17] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 12, 13, 13, 14, 15};
+
+  // slots: 0 PORT or SDP c=, 1 EPRT or Via, 2 227 or SDP m=, 3 229 or
+  // Contact, 4 Content-Length; slots 2 and 3 wait for an opener
+  localparam int NS = 5;
+  localparam logic [NS-1:0] WAIT_SLOTS = 5'b01100;
+  localparam logic [1:0] R_SKIP = 2'd0;
+  localparam logic [1:0] R_HEAD = 2'd1;
+  localparam logic [1:0] R_BODY = 2'd2;
+  localparam logic [1:0] R_AFTER = 2'd3;
+
+  // window position p holds the previous beat's lane p (p < 16) or this
+  // beat's lane p - 16
+  function automatic logic pmatch(input logic [32*NF-1:0] win, input int last, input pat_t pat, input int len);
+    logic m;
+    m = 1'b1;
+    for (int i = 0; i < len; i++) begin
+      m = m & win[(last - len + 1 + i) * NF + int'(pat[i])];
+    end
+    return m;
+  endfunction
+
+  // z[j] = g[j] | ~start[j] & z[j-1], the running OR within a line piece
+  function automatic logic [15:0] seg_or(input logic [15:0] g, input logic [15:0] start);
+    logic [15:0] gen;
+    logic [15:0] prop;
+    logic [15:0] gen_next;
+    logic [15:0] prop_next;
+    gen = g;
+    prop = ~start;
+    for (int d = 1; d < 16; d = d * 2) begin
+      for (int j = 0; j < 16; j++) begin
+        if (j >= d) begin
+          gen_next[j] = gen[j] | (prop[j] & gen[j-d]);
+          prop_next[j] = prop[j] & prop[j-d];
+        end else begin
+          gen_next[j] = gen[j];
+          prop_next[j] = prop[j];
+        end
+      end
+      gen = gen_next;
+      prop = prop_next;
+    end
+    return gen;
+  endfunction
+
+  // bytes strictly before j in the same piece
+  function automatic logic [15:0] prior(input logic [14:0] z, input logic [15:0] start);
+    return {z, 1'b0} & ~start;
+  endfunction
+
+  function automatic logic [15:0] prefix_or(input logic [15:0] g);
+    return seg_or(g, 16'd0);
+  endfunction
+
+  // ---------------------------------------------------------------- stage A
+
+  logic [15:0] payload;
+  logic        fp_beat;
+  logic        hdr_ok;
+
+  assign hdr_ok = (f_hdr_len >= 6'd20);
+  assign fp_beat = f_valid & ~f_abort & hdr_ok & (f_index == {7'd0, f_hdr_len[5:4]});
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic [12:0] pos;
+      pos = {f_index[7:0], 4'(j)} + 13'd0;
+      payload[j] = f_valid & ~f_abort & ~f_index[8] & hdr_ok & (pos >= {7'd0, f_hdr_len})
+                 & (~f_eop | (4'(j) <= f_last));
+    end
+  end
+
+  assign a_payload = payload;
+
+  logic [NF-1:0] flags [16];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic [7:0] b;
+      logic [7:0] lower;
+      b = f_data[8*j +: 8];
+      lower = b | 8'h20;
+      for (int k = 0; k < 15; k++) begin
+        flags[j][k] = payload[j] & (lower == LETTER[k]);
+      end
+      for (int k = 0; k < 20; k++) begin
+        flags[j][15 + k] = payload[j] & (b == OTHER[k]);
+      end
+      flags[j][F_ALPHA] = payload[j] & (lower >= "a") & (lower <= "z");
+    end
+  end
+
+  // body end, which also starts a line
+  logic [15:0] be_here;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      be_here[j] = body_end_valid & payload[j] & ({f_index[7:0], 4'(j)} + 13'd0 == body_end);
+    end
+  end
+
+  logic          a_valid;
+  logic          a_eop;
+  logic [3:0]    a_last;
+  logic          a_fp_beat;
+  logic [3:0]    a_fp_lane;
+  logic          a_proto;
+  logic [15:0]   a_pay;
+  logic [15:0]   a_be;
+  logic [NF-1:0] a_flags [16];
+  logic [NF-1:0] h_flags [16];
+  logic          h_fp_beat;
+  logic [15:0]   h_be;
+  logic          h2_lf15;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      a_valid <= 1'b0;
+    end else if (run) begin
+      a_valid <= f_valid;
+    end
+  end
+
+  logic a_clk;
+
+  alg_clock_gate u_a_gate (
+    .clk    (clk),
+    .enable (run & f_valid),
+    .scan_en(scan_en),
+    .gclk   (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_eop <= f_eop;
+    a_last <= f_last;
+    a_fp_beat <= fp_beat;
+    a_fp_lane <= f_hdr_len[3:0];
+    a_proto <= f_proto;
+    a_pay <= payload;
+    a_be <= be_here;
+    a_flags <= flags;
+    for (int j = 0; j < 16; j++) begin
+      h_flags[j] <= f_sop ? '0 : a_flags[j];
+    end
+    h_fp_beat <= ~f_sop & a_fp_beat;
+    h_be <= f_sop ? 16'd0 : a_be;
+    h2_lf15 <= ~f_sop & h_flags[15][F_LF];
+  end
+
+  // ---------------------------------------------------------------- stage B
+
+  logic [32*NF-1:0] win;
+  logic [31:0]      anchor;
+  logic [15:0]      ls;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      win[p*NF +: NF] = h_flags[p];
+      win[(p+16)*NF +: NF] = a_flags[p];
+    end
+    anchor[0] = h2_lf15 | h_be[0] | (h_fp_beat & (a_fp_lane == 4'd0) & init_ls);
+    for (int p = 1; p < 16; p++) begin
+      anchor[p] = h_flags[p-1][F_LF] | h_be[p] | (h_fp_beat & (a_fp_lane == 4'(p)) & init_ls);
+    end
+    anchor[16] = h_flags[15][F_LF] | a_be[0] | (a_fp_beat & (a_fp_lane == 4'd0) & init_ls);
+    for (int p = 17; p < 32; p++) begin
+      anchor[p] = a_flags[p-17][F_LF] | a_be[p-16] | (a_fp_beat & (a_fp_lane == 4'(p-16)) & init_ls);
+    end
+    ls = anchor[31:16] & a_pay;
+  end
+
+  // keywords, openers and delimiters of each slot
+  logic [15:0] ke [NS];
+  logic [15:0] op [NS];
+  logic [15:0] dl [NS];
+  logic [15:0] stat;
+  logic [15:0] req;
+  logic [15:0] blank;
+  logic [15:0] lf;
+  logic        ftp;
+  logic        sip;
+
+  assign ftp = ~a_proto;
+  assign sip = a_proto;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      int e;
+      logic via;
+      logic contact;
+      logic length;
+      e = 16 + j;
+      via = (pmatch(win, e, P_VIA, 17) & anchor[e-16]) | (pmatch(win, e, P_VIAC, 15) & anchor[e-14]);
+      contact = (pmatch(win, e, P_CONT, 9) & anchor[e-8]) | (pmatch(win, e, P_CONTC, 3) & anchor[e-2]);
+      length = (pmatch(win, e, P_CL, 16) & anchor[e-15]) | (pmatch(win, e, P_CLC, 3) & anchor[e-2]);
+      ke[0][j] = ftp ? (pmatch(win, e, P_PORT, 5) & anchor[e-4]) : (pmatch(win, e, P_SDPC, 9) & anchor[e-8]);
+      ke[1][j] = ftp ? (pmatch(win, e, P_EPRT, 8) & anchor[e-7]) : via;
+      ke[2][j] = ftp ? (pmatch(win, e, P_227, 4) & anchor[e-3]) : (pmatch(win, e, P_SDPM, 2) & anchor[e-1]);
+      ke[3][j] = ftp ? (pmatch(win, e, P_229, 4) & anchor[e-3]) : contact;
+      ke[4][j] = sip & length;
+      stat[j] = sip & pmatch(win, e, P_STAT, 8) & anchor[e-7];
+      req[j] = sip & pmatch(win, e, P_REQ, 10);
+      blank[j] = sip & a_flags[j][F_LF] & win[(e-1)*NF + int'(F_CR)] & anchor[e-1];
+      lf[j] = a_flags[j][F_LF];
+
+      op[0][j] = 1'b0;
+      op[1][j] = 1'b0;
+      op[2][j] = ftp ? a_flags[j][F_LPAREN] : a_flags[j][F_SP];
+      op[3][j] = ftp ? pmatch(win, e, P_OPEN, 4) : a_flags[j][F_AT];
+      op[4][j] = 1'b0;
+
+      dl[0][j] = a_flags[j][F_CR];
+      dl[1][j] = ftp ? pmatch(win, e, P_BARCR, 2) : (a_flags[j][F_SEMI] | a_flags[j][F_SP] | a_flags[j][F_CR]);
+      dl[2][j] = ftp ? a_flags[j][F_RPAREN] : a_flags[j][F_SP];
+      dl[3][j] = ftp ? pmatch(win, e, P_BARRP, 2) : (a_flags[j][F_GT] | a_flags[j][F_SEMI] | a_flags[j][F_CR]);
+      dl[4][j] = a_flags[j][F_CR];
+    end
+  end
+
+  // carry hooks: a keyword prefix or a bar at the segment's last byte, and the
+  // rest of a keyword at the first payload byte
+  logic [3:0]  end_prefix;
+  logic        end_odd;
+  logic [16:0] rest_ok;
+
+  // At most one prefix matches at the last byte, so the codes are ORed.
+  always_comb begin
+    end_prefix = 4'd0;
+    for (int c = 1; c < 16; c++) begin
+      for (int j = 0; j < 16; j++) begin
+        end_prefix = end_prefix | ({4{ftp & a_eop & (a_last == 4'(j)) & pmatch(win, 16 + j, P_PFX[c], PFX_LEN[c])
+                                      & anchor[16 + j - PFX_LEN[c] + 1]}} & 4'(c));
+      end
+    end
+    // a bar or a partial "(|||" at the end, which are not carried
+    end_odd = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      if (ftp & a_eop & (a_last == 4'(j)) & (a_flags[j][F_BAR] | a_flags[j][F_LPAREN])) begin
+        end_odd = 1'b1;
+      end
+    end
+    for (int c = 0; c < 17; c++) begin
+      rest_ok[c] = 1'b0;
+      for (int l = 0; l < 16; l += 4) begin
+        if ((l + REST_LEN[c] <= 16) && (a_fp_lane == 4'(l))) begin
+          rest_ok[c] = a_fp_beat & pmatch(win, 16 + l + REST_LEN[c] - 1, P_REST[c], REST_LEN[c]);
+        end
+      end
+    end
+  end
+
+  // scans that do not depend on the previous beat's state
+  logic [15:0]   first_piece;
+  logic [15:0]   started_b [NS];
+  logic [15:0]   trig_b [NS];
+  logic [15:0]   trig_fp [NS];
+  logic [15:0]   op_fp [NS];
+  logic [NS-1:0] seen_end;
+  logic [NS-1:0] open_end;
+  logic [NS-1:0] op_fp_end;
+  logic [15:0]   sl;
+  logic [15:0]   sl_incl;
+  logic [15:0]   blank_head_incl;
+  logic [15:0]   blank_skip_incl;
+  logic [15:0]   be_incl;
+
+  always_comb begin
+    first_piece = ~prefix_or(ls);
+    for (int k = 0; k < NS; k++) begin
+      logic [15:0] z_ke;
+      logic [15:0] z_op;
+      logic [15:0] z_live;
+      // Opener characters never occur inside a keyword, so an opener after the
+      // keyword is any opener in a piece that has the keyword.
+      z_ke = seg_or(ke[k], ls);
+      z_op = seg_or(op[k], ls);
+      z_live = z_op & z_ke;
+      if (WAIT_SLOTS[k]) begin
+        started_b[k] = prior(z_live[14:0], ls);
+        trig_b[k] = op[k] & ~prior(z_op[14:0], ls) & z_ke;
+        trig_fp[k] = op[k] & ~prior(z_op[14:0], ls) & first_piece;
+        op_fp[k] = prior(z_op[14:0], ls) & first_piece;
+        seen_end[k] = z_live[15];
+        open_end[k] = z_ke[15] & ~z_op[15];
+        op_fp_end[k] = z_op[15] & first_piece[15];
+      end else begin
+        started_b[k] = prior(z_ke[14:0], ls);
+        trig_b[k] = ke[k];
+        trig_fp[k] = 16'd0;
+        op_fp[k] = 16'd0;
+        seen_end[k] = z_ke[15];
+        open_end[k] = 1'b0;
+        op_fp_end[k] = 1'b0;
+      end
+    end
+
+    sl = stat | req;
+    sl_incl = prefix_or(sl);
+    blank_head_incl = prefix_or(blank);
+    blank_skip_incl = prefix_or(blank & {sl_incl[14:0], 1'b0});
+    be_incl = prefix_or(a_be);
+  end
+
+  logic          b_valid;
+  logic          b_fp_beat;
+  logic [3:0]    b_fp_lane;
+  logic [15:0]   b_pay;
+  logic [15:0]   b_ls;
+  logic [15:0]   b_lf;
+  logic [15:0]   b_first_piece;
+  logic [15:0]   b_started [NS];
+  logic [15:0]   b_trig [NS];
+  logic [15:0]   b_trig_fp [NS];
+  logic [15:0]   b_op_fp [NS];
+  logic [15:0]   b_dl [NS];
+  logic [NS-1:0] b_seen_end;
+  logic [NS-1:0] b_open_end;
+  logic [NS-1:0] b_op_fp_end;
+  logic [15:0]   b_sl;
+  logic [15:0]   b_blank;
+  logic [15:0]   b_sl_incl;
+  logic [15:0]   b_blank_head_incl;
+  logic [15:0]   b_blank_skip_incl;
+  logic [15:0]   b_be_incl;
+  logic [3:0]    b_end_prefix;
+  logic          b_end_odd;
+  logic [16:0]   b_rest_ok;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      b_valid <= 1'b0;
+    end else if (run) begin
+      b_valid <= a_valid;
+    end
+  end
+
+  logic b_clk;
+
+  alg_clock_gate u_b_gate (
+    .clk    (clk),
+    .enable (run & a_valid),
+    .scan_en(scan_en),
+    .gclk   (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    b_fp_beat <= a_fp_beat;
+    b_fp_lane <= a_fp_lane;
+    b_pay <= a_pay;
+    b_ls <= ls;
+    b_lf <= lf;
+    b_first_piece <= first_piece;
+    b_started <= started_b;
+    b_trig <= trig_b;
+    b_trig_fp <= trig_fp;
+    b_op_fp <= op_fp;
+    b_dl <= dl;
+    b_seen_end <= seen_end;
+    b_open_end <= open_end;
+    b_op_fp_end <= op_fp_end;
+    b_sl <= sl;
+    b_blank <= blank;
+    b_sl_incl <= sl_incl;
+    b_blank_head_incl <= blank_head_incl;
+    b_blank_skip_incl <= blank_skip_incl;
+    b_be_incl <= be_incl;
+    b_end_prefix <= end_prefix;
+    b_end_odd <= end_odd;
+    b_rest_ok <= rest_ok;
+  end
+
+  assign b_payload = b_pay;
+  assign b_lf_flags = b_lf;
+  assign b_line_start = b_ls;
+
+  // ---------------------------------------------------------------- stage C
+
+  logic [NS-1:0] field_open;
+  logic [1:0]    wait_open;
+  logic [1:0]    region;
+  logic [NS-1:0] s_field;
+  logic [1:0]    s_wait;
+  logic [1:0]    s_region;
+  logic [3:0]    s_prefix;
+
+  // the state entering this beat, or the segment's own at its first payload beat
+  assign s_field = b_fp_beat ? init_field : field_open;
+  assign s_wait = b_fp_beat ? init_wait : wait_open;
+  assign s_region = b_fp_beat ? init_region : region;
+  assign s_prefix = b_fp_beat ? init_prefix : 4'd0;
+
+  // A carried keyword prefix completes where the rest of the keyword ends.
+  logic          rest_hit;
+  logic [2:0]    rest_slot;
+  logic [3:0]    rest_lane;
+  logic [15:0]   rest_at;
+  logic [15:0]   rest_after;
+
+  always_comb begin
+    rest_hit = 1'b0;
+    rest_slot = 3'd0;
+    rest_lane = 4'd0;
+    for (int c = 0; c < 17; c++) begin
+      logic hit;
+      hit = (s_prefix == 4'(REST_CODE[c])) & b_rest_ok[c];
+      rest_hit = rest_hit | hit;
+      rest_slot = rest_slot | ({3{hit}} & 3'(REST_SLOT[c]));
+      rest_lane = rest_lane | ({4{hit}} & (b_fp_lane + 4'(REST_LEN[c] - 1)));
+    end
+    for (int j = 0; j < 16; j++) begin
+      rest_at[j] = rest_hit & (rest_lane == 4'(j));
+      rest_after[j] = rest_hit & (4'(j) > rest_lane);
+    end
+  end
+
+  logic [15:0]   trig [NS];
+  logic [15:0]   fend [NS];
+  logic [NS-1:0] field_next;
+  logic [1:0]    wait_next;
+
+  always_comb begin
+    for (int k = 0; k < NS; k++) begin
+      logic [15:0] started;
+      logic [15:0] hit;
+      logic [15:0] ended;
+      logic        waiting;
+      logic        injected;
+      waiting = 1'b0;
+      injected = rest_hit & (rest_slot == 3'(k));
+      started = b_started[k] | (b_first_piece & {16{s_field[k]}});
+      if (WAIT_SLOTS[k]) begin
+        waiting = s_wait[k-2] | injected;
+        started = started | (b_op_fp[k] & {16{waiting}});
+        trig[k] = b_trig[k] | (b_trig_fp[k] & {16{waiting}});
+      end else begin
+        started = started | (b_first_piece & rest_after & {16{injected}});
+        trig[k] = b_trig[k] | (rest_at & {16{injected}});
+      end
+      hit = b_dl[k] & started;
+      ended = seg_or(hit, b_ls);
+      fend[k] = hit & ~prior(ended[14:0], b_ls);
+      if (WAIT_SLOTS[k]) begin
+        field_next[k] = (b_seen_end[k] | (s_field[k] & b_first_piece[15]) | (waiting & b_op_fp_end[k]))
+                      & ~ended[15];
+      end else begin
+        field_next[k] = (b_seen_end[k] | ((s_field[k] | injected) & b_first_piece[15])) & ~ended[15];
+      end
+    end
+    wait_next[0] = b_open_end[2] | ((s_wait[0] | (rest_hit & (rest_slot == 3'd2))) & b_first_piece[15]
+                                    & ~b_op_fp_end[2]);
+    wait_next[1] = b_open_end[3] | ((s_wait[1] | (rest_hit & (rest_slot == 3'd3))) & b_first_piece[15]
+                                    & ~b_op_fp_end[3]);
+  end
+
+  // SIP message region of each lane
+  logic [15:0] in_head;
+  logic [15:0] in_body;
+  logic [15:0] in_after;
+  logic [1:0]  region_next;
+  logic        head_end;
+  logic        body_end_r;
+  logic        after_end;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic sl_before;
+      logic blank_head_before;
+      logic blank_skip_before;
+      sl_before = (j > 0) & b_sl_incl[(j > 0) ? j - 1 : 0];
+      blank_head_before = (j > 0) & b_blank_head_incl[(j > 0) ? j - 1 : 0];
+      blank_skip_before = (j > 0) & b_blank_skip_incl[(j > 0) ? j - 1 : 0];
+      in_head[j] = (s_region == R_HEAD) | ((s_region == R_SKIP) & sl_before);
+      in_body[j] = (s_region == R_BODY) | ((s_region == R_HEAD) & blank_head_before)
+                 | ((s_region == R_SKIP) & blank_skip_before);
+      in_after[j] = (s_region == R_AFTER) | (in_body[j] & b_be_incl[j]);
+    end
+    head_end = (s_region == R_HEAD) | ((s_region == R_SKIP) & b_sl_incl[15]);
+    body_end_r = (s_region == R_BODY) | ((s_region == R_HEAD) & b_blank_head_incl[15])
+               | ((s_region == R_SKIP) & b_blank_skip_incl[15]);
+    after_end = (s_region == R_AFTER) | (body_end_r & b_be_incl[15]);
+    if (after_end) begin
+      region_next = R_AFTER;
+    end else if (body_end_r) begin
+      region_next = R_BODY;
+    end else if (head_end) begin
+      region_next = R_HEAD;
+    end else begin
+      region_next = R_SKIP;
+    end
+  end
+
+  // events of this beat, at most two of each
+  logic [15:0] trig_any;
+  logic [15:0] fend_any;
+  logic [2:0]  trig_slot [16];
+  logic [2:0]  fend_slot [16];
+  logic [15:0] lane_ok;
+  logic [15:0] lane_m1;
+  // A carried state that the segment does not take leaves the line it
+  // continues without events. The splice decision arrives late in the cycle,
+  // so it only masks the results.
+  logic        cancel;
+  logic [15:0] keep;
+
+  assign cancel = b_fp_beat & init_cancel;
+  assign keep = ~(b_first_piece & {16{cancel}});
+
+  always_comb begin
+    trig_any = 16'd0;
+    fend_any = 16'd0;
+    for (int j = 0; j < 16; j++) begin
+      trig_slot[j] = 3'd0;
+      fend_slot[j] = 3'd0;
+      for (int k = 0; k < NS; k++) begin
+        if (trig[k][j]) begin
+          trig_slot[j] = trig_slot[j] | 3'(k);
+        end
+        if (fend[k][j]) begin
+          fend_slot[j] = fend_slot[j] | 3'(k);
+        end
+        trig_any[j] = trig_any[j] | (trig[k][j] & keep[j]);
+        fend_any[j] = fend_any[j] | (fend[k][j] & keep[j]);
+      end
+    end
+  end
+
+  // Region gating applies to SIP: header fields in the headers, body fields
+  // in the body, and every field after the first message, to be cancelled.
+  logic b_ftp;
+
+  always_ff @(posedge b_clk) begin
+    b_ftp <= ftp;
+  end
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic header_slot;
+      logic body_slot;
+      header_slot = trig[1][j] | trig[3][j];
+      body_slot = trig[0][j] | trig[2][j];
+      lane_m1[j] = (in_head[j] | in_body[j]) & ~in_after[j];
+      lane_ok[j] = b_ftp
+                 | (header_slot & ((in_head[j] & ~in_body[j]) | in_after[j]))
+                 | (trig[4][j] & in_head[j] & ~in_body[j] & ~in_after[j])
+                 | (body_slot & (in_body[j] | in_after[j]));
+    end
+  end
+
+  logic [15:0] head_blank;
+  logic [15:0] sl_after;
+
+  assign head_blank = b_blank & in_head & ~in_body;
+  assign sl_after = b_sl & in_after;
+
+  // first and last event of each kind as one-hot lanes
+  function automatic logic [15:0] first_hot(input logic [15:0] v);
+    logic [15:0] z;
+    z = prefix_or(v);
+    return v & ~{z[14:0], 1'b0};
+  endfunction
+
+  function automatic logic [15:0] last_hot(input logic [15:0] v);
+    logic [15:0] r;
+    logic [15:0] h;
+    logic [15:0] o;
+    for (int i = 0; i < 16; i++) begin
+      r[i] = v[15 - i];
+    end
+    h = first_hot(r);
+    for (int i = 0; i < 16; i++) begin
+      o[i] = h[15 - i];
+    end
+    return o;
+  endfunction
+
+  function automatic logic [3:0] lane_of(input logic [15:0] hot);
+    logic [3:0] n;
+    n = 4'd0;
+    for (int j = 0; j < 16; j++) begin
+      n = n | ({4{hot[j]}} & 4'(j));
+    end
+    return n;
+  endfunction
+
+  function automatic logic [2:0] slot_at(input logic [15:0] hot, input logic [2:0] slot [16]);
+    logic [2:0] n;
+    n = 3'd0;
+    for (int j = 0; j < 16; j++) begin
+      n = n | ({3{hot[j]}} & slot[j]);
+    end
+    return n;
+  endfunction
+
+  logic [15:0] t_first;
+  logic [15:0] t_last;
+  logic [15:0] e_first;
+  logic [15:0] e_last;
+  logic [15:0] sl_first;
+  logic [15:0] sl_last;
+
+  assign t_first = first_hot(trig_any);
+  assign t_last = last_hot(trig_any);
+  assign e_first = first_hot(fend_any);
+  assign e_last = last_hot(fend_any);
+  assign sl_first = first_hot(sl_after);
+  assign sl_last = last_hot(sl_after);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      c_valid <= 1'b0;
+      field_open <= '0;
+      wait_open <= 2'd0;
+      region <= R_HEAD;
+    end else if (run) begin
+      c_valid <= b_valid;
+      if (b_valid) begin
+        field_open <= field_next & ~{NS{cancel & b_first_piece[15]}};
+        wait_open <= wait_next & ~{2{cancel & b_first_piece[15]}};
+        region <= region_next;
+      end
+    end
+  end
+
+  assign c_field_open = field_open;
+  assign c_wait_open = wait_open;
+  assign c_region = region;
+
+  logic c_clk;
+
+  alg_clock_gate u_c_gate (
+    .clk    (clk),
+    .enable (run & b_valid),
+    .scan_en(scan_en),
+    .gclk   (c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
+    c_payload <= b_pay;
+    c_lf <= b_lf;
+    c_trig_count <= (trig_any == 16'd0) ? 2'd0 : ((t_first == t_last) ? 2'd1 : 2'd2);
+    c_trig_lane[0] <= lane_of(t_first);
+    c_trig_lane[1] <= lane_of(t_last);
+    c_trig_slot[0] <= slot_at(t_first, trig_slot);
+    c_trig_slot[1] <= slot_at(t_last, trig_slot);
+    c_trig_ok[0] <= |(t_first & lane_ok);
+    c_trig_ok[1] <= |(t_last & lane_ok);
+    c_trig_m1[0] <= |(t_first & lane_m1);
+    c_trig_m1[1] <= |(t_last & lane_m1);
+    c_end_count <= (fend_any == 16'd0) ? 2'd0 : ((e_first == e_last) ? 2'd1 : 2'd2);
+    c_end_lane[0] <= lane_of(e_first);
+    c_end_lane[1] <= lane_of(e_last);
+    c_end_slot[0] <= slot_at(e_first, fend_slot);
+    c_end_slot[1] <= slot_at(e_last, fend_slot);
+    c_blank <= head_blank != 16'd0;
+    c_blank_lane <= lane_of(first_hot(head_blank));
+    c_sl_after <= (sl_after == 16'd0) ? 2'd0 : ((sl_first == sl_last) ? 2'd1 : 2'd2);
+    c_end_prefix <= b_end_prefix;
+    c_end_odd <= b_end_odd;
+  end
+
+endmodule

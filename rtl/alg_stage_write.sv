@@ -1,0 +1,182 @@
+// Staging writer, pairing beats into 32-byte words with one word of queue
+module alg_stage_write (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  // beats as they leave ingress
+  input  logic         b_valid,
+  input  logic [127:0] b_data,
+  input  logic         b_eop,
+  input  logic         b_abort,
+  input  logic         b_new_word,
+  input  logic         b_beyond,
+  input  logic [3:0]   b_last,
+  output logic         word_close_room,
+
+  // staging
+  input  logic         write_slot,
+  output logic         wr_valid,
+  output logic [7:0]   wr_addr,
+  output logic [255:0] wr_data,
+  output logic [8:0]   wr_ptr,
+
+  // end of an oversize segment
+  output logic         os_end_valid,
+  output logic [15:0]  os_end_len
+);
+
+  logic         half_valid;
+  logic [127:0] half_data;
+  logic         queue_valid;
+  logic [255:0] queue_data;
+  logic [7:0]   queue_addr;
+  logic         queue_os_end;
+  logic [7:0]   form_ptr;
+
+  // forming a word
+  logic         form;
+  logic [255:0] form_data;
+  logic         seg_end;
+
+  assign seg_end = b_valid & (b_eop | b_abort);
+
+  always_comb begin
+    form = 1'b0;
+    form_data = {b_data, half_data};
+    if (b_valid & b_abort) begin
+      form = half_valid;
+      form_data = {128'd0, half_data};
+    end else if (b_valid & b_new_word) begin
+      form = b_eop;
+      form_data = {128'd0, b_data};
+    end else if (b_valid) begin
+      form = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      half_valid <= 1'b0;
+    end else if (b_valid) begin
+      half_valid <= ~b_abort & b_new_word & ~b_eop;
+    end
+  end
+
+  logic half_clk;
+
+  alg_clock_gate u_half_gate (
+    .clk    (clk),
+    .enable (b_valid & ~b_abort & b_new_word),
+    .scan_en(scan_en),
+    .gclk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    half_data <= b_data;
+  end
+
+  // segment length, for the end of an oversize segment
+  logic        oversize;
+  logic [15:0] seg_bytes;
+  logic [15:0] end_bytes;
+  logic        os_end_form;
+  logic        os_end_now;
+
+  assign end_bytes = b_abort ? seg_bytes : seg_bytes + {11'd0, b_last} + 16'd1;
+  assign os_end_form = seg_end & (oversize | b_beyond);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      oversize <= 1'b0;
+      seg_bytes <= 16'd0;
+    end else if (b_valid) begin
+      if (b_eop | b_abort) begin
+        oversize <= 1'b0;
+        seg_bytes <= 16'd0;
+      end else begin
+        oversize <= oversize | b_beyond;
+        seg_bytes <= seg_bytes + 16'd16;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (os_end_form) begin
+      os_end_len <= end_bytes;
+    end
+  end
+
+  // writes
+  logic write_queue;
+  logic write_form;
+
+  assign write_queue = write_slot & queue_valid;
+  assign write_form = write_slot & ~queue_valid & form;
+  assign wr_valid = write_queue | write_form;
+  assign wr_addr = queue_valid ? queue_addr : form_ptr;
+  assign wr_data = queue_valid ? queue_data : form_data;
+  assign word_close_room = ~queue_valid | write_slot;
+
+  logic os_end_late;
+
+  assign os_end_late = os_end_form & ~form & queue_valid & ~write_queue;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_valid <= 1'b0;
+      queue_os_end <= 1'b0;
+      form_ptr <= 8'd0;
+    end else begin
+      if (form) begin
+        form_ptr <= form_ptr + 8'd1;
+      end
+      if (form & ~write_form) begin
+        queue_valid <= 1'b1;
+        queue_os_end <= os_end_form;
+      end else if (write_queue) begin
+        queue_valid <= 1'b0;
+        queue_os_end <= 1'b0;
+      end else if (os_end_late) begin
+        queue_os_end <= 1'b1;
+      end
+    end
+  end
+
+  logic queue_clk;
+
+  alg_clock_gate u_queue_gate (
+    .clk    (clk),
+    .enable (form & ~write_form),
+    .scan_en(scan_en),
+    .gclk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_data <= form_data;
+    queue_addr <= form_ptr;
+  end
+
+  // An oversize end that forms no word waits for the word still queued.
+  assign os_end_now = (write_queue & queue_os_end) | (write_form & os_end_form)
+                    | (os_end_form & ~form & ~(queue_valid & ~write_queue));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wr_ptr <= 9'd0;
+      os_end_valid <= 1'b0;
+    end else begin
+      if (wr_valid) begin
+        wr_ptr <= wr_ptr + 9'd1;
+      end
+      os_end_valid <= os_end_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~reset) begin
+      assert (!(form & ~write_form & queue_valid & ~write_queue));
+    end
+  end
+
+endmodule
