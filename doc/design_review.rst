@@ -115,3 +115,81 @@ First round
      - At most 4P fields of a segment are rewritten. Later ones pass unchanged
        and are counted, and a segment never waits for its own records.
      - ``test=dense``.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - In B1, a flow whose first edited segment has a sequence number above
+       2^31 after a SYN (boundary 0, change 0) tests as before its boundary, so
+       its first length change is never recorded.
+     - high
+     - Fixed. A zero change counts as after the boundary in both revisions,
+       which changes nothing in A0 and makes the B1 select right for every
+       sequence number.
+     - Flow-entry model, run of B1 with all start numbers. ``test=seqmap``
+       (first edited segment at 0x90000000).
+   * - Two edited segments in flight, and the first is lost: its resend takes
+       the second one's delta before the boundary and leaves shifted.
+     - high
+     - Still open. One boundary a direction is kept, as in common ALG
+       practice, and the case is listed as a known weakness.
+     - Flow-entry model counterexample.
+   * - An 1,800-byte INVITE over two segments is not rewritten, although the
+       requirements ask for fields across segment boundaries.
+     - high
+     - Still open. The single-segment rule stays in this revision and is
+       listed as a known weakness.
+     - ``test=sip`` (split INVITE passes unchanged and is counted).
+   * - A carried line whose edited output segment is lost goes out unedited
+       when its first segment is resent alone, and the flow hangs.
+     - high
+     - Still open, listed as a known weakness.
+     - Flow-entry model counterexample.
+   * - A retransmitted SYN-ACK clears the deltas of a live connection.
+     - high
+     - Fixed. Only a SYN without ACK clears the flow entry and context.
+     - Flow-entry model. ``test=seqmap`` (SYN-ACK mid-connection).
+   * - Two-beat segments from different flows need three context accesses in
+       two cycles, so short segments reach only 10.7 bytes a cycle.
+     - medium
+     - Fixed. The flow unit keeps each segment's row, merges later writes to
+       the same row, and writes it once at the end.
+     - Pipeline model. ``test=carry`` (flows 8 and 9).
+
+Formal models
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Counterexample
+     - Severity
+     - Outcome
+     - Covered by
+   * - A segment that starts while a SYN of its flow is still in the scanner,
+       in the other direction, reads a stale context state.
+     - medium
+     - Fixed in the specification: the scanner's end state is forwarded
+       behind a SYN of the same flow for both directions.
+     - Pipeline model.
+   * - A resend after its slot aged out is scanned as the rest of a line and
+       goes out raw.
+     - medium
+     - Still open, listed as a known weakness, because the scanner runs
+       before the flow entry says that the segment is a resend.
+     - Flow-entry model counterexample.
+   * - A line that first went out raw is edited on its resend and moves the
+       boundary.
+     - medium
+     - Still open, listed as a known weakness. It needs a next-sequence
+       number for each direction, which the entry has no room for.
+     - Flow-entry model counterexample.

@@ -17,7 +17,7 @@ come from the placement run recorded in ``runs/placement_a0_p4.rst`` (P = 4).
    * - Synthesis
      - ``flow/config.mk`` (ORFS)
      - ``1_synth.v``
-   * - Outline, rows, tracks, keep-out, netlist clean-up
+   * - Outline, rows, tracks, keep-out, tie cells
      - ``flow/floorplan.tcl``
      - ``2_1_floorplan.odb``
    * - SRAM row
@@ -61,16 +61,36 @@ Outline
 -------
 
 The core is sized in ``flow/floorplan.tcl`` from the synthesized netlist. It
-holds the standard cells and the SRAMs at 50% utilization, where utilization is
-standard cells (without fill, taps and decap) plus SRAMs over the core less the
-keep-out. With 23,958 um2 of cells and 14,747 um2 of SRAM:
+holds the placed standard cells and the SRAMs at 50% utilization, where
+utilization is standard cells (without fill, taps and decap) plus SRAMs over
+the core less the keep-out. The placed cells are the synthesized ones plus what
+is already known to come: each DFFHQN becomes an SDFH (31,343 flops, 0.073 um2
+each) and the spares add 2.5% on top.
 
-    core area = (23,958 + 14,747) / 0.50 + 400 = 77,810 um2
+.. list-table::
+   :header-rows: 1
 
-The height is the square root of half the area, rounded to 2.16 um, which is the
-least common multiple of the row height (0.27 um) and the M4 track pitch
-(0.048 um). This keeps the rows and the SRAM pins on their grids. The width then
-follows, rounded up to 0.432 um (site and M5 pitch).
+   * - Item
+     - Area (um2)
+   * - Synthesized standard cells
+     - 23,958.0
+   * - Scan flops over plain ones
+     - 2,284.9
+   * - Spare cells
+     - 656.1
+   * - Placed standard cells, as sized
+     - 26,899.0
+   * - SRAMs
+     - 14,747.0
+
+    core area = (26,899.0 + 14,747.0) / 0.50 + 20 x 20 = 83,692 um2
+
+The height is the square root of half the area (204.6 um), rounded to 2.16 um,
+which is the least common multiple of the row height (0.27 um) and the M4 track
+pitch (0.048 um), so that the rows and the SRAM pins stay on their grids. The
+width then follows, rounded up to 0.432 um (site and M5 pitch). Timing repair
+adds cells that are not known at this point, so the placed utilization comes
+out somewhat above 50% (see the results below).
 
 .. list-table::
    :header-rows: 1
@@ -78,13 +98,13 @@ follows, rounded up to 0.432 um (site and M5 pitch).
    * - Item
      - Size
    * - Core
-     - 396.144 x 196.560 um (77,866 um2)
+     - 408.240 x 205.200 um (83,771 um2)
    * - Core margin
      - 2.16 um on every side
    * - Die
-     - 400.464 x 200.880 um (1.99:1)
+     - 412.560 x 209.520 um (1.97:1)
    * - Keep-out
-     - x 378.304 to 400.464, y 0 to 22.160 um
+     - x 390.400 to 412.560, y 0 to 22.160 um
 
 The keep-out is the 20 x 20 um square at the southeast corner of the core,
 carried out to the die edge so that nothing runs round it in the margin. It
@@ -93,9 +113,8 @@ and no rows. The power grid stays out of it because ``pdngen`` honours the
 obstructions.
 
 Note that the synthesized area is about 3.4 times the plan's estimate of
-7,000 um2, so the outline is correspondingly larger than the plan's 300 x 150 um.
-Scan flops add about 2,300 um2 after sizing, and repair and spares add more, so
-the placed utilization comes out above 50% (see the results below).
+7,000 um2 at P = 4, so the outline is correspondingly larger than the plan's
+300 x 150 um.
 
 SRAM row
 --------
@@ -117,57 +136,57 @@ carry buffer and staging carries the south pins.
    * - ``ctx_ram``
      - MY
      - 2.160
-     - channel, 13.57 um
+     - channel, 14.17 um
    * - ``carry_state0``
      - MY
-     - 32.454
-     - channel, 29.41 um, shared with ``carry_state1``
+     - 33.102
+     - channel, 31.71 um, shared with ``carry_state1``
    * - ``carry_state1``
      - R0
-     - 78.624
+     - 81.540
      - back to back
    * - ``carry_tail0``
      - MY
-     - 95.364
-     - channel, 29.41 um, shared with ``carry_tail1``
+     - 98.280
+     - channel, 31.71 um, shared with ``carry_tail1``
    * - ``carry_tail1``
      - R0
-     - 141.534
+     - 146.718
      - pin gap, 21.94 um
    * - ``u_staging.u_low``
      - MY
-     - 180.198
-     - channel, 18.70 um
+     - 185.382
+     - channel, 19.85 um
    * - ``u_staging.u_high``
      - MY
-     - 215.676
-     - channel, 18.70 um
+     - 221.994
+     - channel, 19.85 um
    * - ``flow_bank0``
      - MY
-     - 251.154
-     - channel, 29.41 um, shared with ``flow_bank1``
+     - 258.606
+     - channel, 31.71 um, shared with ``flow_bank1``
    * - ``flow_bank1``
      - R0
-     - 297.324
+     - 307.044
      - back to back
    * - ``flow_bank2``
      - MY
-     - 314.064
-     - channel, 29.41 um, shared with ``flow_bank3``
+     - 323.784
+     - channel, 31.71 um, shared with ``flow_bank3``
    * - ``flow_bank3``
      - R0
-     - 360.234
-     - 1.35 um to the keep-out's halo
+     - 372.222
+     - 1.46 um to the keep-out's halo
 
 The macros are found by their master and by the name parts above, never by a
 full path. The widths are derived in ``flow/macros.tcl``. The row ends one halo
-(1.08 um) west of the keep-out, which leaves 375.06 um from the core's west
+(1.08 um) west of the keep-out, which leaves 387.16 um from the core's west
 edge. Of that, the macros take 183.92 um and the pin gap takes the 103 south
 pins at 0.192 um (four M5 tracks) plus a halo on each side, 21.94 um. Every
-channel gets a floor of 8 um, and the remaining 112.6 um is shared out in
-proportion to the macro pins that face the channel (139 for the context table,
-267 for one 256x128 macro, 534 for a facing pair). A facing pair thus gets
-8 + 112.6 x 534 / 2,809 = 29.41 um. Each macro is placed on the site grid in x
+channel gets a floor of 8 um, 0.59 um goes to rounding onto the site grid, and
+the remaining 124.71 um is shared out in proportion to the macro pins that face
+the channel (139 for the context table, 267 for one 256x128 macro, 534 for a
+facing pair). A facing pair thus gets 8 + 124.71 x 534 / 2,809 = 31.71 um. Each macro is placed on the site grid in x
 and on the core edge in y, which is a multiple of 2.16 um, so its pins lie on
 the M4 tracks in either orientation. Rows stop 1.08 um from every macro.
 
@@ -179,6 +198,12 @@ pins are on M4 and north and south pins on M5, at least four tracks apart. After
 a first global placement the pins are placed again along their own edges to
 follow the cells.
 
+Global placement then runs routability-driven at a target density of 0.62,
+after one ``repair_design`` on the first placement. Its timing-driven mode is
+switched off by ``PLACE_TIMING_DRIVEN`` in ``flow/settings.mk``, because at this
+size the resizer's rebuffering inside it ran for over 30 minutes without
+finishing, twice. Timing is left to the repair stage.
+
 .. list-table::
    :header-rows: 1
 
@@ -189,23 +214,23 @@ follow the cells.
    * - ``in_*``
      - 148
      - west
-     - y 88.32 to 197.64, above the SRAM row
+     - y 88.32 to 206.28, above the SRAM row
    * - ``out_*``
      - 148
      - east
-     - y 88.32 to 197.64, above the SRAM row
+     - y 88.32 to 206.28, above the SRAM row
    * - ``bind_*``
      - 126
      - north
-     - x 60.07 to 260.30, over the converters
+     - x 61.88 to 268.16, over the converters
    * - ``pinhole_*``
      - 64
      - north
-     - x 280.32 to 380.44, over the delta unit
+     - x 288.79 to 391.93, over the delta unit
    * - ``apb_*``, clocks, resets, ``scan_*``
      - 103
      - south
-     - x 159.33 to 179.12, in the pin gap
+     - x 164.52 to 184.30, in the pin gap
 
 Power grid
 ----------
@@ -260,9 +285,11 @@ Scan
 
 Synthesis maps every flop to DFFHQNx1, with DFFHQx4 barred because it has no
 scan twin. ``flow/scan_swap.tcl`` replaces each DFFHQN with the SDFH of the same
-drive and Vt, which has the same D to QN function, keeps its name and nets, and
-puts its SE on ``scan_en``. The RTL has no asynchronous reset, and no ASAP7 scan
-flop has one. The clock gates already take ``scan_en`` as their test enable.
+drive and Vt, which has the same D to QN function, and keeps its name and
+nets. The RTL has no asynchronous reset, and no ASAP7 scan flop has one. The
+clock gates already take ``scan_en`` as their test enable. SE and SI stay open
+until the chains are stitched, because a scan enable with 31,000 loads stalled
+the timing-driven placer.
 
 After global placement, ``flow/scan_stitch.tcl`` sorts the flops by the clock
 that reaches them and stitches eight chains by location, seven on ``clk`` and
@@ -274,7 +301,10 @@ alternating directions. The first stage of each synchronizer goes into its
 chain right before the second stage that it feeds, so its output reaches only
 that flop and no chain ends on it. The RTL ties ``scan_out`` low through a port
 buffer, and the stitch moves that buffer's input from the tie to the chain's
-last flop. SDFH has only QN, so the chains invert at every flop. The chain
+last flop. Every SE then joins ``scan_en`` through a two-level tree of BUFx4f
+cells, each driving 32 loads in chain order, so that each buffer serves flops
+that lie together. The timer holds ``scan_en`` constant in both modes and
+repair leaves constant nets alone, which is why the tree is built here. SDFH has only QN, so the chains invert at every flop. The chain
 order is written to ``reports/scan_chains.txt``.
 
 Spare cells

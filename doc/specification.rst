@@ -343,9 +343,10 @@ ready. The bound is 14 cycles, and the pipeline spends 12 of them.
      - 1
 
 Throughput is 16 bytes per cycle while at most P address fields start in any 64
-bytes. Because one line holds at most one field and the shortest field line is
-18 bytes, at most four fields start in 64 bytes, and one binding request a cycle
-serves every P from 2 to 6.
+bytes. One line holds at most one field, and the usual field lines are 18 bytes
+or longer, so at most four fields start in 64 bytes and one binding request a
+cycle serves every P from 2 to 6. Shorter field lines are legal (a 229 reply
+can be 13 bytes), and the rate then holds only while the P limit does.
 
 Pipeline
 --------

@@ -144,8 +144,26 @@ estimate_parasitics -placement
 
 # constraints after the tree
 # The SDC is read again so that its port budgets count from the built tree.
+# Once the timing graph exists, OpenSTA crashes (signal 11) on a set_load that
+# names the VDD or VSS port, so set_load is given only the signal ports here.
+rename ::set_load ::cts_set_load
+proc ::set_load {args} {
+  set kept {}
+  foreach word $args {
+    if {[llength $word] && [sta::is_object [lindex $word 0]] \
+        && [sta::object_type [lindex $word 0]] eq "Port"} {
+      set word [lmap port $word {
+        expr {[get_property $port direction] in {power ground} ? [continue] : $port}
+      }]
+    }
+    lappend kept $word
+  }
+  uplevel 1 [list ::cts_set_load {*}$kept]
+}
 set ::clock_tree_built 1
 read_sdc $::env(ESLATE_SDC)
+rename ::set_load {}
+rename ::cts_set_load ::set_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_lines $report [report_stage "cts before repair" {slow fast}]
@@ -174,7 +192,6 @@ foreach corner {slow fast} {
 tee -file $report -append {report_checks -scenes slow -path_delay max -group_path_count 3 -format full_clock_expanded}
 tee -file $report -append {report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded}
 tee -file $report -append {report_design_area}
+save_stage
 save_layout_image [report_file 5_cts.png]
 write_lines $report [list [format "cts: %d s" [expr {[clock seconds] - $started}]]]
-
-save_stage

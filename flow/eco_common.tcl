@@ -47,6 +47,17 @@ proc scene_slack {corner side} {
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
 }
 
+# The worst slack of paths that start and end on one clock, which leaves the
+# crossings out.
+proc clock_slack {clock corner side} {
+  set paths [find_timing_paths -from [get_clocks $clock] -to [get_clocks $clock] \
+    -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return "none"
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
 proc report_stage {stage corners} {
   set lines {}
   foreach corner $corners {
@@ -54,6 +65,11 @@ proc report_stage {stage corners} {
     lassign [scene_slack $corner min] hold_wns hold_tns
     lappend lines [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
       $stage $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+    foreach clock [all_clocks] {
+      set name [get_full_name $clock]
+      lappend lines [format "%s %s %s to %s: setup WNS %s ps, hold WNS %s ps" $stage $corner $name $name \
+        [clock_slack $name $corner max] [clock_slack $name $corner min]]
+    }
   }
   foreach line $lines {
     puts $line

@@ -1,4 +1,4 @@
-# Outline, rows, tracks and the keep-out
+# Outline, rows, tracks, keep-out and tie cells
 
 source $::env(ESLATE_ROOT)/flow/common.tcl
 
@@ -9,8 +9,8 @@ link_design eslate_alg
 read_sdc $root/constraints/func.sdc
 
 # core size
-# The core holds the synthesized cells and the SRAMs at the target utilization,
-# plus the keep-out, which is not counted as placeable.
+# The core holds the cells and the SRAMs at the target utilization, plus the
+# keep-out, which is not counted as placeable.
 set cell_area [standard_cell_area]
 set sram_area 0
 foreach inst [macros] {
@@ -21,9 +21,24 @@ if {abs($sram_area - [setting SRAM_AREA]) > 1} {
   error "SRAM area is $sram_area um2, the plan has [setting SRAM_AREA]"
 }
 
+# The placed cells are larger than the synthesized ones by the scan flops and
+# the spares, both known here, so the core is sized for them too. Growth in
+# timing repair is not known until placement.
+set scan_growth 0
+set flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} continue
+  set scan [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set scan_growth [expr {$scan_growth + [to_um [expr {[$scan getWidth] - [$master getWidth]}]] * [to_um [$master getHeight]]}]
+  incr flops
+}
+set spare_area [expr {($cell_area + $scan_growth) * [setting SPARE_AREA_PCT] / 100.0}]
+set placed_area [expr {$cell_area + $scan_growth + $spare_area}]
+
 set keepout [setting KEEPOUT_SIZE]
 set utilization [expr {[setting TARGET_UTILIZATION] / 100.0}]
-set core_area [expr {($cell_area + $sram_area) / $utilization + $keepout * $keepout}]
+set core_area [expr {($placed_area + $sram_area) / $utilization + $keepout * $keepout}]
 
 # Heights snap to 2.16 um, the least multiple of the row (0.27) and the M4
 # track pitch (0.048), so that rows and the SRAM pins stay on their grids.
@@ -35,8 +50,10 @@ set core_width [expr {0.432 * ceil($core_area / $core_height / 0.432)}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
-puts [format "floorplan: standard cells %.1f um2, SRAM %.1f um2, utilization %.0f%%" \
-  $cell_area $sram_area [expr {100 * $utilization}]]
+puts [format "floorplan: synthesized cells %.1f um2, scan growth %.1f um2 (%d flops), spares %.1f um2" \
+  $cell_area $scan_growth $flops $spare_area]
+puts [format "floorplan: placed cells %.1f um2, SRAM %.1f um2, utilization %.0f%%" \
+  $placed_area $sram_area [expr {100 * $utilization}]]
 puts [format "floorplan: core %.3f x %.3f um (%.1f um2, keep-out %d um2), die %.3f x %.3f um" \
   $core_width $core_height [expr {$core_width * $core_height}] [expr {$keepout * $keepout}] \
   $die_width $die_height]
@@ -74,16 +91,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
 
 puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f" $kx0 $ky0 $kx1 $ky1]
 
-# netlist clean-up
-# Each tie load gets its own tie cell, before the buffers go, because one tie
-# can drive several buffers. The buffers that ABC added for an unplaced netlist
-# are removed, and repair after placement buffers what the wires need.
+# tie cells
+# Each tie load gets a tie cell of its own, which placement puts beside it.
 foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 0 $library/$cell/$pin
 }
-set before [llength [[ord::get_db_block] getInsts]]
-remove_buffers
-puts "floorplan: [expr {$before - [llength [[ord::get_db_block] getInsts]]}] synthesis buffers removed"
 
 save_stage

@@ -10,7 +10,19 @@ set_dont_use [setting PLACE_DONT_USE]
 global_placement -skip_io -density [setting PLACE_DENSITY] -overflow 0.3
 apply_pin_plan
 
-global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY]
+# Repairing slew, load and fanout once here leaves little for the timing-driven
+# passes, whose own repair of every net was slower than the whole placement.
+estimate_parasitics -placement
+repair_design
+
+# At this size the timing-driven passes stall in the resizer's rebuffering
+# (over 30 minutes without progress in dbNetITermItr::size), so the setting
+# can turn them off and leave timing to the repair stage.
+if {[setting PLACE_TIMING_DRIVEN]} {
+  global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY]
+} else {
+  global_placement -routability_driven -density [setting PLACE_DENSITY]
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -98,13 +98,18 @@ set antennas [check_antennas -report_file [report_file 6_route_antennas.rpt]]
 write_lines $report [list "droute: $violations violations, $antennas antenna violations" \
   [format "droute: %d s" [expr {[clock seconds] - $routed}]]]
 
+# The database is written ahead of extraction, which drops the router's patches.
+save_stage
+
 # timing on extracted parasitics
+# The timer takes the extracted parasitics only from a SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $::env(ESLATE_SCRATCH)
+write_spef $::env(ESLATE_SCRATCH)/6_route.spef
+read_spef $::env(ESLATE_SCRATCH)/6_route.spef
 write_lines $report [report_stage droute {slow fast}]
 write_lines $report [report_clock_arrivals droute]
 tee -file $report -append {report_checks -scenes slow -path_delay max -group_path_count 3 -format full_clock_expanded}
 tee -file $report -append {report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded}
 save_layout_image [report_file 6_route.png]
 write_lines $report [list [format "route: %d s" [expr {[clock seconds] - $started}]]]
-
-save_stage

@@ -268,6 +268,60 @@ proc drive_scan_out {name net} {
   }
 }
 
+# scan enable
+# Every SE joins scan_en through a two-level buffer tree in chain order, so each
+# buffer serves flops that lie together. The timer holds scan_en constant in
+# both modes, and repair leaves constant nets alone, so the tree is built here.
+set leaf_size [setting SCAN_ENABLE_FANOUT]
+set buffer_master [[ord::get_db] findMaster [setting SCAN_ENABLE_BUFFER]]
+set buffer_count 0
+
+proc add_enable_buffer {input loads} {
+  set name scan_enable_buffer_$::buffer_count
+  incr ::buffer_count
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [centre [$load getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $::block $::buffer_master $name]
+  $buffer setLocation [to_dbu [expr {$sum_x / [llength $loads]}]] [to_dbu [expr {$sum_y / [llength $loads]}]]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  foreach load $loads {
+    if {[$load getNet] ne "NULL"} {
+      $load disconnect
+    }
+    $load connect $net
+  }
+  return [$buffer findITerm A]
+}
+
+set scan_enable [find_net scan_en]
+set leaves {}
+foreach chain $chains {
+  set pins {}
+  foreach inst [lindex $chain 1] {
+    set se [$inst findITerm SE]
+    if {[$se getNet] ne "NULL"} {
+      error "scan stitch: [$inst getName] already has SE"
+    }
+    lappend pins $se
+  }
+  for {set first 0} {$first < [llength $pins]} {incr first $leaf_size} {
+    lappend leaves [add_enable_buffer $scan_enable [lrange $pins $first [expr {$first + $leaf_size - 1}]]]
+  }
+}
+for {set first 0} {$first < [llength $leaves]} {incr first $leaf_size} {
+  add_enable_buffer $scan_enable [lrange $leaves $first [expr {$first + $leaf_size - 1}]]
+}
+global_connect
+puts "scan stitch: $buffer_count scan enable buffers"
+
 set report [open [report_file scan_chains.txt] w]
 set index 0
 foreach chain $chains {

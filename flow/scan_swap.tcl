@@ -7,10 +7,11 @@ load_stage
 # Synthesis maps every flop to DFFHQN, since DFFHQx4 has no scan twin. SDFH
 # has the same D to QN function with a scan mux in front, so each flop is
 # replaced by the SDFH of its drive and Vt, keeping its name and nets. The RTL
-# has no asynchronous reset, and no ASAP7 scan flop has one.
+# has no asynchronous reset, and no ASAP7 scan flop has one. SE and SI stay
+# open until the chains are stitched after placement, because a scan enable
+# with 30,000 loads stalled the timing-driven placer.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable [find_net scan_en]
 set swapped 0
 
 foreach inst [$block getInsts] {
@@ -34,7 +35,6 @@ foreach inst [$block getInsts] {
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
   }
-  [$scan_inst findITerm SE] connect $scan_enable
   incr swapped
 }
 

@@ -33,9 +33,12 @@ export TAP_DISTANCE = 25
 # scan
 export SCAN_CHAINS_CLK = 7
 export SCAN_CHAINS_PCLK = 1
+export SCAN_ENABLE_FANOUT = 32
+export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
 
 # placement
 export PLACE_DENSITY = 0.62
+export PLACE_TIMING_DRIVEN = 0
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 # spare cells

@@ -11,7 +11,8 @@ set reach [setting SPARE_REACH]
 
 # contents
 # The kit has no mux cell, so AO22 and AOI22 serve as muxes. Each group also
-# has one scan flop on clk, and a tie cell that holds every input low.
+# has one scan flop on clk, and a tie cell that holds every input low. The
+# flops' SE and SI are left to the chain stitching.
 set gate_masters {NAND2x1 NOR2x1 INVx1 XOR2x1 XNOR2x1 AO22x1 AOI22x1}
 set flop_master SDFHx1
 set tie_master TIELOx1
@@ -132,7 +133,6 @@ set groups [llength $centres]
 set copies [expr {max(1, int(ceil(($target / $groups - $fixed_area) / $set_area)))}]
 
 # build
-set scan_enable [find_net scan_en]
 set clocks [dict create clk [find_net clk] pclk [find_net pclk]]
 set spare_count 0
 set spare_area 0
@@ -154,7 +154,6 @@ proc tie {inst pin net} {
 proc add_flop {name clock x y tie_net} {
   set flop [add_cell $name $::flop_master $x $y]
   tie $flop D $tie_net
-  tie $flop SE $::scan_enable
   tie $flop CLK [dict get $::clocks $clock]
   return $flop
 }

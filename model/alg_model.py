@@ -1,11 +1,23 @@
 """Reference model of the eslate-alg rewrite engine, one whole segment at a time."""
 
 import array
+import os
+import re
 import struct
 import sys
 from dataclasses import dataclass, field
 
-CONVERTERS = 4
+def _converter_count():
+    # P is set in the RTL package, and the field limit follows it
+    package = os.path.join(os.path.dirname(__file__), "..", "rtl", "alg_pkg.sv")
+    with open(package) as source:
+        match = re.search(r"localparam int NUM_CONV = (\d+);", source.read())
+    if match is None:
+        raise SystemExit("NUM_CONV not found in rtl/alg_pkg.sv")
+    return int(match.group(1))
+
+
+CONVERTERS = _converter_count()
 FIELD_LIMIT = 4 * CONVERTERS
 TEXT_MAX = 23
 TAIL_MAX = 64

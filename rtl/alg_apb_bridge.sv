@@ -122,11 +122,21 @@ module alg_apb_bridge (
 
   assign start = (state == CLK_IDLE) && request_sync && !reg_ack;
 
+  // The ready line stays low for 32 clk cycles after a clk reset, about six
+  // pclk cycles, so the pclk side always sees the reset and abandons an access
+  // that was waiting on it. During the table clear the clk side answers errors
+  // itself, and an access made right after the clear is performed normally.
+  logic [5:0] settle;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      settle <= '0;
       ready <= 1'b0;
     end else begin
-      ready <= clk_ready;
+      if (!settle[5]) begin
+        settle <= settle + 6'd1;
+      end
+      ready <= settle[5];
     end
   end
 

@@ -31,7 +31,15 @@ module alg_carry
   input  logic              release_valid,
   input  logic [SLOT_W-1:0] release_slot,
 
-  output logic              age_drop
+  // A SYN without ACK frees the other direction's slot once its record
+  // shows that the slot still belongs to that flow and direction.
+  input  logic              check_valid,
+  input  logic [SLOT_W-1:0] check_slot,
+  input  logic [FLOW_W:0]   check_owner,
+  output logic              check_drop,
+
+  output logic              age_drop,
+  output logic [SLOT_W-1:0] age_slot
 );
 
   logic [NUM_SLOTS-1:0] in_use;
@@ -39,11 +47,43 @@ module alg_carry
   logic                 live_q;
   logic [SLOT_W-1:0]    kept_slot;
 
+  // Allocations and releases take effect a cycle after the scanner decides
+  // them, which keeps its decision paths off the slot flops. A slot being
+  // given out is left out of the free search meanwhile.
+  logic                 alloc_q;
+  logic [SLOT_W-1:0]    alloc_slot_q;
+  logic                 rel_q;
+  logic [SLOT_W-1:0]    rel_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alloc_q <= 1'b0;
+      rel_q <= 1'b0;
+    end else begin
+      alloc_q <= alloc;
+      rel_q <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_slot_q <= free_slot;
+    rel_slot_q <= release_slot;
+  end
+
+  // owner check of a slot, read from its record when the macros are free
+  logic              chk_wait;
+  logic              chk_read;
+  logic              chk_got;
+  logic              chk_live;
+  logic [SLOT_W-1:0] chk_slot;
+  logic [FLOW_W:0]   chk_owner;
+  logic              chk_event;
+
   // age unit of carry_age x 64 cycles
   logic [21:0] age_count;
   logic        tick;
 
-  assign tick = (carry_age != 16'd0) & (age_count == {carry_age, 6'h3f});
+  assign tick = (carry_age != 16'd0) & (age_count >= ({carry_age, 6'h00} - 22'd1));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -90,10 +130,12 @@ module alg_carry
     // The slot of a pending lookup is left to the scanner's decision, so the
     // decision never races an age drop.
     for (int i = 0; i < NUM_SLOTS; i++) begin
-      old[i] = in_use[i] & (age[i] == 2'd3) & ~(live_q & (kept_slot == SLOT_W'(i)));
+      old[i] = in_use[i] & (age[i] == 2'd3) & ~(live_q & (kept_slot == SLOT_W'(i)))
+             & ~(rel_q & (rel_slot_q == SLOT_W'(i)))
+             & ~(chk_live & (chk_slot == SLOT_W'(i)));
     end
     {old_any, old_slot} = first_set(old);
-    {free_any, free_first} = first_set(~in_use);
+    {free_any, free_first} = first_set(~in_use & ~({{(NUM_SLOTS-1){1'b0}}, alloc_q} << alloc_slot_q));
   end
 
   // Allocations are at least two cycles apart, so a free slot found from the
@@ -109,15 +151,17 @@ module alg_carry
   end
 
   assign age_drop = old_any;
+  assign age_slot = old_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       in_use <= '0;
     end else begin
       for (int i = 0; i < NUM_SLOTS; i++) begin
-        if (alloc & (free_slot == SLOT_W'(i))) begin
+        if (alloc_q & (alloc_slot_q == SLOT_W'(i))) begin
           in_use[i] <= 1'b1;
-        end else if ((release_valid & (release_slot == SLOT_W'(i))) | (old_any & (old_slot == SLOT_W'(i)))) begin
+        end else if ((rel_q & (rel_slot_q == SLOT_W'(i))) | (old_any & (old_slot == SLOT_W'(i)))
+                     | (check_drop & (chk_slot == SLOT_W'(i)))) begin
           in_use[i] <= 1'b0;
         end
       end
@@ -126,7 +170,7 @@ module alg_carry
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
-      if (alloc & (free_slot == SLOT_W'(i))) begin
+      if (alloc_q & (alloc_slot_q == SLOT_W'(i))) begin
         age[i] <= 2'd0;
       end else if (tick & in_use[i] & (age[i] != 2'd3)) begin
         age[i] <= age[i] + 2'd1;
@@ -148,8 +192,9 @@ module alg_carry
   assign write_now = (pend_valid | rec_wr_valid) & ~look_valid;
   assign write_slot = pend_valid ? pend_slot : rec_wr_slot;
   assign write_data = rec_wr_data;
-  assign macro_enable = look_valid | write_now;
-  assign macro_addr = {1'b0, look_valid ? look_slot : write_slot};
+  assign chk_read = chk_wait & ~look_valid & ~write_now;
+  assign macro_enable = look_valid | write_now | chk_read;
+  assign macro_addr = {1'b0, look_valid ? look_slot : (write_now ? write_slot : chk_slot)};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -184,6 +229,50 @@ module alg_carry
     .wdata (write_data[255:128]),
     .rdata (state_rdata[255:128])
   );
+
+  // owner check, on the registered record
+  logic            chk_cmp;
+  logic [FLOW_W:0] chk_read_owner;
+
+  assign chk_event = hits(chk_slot, alloc_q, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot);
+  assign check_drop = chk_cmp & chk_live & ~chk_event & (chk_read_owner == chk_owner);
+
+  always_ff @(posedge clk) begin
+    if (chk_got) begin
+      chk_read_owner <= state_rdata[FLOW_W:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chk_wait <= 1'b0;
+      chk_got <= 1'b0;
+      chk_cmp <= 1'b0;
+      chk_live <= 1'b0;
+    end else begin
+      chk_got <= chk_read;
+      chk_cmp <= chk_got;
+      if (check_valid) begin
+        chk_wait <= 1'b1;
+        chk_live <= (in_use[check_slot] | (alloc_q & (alloc_slot_q == check_slot)))
+                  & ~hits(check_slot, 1'b0, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot);
+      end else begin
+        if (chk_read) begin
+          chk_wait <= 1'b0;
+        end
+        if (chk_event | chk_cmp) begin
+          chk_live <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      chk_slot <= check_slot;
+      chk_owner <= check_owner;
+    end
+  end
 
   // kept record of the lookup
   logic              look_read;
@@ -225,14 +314,14 @@ module alg_carry
     return (a & (a_slot == slot)) | (r & (r_slot == slot)) | (d & (d_slot == slot));
   endfunction
 
-  assign slot_event = hits(kept_slot, alloc, free_slot, release_valid, release_slot, old_any, old_slot);
+  assign slot_event = hits(kept_slot, alloc_q, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       live_q <= 1'b0;
     end else if (look_valid) begin
-      live_q <= in_use[look_slot]
-              & ~hits(look_slot, alloc, free_slot, release_valid, release_slot, old_any, old_slot);
+      live_q <= (in_use[look_slot] | (alloc_q & (alloc_slot_q == look_slot)))
+              & ~hits(look_slot, 1'b0, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot);
     end else if (slot_event) begin
       live_q <= 1'b0;
     end

@@ -1,9 +1,10 @@
 // Address converter: a pool of eight field records kept in arrival order.
-// A record is parsed as it arrives, asks for its binding through the arbiter,
-// waits for the response or its deadline, and is formatted. Edit summaries and
-// edit texts are read out in arrival order by two pointers of their own, and a
-// record is reused once both have passed it. Responses find their record by
-// tag, so they may come in any order.
+// A record is parsed as it arrives, asks for its binding, waits for the
+// response (matched by tag, in any order) or its deadline, and is formatted.
+// Edit summaries and texts are read out in arrival order by pointers of their
+// own, and a record is reused once both have passed it. The parsed address and
+// port wait for the request in a window of four slots, and the text is kept as
+// 4-bit codes that are widened to characters at the output.
 module alg_conv
   import alg_pkg::*;
 (
@@ -54,15 +55,17 @@ module alg_conv
 );
 
   localparam int R = 8;
+  localparam int W = 4;
 
-  localparam logic [2:0] ST_PARSE  = 3'd0;
-  localparam logic [2:0] ST_READY  = 3'd1;
-  localparam logic [2:0] ST_WAIT   = 3'd2;
-  localparam logic [2:0] ST_FORMAT = 3'd3;
-  localparam logic [2:0] ST_DONE   = 3'd4;
+  // A record waits in ST_OPEN from its arrival until its request is granted,
+  // or until its parse fails.
+  localparam logic [1:0] ST_OPEN   = 2'd0;
+  localparam logic [1:0] ST_WAIT   = 2'd1;
+  localparam logic [1:0] ST_FORMAT = 2'd2;
+  localparam logic [1:0] ST_DONE   = 2'd3;
 
   // record pool
-  logic [2:0]               state [R];
+  logic [1:0]               state [R];
   logic                     changed [R];
   logic                     sent [R];
   logic                     armed [R];
@@ -71,8 +74,6 @@ module alg_conv
   logic [15:0]              deadline [R];
   logic                     has_port [R];
   field_kind_e              kind [R];
-  logic [FLOW_W-1:0]        flow [R];
-  logic                     dir [R];
   logic [OFS_W-1:0]         offset [R];
   logic [FLEN_W-1:0]        old_len [R];
   logic [15:0]              prefix [R];
@@ -81,7 +82,14 @@ module alg_conv
   logic [15:0]              port [R];
   logic [FLEN_W-1:0]        new_len [R];
   logic [15:0]              new_sum [R];
-  logic [FIELD_BYTES*8-1:0] text [R];
+  logic [FIELD_BYTES*4-1:0] code [R];
+
+  // request window, slot = record index mod 4
+  logic                     slot_ready [W];
+  logic [FLOW_W-1:0]        slot_flow [W];
+  logic                     slot_dir [W];
+  logic [31:0]              slot_addr [W];
+  logic [15:0]              slot_port [W];
 
   // pointers, one bit wider than the pool
   logic [3:0] write_ptr;
@@ -90,11 +98,13 @@ module alg_conv
   logic [3:0] request_ptr;
   logic [3:0] meta_used;
   logic [3:0] text_used;
+  logic [3:0] open_used;
   logic       full;
 
   assign meta_used = write_ptr - meta_ptr;
   assign text_used = write_ptr - text_ptr;
-  assign full = (meta_used == 4'd8) || (text_used == 4'd8);
+  assign open_used = write_ptr - request_ptr;
+  assign full = (meta_used == 4'd8) || (text_used == 4'd8) || (open_used == 4'(W));
 
   // parser
   logic             parse_ready;
@@ -128,19 +138,21 @@ module alg_conv
 
   // binding request of the oldest record not yet sent
   logic [2:0] request_index;
+  logic [1:0] request_slot;
   logic       request_present;
   logic       request_skip;
 
   assign request_index = request_ptr[2:0];
+  assign request_slot = request_ptr[1:0];
   assign request_present = request_ptr != write_ptr;
   assign request_skip = request_present && (state[request_index] == ST_DONE);
-  assign req_valid = request_present && (state[request_index] == ST_READY);
+  assign req_valid = request_present && slot_ready[request_slot];
   assign req_record = request_index;
-  assign req_flow = flow[request_index];
-  assign req_dir = dir[request_index];
+  assign req_flow = slot_flow[request_slot];
+  assign req_dir = slot_dir[request_slot];
   assign req_kind = kind[request_index];
-  assign req_addr = addr[request_index];
-  assign req_port = port[request_index];
+  assign req_addr = slot_addr[request_slot];
+  assign req_port = slot_port[request_slot];
 
   // response match by tag, and deadlines
   logic [R-1:0] hit;
@@ -188,7 +200,7 @@ module alg_conv
   logic                     formatted;
   logic [2:0]               formatted_record;
   logic [FLEN_W-1:0]        formatted_len;
-  logic [FIELD_BYTES*8-1:0] formatted_text;
+  logic [FIELD_BYTES*4-1:0] formatted_code;
   logic [15:0]              formatted_sum;
 
   assign format_start = hit_any && !hit_expired && rsp_ok;
@@ -205,7 +217,7 @@ module alg_conv
     .out_valid  (formatted),
     .out_record (formatted_record),
     .out_len    (formatted_len),
-    .out_text   (formatted_text),
+    .out_code   (formatted_code),
     .out_sum    (formatted_sum)
   );
 
@@ -218,7 +230,12 @@ module alg_conv
   assign em_valid = (meta_ptr != write_ptr) && (state[meta_index] == ST_DONE);
   assign et_valid = (text_ptr != write_ptr) && (state[text_index] == ST_DONE);
 
+  // A code is the low half of its character. The high half follows from it,
+  // except that a code of 0xC is a bar in EPRT and a comma elsewhere. Bytes past
+  // new_len read as 0x2F.
   always_comb begin
+    logic bar;
+    bar = kind[text_index] == KIND_EPRT;
     em.changed = changed[meta_index];
     em.kind = kind[meta_index];
     em.offset = offset[meta_index];
@@ -233,7 +250,15 @@ module alg_conv
     et.offset = offset[text_index];
     et.old_len = old_len[text_index];
     et.new_len = changed[text_index] ? new_len[text_index] : old_len[text_index];
-    et.text = text[text_index];
+    for (int b = 0; b < FIELD_BYTES; b++) begin
+      logic [3:0] low;
+      logic       upper;
+      logic       vertical;
+      low = code[text_index][4*b +: 4];
+      upper = low[3] && low[2];
+      vertical = bar && (low == 4'hC);
+      et.text[8*b +: 8] = {1'b0, vertical, 1'b1, !upper || vertical, low};
+    end
   end
 
   // pointers
@@ -259,6 +284,57 @@ module alg_conv
     end
   end
 
+  // request window
+  for (genvar k = 0; k < W; k++) begin : g_slot
+    logic              open_clk;
+    logic              value_clk;
+    logic              ready_q;
+    logic [FLOW_W-1:0] flow_q;
+    logic              dir_q;
+    logic [31:0]       addr_q;
+    logic [15:0]       port_q;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        ready_q <= 1'b0;
+      end else if (req_valid && grant && (request_slot == 2'(k))) begin
+        ready_q <= 1'b0;
+      end else if (parsed && parsed_ok && (parsed_record[1:0] == 2'(k))) begin
+        ready_q <= 1'b1;
+      end
+    end
+
+    alg_clock_gate u_open_gate (
+      .clk    (clk),
+      .enable (take && (write_ptr[1:0] == 2'(k))),
+      .scan_en(scan_en),
+      .gclk   (open_clk)
+    );
+
+    alg_clock_gate u_value_gate (
+      .clk    (clk),
+      .enable (parsed && (parsed_record[1:0] == 2'(k))),
+      .scan_en(scan_en),
+      .gclk   (value_clk)
+    );
+
+    always_ff @(posedge open_clk) begin
+      flow_q <= fr_rec.flow;
+      dir_q <= fr_rec.dir;
+    end
+
+    always_ff @(posedge value_clk) begin
+      addr_q <= parsed_addr;
+      port_q <= parsed_port;
+    end
+
+    assign slot_ready[k] = ready_q;
+    assign slot_flow[k] = flow_q;
+    assign slot_dir[k] = dir_q;
+    assign slot_addr[k] = addr_q;
+    assign slot_port[k] = port_q;
+  end
+
   // record control
   for (genvar i = 0; i < R; i++) begin : g_record
     logic alloc;
@@ -273,7 +349,7 @@ module alg_conv
     logic text_clk;
     logic arm_clk;
 
-    logic [2:0]               state_q;
+    logic [1:0]               state_q;
     logic                     sent_q;
     logic                     changed_q;
     logic                     armed_q;
@@ -282,8 +358,6 @@ module alg_conv
     logic [15:0]              deadline_q;
     logic                     has_port_q;
     field_kind_e              kind_q;
-    logic [FLOW_W-1:0]        flow_q;
-    logic                     dir_q;
     logic [OFS_W-1:0]         offset_q;
     logic [FLEN_W-1:0]        old_len_q;
     logic [15:0]              prefix_q;
@@ -292,7 +366,7 @@ module alg_conv
     logic [15:0]              port_q;
     logic [FLEN_W-1:0]        new_len_q;
     logic [15:0]              new_sum_q;
-    logic [FIELD_BYTES*8-1:0] text_q;
+    logic [FIELD_BYTES*4-1:0] code_q;
 
     assign alloc = take && (write_ptr[2:0] == 3'(i));
     assign parse_write = parsed && (parsed_record == 3'(i));
@@ -310,10 +384,10 @@ module alg_conv
         expired_q <= 1'b0;
       end else begin
         if (alloc) begin
-          state_q <= ST_PARSE;
+          state_q <= ST_OPEN;
         end
-        if (parse_write) begin
-          state_q <= parsed_ok ? ST_READY : ST_DONE;
+        if (parse_write && !parsed_ok) begin
+          state_q <= ST_DONE;
         end
         if (granted) begin
           state_q <= ST_WAIT;
@@ -345,7 +419,7 @@ module alg_conv
     end
 
     always_ff @(posedge clk) begin
-      if (parse_write || hit[i] || expire_now) begin
+      if (alloc) begin
         changed_q <= 1'b0;
       end else if (format_write) begin
         changed_q <= 1'b1;
@@ -365,7 +439,7 @@ module alg_conv
 
     alg_clock_gate u_value_gate (
       .clk    (clk),
-      .enable (parse_write || response_write),
+      .enable (response_write),
       .scan_en(scan_en),
       .gclk   (value_clk)
     );
@@ -386,8 +460,6 @@ module alg_conv
 
     always_ff @(posedge meta_clk) begin
       kind_q <= fr_rec.kind;
-      flow_q <= fr_rec.flow;
-      dir_q <= fr_rec.dir;
       offset_q <= fr_rec.offset;
       old_len_q <= fr_rec.len;
       prefix_q <= fr_rec.prefix;
@@ -395,8 +467,8 @@ module alg_conv
     end
 
     always_ff @(posedge value_clk) begin
-      addr_q <= parse_write ? parsed_addr : rsp_addr;
-      port_q <= parse_write ? parsed_port : rsp_port;
+      addr_q <= rsp_addr;
+      port_q <= rsp_port;
     end
 
     // The tag is taken when the request leaves, one cycle before its response can arrive.
@@ -408,7 +480,7 @@ module alg_conv
     always_ff @(posedge text_clk) begin
       new_len_q <= formatted_len;
       new_sum_q <= formatted_sum;
-      text_q <= formatted_text;
+      code_q <= formatted_code;
     end
 
     assign state[i] = state_q;
@@ -420,8 +492,6 @@ module alg_conv
     assign deadline[i] = deadline_q;
     assign has_port[i] = has_port_q;
     assign kind[i] = kind_q;
-    assign flow[i] = flow_q;
-    assign dir[i] = dir_q;
     assign offset[i] = offset_q;
     assign old_len[i] = old_len_q;
     assign prefix[i] = prefix_q;
@@ -430,7 +500,7 @@ module alg_conv
     assign port[i] = port_q;
     assign new_len[i] = new_len_q;
     assign new_sum[i] = new_sum_q;
-    assign text[i] = text_q;
+    assign code[i] = code_q;
   end
 
 endmodule

@@ -1,9 +1,11 @@
 // Text formatter of one converter, a pipeline that takes one response a cycle
-// and hands the text to the record pool in the fourth cycle.
-// The bytes of the address and port are turned into decimal digits, each number
-// with its separator becomes a piece of up to five characters, and the pieces
-// are joined in two steps. The text's ones'-complement sum is added up from the
-// pieces in parallel, each piece swapped when it starts at an odd offset.
+// and hands the text to the record pool in the fourth cycle. The address and
+// port bytes become decimal digits, each number with its separator becomes a
+// piece of up to five characters, and the pieces are joined in two steps. The
+// text leaves as 4-bit codes, the low half of each character (0xF past the
+// end), and is joined with the codes inverted so that empty places are zero.
+// The characters at even and at odd offsets are added up separately, each piece
+// swapped when it starts at an odd offset, and the totals fold into the sum.
 module alg_conv_format
   import alg_pkg::*;
 (
@@ -20,7 +22,7 @@ module alg_conv_format
   output logic                     out_valid,
   output logic [2:0]               out_record,
   output logic [FLEN_W-1:0]        out_len,
-  output logic [FIELD_BYTES*8-1:0] out_text,
+  output logic [FIELD_BYTES*4-1:0] out_code,
   output logic [15:0]              out_sum
 );
 
@@ -68,66 +70,79 @@ module alg_conv_format
   endfunction
 
   // a number of up to three digits and its separator, first character in byte 0
-  function automatic logic [34:0] byte_piece(input logic [11:0] digits, input logic [7:0] separator);
-    logic [31:0] chars;
-    logic [2:0]  count;
-    if (digits[11:8] != '0) begin
-      chars = {separator, 4'h3, digits[3:0], 4'h3, digits[7:4], 4'h3, digits[11:8]};
-      count = 3'd3;
-    end else if (digits[7:4] != '0) begin
-      chars = {8'h00, separator, 4'h3, digits[3:0], 4'h3, digits[7:4]};
-      count = 3'd2;
-    end else begin
-      chars = {16'h0000, separator, 4'h3, digits[3:0]};
-      count = 3'd1;
+  // a number of up to three digits and its separator, first character in
+  // byte 0, given the count of digits
+  function automatic logic [31:0] byte_piece(input logic [11:0] digits, input logic [1:0] count,
+                                             input logic [7:0] separator);
+    if (count == 2'd3) begin
+      return {separator, 4'h3, digits[3:0], 4'h3, digits[7:4], 4'h3, digits[11:8]};
+    end else if (count == 2'd2) begin
+      return {8'h00, separator, 4'h3, digits[3:0], 4'h3, digits[7:4]};
     end
-    if (separator != '0) begin
-      count = count + 3'd1;
-    end
-    return {count, chars};
+    return {16'h0000, separator, 4'h3, digits[3:0]};
   endfunction
 
-  function automatic logic [42:0] port_piece(input logic [19:0] digits);
-    logic [39:0] chars;
-    logic [2:0]  count;
+  function automatic logic [1:0] digit_count(input logic [7:0] value);
+    return (value >= 8'd100) ? 2'd3 : (value >= 8'd10) ? 2'd2 : 2'd1;
+  endfunction
+
+  // character count of the port
+  function automatic logic [2:0] port_length(input logic [19:4] digits);
     if (digits[19:16] != '0) begin
-      chars = {4'h3, digits[3:0], 4'h3, digits[7:4], 4'h3, digits[11:8], 4'h3, digits[15:12], 4'h3, digits[19:16]};
-      count = 3'd5;
+      return 3'd5;
     end else if (digits[15:12] != '0) begin
-      chars = {8'h00, 4'h3, digits[3:0], 4'h3, digits[7:4], 4'h3, digits[11:8], 4'h3, digits[15:12]};
-      count = 3'd4;
+      return 3'd4;
     end else if (digits[11:8] != '0) begin
-      chars = {16'h0000, 4'h3, digits[3:0], 4'h3, digits[7:4], 4'h3, digits[11:8]};
-      count = 3'd3;
+      return 3'd3;
     end else if (digits[7:4] != '0) begin
-      chars = {24'h000000, 4'h3, digits[3:0], 4'h3, digits[7:4]};
-      count = 3'd2;
-    end else begin
-      chars = {32'h00000000, 4'h3, digits[3:0]};
-      count = 3'd1;
+      return 3'd2;
     end
-    return {count, chars};
+    return 3'd1;
   endfunction
 
-  // three-to-two adder for ones'-complement sums, carry out of bit 15 wraps to bit 0
-  function automatic logic [31:0] csa(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
-    logic [15:0] sum;
-    logic [15:0] carry;
-    sum = a ^ b ^ c;
-    carry = (a & b) | (a & c) | (b & c);
-    return {carry[14:0], carry[15], sum};
+  // the same pieces as inverted codes, first character in bits 3:0
+  function automatic logic [15:0] byte_code(input logic [11:0] digits, input logic [1:0] count,
+                                            input logic [3:0] separator);
+    if (count == 2'd3) begin
+      return {separator, ~digits[3:0], ~digits[7:4], ~digits[11:8]};
+    end else if (count == 2'd2) begin
+      return {4'd0, separator, ~digits[3:0], ~digits[7:4]};
+    end
+    return {8'd0, separator, ~digits[3:0]};
   endfunction
 
-  function automatic logic [15:0] swap_bytes(input logic [15:0] word, input logic odd);
-    return odd ? {word[7:0], word[15:8]} : word;
+  function automatic logic [19:0] port_code(input logic [19:0] digits);
+    if (digits[19:16] != '0) begin
+      return {~digits[3:0], ~digits[7:4], ~digits[11:8], ~digits[15:12], ~digits[19:16]};
+    end else if (digits[15:12] != '0) begin
+      return {4'd0, ~digits[3:0], ~digits[7:4], ~digits[11:8], ~digits[15:12]};
+    end else if (digits[11:8] != '0) begin
+      return {8'd0, ~digits[3:0], ~digits[7:4], ~digits[11:8]};
+    end else if (digits[7:4] != '0) begin
+      return {12'd0, ~digits[3:0], ~digits[7:4]};
+    end
+    return {16'd0, ~digits[3:0]};
+  endfunction
+
+  // character of an inverted code that holds only digits and commas
+  function automatic logic [7:0] digit_char(input logic [3:0] inverted);
+    if (inverted == 4'd0) begin
+      return 8'h00;
+    end else if (inverted == ~4'hC) begin
+      return 8'h2C;
+    end
+    return {4'h3, ~inverted};
   endfunction
 
   // stage 0: decimal digits
   logic        s0_valid;
   logic [2:0]  s0_record;
-  field_kind_e s0_kind;
-  logic        s0_has_port;
+  logic        s0_comma;
+  logic        s0_bytes;
+  logic        s0_port;
+  logic        s0_bar;
   logic [11:0] s0_byte [6];
+  logic [1:0]  s0_count [6];
   logic [15:0] s0_port_top;
   logic [5:0]  s0_port_low;
 
@@ -141,8 +156,11 @@ module alg_conv_format
 
   always_ff @(posedge clk) begin
     s0_record <= in_record;
-    s0_kind <= in_kind;
-    s0_has_port <= in_has_port;
+    s0_comma <= (in_kind == KIND_PORT) || (in_kind == KIND_PASV);
+    s0_bytes <= (in_kind != KIND_EPSV) && (in_kind != KIND_SDP_M);
+    s0_port <= (in_kind == KIND_EPRT) || (in_kind == KIND_EPSV) || (in_kind == KIND_SDP_M)
+            || (((in_kind == KIND_VIA) || (in_kind == KIND_CONTACT)) && in_has_port);
+    s0_bar <= in_kind == KIND_EPRT;
     s0_byte[0] <= decimal8(in_addr[31:24]);
     s0_byte[1] <= decimal8(in_addr[23:16]);
     s0_byte[2] <= decimal8(in_addr[15:8]);
@@ -151,6 +169,14 @@ module alg_conv_format
     s0_byte[5] <= decimal8(in_port[7:0]);
     s0_port_top <= decimal10(in_port[15:6]);
     s0_port_low <= in_port[5:0];
+    // The digit counts come from the binary bytes, beside the conversion, so
+    // that the piece lengths and parities are ready at the start of stage 1.
+    s0_count[0] <= digit_count(in_addr[31:24]);
+    s0_count[1] <= digit_count(in_addr[23:16]);
+    s0_count[2] <= digit_count(in_addr[15:8]);
+    s0_count[3] <= digit_count(in_addr[7:0]);
+    s0_count[4] <= digit_count(in_port[15:8]);
+    s0_count[5] <= digit_count(in_port[7:0]);
   end
 
   // stage 1: pieces, and the first joins
@@ -158,67 +184,82 @@ module alg_conv_format
   logic        port_kind;
   logic        bytes_kind;
   logic [7:0]  separator [4];
-  logic [34:0] piece [4];
-  logic [34:0] high_piece;
-  logic [34:0] low_piece;
-  logic [42:0] port_text;
+  logic [3:0]  separator_code [4];
+  logic [31:0] piece [4];
+  logic [2:0]  piece_len [4];
+  logic [15:0] piece_code [4];
+  logic [15:0] high_code;
+  logic [2:0]  high_len;
+  logic [11:0] low_code;
+  logic [2:0]  low_len;
+  logic [19:0] port_chars;
+  logic [2:0]  port_len;
 
   always_comb begin
-    comma_kind = (s0_kind == KIND_PORT) || (s0_kind == KIND_PASV);
-    bytes_kind = (s0_kind != KIND_EPSV) && (s0_kind != KIND_SDP_M);
-    port_kind = (s0_kind == KIND_EPRT) || (s0_kind == KIND_EPSV) || (s0_kind == KIND_SDP_M)
-             || (((s0_kind == KIND_VIA) || (s0_kind == KIND_CONTACT)) && s0_has_port);
+    logic [19:0] port_digits;
+    comma_kind = s0_comma;
+    bytes_kind = s0_bytes;
+    port_kind = s0_port;
     for (int i = 0; i < 3; i++) begin
       separator[i] = comma_kind ? 8'h2C : 8'h2E;
     end
     separator[3] = 8'h00;
     if (comma_kind) begin
       separator[3] = 8'h2C;
-    end else if (s0_kind == KIND_EPRT) begin
+    end else if (s0_bar) begin
       separator[3] = 8'h7C;
     end else if (port_kind) begin
       separator[3] = 8'h3A;
     end
     for (int i = 0; i < 4; i++) begin
-      piece[i] = bytes_kind ? byte_piece(s0_byte[i], separator[i]) : '0;
+      separator_code[i] = (separator[i] == 8'h00) ? 4'd0 : ~separator[i][3:0];
+      piece[i] = bytes_kind ? byte_piece(s0_byte[i], s0_count[i], separator[i]) : '0;
+      piece_code[i] = bytes_kind ? byte_code(s0_byte[i], s0_count[i], separator_code[i]) : '0;
+      piece_len[i] = bytes_kind ? 3'(s0_count[i]) + 3'(separator[i] != '0) : '0;
     end
-    high_piece = byte_piece(s0_byte[4], 8'h2C);
-    low_piece = byte_piece(s0_byte[5], 8'h00);
-    port_text = port_piece(decimal_more6(s0_port_top, s0_port_low));
+    port_digits = decimal_more6(s0_port_top, s0_port_low);
+    high_code = byte_code(s0_byte[4], s0_count[4], ~4'hC);
+    high_len = 3'(s0_count[4]) + 3'd1;
+    low_code = 12'(byte_code(s0_byte[5], s0_count[5], 4'd0));
+    low_len = 3'(s0_count[5]);
+    port_chars = port_code(port_digits);
+    port_len = port_length(port_digits[19:4]);
   end
 
-  // sum of the four byte pieces, each swapped when it starts at an odd offset
-  logic [2:0]  early_start [4];
-  logic [15:0] early_term [8];
-  logic [31:0] early1 [2];
-  logic [31:0] early2;
-  logic [31:0] early3;
-  logic [31:0] early4;
+  // even and odd character totals of the four byte pieces
+  logic        early_odd_start [4];
+  logic [7:0]  even_char [8];
+  logic [7:0]  odd_char [8];
+  logic [10:0] early_even;
+  logic [10:0] early_odd;
 
   always_comb begin
-    early_start[0] = '0;
+    // the parity of a start is the parity of the lengths before it
+    early_odd_start[0] = 1'b0;
     for (int i = 1; i < 4; i++) begin
-      early_start[i] = early_start[i-1] + piece[i-1][34:32];
+      early_odd_start[i] = early_odd_start[i-1] ^ piece_len[i-1][0];
     end
     for (int i = 0; i < 4; i++) begin
-      early_term[2*i] = swap_bytes({piece[i][7:0], piece[i][15:8]}, early_start[i][0]);
-      early_term[2*i+1] = swap_bytes({piece[i][23:16], piece[i][31:24]}, early_start[i][0]);
+      for (int c = 0; c < 2; c++) begin
+        even_char[2*i+c] = early_odd_start[i] ? piece[i][16*c+8 +: 8] : piece[i][16*c +: 8];
+        odd_char[2*i+c] = early_odd_start[i] ? piece[i][16*c +: 8] : piece[i][16*c+8 +: 8];
+      end
     end
-    early1[0] = csa(early_term[0], early_term[1], early_term[2]);
-    early1[1] = csa(early_term[3], early_term[4], early_term[5]);
-    early2 = csa(early1[0][15:0], early1[0][31:16], early1[1][15:0]);
-    early3 = csa(early1[1][31:16], early_term[6], early_term[7]);
-    early4 = csa(early2[15:0], early2[31:16], early3[15:0]);
+    early_even = ((11'(even_char[0]) + 11'(even_char[1])) + (11'(even_char[2]) + 11'(even_char[3])))
+               + ((11'(even_char[4]) + 11'(even_char[5])) + (11'(even_char[6]) + 11'(even_char[7])));
+    early_odd = ((11'(odd_char[0]) + 11'(odd_char[1])) + (11'(odd_char[2]) + 11'(odd_char[3])))
+              + ((11'(odd_char[4]) + 11'(odd_char[5])) + (11'(odd_char[6]) + 11'(odd_char[7])));
   end
 
   logic        s1_valid;
   logic [2:0]  s1_record;
-  logic [63:0] s1_join01;
-  logic [63:0] s1_join23;
+  logic [31:0] s1_join01;
+  logic [31:0] s1_join23;
   logic [2:0]  s1_len [6];
-  logic [39:0] s1_high;
-  logic [31:0] s1_low;
-  logic [47:0] s1_sum;
+  logic [19:0] s1_high;
+  logic [11:0] s1_low;
+  logic [10:0] s1_even;
+  logic [10:0] s1_odd;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -230,56 +271,72 @@ module alg_conv_format
 
   always_ff @(posedge clk) begin
     s1_record <= s0_record;
-    s1_join01 <= {32'd0, piece[0][31:0]} | ({32'd0, piece[1][31:0]} << {piece[0][34:32], 3'b000});
-    s1_join23 <= {32'd0, piece[2][31:0]} | ({32'd0, piece[3][31:0]} << {piece[2][34:32], 3'b000});
+    s1_join01 <= {16'd0, piece_code[0]} | ({16'd0, piece_code[1]} << {piece_len[0], 2'b00});
+    s1_join23 <= {16'd0, piece_code[2]} | ({16'd0, piece_code[3]} << {piece_len[2], 2'b00});
     for (int i = 0; i < 4; i++) begin
-      s1_len[i] <= piece[i][34:32];
+      s1_len[i] <= piece_len[i];
     end
-    s1_sum <= {early3[31:16], early4};
+    s1_even <= early_even;
+    s1_odd <= early_odd;
     if (comma_kind) begin
-      s1_high <= {8'd0, high_piece[31:0]};
-      s1_len[4] <= high_piece[34:32];
-      s1_low <= low_piece[31:0];
-      s1_len[5] <= low_piece[34:32];
+      s1_high <= {4'd0, high_code};
+      s1_len[4] <= high_len;
+      s1_low <= low_code;
+      s1_len[5] <= low_len;
     end else begin
-      s1_high <= port_kind ? port_text[39:0] : '0;
-      s1_len[4] <= port_kind ? port_text[42:40] : '0;
+      s1_high <= port_kind ? port_chars : '0;
+      s1_len[4] <= port_kind ? port_len : '0;
       s1_low <= '0;
       s1_len[5] <= '0;
     end
   end
 
-  // stage 2: join of the four byte pieces, join of the last two, sum reduced to two terms
+  // stage 2: join of the four byte pieces, join of the last two, and the totals
   logic [4:0]  start [6];
-  logic [15:0] term [5];
-  logic [31:0] late1;
-  logic [31:0] late2;
-  logic [31:0] late3;
-  logic [31:0] late4;
+  logic [7:0]  high_char [5];
+  logic [7:0]  low_char [3];
+  logic [10:0] even_total;
+  logic [10:0] odd_total;
 
   always_comb begin
     start[0] = '0;
     for (int i = 1; i < 6; i++) begin
       start[i] = start[i-1] + 5'(s1_len[i-1]);
     end
-    term[0] = swap_bytes({s1_high[7:0], s1_high[15:8]}, start[4][0]);
-    term[1] = swap_bytes({s1_high[23:16], s1_high[31:24]}, start[4][0]);
-    term[2] = swap_bytes({s1_high[39:32], 8'd0}, start[4][0]);
-    term[3] = swap_bytes({s1_low[7:0], s1_low[15:8]}, start[5][0]);
-    term[4] = swap_bytes({s1_low[23:16], s1_low[31:24]}, start[5][0]);
-    late1 = csa(s1_sum[15:0], s1_sum[31:16], s1_sum[47:32]);
-    late2 = csa(term[0], term[1], term[2]);
-    late3 = csa(late1[15:0], late1[31:16], late2[15:0]);
-    late4 = csa(late2[31:16], term[3], term[4]);
+    for (int i = 0; i < 5; i++) begin
+      high_char[i] = digit_char(s1_high[4*i +: 4]);
+    end
+    for (int i = 0; i < 3; i++) begin
+      low_char[i] = digit_char(s1_low[4*i +: 4]);
+    end
+    begin
+      logic [9:0] high_even;
+      logic [8:0] high_odd;
+      logic [8:0] low_even;
+      logic [7:0] low_odd;
+      logic       high_odd_start;
+      logic       low_odd_start;
+      high_even = 10'(high_char[0]) + 10'(high_char[2]) + 10'(high_char[4]);
+      high_odd = 9'(high_char[1]) + 9'(high_char[3]);
+      low_even = 9'(low_char[0]) + 9'(low_char[2]);
+      low_odd = low_char[1];
+      high_odd_start = s1_len[0][0] ^ s1_len[1][0] ^ s1_len[2][0] ^ s1_len[3][0];
+      low_odd_start = high_odd_start ^ s1_len[4][0];
+      even_total = s1_even + 11'(high_odd_start ? 10'(high_odd) : high_even)
+                 + 11'(low_odd_start ? 9'(low_odd) : low_even);
+      odd_total = s1_odd + 11'(high_odd_start ? high_even : 10'(high_odd))
+                + 11'(low_odd_start ? low_even : 9'(low_odd));
+    end
   end
 
-  logic         s2_valid;
-  logic [2:0]   s2_record;
-  logic [127:0] s2_join0123;
-  logic [63:0]  s2_join45;
-  logic [4:0]   s2_start45;
-  logic [4:0]   s2_len;
-  logic [63:0]  s2_sum;
+  logic        s2_valid;
+  logic [2:0]  s2_record;
+  logic [63:0] s2_join0123;
+  logic [31:0] s2_join45;
+  logic [4:0]  s2_start45;
+  logic [4:0]  s2_len;
+  logic [10:0] s2_even;
+  logic [10:0] s2_odd;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -291,24 +348,26 @@ module alg_conv_format
 
   always_ff @(posedge clk) begin
     s2_record <= s1_record;
-    s2_join0123 <= {64'd0, s1_join01} | ({64'd0, s1_join23} << {start[2], 3'b000});
-    s2_join45 <= {24'd0, s1_high} | ({32'd0, s1_low} << {s1_len[4], 3'b000});
+    s2_join0123 <= {32'd0, s1_join01} | ({32'd0, s1_join23} << {start[2], 2'b00});
+    s2_join45 <= {12'd0, s1_high} | ({20'd0, s1_low} << {s1_len[4], 2'b00});
     s2_start45 <= start[4];
     s2_len <= start[5] + 5'(s1_len[5]);
-    s2_sum <= {late3, late4};
+    s2_even <= even_total;
+    s2_odd <= odd_total;
   end
 
-  // stage 3: whole text and the folded sum, captured by the record pool
-  logic [31:0] last1;
-  logic [31:0] last2;
+  // stage 3: whole text and the folded sum, captured by the record pool. The
+  // even total is worth 256 times its value, and 65536 folds to 1. The sum of
+  // a text of at most 23 characters folds once. Either total is at most 12
+  // characters of 0x7C, so 11 bits.
   logic [16:0] sum_wide;
 
   always_comb begin
-    last1 = csa(s2_sum[15:0], s2_sum[31:16], s2_sum[47:32]);
-    last2 = csa(last1[15:0], last1[31:16], s2_sum[63:48]);
-    sum_wide = {1'b0, last2[15:0]} + {1'b0, last2[31:16]};
+    logic [FIELD_BYTES*4-1:0] joined;
+    sum_wide = {1'b0, s2_even[7:0], 8'd0} + 17'(s2_even[10:8]) + 17'(s2_odd);
     out_sum = sum_wide[15:0] + 16'(sum_wide[16]);
-    out_text = {56'd0, s2_join0123} | ({120'd0, s2_join45} << {s2_start45, 3'b000});
+    joined = (FIELD_BYTES*4)'(s2_join0123) | (FIELD_BYTES*4)'({60'd0, s2_join45} << {s2_start45, 2'b00});
+    out_code = ~joined;
   end
 
   assign out_valid = s2_valid;

@@ -1,10 +1,11 @@
 // Field text parser of one converter.
-// The text is classified byte by byte when the record arrives, and the
-// positions of its separators and of its end form a mark mask. Each step then
-// takes the next two marks, so two numbers a cycle are cut out of the text,
-// and a short pipeline turns their digits into values and checks them against
-// the field kind. A record takes one cycle plus one per number pair, and its
-// result leaves in arrival order four cycles after its last step.
+// The text is turned into one 4-bit code a byte when the record arrives. Each
+// step then reads the next two numbers from the front of the codes, checks
+// them against the field kind, and shifts the codes past them, so a record
+// takes one step per number pair. A third step is always the last, so the next
+// record can load in it and a PORT field takes three cycles. Two more stages
+// turn the digits into values and collect the field, and the result leaves in
+// arrival order.
 module alg_conv_parse
   import alg_pkg::*;
 (
@@ -28,251 +29,270 @@ module alg_conv_parse
 
   localparam int N = FIELD_BYTES;
 
-  // terminator codes of a number
-  localparam logic [2:0] TERM_COMMA = 3'd0;
-  localparam logic [2:0] TERM_DOT   = 3'd1;
-  localparam logic [2:0] TERM_BAR   = 3'd2;
-  localparam logic [2:0] TERM_COLON = 3'd3;
-  localparam logic [2:0] TERM_END   = 3'd4;
+  // byte codes: digits are their value
+  localparam logic [3:0] CODE_COMMA = 4'hA;
+  localparam logic [3:0] CODE_DOT   = 4'hB;
+  localparam logic [3:0] CODE_BAR   = 4'hC;
+  localparam logic [3:0] CODE_COLON = 4'hD;
+  localparam logic [3:0] CODE_END   = 4'hE;
+  localparam logic [3:0] CODE_NONE  = 4'hF;
 
-  // destinations of a number
-  localparam logic [2:0] DEST_PORT_HIGH = 3'd4;
-  localparam logic [2:0] DEST_PORT_LOW  = 3'd5;
-  localparam logic [2:0] DEST_PORT      = 3'd6;
+  function automatic logic is_mark(input logic [3:0] value);
+    return (value >= CODE_COMMA) && (value <= CODE_END);
+  endfunction
 
-  // byte classes of the arriving text
-  logic [N-1:0]   in_digit;
-  logic [N:0]     in_mark;
-  logic [2:0]     in_term [N+1];
-  logic           in_bad;
+  // codes of the arriving text, with the end of the field as a mark
+  logic [3:0] in_code [N+1];
+  logic       in_bad;
 
   always_comb begin
     in_bad = (in_len == '0) || (in_len > FLEN_W'(N));
     for (int i = 0; i < N; i++) begin
       logic [7:0] ch;
-      logic       in_field;
       ch = in_text[8*i +: 8];
-      in_field = FLEN_W'(i) < in_len;
-      in_digit[i] = in_field && (ch >= 8'h30) && (ch <= 8'h39);
       case (ch)
-        8'h2C: in_term[i] = TERM_COMMA;
-        8'h2E: in_term[i] = TERM_DOT;
-        8'h7C: in_term[i] = TERM_BAR;
-        8'h3A: in_term[i] = TERM_COLON;
-        default: in_term[i] = TERM_END;
+        8'h2C: in_code[i] = CODE_COMMA;
+        8'h2E: in_code[i] = CODE_DOT;
+        8'h7C: in_code[i] = CODE_BAR;
+        8'h3A: in_code[i] = CODE_COLON;
+        default: in_code[i] = ((ch >= 8'h30) && (ch <= 8'h39)) ? ch[3:0] : CODE_NONE;
       endcase
-      in_mark[i] = in_field && (in_term[i] != TERM_END);
-      if (in_field && !in_mark[i] && !in_digit[i]) begin
+      if ((FLEN_W'(i) < in_len) && (in_code[i] == CODE_NONE)) begin
         in_bad = 1'b1;
       end
       if (FLEN_W'(i) == in_len) begin
-        in_mark[i] = 1'b1;
-        in_term[i] = TERM_END;
+        in_code[i] = CODE_END;
+      end else if (FLEN_W'(i) > in_len) begin
+        in_code[i] = CODE_NONE;
       end
     end
-    in_term[N] = TERM_END;
-    in_mark[N] = in_len == FLEN_W'(N);
+    in_code[N] = (in_len == FLEN_W'(N)) ? CODE_END : CODE_NONE;
   end
 
-  // held text of the record in the parser
-  logic               busy;
-  logic [N-1:0]       digit;
-  logic [3:0]         value [N];
-  logic [2:0]         term [N+1];
-  logic               bad;
-  field_kind_e        kind;
-  logic [2:0]         record;
+  // record in the step loop
+  logic        stepping;
+  logic        busy;
+  logic [1:0]  step;
+  logic [3:0]  code [N+1];
+  logic        bad;
+  field_kind_e kind;
+  logic [2:0]  record;
+  logic        load;
 
-  // step loop over the marks
-  logic               stepping;
-  logic [1:0]         step;
-  logic [N:0]         marks;
-  logic [N:0]         first_mark;
-  logic [N:0]         second_mark;
-  logic [N:0]         marks_left;
-  logic               step_last;
+  // one step: the first mark ends lane 0, the next mark ends lane 1
+  logic [7:0]  mark;
+  logic [5:0]  first;
+  logic        first_found;
+  logic [3:0]  term [2];
+  logic [3:0]  lane0_digit [5];
+  logic [3:0]  lane1_digit [3];
+  logic [7:3]  second;
+  logic        second_fit;
+  logic        lane1;
+  logic        port0;
+  logic        allow0;
+  logic        allow1;
+  logic [3:0]  expect0;
+  logic [3:0]  expect1;
+  logic        colon1;
+  logic        step_error;
+  logic        step_last;
+  logic [3:0]  shifted [N+1];
 
   always_comb begin
     logic seen;
-    logic seen_two;
+    logic [3:0] pair [1:3];
     seen = 1'b0;
-    seen_two = 1'b0;
-    for (int i = 0; i <= N; i++) begin
-      first_mark[i] = marks[i] && !seen;
-      second_mark[i] = marks[i] && seen && !seen_two;
-      seen_two = seen_two || (marks[i] && seen);
-      seen = seen || marks[i];
+    for (int q = 0; q < 8; q++) begin
+      mark[q] = is_mark(code[q]);
     end
-    marks_left = marks & ~first_mark & ~second_mark;
-    step_last = (marks_left == '0) || (step == 2'd2);
+    for (int q = 0; q < 6; q++) begin
+      first[q] = mark[q] && !seen;
+      seen = seen || mark[q];
+    end
+    first_found = seen;
+
+    // lane 0: up to five digits before the first mark
+    term[0] = '0;
+    for (int s = 1; s <= 5; s++) begin
+      lane0_digit[s-1] = '0;
+    end
+    for (int q = 0; q < 6; q++) begin
+      if (first[q]) begin
+        term[0] = term[0] | code[q];
+        for (int s = 1; s <= q; s++) begin
+          lane0_digit[s-1] = lane0_digit[s-1] | code[q-s];
+        end
+      end
+    end
+
+    // lane 1: one to three digits after a first mark at 1 to 3
+    for (int q = 1; q <= 3; q++) begin
+      logic between;
+      between = 1'b0;
+      for (int n = 0; n <= 3; n++) begin
+        pair[q][n] = first[q] && mark[q+n+1] && !between;
+        between = between || mark[q+n+1];
+      end
+    end
+    second = '0;
+    second_fit = 1'b0;
+    term[1] = '0;
+    for (int s = 1; s <= 3; s++) begin
+      lane1_digit[s-1] = '0;
+    end
+    for (int q = 1; q <= 3; q++) begin
+      for (int n = 1; n <= 3; n++) begin
+        if (pair[q][n]) begin
+          second[q+n+1] = 1'b1;
+          second_fit = 1'b1;
+          term[1] = term[1] | code[q+n+1];
+          for (int s = 1; s <= n; s++) begin
+            lane1_digit[s-1] = lane1_digit[s-1] | code[q+n+1-s];
+          end
+        end
+      end
+    end
+    lane1 = term[0] != CODE_END;
+
+    // expected terminators by kind and number index
+    port0 = 1'b0;
+    allow0 = 1'b1;
+    allow1 = step != 2'd2;
+    expect0 = CODE_DOT;
+    expect1 = CODE_DOT;
+    colon1 = 1'b0;
+    case (kind)
+      KIND_PORT, KIND_PASV: begin
+        allow1 = 1'b1;
+        expect0 = CODE_COMMA;
+        expect1 = (step == 2'd2) ? CODE_END : CODE_COMMA;
+      end
+      KIND_EPRT: begin
+        port0 = step == 2'd2;
+        expect0 = (step == 2'd2) ? CODE_END : CODE_DOT;
+        expect1 = (step == 2'd1) ? CODE_BAR : CODE_DOT;
+      end
+      KIND_EPSV, KIND_SDP_M: begin
+        port0 = 1'b1;
+        allow0 = step == 2'd0;
+        allow1 = 1'b0;
+        expect0 = CODE_END;
+      end
+      KIND_SDP_C: begin
+        allow0 = step != 2'd2;
+        expect1 = (step == 2'd1) ? CODE_END : CODE_DOT;
+      end
+      default: begin
+        port0 = step == 2'd2;
+        expect0 = (step == 2'd2) ? CODE_END : CODE_DOT;
+        expect1 = (step == 2'd1) ? CODE_END : CODE_DOT;
+        colon1 = step == 2'd1;
+      end
+    endcase
+
+    // A port has one to five digits. A byte needs no test of its own, because
+    // a lane 1 number always follows it and is looked for only after a first
+    // mark at 1 to 3.
+    step_error = ((step == 2'd0) && bad)
+              || !allow0
+              || (port0 && (!first_found || first[0]))
+              || (term[0] != expect0)
+              || (lane1 && (!allow1 || !second_fit
+                            || ((term[1] != expect1) && !(colon1 && (term[1] == CODE_COLON)))));
+    step_last = step_error || !lane1 || (term[1] == CODE_END) || (step == 2'd2);
+
+    // Codes after the second mark, for the next step. A step reads the first
+    // eight codes and moves at most eight, so codes past 15 are read only by
+    // the first step and are not shifted.
+    for (int r = 0; r <= N; r++) begin
+      shifted[r] = CODE_NONE;
+    end
+    for (int r = 0; r < 16; r++) begin
+      shifted[r] = '0;
+      for (int q = 3; q <= 7; q++) begin
+        if (second[q]) begin
+          shifted[r] = shifted[r] | code[r+q+1];
+        end
+      end
+    end
   end
 
-  // extraction stage registers
-  logic               cut_valid;
-  logic               cut_last;
-  logic               cut_first;
-  logic [1:0]         cut_step;
-  logic [N:0]         cut_mark [2];
-
-  logic               load;
-  logic               cut_done;
-
-  assign cut_done = cut_valid && cut_last;
-  assign in_ready = !busy || cut_done;
+  // Ready comes from flops only, because it reaches the front's dispatch.
+  assign busy = stepping && (step != 2'd2);
+  assign in_ready = !busy;
   assign load = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      busy <= 1'b0;
       stepping <= 1'b0;
+    end else begin
+      stepping <= load || (stepping && !step_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    code <= load ? in_code : shifted;
+    step <= load ? 2'd0 : step + 2'd1;
+    if (load) begin
+      bad <= in_bad;
+      kind <= in_kind;
+      record <= in_record;
+    end
+  end
+
+  // digits of the step
+  logic        cut_valid;
+  logic        cut_last;
+  logic [1:0]  cut_step;
+  logic [2:0]  cut_record;
+  logic        cut_error;
+  logic        cut_has_port;
+  logic        cut_port;
+  logic        cut_lane1;
+  logic [3:0]  cut_digit0 [5];
+  logic [3:0]  cut_digit1 [3];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       cut_valid <= 1'b0;
     end else begin
-      if (load) begin
-        busy <= 1'b1;
-        stepping <= 1'b1;
-      end else if (cut_done) begin
-        busy <= 1'b0;
-      end
-      if (stepping && !load) begin
-        stepping <= !step_last;
-      end
       cut_valid <= stepping;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      digit <= in_digit;
-      for (int i = 0; i < N; i++) begin
-        value[i] <= in_text[8*i +: 4];
-      end
-      term <= in_term;
-      bad <= in_bad;
-      kind <= in_kind;
-      record <= in_record;
-      marks <= in_mark;
-      step <= 2'd0;
-    end else if (stepping) begin
-      marks <= marks_left;
-      step <= step + 2'd1;
-    end
     cut_last <= step_last;
-    cut_first <= step == 2'd0;
     cut_step <= step;
-    cut_mark[0] <= first_mark;
-    cut_mark[1] <= second_mark;
+    cut_record <= record;
+    cut_error <= step_error;
+    cut_has_port <= colon1 && lane1 && (term[1] == CODE_COLON);
+    cut_port <= port0;
+    cut_lane1 <= lane1;
+    cut_digit0 <= lane0_digit;
+    cut_digit1 <= lane1_digit;
   end
 
-  // number extraction, two lanes
-  logic               lane_valid [2];
-  logic [3:0]         lane_digit [2][5];
-  logic               lane_error [2];
-  logic [2:0]         lane_dest [2];
-  logic               lane_colon [2];
+  // digit sums: low is the last three digits, high the two before
+  logic        part_valid;
+  logic        part_last;
+  logic [1:0]  part_step;
+  logic [2:0]  part_record;
+  logic        part_error;
+  logic        part_has_port;
+  logic        part_port;
+  logic        part_lane1;
+  logic [9:0]  part_low0;
+  logic [6:0]  part_high0;
+  logic [9:0]  part_low1;
 
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      logic [6:1] is_digit;
-      logic [6:1] run;
-      logic [2:0] lane_term;
-      logic [2:0] index;
-      logic       port_number;
-      logic [2:0] expect_term;
-      logic       allow_colon;
-      logic       allow_index;
+  function automatic logic [9:0] times10(input logic [3:0] d);
+    return {5'd0, d, 1'b0} + {3'd0, d, 3'd0};
+  endfunction
 
-      lane_valid[l] = cut_mark[l] != '0;
-      is_digit = '0;
-      for (int s = 1; s <= 5; s++) begin
-        lane_digit[l][s-1] = '0;
-      end
-      lane_term = '0;
-      for (int p = 0; p <= N; p++) begin
-        if (cut_mark[l][p]) begin
-          lane_term = lane_term | term[p];
-        end
-        for (int s = 1; s <= 6; s++) begin
-          if (p - s >= 0) begin
-            if (cut_mark[l][p] && digit[p-s]) begin
-              is_digit[s] = 1'b1;
-            end
-            if (s <= 5 && cut_mark[l][p]) begin
-              lane_digit[l][s-1] = lane_digit[l][s-1] | value[p-s];
-            end
-          end
-        end
-      end
-
-      // the number's digits stop at the first non-digit before the mark
-      run[1] = is_digit[1];
-      run[2] = &is_digit[2:1];
-      run[3] = &is_digit[3:1];
-      run[4] = &is_digit[4:1];
-      run[5] = &is_digit[5:1];
-      run[6] = &is_digit[6:1];
-      for (int s = 1; s <= 5; s++) begin
-        if (!run[s]) begin
-          lane_digit[l][s-1] = '0;
-        end
-      end
-
-      // expected terminator and width by number index
-      index = {cut_step, 1'b0} + 3'(l);
-      port_number = 1'b0;
-      expect_term = TERM_DOT;
-      allow_colon = 1'b0;
-      allow_index = 1'b1;
-      lane_dest[l] = index;
-      case (kind)
-        KIND_PORT, KIND_PASV: begin
-          expect_term = (index == 3'd5) ? TERM_END : TERM_COMMA;
-          allow_index = index <= 3'd5;
-          if (index == 3'd4) lane_dest[l] = DEST_PORT_HIGH;
-          if (index == 3'd5) lane_dest[l] = DEST_PORT_LOW;
-        end
-        KIND_EPRT: begin
-          expect_term = (index == 3'd4) ? TERM_END : (index == 3'd3) ? TERM_BAR : TERM_DOT;
-          allow_index = index <= 3'd4;
-          port_number = index == 3'd4;
-          if (index == 3'd4) lane_dest[l] = DEST_PORT;
-        end
-        KIND_EPSV, KIND_SDP_M: begin
-          expect_term = TERM_END;
-          allow_index = index == 3'd0;
-          port_number = 1'b1;
-          lane_dest[l] = DEST_PORT;
-        end
-        KIND_SDP_C: begin
-          expect_term = (index == 3'd3) ? TERM_END : TERM_DOT;
-          allow_index = index <= 3'd3;
-        end
-        default: begin
-          expect_term = (index >= 3'd3) ? TERM_END : TERM_DOT;
-          allow_colon = index == 3'd3;
-          allow_index = index <= 3'd4;
-          port_number = index == 3'd4;
-          if (index == 3'd4) lane_dest[l] = DEST_PORT;
-        end
-      endcase
-
-      lane_colon[l] = allow_colon && (lane_term == TERM_COLON);
-      lane_error[l] = !allow_index
-                   || ((lane_term != expect_term) && !lane_colon[l])
-                   || !run[1]
-                   || (port_number ? run[6] : run[4]);
-    end
-  end
-
-  // lane registers
-  logic               part_valid;
-  logic               part_first;
-  logic               part_last;
-  logic [2:0]         part_record;
-  logic               part_error;
-  logic               part_has_port;
-  logic               part_lane [2];
-  logic [2:0]         part_dest [2];
-  logic [3:0]         part_digit [2][5];
+  function automatic logic [9:0] times100(input logic [3:0] d);
+    return {4'd0, d, 2'd0} + {1'b0, d, 5'd0} + {d, 6'd0};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -283,30 +303,68 @@ module alg_conv_parse
   end
 
   always_ff @(posedge clk) begin
-    part_first <= cut_first;
     part_last <= cut_last;
-    part_record <= record;
-    part_error <= (cut_first && bad)
-               || (lane_valid[0] && lane_error[0])
-               || (lane_valid[1] && lane_error[1]);
-    part_has_port <= (lane_valid[0] && lane_colon[0]) || (lane_valid[1] && lane_colon[1]);
-    part_lane <= lane_valid;
-    part_dest <= lane_dest;
-    part_digit <= lane_digit;
+    part_step <= cut_step;
+    part_record <= cut_record;
+    part_error <= cut_error;
+    part_has_port <= cut_has_port;
+    part_port <= cut_port;
+    part_lane1 <= cut_lane1;
+    part_low0 <= times100(cut_digit0[2]) + times10(cut_digit0[1]) + 10'(cut_digit0[0]);
+    part_high0 <= 7'(times10(cut_digit0[4])) + 7'(cut_digit0[3]);
+    part_low1 <= times100(cut_digit1[2]) + times10(cut_digit1[1]) + 10'(cut_digit1[0]);
   end
 
-  // digit sums: low is the last three digits, high the two before
-  logic               sum_valid;
-  logic               sum_first;
-  logic               sum_last;
-  logic [2:0]         sum_record;
-  logic               sum_error;
-  logic               sum_has_port;
-  logic               sum_lane [2];
-  logic [2:0]         sum_dest [2];
-  logic [9:0]         sum_low [2];
-  logic [6:0]         sum_high [2];
+  // values and range checks, collected over the steps of the field
+  logic        sum_valid;
+  logic        sum_last;
+  logic [2:0]  sum_record;
+  logic [31:0] sum_addr;
+  logic [15:0] sum_port;
+  logic        sum_error;
+  logic        sum_has_port;
+  logic [16:0] number;
+  logic [31:0] next_addr;
+  logic [15:0] next_port;
+  logic        next_error;
 
+  always_comb begin
+    logic first_step;
+    first_step = part_step == 2'd0;
+    // high times 1000 as 1024 - 16 - 8
+    number = ({part_high0, 10'd0} - {6'd0, part_high0, 4'd0} - {7'd0, part_high0, 3'd0}) + 17'(part_low0);
+    next_addr = first_step ? '0 : sum_addr;
+    next_port = first_step ? '0 : sum_port;
+    next_error = part_error || (!first_step && sum_error)
+              || (part_port ? number[16] : (part_low0 > 10'd255))
+              || (part_lane1 && (part_low1 > 10'd255));
+    case (part_step)
+      2'd0: begin
+        if (part_port) begin
+          next_port = number[15:0];
+        end else begin
+          next_addr[31:24] = part_low0[7:0];
+        end
+        next_addr[23:16] = part_low1[7:0];
+      end
+      2'd1: begin
+        next_addr[15:8] = part_low0[7:0];
+        next_addr[7:0] = part_low1[7:0];
+      end
+      default: begin
+        if (part_port) begin
+          next_port = number[15:0];
+        end else begin
+          next_port[15:8] = part_low0[7:0];
+        end
+        next_port[7:0] = part_port ? number[7:0] : part_low1[7:0];
+      end
+    endcase
+  end
+
+  // The collected values are written every cycle, because the steps of a
+  // field reach this stage in consecutive cycles and the result is read in the
+  // cycle after its last step.
   always_ff @(posedge clk) begin
     if (reset) begin
       sum_valid <= 1'b0;
@@ -316,93 +374,19 @@ module alg_conv_parse
   end
 
   always_ff @(posedge clk) begin
-    sum_first <= part_first;
     sum_last <= part_last;
     sum_record <= part_record;
-    sum_error <= part_error;
-    sum_has_port <= part_has_port;
-    sum_lane <= part_lane;
-    sum_dest <= part_dest;
-    for (int l = 0; l < 2; l++) begin
-      sum_low[l] <= times100(part_digit[l][2]) + times10(part_digit[l][1]) + 10'(part_digit[l][0]);
-      sum_high[l] <= 7'(times10(part_digit[l][4])) + 7'(part_digit[l][3]);
-    end
+    sum_addr <= next_addr;
+    sum_port <= next_port;
+    sum_error <= next_error;
+    sum_has_port <= part_has_port || ((part_step != 2'd0) && sum_has_port);
   end
 
-  function automatic logic [9:0] times10(input logic [3:0] d);
-    return {5'd0, d, 1'b0} + {3'd0, d, 3'd0};
-  endfunction
-
-  function automatic logic [9:0] times100(input logic [3:0] d);
-    return {4'd0, d, 2'd0} + {1'b0, d, 5'd0} + {d, 6'd0};
-  endfunction
-
-  // values, range checks and the field result
-  logic [16:0]        number [2];
-  logic               range_error;
-  logic [31:0]        next_addr;
-  logic [15:0]        next_port;
-  logic               next_error;
-  logic               next_has_port;
-  logic [31:0]        held_addr;
-  logic [15:0]        held_port;
-  logic               held_error;
-  logic               held_has_port;
-
-  always_comb begin
-    range_error = 1'b0;
-    next_addr = sum_first ? '0 : held_addr;
-    next_port = sum_first ? '0 : held_port;
-    next_error = sum_error || (!sum_first && held_error);
-    next_has_port = sum_has_port || (!sum_first && held_has_port);
-    for (int l = 0; l < 2; l++) begin
-      // high times 1000 as 1024 - 16 - 8
-      number[l] = ({sum_high[l], 10'd0} - {6'd0, sum_high[l], 4'd0} - {7'd0, sum_high[l], 3'd0})
-                + 17'(sum_low[l]);
-      if (sum_lane[l]) begin
-        case (sum_dest[l])
-          DEST_PORT: begin
-            range_error = range_error || number[l][16];
-            next_port = number[l][15:0];
-          end
-          DEST_PORT_HIGH: begin
-            range_error = range_error || (sum_low[l] > 10'd255);
-            next_port[15:8] = sum_low[l][7:0];
-          end
-          DEST_PORT_LOW: begin
-            range_error = range_error || (sum_low[l] > 10'd255);
-            next_port[7:0] = sum_low[l][7:0];
-          end
-          default: begin
-            range_error = range_error || (sum_low[l] > 10'd255);
-            next_addr[{~sum_dest[l][1:0], 3'b000} +: 8] = sum_low[l][7:0];
-          end
-        endcase
-      end
-    end
-    next_error = next_error || range_error;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= sum_valid && sum_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      held_addr <= next_addr;
-      held_port <= next_port;
-      held_error <= next_error;
-      held_has_port <= next_has_port;
-    end
-    out_record <= sum_record;
-    out_ok <= !next_error;
-    out_addr <= next_addr;
-    out_port <= next_port;
-    out_has_port <= next_has_port;
-  end
+  assign out_valid = sum_valid && sum_last;
+  assign out_record = sum_record;
+  assign out_ok = !sum_error;
+  assign out_addr = sum_addr;
+  assign out_port = sum_port;
+  assign out_has_port = sum_has_port;
 
 endmodule

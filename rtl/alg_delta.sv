@@ -10,36 +10,36 @@
 module alg_delta
   import alg_pkg::*;
 (
-  input  logic                clk,
-  input  logic                reset,
+  input  logic clk,
+  input  logic reset,
 
-  input  logic                sd_valid,
-  output logic                sd_ready,
-  input  seg_desc_t           sd,
+  input  logic      sd_valid,
+  output logic      sd_ready,
+  input  seg_desc_t sd,
 
   input  logic [NUM_CONV-1:0] em_valid,
   output logic [NUM_CONV-1:0] em_ready,
   input  edit_meta_t          em [NUM_CONV],
 
-  output logic                fe_rd_valid,
-  output logic [FLOW_W-1:0]   fe_rd_flow,
-  input  logic                fe_rd_data_valid,
-  input  flow_entry_t         fe_rd_data,
-  output logic                fe_wr_valid,
-  output logic [FLOW_W-1:0]   fe_wr_flow,
-  output flow_entry_t         fe_wr_data,
+  output logic              fe_rd_valid,
+  output logic [FLOW_W-1:0] fe_rd_flow,
+  input  logic              fe_rd_data_valid,
+  input  flow_entry_t       fe_rd_data,
+  output logic              fe_wr_valid,
+  output logic [FLOW_W-1:0] fe_wr_flow,
+  output flow_entry_t       fe_wr_data,
 
-  output logic                fin_valid,
-  input  logic                fin_ready,
-  output fin_t                fin,
-  output logic                fin_oversize,
+  output logic fin_valid,
+  input  logic fin_ready,
+  output fin_t fin,
+  output logic fin_oversize,
 
-  output logic                pinhole_valid,
-  input  logic                pinhole_ready,
-  output pinhole_t            pinhole,
+  output logic     pinhole_valid,
+  input  logic     pinhole_ready,
+  output pinhole_t pinhole,
 
-  output logic [4:0]          field_rewritten,
-  output logic [4:0]          field_unchanged,
+  output logic [4:0] field_rewritten,
+  output logic [4:0] field_unchanged,
   output logic                delta_overflow
 );
 
@@ -59,13 +59,40 @@ module alg_delta
 
   // Ones' complement sums reduce with carry-save adders whose carry out of bit 15
   // wraps to bit 0, then one end-around-carry adder.
-  function automatic logic [15:0] oc2(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return sum[16] ? (a + b + 16'd1) : sum[15:0];
+  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] group_generate;
+    logic [15:0] group_propagate;
+    logic [15:0] carry;
+    logic        wrap;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    for (int span = 1; span < 16; span = span * 2) begin
+      logic [15:0] next_generate;
+      logic [15:0] next_propagate;
+      next_generate = group_generate;
+      next_propagate = group_propagate;
+      for (int bit_index = span; bit_index < 16; bit_index++) begin
+        next_generate[bit_index] = group_generate[bit_index] |
+                                   (group_propagate[bit_index] & group_generate[bit_index - span]);
+        next_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - span];
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    // The carry out of bit 15 goes back into bit 0.
+    wrap = group_generate[15];
+    carry[0] = wrap;
+    for (int bit_index = 1; bit_index < 16; bit_index++) begin
+      carry[bit_index] = group_generate[bit_index - 1] | (group_propagate[bit_index - 1] & wrap);
+    end
+    return propagate_bits ^ carry;
   endfunction
 
-  function automatic logic [31:0] oc_csa(input logic [15:0] a, input logic [15:0] b,
+  function automatic logic [31:0] ones_carry_save(input logic [15:0] a, input logic [15:0] b,
                                          input logic [15:0] c);
     logic [15:0] sum;
     logic [15:0] carry;
@@ -74,36 +101,15 @@ module alg_delta
     return {sum, carry[14:0], carry[15]};
   endfunction
 
-  function automatic logic [15:0] oc3(input logic [15:0] a, input logic [15:0] b,
+  function automatic logic [15:0] ones_sum3(input logic [15:0] a, input logic [15:0] b,
                                       input logic [15:0] c);
     logic [31:0] level1;
-    level1 = oc_csa(a, b, c);
-    return oc2(level1[31:16], level1[15:0]);
-  endfunction
-
-  function automatic logic [15:0] oc4(input logic [15:0] a, input logic [15:0] b,
-                                      input logic [15:0] c, input logic [15:0] d);
-    logic [31:0] level1;
-    logic [31:0] level2;
-    level1 = oc_csa(a, b, c);
-    level2 = oc_csa(level1[31:16], level1[15:0], d);
-    return oc2(level2[31:16], level2[15:0]);
-  endfunction
-
-  function automatic logic [15:0] oc5(input logic [15:0] a, input logic [15:0] b,
-                                      input logic [15:0] c, input logic [15:0] d,
-                                      input logic [15:0] e);
-    logic [31:0] level1;
-    logic [31:0] level2;
-    logic [31:0] level3;
-    level1 = oc_csa(a, b, c);
-    level2 = oc_csa(d, e, level1[31:16]);
-    level3 = oc_csa(level1[15:0], level2[31:16], level2[15:0]);
-    return oc2(level3[31:16], level3[15:0]);
+    level1 = ones_carry_save(a, b, c);
+    return ones_add(level1[31:16], level1[15:0]);
   endfunction
 
   // one double-dabble step on {bcd[19:0], bin[16:0]}
-  function automatic logic [36:0] dd_step(input logic [36:0] state);
+  function automatic logic [36:0] dabble_step(input logic [36:0] state);
     logic [36:0] s;
     s = state;
     for (int digit = 0; digit < 5; digit++) begin
@@ -112,6 +118,14 @@ module alg_delta
       end
     end
     return {s[35:0], 1'b0};
+  endfunction
+
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [2:0] quarter [4];
+    for (int group = 0; group < 4; group++) begin
+      quarter[group] = 3'(bits[4*group]) + 3'(bits[4*group+1]) + 3'(bits[4*group+2]) + 3'(bits[4*group+3]);
+    end
+    return (5'(quarter[0]) + 5'(quarter[1])) + (5'(quarter[2]) + 5'(quarter[3]));
   endfunction
 
   function automatic logic is_pinhole_kind(input field_kind_e kind);
@@ -129,56 +143,57 @@ module alg_delta
     logic [9:0]        delta;
     logic [9:0]        body;
     logic [FCNT_W-1:0] changed;
-  } snap_t;
+  } snapshot_t;
 
   typedef struct packed {
-    snap_t             snap;
-    logic [OFS_W-1:0]  offset;
-    logic              pin;
+    snapshot_t        snapshot;
+    logic [OFS_W-1:0] offset;
+    logic             pinhole;
   } ring_t;
 
-  logic [TURN_W-1:0]  em_turn;
-  edit_meta_t         rec;
-  logic               rec_take;
-  logic               pin_room;
-  logic [4:0]         pin_wr_ptr;
-  logic [4:0]         ring_wr;
-  logic [4:0]         ring_done;
-  logic [4:0]         ring_base;
-  ring_t              ring [RING];
-  snap_t              run;
-  snap_t              base;
+  logic [TURN_W-1:0] em_turn;
+  edit_meta_t        summary;
+  logic              summary_take;
+  logic              pinhole_room;
+  logic [4:0]        pinhole_write_ptr;
+  logic [4:0]        ring_taken;
+  logic [4:0]        ring_done;
+  logic [4:0]        ring_base;
+  ring_t             ring [RING];
+  snapshot_t         running;
+  snapshot_t         base;
 
-  assign rec = em[em_turn];
-  assign rec_take = em_valid[em_turn] && pin_room && ((ring_wr - ring_base) != 5'(RING));
+  assign summary = em[em_turn];
+  assign summary_take = em_valid[em_turn] && pinhole_room && ((ring_taken - ring_base) != 5'(RING));
 
   always_comb begin
     em_ready = '0;
-    em_ready[em_turn] = rec_take;
+    em_ready[em_turn] = summary_take;
   end
 
   // taken summary, summed in the next cycle
-  logic               q_valid;
-  logic               q_changed;
-  logic               q_body;
-  logic               q_pin;
-  logic [5:0]         q_delta;
-  logic [OFS_W-1:0]   q_offset;
-  logic [15:0]        q_prefix;
-  logic [15:0]        q_old_sum;
-  logic [15:0]        q_new_sum;
-  field_kind_e        q_kind;
-  logic [31:0]        q_addr;
-  logic [15:0]        q_port;
-  logic [3:0]         q_pin_slot;
+  logic             taken_valid;
+  logic             taken_changed;
+  logic             taken_body;
+  logic             taken_pinhole;
+  logic [5:0]       taken_delta;
+  logic [OFS_W-1:0] taken_offset;
+  logic [15:0]      taken_sum;
+  logic [15:0]      taken_carry;
+  logic [15:0]      term_sum;
+  logic [15:0]      term_carry;
+  field_kind_e        taken_kind;
+  logic [31:0] taken_addr;
+  logic [15:0] taken_port;
+  logic [3:0]  taken_pinhole_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      q_valid <= 1'b0;
+      taken_valid <= 1'b0;
       em_turn <= '0;
     end else begin
-      q_valid <= rec_take;
-      if (rec_take) begin
+      taken_valid <= summary_take;
+      if (summary_take) begin
         em_turn <= (em_turn == TURN_W'(NUM_CONV - 1)) ? '0 : em_turn + 1'b1;
       end
     end
@@ -187,78 +202,87 @@ module alg_delta
   // The capture registers load every cycle, so the take decision reaches only valid
   // bits and pointers.
   always_ff @(posedge clk) begin
-    begin
-      q_changed <= rec.changed;
-      q_body <= (rec.kind == KIND_SDP_C) || (rec.kind == KIND_SDP_M);
-      q_pin <= rec.changed && is_pinhole_kind(rec.kind);
-      q_delta <= rec.changed ? 6'({1'b0, rec.new_len} - {1'b0, rec.old_len}) : 6'd0;
-      q_offset <= rec.offset;
-      q_prefix <= rec.prefix;
-      q_old_sum <= rec.old_sum;
-      q_new_sum <= rec.new_sum;
-      q_kind <= rec.kind;
-      q_addr <= rec.addr;
-      q_port <= rec.port;
-      q_pin_slot <= pin_wr_ptr[3:0];
-    end
+    taken_changed <= summary.changed;
+    taken_body <= (summary.kind == KIND_SDP_C) || (summary.kind == KIND_SDP_M);
+    taken_pinhole <= summary.changed && is_pinhole_kind(summary.kind);
+    taken_delta <= summary.changed ? 6'({1'b0, summary.new_len} - {1'b0, summary.old_len}) : 6'd0;
+    taken_offset <= summary.offset;
+    taken_sum <= term_sum;
+    taken_carry <= term_carry;
+    taken_kind <= summary.kind;
+    taken_addr <= summary.addr;
+    taken_port <= summary.port;
+    taken_pinhole_slot <= pinhole_write_ptr[3:0];
   end
 
   // Each edit adds its own term, swapped by the parity of the shift of every earlier
   // edit. A segment's sum is then the difference of two snapshots, swapped back by
-  // the parity at its first record.
-  snap_t run_next;
+  // the parity at its first record. The four parts of a term are reduced to two as
+  // the summary is taken and added to the running sum in the next cycle.
+  always_comb begin
+    logic        parity;
+    logic        parity_after;
+    logic        delta_odd;
+    logic [31:0] level1;
+    logic [31:0] level2;
+    delta_odd = summary.changed && (summary.new_len[0] ^ summary.old_len[0]);
+    parity = running.delta[0] ^ (taken_valid && taken_delta[0]);
+    parity_after = parity ^ delta_odd;
+    level1 = ones_carry_save(swap_if(parity, summary.prefix), swap_if(parity_after, ~summary.prefix),
+                             swap_if(parity_after, ~summary.old_sum));
+    level2 = ones_carry_save(level1[31:16], level1[15:0], swap_if(parity ^ summary.offset[0], summary.new_sum));
+    term_sum = level2[31:16];
+    term_carry = level2[15:0];
+  end
+
+  snapshot_t running_next;
 
   always_comb begin
-    logic parity;
-    logic parity_after;
-    parity = run.delta[0];
-    parity_after = parity ^ q_delta[0];
-    run_next = run;
-    if (q_valid && q_changed) begin
-      run_next.sum = oc5(run.sum, swap_if(parity, q_prefix), swap_if(parity_after, ~q_prefix),
-                         swap_if(parity_after, ~q_old_sum), swap_if(parity ^ q_offset[0], q_new_sum));
-      run_next.delta = run.delta + 10'(signed'(q_delta));
-      if (q_body) begin
-        run_next.body = run.body + 10'(signed'(q_delta));
+    running_next = running;
+    if (taken_valid && taken_changed) begin
+      running_next.sum = ones_sum3(running.sum, taken_sum, taken_carry);
+      running_next.delta = running.delta + 10'(signed'(taken_delta));
+      if (taken_body) begin
+        running_next.body = running.body + 10'(signed'(taken_delta));
       end
-      run_next.changed = run.changed + 1'b1;
+      running_next.changed = running.changed + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ring_wr <= '0;
+      ring_taken <= '0;
       ring_done <= '0;
-      run <= '0;
+      running <= '0;
     end else begin
-      if (rec_take) begin
-        ring_wr <= ring_wr + 1'b1;
+      if (summary_take) begin
+        ring_taken <= ring_taken + 1'b1;
       end
-      if (q_valid) begin
+      if (taken_valid) begin
         ring_done <= ring_done + 1'b1;
       end
-      run <= run_next;
+      running <= running_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (q_valid) begin
-      ring[ring_done[3:0]].snap <= run_next;
-      ring[ring_done[3:0]].offset <= q_offset;
-      ring[ring_done[3:0]].pin <= q_pin;
+    if (taken_valid) begin
+      ring[ring_done[3:0]].snapshot <= running_next;
+      ring[ring_done[3:0]].offset <= taken_offset;
+      ring[ring_done[3:0]].pinhole <= taken_pinhole;
     end
   end
 
   // The record being summed counts as present, so a late last summary costs no cycle.
-  ring_t ring_view [RING];
+  ring_t ring_seen [RING];
 
   always_comb begin
     for (int index = 0; index < RING; index++) begin
-      ring_view[index] = ring[index];
-      if (q_valid && (ring_done[3:0] == 4'(index))) begin
-        ring_view[index].snap = run_next;
-        ring_view[index].offset = q_offset;
-        ring_view[index].pin = q_pin;
+      ring_seen[index] = ring[index];
+      if (taken_valid && (ring_done[3:0] == 4'(index))) begin
+        ring_seen[index].snapshot = running_next;
+        ring_seen[index].offset = taken_offset;
+        ring_seen[index].pinhole = taken_pinhole;
       end
     end
   end
@@ -266,116 +290,106 @@ module alg_delta
   // ---------------------------------------------------------------------------
   // segment extraction and finalize issue
 
-  logic [1:0]                   fin_alloc_count;
-  logic [1:0]                   fin_alloc_ptr;
-  logic [4:0]                   pin_commit_ptr;
-  logic [4:0]                   pin_rd_ptr;
-  logic [4:0]                   pin_seg_ptr;
-  logic [4:0]                   pin_committed;
-  logic                         pin_push;
-  logic                         issued_last;
-  logic                         issue_room;
-  logic                         issue;
+  logic [1:0] fin_alloc_count;
+  logic [1:0] fin_alloc_ptr;
+  logic [4:0] pinhole_commit_ptr;
+  logic [4:0] pinhole_read_ptr;
+  logic [4:0] pinhole_segment_ptr;
+  logic [4:0] pinhole_committed;
+  logic       pinhole_claim;
+  logic       issued_last;
+  logic       issue_room;
+  logic       issue;
 
-  assign pin_committed = pin_commit_ptr - pin_rd_ptr;
-  assign pin_room = (pin_wr_ptr - pin_rd_ptr) != 5'(PIN_DEPTH);
-  assign pin_push = rec_take && rec.changed && is_pinhole_kind(rec.kind);
+  assign pinhole_committed = pinhole_commit_ptr - pinhole_read_ptr;
+  assign pinhole_room = (pinhole_write_ptr - pinhole_read_ptr) != 5'(PIN_DEPTH);
+  assign pinhole_claim = summary_take && summary.changed && is_pinhole_kind(summary.kind);
 
   // One finalize every two cycles keeps flow-table writes two cycles apart.
   assign issue_room = !issued_last && (fin_alloc_count != 2'(FIN_DEPTH));
 
-  logic               acc_valid;
-  seg_desc_t          acc_sd;
-  logic               acc_split_valid;
-  logic [FCNT_W-1:0]  acc_split;
-  logic [9:0]         acc_body_delta;
-  logic               acc_ready;
-  logic               acc_has_pin;
-  logic               acc_simple;
-  logic               bypass;
-  logic [FCNT_W-1:0]  split_count;
+  logic              held_valid;
+  seg_desc_t         held_sd;
+  logic              held_split_valid;
+  logic [FCNT_W-1:0] held_split;
+  logic [9:0]        held_body_delta;
+  logic              held_ready;
+  logic              held_has_pinhole;
+  logic              held_simple;
+  logic              direct;
+  logic [FCNT_W-1:0] split_count;
 
   // A segment without summaries issues straight from the descriptor. Every other
   // one is held first, so its ring lookups start from registers.
-  assign acc_ready = (ring_done + {4'd0, q_valid} - ring_base) >= 5'(acc_sd.num_fields);
-  assign acc_simple = !acc_sd.cl_valid;
-  assign bypass = sd_valid && !acc_valid && (sd.num_fields == '0) && issue_room;
-  assign issue = bypass ||
-                 (acc_valid && acc_ready && (acc_simple || acc_split_valid) && issue_room &&
-                  !(acc_has_pin && (pin_committed >= 5'(PIN_LIMIT))));
-  assign sd_ready = !acc_valid;
+  assign held_ready = (ring_done + {4'd0, taken_valid} - ring_base) >= 5'(held_sd.num_fields);
+  assign held_simple = !held_sd.cl_valid;
+  assign direct = sd_valid && !held_valid && (sd.num_fields == '0) && issue_room;
+  assign issue = direct ||
+                 (held_valid && held_ready && (held_simple || held_split_valid) && issue_room &&
+                  !(held_has_pinhole && (pinhole_committed >= 5'(PIN_LIMIT))));
+  assign sd_ready = !held_valid;
 
   // records of the segment before its Content-Length digits, and its pinhole fields
+  logic [15:0] before_split;
+  logic [15:0] pinhole_in_segment;
+  logic [15:0] pinhole_kept;
+
   always_comb begin
-    split_count = '0;
-    acc_has_pin = 1'b0;
     for (int index = 0; index < RING; index++) begin
-      logic [4:0] rel;
-      rel = 5'(index) - {1'b0, ring_base[3:0]};
-      rel = {1'b0, rel[3:0]};
-      if ((rel < 5'(acc_sd.first_cancel)) && (ring_view[index].offset < acc_sd.cl_offset)) begin
-        split_count = split_count + 1'b1;
-      end
-      if ((rel < 5'(acc_sd.num_fields)) && ring_view[index].pin) begin
-        acc_has_pin = 1'b1;
-      end
+      logic [4:0] relative;
+      relative = 5'(index) - {1'b0, ring_base[3:0]};
+      relative = {1'b0, relative[3:0]};
+      before_split[index] = (relative < 5'(held_sd.first_cancel)) && (ring[index].offset < held_sd.cl_offset);
+      pinhole_in_segment[index] = (relative < 5'(held_sd.num_fields)) && ring_seen[index].pinhole;
+      pinhole_kept[index] = (relative < 5'(held_sd.first_cancel)) && ring_seen[index].pinhole;
     end
+    split_count = count_ones(before_split);
+    held_has_pinhole = |pinhole_in_segment;
   end
 
   // snapshots at the segment's first record, split point, end and full length
-  function automatic snap_t snap_at(input logic [4:0] index, input snap_t start,
+  function automatic snapshot_t snapshot_at(input logic [4:0] index, input snapshot_t start,
                                     input ring_t entries [RING], input logic [4:0] first);
-    logic [3:0] prev;
-    prev = 4'(index - 5'd1);
-    return (index == first) ? start : entries[prev].snap;
+    logic [3:0]                                  previous;
+    previous = 4'(index - 5'd1);
+    return (index == first) ? start : entries[previous].snapshot;
   endfunction
 
-  snap_t              snap_end;
-  snap_t              snap_split;
-  snap_t              snap_all;
-  logic [4:0]         pin_all;
-  logic [4:0]         pin_keep;
+  snapshot_t  snapshot_end;
+  snapshot_t  snapshot_split;
+  snapshot_t  snapshot_all;
+  logic [4:0] pinhole_all;
+  logic [4:0] pinhole_keep;
 
   always_comb begin
-    snap_end = snap_at(ring_base + 5'(acc_sd.first_cancel), base, ring_view, ring_base);
-    snap_split = snap_at(ring_base + 5'(acc_simple ? acc_sd.first_cancel : acc_split), base, ring_view, ring_base);
-    snap_all = snap_at(ring_base + 5'(acc_sd.num_fields), base, ring_view, ring_base);
-    pin_all = '0;
-    pin_keep = '0;
-    for (int index = 0; index < RING; index++) begin
-      logic [4:0] rel;
-      rel = 5'(index) - {1'b0, ring_base[3:0]};
-      rel = {1'b0, rel[3:0]};
-      if ((rel < 5'(acc_sd.num_fields)) && ring_view[index].pin) begin
-        pin_all = pin_all + 1'b1;
-      end
-      if ((rel < 5'(acc_sd.first_cancel)) && ring_view[index].pin) begin
-        pin_keep = pin_keep + 1'b1;
-      end
-    end
-    if (bypass) begin
-      snap_end = base;
-      snap_split = base;
-      snap_all = base;
-      pin_all = '0;
-      pin_keep = '0;
+    snapshot_end = snapshot_at(ring_base + 5'(held_sd.first_cancel), base, ring_seen, ring_base);
+    snapshot_split = snapshot_at(ring_base + 5'(held_simple ? held_sd.first_cancel : held_split), base, ring_seen, ring_base);
+    snapshot_all = snapshot_at(ring_base + 5'(held_sd.num_fields), base, ring_seen, ring_base);
+    pinhole_all = count_ones(pinhole_in_segment);
+    pinhole_keep = count_ones(pinhole_kept);
+    if (direct) begin
+      snapshot_end = base;
+      snapshot_split = base;
+      snapshot_all = base;
+      pinhole_all = '0;
+      pinhole_keep = '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      acc_valid <= 1'b0;
-      acc_split_valid <= 1'b0;
+      held_valid <= 1'b0;
+      held_split_valid <= 1'b0;
     end else begin
       if (issue) begin
-        acc_valid <= 1'b0;
+        held_valid <= 1'b0;
       end else if (sd_valid && sd_ready) begin
-        acc_valid <= 1'b1;
+        held_valid <= 1'b1;
       end
       if (issue || (sd_valid && sd_ready)) begin
-        acc_split_valid <= 1'b0;
-      end else if (acc_valid && acc_ready) begin
-        acc_split_valid <= 1'b1;
+        held_split_valid <= 1'b0;
+      end else if (held_valid && ((ring_done - ring_base) >= 5'(held_sd.num_fields))) begin
+        held_split_valid <= 1'b1;
       end
     end
   end
@@ -383,589 +397,609 @@ module alg_delta
   // The descriptor is kept one cycle past its issue, when its fields go to the queue.
   always_ff @(posedge clk) begin
     if (sd_valid && sd_ready) begin
-      acc_sd <= sd;
+      held_sd <= sd;
     end
-    acc_split <= split_count;
-    acc_body_delta <= snap_end.body - base.body;
+    held_split <= split_count;
+    held_body_delta <= snapshot_end.body - base.body;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ring_base <= '0;
       base <= '0;
-      pin_seg_ptr <= '0;
+      pinhole_segment_ptr <= '0;
     end else if (issue) begin
-      ring_base <= ring_base + 5'(bypass ? '0 : acc_sd.num_fields);
-      base <= snap_all;
-      pin_seg_ptr <= pin_seg_ptr + pin_all;
+      ring_base <= ring_base + 5'(direct ? '0 : held_sd.num_fields);
+      base <= snapshot_all;
+      pinhole_segment_ptr <= pinhole_segment_ptr + pinhole_all;
     end
   end
 
-  seg_desc_t iss_sd;
+  seg_desc_t issue_sd;
 
-  assign iss_sd = bypass ? sd : acc_sd;
+  assign issue_sd = direct ? sd : held_sd;
 
   // recent flow-table writes
-  logic                valid_hist1;
-  logic [FLOW_W-1:0]   flow_hist1;
-  flow_entry_t         data_hist1;
-  logic                s3_write;
-  logic [FLOW_W-1:0]   s3_flow;
-  logic                s3_syn_noack;
-  flow_entry_t         s3_entry_new;
-  flow_entry_t         s1_forward;
+  logic              write1_valid;
+  logic [FLOW_W-1:0] write1_flow;
+  flow_entry_t       write1_data;
+  logic              stage3_write;
+  logic [FLOW_W-1:0] stage3_flow;
+  logic              stage3_syn_noack;
+  flow_entry_t       stage3_entry_new;
+  flow_entry_t       stage1_forward;
 
   // ---------------------------------------------------------------------------
   // stage 0: flow-table read issued, Content-Length count, checksum partial sums
 
-  logic                          s0_valid;
-  logic [1:0]  s0_tag;
-  logic [FLOW_W-1:0]             s0_flow;
-  logic                          s0_dir;
-  logic                          s0_malformed;
-  logic                          s0_oversize;
-  logic                          s0_syn_noack;
-  logic                          s0_ack_flag;
-  logic [31:0]                   s0_seq;
-  logic [31:0]                   s0_ack;
-  logic [15:0]                   s0_csum;
-  logic [OFS_W-1:0]              s0_in_len;
-  logic [TLEN_W-1:0]             s0_tail_in;
-  logic [TLEN_W-1:0]             s0_tail_out;
-  logic [15:0]                   s0_psum_orig;
-  logic [15:0]                   s0_psum_spliced;
-  logic                          s0_cl_valid;
-  logic [2:0]                    s0_cl_len;
-  logic [15:0]                   s0_cl_prefix;
-  logic [15:0]                   s0_cl_sum;
-  logic                          s0_cl_odd;
-  logic [15:0]                   s0_sum_first;
-  logic [15:0]                   s0_sum_split;
-  logic [15:0]                   s0_sum_end;
-  logic [9:0]                    s0_delta_first;
-  logic [9:0]                    s0_delta_end;
-  logic                          s0_first_parity;
-  logic                          s0_split_parity;
-  logic signed [17:0]            s0_cl_value;
-  logic [FCNT_W-1:0]             s0_changed;
-  logic [FCNT_W-1:0]             s0_fields;
-  logic [4:0]                    s0_pin_start;
-  logic [4:0]                    s0_pin_all;
-  logic [4:0]                    s0_pin_keep;
+  logic               stage0_valid;
+  logic [1:0]         stage0_tag;
+  logic [FLOW_W-1:0]  stage0_flow;
+  logic               stage0_dir;
+  logic               stage0_malformed;
+  logic               stage0_oversize;
+  logic               stage0_syn_noack;
+  logic               stage0_ack_flag;
+  logic [31:0]        stage0_seq;
+  logic [31:0]        stage0_ack;
+  logic [15:0]        stage0_csum;
+  logic [OFS_W-1:0]   stage0_in_len;
+  logic [TLEN_W-1:0]  stage0_tail_in;
+  logic [TLEN_W-1:0]  stage0_tail_out;
+  logic [15:0]        stage0_psum_orig;
+  logic [15:0]        stage0_psum_spliced;
+  logic               stage0_cl_valid;
+  logic [2:0]         stage0_cl_len;
+  logic [15:0]        stage0_cl_prefix;
+  logic [15:0]        stage0_cl_sum;
+  logic               stage0_cl_odd;
+  logic [15:0]        stage0_sum_first;
+  logic [15:0]        stage0_sum_split;
+  logic [15:0]        stage0_sum_end;
+  logic [9:0]         stage0_delta_first;
+  logic [9:0]         stage0_delta_end;
+  logic               stage0_first_parity;
+  logic               stage0_split_parity;
+  logic signed [17:0] stage0_cl_value;
+  logic [FCNT_W-1:0]  stage0_changed;
+  logic [FCNT_W-1:0]  stage0_fields;
+  logic [4:0]         stage0_pinhole_start;
+  logic [4:0]         stage0_pinhole_all;
+  logic [4:0]         stage0_pinhole_keep;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s0_valid <= 1'b0;
+      stage0_valid <= 1'b0;
       issued_last <= 1'b0;
       fe_rd_valid <= 1'b0;
     end else begin
-      s0_valid <= issue;
+      stage0_valid <= issue;
       issued_last <= issue;
-      fe_rd_valid <= issue && !(bypass ? sd.malformed : acc_sd.malformed);
+      fe_rd_valid <= issue && !(direct ? sd.malformed : held_sd.malformed);
     end
   end
 
   // Stage registers load every cycle, and only their valid bit follows the issue.
   always_ff @(posedge clk) begin
-    fe_rd_flow <= iss_sd.flow;
-    s0_tag <= fin_alloc_ptr;
-    s0_flow <= iss_sd.flow;
-    s0_dir <= iss_sd.dir;
-    s0_malformed <= iss_sd.malformed;
-    s0_oversize <= iss_sd.oversize;
-    s0_syn_noack <= iss_sd.flags[FLAG_SYN] && !iss_sd.flags[FLAG_ACK];
-    s0_ack_flag <= iss_sd.flags[FLAG_ACK];
-    s0_seq <= iss_sd.seq;
-    s0_ack <= iss_sd.ack;
-    s0_csum <= iss_sd.csum;
-    s0_in_len <= iss_sd.in_len;
-    s0_tail_in <= iss_sd.tail_in ? iss_sd.tail_in_len : '0;
-    s0_tail_out <= iss_sd.tail_out ? iss_sd.tail_out_len : '0;
-    s0_psum_orig <= iss_sd.psum_orig;
-    s0_psum_spliced <= iss_sd.psum_spliced;
-    s0_cl_valid <= iss_sd.cl_valid;
-    s0_cl_len <= iss_sd.cl_len;
-    s0_cl_prefix <= iss_sd.cl_prefix;
-    s0_cl_sum <= iss_sd.cl_sum;
-    s0_cl_odd <= iss_sd.cl_offset[0];
-    s0_sum_first <= base.sum;
-    s0_sum_split <= snap_split.sum;
-    s0_sum_end <= snap_end.sum;
-    s0_delta_first <= base.delta;
-    s0_delta_end <= snap_end.delta;
-    s0_first_parity <= base.delta[0];
-    s0_split_parity <= snap_split.delta[0];
-    s0_cl_value <= $signed({2'b00, iss_sd.cl_value}) + (bypass ? 18'sd0 : 18'(signed'(acc_body_delta)));
-    s0_changed <= snap_end.changed - base.changed;
-    s0_fields <= iss_sd.num_fields;
-    s0_pin_start <= pin_seg_ptr;
-    s0_pin_all <= pin_all;
-    s0_pin_keep <= pin_keep;
+    fe_rd_flow <= issue_sd.flow;
+    stage0_tag <= fin_alloc_ptr;
+    stage0_flow <= issue_sd.flow;
+    stage0_dir <= issue_sd.dir;
+    stage0_malformed <= issue_sd.malformed;
+    stage0_oversize <= issue_sd.oversize;
+    stage0_syn_noack <= issue_sd.flags[FLAG_SYN] && !issue_sd.flags[FLAG_ACK];
+    stage0_ack_flag <= issue_sd.flags[FLAG_ACK];
+    stage0_seq <= issue_sd.seq;
+    stage0_ack <= issue_sd.ack;
+    stage0_csum <= issue_sd.csum;
+    stage0_in_len <= issue_sd.in_len;
+    stage0_tail_in <= issue_sd.tail_in ? issue_sd.tail_in_len : '0;
+    stage0_tail_out <= issue_sd.tail_out ? issue_sd.tail_out_len : '0;
+    stage0_psum_orig <= issue_sd.psum_orig;
+    stage0_psum_spliced <= issue_sd.psum_spliced;
+    stage0_cl_valid <= issue_sd.cl_valid;
+    stage0_cl_len <= issue_sd.cl_len;
+    stage0_cl_prefix <= issue_sd.cl_prefix;
+    stage0_cl_sum <= issue_sd.cl_sum;
+    stage0_cl_odd <= issue_sd.cl_offset[0];
+    stage0_sum_first <= base.sum;
+    stage0_sum_split <= snapshot_split.sum;
+    stage0_sum_end <= snapshot_end.sum;
+    stage0_delta_first <= base.delta;
+    stage0_delta_end <= snapshot_end.delta;
+    stage0_first_parity <= base.delta[0];
+    stage0_split_parity <= snapshot_split.delta[0];
+    stage0_cl_value <= $signed({2'b00, issue_sd.cl_value}) + (direct ? 18'sd0 : 18'(signed'(held_body_delta)));
+    stage0_changed <= snapshot_end.changed - base.changed;
+    stage0_fields <= issue_sd.num_fields;
+    stage0_pinhole_start <= pinhole_segment_ptr;
+    stage0_pinhole_all <= pinhole_all;
+    stage0_pinhole_keep <= pinhole_keep;
   end
 
-  logic [2:0]         s0_digits;
-  logic               s0_cl_bad;
-  logic [36:0]        s0_dd;
-  logic [15:0]        s0_k1;
-  logic [15:0]        s0_k2;
-  logic [15:0]        s0_sum_even;
-  logic [15:0]        s0_sum_odd;
-  logic [15:0]        s0_cl_even;
-  logic [15:0]        s0_cl_odd_part;
-  logic signed [12:0] s0_delta;
-  logic               s0_pre_parity;
+  logic [2:0]         stage0_digits;
+  logic               stage0_cl_bad;
+  logic [36:0]        stage0_dabble;
+  logic [15:0]        stage0_fixed_sum1;
+  logic [15:0]        stage0_fixed_sum2;
+  logic [15:0]        stage0_sum_even;
+  logic [15:0]        stage0_split_part;
+  logic [15:0]        stage0_rest_part;
+  logic [15:0]        stage0_cl_even;
+  logic [15:0]        stage0_cl_odd_part;
+  logic signed [12:0] stage0_delta;
+  logic               stage0_pre_parity;
 
   always_comb begin
     logic [36:0] state;
-    s0_cl_bad = (s0_cl_value < 0) || (s0_cl_value > 18'sd99999);
-    if (s0_cl_value >= 18'sd10000) begin
-      s0_digits = 3'd5;
-    end else if (s0_cl_value >= 18'sd1000) begin
-      s0_digits = 3'd4;
-    end else if (s0_cl_value >= 18'sd100) begin
-      s0_digits = 3'd3;
-    end else if (s0_cl_value >= 18'sd10) begin
-      s0_digits = 3'd2;
+    stage0_cl_bad = (stage0_cl_value < 0) || (stage0_cl_value > 18'sd99999);
+    if (stage0_cl_value >= 18'sd10000) begin
+      stage0_digits = 3'd5;
+    end else if (stage0_cl_value >= 18'sd1000) begin
+      stage0_digits = 3'd4;
+    end else if (stage0_cl_value >= 18'sd100) begin
+      stage0_digits = 3'd3;
+    end else if (stage0_cl_value >= 18'sd10) begin
+      stage0_digits = 3'd2;
     end else begin
-      s0_digits = 3'd1;
+      stage0_digits = 3'd1;
     end
-    state = {20'd0, s0_cl_value[16:0]};
+    state = {20'd0, stage0_cl_value[16:0]};
     for (int step = 0; step < 6; step++) begin
-      state = dd_step(state);
+      state = dabble_step(state);
     end
-    s0_dd = state;
+    stage0_dabble = state;
   end
 
   always_comb begin
-    s0_k1 = oc4(~s0_csum, ~s0_seq[31:16], ~s0_seq[15:0], s0_ack_flag ? ~s0_ack[31:16] : 16'h0000);
-    s0_k2 = oc3(s0_ack_flag ? ~s0_ack[15:0] : 16'h0000, ~{3'd0, s0_in_len}, ~s0_psum_orig);
-    s0_delta = 13'(signed'(s0_delta_end - s0_delta_first));
-    s0_pre_parity = s0_split_parity ^ s0_first_parity;
-    s0_sum_even = swap_if(s0_first_parity, oc2(s0_sum_end, ~s0_sum_first));
-    s0_sum_odd = swap_if(s0_first_parity, oc4(s0_sum_split, ~s0_sum_first,
-                                               swap16(s0_sum_end), swap16(~s0_sum_split)));
-    s0_cl_even = s0_cl_valid ? swap_if(s0_pre_parity, ~s0_cl_sum) : 16'h0000;
-    s0_cl_odd_part = oc3(swap_if(s0_pre_parity, s0_cl_prefix),
-                         swap_if(!s0_pre_parity, ~s0_cl_prefix),
-                         swap_if(!s0_pre_parity, ~s0_cl_sum));
+    // The old acknowledgment always leaves the sum. A segment without the ACK flag
+    // keeps its number, which then goes back in with the new sequence number.
+    stage0_fixed_sum1 = ones_sum3(~stage0_csum, ~stage0_seq[31:16], ~stage0_seq[15:0]);
+    stage0_fixed_sum2 = ones_sum3(~stage0_ack[31:16], ~stage0_ack[15:0], ~{3'd0, stage0_in_len});
+    stage0_delta = 13'(signed'(stage0_delta_end - stage0_delta_first));
+    stage0_pre_parity = stage0_split_parity ^ stage0_first_parity;
+    stage0_sum_even = ones_add(stage0_sum_end, ~stage0_sum_first);
+    stage0_split_part = ones_add(stage0_sum_split, ~stage0_sum_first);
+    stage0_rest_part = ones_add(stage0_sum_end, ~stage0_sum_split);
+    stage0_cl_even = stage0_cl_valid ? swap_if(stage0_pre_parity, ~stage0_cl_sum) : 16'h0000;
+    stage0_cl_odd_part = ones_sum3(swap_if(stage0_pre_parity, stage0_cl_prefix),
+                         swap_if(!stage0_pre_parity, ~stage0_cl_prefix),
+                         swap_if(!stage0_pre_parity, ~stage0_cl_sum));
   end
 
   // ---------------------------------------------------------------------------
   // stage 1: total length change and the edited payload sum without the new digits
 
-  logic                          s1_valid;
-  logic [1:0]  s1_tag;
-  logic [FLOW_W-1:0]             s1_flow;
-  logic                          s1_dir;
-  logic                          s1_malformed;
-  logic                          s1_oversize;
-  logic                          s1_syn_noack;
-  logic                          s1_ack_flag;
-  logic [31:0]                   s1_ack;
-  logic [31:0]                   s1_seq_base;
-  logic [OFS_W-1:0]              s1_in_len;
-  logic [OFS_W-1:0]              s1_len_base;
-  logic [15:0]                   s1_psum_orig;
-  logic [15:0]                   s1_psum_spliced;
-  logic                          s1_cl_valid;
-  logic                          s1_cl_bad;
-  logic [2:0]                    s1_digits;
-  logic signed [3:0]             s1_cl_change;
-  logic                          s1_text_odd;
-  logic [36:0]                   s1_dd;
-  logic [15:0]                   s1_k1;
-  logic [15:0]                   s1_k2;
-  logic [15:0]                   s1_sum_even;
-  logic [15:0]                   s1_sum_odd;
-  logic [15:0]                   s1_cl_even;
-  logic [15:0]                   s1_cl_odd_part;
-  logic signed [12:0]            s1_delta;
-  logic [FCNT_W-1:0]             s1_changed;
-  logic [FCNT_W-1:0]             s1_fields;
-  logic [4:0]                    s1_pin_start;
-  logic [4:0]                    s1_pin_all;
-  logic [4:0]                    s1_pin_keep;
+  logic               stage1_valid;
+  logic [1:0]         stage1_tag;
+  logic [FLOW_W-1:0]  stage1_flow;
+  logic               stage1_dir;
+  logic               stage1_malformed;
+  logic               stage1_oversize;
+  logic               stage1_syn_noack;
+  logic               stage1_ack_flag;
+  logic [31:0]        stage1_ack;
+  logic [31:0]        stage1_seq_base;
+  logic [OFS_W-1:0]   stage1_in_len;
+  logic [OFS_W-1:0]   stage1_len_base;
+  logic [15:0]        stage1_psum_orig;
+  logic [15:0]        stage1_psum_spliced;
+  logic               stage1_cl_valid;
+  logic               stage1_cl_bad;
+  logic [2:0]         stage1_digits;
+  logic signed [3:0]  stage1_cl_change;
+  logic               stage1_text_odd;
+  logic [36:0]        stage1_dabble;
+  logic [15:0]        stage1_fixed_sum1;
+  logic [15:0]        stage1_fixed_sum2;
+  logic [15:0]        stage1_sum_even;
+  logic [15:0]        stage1_split_part;
+  logic [15:0]        stage1_rest_part;
+  logic               stage1_first_parity;
+  logic [15:0]        stage1_cl_even;
+  logic [15:0]        stage1_cl_odd_part;
+  logic signed [12:0] stage1_delta;
+  logic [FCNT_W-1:0]  stage1_changed;
+  logic [FCNT_W-1:0]  stage1_fields;
+  logic [4:0]         stage1_pinhole_start;
+  logic [4:0]         stage1_pinhole_all;
+  logic [4:0]         stage1_pinhole_keep;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s1_valid <= 1'b0;
+      stage1_valid <= 1'b0;
     end else begin
-      s1_valid <= s0_valid;
+      stage1_valid <= stage0_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_tag <= s0_tag;
-    s1_flow <= s0_flow;
-    s1_dir <= s0_dir;
-    s1_malformed <= s0_malformed;
-    s1_oversize <= s0_oversize;
-    s1_syn_noack <= s0_syn_noack;
-    s1_ack_flag <= s0_ack_flag;
-    s1_ack <= s0_ack;
-    s1_seq_base <= s0_seq - {25'd0, s0_tail_in};
-    s1_in_len <= s0_in_len;
-    s1_len_base <= s0_in_len + OFS_W'(s0_tail_in) - OFS_W'(s0_tail_out);
-    s1_psum_orig <= s0_psum_orig;
-    s1_psum_spliced <= s0_psum_spliced;
-    s1_cl_valid <= s0_cl_valid;
-    s1_cl_bad <= s0_cl_valid && s0_cl_bad;
-    s1_digits <= s0_digits;
-    s1_cl_change <= s0_cl_valid ? ($signed({1'b0, s0_digits}) - $signed({1'b0, s0_cl_len})) : 4'sd0;
-    s1_text_odd <= s0_cl_odd ^ s0_pre_parity;
-    s1_dd <= s0_dd;
-    s1_k1 <= s0_k1;
-    s1_k2 <= s0_k2;
-    s1_sum_even <= s0_sum_even;
-    s1_sum_odd <= s0_sum_odd;
-    s1_cl_even <= s0_cl_even;
-    s1_cl_odd_part <= s0_cl_valid ? s0_cl_odd_part : 16'h0000;
-    s1_delta <= s0_delta;
-    s1_changed <= s0_changed;
-    s1_fields <= s0_fields;
-    s1_pin_start <= s0_pin_start;
-    s1_pin_all <= s0_pin_all;
-    s1_pin_keep <= s0_pin_keep;
+    stage1_tag <= stage0_tag;
+    stage1_flow <= stage0_flow;
+    stage1_dir <= stage0_dir;
+    stage1_malformed <= stage0_malformed;
+    stage1_oversize <= stage0_oversize;
+    stage1_syn_noack <= stage0_syn_noack;
+    stage1_ack_flag <= stage0_ack_flag;
+    stage1_ack <= stage0_ack;
+    stage1_seq_base <= stage0_seq - {25'd0, stage0_tail_in};
+    stage1_in_len <= stage0_in_len;
+    stage1_len_base <= stage0_in_len + OFS_W'(stage0_tail_in) - OFS_W'(stage0_tail_out);
+    stage1_psum_orig <= stage0_psum_orig;
+    stage1_psum_spliced <= stage0_psum_spliced;
+    stage1_cl_valid <= stage0_cl_valid;
+    stage1_cl_bad <= stage0_cl_valid && stage0_cl_bad;
+    stage1_digits <= stage0_digits;
+    stage1_cl_change <= stage0_cl_valid ? ($signed({1'b0, stage0_digits}) - $signed({1'b0, stage0_cl_len})) : 4'sd0;
+    stage1_text_odd <= stage0_cl_odd ^ stage0_pre_parity;
+    stage1_dabble <= stage0_dabble;
+    stage1_fixed_sum1 <= stage0_fixed_sum1;
+    stage1_fixed_sum2 <= stage0_fixed_sum2;
+    stage1_sum_even <= stage0_sum_even;
+    stage1_split_part <= stage0_split_part;
+    stage1_rest_part <= stage0_rest_part;
+    stage1_first_parity <= stage0_first_parity;
+    stage1_cl_even <= stage0_cl_even;
+    stage1_cl_odd_part <= stage0_cl_valid ? stage0_cl_odd_part : 16'h0000;
+    stage1_delta <= stage0_delta;
+    stage1_changed <= stage0_changed;
+    stage1_fields <= stage0_fields;
+    stage1_pinhole_start <= stage0_pinhole_start;
+    stage1_pinhole_all <= stage0_pinhole_all;
+    stage1_pinhole_keep <= stage0_pinhole_keep;
   end
 
-  logic signed [12:0] s1_total;
-  logic               s1_end_parity;
-  logic [15:0]        s1_payload;
-  logic [36:0]        s1_dd_next;
+  logic signed [12:0] stage1_total;
+  logic               stage1_end_parity;
+  logic [15:0]        stage1_even;
+  logic [15:0]        stage1_odd;
+  logic [36:0]        stage1_dabble_next;
 
   always_comb begin
     logic [36:0] state;
-    s1_total = s1_delta + 13'(s1_cl_change);
-    s1_end_parity = s1_total[0];
-    if (s1_cl_change[0]) begin
-      s1_payload = oc3(s1_sum_odd, swap_if(s1_end_parity, s1_psum_spliced), s1_cl_odd_part);
-    end else begin
-      s1_payload = oc3(s1_sum_even, swap_if(s1_end_parity, s1_psum_spliced), s1_cl_even);
-    end
-    state = s1_dd;
+    stage1_total = stage1_delta + 13'(stage1_cl_change);
+    stage1_end_parity = stage1_total[0];
+    stage1_even = swap_if(stage1_first_parity, stage1_sum_even);
+    stage1_odd = swap_if(stage1_first_parity, ones_add(stage1_split_part, swap16(stage1_rest_part)));
+    state = stage1_dabble;
     for (int step = 0; step < 6; step++) begin
-      state = dd_step(state);
+      state = dabble_step(state);
     end
-    s1_dd_next = state;
+    stage1_dabble_next = state;
   end
 
   // ---------------------------------------------------------------------------
   // stage 2: flow entry, sequence arithmetic, sequence boundary test
 
-  logic                          s2_valid;
-  logic [1:0]  s2_tag;
-  logic [FLOW_W-1:0]             s2_flow;
-  logic                          s2_dir;
-  logic                          s2_malformed;
-  logic                          s2_oversize;
-  logic                          s2_syn_noack;
-  logic                          s2_ack_flag;
-  logic [31:0]                   s2_ack;
-  logic [31:0]                   s2_seq_base;
-  logic [OFS_W-1:0]              s2_in_len;
-  logic [OFS_W-1:0]              s2_len_base;
-  logic [OFS_W-1:0]              s2_len_edit;
-  logic [15:0]                   s2_k;
-  logic [15:0]                   s2_payload;
-  logic [15:0]                   s2_psum_off;
-  logic [OFS_W-1:0]              s2_len_off;
-  logic                          s2_cl_valid;
-  logic                          s2_cl_bad;
-  logic [2:0]                    s2_digits;
-  logic                          s2_text_odd;
-  logic [36:0]                   s2_dd;
-  logic signed [12:0]            s2_total;
-  logic [FCNT_W-1:0]             s2_changed;
-  logic [FCNT_W-1:0]             s2_fields;
-  logic [4:0]                    s2_pin_start;
-  logic [4:0]                    s2_pin_all;
-  logic [4:0]                    s2_pin_keep;
-  flow_half_t                    s2_forward_own;
-  flow_half_t                    s2_forward_other;
+  logic               stage2_valid;
+  logic [1:0]         stage2_tag;
+  logic [FLOW_W-1:0]  stage2_flow;
+  logic               stage2_dir;
+  logic               stage2_malformed;
+  logic               stage2_oversize;
+  logic               stage2_syn_noack;
+  logic               stage2_ack_flag;
+  logic [31:0]        stage2_ack;
+  logic [31:0]        stage2_seq_base;
+  logic [OFS_W-1:0]   stage2_in_len;
+  logic [OFS_W-1:0]   stage2_len_base;
+  logic [OFS_W-1:0]   stage2_len_edit;
+  logic [15:0]        stage2_fixed_sum;
+  logic [15:0]        stage2_sum_even;
+  logic [15:0]        stage2_sum_odd;
+  logic [15:0]        stage2_psum_spliced;
+  logic [15:0]        stage2_cl_even;
+  logic [15:0]        stage2_cl_odd_part;
+  logic               stage2_cl_odd_change;
+  logic               stage2_end_parity;
+  logic [15:0]        stage2_psum_off;
+  logic [OFS_W-1:0]   stage2_len_off;
+  logic               stage2_cl_valid;
+  logic               stage2_cl_bad;
+  logic [2:0]         stage2_digits;
+  logic               stage2_text_odd;
+  logic [36:0]        stage2_dabble;
+  logic signed [12:0] stage2_total;
+  logic [FCNT_W-1:0]  stage2_changed;
+  logic [FCNT_W-1:0]  stage2_fields;
+  logic [4:0]         stage2_pinhole_start;
+  logic [4:0]         stage2_pinhole_all;
+  logic [4:0]         stage2_pinhole_keep;
+  flow_half_t         stage2_forward_own;
+  flow_half_t         stage2_forward_other;
   // Each select is registered four times so that no copy drives more than a
   // quarter of the halves.
-  (* keep *) logic [3:0]         s2_pick_forward;
-  (* keep *) logic [3:0]         s2_pick_dir1;
+  (* keep *) logic [3:0] stage2_pick_forward;
+  (* keep *) logic [3:0] stage2_pick_dir1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s2_valid <= 1'b0;
+      stage2_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      stage2_valid <= stage1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_tag <= s1_tag;
-    s2_flow <= s1_flow;
-    s2_dir <= s1_dir;
-    s2_malformed <= s1_malformed;
-    s2_oversize <= s1_oversize;
-    s2_syn_noack <= s1_syn_noack;
-    s2_ack_flag <= s1_ack_flag;
-    s2_ack <= s1_ack;
-    s2_seq_base <= s1_seq_base;
-    s2_in_len <= s1_in_len;
-    s2_len_base <= s1_len_base;
-    s2_len_edit <= s1_len_base + OFS_W'(s1_total);
-    s2_k <= oc2(s1_k1, s1_k2);
-    s2_payload <= s1_payload;
-    s2_psum_off <= s1_oversize ? s1_psum_orig : s1_psum_spliced;
-    s2_len_off <= s1_oversize ? s1_in_len : s1_len_base;
-    s2_cl_valid <= s1_cl_valid;
-    s2_cl_bad <= s1_cl_bad;
-    s2_digits <= s1_digits;
-    s2_text_odd <= s1_text_odd;
-    s2_dd <= s1_dd_next;
-    s2_total <= s1_total;
-    s2_changed <= s1_changed;
-    s2_fields <= s1_fields;
-    s2_pin_start <= s1_pin_start;
-    s2_pin_all <= s1_pin_all;
-    s2_pin_keep <= s1_pin_keep;
+    stage2_tag <= stage1_tag;
+    stage2_flow <= stage1_flow;
+    stage2_dir <= stage1_dir;
+    stage2_malformed <= stage1_malformed;
+    stage2_oversize <= stage1_oversize;
+    stage2_syn_noack <= stage1_syn_noack;
+    stage2_ack_flag <= stage1_ack_flag;
+    stage2_ack <= stage1_ack;
+    stage2_seq_base <= stage1_seq_base;
+    stage2_in_len <= stage1_in_len;
+    stage2_len_base <= stage1_len_base;
+    stage2_len_edit <= stage1_len_base + OFS_W'(stage1_total);
+    stage2_fixed_sum <= ones_sum3(stage1_fixed_sum1, stage1_fixed_sum2, ~stage1_psum_orig);
+    stage2_sum_even <= stage1_even;
+    stage2_sum_odd <= stage1_odd;
+    stage2_psum_spliced <= stage1_psum_spliced;
+    stage2_cl_even <= stage1_cl_even;
+    stage2_cl_odd_part <= stage1_cl_odd_part;
+    stage2_cl_odd_change <= stage1_cl_change[0];
+    stage2_end_parity <= stage1_end_parity;
+    stage2_psum_off <= stage1_oversize ? stage1_psum_orig : stage1_psum_spliced;
+    stage2_len_off <= stage1_oversize ? stage1_in_len : stage1_len_base;
+    stage2_cl_valid <= stage1_cl_valid;
+    stage2_cl_bad <= stage1_cl_bad;
+    stage2_digits <= stage1_digits;
+    stage2_text_odd <= stage1_text_odd;
+    stage2_dabble <= stage1_dabble_next;
+    stage2_total <= stage1_total;
+    stage2_changed <= stage1_changed;
+    stage2_fields <= stage1_fields;
+    stage2_pinhole_start <= stage1_pinhole_start;
+    stage2_pinhole_all <= stage1_pinhole_all;
+    stage2_pinhole_keep <= stage1_pinhole_keep;
     // The youngest write that the flow unit has not yet seen when this read reaches
     // it is picked a cycle early, so that one select remains on the read data.
-    s2_pick_forward <= {4{(s3_write && (s3_flow == s1_flow)) || (fe_wr_valid && (fe_wr_flow == s1_flow)) ||
-                          (valid_hist1 && (flow_hist1 == s1_flow))}};
-    s2_pick_dir1 <= {4{s1_dir}};
-    s2_forward_own <= s1_dir ? s1_forward.dir1 : s1_forward.dir0;
-    s2_forward_other <= s1_dir ? s1_forward.dir0 : s1_forward.dir1;
+    stage2_pick_forward <= {4{(stage3_write && (stage3_flow == stage1_flow)) || (fe_wr_valid && (fe_wr_flow == stage1_flow)) ||
+                          (write1_valid && (write1_flow == stage1_flow))}};
+    stage2_pick_dir1 <= {4{stage1_dir}};
+    stage2_forward_own <= stage1_dir ? stage1_forward.dir1 : stage1_forward.dir0;
+    stage2_forward_other <= stage1_dir ? stage1_forward.dir0 : stage1_forward.dir1;
   end
 
   // The youngest write that the flow unit has not yet seen when this read reaches
   // it is picked a cycle early, so that one select remains on the read data.
   always_comb begin
-    if (s3_write && (s3_flow == s1_flow)) begin
-      s1_forward = s3_syn_noack ? '0 : s3_entry_new;
-    end else if (fe_wr_valid && (fe_wr_flow == s1_flow)) begin
-      s1_forward = fe_wr_data;
+    if (stage3_write && (stage3_flow == stage1_flow)) begin
+      stage1_forward = stage3_syn_noack ? '0 : stage3_entry_new;
+    end else if (fe_wr_valid && (fe_wr_flow == stage1_flow)) begin
+      stage1_forward = fe_wr_data;
     end else begin
-      s1_forward = data_hist1;
+      stage1_forward = write1_data;
     end
   end
 
   // flow entry with the writes that the flow unit cannot have seen yet
-  flow_half_t          s2_half_own;
-  flow_half_t          s2_half_other;
+  flow_half_t stage2_half_own;
+  flow_half_t stage2_half_other;
 
   always_comb begin
     for (int part = 0; part < 4; part++) begin
       logic [15:0] own;
       logic [15:0] other;
-      if (s2_pick_forward[part]) begin
-        own = s2_forward_own[16*part +: 16];
-        other = s2_forward_other[16*part +: 16];
-      end else if (s2_pick_dir1[part]) begin
+      if (stage2_pick_forward[part]) begin
+        own = stage2_forward_own[16*part +: 16];
+        other = stage2_forward_other[16*part +: 16];
+      end else if (stage2_pick_dir1[part]) begin
         own = fe_rd_data.dir1[16*part +: 16];
         other = fe_rd_data.dir0[16*part +: 16];
       end else begin
         own = fe_rd_data.dir0[16*part +: 16];
         other = fe_rd_data.dir1[16*part +: 16];
       end
-      s2_half_own[16*part +: 16] = own;
-      s2_half_other[16*part +: 16] = other;
+      stage2_half_own[16*part +: 16] = own;
+      stage2_half_other[16*part +: 16] = other;
     end
-    if (s2_syn_noack) begin
-      s2_half_own = '0;
-      s2_half_other = '0;
+    if (stage2_syn_noack) begin
+      stage2_half_own = '0;
+      stage2_half_other = '0;
     end
   end
 
-  logic signed [31:0] s2_da_own;
-  logic signed [31:0] s2_ch_own;
-  logic signed [31:0] s2_da_other;
-  logic signed [31:0] s2_ch_other;
-  logic signed [20:0] s2_new_after;
-  logic signed [20:0] s2_new_before;
-  logic               s2_after_own;
-  flow_half_t         s2_half_new;
-  flow_entry_t        s2_entry_new;
-  logic [31:0]        s2_seq_after;
-  logic [31:0]        s2_seq_before;
-  logic [31:0]        s2_ack_after;
-  logic [31:0]        s2_ack_before;
+  logic signed [31:0] stage2_delta_own;
+  logic signed [31:0] stage2_change_own;
+  logic signed [31:0] stage2_delta_other;
+  logic signed [31:0] stage2_change_other;
+  logic signed [20:0] stage2_new_after;
+  logic signed [20:0] stage2_new_before;
+  logic               stage2_after_own;
+  flow_half_t         stage2_half_new;
+  flow_entry_t        stage2_entry_new;
+  logic [31:0]        stage2_seq_after;
+  logic [31:0]        stage2_seq_before;
+  logic [31:0]        stage2_ack_after;
+  logic [31:0]        stage2_ack_before;
 
-  assign s2_da_own = 32'(s2_half_own.delta_after);
-  assign s2_ch_own = 32'(s2_half_own.change);
-  assign s2_da_other = 32'(s2_half_other.delta_after);
-  assign s2_ch_other = 32'(s2_half_other.change);
+  assign stage2_delta_own = 32'(stage2_half_own.delta_after);
+  assign stage2_change_own = 32'(stage2_half_own.change);
+  assign stage2_delta_other = 32'(stage2_half_other.delta_after);
+  assign stage2_change_other = 32'(stage2_half_other.change);
 
   (* keep_hierarchy *)
   alg_boundary_test u_seq_test (
-    .value      (s2_seq_base),
-    .boundary   (s2_half_own.boundary),
-    .change_zero(s2_half_own.change == 12'sd0),
-    .after      (s2_after_own)
+    .value      (stage2_seq_base),
+    .boundary   (stage2_half_own.boundary),
+    .change_zero(stage2_half_own.change == 12'sd0),
+    .after      (stage2_after_own)
   );
 
   always_comb begin
-    s2_seq_after = s2_seq_base + s2_da_own;
-    s2_seq_before = s2_seq_base + s2_da_own - s2_ch_own;
-    s2_ack_after = s2_ack - s2_da_other;
-    s2_ack_before = s2_ack - s2_da_other + s2_ch_other;
-    s2_new_after = 21'(s2_half_own.delta_after) + 21'(s2_total);
-    s2_new_before = 21'(s2_half_own.delta_after) - 21'(s2_half_own.change) + 21'(s2_total);
-    s2_half_new.boundary = s2_seq_base + 32'd1;
-    s2_half_new.delta_after = s2_new_after[19:0];
-    s2_half_new.change = s2_total[11:0];
-    if (s2_dir) begin
-      s2_entry_new = {s2_half_new, s2_half_other};
+    stage2_seq_after = stage2_seq_base + stage2_delta_own;
+    stage2_seq_before = stage2_seq_base + stage2_delta_own - stage2_change_own;
+    stage2_ack_after = stage2_ack - stage2_delta_other;
+    stage2_ack_before = stage2_ack - stage2_delta_other + stage2_change_other;
+    stage2_new_after = 21'(stage2_half_own.delta_after) + 21'(stage2_total);
+    stage2_new_before = 21'(stage2_half_own.delta_after) - 21'(stage2_half_own.change) + 21'(stage2_total);
+    stage2_half_new.boundary = stage2_seq_base + 32'd1;
+    stage2_half_new.delta_after = stage2_new_after[19:0];
+    stage2_half_new.change = stage2_total[11:0];
+    if (stage2_dir) begin
+      stage2_entry_new = {stage2_half_new, stage2_half_other};
     end else begin
-      s2_entry_new = {s2_half_other, s2_half_new};
+      stage2_entry_new = {stage2_half_other, stage2_half_new};
     end
   end
 
-  logic [36:0] s2_dd_next;
+  logic [36:0] stage2_dabble_next;
 
   always_comb begin
     logic [36:0] state;
-    state = s2_dd;
+    state = stage2_dabble;
     for (int step = 0; step < 5; step++) begin
-      state = dd_step(state);
+      state = dabble_step(state);
     end
-    s2_dd_next = state;
+    stage2_dabble_next = state;
   end
 
   // ---------------------------------------------------------------------------
   // stage 3: acknowledgment boundary test, decisions, write-back
 
-  logic                          s3_valid;
-  logic [1:0]  s3_tag;
-  logic                          s3_dir;
-  logic                          s3_malformed;
-  logic                          s3_oversize;
-  logic                          s3_ack_flag;
-  logic [31:0]                   s3_ack;
-  logic [31:0]                   s3_ack_after;
-  logic [31:0]                   s3_ack_before;
-  logic [31:0]                   s3_boundary_other;
-  logic                          s3_change_zero_other;
-  logic [31:0]                   s3_seq_out;
-  logic                          s3_after_own;
-  logic                          s3_ovf;
-  logic [OFS_W-1:0]              s3_in_len;
-  logic [OFS_W-1:0]              s3_len_base;
-  logic [OFS_W-1:0]              s3_len_edit;
-  logic [15:0]                   s3_sum_on;
-  logic [15:0]                   s3_sum_off;
-  logic                          s3_cl_valid;
-  logic                          s3_cl_bad;
-  logic [2:0]                    s3_digits;
-  logic                          s3_text_odd;
-  logic [19:0]                   s3_bcd;
-  logic signed [12:0]            s3_total;
-  logic [FCNT_W-1:0]             s3_changed;
-  logic [FCNT_W-1:0]             s3_fields;
-  logic [4:0]                    s3_pin_start;
-  logic [4:0]                    s3_pin_all;
-  logic [4:0]                    s3_pin_keep;
+  logic               stage3_valid;
+  logic [1:0]         stage3_tag;
+  logic               stage3_dir;
+  logic               stage3_malformed;
+  logic               stage3_oversize;
+  logic               stage3_ack_flag;
+  logic [31:0]        stage3_ack;
+  logic [31:0]        stage3_ack_after;
+  logic [31:0]        stage3_ack_before;
+  logic [31:0]        stage3_boundary_other;
+  logic               stage3_change_zero_other;
+  logic [31:0]        stage3_seq_out;
+  logic               stage3_after_own;
+  logic               stage3_overflow;
+  logic [OFS_W-1:0]   stage3_in_len;
+  logic [OFS_W-1:0]   stage3_len_base;
+  logic [OFS_W-1:0]   stage3_len_edit;
+  logic [15:0]        stage3_fixed_sum;
+  logic [15:0]        stage3_payload;
+  logic [15:0]        stage3_sum_off;
+  logic               stage3_cl_valid;
+  logic               stage3_cl_bad;
+  logic [2:0]         stage3_digits;
+  logic               stage3_text_odd;
+  logic [19:0]        stage3_bcd;
+  logic signed [12:0] stage3_total;
+  logic [FCNT_W-1:0]  stage3_changed;
+  logic [FCNT_W-1:0]  stage3_fields;
+  logic [4:0]         stage3_pinhole_start;
+  logic [4:0]         stage3_pinhole_all;
+  logic [4:0]         stage3_pinhole_keep;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s3_valid <= 1'b0;
+      stage3_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
+      stage3_valid <= stage2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s3_tag <= s2_tag;
-    s3_flow <= s2_flow;
-    s3_dir <= s2_dir;
-    s3_malformed <= s2_malformed;
-    s3_oversize <= s2_oversize;
-    s3_syn_noack <= s2_syn_noack;
-    s3_ack_flag <= s2_ack_flag;
-    s3_ack <= s2_ack;
-    s3_ack_after <= s2_ack_after;
-    s3_ack_before <= s2_ack_before;
-    s3_boundary_other <= s2_half_other.boundary;
-    s3_change_zero_other <= (s2_half_other.change == 12'sd0);
-    s3_seq_out <= s2_after_own ? s2_seq_after : s2_seq_before;
-    s3_after_own <= s2_after_own;
-    s3_ovf <= (s2_after_own ? (s2_new_after[20] != s2_new_after[19]) : (s2_new_before[20] != s2_new_before[19])) ||
-              (s2_total > 13'sd2047) || (s2_total < -13'sd2048);
-    s3_entry_new <= s2_entry_new;
-    s3_in_len <= s2_in_len;
-    s3_len_base <= s2_len_base;
-    s3_len_edit <= s2_len_edit;
-    s3_sum_on <= oc3(s2_k, {3'd0, s2_len_edit}, s2_payload);
-    s3_sum_off <= oc3(s2_k, {3'd0, s2_len_off}, s2_psum_off);
-    s3_cl_valid <= s2_cl_valid;
-    s3_cl_bad <= s2_cl_bad;
-    s3_digits <= s2_digits;
-    s3_text_odd <= s2_text_odd;
-    s3_bcd <= s2_dd_next[36:17];
-    s3_total <= s2_total;
-    s3_changed <= s2_changed;
-    s3_fields <= s2_fields;
-    s3_pin_start <= s2_pin_start;
-    s3_pin_all <= s2_pin_all;
-    s3_pin_keep <= s2_pin_keep;
+    stage3_tag <= stage2_tag;
+    stage3_flow <= stage2_flow;
+    stage3_dir <= stage2_dir;
+    stage3_malformed <= stage2_malformed;
+    stage3_oversize <= stage2_oversize;
+    stage3_syn_noack <= stage2_syn_noack;
+    stage3_ack_flag <= stage2_ack_flag;
+    stage3_ack <= stage2_ack;
+    stage3_ack_after <= stage2_ack_after;
+    stage3_ack_before <= stage2_ack_before;
+    stage3_boundary_other <= stage2_half_other.boundary;
+    stage3_change_zero_other <= (stage2_half_other.change == 12'sd0);
+    stage3_seq_out <= stage2_after_own ? stage2_seq_after : stage2_seq_before;
+    stage3_after_own <= stage2_after_own;
+    stage3_overflow <= (stage2_after_own ? (stage2_new_after[20] != stage2_new_after[19]) : (stage2_new_before[20] != stage2_new_before[19])) ||
+              (stage2_total > 13'sd2047) || (stage2_total < -13'sd2048);
+    stage3_entry_new <= stage2_entry_new;
+    stage3_in_len <= stage2_in_len;
+    stage3_len_base <= stage2_len_base;
+    stage3_len_edit <= stage2_len_edit;
+    stage3_fixed_sum <= stage2_fixed_sum;
+    if (stage2_cl_odd_change) begin
+      stage3_payload <= ones_sum3(stage2_sum_odd, swap_if(stage2_end_parity, stage2_psum_spliced), stage2_cl_odd_part);
+    end else begin
+      stage3_payload <= ones_sum3(stage2_sum_even, swap_if(stage2_end_parity, stage2_psum_spliced), stage2_cl_even);
+    end
+    stage3_sum_off <= ones_sum3(stage2_fixed_sum, {3'd0, stage2_len_off}, stage2_psum_off);
+    stage3_cl_valid <= stage2_cl_valid;
+    stage3_cl_bad <= stage2_cl_bad;
+    stage3_digits <= stage2_digits;
+    stage3_text_odd <= stage2_text_odd;
+    stage3_bcd <= stage2_dabble_next[36:17];
+    stage3_total <= stage2_total;
+    stage3_changed <= stage2_changed;
+    stage3_fields <= stage2_fields;
+    stage3_pinhole_start <= stage2_pinhole_start;
+    stage3_pinhole_all <= stage2_pinhole_all;
+    stage3_pinhole_keep <= stage2_pinhole_keep;
   end
 
-  logic        s3_after_other;
-  logic [31:0] s3_ack_out;
-  logic        s3_edits_on;
-  logic [39:0] s3_cl_text;
-  logic [15:0] s3_text_sum;
-  logic [15:0] s3_sum;
+  logic        stage3_after_other;
+  logic [31:0] stage3_ack_out;
+  logic        stage3_edits_on;
+  logic [39:0] stage3_cl_text;
+  logic [15:0] stage3_text_sum;
+  logic [15:0] stage3_sum;
 
   (* keep_hierarchy *)
   alg_boundary_test u_ack_test (
-    .value      (s3_ack_before),
-    .boundary   (s3_boundary_other),
-    .change_zero(s3_change_zero_other),
-    .after      (s3_after_other)
+    .value      (stage3_ack_before),
+    .boundary   (stage3_boundary_other),
+    .change_zero(stage3_change_zero_other),
+    .after      (stage3_after_other)
   );
 
   // new digits, most significant first, left-aligned in the text
   always_comb begin
     logic [7:0] digit_char [5];
     for (int digit = 0; digit < 5; digit++) begin
-      digit_char[digit] = {4'h3, s3_bcd[4*digit +: 4]};
+      digit_char[digit] = {4'h3, stage3_bcd[4*digit +: 4]};
     end
-    s3_cl_text = '0;
+    stage3_cl_text = '0;
     for (int position = 0; position < 5; position++) begin
-      if (position < int'(s3_digits)) begin
-        s3_cl_text[8*position +: 8] = digit_char[int'(s3_digits) - 1 - position];
+      if (position < int'(stage3_digits)) begin
+        stage3_cl_text[8*position +: 8] = digit_char[int'(stage3_digits) - 1 - position];
       end
     end
-    s3_text_sum = oc3({s3_cl_text[7:0], s3_cl_text[15:8]},
-                      {s3_cl_text[23:16], s3_cl_text[31:24]},
-                      {s3_cl_text[39:32], 8'h00});
+    // Digit bytes never carry into each other, so the text sum is two byte sums.
+    stage3_text_sum = {stage3_cl_text[7:0] + stage3_cl_text[23:16] + stage3_cl_text[39:32],
+                       stage3_cl_text[15:8] + stage3_cl_text[31:24]};
   end
 
   always_comb begin
-    s3_ack_out = s3_ack;
-    if (s3_ack_flag) begin
-      s3_ack_out = s3_after_other ? s3_ack_after : s3_ack_before;
+    stage3_ack_out = stage3_ack;
+    if (stage3_ack_flag) begin
+      stage3_ack_out = stage3_after_other ? stage3_ack_after : stage3_ack_before;
     end
-    s3_edits_on = !s3_malformed && !s3_oversize && !s3_syn_noack && !s3_cl_bad && !s3_ovf;
-    if (s3_edits_on) begin
-      s3_sum = s3_cl_valid ? oc2(s3_sum_on, swap_if(s3_text_odd, s3_text_sum)) : s3_sum_on;
-    end else begin
-      s3_sum = s3_sum_off;
-    end
-    s3_write = s3_valid && !s3_malformed && !s3_oversize &&
-               (s3_syn_noack || (s3_edits_on && (s3_total != 13'sd0) && s3_after_own));
+    stage3_edits_on = !stage3_malformed && !stage3_oversize && !stage3_syn_noack && !stage3_cl_bad && !stage3_overflow;
+    stage3_sum = stage3_edits_on ? ones_sum3(stage3_fixed_sum, {3'd0, stage3_len_edit}, stage3_payload)
+                                 : stage3_sum_off;
+    stage3_write = stage3_valid && !stage3_malformed && !stage3_oversize &&
+               (stage3_syn_noack || (stage3_edits_on && (stage3_total != 13'sd0) && stage3_after_own));
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fe_wr_valid <= 1'b0;
-      valid_hist1 <= 1'b0;
+      write1_valid <= 1'b0;
     end else begin
-      fe_wr_valid <= s3_write;
-      valid_hist1 <= fe_wr_valid;
+      fe_wr_valid <= stage3_write;
+      write1_valid <= fe_wr_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    fe_wr_flow <= s3_flow;
-    fe_wr_data <= s3_syn_noack ? '0 : s3_entry_new;
-    flow_hist1 <= fe_wr_flow;
-    data_hist1 <= fe_wr_data;
+    fe_wr_flow <= stage3_flow;
+    fe_wr_data <= stage3_syn_noack ? '0 : stage3_entry_new;
+    write1_flow <= fe_wr_flow;
+    write1_data <= fe_wr_data;
   end
 
   // events
@@ -975,88 +1009,91 @@ module alg_delta
       field_unchanged <= '0;
       delta_overflow <= 1'b0;
     end else begin
-      field_rewritten <= (s3_valid && s3_edits_on) ? 5'(s3_changed) : 5'd0;
-      field_unchanged <= s3_valid ? (5'(s3_fields) - ((s3_edits_on) ? 5'(s3_changed) : 5'd0)) : 5'd0;
-      delta_overflow <= s3_valid && !s3_malformed && !s3_oversize && !s3_syn_noack &&
-                        (s3_ovf || s3_cl_bad);
+      field_rewritten <= (stage3_valid && stage3_edits_on) ? 5'(stage3_changed) : 5'd0;
+      field_unchanged <= stage3_valid ? (5'(stage3_fields) - ((stage3_edits_on) ? 5'(stage3_changed) : 5'd0)) : 5'd0;
+      delta_overflow <= stage3_valid && !stage3_malformed && !stage3_oversize && !stage3_syn_noack &&
+                        (stage3_overflow || stage3_cl_bad);
     end
   end
 
   // ---------------------------------------------------------------------------
   // stage 4: checksum fold
 
-  logic                          s4_valid;
-  logic [1:0]  s4_tag;
-  logic                          s4_ack_flag;
-  logic [31:0]                   s4_seq;
-  logic [31:0]                   s4_ack;
-  logic [15:0]                   s4_sum;
-  logic [OFS_W-1:0]              s4_out_len;
-  logic                          s4_edits_on;
-  logic                          s4_cl_valid;
-  logic [2:0]                    s4_digits;
-  logic [39:0]                   s4_cl_text;
+  logic             stage4_valid;
+  logic [1:0]       stage4_tag;
+  logic [31:0]      stage4_seq;
+  logic [31:0]      stage4_ack;
+  logic [15:0]      stage4_sum;
+  logic [15:0]      stage4_text_sum;
+  logic             stage4_text_odd;
+  logic [OFS_W-1:0] stage4_out_len;
+  logic             stage4_edits_on;
+  logic             stage4_cl_valid;
+  logic [2:0]       stage4_digits;
+  logic [39:0]      stage4_cl_text;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s4_valid <= 1'b0;
+      stage4_valid <= 1'b0;
     end else begin
-      s4_valid <= s3_valid;
+      stage4_valid <= stage3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s4_tag <= s3_tag;
-    s4_ack_flag <= s3_ack_flag;
-    s4_seq <= s3_seq_out;
-    s4_ack <= s3_ack_out;
-    s4_sum <= s3_sum;
-    if (s3_malformed || s3_oversize) begin
-      s4_out_len <= s3_in_len;
+    stage4_tag <= stage3_tag;
+    stage4_seq <= stage3_seq_out;
+    stage4_ack <= stage3_ack_out;
+    stage4_sum <= stage3_sum;
+    stage4_text_sum <= stage3_text_sum;
+    stage4_text_odd <= stage3_text_odd;
+    if (stage3_malformed || stage3_oversize) begin
+      stage4_out_len <= stage3_in_len;
     end else begin
-      s4_out_len <= s3_edits_on ? s3_len_edit : s3_len_base;
+      stage4_out_len <= stage3_edits_on ? stage3_len_edit : stage3_len_base;
     end
-    s4_edits_on <= s3_edits_on;
-    s4_cl_valid <= s3_cl_valid && s3_edits_on;
-    s4_digits <= s3_digits;
-    s4_cl_text <= s3_cl_text;
+    stage4_edits_on <= stage3_edits_on;
+    stage4_cl_valid <= stage3_cl_valid && stage3_edits_on;
+    stage4_digits <= stage3_digits;
+    stage4_cl_text <= stage3_cl_text;
   end
 
-  logic [15:0] s4_csum;
+  logic [15:0] stage4_csum;
 
-  assign s4_csum = ~oc5(s4_sum, s4_seq[31:16], s4_seq[15:0],
-                        s4_ack_flag ? s4_ack[31:16] : 16'h0000,
-                        s4_ack_flag ? s4_ack[15:0] : 16'h0000);
+  // The queue carries the partial checksum: the re-serializer adds the new sequence
+  // and acknowledgment words and inverts, in the cycles before its second beat.
+  assign stage4_csum = stage4_cl_valid ? ones_add(stage4_sum, swap_if(stage4_text_odd, stage4_text_sum))
+                                       : stage4_sum;
 
   // ---------------------------------------------------------------------------
   // finalized queue, allocated at issue and completed by stage 4
 
-  fin_t                          fin_mem [FIN_DEPTH];
-  logic [FIN_DEPTH-1:0]          fin_done;
-  logic [FIN_DEPTH-1:0]          fin_big;
-  logic [1:0]  fin_head;
-  logic                          fin_pop;
+  fin_t                 fin_mem [FIN_DEPTH];
+  logic [FIN_DEPTH-1:0] fin_done;
+  logic [FIN_DEPTH-1:0] fin_oversized;
+  logic [1:0]           fin_head;
+  logic                 fin_pop;
 
   // The entry at the head can leave in the cycle stage 4 completes it.
   logic fin_now;
 
-  assign fin_now = s4_valid && (s4_tag == fin_head);
+  assign fin_now = stage4_valid && (stage4_tag == fin_head);
 
   always_comb begin
     fin = fin_mem[fin_head];
     if (fin_now) begin
-      fin.out_len = s4_out_len;
-      fin.seq = s4_seq;
-      fin.ack = s4_ack;
-      fin.csum = s4_csum;
-      fin.edits_on = s4_edits_on;
-      fin.cl_valid = s4_cl_valid;
-      fin.cl_new_len = s4_digits;
-      fin.cl_text = s4_cl_text;
+      fin.out_len = stage4_out_len;
+      fin.seq = stage4_seq;
+      fin.ack = stage4_ack;
+      fin.csum = stage4_csum;
+      fin.edits_on = stage4_edits_on;
+      fin.cl_valid = stage4_cl_valid;
+      fin.cl_new_len = stage4_digits;
+      fin.cl_text = stage4_cl_text;
     end
   end
 
-  assign fin_oversize = fin_big[fin_head];
+  assign fin_oversize = fin_oversized[fin_head];
   assign fin_valid = (fin_alloc_count != '0) && (fin_done[fin_head] || fin_now);
   assign fin_pop = fin_valid && fin_ready;
 
@@ -1072,8 +1109,8 @@ module alg_delta
         fin_alloc_ptr <= (fin_alloc_ptr == 2'(FIN_DEPTH - 1)) ? 2'd0 : fin_alloc_ptr + 1'b1;
         fin_done[fin_alloc_ptr] <= 1'b0;
       end
-      if (s4_valid) begin
-        fin_done[s4_tag] <= 1'b1;
+      if (stage4_valid) begin
+        fin_done[stage4_tag] <= 1'b1;
       end
       if (fin_pop) begin
         fin_head <= (fin_head == 2'(FIN_DEPTH - 1)) ? 2'd0 : fin_head + 1'b1;
@@ -1082,66 +1119,66 @@ module alg_delta
   end
 
   always_ff @(posedge clk) begin
-    if (s0_valid) begin
-      fin_mem[s0_tag].flow <= acc_sd.flow;
-      fin_mem[s0_tag].dir <= acc_sd.dir;
-      fin_mem[s0_tag].proto <= acc_sd.proto;
-      fin_mem[s0_tag].base_word <= acc_sd.base_word;
-      fin_mem[s0_tag].in_len <= acc_sd.in_len;
-      fin_mem[s0_tag].hdr_len <= acc_sd.hdr_len;
-      fin_mem[s0_tag].num_fields <= acc_sd.num_fields;
-      fin_mem[s0_tag].first_cancel <= acc_sd.first_cancel;
-      fin_mem[s0_tag].tail_in <= acc_sd.tail_in;
-      fin_mem[s0_tag].tail_in_slot <= acc_sd.tail_in_slot;
-      fin_mem[s0_tag].tail_in_len <= acc_sd.tail_in_len;
-      fin_mem[s0_tag].tail_out <= acc_sd.tail_out;
-      fin_mem[s0_tag].tail_out_slot <= acc_sd.tail_out_slot;
-      fin_mem[s0_tag].tail_out_len <= acc_sd.tail_out_len;
-      fin_mem[s0_tag].cl_offset <= acc_sd.cl_offset;
-      fin_mem[s0_tag].cl_old_len <= acc_sd.cl_len;
-      fin_mem[s0_tag].passthrough <= acc_sd.malformed;
-      fin_big[s0_tag] <= acc_sd.oversize;
+    if (stage0_valid) begin
+      fin_mem[stage0_tag].flow <= held_sd.flow;
+      fin_mem[stage0_tag].dir <= held_sd.dir;
+      fin_mem[stage0_tag].proto <= held_sd.proto;
+      fin_mem[stage0_tag].base_word <= held_sd.base_word;
+      fin_mem[stage0_tag].in_len <= held_sd.in_len;
+      fin_mem[stage0_tag].hdr_len <= held_sd.hdr_len;
+      fin_mem[stage0_tag].num_fields <= held_sd.num_fields;
+      fin_mem[stage0_tag].first_cancel <= held_sd.first_cancel;
+      fin_mem[stage0_tag].tail_in <= held_sd.tail_in;
+      fin_mem[stage0_tag].tail_in_slot <= held_sd.tail_in_slot;
+      fin_mem[stage0_tag].tail_in_len <= held_sd.tail_in_len;
+      fin_mem[stage0_tag].tail_out <= held_sd.tail_out;
+      fin_mem[stage0_tag].tail_out_slot <= held_sd.tail_out_slot;
+      fin_mem[stage0_tag].tail_out_len <= held_sd.tail_out_len;
+      fin_mem[stage0_tag].cl_offset <= held_sd.cl_offset;
+      fin_mem[stage0_tag].cl_old_len <= held_sd.cl_len;
+      fin_mem[stage0_tag].passthrough <= held_sd.malformed;
+      fin_oversized[stage0_tag] <= held_sd.oversize;
     end
-    if (s4_valid) begin
-      fin_mem[s4_tag].out_len <= s4_out_len;
-      fin_mem[s4_tag].seq <= s4_seq;
-      fin_mem[s4_tag].ack <= s4_ack;
-      fin_mem[s4_tag].csum <= s4_csum;
-      fin_mem[s4_tag].edits_on <= s4_edits_on;
-      fin_mem[s4_tag].cl_valid <= s4_cl_valid;
-      fin_mem[s4_tag].cl_new_len <= s4_digits;
-      fin_mem[s4_tag].cl_text <= s4_cl_text;
+    if (stage4_valid) begin
+      fin_mem[stage4_tag].out_len <= stage4_out_len;
+      fin_mem[stage4_tag].seq <= stage4_seq;
+      fin_mem[stage4_tag].ack <= stage4_ack;
+      fin_mem[stage4_tag].csum <= stage4_csum;
+      fin_mem[stage4_tag].edits_on <= stage4_edits_on;
+      fin_mem[stage4_tag].cl_valid <= stage4_cl_valid;
+      fin_mem[stage4_tag].cl_new_len <= stage4_digits;
+      fin_mem[stage4_tag].cl_text <= stage4_cl_text;
     end
   end
 
   // ---------------------------------------------------------------------------
   // pinhole queue: written as summaries arrive, released or dropped by stage 3
 
-  pinhole_t              pin_mem [PIN_DEPTH];
-  logic [PIN_DEPTH-1:0]  pin_drop;
-  logic                  pin_head_valid;
-  logic                  pin_take;
+  pinhole_t             pinhole_store [PIN_DEPTH];
+  logic [PIN_DEPTH-1:0] pinhole_dropped;
+  logic                 pinhole_head_valid;
+  logic                 pinhole_take;
 
-  assign pin_head_valid = (pin_rd_ptr != pin_commit_ptr);
-  assign pin_take = pin_head_valid && (pin_drop[pin_rd_ptr[3:0]] || !pinhole_valid || pinhole_ready);
+  assign pinhole_head_valid = (pinhole_read_ptr != pinhole_commit_ptr);
+  assign pinhole_take = pinhole_head_valid && (pinhole_dropped[pinhole_read_ptr[3:0]] || !pinhole_valid || pinhole_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pin_wr_ptr <= '0;
-      pin_commit_ptr <= '0;
-      pin_rd_ptr <= '0;
+      pinhole_write_ptr <= '0;
+      pinhole_commit_ptr <= '0;
+      pinhole_read_ptr <= '0;
       pinhole_valid <= 1'b0;
     end else begin
-      if (pin_push) begin
-        pin_wr_ptr <= pin_wr_ptr + 1'b1;
+      if (pinhole_claim) begin
+        pinhole_write_ptr <= pinhole_write_ptr + 1'b1;
       end
-      if (s3_valid) begin
-        pin_commit_ptr <= s3_pin_start + s3_pin_all;
+      if (stage3_valid) begin
+        pinhole_commit_ptr <= stage3_pinhole_start + stage3_pinhole_all;
       end
-      if (pin_take) begin
-        pin_rd_ptr <= pin_rd_ptr + 1'b1;
+      if (pinhole_take) begin
+        pinhole_read_ptr <= pinhole_read_ptr + 1'b1;
       end
-      if (pin_take && !pin_drop[pin_rd_ptr[3:0]]) begin
+      if (pinhole_take && !pinhole_dropped[pinhole_read_ptr[3:0]]) begin
         pinhole_valid <= 1'b1;
       end else if (pinhole_ready) begin
         pinhole_valid <= 1'b0;
@@ -1152,30 +1189,30 @@ module alg_delta
   // The segment of a message is known only at its finalize, which also decides
   // whether it is sent.
   always_ff @(posedge clk) begin
-    if (q_valid && q_pin) begin
-      pin_mem[q_pin_slot].kind <= q_kind;
-      pin_mem[q_pin_slot].addr <= q_addr;
-      pin_mem[q_pin_slot].port <= q_port;
+    if (taken_valid && taken_pinhole) begin
+      pinhole_store[taken_pinhole_slot].kind <= taken_kind;
+      pinhole_store[taken_pinhole_slot].addr <= taken_addr;
+      pinhole_store[taken_pinhole_slot].port <= taken_port;
     end
-    if (s3_valid) begin
+    if (stage3_valid) begin
       for (int entry = 0; entry < PIN_DEPTH; entry++) begin
-        logic [4:0] rel;
-        rel = {1'b0, 4'(entry) - s3_pin_start[3:0]};
-        if (rel < s3_pin_all) begin
-          pin_drop[entry] <= !s3_edits_on || (rel >= s3_pin_keep);
-          pin_mem[entry].flow <= s3_flow;
-          pin_mem[entry].dir <= s3_dir;
+        logic [4:0] relative;
+        relative = {1'b0, 4'(entry) - stage3_pinhole_start[3:0]};
+        if (relative < stage3_pinhole_all) begin
+          pinhole_dropped[entry] <= !stage3_edits_on || (relative >= stage3_pinhole_keep);
+          pinhole_store[entry].flow <= stage3_flow;
+          pinhole_store[entry].dir <= stage3_dir;
         end
       end
     end
-    if (pin_take && !pin_drop[pin_rd_ptr[3:0]]) begin
-      pinhole <= pin_mem[pin_rd_ptr[3:0]];
+    if (pinhole_take && !pinhole_dropped[pinhole_read_ptr[3:0]]) begin
+      pinhole <= pinhole_store[pinhole_read_ptr[3:0]];
     end
   end
 
   // The flow unit answers every read two cycles later.
   always_ff @(posedge clk) begin
-    if (!reset && s2_valid && !s2_malformed) begin
+    if (!reset && stage2_valid && !stage2_malformed) begin
       assert (fe_rd_data_valid);
     end
   end

@@ -1,7 +1,7 @@
 // The dispatch hands record n to converter n mod NUM_CONV, and lets a
 // segment's descriptor go only after every record counted in it. Records wait
 // in the scanner's last stage, which stops the scanner while the output
-// register cannot take them.
+// registers cannot take them.
 module alg_dispatch
   import alg_pkg::*;
 (
@@ -57,54 +57,106 @@ module alg_dispatch
     return s1[15:0] + {15'd0, s1[16]};
   endfunction
 
-  // output register, shared by every converter port
-  logic              out_valid;
-  field_rec_t        out_rec;
-  logic [TURN_W-1:0] turn;
-  logic              taken;
+  // Output buffer of NB records in record order, NB = 4 when P divides 4.
+  // Record n sits in entry n mod NB, and converter c takes its records from
+  // entries c, c + P, ... in turn, so a converter that is slow to take one
+  // record does not hold the records of the others. A record counts as
+  // handed once every older one has been taken. The scanner's record is
+  // taken only while an entry is free at the start of the cycle, so the
+  // converters' ready signals stay off the scanner's stall.
+  localparam int NB = ((4 % NUM_CONV) == 0) ? 4 : NUM_CONV;
+  localparam int NB_W = (NB > 4) ? 3 : 2;
+
+  logic [NB-1:0]     b_valid;
+  logic [NB-1:0]     b_done;
+  field_rec_t        b_rec [NB];
+  logic [NB_W-1:0]   b_head;
+  logic [NB_W-1:0]   b_tail;
+  logic [NB_W:0]     b_count;
+  logic [NB_W-1:0]   c_ptr [NUM_CONV];
+  logic [NUM_CONV-1:0] take_c;
   logic [7:0]        handed;
+  logic              adv1;
+  logic              adv2;
 
-  assign taken = out_valid & fr_ready[turn];
-  assign rec_take = rec_valid & (~out_valid | taken);
+  function automatic logic [NB_W-1:0] nb_next(input logic [NB_W-1:0] x, input int step);
+    return NB_W'((int'(x) + step) % NB);
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      out_valid <= 1'b0;
-      turn <= '0;
-      handed <= 8'd0;
-    end else begin
-      if (rec_take) begin
-        out_valid <= 1'b1;
-      end else if (taken) begin
-        out_valid <= 1'b0;
-      end
-      if (taken) begin
-        turn <= (turn == TURN_W'(NUM_CONV - 1)) ? '0 : turn + 1'b1;
-        handed <= handed + 8'd1;
-      end
-    end
-  end
-
-  logic out_clk;
-
-  alg_clock_gate u_out_gate (
-    .clk    (clk),
-    .enable (rec_take),
-    .scan_en(scan_en),
-    .gclk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_rec <= rec_in;
-    out_rec.prefix <= fold(rec_prefix);
-    out_rec.fsum <= fold_split(rec_sum);
-  end
+  assign rec_take = rec_valid & (b_count < (NB_W+1)'(NB));
 
   always_comb begin
     for (int c = 0; c < NUM_CONV; c++) begin
-      fr_valid[c] = out_valid & (turn == TURN_W'(c));
-      fr_rec[c] = out_rec;
+      fr_valid[c] = b_valid[c_ptr[c]] & ~b_done[c_ptr[c]];
+      fr_rec[c] = b_rec[c_ptr[c]];
+      take_c[c] = fr_valid[c] & fr_ready[c];
     end
+    // the oldest entries leave once taken, two at most a cycle
+    adv1 = b_valid[b_head] & b_done[b_head];
+    adv2 = adv1 & b_valid[nb_next(b_head, 1)] & b_done[nb_next(b_head, 1)];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      b_valid <= '0;
+      b_done <= '0;
+      b_head <= '0;
+      b_tail <= '0;
+      b_count <= '0;
+      handed <= 8'd0;
+      for (int c = 0; c < NUM_CONV; c++) begin
+        c_ptr[c] <= NB_W'(c % NB);
+      end
+    end else begin
+      for (int c = 0; c < NUM_CONV; c++) begin
+        if (take_c[c]) begin
+          b_done[c_ptr[c]] <= 1'b1;
+          c_ptr[c] <= nb_next(c_ptr[c], NUM_CONV);
+        end
+      end
+      if (adv1) begin
+        b_valid[b_head] <= 1'b0;
+        b_done[b_head] <= 1'b0;
+      end
+      if (adv2) begin
+        b_valid[nb_next(b_head, 1)] <= 1'b0;
+        b_done[nb_next(b_head, 1)] <= 1'b0;
+      end
+      if (rec_take) begin
+        b_valid[b_tail] <= 1'b1;
+        b_tail <= nb_next(b_tail, 1);
+      end
+      b_head <= adv2 ? nb_next(b_head, 2) : (adv1 ? nb_next(b_head, 1) : b_head);
+      b_count <= b_count + {{NB_W{1'b0}}, rec_take} - {{NB_W{1'b0}}, adv1} - {{NB_W{1'b0}}, adv2};
+      handed <= handed + {7'd0, adv1} + {7'd0, adv2};
+    end
+  end
+
+  field_rec_t in_rec;
+
+  always_comb begin
+    in_rec = rec_in;
+    in_rec.prefix = fold(rec_prefix);
+    in_rec.fsum = fold_split(rec_sum);
+  end
+
+  for (genvar k = 0; k < NB; k++) begin : g_buf
+    logic e_clk;
+
+    alg_clock_gate u_gate (
+      .clk    (clk),
+      .enable (rec_take & (b_tail == NB_W'(k))),
+      .scan_en(scan_en),
+      .gclk   (e_clk)
+    );
+
+    field_rec_t q;
+
+    always_ff @(posedge e_clk) begin
+      q <= in_rec;
+    end
+
+    assign b_rec[k] = q;
   end
 
   // Descriptor queue of two. A descriptor is pushed with the record counts

@@ -46,6 +46,7 @@ module alg_flow
   // context entries
   output logic              ctx_room,
   output logic [7:0]        ctx_now,
+  output logic [7:0]        ctx_other,
   input  logic              ctx_wr_valid,
   input  logic [7:0]        ctx_wr_value,
 
@@ -163,8 +164,14 @@ module alg_flow
   assign head_flow2 = q_flow2[q_head];
   assign head_dir = q_dir[q_head];
 
+  // A SYN without ACK clears its pair here, at its own write, so that every
+  // earlier write is merged into its kept row first and its scanner sees the
+  // entries as they were.
   always_comb begin
     new_row = head_row;
+    if (q_syn[q_head]) begin
+      new_row[{head_flow2, 4'b0000} +: 16] = 16'h0000;
+    end
     new_row[{head_flow2, head_dir, 3'b000} +: 8] = ctx_wr_value;
     new_pair = new_row[{head_flow2, 4'b0000} +: 16];
   end
@@ -223,16 +230,13 @@ module alg_flow
   assign merge_a_pair = new_pair;
   assign merge_b = write_now;
 
-  // A write merges the pair of entries of its flow into a kept row. The row of
-  // a SYN keeps its own cleared pair, because every write that can still
-  // arrive for that pair comes from a segment before the SYN.
+  // A write merges the pair of entries of its flow into a kept row.
   function automatic logic [63:0] merge_row(input logic [63:0] row, input logic [7:0] row_addr,
-                                            input logic syn, input logic [1:0] syn_flow2,
                                             input logic b, input logic [7:0] b_row, input logic [1:0] b_flow2,
                                             input logic [63:0] b_row_data);
     logic [63:0] out;
     out = row;
-    if (b & (b_row == row_addr) & ~(syn & (b_flow2 == syn_flow2))) begin
+    if (b & (b_row == row_addr)) begin
       out[{b_flow2, 4'b0000} +: 16] = b_row_data[{b_flow2, 4'b0000} +: 16];
     end
     return out;
@@ -246,11 +250,7 @@ module alg_flow
   assign q_pop = ctx_wr_valid;
 
   always_comb begin
-    push_row = ctx_rdata;
-    if (rd_syn) begin
-      push_row[{rd_flow2, 4'b0000} +: 16] = 16'h0000;
-    end
-    push_row = merge_row(push_row, rd_row, rd_syn, rd_flow2, merge_b, wr_row, wr_flow2, wr_data);
+    push_row = merge_row(ctx_rdata, rd_row, merge_b, wr_row, wr_flow2, wr_data);
   end
 
   always_ff @(posedge clk) begin
@@ -278,7 +278,7 @@ module alg_flow
         q_syn[i] <= rd_syn;
         q_data[i] <= push_row;
       end else begin
-        q_data[i] <= merge_row(q_data[i], q_row[i], q_syn[i], q_flow2[i], merge_b, wr_row, wr_flow2, wr_data);
+        q_data[i] <= merge_row(q_data[i], q_row[i], merge_b, wr_row, wr_flow2, wr_data);
       end
     end
   end
@@ -292,14 +292,18 @@ module alg_flow
   assign newest_pos = {q_flow2[newest], q_dir[newest]};
   assign newest_row_addr = q_row[newest];
 
+  logic [15:0] newest_pair;
+
   always_comb begin
-    ctx_now = q_data[newest][{newest_pos, 3'b000} +: 8];
-    if (pend_valid & (pend_row == newest_row_addr) & (pend_flow2 == newest_pos[2:1]) & ~q_syn[newest]) begin
-      ctx_now = pend_data[{newest_pos, 3'b000} +: 8];
+    newest_pair = q_data[newest][{newest_pos[2:1], 4'b0000} +: 16];
+    if (pend_valid & (pend_row == newest_row_addr) & (pend_flow2 == newest_pos[2:1])) begin
+      newest_pair = pend_data[{newest_pos[2:1], 4'b0000} +: 16];
     end
-    if (merge_a & (merge_a_row == newest_row_addr) & (merge_a_flow2 == newest_pos[2:1]) & ~q_syn[newest]) begin
-      ctx_now = merge_a_pair[{newest_pos[0], 3'b000} +: 8];
+    if (merge_a & (merge_a_row == newest_row_addr) & (merge_a_flow2 == newest_pos[2:1])) begin
+      newest_pair = merge_a_pair;
     end
+    ctx_now = newest_pos[0] ? newest_pair[15:8] : newest_pair[7:0];
+    ctx_other = newest_pos[0] ? newest_pair[7:0] : newest_pair[15:8];
   end
 
   // context macro

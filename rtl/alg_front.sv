@@ -117,6 +117,7 @@ module alg_front
   logic [7:0]   f_flags;
   logic [7:0]   f_base_word;
   logic [7:0]   ctx_now;
+  logic [7:0]   ctx_other;
   logic         ctx_wr_valid;
   logic [7:0]   ctx_wr_value;
 
@@ -154,6 +155,7 @@ module alg_front
     .f_base_word     (f_base_word),
     .ctx_room        (ctx_room),
     .ctx_now         (ctx_now),
+    .ctx_other       (ctx_other),
     .ctx_wr_valid    (ctx_wr_valid),
     .ctx_wr_value    (ctx_wr_value),
     .fe_rd_valid     (fe_rd_valid),
@@ -213,6 +215,7 @@ module alg_front
     .f_flags           (f_flags),
     .f_base_word       (f_base_word),
     .ctx_now           (ctx_now),
+    .ctx_other         (ctx_other),
     .ctx_wr_valid      (ctx_wr_valid),
     .ctx_wr_value      (ctx_wr_value),
     .stg_write_slot    (stg_write_slot),
@@ -295,10 +298,24 @@ module alg_front
     .event_out(carry_drop)
   );
 
+  // events straight from the scanner, registered
+  logic [1:0] over_limit_q;
+  logic       carry_overflow_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      over_limit_q <= 2'd0;
+      carry_overflow_q <= 1'b0;
+    end else begin
+      over_limit_q <= ev_over_limit;
+      carry_overflow_q <= ev_carry_overflow;
+    end
+  end
+
   always_comb begin
     events = '0;
-    events.field_over_limit = ev_over_limit;
-    events.carry_overflow = ev_carry_overflow;
+    events.field_over_limit = over_limit_q;
+    events.carry_overflow = carry_overflow_q;
     events.carry_drop = carry_drop;
     events.seg_error = seg_error;
     events.sip_unsupported = sip_unsupported;

@@ -2,7 +2,7 @@
 package alg_pkg;
 
   // sizing
-  localparam int NUM_CONV = 4;
+  localparam int NUM_CONV = 2;
   localparam int FIELDS_PER_CONV_SEG = 4;
   localparam int POOL_PER_CONV = 8;
   localparam int MAX_FIELDS_SEG = NUM_CONV * FIELDS_PER_CONV_SEG;

@@ -10,36 +10,36 @@
 module alg_reser
   import alg_pkg::*;
 (
-  input  logic                clk,
-  input  logic                reset,
+  input  logic clk,
+  input  logic reset,
 
-  input  logic                fin_valid,
-  output logic                fin_ready,
-  input  fin_t                fin,
-  input  logic                fin_oversize,
-  input  logic                os_end_valid,
-  input  logic [15:0]         os_end_len,
+  input  logic        fin_valid,
+  output logic        fin_ready,
+  input  fin_t        fin,
+  input  logic        fin_oversize,
+  input  logic        os_end_valid,
+  input  logic [15:0] os_end_len,
 
   input  logic [NUM_CONV-1:0] et_valid,
   output logic [NUM_CONV-1:0] et_ready,
   input  edit_text_t          et [NUM_CONV],
 
-  input  logic                stg_write_slot,
-  output logic                stg_rd_valid,
-  output logic [7:0]          stg_rd_addr,
-  input  logic [255:0]        stg_rd_data,
-  input  logic [8:0]          stg_wr_ptr,
-  output logic [8:0]          stg_rd_ptr,
+  input  logic         stg_write_slot,
+  output logic         stg_rd_valid,
+  output logic [7:0]   stg_rd_addr,
+  input  logic [255:0] stg_rd_data,
+  input  logic [8:0]   stg_wr_ptr,
+  output logic [8:0]   stg_rd_ptr,
 
-  output logic                out_valid,
-  input  logic                out_ready,
-  output logic [127:0]        out_data,
-  output logic                out_sop,
-  output logic                out_eop,
-  output logic [3:0]          out_bytes,
-  output logic [FLOW_W-1:0]   out_flow,
-  output logic                out_dir,
-  output logic                out_proto,
+  output logic              out_valid,
+  input  logic              out_ready,
+  output logic [127:0]      out_data,
+  output logic              out_sop,
+  output logic              out_eop,
+  output logic [3:0]        out_bytes,
+  output logic [FLOW_W-1:0] out_flow,
+  output logic              out_dir,
+  output logic              out_proto,
 
   output logic                segment_sent
 );
@@ -68,7 +68,7 @@ module alg_reser
     logic [TLEN_W-1:0] tail_out_len;
     logic [SLOT_W-1:0] tail_out_slot;
     logic              tag;
-  } seg_t;
+  } segment_t;
 
   // edit with its output position and the source shifts around it
   typedef struct packed {
@@ -112,174 +112,272 @@ module alg_reser
     logic              proto;
   } pass_t;
 
-  logic adv;
+  logic advance;
+
+  // Ones' complement sums reduce with carry-save adders whose carry out of bit 15
+  // wraps to bit 0, then one end-around-carry adder.
+  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] group_generate;
+    logic [15:0] group_propagate;
+    logic [15:0] carry;
+    logic        wrap;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    for (int span = 1; span < 16; span = span * 2) begin
+      logic [15:0] next_generate;
+      logic [15:0] next_propagate;
+      next_generate = group_generate;
+      next_propagate = group_propagate;
+      for (int bit_index = span; bit_index < 16; bit_index++) begin
+        next_generate[bit_index] = group_generate[bit_index] |
+                                   (group_propagate[bit_index] & group_generate[bit_index - span]);
+        next_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - span];
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    // The carry out of bit 15 goes back into bit 0.
+    wrap = group_generate[15];
+    carry[0] = wrap;
+    for (int bit_index = 1; bit_index < 16; bit_index++) begin
+      carry[bit_index] = group_generate[bit_index - 1] | (group_propagate[bit_index - 1] & wrap);
+    end
+    return propagate_bits ^ carry;
+  endfunction
+
+  function automatic logic [31:0] ones_carry_save(input logic [15:0] a, input logic [15:0] b,
+                                         input logic [15:0] c);
+    logic [15:0] sum;
+    logic [15:0] carry;
+    sum = a ^ b ^ c;
+    carry = (a & b) | (a & c) | (b & c);
+    return {sum, carry[14:0], carry[15]};
+  endfunction
+
+  function automatic logic [15:0] ones_sum3(input logic [15:0] a, input logic [15:0] b,
+                                      input logic [15:0] c);
+    logic [31:0] level1;
+    level1 = ones_carry_save(a, b, c);
+    return ones_add(level1[31:16], level1[15:0]);
+  endfunction
 
   function automatic logic [1:0] slot_add(input logic [1:0] slot, input logic [1:0] step);
     logic [2:0] sum;
     sum = {1'b0, slot} + {1'b0, step};
     return (sum >= 3'(WORD_DEPTH)) ? 2'(sum - 3'(WORD_DEPTH)) : sum[1:0];
   endfunction
-  pass_t        p2_pass;
-  logic [127:0] p2_data;
+  pass_t        merge_pass;
+  logic [127:0] merge_data;
 
   // ---------------------------------------------------------------------------
   // segment queue, one entry in steering and one behind it
 
-  seg_t       seg_mem [2];
-  logic [7:0] seg_base [2];
-  logic [1:0] seg_prep_done;
-  logic [1:0] seg_head_done;
-  logic       seg_head;
-  logic [1:0] seg_count;
-  logic       seg_push;
-  logic       seg_pop;
-  logic       seg_tag_next;
-  logic       seg_tail_slot;
-  seg_t       seg_new;
+  segment_t   segment_mem [2];
+  logic [7:0] segment_base [2];
+  logic [1:0] segment_prepass_done;
+  logic [1:0] segment_head_done;
+  logic       segment_head;
+  logic [1:0] segment_count;
+  logic       segment_push;
+  logic       segment_pop;
+  logic       segment_tag_next;
+  logic       segment_tail_slot;
+  segment_t   segment_new;
 
-  assign seg_tail_slot = seg_head ^ seg_count[0];
+  assign segment_tail_slot = segment_head ^ segment_count[0];
 
   always_comb begin
-    seg_new.flow = fin.flow;
-    seg_new.dir = fin.dir;
-    seg_new.proto = fin.proto;
-    seg_new.in_len = fin.in_len;
-    seg_new.out_len = fin.out_len;
-    seg_new.seq = fin.seq;
-    seg_new.ack = fin.ack;
-    seg_new.csum = fin.csum;
-    seg_new.passthrough = fin.passthrough;
-    seg_new.oversize = fin_oversize;
-    seg_new.tail_in = fin.tail_in && (fin.tail_in_len != '0) && !fin.passthrough;
-    seg_new.tail_in_slot = fin.tail_in_slot;
-    seg_new.tail_out_len = (fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0;
-    seg_new.tail_out_slot = fin.tail_out_slot;
-    seg_new.tag = seg_tag_next;
+    segment_new.flow = fin.flow;
+    segment_new.dir = fin.dir;
+    segment_new.proto = fin.proto;
+    segment_new.in_len = fin.in_len;
+    segment_new.out_len = fin.out_len;
+    segment_new.seq = fin.seq;
+    segment_new.ack = fin.ack;
+    segment_new.csum = fin.csum;
+    segment_new.passthrough = fin.passthrough;
+    segment_new.oversize = fin_oversize;
+    segment_new.tail_in = fin.tail_in && (fin.tail_in_len != '0) && !fin.passthrough;
+    segment_new.tail_in_slot = fin.tail_in_slot;
+    segment_new.tail_out_len = (fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0;
+    segment_new.tail_out_slot = fin.tail_out_slot;
+    segment_new.tag = segment_tag_next;
+  end
+
+  // The checksum arrives without the new sequence and acknowledgment words, which
+  // are added here in the two cycles after the segment is queued.
+  logic [15:0] fold_partial;
+  logic [1:0]  fold_pending;
+  logic        fold_slot;
+  logic [1:0]  segment_csum_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fold_pending <= '0;
+      segment_csum_ready <= '0;
+    end else begin
+      fold_pending <= {fold_pending[0], segment_push};
+      if (segment_push) begin
+        segment_csum_ready[segment_tail_slot] <= 1'b0;
+      end
+      if (fold_pending[1]) begin
+        segment_csum_ready[fold_slot] <= 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (seg_push) begin
-      seg_mem[seg_tail_slot] <= seg_new;
-      seg_base[seg_tail_slot] <= fin.base_word;
+    if (segment_push) begin
+      fold_slot <= segment_tail_slot;
+    end
+    fold_partial <= ones_sum3(segment_mem[fold_slot].csum, segment_mem[fold_slot].seq[31:16],
+                              segment_mem[fold_slot].seq[15:0]);
+    if (fold_pending[1]) begin
+      segment_mem[fold_slot].csum <= ~ones_sum3(fold_partial, segment_mem[fold_slot].ack[31:16],
+                                                segment_mem[fold_slot].ack[15:0]);
+    end
+    if (segment_push) begin
+      segment_mem[segment_tail_slot] <= segment_new;
+      segment_base[segment_tail_slot] <= fin.base_word;
     end
   end
 
   // ---------------------------------------------------------------------------
   // prepass: edit texts in turn order, Content-Length and carried tail merged in
 
-  logic                    prep_busy;
-  logic                    prep_entry;
-  logic [TURN_W-1:0]       et_turn;
-  logic [FCNT_W-1:0]       prep_index;
-  logic [FCNT_W-1:0]       prep_count;
-  logic [FCNT_W-1:0]       prep_cancel;
-  logic                    prep_edits_on;
-  logic                    prep_cl_pending;
-  logic [OFS_W-1:0]        prep_cl_offset;
-  logic [2:0]              prep_cl_old;
-  logic [2:0]              prep_cl_new;
-  logic [39:0]             prep_cl_text;
-  logic                    prep_tail_pending;
-  logic [1:0]              prep_tail_phase;
-  logic [OFS_W-1:0]        prep_hdr;
-  logic [TLEN_W-1:0]       prep_tail_len;
-  logic [OFS_W-1:0]        prep_piece_offset;
-  shift_t                  prep_shift;
-  logic                    prep_tag;
+  logic              prepass_busy;
+  logic              prepass_entry;
+  logic [TURN_W-1:0] et_turn;
+  logic [FCNT_W-1:0] prepass_index;
+  logic [FCNT_W-1:0] prepass_count;
+  logic [FCNT_W-1:0] prepass_cancel;
+  logic              prepass_edits_on;
+  logic              prepass_cl_pending;
+  logic [OFS_W-1:0]  prepass_cl_offset;
+  logic [2:0]        prepass_cl_old;
+  logic [2:0]        prepass_cl_new;
+  logic [39:0]       prepass_cl_text;
+  logic              prepass_tail_pending;
+  logic [1:0]        prepass_tail_phase;
+  logic [OFS_W-1:0]  prepass_hdr;
+  logic [TLEN_W-1:0] prepass_tail_len;
+  shift_t            prepass_shift;
+  logic              prepass_tag;
 
-  edit_t                   edit_mem [EDIT_DEPTH];
-  logic [1:0]              edit_wr;
-  logic [1:0]              edit_rd;
-  logic [1:0]              edit_count;
-  logic [1:0]              edit_pop;
-  logic                    edit_push;
-  edit_t                   edit_new;
+  edit_t      edit_mem [EDIT_DEPTH];
+  logic [1:0] edit_write;
+  logic [1:0] edit_read;
+  logic [1:0] edit_count;
+  logic [1:0] edit_pop;
+  logic       edit_push;
+  edit_t      edit_new;
 
-  edit_text_t              text_rec;
-  logic                    text_avail;
-  logic                    text_eff;
-  logic                    records_left;
-  logic                    edit_room;
-  logic [OFS_W-1:0]        tail_end;
-  logic                    rec_in_tail;
-  logic                    cl_now;
-  logic                    tail_whole;
-  logic                    tail_first;
-  logic                    tail_field;
-  logic                    tail_second;
-  logic                    text_take;
-  logic                    prep_finish;
+  edit_text_t       text_record;
+  logic             text_avail;
+  logic             text_effective;
+  logic             records_left;
+  logic             edit_room;
+  logic [OFS_W-1:0] tail_end;
+  logic             text_in_tail;
+  logic             cl_now;
+  logic             tail_whole;
+  logic             tail_first;
+  logic             tail_field;
+  logic             tail_second;
+  logic             text_take;
+  logic             prepass_finish;
 
   // The next text is taken into a register first, so the merge decisions and the
   // position arithmetic start from a flop. A used text is replaced in the same cycle.
-  edit_text_t              held;
-  logic                    held_valid;
-  logic [FCNT_W-1:0]       prep_taken;
-  logic                    held_load;
+  edit_text_t        held;
+  logic              held_valid;
+  logic [FCNT_W-1:0] prepass_taken;
+  logic              held_load;
+  logic [6:0]        held_lead;
+  logic [6:0]        held_cut;
+  logic              held_ends_in_tail;
+  logic [6:0]        held_rest;
+  logic [5:0]        held_rest_start;
+  logic [6:0]        prepass_piece_len;
+  logic [5:0]        prepass_piece_start;
+  shift_t            prepass_shift_source;
 
-  assign text_rec = held;
-  assign records_left = held_valid || (prep_taken != prep_count);
-  assign text_avail = prep_busy && held_valid;
-  assign text_eff = prep_edits_on && held.changed && (prep_index < prep_cancel);
-  assign held_load = prep_busy && (prep_taken != prep_count) && et_valid[et_turn] &&
+  assign text_record = held;
+  assign records_left = held_valid || (prepass_taken != prepass_count);
+  assign text_avail = prepass_busy && held_valid;
+  assign text_effective = prepass_edits_on && held.changed && (prepass_index < prepass_cancel);
+  assign held_load = prepass_busy && (prepass_taken != prepass_count) && et_valid[et_turn] &&
                      (!held_valid || text_take);
   assign edit_room = edit_count != 2'(EDIT_DEPTH);
-  assign tail_end = prep_hdr + OFS_W'(prep_tail_len);
-  assign rec_in_tail = text_rec.offset < tail_end;
+  assign text_in_tail = text_record.offset < tail_end;
 
   // The carried tail is an insertion at the payload start. Only one field can
   // overlap it, and that field splits it into the part before and the part after.
-  assign cl_now = prep_busy && prep_cl_pending &&
-                  (!records_left || (text_avail && (text_rec.offset > prep_cl_offset)));
-  assign tail_whole = prep_busy && prep_tail_pending && (prep_tail_phase == 2'd0) &&
-                      (!records_left || (text_avail && !rec_in_tail));
-  assign tail_first = prep_busy && prep_tail_pending && (prep_tail_phase == 2'd0) &&
-                      text_avail && rec_in_tail && text_eff && (text_rec.offset != prep_hdr);
-  assign tail_field = prep_busy && prep_tail_pending && text_avail && rec_in_tail && text_eff &&
-                      ((prep_tail_phase == 2'd1) ||
-                       ((prep_tail_phase == 2'd0) && (text_rec.offset == prep_hdr)));
-  assign tail_second = prep_busy && prep_tail_pending && (prep_tail_phase == 2'd2);
+  assign cl_now = prepass_busy && prepass_cl_pending &&
+                  (!records_left || (text_avail && (text_record.offset > prepass_cl_offset)));
+  assign tail_whole = prepass_busy && prepass_tail_pending && (prepass_tail_phase == 2'd0) &&
+                      (!records_left || (text_avail && !text_in_tail));
+  assign tail_first = prepass_busy && prepass_tail_pending && (prepass_tail_phase == 2'd0) &&
+                      text_avail && text_in_tail && text_effective && (text_record.offset != prepass_hdr);
+  assign tail_field = prepass_busy && prepass_tail_pending && text_avail && text_in_tail && text_effective &&
+                      ((prepass_tail_phase == 2'd1) ||
+                       ((prepass_tail_phase == 2'd0) && (text_record.offset == prepass_hdr)));
+  assign tail_second = prepass_busy && prepass_tail_pending && (prepass_tail_phase == 2'd2);
 
+  // Every position is one sum of registered operands: a text sits at its offset
+  // plus the shift less the tail length, and a tail piece at the header end plus
+  // the shift. Lengths of the tail pieces are worked out when the text is taken.
   always_comb begin
-    logic [OFS_W-1:0] source;
+    logic             at_offset;
+    logic [OFS_W-1:0] place;
+    shift_t           shift;
+    logic [OFS_W-1:0] source_adjust;
     logic [6:0]       old_len;
     logic [6:0]       new_len;
-    logic [OFS_W-1:0] field_end;
-    edit_new.text = text_rec.text;
+    edit_new.text = text_record.text;
     edit_new.from_tail = 1'b0;
     edit_new.tail_offset = '0;
-    field_end = text_rec.offset + OFS_W'(text_rec.old_len);
-    source = text_rec.offset - OFS_W'(prep_tail_len);
-    old_len = 7'(text_rec.old_len);
-    new_len = 7'(text_rec.new_len);
+    at_offset = 1'b1;
+    place = text_record.offset;
+    old_len = 7'(text_record.old_len);
+    new_len = 7'(text_record.new_len);
     if (cl_now) begin
-      source = prep_cl_offset - OFS_W'(prep_tail_len);
-      old_len = 7'(prep_cl_old);
-      new_len = 7'(prep_cl_new);
-      edit_new.text = {{(TEXT_BYTES*8-40){1'b0}}, prep_cl_text};
+      place = prepass_cl_offset;
+      old_len = 7'(prepass_cl_old);
+      new_len = 7'(prepass_cl_new);
+      edit_new.text = {{(TEXT_BYTES*8-40){1'b0}}, prepass_cl_text};
     end else if (tail_whole || tail_first || tail_second) begin
-      source = prep_hdr;
+      at_offset = 1'b0;
       old_len = 7'd0;
       edit_new.from_tail = 1'b1;
       if (tail_whole) begin
-        new_len = 7'(prep_tail_len);
+        new_len = 7'(prepass_tail_len);
       end else if (tail_first) begin
-        new_len = 7'(text_rec.offset - prep_hdr);
+        new_len = held_lead;
       end else begin
-        new_len = 7'(tail_end - prep_piece_offset);
-        edit_new.tail_offset = 6'(prep_piece_offset - prep_hdr);
+        new_len = prepass_piece_len;
+        edit_new.tail_offset = prepass_piece_start;
       end
     end else if (tail_field) begin
-      source = prep_hdr;
-      old_len = (field_end > tail_end) ? 7'(field_end - tail_end) : 7'd0;
+      at_offset = 1'b0;
+      old_len = held_cut;
     end
-    edit_new.tag = prep_tag;
-    edit_new.start = source + OFS_W'(prep_shift);
-    edit_new.stop = source + OFS_W'(prep_shift) + OFS_W'(new_len);
-    edit_new.stop_beat = (OFS_W-4)'((source + OFS_W'(prep_shift) + OFS_W'(new_len) + OFS_W'(15)) >> 4);
-    edit_new.shift_before = prep_shift;
-    edit_new.shift_after = prep_shift + shift_t'(new_len) - shift_t'(old_len);
-    edit_new.source_end = source + OFS_W'(old_len);
+    if (!at_offset) begin
+      place = prepass_hdr;
+    end
+    shift = at_offset ? prepass_shift_source : prepass_shift;
+    source_adjust = at_offset ? OFS_W'(-shift_t'(prepass_tail_len)) : '0;
+    edit_new.tag = prepass_tag;
+    edit_new.start = place + OFS_W'(shift);
+    edit_new.stop = place + OFS_W'(shift) + OFS_W'(new_len);
+    edit_new.stop_beat = (OFS_W-4)'((place + OFS_W'(shift) + OFS_W'(new_len) + OFS_W'(15)) >> 4);
+    edit_new.shift_before = prepass_shift;
+    edit_new.shift_after = prepass_shift + shift_t'(new_len) - shift_t'(old_len);
+    edit_new.source_end = place + source_adjust + OFS_W'(old_len);
     edit_new.shrink = old_len > new_len;
   end
 
@@ -289,8 +387,8 @@ module alg_reser
     if (cl_now || tail_whole || tail_first || tail_second) begin
       edit_push = edit_room;
     end else if (text_avail) begin
-      text_take = !text_eff || edit_room;
-      edit_push = text_eff && edit_room;
+      text_take = !text_effective || edit_room;
+      edit_push = text_effective && edit_room;
     end
   end
 
@@ -299,83 +397,87 @@ module alg_reser
     et_ready[et_turn] = held_load;
   end
 
-  assign prep_finish = prep_busy && !records_left && !prep_cl_pending && !prep_tail_pending;
-  assign fin_ready = !prep_busy && (seg_count != 2'd2);
-  assign seg_push = fin_valid && fin_ready;
+  assign prepass_finish = prepass_busy && !records_left && !prepass_cl_pending && !prepass_tail_pending;
+  assign fin_ready = !prepass_busy && (segment_count != 2'd2);
+  assign segment_push = fin_valid && fin_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      prep_busy <= 1'b0;
+      prepass_busy <= 1'b0;
       held_valid <= 1'b0;
       et_turn <= '0;
-      seg_tag_next <= 1'b0;
+      segment_tag_next <= 1'b0;
     end else begin
       if (held_load) begin
         et_turn <= (et_turn == TURN_W'(NUM_CONV - 1)) ? '0 : et_turn + 1'b1;
       end
-      if (seg_push) begin
+      if (segment_push) begin
         held_valid <= 1'b0;
       end else if (held_load) begin
         held_valid <= 1'b1;
       end else if (text_take) begin
         held_valid <= 1'b0;
       end
-      if (seg_push) begin
-        prep_busy <= 1'b1;
-        seg_tag_next <= !seg_tag_next;
-      end else if (prep_finish) begin
-        prep_busy <= 1'b0;
+      if (segment_push) begin
+        prepass_busy <= 1'b1;
+        segment_tag_next <= !segment_tag_next;
+      end else if (prepass_finish) begin
+        prepass_busy <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (seg_push) begin
-      prep_entry <= seg_tail_slot;
-      prep_index <= '0;
-      prep_taken <= '0;
-      prep_count <= fin.num_fields;
-      prep_cancel <= fin.first_cancel;
-      prep_edits_on <= fin.edits_on && !fin.passthrough;
-      prep_cl_pending <= fin.cl_valid && fin.edits_on && !fin.passthrough;
-      prep_cl_offset <= fin.cl_offset;
-      prep_cl_old <= fin.cl_old_len;
-      prep_cl_new <= fin.cl_new_len;
-      prep_cl_text <= fin.cl_text;
-      prep_tail_pending <= seg_new.tail_in;
-      prep_tail_phase <= 2'd0;
-      prep_hdr <= OFS_W'(fin.hdr_len);
-      prep_tail_len <= seg_new.tail_in ? fin.tail_in_len : '0;
-      prep_shift <= '0;
-      prep_tag <= seg_tag_next;
+    if (segment_push) begin
+      prepass_entry <= segment_tail_slot;
+      prepass_index <= '0;
+      prepass_taken <= '0;
+      prepass_count <= fin.num_fields;
+      prepass_cancel <= fin.first_cancel;
+      prepass_edits_on <= fin.edits_on && !fin.passthrough;
+      prepass_cl_pending <= fin.cl_valid && fin.edits_on && !fin.passthrough;
+      prepass_cl_offset <= fin.cl_offset;
+      prepass_cl_old <= fin.cl_old_len;
+      prepass_cl_new <= fin.cl_new_len;
+      prepass_cl_text <= fin.cl_text;
+      prepass_tail_pending <= segment_new.tail_in;
+      prepass_tail_phase <= 2'd0;
+      prepass_hdr <= OFS_W'(fin.hdr_len);
+      tail_end <= OFS_W'(fin.hdr_len) + OFS_W'(segment_new.tail_in ? fin.tail_in_len : '0);
+      prepass_tail_len <= segment_new.tail_in ? fin.tail_in_len : '0;
+      prepass_shift <= '0;
+      prepass_shift_source <= segment_new.tail_in ? -shift_t'(fin.tail_in_len) : '0;
+      prepass_tag <= segment_tag_next;
     end else begin
       if (text_take) begin
-        prep_index <= prep_index + 1'b1;
+        prepass_index <= prepass_index + 1'b1;
       end
       if (held_load) begin
-        prep_taken <= prep_taken + 1'b1;
+        prepass_taken <= prepass_taken + 1'b1;
       end
       if (cl_now && edit_room) begin
-        prep_cl_pending <= 1'b0;
+        prepass_cl_pending <= 1'b0;
       end
       if (edit_room) begin
         if (tail_whole || tail_second) begin
-          prep_tail_pending <= 1'b0;
+          prepass_tail_pending <= 1'b0;
         end
         if (tail_first) begin
-          prep_tail_phase <= 2'd1;
+          prepass_tail_phase <= 2'd1;
         end
         if (tail_field) begin
-          if ((text_rec.offset + OFS_W'(text_rec.old_len)) < tail_end) begin
-            prep_tail_phase <= 2'd2;
-            prep_piece_offset <= text_rec.offset + OFS_W'(text_rec.old_len);
+          if (held_ends_in_tail) begin
+            prepass_tail_phase <= 2'd2;
+            prepass_piece_len <= held_rest;
+            prepass_piece_start <= held_rest_start;
           end else begin
-            prep_tail_pending <= 1'b0;
+            prepass_tail_pending <= 1'b0;
           end
         end
       end
       if (edit_push) begin
-        prep_shift <= edit_new.shift_after;
+        prepass_shift <= edit_new.shift_after;
+        prepass_shift_source <= edit_new.shift_after - shift_t'(prepass_tail_len);
       end
     end
   end
@@ -438,103 +540,103 @@ module alg_reser
   // ---------------------------------------------------------------------------
   // oversize lengths, in segment order
 
-  logic [15:0] os_len [2];
-  logic [1:0]  os_count;
-  logic        os_head;
-  logic        os_pop;
+  logic [15:0] oversize_len [2];
+  logic [1:0]  oversize_count;
+  logic        oversize_head;
+  logic        oversize_pop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      os_count <= '0;
-      os_head <= 1'b0;
+      oversize_count <= '0;
+      oversize_head <= 1'b0;
     end else begin
-      os_count <= os_count + {1'b0, os_end_valid} - {1'b0, os_pop};
-      if (os_pop) begin
-        os_head <= !os_head;
+      oversize_count <= oversize_count + {1'b0, os_end_valid} - {1'b0, oversize_pop};
+      if (oversize_pop) begin
+        oversize_head <= !oversize_head;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (os_end_valid) begin
-      os_len[os_head ^ os_count[0]] <= os_end_len;
+      oversize_len[oversize_head ^ oversize_count[0]] <= os_end_len;
     end
   end
 
   // ---------------------------------------------------------------------------
   // steering
 
-  logic             p1_valid;
-  logic             p2_valid;
-  logic             fast_new;
-  logic             fast_head;
-  logic             fast;
-  seg_t             fast_seg;
-  beat_t            fast_beat;
-  logic             st_start;
-  logic             head_first_gone;
-  logic             head_single;
-  logic             start_single;
-  logic             st_chain;
+  logic     select_valid;
+  logic     merge_valid;
+  logic     fast_new;
+  logic     fast_head;
+  logic     fast;
+  segment_t fast_segment;
+  beat_t    fast_beat;
+  logic     steer_start;
+  logic     head_first_gone;
+  logic     head_single;
+  logic     start_single;
+  logic     steer_chain;
 
-  logic             st_active;
-  logic             st_tail_mode;
-  logic             st_tag;
-  logic [1:0]       st_tail_beat;
-  logic [POS_W-1:0] st_pos;
-  logic [POS_W-1:0] st_end;
-  logic [4:0]       st_lo;
-  shift_t           st_shift;
-  logic [POS_W-1:0] st_source;
-  seg_t             st_seg;
-  logic             st_prep_done;
-  logic             st_len_known;
-  logic [POS_W-1:0] st_len;
-  logic [POS_W-1:0] st_words;
-  logic [POS_W-1:0] st_tail_start;
-  logic [1:0]       st_tail_last;
+  logic             steer_active;
+  logic             steer_tail_mode;
+  logic             steer_tag;
+  logic [1:0]       steer_tail_beat;
+  logic [POS_W-1:0] steer_pos;
+  logic [POS_W-1:0] steer_end;
+  logic [4:0]       steer_lo;
+  shift_t           steer_shift;
+  logic [POS_W-1:0] steer_source;
+  segment_t         steer_segment;
+  logic             steer_prepass_done;
+  logic             steer_len_known;
+  logic [POS_W-1:0] steer_len;
+  logic [POS_W-1:0] steer_words;
+  logic [POS_W-1:0] steer_tail_start;
+  logic [1:0]       steer_tail_last;
   logic             tail_loaded;
 
-  assign st_seg = seg_mem[seg_head];
-  assign st_prep_done = seg_prep_done[seg_head];
+  assign steer_segment = segment_mem[segment_head];
+  assign steer_prepass_done = segment_prepass_done[segment_head];
 
   // Lengths that the loop compares against are kept in registers of their own,
   // loaded when a segment starts and when its oversize length arrives.
-  logic             st_oversize;
-  logic             st_trim;
-  logic             st_tail_in;
-  logic [SLOT_W-1:0] st_tail_in_slot;
-  seg_t             next_seg;
-  logic             next_load;
-  logic             os_arrive;
+  logic              steer_oversize;
+  logic              steer_trim;
+  logic              steer_tail_in;
+  logic [SLOT_W-1:0] steer_tail_in_slot;
+  segment_t          next_segment;
+  logic              next_load;
+  logic              oversize_arrive;
 
-  assign os_arrive = st_active && st_oversize && !st_len_known && (os_count != 2'd0);
+  assign oversize_arrive = steer_active && steer_oversize && !steer_len_known && (oversize_count != 2'd0);
 
   always_ff @(posedge clk) begin
     if (next_load) begin
-      st_oversize <= next_seg.oversize;
-      st_trim <= next_seg.tail_out_len != '0;
-      st_tail_in <= next_seg.tail_in;
-      st_tail_in_slot <= next_seg.tail_in_slot;
-      st_len_known <= !next_seg.oversize;
-      st_len <= POS_W'(next_seg.out_len);
-      st_words <= (POS_W'(next_seg.in_len) + POS_W'(31)) >> 5;
-      st_tail_start <= POS_W'(next_seg.in_len - OFS_W'(next_seg.tail_out_len));
-      st_tail_last <= 2'((next_seg.tail_out_len - 7'd1) >> 4);
-    end else if (os_arrive) begin
-      st_len_known <= 1'b1;
-      st_len <= os_len[os_head];
-      st_words <= (os_len[os_head] + 16'd31) >> 5;
+      steer_oversize <= next_segment.oversize;
+      steer_trim <= next_segment.tail_out_len != '0;
+      steer_tail_in <= next_segment.tail_in;
+      steer_tail_in_slot <= next_segment.tail_in_slot;
+      steer_len_known <= !next_segment.oversize;
+      steer_len <= POS_W'(next_segment.out_len);
+      steer_words <= (POS_W'(next_segment.in_len) + POS_W'(31)) >> 5;
+      steer_tail_start <= POS_W'(next_segment.in_len - OFS_W'(next_segment.tail_out_len));
+      steer_tail_last <= 2'((next_segment.tail_out_len - 7'd1) >> 4);
+    end else if (oversize_arrive) begin
+      steer_len_known <= 1'b1;
+      steer_len <= oversize_len[oversize_head];
+      steer_words <= (oversize_len[oversize_head] + 16'd31) >> 5;
     end
   end
 
-  edit_t            ed [3];
-  logic [2:0]       ed_valid;
+  edit_t      head_edit [3];
+  logic [2:0] head_valid;
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      ed[index] = edit_mem[slot_add(edit_rd, 2'(index))];
-      ed_valid[index] = (edit_count > 2'(index)) && (ed[index].tag == st_tag) && !st_tail_mode;
+      head_edit[index] = edit_mem[slot_add(edit_read, 2'(index))];
+      head_valid[index] = (edit_count > 2'(index)) && (head_edit[index].tag == steer_tag) && !steer_tail_mode;
     end
   end
 
@@ -544,162 +646,170 @@ module alg_reser
   logic             b_in;
   logic             b_done;
   logic             c_in;
-  logic             st_known;
+  logic             steer_known;
   logic             split_third;
   logic             split_shrink;
-  logic [4:0]       st_hi;
-  logic             st_beat_end;
-  logic             st_out_last;
-  logic             st_to_tail;
-  logic             st_last;
-  logic             st_avail;
-  logic             st_go;
+  logic [4:0]       steer_hi;
+  logic             steer_beat_end;
+  logic             steer_out_last;
+  logic             steer_to_tail;
+  logic             steer_last;
+  logic             steer_avail;
+  logic             steer_go;
   logic             pop_a;
   logic             pop_b;
-  logic             st_needs_tail;
+  logic             steer_needs_tail;
   logic [POS_W-1:0] source_next;
   shift_t           shift_next;
   logic [POS_W-1:0] source_word;
 
   // Edit passes start on beat boundaries, so the compares are on beat numbers and
   // the beat in which an edit ends is rounded up when it is queued.
-  logic [OFS_W-5:0] st_beat;
+  logic [OFS_W-5:0] steer_beat;
 
-  assign st_beat = st_end[OFS_W-1:4];
-  assign a_in = ed_valid[0] && (ed[0].start[OFS_W-1:4] < st_beat);
-  assign a_done = ed[0].stop_beat <= st_beat;
-  assign a_starts = (ed[0].start[OFS_W-1:4] == st_pos[OFS_W-1:4]) && (ed[0].start[3:0] >= st_lo[3:0]);
-  assign b_in = ed_valid[1] && (ed[1].start[OFS_W-1:4] < st_beat);
-  assign b_done = ed[1].stop_beat <= st_beat;
-  assign c_in = ed_valid[2] && (ed[2].start[OFS_W-1:4] < st_beat);
-  assign st_needs_tail = (a_in && ed[0].from_tail) || (b_in && ed[1].from_tail);
+  assign steer_beat = steer_end[OFS_W-1:4];
+  assign a_in = head_valid[0] && (head_edit[0].start[OFS_W-1:4] < steer_beat);
+  assign a_done = head_edit[0].stop_beat <= steer_beat;
+  assign a_starts = (head_edit[0].start[OFS_W-1:4] == steer_pos[OFS_W-1:4]) && (head_edit[0].start[3:0] >= steer_lo[3:0]);
+  assign b_in = head_valid[1] && (head_edit[1].start[OFS_W-1:4] < steer_beat);
+  assign b_done = head_edit[1].stop_beat <= steer_beat;
+  assign c_in = head_valid[2] && (head_edit[2].start[OFS_W-1:4] < steer_beat);
+  assign steer_needs_tail = (a_in && head_edit[0].from_tail) || (b_in && head_edit[1].from_tail);
 
   // Steering needs every edit that can start in the beat, so it waits for the next
   // one unless a known edit already runs past the beat.
-  assign st_known = st_tail_mode || st_prep_done || (ed_valid[0] && !(a_in && a_done)) ||
-                    (ed_valid[1] && !(b_in && b_done)) || ed_valid[2];
+  assign steer_known = steer_tail_mode || steer_prepass_done || (head_valid[0] && !(a_in && a_done)) ||
+                    (head_valid[1] && !(b_in && b_done)) || head_valid[2];
   assign split_third = a_in && a_done && b_in && b_done && c_in;
-  assign split_shrink = a_in && a_starts && ed[0].shrink && b_in && b_done && ed[1].shrink;
+  assign split_shrink = a_in && a_starts && head_edit[0].shrink && b_in && b_done && head_edit[1].shrink;
   assign pop_a = a_in && a_done;
   assign pop_b = b_in && b_done && !split_shrink;
 
   always_comb begin
     if (split_shrink) begin
-      st_hi = {1'b0, ed[1].start[3:0]};
+      steer_hi = {1'b0, head_edit[1].start[3:0]};
     end else if (split_third) begin
-      st_hi = {1'b0, ed[2].start[3:0]};
+      steer_hi = {1'b0, head_edit[2].start[3:0]};
     end else begin
-      st_hi = 5'd16;
+      steer_hi = 5'd16;
     end
   end
 
-  assign st_beat_end = !split_shrink && !split_third;
-  assign st_out_last = !st_tail_mode && st_beat_end && st_len_known && (st_end >= st_len);
-  assign st_to_tail = st_out_last && st_trim;
-  assign st_last = st_tail_mode ? (st_tail_beat == st_tail_last) : (st_out_last && !st_to_tail);
-  assign source_word = st_source >> 5;
-  assign st_avail = word0_valid && (word1_valid || (st_len_known && ((source_word + POS_W'(1)) >= st_words)));
-  assign st_go = st_active && st_known && st_avail && adv && (!st_needs_tail || tail_loaded);
+  assign steer_beat_end = !split_shrink && !split_third;
+  assign steer_out_last = !steer_tail_mode && steer_beat_end && steer_len_known && (steer_end >= steer_len);
+  assign steer_to_tail = steer_out_last && steer_trim;
+  assign steer_last = steer_tail_mode ? (steer_tail_beat == steer_tail_last) : (steer_out_last && !steer_to_tail);
+  assign source_word = steer_source >> 5;
+  assign steer_avail = word0_valid && (word1_valid || (steer_len_known && ((source_word + POS_W'(1)) >= steer_words)));
+  assign steer_go = steer_active && steer_known && steer_avail && advance && (!steer_needs_tail || tail_loaded) &&
+                    !((steer_pos == POS_W'(16)) && !segment_csum_ready[segment_head]);
 
   // source pointer of the next pass: a subtract per candidate, picked by the pops
   always_comb begin
-    if (st_tail_mode) begin
-      source_next = st_source + POS_W'(16);
-    end else if (st_to_tail) begin
-      source_next = st_tail_start;
+    if (steer_tail_mode) begin
+      source_next = steer_source + POS_W'(16);
+    end else if (steer_to_tail) begin
+      source_next = steer_tail_start;
     end else if (split_shrink) begin
-      source_next = POS_W'(ed[1].source_end);
+      source_next = POS_W'(head_edit[1].source_end);
     end else if (split_third) begin
-      source_next = POS_W'(ed[2].source_end);
+      source_next = POS_W'(head_edit[2].source_end);
     end else if (pop_b) begin
-      source_next = st_end - POS_W'(ed[1].shift_after);
+      source_next = steer_end - POS_W'(head_edit[1].shift_after);
     end else if (pop_a) begin
-      source_next = b_in ? POS_W'(ed[1].source_end) : (st_end - POS_W'(ed[0].shift_after));
+      source_next = b_in ? POS_W'(head_edit[1].source_end) : (steer_end - POS_W'(head_edit[0].shift_after));
     end else begin
-      source_next = a_in ? POS_W'(ed[0].source_end) : (st_end - POS_W'(st_shift));
+      source_next = a_in ? POS_W'(head_edit[0].source_end) : (steer_end - POS_W'(steer_shift));
     end
     if (pop_b) begin
-      shift_next = ed[1].shift_after;
+      shift_next = head_edit[1].shift_after;
     end else if (pop_a) begin
-      shift_next = ed[0].shift_after;
+      shift_next = head_edit[0].shift_after;
     end else begin
-      shift_next = st_shift;
+      shift_next = steer_shift;
     end
   end
 
   always_comb begin
-    word_shift_go = st_go || start_single;
+    word_shift_go = steer_go || start_single;
     if (start_single) begin
-      word_shift = 2'(st_words);
-    end else if (st_last) begin
-      word_shift = 2'(st_words - source_word);
+      word_shift = 2'(steer_words);
+    end else if (steer_last) begin
+      word_shift = 2'(steer_words - source_word);
     end else begin
       word_shift = 2'((source_next >> 5) - source_word);
     end
   end
 
   // window of 32 staged bytes from the source pointer
-  logic [255:0] st_window;
+  logic [255:0] steer_window;
   logic [511:0] word_pair;
 
   assign word_pair = {word_mem[slot_add(free_slot, 2'd1)], word_mem[free_slot]};
-  assign st_window = word_pair[8*st_source[4:0] +: 256];
+  assign steer_window = word_pair[8*steer_source[4:0] +: 256];
 
-  assign edit_pop = {1'b0, st_go && pop_a} + {1'b0, st_go && pop_b};
+  assign edit_pop = {1'b0, steer_go && pop_a} + {1'b0, steer_go && pop_b};
 
   // The read pointer is a register, so the pops of a pass reach only the pointer.
   always_ff @(posedge clk) begin
     if (reset) begin
-      edit_wr <= '0;
-      edit_rd <= '0;
+      edit_write <= '0;
+      edit_read <= '0;
       edit_count <= '0;
     end else begin
       if (edit_push) begin
-        edit_wr <= slot_add(edit_wr, 2'd1);
+        edit_write <= slot_add(edit_write, 2'd1);
       end
-      edit_rd <= slot_add(edit_rd, edit_pop);
+      edit_read <= slot_add(edit_read, edit_pop);
       edit_count <= edit_count + {1'b0, edit_push} - edit_pop;
     end
   end
 
   always_ff @(posedge clk) begin
     if (edit_push) begin
-      edit_mem[edit_wr] <= edit_new;
+      edit_mem[edit_write] <= edit_new;
     end
     if (held_load) begin
+      logic [OFS_W-1:0] field_end;
       held <= et[et_turn];
+      field_end = et[et_turn].offset + OFS_W'(et[et_turn].old_len);
+      held_lead <= 7'(et[et_turn].offset - prepass_hdr);
+      held_cut <= (field_end > tail_end) ? 7'(field_end - tail_end) : 7'd0;
+      held_ends_in_tail <= field_end < tail_end;
+      held_rest <= 7'(tail_end - field_end);
+      held_rest_start <= 6'(field_end - prepass_hdr);
     end
   end
 
   // ---------------------------------------------------------------------------
   // first beat straight from the preloaded word
 
-  assign st_start = !st_active && (seg_count != 2'd0);
-  assign fast_new = (seg_count == 2'd0) && seg_push;
-  assign fast_head = st_start && !seg_head_done[seg_head];
-  assign fast = (fast_new || fast_head) && !st_active && !p1_valid && !p2_valid && word0_valid && adv;
-  assign fast_seg = fast_new ? seg_new : st_seg;
-  assign head_first_gone = seg_head_done[seg_head] || (fast && fast_head);
-  assign head_single = !st_seg.oversize && (st_seg.out_len <= OFS_W'(16)) && (st_seg.tail_out_len == '0);
-  assign next_load = st_start || (st_go && st_last && st_chain);
-  assign next_seg = st_start ? st_seg : ((seg_count == 2'd2) ? seg_mem[!seg_head] : seg_new);
+  assign steer_start = !steer_active && (segment_count != 2'd0);
+  assign fast_new = (segment_count == 2'd0) && segment_push;
+  assign fast_head = steer_start && !segment_head_done[segment_head];
+  assign fast = (fast_new || fast_head) && !steer_active && !select_valid && !merge_valid && word0_valid && advance;
+  assign fast_segment = fast_new ? segment_new : steer_segment;
+  assign head_first_gone = segment_head_done[segment_head] || (fast && fast_head);
+  assign head_single = !steer_segment.oversize && (steer_segment.out_len <= OFS_W'(16)) && (steer_segment.tail_out_len == '0);
+  assign next_load = steer_start || (steer_go && steer_last && steer_chain);
+  assign next_segment = steer_start ? steer_segment : ((segment_count == 2'd2) ? segment_mem[!segment_head] : segment_new);
 
   // A one-beat segment that left by the first-beat path only has its word to free.
-  assign start_single = st_start && head_first_gone && head_single && st_prep_done;
+  assign start_single = steer_start && head_first_gone && head_single && steer_prepass_done;
 
   always_comb begin
     logic last;
-    last = !fast_seg.oversize && (fast_seg.out_len <= OFS_W'(16));
+    last = !fast_segment.oversize && (fast_segment.out_len <= OFS_W'(16));
     fast_beat.data = word_pair[127:0];
-    if (!fast_seg.passthrough) begin
+    if (!fast_segment.passthrough) begin
       for (int index = 0; index < 4; index++) begin
-        fast_beat.data[8*(4+index) +: 8] = fast_seg.seq[8*(3-index) +: 8];
-        fast_beat.data[8*(8+index) +: 8] = fast_seg.ack[8*(3-index) +: 8];
+        fast_beat.data[8*(4+index) +: 8] = fast_segment.seq[8*(3-index) +: 8];
+        fast_beat.data[8*(8+index) +: 8] = fast_segment.ack[8*(3-index) +: 8];
       end
     end
     fast_beat.sop = 1'b1;
     fast_beat.eop = last;
-    fast_beat.bytes = last ? 4'(fast_seg.out_len - OFS_W'(1)) : 4'd15;
+    fast_beat.bytes = last ? 4'(fast_segment.out_len - OFS_W'(1)) : 4'd15;
     if (last) begin
       for (int index = 0; index < 16; index++) begin
         if (index > int'(fast_beat.bytes)) begin
@@ -707,89 +817,89 @@ module alg_reser
         end
       end
     end
-    fast_beat.flow = fast_seg.flow;
-    fast_beat.dir = fast_seg.dir;
-    fast_beat.proto = fast_seg.proto;
+    fast_beat.flow = fast_segment.flow;
+    fast_beat.dir = fast_segment.dir;
+    fast_beat.proto = fast_segment.proto;
   end
 
   // ---------------------------------------------------------------------------
   // segment queue and steering state
 
-  assign seg_pop = (st_go && st_last) || start_single;
-  assign os_pop = seg_pop && (start_single ? st_seg.oversize : st_oversize);
+  assign segment_pop = (steer_go && steer_last) || start_single;
+  assign oversize_pop = segment_pop && (start_single ? steer_segment.oversize : steer_oversize);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      seg_head <= 1'b0;
-      seg_count <= '0;
-      seg_prep_done <= '0;
-      seg_head_done <= '0;
-      st_active <= 1'b0;
-      st_tail_mode <= 1'b0;
+      segment_head <= 1'b0;
+      segment_count <= '0;
+      segment_prepass_done <= '0;
+      segment_head_done <= '0;
+      steer_active <= 1'b0;
+      steer_tail_mode <= 1'b0;
     end else begin
-      seg_count <= seg_count + {1'b0, seg_push} - {1'b0, seg_pop};
-      if (seg_pop) begin
-        seg_head <= !seg_head;
+      segment_count <= segment_count + {1'b0, segment_push} - {1'b0, segment_pop};
+      if (segment_pop) begin
+        segment_head <= !segment_head;
       end
-      if (seg_push) begin
-        seg_prep_done[seg_tail_slot] <= 1'b0;
-        seg_head_done[seg_tail_slot] <= fast_new && fast;
+      if (segment_push) begin
+        segment_prepass_done[segment_tail_slot] <= 1'b0;
+        segment_head_done[segment_tail_slot] <= fast_new && fast;
       end
-      if (prep_finish) begin
-        seg_prep_done[prep_entry] <= 1'b1;
+      if (prepass_finish) begin
+        segment_prepass_done[prepass_entry] <= 1'b1;
       end
-      if (st_start && !(head_first_gone && head_single)) begin
-        st_active <= 1'b1;
-      end else if (st_go && st_last && !st_chain) begin
-        st_active <= 1'b0;
+      if (steer_start && !(head_first_gone && head_single)) begin
+        steer_active <= 1'b1;
+      end else if (steer_go && steer_last && !steer_chain) begin
+        steer_active <= 1'b0;
       end
-      if (st_go && st_to_tail) begin
-        st_tail_mode <= 1'b1;
-      end else if (st_go && st_last) begin
-        st_tail_mode <= 1'b0;
+      if (steer_go && steer_to_tail) begin
+        steer_tail_mode <= 1'b1;
+      end else if (steer_go && steer_last) begin
+        steer_tail_mode <= 1'b0;
       end
     end
   end
 
   // The next queued segment starts on the last pass of this one, without a gap.
-  assign st_chain = (seg_count == 2'd2) || seg_push;
+  assign steer_chain = (segment_count == 2'd2) || segment_push;
 
   always_ff @(posedge clk) begin
-    if (st_go && st_last && st_chain) begin
-      st_tag <= !st_tag;
-      st_lo <= 5'd0;
-      st_shift <= '0;
-      st_tail_beat <= 2'd0;
-      st_pos <= '0;
-      st_end <= POS_W'(16);
-      st_source <= '0;
-    end else if (st_start) begin
-      st_tag <= st_seg.tag;
-      st_lo <= 5'd0;
-      st_shift <= '0;
-      st_tail_beat <= 2'd0;
+    if (steer_go && steer_last && steer_chain) begin
+      steer_tag <= !steer_tag;
+      steer_lo <= 5'd0;
+      steer_shift <= '0;
+      steer_tail_beat <= 2'd0;
+      steer_pos <= '0;
+      steer_end <= POS_W'(16);
+      steer_source <= '0;
+    end else if (steer_start) begin
+      steer_tag <= steer_segment.tag;
+      steer_lo <= 5'd0;
+      steer_shift <= '0;
+      steer_tail_beat <= 2'd0;
       if (head_first_gone) begin
-        st_pos <= POS_W'(16);
-        st_end <= POS_W'(32);
-        st_source <= POS_W'(16);
+        steer_pos <= POS_W'(16);
+        steer_end <= POS_W'(32);
+        steer_source <= POS_W'(16);
       end else begin
-        st_pos <= '0;
-        st_end <= POS_W'(16);
-        st_source <= '0;
+        steer_pos <= '0;
+        steer_end <= POS_W'(16);
+        steer_source <= '0;
       end
-    end else if (st_go) begin
-      if (st_tail_mode) begin
-        st_tail_beat <= st_tail_beat + 1'b1;
+    end else if (steer_go) begin
+      if (steer_tail_mode) begin
+        steer_tail_beat <= steer_tail_beat + 1'b1;
       end
-      if (st_beat_end) begin
-        st_pos <= st_end;
-        st_end <= st_end + POS_W'(16);
-        st_lo <= 5'd0;
+      if (steer_beat_end) begin
+        steer_pos <= steer_end;
+        steer_end <= steer_end + POS_W'(16);
+        steer_lo <= 5'd0;
       end else begin
-        st_lo <= st_hi;
+        steer_lo <= steer_hi;
       end
-      st_shift <= shift_next;
-      st_source <= source_next;
+      steer_shift <= shift_next;
+      steer_source <= source_next;
     end
   end
 
@@ -807,27 +917,27 @@ module alg_reser
   logic [1:0]        tail_capture;
   logic              tail_read_go;
   logic              tail_busy;
-  logic              p1_uses_tail;
-  logic              p1_tail_write;
-  logic              p2_tail_write;
+  logic              select_uses_tail;
+  logic              select_tail_write;
+  logic              merge_tail_write;
 
-  logic              tail_wr;
-  logic [7:0]        tail_wr_addr;
-  logic [127:0]      tail_wr_data;
-  logic              tail_wr_high;
-  logic [127:0]      tail_rdata0;
-  logic [127:0]      tail_rdata1;
-  logic [7:0]        tail_rd_addr;
-  logic              tail_match;
+  logic         tail_write;
+  logic [7:0]   tail_write_addr;
+  logic [127:0] tail_write_data;
+  logic         tail_write_high;
+  logic [127:0] tail_read_data0;
+  logic [127:0] tail_read_data1;
+  logic [7:0]   tail_read_addr;
+  logic         tail_match;
 
   // A trimmed beat in the last stage is captured by the time the pass reaches the
   // byte select, so its slot already counts.
-  assign tail_match = (p2_tail_write ? (p2_pass.tail_slot == st_tail_in_slot)
-                                     : (tail_buf_valid && (tail_buf_slot == st_tail_in_slot))) &&
-                      !p1_tail_write && !tail_reading && (tail_capture == 2'b00);
+  assign tail_match = (merge_tail_write ? (merge_pass.tail_slot == steer_tail_in_slot)
+                                     : (tail_buf_valid && (tail_buf_slot == steer_tail_in_slot))) &&
+                      !select_tail_write && !tail_reading && (tail_capture == 2'b00);
   assign tail_loaded = tail_match;
-  assign tail_busy = st_tail_mode || p1_tail_write || p2_tail_write || p1_uses_tail;
-  assign tail_read_go = st_active && !st_tail_mode && st_tail_in && !tail_match &&
+  assign tail_busy = steer_tail_mode || select_tail_write || merge_tail_write || select_uses_tail;
+  assign tail_read_go = steer_active && !steer_tail_mode && steer_tail_in && !tail_match &&
                         !tail_reading && (tail_capture == 2'b00) && !tail_busy;
 
   always_ff @(posedge clk) begin
@@ -848,7 +958,7 @@ module alg_reser
       end
       if (tail_read_go) begin
         tail_buf_valid <= 1'b1;
-      end else if (tail_wr && (p2_pass.tail_beat == 2'd0)) begin
+      end else if (tail_write && (merge_pass.tail_beat == 2'd0)) begin
         tail_buf_valid <= 1'b1;
       end
     end
@@ -856,197 +966,197 @@ module alg_reser
 
   always_ff @(posedge clk) begin
     if (tail_read_go) begin
-      tail_buf_slot <= st_tail_in_slot;
-    end else if (tail_wr && (p2_pass.tail_beat == 2'd0)) begin
-      tail_buf_slot <= p2_pass.tail_slot;
+      tail_buf_slot <= steer_tail_in_slot;
+    end else if (tail_write && (merge_pass.tail_beat == 2'd0)) begin
+      tail_buf_slot <= merge_pass.tail_slot;
     end
   end
 
   // rows {slot, 0} hold beats 0 and 2, rows {slot, 1} beats 1 and 3
-  assign tail_rd_addr = {st_tail_in_slot, tail_row};
+  assign tail_read_addr = {steer_tail_in_slot, tail_row};
 
   always_ff @(posedge clk) begin
     if (tail_capture[0] && !tail_capture[1]) begin
-      tail_buf[127:0] <= tail_rdata0;
-      tail_buf[383:256] <= tail_rdata1;
+      tail_buf[127:0] <= tail_read_data0;
+      tail_buf[383:256] <= tail_read_data1;
     end else if (tail_capture[0]) begin
-      tail_buf[255:128] <= tail_rdata0;
-      tail_buf[511:384] <= tail_rdata1;
-    end else if (tail_wr) begin
-      tail_buf[128*p2_pass.tail_beat +: 128] <= p2_data;
+      tail_buf[255:128] <= tail_read_data0;
+      tail_buf[511:384] <= tail_read_data1;
+    end else if (tail_write) begin
+      tail_buf[128*merge_pass.tail_beat +: 128] <= merge_data;
     end
   end
 
   alg_sram_256x128 carry_tail0 (
     .clk   (clk),
-    .enable(tail_reading || (tail_wr && !tail_wr_high)),
-    .write (tail_wr && !tail_wr_high),
-    .addr  (tail_wr ? tail_wr_addr : tail_rd_addr),
-    .wdata (tail_wr_data),
-    .rdata (tail_rdata0)
+    .enable(tail_reading || (tail_write && !tail_write_high)),
+    .write (tail_write && !tail_write_high),
+    .addr  (tail_write ? tail_write_addr : tail_read_addr),
+    .wdata (tail_write_data),
+    .rdata (tail_read_data0)
   );
 
   alg_sram_256x128 carry_tail1 (
     .clk   (clk),
-    .enable(tail_reading || (tail_wr && tail_wr_high)),
-    .write (tail_wr && tail_wr_high),
-    .addr  (tail_wr ? tail_wr_addr : tail_rd_addr),
-    .wdata (tail_wr_data),
-    .rdata (tail_rdata1)
+    .enable(tail_reading || (tail_write && tail_write_high)),
+    .write (tail_write && tail_write_high),
+    .addr  (tail_write ? tail_write_addr : tail_read_addr),
+    .wdata (tail_write_data),
+    .rdata (tail_read_data1)
   );
 
   // ---------------------------------------------------------------------------
   // pass registers
 
-  pass_t                   p1_pass;
-  logic                    p1_a;
-  logic                    p1_b;
-  logic                    p1_a_tail;
-  logic                    p1_b_tail;
-  logic signed [7:0]       p1_a_start;
-  logic signed [7:0]       p1_a_stop;
-  logic signed [7:0]       p1_b_start;
-  logic signed [7:0]       p1_b_stop;
-  logic [4:0]              p1_base_pre;
-  logic [4:0]              p1_base_mid;
-  logic [4:0]              p1_base_post;
-  logic [5:0]              p1_tail_shift;
-  logic [255:0]            p1_window;
-  logic [TEXT_BYTES*8-1:0] p1_text_a;
-  logic [TEXT_BYTES*8-1:0] p1_text_b;
+  pass_t                   select_pass;
+  logic                    select_a;
+  logic                    select_b;
+  logic                    select_a_tail;
+  logic                    select_b_tail;
+  logic signed [7:0]       select_a_start;
+  logic signed [7:0]       select_a_stop;
+  logic signed [7:0]       select_b_start;
+  logic signed [7:0]       select_b_stop;
+  logic [4:0]              select_base_pre;
+  logic [4:0]              select_base_mid;
+  logic [4:0]              select_base_post;
+  logic [5:0]              select_tail_shift;
+  logic [255:0]            select_window;
+  logic [TEXT_BYTES*8-1:0] select_text_a;
+  logic [TEXT_BYTES*8-1:0] select_text_b;
 
-  pass_t  st_pass;
+  pass_t steer_pass;
 
   always_comb begin
-    st_pass.sop = (st_pos == '0);
-    st_pass.eop = st_out_last;
-    st_pass.beat_end = st_beat_end;
-    st_pass.bytes = st_out_last ? 4'(st_len - st_pos - POS_W'(1)) : 4'd15;
-    st_pass.lo = st_lo;
-    st_pass.hi = st_hi;
-    st_pass.patch = 2'b00;
-    if (!st_seg.passthrough && !st_tail_mode) begin
-      st_pass.patch = {st_pos == POS_W'(16), st_pos == '0};
+    steer_pass.sop = (steer_pos == '0);
+    steer_pass.eop = steer_out_last;
+    steer_pass.beat_end = steer_beat_end;
+    steer_pass.bytes = steer_out_last ? 4'(steer_len - steer_pos - POS_W'(1)) : 4'd15;
+    steer_pass.lo = steer_lo;
+    steer_pass.hi = steer_hi;
+    steer_pass.patch = 2'b00;
+    if (!steer_segment.passthrough && !steer_tail_mode) begin
+      steer_pass.patch = {steer_pos == POS_W'(16), steer_pos == '0};
     end
-    st_pass.patch_value = (st_pos == '0) ? {st_seg.seq, st_seg.ack} : {st_seg.csum, 48'd0};
-    st_pass.tail_write = st_tail_mode;
-    st_pass.tail_beat = st_tail_beat;
-    st_pass.tail_slot = st_seg.tail_out_slot;
-    st_pass.flow = st_seg.flow;
-    st_pass.dir = st_seg.dir;
-    st_pass.proto = st_seg.proto;
+    steer_pass.patch_value = (steer_pos == '0) ? {steer_segment.seq, steer_segment.ack} : {steer_segment.csum, 48'd0};
+    steer_pass.tail_write = steer_tail_mode;
+    steer_pass.tail_beat = steer_tail_beat;
+    steer_pass.tail_slot = steer_segment.tail_out_slot;
+    steer_pass.flow = steer_segment.flow;
+    steer_pass.dir = steer_segment.dir;
+    steer_pass.proto = steer_segment.proto;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      p1_valid <= 1'b0;
-      p1_uses_tail <= 1'b0;
-      p1_tail_write <= 1'b0;
-    end else if (adv) begin
-      p1_valid <= st_go;
-      p1_uses_tail <= st_go && st_needs_tail;
-      p1_tail_write <= st_go && st_tail_mode;
+      select_valid <= 1'b0;
+      select_uses_tail <= 1'b0;
+      select_tail_write <= 1'b0;
+    end else if (advance) begin
+      select_valid <= steer_go;
+      select_uses_tail <= steer_go && steer_needs_tail;
+      select_tail_write <= steer_go && steer_tail_mode;
     end
   end
 
   // Pass registers load on the registered advance alone, so the late steering
   // decision only reaches the valid bit.
   always_ff @(posedge clk) begin
-    if (adv) begin
-      p1_pass <= st_pass;
-      p1_a <= a_in;
-      p1_b <= b_in && !split_shrink;
-      p1_a_tail <= ed[0].from_tail;
-      p1_b_tail <= ed[1].from_tail;
-      p1_a_start <= 8'(ed[0].start - OFS_W'(st_pos));
-      p1_a_stop <= 8'(ed[0].stop - OFS_W'(st_pos));
-      p1_b_start <= 8'(ed[1].start - OFS_W'(st_pos));
-      p1_b_stop <= 8'(ed[1].stop - OFS_W'(st_pos));
-      p1_base_pre <= st_tail_mode ? 5'd0 : 5'(st_pos[4:0] - st_shift[4:0] - st_source[4:0]);
-      p1_base_mid <= 5'(st_pos[4:0] - ed[0].shift_after[4:0] - st_source[4:0]);
-      p1_base_post <= 5'(st_pos[4:0] - ed[1].shift_after[4:0] - st_source[4:0]);
-      if (a_in && ed[0].from_tail) begin
-        p1_tail_shift <= 6'(ed[0].tail_offset - 6'(ed[0].start - OFS_W'(st_pos)));
+    if (advance) begin
+      select_pass <= steer_pass;
+      select_a <= a_in;
+      select_b <= b_in && !split_shrink;
+      select_a_tail <= head_edit[0].from_tail;
+      select_b_tail <= head_edit[1].from_tail;
+      select_a_start <= 8'(head_edit[0].start - OFS_W'(steer_pos));
+      select_a_stop <= 8'(head_edit[0].stop - OFS_W'(steer_pos));
+      select_b_start <= 8'(head_edit[1].start - OFS_W'(steer_pos));
+      select_b_stop <= 8'(head_edit[1].stop - OFS_W'(steer_pos));
+      select_base_pre <= steer_tail_mode ? 5'd0 : 5'(steer_pos[4:0] - steer_shift[4:0] - steer_source[4:0]);
+      select_base_mid <= 5'(steer_pos[4:0] - head_edit[0].shift_after[4:0] - steer_source[4:0]);
+      select_base_post <= 5'(steer_pos[4:0] - head_edit[1].shift_after[4:0] - steer_source[4:0]);
+      if (a_in && head_edit[0].from_tail) begin
+        select_tail_shift <= 6'(head_edit[0].tail_offset - 6'(head_edit[0].start - OFS_W'(steer_pos)));
       end else begin
-        p1_tail_shift <= 6'(ed[1].tail_offset - 6'(ed[1].start - OFS_W'(st_pos)));
+        select_tail_shift <= 6'(head_edit[1].tail_offset - 6'(head_edit[1].start - OFS_W'(steer_pos)));
       end
-      p1_window <= st_window;
-      p1_text_a <= ed[0].text;
-      p1_text_b <= ed[1].text;
+      select_window <= steer_window;
+      select_text_a <= head_edit[0].text;
+      select_text_b <= head_edit[1].text;
     end
   end
 
   // ---------------------------------------------------------------------------
   // byte select, first half: shifted sources and a select per byte
 
-  logic [127:0] p1_data;
+  logic [127:0] select_data;
 
   // Within a pass each source region and each text is a plain shift, so the byte
   // choice is a few barrel shifts and a select per byte.
   always_comb begin
-    logic [511:0] window_twice;
+    logic [511:0]  window_twice;
     logic [1023:0] tail_twice;
-    logic [127:0] from_pre;
-    logic [127:0] from_mid;
-    logic [127:0] from_post;
-    logic [127:0] from_tail;
-    logic [311:0] text_a_padded;
-    logic [311:0] text_b_padded;
-    logic [127:0] from_a;
-    logic [127:0] from_b;
-    logic [5:0]   shift_a;
-    logic [5:0]   shift_b;
-    window_twice = {p1_window, p1_window};
+    logic [127:0]  from_pre;
+    logic [127:0]  from_mid;
+    logic [127:0]  from_post;
+    logic [127:0]  from_tail;
+    logic [311:0]  text_a_padded;
+    logic [311:0]  text_b_padded;
+    logic [127:0]  from_a;
+    logic [127:0]  from_b;
+    logic [5:0]    shift_a;
+    logic [5:0]    shift_b;
+    window_twice = {select_window, select_window};
     tail_twice = {tail_buf, tail_buf};
-    from_pre = 128'(window_twice >> (8 * p1_base_pre));
-    from_mid = 128'(window_twice >> (8 * p1_base_mid));
-    from_post = 128'(window_twice >> (8 * p1_base_post));
-    from_tail = 128'(tail_twice >> (8 * p1_tail_shift));
-    text_a_padded = {p1_text_a, 128'd0};
-    text_b_padded = {p1_text_b, 128'd0};
-    shift_a = 6'(8'sd16 - p1_a_start);
-    shift_b = 6'(8'sd16 - p1_b_start);
-    from_a = p1_a_tail ? from_tail : 128'(text_a_padded >> (8 * shift_a));
-    from_b = p1_b_tail ? from_tail : 128'(text_b_padded >> (8 * shift_b));
+    from_pre = 128'(window_twice >> (8 * select_base_pre));
+    from_mid = 128'(window_twice >> (8 * select_base_mid));
+    from_post = 128'(window_twice >> (8 * select_base_post));
+    from_tail = 128'(tail_twice >> (8 * select_tail_shift));
+    text_a_padded = {select_text_a, 128'd0};
+    text_b_padded = {select_text_b, 128'd0};
+    shift_a = 6'(8'sd16 - select_a_start);
+    shift_b = 6'(8'sd16 - select_b_start);
+    from_a = select_a_tail ? from_tail : 128'(text_a_padded >> (8 * shift_a));
+    from_b = select_b_tail ? from_tail : 128'(text_b_padded >> (8 * shift_b));
     for (int index = 0; index < 16; index++) begin
-      logic signed [7:0] byte_pos;
-      logic in_a;
-      logic in_b;
-      logic after_a;
-      logic after_b;
-      byte_pos = 8'(index);
-      in_a = p1_a && (byte_pos >= p1_a_start) && (byte_pos < p1_a_stop);
-      in_b = p1_b && (byte_pos >= p1_b_start) && (byte_pos < p1_b_stop);
-      after_a = p1_a && (byte_pos >= p1_a_stop);
-      after_b = p1_b && (byte_pos >= p1_b_stop);
+      logic signed [7:0] byte_position;
+      logic              in_a;
+      logic              in_b;
+      logic              after_a;
+      logic              after_b;
+      byte_position = 8'(index);
+      in_a = select_a && (byte_position >= select_a_start) && (byte_position < select_a_stop);
+      in_b = select_b && (byte_position >= select_b_start) && (byte_position < select_b_stop);
+      after_a = select_a && (byte_position >= select_a_stop);
+      after_b = select_b && (byte_position >= select_b_stop);
       if (in_a) begin
-        p1_data[8*index +: 8] = from_a[8*index +: 8];
+        select_data[8*index +: 8] = from_a[8*index +: 8];
       end else if (in_b) begin
-        p1_data[8*index +: 8] = from_b[8*index +: 8];
+        select_data[8*index +: 8] = from_b[8*index +: 8];
       end else if (after_b) begin
-        p1_data[8*index +: 8] = from_post[8*index +: 8];
+        select_data[8*index +: 8] = from_post[8*index +: 8];
       end else if (after_a) begin
-        p1_data[8*index +: 8] = from_mid[8*index +: 8];
+        select_data[8*index +: 8] = from_mid[8*index +: 8];
       end else begin
-        p1_data[8*index +: 8] = from_pre[8*index +: 8];
+        select_data[8*index +: 8] = from_pre[8*index +: 8];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      p2_valid <= 1'b0;
-      p2_tail_write <= 1'b0;
-    end else if (adv) begin
-      p2_valid <= p1_valid;
-      p2_tail_write <= p1_tail_write;
+      merge_valid <= 1'b0;
+      merge_tail_write <= 1'b0;
+    end else if (advance) begin
+      merge_valid <= select_valid;
+      merge_tail_write <= select_tail_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (adv) begin
-      p2_pass <= p1_pass;
-      p2_data <= p1_data;
+    if (advance) begin
+      merge_pass <= select_pass;
+      merge_data <= select_data;
     end
   end
 
@@ -1054,51 +1164,51 @@ module alg_reser
   // byte select, second half: header patch, merge of split passes
 
   logic [127:0] partial;
-  beat_t        p2_beat;
-  logic         p2_push;
+  beat_t        merge_beat;
+  logic         merge_push;
 
   always_comb begin
     logic [127:0] data;
-    data = p2_data;
-    if (p2_pass.patch[0]) begin
+    data = merge_data;
+    if (merge_pass.patch[0]) begin
       for (int index = 0; index < 8; index++) begin
-        data[8*(4+index) +: 8] = p2_pass.patch_value[8*(7-index) +: 8];
+        data[8*(4+index) +: 8] = merge_pass.patch_value[8*(7-index) +: 8];
       end
     end
-    if (p2_pass.patch[1]) begin
-      data[7:0] = p2_pass.patch_value[63:56];
-      data[15:8] = p2_pass.patch_value[55:48];
+    if (merge_pass.patch[1]) begin
+      data[7:0] = merge_pass.patch_value[63:56];
+      data[15:8] = merge_pass.patch_value[55:48];
     end
     for (int index = 0; index < 16; index++) begin
-      if ((5'(index) < p2_pass.lo) || (5'(index) >= p2_pass.hi)) begin
+      if ((5'(index) < merge_pass.lo) || (5'(index) >= merge_pass.hi)) begin
         data[8*index +: 8] = partial[8*index +: 8];
       end
-      if (p2_pass.eop && (index > int'(p2_pass.bytes))) begin
+      if (merge_pass.eop && (index > int'(merge_pass.bytes))) begin
         data[8*index +: 8] = 8'h00;
       end
     end
-    p2_beat.data = data;
-    p2_beat.sop = p2_pass.sop;
-    p2_beat.eop = p2_pass.eop;
-    p2_beat.bytes = p2_pass.bytes;
-    p2_beat.flow = p2_pass.flow;
-    p2_beat.dir = p2_pass.dir;
-    p2_beat.proto = p2_pass.proto;
+    merge_beat.data = data;
+    merge_beat.sop = merge_pass.sop;
+    merge_beat.eop = merge_pass.eop;
+    merge_beat.bytes = merge_pass.bytes;
+    merge_beat.flow = merge_pass.flow;
+    merge_beat.dir = merge_pass.dir;
+    merge_beat.proto = merge_pass.proto;
   end
 
-  assign p2_push = adv && p2_valid && p2_pass.beat_end && !p2_pass.tail_write;
+  assign merge_push = advance && merge_valid && merge_pass.beat_end && !merge_pass.tail_write;
 
   always_ff @(posedge clk) begin
-    if (adv && p2_valid) begin
-      partial <= p2_beat.data;
+    if (advance && merge_valid) begin
+      partial <= merge_beat.data;
     end
   end
 
   // trimmed tail beats go to the carry slot, beat b in macro b[1], row {slot, b[0]}
-  assign tail_wr = adv && p2_valid && p2_pass.tail_write;
-  assign tail_wr_addr = {p2_pass.tail_slot, p2_pass.tail_beat[0]};
-  assign tail_wr_high = p2_pass.tail_beat[1];
-  assign tail_wr_data = p2_data;
+  assign tail_write = advance && merge_valid && merge_pass.tail_write;
+  assign tail_write_addr = {merge_pass.tail_slot, merge_pass.tail_beat[0]};
+  assign tail_write_high = merge_pass.tail_beat[1];
+  assign tail_write_data = merge_data;
 
   // ---------------------------------------------------------------------------
   // egress skid buffer
@@ -1109,9 +1219,9 @@ module alg_reser
   logic  push;
   beat_t push_beat;
 
-  assign push = p2_push || fast;
-  assign push_beat = fast ? fast_beat : p2_beat;
-  assign adv = !skid_valid;
+  assign push = merge_push || fast;
+  assign push_beat = fast ? fast_beat : merge_beat;
+  assign advance = !skid_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1170,11 +1280,11 @@ module alg_reser
 
   // Segments follow each other word by word in staging.
   always_ff @(posedge clk) begin
-    if (!reset && st_go && (st_pos == '0) && (st_lo == '0) && !st_tail_mode) begin
-      assert (word_free[7:0] == seg_base[seg_head]);
+    if (!reset && steer_go && (steer_pos == '0) && (steer_lo == '0) && !steer_tail_mode) begin
+      assert (word_free[7:0] == segment_base[segment_head]);
     end
     if (!reset && fast) begin
-      assert (word_free[7:0] == (fast_new ? fin.base_word : seg_base[seg_head]));
+      assert (word_free[7:0] == (fast_new ? fin.base_word : segment_base[segment_head]));
     end
   end
 

@@ -40,6 +40,7 @@ module alg_scan
 
   // context
   input  logic [7:0]        ctx_now,
+  input  logic [7:0]        ctx_other,
   output logic              ctx_wr_valid,
   output logic [7:0]        ctx_wr_value,
 
@@ -88,6 +89,11 @@ module alg_scan
 
   // state record of a carry slot
   typedef struct packed {
+    logic              bar;
+    logic              done;
+    logic              tail_cr;
+    logic [5:0]        fo;
+    logic [15:0]       field_sum;
     logic [91:0]       text;
     logic [15:0]       field_prefix;
     logic [15:0]       tail_sum;
@@ -101,7 +107,16 @@ module alg_scan
     logic [FLOW_W-1:0] flow;
   } carry_rec_t;
 
-  localparam int REC_W = 92 + 16 + 16 + 5 + 4 + 2 + 2 + TLEN_W + 32 + 1 + FLOW_W;
+  localparam int REC_W = 25 + 92 + 16 + 16 + 5 + 4 + 2 + 2 + TLEN_W + 32 + 1 + FLOW_W;
+
+  // ones' complement fold of 256 e + o, given as {2'b0, e13, o13}
+  function automatic logic [15:0] fold_split(input logic [27:0] x);
+    logic [17:0] t;
+    logic [16:0] s1;
+    t = {2'd0, x[20:13], 8'd0} + {13'd0, x[25:21]} + {5'd0, x[12:0]};
+    s1 = {1'b0, t[15:0]} + {15'd0, t[17:16]};
+    return s1[15:0] + {15'd0, s1[16]};
+  endfunction
 
   // ones' complement folds of a 28-bit binary sum, alone or plus a 16-bit sum
   function automatic logic [15:0] fold(input logic [27:0] x);
@@ -192,24 +207,31 @@ module alg_scan
 
   // ---------------------------------------------------------------- segment starts
 
-  // A segment right after one of the same flow and direction takes that
-  // segment's end state from here, because its context write may still be
-  // on the way.
+  // A segment right after one of the same flow and direction, or right after
+  // a SYN without ACK of the same flow, takes that segment's end state from
+  // here, because its context write may still be on the way. A SYN right
+  // after a segment of the other direction finds that direction's slot here.
   logic       last_valid;
   logic [9:0] last_flow;
   logic       last_dir;
+  logic       last_syn;
   logic       seg_bypass;
+  logic       seg_other;
+  logic       f_syn;
   logic [1:0] f_seg;
   logic [1:0] f_seg_now;
   logic       f_fp;
 
   assign f_seg_now = f_sop ? f_seg + 2'd1 : f_seg;
   assign f_fp = ~f_abort & (f_hdr_len >= 6'd20) & (f_index == {7'd0, f_hdr_len[5:4]});
+  assign f_syn = f_flags[FLAG_SYN] & ~f_flags[FLAG_ACK] & (f_hdr_len >= 6'd20);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       last_valid <= 1'b0;
+      last_syn <= 1'b0;
       seg_bypass <= 1'b0;
+      seg_other <= 1'b0;
       f_seg <= 2'd0;
     end else if (run & f_valid & f_sop) begin
       f_seg <= f_seg + 2'd1;
@@ -217,8 +239,9 @@ module alg_scan
         last_valid <= 1'b1;
         last_flow <= f_flow;
         last_dir <= f_dir;
-        seg_bypass <= last_valid & (last_flow == f_flow) & (last_dir == f_dir)
-                    & ~(f_flags[FLAG_SYN] & ~f_flags[FLAG_ACK] & (f_hdr_len >= 6'd20));
+        last_syn <= f_syn;
+        seg_bypass <= last_valid & (last_flow == f_flow) & ((last_dir == f_dir) | last_syn);
+        seg_other <= last_valid & (last_flow == f_flow) & (last_dir != f_dir) & ~last_syn;
       end
     end
   end
@@ -251,6 +274,8 @@ module alg_scan
   logic         a_fp;
   logic [7:0]   a_ctx;
   logic         a_bypass;
+  logic [7:0]   a_ctx_other;
+  logic         a_other;
 
   logic         bb_valid;
   logic [127:0] bb_data;
@@ -269,6 +294,8 @@ module alg_scan
   logic         bb_fp;
   logic [7:0]   bb_ctx;
   logic         bb_bypass;
+  logic [7:0]   bb_ctx_other;
+  logic         bb_other;
   logic [1:0]   a_seg;
 
   always_ff @(posedge clk) begin
@@ -311,9 +338,13 @@ module alg_scan
     if (f_sop) begin
       a_ctx <= f_proto ? CTX_SKIP : CTX_MID;
       a_bypass <= 1'b0;
+      a_ctx_other <= 8'd0;
+      a_other <= 1'b0;
     end else if (f_index == 9'd1) begin
       a_ctx <= ctx_now;
       a_bypass <= seg_bypass;
+      a_ctx_other <= ctx_other;
+      a_other <= seg_other;
     end
   end
 
@@ -341,6 +372,8 @@ module alg_scan
     bb_fp <= a_fp;
     bb_ctx <= a_ctx;
     bb_bypass <= a_bypass;
+    bb_ctx_other <= a_ctx_other;
+    bb_other <= a_other;
   end
 
   alg_clock_gate u_c_gate (
@@ -353,10 +386,15 @@ module alg_scan
   // end state of the last segment with a context entry, for its successor
   logic              tail_ls;
   logic [7:0]        tail_ctx;
+  logic              p_points;
+  logic              age_drop;
+  logic [SLOT_W-1:0] age_slot;
   logic              p_carried;
   logic [31:0]       p_seq_end;
   logic [TLEN_W-1:0] p_tail_len;
   logic [1:0]        p_phase;
+  logic              p_done;
+  logic              p_bar;
   logic [1:0]        p_slot;
   logic [3:0]        p_code;
   logic [SLOT_W-1:0] p_carry_slot;
@@ -368,6 +406,7 @@ module alg_scan
   logic [15:0] bb_payload;
   logic [15:0] bb_lf;
   logic [15:0] bb_ls;
+  logic [3:0]  bb_ls_last;
   logic        c_valid;
   logic [15:0] c_payload;
   logic [15:0] c_lf;
@@ -379,6 +418,12 @@ module alg_scan
   logic [1:0]  c_end_count;
   logic [3:0]  c_end_lane [2];
   logic [2:0]  c_end_slot [2];
+  logic        c_end_ok [2];
+  logic        c_end_open [2];
+  logic        c_end_bad [2];
+  logic        c_end_chk [2];
+  logic        c_lf_any;
+  logic        c_lf_ok;
   logic        c_blank;
   logic [3:0]  c_blank_lane;
   logic [1:0]  c_sl_after;
@@ -386,7 +431,12 @@ module alg_scan
   logic [1:0]  c_wait_open;
   logic [1:0]  c_region;
   logic [3:0]  c_end_prefix;
-  logic        c_end_odd;
+  logic        c_end_bar;
+  logic [1:0]  c_end_opk;
+  logic        c_bar_end;
+  logic        c_kw_open;
+  logic [1:0]  bb_region_next;
+  logic        c_stat_open;
   logic        body_end_valid;
   logic [12:0] body_end;
   logic [1:0]  body_end_seg;
@@ -396,6 +446,9 @@ module alg_scan
   logic [1:0]  init_wait;
   logic [3:0]  init_prefix;
   logic        init_cancel;
+  logic [1:0]  init_opk;
+  logic        init_bar;
+  logic        init_kw;
   logic [1:0]  init_region;
 
   alg_scan_lanes u_lanes (
@@ -418,12 +471,16 @@ module alg_scan
     .init_wait     (init_wait),
     .init_prefix   (init_prefix),
     .init_cancel   (init_cancel),
+    .init_opk      (init_opk),
+    .init_bar      (init_bar),
+    .init_kw       (init_kw),
     .init_region   (init_region),
     .body_end_valid(body_end_valid & (body_end_seg == f_seg_now)),
     .body_end      (body_end),
     .b_payload     (bb_payload),
     .b_lf_flags    (bb_lf),
     .b_line_start  (bb_ls),
+    .b_ls_last     (bb_ls_last),
     .c_valid       (c_valid),
     .c_payload     (c_payload),
     .c_lf          (c_lf),
@@ -435,6 +492,12 @@ module alg_scan
     .c_end_count   (c_end_count),
     .c_end_lane    (c_end_lane),
     .c_end_slot    (c_end_slot),
+    .c_end_ok      (c_end_ok),
+    .c_end_open    (c_end_open),
+    .c_end_bad     (c_end_bad),
+    .c_end_chk     (c_end_chk),
+    .c_lf_any      (c_lf_any),
+    .c_lf_ok       (c_lf_ok),
     .c_blank       (c_blank),
     .c_blank_lane  (c_blank_lane),
     .c_sl_after    (c_sl_after),
@@ -442,7 +505,12 @@ module alg_scan
     .c_wait_open   (c_wait_open),
     .c_region      (c_region),
     .c_end_prefix  (c_end_prefix),
-    .c_end_odd     (c_end_odd)
+    .c_end_bar     (c_end_bar),
+    .c_end_opk     (c_end_opk),
+    .c_bar_end     (c_bar_end),
+    .c_kw_open     (c_kw_open),
+    .b_region_next (bb_region_next),
+    .c_stat_open   (c_stat_open)
   );
 
   logic [10:0] even_b [9];
@@ -469,7 +537,9 @@ module alg_scan
   );
 
   // segment start state for stage B (the beat in stage A's register)
-  assign init_ls = a_proto | (a_bypass ? tail_ls : (a_ctx == CTX_START));
+  // A SIP segment starts at a line start unless the last one ended inside a
+  // line outside any message.
+  assign init_ls = a_bypass ? tail_ls : (a_proto ? (a_ctx != CTX_MID) : (a_ctx == CTX_START));
 
   // ---------------------------------------------------------------- stage C
 
@@ -483,23 +553,33 @@ module alg_scan
   logic [31:0]       src_seq_end;
   logic [TLEN_W-1:0] src_tail_len;
   logic [1:0]        src_phase;
+  logic              src_done;
+  logic              src_bar;
   logic [1:0]        src_slot;
   logic [3:0]        src_code;
   logic [SLOT_W-1:0] src_carry_slot;
   logic              bad_flags;
   logic              splice;
+  logic              bb_syn;
+  logic              dec_pl;
 
+  // A segment without payload neither takes nor drops a slot, except that a
+  // SYN without ACK frees the slots of both directions.
   assign c_go = run & bb_valid;
   assign dec_now = bb_valid & ~bb_sop & ~dec_done & (bb_fp | bb_eop | bb_abort);
   assign bad_flags = bb_flags[FLAG_FIN] | bb_flags[FLAG_SYN] | bb_flags[FLAG_RST];
+  assign bb_syn = bb_flags[FLAG_SYN] & ~bb_flags[FLAG_ACK] & (bb_hdr_len >= 6'd20);
+  assign dec_pl = bb_fp & (~bb_eop | (bb_last >= bb_hdr_len[3:0]));
 
   always_comb begin
     if (bb_bypass) begin
-      src_points = p_carried;
+      src_points = p_points;
       src_valid = p_carried;
       src_seq_end = p_seq_end;
       src_tail_len = p_tail_len;
       src_phase = p_phase;
+      src_done = p_done;
+      src_bar = p_bar;
       src_slot = p_slot;
       src_code = p_code;
       src_carry_slot = p_carry_slot;
@@ -509,6 +589,8 @@ module alg_scan
       src_seq_end = look_rec.seq_end;
       src_tail_len = look_rec.tail_len;
       src_phase = look_rec.phase;
+      src_done = look_rec.done;
+      src_bar = look_rec.bar;
       src_slot = look_rec.slot;
       src_code = look_rec.code;
       src_carry_slot = look_slot;
@@ -516,18 +598,22 @@ module alg_scan
   end
 
   assign splice = src_valid & (seg_seq_c == src_seq_end) & ~bad_flags & ~bb_proto & ~bb_abort
-                & (bb_hdr_len >= 6'd20);
+                & (bb_hdr_len >= 6'd20) & dec_pl;
 
   // the state of the carried line, assumed taken until the decision says not
   always_comb begin
     init_field = 5'd0;
     init_wait = 2'd0;
     init_prefix = 4'd0;
+    init_opk = 2'd0;
+    init_bar = 1'b0;
     if (src_points & bb_fp) begin
-      if (src_phase == PH_FIELD) begin
+      if ((src_phase == PH_FIELD) & ~src_done) begin
         init_field[{1'b0, src_slot}] = 1'b1;
+        init_bar = src_bar;
       end else if ((src_phase == PH_WAIT) & src_slot[1]) begin
         init_wait[src_slot[0]] = 1'b1;
+        init_opk = src_slot[0] ? src_code[1:0] : 2'd0;
       end else if (src_phase == PH_PREFIX) begin
         init_prefix = src_code;
       end
@@ -535,12 +621,17 @@ module alg_scan
   end
 
   assign init_cancel = src_points & ~splice;
-  assign init_region = (bb_bypass ? tail_ctx : bb_ctx) == CTX_START ? R_HEAD : R_SKIP;
+  assign init_kw = src_points & bb_fp & ((src_phase == PH_PREFIX) ? (src_code == 4'd0) : (src_phase != 2'd0));
+  // a SIP segment looks for a start line from its first byte
+  assign init_region = R_SKIP;
 
   // a slot not taken is dropped
   logic slot_release;
+  logic check_valid;
+  logic check_drop;
 
-  assign slot_release = c_go & dec_now & src_valid;
+  assign slot_release = c_go & dec_now & src_valid & (dec_pl | bb_syn);
+  assign check_valid = c_go & dec_now & bb_syn & (bb_other ? p_carried : bb_ctx_other[7]);
 
   // segment state from stage C
   logic              c_dec;
@@ -549,8 +640,17 @@ module alg_scan
   logic [TLEN_W-1:0] c_tail_len;
   logic [SLOT_W-1:0] c_tail_slot;
   logic              c_resume;
+  logic              c_done_res;
+  logic              c_src_done;
+  logic              c_src_bar;
   logic              c_bypass;
   logic [1:0]        c_resume_slot;
+  logic              c_src_valid;
+  logic              c_released;
+  logic              c_fin_free;
+  logic [31:0]       c_src_seq_end;
+  logic [1:0]        c_src_phase;
+  logic [3:0]        c_src_code;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -570,14 +670,27 @@ module alg_scan
         c_splice <= 1'b0;
         c_found <= 1'b0;
         c_resume <= 1'b0;
+        c_done_res <= 1'b0;
+        c_src_valid <= 1'b0;
+        c_released <= 1'b0;
+        c_fin_free <= 1'b0;
       end else if (dec_now) begin
         c_splice <= splice;
         c_found <= src_points;
         c_tail_len <= src_tail_len;
         c_tail_slot <= src_carry_slot;
-        c_resume <= splice & (src_phase == PH_FIELD);
+        c_resume <= splice & (src_phase == PH_FIELD) & ~src_done;
+        c_done_res <= splice & (src_phase == PH_FIELD) & src_done;
+        c_src_done <= src_done;
+        c_src_bar <= src_bar;
         c_resume_slot <= src_slot;
         c_bypass <= bb_bypass;
+        c_src_valid <= src_valid;
+        c_released <= src_valid & (dec_pl | bb_syn);
+        c_fin_free <= src_valid & dec_pl & (bb_flags[FLAG_FIN] | bb_flags[FLAG_RST]);
+        c_src_seq_end <= src_seq_end;
+        c_src_phase <= src_phase;
+        c_src_code <= src_code;
       end
     end
   end
@@ -623,27 +736,6 @@ module alg_scan
 
   assign bb_pos = {1'b0, bb_index[7:0], 4'd0};
 
-  // highest set lane, by a tree of pairs
-  function automatic logic [3:0] highest16(input logic [15:0] v);
-    logic [4:0] node [32];
-    for (int i = 0; i < 16; i++) begin
-      node[16 + i] = {v[15 - i], 4'd0};
-    end
-    for (int k = 15; k >= 1; k--) begin
-      int level;
-      level = 3;
-      for (int m = k; m > 1; m = m / 2) begin
-        level = level - 1;
-      end
-      node[k] = node[2*k];
-      if (~node[2*k][4]) begin
-        node[k] = node[2*k+1];
-        node[k][level] = 1'b1;
-      end
-    end
-    return 4'd15 - node[1][3:0];
-  endfunction
-
   // sum before lane k of a beat, in either byte parity
   function automatic logic [27:0] lane_part(input logic [4:0] k, input logic sw, input logic [10:0] ev [9],
                                             input logic [10:0] od [9]);
@@ -664,7 +756,7 @@ module alg_scan
   logic [27:0] sp_after_n;
   logic [27:0] sp_after_s;
 
-  assign ls_lane = highest16(bb_ls);
+  assign ls_lane = bb_ls_last;
   assign total = {9'd0, total_b19};
   assign total_sw = {9'd0, total_sw_b19};
   assign st_in = bb_sop ? 28'd0 : run_st;
@@ -717,12 +809,24 @@ module alg_scan
     if (reset) begin
       tail_ls <= 1'b1;
     end else if (c_go & ((bb_eop & ~bb_sop) | bb_abort)) begin
-      if (bb_abort) begin
-        tail_ls <= 1'b0;
-      end else if (bb_payload != 16'd0) begin
-        tail_ls <= bb_lf[bb_last];
+      if (bb_syn) begin
+        tail_ls <= 1'b1;
+      end else if (~bb_abort & (bb_payload != 16'd0)) begin
+        // For SIP, as the end state written later: a line start also after a
+        // body that ends with the segment, inside a message not known to be
+        // complete, or after a segment that only skipped.
+        tail_ls <= bb_lf[bb_last]
+                 | (bb_proto & ((body_end_valid & (body_end_seg == bb_seg)
+                                 & (body_end == bb_pos + {9'd0, bb_last} + 13'd1))
+                                | (((bb_region_next == R_HEAD) | (bb_region_next == R_BODY))
+                                   & ~(body_end_valid & (body_end_seg == bb_seg)
+                                       & (body_end <= bb_pos + {9'd0, bb_last} + 13'd1)))
+                                | ((bb_region_next == R_SKIP) & ((bb_bypass ? tail_ctx : bb_ctx) == CTX_SKIP))))
+                 | (bb_flags[FLAG_FIN] | bb_flags[FLAG_RST])
+                 & (dec_now ? src_valid & dec_pl : c_src_valid & c_released);
       end else begin
-        tail_ls <= bb_proto | ((bb_bypass ? tail_ctx : bb_ctx) == CTX_START);
+        tail_ls <= bb_proto ? ((bb_bypass ? tail_ctx : bb_ctx) != CTX_MID)
+                            : ((bb_bypass ? tail_ctx : bb_ctx) == CTX_START);
       end
     end
   end
@@ -868,18 +972,30 @@ module alg_scan
   logic        open_eng;
   logic [13:0] resume_start;
   logic [15:0] resume_tfp;
+  logic [15:0] resume_tfp_bar;
   logic [183:0] resume_text;
 
   // the go signal only enables registers, so that the stall stays off the datapath
+  // A carried line whose field had ended comes back as a whole record, held
+  // until its line ends, with its text preloaded into the next engine.
+  logic done_load;
+
   assign resume = c_valid & c_dec & c_resume;
-  assign first_eng = resume ? ~eng_next : eng_next;
+  assign done_load = c_valid & c_dec & c_done_res;
+  assign first_eng = (resume | done_load) ? ~eng_next : eng_next;
   assign open_eng = resume ? eng_next : eng_last;
   assign resume_start = {8'd0, c_hdr_len} - {9'd0, src_rec.n};
 
   always_comb begin
     logic [16:0] t;
+    logic [16:0] u;
+    logic [15:0] bar_part;
     t = {1'b0, src_rec.tail_sum} + {1'b0, ~src_rec.field_prefix};
     resume_tfp = t[15:0] + {15'd0, t[16]};
+    // the same without the tail's last byte, a bar
+    bar_part = c_tail_len[0] ? 16'h7c00 : 16'h007c;
+    u = {1'b0, resume_tfp} + {1'b0, ~bar_part};
+    resume_tfp_bar = u[15:0] + {15'd0, u[16]};
     for (int i = 0; i < 23; i++) begin
       resume_text[8*i +: 8] = unpack_char(src_rec.text[4*i +: 4]);
     end
@@ -928,6 +1044,9 @@ module alg_scan
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       dist_now[e] = eng_dist[e];
+      if (done_load & (eng_next == e[0])) begin
+        dist_now[e] = 8'sd56;
+      end
       if (eng_start_now[e]) begin
         dist_now[e] = resume_dist;
         for (int i = 0; i < 2; i++) begin
@@ -958,7 +1077,7 @@ module alg_scan
       end else if (c_trig_count == 2'd2) begin
         eng_next <= first_eng;
         eng_last <= ~first_eng;
-      end else if (resume) begin
+      end else if (resume | done_load) begin
         eng_next <= ~eng_next;
         eng_last <= eng_next;
       end
@@ -1034,7 +1153,7 @@ module alg_scan
     .payload     (c_payload),
     .distance    (dist_now[0]),
     .start       (eng_start_now[0]),
-    .preload     (resume & ~eng_next),
+    .preload     ((resume | done_load) & ~eng_next),
     .preload_text(resume_text),
     .text        (eng_text[0])
   );
@@ -1049,7 +1168,7 @@ module alg_scan
     .payload     (c_payload),
     .distance    (dist_now[1]),
     .start       (eng_start_now[1]),
-    .preload     (resume & eng_next),
+    .preload     ((resume | done_load) & eng_next),
     .preload_text(resume_text),
     .text        (eng_text[1])
   );
@@ -1068,6 +1187,7 @@ module alg_scan
   logic [25:0] x_nbegin [2];
   logic [25:0] x_finish [2];
   logic        x_record [2];
+  logic        x_clob [2];
   logic        x_cl [2];
 
   always_comb begin
@@ -1089,7 +1209,11 @@ module alg_scan
         here = 1'b0;
       end
       x_eng[i] = here ? t_eng[t] : open_eng;
-      x_start[i] = eng_start_now[x_eng[i]] ? eng_start_pos[x_eng[i]] : eng_start[x_eng[i]];
+      // A field that started before this beat keeps its engine's values from
+      // before the beat, even when a later trigger restarts that engine; its
+      // text is then lost, and the field leaves as one that does not parse.
+      x_start[i] = here ? eng_start_pos[x_eng[i]] : (resume ? resume_start : eng_start[x_eng[i]]);
+      x_clob[i] = ~here & ((t_valid[0] & (t_eng[0] == x_eng[i])) | (t_valid[1] & (t_eng[1] == x_eng[i])));
       x_slot[i] = here ? c_trig_slot[t] : ((resume & ~here) ? {1'b0, c_resume_slot} : eng_slot[x_eng[i]]);
       x_ok[i] = here ? c_trig_ok[t] : (resume | eng_ok[x_eng[i]]);
       x_m1[i] = here ? c_trig_m1[t] : (~resume & eng_m1[x_eng[i]]);
@@ -1097,13 +1221,20 @@ module alg_scan
       x_begin[i] = here ? t_sum[t] : eng_sum[x_eng[i]];
       x_nbegin[i] = here ? t_nsum[t] : eng_nsum[x_eng[i]];
       lane = {1'b0, c_end_lane[i]} - (two ? 5'd1 : 5'd0);
-      if (two & (c_end_lane[i] == 4'd0)) begin
+      if (c_bar_end & (i == 0)) begin
+        // a carried field whose delimiter's bar ended the tail: nothing here
+        x_finish[i] = {c_en_before, c_on_before};
+      end else if (two & (c_end_lane[i] == 4'd0)) begin
         x_finish[i] = {c_en_before, c_on_before - {5'd0, c_prev15}};
       end else begin
         x_finish[i] = narrow_sum(lane, c_en_before, c_on_before, even_c, odd_c);
       end
-      x_len[i] = dist_now[x_eng[i]] + 8'(c_end_lane[i]) - (two ? 8'sd1 : 8'sd0);
-      x_record[i] = x_valid[i] & x_ok[i] & (x_len[i] > 8'sd0) & (x_len[i] <= 8'sd23) & (x_slot[i] != 3'd4);
+      x_len[i] = (here ? dist_now[x_eng[i]] : (resume ? resume_dist : eng_dist[x_eng[i]])) + 8'(c_end_lane[i])
+               - (two ? 8'sd1 : 8'sd0);
+      // A field too long or empty still counts, and the converter leaves it as
+      // it is; an empty FTP field is a field except in EPRT.
+      x_record[i] = x_valid[i] & x_ok[i] & (x_slot[i] != 3'd4)
+                  & ((x_len[i] > 8'sd0) | ((x_len[i] == 8'sd0) & ~c_proto & (x_slot[i] != 3'd1)));
       x_cl[i] = x_valid[i] & x_ok[i] & (x_len[i] > 8'sd0) & (x_len[i] <= 8'sd5) & (x_slot[i] == 3'd4);
     end
   end
@@ -1119,7 +1250,9 @@ module alg_scan
   logic [4:0] seg_now;
   logic [4:0] m1_now;
   logic [7:0] all_now;
-  logic       emit [2];
+  logic       emit [3];
+  logic       cand [3];
+  logic       cand_m1 [3];
   logic [1:0] over;
   logic [4:0] seg_base;
   logic [4:0] m1_base;
@@ -1132,20 +1265,69 @@ module alg_scan
   assign seg_base = c_sop ? 5'd0 : seg_now;
   assign m1_base = c_sop ? 5'd0 : m1_now;
 
+  // An FTP field counts once its line has ended with CR LF: in this beat, or
+  // held back until a later beat ends it. The held record comes first.
+  logic       x_now [2];
+  logic       x_hold [2];
+  logic       h_valid;
+  logic       h_01;
+  logic       h_res;
+  logic       h_rel;
+  logic       h_bad;
+  logic       h_bad_now;
+  logic       d_bad;
+  logic       d01;
+  logic       h_sip;
+  logic       h_body;
+  logic       sip_body_keep;
+  logic       h_m1;
+  logic       d_res;
+  logic       d_rel;
+  logic       done_hold;
+  logic [3:0] fpl;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      // SIP fields wait for their line's end too. A line that the segment
+      // cuts counts only as the last line of a complete body, so at the
+      // segment's end a body field leaves unless its message is known to go
+      // on.
+      x_now[i] = x_record[i] & (c_end_ok[i] | (c_end_open[i] & c_proto & ~x_slot[i][0] & sip_body_keep));
+      x_hold[i] = x_record[i] & c_end_open[i] & ~(c_proto & ~x_slot[i][0] & sip_body_keep);
+    end
+    // h_01: the byte after a CR delimiter is still to come
+    h_res = h_valid & ~c_sop & (c_lf_any | (h_sip & h_body & sip_body_keep));
+    h_rel = h_res & (h_sip | c_lf_ok);
+    h_bad_now = h_bad | (h_01 & ~(c_lf[0] & c_payload[0]));
+    // the carried record's line ends at the first payload byte, or later
+    fpl = c_hdr_len[3:0];
+    d01 = ~c_resume_slot[1] & src_rec.tail_cr;
+    d_bad = d01 & ~(c_lf[fpl] & c_payload[fpl]);
+    d_res = done_load & c_lf_any;
+    d_rel = d_res & (c_lf[fpl] ? src_rec.tail_cr : c_lf_ok);
+    done_hold = done_load & ~d_res;
+    cand[0] = h_rel | d_rel;
+    cand[1] = x_now[0];
+    cand[2] = x_now[1];
+    cand_m1[0] = h_rel & h_m1;
+    cand_m1[1] = x_m1[0];
+    cand_m1[2] = x_m1[1];
+  end
+
   always_comb begin
     logic [4:0] n;
     n = seg_base;
     over = 2'd0;
     emit_count = 2'd0;
     emit_m1 = 2'd0;
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       emit[i] = 1'b0;
-      if (x_record[i]) begin
+      if (cand[i]) begin
         if (n < 5'(MAX_FIELDS_SEG)) begin
           emit[i] = 1'b1;
           n = n + 5'd1;
           emit_count = emit_count + 2'd1;
-          emit_m1 = emit_m1 + {1'b0, x_m1[i]};
+          emit_m1 = emit_m1 + {1'b0, cand_m1[i]};
         end else begin
           over = over + 2'd1;
         end
@@ -1378,6 +1560,13 @@ module alg_scan
   // carry out of an FTP line that the segment end leaves undecided
   logic [27:0]       open_sum;
   logic signed [7:0] open_len;
+  logic              held_any;
+  logic              held_eng;
+  logic [1:0]        held_slot;
+  logic [4:0]        held_len;
+  logic [13:0]       held_start;
+  logic [27:0]       held_begin;
+  logic [27:0]       held_fsum;
   logic [1:0]        co_phase;
   logic [1:0]        co_slot;
   logic              co_want;
@@ -1393,24 +1582,28 @@ module alg_scan
     open_len = dist_now[e] + 8'(c_last) + 8'sd1;
     co_phase = 2'd0;
     co_slot = 2'd0;
-    if (c_field_open[3:0] != 4'd0) begin
+    if (held_any) begin
+      // a field that has ended in a line that has not
+      co_phase = PH_FIELD;
+      co_slot = held_slot;
+    end else if (c_field_open[3:0] != 4'd0) begin
       co_phase = PH_FIELD;
       co_slot = c_field_open[1] ? 2'd1 : (c_field_open[2] ? 2'd2 : (c_field_open[3] ? 2'd3 : 2'd0));
     end else if (c_wait_open != 2'd0) begin
       co_phase = PH_WAIT;
       co_slot = c_wait_open[0] ? 2'd2 : 2'd3;
-    end else if (c_end_prefix != 4'd0) begin
+    end else if ((c_end_prefix != 4'd0) | c_kw_open) begin
+      // a keyword prefix, or a keyword line with nothing left to find
       co_phase = PH_PREFIX;
     end
   end
 
   assign co_tail = end_len - c_ls_pos;
-  assign co_want = d_end & ~c_proto & ~malformed & ~c_index[8] & ~oversize_sent
+  assign co_want = d_end & ~c_proto & ~malformed & ~c_index[8] & ~oversize_sent & ~last_lf
                  & ~(c_flags[FLAG_FIN] | c_flags[FLAG_SYN] | c_flags[FLAG_RST])
                  & ~(c_found & ~c_splice) & c_ls_valid & (co_tail != 13'd0) & (co_tail <= 13'd64)
                  & (co_phase != 2'd0)
-                 & ~((co_phase == PH_FIELD) & (open_len > 8'sd23))
-                 & ~(c_end_odd & (((co_phase == PH_FIELD) & co_slot[0]) | ((co_phase == PH_WAIT) & co_slot[0])));
+                 ;
   assign co = co_want & free_avail;
   assign ev_carry_overflow = d_go & co_want & ~free_avail;
 
@@ -1427,18 +1620,35 @@ module alg_scan
   assign m1_complete = (c_region == R_AFTER)
                      | ((c_region == R_BODY) & body_end_valid & (body_end <= end_len));
   assign boundary = (c_region != R_SKIP) & body_end_valid & (body_end == end_len);
+  assign sip_body_keep = c_proto & d_end & (c_region == R_BODY) & ~(body_end_valid & (body_end > end_len));
+
+  // a message whose start line the segment cuts is no message
   assign incomplete = c_proto & ~malformed & ((c_region == R_HEAD) | (c_region == R_BODY)) & ~m1_complete
-                    & has_payload;
+                    & has_payload & ~(c_stat_open & (c_region == R_HEAD));
+
+  logic c_syn;
+  logic pass;
+
+  assign c_syn = c_flags[FLAG_SYN] & ~c_flags[FLAG_ACK] & (c_hdr_len >= 6'd20);
+  // a segment that is cut or has no payload leaves its entry as it found it
+  assign pass = ~c_syn & (c_abort | (~has_payload & ~c_index[8] & ~oversize_sent));
 
   always_comb begin
-    if (c_abort | c_index[8] | oversize_sent) begin
+    if (c_syn) begin
+      end_ctx = CTX_START;
+    end else if (pass) begin
+      end_ctx = c_init_ctx;
+    end else if (c_index[8] | oversize_sent) begin
       end_ctx = c_proto ? CTX_SKIP : CTX_MID;
     end else if (co) begin
       end_ctx = {1'b1, free_slot};
-    end else if (~has_payload) begin
-      end_ctx = c_found ? CTX_MID : c_init_ctx;
+    end else if (c_fin_free) begin
+      end_ctx = CTX_START;
     end else if (c_proto) begin
-      end_ctx = boundary ? CTX_START : CTX_SKIP;
+      // inside a line outside any message, unless the segment only skipped
+      end_ctx = boundary ? CTX_START
+              : ((~last_lf & ~(((c_region == R_HEAD) | (c_region == R_BODY)) & ~m1_complete)
+                  & ~((c_init_ctx == CTX_SKIP) & (c_region == R_SKIP))) ? CTX_MID : CTX_SKIP);
     end else begin
       end_ctx = last_lf ? CTX_START : CTX_MID;
     end
@@ -1513,12 +1723,18 @@ module alg_scan
     if (reset) begin
       ctx_wr_valid <= 1'b0;
       tail_ctx <= CTX_START;
+      p_points <= 1'b0;
       p_carried <= 1'b0;
     end else begin
       ctx_wr_valid <= ctx_write;
+      // the slot held for a successor may age out while it waits
       if (ctx_write) begin
         tail_ctx <= end_ctx;
-        p_carried <= co;
+        p_points <= pass ? c_found : co;
+        p_carried <= (pass ? (c_src_valid & ~c_released) : co)
+                   & ~(age_drop & (age_slot == (pass ? c_tail_slot : free_slot)));
+      end else if (age_drop & (age_slot == p_carry_slot)) begin
+        p_carried <= 1'b0;
       end
     end
   end
@@ -1534,12 +1750,25 @@ module alg_scan
 
   always_ff @(posedge pend_clk) begin
     ctx_wr_value <= end_ctx;
-    p_seq_end <= seg_seq + {19'd0, end_len} - {26'd0, c_hdr_len};
-    p_tail_len <= co_tail[TLEN_W-1:0];
-    p_phase <= co_phase;
-    p_slot <= co_slot;
-    p_code <= c_end_prefix;
-    p_carry_slot <= free_slot;
+    if (pass) begin
+      p_done <= c_src_done;
+      p_bar <= c_src_bar;
+      p_seq_end <= c_src_seq_end;
+      p_tail_len <= c_tail_len;
+      p_phase <= c_src_phase;
+      p_slot <= c_resume_slot;
+      p_code <= c_src_code;
+      p_carry_slot <= c_tail_slot;
+    end else begin
+      p_done <= held_any;
+      p_bar <= c_end_bar & (co_phase == PH_FIELD) & ~held_any;
+      p_seq_end <= seg_seq + {19'd0, end_len} - {26'd0, c_hdr_len};
+      p_tail_len <= co_tail[TLEN_W-1:0];
+      p_phase <= co_phase;
+      p_slot <= co_slot;
+      p_code <= (co_phase == PH_WAIT) ? {2'd0, c_end_opk} : c_end_prefix;
+      p_carry_slot <= free_slot;
+    end
   end
 
   // events
@@ -1567,12 +1796,19 @@ module alg_scan
   logic [1:0]  rb_slot;
   logic [3:0]  rb_code;
   logic [4:0]  rb_n;
-  logic [27:0] rb_tail;
-  logic [27:0] rb_fp;
+  logic [27:0] rb_after;
+  logic [27:0] rb_ls_sum;
+  logic [27:0] rb_begin;
+  logic [5:0]  rb_start;
+  logic [5:0]  rb_ls_pos;
   logic        rb_swap;
   logic [9:0]  rb_flow;
   logic        rb_dir;
   logic [SLOT_W-1:0] rb_carry_slot;
+  logic        rb_done;
+  logic        rb_bar;
+  logic        rb_cr;
+  logic [27:0] rb_fsum;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1592,15 +1828,22 @@ module alg_scan
   );
 
   always_ff @(posedge rb_clk) begin
-    rb_eng <= t_valid[1] ? t_eng[1] : (t_valid[0] ? t_eng[0] : open_eng);
+    rb_eng <= held_any ? held_eng : (t_valid[1] ? t_eng[1] : (t_valid[0] ? t_eng[0] : open_eng));
+    rb_done <= held_any;
+    rb_cr <= c_data[8*c_last +: 8] == 8'h0d;
+    rb_start <= held_start[5:0];
+    rb_ls_pos <= c_ls_pos[5:0];
+    rb_fsum <= held_fsum;
     rb_seq_end <= seg_seq + {19'd0, end_len} - {26'd0, c_hdr_len};
     rb_tail_len <= co_tail[6:0];
     rb_phase <= co_phase;
     rb_slot <= co_slot;
-    rb_code <= c_end_prefix;
-    rb_n <= open_len[4:0];
-    rb_tail <= c_sp_after - c_sp_ls;
-    rb_fp <= open_sum - c_sp_ls;
+    rb_code <= (co_phase == PH_WAIT) ? {2'd0, c_end_opk} : c_end_prefix;
+    rb_bar <= c_end_bar & (co_phase == PH_FIELD) & ~held_any;
+    rb_n <= held_any ? held_len : ((open_len > 8'sd23) ? 5'd24 : open_len[4:0]);
+    rb_after <= c_sp_after;
+    rb_ls_sum <= c_sp_ls;
+    rb_begin <= held_any ? held_begin : open_sum;
     rb_swap <= c_ls_pos[0] ^ (c_splice & c_tail_len[0]);
     rb_flow <= c_flow;
     rb_dir <= c_dir;
@@ -1625,8 +1868,13 @@ module alg_scan
     rec_reg.slot <= rb_slot;
     rec_reg.code <= rb_code;
     rec_reg.n <= (rb_phase == PH_FIELD) ? rb_n : 5'd0;
-    rec_reg.tail_sum <= swap_bytes(fold(rb_tail), rb_swap);
-    rec_reg.field_prefix <= swap_bytes(fold(rb_fp), rb_swap);
+    rec_reg.done <= rb_done;
+    rec_reg.bar <= rb_bar;
+    rec_reg.tail_cr <= rb_cr;
+    rec_reg.fo <= rb_start - rb_ls_pos;
+    rec_reg.field_sum <= swap_bytes(fold_split(rb_fsum), rb_swap);
+    rec_reg.tail_sum <= swap_bytes(fold(rb_after - rb_ls_sum), rb_swap);
+    rec_reg.field_prefix <= swap_bytes(fold(rb_begin - rb_ls_sum), rb_swap);
     for (int i = 0; i < 23; i++) begin
       rec_reg.text[4*i +: 4] <= pack_char(eng_text[rb_eng][8*i +: 8]);
     end
@@ -1649,7 +1897,6 @@ module alg_scan
     end
   end
 
-  logic age_drop;
 
   alg_carry u_carry (
     .clk           (clk),
@@ -1669,10 +1916,15 @@ module alg_scan
     .rec_wr_data   ({{(256 - REC_W){1'b0}}, rec_reg}),
     .release_valid (slot_release),
     .release_slot  (src_carry_slot),
-    .age_drop      (age_drop)
+    .check_valid   (check_valid),
+    .check_slot    (bb_other ? p_carry_slot : bb_ctx_other[6:0]),
+    .check_owner   ({~bb_dir, bb_flow}),
+    .check_drop    (check_drop),
+    .age_drop      (age_drop),
+    .age_slot      (age_slot)
   );
 
-  assign ev_carry_drop = {1'b0, age_drop} + {1'b0, slot_release & ~splice};
+  assign ev_carry_drop = {1'b0, age_drop} + {1'b0, slot_release & ~splice} + {1'b0, check_drop};
 
   // ---------------------------------------------------------------- stage E
 
@@ -1700,8 +1952,8 @@ module alg_scan
       e_valid[0] <= 1'b0;
       e_valid[1] <= 1'b0;
     end else if (d_go) begin
-      e_valid[0] <= emit[0] | emit[1];
-      e_valid[1] <= emit[0] & emit[1];
+      e_valid[0] <= emit[0] | emit[1] | emit[2];
+      e_valid[1] <= (emit[0] & (emit[1] | emit[2])) | (emit[1] & emit[2]);
     end else if (rec_take) begin
       e_valid[0] <= e_valid[1];
       e_valid[1] <= 1'b0;
@@ -1730,19 +1982,19 @@ module alg_scan
       logic now;
       logic [12:0] de;
       logic [12:0] dq;
-      src = (i == 0) ? ~emit[0] : 1'b1;
+      src = i[0];
       now = x_resumed[src] & resume & (x_eng[src] == eng_next);
       n_eng[i] = x_eng[src];
       n_slot[i] = x_slot[src];
       n_start[i] = x_start[src];
-      n_len[i] = x_len[src][4:0];
+      n_len[i] = ((x_len[src] > 8'sd23) | (~c_proto & c_end_bad[src]) | x_clob[src]) ? 5'd24 : x_len[src][4:0];
       n_resumed[i] = x_resumed[src];
       n_begin[i] = x_begin[src];
       de = x_finish[src][25:13] - (x_resumed[src] ? 13'd0 : x_nbegin[src][25:13]);
       dq = x_finish[src][12:0] - (x_resumed[src] ? 13'd0 : x_nbegin[src][12:0]);
       n_fsum[i] = c_swap_reg ? {2'd0, dq, de} : {2'd0, de, dq};
       n_fp[i] = now ? src_rec.field_prefix : eng_fp[x_eng[src]];
-      n_tfp[i] = now ? resume_tfp : eng_tfp[x_eng[src]];
+      n_tfp[i] = now ? ((c_bar_end & (i == 0)) ? resume_tfp_bar : resume_tfp) : eng_tfp[x_eng[src]];
       n_flow[i] = c_flow;
       n_dir[i] = c_dir;
       n_proto[i] = c_proto;
@@ -1790,36 +2042,129 @@ module alg_scan
   waiting_t e_q1;
   waiting_t e_n0;
   waiting_t e_n1;
+  waiting_t x_w0;
+  waiting_t x_w1;
+  waiting_t h_q;
+  waiting_t dw;
+
+  // the held record at the segment's end, for a carry of its line
+  waiting_t hq_w;
 
   always_comb begin
-    e_n0.eng = n_eng[0];
-    e_n0.slot = n_slot[0];
-    e_n0.start = n_start[0];
-    e_n0.len = n_len[0];
-    e_n0.resumed = n_resumed[0];
-    e_n0.begin_v = n_begin[0];
-    e_n0.fsum = n_fsum[0];
-    e_n0.fp = n_fp[0];
-    e_n0.tfp = n_tfp[0];
-    e_n0.flow = n_flow[0];
-    e_n0.dir = n_dir[0];
-    e_n0.proto = n_proto[0];
-    e_n0.shift = n_shift[0];
-    e_n0.base = n_base[0];
-    e_n1.eng = n_eng[1];
-    e_n1.slot = n_slot[1];
-    e_n1.start = n_start[1];
-    e_n1.len = n_len[1];
-    e_n1.resumed = n_resumed[1];
-    e_n1.begin_v = n_begin[1];
-    e_n1.fsum = n_fsum[1];
-    e_n1.fp = n_fp[1];
-    e_n1.tfp = n_tfp[1];
-    e_n1.flow = n_flow[1];
-    e_n1.dir = n_dir[1];
-    e_n1.proto = n_proto[1];
-    e_n1.shift = n_shift[1];
-    e_n1.base = n_base[1];
+    hq_w = x_hold[1] ? x_w1 : (x_hold[0] ? x_w0 : h_q);
+    held_any = (h_valid & ~h_res) | x_hold[0] | x_hold[1];
+    held_eng = hq_w.eng;
+    held_slot = hq_w.slot[1:0];
+    held_len = (~(x_hold[0] | x_hold[1]) & h_bad_now) ? 5'd24 : hq_w.len;
+    held_start = hq_w.start;
+    held_begin = hq_w.begin_v;
+    held_fsum = hq_w.fsum;
+  end
+
+  always_comb begin
+    dw.eng = eng_next;
+    dw.slot = {1'b0, c_resume_slot};
+    dw.start = {8'd0, c_hdr_len} + {8'd0, src_rec.fo} - {7'd0, c_tail_len};
+    dw.len = src_rec.n;
+    dw.resumed = 1'b1;
+    dw.begin_v = 28'd0;
+    dw.fsum = 28'd0;
+    dw.fp = src_rec.field_prefix;
+    dw.tfp = src_rec.field_sum;
+    dw.flow = c_flow;
+    dw.dir = c_dir;
+    dw.proto = c_proto;
+    dw.shift = c_tail_len;
+    dw.base = base;
+  end
+
+  // the held record, kept with its engine's text until its line ends
+  logic h_clk;
+
+  alg_clock_gate u_h_gate (
+    .clk    (clk),
+    .enable (d_go & (x_hold[0] | x_hold[1] | done_hold)),
+    .scan_en(scan_en),
+    .gclk   (h_clk)
+  );
+
+  always_ff @(posedge h_clk) begin
+    h_q <= done_hold ? dw : (x_hold[1] ? x_w1 : x_w0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_go) begin
+      if (done_hold) begin
+        h_01 <= 1'b0;
+        h_bad <= d_bad;
+        h_sip <= 1'b0;
+        h_body <= 1'b0;
+        h_m1 <= 1'b0;
+      end else if (x_hold[0] | x_hold[1]) begin
+        h_sip <= c_proto;
+        h_body <= ~(x_hold[1] ? x_slot[1][0] : x_slot[0][0]);
+        h_m1 <= x_hold[1] ? x_m1[1] : x_m1[0];
+        h_01 <= ~c_proto & (x_hold[1] ? c_end_chk[1] : c_end_chk[0]);
+        h_bad <= 1'b0;
+      end else begin
+        h_01 <= 1'b0;
+        h_bad <= h_bad_now;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      h_valid <= 1'b0;
+    end else if (d_go) begin
+      h_valid <= ((h_valid & ~h_res) | x_hold[0] | x_hold[1] | done_hold) & ~d_end;
+    end
+  end
+
+  always_comb begin
+    // the emitted records are the first of the candidates, so the choice
+    // need not wait for the limit
+    if (cand[0]) begin
+      e_n0 = done_load ? dw : h_q;
+      if (done_load ? d_bad : h_bad_now) begin
+        e_n0.len = 5'd24;
+      end
+      e_n1 = cand[1] ? x_w0 : x_w1;
+    end else begin
+      e_n0 = cand[1] ? x_w0 : x_w1;
+      e_n1 = x_w1;
+    end
+  end
+
+  always_comb begin
+    x_w0.eng = n_eng[0];
+    x_w0.slot = n_slot[0];
+    x_w0.start = n_start[0];
+    x_w0.len = n_len[0];
+    x_w0.resumed = n_resumed[0];
+    x_w0.begin_v = n_begin[0];
+    x_w0.fsum = n_fsum[0];
+    x_w0.fp = n_fp[0];
+    x_w0.tfp = n_tfp[0];
+    x_w0.flow = n_flow[0];
+    x_w0.dir = n_dir[0];
+    x_w0.proto = n_proto[0];
+    x_w0.shift = n_shift[0];
+    x_w0.base = n_base[0];
+    x_w1.eng = n_eng[1];
+    x_w1.slot = n_slot[1];
+    x_w1.start = n_start[1];
+    x_w1.len = n_len[1];
+    x_w1.resumed = n_resumed[1];
+    x_w1.begin_v = n_begin[1];
+    x_w1.fsum = n_fsum[1];
+    x_w1.fp = n_fp[1];
+    x_w1.tfp = n_tfp[1];
+    x_w1.flow = n_flow[1];
+    x_w1.dir = n_dir[1];
+    x_w1.proto = n_proto[1];
+    x_w1.shift = n_shift[1];
+    x_w1.base = n_base[1];
     e_eng[0] = e_q0.eng;
     e_eng[1] = e_q1.eng;
     e_slot[0] = e_q0.slot;

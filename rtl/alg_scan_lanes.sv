@@ -31,6 +31,9 @@ module alg_scan_lanes
   input  logic [1:0]   init_wait,
   input  logic [3:0]   init_prefix,
   input  logic         init_cancel,
+  input  logic [1:0]   init_opk,
+  input  logic         init_bar,
+  input  logic         init_kw,
   input  logic [1:0]   init_region,
   input  logic         body_end_valid,
   input  logic [12:0]  body_end,
@@ -39,6 +42,7 @@ module alg_scan_lanes
   output logic [15:0]  b_payload,
   output logic [15:0]  b_lf_flags,
   output logic [15:0]  b_line_start,
+  output logic [3:0]   b_ls_last,
 
   // stage C results
   output logic         c_valid,
@@ -52,6 +56,12 @@ module alg_scan_lanes
   output logic [1:0]   c_end_count,
   output logic [3:0]   c_end_lane [2],
   output logic [2:0]   c_end_slot [2],
+  output logic         c_end_ok [2],
+  output logic         c_end_open [2],
+  output logic         c_end_bad [2],
+  output logic         c_end_chk [2],
+  output logic         c_lf_any,
+  output logic         c_lf_ok,
   output logic         c_blank,
   output logic [3:0]   c_blank_lane,
   output logic [1:0]   c_sl_after,
@@ -59,7 +69,13 @@ module alg_scan_lanes
   output logic [1:0]   c_wait_open,
   output logic [1:0]   c_region,
   output logic [3:0]   c_end_prefix,
-  output logic         c_end_odd
+  output logic         c_end_bar,
+  output logic [1:0]   c_end_opk,
+  output logic         c_bar_end,
+  output logic         c_kw_open,
+  // the SIP region after the beat now in stage C, before its register
+  output logic [1:0]   b_region_next,
+  output logic         c_stat_open
 );
 
   // class flags
@@ -127,6 +143,8 @@ module alg_scan_lanes
   localparam pat_t P_REQ   = '{F_SP, F_S, F_I, F_P, F_SLASH, F_D2, F_DOT, F_D0, F_CR, F_LF, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
   localparam pat_t P_OPEN  = '{F_LPAREN, F_BAR, F_BAR, F_BAR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
   localparam pat_t P_BARCR = '{F_BAR, F_CR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_OP3   = '{F_LPAREN, F_BAR, F_BAR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+  localparam pat_t P_BARS  = '{F_BAR, F_BAR, F_BAR, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
   localparam pat_t P_BARRP = '{F_BAR, F_RPAREN, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
 
   // prefixes of the FTP keywords, for a line cut by the segment end
@@ -224,6 +242,27 @@ module alg_scan_lanes
 
   function automatic logic [15:0] prefix_or(input logic [15:0] g);
     return seg_or(g, 16'd0);
+  endfunction
+
+  // highest set lane, by a tree of pairs
+  function automatic logic [3:0] highest16(input logic [15:0] v);
+    logic [4:0] node [32];
+    for (int i = 0; i < 16; i++) begin
+      node[16 + i] = {v[15 - i], 4'd0};
+    end
+    for (int k = 15; k >= 1; k--) begin
+      int level;
+      level = 3;
+      for (int m = k; m > 1; m = m / 2) begin
+        level = level - 1;
+      end
+      node[k] = node[2*k];
+      if (~node[2*k][4]) begin
+        node[k] = node[2*k+1];
+        node[k][level] = 1'b1;
+      end
+    end
+    return 4'd15 - node[1][3:0];
   endfunction
 
   // ---------------------------------------------------------------- stage A
@@ -391,10 +430,30 @@ module alg_scan_lanes
     end
   end
 
+  // A Content-Length of "0": the CR two bytes after the keyword's space.
+  logic [15:0] cl_zero;
+  logic [15:0] b_trig4;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic k2;
+      if (j >= 2) begin
+        k2 = ke[4][j-2];
+      end else begin
+        k2 = b_trig4[14 + j];
+      end
+      cl_zero[j] = sip & a_flags[j][F_CR] & win[(15 + j) * NF + int'(F_D0)] & k2;
+    end
+  end
+
   // carry hooks: a keyword prefix or a bar at the segment's last byte, and the
   // rest of a keyword at the first payload byte
   logic [3:0]  end_prefix;
-  logic        end_odd;
+  logic        end_bar;
+  logic [1:0]  end_opk;
+  logic [2:0]  opr_ok;
+  logic        fp_cr;
+  logic        fp_rp;
   logic [16:0] rest_ok;
 
   // At most one prefix matches at the last byte, so the codes are ORed.
@@ -406,11 +465,38 @@ module alg_scan_lanes
                                       & anchor[16 + j - PFX_LEN[c] + 1]}} & 4'(c));
       end
     end
-    // a bar or a partial "(|||" at the end, which are not carried
-    end_odd = 1'b0;
+    // A bar at the end may be the first byte of a field's "|" CR or "|)",
+    // and "(", "(|" or "(||" the start of a 229 reply's "(|||".
+    end_bar = 1'b0;
+    end_opk = 2'd0;
     for (int j = 0; j < 16; j++) begin
-      if (ftp & a_eop & (a_last == 4'(j)) & (a_flags[j][F_BAR] | a_flags[j][F_LPAREN])) begin
-        end_odd = 1'b1;
+      if (ftp & a_eop & (a_last == 4'(j))) begin
+        end_bar = a_flags[j][F_BAR];
+        if (pmatch(win, 16 + j, P_OP3, 3)) begin
+          end_opk = 2'd3;
+        end else if (pmatch(win, 16 + j, P_OP3, 2)) begin
+          end_opk = 2'd2;
+        end else if (a_flags[j][F_LPAREN]) begin
+          end_opk = 2'd1;
+        end
+      end
+    end
+    // the rest of such an opener, and the second byte of such a delimiter, at
+    // the first payload byte
+    for (int k = 1; k < 4; k++) begin
+      opr_ok[k-1] = 1'b0;
+      for (int l = 0; l < 16; l += 4) begin
+        if (a_fp_lane == 4'(l)) begin
+          opr_ok[k-1] = a_fp_beat & pmatch(win, 16 + l + 3 - k, P_BARS, 4 - k);
+        end
+      end
+    end
+    fp_cr = 1'b0;
+    fp_rp = 1'b0;
+    for (int l = 0; l < 16; l += 4) begin
+      if (a_fp_lane == 4'(l)) begin
+        fp_cr = a_fp_beat & a_flags[l][F_CR];
+        fp_rp = a_fp_beat & a_flags[l][F_RPAREN];
       end
     end
     for (int c = 0; c < 17; c++) begin
@@ -419,6 +505,12 @@ module alg_scan_lanes
         if ((l + REST_LEN[c] <= 16) && (a_fp_lane == 4'(l))) begin
           rest_ok[c] = a_fp_beat & pmatch(win, 16 + l + REST_LEN[c] - 1, P_REST[c], REST_LEN[c]);
         end
+      end
+      // a rest that runs past the first payload beat, from lane 12, is
+      // matched in the next beat
+      if (12 + REST_LEN[c] > 16) begin
+        rest_ok[c] = rest_ok[c] | (h_fp_beat & (a_fp_lane == 4'd12)
+                                   & pmatch(win, 12 + REST_LEN[c] - 1, P_REST[c], REST_LEN[c]));
       end
     end
   end
@@ -434,6 +526,9 @@ module alg_scan_lanes
   logic [NS-1:0] op_fp_end;
   logic [15:0]   sl;
   logic [15:0]   sl_incl;
+  logic [15:0]   sl_m;
+  logic [15:0]   sl_incl_m;
+  logic [15:0]   blank_skip_incl_m;
   logic [15:0]   blank_head_incl;
   logic [15:0]   blank_skip_incl;
   logic [15:0]   be_incl;
@@ -472,6 +567,11 @@ module alg_scan_lanes
     sl_incl = prefix_or(sl);
     blank_head_incl = prefix_or(blank);
     blank_skip_incl = prefix_or(blank & {sl_incl[14:0], 1'b0});
+    // the same without the first piece, for a segment that starts inside a
+    // line: that piece is no line, so it holds no start line
+    sl_m = sl & ~first_piece;
+    sl_incl_m = prefix_or(sl_m);
+    blank_skip_incl_m = prefix_or(blank & {sl_incl_m[14:0], 1'b0});
     be_incl = prefix_or(a_be);
   end
 
@@ -491,14 +591,23 @@ module alg_scan_lanes
   logic [NS-1:0] b_open_end;
   logic [NS-1:0] b_op_fp_end;
   logic [15:0]   b_sl;
+  logic [15:0]   b_stat;
+  logic [15:0]   b_sl_m;
+  logic [15:0]   b_sl_incl_m;
+  logic [15:0]   b_blank_skip_incl_m;
   logic [15:0]   b_blank;
   logic [15:0]   b_sl_incl;
   logic [15:0]   b_blank_head_incl;
   logic [15:0]   b_blank_skip_incl;
   logic [15:0]   b_be_incl;
   logic [3:0]    b_end_prefix;
-  logic          b_end_odd;
+  logic          b_end_bar;
+  logic [1:0]    b_end_opk;
+  logic [2:0]    b_opr_ok;
+  logic          b_fp_cr;
+  logic          b_fp_rp;
   logic [16:0]   b_rest_ok;
+  logic [15:0]   b_cl_zero;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -522,6 +631,7 @@ module alg_scan_lanes
     b_fp_lane <= a_fp_lane;
     b_pay <= a_pay;
     b_ls <= ls;
+    b_ls_last <= highest16(ls);
     b_lf <= lf;
     b_first_piece <= first_piece;
     b_started <= started_b;
@@ -533,15 +643,26 @@ module alg_scan_lanes
     b_open_end <= open_end;
     b_op_fp_end <= op_fp_end;
     b_sl <= sl;
+    b_stat <= stat;
+    b_sl_m <= sl_m;
+    b_sl_incl_m <= sl_incl_m;
+    b_blank_skip_incl_m <= blank_skip_incl_m;
     b_blank <= blank;
     b_sl_incl <= sl_incl;
     b_blank_head_incl <= blank_head_incl;
     b_blank_skip_incl <= blank_skip_incl;
     b_be_incl <= be_incl;
     b_end_prefix <= end_prefix;
-    b_end_odd <= end_odd;
+    b_end_bar <= end_bar;
+    b_end_opk <= end_opk;
+    b_opr_ok <= opr_ok;
+    b_fp_cr <= fp_cr;
+    b_fp_rp <= fp_rp;
     b_rest_ok <= rest_ok;
+    b_cl_zero <= cl_zero;
   end
+
+  assign b_trig4 = b_trig[4];
 
   assign b_payload = b_pay;
   assign b_lf_flags = b_lf;
@@ -561,7 +682,13 @@ module alg_scan_lanes
   assign s_field = b_fp_beat ? init_field : field_open;
   assign s_wait = b_fp_beat ? init_wait : wait_open;
   assign s_region = b_fp_beat ? init_region : region;
-  assign s_prefix = b_fp_beat ? init_prefix : 4'd0;
+  logic [3:0] pend_prefix;
+  // whether the open line of an FTP segment began with a keyword
+  logic       kw_state;
+  logic       s_kw;
+  logic       kw_next;
+
+  assign s_prefix = b_fp_beat ? init_prefix : pend_prefix;
 
   // A carried keyword prefix completes where the rest of the keyword ends.
   logic          rest_hit;
@@ -592,6 +719,30 @@ module alg_scan_lanes
   logic [NS-1:0] field_next;
   logic [1:0]    wait_next;
 
+  // a carried opener completed, or a carried field's delimiter completed, at
+  // the first payload byte
+  logic          op_inj;
+  logic [15:0]   op_at;
+  logic [15:0]   op_after;
+  logic [15:0]   fp_hot;
+  logic          bar_hit [NS];
+
+  always_comb begin
+    logic [3:0] l;
+    op_inj = b_fp_beat & s_wait[1] & (init_opk != 2'd0) & b_opr_ok[init_opk - 2'd1];
+    l = b_fp_lane + 4'(2'd3 - init_opk);
+    for (int j = 0; j < 16; j++) begin
+      op_at[j] = op_inj & (l == 4'(j));
+      op_after[j] = op_inj & (4'(j) > l);
+      fp_hot[j] = b_fp_lane == 4'(j);
+    end
+    for (int k = 0; k < NS; k++) begin
+      bar_hit[k] = 1'b0;
+    end
+    bar_hit[1] = b_fp_beat & init_bar & s_field[1] & b_fp_cr;
+    bar_hit[3] = b_fp_beat & init_bar & s_field[3] & b_fp_rp;
+  end
+
   always_comb begin
     for (int k = 0; k < NS; k++) begin
       logic [15:0] started;
@@ -603,18 +754,23 @@ module alg_scan_lanes
       injected = rest_hit & (rest_slot == 3'(k));
       started = b_started[k] | (b_first_piece & {16{s_field[k]}});
       if (WAIT_SLOTS[k]) begin
-        waiting = s_wait[k-2] | injected;
+        waiting = (s_wait[k-2] & ~((k == 3) & op_inj)) | injected;
         started = started | (b_op_fp[k] & {16{waiting}});
         trig[k] = b_trig[k] | (b_trig_fp[k] & {16{waiting}});
+        if (k == 3) begin
+          started = started | (op_after & b_first_piece);
+          trig[k] = trig[k] | op_at;
+        end
       end else begin
         started = started | (b_first_piece & rest_after & {16{injected}});
         trig[k] = b_trig[k] | (rest_at & {16{injected}});
       end
-      hit = b_dl[k] & started;
+      hit = (b_dl[k] & started) | (fp_hot & {16{bar_hit[k]}});
       ended = seg_or(hit, b_ls);
       fend[k] = hit & ~prior(ended[14:0], b_ls);
       if (WAIT_SLOTS[k]) begin
-        field_next[k] = (b_seen_end[k] | (s_field[k] & b_first_piece[15]) | (waiting & b_op_fp_end[k]))
+        field_next[k] = (b_seen_end[k] | (s_field[k] & b_first_piece[15]) | (waiting & b_op_fp_end[k])
+                         | ((k == 3) & op_inj & b_first_piece[15]))
                       & ~ended[15];
       end else begin
         field_next[k] = (b_seen_end[k] | ((s_field[k] | injected) & b_first_piece[15])) & ~ended[15];
@@ -623,10 +779,36 @@ module alg_scan_lanes
     wait_next[0] = b_open_end[2] | ((s_wait[0] | (rest_hit & (rest_slot == 3'd2))) & b_first_piece[15]
                                     & ~b_op_fp_end[2]);
     wait_next[1] = b_open_end[3] | ((s_wait[1] | (rest_hit & (rest_slot == 3'd3))) & b_first_piece[15]
-                                    & ~b_op_fp_end[3]);
+                                    & ~b_op_fp_end[3] & ~op_inj);
   end
 
-  // SIP message region of each lane
+  // Whether the open line started at a line start: a segment that starts
+  // inside a line has its first piece outside any line until the first LF.
+  logic        lok_state;
+  logic        s_lok;
+  logic [15:0] sl_e;
+  logic [15:0] sl_incl_e;
+  logic [15:0] blank_skip_incl_e;
+
+  always_comb begin
+    logic anchored;
+    anchored = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      anchored = anchored | (b_ls[j] & (b_fp_lane == 4'(j)));
+    end
+    s_lok = b_fp_beat ? anchored : lok_state;
+    sl_e = s_lok ? b_sl : b_sl_m;
+    sl_incl_e = s_lok ? b_sl_incl : b_sl_incl_m;
+    blank_skip_incl_e = s_lok ? b_blank_skip_incl : b_blank_skip_incl_m;
+  end
+
+  // SIP message region of each lane. A message whose headers hold no
+  // Content-Length other than 0 has an empty body, so it ends at its blank
+  // line.
+  logic        nz_state;
+  logic        s_nz;
+  logic [15:0] nz_lane;
+  logic [15:0] nz_incl;
   logic [15:0] in_head;
   logic [15:0] in_body;
   logic [15:0] in_after;
@@ -635,23 +817,42 @@ module alg_scan_lanes
   logic        body_end_r;
   logic        after_end;
 
+  assign s_nz = b_fp_beat ? 1'b0 : nz_state;
+
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       logic sl_before;
       logic blank_head_before;
       logic blank_skip_before;
-      sl_before = (j > 0) & b_sl_incl[(j > 0) ? j - 1 : 0];
+      sl_before = (j > 0) & sl_incl_e[(j > 0) ? j - 1 : 0];
       blank_head_before = (j > 0) & b_blank_head_incl[(j > 0) ? j - 1 : 0];
-      blank_skip_before = (j > 0) & b_blank_skip_incl[(j > 0) ? j - 1 : 0];
+      blank_skip_before = (j > 0) & blank_skip_incl_e[(j > 0) ? j - 1 : 0];
       in_head[j] = (s_region == R_HEAD) | ((s_region == R_SKIP) & sl_before);
       in_body[j] = (s_region == R_BODY) | ((s_region == R_HEAD) & blank_head_before)
                  | ((s_region == R_SKIP) & blank_skip_before);
-      in_after[j] = (s_region == R_AFTER) | (in_body[j] & b_be_incl[j]);
     end
-    head_end = (s_region == R_HEAD) | ((s_region == R_SKIP) & b_sl_incl[15]);
+    head_end = (s_region == R_HEAD) | ((s_region == R_SKIP) & sl_incl_e[15]);
     body_end_r = (s_region == R_BODY) | ((s_region == R_HEAD) & b_blank_head_incl[15])
-               | ((s_region == R_SKIP) & b_blank_skip_incl[15]);
-    after_end = (s_region == R_AFTER) | (body_end_r & b_be_incl[15]);
+               | ((s_region == R_SKIP) & blank_skip_incl_e[15]);
+  end
+
+  // a Content-Length line end in the first message's headers, not "0"
+  always_comb begin
+    logic [15:0] cl_line;
+    for (int j = 0; j < 16; j++) begin
+      cl_line[j] = b_started[4][j] | (b_first_piece[j] & s_field[4]);
+    end
+    nz_lane = b_dl[4] & cl_line & ~b_cl_zero & in_head & ~in_body;
+    nz_incl = prefix_or(nz_lane);
+  end
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic nz_before;
+      nz_before = s_nz | ((j > 0) & nz_incl[(j > 0) ? j - 1 : 0]);
+      in_after[j] = (s_region == R_AFTER) | (in_body[j] & (b_be_incl[j] | ~nz_before));
+    end
+    after_end = (s_region == R_AFTER) | (body_end_r & (b_be_incl[15] | ~(s_nz | nz_incl[15])));
     if (after_end) begin
       region_next = R_AFTER;
     end else if (body_end_r) begin
@@ -724,7 +925,22 @@ module alg_scan_lanes
   logic [15:0] sl_after;
 
   assign head_blank = b_blank & in_head & ~in_body;
-  assign sl_after = b_sl & in_after;
+  // A start line that begins "SIP/2.0" counts once its line has ended.
+  logic        stat_pend;
+  logic        s_stat_pend;
+  logic        stat_open_prev;
+  logic [15:0] stat_open_lanes;
+  logic        pend_now;
+  logic        pend_done;
+
+  always_comb begin
+    stat_open_lanes = b_stat & (s_lok ? 16'hffff : ~b_first_piece) & ~lf_later & b_pay;
+    s_stat_pend = ~b_fp_beat & stat_pend;
+    pend_now = |(stat_open_lanes & in_after);
+    pend_done = s_stat_pend & (b_lf != 16'd0);
+  end
+
+  assign sl_after = sl_e & ~stat_open_lanes & in_after;
 
   // first and last event of each kind as one-hot lanes
   function automatic logic [15:0] first_hot(input logic [15:0] v);
@@ -765,6 +981,55 @@ module alg_scan_lanes
     return n;
   endfunction
 
+  // A field line ends with CR LF. For each lane, whether a field ending there
+  // has its line end in this beat, and whether that end is right: the LF right
+  // after a CR delimiter (PORT, EPRT), or the line's first LF after a CR (227,
+  // 229). A line still open at the beat's end is decided by a later beat.
+  logic        prev_cr15;
+  logic [15:0] crlf;
+  logic [15:0] lf_next_ok;
+  logic [15:0] lf_later;
+  logic [15:0] ok01;
+  logic [15:0] last_pay;
+  logic [15:0] be_later;
+
+  // the nearest LF after each lane, by doubling: a lane takes the value of
+  // the nearer half that has an LF
+  always_comb begin
+    logic [15:0] has;
+    logic [15:0] val;
+    logic [15:0] has_n;
+    logic [15:0] val_n;
+    for (int j = 0; j < 16; j++) begin
+      crlf[j] = b_lf[j] & ((j > 0) ? b_dl[0][(j > 0) ? j - 1 : 0] : prev_cr15);
+    end
+    // lane j starts with lane j + 1's own LF
+    for (int j = 0; j < 16; j++) begin
+      has[j] = (j < 15) & b_lf[(j < 15) ? j + 1 : 15];
+      val[j] = (j < 15) & crlf[(j < 15) ? j + 1 : 15];
+    end
+    for (int d = 1; d < 16; d = d * 2) begin
+      for (int j = 0; j < 16; j++) begin
+        if (j + d < 16) begin
+          has_n[j] = has[j] | has[j+d];
+          val_n[j] = has[j] ? val[j] : val[j+d];
+        end else begin
+          has_n[j] = has[j];
+          val_n[j] = val[j];
+        end
+      end
+      has = has_n;
+      val = val_n;
+    end
+    lf_later = has;
+    lf_next_ok = val;
+    for (int j = 0; j < 16; j++) begin
+      ok01[j] = (j < 15) & b_lf[(j < 15) ? j + 1 : 15];
+      last_pay[j] = b_pay[j] & ((j == 15) | ~b_pay[(j < 15) ? j + 1 : 15]);
+      be_later[j] = b_be_incl[15] & ~b_be_incl[j];
+    end
+  end
+
   logic [15:0] t_first;
   logic [15:0] t_last;
   logic [15:0] e_first;
@@ -785,9 +1050,24 @@ module alg_scan_lanes
       field_open <= '0;
       wait_open <= 2'd0;
       region <= R_HEAD;
+      nz_state <= 1'b0;
+      prev_cr15 <= 1'b0;
+      pend_prefix <= 4'd0;
+      kw_state <= 1'b0;
+      lok_state <= 1'b1;
+      stat_pend <= 1'b0;
+      stat_open_prev <= 1'b0;
     end else if (run) begin
       c_valid <= b_valid;
       if (b_valid) begin
+        prev_cr15 <= b_dl[0][15];
+        kw_state <= kw_next;
+        lok_state <= s_lok | (b_lf != 16'd0);
+        stat_pend <= pend_now | (s_stat_pend & (b_lf == 16'd0));
+        stat_open_prev <= (stat_open_lanes != 16'd0) | (~b_fp_beat & stat_open_prev & (b_lf == 16'd0));
+        pend_prefix <= (b_fp_beat & ~cancel & (b_fp_lane == 4'd12) & (init_prefix >= 4'd5) & (init_prefix <= 4'd7))
+                     ? init_prefix : 4'd0;
+        nz_state <= s_nz | nz_incl[15];
         field_open <= field_next & ~{NS{cancel & b_first_piece[15]}};
         wait_open <= wait_next & ~{2{cancel & b_first_piece[15]}};
         region <= region_next;
@@ -795,9 +1075,15 @@ module alg_scan_lanes
     end
   end
 
+  assign s_kw = b_fp_beat ? init_kw : kw_state;
+  assign kw_next = b_ftp & ((|(b_seen_end[3:0] | b_open_end[3:0]))
+                          | ((s_kw | rest_hit) & b_first_piece[15] & ~cancel));
+  assign c_kw_open = kw_state;
+
   assign c_field_open = field_open;
   assign c_wait_open = wait_open;
   assign c_region = region;
+  assign b_region_next = region_next;
 
   logic c_clk;
 
@@ -824,12 +1110,36 @@ module alg_scan_lanes
     c_end_lane[0] <= lane_of(e_first);
     c_end_lane[1] <= lane_of(e_last);
     c_end_slot[0] <= slot_at(e_first, fend_slot);
+    for (int i = 0; i < 2; i++) begin
+      logic [15:0] h;
+      logic [2:0]  k;
+      h = (i == 0) ? e_first : e_last;
+      k = slot_at(h, fend_slot);
+      // The line must end with CR LF. After a CR delimiter (PORT, EPRT) any
+      // byte but LF makes the field text run on to the last CR, so the field
+      // stays a field that does not parse.
+      // A SIP field line ends at its LF, or at the body's end.
+      if (b_ftp) begin
+        c_end_ok[i] <= |(h & lf_later & lf_next_ok);
+        c_end_open[i] <= ~|(h & lf_later);
+      end else begin
+        c_end_ok[i] <= |(h & (lf_later | be_later));
+        c_end_open[i] <= ~|(h & (lf_later | be_later));
+      end
+      c_end_bad[i] <= ((k == 3'd0) | (k == 3'd1)) & |(h & ~ok01 & ~last_pay);
+      c_end_chk[i] <= ((k == 3'd0) | (k == 3'd1)) & |(h & last_pay);
+    end
+    c_lf_any <= b_lf != 16'd0;
+    c_lf_ok <= |(first_hot(b_lf) & crlf);
     c_end_slot[1] <= slot_at(e_last, fend_slot);
     c_blank <= head_blank != 16'd0;
     c_blank_lane <= lane_of(first_hot(head_blank));
-    c_sl_after <= (sl_after == 16'd0) ? 2'd0 : ((sl_first == sl_last) ? 2'd1 : 2'd2);
+    c_sl_after <= ((sl_after == 16'd0) ? 2'd0 : ((sl_first == sl_last) ? 2'd1 : 2'd2)) + {1'b0, pend_done};
+    c_stat_open <= (stat_open_lanes != 16'd0) | (~b_fp_beat & stat_open_prev & (b_lf == 16'd0));
     c_end_prefix <= b_end_prefix;
-    c_end_odd <= b_end_odd;
+    c_end_bar <= b_end_bar;
+    c_end_opk <= b_end_opk;
+    c_bar_end <= bar_hit[1] | bar_hit[3];
   end
 
 endmodule

@@ -19,6 +19,7 @@ proc kind {master} {
   if {[regexp {^(SDF|DFF)} $name]} {
     return flop
   }
+  set kind $name
   regexp {^([A-Z0-9]+?)x(p?[0-9])} $name -> kind
   return $kind
 }

@@ -1,0 +1,32 @@
+include = "signoff/eslate_alg_b1.limits.toml"
+design = "designs/eslate_alg_b1.json"
+
+[files]
+synth = "build/eslate_alg_b1/1_synth.v"
+odb = "build/eslate_alg_b1/6_final.odb"
+gds = "build/eslate_alg_b1/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[frozen]
+start = "build/eslate_alg/6_final.odb"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "B1 is a metal-only respin of the routed A0 database: no cell added or moved, nothing below M1 changed"
