@@ -48,4 +48,5 @@ export SPARE_REGS_FLOPS = 4
 
 # timing repair
 export SETUP_SLACK_MARGIN = 0
-export REPAIR_TNS_PCT = 20
+export REPAIR_TNS_PCT = 0
+export REPAIR_MAX_PASSES = 50

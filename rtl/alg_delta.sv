@@ -1074,10 +1074,10 @@ module alg_delta
   logic [1:0]           fin_head;
   logic                 fin_pop;
 
-  // The entry at the head can leave in the cycle stage 4 completes it.
   logic fin_now;
 
-  assign fin_now = stage4_valid && (stage4_tag == fin_head);
+  // Entries complete in order, so an incomplete head is the one in stage 4.
+  assign fin_now = stage4_valid && !fin_done[fin_head];
 
   always_comb begin
     fin = fin_mem[fin_head];

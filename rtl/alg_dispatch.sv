@@ -159,26 +159,29 @@ module alg_dispatch
     assign b_rec[k] = q;
   end
 
-  // Descriptor queue of two. A descriptor is pushed with the record counts
-  // from before its last beat, and that beat's records are added one cycle
-  // later; until then an entry with such records cannot leave.
-  seg_desc_t  dq     [2];
-  logic [7:0] dq_rec [2];
-  logic [4:0] dq_nf  [2];
-  logic [4:0] dq_fc  [2];
-  logic [1:0] dq_mode [2];
-  logic       dq_head;
-  logic       dq_tail;
-  logic [1:0] dq_count;
-  logic       dq_pop;
-  logic       young;
-  logic       young_idx;
-  logic [7:0] behind;
-  logic       young_head;
+  // Descriptor queue of DQ entries. A descriptor is pushed with the record
+  // counts from before its last beat, and that beat's records are added one
+  // cycle later; until then an entry with such records cannot leave.
+  localparam int DQ = 8;
+  localparam int DQ_W = 3;
+
+  seg_desc_t       dq     [DQ];
+  logic [7:0]      dq_rec [DQ];
+  logic [4:0]      dq_nf  [DQ];
+  logic [4:0]      dq_fc  [DQ];
+  logic [1:0]      dq_mode [DQ];
+  logic [DQ_W-1:0] dq_head;
+  logic [DQ_W-1:0] dq_tail;
+  logic [DQ_W:0]   dq_count;
+  logic            dq_pop;
+  logic            young;
+  logic [DQ_W-1:0] young_idx;
+  logic [7:0]      behind;
+  logic            young_head;
 
   assign young_head = young & (young_idx == dq_head) & (desc_extra != 2'd0);
   assign behind = handed - dq_rec[dq_head];
-  assign sd_valid = (dq_count != 2'd0) & (behind < 8'd128) & ~young_head;
+  assign sd_valid = (dq_count != '0) & (behind < 8'd128) & ~young_head;
   assign dq_pop = sd_valid & sd_ready;
 
   always_comb begin
@@ -193,24 +196,24 @@ module alg_dispatch
     if (reset) begin
       desc_full <= 1'b0;
     end else begin
-      desc_full <= (dq_count + {1'b0, desc_push} - {1'b0, dq_pop}) == 2'd2;
+      desc_full <= (dq_count + {{DQ_W{1'b0}}, desc_push} - {{DQ_W{1'b0}}, dq_pop}) == (DQ_W+1)'(DQ);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      dq_head <= 1'b0;
-      dq_tail <= 1'b0;
-      dq_count <= 2'd0;
+      dq_head <= '0;
+      dq_tail <= '0;
+      dq_count <= '0;
       young <= 1'b0;
     end else begin
       if (desc_push) begin
-        dq_tail <= ~dq_tail;
+        dq_tail <= dq_tail + 1'b1;
       end
       if (dq_pop) begin
-        dq_head <= ~dq_head;
+        dq_head <= dq_head + 1'b1;
       end
-      dq_count <= dq_count + {1'b0, desc_push} - {1'b0, dq_pop};
+      dq_count <= dq_count + {{DQ_W{1'b0}}, desc_push} - {{DQ_W{1'b0}}, dq_pop};
       young <= desc_push & desc_patch;
     end
   end
@@ -219,13 +222,13 @@ module alg_dispatch
     if (desc_push) begin
       young_idx <= dq_tail;
     end
-    for (int i = 0; i < 2; i++) begin
-      if (desc_push & (dq_tail == i[0])) begin
+    for (int i = 0; i < DQ; i++) begin
+      if (desc_push & (dq_tail == DQ_W'(i))) begin
         dq_rec[i] <= desc_records;
         dq_nf[i] <= desc_in.num_fields;
         dq_fc[i] <= desc_in.first_cancel;
         dq_mode[i] <= desc_fc_mode;
-      end else if (young & (young_idx == i[0])) begin
+      end else if (young & (young_idx == DQ_W'(i))) begin
         dq_rec[i] <= dq_rec[i] + {6'd0, desc_extra};
         dq_nf[i] <= dq_nf[i] + {3'd0, desc_extra};
         if (dq_mode[i] == 2'd1) begin
@@ -237,36 +240,23 @@ module alg_dispatch
     end
   end
 
-  logic dq0_clk;
-  logic dq1_clk;
+  for (genvar k = 0; k < DQ; k++) begin : g_dq
+    logic      d_clk;
+    seg_desc_t q;
 
-  alg_clock_gate u_dq0_gate (
-    .clk    (clk),
-    .enable (desc_push & ~dq_tail),
-    .scan_en(scan_en),
-    .gclk   (dq0_clk)
-  );
+    alg_clock_gate u_gate (
+      .clk    (clk),
+      .enable (desc_push & (dq_tail == DQ_W'(k))),
+      .scan_en(scan_en),
+      .gclk   (d_clk)
+    );
 
-  alg_clock_gate u_dq1_gate (
-    .clk    (clk),
-    .enable (desc_push & dq_tail),
-    .scan_en(scan_en),
-    .gclk   (dq1_clk)
-  );
+    always_ff @(posedge d_clk) begin
+      q <= desc_in;
+    end
 
-  seg_desc_t dq0;
-  seg_desc_t dq1;
-
-  always_ff @(posedge dq0_clk) begin
-    dq0 <= desc_in;
+    assign dq[k] = q;
   end
-
-  always_ff @(posedge dq1_clk) begin
-    dq1 <= desc_in;
-  end
-
-  assign dq[0] = dq0;
-  assign dq[1] = dq1;
 
   always_ff @(posedge clk) begin
     if (~reset) begin

@@ -792,7 +792,7 @@ module alg_reser
   assign head_first_gone = segment_head_done[segment_head] || (fast && fast_head);
   assign head_single = !steer_segment.oversize && (steer_segment.out_len <= OFS_W'(16)) && (steer_segment.tail_out_len == '0);
   assign next_load = steer_start || (steer_go && steer_last && steer_chain);
-  assign next_segment = steer_start ? steer_segment : ((segment_count == 2'd2) ? segment_mem[!segment_head] : segment_new);
+  assign next_segment = steer_start ? steer_segment : segment_mem[!segment_head];
 
   // A one-beat segment that left by the first-beat path only has its word to free.
   assign start_single = steer_start && head_first_gone && head_single && steer_prepass_done;
@@ -862,7 +862,7 @@ module alg_reser
   end
 
   // The next queued segment starts on the last pass of this one, without a gap.
-  assign steer_chain = (segment_count == 2'd2) || segment_push;
+  assign steer_chain = segment_count == 2'd2;
 
   always_ff @(posedge clk) begin
     if (steer_go && steer_last && steer_chain) begin

@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup at the slow
+corner (SS, 0.63 V, 100 C) with placement parasitics unless a column says
+otherwise; hold is at the fast corner. A dash is a figure that the stage does
+not give. Areas are standard cells without fill, taps and decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - synth-p4
+     - b4a5641
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 188,988
+     - 23,779
+   * - place-p4
+     - b4a5641
+     - global placement
+     - -948.4
+     - -3,011
+     - 
+     - 
+     - 
+     - 190,721 nets
+     - 29,708 placed
+   * - synth-p2
+     - 3ec8418
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 157,055
+     - 19,285
+
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst).
