@@ -6,7 +6,7 @@ tall. Its eleven SRAMs stand upright in one row along the south edge, and the
 logic fills the band above them and the channels between them. Synthesis is
 ORFS's (``make synth``), and every later stage is one of our own Tcl scripts in
 ``flow/``, run in OpenROAD on the previous stage's database. The figures below
-come from the placement run recorded in ``runs/placement_a0_p4.rst`` (P = 4).
+come from run place-p4 (P = 4), the first placement of the full RTL.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +201,8 @@ follow the cells.
 Global placement then runs routability-driven at a target density of 0.62,
 after one ``repair_design`` on the first placement. Its timing-driven mode is
 switched off by ``PLACE_TIMING_DRIVEN`` in ``flow/settings.mk``, because at this
-size the resizer's rebuffering inside it ran for over 30 minutes without
-finishing, twice. Timing is left to the repair stage.
+size the resizer's rebuffering inside it did not finish its first pass in
+three tries of 15 to 53 minutes. Timing is left to the repair stage.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +327,38 @@ that brings all groups to 2.5% of the standard-cell area at that point, which
 leaves room for the growth in repair before the 2% target. The register block
 gets four more clk spare flops at its centre, for the B1 status bit, and the
 APB bridge gets one pclk spare flop.
+
+Results
+-------
+
+Run place-p4 placed the P = 4 netlist (188,977 cells) with these results at the
+slow corner, with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Setup WNS, TNS
+     - -545.0 ps, -2,596 ns
+   * - Standard cells
+     - 199,184, of them 31,427 flops and 5,695 spares (27,708 um2)
+   * - SLVT share
+     - 11.9% of the standard cells
+   * - Utilization
+     - 50.9%
+   * - Global-route overflow, pre-tree
+     - 5,562 (28.6% of the resources used)
+   * - Run time, four threads
+     - synthesis 693 s, floorplan to scan flops 230 s, global placement 713 s,
+       spares and chains 106 s, repair 403 s, detailed placement and reports 370 s
+
+The setup aim of -44 ps is missed by about 500 ps on paths of 20 to 27 levels
+in the converters' binding pool, the converter to delta unit to flow unit
+handshake, and the scanner's record select, which need register stages in the
+RTL. The reports are in ``build/eslate_alg/reports/``: ``place_timing.txt``,
+``place_paths.txt``, ``place_area.txt``, ``place_congestion.rpt``,
+``scan_chains.txt`` and ``place.png``.
 
 Checks
 ------

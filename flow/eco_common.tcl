@@ -1,4 +1,4 @@
-# Back-end helpers shared by the stages after placement, the views, the checks and the ECO
+# Back-end procedures shared by the stages after placement, the views, the checks and the ECO
 
 # one corner
 # Views and checks read one corner a session, as sign-off does, because a

@@ -31,14 +31,14 @@ not give. Areas are standard cells without fill, taps and decap.
      - 23,779
    * - place-p4
      - b4a5641
-     - global placement
-     - -948.4
-     - -3,011
+     - detailed placement
+     - -545.0
+     - -2,596
+     - not repaired
      - 
      - 
-     - 
-     - 190,721 nets
-     - 29,708 placed
+     - 199,184
+     - 27,708
    * - synth-p2
      - 3ec8418
      - synthesis
@@ -50,4 +50,7 @@ not give. Areas are standard cells without fill, taps and decap.
      - 157,055
      - 19,285
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst).
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst). The
+place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
+commit of the units and the next; its stages were run one by one outside
+make while the RTL changed.
