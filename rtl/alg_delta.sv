@@ -48,7 +48,7 @@ module alg_delta
   localparam int PIN_DEPTH = 16;
   localparam int PIN_LIMIT = 8;
 
-  // ones' complement helpers
+  // ones' complement functions
   function automatic logic [15:0] swap16(input logic [15:0] a);
     return {a[7:0], a[15:8]};
   endfunction
@@ -163,12 +163,17 @@ module alg_delta
   snapshot_t         running;
   snapshot_t         base;
 
+  logic summary_room;
+
+  // Ready depends on this unit's own state only, so no path runs from a converter's
+  // valid back into the converters.
   assign summary = em[em_turn];
-  assign summary_take = em_valid[em_turn] && pinhole_room && ((ring_taken - ring_base) != 5'(RING));
+  assign summary_room = pinhole_room && ((ring_taken - ring_base) != 5'(RING));
+  assign summary_take = em_valid[em_turn] && summary_room;
 
   always_comb begin
     em_ready = '0;
-    em_ready[em_turn] = summary_take;
+    em_ready[em_turn] = summary_room;
   end
 
   // taken summary, summed in the next cycle

@@ -167,12 +167,17 @@ module alg_flow
   // A SYN without ACK clears its pair here, at its own write, so that every
   // earlier write is merged into its kept row first and its scanner sees the
   // entries as they were.
+  // (entries are selected by constant positions, which every tool reads alike)
   always_comb begin
-    new_row = head_row;
-    if (q_syn[q_head]) begin
-      new_row[{head_flow2, 4'b0000} +: 16] = 16'h0000;
+    for (int k = 0; k < 8; k++) begin
+      if (3'(k) == {head_flow2, head_dir}) begin
+        new_row[8*k +: 8] = ctx_wr_value;
+      end else if (q_syn[q_head] & (2'(k >> 1) == head_flow2)) begin
+        new_row[8*k +: 8] = 8'h00;
+      end else begin
+        new_row[8*k +: 8] = head_row[8*k +: 8];
+      end
     end
-    new_row[{head_flow2, head_dir, 3'b000} +: 8] = ctx_wr_value;
     new_pair = new_row[{head_flow2, 4'b0000} +: 16];
   end
 
@@ -235,9 +240,12 @@ module alg_flow
                                             input logic b, input logic [7:0] b_row, input logic [1:0] b_flow2,
                                             input logic [63:0] b_row_data);
     logic [63:0] out;
-    out = row;
-    if (b & (b_row == row_addr)) begin
-      out[{b_flow2, 4'b0000} +: 16] = b_row_data[{b_flow2, 4'b0000} +: 16];
+    for (int k = 0; k < 4; k++) begin
+      if (b & (b_row == row_addr) & (2'(k) == b_flow2)) begin
+        out[16*k +: 16] = b_row_data[16*k +: 16];
+      end else begin
+        out[16*k +: 16] = row[16*k +: 16];
+      end
     end
     return out;
   endfunction

@@ -297,6 +297,7 @@ module alg_reser
   logic              held_valid;
   logic [FCNT_W-1:0] prepass_taken;
   logic              held_load;
+  logic              held_room;
   logic [6:0]        held_lead;
   logic [6:0]        held_cut;
   logic              held_ends_in_tail;
@@ -310,8 +311,8 @@ module alg_reser
   assign records_left = held_valid || (prepass_taken != prepass_count);
   assign text_avail = prepass_busy && held_valid;
   assign text_effective = prepass_edits_on && held.changed && (prepass_index < prepass_cancel);
-  assign held_load = prepass_busy && (prepass_taken != prepass_count) && et_valid[et_turn] &&
-                     (!held_valid || text_take);
+  assign held_room = prepass_busy && (prepass_taken != prepass_count) && (!held_valid || text_take);
+  assign held_load = held_room && et_valid[et_turn];
   assign edit_room = edit_count != 2'(EDIT_DEPTH);
   assign text_in_tail = text_record.offset < tail_end;
 
@@ -394,7 +395,7 @@ module alg_reser
 
   always_comb begin
     et_ready = '0;
-    et_ready[et_turn] = held_load;
+    et_ready[et_turn] = held_room;
   end
 
   assign prepass_finish = prepass_busy && !records_left && !prepass_cl_pending && !prepass_tail_pending;

@@ -670,6 +670,15 @@ module alg_scan_lanes
 
   // ---------------------------------------------------------------- stage C
 
+  // line ends after each lane (below)
+  logic        prev_cr15;
+  logic [15:0] crlf;
+  logic [15:0] lf_next_ok;
+  logic [15:0] lf_later;
+  logic [15:0] ok01;
+  logic [15:0] last_pay;
+  logic [15:0] be_later;
+
   logic [NS-1:0] field_open;
   logic [1:0]    wait_open;
   logic [1:0]    region;
@@ -985,13 +994,6 @@ module alg_scan_lanes
   // has its line end in this beat, and whether that end is right: the LF right
   // after a CR delimiter (PORT, EPRT), or the line's first LF after a CR (227,
   // 229). A line still open at the beat's end is decided by a later beat.
-  logic        prev_cr15;
-  logic [15:0] crlf;
-  logic [15:0] lf_next_ok;
-  logic [15:0] lf_later;
-  logic [15:0] ok01;
-  logic [15:0] last_pay;
-  logic [15:0] be_later;
 
   // the nearest LF after each lane, by doubling: a lane takes the value of
   // the nearer half that has an LF
