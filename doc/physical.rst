@@ -6,7 +6,7 @@ tall. Its eleven SRAMs stand upright in one row along the south edge, and the
 logic fills the band above them and the channels between them. Synthesis is
 ORFS's (``make synth``), and every later stage is one of our own Tcl scripts in
 ``flow/``, run in OpenROAD on the previous stage's database. The figures below
-come from run place-p4 (P = 4), the first placement of the full RTL.
+come from run place-p2 (P = 2).
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +64,9 @@ The core is sized in ``flow/floorplan.tcl`` from the synthesized netlist. It
 holds the placed standard cells and the SRAMs at 50% utilization, where
 utilization is standard cells (without fill, taps and decap) plus SRAMs over
 the core less the keep-out. The placed cells are the synthesized ones plus what
-is already known to come: each DFFHQN becomes an SDFH (31,343 flops, 0.073 um2
-each) and the spares add 2.5% on top.
+is already known to come: each DFFHQN becomes an SDFH (26,208 flops, 0.073 um2
+each) and the spares add 2.5% on top. The synthesized area is taken after
+each tie load has its own tie cell.
 
 .. list-table::
    :header-rows: 1
@@ -73,19 +74,21 @@ each) and the spares add 2.5% on top.
    * - Item
      - Area (um2)
    * - Synthesized standard cells
-     - 23,958.0
+     - 20,501.0
    * - Scan flops over plain ones
-     - 2,284.9
+     - 1,910.6
    * - Spare cells
-     - 656.1
+     - 560.3
    * - Placed standard cells, as sized
-     - 26,899.0
+     - 22,971.8
    * - SRAMs
      - 14,747.0
 
-    core area = (26,899.0 + 14,747.0) / 0.50 + 20 x 20 = 83,692 um2
+With the 20 x 20 um keep-out, which is not placeable, the core area is::
 
-The height is the square root of half the area (204.6 um), rounded to 2.16 um,
+    (22,971.8 + 14,747.0) / 0.50 + 400 = 75,838 um2
+
+The height is the square root of half the area (194.7 um), rounded to 2.16 um,
 which is the least common multiple of the row height (0.27 um) and the M4 track
 pitch (0.048 um), so that the rows and the SRAM pins stay on their grids. The
 width then follows, rounded up to 0.432 um (site and M5 pitch). Timing repair
@@ -98,13 +101,13 @@ out somewhat above 50% (see the results below).
    * - Item
      - Size
    * - Core
-     - 408.240 x 205.200 um (83,771 um2)
+     - 390.528 x 194.400 um (75,919 um2)
    * - Core margin
      - 2.16 um on every side
    * - Die
-     - 412.560 x 209.520 um (1.97:1)
+     - 394.848 x 198.720 um (1.99:1)
    * - Keep-out
-     - x 390.400 to 412.560, y 0 to 22.160 um
+     - x 372.688 to 394.848, y 0 to 22.160 um
 
 The keep-out is the 20 x 20 um square at the southeast corner of the core,
 carried out to the die edge so that nothing runs round it in the margin. It
@@ -112,9 +115,8 @@ has a hard placement blockage, an obstruction on every routing and cut layer,
 and no rows. The power grid stays out of it because ``pdngen`` honours the
 obstructions.
 
-Note that the synthesized area is about 3.4 times the plan's estimate of
-7,000 um2 at P = 4, so the outline is correspondingly larger than the plan's
-300 x 150 um.
+Note that the synthesized area is about 2.9 times the plan's estimate of
+7,000 um2, even at P = 2, so the outline is larger than the plan's 300 x 150 um.
 
 SRAM row
 --------
@@ -136,57 +138,57 @@ carry buffer and staging carries the south pins.
    * - ``ctx_ram``
      - MY
      - 2.160
-     - channel, 14.17 um
+     - channel, 13.29 um
    * - ``carry_state0``
      - MY
-     - 33.102
-     - channel, 31.71 um, shared with ``carry_state1``
+     - 32.184
+     - channel, 28.34 um, shared with ``carry_state1``
    * - ``carry_state1``
      - R0
-     - 81.540
+     - 77.274
      - back to back
    * - ``carry_tail0``
      - MY
-     - 98.280
-     - channel, 31.71 um, shared with ``carry_tail1``
+     - 94.014
+     - channel, 28.34 um, shared with ``carry_tail1``
    * - ``carry_tail1``
      - R0
-     - 146.718
+     - 139.104
      - pin gap, 21.94 um
    * - ``u_staging.u_low``
      - MY
-     - 185.382
-     - channel, 19.85 um
+     - 177.768
+     - channel, 18.17 um
    * - ``u_staging.u_high``
      - MY
-     - 221.994
-     - channel, 19.85 um
+     - 212.706
+     - channel, 18.17 um
    * - ``flow_bank0``
      - MY
-     - 258.606
-     - channel, 31.71 um, shared with ``flow_bank1``
+     - 247.644
+     - channel, 28.34 um, shared with ``flow_bank1``
    * - ``flow_bank1``
      - R0
-     - 307.044
+     - 292.734
      - back to back
    * - ``flow_bank2``
      - MY
-     - 323.784
-     - channel, 31.71 um, shared with ``flow_bank3``
+     - 309.474
+     - channel, 28.34 um, shared with ``flow_bank3``
    * - ``flow_bank3``
      - R0
-     - 372.222
-     - 1.46 um to the keep-out's halo
+     - 354.564
+     - 1.40 um to the keep-out
 
 The macros are found by their master and by the name parts above, never by a
 full path. The widths are derived in ``flow/macros.tcl``. The row ends one halo
-(1.08 um) west of the keep-out, which leaves 387.16 um from the core's west
+(1.08 um) west of the keep-out, which leaves 369.45 um from the core's west
 edge. Of that, the macros take 183.92 um and the pin gap takes the 103 south
 pins at 0.192 um (four M5 tracks) plus a halo on each side, 21.94 um. Every
 channel gets a floor of 8 um, 0.59 um goes to rounding onto the site grid, and
-the remaining 124.71 um is shared out in proportion to the macro pins that face
+the remaining 107.00 um is shared out in proportion to the macro pins that face
 the channel (139 for the context table, 267 for one 256x128 macro, 534 for a
-facing pair). A facing pair thus gets 8 + 124.71 x 534 / 2,809 = 31.71 um. Each macro is placed on the site grid in x
+facing pair). A facing pair thus gets 8 + 107.00 x 534 / 2,809 = 28.34 um. Each macro is placed on the site grid in x
 and on the core edge in y, which is a multiple of 2.16 um, so its pins lie on
 the M4 tracks in either orientation. Rows stop 1.08 um from every macro.
 
@@ -214,23 +216,23 @@ three tries of 15 to 53 minutes. Timing is left to the repair stage.
    * - ``in_*``
      - 148
      - west
-     - y 88.32 to 206.28, above the SRAM row
+     - y 88.32 to 195.48, above the SRAM row
    * - ``out_*``
      - 148
      - east
-     - y 88.32 to 206.28, above the SRAM row
+     - y 88.32 to 195.48, above the SRAM row
    * - ``bind_*``
      - 126
      - north
-     - x 61.88 to 268.16, over the converters
+     - x 59.23 to 256.65, over the converters
    * - ``pinhole_*``
      - 64
      - north
-     - x 288.79 to 391.93, over the delta unit
+     - x 276.39 to 375.11, over the delta unit
    * - ``apb_*``, clocks, resets, ``scan_*``
      - 103
      - south
-     - x 164.52 to 184.30, in the pin gap
+     - x 156.90 to 176.69, in the pin gap
 
 Power grid
 ----------
@@ -288,7 +290,7 @@ scan twin. ``flow/scan_swap.tcl`` replaces each DFFHQN with the SDFH of the same
 drive and Vt, which has the same D to QN function, and keeps its name and
 nets. The RTL has no asynchronous reset, and no ASAP7 scan flop has one. The
 clock gates already take ``scan_en`` as their test enable. SE and SI stay open
-until the chains are stitched, because a scan enable with 31,000 loads stalled
+until the chains are stitched, because a scan enable with a load on every flop stalled
 the timing-driven placer.
 
 After global placement, ``flow/scan_stitch.tcl`` sorts the flops by the clock
@@ -331,7 +333,7 @@ APB bridge gets one pclk spare flop.
 Results
 -------
 
-Run place-p4 placed the P = 4 netlist (188,977 cells) with these results at the
+Run place-p2 placed the P = 2 netlist (163,143 cells) with these results at the
 slow corner, with placement parasitics:
 
 .. list-table::
@@ -340,25 +342,25 @@ slow corner, with placement parasitics:
    * - Figure
      - Result
    * - Setup WNS, TNS
-     - -545.0 ps, -2,596 ns
+     - -435.6 ps, -1,369 ns
    * - Standard cells
-     - 199,184, of them 31,427 flops and 5,695 spares (27,708 um2)
+     - 171,878, of them 26,286 flops and 4,752 spares (23,676 um2)
    * - SLVT share
-     - 11.9% of the standard cells
+     - 12.3% of the standard cells
    * - Utilization
      - 50.9%
-   * - Global-route overflow, pre-tree
-     - 5,562 (28.6% of the resources used)
+   * - Global-route overflow, before the clock tree
+     - 422 (23.5% of the resources used)
    * - Run time, four threads
-     - synthesis 693 s, floorplan to scan flops 230 s, global placement 713 s,
-       spares and chains 106 s, repair 403 s, detailed placement and reports 370 s
+     - synthesis 725 s, floorplan to scan flops 220 s, global placement 534 s,
+       spares and chains 104 s, repair 423 s, detailed placement and reports 282 s
 
-The setup aim of -44 ps is missed by about 500 ps on paths of 20 to 27 levels
-in the converters' binding pool, the converter to delta unit to flow unit
-handshake, and the scanner's record select, which need register stages in the
-RTL. The reports are in ``build/eslate_alg/reports/``: ``place_timing.txt``,
-``place_paths.txt``, ``place_area.txt``, ``place_congestion.rpt``,
-``scan_chains.txt`` and ``place.png``.
+The setup aim of -44 ps is missed by about 400 ps on paths of 15 to 26 levels
+in the scanner's record select, the delta unit's pipeline, the re-serializer's
+staging pointers and the converter to re-serializer text hand-off, which need
+register stages in the RTL. The reports are in ``build/eslate_alg/reports/``:
+``place_timing.txt``, ``place_paths.txt``, ``place_area.txt``,
+``place_congestion.rpt``, ``scan_chains.txt`` and ``place.png``.
 
 Checks
 ------
@@ -383,5 +385,7 @@ with its pin edge facing a channel of at least 5 um and in data-flow order,
 eight chains (seven clk and one pclk) each ending at its ``scan_out`` and not
 on a synchronizer's first stage, every flop in one chain, signals only on M1 to
 M7, and spare groups within 30 um of every core point at 2% of the cell area or
-more. ``make check-floorplan-bad`` runs it on ``tests/cases/floorplan_bad.facts``
-with ``tests/cases/settings_bad.mk`` and passes only if every rule rejects them.
+more. The chain trace follows buffers and inverters from each QN to the next
+SI, because repair can put them on a chain's nets. ``make check-floorplan-bad``
+runs the check on ``tests/cases/floorplan_bad.facts`` with
+``tests/cases/settings_bad.mk`` and passes only if every rule rejects them.

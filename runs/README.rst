@@ -50,7 +50,18 @@ not give. Areas are standard cells without fill, taps and decap.
      - 157,055
      - 19,285
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst). The
+   * - place-p2
+     - working tree (3ec8418 and later unit edits)
+     - detailed placement
+     - -435.6
+     - -1,369
+     - not repaired
+     - 422
+     - 
+     - 171,878
+     - 
+
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.

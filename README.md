@@ -35,13 +35,14 @@ Closed:
   sizing on the trial netlist (doc/eco_b1.rst).
 
 Open (each with its figure in signoff/pending or below):
-- timing: the placed trial netlist misses 889 ps by 545 ps after repair
-  (goal: within 44 ps); about 9,000 endpoints fail at 20 to 27 levels in the
-  binding arbiter, the converter to delta unit to flow unit handshake, and the
-  scanner's state record and dispatch, each of which needs a register stage
-  in the RTL (runs/place-p4.rst);
+- timing: the placed netlist at P = 2 misses 889 ps by 436 ps after repair
+  (goal: within 44 ps); the worst paths run 15 to 25 levels in the scanner's
+  record select into the dispatch, the delta unit's first and third stages,
+  the re-serializer's read pointer into the staging writer and its output,
+  and a converter's text pointer into the re-serializer, each of which needs
+  a register stage in the RTL (runs/place-p2.rst, runs/place-p4.rst);
 - size: 157,055 synthesized cells at P = 2, three times the plan's 50,000;
-- throughput: 12.14 bytes a cycle on the workload run against 16;
+- throughput: 15.66 bytes a cycle on the workload run against 16;
 - mutants: the bench fails on the RTL as Yosys reads it (run test=carry), a
   construct read differently by Verilator and Yosys, so the synthesized
   netlist is suspect until it is found;
@@ -56,15 +57,15 @@ Open (each with its figure in signoff/pending or below):
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -545.0 ps, TNS -2,596 ns after repair and detailed placement (placement parasitics) | place-p4 (b4a5641) |
-| Throughput | at least 16 bytes a cycle | 12.14 | bench workload (3ec8418) |
-| Latency | at most 14 cycles | 14 | bench workload (3ec8418) |
+| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -435.6 ps, TNS -1,369 ns after repair and detailed placement (placement parasitics), global-route overflow 422 | place-p2 (working tree after 3ec8418) |
+| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (4f65120) |
+| Latency | at most 14 cycles | 14 | bench workload (4f65120) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 157,055 cells, 144,647 without buffers and ties, at P = 2 | synth-p2 (3ec8418) |
-| Bench | every run passes | 12 of 12 | signoff --only bench (3ec8418) |
+| Bench | every run passes | 12 of 12 | signoff --only bench (4f65120) |
 | Mutants | 85% and 70% caught | not judged: the baseline fails | signoff --only mutants (3ec8418) |
-| Utilization | 50% | 50.9% after detailed placement | place-p4 (b4a5641) |
-| SLVT share | at most 25% of instances | 11.9% after detailed placement | place-p4 (b4a5641) |
-| Spare cells | at least 2% of standard-cell area, 30 um reach | 2.55%, 79 groups, every point within 25.8 um | place-p4 (b4a5641) |
+| Utilization | 50% | 50.9% after detailed placement | place-p2 |
+| SLVT share | at most 25% of instances | 12.3% after detailed placement | place-p2 |
+| Spare cells | at least 2% of standard-cell area, 30 um reach | 2.48%, every point within 25.4 um | place-p2 |
 | Static IR drop | at most 3% a rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
