@@ -984,7 +984,13 @@ module alg_reser
       tail_buf[255:128] <= tail_read_data0;
       tail_buf[511:384] <= tail_read_data1;
     end else if (tail_write) begin
-      tail_buf[128*merge_pass.tail_beat +: 128] <= merge_data;
+      // Beats are written at constant positions. A variable part-select here
+      // becomes a negative-offset select in Yosys's Verilog, which Verilator misreads.
+      for (int beat = 0; beat < 4; beat++) begin
+        if (merge_pass.tail_beat == 2'(beat)) begin
+          tail_buf[128*beat +: 128] <= merge_data;
+        end
+      end
     end
   end
 
