@@ -60,8 +60,28 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
      - 171,878
      - 
+   * - route-trial
+     - early RTL, placed at 06:22
+     - detailed route and views
+     - -204.2
+     - -20.2
+     - -118.9 (fast)
+     - 0
+     - 0
+     - 54,915
+     - 
+   * - cts-full
+     - b4a5641 (place-p4)
+     - clock tree
+     - -385.6
+     - 
+     - -84.1 (fast)
+     - 
+     - 
+     - 199,184 + 15,992 hold buffers
+     - 
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.

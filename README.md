@@ -43,11 +43,12 @@ Open (each with its figure in signoff/pending or below):
   a register stage in the RTL (runs/place-p2.rst, runs/place-p4.rst);
 - size: 157,055 synthesized cells at P = 2, three times the plan's 50,000;
 - throughput: 15.66 bytes a cycle on the workload run against 16;
-- mutants: the bench fails on the RTL as Yosys reads it (run test=carry), a
-  construct read differently by Verilator and Yosys, so the synthesized
-  netlist is suspect until it is found;
+- mutants: 23 of 30 caught against a bar of 85% (control logic 15 of 20,
+  which meets its 70%); the seven survivors need better tests;
 - clock tree, routing, GDS, hand-off views, the whole sign-off, power and IR
-  drop, and revision B1's layout script: not run on this design yet;
+  drop, and revision B1's layout script: not run on the landed design. The
+  back-end scripts routed an early placed database to zero DRC and ran the
+  clock tree of the full P = 4 netlist (runs/backend.rst);
 - coverage is not in CI yet (from RTL freeze on);
 - known functional weaknesses kept by the specification (one boundary a
   direction, SIP messages across segments, carried lines resent alone), listed
@@ -62,7 +63,7 @@ Open (each with its figure in signoff/pending or below):
 | Latency | at most 14 cycles | 14 | bench workload (4f65120) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 157,055 cells, 144,647 without buffers and ties, at P = 2 | synth-p2 (3ec8418) |
 | Bench | every run passes | 12 of 12 | signoff --only bench (4f65120) |
-| Mutants | 85% and 70% caught | not judged: the baseline fails | signoff --only mutants (3ec8418) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 76.7% (23 of 30) and 75% (15 of 20) | signoff --only mutants (ac0d339) |
 | Utilization | 50% | 50.9% after detailed placement | place-p2 |
 | SLVT share | at most 25% of instances | 12.3% after detailed placement | place-p2 |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.48%, every point within 25.4 um | place-p2 |
