@@ -30,7 +30,7 @@ export ESLATE_SETTINGS := $(ROOT)/flow/settings.mk
 export NUM_CORES
 
 .PHONY: all synth floorplan place ci-flow check check-flow check-floorplan \
-        check-floorplan-bad cts route finish model bench signoff clean FORCE
+        check-floorplan-bad model bench signoff clean FORCE
 
 all: place
 
@@ -171,10 +171,10 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan-bad
 
 # Later stages
-# Clock tree, routing and finishing start from $(OUT)/4_place.odb and its
-# reports. Until they exist these targets stop with an error.
-cts route finish:
-	@echo "$@: no stage yet; it starts from $(OUT)/4_place.odb"; exit 1
+# Clock tree, routing, finishing, the hand-off views and the post-layout
+# checks start from $(OUT)/4_place.odb.
+COMMON_TCL := $(COMMON)
+include flow/backend.mk
 
 model:
 	$(MAKE) -C murphi

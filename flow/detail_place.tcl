@@ -124,11 +124,14 @@ close $report
 
 # congestion
 # A global route on this session's copy estimates the congestion; the routed
-# state is not saved.
+# state is not saved. The clock nets are still unbuffered here (clk has some
+# 15,000 pins), which adds to the demand, and the extra iterations that try to
+# clear the overflow are capped, since 50 of them take longer than the stage.
 set_global_routing_layer_adjustment [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] 0.25
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
   -clock M4-[setting MAX_ROUTING_LAYER]
-global_route -allow_congestion -congestion_report_file [report_file place_congestion.rpt] -verbose
+global_route -allow_congestion -congestion_iterations [setting CONGESTION_ITERATIONS] \
+  -congestion_report_file [report_file place_congestion.rpt] -verbose
 
 foreach name {place_timing.txt place_area.txt} {
   puts [exec cat [report_file $name]]

@@ -32,7 +32,7 @@ proc read_layout {file} {
 
 # wire parasitics
 # The platform gives M8 and M9 no resistance, which stops drop analysis
-# (PSM-0021), so they get the extraction rules' values.
+# (PSM-0021), so they get the extraction rules' resistance and M7's capacitance.
 proc set_backend_rc {} {
   source $::platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
@@ -138,7 +138,8 @@ proc save_layout_image {file {shown {}}} {
   set script [list \
     {gui::set_display_controls "Nets/Power" visible false} \
     {gui::set_display_controls "Nets/Ground" visible false} \
-    {gui::set_display_controls "Misc/Instances/names" visible false}]
+    {gui::set_display_controls "Misc/Instances/names" visible false} \
+    {gui::set_display_controls "Heat Maps/Routing Congestion" visible false}]
   foreach control $shown {
     lappend script [list gui::set_display_controls $control visible true]
   }

@@ -13,7 +13,32 @@ file delete $report
 # are left out because their M1 shapes would meet wires that are already routed.
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
+
+# supplies
+# global_connect skips cells marked dont_touch, which had left the spare gates
+# without supplies, so the mark is lifted around it.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "finish: $unconnected supply pins are on no net"
+}
 set fillers 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} {

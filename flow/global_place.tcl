@@ -28,4 +28,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+# The buffers that repair added need their supplies.
+global_connect
+
 save_stage

@@ -7,7 +7,6 @@ export ESLATE_SYNTH_ARGS = -noabc
 
 # floorplan
 export TARGET_UTILIZATION = 50
-export UTILIZATION_TOLERANCE = 5
 export DIE_ASPECT = 2.0
 export CORE_MARGIN = 2.16
 export SRAM_AREA = 14747
@@ -50,3 +49,6 @@ export SPARE_REGS_FLOPS = 4
 export SETUP_SLACK_MARGIN = 0
 export REPAIR_TNS_PCT = 0
 export REPAIR_MAX_PASSES = 50
+
+# reports
+export CONGESTION_ITERATIONS = 3

@@ -28,7 +28,6 @@ set pin_sides {
 }
 
 set failures 0
-set rules_run {}
 
 proc fail {rule message} {
   incr ::failures
@@ -182,12 +181,7 @@ proc extract_facts {file} {
     set index 0
     set end none
     while {$net ne "NULL"} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
-        }
-      }
+      set next [scan_input_through_buffers $net]
       if {$next eq ""} {
         set end [port_through_buffers $net]
         break
@@ -254,6 +248,27 @@ proc source_through_buffers {net} {
     }
     if {$net eq ""} {
       return ""
+    }
+  }
+  return ""
+}
+
+# The flop whose SI a net reaches through buffers and inverters, which repair
+# can put on a chain's nets.
+proc scan_input_through_buffers {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      set out [$inst findITerm Y]
+      if {[is_buffer $inst] && $out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend nets [$out getNet]
+      }
     }
   }
   return ""

@@ -1,3 +1,4 @@
+# One BUFx2 drives 24 flops along 100 um of clock wire
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

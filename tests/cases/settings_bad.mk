@@ -1,4 +1,4 @@
-# Flow settings, read by the Makefile, the stage scripts and the floorplan check
+# The flow's settings with signals allowed up to M8, which the floorplan check must reject
 
 # synthesis
 export SYNTH_CORNER = WC
@@ -7,7 +7,6 @@ export ESLATE_SYNTH_ARGS = -noabc
 
 # floorplan
 export TARGET_UTILIZATION = 50
-export UTILIZATION_TOLERANCE = 5
 export DIE_ASPECT = 2.0
 export CORE_MARGIN = 2.16
 export SRAM_AREA = 14747
@@ -33,9 +32,12 @@ export TAP_DISTANCE = 25
 # scan
 export SCAN_CHAINS_CLK = 7
 export SCAN_CHAINS_PCLK = 1
+export SCAN_ENABLE_FANOUT = 32
+export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
 
 # placement
 export PLACE_DENSITY = 0.62
+export PLACE_TIMING_DRIVEN = 0
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 # spare cells
@@ -45,4 +47,8 @@ export SPARE_REGS_FLOPS = 4
 
 # timing repair
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 0
+export REPAIR_TNS_PCT = 0
+export REPAIR_MAX_PASSES = 50
+
+# reports
+export CONGESTION_ITERATIONS = 3

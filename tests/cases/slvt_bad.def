@@ -1,3 +1,4 @@
+# Three of five standard cells in SLVT, over the 25% limit
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

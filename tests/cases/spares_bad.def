@@ -1,3 +1,4 @@
+# One complete spare group at the east end of a 100 um core
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
