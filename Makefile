@@ -121,6 +121,16 @@ $(eval $(call stage_hash,picture,flow/picture.py,detail_place,))
 $(REPORTS)/place.png: $(HASH)/picture.sha $(OUT)/4_place.odb
 	klayout -zz -r flow/picture.py -rd source=$(OUT)/4_place.boxes -rd target=$@ -rd width=1600 -rd height=840
 
+# Failing paths by unit, a report for the RTL owners
+UNIT_PATHS_DB ?= $(OUT)/4_place.odb
+
+.PHONY: unit-paths
+unit-paths: $(UNIT_PATHS_DB)
+	@mkdir -p $(LOGS) $(REPORTS)
+	ESLATE_INPUT=$(ROOT)/$(UNIT_PATHS_DB) timeout 1800 $(OPENROAD) flow/unit_paths.tcl > $(LOGS)/unit_paths.log 2>&1 \
+	  || { tail -20 $(LOGS)/unit_paths.log; exit 1; }
+	@grep -E "^(==|[0-9]+ endpoints)" $(REPORTS)/unit_paths.txt
+
 # Checks
 # check-flow holds the database to its constraints in both modes, its macros
 # and its supplies; check-floorplan holds it and the settings to the
