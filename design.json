@@ -21,6 +21,7 @@
     "rtl/alg_ingress.sv",
     "rtl/alg_regs.sv",
     "rtl/alg_reser.sv",
+    "rtl/alg_reset_stage.sv",
     "rtl/alg_reset_sync.sv",
     "rtl/alg_scan.sv",
     "rtl/alg_scan_capture.sv",

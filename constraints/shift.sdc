@@ -9,6 +9,10 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -setup 150 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
+# Clock pins are held to the kit's 60 ps slew at every corner, so the tree is
+# built to it at the slow corner and has margin at the typical one.
+set_max_transition 60 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

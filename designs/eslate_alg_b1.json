@@ -21,6 +21,7 @@
     "build/eslate_alg_b1/rtl/alg_ingress.sv",
     "build/eslate_alg_b1/rtl/alg_regs.sv",
     "build/eslate_alg_b1/rtl/alg_reser.sv",
+    "build/eslate_alg_b1/rtl/alg_reset_stage.sv",
     "build/eslate_alg_b1/rtl/alg_reset_sync.sv",
     "build/eslate_alg_b1/rtl/alg_scan.sv",
     "build/eslate_alg_b1/rtl/alg_scan_capture.sv",

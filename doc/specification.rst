@@ -430,7 +430,9 @@ Clocks, reset and test
 
 All flops have synchronous resets, because no ASAP7 scan flop has an
 asynchronous one. Each reset passes a two-flop synchronizer in its own domain,
-which scan_mode holds inactive during shift. The crossings are the APB bridge's
+which scan_mode holds inactive during shift. The second stage of the clk reset
+has one copy for each group of units (APB bridge, registers, staging, front,
+converters and back), which splits its fanout without adding a cycle. The crossings are the APB bridge's
 request and acknowledge (synchronized), its held address, write data and read
 data (qualified by them), and the resets. Each crossing is bounded by one clk
 period.

@@ -73,10 +73,21 @@ module eslate_alg
   assign scan_out = 8'h00;
 
   // resets
-  logic reset;
-  logic preset;
+  // The clk reset has one copy for each group of units: bridge, registers,
+  // staging, front, converters and back.
+  localparam int RESET_BRIDGE = 0;
+  localparam int RESET_REGS = 1;
+  localparam int RESET_STAGING = 2;
+  localparam int RESET_FRONT = 3;
+  localparam int RESET_CONVERT = 4;
+  localparam int RESET_BACK = 5;
 
-  alg_reset_sync u_rst_sync (
+  logic [5:0] reset;
+  logic       preset;
+
+  alg_reset_sync #(
+    .COPIES(6)
+  ) u_rst_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_mode(scan_mode),
@@ -123,7 +134,7 @@ module eslate_alg
     .apb_pready (apb_pready),
     .apb_pslverr(apb_pslverr),
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset[RESET_BRIDGE]),
     .clk_ready  (clk_ready),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
@@ -136,7 +147,7 @@ module eslate_alg
 
   alg_regs u_regs (
     .clk      (clk),
-    .reset    (reset),
+    .reset    (reset[RESET_REGS]),
     .scan_en  (scan_en),
     .reg_req  (reg_req),
     .reg_write(reg_write),
@@ -163,7 +174,7 @@ module eslate_alg
 
   alg_staging u_staging (
     .clk       (clk),
-    .reset     (reset),
+    .reset     (reset[RESET_STAGING]),
     .write_slot(stg_write_slot),
     .wr_valid  (stg_wr_valid),
     .wr_addr   (stg_wr_addr),
@@ -194,7 +205,7 @@ module eslate_alg
 
   alg_front u_front (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (reset[RESET_FRONT]),
     .scan_en         (scan_en),
     .cfg             (cfg),
     .init_done       (init_done),
@@ -241,7 +252,7 @@ module eslate_alg
 
   alg_convert u_convert (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (reset[RESET_CONVERT]),
     .scan_en       (scan_en),
     .cfg           (cfg),
     .fr_valid      (fr_valid),
@@ -272,7 +283,7 @@ module eslate_alg
   // delta unit, re-serializer and egress
   alg_back u_back (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (reset[RESET_BACK]),
     .scan_en         (scan_en),
     .cfg             (cfg),
     .sd_valid        (sd_valid),
