@@ -30,7 +30,7 @@ export ESLATE_SETTINGS := $(ROOT)/flow/settings.mk
 export NUM_CORES
 
 .PHONY: all synth floorplan place ci-flow check check-flow check-floorplan \
-        check-floorplan-bad model bench signoff clean FORCE
+        check-floorplan-bad model signoff clean FORCE
 
 all: place
 
@@ -189,11 +189,31 @@ include flow/backend.mk
 model:
 	$(MAKE) -C murphi
 
-bench:
-	@echo "bench: the testbench target is not written yet"; exit 1
+# Sign-off
+# The feed points for the drop analysis follow the final layout's M9 straps, so
+# they are written again from it, into the file that the configuration
+# includes. The project's own checks and the whole sign-off run each go on
+# after a failure, and the target fails if any failed.
+POWER_SOURCES := signoff/power_sources.toml
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+PROJECT_CHECKS := check-backend
+
+.PHONY: power-sources
+power-sources: $(OUT)/6_final.odb
+	ESLATE_INPUT=$(ROOT)/$(OUT)/6_final.odb ESLATE_SOURCES=$(ROOT)/$(POWER_SOURCES) \
+	  timeout 600 $(OPENROAD) flow/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 \
+	  || { tail -20 $(LOGS)/power_sources.log; exit 1; }
+	@grep "^power_sources:" $(LOGS)/power_sources.log
 
 signoff:
-	@echo "signoff: the sign-off target is not written yet"; exit 1
+	$(MAKE) --no-print-directory finish views
+	$(MAKE) --no-print-directory power-sources
+	@status=0; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT)

@@ -280,7 +280,17 @@ that falls on the context table's pin edge gets no via to its bars
 (``PDN-0110``), and the straps on either side of it do.
 
 The kit gives M8 and M9 no resistance, so a drop analysis in OpenROAD needs
-``set_layer_rc`` on them first. The static drop has not been analysed yet.
+``set_layer_rc`` on them first.
+
+The block is fed from the chip's bump grid, which has a pitch of 40 um in both
+directions with VDD and VSS bumps alternating, so each rail has a bump every
+56.6 um on the diagonal. Each bump is a 16 um pad that lands on the nearest M9
+strap of its net. The static drop is analysed with three feed points per bump
+along that strap, 8 um apart, at the workload's power with 2.5 mW added for
+each SRAM, and the limit is 3% of the supply on each rail.
+``flow/power_sources.tcl`` writes the feed points from the final layout into
+``signoff/power_sources.toml``, which the sign-off configuration includes. On
+the die of 396.1 x 198.7 um the grid gives 25 VDD and 24 VSS bumps.
 
 Scan
 ----

@@ -52,3 +52,8 @@ export REPAIR_MAX_PASSES = 50
 
 # reports
 export CONGESTION_ITERATIONS = 3
+
+# drop analysis
+# The chip's bump grid, VDD and VSS alternating, and the width of a bump's pad.
+export BUMP_PITCH = 40
+export BUMP_PAD = 16

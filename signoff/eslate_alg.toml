@@ -1,4 +1,4 @@
-include = "signoff/eslate_alg.limits.toml"
+include = ["signoff/eslate_alg.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/eslate_alg_b1.limits.toml"
+include = ["signoff/eslate_alg_b1.limits.toml", "signoff/power_sources.toml"]
 design = "designs/eslate_alg_b1.json"
 
 [files]
