@@ -13,7 +13,7 @@ from alg_model import (ACK, CONTACT, EPRT, EPSV, FIN, FTP, MASK32, PASV, PORT, S
 MAGIC = 0x414C4743
 
 OP_SEG, OP_WAIT, OP_DRAIN, OP_APB_WRITE, OP_APB_READ, OP_REGS, OP_CFG, OP_RESET = range(1, 9)
-OP_WAIT_RESET, OP_SWEEP, OP_WAIT_CLEAR, OP_MARK, OP_APB_RANDOM, OP_PRESET, OP_END = range(9, 16)
+OP_WAIT_RESET, OP_SWEEP, OP_WAIT_CLEAR, OP_MARK, OP_APB_RANDOM, OP_PRESET, OP_END, OP_RATE = range(9, 17)
 
 SEG_CUT, SEG_STRAY, SEG_LINE_RATE = 1, 2, 4
 EGRESS_EXACT, EGRESS_LATENCY = 1, 2
@@ -121,6 +121,10 @@ class Case:
 
     def mark(self, which):
         self.stim += [(OP_MARK << 24) | which]
+
+    def rate(self, enable):
+        """Between rate(True) and rate(False) the source offers a beat every cycle and none may be held."""
+        self.stim += [(OP_RATE << 24) | int(enable)]
 
     def apb_random(self, enable):
         self.stim += [(OP_APB_RANDOM << 24) | int(enable)]
@@ -425,6 +429,12 @@ def run_ftp():
     case.send(server.segment(0, b"EPRT |1|10.0.0.12|70000|\r\n" + b"PORT 1,2,3,4,5\r\n"))
     case.send(server.segment(0, b"EPRT |2|::1|2049|\r\n" + b"227 no address here\r\n"))
 
+    # letters and spaces inside numbers, and texts past 23 bytes, stay as they are
+    case.send(server.segment(0, b"PORT 10,0,0,1a,4,1\r\n" + b"PORT 10, 0,0,13,4,1\r\n" + filler(12, rng)))
+    case.send(server.segment(1, b"227 Entering Passive Mode (10,0,0,7,2x,4).\r\n" + b"229 (|||6a1|)\r\n"))
+    case.send(server.segment(0, b"EPRT |1|10.0.x.5|6000|\r\n" + b"EPRT |1|10.0.0.5|60o0|\r\n"))
+    case.send(server.segment(0, b"PORT 100,100,100,100,100,1000\r\n" + b"PORT 010,000,000,001,004,001\r\n"))
+
     # header options, a bad input checksum kept as bad
     options = Connection(3)
     case.send(options.segment(0, filler(10, rng) + port_line(ip("10.0.3.1"), 0x777) + filler(10, rng),
@@ -511,6 +521,33 @@ def run_sip():
                            b"Contact: <sip:erin@10.0.4.1:5064>"])
     case.send(flow.segment(0, message))
 
+    # Content-Length values from three to four digits and up to the largest segment
+    for index, target in enumerate((530, 1007, 1650, 2049, 2600, 3100, 3650, 4040)):
+        flow = Connection(207 + index, SIP)
+        case.nat.set((207 + index, 0, SDP_C, ip("10.0.7.1"), 0), address=ip("192.168.200.100"))
+        body = sdp("10.0.7.1", 36000 + index)
+        body = body + sdp_filler(target - 7 - len(body), rng)
+        if target > 3700:
+            message = sip_message(b"INVITE sip:a@b SIP/2.0", [], body, compact=True)
+        else:
+            message = sip_message(b"INVITE sip:frank@example.com SIP/2.0",
+                                  invite_headers(b"10.0.7.2:5060", b"10.0.7.3:5060"), body)
+        assert 20 + len(message) + 7 <= 4096
+        case.send(flow.segment(0, message))
+
+    # a two-digit Content-Length
+    flow = Connection(216, SIP)
+    case.nat.set((216, 0, SDP_C, ip("10.0.7.1"), 0), address=ip("192.168.200.100"))
+    case.send(flow.segment(0, sip_message(b"INVITE sip:a@b SIP/2.0", [], b"v=0\r\nc=IN IP4 10.0.7.1\r\n",
+                                          compact=True)))
+
+    # letters inside a body address and a media port
+    flow = Connection(215, SIP)
+    body = sdp("10.0.15.1x", 37000) + b"m=video 49a70 RTP/AVP 31\r\n"
+    message = sip_message(b"INVITE sip:grace@example.com SIP/2.0",
+                          invite_headers(b"10.0.15.2:5060", b"10.0.15.3:5060"), body)
+    case.send(flow.segment(0, message))
+
     # text before the first start line is skipped
     flow = Connection(206, SIP)
     message = sip_message(b"BYE sip:bob@example.com SIP/2.0", [b"Via: SIP/2.0/UDP 10.0.6.1:5060;branch=z9hG4bK6"])
@@ -568,6 +605,23 @@ def run_carry():
     case.send(flow.segment(0, head, seq=flow.next[0] - len(head)))
     case.send(flow.segment(0, line[10:] + port_line(ip("10.0.24.2"), 0x50A)))
 
+    # A carried line resumed right behind a SIP segment, with its line end after the first payload beat.
+    # The 227 fields have ended in the tail, so only the line end is left to decide.
+    endings = ((b"227 Entering Passive Mode (10,0,25,1,4,1)", b"." + b" " * 14 + b"\n"),
+               (b"227 Entering Passive Mode (10,0,25,1,4,2)", b"." + b" " * 14 + b"\r\n"),
+               (b"PORT 10,0,25,", b"1,4,1" + b" " * 14 + b"\n"),
+               (b"PORT 10,0,25,", b"1,4,1\r" + b"x" * 12 + b"\n"),
+               (b"PORT 1", b"0,0,25,100,100,1\r\n"))
+    for index, (head, rest) in enumerate(endings):
+        flow = Connection(25 + index)
+        case.send(flow.segment(0, filler(30, rng) + head))
+        sip = Connection(211 + index, SIP)
+        message = sip_message(b"INVITE sip:bob@example.com SIP/2.0",
+                              invite_headers(b"10.0.25.%d:5060" % (index + 2), b"10.0.25.9:5060"),
+                              sdp("10.0.25.1", 35000 + index))
+        case.send(sip.segment(0, message))
+        case.send(flow.segment(0, rest + port_line(ip("10.0.25.%d" % (10 + index)), 0x510 + index)))
+
     # SYN on a flow that holds a slot
     flow = Connection(22)
     line = port_line(ip("10.0.22.1"), 0x50B)
@@ -588,16 +642,30 @@ def run_carry():
         case.send(connection.segment(direction, lines[index][8 + index:] + filler(16, rng)))
 
     # no free slot: 128 tails held, the next one passes untrimmed
+    # Every tail differs. Two thirds are 227 replies whose tails run to 50 to 64 bytes, with the reply
+    # number in bytes 33 to 35, and a quarter of the bindings fail so their field text comes from the tail
+    # too. A slot read from the wrong row of either tail macro then shows in the output.
     held = []
     for index in range(128):
         connection = Connection(300 + index)
-        line = port_line(ip("10.1.%d.%d" % (index // 200, index % 200)), 0x700 + index)
-        case.send(connection.segment(0, filler(12, rng) + line[:12]))
-        held.append((connection, line))
+        address = ip("10.1.%d.%d" % (index // 8, 100 + index))
+        kind = PORT if index % 3 == 0 else PASV
+        case.nat.set((300 + index, 0, kind, address, 0x700 + index), ok=index % 4 != 1)
+        if kind == PORT:
+            line = port_line(address, 0x700 + index)
+            split = 9 + index % 8
+        else:
+            text = b"227 Entering Passive Mode, reply %03d of 128, at (" % index
+            field = b"%d,%d,%d,%d,%d,%d" % (10, 1, index // 8, 100 + index, 7, index)
+            line = text + field + b").\r\n"
+            split = len(text) + 1 + index % min(len(field) - 1, 64 - len(text))
+        assert split <= 64
+        case.send(connection.segment(0, filler(12, rng) + line[:split]))
+        held.append((connection, line, split))
     spare = Connection(428)
     case.send(spare.segment(0, filler(12, rng) + port_line(ip("10.1.9.9"), 0x799)[:12]))
-    for connection, line in held:
-        case.send(connection.segment(0, line[12:]))
+    for connection, line, split in held:
+        case.send(connection.segment(0, line[split:]))
     case.send(spare.segment(0, port_line(ip("10.1.9.9"), 0x799)[12:] + port_line(ip("10.1.9.10"), 0x79A)))
     case.regs()
 
@@ -713,6 +781,21 @@ def run_bind():
     case.nat.set((47, 0, EPRT, ip("10.0.47.1"), 2047), latency=900, address=ip("100.64.0.1"), port=47)
     case.send(Connection(47).segment(0, eprt_line(ip("10.0.47.1"), 2047)))
     case.send(Connection(48).segment(0, port_line(ip("10.0.48.1"), 0x448)))
+    case.regs()
+
+    # Late answers park tags across the pool, so new requests take tags in every group of eight and the
+    # free tags below them come and go in any pattern.
+    case.apb_write(BIND_TIMEOUT, 100)
+    for index in range(48):
+        flow = 600 + index % 12
+        connection = Connection(flow, seq=(1000 + 4096 * index, 700000))
+        payload = b""
+        for j in range(4):
+            address = ip("10.2.%d.%d" % (index, j))
+            latency = rng.randint(300, 1500) if rng.random() < 0.35 else rng.randint(1, 45)
+            case.nat.set((flow, 0, PORT, address, 0x600 + j), latency=latency)
+            payload += port_line(address, 0x600 + j) + filler(rng.randint(0, 12), rng)
+        case.send(connection.segment(0, payload))
     case.regs()
 
     # stale responses after a reset
@@ -838,6 +921,51 @@ def run_dense():
     line = port_line(ip("10.0.90.3"), 0x403)
     case.send(flow.segment(0, filler(4096 - 20 - len(line), rng) + line))
     assert len(case.engine.egress[-1].data) == 4096
+
+    # oversize segments back to back, of different lengths
+    case.send(Connection(91).segment(0, filler(4480, rng)))
+    case.send(Connection(92).segment(0, filler(5600, rng)))
+    case.send(Connection(91).segment(0, filler(4200, rng)))
+    case.regs()
+
+    # Egress at a fifth of the rate while long and short segments arrive, so staging and the context queue
+    # fill and ingress waits for room.
+    case.drain()
+    case.cfg(CFG_OUT_READY, 20)
+    for index in range(24):
+        flow = Connection(112 + index % 8)
+        length = 1400 if index % 3 == 0 else 4 + index
+        case.send(flow.segment(index % 2, filler(length, rng)))
+    case.drain()
+    case.cfg(CFG_OUT_READY, 100)
+
+    # Back-to-back two-beat segments of 16 flows, four to a context row, at full rate. Neighbours share a
+    # row, some follow their own flow and direction, and a few carry a tail into their next segment. No
+    # line is a field and no output segment grows past two beats, so neither a binding nor egress can
+    # hold ingress.
+    flows = [Connection(96 + index, SIP if index % 5 == 4 else FTP) for index in range(16)]
+    case.drain()
+    case.rate(True)
+    carried = {}
+    for index in range(120):
+        if index % 6 != 5:
+            flow = flows[4 * ((index // 12) % 4) + index % 4]
+            direction = (index // 4) % 2
+        key = (flow.flow, direction)
+        if key in carried:
+            payload = carried.pop(key)
+        elif flow.proto == FTP and index in (21, 74):
+            payload = filler(6 + index % 4, rng) + b"227"
+            carried[key] = b" ok\r\n"
+        else:
+            payload = filler(1 + index % 12, rng)
+        segment = flow.segment(direction, payload)
+        assert 16 < len(segment.data) <= 32
+        case.send(segment)
+        assert len(case.engine.egress[-1].data) <= 32
+    case.rate(False)
+    for (flow, direction), payload in carried.items():
+        case.send(flows[flow - 96].segment(direction, payload))
     case.regs()
     return case
 

@@ -11,6 +11,7 @@ module eslate_alg_tb;
   localparam int DRAIN_CYCLES = 1024;
   localparam int LATENCY_BOUND = 14;
   localparam int STALL_LIMIT = 4000;
+  localparam int TAG_SLACK = 16;
   localparam logic [31:0] ID_VALUE = 32'h414C4701;
 
   // commands
@@ -29,6 +30,7 @@ module eslate_alg_tb;
   localparam int OP_APB_RANDOM = 13;
   localparam int OP_PRESET = 14;
   localparam int OP_END = 15;
+  localparam int OP_RATE = 16;
 
   localparam int SEG_CUT = 1;
   localparam int SEG_STRAY = 2;
@@ -254,6 +256,9 @@ module eslate_alg_tb;
   longint      window_start_beats = 0;
   longint      window_end_cycle = -1;
   longint      window_end_beats = 0;
+  bit          rate_window = 1'b0;
+  int          rate_holds = 0;
+  int          rate_beats = 0;
   int          max_latency = 0;
   int          worst_ordinal = -1;
   int          current_pc = 0;
@@ -284,6 +289,8 @@ module eslate_alg_tb;
   response_t   response_next;
   response_t   response_current;
   int          requests_seen = 0;
+  longint      freed_cycle [0:63];
+  longint      transfer_cycle [4];
 
   // pinhole link
   int          pinhole_index = 0;
@@ -316,6 +323,7 @@ module eslate_alg_tb;
   int          preset_length = RESET_CYCLES;
   logic [31:0] known_bind_timeout = 32'h400;
   logic [31:0] known_carry_age = 32'h100;
+  int          phigh_edges = 0;
   logic [31:0] last_counter [0:15];
   bit          counter_valid [0:15];
 
@@ -503,8 +511,12 @@ module eslate_alg_tb;
                          mem[base + 2][15:0])] = base;
     end
     load_requests(0);
-    for (int i = 0; i < 64; i++)
+    for (int i = 0; i < 64; i++) begin
       outstanding[i] = 1'b0;
+      freed_cycle[i] = -1;
+    end
+    for (int i = 0; i < 4; i++)
+      transfer_cycle[i] = 0;
     for (int i = 0; i < 16; i++) begin
       last_counter[i] = 0;
       counter_valid[i] = 1'b0;
@@ -562,6 +574,19 @@ module eslate_alg_tb;
     end
   end
 
+  // held ingress cycles inside a back-to-back window
+  always @(posedge clk) begin : rate_monitor
+    if (rate_window && in_valid) begin
+      if (in_ready) begin
+        rate_beats++;
+      end else begin
+        rate_holds++;
+        if (trace)
+          $display("%0d: ingress held, segment %0d sop %0d flow %0d", cycle, sent_ordinal, in_sop, in_flow);
+      end
+    end
+  end
+
   // clk-domain reset state and port rules while in reset
   always @(posedge clk) begin : reset_monitor
     if (!rst_n) begin
@@ -589,15 +614,21 @@ module eslate_alg_tb;
     clk_busy = !rst_n || cycle < rise_cycle + CLEAR_CYCLES + 40 || reset_pending;
   end
 
+  // The bridge answers every access with one pready cycle inside its access phase, so pready is checked
+  // outside it once presetn has been high long enough for the synchronizer and any abandoned access.
   always @(posedge pclk) begin : preset_monitor
     if (!presetn) begin
       plow_edges = plow_edges + 1;
+      phigh_edges = 0;
       if (plow_edges >= RESET_CYCLES)
         pchecks_on = 1'b1;
       if (pchecks_on && plow_edges >= RESET_CYCLES && apb_psel && apb_penable && apb_pready)
         fail("APB transfer completed while presetn is low");
     end else begin
       plow_edges = 0;
+      phigh_edges = phigh_edges + 1;
+      if (pchecks_on && phigh_edges > RESET_CYCLES + 2 && apb_pready && !(apb_psel && apb_penable))
+        fail($sformatf("pready high outside an access phase (psel %0d penable %0d)", apb_psel, apb_penable));
     end
   end
 
@@ -976,6 +1007,21 @@ module eslate_alg_tb;
           end
         end
         OP_APB_RANDOM: apb_random = arg != 0;
+        OP_RATE: begin
+          if (arg != 0) begin
+            rate_window = 1'b1;
+            rate_holds = 0;
+            rate_beats = 0;
+          end else begin
+            rate_window = 1'b0;
+            $display("back-to-back window: %0d beats accepted, %0d cycles held", rate_beats, rate_holds);
+            if (rate_beats == 0)
+              fail("back-to-back window saw no ingress beat");
+            if (rate_holds != 0)
+              fail($sformatf("ingress held for %0d cycles in a back-to-back window of %0d beats", rate_holds,
+                             rate_beats));
+          end
+        end
         OP_PRESET: begin
           drive_idle();
           preset_length = arg;
@@ -1174,6 +1220,7 @@ module eslate_alg_tb;
       if (trace)
         $display("%0d: response tag %0d ok %0d", cycle, response_current.tag, response_current.ok);
       outstanding[response_current.tag] = 1'b0;
+      freed_cycle[response_current.tag] = cycle;
       if (response_current.stale)
         stale_after_reset++;
       if (response_current.ordinal >= 0)
@@ -1218,6 +1265,20 @@ module eslate_alg_tb;
                bind_req_flow, bind_req_dir, bind_req_kind, bind_req_addr, bind_req_port);
     if (outstanding[bind_req_tag])
       fail($sformatf("binding tag %0d reused while its response can still come", bind_req_tag));
+
+    // The tag was the lowest free one when the request was granted. The request queue holds two, so the
+    // grant came after the transfer four requests back even with two more stages, and a lower tag must
+    // have been in use then, give or take the response path.
+    if (rst_n)
+      for (int t = 0; t < int'(bind_req_tag); t++)
+        if (!outstanding[t] && freed_cycle[t] + TAG_SLACK < transfer_cycle[0]) begin
+          fail($sformatf("binding tag %0d given out while tag %0d was free (last answered at cycle %0d)",
+                         bind_req_tag, t, freed_cycle[t]));
+          break;
+        end
+    for (int i = 0; i < 3; i++)
+      transfer_cycle[i] = transfer_cycle[i + 1];
+    transfer_cycle[3] = cycle;
     ordinal = -1;
     if (egress_flush || !rst_n) begin
       response.stale = 1'b1;
