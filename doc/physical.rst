@@ -389,3 +389,196 @@ more. The chain trace follows buffers and inverters from each QN to the next
 SI, because repair can put them on a chain's nets. ``make check-floorplan-bad``
 runs the check on ``tests/cases/floorplan_bad.facts`` with
 ``tests/cases/settings_bad.mk`` and passes only if every rule rejects them.
+
+Sign-off scripts
+----------------
+
+The signoff command judges timing, DRC, LVS, power and the rest of the
+layout. Three scripts of our own cover what it does not measure. Each has a
+target in ``flow/signoff.mk`` and a bad case in ``tests/cases/`` that its
+``-bad`` target must see rejected. ``make check-signoff`` runs the three
+checks and ``make check-signoff-bad`` runs the bad cases.
+
+Scan flush
+~~~~~~~~~~
+
+``make check-scan-flush`` shifts a pattern through every chain of the netlist
+in simulation. ``scripts/scan_chains.tcl`` reads ``SCAN_FLUSH_DB`` (by default
+``6_final.odb``), writes its netlist with ``write_verilog`` without taps, fill
+and decap, and traces each chain from its ``scan_in`` pin through SI pins,
+buffers and inverters to ``scan_out``. The trace gives each chain's length and
+its inversions, one for every SDFH (which has only QN) and one for every
+inverter. The lengths must equal those in the stitch report
+(``SCAN_STITCH_REPORT``, by default ``reports/scan_chains.txt``). The stitch
+gives each scan-enable buffer and its output net the same name, which Verilog
+does not allow in one scope, so the script renames those nets before it
+writes the netlist. The database itself is not written.
+
+The cell models are built in ``build/scan_flush/models/`` by Yosys, whose
+``read_liberty`` gives each cell of the kit's Liberty files its function.
+Yosys leaves out the clock gates, so ``scripts/icg_models.v`` models ICGx1 by
+hand from its statetable (an enable latch open while CLK is low, with ENA or
+SE). The SRAMs use the kit's models with the changes described under the
+reset check, and with their corruption on unknown inputs turned off, because
+the SRAM inputs carry the chains' bits in shift.
+
+The testbench holds ``scan_en``, ``scan_mode``, ``rst_n`` and ``presetn`` high
+and every other input low, and runs ``clk`` and ``pclk`` at the 10 ns shift
+period. Each chain gets its own 32-bit LFSR sequence at ``scan_in``. From the
+shift after the chain's length on, every bit at ``scan_out`` must equal the
+bit shifted in that many cycles before, inverted where the chain has an odd
+number of inversions. A chain that is shorter or longer than traced, joined to
+another chain, loaded through D or not clocked gives wrong bits. Each chain is
+checked for the longest chain's length plus 64 bits, and one PASS or FAIL line
+is printed for each.
+
+The simulation runs in Verilator. Icarus had not finished the flush of the
+route-trial netlist (about 55,000 instances) after three minutes, and the
+current netlist is three times larger. Verilator is two-state, so a flop that
+is never clocked holds its start value instead of X, which still breaks the
+pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Chains
+     - Result
+     - Run time, two threads
+   * - ``4_4_scan_stitch.odb`` of the current RTL (172,676 standard cells
+       without taps)
+     - seven clk chains of 3,744 to 3,746 flops and a pclk chain of 71, equal
+       to the stitch report
+     - PASS, 3,810 bits in order on every chain
+     - 219 s, of which about 185 s build the Verilator model (3.1 GB)
+   * - ``6_final.odb`` of run route-trial
+     - 986 to 988 flops on clk and 86 on pclk, no stitch report kept
+     - PASS, 1,052 bits on every chain
+     - 89 s
+
+As a probe, the SE of the 1,000th flop of chain 3 was tied low in a copy of
+the stitched netlist. Chain 3 then failed with 1,906 of 3,810 bits wrong, and
+the other chains passed.
+
+The bad case ``tests/cases/scan_flush_bad.v`` has eight chains of three
+flops. Chain 2 has a flop whose SE is tied low, and chain 5 is clocked
+through a gate that stays closed in shift. The trace finds both chains whole,
+so only the simulation can fail them. Chain 4 passes an inverter and must
+pass. ``tests/cases/scan_flush_bad.expect`` lists the lines that
+``make check-scan-flush-bad`` requires.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-reset-x`` simulates the RTL of design.json's file list in Icarus
+and fails when a reset leaves a control output unknown. Icarus does not take
+some of the RTL's SystemVerilog (unpacked array parameters and unpacked
+function ports), so ``scripts/check_reset_x.py`` first elaborates the RTL with
+Yosys (``read_slang --no-proc``) and writes it back as one flat Verilog module.
+The processes are kept, so every if and case statement keeps its four-state
+meaning, and an X condition takes the else branch as it does in the RTL under
+Icarus. The ICG model is the one above. The kit's SRAM models OR the write
+data into the old word, which leaves an unknown word unknown after every
+write, and carry specify paths that Icarus rejects, so the check copies them
+into ``build/reset_x/models/`` with a plain write and without the specify
+block. Their read data is X in every cycle without a read, as in the kit's
+model.
+
+The testbench runs ``clk`` at 889 ps and ``pclk`` at 5 ns, holds every other
+input low, and applies four resets in turn. Each reset is held for 4 cycles
+of its own clock, the specification's minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Resets
+   * - 1
+     - ``rst_n`` and ``presetn`` together from power-up
+   * - 2
+     - ``rst_n`` alone, with ``pclk`` logic running
+   * - 3
+     - ``presetn`` alone, with ``clk`` logic running
+   * - 4
+     - ``rst_n`` and ``presetn`` together
+
+After each release, every control output is sampled at every falling edge of
+each clock for 1,500 ns, which covers the 256-cycle clear and the
+1,024-cycle binding drain after ``rst_n``.
+Control outputs are the output ports whose last name part is valid, ready,
+req, request, err, error or slverr, with or without a leading p (as in
+``apb_pready``). For eslate_alg they are ``in_ready``, ``out_valid``,
+``bind_req_valid``, ``pinhole_valid``, ``apb_pready`` and ``apb_pslverr``. One
+X or Z fails the case. On the RTL of commit cfaf971 all four cases pass, in
+107 s.
+
+As a probe, the reset of ``apb_pslverr`` in ``alg_apb_bridge`` was removed in
+a copy of the RTL under ``build/``. All four cases then failed on
+``apb_pslverr``.
+
+The check leaves some things out. The inputs stay idle, so no reset falls in
+mid-traffic, data outputs are not judged, and a glitch between two falling
+edges is not seen. The testbench does reset the engine in mid-traffic, but in
+Verilator, which is two-state, so no four-state run covers that case.
+
+The bad case ``tests/cases/reset_x_bad.sv``, with its file list in
+``tests/cases/reset_x_bad.json``, has an ``out_valid`` without reset that
+only takes its own value while the input is idle. Both of its cases fail.
+
+Layout check
+~~~~~~~~~~~~
+
+``make check-layout`` reads ``CHECK_LAYOUT`` (by default ``6_final.odb``, the
+database that the other back-end checks read) or a DEF, and holds it to three
+rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Fails when
+   * - Utilization
+     - Standard cells without fill, taps and decap, plus SRAMs, over the core
+       less the 20 x 20 um keep-out, are above ``TARGET_UTILIZATION`` plus
+       5 points (55%)
+   * - Pins
+     - A signal port has no pin, or a pin off its edge or layer
+   * - Keep-out
+     - A cell, routing wire or via, special wire or via, pin or fill shape
+       overlaps the keep-out square, carried out to the die edge
+
+The specification gives 50% utilization with no tolerance, so the check uses
+the floorplan check's 5 points. The floorplan check already holds the placed
+design within 5 points of 50% both ways, and the back end then adds clock and
+hold buffers, so this check keeps only the upper bar. The pin rules are in
+``scripts/floorplan_rules.tcl``, which the floorplan check sources as well.
+The keep-out's placement blockage and routing obstructions are the only
+shapes allowed in it, and a shape that only touches its edge does not count.
+On a database without routing, the wire, via and fill parts find nothing to
+judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Utilization
+     - Pins
+     - Keep-out
+   * - ``4_4_scan_stitch.odb`` of the current RTL
+     - 50.7%
+     - 589 ports on their edges
+     - clear
+   * - ``6_final.odb`` of run route-trial (routed, with filler cells)
+     - 52.6%
+     - 589 ports on their edges
+     - clear
+
+There is no routed database of the current RTL yet, so the wire and via
+parts have run only on the route-trial database, where 1,227 cells, 183 wire
+and via shapes and 154 special shapes lie within 2 um of the keep-out and none
+in it. That database has no fill shapes, so the fill part has run only on the
+bad case. The
+bad case ``tests/cases/layout_bad.def`` holds two SRAMs that fill 65.6% of a
+small core, a cell, an M2 wire and an M3 fill shape in the keep-out, and
+``in_valid`` on the east edge. ``make check-layout-bad`` requires a failure
+line for each.

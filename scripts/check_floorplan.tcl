@@ -6,7 +6,6 @@
 
 # targets
 set target_utilization 50.0
-set utilization_tolerance 5.0
 set aspect_range {1.8 2.2}
 set keepout_size 20.0
 set channel_floor 5.0
@@ -20,12 +19,7 @@ set spare_gates {NAND2 NOR2 INV XOR2 XNOR2 AO22 AOI22}
 set row_order {ctx_ram carry_state* carry_tail* u_staging.u_low u_staging.u_high flow_bank*}
 set facing_pairs {{carry_state0 carry_state1} {carry_tail0 carry_tail1} {flow_bank0 flow_bank1} {flow_bank2 flow_bank3}}
 set own_channel {u_staging.u_low u_staging.u_high}
-set pin_sides {
-  {^in_} west
-  {^out_} east
-  {^(bind|pinhole)_} north
-  {^(apb_|clk$|pclk$|rst_n$|presetn$|scan_)} south
-}
+source $::env(ESLATE_ROOT)/scripts/floorplan_rules.tcl
 
 set failures 0
 
@@ -424,26 +418,12 @@ set wrong 0
 set counted 0
 foreach pin [facts_of pin] {
   lassign $pin name layer x0 y0 x1 y1
-  set distances [list west [expr {$x0 - $die_x0}] east [expr {$die_x1 - $x1}] \
-    south [expr {$y0 - $die_y0}] north [expr {$die_y1 - $y1}]]
-  set side west
-  foreach {edge distance} $distances {
-    if {$distance < [dict get $distances $side]} {
-      set side $edge
-    }
-  }
-  set expected ""
-  foreach {pattern edge} $pin_sides {
-    if {[regexp $pattern $name]} {
-      set expected $edge
-    }
-  }
-  set expected_layer [expr {$expected in {west east} ? "M4" : "M5"}]
+  set problem [pin_problem $name $layer $x0 $y0 $x1 $y1 [list $die_x0 $die_y0 $die_x1 $die_y1]]
   incr counted
-  if {$expected ne $side || $layer ne $expected_layer} {
+  if {$problem ne ""} {
     incr wrong
     if {$wrong <= 5} {
-      fail pins "$name is on the $side edge on $layer, expected the $expected edge on $expected_layer"
+      fail pins $problem
     }
   }
 }
