@@ -29,7 +29,7 @@ export ESLATE_REPORTS := $(ROOT)/$(REPORTS)
 export ESLATE_SETTINGS := $(ROOT)/flow/settings.mk
 export NUM_CORES
 
-.PHONY: all synth floorplan place ci-flow check check-flow check-floorplan \
+.PHONY: all synth floorplan place ci-flow ci-scripts check check-flow check-floorplan \
         check-floorplan-bad model signoff clean FORCE
 
 all: place
@@ -180,11 +180,20 @@ ci-flow:
 	$(MAKE) --no-print-directory check CHECK_DB=$(OUT)/4_4_scan_stitch.odb CHECK_LEGAL=0
 	$(MAKE) --no-print-directory check-floorplan-bad
 
+# CI: the project's post-layout scripts on their bad cases, and the
+# four-state reset check on the RTL.
+ci-scripts:
+	$(MAKE) --no-print-directory check-backend-bad
+	$(MAKE) --no-print-directory check-signoff-bad
+	$(MAKE) --no-print-directory check-reset-x
+
 # Later stages
 # Clock tree, routing, finishing, the hand-off views and the post-layout
 # checks start from $(OUT)/4_place.odb.
 COMMON_TCL := $(COMMON)
 include flow/backend.mk
+include flow/b1.mk
+include flow/signoff.mk
 
 model:
 	$(MAKE) -C murphi
@@ -196,7 +205,7 @@ model:
 # after a failure, and the target fails if any failed.
 POWER_SOURCES := signoff/power_sources.toml
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
-PROJECT_CHECKS := check-backend
+PROJECT_CHECKS := check-backend check-signoff
 
 .PHONY: power-sources
 power-sources: $(OUT)/6_final.odb

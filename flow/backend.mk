@@ -31,7 +31,9 @@ export CTS_CLUSTER_DIAMETER := 40
 export CTS_SETUP_MARGIN := 10
 export CTS_HOLD_MARGIN := 10
 export CTS_HOLD_BUFFER_PERCENT := 20
-export CTS_REPAIR_ITERATIONS := 3000
+# Setup repair after the tree levels off within about 600 iterations (-524 to
+# -278 ps on the first full pass); 2,400 more gained 0.3 ps in 25 minutes.
+export CTS_REPAIR_ITERATIONS := 600
 
 # routing
 export ROUTE_CLOCK_BOTTOM_LAYER := M4

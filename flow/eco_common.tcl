@@ -157,3 +157,40 @@ proc write_lines {file lines} {
   }
   close $channel
 }
+
+# GDS of the current database, beside the given database file
+# The technology file names the LEFs by absolute path, because KLayout counts
+# relative ones from the DEF's folder and drops the vias, with only a warning,
+# when they miss. The SRAMs have no layout in the kit, so they stay empty cells
+# that sign-off reads as black boxes.
+proc write_gds {database} {
+  set def [file rootname $database].def
+  set gds [file rootname $database].gds
+  write_def $def
+
+  set channel [open $::platform/KLayout/asap7.lyt]
+  set technology [read $channel]
+  close $channel
+  set lefs {}
+  foreach lef $::env(LEF_FILES) {
+    append lefs "<lef-files>[file normalize $lef]</lef-files>"
+  }
+  regsub {<lef-files>.*</lef-files>} $technology $lefs technology
+  set lyt $::env(ESLATE_SCRATCH)/klayout.lyt
+  file mkdir $::env(ESLATE_SCRATCH)
+  set channel [open $lyt w]
+  puts -nonewline $channel $technology
+  close $channel
+
+  set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+  exec klayout -zz \
+    -rd design_name=[[ord::get_db_block] getName] \
+    -rd in_def=$def \
+    -rd in_files=$::env(GDS_FILES) \
+    -rd seal_file= \
+    -rd layer_map= \
+    -rd out_file=$gds \
+    -rd tech_file=$lyt \
+    -rm $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+  return $gds
+}

@@ -49,39 +49,7 @@ write_lines $report [list "finish: $fillers fill cells"]
 save_stage
 
 # GDS
-# The technology file names the LEFs by absolute path, because KLayout counts
-# relative ones from the DEF's folder and drops the vias, with only a warning,
-# when they miss.
-set def [file rootname $::env(ESLATE_OUTPUT)].def
-set gds [file rootname $::env(ESLATE_OUTPUT)].gds
-write_def $def
-
-set channel [open $platform/KLayout/asap7.lyt]
-set technology [read $channel]
-close $channel
-set lefs {}
-foreach lef $::env(LEF_FILES) {
-  append lefs "<lef-files>[file normalize $lef]</lef-files>"
-}
-regsub {<lef-files>.*</lef-files>} $technology $lefs technology
-set lyt $::env(ESLATE_SCRATCH)/klayout.lyt
-file mkdir $::env(ESLATE_SCRATCH)
-set channel [open $lyt w]
-puts -nonewline $channel $technology
-close $channel
-
-# The SRAMs have no layout in the kit, so they stay empty cells that sign-off
-# reads as black boxes.
-set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
-exec klayout -zz \
-  -rd design_name=[[ord::get_db_block] getName] \
-  -rd in_def=$def \
-  -rd in_files=$::env(GDS_FILES) \
-  -rd seal_file= \
-  -rd layer_map= \
-  -rd out_file=$gds \
-  -rd tech_file=$lyt \
-  -rm $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+set gds [write_gds $::env(ESLATE_OUTPUT)]
 write_lines $report [list "finish: [file tail $gds], [file size $gds] bytes"]
 
 save_layout_image [report_file 6_final.png]

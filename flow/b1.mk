@@ -1,0 +1,47 @@
+# Revision B1: patched RTL, its synthesis, the metal-only layout patch and its sign-off
+
+# This file uses the top-level Makefile's BUILD, OUT, ROOT, OPENROAD,
+# ROUTE_OPENROAD, STAGE_TIMEOUT, RTL_FILES and stage_hash, so it is included after
+# flow/backend.mk.
+
+B1 := $(BUILD)/eslate_alg_b1
+B1_RTL := $(addprefix $(B1)/,$(RTL_FILES))
+B1_SYNTH_BUILD := $(BUILD)/b1_synth
+
+.PHONY: b1 b1-rtl b1-synth signoff-b1
+
+# RTL
+# The sources are copied and patched afresh each time, and a file is replaced
+# only where its content changes, so that the stages behind it go by content.
+b1-rtl:
+	@rm -rf $(B1)/patched && mkdir -p $(B1)/patched/rtl $(B1)/rtl
+	@cp $(RTL_FILES) $(B1)/patched/rtl/
+	@patch -s -p1 -d $(B1)/patched < eco/b1.patch
+	@for file in $(notdir $(RTL_FILES)); do \
+	  cmp -s $(B1)/patched/rtl/$$file $(B1)/rtl/$$file || cp $(B1)/patched/rtl/$$file $(B1)/rtl/$$file; \
+	done
+	@echo "b1-rtl: $(words $(RTL_FILES)) sources in $(B1)/rtl, patched by eco/b1.patch"
+
+# synthesis, in a build of its own with A0's settings
+b1-synth: b1-rtl
+	$(MAKE) --no-print-directory BUILD=$(B1_SYNTH_BUILD) RTL_FILES="$(B1_RTL)" synth
+	@cmp -s $(B1_SYNTH_BUILD)/eslate_alg/1_synth.v $(B1)/1_synth.v \
+	  || cp $(B1_SYNTH_BUILD)/eslate_alg/1_synth.v $(B1)/1_synth.v
+
+# layout patch on A0's routed database
+$(eval $(call stage_hash,b1_eco,flow/eco_b1.tcl flow/eco_common.tcl $(COMMON_TCL) $(B1)/1_synth.v,finish,$(ROUTE_THREADS)))
+
+b1: b1-synth
+	$(MAKE) --no-print-directory $(B1)/6_final.gds
+
+$(B1)/6_final.odb $(B1)/6_final.gds &: $(HASH)/b1_eco.sha | $(OUT)/6_final.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	ESLATE_INPUT=$(ROOT)/$(OUT)/6_final.odb ESLATE_OUTPUT=$(ROOT)/$(B1)/6_final.odb \
+	  ESLATE_B1_NETLIST=$(ROOT)/$(B1)/1_synth.v \
+	  timeout $(ROUTE_TIMEOUT) $(ROUTE_OPENROAD) flow/eco_b1.tcl > $(LOGS)/b1_eco.log 2>&1 \
+	  || { tail -20 $(LOGS)/b1_eco.log; exit 1; }
+	@grep "^b1:" $(LOGS)/b1_eco.log
+	@test -s $(B1)/6_final.gds
+
+signoff-b1: b1
+	signoff run signoff/eslate_alg_b1.toml --out $(BUILD)/signoff/eslate_alg_b1
