@@ -289,7 +289,8 @@ proc add_enable_buffer {input loads} {
   set buffer [odb::dbInst_create $::block $::buffer_master $name]
   $buffer setLocation [to_dbu [expr {$sum_x / [llength $loads]}]] [to_dbu [expr {$sum_y / [llength $loads]}]]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  # A net may not share its name with an instance in the written netlist.
+  set net [odb::dbNet_create $::block ${name}_out]
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
   foreach load $loads {
