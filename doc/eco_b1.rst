@@ -36,16 +36,27 @@ select ``alg_boundary_select`` to three cells: an INVx1 on ``x``, an AND2x2 of
        and C pins, so that it gives ``t | change_zero``. The INV and AND2 are
        left without loads.
    * - Sticky carry-overflow bit
-     - 1 NAND2, 1 INV, 2 NOR2, 1 AOI22, 1 clk scan flop
-     - ``n1 = ~(taking & reg_write)``, ``s_n = ~select`` (the STATUS decode at
-       the status mux), ``clear = ~(n1 | s_n)``, ``keep = ~(clear | reset)``,
-       ``d_n = ~(q & keep | overflow)`` into the spare flop by ``u_regs``,
-       whose QN is the bit ``q``. ``q`` replaces the tie on the status mux's
-       ``overflow_seen`` pin.
+     - 4 NOR2, 1 NAND2, 2 INV, 1 AO22, 1 clk scan flop
+     - ``g1 = ~(~reg_req | ~reg_write)`` and ``g2 = ~(g1 & ~reg_ack)`` from
+       the three flops' QN, ``s_n = ~select`` (the STATUS decode at the status
+       mux), ``clear = ~(g2 | s_n)``, ``keep = ~(clear | reset)``,
+       ``set = ~(~carry_overflow | reset)`` from the front's event flop,
+       ``d = q & keep | set`` into the register block's spare flop, and
+       ``q = ~QN`` onto the status mux's ``overflow_seen`` pin in place of its
+       tie. The flop's QN stays on its scan chain.
 
-In all, B1 uses 2 XOR2, 1 NAND2, 1 INV, 2 NOR2, 1 AOI22 and one clk spare flop,
-with about twelve nets rerouted. The spare flop is already on a clk leaf and in
-a scan chain, so neither the tree nor the chains change.
+In all, B1 uses 2 XOR2, 4 NOR2, 1 NAND2, 2 INV, 1 AO22 and one clk spare flop,
+and 29 nets change. The spare flop is already on a clk leaf and in a scan chain,
+so neither the tree nor the chains change. It takes the register name that B1's
+synthesis gives (``u_regs.overflow_seen``), so that the layout's netlist and
+B1's match register for register.
+
+The patch is the script ``flow/eco_b1.tcl``, run by ``make b1`` on A0's final
+database after B1's synthesis. It finds every site by instance name and cell
+kind, takes each spare from the nearest group that still has one, and stops
+with an error where a site is not found exactly once. The netlist part was run
+on the placed database of the current RTL, where it found all sites and 11
+spares within 21 um of them; its routing part has not run yet.
 
 Status
 ------

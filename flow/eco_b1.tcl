@@ -30,10 +30,12 @@ proc inst_named {name} {
   return $inst
 }
 
+# Names are matched without the escapes that the database keeps before brackets.
 proc insts_matching {pattern {master_pattern *}} {
   set found {}
   foreach inst [$::block getInsts] {
-    if {[string match $pattern [$inst getName]] && [string match $master_pattern [[$inst getMaster] getName]]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $pattern $name] && [string match $master_pattern [[$inst getMaster] getName]]} {
       lappend found $inst
     }
   }
@@ -59,8 +61,12 @@ proc move_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
-    lappend ::changed_nets $old
+    # A spare's input comes off its group's tie net, which is held.
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $held
+    lappend ::changed_nets $old
   }
   $iterm connect $net
   lappend ::changed_nets $net
@@ -80,7 +86,7 @@ proc new_net {name} {
 proc take_spare {kind x y} {
   set best ""
   set best_distance 0
-  foreach inst [insts_matching spare_*_${kind}_* ${kind}*] {
+  foreach inst [insts_matching spare_*_${kind}_* [string toupper $kind]*] {
     if {[lsearch -exact $::used_spares [$inst getName]] >= 0} continue
     lassign [$inst getLocation] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
@@ -129,13 +135,14 @@ foreach test {u_seq_test u_ack_test} {
 # sticky carry-overflow bit
 # overflow_seen <= reset ? 0 : carry_overflow | overflow_seen & ~clear, where
 # clear = reg_req & ~reg_ack & reg_write & status_select. The flops store the
-# true value and give it inverted on QN. The set term is the D input of the
-# counter increment's bit 0, which is carry_overflow with the reset already in.
+# true value and give it inverted on QN; carry_overflow is the front's event
+# flop.
 #   g1    = NOR2(~reg_req, ~reg_write)
 #   g2    = NAND2(g1, ~reg_ack)
 #   s_n   = INV(status_select)
 #   clear = NOR2(g2, s_n)
 #   keep  = NOR2(clear, reset)
+#   set   = NOR2(~carry_overflow, reset)
 #   d     = AO22(q, keep, set, set)       into the spare flop's D
 #   q     = INV(QN)                        onto the status mux's overflow_seen
 set status_and [only [lmap inst [insts_matching u_regs.u_status_mux/* AND2x*] {
@@ -146,8 +153,8 @@ set select_net [pin_net $status_and A]
 set request_net [pin_net [only [insts_matching u_bridge.reg_req\$* SDFH*] "reg_req flop"] QN]
 set write_net [pin_net [only [insts_matching u_bridge.reg_write\$* SDFH*] "reg_write flop"] QN]
 set ack_net [pin_net [only [insts_matching u_regs.reg_ack\$* SDFH*] "reg_ack flop"] QN]
-set set_net [pin_net [only [insts_matching u_regs.increment\\\[7\\\]\\\[0\\\]\$* SDFH*] "increment bit 0 flop"] D]
-set stage [only [insts_matching u_rst_sync.g_copy\\\[1\\\].u_stage2/* {[!S]*}] "register block reset gate"]
+set overflow_net [pin_net [only [insts_matching {u_front.carry_overflow_q$*} SDFH*] "carry_overflow flop"] QN]
+set stage [only [insts_matching {u_rst_sync.g_copy\[1\].u_stage2/*} {[!S]*}] "register block reset gate"]
 set reset_net ""
 foreach iterm [$stage getITerms] {
   if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -167,10 +174,11 @@ set g2 [take_spare nand2 $site_x $site_y]
 set select_inverter [take_spare inv $site_x $site_y]
 set clear_gate [take_spare nor2 $site_x $site_y]
 set keep_gate [take_spare nor2 $site_x $site_y]
+set set_gate [take_spare nor2 $site_x $site_y]
 set data_gate [take_spare ao22 $site_x $site_y]
 set q_inverter [take_spare inv $site_x $site_y]
 
-foreach name {g1 g2 s_n clear keep d q} {
+foreach name {g1 g2 s_n clear keep set d q} {
   set net($name) [new_net b1_overflow_$name]
 }
 set net(qn) [pin_net $flop QN]
@@ -188,10 +196,13 @@ move_pin $clear_gate Y $net(clear)
 move_pin $keep_gate A $net(clear)
 move_pin $keep_gate B $reset_net
 move_pin $keep_gate Y $net(keep)
+move_pin $set_gate A $overflow_net
+move_pin $set_gate B $reset_net
+move_pin $set_gate Y $net(set)
 move_pin $data_gate A1 $net(q)
 move_pin $data_gate A2 $net(keep)
-move_pin $data_gate B1 $set_net
-move_pin $data_gate B2 $set_net
+move_pin $data_gate B1 $net(set)
+move_pin $data_gate B2 $net(set)
 move_pin $data_gate Y $net(d)
 move_pin $flop D $net(d)
 move_pin $q_inverter A $net(qn)
@@ -211,9 +222,9 @@ $flop rename $register_name
 # The tie cells whose nets lost their last load stay, with their nets.
 foreach inst [insts_matching u_regs.u_status_mux/*] {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [$iterm isOutputSignal]} {
-      write_lines $report [list "b1: [$net getName] from [$inst getName] has no load left"]
+    set output [$iterm getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [$iterm isOutputSignal]} {
+      write_lines $report [list "b1: [$output getName] from [$inst getName] has no load left"]
     }
   }
 }
