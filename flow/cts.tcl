@@ -32,11 +32,8 @@ puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tre
 # The kit's slew limit of 320 ps would let the builder leave long trunk wires,
 # so it is characterized to a tighter slew, which keeps clock pins near the
 # sign-off limit at the typical corner.
-# The branches behind the clock gates are balanced by level against the free
-# ones, which left up to 106 ps of latency spread at the slow corner without it.
 configure_cts_characterization -max_slew $::env(CTS_MAX_SLEW)
 clock_tree_synthesis \
-  -balance_levels \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
