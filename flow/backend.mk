@@ -31,16 +31,17 @@ export CTS_CLUSTER_DIAMETER := 40
 export CTS_SETUP_MARGIN := 10
 export CTS_HOLD_MARGIN := 10
 export CTS_HOLD_BUFFER_PERCENT := 20
-# Setup repair after the tree levels off within about 600 iterations (-524 to
-# -278 ps on the first full pass); 2,400 more gained 0.3 ps in 25 minutes.
-export CTS_REPAIR_ITERATIONS := 600
+# Setup repair after the tree is capped by passes, as at placement: on the
+# first full pass it levelled off at -278 ps within 600 moves and then ran for
+# over 40 minutes more, gaining 0.3 ps.
+export CTS_REPAIR_PASSES := 50
 
 # routing
 export ROUTE_CLOCK_BOTTOM_LAYER := M4
 export ROUTE_LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15
 export ROUTE_SETUP_MARGIN := 0
 export ROUTE_HOLD_MARGIN := 5
-export ROUTE_REPAIR_ITERATIONS := 1000
+export ROUTE_REPAIR_PASSES := 50
 export ROUTE_END_ITERATION := 64
 
 # Detailed routing is stopped once its violation count has not reached a new
@@ -90,10 +91,10 @@ BACKEND_TCL := flow/eco_common.tcl $(COMMON_TCL)
 $(eval $(call stage_hash,cts,flow/cts.tcl $(BACKEND_TCL),detail_place,\
   $(NUM_CORES) $(ESLATE_DONT_USE) $(CTS_MAX_SLEW) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
   $(CTS_CLUSTER_DIAMETER) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(CTS_HOLD_BUFFER_PERCENT) \
-  $(CTS_REPAIR_ITERATIONS)))
+  $(CTS_REPAIR_PASSES)))
 $(eval $(call stage_hash,route,flow/route.tcl $(BACKEND_TCL),cts,\
   $(ROUTE_THREADS) $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) \
-  $(ROUTE_HOLD_MARGIN) $(ROUTE_REPAIR_ITERATIONS) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) \
+  $(ROUTE_HOLD_MARGIN) $(ROUTE_REPAIR_PASSES) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) \
   $(ROUTE_STALL_ITERATIONS)))
 $(eval $(call stage_hash,finish,flow/finish.tcl $(BACKEND_TCL),route,\
   $(NUM_CORES) $(FILL_CELLS) $(LEF_FILES) $(GDS_FILES) $(IMAGE_RESOLUTION)))

@@ -175,7 +175,7 @@ write_lines $report [report_clock_arrivals "cts before repair"]
 # Setup repair is capped, because on paths that no sizing can mend it would
 # run for hours at this size.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 \
-  -max_iterations $::env(CTS_REPAIR_ITERATIONS) -verbose
+  -max_passes $::env(CTS_REPAIR_PASSES) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose
 detailed_placement

@@ -45,7 +45,7 @@ global_route -end_incremental -congestion_report_file [report_file 6_congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 \
-  -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
+  -max_passes $::env(ROUTE_REPAIR_PASSES) -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose
 global_route -start_incremental
