@@ -47,9 +47,8 @@ select ``alg_boundary_select`` to three cells: an INVx1 on ``x``, an AND2x2 of
 
 In all, B1 uses 2 XOR2, 4 NOR2, 1 NAND2, 2 INV, 1 AO22 and one clk spare flop,
 and 29 nets change. The spare flop is already on a clk leaf and in a scan chain,
-so neither the tree nor the chains change. It takes the register name that B1's
-synthesis gives (``u_regs.overflow_seen``), so that the layout's netlist and
-B1's match register for register.
+so neither the tree nor the chains change. It keeps its name, since the
+equivalence check matches renamed registers.
 
 The patch is the script ``flow/eco_b1.tcl``, run by ``make b1`` on A0's final
 database after B1's synthesis. It finds every site by instance name and cell

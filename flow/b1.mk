@@ -37,7 +37,6 @@ b1: b1-synth
 $(B1)/6_final.odb $(B1)/6_final.gds &: $(HASH)/b1_eco.sha | $(OUT)/6_final.odb
 	@mkdir -p $(LOGS) $(REPORTS)
 	ESLATE_INPUT=$(ROOT)/$(OUT)/6_final.odb ESLATE_OUTPUT=$(ROOT)/$(B1)/6_final.odb \
-	  ESLATE_B1_NETLIST=$(ROOT)/$(B1)/1_synth.v \
 	  timeout $(ROUTE_TIMEOUT) $(ROUTE_OPENROAD) flow/eco_b1.tcl > $(LOGS)/b1_eco.log 2>&1 \
 	  || { tail -20 $(LOGS)/b1_eco.log; exit 1; }
 	@grep "^b1:" $(LOGS)/b1_eco.log

@@ -2,9 +2,8 @@
 #
 # The two boundary selects and the sticky carry-overflow bit are rewired onto
 # spare cells that A0 already holds. No cell is added, moved or resized, so
-# only wires and vias change. The spare flop that takes the sticky bit is
-# renamed to the register name that B1's synthesis gives, so that the layout's
-# netlist matches B1's register for register.
+# only wires and vias change. The spare flop that takes the sticky bit keeps
+# its name, since the equivalence check matches renamed registers.
 
 source $::env(ESLATE_ROOT)/flow/common.tcl
 source $::env(ESLATE_ROOT)/flow/eco_common.tcl
@@ -208,16 +207,6 @@ move_pin $flop D $net(d)
 move_pin $q_inverter A $net(qn)
 move_pin $q_inverter Y $net(q)
 move_pin $status_and B $net(q)
-
-# The flop takes B1's register name, read from B1's synthesized netlist.
-set channel [open $::env(ESLATE_B1_NETLIST)]
-set netlist [read $channel]
-close $channel
-if {![regexp {\\(u_regs\.overflow_seen\$\S+)\s} $netlist -> register_name]} {
-  fail "no u_regs.overflow_seen register in $::env(ESLATE_B1_NETLIST)"
-}
-write_lines $report [list "b1: [$flop getName] becomes $register_name"]
-$flop rename $register_name
 
 # The tie cells whose nets lost their last load stay, with their nets.
 foreach inst [insts_matching u_regs.u_status_mux/*] {
