@@ -372,6 +372,59 @@ register stages in the RTL. The reports are in ``build/eslate_alg/reports/``:
 ``place_timing.txt``, ``place_paths.txt``, ``place_area.txt``,
 ``place_congestion.rpt``, ``scan_chains.txt`` and ``place.png``.
 
+Clock tree, routing and finishing
+---------------------------------
+
+These stages are in ``flow/backend.mk`` and start from ``4_place.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database
+   * - Clock trees, SRAM clock pins, repair at both corners
+     - ``flow/cts.tcl``
+     - ``5_cts.odb``
+   * - Global route, repair, detailed route
+     - ``flow/route.tcl``
+     - ``6_1_groute.odb``, ``6_2_droute.odb``
+   * - Fill, supplies, GDS
+     - ``flow/finish.tcl``
+     - ``6_final.odb``, ``6_final.gds``
+   * - Hand-off views, one corner a session
+     - ``flow/views.tcl``
+     - ``views/``
+   * - B1 metal-only patch
+     - ``flow/eco_b1.tcl``
+     - ``build/eslate_alg_b1/6_final.odb``
+
+The trees are built of BUFx12 in LVT, characterized to 60 ps of slew at the
+slow corner, with clock wires estimated on M5. The SRAM clock pins come off the
+net before the tree, since the builder would give them a macro tree of their
+own clocked well ahead of the registers, and each is then driven by a buffer of
+its own from the net that drives the register leaf nearest to it. A buffer goes
+right at each clock pin. The SDC is then read again with ``clock_tree_built``
+set, so that the port budgets count from the built tree, and setup and hold are
+repaired at the slow and fast corners together. Setup repair is capped at 50
+passes, as at placement, since on paths that no sizing can mend it would run
+for hours at this size.
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, with the global router's
+capacity reduced by 0.5 on M2 and 0.4, 0.3, 0.2, 0.15 and 0.15 on M3 to M7.
+Repair runs again on global-route parasitics. The kit has neither antenna rules
+nor a diode cell, so antenna repair is skipped and ``check_antennas`` runs after
+detailed routing. The make rule stops detailed routing once its violation count
+has not reached a new low for ten iterations after the twentieth. The database
+is written before extraction, which drops the router's patches. The finishing
+stage places fill, lifts ``dont_touch`` around ``global_connect`` so that the
+spare gates get their supplies, fails on any supply pin left on no net, and
+streams the GDS with KLayout. The SRAMs have no layout in the kit and stay empty
+cells in the GDS.
+
+Run full-1 (runs/full-1.rst) built the clock tree of the full design. Detailed
+routing has run only on the smaller route-trial database (runs/backend.rst).
+
 Checks
 ------
 

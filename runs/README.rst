@@ -80,8 +80,38 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
      - 199,184 + 15,992 hold buffers
      - 
+   * - place-full1
+     - cfaf971
+     - detailed placement
+     - -343.0
+     - -968
+     - not repaired
+     - 105
+     - 
+     - 173,421
+     - 23,847
+   * - x600
+     - cfaf971 (ABC at 600 ps)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 163,649
+     - 
+   * - cts-full1
+     - place-full1, scripts of b5c9f40
+     - clock tree (three tries)
+     - -321.6 (try 3)
+     - -1,028
+     - see runs/full-1.rst
+     - 
+     - 
+     - 173,421 + repair
+     - 
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), the size runs (size.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.
