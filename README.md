@@ -13,61 +13,75 @@ pclk at 5 ns, and revision B1 is a metal-only respin of it.
 
 ![placed layout](runs/layout.png)
 
-The trial netlist after global placement (run place-p4, commit b4a5641, P = 4):
-the eleven SRAMs in one row along the south edge, the keep-out at the
-southeast corner, the M8/M9 straps, flops in green. Die 400.5 x 200.9 um.
+LAYOUT_CAPTION
 
 ## Status
 
-Not signed off. The figures below come from the commits that each row names;
-the latest landing is the one that carries this README.
+Not signed off. Each figure below names the run and commit it comes from. The
+README itself describes commit README_COMMIT and the tree that carries it.
 
 Closed:
 - the specification, interface specification, design-review table and the
   two Murphi models (`make model`, 21 runs as expected);
-- the full RTL at P = 2 (set by the cell count, see runs/synthesis.rst), the
-  reference model and the twelve-run testbench, all of whose runs pass on the
-  RTL;
-- constraints for `func` and `shift`, and the flow through synthesis,
-  floorplan, power grid, scan swap, global placement, spares and scan
-  stitching;
-- the B1 RTL patch (eco/b1.patch), its sign-off configuration and the patch
-  sizing on the trial netlist (doc/eco_b1.rst).
+- the full RTL at P = 2 (set by the cell count, runs/synthesis.rst), pipelined
+  for timing in every group in this round, with the clk reset's second stage
+  copied for each group of units;
+- the reference model and the twelve-run testbench, with checks for the
+  lowest free tag, APB ready and back-to-back two-beat segments of different
+  flows; every run passes, and the mutant and coverage checks pass
+  (signoff/pending has no row for them);
+- constraints for `func` and `shift`, with a 60 ps clock-path slew limit, and
+  the flow through synthesis, floorplan, power grid, scan, global placement,
+  spares, chains, repair and detailed placement;
+- the clock-tree, routing, finishing and view stages in `make`, and the clock
+  tree built on the full design (run full-1);
+- the project's own post-layout scripts, each seen to fail on its bad case in
+  CI: clock-path slew, SLVT share, spare cells, scan flush through every
+  chain, the four-state reset check and the final-layout check (utilization,
+  pin sides, keep-out on every layer);
+- `make signoff` (layout, views, the bump grid's feed points, the project's
+  scripts and the whole sign-off run) and `make b1` / `make signoff-b1` (the
+  patched RTL, its synthesis and the metal-only patch on spares).
 
 Open (each with its figure in signoff/pending or below):
-- timing: the placed netlist at P = 2 misses 889 ps by 436 ps after repair
-  (goal: within 44 ps); the worst paths run 15 to 25 levels in the scanner's
-  record select into the dispatch, the delta unit's first and third stages,
-  the re-serializer's read pointer into the staging writer and its output,
-  and a converter's text pointer into the re-serializer, each of which needs
-  a register stage in the RTL (runs/place-p2.rst, runs/place-p4.rst);
-- size: 157,055 synthesized cells at P = 2, three times the plan's 50,000;
-- throughput: 15.66 bytes a cycle on the workload run against 16;
-- mutants: 23 of 30 caught against a bar of 85% (control logic 15 of 20,
-  which meets its 70%); the seven survivors need better tests;
-- clock tree, routing, GDS, hand-off views, the whole sign-off, power and IR
-  drop, and revision B1's layout script: not run on the landed design. The
-  back-end scripts routed an early placed database to zero DRC and ran the
-  clock tree of the full P = 4 netlist (runs/backend.rst);
-- coverage is not in CI yet (from RTL freeze on);
+- timing: PLACE_TIMING_OPEN
+- size: SIZE_OPEN
+- routing: the full design has not been routed. Detailed routing of the
+  55,000-instance route-trial database took 22 GB and 94 minutes on eight
+  threads, so the 173,000 instances of this design would need more memory than
+  the machine has. GDS, the views, power, IR drop and the whole sign-off
+  therefore have not run on the current design, and revision B1's patch has
+  run only on a placed database (its netlist part);
+- the clock tree of run full-1: setup -324.1 ps and hold -67.2 ps at the fast
+  corner after repair, port registers up to 59.5 ps from the mean latency at
+  the slow corner against the sign-off rule (5% of the period, 44.5 ps);
+- throughput: 15.66 bytes a cycle on the workload run against 16
+  (signoff/pending);
+- RTL freeze is not declared, because the size and timing figures above still
+  call for RTL changes;
 - known functional weaknesses kept by the specification (one boundary a
   direction, SIP messages across segments, carried lines resent alone), listed
-  in the specification under Known weaknesses.
+  in the specification under Known weaknesses, and the verification gaps that
+  doc/verification.rst lists (among them a mutant that holds the register
+  block in reset and survives, and the context-write case that the flow unit's
+  new write buffer adds, which no run reaches).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -435.6 ps, TNS -1,369 ns after repair and detailed placement (placement parasitics), global-route overflow 422 | place-p2 (working tree after 3ec8418) |
-| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (4f65120) |
-| Latency | at most 14 cycles | 14 | bench workload (4f65120) |
-| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 157,055 cells, 144,647 without buffers and ties, at P = 2 | synth-p2 (3ec8418) |
-| Bench | every run passes | 12 of 12 | signoff --only bench (4f65120) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 76.7% (23 of 30) and 75% (15 of 20) | signoff --only mutants (ac0d339) |
-| Utilization | 50% | 50.9% after detailed placement | place-p2 |
-| SLVT share | at most 25% of instances | 12.3% after detailed placement | place-p2 |
-| Spare cells | at least 2% of standard-cell area, 30 um reach | 2.48%, every point within 25.4 um | place-p2 |
-| Static IR drop | at most 3% a rail | not run | |
+| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | PLACE_ROW | PLACE_RUN |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers near the mean | latency 359 to 484 ps at SS, port registers within 59.5 ps; setup -324.1 ps, hold -67.2 ps (FF) after repair | full-1 (cfaf971 placed, scripts of b5c9f40) |
+| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (BENCH_COMMIT) |
+| Latency | at most 14 cycles | 14 | bench workload (BENCH_COMMIT) |
+| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | SIZE_ROW | SIZE_RUN |
+| Bench | every run passes | 12 of 12 | signoff --only bench (BENCH_COMMIT) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | MUTANT_ROW | signoff --only mutants (MUTANT_COMMIT) |
+| Coverage | 90% of lines and branches | COVERAGE_ROW | signoff --only coverage (MUTANT_COMMIT) |
+| Utilization | 50% | UTIL_ROW | PLACE_RUN |
+| SLVT share | at most 25% of instances | SLVT_ROW | PLACE_RUN |
+| Spare cells | at least 2% of standard-cell area, 30 um reach | 2.55%, 73 groups | place-full1 (cfaf971) |
+| Static IR drop | at most 3% a rail, from a 40 um bump grid | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Using the repository
@@ -79,11 +93,15 @@ package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: function sign-off (lock, design, bench), the flow through global placement, the early sign-off on the placed database and the floorplan check |
-| `make ci-flow` | synthesis, floorplan, power grid, scan, global placement and the floorplan check |
-| `make place` | the flow through detailed placement and timing repair |
+| `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) beside the flow through global placement with the floorplan and constraint checks and the project scripts' bad cases, then the early sign-off on the placed database |
+| `make ci-flow` | synthesis through the stitched chains, with the constraint and floorplan checks |
+| `make place` | the flow through repair and detailed placement, with the layout picture |
+| `make cts`, `make route`, `make finish`, `make views` | clock trees, routing, fill and GDS, and the hand-off views (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) |
+| `make signoff` | every result from a clean checkout, the project's post-layout scripts and the whole sign-off run |
+| `make b1`, `make signoff-b1` | revision B1: patched RTL, its synthesis, the metal-only patch on A0's final database, and its sign-off |
+| `make check-backend`, `make check-signoff` | the project's post-layout scripts on the final layout (`-bad` targets run their bad cases) |
+| `make unit-paths` | the failing setup paths of a placed database grouped by unit |
 | `make model` | the Murphi models of the flow-entry rules and the read-modify-write pipeline (outside CI) |
-| `make signoff` | not written yet: the stages after placement (flow/cts.tcl, route.tcl, finish.tcl, views.tcl) exist but have not run on this design |
 
 `build/` holds every result. It may be a link to a cache folder, and every
 stage is redone when the content of its inputs changes.
@@ -93,9 +111,12 @@ stage is redone when the content of its inputs changes.
 - doc/specification.rst: the specification, with the pipeline, memories,
   clocking and reset
 - doc/interface.rst: ports, registers and the outcome where requests meet
-- doc/physical.rst: floorplan, pins, power grid, scan and spares
-- doc/verification.rst: the testbench runs and how the figures are measured
+- doc/physical.rst: floorplan, pins, power grid and bump grid, scan, spares,
+  clock tree, routing and the project's sign-off scripts
+- doc/verification.rst: the testbench runs, coverage, mutants and how the
+  figures are measured
 - doc/models.rst: the formal models and their counterexamples
 - doc/design_review.rst: the review findings and what covers each
-- doc/eco_b1.rst: revision B1, its RTL patch and the patch sizing
-- runs/: the record of the runs that decided something
+- doc/eco_b1.rst: revision B1, its RTL patch and the layout patch
+- runs/: the record of the runs that decided something (runs/README.rst has
+  the table, runs/size.rst the cells by unit)
