@@ -412,10 +412,9 @@ reaches) and the tail write while the merge stage waits (``tail_write`` in
 A later run of the same check, after the clk reset's second stage was copied
 for each group of units, drew a mutant that holds the register block's copy of
 the reset active for good (``stage | scan_mode`` stuck at 0 in
-``alg_reset_stage``), and it survived. No run then requires a register access
-to complete with data, so this is a gap in the bench, and it needs a run that
-reads the block ID after each reset and fails on an error response or a
-missing one.
+``alg_reset_stage``), and it survived, although several runs read the counters
+over APB. Why the bench passes with that copy held was not found, so it stands
+as a gap that needs a better test.
 
 Not covered
 -----------

@@ -62,8 +62,8 @@ Open (each with its figure in signoff/pending or below):
 - known functional weaknesses kept by the specification (one boundary a
   direction, SIP messages across segments, carried lines resent alone), listed
   in the specification under Known weaknesses, and the verification gaps that
-  doc/verification.rst lists (among them a mutant that holds the register
-  block in reset and survives, and the context-write case that the flow unit's
+  doc/verification.rst lists (among them a surviving mutant that holds the
+  register block's reset copy active, and the context-write case that the flow unit's
   new write buffer adds, which no run reaches).
 
 ## Targets and results
