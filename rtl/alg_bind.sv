@@ -3,6 +3,7 @@
 // free tag, and waits in a two-entry queue whose head drives the request pins.
 // A tag stays busy until its response arrives, and a converter whose request
 // times out parks it, so a tag is never reused while a response can still come.
+// The lowest free tag is found a cycle ahead, for both outcomes of the grant.
 // Responses are captured and broadcast, and the converters match them by tag.
 module alg_bind
   import alg_pkg::*;
@@ -85,21 +86,22 @@ module alg_bind
     end
   end
 
-  // tag pool, lowest free tag found in groups of eight to keep the path short
-  logic [NUM_TAGS-1:0] busy;
-  logic [NUM_TAGS-1:0] parked;
-  logic [7:0]          group_free;
-  logic [7:0]          group_first;
-  logic [2:0]          group_low [8];
-  logic [7:0]          member_first [8];
-  logic [NUM_TAGS-1:0] free_onehot;
-  logic [TAG_W-1:0]    free_tag;
-  logic                free_any;
+  // lowest free tag of a busy vector, found in groups of eight to keep the path short
+  typedef struct packed {
+    logic                any;
+    logic [TAG_W-1:0]    tag;
+    logic [NUM_TAGS-1:0] onehot;
+  } free_t;
 
-  always_comb begin
+  function automatic free_t lowest_free(input logic [NUM_TAGS-1:0] used);
+    free_t      found;
+    logic [7:0] group_free;
+    logic [2:0] group_low [8];
+    logic [7:0] member_first [8];
+    logic [7:0] group_first;
     for (int g = 0; g < 8; g++) begin
       logic [7:0] word;
-      word = busy[8*g +: 8];
+      word = used[8*g +: 8];
       group_free[g] = word != 8'hff;
       group_low[g] = '0;
       for (int i = 7; i >= 0; i--) begin
@@ -113,19 +115,57 @@ module alg_bind
         member_first[g][i] = !word[i] && ((word & below) == below);
       end
     end
-    free_tag = '0;
+    found.tag = '0;
     for (int g = 0; g < 8; g++) begin
       logic [7:0] below;
       below = (8'd1 << g) - 8'd1;
       group_first[g] = group_free[g] && ((group_free & below) == '0);
       if (group_first[g]) begin
-        free_tag = free_tag | {3'(g), group_low[g]};
+        found.tag = found.tag | {3'(g), group_low[g]};
       end
       for (int i = 0; i < 8; i++) begin
-        free_onehot[8*g + i] = group_first[g] && member_first[g][i];
+        found.onehot[8*g + i] = group_first[g] && member_first[g][i];
       end
     end
-    free_any = group_free != '0;
+    found.any = group_free != '0;
+    return found;
+  endfunction
+
+  // Tag pool. The free tag of the next cycle is searched in the busy vector of
+  // the next cycle, once with the tag offered now and once without it, and the
+  // grant picks one, so the grant itself starts from flops.
+  logic [NUM_TAGS-1:0] busy;
+  logic [NUM_TAGS-1:0] parked;
+  logic [NUM_TAGS-1:0] answered;
+  logic [NUM_TAGS-1:0] free_onehot;
+  logic [TAG_W-1:0]    free_tag;
+  logic                free_any;
+  free_t               free_kept;
+  free_t               free_taken;
+  logic                granting;
+
+  always_comb begin
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      answered[t] = rsp_valid && (rsp_tag == TAG_W'(t));
+    end
+    free_kept = lowest_free(busy & ~answered);
+    free_taken = lowest_free((busy | free_onehot) & ~answered);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_any <= 1'b1;
+      free_tag <= '0;
+      free_onehot <= NUM_TAGS'(1);
+    end else if (granting) begin
+      free_any <= free_taken.any;
+      free_tag <= free_taken.tag;
+      free_onehot <= free_taken.onehot;
+    end else begin
+      free_any <= free_kept.any;
+      free_tag <= free_kept.tag;
+      free_onehot <= free_kept.onehot;
+    end
   end
 
   // arbiter
@@ -136,7 +176,6 @@ module alg_bind
   logic [CW-1:0] turn;
   logic [CW-1:0] winner;
   logic          asking;
-  logic          granting;
   request_t      granted;
 
   always_comb begin
@@ -248,7 +287,23 @@ module alg_bind
     rsp_port <= bind_rsp_port;
   end
 
-  assign stale_event = rsp_valid && (!busy[rsp_tag] || parked[rsp_tag]);
+  // A response is stale when its tag is free, parked, or being parked in this cycle.
+  logic park_arriving;
+
+  always_comb begin
+    park_arriving = 1'b0;
+    for (int c = 0; c < P; c++) begin
+      park_arriving = park_arriving || (park_valid[c] && (park_tag[c] == rsp_tag));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stale_event <= 1'b0;
+    end else begin
+      stale_event <= rsp_valid && (!busy[rsp_tag] || parked[rsp_tag] || park_arriving);
+    end
+  end
 
   // tag states
   always_ff @(posedge clk) begin
@@ -257,14 +312,12 @@ module alg_bind
       parked <= '0;
     end else begin
       for (int t = 0; t < NUM_TAGS; t++) begin
-        logic answered;
         logic parking;
-        answered = rsp_valid && (rsp_tag == TAG_W'(t));
         parking = 1'b0;
         for (int c = 0; c < P; c++) begin
           parking = parking || (park_valid[c] && (park_tag[c] == TAG_W'(t)));
         end
-        if (answered) begin
+        if (answered[t]) begin
           busy[t] <= 1'b0;
           parked[t] <= 1'b0;
         end else if (granting && free_onehot[t]) begin

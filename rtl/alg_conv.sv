@@ -2,9 +2,10 @@
 // A record is parsed as it arrives, asks for its binding, waits for the
 // response (matched by tag, in any order) or its deadline, and is formatted.
 // Edit summaries and texts are read out in arrival order by pointers of their
-// own, and a record is reused once both have passed it. The parsed address and
-// port wait for the request in a window of four slots, and the text is kept as
-// 4-bit codes that are widened to characters at the output.
+// own, and a record is reused once its summary has been taken and its text has
+// moved to the output registers. The parsed address and port wait for the
+// request in a window of four slots, and the text is kept as 4-bit codes that
+// are widened to characters at the output.
 module alg_conv
   import alg_pkg::*;
 (
@@ -72,7 +73,7 @@ module alg_conv
   logic                     expired [R];
   logic [TAG_W-1:0]         tag [R];
   logic [15:0]              deadline [R];
-  logic                     has_port [R];
+  logic                     format_port [R];
   field_kind_e              kind [R];
   logic [OFS_W-1:0]         offset [R];
   logic [FLEN_W-1:0]        old_len [R];
@@ -86,6 +87,7 @@ module alg_conv
 
   // request window, slot = record index mod 4
   logic                     slot_ready [W];
+  field_kind_e              slot_kind [W];
   logic [FLOW_W-1:0]        slot_flow [W];
   logic                     slot_dir [W];
   logic [31:0]              slot_addr [W];
@@ -96,15 +98,18 @@ module alg_conv
   logic [3:0] meta_ptr;
   logic [3:0] text_ptr;
   logic [3:0] request_ptr;
-  logic [3:0] meta_used;
-  logic [3:0] text_used;
-  logic [3:0] open_used;
   logic       full;
 
-  assign meta_used = write_ptr - meta_ptr;
-  assign text_used = write_ptr - text_ptr;
-  assign open_used = write_ptr - request_ptr;
-  assign full = (meta_used == 4'd8) || (text_used == 4'd8) || (open_used == 4'(W));
+  // Copies of the read indexes drive the wide output muxes, so the pointers
+  // themselves see a small load. Each copy holds the inverted index, because
+  // synthesis merges flops with the same input and reset even when kept.
+  (* keep *) logic [2:0] meta_pick_inverted;
+  (* keep *) logic [2:0] text_pick_inverted;
+  logic [2:0] meta_pick;
+  logic [2:0] text_pick;
+
+  assign meta_pick = ~meta_pick_inverted;
+  assign text_pick = ~text_pick_inverted;
 
   // parser
   logic             parse_ready;
@@ -116,6 +121,8 @@ module alg_conv
   logic [15:0]      parsed_port;
   logic             parsed_has_port;
 
+  // full is registered from the pointers of the next cycle, so ready leaves
+  // from flops.
   assign fr_ready = parse_ready && !full;
   assign take = fr_valid && fr_ready;
 
@@ -150,50 +157,87 @@ module alg_conv
   assign req_record = request_index;
   assign req_flow = slot_flow[request_slot];
   assign req_dir = slot_dir[request_slot];
-  assign req_kind = kind[request_index];
+  assign req_kind = slot_kind[request_slot];
   assign req_addr = slot_addr[request_slot];
   assign req_port = slot_port[request_slot];
 
-  // response match by tag, and deadlines
+  // Response match by tag. At most one record waits for a tag, so the hits
+  // are one-hot and select by AND-OR.
   logic [R-1:0] hit;
+  logic [R-1:0] in_time;
   logic [2:0]   hit_index;
-  logic         hit_any;
-  logic         hit_expired;
-  logic [R-1:0] lapsed;
-  logic [R-1:0] expiry;
-  logic [2:0]   expiry_index;
-  logic         expiry_any;
+  logic         format_comma;
+  logic         format_bytes;
+  logic         format_port_kind;
+  logic         format_bar;
 
   always_comb begin
     hit_index = '0;
+    format_comma = 1'b0;
+    format_bytes = 1'b0;
+    format_port_kind = 1'b0;
+    format_bar = 1'b0;
     for (int i = 0; i < R; i++) begin
       hit[i] = rsp_valid && (state[i] == ST_WAIT) && sent[i] && (tag[i] == rsp_tag);
-      if (hit[i]) begin
+      in_time[i] = hit[i] && !expired[i];
+      if (in_time[i]) begin
         hit_index = hit_index | 3'(i);
+        format_comma = format_comma || (kind[i] == KIND_PORT) || (kind[i] == KIND_PASV);
+        format_bytes = format_bytes || ((kind[i] != KIND_EPSV) && (kind[i] != KIND_SDP_M));
+        format_port_kind = format_port_kind || format_port[i];
+        format_bar = format_bar || (kind[i] == KIND_EPRT);
       end
     end
-    hit_any = hit != '0;
-    hit_expired = expired[hit_index];
   end
+
+  // Deadlines. The lowest expired record is picked from flops alone, and a
+  // response to it in the same cycle cancels the expiry, so the response path
+  // reaches only the cancel.
+  logic [R-1:0]     lapsed;
+  logic [R-1:0]     overdue;
+  logic [R-1:0]     expiry_pick;
+  logic             expiry_any;
+  logic             expiry_cancel;
+  logic             expiry;
+  logic [TAG_W-1:0] expiry_tag;
 
   always_comb begin
-    expiry_index = '0;
-    expiry_any = 1'b0;
-    for (int i = R - 1; i >= 0; i--) begin
+    logic below;
+    below = 1'b0;
+    expiry_tag = '0;
+    for (int i = 0; i < R; i++) begin
       lapsed[i] = armed[i] && (deadline[i] == now);
-      expiry[i] = (state[i] == ST_WAIT) && expired[i] && !hit[i];
-      if (expiry[i]) begin
-        expiry_index = 3'(i);
-        expiry_any = 1'b1;
+      overdue[i] = (state[i] == ST_WAIT) && expired[i];
+      expiry_pick[i] = overdue[i] && !below;
+      below = below || overdue[i];
+      if (expiry_pick[i]) begin
+        expiry_tag = expiry_tag | tag[i];
       end
+    end
+    expiry_any = below;
+    expiry_cancel = (expiry_pick & hit) != '0;
+    expiry = expiry_any && !expiry_cancel;
+  end
+
+  // The park and the events leave through flops. The binding link counts a
+  // response to a tag whose park is still in this register as stale.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      park_valid <= 1'b0;
+      fail_event <= 1'b0;
+      late_event <= 1'b0;
+      expire_event <= 1'b0;
+    end else begin
+      park_valid <= expiry;
+      fail_event <= (in_time != '0) && !rsp_ok;
+      late_event <= (hit & ~in_time) != '0;
+      expire_event <= expiry;
     end
   end
 
-  assign park_valid = expiry_any;
-  assign park_tag = tag[expiry_index];
-  assign fail_event = hit_any && !hit_expired && !rsp_ok;
-  assign late_event = hit_any && hit_expired;
-  assign expire_event = expiry_any;
+  always_ff @(posedge clk) begin
+    park_tag <= expiry_tag;
+  end
 
   // formatter
   logic                     format_start;
@@ -203,15 +247,17 @@ module alg_conv
   logic [FIELD_BYTES*4-1:0] formatted_code;
   logic [15:0]              formatted_sum;
 
-  assign format_start = hit_any && !hit_expired && rsp_ok;
+  assign format_start = (in_time != '0) && rsp_ok;
 
   alg_conv_format u_format (
     .clk        (clk),
     .reset      (reset),
     .in_valid   (format_start),
     .in_record  (hit_index),
-    .in_kind    (kind[hit_index]),
-    .in_has_port(has_port[hit_index]),
+    .in_comma   (format_comma),
+    .in_bytes   (format_bytes),
+    .in_port_kind(format_port_kind),
+    .in_bar     (format_bar),
     .in_addr    (rsp_addr),
     .in_port    (rsp_port),
     .out_valid  (formatted),
@@ -221,66 +267,136 @@ module alg_conv
     .out_sum    (formatted_sum)
   );
 
-  // edit outputs
+  // edit summary, read from the pool
   logic [2:0] meta_index;
-  logic [2:0] text_index;
+  logic       meta_take;
 
   assign meta_index = meta_ptr[2:0];
-  assign text_index = text_ptr[2:0];
   assign em_valid = (meta_ptr != write_ptr) && (state[meta_index] == ST_DONE);
-  assign et_valid = (text_ptr != write_ptr) && (state[text_index] == ST_DONE);
+  assign meta_take = em_valid && em_ready;
+
+  always_comb begin
+    em.changed = changed[meta_pick];
+    em.kind = kind[meta_pick];
+    em.offset = offset[meta_pick];
+    em.old_len = old_len[meta_pick];
+    em.new_len = changed[meta_pick] ? new_len[meta_pick] : old_len[meta_pick];
+    em.prefix = prefix[meta_pick];
+    em.new_sum = changed[meta_pick] ? new_sum[meta_pick] : old_sum[meta_pick];
+    em.old_sum = old_sum[meta_pick];
+    em.addr = addr[meta_pick];
+    em.port = port[meta_pick];
+  end
+
+  // Edit text. The texts pass through two output registers (a skid buffer), so
+  // the re-serializer sees flops and its ready reaches only their load enables.
+  // The record moves out when the spare register is empty.
+  typedef struct packed {
+    logic                     changed;
+    logic                     bar;
+    logic [OFS_W-1:0]         offset;
+    logic [FLEN_W-1:0]        old_len;
+    logic [FLEN_W-1:0]        new_len;
+    logic [FIELD_BYTES*4-1:0] code;
+  } text_out_t;
+
+  logic [2:0] text_index;
+  logic       text_avail;
+  logic       text_push;
+  logic       text_pass;
+  text_out_t  text_new;
+  text_out_t  text_main;
+  text_out_t  text_spare;
+  logic       text_main_valid;
+  logic       text_spare_valid;
+
+  assign text_index = text_ptr[2:0];
+  assign text_avail = (text_ptr != write_ptr) && (state[text_index] == ST_DONE);
+  assign text_push = text_avail && !text_spare_valid;
+  assign text_pass = !text_main_valid || et_ready;
+
+  always_comb begin
+    text_new.changed = changed[text_pick];
+    text_new.bar = kind[text_pick] == KIND_EPRT;
+    text_new.offset = offset[text_pick];
+    text_new.old_len = old_len[text_pick];
+    text_new.new_len = changed[text_pick] ? new_len[text_pick] : old_len[text_pick];
+    text_new.code = code[text_pick];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      text_main_valid <= 1'b0;
+      text_spare_valid <= 1'b0;
+    end else if (text_pass) begin
+      text_main_valid <= text_spare_valid || text_push;
+      text_spare_valid <= 1'b0;
+    end else if (text_push) begin
+      text_spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (text_pass) begin
+      text_main <= text_spare_valid ? text_spare : text_new;
+    end
+    if (text_push) begin
+      text_spare <= text_new;
+    end
+  end
 
   // A code is the low half of its character. The high half follows from it,
   // except that a code of 0xC is a bar in EPRT and a comma elsewhere. Bytes past
   // new_len read as 0x2F.
+  assign et_valid = text_main_valid;
+
   always_comb begin
-    logic bar;
-    bar = kind[text_index] == KIND_EPRT;
-    em.changed = changed[meta_index];
-    em.kind = kind[meta_index];
-    em.offset = offset[meta_index];
-    em.old_len = old_len[meta_index];
-    em.new_len = changed[meta_index] ? new_len[meta_index] : old_len[meta_index];
-    em.prefix = prefix[meta_index];
-    em.old_sum = old_sum[meta_index];
-    em.new_sum = changed[meta_index] ? new_sum[meta_index] : old_sum[meta_index];
-    em.addr = addr[meta_index];
-    em.port = port[meta_index];
-    et.changed = changed[text_index];
-    et.offset = offset[text_index];
-    et.old_len = old_len[text_index];
-    et.new_len = changed[text_index] ? new_len[text_index] : old_len[text_index];
+    et.changed = text_main.changed;
+    et.offset = text_main.offset;
+    et.old_len = text_main.old_len;
+    et.new_len = text_main.new_len;
     for (int b = 0; b < FIELD_BYTES; b++) begin
       logic [3:0] low;
       logic       upper;
       logic       vertical;
-      low = code[text_index][4*b +: 4];
+      low = text_main.code[4*b +: 4];
       upper = low[3] && low[2];
-      vertical = bar && (low == 4'hC);
+      vertical = text_main.bar && (low == 4'hC);
       et.text[8*b +: 8] = {1'b0, vertical, 1'b1, !upper || vertical, low};
     end
   end
 
-  // pointers
+  // pointers, and the pool state of the next cycle
+  logic       request_take;
+  logic [3:0] write_next;
+  logic [3:0] meta_next;
+  logic [3:0] text_next;
+  logic [3:0] request_next;
+
+  assign request_take = (req_valid && grant) || request_skip;
+  assign write_next = write_ptr + 4'(take);
+  assign meta_next = meta_ptr + 4'(meta_take);
+  assign text_next = text_ptr + 4'(text_push);
+  assign request_next = request_ptr + 4'(request_take);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_ptr <= '0;
       meta_ptr <= '0;
       text_ptr <= '0;
       request_ptr <= '0;
+      meta_pick_inverted <= '1;
+      text_pick_inverted <= '1;
+      full <= 1'b0;
     end else begin
-      if (take) begin
-        write_ptr <= write_ptr + 4'd1;
-      end
-      if (em_valid && em_ready) begin
-        meta_ptr <= meta_ptr + 4'd1;
-      end
-      if (et_valid && et_ready) begin
-        text_ptr <= text_ptr + 4'd1;
-      end
-      if ((req_valid && grant) || request_skip) begin
-        request_ptr <= request_ptr + 4'd1;
-      end
+      write_ptr <= write_next;
+      meta_ptr <= meta_next;
+      text_ptr <= text_next;
+      request_ptr <= request_next;
+      meta_pick_inverted <= ~meta_next[2:0];
+      text_pick_inverted <= ~text_next[2:0];
+      full <= (4'(write_next - meta_next) == 4'd8) || (4'(write_next - text_next) == 4'd8)
+           || (4'(write_next - request_next) == 4'(W));
     end
   end
 
@@ -289,6 +405,7 @@ module alg_conv
     logic              open_clk;
     logic              value_clk;
     logic              ready_q;
+    field_kind_e       kind_q;
     logic [FLOW_W-1:0] flow_q;
     logic              dir_q;
     logic [31:0]       addr_q;
@@ -319,6 +436,7 @@ module alg_conv
     );
 
     always_ff @(posedge open_clk) begin
+      kind_q <= fr_rec.kind;
       flow_q <= fr_rec.flow;
       dir_q <= fr_rec.dir;
     end
@@ -329,6 +447,7 @@ module alg_conv
     end
 
     assign slot_ready[k] = ready_q;
+    assign slot_kind[k] = kind_q;
     assign slot_flow[k] = flow_q;
     assign slot_dir[k] = dir_q;
     assign slot_addr[k] = addr_q;
@@ -356,7 +475,7 @@ module alg_conv
     logic                     expired_q;
     logic [TAG_W-1:0]         tag_q;
     logic [15:0]              deadline_q;
-    logic                     has_port_q;
+    logic                     format_port_q;
     field_kind_e              kind_q;
     logic [OFS_W-1:0]         offset_q;
     logic [FLEN_W-1:0]        old_len_q;
@@ -370,10 +489,10 @@ module alg_conv
 
     assign alloc = take && (write_ptr[2:0] == 3'(i));
     assign parse_write = parsed && (parsed_record == 3'(i));
-    assign response_write = hit[i] && format_start;
+    assign response_write = in_time[i] && rsp_ok;
     assign granted = req_valid && grant && (request_index == 3'(i));
     assign armed_now = arm_valid && (arm_record == 3'(i)) && (state_q == ST_WAIT);
-    assign expire_now = expiry_any && (expiry_index == 3'(i));
+    assign expire_now = expiry && expiry_pick[i];
     assign format_write = formatted && (formatted_record == 3'(i));
 
     always_ff @(posedge clk) begin
@@ -393,7 +512,7 @@ module alg_conv
           state_q <= ST_WAIT;
         end
         if (hit[i]) begin
-          state_q <= format_start ? ST_FORMAT : ST_DONE;
+          state_q <= (!expired_q && rsp_ok) ? ST_FORMAT : ST_DONE;
         end
         if (expire_now) begin
           state_q <= ST_DONE;
@@ -424,8 +543,10 @@ module alg_conv
       end else if (format_write) begin
         changed_q <= 1'b1;
       end
+      // the port flag of the formatter, set by kind and, for Via and Contact, by a port in the text
       if (parse_write) begin
-        has_port_q <= parsed_has_port;
+        format_port_q <= (kind_q == KIND_EPRT) || (kind_q == KIND_EPSV) || (kind_q == KIND_SDP_M)
+                      || (((kind_q == KIND_VIA) || (kind_q == KIND_CONTACT)) && parsed_has_port);
       end
     end
 
@@ -490,7 +611,7 @@ module alg_conv
     assign expired[i] = expired_q;
     assign tag[i] = tag_q;
     assign deadline[i] = deadline_q;
-    assign has_port[i] = has_port_q;
+    assign format_port[i] = format_port_q;
     assign kind[i] = kind_q;
     assign offset[i] = offset_q;
     assign old_len[i] = old_len_q;

@@ -4,8 +4,9 @@
 // piece of up to five characters, and the pieces are joined in two steps. The
 // text leaves as 4-bit codes, the low half of each character (0xF past the
 // end), and is joined with the codes inverted so that empty places are zero.
-// The characters at even and at odd offsets are added up separately, each piece
-// swapped when it starts at an odd offset, and the totals fold into the sum.
+// The sum adds the characters at even and at odd offsets separately. Piece
+// lengths follow from the binary values, so every parity is known early and the
+// digits are added in by position, the port digits one stage after the others.
 module alg_conv_format
   import alg_pkg::*;
 (
@@ -14,8 +15,10 @@ module alg_conv_format
 
   input  logic                     in_valid,
   input  logic [2:0]               in_record,
-  input  field_kind_e              in_kind,
-  input  logic                     in_has_port,
+  input  logic                     in_comma,
+  input  logic                     in_bytes,
+  input  logic                     in_port_kind,
+  input  logic                     in_bar,
   input  logic [31:0]              in_addr,
   input  logic [15:0]              in_port,
 
@@ -41,66 +44,65 @@ module alg_conv_format
     return digits;
   endfunction
 
-  function automatic logic [15:0] decimal10(input logic [9:0] bits);
-    logic [15:0] digits;
-    digits = '0;
-    for (int b = 9; b >= 0; b--) begin
-      for (int d = 0; d < 4; d++) begin
-        if (digits[4*d +: 4] >= 4'd5) begin
-          digits[4*d +: 4] = digits[4*d +: 4] + 4'd3;
-        end
-      end
-      digits = {digits[14:0], bits[b]};
-    end
-    return digits;
-  endfunction
-
-  function automatic logic [19:0] decimal_more6(input logic [15:0] start, input logic [5:0] bits);
+  // Decimal digits of 256 times a byte, as a table. The port is this plus its
+  // low byte, one decimal add in the next stage.
+  function automatic logic [19:0] decimal_of(input int value);
     logic [19:0] digits;
-    digits = {4'd0, start};
-    for (int b = 5; b >= 0; b--) begin
-      for (int d = 0; d < 5; d++) begin
-        if (digits[4*d +: 4] >= 4'd5) begin
-          digits[4*d +: 4] = digits[4*d +: 4] + 4'd3;
-        end
-      end
-      digits = {digits[18:0], bits[b]};
+    int          rest;
+    rest = value;
+    for (int d = 0; d < 5; d++) begin
+      digits[4*d +: 4] = 4'(rest % 10);
+      rest = rest / 10;
     end
     return digits;
   endfunction
 
-  // a number of up to three digits and its separator, first character in byte 0
-  // a number of up to three digits and its separator, first character in
-  // byte 0, given the count of digits
-  function automatic logic [31:0] byte_piece(input logic [11:0] digits, input logic [1:0] count,
-                                             input logic [7:0] separator);
-    if (count == 2'd3) begin
-      return {separator, 4'h3, digits[3:0], 4'h3, digits[7:4], 4'h3, digits[11:8]};
-    end else if (count == 2'd2) begin
-      return {8'h00, separator, 4'h3, digits[3:0], 4'h3, digits[7:4]};
+  // bit j of the table holds, for each byte value, bit j of its digits
+  function automatic logic [19:0][255:0] high_table();
+    logic [19:0][255:0] table_bits;
+    for (int v = 0; v < 256; v++) begin
+      logic [19:0] digits;
+      digits = decimal_of(256 * v);
+      for (int j = 0; j < 20; j++) begin
+        table_bits[j][v] = digits[j];
+      end
     end
-    return {16'h0000, separator, 4'h3, digits[3:0]};
+    return table_bits;
+  endfunction
+
+  localparam logic [19:0][255:0] HIGH_TABLE = high_table();
+
+  function automatic logic [19:0] decimal_high(input logic [7:0] value);
+    logic [255:0] select;
+    logic [19:0]  digits;
+    for (int v = 0; v < 256; v++) begin
+      select[v] = value == 8'(v);
+    end
+    for (int j = 0; j < 20; j++) begin
+      digits[j] = |(select & HIGH_TABLE[j]);
+    end
+    return digits;
   endfunction
 
   function automatic logic [1:0] digit_count(input logic [7:0] value);
     return (value >= 8'd100) ? 2'd3 : (value >= 8'd10) ? 2'd2 : 2'd1;
   endfunction
 
-  // character count of the port
-  function automatic logic [2:0] port_length(input logic [19:4] digits);
-    if (digits[19:16] != '0) begin
+  function automatic logic [2:0] port_length(input logic [15:0] value);
+    if (value >= 16'd10000) begin
       return 3'd5;
-    end else if (digits[15:12] != '0) begin
+    end else if (value >= 16'd1000) begin
       return 3'd4;
-    end else if (digits[11:8] != '0) begin
+    end else if (value >= 16'd100) begin
       return 3'd3;
-    end else if (digits[7:4] != '0) begin
+    end else if (value >= 16'd10) begin
       return 3'd2;
     end
     return 3'd1;
   endfunction
 
-  // the same pieces as inverted codes, first character in bits 3:0
+  // a number of up to three digits and its separator as inverted codes, first
+  // character in bits 3:0, given the count of digits
   function automatic logic [15:0] byte_code(input logic [11:0] digits, input logic [1:0] count,
                                             input logic [3:0] separator);
     if (count == 2'd3) begin
@@ -111,30 +113,17 @@ module alg_conv_format
     return {8'd0, separator, ~digits[3:0]};
   endfunction
 
-  function automatic logic [19:0] port_code(input logic [19:0] digits);
-    if (digits[19:16] != '0) begin
-      return {~digits[3:0], ~digits[7:4], ~digits[11:8], ~digits[15:12], ~digits[19:16]};
-    end else if (digits[15:12] != '0) begin
-      return {4'd0, ~digits[3:0], ~digits[7:4], ~digits[11:8], ~digits[15:12]};
-    end else if (digits[11:8] != '0) begin
-      return {8'd0, ~digits[3:0], ~digits[7:4], ~digits[11:8]};
-    end else if (digits[7:4] != '0) begin
-      return {12'd0, ~digits[3:0], ~digits[7:4]};
-    end
-    return {16'd0, ~digits[3:0]};
+  function automatic logic [19:0] port_code(input logic [19:0] digits, input logic [2:0] length);
+    case (length)
+      3'd5: return {~digits[3:0], ~digits[7:4], ~digits[11:8], ~digits[15:12], ~digits[19:16]};
+      3'd4: return {4'd0, ~digits[3:0], ~digits[7:4], ~digits[11:8], ~digits[15:12]};
+      3'd3: return {8'd0, ~digits[3:0], ~digits[7:4], ~digits[11:8]};
+      3'd2: return {12'd0, ~digits[3:0], ~digits[7:4]};
+      default: return {16'd0, ~digits[3:0]};
+    endcase
   endfunction
 
-  // character of an inverted code that holds only digits and commas
-  function automatic logic [7:0] digit_char(input logic [3:0] inverted);
-    if (inverted == 4'd0) begin
-      return 8'h00;
-    end else if (inverted == ~4'hC) begin
-      return 8'h2C;
-    end
-    return {4'h3, ~inverted};
-  endfunction
-
-  // stage 0: decimal digits
+  // stage 0: decimal digits and lengths
   logic        s0_valid;
   logic [2:0]  s0_record;
   logic        s0_comma;
@@ -143,8 +132,8 @@ module alg_conv_format
   logic        s0_bar;
   logic [11:0] s0_byte [6];
   logic [1:0]  s0_count [6];
-  logic [15:0] s0_port_top;
-  logic [5:0]  s0_port_low;
+  logic [19:0] s0_port_high;
+  logic [2:0]  s0_port_len;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -156,21 +145,18 @@ module alg_conv_format
 
   always_ff @(posedge clk) begin
     s0_record <= in_record;
-    s0_comma <= (in_kind == KIND_PORT) || (in_kind == KIND_PASV);
-    s0_bytes <= (in_kind != KIND_EPSV) && (in_kind != KIND_SDP_M);
-    s0_port <= (in_kind == KIND_EPRT) || (in_kind == KIND_EPSV) || (in_kind == KIND_SDP_M)
-            || (((in_kind == KIND_VIA) || (in_kind == KIND_CONTACT)) && in_has_port);
-    s0_bar <= in_kind == KIND_EPRT;
+    s0_comma <= in_comma;
+    s0_bytes <= in_bytes;
+    s0_port <= in_port_kind;
+    s0_bar <= in_bar;
     s0_byte[0] <= decimal8(in_addr[31:24]);
     s0_byte[1] <= decimal8(in_addr[23:16]);
     s0_byte[2] <= decimal8(in_addr[15:8]);
     s0_byte[3] <= decimal8(in_addr[7:0]);
     s0_byte[4] <= decimal8(in_port[15:8]);
     s0_byte[5] <= decimal8(in_port[7:0]);
-    s0_port_top <= decimal10(in_port[15:6]);
-    s0_port_low <= in_port[5:0];
-    // The digit counts come from the binary bytes, beside the conversion, so
-    // that the piece lengths and parities are ready at the start of stage 1.
+    s0_port_high <= decimal_high(in_port[15:8]);
+    s0_port_len <= port_length(in_port);
     s0_count[0] <= digit_count(in_addr[31:24]);
     s0_count[1] <= digit_count(in_addr[23:16]);
     s0_count[2] <= digit_count(in_addr[15:8]);
@@ -179,76 +165,183 @@ module alg_conv_format
     s0_count[5] <= digit_count(in_port[7:0]);
   end
 
-  // stage 1: pieces, and the first joins
-  logic        comma_kind;
-  logic        port_kind;
-  logic        bytes_kind;
-  logic [7:0]  separator [4];
-  logic [3:0]  separator_code [4];
-  logic [31:0] piece [4];
-  logic [2:0]  piece_len [4];
-  logic [15:0] piece_code [4];
-  logic [15:0] high_code;
-  logic [2:0]  high_len;
-  logic [11:0] low_code;
-  logic [2:0]  low_len;
-  logic [19:0] port_chars;
-  logic [2:0]  port_len;
+  // Stage 1 lengths and parities. Pieces 0 to 3 are the address bytes, piece 4
+  // is the port or the port's high byte, and piece 5 the port's low byte.
+  logic [7:0]  last_separator;
+  logic        has_last_separator;
+  logic [2:0]  piece_len [6];
+  logic [5:0]  odd_start;
+  logic [4:0]  units_even;
+  logic [5:0]  active;
 
   always_comb begin
-    logic [19:0] port_digits;
-    comma_kind = s0_comma;
-    bytes_kind = s0_bytes;
-    port_kind = s0_port;
-    for (int i = 0; i < 3; i++) begin
-      separator[i] = comma_kind ? 8'h2C : 8'h2E;
-    end
-    separator[3] = 8'h00;
-    if (comma_kind) begin
-      separator[3] = 8'h2C;
+    last_separator = 8'h00;
+    if (s0_comma) begin
+      last_separator = 8'h2C;
     end else if (s0_bar) begin
-      separator[3] = 8'h7C;
-    end else if (port_kind) begin
-      separator[3] = 8'h3A;
+      last_separator = 8'h7C;
+    end else if (s0_port) begin
+      last_separator = 8'h3A;
     end
-    for (int i = 0; i < 4; i++) begin
-      separator_code[i] = (separator[i] == 8'h00) ? 4'd0 : ~separator[i][3:0];
-      piece[i] = bytes_kind ? byte_piece(s0_byte[i], s0_count[i], separator[i]) : '0;
-      piece_code[i] = bytes_kind ? byte_code(s0_byte[i], s0_count[i], separator_code[i]) : '0;
-      piece_len[i] = bytes_kind ? 3'(s0_count[i]) + 3'(separator[i] != '0) : '0;
+    has_last_separator = s0_comma || s0_bar || s0_port;
+    for (int i = 0; i < 3; i++) begin
+      piece_len[i] = s0_bytes ? 3'(s0_count[i]) + 3'd1 : '0;
     end
-    port_digits = decimal_more6(s0_port_top, s0_port_low);
-    high_code = byte_code(s0_byte[4], s0_count[4], ~4'hC);
-    high_len = 3'(s0_count[4]) + 3'd1;
-    low_code = 12'(byte_code(s0_byte[5], s0_count[5], 4'd0));
-    low_len = 3'(s0_count[5]);
-    port_chars = port_code(port_digits);
-    port_len = port_length(port_digits[19:4]);
-  end
-
-  // even and odd character totals of the four byte pieces
-  logic        early_odd_start [4];
-  logic [7:0]  even_char [8];
-  logic [7:0]  odd_char [8];
-  logic [10:0] early_even;
-  logic [10:0] early_odd;
-
-  always_comb begin
-    // the parity of a start is the parity of the lengths before it
-    early_odd_start[0] = 1'b0;
-    for (int i = 1; i < 4; i++) begin
-      early_odd_start[i] = early_odd_start[i-1] ^ piece_len[i-1][0];
-    end
-    for (int i = 0; i < 4; i++) begin
-      for (int c = 0; c < 2; c++) begin
-        even_char[2*i+c] = early_odd_start[i] ? piece[i][16*c+8 +: 8] : piece[i][16*c +: 8];
-        odd_char[2*i+c] = early_odd_start[i] ? piece[i][16*c +: 8] : piece[i][16*c+8 +: 8];
+    piece_len[3] = s0_bytes ? 3'(s0_count[3]) + 3'(has_last_separator) : '0;
+    piece_len[4] = s0_comma ? 3'(s0_count[4]) + 3'd1 : (s0_port ? s0_port_len : '0);
+    piece_len[5] = s0_comma ? 3'(s0_count[5]) : '0;
+    for (int i = 0; i < 6; i++) begin
+      odd_start[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        odd_start[i] = odd_start[i] ^ piece_len[j][0];
       end
     end
-    early_even = ((11'(even_char[0]) + 11'(even_char[1])) + (11'(even_char[2]) + 11'(even_char[3])))
-               + ((11'(even_char[4]) + 11'(even_char[5])) + (11'(even_char[6]) + 11'(even_char[7])));
-    early_odd = ((11'(odd_char[0]) + 11'(odd_char[1])) + (11'(odd_char[2]) + 11'(odd_char[3])))
-              + ((11'(odd_char[4]) + 11'(odd_char[5])) + (11'(odd_char[6]) + 11'(odd_char[7])));
+    // the units digit of a byte piece is at an even offset
+    for (int i = 0; i < 5; i++) begin
+      units_even[i] = odd_start[i] ^ s0_count[i][0];
+    end
+    for (int i = 0; i < 4; i++) begin
+      active[i] = s0_bytes;
+    end
+    active[4] = s0_comma;
+    active[5] = s0_comma;
+  end
+
+  // Stage 1 sums of the byte pieces. With hundreds h, tens t and units u, the
+  // characters at even and odd places within the piece add up, before the
+  // separator, to 0x60 + h + u and 0x30 + t for three digits, 0x30 + t and
+  // 0x30 + u for two, and 0x30 + u for one. As h + u is at most 11, each of
+  // these is a concatenation.
+  logic [7:0]  first_place [6];
+  logic [7:0]  second_place [6];
+  logic [7:0]  even_part [6];
+  logic [7:0]  odd_part [6];
+  logic [7:0]  even_separators [2];
+  logic [7:0]  odd_separators [2];
+  logic [7:0]  port_even_base;
+  logic [7:0]  port_odd_base;
+
+  function automatic logic [7:0] times_separator(input logic [1:0] count, input logic comma);
+    case (count)
+      2'd1: return comma ? 8'h2C : 8'h2E;
+      2'd2: return comma ? 8'h58 : 8'h5C;
+      2'd3: return comma ? 8'h84 : 8'h8A;
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] digit_base(input logic [1:0] count);
+    case (count)
+      2'd1: return 8'h30;
+      2'd2: return 8'h60;
+      2'd3: return 8'h90;
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      logic [3:0] units;
+      logic [3:0] tens;
+      logic [3:0] outer;
+      units = s0_byte[i][3:0];
+      tens = s0_byte[i][7:4];
+      outer = units + 4'(s0_byte[i][9:8]);
+      case (s0_count[i])
+        2'd3: begin
+          first_place[i] = {4'h6, outer};
+          second_place[i] = {4'h3, tens};
+        end
+        2'd2: begin
+          first_place[i] = {4'h3, tens};
+          second_place[i] = {4'h3, units};
+        end
+        default: begin
+          first_place[i] = {4'h3, units};
+          second_place[i] = 8'h00;
+        end
+      endcase
+      if (!active[i]) begin
+        first_place[i] = 8'h00;
+        second_place[i] = 8'h00;
+      end
+      even_part[i] = odd_start[i] ? second_place[i] : first_place[i];
+      odd_part[i] = odd_start[i] ? first_place[i] : second_place[i];
+    end
+
+    // A separator follows the units digit, so it is at an odd place when the
+    // units digit is at an even one. The first three are the same character.
+    begin
+      logic [1:0] after_even;
+      logic [1:0] after_odd;
+      logic [7:0] last_even;
+      logic [7:0] last_odd;
+      logic [7:0] comma_even;
+      logic [7:0] comma_odd;
+      after_even = 2'(units_even[0]) + 2'(units_even[1]) + 2'(units_even[2]);
+      after_odd = 2'd3 - after_even;
+      even_separators[0] = s0_bytes ? times_separator(after_odd, s0_comma) : 8'h00;
+      odd_separators[0] = s0_bytes ? times_separator(after_even, s0_comma) : 8'h00;
+      last_even = (s0_bytes && !units_even[3]) ? last_separator : 8'h00;
+      last_odd = (s0_bytes && units_even[3]) ? last_separator : 8'h00;
+      comma_even = (s0_comma && !units_even[4]) ? 8'h2C : 8'h00;
+      comma_odd = (s0_comma && units_even[4]) ? 8'h2C : 8'h00;
+      even_separators[1] = last_even + comma_even;
+      odd_separators[1] = last_odd + comma_odd;
+    end
+
+    // 0x30 for each port digit, at the parity of its place
+    port_even_base = '0;
+    port_odd_base = '0;
+    if (s0_port && !s0_comma) begin
+      logic [1:0] first_count;
+      logic [1:0] second_count;
+      first_count = 2'((s0_port_len + 3'd1) >> 1);
+      second_count = 2'(s0_port_len >> 1);
+      port_even_base = digit_base(odd_start[4] ? second_count : first_count);
+      port_odd_base = digit_base(odd_start[4] ? first_count : second_count);
+    end
+  end
+
+  // Stage 1 port digits: the digits of 256 times the high byte plus those of
+  // the low byte, with the decimal carries found ahead.
+  logic [19:0] port_digits;
+
+  always_comb begin
+    logic [4:0] column [5];
+    logic [4:0] carry;
+    column[0] = 5'(s0_port_high[3:0]) + 5'(s0_byte[5][3:0]);
+    column[1] = 5'(s0_port_high[7:4]) + 5'(s0_byte[5][7:4]);
+    column[2] = 5'(s0_port_high[11:8]) + 5'(s0_byte[5][11:8]);
+    column[3] = 5'(s0_port_high[15:12]);
+    column[4] = 5'(s0_port_high[19:16]);
+    carry[0] = 1'b0;
+    carry[1] = column[0] >= 5'd10;
+    carry[2] = (column[1] >= 5'd10) || ((column[1] == 5'd9) && carry[1]);
+    carry[3] = (column[2] >= 5'd10) || ((column[2] == 5'd9) && ((column[1] >= 5'd10) || ((column[1] == 5'd9) && carry[1])));
+    carry[4] = (column[3] == 5'd9) && carry[3];
+    for (int d = 0; d < 5; d++) begin
+      logic [4:0] total;
+      total = column[d] + 5'(carry[d]);
+      port_digits[4*d +: 4] = (total >= 5'd10) ? 4'(total - 5'd10) : 4'(total);
+    end
+  end
+
+  // stage 1 codes and the first joins
+  logic [3:0]  separator_code;
+  logic [3:0]  last_separator_code;
+  logic [15:0] piece_code [4];
+  logic [15:0] high_code;
+  logic [11:0] low_code;
+
+  always_comb begin
+    separator_code = s0_comma ? ~4'hC : ~4'hE;
+    last_separator_code = has_last_separator ? ~last_separator[3:0] : 4'd0;
+    for (int i = 0; i < 4; i++) begin
+      piece_code[i] = s0_bytes ? byte_code(s0_byte[i], s0_count[i], (i == 3) ? last_separator_code : separator_code) : '0;
+    end
+    high_code = byte_code(s0_byte[4], s0_count[4], ~4'hC);
+    low_code = 12'(byte_code(s0_byte[5], s0_count[5], 4'd0));
   end
 
   logic        s1_valid;
@@ -256,10 +349,14 @@ module alg_conv_format
   logic [31:0] s1_join01;
   logic [31:0] s1_join23;
   logic [2:0]  s1_len [6];
-  logic [19:0] s1_high;
+  logic        s1_comma;
+  logic        s1_port;
+  logic [15:0] s1_high;
   logic [11:0] s1_low;
-  logic [10:0] s1_even;
-  logic [10:0] s1_odd;
+  logic [19:0] s1_port_digits;
+  logic        s1_port_units_even;
+  logic [9:0]  s1_even [3];
+  logic [9:0]  s1_odd [3];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -273,28 +370,30 @@ module alg_conv_format
     s1_record <= s0_record;
     s1_join01 <= {16'd0, piece_code[0]} | ({16'd0, piece_code[1]} << {piece_len[0], 2'b00});
     s1_join23 <= {16'd0, piece_code[2]} | ({16'd0, piece_code[3]} << {piece_len[2], 2'b00});
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 6; i++) begin
       s1_len[i] <= piece_len[i];
     end
-    s1_even <= early_even;
-    s1_odd <= early_odd;
-    if (comma_kind) begin
-      s1_high <= {4'd0, high_code};
-      s1_len[4] <= high_len;
-      s1_low <= low_code;
-      s1_len[5] <= low_len;
-    end else begin
-      s1_high <= port_kind ? port_chars : '0;
-      s1_len[4] <= port_kind ? port_len : '0;
-      s1_low <= '0;
-      s1_len[5] <= '0;
-    end
+    s1_comma <= s0_comma;
+    s1_port <= s0_port && !s0_comma;
+    s1_high <= high_code;
+    s1_low <= low_code;
+    s1_port_digits <= port_digits;
+    // the last port digit is at an even place
+    s1_port_units_even <= odd_start[4] ^ s0_port_len[0];
+    s1_even[0] <= 10'(even_part[0]) + 10'(even_part[1]) + 10'(even_separators[0]);
+    s1_odd[0] <= 10'(odd_part[0]) + 10'(odd_part[1]) + 10'(odd_separators[0]);
+    s1_even[1] <= 10'(even_part[2]) + 10'(even_part[3]) + 10'(even_separators[1]);
+    s1_odd[1] <= 10'(odd_part[2]) + 10'(odd_part[3]) + 10'(odd_separators[1]);
+    s1_even[2] <= 10'(even_part[4]) + 10'(even_part[5]) + 10'(port_even_base);
+    s1_odd[2] <= 10'(odd_part[4]) + 10'(odd_part[5]) + 10'(port_odd_base);
   end
 
   // stage 2: join of the four byte pieces, join of the last two, and the totals
   logic [4:0]  start [6];
-  logic [7:0]  high_char [5];
-  logic [7:0]  low_char [3];
+  logic [19:0] high_piece;
+  logic [23:0] port_digit_pairs;
+  logic [3:0]  port_even_digit [3];
+  logic [3:0]  port_odd_digit [3];
   logic [10:0] even_total;
   logic [10:0] odd_total;
 
@@ -303,30 +402,23 @@ module alg_conv_format
     for (int i = 1; i < 6; i++) begin
       start[i] = start[i-1] + 5'(s1_len[i-1]);
     end
-    for (int i = 0; i < 5; i++) begin
-      high_char[i] = digit_char(s1_high[4*i +: 4]);
+    high_piece = '0;
+    if (s1_comma) begin
+      high_piece = {4'd0, s1_high};
+    end else if (s1_port) begin
+      high_piece = port_code(s1_port_digits, s1_len[4]);
     end
-    for (int i = 0; i < 3; i++) begin
-      low_char[i] = digit_char(s1_low[4*i +: 4]);
+    // Digits at an even distance from the units digit share its parity, and
+    // leading zeros add nothing.
+    port_digit_pairs = s1_port ? {4'd0, s1_port_digits} : '0;
+    for (int d = 0; d < 3; d++) begin
+      port_even_digit[d] = s1_port_units_even ? port_digit_pairs[8*d +: 4] : port_digit_pairs[8*d+4 +: 4];
+      port_odd_digit[d] = s1_port_units_even ? port_digit_pairs[8*d+4 +: 4] : port_digit_pairs[8*d +: 4];
     end
-    begin
-      logic [9:0] high_even;
-      logic [8:0] high_odd;
-      logic [8:0] low_even;
-      logic [7:0] low_odd;
-      logic       high_odd_start;
-      logic       low_odd_start;
-      high_even = 10'(high_char[0]) + 10'(high_char[2]) + 10'(high_char[4]);
-      high_odd = 9'(high_char[1]) + 9'(high_char[3]);
-      low_even = 9'(low_char[0]) + 9'(low_char[2]);
-      low_odd = low_char[1];
-      high_odd_start = s1_len[0][0] ^ s1_len[1][0] ^ s1_len[2][0] ^ s1_len[3][0];
-      low_odd_start = high_odd_start ^ s1_len[4][0];
-      even_total = s1_even + 11'(high_odd_start ? 10'(high_odd) : high_even)
-                 + 11'(low_odd_start ? 9'(low_odd) : low_even);
-      odd_total = s1_odd + 11'(high_odd_start ? high_even : 10'(high_odd))
-                + 11'(low_odd_start ? low_even : 9'(low_odd));
-    end
+    even_total = 11'(s1_even[0]) + 11'(s1_even[1]) + 11'(s1_even[2])
+               + 11'(port_even_digit[0]) + 11'(port_even_digit[1]) + 11'(port_even_digit[2]);
+    odd_total = 11'(s1_odd[0]) + 11'(s1_odd[1]) + 11'(s1_odd[2])
+              + 11'(port_odd_digit[0]) + 11'(port_odd_digit[1]) + 11'(port_odd_digit[2]);
   end
 
   logic        s2_valid;
@@ -349,7 +441,7 @@ module alg_conv_format
   always_ff @(posedge clk) begin
     s2_record <= s1_record;
     s2_join0123 <= {32'd0, s1_join01} | ({32'd0, s1_join23} << {start[2], 2'b00});
-    s2_join45 <= {12'd0, s1_high} | ({20'd0, s1_low} << {s1_len[4], 2'b00});
+    s2_join45 <= {12'd0, high_piece} | ({20'd0, s1_comma ? s1_low : 12'd0} << {s1_len[4], 2'b00});
     s2_start45 <= start[4];
     s2_len <= start[5] + 5'(s1_len[5]);
     s2_even <= even_total;

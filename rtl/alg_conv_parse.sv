@@ -273,7 +273,7 @@ module alg_conv_parse
     cut_digit1 <= lane1_digit;
   end
 
-  // digit sums: low is the last three digits, high the two before
+  // digit sums: low is the last three digits, thousands the two before
   logic        part_valid;
   logic        part_last;
   logic [1:0]  part_step;
@@ -283,7 +283,7 @@ module alg_conv_parse
   logic        part_port;
   logic        part_lane1;
   logic [9:0]  part_low0;
-  logic [6:0]  part_high0;
+  logic [16:0] part_thousands;
   logic [9:0]  part_low1;
 
   function automatic logic [9:0] times10(input logic [3:0] d);
@@ -292,6 +292,19 @@ module alg_conv_parse
 
   function automatic logic [9:0] times100(input logic [3:0] d);
     return {4'd0, d, 2'd0} + {1'b0, d, 5'd0} + {d, 6'd0};
+  endfunction
+
+  // The two top digits of a port select a constant, which keeps the multiply
+  // out of the add of the next stage.
+  function automatic logic [16:0] thousands(input logic [3:0] upper, input logic [3:0] lower);
+    logic [16:0] value;
+    value = '0;
+    for (int a = 0; a < 10; a++) begin
+      for (int b = 0; b < 10; b++) begin
+        value = value | ({17{(upper == 4'(a)) && (lower == 4'(b))}} & 17'(1000 * (10 * a + b)));
+      end
+    end
+    return value;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -311,7 +324,7 @@ module alg_conv_parse
     part_port <= cut_port;
     part_lane1 <= cut_lane1;
     part_low0 <= times100(cut_digit0[2]) + times10(cut_digit0[1]) + 10'(cut_digit0[0]);
-    part_high0 <= 7'(times10(cut_digit0[4])) + 7'(cut_digit0[3]);
+    part_thousands <= thousands(cut_digit0[4], cut_digit0[3]);
     part_low1 <= times100(cut_digit1[2]) + times10(cut_digit1[1]) + 10'(cut_digit1[0]);
   end
 
@@ -331,8 +344,7 @@ module alg_conv_parse
   always_comb begin
     logic first_step;
     first_step = part_step == 2'd0;
-    // high times 1000 as 1024 - 16 - 8
-    number = ({part_high0, 10'd0} - {6'd0, part_high0, 4'd0} - {7'd0, part_high0, 3'd0}) + 17'(part_low0);
+    number = part_thousands + 17'(part_low0);
     next_addr = first_step ? '0 : sum_addr;
     next_port = first_step ? '0 : sum_port;
     next_error = part_error || (!first_step && sum_error)

@@ -148,7 +148,8 @@ module alg_convert
     .bind_rsp_port (bind_rsp_port)
   );
 
-  // events of this group, registered; a late response counts as a time-out and as stale
+  // Events of this group. The converters and the binding link register their
+  // events, so only this merge lies between those flops and the counters.
   logic [2:0] timeouts;
 
   always_comb begin
@@ -156,17 +157,10 @@ module alg_convert
     for (int c = 0; c < P; c++) begin
       timeouts = timeouts + 3'(expire_event[c]);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      events <= '0;
-    end else begin
-      events <= '0;
-      events.bind_fail <= |fail_event;
-      events.bind_timeout <= timeouts;
-      events.stale_response <= stale_event || (|late_event);
-    end
+    events = '0;
+    events.bind_fail = |fail_event;
+    events.bind_timeout = timeouts;
+    events.stale_response = stale_event || (|late_event);
   end
 
 endmodule

@@ -72,11 +72,23 @@ module alg_regs
       .gclk   (counter_clk)
     );
 
+    // The low five bits add the increment, and the upper bits add its carry,
+    // with each carry into them as a reduction tree rather than a chain.
+    logic [5:0]  low_sum;
+    logic [26:0] ones_below;
+
+    assign low_sum = 6'(count[4:0]) + 6'(increment[k]);
+    assign ones_below[0] = 1'b1;
+
+    for (genvar j = 1; j < 27; j++) begin : g_ones
+      assign ones_below[j] = &count[j+4:5];
+    end
+
     always_ff @(posedge counter_clk) begin
       if (reset) begin
         count <= '0;
       end else begin
-        count <= count + 32'(increment[k]);
+        count <= {count[31:5] ^ ({27{low_sum[5]}} & ones_below), low_sum[4:0]};
       end
     end
 
