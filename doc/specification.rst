@@ -152,7 +152,10 @@ in decimal without leading zeros. Via and Contact keep ``:port`` only where the
 original had it. The longest text is 23 bytes (``255,255,255,255,255,255``).
 
 A binding that fails (``bind_rsp_ok`` low), times out, or would overflow the
-flow's delta leaves its field unchanged. A field of the pinhole kinds whose
+flow's delta leaves its field unchanged. Timeouts expire one record a cycle in
+each converter, the lowest timed-out record first. A response that arrives for
+that record in the cycle in which it would expire wins, and the converter's
+next timed-out record then expires a cycle later. A field of the pinhole kinds whose
 rewrite is made gives one pinhole-create message with the response's address and
 port, in field order, when its segment is finalized.
 
@@ -372,7 +375,9 @@ Pipeline
    * - Converters
      - ``alg_conv`` (P copies), ``alg_bind``
      - Field queues of 8 records, parsing, binding requests with tags from a
-       shared pool of 64, formatting, and texts in field order.
+       shared pool of 64, formatting, and texts in field order through a
+       two-entry output register. A record is free again once its summary is
+       taken and its text is in that register.
    * - Re-serializer
      - ``alg_reser``
      - Staging reads in 32-byte words, a 32-byte window over two of them, the
