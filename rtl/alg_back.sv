@@ -70,6 +70,7 @@ module alg_back
   logic     fin_ready;
   fin_t     fin;
   logic     fin_oversize;
+  logic [15:0] fin_text_sum;
   pinhole_t pinhole;
   logic [4:0] field_rewritten;
   logic [4:0] field_unchanged;
@@ -96,6 +97,7 @@ module alg_back
     .fin_ready       (fin_ready),
     .fin             (fin),
     .fin_oversize    (fin_oversize),
+    .fin_text_sum    (fin_text_sum),
     .pinhole_valid   (pinhole_valid),
     .pinhole_ready   (pinhole_ready),
     .pinhole         (pinhole),
@@ -118,6 +120,7 @@ module alg_back
     .fin_ready     (fin_ready),
     .fin           (fin),
     .fin_oversize  (fin_oversize),
+    .fin_text_sum  (fin_text_sum),
     .os_end_valid  (os_end_valid),
     .os_end_len    (os_end_len),
     .et_valid      (et_valid),

@@ -33,6 +33,7 @@ module alg_delta
   input  logic fin_ready,
   output fin_t fin,
   output logic fin_oversize,
+  output logic [15:0] fin_text_sum,
 
   output logic     pinhole_valid,
   input  logic     pinhole_ready,
@@ -106,6 +107,21 @@ module alg_delta
     logic [31:0] level1;
     level1 = ones_carry_save(a, b, c);
     return ones_add(level1[31:16], level1[15:0]);
+  endfunction
+
+  // seven words to a carry-save pair
+  function automatic logic [31:0] fixed_reduce(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c,
+                                               input logic [15:0] d, input logic [15:0] e, input logic [15:0] f,
+                                               input logic [15:0] g);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] third;
+    logic [31:0] fourth;
+    first = ones_carry_save(a, b, c);
+    second = ones_carry_save(d, e, f);
+    third = ones_carry_save(first[31:16], first[15:0], second[31:16]);
+    fourth = ones_carry_save(third[31:16], third[15:0], second[15:0]);
+    return ones_carry_save(fourth[31:16], fourth[15:0], g);
   endfunction
 
   // one double-dabble step on {bcd[19:0], bin[16:0]}
@@ -326,7 +342,24 @@ module alg_delta
 
   // A segment without summaries issues straight from the descriptor. Every other
   // one is held first, so its ring lookups start from registers.
-  assign held_ready = (ring_done + {4'd0, taken_valid} - ring_base) >= 5'(held_sd.num_fields);
+  //
+  // The record count and the pinhole flags of the held segment are registered a
+  // cycle ahead over the records already in the ring. The record being summed is
+  // added to them here, and it belongs to the segment while the count is short.
+  logic              records_ready;
+  logic              records_last;
+  logic              records_cancel_open;
+  logic              pinhole_ring_any;
+  logic [4:0]        pinhole_ring_all;
+  logic [4:0]        pinhole_ring_keep;
+  logic              taken_in_segment;
+  logic              taken_kept;
+  (* keep *) logic [3:0] held_pick;
+
+  assign held_ready = records_ready || (taken_valid && records_last);
+  assign taken_in_segment = taken_valid && taken_pinhole && !records_ready;
+  assign taken_kept = taken_valid && taken_pinhole && records_cancel_open;
+  assign held_has_pinhole = pinhole_ring_any || taken_in_segment;
   assign held_simple = !held_sd.cl_valid;
   assign direct = sd_valid && !held_valid && (sd.num_fields == '0) && issue_room;
   assign issue = direct ||
@@ -339,40 +372,110 @@ module alg_delta
   logic [15:0] pinhole_in_segment;
   logic [15:0] pinhole_kept;
 
-  always_comb begin
+
+  // registered next cycle's view: descriptor held then, records summed by then
+  seg_desc_t  next_sd;
+  logic [4:0] records_next;
+
+  assign next_sd = held_valid ? held_sd : sd;
+  assign records_next = ring_done + {4'd0, taken_valid} - ring_base;
+
+  // The records before the Content-Length digits are marked a cycle ahead and
+  // counted in the next, so the count is ready with the split flag.
+  always_ff @(posedge clk) begin
     for (int index = 0; index < RING; index++) begin
       logic [4:0] relative;
       relative = 5'(index) - {1'b0, ring_base[3:0]};
       relative = {1'b0, relative[3:0]};
-      before_split[index] = (relative < 5'(held_sd.first_cancel)) && (ring[index].offset < held_sd.cl_offset);
-      pinhole_in_segment[index] = (relative < 5'(held_sd.num_fields)) && ring_seen[index].pinhole;
-      pinhole_kept[index] = (relative < 5'(held_sd.first_cancel)) && ring_seen[index].pinhole;
+      before_split[index] <= (relative < 5'(next_sd.first_cancel)) && (ring_seen[index].offset < next_sd.cl_offset);
     end
-    split_count = count_ones(before_split);
-    held_has_pinhole = |pinhole_in_segment;
   end
 
-  // snapshots at the segment's first record, split point, end and full length
-  function automatic snapshot_t snapshot_at(input logic [4:0] index, input snapshot_t start,
-                                    input ring_t entries [RING], input logic [4:0] first);
-    logic [3:0]                                  previous;
+  assign split_count = count_ones(before_split);
+
+  always_comb begin
+    for (int index = 0; index < RING; index++) begin
+      logic [4:0] relative;
+      logic       present;
+      relative = 5'(index) - {1'b0, ring_base[3:0]};
+      relative = {1'b0, relative[3:0]};
+      present = relative < records_next;
+      pinhole_in_segment[index] = present && (relative < 5'(next_sd.num_fields)) && ring_seen[index].pinhole;
+      pinhole_kept[index] = present && (relative < 5'(next_sd.first_cancel)) && ring_seen[index].pinhole;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    records_ready <= records_next >= 5'(next_sd.num_fields);
+    records_last <= (records_next + 5'd1) == 5'(next_sd.num_fields);
+    records_cancel_open <= records_next < 5'(next_sd.first_cancel);
+    pinhole_ring_any <= |pinhole_in_segment;
+    pinhole_ring_all <= count_ones(pinhole_in_segment);
+    pinhole_ring_keep <= count_ones(pinhole_kept);
+  end
+
+  // Snapshots at the segment's first record, split point, end and full length.
+  // They are looked up a cycle ahead in the ring as it is. The latest record
+  // summed is the running sum and the one being summed is its next value, so
+  // neither has to wait for its ring write.
+  typedef struct packed {
+    snapshot_t entry;
+    logic      at_taken;
+    logic      at_last;
+    logic      at_first;
+  } lookup_t;
+
+  function automatic lookup_t snapshot_lookup(input logic [4:0] count, input logic [4:0] first,
+                                              input ring_t entries [RING], input logic [4:0] summed);
+    lookup_t    found;
+    logic [3:0] previous;
+    previous = 4'(first + count - 5'd1);
+    found.entry = entries[previous].snapshot;
+    found.at_taken = (count - 5'd1) == summed;
+    found.at_last = count == summed;
+    found.at_first = count == 5'd0;
+    return found;
+  endfunction
+
+  // A split point is looked up only once every record is in the ring.
+  function automatic snapshot_t split_at(input logic [4:0] index, input snapshot_t start,
+                                         input ring_t entries [RING], input logic [4:0] first);
+    logic [3:0] previous;
     previous = 4'(index - 5'd1);
     return (index == first) ? start : entries[previous].snapshot;
   endfunction
 
+  function automatic snapshot_t snapshot_pick(input lookup_t found, input snapshot_t start,
+                                              input snapshot_t summed, input snapshot_t summing);
+    if (found.at_first) begin
+      return start;
+    end
+    if (found.at_taken) begin
+      return summing;
+    end
+    return found.at_last ? summed : found.entry;
+  endfunction
+
+  lookup_t    lookup_end;
+  lookup_t    lookup_all;
   snapshot_t  snapshot_end;
   snapshot_t  snapshot_split;
   snapshot_t  snapshot_all;
   logic [4:0] pinhole_all;
   logic [4:0] pinhole_keep;
 
+  always_ff @(posedge clk) begin
+    lookup_end <= snapshot_lookup(5'(next_sd.first_cancel), ring_base, ring, records_next);
+    lookup_all <= snapshot_lookup(5'(next_sd.num_fields), ring_base, ring, records_next);
+  end
+
   always_comb begin
-    snapshot_end = snapshot_at(ring_base + 5'(held_sd.first_cancel), base, ring_seen, ring_base);
-    snapshot_split = snapshot_at(ring_base + 5'(held_simple ? held_sd.first_cancel : held_split), base, ring_seen, ring_base);
-    snapshot_all = snapshot_at(ring_base + 5'(held_sd.num_fields), base, ring_seen, ring_base);
-    pinhole_all = count_ones(pinhole_in_segment);
-    pinhole_keep = count_ones(pinhole_kept);
-    if (direct) begin
+    snapshot_end = snapshot_pick(lookup_end, base, running, running_next);
+    snapshot_split = held_simple ? snapshot_end : split_at(ring_base + 5'(held_split), base, ring, ring_base);
+    snapshot_all = snapshot_pick(lookup_all, base, running, running_next);
+    pinhole_all = pinhole_ring_all + 5'(taken_in_segment);
+    pinhole_keep = pinhole_ring_keep + 5'(taken_kept);
+    if (!held_pick[0]) begin
       snapshot_end = base;
       snapshot_split = base;
       snapshot_all = base;
@@ -399,6 +502,20 @@ module alg_delta
     end
   end
 
+  // Copies of held_valid, each a block of its own with keep so that synthesis
+  // does not merge them.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_held_pick
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        held_pick[copy] <= 1'b0;
+      end else if (issue) begin
+        held_pick[copy] <= 1'b0;
+      end else if (sd_valid && sd_ready) begin
+        held_pick[copy] <= 1'b1;
+      end
+    end
+  end
+
   // The descriptor is kept one cycle past its issue, when its fields go to the queue.
   always_ff @(posedge clk) begin
     if (sd_valid && sd_ready) begin
@@ -414,15 +531,21 @@ module alg_delta
       base <= '0;
       pinhole_segment_ptr <= '0;
     end else if (issue) begin
-      ring_base <= ring_base + 5'(direct ? '0 : held_sd.num_fields);
+      ring_base <= ring_base + 5'(held_valid ? held_sd.num_fields : '0);
       base <= snapshot_all;
       pinhole_segment_ptr <= pinhole_segment_ptr + pinhole_all;
     end
   end
 
+  // A held descriptor is the one issued whenever there is one, so the copies of
+  // held_valid pick the stage 0 operands.
   seg_desc_t issue_sd;
 
-  assign issue_sd = direct ? sd : held_sd;
+  always_comb begin
+    for (int index = 0; index < $bits(seg_desc_t); index++) begin
+      issue_sd[index] = held_pick[index % 4] ? held_sd[index] : sd[index];
+    end
+  end
 
   // recent flow-table writes
   logic              write1_valid;
@@ -480,7 +603,7 @@ module alg_delta
     end else begin
       stage0_valid <= issue;
       issued_last <= issue;
-      fe_rd_valid <= issue && !(direct ? sd.malformed : held_sd.malformed);
+      fe_rd_valid <= issue && !issue_sd.malformed;
     end
   end
 
@@ -514,7 +637,7 @@ module alg_delta
     stage0_delta_end <= snapshot_end.delta;
     stage0_first_parity <= base.delta[0];
     stage0_split_parity <= snapshot_split.delta[0];
-    stage0_cl_value <= $signed({2'b00, issue_sd.cl_value}) + (direct ? 18'sd0 : 18'(signed'(held_body_delta)));
+    stage0_cl_value <= $signed({2'b00, issue_sd.cl_value}) + (held_pick[1] ? 18'(signed'(held_body_delta)) : 18'sd0);
     stage0_changed <= snapshot_end.changed - base.changed;
     stage0_fields <= issue_sd.num_fields;
     stage0_pinhole_start <= pinhole_segment_ptr;
@@ -525,8 +648,7 @@ module alg_delta
   logic [2:0]         stage0_digits;
   logic               stage0_cl_bad;
   logic [36:0]        stage0_dabble;
-  logic [15:0]        stage0_fixed_sum1;
-  logic [15:0]        stage0_fixed_sum2;
+  logic [31:0]        stage0_fixed_pair;
   logic [15:0]        stage0_sum_even;
   logic [15:0]        stage0_split_part;
   logic [15:0]        stage0_rest_part;
@@ -559,8 +681,10 @@ module alg_delta
   always_comb begin
     // The old acknowledgment always leaves the sum. A segment without the ACK flag
     // keeps its number, which then goes back in with the new sequence number.
-    stage0_fixed_sum1 = ones_sum3(~stage0_csum, ~stage0_seq[31:16], ~stage0_seq[15:0]);
-    stage0_fixed_sum2 = ones_sum3(~stage0_ack[31:16], ~stage0_ack[15:0], ~{3'd0, stage0_in_len});
+    // The words that leave the sum with every segment are reduced to a carry-save
+    // pair here and added up in stage 1, so neither stage has a long carry.
+    stage0_fixed_pair = fixed_reduce(~stage0_csum, ~stage0_seq[31:16], ~stage0_seq[15:0], ~stage0_ack[31:16],
+                                     ~stage0_ack[15:0], ~{3'd0, stage0_in_len}, ~stage0_psum_orig);
     stage0_delta = 13'(signed'(stage0_delta_end - stage0_delta_first));
     stage0_pre_parity = stage0_split_parity ^ stage0_first_parity;
     stage0_sum_even = ones_add(stage0_sum_end, ~stage0_sum_first);
@@ -584,7 +708,10 @@ module alg_delta
   logic               stage1_syn_noack;
   logic               stage1_ack_flag;
   logic [31:0]        stage1_ack;
-  logic [31:0]        stage1_seq_base;
+  logic [15:0]        stage1_seq_high;
+  logic [15:0]        stage1_seq_high_less;
+  logic [15:0]        stage1_seq_high_more;
+  logic [16:0]        stage1_seq_low;
   logic [OFS_W-1:0]   stage1_in_len;
   logic [OFS_W-1:0]   stage1_len_base;
   logic [15:0]        stage1_psum_orig;
@@ -595,8 +722,7 @@ module alg_delta
   logic signed [3:0]  stage1_cl_change;
   logic               stage1_text_odd;
   logic [36:0]        stage1_dabble;
-  logic [15:0]        stage1_fixed_sum1;
-  logic [15:0]        stage1_fixed_sum2;
+  logic [31:0]        stage1_fixed_pair;
   logic [15:0]        stage1_sum_even;
   logic [15:0]        stage1_split_part;
   logic [15:0]        stage1_rest_part;
@@ -627,7 +753,13 @@ module alg_delta
     stage1_syn_noack <= stage0_syn_noack;
     stage1_ack_flag <= stage0_ack_flag;
     stage1_ack <= stage0_ack;
-    stage1_seq_base <= stage0_seq - {25'd0, stage0_tail_in};
+    // The sequence number less the carried tail, and the new boundary one above
+    // it, are split at bit 16. The carries between the halves pick one of three
+    // high halves in stage 2.
+    stage1_seq_high <= stage0_seq[31:16];
+    stage1_seq_high_less <= stage0_seq[31:16] - 16'd1;
+    stage1_seq_high_more <= stage0_seq[31:16] + 16'd1;
+    stage1_seq_low <= {1'b0, stage0_seq[15:0]} - 17'(stage0_tail_in);
     stage1_in_len <= stage0_in_len;
     stage1_len_base <= stage0_in_len + OFS_W'(stage0_tail_in) - OFS_W'(stage0_tail_out);
     stage1_psum_orig <= stage0_psum_orig;
@@ -638,8 +770,7 @@ module alg_delta
     stage1_cl_change <= stage0_cl_valid ? ($signed({1'b0, stage0_digits}) - $signed({1'b0, stage0_cl_len})) : 4'sd0;
     stage1_text_odd <= stage0_cl_odd ^ stage0_pre_parity;
     stage1_dabble <= stage0_dabble;
-    stage1_fixed_sum1 <= stage0_fixed_sum1;
-    stage1_fixed_sum2 <= stage0_fixed_sum2;
+    stage1_fixed_pair <= stage0_fixed_pair;
     stage1_sum_even <= stage0_sum_even;
     stage1_split_part <= stage0_split_part;
     stage1_rest_part <= stage0_rest_part;
@@ -685,7 +816,10 @@ module alg_delta
   logic               stage2_syn_noack;
   logic               stage2_ack_flag;
   logic [31:0]        stage2_ack;
+  logic [10:0]        stage2_ack_high_less;
+  logic [10:0]        stage2_ack_high_more;
   logic [31:0]        stage2_seq_base;
+  logic [31:0]        stage2_boundary;
   logic [OFS_W-1:0]   stage2_in_len;
   logic [OFS_W-1:0]   stage2_len_base;
   logic [OFS_W-1:0]   stage2_len_edit;
@@ -734,11 +868,21 @@ module alg_delta
     stage2_syn_noack <= stage1_syn_noack;
     stage2_ack_flag <= stage1_ack_flag;
     stage2_ack <= stage1_ack;
-    stage2_seq_base <= stage1_seq_base;
+    stage2_ack_high_less <= stage1_ack[31:21] - 11'd1;
+    stage2_ack_high_more <= stage1_ack[31:21] + 11'd1;
+    stage2_seq_base <= {stage1_seq_low[16] ? stage1_seq_high_less : stage1_seq_high, stage1_seq_low[15:0]};
+    if (stage1_seq_low[16] && (stage1_seq_low[15:0] != 16'hffff)) begin
+      stage2_boundary[31:16] <= stage1_seq_high_less;
+    end else if (!stage1_seq_low[16] && (stage1_seq_low[15:0] == 16'hffff)) begin
+      stage2_boundary[31:16] <= stage1_seq_high_more;
+    end else begin
+      stage2_boundary[31:16] <= stage1_seq_high;
+    end
+    stage2_boundary[15:0] <= stage1_seq_low[15:0] + 16'd1;
     stage2_in_len <= stage1_in_len;
     stage2_len_base <= stage1_len_base;
-    stage2_len_edit <= stage1_len_base + OFS_W'(stage1_total);
-    stage2_fixed_sum <= ones_sum3(stage1_fixed_sum1, stage1_fixed_sum2, ~stage1_psum_orig);
+    stage2_len_edit <= stage1_len_base + OFS_W'(stage1_delta) + OFS_W'(stage1_cl_change);
+    stage2_fixed_sum <= ones_add(stage1_fixed_pair[31:16], stage1_fixed_pair[15:0]);
     stage2_sum_even <= stage1_even;
     stage2_sum_odd <= stage1_odd;
     stage2_psum_spliced <= stage1_psum_spliced;
@@ -759,17 +903,31 @@ module alg_delta
     stage2_pinhole_start <= stage1_pinhole_start;
     stage2_pinhole_all <= stage1_pinhole_all;
     stage2_pinhole_keep <= stage1_pinhole_keep;
-    // The youngest write that the flow unit has not yet seen when this read reaches
-    // it is picked a cycle early, so that one select remains on the read data.
-    stage2_pick_forward <= {4{(stage3_write && (stage3_flow == stage1_flow)) || (fe_wr_valid && (fe_wr_flow == stage1_flow)) ||
-                          (write1_valid && (write1_flow == stage1_flow))}};
-    stage2_pick_dir1 <= {4{stage1_dir}};
-    stage2_forward_own <= stage1_dir ? stage1_forward.dir1 : stage1_forward.dir0;
-    stage2_forward_other <= stage1_dir ? stage1_forward.dir0 : stage1_forward.dir1;
+    if (stage1_syn_noack) begin
+      stage2_forward_own <= '0;
+      stage2_forward_other <= '0;
+    end else begin
+      stage2_forward_own <= stage1_dir ? stage1_forward.dir1 : stage1_forward.dir0;
+      stage2_forward_other <= stage1_dir ? stage1_forward.dir0 : stage1_forward.dir1;
+    end
   end
 
   // The youngest write that the flow unit has not yet seen when this read reaches
   // it is picked a cycle early, so that one select remains on the read data.
+  logic stage1_pick_forward;
+
+  // A SYN without ACK takes the zero entry, as a forward of zeros.
+  assign stage1_pick_forward = (stage3_write && (stage3_flow == stage1_flow)) ||
+                               (fe_wr_valid && (fe_wr_flow == stage1_flow)) ||
+                               (write1_valid && (write1_flow == stage1_flow)) || stage1_syn_noack;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_pick_forward
+    (* keep *) always_ff @(posedge clk) begin
+      stage2_pick_forward[copy] <= stage1_pick_forward;
+      stage2_pick_dir1[copy] <= stage1_dir;
+    end
+  end
+
   always_comb begin
     if (stage3_write && (stage3_flow == stage1_flow)) begin
       stage1_forward = stage3_syn_noack ? '0 : stage3_entry_new;
@@ -801,30 +959,32 @@ module alg_delta
       stage2_half_own[16*part +: 16] = own;
       stage2_half_other[16*part +: 16] = other;
     end
-    if (stage2_syn_noack) begin
-      stage2_half_own = '0;
-      stage2_half_other = '0;
-    end
   end
 
   logic signed [31:0] stage2_delta_own;
-  logic signed [31:0] stage2_change_own;
-  logic signed [31:0] stage2_delta_other;
-  logic signed [31:0] stage2_change_other;
   logic signed [20:0] stage2_new_after;
   logic signed [20:0] stage2_new_before;
   logic               stage2_after_own;
   flow_half_t         stage2_half_new;
   flow_entry_t        stage2_entry_new;
-  logic [31:0]        stage2_seq_after;
-  logic [31:0]        stage2_seq_before;
+  logic [16:0]        stage2_seq_low_after;
+  logic [18:0]        stage2_seq_low_before;
   logic [31:0]        stage2_ack_after;
   logic [31:0]        stage2_ack_before;
+  logic [22:0]        ack_low_after;
+  logic [22:0]        ack_low_before;
+
+  // high part after a signed carry of -1, 0 or 1 out of bit 20
+  function automatic logic [10:0] ack_high_pick(input logic [1:0] carry, input logic [10:0] same,
+                                                input logic [10:0] less, input logic [10:0] more);
+    case (carry)
+      2'b11: return less;
+      2'b01: return more;
+      default: return same;
+    endcase
+  endfunction
 
   assign stage2_delta_own = 32'(stage2_half_own.delta_after);
-  assign stage2_change_own = 32'(stage2_half_own.change);
-  assign stage2_delta_other = 32'(stage2_half_other.delta_after);
-  assign stage2_change_other = 32'(stage2_half_other.change);
 
   (* keep_hierarchy *)
   alg_boundary_test u_seq_test (
@@ -835,13 +995,23 @@ module alg_delta
   );
 
   always_comb begin
-    stage2_seq_after = stage2_seq_base + stage2_delta_own;
-    stage2_seq_before = stage2_seq_base + stage2_delta_own - stage2_change_own;
-    stage2_ack_after = stage2_ack - stage2_delta_other;
-    stage2_ack_before = stage2_ack - stage2_delta_other + stage2_change_other;
+    // The translated sequence number is added here in its low half only, and the
+    // high half with the carry in stage 3.
+    stage2_seq_low_after = {1'b0, stage2_seq_base[15:0]} + {1'b0, stage2_delta_own[15:0]};
+    stage2_seq_low_before = {3'b000, stage2_seq_base[15:0]} + {3'b000, stage2_delta_own[15:0]} -
+                            19'(stage2_half_own.change);
+    // The acknowledgment number is translated in its low 21 bits, and the carry
+    // picks one of the high parts prepared in stage 1.
+    ack_low_after = {2'b00, stage2_ack[20:0]} - 23'(stage2_half_other.delta_after);
+    ack_low_before = {2'b00, stage2_ack[20:0]} - 23'(stage2_half_other.delta_after) +
+                     23'(stage2_half_other.change);
+    stage2_ack_after = {ack_high_pick(ack_low_after[22:21], stage2_ack[31:21], stage2_ack_high_less,
+                                      stage2_ack_high_more), ack_low_after[20:0]};
+    stage2_ack_before = {ack_high_pick(ack_low_before[22:21], stage2_ack[31:21], stage2_ack_high_less,
+                                       stage2_ack_high_more), ack_low_before[20:0]};
     stage2_new_after = 21'(stage2_half_own.delta_after) + 21'(stage2_total);
     stage2_new_before = 21'(stage2_half_own.delta_after) - 21'(stage2_half_own.change) + 21'(stage2_total);
-    stage2_half_new.boundary = stage2_seq_base + 32'd1;
+    stage2_half_new.boundary = stage2_boundary;
     stage2_half_new.delta_after = stage2_new_after[19:0];
     stage2_half_new.change = stage2_total[11:0];
     if (stage2_dir) begin
@@ -876,13 +1046,21 @@ module alg_delta
   logic [31:0]        stage3_ack_before;
   logic [31:0]        stage3_boundary_other;
   logic               stage3_change_zero_other;
+  logic [16:0]        stage3_seq_low_after;
+  logic [18:0]        stage3_seq_low_before;
+  logic [15:0]        stage3_seq_high;
+  logic [15:0]        stage3_delta_high;
   logic [31:0]        stage3_seq_out;
   logic               stage3_after_own;
   logic               stage3_overflow;
+  logic               stage3_overflow_after;
+  logic               stage3_overflow_before;
+  logic               stage3_total_nonzero;
   logic [OFS_W-1:0]   stage3_in_len;
   logic [OFS_W-1:0]   stage3_len_base;
   logic [OFS_W-1:0]   stage3_len_edit;
-  logic [15:0]        stage3_fixed_sum;
+  logic [15:0]        stage3_fixed_len;
+  logic               stage3_edits_base;
   logic [15:0]        stage3_payload;
   logic [15:0]        stage3_sum_off;
   logic               stage3_cl_valid;
@@ -890,7 +1068,6 @@ module alg_delta
   logic [2:0]         stage3_digits;
   logic               stage3_text_odd;
   logic [19:0]        stage3_bcd;
-  logic signed [12:0] stage3_total;
   logic [FCNT_W-1:0]  stage3_changed;
   logic [FCNT_W-1:0]  stage3_fields;
   logic [4:0]         stage3_pinhole_start;
@@ -918,15 +1095,22 @@ module alg_delta
     stage3_ack_before <= stage2_ack_before;
     stage3_boundary_other <= stage2_half_other.boundary;
     stage3_change_zero_other <= (stage2_half_other.change == 12'sd0);
-    stage3_seq_out <= stage2_after_own ? stage2_seq_after : stage2_seq_before;
+    stage3_seq_low_after <= stage2_seq_low_after;
+    stage3_seq_low_before <= stage2_seq_low_before;
+    stage3_seq_high <= stage2_seq_base[31:16];
+    stage3_delta_high <= stage2_delta_own[31:16];
     stage3_after_own <= stage2_after_own;
-    stage3_overflow <= (stage2_after_own ? (stage2_new_after[20] != stage2_new_after[19]) : (stage2_new_before[20] != stage2_new_before[19])) ||
-              (stage2_total > 13'sd2047) || (stage2_total < -13'sd2048);
+    stage3_overflow_after <= (stage2_new_after[20] != stage2_new_after[19]) ||
+                             (stage2_total > 13'sd2047) || (stage2_total < -13'sd2048);
+    stage3_overflow_before <= (stage2_new_before[20] != stage2_new_before[19]) ||
+                              (stage2_total > 13'sd2047) || (stage2_total < -13'sd2048);
+    stage3_total_nonzero <= stage2_total != 13'sd0;
     stage3_entry_new <= stage2_entry_new;
     stage3_in_len <= stage2_in_len;
     stage3_len_base <= stage2_len_base;
     stage3_len_edit <= stage2_len_edit;
-    stage3_fixed_sum <= stage2_fixed_sum;
+    stage3_fixed_len <= ones_add(stage2_fixed_sum, {3'd0, stage2_len_edit});
+    stage3_edits_base <= !stage2_malformed && !stage2_oversize && !stage2_syn_noack && !stage2_cl_bad;
     if (stage2_cl_odd_change) begin
       stage3_payload <= ones_sum3(stage2_sum_odd, swap_if(stage2_end_parity, stage2_psum_spliced), stage2_cl_odd_part);
     end else begin
@@ -938,7 +1122,6 @@ module alg_delta
     stage3_digits <= stage2_digits;
     stage3_text_odd <= stage2_text_odd;
     stage3_bcd <= stage2_dabble_next[36:17];
-    stage3_total <= stage2_total;
     stage3_changed <= stage2_changed;
     stage3_fields <= stage2_fields;
     stage3_pinhole_start <= stage2_pinhole_start;
@@ -978,16 +1161,31 @@ module alg_delta
                        stage3_cl_text[15:8] + stage3_cl_text[31:24]};
   end
 
+  // The boundary select of the sequence number waits until here, off the read data.
+  logic [31:0] stage3_seq_after;
+  logic [31:0] stage3_seq_before;
+
+  assign stage3_seq_after = {stage3_seq_high + stage3_delta_high + 16'(stage3_seq_low_after[16]),
+                             stage3_seq_low_after[15:0]};
+  assign stage3_seq_before = {stage3_seq_high + stage3_delta_high + 16'(signed'(stage3_seq_low_before[18:16])),
+                              stage3_seq_low_before[15:0]};
+  assign stage3_seq_out = stage3_after_own ? stage3_seq_after : stage3_seq_before;
+
+  assign stage3_overflow = stage3_after_own ? stage3_overflow_after : stage3_overflow_before;
+
   always_comb begin
     stage3_ack_out = stage3_ack;
     if (stage3_ack_flag) begin
       stage3_ack_out = stage3_after_other ? stage3_ack_after : stage3_ack_before;
     end
-    stage3_edits_on = !stage3_malformed && !stage3_oversize && !stage3_syn_noack && !stage3_cl_bad && !stage3_overflow;
-    stage3_sum = stage3_edits_on ? ones_sum3(stage3_fixed_sum, {3'd0, stage3_len_edit}, stage3_payload)
+    stage3_edits_on = stage3_edits_base && !stage3_overflow;
+    stage3_sum = stage3_edits_on ? ones_add(stage3_fixed_len, stage3_payload)
                                  : stage3_sum_off;
+    // A write needs the segment after the boundary, so it reads the overflow of
+    // that case without the boundary select.
     stage3_write = stage3_valid && !stage3_malformed && !stage3_oversize &&
-               (stage3_syn_noack || (stage3_edits_on && (stage3_total != 13'sd0) && stage3_after_own));
+                   (stage3_syn_noack || (!stage3_cl_bad && !stage3_overflow_after && stage3_total_nonzero &&
+                                         stage3_after_own));
   end
 
   always_ff @(posedge clk) begin
@@ -1063,12 +1261,12 @@ module alg_delta
     stage4_cl_text <= stage3_cl_text;
   end
 
-  logic [15:0] stage4_csum;
+  logic [15:0] stage4_text_term;
 
-  // The queue carries the partial checksum: the re-serializer adds the new sequence
-  // and acknowledgment words and inverts, in the cycles before its second beat.
-  assign stage4_csum = stage4_cl_valid ? ones_add(stage4_sum, swap_if(stage4_text_odd, stage4_text_sum))
-                                       : stage4_sum;
+  // The queue carries the partial checksum and the sum of the new Content-Length
+  // digits apart. The re-serializer adds them, the new sequence and acknowledgment
+  // words, and inverts, in the cycles before its second beat.
+  assign stage4_text_term = stage4_cl_valid ? swap_if(stage4_text_odd, stage4_text_sum) : 16'h0000;
 
   // ---------------------------------------------------------------------------
   // finalized queue, allocated at issue and completed by stage 4
@@ -1076,29 +1274,51 @@ module alg_delta
   fin_t                 fin_mem [FIN_DEPTH];
   logic [FIN_DEPTH-1:0] fin_done;
   logic [FIN_DEPTH-1:0] fin_oversized;
+  logic [15:0]          fin_text_mem [FIN_DEPTH];
   logic [1:0]           fin_head;
   logic                 fin_pop;
 
-  logic fin_now;
+  logic       fin_now;
+  logic [1:0] fin_head_next;
+  (* keep *) logic [3:0] fin_now_pick;
 
-  // Entries complete in order, so an incomplete head is the one in stage 4.
-  assign fin_now = stage4_valid && !fin_done[fin_head];
+  // Entries complete in order, so an incomplete head is the one in stage 4. The
+  // test is registered from stage 3 and the head that follows this cycle's pop,
+  // with copies for the result fields.
+  assign fin_head_next = !fin_pop ? fin_head : ((fin_head == 2'(FIN_DEPTH - 1)) ? 2'd0 : fin_head + 1'b1);
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_fin_now
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        fin_now_pick[copy] <= 1'b0;
+      end else begin
+        fin_now_pick[copy] <= stage3_valid && (stage3_tag == fin_head_next);
+      end
+    end
+  end
+
+  assign fin_now = fin_now_pick[0];
 
   always_comb begin
     fin = fin_mem[fin_head];
-    if (fin_now) begin
+    if (fin_now_pick[1]) begin
       fin.out_len = stage4_out_len;
       fin.seq = stage4_seq;
-      fin.ack = stage4_ack;
-      fin.csum = stage4_csum;
       fin.edits_on = stage4_edits_on;
       fin.cl_valid = stage4_cl_valid;
       fin.cl_new_len = stage4_digits;
+    end
+    if (fin_now_pick[2]) begin
+      fin.ack = stage4_ack;
+      fin.csum = stage4_sum;
+    end
+    if (fin_now_pick[3]) begin
       fin.cl_text = stage4_cl_text;
     end
   end
 
   assign fin_oversize = fin_oversized[fin_head];
+  assign fin_text_sum = fin_now_pick[2] ? stage4_text_term : fin_text_mem[fin_head];
   assign fin_valid = (fin_alloc_count != '0) && (fin_done[fin_head] || fin_now);
   assign fin_pop = fin_valid && fin_ready;
 
@@ -1148,7 +1368,8 @@ module alg_delta
       fin_mem[stage4_tag].out_len <= stage4_out_len;
       fin_mem[stage4_tag].seq <= stage4_seq;
       fin_mem[stage4_tag].ack <= stage4_ack;
-      fin_mem[stage4_tag].csum <= stage4_csum;
+      fin_mem[stage4_tag].csum <= stage4_sum;
+      fin_text_mem[stage4_tag] <= stage4_text_term;
       fin_mem[stage4_tag].edits_on <= stage4_edits_on;
       fin_mem[stage4_tag].cl_valid <= stage4_cl_valid;
       fin_mem[stage4_tag].cl_new_len <= stage4_digits;
@@ -1210,7 +1431,9 @@ module alg_delta
         end
       end
     end
-    if (pinhole_take && !pinhole_dropped[pinhole_read_ptr[3:0]]) begin
+    // The message register follows the queue head whenever it may change, so
+    // pinhole_ready reaches only this enable. pinhole_valid qualifies it.
+    if (!pinhole_valid || pinhole_ready) begin
       pinhole <= pinhole_store[pinhole_read_ptr[3:0]];
     end
   end

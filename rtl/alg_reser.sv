@@ -17,6 +17,7 @@ module alg_reser
   output logic        fin_ready,
   input  fin_t        fin,
   input  logic        fin_oversize,
+  input  logic [15:0] fin_text_sum,
   input  logic        os_end_valid,
   input  logic [15:0] os_end_len,
 
@@ -61,6 +62,7 @@ module alg_reser
     logic [31:0]       seq;
     logic [31:0]       ack;
     logic [15:0]       csum;
+    logic [15:0]       csum_text;
     logic              passthrough;
     logic              oversize;
     logic              tail_in;
@@ -82,6 +84,7 @@ module alg_reser
     logic                    shrink;
     logic                    from_tail;
     logic [5:0]              tail_offset;
+    logic [5:0]              tail_base;
     logic [TEXT_BYTES*8-1:0] text;
   } edit_t;
 
@@ -165,11 +168,53 @@ module alg_reser
     return ones_add(level1[31:16], level1[15:0]);
   endfunction
 
+  function automatic logic [15:0] ones_sum4(input logic [15:0] a, input logic [15:0] b,
+                                      input logic [15:0] c, input logic [15:0] d);
+    logic [31:0] level1;
+    logic [31:0] level2;
+    level1 = ones_carry_save(a, b, c);
+    level2 = ones_carry_save(level1[31:16], level1[15:0], d);
+    return ones_add(level2[31:16], level2[15:0]);
+  endfunction
+
   function automatic logic [1:0] slot_add(input logic [1:0] slot, input logic [1:0] step);
     logic [2:0] sum;
     sum = {1'b0, slot} + {1'b0, step};
     return (sum >= 3'(WORD_DEPTH)) ? 2'(sum - 3'(WORD_DEPTH)) : sum[1:0];
   endfunction
+
+  // one-hot slot pointer moved on by step slots
+  function automatic logic [2:0] pick_add(input logic [2:0] pick, input logic [1:0] step);
+    case (step)
+      2'd1: return {pick[1:0], pick[2]};
+      2'd2: return {pick[0], pick[2:1]};
+      default: return pick;
+    endcase
+  endfunction
+
+  // flag of the edit at a head position, from a one-hot read pointer
+  function automatic logic flag_pick(input logic [2:0] flags, input logic [2:0] pick, input int offset);
+    logic picked;
+    picked = 1'b0;
+    for (int slot = 0; slot < EDIT_DEPTH; slot++) begin
+      picked = picked | (pick[slot] & flags[(slot + offset) % EDIT_DEPTH]);
+    end
+    return picked;
+  endfunction
+
+  // edit at a head position, from a one-hot read pointer
+  function automatic edit_t edit_pick(input edit_t entries [EDIT_DEPTH], input logic [2:0] pick,
+                                      input int offset);
+    edit_t picked;
+    picked = '0;
+    for (int slot = 0; slot < EDIT_DEPTH; slot++) begin
+      if (pick[slot]) begin
+        picked = picked | entries[(slot + offset) % EDIT_DEPTH];
+      end
+    end
+    return picked;
+  endfunction
+
   pass_t        merge_pass;
   logic [127:0] merge_data;
 
@@ -199,6 +244,7 @@ module alg_reser
     segment_new.seq = fin.seq;
     segment_new.ack = fin.ack;
     segment_new.csum = fin.csum;
+    segment_new.csum_text = fin_text_sum;
     segment_new.passthrough = fin.passthrough;
     segment_new.oversize = fin_oversize;
     segment_new.tail_in = fin.tail_in && (fin.tail_in_len != '0) && !fin.passthrough;
@@ -208,8 +254,9 @@ module alg_reser
     segment_new.tag = segment_tag_next;
   end
 
-  // The checksum arrives without the new sequence and acknowledgment words, which
-  // are added here in the two cycles after the segment is queued.
+  // The checksum arrives without the new Content-Length digits and the new sequence
+  // and acknowledgment words, which are added here in the two cycles after the
+  // segment is queued.
   logic [15:0] fold_partial;
   logic [1:0]  fold_pending;
   logic        fold_slot;
@@ -234,8 +281,8 @@ module alg_reser
     if (segment_push) begin
       fold_slot <= segment_tail_slot;
     end
-    fold_partial <= ones_sum3(segment_mem[fold_slot].csum, segment_mem[fold_slot].seq[31:16],
-                              segment_mem[fold_slot].seq[15:0]);
+    fold_partial <= ones_sum4(segment_mem[fold_slot].csum, segment_mem[fold_slot].csum_text,
+                              segment_mem[fold_slot].seq[31:16], segment_mem[fold_slot].seq[15:0]);
     if (fold_pending[1]) begin
       segment_mem[fold_slot].csum <= ~ones_sum3(fold_partial, segment_mem[fold_slot].ack[31:16],
                                                 segment_mem[fold_slot].ack[15:0]);
@@ -252,7 +299,6 @@ module alg_reser
   logic              prepass_busy;
   logic              prepass_entry;
   logic [TURN_W-1:0] et_turn;
-  logic [FCNT_W-1:0] prepass_index;
   logic [FCNT_W-1:0] prepass_count;
   logic [FCNT_W-1:0] prepass_cancel;
   logic              prepass_edits_on;
@@ -270,7 +316,7 @@ module alg_reser
 
   edit_t      edit_mem [EDIT_DEPTH];
   logic [1:0] edit_write;
-  logic [1:0] edit_read;
+  (* keep *) logic [14:0] read_pick;
   logic [1:0] edit_count;
   logic [1:0] edit_pop;
   logic       edit_push;
@@ -293,9 +339,15 @@ module alg_reser
 
   // The next text is taken into a register first, so the merge decisions and the
   // position arithmetic start from a flop. A used text is replaced in the same cycle.
+  // Its compares with the segment's fixed offsets are made as it is taken.
   edit_text_t        held;
+  logic              held_effective;
+  logic              held_in_tail;
+  logic              held_after_cl;
+  logic              held_at_hdr;
   logic              held_valid;
   logic [FCNT_W-1:0] prepass_taken;
+  logic              records_unread;
   logic              held_load;
   logic              held_room;
   logic [6:0]        held_lead;
@@ -306,27 +358,28 @@ module alg_reser
   logic [6:0]        prepass_piece_len;
   logic [5:0]        prepass_piece_start;
   shift_t            prepass_shift_source;
+  shift_t            shift_source_after;
 
   assign text_record = held;
-  assign records_left = held_valid || (prepass_taken != prepass_count);
+  assign records_left = held_valid || records_unread;
   assign text_avail = prepass_busy && held_valid;
-  assign text_effective = prepass_edits_on && held.changed && (prepass_index < prepass_cancel);
-  assign held_room = prepass_busy && (prepass_taken != prepass_count) && (!held_valid || text_take);
+  assign text_effective = held_effective;
+  assign held_room = prepass_busy && records_unread && (!held_valid || text_take);
   assign held_load = held_room && et_valid[et_turn];
   assign edit_room = edit_count != 2'(EDIT_DEPTH);
-  assign text_in_tail = text_record.offset < tail_end;
+  assign text_in_tail = held_in_tail;
 
   // The carried tail is an insertion at the payload start. Only one field can
   // overlap it, and that field splits it into the part before and the part after.
   assign cl_now = prepass_busy && prepass_cl_pending &&
-                  (!records_left || (text_avail && (text_record.offset > prepass_cl_offset)));
+                  (!records_left || (text_avail && held_after_cl));
   assign tail_whole = prepass_busy && prepass_tail_pending && (prepass_tail_phase == 2'd0) &&
                       (!records_left || (text_avail && !text_in_tail));
   assign tail_first = prepass_busy && prepass_tail_pending && (prepass_tail_phase == 2'd0) &&
-                      text_avail && text_in_tail && text_effective && (text_record.offset != prepass_hdr);
+                      text_avail && text_in_tail && text_effective && !held_at_hdr;
   assign tail_field = prepass_busy && prepass_tail_pending && text_avail && text_in_tail && text_effective &&
                       ((prepass_tail_phase == 2'd1) ||
-                       ((prepass_tail_phase == 2'd0) && (text_record.offset == prepass_hdr)));
+                       ((prepass_tail_phase == 2'd0) && held_at_hdr));
   assign tail_second = prepass_busy && prepass_tail_pending && (prepass_tail_phase == 2'd2);
 
   // Every position is one sum of registered operands: a text sits at its offset
@@ -376,8 +429,10 @@ module alg_reser
     edit_new.start = place + OFS_W'(shift);
     edit_new.stop = place + OFS_W'(shift) + OFS_W'(new_len);
     edit_new.stop_beat = (OFS_W-4)'((place + OFS_W'(shift) + OFS_W'(new_len) + OFS_W'(15)) >> 4);
+    edit_new.tail_base = 6'(edit_new.tail_offset - place[5:0] - shift[5:0]);
     edit_new.shift_before = prepass_shift;
     edit_new.shift_after = prepass_shift + shift_t'(new_len) - shift_t'(old_len);
+    shift_source_after = prepass_shift_source + shift_t'(new_len) - shift_t'(old_len);
     edit_new.source_end = place + source_adjust + OFS_W'(old_len);
     edit_new.shrink = old_len > new_len;
   end
@@ -431,9 +486,9 @@ module alg_reser
   always_ff @(posedge clk) begin
     if (segment_push) begin
       prepass_entry <= segment_tail_slot;
-      prepass_index <= '0;
       prepass_taken <= '0;
       prepass_count <= fin.num_fields;
+      records_unread <= fin.num_fields != '0;
       prepass_cancel <= fin.first_cancel;
       prepass_edits_on <= fin.edits_on && !fin.passthrough;
       prepass_cl_pending <= fin.cl_valid && fin.edits_on && !fin.passthrough;
@@ -450,11 +505,9 @@ module alg_reser
       prepass_shift_source <= segment_new.tail_in ? -shift_t'(fin.tail_in_len) : '0;
       prepass_tag <= segment_tag_next;
     end else begin
-      if (text_take) begin
-        prepass_index <= prepass_index + 1'b1;
-      end
       if (held_load) begin
         prepass_taken <= prepass_taken + 1'b1;
+        records_unread <= (prepass_taken + 1'b1) != prepass_count;
       end
       if (cl_now && edit_room) begin
         prepass_cl_pending <= 1'b0;
@@ -478,7 +531,7 @@ module alg_reser
       end
       if (edit_push) begin
         prepass_shift <= edit_new.shift_after;
-        prepass_shift_source <= edit_new.shift_after - shift_t'(prepass_tail_len);
+        prepass_shift_source <= shift_source_after;
       end
     end
   end
@@ -488,46 +541,68 @@ module alg_reser
 
   logic [255:0] word_mem [WORD_DEPTH];
   logic [8:0]   word_free;
-  logic [8:0]   word_loaded;
   logic [8:0]   word_next_read;
-  logic [1:0]   free_slot;
+  // one-hot pointer to the oldest word, a copy for each 16 bytes of the word pair
+  (* keep *) logic [11:0] free_pick;
   logic [1:0]   load_slot;
   logic         read_pending;
   logic [1:0]   word_shift;
   logic         word_shift_go;
-  logic [8:0]   words_held;
+  logic [1:0]   word_freed;
+  logic [1:0]   words_held;
+  logic [1:0]   words_claimed;
+  logic [8:0]   word_free_step [4];
   logic         word0_valid;
   logic         word1_valid;
 
-
-  assign words_held = word_loaded - word_free;
-  assign word0_valid = words_held != 9'd0;
-  assign word1_valid = words_held > 9'd1;
+  // Words loaded and words read but not yet freed are counted in registers of
+  // their own, so the steering decision never waits on a pointer subtract.
+  assign word0_valid = words_held != 2'd0;
+  assign word1_valid = words_held[1];
   assign stg_rd_valid = !stg_write_slot && (word_next_read != stg_wr_ptr) &&
-                        ((word_next_read - word_free) < 9'(WORD_DEPTH));
+                        (words_claimed != 2'(WORD_DEPTH));
   assign stg_rd_addr = word_next_read[7:0];
   assign stg_rd_ptr = word_free;
+  assign word_freed = word_shift_go ? word_shift : 2'd0;
+
+  always_comb begin
+    for (int step = 0; step < 4; step++) begin
+      word_free_step[step] = word_free + 9'(step);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       word_free <= '0;
-      word_loaded <= '0;
       word_next_read <= '0;
-      free_slot <= '0;
       load_slot <= '0;
       read_pending <= 1'b0;
+      words_held <= '0;
+      words_claimed <= '0;
     end else begin
       read_pending <= stg_rd_valid;
       if (stg_rd_valid) begin
         word_next_read <= word_next_read + 1'b1;
       end
       if (read_pending) begin
-        word_loaded <= word_loaded + 1'b1;
         load_slot <= slot_add(load_slot, 2'd1);
       end
+      words_held <= words_held + {1'b0, read_pending} - word_freed;
+      words_claimed <= words_claimed + {1'b0, stg_rd_valid} - word_freed;
       if (word_shift_go) begin
-        word_free <= word_free + {7'd0, word_shift};
-        free_slot <= slot_add(free_slot, word_shift);
+        word_free <= word_free_step[word_shift];
+      end
+    end
+  end
+
+  // Each copy is a block of its own with keep, which stops synthesis from
+  // merging the copies back into one flop.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_free_pick
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        free_pick[3*copy +: 3] <= 3'b001;
+      end else begin
+        free_pick[3*copy +: 3] <= pick_add(free_pick[2:0], word_freed);
       end
     end
   end
@@ -589,6 +664,7 @@ module alg_reser
   logic [4:0]       steer_lo;
   shift_t           steer_shift;
   logic [POS_W-1:0] steer_source;
+  (* keep *) logic [19:0] window_offset;
   segment_t         steer_segment;
   logic             steer_prepass_done;
   logic             steer_len_known;
@@ -631,13 +707,64 @@ module alg_reser
     end
   end
 
-  edit_t      head_edit [3];
-  logic [2:0] head_valid;
+  // The three oldest edits are picked by one-hot copies of the read pointer, one
+  // copy for the steering fields of each head and two for the texts, to keep the
+  // fanout of each copy near a hundred.
+  edit_t                   head_edit [3];
+  logic [TEXT_BYTES*8-1:0] head_text [2];
+  logic [2:0]              head_valid;
+
+  // Every stored edit is compared with the steering position, and the pointer
+  // copies then pick single bits, so no compare waits for a wide pick.
+  logic [OFS_W-5:0] steer_beat;
+  logic [2:0]       slot_tag;
+  logic [2:0]       slot_before;
+  logic [2:0]       slot_done;
+  logic [2:0]       slot_starts;
+  logic [POS_W-1:0] slot_resume [EDIT_DEPTH];
+  logic [2:0]       head_before;
+  logic [1:0]       head_done;
+  logic             head_starts;
+  logic [POS_W-1:0] head_resume [2];
+
+  // Edit passes start on beat boundaries, so the compares are on beat numbers and
+  // the beat in which an edit ends is rounded up when it is queued.
+  assign steer_beat = steer_end[OFS_W-1:4];
+
+  always_comb begin
+    for (int slot = 0; slot < EDIT_DEPTH; slot++) begin
+      slot_tag[slot] = edit_mem[slot].tag == steer_tag;
+      slot_before[slot] = edit_mem[slot].start[OFS_W-1:4] < steer_beat;
+      slot_done[slot] = edit_mem[slot].stop_beat <= steer_beat;
+      slot_starts[slot] = (edit_mem[slot].start[OFS_W-1:4] == steer_pos[OFS_W-1:4]) &&
+                          (edit_mem[slot].start[3:0] >= steer_lo[3:0]);
+      slot_resume[slot] = steer_end - POS_W'(edit_mem[slot].shift_after);
+    end
+  end
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      head_edit[index] = edit_mem[slot_add(edit_read, 2'(index))];
-      head_valid[index] = (edit_count > 2'(index)) && (head_edit[index].tag == steer_tag) && !steer_tail_mode;
+      head_edit[index] = edit_pick(edit_mem, read_pick[3*index +: 3], index);
+      head_valid[index] = (edit_count > 2'(index)) && flag_pick(slot_tag, read_pick[3*index +: 3], index) &&
+                          !steer_tail_mode;
+      head_before[index] = flag_pick(slot_before, read_pick[3*index +: 3], index);
+    end
+    for (int index = 0; index < 2; index++) begin
+      head_done[index] = flag_pick(slot_done, read_pick[3*index +: 3], index);
+    end
+    head_starts = flag_pick(slot_starts, read_pick[2:0], 0);
+    for (int index = 0; index < 2; index++) begin
+      head_resume[index] = '0;
+      for (int slot = 0; slot < EDIT_DEPTH; slot++) begin
+        if (read_pick[3*index + slot]) begin
+          head_resume[index] = head_resume[index] | slot_resume[(slot + index) % EDIT_DEPTH];
+        end
+      end
+    end
+    for (int index = 0; index < 2; index++) begin
+      edit_t text_edit;
+      text_edit = edit_pick(edit_mem, read_pick[9 + 3*index +: 3], index);
+      head_text[index] = text_edit.text;
     end
   end
 
@@ -664,17 +791,12 @@ module alg_reser
   shift_t           shift_next;
   logic [POS_W-1:0] source_word;
 
-  // Edit passes start on beat boundaries, so the compares are on beat numbers and
-  // the beat in which an edit ends is rounded up when it is queued.
-  logic [OFS_W-5:0] steer_beat;
-
-  assign steer_beat = steer_end[OFS_W-1:4];
-  assign a_in = head_valid[0] && (head_edit[0].start[OFS_W-1:4] < steer_beat);
-  assign a_done = head_edit[0].stop_beat <= steer_beat;
-  assign a_starts = (head_edit[0].start[OFS_W-1:4] == steer_pos[OFS_W-1:4]) && (head_edit[0].start[3:0] >= steer_lo[3:0]);
-  assign b_in = head_valid[1] && (head_edit[1].start[OFS_W-1:4] < steer_beat);
-  assign b_done = head_edit[1].stop_beat <= steer_beat;
-  assign c_in = head_valid[2] && (head_edit[2].start[OFS_W-1:4] < steer_beat);
+  assign a_in = head_valid[0] && head_before[0];
+  assign a_done = head_done[0];
+  assign a_starts = head_starts;
+  assign b_in = head_valid[1] && head_before[1];
+  assign b_done = head_done[1];
+  assign c_in = head_valid[2] && head_before[2];
   assign steer_needs_tail = (a_in && head_edit[0].from_tail) || (b_in && head_edit[1].from_tail);
 
   // Steering needs every edit that can start in the beat, so it waits for the next
@@ -697,7 +819,7 @@ module alg_reser
   end
 
   assign steer_beat_end = !split_shrink && !split_third;
-  assign steer_out_last = !steer_tail_mode && steer_beat_end && steer_len_known && (steer_end >= steer_len);
+  assign steer_out_last = !steer_tail_mode && steer_beat_end && steer_len_known && end_reaches_len;
   assign steer_to_tail = steer_out_last && steer_trim;
   assign steer_last = steer_tail_mode ? (steer_tail_beat == steer_tail_last) : (steer_out_last && !steer_to_tail);
   assign source_word = steer_source >> 5;
@@ -705,22 +827,49 @@ module alg_reser
   assign steer_go = steer_active && steer_known && steer_avail && advance && (!steer_needs_tail || tail_loaded) &&
                     !((steer_pos == POS_W'(16)) && !segment_csum_ready[segment_head]);
 
-  // source pointer of the next pass: a subtract per candidate, picked by the pops
+  // Source pointer of the next pass: a subtract per candidate, picked by the pops.
+  // The words that each candidate frees are worked out before the pick as well.
+  logic [POS_W-1:0] candidate [8];
+  logic [1:0]       candidate_step [8];
+  logic [1:0]       source_step;
+
+  assign candidate[0] = steer_source + POS_W'(16);
+  assign candidate[1] = steer_tail_start;
+  assign candidate[2] = POS_W'(head_edit[1].source_end);
+  assign candidate[3] = POS_W'(head_edit[2].source_end);
+  assign candidate[4] = head_resume[1];
+  assign candidate[5] = POS_W'(head_edit[0].source_end);
+  assign candidate[6] = steer_end - POS_W'(steer_shift);
+  assign candidate[7] = head_resume[0];
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      candidate_step[index] = 2'(candidate[index][6:5] - steer_source[6:5]);
+    end
+  end
+
   always_comb begin
     if (steer_tail_mode) begin
-      source_next = steer_source + POS_W'(16);
+      source_next = candidate[0];
+      source_step = candidate_step[0];
     end else if (steer_to_tail) begin
-      source_next = steer_tail_start;
+      source_next = candidate[1];
+      source_step = candidate_step[1];
     end else if (split_shrink) begin
-      source_next = POS_W'(head_edit[1].source_end);
+      source_next = candidate[2];
+      source_step = candidate_step[2];
     end else if (split_third) begin
-      source_next = POS_W'(head_edit[2].source_end);
+      source_next = candidate[3];
+      source_step = candidate_step[3];
     end else if (pop_b) begin
-      source_next = steer_end - POS_W'(head_edit[1].shift_after);
+      source_next = candidate[4];
+      source_step = candidate_step[4];
     end else if (pop_a) begin
-      source_next = b_in ? POS_W'(head_edit[1].source_end) : (steer_end - POS_W'(head_edit[0].shift_after));
+      source_next = b_in ? candidate[2] : candidate[7];
+      source_step = b_in ? candidate_step[2] : candidate_step[7];
     end else begin
-      source_next = a_in ? POS_W'(head_edit[0].source_end) : (steer_end - POS_W'(steer_shift));
+      source_next = a_in ? candidate[5] : candidate[6];
+      source_step = a_in ? candidate_step[5] : candidate_step[6];
     end
     if (pop_b) begin
       shift_next = head_edit[1].shift_after;
@@ -738,7 +887,7 @@ module alg_reser
     end else if (steer_last) begin
       word_shift = 2'(steer_words - source_word);
     end else begin
-      word_shift = 2'((source_next >> 5) - source_word);
+      word_shift = source_step;
     end
   end
 
@@ -746,22 +895,58 @@ module alg_reser
   logic [255:0] steer_window;
   logic [511:0] word_pair;
 
-  assign word_pair = {word_mem[slot_add(free_slot, 2'd1)], word_mem[free_slot]};
-  assign steer_window = word_pair[8*steer_source[4:0] +: 256];
+  always_comb begin
+    word_pair = '0;
+    for (int slot = 0; slot < WORD_DEPTH; slot++) begin
+      if (free_pick[slot]) begin
+        word_pair[127:0] = word_pair[127:0] | word_mem[slot][127:0];
+      end
+      if (free_pick[3 + slot]) begin
+        word_pair[255:128] = word_pair[255:128] | word_mem[slot][255:128];
+      end
+      if (free_pick[6 + slot]) begin
+        word_pair[383:256] = word_pair[383:256] | word_mem[(slot + 1) % WORD_DEPTH][127:0];
+      end
+      if (free_pick[9 + slot]) begin
+        word_pair[511:384] = word_pair[511:384] | word_mem[(slot + 1) % WORD_DEPTH][255:128];
+      end
+    end
+  end
+
+  // The window offset has a copy for every eight window bytes.
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      logic [511:0] shifted;
+      shifted = word_pair >> (8 * window_offset[5*part +: 5]);
+      steer_window[64*part +: 64] = shifted[64*part +: 64];
+    end
+  end
 
   assign edit_pop = {1'b0, steer_go && pop_a} + {1'b0, steer_go && pop_b};
 
   // The read pointer is a register, so the pops of a pass reach only the pointer.
+  logic [2:0] read_next;
+
+  assign read_next = pick_add(read_pick[2:0], edit_pop);
+
+  for (genvar copy = 0; copy < 5; copy++) begin : g_read_pick
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        read_pick[3*copy +: 3] <= 3'b001;
+      end else begin
+        read_pick[3*copy +: 3] <= read_next;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       edit_write <= '0;
-      edit_read <= '0;
       edit_count <= '0;
     end else begin
       if (edit_push) begin
         edit_write <= slot_add(edit_write, 2'd1);
       end
-      edit_read <= slot_add(edit_read, edit_pop);
       edit_count <= edit_count + {1'b0, edit_push} - edit_pop;
     end
   end
@@ -770,11 +955,17 @@ module alg_reser
     if (edit_push) begin
       edit_mem[edit_write] <= edit_new;
     end
-    if (held_load) begin
+    // The text registers follow the converter in turn whenever there is room, and
+    // held_valid qualifies them, so the converter's valid reaches only that bit.
+    if (held_room) begin
       logic [OFS_W-1:0] field_end;
       held <= et[et_turn];
       field_end = et[et_turn].offset + OFS_W'(et[et_turn].old_len);
       held_lead <= 7'(et[et_turn].offset - prepass_hdr);
+      held_effective <= prepass_edits_on && et[et_turn].changed && (prepass_taken < prepass_cancel);
+      held_in_tail <= et[et_turn].offset < tail_end;
+      held_after_cl <= et[et_turn].offset > prepass_cl_offset;
+      held_at_hdr <= et[et_turn].offset == prepass_hdr;
       held_cut <= (field_end > tail_end) ? 7'(field_end - tail_end) : 7'd0;
       held_ends_in_tail <= field_end < tail_end;
       held_rest <= 7'(tail_end - field_end);
@@ -785,11 +976,13 @@ module alg_reser
   // ---------------------------------------------------------------------------
   // first beat straight from the preloaded word
 
+  // The first-beat path is chosen from registers and fin_valid alone. It runs only
+  // on an empty queue or on a queued head, so the queue count picks its segment.
   assign steer_start = !steer_active && (segment_count != 2'd0);
-  assign fast_new = (segment_count == 2'd0) && segment_push;
+  assign fast_new = (segment_count == 2'd0) && fin_valid && !prepass_busy;
   assign fast_head = steer_start && !segment_head_done[segment_head];
   assign fast = (fast_new || fast_head) && !steer_active && !select_valid && !merge_valid && word0_valid && advance;
-  assign fast_segment = fast_new ? segment_new : steer_segment;
+  assign fast_segment = (segment_count == 2'd0) ? segment_new : steer_segment;
   assign head_first_gone = segment_head_done[segment_head] || (fast && fast_head);
   assign head_single = !steer_segment.oversize && (steer_segment.out_len <= OFS_W'(16)) && (steer_segment.tail_out_len == '0);
   assign next_load = steer_start || (steer_go && steer_last && steer_chain);
@@ -901,6 +1094,60 @@ module alg_reser
       end
       steer_shift <= shift_next;
       steer_source <= source_next;
+    end
+  end
+
+  // Whether the pass end reaches the output length is registered with the two
+  // values, from compares made on both candidates of each.
+  logic             end_reaches_len;
+  logic [POS_W-1:0] end_stepped;
+  logic             reach_held;
+  logic             reach_stepped;
+  logic             reach_held_oversize;
+  logic             reach_stepped_oversize;
+
+  assign end_stepped = steer_end + POS_W'(16);
+  assign reach_held = steer_end >= steer_len;
+  assign reach_stepped = end_stepped >= steer_len;
+  assign reach_held_oversize = steer_end >= oversize_len[oversize_head];
+  assign reach_stepped_oversize = end_stepped >= oversize_len[oversize_head];
+
+  always_ff @(posedge clk) begin
+    if (steer_go && steer_last && steer_chain) begin
+      end_reaches_len <= POS_W'(16) >= POS_W'(next_segment.out_len);
+    end else if (steer_start) begin
+      end_reaches_len <= (head_first_gone ? POS_W'(32) : POS_W'(16)) >= POS_W'(next_segment.out_len);
+    end else if (oversize_arrive) begin
+      end_reaches_len <= (steer_go && steer_beat_end) ? reach_stepped_oversize : reach_held_oversize;
+    end else begin
+      end_reaches_len <= (steer_go && steer_beat_end) ? reach_stepped : reach_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && steer_active) begin
+      assert (end_reaches_len == (steer_end >= steer_len));
+    end
+  end
+
+  // low source bits of the next pass, for the window offset copies
+  logic [4:0] window_next;
+
+  always_comb begin
+    if (steer_go && steer_last && steer_chain) begin
+      window_next = 5'd0;
+    end else if (steer_start) begin
+      window_next = head_first_gone ? 5'd16 : 5'd0;
+    end else if (steer_go) begin
+      window_next = source_next[4:0];
+    end else begin
+      window_next = window_offset[4:0];
+    end
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_window_offset
+    (* keep *) always_ff @(posedge clk) begin
+      window_offset[5*copy +: 5] <= window_next;
     end
   end
 
@@ -1027,7 +1274,10 @@ module alg_reser
   logic [4:0]              select_base_pre;
   logic [4:0]              select_base_mid;
   logic [4:0]              select_base_post;
-  logic [5:0]              select_tail_shift;
+  // The tail shift has a copy for every four output bytes.
+  (* keep *) logic [23:0]  select_tail_shift;
+  logic [5:0]              select_a_shift;
+  logic [5:0]              select_b_shift;
   logic [255:0]            select_window;
   logic [TEXT_BYTES*8-1:0] select_text_a;
   logic [TEXT_BYTES*8-1:0] select_text_b;
@@ -1082,14 +1332,26 @@ module alg_reser
       select_base_pre <= steer_tail_mode ? 5'd0 : 5'(steer_pos[4:0] - steer_shift[4:0] - steer_source[4:0]);
       select_base_mid <= 5'(steer_pos[4:0] - head_edit[0].shift_after[4:0] - steer_source[4:0]);
       select_base_post <= 5'(steer_pos[4:0] - head_edit[1].shift_after[4:0] - steer_source[4:0]);
-      if (a_in && head_edit[0].from_tail) begin
-        select_tail_shift <= 6'(head_edit[0].tail_offset - 6'(head_edit[0].start - OFS_W'(steer_pos)));
-      end else begin
-        select_tail_shift <= 6'(head_edit[1].tail_offset - 6'(head_edit[1].start - OFS_W'(steer_pos)));
-      end
+      select_a_shift <= 6'(steer_pos[5:0] + 6'd16 - head_edit[0].start[5:0]);
+      select_b_shift <= 6'(steer_pos[5:0] + 6'd16 - head_edit[1].start[5:0]);
       select_window <= steer_window;
-      select_text_a <= head_edit[0].text;
-      select_text_b <= head_edit[1].text;
+      select_text_a <= head_text[0];
+      select_text_b <= head_text[1];
+    end
+  end
+
+  logic [5:0] tail_shift_next;
+
+  // Two tail pieces are never next to each other, so the first head alone picks
+  // the shift.
+  assign tail_shift_next = head_edit[0].from_tail ? 6'(head_edit[0].tail_base + steer_pos[5:0])
+                                                  : 6'(head_edit[1].tail_base + steer_pos[5:0]);
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_tail_shift
+    (* keep *) always_ff @(posedge clk) begin
+      if (advance) begin
+        select_tail_shift[6*copy +: 6] <= tail_shift_next;
+      end
     end
   end
 
@@ -1102,7 +1364,6 @@ module alg_reser
   // choice is a few barrel shifts and a select per byte.
   always_comb begin
     logic [511:0]  window_twice;
-    logic [1023:0] tail_twice;
     logic [127:0]  from_pre;
     logic [127:0]  from_mid;
     logic [127:0]  from_post;
@@ -1114,15 +1375,32 @@ module alg_reser
     logic [5:0]    shift_a;
     logic [5:0]    shift_b;
     window_twice = {select_window, select_window};
-    tail_twice = {tail_buf, tail_buf};
     from_pre = 128'(window_twice >> (8 * select_base_pre));
     from_mid = 128'(window_twice >> (8 * select_base_mid));
     from_post = 128'(window_twice >> (8 * select_base_post));
-    from_tail = 128'(tail_twice >> (8 * select_tail_shift));
+    // The tail is picked in 16-byte steps first and then by byte, four output
+    // bytes to each copy of the shift.
+    for (int part = 0; part < 4; part++) begin
+      logic [1:0]   coarse;
+      logic [3:0]   fine;
+      logic [151:0] tail_window;
+      logic [31:0]  shifted;
+      coarse = select_tail_shift[6*part + 4 +: 2];
+      fine = select_tail_shift[6*part +: 4];
+      for (int index = 0; index < 19; index++) begin
+        logic [7:0] option [4];
+        for (int step = 0; step < 4; step++) begin
+          option[step] = tail_buf[8*((4*part + index + 16*step) % 64) +: 8];
+        end
+        tail_window[8*index +: 8] = option[coarse];
+      end
+      shifted = 32'(tail_window >> (8 * fine));
+      from_tail[32*part +: 32] = shifted;
+    end
     text_a_padded = {select_text_a, 128'd0};
     text_b_padded = {select_text_b, 128'd0};
-    shift_a = 6'(8'sd16 - select_a_start);
-    shift_b = 6'(8'sd16 - select_b_start);
+    shift_a = select_a_shift;
+    shift_b = select_b_shift;
     from_a = select_a_tail ? from_tail : 128'(text_a_padded >> (8 * shift_a));
     from_b = select_b_tail ? from_tail : 128'(text_b_padded >> (8 * shift_b));
     for (int index = 0; index < 16; index++) begin
@@ -1146,6 +1424,19 @@ module alg_reser
         select_data[8*index +: 8] = from_mid[8*index +: 8];
       end else begin
         select_data[8*index +: 8] = from_pre[8*index +: 8];
+      end
+    end
+  end
+
+  // Copies of merge_valid steer the egress data, four bytes each.
+  (* keep *) logic [3:0] merge_pick;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_merge_pick
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        merge_pick[copy] <= 1'b0;
+      end else if (advance) begin
+        merge_pick[copy] <= select_valid;
       end
     end
   end
@@ -1220,15 +1511,29 @@ module alg_reser
   // ---------------------------------------------------------------------------
   // egress skid buffer
 
-  beat_t egress_main;
-  beat_t egress_skid;
+  logic [127:0]      egress_data;
+  logic              egress_sop;
+  logic              egress_eop;
+  logic [3:0]        egress_bytes;
+  logic [FLOW_W-1:0] egress_flow;
+  logic              egress_dir;
+  logic              egress_proto;
+  beat_t             egress_skid;
   logic  skid_valid;
   logic  push;
   beat_t push_beat;
 
+  // A first beat never meets a valid merge stage, so merge_valid alone picks the
+  // beat and the late push reaches only the valid bits and the beat fields.
   assign push = merge_push || fast;
-  assign push_beat = fast ? fast_beat : merge_beat;
   assign advance = !skid_valid;
+
+  always_comb begin
+    push_beat = merge_pick[0] ? merge_beat : fast_beat;
+    for (int part = 1; part < 4; part++) begin
+      push_beat.data[32*part +: 32] = merge_pick[part] ? merge_beat.data[32*part +: 32] : fast_beat.data[32*part +: 32];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1246,28 +1551,47 @@ module alg_reser
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      egress_main.sop <= 1'b0;
-      egress_main.eop <= 1'b0;
-      egress_main.bytes <= 4'd0;
+      egress_sop <= 1'b0;
+      egress_eop <= 1'b0;
+      egress_bytes <= 4'd0;
     end else if (!out_valid || out_ready) begin
       if (skid_valid) begin
-        egress_main <= egress_skid;
+        egress_sop <= egress_skid.sop;
+        egress_eop <= egress_skid.eop;
+        egress_bytes <= egress_skid.bytes;
+        egress_flow <= egress_skid.flow;
+        egress_dir <= egress_skid.dir;
+        egress_proto <= egress_skid.proto;
       end else if (push) begin
-        egress_main <= push_beat;
+        egress_sop <= push_beat.sop;
+        egress_eop <= push_beat.eop;
+        egress_bytes <= push_beat.bytes;
+        egress_flow <= push_beat.flow;
+        egress_dir <= push_beat.dir;
+        egress_proto <= push_beat.proto;
       end
     end
-    if (!reset && out_valid && !out_ready && push) begin
+  end
+
+  // Data registers load whenever their stage may take a beat, and the valid bits
+  // qualify them. The skid register follows the pushed beat until it is full, so
+  // out_ready does not reach it.
+  always_ff @(posedge clk) begin
+    if (!out_valid || out_ready) begin
+      egress_data <= skid_valid ? egress_skid.data : push_beat.data;
+    end
+    if (!skid_valid) begin
       egress_skid <= push_beat;
     end
   end
 
-  assign out_data = egress_main.data;
-  assign out_sop = egress_main.sop;
-  assign out_eop = egress_main.eop;
-  assign out_bytes = egress_main.bytes;
-  assign out_flow = egress_main.flow;
-  assign out_dir = egress_main.dir;
-  assign out_proto = egress_main.proto;
+  assign out_data = egress_data;
+  assign out_sop = egress_sop;
+  assign out_eop = egress_eop;
+  assign out_bytes = egress_bytes;
+  assign out_flow = egress_flow;
+  assign out_dir = egress_dir;
+  assign out_proto = egress_proto;
 
   always_ff @(posedge clk) begin
     if (reset) begin
