@@ -80,18 +80,31 @@ module alg_carry
   logic              chk_event;
 
   // age unit of carry_age x 64 cycles
+  // The limit and the tick are registered, so the slot ages step a cycle
+  // after the count reaches the limit. The period stays carry_age x 64.
   logic [21:0] age_count;
+  logic [21:0] age_limit;
+  logic        age_on;
+  logic        tick_now;
   logic        tick;
 
-  assign tick = (carry_age != 16'd0) & (age_count >= ({carry_age, 6'h00} - 22'd1));
+  assign tick_now = age_on & (age_count >= age_limit);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       age_count <= 22'd0;
-    end else if (tick | (carry_age == 16'd0)) begin
-      age_count <= 22'd0;
+      age_limit <= 22'd0;
+      age_on <= 1'b0;
+      tick <= 1'b0;
     end else begin
-      age_count <= age_count + 22'd1;
+      age_limit <= {carry_age, 6'h00} - 22'd1;
+      age_on <= carry_age != 16'd0;
+      tick <= tick_now;
+      if (tick_now | ~age_on) begin
+        age_count <= 22'd0;
+      end else begin
+        age_count <= age_count + 22'd1;
+      end
     end
   end
 
@@ -123,6 +136,10 @@ module alg_carry
   logic [NUM_SLOTS-1:0] old;
   logic                 old_any;
   logic [SLOT_W-1:0]    old_slot;
+  logic                 old_found;
+  logic [SLOT_W-1:0]    old_found_slot;
+  logic                 old_cand;
+  logic [SLOT_W-1:0]    old_cand_slot;
   logic                 free_any;
   logic [SLOT_W-1:0]    free_first;
 
@@ -132,11 +149,31 @@ module alg_carry
     for (int i = 0; i < NUM_SLOTS; i++) begin
       old[i] = in_use[i] & (age[i] == 2'd3) & ~(live_q & (kept_slot == SLOT_W'(i)))
              & ~(rel_q & (rel_slot_q == SLOT_W'(i)))
-             & ~(chk_live & (chk_slot == SLOT_W'(i)));
+             & ~(chk_live & (chk_slot == SLOT_W'(i)))
+             & ~(old_cand & (old_cand_slot == SLOT_W'(i)));
     end
-    {old_any, old_slot} = first_set(old);
+    {old_found, old_found_slot} = first_set(old);
     {free_any, free_first} = first_set(~in_use & ~({{(NUM_SLOTS-1){1'b0}}, alloc_q} << alloc_slot_q));
   end
+
+  // The search result is registered and dropped in the next cycle, so the
+  // priority tree stays off the slot flops. The slot is checked again for a
+  // lookup, release or owner check that came up meanwhile; nothing else can
+  // free or renew an aged slot in that cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      old_cand <= 1'b0;
+      old_cand_slot <= '0;
+    end else begin
+      old_cand <= old_found;
+      old_cand_slot <= old_found_slot;
+    end
+  end
+
+  assign old_slot = old_cand_slot;
+  assign old_any = old_cand & ~(live_q & (kept_slot == old_cand_slot))
+                 & ~(rel_q & (rel_slot_q == old_cand_slot))
+                 & ~(chk_live & (chk_slot == old_cand_slot));
 
   // Allocations are at least two cycles apart, so a free slot found from the
   // previous cycle's list is never one that was just given out.
@@ -295,7 +332,10 @@ module alg_carry
   logic kept_hit;
   logic kept_clk;
 
-  assign kept_hit = write_now & (write_slot == kept_slot);
+  // A write that waits for a lookup already updates the kept record. The
+  // lookup reloads the record in the next cycle, so the early update only
+  // keeps the lookup's request off the record's enable.
+  assign kept_hit = (pend_valid | rec_wr_valid) & (write_slot == kept_slot);
 
   alg_clock_gate u_kept_gate (
     .clk    (clk),

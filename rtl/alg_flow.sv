@@ -15,6 +15,7 @@ module alg_flow
 
   // beat from ingress
   input  logic              b_valid,
+  output logic              f_room,
   input  logic [127:0]      b_data,
   input  logic              b_sop,
   input  logic              b_eop,
@@ -45,6 +46,8 @@ module alg_flow
 
   // context entries
   output logic              ctx_room,
+  input  logic              ctx_read_next,
+  input  logic [7:0]        ctx_read_row,
   output logic [7:0]        ctx_now,
   output logic [7:0]        ctx_other,
   input  logic              ctx_wr_valid,
@@ -61,8 +64,18 @@ module alg_flow
 );
 
   // clear after reset
+  // The context macro and the flow banks get copies of the clear flag and
+  // row, because each drives a wide write bus.
+  // Each copy has a block of its own with the keep attribute, because
+  // synthesis merges equal flops.
   logic       clearing;
   logic [7:0] clear_row;
+  logic       clear_ctx;
+  logic       clear_bank;
+  logic [7:0] clear_row_bank;
+  logic       clear_last;
+
+  assign clear_last = clearing & (clear_row == 8'hff);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -78,38 +91,102 @@ module alg_flow
     end
   end
 
-  // beat register
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
-      f_valid <= 1'b0;
-    end else if (run) begin
-      f_valid <= b_valid;
+      clear_ctx <= 1'b1;
+    end else if (clear_last) begin
+      clear_ctx <= 1'b0;
     end
   end
 
-  logic f_clk;
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_bank <= 1'b1;
+    end else if (clear_last) begin
+      clear_bank <= 1'b0;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_row_bank <= 8'd0;
+    end else if (clearing) begin
+      clear_row_bank <= clear_row_bank + 8'd1;
+    end
+  end
+
+  // beat buffer
+  // Beats wait in two registers, the first of which is the scanner's input.
+  // The ingress sends a beat only while f_room is set, a registered flag that
+  // keeps one register free, so the scanner's stall stays off the ingress and
+  // off the context read. Each beat carries the queue entry of its segment's
+  // context row.
+  localparam int BEAT_W = 128 + 1 + 1 + 1 + 4 + 9 + 10 + 1 + 1 + 6 + 8 + 8 + 2;
+
+  logic              f1_valid;
+  logic [BEAT_W-1:0] f0_beat;
+  logic [BEAT_W-1:0] f1_beat;
+  logic [BEAT_W-1:0] b_beat;
+  logic              f_pop;
+  logic              f0_load;
+  logic              f1_load;
+  logic [1:0]        b_entry;
+  logic [1:0]        seg_entry;
+  logic [1:0]        f_entry;
+  logic [1:0]        q_tail_now;
+
+  assign b_entry = b_sop ? q_tail_now : seg_entry;
+  assign b_beat = {b_data, b_sop, b_eop, b_abort, b_last, b_index, b_flow, b_dir, b_proto, b_hdr_len, b_flags,
+                   b_base_word, b_entry};
+  assign f_pop = run & f_valid;
+  assign f0_load = (f_pop | ~f_valid) & (f1_valid | b_valid);
+  assign f1_load = b_valid & f_valid & ~f_pop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      f_valid <= 1'b0;
+      f1_valid <= 1'b0;
+      f_room <= 1'b0;
+    end else begin
+      f_valid <= f1_valid | b_valid | (f_valid & ~f_pop);
+      f1_valid <= (f1_valid & ~f_pop) | f1_load;
+      f_room <= ~((f1_valid & ~f_pop) | f1_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid & b_sop) begin
+      seg_entry <= q_tail_now;
+    end
+  end
+
+  logic f0_clk;
+  logic f1_clk;
 
   alg_clock_gate u_f_gate (
     .clk    (clk),
-    .enable (run & b_valid),
+    .enable (f0_load),
     .scan_en(scan_en),
-    .gclk   (f_clk)
+    .gclk   (f0_clk)
   );
 
-  always_ff @(posedge f_clk) begin
-    f_data <= b_data;
-    f_sop <= b_sop;
-    f_eop <= b_eop;
-    f_abort <= b_abort;
-    f_last <= b_last;
-    f_index <= b_index;
-    f_flow <= b_flow;
-    f_dir <= b_dir;
-    f_proto <= b_proto;
-    f_hdr_len <= b_hdr_len;
-    f_flags <= b_flags;
-    f_base_word <= b_base_word;
+  alg_clock_gate u_f1_gate (
+    .clk    (clk),
+    .enable (f1_load),
+    .scan_en(scan_en),
+    .gclk   (f1_clk)
+  );
+
+  always_ff @(posedge f0_clk) begin
+    f0_beat <= f1_valid ? f1_beat : b_beat;
   end
+
+  always_ff @(posedge f1_clk) begin
+    f1_beat <= b_beat;
+  end
+
+  assign {f_data, f_sop, f_eop, f_abort, f_last, f_index, f_flow, f_dir, f_proto, f_hdr_len, f_flags,
+          f_base_word, f_entry} = f0_beat;
 
   // context row queue
   localparam int QDEPTH = 4;
@@ -131,8 +208,12 @@ module alg_flow
   logic        rd_syn;
   logic [63:0] ctx_rdata;
 
-  assign ctx_read = run & b_valid & b_sop & ~b_eop & ~clearing;
-  assign ctx_room = ({1'b0, q_count} + {3'd0, rd_wait}) < 4'd4;
+  // A second write that finds one waiting goes first, and the ingress holds
+  // its first beat for that cycle.
+  logic write_force;
+
+  assign ctx_read = b_valid & b_sop & ~b_eop & ~clearing;
+  assign ctx_room = (({1'b0, q_count} + {3'd0, rd_wait}) < 4'd4) & ~write_force;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -159,7 +240,15 @@ module alg_flow
   logic [63:0] new_row;
   logic [15:0] new_pair;
 
-  assign head_row = q_data[q_head];
+  // A waiting write to the same row is not in the kept row yet.
+  always_comb begin
+    head_row = q_data[q_head];
+    for (int k = 0; k < 4; k++) begin
+      if (pend_valid & (pend_row == q_row[q_head]) & (pend_flow2 == 2'(k))) begin
+        head_row[16*k +: 16] = pend_data[16*k +: 16];
+      end
+    end
+  end
   assign head_addr = q_row[q_head];
   assign head_flow2 = q_flow2[q_head];
   assign head_dir = q_dir[q_head];
@@ -181,8 +270,10 @@ module alg_flow
     new_pair = new_row[{head_flow2, 4'b0000} +: 16];
   end
 
-  // A write that finds the port taken by a read waits one cycle. Reads are at
-  // least two cycles apart, so one waiting write is enough.
+  // A write waits while a first beat at the ingress head may read the macro,
+  // which keeps the ingress's pass decision off the write and its merges. A
+  // second write sends the waiting one first, so one waiting write is
+  // enough.
   logic        pend_valid;
   logic [7:0]  pend_row;
   logic [1:0]  pend_flow2;
@@ -193,8 +284,12 @@ module alg_flow
   logic [63:0] wr_data;
   logic [1:0]  wr_flow2;
 
-  assign issue_new = ctx_wr_valid & ~pend_valid & ~ctx_read & ~clearing;
-  assign write_now = (pend_valid & ~ctx_read) | issue_new;
+  logic        write_hold;
+
+  assign write_force = pend_valid & ctx_wr_valid;
+  assign write_hold = ctx_read_next & ~write_force;
+  assign issue_new = ctx_wr_valid & ~pend_valid & ~write_hold & ~clearing;
+  assign write_now = (pend_valid & ~write_hold) | issue_new;
   assign wr_row = pend_valid ? pend_row : head_addr;
   assign wr_data = pend_valid ? pend_data : new_row;
   assign wr_flow2 = pend_valid ? pend_flow2 : head_flow2;
@@ -203,7 +298,7 @@ module alg_flow
     if (reset) begin
       pend_valid <= 1'b0;
     end else begin
-      if (pend_valid & ~ctx_read) begin
+      if (pend_valid & ~write_hold) begin
         pend_valid <= ctx_wr_valid;
       end else if (ctx_wr_valid & ~issue_new) begin
         pend_valid <= 1'b1;
@@ -220,9 +315,9 @@ module alg_flow
   end
 
   // A write updates the kept rows when it reaches the macro, which covers rows
-  // read while it was waiting. Writes come at least two cycles apart and wait
-  // at most one, so every write is merged before the next one is formed. The
-  // entry of the newest segment also takes a write decided in this cycle.
+  // read while it was waiting, and a write still waiting when the next one is
+  // formed goes into that one's row above. The entry of the scanner's segment
+  // also takes a write decided in this cycle.
   logic        merge_a;
   logic [7:0]  merge_a_row;
   logic [1:0]  merge_a_flow2;
@@ -291,27 +386,41 @@ module alg_flow
     end
   end
 
-  // entry of the newest segment, with writes not yet in its kept row
-  logic [1:0]  newest;
-  logic [2:0]  newest_pos;
-  logic [7:0]  newest_row_addr;
+  // entry of the scanner's segment, with writes not yet in its kept row
+  // Each queue row also keeps its segment's own pair of entries in a register
+  // with the same updates, so that the entry does not go through the row mux.
+  logic [15:0] q_pair [QDEPTH];
 
-  assign newest = q_tail - 2'd1;
-  assign newest_pos = {q_flow2[newest], q_dir[newest]};
-  assign newest_row_addr = q_row[newest];
+  assign q_tail_now = q_tail;
 
-  logic [15:0] newest_pair;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QDEPTH; i++) begin
+      if (q_push & (q_tail == 2'(i))) begin
+        q_pair[i] <= push_row[{rd_flow2, 4'b0000} +: 16];
+      end else if (merge_b & (wr_row == q_row[i]) & (wr_flow2 == q_flow2[i])) begin
+        q_pair[i] <= wr_data[{wr_flow2, 4'b0000} +: 16];
+      end
+    end
+  end
+
+  logic [7:0]  seg_row_addr;
+  logic [1:0]  seg_flow2;
+  logic        seg_dir;
+  logic [15:0] seg_pair;
 
   always_comb begin
-    newest_pair = q_data[newest][{newest_pos[2:1], 4'b0000} +: 16];
-    if (pend_valid & (pend_row == newest_row_addr) & (pend_flow2 == newest_pos[2:1])) begin
-      newest_pair = pend_data[{newest_pos[2:1], 4'b0000} +: 16];
+    seg_row_addr = q_row[f_entry];
+    seg_flow2 = q_flow2[f_entry];
+    seg_dir = q_dir[f_entry];
+    seg_pair = q_pair[f_entry];
+    if (pend_valid & (pend_row == seg_row_addr) & (pend_flow2 == seg_flow2)) begin
+      seg_pair = pend_data[{seg_flow2, 4'b0000} +: 16];
     end
-    if (merge_a & (merge_a_row == newest_row_addr) & (merge_a_flow2 == newest_pos[2:1])) begin
-      newest_pair = merge_a_pair;
+    if (merge_a & (merge_a_row == seg_row_addr) & (merge_a_flow2 == seg_flow2)) begin
+      seg_pair = merge_a_pair;
     end
-    ctx_now = newest_pos[0] ? newest_pair[15:8] : newest_pair[7:0];
-    ctx_other = newest_pos[0] ? newest_pair[7:0] : newest_pair[15:8];
+    ctx_now = seg_dir ? seg_pair[15:8] : seg_pair[7:0];
+    ctx_other = seg_dir ? seg_pair[7:0] : seg_pair[15:8];
   end
 
   // context macro
@@ -320,10 +429,10 @@ module alg_flow
   logic [7:0]  ctx_addr;
   logic [63:0] ctx_wdata;
 
-  assign ctx_write = clearing | write_now;
-  assign ctx_enable = clearing | ctx_read | write_now;
-  assign ctx_addr = clearing ? clear_row : (ctx_read ? b_flow[9:2] : wr_row);
-  assign ctx_wdata = clearing ? 64'd0 : wr_data;
+  assign ctx_write = clear_ctx | write_now;
+  assign ctx_enable = clear_ctx | ctx_read | write_now;
+  assign ctx_addr = clear_ctx ? clear_row : (write_hold ? ctx_read_row : wr_row);
+  assign ctx_wdata = clear_ctx ? 64'd0 : wr_data;
 
   alg_sram_256x64 ctx_ram (
     .clk   (clk),
@@ -344,7 +453,7 @@ module alg_flow
 
   assign rd_bank = fe_rd_flow[1:0];
   assign drain_bank = wb_flow[0][1:0];
-  assign drain = wb_valid[0] & ~(fe_rd_valid & (rd_bank == drain_bank)) & ~clearing;
+  assign drain = wb_valid[0] & ~(fe_rd_valid & (rd_bank == drain_bank)) & ~clear_bank;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -446,10 +555,10 @@ module alg_flow
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      bank_write[i] = clearing | (drain & (drain_bank == 2'(i)));
-      bank_enable[i] = bank_write[i] | (fe_rd_valid & (rd_bank == 2'(i)) & ~clearing);
-      if (clearing) begin
-        bank_addr[i] = clear_row;
+      bank_write[i] = clear_bank | (drain & (drain_bank == 2'(i)));
+      bank_enable[i] = bank_write[i] | (fe_rd_valid & (rd_bank == 2'(i)) & ~clear_bank);
+      if (clear_bank) begin
+        bank_addr[i] = clear_row_bank;
       end else if (fe_rd_valid & (rd_bank == 2'(i))) begin
         bank_addr[i] = fe_rd_flow[9:2];
       end else begin
@@ -460,7 +569,7 @@ module alg_flow
 
   logic [127:0] bank_wdata;
 
-  assign bank_wdata = clearing ? 128'd0 : wb_data[0];
+  assign bank_wdata = clear_bank ? 128'd0 : wb_data[0];
 
   alg_sram_256x128 flow_bank0 (
     .clk   (clk),

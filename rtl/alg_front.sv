@@ -47,10 +47,26 @@ module alg_front
 );
 
   logic run;
+  logic f_room;
+
+  // unit resets
+  // The flow unit, the scanner and the dispatch each get a registered copy of
+  // the reset, so that each reset tree stays local. Each copy has a block of
+  // its own with the keep attribute, because synthesis merges equal flops.
+  // The ingress keeps the group reset, so in_ready falls with it.
+  logic reset_flow;
+  logic reset_scan;
+  logic reset_dispatch;
+
+  (* keep *) always_ff @(posedge clk) reset_flow <= reset;
+  (* keep *) always_ff @(posedge clk) reset_scan <= reset;
+  (* keep *) always_ff @(posedge clk) reset_dispatch <= reset;
 
   // ingress
   logic         word_close_room;
   logic         ctx_room;
+  logic         ctx_read_next;
+  logic [7:0]   ctx_read_row;
   logic         b_valid;
   logic [127:0] b_data;
   logic         b_sop;
@@ -72,7 +88,7 @@ module alg_front
     .reset          (reset),
     .scan_en        (scan_en),
     .init_done      (init_done),
-    .run            (run),
+    .f_room         (f_room),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),
@@ -85,6 +101,8 @@ module alg_front
     .stg_rd_ptr     (stg_rd_ptr),
     .word_close_room(word_close_room),
     .ctx_room       (ctx_room),
+    .ctx_read_next  (ctx_read_next),
+    .ctx_read_row   (ctx_read_row),
     .beat_valid     (b_valid),
     .beat_data      (b_data),
     .beat_sop       (b_sop),
@@ -123,11 +141,12 @@ module alg_front
 
   alg_flow u_flow (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (reset_flow),
     .scan_en         (scan_en),
     .run             (run),
     .init_done       (init_done),
     .b_valid         (b_valid),
+    .f_room          (f_room),
     .b_data          (b_data),
     .b_sop           (b_sop),
     .b_eop           (b_eop),
@@ -154,6 +173,8 @@ module alg_front
     .f_flags         (f_flags),
     .f_base_word     (f_base_word),
     .ctx_room        (ctx_room),
+    .ctx_read_next   (ctx_read_next),
+    .ctx_read_row    (ctx_read_row),
     .ctx_now         (ctx_now),
     .ctx_other       (ctx_other),
     .ctx_wr_valid    (ctx_wr_valid),
@@ -172,9 +193,14 @@ module alg_front
   field_rec_t  rec_out;
   logic [43:0] rec_prefix;
   logic [43:0] rec_sum;
+  logic [31:0] rec_sum_sub;
   logic        rec_take;
   logic        desc_push;
   seg_desc_t   desc_out;
+  logic [27:0] desc_st_raw;
+  logic [27:0] desc_sp_line;
+  logic [27:0] desc_sp_all;
+  logic [15:0] desc_sp_base;
   logic [7:0]  desc_records;
   logic        desc_patch;
   logic [1:0]  desc_fc_mode;
@@ -189,7 +215,7 @@ module alg_front
 
   alg_scan u_scan (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (reset_scan),
     .scan_en           (scan_en),
     .carry_age         (cfg.carry_age),
     .run               (run),
@@ -229,9 +255,14 @@ module alg_front
     .rec_out           (rec_out),
     .rec_prefix        (rec_prefix),
     .rec_sum           (rec_sum),
+    .rec_sum_sub       (rec_sum_sub),
     .rec_take          (rec_take),
     .desc_push         (desc_push),
     .desc_out          (desc_out),
+    .desc_st_raw       (desc_st_raw),
+    .desc_sp_line      (desc_sp_line),
+    .desc_sp_all       (desc_sp_all),
+    .desc_sp_base      (desc_sp_base),
     .desc_records      (desc_records),
     .desc_patch        (desc_patch),
     .desc_fc_mode      (desc_fc_mode),
@@ -248,15 +279,20 @@ module alg_front
   // field dispatch
   alg_dispatch u_dispatch (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (reset_dispatch),
     .scan_en     (scan_en),
     .rec_valid   (rec_valid),
     .rec_in      (rec_out),
     .rec_prefix  (rec_prefix),
     .rec_sum     (rec_sum),
+    .rec_sum_sub (rec_sum_sub),
     .rec_take    (rec_take),
     .desc_push   (desc_push),
     .desc_in     (desc_out),
+    .desc_st_raw (desc_st_raw),
+    .desc_sp_line(desc_sp_line),
+    .desc_sp_all (desc_sp_all),
+    .desc_sp_base(desc_sp_base),
     .desc_records(desc_records),
     .desc_patch  (desc_patch),
     .desc_fc_mode(desc_fc_mode),

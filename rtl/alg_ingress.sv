@@ -1,9 +1,9 @@
 // The ingress takes segment beats behind a two-entry skid buffer with a
 // registered in_ready, checks their framing and reads the header fields. The
-// head beat moves on only when staging, the staging writer and the context
-// table have room for it, so nothing behind it stalls on them. A first beat
-// inside an open segment first sends an empty abort beat, which closes the
-// open segment as malformed.
+// head beat moves on only when the flow unit's beat buffer, staging, the
+// staging writer and the context table have room for it, so nothing behind it
+// stalls on them. A first beat inside an open segment first sends an empty
+// abort beat, which closes the open segment as malformed.
 module alg_ingress
   import alg_pkg::*;
 (
@@ -11,7 +11,7 @@ module alg_ingress
   input  logic         reset,
   input  logic         scan_en,
   input  logic         init_done,
-  input  logic         run,
+  input  logic         f_room,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -27,6 +27,8 @@ module alg_ingress
   input  logic [8:0]   stg_rd_ptr,
   input  logic         word_close_room,
   input  logic         ctx_room,
+  output logic         ctx_read_next,
+  output logic [7:0]   ctx_read_row,
 
   // beat to the flow unit
   output logic         beat_valid,
@@ -136,9 +138,26 @@ module alg_ingress
   logic       stray_now;
   logic       pass_now;
 
-  assign stage_used = reserve_ptr - stg_rd_ptr;
-  assign staging_room = stage_used < 9'd256;
+  // Staging room comes from registers. The read pointer is taken in a cycle
+  // late and the check allows one more word than this cycle may reserve, so
+  // the flag is conservative by a word and the back's pointer stays off the
+  // ingress stall.
+  logic [8:0] rd_ptr_q;
+  logic       staging_room_q;
+
+  assign stage_used = reserve_ptr - rd_ptr_q;
+  assign staging_room = staging_room_q;
   assign new_word = head_sop | ~half;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rd_ptr_q <= 9'd0;
+      staging_room_q <= 1'b0;
+    end else begin
+      rd_ptr_q <= stg_rd_ptr;
+      staging_room_q <= stage_used < 9'd255;
+    end
+  end
 
   always_comb begin
     room = 1'b1;
@@ -154,9 +173,9 @@ module alg_ingress
   end
 
   // An abort closes a half word, so it needs the same room as a closing beat.
-  assign abort_now = run & head_valid & head_sop & open & word_close_room;
+  assign abort_now = f_room & head_valid & head_sop & open & word_close_room;
   assign stray_now = head_valid & ~head_sop & ~open;
-  assign pass_now = run & head_valid & (head_sop ? ~open : open) & room;
+  assign pass_now = f_room & head_valid & (head_sop ? ~open : open) & room;
   assign pop = stray_now | pass_now;
   assign stray = stray_now;
 
@@ -218,5 +237,10 @@ module alg_ingress
   assign beat_flags = (head_sop & ~abort_now) ? head_flags : seg_flags;
   assign beat_base_word = (head_sop & ~abort_now) ? reserve_ptr[7:0] : seg_base_word;
   assign beat_new_word = new_word & ~abort_now;
+
+  // A first beat waiting at the head may read the context table, which the
+  // flow unit learns from registers alone.
+  assign ctx_read_next = head_valid & head_sop & ~head_eop & ~open;
+  assign ctx_read_row = head_flow[9:2];
 
 endmodule

@@ -58,9 +58,14 @@ module alg_scan
   output field_rec_t        rec_out,
   output logic [43:0]       rec_prefix,
   output logic [43:0]       rec_sum,
+  output logic [31:0]       rec_sum_sub,
   input  logic              rec_take,
   output logic              desc_push,
   output seg_desc_t         desc_out,
+  output logic [27:0]       desc_st_raw,
+  output logic [27:0]       desc_sp_line,
+  output logic [27:0]       desc_sp_all,
+  output logic [15:0]       desc_sp_base,
   output logic [7:0]        desc_records,
   output logic              desc_patch,
   output logic [1:0]        desc_fc_mode,
@@ -122,14 +127,6 @@ module alg_scan
   function automatic logic [15:0] fold(input logic [27:0] x);
     logic [16:0] s1;
     s1 = {1'b0, x[15:0]} + {5'd0, x[27:16]};
-    return s1[15:0] + {15'd0, s1[16]};
-  endfunction
-
-  function automatic logic [15:0] fold2(input logic [27:0] x, input logic [15:0] b);
-    logic [17:0] t;
-    logic [16:0] s1;
-    t = {2'd0, x[15:0]} + {6'd0, x[27:16]} + {2'd0, b};
-    s1 = {1'b0, t[15:0]} + {15'd0, t[17:16]};
     return s1[15:0] + {15'd0, s1[16]};
   endfunction
 
@@ -417,6 +414,7 @@ module alg_scan
   logic        c_trig_m1 [2];
   logic [1:0]  c_end_count;
   logic [3:0]  c_end_lane [2];
+  logic [3:0]  c_trig_before;
   logic [2:0]  c_end_slot [2];
   logic        c_end_ok [2];
   logic        c_end_open [2];
@@ -491,6 +489,7 @@ module alg_scan
     .c_trig_m1     (c_trig_m1),
     .c_end_count   (c_end_count),
     .c_end_lane    (c_end_lane),
+    .c_trig_before (c_trig_before),
     .c_end_slot    (c_end_slot),
     .c_end_ok      (c_end_ok),
     .c_end_open    (c_end_open),
@@ -597,7 +596,15 @@ module alg_scan
     end
   end
 
-  assign splice = src_valid & (seg_seq_c == src_seq_end) & ~bad_flags & ~bb_proto & ~bb_abort
+  // Both sequence compares run before the bypass select, which then picks a
+  // single bit.
+  logic splice_p;
+  logic splice_l;
+
+  assign splice_p = p_carried & (seg_seq_c == p_seq_end);
+  assign splice_l = bb_ctx[7] & look_live & (look_rec.flow == bb_flow) & (look_rec.dir == bb_dir)
+                  & (seg_seq_c == look_rec.seq_end);
+  assign splice = (bb_bypass ? splice_p : splice_l) & ~bad_flags & ~bb_proto & ~bb_abort
                 & (bb_hdr_len >= 6'd20) & dec_pl;
 
   // the state of the carried line, assumed taken until the decision says not
@@ -643,12 +650,19 @@ module alg_scan
   logic              c_done_res;
   logic              c_src_done;
   logic              c_src_bar;
-  logic              c_bypass;
+  logic [3:0]        c_bypass_rec;
   logic [1:0]        c_resume_slot;
   logic              c_src_valid;
   logic              c_released;
   logic              c_fin_free;
   logic [31:0]       c_src_seq_end;
+  logic [4:0]        c_src_n;
+  logic signed [7:0] c_resume_dist;
+  logic [13:0]       c_resume_start;
+  logic [13:0]       c_done_start;
+  logic              c_src_tail_cr;
+  logic              c_fp_lf;
+  logic              c_fp_payload;
   logic [1:0]        c_src_phase;
   logic [3:0]        c_src_code;
 
@@ -684,7 +698,6 @@ module alg_scan
         c_src_done <= src_done;
         c_src_bar <= src_bar;
         c_resume_slot <= src_slot;
-        c_bypass <= bb_bypass;
         c_src_valid <= src_valid;
         c_released <= src_valid & (dec_pl | bb_syn);
         c_fin_free <= src_valid & dec_pl & (bb_flags[FLAG_FIN] | bb_flags[FLAG_RST]);
@@ -831,6 +844,43 @@ module alg_scan
     end
   end
 
+  // length checks of the beat, a stage ahead of their use
+  logic [12:0] bb_end_len;
+  logic [12:0] c_end_len;
+  logic        c_has_payload;
+  logic        c_malformed;
+  logic        c_last_lf;
+
+  assign bb_end_len = bb_abort ? {1'b0, bb_index[7:0], 4'd0} : {1'b0, bb_index[7:0], 4'd0} + {9'd0, bb_last} + 13'd1;
+
+  // the beat's part of the carry test at the segment's end
+  logic        bb_malformed;
+  logic        next_ls_valid;
+  logic [12:0] next_ls_pos;
+  logic [12:0] next_co_tail;
+  logic        next_found;
+  logic        next_splice;
+  logic [12:0] c_co_tail;
+  logic        c_co_beat;
+
+  assign bb_malformed = bb_abort | (bb_hdr_len < 6'd20) | (bb_end_len < 13'd20) | ({7'd0, bb_hdr_len} > bb_end_len);
+  assign next_ls_valid = ~bb_sop & (c_ls_valid | (bb_ls != 16'd0));
+  assign next_ls_pos = (bb_ls != 16'd0) ? bb_pos + {9'd0, ls_lane} : c_ls_pos;
+  assign next_co_tail = bb_end_len - next_ls_pos;
+  assign next_found = ~bb_sop & (dec_now ? src_points : c_found);
+  assign next_splice = ~bb_sop & (dec_now ? splice : c_splice);
+
+  always_ff @(posedge c_clk) begin
+    c_end_len <= bb_end_len;
+    c_has_payload <= ~bb_abort & (bb_hdr_len >= 6'd20) & (bb_end_len > {7'd0, bb_hdr_len});
+    c_malformed <= bb_malformed;
+    c_last_lf <= bb_lf[bb_last];
+    c_co_tail <= next_co_tail;
+    c_co_beat <= (bb_eop | bb_abort) & ~bb_proto & ~bb_malformed & ~bb_index[8] & ~bb_lf[bb_last]
+               & ~(bb_flags[FLAG_FIN] | bb_flags[FLAG_SYN] | bb_flags[FLAG_RST])
+               & ~(next_found & ~next_splice) & next_ls_valid & (next_co_tail != 13'd0) & (next_co_tail <= 13'd64);
+  end
+
   always_ff @(posedge c_clk) begin
     c_data <= bb_data;
     c_sop <= bb_sop;
@@ -885,7 +935,46 @@ module alg_scan
   // the carried record, from the predecessor or from the state macros
   carry_rec_t src_rec;
 
-  assign src_rec = c_bypass ? rec_reg : look_rec;
+  // The record select has a copy of the bypass flag for each quarter of the
+  // fields used here (bits 63 up, above the fields read a stage earlier),
+  // because it is wide. Each copy has a block of its own with the keep
+  // attribute, because synthesis merges equal flops.
+  logic bypass_load;
+
+  assign bypass_load = c_go & ~bb_sop & dec_now;
+
+  // Copies 2 and 3 also clear or set at a segment's first beat, so that no two
+  // copies are equal. The record is read only at the decision beat, after the
+  // load, so the value between segments is unused.
+  (* keep *) always_ff @(posedge clk) if (bypass_load) c_bypass_rec[0] <= bb_bypass;
+  (* keep *) always_ff @(posedge clk) if (bypass_load) c_bypass_rec[1] <= bb_bypass;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (bypass_load) begin
+      c_bypass_rec[2] <= bb_bypass;
+    end else if (c_go & bb_sop) begin
+      c_bypass_rec[2] <= 1'b0;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (bypass_load) begin
+      c_bypass_rec[3] <= bb_bypass;
+    end else if (c_go & bb_sop) begin
+      c_bypass_rec[3] <= 1'b1;
+    end
+  end
+
+  localparam int REC_LOW = 63;
+  localparam int REC_Q = (REC_W - REC_LOW + 3) / 4;
+
+  always_comb begin
+    for (int i = 0; i < REC_W; i++) begin
+      int k;
+      k = (i < REC_LOW) ? 0 : (i - REC_LOW) / REC_Q;
+      src_rec[i] = c_bypass_rec[2'(k)] ? rec_reg[i] : look_rec[i];
+    end
+  end
 
   // base of the spliced sums: the carried tail's sum
   logic [15:0] d_base;
@@ -971,8 +1060,6 @@ module alg_scan
   logic        first_eng;
   logic        open_eng;
   logic [13:0] resume_start;
-  logic [15:0] resume_tfp;
-  logic [15:0] resume_tfp_bar;
   logic [183:0] resume_text;
 
   // the go signal only enables registers, so that the stall stays off the datapath
@@ -984,18 +1071,13 @@ module alg_scan
   assign done_load = c_valid & c_dec & c_done_res;
   assign first_eng = (resume | done_load) ? ~eng_next : eng_next;
   assign open_eng = resume ? eng_next : eng_last;
-  assign resume_start = {8'd0, c_hdr_len} - {9'd0, src_rec.n};
+  assign resume_start = c_resume_start;
 
+  // The sum of a resumed field's carried bytes is the tail's sum less the sum
+  // before the field, and less a bar that ended the tail. Its terms travel
+  // with the record and the dispatch adds them into its fold, because ones'
+  // complement folds can be taken once over all terms.
   always_comb begin
-    logic [16:0] t;
-    logic [16:0] u;
-    logic [15:0] bar_part;
-    t = {1'b0, src_rec.tail_sum} + {1'b0, ~src_rec.field_prefix};
-    resume_tfp = t[15:0] + {15'd0, t[16]};
-    // the same without the tail's last byte, a bar
-    bar_part = c_tail_len[0] ? 16'h7c00 : 16'h007c;
-    u = {1'b0, resume_tfp} + {1'b0, ~bar_part};
-    resume_tfp_bar = u[15:0] + {15'd0, u[16]};
     for (int i = 0; i < 23; i++) begin
       resume_text[8*i +: 8] = unpack_char(src_rec.text[4*i +: 4]);
     end
@@ -1039,7 +1121,7 @@ module alg_scan
   logic signed [7:0] dist_now [2];
   logic signed [7:0] resume_dist;
 
-  assign resume_dist = 8'(src_rec.n) - 8'(c_hdr_len[3:0]);
+  assign resume_dist = c_resume_dist;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -1135,12 +1217,12 @@ module alg_scan
 
   always_ff @(posedge eng0_clk) begin
     eng_q0 <= {new_start[0], new_slot[0], new_ok[0], new_m1[0], new_sum[0], new_nsum[0], new_resumed[0],
-               src_rec.field_prefix, resume_tfp};
+               src_rec.field_prefix, src_rec.tail_sum};
   end
 
   always_ff @(posedge eng1_clk) begin
     eng_q1 <= {new_start[1], new_slot[1], new_ok[1], new_m1[1], new_sum[1], new_nsum[1], new_resumed[1],
-               src_rec.field_prefix, resume_tfp};
+               src_rec.field_prefix, src_rec.tail_sum};
   end
 
   alg_scan_capture u_capture0 (
@@ -1198,10 +1280,10 @@ module alg_scan
       logic       t;
       x_valid[i] = (i == 0) ? (c_end_count != 2'd0) : (c_end_count == 2'd2);
       two = ~c_proto & ((c_end_slot[i] == 3'd1) | (c_end_slot[i] == 3'd3));
-      if (t_valid[1] & (c_trig_lane[1] < c_end_lane[i])) begin
+      if (t_valid[1] & c_trig_before[2 + i]) begin
         t = 1'b1;
         here = 1'b1;
-      end else if (t_valid[0] & (c_trig_lane[0] < c_end_lane[i])) begin
+      end else if (t_valid[0] & c_trig_before[i]) begin
         t = 1'b0;
         here = 1'b1;
       end else begin
@@ -1229,8 +1311,13 @@ module alg_scan
       end else begin
         x_finish[i] = narrow_sum(lane, c_en_before, c_on_before, even_c, odd_c);
       end
-      x_len[i] = (here ? dist_now[x_eng[i]] : (resume ? resume_dist : eng_dist[x_eng[i]])) + 8'(c_end_lane[i])
-               - (two ? 8'sd1 : 8'sd0);
+      // A field that starts in this beat has its length straight from the two
+      // lanes, which keeps the engine distances off that path.
+      if (here) begin
+        x_len[i] = 8'(c_end_lane[i]) - 8'(c_trig_lane[t]) - 8'sd1 - (two ? 8'sd1 : 8'sd0);
+      end else begin
+        x_len[i] = (resume ? resume_dist : eng_dist[open_eng]) + 8'(c_end_lane[i]) - (two ? 8'sd1 : 8'sd0);
+      end
       // A field too long or empty still counts, and the converter leaves it as
       // it is; an empty FTP field is a field except in EPRT.
       x_record[i] = x_valid[i] & x_ok[i] & (x_slot[i] != 3'd4)
@@ -1253,7 +1340,6 @@ module alg_scan
   logic       emit [3];
   logic       cand [3];
   logic       cand_m1 [3];
-  logic [1:0] over;
   logic [4:0] seg_base;
   logic [4:0] m1_base;
   logic [1:0] emit_count;
@@ -1284,7 +1370,6 @@ module alg_scan
   logic       d_res;
   logic       d_rel;
   logic       done_hold;
-  logic [3:0] fpl;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -1300,11 +1385,10 @@ module alg_scan
     h_rel = h_res & (h_sip | c_lf_ok);
     h_bad_now = h_bad | (h_01 & ~(c_lf[0] & c_payload[0]));
     // the carried record's line ends at the first payload byte, or later
-    fpl = c_hdr_len[3:0];
-    d01 = ~c_resume_slot[1] & src_rec.tail_cr;
-    d_bad = d01 & ~(c_lf[fpl] & c_payload[fpl]);
+    d01 = ~c_resume_slot[1] & c_src_tail_cr;
+    d_bad = d01 & ~(c_fp_lf & c_fp_payload);
     d_res = done_load & c_lf_any;
-    d_rel = d_res & (c_lf[fpl] ? src_rec.tail_cr : c_lf_ok);
+    d_rel = d_res & (c_fp_lf ? c_src_tail_cr : c_lf_ok);
     done_hold = done_load & ~d_res;
     cand[0] = h_rel | d_rel;
     cand[1] = x_now[0];
@@ -1317,20 +1401,15 @@ module alg_scan
   always_comb begin
     logic [4:0] n;
     n = seg_base;
-    over = 2'd0;
     emit_count = 2'd0;
     emit_m1 = 2'd0;
     for (int i = 0; i < 3; i++) begin
       emit[i] = 1'b0;
-      if (cand[i]) begin
-        if (n < 5'(MAX_FIELDS_SEG)) begin
-          emit[i] = 1'b1;
-          n = n + 5'd1;
-          emit_count = emit_count + 2'd1;
-          emit_m1 = emit_m1 + {1'b0, cand_m1[i]};
-        end else begin
-          over = over + 2'd1;
-        end
+      if (cand[i] & (n < 5'(MAX_FIELDS_SEG))) begin
+        emit[i] = 1'b1;
+        n = n + 5'd1;
+        emit_count = emit_count + 2'd1;
+        emit_m1 = emit_m1 + {1'b0, cand_m1[i]};
       end
     end
   end
@@ -1351,7 +1430,42 @@ module alg_scan
     end
   end
 
-  assign ev_over_limit = d_go ? over : 2'd0;
+  // The over-limit count is formed a cycle later from the registered
+  // candidates, which keeps the limit test off the event register's path.
+  logic       over_go;
+  logic       over_cand [3];
+  logic [4:0] over_base;
+  logic [1:0] over_late;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      over_go <= 1'b0;
+    end else begin
+      over_go <= d_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    over_cand <= cand;
+    over_base <= seg_base;
+  end
+
+  always_comb begin
+    logic [4:0] n;
+    n = over_base;
+    over_late = 2'd0;
+    for (int i = 0; i < 3; i++) begin
+      if (over_cand[i]) begin
+        if (n < 5'(MAX_FIELDS_SEG)) begin
+          n = n + 5'd1;
+        end else begin
+          over_late = over_late + 2'd1;
+        end
+      end
+    end
+  end
+
+  assign ev_over_limit = over_go ? over_late : 2'd0;
 
   // ---------------------------------------------------------------- Content-Length
 
@@ -1550,10 +1664,10 @@ module alg_scan
   end
 
   assign os_start = c_index[8] & ~c_abort & ~(oversize_sent & ~c_sop);
-  assign end_len = c_abort ? {1'b0, c_index[7:0], 4'd0} : {1'b0, c_index[7:0], 4'd0} + {9'd0, c_last} + 13'd1;
-  assign has_payload = ~c_abort & (c_hdr_len >= 6'd20) & (end_len > {7'd0, c_hdr_len});
-  assign last_lf = c_lf[c_last];
-  assign malformed = c_abort | (c_hdr_len < 6'd20) | (end_len < 13'd20) | ({7'd0, c_hdr_len} > end_len);
+  assign end_len = c_end_len;
+  assign has_payload = c_has_payload;
+  assign last_lf = c_last_lf;
+  assign malformed = c_malformed;
   assign seg_close = d_end & ~(oversize_sent & ~c_sop);
   assign ctx_close = d_end & (c_sop ? ~c_eop : seg_multi);
 
@@ -1598,12 +1712,12 @@ module alg_scan
     end
   end
 
-  assign co_tail = end_len - c_ls_pos;
-  assign co_want = d_end & ~c_proto & ~malformed & ~c_index[8] & ~oversize_sent & ~last_lf
-                 & ~(c_flags[FLAG_FIN] | c_flags[FLAG_SYN] | c_flags[FLAG_RST])
-                 & ~(c_found & ~c_splice) & c_ls_valid & (co_tail != 13'd0) & (co_tail <= 13'd64)
-                 & (co_phase != 2'd0)
-                 ;
+  // The beat's part of the carry test comes from stage C, and the open state
+  // stands for co_phase != 0.
+  assign co_tail = c_co_tail;
+  assign co_want = c_co_beat & ~oversize_sent
+                 & (held_any | (c_field_open[3:0] != 4'd0) | (c_wait_open != 2'd0) | (c_end_prefix != 4'd0)
+                    | c_kw_open);
   assign co = co_want & free_avail;
   assign ev_carry_overflow = d_go & co_want & ~free_avail;
 
@@ -1655,11 +1769,12 @@ module alg_scan
   end
 
   // descriptor
-  logic [15:0] psp_line;
-  logic [15:0] psp_all;
-
-  assign psp_line = fold2(c_sp_ls, base);
-  assign psp_all = fold2(c_sp_after, base);
+  // The payload sums leave unfolded, and the dispatch picks and folds them a
+  // cycle later, which keeps the folds and the carry decision off them.
+  assign desc_st_raw = c_st_after;
+  assign desc_sp_line = c_sp_ls;
+  assign desc_sp_all = c_sp_after;
+  assign desc_sp_base = base;
 
   always_comb begin
     desc_out = '0;
@@ -1675,8 +1790,8 @@ module alg_scan
     desc_out.base_word = c_base_word;
     desc_out.malformed = malformed & ~os_start;
     desc_out.oversize = os_start;
-    desc_out.psum_orig = fold(c_st_after);
-    desc_out.psum_spliced = co ? psp_line : psp_all;
+    desc_out.psum_orig = 16'd0;
+    desc_out.psum_spliced = 16'd0;
     desc_out.tail_in = c_splice & ~malformed & ~os_start;
     desc_out.tail_in_slot = c_tail_slot;
     desc_out.tail_in_len = c_tail_len;
@@ -1850,6 +1965,35 @@ module alg_scan
     rb_carry_slot <= free_slot;
   end
 
+  // Field length and start of the carried record, a stage ahead of stage D.
+  // The record that stage D will read from the record register is the one
+  // being formed in this cycle when there is one.
+  logic [4:0] next_rec_n;
+  logic [5:0] next_rec_fo;
+  logic       next_rec_cr;
+  logic [4:0] src_n;
+  logic [5:0] src_fo;
+
+  always_comb begin
+    next_rec_n = rb_valid ? ((rb_phase == PH_FIELD) ? rb_n : 5'd0) : rec_reg.n;
+    next_rec_fo = rb_valid ? (rb_start - rb_ls_pos) : rec_reg.fo;
+    next_rec_cr = rb_valid ? rb_cr : rec_reg.tail_cr;
+    src_n = bb_bypass ? next_rec_n : look_rec.n;
+    src_fo = bb_bypass ? next_rec_fo : look_rec.fo;
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_go & dec_now) begin
+      c_src_n <= src_n;
+      c_resume_dist <= 8'(src_n) - 8'(bb_hdr_len[3:0]);
+      c_resume_start <= {8'd0, bb_hdr_len} - {9'd0, src_n};
+      c_done_start <= {8'd0, bb_hdr_len} + {8'd0, src_fo} - {7'd0, src_tail_len};
+      c_src_tail_cr <= bb_bypass ? next_rec_cr : look_rec.tail_cr;
+      c_fp_lf <= bb_lf[bb_hdr_len[3:0]];
+      c_fp_payload <= bb_payload[bb_hdr_len[3:0]];
+    end
+  end
+
   logic rec_clk;
 
   alg_clock_gate u_rec_gate (
@@ -1970,6 +2114,7 @@ module alg_scan
   logic [27:0]  n_fsum [2];
   logic [15:0]  n_fp [2];
   logic [15:0]  n_tfp [2];
+  logic         n_tfp_bar [2];
   logic [9:0]   n_flow [2];
   logic         n_dir [2];
   logic         n_proto [2];
@@ -1994,7 +2139,8 @@ module alg_scan
       dq = x_finish[src][12:0] - (x_resumed[src] ? 13'd0 : x_nbegin[src][12:0]);
       n_fsum[i] = c_swap_reg ? {2'd0, dq, de} : {2'd0, de, dq};
       n_fp[i] = now ? src_rec.field_prefix : eng_fp[x_eng[src]];
-      n_tfp[i] = now ? ((c_bar_end & (i == 0)) ? resume_tfp_bar : resume_tfp) : eng_tfp[x_eng[src]];
+      n_tfp[i] = now ? src_rec.tail_sum : eng_tfp[x_eng[src]];
+      n_tfp_bar[i] = now & c_bar_end & (i == 0);
       n_flow[i] = c_flow;
       n_dir[i] = c_dir;
       n_proto[i] = c_proto;
@@ -2031,6 +2177,9 @@ module alg_scan
     logic [27:0]  fsum;
     logic [15:0]  fp;
     logic [15:0]  tfp;
+    logic         tfp_sub;
+    logic         tfp_bar;
+    logic         bar_high;
     logic [9:0]   flow;
     logic         dir;
     logic         proto;
@@ -2064,13 +2213,16 @@ module alg_scan
   always_comb begin
     dw.eng = eng_next;
     dw.slot = {1'b0, c_resume_slot};
-    dw.start = {8'd0, c_hdr_len} + {8'd0, src_rec.fo} - {7'd0, c_tail_len};
-    dw.len = src_rec.n;
+    dw.start = c_done_start;
+    dw.len = c_src_n;
     dw.resumed = 1'b1;
     dw.begin_v = 28'd0;
     dw.fsum = 28'd0;
     dw.fp = src_rec.field_prefix;
     dw.tfp = src_rec.field_sum;
+    dw.tfp_sub = 1'b0;
+    dw.tfp_bar = 1'b0;
+    dw.bar_high = 1'b0;
     dw.flow = c_flow;
     dw.dir = c_dir;
     dw.proto = c_proto;
@@ -2146,6 +2298,9 @@ module alg_scan
     x_w0.fsum = n_fsum[0];
     x_w0.fp = n_fp[0];
     x_w0.tfp = n_tfp[0];
+    x_w0.tfp_sub = 1'b1;
+    x_w0.tfp_bar = n_tfp_bar[0];
+    x_w0.bar_high = c_tail_len[0];
     x_w0.flow = n_flow[0];
     x_w0.dir = n_dir[0];
     x_w0.proto = n_proto[0];
@@ -2160,6 +2315,9 @@ module alg_scan
     x_w1.fsum = n_fsum[1];
     x_w1.fp = n_fp[1];
     x_w1.tfp = n_tfp[1];
+    x_w1.tfp_sub = 1'b1;
+    x_w1.tfp_bar = n_tfp_bar[1];
+    x_w1.bar_high = c_tail_len[0];
     x_w1.flow = n_flow[1];
     x_w1.dir = n_dir[1];
     x_w1.proto = n_proto[1];
@@ -2219,6 +2377,8 @@ module alg_scan
       rec_prefix = {e_base[0], e_begin[0]};
     end
     rec_sum = {e_resumed[0] ? e_tfp[0] : 16'd0, e_fsum[0]};
+    rec_sum_sub[15:0] = (e_resumed[0] & e_q0.tfp_sub) ? ~e_fp[0] : 16'd0;
+    rec_sum_sub[31:16] = (e_resumed[0] & e_q0.tfp_bar) ? ~(e_q0.bar_high ? 16'h7c00 : 16'h007c) : 16'd0;
   end
 
 

@@ -55,6 +55,8 @@ module alg_scan_lanes
   output logic         c_trig_m1 [2],
   output logic [1:0]   c_end_count,
   output logic [3:0]   c_end_lane [2],
+  // bit 2 t + i: trigger t lies before field end i
+  output logic [3:0]   c_trig_before,
   output logic [2:0]   c_end_slot [2],
   output logic         c_end_ok [2],
   output logic         c_end_open [2],
@@ -575,8 +577,19 @@ module alg_scan_lanes
     be_incl = prefix_or(a_be);
   end
 
+  logic [15:0]   fp_lane_hot;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      fp_lane_hot[j] = (a_fp_lane == 4'(j));
+    end
+  end
+
   logic          b_valid;
   logic          b_fp_beat;
+  logic          b_fp_region;
+  logic          b_fp_field;
+  logic          b_anchored;
   logic [3:0]    b_fp_lane;
   logic [15:0]   b_pay;
   logic [15:0]   b_ls;
@@ -628,6 +641,7 @@ module alg_scan_lanes
 
   always_ff @(posedge b_clk) begin
     b_fp_beat <= a_fp_beat;
+    b_anchored <= |(ls & fp_lane_hot);
     b_fp_lane <= a_fp_lane;
     b_pay <= a_pay;
     b_ls <= ls;
@@ -662,6 +676,11 @@ module alg_scan_lanes
     b_cl_zero <= cl_zero;
   end
 
+  // copies of the first payload beat flag, each in a block of its own with
+  // the keep attribute, because synthesis merges equal flops
+  (* keep *) always_ff @(posedge b_clk) b_fp_region <= a_fp_beat;
+  (* keep *) always_ff @(posedge b_clk) b_fp_field <= a_fp_beat;
+
   assign b_trig4 = b_trig[4];
 
   assign b_payload = b_pay;
@@ -688,16 +707,18 @@ module alg_scan_lanes
   logic [3:0]    s_prefix;
 
   // the state entering this beat, or the segment's own at its first payload beat
-  assign s_field = b_fp_beat ? init_field : field_open;
-  assign s_wait = b_fp_beat ? init_wait : wait_open;
-  assign s_region = b_fp_beat ? init_region : region;
+  // The first payload beat flag has copies for the region and field state
+  // selects, which fan out widely.
+  assign s_field = b_fp_field ? init_field : field_open;
+  assign s_wait = b_fp_field ? init_wait : wait_open;
+  assign s_region = b_fp_region ? init_region : region;
   logic [3:0] pend_prefix;
   // whether the open line of an FTP segment began with a keyword
   logic       kw_state;
   logic       s_kw;
   logic       kw_next;
 
-  assign s_prefix = b_fp_beat ? init_prefix : pend_prefix;
+  assign s_prefix = b_fp_field ? init_prefix : pend_prefix;
 
   // A carried keyword prefix completes where the rest of the keyword ends.
   logic          rest_hit;
@@ -800,12 +821,7 @@ module alg_scan_lanes
   logic [15:0] blank_skip_incl_e;
 
   always_comb begin
-    logic anchored;
-    anchored = 1'b0;
-    for (int j = 0; j < 16; j++) begin
-      anchored = anchored | (b_ls[j] & (b_fp_lane == 4'(j)));
-    end
-    s_lok = b_fp_beat ? anchored : lok_state;
+    s_lok = b_fp_region ? b_anchored : lok_state;
     sl_e = s_lok ? b_sl : b_sl_m;
     sl_incl_e = s_lok ? b_sl_incl : b_sl_incl_m;
     blank_skip_incl_e = s_lok ? b_blank_skip_incl : b_blank_skip_incl_m;
@@ -826,7 +842,7 @@ module alg_scan_lanes
   logic        body_end_r;
   logic        after_end;
 
-  assign s_nz = b_fp_beat ? 1'b0 : nz_state;
+  assign s_nz = ~b_fp_region & nz_state;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -882,12 +898,10 @@ module alg_scan_lanes
   logic [15:0] lane_m1;
   // A carried state that the segment does not take leaves the line it
   // continues without events. The splice decision arrives late in the cycle,
-  // so it only masks the results.
+  // so it only selects between results found both ways.
   logic        cancel;
-  logic [15:0] keep;
 
   assign cancel = b_fp_beat & init_cancel;
-  assign keep = ~(b_first_piece & {16{cancel}});
 
   always_comb begin
     trig_any = 16'd0;
@@ -902,8 +916,8 @@ module alg_scan_lanes
         if (fend[k][j]) begin
           fend_slot[j] = fend_slot[j] | 3'(k);
         end
-        trig_any[j] = trig_any[j] | (trig[k][j] & keep[j]);
-        fend_any[j] = fend_any[j] | (fend[k][j] & keep[j]);
+        trig_any[j] = trig_any[j] | trig[k][j];
+        fend_any[j] = fend_any[j] | fend[k][j];
       end
     end
   end
@@ -1032,17 +1046,76 @@ module alg_scan_lanes
     end
   end
 
-  logic [15:0] t_first;
-  logic [15:0] t_last;
-  logic [15:0] e_first;
-  logic [15:0] e_last;
   logic [15:0] sl_first;
   logic [15:0] sl_last;
 
-  assign t_first = first_hot(trig_any);
-  assign t_last = last_hot(trig_any);
-  assign e_first = first_hot(fend_any);
-  assign e_last = last_hot(fend_any);
+  // The events are found both with and without the first piece, and the
+  // cancel only selects at the register, because it comes late.
+  logic [15:0] t_first_v [2];
+  logic [15:0] t_last_v [2];
+  logic [15:0] e_first_v [2];
+  logic [15:0] e_last_v [2];
+  logic [1:0]  trig_count_v [2];
+  logic [3:0]  trig_lane_v [2][2];
+  logic [2:0]  trig_slot_v [2][2];
+  logic        trig_ok_v [2][2];
+  logic        trig_m1_v [2][2];
+  logic [1:0]  end_count_v [2];
+  logic [3:0]  end_lane_v [2][2];
+  logic [3:0]  trig_before_v [2];
+  logic [2:0]  end_slot_v [2][2];
+  logic        end_ok_v [2][2];
+  logic        end_open_v [2][2];
+  logic        end_bad_v [2][2];
+  logic        end_chk_v [2][2];
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      logic [15:0] m;
+      logic [15:0] tv;
+      logic [15:0] ev;
+      m = (v == 1) ? ~b_first_piece : 16'hffff;
+      tv = trig_any & m;
+      ev = fend_any & m;
+      t_first_v[v] = first_hot(tv);
+      t_last_v[v] = last_hot(tv);
+      e_first_v[v] = first_hot(ev);
+      e_last_v[v] = last_hot(ev);
+      trig_count_v[v] = (tv == 16'd0) ? 2'd0 : ((t_first_v[v] == t_last_v[v]) ? 2'd1 : 2'd2);
+      end_count_v[v] = (ev == 16'd0) ? 2'd0 : ((e_first_v[v] == e_last_v[v]) ? 2'd1 : 2'd2);
+      for (int i = 0; i < 2; i++) begin
+        logic [15:0] t;
+        logic [15:0] h;
+        logic [2:0]  k;
+        t = (i == 0) ? t_first_v[v] : t_last_v[v];
+        h = (i == 0) ? e_first_v[v] : e_last_v[v];
+        trig_lane_v[v][i] = lane_of(t);
+        trig_slot_v[v][i] = slot_at(t, trig_slot);
+        trig_ok_v[v][i] = |(t & lane_ok);
+        trig_m1_v[v][i] = |(t & lane_m1);
+        end_lane_v[v][i] = lane_of(h);
+        k = slot_at(h, fend_slot);
+        end_slot_v[v][i] = k;
+        // The line must end with CR LF. After a CR delimiter (PORT, EPRT) any
+        // byte but LF makes the field text run on to the last CR, so the field
+        // stays a field that does not parse.
+        // A SIP field line ends at its LF, or at the body's end.
+        if (b_ftp) begin
+          end_ok_v[v][i] = |(h & lf_later & lf_next_ok);
+          end_open_v[v][i] = ~|(h & lf_later);
+        end else begin
+          end_ok_v[v][i] = |(h & (lf_later | be_later));
+          end_open_v[v][i] = ~|(h & (lf_later | be_later));
+        end
+        end_bad_v[v][i] = ((k == 3'd0) | (k == 3'd1)) & |(h & ~ok01 & ~last_pay);
+        end_chk_v[v][i] = ((k == 3'd0) | (k == 3'd1)) & |(h & last_pay);
+      end
+      trig_before_v[v][0] = |(t_first_v[v] & ~prefix_or(e_first_v[v]));
+      trig_before_v[v][1] = |(t_first_v[v] & ~prefix_or(e_last_v[v]));
+      trig_before_v[v][2] = |(t_last_v[v] & ~prefix_or(e_first_v[v]));
+      trig_before_v[v][3] = |(t_last_v[v] & ~prefix_or(e_last_v[v]));
+    end
+  end
   assign sl_first = first_hot(sl_after);
   assign sl_last = last_hot(sl_after);
 
@@ -1099,41 +1172,23 @@ module alg_scan_lanes
   always_ff @(posedge c_clk) begin
     c_payload <= b_pay;
     c_lf <= b_lf;
-    c_trig_count <= (trig_any == 16'd0) ? 2'd0 : ((t_first == t_last) ? 2'd1 : 2'd2);
-    c_trig_lane[0] <= lane_of(t_first);
-    c_trig_lane[1] <= lane_of(t_last);
-    c_trig_slot[0] <= slot_at(t_first, trig_slot);
-    c_trig_slot[1] <= slot_at(t_last, trig_slot);
-    c_trig_ok[0] <= |(t_first & lane_ok);
-    c_trig_ok[1] <= |(t_last & lane_ok);
-    c_trig_m1[0] <= |(t_first & lane_m1);
-    c_trig_m1[1] <= |(t_last & lane_m1);
-    c_end_count <= (fend_any == 16'd0) ? 2'd0 : ((e_first == e_last) ? 2'd1 : 2'd2);
-    c_end_lane[0] <= lane_of(e_first);
-    c_end_lane[1] <= lane_of(e_last);
-    c_end_slot[0] <= slot_at(e_first, fend_slot);
+    c_trig_count <= trig_count_v[cancel];
+    c_end_count <= end_count_v[cancel];
+    c_trig_before <= trig_before_v[cancel];
     for (int i = 0; i < 2; i++) begin
-      logic [15:0] h;
-      logic [2:0]  k;
-      h = (i == 0) ? e_first : e_last;
-      k = slot_at(h, fend_slot);
-      // The line must end with CR LF. After a CR delimiter (PORT, EPRT) any
-      // byte but LF makes the field text run on to the last CR, so the field
-      // stays a field that does not parse.
-      // A SIP field line ends at its LF, or at the body's end.
-      if (b_ftp) begin
-        c_end_ok[i] <= |(h & lf_later & lf_next_ok);
-        c_end_open[i] <= ~|(h & lf_later);
-      end else begin
-        c_end_ok[i] <= |(h & (lf_later | be_later));
-        c_end_open[i] <= ~|(h & (lf_later | be_later));
-      end
-      c_end_bad[i] <= ((k == 3'd0) | (k == 3'd1)) & |(h & ~ok01 & ~last_pay);
-      c_end_chk[i] <= ((k == 3'd0) | (k == 3'd1)) & |(h & last_pay);
+      c_trig_lane[i] <= trig_lane_v[cancel][i];
+      c_trig_slot[i] <= trig_slot_v[cancel][i];
+      c_trig_ok[i] <= trig_ok_v[cancel][i];
+      c_trig_m1[i] <= trig_m1_v[cancel][i];
+      c_end_lane[i] <= end_lane_v[cancel][i];
+      c_end_slot[i] <= end_slot_v[cancel][i];
+      c_end_ok[i] <= end_ok_v[cancel][i];
+      c_end_open[i] <= end_open_v[cancel][i];
+      c_end_bad[i] <= end_bad_v[cancel][i];
+      c_end_chk[i] <= end_chk_v[cancel][i];
     end
     c_lf_any <= b_lf != 16'd0;
     c_lf_ok <= |(first_hot(b_lf) & crlf);
-    c_end_slot[1] <= slot_at(e_last, fend_slot);
     c_blank <= head_blank != 16'd0;
     c_blank_lane <= lane_of(first_hot(head_blank));
     c_sl_after <= ((sl_after == 16'd0) ? 2'd0 : ((sl_first == sl_last) ? 2'd1 : 2'd2)) + {1'b0, pend_done};

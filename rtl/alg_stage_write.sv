@@ -108,19 +108,57 @@ module alg_stage_write (
   end
 
   // writes
-  logic write_queue;
-  logic write_form;
+  // A word goes to the staging macros from an output register, loaded in the
+  // cycle before a write slot, so that the macros' write pins come straight
+  // from flops. A word formed in a slot cycle waits in the queue and moves to
+  // the output register in the next cycle.
+  logic         out_valid;
+  logic [7:0]   out_addr;
+  logic [255:0] out_data;
+  logic         out_os_end;
+  logic         load_queue;
+  logic         load_form;
+  logic         load_out;
 
-  assign write_queue = write_slot & queue_valid;
-  assign write_form = write_slot & ~queue_valid & form;
-  assign wr_valid = write_queue | write_form;
-  assign wr_addr = queue_valid ? queue_addr : form_ptr;
-  assign wr_data = queue_valid ? queue_data : form_data;
-  assign word_close_room = ~queue_valid | write_slot;
+  assign load_queue = ~write_slot & queue_valid;
+  assign load_form = ~write_slot & ~queue_valid & form;
+  assign load_out = load_queue | load_form;
+  assign wr_valid = out_valid;
+  assign wr_addr = out_addr;
+  assign wr_data = out_data;
+  assign word_close_room = ~queue_valid | ~write_slot;
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      out_os_end <= 1'b0;
+    end else begin
+      out_valid <= load_out;
+      out_os_end <= load_queue ? (queue_os_end | (os_end_form & ~form)) : (load_form & os_end_form);
+    end
+  end
+
+  logic out_clk;
+
+  alg_clock_gate u_out_gate (
+    .clk    (clk),
+    .enable (load_out),
+    .scan_en(scan_en),
+    .gclk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_addr <= queue_valid ? queue_addr : form_ptr;
+    out_data <= queue_valid ? queue_data : form_data;
+  end
+
+  // An oversize end that forms no word goes with the word still queued, or
+  // is reported at once when there is none.
   logic os_end_late;
+  logic queue_in;
 
-  assign os_end_late = os_end_form & ~form & queue_valid & ~write_queue;
+  assign queue_in = form & ~load_form;
+  assign os_end_late = os_end_form & ~form & queue_valid & ~load_queue;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -131,10 +169,10 @@ module alg_stage_write (
       if (form) begin
         form_ptr <= form_ptr + 8'd1;
       end
-      if (form & ~write_form) begin
+      if (queue_in) begin
         queue_valid <= 1'b1;
         queue_os_end <= os_end_form;
-      end else if (write_queue) begin
+      end else if (load_queue) begin
         queue_valid <= 1'b0;
         queue_os_end <= 1'b0;
       end else if (os_end_late) begin
@@ -147,7 +185,7 @@ module alg_stage_write (
 
   alg_clock_gate u_queue_gate (
     .clk    (clk),
-    .enable (form & ~write_form),
+    .enable (queue_in),
     .scan_en(scan_en),
     .gclk   (queue_clk)
   );
@@ -157,9 +195,8 @@ module alg_stage_write (
     queue_addr <= form_ptr;
   end
 
-  // An oversize end that forms no word waits for the word still queued.
-  assign os_end_now = (write_queue & queue_os_end) | (write_form & os_end_form)
-                    | (os_end_form & ~form & ~(queue_valid & ~write_queue));
+  // The end is reported in the cycle after its last word is written.
+  assign os_end_now = (out_valid & out_os_end) | (os_end_form & ~form & ~queue_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -175,7 +212,7 @@ module alg_stage_write (
 
   always_ff @(posedge clk) begin
     if (~reset) begin
-      assert (!(form & ~write_form & queue_valid & ~write_queue));
+      assert (!(queue_in & queue_valid & ~load_queue));
     end
   end
 
