@@ -968,11 +968,13 @@ module alg_scan
   localparam int REC_LOW = 63;
   localparam int REC_Q = (REC_W - REC_LOW + 3) / 4;
 
+  // The copy number goes through an unsigned variable. A size cast of an int
+  // keeps its sign, and synthesis reads copies 2 and 3 as negative indices.
   always_comb begin
     for (int i = 0; i < REC_W; i++) begin
-      int k;
-      k = (i < REC_LOW) ? 0 : (i - REC_LOW) / REC_Q;
-      src_rec[i] = c_bypass_rec[2'(k)] ? rec_reg[i] : look_rec[i];
+      logic [1:0] quarter;
+      quarter = (i < REC_LOW) ? 2'd0 : 2'((i - REC_LOW) / REC_Q);
+      src_rec[i] = c_bypass_rec[quarter] ? rec_reg[i] : look_rec[i];
     end
   end
 
