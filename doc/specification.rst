@@ -366,8 +366,9 @@ Pipeline
    * - Flow unit
      - ``alg_flow``
      - Flow and context tables, the flow-table port of the delta unit with its
-       write buffer, and the clear after reset (256 cycles, with ``in_ready``
-       low).
+       write buffer, a two-entry beat buffer toward the scanner that carries
+       each beat's context index, and the clear after reset (256 cycles, with
+       ``in_ready`` low).
    * - Scanner
      - ``alg_scan``
      - 16 byte lanes, keyword and field search against the previous beat,
@@ -397,7 +398,10 @@ The units are grouped as ``alg_front`` (ingress, flow unit, scanner and the
 field dispatch), ``alg_convert`` (converters and binding arbiter) and
 ``alg_back`` (delta unit and re-serializer). The records between them are
 defined in ``alg_pkg``. Field records are dealt to the converters in turn, so
-field order is recovered by reading the converters in the same turn. All offsets
+field order is recovered by reading the converters in the same turn. Every
+hand-off between the groups comes from registers: the dispatch has an output
+register for each converter and a holding register for the segment
+descriptor, and each converter sends its texts from its own output register. All offsets
 in the records count in the spliced segment: header, then any carried tail, then
 this segment's staged payload.
 
