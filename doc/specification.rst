@@ -398,10 +398,10 @@ The units are grouped as ``alg_front`` (ingress, flow unit, scanner and the
 field dispatch), ``alg_convert`` (converters and binding arbiter) and
 ``alg_back`` (delta unit and re-serializer). The records between them are
 defined in ``alg_pkg``. Field records are dealt to the converters in turn, so
-field order is recovered by reading the converters in the same turn. Every
-hand-off between the groups comes from registers: the dispatch has an output
-register for each converter and a holding register for the segment
-descriptor, and each converter sends its texts from its own output register. All offsets
+field order is recovered by reading the converters in the same turn. The
+dispatch has an output register for each converter and a holding register for
+the segment descriptor, and each converter sends its texts from an output
+register of its own. All offsets
 in the records count in the spliced segment: header, then any carried tail, then
 this segment's staged payload.
 
