@@ -13,12 +13,16 @@ pclk at 5 ns, and revision B1 is a metal-only respin of it.
 
 ![placed layout](runs/layout.png)
 
-LAYOUT_CAPTION
+The pipelined RTL after detailed placement (run place-integ, commit e355f71,
+P = 2): the eleven SRAMs in one row along the south edge (blue), the keep-out
+at the southeast corner (red), the M8/M9 straps, the spare groups (orange) and
+flops in green. Die 403.9 x 203.0 um.
 
 ## Status
 
 Not signed off. Each figure below names the run and commit it comes from. The
-README itself describes commit README_COMMIT and the tree that carries it.
+README describes the landing that carries it, whose code is that of commit
+5f5359b.
 
 Closed:
 - the specification, interface specification, design-review table and the
@@ -28,8 +32,8 @@ Closed:
   copied for each group of units;
 - the reference model and the twelve-run testbench, with checks for the
   lowest free tag, APB ready and back-to-back two-beat segments of different
-  flows; every run passes, and the mutant and coverage checks pass
-  (signoff/pending has no row for them);
+  flows; every run passes, coverage is 98.6% of lines and 97.8% of branches,
+  and the mutant check's control draw meets its bar;
 - constraints for `func` and `shift`, with a 60 ps clock-path slew limit, and
   the flow through synthesis, floorplan, power grid, scan, global placement,
   spares, chains, repair and detailed placement;
@@ -44,8 +48,16 @@ Closed:
   patched RTL, its synthesis and the metal-only patch on spares).
 
 Open (each with its figure in signoff/pending or below):
-- timing: PLACE_TIMING_OPEN
-- size: SIZE_OPEN
+- timing: the pipelined RTL places at setup WNS -351.8 ps and TNS -532 ns
+  after repair and detailed placement (goal: within 44 ps). Failing endpoints
+  fell from 7,437 to 4,633 and TNS halved, but the worst paths (the scanner's
+  carry-macro address, the flow unit's context queue, the delta unit's
+  descriptor pick and the re-serializer's byte select, 14 to 29 levels) still
+  need RTL work (runs/place-integ.rst). The fix of the scanner's signed index,
+  made after that run, has not been placed
+- size: 160,540 synthesized cells without buffers and ties against the
+  sign-off bar of 150,000, three times the plan's 50,000 (signoff/pending;
+  runs/size.rst splits them by unit and lists reductions)
 - routing: the full design has not been routed. Detailed routing of the
   55,000-instance route-trial database took 22 GB and 94 minutes on eight
   threads, so the 173,000 instances of this design would need more memory than
@@ -57,6 +69,9 @@ Open (each with its figure in signoff/pending or below):
   the slow corner against the sign-off rule (5% of the period, 44.5 ps);
 - throughput: 15.66 bytes a cycle on the workload run against 16
   (signoff/pending);
+- mutants: 25 of 30 caught over all modules against a bar of 85%, and 14 of
+  20 in control logic, which meets its 70% (signoff/pending); the survivors
+  need better tests;
 - RTL freeze is not declared, because the size and timing figures above still
   call for RTL changes;
 - known functional weaknesses kept by the specification (one boundary a
@@ -70,17 +85,17 @@ Open (each with its figure in signoff/pending or below):
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | PLACE_ROW | PLACE_RUN |
+| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -351.8 ps, TNS -532 ns after repair and detailed placement (placement parasitics), 4,633 endpoints under -20 ps, global-route overflow estimate 3,230 | place-integ (e355f71) |
 | Clock tree | clock-pin slew 60 ps at the typical corner; port registers near the mean | latency 359 to 484 ps at SS, port registers within 59.5 ps; setup -324.1 ps, hold -67.2 ps (FF) after repair | full-1 (cfaf971 placed, scripts of b5c9f40) |
-| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (BENCH_COMMIT) |
-| Latency | at most 14 cycles | 14 | bench workload (BENCH_COMMIT) |
-| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | SIZE_ROW | SIZE_RUN |
-| Bench | every run passes | 12 of 12 | signoff --only bench (BENCH_COMMIT) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | MUTANT_ROW | signoff --only mutants (MUTANT_COMMIT) |
-| Coverage | 90% of lines and branches | COVERAGE_ROW | signoff --only coverage (MUTANT_COMMIT) |
-| Utilization | 50% | UTIL_ROW | PLACE_RUN |
-| SLVT share | at most 25% of instances | SLVT_ROW | PLACE_RUN |
-| Spare cells | at least 2% of standard-cell area, 30 um reach | 2.55%, 73 groups | place-full1 (cfaf971) |
+| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (5f5359b) |
+| Latency | at most 14 cycles | 14 | bench workload (5f5359b) |
+| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 174,222 cells, 160,540 without buffers and ties, at P = 2 | signoff --only size (e355f71) |
+| Bench | every run passes | 12 of 12 | signoff --only bench (5f5359b) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 83.3% (25 of 30) and 70% (14 of 20) | signoff --only mutants (6b2fcb8) |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.8% of branches | signoff --only coverage (5f5359b) |
+| Utilization | 50% | 50.8% after detailed placement | place-integ (e355f71) |
+| SLVT share | at most 25% of instances | 11.3% after detailed placement | place-integ (e355f71) |
+| Spare cells | at least 2% of standard-cell area, 30 um reach | 2.65%, 73 groups | place-integ (e355f71) |
 | Static IR drop | at most 3% a rail, from a 40 um bump grid | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
