@@ -106,6 +106,22 @@ skew, 286 ps, was from a converter register to the clock pin of a text clock
 gate, which the builder places high in the tree, and the worst path of this
 tree also ends at a clock gate's enable (the scanner's ``u_rb_gate``).
 
+Global route
+------------
+
+Global routing of the kept tree ran with the layer adjustments of
+``flow/backend.mk`` and ended without overflow after its extra iterations.
+Before repair on its parasitics::
+
+    groute: overflow 0
+    groute before repair slow: setup WNS -429.0 ps TNS -1279086.9 ps, hold WNS -87.2 ps TNS -20856.4 ps
+    groute before repair fast: setup WNS 78.6 ps TNS 0.0 ps, hold WNS -71.8 ps TNS -41030.9 ps
+
+Setup reads 105 ps worse on global-route parasitics than after the tree. The
+repair on them was still running at -319 ps when this record was written, and
+its result is not recorded here. The session's memory use stayed under 15 GB
+through global routing.
+
 Not run
 -------
 
