@@ -240,6 +240,12 @@ module alg_flow
   logic [63:0] new_row;
   logic [15:0] new_pair;
 
+  // the waiting context write
+  logic        pend_valid;
+  logic [7:0]  pend_row;
+  logic [1:0]  pend_flow2;
+  logic [63:0] pend_data;
+
   // A waiting write to the same row is not in the kept row yet.
   always_comb begin
     head_row = q_data[q_head];
@@ -274,10 +280,6 @@ module alg_flow
   // which keeps the ingress's pass decision off the write and its merges. A
   // second write sends the waiting one first, so one waiting write is
   // enough.
-  logic        pend_valid;
-  logic [7:0]  pend_row;
-  logic [1:0]  pend_flow2;
-  logic [63:0] pend_data;
   logic        write_now;
   logic        issue_new;
   logic [7:0]  wr_row;

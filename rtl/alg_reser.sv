@@ -819,6 +819,9 @@ module alg_reser
   end
 
   assign steer_beat_end = !split_shrink && !split_third;
+
+  logic             end_reaches_len;
+
   assign steer_out_last = !steer_tail_mode && steer_beat_end && steer_len_known && end_reaches_len;
   assign steer_to_tail = steer_out_last && steer_trim;
   assign steer_last = steer_tail_mode ? (steer_tail_beat == steer_tail_last) : (steer_out_last && !steer_to_tail);
@@ -1099,7 +1102,6 @@ module alg_reser
 
   // Whether the pass end reaches the output length is registered with the two
   // values, from compares made on both candidates of each.
-  logic             end_reaches_len;
   logic [POS_W-1:0] end_stepped;
   logic             reach_held;
   logic             reach_stepped;
