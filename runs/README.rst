@@ -110,8 +110,18 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
      - 173,421 + repair
      - 
+   * - place-integ
+     - e355f71
+     - detailed placement
+     - -351.8
+     - -532
+     - not repaired
+     - 3,230
+     - 
+     - 183,024
+     - 25,388
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), the size runs (size.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), the size runs (size.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.
