@@ -22,7 +22,7 @@ flops in green. Die 403.9 x 203.0 um.
 
 Not signed off. Each figure below names the run and commit it comes from. The
 README describes the landing that carries it, whose code is that of commit
-5f5359b.
+56d213a.
 
 Closed:
 - the specification, interface specification, design-review table and the
@@ -87,10 +87,10 @@ Open (each with its figure in signoff/pending or below):
 |---|---|---|---|
 | Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -351.8 ps, TNS -532 ns after repair and detailed placement (placement parasitics), 4,633 endpoints under -20 ps, global-route overflow estimate 3,230 | place-integ (e355f71) |
 | Clock tree | clock-pin slew 60 ps at the typical corner; port registers near the mean | latency 359 to 484 ps at SS, port registers within 59.5 ps; setup -324.1 ps, hold -67.2 ps (FF) after repair | full-1 (cfaf971 placed, scripts of b5c9f40) |
-| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (5f5359b) |
-| Latency | at most 14 cycles | 14 | bench workload (5f5359b) |
+| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (56d213a) |
+| Latency | at most 14 cycles | 14 | bench workload (56d213a) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 174,222 cells, 160,540 without buffers and ties, at P = 2 | signoff --only size (e355f71) |
-| Bench | every run passes | 12 of 12 | signoff --only bench (5f5359b) |
+| Bench | every run passes | 12 of 12 | signoff --only bench (56d213a) |
 | Mutants | 85% of 30 and 70% of 20 in control logic | 83.3% (25 of 30) and 70% (14 of 20) | signoff --only mutants (6b2fcb8) |
 | Coverage | 90% of lines and branches | 98.6% of lines, 97.8% of branches | signoff --only coverage (5f5359b) |
 | Utilization | 50% | 50.8% after detailed placement | place-integ (e355f71) |
