@@ -45,7 +45,9 @@ Closed:
   pin sides, keep-out on every layer);
 - `make signoff` (layout, views, the bump grid's feed points, the project's
   scripts and the whole sign-off run) and `make b1` / `make signoff-b1` (the
-  patched RTL, its synthesis and the metal-only patch on spares).
+  patched RTL, its synthesis and the metal-only patch on spares) are written;
+  neither has run end to end, since the design has not been routed, and of B1
+  only the synthesis and the patch's netlist part have run.
 
 Open (each with its figure in signoff/pending or below):
 - timing: the pipelined RTL places at setup WNS -351.8 ps and TNS -532 ns
