@@ -310,8 +310,8 @@ seven strips of equal count from west to east. Each chain starts at its
 ``scan_in`` pin in the pin gap, runs north along the west half of its strip and
 comes back south along the east half, taking the flops in bands of 5.4 um in
 alternating directions. The first stage of each synchronizer goes into its
-chain right before the second stage that it feeds, so its output reaches only
-that flop and no chain ends on it. The RTL ties ``scan_out`` low through a port
+chain right before the second stage that it feeds (for the clk reset, the first
+of the second stage's copies), so no chain ends on it. The RTL ties ``scan_out`` low through a port
 buffer, and the stitch moves that buffer's input from the tie to the chain's
 last flop. Every SE then joins ``scan_en`` through a two-level tree of BUFx4f
 cells, each driving 32 loads in chain order, so that each buffer serves flops

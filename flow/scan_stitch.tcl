@@ -124,11 +124,24 @@ dict for {clock flops} $flops_by_clock {
     } elseif {![dict exists $clock_of [$source getName]] || [dict get $clock_of [$source getName]] eq $clock} {
       continue
     }
-    set loads [loads_of [[$inst findITerm QN] getNet]]
-    if {[llength $loads] != 1 || [string match *dbBTerm* [lindex $loads 0]]} continue
-    set next [[lindex $loads 0] getInst]
-    if {[[[lindex $loads 0] getMTerm] getName] ne "D" || ![dict exists $clock_of [$next getName]]} continue
-    if {[dict get $clock_of [$next getName]] ne $clock} continue
+    # The clk reset's first stage feeds one copy of its second stage for
+    # each group of units, and goes right before the first of them.
+    set next ""
+    foreach load [loads_of [[$inst findITerm QN] getNet]] {
+      if {[string match *dbBTerm* $load] || [[$load getMTerm] getName] ne "D"} {
+        set next ""
+        break
+      }
+      set copy [$load getInst]
+      if {![dict exists $clock_of [$copy getName]] || [dict get $clock_of [$copy getName]] ne $clock} {
+        set next ""
+        break
+      }
+      if {$next eq ""} {
+        set next $copy
+      }
+    }
+    if {$next eq ""} continue
     dict set second_stage [$inst getName] $next
   }
 }
