@@ -117,9 +117,11 @@ Before repair on its parasitics::
     groute before repair slow: setup WNS -429.0 ps TNS -1279086.9 ps, hold WNS -87.2 ps TNS -20856.4 ps
     groute before repair fast: setup WNS 78.6 ps TNS 0.0 ps, hold WNS -71.8 ps TNS -41030.9 ps
 
-Setup reads 105 ps worse on global-route parasitics than after the tree. The
-repair on them was still running at -319 ps when this record was written, and
-its result is not recorded here. The session's memory use stayed under 15 GB
+Setup reads 105 ps worse on global-route parasitics than after the tree.
+Setup repair on them ended at -299.0 ps (``final`` line of the repair log, TNS
+-817 ns, 8,072 violating endpoints), and hold repair was still at -78.7 ps on
+the scanner's checksum scan input when the session ended, so no repaired
+global-route database was saved. The session's memory use stayed under 15 GB
 through global routing.
 
 Not run
