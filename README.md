@@ -68,7 +68,9 @@ Open (each with its figure in signoff/pending or below):
   run only on a placed database (its netlist part);
 - the clock tree of run full-1: setup -324.1 ps and hold -67.2 ps at the fast
   corner after repair, port registers up to 59.5 ps from the mean latency at
-  the slow corner against the sign-off rule (5% of the period, 44.5 ps);
+  the slow corner against the sign-off rule (5% of the period, 44.5 ps); its
+  global route ended without overflow, at -299.0 ps after setup repair on
+  global-route parasitics, and no repaired route database was saved;
 - throughput: 15.66 bytes a cycle on the workload run against 16
   (signoff/pending);
 - mutants: 25 of 30 caught over all modules against a bar of 85%, and 14 of
