@@ -343,8 +343,11 @@ APB bridge gets one pclk spare flop.
 Results
 -------
 
-Run place-p2 placed the P = 2 netlist (163,143 cells) with these results at the
-slow corner, with placement parasitics:
+The latest placement is run place-integ (runs/place-integ.rst), of the RTL after
+this round's pipelining: setup WNS -351.8 ps and TNS -532 ns after repair and
+detailed placement, 183,024 standard cells, 11.3% SLVT and 50.8% utilization.
+The first full placement of the P = 2 netlist, run place-p2 (163,143 cells),
+gave these results at the slow corner, with placement parasitics:
 
 .. list-table::
    :header-rows: 1
