@@ -5,8 +5,8 @@ The block is closed flat in ASAP7 as one rectangle about twice as wide as it is
 tall. Its eleven SRAMs stand upright in one row along the south edge, and the
 logic fills the band above them and the channels between them. Synthesis is
 ORFS's (``make synth``), and every later stage is one of our own Tcl scripts in
-``flow/``, run in OpenROAD on the previous stage's database. The figures below
-come from run place-p2 (P = 2).
+``flow/``, run in OpenROAD on the previous stage's database. The outline
+figures below come from run place-p2 (P = 2).
 
 .. list-table::
    :header-rows: 1
