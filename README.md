@@ -22,7 +22,8 @@ flops in green. Die 403.9 x 203.0 um.
 
 Not signed off. Each figure below names the run and commit it comes from. The
 README describes the landing that carries it, whose code is that of commit
-56d213a.
+32b820c (RTL unchanged since 56d213a). `.ci/run` of 32b820c passed from a
+clean clone in 37 minutes (5 passed, 0 failed).
 
 Closed:
 - the specification, interface specification, design-review table and the
