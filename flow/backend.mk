@@ -41,7 +41,13 @@ export ROUTE_CLOCK_BOTTOM_LAYER := M4
 export ROUTE_LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15
 export ROUTE_SETUP_MARGIN := 0
 export ROUTE_HOLD_MARGIN := 5
-export ROUTE_REPAIR_PASSES := 50
+# On the first full pass, setup repair on global-route parasitics took over an
+# hour at 100% of the violating endpoints, and hold repair added about two
+# buffers a minute for 90 minutes on one scan input: both are capped here, and
+# the hold misses that are left go to the ECO stage.
+export ROUTE_REPAIR_PASSES := 20
+export ROUTE_REPAIR_TNS := 20
+export ROUTE_HOLD_BUFFER_PERCENT := 2
 export ROUTE_END_ITERATION := 64
 
 # Detailed routing is stopped once its violation count has not reached a new
@@ -94,7 +100,7 @@ $(eval $(call stage_hash,cts,flow/cts.tcl $(BACKEND_TCL),detail_place,\
   $(CTS_REPAIR_PASSES)))
 $(eval $(call stage_hash,route,flow/route.tcl $(BACKEND_TCL),cts,\
   $(ROUTE_THREADS) $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) \
-  $(ROUTE_HOLD_MARGIN) $(ROUTE_REPAIR_PASSES) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) \
+  $(ROUTE_HOLD_MARGIN) $(ROUTE_REPAIR_PASSES) $(ROUTE_REPAIR_TNS) $(ROUTE_HOLD_BUFFER_PERCENT) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) \
   $(ROUTE_STALL_ITERATIONS)))
 $(eval $(call stage_hash,finish,flow/finish.tcl $(BACKEND_TCL),route,\
   $(NUM_CORES) $(FILL_CELLS) $(LEF_FILES) $(GDS_FILES) $(IMAGE_RESOLUTION)))

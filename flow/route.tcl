@@ -44,10 +44,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 6_congestion_repair_design.rpt]
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 \
-  -max_passes $::env(ROUTE_REPAIR_PASSES) -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) \
+  -repair_tns $::env(ROUTE_REPAIR_TNS) -max_passes $::env(ROUTE_REPAIR_PASSES) -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
-  -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose
+  -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
+  -max_passes $::env(ROUTE_REPAIR_PASSES) -verbose
 global_route -start_incremental
 detailed_placement
 tee -variable output [list global_route -end_incremental \
