@@ -10,8 +10,20 @@
 
 source $::env(ESLATE_ROOT)/flow/common.tcl
 
-load_stage
-estimate_parasitics -placement
+# A synthesized netlist (ESLATE_INPUT ending in .v) is timed without wires, as
+# a first look at logic depth and fanout before placement.
+if {[string match *.v $::env(ESLATE_INPUT)]} {
+  read_libraries
+  read_lefs
+  read_verilog $::env(ESLATE_INPUT)
+  link_design eslate_alg
+  read_sdc $::root/constraints/func.sdc
+  set parasitics "no wires"
+} else {
+  load_stage
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 set bound [expr {[info exists ::env(ESLATE_SLACK_BOUND)] ? $::env(ESLATE_SLACK_BOUND) : -20}]
 set limit [expr {[info exists ::env(ESLATE_PATH_LIMIT)] ? $::env(ESLATE_PATH_LIMIT) : 60000}]
 
@@ -32,7 +44,7 @@ proc unit_of {name} {
 
 set kinds [dict create]
 set paths [find_timing_paths -path_delay max -scenes slow -group_path_count $limit \
-  -endpoint_path_count 1 -slack_max [expr {$bound * 1e-12}] -sort_by_slack]
+  -endpoint_path_count 1 -slack_max $bound -sort_by_slack]
 puts "unit_paths: [llength $paths] endpoints under $bound ps"
 foreach path_end $paths {
   set start [get_full_name [get_property $path_end startpoint]]
@@ -61,7 +73,7 @@ dict for {key info} $kinds {
   dict lappend units [unit_of [lindex $key 1]] [list $key $info]
 }
 set report [open [report_file unit_paths.txt] w]
-puts $report "Failing setup path kinds by unit, bound $bound ps, slow corner, placement parasitics"
+puts $report "Failing setup path kinds by unit, bound $bound ps, slow corner, $parasitics"
 puts $report "[llength $paths] endpoints, [dict size $kinds] kinds"
 foreach unit [lsort [dict keys $units]] {
   set list [dict get $units $unit]
