@@ -30,7 +30,7 @@ copies, so those two copies are missing from this netlist.
    * - Setup WNS, TNS after detailed placement
      - -343.0 ps, -968 ns
      - -351.8 ps, -532 ns
-   * - Endpoints under -20 ps
+   * - Failing endpoints
      - 7,437 (reset copies in, run of ef21f5f)
      - 4,633
    * - Standard cells placed (um2)
@@ -45,6 +45,11 @@ copies, so those two copies are missing from this netlist.
    * - Global-route overflow estimate at placement
      - 105
      - 3,230
+
+The unit path report of this run gave its bound to the timer in seconds, where
+the timer takes picoseconds, so it listed every endpoint under 0 ps although
+its header said -20 ps. The failing-endpoint counts above are of all endpoints
+under 0 ps. The report's bound was corrected after this run.
 
 TNS halved and the failing endpoints fell by 38%, but the worst path is where
 it was. The worst kinds by unit (``make unit-paths``)::

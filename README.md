@@ -90,7 +90,7 @@ Open (each with its figure in signoff/pending or below):
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -351.8 ps, TNS -532 ns after repair and detailed placement (placement parasitics), 4,633 endpoints under -20 ps, global-route overflow estimate 3,230 | place-integ (e355f71) |
+| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -351.8 ps, TNS -532 ns after repair and detailed placement (placement parasitics), 4,633 failing endpoints, global-route overflow estimate 3,230 | place-integ (e355f71) |
 | Clock tree | clock-pin slew 60 ps at the typical corner; port registers near the mean | latency 359 to 484 ps at SS, port registers within 59.5 ps; setup -324.1 ps, hold -67.2 ps (FF) after repair | full-1 (cfaf971 placed, scripts of b5c9f40) |
 | Throughput | at least 16 bytes a cycle | 15.66 | bench workload (56d213a) |
 | Latency | at most 14 cycles | 14 | bench workload (56d213a) |
