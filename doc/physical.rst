@@ -413,9 +413,19 @@ repaired at the slow and fast corners together. Setup repair is capped at 50
 passes, as at placement, since on paths that no sizing can mend it would run
 for hours at this size.
 
+Registers on port paths must lie within 5% of the period (44.5 ps) of their
+clock's mean arrival at every corner. On run full-1 the ingress registers near
+the west edge sat on short branches, 292 of them more than 30 ps ahead of the
+mean at the slow corner and 146 more than 44.5 ps. Before repair, and again at
+global route, each leaf net that drives port registers more than 30 ps early
+gets a buffer ahead of them, for up to four rounds. The 14.5 ps left to the rule
+covers the drift that repair and routing bring.
+
 Signals are routed on M2 to M7 and clocks on M4 to M7, with the global router's
 capacity reduced by 0.5 on M2 and 0.4, 0.3, 0.2, 0.15 and 0.15 on M3 to M7.
-Repair runs again on global-route parasitics. The kit has neither antenna rules
+Repair runs again on global-route parasitics, capped at 20 passes and at the
+worst 20% of the violating endpoints for setup, and at buffers for 2% of the
+instances for hold. The hold misses left then go to the ECO stage. The kit has neither antenna rules
 nor a diode cell, so antenna repair is skipped and ``check_antennas`` runs after
 detailed routing. The make rule stops detailed routing once its violation count
 has not reached a new low for ten iterations after the twentieth. The database

@@ -31,6 +31,11 @@ export CTS_CLUSTER_DIAMETER := 40
 export CTS_SETUP_MARGIN := 10
 export CTS_HOLD_MARGIN := 10
 export CTS_HOLD_BUFFER_PERCENT := 20
+# Port registers are held within 30 ps of the mean arrival at the slow corner,
+# 14.5 ps inside sign-off's rule of 5% of the period, for the drift that repair
+# and routing bring.
+export PORT_SKEW_LIMIT := 30
+export PORT_SKEW_ROUNDS := 4
 # Setup repair after the tree is capped by passes, as at placement: on the
 # first full pass it levelled off at -278 ps within 600 moves and then ran for
 # over 40 minutes more, gaining 0.3 ps.
@@ -97,10 +102,10 @@ BACKEND_TCL := flow/eco_common.tcl $(COMMON_TCL)
 $(eval $(call stage_hash,cts,flow/cts.tcl $(BACKEND_TCL),detail_place,\
   $(NUM_CORES) $(ESLATE_DONT_USE) $(CTS_MAX_SLEW) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
   $(CTS_CLUSTER_DIAMETER) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(CTS_HOLD_BUFFER_PERCENT) \
-  $(CTS_REPAIR_PASSES)))
+  $(CTS_REPAIR_PASSES) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS)))
 $(eval $(call stage_hash,route,flow/route.tcl $(BACKEND_TCL),cts,\
   $(ROUTE_THREADS) $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) \
-  $(ROUTE_HOLD_MARGIN) $(ROUTE_REPAIR_PASSES) $(ROUTE_REPAIR_TNS) $(ROUTE_HOLD_BUFFER_PERCENT) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) \
+  $(ROUTE_HOLD_MARGIN) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) $(ROUTE_REPAIR_PASSES) $(ROUTE_REPAIR_TNS) $(ROUTE_HOLD_BUFFER_PERCENT) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) \
   $(ROUTE_STALL_ITERATIONS)))
 $(eval $(call stage_hash,finish,flow/finish.tcl $(BACKEND_TCL),route,\
   $(NUM_CORES) $(FILL_CELLS) $(LEF_FILES) $(GDS_FILES) $(IMAGE_RESOLUTION)))

@@ -169,6 +169,9 @@ estimate_parasitics -placement
 write_lines $report [report_stage "cts before repair" {slow fast}]
 write_lines $report [report_clock_arrivals "cts before repair"]
 
+# port registers
+balance_port_registers $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_ROUNDS) -placement
+
 # timing repair
 # Setup and hold are repaired at both corners at once. The fakeram inputs need
 # 50 ps of hold at every corner, so most hold buffers go in front of them.

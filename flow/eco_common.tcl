@@ -96,6 +96,46 @@ proc port_register_pins {} {
   return [lsort -unique $names]
 }
 
+# port register balance
+# Sign-off holds the registers on port paths within 5% of the period of their
+# clock's mean arrival at every corner. The tree builder leaves the ingress
+# registers near the west edge on short branches, up to 60 ps early at the slow
+# corner, so each leaf net that drives early port registers gets a buffer ahead
+# of them, a round at a time, until none is early by more than the limit. The
+# caller legalizes the new buffers.
+proc balance_port_registers {limit rounds parasitics} {
+  set port_registers [port_register_pins]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set groups {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+      set times {}
+      dict for {pin corners} $pins {
+        lappend times [dict get $corners slow]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      dict for {pin corners} $pins {
+        if {[get_full_name [$pin instance]] ni $port_registers} continue
+        if {1e12 * ([dict get $corners slow] - $mean) >= -$limit} continue
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+      }
+    }
+    if {![dict size $groups]} break
+    dict for {net loads} $groups {
+      set cell [expr {[llength $loads] > 4 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $cell -load_pins $loads \
+        -buffer_name port_clock_buffer_$added -net_name port_clock_$added
+      # The name given is only a stem, so the new net is found from a load.
+      [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $loads 0]]]] setSigType CLOCK
+      incr added
+    }
+    puts "balance: round $round, [dict size $groups] leaf nets with early port registers"
+    estimate_parasitics $parasitics
+  }
+  puts "balance: $added buffers ahead of early port registers"
+  return $added
+}
+
 proc report_clock_arrivals {stage} {
   set lines {}
   set port_registers [port_register_pins]

@@ -44,6 +44,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 6_congestion_repair_design.rpt]
 
 estimate_parasitics -global_routing
+balance_port_registers $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_ROUNDS) -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -repair_tns $::env(ROUTE_REPAIR_TNS) -max_passes $::env(ROUTE_REPAIR_PASSES) -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
