@@ -200,7 +200,7 @@ pins are on M4 and north and south pins on M5, at least four tracks apart. After
 a first global placement the pins are placed again along their own edges to
 follow the cells.
 
-Global placement then runs routability-driven at a target density of 0.62,
+Global placement then runs routability-driven at a target density of 0.55,
 after one ``repair_design`` on the first placement. Its timing-driven mode is
 switched off by ``PLACE_TIMING_DRIVEN`` in ``flow/settings.mk``, because at this
 size the resizer's rebuffering inside it did not finish its first pass in

@@ -36,7 +36,7 @@ export SCAN_ENABLE_FANOUT = 32
 export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.55
 export PLACE_TIMING_DRIVEN = 0
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 

@@ -120,8 +120,18 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
      - 183,024
      - 25,388
+   * - place-d50
+     - ea9094e (density 0.50)
+     - detailed placement
+     - -418.8
+     - -704
+     - not repaired
+     - 462
+     - 
+     - 183,343
+     - 25,503
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), the size runs (size.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), the size runs (size.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.
