@@ -392,6 +392,9 @@ These stages are in ``flow/backend.mk`` and start from ``4_place.odb``.
    * - Global route, repair, detailed route
      - ``flow/route.tcl``
      - ``6_1_groute.odb``, ``6_2_droute.odb``
+   * - Timing ECO on extracted parasitics, incremental route
+     - ``flow/eco_timing.tcl``
+     - ``6_3_eco.odb``
    * - Fill, supplies, GDS
      - ``flow/finish.tcl``
      - ``6_final.odb``, ``6_final.gds``
@@ -429,7 +432,13 @@ instances for hold. The hold misses left then go to the ECO stage. The kit has n
 nor a diode cell, so antenna repair is skipped and ``check_antennas`` runs after
 detailed routing. The make rule stops detailed routing once its violation count
 has not reached a new low for ten iterations after the twentieth. The database
-is written before extraction, which drops the router's patches. The finishing
+is written before extraction, which drops the router's patches.
+
+The timing ECO extracts the routed design and repairs hold and then setup on
+those parasitics, capped at ten passes each and at buffers for 1% of the
+instances. New and resized cells are legalized with every other cell locked,
+every net on a new, resized or moved cell loses its wires, and the global and
+detailed routers then route those nets alone. The finishing
 stage places fill, lifts ``dont_touch`` around ``global_connect`` so that the
 spare gates get their supplies, fails on any supply pin left on no net, and
 streams the GDS with KLayout. The SRAMs have no layout in the kit and stay empty

@@ -55,6 +55,13 @@ export ROUTE_REPAIR_TNS := 20
 export ROUTE_HOLD_BUFFER_PERCENT := 2
 export ROUTE_END_ITERATION := 64
 
+# timing ECO
+# Repair on extracted parasitics of the routed design, capped as at global
+# route, with an incremental route of the nets it touched.
+export ECO_HOLD_MARGIN := 5
+export ECO_HOLD_BUFFER_PERCENT := 1
+export ECO_REPAIR_PASSES := 10
+
 # Detailed routing is stopped once its violation count has not reached a new
 # low for ROUTE_STALL_ITERATIONS iterations after the first ROUTE_STALL_START.
 ROUTE_STALL_START := 20
@@ -107,12 +114,15 @@ $(eval $(call stage_hash,route,flow/route.tcl $(BACKEND_TCL),cts,\
   $(ROUTE_THREADS) $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) \
   $(ROUTE_HOLD_MARGIN) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) $(ROUTE_REPAIR_PASSES) $(ROUTE_REPAIR_TNS) $(ROUTE_HOLD_BUFFER_PERCENT) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) \
   $(ROUTE_STALL_ITERATIONS)))
-$(eval $(call stage_hash,finish,flow/finish.tcl $(BACKEND_TCL),route,\
+$(eval $(call stage_hash,eco,flow/eco_timing.tcl $(BACKEND_TCL),route,\
+  $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER_PERCENT) $(ECO_REPAIR_PASSES) $(ROUTE_REPAIR_TNS) \
+  $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_END_ITERATION)))
+$(eval $(call stage_hash,finish,flow/finish.tcl $(BACKEND_TCL),eco,\
   $(NUM_CORES) $(FILL_CELLS) $(LEF_FILES) $(GDS_FILES) $(IMAGE_RESOLUTION)))
 $(eval $(call stage_hash,views,flow/views.tcl $(BACKEND_TCL) $(ESLATE_HANDOFF_SDC),finish,\
   $(NUM_CORES) $(VIEW_CORNERS)))
 
-.PHONY: cts route finish views check-backend check-clock-slew check-slvt check-spares \
+.PHONY: cts route eco finish views check-backend check-clock-slew check-slvt check-spares \
         check-backend-bad check-clock-slew-bad check-slvt-bad check-spares-bad
 
 # Clock tree
@@ -141,12 +151,21 @@ $(OUT)/6_1_groute.odb $(OUT)/6_2_droute.odb &: $(HASH)/route.sha | $(OUT)/5_cts.
 	wait $$pid
 	@test -s $(OUT)/6_2_droute.odb
 
+# Timing ECO
+eco: $(OUT)/6_3_eco.odb
+
+$(OUT)/6_3_eco.odb: $(HASH)/eco.sha | $(OUT)/6_2_droute.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	ESLATE_INPUT=$(ROOT)/$(OUT)/6_2_droute.odb ESLATE_OUTPUT=$(ROOT)/$@ \
+	  timeout $(ROUTE_TIMEOUT) $(ROUTE_OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(LOGS)/6_eco.log
+	@test -s $@
+
 # Fill, final database and GDS
 finish: $(OUT)/6_final.gds
 
-$(OUT)/6_final.odb $(OUT)/6_final.gds &: $(HASH)/finish.sha | $(OUT)/6_2_droute.odb
+$(OUT)/6_final.odb $(OUT)/6_final.gds &: $(HASH)/finish.sha | $(OUT)/6_3_eco.odb
 	@mkdir -p $(LOGS) $(REPORTS)
-	ESLATE_INPUT=$(ROOT)/$(OUT)/6_2_droute.odb ESLATE_OUTPUT=$(ROOT)/$(OUT)/6_final.odb \
+	ESLATE_INPUT=$(ROOT)/$(OUT)/6_3_eco.odb ESLATE_OUTPUT=$(ROOT)/$(OUT)/6_final.odb \
 	  timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	@test -s $(OUT)/6_final.odb
 	@test -s $(OUT)/6_final.gds
