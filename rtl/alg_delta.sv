@@ -12,6 +12,9 @@ module alg_delta
 (
   input  logic clk,
   input  logic reset,
+  // Test enable of the clock gates. It is held low where an instance leaves it
+  // open, and then the gated registers do not shift in scan.
+  input  logic scan_en = 1'b0,
 
   input  logic      sd_valid,
   output logic      sd_ready,
@@ -46,8 +49,10 @@ module alg_delta
 
   localparam int TURN_W = (NUM_CONV > 1) ? $clog2(NUM_CONV) : 1;
   localparam int FIN_DEPTH = 3;
-  localparam int PIN_DEPTH = 16;
-  localparam int PIN_LIMIT = 8;
+  // A segment claims its pinhole entries before its finalize, so the queue must
+  // hold every field of one segment, or a dense segment could never be finalized.
+  localparam int PIN_DEPTH = (MAX_FIELDS_SEG > 8) ? MAX_FIELDS_SEG : 8;
+  localparam int PIN_W = $clog2(PIN_DEPTH);
 
   // ones' complement functions
   function automatic logic [15:0] swap16(input logic [15:0] a);
@@ -158,12 +163,12 @@ module alg_delta
     logic [15:0]       sum;
     logic [9:0]        delta;
     logic [9:0]        body;
-    logic [FCNT_W-1:0] changed;
   } snapshot_t;
 
   typedef struct packed {
     snapshot_t        snapshot;
     logic [OFS_W-1:0] offset;
+    logic             changed;
     logic             pinhole;
   } ring_t;
 
@@ -172,6 +177,7 @@ module alg_delta
   logic              summary_take;
   logic              pinhole_room;
   logic [4:0]        pinhole_write_ptr;
+  logic [4:0]        pinhole_read_ptr;
   logic [4:0]        ring_taken;
   logic [4:0]        ring_done;
   logic [4:0]        ring_base;
@@ -179,17 +185,34 @@ module alg_delta
   snapshot_t         running;
   snapshot_t         base;
 
-  logic summary_room;
+  logic                summary_room;
+  logic                ring_room;
+  logic                pinhole_claim;
+  logic [NUM_CONV-1:0] head_plain;
 
-  // Ready depends on this unit's own state only, so no path runs from a converter's
-  // valid back into the converters.
+  // Only a summary that claims a pinhole entry waits for store room. Ready comes
+  // from registers alone, so no path runs from a converter's valid or data back
+  // into the converters. A head is known not to claim an entry once it has been
+  // offered for a cycle, which is all that a full store costs the other summaries.
   assign summary = em[em_turn];
-  assign summary_room = pinhole_room && ((ring_taken - ring_base) != 5'(RING));
+  assign summary_room = ring_room && (pinhole_room || head_plain[em_turn]);
   assign summary_take = em_valid[em_turn] && summary_room;
+  assign pinhole_claim = summary_take && summary.changed && is_pinhole_kind(summary.kind);
 
   always_comb begin
     em_ready = '0;
     em_ready[em_turn] = summary_room;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_plain <= '0;
+    end else begin
+      for (int conv = 0; conv < NUM_CONV; conv++) begin
+        head_plain[conv] <= em_valid[conv] && !em_ready[conv] &&
+                            !(em[conv].changed && is_pinhole_kind(em[conv].kind));
+      end
+    end
   end
 
   // taken summary, summed in the next cycle
@@ -206,7 +229,7 @@ module alg_delta
   field_kind_e        taken_kind;
   logic [31:0] taken_addr;
   logic [15:0] taken_port;
-  logic [3:0]  taken_pinhole_slot;
+  logic [PIN_DEPTH-1:0] pinhole_fill;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -233,7 +256,6 @@ module alg_delta
     taken_kind <= summary.kind;
     taken_addr <= summary.addr;
     taken_port <= summary.port;
-    taken_pinhole_slot <= pinhole_write_ptr[3:0];
   end
 
   // Each edit adds its own term, swapped by the parity of the shift of every earlier
@@ -266,7 +288,24 @@ module alg_delta
       if (taken_body) begin
         running_next.body = running.body + 10'(signed'(taken_delta));
       end
-      running_next.changed = running.changed + 1'b1;
+    end
+  end
+
+  // The room flags are registered over the ring base before this cycle's issue,
+  // which can only leave them low a cycle too long.
+  logic [4:0] ring_used;
+  logic [4:0] pinhole_used;
+
+  assign ring_used = ring_taken - ring_base;
+  assign pinhole_used = pinhole_write_ptr - pinhole_read_ptr;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_room <= 1'b0;
+      pinhole_room <= 1'b0;
+    end else begin
+      ring_room <= summary_take ? (ring_used < 5'(RING - 1)) : (ring_used < 5'(RING));
+      pinhole_room <= pinhole_claim ? (pinhole_used < 5'(PIN_DEPTH - 1)) : (pinhole_used < 5'(PIN_DEPTH));
     end
   end
 
@@ -286,23 +325,76 @@ module alg_delta
     end
   end
 
+  // Ring and pinhole store entries to write next cycle, one-hot. A snapshot is
+  // written a cycle after its record is summed, from the running register, so the
+  // sum reaches a single register. Until then a lookup takes the running sum.
+  logic [RING-1:0] ring_write;
+  logic [RING-1:0] ring_hold;
+  logic [3:0]      ring_write_next;
+
+  assign ring_write_next = ring_done[3:0] + {3'd0, taken_valid};
+
   always_ff @(posedge clk) begin
-    if (taken_valid) begin
-      ring[ring_done[3:0]].snapshot <= running_next;
-      ring[ring_done[3:0]].offset <= taken_offset;
-      ring[ring_done[3:0]].pinhole <= taken_pinhole;
+    if (reset) begin
+      ring_write <= '0;
+      ring_hold <= '0;
+      pinhole_fill <= '0;
+    end else begin
+      ring_hold <= ring_write;
+      for (int index = 0; index < RING; index++) begin
+        ring_write[index] <= summary_take && (ring_write_next == 4'(index));
+      end
+      for (int entry = 0; entry < PIN_DEPTH; entry++) begin
+        pinhole_fill[entry] <= pinhole_claim && (pinhole_write_ptr[PIN_W-1:0] == PIN_W'(entry));
+      end
     end
   end
 
-  // The record being summed counts as present, so a late last summary costs no cycle.
+  for (genvar index = 0; index < RING; index++) begin : g_ring
+    logic             ring_clk;
+    logic             snapshot_clk;
+    snapshot_t        snapshot;
+    logic [OFS_W-1:0] offset;
+    logic             changed;
+    logic             marked;
+
+    alg_clock_gate u_gate (
+      .clk    (clk),
+      .enable (ring_write[index]),
+      .scan_en(scan_en),
+      .gclk   (ring_clk)
+    );
+
+    alg_clock_gate u_snapshot_gate (
+      .clk    (clk),
+      .enable (ring_hold[index]),
+      .scan_en(scan_en),
+      .gclk   (snapshot_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      offset <= taken_offset;
+      changed <= taken_changed;
+      marked <= taken_pinhole;
+    end
+
+    always_ff @(posedge snapshot_clk) begin
+      snapshot <= running;
+    end
+
+    assign ring[index] = '{snapshot: snapshot, offset: offset, changed: changed, pinhole: marked};
+  end
+
+  // The counts registered a cycle ahead see the record being summed, whose ring
+  // entry is written only at the end of the cycle.
   ring_t ring_seen [RING];
 
   always_comb begin
     for (int index = 0; index < RING; index++) begin
       ring_seen[index] = ring[index];
-      if (taken_valid && (ring_done[3:0] == 4'(index))) begin
-        ring_seen[index].snapshot = running_next;
+      if (ring_write[index]) begin
         ring_seen[index].offset = taken_offset;
+        ring_seen[index].changed = taken_changed;
         ring_seen[index].pinhole = taken_pinhole;
       end
     end
@@ -314,17 +406,10 @@ module alg_delta
   logic [1:0] fin_alloc_count;
   logic [1:0] fin_alloc_ptr;
   logic [4:0] pinhole_commit_ptr;
-  logic [4:0] pinhole_read_ptr;
   logic [4:0] pinhole_segment_ptr;
-  logic [4:0] pinhole_committed;
-  logic       pinhole_claim;
   logic       issued_last;
   logic       issue_room;
   logic       issue;
-
-  assign pinhole_committed = pinhole_commit_ptr - pinhole_read_ptr;
-  assign pinhole_room = (pinhole_write_ptr - pinhole_read_ptr) != 5'(PIN_DEPTH);
-  assign pinhole_claim = summary_take && summary.changed && is_pinhole_kind(summary.kind);
 
   // One finalize every two cycles keeps flow-table writes two cycles apart.
   assign issue_room = !issued_last && (fin_alloc_count != 2'(FIN_DEPTH));
@@ -334,44 +419,29 @@ module alg_delta
   logic              held_split_valid;
   logic [FCNT_W-1:0] held_split;
   logic [9:0]        held_body_delta;
-  logic              held_ready;
-  logic              held_has_pinhole;
   logic              held_simple;
-  logic              direct;
   logic [FCNT_W-1:0] split_count;
 
-  // A segment without summaries issues straight from the descriptor. Every other
-  // one is held first, so its ring lookups start from registers.
-  //
-  // The record count and the pinhole flags of the held segment are registered a
-  // cycle ahead over the records already in the ring. The record being summed is
-  // added to them here, and it belongs to the segment while the count is short.
+  // Every descriptor is held for at least a cycle, so the issue decision and the
+  // stage 0 operands start from registers. The record count and the pinhole
+  // counts of the held segment are registered a cycle ahead over the records
+  // summed by then, so a segment issues in the cycle after its last record is
+  // summed.
   logic              records_ready;
-  logic              records_last;
-  logic              records_cancel_open;
-  logic              pinhole_ring_any;
-  logic [4:0]        pinhole_ring_all;
-  logic [4:0]        pinhole_ring_keep;
-  logic              taken_in_segment;
-  logic              taken_kept;
-  (* keep *) logic [3:0] held_pick;
+  logic [4:0]        pinhole_all;
+  logic [4:0]        pinhole_keep;
 
-  assign held_ready = records_ready || (taken_valid && records_last);
-  assign taken_in_segment = taken_valid && taken_pinhole && !records_ready;
-  assign taken_kept = taken_valid && taken_pinhole && records_cancel_open;
-  assign held_has_pinhole = pinhole_ring_any || taken_in_segment;
   assign held_simple = !held_sd.cl_valid;
-  assign direct = sd_valid && !held_valid && (sd.num_fields == '0) && issue_room;
-  assign issue = direct ||
-                 (held_valid && held_ready && (held_simple || held_split_valid) && issue_room &&
-                  !(held_has_pinhole && (pinhole_committed >= 5'(PIN_LIMIT))));
+  assign issue = held_valid && records_ready && (held_simple || held_split_valid) && issue_room;
   assign sd_ready = !held_valid;
 
-  // records of the segment before its Content-Length digits, and its pinhole fields
+  // records of the segment before its Content-Length digits, its pinhole fields
+  // and its rewritten fields
   logic [15:0] before_split;
   logic [15:0] pinhole_in_segment;
   logic [15:0] pinhole_kept;
-
+  logic [15:0] changed_kept;
+  logic [4:0]  changed_count;
 
   // registered next cycle's view: descriptor held then, records summed by then
   seg_desc_t  next_sd;
@@ -402,58 +472,42 @@ module alg_delta
       present = relative < records_next;
       pinhole_in_segment[index] = present && (relative < 5'(next_sd.num_fields)) && ring_seen[index].pinhole;
       pinhole_kept[index] = present && (relative < 5'(next_sd.first_cancel)) && ring_seen[index].pinhole;
+      changed_kept[index] = present && (relative < 5'(next_sd.first_cancel)) && ring_seen[index].changed;
     end
   end
 
   always_ff @(posedge clk) begin
     records_ready <= records_next >= 5'(next_sd.num_fields);
-    records_last <= (records_next + 5'd1) == 5'(next_sd.num_fields);
-    records_cancel_open <= records_next < 5'(next_sd.first_cancel);
-    pinhole_ring_any <= |pinhole_in_segment;
-    pinhole_ring_all <= count_ones(pinhole_in_segment);
-    pinhole_ring_keep <= count_ones(pinhole_kept);
+    pinhole_all <= count_ones(pinhole_in_segment);
+    pinhole_keep <= count_ones(pinhole_kept);
+    changed_count <= count_ones(changed_kept);
   end
 
   // Snapshots at the segment's first record, split point, end and full length.
-  // They are looked up a cycle ahead in the ring as it is. The latest record
-  // summed is the running sum and the one being summed is its next value, so
-  // neither has to wait for its ring write.
+  // The ring index is registered a cycle ahead, and the entry is read in the issue
+  // cycle. The latest record summed may not be in the ring yet, and is taken from
+  // the running sum.
   typedef struct packed {
-    snapshot_t entry;
-    logic      at_taken;
-    logic      at_last;
-    logic      at_first;
+    logic [3:0] index;
+    logic       at_last;
+    logic       at_first;
   } lookup_t;
 
   function automatic lookup_t snapshot_lookup(input logic [4:0] count, input logic [4:0] first,
-                                              input ring_t entries [RING], input logic [4:0] summed);
-    lookup_t    found;
-    logic [3:0] previous;
-    previous = 4'(first + count - 5'd1);
-    found.entry = entries[previous].snapshot;
-    found.at_taken = (count - 5'd1) == summed;
+                                              input logic [4:0] summed);
+    lookup_t found;
+    found.index = 4'(first + count - 5'd1);
     found.at_last = count == summed;
     found.at_first = count == 5'd0;
     return found;
   endfunction
 
-  // A split point is looked up only once every record is in the ring.
-  function automatic snapshot_t split_at(input logic [4:0] index, input snapshot_t start,
-                                         input ring_t entries [RING], input logic [4:0] first);
-    logic [3:0] previous;
-    previous = 4'(index - 5'd1);
-    return (index == first) ? start : entries[previous].snapshot;
-  endfunction
-
   function automatic snapshot_t snapshot_pick(input lookup_t found, input snapshot_t start,
-                                              input snapshot_t summed, input snapshot_t summing);
+                                              input ring_t entries [RING], input snapshot_t summed);
     if (found.at_first) begin
       return start;
     end
-    if (found.at_taken) begin
-      return summing;
-    end
-    return found.at_last ? summed : found.entry;
+    return found.at_last ? summed : entries[found.index].snapshot;
   endfunction
 
   lookup_t    lookup_end;
@@ -461,26 +515,22 @@ module alg_delta
   snapshot_t  snapshot_end;
   snapshot_t  snapshot_split;
   snapshot_t  snapshot_all;
-  logic [4:0] pinhole_all;
-  logic [4:0] pinhole_keep;
+  logic [3:0] split_index;
 
   always_ff @(posedge clk) begin
-    lookup_end <= snapshot_lookup(5'(next_sd.first_cancel), ring_base, ring, records_next);
-    lookup_all <= snapshot_lookup(5'(next_sd.num_fields), ring_base, ring, records_next);
+    lookup_end <= snapshot_lookup(5'(next_sd.first_cancel), ring_base, records_next);
+    lookup_all <= snapshot_lookup(5'(next_sd.num_fields), ring_base, records_next);
   end
 
+  assign split_index = 4'(ring_base + 5'(held_split) - 5'd1);
+
   always_comb begin
-    snapshot_end = snapshot_pick(lookup_end, base, running, running_next);
-    snapshot_split = held_simple ? snapshot_end : split_at(ring_base + 5'(held_split), base, ring, ring_base);
-    snapshot_all = snapshot_pick(lookup_all, base, running, running_next);
-    pinhole_all = pinhole_ring_all + 5'(taken_in_segment);
-    pinhole_keep = pinhole_ring_keep + 5'(taken_kept);
-    if (!held_pick[0]) begin
-      snapshot_end = base;
-      snapshot_split = base;
-      snapshot_all = base;
-      pinhole_all = '0;
-      pinhole_keep = '0;
+    snapshot_end = snapshot_pick(lookup_end, base, ring, running);
+    snapshot_all = snapshot_pick(lookup_all, base, ring, running);
+    if (held_simple) begin
+      snapshot_split = snapshot_end;
+    end else begin
+      snapshot_split = (held_split == '0) ? base : ring[split_index].snapshot;
     end
   end
 
@@ -502,25 +552,23 @@ module alg_delta
     end
   end
 
-  // Copies of held_valid, each a block of its own with keep so that synthesis
-  // does not merge them.
-  for (genvar copy = 0; copy < 4; copy++) begin : g_held_pick
-    (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
-        held_pick[copy] <= 1'b0;
-      end else if (issue) begin
-        held_pick[copy] <= 1'b0;
-      end else if (sd_valid && sd_ready) begin
-        held_pick[copy] <= 1'b1;
-      end
-    end
+  // The descriptor register follows the input while nothing is held, so its gate
+  // enable is a register. It keeps the descriptor a cycle past its issue, when its
+  // fields go to the queue.
+  logic held_clk;
+
+  alg_clock_gate u_held_gate (
+    .clk    (clk),
+    .enable (!held_valid),
+    .scan_en(scan_en),
+    .gclk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_sd <= sd;
   end
 
-  // The descriptor is kept one cycle past its issue, when its fields go to the queue.
   always_ff @(posedge clk) begin
-    if (sd_valid && sd_ready) begin
-      held_sd <= sd;
-    end
     held_split <= split_count;
     held_body_delta <= snapshot_end.body - base.body;
   end
@@ -528,22 +576,31 @@ module alg_delta
   always_ff @(posedge clk) begin
     if (reset) begin
       ring_base <= '0;
-      base <= '0;
       pinhole_segment_ptr <= '0;
     end else if (issue) begin
-      ring_base <= ring_base + 5'(held_valid ? held_sd.num_fields : '0);
-      base <= snapshot_all;
+      ring_base <= ring_base + 5'(held_sd.num_fields);
       pinhole_segment_ptr <= pinhole_segment_ptr + pinhole_all;
     end
   end
 
-  // A held descriptor is the one issued whenever there is one, so the copies of
-  // held_valid pick the stage 0 operands.
-  seg_desc_t issue_sd;
+  // The base snapshot moves in the cycle after an issue, while the lookups still
+  // describe the issued segment, so its gate enable is a register. No segment
+  // issues in that cycle, and a Content-Length segment, the only reader of the
+  // body delta, issues later still.
+  logic base_clk;
 
-  always_comb begin
-    for (int index = 0; index < $bits(seg_desc_t); index++) begin
-      issue_sd[index] = held_pick[index % 4] ? held_sd[index] : sd[index];
+  alg_clock_gate u_base_gate (
+    .clk    (clk),
+    .enable (issued_last || reset),
+    .scan_en(scan_en),
+    .gclk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    if (reset) begin
+      base <= '0;
+    end else begin
+      base <= snapshot_all;
     end
   end
 
@@ -603,33 +660,33 @@ module alg_delta
     end else begin
       stage0_valid <= issue;
       issued_last <= issue;
-      fe_rd_valid <= issue && !issue_sd.malformed;
+      fe_rd_valid <= issue && !held_sd.malformed;
     end
   end
 
   // Stage registers load every cycle, and only their valid bit follows the issue.
   always_ff @(posedge clk) begin
-    fe_rd_flow <= issue_sd.flow;
+    fe_rd_flow <= held_sd.flow;
     stage0_tag <= fin_alloc_ptr;
-    stage0_flow <= issue_sd.flow;
-    stage0_dir <= issue_sd.dir;
-    stage0_malformed <= issue_sd.malformed;
-    stage0_oversize <= issue_sd.oversize;
-    stage0_syn_noack <= issue_sd.flags[FLAG_SYN] && !issue_sd.flags[FLAG_ACK];
-    stage0_ack_flag <= issue_sd.flags[FLAG_ACK];
-    stage0_seq <= issue_sd.seq;
-    stage0_ack <= issue_sd.ack;
-    stage0_csum <= issue_sd.csum;
-    stage0_in_len <= issue_sd.in_len;
-    stage0_tail_in <= issue_sd.tail_in ? issue_sd.tail_in_len : '0;
-    stage0_tail_out <= issue_sd.tail_out ? issue_sd.tail_out_len : '0;
-    stage0_psum_orig <= issue_sd.psum_orig;
-    stage0_psum_spliced <= issue_sd.psum_spliced;
-    stage0_cl_valid <= issue_sd.cl_valid;
-    stage0_cl_len <= issue_sd.cl_len;
-    stage0_cl_prefix <= issue_sd.cl_prefix;
-    stage0_cl_sum <= issue_sd.cl_sum;
-    stage0_cl_odd <= issue_sd.cl_offset[0];
+    stage0_flow <= held_sd.flow;
+    stage0_dir <= held_sd.dir;
+    stage0_malformed <= held_sd.malformed;
+    stage0_oversize <= held_sd.oversize;
+    stage0_syn_noack <= held_sd.flags[FLAG_SYN] && !held_sd.flags[FLAG_ACK];
+    stage0_ack_flag <= held_sd.flags[FLAG_ACK];
+    stage0_seq <= held_sd.seq;
+    stage0_ack <= held_sd.ack;
+    stage0_csum <= held_sd.csum;
+    stage0_in_len <= held_sd.in_len;
+    stage0_tail_in <= held_sd.tail_in ? held_sd.tail_in_len : '0;
+    stage0_tail_out <= held_sd.tail_out ? held_sd.tail_out_len : '0;
+    stage0_psum_orig <= held_sd.psum_orig;
+    stage0_psum_spliced <= held_sd.psum_spliced;
+    stage0_cl_valid <= held_sd.cl_valid;
+    stage0_cl_len <= held_sd.cl_len;
+    stage0_cl_prefix <= held_sd.cl_prefix;
+    stage0_cl_sum <= held_sd.cl_sum;
+    stage0_cl_odd <= held_sd.cl_offset[0];
     stage0_sum_first <= base.sum;
     stage0_sum_split <= snapshot_split.sum;
     stage0_sum_end <= snapshot_end.sum;
@@ -637,9 +694,9 @@ module alg_delta
     stage0_delta_end <= snapshot_end.delta;
     stage0_first_parity <= base.delta[0];
     stage0_split_parity <= snapshot_split.delta[0];
-    stage0_cl_value <= $signed({2'b00, issue_sd.cl_value}) + (held_pick[1] ? 18'(signed'(held_body_delta)) : 18'sd0);
-    stage0_changed <= snapshot_end.changed - base.changed;
-    stage0_fields <= issue_sd.num_fields;
+    stage0_cl_value <= $signed({2'b00, held_sd.cl_value}) + 18'(signed'(held_body_delta));
+    stage0_changed <= FCNT_W'(changed_count);
+    stage0_fields <= held_sd.num_fields;
     stage0_pinhole_start <= pinhole_segment_ptr;
     stage0_pinhole_all <= pinhole_all;
     stage0_pinhole_keep <= pinhole_keep;
@@ -708,11 +765,7 @@ module alg_delta
   logic               stage1_syn_noack;
   logic               stage1_ack_flag;
   logic [31:0]        stage1_ack;
-  logic [15:0]        stage1_seq_high;
-  logic [15:0]        stage1_seq_high_less;
-  logic [15:0]        stage1_seq_high_more;
-  logic [16:0]        stage1_seq_low;
-  logic [OFS_W-1:0]   stage1_in_len;
+  logic [31:0]        stage1_seq_base;
   logic [OFS_W-1:0]   stage1_len_base;
   logic [15:0]        stage1_psum_orig;
   logic [15:0]        stage1_psum_spliced;
@@ -753,15 +806,14 @@ module alg_delta
     stage1_syn_noack <= stage0_syn_noack;
     stage1_ack_flag <= stage0_ack_flag;
     stage1_ack <= stage0_ack;
-    // The sequence number less the carried tail, and the new boundary one above
-    // it, are split at bit 16. The carries between the halves pick one of three
-    // high halves in stage 2.
-    stage1_seq_high <= stage0_seq[31:16];
-    stage1_seq_high_less <= stage0_seq[31:16] - 16'd1;
-    stage1_seq_high_more <= stage0_seq[31:16] + 16'd1;
-    stage1_seq_low <= {1'b0, stage0_seq[15:0]} - 17'(stage0_tail_in);
-    stage1_in_len <= stage0_in_len;
-    stage1_len_base <= stage0_in_len + OFS_W'(stage0_tail_in) - OFS_W'(stage0_tail_out);
+    // sequence number less the carried tail
+    stage1_seq_base <= stage0_seq - 32'(stage0_tail_in);
+    // A malformed or oversize segment keeps its length, and has no tails anyway.
+    if (stage0_malformed || stage0_oversize) begin
+      stage1_len_base <= stage0_in_len;
+    end else begin
+      stage1_len_base <= stage0_in_len + OFS_W'(stage0_tail_in) - OFS_W'(stage0_tail_out);
+    end
     stage1_psum_orig <= stage0_psum_orig;
     stage1_psum_spliced <= stage0_psum_spliced;
     stage1_cl_valid <= stage0_cl_valid;
@@ -787,12 +839,18 @@ module alg_delta
 
   logic signed [12:0] stage1_total;
   logic               stage1_end_parity;
+  logic [31:0]        stage1_off_pair;
   logic [15:0]        stage1_even;
   logic [15:0]        stage1_odd;
   logic [36:0]        stage1_dabble_next;
 
   always_comb begin
     logic [36:0] state;
+    logic [31:0] off_level;
+    // checksum without edits, reduced a stage early
+    off_level = ones_carry_save(stage1_fixed_pair[31:16], stage1_fixed_pair[15:0], {3'd0, stage1_len_base});
+    stage1_off_pair = ones_carry_save(off_level[31:16], off_level[15:0],
+                                      stage1_oversize ? stage1_psum_orig : stage1_psum_spliced);
     stage1_total = stage1_delta + 13'(stage1_cl_change);
     stage1_end_parity = stage1_total[0];
     stage1_even = swap_if(stage1_first_parity, stage1_sum_even);
@@ -820,19 +878,13 @@ module alg_delta
   logic [10:0]        stage2_ack_high_more;
   logic [31:0]        stage2_seq_base;
   logic [31:0]        stage2_boundary;
-  logic [OFS_W-1:0]   stage2_in_len;
   logic [OFS_W-1:0]   stage2_len_base;
   logic [OFS_W-1:0]   stage2_len_edit;
   logic [15:0]        stage2_fixed_sum;
-  logic [15:0]        stage2_sum_even;
-  logic [15:0]        stage2_sum_odd;
-  logic [15:0]        stage2_psum_spliced;
-  logic [15:0]        stage2_cl_even;
-  logic [15:0]        stage2_cl_odd_part;
-  logic               stage2_cl_odd_change;
-  logic               stage2_end_parity;
-  logic [15:0]        stage2_psum_off;
-  logic [OFS_W-1:0]   stage2_len_off;
+  logic [15:0]        stage2_sum_edits;
+  logic [15:0]        stage2_psum_turned;
+  logic [15:0]        stage2_cl_part;
+  logic [15:0]        stage2_sum_off;
   logic               stage2_cl_valid;
   logic               stage2_cl_bad;
   logic [2:0]         stage2_digits;
@@ -870,28 +922,16 @@ module alg_delta
     stage2_ack <= stage1_ack;
     stage2_ack_high_less <= stage1_ack[31:21] - 11'd1;
     stage2_ack_high_more <= stage1_ack[31:21] + 11'd1;
-    stage2_seq_base <= {stage1_seq_low[16] ? stage1_seq_high_less : stage1_seq_high, stage1_seq_low[15:0]};
-    if (stage1_seq_low[16] && (stage1_seq_low[15:0] != 16'hffff)) begin
-      stage2_boundary[31:16] <= stage1_seq_high_less;
-    end else if (!stage1_seq_low[16] && (stage1_seq_low[15:0] == 16'hffff)) begin
-      stage2_boundary[31:16] <= stage1_seq_high_more;
-    end else begin
-      stage2_boundary[31:16] <= stage1_seq_high;
-    end
-    stage2_boundary[15:0] <= stage1_seq_low[15:0] + 16'd1;
-    stage2_in_len <= stage1_in_len;
+    stage2_seq_base <= stage1_seq_base;
+    stage2_boundary <= stage1_seq_base + 32'd1;
     stage2_len_base <= stage1_len_base;
     stage2_len_edit <= stage1_len_base + OFS_W'(stage1_delta) + OFS_W'(stage1_cl_change);
     stage2_fixed_sum <= ones_add(stage1_fixed_pair[31:16], stage1_fixed_pair[15:0]);
-    stage2_sum_even <= stage1_even;
-    stage2_sum_odd <= stage1_odd;
-    stage2_psum_spliced <= stage1_psum_spliced;
-    stage2_cl_even <= stage1_cl_even;
-    stage2_cl_odd_part <= stage1_cl_odd_part;
-    stage2_cl_odd_change <= stage1_cl_change[0];
-    stage2_end_parity <= stage1_end_parity;
-    stage2_psum_off <= stage1_oversize ? stage1_psum_orig : stage1_psum_spliced;
-    stage2_len_off <= stage1_oversize ? stage1_in_len : stage1_len_base;
+    // An odd change of the digit count moves the parity of every byte after them.
+    stage2_sum_edits <= stage1_cl_change[0] ? stage1_odd : stage1_even;
+    stage2_cl_part <= stage1_cl_change[0] ? stage1_cl_odd_part : stage1_cl_even;
+    stage2_psum_turned <= swap_if(stage1_end_parity, stage1_psum_spliced);
+    stage2_sum_off <= ones_add(stage1_off_pair[31:16], stage1_off_pair[15:0]);
     stage2_cl_valid <= stage1_cl_valid;
     stage2_cl_bad <= stage1_cl_bad;
     stage2_digits <= stage1_digits;
@@ -974,6 +1014,20 @@ module alg_delta
   logic [22:0]        ack_low_after;
   logic [22:0]        ack_low_before;
 
+  // a + b - c with one carry-save level ahead of a single adder
+  function automatic logic [22:0] add_sub(input logic [22:0] a, input logic [22:0] b, input logic [22:0] c);
+    logic [22:0] inverted;
+    logic [22:0] partial;
+    logic [22:0] carry;
+    inverted = ~c;
+    partial = a ^ b ^ inverted;
+    carry = {(a[21:0] & b[21:0]) | (a[21:0] & inverted[21:0]) | (b[21:0] & inverted[21:0]), 1'b1};
+    return partial + carry;
+  endfunction
+
+  logic [22:0] seq_low_before_wide;
+  logic [22:0] new_before_wide;
+
   // high part after a signed carry of -1, 0 or 1 out of bit 20
   function automatic logic [10:0] ack_high_pick(input logic [1:0] carry, input logic [10:0] same,
                                                 input logic [10:0] less, input logic [10:0] more);
@@ -998,19 +1052,21 @@ module alg_delta
     // The translated sequence number is added here in its low half only, and the
     // high half with the carry in stage 3.
     stage2_seq_low_after = {1'b0, stage2_seq_base[15:0]} + {1'b0, stage2_delta_own[15:0]};
-    stage2_seq_low_before = {3'b000, stage2_seq_base[15:0]} + {3'b000, stage2_delta_own[15:0]} -
-                            19'(stage2_half_own.change);
+    seq_low_before_wide = add_sub({7'd0, stage2_seq_base[15:0]}, {7'd0, stage2_delta_own[15:0]},
+                                  23'(stage2_half_own.change));
+    stage2_seq_low_before = seq_low_before_wide[18:0];
     // The acknowledgment number is translated in its low 21 bits, and the carry
     // picks one of the high parts prepared in stage 1.
     ack_low_after = {2'b00, stage2_ack[20:0]} - 23'(stage2_half_other.delta_after);
-    ack_low_before = {2'b00, stage2_ack[20:0]} - 23'(stage2_half_other.delta_after) +
-                     23'(stage2_half_other.change);
+    ack_low_before = add_sub({2'b00, stage2_ack[20:0]}, 23'(stage2_half_other.change),
+                             23'(stage2_half_other.delta_after));
     stage2_ack_after = {ack_high_pick(ack_low_after[22:21], stage2_ack[31:21], stage2_ack_high_less,
                                       stage2_ack_high_more), ack_low_after[20:0]};
     stage2_ack_before = {ack_high_pick(ack_low_before[22:21], stage2_ack[31:21], stage2_ack_high_less,
                                        stage2_ack_high_more), ack_low_before[20:0]};
     stage2_new_after = 21'(stage2_half_own.delta_after) + 21'(stage2_total);
-    stage2_new_before = 21'(stage2_half_own.delta_after) - 21'(stage2_half_own.change) + 21'(stage2_total);
+    new_before_wide = add_sub(23'(stage2_half_own.delta_after), 23'(stage2_total), 23'(stage2_half_own.change));
+    stage2_new_before = new_before_wide[20:0];
     stage2_half_new.boundary = stage2_boundary;
     stage2_half_new.delta_after = stage2_new_after[19:0];
     stage2_half_new.change = stage2_total[11:0];
@@ -1056,7 +1112,6 @@ module alg_delta
   logic               stage3_overflow_after;
   logic               stage3_overflow_before;
   logic               stage3_total_nonzero;
-  logic [OFS_W-1:0]   stage3_in_len;
   logic [OFS_W-1:0]   stage3_len_base;
   logic [OFS_W-1:0]   stage3_len_edit;
   logic [15:0]        stage3_fixed_len;
@@ -1072,13 +1127,24 @@ module alg_delta
   logic [FCNT_W-1:0]  stage3_fields;
   logic [4:0]         stage3_pinhole_start;
   logic [4:0]         stage3_pinhole_all;
-  logic [4:0]         stage3_pinhole_keep;
+  logic [PIN_DEPTH-1:0] stage3_pinhole_write;
+  logic [PIN_DEPTH-1:0] stage3_pinhole_beyond;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage3_valid <= 1'b0;
     end else begin
       stage3_valid <= stage2_valid;
+    end
+  end
+
+  // queue entries of this segment's messages, decoded a stage early
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < PIN_DEPTH; entry++) begin
+      logic [PIN_W-1:0] position;
+      position = PIN_W'(entry) - stage2_pinhole_start[PIN_W-1:0];
+      stage3_pinhole_write[entry] <= stage2_valid && (5'(position) < stage2_pinhole_all);
+      stage3_pinhole_beyond[entry] <= 5'(position) >= stage2_pinhole_keep;
     end
   end
 
@@ -1106,17 +1172,12 @@ module alg_delta
                               (stage2_total > 13'sd2047) || (stage2_total < -13'sd2048);
     stage3_total_nonzero <= stage2_total != 13'sd0;
     stage3_entry_new <= stage2_entry_new;
-    stage3_in_len <= stage2_in_len;
     stage3_len_base <= stage2_len_base;
     stage3_len_edit <= stage2_len_edit;
     stage3_fixed_len <= ones_add(stage2_fixed_sum, {3'd0, stage2_len_edit});
     stage3_edits_base <= !stage2_malformed && !stage2_oversize && !stage2_syn_noack && !stage2_cl_bad;
-    if (stage2_cl_odd_change) begin
-      stage3_payload <= ones_sum3(stage2_sum_odd, swap_if(stage2_end_parity, stage2_psum_spliced), stage2_cl_odd_part);
-    end else begin
-      stage3_payload <= ones_sum3(stage2_sum_even, swap_if(stage2_end_parity, stage2_psum_spliced), stage2_cl_even);
-    end
-    stage3_sum_off <= ones_sum3(stage2_fixed_sum, {3'd0, stage2_len_off}, stage2_psum_off);
+    stage3_payload <= ones_sum3(stage2_sum_edits, stage2_psum_turned, stage2_cl_part);
+    stage3_sum_off <= stage2_sum_off;
     stage3_cl_valid <= stage2_cl_valid;
     stage3_cl_bad <= stage2_cl_bad;
     stage3_digits <= stage2_digits;
@@ -1126,7 +1187,6 @@ module alg_delta
     stage3_fields <= stage2_fields;
     stage3_pinhole_start <= stage2_pinhole_start;
     stage3_pinhole_all <= stage2_pinhole_all;
-    stage3_pinhole_keep <= stage2_pinhole_keep;
   end
 
   logic        stage3_after_other;
@@ -1169,7 +1229,20 @@ module alg_delta
                              stage3_seq_low_after[15:0]};
   assign stage3_seq_before = {stage3_seq_high + stage3_delta_high + 16'(signed'(stage3_seq_low_before[18:16])),
                               stage3_seq_low_before[15:0]};
-  assign stage3_seq_out = stage3_after_own ? stage3_seq_after : stage3_seq_before;
+  // Copies of the boundary result for the sequence pick and the checksum pick,
+  // each a block of its own with keep so that synthesis does not merge them.
+  (* keep *) logic [1:0] stage3_after_copy;
+  logic                  stage3_edits_sum;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_after_copy
+    (* keep *) always_ff @(posedge clk) begin
+      stage3_after_copy[copy] <= stage2_after_own;
+    end
+  end
+
+  assign stage3_seq_out = stage3_after_copy[0] ? stage3_seq_after : stage3_seq_before;
+  assign stage3_edits_sum = stage3_edits_base &&
+                            !(stage3_after_copy[1] ? stage3_overflow_after : stage3_overflow_before);
 
   assign stage3_overflow = stage3_after_own ? stage3_overflow_after : stage3_overflow_before;
 
@@ -1179,8 +1252,8 @@ module alg_delta
       stage3_ack_out = stage3_after_other ? stage3_ack_after : stage3_ack_before;
     end
     stage3_edits_on = stage3_edits_base && !stage3_overflow;
-    stage3_sum = stage3_edits_on ? ones_add(stage3_fixed_len, stage3_payload)
-                                 : stage3_sum_off;
+    stage3_sum = stage3_edits_sum ? ones_add(stage3_fixed_len, stage3_payload)
+                                  : stage3_sum_off;
     // A write needs the segment after the boundary, so it reads the overflow of
     // that case without the boundary select.
     stage3_write = stage3_valid && !stage3_malformed && !stage3_oversize &&
@@ -1250,11 +1323,7 @@ module alg_delta
     stage4_sum <= stage3_sum;
     stage4_text_sum <= stage3_text_sum;
     stage4_text_odd <= stage3_text_odd;
-    if (stage3_malformed || stage3_oversize) begin
-      stage4_out_len <= stage3_in_len;
-    end else begin
-      stage4_out_len <= stage3_edits_on ? stage3_len_edit : stage3_len_base;
-    end
+    stage4_out_len <= stage3_edits_on ? stage3_len_edit : stage3_len_base;
     stage4_edits_on <= stage3_edits_on;
     stage4_cl_valid <= stage3_cl_valid && stage3_edits_on;
     stage4_digits <= stage3_digits;
@@ -1275,32 +1344,68 @@ module alg_delta
   logic [FIN_DEPTH-1:0] fin_done;
   logic [FIN_DEPTH-1:0] fin_oversized;
   logic [15:0]          fin_text_mem [FIN_DEPTH];
-  logic [1:0]           fin_head;
   logic                 fin_pop;
 
-  logic       fin_now;
-  logic [1:0] fin_head_next;
+  logic                 fin_now;
+  logic [FIN_DEPTH-1:0] fin_head_next;
   (* keep *) logic [3:0] fin_now_pick;
+  (* keep *) logic [FIN_DEPTH-1:0] fin_head [4];
+
+  // The head is one-hot in four copies, each a block of its own with keep, so no
+  // copy drives more than a quarter of the queue read.
+  assign fin_head_next = fin_pop ? {fin_head[0][FIN_DEPTH-2:0], fin_head[0][FIN_DEPTH-1]} : fin_head[0];
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_fin_head
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        fin_head[copy] <= FIN_DEPTH'(1);
+      end else begin
+        fin_head[copy] <= fin_head_next;
+      end
+    end
+  end
 
   // Entries complete in order, so an incomplete head is the one in stage 4. The
   // test is registered from stage 3 and the head that follows this cycle's pop,
   // with copies for the result fields.
-  assign fin_head_next = !fin_pop ? fin_head : ((fin_head == 2'(FIN_DEPTH - 1)) ? 2'd0 : fin_head + 1'b1);
-
   for (genvar copy = 0; copy < 4; copy++) begin : g_fin_now
     (* keep *) always_ff @(posedge clk) begin
       if (reset) begin
         fin_now_pick[copy] <= 1'b0;
       end else begin
-        fin_now_pick[copy] <= stage3_valid && (stage3_tag == fin_head_next);
+        fin_now_pick[copy] <= stage3_valid && fin_head_next[stage3_tag];
       end
     end
   end
 
   assign fin_now = fin_now_pick[0];
 
+  fin_t        fin_stored;
+  logic        fin_oversize_stored;
+  logic [15:0] fin_text_stored;
+  logic        fin_head_done;
+
   always_comb begin
-    fin = fin_mem[fin_head];
+    for (int index = 0; index < $bits(fin_t); index++) begin
+      logic picked;
+      picked = 1'b0;
+      for (int entry = 0; entry < FIN_DEPTH; entry++) begin
+        picked = picked | (fin_head[index % 4][entry] & fin_mem[entry][index]);
+      end
+      fin_stored[index] = picked;
+    end
+    fin_oversize_stored = 1'b0;
+    fin_text_stored = '0;
+    fin_head_done = 1'b0;
+    for (int entry = 0; entry < FIN_DEPTH; entry++) begin
+      fin_oversize_stored = fin_oversize_stored | (fin_head[0][entry] & fin_oversized[entry]);
+      fin_text_stored = fin_text_stored | ({16{fin_head[2][entry]}} & fin_text_mem[entry]);
+      fin_head_done = fin_head_done | (fin_head[0][entry] & fin_done[entry]);
+    end
+  end
+
+  always_comb begin
+    fin = fin_stored;
     if (fin_now_pick[1]) begin
       fin.out_len = stage4_out_len;
       fin.seq = stage4_seq;
@@ -1317,16 +1422,15 @@ module alg_delta
     end
   end
 
-  assign fin_oversize = fin_oversized[fin_head];
-  assign fin_text_sum = fin_now_pick[2] ? stage4_text_term : fin_text_mem[fin_head];
-  assign fin_valid = (fin_alloc_count != '0) && (fin_done[fin_head] || fin_now);
+  assign fin_oversize = fin_oversize_stored;
+  assign fin_text_sum = fin_now_pick[2] ? stage4_text_term : fin_text_stored;
+  assign fin_valid = (fin_alloc_count != '0) && (fin_head_done || fin_now);
   assign fin_pop = fin_valid && fin_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fin_alloc_count <= '0;
       fin_alloc_ptr <= '0;
-      fin_head <= '0;
       fin_done <= '0;
     end else begin
       fin_alloc_count <= fin_alloc_count + {1'b0, issue} - {1'b0, fin_pop};
@@ -1337,44 +1441,144 @@ module alg_delta
       if (stage4_valid) begin
         fin_done[stage4_tag] <= 1'b1;
       end
-      if (fin_pop) begin
-        fin_head <= (fin_head == 2'(FIN_DEPTH - 1)) ? 2'd0 : fin_head + 1'b1;
+    end
+  end
+
+  // Each entry is written through two gates, one for the descriptor fields at
+  // stage 0 and one for the results at stage 4, with enables registered a stage
+  // ahead.
+  logic [FIN_DEPTH-1:0] fin_open;
+  logic [FIN_DEPTH-1:0] fin_close;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fin_open <= '0;
+      fin_close <= '0;
+    end else begin
+      for (int entry = 0; entry < FIN_DEPTH; entry++) begin
+        fin_open[entry] <= issue && (fin_alloc_ptr == 2'(entry));
+        fin_close[entry] <= stage3_valid && (stage3_tag == 2'(entry));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage0_valid) begin
-      fin_mem[stage0_tag].flow <= held_sd.flow;
-      fin_mem[stage0_tag].dir <= held_sd.dir;
-      fin_mem[stage0_tag].proto <= held_sd.proto;
-      fin_mem[stage0_tag].base_word <= held_sd.base_word;
-      fin_mem[stage0_tag].in_len <= held_sd.in_len;
-      fin_mem[stage0_tag].hdr_len <= held_sd.hdr_len;
-      fin_mem[stage0_tag].num_fields <= held_sd.num_fields;
-      fin_mem[stage0_tag].first_cancel <= held_sd.first_cancel;
-      fin_mem[stage0_tag].tail_in <= held_sd.tail_in;
-      fin_mem[stage0_tag].tail_in_slot <= held_sd.tail_in_slot;
-      fin_mem[stage0_tag].tail_in_len <= held_sd.tail_in_len;
-      fin_mem[stage0_tag].tail_out <= held_sd.tail_out;
-      fin_mem[stage0_tag].tail_out_slot <= held_sd.tail_out_slot;
-      fin_mem[stage0_tag].tail_out_len <= held_sd.tail_out_len;
-      fin_mem[stage0_tag].cl_offset <= held_sd.cl_offset;
-      fin_mem[stage0_tag].cl_old_len <= held_sd.cl_len;
-      fin_mem[stage0_tag].passthrough <= held_sd.malformed;
-      fin_oversized[stage0_tag] <= held_sd.oversize;
+  // descriptor fields and results of an entry
+  typedef struct packed {
+    logic [FLOW_W-1:0] flow;
+    logic              dir;
+    logic              proto;
+    logic [WORD_W-1:0] base_word;
+    logic [OFS_W-1:0]  in_len;
+    logic [5:0]        hdr_len;
+    logic [FCNT_W-1:0] num_fields;
+    logic [FCNT_W-1:0] first_cancel;
+    logic              tail_in;
+    logic [SLOT_W-1:0] tail_in_slot;
+    logic [TLEN_W-1:0] tail_in_len;
+    logic              tail_out;
+    logic [SLOT_W-1:0] tail_out_slot;
+    logic [TLEN_W-1:0] tail_out_len;
+    logic [OFS_W-1:0]  cl_offset;
+    logic [2:0]        cl_old_len;
+    logic              passthrough;
+    logic              oversize;
+  } fin_open_t;
+
+  typedef struct packed {
+    logic [OFS_W-1:0] out_len;
+    logic [31:0]      seq;
+    logic [31:0]      ack;
+    logic [15:0]      csum;
+    logic             edits_on;
+    logic             cl_valid;
+    logic [2:0]       cl_new_len;
+    logic [39:0]      cl_text;
+    logic [15:0]      text_sum;
+  } fin_close_t;
+
+  for (genvar entry = 0; entry < FIN_DEPTH; entry++) begin : g_fin
+    logic       open_clk;
+    logic       close_clk;
+    fin_open_t  opened;
+    fin_close_t closed;
+
+    alg_clock_gate u_open_gate (
+      .clk    (clk),
+      .enable (fin_open[entry]),
+      .scan_en(scan_en),
+      .gclk   (open_clk)
+    );
+
+    alg_clock_gate u_close_gate (
+      .clk    (clk),
+      .enable (fin_close[entry]),
+      .scan_en(scan_en),
+      .gclk   (close_clk)
+    );
+
+    always_ff @(posedge open_clk) begin
+      opened.flow <= held_sd.flow;
+      opened.dir <= held_sd.dir;
+      opened.proto <= held_sd.proto;
+      opened.base_word <= held_sd.base_word;
+      opened.in_len <= held_sd.in_len;
+      opened.hdr_len <= held_sd.hdr_len;
+      opened.num_fields <= held_sd.num_fields;
+      opened.first_cancel <= held_sd.first_cancel;
+      opened.tail_in <= held_sd.tail_in;
+      opened.tail_in_slot <= held_sd.tail_in_slot;
+      opened.tail_in_len <= held_sd.tail_in_len;
+      opened.tail_out <= held_sd.tail_out;
+      opened.tail_out_slot <= held_sd.tail_out_slot;
+      opened.tail_out_len <= held_sd.tail_out_len;
+      opened.cl_offset <= held_sd.cl_offset;
+      opened.cl_old_len <= held_sd.cl_len;
+      opened.passthrough <= held_sd.malformed;
+      opened.oversize <= held_sd.oversize;
     end
-    if (stage4_valid) begin
-      fin_mem[stage4_tag].out_len <= stage4_out_len;
-      fin_mem[stage4_tag].seq <= stage4_seq;
-      fin_mem[stage4_tag].ack <= stage4_ack;
-      fin_mem[stage4_tag].csum <= stage4_sum;
-      fin_text_mem[stage4_tag] <= stage4_text_term;
-      fin_mem[stage4_tag].edits_on <= stage4_edits_on;
-      fin_mem[stage4_tag].cl_valid <= stage4_cl_valid;
-      fin_mem[stage4_tag].cl_new_len <= stage4_digits;
-      fin_mem[stage4_tag].cl_text <= stage4_cl_text;
+
+    always_ff @(posedge close_clk) begin
+      closed.out_len <= stage4_out_len;
+      closed.seq <= stage4_seq;
+      closed.ack <= stage4_ack;
+      closed.csum <= stage4_sum;
+      closed.edits_on <= stage4_edits_on;
+      closed.cl_valid <= stage4_cl_valid;
+      closed.cl_new_len <= stage4_digits;
+      closed.cl_text <= stage4_cl_text;
+      closed.text_sum <= stage4_text_term;
     end
+
+    always_comb begin
+      fin_mem[entry].flow = opened.flow;
+      fin_mem[entry].dir = opened.dir;
+      fin_mem[entry].proto = opened.proto;
+      fin_mem[entry].base_word = opened.base_word;
+      fin_mem[entry].in_len = opened.in_len;
+      fin_mem[entry].out_len = closed.out_len;
+      fin_mem[entry].hdr_len = opened.hdr_len;
+      fin_mem[entry].seq = closed.seq;
+      fin_mem[entry].ack = closed.ack;
+      fin_mem[entry].csum = closed.csum;
+      fin_mem[entry].edits_on = closed.edits_on;
+      fin_mem[entry].num_fields = opened.num_fields;
+      fin_mem[entry].first_cancel = opened.first_cancel;
+      fin_mem[entry].tail_in = opened.tail_in;
+      fin_mem[entry].tail_in_slot = opened.tail_in_slot;
+      fin_mem[entry].tail_in_len = opened.tail_in_len;
+      fin_mem[entry].tail_out = opened.tail_out;
+      fin_mem[entry].tail_out_slot = opened.tail_out_slot;
+      fin_mem[entry].tail_out_len = opened.tail_out_len;
+      fin_mem[entry].cl_valid = closed.cl_valid;
+      fin_mem[entry].cl_offset = opened.cl_offset;
+      fin_mem[entry].cl_old_len = opened.cl_old_len;
+      fin_mem[entry].cl_new_len = closed.cl_new_len;
+      fin_mem[entry].cl_text = closed.cl_text;
+      fin_mem[entry].passthrough = opened.passthrough;
+    end
+
+    assign fin_oversized[entry] = opened.oversize;
+    assign fin_text_mem[entry] = closed.text_sum;
   end
 
   // ---------------------------------------------------------------------------
@@ -1386,7 +1590,7 @@ module alg_delta
   logic                 pinhole_take;
 
   assign pinhole_head_valid = (pinhole_read_ptr != pinhole_commit_ptr);
-  assign pinhole_take = pinhole_head_valid && (pinhole_dropped[pinhole_read_ptr[3:0]] || !pinhole_valid || pinhole_ready);
+  assign pinhole_take = pinhole_head_valid && (pinhole_dropped[pinhole_read_ptr[PIN_W-1:0]] || !pinhole_valid || pinhole_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1404,7 +1608,7 @@ module alg_delta
       if (pinhole_take) begin
         pinhole_read_ptr <= pinhole_read_ptr + 1'b1;
       end
-      if (pinhole_take && !pinhole_dropped[pinhole_read_ptr[3:0]]) begin
+      if (pinhole_take && !pinhole_dropped[pinhole_read_ptr[PIN_W-1:0]]) begin
         pinhole_valid <= 1'b1;
       end else if (pinhole_ready) begin
         pinhole_valid <= 1'b0;
@@ -1414,27 +1618,51 @@ module alg_delta
 
   // The segment of a message is known only at its finalize, which also decides
   // whether it is sent.
+  for (genvar entry = 0; entry < PIN_DEPTH; entry++) begin : g_pinhole
+    logic fill_clk;
+    logic commit_clk;
+    logic [2:0] kind;
+    logic [31:0] addr;
+    logic [15:0] port;
+    logic [FLOW_W-1:0] flow;
+    logic dir;
+    logic dropped;
+
+    alg_clock_gate u_fill_gate (
+      .clk    (clk),
+      .enable (pinhole_fill[entry]),
+      .scan_en(scan_en),
+      .gclk   (fill_clk)
+    );
+
+    alg_clock_gate u_commit_gate (
+      .clk    (clk),
+      .enable (stage3_pinhole_write[entry]),
+      .scan_en(scan_en),
+      .gclk   (commit_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      kind <= taken_kind;
+      addr <= taken_addr;
+      port <= taken_port;
+    end
+
+    always_ff @(posedge commit_clk) begin
+      dropped <= !stage3_edits_on || stage3_pinhole_beyond[entry];
+      flow <= stage3_flow;
+      dir <= stage3_dir;
+    end
+
+    assign pinhole_store[entry] = '{flow: flow, dir: dir, kind: field_kind_e'(kind), addr: addr, port: port};
+    assign pinhole_dropped[entry] = dropped;
+  end
+
   always_ff @(posedge clk) begin
-    if (taken_valid && taken_pinhole) begin
-      pinhole_store[taken_pinhole_slot].kind <= taken_kind;
-      pinhole_store[taken_pinhole_slot].addr <= taken_addr;
-      pinhole_store[taken_pinhole_slot].port <= taken_port;
-    end
-    if (stage3_valid) begin
-      for (int entry = 0; entry < PIN_DEPTH; entry++) begin
-        logic [4:0] relative;
-        relative = {1'b0, 4'(entry) - stage3_pinhole_start[3:0]};
-        if (relative < stage3_pinhole_all) begin
-          pinhole_dropped[entry] <= !stage3_edits_on || (relative >= stage3_pinhole_keep);
-          pinhole_store[entry].flow <= stage3_flow;
-          pinhole_store[entry].dir <= stage3_dir;
-        end
-      end
-    end
     // The message register follows the queue head whenever it may change, so
     // pinhole_ready reaches only this enable. pinhole_valid qualifies it.
     if (!pinhole_valid || pinhole_ready) begin
-      pinhole <= pinhole_store[pinhole_read_ptr[3:0]];
+      pinhole <= pinhole_store[pinhole_read_ptr[PIN_W-1:0]];
     end
   end
 
