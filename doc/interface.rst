@@ -200,9 +200,11 @@ Pinhole
 -------
 
 Messages leave in field order, one for each rewritten field of the kinds PORT,
-EPRT, 227, 229 and SDP media. The queue holds 8 messages. When it is full, the
-finalize of the next segment that has a pinhole field waits, so ingress
-eventually stops. Nothing is dropped.
+EPRT, 227, 229 and SDP media. The queue holds 8 messages (4P at P above 2). A
+message takes its entry with the summary of its rewritten field and keeps it
+until it is sent, or dropped at its segment's finalize. When the queue is full,
+the summary of the next such field waits, and with it its segment's finalize and
+the summaries behind it, so ingress eventually stops. Nothing is dropped.
 
 Registers
 ---------
@@ -374,7 +376,8 @@ Where requests meet
    * - A response for a parked (timed-out) tag
      - Frees the tag, changes no text, and is counted as stale.
    * - Full pinhole queue
-     - The finalize that needs room waits. Nothing is dropped.
+     - The summary of the next rewritten pinhole field waits, and so does its
+       segment's finalize. Nothing is dropped.
    * - A write to STATUS in the cycle of a carry overflow (B1)
      - The bit is set: the set wins over the clear.
    * - A counter read in the cycle of its increment

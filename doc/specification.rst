@@ -325,7 +325,7 @@ Latency is counted to the cycle in which the first beat of a segment is valid at
 egress, from the latest of three cycles: the one in which its last beat is
 accepted, the one after the previous segment's last beat leaves, and the one
 after the last binding response of its fields arrives. It is counted with egress
-ready. The bound is 14 cycles, and the pipeline spends 12 of them.
+ready. The bound is 14 cycles, and the pipeline spends 13 of them.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +338,8 @@ ready. The bound is 14 cycles, and the pipeline spends 12 of them.
      - 1
    * - Scanner on the last beat
      - 3
-   * - Finalize (flow read at the head of the queue, seq and ack, Content-Length, checksum fold)
-     - 5
+   * - Descriptor register and finalize (flow read at the head of the queue, seq and ack, Content-Length, checksum fold)
+     - 6
    * - Header patch on the preloaded first word
      - 1
    * - Egress skid buffer
@@ -388,7 +388,7 @@ Pipeline
      - ``alg_delta``
      - In-order finalize, flow-entry read-modify-write, sequence and
        acknowledgment translation, Content-Length, checksum fold, pinhole
-       queue of 8 messages.
+       queue of 8 messages (4P at P above 2, so that one segment's fields always fit).
    * - Registers
      - ``alg_regs``, ``alg_apb_bridge``
      - Register block in the clk domain, and the APB bridge with a four-phase
