@@ -56,13 +56,11 @@ module alg_back
   output alg_events_t         events
 );
 
-  // The back has no clock gate and no setting of its own.
+  // The back has no setting of its own.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        unused_scan_en;
   alg_config_t unused_cfg;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign unused_scan_en = scan_en;
   assign unused_cfg = cfg;
 
   // delta unit
@@ -80,6 +78,7 @@ module alg_back
   alg_delta u_delta (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .sd_valid        (sd_valid),
     .sd_ready        (sd_ready),
     .sd              (sd),

@@ -12,9 +12,7 @@ module alg_delta
 (
   input  logic clk,
   input  logic reset,
-  // Test enable of the clock gates. It is held low where an instance leaves it
-  // open, and then the gated registers do not shift in scan.
-  input  logic scan_en = 1'b0,
+  input  logic scan_en,
 
   input  logic      sd_valid,
   output logic      sd_ready,
