@@ -14,17 +14,24 @@ MAGIC = 0x414C4743
 
 OP_SEG, OP_WAIT, OP_DRAIN, OP_APB_WRITE, OP_APB_READ, OP_REGS, OP_CFG, OP_RESET = range(1, 9)
 OP_WAIT_RESET, OP_SWEEP, OP_WAIT_CLEAR, OP_MARK, OP_APB_RANDOM, OP_PRESET, OP_END, OP_RATE = range(9, 17)
+OP_ANCHOR, OP_WAIT_ANCHOR = 17, 18
 
 SEG_CUT, SEG_STRAY, SEG_LINE_RATE = 1, 2, 4
-EGRESS_EXACT, EGRESS_LATENCY = 1, 2
+EGRESS_EXACT, EGRESS_LATENCY, EGRESS_PINHOLE_BOUND = 1, 2, 4
 
 CFG_OUT_READY, CFG_OUT_STALL, CFG_BIND_READY, CFG_PINHOLE_READY = 1, 2, 3, 4
 CFG_PINHOLE_STALL, CFG_SOURCE_GAP, CFG_NAT_JITTER, CFG_MEASURE = 5, 6, 7, 8
+CFG_OUT_PAUSE = 9
 
 RESET_CLK, RESET_APB, RESET_BOTH = 1, 2, 3
 
 ID, STATUS, BIND_TIMEOUT, CARRY_AGE = 0x000, 0x004, 0x008, 0x00C
 SEGMENTS = 0x040
+
+# Cycles from the CARRY_AGE write to the SYN burst of the carry run. The slots written in the first age
+# unit after the write age out 3 units (1,536 cycles) later, and the burst goes about 30 cycles into that
+# sweep. The timing assumes that the unit starts at the write, which the specification leaves open.
+SYN_BURST_WAIT = 1540
 
 
 class Case:
@@ -125,6 +132,15 @@ class Case:
     def rate(self, enable):
         """Between rate(True) and rate(False) the source offers a beat every cycle and none may be held."""
         self.stim += [(OP_RATE << 24) | int(enable)]
+
+    def anchor(self):
+        """Notes the cycle in which the source gets here, for wait_anchor."""
+        self.stim += [OP_ANCHOR << 24]
+
+    def wait_anchor(self, cycles):
+        """Waits until the given number of cycles has passed since the last anchor."""
+        self.stim += [(OP_WAIT_ANCHOR << 24) | cycles]
+        self.cycles += cycles
 
     def apb_random(self, enable):
         self.stim += [(OP_APB_RANDOM << 24) | int(enable)]
@@ -316,6 +332,14 @@ def invite_headers(via, contact, compact=False, tag=b"1928301774"):
             b"Contact: <sip:alice@" + contact + b">", b"Content-Type: application/sdp"]
 
 
+def hold_slots(case, rng, first_flow, count, tag):
+    """Segments of count new flows that each leave the start of a PORT line in a carry slot."""
+    for index in range(count):
+        connection = Connection(first_flow + index)
+        line = port_line(ip("10.%d.%d.%d" % (tag, index // 8, index)), 0x500 + 0x100 * tag + index)
+        case.send(connection.segment(0, filler(12 + index % 5, rng) + line[:6 + index % 9]))
+
+
 def prologue(case, check_reset_values=False):
     case.wait_clear(check_first_access=True)
     if check_reset_values:
@@ -453,6 +477,23 @@ def run_ftp():
     case.send(Connection(5).segment(0, b""))
     case.send(Connection(5).segment(0, b"\r\n"))
     case.regs()
+
+    # Full pinhole queue. With the port held not ready the queue fills, and every later segment with a
+    # pinhole field must wait for room before it is finalized. The last four fields answer late, so each
+    # of their segments is already held when its only pinhole record arrives.
+    case.cfg(CFG_PINHOLE_READY, 0)
+    for index in range(13):
+        flow = Connection(6 + index % 2)
+        address = ip("10.0.6.%d" % index)
+        case.nat.set((flow.flow, 0, PORT, address, 0x600 + index), latency=40 if index >= 9 else 12)
+        before = len(case.engine.pinholes)
+        payload = filler(8 + 3 * index, rng) + port_line(address, 0x600 + index) + filler(6, rng)
+        case.send(flow.segment(0, payload))
+        case.engine.egress[-1].flags = EGRESS_PINHOLE_BOUND | (before << 8)
+    case.send(Connection(8).segment(0, filler(30, rng)))
+    case.wait(600)
+    case.cfg(CFG_PINHOLE_READY, 100)
+    case.regs()
     return case
 
 
@@ -546,6 +587,16 @@ def run_sip():
     body = sdp("10.0.15.1x", 37000) + b"m=video 49a70 RTP/AVP 31\r\n"
     message = sip_message(b"INVITE sip:grace@example.com SIP/2.0",
                           invite_headers(b"10.0.15.2:5060", b"10.0.15.3:5060"), body)
+    case.send(flow.segment(0, message))
+
+    # The last body line is a media line without CR LF. Its port ends a few beats before the body, so the
+    # field waits for the body's end as its line end.
+    flow = Connection(217, SIP)
+    case.nat.set((217, 0, SDP_M, 0, 49172), port=4)
+    body = (b"v=0\r\nc=IN IP4 10.0.17.1\r\nt=0 0\r\n"
+            + b"m=audio 49172 RTP/AVP 0 8 18 101 96 97 98 99 100 102 103 104 105")
+    message = sip_message(b"INVITE sip:henry@example.com SIP/2.0",
+                          invite_headers(b"10.0.17.2:5060", b"10.0.17.3:5060"), body)
     case.send(flow.segment(0, message))
 
     # text before the first start line is skipped
@@ -678,6 +729,58 @@ def run_carry():
     case.wait(600)
     case.engine.age_out()
     case.send(flow.segment(0, line[10:] + port_line(ip("10.0.23.2"), 0x50E)))
+    case.apb_write(CARRY_AGE, 0x100)
+    case.regs()
+
+    # Fields that end in the tail, with only their CR LF in the next segment, which follows at once and
+    # takes the record straight from the scanner. A carry of another length on another flow goes just
+    # before each of them.
+    done_lines = (port_line(ip("10.0.26.1"), 0x511), eprt_line(ip("10.0.26.2"), 2511),
+                  pasv_line(ip("10.0.26.3"), 0x513), port_line(ip("100.100.26.104"), 0xFFF4))
+    for index, line in enumerate(done_lines):
+        other = Connection(33 + index)
+        lead = port_line(ip("10.0.27.%d" % index), 0x520 + index)
+        split = 7 + 3 * index
+        case.send(other.segment(0, filler(20, rng) + lead[:split]))
+        flow = Connection(37 + index)
+        case.send(flow.segment(0, filler(30 + 5 * index, rng) + line[:-2]))
+        case.send(flow.segment(0, line[-2:] + filler(20, rng)))
+        case.send(other.segment(0, lead[split:] + filler(10, rng)))
+
+    # a SYN without ACK on a flow that holds a slot in each direction frees both
+    flow = Connection(41)
+    for direction in (0, 1):
+        line = port_line(ip("10.0.41.%d" % direction), 0x530 + direction)
+        case.send(flow.segment(direction, filler(14, rng) + line[:8 + direction]))
+    case.wait(200)
+    case.send(Connection(41, seq=(55555, 66666)).segment(0, b"", flags=SYN, ack=0))
+    case.wait(200)
+    case.regs()
+
+    # All 128 slots are held before the first of them ages, so the aged-slot search then goes over every
+    # slot number. The age unit of 512 cycles is longer than the writes take.
+    case.apb_write(CARRY_AGE, 8)
+    hold_slots(case, rng, 500, 128, 3)
+    case.wait(2400)
+    case.engine.age_out()
+    case.regs()
+
+    # A burst of SYNs during an age sweep, so that drops come faster than one a cycle and about twenty
+    # wait to be counted. Zero is written first, which starts the age unit again at the next write, and
+    # the burst is sent into the sweep of the first 96 slots, ahead of the SYN flows' own slots.
+    case.apb_write(CARRY_AGE, 0)
+    case.apb_write(CARRY_AGE, 8)
+    case.anchor()
+    hold_slots(case, rng, 640, 96, 4)
+    restarts = [Connection(740 + index) for index in range(24)]
+    for index, connection in enumerate(restarts):
+        line = port_line(ip("10.5.%d.1" % index), 0xA00 + index)
+        case.send(connection.segment(0, filler(12 + index % 3, rng) + line[:7 + index % 4]))
+    case.wait_anchor(SYN_BURST_WAIT)
+    for connection in restarts:
+        case.send(connection.segment(0, b"", flags=SYN, ack=0))
+    case.wait(2400)
+    case.engine.age_out()
     case.apb_write(CARRY_AGE, 0x100)
     case.regs()
     return case
@@ -929,15 +1032,44 @@ def run_dense():
     case.regs()
 
     # Egress at a fifth of the rate while long and short segments arrive, so staging and the context queue
-    # fill and ingress waits for room.
+    # fill and ingress waits for room. Every segment ends inside a line, and the next one of its flow
+    # starts with a PORT line that only continues it, so a context entry lost in a row merge shows as an
+    # extra field. Each segment also grows by a field.
     case.drain()
     case.cfg(CFG_OUT_READY, 20)
+    slow = {}
     for index in range(24):
-        flow = Connection(112 + index % 8)
+        flow = slow.setdefault(112 + index % 8, Connection(112 + index % 8))
+        direction = index % 2
         length = 1400 if index % 3 == 0 else 4 + index
-        case.send(flow.segment(index % 2, filler(length, rng)))
+        lead = port_line(ip("10.0.112.%d" % index), 0x700 + index) if index >= 8 else b""
+        address = ip("10.0.113.%d" % index)
+        case.nat.set((flow.flow, direction, PORT, address, 0x740 + index),
+                     address=ip("192.168.113.%d" % (100 + index)))
+        payload = (lead + filler(length, rng) + port_line(address, 0x740 + index)
+                   + b"NOOP" + b"x" * (2 + index % 7))
+        case.send(flow.segment(direction, payload))
     case.drain()
     case.cfg(CFG_OUT_READY, 100)
+
+    # Egress stopped while two long segments nearly fill staging, then two-beat segments of flows that
+    # share a context row, until a first beat waits for staging room. The segments ahead of it end while
+    # the context macro is kept for that beat's read, so each entry write meets its neighbour's, which
+    # is still waiting. Every other round leaves a PORT keyword in a carry slot, and the next round of
+    # that flow takes it.
+    case.drain()
+    case.cfg(CFG_OUT_PAUSE, 1200)
+    for index in range(2):
+        case.send(Connection(134 + index).segment(0, filler(3980, rng)))
+    shared = [Connection(136 + index) for index in range(4)]
+    for round_index in range(4):
+        for index, connection in enumerate(shared):
+            if round_index % 2 == 0:
+                payload = filler(2 + (index + round_index) % 3, rng) + b"PORT"
+            else:
+                payload = b" %d\r\nz\r\n" % (index + round_index)
+            case.send(connection.segment(0, payload))
+    case.drain()
 
     # Back-to-back two-beat segments of 16 flows, four to a context row, at full rate. Neighbours share a
     # row, some follow their own flow and direction, and a few carry a tail into their next segment. No

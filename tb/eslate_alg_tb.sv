@@ -31,12 +31,16 @@ module eslate_alg_tb;
   localparam int OP_PRESET = 14;
   localparam int OP_END = 15;
   localparam int OP_RATE = 16;
+  localparam int OP_ANCHOR = 17;
+  localparam int OP_WAIT_ANCHOR = 18;
 
   localparam int SEG_CUT = 1;
   localparam int SEG_STRAY = 2;
   localparam int SEG_LINE_RATE = 4;
   localparam int EGRESS_EXACT = 1;
   localparam int EGRESS_LATENCY = 2;
+  localparam int EGRESS_PINHOLE_BOUND = 4;
+  localparam int PINHOLE_QUEUE = 8;
 
   localparam int CFG_OUT_READY = 1;
   localparam int CFG_OUT_STALL = 2;
@@ -46,6 +50,7 @@ module eslate_alg_tb;
   localparam int CFG_SOURCE_GAP = 6;
   localparam int CFG_NAT_JITTER = 7;
   localparam int CFG_MEASURE = 8;
+  localparam int CFG_OUT_PAUSE = 9;
 
   localparam int RESET_CLK = 1;
   localparam int RESET_APB = 2;
@@ -262,6 +267,7 @@ module eslate_alg_tb;
   int          max_latency = 0;
   int          worst_ordinal = -1;
   int          current_pc = 0;
+  longint      anchor_cycle = 0;
   longint      last_progress = 0;
 
   // egress checker
@@ -297,6 +303,7 @@ module eslate_alg_tb;
   int          pinhole_done = 0;
   int          pinhole_quiet = 0;
   int          pinhole_stall = 0;
+  int          pinhole_messages = 0;
   int          out_stall = 0;
   bit          pinhole_hold = 1'b0;
   logic [61:0] held_pinhole;
@@ -949,6 +956,7 @@ module eslate_alg_tb;
             CFG_SOURCE_GAP: source_gap_pct = int'(mem[pc + 2]);
             CFG_NAT_JITTER: nat_jitter = int'(mem[pc + 2]);
             CFG_MEASURE: measure = mem[pc + 2][0];
+            CFG_OUT_PAUSE: out_stall = int'(mem[pc + 2]);
             default: fail($sformatf("unknown setting %0d", mem[pc + 1]));
           endcase
         end
@@ -1007,6 +1015,12 @@ module eslate_alg_tb;
           end
         end
         OP_APB_RANDOM: apb_random = arg != 0;
+        OP_ANCHOR: anchor_cycle = cycle;
+        OP_WAIT_ANCHOR: begin
+          drive_idle();
+          while (cycle < anchor_cycle + longint'(arg) && !abort_ingress)
+            @(posedge clk);
+        end
         OP_RATE: begin
           if (arg != 0) begin
             rate_window = 1'b1;
@@ -1070,6 +1084,7 @@ module eslate_alg_tb;
         first_seen = 1'b1;
         first_valid[received_ordinal] = cycle;
         note_latency(received_ordinal);
+        check_pinhole_queue(received_ordinal);
       end
 
       if (out_valid && out_ready)
@@ -1099,6 +1114,23 @@ module eslate_alg_tb;
         fail($sformatf("short segment %0d behind a long one left %0d cycles after its start, bound %0d",
                        ordinal, latency, LATENCY_BOUND));
     end
+  endtask
+
+  // A segment with a pinhole field is finalized only while the pinhole queue has room, so when it starts
+  // at egress no more than a full queue of earlier messages can still wait at the port.
+  task automatic check_pinhole_queue(int ordinal);
+    int flags;
+    int waiting;
+    if (record >= egress_count)
+      return;
+    flags = int'(mem[record_pointer[record]][31:16]);
+    if ((flags & EGRESS_PINHOLE_BOUND) == 0)
+      return;
+    // counts are kept to eight bits, and later segments' messages may already have left
+    waiting = int'($signed(8'((flags >> 8) - pinhole_messages)));
+    if (waiting > PINHOLE_QUEUE)
+      fail($sformatf("segment %0d started at egress with %0d earlier pinhole messages waiting, more than the queue",
+                     ordinal, waiting));
   endtask
 
   task automatic egress_transfer();
@@ -1342,6 +1374,7 @@ module eslate_alg_tb;
       pinhole_hold = pinhole_valid && !pinhole_ready;
       held_pinhole = {pinhole_flow, pinhole_dir, pinhole_kind, pinhole_addr, pinhole_port};
       if (pinhole_valid && pinhole_ready) begin
+        pinhole_messages++;
         if (trace)
           $display("%0d: pinhole flow %0d kind %0d addr %08h port %0d", cycle, pinhole_flow, pinhole_kind,
                    pinhole_addr, pinhole_port);
