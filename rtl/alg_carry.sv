@@ -1,7 +1,9 @@
 // The carry unit keeps the free list and ages of the carry slots in flops and
-// their state records in two macros. A lookup keeps the record it read, takes
-// in any later write to the same slot, and stays live only while the slot is
-// neither released nor given out again.
+// their state records in two macros. A lookup reads the macros while the
+// segment's second beat is in the flow unit's register, and in the cycle after
+// the beat leaves it takes the slot from the scanner's stage A register. The
+// kept record takes in any later write to the same slot and stays live only
+// while the slot is neither released nor given out again.
 module alg_carry
   import alg_pkg::*;
 (
@@ -11,9 +13,16 @@ module alg_carry
   input  logic [15:0]       carry_age,
 
   // lookup of a segment's slot
-  input  logic              look_valid,
+  input  logic              look_select,
   input  logic [SLOT_W-1:0] look_slot,
+  input  logic              look_taken,
+  input  logic              look_valid,
+  input  logic [SLOT_W-1:0] look_slot_a,
+  input  logic [FLOW_W:0]   look_owner,
+  input  logic [31:0]       look_seq,
   output logic [255:0]      look_record,
+  output logic              look_owned,
+  output logic              look_seq_hit,
   output logic              look_live,
   output logic [SLOT_W-1:0] look_slot_kept,
 
@@ -57,18 +66,26 @@ module alg_carry
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      alloc_q <= 1'b0;
       rel_q <= 1'b0;
     end else begin
-      alloc_q <= alloc;
       rel_q <= release_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    alloc_slot_q <= free_slot;
     rel_slot_q <= release_slot;
   end
+
+  // The free search has its own copy of the allocation, because the slot
+  // flops load the other across all 128 slots. Each copy has a block of its
+  // own with the keep attribute, because synthesis merges equal flops.
+  logic              search_alloc;
+  logic [SLOT_W-1:0] search_slot;
+
+  (* keep *) always_ff @(posedge clk) alloc_q <= ~reset & alloc;
+  (* keep *) always_ff @(posedge clk) alloc_slot_q <= free_slot;
+  (* keep *) always_ff @(posedge clk) search_alloc <= ~reset & alloc;
+  (* keep *) always_ff @(posedge clk) search_slot <= free_slot;
 
   // owner check of a slot, read from its record when the macros are free
   logic              chk_wait;
@@ -153,7 +170,7 @@ module alg_carry
              & ~(old_cand & (old_cand_slot == SLOT_W'(i)));
     end
     {old_found, old_found_slot} = first_set(old);
-    {free_any, free_first} = first_set(~in_use & ~({{(NUM_SLOTS-1){1'b0}}, alloc_q} << alloc_slot_q));
+    {free_any, free_first} = first_set(~in_use & ~({{(NUM_SLOTS-1){1'b0}}, search_alloc} << search_slot));
   end
 
   // The search result is registered and dropped in the next cycle, so the
@@ -215,8 +232,11 @@ module alg_carry
     end
   end
 
-  // State macros. A write that meets a lookup waits a cycle; its data stays
-  // in the scanner's record register, which changes only at the next carry.
+  // State macros. The lookup read goes out whenever the flow unit holds a
+  // segment's second beat, before the context entry is known to point to a
+  // slot, so that the late entry only passes the address select. A write
+  // that meets such a cycle waits; its data stays in the scanner's record
+  // register, which changes only at the next carry.
   logic              pend_valid;
   logic [SLOT_W-1:0] pend_slot;
   logic              write_now;
@@ -225,13 +245,15 @@ module alg_carry
   logic [255:0]      state_rdata;
   logic              macro_enable;
   logic [7:0]        macro_addr;
+  logic [SLOT_W-1:0] other_addr;
 
-  assign write_now = (pend_valid | rec_wr_valid) & ~look_valid;
+  assign write_now = (pend_valid | rec_wr_valid) & ~look_select;
   assign write_slot = pend_valid ? pend_slot : rec_wr_slot;
   assign write_data = rec_wr_data;
-  assign chk_read = chk_wait & ~look_valid & ~write_now;
-  assign macro_enable = look_valid | write_now | chk_read;
-  assign macro_addr = {1'b0, look_valid ? look_slot : (write_now ? write_slot : chk_slot)};
+  assign chk_read = chk_wait & ~look_select & ~write_now;
+  assign macro_enable = look_select | write_now | chk_read;
+  assign other_addr = (pend_valid | rec_wr_valid) ? write_slot : chk_slot;
+  assign macro_addr = {1'b0, look_select ? look_slot : other_addr};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -274,10 +296,17 @@ module alg_carry
   assign chk_event = hits(chk_slot, alloc_q, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot);
   assign check_drop = chk_cmp & chk_live & ~chk_event & (chk_read_owner == chk_owner);
 
-  always_ff @(posedge clk) begin
-    if (chk_got) begin
-      chk_read_owner <= state_rdata[FLOW_W:0];
-    end
+  logic chk_clk;
+
+  alg_clock_gate u_chk_gate (
+    .clk    (clk),
+    .enable (chk_got),
+    .scan_en(scan_en),
+    .gclk   (chk_clk)
+  );
+
+  always_ff @(posedge chk_clk) begin
+    chk_read_owner <= state_rdata[FLOW_W:0];
   end
 
   always_ff @(posedge clk) begin
@@ -312,21 +341,35 @@ module alg_carry
   end
 
   // kept record of the lookup
+  // The read data of a taken lookup is loaded in the cycle after the read,
+  // when the context entry is in the scanner's stage A register.
   logic              look_read;
+  logic              look_now;
+  logic [SLOT_W-1:0] look_slot_now;
   logic              slot_event;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       look_read <= 1'b0;
     end else begin
-      look_read <= look_valid;
+      look_read <= look_taken;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (look_valid) begin
-      kept_slot <= look_slot;
-    end
+  assign look_now = look_read & look_valid;
+  assign look_slot_now = look_now ? look_slot_a : kept_slot;
+
+  logic look_clk;
+
+  alg_clock_gate u_look_gate (
+    .clk    (clk),
+    .enable (look_now),
+    .scan_en(scan_en),
+    .gclk   (look_clk)
+  );
+
+  always_ff @(posedge look_clk) begin
+    kept_slot <= look_slot_a;
   end
 
   logic kept_hit;
@@ -335,17 +378,37 @@ module alg_carry
   // A write that waits for a lookup already updates the kept record. The
   // lookup reloads the record in the next cycle, so the early update only
   // keeps the lookup's request off the record's enable.
-  assign kept_hit = (pend_valid | rec_wr_valid) & (write_slot == kept_slot);
+  assign kept_hit = (pend_valid | rec_wr_valid) & (write_slot == look_slot_now);
 
   alg_clock_gate u_kept_gate (
     .clk    (clk),
-    .enable (look_read | kept_hit),
+    .enable (look_now | kept_hit),
     .scan_en(scan_en),
     .gclk   (kept_clk)
   );
 
+  // The record's owner and sequence end are compared with the segment's as
+  // the record loads, so that the scanner's decision reads two flags. The
+  // segment's owner and sequence number are kept for later loads.
+  logic [255:0]      record_next;
+  logic [FLOW_W:0]   key_owner_q;
+  logic [31:0]       key_seq_q;
+  logic [FLOW_W:0]   key_owner;
+  logic [31:0]       key_seq;
+
+  assign record_next = kept_hit ? write_data : state_rdata;
+  assign key_owner = look_now ? look_owner : key_owner_q;
+  assign key_seq = look_now ? look_seq : key_seq_q;
+
+  always_ff @(posedge look_clk) begin
+    key_owner_q <= look_owner;
+    key_seq_q <= look_seq;
+  end
+
   always_ff @(posedge kept_clk) begin
-    look_record <= kept_hit ? write_data : state_rdata;
+    look_record <= record_next;
+    look_owned <= record_next[FLOW_W:0] == key_owner;
+    look_seq_hit <= record_next[FLOW_W+32:FLOW_W+1] == key_seq;
   end
 
   function automatic logic hits(input logic [SLOT_W-1:0] slot, input logic a, input logic [SLOT_W-1:0] a_slot,
@@ -356,12 +419,15 @@ module alg_carry
 
   assign slot_event = hits(kept_slot, alloc_q, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot);
 
+  // The slot flops already hold this cycle's allocation, release or drop of
+  // the lookup cycle, so a slot is live when it is in use and no event of
+  // this cycle touches it.
   always_ff @(posedge clk) begin
     if (reset) begin
       live_q <= 1'b0;
-    end else if (look_valid) begin
-      live_q <= (in_use[look_slot] | (alloc_q & (alloc_slot_q == look_slot)))
-              & ~hits(look_slot, 1'b0, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot);
+    end else if (look_now) begin
+      live_q <= in_use[look_slot_a]
+              & ~hits(look_slot_a, alloc_q, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot);
     end else if (slot_event) begin
       live_q <= 1'b0;
     end
@@ -372,7 +438,7 @@ module alg_carry
 
   always_ff @(posedge clk) begin
     if (~reset) begin
-      assert (!(rec_wr_valid & pend_valid & look_valid));
+      assert (!(rec_wr_valid & pend_valid & look_select));
     end
   end
 

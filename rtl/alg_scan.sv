@@ -114,20 +114,28 @@ module alg_scan
 
   localparam int REC_W = 25 + 92 + 16 + 16 + 5 + 4 + 2 + 2 + TLEN_W + 32 + 1 + FLOW_W;
 
+  // Ones' complement add of two 16-bit values. The end-around carry selects
+  // between the sum and the sum plus one, which are formed side by side, so
+  // the carry does not ripple through a second adder. With b below 2^12 the
+  // sum plus one cannot carry again.
+  function automatic logic [15:0] add_fold(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] plain;
+    logic [15:0] plus_one;
+    plain = {1'b0, a} + {1'b0, b};
+    plus_one = a + b + 16'd1;
+    return plain[16] ? plus_one : plain[15:0];
+  endfunction
+
   // ones' complement fold of 256 e + o, given as {2'b0, e13, o13}
   function automatic logic [15:0] fold_split(input logic [27:0] x);
     logic [17:0] t;
-    logic [16:0] s1;
     t = {2'd0, x[20:13], 8'd0} + {13'd0, x[25:21]} + {5'd0, x[12:0]};
-    s1 = {1'b0, t[15:0]} + {15'd0, t[17:16]};
-    return s1[15:0] + {15'd0, s1[16]};
+    return add_fold(t[15:0], {14'd0, t[17:16]});
   endfunction
 
-  // ones' complement folds of a 28-bit binary sum, alone or plus a 16-bit sum
+  // ones' complement fold of a 28-bit binary sum
   function automatic logic [15:0] fold(input logic [27:0] x);
-    logic [16:0] s1;
-    s1 = {1'b0, x[15:0]} + {5'd0, x[27:16]};
-    return s1[15:0] + {15'd0, s1[16]};
+    return add_fold(x[15:0], {4'd0, x[27:16]});
   endfunction
 
   function automatic logic [15:0] swap_bytes(input logic [15:0] x, input logic sw);
@@ -245,13 +253,21 @@ module alg_scan
 
 
   // lookup of a carried state, as the segment's context entry arrives
-  logic              look_valid;
+  // The macros are read on the beat's position alone, because the entry
+  // comes late in the cycle. The read counts when the beat moves on and
+  // the entry, by then in a_ctx, points to a slot.
+  logic              look_select;
+  logic              look_taken;
   logic [255:0]      look_data;
   logic              look_live;
   logic [SLOT_W-1:0] look_slot;
+  logic              look_owned;
+  logic              look_seq_hit;
+  logic [31:0]       look_seq;
   carry_rec_t        look_rec;
 
-  assign look_valid = run & f_valid & ~f_sop & (f_index == 9'd1) & ctx_now[7] & ~seg_bypass;
+  assign look_select = f_valid & ~f_sop & (f_index == 9'd1) & ~seg_bypass;
+  assign look_taken = run & look_select;
   assign look_rec = carry_rec_t'(look_data[REC_W-1:0]);
 
   // beat annotations down to stage D
@@ -354,7 +370,6 @@ module alg_scan
 
   always_ff @(posedge bb_clk) begin
     bb_data <= a_data;
-    bb_sop <= a_sop;
     bb_eop <= a_eop;
     bb_abort <= a_abort;
     bb_last <= a_last;
@@ -372,6 +387,14 @@ module alg_scan
     bb_ctx_other <= a_ctx_other;
     bb_other <= a_other;
   end
+
+  // The running sums take a copy of the first-beat flag of their own,
+  // because they select 28-bit sums. Each copy has a block of its own with
+  // the keep attribute, because synthesis merges equal flops.
+  logic bb_sop_sum;
+
+  (* keep *) always_ff @(posedge bb_clk) bb_sop <= a_sop;
+  (* keep *) always_ff @(posedge bb_clk) bb_sop_sum <= a_sop;
 
   alg_clock_gate u_c_gate (
     .clk    (clk),
@@ -584,7 +607,7 @@ module alg_scan
       src_carry_slot = p_carry_slot;
     end else begin
       src_points = bb_ctx[7];
-      src_valid = bb_ctx[7] & look_live & (look_rec.flow == bb_flow) & (look_rec.dir == bb_dir);
+      src_valid = bb_ctx[7] & look_live & look_owned;
       src_seq_end = look_rec.seq_end;
       src_tail_len = look_rec.tail_len;
       src_phase = look_rec.phase;
@@ -602,8 +625,7 @@ module alg_scan
   logic splice_l;
 
   assign splice_p = p_carried & (seg_seq_c == p_seq_end);
-  assign splice_l = bb_ctx[7] & look_live & (look_rec.flow == bb_flow) & (look_rec.dir == bb_dir)
-                  & (seg_seq_c == look_rec.seq_end);
+  assign splice_l = bb_ctx[7] & look_live & look_owned & look_seq_hit;
   assign splice = (bb_bypass ? splice_p : splice_l) & ~bad_flags & ~bb_proto & ~bb_abort
                 & (bb_hdr_len >= 6'd20) & dec_pl;
 
@@ -674,6 +696,14 @@ module alg_scan
     end
   end
 
+  // The lookup's record loads when the second beat is in stage A, and the
+  // first beat is then in stage B or already past it.
+  assign look_seq = (bb_valid & bb_sop) ? {bb_data[39:32], bb_data[47:40], bb_data[55:48], bb_data[63:56]}
+                                        : seg_seq_c;
+
+  // Stage D reads this copy too. It still holds the segment's own number
+  // while the segment's beats are in stage D, because the next first beat
+  // loads it only as it leaves stage B.
   always_ff @(posedge clk) begin
     if (c_go & bb_sop) begin
       seg_seq_c <= {bb_data[39:32], bb_data[47:40], bb_data[55:48], bb_data[63:56]};
@@ -772,12 +802,12 @@ module alg_scan
   assign ls_lane = bb_ls_last;
   assign total = {9'd0, total_b19};
   assign total_sw = {9'd0, total_sw_b19};
-  assign st_in = bb_sop ? 28'd0 : run_st;
+  assign st_in = bb_sop_sum ? 28'd0 : run_st;
 
   // At the decision beat no payload comes before, so both parities start at
   // zero and the late splice decision only selects.
   always_comb begin
-    if (bb_sop | dec_now) begin
+    if (bb_sop_sum | dec_now) begin
       sp_in = 28'd0;
     end else begin
       sp_in = run_sp;
@@ -797,10 +827,10 @@ module alg_scan
     c_sp_before <= sp_in;
     c_sp_after <= sp_after;
     run_sp <= sp_after;
-    c_en_before <= bb_sop ? 13'd0 : run_en;
-    c_on_before <= bb_sop ? 13'd0 : run_on;
-    run_en <= (bb_sop ? 13'd0 : run_en) + {2'd0, even_b[8]};
-    run_on <= (bb_sop ? 13'd0 : run_on) + {2'd0, odd_b[8]};
+    c_en_before <= bb_sop_sum ? 13'd0 : run_en;
+    c_on_before <= bb_sop_sum ? 13'd0 : run_on;
+    run_en <= (bb_sop_sum ? 13'd0 : run_en) + {2'd0, even_b[8]};
+    run_on <= (bb_sop_sum ? 13'd0 : run_on) + {2'd0, odd_b[8]};
     c_prev15 <= bb_sop ? 8'd0 : c_data[127:120];
     if (bb_sop) begin
       c_ls_valid <= 1'b0;
@@ -1512,26 +1542,58 @@ module alg_scan
   end
 
   // digits, right-aligned to five places
+  // A Content-Length field is 1 to 5 bytes long (x_cl), so its digits are
+  // text bytes 0 to 4 and the pick is a case on the length over that slice.
+  logic [39:0] cl_slice;
+  logic [4:0]  cl_is_digit;
+  logic [39:0] cl_chars;
+  logic [4:0]  cl_char_ok;
   logic [3:0]  cl_digit [5];
   logic        cl_all_digits;
   logic        cl_digits_ok;
-  logic [16:0] cl_high;
-  logic [16:0] cl_low;
+  logic [3:0]  cl_digit_q [5];
+  logic [12:0] cl_sum_even;
+  logic [12:0] cl_sum_odd;
+
+  assign cl_slice = cl_eng ? eng_text[1][39:0] : eng_text[0][39:0];
 
   always_comb begin
-    cl_all_digits = 1'b1;
-    for (int k = 0; k < 5; k++) begin
-      logic [7:0] ch;
-      int src;
-      ch = 8'd0;
-      src = k - (5 - int'(cl_len));
-      cl_digit[k] = 4'd0;
-      if (src >= 0) begin
-        ch = eng_text[cl_eng][8*src +: 8];
-        cl_digit[k] = ch[3:0];
-        cl_all_digits = cl_all_digits & (ch >= "0") & (ch <= "9");
-      end
+    for (int i = 0; i < 5; i++) begin
+      cl_is_digit[i] = (cl_slice[8*i +: 8] >= "0") & (cl_slice[8*i +: 8] <= "9");
     end
+  end
+
+  // place k (0 the highest) holds text byte k - 5 + cl_len, or zero
+  always_comb begin
+    case (cl_len)
+      3'd1: begin
+        cl_chars = {cl_slice[7:0], 32'd0};
+        cl_char_ok = {cl_is_digit[0], 4'b1111};
+      end
+      3'd2: begin
+        cl_chars = {cl_slice[15:0], 24'd0};
+        cl_char_ok = {cl_is_digit[1:0], 3'b111};
+      end
+      3'd3: begin
+        cl_chars = {cl_slice[23:0], 16'd0};
+        cl_char_ok = {cl_is_digit[2:0], 2'b11};
+      end
+      3'd4: begin
+        cl_chars = {cl_slice[31:0], 8'd0};
+        cl_char_ok = {cl_is_digit[3:0], 1'b1};
+      end
+      default: begin
+        cl_chars = cl_slice;
+        cl_char_ok = cl_is_digit;
+      end
+    endcase
+  end
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      cl_digit[k] = cl_chars[8*k +: 4];
+    end
+    cl_all_digits = &cl_char_ok;
   end
 
   always_ff @(posedge clk) begin
@@ -1544,24 +1606,45 @@ module alg_scan
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cl_stage1) begin
-      cl_prefix <= fold(cl_begin);
-      cl_sum <= fold(({15'd0, cl_finish[25:13] - cl_nbegin[25:13]} << 8) + {15'd0, cl_finish[12:0] - cl_nbegin[12:0]});
-      cl_high <= 17'(cl_digit[0]) * 17'd10000 + 17'(cl_digit[1]) * 17'd1000;
-      cl_low <= 17'(cl_digit[2]) * 17'd100 + 17'(cl_digit[3]) * 17'd10 + 17'(cl_digit[4]);
-      cl_digits_ok <= cl_all_digits;
-    end
+  // The digits are picked in the first stage, when the text is complete, and
+  // the value and the digit sum's fold are formed in the second. The
+  // descriptor waits for both stages.
+  logic cl1_clk;
+  logic cl2_clk;
+
+  alg_clock_gate u_cl1_gate (
+    .clk    (clk),
+    .enable (cl_stage1),
+    .scan_en(scan_en),
+    .gclk   (cl1_clk)
+  );
+
+  alg_clock_gate u_cl2_gate (
+    .clk    (clk),
+    .enable (cl_stage2),
+    .scan_en(scan_en),
+    .gclk   (cl2_clk)
+  );
+
+  always_ff @(posedge cl1_clk) begin
+    cl_prefix <= fold(cl_begin);
+    cl_sum_even <= cl_finish[25:13] - cl_nbegin[25:13];
+    cl_sum_odd <= cl_finish[12:0] - cl_nbegin[12:0];
+    cl_digit_q <= cl_digit;
+    cl_digits_ok <= cl_all_digits;
   end
 
+  logic [16:0] cl_high;
+  logic [16:0] cl_low;
   logic [17:0] cl_total;
 
+  assign cl_high = 17'(cl_digit_q[0]) * 17'd10000 + 17'(cl_digit_q[1]) * 17'd1000;
+  assign cl_low = 17'(cl_digit_q[2]) * 17'd100 + 17'(cl_digit_q[3]) * 17'd10 + 17'(cl_digit_q[4]);
   assign cl_total = {1'b0, cl_high} + {1'b0, cl_low};
 
-  always_ff @(posedge clk) begin
-    if (cl_stage2) begin
-      cl_value <= cl_total[15:0];
-    end
+  always_ff @(posedge cl2_clk) begin
+    cl_sum <= fold(({15'd0, cl_sum_even} << 8) + {15'd0, cl_sum_odd});
+    cl_value <= cl_total[15:0];
   end
 
   // ---------------------------------------------------------------- SIP body
@@ -1628,7 +1711,6 @@ module alg_scan
 
   // ---------------------------------------------------------------- segment end
 
-  logic [31:0] seg_seq;
   logic [31:0] seg_ack;
   logic [15:0] seg_csum;
   logic        seg_multi;
@@ -1643,7 +1725,6 @@ module alg_scan
 
   always_ff @(posedge clk) begin
     if (d_go & c_sop) begin
-      seg_seq <= {c_data[39:32], c_data[47:40], c_data[55:48], c_data[63:56]};
       seg_ack <= {c_data[71:64], c_data[79:72], c_data[87:80], c_data[95:88]};
     end
     if (d_go & ~c_sop & (c_index == 9'd1)) begin
@@ -1783,7 +1864,7 @@ module alg_scan
     desc_out.flow = c_flow;
     desc_out.dir = c_dir;
     desc_out.proto = c_proto;
-    desc_out.seq = c_sop ? {c_data[39:32], c_data[47:40], c_data[55:48], c_data[63:56]} : seg_seq;
+    desc_out.seq = c_sop ? {c_data[39:32], c_data[47:40], c_data[55:48], c_data[63:56]} : seg_seq_c;
     desc_out.ack = c_sop ? {c_data[71:64], c_data[79:72], c_data[87:80], c_data[95:88]} : seg_ack;
     desc_out.flags = c_flags;
     desc_out.hdr_len = c_hdr_len;
@@ -1879,7 +1960,7 @@ module alg_scan
     end else begin
       p_done <= held_any;
       p_bar <= c_end_bar & (co_phase == PH_FIELD) & ~held_any;
-      p_seq_end <= seg_seq + {19'd0, end_len} - {26'd0, c_hdr_len};
+      p_seq_end <= seg_seq_c + {19'd0, end_len} - {26'd0, c_hdr_len};
       p_tail_len <= co_tail[TLEN_W-1:0];
       p_phase <= co_phase;
       p_slot <= co_slot;
@@ -1913,7 +1994,7 @@ module alg_scan
   logic [1:0]  rb_slot;
   logic [3:0]  rb_code;
   logic [4:0]  rb_n;
-  logic [27:0] rb_after;
+  logic [27:0] rb_tail;
   logic [27:0] rb_ls_sum;
   logic [27:0] rb_begin;
   logic [5:0]  rb_start;
@@ -1951,14 +2032,14 @@ module alg_scan
     rb_start <= held_start[5:0];
     rb_ls_pos <= c_ls_pos[5:0];
     rb_fsum <= held_fsum;
-    rb_seq_end <= seg_seq + {19'd0, end_len} - {26'd0, c_hdr_len};
+    rb_seq_end <= seg_seq_c + {19'd0, end_len} - {26'd0, c_hdr_len};
     rb_tail_len <= co_tail[6:0];
     rb_phase <= co_phase;
     rb_slot <= co_slot;
     rb_code <= (co_phase == PH_WAIT) ? {2'd0, c_end_opk} : c_end_prefix;
     rb_bar <= c_end_bar & (co_phase == PH_FIELD) & ~held_any;
     rb_n <= held_any ? held_len : ((open_len > 8'sd23) ? 5'd24 : open_len[4:0]);
-    rb_after <= c_sp_after;
+    rb_tail <= c_sp_after - c_sp_ls;
     rb_ls_sum <= c_sp_ls;
     rb_begin <= held_any ? held_begin : open_sum;
     rb_swap <= c_ls_pos[0] ^ (c_splice & c_tail_len[0]);
@@ -2019,7 +2100,7 @@ module alg_scan
     rec_reg.tail_cr <= rb_cr;
     rec_reg.fo <= rb_start - rb_ls_pos;
     rec_reg.field_sum <= swap_bytes(fold_split(rb_fsum), rb_swap);
-    rec_reg.tail_sum <= swap_bytes(fold(rb_after - rb_ls_sum), rb_swap);
+    rec_reg.tail_sum <= swap_bytes(fold(rb_tail), rb_swap);
     rec_reg.field_prefix <= swap_bytes(fold(rb_begin - rb_ls_sum), rb_swap);
     for (int i = 0; i < 23; i++) begin
       rec_reg.text[4*i +: 4] <= pack_char(eng_text[rb_eng][8*i +: 8]);
@@ -2049,9 +2130,16 @@ module alg_scan
     .reset         (reset),
     .scan_en       (scan_en),
     .carry_age     (carry_age),
-    .look_valid    (look_valid),
+    .look_select   (look_select),
     .look_slot     (ctx_now[6:0]),
+    .look_taken    (look_taken),
+    .look_valid    (a_ctx[7]),
+    .look_slot_a   (a_ctx[6:0]),
+    .look_owner    ({a_dir, a_flow}),
+    .look_seq      (look_seq),
     .look_record   (look_data),
+    .look_owned    (look_owned),
+    .look_seq_hit  (look_seq_hit),
     .look_live     (look_live),
     .look_slot_kept(look_slot),
     .free_avail    (free_avail),

@@ -354,9 +354,10 @@ module alg_scan_lanes
     a_pay <= payload;
     a_be <= be_here;
     a_flags <= flags;
-    for (int j = 0; j < 16; j++) begin
-      h_flags[j] <= f_sop ? '0 : a_flags[j];
-    end
+    // The history needs no clear at a segment's first beat: while that beat
+    // is in stage A, every match and line start also needs a payload flag of
+    // stage A, and the header beat has none.
+    h_flags <= a_flags;
     h_fp_beat <= ~f_sop & a_fp_beat;
     h_be <= f_sop ? 16'd0 : a_be;
     h2_lf15 <= ~f_sop & h_flags[15][F_LF];
@@ -393,10 +394,28 @@ module alg_scan_lanes
   logic [15:0] blank;
   logic [15:0] lf;
   logic        ftp;
-  logic        sip;
 
   assign ftp = ~a_proto;
-  assign sip = a_proto;
+
+  // The pattern selects of each quarter of the lanes take a copy of the
+  // protocol flag of their own, because together they are some 200 mux
+  // selects. Each copy has a block of its own with the keep attribute,
+  // because synthesis merges equal flops.
+  logic [3:0]  proto_copy;
+  logic [15:0] lane_ftp;
+  logic [15:0] lane_sip;
+
+  (* keep *) always_ff @(posedge a_clk) proto_copy[0] <= f_proto;
+  (* keep *) always_ff @(posedge a_clk) proto_copy[1] <= f_proto;
+  (* keep *) always_ff @(posedge a_clk) proto_copy[2] <= f_proto;
+  (* keep *) always_ff @(posedge a_clk) proto_copy[3] <= f_proto;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      lane_sip[j] = proto_copy[j / 4];
+      lane_ftp[j] = ~proto_copy[j / 4];
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -408,26 +427,26 @@ module alg_scan_lanes
       via = (pmatch(win, e, P_VIA, 17) & anchor[e-16]) | (pmatch(win, e, P_VIAC, 15) & anchor[e-14]);
       contact = (pmatch(win, e, P_CONT, 9) & anchor[e-8]) | (pmatch(win, e, P_CONTC, 3) & anchor[e-2]);
       length = (pmatch(win, e, P_CL, 16) & anchor[e-15]) | (pmatch(win, e, P_CLC, 3) & anchor[e-2]);
-      ke[0][j] = ftp ? (pmatch(win, e, P_PORT, 5) & anchor[e-4]) : (pmatch(win, e, P_SDPC, 9) & anchor[e-8]);
-      ke[1][j] = ftp ? (pmatch(win, e, P_EPRT, 8) & anchor[e-7]) : via;
-      ke[2][j] = ftp ? (pmatch(win, e, P_227, 4) & anchor[e-3]) : (pmatch(win, e, P_SDPM, 2) & anchor[e-1]);
-      ke[3][j] = ftp ? (pmatch(win, e, P_229, 4) & anchor[e-3]) : contact;
-      ke[4][j] = sip & length;
-      stat[j] = sip & pmatch(win, e, P_STAT, 8) & anchor[e-7];
-      req[j] = sip & pmatch(win, e, P_REQ, 10);
-      blank[j] = sip & a_flags[j][F_LF] & win[(e-1)*NF + int'(F_CR)] & anchor[e-1];
+      ke[0][j] = lane_ftp[j] ? (pmatch(win, e, P_PORT, 5) & anchor[e-4]) : (pmatch(win, e, P_SDPC, 9) & anchor[e-8]);
+      ke[1][j] = lane_ftp[j] ? (pmatch(win, e, P_EPRT, 8) & anchor[e-7]) : via;
+      ke[2][j] = lane_ftp[j] ? (pmatch(win, e, P_227, 4) & anchor[e-3]) : (pmatch(win, e, P_SDPM, 2) & anchor[e-1]);
+      ke[3][j] = lane_ftp[j] ? (pmatch(win, e, P_229, 4) & anchor[e-3]) : contact;
+      ke[4][j] = lane_sip[j] & length;
+      stat[j] = lane_sip[j] & pmatch(win, e, P_STAT, 8) & anchor[e-7];
+      req[j] = lane_sip[j] & pmatch(win, e, P_REQ, 10);
+      blank[j] = lane_sip[j] & a_flags[j][F_LF] & win[(e-1)*NF + int'(F_CR)] & anchor[e-1];
       lf[j] = a_flags[j][F_LF];
 
       op[0][j] = 1'b0;
       op[1][j] = 1'b0;
-      op[2][j] = ftp ? a_flags[j][F_LPAREN] : a_flags[j][F_SP];
-      op[3][j] = ftp ? pmatch(win, e, P_OPEN, 4) : a_flags[j][F_AT];
+      op[2][j] = lane_ftp[j] ? a_flags[j][F_LPAREN] : a_flags[j][F_SP];
+      op[3][j] = lane_ftp[j] ? pmatch(win, e, P_OPEN, 4) : a_flags[j][F_AT];
       op[4][j] = 1'b0;
 
       dl[0][j] = a_flags[j][F_CR];
-      dl[1][j] = ftp ? pmatch(win, e, P_BARCR, 2) : (a_flags[j][F_SEMI] | a_flags[j][F_SP] | a_flags[j][F_CR]);
-      dl[2][j] = ftp ? a_flags[j][F_RPAREN] : a_flags[j][F_SP];
-      dl[3][j] = ftp ? pmatch(win, e, P_BARRP, 2) : (a_flags[j][F_GT] | a_flags[j][F_SEMI] | a_flags[j][F_CR]);
+      dl[1][j] = lane_ftp[j] ? pmatch(win, e, P_BARCR, 2) : (a_flags[j][F_SEMI] | a_flags[j][F_SP] | a_flags[j][F_CR]);
+      dl[2][j] = lane_ftp[j] ? a_flags[j][F_RPAREN] : a_flags[j][F_SP];
+      dl[3][j] = lane_ftp[j] ? pmatch(win, e, P_BARRP, 2) : (a_flags[j][F_GT] | a_flags[j][F_SEMI] | a_flags[j][F_CR]);
       dl[4][j] = a_flags[j][F_CR];
     end
   end
@@ -444,7 +463,7 @@ module alg_scan_lanes
       end else begin
         k2 = b_trig4[14 + j];
       end
-      cl_zero[j] = sip & a_flags[j][F_CR] & win[(15 + j) * NF + int'(F_D0)] & k2;
+      cl_zero[j] = lane_sip[j] & a_flags[j][F_CR] & win[(15 + j) * NF + int'(F_D0)] & k2;
     end
   end
 

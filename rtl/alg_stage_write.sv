@@ -29,6 +29,7 @@ module alg_stage_write (
   logic         half_valid;
   logic [127:0] half_data;
   logic         queue_valid;
+  logic [3:0]   queue_pick;
   logic [255:0] queue_data;
   logic [7:0]   queue_addr;
   logic         queue_os_end;
@@ -77,26 +78,39 @@ module alg_stage_write (
   end
 
   // segment length, for the end of an oversize segment
+  // The length before a beat is counted in words of 16 bytes, so the last
+  // beat's byte count only fills the low bits or selects the next word.
   logic        oversize;
-  logic [15:0] seg_bytes;
+  logic [11:0] seg_words;
+  logic [11:0] next_words;
   logic [15:0] end_bytes;
   logic        os_end_form;
   logic        os_end_now;
 
-  assign end_bytes = b_abort ? seg_bytes : seg_bytes + {11'd0, b_last} + 16'd1;
+  assign next_words = seg_words + 12'd1;
   assign os_end_form = seg_end & (oversize | b_beyond);
+
+  always_comb begin
+    if (b_abort) begin
+      end_bytes = {seg_words, 4'd0};
+    end else if (b_last == 4'hf) begin
+      end_bytes = {next_words, 4'd0};
+    end else begin
+      end_bytes = {seg_words, b_last + 4'd1};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       oversize <= 1'b0;
-      seg_bytes <= 16'd0;
+      seg_words <= 12'd0;
     end else if (b_valid) begin
       if (b_eop | b_abort) begin
         oversize <= 1'b0;
-        seg_bytes <= 16'd0;
+        seg_words <= 12'd0;
       end else begin
         oversize <= oversize | b_beyond;
-        seg_bytes <= seg_bytes + 16'd16;
+        seg_words <= next_words;
       end
     end
   end
@@ -148,8 +162,10 @@ module alg_stage_write (
   );
 
   always_ff @(posedge out_clk) begin
-    out_addr <= queue_valid ? queue_addr : form_ptr;
-    out_data <= queue_valid ? queue_data : form_data;
+    out_addr <= queue_pick[0] ? queue_addr : form_ptr;
+    for (int q = 0; q < 4; q++) begin
+      out_data[64*q +: 64] <= queue_pick[q] ? queue_data[64*q +: 64] : form_data[64*q +: 64];
+    end
   end
 
   // An oversize end that forms no word goes with the word still queued, or
@@ -180,6 +196,18 @@ module alg_stage_write (
       end
     end
   end
+
+  // The output select has copies of the queue flag, one for each quarter of
+  // the word, because it drives 264 mux bits. Each copy has a block of its
+  // own with the keep attribute, because synthesis merges equal flops.
+  logic queue_next;
+
+  assign queue_next = ~reset & (queue_in | (queue_valid & ~load_queue));
+
+  (* keep *) always_ff @(posedge clk) queue_pick[0] <= queue_next;
+  (* keep *) always_ff @(posedge clk) queue_pick[1] <= queue_next;
+  (* keep *) always_ff @(posedge clk) queue_pick[2] <= queue_next;
+  (* keep *) always_ff @(posedge clk) queue_pick[3] <= queue_next;
 
   logic queue_clk;
 
