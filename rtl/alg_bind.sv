@@ -13,6 +13,7 @@ module alg_bind
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
   input  logic [15:0]          timeout,
 
   // converters
@@ -131,9 +132,11 @@ module alg_bind
     return found;
   endfunction
 
-  // Tag pool. The free tag of the next cycle is searched in the busy vector of
-  // the next cycle, once with the tag offered now and once without it, and the
-  // grant picks one, so the grant itself starts from flops.
+  // Tag pool. The free tag of the next cycle is searched in the busy vector,
+  // once with the tag offered now and once without it, and the grant picks one,
+  // so the grant itself starts from flops. A tag answered in this cycle is
+  // offered from the cycle after next, which keeps the response decode off the
+  // search.
   logic [NUM_TAGS-1:0] busy;
   logic [NUM_TAGS-1:0] parked;
   logic [NUM_TAGS-1:0] answered;
@@ -148,8 +151,8 @@ module alg_bind
     for (int t = 0; t < NUM_TAGS; t++) begin
       answered[t] = rsp_valid && (rsp_tag == TAG_W'(t));
     end
-    free_kept = lowest_free(busy & ~answered);
-    free_taken = lowest_free((busy | free_onehot) & ~answered);
+    free_kept = lowest_free(busy);
+    free_taken = lowest_free(busy | free_onehot);
   end
 
   always_ff @(posedge clk) begin
@@ -240,9 +243,19 @@ module alg_bind
     if (head_free) begin
       head <= skid_valid ? skid : granted;
     end
-    if (granting) begin
-      skid <= granted;
-    end
+  end
+
+  logic skid_clk;
+
+  alg_clock_gate u_skid_gate (
+    .clk    (clk),
+    .enable (granting),
+    .scan_en(scan_en),
+    .gclk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= granted;
   end
 
   assign bind_req_valid = head_valid;
@@ -253,7 +266,21 @@ module alg_bind
   assign bind_req_addr = head.addr;
   assign bind_req_port = head.port;
 
-  // tag and deadline of the request sent this cycle, handed to its converter next cycle
+  // Tag and deadline of the request sent this cycle, handed to its converter
+  // next cycle. The deadline of a transfer in this cycle is kept ready in a
+  // register, so the time-out setting passes two flops before the add.
+  logic [15:0] timeout_step;
+  logic        timeout_on;
+  logic [15:0] next_deadline;
+  logic        next_enable;
+
+  always_ff @(posedge clk) begin
+    timeout_step <= timeout + 16'd2;
+    timeout_on <= timeout != '0;
+    next_deadline <= now + timeout_step;
+    next_enable <= timeout_on;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       arm_valid <= '0;
@@ -267,8 +294,8 @@ module alg_bind
   always_ff @(posedge clk) begin
     arm_record <= head.record;
     arm_tag <= head.tag;
-    arm_enable <= timeout != '0;
-    arm_deadline <= now + timeout + 16'd1;
+    arm_enable <= next_enable;
+    arm_deadline <= next_deadline;
   end
 
   // response capture

@@ -1,11 +1,12 @@
 // Address converter: a pool of eight field records kept in arrival order.
 // A record is parsed as it arrives, asks for its binding, waits for the
-// response (matched by tag, in any order) or its deadline, and is formatted.
+// response (matched by tag, in any order) or its deadline, and is formatted by
+// the formatter that the converters share.
 // Edit summaries and texts are read out in arrival order by pointers of their
-// own, and a record is reused once its summary has been taken and its text has
-// moved to the output registers. The parsed address and port wait for the
-// request in a window of four slots, and the text is kept as 4-bit codes that
-// are widened to characters at the output.
+// own, and a record is reused once its summary and its text have moved to the
+// output registers. The parsed address and port wait for the request in a
+// window of four slots, and the text is kept as 4-bit codes that are widened to
+// characters at the output.
 module alg_conv
   import alg_pkg::*;
 (
@@ -48,6 +49,19 @@ module alg_conv
   input  logic                 rsp_ok,
   input  logic [31:0]          rsp_addr,
   input  logic [15:0]          rsp_port,
+
+  // shared formatter
+  output logic                 format_valid,
+  output logic [2:0]           format_record,
+  output logic                 format_comma,
+  output logic                 format_bytes,
+  output logic                 format_port_kind,
+  output logic                 format_bar,
+  input  logic                 formatted,
+  input  logic [2:0]           formatted_record,
+  input  logic [FLEN_W-1:0]    formatted_len,
+  input  logic [FIELD_BYTES*4-1:0] formatted_code,
+  input  logic [15:0]          formatted_sum,
 
   // events
   output logic                 fail_event,
@@ -100,16 +114,14 @@ module alg_conv
   logic [3:0] request_ptr;
   logic       full;
 
-  // Copies of the read indexes drive the wide output muxes, so the pointers
-  // themselves see a small load. Each copy holds the inverted index, because
-  // synthesis merges flops with the same input and reset even when kept.
-  (* keep *) logic [2:0] meta_pick_inverted;
-  (* keep *) logic [2:0] text_pick_inverted;
-  logic [2:0] meta_pick;
-  logic [2:0] text_pick;
+  // One-hot read picks, each in copies that drive a share of the wide output
+  // muxes, so no pick flop sees a large load.
+  localparam int PICKS = 4;
 
-  assign meta_pick = ~meta_pick_inverted;
-  assign text_pick = ~text_pick_inverted;
+  (* keep *) logic [R-1:0] meta_pick [PICKS];
+  (* keep *) logic [R-1:0] text_pick [PICKS];
+  (* keep *) logic [W-1:0] request_pick [2];
+  logic [R-1:0]            done;
 
   // parser
   logic             parse_ready;
@@ -143,36 +155,52 @@ module alg_conv
     .out_has_port(parsed_has_port)
   );
 
-  // binding request of the oldest record not yet sent
+  // Binding request of the oldest record not yet sent. The request valid is a
+  // flop, set from the window state of the next cycle, so the arbiter's grant
+  // starts from flops.
   logic [2:0] request_index;
   logic [1:0] request_slot;
+  logic [1:0] request_slot_after;
   logic       request_present;
   logic       request_skip;
+  logic       request_valid;
+  logic       slot_set [W];
 
   assign request_index = request_ptr[2:0];
   assign request_slot = request_ptr[1:0];
+  assign request_slot_after = request_slot + 2'd1;
   assign request_present = request_ptr != write_ptr;
   assign request_skip = request_present && (state[request_index] == ST_DONE);
-  assign req_valid = request_present && slot_ready[request_slot];
+  assign req_valid = request_valid;
   assign req_record = request_index;
-  assign req_flow = slot_flow[request_slot];
-  assign req_dir = slot_dir[request_slot];
-  assign req_kind = slot_kind[request_slot];
-  assign req_addr = slot_addr[request_slot];
-  assign req_port = slot_port[request_slot];
+
+  always_comb begin
+    req_kind = field_kind_e'(3'd0);
+    req_flow = '0;
+    req_dir = 1'b0;
+    req_port = '0;
+    req_addr = '0;
+    for (int k = 0; k < W; k++) begin
+      slot_set[k] = parsed && parsed_ok && (parsed_record[1:0] == 2'(k));
+      if (request_pick[0][k]) begin
+        req_kind = field_kind_e'(req_kind | slot_kind[k]);
+        req_flow = req_flow | slot_flow[k];
+        req_dir = req_dir | slot_dir[k];
+        req_port = req_port | slot_port[k];
+      end
+      if (request_pick[1][k]) begin
+        req_addr = req_addr | slot_addr[k];
+      end
+    end
+  end
 
   // Response match by tag. At most one record waits for a tag, so the hits
   // are one-hot and select by AND-OR.
   logic [R-1:0] hit;
   logic [R-1:0] in_time;
-  logic [2:0]   hit_index;
-  logic         format_comma;
-  logic         format_bytes;
-  logic         format_port_kind;
-  logic         format_bar;
 
   always_comb begin
-    hit_index = '0;
+    format_record = '0;
     format_comma = 1'b0;
     format_bytes = 1'b0;
     format_port_kind = 1'b0;
@@ -181,7 +209,7 @@ module alg_conv
       hit[i] = rsp_valid && (state[i] == ST_WAIT) && sent[i] && (tag[i] == rsp_tag);
       in_time[i] = hit[i] && !expired[i];
       if (in_time[i]) begin
-        hit_index = hit_index | 3'(i);
+        format_record = format_record | 3'(i);
         format_comma = format_comma || (kind[i] == KIND_PORT) || (kind[i] == KIND_PASV);
         format_bytes = format_bytes || ((kind[i] != KIND_EPSV) && (kind[i] != KIND_SDP_M));
         format_port_kind = format_port_kind || format_port[i];
@@ -239,58 +267,92 @@ module alg_conv
     park_tag <= expiry_tag;
   end
 
-  // formatter
-  logic                     format_start;
-  logic                     formatted;
-  logic [2:0]               formatted_record;
-  logic [FLEN_W-1:0]        formatted_len;
-  logic [FIELD_BYTES*4-1:0] formatted_code;
-  logic [15:0]              formatted_sum;
+  // A response in time and found asks the shared formatter for the text.
+  assign format_valid = (in_time != '0) && rsp_ok;
 
-  assign format_start = (in_time != '0) && rsp_ok;
+  // Edit summary. The summary register takes the oldest record once it is
+  // resolved, and a record leaving the formatter or failing its parse in this
+  // cycle is taken straight from there, so the register adds no cycle.
+  logic         head_present;
+  logic         head_done;
+  logic         head_formatted;
+  logic         head_failed;
+  logic         head_ready;
+  logic         meta_free;
+  logic         meta_take;
+  logic [R-1:0] formatted_hit;
+  logic [R-1:0] failed_hit;
+  logic         pick_changed;
+  logic [FLEN_W-1:0] pick_new_len;
+  logic [15:0]  pick_new_sum;
+  edit_meta_t   summary;
+  edit_meta_t   summary_q;
+  logic         summary_valid;
 
-  alg_conv_format u_format (
-    .clk        (clk),
-    .reset      (reset),
-    .in_valid   (format_start),
-    .in_record  (hit_index),
-    .in_comma   (format_comma),
-    .in_bytes   (format_bytes),
-    .in_port_kind(format_port_kind),
-    .in_bar     (format_bar),
-    .in_addr    (rsp_addr),
-    .in_port    (rsp_port),
-    .out_valid  (formatted),
-    .out_record (formatted_record),
-    .out_len    (formatted_len),
-    .out_code   (formatted_code),
-    .out_sum    (formatted_sum)
-  );
-
-  // edit summary, read from the pool
-  logic [2:0] meta_index;
-  logic       meta_take;
-
-  assign meta_index = meta_ptr[2:0];
-  assign em_valid = (meta_ptr != write_ptr) && (state[meta_index] == ST_DONE);
-  assign meta_take = em_valid && em_ready;
+  assign head_present = meta_ptr != write_ptr;
+  assign head_done = (meta_pick[0] & done) != '0;
+  assign head_formatted = (meta_pick[0] & formatted_hit) != '0;
+  assign head_failed = (meta_pick[0] & failed_hit) != '0;
+  assign head_ready = head_present && (head_done || head_formatted || head_failed);
+  assign meta_free = !summary_valid || em_ready;
+  assign meta_take = head_ready && meta_free;
 
   always_comb begin
-    em.changed = changed[meta_pick];
-    em.kind = kind[meta_pick];
-    em.offset = offset[meta_pick];
-    em.old_len = old_len[meta_pick];
-    em.new_len = changed[meta_pick] ? new_len[meta_pick] : old_len[meta_pick];
-    em.prefix = prefix[meta_pick];
-    em.new_sum = changed[meta_pick] ? new_sum[meta_pick] : old_sum[meta_pick];
-    em.old_sum = old_sum[meta_pick];
-    em.addr = addr[meta_pick];
-    em.port = port[meta_pick];
+    summary = '0;
+    pick_changed = 1'b0;
+    pick_new_len = '0;
+    pick_new_sum = '0;
+    for (int i = 0; i < R; i++) begin
+      formatted_hit[i] = formatted && (formatted_record == 3'(i));
+      failed_hit[i] = parsed && !parsed_ok && (parsed_record == 3'(i));
+      if (meta_pick[0][i]) begin
+        pick_changed = pick_changed | changed[i];
+        summary.kind = field_kind_e'(summary.kind | kind[i]);
+        summary.offset = summary.offset | offset[i];
+        summary.old_len = summary.old_len | old_len[i];
+        pick_new_len = pick_new_len | new_len[i];
+      end
+      if (meta_pick[1][i]) begin
+        summary.prefix = summary.prefix | prefix[i];
+        summary.old_sum = summary.old_sum | old_sum[i];
+        pick_new_sum = pick_new_sum | new_sum[i];
+      end
+      if (meta_pick[2][i]) begin
+        summary.addr = summary.addr | addr[i];
+      end
+      if (meta_pick[3][i]) begin
+        summary.port = summary.port | port[i];
+      end
+    end
+    summary.changed = head_formatted || pick_changed;
+    if (head_formatted) begin
+      summary.new_len = formatted_len;
+      summary.new_sum = formatted_sum;
+    end else begin
+      summary.new_len = pick_changed ? pick_new_len : summary.old_len;
+      summary.new_sum = pick_changed ? pick_new_sum : summary.old_sum;
+    end
   end
 
-  // Edit text. The texts pass through two output registers (a skid buffer), so
-  // the re-serializer sees flops and its ready reaches only their load enables.
-  // The record moves out when the spare register is empty.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      summary_valid <= 1'b0;
+    end else if (meta_free) begin
+      summary_valid <= head_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (meta_free) begin
+      summary_q <= summary;
+    end
+  end
+
+  assign em_valid = summary_valid;
+  assign em = summary_q;
+
+  // Edit text, handed out from a register that takes the oldest resolved
+  // record whenever it is empty or being taken.
   typedef struct packed {
     logic                     changed;
     logic                     bar;
@@ -300,48 +362,56 @@ module alg_conv
     logic [FIELD_BYTES*4-1:0] code;
   } text_out_t;
 
-  logic [2:0] text_index;
   logic       text_avail;
   logic       text_push;
   logic       text_pass;
   text_out_t  text_new;
   text_out_t  text_main;
-  text_out_t  text_spare;
   logic       text_main_valid;
-  logic       text_spare_valid;
 
-  assign text_index = text_ptr[2:0];
-  assign text_avail = (text_ptr != write_ptr) && (state[text_index] == ST_DONE);
-  assign text_push = text_avail && !text_spare_valid;
+  assign text_avail = (text_ptr != write_ptr) && ((text_pick[0] & done) != '0);
   assign text_pass = !text_main_valid || et_ready;
+  assign text_push = text_avail && text_pass;
 
   always_comb begin
-    text_new.changed = changed[text_pick];
-    text_new.bar = kind[text_pick] == KIND_EPRT;
-    text_new.offset = offset[text_pick];
-    text_new.old_len = old_len[text_pick];
-    text_new.new_len = changed[text_pick] ? new_len[text_pick] : old_len[text_pick];
-    text_new.code = code[text_pick];
+    logic              pick_changed_text;
+    logic [FLEN_W-1:0] pick_len_text;
+    text_new = '0;
+    pick_changed_text = 1'b0;
+    pick_len_text = '0;
+    for (int i = 0; i < R; i++) begin
+      if (text_pick[0][i]) begin
+        pick_changed_text = pick_changed_text | changed[i];
+        text_new.bar = text_new.bar | (kind[i] == KIND_EPRT);
+        text_new.offset = text_new.offset | offset[i];
+        text_new.old_len = text_new.old_len | old_len[i];
+        pick_len_text = pick_len_text | new_len[i];
+      end
+      for (int part = 1; part < PICKS; part++) begin
+        if (text_pick[part][i]) begin
+          for (int b = 0; b < FIELD_BYTES; b++) begin
+            if ((b % (PICKS - 1)) == (part - 1)) begin
+              text_new.code[4*b +: 4] = text_new.code[4*b +: 4] | code[i][4*b +: 4];
+            end
+          end
+        end
+      end
+    end
+    text_new.changed = pick_changed_text;
+    text_new.new_len = pick_changed_text ? pick_len_text : text_new.old_len;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       text_main_valid <= 1'b0;
-      text_spare_valid <= 1'b0;
     end else if (text_pass) begin
-      text_main_valid <= text_spare_valid || text_push;
-      text_spare_valid <= 1'b0;
-    end else if (text_push) begin
-      text_spare_valid <= 1'b1;
+      text_main_valid <= text_avail;
     end
   end
 
   always_ff @(posedge clk) begin
     if (text_pass) begin
-      text_main <= text_spare_valid ? text_spare : text_new;
-    end
-    if (text_push) begin
-      text_spare <= text_new;
+      text_main <= text_new;
     end
   end
 
@@ -366,18 +436,39 @@ module alg_conv
     end
   end
 
-  // pointers, and the pool state of the next cycle
+  // Pointers. The take, the summary take and the grant arrive late, so the
+  // full flag compares the counts of this cycle and lets them in last.
   logic       request_take;
-  logic [3:0] write_next;
-  logic [3:0] meta_next;
-  logic [3:0] text_next;
-  logic [3:0] request_next;
+  logic [3:0] meta_count;
+  logic [3:0] text_count;
+  logic [3:0] request_count;
+  logic       meta_full;
+  logic       text_full;
+  logic       request_full;
+  logic       ready_stay;
+  logic       ready_after;
 
-  assign request_take = (req_valid && grant) || request_skip;
-  assign write_next = write_ptr + 4'(take);
-  assign meta_next = meta_ptr + 4'(meta_take);
-  assign text_next = text_ptr + 4'(text_push);
-  assign request_next = request_ptr + 4'(request_take);
+  assign request_take = (request_valid && grant) || request_skip;
+  assign meta_count = write_ptr - meta_ptr;
+  assign text_count = write_ptr - text_ptr;
+  assign request_count = write_ptr - request_ptr;
+
+  always_comb begin
+    if (take) begin
+      meta_full = meta_take ? (meta_count == 4'd8) : (meta_count == 4'd7);
+      text_full = text_push ? (text_count == 4'd8) : (text_count == 4'd7);
+      request_full = request_take ? (request_count == 4'(W)) : (request_count == 4'(W - 1));
+    end else begin
+      meta_full = !meta_take && (meta_count == 4'd8);
+      text_full = !text_push && (text_count == 4'd8);
+      request_full = !request_take && (request_count == 4'(W));
+    end
+  end
+
+  // window state of the next cycle at the request pointer, for both outcomes
+  assign ready_stay = request_present && (slot_ready[request_slot] || slot_set[request_slot]);
+  assign ready_after = (4'(request_ptr + 4'd1) != write_ptr)
+                    && (slot_ready[request_slot_after] || slot_set[request_slot_after]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -385,18 +476,43 @@ module alg_conv
       meta_ptr <= '0;
       text_ptr <= '0;
       request_ptr <= '0;
-      meta_pick_inverted <= '1;
-      text_pick_inverted <= '1;
+      request_valid <= 1'b0;
       full <= 1'b0;
     end else begin
-      write_ptr <= write_next;
-      meta_ptr <= meta_next;
-      text_ptr <= text_next;
-      request_ptr <= request_next;
-      meta_pick_inverted <= ~meta_next[2:0];
-      text_pick_inverted <= ~text_next[2:0];
-      full <= (4'(write_next - meta_next) == 4'd8) || (4'(write_next - text_next) == 4'd8)
-           || (4'(write_next - request_next) == 4'(W));
+      write_ptr <= write_ptr + 4'(take);
+      meta_ptr <= meta_ptr + 4'(meta_take);
+      text_ptr <= text_ptr + 4'(text_push);
+      request_ptr <= request_ptr + 4'(request_take);
+      request_valid <= request_take ? ready_after : ready_stay;
+      full <= meta_full || text_full || request_full;
+    end
+  end
+
+  for (genvar copy = 0; copy < PICKS; copy++) begin : g_pick
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        meta_pick[copy] <= R'(1);
+      end else if (meta_take) begin
+        meta_pick[copy] <= {meta_pick[copy][R-2:0], meta_pick[copy][R-1]};
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        text_pick[copy] <= R'(1);
+      end else if (text_push) begin
+        text_pick[copy] <= {text_pick[copy][R-2:0], text_pick[copy][R-1]};
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_request_pick
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        request_pick[copy] <= W'(1);
+      end else if (request_take) begin
+        request_pick[copy] <= {request_pick[copy][W-2:0], request_pick[copy][W-1]};
+      end
     end
   end
 
@@ -414,9 +530,9 @@ module alg_conv
     always_ff @(posedge clk) begin
       if (reset) begin
         ready_q <= 1'b0;
-      end else if (req_valid && grant && (request_slot == 2'(k))) begin
+      end else if (request_valid && grant && (request_slot == 2'(k))) begin
         ready_q <= 1'b0;
-      end else if (parsed && parsed_ok && (parsed_record[1:0] == 2'(k))) begin
+      end else if (slot_set[k]) begin
         ready_q <= 1'b1;
       end
     end
@@ -490,7 +606,7 @@ module alg_conv
     assign alloc = take && (write_ptr[2:0] == 3'(i));
     assign parse_write = parsed && (parsed_record == 3'(i));
     assign response_write = in_time[i] && rsp_ok;
-    assign granted = req_valid && grant && (request_index == 3'(i));
+    assign granted = request_valid && grant && (request_index == 3'(i));
     assign armed_now = arm_valid && (arm_record == 3'(i)) && (state_q == ST_WAIT);
     assign expire_now = expiry && expiry_pick[i];
     assign format_write = formatted && (formatted_record == 3'(i));
@@ -605,6 +721,7 @@ module alg_conv
     end
 
     assign state[i] = state_q;
+    assign done[i] = state_q == ST_DONE;
     assign changed[i] = changed_q;
     assign sent[i] = sent_q;
     assign armed[i] = armed_q;

@@ -1,19 +1,18 @@
-// Text formatter of one converter, a pipeline that takes one response a cycle
-// and hands the text to the record pool in the fourth cycle. The address and
-// port bytes become decimal digits, each number with its separator becomes a
-// piece of up to five characters, and the pieces are joined in two steps. The
-// text leaves as 4-bit codes, the low half of each character (0xF past the
-// end), and is joined with the codes inverted so that empty places are zero.
-// The sum adds the characters at even and at odd offsets separately. Piece
-// lengths follow from the binary values, so every parity is known early and the
-// digits are added in by position, the port digits one stage after the others.
+// Text formatter shared by the converters. It takes one response a cycle and
+// hands the text, from output registers four cycles later, to the converter
+// that asked, and only one record waits for a tag, so at most one converter
+// asks in a cycle. The address and port bytes become decimal pieces of up to
+// five characters, joined in two steps as 4-bit codes (the low half of each
+// character, inverted while joining so that empty places are zero). The sum
+// adds the characters at even and odd offsets separately, with every parity
+// found early from the binary values.
 module alg_conv_format
   import alg_pkg::*;
 (
   input  logic                     clk,
   input  logic                     reset,
 
-  input  logic                     in_valid,
+  input  logic [NUM_CONV-1:0]      in_valid,
   input  logic [2:0]               in_record,
   input  logic                     in_comma,
   input  logic                     in_bytes,
@@ -22,7 +21,7 @@ module alg_conv_format
   input  logic [31:0]              in_addr,
   input  logic [15:0]              in_port,
 
-  output logic                     out_valid,
+  output logic [NUM_CONV-1:0]      out_valid,
   output logic [2:0]               out_record,
   output logic [FLEN_W-1:0]        out_len,
   output logic [FIELD_BYTES*4-1:0] out_code,
@@ -45,7 +44,8 @@ module alg_conv_format
   endfunction
 
   // Decimal digits of 256 times a byte, as a table. The port is this plus its
-  // low byte, one decimal add in the next stage.
+  // low byte. The digits are added column by column here, and the decimal
+  // carries are resolved in the next stage.
   function automatic logic [19:0] decimal_of(input int value);
     logic [19:0] digits;
     int          rest;
@@ -124,20 +124,65 @@ module alg_conv_format
   endfunction
 
   // stage 0: decimal digits and lengths
-  logic        s0_valid;
+  logic [NUM_CONV-1:0] s0_valid;
   logic [2:0]  s0_record;
-  logic        s0_comma;
-  logic        s0_bytes;
+  (* keep *) logic s0_comma;
+  (* keep *) logic s0_bytes;
   logic        s0_port;
   logic        s0_bar;
   logic [11:0] s0_byte [6];
   logic [1:0]  s0_count [6];
-  logic [19:0] s0_port_high;
+  logic [4:0]  s0_port_column [5];
+  logic [19:0] in_port_high;
   logic [2:0]  s0_port_len;
+  logic        s0_has_separator;
+  logic [3:1]  s0_run;
+  logic        s0_run_last;
+  logic [3:0]  two_digit;
+  logic [11:0] in_digits [6];
+  logic [3:0]  s0_outer [6];
+
+  // A byte piece of two digits and a separator has an odd length, so the
+  // parity of each piece start is a running XOR of these, found here from the
+  // binary values.
+  always_comb begin
+    in_digits[0] = decimal8(in_addr[31:24]);
+    in_digits[1] = decimal8(in_addr[23:16]);
+    in_digits[2] = decimal8(in_addr[15:8]);
+    in_digits[3] = decimal8(in_addr[7:0]);
+    in_digits[4] = decimal8(in_port[15:8]);
+    in_digits[5] = decimal8(in_port[7:0]);
+    in_port_high = decimal_high(in_port[15:8]);
+    for (int i = 0; i < 4; i++) begin
+      two_digit[i] = (in_addr[31-8*i -: 8] >= 8'd10) && (in_addr[31-8*i -: 8] < 8'd100);
+    end
+  end
+
+  // The flags that gate the text codes are copies of their own, to split the
+  // load. Each copy is a block of its own with keep, so synthesis does not
+  // merge the copies.
+  (* keep *) logic s0_code_bytes;
+  (* keep *) logic s0_code_comma;
+
+  (* keep *) always_ff @(posedge clk) begin
+    s0_bytes <= in_bytes;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    s0_comma <= in_comma;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    s0_code_bytes <= in_bytes;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    s0_code_comma <= in_comma;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s0_valid <= 1'b0;
+      s0_valid <= '0;
     end else begin
       s0_valid <= in_valid;
     end
@@ -145,17 +190,22 @@ module alg_conv_format
 
   always_ff @(posedge clk) begin
     s0_record <= in_record;
-    s0_comma <= in_comma;
-    s0_bytes <= in_bytes;
     s0_port <= in_port_kind;
     s0_bar <= in_bar;
-    s0_byte[0] <= decimal8(in_addr[31:24]);
-    s0_byte[1] <= decimal8(in_addr[23:16]);
-    s0_byte[2] <= decimal8(in_addr[15:8]);
-    s0_byte[3] <= decimal8(in_addr[7:0]);
-    s0_byte[4] <= decimal8(in_port[15:8]);
-    s0_byte[5] <= decimal8(in_port[7:0]);
-    s0_port_high <= decimal_high(in_port[15:8]);
+    s0_has_separator <= in_comma || in_bar || in_port_kind;
+    s0_run[1] <= two_digit[0];
+    s0_run[2] <= two_digit[0] ^ two_digit[1];
+    s0_run[3] <= two_digit[0] ^ two_digit[1] ^ two_digit[2];
+    s0_run_last <= !(two_digit[0] ^ two_digit[1] ^ two_digit[2] ^ two_digit[3]);
+    for (int i = 0; i < 6; i++) begin
+      s0_byte[i] <= in_digits[i];
+      s0_outer[i] <= in_digits[i][3:0] + 4'(in_digits[i][9:8]);
+    end
+    for (int d = 0; d < 3; d++) begin
+      s0_port_column[d] <= 5'(in_port_high[4*d +: 4]) + 5'(in_digits[5][4*d +: 4]);
+    end
+    s0_port_column[3] <= 5'(in_port_high[15:12]);
+    s0_port_column[4] <= 5'(in_port_high[19:16]);
     s0_port_len <= port_length(in_port);
     s0_count[0] <= digit_count(in_addr[31:24]);
     s0_count[1] <= digit_count(in_addr[23:16]);
@@ -183,19 +233,19 @@ module alg_conv_format
     end else if (s0_port) begin
       last_separator = 8'h3A;
     end
-    has_last_separator = s0_comma || s0_bar || s0_port;
+    has_last_separator = s0_has_separator;
     for (int i = 0; i < 3; i++) begin
       piece_len[i] = s0_bytes ? 3'(s0_count[i]) + 3'd1 : '0;
     end
     piece_len[3] = s0_bytes ? 3'(s0_count[3]) + 3'(has_last_separator) : '0;
     piece_len[4] = s0_comma ? 3'(s0_count[4]) + 3'd1 : (s0_port ? s0_port_len : '0);
     piece_len[5] = s0_comma ? 3'(s0_count[5]) : '0;
-    for (int i = 0; i < 6; i++) begin
-      odd_start[i] = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        odd_start[i] = odd_start[i] ^ piece_len[j][0];
-      end
+    odd_start[0] = 1'b0;
+    for (int i = 1; i < 4; i++) begin
+      odd_start[i] = s0_bytes && s0_run[i];
     end
+    odd_start[4] = s0_bytes && (s0_run_last ^ s0_has_separator);
+    odd_start[5] = odd_start[4] ^ piece_len[4][0];
     // the units digit of a byte piece is at an even offset
     for (int i = 0; i < 5; i++) begin
       units_even[i] = odd_start[i] ^ s0_count[i][0];
@@ -246,7 +296,7 @@ module alg_conv_format
       logic [3:0] outer;
       units = s0_byte[i][3:0];
       tens = s0_byte[i][7:4];
-      outer = units + 4'(s0_byte[i][9:8]);
+      outer = s0_outer[i];
       case (s0_count[i])
         2'd3: begin
           first_place[i] = {4'h6, outer};
@@ -303,18 +353,16 @@ module alg_conv_format
     end
   end
 
-  // Stage 1 port digits: the digits of 256 times the high byte plus those of
-  // the low byte, with the decimal carries found ahead.
+  // Stage 1 port digits: the column sums of the digits of 256 times the high
+  // byte and of the low byte, with the decimal carries found ahead.
   logic [19:0] port_digits;
 
   always_comb begin
     logic [4:0] column [5];
     logic [4:0] carry;
-    column[0] = 5'(s0_port_high[3:0]) + 5'(s0_byte[5][3:0]);
-    column[1] = 5'(s0_port_high[7:4]) + 5'(s0_byte[5][7:4]);
-    column[2] = 5'(s0_port_high[11:8]) + 5'(s0_byte[5][11:8]);
-    column[3] = 5'(s0_port_high[15:12]);
-    column[4] = 5'(s0_port_high[19:16]);
+    for (int d = 0; d < 5; d++) begin
+      column[d] = s0_port_column[d];
+    end
     carry[0] = 1'b0;
     carry[1] = column[0] >= 5'd10;
     carry[2] = (column[1] >= 5'd10) || ((column[1] == 5'd9) && carry[1]);
@@ -335,16 +383,16 @@ module alg_conv_format
   logic [11:0] low_code;
 
   always_comb begin
-    separator_code = s0_comma ? ~4'hC : ~4'hE;
+    separator_code = s0_code_comma ? ~4'hC : ~4'hE;
     last_separator_code = has_last_separator ? ~last_separator[3:0] : 4'd0;
     for (int i = 0; i < 4; i++) begin
-      piece_code[i] = s0_bytes ? byte_code(s0_byte[i], s0_count[i], (i == 3) ? last_separator_code : separator_code) : '0;
+      piece_code[i] = s0_code_bytes ? byte_code(s0_byte[i], s0_count[i], (i == 3) ? last_separator_code : separator_code) : '0;
     end
     high_code = byte_code(s0_byte[4], s0_count[4], ~4'hC);
     low_code = 12'(byte_code(s0_byte[5], s0_count[5], 4'd0));
   end
 
-  logic        s1_valid;
+  logic [NUM_CONV-1:0] s1_valid;
   logic [2:0]  s1_record;
   logic [31:0] s1_join01;
   logic [31:0] s1_join23;
@@ -360,7 +408,7 @@ module alg_conv_format
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s1_valid <= 1'b0;
+      s1_valid <= '0;
     end else begin
       s1_valid <= s0_valid;
     end
@@ -396,6 +444,8 @@ module alg_conv_format
   logic [3:0]  port_odd_digit [3];
   logic [10:0] even_total;
   logic [10:0] odd_total;
+  logic [4:0]  port_even_total;
+  logic [4:0]  port_odd_total;
 
   always_comb begin
     start[0] = '0;
@@ -415,13 +465,13 @@ module alg_conv_format
       port_even_digit[d] = s1_port_units_even ? port_digit_pairs[8*d +: 4] : port_digit_pairs[8*d+4 +: 4];
       port_odd_digit[d] = s1_port_units_even ? port_digit_pairs[8*d+4 +: 4] : port_digit_pairs[8*d +: 4];
     end
-    even_total = 11'(s1_even[0]) + 11'(s1_even[1]) + 11'(s1_even[2])
-               + 11'(port_even_digit[0]) + 11'(port_even_digit[1]) + 11'(port_even_digit[2]);
-    odd_total = 11'(s1_odd[0]) + 11'(s1_odd[1]) + 11'(s1_odd[2])
-              + 11'(port_odd_digit[0]) + 11'(port_odd_digit[1]) + 11'(port_odd_digit[2]);
+    even_total = 11'(s1_even[0]) + 11'(s1_even[1]) + 11'(s1_even[2]);
+    odd_total = 11'(s1_odd[0]) + 11'(s1_odd[1]) + 11'(s1_odd[2]);
+    port_even_total = 5'(port_even_digit[0]) + 5'(port_even_digit[1]) + 5'(port_even_digit[2]);
+    port_odd_total = 5'(port_odd_digit[0]) + 5'(port_odd_digit[1]) + 5'(port_odd_digit[2]);
   end
 
-  logic        s2_valid;
+  logic [NUM_CONV-1:0] s2_valid;
   logic [2:0]  s2_record;
   logic [63:0] s2_join0123;
   logic [31:0] s2_join45;
@@ -429,10 +479,12 @@ module alg_conv_format
   logic [4:0]  s2_len;
   logic [10:0] s2_even;
   logic [10:0] s2_odd;
+  logic [4:0]  s2_port_even;
+  logic [4:0]  s2_port_odd;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s2_valid <= 1'b0;
+      s2_valid <= '0;
     end else begin
       s2_valid <= s1_valid;
     end
@@ -446,24 +498,46 @@ module alg_conv_format
     s2_len <= start[5] + 5'(s1_len[5]);
     s2_even <= even_total;
     s2_odd <= odd_total;
+    s2_port_even <= port_even_total;
+    s2_port_odd <= port_odd_total;
   end
 
-  // stage 3: whole text and the folded sum, captured by the record pool. The
-  // even total is worth 256 times its value, and 65536 folds to 1. The sum of
-  // a text of at most 23 characters folds once. Either total is at most 12
-  // characters of 0x7C, so 11 bits.
-  logic [16:0] sum_wide;
+  // Stage 3: whole text and the folded sum, into the output registers. The
+  // even totals are worth 256 times their value, and 65536 folds to 1, so the
+  // top bits of the byte totals land in the other byte. The port digits add at
+  // their parity. The sum of the three terms stays under 2^17, so it folds
+  // once, by a pick between the plain sum and the sum plus one.
+  logic [15:0]              sum_word;
+  logic [15:0]              sum_spill;
+  logic [15:0]              sum_port;
+  logic [16:0]              sum_plain;
+  logic [15:0]              sum_plus;
+  logic [15:0]              sum_folded;
+  logic [FIELD_BYTES*4-1:0] joined;
 
   always_comb begin
-    logic [FIELD_BYTES*4-1:0] joined;
-    sum_wide = {1'b0, s2_even[7:0], 8'd0} + 17'(s2_even[10:8]) + 17'(s2_odd);
-    out_sum = sum_wide[15:0] + 16'(sum_wide[16]);
+    sum_word = {s2_even[7:0], s2_odd[7:0]};
+    sum_spill = {5'd0, s2_odd[10:8], 5'd0, s2_even[10:8]};
+    sum_port = {3'd0, s2_port_even, 3'd0, s2_port_odd};
+    sum_plain = 17'(sum_word) + 17'(sum_spill) + 17'(sum_port);
+    sum_plus = sum_word + sum_spill + sum_port + 16'd1;
+    sum_folded = sum_plain[16] ? sum_plus : sum_plain[15:0];
     joined = (FIELD_BYTES*4)'(s2_join0123) | (FIELD_BYTES*4)'({60'd0, s2_join45} << {s2_start45, 2'b00});
-    out_code = ~joined;
   end
 
-  assign out_valid = s2_valid;
-  assign out_record = s2_record;
-  assign out_len = s2_len;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= '0;
+    end else begin
+      out_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_record <= s2_record;
+    out_len <= s2_len;
+    out_code <= ~joined;
+    out_sum <= sum_folded;
+  end
 
 endmodule

@@ -200,7 +200,9 @@ module alg_conv_parse
               || (term[0] != expect0)
               || (lane1 && (!allow1 || !second_fit
                             || ((term[1] != expect1) && !(colon1 && (term[1] == CODE_COLON)))));
-    step_last = step_error || !lane1 || (term[1] == CODE_END) || (step == 2'd2);
+    // An error does not end the loop early, which keeps the kind checks off
+    // the loop control. The error is carried to the field's last step.
+    step_last = !lane1 || (term[1] == CODE_END) || (step == 2'd2);
 
     // Codes after the second mark, for the next step. A step reads the first
     // eight codes and moves at most eight, so codes past 15 are read only by

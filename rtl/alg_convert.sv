@@ -1,4 +1,4 @@
-// Converter group: P address converters and the binding link they share
+// Converter group: P address converters, and the binding link and text formatter they share
 module alg_convert
   import alg_pkg::*;
 (
@@ -65,6 +65,17 @@ module alg_convert
   logic [P-1:0]      fail_event;
   logic [P-1:0]      late_event;
   logic [P-1:0]      expire_event;
+  logic [P-1:0]      format_valid;
+  logic [2:0]        format_record [P];
+  logic [P-1:0]      format_comma;
+  logic [P-1:0]      format_bytes;
+  logic [P-1:0]      format_port_kind;
+  logic [P-1:0]      format_bar;
+  logic [P-1:0]      formatted;
+  logic [2:0]        formatted_record;
+  logic [FLEN_W-1:0] formatted_len;
+  logic [FIELD_BYTES*4-1:0] formatted_code;
+  logic [15:0]       formatted_sum;
 
   for (genvar c = 0; c < P; c++) begin : g_conv
     alg_conv u_conv (
@@ -101,15 +112,57 @@ module alg_convert
       .rsp_ok      (rsp_ok),
       .rsp_addr    (rsp_addr),
       .rsp_port    (rsp_port),
+      .format_valid(format_valid[c]),
+      .format_record(format_record[c]),
+      .format_comma(format_comma[c]),
+      .format_bytes(format_bytes[c]),
+      .format_port_kind(format_port_kind[c]),
+      .format_bar  (format_bar[c]),
+      .formatted   (formatted[c]),
+      .formatted_record(formatted_record),
+      .formatted_len(formatted_len),
+      .formatted_code(formatted_code),
+      .formatted_sum(formatted_sum),
       .fail_event  (fail_event[c]),
       .late_event  (late_event[c]),
       .expire_event(expire_event[c])
     );
   end
 
+  // One formatter serves every converter, because one response arrives a
+  // cycle and only one record waits for its tag. A converter that does not
+  // ask drives zeros, so the requests merge by OR.
+  logic [2:0] request_record;
+
+  always_comb begin
+    request_record = '0;
+    for (int c = 0; c < P; c++) begin
+      request_record = request_record | format_record[c];
+    end
+  end
+
+  alg_conv_format u_format (
+    .clk         (clk),
+    .reset       (reset),
+    .in_valid    (format_valid),
+    .in_record   (request_record),
+    .in_comma    (|format_comma),
+    .in_bytes    (|format_bytes),
+    .in_port_kind(|format_port_kind),
+    .in_bar      (|format_bar),
+    .in_addr     (rsp_addr),
+    .in_port     (rsp_port),
+    .out_valid   (formatted),
+    .out_record  (formatted_record),
+    .out_len     (formatted_len),
+    .out_code    (formatted_code),
+    .out_sum     (formatted_sum)
+  );
+
   alg_bind #(.P(P)) u_bind (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .timeout       (cfg.bind_timeout),
     .req_valid     (req_valid),
     .req_record    (req_record),

@@ -72,23 +72,48 @@ module alg_regs
       .gclk   (counter_clk)
     );
 
-    // The low five bits add the increment, and the upper bits add its carry,
-    // with each carry into them as a reduction tree rather than a chain.
-    logic [5:0]  low_sum;
-    logic [26:0] ones_below;
+    // The low five bits add the increment, whose carry is one bit. Each upper
+    // piece adds the carry into it, which is that carry gated by the all-ones
+    // flags of the pieces below, kept in flops. The gate terms come from flops
+    // alone, so the carry enters each bit at its last two gates.
+    localparam int PIECES = 4;
+
+    logic [5:0]          low_sum;
+    logic [PIECES-2:0]   ones;
+    logic [PIECES-2:0]   ones_next;
+    logic [31:5]         armed;
+    logic [31:5]         upper_next;
 
     assign low_sum = 6'(count[4:0]) + 6'(increment[k]);
-    assign ones_below[0] = 1'b1;
 
-    for (genvar j = 1; j < 27; j++) begin : g_ones
-      assign ones_below[j] = &count[j+4:5];
+    always_comb begin
+      logic below;
+      logic run;
+      below = 1'b1;
+      for (int s = 0; s < PIECES; s++) begin
+        run = below;
+        for (int j = 0; j < 8; j++) begin
+          if (5 + 8*s + j < 32) begin
+            armed[5 + 8*s + j] = run;
+            run = run && count[5 + 8*s + j];
+          end
+        end
+        if (s < PIECES - 1) begin
+          ones_next[s] = (low_sum[5] && below) ? (count[5 + 8*s +: 8] == 8'hFE) : (count[5 + 8*s +: 8] == 8'hFF);
+          below = below && ones[s];
+        end
+      end
     end
+
+    assign upper_next = count[31:5] ^ ({27{low_sum[5]}} & armed);
 
     always_ff @(posedge counter_clk) begin
       if (reset) begin
         count <= '0;
+        ones <= '0;
       end else begin
-        count <= {count[31:5] ^ ({27{low_sum[5]}} & ones_below), low_sum[4:0]};
+        count <= {upper_next, low_sum[4:0]};
+        ones <= ones_next;
       end
     end
 
@@ -137,32 +162,74 @@ module alg_regs
     end
   end
 
-  // access handshake and settings
+  // access handshake
   always_ff @(posedge clk) begin
     if (reset) begin
       reg_ack <= 1'b0;
-      cfg.bind_timeout <= 16'h0400;
-      cfg.carry_age <= 16'h0100;
-    end else begin
-      if (taking) begin
-        reg_ack <= 1'b1;
-      end else if (!reg_req) begin
-        reg_ack <= 1'b0;
-      end
-      if (taking && reg_write && (reg_addr == ADDR_BIND_TIMEOUT)) begin
-        cfg.bind_timeout <= reg_wdata[15:0];
-      end
-      if (taking && reg_write && (reg_addr == ADDR_CARRY_AGE)) begin
-        cfg.carry_age <= reg_wdata[15:0];
-      end
+    end else if (taking) begin
+      reg_ack <= 1'b1;
+    end else if (!reg_req) begin
+      reg_ack <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (taking) begin
-      reg_rdata <= (mapped && !reg_write) ? read_value : '0;
-      reg_error <= !mapped;
+  // Settings and the answer load through clock gates. The address and write
+  // flag come from the bridge's flops, loaded with the request, so the enables
+  // are shallow.
+  logic        timeout_write;
+  logic        age_write;
+  logic [15:0] timeout_value;
+  logic [15:0] age_value;
+  logic        timeout_clk;
+  logic        age_clk;
+  logic        answer_clk;
+
+  assign timeout_write = taking && reg_write && (reg_addr == ADDR_BIND_TIMEOUT);
+  assign age_write = taking && reg_write && (reg_addr == ADDR_CARRY_AGE);
+
+  alg_clock_gate u_timeout_gate (
+    .clk    (clk),
+    .enable (reset || timeout_write),
+    .scan_en(scan_en),
+    .gclk   (timeout_clk)
+  );
+
+  alg_clock_gate u_age_gate (
+    .clk    (clk),
+    .enable (reset || age_write),
+    .scan_en(scan_en),
+    .gclk   (age_clk)
+  );
+
+  alg_clock_gate u_answer_gate (
+    .clk    (clk),
+    .enable (taking),
+    .scan_en(scan_en),
+    .gclk   (answer_clk)
+  );
+
+  always_ff @(posedge timeout_clk) begin
+    if (reset) begin
+      timeout_value <= 16'h0400;
+    end else begin
+      timeout_value <= reg_wdata[15:0];
     end
+  end
+
+  always_ff @(posedge age_clk) begin
+    if (reset) begin
+      age_value <= 16'h0100;
+    end else begin
+      age_value <= reg_wdata[15:0];
+    end
+  end
+
+  assign cfg.bind_timeout = timeout_value;
+  assign cfg.carry_age = age_value;
+
+  always_ff @(posedge answer_clk) begin
+    reg_rdata <= (mapped && !reg_write) ? read_value : '0;
+    reg_error <= !mapped;
   end
 
 endmodule
