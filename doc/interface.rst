@@ -194,7 +194,10 @@ A response is in time when it arrives at most ``BIND_TIMEOUT`` cycles after its
 request's transfer, each request keeping the deadline set at its own transfer.
 ``BIND_FAILS`` counts only responses that were in time. A late response counts
 once in ``BIND_TIMEOUTS`` (for its request) and once in ``STALE_RESPONSES``. The
-tag given out is the lowest free one, and the converters are served in turn.
+tag given out is the lowest free one, a tag counting as free from the third
+cycle after its response arrives, and the converters are served in turn. A
+write to ``BIND_TIMEOUT`` applies to requests transferred from the third cycle
+after it takes effect.
 
 Pinhole
 -------

@@ -374,11 +374,12 @@ Pipeline
      - 16 byte lanes, keyword and field search against the previous beat,
        parity sums, staging writes, carry state.
    * - Converters
-     - ``alg_conv`` (P copies), ``alg_bind``
+     - ``alg_conv`` (P copies), ``alg_conv_format`` (one, shared), ``alg_bind``
      - Field queues of 8 records, parsing, binding requests with tags from a
-       shared pool of 64, formatting, and texts in field order through a
-       two-entry output register. A record is free again once its summary is
-       taken and its text is in that register.
+       shared pool of 64, and summaries and texts in field order, each from an
+       output register of one entry. One formatter serves every converter,
+       because one response arrives a cycle. A record is free again once its
+       summary and its text are in their output registers.
    * - Re-serializer
      - ``alg_reser``
      - Staging reads in 32-byte words, a 32-byte window over two of them, the
@@ -400,8 +401,8 @@ field dispatch), ``alg_convert`` (converters and binding arbiter) and
 defined in ``alg_pkg``. Field records are dealt to the converters in turn, so
 field order is recovered by reading the converters in the same turn. The
 dispatch has an output register for each converter and a holding register for
-the segment descriptor, and each converter sends its texts from an output
-register of its own. All offsets
+the segment descriptor, and each converter sends its summaries and its texts
+from output registers of its own. All offsets
 in the records count in the spliced segment: header, then any carried tail, then
 this segment's staged payload.
 
