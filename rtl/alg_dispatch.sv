@@ -1,8 +1,8 @@
 // The dispatch hands record n to converter n mod NUM_CONV, and lets a
 // segment's descriptor go only after every record counted in it. Records wait
 // in the scanner's last stage, which stops the scanner while the buffer is
-// full. The ones' complement sums of a record are folded over two cycles, on
-// the way into the buffer and on the way into a converter's output register.
+// full. Records and descriptors both leave from registers, and their ones'
+// complement sums are folded on the way.
 module alg_dispatch
   import alg_pkg::*;
 (
@@ -43,27 +43,70 @@ module alg_dispatch
 
   localparam int TURN_W = (NUM_CONV > 4) ? 3 : ((NUM_CONV > 2) ? 2 : 1);
 
-  // first half of a fold: the 28-bit binary sum plus a 16-bit sum, given as
-  // {sum16, binary28}, added to 18 bits
-  function automatic logic [17:0] fold_add(input logic [43:0] x);
-    return {2'd0, x[15:0]} + {6'd0, x[27:16]} + {2'd0, x[43:28]};
+  // Ones' complement sums. Partial sums are reduced by carry-save adders
+  // whose carry out of bit 15 wraps to bit 0, since 2^16 is 1 modulo 0xffff,
+  // and one end-around-carry adder finishes them. The result is 0 only when
+  // every operand is 0, as with an end-around fold of the binary sum.
+  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] half;
+    logic [15:0] gen;
+    logic [15:0] prop;
+    logic [15:0] gen_next;
+    logic [15:0] prop_next;
+    logic [15:0] carry;
+    half = a ^ b;
+    gen = a & b;
+    prop = half;
+    // prefix of generate and propagate over bits i..0
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < 16; i++) begin
+        if (i >= (1 << level)) begin
+          gen_next[i] = gen[i] | (prop[i] & gen[i - (1 << level)]);
+          prop_next[i] = prop[i] & prop[i - (1 << level)];
+        end else begin
+          gen_next[i] = gen[i];
+          prop_next[i] = prop[i];
+        end
+      end
+      gen = gen_next;
+      prop = prop_next;
+    end
+    // the carry out of bit 15 enters bit 0
+    carry[0] = gen[15];
+    for (int i = 1; i < 16; i++) begin
+      carry[i] = gen[i - 1] | (prop[i - 1] & gen[15]);
+    end
+    return half ^ carry;
+  endfunction
+
+  // carry-save step, returned as {carry, sum}
+  function automatic logic [31:0] ones_csa(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    logic [15:0] sum;
+    logic [15:0] major;
+    sum = a ^ b ^ c;
+    major = (a & b) | (a & c) | (b & c);
+    return {major[14:0], major[15], sum};
+  endfunction
+
+  // A record's sums are reduced to a carry and a sum word as the record
+  // enters the buffer, and added on the way into a converter's output
+  // register, which keeps the adder off the scanner's path.
+  // prefix: a 28-bit binary sum plus a 16-bit sum, given as {sum16, binary28}
+  function automatic logic [31:0] reduce_prefix(input logic [43:0] x);
+    return ones_csa(x[15:0], {4'd0, x[27:16]}, x[43:28]);
   endfunction
 
   // The same for 256 e + o plus a 16-bit sum, given as {sum16, 2'b0, e13,
-  // o13}. 256 e is e[12:8] + 256 e[7:0] modulo 0xffff.
-  function automatic logic [17:0] fold_split_add(input logic [43:0] x);
-    return {2'd0, x[20:13], 8'd0} + {13'd0, x[25:21]} + {5'd0, x[12:0]} + {2'd0, x[43:28]};
-  endfunction
-
-  // second half, the end-around carries
-  function automatic logic [15:0] fold_end(input logic [18:0] t);
-    logic [16:0] s1;
-    s1 = {1'b0, t[15:0]} + {14'd0, t[18:16]};
-    return s1[15:0] + {15'd0, s1[16]};
-  endfunction
-
-  function automatic logic [15:0] fold2(input logic [27:0] x, input logic [15:0] b);
-    return fold_end({3'd0, x[15:0]} + {7'd0, x[27:16]} + {3'd0, b});
+  // o13}, and a resumed field's two subtracted terms. 256 e is e[12:8] +
+  // 256 e[7:0] modulo 0xffff.
+  function automatic logic [31:0] reduce_field(input logic [43:0] x, input logic [31:0] sub);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] third;
+    first = ones_csa({x[20:13], 8'd0}, {11'd0, x[25:21]}, {3'd0, x[12:0]});
+    second = ones_csa(x[43:28], sub[15:0], sub[31:16]);
+    third = ones_csa(first[15:0], first[31:16], second[15:0]);
+    return ones_csa(third[15:0], third[31:16], second[31:16]);
   endfunction
 
   // Output buffer of NB records in record order, NB = 4 when P divides 4.
@@ -79,8 +122,8 @@ module alg_dispatch
 
   typedef struct packed {
     field_rec_t  rec;
-    logic [18:0] prefix_part;
-    logic [18:0] fsum_part;
+    logic [15:0] prefix_carry;
+    logic [15:0] fsum_carry;
   } entry_t;
 
   logic [NB-1:0]       b_valid;
@@ -164,11 +207,8 @@ module alg_dispatch
 
   always_comb begin
     in_entry.rec = rec_in;
-    in_entry.rec.prefix = 16'd0;
-    in_entry.rec.fsum = 16'd0;
-    in_entry.prefix_part = {1'b0, fold_add(rec_prefix)};
-    // A resumed field's two subtracted terms join the field sum here.
-    in_entry.fsum_part = {1'b0, fold_split_add(rec_sum)} + {3'd0, rec_sum_sub[15:0]} + {3'd0, rec_sum_sub[31:16]};
+    {in_entry.prefix_carry, in_entry.rec.prefix} = reduce_prefix(rec_prefix);
+    {in_entry.fsum_carry, in_entry.rec.fsum} = reduce_field(rec_sum, rec_sum_sub);
   end
 
   for (genvar k = 0; k < NB; k++) begin : g_buf
@@ -207,8 +247,8 @@ module alg_dispatch
     always_comb begin
       next = b_rec[c_ptr[c]];
       next_rec = next.rec;
-      next_rec.prefix = fold_end(next.prefix_part);
-      next_rec.fsum = fold_end(next.fsum_part);
+      next_rec.prefix = ones_add(next.rec.prefix, next.prefix_carry);
+      next_rec.fsum = ones_add(next.rec.fsum, next.fsum_carry);
     end
 
     always_ff @(posedge o_clk) begin
@@ -218,37 +258,70 @@ module alg_dispatch
     assign fr_rec[c] = q;
   end
 
-  // Descriptor queue of DQ entries behind one holding register. A descriptor
-  // is pushed with the record counts from before its last beat, and that
-  // beat's records are added as it moves from the holding register into the
-  // queue, together with the folds of its payload sums. A descriptor that
-  // finds the queue empty and no records of its last beat can leave straight
-  // from the holding register, so the register costs no latency.
-  localparam int DQ = 8;
+  // Descriptor queue with its oldest descriptor in an output register that
+  // drives sd, so the back sees flop outputs only. A descriptor is pushed with
+  // the record counts from before its last beat, and that beat's records are
+  // added in the next cycle. The payload sums are folded as the descriptor is
+  // pushed, from the scanner's registered sums.
+  //
+  // A descriptor that finds the output register free and nothing older goes
+  // straight into it, and its counts are completed there in the next cycle.
+  // In that cycle sd_valid is also held low while the last beat's records are
+  // outstanding, which is the only logic between a flop and sd_valid. Any
+  // other descriptor waits a cycle in a holding register and then moves into
+  // the output register or the queue.
+  localparam int DQ = 6;
+  localparam int STORE = DQ - 1;
   localparam int DQ_W = 3;
+  localparam int PICK_COPIES = 4;
 
-  logic            dh_valid;
-  seg_desc_t       dh_desc;
-  logic [27:0]     dh_st_raw;
-  logic [27:0]     dh_sp_line;
-  logic [27:0]     dh_sp_all;
-  logic [15:0]     dh_sp_base;
-  logic [7:0]      dh_records;
-  logic            dh_patch;
-  logic [1:0]      dh_mode;
-  logic [1:0]      dh_extra;
-  logic [1:0]      dh_extra_m1;
-  seg_desc_t       dh_out;
+  typedef struct packed {
+    seg_desc_t  desc;
+    logic [7:0] records;
+  } queued_t;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      dh_valid <= 1'b0;
-    end else begin
-      dh_valid <= desc_push;
+  // last beat's records added to a descriptor's counts
+  function automatic queued_t add_extra(input queued_t entry, input logic [1:0] mode, input logic [1:0] extra,
+                                        input logic [1:0] extra_m1);
+    queued_t out;
+    out = entry;
+    out.desc.num_fields = entry.desc.num_fields + {3'd0, extra};
+    if (mode == 2'd1) begin
+      out.desc.first_cancel = entry.desc.first_cancel + {3'd0, extra};
+    end else if (mode == 2'd2) begin
+      out.desc.first_cancel = entry.desc.first_cancel + {3'd0, extra_m1};
     end
+    out.records = entry.records + {6'd0, extra};
+    return out;
+  endfunction
+
+  queued_t push_entry;
+
+  // The trim flag comes late, so both spliced sums are folded.
+  always_comb begin
+    logic [31:0] line_step;
+    logic [31:0] all_step;
+    logic [15:0] psum_line;
+    logic [15:0] psum_all;
+    line_step = ones_csa(desc_sp_line[15:0], {4'd0, desc_sp_line[27:16]}, desc_sp_base);
+    all_step = ones_csa(desc_sp_all[15:0], {4'd0, desc_sp_all[27:16]}, desc_sp_base);
+    psum_line = ones_add(line_step[15:0], line_step[31:16]);
+    psum_all = ones_add(all_step[15:0], all_step[31:16]);
+    push_entry.desc = desc_in;
+    push_entry.desc.psum_orig = ones_add(desc_st_raw[15:0], {4'd0, desc_st_raw[27:16]});
+    push_entry.desc.psum_spliced = desc_in.tail_out ? psum_line : psum_all;
+    push_entry.records = desc_records;
   end
 
-  logic dh_clk;
+  // holding register
+  logic        dh_valid;
+  queued_t     dh_raw;
+  logic        dh_patch;
+  logic [1:0]  dh_mode;
+  logic [1:0]  dh_extra;
+  logic [1:0]  dh_extra_m1;
+  queued_t     dh_entry;
+  logic        dh_clk;
 
   alg_clock_gate u_dh_gate (
     .clk    (clk),
@@ -258,67 +331,82 @@ module alg_dispatch
   );
 
   always_ff @(posedge dh_clk) begin
-    dh_desc <= desc_in;
-    dh_st_raw <= desc_st_raw;
-    dh_sp_line <= desc_sp_line;
-    dh_sp_all <= desc_sp_all;
-    dh_sp_base <= desc_sp_base;
-    dh_records <= desc_records;
+    dh_raw <= push_entry;
     dh_patch <= desc_patch;
     dh_mode <= desc_fc_mode;
   end
 
-  always_comb begin
-    dh_extra = dh_patch ? desc_extra : 2'd0;
-    dh_extra_m1 = dh_patch ? desc_extra_m1 : 2'd0;
-    dh_out = dh_desc;
-    dh_out.psum_orig = fold_end({3'd0, dh_st_raw[15:0]} + {7'd0, dh_st_raw[27:16]});
-    dh_out.psum_spliced = fold2(dh_desc.tail_out ? dh_sp_line : dh_sp_all, dh_sp_base);
+  assign dh_extra = dh_patch ? desc_extra : 2'd0;
+  assign dh_extra_m1 = dh_patch ? desc_extra_m1 : 2'd0;
+  assign dh_entry = add_extra(dh_raw, dh_mode, dh_extra, dh_extra_m1);
+
+  // queue control
+  // The pointers are one-hot, and the read pointer has copies that split the
+  // output pick between them, because it steers every bit of the descriptor.
+  logic [STORE-1:0] wr_hot;
+  logic [STORE-1:0] rd_hot [PICK_COPIES];
+  logic [DQ_W-1:0]  q_count;
+  logic             q_any;
+  logic             out_valid;
+  logic             valid_q;
+  logic             fix_q;
+  logic             pop;
+  logic             out_free;
+  logic             direct;
+  logic             out_load;
+  logic             q_pop;
+  logic             q_push;
+  logic [DQ_W:0]    held;
+  logic [DQ_W:0]    held_kept;
+
+  assign sd_valid = valid_q & ~(fix_q & (desc_extra != 2'd0));
+  assign q_any = (q_count != '0);
+  assign pop = sd_valid & sd_ready;
+  assign out_free = ~out_valid | pop;
+  assign direct = desc_push & out_free & ~q_any & ~dh_valid;
+  assign out_load = out_free & (q_any | dh_valid | desc_push);
+  assign q_pop = out_free & q_any;
+  assign q_push = dh_valid & ~(out_free & ~q_any);
+  assign held = {1'b0, q_count} + {{DQ_W{1'b0}}, out_valid} + {{DQ_W{1'b0}}, dh_valid};
+  assign held_kept = held - {{DQ_W{1'b0}}, pop};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dh_valid <= 1'b0;
+      fix_q <= 1'b0;
+      wr_hot <= STORE'(1);
+      q_count <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      dh_valid <= desc_push & ~direct;
+      fix_q <= direct & desc_patch;
+      if (q_push) begin
+        wr_hot <= {wr_hot[STORE-2:0], wr_hot[STORE-1]};
+      end
+      q_count <= q_count + DQ_W'(q_push) - DQ_W'(q_pop);
+      out_valid <= out_load | (out_valid & ~pop);
+    end
   end
 
-  seg_desc_t       dq     [DQ];
-  logic [7:0]      dq_rec [DQ];
-  logic [4:0]      dq_nf  [DQ];
-  logic [4:0]      dq_fc  [DQ];
-  logic [DQ_W-1:0] dq_head;
-  logic [DQ_W-1:0] dq_tail;
-  logic [DQ_W:0]   dq_count;
-  logic            dq_any;
-  logic            dq_pop;
-  logic            dq_push;
-  logic            dh_direct;
-  logic            dh_take;
-  logic [7:0]      behind;
-  logic [7:0]      dh_behind;
-  seg_desc_t       dq_sd;
-
-  assign dq_any = (dq_count != '0);
-  assign behind = handed - dq_rec[dq_head];
-  assign dh_behind = handed - dh_records;
-  assign dh_direct = ~dq_any & dh_valid & (dh_extra == 2'd0);
-  assign sd_valid = dq_any ? (behind < 8'd128) : (dh_direct & (dh_behind < 8'd128));
-  assign dq_pop = dq_any & sd_valid & sd_ready;
-  assign dh_take = ~dq_any & sd_valid & sd_ready;
-  assign dq_push = dh_valid & ~dh_take;
-
-  always_comb begin
-    dq_sd = dq[dq_head];
-    dq_sd.num_fields = dq_nf[dq_head];
-    dq_sd.first_cancel = dq_fc[dq_head];
-    sd = dq_any ? dq_sd : dh_out;
+  for (genvar copy = 0; copy < PICK_COPIES; copy++) begin : g_rd_hot
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        rd_hot[copy] <= STORE'(1);
+      end else if (q_pop) begin
+        rd_hot[copy] <= {rd_hot[copy][STORE-2:0], rd_hot[copy][STORE-1]};
+      end
+    end
   end
 
   // The full flag is registered to keep the back's ready off the scanner's
-  // stall, at the cost of a bubble when the queue has just been emptied. It
-  // counts the holding register with the queue. Both outcomes are formed
-  // first and the scanner's push only selects, because the push comes late.
-  logic [DQ_W:0] dq_count_next;
-  logic          full_if_push;
-  logic          full_if_none;
+  // stall. It counts the holding register with the queue and the output
+  // register, which hold DQ descriptors. Both outcomes are formed first and
+  // the scanner's push only selects, because the push comes late.
+  logic full_if_push;
+  logic full_if_none;
 
-  assign dq_count_next = dq_count + {{DQ_W{1'b0}}, dq_push} - {{DQ_W{1'b0}}, dq_pop};
-  assign full_if_push = dq_count_next >= (DQ_W+1)'(DQ - 1);
-  assign full_if_none = dq_count_next >= (DQ_W+1)'(DQ);
+  assign full_if_push = held_kept >= (DQ_W+1)'(DQ - 1);
+  assign full_if_none = held_kept >= (DQ_W+1)'(DQ);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -328,60 +416,122 @@ module alg_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      dq_head <= '0;
-      dq_tail <= '0;
-      dq_count <= '0;
-    end else begin
-      if (dq_push) begin
-        dq_tail <= dq_tail + 1'b1;
-      end
-      if (dq_pop) begin
-        dq_head <= dq_head + 1'b1;
-      end
-      dq_count <= dq_count_next;
-    end
-  end
+  // queue entries
+  queued_t q_entry [STORE];
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DQ; i++) begin
-      if (dq_push & (dq_tail == DQ_W'(i))) begin
-        dq_rec[i] <= dh_records + {6'd0, dh_extra};
-        dq_nf[i] <= dh_desc.num_fields + {3'd0, dh_extra};
-        if (dh_mode == 2'd1) begin
-          dq_fc[i] <= dh_desc.first_cancel + {3'd0, dh_extra};
-        end else if (dh_mode == 2'd2) begin
-          dq_fc[i] <= dh_desc.first_cancel + {3'd0, dh_extra_m1};
-        end else begin
-          dq_fc[i] <= dh_desc.first_cancel;
-        end
-      end
-    end
-  end
-
-  for (genvar k = 0; k < DQ; k++) begin : g_dq
-    logic      d_clk;
-    seg_desc_t q;
+  for (genvar k = 0; k < STORE; k++) begin : g_dq
+    logic    d_clk;
+    queued_t q;
 
     alg_clock_gate u_gate (
       .clk    (clk),
-      .enable (dq_push & (dq_tail == DQ_W'(k))),
+      .enable (q_push & wr_hot[k]),
       .scan_en(scan_en),
       .gclk   (d_clk)
     );
 
     always_ff @(posedge d_clk) begin
-      q <= dh_out;
+      q <= dh_entry;
     end
 
-    assign dq[k] = q;
+    assign q_entry[k] = q;
   end
+
+  // oldest entry, as an AND-OR pick over the one-hot read pointer
+  queued_t q_oldest;
+
+  always_comb begin
+    for (int index = 0; index < $bits(queued_t); index++) begin
+      logic bit_value;
+      bit_value = 1'b0;
+      for (int k = 0; k < STORE; k++) begin
+        bit_value = bit_value | (rd_hot[index % PICK_COPIES][k] & q_entry[k][index]);
+      end
+      q_oldest[index] = bit_value;
+    end
+  end
+
+  // output register
+  // The descriptor fields load whenever the register is free, and hold
+  // nothing of use then unless out_valid is set. The counts also load in the
+  // cycle after a direct load, to take the last beat's records.
+  queued_t     out_entry;
+  queued_t     out_next;
+  queued_t     out_fixed;
+  logic [17:0] count_next;
+  logic [7:0]  out_records_next;
+  logic [7:0]  handed_next;
+  logic [7:0]  behind_next;
+  logic        out_clk;
+  logic        count_clk;
+  seg_desc_t   out_desc;
+  logic [4:0]  out_num_fields;
+  logic [4:0]  out_first_cancel;
+  logic [7:0]  out_records;
+
+  assign out_next = q_any ? q_oldest : (dh_valid ? dh_entry : push_entry);
+  assign out_fixed = add_extra(out_entry, dh_mode, dh_extra, dh_extra_m1);
+
+  always_comb begin
+    if (out_free) begin
+      count_next = {out_next.desc.num_fields, out_next.desc.first_cancel, out_next.records};
+    end else if (fix_q) begin
+      count_next = {out_fixed.desc.num_fields, out_fixed.desc.first_cancel, out_fixed.records};
+    end else begin
+      count_next = {out_num_fields, out_first_cancel, out_records};
+    end
+  end
+
+  alg_clock_gate u_out_gate (
+    .clk    (clk),
+    .enable (out_free),
+    .scan_en(scan_en),
+    .gclk   (out_clk)
+  );
+
+  alg_clock_gate u_count_gate (
+    .clk    (clk),
+    .enable (out_free | fix_q),
+    .scan_en(scan_en),
+    .gclk   (count_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_desc <= out_next.desc;
+  end
+
+  always_ff @(posedge count_clk) begin
+    {out_num_fields, out_first_cancel, out_records} <= count_next;
+  end
+
+  always_comb begin
+    out_entry.desc = out_desc;
+    out_entry.desc.num_fields = out_num_fields;
+    out_entry.desc.first_cancel = out_first_cancel;
+    out_entry.records = out_records;
+  end
+
+  // sd_valid is set once every record counted in the descriptor has been
+  // handed, judged on the counts of the next cycle.
+  assign out_records_next = count_next[7:0];
+  assign handed_next = handed + {7'd0, adv1} + {7'd0, adv2};
+  assign behind_next = handed_next - out_records_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= (out_load | (out_valid & ~pop)) & (behind_next < 8'd128);
+    end
+  end
+
+  assign sd = out_entry.desc;
 
   always_ff @(posedge clk) begin
     if (~reset) begin
       assert (!(desc_push & desc_full));
-      assert (!(dq_push & (dq_count == (DQ_W+1)'(DQ)) & ~dq_pop));
+      assert (!(q_push & (q_count == DQ_W'(STORE)) & ~q_pop));
+      assert (!(valid_q & ~out_valid));
     end
   end
 

@@ -189,6 +189,9 @@ module alg_flow
           f_base_word, f_entry} = f0_beat;
 
   // context row queue
+  // The head entry also sits in registers of its own, loaded with the
+  // entry's next value, so that the end-of-segment write and its merges start
+  // from flops rather than from a pick over the queue.
   localparam int QDEPTH = 4;
 
   logic [7:0]  q_row   [QDEPTH];
@@ -223,57 +226,63 @@ module alg_flow
     end
   end
 
+  // used only in the cycle after a read
   always_ff @(posedge clk) begin
-    if (ctx_read) begin
-      rd_row <= b_flow[9:2];
-      rd_flow2 <= b_flow[1:0];
-      rd_dir <= b_dir;
-      rd_syn <= b_flags[FLAG_SYN] & ~b_flags[FLAG_ACK] & (b_hdr_len >= 6'd20);
-    end
+    rd_row <= b_flow[9:2];
+    rd_flow2 <= b_flow[1:0];
+    rd_dir <= b_dir;
+    rd_syn <= b_flags[FLAG_SYN] & ~b_flags[FLAG_ACK] & (b_hdr_len >= 6'd20);
   end
 
-  // end-of-segment write of the head row
-  logic [63:0] head_row;
+  // head entry
+  logic [63:0] head_data;
   logic [7:0]  head_addr;
   logic [1:0]  head_flow2;
   logic        head_dir;
-  logic [63:0] new_row;
-  logic [15:0] new_pair;
+  logic        head_syn;
+  logic [15:0] head_pair;
 
   // the waiting context write
   logic        pend_valid;
   logic [7:0]  pend_row;
   logic [1:0]  pend_flow2;
   logic [63:0] pend_data;
+  logic [15:0] pend_pair;
 
-  // A waiting write to the same row is not in the kept row yet.
+  // A waiting write to the same row is not in the kept row yet. Whether it
+  // meets the head row is registered with the head, below.
+  logic [63:0] head_row;
+  logic        pend_head_row;
+  logic        pend_head_pair;
+  logic [15:0] head_pair_now;
+
   always_comb begin
-    head_row = q_data[q_head];
+    head_row = head_data;
     for (int k = 0; k < 4; k++) begin
-      if (pend_valid & (pend_row == q_row[q_head]) & (pend_flow2 == 2'(k))) begin
+      if (pend_head_row & (pend_flow2 == 2'(k))) begin
         head_row[16*k +: 16] = pend_data[16*k +: 16];
       end
     end
+    head_pair_now = pend_head_pair ? pend_pair : head_pair;
   end
-  assign head_addr = q_row[q_head];
-  assign head_flow2 = q_flow2[q_head];
-  assign head_dir = q_dir[q_head];
 
   // A SYN without ACK clears its pair here, at its own write, so that every
   // earlier write is merged into its kept row first and its scanner sees the
   // entries as they were.
   // (entries are selected by constant positions, which every tool reads alike)
+  logic [63:0] new_row;
+  logic [15:0] new_pair;
+
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      if (3'(k) == {head_flow2, head_dir}) begin
-        new_row[8*k +: 8] = ctx_wr_value;
-      end else if (q_syn[q_head] & (2'(k >> 1) == head_flow2)) begin
-        new_row[8*k +: 8] = 8'h00;
+    for (int k = 0; k < 4; k++) begin
+      if (2'(k) == head_flow2) begin
+        new_row[16*k +: 16] = new_pair;
       end else begin
-        new_row[8*k +: 8] = head_row[8*k +: 8];
+        new_row[16*k +: 16] = head_row[16*k +: 16];
       end
     end
-    new_pair = new_row[{head_flow2, 4'b0000} +: 16];
+    new_pair[7:0] = head_dir ? (head_syn ? 8'h00 : head_pair_now[7:0]) : ctx_wr_value;
+    new_pair[15:8] = head_dir ? ctx_wr_value : (head_syn ? 8'h00 : head_pair_now[15:8]);
   end
 
   // A write waits while a first beat at the ingress head may read the macro,
@@ -285,7 +294,7 @@ module alg_flow
   logic [7:0]  wr_row;
   logic [63:0] wr_data;
   logic [1:0]  wr_flow2;
-
+  logic [15:0] wr_pair;
   logic        write_hold;
 
   assign write_force = pend_valid & ctx_wr_valid;
@@ -295,54 +304,65 @@ module alg_flow
   assign wr_row = pend_valid ? pend_row : head_addr;
   assign wr_data = pend_valid ? pend_data : new_row;
   assign wr_flow2 = pend_valid ? pend_flow2 : head_flow2;
+  assign wr_pair = pend_valid ? pend_pair : new_pair;
+
+  logic pend_valid_next;
+
+  always_comb begin
+    pend_valid_next = pend_valid;
+    if (pend_valid & ~write_hold) begin
+      pend_valid_next = ctx_wr_valid;
+    end else if (ctx_wr_valid & ~issue_new) begin
+      pend_valid_next = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pend_valid <= 1'b0;
     end else begin
-      if (pend_valid & ~write_hold) begin
-        pend_valid <= ctx_wr_valid;
-      end else if (ctx_wr_valid & ~issue_new) begin
-        pend_valid <= 1'b1;
-      end
+      pend_valid <= pend_valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ctx_wr_valid & ~issue_new) begin
-      pend_row <= head_addr;
-      pend_flow2 <= head_flow2;
-      pend_data <= new_row;
-    end
+  // The waiting write is loaded on every write, since one that goes straight
+  // to the macro leaves pend_valid low.
+  logic pend_clk;
+
+  alg_clock_gate u_pend_gate (
+    .clk    (clk),
+    .enable (ctx_wr_valid),
+    .scan_en(scan_en),
+    .gclk   (pend_clk)
+  );
+
+  always_ff @(posedge pend_clk) begin
+    pend_row <= head_addr;
+    pend_flow2 <= head_flow2;
+    pend_data <= new_row;
+    pend_pair <= new_pair;
   end
 
   // A write updates the kept rows when it reaches the macro, which covers rows
   // read while it was waiting, and a write still waiting when the next one is
   // formed goes into that one's row above. The entry of the scanner's segment
-  // also takes a write decided in this cycle.
-  logic        merge_a;
-  logic [7:0]  merge_a_row;
-  logic [1:0]  merge_a_flow2;
-  logic [15:0] merge_a_pair;
-  logic        merge_b;
+  // also takes a write decided in this cycle. Each row is matched against both
+  // possible writes, and the waiting flag only picks the result.
+  function automatic logic [3:0] write_hits(input logic [7:0] row_addr, input logic [7:0] a_row,
+                                            input logic [1:0] a_flow2, input logic [7:0] b_row,
+                                            input logic [1:0] b_flow2, input logic pick_a);
+    logic [3:0] hits;
+    for (int k = 0; k < 4; k++) begin
+      hits[k] = pick_a ? ((a_row == row_addr) & (a_flow2 == 2'(k))) : ((b_row == row_addr) & (b_flow2 == 2'(k)));
+    end
+    return hits;
+  endfunction
 
-  assign merge_a = ctx_wr_valid;
-  assign merge_a_row = head_addr;
-  assign merge_a_flow2 = head_flow2;
-  assign merge_a_pair = new_pair;
-  assign merge_b = write_now;
-
-  // A write merges the pair of entries of its flow into a kept row.
-  function automatic logic [63:0] merge_row(input logic [63:0] row, input logic [7:0] row_addr,
-                                            input logic b, input logic [7:0] b_row, input logic [1:0] b_flow2,
-                                            input logic [63:0] b_row_data);
+  function automatic logic [63:0] merge_row(input logic [63:0] row, input logic [3:0] hits, input logic b,
+                                            input logic [15:0] pair);
     logic [63:0] out;
     for (int k = 0; k < 4; k++) begin
-      if (b & (b_row == row_addr) & (2'(k) == b_flow2)) begin
-        out[16*k +: 16] = b_row_data[16*k +: 16];
-      end else begin
-        out[16*k +: 16] = row[16*k +: 16];
-      end
+      out[16*k +: 16] = (b & hits[k]) ? pair : row[16*k +: 16];
     end
     return out;
   endfunction
@@ -350,13 +370,12 @@ module alg_flow
   logic        q_push;
   logic        q_pop;
   logic [63:0] push_row;
+  logic [3:0]  push_hits;
 
   assign q_push = rd_wait;
   assign q_pop = ctx_wr_valid;
-
-  always_comb begin
-    push_row = merge_row(ctx_rdata, rd_row, merge_b, wr_row, wr_flow2, wr_data);
-  end
+  assign push_hits = write_hits(rd_row, pend_row, pend_flow2, head_addr, head_flow2, pend_valid);
+  assign push_row = merge_row(ctx_rdata, push_hits, write_now, wr_pair);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -374,52 +393,163 @@ module alg_flow
     end
   end
 
+  // Each queue row also keeps its segment's own pair of entries in a register
+  // with the same updates, so that the entry does not go through the row mux.
+  logic [15:0] q_pair [QDEPTH];
+  logic [7:0]  q_row_next   [QDEPTH];
+  logic [1:0]  q_flow2_next [QDEPTH];
+  logic        q_dir_next   [QDEPTH];
+  logic        q_syn_next   [QDEPTH];
+  logic [63:0] q_data_next  [QDEPTH];
+  logic [15:0] q_pair_next  [QDEPTH];
+
+  always_comb begin
+    for (int i = 0; i < QDEPTH; i++) begin
+      logic [3:0] hits;
+      hits = write_hits(q_row[i], pend_row, pend_flow2, head_addr, head_flow2, pend_valid);
+      if (q_push & (q_tail == 2'(i))) begin
+        q_row_next[i] = rd_row;
+        q_flow2_next[i] = rd_flow2;
+        q_dir_next[i] = rd_dir;
+        q_syn_next[i] = rd_syn;
+        q_data_next[i] = push_row;
+        q_pair_next[i] = push_row[{rd_flow2, 4'b0000} +: 16];
+      end else begin
+        q_row_next[i] = q_row[i];
+        q_flow2_next[i] = q_flow2[i];
+        q_dir_next[i] = q_dir[i];
+        q_syn_next[i] = q_syn[i];
+        q_data_next[i] = merge_row(q_data[i], hits, write_now, wr_pair);
+        q_pair_next[i] = (write_now & hits[q_flow2[i]]) ? wr_pair : q_pair[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < QDEPTH; i++) begin
-      if (q_push & (q_tail == 2'(i))) begin
-        q_row[i] <= rd_row;
-        q_flow2[i] <= rd_flow2;
-        q_dir[i] <= rd_dir;
-        q_syn[i] <= rd_syn;
-        q_data[i] <= push_row;
-      end else begin
-        q_data[i] <= merge_row(q_data[i], q_row[i], merge_b, wr_row, wr_flow2, wr_data);
-      end
+      q_data[i] <= q_data_next[i];
+      q_pair[i] <= q_pair_next[i];
+    end
+  end
+
+  for (genvar i = 0; i < QDEPTH; i++) begin : g_q_key
+    logic       key_clk;
+    logic [7:0] row;
+    logic [1:0] flow2;
+    logic       dir;
+    logic       syn;
+
+    alg_clock_gate u_gate (
+      .clk    (clk),
+      .enable (q_push & (q_tail == 2'(i))),
+      .scan_en(scan_en),
+      .gclk   (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      row <= rd_row;
+      flow2 <= rd_flow2;
+      dir <= rd_dir;
+      syn <= rd_syn;
+    end
+
+    assign q_row[i] = row;
+    assign q_flow2[i] = flow2;
+    assign q_dir[i] = dir;
+    assign q_syn[i] = syn;
+  end
+
+  logic [1:0] head_next;
+
+  assign head_next = q_head + {1'b0, q_pop};
+
+  always_ff @(posedge clk) begin
+    head_data <= q_data_next[head_next];
+    head_addr <= q_row_next[head_next];
+    head_flow2 <= q_flow2_next[head_next];
+    head_dir <= q_dir_next[head_next];
+    head_syn <= q_syn_next[head_next];
+    head_pair <= q_pair_next[head_next];
+  end
+
+  logic [7:0] pend_row_next;
+  logic [1:0] pend_flow2_next;
+  logic       pend_row_meets;
+
+  assign pend_row_next = ctx_wr_valid ? head_addr : pend_row;
+  assign pend_flow2_next = ctx_wr_valid ? head_flow2 : pend_flow2;
+  assign pend_row_meets = pend_valid_next & (pend_row_next == q_row_next[head_next]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pend_head_row <= 1'b0;
+      pend_head_pair <= 1'b0;
+    end else begin
+      pend_head_row <= pend_row_meets;
+      pend_head_pair <= pend_row_meets & (pend_flow2_next == q_flow2_next[head_next]);
     end
   end
 
   // entry of the scanner's segment, with writes not yet in its kept row
-  // Each queue row also keeps its segment's own pair of entries in a register
-  // with the same updates, so that the entry does not go through the row mux.
-  logic [15:0] q_pair [QDEPTH];
-
-  assign q_tail_now = q_tail;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QDEPTH; i++) begin
-      if (q_push & (q_tail == 2'(i))) begin
-        q_pair[i] <= push_row[{rd_flow2, 4'b0000} +: 16];
-      end else if (merge_b & (wr_row == q_row[i]) & (wr_flow2 == q_flow2[i])) begin
-        q_pair[i] <= wr_data[{wr_flow2, 4'b0000} +: 16];
-      end
-    end
-  end
-
+  // The queue entry of the beat at the scanner's input is also copied into
+  // registers a cycle ahead, for the entry that this beat or the one loaded
+  // behind it will have, so that the scanner's context lookup starts from
+  // flops.
   logic [7:0]  seg_row_addr;
   logic [1:0]  seg_flow2;
   logic        seg_dir;
+  logic [15:0] seg_kept;
   logic [15:0] seg_pair;
+  logic [1:0]  load_entry;
+
+  assign q_tail_now = q_tail;
+  assign load_entry = f1_valid ? f1_beat[1:0] : b_entry;
+
+  logic [7:0] seg_row_next;
+  logic [1:0] seg_flow2_next;
+  logic       seg_pend;
+  logic       seg_head;
 
   always_comb begin
-    seg_row_addr = q_row[f_entry];
-    seg_flow2 = q_flow2[f_entry];
-    seg_dir = q_dir[f_entry];
-    seg_pair = q_pair[f_entry];
-    if (pend_valid & (pend_row == seg_row_addr) & (pend_flow2 == seg_flow2)) begin
-      seg_pair = pend_data[{seg_flow2, 4'b0000} +: 16];
+    if (f0_load) begin
+      seg_row_next = q_row_next[load_entry];
+      seg_flow2_next = q_flow2_next[load_entry];
+    end else begin
+      seg_row_next = q_row_next[f_entry];
+      seg_flow2_next = q_flow2_next[f_entry];
     end
-    if (merge_a & (merge_a_row == seg_row_addr) & (merge_a_flow2 == seg_flow2)) begin
-      seg_pair = merge_a_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    seg_row_addr <= seg_row_next;
+    seg_flow2 <= seg_flow2_next;
+    if (f0_load) begin
+      seg_dir <= q_dir_next[load_entry];
+      seg_kept <= q_pair_next[load_entry];
+    end else begin
+      seg_dir <= q_dir_next[f_entry];
+      seg_kept <= q_pair_next[f_entry];
+    end
+  end
+
+  // whether the waiting write and the head meet the segment's pair, a cycle ahead
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seg_pend <= 1'b0;
+      seg_head <= 1'b0;
+    end else begin
+      seg_pend <= pend_valid_next & (pend_row_next == seg_row_next) & (pend_flow2_next == seg_flow2_next);
+      seg_head <= (q_row_next[head_next] == seg_row_next) & (q_flow2_next[head_next] == seg_flow2_next);
+    end
+  end
+
+  always_comb begin
+    seg_pair = seg_kept;
+    if (seg_pend) begin
+      seg_pair = pend_pair;
+    end
+    if (ctx_wr_valid & seg_head) begin
+      seg_pair = new_pair;
     end
     ctx_now = seg_dir ? seg_pair[15:8] : seg_pair[7:0];
     ctx_other = seg_dir ? seg_pair[7:0] : seg_pair[15:8];

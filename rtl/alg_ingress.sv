@@ -98,8 +98,10 @@ module alg_ingress
     .gclk   (entry1_clk)
   );
 
+  // With two beats held the load is a pop, and with fewer entry1 holds
+  // nothing, so the count alone picks the source.
   always_ff @(posedge entry0_clk) begin
-    entry0 <= (pop & (count == 2'd2)) ? entry1 : in_entry;
+    entry0 <= (count == 2'd2) ? entry1 : in_entry;
   end
 
   always_ff @(posedge entry1_clk) begin
@@ -130,6 +132,7 @@ module alg_ingress
   logic [7:0] seg_flags;
   logic [7:0] seg_base_word;
   logic [8:0] reserve_ptr;
+  logic [8:0] reserve_plus;
   logic [8:0] stage_used;
   logic       staging_room;
   logic       new_word;
@@ -179,12 +182,23 @@ module alg_ingress
   assign pop = stray_now | pass_now;
   assign stray = stray_now;
 
+  // reserve_plus holds reserve_ptr + 1, so the pass decision only picks
+  // between registers and never enters an incrementer.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserve_ptr <= 9'd0;
+      reserve_plus <= 9'd1;
+    end else if (pass_now & new_word) begin
+      reserve_ptr <= reserve_plus;
+      reserve_plus <= reserve_ptr + 9'd2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       open <= 1'b0;
       index <= 9'd0;
       half <= 1'b0;
-      reserve_ptr <= 9'd0;
     end else begin
       if (abort_now) begin
         open <= 1'b0;
@@ -197,9 +211,6 @@ module alg_ingress
         end else if (~index[8]) begin
           index <= index + 9'd1;
         end
-        if (new_word) begin
-          reserve_ptr <= reserve_ptr + 9'd1;
-        end
       end
     end
   end
@@ -211,15 +222,25 @@ module alg_ingress
   assign head_hdr_len = {head_data[103:100], 2'b00};
   assign head_flags = head_data[111:104];
 
-  always_ff @(posedge clk) begin
-    if (pass_now & head_sop) begin
-      seg_flow <= head_flow;
-      seg_dir <= head_dir;
-      seg_proto <= head_proto;
-      seg_hdr_len <= head_hdr_len;
-      seg_flags <= head_flags;
-      seg_base_word <= reserve_ptr[7:0];
-    end
+  // A first beat waiting with no segment open loads them every cycle, which
+  // leaves the same values when it passes, because the reserve pointer moves
+  // only on a pass.
+  logic seg_clk;
+
+  alg_clock_gate u_seg_gate (
+    .clk    (clk),
+    .enable (head_valid & head_sop & ~open),
+    .scan_en(scan_en),
+    .gclk   (seg_clk)
+  );
+
+  always_ff @(posedge seg_clk) begin
+    seg_flow <= head_flow;
+    seg_dir <= head_dir;
+    seg_proto <= head_proto;
+    seg_hdr_len <= head_hdr_len;
+    seg_flags <= head_flags;
+    seg_base_word <= reserve_ptr[7:0];
   end
 
   // beat out
