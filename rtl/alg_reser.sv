@@ -12,6 +12,7 @@ module alg_reser
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   input  logic        fin_valid,
   output logic        fin_ready,
@@ -57,12 +58,11 @@ module alg_reser
     logic [FLOW_W-1:0] flow;
     logic              dir;
     logic              proto;
-    logic [OFS_W-1:0]  in_len;
+    logic [OFS_W-1:0]  in_words;
+    logic [OFS_W-1:0]  tail_start;
     logic [OFS_W-1:0]  out_len;
     logic [31:0]       seq;
     logic [31:0]       ack;
-    logic [15:0]       csum;
-    logic [15:0]       csum_text;
     logic              passthrough;
     logic              oversize;
     logic              tail_in;
@@ -85,7 +85,7 @@ module alg_reser
     logic                    from_tail;
     logic [5:0]              tail_offset;
     logic [5:0]              tail_base;
-    logic [TEXT_BYTES*8-1:0] text;
+    logic [TEXT_BYTES*4-1:0] text;
   } edit_t;
 
   typedef struct packed {
@@ -168,15 +168,6 @@ module alg_reser
     return ones_add(level1[31:16], level1[15:0]);
   endfunction
 
-  function automatic logic [15:0] ones_sum4(input logic [15:0] a, input logic [15:0] b,
-                                      input logic [15:0] c, input logic [15:0] d);
-    logic [31:0] level1;
-    logic [31:0] level2;
-    level1 = ones_carry_save(a, b, c);
-    level2 = ones_carry_save(level1[31:16], level1[15:0], d);
-    return ones_add(level2[31:16], level2[15:0]);
-  endfunction
-
   function automatic logic [1:0] slot_add(input logic [1:0] slot, input logic [1:0] step);
     logic [2:0] sum;
     sum = {1'b0, slot} + {1'b0, step};
@@ -215,23 +206,45 @@ module alg_reser
     return picked;
   endfunction
 
+  // Edit texts are kept as 4-bit codes, the low half of each character, with 0xB
+  // standing for the bar because its low half is the comma's. The converters send
+  // only digits, colon, comma, dot and bar within a text's length.
+  function automatic logic [3:0] text_code(input logic [7:0] character);
+    return character[6] ? 4'hB : character[3:0];
+  endfunction
+
+  function automatic logic [7:0] text_character(input logic [3:0] code);
+    logic bar;
+    bar = code == 4'hB;
+    return {1'b0, bar, 1'b1, !(code[3] && code[2]) || bar, bar ? 4'hC : code};
+  endfunction
+
+  function automatic logic [TEXT_BYTES*4-1:0] text_codes(input logic [TEXT_BYTES*8-1:0] text);
+    logic [TEXT_BYTES*4-1:0] codes;
+    for (int index = 0; index < TEXT_BYTES; index++) begin
+      codes[4*index +: 4] = text_code(text[8*index +: 8]);
+    end
+    return codes;
+  endfunction
+
   pass_t        merge_pass;
   logic [127:0] merge_data;
 
   // ---------------------------------------------------------------------------
   // segment queue, one entry in steering and one behind it
 
-  segment_t   segment_mem [2];
-  logic [7:0] segment_base [2];
-  logic [1:0] segment_prepass_done;
-  logic [1:0] segment_head_done;
-  logic       segment_head;
-  logic [1:0] segment_count;
-  logic       segment_push;
-  logic       segment_pop;
-  logic       segment_tag_next;
-  logic       segment_tail_slot;
-  segment_t   segment_new;
+  segment_t    segment_mem [2];
+  logic [7:0]  segment_base [2];
+  logic [15:0] segment_csum [2];
+  logic [1:0]  segment_prepass_done;
+  logic [1:0]  segment_head_done;
+  logic        segment_head;
+  logic [1:0]  segment_count;
+  logic        segment_push;
+  logic        segment_pop;
+  logic        segment_tag_next;
+  logic        segment_tail_slot;
+  segment_t    segment_new;
 
   assign segment_tail_slot = segment_head ^ segment_count[0];
 
@@ -239,17 +252,16 @@ module alg_reser
     segment_new.flow = fin.flow;
     segment_new.dir = fin.dir;
     segment_new.proto = fin.proto;
-    segment_new.in_len = fin.in_len;
+    segment_new.in_words = (fin.in_len + OFS_W'(31)) >> 5;
     segment_new.out_len = fin.out_len;
     segment_new.seq = fin.seq;
     segment_new.ack = fin.ack;
-    segment_new.csum = fin.csum;
-    segment_new.csum_text = fin_text_sum;
     segment_new.passthrough = fin.passthrough;
     segment_new.oversize = fin_oversize;
     segment_new.tail_in = fin.tail_in && (fin.tail_in_len != '0) && !fin.passthrough;
     segment_new.tail_in_slot = fin.tail_in_slot;
     segment_new.tail_out_len = (fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0;
+    segment_new.tail_start = fin.in_len - OFS_W'(segment_new.tail_out_len);
     segment_new.tail_out_slot = fin.tail_out_slot;
     segment_new.tag = segment_tag_next;
   end
@@ -277,20 +289,67 @@ module alg_reser
     end
   end
 
+  // The fold reads copies of its operands taken with the prepass values, so no
+  // slot pick sits in front of the adders. Pairs are added in the first cycle and
+  // the three pair sums in the second. An end-around-carry sum is zero only when
+  // every operand is, so the grouping gives the same bits as one sum of all six.
+  logic [15:0] fold_csum;
+  logic [15:0] fold_header;
+  logic [15:0] fold_text;
+  logic [31:0] fold_seq;
+  logic [31:0] fold_ack;
+  logic [15:0] fold_seq_sum;
+  logic [15:0] fold_ack_sum;
+
+  assign fold_csum = ~ones_sum3(fold_partial, fold_seq_sum, fold_ack_sum);
+
   always_ff @(posedge clk) begin
     if (segment_push) begin
       fold_slot <= segment_tail_slot;
     end
-    fold_partial <= ones_sum4(segment_mem[fold_slot].csum, segment_mem[fold_slot].csum_text,
-                              segment_mem[fold_slot].seq[31:16], segment_mem[fold_slot].seq[15:0]);
-    if (fold_pending[1]) begin
-      segment_mem[fold_slot].csum <= ~ones_sum3(fold_partial, segment_mem[fold_slot].ack[31:16],
-                                                segment_mem[fold_slot].ack[15:0]);
+    fold_partial <= ones_add(fold_header, fold_text);
+    fold_seq_sum <= ones_add(fold_seq[31:16], fold_seq[15:0]);
+    fold_ack_sum <= ones_add(fold_ack[31:16], fold_ack[15:0]);
+  end
+
+  // The free slot at the queue tail follows fin in every cycle, so its gate
+  // needs no handshake. A push is then simply the last of these writes.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_segment
+    logic        slot_free;
+    logic        segment_clk;
+    logic        csum_clk;
+    segment_t    segment_q;
+    logic [7:0]  base_q;
+    logic [15:0] csum_q;
+
+    assign slot_free = (segment_count != 2'd2) && (segment_tail_slot == 1'(slot));
+
+    alg_clock_gate u_segment_gate (
+      .clk    (clk),
+      .enable (slot_free),
+      .scan_en(scan_en),
+      .gclk   (segment_clk)
+    );
+
+    alg_clock_gate u_csum_gate (
+      .clk    (clk),
+      .enable (fold_pending[1] && (fold_slot == 1'(slot))),
+      .scan_en(scan_en),
+      .gclk   (csum_clk)
+    );
+
+    always_ff @(posedge segment_clk) begin
+      segment_q <= segment_new;
+      base_q <= fin.base_word;
     end
-    if (segment_push) begin
-      segment_mem[segment_tail_slot] <= segment_new;
-      segment_base[segment_tail_slot] <= fin.base_word;
+
+    always_ff @(posedge csum_clk) begin
+      csum_q <= fold_csum;
     end
+
+    assign segment_mem[slot] = segment_q;
+    assign segment_base[slot] = base_q;
+    assign segment_csum[slot] = csum_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -306,7 +365,7 @@ module alg_reser
   logic [OFS_W-1:0]  prepass_cl_offset;
   logic [2:0]        prepass_cl_old;
   logic [2:0]        prepass_cl_new;
-  logic [39:0]       prepass_cl_text;
+  logic [19:0]       prepass_cl_code;
   logic              prepass_tail_pending;
   logic [1:0]        prepass_tail_phase;
   logic [OFS_W-1:0]  prepass_hdr;
@@ -322,7 +381,6 @@ module alg_reser
   logic       edit_push;
   edit_t      edit_new;
 
-  edit_text_t       text_record;
   logic             text_avail;
   logic             text_effective;
   logic             records_left;
@@ -334,13 +392,21 @@ module alg_reser
   logic             tail_first;
   logic             tail_field;
   logic             tail_second;
+  logic             cl_chosen;
+  logic             tail_whole_chosen;
+  logic             tail_first_chosen;
+  logic             tail_field_chosen;
+  logic             tail_second_chosen;
   logic             text_take;
   logic             prepass_finish;
 
   // The next text is taken into a register first, so the merge decisions and the
   // position arithmetic start from a flop. A used text is replaced in the same cycle.
   // Its compares with the segment's fixed offsets are made as it is taken.
-  edit_text_t        held;
+  logic [OFS_W-1:0]  held_offset;
+  logic [FLEN_W-1:0] held_old_len;
+  logic [FLEN_W-1:0] held_new_len;
+  logic [TEXT_BYTES*4-1:0] held_code;
   logic              held_effective;
   logic              held_in_tail;
   logic              held_after_cl;
@@ -360,7 +426,6 @@ module alg_reser
   shift_t            prepass_shift_source;
   shift_t            shift_source_after;
 
-  assign text_record = held;
   assign records_left = held_valid || records_unread;
   assign text_avail = prepass_busy && held_valid;
   assign text_effective = held_effective;
@@ -371,16 +436,22 @@ module alg_reser
 
   // The carried tail is an insertion at the payload start. Only one field can
   // overlap it, and that field splits it into the part before and the part after.
-  assign cl_now = prepass_busy && prepass_cl_pending &&
-                  (!records_left || (text_avail && held_after_cl));
-  assign tail_whole = prepass_busy && prepass_tail_pending && (prepass_tail_phase == 2'd0) &&
-                      (!records_left || (text_avail && !text_in_tail));
-  assign tail_first = prepass_busy && prepass_tail_pending && (prepass_tail_phase == 2'd0) &&
-                      text_avail && text_in_tail && text_effective && !held_at_hdr;
-  assign tail_field = prepass_busy && prepass_tail_pending && text_avail && text_in_tail && text_effective &&
-                      ((prepass_tail_phase == 2'd1) ||
-                       ((prepass_tail_phase == 2'd0) && held_at_hdr));
-  assign tail_second = prepass_busy && prepass_tail_pending && (prepass_tail_phase == 2'd2);
+  // The edit fields are chosen without prepass_busy, which only the push needs.
+  // Outside a prepass they go to the free slot and are never read.
+  assign cl_chosen = prepass_cl_pending && (!records_left || (held_valid && held_after_cl));
+  assign tail_whole_chosen = prepass_tail_pending && (prepass_tail_phase == 2'd0) &&
+                             (!records_left || (held_valid && !text_in_tail));
+  assign tail_first_chosen = prepass_tail_pending && (prepass_tail_phase == 2'd0) &&
+                             held_valid && text_in_tail && text_effective && !held_at_hdr;
+  assign tail_field_chosen = prepass_tail_pending && held_valid && text_in_tail && text_effective &&
+                             ((prepass_tail_phase == 2'd1) ||
+                              ((prepass_tail_phase == 2'd0) && held_at_hdr));
+  assign tail_second_chosen = prepass_tail_pending && (prepass_tail_phase == 2'd2);
+  assign cl_now = prepass_busy && cl_chosen;
+  assign tail_whole = prepass_busy && tail_whole_chosen;
+  assign tail_first = prepass_busy && tail_first_chosen;
+  assign tail_field = prepass_busy && tail_field_chosen;
+  assign tail_second = prepass_busy && tail_second_chosen;
 
   // Every position is one sum of registered operands: a text sits at its offset
   // plus the shift less the tail length, and a tail piece at the header end plus
@@ -392,31 +463,31 @@ module alg_reser
     logic [OFS_W-1:0] source_adjust;
     logic [6:0]       old_len;
     logic [6:0]       new_len;
-    edit_new.text = text_record.text;
+    edit_new.text = held_code;
     edit_new.from_tail = 1'b0;
     edit_new.tail_offset = '0;
     at_offset = 1'b1;
-    place = text_record.offset;
-    old_len = 7'(text_record.old_len);
-    new_len = 7'(text_record.new_len);
-    if (cl_now) begin
+    place = held_offset;
+    old_len = 7'(held_old_len);
+    new_len = 7'(held_new_len);
+    if (cl_chosen) begin
       place = prepass_cl_offset;
       old_len = 7'(prepass_cl_old);
       new_len = 7'(prepass_cl_new);
-      edit_new.text = {{(TEXT_BYTES*8-40){1'b0}}, prepass_cl_text};
-    end else if (tail_whole || tail_first || tail_second) begin
+      edit_new.text = {{(TEXT_BYTES*4-20){1'b0}}, prepass_cl_code};
+    end else if (tail_whole_chosen || tail_first_chosen || tail_second_chosen) begin
       at_offset = 1'b0;
       old_len = 7'd0;
       edit_new.from_tail = 1'b1;
-      if (tail_whole) begin
+      if (tail_whole_chosen) begin
         new_len = 7'(prepass_tail_len);
-      end else if (tail_first) begin
+      end else if (tail_first_chosen) begin
         new_len = held_lead;
       end else begin
         new_len = prepass_piece_len;
         edit_new.tail_offset = prepass_piece_start;
       end
-    end else if (tail_field) begin
+    end else if (tail_field_chosen) begin
       at_offset = 1'b0;
       old_len = held_cut;
     end
@@ -483,27 +554,45 @@ module alg_reser
     end
   end
 
+  // Segment values of the prepass follow fin while the prepass is idle, and hold
+  // from the push to the finish.
+  logic prepass_clk;
+
+  alg_clock_gate u_prepass_gate (
+    .clk    (clk),
+    .enable (!prepass_busy),
+    .scan_en(scan_en),
+    .gclk   (prepass_clk)
+  );
+
+  always_ff @(posedge prepass_clk) begin
+    prepass_entry <= segment_tail_slot;
+    prepass_count <= fin.num_fields;
+    prepass_cancel <= fin.first_cancel;
+    prepass_edits_on <= fin.edits_on && !fin.passthrough;
+    prepass_cl_offset <= fin.cl_offset;
+    prepass_cl_old <= fin.cl_old_len;
+    prepass_cl_new <= fin.cl_new_len;
+    prepass_cl_code <= 20'(text_codes({{(TEXT_BYTES*8-40){1'b0}}, fin.cl_text}));
+    prepass_hdr <= OFS_W'(fin.hdr_len);
+    tail_end <= OFS_W'(8'(fin.hdr_len) + 8'(segment_new.tail_in ? fin.tail_in_len : '0));
+    prepass_tail_len <= segment_new.tail_in ? fin.tail_in_len : '0;
+    prepass_tag <= segment_tag_next;
+    fold_header <= fin.csum;
+    fold_text <= fin_text_sum;
+    fold_seq <= fin.seq;
+    fold_ack <= fin.ack;
+  end
+
   always_ff @(posedge clk) begin
     if (segment_push) begin
-      prepass_entry <= segment_tail_slot;
       prepass_taken <= '0;
-      prepass_count <= fin.num_fields;
       records_unread <= fin.num_fields != '0;
-      prepass_cancel <= fin.first_cancel;
-      prepass_edits_on <= fin.edits_on && !fin.passthrough;
       prepass_cl_pending <= fin.cl_valid && fin.edits_on && !fin.passthrough;
-      prepass_cl_offset <= fin.cl_offset;
-      prepass_cl_old <= fin.cl_old_len;
-      prepass_cl_new <= fin.cl_new_len;
-      prepass_cl_text <= fin.cl_text;
       prepass_tail_pending <= segment_new.tail_in;
       prepass_tail_phase <= 2'd0;
-      prepass_hdr <= OFS_W'(fin.hdr_len);
-      tail_end <= OFS_W'(fin.hdr_len) + OFS_W'(segment_new.tail_in ? fin.tail_in_len : '0);
-      prepass_tail_len <= segment_new.tail_in ? fin.tail_in_len : '0;
       prepass_shift <= '0;
       prepass_shift_source <= segment_new.tail_in ? -shift_t'(fin.tail_in_len) : '0;
-      prepass_tag <= segment_tag_next;
     end else begin
       if (held_load) begin
         prepass_taken <= prepass_taken + 1'b1;
@@ -542,8 +631,8 @@ module alg_reser
   logic [255:0] word_mem [WORD_DEPTH];
   logic [8:0]   word_free;
   logic [8:0]   word_next_read;
-  // one-hot pointer to the oldest word, a copy for each 16 bytes of the word pair
-  (* keep *) logic [11:0] free_pick;
+  // one-hot pointer to the oldest word, a copy for each 8 bytes of the word pair
+  (* keep *) logic [23:0] free_pick;
   logic [1:0]   load_slot;
   logic         read_pending;
   logic [1:0]   word_shift;
@@ -551,7 +640,7 @@ module alg_reser
   logic [1:0]   word_freed;
   logic [1:0]   words_held;
   logic [1:0]   words_claimed;
-  logic [8:0]   word_free_step [4];
+  logic [1:0]   word_freed_late;
   logic         word0_valid;
   logic         word1_valid;
 
@@ -565,12 +654,6 @@ module alg_reser
   assign stg_rd_ptr = word_free;
   assign word_freed = word_shift_go ? word_shift : 2'd0;
 
-  always_comb begin
-    for (int step = 0; step < 4; step++) begin
-      word_free_step[step] = word_free + 9'(step);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       word_free <= '0;
@@ -579,6 +662,7 @@ module alg_reser
       read_pending <= 1'b0;
       words_held <= '0;
       words_claimed <= '0;
+      word_freed_late <= '0;
     end else begin
       read_pending <= stg_rd_valid;
       if (stg_rd_valid) begin
@@ -589,15 +673,16 @@ module alg_reser
       end
       words_held <= words_held + {1'b0, read_pending} - word_freed;
       words_claimed <= words_claimed + {1'b0, stg_rd_valid} - word_freed;
-      if (word_shift_go) begin
-        word_free <= word_free_step[word_shift];
-      end
+      // The free pointer to the front moves one cycle after the free, so it does
+      // not wait on the steering decision. This only delays the front's room.
+      word_freed_late <= word_freed;
+      word_free <= word_free + 9'(word_freed_late);
     end
   end
 
   // Each copy is a block of its own with keep, which stops synthesis from
   // merging the copies back into one flop.
-  for (genvar copy = 0; copy < 4; copy++) begin : g_free_pick
+  for (genvar copy = 0; copy < 8; copy++) begin : g_free_pick
     (* keep *) always_ff @(posedge clk) begin
       if (reset) begin
         free_pick[3*copy +: 3] <= 3'b001;
@@ -607,10 +692,22 @@ module alg_reser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      word_mem[load_slot] <= stg_rd_data;
+  for (genvar slot = 0; slot < WORD_DEPTH; slot++) begin : g_word
+    logic         word_clk;
+    logic [255:0] word_q;
+
+    alg_clock_gate u_word_gate (
+      .clk    (clk),
+      .enable (read_pending && (load_slot == 2'(slot))),
+      .scan_en(scan_en),
+      .gclk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q <= stg_rd_data;
     end
+
+    assign word_mem[slot] = word_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -697,8 +794,8 @@ module alg_reser
       steer_tail_in_slot <= next_segment.tail_in_slot;
       steer_len_known <= !next_segment.oversize;
       steer_len <= POS_W'(next_segment.out_len);
-      steer_words <= (POS_W'(next_segment.in_len) + POS_W'(31)) >> 5;
-      steer_tail_start <= POS_W'(next_segment.in_len - OFS_W'(next_segment.tail_out_len));
+      steer_words <= POS_W'(next_segment.in_words);
+      steer_tail_start <= POS_W'(next_segment.tail_start);
       steer_tail_last <= 2'((next_segment.tail_out_len - 7'd1) >> 4);
     end else if (oversize_arrive) begin
       steer_len_known <= 1'b1;
@@ -711,15 +808,23 @@ module alg_reser
   // copy for the steering fields of each head and two for the texts, to keep the
   // fanout of each copy near a hundred.
   edit_t                   head_edit [3];
-  logic [TEXT_BYTES*8-1:0] head_text [2];
+  logic [TEXT_BYTES*4-1:0] head_text [2];
   logic [2:0]              head_valid;
 
   // Every stored edit is compared with the steering position, and the pointer
-  // copies then pick single bits, so no compare waits for a wide pick.
+  // copies then pick single bits, so no compare waits for a wide pick. Whether an
+  // edit has started or ended by the pass end is kept in registers, which a pass
+  // that moves on a beat only needs an equal compare to update. An edit pushed in
+  // the cycle before has no flags yet, and it starts no earlier than the pass, so
+  // equal compares give its flags as well.
   logic [OFS_W-5:0] steer_beat;
   logic [2:0]       slot_tag;
   logic [2:0]       slot_before;
   logic [2:0]       slot_done;
+  logic [2:0]       slot_fresh;
+  logic [2:0]       slot_started;
+  logic [2:0]       slot_ended;
+  logic [OFS_W-5:0] steer_pos_beat;
   logic [2:0]       slot_starts;
   logic [POS_W-1:0] slot_resume [EDIT_DEPTH];
   logic [2:0]       head_before;
@@ -730,12 +835,13 @@ module alg_reser
   // Edit passes start on beat boundaries, so the compares are on beat numbers and
   // the beat in which an edit ends is rounded up when it is queued.
   assign steer_beat = steer_end[OFS_W-1:4];
+  assign steer_pos_beat = steer_pos[OFS_W-1:4];
 
   always_comb begin
     for (int slot = 0; slot < EDIT_DEPTH; slot++) begin
       slot_tag[slot] = edit_mem[slot].tag == steer_tag;
-      slot_before[slot] = edit_mem[slot].start[OFS_W-1:4] < steer_beat;
-      slot_done[slot] = edit_mem[slot].stop_beat <= steer_beat;
+      slot_before[slot] = slot_fresh[slot] ? (edit_mem[slot].start[OFS_W-1:4] == steer_pos_beat) : slot_started[slot];
+      slot_done[slot] = slot_fresh[slot] ? (edit_mem[slot].stop_beat == steer_beat) : slot_ended[slot];
       slot_starts[slot] = (edit_mem[slot].start[OFS_W-1:4] == steer_pos[OFS_W-1:4]) &&
                           (edit_mem[slot].start[3:0] >= steer_lo[3:0]);
       slot_resume[slot] = steer_end - POS_W'(edit_mem[slot].shift_after);
@@ -900,18 +1006,11 @@ module alg_reser
 
   always_comb begin
     word_pair = '0;
-    for (int slot = 0; slot < WORD_DEPTH; slot++) begin
-      if (free_pick[slot]) begin
-        word_pair[127:0] = word_pair[127:0] | word_mem[slot][127:0];
-      end
-      if (free_pick[3 + slot]) begin
-        word_pair[255:128] = word_pair[255:128] | word_mem[slot][255:128];
-      end
-      if (free_pick[6 + slot]) begin
-        word_pair[383:256] = word_pair[383:256] | word_mem[(slot + 1) % WORD_DEPTH][127:0];
-      end
-      if (free_pick[9 + slot]) begin
-        word_pair[511:384] = word_pair[511:384] | word_mem[(slot + 1) % WORD_DEPTH][255:128];
+    for (int part = 0; part < 8; part++) begin
+      for (int slot = 0; slot < WORD_DEPTH; slot++) begin
+        if (free_pick[3*part + slot]) begin
+          word_pair[64*part +: 64] = word_pair[64*part +: 64] | word_mem[(slot + part / 4) % WORD_DEPTH][64*(part % 4) +: 64];
+        end
       end
     end
   end
@@ -954,25 +1053,48 @@ module alg_reser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (edit_push) begin
-      edit_mem[edit_write] <= edit_new;
+  // The free slot at the write pointer takes the merged edit in every cycle with
+  // room, so its gate enable is two flops deep. The edit count keeps it unread
+  // until the push.
+  for (genvar slot = 0; slot < EDIT_DEPTH; slot++) begin : g_edit
+    logic  edit_clk;
+    edit_t edit_q;
+
+    alg_clock_gate u_edit_gate (
+      .clk    (clk),
+      .enable (edit_room && (edit_write == 2'(slot))),
+      .scan_en(scan_en),
+      .gclk   (edit_clk)
+    );
+
+    always_ff @(posedge edit_clk) begin
+      edit_q <= edit_new;
     end
+
+    assign edit_mem[slot] = edit_q;
+  end
+
+  always_ff @(posedge clk) begin
     // The text registers follow the converter in turn whenever there is room, and
     // held_valid qualifies them, so the converter's valid reaches only that bit.
+    // The tail ends within 127 bytes, so the tail compares of a field that starts
+    // in it need eight bits.
     if (held_room) begin
-      logic [OFS_W-1:0] field_end;
-      held <= et[et_turn];
-      field_end = et[et_turn].offset + OFS_W'(et[et_turn].old_len);
+      logic [7:0] field_end;
+      held_offset <= et[et_turn].offset;
+      held_old_len <= et[et_turn].old_len;
+      held_new_len <= et[et_turn].new_len;
+      held_code <= text_codes(et[et_turn].text);
+      field_end = 8'(et[et_turn].offset) + 8'(et[et_turn].old_len);
       held_lead <= 7'(et[et_turn].offset - prepass_hdr);
       held_effective <= prepass_edits_on && et[et_turn].changed && (prepass_taken < prepass_cancel);
       held_in_tail <= et[et_turn].offset < tail_end;
       held_after_cl <= et[et_turn].offset > prepass_cl_offset;
       held_at_hdr <= et[et_turn].offset == prepass_hdr;
-      held_cut <= (field_end > tail_end) ? 7'(field_end - tail_end) : 7'd0;
-      held_ends_in_tail <= field_end < tail_end;
-      held_rest <= 7'(tail_end - field_end);
-      held_rest_start <= 6'(field_end - prepass_hdr);
+      held_cut <= (field_end > 8'(tail_end)) ? 7'(field_end - 8'(tail_end)) : 7'd0;
+      held_ends_in_tail <= field_end < 8'(tail_end);
+      held_rest <= 7'(8'(tail_end) - field_end);
+      held_rest_start <= 6'(field_end - 8'(prepass_hdr));
     end
   end
 
@@ -1007,11 +1129,9 @@ module alg_reser
     fast_beat.sop = 1'b1;
     fast_beat.eop = last;
     fast_beat.bytes = last ? 4'(fast_segment.out_len - OFS_W'(1)) : 4'd15;
-    if (last) begin
-      for (int index = 0; index < 16; index++) begin
-        if (index > int'(fast_beat.bytes)) begin
-          fast_beat.data[8*index +: 8] = 8'h00;
-        end
+    for (int index = 1; index < 16; index++) begin
+      if (!fast_segment.oversize && (fast_segment.out_len <= OFS_W'(index))) begin
+        fast_beat.data[8*index +: 8] = 8'h00;
       end
     end
     fast_beat.flow = fast_segment.flow;
@@ -1097,6 +1217,43 @@ module alg_reser
       end
       steer_shift <= shift_next;
       steer_source <= source_next;
+    end
+  end
+
+  // edit flags for the pass end of the next cycle
+  logic [OFS_W-5:0] beat_stepped;
+
+  assign beat_stepped = steer_beat + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_fresh <= '0;
+    end else begin
+      for (int slot = 0; slot < EDIT_DEPTH; slot++) begin
+        slot_fresh[slot] <= edit_push && (edit_write == 2'(slot));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < EDIT_DEPTH; slot++) begin
+      logic [OFS_W-5:0] start_beat;
+      logic [OFS_W-5:0] stop_beat;
+      start_beat = edit_mem[slot].start[OFS_W-1:4];
+      stop_beat = edit_mem[slot].stop_beat;
+      if ((steer_go && steer_last && steer_chain) || (steer_start && !head_first_gone)) begin
+        slot_started[slot] <= start_beat < (OFS_W-4)'(1);
+        slot_ended[slot] <= stop_beat <= (OFS_W-4)'(1);
+      end else if (steer_start) begin
+        slot_started[slot] <= start_beat < (OFS_W-4)'(2);
+        slot_ended[slot] <= stop_beat <= (OFS_W-4)'(2);
+      end else if (steer_go && steer_beat_end) begin
+        slot_started[slot] <= slot_before[slot] || (start_beat == steer_beat);
+        slot_ended[slot] <= slot_done[slot] || (stop_beat == beat_stepped);
+      end else begin
+        slot_started[slot] <= slot_before[slot];
+        slot_ended[slot] <= slot_done[slot];
+      end
     end
   end
 
@@ -1225,22 +1382,31 @@ module alg_reser
   // rows {slot, 0} hold beats 0 and 2, rows {slot, 1} beats 1 and 3
   assign tail_read_addr = {steer_tail_in_slot, tail_row};
 
-  always_ff @(posedge clk) begin
-    if (tail_capture[0] && !tail_capture[1]) begin
-      tail_buf[127:0] <= tail_read_data0;
-      tail_buf[383:256] <= tail_read_data1;
-    end else if (tail_capture[0]) begin
-      tail_buf[255:128] <= tail_read_data0;
-      tail_buf[511:384] <= tail_read_data1;
-    end else if (tail_write) begin
-      // Beats are written at constant positions. A variable part-select here
-      // becomes a negative-offset select in Yosys's Verilog, which Verilator misreads.
-      for (int beat = 0; beat < 4; beat++) begin
-        if (merge_pass.tail_beat == 2'(beat)) begin
-          tail_buf[128*beat +: 128] <= merge_data;
-        end
+  // Rows {slot, 0} come back first with beats 0 and 2, rows {slot, 1} next with
+  // beats 1 and 3. Each beat has its own gate.
+  for (genvar beat = 0; beat < 4; beat++) begin : g_tail
+    logic         tail_clk;
+    logic         tail_capture_now;
+    logic [127:0] tail_q;
+
+    assign tail_capture_now = tail_capture[0] && (tail_capture[1] == 1'(beat % 2));
+
+    alg_clock_gate u_tail_gate (
+      .clk    (clk),
+      .enable (tail_capture_now || (tail_write && (merge_pass.tail_beat == 2'(beat)))),
+      .scan_en(scan_en),
+      .gclk   (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      if (tail_capture_now) begin
+        tail_q <= (beat >= 2) ? tail_read_data1 : tail_read_data0;
+      end else begin
+        tail_q <= merge_data;
       end
     end
+
+    assign tail_buf[128*beat +: 128] = tail_q;
   end
 
   alg_sram_256x128 carry_tail0 (
@@ -1281,8 +1447,8 @@ module alg_reser
   logic [5:0]              select_a_shift;
   logic [5:0]              select_b_shift;
   logic [255:0]            select_window;
-  logic [TEXT_BYTES*8-1:0] select_text_a;
-  logic [TEXT_BYTES*8-1:0] select_text_b;
+  logic [TEXT_BYTES*4-1:0] select_text_a;
+  logic [TEXT_BYTES*4-1:0] select_text_b;
 
   pass_t steer_pass;
 
@@ -1297,7 +1463,7 @@ module alg_reser
     if (!steer_segment.passthrough && !steer_tail_mode) begin
       steer_pass.patch = {steer_pos == POS_W'(16), steer_pos == '0};
     end
-    steer_pass.patch_value = (steer_pos == '0) ? {steer_segment.seq, steer_segment.ack} : {steer_segment.csum, 48'd0};
+    steer_pass.patch_value = (steer_pos == '0) ? {steer_segment.seq, steer_segment.ack} : {segment_csum[segment_head], 48'd0};
     steer_pass.tail_write = steer_tail_mode;
     steer_pass.tail_beat = steer_tail_beat;
     steer_pass.tail_slot = steer_segment.tail_out_slot;
@@ -1319,27 +1485,51 @@ module alg_reser
   end
 
   // Pass registers load on the registered advance alone, so the late steering
-  // decision only reaches the valid bit.
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      select_pass <= steer_pass;
-      select_a <= a_in;
-      select_b <= b_in && !split_shrink;
-      select_a_tail <= head_edit[0].from_tail;
-      select_b_tail <= head_edit[1].from_tail;
-      select_a_start <= 8'(head_edit[0].start - OFS_W'(steer_pos));
-      select_a_stop <= 8'(head_edit[0].stop - OFS_W'(steer_pos));
-      select_b_start <= 8'(head_edit[1].start - OFS_W'(steer_pos));
-      select_b_stop <= 8'(head_edit[1].stop - OFS_W'(steer_pos));
-      select_base_pre <= steer_tail_mode ? 5'd0 : 5'(steer_pos[4:0] - steer_shift[4:0] - steer_source[4:0]);
-      select_base_mid <= 5'(steer_pos[4:0] - head_edit[0].shift_after[4:0] - steer_source[4:0]);
-      select_base_post <= 5'(steer_pos[4:0] - head_edit[1].shift_after[4:0] - steer_source[4:0]);
-      select_a_shift <= 6'(steer_pos[5:0] + 6'd16 - head_edit[0].start[5:0]);
-      select_b_shift <= 6'(steer_pos[5:0] + 6'd16 - head_edit[1].start[5:0]);
-      select_window <= steer_window;
-      select_text_a <= head_text[0];
-      select_text_b <= head_text[1];
-    end
+  // decision only reaches the valid bit. The advance is a flop, so it can be the
+  // enable of the stage gates.
+  logic select_clk;
+  logic merge_clk;
+  logic partial_clk;
+
+  alg_clock_gate u_select_gate (
+    .clk    (clk),
+    .enable (advance),
+    .scan_en(scan_en),
+    .gclk   (select_clk)
+  );
+
+  alg_clock_gate u_merge_gate (
+    .clk    (clk),
+    .enable (advance),
+    .scan_en(scan_en),
+    .gclk   (merge_clk)
+  );
+
+  alg_clock_gate u_partial_gate (
+    .clk    (clk),
+    .enable (advance && merge_valid),
+    .scan_en(scan_en),
+    .gclk   (partial_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_pass <= steer_pass;
+    select_a <= a_in;
+    select_b <= b_in && !split_shrink;
+    select_a_tail <= head_edit[0].from_tail;
+    select_b_tail <= head_edit[1].from_tail;
+    select_a_start <= 8'(head_edit[0].start - OFS_W'(steer_pos));
+    select_a_stop <= 8'(head_edit[0].stop - OFS_W'(steer_pos));
+    select_b_start <= 8'(head_edit[1].start - OFS_W'(steer_pos));
+    select_b_stop <= 8'(head_edit[1].stop - OFS_W'(steer_pos));
+    select_base_pre <= steer_tail_mode ? 5'd0 : 5'(steer_pos[4:0] - steer_shift[4:0] - steer_source[4:0]);
+    select_base_mid <= 5'(steer_pos[4:0] - head_edit[0].shift_after[4:0] - steer_source[4:0]);
+    select_base_post <= 5'(steer_pos[4:0] - head_edit[1].shift_after[4:0] - steer_source[4:0]);
+    select_a_shift <= 6'(steer_pos[5:0] + 6'd16 - head_edit[0].start[5:0]);
+    select_b_shift <= 6'(steer_pos[5:0] + 6'd16 - head_edit[1].start[5:0]);
+    select_window <= steer_window;
+    select_text_a <= head_text[0];
+    select_text_b <= head_text[1];
   end
 
   logic [5:0] tail_shift_next;
@@ -1350,10 +1540,8 @@ module alg_reser
                                                   : 6'(head_edit[1].tail_base + steer_pos[5:0]);
 
   for (genvar copy = 0; copy < 4; copy++) begin : g_tail_shift
-    (* keep *) always_ff @(posedge clk) begin
-      if (advance) begin
-        select_tail_shift[6*copy +: 6] <= tail_shift_next;
-      end
+    (* keep *) always_ff @(posedge select_clk) begin
+      select_tail_shift[6*copy +: 6] <= tail_shift_next;
     end
   end
 
@@ -1362,24 +1550,29 @@ module alg_reser
 
   logic [127:0] select_data;
 
-  // Within a pass each source region and each text is a plain shift, so the byte
-  // choice is a few barrel shifts and a select per byte.
+  // Within a pass each source region and each text is a plain shift. The regions
+  // before, between and after the edits never share a byte lane, so each lane
+  // picks its window byte once, from the one-hot offset of its own region.
   always_comb begin
-    logic [511:0]  window_twice;
-    logic [127:0]  from_pre;
-    logic [127:0]  from_mid;
-    logic [127:0]  from_post;
+    logic [31:0]   offset_pre;
+    logic [31:0]   offset_mid;
+    logic [31:0]   offset_post;
     logic [127:0]  from_tail;
-    logic [311:0]  text_a_padded;
-    logic [311:0]  text_b_padded;
+    logic [155:0]  text_a_padded;
+    logic [155:0]  text_b_padded;
+    logic [63:0]   code_a;
+    logic [63:0]   code_b;
+    logic [127:0]  text_a;
+    logic [127:0]  text_b;
     logic [127:0]  from_a;
     logic [127:0]  from_b;
     logic [5:0]    shift_a;
     logic [5:0]    shift_b;
-    window_twice = {select_window, select_window};
-    from_pre = 128'(window_twice >> (8 * select_base_pre));
-    from_mid = 128'(window_twice >> (8 * select_base_mid));
-    from_post = 128'(window_twice >> (8 * select_base_post));
+    for (int offset = 0; offset < 32; offset++) begin
+      offset_pre[offset] = select_base_pre == 5'(offset);
+      offset_mid[offset] = select_base_mid == 5'(offset);
+      offset_post[offset] = select_base_post == 5'(offset);
+    end
     // The tail is picked in 16-byte steps first and then by byte, four output
     // bytes to each copy of the shift.
     for (int part = 0; part < 4; part++) begin
@@ -1399,34 +1592,44 @@ module alg_reser
       shifted = 32'(tail_window >> (8 * fine));
       from_tail[32*part +: 32] = shifted;
     end
-    text_a_padded = {select_text_a, 128'd0};
-    text_b_padded = {select_text_b, 128'd0};
+    text_a_padded = {select_text_a, 64'd0};
+    text_b_padded = {select_text_b, 64'd0};
     shift_a = select_a_shift;
     shift_b = select_b_shift;
-    from_a = select_a_tail ? from_tail : 128'(text_a_padded >> (8 * shift_a));
-    from_b = select_b_tail ? from_tail : 128'(text_b_padded >> (8 * shift_b));
+    code_a = 64'(text_a_padded >> (4 * shift_a));
+    code_b = 64'(text_b_padded >> (4 * shift_b));
+    for (int index = 0; index < 16; index++) begin
+      text_a[8*index +: 8] = text_character(code_a[4*index +: 4]);
+      text_b[8*index +: 8] = text_character(code_b[4*index +: 4]);
+    end
+    from_a = select_a_tail ? from_tail : text_a;
+    from_b = select_b_tail ? from_tail : text_b;
     for (int index = 0; index < 16; index++) begin
       logic signed [7:0] byte_position;
       logic              in_a;
       logic              in_b;
       logic              after_a;
       logic              after_b;
+      logic              use_pre;
+      logic              use_mid;
+      logic              use_post;
+      logic [31:0]       offset;
+      logic [7:0]        window_byte;
       byte_position = 8'(index);
       in_a = select_a && (byte_position >= select_a_start) && (byte_position < select_a_stop);
       in_b = select_b && (byte_position >= select_b_start) && (byte_position < select_b_stop);
       after_a = select_a && (byte_position >= select_a_stop);
       after_b = select_b && (byte_position >= select_b_stop);
-      if (in_a) begin
-        select_data[8*index +: 8] = from_a[8*index +: 8];
-      end else if (in_b) begin
-        select_data[8*index +: 8] = from_b[8*index +: 8];
-      end else if (after_b) begin
-        select_data[8*index +: 8] = from_post[8*index +: 8];
-      end else if (after_a) begin
-        select_data[8*index +: 8] = from_mid[8*index +: 8];
-      end else begin
-        select_data[8*index +: 8] = from_pre[8*index +: 8];
+      use_post = !in_a && !in_b && after_b;
+      use_mid = !in_a && !in_b && !after_b && after_a;
+      use_pre = !in_a && !in_b && !after_b && !after_a;
+      offset = ({32{use_pre}} & offset_pre) | ({32{use_mid}} & offset_mid) | ({32{use_post}} & offset_post);
+      window_byte = '0;
+      for (int step = 0; step < 32; step++) begin
+        window_byte = window_byte | ({8{offset[step]}} & select_window[8*((index + step) % 32) +: 8]);
       end
+      select_data[8*index +: 8] = ({8{in_a}} & from_a[8*index +: 8]) |
+                                  ({8{in_b && !in_a}} & from_b[8*index +: 8]) | window_byte;
     end
   end
 
@@ -1453,11 +1656,9 @@ module alg_reser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      merge_pass <= select_pass;
-      merge_data <= select_data;
-    end
+  always_ff @(posedge merge_clk) begin
+    merge_pass <= select_pass;
+    merge_data <= select_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -1498,10 +1699,8 @@ module alg_reser
 
   assign merge_push = advance && merge_valid && merge_pass.beat_end && !merge_pass.tail_write;
 
-  always_ff @(posedge clk) begin
-    if (advance && merge_valid) begin
-      partial <= merge_beat.data;
-    end
+  always_ff @(posedge partial_clk) begin
+    partial <= merge_beat.data;
   end
 
   // trimmed tail beats go to the carry slot, beat b in macro b[1], row {slot, b[0]}
@@ -1582,9 +1781,10 @@ module alg_reser
     if (!out_valid || out_ready) begin
       egress_data <= skid_valid ? egress_skid.data : push_beat.data;
     end
-    if (!skid_valid) begin
-      egress_skid <= push_beat;
-    end
+  end
+
+  always_ff @(posedge merge_clk) begin
+    egress_skid <= push_beat;
   end
 
   assign out_data = egress_data;
@@ -1611,13 +1811,40 @@ module alg_reser
     end
   end
 
+  // Every byte of a changed text has a code.
+  always_ff @(posedge clk) begin
+    if (!reset && held_load && et[et_turn].changed) begin
+      for (int index = 0; index < TEXT_BYTES; index++) begin
+        if (FLEN_W'(index) < et[et_turn].new_len) begin
+          assert (text_character(text_code(et[et_turn].text[8*index +: 8])) == et[et_turn].text[8*index +: 8]);
+        end
+      end
+    end
+  end
+
+  // The edit flags agree with full compares for every edit in view.
+  always_ff @(posedge clk) begin
+    if (!reset && steer_active) begin
+      for (int index = 0; index < 3; index++) begin
+        if (head_valid[index]) begin
+          assert (head_before[index] == (head_edit[index].start[OFS_W-1:4] < steer_beat));
+        end
+      end
+      for (int index = 0; index < 2; index++) begin
+        if (head_valid[index]) begin
+          assert (head_done[index] == (head_edit[index].stop_beat <= steer_beat));
+        end
+      end
+    end
+  end
+
   // Segments follow each other word by word in staging.
   always_ff @(posedge clk) begin
     if (!reset && steer_go && (steer_pos == '0) && (steer_lo == '0) && !steer_tail_mode) begin
-      assert (word_free[7:0] == segment_base[segment_head]);
+      assert (8'(word_free + 9'(word_freed_late)) == segment_base[segment_head]);
     end
     if (!reset && fast) begin
-      assert (word_free[7:0] == (fast_new ? fin.base_word : segment_base[segment_head]));
+      assert (8'(word_free + 9'(word_freed_late)) == (fast_new ? fin.base_word : segment_base[segment_head]));
     end
   end
 
