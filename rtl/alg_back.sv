@@ -115,6 +115,7 @@ module alg_back
   alg_reser u_reser (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .fin_valid     (fin_valid),
     .fin_ready     (fin_ready),
     .fin           (fin),
