@@ -382,9 +382,12 @@ Pipeline
        summary and its text are in their output registers.
    * - Re-serializer
      - ``alg_reser``
-     - Staging reads in 32-byte words, a 32-byte window over two of them, the
-       splice of up to two edits a beat, header patch, tail copy and splice,
-       egress skid buffer.
+     - Staging reads in 32-byte words into three staged words, a 32-byte
+       window over them, the splice of up to two edits a beat, header patch,
+       tail copy and splice, egress skid buffer. Staging is read every other
+       cycle, so two words would leave no slack at 16 bytes a cycle once a
+       shrinking edit needs 28 bytes past the pointer, and the third word
+       covers that.
    * - Delta and pinhole unit
      - ``alg_delta``
      - In-order finalize, flow-entry read-modify-write, sequence and
@@ -400,9 +403,10 @@ field dispatch), ``alg_convert`` (converters and binding arbiter) and
 ``alg_back`` (delta unit and re-serializer). The records between them are
 defined in ``alg_pkg``. Field records are dealt to the converters in turn, so
 field order is recovered by reading the converters in the same turn. The
-dispatch has an output register for each converter and a holding register for
-the segment descriptor, and each converter sends its summaries and its texts
-from output registers of its own. All offsets
+dispatch has an output register for each converter, and an output register for
+the segment descriptors that a holding register and a queue of 6 feed, so that
+the delta unit takes the descriptor from flops. Each converter sends its
+summaries and its texts from output registers of its own. All offsets
 in the records count in the spliced segment: header, then any carried tail, then
 this segment's staged payload.
 
