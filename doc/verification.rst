@@ -332,9 +332,9 @@ sign-off coverage check (``signoff run signoff/eslate_alg.toml --only
 coverage``), which counts a line when any run executes it and a branch for each
 arm of every ``if`` and ``?:`` and each ``case`` item, counts every instance of a
 module as one, and leaves out constant functions and code that parameters switch
-off. Its bar is 90% of each. On the RTL and cases of this revision it gives
-3,813 of 3,867 lines (98.6%) and 1,355 of 1,388 branches (97.6%). The 33 branches
-that no run reaches are listed below by module.
+off. Its bar is 90% of each. On the RTL of commit d822b8f and the cases of this
+revision it gives 4,737 of 4,776 lines (99.2%) and 1,597 of 1,623 branches
+(98.4%). The 26 branches that no run reaches are listed below by module.
 
 .. list-table::
    :header-rows: 1
@@ -343,20 +343,16 @@ that no run reaches are listed below by module.
      - Missed branches
      - Where
    * - ``alg_scan``
-     - 15
-     - a carried line resumed in its wait phase (``src_phase == PH_WAIT``),
-       ``c_bar_end``, ``cl_seen | cl_fire``, ``c_fin_free`` at the segment end,
-       ``held_any`` in the carry record, a second trigger before a field end,
-       ``h_bad_now`` on a held record, and the SIP arm of ``tail_ls`` and
-       ``end_ctx``
+     - 13
+     - a carried line resumed in its wait phase (``src_phase == PH_WAIT``, two
+       arms of ``init_opk``), ``cl_seen | cl_fire`` (two), ``c_fin_free`` at the
+       segment end, ``held_any`` in the carry record, a second trigger before a
+       field end, ``h_bad_now`` on a held record (two), the wait-phase code of
+       ``rb_code``, and the SIP arm of ``tail_ls`` and ``end_ctx``
    * - ``alg_reser``
      - 5
      - ``split_shrink`` and ``split_third`` in both pass builders, and the
        ``steer_beat_end`` else arm
-   * - ``alg_carry``
-     - 4
-     - ``check_valid``, ``chk_read`` and ``chk_got``, the owner check of the
-       other direction's slot behind a SYN
    * - ``alg_scan_lanes``
      - 4
      - the 227 and 229 code cut after two or three digits (``pmatch`` on
@@ -364,11 +360,8 @@ that no run reaches are listed below by module.
    * - ``alg_flow``
      - 2
      - the write buffer draining with both entries valid
-       (``drain & wb_valid[1]``)
-   * - ``alg_ingress``
-     - 2
-     - ingress waiting for staging room or context-queue room. Egress at a fifth
-       of the rate in the dense run fills the later queues first
+       (``drain & wb_valid[1]``), and a SYN on the second direction of a
+       context row at the queue head
    * - ``alg_delta``
      - 1
      - a new Content-Length of 10,000 or more, which no segment of 4,096 bytes
@@ -378,17 +371,19 @@ that no run reaches are listed below by module.
      - ``os_end_late``, an oversize end while a staging word is still queued
 
 The causes are read from the conditions. Only the ``alg_delta`` arm has been
-shown unreachable, by the segment size.
+shown unreachable, by the segment size. The carry unit's owner checks and the
+ingress waits, missed before, are now reached by the carry and dense runs.
 
 Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/eslate_alg.toml --only
-mutants``) on the RTL of the delta unit's rework, before it, and the cases of
-this revision caught 28 of 30 mutants over all modules (93.3%, bar 85%) and 17
-of 20 in control logic (85%, bar 70%). On the same RTL with the previous cases
-it caught 25 and 14. The runs that catch the mutants that survived before are
-these:
+mutants``) on the RTL of commit d822b8f and the cases of this revision caught
+28 of 30 mutants over all modules (93.3%, bar 85%) and 16 of 20 in control
+logic (80%, bar 70%), with one mutant of the first draw and two of the second
+proved equivalent by the check. On the RTL before this round's unit work, the
+new cases caught 28 and 17, and the previous cases 25 and 14. The runs that
+catch the mutants that survived before are these:
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +411,12 @@ these:
      - Fields that end in the tail with only their CR LF in the next segment,
        which follows at once behind a carry of another length, in carry
 
-Five survive. Each was worked through by hand and found to change no output,
+The draws differ between RTL versions. On commit d822b8f four survive: the
+``c_end_open``, ``c_go & dec_now`` and ``wb_valid`` mutants below, and a new
+one in the flow unit's registered queue head (bit 0 of ``head_next`` stuck at 0
+in ``q_flow2_next[head_next]``, the flow of the next head entry), which has not
+been worked through and needs a better test. On the RTL before the unit work
+five survived. Each was worked through by hand and found to change no output,
 which was not proved:
 
 * ``c_end_open`` stuck at 1 in ``x_now`` (``alg_scan``). For SIP it is the
