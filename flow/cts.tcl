@@ -179,8 +179,17 @@ balance_port_registers $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_ROUNDS) -placeme
 # run for hours at this size.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 \
   -max_passes $::env(CTS_REPAIR_PASSES) -verbose
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
-  -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose
+# The buffer cap ends hold repair with RSZ-0060, which is an error, so that
+# one is caught and the misses left go on to the next stage.
+if {[catch {
+  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
+    -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose
+} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "hold repair stopped at its buffer cap"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -46,8 +46,17 @@ foreach inst [$block getInsts] {
 # repair
 # Hold goes first, since its buffers sit on short paths, and setup then mends
 # what they cost. Both are capped by passes, as at global route.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -max_passes $::env(ECO_REPAIR_PASSES) -verbose
+# The buffer cap ends hold repair with RSZ-0060, which is an error, so that
+# one is caught and the misses left go on to the next stage.
+if {[catch {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -max_passes $::env(ECO_REPAIR_PASSES) -verbose
+} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "hold repair stopped at its buffer cap"
+}
 repair_timing -setup -setup_margin 0 -repair_tns $::env(ROUTE_REPAIR_TNS) \
   -max_passes $::env(ECO_REPAIR_PASSES) -verbose
 

@@ -47,9 +47,18 @@ estimate_parasitics -global_routing
 balance_port_registers $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_ROUNDS) -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -repair_tns $::env(ROUTE_REPAIR_TNS) -max_passes $::env(ROUTE_REPAIR_PASSES) -verbose
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
-  -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
-  -max_passes $::env(ROUTE_REPAIR_PASSES) -verbose
+# The buffer cap ends hold repair with RSZ-0060, which is an error, so that
+# one is caught and the misses left go on to the next stage.
+if {[catch {
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+    -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
+    -max_passes $::env(ROUTE_REPAIR_PASSES) -verbose
+} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "hold repair stopped at its buffer cap"
+}
 global_route -start_incremental
 detailed_placement
 tee -variable output [list global_route -end_incremental \

@@ -130,8 +130,18 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
      - 183,343
      - 25,503
+   * - route-full1
+     - full-1's tree, route.tcl of 1af8c32
+     - global route and repair (stopped at RSZ-0060)
+     - -307.0
+     - -789
+     - -66.5 (fast)
+     - 0
+     - 
+     - 173,421 + repair
+     - 
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), the size runs (size.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), the size runs (size.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.

@@ -21,25 +21,25 @@ flops in green. Die 403.9 x 203.0 um.
 ## Status
 
 Not signed off. Each figure below names the run and commit it comes from. The
-README describes the landing that carries it, whose code is that of commit
-32b820c (RTL unchanged since 56d213a). `.ci/run` of 32b820c passed from a
-clean clone in 37 minutes (5 passed, 0 failed).
+README describes the landing that carries it, whose RTL is that of commit
+d822b8f; CODECI
 
 Closed:
 - the specification, interface specification, design-review table and the
   two Murphi models (`make model`, 21 runs as expected);
-- the full RTL at P = 2 (set by the cell count, runs/synthesis.rst), pipelined
-  for timing in every group in this round, with the clk reset's second stage
-  copied for each group of units;
-- the reference model and the twelve-run testbench, with checks for the
-  lowest free tag, APB ready and back-to-back two-beat segments of different
-  flows; every run passes, coverage is 98.6% of lines and 97.8% of branches,
-  and the mutant check's control draw meets its bar;
+- the full RTL at P = 2 (set by the cell count, runs/synthesis.rst), now
+  142,294 synthesized cells and 131,171 without buffers and ties, under the
+  size bar of 150,000 (runs/place-integ2.rst);
+- the reference model and the twelve-run testbench; every run passes,
+  coverage is 99.2% of lines and 98.4% of branches, and the mutant check
+  catches 28 of 30 (93.3%) over all modules and 16 of 20 (80%) in control
+  logic, both over their bars;
 - constraints for `func` and `shift`, with a 60 ps clock-path slew limit, and
   the flow through synthesis, floorplan, power grid, scan, global placement,
   spares, chains, repair and detailed placement;
-- the clock-tree, routing, finishing and view stages in `make`, and the clock
-  tree built on the full design (run full-1);
+- the clock-tree, routing, timing-ECO, finishing and view stages in `make`,
+  with the port registers balanced against the mean clock arrival after the
+  tree and at global route;
 - the project's own post-layout scripts, each seen to fail on its bad case in
   CI: clock-path slew, SLVT share, spare cells, scan flush through every
   chain, the four-state reset check and the final-layout check (utilization,
@@ -51,55 +51,51 @@ Closed:
   only the synthesis and the patch's netlist part have run.
 
 Open (each with its figure in signoff/pending or below):
-- timing: the pipelined RTL places at setup WNS -351.8 ps and TNS -532 ns
-  after repair and detailed placement (goal: within 44 ps). Failing endpoints
-  fell from 7,437 to 4,633 and TNS halved, but the worst paths (the scanner's
-  carry-macro address, the flow unit's context queue, the delta unit's
-  descriptor pick and the re-serializer's byte select, 14 to 29 levels) still
-  need RTL work (runs/place-integ.rst). The fix of the scanner's signed index,
-  made after that run, has not been placed
-- size: 160,540 synthesized cells without buffers and ties against the
-  sign-off bar of 150,000, three times the plan's 50,000 (signoff/pending;
-  runs/size.rst splits them by unit and lists reductions)
-- routing: the full design has not been routed. Detailed routing of the
-  55,000-instance route-trial database took 22 GB and 94 minutes on eight
-  threads, so the 173,000 instances of this design would need more memory than
-  the machine has. GDS, the views, power, IR drop and the whole sign-off
-  therefore have not run on the current design, and revision B1's patch has
-  run only on a placed database (its netlist part);
-- the clock tree of run full-1: setup -324.1 ps and hold -67.2 ps at the fast
-  corner after repair, port registers up to 59.5 ps from the mean latency at
-  the slow corner against the sign-off rule (5% of the period, 44.5 ps); its
-  global route ended without overflow, at -299.0 ps after setup repair on
-  global-route parasitics, and no repaired route database was saved;
+- timing: the reduced RTL places at setup WNS -541.4 ps and TNS -600 ns after
+  repair and detailed placement (goal: within 44 ps), with 3,148 endpoints
+  under -20 ps (4,926 before). The worst paths are new or longer: the
+  dispatch's direct load of a descriptor behind the scanner's record count
+  (28 levels), the scanner's carry context into the end-of-field flags, and
+  the re-serializer's merge (runs/place-integ2.rst). Each unit was timed on
+  its own netlist before merging, which missed about 500 ps of wire and fanout;
+- congestion: at density 0.55 on the smaller die the global-route overflow
+  estimate is 16,490, almost all in the SRAM channels (PLACECHANNEL);
+- routing: the full design has not been routed in this landing. A routing
+  pass from run full-1's tree (runs/route-full1.rst) used about 6 GB through
+  global routing and repair, and stopped when hold repair reached its buffer
+  cap, which OpenROAD reports as an error (now caught). Detailed routing of the
+  55,000-instance route-trial database took 94 minutes on eight threads, so
+  about 150,000 instances need four to five hours, more than one session
+  leaves. GDS, the views, power, IR drop and the whole sign-off therefore have
+  not run on the current design, and revision B1's patch has run only on a
+  placed database (its netlist part);
+- the clock tree: CTSSTATUS
 - throughput: 15.66 bytes a cycle on the workload run against 16
   (signoff/pending);
-- mutants: 25 of 30 caught over all modules against a bar of 85%, and 14 of
-  20 in control logic, which meets its 70% (signoff/pending); the survivors
-  need better tests;
-- RTL freeze is not declared, because the size and timing figures above still
-  call for RTL changes;
+- RTL freeze is not declared, because the timing figures above still call for
+  RTL changes;
 - known functional weaknesses kept by the specification (one boundary a
   direction, SIP messages across segments, carried lines resent alone), listed
   in the specification under Known weaknesses, and the verification gaps that
-  doc/verification.rst lists (among them a surviving mutant that holds the
-  register block's reset copy active, and the context-write case that the flow unit's
-  new write buffer adds, which no run reaches).
+  doc/verification.rst lists: four surviving mutants (one new in the flow
+  unit's queue head, three argued equivalent), and a carry-unit weakness with
+  back-to-back SYNs on flows that hold slots in both directions, found by a
+  probe outside the bench and not fixed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -351.8 ps, TNS -532 ns after repair and detailed placement (placement parasitics), 4,633 failing endpoints, global-route overflow estimate 3,230 | place-integ (e355f71) |
-| Clock tree | clock-pin slew 60 ps at the typical corner; port registers near the mean | latency 359 to 484 ps at SS, port registers within 59.5 ps; setup -324.1 ps, hold -67.2 ps (FF) after repair | full-1 (cfaf971 placed, scripts of b5c9f40) |
-| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (56d213a) |
-| Latency | at most 14 cycles | 14 | bench workload (56d213a) |
-| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 174,222 cells, 160,540 without buffers and ties, at P = 2 | signoff --only size (e355f71) |
-| Bench | every run passes | 12 of 12 | signoff --only bench (56d213a) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 83.3% (25 of 30) and 70% (14 of 20) | signoff --only mutants (6b2fcb8) |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.8% of branches | signoff --only coverage (5f5359b) |
-| Utilization | 50% | 50.8% after detailed placement | place-integ (e355f71) |
-| SLVT share | at most 25% of instances | 11.3% after detailed placement | place-integ (e355f71) |
+| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -541.4 ps, TNS -600 ns after repair and detailed placement (placement parasitics), 3,148 endpoints under -20 ps, global-route overflow estimate 16,490 | place-integ2 (d822b8f) |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | CTSROW | CTSRUN |
+| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (d822b8f) |
+| Latency | at most 14 cycles | 14 | bench workload (d822b8f) |
+| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 142,294 cells, 131,171 without buffers and ties, at P = 2 | signoff --only size (d822b8f) |
+| Bench | every run passes | 12 of 12 | signoff --only bench (d822b8f) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 93.3% (28 of 30) and 80% (16 of 20) | signoff --only mutants (d822b8f) |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | signoff --only coverage (d822b8f) |
+| Utilization | 50% | 51.0% after detailed placement | place-integ2 (d822b8f) |
+| SLVT share | at most 25% of instances | 12.2% after detailed placement | place-integ2 (d822b8f) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.65%, 73 groups | place-integ (e355f71) |
 | Static IR drop | at most 3% a rail, from a 40 um bump grid | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -116,11 +112,11 @@ package) for `make model`.
 | `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) beside the flow through global placement with the floorplan and constraint checks and the project scripts' bad cases, then the early sign-off on the placed database |
 | `make ci-flow` | synthesis through the stitched chains, with the constraint and floorplan checks |
 | `make place` | the flow through repair and detailed placement, with the layout picture |
-| `make cts`, `make route`, `make finish`, `make views` | clock trees, routing, fill and GDS, and the hand-off views (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) |
+| `make cts`, `make route`, `make eco`, `make finish`, `make views` | clock trees, routing, the timing ECO on the routed database, fill and GDS, and the hand-off views (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) |
 | `make signoff` | every result from a clean checkout, the project's post-layout scripts and the whole sign-off run |
 | `make b1`, `make signoff-b1` | revision B1: patched RTL, its synthesis, the metal-only patch on A0's final database, and its sign-off |
 | `make check-backend`, `make check-signoff` | the project's post-layout scripts on the final layout (`-bad` targets run their bad cases) |
-| `make unit-paths` | the failing setup paths of a placed database grouped by unit |
+| `make unit-paths` | the failing setup paths of a placed database, or of a synthesized netlist without wires, grouped by unit |
 | `make model` | the Murphi models of the flow-entry rules and the read-modify-write pipeline (outside CI) |
 
 `build/` holds every result. It may be a link to a cache folder, and every
