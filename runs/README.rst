@@ -135,7 +135,7 @@ not give. Areas are standard cells without fill, taps and decap.
      - global route and repair (stopped at RSZ-0060)
      - -307.0
      - -789
-     - -66.5 (fast)
+     - -66.5 (both corners)
      - 0
      - 
      - 173,421 + repair
