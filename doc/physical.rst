@@ -343,9 +343,13 @@ APB bridge gets one pclk spare flop.
 Results
 -------
 
-The latest placement is run place-integ (runs/place-integ.rst), of the RTL after
-this round's pipelining: setup WNS -351.8 ps and TNS -532 ns after repair and
-detailed placement, 183,024 standard cells, 11.3% SLVT and 50.8% utilization.
+The latest placement is run place-integ2 (runs/place-integ2.rst), of the
+reduced RTL of commit d822b8f on a die of 386.2 x 196.6 um: setup WNS -541.4 ps
+and TNS -600 ns after repair and detailed placement, 150,956 standard cells,
+12.2% SLVT and 51.0% utilization, with a global-route overflow estimate of
+16,490 in the channels between the SRAMs. The run before it, place-integ
+(runs/place-integ.rst), placed the pipelined RTL at -351.8 ps with 183,024
+cells.
 The first full placement of the P = 2 netlist, run place-p2 (163,143 cells),
 gave these results at the slow corner, with placement parasitics:
 
@@ -422,7 +426,9 @@ the west edge sat on short branches, 292 of them more than 30 ps ahead of the
 mean at the slow corner and 146 more than 44.5 ps. Before repair, and again at
 global route, each leaf net that drives port registers more than 30 ps early
 gets a buffer ahead of them, for up to four rounds. The 14.5 ps left to the rule
-covers the drift that repair and routing bring.
+covers the drift that repair and routing bring. Only early registers can be
+mended this way. On the tree of the reduced RTL (run cts-integ2) the port
+registers were up to 68.3 ps late, and the step added nothing.
 
 Signals are routed on M2 to M7 and clocks on M4 to M7, with the global router's
 capacity reduced by 0.5 on M2 and 0.4, 0.3, 0.2, 0.15 and 0.15 on M3 to M7.
@@ -444,8 +450,10 @@ spare gates get their supplies, fails on any supply pin left on no net, and
 streams the GDS with KLayout. The SRAMs have no layout in the kit and stay empty
 cells in the GDS.
 
-Run full-1 (runs/full-1.rst) built the clock tree of the full design. Detailed
-routing has run only on the smaller route-trial database (runs/backend.rst).
+Run full-1 (runs/full-1.rst) built the clock tree of the full design, and run
+route-full1 (runs/route-full1.rst) took it through global routing and repair.
+Detailed routing has run only on the smaller route-trial database
+(runs/backend.rst).
 
 Checks
 ------

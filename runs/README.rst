@@ -140,8 +140,38 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
      - 173,421 + repair
      - 
+   * - place-integ2
+     - d822b8f
+     - detailed placement
+     - -541.4
+     - -600
+     - not repaired
+     - 16,490
+     - 
+     - 150,956
+     - 22,461
+   * - place-d50b
+     - d822b8f (density 0.50)
+     - detailed placement
+     - -517.3
+     - -638
+     - not repaired
+     - 25,292
+     - 
+     - 151,022
+     - 22,477
+   * - cts-integ2
+     - place-integ2
+     - clock tree, setup repair (hold repair not ended)
+     - -382.2
+     - -577
+     - -100.0 (fast, before repair)
+     - 
+     - 
+     - 150,956 + repair
+     - 
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), the size runs (size.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), the size runs (size.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.

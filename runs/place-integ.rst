@@ -82,7 +82,7 @@ write controls; the one into the carry macro was not traced. Yosys merged most r
 separate ``(* keep *) always_ff`` block for each copy keeps them, a kept
 declaration does not.
 
-The layout picture (runs/layout.png) shows the logic packed at the target
+The layout picture (runs/place-integ.png) shows the logic packed at the target
 density of 0.62 over the west and middle of the die, with the east end above
 the last SRAMs nearly empty, and the overflow estimate rose from 105 to 3,230.
 A lower target density would spread the cells over the core.

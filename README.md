@@ -13,10 +13,11 @@ pclk at 5 ns, and revision B1 is a metal-only respin of it.
 
 ![placed layout](runs/layout.png)
 
-The pipelined RTL after detailed placement (run place-integ, commit e355f71,
+The reduced RTL after detailed placement (run place-integ2, commit d822b8f,
 P = 2): the eleven SRAMs in one row along the south edge (blue), the keep-out
 at the southeast corner (red), the M8/M9 straps, the spare groups (orange) and
-flops in green. Die 403.9 x 203.0 um.
+flops in green. Die 386.2 x 196.6 um. The logic crowds the channels between
+the SRAMs, where the global-route overflow estimate lies.
 
 ## Status
 
@@ -59,7 +60,10 @@ Open (each with its figure in signoff/pending or below):
   the re-serializer's merge (runs/place-integ2.rst). Each unit was timed on
   its own netlist before merging, which missed about 500 ps of wire and fanout;
 - congestion: at density 0.55 on the smaller die the global-route overflow
-  estimate is 16,490, almost all in the SRAM channels (PLACECHANNEL);
+  estimate is 16,490, almost all in the SRAM channels between x = 120 and
+  280 um; a target density of 0.50 made it 25,292, so the cause is the
+  logic packed into the channels, which the next placement must keep out
+  (runs/place-integ2.rst);
 - routing: the full design has not been routed in this landing. A routing
   pass from run full-1's tree (runs/route-full1.rst) used about 6 GB through
   global routing and repair, and stopped when hold repair reached its buffer
@@ -69,7 +73,11 @@ Open (each with its figure in signoff/pending or below):
   leaves. GDS, the views, power, IR drop and the whole sign-off therefore have
   not run on the current design, and revision B1's patch has run only on a
   placed database (its netlist part);
-- the clock tree: CTSSTATUS
+- the clock tree of the reduced RTL (run cts-integ2): latency 466.5 to
+  598.5 ps at SS, about 100 ps more than before with 270 clock gates, port
+  registers up to 68.3 ps from the mean on the late side, which the balance
+  step does not mend (rule 44.5 ps), setup -382.2 ps after repair, and hold
+  -119.8 ps before a hold repair that had not ended at this landing;
 - throughput: 15.66 bytes a cycle on the workload run against 16
   (signoff/pending);
 - RTL freeze is not declared, because the timing figures above still call for
@@ -87,7 +95,7 @@ Open (each with its figure in signoff/pending or below):
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -541.4 ps, TNS -600 ns after repair and detailed placement (placement parasitics), 3,148 endpoints under -20 ps, global-route overflow estimate 16,490 | place-integ2 (d822b8f) |
-| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | CTSROW | CTSRUN |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | latency 466.5 to 598.5 ps at SS, port registers within 68.3 ps; setup -382.2 ps after repair, hold -119.8 ps (SS) and -100.0 ps (FF) before hold repair | cts-integ2 (d822b8f) |
 | Throughput | at least 16 bytes a cycle | 15.66 | bench workload (d822b8f) |
 | Latency | at most 14 cycles | 14 | bench workload (d822b8f) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 142,294 cells, 131,171 without buffers and ties, at P = 2 | signoff --only size (d822b8f) |
