@@ -411,12 +411,14 @@ catch the mutants that survived before are these:
      - Fields that end in the tail with only their CR LF in the next segment,
        which follows at once behind a carry of another length, in carry
 
-The draws differ between RTL versions. On commit d822b8f four survive: the
-``c_end_open``, ``c_go & dec_now`` and ``wb_valid`` mutants below, and a new
-one in the flow unit's registered queue head (bit 0 of ``head_next`` stuck at 0
-in ``q_flow2_next[head_next]``, the flow of the next head entry), which has not
-been worked through and needs a better test. On the RTL before the unit work
-five survived. Each was worked through by hand and found to change no output,
+The draws differ between RTL versions. On commit d822b8f six survive: the
+``c_end_open``, ``c_go & dec_now``, ``wb_valid`` and ``tail_write`` mutants
+below, and two new ones that have not been worked through and need better
+tests. One is in the flow unit's registered queue head (bit 0 of
+``head_next`` stuck at 0 in ``q_flow2_next[head_next]``, the flow of the next
+head entry). The other is in the scanner's lanes (``(s_prefix ==
+4'(REST_CODE[c])) & b_rest_ok[c]`` stuck at 0 in ``rest_hit``). On the RTL
+before the unit work five survived. Each was worked through by hand and found to change no output,
 which was not proved:
 
 * ``c_end_open`` stuck at 1 in ``x_now`` (``alg_scan``). For SIP it is the

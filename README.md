@@ -85,8 +85,9 @@ Open (each with its figure in signoff/pending or below):
 - known functional weaknesses kept by the specification (one boundary a
   direction, SIP messages across segments, carried lines resent alone), listed
   in the specification under Known weaknesses, and the verification gaps that
-  doc/verification.rst lists: four surviving mutants (one new in the flow
-  unit's queue head, three argued equivalent), and a carry-unit weakness with
+  doc/verification.rst lists: six surviving mutants (two new, in the flow
+  unit's queue head and the scanner's lanes, that need better tests, and four
+  argued equivalent), and a carry-unit weakness with
   back-to-back SYNs on flows that hold slots in both directions, found by a
   probe outside the bench and not fixed.
 
