@@ -23,7 +23,11 @@ the SRAMs, where the global-route overflow estimate lies.
 
 Not signed off. Each figure below names the run and commit it comes from. The
 README describes the landing that carries it, whose RTL is that of commit
-d822b8f; CODECI
+d822b8f. `.ci/run` of commit 69200bc passed from a clean clone in 37 minutes
+(5 passed, 0 failed); the later commits change only the README, the run
+records and the documents. CI misses its aim of 20 minutes, because
+synthesis (833 s) and global placement (571 s on ten threads) come one after
+the other on the flow step.
 
 Closed:
 - the specification, interface specification, design-review table and the
