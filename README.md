@@ -44,7 +44,7 @@ Closed:
   spares, chains, repair and detailed placement;
 - the clock-tree, routing, timing-ECO, finishing and view stages in `make`,
   with the port registers balanced against the mean clock arrival after the
-  tree and at global route;
+  tree and at global route (the timing ECO stage is written and has not run);
 - the project's own post-layout scripts, each seen to fail on its bad case in
   CI: clock-path slew, SLVT share, spare cells, scan flush through every
   chain, the four-state reset check and the final-layout check (utilization,
