@@ -43,21 +43,32 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 6_congestion_repair_design.rpt]
 
+# A pass count of zero skips setup repair and a buffer share of zero skips
+# hold repair, for a first pass that only has to reach the GDS; the
+# misses then stand in the reports and go to the timing ECO stage.
 estimate_parasitics -global_routing
 balance_port_registers $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_ROUNDS) -global_routing
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) \
-  -repair_tns $::env(ROUTE_REPAIR_TNS) -max_passes $::env(ROUTE_REPAIR_PASSES) -verbose
+if {$::env(ROUTE_REPAIR_PASSES) > 0} {
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) \
+    -repair_tns $::env(ROUTE_REPAIR_TNS) -max_passes $::env(ROUTE_REPAIR_PASSES) -verbose
+} else {
+  write_lines $report [list "groute: setup repair skipped (ROUTE_REPAIR_PASSES 0)"]
+}
 # The buffer cap ends hold repair with RSZ-0060, which is an error, so that
 # one is caught and the misses left go on to the next stage.
-if {[catch {
-  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
-    -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
-    -max_passes $::env(ROUTE_REPAIR_PASSES) -verbose
-} message]} {
-  if {![string match *RSZ-0060* $message]} {
-    error $message
+if {$::env(ROUTE_HOLD_BUFFER_PERCENT) > 0} {
+  if {[catch {
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+      -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
+      -max_passes [expr {max(1, $::env(ROUTE_REPAIR_PASSES))}] -verbose
+  } message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "hold repair stopped at its buffer cap"
   }
-  puts "hold repair stopped at its buffer cap"
+} else {
+  write_lines $report [list "groute: hold repair skipped (ROUTE_HOLD_BUFFER_PERCENT 0)"]
 }
 global_route -start_incremental
 detailed_placement
