@@ -177,18 +177,28 @@ balance_port_registers $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_ROUNDS) -placeme
 # 50 ps of hold at every corner, so most hold buffers go in front of them.
 # Setup repair is capped, because on paths that no sizing can mend it would
 # run for hours at this size.
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 \
-  -max_passes $::env(CTS_REPAIR_PASSES) -verbose
+# A pass count of zero skips setup repair and a buffer share of zero skips
+# hold repair, for a first pass that only has to reach the GDS.
+if {$::env(CTS_REPAIR_PASSES) > 0} {
+  repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 \
+    -max_passes $::env(CTS_REPAIR_PASSES) -verbose
+} else {
+  write_lines $report [list "cts: setup repair skipped (CTS_REPAIR_PASSES 0)"]
+}
 # The buffer cap ends hold repair with RSZ-0060, which is an error, so that
 # one is caught and the misses left go on to the next stage.
-if {[catch {
-  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
-    -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose
-} message]} {
-  if {![string match *RSZ-0060* $message]} {
-    error $message
+if {$::env(CTS_HOLD_BUFFER_PERCENT) > 0} {
+  if {[catch {
+    repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
+      -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose
+  } message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "hold repair stopped at its buffer cap"
   }
-  puts "hold repair stopped at its buffer cap"
+} else {
+  write_lines $report [list "cts: hold repair skipped (CTS_HOLD_BUFFER_PERCENT 0)"]
 }
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,34 @@ source $::env(ESLATE_ROOT)/flow/common.tcl
 load_stage
 set_dont_use [setting PLACE_DONT_USE]
 
+# channel blockages
+# The placer packs the logic that talks to the SRAMs into the channels that
+# their pins face, and global routing then overflows there on M4, the pin
+# layer. Soft blockages keep standard cells out of those channels during
+# global placement and leave them to the pin wires, while repair buffers may
+# still go there.
+set row {}
+foreach inst [macros] {
+  set box [$inst getBBox]
+  lappend row [list [to_um [$box xMin]] [to_um [$box xMax]] [to_um [$box yMax]] [$inst getOrient]]
+}
+set row [lsort -real -index 0 $row]
+lassign [core_box] core_x0 core_y0
+set channel_blockages 0
+foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+  lassign $left -> left_x1 left_y1 left_orient
+  lassign $right right_x0 -> right_y1 right_orient
+  set faced [expr {$left_orient eq "MY" || $right_orient eq "R0"}]
+  if {$right_x0 - $left_x1 < 1.0 || !$faced} {
+    continue
+  }
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [to_dbu $left_x1] [to_dbu $core_y0] \
+    [to_dbu $right_x0] [to_dbu [expr {max($left_y1, $right_y1)}]]]
+  $blockage setSoft
+  incr channel_blockages
+}
+puts "global place: $channel_blockages soft blockages over the SRAM channels"
+
 # A first pass without the pins places the cells, and the pins then follow
 # them along their own edges.
 global_placement -skip_io -density [setting PLACE_DENSITY] -overflow 0.3
