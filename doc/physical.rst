@@ -206,6 +206,15 @@ switched off by ``PLACE_TIMING_DRIVEN`` in ``flow/settings.mk``, because at this
 size the resizer's rebuffering inside it did not finish its first pass in
 three tries of 15 to 53 minutes. Timing is left to the repair stage.
 
+Each SRAM channel that macro pins face gets a soft placement blockage from the
+core's south edge to the top of the taller of its two macros, seven in all.
+Without them the placer filled the channels with the logic that talks to the
+flow banks, the staging macros and the carry tails, and the global-route
+estimate overflowed on M4, the pin layer (16,490 in run place-integ2, 490 with
+the blockages in run place-chan). The pin gap is left open for the logic of
+the south ports. Repair buffers and the spare groups may still stand in the
+channels, since a soft blockage holds only global placement.
+
 .. list-table::
    :header-rows: 1
 

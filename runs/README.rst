@@ -162,16 +162,26 @@ not give. Areas are standard cells without fill, taps and decap.
      - 22,477
    * - cts-integ2
      - place-integ2
-     - clock tree, setup repair (hold repair not ended)
+     - clock tree, setup and hold repair
      - -382.2
      - -577
-     - -100.0 (fast, before repair)
+     - -74.4 (fast), -82.1 (slow)
      - 
      - 
-     - 150,956 + repair
+     - 150,956 + 17,296 repair
      - 
+   * - place-chan
+     - d822b8f, flow of 30d4c77 (channel blockages)
+     - detailed placement
+     - -505.4
+     - -626
+     - not repaired
+     - 490
+     - 
+     - 151,350
+     - 22,573
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), the size runs (size.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), the size runs (size.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.

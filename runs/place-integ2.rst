@@ -115,6 +115,18 @@ and the port registers now stray on the late side, which the balance step does
 not mend: no port register was more than 30 ps early, so it added nothing.
 This RTL has 270 clock gates against 183 before, and the new gated registers
 sit deeper in the tree. Setup repair by passes ended at -382.2 ps (TNS
--577 ns, 4,353 violating endpoints). Hold repair started with 19,882 violating
-endpoints and was still running when this record was written, so no repaired
-tree database exists. Which port registers are late was not read out.
+-577 ns, 4,353 violating endpoints), with 360 buffers and 3,466 cells resized.
+Hold repair started with 19,882 violating endpoints. It ended after this
+record was first written, with 16,936 hold buffers and misses left at both
+corners::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 16936 hold buffers.
+    cts slow clk to clk: setup WNS -382.2 ps, hold WNS -82.1 ps
+    cts fast clk to clk: setup WNS 142.6 ps, hold WNS -74.4 ps
+    cts slow clk: 27585 registers, latency 433.5 to 591.9 ps, mean 503.5 ps, port registers within 87.4 ps of the mean
+
+The hold buffers are about a tenth of the design, and the misses left come
+from the tree's spread (158 ps at the slow corner) rather than from short
+paths, so more buffers are not the fix. Which port registers are late was not
+read out.
