@@ -29,7 +29,7 @@ export ESLATE_REPORTS := $(ROOT)/$(REPORTS)
 export ESLATE_SETTINGS := $(ROOT)/flow/settings.mk
 export NUM_CORES
 
-.PHONY: all synth floorplan place ci-flow ci-scripts check check-flow check-floorplan \
+.PHONY: all synth floorplan place ci-flow ci-place ci-checks ci-scripts check check-flow check-floorplan \
         check-floorplan-bad model signoff clean FORCE
 
 all: place
@@ -175,8 +175,12 @@ check-floorplan-bad:
 
 # CI: through global placement, with spares placed and chains stitched, then
 # the checks on that database.
-ci-flow:
+ci-flow: ci-place ci-checks
+
+ci-place:
 	$(MAKE) --no-print-directory $(OUT)/4_4_scan_stitch.odb
+
+ci-checks:
 	$(MAKE) --no-print-directory check CHECK_DB=$(OUT)/4_4_scan_stitch.odb CHECK_LEGAL=0
 	$(MAKE) --no-print-directory check-floorplan-bad
 

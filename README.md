@@ -123,7 +123,7 @@ package) for `make model`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) beside the flow through global placement with the floorplan and constraint checks and the project scripts' bad cases, then the early sign-off on the placed database |
-| `make ci-flow` | synthesis through the stitched chains, with the constraint and floorplan checks |
+| `make ci-flow` | synthesis through the stitched chains (`ci-place`), then the constraint and floorplan checks (`ci-checks`) |
 | `make place` | the flow through repair and detailed placement, with the layout picture |
 | `make cts`, `make route`, `make eco`, `make finish`, `make views` | clock trees, routing, the timing ECO on the routed database, fill and GDS, and the hand-off views (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) |
 | `make signoff` | every result from a clean checkout, the project's post-layout scripts and the whole sign-off run |
