@@ -404,8 +404,12 @@ field dispatch), ``alg_convert`` (converters and binding arbiter) and
 defined in ``alg_pkg``. Field records are dealt to the converters in turn, so
 field order is recovered by reading the converters in the same turn. The
 dispatch has an output register for each converter, and an output register for
-the segment descriptors that a holding register and a queue of 6 feed, so that
-the delta unit takes the descriptor from flops. Each converter sends its
+the segment descriptors that a holding register and a queue of 6 feed. The
+delta unit takes the descriptor from flops, except in the cycle after a
+descriptor goes straight into the output register, when its ``tail_out``,
+``first_cancel``, ``cl_valid`` and payload sums pass one select from the
+registers that complete them. The scanner registers those late fields, so the
+dispatch completes them a cycle after the push. Each converter sends its
 summaries and its texts from output registers of its own. All offsets
 in the records count in the spliced segment: header, then any carried tail, then
 this segment's staged payload.

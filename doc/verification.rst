@@ -148,9 +148,12 @@ Runs
        35, a quarter of the bindings failing so the field text comes from the
        tail too) and a carry overflow, the age with ``CARRY_AGE`` at 1, all 128
        slots held and aged out in one sweep at ``CARRY_AGE`` = 8 with 24 SYNs
-       sent into it, a SYN on a flow holding slots in both directions, and PORT,
+       sent into it, a SYN on a flow holding slots in both directions, PORT,
        EPRT and 227 fields that end in the tail with only their CR LF in the
-       next segment, behind a carry of another length
+       next segment, behind a carry of another length, each FTP keyword cut
+       after each of its prefixes and the 227 and 229 replies cut at their
+       opener, with the rest at every first payload lane, and three SYNs
+       without ACK at line rate on flows that hold slots in both directions
      - Context and carry; design review cases of the lost tail, the shared
        context row and the carry that never ends
    * - ``test=seqmap``
@@ -410,43 +413,74 @@ catch the mutants that survived before are these:
        wrong cycle (``c_done_start`` in ``alg_scan``)
      - Fields that end in the tail with only their CR LF in the next segment,
        which follows at once behind a carry of another length, in carry
+   * - The scanner's segment matched against the wrong queue entry when it
+       takes its context pair from the queue head's write in the same cycle
+       (bit 0 of ``head_next`` stuck at 0 in ``q_flow2_next[head_next]`` of
+       ``seg_head``, ``alg_flow``)
+     - The back-to-back window of dense, where the FTP flows in the first and
+       last place of each context row leave their lines open and their later
+       segments carry keyword text without LF. A segment that takes a
+       neighbour's pair reads a line start and trims that text as a carry
+   * - A carried ``2`` not completed as ``229`` (one of the 17 rest matches of
+       ``rest_hit`` in ``alg_scan_lanes`` stuck at 0)
+     - Each FTP keyword cut after each of its prefixes, and the 227 and 229
+       replies cut at their opener, in both letter cases, with the rest at
+       first payload lanes 4, 8, 12 and 0, once right behind its head and once
+       read back from the slot, in carry
 
-The draws differ between RTL versions. On commit d822b8f six survive: the
-``c_end_open``, ``c_go & dec_now``, ``wb_valid`` and ``tail_write`` mutants
-below, and two new ones that have not been worked through and need better
-tests. One is in the flow unit's registered queue head (bit 0 of
-``head_next`` stuck at 0 in ``q_flow2_next[head_next]``, the flow of the next
-head entry). The other is in the scanner's lanes (``(s_prefix ==
-4'(REST_CODE[c])) & b_rest_ok[c]`` stuck at 0 in ``rest_hit``). On the RTL
-before the unit work five survived. Each was worked through by hand and found to change no output,
-which was not proved:
+The draws differ between RTL versions. On commit d822b8f with the earlier
+cases six survived, and the two new ones among them are caught by the rows
+above. A scratch build with the same faults put in by hand showed that the
+keyword cuts catch all 17 rest matches, where the earlier cases caught only
+the four of ``PORT``. The ``head_next`` fault in the register of the head's
+own pair (``head_flow2``) was already caught by carry. In the compare of the
+waiting write against the head (``pend_head_pair``), which the check did not
+draw, it is caught in dense, where flows 136 and 138 leave a line open in
+their other direction before the stretch in which a first beat waits for
+staging room.
 
-* ``c_end_open`` stuck at 1 in ``x_now`` (``alg_scan``). For SIP it is the
-  complement of ``c_end_ok``, since both come from the same lane test, so the
-  term adds nothing. For FTP the term is masked by ``c_proto``.
-* An inverted bit in a double-dabble digit adder of ``alg_delta``. It is the
-  thousands digit of the last step, which is adjusted only for a new
-  Content-Length of 10,000 or more. A rewritten message lies wholly in a
-  segment of at most 4,096 bytes.
+Four older survivors were worked through by hand and change no output for
+any input that the interface allows. The check leaves each one undecided, and
+they stay listed:
+
+* ``c_end_open`` stuck at 1 in ``x_now`` (``alg_scan``). For a SIP beat the
+  lanes compute ``end_open`` as the exact negation of ``end_ok``. ``c_proto``
+  is registered from the same beat in the same cycles, because the valid
+  chains of the scanner and of the lanes are copies with the same reset and
+  enable. Where ``c_proto`` is 1, the term ``c_end_open & c_proto & K``
+  therefore equals ``~c_end_ok & c_proto & K``, and ORed with ``c_end_ok`` it
+  gives the mutant's value. Where ``c_proto`` is 0 the term is 0 either way.
 * ``c_go & dec_now`` stuck at 1 as the enable of ``c_resume_dist``
-  (``alg_scan``). The value is read only while the decision beat is in stage
-  D. Stage D stalls only in the cycle after a beat that handed over a record,
-  closed a segment or ended a SIP segment. The beat before a decision beat is
-  a header beat of the same FTP segment, so the decision beat never waits.
+  (``alg_scan``). The value is read only while a resumed FTP decision beat is
+  in stage C, and it differs only if that beat waits there. C and D wait only
+  on ``e_stall``, ``desc_full`` or the SIP end hold. The first two rise only in
+  the cycle after the beat in D emitted a record or pushed a descriptor. The
+  beat in D ahead of a decision beat is a header beat of the same segment,
+  which does neither.
 * The second entry of the flow-table write buffer never set (``wb_valid`` in
-  ``alg_flow``). The delta unit issues at most every other cycle, so its reads
-  and writes are each at least two cycles apart. A waiting write drains in the
-  cycle after the read that held it, before the next write comes. The RTL
-  asserts the same.
-* ``advance && merge_valid`` stuck at 1 in ``tail_write`` (``alg_reser``). The
-  extra writes repeat a trimmed-tail beat to the same row with the same data
-  while egress stalls, or write a row that the valid pass of the same beat
-  writes again. Tail reads wait while either pass is in the pipeline.
+  ``alg_flow``). The delta unit issues at most every other cycle, and its
+  writes follow the issue through stages that move every cycle, so reads and
+  writes are each at least two cycles apart. A buffered write is held only in
+  a cycle with a read of its bank, so it drains in the next cycle, which is
+  the earliest cycle of the next write. The bank clear ends before the first
+  segment.
+* ``advance && merge_valid`` stuck at 1 in ``tail_write`` (``alg_reser``). An
+  extra write comes either from a valid tail pass held in the merge stage
+  while egress stalls, which writes the row and buffer beat that it writes
+  again with the same data when it advances, or from a pass left while the
+  steer waited in tail mode, which writes the row and buffer beat that the
+  waiting beat's pass writes next. Tail reads wait while a tail pass is in any
+  of the three stages after steering.
 
-A scratch build with run-time checks never saw, over the twelve runs, a
-decision beat wait in stage D, a write meet a full first buffer entry without
-a drain, or a tail read while a stale tail pass was in the last stage. This
-supports the arguments and is not a proof.
+A scratch build with run-time checks for these conditions ran the twelve runs
+on d822b8f. It never saw a SIP field decided differently by ``x_now``, a
+resumed decision beat whose ``c_resume_dist`` differed from its value loaded
+in every cycle, an FTP decision beat held in stage C, or the second
+write-buffer entry set. The extra tail writes were 13 in backpressure seed 1
+and 17 in seed 2, all from a valid pass held while egress stalled, and none
+during a tail read. This supports the arguments and is not a proof. The
+re-serializer's steering and select stages have changed since, and the
+tail-write argument has not been worked through again on the new RTL.
 
 The earlier survivor in ``alg_reset_stage`` (``stage | scan_mode`` stuck at 0
 in the register block's copy) is applied by the check at one use of that reset
@@ -482,12 +516,21 @@ window therefore carries only two tails, and sustained carries at line rate are
 an open item against the specification's statement that carries cost no ingress
 cycles.
 
-A probe outside the bench found a weakness in the carry unit. SYNs without
-ACK sent back to back, each on a flow that holds slots in both directions, free
-only their own direction's slot: with three such SYNs at line rate
-``CARRY_DROPS`` read 3 instead of 6 after a drain, and the other direction's
-slots stay held until they age out. A single SYN frees both. The probe is not
-in the bench, since the bench must pass, and the fix is open.
+SYNs without ACK sent back to back, each on a flow that holds a slot in both
+directions, freed only their own direction's slot on commit d822b8f, because
+a later owner check in the carry unit replaced an earlier one before it had
+read the slot's record. The carry run now ends with this case: flows 44 to 46
+each hold a slot in both directions, three SYNs without ACK follow at line
+rate, and the run reads the registers after a drain and again after a segment
+in each direction of each flow. On d822b8f it failed at both reads
+(``register CARRY_DROPS read 00000101 (pslverr 0), expected 00000104``). The
+carry unit now keeps owner checks in a queue of four, each with its own slot
+and owner, and the run passes.
+
+A mutant that takes the field-start sum from the first trigger instead of the
+second (``t_part_e[0]`` in ``alg_scan``) was found to pass the bench while the
+scanner's sums were rewritten. The earlier code had the same exposure. It is
+a gap in the cases and is not closed.
 
 The lowest-free tag check allows 16 cycles from a response at the pins to its
 tag being free again, because the specification gives no figure for that path.
