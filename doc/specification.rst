@@ -374,12 +374,15 @@ Pipeline
      - 16 byte lanes, keyword and field search against the previous beat,
        parity sums, staging writes, carry state.
    * - Converters
-     - ``alg_conv`` (P copies), ``alg_conv_format`` (one, shared), ``alg_bind``
+     - ``alg_conv`` (P copies), ``alg_conv_format`` (one, shared), ``alg_bind``,
+       ``alg_add3``
      - Field queues of 8 records, parsing, binding requests with tags from a
        shared pool of 64, and summaries and texts in field order, each from an
-       output register of one entry. One formatter serves every converter,
-       because one response arrives a cycle. A record is free again once its
-       summary and its text are in their output registers.
+       output register with a skid register behind it, so that the back's
+       ready reaches only the output register's clock gate and valid flags.
+       One formatter serves every converter, because one response arrives a
+       cycle. A record is free again once its summary and its text have moved
+       to their output or skid registers.
    * - Re-serializer
      - ``alg_reser``
      - Staging reads in 32-byte words into three staged words, a 32-byte
