@@ -21,6 +21,8 @@ module alg_carry
   input  logic [FLOW_W:0]   look_owner,
   input  logic [31:0]       look_seq,
   output logic [255:0]      look_record,
+  output logic [255:0]      look_next,
+  output logic              look_load,
   output logic              look_owned,
   output logic              look_seq_hit,
   output logic              look_live,
@@ -87,14 +89,27 @@ module alg_carry
   (* keep *) always_ff @(posedge clk) search_alloc <= ~reset & alloc;
   (* keep *) always_ff @(posedge clk) search_slot <= free_slot;
 
-  // owner check of a slot, read from its record when the macros are free
-  logic              chk_wait;
+  // Owner checks wait in a queue of four, because a SYN can come every two
+  // cycles and each check needs a free macro cycle. Each check then passes a
+  // data stage and a compare stage with its own slot and owner, and stays
+  // live only while no event touches its slot.
+  localparam int CQ = 4;
+
+  logic [CQ-1:0]     cq_valid;
+  logic [CQ-1:0]     cq_live;
+  logic [SLOT_W-1:0] cq_slot [CQ];
+  logic [FLOW_W:0]   cq_owner [CQ];
   logic              chk_read;
-  logic              chk_got;
-  logic              chk_live;
-  logic [SLOT_W-1:0] chk_slot;
-  logic [FLOW_W:0]   chk_owner;
-  logic              chk_event;
+  logic              got_valid;
+  logic              got_live;
+  logic [SLOT_W-1:0] got_slot;
+  logic [FLOW_W:0]   got_owner;
+  logic              cmp_valid;
+  logic              cmp_live;
+  logic [SLOT_W-1:0] cmp_slot;
+  logic [FLOW_W:0]   cmp_owner;
+  logic              drop_q;
+  logic [SLOT_W-1:0] drop_slot_q;
 
   // age unit of carry_age x 64 cycles
   // The limit and the tick are registered, so the slot ages step a cycle
@@ -166,7 +181,6 @@ module alg_carry
     for (int i = 0; i < NUM_SLOTS; i++) begin
       old[i] = in_use[i] & (age[i] == 2'd3) & ~(live_q & (kept_slot == SLOT_W'(i)))
              & ~(rel_q & (rel_slot_q == SLOT_W'(i)))
-             & ~(chk_live & (chk_slot == SLOT_W'(i)))
              & ~(old_cand & (old_cand_slot == SLOT_W'(i)));
     end
     {old_found, old_found_slot} = first_set(old);
@@ -175,8 +189,12 @@ module alg_carry
 
   // The search result is registered and dropped in the next cycle, so the
   // priority tree stays off the slot flops. The slot is checked again for a
-  // lookup, release or owner check that came up meanwhile; nothing else can
-  // free or renew an aged slot in that cycle.
+  // lookup, release or owner check drop that came up meanwhile; nothing else
+  // can free or renew an aged slot in that cycle. An owner check that meets
+  // an age drop of its slot loses its live flag, so the slot is dropped once.
+  // No slot ages out while an owner check compares, so that the two never
+  // add up to more than one drop a cycle. A sweep of aged slots already
+  // gives one a cycle, and the drop counter takes one a cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       old_cand <= 1'b0;
@@ -190,7 +208,8 @@ module alg_carry
   assign old_slot = old_cand_slot;
   assign old_any = old_cand & ~(live_q & (kept_slot == old_cand_slot))
                  & ~(rel_q & (rel_slot_q == old_cand_slot))
-                 & ~(chk_live & (chk_slot == old_cand_slot));
+                 & ~(drop_q & (drop_slot_q == old_cand_slot))
+                 & ~(cmp_valid & cmp_live);
 
   // Allocations are at least two cycles apart, so a free slot found from the
   // previous cycle's list is never one that was just given out.
@@ -215,7 +234,7 @@ module alg_carry
         if (alloc_q & (alloc_slot_q == SLOT_W'(i))) begin
           in_use[i] <= 1'b1;
         end else if ((rel_q & (rel_slot_q == SLOT_W'(i))) | (old_any & (old_slot == SLOT_W'(i)))
-                     | (check_drop & (chk_slot == SLOT_W'(i)))) begin
+                     | (check_drop & (cmp_slot == SLOT_W'(i)))) begin
           in_use[i] <= 1'b0;
         end
       end
@@ -250,9 +269,9 @@ module alg_carry
   assign write_now = (pend_valid | rec_wr_valid) & ~look_select;
   assign write_slot = pend_valid ? pend_slot : rec_wr_slot;
   assign write_data = rec_wr_data;
-  assign chk_read = chk_wait & ~look_select & ~write_now;
+  assign chk_read = cq_valid[0] & ~look_select & ~write_now;
   assign macro_enable = look_select | write_now | chk_read;
-  assign other_addr = (pend_valid | rec_wr_valid) ? write_slot : chk_slot;
+  assign other_addr = (pend_valid | rec_wr_valid) ? write_slot : cq_slot[0];
   assign macro_addr = {1'b0, look_select ? look_slot : other_addr};
 
   always_ff @(posedge clk) begin
@@ -289,55 +308,108 @@ module alg_carry
     .rdata (state_rdata[255:128])
   );
 
-  // owner check, on the registered record
-  logic            chk_cmp;
-  logic [FLOW_W:0] chk_read_owner;
+  // owner check queue
+  logic [CQ-1:0]     queue_live;
+  logic              new_live;
+  logic [CQ-1:0]     next_valid;
+  logic [CQ-1:0]     next_live;
+  logic [SLOT_W-1:0] next_slot [CQ];
+  logic [FLOW_W:0]   next_owner [CQ];
+  logic              got_live_now;
+  logic [FLOW_W:0]   chk_read_owner;
 
-  assign chk_event = hits(chk_slot, alloc_q, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot);
-  assign check_drop = chk_cmp & chk_live & ~chk_event & (chk_read_owner == chk_owner);
+  always_comb begin
+    logic placed;
+    for (int k = 0; k < CQ; k++) begin
+      queue_live[k] = cq_live[k] & ~hits(cq_slot[k], alloc_q, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot)
+                    & ~(check_drop & (cmp_slot == cq_slot[k]));
+    end
+    new_live = (in_use[check_slot] | (alloc_q & (alloc_slot_q == check_slot)))
+             & ~hits(check_slot, 1'b0, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot)
+             & ~(check_drop & (cmp_slot == check_slot));
+
+    // the head leaves as it is read
+    for (int k = 0; k < CQ; k++) begin
+      if (chk_read) begin
+        next_valid[k] = (k < CQ - 1) & cq_valid[(k < CQ - 1) ? k + 1 : k];
+        next_live[k] = queue_live[(k < CQ - 1) ? k + 1 : k];
+        next_slot[k] = cq_slot[(k < CQ - 1) ? k + 1 : k];
+        next_owner[k] = cq_owner[(k < CQ - 1) ? k + 1 : k];
+      end else begin
+        next_valid[k] = cq_valid[k];
+        next_live[k] = queue_live[k];
+        next_slot[k] = cq_slot[k];
+        next_owner[k] = cq_owner[k];
+      end
+    end
+
+    // a new check joins behind the others
+    placed = 1'b0;
+    for (int k = 0; k < CQ; k++) begin
+      if (check_valid & ~placed & ~next_valid[k]) begin
+        placed = 1'b1;
+        next_valid[k] = 1'b1;
+        next_live[k] = new_live;
+        next_slot[k] = check_slot;
+        next_owner[k] = check_owner;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cq_valid <= '0;
+      cq_live <= '0;
+    end else begin
+      cq_valid <= next_valid;
+      cq_live <= next_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cq_slot <= next_slot;
+    cq_owner <= next_owner;
+  end
+
+  // data and compare stages
+  assign got_live_now = got_live & ~hits(got_slot, alloc_q, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot)
+                      & ~(check_drop & (cmp_slot == got_slot));
+  assign check_drop = cmp_valid & cmp_live & ~hits(cmp_slot, alloc_q, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot)
+                    & (chk_read_owner == cmp_owner);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      got_valid <= 1'b0;
+      cmp_valid <= 1'b0;
+      drop_q <= 1'b0;
+    end else begin
+      got_valid <= chk_read;
+      cmp_valid <= got_valid;
+      drop_q <= check_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    got_live <= queue_live[0];
+    got_slot <= cq_slot[0];
+    got_owner <= cq_owner[0];
+    cmp_live <= got_live_now;
+    cmp_slot <= got_slot;
+    cmp_owner <= got_owner;
+    drop_slot_q <= cmp_slot;
+  end
 
   logic chk_clk;
 
   alg_clock_gate u_chk_gate (
     .clk    (clk),
-    .enable (chk_got),
+    .enable (got_valid),
     .scan_en(scan_en),
     .gclk   (chk_clk)
   );
 
   always_ff @(posedge chk_clk) begin
     chk_read_owner <= state_rdata[FLOW_W:0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      chk_wait <= 1'b0;
-      chk_got <= 1'b0;
-      chk_cmp <= 1'b0;
-      chk_live <= 1'b0;
-    end else begin
-      chk_got <= chk_read;
-      chk_cmp <= chk_got;
-      if (check_valid) begin
-        chk_wait <= 1'b1;
-        chk_live <= (in_use[check_slot] | (alloc_q & (alloc_slot_q == check_slot)))
-                  & ~hits(check_slot, 1'b0, alloc_slot_q, rel_q, rel_slot_q, old_any, old_slot);
-      end else begin
-        if (chk_read) begin
-          chk_wait <= 1'b0;
-        end
-        if (chk_event | chk_cmp) begin
-          chk_live <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (check_valid) begin
-      chk_slot <= check_slot;
-      chk_owner <= check_owner;
-    end
   end
 
   // kept record of the lookup
@@ -397,6 +469,8 @@ module alg_carry
   logic [31:0]       key_seq;
 
   assign record_next = kept_hit ? write_data : state_rdata;
+  assign look_next = record_next;
+  assign look_load = look_now | kept_hit;
   assign key_owner = look_now ? look_owner : key_owner_q;
   assign key_seq = look_now ? look_seq : key_seq_q;
 
@@ -439,6 +513,7 @@ module alg_carry
   always_ff @(posedge clk) begin
     if (~reset) begin
       assert (!(rec_wr_valid & pend_valid & look_select));
+      assert (!(check_valid & (&cq_valid) & ~chk_read));
     end
   end
 

@@ -18,7 +18,9 @@ module alg_dispatch
   input  logic [31:0]         rec_sum_sub,
   output logic                rec_take,
 
-  // descriptors, with the count of records emitted up to their segment
+  // descriptors, with the count of records emitted up to their segment; the
+  // late fields of desc_in (tail_out, first_cancel, cl_valid) and desc_fc_mode
+  // belong to the previous cycle's push
   input  logic                desc_push,
   input  seg_desc_t           desc_in,
   input  logic [27:0]         desc_st_raw,
@@ -259,17 +261,18 @@ module alg_dispatch
   end
 
   // Descriptor queue with its oldest descriptor in an output register that
-  // drives sd, so the back sees flop outputs only. A descriptor is pushed with
-  // the record counts from before its last beat, and that beat's records are
-  // added in the next cycle. The payload sums are folded as the descriptor is
-  // pushed, from the scanner's registered sums.
+  // drives sd. A descriptor is pushed with the record counts from before its
+  // last beat, and that beat's records are added in the next cycle. The late
+  // fields (tail_out, first_cancel, cl_valid) come from the scanner's
+  // registers in the cycle after the push, and the payload sums from the
+  // fold registers here.
   //
   // A descriptor that finds the output register free and nothing older goes
-  // straight into it, and its counts are completed there in the next cycle.
-  // In that cycle sd_valid is also held low while the last beat's records are
-  // outstanding, which is the only logic between a flop and sd_valid. Any
-  // other descriptor waits a cycle in a holding register and then moves into
-  // the output register or the queue.
+  // straight into it, and its late fields and counts are completed there in
+  // the next cycle. In that cycle sd shows the late fields straight from
+  // their registers, and sd_valid is held low while the last beat's
+  // records are outstanding. Any other descriptor waits a cycle in a holding
+  // register and then moves into the output register or the queue.
   localparam int DQ = 6;
   localparam int STORE = DQ - 1;
   localparam int DQ_W = 3;
@@ -295,23 +298,47 @@ module alg_dispatch
     return out;
   endfunction
 
+  // The payload sums of a push are folded into registers, both spliced sums
+  // because the trim flag comes late. The flag picks one in the next cycle.
+  logic [15:0] psum_orig_q;
+  logic [15:0] psum_line_q;
+  logic [15:0] psum_all_q;
+  seg_desc_t   late_desc;
+
+  logic [31:0] line_step;
+  logic [31:0] all_step;
+
+  assign line_step = ones_csa(desc_sp_line[15:0], {4'd0, desc_sp_line[27:16]}, desc_sp_base);
+  assign all_step = ones_csa(desc_sp_all[15:0], {4'd0, desc_sp_all[27:16]}, desc_sp_base);
+
+  always_ff @(posedge clk) begin
+    psum_orig_q <= ones_add(desc_st_raw[15:0], {4'd0, desc_st_raw[27:16]});
+    psum_line_q <= ones_add(line_step[15:0], line_step[31:16]);
+    psum_all_q <= ones_add(all_step[15:0], all_step[31:16]);
+  end
+
+  always_comb begin
+    late_desc = desc_in;
+    late_desc.psum_orig = psum_orig_q;
+    late_desc.psum_spliced = desc_in.tail_out ? psum_line_q : psum_all_q;
+  end
+
+  // late fields of the last push put into a descriptor
+  function automatic queued_t with_late(input queued_t entry, input seg_desc_t late);
+    queued_t out;
+    out = entry;
+    out.desc.tail_out = late.tail_out;
+    out.desc.first_cancel = late.first_cancel;
+    out.desc.cl_valid = late.cl_valid;
+    out.desc.psum_orig = late.psum_orig;
+    out.desc.psum_spliced = late.psum_spliced;
+    return out;
+  endfunction
+
   queued_t push_entry;
 
-  // The trim flag comes late, so both spliced sums are folded.
-  always_comb begin
-    logic [31:0] line_step;
-    logic [31:0] all_step;
-    logic [15:0] psum_line;
-    logic [15:0] psum_all;
-    line_step = ones_csa(desc_sp_line[15:0], {4'd0, desc_sp_line[27:16]}, desc_sp_base);
-    all_step = ones_csa(desc_sp_all[15:0], {4'd0, desc_sp_all[27:16]}, desc_sp_base);
-    psum_line = ones_add(line_step[15:0], line_step[31:16]);
-    psum_all = ones_add(all_step[15:0], all_step[31:16]);
-    push_entry.desc = desc_in;
-    push_entry.desc.psum_orig = ones_add(desc_st_raw[15:0], {4'd0, desc_st_raw[27:16]});
-    push_entry.desc.psum_spliced = desc_in.tail_out ? psum_line : psum_all;
-    push_entry.records = desc_records;
-  end
+  assign push_entry.desc = desc_in;
+  assign push_entry.records = desc_records;
 
   // holding register
   logic        dh_valid;
@@ -333,12 +360,12 @@ module alg_dispatch
   always_ff @(posedge dh_clk) begin
     dh_raw <= push_entry;
     dh_patch <= desc_patch;
-    dh_mode <= desc_fc_mode;
   end
 
+  assign dh_mode = desc_fc_mode;
   assign dh_extra = dh_patch ? desc_extra : 2'd0;
   assign dh_extra_m1 = dh_patch ? desc_extra_m1 : 2'd0;
-  assign dh_entry = add_extra(dh_raw, dh_mode, dh_extra, dh_extra_m1);
+  assign dh_entry = add_extra(with_late(dh_raw, late_desc), dh_mode, dh_extra, dh_extra_m1);
 
   // queue control
   // The pointers are one-hot, and the read pointer has copies that split the
@@ -350,6 +377,7 @@ module alg_dispatch
   logic             out_valid;
   logic             valid_q;
   logic             fix_q;
+  logic             late_q;
   logic             pop;
   logic             out_free;
   logic             direct;
@@ -374,12 +402,14 @@ module alg_dispatch
     if (reset) begin
       dh_valid <= 1'b0;
       fix_q <= 1'b0;
+      late_q <= 1'b0;
       wr_hot <= STORE'(1);
       q_count <= '0;
       out_valid <= 1'b0;
     end else begin
       dh_valid <= desc_push & ~direct;
       fix_q <= direct & desc_patch;
+      late_q <= direct;
       if (q_push) begin
         wr_hot <= {wr_hot[STORE-2:0], wr_hot[STORE-1]};
       end
@@ -453,8 +483,8 @@ module alg_dispatch
 
   // output register
   // The descriptor fields load whenever the register is free, and hold
-  // nothing of use then unless out_valid is set. The counts also load in the
-  // cycle after a direct load, to take the last beat's records.
+  // nothing of use then unless out_valid is set. The late fields and the
+  // counts also load in the cycle after a direct load.
   queued_t     out_entry;
   queued_t     out_next;
   queued_t     out_fixed;
@@ -465,17 +495,20 @@ module alg_dispatch
   logic        out_clk;
   logic        count_clk;
   seg_desc_t   out_desc;
+  seg_desc_t   late_next;
+  seg_desc_t   out_late;
   logic [4:0]  out_num_fields;
   logic [4:0]  out_first_cancel;
   logic [7:0]  out_records;
 
   assign out_next = q_any ? q_oldest : (dh_valid ? dh_entry : push_entry);
-  assign out_fixed = add_extra(out_entry, dh_mode, dh_extra, dh_extra_m1);
+  assign out_fixed = add_extra(with_late(out_entry, late_desc), dh_mode, dh_extra, dh_extra_m1);
+  assign late_next = out_free ? out_next.desc : late_desc;
 
   always_comb begin
     if (out_free) begin
       count_next = {out_next.desc.num_fields, out_next.desc.first_cancel, out_next.records};
-    end else if (fix_q) begin
+    end else if (late_q) begin
       count_next = {out_fixed.desc.num_fields, out_fixed.desc.first_cancel, out_fixed.records};
     end else begin
       count_next = {out_num_fields, out_first_cancel, out_records};
@@ -491,7 +524,7 @@ module alg_dispatch
 
   alg_clock_gate u_count_gate (
     .clk    (clk),
-    .enable (out_free | fix_q),
+    .enable (out_free | late_q),
     .scan_en(scan_en),
     .gclk   (count_clk)
   );
@@ -501,11 +534,22 @@ module alg_dispatch
   end
 
   always_ff @(posedge count_clk) begin
+    out_late.tail_out <= late_next.tail_out;
+    out_late.cl_valid <= late_next.cl_valid;
+    out_late.psum_orig <= late_next.psum_orig;
+    out_late.psum_spliced <= late_next.psum_spliced;
+  end
+
+  always_ff @(posedge count_clk) begin
     {out_num_fields, out_first_cancel, out_records} <= count_next;
   end
 
   always_comb begin
     out_entry.desc = out_desc;
+    out_entry.desc.tail_out = out_late.tail_out;
+    out_entry.desc.cl_valid = out_late.cl_valid;
+    out_entry.desc.psum_orig = out_late.psum_orig;
+    out_entry.desc.psum_spliced = out_late.psum_spliced;
     out_entry.desc.num_fields = out_num_fields;
     out_entry.desc.first_cancel = out_first_cancel;
     out_entry.records = out_records;
@@ -525,7 +569,36 @@ module alg_dispatch
     end
   end
 
-  assign sd = out_entry.desc;
+  // In the cycle after a direct load the late fields come from the late
+  // registers. A count that the last beat changes holds sd_valid low then.
+  // The select into sd has two copies of the late flag of its own, one for
+  // the flags and first_cancel, which the delta unit decodes at once, and one
+  // for the sums. Each copy has a block of its own with the keep attribute,
+  // because synthesis merges equal flops.
+  logic [1:0] late_sd;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_late_sd
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        late_sd[copy] <= 1'b0;
+      end else begin
+        late_sd[copy] <= direct;
+      end
+    end
+  end
+
+  always_comb begin
+    sd = out_entry.desc;
+    if (late_sd[0]) begin
+      sd.tail_out = late_desc.tail_out;
+      sd.first_cancel = late_desc.first_cancel;
+      sd.cl_valid = late_desc.cl_valid;
+    end
+    if (late_sd[1]) begin
+      sd.psum_orig = late_desc.psum_orig;
+      sd.psum_spliced = late_desc.psum_spliced;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (~reset) begin

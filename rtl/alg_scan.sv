@@ -188,6 +188,33 @@ module alg_scan
     return k;
   endfunction
 
+  // state of a carried line as the lanes take it at the first payload beat
+  typedef struct packed {
+    logic [4:0] field;
+    logic [1:0] wait_on;
+    logic [3:0] prefix;
+    logic [1:0] opk;
+    logic       bar;
+    logic       kw;
+  } line_init_t;
+
+  function automatic line_init_t init_of(input logic points, input logic [1:0] phase, input logic done,
+                                         input logic bar, input logic [1:0] slot, input logic [3:0] code);
+    line_init_t v;
+    v = '0;
+    if ((phase == PH_FIELD) & ~done) begin
+      v.field[{1'b0, slot}] = 1'b1;
+      v.bar = bar;
+    end else if ((phase == PH_WAIT) & slot[1]) begin
+      v.wait_on[slot[0]] = 1'b1;
+      v.opk = slot[0] ? code[1:0] : 2'd0;
+    end else if (phase == PH_PREFIX) begin
+      v.prefix = code;
+    end
+    v.kw = (phase == PH_PREFIX) ? (code == 4'd0) : (phase != 2'd0);
+    return points ? v : '0;
+  endfunction
+
   // staging writes
   alg_stage_write u_stage_write (
     .clk            (clk),
@@ -265,10 +292,23 @@ module alg_scan
   logic              look_seq_hit;
   logic [31:0]       look_seq;
   carry_rec_t        look_rec;
+  logic [255:0]      look_next;
+  logic              look_load;
+  carry_rec_t        look_next_rec;
+  line_init_t        look_init;
 
   assign look_select = f_valid & ~f_sop & (f_index == 9'd1) & ~seg_bypass;
   assign look_taken = run & look_select;
   assign look_rec = carry_rec_t'(look_data[REC_W-1:0]);
+  assign look_next_rec = carry_rec_t'(look_next[REC_W-1:0]);
+
+  // the kept record's line state, decoded as the record loads
+  always_ff @(posedge clk) begin
+    if (look_load) begin
+      look_init <= init_of(1'b1, look_next_rec.phase, look_next_rec.done, look_next_rec.bar, look_next_rec.slot,
+                           look_next_rec.code);
+    end
+  end
 
   // beat annotations down to stage D
   logic         a_valid;
@@ -418,6 +458,7 @@ module alg_scan
   logic [1:0]        p_slot;
   logic [3:0]        p_code;
   logic [SLOT_W-1:0] p_carry_slot;
+  line_init_t        p_init;
   carry_rec_t        rec_reg;
 
   // ---------------------------------------------------------------- lanes
@@ -539,8 +580,6 @@ module alg_scan
   logic [10:0] odd_b [9];
   logic [10:0] even_c [9];
   logic [10:0] odd_c [9];
-  logic [18:0] total_b19;
-  logic [18:0] total_sw_b19;
 
   alg_scan_sum u_sum (
     .clk    (clk),
@@ -553,9 +592,7 @@ module alg_scan
     .even_b(even_b),
     .odd_b (odd_b),
     .even_c(even_c),
-    .odd_c (odd_c),
-    .total_b   (total_b19),
-    .total_sw_b(total_sw_b19)
+    .odd_c (odd_c)
   );
 
   // segment start state for stage B (the beat in stage A's register)
@@ -630,27 +667,26 @@ module alg_scan
                 & (bb_hdr_len >= 6'd20) & dec_pl;
 
   // the state of the carried line, assumed taken until the decision says not
+  // Both sources keep it decoded, so that the first payload beat only selects.
+  line_init_t src_init;
+
   always_comb begin
-    init_field = 5'd0;
-    init_wait = 2'd0;
-    init_prefix = 4'd0;
-    init_opk = 2'd0;
-    init_bar = 1'b0;
-    if (src_points & bb_fp) begin
-      if ((src_phase == PH_FIELD) & ~src_done) begin
-        init_field[{1'b0, src_slot}] = 1'b1;
-        init_bar = src_bar;
-      end else if ((src_phase == PH_WAIT) & src_slot[1]) begin
-        init_wait[src_slot[0]] = 1'b1;
-        init_opk = src_slot[0] ? src_code[1:0] : 2'd0;
-      end else if (src_phase == PH_PREFIX) begin
-        init_prefix = src_code;
-      end
+    if (~bb_fp) begin
+      src_init = '0;
+    end else if (bb_bypass) begin
+      src_init = p_init;
+    end else begin
+      src_init = bb_ctx[7] ? look_init : '0;
     end
+    init_field = src_init.field;
+    init_wait = src_init.wait_on;
+    init_prefix = src_init.prefix;
+    init_opk = src_init.opk;
+    init_bar = src_init.bar;
+    init_kw = src_init.kw;
   end
 
   assign init_cancel = src_points & ~splice;
-  assign init_kw = src_points & bb_fp & ((src_phase == PH_PREFIX) ? (src_code == 4'd0) : (src_phase != 2'd0));
   // a SIP segment looks for a start line from its first byte
   assign init_region = R_SKIP;
 
@@ -710,11 +746,11 @@ module alg_scan
     end
     if (c_go) begin
       c_dec <= dec_now;
+      c_resume <= dec_now & splice & (src_phase == PH_FIELD) & ~src_done;
+      c_done_res <= dec_now & splice & (src_phase == PH_FIELD) & src_done;
       if (bb_sop) begin
         c_splice <= 1'b0;
         c_found <= 1'b0;
-        c_resume <= 1'b0;
-        c_done_res <= 1'b0;
         c_src_valid <= 1'b0;
         c_released <= 1'b0;
         c_fin_free <= 1'b0;
@@ -723,8 +759,6 @@ module alg_scan
         c_found <= src_points;
         c_tail_len <= src_tail_len;
         c_tail_slot <= src_carry_slot;
-        c_resume <= splice & (src_phase == PH_FIELD) & ~src_done;
-        c_done_res <= splice & (src_phase == PH_FIELD) & src_done;
         c_src_done <= src_done;
         c_src_bar <= src_bar;
         c_resume_slot <= src_slot;
@@ -773,11 +807,12 @@ module alg_scan
   logic [27:0] c_sp_ls;
   logic [27:0] ls_part_n;
   logic [27:0] ls_part_s;
-  logic [27:0] ls_part_r;
   logic [7:0]  c_prev15;
   logic        c_swap_reg;
+  logic [3:0]  c_swap_copy;
 
   assign bb_pos = {1'b0, bb_index[7:0], 4'd0};
+  assign c_swap_reg = c_swap_copy[3];
 
   // sum before lane k of a beat, in either byte parity
   function automatic logic [27:0] lane_part(input logic [4:0] k, input logic sw, input logic [10:0] ev [9],
@@ -787,6 +822,31 @@ module alg_scan
     e = ev[4'((k + 5'd1) >> 1)];
     o = od[4'(k >> 1)];
     return sw ? ({17'd0, o} << 8) + {17'd0, e} : ({17'd0, e} << 8) + {17'd0, o};
+  endfunction
+
+  // A running sum plus 256 high + low. The two go into a carry-save step
+  // with the running sum, so one adder follows instead of two.
+  function automatic logic [27:0] add_split(input logic [27:0] start_sum, input logic [10:0] high,
+                                            input logic [10:0] low);
+    logic [27:0] high_word;
+    logic [27:0] low_word;
+    logic [27:0] sum;
+    logic [27:0] major;
+    high_word = {9'd0, high, 8'd0};
+    low_word = {17'd0, low};
+    sum = start_sum ^ high_word ^ low_word;
+    major = (start_sum & high_word) | (start_sum & low_word) | (high_word & low_word);
+    return sum + {major[26:0], 1'b0};
+  endfunction
+
+  // a running sum plus the part before lane k, in either byte parity
+  function automatic logic [27:0] full_sum(input logic [4:0] k, input logic sw, input logic [27:0] start_sum,
+                                           input logic [10:0] ev [9], input logic [10:0] od [9]);
+    logic [10:0] e;
+    logic [10:0] o;
+    e = ev[4'((k + 5'd1) >> 1)];
+    o = od[4'(k >> 1)];
+    return add_split(start_sum, sw ? o : e, sw ? e : o);
   endfunction
 
   logic [3:0]  ls_lane;
@@ -800,8 +860,9 @@ module alg_scan
   logic [27:0] sp_after_s;
 
   assign ls_lane = bb_ls_last;
-  assign total = {9'd0, total_b19};
-  assign total_sw = {9'd0, total_sw_b19};
+  // the beat's totals, summed here from the word sums of stage B
+  assign total = ({17'd0, even_b[8]} << 8) + {17'd0, odd_b[8]};
+  assign total_sw = ({17'd0, odd_b[8]} << 8) + {17'd0, even_b[8]};
   assign st_in = bb_sop_sum ? 28'd0 : run_st;
 
   // At the decision beat no payload comes before, so both parities start at
@@ -815,15 +876,14 @@ module alg_scan
     sw_now = dec_now ? (splice & src_tail_len[0]) : c_swap_reg;
     ls_part_n = lane_part({1'b0, ls_lane}, 1'b0, even_b, odd_b);
     ls_part_s = lane_part({1'b0, ls_lane}, 1'b1, even_b, odd_b);
-    ls_part_r = c_swap_reg ? ls_part_s : ls_part_n;
-    sp_after_n = sp_in + (c_swap_reg ? total_sw : total);
+    sp_after_n = add_split(sp_in, c_swap_reg ? odd_b[8] : even_b[8], c_swap_reg ? even_b[8] : odd_b[8]);
     sp_after_s = (splice & src_tail_len[0]) ? total_sw : total;
     sp_after = dec_now ? sp_after_s : sp_after_n;
   end
 
   always_ff @(posedge c_clk) begin
-    c_st_after <= st_in + total;
-    run_st <= st_in + total;
+    c_st_after <= add_split(st_in, even_b[8], odd_b[8]);
+    run_st <= add_split(st_in, even_b[8], odd_b[8]);
     c_sp_before <= sp_in;
     c_sp_after <= sp_after;
     run_sp <= sp_after;
@@ -834,15 +894,26 @@ module alg_scan
     c_prev15 <= bb_sop ? 8'd0 : c_data[127:120];
     if (bb_sop) begin
       c_ls_valid <= 1'b0;
-      c_swap_reg <= 1'b0;
     end else begin
-      if (dec_now) begin
-        c_swap_reg <= sw_now;
-      end
       if (bb_ls != 16'd0) begin
         c_ls_valid <= 1'b1;
         c_ls_pos <= bb_pos + {9'd0, ls_lane};
-        c_sp_ls <= dec_now ? ((splice & src_tail_len[0]) ? ls_part_s : ls_part_n) : sp_in + ls_part_r;
+        c_sp_ls <= dec_now ? ((splice & src_tail_len[0]) ? ls_part_s : ls_part_n)
+                           : full_sum({1'b0, ls_lane}, c_swap_reg, sp_in, even_b, odd_b);
+      end
+    end
+  end
+
+  // Stage D has copies of the parity flag for the two trigger sums and the
+  // field sums, because each selects some sixty bits, and copy 3 serves stage
+  // C. Each copy has a block of its own with the keep attribute, because
+  // synthesis merges equal flops.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_swap_copy
+    (* keep *) always_ff @(posedge c_clk) begin
+      if (bb_sop) begin
+        c_swap_copy[copy] <= 1'b0;
+      end else if (dec_now) begin
+        c_swap_copy[copy] <= splice & src_tail_len[0];
       end
     end
   end
@@ -901,7 +972,6 @@ module alg_scan
   assign next_splice = ~bb_sop & (dec_now ? splice : c_splice);
 
   always_ff @(posedge c_clk) begin
-    c_end_len <= bb_end_len;
     c_has_payload <= ~bb_abort & (bb_hdr_len >= 6'd20) & (bb_end_len > {7'd0, bb_hdr_len});
     c_malformed <= bb_malformed;
     c_last_lf <= bb_lf[bb_last];
@@ -920,13 +990,24 @@ module alg_scan
     c_index <= bb_index;
     c_flow <= bb_flow;
     c_dir <= bb_dir;
-    c_proto <= bb_proto;
     c_hdr_len <= bb_hdr_len;
     c_flags <= bb_flags;
     c_base_word <= bb_base_word;
     c_seg <= bb_seg;
     c_init_ctx <= bb_bypass ? tail_ctx : bb_ctx;
   end
+
+  // The field end logic has a protocol flag and a segment length of its own,
+  // apart from the descriptor and context logic, to split their fanout. Each
+  // copy has a block of its own with the keep attribute, because synthesis
+  // merges equal flops.
+  logic        c_proto_field;
+  logic [12:0] c_end_len_field;
+
+  (* keep *) always_ff @(posedge c_clk) c_proto <= bb_proto;
+  (* keep *) always_ff @(posedge c_clk) c_proto_field <= bb_proto;
+  (* keep *) always_ff @(posedge c_clk) c_end_len <= bb_end_len;
+  (* keep *) always_ff @(posedge c_clk) c_end_len_field <= bb_end_len;
 
   // ---------------------------------------------------------------- stage D
 
@@ -1022,21 +1103,6 @@ module alg_scan
     end
   end
 
-  // sums before lane k of this beat: spliced parity in full, staged narrow
-  function automatic logic [27:0] full_sum(input logic [4:0] k, input logic sw, input logic [27:0] start_sum,
-                                           input logic [10:0] ev [9], input logic [10:0] od [9]);
-    return start_sum + lane_part(k, sw, ev, od);
-  endfunction
-
-  function automatic logic [25:0] narrow_sum(input logic [4:0] k, input logic [12:0] e, input logic [12:0] o,
-                                             input logic [10:0] ev [9], input logic [10:0] od [9]);
-    logic [12:0] se;
-    logic [12:0] so;
-    se = e + {2'd0, ev[4'((k + 5'd1) >> 1)]};
-    so = o + {2'd0, od[4'(k >> 1)]};
-    return {se, so};
-  endfunction
-
   // engines
   logic         eng_next;
   logic         eng_last;
@@ -1099,8 +1165,8 @@ module alg_scan
   // until its line ends, with its text preloaded into the next engine.
   logic done_load;
 
-  assign resume = c_valid & c_dec & c_resume;
-  assign done_load = c_valid & c_dec & c_done_res;
+  assign resume = c_valid & c_resume;
+  assign done_load = c_valid & c_done_res;
   assign first_eng = (resume | done_load) ? ~eng_next : eng_next;
   assign open_eng = resume ? eng_next : eng_last;
   assign resume_start = c_resume_start;
@@ -1120,14 +1186,20 @@ module alg_scan
   logic [13:0] t_start [2];
   logic [27:0] t_sum [2];
   logic [25:0] t_nsum [2];
+  logic [12:0] t_part_e [2];
+  logic [12:0] t_part_o [2];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
+      logic [4:0] start_lane;
+      start_lane = {1'b0, c_trig_lane[i]} + 5'd1;
       t_valid[i] = (i == 0) ? (c_trig_count != 2'd0) : (c_trig_count == 2'd2);
       t_eng[i] = (i == 0) ? first_eng : ~first_eng;
       t_start[i] = {1'b0, beat_pos} + {10'd0, c_trig_lane[i]} + 14'd1;
-      t_sum[i] = full_sum({1'b0, c_trig_lane[i]} + 5'd1, c_swap_reg, c_sp_before, even_c, odd_c);
-      t_nsum[i] = narrow_sum({1'b0, c_trig_lane[i]} + 5'd1, c_en_before, c_on_before, even_c, odd_c);
+      t_sum[i] = full_sum(start_lane, c_swap_copy[i], c_sp_before, even_c, odd_c);
+      t_part_e[i] = {2'd0, even_c[4'((start_lane + 5'd1) >> 1)]};
+      t_part_o[i] = {2'd0, odd_c[4'(start_lane >> 1)]};
+      t_nsum[i] = {c_en_before + t_part_e[i], c_on_before + t_part_o[i]};
     end
   end
 
@@ -1298,20 +1370,42 @@ module alg_scan
   logic        x_m1 [2];
   logic        x_resumed [2];
   logic [27:0] x_begin [2];
-  logic [25:0] x_nbegin [2];
-  logic [25:0] x_finish [2];
+  logic [25:0] x_fsum [2];
   logic        x_record [2];
   logic        x_clob [2];
   logic        x_cl [2];
+  logic [12:0] open_offset_e;
+  logic [12:0] open_offset_o;
+
+  // A field that ends here without starting here belongs to the open engine.
+  // Its sums before the beat less the engine's start sums are formed for
+  // both engines, and the open engine only picks.
+  always_comb begin
+    logic [12:0] engine_e [2];
+    logic [12:0] engine_o [2];
+    for (int e = 0; e < 2; e++) begin
+      engine_e[e] = c_en_before - eng_nsum[e][25:13];
+      engine_o[e] = c_on_before - eng_nsum[e][12:0];
+    end
+    if (resume | eng_resumed[open_eng]) begin
+      open_offset_e = c_en_before;
+      open_offset_o = c_on_before;
+    end else begin
+      open_offset_e = engine_e[open_eng];
+      open_offset_o = engine_o[open_eng];
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic [4:0] lane;
-      logic       two;
-      logic       here;
-      logic       t;
+      logic [4:0]  lane;
+      logic        two;
+      logic        here;
+      logic        t;
+      logic [12:0] finish_e;
+      logic [12:0] finish_o;
       x_valid[i] = (i == 0) ? (c_end_count != 2'd0) : (c_end_count == 2'd2);
-      two = ~c_proto & ((c_end_slot[i] == 3'd1) | (c_end_slot[i] == 3'd3));
+      two = ~c_proto_field & ((c_end_slot[i] == 3'd1) | (c_end_slot[i] == 3'd3));
       if (t_valid[1] & c_trig_before[2 + i]) begin
         t = 1'b1;
         here = 1'b1;
@@ -1333,15 +1427,26 @@ module alg_scan
       x_m1[i] = here ? c_trig_m1[t] : (~resume & eng_m1[x_eng[i]]);
       x_resumed[i] = here ? 1'b0 : (resume | eng_resumed[x_eng[i]]);
       x_begin[i] = here ? t_sum[t] : eng_sum[x_eng[i]];
-      x_nbegin[i] = here ? t_nsum[t] : eng_nsum[x_eng[i]];
       lane = {1'b0, c_end_lane[i]} - (two ? 5'd1 : 5'd0);
+      // Field sums by parity, from the lane parts of this beat. A field that
+      // starts here takes the difference of two lane parts, and an older one
+      // adds its lane part to the open engine's offset, so that no sum passes
+      // two adders after the lanes.
       if (c_bar_end & (i == 0)) begin
         // a carried field whose delimiter's bar ended the tail: nothing here
-        x_finish[i] = {c_en_before, c_on_before};
+        finish_e = 13'd0;
+        finish_o = 13'd0;
       end else if (two & (c_end_lane[i] == 4'd0)) begin
-        x_finish[i] = {c_en_before, c_on_before - {5'd0, c_prev15}};
+        finish_e = 13'd0;
+        finish_o = 13'd0 - {5'd0, c_prev15};
       end else begin
-        x_finish[i] = narrow_sum(lane, c_en_before, c_on_before, even_c, odd_c);
+        finish_e = {2'd0, even_c[4'((lane + 5'd1) >> 1)]};
+        finish_o = {2'd0, odd_c[4'(lane >> 1)]};
+      end
+      if (here) begin
+        x_fsum[i] = {finish_e - t_part_e[t], finish_o - t_part_o[t]};
+      end else begin
+        x_fsum[i] = {open_offset_e + finish_e, open_offset_o + finish_o};
       end
       // A field that starts in this beat has its length straight from the two
       // lanes, which keeps the engine distances off that path.
@@ -1353,7 +1458,7 @@ module alg_scan
       // A field too long or empty still counts, and the converter leaves it as
       // it is; an empty FTP field is a field except in EPRT.
       x_record[i] = x_valid[i] & x_ok[i] & (x_slot[i] != 3'd4)
-                  & ((x_len[i] > 8'sd0) | ((x_len[i] == 8'sd0) & ~c_proto & (x_slot[i] != 3'd1)));
+                  & ((x_len[i] > 8'sd0) | ((x_len[i] == 8'sd0) & ~c_proto_field & (x_slot[i] != 3'd1)));
       x_cl[i] = x_valid[i] & x_ok[i] & (x_len[i] > 8'sd0) & (x_len[i] <= 8'sd5) & (x_slot[i] == 3'd4);
     end
   end
@@ -1409,8 +1514,8 @@ module alg_scan
       // cuts counts only as the last line of a complete body, so at the
       // segment's end a body field leaves unless its message is known to go
       // on.
-      x_now[i] = x_record[i] & (c_end_ok[i] | (c_end_open[i] & c_proto & ~x_slot[i][0] & sip_body_keep));
-      x_hold[i] = x_record[i] & c_end_open[i] & ~(c_proto & ~x_slot[i][0] & sip_body_keep);
+      x_now[i] = x_record[i] & (c_end_ok[i] | (c_end_open[i] & c_proto_field & ~x_slot[i][0] & sip_body_keep));
+      x_hold[i] = x_record[i] & c_end_open[i] & ~(c_proto_field & ~x_slot[i][0] & sip_body_keep);
     end
     // h_01: the byte after a CR delimiter is still to come
     h_res = h_valid & ~c_sop & (c_lf_any | (h_sip & h_body & sip_body_keep));
@@ -1510,8 +1615,7 @@ module alg_scan
   logic [12:0] cl_start;
   logic [2:0]  cl_len;
   logic [27:0] cl_begin;
-  logic [25:0] cl_nbegin;
-  logic [25:0] cl_finish;
+  logic [25:0] cl_fsum;
   logic [15:0] cl_prefix;
   logic [15:0] cl_sum;
   logic [15:0] cl_value;
@@ -1537,8 +1641,7 @@ module alg_scan
     cl_start <= x_start[cl_pick][12:0];
     cl_len <= x_len[cl_pick][2:0];
     cl_begin <= x_begin[cl_pick];
-    cl_nbegin <= x_nbegin[cl_pick];
-    cl_finish <= x_finish[cl_pick];
+    cl_fsum <= x_fsum[cl_pick];
   end
 
   // digits, right-aligned to five places
@@ -1552,8 +1655,6 @@ module alg_scan
   logic        cl_all_digits;
   logic        cl_digits_ok;
   logic [3:0]  cl_digit_q [5];
-  logic [12:0] cl_sum_even;
-  logic [12:0] cl_sum_odd;
 
   assign cl_slice = cl_eng ? eng_text[1][39:0] : eng_text[0][39:0];
 
@@ -1628,8 +1729,6 @@ module alg_scan
 
   always_ff @(posedge cl1_clk) begin
     cl_prefix <= fold(cl_begin);
-    cl_sum_even <= cl_finish[25:13] - cl_nbegin[25:13];
-    cl_sum_odd <= cl_finish[12:0] - cl_nbegin[12:0];
     cl_digit_q <= cl_digit;
     cl_digits_ok <= cl_all_digits;
   end
@@ -1643,7 +1742,7 @@ module alg_scan
   assign cl_total = {1'b0, cl_high} + {1'b0, cl_low};
 
   always_ff @(posedge cl2_clk) begin
-    cl_sum <= fold(({15'd0, cl_sum_even} << 8) + {15'd0, cl_sum_odd});
+    cl_sum <= fold(({15'd0, cl_fsum[25:13]} << 8) + {15'd0, cl_fsum[12:0]});
     cl_value <= cl_total[15:0];
   end
 
@@ -1766,6 +1865,10 @@ module alg_scan
   logic [27:0]       held_fsum;
   logic [1:0]        co_phase;
   logic [1:0]        co_slot;
+  logic [1:0]        open_phase;
+  logic [1:0]        open_slot;
+  line_init_t        open_init;
+  line_init_t        held_init;
   logic              co_want;
   logic              co;
   logic [12:0]       co_tail;
@@ -1777,23 +1880,29 @@ module alg_scan
     e = t_valid[1] ? t_eng[1] : (t_valid[0] ? t_eng[0] : open_eng);
     open_sum = t_valid[1] ? t_sum[1] : (t_valid[0] ? t_sum[0] : eng_sum[e]);
     open_len = dist_now[e] + 8'(c_last) + 8'sd1;
-    co_phase = 2'd0;
-    co_slot = 2'd0;
-    if (held_any) begin
-      // a field that has ended in a line that has not
-      co_phase = PH_FIELD;
-      co_slot = held_slot;
-    end else if (c_field_open[3:0] != 4'd0) begin
-      co_phase = PH_FIELD;
-      co_slot = c_field_open[1] ? 2'd1 : (c_field_open[2] ? 2'd2 : (c_field_open[3] ? 2'd3 : 2'd0));
+    open_phase = 2'd0;
+    open_slot = 2'd0;
+    if (c_field_open[3:0] != 4'd0) begin
+      open_phase = PH_FIELD;
+      open_slot = c_field_open[1] ? 2'd1 : (c_field_open[2] ? 2'd2 : (c_field_open[3] ? 2'd3 : 2'd0));
     end else if (c_wait_open != 2'd0) begin
-      co_phase = PH_WAIT;
-      co_slot = c_wait_open[0] ? 2'd2 : 2'd3;
+      open_phase = PH_WAIT;
+      open_slot = c_wait_open[0] ? 2'd2 : 2'd3;
     end else if ((c_end_prefix != 4'd0) | c_kw_open) begin
       // a keyword prefix, or a keyword line with nothing left to find
-      co_phase = PH_PREFIX;
+      open_phase = PH_PREFIX;
     end
+    // a field that has ended in a line that has not
+    co_phase = held_any ? PH_FIELD : open_phase;
+    co_slot = held_any ? held_slot : open_slot;
   end
+
+  // The carried line state for a successor is decoded from the open state,
+  // which stage C registers give, and the held record only selects. A held
+  // record leaves a done field, which only marks a keyword line.
+  assign open_init = init_of(1'b1, open_phase, 1'b0, c_end_bar & (open_phase == PH_FIELD), open_slot,
+                             (open_phase == PH_WAIT) ? {2'd0, c_end_opk} : c_end_prefix);
+  assign held_init = '{field: 5'd0, wait_on: 2'd0, prefix: 4'd0, opk: 2'd0, bar: 1'b0, kw: 1'b1};
 
   // The beat's part of the carry test comes from stage C, and the open state
   // stands for co_phase != 0.
@@ -1802,7 +1911,15 @@ module alg_scan
                  & (held_any | (c_field_open[3:0] != 4'd0) | (c_wait_open != 2'd0) | (c_end_prefix != 4'd0)
                     | c_kw_open);
   assign co = co_want & free_avail;
-  assign ev_carry_overflow = d_go & co_want & ~free_avail;
+
+  // the overflow event is counted a cycle late, off the carry decision's path
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ev_carry_overflow <= 1'b0;
+    end else begin
+      ev_carry_overflow <= d_go & co_want & ~free_avail;
+    end
+  end
 
   // SIP message state at the end
   logic       m1_complete;
@@ -1817,7 +1934,8 @@ module alg_scan
   assign m1_complete = (c_region == R_AFTER)
                      | ((c_region == R_BODY) & body_end_valid & (body_end <= end_len));
   assign boundary = (c_region != R_SKIP) & body_end_valid & (body_end == end_len);
-  assign sip_body_keep = c_proto & d_end & (c_region == R_BODY) & ~(body_end_valid & (body_end > end_len));
+  assign sip_body_keep = c_proto_field & d_end & (c_region == R_BODY)
+                       & ~(body_end_valid & (body_end > c_end_len_field));
 
   // a message whose start line the segment cuts is no message
   assign incomplete = c_proto & ~malformed & ((c_region == R_HEAD) | (c_region == R_BODY)) & ~m1_complete
@@ -1852,12 +1970,53 @@ module alg_scan
   end
 
   // descriptor
-  // The payload sums leave unfolded, and the dispatch picks and folds them a
-  // cycle later, which keeps the folds and the carry decision off them.
+  // The fields that stage D decides late (the carry, the first cancelled
+  // record and the Content-Length flag) are registered here and reach the
+  // dispatch a cycle after the push, in the same fields of desc_out. The
+  // payload sums leave unfolded, and the dispatch folds them into registers
+  // of its own. Either way its output register sees flops and nothing of
+  // stage D.
+  logic [4:0] fc_now;
+  logic [1:0] fc_mode_now;
+  logic       late_tail_out;
+  logic       late_cl_valid;
+  logic [1:0] late_fc_mode;
+  logic [4:0] late_first_cancel;
+
+  always_comb begin
+    fc_mode_now = 2'd0;
+    if (malformed | os_start) begin
+      fc_now = 5'd0;
+    end else if (c_proto) begin
+      fc_now = m1_complete ? end_m1 : 5'd0;
+      fc_mode_now = m1_complete ? 2'd2 : 2'd0;
+    end else begin
+      fc_now = end_records;
+      fc_mode_now = 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_tail_out <= 1'b0;
+      late_cl_valid <= 1'b0;
+      late_fc_mode <= 2'd0;
+    end else begin
+      late_tail_out <= co;
+      late_cl_valid <= c_proto & ~malformed & ~os_start & m1_complete & cl_have;
+      late_fc_mode <= fc_mode_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_first_cancel <= fc_now;
+  end
+
   assign desc_st_raw = c_st_after;
   assign desc_sp_line = c_sp_ls;
   assign desc_sp_all = c_sp_after;
   assign desc_sp_base = base;
+  assign desc_fc_mode = late_fc_mode;
 
   always_comb begin
     desc_out = '0;
@@ -1878,21 +2037,12 @@ module alg_scan
     desc_out.tail_in = c_splice & ~malformed & ~os_start;
     desc_out.tail_in_slot = c_tail_slot;
     desc_out.tail_in_len = c_tail_len;
-    desc_out.tail_out = co;
+    desc_out.tail_out = late_tail_out;
     desc_out.tail_out_slot = free_slot;
     desc_out.tail_out_len = co_tail[TLEN_W-1:0];
     desc_out.num_fields = end_records;
-    desc_fc_mode = 2'd0;
-    if (malformed | os_start) begin
-      desc_out.first_cancel = 5'd0;
-    end else if (c_proto) begin
-      desc_out.first_cancel = m1_complete ? end_m1 : 5'd0;
-      desc_fc_mode = m1_complete ? 2'd2 : 2'd0;
-    end else begin
-      desc_out.first_cancel = end_records;
-      desc_fc_mode = 2'd1;
-    end
-    desc_out.cl_valid = c_proto & ~malformed & ~os_start & m1_complete & cl_have;
+    desc_out.first_cancel = late_first_cancel;
+    desc_out.cl_valid = late_cl_valid;
     desc_out.cl_offset = cl_start;
     desc_out.cl_len = cl_len;
     desc_out.cl_value = cl_value;
@@ -1957,6 +2107,7 @@ module alg_scan
       p_slot <= c_resume_slot;
       p_code <= c_src_code;
       p_carry_slot <= c_tail_slot;
+      p_init <= init_of(c_found, c_src_phase, c_src_done, c_src_bar, c_resume_slot, c_src_code);
     end else begin
       p_done <= held_any;
       p_bar <= c_end_bar & (co_phase == PH_FIELD) & ~held_any;
@@ -1966,6 +2117,7 @@ module alg_scan
       p_slot <= co_slot;
       p_code <= (co_phase == PH_WAIT) ? {2'd0, c_end_opk} : c_end_prefix;
       p_carry_slot <= free_slot;
+      p_init <= co ? (held_any ? held_init : open_init) : '0;
     end
   end
 
@@ -2138,6 +2290,8 @@ module alg_scan
     .look_owner    ({a_dir, a_flow}),
     .look_seq      (look_seq),
     .look_record   (look_data),
+    .look_next     (look_next),
+    .look_load     (look_load),
     .look_owned    (look_owned),
     .look_seq_hit  (look_seq_hit),
     .look_live     (look_live),
@@ -2225,9 +2379,9 @@ module alg_scan
       n_len[i] = ((x_len[src] > 8'sd23) | (~c_proto & c_end_bad[src]) | x_clob[src]) ? 5'd24 : x_len[src][4:0];
       n_resumed[i] = x_resumed[src];
       n_begin[i] = x_begin[src];
-      de = x_finish[src][25:13] - (x_resumed[src] ? 13'd0 : x_nbegin[src][25:13]);
-      dq = x_finish[src][12:0] - (x_resumed[src] ? 13'd0 : x_nbegin[src][12:0]);
-      n_fsum[i] = c_swap_reg ? {2'd0, dq, de} : {2'd0, de, dq};
+      de = x_fsum[src][25:13];
+      dq = x_fsum[src][12:0];
+      n_fsum[i] = c_swap_copy[2] ? {2'd0, dq, de} : {2'd0, de, dq};
       n_fp[i] = now ? src_rec.field_prefix : eng_fp[x_eng[src]];
       n_tfp[i] = now ? src_rec.tail_sum : eng_tfp[x_eng[src]];
       n_tfp_bar[i] = now & c_bar_end & (i == 0);

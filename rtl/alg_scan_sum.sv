@@ -13,11 +13,7 @@ module alg_scan_sum (
   output logic [10:0]  even_b [9],
   output logic [10:0]  odd_b [9],
   output logic [10:0]  even_c [9],
-  output logic [10:0]  odd_c [9],
-
-  // totals of the beat in both byte parities, one stage after the load
-  output logic [18:0]  total_b,
-  output logic [18:0]  total_sw_b
+  output logic [10:0]  odd_c [9]
 );
 
   logic [7:0] even_byte [8];
@@ -113,8 +109,6 @@ module alg_scan_sum (
   always_ff @(posedge b_clk) begin
     even_b <= even_pre;
     odd_b <= odd_pre;
-    total_b <= ({8'd0, even_pre[8]} << 8) + {8'd0, odd_pre[8]};
-    total_sw_b <= ({8'd0, odd_pre[8]} << 8) + {8'd0, even_pre[8]};
   end
 
   always_ff @(posedge c_clk) begin

@@ -140,7 +140,6 @@ module alg_stage_write (
   assign wr_valid = out_valid;
   assign wr_addr = out_addr;
   assign wr_data = out_data;
-  assign word_close_room = ~queue_valid | ~write_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -209,6 +208,17 @@ module alg_stage_write (
   (* keep *) always_ff @(posedge clk) queue_pick[2] <= queue_next;
   (* keep *) always_ff @(posedge clk) queue_pick[3] <= queue_next;
 
+  // Room to close a word is registered, because ingress and the flow unit
+  // decide on it at once. Write slots alternate, so the next cycle is a
+  // write slot exactly when this one is not.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_close_room <= 1'b1;
+    end else begin
+      word_close_room <= ~queue_next | write_slot;
+    end
+  end
+
   logic queue_clk;
 
   alg_clock_gate u_queue_gate (
@@ -241,6 +251,7 @@ module alg_stage_write (
   always_ff @(posedge clk) begin
     if (~reset) begin
       assert (!(queue_in & queue_valid & ~load_queue));
+      assert (!(word_close_room & queue_valid & write_slot));
     end
   end
 
