@@ -33,6 +33,9 @@ SEGMENTS = 0x040
 # sweep. The timing assumes that the unit starts at the write, which the specification leaves open.
 SYN_BURST_WAIT = 1540
 
+# keyword text that starts a field or a carry at a line start, none of it ending a line
+OPEN_TEXTS = (b"PORT", b"227", b"EPRT |1|", b"229 (", b"PORT 1,2,")
+
 
 class Case:
     def __init__(self, name, latency=10, compress=False):
@@ -338,6 +341,60 @@ def hold_slots(case, rng, first_flow, count, tag):
         connection = Connection(first_flow + index)
         line = port_line(ip("10.%d.%d.%d" % (tag, index // 8, index)), 0x500 + 0x100 * tag + index)
         case.send(connection.segment(0, filler(12 + index % 5, rng) + line[:6 + index % 9]))
+
+
+def keyword_cuts(case, rng):
+    """FTP keywords and reply openers cut at every prefix, each rest at each first payload lane."""
+    makers = ((b"PORT ", port_line), (b"EPRT |1|", eprt_line), (b"227 ", pasv_line),
+              (b"229 ", lambda address, port: epsv_line(port)))
+    cuts = [(make, cut, False) for keyword, make in makers for cut in range(1, len(keyword))]
+
+    # replies cut where they wait for their opener, and inside the 229 opener
+    cuts += [(pasv_line, 0, True)] + [(makers[3][1], cut, True) for cut in range(4)]
+    flows = [Connection(800 + index) for index in range(len(cuts))]
+
+    # Header options put the rest in lanes 4, 8, 12 and 0. In the odd rounds every head is sent before
+    # the first rest, so the rests read their records from the slots and not from the scanner.
+    for round_index, options in enumerate((b"", b"\x01" * 4, b"\x01" * 8, b"\x01" * 12)):
+        direction = round_index // 2
+        rests = []
+        for index, (make, cut, opener) in enumerate(cuts):
+            connection = flows[index]
+            line = make(ip("10.8.%d.%d" % (round_index, index)), 0x800 + 32 * round_index + index)
+            if opener:
+                cut += line.index(b"(")
+            if (index + round_index) % 2:
+                line = line.lower()
+            head = connection.segment(direction, filler(10 + (3 * index + round_index) % 23, rng) + line[:cut])
+            rest = connection.segment(direction, line[cut:] + filler(8, rng), options=options)
+            case.send(head)
+            if round_index % 2:
+                rests.append(rest)
+            else:
+                case.send(rest)
+        for rest in rests:
+            case.send(rest)
+
+
+def syn_train(case, rng):
+    """SYNs without ACK back to back, each on a flow that holds a slot in both directions."""
+    flows = [Connection(44 + index) for index in range(3)]
+    for index, connection in enumerate(flows):
+        for direction in (0, 1):
+            line = port_line(ip("10.0.%d.%d" % (44 + index, direction)), 0x540 + 2 * index + direction)
+            case.send(connection.segment(direction, filler(14 + index, rng) + line[:8 + direction + index]))
+    case.wait(200)
+    restarts = [Connection(44 + index, seq=(90000 + 1000 * index, 95000 + 1000 * index)) for index in range(3)]
+    for connection in restarts:
+        case.send(connection.segment(0, b"", flags=SYN, ack=0))
+    case.regs()
+
+    # Both context entries are back at a line start, so each first line is a field again.
+    for index, connection in enumerate(restarts):
+        for direction in (1, 0):
+            line = port_line(ip("10.0.%d.%d" % (44 + index, 8 + direction)), 0x550 + 2 * index + direction)
+            case.send(connection.segment(direction, line + filler(10, rng)))
+    case.regs()
 
 
 def prologue(case, check_reset_values=False):
@@ -692,6 +749,8 @@ def run_carry():
     for index, (connection, direction) in enumerate(((rows[0], 0), (rows[1], 0), (rows[0], 1), (rows[1], 1))):
         case.send(connection.segment(direction, lines[index][8 + index:] + filler(16, rng)))
 
+    keyword_cuts(case, rng)
+
     # no free slot: 128 tails held, the next one passes untrimmed
     # Every tail differs. Two thirds are 227 replies whose tails run to 50 to 64 bytes, with the reply
     # number in bytes 33 to 35, and a quarter of the bindings fail so their field text comes from the tail
@@ -783,6 +842,8 @@ def run_carry():
     case.engine.age_out()
     case.apb_write(CARRY_AGE, 0x100)
     case.regs()
+
+    syn_train(case, rng)
     return case
 
 
@@ -1056,12 +1117,15 @@ def run_dense():
     # share a context row, until a first beat waits for staging room. The segments ahead of it end while
     # the context macro is kept for that beat's read, so each entry write meets its neighbour's, which
     # is still waiting. Every other round leaves a PORT keyword in a carry slot, and the next round of
-    # that flow takes it.
+    # that flow takes it. Flows 136 and 138 have left a line open in the other direction first, so a
+    # write that takes its other half from a neighbour's entry shows in the segments sent after it.
+    shared = [Connection(136 + index) for index in range(4)]
+    for connection in shared[::2]:
+        case.send(connection.segment(1, filler(12, rng) + b"NOOPx"))
     case.drain()
     case.cfg(CFG_OUT_PAUSE, 1200)
     for index in range(2):
         case.send(Connection(134 + index).segment(0, filler(3980, rng)))
-    shared = [Connection(136 + index) for index in range(4)]
     for round_index in range(4):
         for index, connection in enumerate(shared):
             if round_index % 2 == 0:
@@ -1070,15 +1134,21 @@ def run_dense():
                 payload = b" %d\r\nz\r\n" % (index + round_index)
             case.send(connection.segment(0, payload))
     case.drain()
+    for index, connection in enumerate(shared):
+        case.send(connection.segment(1, port_line(ip("10.0.136.%d" % index), 0x560 + index) + filler(8, rng)))
 
     # Back-to-back two-beat segments of 16 flows, four to a context row, at full rate. Neighbours share a
     # row, some follow their own flow and direction, and a few carry a tail into their next segment. No
     # line is a field and no output segment grows past two beats, so neither a binding nor egress can
-    # hold ingress.
+    # hold ingress. The FTP flows in the first and last place of each row leave their lines open, and
+    # their later segments carry keyword text with no LF. That text only continues the open line, but an
+    # entry read as a line start would cut it off as a carry, so a context entry taken from the wrong
+    # place of the row shows at egress.
     flows = [Connection(96 + index, SIP if index % 5 == 4 else FTP) for index in range(16)]
     case.drain()
     case.rate(True)
     carried = {}
+    opened = set()
     for index in range(120):
         if index % 6 != 5:
             flow = flows[4 * ((index // 12) % 4) + index % 4]
@@ -1089,6 +1159,12 @@ def run_dense():
         elif flow.proto == FTP and index in (21, 74):
             payload = filler(6 + index % 4, rng) + b"227"
             carried[key] = b" ok\r\n"
+        elif flow.proto == FTP and flow.flow % 4 in (0, 3):
+            if key in opened:
+                payload = OPEN_TEXTS[index % len(OPEN_TEXTS)]
+            else:
+                payload = filler(1 + index % 7, rng) + b"NOOPx"
+                opened.add(key)
         else:
             payload = filler(1 + index % 12, rng)
         segment = flow.segment(direction, payload)
