@@ -115,7 +115,42 @@ module alg_reser
     logic              proto;
   } pass_t;
 
+  // an edit text as taken from a converter
+  typedef struct packed {
+    logic [OFS_W-1:0]        offset;
+    logic [FLEN_W-1:0]       old_len;
+    logic [FLEN_W-1:0]       new_len;
+    logic [TEXT_BYTES*4-1:0] code;
+    logic                    effective;
+  } record_t;
+
+  // an edit text with its compares against the segment's fixed offsets
+  typedef struct packed {
+    logic [OFS_W-1:0]        offset;
+    logic [FLEN_W-1:0]       old_len;
+    logic [FLEN_W-1:0]       new_len;
+    logic [TEXT_BYTES*4-1:0] code;
+    logic                    effective;
+    logic                    in_tail;
+    logic                    after_cl;
+    logic                    at_hdr;
+    logic [6:0]              lead;
+    logic [6:0]              cut;
+    logic                    ends_in_tail;
+    logic [6:0]              rest;
+    logic [5:0]              rest_start;
+    logic [OFS_W-1:0]        stop;
+    logic [OFS_W-1:0]        stop_round;
+    logic [OFS_W-1:0]        offset_round;
+    logic [OFS_W-1:0]        hdr_stop;
+    logic [OFS_W-1:0]        hdr_round;
+    logic [OFS_W-1:0]        source_end;
+    logic [7:0]              change;
+    logic                    shrink;
+  } text_t;
+
   logic advance;
+  logic select_valid;
 
   // Ones' complement sums reduce with carry-save adders whose carry out of bit 15
   // wraps to bit 0, then one end-around-carry adder.
@@ -159,13 +194,6 @@ module alg_reser
     sum = a ^ b ^ c;
     carry = (a & b) | (a & c) | (b & c);
     return {sum, carry[14:0], carry[15]};
-  endfunction
-
-  function automatic logic [15:0] ones_sum3(input logic [15:0] a, input logic [15:0] b,
-                                      input logic [15:0] c);
-    logic [31:0] level1;
-    level1 = ones_carry_save(a, b, c);
-    return ones_add(level1[31:16], level1[15:0]);
   endfunction
 
   function automatic logic [1:0] slot_add(input logic [1:0] slot, input logic [1:0] step);
@@ -227,6 +255,7 @@ module alg_reser
     return codes;
   endfunction
 
+  pass_t        pick_pass;
   pass_t        merge_pass;
   logic [127:0] merge_data;
 
@@ -248,11 +277,30 @@ module alg_reser
 
   assign segment_tail_slot = segment_head ^ segment_count[0];
 
+  // The word count and tail start are worked out from fin a cycle early. The
+  // delta unit fills the input length and tails at issue, several cycles before
+  // the segment is offered, and a push never follows a push, so fin shows the
+  // same segment in the cycle before every push.
+  logic [OFS_W-1:0] copy_in_words;
+  logic [OFS_W-1:0] copy_tail_start;
+
+  always_ff @(posedge clk) begin
+    copy_in_words <= (fin.in_len + OFS_W'(31)) >> 5;
+    copy_tail_start <= fin.in_len - OFS_W'((fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && segment_push) begin
+      assert (copy_in_words == ((fin.in_len + OFS_W'(31)) >> 5));
+      assert (copy_tail_start == (fin.in_len - OFS_W'((fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0)));
+    end
+  end
+
   always_comb begin
     segment_new.flow = fin.flow;
     segment_new.dir = fin.dir;
     segment_new.proto = fin.proto;
-    segment_new.in_words = (fin.in_len + OFS_W'(31)) >> 5;
+    segment_new.in_words = copy_in_words;
     segment_new.out_len = fin.out_len;
     segment_new.seq = fin.seq;
     segment_new.ack = fin.ack;
@@ -261,7 +309,7 @@ module alg_reser
     segment_new.tail_in = fin.tail_in && (fin.tail_in_len != '0) && !fin.passthrough;
     segment_new.tail_in_slot = fin.tail_in_slot;
     segment_new.tail_out_len = (fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0;
-    segment_new.tail_start = fin.in_len - OFS_W'(segment_new.tail_out_len);
+    segment_new.tail_start = copy_tail_start;
     segment_new.tail_out_slot = fin.tail_out_slot;
     segment_new.tag = segment_tag_next;
   end
@@ -269,7 +317,6 @@ module alg_reser
   // The checksum arrives without the new Content-Length digits and the new sequence
   // and acknowledgment words, which are added here in the two cycles after the
   // segment is queued.
-  logic [15:0] fold_partial;
   logic [1:0]  fold_pending;
   logic        fold_slot;
   logic [1:0]  segment_csum_ready;
@@ -290,26 +337,35 @@ module alg_reser
   end
 
   // The fold reads copies of its operands taken with the prepass values, so no
-  // slot pick sits in front of the adders. Pairs are added in the first cycle and
-  // the three pair sums in the second. An end-around-carry sum is zero only when
-  // every operand is, so the grouping gives the same bits as one sum of all six.
+  // slot pick sits in front of the adders. Three carry-save levels, whose carry
+  // out of bit 15 wraps to bit 0, reduce the six words to two in the first cycle,
+  // and one end-around-carry adder sums them in the second. Each level keeps
+  // its two outputs zero unless an input is nonzero, so the result is zero only
+  // when every operand is, as with one sum of all six.
   logic [15:0] fold_csum;
   logic [15:0] fold_header;
   logic [15:0] fold_text;
   logic [31:0] fold_seq;
   logic [31:0] fold_ack;
-  logic [15:0] fold_seq_sum;
-  logic [15:0] fold_ack_sum;
+  logic [15:0] fold_left;
+  logic [15:0] fold_right;
 
-  assign fold_csum = ~ones_sum3(fold_partial, fold_seq_sum, fold_ack_sum);
+  assign fold_csum = ~ones_add(fold_left, fold_right);
 
   always_ff @(posedge clk) begin
+    logic [31:0] level_first;
+    logic [31:0] level_second;
+    logic [31:0] level_third;
+    logic [31:0] level_fourth;
     if (segment_push) begin
       fold_slot <= segment_tail_slot;
     end
-    fold_partial <= ones_add(fold_header, fold_text);
-    fold_seq_sum <= ones_add(fold_seq[31:16], fold_seq[15:0]);
-    fold_ack_sum <= ones_add(fold_ack[31:16], fold_ack[15:0]);
+    level_first = ones_carry_save(fold_header, fold_text, fold_seq[31:16]);
+    level_second = ones_carry_save(fold_seq[15:0], fold_ack[31:16], fold_ack[15:0]);
+    level_third = ones_carry_save(level_first[31:16], level_first[15:0], level_second[31:16]);
+    level_fourth = ones_carry_save(level_third[31:16], level_third[15:0], level_second[15:0]);
+    fold_left <= level_fourth[31:16];
+    fold_right <= level_fourth[15:0];
   end
 
   // The free slot at the queue tail follows fin in every cycle, so its gate
@@ -402,7 +458,18 @@ module alg_reser
 
   // The next text is taken into a register first, so the merge decisions and the
   // position arithmetic start from a flop. A used text is replaced in the same cycle.
-  // Its compares with the segment's fixed offsets are made as it is taken.
+  // Its compares with the segment's fixed offsets are made as it is taken. A spare
+  // register behind it takes a text that arrives while the held one stays, so the
+  // ready to the converters can come from flops of its own.
+  text_t             held;
+  record_t           spare;
+  record_t           incoming;
+  record_t           source_record;
+  text_t             held_new;
+  logic              spare_valid;
+  logic              held_open;
+  logic              et_take;
+  (* keep *) logic [NUM_CONV-1:0] et_ready_copy;
   logic [OFS_W-1:0]  held_offset;
   logic [FLEN_W-1:0] held_old_len;
   logic [FLEN_W-1:0] held_new_len;
@@ -414,8 +481,6 @@ module alg_reser
   logic              held_valid;
   logic [FCNT_W-1:0] prepass_taken;
   logic              records_unread;
-  logic              held_load;
-  logic              held_room;
   logic [6:0]        held_lead;
   logic [6:0]        held_cut;
   logic              held_ends_in_tail;
@@ -423,14 +488,37 @@ module alg_reser
   logic [5:0]        held_rest_start;
   logic [6:0]        prepass_piece_len;
   logic [5:0]        prepass_piece_start;
+  logic [OFS_W-1:0]  prepass_piece_stop;
+  logic [OFS_W-1:0]  prepass_piece_round;
+  logic [OFS_W-1:0]  tail_round;
+  logic              prepass_first;
+  logic              prepass_wait;
+  logic [OFS_W-1:0]  cl_stop;
+  logic [OFS_W-1:0]  cl_round;
+  logic [OFS_W-1:0]  cl_source_end;
+  logic [7:0]        cl_change;
+  logic              cl_shrink;
   shift_t            prepass_shift_source;
   shift_t            shift_source_after;
 
-  assign records_left = held_valid || records_unread;
+  assign records_left = held_valid || spare_valid || records_unread;
   assign text_avail = prepass_busy && held_valid;
   assign text_effective = held_effective;
-  assign held_room = prepass_busy && records_unread && (!held_valid || text_take);
-  assign held_load = held_room && et_valid[et_turn];
+  assign held_open = !held_valid || text_take;
+  assign et_take = |(et_ready_copy & et_valid);
+  assign held_offset = held.offset;
+  assign held_old_len = held.old_len;
+  assign held_new_len = held.new_len;
+  assign held_code = held.code;
+  assign held_effective = held.effective;
+  assign held_in_tail = held.in_tail;
+  assign held_after_cl = held.after_cl;
+  assign held_at_hdr = held.at_hdr;
+  assign held_lead = held.lead;
+  assign held_cut = held.cut;
+  assign held_ends_in_tail = held.ends_in_tail;
+  assign held_rest = held.rest;
+  assign held_rest_start = held.rest_start;
   assign edit_room = edit_count != 2'(EDIT_DEPTH);
   assign text_in_tail = held_in_tail;
 
@@ -447,65 +535,81 @@ module alg_reser
                              ((prepass_tail_phase == 2'd1) ||
                               ((prepass_tail_phase == 2'd0) && held_at_hdr));
   assign tail_second_chosen = prepass_tail_pending && (prepass_tail_phase == 2'd2);
-  assign cl_now = prepass_busy && cl_chosen;
-  assign tail_whole = prepass_busy && tail_whole_chosen;
-  assign tail_first = prepass_busy && tail_first_chosen;
-  assign tail_field = prepass_busy && tail_field_chosen;
-  assign tail_second = prepass_busy && tail_second_chosen;
+  assign cl_now = prepass_busy && !prepass_wait && cl_chosen;
+  assign tail_whole = prepass_busy && !prepass_wait && tail_whole_chosen;
+  assign tail_first = prepass_busy && !prepass_wait && tail_first_chosen;
+  assign tail_field = prepass_busy && !prepass_wait && tail_field_chosen;
+  assign tail_second = prepass_busy && !prepass_wait && tail_second_chosen;
 
-  // Every position is one sum of registered operands: a text sits at its offset
-  // plus the shift less the tail length, and a tail piece at the header end plus
-  // the shift. Lengths of the tail pieces are worked out when the text is taken.
+  // Every position is one sum of two registered operands, a place and a shift.
+  // A text sits at its offset plus the shift less the tail length, and a tail
+  // piece at the header end plus the shift. The ends, rounded ends, source ends
+  // and length changes of each kind of edit are summed when its text or segment
+  // is taken, so the edit choice only picks them.
   always_comb begin
     logic             at_offset;
-    logic [OFS_W-1:0] place;
+    logic [OFS_W-1:0] start_place;
+    logic [OFS_W-1:0] stop_place;
+    logic [OFS_W-1:0] round_place;
     shift_t           shift;
-    logic [OFS_W-1:0] source_adjust;
-    logic [6:0]       old_len;
-    logic [6:0]       new_len;
+    shift_t           change;
     edit_new.text = held_code;
     edit_new.from_tail = 1'b0;
     edit_new.tail_offset = '0;
     at_offset = 1'b1;
-    place = held_offset;
-    old_len = 7'(held_old_len);
-    new_len = 7'(held_new_len);
+    start_place = held.offset;
+    stop_place = held.stop;
+    round_place = held.stop_round;
+    change = shift_t'(signed'(held.change));
+    edit_new.source_end = held.source_end;
+    edit_new.shrink = held.shrink;
     if (cl_chosen) begin
-      place = prepass_cl_offset;
-      old_len = 7'(prepass_cl_old);
-      new_len = 7'(prepass_cl_new);
+      start_place = prepass_cl_offset;
+      stop_place = cl_stop;
+      round_place = cl_round;
+      change = shift_t'(signed'(cl_change));
+      edit_new.source_end = cl_source_end;
+      edit_new.shrink = cl_shrink;
       edit_new.text = {{(TEXT_BYTES*4-20){1'b0}}, prepass_cl_code};
     end else if (tail_whole_chosen || tail_first_chosen || tail_second_chosen) begin
       at_offset = 1'b0;
-      old_len = 7'd0;
       edit_new.from_tail = 1'b1;
+      edit_new.source_end = prepass_hdr;
+      edit_new.shrink = 1'b0;
       if (tail_whole_chosen) begin
-        new_len = 7'(prepass_tail_len);
+        stop_place = tail_end;
+        round_place = tail_round;
+        change = shift_t'(prepass_tail_len);
       end else if (tail_first_chosen) begin
-        new_len = held_lead;
+        stop_place = held.offset;
+        round_place = held.offset_round;
+        change = shift_t'(held.lead);
       end else begin
-        new_len = prepass_piece_len;
+        stop_place = prepass_piece_stop;
+        round_place = prepass_piece_round;
+        change = shift_t'(prepass_piece_len);
         edit_new.tail_offset = prepass_piece_start;
       end
     end else if (tail_field_chosen) begin
       at_offset = 1'b0;
-      old_len = held_cut;
+      stop_place = held.hdr_stop;
+      round_place = held.hdr_round;
+      change = shift_t'(held.new_len) - shift_t'(held.cut);
+      edit_new.source_end = (held.cut != '0) ? held.source_end : prepass_hdr;
+      edit_new.shrink = held.cut > 7'(held.new_len);
     end
     if (!at_offset) begin
-      place = prepass_hdr;
+      start_place = prepass_hdr;
     end
     shift = at_offset ? prepass_shift_source : prepass_shift;
-    source_adjust = at_offset ? OFS_W'(-shift_t'(prepass_tail_len)) : '0;
     edit_new.tag = prepass_tag;
-    edit_new.start = place + OFS_W'(shift);
-    edit_new.stop = place + OFS_W'(shift) + OFS_W'(new_len);
-    edit_new.stop_beat = (OFS_W-4)'((place + OFS_W'(shift) + OFS_W'(new_len) + OFS_W'(15)) >> 4);
-    edit_new.tail_base = 6'(edit_new.tail_offset - place[5:0] - shift[5:0]);
+    edit_new.start = start_place + OFS_W'(shift);
+    edit_new.stop = stop_place + OFS_W'(shift);
+    edit_new.stop_beat = (OFS_W-4)'((round_place + OFS_W'(shift)) >> 4);
+    edit_new.tail_base = 6'(edit_new.tail_offset - prepass_hdr[5:0] - prepass_shift[5:0]);
     edit_new.shift_before = prepass_shift;
-    edit_new.shift_after = prepass_shift + shift_t'(new_len) - shift_t'(old_len);
-    shift_source_after = prepass_shift_source + shift_t'(new_len) - shift_t'(old_len);
-    edit_new.source_end = place + source_adjust + OFS_W'(old_len);
-    edit_new.shrink = old_len > new_len;
+    edit_new.shift_after = prepass_shift + change;
+    shift_source_after = prepass_shift_source + change;
   end
 
   always_comb begin
@@ -519,31 +623,67 @@ module alg_reser
     end
   end
 
-  always_comb begin
-    et_ready = '0;
-    et_ready[et_turn] = held_room;
-  end
+  assign et_ready = et_ready_copy;
 
   assign prepass_finish = prepass_busy && !records_left && !prepass_cl_pending && !prepass_tail_pending;
   assign fin_ready = !prepass_busy && (segment_count != 2'd2);
   assign segment_push = fin_valid && fin_ready;
 
+  // ready to each converter for the next cycle
+  logic              busy_next;
+  logic              unread_next;
+  logic              spare_next;
+  logic [TURN_W-1:0] turn_next;
+
+  always_comb begin
+    busy_next = prepass_busy;
+    unread_next = records_unread;
+    spare_next = spare_valid;
+    turn_next = et_turn;
+    if (et_take) begin
+      turn_next = (et_turn == TURN_W'(NUM_CONV - 1)) ? '0 : et_turn + 1'b1;
+      unread_next = (prepass_taken + 1'b1) != prepass_count;
+    end
+    if (spare_valid && held_open) begin
+      spare_next = 1'b0;
+    end else if (et_take && !held_open) begin
+      spare_next = 1'b1;
+    end
+    if (segment_push) begin
+      busy_next = 1'b1;
+      unread_next = fin.num_fields != '0;
+      spare_next = 1'b0;
+    end else if (prepass_finish) begin
+      busy_next = 1'b0;
+    end
+  end
+
+  // Each converter's ready is a flop of its own, in a block with keep, next to
+  // that converter.
+  for (genvar conv = 0; conv < NUM_CONV; conv++) begin : g_et_ready
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        et_ready_copy[conv] <= 1'b0;
+      end else begin
+        et_ready_copy[conv] <= busy_next && unread_next && !spare_next && (turn_next == TURN_W'(conv));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       prepass_busy <= 1'b0;
       held_valid <= 1'b0;
+      spare_valid <= 1'b0;
       et_turn <= '0;
       segment_tag_next <= 1'b0;
     end else begin
-      if (held_load) begin
-        et_turn <= (et_turn == TURN_W'(NUM_CONV - 1)) ? '0 : et_turn + 1'b1;
-      end
+      et_turn <= turn_next;
+      spare_valid <= spare_next;
       if (segment_push) begin
         held_valid <= 1'b0;
-      end else if (held_load) begin
-        held_valid <= 1'b1;
-      end else if (text_take) begin
-        held_valid <= 1'b0;
+      end else if (held_open) begin
+        held_valid <= spare_valid || et_take;
       end
       if (segment_push) begin
         prepass_busy <= 1'b1;
@@ -553,6 +693,20 @@ module alg_reser
       end
     end
   end
+
+  // The Content-Length sums follow the prepass registers a cycle behind, so no
+  // edit is made in the first prepass cycle of a segment with a Content-Length
+  // edit. No text is held in that cycle anyway.
+  always_ff @(posedge clk) begin
+    prepass_first <= segment_push;
+    cl_stop <= prepass_cl_offset + OFS_W'(prepass_cl_new);
+    cl_round <= prepass_cl_offset + OFS_W'(prepass_cl_new) + OFS_W'(15);
+    cl_source_end <= prepass_cl_offset + OFS_W'(prepass_cl_old) - OFS_W'(prepass_tail_len);
+    cl_change <= 8'(prepass_cl_new) - 8'(prepass_cl_old);
+    cl_shrink <= prepass_cl_old > prepass_cl_new;
+  end
+
+  assign prepass_wait = prepass_first && prepass_cl_pending;
 
   // Segment values of the prepass follow fin while the prepass is idle, and hold
   // from the push to the finish.
@@ -576,6 +730,7 @@ module alg_reser
     prepass_cl_code <= 20'(text_codes({{(TEXT_BYTES*8-40){1'b0}}, fin.cl_text}));
     prepass_hdr <= OFS_W'(fin.hdr_len);
     tail_end <= OFS_W'(8'(fin.hdr_len) + 8'(segment_new.tail_in ? fin.tail_in_len : '0));
+    tail_round <= OFS_W'(8'(fin.hdr_len) + 8'(segment_new.tail_in ? fin.tail_in_len : '0) + 8'd15);
     prepass_tail_len <= segment_new.tail_in ? fin.tail_in_len : '0;
     prepass_tag <= segment_tag_next;
     fold_header <= fin.csum;
@@ -594,10 +749,10 @@ module alg_reser
       prepass_shift <= '0;
       prepass_shift_source <= segment_new.tail_in ? -shift_t'(fin.tail_in_len) : '0;
     end else begin
-      if (held_load) begin
+      if (et_take) begin
         prepass_taken <= prepass_taken + 1'b1;
-        records_unread <= (prepass_taken + 1'b1) != prepass_count;
       end
+      records_unread <= unread_next;
       if (cl_now && edit_room) begin
         prepass_cl_pending <= 1'b0;
       end
@@ -613,6 +768,8 @@ module alg_reser
             prepass_tail_phase <= 2'd2;
             prepass_piece_len <= held_rest;
             prepass_piece_start <= held_rest_start;
+            prepass_piece_stop <= prepass_hdr + OFS_W'(held_rest);
+            prepass_piece_round <= prepass_hdr + OFS_W'(held_rest) + OFS_W'(15);
           end else begin
             prepass_tail_pending <= 1'b0;
           end
@@ -631,28 +788,39 @@ module alg_reser
   logic [255:0] word_mem [WORD_DEPTH];
   logic [8:0]   word_free;
   logic [8:0]   word_next_read;
-  // one-hot pointer to the oldest word, a copy for each 8 bytes of the word pair
-  (* keep *) logic [23:0] free_pick;
+  // one-hot pointer to the oldest word, and two copies for the first-beat path
+  logic [2:0]   free_pick;
+  (* keep *) logic [5:0] first_pick;
   logic [1:0]   load_slot;
   logic         read_pending;
-  logic [1:0]   word_shift;
-  logic         word_shift_go;
-  logic [1:0]   word_freed;
+  logic [1:0]   word_freed_now;
+  logic [1:0]   first_step;
+  logic [1:0]   free_end_part;
+  logic [2:0]   free_pick_now;
   logic [1:0]   words_held;
   logic [1:0]   words_claimed;
-  logic [1:0]   word_freed_late;
+  logic [1:0]   words_held_now;
+  logic [1:0]   words_claimed_now;
   logic         word0_valid;
   logic         word1_valid;
 
   // Words loaded and words read but not yet freed are counted in registers of
-  // their own, so the steering decision never waits on a pointer subtract.
-  assign word0_valid = words_held != 2'd0;
-  assign word1_valid = words_held[1];
+  // their own. The words that a pass frees are worked out in the next cycle from
+  // registers (word_freed_now), and the counts and the oldest-word pointer of
+  // that cycle take them off there, so the steering decision reaches none of
+  // these registers.
+  assign words_held_now = words_held - word_freed_now;
+  assign words_claimed_now = words_claimed - word_freed_now;
+  assign free_pick_now = pick_add(free_pick, word_freed_now);
+  assign word0_valid = words_held_now != 2'd0;
+  assign word1_valid = words_held_now[1];
+  // The select stage builds its window from the held words, so no word is read
+  // while that stage holds a pass that does not move on. A word freed by a pass
+  // is then replaced at the earliest two cycles after the pass left the stage.
   assign stg_rd_valid = !stg_write_slot && (word_next_read != stg_wr_ptr) &&
-                        (words_claimed != 2'(WORD_DEPTH));
+                        (words_claimed_now != 2'(WORD_DEPTH)) && !(select_valid && !advance);
   assign stg_rd_addr = word_next_read[7:0];
   assign stg_rd_ptr = word_free;
-  assign word_freed = word_shift_go ? word_shift : 2'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -662,7 +830,6 @@ module alg_reser
       read_pending <= 1'b0;
       words_held <= '0;
       words_claimed <= '0;
-      word_freed_late <= '0;
     end else begin
       read_pending <= stg_rd_valid;
       if (stg_rd_valid) begin
@@ -671,23 +838,34 @@ module alg_reser
       if (read_pending) begin
         load_slot <= slot_add(load_slot, 2'd1);
       end
-      words_held <= words_held + {1'b0, read_pending} - word_freed;
-      words_claimed <= words_claimed + {1'b0, stg_rd_valid} - word_freed;
-      // The free pointer to the front moves one cycle after the free, so it does
-      // not wait on the steering decision. This only delays the front's room.
-      word_freed_late <= word_freed;
-      word_free <= word_free + 9'(word_freed_late);
+      words_held <= words_held_now + {1'b0, read_pending};
+      words_claimed <= words_claimed_now + {1'b0, stg_rd_valid};
+      // The free pointer to the front moves one cycle after the free. This only
+      // delays the front's room.
+      word_free <= word_free + 9'(word_freed_now);
     end
   end
 
-  // Each copy is a block of its own with keep, which stops synthesis from
-  // merging the copies back into one flop.
-  for (genvar copy = 0; copy < 8; copy++) begin : g_free_pick
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_pick <= 3'b001;
+    end else begin
+      free_pick <= free_pick_now;
+    end
+  end
+
+  // The first-beat path needs the oldest word in the cycle after a free. A pass
+  // keeps the select and pick stages busy for two cycles, so in the two cycles
+  // before a first beat only a one-beat segment that left by that path can have
+  // freed words, and the copies take only those frees. Each copy is a block of
+  // its own with keep, which stops synthesis from merging the copies back into
+  // one flop.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_first_pick
     (* keep *) always_ff @(posedge clk) begin
       if (reset) begin
-        free_pick[3*copy +: 3] <= 3'b001;
+        first_pick[3*copy +: 3] <= 3'b001;
       end else begin
-        free_pick[3*copy +: 3] <= pick_add(free_pick[2:0], word_freed);
+        first_pick[3*copy +: 3] <= pick_add(pick_add(free_pick, free_end_part), first_step);
       end
     end
   end
@@ -739,12 +917,11 @@ module alg_reser
   // ---------------------------------------------------------------------------
   // steering
 
-  logic     select_valid;
+  logic     pick_valid;
   logic     merge_valid;
   logic     fast_new;
   logic     fast_head;
   logic     fast;
-  segment_t fast_segment;
   beat_t    fast_beat;
   logic     steer_start;
   logic     head_first_gone;
@@ -756,12 +933,20 @@ module alg_reser
   logic             steer_tail_mode;
   logic             steer_tag;
   logic [1:0]       steer_tail_beat;
+  // Passes start and end on beat boundaries, so only the beat numbers of the
+  // pass start and end are registered.
+  logic [POS_W-1:4] steer_pos_beat_q;
+  logic [POS_W-1:4] steer_end_beat_q;
   logic [POS_W-1:0] steer_pos;
+  logic             steer_at_first;
+  logic             steer_at_second;
   logic [POS_W-1:0] steer_end;
+
+  assign steer_pos = {steer_pos_beat_q, 4'd0};
+  assign steer_end = {steer_end_beat_q, 4'd0};
   logic [4:0]       steer_lo;
   shift_t           steer_shift;
   logic [POS_W-1:0] steer_source;
-  (* keep *) logic [19:0] window_offset;
   segment_t         steer_segment;
   logic             steer_prepass_done;
   logic             steer_len_known;
@@ -889,6 +1074,7 @@ module alg_reser
   logic             steer_to_tail;
   logic             steer_last;
   logic             steer_avail;
+  logic             steer_word_last;
   logic             steer_go;
   logic             pop_a;
   logic             pop_b;
@@ -932,15 +1118,12 @@ module alg_reser
   assign steer_to_tail = steer_out_last && steer_trim;
   assign steer_last = steer_tail_mode ? (steer_tail_beat == steer_tail_last) : (steer_out_last && !steer_to_tail);
   assign source_word = steer_source >> 5;
-  assign steer_avail = word0_valid && (word1_valid || (steer_len_known && ((source_word + POS_W'(1)) >= steer_words)));
+  assign steer_avail = word0_valid && (word1_valid || (steer_len_known && steer_word_last));
   assign steer_go = steer_active && steer_known && steer_avail && advance && (!steer_needs_tail || tail_loaded) &&
-                    !((steer_pos == POS_W'(16)) && !segment_csum_ready[segment_head]);
+                    !(steer_at_second && !segment_csum_ready[segment_head]);
 
-  // Source pointer of the next pass: a subtract per candidate, picked by the pops.
-  // The words that each candidate frees are worked out before the pick as well.
+  // source pointer of the next pass, picked by the pops
   logic [POS_W-1:0] candidate [8];
-  logic [1:0]       candidate_step [8];
-  logic [1:0]       source_step;
 
   assign candidate[0] = steer_source + POS_W'(16);
   assign candidate[1] = steer_tail_start;
@@ -952,33 +1135,20 @@ module alg_reser
   assign candidate[7] = head_resume[0];
 
   always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      candidate_step[index] = 2'(candidate[index][6:5] - steer_source[6:5]);
-    end
-  end
-
-  always_comb begin
     if (steer_tail_mode) begin
       source_next = candidate[0];
-      source_step = candidate_step[0];
     end else if (steer_to_tail) begin
       source_next = candidate[1];
-      source_step = candidate_step[1];
     end else if (split_shrink) begin
       source_next = candidate[2];
-      source_step = candidate_step[2];
     end else if (split_third) begin
       source_next = candidate[3];
-      source_step = candidate_step[3];
     end else if (pop_b) begin
       source_next = candidate[4];
-      source_step = candidate_step[4];
     end else if (pop_a) begin
       source_next = b_in ? candidate[2] : candidate[7];
-      source_step = b_in ? candidate_step[2] : candidate_step[7];
     end else begin
       source_next = a_in ? candidate[5] : candidate[6];
-      source_step = a_in ? candidate_step[5] : candidate_step[6];
     end
     if (pop_b) begin
       shift_next = head_edit[1].shift_after;
@@ -989,38 +1159,53 @@ module alg_reser
     end
   end
 
-  always_comb begin
-    word_shift_go = steer_go || start_single;
-    if (start_single) begin
-      word_shift = 2'(steer_words);
-    end else if (steer_last) begin
-      word_shift = 2'(steer_words - source_word);
+  // Words freed by this cycle's pass, for the next cycle: a pass within a
+  // segment frees the words that the source moved past, and the last pass or a
+  // one-beat segment that already left frees the rest of the segment.
+  logic       free_move;
+  logic       free_end;
+  logic [1:0] free_end_count;
+  logic [1:0] free_source;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_move <= 1'b0;
+      free_end <= 1'b0;
     end else begin
-      word_shift = source_step;
+      free_move <= steer_go && !steer_last;
+      free_end <= (steer_go && steer_last) || start_single;
     end
   end
 
-  // window of 32 staged bytes from the source pointer
-  logic [255:0] steer_window;
-  logic [511:0] word_pair;
+  always_ff @(posedge clk) begin
+    free_end_count <= start_single ? 2'(steer_words) : 2'(steer_words - source_word);
+    free_source <= steer_source[6:5];
+  end
 
   always_comb begin
-    word_pair = '0;
-    for (int part = 0; part < 8; part++) begin
+    if (free_end) begin
+      word_freed_now = free_end_count;
+    end else if (free_move) begin
+      word_freed_now = 2'(steer_source[6:5] - free_source);
+    end else begin
+      word_freed_now = 2'd0;
+    end
+  end
+
+  assign first_step = start_single ? 2'(steer_words) : 2'd0;
+  assign free_end_part = free_end ? free_end_count : 2'd0;
+
+  // first 16 bytes of the oldest word, for the first-beat path
+  logic [127:0] first_bytes;
+
+  always_comb begin
+    first_bytes = '0;
+    for (int part = 0; part < 2; part++) begin
       for (int slot = 0; slot < WORD_DEPTH; slot++) begin
-        if (free_pick[3*part + slot]) begin
-          word_pair[64*part +: 64] = word_pair[64*part +: 64] | word_mem[(slot + part / 4) % WORD_DEPTH][64*(part % 4) +: 64];
+        if (first_pick[3*part + slot]) begin
+          first_bytes[64*part +: 64] = first_bytes[64*part +: 64] | word_mem[slot][64*part +: 64];
         end
       end
-    end
-  end
-
-  // The window offset has a copy for every eight window bytes.
-  always_comb begin
-    for (int part = 0; part < 4; part++) begin
-      logic [511:0] shifted;
-      shifted = word_pair >> (8 * window_offset[5*part +: 5]);
-      steer_window[64*part +: 64] = shifted[64*part +: 64];
     end
   end
 
@@ -1074,27 +1259,107 @@ module alg_reser
     assign edit_mem[slot] = edit_q;
   end
 
+  // The turn has four copies for the pick of the converter's text, and the
+  // compares are made on the picked text. The tail ends within 127 bytes, so the
+  // tail compares of a field that starts in it need eight bits.
+  (* keep *) logic [4*TURN_W-1:0] turn_copy;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_turn_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        turn_copy[TURN_W*copy +: TURN_W] <= '0;
+      end else begin
+        turn_copy[TURN_W*copy +: TURN_W] <= turn_next;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [TURN_W-1:0] turn_lengths;
+    turn_lengths = turn_copy[0 +: TURN_W];
+    incoming.offset = et[turn_lengths].offset;
+    incoming.old_len = et[turn_lengths].old_len;
+    incoming.new_len = et[turn_lengths].new_len;
+    incoming.effective = prepass_edits_on && et[turn_lengths].changed && (prepass_taken < prepass_cancel);
+    for (int part = 0; part < 3; part++) begin
+      for (int index = 0; index < TEXT_BYTES; index++) begin
+        if (index % 3 == part) begin
+          incoming.code[4*index +: 4] = text_code(et[turn_copy[TURN_W*(part + 1) +: TURN_W]].text[8*index +: 8]);
+        end
+      end
+    end
+  end
+
+  // The spare pick has copies of spare_valid of its own, the first for the
+  // offset and lengths that the compares need.
+  (* keep *) logic [3:0] spare_pick;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_spare_pick
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        spare_pick[copy] <= 1'b0;
+      end else begin
+        spare_pick[copy] <= spare_next;
+      end
+    end
+  end
+
+  always_comb begin
+    source_record.offset = spare_pick[0] ? spare.offset : incoming.offset;
+    source_record.old_len = spare_pick[0] ? spare.old_len : incoming.old_len;
+    source_record.new_len = spare_pick[0] ? spare.new_len : incoming.new_len;
+    source_record.effective = spare_pick[0] ? spare.effective : incoming.effective;
+    for (int index = 0; index < TEXT_BYTES; index++) begin
+      source_record.code[4*index +: 4] = spare_pick[1 + index % 3] ? spare.code[4*index +: 4] : incoming.code[4*index +: 4];
+    end
+  end
+
+  always_comb begin
+    logic [7:0] field_end;
+    field_end = 8'(source_record.offset) + 8'(source_record.old_len);
+    held_new.offset = source_record.offset;
+    held_new.old_len = source_record.old_len;
+    held_new.new_len = source_record.new_len;
+    held_new.code = source_record.code;
+    held_new.effective = source_record.effective;
+    held_new.lead = 7'(source_record.offset - prepass_hdr);
+    held_new.in_tail = source_record.offset < tail_end;
+    held_new.after_cl = source_record.offset > prepass_cl_offset;
+    held_new.at_hdr = source_record.offset == prepass_hdr;
+    held_new.cut = (field_end > 8'(tail_end)) ? 7'(field_end - 8'(tail_end)) : 7'd0;
+    held_new.ends_in_tail = field_end < 8'(tail_end);
+    held_new.rest = 7'(8'(tail_end) - field_end);
+    held_new.rest_start = 6'(field_end - 8'(prepass_hdr));
+    held_new.stop = source_record.offset + OFS_W'(source_record.new_len);
+    held_new.stop_round = source_record.offset + OFS_W'(source_record.new_len) + OFS_W'(15);
+    held_new.offset_round = source_record.offset + OFS_W'(15);
+    held_new.hdr_stop = prepass_hdr + OFS_W'(source_record.new_len);
+    held_new.hdr_round = prepass_hdr + OFS_W'(source_record.new_len) + OFS_W'(15);
+    held_new.source_end = source_record.offset + OFS_W'(source_record.old_len) - OFS_W'(prepass_tail_len);
+    held_new.change = 8'(source_record.new_len) - 8'(source_record.old_len);
+    held_new.shrink = source_record.old_len > source_record.new_len;
+  end
+
+  // The held and spare registers load in every cycle in which they may take a
+  // text, and the valid bits qualify them.
   always_ff @(posedge clk) begin
-    // The text registers follow the converter in turn whenever there is room, and
-    // held_valid qualifies them, so the converter's valid reaches only that bit.
-    // The tail ends within 127 bytes, so the tail compares of a field that starts
-    // in it need eight bits.
-    if (held_room) begin
-      logic [7:0] field_end;
-      held_offset <= et[et_turn].offset;
-      held_old_len <= et[et_turn].old_len;
-      held_new_len <= et[et_turn].new_len;
-      held_code <= text_codes(et[et_turn].text);
-      field_end = 8'(et[et_turn].offset) + 8'(et[et_turn].old_len);
-      held_lead <= 7'(et[et_turn].offset - prepass_hdr);
-      held_effective <= prepass_edits_on && et[et_turn].changed && (prepass_taken < prepass_cancel);
-      held_in_tail <= et[et_turn].offset < tail_end;
-      held_after_cl <= et[et_turn].offset > prepass_cl_offset;
-      held_at_hdr <= et[et_turn].offset == prepass_hdr;
-      held_cut <= (field_end > 8'(tail_end)) ? 7'(field_end - 8'(tail_end)) : 7'd0;
-      held_ends_in_tail <= field_end < 8'(tail_end);
-      held_rest <= 7'(8'(tail_end) - field_end);
-      held_rest_start <= 6'(field_end - 8'(prepass_hdr));
+    if (held_open) begin
+      held <= held_new;
+    end
+    if (!spare_valid) begin
+      spare <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int conv = 0; conv < NUM_CONV; conv++) begin
+        assert (et_ready_copy[conv] == (prepass_busy && records_unread && !spare_valid && (et_turn == TURN_W'(conv))));
+      end
+      for (int copy = 0; copy < 4; copy++) begin
+        assert (turn_copy[TURN_W*copy +: TURN_W] == et_turn);
+        assert (spare_pick[copy] == spare_valid);
+      end
     end
   end
 
@@ -1106,8 +1371,8 @@ module alg_reser
   assign steer_start = !steer_active && (segment_count != 2'd0);
   assign fast_new = (segment_count == 2'd0) && fin_valid && !prepass_busy;
   assign fast_head = steer_start && !segment_head_done[segment_head];
-  assign fast = (fast_new || fast_head) && !steer_active && !select_valid && !merge_valid && word0_valid && advance;
-  assign fast_segment = (segment_count == 2'd0) ? segment_new : steer_segment;
+  assign fast = (fast_new || fast_head) && !steer_active && !select_valid && !pick_valid && !merge_valid &&
+                word0_valid && advance;
   assign head_first_gone = segment_head_done[segment_head] || (fast && fast_head);
   assign head_single = !steer_segment.oversize && (steer_segment.out_len <= OFS_W'(16)) && (steer_segment.tail_out_len == '0);
   assign next_load = steer_start || (steer_go && steer_last && steer_chain);
@@ -1116,27 +1381,90 @@ module alg_reser
   // A one-beat segment that left by the first-beat path only has its word to free.
   assign start_single = steer_start && head_first_gone && head_single && steer_prepass_done;
 
+  // The first beat of a segment that arrives on an empty queue leaves in the
+  // cycle of fin. Its length, flow and passthrough fields are taken from copies of
+  // fin made a cycle before, because the delta unit fills them at issue, several
+  // cycles before the segment can be offered, and the queue head cannot have
+  // moved in between (a pop would have filled our queue). A beat is short only
+  // for a malformed segment, whose output length is its input length. Only seq
+  // and ack come straight from fin.
+  logic              copy_passthrough;
+  logic              copy_last;
+  logic [3:0]        copy_bytes;
+  logic [15:1]       copy_keep;
+  logic [FLOW_W-1:0] copy_flow;
+  logic              copy_dir;
+  logic              copy_proto;
+  logic              head_last;
+  logic [3:0]        head_bytes;
+  logic [15:1]       head_keep;
+
+  always_ff @(posedge clk) begin
+    copy_passthrough <= fin.passthrough;
+    copy_last <= !fin_oversize && (fin.in_len <= OFS_W'(16));
+    copy_bytes <= (!fin_oversize && (fin.in_len <= OFS_W'(16))) ? 4'(fin.in_len - OFS_W'(1)) : 4'd15;
+    for (int index = 1; index < 16; index++) begin
+      copy_keep[index] <= fin_oversize || (fin.in_len > OFS_W'(index));
+    end
+    copy_flow <= fin.flow;
+    copy_dir <= fin.dir;
+    copy_proto <= fin.proto;
+  end
+
   always_comb begin
-    logic last;
-    last = !fast_segment.oversize && (fast_segment.out_len <= OFS_W'(16));
-    fast_beat.data = word_pair[127:0];
-    if (!fast_segment.passthrough) begin
+    head_last = !steer_segment.oversize && (steer_segment.out_len <= OFS_W'(16));
+    head_bytes = head_last ? 4'(steer_segment.out_len - OFS_W'(1)) : 4'd15;
+    for (int index = 1; index < 16; index++) begin
+      head_keep[index] = steer_segment.oversize || (steer_segment.out_len > OFS_W'(index));
+    end
+  end
+
+  always_comb begin
+    logic        from_fin;
+    logic        patch;
+    logic [31:0] seq;
+    logic [31:0] ack;
+    logic [15:1] keep;
+    from_fin = segment_count == 2'd0;
+    patch = from_fin ? !copy_passthrough : !steer_segment.passthrough;
+    seq = from_fin ? fin.seq : steer_segment.seq;
+    ack = from_fin ? fin.ack : steer_segment.ack;
+    keep = from_fin ? copy_keep : head_keep;
+    fast_beat.data = first_bytes;
+    if (patch) begin
       for (int index = 0; index < 4; index++) begin
-        fast_beat.data[8*(4+index) +: 8] = fast_segment.seq[8*(3-index) +: 8];
-        fast_beat.data[8*(8+index) +: 8] = fast_segment.ack[8*(3-index) +: 8];
+        fast_beat.data[8*(4+index) +: 8] = seq[8*(3-index) +: 8];
+        fast_beat.data[8*(8+index) +: 8] = ack[8*(3-index) +: 8];
       end
     end
-    fast_beat.sop = 1'b1;
-    fast_beat.eop = last;
-    fast_beat.bytes = last ? 4'(fast_segment.out_len - OFS_W'(1)) : 4'd15;
     for (int index = 1; index < 16; index++) begin
-      if (!fast_segment.oversize && (fast_segment.out_len <= OFS_W'(index))) begin
+      if (!keep[index]) begin
         fast_beat.data[8*index +: 8] = 8'h00;
       end
     end
-    fast_beat.flow = fast_segment.flow;
-    fast_beat.dir = fast_segment.dir;
-    fast_beat.proto = fast_segment.proto;
+    fast_beat.sop = 1'b1;
+    fast_beat.eop = from_fin ? copy_last : head_last;
+    fast_beat.bytes = from_fin ? copy_bytes : head_bytes;
+    fast_beat.flow = from_fin ? copy_flow : steer_segment.flow;
+    fast_beat.dir = from_fin ? copy_dir : steer_segment.dir;
+    fast_beat.proto = from_fin ? copy_proto : steer_segment.proto;
+  end
+
+  // The copies agree with fin whenever a first beat is taken from them.
+  always_ff @(posedge clk) begin
+    if (!reset && fast && fast_new) begin
+      assert (copy_passthrough == fin.passthrough);
+      assert (copy_flow == fin.flow);
+      assert (copy_dir == fin.dir);
+      assert (copy_proto == fin.proto);
+      assert (copy_last == (!fin_oversize && (fin.out_len <= OFS_W'(16))));
+      if (copy_last) begin
+        assert (copy_bytes == 4'(fin.out_len - OFS_W'(1)));
+      end
+      for (int index = 1; index < 16; index++) begin
+        assert (copy_keep[index] == (fin_oversize || (fin.out_len > OFS_W'(index))));
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1187,21 +1515,25 @@ module alg_reser
       steer_lo <= 5'd0;
       steer_shift <= '0;
       steer_tail_beat <= 2'd0;
-      steer_pos <= '0;
-      steer_end <= POS_W'(16);
+      steer_pos_beat_q <= '0;
+      steer_at_first <= 1'b1;
+      steer_at_second <= 1'b0;
+      steer_end_beat_q <= (POS_W-4)'(1);
       steer_source <= '0;
     end else if (steer_start) begin
       steer_tag <= steer_segment.tag;
       steer_lo <= 5'd0;
       steer_shift <= '0;
       steer_tail_beat <= 2'd0;
+      steer_at_first <= !head_first_gone;
+      steer_at_second <= head_first_gone;
       if (head_first_gone) begin
-        steer_pos <= POS_W'(16);
-        steer_end <= POS_W'(32);
+        steer_pos_beat_q <= (POS_W-4)'(1);
+        steer_end_beat_q <= (POS_W-4)'(2);
         steer_source <= POS_W'(16);
       end else begin
-        steer_pos <= '0;
-        steer_end <= POS_W'(16);
+        steer_pos_beat_q <= '0;
+        steer_end_beat_q <= (POS_W-4)'(1);
         steer_source <= '0;
       end
     end else if (steer_go) begin
@@ -1209,8 +1541,10 @@ module alg_reser
         steer_tail_beat <= steer_tail_beat + 1'b1;
       end
       if (steer_beat_end) begin
-        steer_pos <= steer_end;
-        steer_end <= steer_end + POS_W'(16);
+        steer_pos_beat_q <= steer_end_beat_q;
+        steer_at_first <= 1'b0;
+        steer_at_second <= steer_at_first;
+        steer_end_beat_q <= steer_end_beat_q + 1'b1;
         steer_lo <= 5'd0;
       end else begin
         steer_lo <= steer_hi;
@@ -1257,6 +1591,30 @@ module alg_reser
     end
   end
 
+  // Whether the source is in the last staged word of the segment is registered
+  // from the current source and so lags a move by a cycle. Within a segment the
+  // source only moves forward, so a stale true is still true, and a stale false
+  // costs one cycle. It is worked out afresh for each segment and cleared when an
+  // oversize length arrives.
+  always_ff @(posedge clk) begin
+    if (next_load) begin
+      steer_word_last <= next_segment.in_words <= OFS_W'(1);
+    end else if (oversize_arrive) begin
+      steer_word_last <= 1'b0;
+    end else begin
+      steer_word_last <= (source_word + POS_W'(1)) >= steer_words;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && steer_go && !steer_last) begin
+      assert (source_next >= steer_source);
+    end
+    if (!reset && steer_active && steer_len_known && steer_word_last) begin
+      assert ((source_word + POS_W'(1)) >= steer_words);
+    end
+  end
+
   // Whether the pass end reaches the output length is registered with the two
   // values, from compares made on both candidates of each.
   logic [POS_W-1:0] end_stepped;
@@ -1268,8 +1626,9 @@ module alg_reser
   assign end_stepped = steer_end + POS_W'(16);
   assign reach_held = steer_end >= steer_len;
   assign reach_stepped = end_stepped >= steer_len;
-  assign reach_held_oversize = steer_end >= oversize_len[oversize_head];
-  assign reach_stepped_oversize = end_stepped >= oversize_len[oversize_head];
+  // The oversize compares are made on both queued lengths before the head picks one.
+  assign reach_held_oversize = oversize_head ? (steer_end >= oversize_len[1]) : (steer_end >= oversize_len[0]);
+  assign reach_stepped_oversize = oversize_head ? (end_stepped >= oversize_len[1]) : (end_stepped >= oversize_len[0]);
 
   always_ff @(posedge clk) begin
     if (steer_go && steer_last && steer_chain) begin
@@ -1289,27 +1648,6 @@ module alg_reser
     end
   end
 
-  // low source bits of the next pass, for the window offset copies
-  logic [4:0] window_next;
-
-  always_comb begin
-    if (steer_go && steer_last && steer_chain) begin
-      window_next = 5'd0;
-    end else if (steer_start) begin
-      window_next = head_first_gone ? 5'd16 : 5'd0;
-    end else if (steer_go) begin
-      window_next = source_next[4:0];
-    end else begin
-      window_next = window_offset[4:0];
-    end
-  end
-
-  for (genvar copy = 0; copy < 4; copy++) begin : g_window_offset
-    (* keep *) always_ff @(posedge clk) begin
-      window_offset[5*copy +: 5] <= window_next;
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // carried tail buffer
 
@@ -1326,6 +1664,7 @@ module alg_reser
   logic              tail_busy;
   logic              select_uses_tail;
   logic              select_tail_write;
+  logic              pick_tail_write;
   logic              merge_tail_write;
 
   logic         tail_write;
@@ -1337,13 +1676,51 @@ module alg_reser
   logic [7:0]   tail_read_addr;
   logic         tail_match;
 
-  // A trimmed beat in the last stage is captured by the time the pass reaches the
-  // byte select, so its slot already counts.
+  // A trimmed beat in the merge stage is captured by the time the pass reaches the
+  // tail shift, so its slot already counts.
   assign tail_match = (merge_tail_write ? (merge_pass.tail_slot == steer_tail_in_slot)
                                      : (tail_buf_valid && (tail_buf_slot == steer_tail_in_slot))) &&
-                      !select_tail_write && !tail_reading && (tail_capture == 2'b00);
-  assign tail_loaded = tail_match;
-  assign tail_busy = steer_tail_mode || select_tail_write || merge_tail_write || select_uses_tail;
+                      !select_tail_write && !pick_tail_write && !tail_reading && (tail_capture == 2'b00);
+  // The slot compare for the steering decision is made a cycle early, on the
+  // values that the merge stage, the tail buffer and the segment will have.
+  // Only the busy flags of the tail are read in the cycle itself.
+  logic              slot_hit_late;
+  logic              merge_tail_next;
+  logic [SLOT_W-1:0] merge_slot_next;
+  logic              buf_valid_next;
+  logic [SLOT_W-1:0] buf_slot_next;
+  logic              write_first_beat;
+  logic              hit_current;
+  logic              hit_next;
+
+  assign write_first_beat = tail_write && (merge_pass.tail_beat == 2'd0);
+  assign merge_tail_next = advance ? pick_tail_write : merge_tail_write;
+  assign merge_slot_next = advance ? pick_pass.tail_slot : merge_pass.tail_slot;
+  assign buf_valid_next = tail_read_go || write_first_beat || tail_buf_valid;
+  assign buf_slot_next = tail_read_go ? steer_tail_in_slot : (write_first_beat ? merge_pass.tail_slot : tail_buf_slot);
+  assign hit_current = merge_tail_next ? (merge_slot_next == steer_tail_in_slot)
+                                       : (buf_valid_next && (buf_slot_next == steer_tail_in_slot));
+  assign hit_next = merge_tail_next ? (merge_slot_next == next_segment.tail_in_slot)
+                                    : (buf_valid_next && (buf_slot_next == next_segment.tail_in_slot));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_hit_late <= 1'b0;
+    end else begin
+      slot_hit_late <= next_load ? hit_next : hit_current;
+    end
+  end
+
+  assign tail_loaded = slot_hit_late && !select_tail_write && !pick_tail_write && !tail_reading &&
+                       (tail_capture == 2'b00);
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (tail_loaded == tail_match);
+    end
+  end
+  assign tail_busy = steer_tail_mode || select_tail_write || pick_tail_write || merge_tail_write ||
+                     select_uses_tail;
   assign tail_read_go = steer_active && !steer_tail_mode && steer_tail_in && !tail_match &&
                         !tail_reading && (tail_capture == 2'b00) && !tail_busy;
 
@@ -1446,14 +1823,17 @@ module alg_reser
   (* keep *) logic [23:0]  select_tail_shift;
   logic [5:0]              select_a_shift;
   logic [5:0]              select_b_shift;
-  logic [255:0]            select_window;
+  // Copies of the oldest-word pointer and of the window offset, one for each 8
+  // bytes of the word pair and of the window.
+  (* keep *) logic [23:0]  select_free_pick;
+  (* keep *) logic [19:0]  select_offset;
   logic [TEXT_BYTES*4-1:0] select_text_a;
   logic [TEXT_BYTES*4-1:0] select_text_b;
 
   pass_t steer_pass;
 
   always_comb begin
-    steer_pass.sop = (steer_pos == '0);
+    steer_pass.sop = steer_at_first;
     steer_pass.eop = steer_out_last;
     steer_pass.beat_end = steer_beat_end;
     steer_pass.bytes = steer_out_last ? 4'(steer_len - steer_pos - POS_W'(1)) : 4'd15;
@@ -1461,9 +1841,9 @@ module alg_reser
     steer_pass.hi = steer_hi;
     steer_pass.patch = 2'b00;
     if (!steer_segment.passthrough && !steer_tail_mode) begin
-      steer_pass.patch = {steer_pos == POS_W'(16), steer_pos == '0};
+      steer_pass.patch = {steer_at_second, steer_at_first};
     end
-    steer_pass.patch_value = (steer_pos == '0) ? {steer_segment.seq, steer_segment.ack} : {segment_csum[segment_head], 48'd0};
+    steer_pass.patch_value = steer_at_first ? {steer_segment.seq, steer_segment.ack} : {segment_csum[segment_head], 48'd0};
     steer_pass.tail_write = steer_tail_mode;
     steer_pass.tail_beat = steer_tail_beat;
     steer_pass.tail_slot = steer_segment.tail_out_slot;
@@ -1527,9 +1907,20 @@ module alg_reser
     select_base_post <= 5'(steer_pos[4:0] - head_edit[1].shift_after[4:0] - steer_source[4:0]);
     select_a_shift <= 6'(steer_pos[5:0] + 6'd16 - head_edit[0].start[5:0]);
     select_b_shift <= 6'(steer_pos[5:0] + 6'd16 - head_edit[1].start[5:0]);
-    select_window <= steer_window;
     select_text_a <= head_text[0];
     select_text_b <= head_text[1];
+  end
+
+  for (genvar copy = 0; copy < 8; copy++) begin : g_select_free_pick
+    (* keep *) always_ff @(posedge select_clk) begin
+      select_free_pick[3*copy +: 3] <= free_pick_now;
+    end
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_select_offset
+    (* keep *) always_ff @(posedge select_clk) begin
+      select_offset[5*copy +: 5] <= steer_source[4:0];
+    end
   end
 
   logic [5:0] tail_shift_next;
@@ -1546,17 +1937,50 @@ module alg_reser
   end
 
   // ---------------------------------------------------------------------------
-  // byte select, first half: shifted sources and a select per byte
-
-  logic [127:0] select_data;
+  // byte select, first half: texts, tail, header patch and the source region
+  // of each lane
 
   // Within a pass each source region and each text is a plain shift. The regions
   // before, between and after the edits never share a byte lane, so each lane
-  // picks its window byte once, from the one-hot offset of its own region.
+  // only needs to know its region, and the window pick waits for the next stage.
+  logic [255:0] select_window;
+  logic [127:0] lane_text;
+  logic [127:0] lane_tail;
+  logic [15:0]  lane_from_tail;
+  logic [15:0]  lane_pre;
+  logic [15:0]  lane_mid;
+  logic [15:0]  lane_post;
+  logic [31:0]  offset_pre;
+  logic [31:0]  offset_mid;
+  logic [31:0]  offset_post;
+
+  // window of 32 staged bytes from the source pointer
   always_comb begin
-    logic [31:0]   offset_pre;
-    logic [31:0]   offset_mid;
-    logic [31:0]   offset_post;
+    logic [511:0] word_pair;
+    word_pair = '0;
+    for (int part = 0; part < 8; part++) begin
+      for (int slot = 0; slot < WORD_DEPTH; slot++) begin
+        if (select_free_pick[3*part + slot]) begin
+          word_pair[64*part +: 64] = word_pair[64*part +: 64] | word_mem[(slot + part / 4) % WORD_DEPTH][64*(part % 4) +: 64];
+        end
+      end
+    end
+    for (int part = 0; part < 4; part++) begin
+      logic [511:0] shifted;
+      shifted = word_pair >> (8 * select_offset[5*part +: 5]);
+      select_window[64*part +: 64] = shifted[64*part +: 64];
+    end
+  end
+
+  always_comb begin
+    for (int offset = 0; offset < 32; offset++) begin
+      offset_pre[offset] = select_base_pre == 5'(offset);
+      offset_mid[offset] = select_base_mid == 5'(offset);
+      offset_post[offset] = select_base_post == 5'(offset);
+    end
+  end
+
+  always_comb begin
     logic [127:0]  from_tail;
     logic [155:0]  text_a_padded;
     logic [155:0]  text_b_padded;
@@ -1566,13 +1990,6 @@ module alg_reser
     logic [127:0]  text_b;
     logic [127:0]  from_a;
     logic [127:0]  from_b;
-    logic [5:0]    shift_a;
-    logic [5:0]    shift_b;
-    for (int offset = 0; offset < 32; offset++) begin
-      offset_pre[offset] = select_base_pre == 5'(offset);
-      offset_mid[offset] = select_base_mid == 5'(offset);
-      offset_post[offset] = select_base_post == 5'(offset);
-    end
     // The tail is picked in 16-byte steps first and then by byte, four output
     // bytes to each copy of the shift.
     for (int part = 0; part < 4; part++) begin
@@ -1594,42 +2011,121 @@ module alg_reser
     end
     text_a_padded = {select_text_a, 64'd0};
     text_b_padded = {select_text_b, 64'd0};
-    shift_a = select_a_shift;
-    shift_b = select_b_shift;
-    code_a = 64'(text_a_padded >> (4 * shift_a));
-    code_b = 64'(text_b_padded >> (4 * shift_b));
+    code_a = 64'(text_a_padded >> (4 * select_a_shift));
+    code_b = 64'(text_b_padded >> (4 * select_b_shift));
     for (int index = 0; index < 16; index++) begin
       text_a[8*index +: 8] = text_character(code_a[4*index +: 4]);
       text_b[8*index +: 8] = text_character(code_b[4*index +: 4]);
     end
-    from_a = select_a_tail ? from_tail : text_a;
-    from_b = select_b_tail ? from_tail : text_b;
+    // The tail bytes go to a register of their own and are merged in the next
+    // stage, so the tail shift, next to the tail buffer, does not reach the text
+    // registers.
+    lane_tail = from_tail;
+    from_a = select_a_tail ? '0 : text_a;
+    from_b = select_b_tail ? '0 : text_b;
     for (int index = 0; index < 16; index++) begin
       logic signed [7:0] byte_position;
       logic              in_a;
       logic              in_b;
       logic              after_a;
       logic              after_b;
-      logic              use_pre;
-      logic              use_mid;
-      logic              use_post;
-      logic [31:0]       offset;
-      logic [7:0]        window_byte;
       byte_position = 8'(index);
       in_a = select_a && (byte_position >= select_a_start) && (byte_position < select_a_stop);
       in_b = select_b && (byte_position >= select_b_start) && (byte_position < select_b_stop);
       after_a = select_a && (byte_position >= select_a_stop);
       after_b = select_b && (byte_position >= select_b_stop);
-      use_post = !in_a && !in_b && after_b;
-      use_mid = !in_a && !in_b && !after_b && after_a;
-      use_pre = !in_a && !in_b && !after_b && !after_a;
-      offset = ({32{use_pre}} & offset_pre) | ({32{use_mid}} & offset_mid) | ({32{use_post}} & offset_post);
+      lane_post[index] = !in_a && !in_b && after_b;
+      lane_mid[index] = !in_a && !in_b && !after_b && after_a;
+      lane_pre[index] = !in_a && !in_b && !after_b && !after_a;
+      lane_text[8*index +: 8] = ({8{in_a}} & from_a[8*index +: 8]) |
+                                ({8{in_b && !in_a}} & from_b[8*index +: 8]);
+      lane_from_tail[index] = (in_a && select_a_tail) || (in_b && !in_a && select_b_tail);
+    end
+    // header patch
+    for (int index = 0; index < 16; index++) begin
+      logic       patched;
+      logic [7:0] value;
+      patched = 1'b0;
+      value = '0;
+      if (select_pass.patch[0] && (index >= 4) && (index < 12)) begin
+        patched = 1'b1;
+        value = select_pass.patch_value[8*(11-index) +: 8];
+      end
+      if (select_pass.patch[1] && (index < 2)) begin
+        patched = 1'b1;
+        value = select_pass.patch_value[8*(7-index) +: 8];
+      end
+      if (patched) begin
+        lane_text[8*index +: 8] = value;
+        lane_from_tail[index] = 1'b0;
+        lane_pre[index] = 1'b0;
+        lane_mid[index] = 1'b0;
+        lane_post[index] = 1'b0;
+      end
+    end
+  end
+
+  // pick registers
+  logic [255:0] pick_window;
+  logic [127:0] pick_text;
+  logic [127:0] pick_tail;
+  logic [15:0]  pick_from_tail;
+  logic [15:0]  pick_pre;
+  logic [15:0]  pick_mid;
+  logic [15:0]  pick_post;
+  logic [31:0]  pick_offset_pre;
+  logic [31:0]  pick_offset_mid;
+  logic [31:0]  pick_offset_post;
+  logic         pick_clk;
+
+  alg_clock_gate u_pick_gate (
+    .clk    (clk),
+    .enable (advance),
+    .scan_en(scan_en),
+    .gclk   (pick_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+      pick_tail_write <= 1'b0;
+    end else if (advance) begin
+      pick_valid <= select_valid;
+      pick_tail_write <= select_tail_write;
+    end
+  end
+
+  always_ff @(posedge pick_clk) begin
+    pick_pass <= select_pass;
+    pick_window <= select_window;
+    pick_text <= lane_text;
+    pick_tail <= lane_tail;
+    pick_from_tail <= lane_from_tail;
+    pick_pre <= lane_pre;
+    pick_mid <= lane_mid;
+    pick_post <= lane_post;
+    pick_offset_pre <= offset_pre;
+    pick_offset_mid <= offset_mid;
+    pick_offset_post <= offset_post;
+  end
+
+  // ---------------------------------------------------------------------------
+  // byte select, second half: window byte of each lane
+
+  logic [127:0] select_data;
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      logic [31:0] offset;
+      logic [7:0]  window_byte;
+      offset = ({32{pick_pre[index]}} & pick_offset_pre) | ({32{pick_mid[index]}} & pick_offset_mid) |
+               ({32{pick_post[index]}} & pick_offset_post);
       window_byte = '0;
       for (int step = 0; step < 32; step++) begin
-        window_byte = window_byte | ({8{offset[step]}} & select_window[8*((index + step) % 32) +: 8]);
+        window_byte = window_byte | ({8{offset[step]}} & pick_window[8*((index + step) % 32) +: 8]);
       end
-      select_data[8*index +: 8] = ({8{in_a}} & from_a[8*index +: 8]) |
-                                  ({8{in_b && !in_a}} & from_b[8*index +: 8]) | window_byte;
+      select_data[8*index +: 8] = pick_text[8*index +: 8] | ({8{pick_from_tail[index]}} & pick_tail[8*index +: 8]) |
+                                  window_byte;
     end
   end
 
@@ -1641,7 +2137,7 @@ module alg_reser
       if (reset) begin
         merge_pick[copy] <= 1'b0;
       end else if (advance) begin
-        merge_pick[copy] <= select_valid;
+        merge_pick[copy] <= pick_valid;
       end
     end
   end
@@ -1651,18 +2147,18 @@ module alg_reser
       merge_valid <= 1'b0;
       merge_tail_write <= 1'b0;
     end else if (advance) begin
-      merge_valid <= select_valid;
-      merge_tail_write <= select_tail_write;
+      merge_valid <= pick_valid;
+      merge_tail_write <= pick_tail_write;
     end
   end
 
   always_ff @(posedge merge_clk) begin
-    merge_pass <= select_pass;
+    merge_pass <= pick_pass;
     merge_data <= select_data;
   end
 
   // ---------------------------------------------------------------------------
-  // byte select, second half: header patch, merge of split passes
+  // merge of split passes
 
   logic [127:0] partial;
   beat_t        merge_beat;
@@ -1671,15 +2167,6 @@ module alg_reser
   always_comb begin
     logic [127:0] data;
     data = merge_data;
-    if (merge_pass.patch[0]) begin
-      for (int index = 0; index < 8; index++) begin
-        data[8*(4+index) +: 8] = merge_pass.patch_value[8*(7-index) +: 8];
-      end
-    end
-    if (merge_pass.patch[1]) begin
-      data[7:0] = merge_pass.patch_value[63:56];
-      data[15:8] = merge_pass.patch_value[55:48];
-    end
     for (int index = 0; index < 16; index++) begin
       if ((5'(index) < merge_pass.lo) || (5'(index) >= merge_pass.hi)) begin
         data[8*index +: 8] = partial[8*index +: 8];
@@ -1813,7 +2300,7 @@ module alg_reser
 
   // Every byte of a changed text has a code.
   always_ff @(posedge clk) begin
-    if (!reset && held_load && et[et_turn].changed) begin
+    if (!reset && et_take && et[et_turn].changed) begin
       for (int index = 0; index < TEXT_BYTES; index++) begin
         if (FLEN_W'(index) < et[et_turn].new_len) begin
           assert (text_character(text_code(et[et_turn].text[8*index +: 8])) == et[et_turn].text[8*index +: 8]);
@@ -1838,13 +2325,23 @@ module alg_reser
     end
   end
 
+  // The position flags follow the position.
+  always_ff @(posedge clk) begin
+    if (!reset && steer_active) begin
+      assert (steer_at_first == (steer_pos == '0));
+      assert (steer_at_second == (steer_pos == POS_W'(16)));
+    end
+  end
+
   // Segments follow each other word by word in staging.
   always_ff @(posedge clk) begin
     if (!reset && steer_go && (steer_pos == '0) && (steer_lo == '0) && !steer_tail_mode) begin
-      assert (8'(word_free + 9'(word_freed_late)) == segment_base[segment_head]);
+      assert (8'(word_free + 9'(word_freed_now)) == segment_base[segment_head]);
     end
     if (!reset && fast) begin
-      assert (8'(word_free + 9'(word_freed_late)) == (fast_new ? fin.base_word : segment_base[segment_head]));
+      assert (8'(word_free + 9'(word_freed_now)) == (fast_new ? fin.base_word : segment_base[segment_head]));
+      assert (first_pick[2:0] == free_pick_now);
+      assert (first_pick[5:3] == free_pick_now);
     end
   end
 
