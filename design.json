@@ -2,6 +2,7 @@
   "top": "eslate_alg",
   "files": [
     "rtl/alg_pkg.sv",
+    "rtl/alg_add3.sv",
     "rtl/alg_apb_bridge.sv",
     "rtl/alg_back.sv",
     "rtl/alg_bind.sv",

@@ -2,6 +2,7 @@
   "top": "eslate_alg",
   "files": [
     "build/eslate_alg_b1/rtl/alg_pkg.sv",
+    "build/eslate_alg_b1/rtl/alg_add3.sv",
     "build/eslate_alg_b1/rtl/alg_apb_bridge.sv",
     "build/eslate_alg_b1/rtl/alg_back.sv",
     "build/eslate_alg_b1/rtl/alg_bind.sv",

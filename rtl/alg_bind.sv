@@ -239,13 +239,21 @@ module alg_bind
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      head <= skid_valid ? skid : granted;
-    end
-  end
-
+  // The head sits behind a clock gate, so the ready pin drives one gate
+  // enable rather than a hold mux on every bit.
+  logic head_clk;
   logic skid_clk;
+
+  alg_clock_gate u_head_gate (
+    .clk    (clk),
+    .enable (head_free),
+    .scan_en(scan_en),
+    .gclk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= skid_valid ? skid : granted;
+  end
 
   alg_clock_gate u_skid_gate (
     .clk    (clk),
@@ -268,16 +276,30 @@ module alg_bind
 
   // Tag and deadline of the request sent this cycle, handed to its converter
   // next cycle. The deadline of a transfer in this cycle is kept ready in a
-  // register, so the time-out setting passes two flops before the add.
-  logic [15:0] timeout_step;
+  // register. Its add takes two cycles, the halves first and then the carry
+  // select, so it starts from a second count that runs two ahead.
+  logic [15:0] soon;
   logic        timeout_on;
+  logic [8:0]  deadline_low;
+  logic [7:0]  deadline_high;
+  logic [7:0]  deadline_high_carry;
   logic [15:0] next_deadline;
   logic        next_enable;
 
   always_ff @(posedge clk) begin
-    timeout_step <= timeout + 16'd2;
+    if (reset) begin
+      soon <= 16'd2;
+    end else begin
+      soon <= soon + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     timeout_on <= timeout != '0;
-    next_deadline <= now + timeout_step;
+    deadline_low <= {1'b0, soon[7:0]} + {1'b0, timeout[7:0]} + 9'd1;
+    deadline_high <= soon[15:8] + timeout[15:8];
+    deadline_high_carry <= soon[15:8] + timeout[15:8] + 8'd1;
+    next_deadline <= {deadline_low[8] ? deadline_high_carry : deadline_high, deadline_low[7:0]};
     next_enable <= timeout_on;
   end
 

@@ -3,10 +3,11 @@
 // response (matched by tag, in any order) or its deadline, and is formatted by
 // the formatter that the converters share.
 // Edit summaries and texts are read out in arrival order by pointers of their
-// own, and a record is reused once its summary and its text have moved to the
-// output registers. The parsed address and port wait for the request in a
-// window of four slots, and the text is kept as 4-bit codes that are widened to
-// characters at the output.
+// own into output registers with a skid register each, so the back's ready
+// reaches only the output registers' clock gates and valid flags. A record is
+// reused once its summary and its text have left the pool. The parsed address
+// and port wait for the request in a window of four slots, and the text is
+// kept as 4-bit codes that are widened to characters at the output.
 module alg_conv
   import alg_pkg::*;
 (
@@ -270,32 +271,35 @@ module alg_conv
   // A response in time and found asks the shared formatter for the text.
   assign format_valid = (in_time != '0) && rsp_ok;
 
-  // Edit summary. The summary register takes the oldest record once it is
-  // resolved, and a record leaving the formatter or failing its parse in this
-  // cycle is taken straight from there, so the register adds no cycle.
+  // Edit summary. The oldest record moves out once it is resolved, and a
+  // record leaving the formatter or failing its parse in this cycle is taken
+  // straight from there, so the output adds no cycle. The move depends only
+  // on the skid flag, not on em_ready.
   logic         head_present;
   logic         head_done;
   logic         head_formatted;
   logic         head_failed;
   logic         head_ready;
-  logic         meta_free;
+  logic         meta_room;
   logic         meta_take;
-  logic [R-1:0] formatted_hit;
-  logic [R-1:0] failed_hit;
+  logic         meta_load;
   logic         pick_changed;
   logic [FLEN_W-1:0] pick_new_len;
   logic [15:0]  pick_new_sum;
   edit_meta_t   summary;
   edit_meta_t   summary_q;
+  edit_meta_t   summary_skid;
   logic         summary_valid;
+  logic         summary_skid_valid;
 
   assign head_present = meta_ptr != write_ptr;
   assign head_done = (meta_pick[0] & done) != '0;
-  assign head_formatted = (meta_pick[0] & formatted_hit) != '0;
-  assign head_failed = (meta_pick[0] & failed_hit) != '0;
+  assign head_formatted = formatted && (formatted_record == meta_ptr[2:0]);
+  assign head_failed = parsed && !parsed_ok && (parsed_record == meta_ptr[2:0]);
   assign head_ready = head_present && (head_done || head_formatted || head_failed);
-  assign meta_free = !summary_valid || em_ready;
-  assign meta_take = head_ready && meta_free;
+  assign meta_room = !summary_skid_valid;
+  assign meta_take = head_ready && meta_room;
+  assign meta_load = !summary_valid || em_ready;
 
   always_comb begin
     summary = '0;
@@ -303,8 +307,6 @@ module alg_conv
     pick_new_len = '0;
     pick_new_sum = '0;
     for (int i = 0; i < R; i++) begin
-      formatted_hit[i] = formatted && (formatted_record == 3'(i));
-      failed_hit[i] = parsed && !parsed_ok && (parsed_record == 3'(i));
       if (meta_pick[0][i]) begin
         pick_changed = pick_changed | changed[i];
         summary.kind = field_kind_e'(summary.kind | kind[i]);
@@ -334,25 +336,52 @@ module alg_conv
     end
   end
 
+  // summary output and skid
   always_ff @(posedge clk) begin
     if (reset) begin
       summary_valid <= 1'b0;
-    end else if (meta_free) begin
-      summary_valid <= head_ready;
+      summary_skid_valid <= 1'b0;
+    end else begin
+      if (meta_load) begin
+        summary_valid <= summary_skid_valid || meta_take;
+      end
+      if (summary_skid_valid) begin
+        summary_skid_valid <= !em_ready;
+      end else begin
+        summary_skid_valid <= meta_take && summary_valid && !em_ready;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (meta_free) begin
-      summary_q <= summary;
-    end
+  logic summary_clk;
+  logic summary_skid_clk;
+
+  alg_clock_gate u_summary_gate (
+    .clk    (clk),
+    .enable (meta_load),
+    .scan_en(scan_en),
+    .gclk   (summary_clk)
+  );
+
+  alg_clock_gate u_summary_skid_gate (
+    .clk    (clk),
+    .enable (meta_room),
+    .scan_en(scan_en),
+    .gclk   (summary_skid_clk)
+  );
+
+  always_ff @(posedge summary_clk) begin
+    summary_q <= summary_skid_valid ? summary_skid : summary;
+  end
+
+  always_ff @(posedge summary_skid_clk) begin
+    summary_skid <= summary;
   end
 
   assign em_valid = summary_valid;
   assign em = summary_q;
 
-  // Edit text, handed out from a register that takes the oldest resolved
-  // record whenever it is empty or being taken.
+  // Edit text, with the same output and skid as the summary
   typedef struct packed {
     logic                     changed;
     logic                     bar;
@@ -363,15 +392,24 @@ module alg_conv
   } text_out_t;
 
   logic       text_avail;
+  logic       text_room;
   logic       text_push;
-  logic       text_pass;
+  logic       text_load;
   text_out_t  text_new;
   text_out_t  text_main;
+  text_out_t  text_skid;
   logic       text_main_valid;
+  logic       text_skid_valid;
 
-  assign text_avail = (text_ptr != write_ptr) && ((text_pick[0] & done) != '0);
-  assign text_pass = !text_main_valid || et_ready;
-  assign text_push = text_avail && text_pass;
+  // The text pointer trails the write pointer, and a flag registered from
+  // both pointers of the next cycle says whether they differ, so the push
+  // starts from flops.
+  logic text_present;
+
+  assign text_avail = text_present && ((text_pick[0] & done) != '0);
+  assign text_room = !text_skid_valid;
+  assign text_push = text_avail && text_room;
+  assign text_load = !text_main_valid || et_ready;
 
   always_comb begin
     logic              pick_changed_text;
@@ -401,18 +439,46 @@ module alg_conv
     text_new.new_len = pick_changed_text ? pick_len_text : text_new.old_len;
   end
 
+  // text output and skid
   always_ff @(posedge clk) begin
     if (reset) begin
       text_main_valid <= 1'b0;
-    end else if (text_pass) begin
-      text_main_valid <= text_avail;
+      text_skid_valid <= 1'b0;
+    end else begin
+      if (text_load) begin
+        text_main_valid <= text_skid_valid || text_push;
+      end
+      if (text_skid_valid) begin
+        text_skid_valid <= !et_ready;
+      end else begin
+        text_skid_valid <= text_push && text_main_valid && !et_ready;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (text_pass) begin
-      text_main <= text_new;
-    end
+  logic text_main_clk;
+  logic text_skid_clk;
+
+  alg_clock_gate u_text_main_gate (
+    .clk    (clk),
+    .enable (text_load),
+    .scan_en(scan_en),
+    .gclk   (text_main_clk)
+  );
+
+  alg_clock_gate u_text_skid_gate (
+    .clk    (clk),
+    .enable (text_room),
+    .scan_en(scan_en),
+    .gclk   (text_skid_clk)
+  );
+
+  always_ff @(posedge text_main_clk) begin
+    text_main <= text_skid_valid ? text_skid : text_new;
+  end
+
+  always_ff @(posedge text_skid_clk) begin
+    text_skid <= text_new;
   end
 
   // A code is the low half of its character. The high half follows from it,
@@ -436,8 +502,8 @@ module alg_conv
     end
   end
 
-  // Pointers. The take, the summary take and the grant arrive late, so the
-  // full flag compares the counts of this cycle and lets them in last.
+  // Pointers. The take, the moves out and the grant arrive late, so the full
+  // flag compares the counts of this cycle and lets them in last.
   logic       request_take;
   logic [3:0] meta_count;
   logic [3:0] text_count;
@@ -473,6 +539,7 @@ module alg_conv
   always_ff @(posedge clk) begin
     if (reset) begin
       write_ptr <= '0;
+      text_present <= 1'b0;
       meta_ptr <= '0;
       text_ptr <= '0;
       request_ptr <= '0;
@@ -480,6 +547,7 @@ module alg_conv
       full <= 1'b0;
     end else begin
       write_ptr <= write_ptr + 4'(take);
+      text_present <= 4'(write_ptr + 4'(take)) != 4'(text_ptr + 4'(text_push));
       meta_ptr <= meta_ptr + 4'(meta_take);
       text_ptr <= text_ptr + 4'(text_push);
       request_ptr <= request_ptr + 4'(request_take);

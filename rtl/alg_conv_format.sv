@@ -123,6 +123,24 @@ module alg_conv_format
     endcase
   endfunction
 
+  function automatic logic [7:0] times_separator(input logic [1:0] count, input logic comma);
+    case (count)
+      2'd1: return comma ? 8'h2C : 8'h2E;
+      2'd2: return comma ? 8'h58 : 8'h5C;
+      2'd3: return comma ? 8'h84 : 8'h8A;
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] digit_base(input logic [1:0] count);
+    case (count)
+      2'd1: return 8'h30;
+      2'd2: return 8'h60;
+      2'd3: return 8'h90;
+      default: return 8'h00;
+    endcase
+  endfunction
+
   // stage 0: decimal digits and lengths
   logic [NUM_CONV-1:0] s0_valid;
   logic [2:0]  s0_record;
@@ -136,15 +154,16 @@ module alg_conv_format
   logic [19:0] in_port_high;
   logic [2:0]  s0_port_len;
   logic        s0_has_separator;
-  logic [3:1]  s0_run;
+  logic [5:0]  s0_odd_start;
   logic        s0_run_last;
+  logic        s0_units_even_last;
+  logic [1:0]  s0_after_even;
+  logic [1:0]  s0_commas_even;
+  logic [1:0]  s0_commas_odd;
   logic [3:0]  two_digit;
   logic [11:0] in_digits [6];
   logic [3:0]  s0_outer [6];
 
-  // A byte piece of two digits and a separator has an odd length, so the
-  // parity of each piece start is a running XOR of these, found here from the
-  // binary values.
   always_comb begin
     in_digits[0] = decimal8(in_addr[31:24]);
     in_digits[1] = decimal8(in_addr[23:16]);
@@ -153,16 +172,70 @@ module alg_conv_format
     in_digits[4] = decimal8(in_port[15:8]);
     in_digits[5] = decimal8(in_port[7:0]);
     in_port_high = decimal_high(in_port[15:8]);
+  end
+
+  // Stage 0 lengths and parities. Pieces 0 to 3 are the address bytes, piece 4
+  // is the port or the port's high byte, and piece 5 the port's low byte. A
+  // byte piece of two digits and a separator has an odd length, so the parity
+  // of each piece start is a running XOR of these. The kind flags come from the
+  // tag match and arrive late, so the parities are found with the address
+  // bytes present, and the flags pick in stage 1. A comma kind has the address
+  // bytes and no port kind, and a port kind always has a separator before its
+  // port.
+  logic [1:0]  in_count [6];
+  logic [2:0]  in_port_len;
+  logic        in_has_separator;
+  logic [5:0]  in_odd_start;
+  logic [3:0]  in_run;
+  logic [3:0]  in_units_even;
+  logic [1:0]  in_after_even;
+  logic [1:0]  in_commas_even;
+  logic [1:0]  in_commas_odd;
+
+  always_comb begin
+    logic port_units_even;
+    in_count[0] = digit_count(in_addr[31:24]);
+    in_count[1] = digit_count(in_addr[23:16]);
+    in_count[2] = digit_count(in_addr[15:8]);
+    in_count[3] = digit_count(in_addr[7:0]);
+    in_count[4] = digit_count(in_port[15:8]);
+    in_count[5] = digit_count(in_port[7:0]);
+    in_port_len = port_length(in_port);
+    in_has_separator = in_comma || in_bar || in_port_kind;
     for (int i = 0; i < 4; i++) begin
       two_digit[i] = (in_addr[31-8*i -: 8] >= 8'd10) && (in_addr[31-8*i -: 8] < 8'd100);
     end
+    in_run[0] = two_digit[0];
+    for (int i = 1; i < 4; i++) begin
+      in_run[i] = in_run[i-1] ^ two_digit[i];
+    end
+    in_odd_start[0] = 1'b0;
+    for (int i = 1; i < 4; i++) begin
+      in_odd_start[i] = in_bytes && in_run[i-1];
+    end
+    in_odd_start[4] = in_bytes && in_run[3];
+    in_odd_start[5] = (in_bytes && in_run[3]) ^ !in_count[4][0];
+
+    // A separator follows the units digit, so it is at an odd place when the
+    // units digit is at an even one. The first three are the same character,
+    // and the last two are both commas when there are two.
+    in_units_even[0] = in_count[0][0];
+    for (int i = 1; i < 4; i++) begin
+      in_units_even[i] = in_run[i-1] ^ in_count[i][0];
+    end
+    port_units_even = in_run[3] ^ in_count[4][0];
+    in_after_even = 2'(in_units_even[0]) + 2'(in_units_even[1]) + 2'(in_units_even[2]);
+    in_commas_even = 2'(!in_units_even[3]) + 2'(!port_units_even);
+    in_commas_odd = 2'(in_units_even[3]) + 2'(port_units_even);
   end
 
-  // The flags that gate the text codes are copies of their own, to split the
-  // load. Each copy is a block of its own with keep, so synthesis does not
-  // merge the copies.
+  // The flags that gate the text codes and the separator sums are copies of
+  // their own, to split the load. Each copy is a block of its own with keep, so
+  // synthesis does not merge the copies.
   (* keep *) logic s0_code_bytes;
   (* keep *) logic s0_code_comma;
+  (* keep *) logic s0_sum_bytes;
+  (* keep *) logic s0_sum_comma;
 
   (* keep *) always_ff @(posedge clk) begin
     s0_bytes <= in_bytes;
@@ -180,6 +253,14 @@ module alg_conv_format
     s0_code_comma <= in_comma;
   end
 
+  (* keep *) always_ff @(posedge clk) begin
+    s0_sum_bytes <= in_bytes;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    s0_sum_comma <= in_comma;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       s0_valid <= '0;
@@ -192,11 +273,13 @@ module alg_conv_format
     s0_record <= in_record;
     s0_port <= in_port_kind;
     s0_bar <= in_bar;
-    s0_has_separator <= in_comma || in_bar || in_port_kind;
-    s0_run[1] <= two_digit[0];
-    s0_run[2] <= two_digit[0] ^ two_digit[1];
-    s0_run[3] <= two_digit[0] ^ two_digit[1] ^ two_digit[2];
-    s0_run_last <= !(two_digit[0] ^ two_digit[1] ^ two_digit[2] ^ two_digit[3]);
+    s0_has_separator <= in_has_separator;
+    s0_odd_start <= in_odd_start;
+    s0_run_last <= in_run[3];
+    s0_units_even_last <= in_units_even[3];
+    s0_after_even <= in_after_even;
+    s0_commas_even <= in_commas_even;
+    s0_commas_odd <= in_commas_odd;
     for (int i = 0; i < 6; i++) begin
       s0_byte[i] <= in_digits[i];
       s0_outer[i] <= in_digits[i][3:0] + 4'(in_digits[i][9:8]);
@@ -206,22 +289,15 @@ module alg_conv_format
     end
     s0_port_column[3] <= 5'(in_port_high[15:12]);
     s0_port_column[4] <= 5'(in_port_high[19:16]);
-    s0_port_len <= port_length(in_port);
-    s0_count[0] <= digit_count(in_addr[31:24]);
-    s0_count[1] <= digit_count(in_addr[23:16]);
-    s0_count[2] <= digit_count(in_addr[15:8]);
-    s0_count[3] <= digit_count(in_addr[7:0]);
-    s0_count[4] <= digit_count(in_port[15:8]);
-    s0_count[5] <= digit_count(in_port[7:0]);
+    s0_port_len <= in_port_len;
+    s0_count <= in_count;
   end
 
-  // Stage 1 lengths and parities. Pieces 0 to 3 are the address bytes, piece 4
-  // is the port or the port's high byte, and piece 5 the port's low byte.
+  // stage 1 lengths
   logic [7:0]  last_separator;
   logic        has_last_separator;
   logic [2:0]  piece_len [6];
   logic [5:0]  odd_start;
-  logic [4:0]  units_even;
   logic [5:0]  active;
 
   always_comb begin
@@ -240,16 +316,7 @@ module alg_conv_format
     piece_len[3] = s0_bytes ? 3'(s0_count[3]) + 3'(has_last_separator) : '0;
     piece_len[4] = s0_comma ? 3'(s0_count[4]) + 3'd1 : (s0_port ? s0_port_len : '0);
     piece_len[5] = s0_comma ? 3'(s0_count[5]) : '0;
-    odd_start[0] = 1'b0;
-    for (int i = 1; i < 4; i++) begin
-      odd_start[i] = s0_bytes && s0_run[i];
-    end
-    odd_start[4] = s0_bytes && (s0_run_last ^ s0_has_separator);
-    odd_start[5] = odd_start[4] ^ piece_len[4][0];
-    // the units digit of a byte piece is at an even offset
-    for (int i = 0; i < 5; i++) begin
-      units_even[i] = odd_start[i] ^ s0_count[i][0];
-    end
+    odd_start = s0_odd_start;
     for (int i = 0; i < 4; i++) begin
       active[i] = s0_bytes;
     end
@@ -266,28 +333,6 @@ module alg_conv_format
   logic [7:0]  second_place [6];
   logic [7:0]  even_part [6];
   logic [7:0]  odd_part [6];
-  logic [7:0]  even_separators [2];
-  logic [7:0]  odd_separators [2];
-  logic [7:0]  port_even_base;
-  logic [7:0]  port_odd_base;
-
-  function automatic logic [7:0] times_separator(input logic [1:0] count, input logic comma);
-    case (count)
-      2'd1: return comma ? 8'h2C : 8'h2E;
-      2'd2: return comma ? 8'h58 : 8'h5C;
-      2'd3: return comma ? 8'h84 : 8'h8A;
-      default: return 8'h00;
-    endcase
-  endfunction
-
-  function automatic logic [7:0] digit_base(input logic [1:0] count);
-    case (count)
-      2'd1: return 8'h30;
-      2'd2: return 8'h60;
-      2'd3: return 8'h90;
-      default: return 8'h00;
-    endcase
-  endfunction
 
   always_comb begin
     for (int i = 0; i < 6; i++) begin
@@ -317,39 +362,6 @@ module alg_conv_format
       end
       even_part[i] = odd_start[i] ? second_place[i] : first_place[i];
       odd_part[i] = odd_start[i] ? first_place[i] : second_place[i];
-    end
-
-    // A separator follows the units digit, so it is at an odd place when the
-    // units digit is at an even one. The first three are the same character.
-    begin
-      logic [1:0] after_even;
-      logic [1:0] after_odd;
-      logic [7:0] last_even;
-      logic [7:0] last_odd;
-      logic [7:0] comma_even;
-      logic [7:0] comma_odd;
-      after_even = 2'(units_even[0]) + 2'(units_even[1]) + 2'(units_even[2]);
-      after_odd = 2'd3 - after_even;
-      even_separators[0] = s0_bytes ? times_separator(after_odd, s0_comma) : 8'h00;
-      odd_separators[0] = s0_bytes ? times_separator(after_even, s0_comma) : 8'h00;
-      last_even = (s0_bytes && !units_even[3]) ? last_separator : 8'h00;
-      last_odd = (s0_bytes && units_even[3]) ? last_separator : 8'h00;
-      comma_even = (s0_comma && !units_even[4]) ? 8'h2C : 8'h00;
-      comma_odd = (s0_comma && units_even[4]) ? 8'h2C : 8'h00;
-      even_separators[1] = last_even + comma_even;
-      odd_separators[1] = last_odd + comma_odd;
-    end
-
-    // 0x30 for each port digit, at the parity of its place
-    port_even_base = '0;
-    port_odd_base = '0;
-    if (s0_port && !s0_comma) begin
-      logic [1:0] first_count;
-      logic [1:0] second_count;
-      first_count = 2'((s0_port_len + 3'd1) >> 1);
-      second_count = 2'(s0_port_len >> 1);
-      port_even_base = digit_base(odd_start[4] ? second_count : first_count);
-      port_odd_base = digit_base(odd_start[4] ? first_count : second_count);
     end
   end
 
@@ -392,6 +404,84 @@ module alg_conv_format
     low_code = 12'(byte_code(s0_byte[5], s0_count[5], 4'd0));
   end
 
+  // Stage 1 sums. The six pieces and the three separator terms of each parity
+  // are reduced to two numbers by carry-save steps, and the carry-propagate
+  // add is left to stage 2.
+  function automatic logic [21:0] carry_save(input logic [10:0] x, input logic [10:0] y, input logic [10:0] z);
+    logic [10:0] majority;
+    majority = (x & y) | (x & z) | (y & z);
+    return {majority[9:0], 1'b0, x ^ y ^ z};
+  endfunction
+
+  function automatic logic [21:0] reduce9(input logic [10:0] term [9]);
+    logic [21:0] first [3];
+    logic [21:0] second [2];
+    logic [21:0] third;
+    logic [21:0] last;
+    for (int k = 0; k < 3; k++) begin
+      first[k] = carry_save(term[3*k], term[3*k+1], term[3*k+2]);
+    end
+    second[0] = carry_save(first[0][10:0], first[0][21:11], first[1][10:0]);
+    second[1] = carry_save(first[1][21:11], first[2][10:0], first[2][21:11]);
+    third = carry_save(second[0][10:0], second[0][21:11], second[1][10:0]);
+    last = carry_save(third[10:0], third[21:11], second[1][21:11]);
+    return last;
+  endfunction
+
+  // stage 1 separators and port digit bases, picked by the kind flags
+  logic [7:0] even_separator [2];
+  logic [7:0] odd_separator [2];
+  logic [7:0] port_even_base;
+  logic [7:0] port_odd_base;
+
+  always_comb begin
+    logic [7:0] ending;
+    logic [1:0] first_count;
+    logic [1:0] second_count;
+    ending = s0_bar ? 8'h7C : (s0_port ? 8'h3A : 8'h00);
+    if (s0_sum_comma) begin
+      even_separator[0] = times_separator(2'd3 - s0_after_even, 1'b1);
+      odd_separator[0] = times_separator(s0_after_even, 1'b1);
+      even_separator[1] = times_separator(s0_commas_even, 1'b1);
+      odd_separator[1] = times_separator(s0_commas_odd, 1'b1);
+    end else begin
+      even_separator[0] = s0_sum_bytes ? times_separator(2'd3 - s0_after_even, 1'b0) : 8'h00;
+      odd_separator[0] = s0_sum_bytes ? times_separator(s0_after_even, 1'b0) : 8'h00;
+      even_separator[1] = (s0_sum_bytes && !s0_units_even_last) ? ending : 8'h00;
+      odd_separator[1] = (s0_sum_bytes && s0_units_even_last) ? ending : 8'h00;
+    end
+
+    // 0x30 for each port digit, at the parity of its place
+    first_count = 2'((s0_port_len + 3'd1) >> 1);
+    second_count = 2'(s0_port_len >> 1);
+    port_even_base = '0;
+    port_odd_base = '0;
+    if (s0_port && !s0_sum_comma) begin
+      port_even_base = digit_base((s0_sum_bytes && s0_run_last) ? second_count : first_count);
+      port_odd_base = digit_base((s0_sum_bytes && s0_run_last) ? first_count : second_count);
+    end
+  end
+
+  logic [21:0] even_reduced;
+  logic [21:0] odd_reduced;
+
+  always_comb begin
+    logic [10:0] even_term [9];
+    logic [10:0] odd_term [9];
+    for (int i = 0; i < 6; i++) begin
+      even_term[i] = 11'(even_part[i]);
+      odd_term[i] = 11'(odd_part[i]);
+    end
+    even_term[6] = 11'(even_separator[0]);
+    even_term[7] = 11'(even_separator[1]);
+    even_term[8] = 11'(port_even_base);
+    odd_term[6] = 11'(odd_separator[0]);
+    odd_term[7] = 11'(odd_separator[1]);
+    odd_term[8] = 11'(port_odd_base);
+    even_reduced = reduce9(even_term);
+    odd_reduced = reduce9(odd_term);
+  end
+
   logic [NUM_CONV-1:0] s1_valid;
   logic [2:0]  s1_record;
   logic [31:0] s1_join01;
@@ -403,8 +493,8 @@ module alg_conv_format
   logic [11:0] s1_low;
   logic [19:0] s1_port_digits;
   logic        s1_port_units_even;
-  logic [9:0]  s1_even [3];
-  logic [9:0]  s1_odd [3];
+  logic [21:0] s1_even;
+  logic [21:0] s1_odd;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -428,12 +518,8 @@ module alg_conv_format
     s1_port_digits <= port_digits;
     // the last port digit is at an even place
     s1_port_units_even <= odd_start[4] ^ s0_port_len[0];
-    s1_even[0] <= 10'(even_part[0]) + 10'(even_part[1]) + 10'(even_separators[0]);
-    s1_odd[0] <= 10'(odd_part[0]) + 10'(odd_part[1]) + 10'(odd_separators[0]);
-    s1_even[1] <= 10'(even_part[2]) + 10'(even_part[3]) + 10'(even_separators[1]);
-    s1_odd[1] <= 10'(odd_part[2]) + 10'(odd_part[3]) + 10'(odd_separators[1]);
-    s1_even[2] <= 10'(even_part[4]) + 10'(even_part[5]) + 10'(port_even_base);
-    s1_odd[2] <= 10'(odd_part[4]) + 10'(odd_part[5]) + 10'(port_odd_base);
+    s1_even <= even_reduced;
+    s1_odd <= odd_reduced;
   end
 
   // stage 2: join of the four byte pieces, join of the last two, and the totals
@@ -465,11 +551,25 @@ module alg_conv_format
       port_even_digit[d] = s1_port_units_even ? port_digit_pairs[8*d +: 4] : port_digit_pairs[8*d+4 +: 4];
       port_odd_digit[d] = s1_port_units_even ? port_digit_pairs[8*d+4 +: 4] : port_digit_pairs[8*d +: 4];
     end
-    even_total = 11'(s1_even[0]) + 11'(s1_even[1]) + 11'(s1_even[2]);
-    odd_total = 11'(s1_odd[0]) + 11'(s1_odd[1]) + 11'(s1_odd[2]);
     port_even_total = 5'(port_even_digit[0]) + 5'(port_even_digit[1]) + 5'(port_even_digit[2]);
     port_odd_total = 5'(port_odd_digit[0]) + 5'(port_odd_digit[1]) + 5'(port_odd_digit[2]);
   end
+
+  alg_add3 #(.WIDTH(11)) u_even_total (
+    .a       (s1_even[10:0]),
+    .b       (s1_even[21:11]),
+    .c       (11'd0),
+    .carry_in(1'b0),
+    .sum     (even_total)
+  );
+
+  alg_add3 #(.WIDTH(11)) u_odd_total (
+    .a       (s1_odd[10:0]),
+    .b       (s1_odd[21:11]),
+    .c       (11'd0),
+    .carry_in(1'b0),
+    .sum     (odd_total)
+  );
 
   logic [NUM_CONV-1:0] s2_valid;
   logic [2:0]  s2_record;
@@ -502,28 +602,36 @@ module alg_conv_format
     s2_port_odd <= port_odd_total;
   end
 
-  // Stage 3: whole text and the folded sum, into the output registers. The
-  // even totals are worth 256 times their value, and 65536 folds to 1, so the
-  // top bits of the byte totals land in the other byte. The port digits add at
-  // their parity. The sum of the three terms stays under 2^17, so it folds
-  // once, by a pick between the plain sum and the sum plus one.
-  logic [15:0]              sum_word;
-  logic [15:0]              sum_spill;
-  logic [15:0]              sum_port;
-  logic [16:0]              sum_plain;
-  logic [15:0]              sum_plus;
-  logic [15:0]              sum_folded;
+  // Stage 3: whole text and the byte sums, into the output registers. The even
+  // totals are worth 256 times their value, and 65536 folds to 1, so the top
+  // bits of each byte total land in the other byte, and the port digits add at
+  // their parity. Each byte is added with and without a carry in. The sum
+  // stays under 2^17, so it folds once, by a pick between the plain sum and the
+  // sum plus one. The picks are made after the output registers, because the
+  // converter registers the sum with no other logic in front.
+  logic [8:0]               low_sum [2];
+  logic [8:0]               high_sum [2];
   logic [FIELD_BYTES*4-1:0] joined;
 
-  always_comb begin
-    sum_word = {s2_even[7:0], s2_odd[7:0]};
-    sum_spill = {5'd0, s2_odd[10:8], 5'd0, s2_even[10:8]};
-    sum_port = {3'd0, s2_port_even, 3'd0, s2_port_odd};
-    sum_plain = 17'(sum_word) + 17'(sum_spill) + 17'(sum_port);
-    sum_plus = sum_word + sum_spill + sum_port + 16'd1;
-    sum_folded = sum_plain[16] ? sum_plus : sum_plain[15:0];
-    joined = (FIELD_BYTES*4)'(s2_join0123) | (FIELD_BYTES*4)'({60'd0, s2_join45} << {s2_start45, 2'b00});
+  for (genvar carry = 0; carry < 2; carry++) begin : g_byte
+    alg_add3 #(.WIDTH(9)) u_low (
+      .a       (9'(s2_odd[7:0])),
+      .b       (9'(s2_even[10:8])),
+      .c       (9'(s2_port_odd)),
+      .carry_in(carry != 0),
+      .sum     (low_sum[carry])
+    );
+
+    alg_add3 #(.WIDTH(9)) u_high (
+      .a       (9'(s2_even[7:0])),
+      .b       (9'(s2_odd[10:8])),
+      .c       (9'(s2_port_even)),
+      .carry_in(carry != 0),
+      .sum     (high_sum[carry])
+    );
   end
+
+  assign joined = (FIELD_BYTES*4)'(s2_join0123) | (FIELD_BYTES*4)'({60'd0, s2_join45} << {s2_start45, 2'b00});
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -533,11 +641,25 @@ module alg_conv_format
     end
   end
 
+  logic [8:0] out_low [2];
+  logic [8:0] out_high [2];
+
   always_ff @(posedge clk) begin
     out_record <= s2_record;
     out_len <= s2_len;
     out_code <= ~joined;
-    out_sum <= sum_folded;
+    out_low <= low_sum;
+    out_high <= high_sum;
+  end
+
+  // the fold
+  logic [16:0] sum_plain;
+  logic [15:0] sum_plus;
+
+  always_comb begin
+    sum_plain = {out_low[0][8] ? out_high[1] : out_high[0], out_low[0][7:0]};
+    sum_plus = 16'({out_low[1][8] ? out_high[1] : out_high[0], out_low[1][7:0]});
+    out_sum = sum_plain[16] ? sum_plus : sum_plain[15:0];
   end
 
 endmodule

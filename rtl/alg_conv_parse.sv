@@ -194,12 +194,13 @@ module alg_conv_parse
     // A port has one to five digits. A byte needs no test of its own, because
     // a lane 1 number always follows it and is looked for only after a first
     // mark at 1 to 3.
+    // The check of the second terminator is made in the next stage, from
+    // registers, because the terminator is the deepest result of the step.
     step_error = ((step == 2'd0) && bad)
               || !allow0
               || (port0 && (!first_found || first[0]))
               || (term[0] != expect0)
-              || (lane1 && (!allow1 || !second_fit
-                            || ((term[1] != expect1) && !(colon1 && (term[1] == CODE_COLON)))));
+              || (lane1 && (!allow1 || !second_fit));
     // An error does not end the loop early, which keeps the kind checks off
     // the loop control. The error is carried to the field's last step.
     step_last = !lane1 || (term[1] == CODE_END) || (step == 2'd2);
@@ -221,6 +222,10 @@ module alg_conv_parse
   end
 
   // Ready comes from flops only, because it reaches the front's dispatch.
+  // The loop registers load whenever ready is high, record or not, because the
+  // codes in the loop are not needed after that cycle, so the converter's take
+  // reaches only the stepping flag. The bad flag is read only in the first step
+  // and loads every cycle.
   assign busy = stepping && (step != 2'd2);
   assign in_ready = !busy;
   assign load = in_valid && in_ready;
@@ -234,10 +239,10 @@ module alg_conv_parse
   end
 
   always_ff @(posedge clk) begin
-    code <= load ? in_code : shifted;
-    step <= load ? 2'd0 : step + 2'd1;
-    if (load) begin
-      bad <= in_bad;
+    code <= in_ready ? in_code : shifted;
+    step <= in_ready ? 2'd0 : step + 2'd1;
+    bad <= in_bad;
+    if (in_ready) begin
       kind <= in_kind;
       record <= in_record;
     end
@@ -249,9 +254,11 @@ module alg_conv_parse
   logic [1:0]  cut_step;
   logic [2:0]  cut_record;
   logic        cut_error;
-  logic        cut_has_port;
   logic        cut_port;
   logic        cut_lane1;
+  logic        cut_colon1;
+  logic [3:0]  cut_term1;
+  logic [3:0]  cut_expect1;
   logic [3:0]  cut_digit0 [5];
   logic [3:0]  cut_digit1 [3];
 
@@ -268,9 +275,11 @@ module alg_conv_parse
     cut_step <= step;
     cut_record <= record;
     cut_error <= step_error;
-    cut_has_port <= colon1 && lane1 && (term[1] == CODE_COLON);
     cut_port <= port0;
     cut_lane1 <= lane1;
+    cut_colon1 <= colon1;
+    cut_term1 <= term[1];
+    cut_expect1 <= expect1;
     cut_digit0 <= lane0_digit;
     cut_digit1 <= lane1_digit;
   end
@@ -284,17 +293,41 @@ module alg_conv_parse
   logic        part_has_port;
   logic        part_port;
   logic        part_lane1;
+  logic        part_above;
+  logic        part_edge;
   logic [9:0]  part_low0;
   logic [16:0] part_thousands;
   logic [9:0]  part_low1;
 
-  function automatic logic [9:0] times10(input logic [3:0] d);
-    return {5'd0, d, 1'b0} + {3'd0, d, 3'd0};
+  // Ten and a hundred times a digit, as tables, so that each number is one
+  // three-operand add. Codes above 9 only occur in fields that fail.
+  function automatic logic [9:0] times(input logic [3:0] d, input logic [6:0] factor);
+    logic [9:0] value;
+    value = '0;
+    for (int k = 0; k < 16; k++) begin
+      value = value | ({10{d == 4'(k)}} & 10'(factor * k));
+    end
+    return value;
   endfunction
 
-  function automatic logic [9:0] times100(input logic [3:0] d);
-    return {4'd0, d, 2'd0} + {1'b0, d, 5'd0} + {d, 6'd0};
-  endfunction
+  logic [9:0] low0;
+  logic [9:0] low1;
+
+  alg_add3 #(.WIDTH(10)) u_low0 (
+    .a       (times(cut_digit0[2], 7'd100)),
+    .b       (times(cut_digit0[1], 7'd10)),
+    .c       (10'(cut_digit0[0])),
+    .carry_in(1'b0),
+    .sum     (low0)
+  );
+
+  alg_add3 #(.WIDTH(10)) u_low1 (
+    .a       (times(cut_digit1[2], 7'd100)),
+    .b       (times(cut_digit1[1], 7'd10)),
+    .c       (10'(cut_digit1[0])),
+    .carry_in(1'b0),
+    .sum     (low1)
+  );
 
   // The two top digits of a port select a constant, which keeps the multiply
   // out of the add of the next stage.
@@ -309,6 +342,12 @@ module alg_conv_parse
     return value;
   endfunction
 
+  // Thousands of 66 or more make a port above 65535 whatever the rest, and 65
+  // does with a rest of 536 or more, so the range check needs no add.
+  function automatic logic thousands_above(input logic [3:0] upper, input logic [3:0] lower);
+    return (upper <= 4'd9) && (lower <= 4'd9) && ((upper > 4'd6) || ((upper == 4'd6) && (lower >= 4'd6)));
+  endfunction
+
   always_ff @(posedge clk) begin
     if (reset) begin
       part_valid <= 1'b0;
@@ -321,13 +360,16 @@ module alg_conv_parse
     part_last <= cut_last;
     part_step <= cut_step;
     part_record <= cut_record;
-    part_error <= cut_error;
-    part_has_port <= cut_has_port;
+    part_error <= cut_error
+               || (cut_lane1 && (cut_term1 != cut_expect1) && !(cut_colon1 && (cut_term1 == CODE_COLON)));
+    part_has_port <= cut_colon1 && cut_lane1 && (cut_term1 == CODE_COLON);
     part_port <= cut_port;
     part_lane1 <= cut_lane1;
-    part_low0 <= times100(cut_digit0[2]) + times10(cut_digit0[1]) + 10'(cut_digit0[0]);
+    part_above <= thousands_above(cut_digit0[4], cut_digit0[3]);
+    part_edge <= (cut_digit0[4] == 4'd6) && (cut_digit0[3] == 4'd5);
+    part_low0 <= low0;
     part_thousands <= thousands(cut_digit0[4], cut_digit0[3]);
-    part_low1 <= times100(cut_digit1[2]) + times10(cut_digit1[1]) + 10'(cut_digit1[0]);
+    part_low1 <= low1;
   end
 
   // values and range checks, collected over the steps of the field
@@ -338,7 +380,7 @@ module alg_conv_parse
   logic [15:0] sum_port;
   logic        sum_error;
   logic        sum_has_port;
-  logic [16:0] number;
+  logic [15:0] number;
   logic [31:0] next_addr;
   logic [15:0] next_port;
   logic        next_error;
@@ -346,11 +388,11 @@ module alg_conv_parse
   always_comb begin
     logic first_step;
     first_step = part_step == 2'd0;
-    number = part_thousands + 17'(part_low0);
+    number = 16'(part_thousands + 17'(part_low0));
     next_addr = first_step ? '0 : sum_addr;
     next_port = first_step ? '0 : sum_port;
     next_error = part_error || (!first_step && sum_error)
-              || (part_port ? number[16] : (part_low0 > 10'd255))
+              || (part_port ? (part_above || (part_edge && (part_low0 >= 10'd536))) : (part_low0 > 10'd255))
               || (part_lane1 && (part_low1 > 10'd255));
     case (part_step)
       2'd0: begin
