@@ -19,6 +19,7 @@
     "rtl/alg_flow.sv",
     "rtl/alg_front.sv",
     "rtl/alg_ingress.sv",
+    "rtl/alg_prefix_add.sv",
     "rtl/alg_regs.sv",
     "rtl/alg_reser.sv",
     "rtl/alg_reset_stage.sv",

@@ -19,6 +19,7 @@
     "build/eslate_alg_b1/rtl/alg_flow.sv",
     "build/eslate_alg_b1/rtl/alg_front.sv",
     "build/eslate_alg_b1/rtl/alg_ingress.sv",
+    "build/eslate_alg_b1/rtl/alg_prefix_add.sv",
     "build/eslate_alg_b1/rtl/alg_regs.sv",
     "build/eslate_alg_b1/rtl/alg_reser.sv",
     "build/eslate_alg_b1/rtl/alg_reset_stage.sv",

@@ -62,40 +62,7 @@ module alg_delta
   endfunction
 
   // Ones' complement sums reduce with carry-save adders whose carry out of bit 15
-  // wraps to bit 0, then one end-around-carry adder.
-  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] generate_bits;
-    logic [15:0] propagate_bits;
-    logic [15:0] group_generate;
-    logic [15:0] group_propagate;
-    logic [15:0] carry;
-    logic        wrap;
-    generate_bits = a & b;
-    propagate_bits = a ^ b;
-    group_generate = generate_bits;
-    group_propagate = propagate_bits;
-    for (int span = 1; span < 16; span = span * 2) begin
-      logic [15:0] next_generate;
-      logic [15:0] next_propagate;
-      next_generate = group_generate;
-      next_propagate = group_propagate;
-      for (int bit_index = span; bit_index < 16; bit_index++) begin
-        next_generate[bit_index] = group_generate[bit_index] |
-                                   (group_propagate[bit_index] & group_generate[bit_index - span]);
-        next_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - span];
-      end
-      group_generate = next_generate;
-      group_propagate = next_propagate;
-    end
-    // The carry out of bit 15 goes back into bit 0.
-    wrap = group_generate[15];
-    carry[0] = wrap;
-    for (int bit_index = 1; bit_index < 16; bit_index++) begin
-      carry[bit_index] = group_generate[bit_index - 1] | (group_propagate[bit_index - 1] & wrap);
-    end
-    return propagate_bits ^ carry;
-  endfunction
-
+  // wraps to bit 0, then one end-around-carry prefix adder.
   function automatic logic [31:0] ones_carry_save(input logic [15:0] a, input logic [15:0] b,
                                          input logic [15:0] c);
     logic [15:0] sum;
@@ -103,13 +70,6 @@ module alg_delta
     sum = a ^ b ^ c;
     carry = (a & b) | (a & c) | (b & c);
     return {sum, carry[14:0], carry[15]};
-  endfunction
-
-  function automatic logic [15:0] ones_sum3(input logic [15:0] a, input logic [15:0] b,
-                                      input logic [15:0] c);
-    logic [31:0] level1;
-    level1 = ones_carry_save(a, b, c);
-    return ones_add(level1[31:16], level1[15:0]);
   endfunction
 
   // seven words to a carry-save pair
@@ -192,23 +152,63 @@ module alg_delta
   // from registers alone, so no path runs from a converter's valid or data back
   // into the converters. A head is known not to claim an entry once it has been
   // offered for a cycle, which is all that a full store costs the other summaries.
-  assign summary = em[em_turn];
-  assign summary_room = ring_room && (pinhole_room || head_plain[em_turn]);
+  // The ready of each converter is a register of its own, loaded with the turn
+  // and room of the next cycle, because the turn decode reached deep into both
+  // converters. The summary select has a copy of the turn for the same reason,
+  // and the turn's own block has keep too, so that the two are not merged.
+  logic [TURN_W-1:0]   em_turn_next;
+  logic [TURN_W-1:0]   em_turn_data;
+  logic                ring_room_next;
+  logic                pinhole_room_next;
+  logic [NUM_CONV-1:0] head_plain_next;
+  logic                summary_room_next;
+
+  assign summary = em[em_turn_data];
   assign summary_take = em_valid[em_turn] && summary_room;
   assign pinhole_claim = summary_take && summary.changed && is_pinhole_kind(summary.kind);
 
   always_comb begin
-    em_ready = '0;
-    em_ready[em_turn] = summary_room;
+    for (int conv = 0; conv < NUM_CONV; conv++) begin
+      head_plain_next[conv] = em_valid[conv] && !em_ready[conv] &&
+                              !(em[conv].changed && is_pinhole_kind(em[conv].kind));
+    end
+    summary_room_next = ring_room_next && (pinhole_room_next || head_plain_next[em_turn_next]);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head_plain <= '0;
+      summary_room <= 1'b0;
     end else begin
+      head_plain <= head_plain_next;
+      summary_room <= summary_room_next;
+    end
+  end
+
+  for (genvar conv = 0; conv < NUM_CONV; conv++) begin : g_em_ready
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        em_ready[conv] <= 1'b0;
+      end else begin
+        em_ready[conv] <= summary_room_next && (em_turn_next == TURN_W'(conv));
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      em_turn_data <= '0;
+    end else begin
+      em_turn_data <= em_turn_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~reset) begin
+      assert (summary_room == (ring_room && (pinhole_room || head_plain[em_turn])));
+      assert (em_turn_data == em_turn);
       for (int conv = 0; conv < NUM_CONV; conv++) begin
-        head_plain[conv] <= em_valid[conv] && !em_ready[conv] &&
-                            !(em[conv].changed && is_pinhole_kind(em[conv].kind));
+        assert (em_ready[conv] == (summary_room && (em_turn == TURN_W'(conv))));
       end
     end
   end
@@ -229,15 +229,20 @@ module alg_delta
   logic [15:0] taken_port;
   logic [PIN_DEPTH-1:0] pinhole_fill;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    em_turn_next = em_turn;
+    if (summary_take) begin
+      em_turn_next = (em_turn == TURN_W'(NUM_CONV - 1)) ? '0 : em_turn + 1'b1;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       taken_valid <= 1'b0;
       em_turn <= '0;
     end else begin
       taken_valid <= summary_take;
-      if (summary_take) begin
-        em_turn <= (em_turn == TURN_W'(NUM_CONV - 1)) ? '0 : em_turn + 1'b1;
-      end
+      em_turn <= em_turn_next;
     end
   end
 
@@ -276,12 +281,24 @@ module alg_delta
     term_carry = level2[15:0];
   end
 
-  snapshot_t running_next;
+  snapshot_t   running_next;
+  logic [31:0] running_pair;
+  logic [15:0] running_added;
+
+  assign running_pair = ones_carry_save(running.sum, taken_sum, taken_carry);
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1), .KEEP_PROPAGATE(1'b1)) u_running_add (
+    .a        (running_pair[31:16]),
+    .b        (running_pair[15:0]),
+    .carry_in (1'b0),
+    .sum      (running_added),
+    .carry_out()
+  );
 
   always_comb begin
     running_next = running;
     if (taken_valid && taken_changed) begin
-      running_next.sum = ones_sum3(running.sum, taken_sum, taken_carry);
+      running_next.sum = running_added;
       running_next.delta = running.delta + 10'(signed'(taken_delta));
       if (taken_body) begin
         running_next.body = running.body + 10'(signed'(taken_delta));
@@ -297,13 +314,16 @@ module alg_delta
   assign ring_used = ring_taken - ring_base;
   assign pinhole_used = pinhole_write_ptr - pinhole_read_ptr;
 
+  assign ring_room_next = summary_take ? (ring_used < 5'(RING - 1)) : (ring_used < 5'(RING));
+  assign pinhole_room_next = pinhole_claim ? (pinhole_used < 5'(PIN_DEPTH - 1)) : (pinhole_used < 5'(PIN_DEPTH));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ring_room <= 1'b0;
       pinhole_room <= 1'b0;
     end else begin
-      ring_room <= summary_take ? (ring_used < 5'(RING - 1)) : (ring_used < 5'(RING));
-      pinhole_room <= pinhole_claim ? (pinhole_used < 5'(PIN_DEPTH - 1)) : (pinhole_used < 5'(PIN_DEPTH));
+      ring_room <= ring_room_next;
+      pinhole_room <= pinhole_room_next;
     end
   end
 
@@ -413,9 +433,9 @@ module alg_delta
   assign issue_room = !issued_last && (fin_alloc_count != 2'(FIN_DEPTH));
 
   logic              held_valid;
+  logic              held_pick;
   seg_desc_t         held_sd;
   logic              held_split_valid;
-  logic [FCNT_W-1:0] held_split;
   logic [9:0]        held_body_delta;
   logic              held_simple;
   logic [FCNT_W-1:0] split_count;
@@ -445,17 +465,34 @@ module alg_delta
   seg_desc_t  next_sd;
   logic [4:0] records_next;
 
-  assign next_sd = held_valid ? held_sd : sd;
+  assign next_sd = held_pick ? held_sd : sd;
   assign records_next = ring_done + {4'd0, taken_valid} - ring_base;
 
   // The records before the Content-Length digits are marked a cycle ahead and
   // counted in the next, so the count is ready with the split flag.
+  // Each offset compare is split into a high and a low part, kept as nets,
+  // because the mapper made a 13-bit ripple of the whole compare.
+  localparam int SPLIT_LOW = OFS_W / 2;
+
+  (* keep *) logic [RING-1:0] offset_high_less;
+  (* keep *) logic [RING-1:0] offset_high_equal;
+  (* keep *) logic [RING-1:0] offset_low_less;
+
+  always_comb begin
+    for (int index = 0; index < RING; index++) begin
+      offset_high_less[index] = ring_seen[index].offset[OFS_W-1:SPLIT_LOW] < next_sd.cl_offset[OFS_W-1:SPLIT_LOW];
+      offset_high_equal[index] = ring_seen[index].offset[OFS_W-1:SPLIT_LOW] == next_sd.cl_offset[OFS_W-1:SPLIT_LOW];
+      offset_low_less[index] = ring_seen[index].offset[SPLIT_LOW-1:0] < next_sd.cl_offset[SPLIT_LOW-1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < RING; index++) begin
       logic [4:0] relative;
       relative = 5'(index) - {1'b0, ring_base[3:0]};
       relative = {1'b0, relative[3:0]};
-      before_split[index] <= (relative < 5'(next_sd.first_cancel)) && (ring_seen[index].offset < next_sd.cl_offset);
+      before_split[index] <= (relative < 5'(next_sd.first_cancel)) &&
+                             (offset_high_less[index] || (offset_high_equal[index] && offset_low_less[index]));
     end
   end
 
@@ -474,12 +511,22 @@ module alg_delta
     end
   end
 
+  // The masks are registered and counted in the issue cycle, which only loads
+  // the stage 0 registers and the pinhole pointer with the counts.
+  logic [15:0] pinhole_in_mask;
+  logic [15:0] pinhole_kept_mask;
+  logic [15:0] changed_kept_mask;
+
   always_ff @(posedge clk) begin
     records_ready <= records_next >= 5'(next_sd.num_fields);
-    pinhole_all <= count_ones(pinhole_in_segment);
-    pinhole_keep <= count_ones(pinhole_kept);
-    changed_count <= count_ones(changed_kept);
+    pinhole_in_mask <= pinhole_in_segment;
+    pinhole_kept_mask <= pinhole_kept;
+    changed_kept_mask <= changed_kept;
   end
+
+  assign pinhole_all = count_ones(pinhole_in_mask);
+  assign pinhole_keep = count_ones(pinhole_kept_mask);
+  assign changed_count = count_ones(changed_kept_mask);
 
   // Snapshots at the segment's first record, split point, end and full length.
   // The ring index is registered a cycle ahead, and the entry is read in the issue
@@ -508,31 +555,63 @@ module alg_delta
     return found.at_last ? summed : entries[found.index].snapshot;
   endfunction
 
-  lookup_t    lookup_end;
+  // The end lookup has a copy for each snapshot field, each a block of its own
+  // with keep, because one copy drove the 16-entry pick of all 36 bits. The
+  // split index is registered with the split count. Its ring base is a cycle old
+  // only in the cycle after an issue, when nothing issues.
+  lookup_t    lookup_end [3];
   lookup_t    lookup_all;
+  lookup_t    lookup_end_next;
   snapshot_t  snapshot_end;
+  snapshot_t  snapshot_end_sum;
+  snapshot_t  snapshot_end_delta;
+  snapshot_t  snapshot_end_body;
   snapshot_t  snapshot_split;
   snapshot_t  snapshot_all;
   logic [3:0] split_index;
+  logic       split_zero;
 
-  always_ff @(posedge clk) begin
-    lookup_end <= snapshot_lookup(5'(next_sd.first_cancel), ring_base, records_next);
-    lookup_all <= snapshot_lookup(5'(next_sd.num_fields), ring_base, records_next);
-  end
+  assign lookup_end_next = snapshot_lookup(5'(next_sd.first_cancel), ring_base, records_next);
 
-  assign split_index = 4'(ring_base + 5'(held_split) - 5'd1);
-
-  always_comb begin
-    snapshot_end = snapshot_pick(lookup_end, base, ring, running);
-    snapshot_all = snapshot_pick(lookup_all, base, ring, running);
-    if (held_simple) begin
-      snapshot_split = snapshot_end;
-    end else begin
-      snapshot_split = (held_split == '0) ? base : ring[split_index].snapshot;
+  for (genvar copy = 0; copy < 3; copy++) begin : g_lookup_end
+    (* keep *) always_ff @(posedge clk) begin
+      lookup_end[copy] <= lookup_end_next;
     end
   end
 
   always_ff @(posedge clk) begin
+    lookup_all <= snapshot_lookup(5'(next_sd.num_fields), ring_base, records_next);
+    split_index <= 4'(ring_base + 5'(split_count) - 5'd1);
+    split_zero <= split_count == '0;
+  end
+
+  always_comb begin
+    snapshot_end_sum = snapshot_pick(lookup_end[0], base, ring, running);
+    snapshot_end_delta = snapshot_pick(lookup_end[1], base, ring, running);
+    snapshot_end_body = snapshot_pick(lookup_end[2], base, ring, running);
+    snapshot_end = '{sum: snapshot_end_sum.sum, delta: snapshot_end_delta.delta, body: snapshot_end_body.body};
+    snapshot_all = snapshot_pick(lookup_all, base, ring, running);
+    if (held_simple) begin
+      snapshot_split = snapshot_end;
+    end else begin
+      snapshot_split = split_zero ? base : ring[split_index].snapshot;
+    end
+  end
+
+  // The view's descriptor select is a copy of the held flag. Both blocks have
+  // keep, because it drives every descriptor bit of the view and synthesis
+  // merges equal flops.
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      held_pick <= 1'b0;
+    end else if (issue) begin
+      held_pick <= 1'b0;
+    end else if (sd_valid && sd_ready) begin
+      held_pick <= 1'b1;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       held_valid <= 1'b0;
       held_split_valid <= 1'b0;
@@ -566,9 +645,18 @@ module alg_delta
     held_sd <= sd;
   end
 
+  logic [9:0] body_difference;
+
+  alg_prefix_add #(.WIDTH(10)) u_body_add (
+    .a        (snapshot_end.body),
+    .b        (~base.body),
+    .carry_in (1'b1),
+    .sum      (body_difference),
+    .carry_out()
+  );
+
   always_ff @(posedge clk) begin
-    held_split <= split_count;
-    held_body_delta <= snapshot_end.body - base.body;
+    held_body_delta <= body_difference;
   end
 
   always_ff @(posedge clk) begin
@@ -624,6 +712,8 @@ module alg_delta
   logic               stage0_syn_noack;
   logic               stage0_ack_flag;
   logic [31:0]        stage0_seq;
+  logic [23:0]        stage0_seq_less;
+  logic [23:0]        stage0_seq_more;
   logic [31:0]        stage0_ack;
   logic [15:0]        stage0_csum;
   logic [OFS_W-1:0]   stage0_in_len;
@@ -673,6 +763,8 @@ module alg_delta
     stage0_syn_noack <= held_sd.flags[FLAG_SYN] && !held_sd.flags[FLAG_ACK];
     stage0_ack_flag <= held_sd.flags[FLAG_ACK];
     stage0_seq <= held_sd.seq;
+    stage0_seq_less <= held_sd.seq[31:8] - 24'd1;
+    stage0_seq_more <= held_sd.seq[31:8] + 24'd1;
     stage0_ack <= held_sd.ack;
     stage0_csum <= held_sd.csum;
     stage0_in_len <= held_sd.in_len;
@@ -708,7 +800,7 @@ module alg_delta
   logic [15:0]        stage0_split_part;
   logic [15:0]        stage0_rest_part;
   logic [15:0]        stage0_cl_even;
-  logic [15:0]        stage0_cl_odd_part;
+  logic [31:0]        stage0_cl_odd_pair;
   logic signed [12:0] stage0_delta;
   logic               stage0_pre_parity;
 
@@ -742,13 +834,53 @@ module alg_delta
                                      ~stage0_ack[15:0], ~{3'd0, stage0_in_len}, ~stage0_psum_orig);
     stage0_delta = 13'(signed'(stage0_delta_end - stage0_delta_first));
     stage0_pre_parity = stage0_split_parity ^ stage0_first_parity;
-    stage0_sum_even = ones_add(stage0_sum_end, ~stage0_sum_first);
-    stage0_split_part = ones_add(stage0_sum_split, ~stage0_sum_first);
-    stage0_rest_part = ones_add(stage0_sum_end, ~stage0_sum_split);
     stage0_cl_even = stage0_cl_valid ? swap_if(stage0_pre_parity, ~stage0_cl_sum) : 16'h0000;
-    stage0_cl_odd_part = ones_sum3(swap_if(stage0_pre_parity, stage0_cl_prefix),
-                         swap_if(!stage0_pre_parity, ~stage0_cl_prefix),
-                         swap_if(!stage0_pre_parity, ~stage0_cl_sum));
+    stage0_cl_odd_pair = ones_carry_save(swap_if(stage0_pre_parity, stage0_cl_prefix),
+                                         swap_if(!stage0_pre_parity, ~stage0_cl_prefix),
+                                         swap_if(!stage0_pre_parity, ~stage0_cl_sum));
+  end
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_sum_even_add (
+    .a        (stage0_sum_end),
+    .b        (~stage0_sum_first),
+    .carry_in (1'b0),
+    .sum      (stage0_sum_even),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_split_part_add (
+    .a        (stage0_sum_split),
+    .b        (~stage0_sum_first),
+    .carry_in (1'b0),
+    .sum      (stage0_split_part),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_rest_part_add (
+    .a        (stage0_sum_end),
+    .b        (~stage0_sum_split),
+    .carry_in (1'b0),
+    .sum      (stage0_rest_part),
+    .carry_out()
+  );
+
+  // The carried tail moves the sequence number back by less than a byte's
+  // range, so only the low byte is subtracted here and its borrow or carry
+  // picks a high part prepared at issue. The boundary is one above it.
+  logic [8:0]  stage0_base_low;
+  logic [9:0]  stage0_bound_low;
+  logic [23:0] stage0_bound_high;
+
+  always_comb begin
+    stage0_base_low = {1'b0, stage0_seq[7:0]} - {2'b00, stage0_tail_in};
+    stage0_bound_low = {2'b00, stage0_seq[7:0]} - {3'b000, stage0_tail_in} + 10'd1;
+    if (stage0_bound_low[9]) begin
+      stage0_bound_high = stage0_seq_less;
+    end else if (stage0_bound_low[8]) begin
+      stage0_bound_high = stage0_seq_more;
+    end else begin
+      stage0_bound_high = stage0_seq[31:8];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -764,6 +896,7 @@ module alg_delta
   logic               stage1_ack_flag;
   logic [31:0]        stage1_ack;
   logic [31:0]        stage1_seq_base;
+  logic [31:0]        stage1_boundary;
   logic [OFS_W-1:0]   stage1_len_base;
   logic [15:0]        stage1_psum_orig;
   logic [15:0]        stage1_psum_spliced;
@@ -779,6 +912,7 @@ module alg_delta
   logic [15:0]        stage1_rest_part;
   logic               stage1_first_parity;
   logic [15:0]        stage1_cl_even;
+  logic [31:0]        stage1_cl_odd_pair;
   logic [15:0]        stage1_cl_odd_part;
   logic signed [12:0] stage1_delta;
   logic [FCNT_W-1:0]  stage1_changed;
@@ -805,7 +939,8 @@ module alg_delta
     stage1_ack_flag <= stage0_ack_flag;
     stage1_ack <= stage0_ack;
     // sequence number less the carried tail
-    stage1_seq_base <= stage0_seq - 32'(stage0_tail_in);
+    stage1_seq_base <= {stage0_base_low[8] ? stage0_seq_less : stage0_seq[31:8], stage0_base_low[7:0]};
+    stage1_boundary <= {stage0_bound_high, stage0_bound_low[7:0]};
     // A malformed or oversize segment keeps its length, and has no tails anyway.
     if (stage0_malformed || stage0_oversize) begin
       stage1_len_base <= stage0_in_len;
@@ -826,7 +961,7 @@ module alg_delta
     stage1_rest_part <= stage0_rest_part;
     stage1_first_parity <= stage0_first_parity;
     stage1_cl_even <= stage0_cl_even;
-    stage1_cl_odd_part <= stage0_cl_valid ? stage0_cl_odd_part : 16'h0000;
+    stage1_cl_odd_pair <= stage0_cl_valid ? stage0_cl_odd_pair : 32'd0;
     stage1_delta <= stage0_delta;
     stage1_changed <= stage0_changed;
     stage1_fields <= stage0_fields;
@@ -835,11 +970,23 @@ module alg_delta
     stage1_pinhole_keep <= stage0_pinhole_keep;
   end
 
+  // The odd Content-Length part is reduced to a pair in stage 0 and added here.
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_cl_odd_add (
+    .a        (stage1_cl_odd_pair[31:16]),
+    .b        (stage1_cl_odd_pair[15:0]),
+    .carry_in (1'b0),
+    .sum      (stage1_cl_odd_part),
+    .carry_out()
+  );
+
   logic signed [12:0] stage1_total;
   logic               stage1_end_parity;
   logic [31:0]        stage1_off_pair;
   logic [15:0]        stage1_even;
   logic [15:0]        stage1_odd;
+  logic [15:0]        stage1_odd_added;
+  logic [15:0]        stage1_fixed_added;
+  logic [15:0]        stage1_off_added;
   logic [36:0]        stage1_dabble_next;
 
   always_comb begin
@@ -852,13 +999,60 @@ module alg_delta
     stage1_total = stage1_delta + 13'(stage1_cl_change);
     stage1_end_parity = stage1_total[0];
     stage1_even = swap_if(stage1_first_parity, stage1_sum_even);
-    stage1_odd = swap_if(stage1_first_parity, ones_add(stage1_split_part, swap16(stage1_rest_part)));
+    stage1_odd = swap_if(stage1_first_parity, stage1_odd_added);
     state = stage1_dabble;
     for (int step = 0; step < 6; step++) begin
       state = dabble_step(state);
     end
     stage1_dabble_next = state;
   end
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_odd_add (
+    .a        (stage1_split_part),
+    .b        (swap16(stage1_rest_part)),
+    .carry_in (1'b0),
+    .sum      (stage1_odd_added),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_fixed_add (
+    .a        (stage1_fixed_pair[31:16]),
+    .b        (stage1_fixed_pair[15:0]),
+    .carry_in (1'b0),
+    .sum      (stage1_fixed_added),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_off_add (
+    .a        (stage1_off_pair[31:16]),
+    .b        (stage1_off_pair[15:0]),
+    .carry_in (1'b0),
+    .sum      (stage1_off_added),
+    .carry_out()
+  );
+
+  // edited length
+  logic [OFS_W-1:0]   stage1_len_edit_added;
+  logic [2*OFS_W-1:0] stage1_len_edit_pair;
+
+  always_comb begin
+    logic [OFS_W-1:0] delta_term;
+    logic [OFS_W-1:0] change_term;
+    delta_term = OFS_W'(stage1_delta);
+    change_term = OFS_W'(stage1_cl_change);
+    stage1_len_edit_pair[2*OFS_W-1:OFS_W] = stage1_len_base ^ delta_term ^ change_term;
+    stage1_len_edit_pair[OFS_W-1:0] = {(stage1_len_base[OFS_W-2:0] & delta_term[OFS_W-2:0]) |
+                                       (stage1_len_base[OFS_W-2:0] & change_term[OFS_W-2:0]) |
+                                       (delta_term[OFS_W-2:0] & change_term[OFS_W-2:0]), 1'b0};
+  end
+
+  alg_prefix_add #(.WIDTH(OFS_W)) u_len_edit_add (
+    .a        (stage1_len_edit_pair[2*OFS_W-1:OFS_W]),
+    .b        (stage1_len_edit_pair[OFS_W-1:0]),
+    .carry_in (1'b0),
+    .sum      (stage1_len_edit_added),
+    .carry_out()
+  );
 
   // ---------------------------------------------------------------------------
   // stage 2: flow entry, sequence arithmetic, sequence boundary test
@@ -896,10 +1090,10 @@ module alg_delta
   logic [4:0]         stage2_pinhole_keep;
   flow_half_t         stage2_forward_own;
   flow_half_t         stage2_forward_other;
-  // Each select is registered four times so that no copy drives more than a
-  // quarter of the halves.
-  (* keep *) logic [3:0] stage2_pick_forward;
-  (* keep *) logic [3:0] stage2_pick_dir1;
+  // Each select is registered eight times so that no copy drives more than an
+  // eighth of the halves.
+  (* keep *) logic [7:0] stage2_pick_forward;
+  (* keep *) logic [7:0] stage2_pick_dir1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -921,15 +1115,15 @@ module alg_delta
     stage2_ack_high_less <= stage1_ack[31:21] - 11'd1;
     stage2_ack_high_more <= stage1_ack[31:21] + 11'd1;
     stage2_seq_base <= stage1_seq_base;
-    stage2_boundary <= stage1_seq_base + 32'd1;
+    stage2_boundary <= stage1_boundary;
     stage2_len_base <= stage1_len_base;
-    stage2_len_edit <= stage1_len_base + OFS_W'(stage1_delta) + OFS_W'(stage1_cl_change);
-    stage2_fixed_sum <= ones_add(stage1_fixed_pair[31:16], stage1_fixed_pair[15:0]);
+    stage2_len_edit <= stage1_len_edit_added;
+    stage2_fixed_sum <= stage1_fixed_added;
     // An odd change of the digit count moves the parity of every byte after them.
     stage2_sum_edits <= stage1_cl_change[0] ? stage1_odd : stage1_even;
     stage2_cl_part <= stage1_cl_change[0] ? stage1_cl_odd_part : stage1_cl_even;
     stage2_psum_turned <= swap_if(stage1_end_parity, stage1_psum_spliced);
-    stage2_sum_off <= ones_add(stage1_off_pair[31:16], stage1_off_pair[15:0]);
+    stage2_sum_off <= stage1_off_added;
     stage2_cl_valid <= stage1_cl_valid;
     stage2_cl_bad <= stage1_cl_bad;
     stage2_digits <= stage1_digits;
@@ -959,7 +1153,7 @@ module alg_delta
                                (fe_wr_valid && (fe_wr_flow == stage1_flow)) ||
                                (write1_valid && (write1_flow == stage1_flow)) || stage1_syn_noack;
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_pick_forward
+  for (genvar copy = 0; copy < 8; copy++) begin : g_pick_forward
     (* keep *) always_ff @(posedge clk) begin
       stage2_pick_forward[copy] <= stage1_pick_forward;
       stage2_pick_dir1[copy] <= stage1_dir;
@@ -981,21 +1175,21 @@ module alg_delta
   flow_half_t stage2_half_other;
 
   always_comb begin
-    for (int part = 0; part < 4; part++) begin
-      logic [15:0] own;
-      logic [15:0] other;
+    for (int part = 0; part < 8; part++) begin
+      logic [7:0] own;
+      logic [7:0] other;
       if (stage2_pick_forward[part]) begin
-        own = stage2_forward_own[16*part +: 16];
-        other = stage2_forward_other[16*part +: 16];
+        own = stage2_forward_own[8*part +: 8];
+        other = stage2_forward_other[8*part +: 8];
       end else if (stage2_pick_dir1[part]) begin
-        own = fe_rd_data.dir1[16*part +: 16];
-        other = fe_rd_data.dir0[16*part +: 16];
+        own = fe_rd_data.dir1[8*part +: 8];
+        other = fe_rd_data.dir0[8*part +: 8];
       end else begin
-        own = fe_rd_data.dir0[16*part +: 16];
-        other = fe_rd_data.dir1[16*part +: 16];
+        own = fe_rd_data.dir0[8*part +: 8];
+        other = fe_rd_data.dir1[8*part +: 8];
       end
-      stage2_half_own[16*part +: 16] = own;
-      stage2_half_other[16*part +: 16] = other;
+      stage2_half_own[8*part +: 8] = own;
+      stage2_half_other[8*part +: 8] = other;
     end
   end
 
@@ -1012,19 +1206,22 @@ module alg_delta
   logic [22:0]        ack_low_after;
   logic [22:0]        ack_low_before;
 
-  // a + b - c with one carry-save level ahead of a single adder
-  function automatic logic [22:0] add_sub(input logic [22:0] a, input logic [22:0] b, input logic [22:0] c);
+  // a + b - c as a carry-save pair, added by a prefix adder with a carry in of one
+  function automatic logic [45:0] sub_pair(input logic [22:0] a, input logic [22:0] b, input logic [22:0] c);
     logic [22:0] inverted;
     logic [22:0] partial;
     logic [22:0] carry;
     inverted = ~c;
     partial = a ^ b ^ inverted;
-    carry = {(a[21:0] & b[21:0]) | (a[21:0] & inverted[21:0]) | (b[21:0] & inverted[21:0]), 1'b1};
-    return partial + carry;
+    carry = {(a[21:0] & b[21:0]) | (a[21:0] & inverted[21:0]) | (b[21:0] & inverted[21:0]), 1'b0};
+    return {partial, carry};
   endfunction
 
-  logic [22:0] seq_low_before_wide;
-  logic [22:0] new_before_wide;
+  logic [45:0] seq_before_pair;
+  logic [45:0] ack_before_pair;
+  logic [45:0] new_before_pair;
+  logic [22:0] ack_after_term;
+  logic [20:0] new_before_low;
 
   // high part after a signed carry of -1, 0 or 1 out of bit 20
   function automatic logic [10:0] ack_high_pick(input logic [1:0] carry, input logic [10:0] same,
@@ -1046,25 +1243,76 @@ module alg_delta
     .after      (stage2_after_own)
   );
 
+  // The translated sequence number is added here in its low half only, and the
+  // high half with the carry in stage 3. The acknowledgment number is translated
+  // in its low 21 bits, and the carry picks one of the high parts prepared in
+  // stage 1.
   always_comb begin
-    // The translated sequence number is added here in its low half only, and the
-    // high half with the carry in stage 3.
-    stage2_seq_low_after = {1'b0, stage2_seq_base[15:0]} + {1'b0, stage2_delta_own[15:0]};
-    seq_low_before_wide = add_sub({7'd0, stage2_seq_base[15:0]}, {7'd0, stage2_delta_own[15:0]},
-                                  23'(stage2_half_own.change));
-    stage2_seq_low_before = seq_low_before_wide[18:0];
-    // The acknowledgment number is translated in its low 21 bits, and the carry
-    // picks one of the high parts prepared in stage 1.
-    ack_low_after = {2'b00, stage2_ack[20:0]} - 23'(stage2_half_other.delta_after);
-    ack_low_before = add_sub({2'b00, stage2_ack[20:0]}, 23'(stage2_half_other.change),
-                             23'(stage2_half_other.delta_after));
+    seq_before_pair = sub_pair({7'd0, stage2_seq_base[15:0]}, {7'd0, stage2_delta_own[15:0]},
+                               23'(stage2_half_own.change));
+    ack_before_pair = sub_pair({2'b00, stage2_ack[20:0]}, 23'(stage2_half_other.change),
+                               23'(stage2_half_other.delta_after));
+    new_before_pair = sub_pair(23'(stage2_half_own.delta_after), 23'(stage2_total), 23'(stage2_half_own.change));
+    ack_after_term = ~23'(stage2_half_other.delta_after);
+  end
+
+  alg_prefix_add #(.WIDTH(17)) u_seq_after_add (
+    .a        ({1'b0, stage2_seq_base[15:0]}),
+    .b        ({1'b0, stage2_delta_own[15:0]}),
+    .carry_in (1'b0),
+    .sum      (stage2_seq_low_after),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(19)) u_seq_before_add (
+    .a        (seq_before_pair[41:23]),
+    .b        (seq_before_pair[18:0]),
+    .carry_in (1'b1),
+    .sum      (stage2_seq_low_before),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(23), .KEEP_PROPAGATE(1'b1)) u_ack_after_add (
+    .a        ({2'b00, stage2_ack[20:0]}),
+    .b        (ack_after_term),
+    .carry_in (1'b1),
+    .sum      (ack_low_after),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(23), .KEEP_PROPAGATE(1'b1)) u_ack_before_add (
+    .a        (ack_before_pair[45:23]),
+    .b        (ack_before_pair[22:0]),
+    .carry_in (1'b1),
+    .sum      (ack_low_before),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(21)) u_new_before_add (
+    .a        (new_before_pair[43:23]),
+    .b        (new_before_pair[20:0]),
+    .carry_in (1'b1),
+    .sum      (new_before_low),
+    .carry_out()
+  );
+
+  logic [20:0] new_after_sum;
+
+  alg_prefix_add #(.WIDTH(21)) u_new_after_add (
+    .a        (21'(stage2_half_own.delta_after)),
+    .b        (21'(stage2_total)),
+    .carry_in (1'b0),
+    .sum      (new_after_sum),
+    .carry_out()
+  );
+
+  always_comb begin
     stage2_ack_after = {ack_high_pick(ack_low_after[22:21], stage2_ack[31:21], stage2_ack_high_less,
                                       stage2_ack_high_more), ack_low_after[20:0]};
     stage2_ack_before = {ack_high_pick(ack_low_before[22:21], stage2_ack[31:21], stage2_ack_high_less,
                                        stage2_ack_high_more), ack_low_before[20:0]};
-    stage2_new_after = 21'(stage2_half_own.delta_after) + 21'(stage2_total);
-    new_before_wide = add_sub(23'(stage2_half_own.delta_after), 23'(stage2_total), 23'(stage2_half_own.change));
-    stage2_new_before = new_before_wide[20:0];
+    stage2_new_after = new_after_sum;
+    stage2_new_before = new_before_low;
     stage2_half_new.boundary = stage2_boundary;
     stage2_half_new.delta_after = stage2_new_after[19:0];
     stage2_half_new.change = stage2_total[11:0];
@@ -1084,6 +1332,18 @@ module alg_delta
       state = dabble_step(state);
     end
     stage2_dabble_next = state;
+  end
+
+  // The five words of the edited checksum are reduced to a carry-save pair here
+  // and added in stage 3.
+  logic [31:0] stage2_sum_pair;
+
+  always_comb begin
+    logic [31:0] first;
+    logic [31:0] second;
+    first = ones_carry_save(stage2_fixed_sum, {3'd0, stage2_len_edit}, stage2_sum_edits);
+    second = ones_carry_save(first[31:16], first[15:0], stage2_psum_turned);
+    stage2_sum_pair = ones_carry_save(second[31:16], second[15:0], stage2_cl_part);
   end
 
   // ---------------------------------------------------------------------------
@@ -1112,9 +1372,8 @@ module alg_delta
   logic               stage3_total_nonzero;
   logic [OFS_W-1:0]   stage3_len_base;
   logic [OFS_W-1:0]   stage3_len_edit;
-  logic [15:0]        stage3_fixed_len;
+  logic [31:0]        stage3_sum_pair;
   logic               stage3_edits_base;
-  logic [15:0]        stage3_payload;
   logic [15:0]        stage3_sum_off;
   logic               stage3_cl_valid;
   logic               stage3_cl_bad;
@@ -1172,9 +1431,8 @@ module alg_delta
     stage3_entry_new <= stage2_entry_new;
     stage3_len_base <= stage2_len_base;
     stage3_len_edit <= stage2_len_edit;
-    stage3_fixed_len <= ones_add(stage2_fixed_sum, {3'd0, stage2_len_edit});
+    stage3_sum_pair <= stage2_sum_pair;
     stage3_edits_base <= !stage2_malformed && !stage2_oversize && !stage2_syn_noack && !stage2_cl_bad;
-    stage3_payload <= ones_sum3(stage2_sum_edits, stage2_psum_turned, stage2_cl_part);
     stage3_sum_off <= stage2_sum_off;
     stage3_cl_valid <= stage2_cl_valid;
     stage3_cl_bad <= stage2_cl_bad;
@@ -1219,14 +1477,19 @@ module alg_delta
                        stage3_cl_text[15:8] + stage3_cl_text[31:24]};
   end
 
-  // The boundary select of the sequence number waits until here, off the read data.
-  logic [31:0] stage3_seq_after;
-  logic [31:0] stage3_seq_before;
+  // The boundary select of the sequence number waits until here, off the read
+  // data. Both high halves are kept nets, so that the mapper cannot move the
+  // select in front of their adders.
+  logic [31:0]            stage3_seq_after;
+  logic [31:0]            stage3_seq_before;
+  (* keep *) logic [15:0] stage3_high_after;
+  (* keep *) logic [15:0] stage3_high_before;
 
-  assign stage3_seq_after = {stage3_seq_high + stage3_delta_high + 16'(stage3_seq_low_after[16]),
-                             stage3_seq_low_after[15:0]};
-  assign stage3_seq_before = {stage3_seq_high + stage3_delta_high + 16'(signed'(stage3_seq_low_before[18:16])),
-                              stage3_seq_low_before[15:0]};
+  assign stage3_high_after = stage3_seq_high + stage3_delta_high + 16'(stage3_seq_low_after[16]);
+  assign stage3_high_before = stage3_seq_high + stage3_delta_high + 16'(signed'(stage3_seq_low_before[18:16]));
+  assign stage3_seq_after = {stage3_high_after, stage3_seq_low_after[15:0]};
+  assign stage3_seq_before = {stage3_high_before, stage3_seq_low_before[15:0]};
+
   // Copies of the boundary result for the sequence pick and the checksum pick,
   // each a block of its own with keep so that synthesis does not merge them.
   (* keep *) logic [1:0] stage3_after_copy;
@@ -1244,13 +1507,23 @@ module alg_delta
 
   assign stage3_overflow = stage3_after_own ? stage3_overflow_after : stage3_overflow_before;
 
+  logic [15:0] stage3_sum_added;
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_sum_add (
+    .a        (stage3_sum_pair[31:16]),
+    .b        (stage3_sum_pair[15:0]),
+    .carry_in (1'b0),
+    .sum      (stage3_sum_added),
+    .carry_out()
+  );
+
   always_comb begin
     stage3_ack_out = stage3_ack;
     if (stage3_ack_flag) begin
       stage3_ack_out = stage3_after_other ? stage3_ack_after : stage3_ack_before;
     end
     stage3_edits_on = stage3_edits_base && !stage3_overflow;
-    stage3_sum = stage3_edits_sum ? ones_add(stage3_fixed_len, stage3_payload)
+    stage3_sum = stage3_edits_sum ? stage3_sum_added
                                   : stage3_sum_off;
     // A write needs the segment after the boundary, so it reads the overflow of
     // that case without the boundary select.

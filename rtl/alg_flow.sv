@@ -128,8 +128,9 @@ module alg_flow
   logic [BEAT_W-1:0] f1_beat;
   logic [BEAT_W-1:0] b_beat;
   logic              f_pop;
-  logic              f0_load;
   logic              f1_load;
+  logic              f0_take;
+  logic              f1_take;
   logic [1:0]        b_entry;
   logic [1:0]        seg_entry;
   logic [1:0]        f_entry;
@@ -138,8 +139,13 @@ module alg_flow
   assign b_entry = b_sop ? q_tail_now : seg_entry;
   assign b_beat = {b_data, b_sop, b_eop, b_abort, b_last, b_index, b_flow, b_dir, b_proto, b_hdr_len, b_flags,
                    b_base_word, b_entry};
+
+  // The registers load whenever they may, and only the valid flags follow
+  // b_valid, which comes late from the ingress's room checks. A register
+  // that loads with nothing to take holds a beat that no valid flag marks.
   assign f_pop = run & f_valid;
-  assign f0_load = (f_pop | ~f_valid) & (f1_valid | b_valid);
+  assign f0_take = run | ~f_valid;
+  assign f1_take = f_valid & ~run & ~f1_valid;
   assign f1_load = b_valid & f_valid & ~f_pop;
 
   always_ff @(posedge clk) begin
@@ -165,14 +171,14 @@ module alg_flow
 
   alg_clock_gate u_f_gate (
     .clk    (clk),
-    .enable (f0_load),
+    .enable (f0_take),
     .scan_en(scan_en),
     .gclk   (f0_clk)
   );
 
   alg_clock_gate u_f1_gate (
     .clk    (clk),
-    .enable (f1_load),
+    .enable (f1_take),
     .scan_en(scan_en),
     .gclk   (f1_clk)
   );
@@ -215,14 +221,22 @@ module alg_flow
   // its first beat for that cycle.
   logic write_force;
 
+  // Queue room is registered over the reads and writes of this cycle, so
+  // only the forced write reaches the ingress's pass decision unregistered.
+  logic       ctx_space;
+  logic [3:0] ctx_used_next;
+
   assign ctx_read = b_valid & b_sop & ~b_eop & ~clearing;
-  assign ctx_room = (({1'b0, q_count} + {3'd0, rd_wait}) < 4'd4) & ~write_force;
+  assign ctx_room = ctx_space & ~write_force;
+  assign ctx_used_next = {1'b0, q_count} + {3'd0, rd_wait} - {3'd0, ctx_wr_valid};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rd_wait <= 1'b0;
+      ctx_space <= 1'b1;
     end else begin
       rd_wait <= ctx_read;
+      ctx_space <= ctx_read ? (ctx_used_next < 4'd3) : (ctx_used_next < 4'd4);
     end
   end
 
@@ -511,7 +525,7 @@ module alg_flow
   logic       seg_head;
 
   always_comb begin
-    if (f0_load) begin
+    if (f0_take) begin
       seg_row_next = q_row_next[load_entry];
       seg_flow2_next = q_flow2_next[load_entry];
     end else begin
@@ -523,7 +537,7 @@ module alg_flow
   always_ff @(posedge clk) begin
     seg_row_addr <= seg_row_next;
     seg_flow2 <= seg_flow2_next;
-    if (f0_load) begin
+    if (f0_take) begin
       seg_dir <= q_dir_next[load_entry];
       seg_kept <= q_pair_next[load_entry];
     end else begin
@@ -561,8 +575,11 @@ module alg_flow
   logic [7:0]  ctx_addr;
   logic [63:0] ctx_wdata;
 
+  // The macro reads whenever a first beat waits at the ingress head, and
+  // the data counts only after the beat has passed, so the enable stays off
+  // the pass decision.
   assign ctx_write = clear_ctx | write_now;
-  assign ctx_enable = clear_ctx | ctx_read | write_now;
+  assign ctx_enable = clear_ctx | ctx_read_next | write_now;
   assign ctx_addr = clear_ctx ? clear_row : (write_hold ? ctx_read_row : wr_row);
   assign ctx_wdata = clear_ctx ? 64'd0 : wr_data;
 
@@ -645,6 +662,10 @@ module alg_flow
     if (~reset) begin
       assert (!(fe_wr_valid & wb_valid[1] & ~drain));
       assert (!(ctx_wr_valid & pend_valid & ctx_read));
+    end
+    if (~reset & init_done) begin
+      assert (ctx_space == (({1'b0, q_count} + {3'd0, rd_wait}) < 4'd4));
+      assert (!ctx_read | ctx_read_next);
     end
   end
 

@@ -83,10 +83,13 @@ module alg_ingress
 
   logic entry0_clk;
   logic entry1_clk;
+  logic entry0_load;
+
+  assign entry0_load = pop | (push & (count == 2'd0));
 
   alg_clock_gate u_entry0_gate (
     .clk    (clk),
-    .enable (pop | (push & (count == 2'd0))),
+    .enable (entry0_load),
     .scan_en(scan_en),
     .gclk   (entry0_clk)
   );
@@ -107,6 +110,13 @@ module alg_ingress
   always_ff @(posedge entry1_clk) begin
     entry1 <= in_entry;
   end
+
+  // framing bits of the second entry
+  logic entry1_sop;
+  logic entry1_eop;
+
+  assign entry1_sop = entry1[ENTRY_W-129];
+  assign entry1_eop = entry1[ENTRY_W-130];
 
   // head beat
   logic         head_valid;
@@ -141,6 +151,14 @@ module alg_ingress
   logic       stray_now;
   logic       pass_now;
 
+  // head flags, registered from the head of the next cycle
+  logic       head_in_order;
+  logic       head_abort_kind;
+  logic       head_stray;
+  logic       head_new_word;
+  logic       head_closes;
+  logic       head_needs_ctx;
+
   // Staging room comes from registers. The read pointer is taken in a cycle
   // late and the check allows one more word than this cycle may reserve, so
   // the flag is conservative by a word and the back's pointer stays off the
@@ -150,7 +168,7 @@ module alg_ingress
 
   assign stage_used = reserve_ptr - rd_ptr_q;
   assign staging_room = staging_room_q;
-  assign new_word = head_sop | ~half;
+  assign new_word = head_new_word;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -162,23 +180,16 @@ module alg_ingress
     end
   end
 
-  always_comb begin
-    room = 1'b1;
-    if (new_word & ~staging_room) begin
-      room = 1'b0;
-    end
-    if (new_word & head_eop & ~word_close_room) begin
-      room = 1'b0;
-    end
-    if (head_sop & ~head_eop & ~ctx_room) begin
-      room = 1'b0;
-    end
-  end
+  // The pass decision reaches every register of the ingress, the flow unit's
+  // beat buffer and the staging writer, so it only combines registered head
+  // flags with the room flags.
+  assign room = ~(head_new_word & ~staging_room) & ~(head_closes & ~word_close_room) &
+                ~(head_needs_ctx & ~ctx_room);
 
   // An abort closes a half word, so it needs the same room as a closing beat.
-  assign abort_now = f_room & head_valid & head_sop & open & word_close_room;
-  assign stray_now = head_valid & ~head_sop & ~open;
-  assign pass_now = f_room & head_valid & (head_sop ? ~open : open) & room;
+  assign abort_now = f_room & head_abort_kind & word_close_room;
+  assign stray_now = head_stray;
+  assign pass_now = f_room & head_in_order & room;
   assign pop = stray_now | pass_now;
   assign stray = stray_now;
 
@@ -244,24 +255,125 @@ module alg_ingress
   end
 
   // beat out
+  // A first beat inside an open segment can only leave as an abort, so the
+  // fields are picked by the head and the open flag alone and only
+  // beat_valid waits for the room checks. The fields are don't-care while
+  // beat_valid is low.
+  logic head_first;
+  logic head_abort;
+
+  assign head_first = head_sop & ~open;
+  assign head_abort = head_sop & open;
+
   assign beat_valid = abort_now | pass_now;
   assign beat_data = head_data;
-  assign beat_sop = head_sop & ~abort_now;
-  assign beat_eop = head_eop | abort_now;
-  assign beat_abort = abort_now;
-  assign beat_last = (head_eop & ~abort_now) ? head_bytes : 4'hf;
-  assign beat_index = head_sop & ~abort_now ? 9'd0 : index;
-  assign beat_flow = (head_sop & ~abort_now) ? head_flow : seg_flow;
-  assign beat_dir = (head_sop & ~abort_now) ? head_dir : seg_dir;
-  assign beat_proto = (head_sop & ~abort_now) ? head_proto : seg_proto;
-  assign beat_hdr_len = (head_sop & ~abort_now) ? head_hdr_len : seg_hdr_len;
-  assign beat_flags = (head_sop & ~abort_now) ? head_flags : seg_flags;
-  assign beat_base_word = (head_sop & ~abort_now) ? reserve_ptr[7:0] : seg_base_word;
-  assign beat_new_word = new_word & ~abort_now;
+  assign beat_sop = head_first;
+  assign beat_eop = head_eop | head_abort;
+  assign beat_abort = head_abort;
+  assign beat_last = (head_eop & ~head_abort) ? head_bytes : 4'hf;
+  assign beat_index = head_first ? 9'd0 : index;
+  assign beat_flow = head_first ? head_flow : seg_flow;
+  assign beat_dir = head_first ? head_dir : seg_dir;
+  assign beat_proto = head_first ? head_proto : seg_proto;
+  assign beat_hdr_len = head_first ? head_hdr_len : seg_hdr_len;
+  assign beat_flags = head_first ? head_flags : seg_flags;
+  assign beat_base_word = head_first ? reserve_ptr[7:0] : seg_base_word;
+  assign beat_new_word = new_word & ~head_abort;
 
-  // A first beat waiting at the head may read the context table, which the
-  // flow unit learns from registers alone.
-  assign ctx_read_next = head_valid & head_sop & ~head_eop & ~open;
+  // head flags and the context read at the head
+  // The flags are registered from the head and framing state that the next
+  // cycle will have. A first beat waiting at the head may read the context
+  // table, and the flow unit holds its context write on that flag, which
+  // reaches every kept row. The flags of a beat that goes straight from the
+  // input to the head are formed apart and picked last, because the input
+  // pins arrive late in the cycle. With no beat at the head the flags that
+  // carry no valid term are don't-care.
+  typedef struct packed {
+    logic first_wait;
+    logic in_order;
+    logic abort_kind;
+    logic stray;
+    logic new_word;
+    logic closes;
+    logic needs_ctx;
+  } head_flags_t;
+
+  function automatic head_flags_t flags_of(input logic valid, input logic sop, input logic eop,
+                                           input logic open_after, input logic half_after);
+    head_flags_t flags;
+    flags.first_wait = valid & sop & ~eop & ~open_after;
+    flags.in_order = valid & (sop ? ~open_after : open_after);
+    flags.abort_kind = valid & sop & open_after;
+    flags.stray = valid & ~sop & ~open_after;
+    flags.new_word = sop | ~half_after;
+    flags.closes = (sop | ~half_after) & eop;
+    flags.needs_ctx = sop & ~eop;
+    return flags;
+  endfunction
+
+  logic        open_next;
+  logic        half_next;
+  logic        head_kept;
+  logic        head_sop_kept;
+  logic        head_eop_kept;
+  logic        take_input;
+  head_flags_t flags_kept;
+  head_flags_t flags_input;
+  head_flags_t flags_next;
+  logic        first_wait;
+
+  always_comb begin
+    open_next = open;
+    half_next = half;
+    if (abort_now) begin
+      open_next = 1'b0;
+      half_next = 1'b0;
+    end else if (pass_now) begin
+      open_next = ~head_eop;
+      half_next = head_eop ? 1'b0 : ~(head_sop ? 1'b0 : half);
+    end
+    head_kept = pop ? (count == 2'd2) : (count != 2'd0);
+    head_sop_kept = pop ? entry1_sop : head_sop;
+    head_eop_kept = pop ? entry1_eop : head_eop;
+    take_input = in_ready & ((count == 2'd0) | (pop & (count == 2'd1)));
+    flags_kept = flags_of(head_kept, head_sop_kept, head_eop_kept, open_next, half_next);
+    flags_input = flags_of(1'b1, in_sop, in_eop, open_next, half_next);
+    flags_next = (in_valid & take_input) ? flags_input : flags_kept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_wait <= 1'b0;
+      head_in_order <= 1'b0;
+      head_abort_kind <= 1'b0;
+      head_stray <= 1'b0;
+      head_new_word <= 1'b1;
+      head_closes <= 1'b0;
+      head_needs_ctx <= 1'b0;
+    end else begin
+      first_wait <= flags_next.first_wait;
+      head_in_order <= flags_next.in_order;
+      head_abort_kind <= flags_next.abort_kind;
+      head_stray <= flags_next.stray;
+      head_new_word <= flags_next.new_word;
+      head_closes <= flags_next.closes;
+      head_needs_ctx <= flags_next.needs_ctx;
+    end
+  end
+
+  assign ctx_read_next = first_wait;
   assign ctx_read_row = head_flow[9:2];
+
+  always_ff @(posedge clk) begin
+    if (~reset & init_done) begin
+      assert (first_wait == (head_valid & head_sop & ~head_eop & ~open));
+      assert (head_in_order == (head_valid & (head_sop ? ~open : open)));
+      assert (head_abort_kind == (head_valid & head_sop & open));
+      assert (head_stray == (head_valid & ~head_sop & ~open));
+      assert (!head_valid || (head_new_word == (head_sop | ~half)));
+      assert (!head_valid || (head_closes == ((head_sop | ~half) & head_eop)));
+      assert (!head_valid || (head_needs_ctx == (head_sop & ~head_eop)));
+    end
+  end
 
 endmodule
