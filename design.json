@@ -2,6 +2,7 @@
   "top": "eslate_alg",
   "files": [
     "rtl/alg_pkg.sv",
+    "rtl/alg_add3.sv",
     "rtl/alg_apb_bridge.sv",
     "rtl/alg_back.sv",
     "rtl/alg_bind.sv",
@@ -19,6 +20,7 @@
     "rtl/alg_flow.sv",
     "rtl/alg_front.sv",
     "rtl/alg_ingress.sv",
+    "rtl/alg_prefix_add.sv",
     "rtl/alg_regs.sv",
     "rtl/alg_reser.sv",
     "rtl/alg_reset_stage.sv",

@@ -2,6 +2,7 @@
   "top": "eslate_alg",
   "files": [
     "build/eslate_alg_b1/rtl/alg_pkg.sv",
+    "build/eslate_alg_b1/rtl/alg_add3.sv",
     "build/eslate_alg_b1/rtl/alg_apb_bridge.sv",
     "build/eslate_alg_b1/rtl/alg_back.sv",
     "build/eslate_alg_b1/rtl/alg_bind.sv",
@@ -19,6 +20,7 @@
     "build/eslate_alg_b1/rtl/alg_flow.sv",
     "build/eslate_alg_b1/rtl/alg_front.sv",
     "build/eslate_alg_b1/rtl/alg_ingress.sv",
+    "build/eslate_alg_b1/rtl/alg_prefix_add.sv",
     "build/eslate_alg_b1/rtl/alg_regs.sv",
     "build/eslate_alg_b1/rtl/alg_reser.sv",
     "build/eslate_alg_b1/rtl/alg_reset_stage.sv",
