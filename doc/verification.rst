@@ -530,7 +530,7 @@ and owner, and the run passes.
 A mutant that takes the field-start sum from the first trigger instead of the
 second (``t_part_e[0]`` in ``alg_scan``) was found to pass the bench while the
 scanner's sums were rewritten. The earlier code had the same exposure. It is
-a gap in the cases and is not closed. In the same way, a mutant of the ingress
+a gap in the cases and is not closed. In the same way, a mutant of the flow unit
 that drops the read of its registered context-queue room survived a scratch
 run of the bench, because no run fills the four-entry context queue. That is
 a coverage gap of the front, not yet closed.
