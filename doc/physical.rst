@@ -459,9 +459,18 @@ spare gates get their supplies, fails on any supply pin left on no net, and
 streams the GDS with KLayout. The SRAMs have no layout in the kit and stay empty
 cells in the GDS.
 
+For a first pass that only has to reach the GDS, ``CTS_REPAIR_PASSES`` and
+``ROUTE_REPAIR_PASSES`` of 0 skip setup repair after the tree and at global
+route, and ``CTS_HOLD_BUFFER_PERCENT`` and ``ROUTE_HOLD_BUFFER_PERCENT`` of 0
+skip hold repair. The committed settings keep every repair.
+
 Run full-1 (runs/full-1.rst) built the clock tree of the full design, and run
 route-full1 (runs/route-full1.rst) took it through global routing and repair.
-Detailed routing has run only on the smaller route-trial database
+Run route-chan (runs/route-chan.rst) took the channel-blocked placement
+through global routing without overflow and into detailed routing, which was
+stopped in its first iteration when it held 40 GB of the machine's 47. A full
+detailed route of this design therefore needs the machine to itself. Detailed
+routing has run to the end only on the smaller route-trial database
 (runs/backend.rst).
 
 Checks
