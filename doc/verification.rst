@@ -335,9 +335,9 @@ sign-off coverage check (``signoff run signoff/eslate_alg.toml --only
 coverage``), which counts a line when any run executes it and a branch for each
 arm of every ``if`` and ``?:`` and each ``case`` item, counts every instance of a
 module as one, and leaves out constant functions and code that parameters switch
-off. Its bar is 90% of each. On the RTL of commit d822b8f and the cases of this
-revision it gives 4,737 of 4,776 lines (99.2%) and 1,597 of 1,623 branches
-(98.4%). The 26 branches that no run reaches are listed below by module.
+off. Its bar is 90% of each. On the RTL of commit 4c4f4cd and the cases of this
+revision it gives 5,231 of 5,259 lines (99.5%) and 1,759 of 1,777 branches
+(99.0%). The 18 branches that no run reaches are listed below by module.
 
 .. list-table::
    :header-rows: 1
@@ -346,20 +346,15 @@ revision it gives 4,737 of 4,776 lines (99.2%) and 1,597 of 1,623 branches
      - Missed branches
      - Where
    * - ``alg_scan``
-     - 13
-     - a carried line resumed in its wait phase (``src_phase == PH_WAIT``, two
-       arms of ``init_opk``), ``cl_seen | cl_fire`` (two), ``c_fin_free`` at the
-       segment end, ``held_any`` in the carry record, a second trigger before a
-       field end, ``h_bad_now`` on a held record (two), the wait-phase code of
-       ``rb_code``, and the SIP arm of ``tail_ls`` and ``end_ctx``
+     - 9
+     - ``cl_seen | cl_fire`` (two), ``c_fin_free`` at the segment end,
+       ``held_any`` in the carry record, a second trigger before a field end,
+       ``h_bad_now`` on a held record (two), and the SIP arm of ``tail_ls`` and
+       ``end_ctx``
    * - ``alg_reser``
      - 5
      - ``split_shrink`` and ``split_third`` in both pass builders, and the
        ``steer_beat_end`` else arm
-   * - ``alg_scan_lanes``
-     - 4
-     - the 227 and 229 code cut after two or three digits (``pmatch`` on
-       ``P_OP3``), ``F_LPAREN``, and ``init_prefix`` at a segment start
    * - ``alg_flow``
      - 2
      - the write buffer draining with both entries valid
@@ -374,18 +369,25 @@ revision it gives 4,737 of 4,776 lines (99.2%) and 1,597 of 1,623 branches
      - ``os_end_late``, an oversize end while a staging word is still queued
 
 The causes are read from the conditions. Only the ``alg_delta`` arm has been
-shown unreachable, by the segment size. The carry unit's owner checks and the
-ingress waits, missed before, are now reached by the carry and dense runs.
+shown unreachable, by the segment size. The keyword cuts of the carry run now
+reach the lanes' 227 and 229 codes cut after two or three digits and the
+scanner's wait-phase resume, which were missed before.
 
 Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/eslate_alg.toml --only
-mutants``) on the RTL of commit d822b8f and the cases of this revision caught
-28 of 30 mutants over all modules (93.3%, bar 85%) and 16 of 20 in control
-logic (80%, bar 70%), with one mutant of the first draw and two of the second
-proved equivalent by the check. On the RTL before this round's unit work, the
-new cases caught 28 and 17, and the previous cases 25 and 14. The runs that
+mutants``) on the RTL of commit 4c4f4cd and the cases of this revision caught
+29 of 30 mutants over all modules (96.7%, bar 85%) and 17 of 20 in control
+logic (85%, bar 70%), with one mutant of the first draw and two of the second
+proved equivalent by the check. Four survive. Two are the older ``wb_valid``
+and ``c_go & dec_now`` mutants argued below. Two are new, in code of this
+revision, and have not been worked through: in the carry unit, bit 0 of
+``drop_slot_q`` stuck at 1 in ``drop_slot_q == old_cand_slot`` (the compare
+that keeps an age drop and an owner-check drop off the same slot), and in the
+converter, ``sum_error`` stuck at 0 in ``parsed && !parsed_ok`` (the parser's
+failed check of a field). On the RTL of d822b8f these cases caught 29 and 17
+without the SYN train, and the previous cases 28 and 16. The runs that
 catch the mutants that survived before are these:
 
 .. list-table::
