@@ -33,6 +33,10 @@ SEGMENTS = 0x040
 # sweep. The timing assumes that the unit starts at the write, which the specification leaves open.
 SYN_BURST_WAIT = 1540
 
+# Cycles from the CARRY_AGE write to the SYNs whose owner checks meet the age sweep of their own slots,
+# on the same assumption. The slots age out 1,152 cycles after the write.
+SYN_SWEEP_WAIT = 1110
+
 # keyword text that starts a field or a carry at a line start, none of it ending a line
 OPEN_TEXTS = (b"PORT", b"227", b"EPRT |1|", b"229 (", b"PORT 1,2,")
 
@@ -394,6 +398,37 @@ def syn_train(case, rng):
         for direction in (1, 0):
             line = port_line(ip("10.0.%d.%d" % (44 + index, 8 + direction)), 0x550 + 2 * index + direction)
             case.send(connection.segment(direction, line + filler(10, rng)))
+    case.regs()
+
+
+def owner_checks_in_sweep(case, rng):
+    """Owner checks that compare in the cycle in which the age sweep finds their own slot."""
+    # Slots are taken in blocks of four: the direction 1 slot that the owner check reads (a multiple of
+    # four, so even), the flow's direction 0 slot, and the slots of two other flows. All 80 are written
+    # in the first age unit of 384 cycles, so they age out together at the third tick.
+    case.apb_write(CARRY_AGE, 0)
+    case.apb_write(CARRY_AGE, 6)
+    case.anchor()
+    flows = [Connection(860 + index) for index in range(20)]
+    others = [Connection(880 + index) for index in range(40)]
+    for index, connection in enumerate(flows):
+        for direction in (1, 0):
+            line = port_line(ip("10.6.%d.%d" % (index, direction)), 0xB00 + 2 * index + direction)
+            case.send(connection.segment(direction, filler(12, rng) + line[:8]))
+        for other in others[2 * index:2 * index + 2]:
+            line = port_line(ip("10.7.%d.1" % (other.flow - 880)), 0xC00 + other.flow)
+            case.send(other.segment(0, filler(12, rng) + line[:9]))
+
+    # One SYN every three cycles, starting just before the sweep. A live check stalls the sweep in its
+    # compare cycle, so the next check meets the sweep again. In this RTL checks meet the sweep for SYN
+    # starts from 1,098 to 1,124 cycles after the write.
+    case.wait_anchor(SYN_SWEEP_WAIT)
+    for connection in flows:
+        case.send(connection.segment(0, b"", flags=SYN, ack=0))
+        case.wait(1)
+    case.wait(100)
+    case.engine.age_out()
+    case.apb_write(CARRY_AGE, 0x100)
     case.regs()
 
 
@@ -844,6 +879,7 @@ def run_carry():
     case.regs()
 
     syn_train(case, rng)
+    owner_checks_in_sweep(case, rng)
     return case
 
 
