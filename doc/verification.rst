@@ -152,8 +152,10 @@ Runs
        EPRT and 227 fields that end in the tail with only their CR LF in the
        next segment, behind a carry of another length, each FTP keyword cut
        after each of its prefixes and the 227 and 229 replies cut at their
-       opener, with the rest at every first payload lane, and three SYNs
-       without ACK at line rate on flows that hold slots in both directions
+       opener, with the rest at every first payload lane, three SYNs
+       without ACK at line rate on flows that hold slots in both directions,
+       and 20 SYNs without ACK, one every three cycles, whose owner checks meet
+       the age sweep of their own slots
      - Context and carry; design review cases of the lost tail, the shared
        context row and the carry that never ends
    * - ``test=seqmap``
@@ -378,17 +380,11 @@ Mutants
 
 The sign-off mutant check (``signoff run signoff/eslate_alg.toml --only
 mutants``) on the RTL of commit 4c4f4cd and the cases of this revision caught
-29 of 30 mutants over all modules (96.7%, bar 85%) and 17 of 20 in control
-logic (85%, bar 70%), with one mutant of the first draw and two of the second
-proved equivalent by the check. Four survive. Two are the older ``wb_valid``
-and ``c_go & dec_now`` mutants argued below. Two are new, in code of this
-revision, and have not been worked through: in the carry unit, bit 0 of
-``drop_slot_q`` stuck at 1 in ``drop_slot_q == old_cand_slot`` (the compare
-that keeps an age drop and an owner-check drop off the same slot), and in the
-converter, ``sum_error`` stuck at 0 in ``parsed && !parsed_ok`` (the parser's
-failed check of a field). On the RTL of d822b8f these cases caught 29 and 17
-without the SYN train, and the previous cases 28 and 16. The runs that
-catch the mutants that survived before are these:
+30 of 30 mutants over all modules (100%, bar 85%) and 17 of 20 in control
+logic (85%, bar 70%). One mutant of the first draw and two of the second were
+proved equivalent by the check, and one of the first was set aside by its RAM
+rule and drawn again. With the previous cases the check caught 29 and 17 on
+the same RTL. The runs that catch the mutants that survived before are these:
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +397,11 @@ catch the mutants that survived before are these:
    * - Bit 4 of the waiting count of the carry-drop event merge stuck at 0
      - 24 SYNs without ACK sent into the age sweep of 96 other slots, in carry,
        so that about 24 drops wait to be counted
+   * - An age drop not held back in the cycle after an owner check dropped the
+       same slot (bit 0 of ``drop_slot_q`` stuck at 1 in the compare with
+       ``old_cand_slot``, ``alg_carry``)
+     - Owner checks that meet the age sweep of their own slots, in carry
+       (``CARRY_DROPS`` counts even slots twice)
    * - A pinhole record taken in the issue cycle not counted as a pinhole
        field (``taken_in_segment`` in ``alg_delta``)
      - A full pinhole queue followed by segments whose only pinhole field
@@ -430,6 +431,24 @@ catch the mutants that survived before are these:
        first payload lanes 4, 8, 12 and 0, once right behind its head and once
        read back from the slot, in carry
 
+The owner-check case works as follows. The carry unit holds an age drop back
+in the cycle after an owner check has dropped the same slot, so that the slot
+is counted once. The fault compares the held slot number with its bit 0 set,
+so for an even slot the age drop goes ahead and ``CARRY_DROPS`` counts the
+slot twice. The two drops only meet if the check compares in the cycle in
+which the aged-slot search finds its slot. At the end of carry, 20 flows each
+hold a slot in both directions and 40 more flows hold one, in blocks of four
+slots with the checked slot at a multiple of four. All 80 slots are written in
+one age unit (``CARRY_AGE`` at 6), and SYNs without ACK on the 20 flows follow
+one every three cycles, starting just before the sweep. A live check stalls
+the sweep in its compare cycle, so once a check meets the sweep the later ones
+meet it too. On this RTL checks meet the sweep for SYN starts from 1,098 to
+1,124 cycles after the ``CARRY_AGE`` write, and the case starts them at 1,110.
+Ten checks meet the sweep there, and a scratch build with the fault put in by
+hand read ``CARRY_DROPS`` 10 above the model. Like the SYN burst before it, the
+case assumes that the age unit starts again when ``CARRY_AGE`` is written after
+a zero.
+
 The draws differ between RTL versions. On commit d822b8f with the earlier
 cases six survived, and the two new ones among them are caught by the rows
 above. A scratch build with the same faults put in by hand showed that the
@@ -441,9 +460,49 @@ draw, it is caught in dense, where flows 136 and 138 leave a line open in
 their other direction before the stretch in which a first beat waits for
 staging room.
 
+One survivor is not equivalent and has no passing test. In converter 0,
+``sum_error`` stuck at 0 in ``parsed && !parsed_ok`` (``head_failed`` in
+``alg_conv``) removes the path that sends the summary of a field that does not
+parse in the cycle in which the parser finishes it. The summary then leaves
+one cycle later from the record's done state, with the same content. The only
+change at the ports is that a segment whose summary is the last one its
+finalize waits for leaves one cycle later. That shows only through the
+latency bound of 14 cycles, and this RTL already misses the bound for such
+segments. A scratch run of workload with a latency print, with segments of
+24 filler bytes, a PORT line with a letter in a number (``PORT
+10,0,0,1a,4,1``) and then filler, sent after the measured window with egress
+ready, gave these latencies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes after the field
+     - Latency (cycles)
+   * - 16
+     - 22
+   * - 32
+     - 21
+   * - 48 to 128
+     - 20 down to 15, one less for every 16 bytes
+   * - 144
+     - 14
+   * - 160 (no field)
+     - 13
+
+With the fault in every converter, each of these segments left one cycle
+later. The test that catches the mutant is the bound on these segments, and
+it fails on this RTL at up to 22 cycles, so it is not in the bench. A segment
+with 144 bytes after the field would catch the fault and pass, but only
+because it avoids the cases that fail. It is not used in place of the failing
+test. The miss is listed under Not covered.
+
 Four older survivors were worked through by hand and change no output for
 any input that the interface allows. The check leaves each one undecided, and
-they stay listed:
+they stay listed. On commit 4c4f4cd it drew ``c_go & dec_now`` again, and in
+place of the ``wb_valid`` fault below a lost reset in the same register
+(``alg_flow``, the reset branch of ``wb_valid``). The argument below was
+written for the second entry never set and has not been worked through for
+the reset. The arguments are these:
 
 * ``c_end_open`` stuck at 1 in ``x_now`` (``alg_scan``). For a SIP beat the
   lanes compute ``end_open`` as the exact negation of ``end_ok``. ``c_proto``
@@ -499,6 +558,14 @@ the counts, but fewer drops wait at once and the merge mutant can escape.
 
 Not covered
 -----------
+
+A segment whose last summary is that of a field that does not parse leaves
+up to 22 cycles after its last beat (16 bytes after a PORT field with a letter
+in a number), against the bound of 14. The bound holds only with 144 bytes or
+more after such a field, because the parser finishes the field after the
+segment has ended and the finalize waits for its summary. This is a miss of
+the latency bound on the current RTL, found by a scratch run, and the test
+for it is not in the bench.
 
 The bench runs revision A0 only. A boundary test across sequence wrap, where
 A0's unsigned compare and B1's serial-number compare differ, is kept out of the
