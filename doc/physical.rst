@@ -352,13 +352,14 @@ APB bridge gets one pclk spare flop.
 Results
 -------
 
-The latest placement is run place-integ2 (runs/place-integ2.rst), of the
-reduced RTL of commit d822b8f on a die of 386.2 x 196.6 um: setup WNS -541.4 ps
-and TNS -600 ns after repair and detailed placement, 150,956 standard cells,
-12.2% SLVT and 51.0% utilization, with a global-route overflow estimate of
-16,490 in the channels between the SRAMs. The run before it, place-integ
-(runs/place-integ.rst), placed the pipelined RTL at -351.8 ps with 183,024
-cells.
+The latest placement is run place-integ3 (runs/place-integ3.rst), of the
+reworked RTL of commit 4c4f4cd on a die of 391.8 x 198.7 um with the channel
+blockages: setup WNS -270.3 ps and TNS -243 ns after repair and detailed
+placement, 157,763 standard cells, 12.1% SLVT and 51.1% utilization, with a
+global-route overflow estimate of 905. Run place-chan (runs/place-chan.rst)
+placed the RTL of d822b8f with the blockages at -505.4 ps and an estimate of
+490, and run place-integ2 (runs/place-integ2.rst) the same RTL without them at
+-541.4 ps and 16,490.
 The first full placement of the P = 2 netlist, run place-p2 (163,143 cells),
 gave these results at the slow corner, with placement parasitics:
 

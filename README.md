@@ -13,38 +13,38 @@ pclk at 5 ns, and revision B1 is a metal-only respin of it.
 
 ![placed layout](runs/layout.png)
 
-The reduced RTL after detailed placement (run place-integ2, commit d822b8f,
+The reworked RTL after detailed placement (run place-integ3, commit 4c4f4cd,
 P = 2): the eleven SRAMs in one row along the south edge (blue), the keep-out
 at the southeast corner (red), the M8/M9 straps, the spare groups (orange) and
-flops in green. Die 386.2 x 196.6 um. The logic crowds the channels between
-the SRAMs, where the global-route overflow estimate lies.
+flops in green. Die 391.8 x 198.7 um. Soft blockages keep the logic out of
+the channels that the SRAM pins face.
 
 ## Status
 
 Not signed off. Each figure below names the run and commit it comes from. The
-README describes the landing that carries it, whose RTL is that of commit
-d822b8f. `.ci/run` of commit 69200bc passed from a clean clone in 37 minutes
-(5 passed, 0 failed); the later commits change only the README, the run
-records and the documents. CI misses its aim of 20 minutes, because
-synthesis (833 s) and global placement (571 s on ten threads) come one after
-the other on the flow step.
+RTL of this landing is that of commit 4c4f4cd; later commits change the bench
+cases, the documents and the run records. CI_STATUS_LINE
 
 Closed:
 - the specification, interface specification, design-review table and the
   two Murphi models (`make model`, 21 runs as expected);
 - the full RTL at P = 2 (set by the cell count, runs/synthesis.rst), now
-  142,294 synthesized cells and 131,171 without buffers and ties, under the
-  size bar of 150,000 (runs/place-integ2.rst);
+  148,217 synthesized cells and 136,188 without buffers and ties, under the
+  size bar of 150,000 (runs/place-integ3.rst);
 - the reference model and the twelve-run testbench; every run passes,
-  coverage is 99.2% of lines and 98.4% of branches, and the mutant check
-  catches 28 of 30 (93.3%) over all modules and 16 of 20 (80%) in control
-  logic, both over their bars;
+  coverage is 99.5% of lines and 99.0% of branches, and the mutant check
+  catches 30 of 30 (100%) over all modules and 17 of 20 (85%) in control
+  logic, both over their bars. The carry unit's weakness with back-to-back
+  SYNs on flows that hold slots in both directions is fixed, and the carry run
+  now checks it;
 - constraints for `func` and `shift`, with a 60 ps clock-path slew limit, and
-  the flow through synthesis, floorplan, power grid, scan, global placement,
-  spares, chains, repair and detailed placement;
+  the flow through synthesis, floorplan, power grid, scan, global placement
+  with soft blockages over the SRAM channels, spares, chains, repair and
+  detailed placement;
 - the clock-tree, routing, timing-ECO, finishing and view stages in `make`,
   with the port registers balanced against the mean clock arrival after the
-  tree and at global route (the timing ECO stage is written and has not run);
+  tree and at global route, and settings that skip the repairs after
+  placement for a first pass to the GDS (the timing ECO stage has not run);
 - the project's own post-layout scripts, each seen to fail on its bad case in
   CI: clock-path slew, SLVT share, spare cells, scan flush through every
   chain, the four-state reset check and the final-layout check (utilization,
@@ -52,63 +52,65 @@ Closed:
 - `make signoff` (layout, views, the bump grid's feed points, the project's
   scripts and the whole sign-off run) and `make b1` / `make signoff-b1` (the
   patched RTL, its synthesis and the metal-only patch on spares) are written;
-  neither has run end to end, since the design has not been routed, and of B1
-  only the synthesis and the patch's netlist part have run.
+  neither has run end to end, since the design has not been routed in detail.
+  The B1 patch still applies to this RTL (`make b1-rtl`).
 
 Open (each with its figure in signoff/pending or below):
-- timing: the reduced RTL places at setup WNS -541.4 ps and TNS -600 ns after
-  repair and detailed placement (goal: within 44 ps), with 3,148 endpoints
-  under -20 ps (4,926 before). The worst paths are new or longer: the
-  dispatch's direct load of a descriptor behind the scanner's record count
-  (28 levels), the scanner's carry context into the end-of-field flags, and
-  the re-serializer's merge (runs/place-integ2.rst). Each unit was timed on
-  its own netlist before merging, which missed about 500 ps of wire and fanout;
-- congestion: at density 0.55 on the smaller die the global-route overflow
-  estimate is 16,490, almost all in the SRAM channels between x = 120 and
-  280 um; a target density of 0.50 made it 25,292, so the cause is the
-  logic packed into the channels, which the next placement must keep out
-  (runs/place-integ2.rst);
-- routing: the full design has not been routed in this landing. A routing
-  pass from run full-1's tree (runs/route-full1.rst) used about 6 GB through
-  global routing and repair, and stopped when hold repair reached its buffer
-  cap, which OpenROAD reports as an error (now caught). Detailed routing of the
-  55,000-instance route-trial database took 94 minutes on eight threads, so
-  about 150,000 instances need four to five hours, more than one session
-  leaves. GDS, the views, power, IR drop and the whole sign-off therefore have
-  not run on the current design, and revision B1's patch has run only on a
-  placed database (its netlist part);
-- the clock tree of the reduced RTL (run cts-integ2): latency 466.5 to
-  598.5 ps at SS, about 100 ps more than before with 270 clock gates, port
-  registers up to 68.3 ps from the mean on the late side, which the balance
-  step does not mend (rule 44.5 ps), setup -382.2 ps after repair, and hold
-  -119.8 ps before a hold repair that had not ended at this landing;
+- timing: the reworked RTL places at setup WNS -270.3 ps and TNS -243 ns
+  after repair and detailed placement (goal: within 44 ps), with 2,288
+  endpoints under -20 ps (3,148 before). The deepest families left are the
+  scanner's carry context into its lanes' trigger and end flags, the
+  dispatch's payload-sum folds behind the scanner's bypass record, the delta
+  unit's double-dabble stage and the re-serializer's segment copy into the
+  egress data (runs/place-integ3.rst);
+- routing: with the channel blockages (run place-chan: overflow estimate 490
+  from 16,490), global routing of the full design finished without overflow,
+  but detailed routing was stopped in its first iteration when it held 40 GB
+  of the machine's 47 (run route-chan, d822b8f's RTL, no repair after
+  placement). It needs the machine to itself and about an hour for that
+  iteration alone. GDS, the views, power, IR drop and the whole sign-off
+  therefore have not run, and revision B1's layout patch has run only on a
+  placed database;
+- the clock tree: on the channel placement (route-chan) the latency is 503.8
+  to 626.4 ps at SS, with port registers up to 70.5 ps from the mean (rule
+  44.5 ps). The builder delays the ungated register tree by five BUFx24 to
+  match the gated branches and overshoots, which costs the worst setup path
+  118 ps of skew. `-balance_levels`, `-no_insertion_delay` and removing the
+  delay buffers were tried and none is better (runs/route-chan.rst). CTS_LINE
+- latency: a segment whose last summary is that of a field that does not
+  parse leaves up to 22 cycles after its last beat (bound 14), found by a
+  scratch run and not in the bench (doc/verification.rst, Not covered);
 - throughput: 15.66 bytes a cycle on the workload run against 16
   (signoff/pending);
 - RTL freeze is not declared, because the timing figures above still call for
   RTL changes;
-- known functional weaknesses kept by the specification (one boundary a
-  direction, SIP messages across segments, carried lines resent alone), listed
-  in the specification under Known weaknesses, and the verification gaps that
-  doc/verification.rst lists: six surviving mutants (two new, in the flow
-  unit's queue head and the scanner's lanes, that need better tests, and four
-  argued equivalent), and a carry-unit weakness with
-  back-to-back SYNs on flows that hold slots in both directions, found by a
-  probe outside the bench and not fixed.
+- verification gaps that doc/verification.rst lists: three surviving mutants
+  (the converter's parse-fail summary path, which shows only through the
+  latency miss above, a lost reset of the flow unit's write buffer, not worked
+  through, and one argued equivalent), a scanner sum mutant and a flow-unit
+  queue-room mutant that passed scratch runs of the bench (the context queue
+  is never filled), and the known weaknesses that the specification keeps
+  (one boundary a direction, SIP messages across segments, carried lines
+  resent alone);
+- CI takes CI_MINUTES minutes against the aim of 20, because synthesis
+  (about 11 minutes) and global placement run one after the other on the
+  flow step.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -541.4 ps, TNS -600 ns after repair and detailed placement (placement parasitics), 3,148 endpoints under -20 ps, global-route overflow estimate 16,490 | place-integ2 (d822b8f) |
-| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | latency 466.5 to 598.5 ps at SS, port registers within 68.3 ps; setup -382.2 ps after repair, hold -119.8 ps (SS) and -100.0 ps (FF) before hold repair | cts-integ2 (d822b8f) |
-| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (d822b8f) |
-| Latency | at most 14 cycles | 14 | bench workload (d822b8f) |
-| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 142,294 cells, 131,171 without buffers and ties, at P = 2 | signoff --only size (d822b8f) |
-| Bench | every run passes | 12 of 12 | signoff --only bench (d822b8f) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 93.3% (28 of 30) and 80% (16 of 20) | signoff --only mutants (d822b8f) |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | signoff --only coverage (d822b8f) |
-| Utilization | 50% | 51.0% after detailed placement | place-integ2 (d822b8f) |
-| SLVT share | at most 25% of instances | 12.2% after detailed placement | place-integ2 (d822b8f) |
+| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -270.3 ps, TNS -243 ns after repair and detailed placement (placement parasitics), 2,288 endpoints under -20 ps, global-route overflow estimate 905 | place-integ3 (4c4f4cd) |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | latency 503.8 to 626.4 ps at SS, port registers within 70.5 ps; setup -600.9 ps and hold -85.9 ps (SS), -74.3 ps (FF) without repair | route-chan (d822b8f) |
+| Routing | M1 to M7, DRC clean | global route without overflow; detailed routing stopped at 40 GB in its first iteration | route-chan (d822b8f) |
+| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (4c4f4cd) |
+| Latency | at most 14 cycles | 14 on the workload run; up to 22 after a field that does not parse (scratch run) | bench workload (4c4f4cd) |
+| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 148,217 cells, 136,188 without buffers and ties, at P = 2 | place-integ3 (4c4f4cd) |
+| Bench | every run passes | 12 of 12 | signoff --only bench (4c4f4cd) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 85% (17 of 20) | signoff --only mutants (4c4f4cd, cases of c59a945) |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | signoff --only coverage (4c4f4cd) |
+| Utilization | 50% | 51.1% after detailed placement | place-integ3 (4c4f4cd) |
+| SLVT share | at most 25% of instances | 12.1% after detailed placement | place-integ3 (4c4f4cd) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.65%, 73 groups | place-integ (e355f71) |
 | Static IR drop | at most 3% a rail, from a 40 um bump grid | not run | |
 | DRC, LVS, antennas | clean | not run | |
