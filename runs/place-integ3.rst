@@ -81,7 +81,23 @@ placement of each unit moves with the others.
 Synthesis with ``ABC_CLOCK_PERIOD_IN_PS`` at 600 in place of 889 was tried on
 the same RTL. It gave a netlist identical to the first but for its file
 paths, so the delay target does not reach this mapping and the setting stays.
-Only the estimate was read; this placement has not been taken through the
-clock tree.
+Clock tree, run cts-integ3
+--------------------------
+
+The tree stage of the same commit ran on this placement on four threads with
+its repairs skipped (``CTS_REPAIR_PASSES`` and ``CTS_HOLD_BUFFER_PERCENT`` at
+0), to see what the tree costs the reworked RTL::
+
+    cts before repair slow clk to clk: setup WNS -464.0 ps, hold WNS -138.8 ps
+    cts before repair fast clk to clk: setup WNS 153.3 ps, hold WNS -107.4 ps
+    cts before repair slow clk: 29049 registers, latency 490.5 to 665.7 ps, mean 581.9 ps, port registers within 83.8 ps of the mean
+    cts before repair fast clk: 29049 registers, latency 299.8 to 423.6 ps, mean 355.8 ps, port registers within 67.8 ps of the mean
+
+The spread at the slow corner is 175 ps, and setup falls by about 190 ps from
+the placed figure, so the tree now costs this design more than any one logic
+path does. Run route-chan (runs/route-chan.rst) shows the cause on the older
+RTL: the ungated register tree is delayed to match the gated branches and
+overshoots. Balancing the tree is the next step for timing, ahead of more RTL
+work.
 
 .. image:: place-integ3.png

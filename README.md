@@ -76,7 +76,11 @@ Open (each with its figure in signoff/pending or below):
   44.5 ps). The builder delays the ungated register tree by five BUFx24 to
   match the gated branches and overshoots, which costs the worst setup path
   118 ps of skew. `-balance_levels`, `-no_insertion_delay` and removing the
-  delay buffers were tried and none is better (runs/route-chan.rst). CTS_LINE
+  delay buffers were tried and none is better (runs/route-chan.rst). On the
+  reworked RTL (run cts-integ3, 4c4f4cd, no repair) the latency spreads
+  from 490.5 to 665.7 ps and setup falls from -270.3 ps placed to -464.0 ps,
+  with hold at -138.8 ps (SS) and -107.4 ps (FF), so the tree now costs more
+  than any logic path (runs/place-integ3.rst);
 - latency: a segment whose last summary is that of a field that does not
   parse leaves up to 22 cycles after its last beat (bound 14), found by a
   scratch run and not in the bench (doc/verification.rst, Not covered);
