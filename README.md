@@ -105,7 +105,7 @@ Open (each with its figure in signoff/pending or below):
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -270.3 ps, TNS -243 ns after repair and detailed placement (placement parasitics), 2,288 endpoints under -20 ps, global-route overflow estimate 905 | place-integ3 (4c4f4cd) |
-| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | latency 503.8 to 626.4 ps at SS, port registers within 70.5 ps; setup -600.9 ps and hold -85.9 ps (SS), -74.3 ps (FF) without repair | route-chan (d822b8f) |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | latency 490.5 to 665.7 ps at SS, port registers within 83.8 ps; setup -464.0 ps and hold -138.8 ps (SS), -107.4 ps (FF) without repair | cts-integ3 (4c4f4cd) |
 | Routing | M1 to M7, DRC clean | global route without overflow; detailed routing stopped at 40 GB in its first iteration | route-chan (d822b8f) |
 | Throughput | at least 16 bytes a cycle | 15.66 | bench workload (4c4f4cd) |
 | Latency | at most 14 cycles | 14 on the workload run; up to 22 after a field that does not parse (scratch run) | bench workload (4c4f4cd) |
