@@ -213,7 +213,11 @@ flow banks, the staging macros and the carry tails, and the global-route
 estimate overflowed on M4, the pin layer (16,490 in run place-integ2, 490 with
 the blockages in run place-chan). The pin gap is left open for the logic of
 the south ports. Repair buffers and the spare groups may still stand in the
-channels, since a soft blockage holds only global placement.
+channels, since a soft blockage holds only global placement. The placer can
+also leave a few cells on the keep-out's hard blockage (eight on the RTL of
+4c4f4cd), which legalization would move out only at detailed placement, so
+global placement moves them just north of it, and the floorplan check on the
+stitched database sees the keep-out empty.
 
 .. list-table::
    :header-rows: 1

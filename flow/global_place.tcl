@@ -52,6 +52,22 @@ if {[setting PLACE_TIMING_DRIVEN]} {
   global_placement -routability_driven -density [setting PLACE_DENSITY]
 }
 
+# keep-out
+# The placer can leave a few cells on the keep-out's hard blockage, which
+# legalization would move out only at the last placement stage. They go just
+# north of it here, so that no stage in between sees a cell there.
+lassign [keepout_box] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  if {[to_um [$box xMax]] > $keepout_x0 && [to_um [$box yMin]] < $keepout_y1} {
+    $inst setLocation [$box xMin] [to_dbu $keepout_y1]
+    incr moved
+  }
+}
+puts "global place: $moved cells moved out of the keep-out"
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
