@@ -81,9 +81,9 @@ placement of each unit moves with the others.
 The CI run of this commit then failed the floorplan check on the stitched
 database: global placement had left eight cells on the keep-out's hard
 blockage, which detailed placement would have moved out. The global placement
-stage now moves such cells north of the keep-out (commit after 4c4f4cd's
-records). The figures above come from the run before that change, whose
-detailed placement had legalized the same eight cells.
+stage now moves such cells north of the keep-out (commit b33cbcc). The
+figures above come from the run before that change, whose detailed placement
+had legalized the same eight cells.
 
 Synthesis with ``ABC_CLOCK_PERIOD_IN_PS`` at 600 in place of 889 was tried on
 the same RTL. It gave a netlist identical to the first but for its file
