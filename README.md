@@ -23,7 +23,10 @@ the channels that the SRAM pins face.
 
 Not signed off. Each figure below names the run and commit it comes from. The
 RTL of this landing is that of commit 4c4f4cd; later commits change the bench
-cases, the documents and the run records. CI_STATUS_LINE
+cases (c59a945), the global placement stage (b33cbcc, cells left on the
+keep-out move north of it), the documents and the run records. `.ci/run` of
+commit b33cbcc passed from a clean clone in 28 minutes (6 passed, 0 failed);
+the later commits change only the README, the documents and the run records.
 
 Closed:
 - the specification, interface specification, design-review table and the
@@ -96,7 +99,7 @@ Open (each with its figure in signoff/pending or below):
   is never filled), and the known weaknesses that the specification keeps
   (one boundary a direction, SIP messages across segments, carried lines
   resent alone);
-- CI takes CI_MINUTES minutes against the aim of 20, because synthesis
+- CI takes 28 minutes against the aim of 20, because synthesis
   (about 11 minutes) and global placement run one after the other on the
   flow step.
 
