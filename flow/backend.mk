@@ -4,8 +4,9 @@
 # OPENROAD, STAGE_TIMEOUT, COMMON_TCL and stage_hash, so it is included after them.
 
 # threads
-# Detailed routing gets eight threads, the other stages the flow's four.
-ROUTE_THREADS := 8
+# Detailed routing gets twelve of the machine's fifteen threads, since at full
+# size it needs the machine to itself for memory; the other stages get the flow's four.
+ROUTE_THREADS := 12
 ROUTE_OPENROAD := openroad -no_init -exit -threads $(ROUTE_THREADS)
 ROUTE_TIMEOUT := 10800
 
@@ -50,6 +51,7 @@ export ROUTE_HOLD_MARGIN := 5
 # hour at 100% of the violating endpoints, and hold repair added about two
 # buffers a minute for 90 minutes on one scan input: both are capped here, and
 # the hold misses that are left go to the ECO stage.
+export ROUTE_REPAIR_DESIGN := 1
 export ROUTE_REPAIR_PASSES := 20
 export ROUTE_REPAIR_TNS := 20
 export ROUTE_HOLD_BUFFER_PERCENT := 2
@@ -112,7 +114,7 @@ $(eval $(call stage_hash,cts,flow/cts.tcl $(BACKEND_TCL),detail_place,\
   $(CTS_REPAIR_PASSES) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS)))
 $(eval $(call stage_hash,route,flow/route.tcl $(BACKEND_TCL),cts,\
   $(ROUTE_THREADS) $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) \
-  $(ROUTE_HOLD_MARGIN) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) $(ROUTE_REPAIR_PASSES) $(ROUTE_REPAIR_TNS) $(ROUTE_HOLD_BUFFER_PERCENT) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) \
+  $(ROUTE_HOLD_MARGIN) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) $(ROUTE_REPAIR_DESIGN) $(ROUTE_REPAIR_PASSES) $(ROUTE_REPAIR_TNS) $(ROUTE_HOLD_BUFFER_PERCENT) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) \
   $(ROUTE_STALL_ITERATIONS)))
 $(eval $(call stage_hash,eco,flow/eco_timing.tcl $(BACKEND_TCL),route,\
   $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER_PERCENT) $(ECO_REPAIR_PASSES) $(ROUTE_REPAIR_TNS) \

@@ -38,10 +38,17 @@ estimate_parasitics -global_routing
 write_lines $report [report_stage "groute before repair" {slow fast}]
 
 # repair on global-route parasitics
-repair_design -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file [report_file 6_congestion_repair_design.rpt]
+# ROUTE_REPAIR_DESIGN at 0 skips the slew and capacitance repair, which took
+# about 45 minutes at full size, for a first pass that only has to reach the
+# GDS; its misses then stand in the reports and in sign-off.
+if {$::env(ROUTE_REPAIR_DESIGN)} {
+  repair_design -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file 6_congestion_repair_design.rpt]
+} else {
+  write_lines $report [list "groute: slew and capacitance repair skipped (ROUTE_REPAIR_DESIGN 0)"]
+}
 
 # A pass count of zero skips setup repair and a buffer share of zero skips
 # hold repair, for a first pass that only has to reach the GDS; the
