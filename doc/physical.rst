@@ -407,9 +407,12 @@ These stages are in ``flow/backend.mk`` and start from ``4_place.odb``.
    * - Clock trees, SRAM clock pins, repair at both corners
      - ``flow/cts.tcl``
      - ``5_cts.odb``
-   * - Global route, repair, detailed route
+   * - Global route, repair on its parasitics
      - ``flow/route.tcl``
-     - ``6_1_groute.odb``, ``6_2_droute.odb``
+     - ``6_1_groute.odb``
+   * - Detailed route, extraction, timing report
+     - ``flow/droute.tcl``
+     - ``6_2_droute.odb``
    * - Timing ECO on extracted parasitics, incremental route
      - ``flow/eco_timing.tcl``
      - ``6_3_eco.odb``

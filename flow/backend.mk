@@ -114,9 +114,11 @@ $(eval $(call stage_hash,cts,flow/cts.tcl $(BACKEND_TCL),detail_place,\
   $(CTS_REPAIR_PASSES) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS)))
 $(eval $(call stage_hash,route,flow/route.tcl $(BACKEND_TCL),cts,\
   $(ROUTE_THREADS) $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) \
-  $(ROUTE_HOLD_MARGIN) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) $(ROUTE_REPAIR_DESIGN) $(ROUTE_REPAIR_PASSES) $(ROUTE_REPAIR_TNS) $(ROUTE_HOLD_BUFFER_PERCENT) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) \
-  $(ROUTE_STALL_ITERATIONS)))
-$(eval $(call stage_hash,eco,flow/eco_timing.tcl $(BACKEND_TCL),route,\
+  $(ROUTE_HOLD_MARGIN) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) $(ROUTE_REPAIR_DESIGN) $(ROUTE_REPAIR_PASSES) \
+  $(ROUTE_REPAIR_TNS) $(ROUTE_HOLD_BUFFER_PERCENT)))
+$(eval $(call stage_hash,droute,flow/droute.tcl $(BACKEND_TCL),route,\
+  $(ROUTE_THREADS) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) $(ROUTE_STALL_ITERATIONS)))
+$(eval $(call stage_hash,eco,flow/eco_timing.tcl $(BACKEND_TCL),droute,\
   $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER_PERCENT) $(ECO_REPAIR_PASSES) $(ROUTE_REPAIR_TNS) \
   $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_END_ITERATION)))
 $(eval $(call stage_hash,finish,flow/finish.tcl $(BACKEND_TCL),eco,\
@@ -124,7 +126,7 @@ $(eval $(call stage_hash,finish,flow/finish.tcl $(BACKEND_TCL),eco,\
 $(eval $(call stage_hash,views,flow/views.tcl $(BACKEND_TCL) $(ESLATE_HANDOFF_SDC),finish,\
   $(NUM_CORES) $(VIEW_CORNERS)))
 
-.PHONY: cts route eco finish views check-backend check-clock-slew check-slvt check-spares \
+.PHONY: cts groute route eco finish views check-backend check-clock-slew check-slvt check-spares \
         check-backend-bad check-clock-slew-bad check-slvt-bad check-spares-bad
 
 # Clock tree
@@ -139,19 +141,26 @@ $(OUT)/5_cts.odb: $(HASH)/cts.sha | $(OUT)/4_place.odb
 # Routing
 # The watch reads the log as it grows and ends the run, by its process id, when
 # detailed routing stalls.
+groute: $(OUT)/6_1_groute.odb
+
 route: $(OUT)/6_2_droute.odb
 
-$(OUT)/6_1_groute.odb $(OUT)/6_2_droute.odb &: $(HASH)/route.sha | $(OUT)/5_cts.odb
+$(OUT)/6_1_groute.odb: $(HASH)/route.sha | $(OUT)/5_cts.odb
 	@mkdir -p $(LOGS) $(REPORTS)
-	: > $(LOGS)/6_route.log
-	ESLATE_INPUT=$(ROOT)/$(OUT)/5_cts.odb ESLATE_GROUTE_OUTPUT=$(ROOT)/$(OUT)/6_1_groute.odb \
-	  ESLATE_OUTPUT=$(ROOT)/$(OUT)/6_2_droute.odb \
-	  timeout $(ROUTE_TIMEOUT) $(ROUTE_OPENROAD) flow/route.tcl > $(LOGS)/6_route.log 2>&1 & \
+	ESLATE_INPUT=$(ROOT)/$(OUT)/5_cts.odb ESLATE_OUTPUT=$(ROOT)/$@ \
+	  timeout $(ROUTE_TIMEOUT) $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_groute.log
+	@test -s $@
+
+$(OUT)/6_2_droute.odb: $(HASH)/droute.sha | $(OUT)/6_1_groute.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	: > $(LOGS)/6_droute.log
+	ESLATE_INPUT=$(ROOT)/$(OUT)/6_1_groute.odb ESLATE_OUTPUT=$(ROOT)/$@ \
+	  timeout $(ROUTE_TIMEOUT) $(ROUTE_OPENROAD) flow/droute.tcl > $(LOGS)/6_droute.log 2>&1 & \
 	pid=$$!; \
-	tail --pid=$$pid -n +1 -f $(LOGS)/6_route.log | \
+	tail --pid=$$pid -n +1 -f $(LOGS)/6_droute.log | \
 	  gawk -v pid=$$pid -v start=$(ROUTE_STALL_START) -v stall=$(ROUTE_STALL_ITERATIONS) "$$ROUTE_WATCH"; \
 	wait $$pid
-	@test -s $(OUT)/6_2_droute.odb
+	@test -s $@
 
 # Timing ECO
 eco: $(OUT)/6_3_eco.odb

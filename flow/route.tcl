@@ -1,4 +1,4 @@
-# Global routing, repair on its parasitics, antennas and detailed routing
+# Global routing, repair on its parasitics and antennas
 
 source $::env(ESLATE_ROOT)/flow/common.tcl
 source $::env(ESLATE_ROOT)/flow/eco_common.tcl
@@ -9,7 +9,7 @@ load_stage
 set_backend_rc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(ESLATE_DONT_USE)
-set report [report_file 6_route.rpt]
+set report [report_file 6_groute.rpt]
 file delete $report
 
 # layers
@@ -105,40 +105,5 @@ if {[llength $diodes]} {
   write_lines $report [list "groute: no diode cell in the libraries, antenna repair skipped"]
 }
 
-write_db $::env(ESLATE_GROUTE_OUTPUT)
-write_lines $report [list [format "groute: %d s" [expr {[clock seconds] - $started}]]]
-
-# detailed route
-# The make rule stops this step when the violation count stalls.
-set routed [clock seconds]
-set drc_report [report_file 6_route_drc.rpt]
-detailed_route \
-  -output_drc $drc_report \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -verbose 1
-
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-set antennas [check_antennas -report_file [report_file 6_route_antennas.rpt]]
-write_lines $report [list "droute: $violations violations, $antennas antenna violations" \
-  [format "droute: %d s" [expr {[clock seconds] - $routed}]]]
-
-# The database is written ahead of extraction, which drops the router's patches.
 save_stage
-
-# timing on extracted parasitics
-# The timer takes the extracted parasitics only from a SPEF.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir $::env(ESLATE_SCRATCH)
-write_spef $::env(ESLATE_SCRATCH)/6_route.spef
-read_spef $::env(ESLATE_SCRATCH)/6_route.spef
-write_lines $report [report_stage droute {slow fast}]
-write_lines $report [report_clock_arrivals droute]
-tee -file $report -append {report_checks -scenes slow -path_delay max -group_path_count 3 -format full_clock_expanded}
-tee -file $report -append {report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded}
-save_layout_image [report_file 6_route.png]
-write_lines $report [list [format "route: %d s" [expr {[clock seconds] - $started}]]]
+write_lines $report [list [format "groute: %d s" [expr {[clock seconds] - $started}]]]
