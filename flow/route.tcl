@@ -48,6 +48,9 @@ if {$::env(ROUTE_REPAIR_DESIGN)} {
   global_route -end_incremental -congestion_report_file [report_file 6_congestion_repair_design.rpt]
 } else {
   write_lines $report [list "groute: slew and capacitance repair skipped (ROUTE_REPAIR_DESIGN 0)"]
+  # insert_buffer below stops with a floating-point exception in the
+  # legalizer unless a detailed placement has run in this session.
+  detailed_placement
 }
 
 # A pass count of zero skips setup repair and a buffer share of zero skips
