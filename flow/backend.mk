@@ -32,6 +32,14 @@ export CTS_CLUSTER_DIAMETER := 40
 export CTS_SETUP_MARGIN := 10
 export CTS_HOLD_MARGIN := 10
 export CTS_HOLD_BUFFER_PERCENT := 20
+# The tree is balanced again from the timer's arrivals, with BUFx4 pads of
+# about 20 ps at the slow corner, to the 97% point of the register arrivals.
+# Groups of registers on a trunk net get a BUFx12 of their own.
+export CTS_BALANCE_BUFFER := BUFx4_ASAP7_75t_L
+export CTS_BALANCE_PERCENTILE := 97
+export CTS_BALANCE_STEP := 20
+export CTS_BALANCE_TOLERANCE := 15
+export CTS_BALANCE_ROUNDS := 5
 # Port registers are held within 30 ps of the mean arrival at the slow corner,
 # 14.5 ps inside sign-off's rule of 5% of the period, for the drift that repair
 # and routing bring.
@@ -111,7 +119,8 @@ BACKEND_TCL := flow/eco_common.tcl $(COMMON_TCL)
 $(eval $(call stage_hash,cts,flow/cts.tcl $(BACKEND_TCL),detail_place,\
   $(NUM_CORES) $(ESLATE_DONT_USE) $(CTS_MAX_SLEW) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
   $(CTS_CLUSTER_DIAMETER) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(CTS_HOLD_BUFFER_PERCENT) \
-  $(CTS_REPAIR_PASSES) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS)))
+  $(CTS_REPAIR_PASSES) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_PERCENTILE) \
+  $(CTS_BALANCE_STEP) $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_ROUNDS)))
 $(eval $(call stage_hash,route,flow/route.tcl $(BACKEND_TCL),cts,\
   $(ROUTE_THREADS) $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) \
   $(ROUTE_HOLD_MARGIN) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) $(ROUTE_REPAIR_DESIGN) $(ROUTE_REPAIR_PASSES) \

@@ -166,6 +166,17 @@ rename ::set_load {}
 rename ::cts_set_load ::set_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+write_lines $report [report_clock_arrivals "cts tree"]
+
+# tree balance
+# A round count of zero keeps the builder's own balance.
+if {$::env(CTS_BALANCE_ROUNDS) > 0} {
+  write_lines $report [balance_clock_tree clk $::env(CTS_BALANCE_BUFFER) $::env(CTS_BUFFERS) $::env(CTS_BALANCE_PERCENTILE) \
+    $::env(CTS_BALANCE_STEP) $::env(CTS_BALANCE_TOLERANCE) $::env(CTS_BALANCE_ROUNDS) -placement]
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 write_lines $report [report_stage "cts before repair" {slow fast}]
 write_lines $report [report_clock_arrivals "cts before repair"]
 

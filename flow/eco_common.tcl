@@ -234,3 +234,182 @@ proc write_gds {database} {
     -rm $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
   return $gds
 }
+
+# clock tree balance
+# The tree builder balances the gated branches against the ungated register
+# tree from its own delay estimate, with chains of delay buffers, and misses
+# by up to 100 ps. Here the pure delay buffers (those that drive one pin) come
+# out, and each branch is padded from the timer's slow-corner arrivals: every
+# buffer or clock gate gets, at its input, the number of pad buffers that
+# brings its earliest register to the target, less what its parents got.
+# Registers later than the target are left as they are.
+proc clock_tree_nodes {net parent} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      set child [$output getNet]
+      if {$child eq "NULL"} continue
+      dict set ::clock_parent $iterm $parent
+      dict lappend ::clock_children $parent $iterm
+      clock_tree_nodes $child $iterm
+    } elseif {[dict exists $::clock_arrival_slow $iterm]} {
+      dict lappend ::clock_children $parent $iterm
+    }
+  }
+}
+
+proc clock_tree_deficit {node target} {
+  if {[dict exists $::clock_arrival_slow $node]} {
+    return [expr {$target - [dict get $::clock_arrival_slow $node]}]
+  }
+  set deficit ""
+  foreach child [expr {[dict exists $::clock_children $node] ? [dict get $::clock_children $node] : {}}] {
+    set value [clock_tree_deficit $child $target]
+    if {$value ne "" && ($deficit eq "" || $value < $deficit)} {
+      set deficit $value
+    }
+  }
+  dict set ::clock_deficit $node $deficit
+  return $deficit
+}
+
+proc clock_pad {iterm master index} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master clock_pad_buffer_$index]
+  set pad_net [odb::dbNet_create $block clock_pad_$index]
+  $pad_net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $pad_net
+  $iterm connect $pad_net
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc clock_pad_group {iterms master index} {
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block $master clock_pad_buffer_$index]
+  set pad_net [odb::dbNet_create $block clock_pad_$index]
+  $pad_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $pad_net
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $pad_net
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+}
+
+proc remove_delay_buffers {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    $load disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    $load connect $input
+    incr removed
+  }
+  return $removed
+}
+
+proc balance_clock_tree {clock_name master_name group_master_name percentile step tolerance rounds parasitics} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set group_master [[ord::get_db] findMaster $group_master_name]
+  set removed [remove_delay_buffers]
+  estimate_parasitics $parasitics
+  set lines [list "balance $clock_name: $removed delay buffers that drive one pin removed"]
+  set root [[$block findBTerm $clock_name] getNet]
+  set added 0
+  set target ""
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ::clock_arrival_slow {}
+    set times {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+      if {$clock ne $clock_name} continue
+      dict for {pin corners} $pins {
+        set time [expr {1e12 * [dict get $corners slow]}]
+        dict set ::clock_arrival_slow [sta::sta_to_db_pin $pin] $time
+        lappend times $time
+      }
+    }
+    set times [lsort -real $times]
+    if {$target eq ""} {
+      set target [lindex $times [expr {int([llength $times] * $percentile / 100.0)}]]
+      lappend lines [format "balance %s: target %.1f ps, the %d%% point of %d registers" \
+        $clock_name $target $percentile [llength $times]]
+    }
+    lappend lines [format "balance %s: round %d, latency %.1f to %.1f ps" $clock_name $round \
+      [lindex $times 0] [lindex $times end]]
+    set ::clock_parent {}
+    set ::clock_children {}
+    set ::clock_deficit {}
+    clock_tree_nodes $root root
+    clock_tree_deficit root $target
+    set pads 0
+    dict for {node parent} $::clock_parent {
+      set own [dict get $::clock_deficit $node]
+      if {$own eq ""} continue
+      set above [expr {$parent eq "root" ? 0 : [dict get $::clock_deficit $parent]}]
+      set above [expr {max($above, 0)}]
+      set count [expr {int(floor(($own - $above + $step - $tolerance) / $step))}]
+      for {set pad 0} {$pad < $count} {incr pad} {
+        clock_pad $node $master $added
+        incr added
+      }
+      if {$count > 0} {
+        incr pads
+      }
+    }
+
+    # Registers that hang on a trunk net beside later branches can only be
+    # padded as a group, by a buffer of their own.
+    dict for {node children} $::clock_children {
+      set own [expr {$node eq "root" ? 0 : max([dict get $::clock_deficit $node], 0)}]
+      set early {}
+      foreach child $children {
+        if {![dict exists $::clock_arrival_slow $child]} continue
+        set need [expr {$target - [dict get $::clock_arrival_slow $child] - $own}]
+        if {$need >= $step - $tolerance} {
+          lappend early $child
+        }
+      }
+      if {[llength $early]} {
+        clock_pad_group $early [expr {[llength $early] > 4 ? $group_master : $master}] $added
+        incr added
+        incr pads
+      }
+    }
+    lappend lines "balance $clock_name: round $round, $pads branches padded, $added pad buffers in all"
+    if {!$pads} break
+    estimate_parasitics $parasitics
+  }
+  foreach line $lines {
+    puts $line
+  }
+  return $lines
+}
