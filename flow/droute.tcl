@@ -14,13 +14,16 @@ set_propagated_clock [all_clocks]
 set report [report_file 6_droute.rpt]
 file delete $report
 
+# layers
+set top_layer [setting MAX_ROUTING_LAYER]
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-$top_layer \
+  -clock $::env(ROUTE_CLOCK_BOTTOM_LAYER)-$top_layer
+
 # detailed route
 # The make rule stops this step when the violation count stalls.
 set drc_report [report_file 6_route_drc.rpt]
 detailed_route \
   -output_drc $drc_report \
-  -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
-  -top_routing_layer [setting MAX_ROUTING_LAYER] \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1
 
