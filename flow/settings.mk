@@ -46,6 +46,9 @@ export SPARE_AREA_PCT = 2.5
 export SPARE_REGS_FLOPS = 4
 
 # timing repair
+# Clock gates are not split yet (GATE_CLONE_FANOUT 0): the trial at 32 is in
+# the run records.
+export GATE_CLONE_FANOUT = 0
 export SETUP_SLACK_MARGIN = 0
 export REPAIR_TNS_PCT = 0
 export REPAIR_MAX_PASSES = 50
