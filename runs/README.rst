@@ -210,8 +210,38 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
      - 157,763 + tree
      - 
+   * - cts-bal1
+     - cts-integ3's tree, balance of 9e2ee29 in three rounds without trunk pads
+     - clock tree
+     - -463.3
+     - -460
+     - -85.6 (slow), -63.9 (fast)
+     - 
+     - 
+     - 157,763 + tree + 319 pads
+     - 
+   * - cts-bal2
+     - cts-integ3's tree, balance of 9e2ee29
+     - clock tree
+     - -463.3
+     - -449
+     - -85.6 (slow), -58.6 (fast)
+     - 
+     - 
+     - 157,763 + tree + 496 pads
+     - 
+   * - clone1
+     - place-integ3's chains, gates split at 32 (6b17303), tree with balance, no repair after it
+     - clock tree
+     - -387.4
+     - -470
+     - -91.2 (slow), -58.0 (fast)
+     - 
+     - 
+     - 724 gate copies, tree + 292 pads
+     - 
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), the size runs (size.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2 and clone1 (cts-balance.rst), the size runs (size.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.
