@@ -432,7 +432,18 @@ net before the tree, since the builder would give them a macro tree of their
 own clocked well ahead of the registers, and each is then driven by a buffer of
 its own from the net that drives the register leaf nearest to it. A buffer goes
 right at each clock pin. The SDC is then read again with ``clock_tree_built``
-set, so that the port budgets count from the built tree, and setup and hold are
+set, so that the port budgets count from the built tree.
+
+The builder balances the gated branches against the ungated register tree from
+its own delay estimate, and on this design it missed by up to 100 ps (runs
+cts-integ3 and cts-bal2, runs/cts-balance.rst). We therefore balance the tree
+again from the timer's slow-corner arrivals. The builder's delay buffers that
+drive a single pin come out, and each clock buffer or clock gate gets BUFx4
+pads at its input for the deficit of its earliest register against the 97%
+point of all arrivals, less what its parents already got. Registers on a trunk
+net beside later branches get a BUFx12 of their own. The step is re-timed after
+each round, for up to five rounds. It took the slow-corner spread from 175 to
+72 ps and halved the hold misses on cts-integ3's tree. Setup and hold are then
 repaired at the slow and fast corners together. Setup repair is capped at 50
 passes, as at placement, since on paths that no sizing can mend it would run
 for hours at this size.
@@ -470,7 +481,11 @@ cells in the GDS.
 For a first pass that only has to reach the GDS, ``CTS_REPAIR_PASSES`` and
 ``ROUTE_REPAIR_PASSES`` of 0 skip setup repair after the tree and at global
 route, and ``CTS_HOLD_BUFFER_PERCENT`` and ``ROUTE_HOLD_BUFFER_PERCENT`` of 0
-skip hold repair. The committed settings keep every repair.
+skip hold repair, and ``ROUTE_REPAIR_DESIGN`` of 0 skips the slew and
+capacitance repair at global route, which took 45 minutes at full size. The
+committed settings keep every repair. Global and detailed routing run in
+sessions of their own, since the detailed router needs most of the machine's
+memory at full size.
 
 Run full-1 (runs/full-1.rst) built the clock tree of the full design, and run
 route-full1 (runs/route-full1.rst) took it through global routing and repair.
