@@ -210,6 +210,16 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
      - 157,763 + tree
      - 
+   * - route-integ3
+     - cts-integ3, scripts of d14c421, no repair after placement
+     - detailed route, stopped after iteration 0
+     - -784.4 (global route)
+     - -745
+     - -276.4 (slow), -236.7 (fast)
+     - 0
+     - 59,601 after iteration 0
+     - 162,287
+     - 
    * - cts-bal1
      - cts-integ3's tree, balance of 9e2ee29 in three rounds without trunk pads
      - clock tree
@@ -241,7 +251,7 @@ not give. Areas are standard cells without fill, taps and decap.
      - 724 gate copies, tree + 292 pads
      - 
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2 and clone1 (cts-balance.rst), the size runs (size.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2 and clone1 (cts-balance.rst), route-integ3 (route-integ3.rst), the size runs (size.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.
