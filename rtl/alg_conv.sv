@@ -133,6 +133,8 @@ module alg_conv
   logic [31:0]      parsed_addr;
   logic [15:0]      parsed_port;
   logic             parsed_has_port;
+  logic             rejected;
+  logic [2:0]       rejected_record;
 
   // full is registered from the pointers of the next cycle, so ready leaves
   // from flops.
@@ -153,7 +155,9 @@ module alg_conv
     .out_ok      (parsed_ok),
     .out_addr    (parsed_addr),
     .out_port    (parsed_port),
-    .out_has_port(parsed_has_port)
+    .out_has_port(parsed_has_port),
+    .fail_valid  (rejected),
+    .fail_record (rejected_record)
   );
 
   // Binding request of the oldest record not yet sent. The request valid is a
@@ -278,7 +282,7 @@ module alg_conv
   logic         head_present;
   logic         head_done;
   logic         head_formatted;
-  logic         head_failed;
+  logic         head_rejected;
   logic         head_ready;
   logic         meta_room;
   logic         meta_take;
@@ -295,8 +299,8 @@ module alg_conv
   assign head_present = meta_ptr != write_ptr;
   assign head_done = (meta_pick[0] & done) != '0;
   assign head_formatted = formatted && (formatted_record == meta_ptr[2:0]);
-  assign head_failed = parsed && !parsed_ok && (parsed_record == meta_ptr[2:0]);
-  assign head_ready = head_present && (head_done || head_formatted || head_failed);
+  assign head_rejected = rejected && (rejected_record == meta_ptr[2:0]);
+  assign head_ready = head_present && (head_done || head_formatted || head_rejected);
   assign meta_room = !summary_skid_valid;
   assign meta_take = head_ready && meta_room;
   assign meta_load = !summary_valid || em_ready;
@@ -642,6 +646,7 @@ module alg_conv
   for (genvar i = 0; i < R; i++) begin : g_record
     logic alloc;
     logic parse_write;
+    logic reject_write;
     logic response_write;
     logic granted;
     logic armed_now;
@@ -673,6 +678,7 @@ module alg_conv
 
     assign alloc = take && (write_ptr[2:0] == 3'(i));
     assign parse_write = parsed && (parsed_record == 3'(i));
+    assign reject_write = rejected && (rejected_record == 3'(i));
     assign response_write = in_time[i] && rsp_ok;
     assign granted = request_valid && grant && (request_index == 3'(i));
     assign armed_now = arm_valid && (arm_record == 3'(i)) && (state_q == ST_WAIT);
@@ -689,7 +695,13 @@ module alg_conv
         if (alloc) begin
           state_q <= ST_OPEN;
         end
-        if (parse_write && !parsed_ok) begin
+        // The parser rejects every field that fails before its result leaves,
+        // so a result that is not ok needs no state change here. A rejected
+        // record can be done, and its summary and text gone, before that
+        // result arrives. It cannot be given out anew in the meantime, because
+        // the result comes at most six cycles after the take and the parser
+        // takes at most one record every two cycles.
+        if (reject_write) begin
           state_q <= ST_DONE;
         end
         if (granted) begin
@@ -807,6 +819,13 @@ module alg_conv
     assign new_len[i] = new_len_q;
     assign new_sum[i] = new_sum_q;
     assign code[i] = code_q;
+  end
+
+  // a result that is not ok finds its record rejected already
+  always_ff @(posedge clk) begin
+    if (~reset) begin
+      assert (!(parsed && !parsed_ok && (state[parsed_record] != ST_DONE)));
+    end
   end
 
 endmodule

@@ -5,7 +5,8 @@
 // takes one step per number pair. A third step is always the last, so the next
 // record can load in it and a PORT field takes three cycles. Two more stages
 // turn the digits into values and collect the field, and the result leaves in
-// arrival order.
+// arrival order. A field that fails is also reported from the first stage that
+// holds its error, so its summary need not wait for the last step.
 module alg_conv_parse
   import alg_pkg::*;
 (
@@ -24,7 +25,9 @@ module alg_conv_parse
   output logic                     out_ok,
   output logic [31:0]              out_addr,
   output logic [15:0]              out_port,
-  output logic                     out_has_port
+  output logic                     out_has_port,
+  output logic                     fail_valid,
+  output logic [2:0]               fail_record
 );
 
   localparam int N = FIELD_BYTES;
@@ -45,6 +48,38 @@ module alg_conv_parse
   logic [3:0] in_code [N+1];
   logic       in_bad;
 
+  // Marks that the kind never takes. The steps would reject them too, but
+  // only when they reach them, so they are rejected here with the bad
+  // characters and the field fails in its first step.
+  logic foreign_comma;
+  logic foreign_dot;
+  logic foreign_bar;
+  logic foreign_colon;
+
+  always_comb begin
+    foreign_comma = 1'b1;
+    foreign_dot = 1'b1;
+    foreign_bar = 1'b1;
+    foreign_colon = 1'b1;
+    case (in_kind)
+      KIND_PORT, KIND_PASV: begin
+        foreign_comma = 1'b0;
+      end
+      KIND_EPRT: begin
+        foreign_dot = 1'b0;
+        foreign_bar = 1'b0;
+      end
+      KIND_SDP_C: begin
+        foreign_dot = 1'b0;
+      end
+      KIND_VIA, KIND_CONTACT: begin
+        foreign_dot = 1'b0;
+        foreign_colon = 1'b0;
+      end
+      default: ;
+    endcase
+  end
+
   always_comb begin
     in_bad = (in_len == '0) || (in_len > FLEN_W'(N));
     for (int i = 0; i < N; i++) begin
@@ -58,6 +93,12 @@ module alg_conv_parse
         default: in_code[i] = ((ch >= 8'h30) && (ch <= 8'h39)) ? ch[3:0] : CODE_NONE;
       endcase
       if ((FLEN_W'(i) < in_len) && (in_code[i] == CODE_NONE)) begin
+        in_bad = 1'b1;
+      end
+      if ((FLEN_W'(i) < in_len) && (((in_code[i] == CODE_COMMA) && foreign_comma)
+                                 || ((in_code[i] == CODE_DOT) && foreign_dot)
+                                 || ((in_code[i] == CODE_BAR) && foreign_bar)
+                                 || ((in_code[i] == CODE_COLON) && foreign_colon))) begin
         in_bad = 1'b1;
       end
       if (FLEN_W'(i) == in_len) begin
@@ -202,7 +243,8 @@ module alg_conv_parse
               || (term[0] != expect0)
               || (lane1 && (!allow1 || !second_fit));
     // An error does not end the loop early, which keeps the kind checks off
-    // the loop control. The error is carried to the field's last step.
+    // the loop control. The error is carried to the field's last step, and
+    // the stage registers report it before then.
     step_last = !lane1 || (term[1] == CODE_END) || (step == 2'd2);
 
     // Codes after the second mark, for the next step. A step reads the first
@@ -292,12 +334,9 @@ module alg_conv_parse
   logic        part_error;
   logic        part_has_port;
   logic        part_port;
-  logic        part_lane1;
-  logic        part_above;
-  logic        part_edge;
   logic [9:0]  part_low0;
   logic [16:0] part_thousands;
-  logic [9:0]  part_low1;
+  logic [7:0]  part_low1;
 
   // Ten and a hundred times a digit, as tables, so that each number is one
   // three-operand add. Codes above 9 only occur in fields that fail.
@@ -311,7 +350,7 @@ module alg_conv_parse
   endfunction
 
   logic [9:0] low0;
-  logic [9:0] low1;
+  logic [7:0] low1;
 
   alg_add3 #(.WIDTH(10)) u_low0 (
     .a       (times(cut_digit0[2], 7'd100)),
@@ -321,10 +360,12 @@ module alg_conv_parse
     .sum     (low0)
   );
 
-  alg_add3 #(.WIDTH(10)) u_low1 (
-    .a       (times(cut_digit1[2], 7'd100)),
-    .b       (times(cut_digit1[1], 7'd10)),
-    .c       (10'(cut_digit1[0])),
+  // Lane 1 is always a byte, and its range is checked on the digits, so
+  // its value is needed modulo 256 only.
+  alg_add3 #(.WIDTH(8)) u_low1 (
+    .a       (8'(times(cut_digit1[2], 7'd100))),
+    .b       (8'(times(cut_digit1[1], 7'd10))),
+    .c       (8'(cut_digit1[0])),
     .carry_in(1'b0),
     .sum     (low1)
   );
@@ -342,11 +383,31 @@ module alg_conv_parse
     return value;
   endfunction
 
-  // Thousands of 66 or more make a port above 65535 whatever the rest, and 65
-  // does with a rest of 536 or more, so the range check needs no add.
+  // Range checks on the digits, so that a number out of range fails the
+  // field with the terminator check and not a stage later. Thousands of 66 or
+  // more make a port above 65535 whatever the rest, and 65 does with a rest of
+  // 536 or more.
   function automatic logic thousands_above(input logic [3:0] upper, input logic [3:0] lower);
     return (upper <= 4'd9) && (lower <= 4'd9) && ((upper > 4'd6) || ((upper == 4'd6) && (lower >= 4'd6)));
   endfunction
+
+  function automatic logic rest_above(input logic [3:0] hundreds, input logic [3:0] tens, input logic [3:0] ones);
+    return (hundreds > 4'd5) || ((hundreds == 4'd5) && ((tens > 4'd3) || ((tens == 4'd3) && (ones >= 4'd6))));
+  endfunction
+
+  function automatic logic byte_above(input logic [3:0] hundreds, input logic [3:0] tens, input logic [3:0] ones);
+    return (hundreds > 4'd2) || ((hundreds == 4'd2) && ((tens > 4'd5) || ((tens == 4'd5) && (ones > 4'd5))));
+  endfunction
+
+  logic cut_range0;
+  logic cut_range1;
+
+  assign cut_range0 = cut_port
+                    ? (thousands_above(cut_digit0[4], cut_digit0[3])
+                       || ((cut_digit0[4] == 4'd6) && (cut_digit0[3] == 4'd5)
+                           && rest_above(cut_digit0[2], cut_digit0[1], cut_digit0[0])))
+                    : byte_above(cut_digit0[2], cut_digit0[1], cut_digit0[0]);
+  assign cut_range1 = cut_lane1 && byte_above(cut_digit1[2], cut_digit1[1], cut_digit1[0]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -361,18 +422,17 @@ module alg_conv_parse
     part_step <= cut_step;
     part_record <= cut_record;
     part_error <= cut_error
-               || (cut_lane1 && (cut_term1 != cut_expect1) && !(cut_colon1 && (cut_term1 == CODE_COLON)));
+               || (cut_lane1 && (cut_term1 != cut_expect1) && !(cut_colon1 && (cut_term1 == CODE_COLON)))
+               || cut_range0
+               || cut_range1;
     part_has_port <= cut_colon1 && cut_lane1 && (cut_term1 == CODE_COLON);
     part_port <= cut_port;
-    part_lane1 <= cut_lane1;
-    part_above <= thousands_above(cut_digit0[4], cut_digit0[3]);
-    part_edge <= (cut_digit0[4] == 4'd6) && (cut_digit0[3] == 4'd5);
     part_low0 <= low0;
     part_thousands <= thousands(cut_digit0[4], cut_digit0[3]);
     part_low1 <= low1;
   end
 
-  // values and range checks, collected over the steps of the field
+  // values, collected over the steps of the field
   logic        sum_valid;
   logic        sum_last;
   logic [2:0]  sum_record;
@@ -391,9 +451,7 @@ module alg_conv_parse
     number = 16'(part_thousands + 17'(part_low0));
     next_addr = first_step ? '0 : sum_addr;
     next_port = first_step ? '0 : sum_port;
-    next_error = part_error || (!first_step && sum_error)
-              || (part_port ? (part_above || (part_edge && (part_low0 >= 10'd536))) : (part_low0 > 10'd255))
-              || (part_lane1 && (part_low1 > 10'd255));
+    next_error = part_error || (!first_step && sum_error);
     case (part_step)
       2'd0: begin
         if (part_port) begin
@@ -444,5 +502,30 @@ module alg_conv_parse
   assign out_addr = sum_addr;
   assign out_port = sum_port;
   assign out_has_port = sum_has_port;
+
+  // Early fail, from stage registers only. Every stage passes its error on
+  // to the field's last step, so a fail reported here always ends in a result
+  // that is not ok. When two stages hold errors of different records, the
+  // older record is reported, and the younger one shows again in a later
+  // stage. Every error of a step is in its part stage flag, which is never
+  // held back, so a field is reported at the latest a cycle before its result.
+  logic step_fail;
+  logic cut_fail;
+  logic part_fail;
+
+  assign step_fail = stepping && (step == 2'd0) && bad;
+  assign cut_fail = cut_valid && cut_error;
+  assign part_fail = part_valid && part_error;
+
+  always_comb begin
+    fail_valid = part_fail || cut_fail || step_fail;
+    if (part_fail) begin
+      fail_record = part_record;
+    end else if (cut_fail) begin
+      fail_record = cut_record;
+    end else begin
+      fail_record = record;
+    end
+  end
 
 endmodule
