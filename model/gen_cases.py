@@ -37,6 +37,14 @@ SYN_BURST_WAIT = 1540
 # on the same assumption. The slots age out 1,152 cycles after the write.
 SYN_SWEEP_WAIT = 1110
 
+# Cycles from the last beat of a train of growing segments to the reset, one round for each, the train's
+# length and the latency of its first binding. On this RTL the train's six flow-table writes come 71 to 85
+# cycles after its last beat, the first four two cycles apart, and the flow unit's reset starts four cycles
+# after the delay, so about every other round resets it with a write in its buffer.
+RESET_WRITE_DELAYS = tuple(range(67, 75))
+RESET_WRITE_TRAIN = 6
+RESET_WRITE_LATENCY = 60
+
 # keyword text that starts a field or a carry at a line start, none of it ending a line
 OPEN_TEXTS = (b"PORT", b"227", b"EPRT |1|", b"229 (", b"PORT 1,2,")
 
@@ -551,6 +559,17 @@ def run_ftp():
     case.send(server.segment(0, b"EPRT |1|10.0.x.5|6000|\r\n" + b"EPRT |1|10.0.0.5|60o0|\r\n"))
     case.send(server.segment(0, b"PORT 100,100,100,100,100,1000\r\n" + b"PORT 010,000,000,001,004,001\r\n"))
 
+    # A field that does not parse, close to the segment end. The parser finishes it after the last beat,
+    # and the segment must still leave within the latency bound. These fillers come from their own
+    # generator, so the segments after them keep their bytes.
+    tail_rng = random.Random(212)
+    for direction, line in ((0, b"PORT 10,0,0,1a,4,1\r\n"), (1, b"227 Entering Passive Mode (10,0,0,7,4,1x).\r\n"),
+                            (0, b"EPRT |1|10.0.0.5:6000|\r\n")):
+        for after in (0, 16, 48):
+            case.wait(100)
+            case.send(server.segment(direction, filler(24, tail_rng) + line + filler(after, tail_rng)))
+            case.engine.egress[-1].flags = EGRESS_LATENCY
+
     # header options, a bad input checksum kept as bad
     options = Connection(3)
     case.send(options.segment(0, filler(10, rng) + port_line(ip("10.0.3.1"), 0x777) + filler(10, rng),
@@ -673,6 +692,23 @@ def run_sip():
     case.nat.set((216, 0, SDP_C, ip("10.0.7.1"), 0), address=ip("192.168.200.100"))
     case.send(flow.segment(0, sip_message(b"INVITE sip:a@b SIP/2.0", [], b"v=0\r\nc=IN IP4 10.0.7.1\r\n",
                                           compact=True)))
+
+    # Media lines of eight bytes at lanes 0 and 8, so that the second field of every beat starts and ends in
+    # that beat and takes its start sum from the beat's second trigger. Three of them change length.
+    flow = Connection(218, SIP)
+    for port, new_port in ((2, 41), (5, 600), (6, 12345)):
+        case.nat.set((218, 0, SDP_M, 0, port), port=new_port)
+    start = b"INVITE sip:iris@example.com SIP/2.0"
+    headers = invite_headers(b"10.0.18.2:5060", b"10.0.18.3:5060")
+    media = b"".join(b"m=a %d \r\n" % port for port in range(1, 7))
+    pad = 4
+    while True:
+        body = b"v=0\r\na=" + b"x" * (pad - 4) + b"\r\n" + media
+        message = sip_message(start, headers, body)
+        if (20 + len(message) - len(media)) % 8 == 0:
+            break
+        pad += 1
+    case.send(flow.segment(0, message))
 
     # letters inside a body address and a media port
     flow = Connection(215, SIP)
@@ -1219,6 +1255,12 @@ def run_reset_clk():
     rng = random.Random(909)
     prologue(case, check_reset_values=True)
 
+    # The first segment after power-up is on flow 1023, with sequence and acknowledgment numbers at
+    # 0xFFFFFFFF. From an all-ones start, a write buffer that kept its state through the reset would write
+    # all ones into flow 1023's entry after the clear, which puts both boundaries at 0xFFFFFFFF with a delta
+    # of -1 after them and moves both numbers.
+    case.send(Connection(1023, seq=(MASK32, MASK32)).segment(0, filler(24, rng)))
+
     # register map errors and read-only writes
     for address in (0x010, 0x03C, 0x070, 0xFFC, 0x002, 0x041):
         case.apb_read(address, 0, error=True)
@@ -1243,6 +1285,28 @@ def run_reset_clk():
     for index in range(4):
         connection = Connection(120 + index)
         case.send(connection.segment(0, port_line(ip("10.0.120.%d" % index), 0x402) + filler(40, rng)))
+    case.regs()
+
+    # rst_n during the flow-table writes of a train of growing segments of one flow, a cycle later from
+    # round to round. The train's first binding answers late, so the writes come in a burst at the egress
+    # rate and do not stop when the NAT model stops answering for the reset. A write that is still in the
+    # write buffer when the reset acts must be lost, so the field-free segment of that flow after the
+    # clear leaves with its sequence number unchanged.
+    for round_index, delay in enumerate(RESET_WRITE_DELAYS):
+        flow = Connection(124 + round_index)
+        slow = ip("10.0.124.%d" % round_index)
+        fast = ip("10.0.125.%d" % round_index)
+        case.nat.set((flow.flow, 0, PORT, slow, 0x404), address=ip("10.10.124.%d" % round_index),
+                     latency=RESET_WRITE_LATENCY)
+        case.nat.set((flow.flow, 0, PORT, fast, 0x404), address=ip("10.10.125.%d" % round_index), latency=10)
+        case.send(flow.segment(0, port_line(slow, 0x404)))
+        for index in range(RESET_WRITE_TRAIN - 1):
+            case.send(flow.segment(0, port_line(fast, 0x404)))
+        case.reset(RESET_CLK, delay)
+        case.wait_reset()
+        case.anchor()
+        case.send(flow.segment(0, filler(20, rng), seq=flow.next[0] + 0x10000))
+        case.wait_anchor(1150)
     case.regs()
 
     # rst_n in every clk cycle of an APB transfer, reads at even offsets and writes at odd ones

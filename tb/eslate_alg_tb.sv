@@ -1111,8 +1111,8 @@ module eslate_alg_tb;
     if (record < egress_count) begin
       flags = int'(mem[record_pointer[record]][31:16]);
       if ((flags & EGRESS_LATENCY) != 0 && latency > LATENCY_BOUND)
-        fail($sformatf("short segment %0d behind a long one left %0d cycles after its start, bound %0d",
-                       ordinal, latency, LATENCY_BOUND));
+        fail($sformatf("segment %0d (flow %0d) left %0d cycles after its start, bound %0d", ordinal,
+                       mem[record_pointer[record]][9:0], latency, LATENCY_BOUND));
     end
   endtask
 
