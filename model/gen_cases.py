@@ -17,7 +17,7 @@ OP_WAIT_RESET, OP_SWEEP, OP_WAIT_CLEAR, OP_MARK, OP_APB_RANDOM, OP_PRESET, OP_EN
 OP_ANCHOR, OP_WAIT_ANCHOR = 17, 18
 
 SEG_CUT, SEG_STRAY, SEG_LINE_RATE = 1, 2, 4
-EGRESS_EXACT, EGRESS_LATENCY, EGRESS_PINHOLE_BOUND = 1, 2, 4
+EGRESS_EXACT, EGRESS_LATENCY, EGRESS_PINHOLE_BOUND, EGRESS_PARSE_FAIL = 1, 2, 4, 8
 
 CFG_OUT_READY, CFG_OUT_STALL, CFG_BIND_READY, CFG_PINHOLE_READY = 1, 2, 3, 4
 CFG_PINHOLE_STALL, CFG_SOURCE_GAP, CFG_NAT_JITTER, CFG_MEASURE = 5, 6, 7, 8
@@ -561,15 +561,16 @@ def run_ftp():
 
     # A field that does not parse, close to the segment end. The parser rejects it after the last beat,
     # and the segment must still leave within the latency bound. With less than 64 bytes after the field
-    # the RTL misses the bound, which the verification plan lists, so the bench holds it from 64 bytes on.
+    # the RTL misses the bound, so those segments are measured into the parse_fail_latency_cycles figure,
+    # which a goal holds to the bound, and the segments from 64 bytes on fail the run if they miss it.
     # These fillers come from their own generator, so the segments after them keep their bytes.
     tail_rng = random.Random(212)
     for direction, line in ((0, b"PORT 10,0,0,1a,4,1\r\n"), (1, b"227 Entering Passive Mode (10,0,0,7,4,1x).\r\n"),
                             (0, b"EPRT |1|10.0.0.5:6000|\r\n")):
-        for after in (64, 80):
+        for after in (0, 16, 48, 64, 80):
             case.wait(100)
             case.send(server.segment(direction, filler(24, tail_rng) + line + filler(after, tail_rng)))
-            case.engine.egress[-1].flags = EGRESS_LATENCY
+            case.engine.egress[-1].flags = EGRESS_LATENCY if after >= 64 else EGRESS_PARSE_FAIL
 
     # header options, a bad input checksum kept as bad
     options = Connection(3)

@@ -65,6 +65,12 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# The latency bound also holds for segments that end shortly after a field
+# that does not parse; the bench measures them apart from the runs' checks.
+[[goal]]
+figure = "bench_parse_fail_latency_cycles"
+max = 14
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
