@@ -473,6 +473,8 @@ module alg_scan
   logic [15:0] c_lf;
   logic [1:0]  c_trig_count;
   logic [3:0]  c_trig_lane [2];
+  logic [8:0]  c_trig_even_pick [2];
+  logic [8:0]  c_trig_odd_pick [2];
   logic [2:0]  c_trig_slot [2];
   logic        c_trig_ok [2];
   logic        c_trig_m1 [2];
@@ -548,6 +550,8 @@ module alg_scan
     .c_lf          (c_lf),
     .c_trig_count  (c_trig_count),
     .c_trig_lane   (c_trig_lane),
+    .c_trig_even_pick(c_trig_even_pick),
+    .c_trig_odd_pick(c_trig_odd_pick),
     .c_trig_slot   (c_trig_slot),
     .c_trig_ok     (c_trig_ok),
     .c_trig_m1     (c_trig_m1),
@@ -668,16 +672,18 @@ module alg_scan
 
   // the state of the carried line, assumed taken until the decision says not
   // Both sources keep it decoded, so that the first payload beat only selects.
+  // The lanes read it only at the first payload beat, so it is not zeroed
+  // elsewhere, and the lookup's side of the select is decoded a stage early.
   line_init_t src_init;
+  logic       init_from_look;
+
+  always_ff @(posedge bb_clk) begin
+    init_from_look <= ~a_bypass & a_ctx[7];
+  end
 
   always_comb begin
-    if (~bb_fp) begin
-      src_init = '0;
-    end else if (bb_bypass) begin
-      src_init = p_init;
-    end else begin
-      src_init = bb_ctx[7] ? look_init : '0;
-    end
+    src_init = line_init_t'(({$bits(line_init_t){bb_bypass}} & p_init)
+                            | ({$bits(line_init_t){init_from_look}} & look_init));
     init_field = src_init.field;
     init_wait = src_init.wait_on;
     init_prefix = src_init.prefix;
@@ -719,6 +725,8 @@ module alg_scan
   logic [13:0]       c_resume_start;
   logic [13:0]       c_done_start;
   logic              c_src_tail_cr;
+  logic              c_use_tail;
+  logic [15:0]       c_tail_sum;
   logic              c_fp_lf;
   logic              c_fp_payload;
   logic [1:0]        c_src_phase;
@@ -729,6 +737,18 @@ module alg_scan
       dec_done <= 1'b0;
     end else if (c_go) begin
       dec_done <= bb_sop ? 1'b0 : (dec_done | dec_now);
+    end
+  end
+
+  // The two resume flags follow the beat valid flag of stage D, so that they
+  // need no qualifying with it there.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      c_resume <= 1'b0;
+      c_done_res <= 1'b0;
+    end else if (run) begin
+      c_resume <= dec_now & splice & (src_phase == PH_FIELD) & ~src_done;
+      c_done_res <= dec_now & splice & (src_phase == PH_FIELD) & src_done;
     end
   end
 
@@ -746,8 +766,7 @@ module alg_scan
     end
     if (c_go) begin
       c_dec <= dec_now;
-      c_resume <= dec_now & splice & (src_phase == PH_FIELD) & ~src_done;
-      c_done_res <= dec_now & splice & (src_phase == PH_FIELD) & src_done;
+      c_use_tail <= dec_now & splice;
       if (bb_sop) begin
         c_splice <= 1'b0;
         c_found <= 1'b0;
@@ -1093,13 +1112,13 @@ module alg_scan
   logic [15:0] d_base;
   logic [15:0] base;
 
-  assign base = (c_dec & c_splice) ? src_rec.tail_sum : d_base;
+  assign base = c_use_tail ? c_tail_sum : d_base;
 
   always_ff @(posedge clk) begin
     if (d_go & c_sop) begin
       d_base <= 16'd0;
     end else if (d_go & c_dec) begin
-      d_base <= c_splice ? src_rec.tail_sum : 16'd0;
+      d_base <= c_use_tail ? c_tail_sum : 16'd0;
     end
   end
 
@@ -1165,8 +1184,8 @@ module alg_scan
   // until its line ends, with its text preloaded into the next engine.
   logic done_load;
 
-  assign resume = c_valid & c_resume;
-  assign done_load = c_valid & c_done_res;
+  assign resume = c_resume;
+  assign done_load = c_done_res;
   assign first_eng = (resume | done_load) ? ~eng_next : eng_next;
   assign open_eng = resume ? eng_next : eng_last;
   assign resume_start = c_resume_start;
@@ -1189,16 +1208,29 @@ module alg_scan
   logic [12:0] t_part_e [2];
   logic [12:0] t_part_o [2];
 
+  // The lanes give the word picks of each trigger one-hot, which keeps the
+  // lane arithmetic off the sums.
+  function automatic logic [10:0] pick_word(input logic [10:0] words [9], input logic [8:0] hot);
+    logic [10:0] w;
+    w = 11'd0;
+    for (int m = 0; m < 9; m++) begin
+      w = w | ({11{hot[m]}} & words[m]);
+    end
+    return w;
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic [4:0] start_lane;
-      start_lane = {1'b0, c_trig_lane[i]} + 5'd1;
+      logic [10:0] e;
+      logic [10:0] o;
+      e = pick_word(even_c, c_trig_even_pick[i]);
+      o = pick_word(odd_c, c_trig_odd_pick[i]);
       t_valid[i] = (i == 0) ? (c_trig_count != 2'd0) : (c_trig_count == 2'd2);
       t_eng[i] = (i == 0) ? first_eng : ~first_eng;
       t_start[i] = {1'b0, beat_pos} + {10'd0, c_trig_lane[i]} + 14'd1;
-      t_sum[i] = full_sum(start_lane, c_swap_copy[i], c_sp_before, even_c, odd_c);
-      t_part_e[i] = {2'd0, even_c[4'((start_lane + 5'd1) >> 1)]};
-      t_part_o[i] = {2'd0, odd_c[4'(start_lane >> 1)]};
+      t_sum[i] = add_split(c_sp_before, c_swap_copy[i] ? o : e, c_swap_copy[i] ? e : o);
+      t_part_e[i] = {2'd0, e};
+      t_part_o[i] = {2'd0, o};
       t_nsum[i] = {c_en_before + t_part_e[i], c_on_before + t_part_o[i]};
     end
   end
@@ -1329,34 +1361,57 @@ module alg_scan
                src_rec.field_prefix, src_rec.tail_sum};
   end
 
+  // how each capture engine is fed in this beat
+  logic [1:0] cap_trig [2];
+  logic       cap_resume [2];
+  logic       cap_preload [2];
+  logic       cap_hint;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      cap_trig[e][0] = t_valid[0] & (t_eng[0] == e[0]);
+      cap_trig[e][1] = t_valid[1] & (t_eng[1] == e[0]);
+      cap_resume[e] = resume & (eng_next == e[0]);
+      cap_preload[e] = (resume | done_load) & (eng_next == e[0]);
+    end
+  end
+
+  assign cap_hint = (c_valid & (c_trig_count != 2'd0)) | resume | done_load;
+
   alg_scan_capture u_capture0 (
-    .clk         (clk),
-    .reset       (reset),
-    .scan_en     (scan_en),
-    .run         (d_go),
-    .beat_valid  (1'b1),
-    .data        (c_data),
-    .payload     (c_payload),
-    .distance    (dist_now[0]),
-    .start       (eng_start_now[0]),
-    .preload     ((resume | done_load) & ~eng_next),
-    .preload_text(resume_text),
-    .text        (eng_text[0])
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .run            (d_go),
+    .hint           (cap_hint),
+    .data           (c_data),
+    .payload        (c_payload),
+    .trig_lane      (c_trig_lane),
+    .trig_hit       (cap_trig[0]),
+    .resume         (cap_resume[0]),
+    .resume_distance(c_resume_dist),
+    .held_distance  (eng_dist[0]),
+    .preload        (cap_preload[0]),
+    .preload_text   (resume_text),
+    .text           (eng_text[0])
   );
 
   alg_scan_capture u_capture1 (
-    .clk         (clk),
-    .reset       (reset),
-    .scan_en     (scan_en),
-    .run         (d_go),
-    .beat_valid  (1'b1),
-    .data        (c_data),
-    .payload     (c_payload),
-    .distance    (dist_now[1]),
-    .start       (eng_start_now[1]),
-    .preload     ((resume | done_load) & eng_next),
-    .preload_text(resume_text),
-    .text        (eng_text[1])
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .run            (d_go),
+    .hint           (cap_hint),
+    .data           (c_data),
+    .payload        (c_payload),
+    .trig_lane      (c_trig_lane),
+    .trig_hit       (cap_trig[1]),
+    .resume         (cap_resume[1]),
+    .resume_distance(c_resume_dist),
+    .held_distance  (eng_dist[1]),
+    .preload        (cap_preload[1]),
+    .preload_text   (resume_text),
+    .text           (eng_text[1])
   );
 
   // field ends; a field ends before its delimiter, one byte earlier for "|"
@@ -1627,21 +1682,28 @@ module alg_scan
   assign cl_new = (x_cl[0] | x_cl[1]) & x_m1[cl_pick] & ~(cl_seen & ~c_sop);
   assign cl_fire = d_go & cl_new;
 
+  // The gate opens on any beat with a field end, and the registers hold with
+  // a mux on cl_fire, which is too deep for a gate enable.
   logic cl_clk;
+  logic cl_hint;
+
+  assign cl_hint = c_valid & (c_end_count != 2'd0);
 
   alg_clock_gate u_cl_gate (
     .clk    (clk),
-    .enable (cl_fire),
+    .enable (cl_hint),
     .scan_en(scan_en),
     .gclk   (cl_clk)
   );
 
   always_ff @(posedge cl_clk) begin
-    cl_eng <= x_eng[cl_pick];
-    cl_start <= x_start[cl_pick][12:0];
-    cl_len <= x_len[cl_pick][2:0];
-    cl_begin <= x_begin[cl_pick];
-    cl_fsum <= x_fsum[cl_pick];
+    if (cl_fire) begin
+      cl_eng <= x_eng[cl_pick];
+      cl_start <= x_start[cl_pick][12:0];
+      cl_len <= x_len[cl_pick][2:0];
+      cl_begin <= x_begin[cl_pick];
+      cl_fsum <= x_fsum[cl_pick];
+    end
   end
 
   // digits, right-aligned to five places
@@ -2170,9 +2232,12 @@ module alg_scan
 
   logic rb_clk;
 
+  // The record registers load on every beat that may carry (c_co_beat,
+  // which alloc implies) and are read only while rb_valid is set, which keeps
+  // the carry decision off the gate enable.
   alg_clock_gate u_rb_gate (
     .clk    (clk),
-    .enable (alloc),
+    .enable (c_co_beat),
     .scan_en(scan_en),
     .gclk   (rb_clk)
   );
@@ -2208,11 +2273,13 @@ module alg_scan
   logic       next_rec_cr;
   logic [4:0] src_n;
   logic [5:0] src_fo;
+  logic [15:0] next_rec_tail_sum;
 
   always_comb begin
     next_rec_n = rb_valid ? ((rb_phase == PH_FIELD) ? rb_n : 5'd0) : rec_reg.n;
     next_rec_fo = rb_valid ? (rb_start - rb_ls_pos) : rec_reg.fo;
     next_rec_cr = rb_valid ? rb_cr : rec_reg.tail_cr;
+    next_rec_tail_sum = rb_valid ? swap_bytes(fold(rb_tail), rb_swap) : rec_reg.tail_sum;
     src_n = bb_bypass ? next_rec_n : look_rec.n;
     src_fo = bb_bypass ? next_rec_fo : look_rec.fo;
   end
@@ -2224,6 +2291,7 @@ module alg_scan
       c_resume_start <= {8'd0, bb_hdr_len} - {9'd0, src_n};
       c_done_start <= {8'd0, bb_hdr_len} + {8'd0, src_fo} - {7'd0, src_tail_len};
       c_src_tail_cr <= bb_bypass ? next_rec_cr : look_rec.tail_cr;
+      c_tail_sum <= bb_bypass ? next_rec_tail_sum : look_rec.tail_sum;
       c_fp_lf <= bb_lf[bb_hdr_len[3:0]];
       c_fp_payload <= bb_payload[bb_hdr_len[3:0]];
     end
@@ -2475,17 +2543,26 @@ module alg_scan
   end
 
   // the held record, kept with its engine's text until its line ends
+  // The gate opens on any beat that ends a field in an open line or brings a
+  // done record, and the register holds with a mux on the exact condition.
   logic h_clk;
+  logic h_load;
+  logic h_hint;
+
+  assign h_load = d_go & (x_hold[0] | x_hold[1] | done_hold);
+  assign h_hint = (c_valid & (c_end_open[0] | c_end_open[1])) | done_load;
 
   alg_clock_gate u_h_gate (
     .clk    (clk),
-    .enable (d_go & (x_hold[0] | x_hold[1] | done_hold)),
+    .enable (h_hint),
     .scan_en(scan_en),
     .gclk   (h_clk)
   );
 
   always_ff @(posedge h_clk) begin
-    h_q <= done_hold ? dw : (x_hold[1] ? x_w1 : x_w0);
+    if (h_load) begin
+      h_q <= done_hold ? dw : (x_hold[1] ? x_w1 : x_w0);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -2625,5 +2702,17 @@ module alg_scan
     rec_sum_sub[31:16] = (e_resumed[0] & e_q0.tfp_bar) ? ~(e_q0.bar_high ? 16'h7c00 : 16'h007c) : 16'd0;
   end
 
+
+  // The tail sum registered at the decision matches the record read in stage
+  // D, and every exact load condition lies inside its clock gate's enable.
+  always_ff @(posedge clk) begin
+    if (~reset) begin
+      assert (!(d_go & c_dec & c_splice & (c_tail_sum != src_rec.tail_sum)));
+      assert (!(alloc & ~c_co_beat));
+      assert (!(h_load & ~h_hint));
+      assert (!(cl_fire & ~cl_hint));
+      assert (!(d_go & (eng_start_now[0] | eng_start_now[1] | resume | done_load) & ~cap_hint));
+    end
+  end
 
 endmodule

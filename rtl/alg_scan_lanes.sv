@@ -50,6 +50,10 @@ module alg_scan_lanes
   output logic [15:0]  c_lf,
   output logic [1:0]   c_trig_count,
   output logic [3:0]   c_trig_lane [2],
+  // one-hot picks of the even and odd word sums before a field that starts
+  // after the trigger lane
+  output logic [8:0]   c_trig_even_pick [2],
+  output logic [8:0]   c_trig_odd_pick [2],
   output logic [2:0]   c_trig_slot [2],
   output logic         c_trig_ok [2],
   output logic         c_trig_m1 [2],
@@ -1005,6 +1009,43 @@ module alg_scan_lanes
     return o;
   endfunction
 
+  // events strictly above each lane
+  function automatic logic [15:0] above_or(input logic [15:0] v);
+    logic [15:0] r;
+    logic [15:0] z;
+    logic [15:0] o;
+    for (int i = 0; i < 16; i++) begin
+      r[i] = v[15 - i];
+    end
+    z = prefix_or(r);
+    for (int j = 0; j < 16; j++) begin
+      o[j] = (j < 15) & z[(j < 15) ? 14 - j : 0];
+    end
+    return o;
+  endfunction
+
+  // The even sum before lane k is word (k + 1) / 2, the odd one word k / 2,
+  // with k one past the trigger; no trigger picks lane 0's words.
+  function automatic logic [17:0] word_picks(input logic [15:0] hot);
+    logic [8:0] even;
+    logic [8:0] odd;
+    for (int m = 0; m < 9; m++) begin
+      even[m] = 1'b0;
+      odd[m] = 1'b0;
+      for (int j = 0; j < 16; j++) begin
+        if (((j + 2) >> 1) == m) begin
+          even[m] = even[m] | hot[j];
+        end
+        if (((j + 1) >> 1) == m) begin
+          odd[m] = odd[m] | hot[j];
+        end
+      end
+    end
+    even[1] = even[1] | ~|hot;
+    odd[0] = odd[0] | ~|hot;
+    return {odd, even};
+  endfunction
+
   function automatic logic [3:0] lane_of(input logic [15:0] hot);
     logic [3:0] n;
     n = 4'd0;
@@ -1076,6 +1117,7 @@ module alg_scan_lanes
   logic [15:0] e_last_v [2];
   logic [1:0]  trig_count_v [2];
   logic [3:0]  trig_lane_v [2][2];
+  logic [17:0] trig_picks_v [2][2];
   logic [2:0]  trig_slot_v [2][2];
   logic        trig_ok_v [2][2];
   logic        trig_m1_v [2][2];
@@ -1088,11 +1130,16 @@ module alg_scan_lanes
   logic        end_bad_v [2][2];
   logic        end_chk_v [2][2];
 
+  // The counts and the trigger order come from prefix and suffix ORs of the
+  // events themselves, so that they do not wait for the one-hot picks.
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       logic [15:0] m;
       logic [15:0] tv;
       logic [15:0] ev;
+      logic [15:0] t_upto;
+      logic [15:0] e_upto;
+      logic [15:0] e_above;
       m = (v == 1) ? ~b_first_piece : 16'hffff;
       tv = trig_any & m;
       ev = fend_any & m;
@@ -1100,8 +1147,11 @@ module alg_scan_lanes
       t_last_v[v] = last_hot(tv);
       e_first_v[v] = first_hot(ev);
       e_last_v[v] = last_hot(ev);
-      trig_count_v[v] = (tv == 16'd0) ? 2'd0 : ((t_first_v[v] == t_last_v[v]) ? 2'd1 : 2'd2);
-      end_count_v[v] = (ev == 16'd0) ? 2'd0 : ((e_first_v[v] == e_last_v[v]) ? 2'd1 : 2'd2);
+      t_upto = prefix_or(tv);
+      e_upto = prefix_or(ev);
+      e_above = above_or(ev);
+      trig_count_v[v] = ~t_upto[15] ? 2'd0 : ((|(tv & {t_upto[14:0], 1'b0})) ? 2'd2 : 2'd1);
+      end_count_v[v] = ~e_upto[15] ? 2'd0 : ((|(ev & {e_upto[14:0], 1'b0})) ? 2'd2 : 2'd1);
       for (int i = 0; i < 2; i++) begin
         logic [15:0] t;
         logic [15:0] h;
@@ -1109,6 +1159,7 @@ module alg_scan_lanes
         t = (i == 0) ? t_first_v[v] : t_last_v[v];
         h = (i == 0) ? e_first_v[v] : e_last_v[v];
         trig_lane_v[v][i] = lane_of(t);
+        trig_picks_v[v][i] = word_picks(t);
         trig_slot_v[v][i] = slot_at(t, trig_slot);
         trig_ok_v[v][i] = |(t & lane_ok);
         trig_m1_v[v][i] = |(t & lane_m1);
@@ -1129,10 +1180,12 @@ module alg_scan_lanes
         end_bad_v[v][i] = ((k == 3'd0) | (k == 3'd1)) & |(h & ~ok01 & ~last_pay);
         end_chk_v[v][i] = ((k == 3'd0) | (k == 3'd1)) & |(h & last_pay);
       end
-      trig_before_v[v][0] = |(t_first_v[v] & ~prefix_or(e_first_v[v]));
-      trig_before_v[v][1] = |(t_first_v[v] & ~prefix_or(e_last_v[v]));
-      trig_before_v[v][2] = |(t_last_v[v] & ~prefix_or(e_first_v[v]));
-      trig_before_v[v][3] = |(t_last_v[v] & ~prefix_or(e_last_v[v]));
+      // before the first end: no end at or below; before the last end: an
+      // end above, or no end at all
+      trig_before_v[v][0] = |(t_first_v[v] & ~e_upto);
+      trig_before_v[v][1] = |(t_first_v[v] & (e_above | {16{~e_upto[15]}}));
+      trig_before_v[v][2] = |(t_last_v[v] & ~e_upto);
+      trig_before_v[v][3] = |(t_last_v[v] & (e_above | {16{~e_upto[15]}}));
     end
   end
   assign sl_first = first_hot(sl_after);
@@ -1196,6 +1249,7 @@ module alg_scan_lanes
     c_trig_before <= trig_before_v[cancel];
     for (int i = 0; i < 2; i++) begin
       c_trig_lane[i] <= trig_lane_v[cancel][i];
+      {c_trig_odd_pick[i], c_trig_even_pick[i]} <= trig_picks_v[cancel][i];
       c_trig_slot[i] <= trig_slot_v[cancel][i];
       c_trig_ok[i] <= trig_ok_v[cancel][i];
       c_trig_m1[i] <= trig_m1_v[cancel][i];
