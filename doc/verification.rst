@@ -122,8 +122,10 @@ Runs
        do not parse (a letter or a space inside a number of every FTP kind, a
        29-byte text, and a 23-byte text with leading zeros that does parse),
        header options, an input checksum that is wrong, seven 13-byte 229 lines
-       in a row, header-only segments, and a pinhole queue held full while
-       single-PORT segments follow, the last four answering late
+       in a row, header-only segments, a pinhole queue held full while
+       single-PORT segments follow, the last four answering late, and fifteen
+       segments sent alone that end 0 to 80 bytes after a PORT, 227 or EPRT
+       field that does not parse
      - Field table; design review case of growth across a staging word
    * - ``test=sip``
      - One-segment INVITE whose ``c=`` and ``m=`` change length, compact forms
@@ -133,8 +135,9 @@ Runs
        segment, a Via with a host name, text before the start line, eight
        messages whose new Content-Length runs from 530 to 4,040 (the last in a
        4,096-byte output segment), letters inside a ``c=`` address and an
-       ``m=`` port, and a body whose last line is a long ``m=`` line without
-       CR LF
+       ``m=`` port, a body whose last line is a long ``m=`` line without
+       CR LF, and an INVITE with six 8-byte media lines (``m=a N``), two fields
+       to a beat
      - SIP messages; design review case of the split INVITE
    * - ``test=carry``
      - PORT, 227 and EPRT lines split in the keyword and in the field in both
@@ -208,7 +211,10 @@ Runs
        at 4 cycles in mid-traffic with a segment half sent and eight responses in
        flight; ``rst_n`` in each of 46 clk cycles from the start of an APB
        transfer (reads at even offsets, writes at odd ones), each followed by an
-       access in the first pclk cycle after ``rst_n`` rises
+       access in the first pclk cycle after ``rst_n`` rises; eight resets during
+       the flow-table writes of a train of growing segments, each followed by a
+       segment on that flow; a first segment on flow 1023 at sequence and
+       acknowledgment 0xFFFFFFFF
      - Clocks, reset and test; registers
    * - ``test=reset_apb``
      - ``presetn`` alone at 4 cycles in each of 10 pclk cycles of an APB read
@@ -237,8 +243,14 @@ the cycle in which the segment's last beat is accepted, the cycle after the
 previous segment's last beat leaves, and the cycle after the last binding
 response for it arrives, to the first cycle in which its first beat is valid at
 egress. Every 2-beat segment behind a 93-beat one must meet the bound of 14
-cycles, or the run fails. Runs that fail on the current RTL stand in the
-testbench's pending list with their first error.
+cycles, or the run fails.
+
+The ftp run prints ``parse_fail_latency_cycles``, the worst latency, counted
+the same way, of its nine segments that end 0, 16 or 48 bytes after a field
+that does not parse. The RTL misses the bound there, so these segments do not
+fail the run. The figure is held to 14 by a goal of the sign-off configuration,
+and the miss stands in signoff/pending with its figure. The six segments with 64
+and 80 bytes after such a field fail the run if they miss the bound.
 
 Behaviour the testbench assumes
 -------------------------------
@@ -337,9 +349,11 @@ sign-off coverage check (``signoff run signoff/eslate_alg.toml --only
 coverage``), which counts a line when any run executes it and a branch for each
 arm of every ``if`` and ``?:`` and each ``case`` item, counts every instance of a
 module as one, and leaves out constant functions and code that parameters switch
-off. Its bar is 90% of each. On the RTL of commit 4c4f4cd and the cases of this
-revision it gives 5,231 of 5,259 lines (99.5%) and 1,759 of 1,777 branches
-(99.0%). The 18 branches that no run reaches are listed below by module.
+off. Its bar is 90% of each. On commit 94e31e9 it gives 99.5% of the lines and
+99.1% of the branches (clean-clone run of ``.ci/run``). On the RTL of commit
+4c4f4cd and the previous cases it gave 5,231 of 5,259 lines and 1,759 of 1,777
+branches, and the 18 branches that no run reached then are listed below by
+module.
 
 .. list-table::
    :header-rows: 1
@@ -379,12 +393,12 @@ Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/eslate_alg.toml --only
-mutants``) on the RTL of commit 4c4f4cd and the cases of this revision caught
-30 of 30 mutants over all modules (100%, bar 85%) and 17 of 20 in control
-logic (85%, bar 70%). One mutant of the first draw and two of the second were
-proved equivalent by the check, and one of the first was set aside by its RAM
-rule and drawn again. With the previous cases the check caught 29 and 17 on
-the same RTL. The runs that catch the mutants that survived before are these:
+mutants``) on commit 94e31e9 (the converter's early reject and the cases of
+this revision) caught 30 of 30 mutants over all modules (100%, bar 85%) and 18
+of 20 in control logic (90%, bar 70%), in a clean-clone run of ``.ci/run``. The
+two survivors are ``c_go & dec_now`` in ``alg_scan`` and the ``wb_valid``
+entry in ``alg_flow``, both argued below. On commit 4c4f4cd with the previous
+cases the check caught 30 and 17. The runs that catch the mutants that survived before are these:
 
 .. list-table::
    :header-rows: 1
@@ -460,49 +474,72 @@ draw, it is caught in dense, where flows 136 and 138 leave a line open in
 their other direction before the stretch in which a first beat waits for
 staging room.
 
-One survivor is not equivalent and has no passing test. In converter 0,
-``sum_error`` stuck at 0 in ``parsed && !parsed_ok`` (``head_failed`` in
-``alg_conv``) removes the path that sends the summary of a field that does not
-parse in the cycle in which the parser finishes it. The summary then leaves
-one cycle later from the record's done state, with the same content. The only
-change at the ports is that a segment whose summary is the last one its
-finalize waits for leaves one cycle later. That shows only through the
-latency bound of 14 cycles, and this RTL already misses the bound for such
-segments. A scratch run of workload with a latency print, with segments of
-24 filler bytes, a PORT line with a letter in a number (``PORT
-10,0,0,1a,4,1``) and then filler, sent after the measured window with egress
-ready, gave these latencies:
+The survivor of the earlier draw in the converter's summary path
+(``sum_error`` stuck at 0 in ``parsed && !parsed_ok``, the logic of
+``head_failed`` in ``alg_conv``) has no counterpart in this RTL. The parser now
+reports a failing field from the first stage register that holds its error
+(``fail_valid`` and ``fail_record`` in ``alg_conv_parse``), at the latest a
+cycle before its result, and the converter takes the summary from that report
+(``head_rejected``). A fault in that path changes no summary or text and only
+makes them leave later, so it shows only through the latency bound. A scratch
+run with segments of 24 filler bytes, the line ``PORT 10,0,0,1a,4,1`` and then
+filler, each sent alone with egress ready, gave these latencies:
 
 .. list-table::
    :header-rows: 1
 
    * - Bytes after the field
      - Latency (cycles)
+     - With ``head_rejected`` or ``step_fail`` stuck at 0
+   * - 0
+     - 18
+     - 19
    * - 16
-     - 22
-   * - 32
-     - 21
-   * - 48 to 128
-     - 20 down to 15, one less for every 16 bytes
-   * - 144
+     - 17
+     - 18
+   * - 48
+     - 15
+     - 16
+   * - 64
      - 14
-   * - 160 (no field)
+     - 15
+   * - 80
      - 13
+     - 14
 
-With the fault in every converter, each of these segments left one cycle
-later. The test that catches the mutant is the bound on these segments, and
-it fails on this RTL at up to 22 cycles, so it is not in the bench. A segment
-with 144 bytes after the field would catch the fault and pass, but only
-because it avoids the cases that fail. It is not used in place of the failing
-test. The miss is listed under Not covered.
+The ftp run's segments with 64 bytes after such a field meet the bound and
+would catch both faults. The ones with less text after the field miss it and
+are measured apart (Figures above).
+
+Three faults of the new cases were put in by hand on scratch builds, since the
+check's draw has none where the cases aim:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault put in by hand
+     - Caught by
+   * - Start sum of a field that starts and ends in one beat taken from the
+       beat's first trigger when it belongs to the second (``t_part_e[t]`` as
+       ``t_part_e[0]`` in ``x_fsum``, ``alg_scan``)
+     - Media lines of eight bytes, two fields to a beat, in sip. No run caught
+       it before
+   * - ``wb_valid`` holding its value in reset (``alg_flow``)
+     - Resets during the flow-table writes of a train of growing segments, in
+       reset_clk. Three of eight rounds fail
+   * - ``wb_valid`` taking its next value in reset
+     - From an all-ones start only: the first segment of reset_clk, on flow
+       1023 at 0xFFFFFFFF
+
+The survivor that the check names as the value after ``if (reset) begin``
+stuck at 0 in the logic of ``wb_valid`` holds, in the netlist, the write enable
+of ``wb_valid[1]`` at 0 when there is no drain, so the second entry is never
+set. That is the third fault argued below, not a lost reset, and coverage
+agrees, because the register behind the second entry never loads in any run.
 
 Four older survivors were worked through by hand and change no output for
 any input that the interface allows. The check leaves each one undecided, and
-they stay listed. On commit 4c4f4cd it drew ``c_go & dec_now`` again, and in
-place of the ``wb_valid`` fault below a lost reset in the same register
-(``alg_flow``, the reset branch of ``wb_valid``). The argument below was
-written for the second entry never set and has not been worked through for
-the reset. The arguments are these:
+they stay listed. The arguments are these:
 
 * ``c_end_open`` stuck at 1 in ``x_now`` (``alg_scan``). For a SIP beat the
   lanes compute ``end_open`` as the exact negation of ``end_ok``. ``c_proto``
@@ -533,6 +570,21 @@ the reset. The arguments are these:
   waiting beat's pass writes next. Tail reads wait while a tail pass is in any
   of the three stages after steering.
 
+The context queue's room flag (``ctx_space``) is never low, so a fault that
+drops it from ``ctx_room`` changes nothing. A row enters the queue in the
+cycle after a first beat passes the ingress and leaves in the cycle after the
+scanner ends its segment. Until then the segment has a beat in one of the five
+beat registers from the flow unit's buffer to stage C, or its next beat has not
+come yet, or it ended in the cycle before. The five registers move together on
+``run``, and the second buffer register loads only while the pipeline holds,
+after which ``f_room`` stops the ingress. A segment that reads its row has at
+least two beats, so five beats touch at most three segments, and in the cycle
+after an end the four beats behind it touch at most two more. ``q_count +
+rd_wait`` therefore stays at or below 3, and the RTL's assertion ties
+``ctx_space`` to that sum being below 4. A probe read 3 at most in every run
+and in a scratch stress case of 1,200 segments over 32 flows with egress
+paused.
+
 A scratch build with run-time checks for these conditions ran the twelve runs
 on d822b8f. It never saw a SIP field decided differently by ``x_now``, a
 resumed decision beat whose ``c_resume_dist`` differed from its value loaded
@@ -559,13 +611,26 @@ the counts, but fewer drops wait at once and the merge mutant can escape.
 Not covered
 -----------
 
-A segment whose last summary is that of a field that does not parse leaves
-up to 22 cycles after its last beat (16 bytes after a PORT field with a letter
-in a number), against the bound of 14. The bound holds only with 144 bytes or
-more after such a field, because the parser finishes the field after the
-segment has ended and the finalize waits for its summary. This is a miss of
-the latency bound on the current RTL, found by a scratch run, and the test
-for it is not in the bench.
+A segment whose last summary is that of a field that does not parse can leave
+more than 14 cycles after its last beat. The parser rejects a field with a
+character or mark that its kind never takes in its first step, and the
+converter sends its summary from that report. Its segment then leaves 18
+cycles after the last beat when the field ends in that beat, 17 with 16 bytes
+after it and 15 with 48, and the bound holds from 64 bytes on. The ftp run
+measures these segments (``parse_fail_latency_cycles``, 18 on commit 94e31e9),
+and the miss stands in signoff/pending. A field that fails on a number out of
+range or on the count of its numbers fails only when the parser reaches that
+number. The worst seen in a scratch run is 22 cycles for the last pair, and
+the bound then holds only with 128 bytes or more after it. These cases are not
+in the bench. The rest of the wait lies in the front and the finalize: the
+record reaches its converter 8 cycles after the field's last beat is accepted,
+the dispatch holds the descriptor until the converter has taken it, and the
+finalize issues two cycles after it takes the last summary.
+
+No case fills the flow unit's context queue, because no input can (the
+argument is under Mutants). A lost reset of the flow unit's write buffer in
+the form that takes its next value is caught only from an all-ones start,
+since the bench starts from zeros.
 
 The bench runs revision A0 only. A boundary test across sequence wrap, where
 A0's unsigned compare and B1's serial-number compare differ, is kept out of the
