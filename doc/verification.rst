@@ -627,6 +627,14 @@ record reaches its converter 8 cycles after the field's last beat is accepted,
 the dispatch holds the descriptor until the converter has taken it, and the
 finalize issues two cycles after it takes the last summary.
 
+No run reaches the scanner's hold of a carried done record whose line does not
+end at the first payload beat (``done_hold``): a scratch fault that drops
+``done_load`` from ``h_hint`` passed all twelve runs. The scanner's registered
+tail sum (``c_tail_sum``), which the dispatch's spliced sums take in place of
+the record mux, is held equal to the record that stage D reads only by an
+assertion in the RTL, which the bench runs fire on no case; it assumes that the
+lookup record does not change between stages C and D.
+
 No case fills the flow unit's context queue, because no input can (the
 argument is under Mutants). A lost reset of the flow unit's write buffer in
 the form that takes its next value is caught only from an all-ones start,

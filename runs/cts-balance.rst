@@ -131,4 +131,23 @@ No tree can give that back: the enable must come from a register, which is
 RTL work. Cloning stays off (``GATE_CLONE_FANOUT`` 0), because it has not been compared
 with repair after the tree, and its TNS cost is not understood.
 
-Not run: repair after the tree on either variant, routing of either tree.
+Repair after the balanced tree (runs cts-bal2r and clone1r)
+-----------------------------------------------------------
+
+The tree stage of commit 6b17303 with its repairs on (50 setup passes, then
+hold) ran on place-integ3 (cts-bal2r) and on clone1's placement (clone1r),
+three threads each. Setup repair found 3,902 and 4,114 violating endpoints and
+moved slowly. clone1r was stopped after 570 moves, and cts-bal2r was still in
+setup repair when this record was written::
+
+    cts-bal2r  Iter 990:  WNS -287.014 ps, 3,902 violating endpoints, worst u_front.u_scan.desc_sp_line
+    cts-bal2r  Iter 2900: WNS -280.134 ps, worst in u_front.u_scan.u_sum
+    clone1r    Iter 570:  WNS -292.930 ps, 4,114 violating endpoints, worst u_front.u_scan.u_lanes.c_end_count
+
+After repair the gate copies gain nothing (-292.9 against -287.0 ps at a
+similar point), so cloning stays off. With the balanced tree and repair, the
+design sits about 10 to 20 ps below its placed figure (-270.3 ps), and the
+worst paths are the scanner's again rather than the tree's.
+
+Not run: hold repair after the balanced tree (cts-bal2r had not reached it),
+routing of either tree.

@@ -22,86 +22,79 @@ the channels that the SRAM pins face.
 ## Status
 
 Not signed off. Each figure below names the run and commit it comes from. The
-RTL of this landing is that of commit 4c4f4cd; later commits change the bench
-cases (c59a945), the global placement stage (b33cbcc, cells left on the
-keep-out move north of it), the documents and the run records. `.ci/run` of
-commit b33cbcc passed from a clean clone in 28 minutes (6 passed, 0 failed);
-the later commits change only the README, the documents and the run records.
+RTL of this landing is that of commit d639f58 (the scanner's gate enables and
+the converter's early reject on top of 4c4f4cd); the placed figures of that RTL
+are in runs/place-round5.rst. `.ci/run` passed from a clean clone on commit
+94e31e9 in 28 minutes (6 passed, 0 failed) and is run again on the final
+commit (see the end of this section).
 
 Closed:
 - the specification, interface specification, design-review table and the
   two Murphi models (`make model`, 21 runs as expected);
-- the full RTL at P = 2 (set by the cell count, runs/synthesis.rst), now
-  148,217 synthesized cells and 136,188 without buffers and ties, under the
-  size bar of 150,000 (runs/place-integ3.rst);
-- the reference model and the twelve-run testbench; every run passes,
-  coverage is 99.5% of lines and 99.0% of branches, and the mutant check
-  catches 30 of 30 (100%) over all modules and 17 of 20 (85%) in control
-  logic, both over their bars. The carry unit's weakness with back-to-back
-  SYNs on flows that hold slots in both directions is fixed, and the carry run
-  now checks it;
+- the full RTL at P = 2 (set by the cell count, runs/synthesis.rst), under
+  the size bar of 150,000 synthesized cells without buffers and ties;
+- the reference model and the twelve-run testbench; every run passes. On
+  commit 94e31e9 coverage is 99.5% of lines and 99.1% of branches, and the
+  mutant check catches 30 of 30 (100%) over all modules and 18 of 20 (90%) in
+  control logic, both over their bars (clean-clone `.ci/run`);
 - constraints for `func` and `shift`, with a 60 ps clock-path slew limit, and
   the flow through synthesis, floorplan, power grid, scan, global placement
   with soft blockages over the SRAM channels, spares, chains, repair and
   detailed placement;
-- the clock-tree, routing, timing-ECO, finishing and view stages in `make`,
-  with the port registers balanced against the mean clock arrival after the
-  tree and at global route, and settings that skip the repairs after
-  placement for a first pass to the GDS (the timing ECO stage has not run);
+- the clock-tree stage now balances the tree again from the timer's arrivals
+  after the builder: on cts-integ3's tree the slow-corner spread fell from
+  175 to 72 ps, the port registers came within 28.2 ps of the mean (rule
+  44.5 ps), and hold fell from -138.3 to -85.6 ps (SS) and from -108.6 to
+  -58.6 ps (FF) before repair (run cts-bal2, runs/cts-balance.rst);
+- the routing, timing-ECO, finishing and view stages in `make`, with global
+  and detailed routing in sessions of their own, and settings that skip the
+  repairs after placement for a first pass to the GDS (the timing ECO stage
+  has not run);
 - the project's own post-layout scripts, each seen to fail on its bad case in
   CI: clock-path slew, SLVT share, spare cells, scan flush through every
   chain, the four-state reset check and the final-layout check (utilization,
   pin sides, keep-out on every layer);
-- `make signoff` (layout, views, the bump grid's feed points, the project's
-  scripts and the whole sign-off run) and `make b1` / `make signoff-b1` (the
-  patched RTL, its synthesis and the metal-only patch on spares) are written;
-  neither has run end to end, since the design has not been routed in detail.
-  The B1 patch still applies to this RTL (`make b1-rtl`).
+- `make signoff` and `make b1` / `make signoff-b1` are written; neither has run
+  end to end, since the design has not been routed in detail. The B1 patch
+  still applies to this RTL (`patch --dry-run` on d639f58).
 
 Open (each with its figure in signoff/pending or below):
-- timing: the reworked RTL places at setup WNS -270.3 ps and TNS -243 ns
-  after repair and detailed placement (goal: within 44 ps), with 2,288
-  endpoints under -20 ps (3,148 before). The deepest families left are the
-  scanner's carry context into its lanes' trigger and end flags, the
-  dispatch's payload-sum folds behind the scanner's bypass record, the delta
-  unit's double-dabble stage and the re-serializer's segment copy into the
-  egress data (runs/place-integ3.rst);
-- routing: with the channel blockages (run place-chan: overflow estimate 490
-  from 16,490), global routing of the full design finished without overflow,
-  but detailed routing was stopped in its first iteration when it held 40 GB
-  of the machine's 47 (run route-chan, d822b8f's RTL, no repair after
-  placement). It needs the machine to itself and about an hour for that
-  iteration alone. GDS, the views, power, IR drop and the whole sign-off
-  therefore have not run, and revision B1's layout patch has run only on a
-  placed database;
-- the clock tree: on the channel placement (route-chan) the latency is 503.8
-  to 626.4 ps at SS, with port registers up to 70.5 ps from the mean (rule
-  44.5 ps). The builder delays the ungated register tree by five BUFx24 to
-  match the gated branches and overshoots, which costs the worst setup path
-  118 ps of skew. `-balance_levels`, `-no_insertion_delay` and removing the
-  delay buffers were tried and none is better (runs/route-chan.rst). On the
-  reworked RTL (run cts-integ3, 4c4f4cd, no repair) the latency spreads
-  from 490.5 to 665.7 ps and setup falls from -270.3 ps placed to -464.0 ps,
-  with hold at -138.8 ps (SS) and -107.4 ps (FF), so the tree now costs more
-  than any logic path (runs/place-integ3.rst);
-- latency: a segment whose last summary is that of a field that does not
-  parse leaves up to 22 cycles after its last beat (bound 14), found by a
-  scratch run and not in the bench (doc/verification.rst, Not covered);
+- timing: see runs/place-round5.rst for this RTL's placed figures. The clock
+  tree adds a cost that ideal-clock reports at placement do not show: a clock
+  gate's clock pin comes 135 to 185 ps ahead of its registers, and the worst
+  paths after the tree end on gate enables (-463.3 ps on cts-integ3's tree
+  without repair, -288.5 ps after 990 repair moves, run cts7). The scanner's
+  gate enables now come from registers (netlist slack +27 to +561 ps on the
+  capture gates); the carry unit's kept gate (14 levels from `a_ctx`) and the
+  other units' gates have not been reworked. Splitting large gates by location
+  (`GATE_CLONE_FANOUT`) gained 76 ps before repair but nothing after it, and
+  stays off;
+- routing: the first full pass on the reworked RTL (run route-integ3,
+  runs/route-integ3.rst) routed globally without overflow and finished the
+  detailed router's first iteration in 85 minutes with 59,601 violations,
+  mostly on M2 and M3, at 47.8 GB (the machine has 47; a swap file outside the
+  repository carried it). It was stopped in the second iteration for lack of
+  time. GDS, the views, power, IR drop, the whole sign-off and B1's layout
+  patch have therefore not run;
+- latency: a segment that ends shortly after a field that does not parse
+  leaves 18 cycles after its last beat (bound 14). The ftp run measures it
+  (`bench_parse_fail_latency_cycles`, signoff/pending); the converter's early
+  reject took it from 23, and the rest lies in the front and the finalize.
+  Fields that fail on a number out of range reach 22 cycles in a scratch run
+  and are not in the bench. The early reject also added a 12-level path from
+  the parser's `stepping` into the converter's `meta_pick` (-283 ps placed);
 - throughput: 15.66 bytes a cycle on the workload run against 16
   (signoff/pending);
 - RTL freeze is not declared, because the timing figures above still call for
   RTL changes;
-- verification gaps that doc/verification.rst lists: three surviving mutants
-  (the converter's parse-fail summary path, which shows only through the
-  latency miss above, a lost reset of the flow unit's write buffer, not worked
-  through, and one argued equivalent), a scanner sum mutant and a flow-unit
-  queue-room mutant that passed scratch runs of the bench (the context queue
-  is never filled), and the known weaknesses that the specification keeps
-  (one boundary a direction, SIP messages across segments, carried lines
-  resent alone);
-- CI takes 28 minutes against the aim of 20, because synthesis
-  (about 11 minutes) and global placement run one after the other on the
-  flow step.
+- verification gaps that doc/verification.rst lists: two surviving mutants
+  argued equivalent, a scanner path (`done_hold`, a carried done record whose
+  line does not end at the first payload beat) that no run reaches, the
+  scanner's registered tail sum held equal to its record only by an assertion,
+  and the known weaknesses that the specification keeps (one boundary a
+  direction, SIP messages across segments, carried lines resent alone);
+- CI takes 28 minutes against the aim of 20, because synthesis and global
+  placement run one after the other on the flow step.
 
 ## Targets and results
 
