@@ -210,6 +210,46 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
      - 157,763 + tree
      - 
+   * - place-conv5
+     - 94e31e9
+     - detailed placement
+     - -308.1
+     - -312
+     - not repaired
+     - 
+     - 
+     - 156,733
+     - 23,443
+   * - place-round5
+     - d639f58
+     - detailed placement
+     - -277.5
+     - -233
+     - not repaired
+     - 621
+     - 
+     - 157,279
+     - 23,522
+   * - cts-bal2r
+     - place-integ3, tree stage of 6b17303 with repair, stopped in setup repair
+     - clock tree, setup repair
+     - -280.1 (after 2,900 moves)
+     - 
+     - not reached
+     - 
+     - 
+     - 
+     - 
+   * - clone1r
+     - clone1's placement, tree stage of 6b17303 with repair, stopped
+     - clock tree, setup repair
+     - -292.9 (after 570 moves)
+     - 
+     - not reached
+     - 
+     - 
+     - 
+     - 
    * - route-integ3
      - cts-integ3, scripts of d14c421, no repair after placement
      - detailed route, stopped after iteration 0
@@ -251,7 +291,7 @@ not give. Areas are standard cells without fill, taps and decap.
      - 724 gate copies, tree + 292 pads
      - 
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2 and clone1 (cts-balance.rst), route-integ3 (route-integ3.rst), the size runs (size.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2, clone1, cts-bal2r and clone1r (cts-balance.rst), route-integ3 (route-integ3.rst), place-conv5 and place-round5 (place-round5.rst), the size runs (size.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.

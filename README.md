@@ -13,20 +13,19 @@ pclk at 5 ns, and revision B1 is a metal-only respin of it.
 
 ![placed layout](runs/layout.png)
 
-The reworked RTL after detailed placement (run place-integ3, commit 4c4f4cd,
-P = 2): the eleven SRAMs in one row along the south edge (blue), the keep-out
-at the southeast corner (red), the M8/M9 straps, the spare groups (orange) and
-flops in green. Die 391.8 x 198.7 um. Soft blockages keep the logic out of
-the channels that the SRAM pins face.
+The RTL of this landing after detailed placement (run place-round5, commit
+d639f58, P = 2): the eleven SRAMs in one row along the south edge (blue), the
+keep-out at the southeast corner (red), the M8/M9 straps, the spare groups
+(orange) and flops in green. Die 392.3 x 198.7 um. Soft blockages keep the
+logic out of the channels that the SRAM pins face.
 
 ## Status
 
 Not signed off. Each figure below names the run and commit it comes from. The
 RTL of this landing is that of commit d639f58 (the scanner's gate enables and
-the converter's early reject on top of 4c4f4cd); the placed figures of that RTL
-are in runs/place-round5.rst. `.ci/run` passed from a clean clone on commit
-94e31e9 in 28 minutes (6 passed, 0 failed) and is run again on the final
-commit (see the end of this section).
+the converter's early reject on top of 4c4f4cd). `.ci/run` of commit d639f58
+passed from a clean clone in 26 minutes (6 passed, 0 failed); the later
+commits change only the README, the documents and the run records.
 
 Closed:
 - the specification, interface specification, design-review table and the
@@ -34,8 +33,8 @@ Closed:
 - the full RTL at P = 2 (set by the cell count, runs/synthesis.rst), under
   the size bar of 150,000 synthesized cells without buffers and ties;
 - the reference model and the twelve-run testbench; every run passes. On
-  commit 94e31e9 coverage is 99.5% of lines and 99.1% of branches, and the
-  mutant check catches 30 of 30 (100%) over all modules and 18 of 20 (90%) in
+  commit d639f58 coverage is 99.5% of lines and 99.1% of branches, and the
+  mutant check catches 30 of 30 (100%) over all modules and 17 of 20 (85%) in
   control logic, both over their bars (clean-clone `.ci/run`);
 - constraints for `func` and `shift`, with a 60 ps clock-path slew limit, and
   the flow through synthesis, floorplan, power grid, scan, global placement
@@ -59,11 +58,17 @@ Closed:
   still applies to this RTL (`patch --dry-run` on d639f58).
 
 Open (each with its figure in signoff/pending or below):
-- timing: see runs/place-round5.rst for this RTL's placed figures. The clock
+- timing: this RTL places at setup WNS -277.5 ps and TNS -233 ns after
+  repair and detailed placement (goal: within 44 ps), with 2,034 endpoints
+  under -20 ps (run place-round5, runs/place-round5.rst). The deepest kinds
+  left are the scanner lanes' end and trigger flags behind the carried line
+  state, the converter's new error path into `meta_pick`, the re-serializer's
+  merge pass into the egress data and the flow unit's waiting write. The clock
   tree adds a cost that ideal-clock reports at placement do not show: a clock
   gate's clock pin comes 135 to 185 ps ahead of its registers, and the worst
-  paths after the tree end on gate enables (-463.3 ps on cts-integ3's tree
-  without repair, -288.5 ps after 990 repair moves, run cts7). The scanner's
+  paths after the tree ended on gate enables (-463.3 ps on cts-integ3's tree
+  without repair, -280.1 ps after 2,900 repair moves, runs cts-bal2 and
+  cts-bal2r). The scanner's
   gate enables now come from registers (netlist slack +27 to +561 ps on the
   capture gates); the carry unit's kept gate (14 levels from `a_ctx`) and the
   other units' gates have not been reworked. Splitting large gates by location
@@ -88,7 +93,9 @@ Open (each with its figure in signoff/pending or below):
 - RTL freeze is not declared, because the timing figures above still call for
   RTL changes;
 - verification gaps that doc/verification.rst lists: two surviving mutants
-  argued equivalent, a scanner path (`done_hold`, a carried done record whose
+  argued equivalent, a new survivor in the scanner lanes' prefix OR
+  (`gen[j] | (prop[j] & gen[j-d])` in the logic of `end_count_v`, drawn on
+  d639f58) that has no test or argument yet, a scanner path (`done_hold`, a carried done record whose
   line does not end at the first payload beat) that no run reaches, the
   scanner's registered tail sum held equal to its record only by an assertion,
   and the known weaknesses that the specification keeps (one boundary a
@@ -100,17 +107,17 @@ Open (each with its figure in signoff/pending or below):
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -270.3 ps, TNS -243 ns after repair and detailed placement (placement parasitics), 2,288 endpoints under -20 ps, global-route overflow estimate 905 | place-integ3 (4c4f4cd) |
-| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | latency 490.5 to 665.7 ps at SS, port registers within 83.8 ps; setup -464.0 ps and hold -138.8 ps (SS), -107.4 ps (FF) without repair | cts-integ3 (4c4f4cd) |
-| Routing | M1 to M7, DRC clean | global route without overflow; detailed routing stopped at 40 GB in its first iteration | route-chan (d822b8f) |
-| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (4c4f4cd) |
-| Latency | at most 14 cycles | 14 on the workload run; up to 22 after a field that does not parse (scratch run) | bench workload (4c4f4cd) |
-| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 148,217 cells, 136,188 without buffers and ties, at P = 2 | place-integ3 (4c4f4cd) |
-| Bench | every run passes | 12 of 12 | signoff --only bench (4c4f4cd) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 85% (17 of 20) | signoff --only mutants (4c4f4cd, cases of c59a945) |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | signoff --only coverage (4c4f4cd) |
-| Utilization | 50% | 51.1% after detailed placement | place-integ3 (4c4f4cd) |
-| SLVT share | at most 25% of instances | 12.1% after detailed placement | place-integ3 (4c4f4cd) |
+| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -277.5 ps, TNS -233 ns after repair and detailed placement (placement parasitics), 2,034 endpoints under -20 ps, global-route overflow estimate 621 | place-round5 (d639f58) |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | with the balance step: latency 532.9 to 605.0 ps at SS, port registers within 28.2 ps; setup -463.3 ps, hold -85.6 ps (SS) and -58.6 ps (FF) without repair; setup -280.1 ps after 2,900 repair moves; clock-pin slew not measured | cts-bal2, cts-bal2r (4c4f4cd) |
+| Routing | M1 to M7, DRC clean | global route without overflow; 59,601 violations after the detailed router's first iteration (85 minutes, 47.8 GB), then stopped | route-integ3 (4c4f4cd) |
+| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (d639f58) |
+| Latency | at most 14 cycles | 14 on the workload run; 18 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`); up to 22 for a number out of range (scratch run) | bench (d639f58) |
+| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 148,139 cells, 136,007 without buffers and ties, at P = 2 | place-round5 (d639f58) |
+| Bench | every run passes | 12 of 12 | `.ci/run` (d639f58) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 85% (17 of 20) | `.ci/run` (d639f58) |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `.ci/run` (d639f58) |
+| Utilization | 50% | 51.0% after detailed placement | place-round5 (d639f58) |
+| SLVT share | at most 25% of instances | 11.7% after detailed placement | place-round5 (d639f58) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.65%, 73 groups | place-integ (e355f71) |
 | Static IR drop | at most 3% a rail, from a 40 um bump grid | not run | |
 | DRC, LVS, antennas | clean | not run | |
