@@ -231,14 +231,14 @@ not give. Areas are standard cells without fill, taps and decap.
      - 157,279
      - 23,522
    * - cts-bal2r
-     - place-integ3, tree stage of 6b17303 with repair, stopped in setup repair
-     - clock tree, setup repair
-     - -280.1 (after 2,900 moves)
+     - place-integ3, tree stage of 6b17303 with repair
+     - clock tree, setup and hold repair
+     - -266.8
+     - -287
+     - -93.1 (slow), -59.0 (fast)
      - 
-     - not reached
      - 
-     - 
-     - 
+     - 157,763 + tree + 21,417 hold buffers
      - 
    * - clone1r
      - clone1's placement, tree stage of 6b17303 with repair, stopped

@@ -136,18 +136,23 @@ Repair after the balanced tree (runs cts-bal2r and clone1r)
 
 The tree stage of commit 6b17303 with its repairs on (50 setup passes, then
 hold) ran on place-integ3 (cts-bal2r) and on clone1's placement (clone1r),
-three threads each. Setup repair found 3,902 and 4,114 violating endpoints and
-moved slowly. clone1r was stopped after 570 moves, and cts-bal2r was still in
-setup repair when this record was written::
+three threads each. clone1r was stopped after 570 setup moves, and cts-bal2r
+ran to the end in 95 minutes::
 
-    cts-bal2r  Iter 990:  WNS -287.014 ps, 3,902 violating endpoints, worst u_front.u_scan.desc_sp_line
-    cts-bal2r  Iter 2900: WNS -280.134 ps, worst in u_front.u_scan.u_sum
-    clone1r    Iter 570:  WNS -292.930 ps, 4,114 violating endpoints, worst u_front.u_scan.u_lanes.c_end_count
+    cts-bal2r  setup final: WNS -265.529 ps, 3,419 violating endpoints, worst u_front.u_scan.u_rb_gate
+    cts-bal2r  hold final:  21,417 buffers, +3.9% area, WNS -93.142 ps, worst u_convert.u_bind.rsp_port[0]
+    clone1r    Iter 570:    WNS -292.930 ps, 4,114 violating endpoints (cts-bal2r at a similar point: -287.014)
 
-After repair the gate copies gain nothing (-292.9 against -287.0 ps at a
-similar point), so cloning stays off. With the balanced tree and repair, the
-design sits about 10 to 20 ps below its placed figure (-270.3 ps), and the
-worst paths are the scanner's again rather than the tree's.
+    cts slow clk to clk: setup WNS -266.8 ps, hold WNS -93.1 ps
+    cts fast clk to clk: setup WNS 132.1 ps, hold WNS -59.0 ps
+    cts slow clk: 29049 registers, latency 498.9 to 599.3 ps, mean 542.1 ps, port registers within 42.7 ps of the mean
 
-Not run: hold repair after the balanced tree (cts-bal2r had not reached it),
-routing of either tree.
+With the balanced tree and repair, setup (-266.8 ps, TNS -287 ns) comes out
+3.5 ps better than the placed figure of the same RTL (-270.3 ps), so the tree
+no longer costs the design its timing. The gate copies gain nothing after
+repair, and cloning stays off. Hold repair left -93.1 ps (SS) and -59.0 ps (FF)
+with TNS of -32 and -37 ns, and it added 21,417 buffers, which the next pass
+must take into account at placement density. The port registers ended 42.7 ps
+from the mean, inside the rule of 44.5 ps with little to spare.
+
+Not run: routing of either tree.

@@ -67,8 +67,10 @@ Open (each with its figure in signoff/pending or below):
   tree adds a cost that ideal-clock reports at placement do not show: a clock
   gate's clock pin comes 135 to 185 ps ahead of its registers, and the worst
   paths after the tree ended on gate enables (-463.3 ps on cts-integ3's tree
-  without repair, -280.1 ps after 2,900 repair moves, runs cts-bal2 and
-  cts-bal2r). The scanner's
+  without repair, runs cts-bal2). With the balance step and the stage's
+  repair, setup came to -266.8 ps on 4c4f4cd's placement (placed -270.3 ps),
+  and hold repair left -93.1 ps (SS) and -59.0 ps (FF) after 21,417 buffers
+  (run cts-bal2r). The scanner's
   gate enables now come from registers (netlist slack +27 to +561 ps on the
   capture gates); the carry unit's kept gate (14 levels from `a_ctx`) and the
   other units' gates have not been reworked. Splitting large gates by location
@@ -108,7 +110,7 @@ Open (each with its figure in signoff/pending or below):
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -277.5 ps, TNS -233 ns after repair and detailed placement (placement parasitics), 2,034 endpoints under -20 ps, global-route overflow estimate 621 | place-round5 (d639f58) |
-| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | with the balance step: latency 532.9 to 605.0 ps at SS, port registers within 28.2 ps; setup -463.3 ps, hold -85.6 ps (SS) and -58.6 ps (FF) without repair; setup -280.1 ps after 2,900 repair moves; clock-pin slew not measured | cts-bal2, cts-bal2r (4c4f4cd) |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | with the balance step and repair: latency 498.9 to 599.3 ps at SS, port registers within 42.7 ps; setup -266.8 ps, hold -93.1 ps (SS) and -59.0 ps (FF) after 21,417 hold buffers; clock-pin slew not measured | cts-bal2r (4c4f4cd) |
 | Routing | M1 to M7, DRC clean | global route without overflow; 59,601 violations after the detailed router's first iteration (85 minutes, 47.8 GB), then stopped | route-integ3 (4c4f4cd) |
 | Throughput | at least 16 bytes a cycle | 15.66 | bench workload (d639f58) |
 | Latency | at most 14 cycles | 14 on the workload run; 18 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`); up to 22 for a number out of range (scratch run) | bench (d639f58) |
