@@ -491,10 +491,13 @@ Run full-1 (runs/full-1.rst) built the clock tree of the full design, and run
 route-full1 (runs/route-full1.rst) took it through global routing and repair.
 Run route-chan (runs/route-chan.rst) took the channel-blocked placement
 through global routing without overflow and into detailed routing, which was
-stopped in its first iteration when it held 40 GB of the machine's 47. A full
-detailed route of this design therefore needs the machine to itself. Detailed
-routing has run to the end only on the smaller route-trial database
-(runs/backend.rst).
+stopped in its first iteration when it held 40 GB of the machine's 47. Run
+route-integ3 (runs/route-integ3.rst) took the reworked RTL through the
+detailed router's first iteration in 85 minutes, with 59,601 violations left
+and 47.8 GB at its peak, and was stopped in the second. A full detailed route
+of this design therefore needs the machine to itself and an iteration cap
+(``ROUTE_END_ITERATION``) that fits the time left. Detailed routing has run to
+the end only on the smaller route-trial database (runs/backend.rst).
 
 Checks
 ------
