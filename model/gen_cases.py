@@ -778,6 +778,19 @@ def run_carry():
     case.send(flow.segment(0, b"lost\r\n" + port_line(ip("10.0.21.7"), 0x507) + partial[:11]))
     case.send(flow.segment(0, partial[11:] + port_line(ip("10.0.21.8"), 0x508)))
 
+    # A dropped tail, and a 32-byte header that puts the next segment's payload at lane 0. Its first line
+    # ends at once, and a short field line then ends at lane 6 or 7 of that beat, after the piece of the
+    # dropped line, which the lanes mask out late. No field that parses fits there, so these four show only
+    # in FIELDS_UNCHANGED.
+    for index, front in enumerate((b"\nPORT \r\n", b"\r\nPORT \r\n", b"\n227 ()\r\n", b"\nPORT 1\r\n")):
+        flow = Connection(60 + index)
+        line = port_line(ip("10.0.60.%d" % index), 0x560 + index)
+        case.nat.set((60 + index, 0, PORT, ip("10.0.60.%d" % index), 0x560 + index),
+                     address=ip("192.168.60.%d" % index), port=0x1560 + index)
+        case.send(flow.segment(0, b"NOOP\r\n" + line[:13]))
+        flow.next[0] += 40
+        case.send(flow.segment(0, front + line + b"NOOP\r\n", options=b"\x01" * 12))
+
     # retransmission of a trimmed segment covers the held tail
     flow = Connection(24)
     line = port_line(ip("10.0.24.1"), 0x509)
