@@ -349,7 +349,7 @@ sign-off coverage check (``signoff run signoff/eslate_alg.toml --only
 coverage``), which counts a line when any run executes it and a branch for each
 arm of every ``if`` and ``?:`` and each ``case`` item, counts every instance of a
 module as one, and leaves out constant functions and code that parameters switch
-off. Its bar is 90% of each. On commit d639f58 it gives 99.5% of the lines and
+off. Its bar is 90% of each. On commit dd08de6 it gives 99.5% of the lines and
 99.1% of the branches (clean-clone run of ``.ci/run``). On the RTL of commit
 4c4f4cd and the previous cases it gave 5,231 of 5,259 lines and 1,759 of 1,777
 branches, and the 18 branches that no run reached then are listed below by
@@ -393,15 +393,24 @@ Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/eslate_alg.toml --only
-mutants``) on commit d639f58 (the scanner's gate enables and the converter's
-early reject, with the cases of this revision) caught 30 of 30 mutants over
-all modules (100%, bar 85%) and 17 of 20 in control logic (85%, bar 70%), in a
-clean-clone run of ``.ci/run``. Two survivors are ``c_go & dec_now`` in
-``alg_scan`` and the ``wb_valid`` entry in ``alg_flow``, both argued below. The
-third is new with the scanner's rewrite: ``gen[j] | (prop[j] & gen[j-d])``
-stuck at 0 in the running OR of ``alg_scan_lanes`` that feeds
-``end_count_v``. It has no test and no argument yet. On commit 94e31e9 the
-check caught 30 and 18 with the same cases. On commit 4c4f4cd with the previous
+mutants``) on commit dd08de6 (the scanner's gate enables, the converter's
+early reject and the cases of this revision) caught 30 of 30 mutants over all
+modules (100%, bar 85%) and 18 of 20 in control logic (90%, bar 70%), in a
+clean-clone run of ``.ci/run``. The two survivors are ``c_go & dec_now`` in
+``alg_scan`` and the ``wb_valid`` entry in ``alg_flow``, both argued below. On
+commit d639f58, before the last carry case, it caught 30 and 17, and the
+third survivor was new with the scanner's rewrite: ``gen[j] | (prop[j] & gen[j-d])``
+stuck at 0 in the prefix OR of ``alg_scan_lanes`` that feeds ``end_count_v``.
+In the netlist it forces bit 7 of the first stage (``gen[7] | gen[6]``) of the
+field-end count to 0, only in the copy that is used when a segment drops the
+carry slot that its context points to. It therefore shows only in the first
+payload beat of such a segment, and only for one field end at lane 6 or 7. The
+carry run now sends four segments after dropped tails, with 32-byte headers so
+that the payload starts at lane 0. In each, the first line ends at lane 0 or 1
+and a short field line ends at lane 6 or 7. No field that parses fits there,
+so the fault shows as four fields missing from ``FIELDS_UNCHANGED``, and a
+scratch build with it fails carry. On commit 94e31e9 the check caught 30 and
+18 with the cases before the scanner's rewrite. On commit 4c4f4cd with the previous
 cases the check caught 30 and 17. The runs that catch the mutants that survived before are these:
 
 .. list-table::

@@ -23,9 +23,10 @@ logic out of the channels that the SRAM pins face.
 
 Not signed off. Each figure below names the run and commit it comes from. The
 RTL of this landing is that of commit d639f58 (the scanner's gate enables and
-the converter's early reject on top of 4c4f4cd). `.ci/run` of commit d639f58
-passed from a clean clone in 26 minutes (6 passed, 0 failed); the later
-commits change only the README, the documents and the run records.
+the converter's early reject on top of 4c4f4cd), and its bench cases those of
+dd08de6. `.ci/run` of commit dd08de6 passed from a clean clone in 30 minutes
+(6 passed, 0 failed); the later commits change only the README, the documents
+and the run records.
 
 Closed:
 - the specification, interface specification, design-review table and the
@@ -33,8 +34,8 @@ Closed:
 - the full RTL at P = 2 (set by the cell count, runs/synthesis.rst), under
   the size bar of 150,000 synthesized cells without buffers and ties;
 - the reference model and the twelve-run testbench; every run passes. On
-  commit d639f58 coverage is 99.5% of lines and 99.1% of branches, and the
-  mutant check catches 30 of 30 (100%) over all modules and 17 of 20 (85%) in
+  commit dd08de6 coverage is 99.5% of lines and 99.1% of branches, and the
+  mutant check catches 30 of 30 (100%) over all modules and 18 of 20 (90%) in
   control logic, both over their bars (clean-clone `.ci/run`);
 - constraints for `func` and `shift`, with a 60 ps clock-path slew limit, and
   the flow through synthesis, floorplan, power grid, scan, global placement
@@ -95,14 +96,12 @@ Open (each with its figure in signoff/pending or below):
 - RTL freeze is not declared, because the timing figures above still call for
   RTL changes;
 - verification gaps that doc/verification.rst lists: two surviving mutants
-  argued equivalent, a new survivor in the scanner lanes' prefix OR
-  (`gen[j] | (prop[j] & gen[j-d])` in the logic of `end_count_v`, drawn on
-  d639f58) that has no test or argument yet, a scanner path (`done_hold`, a carried done record whose
+  argued equivalent, a scanner path (`done_hold`, a carried done record whose
   line does not end at the first payload beat) that no run reaches, the
   scanner's registered tail sum held equal to its record only by an assertion,
   and the known weaknesses that the specification keeps (one boundary a
   direction, SIP messages across segments, carried lines resent alone);
-- CI takes 28 minutes against the aim of 20, because synthesis and global
+- CI takes 26 to 30 minutes against the aim of 20, because synthesis and global
   placement run one after the other on the flow step.
 
 ## Targets and results
@@ -112,12 +111,12 @@ Open (each with its figure in signoff/pending or below):
 | Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -277.5 ps, TNS -233 ns after repair and detailed placement (placement parasitics), 2,034 endpoints under -20 ps, global-route overflow estimate 621 | place-round5 (d639f58) |
 | Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | with the balance step and repair: latency 498.9 to 599.3 ps at SS, port registers within 42.7 ps; setup -266.8 ps, hold -93.1 ps (SS) and -59.0 ps (FF) after 21,417 hold buffers; clock-pin slew not measured | cts-bal2r (4c4f4cd) |
 | Routing | M1 to M7, DRC clean | global route without overflow; 59,601 violations after the detailed router's first iteration (85 minutes, 47.8 GB), then stopped | route-integ3 (4c4f4cd) |
-| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (d639f58) |
-| Latency | at most 14 cycles | 14 on the workload run; 18 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`); up to 22 for a number out of range (scratch run) | bench (d639f58) |
+| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (dd08de6) |
+| Latency | at most 14 cycles | 14 on the workload run; 18 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`); up to 22 for a number out of range (scratch run) | bench (dd08de6) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 148,139 cells, 136,007 without buffers and ties, at P = 2 | place-round5 (d639f58) |
-| Bench | every run passes | 12 of 12 | `.ci/run` (d639f58) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 85% (17 of 20) | `.ci/run` (d639f58) |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `.ci/run` (d639f58) |
+| Bench | every run passes | 12 of 12 | `.ci/run` (dd08de6) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 90% (18 of 20) | `.ci/run` (dd08de6) |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `.ci/run` (dd08de6) |
 | Utilization | 50% | 51.0% after detailed placement | place-round5 (d639f58) |
 | SLVT share | at most 25% of instances | 11.7% after detailed placement | place-round5 (d639f58) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.65%, 73 groups | place-integ (e355f71) |
