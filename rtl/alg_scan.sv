@@ -326,6 +326,7 @@ module alg_scan
   logic [7:0]   a_base_word;
   logic         a_fp;
   logic [7:0]   a_ctx;
+  logic         a_ctx_ls;
   logic         a_bypass;
   logic [7:0]   a_ctx_other;
   logic         a_other;
@@ -401,6 +402,22 @@ module alg_scan
     end
   end
 
+  // The line start test of the context entry is formed as the entry loads,
+  // because it reaches every anchor of stage B.
+  function automatic logic ctx_line_start(input logic proto, input logic [7:0] ctx);
+    return proto ? (ctx != CTX_MID) : (ctx == CTX_START);
+  endfunction
+
+  always_ff @(posedge a_clk) begin
+    if (f_sop) begin
+      a_ctx_ls <= ctx_line_start(f_proto, f_proto ? CTX_SKIP : CTX_MID);
+    end else if (f_index == 9'd1) begin
+      a_ctx_ls <= ctx_line_start(f_proto, ctx_now);
+    end else begin
+      a_ctx_ls <= ctx_line_start(f_proto, a_ctx);
+    end
+  end
+
   alg_clock_gate u_bb_gate (
     .clk    (clk),
     .enable (run & a_valid),
@@ -472,6 +489,7 @@ module alg_scan
   logic [15:0] c_payload;
   logic [15:0] c_lf;
   logic [1:0]  c_trig_count;
+  logic [1:0]  c_count_copy [3];
   logic [3:0]  c_trig_lane [2];
   logic [8:0]  c_trig_even_pick [2];
   logic [8:0]  c_trig_odd_pick [2];
@@ -549,6 +567,7 @@ module alg_scan
     .c_payload     (c_payload),
     .c_lf          (c_lf),
     .c_trig_count  (c_trig_count),
+    .c_count_copy   (c_count_copy),
     .c_trig_lane   (c_trig_lane),
     .c_trig_even_pick(c_trig_even_pick),
     .c_trig_odd_pick(c_trig_odd_pick),
@@ -602,7 +621,7 @@ module alg_scan
   // segment start state for stage B (the beat in stage A's register)
   // A SIP segment starts at a line start unless the last one ended inside a
   // line outside any message.
-  assign init_ls = a_bypass ? tail_ls : (a_proto ? (a_ctx != CTX_MID) : (a_ctx == CTX_START));
+  assign init_ls = a_bypass ? tail_ls : a_ctx_ls;
 
   // ---------------------------------------------------------------- stage C
 
@@ -727,6 +746,8 @@ module alg_scan
   logic              c_src_tail_cr;
   logic              c_use_tail;
   logic [15:0]       c_tail_sum;
+  logic              use_tail_d;
+  logic [15:0]       tail_sum_d;
   logic              c_fp_lf;
   logic              c_fp_payload;
   logic [1:0]        c_src_phase;
@@ -741,14 +762,42 @@ module alg_scan
   end
 
   // The two resume flags follow the beat valid flag of stage D, so that they
-  // need no qualifying with it there.
-  always_ff @(posedge clk) begin
+  // need no qualifying with it there. They have copies below, so they keep
+  // the attribute too, or synthesis merges them into a copy.
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       c_resume <= 1'b0;
       c_done_res <= 1'b0;
     end else if (run) begin
       c_resume <= dec_now & splice & (src_phase == PH_FIELD) & ~src_done;
       c_done_res <= dec_now & splice & (src_phase == PH_FIELD) & src_done;
+    end
+  end
+
+  // Copies of the resume flags for the two capture engines (0 and 1) and for
+  // the field end logic (2), each some hundreds of loads. Each copy has a
+  // block of its own with the keep attribute, because synthesis merges equal
+  // flops.
+  logic [2:0] c_resume_copy;
+  logic [2:0] c_done_copy;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_resume_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        c_resume_copy[copy] <= 1'b0;
+      end else if (run) begin
+        c_resume_copy[copy] <= dec_now & splice & (src_phase == PH_FIELD) & ~src_done;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_done_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        c_done_copy[copy] <= 1'b0;
+      end else if (run) begin
+        c_done_copy[copy] <= dec_now & splice & (src_phase == PH_FIELD) & src_done;
+      end
     end
   end
 
@@ -766,7 +815,7 @@ module alg_scan
     end
     if (c_go) begin
       c_dec <= dec_now;
-      c_use_tail <= dec_now & splice;
+      c_use_tail <= use_tail_d;
       if (bb_sop) begin
         c_splice <= 1'b0;
         c_found <= 1'b0;
@@ -1109,17 +1158,18 @@ module alg_scan
   end
 
   // base of the spliced sums: the carried tail's sum
+  // The base is kept in a register of its own, loaded with the select of the
+  // next values of c_use_tail, c_tail_sum and d_base, so that the descriptor
+  // sums start from a flop.
   logic [15:0] d_base;
+  logic [15:0] d_base_d;
   logic [15:0] base;
 
-  assign base = c_use_tail ? c_tail_sum : d_base;
+  assign d_base_d = (d_go & c_sop) ? 16'd0 : ((d_go & c_dec) ? (c_use_tail ? c_tail_sum : 16'd0) : d_base);
 
   always_ff @(posedge clk) begin
-    if (d_go & c_sop) begin
-      d_base <= 16'd0;
-    end else if (d_go & c_dec) begin
-      d_base <= c_use_tail ? c_tail_sum : 16'd0;
-    end
+    d_base <= d_base_d;
+    base <= use_tail_d ? tail_sum_d : d_base_d;
   end
 
   // engines
@@ -1284,21 +1334,55 @@ module alg_scan
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic eng_next_d;
+  logic eng_last_d;
+
+  always_comb begin
+    if (c_trig_count == 2'd1) begin
+      eng_next_d = ~first_eng;
+      eng_last_d = first_eng;
+    end else if (c_trig_count == 2'd2) begin
+      eng_next_d = first_eng;
+      eng_last_d = ~first_eng;
+    end else if (resume | done_load) begin
+      eng_next_d = ~eng_next;
+      eng_last_d = eng_next;
+    end else begin
+      eng_next_d = eng_next;
+      eng_last_d = eng_last;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       eng_next <= 1'b0;
       eng_last <= 1'b0;
     end else if (d_go) begin
-      if (c_trig_count == 2'd1) begin
-        eng_next <= ~first_eng;
-        eng_last <= first_eng;
-      end else if (c_trig_count == 2'd2) begin
-        eng_next <= first_eng;
-        eng_last <= ~first_eng;
-      end else if (resume | done_load) begin
-        eng_next <= ~eng_next;
-        eng_last <= eng_next;
+      eng_next <= eng_next_d;
+      eng_last <= eng_last_d;
+    end
+  end
+
+  // Copies of the engine order for the two capture engines (0 and 1) and for
+  // the field end logic (2), kept like the resume flags.
+  logic [2:0] eng_next_copy;
+  logic       eng_last_copy;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_next_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        eng_next_copy[copy] <= 1'b0;
+      end else if (d_go) begin
+        eng_next_copy[copy] <= eng_next_d;
       end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      eng_last_copy <= 1'b0;
+    end else if (d_go) begin
+      eng_last_copy <= eng_last_d;
     end
   end
 
@@ -1367,12 +1451,17 @@ module alg_scan
   logic       cap_preload [2];
   logic       cap_hint;
 
+  // each engine's feed comes from copies of the flags of its own
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      cap_trig[e][0] = t_valid[0] & (t_eng[0] == e[0]);
-      cap_trig[e][1] = t_valid[1] & (t_eng[1] == e[0]);
-      cap_resume[e] = resume & (eng_next == e[0]);
-      cap_preload[e] = (resume | done_load) & (eng_next == e[0]);
+      logic loaded;
+      logic first;
+      loaded = c_resume_copy[e] | c_done_copy[e];
+      first = loaded ? ~eng_next_copy[e] : eng_next_copy[e];
+      cap_trig[e][0] = (c_count_copy[e] != 2'd0) & (first == e[0]);
+      cap_trig[e][1] = (c_count_copy[e] == 2'd2) & (~first == e[0]);
+      cap_resume[e] = c_resume_copy[e] & (eng_next_copy[e] == e[0]);
+      cap_preload[e] = loaded & (eng_next_copy[e] == e[0]);
     end
   end
 
@@ -1432,6 +1521,23 @@ module alg_scan
   logic [12:0] open_offset_e;
   logic [12:0] open_offset_o;
 
+  // the field end logic reads copies of the resume and engine flags
+  logic resume_x;
+  logic first_x;
+  logic open_x;
+  logic t_valid_x [2];
+  logic t_eng_x [2];
+
+  always_comb begin
+    resume_x = c_resume_copy[2];
+    first_x = (c_resume_copy[2] | c_done_copy[2]) ? ~eng_next_copy[2] : eng_next_copy[2];
+    open_x = c_resume_copy[2] ? eng_next_copy[2] : eng_last_copy;
+    t_valid_x[0] = c_count_copy[2] != 2'd0;
+    t_valid_x[1] = c_count_copy[2] == 2'd2;
+    t_eng_x[0] = first_x;
+    t_eng_x[1] = ~first_x;
+  end
+
   // A field that ends here without starting here belongs to the open engine.
   // Its sums before the beat less the engine's start sums are formed for
   // both engines, and the open engine only picks.
@@ -1442,45 +1548,57 @@ module alg_scan
       engine_e[e] = c_en_before - eng_nsum[e][25:13];
       engine_o[e] = c_on_before - eng_nsum[e][12:0];
     end
-    if (resume | eng_resumed[open_eng]) begin
+    if (resume_x | eng_resumed[open_x]) begin
       open_offset_e = c_en_before;
       open_offset_o = c_on_before;
     end else begin
-      open_offset_e = engine_e[open_eng];
-      open_offset_o = engine_o[open_eng];
+      open_offset_e = engine_e[open_x];
+      open_offset_o = engine_o[open_x];
     end
   end
 
+  // flags of a field length: above 0, 0, at most 5
+  function automatic logic [2:0] len_flags(input logic signed [7:0] len);
+    return {len > 8'sd0, len == 8'sd0, len <= 8'sd5};
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic [4:0]  lane;
-      logic        two;
-      logic        here;
-      logic        t;
-      logic [12:0] finish_e;
-      logic [12:0] finish_o;
+      logic [4:0]        lane;
+      logic              two;
+      logic              here;
+      logic              t;
+      logic [12:0]       finish_e;
+      logic [12:0]       finish_o;
+      logic signed [7:0] len_trig [2];
+      logic signed [7:0] len_eng [2];
+      logic signed [7:0] len_resume;
+      logic [2:0]        flags_trig [2];
+      logic [2:0]        flags_eng [2];
+      logic [2:0]        flags_resume;
+      logic [2:0]        flags;
       x_valid[i] = (i == 0) ? (c_end_count != 2'd0) : (c_end_count == 2'd2);
       two = ~c_proto_field & ((c_end_slot[i] == 3'd1) | (c_end_slot[i] == 3'd3));
-      if (t_valid[1] & c_trig_before[2 + i]) begin
+      if (t_valid_x[1] & c_trig_before[2 + i]) begin
         t = 1'b1;
         here = 1'b1;
-      end else if (t_valid[0] & c_trig_before[i]) begin
+      end else if (t_valid_x[0] & c_trig_before[i]) begin
         t = 1'b0;
         here = 1'b1;
       end else begin
         t = 1'b0;
         here = 1'b0;
       end
-      x_eng[i] = here ? t_eng[t] : open_eng;
+      x_eng[i] = here ? t_eng_x[t] : open_x;
       // A field that started before this beat keeps its engine's values from
       // before the beat, even when a later trigger restarts that engine; its
       // text is then lost, and the field leaves as one that does not parse.
-      x_start[i] = here ? eng_start_pos[x_eng[i]] : (resume ? resume_start : eng_start[x_eng[i]]);
-      x_clob[i] = ~here & ((t_valid[0] & (t_eng[0] == x_eng[i])) | (t_valid[1] & (t_eng[1] == x_eng[i])));
-      x_slot[i] = here ? c_trig_slot[t] : ((resume & ~here) ? {1'b0, c_resume_slot} : eng_slot[x_eng[i]]);
-      x_ok[i] = here ? c_trig_ok[t] : (resume | eng_ok[x_eng[i]]);
-      x_m1[i] = here ? c_trig_m1[t] : (~resume & eng_m1[x_eng[i]]);
-      x_resumed[i] = here ? 1'b0 : (resume | eng_resumed[x_eng[i]]);
+      x_start[i] = here ? eng_start_pos[x_eng[i]] : (resume_x ? resume_start : eng_start[x_eng[i]]);
+      x_clob[i] = ~here & ((t_valid_x[0] & (t_eng_x[0] == x_eng[i])) | (t_valid_x[1] & (t_eng_x[1] == x_eng[i])));
+      x_slot[i] = here ? c_trig_slot[t] : (resume_x ? {1'b0, c_resume_slot} : eng_slot[x_eng[i]]);
+      x_ok[i] = here ? c_trig_ok[t] : (resume_x | eng_ok[x_eng[i]]);
+      x_m1[i] = here ? c_trig_m1[t] : (~resume_x & eng_m1[x_eng[i]]);
+      x_resumed[i] = here ? 1'b0 : (resume_x | eng_resumed[x_eng[i]]);
       x_begin[i] = here ? t_sum[t] : eng_sum[x_eng[i]];
       lane = {1'b0, c_end_lane[i]} - (two ? 5'd1 : 5'd0);
       // Field sums by parity, from the lane parts of this beat. A field that
@@ -1504,17 +1622,31 @@ module alg_scan
         x_fsum[i] = {open_offset_e + finish_e, open_offset_o + finish_o};
       end
       // A field that starts in this beat has its length straight from the two
-      // lanes, which keeps the engine distances off that path.
+      // lanes. Every candidate length and its flags are formed from
+      // registers, and the start and engine only select them.
+      for (int c = 0; c < 2; c++) begin
+        len_trig[c] = 8'(c_end_lane[i]) - 8'(c_trig_lane[c]) - 8'sd1 - (two ? 8'sd1 : 8'sd0);
+        len_eng[c] = eng_dist[c] + 8'(c_end_lane[i]) - (two ? 8'sd1 : 8'sd0);
+        flags_trig[c] = len_flags(len_trig[c]);
+        flags_eng[c] = len_flags(len_eng[c]);
+      end
+      len_resume = resume_dist + 8'(c_end_lane[i]) - (two ? 8'sd1 : 8'sd0);
+      flags_resume = len_flags(len_resume);
       if (here) begin
-        x_len[i] = 8'(c_end_lane[i]) - 8'(c_trig_lane[t]) - 8'sd1 - (two ? 8'sd1 : 8'sd0);
+        x_len[i] = len_trig[t];
+        flags = flags_trig[t];
+      end else if (resume_x) begin
+        x_len[i] = len_resume;
+        flags = flags_resume;
       end else begin
-        x_len[i] = (resume ? resume_dist : eng_dist[open_eng]) + 8'(c_end_lane[i]) - (two ? 8'sd1 : 8'sd0);
+        x_len[i] = len_eng[open_x];
+        flags = flags_eng[open_x];
       end
       // A field too long or empty still counts, and the converter leaves it as
       // it is; an empty FTP field is a field except in EPRT.
       x_record[i] = x_valid[i] & x_ok[i] & (x_slot[i] != 3'd4)
-                  & ((x_len[i] > 8'sd0) | ((x_len[i] == 8'sd0) & ~c_proto_field & (x_slot[i] != 3'd1)));
-      x_cl[i] = x_valid[i] & x_ok[i] & (x_len[i] > 8'sd0) & (x_len[i] <= 8'sd5) & (x_slot[i] == 3'd4);
+                  & (flags[2] | (flags[1] & ~c_proto_field & (x_slot[i] != 3'd1)));
+      x_cl[i] = x_valid[i] & x_ok[i] & flags[2] & flags[0] & (x_slot[i] == 3'd4);
     end
   end
 
@@ -2284,6 +2416,9 @@ module alg_scan
     src_fo = bb_bypass ? next_rec_fo : look_rec.fo;
   end
 
+  assign use_tail_d = c_go ? (dec_now & splice) : c_use_tail;
+  assign tail_sum_d = (c_go & dec_now) ? (bb_bypass ? next_rec_tail_sum : look_rec.tail_sum) : c_tail_sum;
+
   always_ff @(posedge clk) begin
     if (c_go & dec_now) begin
       c_src_n <= src_n;
@@ -2291,7 +2426,7 @@ module alg_scan
       c_resume_start <= {8'd0, bb_hdr_len} - {9'd0, src_n};
       c_done_start <= {8'd0, bb_hdr_len} + {8'd0, src_fo} - {7'd0, src_tail_len};
       c_src_tail_cr <= bb_bypass ? next_rec_cr : look_rec.tail_cr;
-      c_tail_sum <= bb_bypass ? next_rec_tail_sum : look_rec.tail_sum;
+      c_tail_sum <= tail_sum_d;
       c_fp_lf <= bb_lf[bb_hdr_len[3:0]];
       c_fp_payload <= bb_payload[bb_hdr_len[3:0]];
     end

@@ -1,10 +1,10 @@
 // The capture engine takes the 23 bytes from a field's start position out of
 // each beat as it passes, rotated so that text byte i always comes from
-// rotated lane i mod 16. The rotation and the bytes taken are formed from
-// registers for each way the engine can be fed, and the late engine choice
-// only selects among them. The text sits behind one clock gate on a shallow
-// condition and holds with a mux, because the exact write condition is too
-// deep for a gate enable.
+// rotated lane i mod 16. The beat is rotated for each trigger and for the
+// resumed or held field, straight from registers, and the late engine choice
+// only selects among the rotated bytes. The text sits behind one clock gate
+// on a shallow condition and holds with a mux, because the exact write
+// condition is too deep for a gate enable.
 module alg_scan_capture (
   input  logic              clk,
   input  logic              reset,
@@ -60,41 +60,60 @@ module alg_scan_capture (
     end
   end
 
-  // A preload without a start takes no byte of this beat.
-  logic [3:0]  rot;
-  logic [22:0] take;
+  // the resumed or held candidate; a preload without a start takes no byte
+  // of this beat
+  logic [3:0]  rot_open;
+  logic [22:0] take_open;
 
   always_comb begin
-    if (trig_hit[1]) begin
-      rot = rot_trig[1];
-      take = take_trig[1];
-    end else if (trig_hit[0]) begin
-      rot = rot_trig[0];
-      take = take_trig[0];
-    end else if (resume) begin
-      rot = rot_resume;
-      take = take_resume;
+    if (resume) begin
+      rot_open = rot_resume;
+      take_open = take_resume;
     end else if (preload) begin
-      rot = rot_held;
-      take = 23'd0;
+      rot_open = rot_held;
+      take_open = 23'd0;
     end else begin
-      rot = rot_held;
-      take = take_held;
+      rot_open = rot_held;
+      take_open = take_held;
     end
   end
 
   // rotate so that lane (i + rot) mod 16 lands on i
-  logic [127:0] rdata;
-  logic [15:0]  rmask;
-
-  always_comb begin
+  function automatic logic [143:0] rotate(input logic [127:0] d, input logic [15:0] m, input logic [3:0] rot);
+    logic [127:0] rd;
+    logic [15:0]  rm;
     for (int i = 0; i < 16; i++) begin
       logic [3:0] src;
       src = 4'(i) + rot;
-      rdata[8*i +: 8] = data[8*src +: 8];
-      rmask[i] = payload[src];
+      rd[8*i +: 8] = d[8*src +: 8];
+      rm[i] = m[src];
+    end
+    return {rm, rd};
+  endfunction
+
+  logic [127:0] rdata [3];
+  logic [15:0]  rmask [3];
+  logic [22:0]  fill_cand [3];
+
+  always_comb begin
+    {rmask[0], rdata[0]} = rotate(data, payload, rot_trig[0]);
+    {rmask[1], rdata[1]} = rotate(data, payload, rot_trig[1]);
+    {rmask[2], rdata[2]} = rotate(data, payload, rot_open);
+    for (int i = 0; i < 23; i++) begin
+      fill_cand[0][i] = take_trig[0][i] & rmask[0][i % 16];
+      fill_cand[1][i] = take_trig[1][i] & rmask[1][i % 16];
+      fill_cand[2][i] = (resume | active) & take_open[i] & rmask[2][i % 16];
     end
   end
+
+  // trigger 1 wins over trigger 0, and either over the open candidate
+  logic pick_1;
+  logic pick_0;
+  logic pick_open;
+
+  assign pick_1 = trig_hit[1];
+  assign pick_0 = ~trig_hit[1] & trig_hit[0];
+  assign pick_open = ~trig_hit[1] & ~trig_hit[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -121,14 +140,17 @@ module alg_scan_capture (
   for (genvar i = 0; i < 23; i++) begin : g_byte
     logic       fill;
     logic       write;
+    logic [7:0] byte_in;
     logic [7:0] value;
 
-    assign fill = (start | active) & take[i] & rmask[i % 16];
+    assign fill = (pick_1 & fill_cand[1][i]) | (pick_0 & fill_cand[0][i]) | (pick_open & fill_cand[2][i]);
+    assign byte_in = ({8{pick_1}} & rdata[1][8*(i % 16) +: 8]) | ({8{pick_0}} & rdata[0][8*(i % 16) +: 8])
+                   | ({8{pick_open}} & rdata[2][8*(i % 16) +: 8]);
     assign write = run & (fill | preload);
 
     always_ff @(posedge text_clk) begin
       if (write) begin
-        value <= fill ? rdata[8*(i % 16) +: 8] : preload_text[8*i +: 8];
+        value <= fill ? byte_in : preload_text[8*i +: 8];
       end
     end
 

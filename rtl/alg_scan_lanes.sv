@@ -49,6 +49,9 @@ module alg_scan_lanes
   output logic [15:0]  c_payload,
   output logic [15:0]  c_lf,
   output logic [1:0]   c_trig_count,
+  // copies of the trigger count for the two capture engines and the field
+  // end logic
+  output logic [1:0]   c_count_copy [3],
   output logic [3:0]   c_trig_lane [2],
   // one-hot picks of the even and odd word sums before a field that starts
   // after the trigger lane
@@ -746,28 +749,42 @@ module alg_scan_lanes
   // A carried keyword prefix completes where the rest of the keyword ends.
   logic          rest_hit;
   logic [2:0]    rest_slot;
-  logic [3:0]    rest_lane;
   logic [15:0]   rest_at;
   logic [15:0]   rest_after;
+
+  // Lanes at a distance d from the first payload lane, decoded from the
+  // register, so that the carried state only selects among them. At most
+  // one rest matches, because the prefix is one code and the two rests of
+  // codes 12 and 13 differ in a digit.
+  logic [15:0] lane_at [7];
+  logic [15:0] lane_above [7];
+
+  always_comb begin
+    for (int d = 0; d < 7; d++) begin
+      for (int j = 0; j < 16; j++) begin
+        lane_at[d][j] = (b_fp_lane + 4'(d)) == 4'(j);
+        lane_above[d][j] = 4'(j) > (b_fp_lane + 4'(d));
+      end
+    end
+  end
 
   always_comb begin
     rest_hit = 1'b0;
     rest_slot = 3'd0;
-    rest_lane = 4'd0;
+    rest_at = 16'd0;
+    rest_after = 16'd0;
     for (int c = 0; c < 17; c++) begin
       logic hit;
       hit = (s_prefix == 4'(REST_CODE[c])) & b_rest_ok[c];
       rest_hit = rest_hit | hit;
       rest_slot = rest_slot | ({3{hit}} & 3'(REST_SLOT[c]));
-      rest_lane = rest_lane | ({4{hit}} & (b_fp_lane + 4'(REST_LEN[c] - 1)));
-    end
-    for (int j = 0; j < 16; j++) begin
-      rest_at[j] = rest_hit & (rest_lane == 4'(j));
-      rest_after[j] = rest_hit & (4'(j) > rest_lane);
+      rest_at = rest_at | ({16{hit}} & lane_at[REST_LEN[c] - 1]);
+      rest_after = rest_after | ({16{hit}} & lane_above[REST_LEN[c] - 1]);
     end
   end
 
   logic [15:0]   trig [NS];
+  logic [15:0]   hits [NS];
   logic [15:0]   fend [NS];
   logic [NS-1:0] field_next;
   logic [1:0]    wait_next;
@@ -781,14 +798,28 @@ module alg_scan_lanes
   logic          bar_hit [NS];
 
   always_comb begin
-    logic [3:0] l;
     op_inj = b_fp_beat & s_wait[1] & (init_opk != 2'd0) & b_opr_ok[init_opk - 2'd1];
-    l = b_fp_lane + 4'(2'd3 - init_opk);
-    for (int j = 0; j < 16; j++) begin
-      op_at[j] = op_inj & (l == 4'(j));
-      op_after[j] = op_inj & (4'(j) > l);
-      fp_hot[j] = b_fp_lane == 4'(j);
-    end
+    case (init_opk)
+      2'd1: begin
+        op_at = lane_at[2];
+        op_after = lane_above[2];
+      end
+      2'd2: begin
+        op_at = lane_at[1];
+        op_after = lane_above[1];
+      end
+      2'd3: begin
+        op_at = lane_at[0];
+        op_after = lane_above[0];
+      end
+      default: begin
+        op_at = lane_at[3];
+        op_after = lane_above[3];
+      end
+    endcase
+    op_at = op_at & {16{op_inj}};
+    op_after = op_after & {16{op_inj}};
+    fp_hot = lane_at[0];
     for (int k = 0; k < NS; k++) begin
       bar_hit[k] = 1'b0;
     end
@@ -812,13 +843,14 @@ module alg_scan_lanes
         trig[k] = b_trig[k] | (b_trig_fp[k] & {16{waiting}});
         if (k == 3) begin
           started = started | (op_after & b_first_piece);
-          trig[k] = trig[k] | op_at;
+          trig[k] = trig[k] | (op_at & b_first_piece);
         end
       end else begin
         started = started | (b_first_piece & rest_after & {16{injected}});
-        trig[k] = b_trig[k] | (rest_at & {16{injected}});
+        trig[k] = b_trig[k] | (rest_at & b_first_piece & {16{injected}});
       end
-      hit = (b_dl[k] & started) | (fp_hot & {16{bar_hit[k]}});
+      hit = (b_dl[k] & started) | (fp_hot & b_first_piece & {16{bar_hit[k]}});
+      hits[k] = hit;
       ended = seg_or(hit, b_ls);
       fend[k] = hit & ~prior(ended[14:0], b_ls);
       if (WAIT_SLOTS[k]) begin
@@ -1109,85 +1141,174 @@ module alg_scan_lanes
   logic [15:0] sl_first;
   logic [15:0] sl_last;
 
-  // The events are found both with and without the first piece, and the
-  // cancel only selects at the register, because it comes late.
-  logic [15:0] t_first_v [2];
-  logic [15:0] t_last_v [2];
-  logic [15:0] e_first_v [2];
-  logic [15:0] e_last_v [2];
-  logic [1:0]  trig_count_v [2];
-  logic [3:0]  trig_lane_v [2][2];
-  logic [17:0] trig_picks_v [2][2];
-  logic [2:0]  trig_slot_v [2][2];
-  logic        trig_ok_v [2][2];
-  logic        trig_m1_v [2][2];
-  logic [1:0]  end_count_v [2];
-  logic [3:0]  end_lane_v [2][2];
-  logic [3:0]  trig_before_v [2];
-  logic [2:0]  end_slot_v [2][2];
-  logic        end_ok_v [2][2];
-  logic        end_open_v [2][2];
-  logic        end_bad_v [2][2];
-  logic        end_chk_v [2][2];
+  // The state carried into the beat only adds events in its first piece (the
+  // line that it continues), so the events of the later pieces are found from
+  // the stage B registers alone. A line holds one keyword, so the first piece
+  // has events of one slot only, at most one trigger, and every field end
+  // there after its trigger. Each result for the whole beat then selects
+  // between the first piece and the rest, and the cancel, which comes late,
+  // selects between the results with and without the first piece at the
+  // register.
+  logic [15:0] rest_piece;
+  logic [15:0] hit_rest [NS];
+  logic [15:0] fend_rest;
+  logic [15:0] hit_rest_any;
+  logic [15:0] trig_rest;
+  logic [2:0]  fend_rest_slot [16];
+  logic [2:0]  trig_rest_slot [16];
+  logic [15:0] hit_first_any;
+  logic [15:0] trig_first_any;
+  logic [NS-1:0] hit_first_slots;
+  logic [NS-1:0] trig_first_slots;
+  logic [2:0]  hit_first_slot;
+  logic [2:0]  trig_first_slot;
 
-  // The counts and the trigger order come from prefix and suffix ORs of the
-  // events themselves, so that they do not wait for the one-hot picks.
+  assign rest_piece = ~b_first_piece;
+
   always_comb begin
-    for (int v = 0; v < 2; v++) begin
-      logic [15:0] m;
-      logic [15:0] tv;
-      logic [15:0] ev;
-      logic [15:0] t_upto;
-      logic [15:0] e_upto;
-      logic [15:0] e_above;
-      m = (v == 1) ? ~b_first_piece : 16'hffff;
-      tv = trig_any & m;
-      ev = fend_any & m;
-      t_first_v[v] = first_hot(tv);
-      t_last_v[v] = last_hot(tv);
-      e_first_v[v] = first_hot(ev);
-      e_last_v[v] = last_hot(ev);
-      t_upto = prefix_or(tv);
-      e_upto = prefix_or(ev);
-      e_above = above_or(ev);
-      trig_count_v[v] = ~t_upto[15] ? 2'd0 : ((|(tv & {t_upto[14:0], 1'b0})) ? 2'd2 : 2'd1);
-      end_count_v[v] = ~e_upto[15] ? 2'd0 : ((|(ev & {e_upto[14:0], 1'b0})) ? 2'd2 : 2'd1);
-      for (int i = 0; i < 2; i++) begin
-        logic [15:0] t;
-        logic [15:0] h;
-        logic [2:0]  k;
-        t = (i == 0) ? t_first_v[v] : t_last_v[v];
-        h = (i == 0) ? e_first_v[v] : e_last_v[v];
-        trig_lane_v[v][i] = lane_of(t);
-        trig_picks_v[v][i] = word_picks(t);
-        trig_slot_v[v][i] = slot_at(t, trig_slot);
-        trig_ok_v[v][i] = |(t & lane_ok);
-        trig_m1_v[v][i] = |(t & lane_m1);
-        end_lane_v[v][i] = lane_of(h);
-        k = slot_at(h, fend_slot);
-        end_slot_v[v][i] = k;
-        // The line must end with CR LF. After a CR delimiter (PORT, EPRT) any
-        // byte but LF makes the field text run on to the last CR, so the field
-        // stays a field that does not parse.
-        // A SIP field line ends at its LF, or at the body's end.
-        if (b_ftp) begin
-          end_ok_v[v][i] = |(h & lf_later & lf_next_ok);
-          end_open_v[v][i] = ~|(h & lf_later);
-        end else begin
-          end_ok_v[v][i] = |(h & (lf_later | be_later));
-          end_open_v[v][i] = ~|(h & (lf_later | be_later));
+    fend_rest = 16'd0;
+    hit_rest_any = 16'd0;
+    trig_rest = 16'd0;
+    hit_first_any = 16'd0;
+    trig_first_any = 16'd0;
+    hit_first_slot = 3'd0;
+    trig_first_slot = 3'd0;
+    for (int j = 0; j < 16; j++) begin
+      fend_rest_slot[j] = 3'd0;
+      trig_rest_slot[j] = 3'd0;
+    end
+    for (int k = 0; k < NS; k++) begin
+      logic [15:0] ended;
+      logic [15:0] first_end;
+      hit_rest[k] = b_dl[k] & b_started[k] & rest_piece;
+      ended = seg_or(hit_rest[k], b_ls);
+      first_end = hit_rest[k] & ~prior(ended[14:0], b_ls);
+      fend_rest = fend_rest | first_end;
+      hit_rest_any = hit_rest_any | hit_rest[k];
+      trig_rest = trig_rest | (b_trig[k] & rest_piece);
+      for (int j = 0; j < 16; j++) begin
+        if (first_end[j]) begin
+          fend_rest_slot[j] = fend_rest_slot[j] | 3'(k);
         end
-        end_bad_v[v][i] = ((k == 3'd0) | (k == 3'd1)) & |(h & ~ok01 & ~last_pay);
-        end_chk_v[v][i] = ((k == 3'd0) | (k == 3'd1)) & |(h & last_pay);
+        if (b_trig[k][j] & rest_piece[j]) begin
+          trig_rest_slot[j] = trig_rest_slot[j] | 3'(k);
+        end
       end
-      // before the first end: no end at or below; before the last end: an
-      // end above, or no end at all
-      trig_before_v[v][0] = |(t_first_v[v] & ~e_upto);
-      trig_before_v[v][1] = |(t_first_v[v] & (e_above | {16{~e_upto[15]}}));
-      trig_before_v[v][2] = |(t_last_v[v] & ~e_upto);
-      trig_before_v[v][3] = |(t_last_v[v] & (e_above | {16{~e_upto[15]}}));
+      hit_first_slots[k] = |(hits[k] & b_first_piece);
+      trig_first_slots[k] = |(trig[k] & b_first_piece);
+      hit_first_any = hit_first_any | (hits[k] & b_first_piece);
+      trig_first_any = trig_first_any | (trig[k] & b_first_piece);
+      hit_first_slot = hit_first_slot | ({3{hit_first_slots[k]}} & 3'(k));
+      trig_first_slot = trig_first_slot | ({3{trig_first_slots[k]}} & 3'(k));
     end
   end
+
+  // results of the later pieces alone
+  logic [15:0] t_rest_first;
+  logic [15:0] t_rest_last;
+  logic [15:0] e_rest_first;
+  logic [15:0] e_rest_last;
+  logic [1:0]  t_rest_count;
+  logic [1:0]  e_rest_count;
+  logic [3:0]  before_rest;
+  logic        t_rest_any;
+  logic        e_rest_any;
+
+  always_comb begin
+    logic [15:0] t_upto;
+    logic [15:0] e_upto;
+    logic [15:0] e_above;
+    t_rest_first = first_hot(trig_rest);
+    t_rest_last = last_hot(trig_rest);
+    e_rest_first = first_hot(hit_rest_any);
+    e_rest_last = last_hot(fend_rest);
+    t_upto = prefix_or(trig_rest);
+    e_upto = prefix_or(hit_rest_any);
+    e_above = above_or(fend_rest);
+    t_rest_any = t_upto[15];
+    e_rest_any = e_upto[15];
+    t_rest_count = ~t_upto[15] ? 2'd0 : ((|(trig_rest & {t_upto[14:0], 1'b0})) ? 2'd2 : 2'd1);
+    e_rest_count = ~e_upto[15] ? 2'd0 : ((|(fend_rest & {e_upto[14:0], 1'b0})) ? 2'd2 : 2'd1);
+    // before the first end: no end at or below; before the last end: an
+    // end above, or no end at all
+    before_rest[0] = |(t_rest_first & ~e_upto);
+    before_rest[1] = |(t_rest_first & (e_above | {16{~e_upto[15]}}));
+    before_rest[2] = |(t_rest_last & ~e_upto);
+    before_rest[3] = |(t_rest_last & (e_above | {16{~e_upto[15]}}));
+  end
+
+  // the field end of the first piece
+  logic [15:0] e_first_piece;
+  logic        t_first_any;
+  logic        e_first_any;
+
+  assign e_first_piece = first_hot(hit_first_any);
+  assign t_first_any = |trig_first_any;
+  assign e_first_any = |hit_first_any;
+
+  // whole beat (v = 0) and without the first piece (v = 1)
+  logic [15:0] t_hot_v [2][2];
+  logic [15:0] e_hot_v [2][2];
+  logic [2:0]  t_slot_v [2][2];
+  logic [2:0]  e_slot_v [2][2];
+  logic [1:0]  trig_count_v [2];
+  logic [1:0]  end_count_v [2];
+  logic [3:0]  trig_before_v [2];
+
+  always_comb begin
+    t_hot_v[1][0] = t_rest_first;
+    t_hot_v[1][1] = t_rest_last;
+    e_hot_v[1][0] = e_rest_first;
+    e_hot_v[1][1] = e_rest_last;
+    t_slot_v[1][0] = slot_at(t_rest_first, trig_rest_slot);
+    t_slot_v[1][1] = slot_at(t_rest_last, trig_rest_slot);
+    e_slot_v[1][0] = slot_at(e_rest_first, fend_rest_slot);
+    e_slot_v[1][1] = slot_at(e_rest_last, fend_rest_slot);
+    trig_count_v[1] = t_rest_count;
+    end_count_v[1] = e_rest_count;
+    trig_before_v[1] = before_rest;
+
+    t_hot_v[0][0] = t_first_any ? trig_first_any : t_rest_first;
+    t_hot_v[0][1] = t_rest_any ? t_rest_last : trig_first_any;
+    e_hot_v[0][0] = e_first_any ? e_first_piece : e_rest_first;
+    e_hot_v[0][1] = e_rest_any ? e_rest_last : e_first_piece;
+    t_slot_v[0][0] = t_first_any ? trig_first_slot : t_slot_v[1][0];
+    t_slot_v[0][1] = t_rest_any ? t_slot_v[1][1] : trig_first_slot;
+    e_slot_v[0][0] = e_first_any ? hit_first_slot : e_slot_v[1][0];
+    e_slot_v[0][1] = e_rest_any ? e_slot_v[1][1] : hit_first_slot;
+    trig_count_v[0] = t_first_any ? (t_rest_any ? 2'd2 : 2'd1) : t_rest_count;
+    end_count_v[0] = e_first_any ? (e_rest_any ? 2'd2 : 2'd1) : e_rest_count;
+    trig_before_v[0][0] = t_first_any | (~e_first_any & before_rest[0]);
+    trig_before_v[0][1] = t_first_any | (e_rest_any ? before_rest[1] : (~e_first_any & t_rest_any));
+    trig_before_v[0][2] = t_rest_any ? (~e_first_any & before_rest[2]) : t_first_any;
+    trig_before_v[0][3] = t_rest_any ? (e_rest_any ? before_rest[3] : ~e_first_any) : t_first_any;
+  end
+
+  // The first piece results rest on these properties of a line, and the
+  // carried additions never reach past the first piece.
+  always_ff @(posedge clk) begin
+    if (~reset & run & b_valid) begin
+      assert ((hit_first_slots & (hit_first_slots - 5'd1)) == 5'd0);
+      assert ((trig_first_slots & (trig_first_slots - 5'd1)) == 5'd0);
+      assert ((trig_first_any & (trig_first_any - 16'd1)) == 16'd0);
+      assert (!(t_first_any & |(hit_first_any & ~(prefix_or(trig_first_any) & ~trig_first_any))));
+      assert (!((bar_hit[1] | bar_hit[3]) & |(fp_hot & rest_piece)));
+      assert (!(|(op_at & rest_piece)));
+      assert (!(rest_hit & (rest_slot != 3'd2) & (rest_slot != 3'd3) & |(rest_at & rest_piece)));
+    end
+  end
+
+  // masks that the end and trigger flags read after the register
+  logic [15:0] end_ok_mask;
+  logic [15:0] end_open_mask;
+
+  // The line must end with CR LF. After a CR delimiter (PORT, EPRT) any byte
+  // but LF makes the field text run on to the last CR, so the field stays a
+  // field that does not parse. A SIP field line ends at its LF, or at the
+  // body's end.
+  assign end_ok_mask = b_ftp ? (lf_later & lf_next_ok) : (lf_later | be_later);
+  assign end_open_mask = b_ftp ? lf_later : (lf_later | be_later);
+
   assign sl_first = first_hot(sl_after);
   assign sl_last = last_hot(sl_after);
 
@@ -1241,25 +1362,35 @@ module alg_scan_lanes
     .gclk   (c_clk)
   );
 
+  logic [15:0] c_trig_hot [2];
+  logic [15:0] c_end_hot [2];
+  logic [15:0] c_end_ok_mask;
+  logic [15:0] c_end_open_mask;
+  logic [15:0] c_bad_mask;
+  logic [15:0] c_chk_mask;
+  logic [15:0] c_lane_ok;
+  logic [15:0] c_lane_m1;
+
   always_ff @(posedge c_clk) begin
     c_payload <= b_pay;
     c_lf <= b_lf;
-    c_trig_count <= trig_count_v[cancel];
     c_end_count <= end_count_v[cancel];
     c_trig_before <= trig_before_v[cancel];
     for (int i = 0; i < 2; i++) begin
-      c_trig_lane[i] <= trig_lane_v[cancel][i];
-      {c_trig_odd_pick[i], c_trig_even_pick[i]} <= trig_picks_v[cancel][i];
-      c_trig_slot[i] <= trig_slot_v[cancel][i];
-      c_trig_ok[i] <= trig_ok_v[cancel][i];
-      c_trig_m1[i] <= trig_m1_v[cancel][i];
-      c_end_lane[i] <= end_lane_v[cancel][i];
-      c_end_slot[i] <= end_slot_v[cancel][i];
-      c_end_ok[i] <= end_ok_v[cancel][i];
-      c_end_open[i] <= end_open_v[cancel][i];
-      c_end_bad[i] <= end_bad_v[cancel][i];
-      c_end_chk[i] <= end_chk_v[cancel][i];
+      c_trig_hot[i] <= t_hot_v[cancel][i];
+      c_trig_lane[i] <= lane_of(t_hot_v[cancel][i]);
+      {c_trig_odd_pick[i], c_trig_even_pick[i]} <= word_picks(t_hot_v[cancel][i]);
+      c_trig_slot[i] <= t_slot_v[cancel][i];
+      c_end_hot[i] <= e_hot_v[cancel][i];
+      c_end_lane[i] <= lane_of(e_hot_v[cancel][i]);
+      c_end_slot[i] <= e_slot_v[cancel][i];
     end
+    c_end_ok_mask <= end_ok_mask;
+    c_end_open_mask <= end_open_mask;
+    c_bad_mask <= ~ok01 & ~last_pay;
+    c_chk_mask <= last_pay;
+    c_lane_ok <= lane_ok;
+    c_lane_m1 <= lane_m1;
     c_lf_any <= b_lf != 16'd0;
     c_lf_ok <= |(first_hot(b_lf) & crlf);
     c_blank <= head_blank != 16'd0;
@@ -1271,5 +1402,26 @@ module alg_scan_lanes
     c_end_opk <= b_end_opk;
     c_bar_end <= bar_hit[1] | bar_hit[3];
   end
+
+  // flags of the first and last end and trigger, from their one-hot lanes
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic first_slots;
+      first_slots = (c_end_slot[i] == 3'd0) | (c_end_slot[i] == 3'd1);
+      c_trig_ok[i] = |(c_trig_hot[i] & c_lane_ok);
+      c_trig_m1[i] = |(c_trig_hot[i] & c_lane_m1);
+      c_end_ok[i] = |(c_end_hot[i] & c_end_ok_mask);
+      c_end_open[i] = ~|(c_end_hot[i] & c_end_open_mask);
+      c_end_bad[i] = first_slots & |(c_end_hot[i] & c_bad_mask);
+      c_end_chk[i] = first_slots & |(c_end_hot[i] & c_chk_mask);
+    end
+  end
+
+  // Each copy, and the count itself, has a block of its own with the keep
+  // attribute, because synthesis merges equal flops.
+  (* keep *) always_ff @(posedge c_clk) c_trig_count <= trig_count_v[cancel];
+  (* keep *) always_ff @(posedge c_clk) c_count_copy[0] <= trig_count_v[cancel];
+  (* keep *) always_ff @(posedge c_clk) c_count_copy[1] <= trig_count_v[cancel];
+  (* keep *) always_ff @(posedge c_clk) c_count_copy[2] <= trig_count_v[cancel];
 
 endmodule
