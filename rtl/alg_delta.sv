@@ -287,13 +287,15 @@ module alg_delta
 
   assign running_pair = ones_carry_save(running.sum, taken_sum, taken_carry);
 
-  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1), .KEEP_PROPAGATE(1'b1)) u_running_add (
-    .a        (running_pair[31:16]),
-    .b        (running_pair[15:0]),
-    .carry_in (1'b0),
-    .sum      (running_added),
-    .carry_out()
-  );
+  // The running sum and the checksum without edits add on cyclic carry trees,
+  // built with the stage 1 adders below.
+  logic [15:0] cyclic_a [2];
+  logic [15:0] cyclic_b [2];
+  logic [15:0] cyclic_sum [2];
+
+  assign cyclic_a[0] = running_pair[31:16];
+  assign cyclic_b[0] = running_pair[15:0];
+  assign running_added = cyclic_sum[0];
 
   always_comb begin
     running_next = running;
@@ -529,47 +531,59 @@ module alg_delta
   assign changed_count = count_ones(changed_kept_mask);
 
   // Snapshots at the segment's first record, split point, end and full length.
-  // The ring index is registered a cycle ahead, and the entry is read in the issue
-  // cycle. The latest record summed may not be in the ring yet, and is taken from
-  // the running sum.
-  typedef struct packed {
-    logic [3:0] index;
-    logic       at_last;
-    logic       at_first;
-  } lookup_t;
+  // Each lookup is registered a cycle ahead as a one-hot pick of a ring entry,
+  // the base or the running sum, and the entry is read in the issue cycle. The
+  // latest record summed may not be in the ring yet, and is taken from the
+  // running sum.
+  localparam int PICK_W = RING + 2;
+  localparam int PICK_BASE = RING;
+  localparam int PICK_RUNNING = RING + 1;
 
-  function automatic lookup_t snapshot_lookup(input logic [4:0] count, input logic [4:0] first,
-                                              input logic [4:0] summed);
-    lookup_t found;
-    found.index = 4'(first + count - 5'd1);
-    found.at_last = count == summed;
-    found.at_first = count == 5'd0;
-    return found;
+  function automatic logic [PICK_W-1:0] snapshot_lookup(input logic [4:0] count, input logic [4:0] first,
+                                                        input logic [4:0] summed);
+    logic [3:0]        index;
+    logic              at_first;
+    logic              at_last;
+    logic [PICK_W-1:0] pick;
+    index = 4'(first + count - 5'd1);
+    at_first = count == 5'd0;
+    at_last = count == summed;
+    for (int entry = 0; entry < RING; entry++) begin
+      pick[entry] = !at_first && !at_last && (index == 4'(entry));
+    end
+    pick[PICK_BASE] = at_first;
+    pick[PICK_RUNNING] = !at_first && at_last;
+    return pick;
   endfunction
 
-  function automatic snapshot_t snapshot_pick(input lookup_t found, input snapshot_t start,
+  function automatic snapshot_t snapshot_pick(input logic [PICK_W-1:0] pick, input snapshot_t start,
                                               input ring_t entries [RING], input snapshot_t summed);
-    if (found.at_first) begin
-      return start;
+    snapshot_t picked;
+    picked = snapshot_t'({$bits(snapshot_t){pick[PICK_BASE]}} & start) |
+             snapshot_t'({$bits(snapshot_t){pick[PICK_RUNNING]}} & summed);
+    for (int entry = 0; entry < RING; entry++) begin
+      picked = picked | snapshot_t'({$bits(snapshot_t){pick[entry]}} & entries[entry].snapshot);
     end
-    return found.at_last ? summed : entries[found.index].snapshot;
+    return picked;
   endfunction
 
   // The end lookup has a copy for each snapshot field, each a block of its own
-  // with keep, because one copy drove the 16-entry pick of all 36 bits. The
-  // split index is registered with the split count. Its ring base is a cycle old
-  // only in the cycle after an issue, when nothing issues.
-  lookup_t    lookup_end [3];
-  lookup_t    lookup_all;
-  lookup_t    lookup_end_next;
+  // with keep, so that one pick bit drives one field of one entry. The split
+  // point is the last record before the Content-Length digits, and those
+  // records are the first of the segment, so it is found where the marks end.
+  // It is registered with the marks a cycle old, as the count was, and the
+  // ring base is not needed.
+  (* keep *) logic [PICK_W-1:0] lookup_end [3];
+  logic [PICK_W-1:0] lookup_all;
+  logic [PICK_W-1:0] lookup_end_next;
+  logic [PICK_W-1:0] split_pick;
   snapshot_t  snapshot_end;
   snapshot_t  snapshot_end_sum;
   snapshot_t  snapshot_end_delta;
   snapshot_t  snapshot_end_body;
   snapshot_t  snapshot_split;
+  snapshot_t  snapshot_marked;
   snapshot_t  snapshot_all;
-  logic [3:0] split_index;
-  logic       split_zero;
 
   assign lookup_end_next = snapshot_lookup(5'(next_sd.first_cancel), ring_base, records_next);
 
@@ -581,8 +595,11 @@ module alg_delta
 
   always_ff @(posedge clk) begin
     lookup_all <= snapshot_lookup(5'(next_sd.num_fields), ring_base, records_next);
-    split_index <= 4'(ring_base + 5'(split_count) - 5'd1);
-    split_zero <= split_count == '0;
+    for (int entry = 0; entry < RING; entry++) begin
+      split_pick[entry] <= before_split[entry] && !before_split[(entry + 1) % RING];
+    end
+    split_pick[PICK_BASE] <= before_split == '0;
+    split_pick[PICK_RUNNING] <= 1'b0;
   end
 
   always_comb begin
@@ -591,10 +608,31 @@ module alg_delta
     snapshot_end_body = snapshot_pick(lookup_end[2], base, ring, running);
     snapshot_end = '{sum: snapshot_end_sum.sum, delta: snapshot_end_delta.delta, body: snapshot_end_body.body};
     snapshot_all = snapshot_pick(lookup_all, base, ring, running);
+    snapshot_marked = snapshot_pick(split_pick, base, ring, running);
     if (held_simple) begin
       snapshot_split = snapshot_end;
     end else begin
-      snapshot_split = split_zero ? base : ring[split_index].snapshot;
+      snapshot_split = snapshot_marked;
+    end
+  end
+
+  // The marks before the split are a run from the ring base, and the run ends
+  // at the entry that the count gives.
+  logic [3:0] split_index;
+  logic       split_zero;
+
+  always_ff @(posedge clk) begin
+    split_index <= 4'(ring_base + 5'(split_count) - 5'd1);
+    split_zero <= split_count == '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && issue && !held_simple) begin
+      if (split_zero) begin
+        assert (split_pick == PICK_W'(1) << PICK_BASE);
+      end else begin
+        assert (split_pick == PICK_W'(1) << split_index);
+      end
     end
   end
 
@@ -662,10 +700,8 @@ module alg_delta
   always_ff @(posedge clk) begin
     if (reset) begin
       ring_base <= '0;
-      pinhole_segment_ptr <= '0;
     end else if (issue) begin
       ring_base <= ring_base + 5'(held_sd.num_fields);
-      pinhole_segment_ptr <= pinhole_segment_ptr + pinhole_all;
     end
   end
 
@@ -718,6 +754,8 @@ module alg_delta
   logic [15:0]        stage0_csum;
   logic [OFS_W-1:0]   stage0_in_len;
   logic [TLEN_W-1:0]  stage0_tail_in;
+  logic [8:0]         stage0_base_low;
+  logic [9:0]         stage0_bound_low;
   logic [TLEN_W-1:0]  stage0_tail_out;
   logic [15:0]        stage0_psum_orig;
   logic [15:0]        stage0_psum_spliced;
@@ -752,6 +790,10 @@ module alg_delta
     end
   end
 
+  logic [TLEN_W-1:0] issue_tail_in;
+
+  assign issue_tail_in = held_sd.tail_in ? held_sd.tail_in_len : '0;
+
   // Stage registers load every cycle, and only their valid bit follows the issue.
   always_ff @(posedge clk) begin
     fe_rd_flow <= held_sd.flow;
@@ -768,7 +810,9 @@ module alg_delta
     stage0_ack <= held_sd.ack;
     stage0_csum <= held_sd.csum;
     stage0_in_len <= held_sd.in_len;
-    stage0_tail_in <= held_sd.tail_in ? held_sd.tail_in_len : '0;
+    stage0_tail_in <= issue_tail_in;
+    stage0_base_low <= {1'b0, held_sd.seq[7:0]} - {2'b00, issue_tail_in};
+    stage0_bound_low <= {2'b00, held_sd.seq[7:0]} - {3'b000, issue_tail_in} + 10'd1;
     stage0_tail_out <= held_sd.tail_out ? held_sd.tail_out_len : '0;
     stage0_psum_orig <= held_sd.psum_orig;
     stage0_psum_spliced <= held_sd.psum_spliced;
@@ -790,6 +834,16 @@ module alg_delta
     stage0_pinhole_start <= pinhole_segment_ptr;
     stage0_pinhole_all <= pinhole_all;
     stage0_pinhole_keep <= pinhole_keep;
+  end
+
+  // The pinhole pointer moves in the cycle after an issue, from the registered
+  // count, which is in time because no segment issues in that cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pinhole_segment_ptr <= '0;
+    end else if (stage0_valid) begin
+      pinhole_segment_ptr <= pinhole_segment_ptr + stage0_pinhole_all;
+    end
   end
 
   logic [2:0]         stage0_digits;
@@ -865,15 +919,11 @@ module alg_delta
   );
 
   // The carried tail moves the sequence number back by less than a byte's
-  // range, so only the low byte is subtracted here and its borrow or carry
-  // picks a high part prepared at issue. The boundary is one above it.
-  logic [8:0]  stage0_base_low;
-  logic [9:0]  stage0_bound_low;
+  // range, so only the low byte is subtracted, at issue, and its borrow or
+  // carry picks a high part here. The boundary is one above it.
   logic [23:0] stage0_bound_high;
 
   always_comb begin
-    stage0_base_low = {1'b0, stage0_seq[7:0]} - {2'b00, stage0_tail_in};
-    stage0_bound_low = {2'b00, stage0_seq[7:0]} - {3'b000, stage0_tail_in} + 10'd1;
     if (stage0_bound_low[9]) begin
       stage0_bound_high = stage0_seq_less;
     end else if (stage0_bound_low[8]) begin
@@ -1023,13 +1073,51 @@ module alg_delta
     .carry_out()
   );
 
-  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_off_add (
-    .a        (stage1_off_pair[31:16]),
-    .b        (stage1_off_pair[15:0]),
-    .carry_in (1'b0),
-    .sum      (stage1_off_added),
-    .carry_out()
-  );
+  assign cyclic_a[1] = stage1_off_pair[31:16];
+  assign cyclic_b[1] = stage1_off_pair[15:0];
+  assign stage1_off_added = cyclic_sum[1];
+
+  // The cyclic adders are ones' complement sums. Each bit takes the group
+  // generate of the sixteen bits below it, wrapping around, so there is no
+  // end-around carry to fan out to every bit after the tree. Position p of the
+  // levels stands for bit p mod 16, and a level only builds the positions whose
+  // group is whole. The nets are kept so that the mapper cannot fold the tree.
+  for (genvar adder = 0; adder < 2; adder++) begin : g_cyclic
+    logic [15:0] propagate_bits;
+
+    assign propagate_bits = cyclic_a[adder] ^ cyclic_b[adder];
+
+    for (genvar level = 0; level <= 4; level++) begin : g_level
+      (* keep *) logic [30:0] group_generate;
+      (* keep *) logic [30:0] group_propagate;
+
+      if (level == 0) begin : g_first
+        for (genvar position = 0; position < 31; position++) begin : g_position
+          assign group_generate[position] = cyclic_a[adder][position % 16] & cyclic_b[adder][position % 16];
+          assign group_propagate[position] = propagate_bits[position % 16];
+        end
+      end else begin : g_next
+        localparam int SPAN = 1 << (level - 1);
+        localparam int FIRST = (1 << level) - 1;
+
+        for (genvar position = 0; position < 31; position++) begin : g_position
+          if (position >= FIRST) begin : g_merge
+            assign group_generate[position] = g_level[level-1].group_generate[position] |
+                                              (g_level[level-1].group_propagate[position] &
+                                               g_level[level-1].group_generate[position - SPAN]);
+            assign group_propagate[position] = g_level[level-1].group_propagate[position] &
+                                               g_level[level-1].group_propagate[position - SPAN];
+          end else begin : g_pass
+            assign group_generate[position] = g_level[level-1].group_generate[position];
+            assign group_propagate[position] = g_level[level-1].group_propagate[position];
+          end
+        end
+      end
+    end
+
+    assign cyclic_sum[adder] = propagate_bits ^ g_level[4].group_generate[30:15];
+  end
+
 
   // edited length
   logic [OFS_W-1:0]   stage1_len_edit_added;
@@ -1619,14 +1707,14 @@ module alg_delta
 
   logic                 fin_now;
   logic [FIN_DEPTH-1:0] fin_head_next;
-  (* keep *) logic [3:0] fin_now_pick;
-  (* keep *) logic [FIN_DEPTH-1:0] fin_head [4];
+  (* keep *) logic [6:0] fin_now_pick;
+  (* keep *) logic [FIN_DEPTH-1:0] fin_head [12];
 
-  // The head is one-hot in four copies, each a block of its own with keep, so no
-  // copy drives more than a quarter of the queue read.
+  // The head is one-hot in twelve copies, each a block of its own with keep, so
+  // no copy drives more than twenty bits of the queue read.
   assign fin_head_next = fin_pop ? {fin_head[0][FIN_DEPTH-2:0], fin_head[0][FIN_DEPTH-1]} : fin_head[0];
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_fin_head
+  for (genvar copy = 0; copy < 12; copy++) begin : g_fin_head
     (* keep *) always_ff @(posedge clk) begin
       if (reset) begin
         fin_head[copy] <= FIN_DEPTH'(1);
@@ -1639,7 +1727,7 @@ module alg_delta
   // Entries complete in order, so an incomplete head is the one in stage 4. The
   // test is registered from stage 3 and the head that follows this cycle's pop,
   // with copies for the result fields.
-  for (genvar copy = 0; copy < 4; copy++) begin : g_fin_now
+  for (genvar copy = 0; copy < 7; copy++) begin : g_fin_now
     (* keep *) always_ff @(posedge clk) begin
       if (reset) begin
         fin_now_pick[copy] <= 1'b0;
@@ -1661,7 +1749,7 @@ module alg_delta
       logic picked;
       picked = 1'b0;
       for (int entry = 0; entry < FIN_DEPTH; entry++) begin
-        picked = picked | (fin_head[index % 4][entry] & fin_mem[entry][index]);
+        picked = picked | (fin_head[index % 12][entry] & fin_mem[entry][index]);
       end
       fin_stored[index] = picked;
     end
@@ -1670,7 +1758,7 @@ module alg_delta
     fin_head_done = 1'b0;
     for (int entry = 0; entry < FIN_DEPTH; entry++) begin
       fin_oversize_stored = fin_oversize_stored | (fin_head[0][entry] & fin_oversized[entry]);
-      fin_text_stored = fin_text_stored | ({16{fin_head[2][entry]}} & fin_text_mem[entry]);
+      fin_text_stored = fin_text_stored | ({16{fin_head[1][entry]}} & fin_text_mem[entry]);
       fin_head_done = fin_head_done | (fin_head[0][entry] & fin_done[entry]);
     end
   end
@@ -1679,22 +1767,26 @@ module alg_delta
     fin = fin_stored;
     if (fin_now_pick[1]) begin
       fin.out_len = stage4_out_len;
-      fin.seq = stage4_seq;
       fin.edits_on = stage4_edits_on;
       fin.cl_valid = stage4_cl_valid;
       fin.cl_new_len = stage4_digits;
     end
     if (fin_now_pick[2]) begin
-      fin.ack = stage4_ack;
-      fin.csum = stage4_sum;
+      fin.seq = stage4_seq;
     end
     if (fin_now_pick[3]) begin
+      fin.ack = stage4_ack;
+    end
+    if (fin_now_pick[4]) begin
+      fin.csum = stage4_sum;
+    end
+    if (fin_now_pick[5]) begin
       fin.cl_text = stage4_cl_text;
     end
   end
 
   assign fin_oversize = fin_oversize_stored;
-  assign fin_text_sum = fin_now_pick[2] ? stage4_text_term : fin_text_stored;
+  assign fin_text_sum = fin_now_pick[6] ? stage4_text_term : fin_text_stored;
   assign fin_valid = (fin_alloc_count != '0) && (fin_head_done || fin_now);
   assign fin_pop = fin_valid && fin_ready;
 
@@ -1860,14 +1952,21 @@ module alg_delta
   logic                 pinhole_head_valid;
   logic                 pinhole_take;
 
+  // The read pointer is counted ahead, and pinhole_ready, which comes late from
+  // the pin, enters the take last.
+  logic [4:0] pinhole_read_after;
+  logic       pinhole_head_free;
+
   assign pinhole_head_valid = (pinhole_read_ptr != pinhole_commit_ptr);
-  assign pinhole_take = pinhole_head_valid && (pinhole_dropped[pinhole_read_ptr[PIN_W-1:0]] || !pinhole_valid || pinhole_ready);
+  assign pinhole_head_free = pinhole_dropped[pinhole_read_ptr[PIN_W-1:0]] || !pinhole_valid;
+  assign pinhole_take = pinhole_head_valid && (pinhole_head_free || pinhole_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pinhole_write_ptr <= '0;
       pinhole_commit_ptr <= '0;
       pinhole_read_ptr <= '0;
+      pinhole_read_after <= 5'd1;
       pinhole_valid <= 1'b0;
     end else begin
       if (pinhole_claim) begin
@@ -1877,7 +1976,8 @@ module alg_delta
         pinhole_commit_ptr <= stage3_pinhole_start + stage3_pinhole_all;
       end
       if (pinhole_take) begin
-        pinhole_read_ptr <= pinhole_read_ptr + 1'b1;
+        pinhole_read_ptr <= pinhole_read_after;
+        pinhole_read_after <= pinhole_read_after + 1'b1;
       end
       if (pinhole_take && !pinhole_dropped[pinhole_read_ptr[PIN_W-1:0]]) begin
         pinhole_valid <= 1'b1;
@@ -1929,12 +2029,19 @@ module alg_delta
     assign pinhole_dropped[entry] = dropped;
   end
 
-  always_ff @(posedge clk) begin
-    // The message register follows the queue head whenever it may change, so
-    // pinhole_ready reaches only this enable. pinhole_valid qualifies it.
-    if (!pinhole_valid || pinhole_ready) begin
-      pinhole <= pinhole_store[pinhole_read_ptr[PIN_W-1:0]];
-    end
+  // The message register follows the queue head whenever it may change, so
+  // pinhole_ready reaches only its gate enable. pinhole_valid qualifies it.
+  logic pinhole_clk;
+
+  alg_clock_gate u_pinhole_gate (
+    .clk    (clk),
+    .enable (!pinhole_valid || pinhole_ready),
+    .scan_en(scan_en),
+    .gclk   (pinhole_clk)
+  );
+
+  always_ff @(posedge pinhole_clk) begin
+    pinhole <= pinhole_store[pinhole_read_ptr[PIN_W-1:0]];
   end
 
   // The flow unit answers every read two cycles later.

@@ -147,6 +147,8 @@ module alg_reser
     logic [OFS_W-1:0]        source_end;
     logic [7:0]              change;
     logic                    shrink;
+    logic [7:0]              cut_change;
+    logic                    cut_shrink;
   } text_t;
 
   logic advance;
@@ -154,39 +156,6 @@ module alg_reser
 
   // Ones' complement sums reduce with carry-save adders whose carry out of bit 15
   // wraps to bit 0, then one end-around-carry adder.
-  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] generate_bits;
-    logic [15:0] propagate_bits;
-    logic [15:0] group_generate;
-    logic [15:0] group_propagate;
-    logic [15:0] carry;
-    logic        wrap;
-    generate_bits = a & b;
-    propagate_bits = a ^ b;
-    group_generate = generate_bits;
-    group_propagate = propagate_bits;
-    for (int span = 1; span < 16; span = span * 2) begin
-      logic [15:0] next_generate;
-      logic [15:0] next_propagate;
-      next_generate = group_generate;
-      next_propagate = group_propagate;
-      for (int bit_index = span; bit_index < 16; bit_index++) begin
-        next_generate[bit_index] = group_generate[bit_index] |
-                                   (group_propagate[bit_index] & group_generate[bit_index - span]);
-        next_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - span];
-      end
-      group_generate = next_generate;
-      group_propagate = next_propagate;
-    end
-    // The carry out of bit 15 goes back into bit 0.
-    wrap = group_generate[15];
-    carry[0] = wrap;
-    for (int bit_index = 1; bit_index < 16; bit_index++) begin
-      carry[bit_index] = group_generate[bit_index - 1] | (group_propagate[bit_index - 1] & wrap);
-    end
-    return propagate_bits ^ carry;
-  endfunction
-
   function automatic logic [31:0] ones_carry_save(input logic [15:0] a, input logic [15:0] b,
                                          input logic [15:0] c);
     logic [15:0] sum;
@@ -194,6 +163,14 @@ module alg_reser
     sum = a ^ b ^ c;
     carry = (a & b) | (a & c) | (b & c);
     return {sum, carry[14:0], carry[15]};
+  endfunction
+
+  // three offsets to a sum and a carry word, the carry already moved up a bit
+  function automatic logic [2*OFS_W-1:0] carry_save(input logic [OFS_W-1:0] a, input logic [OFS_W-1:0] b,
+                                                    input logic [OFS_W-1:0] c);
+    logic [OFS_W-1:0] carry;
+    carry = (a & b) | (a & c) | (b & c);
+    return {a ^ b ^ c, carry[OFS_W-2:0], 1'b0};
   endfunction
 
   function automatic logic [1:0] slot_add(input logic [1:0] slot, input logic [1:0] step);
@@ -350,7 +327,17 @@ module alg_reser
   logic [15:0] fold_left;
   logic [15:0] fold_right;
 
-  assign fold_csum = ~ones_add(fold_left, fold_right);
+  logic [15:0] fold_sum;
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_fold_add (
+    .a        (fold_left),
+    .b        (fold_right),
+    .carry_in (1'b0),
+    .sum      (fold_sum),
+    .carry_out()
+  );
+
+  assign fold_csum = ~fold_sum;
 
   always_ff @(posedge clk) begin
     logic [31:0] level_first;
@@ -546,70 +533,142 @@ module alg_reser
   // piece at the header end plus the shift. The ends, rounded ends, source ends
   // and length changes of each kind of edit are summed when its text or segment
   // is taken, so the edit choice only picks them.
+  logic [OFS_W-1:0] edit_start_place;
+  logic [OFS_W-1:0] edit_stop_place;
+  logic [OFS_W-1:0] edit_round_place;
+  logic [OFS_W-1:0] edit_shift;
+  shift_t           edit_change;
+  logic [5:0]       edit_tail_offset;
+  logic [OFS_W-1:0] edit_start;
+  logic [OFS_W-1:0] edit_stop;
+  logic [OFS_W-1:0] edit_round;
+  shift_t           edit_shift_after;
+  logic [5:0]       edit_tail_base;
+  logic [11:0]      tail_base_pair;
+  logic [TEXT_BYTES*4-1:0] edit_text;
+  logic             edit_from_tail;
+  logic [OFS_W-1:0] edit_source_end;
+  logic             edit_shrink;
+
   always_comb begin
-    logic             at_offset;
-    logic [OFS_W-1:0] start_place;
-    logic [OFS_W-1:0] stop_place;
-    logic [OFS_W-1:0] round_place;
-    shift_t           shift;
-    shift_t           change;
-    edit_new.text = held_code;
-    edit_new.from_tail = 1'b0;
-    edit_new.tail_offset = '0;
+    logic at_offset;
+    edit_text = held_code;
+    edit_from_tail = 1'b0;
+    edit_tail_offset = '0;
     at_offset = 1'b1;
-    start_place = held.offset;
-    stop_place = held.stop;
-    round_place = held.stop_round;
-    change = shift_t'(signed'(held.change));
-    edit_new.source_end = held.source_end;
-    edit_new.shrink = held.shrink;
+    edit_start_place = held.offset;
+    edit_stop_place = held.stop;
+    edit_round_place = held.stop_round;
+    edit_change = shift_t'(signed'(held.change));
+    edit_source_end = held.source_end;
+    edit_shrink = held.shrink;
     if (cl_chosen) begin
-      start_place = prepass_cl_offset;
-      stop_place = cl_stop;
-      round_place = cl_round;
-      change = shift_t'(signed'(cl_change));
-      edit_new.source_end = cl_source_end;
-      edit_new.shrink = cl_shrink;
-      edit_new.text = {{(TEXT_BYTES*4-20){1'b0}}, prepass_cl_code};
+      edit_start_place = prepass_cl_offset;
+      edit_stop_place = cl_stop;
+      edit_round_place = cl_round;
+      edit_change = shift_t'(signed'(cl_change));
+      edit_source_end = cl_source_end;
+      edit_shrink = cl_shrink;
+      edit_text = {{(TEXT_BYTES*4-20){1'b0}}, prepass_cl_code};
     end else if (tail_whole_chosen || tail_first_chosen || tail_second_chosen) begin
       at_offset = 1'b0;
-      edit_new.from_tail = 1'b1;
-      edit_new.source_end = prepass_hdr;
-      edit_new.shrink = 1'b0;
+      edit_from_tail = 1'b1;
+      edit_source_end = prepass_hdr;
+      edit_shrink = 1'b0;
       if (tail_whole_chosen) begin
-        stop_place = tail_end;
-        round_place = tail_round;
-        change = shift_t'(prepass_tail_len);
+        edit_stop_place = tail_end;
+        edit_round_place = tail_round;
+        edit_change = shift_t'(prepass_tail_len);
       end else if (tail_first_chosen) begin
-        stop_place = held.offset;
-        round_place = held.offset_round;
-        change = shift_t'(held.lead);
+        edit_stop_place = held.offset;
+        edit_round_place = held.offset_round;
+        edit_change = shift_t'(held.lead);
       end else begin
-        stop_place = prepass_piece_stop;
-        round_place = prepass_piece_round;
-        change = shift_t'(prepass_piece_len);
-        edit_new.tail_offset = prepass_piece_start;
+        edit_stop_place = prepass_piece_stop;
+        edit_round_place = prepass_piece_round;
+        edit_change = shift_t'(prepass_piece_len);
+        edit_tail_offset = prepass_piece_start;
       end
     end else if (tail_field_chosen) begin
       at_offset = 1'b0;
-      stop_place = held.hdr_stop;
-      round_place = held.hdr_round;
-      change = shift_t'(held.new_len) - shift_t'(held.cut);
-      edit_new.source_end = (held.cut != '0) ? held.source_end : prepass_hdr;
-      edit_new.shrink = held.cut > 7'(held.new_len);
+      edit_stop_place = held.hdr_stop;
+      edit_round_place = held.hdr_round;
+      edit_change = shift_t'(signed'(held.cut_change));
+      edit_source_end = (held.cut != '0) ? held.source_end : prepass_hdr;
+      edit_shrink = held.cut_shrink;
     end
     if (!at_offset) begin
-      start_place = prepass_hdr;
+      edit_start_place = prepass_hdr;
     end
-    shift = at_offset ? prepass_shift_source : prepass_shift;
+    edit_shift = at_offset ? OFS_W'(prepass_shift_source) : OFS_W'(prepass_shift);
+    // tail offset less the header end and the shift
+    tail_base_pair[11:6] = edit_tail_offset ^ ~prepass_hdr[5:0] ^ ~prepass_shift[5:0];
+    tail_base_pair[5:0] = {(edit_tail_offset[4:0] & ~prepass_hdr[4:0]) | (edit_tail_offset[4:0] & ~prepass_shift[4:0]) |
+                           (~prepass_hdr[4:0] & ~prepass_shift[4:0]), 1'b1};
+  end
+
+  // Each sum of the chosen edit is a prefix adder of its own.
+  alg_prefix_add #(.WIDTH(OFS_W)) u_edit_start_add (
+    .a        (edit_start_place),
+    .b        (edit_shift),
+    .carry_in (1'b0),
+    .sum      (edit_start),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(OFS_W)) u_edit_stop_add (
+    .a        (edit_stop_place),
+    .b        (edit_shift),
+    .carry_in (1'b0),
+    .sum      (edit_stop),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(OFS_W)) u_edit_round_add (
+    .a        (edit_round_place),
+    .b        (edit_shift),
+    .carry_in (1'b0),
+    .sum      (edit_round),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(OFS_W+1)) u_shift_after_add (
+    .a        (prepass_shift),
+    .b        (edit_change),
+    .carry_in (1'b0),
+    .sum      (edit_shift_after),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(OFS_W+1)) u_shift_source_add (
+    .a        (prepass_shift_source),
+    .b        (edit_change),
+    .carry_in (1'b0),
+    .sum      (shift_source_after),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(6)) u_tail_base_add (
+    .a        (tail_base_pair[11:6]),
+    .b        (tail_base_pair[5:0]),
+    .carry_in (1'b1),
+    .sum      (edit_tail_base),
+    .carry_out()
+  );
+
+  always_comb begin
+    edit_new.text = edit_text;
+    edit_new.from_tail = edit_from_tail;
+    edit_new.source_end = edit_source_end;
+    edit_new.shrink = edit_shrink;
     edit_new.tag = prepass_tag;
-    edit_new.start = start_place + OFS_W'(shift);
-    edit_new.stop = stop_place + OFS_W'(shift);
-    edit_new.stop_beat = (OFS_W-4)'((round_place + OFS_W'(shift)) >> 4);
-    edit_new.tail_base = 6'(edit_new.tail_offset - prepass_hdr[5:0] - prepass_shift[5:0]);
+    edit_new.tail_offset = edit_tail_offset;
+    edit_new.start = edit_start;
+    edit_new.stop = edit_stop;
+    edit_new.stop_beat = edit_round[OFS_W-1:4];
+    edit_new.tail_base = edit_tail_base;
     edit_new.shift_before = prepass_shift;
-    edit_new.shift_after = prepass_shift + change;
-    shift_source_after = prepass_shift_source + change;
+    edit_new.shift_after = edit_shift_after;
   end
 
   always_comb begin
@@ -697,11 +756,44 @@ module alg_reser
   // The Content-Length sums follow the prepass registers a cycle behind, so no
   // edit is made in the first prepass cycle of a segment with a Content-Length
   // edit. No text is held in that cycle anyway.
+  logic [2*OFS_W-1:0] cl_round_pair;
+  logic [2*OFS_W-1:0] cl_source_pair;
+  logic [OFS_W-1:0]   cl_stop_sum;
+  logic [OFS_W-1:0]   cl_round_sum;
+  logic [OFS_W-1:0]   cl_source_sum;
+
+  assign cl_round_pair = carry_save(prepass_cl_offset, OFS_W'(prepass_cl_new), OFS_W'(15));
+  assign cl_source_pair = carry_save(prepass_cl_offset, OFS_W'(prepass_cl_old), ~OFS_W'(prepass_tail_len));
+
+  alg_prefix_add #(.WIDTH(OFS_W)) u_cl_stop_add (
+    .a        (prepass_cl_offset),
+    .b        (OFS_W'(prepass_cl_new)),
+    .carry_in (1'b0),
+    .sum      (cl_stop_sum),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(OFS_W)) u_cl_round_add (
+    .a        (cl_round_pair[2*OFS_W-1:OFS_W]),
+    .b        (cl_round_pair[OFS_W-1:0]),
+    .carry_in (1'b0),
+    .sum      (cl_round_sum),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(OFS_W)) u_cl_source_add (
+    .a        (cl_source_pair[2*OFS_W-1:OFS_W]),
+    .b        (cl_source_pair[OFS_W-1:0]),
+    .carry_in (1'b1),
+    .sum      (cl_source_sum),
+    .carry_out()
+  );
+
   always_ff @(posedge clk) begin
     prepass_first <= segment_push;
-    cl_stop <= prepass_cl_offset + OFS_W'(prepass_cl_new);
-    cl_round <= prepass_cl_offset + OFS_W'(prepass_cl_new) + OFS_W'(15);
-    cl_source_end <= prepass_cl_offset + OFS_W'(prepass_cl_old) - OFS_W'(prepass_tail_len);
+    cl_stop <= cl_stop_sum;
+    cl_round <= cl_round_sum;
+    cl_source_end <= cl_source_sum;
     cl_change <= 8'(prepass_cl_new) - 8'(prepass_cl_old);
     cl_shrink <= prepass_cl_old > prepass_cl_new;
   end
@@ -788,6 +880,7 @@ module alg_reser
   logic [255:0] word_mem [WORD_DEPTH];
   logic [8:0]   word_free;
   logic [8:0]   word_next_read;
+  logic [8:0]   word_after_read;
   // one-hot pointer to the oldest word, and two copies for the first-beat path
   logic [2:0]   free_pick;
   (* keep *) logic [5:0] first_pick;
@@ -826,6 +919,7 @@ module alg_reser
     if (reset) begin
       word_free <= '0;
       word_next_read <= '0;
+      word_after_read <= 9'd1;
       load_slot <= '0;
       read_pending <= 1'b0;
       words_held <= '0;
@@ -833,7 +927,9 @@ module alg_reser
     end else begin
       read_pending <= stg_rd_valid;
       if (stg_rd_valid) begin
-        word_next_read <= word_next_read + 1'b1;
+        // The next address is counted ahead, so a read only moves it on.
+        word_next_read <= word_after_read;
+        word_after_read <= word_after_read + 1'b1;
       end
       if (read_pending) begin
         load_slot <= slot_add(load_slot, 2'd1);
@@ -971,8 +1067,26 @@ module alg_reser
 
   assign oversize_arrive = steer_active && steer_oversize && !steer_len_known && (oversize_count != 2'd0);
 
-  always_ff @(posedge clk) begin
-    if (next_load) begin
+  // They load through a clock gate, so the late steering decision reaches one
+  // gate enable. A segment is loaded only when its length is known or while
+  // steering is idle, and an oversize length arrives only while the length is
+  // unknown, so the two loads never meet and the register select can be the
+  // arrival alone.
+  logic steer_length_clk;
+
+  alg_clock_gate u_steer_length_gate (
+    .clk    (clk),
+    .enable (next_load || oversize_arrive),
+    .scan_en(scan_en),
+    .gclk   (steer_length_clk)
+  );
+
+  always_ff @(posedge steer_length_clk) begin
+    if (oversize_arrive) begin
+      steer_len_known <= 1'b1;
+      steer_len <= oversize_len[oversize_head];
+      steer_words <= (oversize_len[oversize_head] + 16'd31) >> 5;
+    end else begin
       steer_oversize <= next_segment.oversize;
       steer_trim <= next_segment.tail_out_len != '0;
       steer_tail_in <= next_segment.tail_in;
@@ -982,10 +1096,12 @@ module alg_reser
       steer_words <= POS_W'(next_segment.in_words);
       steer_tail_start <= POS_W'(next_segment.tail_start);
       steer_tail_last <= 2'((next_segment.tail_out_len - 7'd1) >> 4);
-    end else if (oversize_arrive) begin
-      steer_len_known <= 1'b1;
-      steer_len <= oversize_len[oversize_head];
-      steer_words <= (oversize_len[oversize_head] + 16'd31) >> 5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(next_load && oversize_arrive));
     end
   end
 
@@ -1029,8 +1145,22 @@ module alg_reser
       slot_done[slot] = slot_fresh[slot] ? (edit_mem[slot].stop_beat == steer_beat) : slot_ended[slot];
       slot_starts[slot] = (edit_mem[slot].start[OFS_W-1:4] == steer_pos[OFS_W-1:4]) &&
                           (edit_mem[slot].start[3:0] >= steer_lo[3:0]);
-      slot_resume[slot] = steer_end - POS_W'(edit_mem[slot].shift_after);
     end
+  end
+
+  // The resume points are prefix adders, because the mapper rippled them.
+  for (genvar slot = 0; slot < EDIT_DEPTH; slot++) begin : g_resume
+    logic [POS_W-1:0] shift_wide;
+
+    assign shift_wide = POS_W'(edit_mem[slot].shift_after);
+
+    alg_prefix_add #(.WIDTH(POS_W)) u_resume_add (
+      .a        (steer_end),
+      .b        (~shift_wide),
+      .carry_in (1'b1),
+      .sum      (slot_resume[slot]),
+      .carry_out()
+    );
   end
 
   always_comb begin
@@ -1131,7 +1261,17 @@ module alg_reser
   assign candidate[3] = POS_W'(head_edit[2].source_end);
   assign candidate[4] = head_resume[1];
   assign candidate[5] = POS_W'(head_edit[0].source_end);
-  assign candidate[6] = steer_end - POS_W'(steer_shift);
+  logic [POS_W-1:0] steer_shift_wide;
+
+  assign steer_shift_wide = POS_W'(steer_shift);
+
+  alg_prefix_add #(.WIDTH(POS_W)) u_unshift_add (
+    .a        (steer_end),
+    .b        (~steer_shift_wide),
+    .carry_in (1'b1),
+    .sum      (candidate[6]),
+    .carry_out()
+  );
   assign candidate[7] = head_resume[0];
 
   always_comb begin
@@ -1304,40 +1444,241 @@ module alg_reser
     end
   end
 
+  // The offset and lengths of the held text are picked by one-hot copies of the
+  // source, registered with the turn, and the compares and sums on them use
+  // prefix adders, because the mapper chained them into ripples after the pick.
+  (* keep *) logic [NUM_CONV:0] record_pick;
+
+  for (genvar source = 0; source <= NUM_CONV; source++) begin : g_record_pick
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        record_pick[source] <= 1'(source == 0);
+      end else if (source == NUM_CONV) begin
+        record_pick[source] <= spare_next;
+      end else begin
+        record_pick[source] <= !spare_next && (turn_next == TURN_W'(source));
+      end
+    end
+  end
+
+  logic [OFS_W-1:0]  record_offset;
+  logic [FLEN_W-1:0] record_old_len;
+  logic [FLEN_W-1:0] record_new_len;
+
   always_comb begin
-    source_record.offset = spare_pick[0] ? spare.offset : incoming.offset;
-    source_record.old_len = spare_pick[0] ? spare.old_len : incoming.old_len;
-    source_record.new_len = spare_pick[0] ? spare.new_len : incoming.new_len;
+    record_offset = {OFS_W{record_pick[NUM_CONV]}} & spare.offset;
+    record_old_len = {FLEN_W{record_pick[NUM_CONV]}} & spare.old_len;
+    record_new_len = {FLEN_W{record_pick[NUM_CONV]}} & spare.new_len;
+    for (int conv = 0; conv < NUM_CONV; conv++) begin
+      record_offset = record_offset | ({OFS_W{record_pick[conv]}} & et[conv].offset);
+      record_old_len = record_old_len | ({FLEN_W{record_pick[conv]}} & et[conv].old_len);
+      record_new_len = record_new_len | ({FLEN_W{record_pick[conv]}} & et[conv].new_len);
+    end
+  end
+
+  always_comb begin
+    source_record.offset = record_offset;
+    source_record.old_len = record_old_len;
+    source_record.new_len = record_new_len;
     source_record.effective = spare_pick[0] ? spare.effective : incoming.effective;
     for (int index = 0; index < TEXT_BYTES; index++) begin
       source_record.code[4*index +: 4] = spare_pick[1 + index % 3] ? spare.code[4*index +: 4] : incoming.code[4*index +: 4];
     end
   end
 
+  // operands of the held text sums
+  logic [OFS_W-1:0]   take_old;
+  logic [OFS_W-1:0]   take_new;
+  logic [OFS_W-1:0]   take_offset_low;
+  logic [OFS_W-1:0]   take_tail_low;
+  logic [OFS_W-1:0]   take_hdr_low;
+  logic [2*OFS_W-1:0] cut_pair;
+  logic [2*OFS_W-1:0] rest_pair;
+  logic [2*OFS_W-1:0] rest_start_pair;
+  logic [2*OFS_W-1:0] cut_change_first;
+  logic [2*OFS_W-1:0] cut_change_pair;
+  logic [2*OFS_W-1:0] stop_round_pair;
+  logic [2*OFS_W-1:0] hdr_round_pair;
+  logic [2*OFS_W-1:0] source_end_pair;
+
   always_comb begin
-    logic [7:0] field_end;
-    field_end = 8'(source_record.offset) + 8'(source_record.old_len);
+    take_old = OFS_W'(record_old_len);
+    take_new = OFS_W'(record_new_len);
+    take_offset_low = OFS_W'(record_offset[7:0]);
+    take_tail_low = OFS_W'(tail_end[7:0]);
+    take_hdr_low = OFS_W'(prepass_hdr[7:0]);
+    // field end less the tail end, and its negative
+    cut_pair = carry_save(take_offset_low, take_old, ~take_tail_low);
+    rest_pair = carry_save(take_tail_low, ~take_offset_low, ~take_old);
+    rest_start_pair = carry_save(take_offset_low, take_old, ~take_hdr_low);
+    // new length less the field end past the tail end
+    cut_change_first = carry_save(take_new, take_tail_low, ~take_offset_low);
+    cut_change_pair = carry_save(cut_change_first[2*OFS_W-1:OFS_W], cut_change_first[OFS_W-1:0], ~take_old);
+    stop_round_pair = carry_save(record_offset, take_new, OFS_W'(15));
+    hdr_round_pair = carry_save(prepass_hdr, take_new, OFS_W'(15));
+    source_end_pair = carry_save(record_offset, take_old, ~OFS_W'(prepass_tail_len));
+  end
+
+  logic [6:0]       take_lead;
+  logic             take_offset_ge_tail;
+  logic             take_cl_ge_offset;
+  logic [8:0]       take_past_tail;
+  logic [6:0]       take_rest;
+  logic [5:0]       take_rest_start;
+  logic [7:0]       take_cut_change;
+  logic [OFS_W-1:0] take_stop;
+  logic [OFS_W-1:0] take_stop_round;
+  logic [OFS_W-1:0] take_offset_round;
+  logic [OFS_W-1:0] take_hdr_stop;
+  logic [OFS_W-1:0] take_hdr_round;
+  logic [OFS_W-1:0] take_source_end;
+
+  alg_prefix_add #(.WIDTH(7)) u_lead_add (
+    .a        (record_offset[6:0]),
+    .b        (~prepass_hdr[6:0]),
+    .carry_in (1'b1),
+    .sum      (take_lead),
+    .carry_out()
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  alg_prefix_add #(.WIDTH(OFS_W)) u_in_tail_add (
+    .a        (record_offset),
+    .b        (~tail_end),
+    .carry_in (1'b1),
+    .sum      (),
+    .carry_out(take_offset_ge_tail)
+  );
+
+  alg_prefix_add #(.WIDTH(OFS_W)) u_after_cl_add (
+    .a        (prepass_cl_offset),
+    .b        (~record_offset),
+    .carry_in (1'b1),
+    .sum      (),
+    .carry_out(take_cl_ge_offset)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  alg_prefix_add #(.WIDTH(9)) u_cut_add (
+    .a        (cut_pair[OFS_W +: 9]),
+    .b        (cut_pair[0 +: 9]),
+    .carry_in (1'b1),
+    .sum      (take_past_tail),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(7)) u_rest_add (
+    .a        (rest_pair[OFS_W +: 7]),
+    .b        (rest_pair[0 +: 7] | 7'd1),
+    .carry_in (1'b1),
+    .sum      (take_rest),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(6)) u_rest_start_add (
+    .a        (rest_start_pair[OFS_W +: 6]),
+    .b        (rest_start_pair[0 +: 6]),
+    .carry_in (1'b1),
+    .sum      (take_rest_start),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(8)) u_cut_change_add (
+    .a        (cut_change_pair[OFS_W +: 8]),
+    .b        (cut_change_pair[0 +: 8] | 8'd1),
+    .carry_in (1'b1),
+    .sum      (take_cut_change),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(OFS_W)) u_stop_add (
+    .a        (record_offset),
+    .b        (take_new),
+    .carry_in (1'b0),
+    .sum      (take_stop),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(OFS_W)) u_stop_round_add (
+    .a        (stop_round_pair[2*OFS_W-1:OFS_W]),
+    .b        (stop_round_pair[OFS_W-1:0]),
+    .carry_in (1'b0),
+    .sum      (take_stop_round),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(OFS_W)) u_offset_round_add (
+    .a        (record_offset),
+    .b        (OFS_W'(15)),
+    .carry_in (1'b0),
+    .sum      (take_offset_round),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(OFS_W)) u_hdr_stop_add (
+    .a        (prepass_hdr),
+    .b        (take_new),
+    .carry_in (1'b0),
+    .sum      (take_hdr_stop),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(OFS_W)) u_hdr_round_add (
+    .a        (hdr_round_pair[2*OFS_W-1:OFS_W]),
+    .b        (hdr_round_pair[OFS_W-1:0]),
+    .carry_in (1'b0),
+    .sum      (take_hdr_round),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(OFS_W)) u_source_end_add (
+    .a        (source_end_pair[2*OFS_W-1:OFS_W]),
+    .b        (source_end_pair[OFS_W-1:0]),
+    .carry_in (1'b1),
+    .sum      (take_source_end),
+    .carry_out()
+  );
+
+  // The tail compares are only used for a text that starts in the tail, which
+  // ends within 127 bytes, so the field end there needs no more than eight bits.
+  always_comb begin
     held_new.offset = source_record.offset;
     held_new.old_len = source_record.old_len;
     held_new.new_len = source_record.new_len;
     held_new.code = source_record.code;
     held_new.effective = source_record.effective;
-    held_new.lead = 7'(source_record.offset - prepass_hdr);
-    held_new.in_tail = source_record.offset < tail_end;
-    held_new.after_cl = source_record.offset > prepass_cl_offset;
+    held_new.lead = take_lead;
+    held_new.in_tail = !take_offset_ge_tail;
+    held_new.after_cl = !take_cl_ge_offset;
     held_new.at_hdr = source_record.offset == prepass_hdr;
-    held_new.cut = (field_end > 8'(tail_end)) ? 7'(field_end - 8'(tail_end)) : 7'd0;
-    held_new.ends_in_tail = field_end < 8'(tail_end);
-    held_new.rest = 7'(8'(tail_end) - field_end);
-    held_new.rest_start = 6'(field_end - 8'(prepass_hdr));
-    held_new.stop = source_record.offset + OFS_W'(source_record.new_len);
-    held_new.stop_round = source_record.offset + OFS_W'(source_record.new_len) + OFS_W'(15);
-    held_new.offset_round = source_record.offset + OFS_W'(15);
-    held_new.hdr_stop = prepass_hdr + OFS_W'(source_record.new_len);
-    held_new.hdr_round = prepass_hdr + OFS_W'(source_record.new_len) + OFS_W'(15);
-    held_new.source_end = source_record.offset + OFS_W'(source_record.old_len) - OFS_W'(prepass_tail_len);
+    held_new.cut = take_past_tail[8] ? 7'd0 : take_past_tail[6:0];
+    held_new.ends_in_tail = take_past_tail[8];
+    held_new.rest = take_rest;
+    held_new.rest_start = take_rest_start;
+    held_new.cut_change = take_past_tail[8] ? 8'(source_record.new_len) : take_cut_change;
+    held_new.cut_shrink = !take_past_tail[8] && take_cut_change[7];
+    held_new.stop = take_stop;
+    held_new.stop_round = take_stop_round;
+    held_new.offset_round = take_offset_round;
+    held_new.hdr_stop = take_hdr_stop;
+    held_new.hdr_round = take_hdr_round;
+    held_new.source_end = take_source_end;
     held_new.change = 8'(source_record.new_len) - 8'(source_record.old_len);
     held_new.shrink = source_record.old_len > source_record.new_len;
+  end
+
+  // The sums of a text in the tail agree with the plain field end.
+  always_ff @(posedge clk) begin
+    if (!reset && held_valid && held.in_tail) begin
+      logic [7:0] field_end;
+      field_end = 8'(held.offset) + 8'(held.old_len);
+      assert (held.cut == ((field_end > 8'(tail_end)) ? 7'(field_end - 8'(tail_end)) : 7'd0));
+      assert (held.ends_in_tail == (field_end < 8'(tail_end)));
+      assert (held.rest == 7'(8'(tail_end) - field_end));
+      assert (held.rest_start == 6'(field_end - 8'(prepass_hdr)));
+      assert (8'(signed'(held.cut_change)) == 8'(8'(held.new_len) - 8'(held.cut)));
+      assert (held.cut_shrink == (held.cut > 7'(held.new_len)));
+    end
   end
 
   // The held and spare registers load in every cycle in which they may take a
@@ -1411,12 +1752,29 @@ module alg_reser
     copy_proto <= fin.proto;
   end
 
+  // The first beat of a queued head decodes its length in each slot and picks
+  // the result with copies of the head pointer of its own, because the pointer
+  // also drives the whole steering segment.
+  (* keep *) logic [1:0] fast_slot;
+  logic [1:0]            slot_last;
+  logic [3:0]            slot_bytes [2];
+  logic [15:1]           slot_keep [2];
+  segment_t              fast_segment;
+  segment_t              fast_words;
+
   always_comb begin
-    head_last = !steer_segment.oversize && (steer_segment.out_len <= OFS_W'(16));
-    head_bytes = head_last ? 4'(steer_segment.out_len - OFS_W'(1)) : 4'd15;
-    for (int index = 1; index < 16; index++) begin
-      head_keep[index] = steer_segment.oversize || (steer_segment.out_len > OFS_W'(index));
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_last[slot] = !segment_mem[slot].oversize && (segment_mem[slot].out_len <= OFS_W'(16));
+      slot_bytes[slot] = slot_last[slot] ? 4'(segment_mem[slot].out_len - OFS_W'(1)) : 4'd15;
+      for (int index = 1; index < 16; index++) begin
+        slot_keep[slot][index] = segment_mem[slot].oversize || (segment_mem[slot].out_len > OFS_W'(index));
+      end
     end
+    fast_segment = segment_mem[fast_slot[0]];
+    fast_words = segment_mem[fast_slot[1]];
+    head_last = slot_last[fast_slot[0]];
+    head_bytes = slot_bytes[fast_slot[0]];
+    head_keep = slot_keep[fast_slot[0]];
   end
 
   always_comb begin
@@ -1426,9 +1784,9 @@ module alg_reser
     logic [31:0] ack;
     logic [15:1] keep;
     from_fin = segment_count == 2'd0;
-    patch = from_fin ? !copy_passthrough : !steer_segment.passthrough;
-    seq = from_fin ? fin.seq : steer_segment.seq;
-    ack = from_fin ? fin.ack : steer_segment.ack;
+    patch = from_fin ? !copy_passthrough : !fast_segment.passthrough;
+    seq = from_fin ? fin.seq : fast_words.seq;
+    ack = from_fin ? fin.ack : fast_words.ack;
     keep = from_fin ? copy_keep : head_keep;
     fast_beat.data = first_bytes;
     if (patch) begin
@@ -1445,9 +1803,9 @@ module alg_reser
     fast_beat.sop = 1'b1;
     fast_beat.eop = from_fin ? copy_last : head_last;
     fast_beat.bytes = from_fin ? copy_bytes : head_bytes;
-    fast_beat.flow = from_fin ? copy_flow : steer_segment.flow;
-    fast_beat.dir = from_fin ? copy_dir : steer_segment.dir;
-    fast_beat.proto = from_fin ? copy_proto : steer_segment.proto;
+    fast_beat.flow = from_fin ? copy_flow : fast_segment.flow;
+    fast_beat.dir = from_fin ? copy_dir : fast_segment.dir;
+    fast_beat.proto = from_fin ? copy_proto : fast_segment.proto;
   end
 
   // The copies agree with fin whenever a first beat is taken from them.
@@ -1506,11 +1864,38 @@ module alg_reser
     end
   end
 
+  for (genvar copy = 0; copy < 2; copy++) begin : g_fast_slot
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        fast_slot[copy] <= 1'b0;
+      end else if (segment_pop) begin
+        fast_slot[copy] <= !fast_slot[copy];
+      end
+    end
+  end
+
   // The next queued segment starts on the last pass of this one, without a gap.
   assign steer_chain = segment_count == 2'd2;
 
+  // The pass registers load through a clock gate on the steering decision, and
+  // a start never meets a pass, so the start alone picks between their values.
+  logic steer_clk;
+
+  alg_clock_gate u_steer_gate (
+    .clk    (clk),
+    .enable (steer_go || steer_start),
+    .scan_en(scan_en),
+    .gclk   (steer_clk)
+  );
+
   always_ff @(posedge clk) begin
-    if (steer_go && steer_last && steer_chain) begin
+    if (!reset) begin
+      assert (!(steer_go && steer_start));
+    end
+  end
+
+  always_ff @(posedge steer_clk) begin
+    if (!steer_start && steer_last && steer_chain) begin
       steer_tag <= !steer_tag;
       steer_lo <= 5'd0;
       steer_shift <= '0;
@@ -1536,7 +1921,7 @@ module alg_reser
         steer_end_beat_q <= (POS_W-4)'(1);
         steer_source <= '0;
       end
-    end else if (steer_go) begin
+    end else begin
       if (steer_tail_mode) begin
         steer_tail_beat <= steer_tail_beat + 1'b1;
       end
@@ -2152,9 +2537,18 @@ module alg_reser
     end
   end
 
+  // The byte masks of the merge are decoded here from the pick stage, so each
+  // mask bit drives only its own byte on the way to egress.
+  logic [15:0] merge_from_partial;
+  logic [15:0] merge_clear;
+
   always_ff @(posedge merge_clk) begin
     merge_pass <= pick_pass;
     merge_data <= select_data;
+    for (int index = 0; index < 16; index++) begin
+      merge_from_partial[index] <= (5'(index) < pick_pass.lo) || (5'(index) >= pick_pass.hi);
+      merge_clear[index] <= pick_pass.eop && (index > int'(pick_pass.bytes));
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -2168,10 +2562,10 @@ module alg_reser
     logic [127:0] data;
     data = merge_data;
     for (int index = 0; index < 16; index++) begin
-      if ((5'(index) < merge_pass.lo) || (5'(index) >= merge_pass.hi)) begin
+      if (merge_from_partial[index]) begin
         data[8*index +: 8] = partial[8*index +: 8];
       end
-      if (merge_pass.eop && (index > int'(merge_pass.bytes))) begin
+      if (merge_clear[index]) begin
         data[8*index +: 8] = 8'h00;
       end
     end
@@ -2237,12 +2631,23 @@ module alg_reser
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The egress registers load through a clock gate, so out_ready, which comes
+  // late from the pin, reaches one gate enable instead of a select on every bit.
+  logic egress_clk;
+
+  alg_clock_gate u_egress_gate (
+    .clk    (clk),
+    .enable (!out_valid || out_ready || reset),
+    .scan_en(scan_en),
+    .gclk   (egress_clk)
+  );
+
+  always_ff @(posedge egress_clk) begin
     if (reset) begin
       egress_sop <= 1'b0;
       egress_eop <= 1'b0;
       egress_bytes <= 4'd0;
-    end else if (!out_valid || out_ready) begin
+    end else begin
       if (skid_valid) begin
         egress_sop <= egress_skid.sop;
         egress_eop <= egress_skid.eop;
@@ -2264,10 +2669,8 @@ module alg_reser
   // Data registers load whenever their stage may take a beat, and the valid bits
   // qualify them. The skid register follows the pushed beat until it is full, so
   // out_ready does not reach it.
-  always_ff @(posedge clk) begin
-    if (!out_valid || out_ready) begin
-      egress_data <= skid_valid ? egress_skid.data : push_beat.data;
-    end
+  always_ff @(posedge egress_clk) begin
+    egress_data <= skid_valid ? egress_skid.data : push_beat.data;
   end
 
   always_ff @(posedge merge_clk) begin
@@ -2322,6 +2725,14 @@ module alg_reser
           assert (head_done[index] == (head_edit[index].stop_beat <= steer_beat));
         end
       end
+    end
+  end
+
+  // The head copies follow the head.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (fast_slot[0] == segment_head);
+      assert (fast_slot[1] == segment_head);
     end
   end
 
