@@ -133,8 +133,7 @@ module alg_conv
   logic [31:0]      parsed_addr;
   logic [15:0]      parsed_port;
   logic             parsed_has_port;
-  logic             rejected;
-  logic [2:0]       rejected_record;
+  logic [R-1:0]     rejected;
 
   // full is registered from the pointers of the next cycle, so ready leaves
   // from flops.
@@ -156,8 +155,7 @@ module alg_conv
     .out_addr    (parsed_addr),
     .out_port    (parsed_port),
     .out_has_port(parsed_has_port),
-    .fail_valid  (rejected),
-    .fail_record (rejected_record)
+    .fail_hit    (rejected)
   );
 
   // Binding request of the oldest record not yet sent. The request valid is a
@@ -299,7 +297,7 @@ module alg_conv
   assign head_present = meta_ptr != write_ptr;
   assign head_done = (meta_pick[0] & done) != '0;
   assign head_formatted = formatted && (formatted_record == meta_ptr[2:0]);
-  assign head_rejected = rejected && (rejected_record == meta_ptr[2:0]);
+  assign head_rejected = (meta_pick[0] & rejected) != '0;
   assign head_ready = head_present && (head_done || head_formatted || head_rejected);
   assign meta_room = !summary_skid_valid;
   assign meta_take = head_ready && meta_room;
@@ -551,7 +549,7 @@ module alg_conv
       full <= 1'b0;
     end else begin
       write_ptr <= write_ptr + 4'(take);
-      text_present <= 4'(write_ptr + 4'(take)) != 4'(text_ptr + 4'(text_push));
+      text_present <= take || (text_push ? (text_count != 4'd1) : text_present);
       meta_ptr <= meta_ptr + 4'(meta_take);
       text_ptr <= text_ptr + 4'(text_push);
       request_ptr <= request_ptr + 4'(request_take);
@@ -678,7 +676,7 @@ module alg_conv
 
     assign alloc = take && (write_ptr[2:0] == 3'(i));
     assign parse_write = parsed && (parsed_record == 3'(i));
-    assign reject_write = rejected && (rejected_record == 3'(i));
+    assign reject_write = rejected[i];
     assign response_write = in_time[i] && rsp_ok;
     assign granted = request_valid && grant && (request_index == 3'(i));
     assign armed_now = arm_valid && (arm_record == 3'(i)) && (state_q == ST_WAIT);
@@ -825,6 +823,7 @@ module alg_conv
   always_ff @(posedge clk) begin
     if (~reset) begin
       assert (!(parsed && !parsed_ok && (state[parsed_record] != ST_DONE)));
+      assert (text_present == (write_ptr != text_ptr));
     end
   end
 

@@ -26,8 +26,7 @@ module alg_conv_parse
   output logic [31:0]              out_addr,
   output logic [15:0]              out_port,
   output logic                     out_has_port,
-  output logic                     fail_valid,
-  output logic [2:0]               fail_record
+  output logic [7:0]               fail_hit
 );
 
   localparam int N = FIELD_BYTES;
@@ -268,9 +267,14 @@ module alg_conv_parse
   // codes in the loop are not needed after that cycle, so the converter's take
   // reaches only the stepping flag. The bad flag is read only in the first step
   // and loads every cycle.
+  // Ready is registered from the loop state of the next cycle, in two copies,
+  // one for the port and one for the loop registers' selects.
+  logic ready_next;
+  (* keep *) logic loop_open;
+
   assign busy = stepping && (step != 2'd2);
-  assign in_ready = !busy;
   assign load = in_valid && in_ready;
+  assign ready_next = in_ready ? !load : (step_last || (step == 2'd1));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -280,11 +284,27 @@ module alg_conv_parse
     end
   end
 
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      in_ready <= 1'b1;
+    end else begin
+      in_ready <= ready_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      loop_open <= 1'b1;
+    end else begin
+      loop_open <= ready_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    code <= in_ready ? in_code : shifted;
-    step <= in_ready ? 2'd0 : step + 2'd1;
+    code <= loop_open ? in_code : shifted;
+    step <= loop_open ? 2'd0 : step + 2'd1;
     bad <= in_bad;
-    if (in_ready) begin
+    if (loop_open) begin
       kind <= in_kind;
       record <= in_record;
     end
@@ -409,6 +429,13 @@ module alg_conv_parse
                     : byte_above(cut_digit0[2], cut_digit0[1], cut_digit0[0]);
   assign cut_range1 = cut_lane1 && byte_above(cut_digit1[2], cut_digit1[1], cut_digit1[0]);
 
+  logic part_error_next;
+
+  assign part_error_next = cut_error
+                        || (cut_lane1 && (cut_term1 != cut_expect1) && !(cut_colon1 && (cut_term1 == CODE_COLON)))
+                        || cut_range0
+                        || cut_range1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       part_valid <= 1'b0;
@@ -421,10 +448,7 @@ module alg_conv_parse
     part_last <= cut_last;
     part_step <= cut_step;
     part_record <= cut_record;
-    part_error <= cut_error
-               || (cut_lane1 && (cut_term1 != cut_expect1) && !(cut_colon1 && (cut_term1 == CODE_COLON)))
-               || cut_range0
-               || cut_range1;
+    part_error <= part_error_next;
     part_has_port <= cut_colon1 && cut_lane1 && (cut_term1 == CODE_COLON);
     part_port <= cut_port;
     part_low0 <= low0;
@@ -503,12 +527,12 @@ module alg_conv_parse
   assign out_port = sum_port;
   assign out_has_port = sum_has_port;
 
-  // Early fail, from stage registers only. Every stage passes its error on
-  // to the field's last step, so a fail reported here always ends in a result
-  // that is not ok. When two stages hold errors of different records, the
-  // older record is reported, and the younger one shows again in a later
-  // stage. Every error of a step is in its part stage flag, which is never
-  // held back, so a field is reported at the latest a cycle before its result.
+  // Early fail. Every stage passes its error on to the field's last step, so
+  // a fail reported here always ends in a result that is not ok. When two
+  // stages hold errors of different records, the older record is reported,
+  // and the younger one shows again in a later stage. Every error of a step is
+  // in its part stage flag, which is never held back, so a field is reported
+  // at the latest a cycle before its result.
   logic step_fail;
   logic cut_fail;
   logic part_fail;
@@ -517,14 +541,53 @@ module alg_conv_parse
   assign cut_fail = cut_valid && cut_error;
   assign part_fail = part_valid && part_error;
 
+  // The report leaves as a one-hot record vector from flops, formed from the
+  // stage inputs of this cycle, because it steers the converter's summary
+  // pointer. A first step with bad characters follows every take, so its
+  // fail comes from the take itself.
+  logic       part_fail_next;
+  logic       cut_fail_next;
+  logic       step_fail_next;
+  logic [7:0] fail_hit_next;
+
+  assign part_fail_next = cut_valid && part_error_next;
+  assign cut_fail_next = stepping && step_error;
+  assign step_fail_next = load && in_bad;
+
   always_comb begin
-    fail_valid = part_fail || cut_fail || step_fail;
+    for (int i = 0; i < 8; i++) begin
+      fail_hit_next[i] = (part_fail_next && (cut_record == 3'(i)))
+                      || (!part_fail_next && cut_fail_next && (record == 3'(i)))
+                      || (!part_fail_next && !cut_fail_next && step_fail_next && (in_record == 3'(i)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fail_hit <= '0;
+    end else begin
+      fail_hit <= fail_hit_next;
+    end
+  end
+
+  // the registered forms against the stage registers they replace
+  logic [2:0] fail_record;
+
+  always_comb begin
     if (part_fail) begin
       fail_record = part_record;
     end else if (cut_fail) begin
       fail_record = cut_record;
     end else begin
       fail_record = record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~reset) begin
+      assert (in_ready == !busy);
+      assert (loop_open == !busy);
+      assert (fail_hit == ((part_fail || cut_fail || step_fail) ? (8'd1 << fail_record) : 8'd0));
     end
   end
 

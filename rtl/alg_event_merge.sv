@@ -10,17 +10,27 @@ module alg_event_merge (
   logic [4:0] pending;
   logic [4:0] total;
   logic [2:0] count_q;
+  logic [2:0] count_kept;
+  logic       count_void;
 
-  assign total = pending + {2'd0, count_q};
+  // The count register has no reset, which keeps the reset off the end of the
+  // count's path. A flag registered from the reset masks it instead, so the
+  // count of a cycle in reset is dropped as before.
+  assign count_kept = count_void ? 3'd0 : count_q;
+  assign total = pending + {2'd0, count_kept};
   assign event_out = (total != 5'd0);
+
+  always_ff @(posedge clk) begin
+    count_q <= count;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= 5'd0;
-      count_q <= 3'd0;
+      count_void <= 1'b1;
     end else begin
-      count_q <= count;
       pending <= event_out ? total - 5'd1 : total;
+      count_void <= 1'b0;
     end
   end
 

@@ -257,7 +257,13 @@ module alg_flow
   logic [15:0] head_pair;
 
   // the waiting context write
+  // The waiting flag has copies of its own for the ingress's room, for the
+  // macro's address and data, and for the merges of the kept rows, because
+  // each group is wide or far from the others.
   logic        pend_valid;
+  (* keep *) logic pend_force;
+  (* keep *) logic pend_macro;
+  (* keep *) logic pend_merge;
   logic [7:0]  pend_row;
   logic [1:0]  pend_flow2;
   logic [63:0] pend_data;
@@ -311,14 +317,14 @@ module alg_flow
   logic [15:0] wr_pair;
   logic        write_hold;
 
-  assign write_force = pend_valid & ctx_wr_valid;
+  assign write_force = pend_force & ctx_wr_valid;
   assign write_hold = ctx_read_next & ~write_force;
   assign issue_new = ctx_wr_valid & ~pend_valid & ~write_hold & ~clearing;
   assign write_now = (pend_valid & ~write_hold) | issue_new;
-  assign wr_row = pend_valid ? pend_row : head_addr;
-  assign wr_data = pend_valid ? pend_data : new_row;
-  assign wr_flow2 = pend_valid ? pend_flow2 : head_flow2;
-  assign wr_pair = pend_valid ? pend_pair : new_pair;
+  assign wr_row = pend_macro ? pend_row : head_addr;
+  assign wr_data = pend_macro ? pend_data : new_row;
+  assign wr_flow2 = pend_merge ? pend_flow2 : head_flow2;
+  assign wr_pair = pend_merge ? pend_pair : new_pair;
 
   logic pend_valid_next;
 
@@ -336,6 +342,30 @@ module alg_flow
       pend_valid <= 1'b0;
     end else begin
       pend_valid <= pend_valid_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      pend_force <= 1'b0;
+    end else begin
+      pend_force <= pend_valid_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      pend_macro <= 1'b0;
+    end else begin
+      pend_macro <= pend_valid_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      pend_merge <= 1'b0;
+    end else begin
+      pend_merge <= pend_valid_next;
     end
   end
 
@@ -388,7 +418,7 @@ module alg_flow
 
   assign q_push = rd_wait;
   assign q_pop = ctx_wr_valid;
-  assign push_hits = write_hits(rd_row, pend_row, pend_flow2, head_addr, head_flow2, pend_valid);
+  assign push_hits = write_hits(rd_row, pend_row, pend_flow2, head_addr, head_flow2, pend_merge);
   assign push_row = merge_row(ctx_rdata, push_hits, write_now, wr_pair);
 
   always_ff @(posedge clk) begin
@@ -416,11 +446,24 @@ module alg_flow
   logic        q_syn_next   [QDEPTH];
   logic [63:0] q_data_next  [QDEPTH];
   logic [15:0] q_pair_next  [QDEPTH];
+  logic [3:0]  q_hits       [QDEPTH];
+  logic        q_pair_hit   [QDEPTH];
+  logic [15:0] push_pair;
+  logic        push_pair_hit;
+
+  // hits of the write on every kept row, from flops, shared by the updates
+  // below and by the head and segment picks
+  always_comb begin
+    for (int i = 0; i < QDEPTH; i++) begin
+      q_hits[i] = write_hits(q_row[i], pend_row, pend_flow2, head_addr, head_flow2, pend_merge);
+      q_pair_hit[i] = q_hits[i][q_flow2[i]];
+    end
+    push_pair = ctx_rdata[{rd_flow2, 4'b0000} +: 16];
+    push_pair_hit = push_hits[rd_flow2];
+  end
 
   always_comb begin
     for (int i = 0; i < QDEPTH; i++) begin
-      logic [3:0] hits;
-      hits = write_hits(q_row[i], pend_row, pend_flow2, head_addr, head_flow2, pend_valid);
       if (q_push & (q_tail == 2'(i))) begin
         q_row_next[i] = rd_row;
         q_flow2_next[i] = rd_flow2;
@@ -433,8 +476,8 @@ module alg_flow
         q_flow2_next[i] = q_flow2[i];
         q_dir_next[i] = q_dir[i];
         q_syn_next[i] = q_syn[i];
-        q_data_next[i] = merge_row(q_data[i], hits, write_now, wr_pair);
-        q_pair_next[i] = (write_now & hits[q_flow2[i]]) ? wr_pair : q_pair[i];
+        q_data_next[i] = merge_row(q_data[i], q_hits[i], write_now, wr_pair);
+        q_pair_next[i] = (write_now & q_pair_hit[i]) ? wr_pair : q_pair[i];
       end
     end
   end
@@ -473,17 +516,29 @@ module alg_flow
     assign q_syn[i] = syn;
   end
 
-  logic [1:0] head_next;
+  // The head and the scanner's entry pick their row before the write is
+  // merged, so that the write decision only reaches the last mux.
+  logic [1:0]  head_next;
+  logic        head_push;
+  logic [63:0] head_base;
+  logic [3:0]  head_hits;
+  logic [15:0] head_pair_base;
+  logic        head_pair_hit;
 
   assign head_next = q_head + {1'b0, q_pop};
+  assign head_push = q_push & (q_tail == head_next);
+  assign head_base = head_push ? ctx_rdata : q_data[head_next];
+  assign head_hits = head_push ? push_hits : q_hits[head_next];
+  assign head_pair_base = head_push ? push_pair : q_pair[head_next];
+  assign head_pair_hit = head_push ? push_pair_hit : q_pair_hit[head_next];
 
   always_ff @(posedge clk) begin
-    head_data <= q_data_next[head_next];
+    head_data <= merge_row(head_base, head_hits, write_now, wr_pair);
     head_addr <= q_row_next[head_next];
     head_flow2 <= q_flow2_next[head_next];
     head_dir <= q_dir_next[head_next];
     head_syn <= q_syn_next[head_next];
-    head_pair <= q_pair_next[head_next];
+    head_pair <= (write_now & head_pair_hit) ? wr_pair : head_pair_base;
   end
 
   logic [7:0] pend_row_next;
@@ -534,15 +589,32 @@ module alg_flow
     end
   end
 
+  logic        load_push;
+  logic        stay_push;
+  logic [15:0] seg_base;
+  logic        seg_hit;
+
+  assign load_push = q_push & (q_tail == load_entry);
+  assign stay_push = q_push & (q_tail == f_entry);
+
+  always_comb begin
+    if (f0_take) begin
+      seg_base = load_push ? push_pair : q_pair[load_entry];
+      seg_hit = load_push ? push_pair_hit : q_pair_hit[load_entry];
+    end else begin
+      seg_base = stay_push ? push_pair : q_pair[f_entry];
+      seg_hit = stay_push ? push_pair_hit : q_pair_hit[f_entry];
+    end
+  end
+
   always_ff @(posedge clk) begin
     seg_row_addr <= seg_row_next;
     seg_flow2 <= seg_flow2_next;
+    seg_kept <= (write_now & seg_hit) ? wr_pair : seg_base;
     if (f0_take) begin
       seg_dir <= q_dir_next[load_entry];
-      seg_kept <= q_pair_next[load_entry];
     end else begin
       seg_dir <= q_dir_next[f_entry];
-      seg_kept <= q_pair_next[f_entry];
     end
   end
 
@@ -670,10 +742,16 @@ module alg_flow
   end
 
   // forwarding from the buffer as it stood when the read was issued
-  logic              fwd_hit;
+  // The read select is one-hot over the buffer and the four banks, in a copy
+  // for each quarter of the entry, because it steers a 128-bit mux.
+  localparam int READ_COPIES = 4;
+  localparam int READ_PART = 128 / READ_COPIES;
+
   flow_entry_t       fwd_data;
   logic              rd_issued;
-  logic [1:0]        rd_sel;
+  logic              fwd_hit_next;
+  logic [4:0]        read_pick_next;
+  (* keep *) logic [4:0] read_pick [READ_COPIES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -694,10 +772,23 @@ module alg_flow
     .gclk   (fwd_clk)
   );
 
+  assign fwd_hit_next = (wb_valid[1] & (wb_flow[1] == fe_rd_flow)) | (wb_valid[0] & (wb_flow[0] == fe_rd_flow));
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      read_pick_next[i] = ~fwd_hit_next & (rd_bank == 2'(i));
+    end
+    read_pick_next[4] = fwd_hit_next;
+  end
+
   always_ff @(posedge fwd_clk) begin
-    rd_sel <= rd_bank;
-    fwd_hit <= (wb_valid[1] & (wb_flow[1] == fe_rd_flow)) | (wb_valid[0] & (wb_flow[0] == fe_rd_flow));
     fwd_data <= (wb_valid[1] & (wb_flow[1] == fe_rd_flow)) ? wb_data[1] : wb_data[0];
+  end
+
+  for (genvar copy = 0; copy < READ_COPIES; copy++) begin : g_read_pick
+    (* keep *) always_ff @(posedge fwd_clk) begin
+      read_pick[copy] <= read_pick_next;
+    end
   end
 
   // banks
@@ -769,8 +860,23 @@ module alg_flow
     .gclk   (out_clk)
   );
 
+  logic [127:0] fwd_word;
+  logic [127:0] read_word;
+
+  assign fwd_word = fwd_data;
+
+  always_comb begin
+    for (int b = 0; b < 128; b++) begin
+      read_word[b] = (read_pick[b / READ_PART][4] & fwd_word[b])
+                   | (read_pick[b / READ_PART][0] & bank_rdata[0][b])
+                   | (read_pick[b / READ_PART][1] & bank_rdata[1][b])
+                   | (read_pick[b / READ_PART][2] & bank_rdata[2][b])
+                   | (read_pick[b / READ_PART][3] & bank_rdata[3][b]);
+    end
+  end
+
   always_ff @(posedge out_clk) begin
-    fe_rd_data <= fwd_hit ? fwd_data : flow_entry_t'(bank_rdata[rd_sel]);
+    fe_rd_data <= flow_entry_t'(read_word);
   end
 
 endmodule
