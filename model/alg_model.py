@@ -587,7 +587,8 @@ class Engine:
         # carried tail
         tail = b""
         blocked = self.context.get(key) == "dropped"
-        slot = self.slots.pop(key, None)
+        # a segment without payload leaves the slot, except that a SYN without ACK frees both below
+        slot = self.slots.pop(key, None) if payload else None
         if slot is not None:
             if not control and seq == slot.end:
                 tail = slot.tail
@@ -696,8 +697,11 @@ class Engine:
         if trim_at is not None:
             self.slots[key] = Slot(spliced[trim_at:], (seq + len(payload)) & MASK32)
             self.context[key] = "slot"
-        else:
+        elif payload:
             self.context[key] = end_state
+        if slot is not None and flags & (FIN | RST):
+            # a FIN or RST that frees a slot leaves the entry at a line start
+            self.context[key] = "line"
 
         # SYN without ACK starts the flow again
         if flags & SYN and not flags & ACK:

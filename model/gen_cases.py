@@ -7,8 +7,8 @@ import struct
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from alg_model import (ACK, CONTACT, EPRT, EPSV, FIN, FTP, MASK32, PASV, PORT, SDP_C, SDP_M, SIP, SYN, VIA,
-                       Engine, NatTable, Segment, tcp_header)
+from alg_model import (ACK, CONTACT, EPRT, EPSV, FIN, FTP, MASK32, PASV, PORT, RST, SDP_C, SDP_M, SIP, SYN,
+                       VIA, Engine, NatTable, Segment, tcp_header)
 
 MAGIC = 0x414C4743
 
@@ -572,6 +572,18 @@ def run_ftp():
             case.send(server.segment(direction, filler(24, tail_rng) + line + filler(after, tail_rng)))
             case.engine.egress[-1].flags = EGRESS_LATENCY if after >= 64 else EGRESS_PARSE_FAIL
 
+    # Fields whose characters are all legal but whose numbers are out of range or of the wrong count. The
+    # parser finds these only when it reaches that number, so their segments leave later still, and they
+    # are measured into the same figure.
+    for direction, line in ((0, b"PORT 10,0,0,256,4,1\r\n"), (0, b"PORT 10,0,0,1,4,256\r\n"),
+                            (0, b"PORT 10,0,0,1,4\r\n"), (0, b"PORT 10,0,0,1,4,1,7\r\n"),
+                            (1, b"227 Entering Passive Mode (10,0,0,7,4,300).\r\n"),
+                            (0, b"EPRT |1|10.0.0.5|65536|\r\n")):
+        for after in (0, 16, 48):
+            case.wait(100)
+            case.send(server.segment(direction, filler(24, tail_rng) + line + filler(after, tail_rng)))
+            case.engine.egress[-1].flags = EGRESS_PARSE_FAIL
+
     # header options, a bad input checksum kept as bad
     options = Connection(3)
     case.send(options.segment(0, filler(10, rng) + port_line(ip("10.0.3.1"), 0x777) + filler(10, rng),
@@ -585,6 +597,16 @@ def run_ftp():
     for i in range(7):
         case.nat.set((4, 1, EPSV, 0, i + 1), address=ip("203.0.113.%d" % i), port=60000 + i)
     case.send(burst.segment(1, lines))
+
+    # Two 229 replies whose field starts fall in one beat, so that the second engine takes its start sums
+    # from the beat's second trigger. The lead puts the first trigger (the last bar of the opener) at lane
+    # 0, 1 or 2. The second field ends in the next beat, where those sums are used, and the bindings
+    # change every port.
+    for lane, port in ((0, 7), (0, 40000), (1, 40001), (2, 40002)):
+        short = epsv_line(lane + 1, text=b"")
+        lead = filler(16 + (lane - 20 - short.index(b"(|||") - 3) % 16, rng)
+        assert (20 + len(lead) + short.index(b"(|||") + 3) % 16 == lane
+        case.send(burst.segment(1, lead + short + epsv_line(port, text=b"") + filler(10, rng)))
 
     # one-beat and header-only segments
     case.send(Connection(5).segment(0, b""))
@@ -891,6 +913,47 @@ def run_carry():
         case.send(flow.segment(0, filler(30 + 5 * index, rng) + line[:-2]))
         case.send(flow.segment(0, line[-2:] + filler(20, rng)))
         case.send(other.segment(0, lead[split:] + filler(10, rng)))
+
+    # Replies whose field ends in the tail while their line runs on past the first payload beat of the next
+    # segment, so the carried record is held until the line ends. The next segment follows at once, or
+    # behind a segment of another flow, which makes the record come from the slot instead of the scanner.
+    # Twelve option bytes put the payload at lane 0. The last rest ends its line with a bare LF, which
+    # makes it no field line.
+    replies = ((pasv_line(ip("10.0.28.1"), 0x528), b"", False),
+               (epsv_line(2529), b"\x01" * 12, False),
+               (pasv_line(ip("10.0.28.3"), 0x52A), b"\x01" * 12, True),
+               (epsv_line(2531), b"", True),
+               (pasv_line(ip("10.0.28.5"), 0x52C), b"", False))
+    for index, (line, options, behind) in enumerate(replies):
+        flow = Connection(48 + index)
+        cut = line.index(b")") + 1
+        ending = b"\n" if index == len(replies) - 1 else b"\r\n"
+        rest = b"." + b" Transfer will start shortly"[:12 + 5 * index] + ending
+        case.send(flow.segment(1, filler(26 + 3 * index, rng) + line[:cut]))
+        if behind:
+            case.send(Connection(53 + index).segment(0, filler(40, rng)))
+        case.send(flow.segment(1, rest + filler(18, rng), options=options))
+
+    # A FIN and an RST whose sequence numbers match a held tail drop it instead of taking it. Their payload
+    # starts with the rest of the dropped line, and the PORT line after it is rewritten. The payload ends
+    # inside a line, and the entry still returns to a line start, so the next segment's first line is a
+    # field again.
+    for index, flags in enumerate((ACK | FIN, ACK | RST)):
+        flow = Connection(58 + index)
+        line = port_line(ip("10.0.58.%d" % index), 0x53A + index)
+        case.send(flow.segment(0, filler(22 + 5 * index, rng) + line[:11]))
+        case.send(flow.segment(0, line[11:] + port_line(ip("10.0.58.%d" % (index + 4)), 0x53C + index)
+                               + b"NOOP", flags=flags))
+        case.send(flow.segment(0, port_line(ip("10.0.58.%d" % (index + 8)), 0x53E + index) + filler(8, rng)))
+
+    # A pure ACK and a bare FIN at the held tail's end sequence number have no payload, so they leave the
+    # slot, and the segment after them takes the tail.
+    flow = Connection(70)
+    line = port_line(ip("10.0.70.1"), 0x540)
+    case.send(flow.segment(0, filler(24, rng) + line[:12]))
+    for flags in (ACK, ACK | FIN):
+        case.send(flow.segment(0, b"", flags=flags, advance=False))
+    case.send(flow.segment(0, line[12:] + filler(14, rng)))
 
     # a SYN without ACK on a flow that holds a slot in each direction frees both
     flow = Connection(41)
