@@ -160,8 +160,10 @@ Ports
      - chain 7 is on pclk, chains 0 to 6 on clk
 
 A transfer happens in every cycle in which valid and ready are both high. Every
-port is driven or captured by a flop at the block edge. ``out_data`` bytes past
-``out_bytes`` in a last beat are zero.
+port is driven or captured by a flop at the block edge. The re-serializer's
+egress registers and the delta unit's pinhole message register load through
+clock gates, so ``out_ready`` and ``pinhole_ready`` also drive the enables of
+those gates. ``out_data`` bytes past ``out_bytes`` in a last beat are zero.
 
 Ingress and egress
 ------------------

@@ -11,6 +11,11 @@ feeds it through the model and writes one file per run into ``tests/cases/``,
 which the testbench reads with ``$readmemh``. Regenerate the cases with
 ``python3 model/gen_cases.py`` after changing either script.
 
+The model follows the carry rules that the formal models settled (eslate-alg
+specification, Rules settled by the formal models). A segment without payload
+leaves a held slot alone, except for a SYN without ACK, and a FIN or RST that
+frees a slot leaves its context entry at a line start.
+
 Testbench
 ---------
 
@@ -122,10 +127,15 @@ Runs
        do not parse (a letter or a space inside a number of every FTP kind, a
        29-byte text, and a 23-byte text with leading zeros that does parse),
        header options, an input checksum that is wrong, seven 13-byte 229 lines
-       in a row, header-only segments, a pinhole queue held full while
-       single-PORT segments follow, the last four answering late, and fifteen
-       segments sent alone that end 0 to 80 bytes after a PORT, 227 or EPRT
-       field that does not parse
+       in a row, four pairs of 229 replies whose field starts fall in one beat
+       (the first at lanes 0 to 2) and whose second field ends in the next
+       beat, header-only segments, a pinhole queue held full while single-PORT
+       segments follow, the last four answering late, fifteen segments sent
+       alone that end 0 to 80 bytes after a PORT, 227 or EPRT field with a
+       letter or a mark that its kind never takes, and eighteen that end 0, 16
+       or 48 bytes after a field whose numbers are out of range or of the wrong
+       count (a PORT address octet or port byte of 256, PORT with five or with
+       seven numbers, a 227 number of 300, an EPRT port of 65536)
      - Field table; design review case of growth across a staging word
    * - ``test=sip``
      - One-segment INVITE whose ``c=`` and ``m=`` change length, compact forms
@@ -153,7 +163,15 @@ Runs
        slots held and aged out in one sweep at ``CARRY_AGE`` = 8 with 24 SYNs
        sent into it, a SYN on a flow holding slots in both directions, PORT,
        EPRT and 227 fields that end in the tail with only their CR LF in the
-       next segment, behind a carry of another length, each FTP keyword cut
+       next segment, behind a carry of another length, 227 and 229 replies
+       whose field ends in the tail while the line runs on past the first
+       payload beat of the next segment, which follows at once or behind a
+       segment of another flow, with 20- and 32-byte headers and one line that
+       ends in a bare LF, a FIN and an RST with payload whose sequence numbers
+       match a held tail, each ending inside a line and followed by a segment
+       whose first line is a PORT field again, a pure ACK and a bare FIN at a
+       held tail's end sequence number, which leave the slot to the segment
+       after them, each FTP keyword cut
        after each of its prefixes and the 227 and 229 replies cut at their
        opener, with the rest at every first payload lane, three SYNs
        without ACK at line rate on flows that hold slots in both directions,
@@ -246,11 +264,14 @@ egress. Every 2-beat segment behind a 93-beat one must meet the bound of 14
 cycles, or the run fails.
 
 The ftp run prints ``parse_fail_latency_cycles``, the worst latency, counted
-the same way, of its nine segments that end 0, 16 or 48 bytes after a field
-that does not parse. The RTL misses the bound there, so these segments do not
-fail the run. The figure is held to 14 by a goal of the sign-off configuration,
-and the miss stands in signoff/pending with its figure. The six segments with 64
-and 80 bytes after such a field fail the run if they miss the bound.
+the same way, over its 27 segments that end 0, 16 or 48 bytes after a field
+that does not parse. In nine of them the field holds a letter or a mark that
+its kind never takes, and in the other eighteen it holds a number out of range
+or the wrong count of numbers. The RTL misses the bound on these segments, so
+they do not fail the run. The figure is held to 14 by a goal of the sign-off
+configuration, and the miss stands in signoff/pending with its figure. The six
+segments with 64 and 80 bytes after a field with a letter or a mark fail the run
+if they miss the bound.
 
 Behaviour the testbench assumes
 -------------------------------
@@ -297,7 +318,8 @@ take the following behaviour. Each is exercised by the run named.
    * - An FTP line undecided at the segment end
      - A line start that is a prefix of ``PORT``, ``EPRT |1|``, ``227`` or
        ``229`` (with the space), or a line that starts with one. Splits in the
-       cases are inside the keyword or the field only
+       cases are inside the keyword or the field, or between a field's end and
+       its line end
      - carry
    * - A trimmed tail and the delta
      - The trim is not a length change. A segment that takes a tail uses its
@@ -307,6 +329,10 @@ take the following behaviour. Each is exercised by the run named.
    * - State after a slot is dropped and the next segment does not take it
      - That segment starts mid-line, so its first line is never a field. The
        cases keep its first line free of keywords and end it at a line end
+     - carry
+   * - A FIN or RST with payload that drops a held tail
+     - Its payload is scanned as the rest of the dropped line. The cases end
+       that line before any keyword
      - carry
    * - A SYN without ACK on a flow with edits
      - The cases send it below the boundary with a zero delta before the
@@ -490,13 +516,15 @@ staging room.
 The survivor of the earlier draw in the converter's summary path
 (``sum_error`` stuck at 0 in ``parsed && !parsed_ok``, the logic of
 ``head_failed`` in ``alg_conv``) has no counterpart in this RTL. The parser now
-reports a failing field from the first stage register that holds its error
-(``fail_valid`` and ``fail_record`` in ``alg_conv_parse``), at the latest a
-cycle before its result, and the converter takes the summary from that report
-(``head_rejected``). A fault in that path changes no summary or text and only
-makes them leave later, so it shows only through the latency bound. A scratch
-run with segments of 24 filler bytes, the line ``PORT 10,0,0,1a,4,1`` and then
-filler, each sent alone with egress ready, gave these latencies:
+reports a failing field as a one-hot vector of records from flops (``fail_hit``
+in ``alg_conv_parse``). The vector is formed a cycle ahead from the stage
+inputs, so it names the field in the cycle in which the first stage register
+holds its error, at the latest a cycle before its result. The converter takes
+the summary from that report (``head_rejected``). A fault in that path changes
+no summary or text and only makes them leave later, so it shows only through
+the latency bound. A scratch run with segments of 24 filler bytes, the line
+``PORT 10,0,0,1a,4,1`` and then filler, each sent alone with egress ready, gave
+these latencies:
 
 .. list-table::
    :header-rows: 1
@@ -520,9 +548,13 @@ filler, each sent alone with egress ready, gave these latencies:
      - 13
      - 14
 
-The ftp run's segments with 64 bytes after such a field meet the bound and
-would catch both faults. The ones with less text after the field miss it and
-are measured apart (Figures above).
+That run was made before the report moved to flops, when ``step_fail`` fed it
+directly. In this RTL ``step_fail`` feeds only the assertion that ties
+``fail_hit`` to the stage registers, and the first-step term of the report is
+``step_fail_next``. The ftp run's segments with 64 bytes after such a field meet
+the bound, so they would catch a fault that adds a cycle there, as both faults
+in the table do. The ones with less text after the field miss it and are
+measured apart (Figures above).
 
 Three faults of the new cases were put in by hand on scratch builds, since the
 check's draw has none where the cases aim:
@@ -627,26 +659,64 @@ Not covered
 A segment whose last summary is that of a field that does not parse can leave
 more than 14 cycles after its last beat. The parser rejects a field with a
 character or mark that its kind never takes in its first step, and the
-converter sends its summary from that report. Its segment then leaves 18
-cycles after the last beat when the field ends in that beat, 17 with 16 bytes
-after it and 15 with 48, and the bound holds from 64 bytes on. The ftp run
-measures these segments (``parse_fail_latency_cycles``, 18 on commit 94e31e9),
-and the miss stands in signoff/pending. A field that fails on a number out of
-range or on the count of its numbers fails only when the parser reaches that
-number. The worst seen in a scratch run is 22 cycles for the last pair, and
-the bound then holds only with 128 bytes or more after it. These cases are not
-in the bench. The rest of the wait lies in the front and the finalize: the
-record reaches its converter 8 cycles after the field's last beat is accepted,
-the dispatch holds the descriptor until the converter has taken it, and the
-finalize issues two cycles after it takes the last summary.
+converter sends its summary from that report. The rest of the wait lies in the
+front and the finalize. The record reaches its converter 8 cycles after the
+field's last beat is accepted, the dispatch holds the descriptor until the
+converter has taken it, and the finalize issues two cycles after it takes the
+last summary. Such a segment meets the bound once 64 bytes or more follow the
+field.
 
-No run reaches the scanner's hold of a carried done record whose line does not
-end at the first payload beat (``done_hold``): a scratch fault that drops
-``done_load`` from ``h_hint`` passed all twelve runs. The scanner's registered
-tail sum (``c_tail_sum``), which the dispatch's spliced sums take in place of
-the record mux, is held equal to the record that stage D reads only by an
-assertion in the RTL, which the bench runs fire on no case; it assumes that the
-lookup record does not change between stages C and D.
+A field that fails on a number out of range or on the count of its numbers
+fails only when the parser reaches that number, and its segment leaves up to
+four cycles later. A scratch copy of the bench that prints each latency gave
+these on the cases of @COMMIT@:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - 0 bytes after
+     - 16 bytes after
+     - 48 bytes after
+   * - A letter or a mark (``1a``, ``1x``, ``:`` in EPRT)
+     - 18
+     - 17
+     - 15
+   * - PORT address octet 256, PORT with five numbers
+     - 21
+     - 20
+     - 18
+   * - PORT port byte 256, PORT with seven numbers, 227 number 300, EPRT
+       port 65536
+     - 22
+     - 21
+     - 19
+
+The ftp run measures all of these segments (``parse_fail_latency_cycles``, 22
+on @COMMIT@), and the miss stands in signoff/pending. Segments with 64 or more
+bytes after a field of the second kind are not in the bench, so the length
+after which the bound holds for them is not measured.
+
+The carry run reaches the scanner's hold of a carried done record whose line
+does not end at the first payload beat (``done_hold``) seven times. Two holds
+come from 227 replies whose record is read from the slot behind a SIP segment.
+The other five come from the carried 227 and 229 replies whose line runs on
+past the first payload beat, and three of these take the record straight from
+the scanner (a probe in a scratch build printed each one). Scratch builds that
+drop ``done_hold`` from the load of the held record (``h_q``) or from its valid
+flag (``h_valid``) fail carry. A scratch fault that drops ``done_load`` from
+``h_hint`` still passes, and no input can make it fail. A done record is held
+only in a beat without an LF, and in an FTP beat without an LF the lanes flag
+both field ends as open (``c_end_open``), also when no field ends in the beat.
+The other term of ``h_hint`` therefore opens the gate in that cycle. The same
+probe saw ``c_end_open`` set for both ends and ``c_valid`` high at all seven
+holds.
+
+The scanner's registered tail sum (``c_tail_sum``), which the dispatch's
+spliced sums take in place of the record mux, is held equal to the record that
+stage D reads only by an assertion in the RTL, which fires on no case of the
+bench runs. The assertion assumes that the lookup record does not change
+between stages C and D.
 
 No case fills the flow unit's context queue, because no input can (the
 argument is under Mutants). A lost reset of the flow unit's write buffer in
@@ -658,9 +728,8 @@ A0's unsigned compare and B1's serial-number compare differ, is kept out of the
 cases, and so is B1's carry-overflow status bit. The shortest field lines are
 shorter than 18 bytes for the 229 reply and SDP media (``229 (|||1|)`` is 13
 bytes), so more than four fields can start in 64 bytes. The ftp run checks the
-result of such a segment but not its rate. A FIN or RST whose sequence number
-matches a held tail and the change field's 12-bit limit (which 16 fields of at most 12 bytes of growth
-cannot reach) are not exercised.
+result of such a segment but not its rate. The change field's 12-bit limit
+(which 16 fields of at most 12 bytes of growth cannot reach) is not exercised.
 
 Carries are not free at egress. Every trimmed segment costs the re-serializer
 one egress cycle (the tail copy), and every segment that takes a tail costs
@@ -682,13 +751,18 @@ in each direction of each flow. On d822b8f it failed at both reads
 carry unit now keeps owner checks in a queue of four, each with its own slot
 and owner, and the run passes.
 
-A mutant that takes the field-start sum from the first trigger instead of the
-second (``t_part_e[0]`` in ``alg_scan``) was found to pass the bench while the
-scanner's sums were rewritten. The earlier code had the same exposure. It is
-a gap in the cases and is not closed. In the same way, a mutant of the flow unit
-that drops the read of its registered context-queue room survived a scratch
-run of the bench, because no run fills the four-entry context queue. That is
-a coverage gap of the front, not yet closed.
+The start sums of a beat's second trigger are checked in both sums that take
+them. Scratch builds that take the first trigger's part instead, in the sum of
+a field that starts and ends in one beat (``t_part_e[t]`` or ``t_part_o[t]`` as
+index 0 in ``x_fsum``), fail sip on the eight-byte media lines and pass every
+other run, because no FTP field line is short enough for two fields to end in
+one beat. The same fault in the start sum that a capture engine keeps for a
+field that ends in a later beat (``t_part_e[0]`` or ``t_part_o[0]`` for the
+second trigger in ``t_nsum``) fails ftp, on the seven 13-byte 229 lines and on
+the four pairs of 229 replies, and carry, on flows 60 to 63. A mutant of the
+flow unit that drops the read of its registered context-queue room survived a
+scratch run of the bench, because no run fills the four-entry context queue.
+That is a coverage gap of the front, not yet closed.
 
 The lowest-free tag check allows 16 cycles from a response at the pins to its
 tag being free again, because the specification gives no figure for that path.
