@@ -29,7 +29,7 @@ b1-synth: b1-rtl
 	  || cp $(B1_SYNTH_BUILD)/eslate_alg/1_synth.v $(B1)/1_synth.v
 
 # layout patch on A0's routed database
-$(eval $(call stage_hash,b1_eco,flow/eco_b1.tcl flow/eco_common.tcl $(COMMON_TCL) $(B1)/1_synth.v,finish,$(ROUTE_THREADS)))
+$(eval $(call stage_hash,b1_eco,flow/eco_b1.tcl flow/eco_common.tcl $(COMMON_TCL) $(B1)/1_synth.v,finish,$(ROUTE_THREADS) $(ROUTE_END_ITERATION)))
 
 b1: b1-synth
 	$(MAKE) --no-print-directory $(B1)/6_final.gds

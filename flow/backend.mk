@@ -63,11 +63,17 @@ export ROUTE_REPAIR_DESIGN := 1
 export ROUTE_REPAIR_PASSES := 20
 export ROUTE_REPAIR_TNS := 20
 export ROUTE_HOLD_BUFFER_PERCENT := 2
-export ROUTE_END_ITERATION := 64
+# At full size each detailed-routing iteration takes over an hour and all of
+# the machine's 47 GB, so the first pass stops after iterations 0 and 1 (the
+# router counts from 0 and ends after the one named here).
+export ROUTE_END_ITERATION := 1
 
 # timing ECO
 # Repair on extracted parasitics of the routed design, capped as at global
 # route, with an incremental route of the nets it touched.
+# ECO_TIMING = 0 passes the routed database on unchanged: on the first pass the
+# ECO's own detailed route would take another session of the whole machine.
+export ECO_TIMING := 0
 export ECO_HOLD_MARGIN := 5
 export ECO_HOLD_BUFFER_PERCENT := 1
 export ECO_REPAIR_PASSES := 10
@@ -128,7 +134,7 @@ $(eval $(call stage_hash,route,flow/route.tcl $(BACKEND_TCL),cts,\
 $(eval $(call stage_hash,droute,flow/droute.tcl $(BACKEND_TCL),route,\
   $(ROUTE_THREADS) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) $(ROUTE_STALL_ITERATIONS)))
 $(eval $(call stage_hash,eco,flow/eco_timing.tcl $(BACKEND_TCL),droute,\
-  $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER_PERCENT) $(ECO_REPAIR_PASSES) $(ROUTE_REPAIR_TNS) \
+  $(ECO_TIMING) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER_PERCENT) $(ECO_REPAIR_PASSES) $(ROUTE_REPAIR_TNS) \
   $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_END_ITERATION)))
 $(eval $(call stage_hash,finish,flow/finish.tcl $(BACKEND_TCL),eco,\
   $(NUM_CORES) $(FILL_CELLS) $(LEF_FILES) $(GDS_FILES) $(IMAGE_RESOLUTION)))
@@ -176,8 +182,13 @@ eco: $(OUT)/6_3_eco.odb
 
 $(OUT)/6_3_eco.odb: $(HASH)/eco.sha | $(OUT)/6_2_droute.odb
 	@mkdir -p $(LOGS) $(REPORTS)
+ifeq ($(ECO_TIMING),0)
+	cp $(OUT)/6_2_droute.odb $@
+	@echo "eco: skipped (ECO_TIMING = 0), $@ is the routed database" | tee $(LOGS)/6_eco.log
+else
 	ESLATE_INPUT=$(ROOT)/$(OUT)/6_2_droute.odb ESLATE_OUTPUT=$(ROOT)/$@ \
 	  timeout $(ROUTE_TIMEOUT) $(ROUTE_OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(LOGS)/6_eco.log
+endif
 	@test -s $@
 
 # Fill, final database and GDS

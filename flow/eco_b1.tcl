@@ -231,7 +231,8 @@ foreach net $changed_nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc [report_file b1_route_drc.rpt] -verbose 1
+detailed_route -output_drc [report_file b1_route_drc.rpt] \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 global_connect
 
 set instances 0
