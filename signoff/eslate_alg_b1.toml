@@ -1,5 +1,8 @@
 include = ["signoff/eslate_alg_b1.limits.toml", "signoff/power_sources.toml"]
 design = "designs/eslate_alg_b1.json"
+# The flat block has about 160,000 instances, so every tool gets four times
+# its usual time-out.
+patience = 4
 
 [files]
 synth = "build/eslate_alg_b1/1_synth.v"
@@ -11,6 +14,12 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "BIND_TIMEOUT and CARRY_AGE take bits 15 to 0 of a write (eslate-alg interface, section Registers), and no register takes bits 31 to 16"
 
 [[mode]]
 name = "func"
