@@ -1045,6 +1045,19 @@ def run_seqmap():
     case.send(edited)
     case.send(flow.segment(0, filler(30, rng) + port_line(ip("10.0.31.3"), 0x403)))
     case.send(Segment(31, 0, FTP, edited.data))
+
+    # A retransmission and a duplicate ack within 4 bytes below a boundary of 0x40000006 tell boundary
+    # bit 2 apart. Flow 35 is in bank 3, and the wait lets the edit's write leave the buffer, so both
+    # read the bank itself.
+    flow = Connection(35, seq=(0x40000005, 0xA00000))
+    case.nat.set((35, 0, PORT, ip("10.0.35.1"), 0x401), address=ip("10.100.135.1"), port=0xC801)
+    edited = flow.segment(0, port_line(ip("10.0.35.1"), 0x401) + filler(14, rng))
+    case.send(edited)
+    case.send(flow.segment(0, filler(30, rng)))
+    case.wait(60)
+    case.send(Segment(35, 0, FTP, edited.data))
+    case.send(flow.segment(1, b"200 ok\r\n", ack=0x40000005))
+    case.send(flow.segment(0, filler(20, rng)))
     case.regs()
 
     # delta overflow: +192 a segment until delta_after would leave 20 bits
