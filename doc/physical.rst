@@ -356,11 +356,12 @@ APB bridge gets one pclk spare flop.
 Results
 -------
 
-The latest placement is run place-integ3 (runs/place-integ3.rst), of the
-reworked RTL of commit 4c4f4cd on a die of 391.8 x 198.7 um with the channel
-blockages: setup WNS -270.3 ps and TNS -243 ns after repair and detailed
-placement, 157,763 standard cells, 12.1% SLVT and 51.1% utilization, with a
-global-route overflow estimate of 905. Run place-chan (runs/place-chan.rst)
+The latest placement is run place-round6 (runs/place-round6.rst), of the RTL
+of commit 121dc23 on a die of 393.6 x 200.9 um with the channel blockages:
+setup WNS -184.0 ps and TNS -124.5 ns after repair and detailed placement,
+162,519 standard cells (24,085 um2), 11.6% SLVT and 51.0% utilization, with a
+global-route overflow estimate of 656. Run place-integ3
+(runs/place-integ3.rst) placed the RTL of commit 4c4f4cd at -270.3 ps. Run place-chan (runs/place-chan.rst)
 placed the RTL of d822b8f with the blockages at -505.4 ps and an estimate of
 490, and run place-integ2 (runs/place-integ2.rst) the same RTL without them at
 -541.4 ps and 16,490.
@@ -478,6 +479,13 @@ spare gates get their supplies, fails on any supply pin left on no net, and
 streams the GDS with KLayout. The SRAMs have no layout in the kit and stay empty
 cells in the GDS.
 
+Two settings in ``flow/backend.mk`` fit the flow to a session on this machine.
+``ROUTE_END_ITERATION`` stops detailed routing after iterations 0 and 1,
+because each iteration of the full design takes over an hour and all of the
+machine's memory. ``ECO_TIMING`` of 0 passes the routed database to the
+finishing stage unchanged, since the ECO's own incremental route would need
+another such session. Both must be raised once the design is close to clean.
+
 For a first pass that only has to reach the GDS, ``CTS_REPAIR_PASSES`` and
 ``ROUTE_REPAIR_PASSES`` of 0 skip setup repair after the tree and at global
 route, and ``CTS_HOLD_BUFFER_PERCENT`` and ``ROUTE_HOLD_BUFFER_PERCENT`` of 0
@@ -494,10 +502,11 @@ through global routing without overflow and into detailed routing, which was
 stopped in its first iteration when it held 40 GB of the machine's 47. Run
 route-integ3 (runs/route-integ3.rst) took the reworked RTL through the
 detailed router's first iteration in 85 minutes, with 59,601 violations left
-and 47.8 GB at its peak, and was stopped in the second. A full detailed route
-of this design therefore needs the machine to itself and an iteration cap
-(``ROUTE_END_ITERATION``) that fits the time left. Detailed routing has run to
-the end only on the smaller route-trial database (runs/backend.rst).
+and 47.8 GB at its peak, and was stopped in the second. Run route-integ3d (runs/route-integ3d.rst)
+then took route-integ3's saved global route through two detailed-routing
+iterations in 3 hours 2 minutes, with 8,804 violations left, and on through
+fill, the GDS, the views and the whole sign-off run. Detailed routing has run
+to a clean end only on the smaller route-trial database (runs/backend.rst).
 
 Checks
 ------

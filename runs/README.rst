@@ -260,6 +260,46 @@ not give. Areas are standard cells without fill, taps and decap.
      - 59,601 after iteration 0
      - 162,287
      - 
+   * - route-integ3d
+     - route-integ3's global route, scripts of d14c421, cap and sign-off settings of 0b49013
+     - detailed route (iterations 0 and 1), fill, GDS, views, whole sign-off
+     - -842.7 (extracted)
+     - -734
+     - -248.9 (slow), -212.9 (fast)
+     - 0
+     - 8,804 after iteration 1
+     - 162,287 + 1,168,636 fill
+     - 
+   * - place-size1
+     - place-round5's chains, a sizing pass over every endpoint after repair
+     - repair, stopped in the sizing pass after 26 minutes
+     - -272.5 (before the pass)
+     - -227
+     - not repaired
+     - 
+     - 
+     - 
+     - 
+   * - place-round6
+     - 121dc23
+     - detailed placement
+     - -184.0
+     - -124.5
+     - not repaired
+     - 656
+     - 
+     - 162,519
+     - 24,085
+   * - place-round7
+     - 121dc23 with a second batch of the round's RTL changes (not merged)
+     - detailed placement
+     - -203.9
+     - -123.3
+     - not repaired
+     - 
+     - 
+     - 
+     - 
    * - cts-bal1
      - cts-integ3's tree, balance of 9e2ee29 in three rounds without trunk pads
      - clock tree
@@ -291,7 +331,7 @@ not give. Areas are standard cells without fill, taps and decap.
      - 724 gate copies, tree + 292 pads
      - 
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2, clone1, cts-bal2r and clone1r (cts-balance.rst), route-integ3 (route-integ3.rst), place-conv5 and place-round5 (place-round5.rst), the size runs (size.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2, clone1, cts-bal2r and clone1r (cts-balance.rst), route-integ3 (route-integ3.rst), route-integ3d (route-integ3d.rst), place-conv5 and place-round5 (place-round5.rst), place-size1, place-round6 and place-round7 (place-round6.rst), the size runs (size.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.
