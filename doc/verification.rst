@@ -184,7 +184,9 @@ Runs
        flow right behind, retransmissions before the boundary, acknowledgments
        after and before the boundary, edits in direction 1 acknowledged by
        direction 0, a retransmitted SYN-ACK, a SYN that clears the entry and a
-       first edit at 0x90000000, and 2,733 segments of +192 bytes that take
+       first edit at 0x90000000, a retransmission and a duplicate
+       acknowledgment within four bytes below flow 35's boundary of
+       0x40000006 read from bank 3, and 2,733 segments of +192 bytes that take
        delta_after to its limit and past it (the bench steps the sequence number
        of one stored segment). Reaching the 20-bit limit takes about 87,000
        cycles at the egress rate, so this is the longest run
@@ -375,8 +377,9 @@ sign-off coverage check (``signoff run signoff/eslate_alg.toml --only
 coverage``), which counts a line when any run executes it and a branch for each
 arm of every ``if`` and ``?:`` and each ``case`` item, counts every instance of a
 module as one, and leaves out constant functions and code that parameters switch
-off. Its bar is 90% of each. On commit dd08de6 it gives 99.5% of the lines and
-99.1% of the branches (clean-clone run of ``.ci/run``). On the RTL of commit
+off. Its bar is 90% of each. On commits 0b49013 and 6bd3db2 it gives 99.7% of
+the lines (5,651 of 5,668) and 99.3% of the branches (1,905 of 1,918) in
+clean-clone runs of ``.ci/run``, and on commit dd08de6 it gave 99.5% and 99.1%. On the RTL of commit
 4c4f4cd and the previous cases it gave 5,231 of 5,259 lines and 1,759 of 1,777
 branches, and the 18 branches that no run reached then are listed below by
 module.
@@ -419,8 +422,24 @@ Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/eslate_alg.toml --only
-mutants``) on commit dd08de6 (the scanner's gate enables, the converter's
-early reject and the cases of this revision) caught 30 of 30 mutants over all
+mutants``) on commit 0b49013 (the sixth timing round and its cases) caught 29
+of 30 mutants over all modules (96.7%, bar 85%) and 18 of 20 in control logic
+(90%, bar 70%), in a clean-clone run of ``.ci/run``. The draw follows the RTL,
+so it differs from the one below. The survivors in control logic are the two
+argued below. The new survivor over all modules is bit 34 of the flow table's
+bank 3 in the flow unit's one-hot read select (``bank_rdata[34]`` stuck at 0
+in ``read_pick[...][3] & bank_rdata[3][b]``). The bit is bit 2 of
+direction 0's boundary, and it decides the mapping only for a sequence or
+acknowledgment number within four bytes below the boundary, which in-order
+segments never reach. The seqmap run therefore also edits flow 35, which lives
+in bank 3, so that its boundary is 0x40000006, and after the write has left
+the buffer it sends a retransmission and a duplicate acknowledgment in those
+four bytes. A scratch build with the fault fails seqmap (``segment 20 (record
+20, flow 35) beat 0``), and the check on commit 6bd3db2 catches 30 of 30 over
+all modules and 18 of 20 in control logic (clean-clone ``.ci/run``).
+
+On commit dd08de6 (the scanner's gate enables, the converter's
+early reject and the cases of that revision) the check caught 30 of 30 mutants over all
 modules (100%, bar 85%) and 18 of 20 in control logic (90%, bar 70%), in a
 clean-clone run of ``.ci/run``. The two survivors are ``c_go & dec_now`` in
 ``alg_scan`` and the ``wb_valid`` entry in ``alg_flow``, both argued below. On
@@ -669,7 +688,7 @@ field.
 A field that fails on a number out of range or on the count of its numbers
 fails only when the parser reaches that number, and its segment leaves up to
 four cycles later. A scratch copy of the bench that prints each latency gave
-these on the cases of @COMMIT@:
+these on the cases of commit 481c724:
 
 .. list-table::
    :header-rows: 1
@@ -693,9 +712,10 @@ these on the cases of @COMMIT@:
      - 19
 
 The ftp run measures all of these segments (``parse_fail_latency_cycles``, 22
-on @COMMIT@), and the miss stands in signoff/pending. Segments with 64 or more
-bytes after a field of the second kind are not in the bench, so the length
-after which the bound holds for them is not measured.
+in the clean-clone ``.ci/run`` of commit 0b49013), and the miss stands in
+signoff/pending. Segments with 64 or more bytes after a field of the second
+kind are not in the bench, so the length after which the bound holds for them
+is not measured.
 
 The carry run reaches the scanner's hold of a carried done record whose line
 does not end at the first payload beat (``done_hold``) seven times. Two holds
