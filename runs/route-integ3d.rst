@@ -99,7 +99,7 @@ gates and the SRAM clock buffers are the worst.
 
 The whole sign-off run (``signoff run signoff/eslate_alg.toml``, with the
 configuration of this pass's snapshot and ``patience = 4``) started at 16:48
-and had not ended when this record was written at 18:45. Its lines by then::
+and had not ended when this record was written at 18:50. Its lines by then::
 
     PASS  size         2 of 2 items passed, 84 s
     PASS  design       14 of 14 items passed, 115 s
@@ -119,6 +119,7 @@ and had not ended when this record was written at 18:45. Its lines by then::
     FAIL  slack        28 of 36 items passed, 5180 s
     PASS  corners      11 of 11 items passed, 5180 s
     PASS  grid         7 of 7 items passed, 5313 s
+    FAIL  crossings    1 of 2 items passed, 7163 s
 
 What each miss says:
 
@@ -141,10 +142,15 @@ What each miss says:
   the capacitance limit, because the pass skipped slew repair.
 * slack: setup -842.7 ps at SS (5,172 endpoints) and -297 ps at TT, hold
   -248.9 ps at SS and -215.5 ps at FF, since the pass repaired neither.
+* crossings: the configuration has no ``[[crossing]]`` entry, so all 67
+  crossings are unlisted: the APB bridge's request, ready and acknowledge
+  synchronizers, its held address, data and answer registers, and the two
+  reset synchronizers. The check's drafts name them, and the entries are still
+  to be written.
 
 The misses stand in signoff/pending with these figures. The checks that had
-not reported by 18:45 are routing, IR drop, clocks, the SDC checks,
-crossings, macros, levels, goals, faults and the record.
+not reported by 18:50 are routing, IR drop, clocks, the SDC checks, macros,
+levels, goals, faults and the record.
 
 Not run: the timing ECO, B1's layout patch and its sign-off (each needs
 another detailed-routing session of the whole machine).

@@ -13,115 +13,133 @@ pclk at 5 ns, and revision B1 is a metal-only respin of it.
 
 ![placed layout](runs/layout.png)
 
-The RTL of this landing after detailed placement (run place-round5, commit
-d639f58, P = 2): the eleven SRAMs in one row along the south edge (blue), the
+The RTL of this landing after detailed placement (run place-round6, commit
+121dc23, P = 2): the eleven SRAMs in one row along the south edge (blue), the
 keep-out at the southeast corner (red), the M8/M9 straps, the spare groups
-(orange) and flops in green. Die 392.3 x 198.7 um. Soft blockages keep the
-logic out of the channels that the SRAM pins face.
+(orange) and flops in green. Die 393.6 x 200.9 um. Soft blockages keep the
+logic out of the channels that the SRAM pins face. The routed layout of the
+first full pass is in runs/route-integ3d.rst.
 
 ## Status
 
 Not signed off. Each figure below names the run and commit it comes from. The
-RTL of this landing is that of commit d639f58 (the scanner's gate enables and
-the converter's early reject on top of 4c4f4cd), and its bench cases those of
-dd08de6. `.ci/run` of commit dd08de6 passed from a clean clone in 30 minutes
-(6 passed, 0 failed); the later commits change only the README, the documents
-and the run records.
+RTL of this landing is that of commit 121dc23 (the sixth timing round of the
+scanner, re-serializer, delta unit, flow unit and converter). Its bench cases
+are those of commit 150514d: cases for out-of-range fields, held done records
+and FIN or RST at a held tail, and a seqmap case for a gap that the mutant
+check found. `.ci/run` of commit 6bd3db2, which has that RTL and those cases,
+passed from a clean clone in 26 minutes (6 passed, 0 failed),
+as did that of 0b49013 in 25. The later commits change only the README, the
+documents, the run records and signoff/pending.
+
+RTL freeze is declared at commit 121dc23. From here an RTL change needs a
+reason from a report (such as the placed unit paths), a review or a failing
+test. The placed standard-cell area of this RTL is 24,085 um2 (162,519 cells
+with spares and repair, run place-round6). With the SRAMs' 14,747 um2, 50%
+utilization at about 2:1 gives a core of 397.44 x 196.56 um (77,721 um2 less
+the 20 x 20 um keep-out) and a die of 401.76 x 200.88 um, 80,706 um2, which
+can join the limits as the goal on `die_area_um2`.
 
 Closed:
 - the specification, interface specification, design-review table and the
   two Murphi models (`make model`, 21 runs as expected);
-- the full RTL at P = 2 (set by the cell count, runs/synthesis.rst), under
-  the size bar of 150,000 synthesized cells without buffers and ties;
+- the full RTL at P = 2 (set by the cell count, runs/synthesis.rst): 152,907
+  synthesized cells, 139,120 without buffers and ties, under the bar of
+  150,000 (sign-off size check on commit 121dc23);
 - the reference model and the twelve-run testbench; every run passes. On
-  commit dd08de6 coverage is 99.5% of lines and 99.1% of branches, and the
-  mutant check catches 30 of 30 (100%) over all modules and 18 of 20 (90%) in
-  control logic, both over their bars (clean-clone `.ci/run`);
+  commit 6bd3db2 coverage is 99.7% of lines and 99.3% of branches, and the
+  mutant check catches 30 of 30 (100%) over all modules and 18 of 20 (90%)
+  in control logic, all over their bars (clean-clone `.ci/run`);
 - constraints for `func` and `shift`, with a 60 ps clock-path slew limit, and
   the flow through synthesis, floorplan, power grid, scan, global placement
   with soft blockages over the SRAM channels, spares, chains, repair and
   detailed placement;
-- the clock-tree stage now balances the tree again from the timer's arrivals
-  after the builder: on cts-integ3's tree the slow-corner spread fell from
-  175 to 72 ps, the port registers came within 28.2 ps of the mean (rule
-  44.5 ps), and hold fell from -138.3 to -85.6 ps (SS) and from -108.6 to
-  -58.6 ps (FF) before repair (run cts-bal2, runs/cts-balance.rst);
-- the routing, timing-ECO, finishing and view stages in `make`, with global
-  and detailed routing in sessions of their own, and settings that skip the
-  repairs after placement for a first pass to the GDS (the timing ECO stage
-  has not run);
+- the clock-tree stage with its balance from the timer's arrivals (run
+  cts-bal2, runs/cts-balance.rst);
+- the first full pass to the GDS (run route-integ3d, runs/route-integ3d.rst):
+  route-integ3's global route (commit 4c4f4cd's RTL, a tree without balance or
+  repair) through two detailed-routing iterations, fill, the GDS, the views
+  (LEF, netlist, Liberty and SPEF at three corners, both SDCs), the project's
+  post-layout scripts and the whole sign-off run. The layout is dirty, and the
+  results are below;
 - the project's own post-layout scripts, each seen to fail on its bad case in
   CI: clock-path slew, SLVT share, spare cells, scan flush through every
   chain, the four-state reset check and the final-layout check (utilization,
-  pin sides, keep-out on every layer);
-- `make signoff` and `make b1` / `make signoff-b1` are written; neither has run
-  end to end, since the design has not been routed in detail. The B1 patch
-  still applies to this RTL (`patch --dry-run` on d639f58).
+  pin sides, keep-out on every layer). On route-integ3d's layout all pass but
+  the clock-path slew;
+- coverage in CI, and RTL freeze as above.
 
 Open (each with its figure in signoff/pending or below):
-- timing: this RTL places at setup WNS -277.5 ps and TNS -233 ns after
-  repair and detailed placement (goal: within 44 ps), with 2,034 endpoints
-  under -20 ps (run place-round5, runs/place-round5.rst). The deepest kinds
-  left are the scanner lanes' end and trigger flags behind the carried line
-  state, the converter's new error path into `meta_pick`, the re-serializer's
-  merge pass into the egress data and the flow unit's waiting write. The clock
-  tree adds a cost that ideal-clock reports at placement do not show: a clock
-  gate's clock pin comes 135 to 185 ps ahead of its registers, and the worst
-  paths after the tree ended on gate enables (-463.3 ps on cts-integ3's tree
-  without repair, runs cts-bal2). With the balance step and the stage's
-  repair, setup came to -266.8 ps on 4c4f4cd's placement (placed -270.3 ps),
-  and hold repair left -93.1 ps (SS) and -59.0 ps (FF) after 21,417 buffers
-  (run cts-bal2r). The scanner's
-  gate enables now come from registers (netlist slack +27 to +561 ps on the
-  capture gates); the carry unit's kept gate (14 levels from `a_ctx`) and the
-  other units' gates have not been reworked. Splitting large gates by location
-  (`GATE_CLONE_FANOUT`) gained 76 ps before repair but nothing after it, and
-  stays off;
-- routing: the first full pass on the reworked RTL (run route-integ3,
-  runs/route-integ3.rst) routed globally without overflow and finished the
-  detailed router's first iteration in 85 minutes with 59,601 violations,
-  mostly on M2 and M3, at 47.8 GB (the machine has 47; a swap file outside the
-  repository carried it). It was stopped in the second iteration for lack of
-  time. GDS, the views, power, IR drop, the whole sign-off and B1's layout
-  patch have therefore not run;
+- timing: this RTL places at setup WNS -184.0 ps and TNS -124.5 ns after
+  repair and detailed placement (goal: within 44 ps), with 1,436 endpoints
+  under -20 ps (run place-round6, runs/place-round6.rst; -277.5 ps and 2,034
+  on place-round5). The scanner holds four in five of them: its lanes'
+  line-end lanes into the held record and the spliced line sum (20 to 21
+  levels) and the capture engines' source select into 152 byte registers. The
+  flow unit's head row merge, the carry unit's age slots and a reset
+  synchronizer copy into the delta unit's running sum are next. A sizing pass
+  over every endpoint made no progress in 26 minutes and is not in the flow
+  (run place-size1). A second batch of the round's changes passed the bench
+  and placed at -203.9 ps and -123.3 ns with 1,317 endpoints under -20 ps
+  (run place-round7): fewer in the scanner (960 against 1,177) but more in the
+  re-serializer and the flow unit, so it is not in this landing;
+- the clock tree of this RTL has not been built. On 4c4f4cd's placement, the
+  balance and the stage's repair gave setup -266.8 ps and hold -93.1 ps (SS)
+  and -59.0 ps (FF) after 21,417 hold buffers (run cts-bal2r);
+- the first full pass (route-integ3d) is dirty: 8,804 routing violations
+  after two iterations (59,601 after the first), setup -842.7 ps and hold
+  -248.9 ps on extracted parasitics (no repair after placement, a tree
+  without balance), 614 clock pins over the 60 ps slew limit at the slow
+  corner, and the sign-off run's misses listed in signoff/pending. Each
+  detailed-routing iteration takes over an hour and the whole machine's
+  memory, so `ROUTE_END_ITERATION` stops after iteration 1 and the timing ECO
+  is off (`ECO_TIMING`). The whole sign-off run passed size, design, bench,
+  coverage, equiv, gatesim, mutants, placement, power, parasitics, corners and
+  the grid, and failed structure (since fixed in the configuration), DRC, LVS
+  (336 shorts), rtl (13,716 registers whose next states differ, cause not yet
+  found), electrical, slack and crossings (the configuration lists none of the
+  67 crossings yet); routing, IR drop, clocks, the SDC checks, macros and the
+  goals had not reported when this landing was written
+  (runs/route-integ3d.rst);
+- B1's layout patch and its sign-off have not run, since the patch's route
+  needs another session of the whole machine. The B1 RTL patch still applies
+  to this RTL (`patch --dry-run` on 121dc23);
 - latency: a segment that ends shortly after a field that does not parse
-  leaves 18 cycles after its last beat (bound 14). The ftp run measures it
-  (`bench_parse_fail_latency_cycles`, signoff/pending); the converter's early
-  reject took it from 23, and the rest lies in the front and the finalize.
-  Fields that fail on a number out of range reach 22 cycles in a scratch run
-  and are not in the bench. The early reject also added a 12-level path from
-  the parser's `stepping` into the converter's `meta_pick` (-283 ps placed);
+  leaves up to 22 cycles after its last beat (bound 14). The ftp run now
+  measures the fields with a number out of range or the wrong count of numbers
+  too (`bench_parse_fail_latency_cycles`, signoff/pending). The wait lies in
+  the parser, which meets such a number late, the front and the finalize;
 - throughput: 15.66 bytes a cycle on the workload run against 16
   (signoff/pending);
-- RTL freeze is not declared, because the timing figures above still call for
-  RTL changes;
-- verification gaps that doc/verification.rst lists: two surviving mutants
-  argued equivalent, a scanner path (`done_hold`, a carried done record whose
-  line does not end at the first payload beat) that no run reaches, the
-  scanner's registered tail sum held equal to its record only by an assertion,
-  and the known weaknesses that the specification keeps (one boundary a
-  direction, SIP messages across segments, carried lines resent alone);
-- CI takes 26 to 30 minutes against the aim of 20, because synthesis and global
+- verification gaps that doc/verification.rst lists, among them two
+  survivors in control logic argued equivalent, the scanner's registered tail
+  sum held equal to its record only by an assertion, and the known weaknesses
+  that the
+  specification keeps (one boundary a direction, SIP messages across
+  segments, carried lines resent alone);
+- CI takes 25 to 30 minutes against the aim of 20, because synthesis and global
   placement run one after the other on the flow step.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -277.5 ps, TNS -233 ns after repair and detailed placement (placement parasitics), 2,034 endpoints under -20 ps, global-route overflow estimate 621 | place-round5 (d639f58) |
-| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | with the balance step and repair: latency 498.9 to 599.3 ps at SS, port registers within 42.7 ps; setup -266.8 ps, hold -93.1 ps (SS) and -59.0 ps (FF) after 21,417 hold buffers; clock-pin slew not measured | cts-bal2r (4c4f4cd) |
-| Routing | M1 to M7, DRC clean | global route without overflow; 59,601 violations after the detailed router's first iteration (85 minutes, 47.8 GB), then stopped | route-integ3 (4c4f4cd) |
-| Throughput | at least 16 bytes a cycle | 15.66 | bench workload (dd08de6) |
-| Latency | at most 14 cycles | 14 on the workload run; 18 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`); up to 22 for a number out of range (scratch run) | bench (dd08de6) |
-| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 148,139 cells, 136,007 without buffers and ties, at P = 2 | place-round5 (d639f58) |
-| Bench | every run passes | 12 of 12 | `.ci/run` (dd08de6) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 90% (18 of 20) | `.ci/run` (dd08de6) |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `.ci/run` (dd08de6) |
-| Utilization | 50% | 51.0% after detailed placement | place-round5 (d639f58) |
-| SLVT share | at most 25% of instances | 11.7% after detailed placement | place-round5 (d639f58) |
-| Spare cells | at least 2% of standard-cell area, 30 um reach | 2.65%, 73 groups | place-integ (e355f71) |
-| Static IR drop | at most 3% a rail, from a 40 um bump grid | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -184.0 ps, TNS -124.5 ns after repair and detailed placement (placement parasitics), 1,436 endpoints under -20 ps, global-route overflow estimate 656 | place-round6 (121dc23) |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | with the balance step and repair: latency 498.9 to 599.3 ps at SS, port registers within 42.7 ps; setup -266.8 ps, hold -93.1 ps (SS) and -59.0 ps (FF) after 21,417 hold buffers | cts-bal2r (4c4f4cd) |
+| Clock-pin slew | 60 ps | 478 of 38,739 clock pins over at the typical corner, worst 431.2 ps (444.2 ps at SS), on a tree that was not repaired | route-integ3d (4c4f4cd) |
+| Routing | M1 to M7, DRC clean | 8,804 router violations after two detailed-routing iterations (3 hours 2 minutes, 47.6 GB); the deck on 160 of 800 windows: 257 markers in 8 rules | route-integ3d (4c4f4cd) |
+| Throughput | at least 16 bytes a cycle | 15.66 | `.ci/run` (6bd3db2) |
+| Latency | at most 14 cycles | 14 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | `.ci/run` (6bd3db2) |
+| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 152,907 cells, 139,120 without buffers and ties, at P = 2 | sign-off size check (121dc23) |
+| Bench | every run passes | 12 of 12 | `.ci/run` (6bd3db2) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 90% (18 of 20) | `.ci/run` (6bd3db2) |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `.ci/run` (6bd3db2) |
+| Utilization | 50% | 51.0% after detailed placement; 52.8% on the routed layout | place-round6 (121dc23); route-integ3d (4c4f4cd) |
+| SLVT share | at most 25% of instances | 11.6% after detailed placement; 12.1% on the routed layout | place-round6 (121dc23); route-integ3d (4c4f4cd) |
+| Spare cells | at least 2% of standard-cell area, 30 um reach | 2.34%, 73 groups, 24.5 um | route-integ3d (4c4f4cd) |
+| Static IR drop | at most 3% a rail, from a 40 um bump grid | the sign-off run had not reported it when this landing was written | route-integ3d (4c4f4cd) |
+| LVS | clean | 336 shorts (metal traced to the cells' pins; the kit has no LVS deck) | route-integ3d (4c4f4cd) |
+| Scan | eight chains, flush through each | all eight chains flush | route-integ3d (4c4f4cd) |
 
 ## Using the repository
 
