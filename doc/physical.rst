@@ -279,11 +279,11 @@ M9 straps are the block's supply pins.
    * - M8
      - horizontal straps
      - 1.6
-     - 21.6
+     - 10.8
    * - M9
      - vertical straps
      - 1.6
-     - 21.6
+     - 10.8
 
 The default V6 array breaks the kit's via spacing, so the M6 to M7 connection
 has a cut pitch of 0.34 x 0.08 um, and the M8 to M9 connection one of
@@ -304,6 +304,13 @@ each SRAM, and the limit is 3% of the supply on each rail.
 ``flow/power_sources.tcl`` writes the feed points from the final layout into
 ``signoff/power_sources.toml``, which the sign-off configuration includes. On
 the die of 396.1 x 198.7 um the grid gives 25 VDD and 24 VSS bumps.
+
+Signals end on M7, so M8 and M9 carry only the grid, and their straps are
+twice as dense as M7's. With the straps at 21.6 um, the first full pass read
+2.29% on VDD and 3.02% on VSS, worst at the context table's SRAM in the
+southwest corner, where the nearest VSS bump is about 39 um away and the
+current crosses that distance on M8. At 10.8 um the same layout read 1.72% and
+1.95% (run ir-grid1).
 
 Scan
 ----

@@ -24,7 +24,9 @@ export PIN_MIN_TRACKS = 4
 
 # power grid
 export PDN_M7_PITCH = 10.8
-export PDN_TOP_PITCH = 21.6
+# Signals end on M7, so M8 and M9 carry only the grid. At a pitch of 21.6 um the
+# VSS drop at the SRAM in the southwest corner was 3.02% (run ir-grid1).
+export PDN_TOP_PITCH = 10.8
 
 # taps
 export TAP_DISTANCE = 25
