@@ -80,6 +80,38 @@ output_ns = [0.0, 3.0]
 figure = "bench_parse_fail_latency_cycles"
 max = 14
 
+# clock-domain crossings
+# All of them are in the APB bridge and the reset synchronizers (eslate-alg
+# specification, section Clocks, reset and test).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.ready"]
+reason = "four-phase request and acknowledge between pclk and clk, and the clk side's ready flag that stays low after a clk reset; each passes a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the clk reset synchronizer, which scan_mode holds inactive during shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_prst_sync.stage1"]
+modes = ["func"]
+reason = "presetn is asserted asynchronously and released through the pclk reset synchronizer, which scan_mode holds inactive during shift"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_write", "u_bridge.held_addr", "u_bridge.held_wdata"]
+reason = "the access is held in pclk flops from before the request rises until the acknowledge falls, and clk captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.answer_error", "u_bridge.answer_rdata"]
+reason = "the answer is written in clk before the acknowledge rises and held until the request falls, and pclk captures it on the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
