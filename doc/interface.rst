@@ -35,7 +35,7 @@ Ports
      - 1
      - async
      - south
-     - clk-domain reset, active low, at least 4 clk cycles
+     - clk-domain reset, active low, at least 5 clk cycles
    * - ``presetn``
      - in
      - 1

@@ -451,18 +451,21 @@ Clocks, reset and test
 
 All flops have synchronous resets, because no ASAP7 scan flop has an
 asynchronous one. Each reset passes a two-flop synchronizer in its own domain,
-which scan_mode holds inactive during shift. The second stage of the clk reset
-has one copy for each group of units (APB bridge, registers, staging, front,
-converters and back), which splits its fanout without adding a cycle. The crossings are the APB bridge's
+which scan_mode holds inactive during shift. The clk reset has a third register
+stage behind its synchronizer, with one copy for each group of units (APB
+bridge, registers, staging, front, converters and back), which splits its
+fanout. The synchronizer's first stage feeds only its second, so every group
+leaves reset in the same cycle. The crossings are the APB bridge's
 request and acknowledge (synchronized), its held address, write data and read
 data (qualified by them), and the resets. Each crossing is bounded by one clk
 period.
 
 A reset of one domain alone leaves the other running, and no port accepts a
 transfer while the logic behind it is in reset. ``rst_n`` must be low for at
-least 4 clk cycles and ``presetn`` for at least 4 pclk cycles. These lengths
-cover the two synchronizer stages and the cycle in which the synchronous resets
-act. The clk domain then clears its tables for 256 cycles with ``in_ready`` low,
+least 5 clk cycles and ``presetn`` for at least 4 pclk cycles. These lengths
+cover the register stages in front of the synchronous resets (three for
+``rst_n``, two for ``presetn``), the cycle in which the resets act, and one
+cycle for a first low sample that the synchronizer may miss. The clk domain then clears its tables for 256 cycles with ``in_ready`` low,
 and the APB bridge answers every access in that time with an error, so the
 pclk side always sees the clk domain's reset. A reset of pclk alone abandons the
 access in progress, and the clk side completes its handshake when the request

@@ -153,7 +153,7 @@ set request_net [pin_net [only [insts_matching u_bridge.reg_req\$* SDFH*] "reg_r
 set write_net [pin_net [only [insts_matching u_bridge.reg_write\$* SDFH*] "reg_write flop"] QN]
 set ack_net [pin_net [only [insts_matching u_regs.reg_ack\$* SDFH*] "reg_ack flop"] QN]
 set overflow_net [pin_net [only [insts_matching {u_front.carry_overflow_q$*} SDFH*] "carry_overflow flop"] QN]
-set stage [only [insts_matching {u_rst_sync.g_copy\[1\].u_stage2/*} {[!S]*}] "register block reset gate"]
+set stage [only [insts_matching {u_rst_sync.g_split.g_copy\[1\].u_stage3/*} {[!S]*}] "register block reset gate"]
 set reset_net ""
 foreach iterm [$stage getITerms] {
   if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -1,4 +1,4 @@
-// Second stage of a reset synchronizer, one copy for each group of units
+// Last stage of a reset synchronizer, one copy for each group of units
 (* keep_hierarchy *)
 module alg_reset_stage (
   input  logic clk,

@@ -15,18 +15,32 @@ module alg_reset_sync #(
     stage1 <= rst_n;
   end
 
-  // The second stage has one copy for each group of units, which splits the
-  // reset's fanout without adding a cycle. The copies can part only where the
-  // first stage has not settled within a cycle, which is the failure that any
-  // two-flop synchronizer accepts. They are kept apart as modules of their own,
-  // since synthesis would merge equal registers.
-  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+  if (COPIES == 1) begin : g_single
     alg_reset_stage u_stage2 (
       .clk      (clk),
       .rst_n    (stage1),
       .scan_mode(scan_mode),
-      .reset    (reset[i])
+      .reset    (reset[0])
     );
+  end else begin : g_split
+    logic stage2;
+
+    // The first stage feeds one flop and nothing else, so that every unit
+    // leaves reset in the same cycle. The copies that split the fanout for
+    // each group of units form a third stage behind it, kept apart as modules
+    // of their own, since synthesis would merge equal registers.
+    always_ff @(posedge clk) begin
+      stage2 <= stage1;
+    end
+
+    for (genvar i = 0; i < COPIES; i++) begin : g_copy
+      alg_reset_stage u_stage3 (
+        .clk      (clk),
+        .rst_n    (stage2),
+        .scan_mode(scan_mode),
+        .reset    (reset[i])
+      );
+    end
   end
 
 endmodule
