@@ -638,8 +638,9 @@ block. Their read data is X in every cycle without a read, as in the kit's
 model.
 
 The testbench runs ``clk`` at 889 ps and ``pclk`` at 5 ns, holds every other
-input low, and applies four resets in turn. Each reset is held for 4 cycles
-of its own clock, the specification's minimum.
+input low, and applies four resets in turn. Each reset is held for the
+specification's minimum in cycles of its own clock (5 for ``rst_n``, 4 for
+``presetn``).
 
 .. list-table::
    :header-rows: 1

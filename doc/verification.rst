@@ -20,7 +20,8 @@ Testbench
 ---------
 
 The testbench drives the ports with valid and ready at the block edge (inputs
-change on the falling clock edge and are sampled on the rising one) and plays
+change on the falling clock edge and are sampled on the rising one, and
+``rst_n`` is placed as described under the port rules) and plays
 the blocks around the engine:
 
 * The source sends each segment of the case file and can insert random gaps.
@@ -58,10 +59,9 @@ The port rules are checked in every cycle:
    * - Rule
      - Check
    * - No transfer while in reset
-     - From the fourth rising edge of ``rst_n`` low (two synchronizer stages and
-       the reset edge) ``in_ready``, ``out_valid`` and pinhole transfers are low,
-       and ``pready`` never completes an access from the fourth edge of
-       ``presetn`` low
+     - From the fifth rising edge after ``rst_n`` falls ``in_ready``,
+       ``out_valid`` and pinhole transfers are low, and ``pready`` never
+       completes an access from the fourth edge of ``presetn`` low
    * - Clear after ``rst_n``
      - ``in_ready``, ``out_valid`` and pinhole transfers stay low for 256 cycles
        after ``rst_n`` rises, and an APB access in that time ends with
@@ -95,6 +95,13 @@ The port rules are checked in every cycle:
        with ``pslverr``, one after ``presetn`` rises completes with the right
        data, and one on the first pclk cycle after ``in_ready`` rises from the
        clear reads ``STATUS`` as 1
+
+Every ``rst_n`` pulse after power-up has the minimum length of 5 cycles at its
+worst alignment. It falls on a rising edge, which still samples it high, since
+a synchronizer can miss a first low sample, and rises 1 ps before the fifth
+edge after that, so the synchronizer sees four low samples. A scratch copy of
+the bench with the pulse one cycle shorter failed runs bind, reset_clk and
+reset_both on the first rule above.
 
 Each run has a watchdog in cycles, written into its case file, and a second one
 that stops the run when no port has moved for 4,000 cycles. The bench stops
@@ -228,7 +235,7 @@ Runs
    * - ``test=reset_clk``
      - Reset values, addresses that complete with ``pslverr``, writes to
        read-only registers, upper bits of the two RW registers; ``rst_n`` alone
-       at 4 cycles in mid-traffic with a segment half sent and eight responses in
+       at 5 cycles in mid-traffic with a segment half sent and eight responses in
        flight; ``rst_n`` in each of 46 clk cycles from the start of an APB
        transfer (reads at even offsets, writes at odd ones), each followed by an
        access in the first pclk cycle after ``rst_n`` rises; eight resets during

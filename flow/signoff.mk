@@ -45,8 +45,8 @@ check-scan-flush-bad:
 	  tests/cases/scan_flush_bad.expect)
 
 # Reset
-# Each reset is held for the specification's minimum of 4 cycles of its own clock.
-RESET_CLOCKS := rst_n:clk presetn:pclk
+# Each reset is held for the specification's minimum in cycles of its own clock.
+RESET_CLOCKS := rst_n:clk:5 presetn:pclk:4
 RESET_TIMEOUT := 1800
 
 check-reset-x:

@@ -39,7 +39,7 @@ SYN_SWEEP_WAIT = 1110
 
 # Cycles from the last beat of a train of growing segments to the reset, one round for each, the train's
 # length and the latency of its first binding. On this RTL the train's six flow-table writes come 71 to 85
-# cycles after its last beat, the first four two cycles apart, and the flow unit's reset starts four cycles
+# cycles after its last beat, the first four two cycles apart, and the flow unit's reset starts five cycles
 # after the delay, so about every other round resets it with a write in its buffer.
 RESET_WRITE_DELAYS = tuple(range(67, 75))
 RESET_WRITE_TRAIN = 6

@@ -51,14 +51,14 @@ def declaration(width):
     return f"[{width - 1}:0] " if width > 1 else ""
 
 
-def testbench(top, ports, clocks, resets, reset_cycles, window_ps, cases):
+def testbench(top, ports, clocks, resets, window_ps, cases):
     lines = ["`timescale 1ps/1ps", "", "module reset_x_tb;", ""]
 
     # clocks and resets
     for port, period_ps in clocks.items():
         lines.append(f"  reg {port} = 1'b0;")
         lines.append(f"  always begin #{period_ps - period_ps // 2} {port} = 1'b1; #{period_ps // 2} {port} = 1'b0; end")
-    for port, (active, clock) in resets.items():
+    for port, (active, clock, _cycles) in resets.items():
         lines.append(f"  reg {port} = 1'b{active};")
     lines.append("")
 
@@ -97,9 +97,9 @@ def testbench(top, ports, clocks, resets, reset_cycles, window_ps, cases):
         lines.append(f"    case_index = {index};")
         lines.append("    fork")
         for port in held:
-            active, clock = resets[port]
+            active, clock, cycles = resets[port]
             start = "" if index == 0 else f"@(negedge {clock}) {port} = 1'b{active}; "
-            lines.append(f"      begin {start}repeat ({reset_cycles}) @(posedge {clock}); "
+            lines.append(f"      begin {start}repeat ({cycles}) @(posedge {clock}); "
                          f"@(negedge {clock}) {port} = 1'b{1 - active}; end")
         lines.append("    join")
         lines.append("    unknown = 0;")
@@ -115,7 +115,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--reset-clock", action="append", default=[], help="PORT:CLOCK")
+    parser.add_argument("--reset-clock", action="append", default=[], help="PORT:CLOCK[:CYCLES]")
     parser.add_argument("--reset-cycles", type=int, default=4)
     parser.add_argument("--window-ns", type=float, default=1500.0)
     parser.add_argument("--timeout", type=int, default=1200)
@@ -133,13 +133,20 @@ def main():
     files = [os.path.join(root, name) for name in design["files"]]
     clocks = {clock["port"]: round(clock["period_ns"] * 1000) for clock in design["clocks"]}
     reset_list = [design["reset"]] + design.get("more_resets", [])
-    clock_of = dict(pair.split(":") for pair in args.reset_clock)
+    clock_of = {}
+    cycles_of = {}
+    for entry in args.reset_clock:
+        fields = entry.split(":")
+        if len(fields) not in (2, 3) or (len(fields) == 3 and not fields[2].isdigit()):
+            fail(f"cannot read --reset-clock {entry}")
+        clock_of[fields[0]] = fields[1]
+        cycles_of[fields[0]] = int(fields[2]) if len(fields) == 3 else args.reset_cycles
     resets = {}
     for reset in reset_list:
         port = reset["port"]
         if port not in clock_of or clock_of[port] not in clocks:
             fail(f"no clock given for {port}")
-        resets[port] = (0 if reset["active"] == "low" else 1, clock_of[port])
+        resets[port] = (0 if reset["active"] == "low" else 1, clock_of[port], cycles_of[port])
 
     # models
     model_files = [os.path.join(root, "scripts", "icg_models.v")]
@@ -177,7 +184,7 @@ def main():
     if len(resets) > 1:
         cases += [(port, [port]) for port in resets]
     cases.append((" and ".join(resets), list(resets)))
-    bench, controls = testbench(top, ports, clocks, resets, args.reset_cycles,
+    bench, controls = testbench(top, ports, clocks, resets,
                                 round(args.window_ns * 1000), cases)
     if not controls:
         fail(f"{top} has no valid, ready, request or error output")

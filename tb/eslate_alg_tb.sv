@@ -6,7 +6,8 @@ module eslate_alg_tb;
   localparam int MEMORY_WORDS = 1 << 18;
   localparam logic [31:0] MAGIC = 32'h414C4743;
   localparam int MAX_ERRORS = 30;
-  localparam int RESET_CYCLES = 4;
+  localparam int CLK_RESET_CYCLES = 5;
+  localparam int APB_RESET_CYCLES = 4;
   localparam int CLEAR_CYCLES = 256;
   localparam int DRAIN_CYCLES = 1024;
   localparam int LATENCY_BOUND = 14;
@@ -329,7 +330,7 @@ module eslate_alg_tb;
   int          sweep_offset = 0;
   realtime     sweep_start = 0;
   bit          preset_request = 1'b0;
-  int          preset_length = RESET_CYCLES;
+  int          preset_length = APB_RESET_CYCLES;
   logic [31:0] known_bind_timeout = 32'h400;
   logic [31:0] known_carry_age = 32'h100;
   int          phigh_edges = 0;
@@ -600,14 +601,14 @@ module eslate_alg_tb;
   always @(posedge clk) begin : reset_monitor
     if (!rst_n) begin
       low_edges = low_edges + 1;
-      if (low_edges >= RESET_CYCLES)
+      if (low_edges >= CLK_RESET_CYCLES)
         checks_on = 1'b1;
     end else if (low_edges != 0) begin
       low_edges = 0;
       rise_cycle = cycle;
     end
     if (checks_on) begin
-      if (low_edges >= RESET_CYCLES || (rst_n && cycle < rise_cycle + CLEAR_CYCLES)) begin
+      if (low_edges >= CLK_RESET_CYCLES || (rst_n && cycle < rise_cycle + CLEAR_CYCLES)) begin
         if (in_ready)
           fail("in_ready high while the clk domain is in reset or clearing its tables");
         if (out_valid)
@@ -615,7 +616,7 @@ module eslate_alg_tb;
         if (pinhole_valid && pinhole_ready)
           fail("pinhole transfer while the clk domain is in reset or clearing its tables");
       end
-      if ((low_edges >= RESET_CYCLES || (rst_n && cycle < rise_cycle + DRAIN_CYCLES))
+      if ((low_edges >= CLK_RESET_CYCLES || (rst_n && cycle < rise_cycle + DRAIN_CYCLES))
           && bind_req_valid && bind_req_ready)
         fail($sformatf("binding request %0d cycles after rst_n rose, inside the drain time",
                        cycle - rise_cycle));
@@ -629,26 +630,28 @@ module eslate_alg_tb;
     if (!presetn) begin
       plow_edges = plow_edges + 1;
       phigh_edges = 0;
-      if (plow_edges >= RESET_CYCLES)
+      if (plow_edges >= APB_RESET_CYCLES)
         pchecks_on = 1'b1;
-      if (pchecks_on && plow_edges >= RESET_CYCLES && apb_psel && apb_penable && apb_pready)
+      if (pchecks_on && plow_edges >= APB_RESET_CYCLES && apb_psel && apb_penable && apb_pready)
         fail("APB transfer completed while presetn is low");
     end else begin
       plow_edges = 0;
       phigh_edges = phigh_edges + 1;
-      if (pchecks_on && phigh_edges > RESET_CYCLES + 2 && apb_pready && !(apb_psel && apb_penable))
+      if (pchecks_on && phigh_edges > APB_RESET_CYCLES + 2 && apb_pready && !(apb_psel && apb_penable))
         fail($sformatf("pready high outside an access phase (psel %0d penable %0d)", apb_psel, apb_penable));
     end
   end
 
   // reset driver
+  // rst_n falls on a rising edge, which still samples it high, and rises 1 ps before the edge
+  // CLK_RESET_CYCLES later. That is a minimum-length pulse whose first low sample the synchronizer
+  // misses, the worst case that the minimum allows for. Start it on a rising edge.
   task automatic clk_reset_pulse();
-    @(negedge clk);
-    rst_n = 1'b0;
+    rst_n <= 1'b0;
     if (trace)
       $display("%0d: rst_n falls at %0.3f ns", cycle, $realtime);
-    repeat (RESET_CYCLES) @(posedge clk);
-    @(negedge clk);
+    repeat (CLK_RESET_CYCLES - 1) @(posedge clk);
+    #(clk_high + clk_low - 0.001);
     rst_n = 1'b1;
     clk_resets++;
   endtask
@@ -708,7 +711,7 @@ module eslate_alg_tb;
         rst_n = 1'b1;
       end
       begin
-        repeat (RESET_CYCLES) @(posedge pclk);
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
         @(negedge pclk);
         presetn = 1'b1;
       end
@@ -728,12 +731,14 @@ module eslate_alg_tb;
               begin
                 if (offset > 0)
                   #(offset * 1.0);
-                apb_reset_pulse(RESET_CYCLES);
+                apb_reset_pulse(APB_RESET_CYCLES);
                 first_access_due = 1'b1;
               end
             join_none
-            if (offset < 0)
+            if (offset < 0) begin
               #(-offset * 1.0);
+              @(posedge clk);
+            end
           end
           abort_ingress = 1'b1;
           reset_effects();
@@ -758,7 +763,7 @@ module eslate_alg_tb;
             in_reset_sequence = 1'b1;
             if (sweep_both)
               fork
-                apb_reset_pulse(RESET_CYCLES);
+                apb_reset_pulse(APB_RESET_CYCLES);
               join_none
             reset_effects();
             clk_reset_pulse();
@@ -912,7 +917,10 @@ module eslate_alg_tb;
       current_pc = pc;
       if (abort_ingress) begin
         drive_idle();
-        while (rst_n || low_edges < RESET_CYCLES - 1)
+        while (rst_n)
+          @(posedge clk);
+        // The monitor counts low_edges at the same edge and can be one behind, so the rise also ends the wait.
+        while (!rst_n && low_edges < CLK_RESET_CYCLES - 1)
           @(posedge clk);
         while (int'(mem[pc][31:24]) != OP_WAIT_RESET && int'(mem[pc][31:24]) != OP_END)
           pc += command_words(pc);
@@ -1617,7 +1625,7 @@ module eslate_alg_tb;
           presetn = 1'b0;
           apb_psel = 1'b0;
           apb_penable = 1'b0;
-        end else if (!presetn && low >= RESET_CYCLES) begin
+        end else if (!presetn && low >= APB_RESET_CYCLES) begin
           presetn = 1'b1;
           apb_psel = 1'b1;
           apb_penable = 1'b0;
@@ -1651,7 +1659,7 @@ module eslate_alg_tb;
     fork
       apb_reset_pulse(preset_length);
       begin
-        wait (plow_edges == RESET_CYCLES - 1);
+        wait (plow_edges == APB_RESET_CYCLES - 1);
         @(negedge pclk);
         apb_psel = 1'b1;
         apb_penable = 1'b0;
