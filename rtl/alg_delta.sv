@@ -52,6 +52,22 @@ module alg_delta
   localparam int PIN_DEPTH = (MAX_FIELDS_SEG > 8) ? MAX_FIELDS_SEG : 8;
   localparam int PIN_W = $clog2(PIN_DEPTH);
 
+  // unit reset
+  // The synchronized reset is registered again here, in two copies placed near
+  // their loads, because one copy of the synchronizer's second stage drove both
+  // units of the back across the die. The unit enters and leaves reset a cycle
+  // after the others.
+  (* keep *) logic summary_reset;
+  (* keep *) logic finalize_reset;
+
+  (* keep *) always_ff @(posedge clk) begin
+    summary_reset <= reset;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    finalize_reset <= reset;
+  end
+
   // ones' complement functions
   function automatic logic [15:0] swap16(input logic [15:0] a);
     return {a[7:0], a[15:8]};
@@ -130,7 +146,7 @@ module alg_delta
     logic             pinhole;
   } ring_t;
 
-  logic [TURN_W-1:0] em_turn;
+  (* keep *) logic [TURN_W-1:0] em_turn;
   edit_meta_t        summary;
   logic              summary_take;
   logic              pinhole_room;
@@ -154,29 +170,46 @@ module alg_delta
   // offered for a cycle, which is all that a full store costs the other summaries.
   // The ready of each converter is a register of its own, loaded with the turn
   // and room of the next cycle, because the turn decode reached deep into both
-  // converters. The summary select has a copy of the turn for the same reason,
-  // and the turn's own block has keep too, so that the two are not merged.
+  // converters. The summary select and the claim select have copies of the turn
+  // for the same reason. Each copy has keep on its declaration and its block, so
+  // that synthesis does not merge them. The claim of each head is decoded before
+  // the select, and the room of the next cycle is worked out for a take and for
+  // none, so the take picks it last.
   logic [TURN_W-1:0]   em_turn_next;
-  logic [TURN_W-1:0]   em_turn_data;
+  (* keep *) logic [TURN_W-1:0] em_turn_data;
+  (* keep *) logic [TURN_W-1:0] em_turn_claim;
+  logic [TURN_W-1:0]   em_turn_after;
+  logic [NUM_CONV-1:0] head_claim;
+  logic                turn_claim;
   logic                ring_room_next;
   logic                pinhole_room_next;
   logic [NUM_CONV-1:0] head_plain_next;
   logic                summary_room_next;
+  logic                room_taken;
+  logic                room_held;
+  logic [4:0]          ring_used;
+  logic [4:0]          pinhole_used;
 
   assign summary = em[em_turn_data];
   assign summary_take = em_valid[em_turn] && summary_room;
-  assign pinhole_claim = summary_take && summary.changed && is_pinhole_kind(summary.kind);
+  assign turn_claim = head_claim[em_turn_claim];
+  assign pinhole_claim = summary_take && turn_claim;
+  assign em_turn_after = (em_turn == TURN_W'(NUM_CONV - 1)) ? '0 : em_turn + 1'b1;
 
   always_comb begin
     for (int conv = 0; conv < NUM_CONV; conv++) begin
-      head_plain_next[conv] = em_valid[conv] && !em_ready[conv] &&
-                              !(em[conv].changed && is_pinhole_kind(em[conv].kind));
+      head_claim[conv] = em[conv].changed && is_pinhole_kind(em[conv].kind);
+      head_plain_next[conv] = em_valid[conv] && !em_ready[conv] && !head_claim[conv];
     end
-    summary_room_next = ring_room_next && (pinhole_room_next || head_plain_next[em_turn_next]);
+    room_taken = (ring_used < 5'(RING - 1)) &&
+                 ((turn_claim ? (pinhole_used < 5'(PIN_DEPTH - 1)) : (pinhole_used < 5'(PIN_DEPTH))) ||
+                  head_plain_next[em_turn_after]);
+    room_held = (ring_used < 5'(RING)) && ((pinhole_used < 5'(PIN_DEPTH)) || head_plain_next[em_turn]);
+    summary_room_next = summary_take ? room_taken : room_held;
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (summary_reset) begin
       head_plain <= '0;
       summary_room <= 1'b0;
     end else begin
@@ -187,26 +220,38 @@ module alg_delta
 
   for (genvar conv = 0; conv < NUM_CONV; conv++) begin : g_em_ready
     (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
+      if (summary_reset) begin
         em_ready[conv] <= 1'b0;
+      end else if (summary_take) begin
+        em_ready[conv] <= room_taken && (em_turn_after == TURN_W'(conv));
       end else begin
-        em_ready[conv] <= summary_room_next && (em_turn_next == TURN_W'(conv));
+        em_ready[conv] <= room_held && (em_turn == TURN_W'(conv));
       end
     end
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    if (reset) begin
+    if (summary_reset) begin
       em_turn_data <= '0;
     end else begin
       em_turn_data <= em_turn_next;
     end
   end
 
+  (* keep *) always_ff @(posedge clk) begin
+    if (summary_reset) begin
+      em_turn_claim <= '0;
+    end else begin
+      em_turn_claim <= em_turn_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (~reset) begin
+    if (~summary_reset) begin
       assert (summary_room == (ring_room && (pinhole_room || head_plain[em_turn])));
       assert (em_turn_data == em_turn);
+      assert (em_turn_claim == em_turn);
+      assert (summary_room_next == (ring_room_next && (pinhole_room_next || head_plain_next[em_turn_next])));
       for (int conv = 0; conv < NUM_CONV; conv++) begin
         assert (em_ready[conv] == (summary_room && (em_turn == TURN_W'(conv))));
       end
@@ -232,12 +277,12 @@ module alg_delta
   always_comb begin
     em_turn_next = em_turn;
     if (summary_take) begin
-      em_turn_next = (em_turn == TURN_W'(NUM_CONV - 1)) ? '0 : em_turn + 1'b1;
+      em_turn_next = em_turn_after;
     end
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    if (reset) begin
+    if (summary_reset) begin
       taken_valid <= 1'b0;
       em_turn <= '0;
     end else begin
@@ -310,9 +355,6 @@ module alg_delta
 
   // The room flags are registered over the ring base before this cycle's issue,
   // which can only leave them low a cycle too long.
-  logic [4:0] ring_used;
-  logic [4:0] pinhole_used;
-
   assign ring_used = ring_taken - ring_base;
   assign pinhole_used = pinhole_write_ptr - pinhole_read_ptr;
 
@@ -320,7 +362,7 @@ module alg_delta
   assign pinhole_room_next = pinhole_claim ? (pinhole_used < 5'(PIN_DEPTH - 1)) : (pinhole_used < 5'(PIN_DEPTH));
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (summary_reset) begin
       ring_room <= 1'b0;
       pinhole_room <= 1'b0;
     end else begin
@@ -330,7 +372,7 @@ module alg_delta
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (summary_reset) begin
       ring_taken <= '0;
       ring_done <= '0;
       running <= '0;
@@ -355,7 +397,7 @@ module alg_delta
   assign ring_write_next = ring_done[3:0] + {3'd0, taken_valid};
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (summary_reset) begin
       ring_write <= '0;
       ring_hold <= '0;
       pinhole_fill <= '0;
@@ -627,7 +669,7 @@ module alg_delta
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && issue && !held_simple) begin
+    if (!summary_reset && issue && !held_simple) begin
       if (split_zero) begin
         assert (split_pick == PICK_W'(1) << PICK_BASE);
       end else begin
@@ -640,7 +682,7 @@ module alg_delta
   // keep, because it drives every descriptor bit of the view and synthesis
   // merges equal flops.
   (* keep *) always_ff @(posedge clk) begin
-    if (reset) begin
+    if (summary_reset) begin
       held_pick <= 1'b0;
     end else if (issue) begin
       held_pick <= 1'b0;
@@ -650,7 +692,7 @@ module alg_delta
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    if (reset) begin
+    if (summary_reset) begin
       held_valid <= 1'b0;
       held_split_valid <= 1'b0;
     end else begin
@@ -698,7 +740,7 @@ module alg_delta
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (summary_reset) begin
       ring_base <= '0;
     end else if (issue) begin
       ring_base <= ring_base + 5'(held_sd.num_fields);
@@ -713,13 +755,13 @@ module alg_delta
 
   alg_clock_gate u_base_gate (
     .clk    (clk),
-    .enable (issued_last || reset),
+    .enable (issued_last || summary_reset),
     .scan_en(scan_en),
     .gclk   (base_clk)
   );
 
   always_ff @(posedge base_clk) begin
-    if (reset) begin
+    if (summary_reset) begin
       base <= '0;
     end else begin
       base <= snapshot_all;
@@ -779,7 +821,7 @@ module alg_delta
   logic [4:0]         stage0_pinhole_keep;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (finalize_reset) begin
       stage0_valid <= 1'b0;
       issued_last <= 1'b0;
       fe_rd_valid <= 1'b0;
@@ -805,8 +847,6 @@ module alg_delta
     stage0_syn_noack <= held_sd.flags[FLAG_SYN] && !held_sd.flags[FLAG_ACK];
     stage0_ack_flag <= held_sd.flags[FLAG_ACK];
     stage0_seq <= held_sd.seq;
-    stage0_seq_less <= held_sd.seq[31:8] - 24'd1;
-    stage0_seq_more <= held_sd.seq[31:8] + 24'd1;
     stage0_ack <= held_sd.ack;
     stage0_csum <= held_sd.csum;
     stage0_in_len <= held_sd.in_len;
@@ -836,10 +876,29 @@ module alg_delta
     stage0_pinhole_keep <= pinhole_keep;
   end
 
+  // The high part of seq, one less and one more, is summed here from the stage
+  // register rather than at issue, because the descriptor register also drives
+  // every other stage 0 flop.
+  alg_prefix_add #(.WIDTH(24)) u_seq_less_add (
+    .a        (stage0_seq[31:8]),
+    .b        ('1),
+    .carry_in (1'b0),
+    .sum      (stage0_seq_less),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(24)) u_seq_more_add (
+    .a        (stage0_seq[31:8]),
+    .b        ('0),
+    .carry_in (1'b1),
+    .sum      (stage0_seq_more),
+    .carry_out()
+  );
+
   // The pinhole pointer moves in the cycle after an issue, from the registered
   // count, which is in time because no segment issues in that cycle.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (finalize_reset) begin
       pinhole_segment_ptr <= '0;
     end else if (stage0_valid) begin
       pinhole_segment_ptr <= pinhole_segment_ptr + stage0_pinhole_all;
@@ -972,7 +1031,7 @@ module alg_delta
   logic [4:0]         stage1_pinhole_keep;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (finalize_reset) begin
       stage1_valid <= 1'b0;
     end else begin
       stage1_valid <= stage0_valid;
@@ -1178,13 +1237,14 @@ module alg_delta
   logic [4:0]         stage2_pinhole_keep;
   flow_half_t         stage2_forward_own;
   flow_half_t         stage2_forward_other;
-  // Each select is registered eight times so that no copy drives more than an
-  // eighth of the halves.
-  (* keep *) logic [7:0] stage2_pick_forward;
-  (* keep *) logic [7:0] stage2_pick_dir1;
+  // The select is one-hot (forward, read direction 1, read direction 0) and
+  // registered sixteen times, so that each copy drives four bits of each half.
+  (* keep *) logic [15:0] stage2_pick_forward;
+  (* keep *) logic [15:0] stage2_pick_dir1;
+  (* keep *) logic [15:0] stage2_pick_dir0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (finalize_reset) begin
       stage2_valid <= 1'b0;
     end else begin
       stage2_valid <= stage1_valid;
@@ -1241,10 +1301,11 @@ module alg_delta
                                (fe_wr_valid && (fe_wr_flow == stage1_flow)) ||
                                (write1_valid && (write1_flow == stage1_flow)) || stage1_syn_noack;
 
-  for (genvar copy = 0; copy < 8; copy++) begin : g_pick_forward
+  for (genvar copy = 0; copy < 16; copy++) begin : g_pick_forward
     (* keep *) always_ff @(posedge clk) begin
       stage2_pick_forward[copy] <= stage1_pick_forward;
-      stage2_pick_dir1[copy] <= stage1_dir;
+      stage2_pick_dir1[copy] <= !stage1_pick_forward && stage1_dir;
+      stage2_pick_dir0[copy] <= !stage1_pick_forward && !stage1_dir;
     end
   end
 
@@ -1263,21 +1324,13 @@ module alg_delta
   flow_half_t stage2_half_other;
 
   always_comb begin
-    for (int part = 0; part < 8; part++) begin
-      logic [7:0] own;
-      logic [7:0] other;
-      if (stage2_pick_forward[part]) begin
-        own = stage2_forward_own[8*part +: 8];
-        other = stage2_forward_other[8*part +: 8];
-      end else if (stage2_pick_dir1[part]) begin
-        own = fe_rd_data.dir1[8*part +: 8];
-        other = fe_rd_data.dir0[8*part +: 8];
-      end else begin
-        own = fe_rd_data.dir0[8*part +: 8];
-        other = fe_rd_data.dir1[8*part +: 8];
-      end
-      stage2_half_own[8*part +: 8] = own;
-      stage2_half_other[8*part +: 8] = other;
+    for (int part = 0; part < 16; part++) begin
+      stage2_half_own[4*part +: 4] = ({4{stage2_pick_forward[part]}} & stage2_forward_own[4*part +: 4]) |
+                                     ({4{stage2_pick_dir1[part]}} & fe_rd_data.dir1[4*part +: 4]) |
+                                     ({4{stage2_pick_dir0[part]}} & fe_rd_data.dir0[4*part +: 4]);
+      stage2_half_other[4*part +: 4] = ({4{stage2_pick_forward[part]}} & stage2_forward_other[4*part +: 4]) |
+                                       ({4{stage2_pick_dir1[part]}} & fe_rd_data.dir0[4*part +: 4]) |
+                                       ({4{stage2_pick_dir0[part]}} & fe_rd_data.dir1[4*part +: 4]);
     end
   end
 
@@ -1289,8 +1342,6 @@ module alg_delta
   flow_entry_t        stage2_entry_new;
   logic [16:0]        stage2_seq_low_after;
   logic [18:0]        stage2_seq_low_before;
-  logic [31:0]        stage2_ack_after;
-  logic [31:0]        stage2_ack_before;
   logic [22:0]        ack_low_after;
   logic [22:0]        ack_low_before;
 
@@ -1333,8 +1384,8 @@ module alg_delta
 
   // The translated sequence number is added here in its low half only, and the
   // high half with the carry in stage 3. The acknowledgment number is translated
-  // in its low 21 bits, and the carry picks one of the high parts prepared in
-  // stage 1.
+  // in its low 21 bits, and in stage 3 the carry picks one of the high parts
+  // prepared in stage 1.
   always_comb begin
     seq_before_pair = sub_pair({7'd0, stage2_seq_base[15:0]}, {7'd0, stage2_delta_own[15:0]},
                                23'(stage2_half_own.change));
@@ -1344,61 +1395,82 @@ module alg_delta
     ack_after_term = ~23'(stage2_half_other.delta_after);
   end
 
-  alg_prefix_add #(.WIDTH(17)) u_seq_after_add (
-    .a        ({1'b0, stage2_seq_base[15:0]}),
-    .b        ({1'b0, stage2_delta_own[15:0]}),
-    .carry_in (1'b0),
-    .sum      (stage2_seq_low_after),
-    .carry_out()
-  );
+  // The six sums of this stage use Kogge-Stone trees, whose nodes drive two
+  // loads each, because the read data arrives late and the wider trees of the
+  // shared adder needed buffers at every level. A carry in is folded into the
+  // generate of bit 0. The nets are kept so that the mapper cannot fold them.
+  localparam int TREE_W = 23;
+  localparam int TREE_COUNT = 6;
 
-  alg_prefix_add #(.WIDTH(19)) u_seq_before_add (
-    .a        (seq_before_pair[41:23]),
-    .b        (seq_before_pair[18:0]),
-    .carry_in (1'b1),
-    .sum      (stage2_seq_low_before),
-    .carry_out()
-  );
-
-  alg_prefix_add #(.WIDTH(23), .KEEP_PROPAGATE(1'b1)) u_ack_after_add (
-    .a        ({2'b00, stage2_ack[20:0]}),
-    .b        (ack_after_term),
-    .carry_in (1'b1),
-    .sum      (ack_low_after),
-    .carry_out()
-  );
-
-  alg_prefix_add #(.WIDTH(23), .KEEP_PROPAGATE(1'b1)) u_ack_before_add (
-    .a        (ack_before_pair[45:23]),
-    .b        (ack_before_pair[22:0]),
-    .carry_in (1'b1),
-    .sum      (ack_low_before),
-    .carry_out()
-  );
-
-  alg_prefix_add #(.WIDTH(21)) u_new_before_add (
-    .a        (new_before_pair[43:23]),
-    .b        (new_before_pair[20:0]),
-    .carry_in (1'b1),
-    .sum      (new_before_low),
-    .carry_out()
-  );
-
-  logic [20:0] new_after_sum;
-
-  alg_prefix_add #(.WIDTH(21)) u_new_after_add (
-    .a        (21'(stage2_half_own.delta_after)),
-    .b        (21'(stage2_total)),
-    .carry_in (1'b0),
-    .sum      (new_after_sum),
-    .carry_out()
-  );
+  logic [TREE_W-1:0]     tree_a [TREE_COUNT];
+  logic [TREE_W-1:0]     tree_b [TREE_COUNT];
+  logic [TREE_COUNT-1:0] tree_carry_in;
+  logic [TREE_W-1:0]     tree_sum [TREE_COUNT];
+  logic [20:0]           new_after_sum;
 
   always_comb begin
-    stage2_ack_after = {ack_high_pick(ack_low_after[22:21], stage2_ack[31:21], stage2_ack_high_less,
-                                      stage2_ack_high_more), ack_low_after[20:0]};
-    stage2_ack_before = {ack_high_pick(ack_low_before[22:21], stage2_ack[31:21], stage2_ack_high_less,
-                                       stage2_ack_high_more), ack_low_before[20:0]};
+    tree_a[0] = {7'd0, stage2_seq_base[15:0]};
+    tree_b[0] = {7'd0, stage2_delta_own[15:0]};
+    tree_carry_in[0] = 1'b0;
+    tree_a[1] = seq_before_pair[45:23];
+    tree_b[1] = seq_before_pair[22:0];
+    tree_carry_in[1] = 1'b1;
+    tree_a[2] = {2'b00, stage2_ack[20:0]};
+    tree_b[2] = ack_after_term;
+    tree_carry_in[2] = 1'b1;
+    tree_a[3] = ack_before_pair[45:23];
+    tree_b[3] = ack_before_pair[22:0];
+    tree_carry_in[3] = 1'b1;
+    tree_a[4] = new_before_pair[45:23];
+    tree_b[4] = new_before_pair[22:0];
+    tree_carry_in[4] = 1'b1;
+    tree_a[5] = 23'(stage2_half_own.delta_after);
+    tree_b[5] = 23'(stage2_total);
+    tree_carry_in[5] = 1'b0;
+  end
+
+  for (genvar adder = 0; adder < TREE_COUNT; adder++) begin : g_tree
+    logic [TREE_W-1:0] propagate_bits;
+
+    assign propagate_bits = tree_a[adder] ^ tree_b[adder];
+
+    for (genvar level = 0; level <= 5; level++) begin : g_level
+      (* keep *) logic [TREE_W-1:0] group_generate;
+      logic [TREE_W-1:0] group_propagate;
+
+      if (level == 0) begin : g_first
+        assign group_generate = (tree_a[adder] & tree_b[adder]) |
+                                {{(TREE_W-1){1'b0}}, propagate_bits[0] & tree_carry_in[adder]};
+        assign group_propagate = propagate_bits;
+      end else begin : g_next
+        localparam int SPAN = 1 << (level - 1);
+
+        for (genvar position = 0; position < TREE_W; position++) begin : g_position
+          if (position >= SPAN) begin : g_merge
+            assign group_generate[position] = g_level[level-1].group_generate[position] |
+                                              (g_level[level-1].group_propagate[position] &
+                                               g_level[level-1].group_generate[position - SPAN]);
+            assign group_propagate[position] = g_level[level-1].group_propagate[position] &
+                                               g_level[level-1].group_propagate[position - SPAN];
+          end else begin : g_pass
+            assign group_generate[position] = g_level[level-1].group_generate[position];
+            assign group_propagate[position] = g_level[level-1].group_propagate[position];
+          end
+        end
+      end
+    end
+
+    assign tree_sum[adder] = propagate_bits ^ {g_level[5].group_generate[TREE_W-2:0], tree_carry_in[adder]};
+  end
+
+  assign stage2_seq_low_after = tree_sum[0][16:0];
+  assign stage2_seq_low_before = tree_sum[1][18:0];
+  assign ack_low_after = tree_sum[2];
+  assign ack_low_before = tree_sum[3];
+  assign new_before_low = tree_sum[4][20:0];
+  assign new_after_sum = tree_sum[5][20:0];
+
+  always_comb begin
     stage2_new_after = new_after_sum;
     stage2_new_before = new_before_low;
     stage2_half_new.boundary = stage2_boundary;
@@ -1444,6 +1516,10 @@ module alg_delta
   logic               stage3_oversize;
   logic               stage3_ack_flag;
   logic [31:0]        stage3_ack;
+  logic [22:0]        stage3_ack_low_after;
+  logic [22:0]        stage3_ack_low_before;
+  logic [10:0]        stage3_ack_high_less;
+  logic [10:0]        stage3_ack_high_more;
   logic [31:0]        stage3_ack_after;
   logic [31:0]        stage3_ack_before;
   logic [31:0]        stage3_boundary_other;
@@ -1476,7 +1552,7 @@ module alg_delta
   logic [PIN_DEPTH-1:0] stage3_pinhole_beyond;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (finalize_reset) begin
       stage3_valid <= 1'b0;
     end else begin
       stage3_valid <= stage2_valid;
@@ -1502,8 +1578,10 @@ module alg_delta
     stage3_syn_noack <= stage2_syn_noack;
     stage3_ack_flag <= stage2_ack_flag;
     stage3_ack <= stage2_ack;
-    stage3_ack_after <= stage2_ack_after;
-    stage3_ack_before <= stage2_ack_before;
+    stage3_ack_low_after <= ack_low_after;
+    stage3_ack_low_before <= ack_low_before;
+    stage3_ack_high_less <= stage2_ack_high_less;
+    stage3_ack_high_more <= stage2_ack_high_more;
     stage3_boundary_other <= stage2_half_other.boundary;
     stage3_change_zero_other <= (stage2_half_other.change == 12'sd0);
     stage3_seq_low_after <= stage2_seq_low_after;
@@ -1539,6 +1617,11 @@ module alg_delta
   logic [39:0] stage3_cl_text;
   logic [15:0] stage3_text_sum;
   logic [15:0] stage3_sum;
+
+  assign stage3_ack_after = {ack_high_pick(stage3_ack_low_after[22:21], stage3_ack[31:21], stage3_ack_high_less,
+                                           stage3_ack_high_more), stage3_ack_low_after[20:0]};
+  assign stage3_ack_before = {ack_high_pick(stage3_ack_low_before[22:21], stage3_ack[31:21], stage3_ack_high_less,
+                                            stage3_ack_high_more), stage3_ack_low_before[20:0]};
 
   (* keep_hierarchy *)
   alg_boundary_test u_ack_test (
@@ -1621,7 +1704,7 @@ module alg_delta
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (finalize_reset) begin
       fe_wr_valid <= 1'b0;
       write1_valid <= 1'b0;
     end else begin
@@ -1639,7 +1722,7 @@ module alg_delta
 
   // events
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (finalize_reset) begin
       field_rewritten <= '0;
       field_unchanged <= '0;
       delta_overflow <= 1'b0;
@@ -1668,7 +1751,7 @@ module alg_delta
   logic [39:0]      stage4_cl_text;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (finalize_reset) begin
       stage4_valid <= 1'b0;
     end else begin
       stage4_valid <= stage3_valid;
@@ -1707,16 +1790,22 @@ module alg_delta
 
   logic                 fin_now;
   logic [FIN_DEPTH-1:0] fin_head_next;
+  logic [FIN_DEPTH-1:0] fin_head_turned;
   (* keep *) logic [6:0] fin_now_pick;
-  (* keep *) logic [FIN_DEPTH-1:0] fin_head [12];
+  (* keep *) logic [12:0][FIN_DEPTH-1:0] fin_head;
 
-  // The head is one-hot in twelve copies, each a block of its own with keep, so
-  // no copy drives more than twenty bits of the queue read.
-  assign fin_head_next = fin_pop ? {fin_head[0][FIN_DEPTH-2:0], fin_head[0][FIN_DEPTH-1]} : fin_head[0];
+  // The head is one-hot in thirteen copies, each a block of its own with keep, so
+  // no copy drives more than twenty bits of the queue read. The last copy only
+  // decodes the pop and the stage 4 test. The copies are a packed vector, since
+  // synthesis merges kept copies in an unpacked array.
+  localparam int HEAD_CONTROL = 12;
 
-  for (genvar copy = 0; copy < 12; copy++) begin : g_fin_head
+  assign fin_head_turned = {fin_head[HEAD_CONTROL][FIN_DEPTH-2:0], fin_head[HEAD_CONTROL][FIN_DEPTH-1]};
+  assign fin_head_next = fin_pop ? fin_head_turned : fin_head[HEAD_CONTROL];
+
+  for (genvar copy = 0; copy < 13; copy++) begin : g_fin_head
     (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
+      if (finalize_reset) begin
         fin_head[copy] <= FIN_DEPTH'(1);
       end else begin
         fin_head[copy] <= fin_head_next;
@@ -1729,10 +1818,10 @@ module alg_delta
   // with copies for the result fields.
   for (genvar copy = 0; copy < 7; copy++) begin : g_fin_now
     (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
+      if (finalize_reset) begin
         fin_now_pick[copy] <= 1'b0;
       end else begin
-        fin_now_pick[copy] <= stage3_valid && fin_head_next[stage3_tag];
+        fin_now_pick[copy] <= stage3_valid && (fin_pop ? fin_head_turned[stage3_tag] : fin_head[HEAD_CONTROL][stage3_tag]);
       end
     end
   end
@@ -1759,7 +1848,7 @@ module alg_delta
     for (int entry = 0; entry < FIN_DEPTH; entry++) begin
       fin_oversize_stored = fin_oversize_stored | (fin_head[0][entry] & fin_oversized[entry]);
       fin_text_stored = fin_text_stored | ({16{fin_head[1][entry]}} & fin_text_mem[entry]);
-      fin_head_done = fin_head_done | (fin_head[0][entry] & fin_done[entry]);
+      fin_head_done = fin_head_done | (fin_head[HEAD_CONTROL][entry] & fin_done[entry]);
     end
   end
 
@@ -1791,7 +1880,7 @@ module alg_delta
   assign fin_pop = fin_valid && fin_ready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (finalize_reset) begin
       fin_alloc_count <= '0;
       fin_alloc_ptr <= '0;
       fin_done <= '0;
@@ -1814,7 +1903,7 @@ module alg_delta
   logic [FIN_DEPTH-1:0] fin_close;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (finalize_reset) begin
       fin_open <= '0;
       fin_close <= '0;
     end else begin
@@ -1962,12 +2051,11 @@ module alg_delta
   assign pinhole_take = pinhole_head_valid && (pinhole_head_free || pinhole_ready);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (finalize_reset) begin
       pinhole_write_ptr <= '0;
       pinhole_commit_ptr <= '0;
       pinhole_read_ptr <= '0;
       pinhole_read_after <= 5'd1;
-      pinhole_valid <= 1'b0;
     end else begin
       if (pinhole_claim) begin
         pinhole_write_ptr <= pinhole_write_ptr + 1'b1;
@@ -1979,11 +2067,20 @@ module alg_delta
         pinhole_read_ptr <= pinhole_read_after;
         pinhole_read_after <= pinhole_read_after + 1'b1;
       end
-      if (pinhole_take && !pinhole_dropped[pinhole_read_ptr[PIN_W-1:0]]) begin
-        pinhole_valid <= 1'b1;
-      end else if (pinhole_ready) begin
-        pinhole_valid <= 1'b0;
-      end
+    end
+  end
+
+  // The port valid takes the reset straight from the synchronizer, a cycle ahead
+  // of the unit, so the pinhole port is quiet from the same cycle as the other
+  // ports. The unit is still in reset in the cycle after this flop leaves it,
+  // and its empty queue then keeps the flop low.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pinhole_valid <= 1'b0;
+    end else if (pinhole_take && !pinhole_dropped[pinhole_read_ptr[PIN_W-1:0]]) begin
+      pinhole_valid <= 1'b1;
+    end else if (pinhole_ready) begin
+      pinhole_valid <= 1'b0;
     end
   end
 
@@ -2046,7 +2143,7 @@ module alg_delta
 
   // The flow unit answers every read two cycles later.
   always_ff @(posedge clk) begin
-    if (!reset && stage2_valid && !stage2_malformed) begin
+    if (!finalize_reset && stage2_valid && !stage2_malformed) begin
       assert (fe_rd_data_valid);
     end
   end

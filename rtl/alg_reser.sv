@@ -52,6 +52,27 @@ module alg_reser
   localparam int TEXT_BYTES = FIELD_BYTES;
   localparam int POS_W = 16;
 
+  // unit reset
+  // The synchronized reset is registered again here, in three copies placed near
+  // their loads, because one copy of the synchronizer's second stage drove both
+  // units of the back across the die. The unit enters and leaves reset a cycle
+  // after the others.
+  (* keep *) logic segment_reset;
+  (* keep *) logic steer_reset;
+  (* keep *) logic output_reset;
+
+  (* keep *) always_ff @(posedge clk) begin
+    segment_reset <= reset;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    steer_reset <= reset;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    output_reset <= reset;
+  end
+
   typedef logic signed [OFS_W:0] shift_t;
 
   typedef struct packed {
@@ -150,6 +171,28 @@ module alg_reser
     logic [7:0]              cut_change;
     logic                    cut_shrink;
   } text_t;
+
+  // sums of an edit text with the segment's fixed offsets
+  typedef struct packed {
+    logic             in_tail;
+    logic             after_cl;
+    logic             at_hdr;
+    logic [6:0]       lead;
+    logic [6:0]       cut;
+    logic             ends_in_tail;
+    logic [6:0]       rest;
+    logic [5:0]       rest_start;
+    logic [OFS_W-1:0] stop;
+    logic [OFS_W-1:0] stop_round;
+    logic [OFS_W-1:0] offset_round;
+    logic [OFS_W-1:0] hdr_stop;
+    logic [OFS_W-1:0] hdr_round;
+    logic [OFS_W-1:0] source_end;
+    logic [7:0]       change;
+    logic             shrink;
+    logic [7:0]       cut_change;
+    logic             cut_shrink;
+  } text_sums_t;
 
   logic advance;
   logic select_valid;
@@ -267,7 +310,7 @@ module alg_reser
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && segment_push) begin
+    if (!segment_reset && segment_push) begin
       assert (copy_in_words == ((fin.in_len + OFS_W'(31)) >> 5));
       assert (copy_tail_start == (fin.in_len - OFS_W'((fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0)));
     end
@@ -299,7 +342,7 @@ module alg_reser
   logic [1:0]  segment_csum_ready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (segment_reset) begin
       fold_pending <= '0;
       segment_csum_ready <= '0;
     end else begin
@@ -453,7 +496,7 @@ module alg_reser
   record_t           incoming;
   record_t           source_record;
   text_t             held_new;
-  logic              spare_valid;
+  (* keep *) logic   spare_valid;
   logic              held_open;
   logic              et_take;
   (* keep *) logic [NUM_CONV-1:0] et_ready_copy;
@@ -488,7 +531,6 @@ module alg_reser
   shift_t            prepass_shift_source;
   shift_t            shift_source_after;
 
-  assign records_left = held_valid || spare_valid || records_unread;
   assign text_avail = prepass_busy && held_valid;
   assign text_effective = held_effective;
   assign held_open = !held_valid || text_take;
@@ -513,15 +555,6 @@ module alg_reser
   // overlap it, and that field splits it into the part before and the part after.
   // The edit fields are chosen without prepass_busy, which only the push needs.
   // Outside a prepass they go to the free slot and are never read.
-  assign cl_chosen = prepass_cl_pending && (!records_left || (held_valid && held_after_cl));
-  assign tail_whole_chosen = prepass_tail_pending && (prepass_tail_phase == 2'd0) &&
-                             (!records_left || (held_valid && !text_in_tail));
-  assign tail_first_chosen = prepass_tail_pending && (prepass_tail_phase == 2'd0) &&
-                             held_valid && text_in_tail && text_effective && !held_at_hdr;
-  assign tail_field_chosen = prepass_tail_pending && held_valid && text_in_tail && text_effective &&
-                             ((prepass_tail_phase == 2'd1) ||
-                              ((prepass_tail_phase == 2'd0) && held_at_hdr));
-  assign tail_second_chosen = prepass_tail_pending && (prepass_tail_phase == 2'd2);
   assign cl_now = prepass_busy && !prepass_wait && cl_chosen;
   assign tail_whole = prepass_busy && !prepass_wait && tail_whole_chosen;
   assign tail_first = prepass_busy && !prepass_wait && tail_first_chosen;
@@ -718,32 +751,131 @@ module alg_reser
   end
 
   // Each converter's ready is a flop of its own, in a block with keep, next to
-  // that converter.
+  // that converter. It also needs the converter's text offered in this cycle and
+  // no finish in the cycle before, so that the registered sums describe the text
+  // taken. A segment pushed without a finish just before had its offsets loaded
+  // a cycle early, from the same fin.
+  logic prepass_busy_last;
+  logic text_wait;
+
+  assign text_wait = prepass_busy_last && !prepass_busy;
+
   for (genvar conv = 0; conv < NUM_CONV; conv++) begin : g_et_ready
     (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
+      if (segment_reset) begin
         et_ready_copy[conv] <= 1'b0;
       end else begin
-        et_ready_copy[conv] <= busy_next && unread_next && !spare_next && (turn_next == TURN_W'(conv));
+        et_ready_copy[conv] <= busy_next && unread_next && !spare_next && (turn_next == TURN_W'(conv)) &&
+                               et_valid[conv] && !text_wait;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (segment_reset) begin
+      prepass_busy_last <= 1'b0;
+    end else begin
+      prepass_busy_last <= prepass_busy;
+    end
+  end
+
+  // Whether records are left is a register of its own, loaded from the next
+  // values of the three flags that it joins, because it picks the edit of the
+  // cycle.
+  // The spare valid has keep, so that synthesis does not merge it with its
+  // copies in the picks.
+  logic held_valid_next;
+
+  always_comb begin
+    held_valid_next = held_valid;
+    if (segment_push) begin
+      held_valid_next = 1'b0;
+    end else if (held_open) begin
+      held_valid_next = spare_valid || et_take;
+    end
+  end
+
+  // The edit choice is registered too, from the next values of the prepass
+  // state and of the held text, because it selects every operand of the
+  // position sums.
+  logic       cl_pending_next;
+  logic       tail_pending_next;
+  logic [1:0] tail_phase_next;
+  logic       held_valid_kept;
+  logic       records_left_next;
+  logic       after_cl_next;
+  logic       in_tail_next;
+  logic       effective_next;
+  logic       at_hdr_next;
+
+  always_comb begin
+    cl_pending_next = prepass_cl_pending;
+    tail_pending_next = prepass_tail_pending;
+    tail_phase_next = prepass_tail_phase;
+    if (segment_push) begin
+      cl_pending_next = fin.cl_valid && fin.edits_on && !fin.passthrough;
+      tail_pending_next = segment_new.tail_in;
+      tail_phase_next = 2'd0;
+    end else begin
+      if (cl_now && edit_room) begin
+        cl_pending_next = 1'b0;
+      end
+      if (edit_room) begin
+        if (tail_whole || tail_second) begin
+          tail_pending_next = 1'b0;
+        end
+        if (tail_first) begin
+          tail_phase_next = 2'd1;
+        end
+        if (tail_field) begin
+          if (held_ends_in_tail) begin
+            tail_phase_next = 2'd2;
+          end else begin
+            tail_pending_next = 1'b0;
+          end
+        end
+      end
+    end
+    held_valid_kept = !segment_reset && held_valid_next;
+    records_left_next = held_valid_kept || (!segment_reset && spare_next) || unread_next;
+    after_cl_next = held_open ? held_new.after_cl : held.after_cl;
+    in_tail_next = held_open ? held_new.in_tail : held.in_tail;
+    effective_next = held_open ? held_new.effective : held.effective;
+    at_hdr_next = held_open ? held_new.at_hdr : held.at_hdr;
+  end
+
+  always_ff @(posedge clk) begin
+    prepass_cl_pending <= cl_pending_next;
+    prepass_tail_pending <= tail_pending_next;
+    prepass_tail_phase <= tail_phase_next;
+    records_left <= records_left_next;
+    cl_chosen <= cl_pending_next && (!records_left_next || (held_valid_kept && after_cl_next));
+    tail_whole_chosen <= tail_pending_next && (tail_phase_next == 2'd0) &&
+                         (!records_left_next || (held_valid_kept && !in_tail_next));
+    tail_first_chosen <= tail_pending_next && (tail_phase_next == 2'd0) &&
+                         held_valid_kept && in_tail_next && effective_next && !at_hdr_next;
+    tail_field_chosen <= tail_pending_next && held_valid_kept && in_tail_next && effective_next &&
+                         ((tail_phase_next == 2'd1) || ((tail_phase_next == 2'd0) && at_hdr_next));
+    tail_second_chosen <= tail_pending_next && (tail_phase_next == 2'd2);
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (segment_reset) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= spare_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (segment_reset) begin
       prepass_busy <= 1'b0;
       held_valid <= 1'b0;
-      spare_valid <= 1'b0;
       et_turn <= '0;
       segment_tag_next <= 1'b0;
     end else begin
       et_turn <= turn_next;
-      spare_valid <= spare_next;
-      if (segment_push) begin
-        held_valid <= 1'b0;
-      end else if (held_open) begin
-        held_valid <= spare_valid || et_take;
-      end
+      held_valid <= held_valid_next;
       if (segment_push) begin
         prepass_busy <= 1'b1;
         segment_tag_next <= !segment_tag_next;
@@ -835,9 +967,6 @@ module alg_reser
     if (segment_push) begin
       prepass_taken <= '0;
       records_unread <= fin.num_fields != '0;
-      prepass_cl_pending <= fin.cl_valid && fin.edits_on && !fin.passthrough;
-      prepass_tail_pending <= segment_new.tail_in;
-      prepass_tail_phase <= 2'd0;
       prepass_shift <= '0;
       prepass_shift_source <= segment_new.tail_in ? -shift_t'(fin.tail_in_len) : '0;
     end else begin
@@ -845,27 +974,11 @@ module alg_reser
         prepass_taken <= prepass_taken + 1'b1;
       end
       records_unread <= unread_next;
-      if (cl_now && edit_room) begin
-        prepass_cl_pending <= 1'b0;
-      end
-      if (edit_room) begin
-        if (tail_whole || tail_second) begin
-          prepass_tail_pending <= 1'b0;
-        end
-        if (tail_first) begin
-          prepass_tail_phase <= 2'd1;
-        end
-        if (tail_field) begin
-          if (held_ends_in_tail) begin
-            prepass_tail_phase <= 2'd2;
-            prepass_piece_len <= held_rest;
-            prepass_piece_start <= held_rest_start;
-            prepass_piece_stop <= prepass_hdr + OFS_W'(held_rest);
-            prepass_piece_round <= prepass_hdr + OFS_W'(held_rest) + OFS_W'(15);
-          end else begin
-            prepass_tail_pending <= 1'b0;
-          end
-        end
+      if (edit_room && tail_field && held_ends_in_tail) begin
+        prepass_piece_len <= held_rest;
+        prepass_piece_start <= held_rest_start;
+        prepass_piece_stop <= prepass_hdr + OFS_W'(held_rest);
+        prepass_piece_round <= prepass_hdr + OFS_W'(held_rest) + OFS_W'(15);
       end
       if (edit_push) begin
         prepass_shift <= edit_new.shift_after;
@@ -916,7 +1029,7 @@ module alg_reser
   assign stg_rd_ptr = word_free;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (steer_reset) begin
       word_free <= '0;
       word_next_read <= '0;
       word_after_read <= 9'd1;
@@ -943,7 +1056,7 @@ module alg_reser
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (steer_reset) begin
       free_pick <= 3'b001;
     end else begin
       free_pick <= free_pick_now;
@@ -958,7 +1071,7 @@ module alg_reser
   // one flop.
   for (genvar copy = 0; copy < 2; copy++) begin : g_first_pick
     (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
+      if (steer_reset) begin
         first_pick[3*copy +: 3] <= 3'b001;
       end else begin
         first_pick[3*copy +: 3] <= pick_add(pick_add(free_pick, free_end_part), first_step);
@@ -993,7 +1106,7 @@ module alg_reser
   logic        oversize_pop;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (steer_reset) begin
       oversize_count <= '0;
       oversize_head <= 1'b0;
     end else begin
@@ -1100,7 +1213,7 @@ module alg_reser
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!steer_reset) begin
       assert (!(next_load && oversize_arrive));
     end
   end
@@ -1308,7 +1421,7 @@ module alg_reser
   logic [1:0] free_source;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (steer_reset) begin
       free_move <= 1'b0;
       free_end <= 1'b0;
     end else begin
@@ -1358,7 +1471,7 @@ module alg_reser
 
   for (genvar copy = 0; copy < 5; copy++) begin : g_read_pick
     (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
+      if (steer_reset) begin
         read_pick[3*copy +: 3] <= 3'b001;
       end else begin
         read_pick[3*copy +: 3] <= read_next;
@@ -1367,7 +1480,7 @@ module alg_reser
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (steer_reset) begin
       edit_write <= '0;
       edit_count <= '0;
     end else begin
@@ -1399,14 +1512,13 @@ module alg_reser
     assign edit_mem[slot] = edit_q;
   end
 
-  // The turn has four copies for the pick of the converter's text, and the
-  // compares are made on the picked text. The tail ends within 127 bytes, so the
-  // tail compares of a field that starts in it need eight bits.
-  (* keep *) logic [4*TURN_W-1:0] turn_copy;
+  // The turn has five copies, four for the pick of the converter's text and one
+  // for the pick of its sums into the spare.
+  (* keep *) logic [5*TURN_W-1:0] turn_copy;
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_turn_copy
+  for (genvar copy = 0; copy < 5; copy++) begin : g_turn_copy
     (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
+      if (segment_reset) begin
         turn_copy[TURN_W*copy +: TURN_W] <= '0;
       end else begin
         turn_copy[TURN_W*copy +: TURN_W] <= turn_next;
@@ -1436,7 +1548,7 @@ module alg_reser
 
   for (genvar copy = 0; copy < 4; copy++) begin : g_spare_pick
     (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
+      if (segment_reset) begin
         spare_pick[copy] <= 1'b0;
       end else begin
         spare_pick[copy] <= spare_next;
@@ -1445,13 +1557,12 @@ module alg_reser
   end
 
   // The offset and lengths of the held text are picked by one-hot copies of the
-  // source, registered with the turn, and the compares and sums on them use
-  // prefix adders, because the mapper chained them into ripples after the pick.
+  // source, registered with the turn.
   (* keep *) logic [NUM_CONV:0] record_pick;
 
   for (genvar source = 0; source <= NUM_CONV; source++) begin : g_record_pick
     (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
+      if (segment_reset) begin
         record_pick[source] <= 1'(source == 0);
       end else if (source == NUM_CONV) begin
         record_pick[source] <= spare_next;
@@ -1486,190 +1597,257 @@ module alg_reser
     end
   end
 
-  // operands of the held text sums
-  logic [OFS_W-1:0]   take_old;
-  logic [OFS_W-1:0]   take_new;
-  logic [OFS_W-1:0]   take_offset_low;
-  logic [OFS_W-1:0]   take_tail_low;
-  logic [OFS_W-1:0]   take_hdr_low;
-  logic [2*OFS_W-1:0] cut_pair;
-  logic [2*OFS_W-1:0] rest_pair;
-  logic [2*OFS_W-1:0] rest_start_pair;
-  logic [2*OFS_W-1:0] cut_change_first;
-  logic [2*OFS_W-1:0] cut_change_pair;
-  logic [2*OFS_W-1:0] stop_round_pair;
-  logic [2*OFS_W-1:0] hdr_round_pair;
-  logic [2*OFS_W-1:0] source_end_pair;
+  // Each converter's text is summed with the segment's offsets straight from
+  // its output register, and the sums are registered, so a take only picks
+  // registered sums. A converter is ready only if its text was offered in the
+  // cycle before, and with two or more converters a taken one loses the turn,
+  // so the text taken is the one that was summed. The offsets are settled then
+  // too, because no converter is ready in the cycle after a finish. The sums use
+  // prefix adders, because the mapper chained them into ripples. The tail ends
+  // within 127 bytes, so the tail compares of a field that starts in it need
+  // eight bits.
+  text_sums_t conv_sums [NUM_CONV];
+  text_sums_t conv_sums_now [NUM_CONV];
 
-  always_comb begin
-    take_old = OFS_W'(record_old_len);
-    take_new = OFS_W'(record_new_len);
-    take_offset_low = OFS_W'(record_offset[7:0]);
-    take_tail_low = OFS_W'(tail_end[7:0]);
-    take_hdr_low = OFS_W'(prepass_hdr[7:0]);
-    // field end less the tail end, and its negative
-    cut_pair = carry_save(take_offset_low, take_old, ~take_tail_low);
-    rest_pair = carry_save(take_tail_low, ~take_offset_low, ~take_old);
-    rest_start_pair = carry_save(take_offset_low, take_old, ~take_hdr_low);
-    // new length less the field end past the tail end
-    cut_change_first = carry_save(take_new, take_tail_low, ~take_offset_low);
-    cut_change_pair = carry_save(cut_change_first[2*OFS_W-1:OFS_W], cut_change_first[OFS_W-1:0], ~take_old);
-    stop_round_pair = carry_save(record_offset, take_new, OFS_W'(15));
-    hdr_round_pair = carry_save(prepass_hdr, take_new, OFS_W'(15));
-    source_end_pair = carry_save(record_offset, take_old, ~OFS_W'(prepass_tail_len));
+  for (genvar conv = 0; conv < NUM_CONV; conv++) begin : g_text_sums
+    logic [OFS_W-1:0]   take_offset;
+    logic [OFS_W-1:0]   take_old;
+    logic [OFS_W-1:0]   take_new;
+    logic [OFS_W-1:0]   take_offset_low;
+    logic [OFS_W-1:0]   take_tail_low;
+    logic [OFS_W-1:0]   take_hdr_low;
+    logic [2*OFS_W-1:0] cut_pair;
+    logic [2*OFS_W-1:0] rest_pair;
+    logic [2*OFS_W-1:0] rest_start_pair;
+    logic [2*OFS_W-1:0] cut_change_first;
+    logic [2*OFS_W-1:0] cut_change_pair;
+    logic [2*OFS_W-1:0] stop_round_pair;
+    logic [2*OFS_W-1:0] hdr_round_pair;
+    logic [2*OFS_W-1:0] source_end_pair;
+    logic [6:0]         take_lead;
+    logic               take_offset_ge_tail;
+    logic               take_cl_ge_offset;
+    logic [8:0]         take_past_tail;
+    logic [6:0]         take_rest;
+    logic [5:0]         take_rest_start;
+    logic [7:0]         take_cut_change;
+    logic [OFS_W-1:0]   take_stop;
+    logic [OFS_W-1:0]   take_stop_round;
+    logic [OFS_W-1:0]   take_offset_round;
+    logic [OFS_W-1:0]   take_hdr_stop;
+    logic [OFS_W-1:0]   take_hdr_round;
+    logic [OFS_W-1:0]   take_source_end;
+    text_sums_t         sums;
+    text_sums_t         sums_q;
+
+    always_comb begin
+      take_offset = et[conv].offset;
+      take_old = OFS_W'(et[conv].old_len);
+      take_new = OFS_W'(et[conv].new_len);
+      take_offset_low = OFS_W'(take_offset[7:0]);
+      take_tail_low = OFS_W'(tail_end[7:0]);
+      take_hdr_low = OFS_W'(prepass_hdr[7:0]);
+      // field end less the tail end, and its negative
+      cut_pair = carry_save(take_offset_low, take_old, ~take_tail_low);
+      rest_pair = carry_save(take_tail_low, ~take_offset_low, ~take_old);
+      rest_start_pair = carry_save(take_offset_low, take_old, ~take_hdr_low);
+      // new length less the field end past the tail end
+      cut_change_first = carry_save(take_new, take_tail_low, ~take_offset_low);
+      cut_change_pair = carry_save(cut_change_first[2*OFS_W-1:OFS_W], cut_change_first[OFS_W-1:0], ~take_old);
+      stop_round_pair = carry_save(take_offset, take_new, OFS_W'(15));
+      hdr_round_pair = carry_save(prepass_hdr, take_new, OFS_W'(15));
+      source_end_pair = carry_save(take_offset, take_old, ~OFS_W'(prepass_tail_len));
+    end
+
+    alg_prefix_add #(.WIDTH(7)) u_lead_add (
+      .a        (take_offset[6:0]),
+      .b        (~prepass_hdr[6:0]),
+      .carry_in (1'b1),
+      .sum      (take_lead),
+      .carry_out()
+    );
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    alg_prefix_add #(.WIDTH(OFS_W)) u_in_tail_add (
+      .a        (take_offset),
+      .b        (~tail_end),
+      .carry_in (1'b1),
+      .sum      (),
+      .carry_out(take_offset_ge_tail)
+    );
+
+    alg_prefix_add #(.WIDTH(OFS_W)) u_after_cl_add (
+      .a        (prepass_cl_offset),
+      .b        (~take_offset),
+      .carry_in (1'b1),
+      .sum      (),
+      .carry_out(take_cl_ge_offset)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    alg_prefix_add #(.WIDTH(9)) u_cut_add (
+      .a        (cut_pair[OFS_W +: 9]),
+      .b        (cut_pair[0 +: 9]),
+      .carry_in (1'b1),
+      .sum      (take_past_tail),
+      .carry_out()
+    );
+
+    alg_prefix_add #(.WIDTH(7)) u_rest_add (
+      .a        (rest_pair[OFS_W +: 7]),
+      .b        (rest_pair[0 +: 7] | 7'd1),
+      .carry_in (1'b1),
+      .sum      (take_rest),
+      .carry_out()
+    );
+
+    alg_prefix_add #(.WIDTH(6)) u_rest_start_add (
+      .a        (rest_start_pair[OFS_W +: 6]),
+      .b        (rest_start_pair[0 +: 6]),
+      .carry_in (1'b1),
+      .sum      (take_rest_start),
+      .carry_out()
+    );
+
+    alg_prefix_add #(.WIDTH(8)) u_cut_change_add (
+      .a        (cut_change_pair[OFS_W +: 8]),
+      .b        (cut_change_pair[0 +: 8] | 8'd1),
+      .carry_in (1'b1),
+      .sum      (take_cut_change),
+      .carry_out()
+    );
+
+    alg_prefix_add #(.WIDTH(OFS_W)) u_stop_add (
+      .a        (take_offset),
+      .b        (take_new),
+      .carry_in (1'b0),
+      .sum      (take_stop),
+      .carry_out()
+    );
+
+    alg_prefix_add #(.WIDTH(OFS_W)) u_stop_round_add (
+      .a        (stop_round_pair[2*OFS_W-1:OFS_W]),
+      .b        (stop_round_pair[OFS_W-1:0]),
+      .carry_in (1'b0),
+      .sum      (take_stop_round),
+      .carry_out()
+    );
+
+    alg_prefix_add #(.WIDTH(OFS_W)) u_offset_round_add (
+      .a        (take_offset),
+      .b        (OFS_W'(15)),
+      .carry_in (1'b0),
+      .sum      (take_offset_round),
+      .carry_out()
+    );
+
+    alg_prefix_add #(.WIDTH(OFS_W)) u_hdr_stop_add (
+      .a        (prepass_hdr),
+      .b        (take_new),
+      .carry_in (1'b0),
+      .sum      (take_hdr_stop),
+      .carry_out()
+    );
+
+    alg_prefix_add #(.WIDTH(OFS_W)) u_hdr_round_add (
+      .a        (hdr_round_pair[2*OFS_W-1:OFS_W]),
+      .b        (hdr_round_pair[OFS_W-1:0]),
+      .carry_in (1'b0),
+      .sum      (take_hdr_round),
+      .carry_out()
+    );
+
+    alg_prefix_add #(.WIDTH(OFS_W)) u_source_end_add (
+      .a        (source_end_pair[2*OFS_W-1:OFS_W]),
+      .b        (source_end_pair[OFS_W-1:0]),
+      .carry_in (1'b1),
+      .sum      (take_source_end),
+      .carry_out()
+    );
+
+    always_comb begin
+      sums.lead = take_lead;
+      sums.in_tail = !take_offset_ge_tail;
+      sums.after_cl = !take_cl_ge_offset;
+      sums.at_hdr = take_offset == prepass_hdr;
+      sums.cut = take_past_tail[8] ? 7'd0 : take_past_tail[6:0];
+      sums.ends_in_tail = take_past_tail[8];
+      sums.rest = take_rest;
+      sums.rest_start = take_rest_start;
+      sums.cut_change = take_past_tail[8] ? 8'(et[conv].new_len) : take_cut_change;
+      sums.cut_shrink = !take_past_tail[8] && take_cut_change[7];
+      sums.stop = take_stop;
+      sums.stop_round = take_stop_round;
+      sums.offset_round = take_offset_round;
+      sums.hdr_stop = take_hdr_stop;
+      sums.hdr_round = take_hdr_round;
+      sums.source_end = take_source_end;
+      sums.change = 8'(et[conv].new_len) - 8'(et[conv].old_len);
+      sums.shrink = et[conv].old_len > et[conv].new_len;
+    end
+
+    always_ff @(posedge clk) begin
+      sums_q <= sums;
+    end
+
+    assign conv_sums[conv] = sums_q;
+    assign conv_sums_now[conv] = sums;
   end
 
-  logic [6:0]       take_lead;
-  logic             take_offset_ge_tail;
-  logic             take_cl_ge_offset;
-  logic [8:0]       take_past_tail;
-  logic [6:0]       take_rest;
-  logic [5:0]       take_rest_start;
-  logic [7:0]       take_cut_change;
-  logic [OFS_W-1:0] take_stop;
-  logic [OFS_W-1:0] take_stop_round;
-  logic [OFS_W-1:0] take_offset_round;
-  logic [OFS_W-1:0] take_hdr_stop;
-  logic [OFS_W-1:0] take_hdr_round;
-  logic [OFS_W-1:0] take_source_end;
+  // The spare takes the sums of its text with it.
+  text_sums_t spare_sums;
+  text_sums_t picked_sums;
 
-  alg_prefix_add #(.WIDTH(7)) u_lead_add (
-    .a        (record_offset[6:0]),
-    .b        (~prepass_hdr[6:0]),
-    .carry_in (1'b1),
-    .sum      (take_lead),
-    .carry_out()
-  );
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_sums <= conv_sums[turn_copy[4*TURN_W +: TURN_W]];
+    end
+  end
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  alg_prefix_add #(.WIDTH(OFS_W)) u_in_tail_add (
-    .a        (record_offset),
-    .b        (~tail_end),
-    .carry_in (1'b1),
-    .sum      (),
-    .carry_out(take_offset_ge_tail)
-  );
+  always_comb begin
+    picked_sums = text_sums_t'({$bits(text_sums_t){record_pick[NUM_CONV]}} & spare_sums);
+    for (int conv = 0; conv < NUM_CONV; conv++) begin
+      picked_sums = picked_sums | text_sums_t'({$bits(text_sums_t){record_pick[conv]}} & conv_sums[conv]);
+    end
+  end
 
-  alg_prefix_add #(.WIDTH(OFS_W)) u_after_cl_add (
-    .a        (prepass_cl_offset),
-    .b        (~record_offset),
-    .carry_in (1'b1),
-    .sum      (),
-    .carry_out(take_cl_ge_offset)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  alg_prefix_add #(.WIDTH(9)) u_cut_add (
-    .a        (cut_pair[OFS_W +: 9]),
-    .b        (cut_pair[0 +: 9]),
-    .carry_in (1'b1),
-    .sum      (take_past_tail),
-    .carry_out()
-  );
-
-  alg_prefix_add #(.WIDTH(7)) u_rest_add (
-    .a        (rest_pair[OFS_W +: 7]),
-    .b        (rest_pair[0 +: 7] | 7'd1),
-    .carry_in (1'b1),
-    .sum      (take_rest),
-    .carry_out()
-  );
-
-  alg_prefix_add #(.WIDTH(6)) u_rest_start_add (
-    .a        (rest_start_pair[OFS_W +: 6]),
-    .b        (rest_start_pair[0 +: 6]),
-    .carry_in (1'b1),
-    .sum      (take_rest_start),
-    .carry_out()
-  );
-
-  alg_prefix_add #(.WIDTH(8)) u_cut_change_add (
-    .a        (cut_change_pair[OFS_W +: 8]),
-    .b        (cut_change_pair[0 +: 8] | 8'd1),
-    .carry_in (1'b1),
-    .sum      (take_cut_change),
-    .carry_out()
-  );
-
-  alg_prefix_add #(.WIDTH(OFS_W)) u_stop_add (
-    .a        (record_offset),
-    .b        (take_new),
-    .carry_in (1'b0),
-    .sum      (take_stop),
-    .carry_out()
-  );
-
-  alg_prefix_add #(.WIDTH(OFS_W)) u_stop_round_add (
-    .a        (stop_round_pair[2*OFS_W-1:OFS_W]),
-    .b        (stop_round_pair[OFS_W-1:0]),
-    .carry_in (1'b0),
-    .sum      (take_stop_round),
-    .carry_out()
-  );
-
-  alg_prefix_add #(.WIDTH(OFS_W)) u_offset_round_add (
-    .a        (record_offset),
-    .b        (OFS_W'(15)),
-    .carry_in (1'b0),
-    .sum      (take_offset_round),
-    .carry_out()
-  );
-
-  alg_prefix_add #(.WIDTH(OFS_W)) u_hdr_stop_add (
-    .a        (prepass_hdr),
-    .b        (take_new),
-    .carry_in (1'b0),
-    .sum      (take_hdr_stop),
-    .carry_out()
-  );
-
-  alg_prefix_add #(.WIDTH(OFS_W)) u_hdr_round_add (
-    .a        (hdr_round_pair[2*OFS_W-1:OFS_W]),
-    .b        (hdr_round_pair[OFS_W-1:0]),
-    .carry_in (1'b0),
-    .sum      (take_hdr_round),
-    .carry_out()
-  );
-
-  alg_prefix_add #(.WIDTH(OFS_W)) u_source_end_add (
-    .a        (source_end_pair[2*OFS_W-1:OFS_W]),
-    .b        (source_end_pair[OFS_W-1:0]),
-    .carry_in (1'b1),
-    .sum      (take_source_end),
-    .carry_out()
-  );
-
-  // The tail compares are only used for a text that starts in the tail, which
-  // ends within 127 bytes, so the field end there needs no more than eight bits.
   always_comb begin
     held_new.offset = source_record.offset;
     held_new.old_len = source_record.old_len;
     held_new.new_len = source_record.new_len;
     held_new.code = source_record.code;
     held_new.effective = source_record.effective;
-    held_new.lead = take_lead;
-    held_new.in_tail = !take_offset_ge_tail;
-    held_new.after_cl = !take_cl_ge_offset;
-    held_new.at_hdr = source_record.offset == prepass_hdr;
-    held_new.cut = take_past_tail[8] ? 7'd0 : take_past_tail[6:0];
-    held_new.ends_in_tail = take_past_tail[8];
-    held_new.rest = take_rest;
-    held_new.rest_start = take_rest_start;
-    held_new.cut_change = take_past_tail[8] ? 8'(source_record.new_len) : take_cut_change;
-    held_new.cut_shrink = !take_past_tail[8] && take_cut_change[7];
-    held_new.stop = take_stop;
-    held_new.stop_round = take_stop_round;
-    held_new.offset_round = take_offset_round;
-    held_new.hdr_stop = take_hdr_stop;
-    held_new.hdr_round = take_hdr_round;
-    held_new.source_end = take_source_end;
-    held_new.change = 8'(source_record.new_len) - 8'(source_record.old_len);
-    held_new.shrink = source_record.old_len > source_record.new_len;
+    held_new.lead = picked_sums.lead;
+    held_new.in_tail = picked_sums.in_tail;
+    held_new.after_cl = picked_sums.after_cl;
+    held_new.at_hdr = picked_sums.at_hdr;
+    held_new.cut = picked_sums.cut;
+    held_new.ends_in_tail = picked_sums.ends_in_tail;
+    held_new.rest = picked_sums.rest;
+    held_new.rest_start = picked_sums.rest_start;
+    held_new.cut_change = picked_sums.cut_change;
+    held_new.cut_shrink = picked_sums.cut_shrink;
+    held_new.stop = picked_sums.stop;
+    held_new.stop_round = picked_sums.stop_round;
+    held_new.offset_round = picked_sums.offset_round;
+    held_new.hdr_stop = picked_sums.hdr_stop;
+    held_new.hdr_round = picked_sums.hdr_round;
+    held_new.source_end = picked_sums.source_end;
+    held_new.change = picked_sums.change;
+    held_new.shrink = picked_sums.shrink;
+  end
+
+  // A taken text's registered sums are those of the text and offsets in the
+  // cycle of the take.
+  always_ff @(posedge clk) begin
+    if (!segment_reset && et_take) begin
+      assert (conv_sums[et_turn] == conv_sums_now[et_turn]);
+    end
   end
 
   // The sums of a text in the tail agree with the plain field end.
   always_ff @(posedge clk) begin
-    if (!reset && held_valid && held.in_tail) begin
+    if (!segment_reset && held_valid && held.in_tail) begin
       logic [7:0] field_end;
       field_end = 8'(held.offset) + 8'(held.old_len);
       assert (held.cut == ((field_end > 8'(tail_end)) ? 7'(field_end - 8'(tail_end)) : 7'd0));
@@ -1682,23 +1860,59 @@ module alg_reser
   end
 
   // The held and spare registers load in every cycle in which they may take a
-  // text, and the valid bits qualify them.
+  // text, and the valid bits qualify them. The held register loads through a
+  // clock gate, so the late take decision reaches one gate enable.
+  logic held_clk;
+
+  alg_clock_gate u_held_gate (
+    .clk    (clk),
+    .enable (held_open),
+    .scan_en(scan_en),
+    .gclk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= held_new;
+  end
+
   always_ff @(posedge clk) begin
-    if (held_open) begin
-      held <= held_new;
-    end
     if (!spare_valid) begin
       spare <= incoming;
     end
   end
 
+  logic [NUM_CONV-1:0] et_offered;
+  logic                text_waited;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!segment_reset) begin
+      assert (records_left == (held_valid || spare_valid || records_unread));
+      assert (cl_chosen == (prepass_cl_pending && (!records_left || (held_valid && held_after_cl))));
+      assert (tail_whole_chosen == (prepass_tail_pending && (prepass_tail_phase == 2'd0) &&
+                                    (!records_left || (held_valid && !text_in_tail))));
+      assert (tail_first_chosen == (prepass_tail_pending && (prepass_tail_phase == 2'd0) &&
+                                    held_valid && text_in_tail && text_effective && !held_at_hdr));
+      assert (tail_field_chosen == (prepass_tail_pending && held_valid && text_in_tail && text_effective &&
+                                    ((prepass_tail_phase == 2'd1) || ((prepass_tail_phase == 2'd0) && held_at_hdr))));
+      assert (tail_second_chosen == (prepass_tail_pending && (prepass_tail_phase == 2'd2)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    et_offered <= et_valid;
+    text_waited <= text_wait;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!segment_reset) begin
       for (int conv = 0; conv < NUM_CONV; conv++) begin
-        assert (et_ready_copy[conv] == (prepass_busy && records_unread && !spare_valid && (et_turn == TURN_W'(conv))));
+        assert (et_ready_copy[conv] == (prepass_busy && records_unread && !spare_valid && (et_turn == TURN_W'(conv)) &&
+                                        et_offered[conv] && !text_waited));
+      end
+      for (int copy = 0; copy < 5; copy++) begin
+        assert (turn_copy[TURN_W*copy +: TURN_W] == et_turn);
       end
       for (int copy = 0; copy < 4; copy++) begin
-        assert (turn_copy[TURN_W*copy +: TURN_W] == et_turn);
         assert (spare_pick[copy] == spare_valid);
       end
     end
@@ -1810,7 +2024,7 @@ module alg_reser
 
   // The copies agree with fin whenever a first beat is taken from them.
   always_ff @(posedge clk) begin
-    if (!reset && fast && fast_new) begin
+    if (!steer_reset && fast && fast_new) begin
       assert (copy_passthrough == fin.passthrough);
       assert (copy_flow == fin.flow);
       assert (copy_dir == fin.dir);
@@ -1832,7 +2046,7 @@ module alg_reser
   assign oversize_pop = segment_pop && (start_single ? steer_segment.oversize : steer_oversize);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (steer_reset) begin
       segment_head <= 1'b0;
       segment_count <= '0;
       segment_prepass_done <= '0;
@@ -1866,7 +2080,7 @@ module alg_reser
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_fast_slot
     (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
+      if (steer_reset) begin
         fast_slot[copy] <= 1'b0;
       end else if (segment_pop) begin
         fast_slot[copy] <= !fast_slot[copy];
@@ -1889,7 +2103,7 @@ module alg_reser
   );
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!steer_reset) begin
       assert (!(steer_go && steer_start));
     end
   end
@@ -1945,7 +2159,7 @@ module alg_reser
   assign beat_stepped = steer_beat + 1'b1;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (steer_reset) begin
       slot_fresh <= '0;
     end else begin
       for (int slot = 0; slot < EDIT_DEPTH; slot++) begin
@@ -1992,10 +2206,10 @@ module alg_reser
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && steer_go && !steer_last) begin
+    if (!steer_reset && steer_go && !steer_last) begin
       assert (source_next >= steer_source);
     end
-    if (!reset && steer_active && steer_len_known && steer_word_last) begin
+    if (!steer_reset && steer_active && steer_len_known && steer_word_last) begin
       assert ((source_word + POS_W'(1)) >= steer_words);
     end
   end
@@ -2028,7 +2242,7 @@ module alg_reser
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && steer_active) begin
+    if (!steer_reset && steer_active) begin
       assert (end_reaches_len == (steer_end >= steer_len));
     end
   end
@@ -2089,7 +2303,7 @@ module alg_reser
                                     : (buf_valid_next && (buf_slot_next == next_segment.tail_in_slot));
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (output_reset) begin
       slot_hit_late <= 1'b0;
     end else begin
       slot_hit_late <= next_load ? hit_next : hit_current;
@@ -2100,7 +2314,7 @@ module alg_reser
                        (tail_capture == 2'b00);
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!output_reset) begin
       assert (tail_loaded == tail_match);
     end
   end
@@ -2110,7 +2324,7 @@ module alg_reser
                         !tail_reading && (tail_capture == 2'b00) && !tail_busy;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (output_reset) begin
       tail_reading <= 1'b0;
       tail_row <= 1'b0;
       tail_capture <= 2'b00;
@@ -2206,8 +2420,9 @@ module alg_reser
   logic [4:0]              select_base_post;
   // The tail shift has a copy for every four output bytes.
   (* keep *) logic [23:0]  select_tail_shift;
-  logic [5:0]              select_a_shift;
-  logic [5:0]              select_b_shift;
+  // The text shifts have a copy for every four output bytes.
+  (* keep *) logic [23:0]  select_a_shift;
+  (* keep *) logic [23:0]  select_b_shift;
   // Copies of the oldest-word pointer and of the window offset, one for each 8
   // bytes of the word pair and of the window.
   (* keep *) logic [23:0]  select_free_pick;
@@ -2238,7 +2453,7 @@ module alg_reser
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (output_reset) begin
       select_valid <= 1'b0;
       select_uses_tail <= 1'b0;
       select_tail_write <= 1'b0;
@@ -2290,8 +2505,6 @@ module alg_reser
     select_base_pre <= steer_tail_mode ? 5'd0 : 5'(steer_pos[4:0] - steer_shift[4:0] - steer_source[4:0]);
     select_base_mid <= 5'(steer_pos[4:0] - head_edit[0].shift_after[4:0] - steer_source[4:0]);
     select_base_post <= 5'(steer_pos[4:0] - head_edit[1].shift_after[4:0] - steer_source[4:0]);
-    select_a_shift <= 6'(steer_pos[5:0] + 6'd16 - head_edit[0].start[5:0]);
-    select_b_shift <= 6'(steer_pos[5:0] + 6'd16 - head_edit[1].start[5:0]);
     select_text_a <= head_text[0];
     select_text_b <= head_text[1];
   end
@@ -2299,6 +2512,13 @@ module alg_reser
   for (genvar copy = 0; copy < 8; copy++) begin : g_select_free_pick
     (* keep *) always_ff @(posedge select_clk) begin
       select_free_pick[3*copy +: 3] <= free_pick_now;
+    end
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_text_shift
+    (* keep *) always_ff @(posedge select_clk) begin
+      select_a_shift[6*copy +: 6] <= 6'(steer_pos[5:0] + 6'd16 - head_edit[0].start[5:0]);
+      select_b_shift[6*copy +: 6] <= 6'(steer_pos[5:0] + 6'd16 - head_edit[1].start[5:0]);
     end
   end
 
@@ -2396,8 +2616,14 @@ module alg_reser
     end
     text_a_padded = {select_text_a, 64'd0};
     text_b_padded = {select_text_b, 64'd0};
-    code_a = 64'(text_a_padded >> (4 * select_a_shift));
-    code_b = 64'(text_b_padded >> (4 * select_b_shift));
+    for (int part = 0; part < 4; part++) begin
+      logic [63:0] shifted_a;
+      logic [63:0] shifted_b;
+      shifted_a = 64'(text_a_padded >> (4 * select_a_shift[6*part +: 6]));
+      shifted_b = 64'(text_b_padded >> (4 * select_b_shift[6*part +: 6]));
+      code_a[16*part +: 16] = shifted_a[16*part +: 16];
+      code_b[16*part +: 16] = shifted_b[16*part +: 16];
+    end
     for (int index = 0; index < 16; index++) begin
       text_a[8*index +: 8] = text_character(code_a[4*index +: 4]);
       text_b[8*index +: 8] = text_character(code_b[4*index +: 4]);
@@ -2471,7 +2697,7 @@ module alg_reser
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (output_reset) begin
       pick_valid <= 1'b0;
       pick_tail_write <= 1'b0;
     end else if (advance) begin
@@ -2519,7 +2745,7 @@ module alg_reser
 
   for (genvar copy = 0; copy < 4; copy++) begin : g_merge_pick
     (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
+      if (output_reset) begin
         merge_pick[copy] <= 1'b0;
       end else if (advance) begin
         merge_pick[copy] <= pick_valid;
@@ -2528,7 +2754,7 @@ module alg_reser
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (output_reset) begin
       merge_valid <= 1'b0;
       merge_tail_write <= 1'b0;
     end else if (advance) begin
@@ -2617,17 +2843,25 @@ module alg_reser
     end
   end
 
+  // The port valid takes the reset straight from the synchronizer, a cycle ahead
+  // of the unit, so egress is quiet from the same cycle as the other ports. The
+  // unit is still in reset in the cycle after this flop leaves it, and its empty
+  // stages then keep the flop low.
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
+    end else if (!out_valid || out_ready) begin
+      out_valid <= skid_valid || push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_reset) begin
       skid_valid <= 1'b0;
-    end else begin
-      if (!out_valid || out_ready) begin
-        out_valid <= skid_valid || push;
-        skid_valid <= 1'b0;
-      end else if (push) begin
-        skid_valid <= 1'b1;
-      end
+    end else if (!out_valid || out_ready) begin
+      skid_valid <= 1'b0;
+    end else if (push) begin
+      skid_valid <= 1'b1;
     end
   end
 
@@ -2637,13 +2871,13 @@ module alg_reser
 
   alg_clock_gate u_egress_gate (
     .clk    (clk),
-    .enable (!out_valid || out_ready || reset),
+    .enable (!out_valid || out_ready || output_reset),
     .scan_en(scan_en),
     .gclk   (egress_clk)
   );
 
   always_ff @(posedge egress_clk) begin
-    if (reset) begin
+    if (output_reset) begin
       egress_sop <= 1'b0;
       egress_eop <= 1'b0;
       egress_bytes <= 4'd0;
@@ -2652,25 +2886,23 @@ module alg_reser
         egress_sop <= egress_skid.sop;
         egress_eop <= egress_skid.eop;
         egress_bytes <= egress_skid.bytes;
-        egress_flow <= egress_skid.flow;
-        egress_dir <= egress_skid.dir;
-        egress_proto <= egress_skid.proto;
       end else if (push) begin
         egress_sop <= push_beat.sop;
         egress_eop <= push_beat.eop;
         egress_bytes <= push_beat.bytes;
-        egress_flow <= push_beat.flow;
-        egress_dir <= push_beat.dir;
-        egress_proto <= push_beat.proto;
       end
     end
   end
 
   // Data registers load whenever their stage may take a beat, and the valid bits
   // qualify them. The skid register follows the pushed beat until it is full, so
-  // out_ready does not reach it.
+  // out_ready does not reach it. The flow, direction and protocol load the same
+  // way, so the first-beat decision, which waits for fin_valid, does not reach them.
   always_ff @(posedge egress_clk) begin
     egress_data <= skid_valid ? egress_skid.data : push_beat.data;
+    egress_flow <= skid_valid ? egress_skid.flow : push_beat.flow;
+    egress_dir <= skid_valid ? egress_skid.dir : push_beat.dir;
+    egress_proto <= skid_valid ? egress_skid.proto : push_beat.proto;
   end
 
   always_ff @(posedge merge_clk) begin
@@ -2686,7 +2918,7 @@ module alg_reser
   assign out_proto = egress_proto;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (output_reset) begin
       segment_sent <= 1'b0;
     end else begin
       segment_sent <= out_valid && out_ready && out_eop;
@@ -2696,14 +2928,14 @@ module alg_reser
   // No field shrinks by more than 12 bytes (23 to 11), so one shrinking edit a pass
   // keeps every source byte of the pass inside the 32-byte window.
   always_ff @(posedge clk) begin
-    if (!reset && edit_push) begin
+    if (!output_reset && edit_push) begin
       assert (edit_new.source_end - edit_new.start + OFS_W'(edit_new.shift_before) <= OFS_W'(edit_new.stop - edit_new.start) + OFS_W'(12));
     end
   end
 
   // Every byte of a changed text has a code.
   always_ff @(posedge clk) begin
-    if (!reset && et_take && et[et_turn].changed) begin
+    if (!output_reset && et_take && et[et_turn].changed) begin
       for (int index = 0; index < TEXT_BYTES; index++) begin
         if (FLEN_W'(index) < et[et_turn].new_len) begin
           assert (text_character(text_code(et[et_turn].text[8*index +: 8])) == et[et_turn].text[8*index +: 8]);
@@ -2714,7 +2946,7 @@ module alg_reser
 
   // The edit flags agree with full compares for every edit in view.
   always_ff @(posedge clk) begin
-    if (!reset && steer_active) begin
+    if (!output_reset && steer_active) begin
       for (int index = 0; index < 3; index++) begin
         if (head_valid[index]) begin
           assert (head_before[index] == (head_edit[index].start[OFS_W-1:4] < steer_beat));
@@ -2730,7 +2962,7 @@ module alg_reser
 
   // The head copies follow the head.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!output_reset) begin
       assert (fast_slot[0] == segment_head);
       assert (fast_slot[1] == segment_head);
     end
@@ -2738,7 +2970,7 @@ module alg_reser
 
   // The position flags follow the position.
   always_ff @(posedge clk) begin
-    if (!reset && steer_active) begin
+    if (!output_reset && steer_active) begin
       assert (steer_at_first == (steer_pos == '0));
       assert (steer_at_second == (steer_pos == POS_W'(16)));
     end
@@ -2746,10 +2978,10 @@ module alg_reser
 
   // Segments follow each other word by word in staging.
   always_ff @(posedge clk) begin
-    if (!reset && steer_go && (steer_pos == '0) && (steer_lo == '0) && !steer_tail_mode) begin
+    if (!output_reset && steer_go && (steer_pos == '0) && (steer_lo == '0) && !steer_tail_mode) begin
       assert (8'(word_free + 9'(word_freed_now)) == segment_base[segment_head]);
     end
-    if (!reset && fast) begin
+    if (!output_reset && fast) begin
       assert (8'(word_free + 9'(word_freed_now)) == (fast_new ? fin.base_word : segment_base[segment_head]));
       assert (first_pick[2:0] == free_pick_now);
       assert (first_pick[5:3] == free_pick_now);
