@@ -142,6 +142,39 @@ module alg_scan
     return sw ? {x[7:0], x[15:8]} : x;
   endfunction
 
+  // What a capture engine needs of a field's distance to the beat: the text
+  // bytes that the beat holds, the lane rotation, and whether the field has
+  // run past 23 bytes. It is formed as the distance loads.
+  function automatic logic [27:0] capture_view(input logic signed [7:0] distance);
+    logic [22:0] take;
+    for (int i = 0; i < 23; i++) begin
+      logic signed [7:0] rel;
+      rel = 8'(i) - distance;
+      take[i] = (rel >= 8'sd0) & (rel < 8'sd16);
+    end
+    return {distance > 8'sd22, 4'(-distance), take};
+  endfunction
+
+  // The length flags of a field that ends at lane L of the beat and started
+  // a distance before its first byte (distance + L above 23, above 0, 0, at
+  // most 5), for every L from -1 to 15 at bit L + 1. They are formed as the
+  // distance loads, so that a field end only picks them with a one-hot lane.
+  function automatic logic [67:0] len_view(input logic signed [7:0] distance);
+    logic [16:0] long;
+    logic [16:0] above;
+    logic [16:0] zero;
+    logic [16:0] short;
+    for (int m = 0; m < 17; m++) begin
+      logic signed [7:0] len;
+      len = distance + 8'(m) - 8'sd1;
+      long[m] = len > 8'sd23;
+      above[m] = len > 8'sd0;
+      zero[m] = len == 8'sd0;
+      short[m] = len <= 8'sd5;
+    end
+    return {long, above, zero, short};
+  endfunction
+
   // carry text is kept at four bits a byte, which holds every character an
   // FTP address field can have; any other byte comes back as one that fails
   // to parse
@@ -485,6 +518,7 @@ module alg_scan
   logic [15:0] bb_lf;
   logic [15:0] bb_ls;
   logic [3:0]  bb_ls_last;
+  logic [15:0] bb_ls_hot;
   logic        c_valid;
   logic [15:0] c_payload;
   logic [15:0] c_lf;
@@ -498,6 +532,8 @@ module alg_scan
   logic        c_trig_m1 [2];
   logic [1:0]  c_end_count;
   logic [3:0]  c_end_lane [2];
+  logic [15:0] c_end_hot [2];
+  logic [15:0] c_trig_hot [2];
   logic [3:0]  c_trig_before;
   logic [2:0]  c_end_slot [2];
   logic        c_end_ok [2];
@@ -524,9 +560,8 @@ module alg_scan
   logic [1:0]  body_end_seg;
 
   logic        init_ls;
-  logic [4:0]  init_field;
-  logic [1:0]  init_wait;
-  logic [3:0]  init_prefix;
+  logic        init_sel_p;
+  logic        init_sel_look;
   logic        init_cancel;
   logic [1:0]  init_opk;
   logic        init_bar;
@@ -549,9 +584,14 @@ module alg_scan
     .f_proto       (f_proto),
     .a_payload     (a_payload),
     .init_ls       (init_ls),
-    .init_field    (init_field),
-    .init_wait     (init_wait),
-    .init_prefix   (init_prefix),
+    .init_sel_p    (init_sel_p),
+    .init_sel_look (init_sel_look),
+    .p_field       (p_init.field),
+    .p_wait        (p_init.wait_on),
+    .p_prefix      (p_init.prefix),
+    .look_field    (look_init.field),
+    .look_wait     (look_init.wait_on),
+    .look_prefix   (look_init.prefix),
     .init_cancel   (init_cancel),
     .init_opk      (init_opk),
     .init_bar      (init_bar),
@@ -563,6 +603,7 @@ module alg_scan
     .b_lf_flags    (bb_lf),
     .b_line_start  (bb_ls),
     .b_ls_last     (bb_ls_last),
+    .b_ls_hot      (bb_ls_hot),
     .c_valid       (c_valid),
     .c_payload     (c_payload),
     .c_lf          (c_lf),
@@ -576,6 +617,8 @@ module alg_scan
     .c_trig_m1     (c_trig_m1),
     .c_end_count   (c_end_count),
     .c_end_lane    (c_end_lane),
+    .c_end_hot     (c_end_hot),
+    .c_trig_hot    (c_trig_hot),
     .c_trig_before (c_trig_before),
     .c_end_slot    (c_end_slot),
     .c_end_ok      (c_end_ok),
@@ -700,12 +743,18 @@ module alg_scan
     init_from_look <= ~a_bypass & a_ctx[7];
   end
 
+  // The field, wait and prefix state reach the lanes from both sources with
+  // a select of each that already holds the first payload beat flag, so that
+  // the lanes pick the beat's state in one AND-OR. Those selects are set only
+  // at a first payload beat.
+  always_ff @(posedge bb_clk) begin
+    init_sel_p <= a_fp & a_bypass;
+    init_sel_look <= a_fp & ~a_bypass & a_ctx[7];
+  end
+
   always_comb begin
     src_init = line_init_t'(({$bits(line_init_t){bb_bypass}} & p_init)
                             | ({$bits(line_init_t){init_from_look}} & look_init));
-    init_field = src_init.field;
-    init_wait = src_init.wait_on;
-    init_prefix = src_init.prefix;
     init_opk = src_init.opk;
     init_bar = src_init.bar;
     init_kw = src_init.kw;
@@ -741,6 +790,9 @@ module alg_scan
   logic [31:0]       c_src_seq_end;
   logic [4:0]        c_src_n;
   logic signed [7:0] c_resume_dist;
+  logic [3:0]        c_resume_rot;
+  logic [22:0]       c_resume_take;
+  logic [67:0]       c_resume_lv;
   logic [13:0]       c_resume_start;
   logic [13:0]       c_done_start;
   logic              c_src_tail_cr;
@@ -762,26 +814,15 @@ module alg_scan
   end
 
   // The two resume flags follow the beat valid flag of stage D, so that they
-  // need no qualifying with it there. They have copies below, so they keep
-  // the attribute too, or synthesis merges them into a copy.
-  (* keep *) always_ff @(posedge clk) begin
-    if (reset) begin
-      c_resume <= 1'b0;
-      c_done_res <= 1'b0;
-    end else if (run) begin
-      c_resume <= dec_now & splice & (src_phase == PH_FIELD) & ~src_done;
-      c_done_res <= dec_now & splice & (src_phase == PH_FIELD) & src_done;
-    end
-  end
-
-  // Copies of the resume flags for the two capture engines (0 and 1) and for
-  // the field end logic (2), each some hundreds of loads. Each copy has a
-  // block of its own with the keep attribute, because synthesis merges equal
-  // flops.
-  logic [2:0] c_resume_copy;
+  // need no qualifying with it there. Each has some hundreds of loads, so
+  // there are copies for the two capture engines (0 and 1) and the rest (the
+  // last copy), and the resume flag has one more for the field end logic
+  // (2). Each copy has a block of its own with the keep attribute, because
+  // synthesis merges equal flops.
+  logic [3:0] c_resume_copy;
   logic [2:0] c_done_copy;
 
-  for (genvar copy = 0; copy < 3; copy++) begin : g_resume_copy
+  for (genvar copy = 0; copy < 4; copy++) begin : g_resume_copy
     (* keep *) always_ff @(posedge clk) begin
       if (reset) begin
         c_resume_copy[copy] <= 1'b0;
@@ -800,6 +841,9 @@ module alg_scan
       end
     end
   end
+
+  assign c_resume = c_resume_copy[3];
+  assign c_done_res = c_done_copy[2];
 
   // The lookup's record loads when the second beat is in stage A, and the
   // first beat is then in stage B or already past it.
@@ -882,20 +926,26 @@ module alg_scan
   assign bb_pos = {1'b0, bb_index[7:0], 4'd0};
   assign c_swap_reg = c_swap_copy[3];
 
-  // sum before lane k of a beat, in either byte parity
-  function automatic logic [27:0] lane_part(input logic [4:0] k, input logic sw, input logic [10:0] ev [9],
+  // the even and odd word sums before the lane of a one-hot, picked by AND-OR
+  function automatic logic [21:0] hot_words(input logic [15:0] hot, input logic [10:0] ev [9],
                                             input logic [10:0] od [9]);
     logic [10:0] e;
     logic [10:0] o;
-    e = ev[4'((k + 5'd1) >> 1)];
-    o = od[4'(k >> 1)];
-    return sw ? ({17'd0, o} << 8) + {17'd0, e} : ({17'd0, e} << 8) + {17'd0, o};
+    e = 11'd0;
+    o = 11'd0;
+    for (int j = 0; j < 16; j++) begin
+      e = e | ({11{hot[j]}} & ev[(j + 1) >> 1]);
+      o = o | ({11{hot[j]}} & od[j >> 1]);
+    end
+    return {e, o};
   endfunction
 
   // A running sum plus 256 high + low. The two go into a carry-save step
-  // with the running sum, so one adder follows instead of two.
-  function automatic logic [27:0] add_split(input logic [27:0] start_sum, input logic [10:0] high,
-                                            input logic [10:0] low);
+  // with the running sum, returned as {carry, sum}, so that one adder follows
+  // instead of two. The adders are prefix adders with kept levels
+  // (alg_prefix_add), because the mapper otherwise chains them.
+  function automatic logic [55:0] split_terms(input logic [27:0] start_sum, input logic [10:0] high,
+                                              input logic [10:0] low);
     logic [27:0] high_word;
     logic [27:0] low_word;
     logic [27:0] sum;
@@ -904,35 +954,35 @@ module alg_scan
     low_word = {17'd0, low};
     sum = start_sum ^ high_word ^ low_word;
     major = (start_sum & high_word) | (start_sum & low_word) | (high_word & low_word);
-    return sum + {major[26:0], 1'b0};
-  endfunction
-
-  // a running sum plus the part before lane k, in either byte parity
-  function automatic logic [27:0] full_sum(input logic [4:0] k, input logic sw, input logic [27:0] start_sum,
-                                           input logic [10:0] ev [9], input logic [10:0] od [9]);
-    logic [10:0] e;
-    logic [10:0] o;
-    e = ev[4'((k + 5'd1) >> 1)];
-    o = od[4'(k >> 1)];
-    return add_split(start_sum, sw ? o : e, sw ? e : o);
+    return {major[26:0], 1'b0, sum};
   endfunction
 
   logic [3:0]  ls_lane;
+  logic [10:0] ls_even;
+  logic [10:0] ls_odd;
   logic [27:0] total;
   logic [27:0] total_sw;
-  logic [27:0] st_in;
   logic [27:0] sp_in;
   logic        sw_now;
   logic [27:0] sp_after;
   logic [27:0] sp_after_n;
   logic [27:0] sp_after_s;
+  logic [27:0] st_after;
+  logic [27:0] st_after_run;
+  logic [27:0] sp_ls_next;
+  logic [55:0] st_terms;
+  logic [55:0] sp_terms;
+  logic [55:0] ls_terms;
 
   assign ls_lane = bb_ls_last;
+  // the word sums before the last line start, from its one-hot lane
+  assign {ls_even, ls_odd} = hot_words(bb_ls_hot, even_b, odd_b);
   // the beat's totals, summed here from the word sums of stage B
   assign total = ({17'd0, even_b[8]} << 8) + {17'd0, odd_b[8]};
   assign total_sw = ({17'd0, odd_b[8]} << 8) + {17'd0, even_b[8]};
-  assign st_in = bb_sop_sum ? 28'd0 : run_st;
-
+  // The adders take the running sums as they are, and a first beat or a
+  // decision beat, whose sums start at zero, selects the beat's own totals
+  // after them, so that the first-beat flag does not steer the adders' inputs.
   // At the decision beat no payload comes before, so both parities start at
   // zero and the late splice decision only selects.
   always_comb begin
@@ -942,23 +992,56 @@ module alg_scan
       sp_in = run_sp;
     end
     sw_now = dec_now ? (splice & src_tail_len[0]) : c_swap_reg;
-    ls_part_n = lane_part({1'b0, ls_lane}, 1'b0, even_b, odd_b);
-    ls_part_s = lane_part({1'b0, ls_lane}, 1'b1, even_b, odd_b);
-    sp_after_n = add_split(sp_in, c_swap_reg ? odd_b[8] : even_b[8], c_swap_reg ? even_b[8] : odd_b[8]);
+    ls_part_n = ({17'd0, ls_even} << 8) + {17'd0, ls_odd};
+    ls_part_s = ({17'd0, ls_odd} << 8) + {17'd0, ls_even};
+    st_terms = split_terms(run_st, even_b[8], odd_b[8]);
+    sp_terms = split_terms(run_sp, c_swap_reg ? odd_b[8] : even_b[8], c_swap_reg ? even_b[8] : odd_b[8]);
+    ls_terms = split_terms(run_sp, c_swap_reg ? ls_odd : ls_even, c_swap_reg ? ls_even : ls_odd);
     sp_after_s = (splice & src_tail_len[0]) ? total_sw : total;
-    sp_after = dec_now ? sp_after_s : sp_after_n;
+    if (dec_now) begin
+      sp_after = sp_after_s;
+    end else if (bb_sop_sum) begin
+      sp_after = c_swap_reg ? total_sw : total;
+    end else begin
+      sp_after = sp_after_n;
+    end
+    st_after = bb_sop_sum ? total : st_after_run;
   end
 
+  alg_prefix_add #(.WIDTH(28)) u_st_add (
+    .a        (st_terms[27:0]),
+    .b        (st_terms[55:28]),
+    .carry_in (1'b0),
+    .sum      (st_after_run),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(28)) u_sp_add (
+    .a        (sp_terms[27:0]),
+    .b        (sp_terms[55:28]),
+    .carry_in (1'b0),
+    .sum      (sp_after_n),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(28)) u_ls_add (
+    .a        (ls_terms[27:0]),
+    .b        (ls_terms[55:28]),
+    .carry_in (1'b0),
+    .sum      (sp_ls_next),
+    .carry_out()
+  );
+
   always_ff @(posedge c_clk) begin
-    c_st_after <= add_split(st_in, even_b[8], odd_b[8]);
-    run_st <= add_split(st_in, even_b[8], odd_b[8]);
+    c_st_after <= st_after;
+    run_st <= st_after;
     c_sp_before <= sp_in;
     c_sp_after <= sp_after;
     run_sp <= sp_after;
     c_en_before <= bb_sop_sum ? 13'd0 : run_en;
     c_on_before <= bb_sop_sum ? 13'd0 : run_on;
-    run_en <= (bb_sop_sum ? 13'd0 : run_en) + {2'd0, even_b[8]};
-    run_on <= (bb_sop_sum ? 13'd0 : run_on) + {2'd0, odd_b[8]};
+    run_en <= bb_sop_sum ? {2'd0, even_b[8]} : run_en + {2'd0, even_b[8]};
+    run_on <= bb_sop_sum ? {2'd0, odd_b[8]} : run_on + {2'd0, odd_b[8]};
     c_prev15 <= bb_sop ? 8'd0 : c_data[127:120];
     if (bb_sop) begin
       c_ls_valid <= 1'b0;
@@ -966,8 +1049,7 @@ module alg_scan
       if (bb_ls != 16'd0) begin
         c_ls_valid <= 1'b1;
         c_ls_pos <= bb_pos + {9'd0, ls_lane};
-        c_sp_ls <= dec_now ? ((splice & src_tail_len[0]) ? ls_part_s : ls_part_n)
-                           : full_sum({1'b0, ls_lane}, c_swap_reg, sp_in, even_b, odd_b);
+        c_sp_ls <= dec_now ? ((splice & src_tail_len[0]) ? ls_part_s : ls_part_n) : sp_ls_next;
       end
     end
   end
@@ -1051,7 +1133,6 @@ module alg_scan
 
   always_ff @(posedge c_clk) begin
     c_data <= bb_data;
-    c_sop <= bb_sop;
     c_eop <= bb_eop;
     c_abort <= bb_abort;
     c_last <= bb_last;
@@ -1065,17 +1146,29 @@ module alg_scan
     c_init_ctx <= bb_bypass ? tail_ctx : bb_ctx;
   end
 
-  // The field end logic has a protocol flag and a segment length of its own,
-  // apart from the descriptor and context logic, to split their fanout. Each
-  // copy has a block of its own with the keep attribute, because synthesis
-  // merges equal flops.
+  // The field end logic has a protocol flag of its own, apart from the
+  // descriptor and context logic, to split their fanout. Each copy has a
+  // block of its own with the keep attribute, because synthesis merges equal
+  // flops.
   logic        c_proto_field;
-  logic [12:0] c_end_len_field;
 
   (* keep *) always_ff @(posedge c_clk) c_proto <= bb_proto;
+
+  // The descriptor's header fields take a first-beat flag of their own, away
+  // from the stage D control that c_sop serves.
+  logic c_sop_desc;
+
+  (* keep *) always_ff @(posedge c_clk) c_sop <= bb_sop;
+  (* keep *) always_ff @(posedge c_clk) c_sop_desc <= bb_sop;
   (* keep *) always_ff @(posedge c_clk) c_proto_field <= bb_proto;
   (* keep *) always_ff @(posedge c_clk) c_end_len <= bb_end_len;
-  (* keep *) always_ff @(posedge c_clk) c_end_len_field <= bb_end_len;
+
+  // the beat's end less the header length, for the tail's sequence end
+  logic [13:0] c_pay_delta;
+
+  always_ff @(posedge c_clk) begin
+    c_pay_delta <= {1'b0, bb_end_len} - {8'd0, bb_hdr_len};
+  end
 
   // ---------------------------------------------------------------- stage D
 
@@ -1269,6 +1362,8 @@ module alg_scan
     return w;
   endfunction
 
+  logic [55:0] t_terms [2];
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       logic [10:0] e;
@@ -1278,11 +1373,21 @@ module alg_scan
       t_valid[i] = (i == 0) ? (c_trig_count != 2'd0) : (c_trig_count == 2'd2);
       t_eng[i] = (i == 0) ? first_eng : ~first_eng;
       t_start[i] = {1'b0, beat_pos} + {10'd0, c_trig_lane[i]} + 14'd1;
-      t_sum[i] = add_split(c_sp_before, c_swap_copy[i] ? o : e, c_swap_copy[i] ? e : o);
+      t_terms[i] = split_terms(c_sp_before, c_swap_copy[i] ? o : e, c_swap_copy[i] ? e : o);
       t_part_e[i] = {2'd0, e};
       t_part_o[i] = {2'd0, o};
       t_nsum[i] = {c_en_before + t_part_e[i], c_on_before + t_part_o[i]};
     end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_trig_add
+    alg_prefix_add #(.WIDTH(28)) u_add (
+      .a        (t_terms[i][27:0]),
+      .b        (t_terms[i][55:28]),
+      .carry_in (1'b0),
+      .sum      (t_sum[i]),
+      .carry_out()
+    );
   end
 
   logic        eng_start_now [2];
@@ -1305,6 +1410,10 @@ module alg_scan
   // small and saturated, because a valid field is at most 23 bytes long.
   logic signed [7:0] eng_dist [2];
   logic signed [7:0] dist_now [2];
+  logic [22:0]       eng_take [2];
+  logic [3:0]        eng_rot [2];
+  logic              eng_far [2];
+  logic [67:0]       eng_lv [2];
   logic signed [7:0] resume_dist;
 
   assign resume_dist = c_resume_dist;
@@ -1328,8 +1437,13 @@ module alg_scan
 
   always_ff @(posedge clk) begin
     if (d_go) begin
+      // The views take the distance before its saturation, which changes no
+      // flag and no byte taken, and keeps the saturating compare off their
+      // path. Only the rotation differs then, and no byte is taken with it.
       for (int e = 0; e < 2; e++) begin
         eng_dist[e] <= (dist_now[e] > 8'sd40) ? 8'sd56 : dist_now[e] + 8'sd16;
+        {eng_far[e], eng_rot[e], eng_take[e]} <= capture_view(dist_now[e] + 8'sd16);
+        eng_lv[e] <= len_view(dist_now[e] + 8'sd16);
       end
     end
   end
@@ -1353,20 +1467,10 @@ module alg_scan
     end
   end
 
-  (* keep *) always_ff @(posedge clk) begin
-    if (reset) begin
-      eng_next <= 1'b0;
-      eng_last <= 1'b0;
-    end else if (d_go) begin
-      eng_next <= eng_next_d;
-      eng_last <= eng_last_d;
-    end
-  end
-
-  // Copies of the engine order for the two capture engines (0 and 1) and for
-  // the field end logic (2), kept like the resume flags.
+  // The engine order has copies for the two capture engines (0 and 1) and
+  // the rest (2), kept like the resume flags. The field end logic takes
+  // registered picks of its own (below).
   logic [2:0] eng_next_copy;
-  logic       eng_last_copy;
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_next_copy
     (* keep *) always_ff @(posedge clk) begin
@@ -1378,13 +1482,15 @@ module alg_scan
     end
   end
 
-  (* keep *) always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
-      eng_last_copy <= 1'b0;
+      eng_last <= 1'b0;
     end else if (d_go) begin
-      eng_last_copy <= eng_last_d;
+      eng_last <= eng_last_d;
     end
   end
+
+  assign eng_next = eng_next_copy[2];
 
   // engine registers, written when a field starts on them
   logic        eng0_clk;
@@ -1478,8 +1584,11 @@ module alg_scan
     .trig_lane      (c_trig_lane),
     .trig_hit       (cap_trig[0]),
     .resume         (cap_resume[0]),
-    .resume_distance(c_resume_dist),
-    .held_distance  (eng_dist[0]),
+    .resume_rot     (c_resume_rot),
+    .resume_take    (c_resume_take),
+    .held_rot       (eng_rot[0]),
+    .held_take      (eng_take[0]),
+    .held_far       (eng_far[0]),
     .preload        (cap_preload[0]),
     .preload_text   (resume_text),
     .text           (eng_text[0])
@@ -1496,8 +1605,11 @@ module alg_scan
     .trig_lane      (c_trig_lane),
     .trig_hit       (cap_trig[1]),
     .resume         (cap_resume[1]),
-    .resume_distance(c_resume_dist),
-    .held_distance  (eng_dist[1]),
+    .resume_rot     (c_resume_rot),
+    .resume_take    (c_resume_take),
+    .held_rot       (eng_rot[1]),
+    .held_take      (eng_take[1]),
+    .held_far       (eng_far[1]),
     .preload        (cap_preload[1]),
     .preload_text   (resume_text),
     .text           (eng_text[1])
@@ -1516,45 +1628,113 @@ module alg_scan
   logic [27:0] x_begin [2];
   logic [25:0] x_fsum [2];
   logic        x_record [2];
+  logic [2:0]  x_flags [2];
+  logic        x_long [2];
   logic        x_clob [2];
   logic        x_cl [2];
-  logic [12:0] open_offset_e;
-  logic [12:0] open_offset_o;
 
   // the field end logic reads copies of the resume and engine flags
   logic resume_x;
   logic first_x;
   logic open_x;
+  logic open_len_x;
   logic t_valid_x [2];
   logic t_eng_x [2];
 
+  // The first and open engine of the field end logic are registered from the
+  // next values of the resume flags and the engine order, because each of
+  // them selects among the engines for every field end value. The open
+  // engine has a second copy for the length and sum selects. Each copy has a
+  // block of its own with the keep attribute, because synthesis merges equal
+  // flops.
+  logic       resume_n;
+  logic       done_n;
+  logic       eng_next_n;
+  logic       eng_last_n;
+  logic [1:0] open_copy;
+  logic       first_copy;
+
+  always_comb begin
+    resume_n = run ? (dec_now & splice & (src_phase == PH_FIELD) & ~src_done) : c_resume;
+    done_n = run ? (dec_now & splice & (src_phase == PH_FIELD) & src_done) : c_done_res;
+    eng_next_n = d_go ? eng_next_d : eng_next;
+    eng_last_n = d_go ? eng_last_d : eng_last;
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_open_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        open_copy[copy] <= 1'b0;
+      end else begin
+        open_copy[copy] <= resume_n ? eng_next_n : eng_last_n;
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      first_copy <= 1'b0;
+    end else begin
+      first_copy <= (resume_n | done_n) ? ~eng_next_n : eng_next_n;
+    end
+  end
+
   always_comb begin
     resume_x = c_resume_copy[2];
-    first_x = (c_resume_copy[2] | c_done_copy[2]) ? ~eng_next_copy[2] : eng_next_copy[2];
-    open_x = c_resume_copy[2] ? eng_next_copy[2] : eng_last_copy;
+    first_x = first_copy;
+    open_x = open_copy[0];
+    open_len_x = open_copy[1];
     t_valid_x[0] = c_count_copy[2] != 2'd0;
     t_valid_x[1] = c_count_copy[2] == 2'd2;
     t_eng_x[0] = first_x;
     t_eng_x[1] = ~first_x;
   end
 
+  // Length flag views of the two triggers, by the end's lane L at bit L + 1:
+  // the length L - k - 1 from trigger lane k is above 0 for k up to L - 2, 0
+  // at k = L - 1, and at most 5 from k = L - 6 on. The running OR of each
+  // trigger's one-hot lane is a prefix adder with kept levels, because the
+  // mapper otherwise chains it.
+  logic [16:0] trig_above [2];
+  logic [16:0] trig_zero [2];
+  logic [16:0] trig_short [2];
+
+  for (genvar c = 0; c < 2; c++) begin : g_trig_view
+    logic [15:0] upto_sum;
+    logic        upto_out;
+    logic [15:0] upto;
+
+    alg_prefix_add #(.WIDTH(16)) u_upto (
+      .a        (16'hffff),
+      .b        (c_trig_hot[c]),
+      .carry_in (1'b0),
+      .sum      (upto_sum),
+      .carry_out(upto_out)
+    );
+
+    // the carry out of lane j, as in the lanes' running ORs
+    assign upto = {upto_out, upto_sum[15:1] ^ ~c_trig_hot[c][15:1]};
+
+    for (genvar m = 0; m < 17; m++) begin : g_lane
+      assign trig_above[c][m] = (m >= 3) & upto[(m >= 3) ? m - 3 : 0];
+      assign trig_zero[c][m] = (m >= 2) & c_trig_hot[c][(m >= 2) ? m - 2 : 0];
+      assign trig_short[c][m] = (m < 8) | ~upto[(m >= 8) ? m - 8 : 0];
+    end
+  end
+
   // A field that ends here without starting here belongs to the open engine.
   // Its sums before the beat less the engine's start sums are formed for
   // both engines, and the open engine only picks.
+  logic [12:0] engine_e [2];
+  logic [12:0] engine_o [2];
+  logic        open_plain;
+
   always_comb begin
-    logic [12:0] engine_e [2];
-    logic [12:0] engine_o [2];
     for (int e = 0; e < 2; e++) begin
       engine_e[e] = c_en_before - eng_nsum[e][25:13];
       engine_o[e] = c_on_before - eng_nsum[e][12:0];
     end
-    if (resume_x | eng_resumed[open_x]) begin
-      open_offset_e = c_en_before;
-      open_offset_o = c_on_before;
-    end else begin
-      open_offset_e = engine_e[open_x];
-      open_offset_o = engine_o[open_x];
-    end
+    open_plain = resume_x | eng_resumed[open_x];
   end
 
   // flags of a field length: above 0, 0, at most 5
@@ -1564,15 +1744,21 @@ module alg_scan
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic [4:0]        lane;
       logic              two;
       logic              here;
       logic              t;
       logic [12:0]       finish_e;
       logic [12:0]       finish_o;
+      logic [15:0]       finish_hot;
+      logic [10:0]       finish_even;
+      logic [10:0]       finish_odd;
+      logic [25:0]       fsum_trig [2];
+      logic [25:0]       fsum_plain;
+      logic [25:0]       fsum_eng [2];
       logic signed [7:0] len_trig [2];
       logic signed [7:0] len_eng [2];
       logic signed [7:0] len_resume;
+      logic [16:0]       end_at;
       logic [2:0]        flags_trig [2];
       logic [2:0]        flags_eng [2];
       logic [2:0]        flags_resume;
@@ -1600,7 +1786,10 @@ module alg_scan
       x_m1[i] = here ? c_trig_m1[t] : (~resume_x & eng_m1[x_eng[i]]);
       x_resumed[i] = here ? 1'b0 : (resume_x | eng_resumed[x_eng[i]]);
       x_begin[i] = here ? t_sum[t] : eng_sum[x_eng[i]];
-      lane = {1'b0, c_end_lane[i]} - (two ? 5'd1 : 5'd0);
+      // the lane before the end, and lane 0 when there is no end
+      finish_hot = two ? {1'b0, c_end_hot[i][15:1]} : c_end_hot[i];
+      finish_hot[0] = finish_hot[0] | ~|finish_hot;
+      {finish_even, finish_odd} = hot_words(finish_hot, even_c, odd_c);
       // Field sums by parity, from the lane parts of this beat. A field that
       // starts here takes the difference of two lane parts, and an older one
       // adds its lane part to the open engine's offset, so that no sum passes
@@ -1613,37 +1802,55 @@ module alg_scan
         finish_e = 13'd0;
         finish_o = 13'd0 - {5'd0, c_prev15};
       end else begin
-        finish_e = {2'd0, even_c[4'((lane + 5'd1) >> 1)]};
-        finish_o = {2'd0, odd_c[4'(lane >> 1)]};
+        finish_e = {2'd0, finish_even};
+        finish_o = {2'd0, finish_odd};
       end
+      // every candidate sum is formed, and the start and engine only select
+      for (int c = 0; c < 2; c++) begin
+        fsum_trig[c] = {finish_e - t_part_e[c], finish_o - t_part_o[c]};
+        fsum_eng[c] = {engine_e[c] + finish_e, engine_o[c] + finish_o};
+      end
+      fsum_plain = {c_en_before + finish_e, c_on_before + finish_o};
       if (here) begin
-        x_fsum[i] = {finish_e - t_part_e[t], finish_o - t_part_o[t]};
+        x_fsum[i] = fsum_trig[t];
+      end else if (open_plain) begin
+        x_fsum[i] = fsum_plain;
       end else begin
-        x_fsum[i] = {open_offset_e + finish_e, open_offset_o + finish_o};
+        x_fsum[i] = fsum_eng[open_len_x];
       end
       // A field that starts in this beat has its length straight from the two
       // lanes. Every candidate length and its flags are formed from
       // registers, and the start and engine only select them.
+      // The flags come from the one-hot lanes instead: the end's lane L at
+      // bit L + 1 picks them from the views of each distance, and a trigger's
+      // own view is its lane's running OR.
+      end_at = two ? {1'b0, c_end_hot[i]} : {c_end_hot[i], 1'b0};
       for (int c = 0; c < 2; c++) begin
         len_trig[c] = 8'(c_end_lane[i]) - 8'(c_trig_lane[c]) - 8'sd1 - (two ? 8'sd1 : 8'sd0);
         len_eng[c] = eng_dist[c] + 8'(c_end_lane[i]) - (two ? 8'sd1 : 8'sd0);
-        flags_trig[c] = len_flags(len_trig[c]);
-        flags_eng[c] = len_flags(len_eng[c]);
+        flags_trig[c] = {|(end_at & trig_above[c]), |(end_at & trig_zero[c]), |(end_at & trig_short[c])};
+        flags_eng[c] = {|(end_at & eng_lv[c][50:34]), |(end_at & eng_lv[c][33:17]), |(end_at & eng_lv[c][16:0])};
       end
       len_resume = resume_dist + 8'(c_end_lane[i]) - (two ? 8'sd1 : 8'sd0);
-      flags_resume = len_flags(len_resume);
+      flags_resume = {|(end_at & c_resume_lv[50:34]), |(end_at & c_resume_lv[33:17]),
+                      |(end_at & c_resume_lv[16:0])};
+      // a field that starts in the beat is never longer than 23 bytes
       if (here) begin
         x_len[i] = len_trig[t];
         flags = flags_trig[t];
+        x_long[i] = 1'b0;
       end else if (resume_x) begin
         x_len[i] = len_resume;
         flags = flags_resume;
+        x_long[i] = |(end_at & c_resume_lv[67:51]);
       end else begin
-        x_len[i] = len_eng[open_x];
-        flags = flags_eng[open_x];
+        x_len[i] = len_eng[open_len_x];
+        flags = flags_eng[open_len_x];
+        x_long[i] = |(end_at & eng_lv[open_len_x][67:51]);
       end
       // A field too long or empty still counts, and the converter leaves it as
       // it is; an empty FTP field is a field except in EPRT.
+      x_flags[i] = flags;
       x_record[i] = x_valid[i] & x_ok[i] & (x_slot[i] != 3'd4)
                   & (flags[2] | (flags[1] & ~c_proto_field & (x_slot[i] != 3'd1)));
       x_cl[i] = x_valid[i] & x_ok[i] & flags[2] & flags[0] & (x_slot[i] == 3'd4);
@@ -1798,11 +2005,8 @@ module alg_scan
   logic        cl_done;
   logic        cl_stage1;
   logic        cl_stage2;
-  logic        cl_eng;
   logic [12:0] cl_start;
   logic [2:0]  cl_len;
-  logic [27:0] cl_begin;
-  logic [25:0] cl_fsum;
   logic [15:0] cl_prefix;
   logic [15:0] cl_sum;
   logic [15:0] cl_value;
@@ -1828,15 +2032,54 @@ module alg_scan
     .gclk   (cl_clk)
   );
 
-  always_ff @(posedge cl_clk) begin
-    if (cl_fire) begin
-      cl_eng <= x_eng[cl_pick];
-      cl_start <= x_start[cl_pick][12:0];
-      cl_len <= x_len[cl_pick][2:0];
-      cl_begin <= x_begin[cl_pick];
-      cl_fsum <= x_fsum[cl_pick];
+  // Both field ends of the beat are registered, and the fire and pick only
+  // set a two-bit select that names the one taken; cl_keep takes it over at
+  // the next beat with a field end. The stage after the fire reads the
+  // candidates directly, because the select then always names one of them.
+  typedef struct packed {
+    logic        eng;
+    logic [12:0] start;
+    logic [2:0]  len;
+    logic [27:0] begin_v;
+    logic [25:0] fsum;
+  } cl_field_t;
+
+  cl_field_t  cl_cand0;
+  cl_field_t  cl_cand1;
+  cl_field_t  cl_keep;
+  cl_field_t  cl_now;
+  logic [1:0] cl_sel;
+  logic       cl1_eng;
+  logic [2:0] cl1_len;
+
+  always_comb begin
+    case (cl_sel)
+      2'd1: cl_now = cl_cand0;
+      2'd2: cl_now = cl_cand1;
+      default: cl_now = cl_keep;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cl_sel <= 2'd0;
+    end else if (cl_hint) begin
+      cl_sel <= ~cl_fire ? 2'd0 : (cl_pick ? 2'd2 : 2'd1);
     end
   end
+
+  always_ff @(posedge cl_clk) begin
+    cl_cand0 <= '{eng: x_eng[0], start: x_start[0][12:0], len: x_len[0][2:0], begin_v: x_begin[0],
+                  fsum: x_fsum[0]};
+    cl_cand1 <= '{eng: x_eng[1], start: x_start[1][12:0], len: x_len[1][2:0], begin_v: x_begin[1],
+                  fsum: x_fsum[1]};
+    cl_keep <= cl_now;
+  end
+
+  assign cl_start = cl_now.start;
+  assign cl_len = cl_now.len;
+  assign cl1_eng = cl_sel[1] ? cl_cand1.eng : cl_cand0.eng;
+  assign cl1_len = cl_sel[1] ? cl_cand1.len : cl_cand0.len;
 
   // digits, right-aligned to five places
   // A Content-Length field is 1 to 5 bytes long (x_cl), so its digits are
@@ -1850,7 +2093,7 @@ module alg_scan
   logic        cl_digits_ok;
   logic [3:0]  cl_digit_q [5];
 
-  assign cl_slice = cl_eng ? eng_text[1][39:0] : eng_text[0][39:0];
+  assign cl_slice = cl1_eng ? eng_text[1][39:0] : eng_text[0][39:0];
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
@@ -1860,7 +2103,7 @@ module alg_scan
 
   // place k (0 the highest) holds text byte k - 5 + cl_len, or zero
   always_comb begin
-    case (cl_len)
+    case (cl1_len)
       3'd1: begin
         cl_chars = {cl_slice[7:0], 32'd0};
         cl_char_ok = {cl_is_digit[0], 4'b1111};
@@ -1901,9 +2144,9 @@ module alg_scan
     end
   end
 
-  // The digits are picked in the first stage, when the text is complete, and
-  // the value and the digit sum's fold are formed in the second. The
-  // descriptor waits for both stages.
+  // The digits and the field's sums are picked in the first stage, when the
+  // text is complete, and the value and the folds are formed in the second.
+  // The descriptor waits for both stages.
   logic cl1_clk;
   logic cl2_clk;
 
@@ -1921,8 +2164,12 @@ module alg_scan
     .gclk   (cl2_clk)
   );
 
+  logic [27:0] cl_begin_q;
+  logic [25:0] cl_fsum_q;
+
   always_ff @(posedge cl1_clk) begin
-    cl_prefix <= fold(cl_begin);
+    cl_begin_q <= cl_sel[1] ? cl_cand1.begin_v : cl_cand0.begin_v;
+    cl_fsum_q <= cl_sel[1] ? cl_cand1.fsum : cl_cand0.fsum;
     cl_digit_q <= cl_digit;
     cl_digits_ok <= cl_all_digits;
   end
@@ -1936,7 +2183,8 @@ module alg_scan
   assign cl_total = {1'b0, cl_high} + {1'b0, cl_low};
 
   always_ff @(posedge cl2_clk) begin
-    cl_sum <= fold(({15'd0, cl_fsum[25:13]} << 8) + {15'd0, cl_fsum[12:0]});
+    cl_prefix <= fold(cl_begin_q);
+    cl_sum <= fold(({15'd0, cl_fsum_q[25:13]} << 8) + {15'd0, cl_fsum_q[12:0]});
     cl_value <= cl_total[15:0];
   end
 
@@ -2002,6 +2250,51 @@ module alg_scan
     end
   end
 
+  // The body end is compared with the beat's length a cycle early, because
+  // the compare sat in front of the segment end's context and descriptor
+  // logic. Each candidate of both registers is compared, and the load
+  // conditions only select.
+  logic [12:0] body_sum;
+  logic        body_load_blank;
+  logic        body_load_sum;
+  logic [2:0]  body_le_next;
+  logic [2:0]  body_le_now;
+  logic [2:0]  body_eq_next;
+  logic [2:0]  body_eq_now;
+  logic        body_le_len;
+  logic        body_eq_len;
+
+  alg_prefix_add #(.WIDTH(13)) u_body_sum (
+    .a        (body_start),
+    .b        (cl_value[12:0]),
+    .carry_in (1'b0),
+    .sum      (body_sum),
+    .carry_out()
+  );
+
+  assign body_load_blank = d_go & c_blank & ~body_started & ~(cl_seen | cl_fire);
+  assign body_load_sum = ~(d_go & c_blank & ~body_started) & body_wait & cl_done;
+
+  always_comb begin
+    body_le_next = {body_end <= bb_end_len, body_sum <= bb_end_len, blank_start <= bb_end_len};
+    body_le_now = {body_end <= c_end_len, body_sum <= c_end_len, blank_start <= c_end_len};
+    body_eq_next = {body_end == bb_end_len, body_sum == bb_end_len, blank_start == bb_end_len};
+    body_eq_now = {body_end == c_end_len, body_sum == c_end_len, blank_start == c_end_len};
+  end
+
+  always_ff @(posedge clk) begin
+    if (body_load_blank) begin
+      body_le_len <= c_go ? body_le_next[0] : body_le_now[0];
+      body_eq_len <= c_go ? body_eq_next[0] : body_eq_now[0];
+    end else if (body_load_sum) begin
+      body_le_len <= c_go ? body_le_next[1] : body_le_now[1];
+      body_eq_len <= c_go ? body_eq_next[1] : body_eq_now[1];
+    end else begin
+      body_le_len <= c_go ? body_le_next[2] : body_le_now[2];
+      body_eq_len <= c_go ? body_eq_next[2] : body_eq_now[2];
+    end
+  end
+
   // ---------------------------------------------------------------- segment end
 
   logic [31:0] seg_ack;
@@ -2041,6 +2334,17 @@ module alg_scan
 
   assign os_start = c_index[8] & ~c_abort & ~(oversize_sent & ~c_sop);
   assign end_len = c_end_len;
+
+  // sequence number after the segment's end
+  logic [31:0] tail_seq_end;
+
+  alg_prefix_add #(.WIDTH(32)) u_seq_add (
+    .a        (seg_seq_c),
+    .b        ({{18{c_pay_delta[13]}}, c_pay_delta}),
+    .carry_in (1'b0),
+    .sum      (tail_seq_end),
+    .carry_out()
+  );
   assign has_payload = c_has_payload;
   assign last_lf = c_last_lf;
   assign malformed = c_malformed;
@@ -2099,11 +2403,12 @@ module alg_scan
   assign held_init = '{field: 5'd0, wait_on: 2'd0, prefix: 4'd0, opk: 2'd0, bar: 1'b0, kw: 1'b1};
 
   // The beat's part of the carry test comes from stage C, and the open state
-  // stands for co_phase != 0.
+  // stands for co_phase != 0. A held field needs no term of its own: its line
+  // is still open, and an open FTP line that holds a field began with a
+  // keyword (c_kw_open). This keeps the hold decision off the carry.
   assign co_tail = c_co_tail;
   assign co_want = c_co_beat & ~oversize_sent
-                 & (held_any | (c_field_open[3:0] != 4'd0) | (c_wait_open != 2'd0) | (c_end_prefix != 4'd0)
-                    | c_kw_open);
+                 & ((c_field_open[3:0] != 4'd0) | (c_wait_open != 2'd0) | (c_end_prefix != 4'd0) | c_kw_open);
   assign co = co_want & free_avail;
 
   // the overflow event is counted a cycle late, off the carry decision's path
@@ -2126,10 +2431,10 @@ module alg_scan
   assign end_records = d_done ? seg_now : seg_base;
   assign end_m1 = d_done ? m1_now : m1_base;
   assign m1_complete = (c_region == R_AFTER)
-                     | ((c_region == R_BODY) & body_end_valid & (body_end <= end_len));
-  assign boundary = (c_region != R_SKIP) & body_end_valid & (body_end == end_len);
+                     | ((c_region == R_BODY) & body_end_valid & body_le_len);
+  assign boundary = (c_region != R_SKIP) & body_end_valid & body_eq_len;
   assign sip_body_keep = c_proto_field & d_end & (c_region == R_BODY)
-                       & ~(body_end_valid & (body_end > c_end_len_field));
+                       & ~(body_end_valid & ~body_le_len);
 
   // a message whose start line the segment cuts is no message
   assign incomplete = c_proto & ~malformed & ((c_region == R_HEAD) | (c_region == R_BODY)) & ~m1_complete
@@ -2217,11 +2522,11 @@ module alg_scan
     desc_out.flow = c_flow;
     desc_out.dir = c_dir;
     desc_out.proto = c_proto;
-    desc_out.seq = c_sop ? {c_data[39:32], c_data[47:40], c_data[55:48], c_data[63:56]} : seg_seq_c;
-    desc_out.ack = c_sop ? {c_data[71:64], c_data[79:72], c_data[87:80], c_data[95:88]} : seg_ack;
+    desc_out.seq = c_sop_desc ? {c_data[39:32], c_data[47:40], c_data[55:48], c_data[63:56]} : seg_seq_c;
+    desc_out.ack = c_sop_desc ? {c_data[71:64], c_data[79:72], c_data[87:80], c_data[95:88]} : seg_ack;
     desc_out.flags = c_flags;
     desc_out.hdr_len = c_hdr_len;
-    desc_out.csum = c_sop ? 16'd0 : ((c_index == 9'd1) ? {c_data[7:0], c_data[15:8]} : seg_csum);
+    desc_out.csum = c_sop_desc ? 16'd0 : ((c_index == 9'd1) ? {c_data[7:0], c_data[15:8]} : seg_csum);
     desc_out.in_len = os_start ? 13'd4096 : end_len;
     desc_out.base_word = c_base_word;
     desc_out.malformed = malformed & ~os_start;
@@ -2305,7 +2610,7 @@ module alg_scan
     end else begin
       p_done <= held_any;
       p_bar <= c_end_bar & (co_phase == PH_FIELD) & ~held_any;
-      p_seq_end <= seg_seq_c + {19'd0, end_len} - {26'd0, c_hdr_len};
+      p_seq_end <= tail_seq_end;
       p_tail_len <= co_tail[TLEN_W-1:0];
       p_phase <= co_phase;
       p_slot <= co_slot;
@@ -2381,7 +2686,7 @@ module alg_scan
     rb_start <= held_start[5:0];
     rb_ls_pos <= c_ls_pos[5:0];
     rb_fsum <= held_fsum;
-    rb_seq_end <= seg_seq_c + {19'd0, end_len} - {26'd0, c_hdr_len};
+    rb_seq_end <= tail_seq_end;
     rb_tail_len <= co_tail[6:0];
     rb_phase <= co_phase;
     rb_slot <= co_slot;
@@ -2406,12 +2711,41 @@ module alg_scan
   logic [4:0] src_n;
   logic [5:0] src_fo;
   logic [15:0] next_rec_tail_sum;
+  logic [15:0] rb_tail_fold;
+  logic [27:0] rb_prefix_diff;
+  logic [15:0] rb_prefix_fold;
+
+  // The record's folds use prefix adders, because the tail sum's fold lies
+  // on the successor's path to its descriptor base.
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_tail_fold (
+    .a        (rb_tail[15:0]),
+    .b        ({4'd0, rb_tail[27:16]}),
+    .carry_in (1'b0),
+    .sum      (rb_tail_fold),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(28)) u_prefix_diff (
+    .a        (rb_begin),
+    .b        (~rb_ls_sum),
+    .carry_in (1'b1),
+    .sum      (rb_prefix_diff),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_prefix_fold (
+    .a        (rb_prefix_diff[15:0]),
+    .b        ({4'd0, rb_prefix_diff[27:16]}),
+    .carry_in (1'b0),
+    .sum      (rb_prefix_fold),
+    .carry_out()
+  );
 
   always_comb begin
     next_rec_n = rb_valid ? ((rb_phase == PH_FIELD) ? rb_n : 5'd0) : rec_reg.n;
     next_rec_fo = rb_valid ? (rb_start - rb_ls_pos) : rec_reg.fo;
     next_rec_cr = rb_valid ? rb_cr : rec_reg.tail_cr;
-    next_rec_tail_sum = rb_valid ? swap_bytes(fold(rb_tail), rb_swap) : rec_reg.tail_sum;
+    next_rec_tail_sum = rb_valid ? swap_bytes(rb_tail_fold, rb_swap) : rec_reg.tail_sum;
     src_n = bb_bypass ? next_rec_n : look_rec.n;
     src_fo = bb_bypass ? next_rec_fo : look_rec.fo;
   end
@@ -2423,6 +2757,8 @@ module alg_scan
     if (c_go & dec_now) begin
       c_src_n <= src_n;
       c_resume_dist <= 8'(src_n) - 8'(bb_hdr_len[3:0]);
+      {c_resume_rot, c_resume_take} <= 27'(capture_view(8'(src_n) - 8'(bb_hdr_len[3:0])));
+      c_resume_lv <= len_view(8'(src_n) - 8'(bb_hdr_len[3:0]));
       c_resume_start <= {8'd0, bb_hdr_len} - {9'd0, src_n};
       c_done_start <= {8'd0, bb_hdr_len} + {8'd0, src_fo} - {7'd0, src_tail_len};
       c_src_tail_cr <= bb_bypass ? next_rec_cr : look_rec.tail_cr;
@@ -2455,8 +2791,8 @@ module alg_scan
     rec_reg.tail_cr <= rb_cr;
     rec_reg.fo <= rb_start - rb_ls_pos;
     rec_reg.field_sum <= swap_bytes(fold_split(rb_fsum), rb_swap);
-    rec_reg.tail_sum <= swap_bytes(fold(rb_tail), rb_swap);
-    rec_reg.field_prefix <= swap_bytes(fold(rb_begin - rb_ls_sum), rb_swap);
+    rec_reg.tail_sum <= swap_bytes(rb_tail_fold, rb_swap);
+    rec_reg.field_prefix <= swap_bytes(rb_prefix_fold, rb_swap);
     for (int i = 0; i < 23; i++) begin
       rec_reg.text[4*i +: 4] <= pack_char(eng_text[rb_eng][8*i +: 8]);
     end
@@ -2579,7 +2915,7 @@ module alg_scan
       n_eng[i] = x_eng[src];
       n_slot[i] = x_slot[src];
       n_start[i] = x_start[src];
-      n_len[i] = ((x_len[src] > 8'sd23) | (~c_proto & c_end_bad[src]) | x_clob[src]) ? 5'd24 : x_len[src][4:0];
+      n_len[i] = (x_long[src] | (~c_proto & c_end_bad[src]) | x_clob[src]) ? 5'd24 : x_len[src][4:0];
       n_resumed[i] = x_resumed[src];
       n_begin[i] = x_begin[src];
       de = x_fsum[src][25:13];
@@ -2636,12 +2972,15 @@ module alg_scan
 
   waiting_t e_q0;
   waiting_t e_q1;
-  waiting_t e_n0;
-  waiting_t e_n1;
+  waiting_t e_held;
   waiting_t x_w0;
   waiting_t x_w1;
   waiting_t h_q;
+  waiting_t h_keep;
   waiting_t dw;
+  waiting_t e_cand [3];
+  logic [1:0] e_pick1;
+  logic [1:0] h_sel;
 
   // the held record at the segment's end, for a carry of its line
   waiting_t hq_w;
@@ -2678,25 +3017,28 @@ module alg_scan
   end
 
   // the held record, kept with its engine's text until its line ends
-  // The gate opens on any beat that ends a field in an open line or brings a
-  // done record, and the register holds with a mux on the exact condition.
-  logic h_clk;
+  // Stage E registers every candidate of the beat anyway, so the hold only
+  // sets a two-bit select that names the held one (e_cand[0] then holds the
+  // done record), and h_keep takes it over at the next beat. The hold
+  // decision, which comes late, then steers two flops and not the record.
   logic h_load;
-  logic h_hint;
 
   assign h_load = d_go & (x_hold[0] | x_hold[1] | done_hold);
-  assign h_hint = (c_valid & (c_end_open[0] | c_end_open[1])) | done_load;
 
-  alg_clock_gate u_h_gate (
-    .clk    (clk),
-    .enable (h_hint),
-    .scan_en(scan_en),
-    .gclk   (h_clk)
-  );
+  always_comb begin
+    case (h_sel)
+      2'd1: h_q = e_cand[1];
+      2'd2: h_q = e_cand[2];
+      2'd3: h_q = e_cand[0];
+      default: h_q = h_keep;
+    endcase
+  end
 
-  always_ff @(posedge h_clk) begin
-    if (h_load) begin
-      h_q <= done_hold ? dw : (x_hold[1] ? x_w1 : x_w0);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      h_sel <= 2'd0;
+    end else if (d_go) begin
+      h_sel <= ~h_load ? 2'd0 : (done_hold ? 2'd3 : (x_hold[1] ? 2'd2 : 2'd1));
     end
   end
 
@@ -2730,17 +3072,9 @@ module alg_scan
   end
 
   always_comb begin
-    // the emitted records are the first of the candidates, so the choice
-    // need not wait for the limit
-    if (cand[0]) begin
-      e_n0 = done_load ? dw : h_q;
-      if (done_load ? d_bad : h_bad_now) begin
-        e_n0.len = 5'd24;
-      end
-      e_n1 = cand[1] ? x_w0 : x_w1;
-    end else begin
-      e_n0 = cand[1] ? x_w0 : x_w1;
-      e_n1 = x_w1;
+    e_held = done_load ? dw : h_q;
+    if (done_load ? d_bad : h_bad_now) begin
+      e_held.len = 5'd24;
     end
   end
 
@@ -2809,12 +3143,61 @@ module alg_scan
     e_base[1] = e_q1.base;
   end
 
-  always_ff @(posedge e0_clk) begin
-    e_q0 <= d_go ? e_n0 : e_q1;
+  // Stage E keeps all three candidates of the beat and picks the two waiting
+  // records with two small registers, so that the choice, which comes late,
+  // steers four bits and not the records. The emitted records are the first
+  // of the candidates, so the choice need not wait for the limit. A take
+  // without a new beat moves the second pick to the first.
+  always_ff @(posedge e1_clk) begin
+    e_cand[0] <= e_held;
+    e_cand[1] <= x_w0;
+    e_cand[2] <= x_w1;
+    h_keep <= h_q;
   end
 
-  always_ff @(posedge e1_clk) begin
-    e_q1 <= e_n1;
+  // The first pick has a copy for each group of the record's fields, because
+  // it steers every bit that the dispatch buffers. Each copy has a block of
+  // its own with the keep attribute, because synthesis merges equal flops.
+  logic [7:0] e_pick_copy;
+  waiting_t   e_q0_part [4];
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_pick_copy
+    (* keep *) always_ff @(posedge e0_clk) begin
+      if (d_go) begin
+        e_pick_copy[2*copy +: 2] <= cand[0] ? 2'd0 : (cand[1] ? 2'd1 : 2'd2);
+      end else begin
+        e_pick_copy[2*copy +: 2] <= e_pick1;
+      end
+    end
+  end
+
+  always_ff @(posedge e0_clk) begin
+    if (d_go) begin
+      e_pick1 <= (cand[0] & cand[1]) ? 2'd1 : 2'd2;
+    end
+  end
+
+  always_comb begin
+    for (int copy = 0; copy < 4; copy++) begin
+      e_q0_part[copy] = e_cand[e_pick_copy[2*copy +: 2]];
+    end
+    e_q0 = e_q0_part[0];
+    e_q0.fp = e_q0_part[1].fp;
+    e_q0.tfp = e_q0_part[1].tfp;
+    e_q0.tfp_sub = e_q0_part[1].tfp_sub;
+    e_q0.tfp_bar = e_q0_part[1].tfp_bar;
+    e_q0.bar_high = e_q0_part[1].bar_high;
+    e_q0.resumed = e_q0_part[1].resumed;
+    e_q0.start = e_q0_part[2].start;
+    e_q0.shift = e_q0_part[2].shift;
+    e_q0.len = e_q0_part[2].len;
+    e_q0.eng = e_q0_part[3].eng;
+    e_q0.slot = e_q0_part[3].slot;
+    e_q0.flow = e_q0_part[3].flow;
+    e_q0.dir = e_q0_part[3].dir;
+    e_q0.proto = e_q0_part[3].proto;
+    e_q0.base = e_q0_part[3].base;
+    e_q1 = e_cand[e_pick1];
   end
 
   // spliced prefix and field sum of the waiting record, folded by the dispatch
@@ -2844,8 +3227,17 @@ module alg_scan
     if (~reset) begin
       assert (!(d_go & c_dec & c_splice & (c_tail_sum != src_rec.tail_sum)));
       assert (!(alloc & ~c_co_beat));
-      assert (!(h_load & ~h_hint));
       assert (!(cl_fire & ~cl_hint));
+      assert (first_x == ((c_resume | c_done_res) ? ~eng_next : eng_next));
+      assert (open_x == (c_resume ? eng_next : eng_last));
+      assert (open_len_x == open_x);
+      assert (!(c_valid & x_valid[0] & (x_flags[0] != len_flags(x_len[0]))));
+      assert (!(c_valid & x_valid[1] & (x_flags[1] != len_flags(x_len[1]))));
+      assert (!(c_valid & x_valid[0] & (x_long[0] != (x_len[0] > 8'sd23))));
+      assert (!(c_valid & c_co_beat & held_any & ~c_kw_open));
+      assert (!(c_valid & x_valid[1] & (x_long[1] != (x_len[1] > 8'sd23))));
+      assert (!(body_end_valid & (body_le_len != (body_end <= c_end_len))));
+      assert (!(body_end_valid & (body_eq_len != (body_end == c_end_len))));
       assert (!(d_go & (eng_start_now[0] | eng_start_now[1] | resume | done_load) & ~cap_hint));
     end
   end

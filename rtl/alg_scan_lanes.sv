@@ -27,9 +27,16 @@ module alg_scan_lanes
 
   // segment start state
   input  logic         init_ls,
-  input  logic [4:0]   init_field,
-  input  logic [1:0]   init_wait,
-  input  logic [3:0]   init_prefix,
+  // the carried field, wait and prefix state of the predecessor and of the
+  // lookup, with selects that are set only at a first payload beat
+  input  logic         init_sel_p,
+  input  logic         init_sel_look,
+  input  logic [4:0]   p_field,
+  input  logic [1:0]   p_wait,
+  input  logic [3:0]   p_prefix,
+  input  logic [4:0]   look_field,
+  input  logic [1:0]   look_wait,
+  input  logic [3:0]   look_prefix,
   input  logic         init_cancel,
   input  logic [1:0]   init_opk,
   input  logic         init_bar,
@@ -43,6 +50,7 @@ module alg_scan_lanes
   output logic [15:0]  b_lf_flags,
   output logic [15:0]  b_line_start,
   output logic [3:0]   b_ls_last,
+  output logic [15:0]  b_ls_hot,
 
   // stage C results
   output logic         c_valid,
@@ -53,6 +61,7 @@ module alg_scan_lanes
   // end logic
   output logic [1:0]   c_count_copy [3],
   output logic [3:0]   c_trig_lane [2],
+  output logic [15:0]  c_trig_hot [2],
   // one-hot picks of the even and odd word sums before a field that starts
   // after the trigger lane
   output logic [8:0]   c_trig_even_pick [2],
@@ -62,6 +71,7 @@ module alg_scan_lanes
   output logic         c_trig_m1 [2],
   output logic [1:0]   c_end_count,
   output logic [3:0]   c_end_lane [2],
+  output logic [15:0]  c_end_hot [2],
   // bit 2 t + i: trigger t lies before field end i
   output logic [3:0]   c_trig_before,
   output logic [2:0]   c_end_slot [2],
@@ -253,6 +263,21 @@ module alg_scan_lanes
     return seg_or(g, 16'd0);
   endfunction
 
+  // events strictly above each lane
+  function automatic logic [15:0] above_or(input logic [15:0] v);
+    logic [15:0] r;
+    logic [15:0] z;
+    logic [15:0] o;
+    for (int i = 0; i < 16; i++) begin
+      r[i] = v[15 - i];
+    end
+    z = prefix_or(r);
+    for (int j = 0; j < 16; j++) begin
+      o[j] = (j < 15) & z[(j < 15) ? 14 - j : 0];
+    end
+    return o;
+  endfunction
+
   // highest set lane, by a tree of pairs
   function automatic logic [3:0] highest16(input logic [15:0] v);
     logic [4:0] node [32];
@@ -332,6 +357,8 @@ module alg_scan_lanes
   logic [NF-1:0] a_flags [16];
   logic [NF-1:0] h_flags [16];
   logic          h_fp_beat;
+  logic [15:0]   a_fp_hot;
+  logic [15:0]   h_fp_hot;
   logic [15:0]   h_be;
   logic          h2_lf15;
 
@@ -366,6 +393,12 @@ module alg_scan_lanes
     // stage A, and the header beat has none.
     h_flags <= a_flags;
     h_fp_beat <= ~f_sop & a_fp_beat;
+    // The first payload lane is decoded as it loads, because it reaches
+    // every anchor of stage B.
+    for (int j = 0; j < 16; j++) begin
+      a_fp_hot[j] <= fp_beat & (f_hdr_len[3:0] == 4'(j));
+      h_fp_hot[j] <= ~f_sop & a_fp_beat & (f_hdr_len[3:0] == 4'(j));
+    end
     h_be <= f_sop ? 16'd0 : a_be;
     h2_lf15 <= ~f_sop & h_flags[15][F_LF];
   end
@@ -381,13 +414,13 @@ module alg_scan_lanes
       win[p*NF +: NF] = h_flags[p];
       win[(p+16)*NF +: NF] = a_flags[p];
     end
-    anchor[0] = h2_lf15 | h_be[0] | (h_fp_beat & (a_fp_lane == 4'd0) & init_ls);
+    anchor[0] = h2_lf15 | h_be[0] | (h_fp_hot[0] & init_ls);
     for (int p = 1; p < 16; p++) begin
-      anchor[p] = h_flags[p-1][F_LF] | h_be[p] | (h_fp_beat & (a_fp_lane == 4'(p)) & init_ls);
+      anchor[p] = h_flags[p-1][F_LF] | h_be[p] | (h_fp_hot[p] & init_ls);
     end
-    anchor[16] = h_flags[15][F_LF] | a_be[0] | (a_fp_beat & (a_fp_lane == 4'd0) & init_ls);
+    anchor[16] = h_flags[15][F_LF] | a_be[0] | (a_fp_hot[0] & init_ls);
     for (int p = 17; p < 32; p++) begin
-      anchor[p] = a_flags[p-17][F_LF] | a_be[p-16] | (a_fp_beat & (a_fp_lane == 4'(p-16)) & init_ls);
+      anchor[p] = a_flags[p-17][F_LF] | a_be[p-16] | (a_fp_hot[p-16] & init_ls);
     end
     ls = anchor[31:16] & a_pay;
   end
@@ -511,34 +544,31 @@ module alg_scan_lanes
     end
     // the rest of such an opener, and the second byte of such a delimiter, at
     // the first payload byte
+    // A header length is a multiple of four, so the first payload lane is
+    // 0, 4, 8 or 12.
     for (int k = 1; k < 4; k++) begin
       opr_ok[k-1] = 1'b0;
       for (int l = 0; l < 16; l += 4) begin
-        if (a_fp_lane == 4'(l)) begin
-          opr_ok[k-1] = a_fp_beat & pmatch(win, 16 + l + 3 - k, P_BARS, 4 - k);
-        end
+        opr_ok[k-1] = opr_ok[k-1] | (a_fp_hot[l] & pmatch(win, 16 + l + 3 - k, P_BARS, 4 - k));
       end
     end
     fp_cr = 1'b0;
     fp_rp = 1'b0;
     for (int l = 0; l < 16; l += 4) begin
-      if (a_fp_lane == 4'(l)) begin
-        fp_cr = a_fp_beat & a_flags[l][F_CR];
-        fp_rp = a_fp_beat & a_flags[l][F_RPAREN];
-      end
+      fp_cr = fp_cr | (a_fp_hot[l] & a_flags[l][F_CR]);
+      fp_rp = fp_rp | (a_fp_hot[l] & a_flags[l][F_RPAREN]);
     end
     for (int c = 0; c < 17; c++) begin
       rest_ok[c] = 1'b0;
       for (int l = 0; l < 16; l += 4) begin
-        if ((l + REST_LEN[c] <= 16) && (a_fp_lane == 4'(l))) begin
-          rest_ok[c] = a_fp_beat & pmatch(win, 16 + l + REST_LEN[c] - 1, P_REST[c], REST_LEN[c]);
+        if (l + REST_LEN[c] <= 16) begin
+          rest_ok[c] = rest_ok[c] | (a_fp_hot[l] & pmatch(win, 16 + l + REST_LEN[c] - 1, P_REST[c], REST_LEN[c]));
         end
       end
       // a rest that runs past the first payload beat, from lane 12, is
       // matched in the next beat
       if (12 + REST_LEN[c] > 16) begin
-        rest_ok[c] = rest_ok[c] | (h_fp_beat & (a_fp_lane == 4'd12)
-                                   & pmatch(win, 12 + REST_LEN[c] - 1, P_REST[c], REST_LEN[c]));
+        rest_ok[c] = rest_ok[c] | (h_fp_hot[12] & pmatch(win, 12 + REST_LEN[c] - 1, P_REST[c], REST_LEN[c]));
       end
     end
   end
@@ -561,16 +591,91 @@ module alg_scan_lanes
   logic [15:0]   blank_skip_incl;
   logic [15:0]   be_incl;
 
+  // The running ORs of stage B are the carries of prefix adders
+  // (alg_prefix_add) with kept levels, because the mapper otherwise folds
+  // them into ripple chains. With a = g | ~start and b = g, the carry out of
+  // lane j is the OR of g back to the last start at or below j.
+  function automatic logic [15:0] carries(input logic [15:0] sum, input logic carry_out, input logic [15:0] g,
+                                          input logic [15:0] start);
+    logic [15:0] carry_in;
+    carry_in = sum ^ ((g | ~start) ^ g);
+    return {carry_out, carry_in[15:1]};
+  endfunction
+
+  logic [15:0] ke_run [NS];
+  logic [15:0] op_run [NS];
+
+  for (genvar k = 0; k < NS; k++) begin : g_run
+    logic [15:0] ke_sum;
+    logic        ke_out;
+
+    alg_prefix_add #(.WIDTH(16)) u_ke_run (
+      .a        (ke[k] | ~ls),
+      .b        (ke[k]),
+      .carry_in (1'b0),
+      .sum      (ke_sum),
+      .carry_out(ke_out)
+    );
+
+    assign ke_run[k] = carries(ke_sum, ke_out, ke[k], ls);
+
+    if (WAIT_SLOTS[k]) begin : g_wait
+      logic [15:0] op_sum;
+      logic        op_out;
+
+      alg_prefix_add #(.WIDTH(16)) u_op_run (
+        .a        (op[k] | ~ls),
+        .b        (op[k]),
+        .carry_in (1'b0),
+        .sum      (op_sum),
+        .carry_out(op_out)
+      );
+
+      assign op_run[k] = carries(op_sum, op_out, op[k], ls);
+    end else begin : g_plain
+      assign op_run[k] = 16'd0;
+    end
+  end
+
+  // line starts up to each lane, and the same for the start lines
+  logic [15:0] ls_sum;
+  logic        ls_out;
+  logic [15:0] sl_m_sum;
+  logic        sl_m_out;
+
+  alg_prefix_add #(.WIDTH(16)) u_ls_run (
+    .a        (16'hffff),
+    .b        (ls),
+    .carry_in (1'b0),
+    .sum      (ls_sum),
+    .carry_out(ls_out)
+  );
+
+  assign first_piece = ~carries(ls_sum, ls_out, ls, 16'd0);
+  assign sl = stat | req;
+  // the same without the first piece, for a segment that starts inside a
+  // line: that piece is no line, so it holds no start line
+  assign sl_m = sl & ~first_piece;
+
+  alg_prefix_add #(.WIDTH(16)) u_sl_m_run (
+    .a        (16'hffff),
+    .b        (sl_m),
+    .carry_in (1'b0),
+    .sum      (sl_m_sum),
+    .carry_out(sl_m_out)
+  );
+
+  assign sl_incl_m = carries(sl_m_sum, sl_m_out, sl_m, 16'd0);
+
   always_comb begin
-    first_piece = ~prefix_or(ls);
     for (int k = 0; k < NS; k++) begin
       logic [15:0] z_ke;
       logic [15:0] z_op;
       logic [15:0] z_live;
       // Opener characters never occur inside a keyword, so an opener after the
       // keyword is any opener in a piece that has the keyword.
-      z_ke = seg_or(ke[k], ls);
-      z_op = seg_or(op[k], ls);
+      z_ke = ke_run[k];
+      z_op = op_run[k];
       z_live = z_op & z_ke;
       if (WAIT_SLOTS[k]) begin
         started_b[k] = prior(z_live[14:0], ls);
@@ -591,24 +696,11 @@ module alg_scan_lanes
       end
     end
 
-    sl = stat | req;
     sl_incl = prefix_or(sl);
     blank_head_incl = prefix_or(blank);
     blank_skip_incl = prefix_or(blank & {sl_incl[14:0], 1'b0});
-    // the same without the first piece, for a segment that starts inside a
-    // line: that piece is no line, so it holds no start line
-    sl_m = sl & ~first_piece;
-    sl_incl_m = prefix_or(sl_m);
     blank_skip_incl_m = prefix_or(blank & {sl_incl_m[14:0], 1'b0});
     be_incl = prefix_or(a_be);
-  end
-
-  logic [15:0]   fp_lane_hot;
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      fp_lane_hot[j] = (a_fp_lane == 4'(j));
-    end
   end
 
   logic          b_valid;
@@ -621,6 +713,7 @@ module alg_scan_lanes
   logic [15:0]   b_ls;
   logic [15:0]   b_lf;
   logic [15:0]   b_first_piece;
+  logic [15:0]   b_last_piece;
   logic [15:0]   b_started [NS];
   logic [15:0]   b_trig [NS];
   logic [15:0]   b_trig_fp [NS];
@@ -667,13 +760,17 @@ module alg_scan_lanes
 
   always_ff @(posedge b_clk) begin
     b_fp_beat <= a_fp_beat;
-    b_anchored <= |(ls & fp_lane_hot);
+    b_anchored <= |(ls & a_fp_hot);
     b_fp_lane <= a_fp_lane;
     b_pay <= a_pay;
     b_ls <= ls;
     b_ls_last <= highest16(ls);
+    b_ls_hot <= ls & ~above_or(ls);
     b_lf <= lf;
     b_first_piece <= first_piece;
+    for (int j = 0; j < 16; j++) begin
+      b_last_piece[j] <= ~|(ls >> (j + 1));
+    end
     b_started <= started_b;
     b_trig <= trig_b;
     b_trig_fp <= trig_fp;
@@ -735,8 +832,9 @@ module alg_scan_lanes
   // the state entering this beat, or the segment's own at its first payload beat
   // The first payload beat flag has copies for the region and field state
   // selects, which fan out widely.
-  assign s_field = b_fp_field ? init_field : field_open;
-  assign s_wait = b_fp_field ? init_wait : wait_open;
+  assign s_field = ({NS{init_sel_p}} & p_field) | ({NS{init_sel_look}} & look_field)
+                 | ({NS{~b_fp_field}} & field_open);
+  assign s_wait = ({2{init_sel_p}} & p_wait) | ({2{init_sel_look}} & look_wait) | ({2{~b_fp_field}} & wait_open);
   assign s_region = b_fp_region ? init_region : region;
   logic [3:0] pend_prefix;
   // whether the open line of an FTP segment began with a keyword
@@ -744,7 +842,8 @@ module alg_scan_lanes
   logic       s_kw;
   logic       kw_next;
 
-  assign s_prefix = b_fp_field ? init_prefix : pend_prefix;
+  assign s_prefix = ({4{init_sel_p}} & p_prefix) | ({4{init_sel_look}} & look_prefix)
+                  | ({4{~b_fp_field}} & pend_prefix);
 
   // A carried keyword prefix completes where the rest of the keyword ends.
   logic          rest_hit;
@@ -785,7 +884,6 @@ module alg_scan_lanes
 
   logic [15:0]   trig [NS];
   logic [15:0]   hits [NS];
-  logic [15:0]   fend [NS];
   logic [NS-1:0] field_next;
   logic [1:0]    wait_next;
 
@@ -831,7 +929,7 @@ module alg_scan_lanes
     for (int k = 0; k < NS; k++) begin
       logic [15:0] started;
       logic [15:0] hit;
-      logic [15:0] ended;
+      logic        ended;
       logic        waiting;
       logic        injected;
       waiting = 1'b0;
@@ -851,14 +949,14 @@ module alg_scan_lanes
       end
       hit = (b_dl[k] & started) | (fp_hot & b_first_piece & {16{bar_hit[k]}});
       hits[k] = hit;
-      ended = seg_or(hit, b_ls);
-      fend[k] = hit & ~prior(ended[14:0], b_ls);
+      // a field end in the beat's last piece closes the line's field
+      ended = |(hit & b_last_piece);
       if (WAIT_SLOTS[k]) begin
         field_next[k] = (b_seen_end[k] | (s_field[k] & b_first_piece[15]) | (waiting & b_op_fp_end[k])
                          | ((k == 3) & op_inj & b_first_piece[15]))
-                      & ~ended[15];
+                      & ~ended;
       end else begin
-        field_next[k] = (b_seen_end[k] | ((s_field[k] | injected) & b_first_piece[15])) & ~ended[15];
+        field_next[k] = (b_seen_end[k] | ((s_field[k] | injected) & b_first_piece[15])) & ~ended;
       end
     end
     wait_next[0] = b_open_end[2] | ((s_wait[0] | (rest_hit & (rest_slot == 3'd2))) & b_first_piece[15]
@@ -923,8 +1021,22 @@ module alg_scan_lanes
       cl_line[j] = b_started[4][j] | (b_first_piece[j] & s_field[4]);
     end
     nz_lane = b_dl[4] & cl_line & ~b_cl_zero & in_head & ~in_body;
-    nz_incl = prefix_or(nz_lane);
   end
+
+  // The running ORs of stage C on the carried state's paths are prefix
+  // adders with kept levels too.
+  logic [15:0] nz_sum;
+  logic        nz_out;
+
+  alg_prefix_add #(.WIDTH(16)) u_nz_run (
+    .a        (16'hffff),
+    .b        (nz_lane),
+    .carry_in (1'b0),
+    .sum      (nz_sum),
+    .carry_out(nz_out)
+  );
+
+  assign nz_incl = carries(nz_sum, nz_out, nz_lane, 16'd0);
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -944,11 +1056,6 @@ module alg_scan_lanes
     end
   end
 
-  // events of this beat, at most two of each
-  logic [15:0] trig_any;
-  logic [15:0] fend_any;
-  logic [2:0]  trig_slot [16];
-  logic [2:0]  fend_slot [16];
   logic [15:0] lane_ok;
   logic [15:0] lane_m1;
   // A carried state that the segment does not take leaves the line it
@@ -957,25 +1064,6 @@ module alg_scan_lanes
   logic        cancel;
 
   assign cancel = b_fp_beat & init_cancel;
-
-  always_comb begin
-    trig_any = 16'd0;
-    fend_any = 16'd0;
-    for (int j = 0; j < 16; j++) begin
-      trig_slot[j] = 3'd0;
-      fend_slot[j] = 3'd0;
-      for (int k = 0; k < NS; k++) begin
-        if (trig[k][j]) begin
-          trig_slot[j] = trig_slot[j] | 3'(k);
-        end
-        if (fend[k][j]) begin
-          fend_slot[j] = fend_slot[j] | 3'(k);
-        end
-        trig_any[j] = trig_any[j] | trig[k][j];
-        fend_any[j] = fend_any[j] | fend[k][j];
-      end
-    end
-  end
 
   // Region gating applies to SIP: header fields in the headers, body fields
   // in the body, and every field after the first message, to be cancelled.
@@ -1037,21 +1125,6 @@ module alg_scan_lanes
     h = first_hot(r);
     for (int i = 0; i < 16; i++) begin
       o[i] = h[15 - i];
-    end
-    return o;
-  endfunction
-
-  // events strictly above each lane
-  function automatic logic [15:0] above_or(input logic [15:0] v);
-    logic [15:0] r;
-    logic [15:0] z;
-    logic [15:0] o;
-    for (int i = 0; i < 16; i++) begin
-      r[i] = v[15 - i];
-    end
-    z = prefix_or(r);
-    for (int j = 0; j < 16; j++) begin
-      o[j] = (j < 15) & z[(j < 15) ? 14 - j : 0];
     end
     return o;
   endfunction
@@ -1138,8 +1211,6 @@ module alg_scan_lanes
     end
   end
 
-  logic [15:0] sl_first;
-  logic [15:0] sl_last;
 
   // The state carried into the beat only adds events in its first piece (the
   // line that it continues), so the events of the later pieces are found from
@@ -1242,7 +1313,20 @@ module alg_scan_lanes
   logic        t_first_any;
   logic        e_first_any;
 
-  assign e_first_piece = first_hot(hit_first_any);
+  logic [15:0] hit_first_sum;
+  logic        hit_first_out;
+  logic [15:0] hit_first_upto;
+
+  alg_prefix_add #(.WIDTH(16)) u_hit_first_run (
+    .a        (16'hffff),
+    .b        (hit_first_any),
+    .carry_in (1'b0),
+    .sum      (hit_first_sum),
+    .carry_out(hit_first_out)
+  );
+
+  assign hit_first_upto = carries(hit_first_sum, hit_first_out, hit_first_any, 16'd0);
+  assign e_first_piece = hit_first_any & ~{hit_first_upto[14:0], 1'b0};
   assign t_first_any = |trig_first_any;
   assign e_first_any = |hit_first_any;
 
@@ -1294,6 +1378,8 @@ module alg_scan_lanes
       assert (!(t_first_any & |(hit_first_any & ~(prefix_or(trig_first_any) & ~trig_first_any))));
       assert (!((bar_hit[1] | bar_hit[3]) & |(fp_hot & rest_piece)));
       assert (!(|(op_at & rest_piece)));
+      assert (!(init_sel_p | init_sel_look) | b_fp_field);
+      assert (!(init_sel_p & init_sel_look));
       assert (!(rest_hit & (rest_slot != 3'd2) & (rest_slot != 3'd3) & |(rest_at & rest_piece)));
     end
   end
@@ -1309,8 +1395,22 @@ module alg_scan_lanes
   assign end_ok_mask = b_ftp ? (lf_later & lf_next_ok) : (lf_later | be_later);
   assign end_open_mask = b_ftp ? lf_later : (lf_later | be_later);
 
-  assign sl_first = first_hot(sl_after);
-  assign sl_last = last_hot(sl_after);
+  // two or more start lines: one with another below it
+  logic [15:0] sl_after_sum;
+  logic        sl_after_out;
+  logic [15:0] sl_after_upto;
+  logic        sl_after_two;
+
+  alg_prefix_add #(.WIDTH(16)) u_sl_after_run (
+    .a        (16'hffff),
+    .b        (sl_after),
+    .carry_in (1'b0),
+    .sum      (sl_after_sum),
+    .carry_out(sl_after_out)
+  );
+
+  assign sl_after_upto = carries(sl_after_sum, sl_after_out, sl_after, 16'd0);
+  assign sl_after_two = |(sl_after & {sl_after_upto[14:0], 1'b0});
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1333,8 +1433,8 @@ module alg_scan_lanes
         lok_state <= s_lok | (b_lf != 16'd0);
         stat_pend <= pend_now | (s_stat_pend & (b_lf == 16'd0));
         stat_open_prev <= (stat_open_lanes != 16'd0) | (~b_fp_beat & stat_open_prev & (b_lf == 16'd0));
-        pend_prefix <= (b_fp_beat & ~cancel & (b_fp_lane == 4'd12) & (init_prefix >= 4'd5) & (init_prefix <= 4'd7))
-                     ? init_prefix : 4'd0;
+        pend_prefix <= (b_fp_beat & ~cancel & (b_fp_lane == 4'd12) & (s_prefix >= 4'd5) & (s_prefix <= 4'd7))
+                     ? s_prefix : 4'd0;
         nz_state <= s_nz | nz_incl[15];
         field_open <= field_next & ~{NS{cancel & b_first_piece[15]}};
         wait_open <= wait_next & ~{2{cancel & b_first_piece[15]}};
@@ -1362,8 +1462,6 @@ module alg_scan_lanes
     .gclk   (c_clk)
   );
 
-  logic [15:0] c_trig_hot [2];
-  logic [15:0] c_end_hot [2];
   logic [15:0] c_end_ok_mask;
   logic [15:0] c_end_open_mask;
   logic [15:0] c_bad_mask;
@@ -1395,7 +1493,7 @@ module alg_scan_lanes
     c_lf_ok <= |(first_hot(b_lf) & crlf);
     c_blank <= head_blank != 16'd0;
     c_blank_lane <= lane_of(first_hot(head_blank));
-    c_sl_after <= ((sl_after == 16'd0) ? 2'd0 : ((sl_first == sl_last) ? 2'd1 : 2'd2)) + {1'b0, pend_done};
+    c_sl_after <= ((sl_after == 16'd0) ? 2'd0 : (sl_after_two ? 2'd2 : 2'd1)) + {1'b0, pend_done};
     c_stat_open <= (stat_open_lanes != 16'd0) | (~b_fp_beat & stat_open_prev & (b_lf == 16'd0));
     c_end_prefix <= b_end_prefix;
     c_end_bar <= b_end_bar;

@@ -26,9 +26,33 @@ module alg_scan_sum (
       even_byte[i] = data[16*i +: 8] & {8{mask[2*i]}};
       odd_byte[i] = data[16*i+8 +: 8] & {8{mask[2*i+1]}};
     end
+    // The pair sums add the bytes as they come and the mask only selects,
+    // because the mask arrives later than the data.
     for (int i = 0; i < 4; i++) begin
-      even_pair[i] = {1'b0, even_byte[2*i]} + {1'b0, even_byte[2*i+1]};
-      odd_pair[i] = {1'b0, odd_byte[2*i]} + {1'b0, odd_byte[2*i+1]};
+      logic [7:0] e0;
+      logic [7:0] e1;
+      logic [7:0] o0;
+      logic [7:0] o1;
+      logic [8:0] even_both;
+      logic [8:0] odd_both;
+      e0 = data[32*i +: 8];
+      e1 = data[32*i+16 +: 8];
+      o0 = data[32*i+8 +: 8];
+      o1 = data[32*i+24 +: 8];
+      even_both = {1'b0, e0} + {1'b0, e1};
+      odd_both = {1'b0, o0} + {1'b0, o1};
+      case ({mask[4*i+2], mask[4*i]})
+        2'b11: even_pair[i] = even_both;
+        2'b01: even_pair[i] = {1'b0, e0};
+        2'b10: even_pair[i] = {1'b0, e1};
+        default: even_pair[i] = 9'd0;
+      endcase
+      case ({mask[4*i+3], mask[4*i+1]})
+        2'b11: odd_pair[i] = odd_both;
+        2'b01: odd_pair[i] = {1'b0, o0};
+        2'b10: odd_pair[i] = {1'b0, o1};
+        default: odd_pair[i] = 9'd0;
+      endcase
     end
   end
 
