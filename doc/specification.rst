@@ -455,7 +455,11 @@ which scan_mode holds inactive during shift. The clk reset has a third register
 stage behind its synchronizer, with one copy for each group of units (APB
 bridge, registers, staging, front, converters and back), which splits its
 fanout. The synchronizer's first stage feeds only its second, so every group
-leaves reset in the same cycle. The crossings are the APB bridge's
+leaves reset in the same cycle. The delta unit and the re-serializer register
+the back's copy once more, in kept flops near their loads, so they enter and
+leave reset one cycle after the other units, while the flow unit is still
+clearing its tables. The egress and pinhole valid flops take the back's copy
+directly, so those ports are quiet from the same cycle as the others. The crossings are the APB bridge's
 request and acknowledge (synchronized), its held address, write data and read
 data (qualified by them), and the resets. Each crossing is bounded by one clk
 period.
@@ -465,7 +469,8 @@ transfer while the logic behind it is in reset. ``rst_n`` must be low for at
 least 5 clk cycles and ``presetn`` for at least 4 pclk cycles. These lengths
 cover the register stages in front of the synchronous resets (three for
 ``rst_n``, two for ``presetn``), the cycle in which the resets act, and one
-cycle for a first low sample that the synchronizer may miss. The clk domain then clears its tables for 256 cycles with ``in_ready`` low,
+cycle for a first low sample that the synchronizer may miss. The back's extra
+stage delays its reset by a cycle but does not shorten it. The clk domain then clears its tables for 256 cycles with ``in_ready`` low,
 and the APB bridge answers every access in that time with an error, so the
 pclk side always sees the clk domain's reset. A reset of pclk alone abandons the
 access in progress, and the clk side completes its handshake when the request
