@@ -114,28 +114,40 @@ module alg_carry
   // age unit of carry_age x 64 cycles
   // The limit and the tick are registered, so the slot ages step a cycle
   // after the count reaches the limit. The period stays carry_age x 64.
-  logic [21:0] age_count;
-  logic [21:0] age_limit;
+  // The count is kept as whole units and a 64-cycle part, so the test
+  // count >= 64 x unit - 1 becomes a 16-bit compare. It holds when the
+  // units reach the unit, or fall one short in the last cycle of a part.
+  logic [15:0] age_units;
+  logic [5:0]  age_part;
+  logic [15:0] age_unit;
+  logic [15:0] age_unit_less;
   logic        age_on;
   logic        tick_now;
   logic        tick;
 
-  assign tick_now = age_on & (age_count >= age_limit);
+  assign tick_now = age_on & ((age_units >= age_unit) | ((age_units == age_unit_less) & (&age_part)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      age_count <= 22'd0;
-      age_limit <= 22'd0;
+      age_units <= 16'd0;
+      age_part <= 6'd0;
+      age_unit <= 16'd0;
+      age_unit_less <= 16'd0;
       age_on <= 1'b0;
       tick <= 1'b0;
     end else begin
-      age_limit <= {carry_age, 6'h00} - 22'd1;
+      age_unit <= carry_age;
+      age_unit_less <= carry_age - 16'd1;
       age_on <= carry_age != 16'd0;
       tick <= tick_now;
       if (tick_now | ~age_on) begin
-        age_count <= 22'd0;
+        age_units <= 16'd0;
+        age_part <= 6'd0;
       end else begin
-        age_count <= age_count + 22'd1;
+        age_part <= age_part + 6'd1;
+        if (&age_part) begin
+          age_units <= age_units + 16'd1;
+        end
       end
     end
   end
@@ -175,13 +187,19 @@ module alg_carry
   logic                 free_any;
   logic [SLOT_W-1:0]    free_first;
 
+  // The slots that the search leaves out are kept as one-hot masks, each
+  // registered with the flag and slot that it stands for, so that no slot
+  // decode of a wide fanout comes before the priority tree.
+  // live_mask: the kept lookup slot while live_q is set
+  // release_mask: rel_slot_q while rel_q is set
+  logic [NUM_SLOTS-1:0] live_mask;
+  logic [NUM_SLOTS-1:0] release_mask;
+
   always_comb begin
     // The slot of a pending lookup is left to the scanner's decision, so the
     // decision never races an age drop.
     for (int i = 0; i < NUM_SLOTS; i++) begin
-      old[i] = in_use[i] & (age[i] == 2'd3) & ~(live_q & (kept_slot == SLOT_W'(i)))
-             & ~(rel_q & (rel_slot_q == SLOT_W'(i)))
-             & ~(old_cand & (old_cand_slot == SLOT_W'(i)));
+      old[i] = in_use[i] & (age[i] == 2'd3) & ~live_mask[i] & ~release_mask[i];
     end
     {old_found, old_found_slot} = first_set(old);
     {free_any, free_first} = first_set(~in_use & ~({{(NUM_SLOTS-1){1'b0}}, search_alloc} << search_slot));
@@ -193,15 +211,23 @@ module alg_carry
   // can free or renew an aged slot in that cycle. An owner check that meets
   // an age drop of its slot loses its live flag, so the slot is dropped once.
   // No slot ages out while an owner check compares, so that the two never
-  // add up to more than one drop a cycle. A sweep of aged slots already
-  // gives one a cycle, and the drop counter takes one a cycle.
+  // add up to more than one drop a cycle, and the drop counter takes one a
+  // cycle.
+  // A result is not taken in a cycle that holds a candidate, because it can
+  // be that candidate again, whose in-use flag clears only at the end of the
+  // cycle. This keeps the candidate out of the search inputs, at the cost of
+  // a sweep of one aged slot every two cycles.
   always_ff @(posedge clk) begin
     if (reset) begin
       old_cand <= 1'b0;
       old_cand_slot <= '0;
+      release_mask <= '0;
     end else begin
-      old_cand <= old_found;
+      old_cand <= old_found & ~old_cand;
       old_cand_slot <= old_found_slot;
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        release_mask[i] <= release_valid & (release_slot == SLOT_W'(i));
+      end
     end
   end
 
@@ -507,6 +533,22 @@ module alg_carry
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      live_mask <= '0;
+    end else begin
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        logic touched;
+        touched = (alloc_q & (alloc_slot_q == SLOT_W'(i))) | release_mask[i] | (old_any & (old_slot == SLOT_W'(i)));
+        if (look_now) begin
+          live_mask[i] <= (look_slot_a == SLOT_W'(i)) & in_use[i] & ~touched;
+        end else begin
+          live_mask[i] <= live_mask[i] & ~touched;
+        end
+      end
+    end
+  end
+
   assign look_live = live_q;
   assign look_slot_kept = kept_slot;
 
@@ -514,6 +556,8 @@ module alg_carry
     if (~reset) begin
       assert (!(rec_wr_valid & pend_valid & look_select));
       assert (!(check_valid & (&cq_valid) & ~chk_read));
+      assert (live_mask == (live_q ? (NUM_SLOTS'(1) << kept_slot) : '0));
+      assert (release_mask == (rel_q ? (NUM_SLOTS'(1) << rel_slot_q) : '0));
     end
   end
 

@@ -22,7 +22,7 @@ module alg_conv_format
   input  logic [15:0]              in_port,
 
   output logic [NUM_CONV-1:0]      out_valid,
-  output logic [2:0]               out_record,
+  output logic [3*NUM_CONV-1:0]    out_record,
   output logic [FLEN_W-1:0]        out_len,
   output logic [FIELD_BYTES*4-1:0] out_code,
   output logic [15:0]              out_sum
@@ -644,8 +644,16 @@ module alg_conv_format
   logic [8:0] out_low [2];
   logic [8:0] out_high [2];
 
+  // Each converter gets its own kept copy of the record, because the
+  // converter compares it with its summary pointer and the formatter sits
+  // apart from the converters.
+  for (genvar conv = 0; conv < NUM_CONV; conv++) begin : g_out_record
+    (* keep *) always_ff @(posedge clk) begin
+      out_record[3*conv +: 3] <= s2_record;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    out_record <= s2_record;
     out_len <= s2_len;
     out_code <= ~joined;
     out_low <= low_sum;

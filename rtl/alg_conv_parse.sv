@@ -79,11 +79,23 @@ module alg_conv_parse
     endcase
   end
 
+  // The bad flag is tested on the characters themselves rather than on their
+  // codes, because it feeds the early fail report straight from the take.
+  logic [N-1:0] char_ok;
+
   always_comb begin
     in_bad = (in_len == '0) || (in_len > FLEN_W'(N));
     for (int i = 0; i < N; i++) begin
       logic [7:0] ch;
       ch = in_text[8*i +: 8];
+      char_ok[i] = ((ch >= 8'h30) && (ch <= 8'h39))
+                || ((ch == 8'h2C) && !foreign_comma)
+                || ((ch == 8'h2E) && !foreign_dot)
+                || ((ch == 8'h7C) && !foreign_bar)
+                || ((ch == 8'h3A) && !foreign_colon);
+      if ((FLEN_W'(i) < in_len) && !char_ok[i]) begin
+        in_bad = 1'b1;
+      end
       case (ch)
         8'h2C: in_code[i] = CODE_COMMA;
         8'h2E: in_code[i] = CODE_DOT;
@@ -91,15 +103,6 @@ module alg_conv_parse
         8'h3A: in_code[i] = CODE_COLON;
         default: in_code[i] = ((ch >= 8'h30) && (ch <= 8'h39)) ? ch[3:0] : CODE_NONE;
       endcase
-      if ((FLEN_W'(i) < in_len) && (in_code[i] == CODE_NONE)) begin
-        in_bad = 1'b1;
-      end
-      if ((FLEN_W'(i) < in_len) && (((in_code[i] == CODE_COMMA) && foreign_comma)
-                                 || ((in_code[i] == CODE_DOT) && foreign_dot)
-                                 || ((in_code[i] == CODE_BAR) && foreign_bar)
-                                 || ((in_code[i] == CODE_COLON) && foreign_colon))) begin
-        in_bad = 1'b1;
-      end
       if (FLEN_W'(i) == in_len) begin
         in_code[i] = CODE_END;
       end else if (FLEN_W'(i) > in_len) begin
@@ -123,7 +126,7 @@ module alg_conv_parse
   logic [7:0]  mark;
   logic [5:0]  first;
   logic        first_found;
-  logic [3:0]  term [2];
+  logic [3:0]  term1;
   logic [3:0]  lane0_digit [5];
   logic [3:0]  lane1_digit [3];
   logic [7:3]  second;
@@ -138,6 +141,9 @@ module alg_conv_parse
   logic        step_error;
   logic        step_last;
   logic [3:0]  shifted [N+1];
+  logic        end0;
+  logic        end1;
+  logic        term0_ok;
 
   always_comb begin
     logic seen;
@@ -153,13 +159,11 @@ module alg_conv_parse
     first_found = seen;
 
     // lane 0: up to five digits before the first mark
-    term[0] = '0;
     for (int s = 1; s <= 5; s++) begin
       lane0_digit[s-1] = '0;
     end
     for (int q = 0; q < 6; q++) begin
       if (first[q]) begin
-        term[0] = term[0] | code[q];
         for (int s = 1; s <= q; s++) begin
           lane0_digit[s-1] = lane0_digit[s-1] | code[q-s];
         end
@@ -177,7 +181,7 @@ module alg_conv_parse
     end
     second = '0;
     second_fit = 1'b0;
-    term[1] = '0;
+    term1 = '0;
     for (int s = 1; s <= 3; s++) begin
       lane1_digit[s-1] = '0;
     end
@@ -186,14 +190,27 @@ module alg_conv_parse
         if (pair[q][n]) begin
           second[q+n+1] = 1'b1;
           second_fit = 1'b1;
-          term[1] = term[1] | code[q+n+1];
+          term1 = term1 | code[q+n+1];
           for (int s = 1; s <= n; s++) begin
             lane1_digit[s-1] = lane1_digit[s-1] | code[q+n+1-s];
           end
         end
       end
     end
-    lane1 = term[0] != CODE_END;
+
+    // The end tests look for the end code at each mark position, which keeps
+    // the OR of the terminators off the loop control.
+    end0 = 1'b0;
+    end1 = 1'b0;
+    for (int q = 0; q < 6; q++) begin
+      end0 = end0 || (first[q] && (code[q] == CODE_END));
+    end
+    for (int q = 1; q <= 3; q++) begin
+      for (int n = 1; n <= 3; n++) begin
+        end1 = end1 || (pair[q][n] && (code[q+n+1] == CODE_END));
+      end
+    end
+    lane1 = !end0;
 
     // expected terminators by kind and number index
     port0 = 1'b0;
@@ -231,6 +248,11 @@ module alg_conv_parse
       end
     endcase
 
+    term0_ok = 1'b0;
+    for (int q = 0; q < 6; q++) begin
+      term0_ok = term0_ok || (first[q] && (code[q] == expect0));
+    end
+
     // A port has one to five digits. A byte needs no test of its own, because
     // a lane 1 number always follows it and is looked for only after a first
     // mark at 1 to 3.
@@ -239,12 +261,12 @@ module alg_conv_parse
     step_error = ((step == 2'd0) && bad)
               || !allow0
               || (port0 && (!first_found || first[0]))
-              || (term[0] != expect0)
+              || !term0_ok
               || (lane1 && (!allow1 || !second_fit));
     // An error does not end the loop early, which keeps the kind checks off
     // the loop control. The error is carried to the field's last step, and
     // the stage registers report it before then.
-    step_last = !lane1 || (term[1] == CODE_END) || (step == 2'd2);
+    step_last = end0 || end1 || (step == 2'd2);
 
     // Codes after the second mark, for the next step. A step reads the first
     // eight codes and moves at most eight, so codes past 15 are read only by
@@ -340,7 +362,7 @@ module alg_conv_parse
     cut_port <= port0;
     cut_lane1 <= lane1;
     cut_colon1 <= colon1;
-    cut_term1 <= term[1];
+    cut_term1 <= term1;
     cut_expect1 <= expect1;
     cut_digit0 <= lane0_digit;
     cut_digit1 <= lane1_digit;

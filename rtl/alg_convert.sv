@@ -72,7 +72,7 @@ module alg_convert
   logic [P-1:0]      format_port_kind;
   logic [P-1:0]      format_bar;
   logic [P-1:0]      formatted;
-  logic [2:0]        formatted_record;
+  logic [3*P-1:0]    formatted_record;
   logic [FLEN_W-1:0] formatted_len;
   logic [FIELD_BYTES*4-1:0] formatted_code;
   logic [15:0]       formatted_sum;
@@ -119,7 +119,7 @@ module alg_convert
       .format_port_kind(format_port_kind[c]),
       .format_bar  (format_bar[c]),
       .formatted   (formatted[c]),
-      .formatted_record(formatted_record),
+      .formatted_record(formatted_record[3*c +: 3]),
       .formatted_len(formatted_len),
       .formatted_code(formatted_code),
       .formatted_sum(formatted_sum),

@@ -47,39 +47,9 @@ module alg_dispatch
 
   // Ones' complement sums. Partial sums are reduced by carry-save adders
   // whose carry out of bit 15 wraps to bit 0, since 2^16 is 1 modulo 0xffff,
-  // and one end-around-carry adder finishes them. The result is 0 only when
-  // every operand is 0, as with an end-around fold of the binary sum.
-  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] half;
-    logic [15:0] gen;
-    logic [15:0] prop;
-    logic [15:0] gen_next;
-    logic [15:0] prop_next;
-    logic [15:0] carry;
-    half = a ^ b;
-    gen = a & b;
-    prop = half;
-    // prefix of generate and propagate over bits i..0
-    for (int level = 0; level < 4; level++) begin
-      for (int i = 0; i < 16; i++) begin
-        if (i >= (1 << level)) begin
-          gen_next[i] = gen[i] | (prop[i] & gen[i - (1 << level)]);
-          prop_next[i] = prop[i] & prop[i - (1 << level)];
-        end else begin
-          gen_next[i] = gen[i];
-          prop_next[i] = prop[i];
-        end
-      end
-      gen = gen_next;
-      prop = prop_next;
-    end
-    // the carry out of bit 15 enters bit 0
-    carry[0] = gen[15];
-    for (int i = 1; i < 16; i++) begin
-      carry[i] = gen[i - 1] | (prop[i - 1] & gen[15]);
-    end
-    return half ^ carry;
-  endfunction
+  // and one end-around-carry prefix adder (alg_prefix_add) finishes them. The
+  // result is 0 only when every operand is 0, as with an end-around fold of
+  // the binary sum.
 
   // carry-save step, returned as {carry, sum}
   function automatic logic [31:0] ones_csa(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
@@ -147,7 +117,28 @@ module alg_dispatch
     return NB_W'((int'(x) + step) % NB);
   endfunction
 
-  assign rec_take = rec_valid & (b_count < (NB_W+1)'(NB));
+  // The full flag is registered from the count of the next cycle, because
+  // the take is the scanner's stall and reaches all of its stages.
+  logic            rec_full;
+  logic [NB_W:0]   b_count_next;
+
+  assign rec_take = rec_valid & ~rec_full;
+  assign b_count_next = b_count + {{NB_W{1'b0}}, rec_take} - {{NB_W{1'b0}}, adv1} - {{NB_W{1'b0}}, adv2};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rec_full <= 1'b0;
+    end else begin
+      rec_full <= b_count_next >= (NB_W+1)'(NB);
+    end
+  end
+
+  // checks start once a reset has been seen
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    checking <= checking | reset;
+  end
 
   always_comb begin
     for (int c = 0; c < NUM_CONV; c++) begin
@@ -200,7 +191,7 @@ module alg_dispatch
         b_tail <= nb_next(b_tail, 1);
       end
       b_head <= adv2 ? nb_next(b_head, 2) : (adv1 ? nb_next(b_head, 1) : b_head);
-      b_count <= b_count + {{NB_W{1'b0}}, rec_take} - {{NB_W{1'b0}}, adv1} - {{NB_W{1'b0}}, adv2};
+      b_count <= b_count_next;
       handed <= handed + {7'd0, adv1} + {7'd0, adv2};
     end
   end
@@ -232,12 +223,56 @@ module alg_dispatch
     assign b_rec[k] = q;
   end
 
+  // Each entry's sums are finished where the entry sits, and a converter's
+  // pointer only picks the finished record, because the pointer steers every
+  // bit of it.
+  field_rec_t b_done_rec [NB];
+
+  for (genvar k = 0; k < NB; k++) begin : g_done
+    logic [15:0] prefix;
+    logic [15:0] fsum;
+
+    alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_prefix_add (
+      .a        (b_rec[k].rec.prefix),
+      .b        (b_rec[k].prefix_carry),
+      .carry_in (1'b0),
+      .sum      (prefix),
+      .carry_out()
+    );
+
+    alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_fsum_add (
+      .a        (b_rec[k].rec.fsum),
+      .b        (b_rec[k].fsum_carry),
+      .carry_in (1'b0),
+      .sum      (fsum),
+      .carry_out()
+    );
+
+    always_comb begin
+      b_done_rec[k] = b_rec[k].rec;
+      b_done_rec[k].prefix = prefix;
+      b_done_rec[k].fsum = fsum;
+    end
+  end
+
   // converter output registers
+  // The pick of each converter is a one-hot copy of its pointer, in kept
+  // copies that each steer a share of the record bits.
+  localparam int OUT_COPIES = 4;
+
+  function automatic logic [NB-1:0] pick_step(input logic [NB-1:0] hot);
+    logic [NB-1:0] out;
+    for (int k = 0; k < NB; k++) begin
+      out[(k + NUM_CONV) % NB] = hot[k];
+    end
+    return out;
+  endfunction
+
   for (genvar c = 0; c < NUM_CONV; c++) begin : g_out
     logic       o_clk;
-    entry_t     next;
     field_rec_t next_rec;
     field_rec_t q;
+    (* keep *) logic [OUT_COPIES*NB-1:0] pick;
 
     alg_clock_gate u_gate (
       .clk    (clk),
@@ -246,11 +281,33 @@ module alg_dispatch
       .gclk   (o_clk)
     );
 
+    for (genvar copy = 0; copy < OUT_COPIES; copy++) begin : g_pick
+      (* keep *) always_ff @(posedge clk) begin
+        if (reset) begin
+          pick[copy*NB +: NB] <= NB'(1) << (c % NB);
+        end else if (load_c[c]) begin
+          pick[copy*NB +: NB] <= pick_step(pick[copy*NB +: NB]);
+        end
+      end
+    end
+
     always_comb begin
-      next = b_rec[c_ptr[c]];
-      next_rec = next.rec;
-      next_rec.prefix = ones_add(next.rec.prefix, next.prefix_carry);
-      next_rec.fsum = ones_add(next.rec.fsum, next.fsum_carry);
+      for (int index = 0; index < $bits(field_rec_t); index++) begin
+        logic bit_value;
+        bit_value = 1'b0;
+        for (int k = 0; k < NB; k++) begin
+          bit_value = bit_value | (pick[(index % OUT_COPIES)*NB + k] & b_done_rec[k][index]);
+        end
+        next_rec[index] = bit_value;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (~reset & checking) begin
+        for (int copy = 0; copy < OUT_COPIES; copy++) begin
+          assert (pick[copy*NB +: NB] == (NB'(1) << c_ptr[c]));
+        end
+      end
     end
 
     always_ff @(posedge o_clk) begin
@@ -311,10 +368,38 @@ module alg_dispatch
   assign line_step = ones_csa(desc_sp_line[15:0], {4'd0, desc_sp_line[27:16]}, desc_sp_base);
   assign all_step = ones_csa(desc_sp_all[15:0], {4'd0, desc_sp_all[27:16]}, desc_sp_base);
 
+  logic [15:0] psum_orig;
+  logic [15:0] psum_line;
+  logic [15:0] psum_all;
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_orig_add (
+    .a        (desc_st_raw[15:0]),
+    .b        ({4'd0, desc_st_raw[27:16]}),
+    .carry_in (1'b0),
+    .sum      (psum_orig),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_line_add (
+    .a        (line_step[15:0]),
+    .b        (line_step[31:16]),
+    .carry_in (1'b0),
+    .sum      (psum_line),
+    .carry_out()
+  );
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_all_add (
+    .a        (all_step[15:0]),
+    .b        (all_step[31:16]),
+    .carry_in (1'b0),
+    .sum      (psum_all),
+    .carry_out()
+  );
+
   always_ff @(posedge clk) begin
-    psum_orig_q <= ones_add(desc_st_raw[15:0], {4'd0, desc_st_raw[27:16]});
-    psum_line_q <= ones_add(line_step[15:0], line_step[31:16]);
-    psum_all_q <= ones_add(all_step[15:0], all_step[31:16]);
+    psum_orig_q <= psum_orig;
+    psum_line_q <= psum_line;
+    psum_all_q <= psum_all;
   end
 
   always_comb begin
@@ -556,16 +641,28 @@ module alg_dispatch
   end
 
   // sd_valid is set once every record counted in the descriptor has been
-  // handed, judged on the counts of the next cycle.
+  // handed, judged on the counts of the next cycle. The count of each case
+  // is compared apart and the free flag picks last, because the back's ready
+  // reaches it.
+  logic [7:0] behind_free;
+  logic [7:0] behind_late;
+  logic [7:0] behind_hold;
+  logic       valid_next;
+
   assign out_records_next = count_next[7:0];
   assign handed_next = handed + {7'd0, adv1} + {7'd0, adv2};
   assign behind_next = handed_next - out_records_next;
+  assign behind_free = handed_next - out_next.records;
+  assign behind_late = handed_next - out_fixed.records;
+  assign behind_hold = handed_next - out_records;
+  assign valid_next = out_free ? ((q_any | dh_valid | desc_push) & ~behind_free[7])
+                               : (late_q ? ~behind_late[7] : ~behind_hold[7]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_q <= 1'b0;
     end else begin
-      valid_q <= (out_load | (out_valid & ~pop)) & (behind_next < 8'd128);
+      valid_q <= valid_next;
     end
   end
 
@@ -605,6 +702,8 @@ module alg_dispatch
       assert (!(desc_push & desc_full));
       assert (!(q_push & (q_count == DQ_W'(STORE)) & ~q_pop));
       assert (!(valid_q & ~out_valid));
+      assert (rec_full == (b_count >= (NB_W+1)'(NB)));
+      assert (valid_next == ((out_load | (out_valid & ~pop)) & (behind_next < 8'd128)));
     end
   end
 

@@ -258,12 +258,13 @@ module alg_flow
 
   // the waiting context write
   // The waiting flag has copies of its own for the ingress's room, for the
-  // macro's address and data, and for the merges of the kept rows, because
-  // each group is wide or far from the others.
+  // two halves of the macro's write, and for the merges of the kept rows,
+  // because each group is wide or far from the others.
   logic        pend_valid;
-  (* keep *) logic pend_force;
-  (* keep *) logic pend_macro;
-  (* keep *) logic pend_merge;
+  (* keep *) logic [3:0] pend_copy;
+  logic        pend_force;
+  logic [1:0]  pend_macro;
+  logic        pend_merge;
   logic [7:0]  pend_row;
   logic [1:0]  pend_flow2;
   logic [63:0] pend_data;
@@ -271,15 +272,17 @@ module alg_flow
 
   // A waiting write to the same row is not in the kept row yet. Whether it
   // meets the head row is registered with the head, below.
+  // The entry select is registered one-hot, in a copy for each half of the
+  // row, because it steers the macro's write data.
   logic [63:0] head_row;
-  logic        pend_head_row;
   logic        pend_head_pair;
   logic [15:0] head_pair_now;
+  (* keep *) logic [7:0] pend_head_hot;
 
   always_comb begin
     head_row = head_data;
     for (int k = 0; k < 4; k++) begin
-      if (pend_head_row & (pend_flow2 == 2'(k))) begin
+      if (pend_head_hot[4*(k/2) + k]) begin
         head_row[16*k +: 16] = pend_data[16*k +: 16];
       end
     end
@@ -320,9 +323,12 @@ module alg_flow
   assign write_force = pend_force & ctx_wr_valid;
   assign write_hold = ctx_read_next & ~write_force;
   assign issue_new = ctx_wr_valid & ~pend_valid & ~write_hold & ~clearing;
-  assign write_now = (pend_valid & ~write_hold) | issue_new;
-  assign wr_row = pend_macro ? pend_row : head_addr;
-  assign wr_data = pend_macro ? pend_data : new_row;
+  // The scanner's write flag comes from far, so it only selects between the
+  // two outcomes of the local flags.
+  assign write_now = ctx_wr_valid ? (pend_valid | (~ctx_read_next & ~clearing)) : (pend_valid & ~ctx_read_next);
+  assign wr_row = pend_macro[0] ? pend_row : head_addr;
+  assign wr_data[31:0] = pend_macro[0] ? pend_data[31:0] : new_row[31:0];
+  assign wr_data[63:32] = pend_macro[1] ? pend_data[63:32] : new_row[63:32];
   assign wr_flow2 = pend_merge ? pend_flow2 : head_flow2;
   assign wr_pair = pend_merge ? pend_pair : new_pair;
 
@@ -345,29 +351,19 @@ module alg_flow
     end
   end
 
-  (* keep *) always_ff @(posedge clk) begin
-    if (reset) begin
-      pend_force <= 1'b0;
-    end else begin
-      pend_force <= pend_valid_next;
+  for (genvar copy = 0; copy < 4; copy++) begin : g_pend_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        pend_copy[copy] <= 1'b0;
+      end else begin
+        pend_copy[copy] <= pend_valid_next;
+      end
     end
   end
 
-  (* keep *) always_ff @(posedge clk) begin
-    if (reset) begin
-      pend_macro <= 1'b0;
-    end else begin
-      pend_macro <= pend_valid_next;
-    end
-  end
-
-  (* keep *) always_ff @(posedge clk) begin
-    if (reset) begin
-      pend_merge <= 1'b0;
-    end else begin
-      pend_merge <= pend_valid_next;
-    end
-  end
+  assign pend_force = pend_copy[0];
+  assign pend_macro = pend_copy[2:1];
+  assign pend_merge = pend_copy[3];
 
   // The waiting write is loaded on every write, since one that goes straight
   // to the macro leaves pend_valid low.
@@ -391,13 +387,13 @@ module alg_flow
   // read while it was waiting, and a write still waiting when the next one is
   // formed goes into that one's row above. The entry of the scanner's segment
   // also takes a write decided in this cycle. Each row is matched against both
-  // possible writes, and the waiting flag only picks the result.
-  function automatic logic [3:0] write_hits(input logic [7:0] row_addr, input logic [7:0] a_row,
-                                            input logic [1:0] a_flow2, input logic [7:0] b_row,
-                                            input logic [1:0] b_flow2, input logic pick_a);
+  // possible writes, and the waiting flag only picks the result. The row
+  // matches are registered a cycle ahead, below.
+  function automatic logic [3:0] write_hits(input logic at_pend, input logic at_head, input logic pick_pend,
+                                            input logic [1:0] pend_entry, input logic [1:0] head_entry);
     logic [3:0] hits;
     for (int k = 0; k < 4; k++) begin
-      hits[k] = pick_a ? ((a_row == row_addr) & (a_flow2 == 2'(k))) : ((b_row == row_addr) & (b_flow2 == 2'(k)));
+      hits[k] = pick_pend ? (at_pend & (pend_entry == 2'(k))) : (at_head & (head_entry == 2'(k)));
     end
     return hits;
   endfunction
@@ -411,6 +407,17 @@ module alg_flow
     return out;
   endfunction
 
+  // whether each kept row, and the row being pushed, is the waiting write's
+  // row or the head's row, and the same for their own pairs
+  logic [QDEPTH-1:0] row_pend;
+  logic [QDEPTH-1:0] row_head;
+  logic [QDEPTH-1:0] pair_pend;
+  logic [QDEPTH-1:0] pair_head;
+  logic              push_pend;
+  logic              push_head;
+  logic              push_pair_pend;
+  logic              push_pair_head;
+
   logic        q_push;
   logic        q_pop;
   logic [63:0] push_row;
@@ -418,7 +425,7 @@ module alg_flow
 
   assign q_push = rd_wait;
   assign q_pop = ctx_wr_valid;
-  assign push_hits = write_hits(rd_row, pend_row, pend_flow2, head_addr, head_flow2, pend_merge);
+  assign push_hits = write_hits(push_pend, push_head, pend_merge, pend_flow2, head_flow2);
   assign push_row = merge_row(ctx_rdata, push_hits, write_now, wr_pair);
 
   always_ff @(posedge clk) begin
@@ -451,15 +458,15 @@ module alg_flow
   logic [15:0] push_pair;
   logic        push_pair_hit;
 
-  // hits of the write on every kept row, from flops, shared by the updates
-  // below and by the head and segment picks
+  // hits of the write on every kept row, shared by the updates below and by
+  // the head and segment picks
   always_comb begin
     for (int i = 0; i < QDEPTH; i++) begin
-      q_hits[i] = write_hits(q_row[i], pend_row, pend_flow2, head_addr, head_flow2, pend_merge);
-      q_pair_hit[i] = q_hits[i][q_flow2[i]];
+      q_hits[i] = write_hits(row_pend[i], row_head[i], pend_merge, pend_flow2, head_flow2);
+      q_pair_hit[i] = pend_merge ? pair_pend[i] : pair_head[i];
     end
     push_pair = ctx_rdata[{rd_flow2, 4'b0000} +: 16];
-    push_pair_hit = push_hits[rd_flow2];
+    push_pair_hit = pend_merge ? push_pair_pend : push_pair_head;
   end
 
   always_comb begin
@@ -532,10 +539,16 @@ module alg_flow
   assign head_pair_base = head_push ? push_pair : q_pair[head_next];
   assign head_pair_hit = head_push ? push_pair_hit : q_pair_hit[head_next];
 
+  logic [7:0] head_row_next;
+  logic [1:0] head_flow2_next;
+
+  assign head_row_next = q_row_next[head_next];
+  assign head_flow2_next = q_flow2_next[head_next];
+
   always_ff @(posedge clk) begin
     head_data <= merge_row(head_base, head_hits, write_now, wr_pair);
-    head_addr <= q_row_next[head_next];
-    head_flow2 <= q_flow2_next[head_next];
+    head_addr <= head_row_next;
+    head_flow2 <= head_flow2_next;
     head_dir <= q_dir_next[head_next];
     head_syn <= q_syn_next[head_next];
     head_pair <= (write_now & head_pair_hit) ? wr_pair : head_pair_base;
@@ -547,16 +560,48 @@ module alg_flow
 
   assign pend_row_next = ctx_wr_valid ? head_addr : pend_row;
   assign pend_flow2_next = ctx_wr_valid ? head_flow2 : pend_flow2;
-  assign pend_row_meets = pend_valid_next & (pend_row_next == q_row_next[head_next]);
+  assign pend_row_meets = pend_valid_next & (pend_row_next == head_row_next);
+
+  logic [3:0] pend_head_hot_next;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pend_head_hot_next[k] = pend_row_meets & (pend_flow2_next == 2'(k));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pend_head_row <= 1'b0;
       pend_head_pair <= 1'b0;
     end else begin
-      pend_head_row <= pend_row_meets;
-      pend_head_pair <= pend_row_meets & (pend_flow2_next == q_flow2_next[head_next]);
+      pend_head_pair <= pend_row_meets & (pend_flow2_next == head_flow2_next);
     end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_pend_head_hot
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        pend_head_hot[4*copy +: 4] <= 4'd0;
+      end else begin
+        pend_head_hot[4*copy +: 4] <= pend_head_hot_next;
+      end
+    end
+  end
+
+  // row matches of the next cycle
+  // The pushed row of the next cycle is the flow of this cycle's beat, since
+  // the read registers load every cycle.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QDEPTH; i++) begin
+      row_pend[i] <= q_row_next[i] == pend_row_next;
+      row_head[i] <= q_row_next[i] == head_row_next;
+      pair_pend[i] <= {q_row_next[i], q_flow2_next[i]} == {pend_row_next, pend_flow2_next};
+      pair_head[i] <= {q_row_next[i], q_flow2_next[i]} == {head_row_next, head_flow2_next};
+    end
+    push_pend <= b_flow[9:2] == pend_row_next;
+    push_head <= b_flow[9:2] == head_row_next;
+    push_pair_pend <= b_flow == {pend_row_next, pend_flow2_next};
+    push_pair_head <= b_flow == {head_row_next, head_flow2_next};
   end
 
   // entry of the scanner's segment, with writes not yet in its kept row
@@ -564,8 +609,6 @@ module alg_flow
   // registers a cycle ahead, for the entry that this beat or the one loaded
   // behind it will have, so that the scanner's context lookup starts from
   // flops.
-  logic [7:0]  seg_row_addr;
-  logic [1:0]  seg_flow2;
   logic        seg_dir;
   logic [15:0] seg_kept;
   logic [15:0] seg_pair;
@@ -574,60 +617,70 @@ module alg_flow
   assign q_tail_now = q_tail;
   assign load_entry = f1_valid ? f1_beat[1:0] : b_entry;
 
-  logic [7:0] seg_row_next;
-  logic [1:0] seg_flow2_next;
-  logic       seg_pend;
-  logic       seg_head;
+  // Both picks, for the beat that loads and for the beat that stays, are
+  // formed in full, and the scanner's run only selects between them, because
+  // it comes late.
+  logic [7:0]  pick_row [2];
+  logic [1:0]  pick_flow2 [2];
+  logic        pick_dir [2];
+  logic [15:0] pick_kept [2];
+  logic        pick_pend [2];
+  logic        pick_head [2];
+  logic        seg_pend;
+  logic        seg_head;
 
   always_comb begin
-    if (f0_take) begin
-      seg_row_next = q_row_next[load_entry];
-      seg_flow2_next = q_flow2_next[load_entry];
-    end else begin
-      seg_row_next = q_row_next[f_entry];
-      seg_flow2_next = q_flow2_next[f_entry];
+    for (int side = 0; side < 2; side++) begin
+      logic [1:0]  entry;
+      logic        pushed;
+      logic [15:0] base;
+      logic        hit;
+      entry = (side == 0) ? load_entry : f_entry;
+      pushed = q_push & (q_tail == entry);
+      base = pushed ? push_pair : q_pair[entry];
+      hit = pushed ? push_pair_hit : q_pair_hit[entry];
+      pick_row[side] = q_row_next[entry];
+      pick_flow2[side] = q_flow2_next[entry];
+      pick_dir[side] = q_dir_next[entry];
+      pick_kept[side] = (write_now & hit) ? wr_pair : base;
+      pick_pend[side] = pend_valid_next & (pend_row_next == pick_row[side]) & (pend_flow2_next == pick_flow2[side]);
+      pick_head[side] = (head_row_next == pick_row[side]) & (head_flow2_next == pick_flow2[side]);
     end
   end
 
-  logic        load_push;
-  logic        stay_push;
-  logic [15:0] seg_base;
-  logic        seg_hit;
-
-  assign load_push = q_push & (q_tail == load_entry);
-  assign stay_push = q_push & (q_tail == f_entry);
-
-  always_comb begin
-    if (f0_take) begin
-      seg_base = load_push ? push_pair : q_pair[load_entry];
-      seg_hit = load_push ? push_pair_hit : q_pair_hit[load_entry];
-    end else begin
-      seg_base = stay_push ? push_pair : q_pair[f_entry];
-      seg_hit = stay_push ? push_pair_hit : q_pair_hit[f_entry];
-    end
-  end
+  // Both sides are registered and the registered run picks after the flops,
+  // because synthesis would otherwise share the pick logic and put run
+  // ahead of it.
+  logic [15:0] side_kept [2];
+  logic        side_dir [2];
+  logic        side_pend [2];
+  logic        side_head [2];
+  logic        took;
 
   always_ff @(posedge clk) begin
-    seg_row_addr <= seg_row_next;
-    seg_flow2 <= seg_flow2_next;
-    seg_kept <= (write_now & seg_hit) ? wr_pair : seg_base;
-    if (f0_take) begin
-      seg_dir <= q_dir_next[load_entry];
-    end else begin
-      seg_dir <= q_dir_next[f_entry];
-    end
+    side_kept <= pick_kept;
+    side_dir <= pick_dir;
   end
 
   // whether the waiting write and the head meet the segment's pair, a cycle ahead
   always_ff @(posedge clk) begin
     if (reset) begin
-      seg_pend <= 1'b0;
-      seg_head <= 1'b0;
+      side_pend[0] <= 1'b0;
+      side_pend[1] <= 1'b0;
+      side_head[0] <= 1'b0;
+      side_head[1] <= 1'b0;
+      took <= 1'b0;
     end else begin
-      seg_pend <= pend_valid_next & (pend_row_next == seg_row_next) & (pend_flow2_next == seg_flow2_next);
-      seg_head <= (q_row_next[head_next] == seg_row_next) & (q_flow2_next[head_next] == seg_flow2_next);
+      side_pend <= pick_pend;
+      side_head <= pick_head;
+      took <= f0_take;
     end
   end
+
+  assign seg_kept = took ? side_kept[0] : side_kept[1];
+  assign seg_dir = took ? side_dir[0] : side_dir[1];
+  assign seg_pend = took ? side_pend[0] : side_pend[1];
+  assign seg_head = took ? side_head[0] : side_head[1];
 
   always_comb begin
     seg_pair = seg_kept;
@@ -738,6 +791,17 @@ module alg_flow
     if (~reset & init_done) begin
       assert (ctx_space == (({1'b0, q_count} + {3'd0, rd_wait}) < 4'd4));
       assert (!ctx_read | ctx_read_next);
+      assert (write_now == ((pend_valid & ~write_hold) | issue_new));
+      for (int i = 0; i < QDEPTH; i++) begin
+        assert (row_pend[i] == (q_row[i] == pend_row));
+        assert (row_head[i] == (q_row[i] == head_addr));
+        assert (pair_pend[i] == ({q_row[i], q_flow2[i]} == {pend_row, pend_flow2}));
+        assert (pair_head[i] == ({q_row[i], q_flow2[i]} == {head_addr, head_flow2}));
+      end
+      assert (push_pend == (rd_row == pend_row));
+      assert (push_head == (rd_row == head_addr));
+      assert (push_pair_pend == ({rd_row, rd_flow2} == {pend_row, pend_flow2}));
+      assert (push_pair_head == ({rd_row, rd_flow2} == {head_addr, head_flow2}));
     end
   end
 
@@ -751,7 +815,7 @@ module alg_flow
   logic              rd_issued;
   logic              fwd_hit_next;
   logic [4:0]        read_pick_next;
-  (* keep *) logic [4:0] read_pick [READ_COPIES];
+  (* keep *) logic [5*READ_COPIES-1:0] read_pick;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -787,7 +851,7 @@ module alg_flow
 
   for (genvar copy = 0; copy < READ_COPIES; copy++) begin : g_read_pick
     (* keep *) always_ff @(posedge fwd_clk) begin
-      read_pick[copy] <= read_pick_next;
+      read_pick[5*copy +: 5] <= read_pick_next;
     end
   end
 
@@ -867,11 +931,11 @@ module alg_flow
 
   always_comb begin
     for (int b = 0; b < 128; b++) begin
-      read_word[b] = (read_pick[b / READ_PART][4] & fwd_word[b])
-                   | (read_pick[b / READ_PART][0] & bank_rdata[0][b])
-                   | (read_pick[b / READ_PART][1] & bank_rdata[1][b])
-                   | (read_pick[b / READ_PART][2] & bank_rdata[2][b])
-                   | (read_pick[b / READ_PART][3] & bank_rdata[3][b]);
+      read_word[b] = (read_pick[5*(b / READ_PART) + 4] & fwd_word[b])
+                   | (read_pick[5*(b / READ_PART) + 0] & bank_rdata[0][b])
+                   | (read_pick[5*(b / READ_PART) + 1] & bank_rdata[1][b])
+                   | (read_pick[5*(b / READ_PART) + 2] & bank_rdata[2][b])
+                   | (read_pick[5*(b / READ_PART) + 3] & bank_rdata[3][b]);
     end
   end
 

@@ -338,7 +338,15 @@ module alg_ingress
     take_input = in_ready & ((count == 2'd0) | (pop & (count == 2'd1)));
     flags_kept = flags_of(head_kept, head_sop_kept, head_eop_kept, open_next, half_next);
     flags_input = flags_of(1'b1, in_sop, in_eop, open_next, half_next);
-    flags_next = (in_valid & take_input) ? flags_input : flags_kept;
+    // When the input is taken nothing else is left for the head, so the kept
+    // flags with a valid term are low then, and the others are don't-care
+    // without a beat. in_valid therefore only gates the valid terms of the
+    // input flags, in the last gate before the register.
+    flags_next = take_input ? flags_input : flags_kept;
+    flags_next.first_wait = take_input ? (in_valid & flags_input.first_wait) : flags_kept.first_wait;
+    flags_next.in_order = take_input ? (in_valid & flags_input.in_order) : flags_kept.in_order;
+    flags_next.abort_kind = take_input ? (in_valid & flags_input.abort_kind) : flags_kept.abort_kind;
+    flags_next.stray = take_input ? (in_valid & flags_input.stray) : flags_kept.stray;
   end
 
   always_ff @(posedge clk) begin
@@ -366,6 +374,7 @@ module alg_ingress
 
   always_ff @(posedge clk) begin
     if (~reset & init_done) begin
+      assert (!take_input | ~(flags_kept.first_wait | flags_kept.in_order | flags_kept.abort_kind | flags_kept.stray));
       assert (first_wait == (head_valid & head_sop & ~head_eop & ~open));
       assert (head_in_order == (head_valid & (head_sop ? ~open : open)));
       assert (head_abort_kind == (head_valid & head_sop & open));
