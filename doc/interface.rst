@@ -247,7 +247,9 @@ acknowledge each pass a synchronizer.
      - RW
      - 0x100
      - bits 15 to 0, carry age unit, 0 for none. A slot is dropped between 2
-       and 3 times ``CARRY_AGE`` x 64 cycles after it was written
+       and 3 times ``CARRY_AGE`` x 64 cycles after it was written, and up
+       to two cycles later for each other slot that ages out at the same
+       step, because aged slots are dropped one every two cycles
    * - 0x040
      - SEGMENTS
      - RO
