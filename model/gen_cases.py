@@ -34,7 +34,9 @@ SEGMENTS = 0x040
 SYN_BURST_WAIT = 1540
 
 # Cycles from the CARRY_AGE write to the SYNs whose owner checks meet the age sweep of their own slots,
-# on the same assumption. The slots age out 1,152 cycles after the write.
+# on the same assumption. The slots age out 1,152 cycles after the write. The sweep takes an aged slot
+# every other cycle, so only one parity of the offset meets it. Which one changes with the traffic before
+# the case (a case sent alone meets it at even offsets, the carry run at odd ones), so it is sent at both.
 SYN_SWEEP_WAIT = 1110
 
 # Cycles from the last beat of a train of growing segments to the reset, one round for each, the train's
@@ -409,7 +411,7 @@ def syn_train(case, rng):
     case.regs()
 
 
-def owner_checks_in_sweep(case, rng):
+def owner_checks_in_sweep(case, rng, wait, first_flow):
     """Owner checks that compare in the cycle in which the age sweep finds their own slot."""
     # Slots are taken in blocks of four: the direction 1 slot that the owner check reads (a multiple of
     # four, so even), the flow's direction 0 slot, and the slots of two other flows. All 80 are written
@@ -417,23 +419,24 @@ def owner_checks_in_sweep(case, rng):
     case.apb_write(CARRY_AGE, 0)
     case.apb_write(CARRY_AGE, 6)
     case.anchor()
-    flows = [Connection(860 + index) for index in range(20)]
-    others = [Connection(880 + index) for index in range(40)]
+    flows = [Connection(first_flow + index) for index in range(20)]
+    others = [Connection(first_flow + 20 + index) for index in range(40)]
     for index, connection in enumerate(flows):
         for direction in (1, 0):
             line = port_line(ip("10.6.%d.%d" % (index, direction)), 0xB00 + 2 * index + direction)
             case.send(connection.segment(direction, filler(12, rng) + line[:8]))
         for other in others[2 * index:2 * index + 2]:
-            line = port_line(ip("10.7.%d.1" % (other.flow - 880)), 0xC00 + other.flow)
+            line = port_line(ip("10.7.%d.1" % (other.flow - first_flow - 20)), 0xC00 + other.flow)
             case.send(other.segment(0, filler(12, rng) + line[:9]))
 
-    # One SYN every three cycles, starting just before the sweep. A live check stalls the sweep in its
-    # compare cycle, so the next check meets the sweep again. In this RTL checks meet the sweep for SYN
-    # starts from 1,098 to 1,124 cycles after the write.
-    case.wait_anchor(SYN_SWEEP_WAIT)
+    # One SYN every five cycles, starting just before the sweep. A live check stalls the sweep in its
+    # compare cycle, and at this spacing the later checks then meet the sweep too. In this RTL, sent
+    # alone after a reset, checks meet the sweep for even SYN starts from 1,088 to 1,124 cycles after the
+    # write.
+    case.wait_anchor(wait)
     for connection in flows:
         case.send(connection.segment(0, b"", flags=SYN, ack=0))
-        case.wait(1)
+        case.wait(3)
     case.wait(100)
     case.engine.age_out()
     case.apb_write(CARRY_AGE, 0x100)
@@ -628,6 +631,16 @@ def run_ftp():
     case.send(Connection(8).segment(0, filler(30, rng)))
     case.wait(600)
     case.cfg(CFG_PINHOLE_READY, 100)
+
+    # PORT texts whose ones' complement sum is 0xffff, so that the field sum's adder has every low bit
+    # propagating and no carry at all. Each text goes in four segments in a row, one field each, so that the
+    # four records take every entry of the dispatch's record buffer.
+    for index, (address, port) in enumerate(((3253557600, 23780), (2965589846, 16548), (1297928388, 9671))):
+        for copy in range(4):
+            flow = Connection(40 + 4 * index + copy)
+            case.nat.set((flow.flow, 0, PORT, address, port), address=ip("10.0.40.%d" % (index + 1)),
+                         port=1000 + copy)
+            case.send(flow.segment(0, filler(11 + 3 * copy, rng) + port_line(address, port) + filler(10, rng)))
     case.regs()
     return case
 
@@ -755,6 +768,27 @@ def run_sip():
     flow = Connection(206, SIP)
     message = sip_message(b"BYE sip:bob@example.com SIP/2.0", [b"Via: SIP/2.0/UDP 10.0.6.1:5060;branch=z9hG4bK6"])
     case.send(flow.segment(0, b"\r\n" + message))
+
+    # A Content-Length of 000000 is a zero-length body written in six digits. The scanner takes at most
+    # five as a length field, so it ends the body at the blank line itself, while the lanes, which saw a
+    # Content-Length other than 0, stay in the body region. The blank line ends at every lane of the
+    # next-to-last beat, and keep-alive CR LFs run into the last beat.
+    for lane in range(16):
+        flow = Connection(220 + lane, SIP)
+        address = "10.0.20.%d" % (lane + 1)
+        case.nat.set((220 + lane, 0, VIA, ip(address), 5060), address=ip("203.0.113.%d" % (100 + lane)),
+                     port=5070)
+        pad = 0
+        while True:
+            headers = [b"Via: SIP/2.0/UDP %s:5060;branch=z9hG4bK%s" % (address.encode(), b"7" * pad),
+                       b"CSeq: 2 BYE", b"Content-Length: 000000"]
+            message = b"\r\n".join([b"BYE sip:bob@example.com SIP/2.0"] + headers) + b"\r\n\r\n"
+            if (20 + len(message) - 1) % 16 == lane:
+                break
+            pad += 1
+        trailer = 16 - lane + lane % 2 + 2 * (lane % 4)
+        assert 16 <= lane + trailer <= 31
+        case.send(flow.segment(0, message + b"\r\n" * (trailer // 2)))
     case.regs()
     return case
 
@@ -965,6 +999,23 @@ def run_carry():
     case.wait(200)
     case.regs()
 
+    # Two-beat segments of the four flows of a context row, back to back, each leaving a PORT line in a
+    # carry slot. A write that waits for the next first beat's read reaches the macro in the cycle before
+    # the next segment's own write, which must then take it from the kept row and not lose the entry.
+    row_rng = random.Random(707)
+    rests = []
+    for index in range(12):
+        row = 40 + index
+        order = (0, 1, 2, 3) if index % 2 == 0 else (1, 0, 3, 2)
+        for entry in order:
+            connection = Connection(4 * row + entry)
+            line = port_line(ip("10.9.%d.%d" % (index, entry)), 0x900 + 4 * index + entry)
+            case.send(connection.segment(0, b"\r\n" + line[:10]))
+            rests.append((connection, line[10:]))
+    case.wait(300)
+    for connection, rest in rests:
+        case.send(connection.segment(0, rest + filler(10, row_rng)))
+
     # All 128 slots are held before the first of them ages, so the aged-slot search then goes over every
     # slot number. The age unit of 512 cycles is longer than the writes take.
     case.apb_write(CARRY_AGE, 8)
@@ -993,7 +1044,8 @@ def run_carry():
     case.regs()
 
     syn_train(case, rng)
-    owner_checks_in_sweep(case, rng)
+    owner_checks_in_sweep(case, rng, SYN_SWEEP_WAIT, 860)
+    owner_checks_in_sweep(case, rng, SYN_SWEEP_WAIT + 1, 920)
     return case
 
 
