@@ -142,7 +142,8 @@ Runs
        letter or a mark that its kind never takes, and eighteen that end 0, 16
        or 48 bytes after a field whose numbers are out of range or of the wrong
        count (a PORT address octet or port byte of 256, PORT with five or with
-       seven numbers, a 227 number of 300, an EPRT port of 65536)
+       seven numbers, a 227 number of 300, an EPRT port of 65536), and three
+       PORT texts whose field sum is 0xffff, each in four segments in a row
      - Field table; design review case of growth across a staging word
    * - ``test=sip``
      - One-segment INVITE whose ``c=`` and ``m=`` change length, compact forms
@@ -153,8 +154,10 @@ Runs
        messages whose new Content-Length runs from 530 to 4,040 (the last in a
        4,096-byte output segment), letters inside a ``c=`` address and an
        ``m=`` port, a body whose last line is a long ``m=`` line without
-       CR LF, and an INVITE with six 8-byte media lines (``m=a N``), two fields
-       to a beat
+       CR LF, an INVITE with six 8-byte media lines (``m=a N``), two fields
+       to a beat, and sixteen BYE messages with a Content-Length of 000000
+       whose blank line ends at each lane of the next-to-last beat, with
+       keep-alive CR LFs in the last beat
      - SIP messages; design review case of the split INVITE
    * - ``test=carry``
      - PORT, 227 and EPRT lines split in the keyword and in the field in both
@@ -182,8 +185,10 @@ Runs
        after each of its prefixes and the 227 and 229 replies cut at their
        opener, with the rest at every first payload lane, three SYNs
        without ACK at line rate on flows that hold slots in both directions,
-       and 20 SYNs without ACK, one every three cycles, whose owner checks meet
-       the age sweep of their own slots
+       two-beat segments of the four flows of twelve context rows, back to
+       back, each leaving a PORT line in a slot, and twice 20 SYNs without ACK,
+       one every five cycles, whose owner checks meet the age sweep of their
+       own slots, started 1,110 and 1,111 cycles after the ``CARRY_AGE`` write
      - Context and carry; design review cases of the lost tail, the shared
        context row and the carry that never ends
    * - ``test=seqmap``
@@ -414,14 +419,15 @@ module.
        context row at the queue head
    * - ``alg_delta``
      - 1
-     - a new Content-Length of 10,000 or more, which no segment of 4,096 bytes
-       can hold
+     - a new Content-Length of 10,000 or more, which no message whose body
+       lies in one 4,096-byte segment has, although this RTL reaches it for a
+       Content-Length of 8,192 or more, whose body end it takes modulo 8,192
    * - ``alg_stage_write``
      - 1
      - ``os_end_late``, an oversize end while a staging word is still queued
 
 The causes are read from the conditions. Only the ``alg_delta`` arm has been
-shown unreachable, by the segment size. The keyword cuts of the carry run now
+shown unreachable by inputs that the specification allows to be rewritten. The keyword cuts of the carry run now
 reach the lanes' 227 and 229 codes cut after two or three digits and the
 scanner's wait-phase resume, which were missed before.
 
@@ -509,6 +515,18 @@ cases the check caught 30 and 17. The runs that catch the mutants that survived 
        replies cut at their opener, in both letter cases, with the rest at
        first payload lanes 4, 8, 12 and 0, once right behind its head and once
        read back from the slot, in carry
+   * - The queue head's row taken without the pushed entry (``head_push``
+       stuck at 1 in ``head_hits``, ``alg_flow``)
+     - Two-beat segments of the four flows of twelve context rows, back to
+       back, each leaving a PORT line in a slot, in carry
+   * - The carry into bit 15 of the fourth descriptor slot's field sum
+       (``g_done[3].u_fsum_add`` in ``alg_dispatch``)
+     - Three PORT texts whose field sum is 0xffff, each in four segments in a
+       row, in ftp
+   * - The body length flag after a blank-line load (``body_le_len`` in
+       ``alg_scan``)
+     - BYE messages with a Content-Length of 000000 whose blank line ends at
+       each lane of the next-to-last beat, in sip
 
 The owner-check case works as follows. The carry unit holds an age drop back
 in the cycle after an owner check has dropped the same slot, so that the slot
@@ -519,12 +537,14 @@ which the aged-slot search finds its slot. At the end of carry, 20 flows each
 hold a slot in both directions and 40 more flows hold one, in blocks of four
 slots with the checked slot at a multiple of four. All 80 slots are written in
 one age unit (``CARRY_AGE`` at 6), and SYNs without ACK on the 20 flows follow
-one every three cycles, starting just before the sweep. A live check stalls
-the sweep in its compare cycle, so once a check meets the sweep the later ones
-meet it too. On this RTL checks meet the sweep for SYN starts from 1,098 to
-1,124 cycles after the ``CARRY_AGE`` write, and the case starts them at 1,110.
-Ten checks meet the sweep there, and a scratch build with the fault put in by
-hand read ``CARRY_DROPS`` 10 above the model. Like the SYN burst before it, the
+one every five cycles, starting just before the sweep. The sweep takes an aged
+slot every other cycle, and at this spacing once a check meets it the later
+ones do too. Only one parity of the start offset meets the sweep, and which one
+depends on the traffic before the case. Sent alone after a reset, the checks
+meet it for even starts from 1,088 to 1,124 cycles after the write. The case is
+therefore sent twice, at 1,110 and at 1,111, on flows 860 to 919 and 920 to
+979. A scratch build with the fault put in by hand read ``CARRY_DROPS`` 13 and
+then 27 above the model. Like the SYN burst before it, the
 case assumes that the age unit starts again when ``CARRY_AGE`` is written after
 a zero.
 
@@ -681,6 +701,17 @@ the counts, but fewer drops wait at once and the merge mutant can escape.
 
 Not covered
 -----------
+
+Two faults of the scanner against the specification's SIP messages section
+were found by scratch probes of the bench on the eighth round's RTL and are
+not yet bench cases, because each fails on this RTL. The body end is taken as
+the body start plus the Content-Length modulo 8,192, so a message with a
+Content-Length of 8,192 or more and a short body is rewritten where it must
+be counted as unsupported (lengths 8,312, 10,192 and 16,684 gave
+``SIP_UNSUPPORTED`` 0 against 3 and segments of 7 bytes). This is also the only
+route to the delta unit's thousands-digit correction. A six-digit Content-Length
+with leading zeros (``l: 000146``) gives 193 bytes out against the model's 190,
+and the specification does not say how many digits the field may have.
 
 A segment whose last summary is that of a field that does not parse can leave
 more than 14 cycles after its last beat. The parser rejects a field with a
