@@ -300,6 +300,56 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
      - 
      - 
+   * - cts-round6
+     - place-round6's database (121dc23), scripts of 06edf81
+     - clock tree with balance and repair
+     - -169.1
+     - -124.7
+     - -95.8 (slow), -64.3 (fast)
+     - 
+     - 
+     - 162,519 + tree + 19,067 hold buffers
+     - 
+   * - route-round6
+     - cts-round6's database, scripts of 06edf81
+     - global route, stopped by hand in setup repair
+     - -313.8 before repair, -195.9 when stopped
+     - -269 before repair
+     - -154.7 (slow), -145.5 (fast) before repair
+     - 0
+     - 
+     - 
+     - 
+   * - place-round8a
+     - 825ba53 (scanner, delta unit and re-serializer of the eighth round)
+     - detailed placement
+     - -151.1
+     - -41.9
+     - not repaired
+     - 
+     - 
+     - 175,251
+     - 25,522
+   * - place-round8b
+     - 01695a7 (the whole eighth round)
+     - detailed placement
+     - -168.9
+     - -39.5
+     - not repaired
+     - 
+     - 
+     - 177,649
+     - 25,913
+   * - place-round8c
+     - 01695a7 with unpacked arrays built as flops (the landing's RTL and synthesis)
+     - detailed placement
+     - -119.0
+     - -24.1
+     - not repaired
+     - 
+     - 
+     - 176,650
+     - 25,784
    * - cts-bal1
      - cts-integ3's tree, balance of 9e2ee29 in three rounds without trunk pads
      - clock tree
@@ -331,7 +381,7 @@ not give. Areas are standard cells without fill, taps and decap.
      - 724 gate copies, tree + 292 pads
      - 
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2, clone1, cts-bal2r and clone1r (cts-balance.rst), route-integ3 (route-integ3.rst), route-integ3d (route-integ3d.rst), place-conv5 and place-round5 (place-round5.rst), place-size1, place-round6 and place-round7 (place-round6.rst), the size runs (size.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2, clone1, cts-bal2r and clone1r (cts-balance.rst), route-integ3 (route-integ3.rst), route-integ3d (route-integ3d.rst), place-conv5 and place-round5 (place-round5.rst), place-size1, place-round6 and place-round7 (place-round6.rst), crossings1, ir-grid0 and ir-grid1 (checks-integ3d.rst), cts-round6 and route-round6 (route-round6.rst), place-round8a and place-round8b (place-round8.rst), rtl-place6, rtl-units8, rtl-nomem8 and place-round8c (rtl-check8.rst), the size runs (size.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.
