@@ -7,6 +7,10 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(ESLATE_RTL)
 export SDC_FILE = $(ESLATE_ROOT)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
+# Unpacked arrays are built as plain flops, not inferred as memories. The
+# memory passes merge an array into one wide word and drop its keep, which
+# merges kept copies and leaves flops that the rtl check cannot pair with the RTL.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 
 # SRAM views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \

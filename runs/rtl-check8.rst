@@ -52,7 +52,7 @@ Full design with the option (runs rtl-nomem8, place-round8c)
 ``flow/config.mk`` now passes ``--no-implicit-memories`` to the front end. On the
 eighth round's RTL (commit fb08d84 and the option) the full design's
 synthesis has 148,360 cells without buffers and ties (size check: PASS), and
-the rtl check on its floorplan database still fails::
+the rtl check on its floorplan database still fails, while gatesim passes (24 of 24)::
 
     FAIL  rtl          3 of 6 items passed, 1924 s
         fail outputs: 4 of 314 outputs differ from the RTL: out_bytes[0], out_bytes[1], out_bytes[2], out_bytes[3]
