@@ -93,7 +93,7 @@ Open (each with its figure in signoff/pending or below):
 - two scanner faults against the SIP rules, found by probes and not yet fixed
   or in the bench: a Content-Length of 8,192 or more is taken modulo 8,192, and
   a six-digit Content-Length with leading zeros is rewritten one byte off the
-  model (tb/pending);
+  model (signoff/pending);
 - verification gaps that doc/verification.rst lists, among them two survivors
   in control logic argued equivalent;
 - CI takes 25 to 30 minutes on a quiet machine against the aim of 20, because
