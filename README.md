@@ -26,9 +26,9 @@ Not signed off. Each figure below names the run and commit it comes from. The
 RTL of this landing is the eighth timing round (merged as 443bc00), with the
 reset synchronizer's third stage (5af0922), and synthesis now builds unpacked
 arrays as plain flops (`SYNTH_SLANG_ARGS`, flow/config.mk). The bench cases
-are those of bc171d2. `.ci/run` of the landing's last commit ran from a clean
-clone as the README's figures say below; the run of fb08d84 passed (6 passed, 0
-failed) in 49 minutes on a machine busy with other runs.
+are those of bc171d2. `.ci/run` of commit d7332ec, which has this RTL,
+synthesis and cases, passed from a clean clone in 36 minutes (6 passed, 0
+failed) beside no other run. Later commits change only the README.
 
 RTL freeze stands at commit 121dc23, and every RTL change since names the
 report that asked for it: the placed unit paths for the eighth round, the
@@ -44,10 +44,12 @@ Closed:
 - the full RTL at P = 2 (runs/synthesis.rst): 148,360 synthesized cells
   without buffers and ties, under the bar of 150,000 (sign-off size check on
   the landing's synthesis), so little room is left for more copies;
-- the reference model and the twelve-run testbench; every run passes. The
-  mutant check's draw follows the RTL: on 01695a7 it caught 27 of 30 and 17 of
-  20, over both bars, and bc171d2 adds cases that catch four of the survivors
-  (doc/verification.rst);
+- the reference model and the twelve-run testbench; every run passes. On
+  commit d7332ec coverage is 99.8% of lines and 99.1% of branches, and the
+  mutant check catches 30 of 30 over all modules and 18 of 20 in control
+  logic, the two left being the survivors argued equivalent (clean-clone
+  `.ci/run`). Its draw follows the RTL: on 01695a7 it caught 27 and 17, and
+  bc171d2 added the cases that catch those four new survivors;
 - constraints for `func` and `shift`, and the flow through synthesis,
   floorplan, power grid, scan, global placement, spares, chains, repair and
   detailed placement;
@@ -96,8 +98,9 @@ Open (each with its figure in signoff/pending or below):
   model (signoff/pending);
 - verification gaps that doc/verification.rst lists, among them two survivors
   in control logic argued equivalent;
-- CI takes 25 to 30 minutes on a quiet machine against the aim of 20, because
-  synthesis and global placement run one after the other on the flow step.
+- CI took 36 minutes on this landing (25 to 30 before) against the aim of 20,
+  because synthesis and global placement run one after the other on the flow
+  step, and synthesis grew with the round's copies.
 
 ## Targets and results
 
@@ -111,8 +114,8 @@ Open (each with its figure in signoff/pending or below):
 | Latency | at most 14 cycles | 14 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | sign-off bench check (bc171d2) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 148,360 cells without buffers and ties, at P = 2 | sign-off size check (landing's synthesis, run rtl-nomem8) |
 | Bench | every run passes | 12 of 12 | sign-off bench check (bc171d2) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 90% (27 of 30) and 85% (17 of 20) before the survivor cases | sign-off mutant check (01695a7) |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `.ci/run` (6bd3db2) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 90% (18 of 20) | `.ci/run` (d7332ec) |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | `.ci/run` (d7332ec) |
 | Utilization | 50% | 51.1% after detailed placement; 52.8% on the routed layout | place-round8c; route-integ3d (4c4f4cd) |
 | SLVT share | at most 25% of instances | 12.2% after detailed placement; 12.1% on the routed layout | place-round8c; route-integ3d (4c4f4cd) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.34%, 73 groups, 24.5 um | route-integ3d (4c4f4cd) |
