@@ -265,7 +265,8 @@ acknowledge each pass a synchronizer.
      - RO
      - 0
      - fields left as they were (parse error, binding failed or timed out,
-       delta overflow, SIP message not rewritten)
+       delta overflow, SIP message not rewritten, field in the first 4,096
+       bytes of an oversize segment)
    * - 0x04C
      - FIELDS_OVER_LIMIT
      - RO
@@ -310,8 +311,9 @@ acknowledge each pass a synchronizer.
      - SIP_UNSUPPORTED
      - RO
      - 0
-     - SIP messages not rewritten because they span segments or follow the
-       first in a segment
+     - SIP messages not rewritten because they span segments (a Content-Length
+       of more than five digits counts as spanning) or follow the first in a
+       segment
 
 Counters wrap at 2^32, and a read is exact up to the increments of the last two
 cycles. Writes to read-only registers are ignored without error, and a write

@@ -70,7 +70,8 @@ A segment is malformed when it is shorter than 20 bytes, its data offset is belo
 A malformed segment is forwarded exactly as received and counted. A segment of
 more than 4,096 bytes is oversize. It is forwarded with its sequence and
 acknowledgment numbers translated and its checksum adjusted for them, and its
-payload unchanged.
+payload unchanged. The scanner stops at an oversize segment's 4,097th byte, and
+the fields that end before it are counted as unchanged.
 
 Fields
 ------
@@ -140,7 +141,7 @@ or one that does not parse, is left as it is.
    * - Content-Length
      - SIP header
      - ``Content-Length:`` or ``l:``, space
-     - decimal length
+     - decimal length, one to five digits
      - CR
      - no
 
@@ -172,8 +173,17 @@ Content-Length) lie in one segment. A start line is a line that begins with
 counts as a line end. A segment that begins inside a message is scanned from the
 next start line. Only the first complete message of a segment is rewritten;
 fields of later messages in the same segment pass unchanged and are counted as
-unsupported. The delta unit computes the new Content-Length from the body's
-length change at finalize, and the re-serializer writes it in by position.
+unsupported.
+
+The Content-Length value is read as a decimal number of one to five digits. A
+value with more digits (leading zeros count) or a body that would end past the
+segment's end means that the message does not lie in one segment. Because a
+segment of more than 4,096 bytes is never rewritten, every value of 4,096 or
+more puts the body's end past the segment. A message without Content-Length has
+an empty body, so it ends at its blank line. The delta unit computes the new
+Content-Length from the body's length change at finalize, and the re-serializer
+writes it in by position, in decimal without leading zeros, also when the body
+keeps its length (``00146`` becomes ``146``).
 
 Flow entry
 ----------

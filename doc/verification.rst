@@ -155,9 +155,22 @@ Runs
        4,096-byte output segment), letters inside a ``c=`` address and an
        ``m=`` port, a body whose last line is a long ``m=`` line without
        CR LF, an INVITE with six 8-byte media lines (``m=a N``), two fields
-       to a beat, and sixteen BYE messages with a Content-Length of 000000
-       whose blank line ends at each lane of the next-to-last beat, with
-       keep-alive CR LFs in the last beat
+       to a beat, and sixteen BYE messages whose blank line ends at each
+       lane of the next-to-last beat, with keep-alive CR LFs in the last beat,
+       sent three times: with a Content-Length of 000000 (six digits, so not
+       rewritten and counted), with 00000 (an empty body, rewritten and
+       written back as 0), and without a Content-Length. The Content-Length
+       rule is checked by values of 8,192, 8,312, 10,192, 16,684 and 99,999
+       with a body as long as the value modulo 8,192, each followed on its
+       flow by body text and a BYE that is rewritten, bodies that end one byte
+       before, at and one byte past the segment's end, 4,095- and 4,096-byte
+       segments whose bodies end at their end, a 4,096-byte one whose value is
+       one more, an oversize one of 4,097 bytes, values of 4,095, 4,096 and
+       4,097 with short bodies, and leading zeros (000146, 0000000146 and
+       values of 24 and 30 digits, not rewritten, and 00146, written back in
+       three digits, also when the body keeps its length). Each group is sent
+       in the full and the compact form and ends with reads of
+       ``FIELDS_UNCHANGED`` and ``SIP_UNSUPPORTED``
      - SIP messages; design review case of the split INVITE
    * - ``test=carry``
      - PORT, 227 and EPRT lines split in the keyword and in the field in both
@@ -327,8 +340,15 @@ take the following behaviour. Each is exercised by the run named.
      - The new value applies to every tail written after the write
      - carry
    * - SIP message without Content-Length
-     - Not used by the cases
-     -
+     - Its body is empty, so the message ends at the blank line
+     - sip
+   * - Content-Length of a rewritten message
+     - Written again in decimal without leading zeros, also when the body
+       keeps its length
+     - sip
+   * - Fields of an oversize segment
+     - Those that end in its first 4,096 bytes count in ``FIELDS_UNCHANGED``
+     - sip
    * - An FTP line undecided at the segment end
      - A line start that is a prefix of ``PORT``, ``EPRT |1|``, ``227`` or
        ``229`` (with the space), or a line that starts with one. Splits in the
@@ -419,9 +439,9 @@ module.
        context row at the queue head
    * - ``alg_delta``
      - 1
-     - a new Content-Length of 10,000 or more, which no message whose body
-       lies in one 4,096-byte segment has, although this RTL reaches it for a
-       Content-Length of 8,192 or more, whose body end it takes modulo 8,192
+     - a new Content-Length of 5,000 or more, which no rewritten message has,
+       because its body lies in one segment of at most 4,096 bytes and grows
+       by at most 8 bytes for each of the 4P rewritten fields
    * - ``alg_stage_write``
      - 1
      - ``os_end_late``, an oversize end while a staging word is still queued
@@ -702,16 +722,14 @@ the counts, but fewer drops wait at once and the merge mutant can escape.
 Not covered
 -----------
 
-Two faults of the scanner against the specification's SIP messages section
-were found by scratch probes of the bench on the eighth round's RTL and are
-not yet bench cases, because each fails on this RTL. The body end is taken as
-the body start plus the Content-Length modulo 8,192, so a message with a
-Content-Length of 8,192 or more and a short body is rewritten where it must
-be counted as unsupported (lengths 8,312, 10,192 and 16,684 gave
-``SIP_UNSUPPORTED`` 0 against 3 and segments of 7 bytes). This is also the only
-route to the delta unit's thousands-digit correction. A six-digit Content-Length
-with leading zeros (``l: 000146``) gives 193 bytes out against the model's 190,
-and the specification does not say how many digits the field may have.
+A Content-Length text that is not all digits is not covered by a case. The
+model takes it as no Content-Length (an empty body). The scanner, from reading
+its RTL, takes a text of more than five bytes as a body past the segment's end
+whatever its characters, and a shorter one with a non-digit as no body end.
+The specification does not yet say which is right.
+
+The twelve runs took 43 s on a loaded machine, against the 40 s that the
+mutant and gate checks expect (35.7 s on a lighter one).
 
 A segment whose last summary is that of a field that does not parse can leave
 more than 14 cycles after its last beat. The parser rejects a field with a

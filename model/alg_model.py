@@ -22,6 +22,7 @@ FIELD_LIMIT = 4 * CONVERTERS
 TEXT_MAX = 23
 TAIL_MAX = 64
 SEGMENT_MAX = 4096
+LENGTH_DIGITS = 5
 CARRY_SLOTS = 128
 MASK32 = 0xFFFFFFFF
 
@@ -335,13 +336,15 @@ def sip_header_field(line, position):
 
 
 def content_length_field(line, position):
+    """Returns (start, end, value), with value None for a length of more than five digits."""
     low = line.lower()
     for prefix in (b"content-length: ", b"l: "):
         if low.startswith(prefix):
             end = line.find(b"\r", len(prefix))
             text = line[len(prefix):end]
             if end > len(prefix) and text.isdigit():
-                return position + len(prefix), position + end, int(text)
+                value = int(text) if len(text) <= LENGTH_DIGITS else None
+                return position + len(prefix), position + end, value
     return None
 
 
@@ -394,7 +397,11 @@ def parse_message(payload, position):
             message.length = length
         position = lf + 1
     message.body_start = position
-    message.body_end = position + (message.length[2] if message.length else 0)
+    if message.length and message.length[2] is None:
+        # a length of six or more digits, leading zeros too, is taken as a body past the segment
+        message.body_end = len(payload) + 1
+    else:
+        message.body_end = position + (message.length[2] if message.length else 0)
     message.complete = message.body_end <= len(payload)
     end = min(message.body_end, len(payload))
     while position < end:
@@ -575,12 +582,19 @@ class Engine:
             self.count["SEGMENT_ERRORS"] += 1
             assert key not in self.slots
             if segment.proto == FTP:
-                for found in scan_ftp(payload, "line")[0]:
-                    parsed = parse_field(found.kind, payload[found.start:found.end])
-                    if parsed:
-                        request_key = (flow, direction, found.kind, parsed[0], parsed[1])
-                        self.nat.lookup(request_key)
-                        self.requests.append(Request(request_key, index, True, self.epoch))
+                found_fields = scan_ftp(payload, "line")[0]
+            else:
+                found_fields = [found for message in scan_sip(payload, "line")[0] for found in message.fields]
+            for found in found_fields:
+                # The scanner stops at the segment's 4,097th byte, and the fields that it found before
+                # then are counted as unchanged.
+                if header_length + found.end <= SEGMENT_MAX:
+                    self.count["FIELDS_UNCHANGED"] += 1
+                parsed = parse_field(found.kind, payload[found.start:found.end])
+                if parsed:
+                    request_key = (flow, direction, found.kind, parsed[0], parsed[1])
+                    self.nat.lookup(request_key)
+                    self.requests.append(Request(request_key, index, True, self.epoch))
             self.context[key] = "line" if payload.endswith(b"\n") else "mid"
             return self.finish(segment, header, payload, seq, ack, flags, own, other, in_sum)
 
@@ -656,9 +670,9 @@ class Engine:
         if length_field and body:
             body_delta = sum(len(text) - (found.end - found.start) for found, text, binding in edits
                              if body[0] <= found.start < body[1])
-            if body_delta:
-                length_edit = (length_field[0], length_field[1], b"%d" % (length_field[2] + body_delta))
-                delta += len(length_edit[2]) - (length_field[1] - length_field[0])
+            # The value is written again even when the body keeps its length, so leading zeros go.
+            length_edit = (length_field[0], length_field[1], b"%d" % (length_field[2] + body_delta))
+            delta += len(length_edit[2]) - (length_field[1] - length_field[0])
         out_seq = (start + own.delta(start)) & MASK32
         if delta and own.after(start):
             new_delta = own.delta_after + delta

@@ -27,6 +27,8 @@ RESET_CLK, RESET_APB, RESET_BOTH = 1, 2, 3
 
 ID, STATUS, BIND_TIMEOUT, CARRY_AGE = 0x000, 0x004, 0x008, 0x00C
 SEGMENTS = 0x040
+FIELDS_UNCHANGED = 0x048
+SIP_UNSUPPORTED = 0x06C
 
 # Cycles from the CARRY_AGE write to the SYN burst of the carry run. The slots written in the first age
 # unit after the write age out 3 units (1,536 cycles) later, and the burst goes about 30 cycles into that
@@ -333,9 +335,22 @@ def sdp(address, port, extra=b"", session_address="10.9.9.9"):
 
 
 def sip_message(start, headers, body=b"", compact=False, length=None):
+    """length may be a number or the exact text of the Content-Length value."""
     length = len(body) if length is None else length
-    length_line = (b"l: %d" if compact else b"Content-Length: %d") % length
+    if isinstance(length, int):
+        length = b"%d" % length
+    length_line = (b"l: " if compact else b"Content-Length: ") + length
     return b"\r\n".join([start] + headers + [length_line]) + b"\r\n\r\n" + body
+
+
+def short_body(length, address, port, rng):
+    """An SDP body of exactly length bytes, with a c= and an m= field where they fit."""
+    fields = b"v=0\r\nc=IN IP4 " + address.encode() + b"\r\nm=audio %d RTP/AVP 0\r\n" % port
+    if length < len(fields):
+        return sdp_filler(length, rng)
+    body = fields + sdp_filler(length - len(fields), rng)
+    assert len(body) == length
+    return body
 
 
 def invite_headers(via, contact, compact=False, tag=b"1928301774"):
@@ -769,28 +784,114 @@ def run_sip():
     message = sip_message(b"BYE sip:bob@example.com SIP/2.0", [b"Via: SIP/2.0/UDP 10.0.6.1:5060;branch=z9hG4bK6"])
     case.send(flow.segment(0, b"\r\n" + message))
 
-    # A Content-Length of 000000 is a zero-length body written in six digits. The scanner takes at most
-    # five as a length field, so it ends the body at the blank line itself, while the lanes, which saw a
-    # Content-Length other than 0, stay in the body region. The blank line ends at every lane of the
-    # next-to-last beat, and keep-alive CR LFs run into the last beat.
-    for lane in range(16):
-        flow = Connection(220 + lane, SIP)
-        address = "10.0.20.%d" % (lane + 1)
-        case.nat.set((220 + lane, 0, VIA, ip(address), 5060), address=ip("203.0.113.%d" % (100 + lane)),
-                     port=5070)
-        pad = 0
-        while True:
-            headers = [b"Via: SIP/2.0/UDP %s:5060;branch=z9hG4bK%s" % (address.encode(), b"7" * pad),
-                       b"CSeq: 2 BYE", b"Content-Length: 000000"]
-            message = b"\r\n".join([b"BYE sip:bob@example.com SIP/2.0"] + headers) + b"\r\n\r\n"
-            if (20 + len(message) - 1) % 16 == lane:
-                break
-            pad += 1
-        trailer = 16 - lane + lane % 2 + 2 * (lane % 4)
-        assert 16 <= lane + trailer <= 31
-        case.send(flow.segment(0, message + b"\r\n" * (trailer // 2)))
+    # BYE messages whose blank line ends at every lane of the next-to-last beat, with keep-alive CR LFs
+    # that run into the last beat. A Content-Length of 00000 is a zero-length body, so the body ends at the
+    # blank line itself and the Via is rewritten. 000000 has six digits, so those messages are unsupported
+    # and the CR LFs after them belong to a body that runs past the segment. The third set has no
+    # Content-Length, which the model takes as a zero-length body, and only that set ends the body at the
+    # blank line without a length field.
+    for first_flow, length in ((220, b"000000"), (300, b"00000"), (320, None)):
+        for lane in range(16):
+            flow = Connection(first_flow + lane, SIP)
+            address = "10.0.%d.%d" % (first_flow // 10, lane + 1)
+            case.nat.set((first_flow + lane, 0, VIA, ip(address), 5060),
+                         address=ip("203.0.113.%d" % (100 + lane)), port=5070)
+            pad = 0
+            while True:
+                headers = [b"Via: SIP/2.0/UDP %s:5060;branch=z9hG4bK%s" % (address.encode(), b"7" * pad),
+                           b"CSeq: 2 BYE"] + ([b"Content-Length: " + length] if length else [])
+                message = b"\r\n".join([b"BYE sip:bob@example.com SIP/2.0"] + headers) + b"\r\n\r\n"
+                if (20 + len(message) - 1) % 16 == lane:
+                    break
+                pad += 1
+            trailer = 16 - lane + lane % 2 + 2 * (lane % 4)
+            assert 16 <= lane + trailer <= 31
+            case.send(flow.segment(0, message + b"\r\n" * (trailer // 2)))
+        sip_counters(case)
+
+    content_length_cases(case, rng)
     case.regs()
     return case
+
+
+def sip_counters(case):
+    case.drain()
+    case.apb_read(FIELDS_UNCHANGED, case.engine.count["FIELDS_UNCHANGED"])
+    case.apb_read(SIP_UNSUPPORTED, case.engine.count["SIP_UNSUPPORTED"])
+
+
+def address_of_width(width, last):
+    """A dotted address of width characters that ends in last (one digit)."""
+    widths = [1, 1, 1, 1]
+    for index in range(width - 7):
+        widths[index % 3] += 1
+    assert sum(widths) + 3 == width and max(widths) <= 3
+    return ".".join(["9", "99", "199"][size - 1] for size in widths[:3]) + ".%d" % last
+
+
+def length_message(case, rng, flow, body_length, length, compact=False, grow=1, bind=True):
+    """An INVITE on its own flow with the given Content-Length, whose c= address changes width by grow."""
+    address = "10.%d.%d.100" % (flow >> 8, flow & 255)
+    if bind:
+        case.nat.set((flow, 0, SDP_C, ip(address), 0), address=ip(address_of_width(len(address) + grow, 7)))
+    body = short_body(body_length, address, 40000 + flow, rng)
+    return sip_message(b"INVITE sip:kate@example.com SIP/2.0",
+                       invite_headers(address.encode() + b":5060", address.encode() + b":5062", compact=compact),
+                       body, compact=compact, length=length)
+
+
+def content_length_cases(case, rng):
+    # Each body is as long as its Content-Length modulo 8,192, so a body end taken modulo 8,192 falls on
+    # the segment's end and the message looks complete. The flow's next segment starts with body text
+    # and then a BYE, which is rewritten from its start line.
+    flow = 240
+    for compact in (False, True):
+        for length in (8192, 8312, 10192, 16684, 99999):
+            connection = Connection(flow, SIP)
+            case.send(connection.segment(0, length_message(case, rng, flow, length % 8192, length, compact)))
+            address = b"10.%d.%d.100" % (flow >> 8, flow & 255)
+            bye = sip_message(b"BYE sip:bob@example.com SIP/2.0",
+                              [b"Via: SIP/2.0/UDP " + address + b":5070;branch=z9hG4bK8"])
+            case.send(connection.segment(0, b"a=rest of the body\r\n" + bye))
+            flow += 1
+    sip_counters(case)
+
+    # bodies that end one byte before the segment's end, at its end, and one byte past it
+    for compact in (False, True):
+        for offset in (-1, 0, 1):
+            body_length = 211 + (3 * flow) % 5
+            message = length_message(case, rng, flow, body_length, body_length + offset, compact)
+            case.send(Connection(flow, SIP).segment(0, message))
+            flow += 1
+    sip_counters(case)
+
+    # Segments of 4,095 and 4,096 bytes whose bodies end at the segment's end, a 4,096-byte one whose
+    # Content-Length is one byte more, and an oversize one of 4,097 bytes. No output passes 4,096 bytes.
+    for size, offset, grow in ((4095, 0, 1), (4096, 0, -2), (4096, 1, -2), (4097, 0, 1)):
+        body_length = size - 20 - len(length_message(case, rng, flow, 0, 4000, bind=False))
+        message = length_message(case, rng, flow, body_length, body_length + offset, grow=grow)
+        assert 20 + len(message) == size
+        case.send(Connection(flow, SIP).segment(0, message))
+        flow += 1
+    sip_counters(case)
+
+    # Content-Lengths around 4,096 with short bodies
+    for compact in (False, True):
+        for length in (4095, 4096, 4097):
+            case.send(Connection(flow, SIP).segment(0, length_message(case, rng, flow, 150, length, compact)))
+            flow += 1
+    sip_counters(case)
+
+    # Leading zeros count as digits. One 00146 keeps its body length and is still written again without
+    # its zeros. The last two values are longer than the longest field text of 23 bytes.
+    for compact, length, grow in ((False, b"000146", 1), (False, b"0000000146", 1), (False, b"00146", 1),
+                                  (True, b"000146", 1), (True, b"0000000146", 1), (True, b"00146", 1),
+                                  (False, b"00146", 0), (False, b"0" * 21 + b"146", 1),
+                                  (True, b"0" * 27 + b"146", 1)):
+        message = length_message(case, rng, flow, 146, length, compact, grow=grow)
+        case.send(Connection(flow, SIP).segment(0, message))
+        flow += 1
+    sip_counters(case)
 
 
 def run_carry():

@@ -1853,7 +1853,7 @@ module alg_scan
       x_flags[i] = flags;
       x_record[i] = x_valid[i] & x_ok[i] & (x_slot[i] != 3'd4)
                   & (flags[2] | (flags[1] & ~c_proto_field & (x_slot[i] != 3'd1)));
-      x_cl[i] = x_valid[i] & x_ok[i] & flags[2] & flags[0] & (x_slot[i] == 3'd4);
+      x_cl[i] = x_valid[i] & x_ok[i] & flags[2] & (x_slot[i] == 3'd4);
     end
   end
 
@@ -2082,8 +2082,17 @@ module alg_scan
   assign cl1_len = cl_sel[1] ? cl_cand1.len : cl_cand0.len;
 
   // digits, right-aligned to five places
-  // A Content-Length field is 1 to 5 bytes long (x_cl), so its digits are
-  // text bytes 0 to 4 and the pick is a case on the length over that slice.
+  // A Content-Length value has 1 to 5 digits, which are text bytes 0 to 4,
+  // and the pick is a case on the length over that slice. A longer field is
+  // still taken (x_cl), and its long flag puts the body end past the segment.
+  logic        cl_long [2];
+  logic        cl_long_q;
+
+  always_ff @(posedge cl_clk) begin
+    cl_long[0] <= ~x_flags[0][0];
+    cl_long[1] <= ~x_flags[1][0];
+  end
+
   logic [39:0] cl_slice;
   logic [4:0]  cl_is_digit;
   logic [39:0] cl_chars;
@@ -2172,6 +2181,7 @@ module alg_scan
     cl_fsum_q <= cl_sel[1] ? cl_cand1.fsum : cl_cand0.fsum;
     cl_digit_q <= cl_digit;
     cl_digits_ok <= cl_all_digits;
+    cl_long_q <= cl_sel[1] ? cl_long[1] : cl_long[0];
   end
 
   logic [16:0] cl_high;
@@ -2182,10 +2192,18 @@ module alg_scan
   assign cl_low = 17'(cl_digit_q[2]) * 17'd100 + 17'(cl_digit_q[3]) * 17'd10 + 17'(cl_digit_q[4]);
   assign cl_total = {1'b0, cl_high} + {1'b0, cl_low};
 
+  // A value of 4,096 or more ends every body past the segment, so it is held
+  // at 4,095, which keeps body_start + cl_value from wrapping (body_start is
+  // 2 to 4,096). The test reads the digits beside the sum, not its top bits.
+  logic cl_over;
+
+  assign cl_over = cl_long_q | (cl_digit_q[0] != 4'd0) | (cl_digit_q[1] > 4'd4)
+                 | ((cl_digit_q[1] == 4'd4) & ((cl_digit_q[2] != 4'd0) | ((cl_digit_q[3] == 4'd9) & (cl_digit_q[4] >= 4'd6))));
+
   always_ff @(posedge cl2_clk) begin
     cl_prefix <= fold(cl_begin_q);
     cl_sum <= fold(({15'd0, cl_fsum_q[25:13]} << 8) + {15'd0, cl_fsum_q[12:0]});
-    cl_value <= cl_total[15:0];
+    cl_value <= cl_over ? 16'd4095 : {4'd0, cl_total[11:0]};
   end
 
   // ---------------------------------------------------------------- SIP body
@@ -2219,7 +2237,7 @@ module alg_scan
           cl_seen <= 1'b1;
         end
         if (cl_stage2) begin
-          cl_have <= cl_digits_ok & (cl_total[17:16] == 2'd0);
+          cl_have <= cl_long_q | cl_digits_ok;
           cl_done <= 1'b1;
         end
         if (d_go & c_blank & ~body_started) begin
@@ -2240,6 +2258,7 @@ module alg_scan
 
   always_ff @(posedge clk) begin
     if (d_go & c_blank & ~body_started) begin
+      assert (blank_start >= 13'd2);
       body_start <= blank_start;
       body_end_seg <= c_seg;
       if (~(cl_seen | cl_fire)) begin
