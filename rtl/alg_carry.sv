@@ -117,15 +117,22 @@ module alg_carry
   // The count is kept as whole units and a 64-cycle part, so the test
   // count >= 64 x unit - 1 becomes a 16-bit compare. It holds when the
   // units reach the unit, or fall one short in the last cycle of a part.
+  // Both compares are registered. The units change only as a part starts,
+  // so they are stale only in part 0, which never ticks: the units reach the
+  // unit there only when the unit was just changed. A new unit then takes
+  // effect up to two cycles later than a compare of the current count would
+  // give.
   logic [15:0] age_units;
   logic [5:0]  age_part;
   logic [15:0] age_unit;
   logic [15:0] age_unit_less;
   logic        age_on;
+  logic        age_reached;
+  logic        age_last_unit;
   logic        tick_now;
   logic        tick;
 
-  assign tick_now = age_on & ((age_units >= age_unit) | ((age_units == age_unit_less) & (&age_part)));
+  assign tick_now = age_on & (age_part != 6'd0) & (age_reached | (age_last_unit & (&age_part)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -134,11 +141,15 @@ module alg_carry
       age_unit <= 16'd0;
       age_unit_less <= 16'd0;
       age_on <= 1'b0;
+      age_reached <= 1'b0;
+      age_last_unit <= 1'b0;
       tick <= 1'b0;
     end else begin
       age_unit <= carry_age;
       age_unit_less <= carry_age - 16'd1;
       age_on <= carry_age != 16'd0;
+      age_reached <= age_units >= age_unit;
+      age_last_unit <= age_units == age_unit_less;
       tick <= tick_now;
       if (tick_now | ~age_on) begin
         age_units <= 16'd0;

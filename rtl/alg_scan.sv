@@ -383,6 +383,8 @@ module alg_scan
   logic         bb_bypass;
   logic [7:0]   bb_ctx_other;
   logic         bb_other;
+  logic         bb_dec_pl;
+  logic         bb_splice_ok;
   logic [1:0]   a_seg;
 
   always_ff @(posedge clk) begin
@@ -476,6 +478,14 @@ module alg_scan
     bb_bypass <= a_bypass;
     bb_ctx_other <= a_ctx_other;
     bb_other <= a_other;
+  end
+
+  // The header length tests of the splice decision are formed as stage B
+  // loads, because the decision selects every result of stage C in the lanes.
+  always_ff @(posedge bb_clk) begin
+    bb_dec_pl <= a_fp & (~a_eop | (a_last >= a_hdr_len[3:0]));
+    bb_splice_ok <= ~(a_flags[FLAG_FIN] | a_flags[FLAG_SYN] | a_flags[FLAG_RST]) & ~a_proto & ~a_abort
+                  & (a_hdr_len >= 6'd20) & a_fp & (~a_eop | (a_last >= a_hdr_len[3:0]));
   end
 
   // The running sums take a copy of the first-beat flag of their own,
@@ -683,7 +693,6 @@ module alg_scan
   logic [1:0]        src_slot;
   logic [3:0]        src_code;
   logic [SLOT_W-1:0] src_carry_slot;
-  logic              bad_flags;
   logic              splice;
   logic              bb_syn;
   logic              dec_pl;
@@ -692,9 +701,8 @@ module alg_scan
   // SYN without ACK frees the slots of both directions.
   assign c_go = run & bb_valid;
   assign dec_now = bb_valid & ~bb_sop & ~dec_done & (bb_fp | bb_eop | bb_abort);
-  assign bad_flags = bb_flags[FLAG_FIN] | bb_flags[FLAG_SYN] | bb_flags[FLAG_RST];
   assign bb_syn = bb_flags[FLAG_SYN] & ~bb_flags[FLAG_ACK] & (bb_hdr_len >= 6'd20);
-  assign dec_pl = bb_fp & (~bb_eop | (bb_last >= bb_hdr_len[3:0]));
+  assign dec_pl = bb_dec_pl;
 
   always_comb begin
     if (bb_bypass) begin
@@ -729,8 +737,7 @@ module alg_scan
 
   assign splice_p = p_carried & (seg_seq_c == p_seq_end);
   assign splice_l = bb_ctx[7] & look_live & look_owned & look_seq_hit;
-  assign splice = (bb_bypass ? splice_p : splice_l) & ~bad_flags & ~bb_proto & ~bb_abort
-                & (bb_hdr_len >= 6'd20) & dec_pl;
+  assign splice = (bb_bypass ? splice_p : splice_l) & bb_splice_ok;
 
   // the state of the carried line, assumed taken until the decision says not
   // Both sources keep it decoded, so that the first payload beat only selects.
@@ -814,36 +821,37 @@ module alg_scan
   end
 
   // The two resume flags follow the beat valid flag of stage D, so that they
-  // need no qualifying with it there. Each has some hundreds of loads, so
-  // there are copies for the two capture engines (0 and 1) and the rest (the
-  // last copy), and the resume flag has one more for the field end logic
-  // (2). Each copy has a block of its own with the keep attribute, because
-  // synthesis merges equal flops.
-  logic [3:0] c_resume_copy;
-  logic [2:0] c_done_copy;
+  // need no qualifying with it there. The resume flag has copies for the
+  // field end logic (2) and its length flag views (1) besides the one for
+  // the rest (3), each in a block of its own with the keep attribute,
+  // because synthesis merges equal flops. The capture engines take feed
+  // flags of their own, formed below.
+  logic [3:1] c_resume_copy;
+  logic       resume_d;
+  logic       done_d;
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_resume_copy
+  assign resume_d = dec_now & splice & (src_phase == PH_FIELD) & ~src_done;
+  assign done_d = dec_now & splice & (src_phase == PH_FIELD) & src_done;
+
+  for (genvar copy = 1; copy < 4; copy++) begin : g_resume_copy
     (* keep *) always_ff @(posedge clk) begin
       if (reset) begin
         c_resume_copy[copy] <= 1'b0;
       end else if (run) begin
-        c_resume_copy[copy] <= dec_now & splice & (src_phase == PH_FIELD) & ~src_done;
+        c_resume_copy[copy] <= resume_d;
       end
     end
   end
 
-  for (genvar copy = 0; copy < 3; copy++) begin : g_done_copy
-    (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
-        c_done_copy[copy] <= 1'b0;
-      end else if (run) begin
-        c_done_copy[copy] <= dec_now & splice & (src_phase == PH_FIELD) & src_done;
-      end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      c_done_res <= 1'b0;
+    end else if (run) begin
+      c_done_res <= done_d;
     end
   end
 
   assign c_resume = c_resume_copy[3];
-  assign c_done_res = c_done_copy[2];
 
   // The lookup's record loads when the second beat is in stage A, and the
   // first beat is then in stage B or already past it.
@@ -1467,18 +1475,12 @@ module alg_scan
     end
   end
 
-  // The engine order has copies for the two capture engines (0 and 1) and
-  // the rest (2), kept like the resume flags. The field end logic takes
-  // registered picks of its own (below).
-  logic [2:0] eng_next_copy;
-
-  for (genvar copy = 0; copy < 3; copy++) begin : g_next_copy
-    (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
-        eng_next_copy[copy] <= 1'b0;
-      end else if (d_go) begin
-        eng_next_copy[copy] <= eng_next_d;
-      end
+  // The field end logic takes registered picks of its own (below).
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      eng_next <= 1'b0;
+    end else if (d_go) begin
+      eng_next <= eng_next_d;
     end
   end
 
@@ -1489,8 +1491,6 @@ module alg_scan
       eng_last <= eng_last_d;
     end
   end
-
-  assign eng_next = eng_next_copy[2];
 
   // engine registers, written when a field starts on them
   logic        eng0_clk;
@@ -1556,18 +1556,16 @@ module alg_scan
   logic       cap_resume [2];
   logic       cap_preload [2];
   logic       cap_hint;
+  logic       cap_first_q [2];
+  logic       cap_resume_q [2];
+  logic       cap_preload_q [2];
 
-  // each engine's feed comes from copies of the flags of its own
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      logic loaded;
-      logic first;
-      loaded = c_resume_copy[e] | c_done_copy[e];
-      first = loaded ? ~eng_next_copy[e] : eng_next_copy[e];
-      cap_trig[e][0] = (c_count_copy[e] != 2'd0) & (first == e[0]);
-      cap_trig[e][1] = (c_count_copy[e] == 2'd2) & (~first == e[0]);
-      cap_resume[e] = c_resume_copy[e] & (eng_next_copy[e] == e[0]);
-      cap_preload[e] = loaded & (eng_next_copy[e] == e[0]);
+      cap_trig[e][0] = (c_count_copy[e] != 2'd0) & cap_first_q[e];
+      cap_trig[e][1] = (c_count_copy[e] == 2'd2) & ~cap_first_q[e];
+      cap_resume[e] = cap_resume_q[e];
+      cap_preload[e] = cap_preload_q[e];
     end
   end
 
@@ -1635,6 +1633,7 @@ module alg_scan
 
   // the field end logic reads copies of the resume and engine flags
   logic resume_x;
+  logic resume_view_x;
   logic first_x;
   logic open_x;
   logic open_len_x;
@@ -1644,24 +1643,25 @@ module alg_scan
   // The first and open engine of the field end logic are registered from the
   // next values of the resume flags and the engine order, because each of
   // them selects among the engines for every field end value. The open
-  // engine has a second copy for the length and sum selects. Each copy has a
-  // block of its own with the keep attribute, because synthesis merges equal
-  // flops.
+  // engine has a second copy for the length and sum selects and a third for
+  // the length flag views. Each copy has a block of its own with the keep
+  // attribute, because synthesis merges equal flops.
   logic       resume_n;
   logic       done_n;
   logic       eng_next_n;
   logic       eng_last_n;
-  logic [1:0] open_copy;
+  logic [2:0] open_copy;
   logic       first_copy;
+  logic       open_view_x;
 
   always_comb begin
-    resume_n = run ? (dec_now & splice & (src_phase == PH_FIELD) & ~src_done) : c_resume;
-    done_n = run ? (dec_now & splice & (src_phase == PH_FIELD) & src_done) : c_done_res;
+    resume_n = run ? resume_d : c_resume;
+    done_n = run ? done_d : c_done_res;
     eng_next_n = d_go ? eng_next_d : eng_next;
     eng_last_n = d_go ? eng_last_d : eng_last;
   end
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_open_copy
+  for (genvar copy = 0; copy < 3; copy++) begin : g_open_copy
     (* keep *) always_ff @(posedge clk) begin
       if (reset) begin
         open_copy[copy] <= 1'b0;
@@ -1679,11 +1679,31 @@ module alg_scan
     end
   end
 
+  // The capture engines' feed flags are registered the same way, because
+  // they pick every byte of an engine's text: whether the engine takes the
+  // beat's first trigger, and whether it resumes or preloads a field.
+  // Engine 1's first flag equals first_copy, so these are kept too.
+  for (genvar e = 0; e < 2; e++) begin : g_cap_feed
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        cap_first_q[e] <= (e == 0);
+        cap_resume_q[e] <= 1'b0;
+        cap_preload_q[e] <= 1'b0;
+      end else begin
+        cap_first_q[e] <= ((resume_n | done_n) ? ~eng_next_n : eng_next_n) == 1'(e);
+        cap_resume_q[e] <= resume_n & (eng_next_n == 1'(e));
+        cap_preload_q[e] <= (resume_n | done_n) & (eng_next_n == 1'(e));
+      end
+    end
+  end
+
   always_comb begin
     resume_x = c_resume_copy[2];
+    resume_view_x = c_resume_copy[1];
     first_x = first_copy;
     open_x = open_copy[0];
     open_len_x = open_copy[1];
+    open_view_x = open_copy[2];
     t_valid_x[0] = c_count_copy[2] != 2'd0;
     t_valid_x[1] = c_count_copy[2] == 2'd2;
     t_eng_x[0] = first_x;
@@ -1759,9 +1779,8 @@ module alg_scan
       logic signed [7:0] len_eng [2];
       logic signed [7:0] len_resume;
       logic [16:0]       end_at;
-      logic [2:0]        flags_trig [2];
-      logic [2:0]        flags_eng [2];
-      logic [2:0]        flags_resume;
+      logic [50:0]       view;
+      logic [16:0]       view_long;
       logic [2:0]        flags;
       x_valid[i] = (i == 0) ? (c_end_count != 2'd0) : (c_end_count == 2'd2);
       two = ~c_proto_field & ((c_end_slot[i] == 3'd1) | (c_end_slot[i] == 3'd3));
@@ -1823,30 +1842,32 @@ module alg_scan
       // registers, and the start and engine only select them.
       // The flags come from the one-hot lanes instead: the end's lane L at
       // bit L + 1 picks them from the views of each distance, and a trigger's
-      // own view is its lane's running OR.
+      // own view is its lane's running OR. The start and engine pick the view
+      // first, from registers, so that the end's lanes meet one AND-OR per
+      // flag and no select follows it.
       end_at = two ? {1'b0, c_end_hot[i]} : {c_end_hot[i], 1'b0};
       for (int c = 0; c < 2; c++) begin
         len_trig[c] = 8'(c_end_lane[i]) - 8'(c_trig_lane[c]) - 8'sd1 - (two ? 8'sd1 : 8'sd0);
         len_eng[c] = eng_dist[c] + 8'(c_end_lane[i]) - (two ? 8'sd1 : 8'sd0);
-        flags_trig[c] = {|(end_at & trig_above[c]), |(end_at & trig_zero[c]), |(end_at & trig_short[c])};
-        flags_eng[c] = {|(end_at & eng_lv[c][50:34]), |(end_at & eng_lv[c][33:17]), |(end_at & eng_lv[c][16:0])};
       end
       len_resume = resume_dist + 8'(c_end_lane[i]) - (two ? 8'sd1 : 8'sd0);
-      flags_resume = {|(end_at & c_resume_lv[50:34]), |(end_at & c_resume_lv[33:17]),
-                      |(end_at & c_resume_lv[16:0])};
+      view_long = resume_view_x ? c_resume_lv[67:51] : eng_lv[open_view_x][67:51];
+      if (here) begin
+        view = {trig_above[t], trig_zero[t], trig_short[t]};
+      end else if (resume_view_x) begin
+        view = c_resume_lv[50:0];
+      end else begin
+        view = eng_lv[open_view_x][50:0];
+      end
+      flags = {|(end_at & view[50:34]), |(end_at & view[33:17]), |(end_at & view[16:0])};
       // a field that starts in the beat is never longer than 23 bytes
+      x_long[i] = ~here & |(end_at & view_long);
       if (here) begin
         x_len[i] = len_trig[t];
-        flags = flags_trig[t];
-        x_long[i] = 1'b0;
       end else if (resume_x) begin
         x_len[i] = len_resume;
-        flags = flags_resume;
-        x_long[i] = |(end_at & c_resume_lv[67:51]);
       end else begin
         x_len[i] = len_eng[open_len_x];
-        flags = flags_eng[open_len_x];
-        x_long[i] = |(end_at & eng_lv[open_len_x][67:51]);
       end
       // A field too long or empty still counts, and the converter leaves it as
       // it is; an empty FTP field is a field except in EPRT.
@@ -2351,22 +2372,50 @@ module alg_scan
   assign seg_close = d_end & ~(oversize_sent & ~c_sop);
   assign ctx_close = d_end & (c_sop ? ~c_eop : seg_multi);
 
+  // records of stage E, also read by the carry record
+  typedef struct packed {
+    logic         eng;
+    logic [2:0]   slot;
+    logic [13:0]  start;
+    logic [4:0]   len;
+    logic         resumed;
+    logic [27:0]  begin_v;
+    logic [27:0]  fsum;
+    logic [15:0]  fp;
+    logic [15:0]  tfp;
+    logic         tfp_sub;
+    logic         tfp_bar;
+    logic         bar_high;
+    logic [9:0]   flow;
+    logic         dir;
+    logic         proto;
+    logic [6:0]   shift;
+    logic [15:0]  base;
+  } waiting_t;
+
+  waiting_t e_q0;
+  waiting_t e_q1;
+  waiting_t e_held;
+  waiting_t x_w0;
+  waiting_t x_w1;
+  waiting_t h_q;
+  waiting_t h_keep;
+  waiting_t dw;
+  waiting_t e_cand [3];
+  logic [1:0] e_pick1;
+  logic [1:0] h_sel;
+
   // carry out of an FTP line that the segment end leaves undecided
   logic [27:0]       open_sum;
   logic signed [7:0] open_len;
   logic              held_any;
-  logic              held_eng;
   logic [1:0]        held_slot;
-  logic [4:0]        held_len;
-  logic [13:0]       held_start;
-  logic [27:0]       held_begin;
-  logic [27:0]       held_fsum;
   logic [1:0]        co_phase;
   logic [1:0]        co_slot;
+  logic              open_eng_now;
   logic [1:0]        open_phase;
   logic [1:0]        open_slot;
   line_init_t        open_init;
-  line_init_t        held_init;
   logic              co_want;
   logic              co;
   logic [12:0]       co_tail;
@@ -2374,10 +2423,9 @@ module alg_scan
   logic [SLOT_W-1:0] free_slot;
 
   always_comb begin
-    logic e;
-    e = t_valid[1] ? t_eng[1] : (t_valid[0] ? t_eng[0] : open_eng);
-    open_sum = t_valid[1] ? t_sum[1] : (t_valid[0] ? t_sum[0] : eng_sum[e]);
-    open_len = dist_now[e] + 8'(c_last) + 8'sd1;
+    open_eng_now = t_valid[1] ? t_eng[1] : (t_valid[0] ? t_eng[0] : open_eng);
+    open_sum = t_valid[1] ? t_sum[1] : (t_valid[0] ? t_sum[0] : eng_sum[open_eng_now]);
+    open_len = dist_now[open_eng_now] + 8'(c_last) + 8'sd1;
     open_phase = 2'd0;
     open_slot = 2'd0;
     if (c_field_open[3:0] != 4'd0) begin
@@ -2396,11 +2444,13 @@ module alg_scan
   end
 
   // The carried line state for a successor is decoded from the open state,
-  // which stage C registers give, and the held record only selects. A held
-  // record leaves a done field, which only marks a keyword line.
+  // which stage C registers give. A held record leaves a done field, which
+  // only marks a keyword line. The open state of such a line is exactly
+  // that (no open field or wait, no prefix, and a keyword), so the line
+  // state, the code and the bar take no term of the late hold decision.
+  // The assertions at the end check these properties.
   assign open_init = init_of(1'b1, open_phase, 1'b0, c_end_bar & (open_phase == PH_FIELD), open_slot,
                              (open_phase == PH_WAIT) ? {2'd0, c_end_opk} : c_end_prefix);
-  assign held_init = '{field: 5'd0, wait_on: 2'd0, prefix: 4'd0, opk: 2'd0, bar: 1'b0, kw: 1'b1};
 
   // The beat's part of the carry test comes from stage C, and the open state
   // stands for co_phase != 0. A held field needs no term of its own: its line
@@ -2609,14 +2659,14 @@ module alg_scan
       p_init <= init_of(c_found, c_src_phase, c_src_done, c_src_bar, c_resume_slot, c_src_code);
     end else begin
       p_done <= held_any;
-      p_bar <= c_end_bar & (co_phase == PH_FIELD) & ~held_any;
+      p_bar <= c_end_bar & (open_phase == PH_FIELD);
       p_seq_end <= tail_seq_end;
       p_tail_len <= co_tail[TLEN_W-1:0];
       p_phase <= co_phase;
       p_slot <= co_slot;
-      p_code <= (co_phase == PH_WAIT) ? {2'd0, c_end_opk} : c_end_prefix;
+      p_code <= (open_phase == PH_WAIT) ? {2'd0, c_end_opk} : c_end_prefix;
       p_carry_slot <= free_slot;
-      p_init <= co ? (held_any ? held_init : open_init) : '0;
+      p_init <= co ? open_init : '0;
     end
   end
 
@@ -2658,6 +2708,15 @@ module alg_scan
   logic        rb_bar;
   logic        rb_cr;
   logic [27:0] rb_fsum;
+  logic        rb_open_eng;
+  logic [4:0]  rb_open_n;
+  logic [1:0]  rb_open_phase;
+  logic [1:0]  rb_open_slot;
+  logic        rb_pick_w1;
+  logic        rb_pick_w0;
+  logic        rb_pick_q;
+  logic        rb_q_bad;
+  waiting_t    rb_held;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -2679,27 +2738,45 @@ module alg_scan
     .gclk   (rb_clk)
   );
 
+  // The held record is read back from stage E, which loads the same
+  // candidates at the carry (alloc implies d_go), so that the late hold
+  // decision sets four flops here and not the record's fields. Only the
+  // begin sum is selected before its register, because its prefix adder
+  // leaves no room for a select after it.
   always_ff @(posedge rb_clk) begin
-    rb_eng <= held_any ? held_eng : (t_valid[1] ? t_eng[1] : (t_valid[0] ? t_eng[0] : open_eng));
+    rb_open_eng <= open_eng_now;
     rb_done <= held_any;
+    rb_pick_w1 <= x_hold[1];
+    rb_pick_w0 <= x_hold[0] & ~x_hold[1];
+    rb_pick_q <= ~x_hold[0] & ~x_hold[1];
+    rb_q_bad <= h_bad_now;
     rb_cr <= c_data[8*c_last +: 8] == 8'h0d;
-    rb_start <= held_start[5:0];
     rb_ls_pos <= c_ls_pos[5:0];
-    rb_fsum <= held_fsum;
     rb_seq_end <= tail_seq_end;
     rb_tail_len <= co_tail[6:0];
-    rb_phase <= co_phase;
-    rb_slot <= co_slot;
-    rb_code <= (co_phase == PH_WAIT) ? {2'd0, c_end_opk} : c_end_prefix;
-    rb_bar <= c_end_bar & (co_phase == PH_FIELD) & ~held_any;
-    rb_n <= held_any ? held_len : ((open_len > 8'sd23) ? 5'd24 : open_len[4:0]);
+    rb_open_phase <= open_phase;
+    rb_open_slot <= open_slot;
+    rb_code <= (open_phase == PH_WAIT) ? {2'd0, c_end_opk} : c_end_prefix;
+    rb_bar <= c_end_bar & (open_phase == PH_FIELD);
+    rb_open_n <= (open_len > 8'sd23) ? 5'd24 : open_len[4:0];
     rb_tail <= c_sp_after - c_sp_ls;
     rb_ls_sum <= c_sp_ls;
-    rb_begin <= held_any ? held_begin : open_sum;
+    rb_begin <= held_any ? (x_hold[1] ? x_begin[1] : (x_hold[0] ? x_begin[0] : h_q.begin_v)) : open_sum;
     rb_swap <= c_ls_pos[0] ^ (c_splice & c_tail_len[0]);
     rb_flow <= c_flow;
     rb_dir <= c_dir;
     rb_carry_slot <= free_slot;
+  end
+
+  always_comb begin
+    rb_held = waiting_t'(({$bits(waiting_t){rb_pick_w1}} & e_cand[2]) | ({$bits(waiting_t){rb_pick_w0}} & e_cand[1])
+                         | ({$bits(waiting_t){rb_pick_q}} & h_keep));
+    rb_eng = rb_done ? rb_held.eng : rb_open_eng;
+    rb_start = rb_held.start[5:0];
+    rb_fsum = rb_held.fsum;
+    rb_n = rb_done ? ((rb_pick_q & rb_q_bad) ? 5'd24 : rb_held.len) : rb_open_n;
+    rb_phase = rb_done ? PH_FIELD : rb_open_phase;
+    rb_slot = rb_done ? rb_held.slot[1:0] : rb_open_slot;
   end
 
   // Field length and start of the carried record, a stage ahead of stage D.
@@ -2950,50 +3027,10 @@ module alg_scan
     .gclk   (e1_clk)
   );
 
-  typedef struct packed {
-    logic         eng;
-    logic [2:0]   slot;
-    logic [13:0]  start;
-    logic [4:0]   len;
-    logic         resumed;
-    logic [27:0]  begin_v;
-    logic [27:0]  fsum;
-    logic [15:0]  fp;
-    logic [15:0]  tfp;
-    logic         tfp_sub;
-    logic         tfp_bar;
-    logic         bar_high;
-    logic [9:0]   flow;
-    logic         dir;
-    logic         proto;
-    logic [6:0]   shift;
-    logic [15:0]  base;
-  } waiting_t;
-
-  waiting_t e_q0;
-  waiting_t e_q1;
-  waiting_t e_held;
-  waiting_t x_w0;
-  waiting_t x_w1;
-  waiting_t h_q;
-  waiting_t h_keep;
-  waiting_t dw;
-  waiting_t e_cand [3];
-  logic [1:0] e_pick1;
-  logic [1:0] h_sel;
-
   // the held record at the segment's end, for a carry of its line
-  waiting_t hq_w;
-
   always_comb begin
-    hq_w = x_hold[1] ? x_w1 : (x_hold[0] ? x_w0 : h_q);
     held_any = (h_valid & ~h_res) | x_hold[0] | x_hold[1];
-    held_eng = hq_w.eng;
-    held_slot = hq_w.slot[1:0];
-    held_len = (~(x_hold[0] | x_hold[1]) & h_bad_now) ? 5'd24 : hq_w.len;
-    held_start = hq_w.start;
-    held_begin = hq_w.begin_v;
-    held_fsum = hq_w.fsum;
+    held_slot = x_hold[1] ? x_slot[1][1:0] : (x_hold[0] ? x_slot[0][1:0] : h_q.slot[1:0]);
   end
 
   always_comb begin
@@ -3156,17 +3193,18 @@ module alg_scan
   end
 
   // The first pick has a copy for each group of the record's fields, because
-  // it steers every bit that the dispatch buffers. Each copy has a block of
+  // it steers every bit that the dispatch buffers, and each copy is one-hot
+  // so that the record leaves through one AND-OR. Each copy has a block of
   // its own with the keep attribute, because synthesis merges equal flops.
-  logic [7:0] e_pick_copy;
-  waiting_t   e_q0_part [4];
+  logic [11:0] e_pick_copy;
+  waiting_t    e_q0_part [4];
 
   for (genvar copy = 0; copy < 4; copy++) begin : g_pick_copy
     (* keep *) always_ff @(posedge e0_clk) begin
       if (d_go) begin
-        e_pick_copy[2*copy +: 2] <= cand[0] ? 2'd0 : (cand[1] ? 2'd1 : 2'd2);
+        e_pick_copy[3*copy +: 3] <= {~cand[0] & ~cand[1], ~cand[0] & cand[1], cand[0]};
       end else begin
-        e_pick_copy[2*copy +: 2] <= e_pick1;
+        e_pick_copy[3*copy +: 3] <= {e_pick1 == 2'd2, e_pick1 == 2'd1, 1'b0};
       end
     end
   end
@@ -3179,7 +3217,9 @@ module alg_scan
 
   always_comb begin
     for (int copy = 0; copy < 4; copy++) begin
-      e_q0_part[copy] = e_cand[e_pick_copy[2*copy +: 2]];
+      e_q0_part[copy] = waiting_t'(({$bits(waiting_t){e_pick_copy[3*copy]}} & e_cand[0])
+                                  | ({$bits(waiting_t){e_pick_copy[3*copy+1]}} & e_cand[1])
+                                  | ({$bits(waiting_t){e_pick_copy[3*copy+2]}} & e_cand[2]));
     end
     e_q0 = e_q0_part[0];
     e_q0.fp = e_q0_part[1].fp;
@@ -3235,6 +3275,9 @@ module alg_scan
       assert (!(c_valid & x_valid[1] & (x_flags[1] != len_flags(x_len[1]))));
       assert (!(c_valid & x_valid[0] & (x_long[0] != (x_len[0] > 8'sd23))));
       assert (!(c_valid & c_co_beat & held_any & ~c_kw_open));
+      assert (!(c_valid & ~c_proto & held_any & ((c_field_open[3:0] != 4'd0) | (c_wait_open != 2'd0))));
+      assert (!(c_valid & co & held_any & (c_end_prefix != 4'd0)));
+      assert (!(c_valid & (c_end_bar | (c_end_opk != 2'd0) | (c_end_prefix != 4'd0)) & c_proto));
       assert (!(c_valid & x_valid[1] & (x_long[1] != (x_len[1] > 8'sd23))));
       assert (!(body_end_valid & (body_le_len != (body_end <= c_end_len))));
       assert (!(body_end_valid & (body_eq_len != (body_end == c_end_len))));

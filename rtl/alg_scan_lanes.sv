@@ -1352,14 +1352,16 @@ module alg_scan_lanes
     end_count_v[1] = e_rest_count;
     trig_before_v[1] = before_rest;
 
-    t_hot_v[0][0] = t_first_any ? trig_first_any : t_rest_first;
-    t_hot_v[0][1] = t_rest_any ? t_rest_last : trig_first_any;
-    e_hot_v[0][0] = e_first_any ? e_first_piece : e_rest_first;
-    e_hot_v[0][1] = e_rest_any ? e_rest_last : e_first_piece;
-    t_slot_v[0][0] = t_first_any ? trig_first_slot : t_slot_v[1][0];
-    t_slot_v[0][1] = t_rest_any ? t_slot_v[1][1] : trig_first_slot;
-    e_slot_v[0][0] = e_first_any ? hit_first_slot : e_slot_v[1][0];
-    e_slot_v[0][1] = e_rest_any ? e_slot_v[1][1] : hit_first_slot;
+    // Each choice is zero when its any flag is clear, so the late first
+    // piece side only ORs in and the any flags gate the other side.
+    t_hot_v[0][0] = trig_first_any | ({16{~t_first_any}} & t_rest_first);
+    t_hot_v[0][1] = t_rest_last | ({16{~t_rest_any}} & trig_first_any);
+    e_hot_v[0][0] = e_first_piece | ({16{~e_first_any}} & e_rest_first);
+    e_hot_v[0][1] = e_rest_last | ({16{~e_rest_any}} & e_first_piece);
+    t_slot_v[0][0] = trig_first_slot | ({3{~t_first_any}} & t_slot_v[1][0]);
+    t_slot_v[0][1] = t_slot_v[1][1] | ({3{~t_rest_any}} & trig_first_slot);
+    e_slot_v[0][0] = hit_first_slot | ({3{~e_first_any}} & e_slot_v[1][0]);
+    e_slot_v[0][1] = e_slot_v[1][1] | ({3{~e_rest_any}} & hit_first_slot);
     trig_count_v[0] = t_first_any ? (t_rest_any ? 2'd2 : 2'd1) : t_rest_count;
     end_count_v[0] = e_first_any ? (e_rest_any ? 2'd2 : 2'd1) : e_rest_count;
     trig_before_v[0][0] = t_first_any | (~e_first_any & before_rest[0]);
