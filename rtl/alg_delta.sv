@@ -455,7 +455,6 @@ module alg_delta
     for (int index = 0; index < RING; index++) begin
       ring_seen[index] = ring[index];
       if (ring_write[index]) begin
-        ring_seen[index].offset = taken_offset;
         ring_seen[index].changed = taken_changed;
         ring_seen[index].pinhole = taken_pinhole;
       end
@@ -512,8 +511,11 @@ module alg_delta
   assign next_sd = held_pick ? held_sd : sd;
   assign records_next = ring_done + {4'd0, taken_valid} - ring_base;
 
-  // The records before the Content-Length digits are marked a cycle ahead and
-  // counted in the next, so the count is ready with the split flag.
+  // The records before the Content-Length digits are marked in every cycle from
+  // the held descriptor, so the wire from the front reaches no compare. In the
+  // cycle after a descriptor is taken the marks already describe it, and the
+  // split pick is registered from them as before. The ring holds by then every
+  // record that the view of the cycle before saw.
   // Each offset compare is split into a high and a low part, kept as nets,
   // because the mapper made a 13-bit ripple of the whole compare.
   localparam int SPLIT_LOW = OFS_W / 2;
@@ -524,34 +526,67 @@ module alg_delta
 
   always_comb begin
     for (int index = 0; index < RING; index++) begin
-      offset_high_less[index] = ring_seen[index].offset[OFS_W-1:SPLIT_LOW] < next_sd.cl_offset[OFS_W-1:SPLIT_LOW];
-      offset_high_equal[index] = ring_seen[index].offset[OFS_W-1:SPLIT_LOW] == next_sd.cl_offset[OFS_W-1:SPLIT_LOW];
-      offset_low_less[index] = ring_seen[index].offset[SPLIT_LOW-1:0] < next_sd.cl_offset[SPLIT_LOW-1:0];
+      offset_high_less[index] = ring[index].offset[OFS_W-1:SPLIT_LOW] < held_sd.cl_offset[OFS_W-1:SPLIT_LOW];
+      offset_high_equal[index] = ring[index].offset[OFS_W-1:SPLIT_LOW] == held_sd.cl_offset[OFS_W-1:SPLIT_LOW];
+      offset_low_less[index] = ring[index].offset[SPLIT_LOW-1:0] < held_sd.cl_offset[SPLIT_LOW-1:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int index = 0; index < RING; index++) begin
       logic [4:0] relative;
       relative = 5'(index) - {1'b0, ring_base[3:0]};
       relative = {1'b0, relative[3:0]};
-      before_split[index] <= (relative < 5'(next_sd.first_cancel)) &&
-                             (offset_high_less[index] || (offset_high_equal[index] && offset_low_less[index]));
+      before_split[index] = (relative < 5'(held_sd.first_cancel)) &&
+                            (offset_high_less[index] || (offset_high_equal[index] && offset_low_less[index]));
     end
   end
 
   assign split_count = count_ones(before_split);
 
+  // The masks are only counted, so their bits are kept in record order, the
+  // ring rotated down to the base. A count from the descriptor then meets a
+  // constant in each bit, because the counts arrive late from the front.
+  function automatic logic [15:0] from_base(input logic [15:0] bits, input logic [3:0] first);
+    logic [15:0] value;
+    value = bits;
+    if (first[0]) begin
+      value = {value[0], value[15:1]};
+    end
+    if (first[1]) begin
+      value = {value[1:0], value[15:2]};
+    end
+    if (first[2]) begin
+      value = {value[3:0], value[15:4]};
+    end
+    if (first[3]) begin
+      value = {value[7:0], value[15:8]};
+    end
+    return value;
+  endfunction
+
+  logic [15:0] ring_pinhole;
+  logic [15:0] ring_changed;
+  logic [15:0] record_pinhole;
+  logic [15:0] record_changed;
+
   always_comb begin
     for (int index = 0; index < RING; index++) begin
-      logic [4:0] relative;
-      logic       present;
-      relative = 5'(index) - {1'b0, ring_base[3:0]};
-      relative = {1'b0, relative[3:0]};
-      present = relative < records_next;
-      pinhole_in_segment[index] = present && (relative < 5'(next_sd.num_fields)) && ring_seen[index].pinhole;
-      pinhole_kept[index] = present && (relative < 5'(next_sd.first_cancel)) && ring_seen[index].pinhole;
-      changed_kept[index] = present && (relative < 5'(next_sd.first_cancel)) && ring_seen[index].changed;
+      ring_pinhole[index] = ring_seen[index].pinhole;
+      ring_changed[index] = ring_seen[index].changed;
+    end
+  end
+
+  assign record_pinhole = from_base(ring_pinhole, ring_base[3:0]);
+  assign record_changed = from_base(ring_changed, ring_base[3:0]);
+
+  always_comb begin
+    for (int rank = 0; rank < RING; rank++) begin
+      logic present;
+      present = 5'(rank) < records_next;
+      pinhole_in_segment[rank] = present && (5'(rank) < 5'(next_sd.num_fields)) && record_pinhole[rank];
+      pinhole_kept[rank] = present && (5'(rank) < 5'(next_sd.first_cancel)) && record_pinhole[rank];
+      changed_kept[rank] = present && (5'(rank) < 5'(next_sd.first_cancel)) && record_changed[rank];
     end
   end
 
@@ -573,28 +608,37 @@ module alg_delta
   assign changed_count = count_ones(changed_kept_mask);
 
   // Snapshots at the segment's first record, split point, end and full length.
-  // Each lookup is registered a cycle ahead as a one-hot pick of a ring entry,
-  // the base or the running sum, and the entry is read in the issue cycle. The
-  // latest record summed may not be in the ring yet, and is taken from the
-  // running sum.
+  // Each lookup is registered a cycle ahead as the ring index of its last record
+  // and two flags, and decoded to a one-hot pick of a ring entry, the base or the
+  // running sum in the issue cycle. The latest record summed may not be in the
+  // ring yet, and is taken from the running sum. Only the index add and the two
+  // compares sit behind the counts, which arrive late from the front.
   localparam int PICK_W = RING + 2;
   localparam int PICK_BASE = RING;
   localparam int PICK_RUNNING = RING + 1;
 
-  function automatic logic [PICK_W-1:0] snapshot_lookup(input logic [4:0] count, input logic [4:0] first,
-                                                        input logic [4:0] summed);
-    logic [3:0]        index;
-    logic              at_first;
-    logic              at_last;
+  typedef struct packed {
+    logic [3:0] index;
+    logic       at_first;
+    logic       at_last;
+  } lookup_t;
+
+  function automatic lookup_t snapshot_lookup(input logic [4:0] count, input logic [3:0] first_less,
+                                              input logic [4:0] summed);
+    lookup_t lookup;
+    lookup.index = first_less + count[3:0];
+    lookup.at_first = count == 5'd0;
+    lookup.at_last = count == summed;
+    return lookup;
+  endfunction
+
+  function automatic logic [PICK_W-1:0] lookup_pick(input lookup_t lookup);
     logic [PICK_W-1:0] pick;
-    index = 4'(first + count - 5'd1);
-    at_first = count == 5'd0;
-    at_last = count == summed;
     for (int entry = 0; entry < RING; entry++) begin
-      pick[entry] = !at_first && !at_last && (index == 4'(entry));
+      pick[entry] = !lookup.at_first && !lookup.at_last && (lookup.index == 4'(entry));
     end
-    pick[PICK_BASE] = at_first;
-    pick[PICK_RUNNING] = !at_first && at_last;
+    pick[PICK_BASE] = lookup.at_first;
+    pick[PICK_RUNNING] = !lookup.at_first && lookup.at_last;
     return pick;
   endfunction
 
@@ -609,34 +653,36 @@ module alg_delta
     return picked;
   endfunction
 
-  // The end lookup has a copy for each snapshot field, each a block of its own
-  // with keep, so that one pick bit drives one field of one entry. The split
-  // point is the last record before the Content-Length digits, and those
-  // records are the first of the segment, so it is found where the marks end.
-  // It is registered with the marks a cycle old, as the count was, and the
-  // ring base is not needed.
-  (* keep *) logic [PICK_W-1:0] lookup_end [3];
-  logic [PICK_W-1:0] lookup_all;
-  logic [PICK_W-1:0] lookup_end_next;
+  // The end lookup has two copies, one for the sum and delta fields and one for
+  // the body field, each a block of its own with keep. The split point is the
+  // last record before the Content-Length digits, and those records are the
+  // first of the segment, so it is found where the marks end. It is registered
+  // from the marks of the held descriptor, and the ring base is not needed.
+  (* keep *) lookup_t lookup_end [2];
+  lookup_t           lookup_all;
+  lookup_t           lookup_end_next;
+  logic [3:0]        base_less;
+  logic [PICK_W-1:0] end_pick_sum;
+  logic [PICK_W-1:0] end_pick_body;
   logic [PICK_W-1:0] split_pick;
   snapshot_t  snapshot_end;
   snapshot_t  snapshot_end_sum;
-  snapshot_t  snapshot_end_delta;
   snapshot_t  snapshot_end_body;
   snapshot_t  snapshot_split;
   snapshot_t  snapshot_marked;
   snapshot_t  snapshot_all;
 
-  assign lookup_end_next = snapshot_lookup(5'(next_sd.first_cancel), ring_base, records_next);
+  assign base_less = ring_base[3:0] - 4'd1;
+  assign lookup_end_next = snapshot_lookup(5'(next_sd.first_cancel), base_less, records_next);
 
-  for (genvar copy = 0; copy < 3; copy++) begin : g_lookup_end
+  for (genvar copy = 0; copy < 2; copy++) begin : g_lookup_end
     (* keep *) always_ff @(posedge clk) begin
       lookup_end[copy] <= lookup_end_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    lookup_all <= snapshot_lookup(5'(next_sd.num_fields), ring_base, records_next);
+    lookup_all <= snapshot_lookup(5'(next_sd.num_fields), base_less, records_next);
     for (int entry = 0; entry < RING; entry++) begin
       split_pick[entry] <= before_split[entry] && !before_split[(entry + 1) % RING];
     end
@@ -644,12 +690,14 @@ module alg_delta
     split_pick[PICK_RUNNING] <= 1'b0;
   end
 
+  assign end_pick_sum = lookup_pick(lookup_end[0]);
+  assign end_pick_body = lookup_pick(lookup_end[1]);
+
   always_comb begin
-    snapshot_end_sum = snapshot_pick(lookup_end[0], base, ring, running);
-    snapshot_end_delta = snapshot_pick(lookup_end[1], base, ring, running);
-    snapshot_end_body = snapshot_pick(lookup_end[2], base, ring, running);
-    snapshot_end = '{sum: snapshot_end_sum.sum, delta: snapshot_end_delta.delta, body: snapshot_end_body.body};
-    snapshot_all = snapshot_pick(lookup_all, base, ring, running);
+    snapshot_end_sum = snapshot_pick(end_pick_sum, base, ring, running);
+    snapshot_end_body = snapshot_pick(end_pick_body, base, ring, running);
+    snapshot_end = '{sum: snapshot_end_sum.sum, delta: snapshot_end_sum.delta, body: snapshot_end_body.body};
+    snapshot_all = snapshot_pick(lookup_pick(lookup_all), base, ring, running);
     snapshot_marked = snapshot_pick(split_pick, base, ring, running);
     if (held_simple) begin
       snapshot_split = snapshot_end;
@@ -1079,6 +1127,20 @@ module alg_delta
     stage1_pinhole_keep <= stage0_pinhole_keep;
   end
 
+  // The parity of the digit change selects 32 sum bits in stage 2, so it has a
+  // flop of its own next to them, with keep so that synthesis does not merge it.
+  (* keep *) logic stage1_change_odd;
+
+  (* keep *) always_ff @(posedge clk) begin
+    stage1_change_odd <= stage0_cl_valid && (stage0_digits[0] ^ stage0_cl_len[0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!finalize_reset) begin
+      assert (stage1_change_odd == stage1_cl_change[0]);
+    end
+  end
+
   // The odd Content-Length part is reduced to a pair in stage 0 and added here.
   alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_cl_odd_add (
     .a        (stage1_cl_odd_pair[31:16]),
@@ -1116,7 +1178,9 @@ module alg_delta
     stage1_dabble_next = state;
   end
 
-  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_odd_add (
+  // The propagate terms of this adder are kept, because the mapper chained
+  // them into a ripple once the stage 2 select had a flop of its own.
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1), .KEEP_PROPAGATE(1'b1)) u_odd_add (
     .a        (stage1_split_part),
     .b        (swap16(stage1_rest_part)),
     .carry_in (1'b0),
@@ -1268,8 +1332,8 @@ module alg_delta
     stage2_len_edit <= stage1_len_edit_added;
     stage2_fixed_sum <= stage1_fixed_added;
     // An odd change of the digit count moves the parity of every byte after them.
-    stage2_sum_edits <= stage1_cl_change[0] ? stage1_odd : stage1_even;
-    stage2_cl_part <= stage1_cl_change[0] ? stage1_cl_odd_part : stage1_cl_even;
+    stage2_sum_edits <= stage1_change_odd ? stage1_odd : stage1_even;
+    stage2_cl_part <= stage1_change_odd ? stage1_cl_odd_part : stage1_cl_even;
     stage2_psum_turned <= swap_if(stage1_end_parity, stage1_psum_spliced);
     stage2_sum_off <= stage1_off_added;
     stage2_cl_valid <= stage1_cl_valid;

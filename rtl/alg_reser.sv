@@ -398,6 +398,15 @@ module alg_reser
     fold_right <= level_fourth[15:0];
   end
 
+  // The first-beat length fields of each slot are registered with it, from the
+  // copies of fin that the first-beat path of an empty queue also uses.
+  logic        copy_last;
+  logic [3:0]  copy_bytes;
+  logic [15:1] copy_keep;
+  logic [1:0]  slot_last;
+  logic [3:0]  slot_bytes [2];
+  logic [15:1] slot_keep [2];
+
   // The free slot at the queue tail follows fin in every cycle, so its gate
   // needs no handshake. A push is then simply the last of these writes.
   for (genvar slot = 0; slot < 2; slot++) begin : g_segment
@@ -407,6 +416,9 @@ module alg_reser
     segment_t    segment_q;
     logic [7:0]  base_q;
     logic [15:0] csum_q;
+    logic        last_q;
+    logic [3:0]  bytes_q;
+    logic [15:1] keep_q;
 
     assign slot_free = (segment_count != 2'd2) && (segment_tail_slot == 1'(slot));
 
@@ -427,6 +439,9 @@ module alg_reser
     always_ff @(posedge segment_clk) begin
       segment_q <= segment_new;
       base_q <= fin.base_word;
+      last_q <= copy_last;
+      bytes_q <= copy_bytes;
+      keep_q <= copy_keep;
     end
 
     always_ff @(posedge csum_clk) begin
@@ -435,13 +450,17 @@ module alg_reser
 
     assign segment_mem[slot] = segment_q;
     assign segment_base[slot] = base_q;
+    assign slot_last[slot] = last_q;
+    assign slot_bytes[slot] = bytes_q;
+    assign slot_keep[slot] = keep_q;
     assign segment_csum[slot] = csum_q;
   end
 
   // ---------------------------------------------------------------------------
   // prepass: edit texts in turn order, Content-Length and carried tail merged in
 
-  logic              prepass_busy;
+  (* keep *) logic   prepass_busy;
+  (* keep *) logic   prepass_ready_busy;
   logic              prepass_entry;
   logic [TURN_W-1:0] et_turn;
   logic [FCNT_W-1:0] prepass_count;
@@ -718,7 +737,7 @@ module alg_reser
   assign et_ready = et_ready_copy;
 
   assign prepass_finish = prepass_busy && !records_left && !prepass_cl_pending && !prepass_tail_pending;
-  assign fin_ready = !prepass_busy && (segment_count != 2'd2);
+  assign fin_ready = !prepass_ready_busy && (segment_count != 2'd2);
   assign segment_push = fin_valid && fin_ready;
 
   // ready to each converter for the next cycle
@@ -867,9 +886,34 @@ module alg_reser
     end
   end
 
+  // The delta unit's ready takes a copy of the busy flag of its own, because
+  // the flag also steers the whole prepass.
+  (* keep *) always_ff @(posedge clk) begin
+    if (segment_reset) begin
+      prepass_ready_busy <= 1'b0;
+    end else begin
+      prepass_ready_busy <= busy_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
+    if (!segment_reset) begin
+      assert (prepass_ready_busy == prepass_busy);
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     if (segment_reset) begin
       prepass_busy <= 1'b0;
+    end else if (segment_push) begin
+      prepass_busy <= 1'b1;
+    end else if (prepass_finish) begin
+      prepass_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (segment_reset) begin
       held_valid <= 1'b0;
       et_turn <= '0;
       segment_tag_next <= 1'b0;
@@ -877,10 +921,7 @@ module alg_reser
       et_turn <= turn_next;
       held_valid <= held_valid_next;
       if (segment_push) begin
-        prepass_busy <= 1'b1;
         segment_tag_next <= !segment_tag_next;
-      end else if (prepass_finish) begin
-        prepass_busy <= 1'b0;
       end
     end
   end
@@ -1000,7 +1041,6 @@ module alg_reser
   logic [1:0]   load_slot;
   logic         read_pending;
   logic [1:0]   word_freed_now;
-  logic [1:0]   first_step;
   logic [1:0]   free_end_part;
   logic [2:0]   free_pick_now;
   logic [1:0]   words_held;
@@ -1069,12 +1109,22 @@ module alg_reser
   // freed words, and the copies take only those frees. Each copy is a block of
   // its own with keep, which stops synthesis from merging the copies back into
   // one flop.
+  // Both candidates are added up before the one-beat start picks one, because
+  // that start comes late through the first-beat decision.
+  logic [2:0] first_free;
+  logic [2:0] first_single;
+
+  assign first_free = pick_add(free_pick, free_end_part);
+  assign first_single = pick_add(first_free, 2'(steer_words));
+
   for (genvar copy = 0; copy < 2; copy++) begin : g_first_pick
     (* keep *) always_ff @(posedge clk) begin
       if (steer_reset) begin
         first_pick[3*copy +: 3] <= 3'b001;
+      end else if (start_single) begin
+        first_pick[3*copy +: 3] <= first_single;
       end else begin
-        first_pick[3*copy +: 3] <= pick_add(pick_add(free_pick, free_end_part), first_step);
+        first_pick[3*copy +: 3] <= first_free;
       end
     end
   end
@@ -1194,12 +1244,30 @@ module alg_reser
     .gclk   (steer_length_clk)
   );
 
+  // The length is also kept as the number of its last beat, one less for an
+  // empty segment, so the reach flag below compares beat numbers without an add.
+  // An oversize length is loaded in the first cycle of its arrival and marked
+  // known in the second, so the reach flag is worked out from the new last beat
+  // before it is used.
+  function automatic logic signed [POS_W-4:0] last_beat(input logic [POS_W-1:0] length);
+    logic [POS_W:0] less;
+    less = {1'b0, length} - (POS_W+1)'(1);
+    return less[POS_W:4];
+  endfunction
+
+  logic                    oversize_loaded;
+  logic signed [POS_W-4:0] steer_last_beat;
+
   always_ff @(posedge steer_length_clk) begin
     if (oversize_arrive) begin
-      steer_len_known <= 1'b1;
+      oversize_loaded <= 1'b1;
+      steer_len_known <= oversize_loaded;
       steer_len <= oversize_len[oversize_head];
+      steer_last_beat <= last_beat(oversize_len[oversize_head]);
       steer_words <= (oversize_len[oversize_head] + 16'd31) >> 5;
     end else begin
+      oversize_loaded <= 1'b0;
+      steer_last_beat <= last_beat(POS_W'(next_segment.out_len));
       steer_oversize <= next_segment.oversize;
       steer_trim <= next_segment.tail_out_len != '0;
       steer_tail_in <= next_segment.tail_in;
@@ -1239,6 +1307,7 @@ module alg_reser
   logic [2:0]       slot_started;
   logic [2:0]       slot_ended;
   logic [OFS_W-5:0] steer_pos_beat;
+  logic [2:0]       slot_early;
   logic [2:0]       slot_starts;
   logic [POS_W-1:0] slot_resume [EDIT_DEPTH];
   logic [2:0]       head_before;
@@ -1248,6 +1317,11 @@ module alg_reser
 
   // Edit passes start on beat boundaries, so the compares are on beat numbers and
   // the beat in which an edit ends is rounded up when it is queued.
+  // Whether the first edit starts in this pass needs no compare with the pass
+  // start. A split pass always pops the first edit, and the edit that becomes
+  // first starts exactly where the next pass begins, so an edit in the pass beat
+  // starts in the pass unless it started in an earlier beat. That is kept as a
+  // flag (slot_early) of its own, and a fresh edit never started earlier.
   assign steer_beat = steer_end[OFS_W-1:4];
   assign steer_pos_beat = steer_pos[OFS_W-1:4];
 
@@ -1256,8 +1330,7 @@ module alg_reser
       slot_tag[slot] = edit_mem[slot].tag == steer_tag;
       slot_before[slot] = slot_fresh[slot] ? (edit_mem[slot].start[OFS_W-1:4] == steer_pos_beat) : slot_started[slot];
       slot_done[slot] = slot_fresh[slot] ? (edit_mem[slot].stop_beat == steer_beat) : slot_ended[slot];
-      slot_starts[slot] = (edit_mem[slot].start[OFS_W-1:4] == steer_pos[OFS_W-1:4]) &&
-                          (edit_mem[slot].start[3:0] >= steer_lo[3:0]);
+      slot_starts[slot] = slot_fresh[slot] || !slot_early[slot];
     end
   end
 
@@ -1445,7 +1518,6 @@ module alg_reser
     end
   end
 
-  assign first_step = start_single ? 2'(steer_words) : 2'd0;
   assign free_end_part = free_end ? free_end_count : 2'd0;
 
   // first 16 bytes of the oldest word, for the first-beat path
@@ -1944,9 +2016,6 @@ module alg_reser
   // for a malformed segment, whose output length is its input length. Only seq
   // and ack come straight from fin.
   logic              copy_passthrough;
-  logic              copy_last;
-  logic [3:0]        copy_bytes;
-  logic [15:1]       copy_keep;
   logic [FLOW_W-1:0] copy_flow;
   logic              copy_dir;
   logic              copy_proto;
@@ -1966,24 +2035,14 @@ module alg_reser
     copy_proto <= fin.proto;
   end
 
-  // The first beat of a queued head decodes its length in each slot and picks
-  // the result with copies of the head pointer of its own, because the pointer
-  // also drives the whole steering segment.
+  // The first beat of a queued head picks the length fields of its slot with
+  // copies of the head pointer of its own, because the pointer also drives the
+  // whole steering segment.
   (* keep *) logic [1:0] fast_slot;
-  logic [1:0]            slot_last;
-  logic [3:0]            slot_bytes [2];
-  logic [15:1]           slot_keep [2];
   segment_t              fast_segment;
   segment_t              fast_words;
 
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      slot_last[slot] = !segment_mem[slot].oversize && (segment_mem[slot].out_len <= OFS_W'(16));
-      slot_bytes[slot] = slot_last[slot] ? 4'(segment_mem[slot].out_len - OFS_W'(1)) : 4'd15;
-      for (int index = 1; index < 16; index++) begin
-        slot_keep[slot][index] = segment_mem[slot].oversize || (segment_mem[slot].out_len > OFS_W'(index));
-      end
-    end
     fast_segment = segment_mem[fast_slot[0]];
     fast_words = segment_mem[fast_slot[1]];
     head_last = slot_last[fast_slot[0]];
@@ -2020,6 +2079,20 @@ module alg_reser
     fast_beat.flow = from_fin ? copy_flow : fast_segment.flow;
     fast_beat.dir = from_fin ? copy_dir : fast_segment.dir;
     fast_beat.proto = from_fin ? copy_proto : fast_segment.proto;
+  end
+
+  // The registered length fields agree with the queued head's output length
+  // whenever its first beat is taken from them.
+  always_ff @(posedge clk) begin
+    if (!steer_reset && fast && !fast_new) begin
+      assert (head_last == (!fast_segment.oversize && (fast_segment.out_len <= OFS_W'(16))));
+      if (head_last) begin
+        assert (head_bytes == 4'(fast_segment.out_len - OFS_W'(1)));
+      end
+      for (int index = 1; index < 16; index++) begin
+        assert (head_keep[index] == (fast_segment.oversize || (fast_segment.out_len > OFS_W'(index))));
+      end
+    end
   end
 
   // The copies agree with fin whenever a first beat is taken from them.
@@ -2175,15 +2248,19 @@ module alg_reser
       start_beat = edit_mem[slot].start[OFS_W-1:4];
       stop_beat = edit_mem[slot].stop_beat;
       if ((steer_go && steer_last && steer_chain) || (steer_start && !head_first_gone)) begin
+        slot_early[slot] <= 1'b0;
         slot_started[slot] <= start_beat < (OFS_W-4)'(1);
         slot_ended[slot] <= stop_beat <= (OFS_W-4)'(1);
       end else if (steer_start) begin
+        slot_early[slot] <= start_beat < (OFS_W-4)'(1);
         slot_started[slot] <= start_beat < (OFS_W-4)'(2);
         slot_ended[slot] <= stop_beat <= (OFS_W-4)'(2);
       end else if (steer_go && steer_beat_end) begin
+        slot_early[slot] <= slot_before[slot];
         slot_started[slot] <= slot_before[slot] || (start_beat == steer_beat);
         slot_ended[slot] <= slot_done[slot] || (stop_beat == beat_stepped);
       end else begin
+        slot_early[slot] <= slot_early[slot] && !slot_fresh[slot];
         slot_started[slot] <= slot_before[slot];
         slot_ended[slot] <= slot_done[slot];
       end
@@ -2215,35 +2292,31 @@ module alg_reser
   end
 
   // Whether the pass end reaches the output length is registered with the two
-  // values, from compares made on both candidates of each.
-  logic [POS_W-1:0] end_stepped;
-  logic             reach_held;
-  logic             reach_stepped;
-  logic             reach_held_oversize;
-  logic             reach_stepped_oversize;
+  // values, from compares of the end beat with the last beat. The end reaches
+  // the length once it is past the last beat, and a step reaches it from the
+  // last beat itself.
+  logic reach_held;
+  logic reach_stepped;
 
-  assign end_stepped = steer_end + POS_W'(16);
-  assign reach_held = steer_end >= steer_len;
-  assign reach_stepped = end_stepped >= steer_len;
-  // The oversize compares are made on both queued lengths before the head picks one.
-  assign reach_held_oversize = oversize_head ? (steer_end >= oversize_len[1]) : (steer_end >= oversize_len[0]);
-  assign reach_stepped_oversize = oversize_head ? (end_stepped >= oversize_len[1]) : (end_stepped >= oversize_len[0]);
+  assign reach_held = $signed({1'b0, steer_end_beat_q}) > steer_last_beat;
+  assign reach_stepped = $signed({1'b0, steer_end_beat_q}) >= steer_last_beat;
 
   always_ff @(posedge clk) begin
     if (steer_go && steer_last && steer_chain) begin
       end_reaches_len <= POS_W'(16) >= POS_W'(next_segment.out_len);
     end else if (steer_start) begin
       end_reaches_len <= (head_first_gone ? POS_W'(32) : POS_W'(16)) >= POS_W'(next_segment.out_len);
-    end else if (oversize_arrive) begin
-      end_reaches_len <= (steer_go && steer_beat_end) ? reach_stepped_oversize : reach_held_oversize;
     end else begin
       end_reaches_len <= (steer_go && steer_beat_end) ? reach_stepped : reach_held;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!steer_reset && steer_active) begin
+    if (!steer_reset && steer_active && steer_len_known) begin
       assert (end_reaches_len == (steer_end >= steer_len));
+    end
+    if (!steer_reset && steer_active) begin
+      assert (steer_last_beat == last_beat(steer_len));
     end
   end
 
@@ -2957,6 +3030,15 @@ module alg_reser
           assert (head_done[index] == (head_edit[index].stop_beat <= steer_beat));
         end
       end
+    end
+  end
+
+  // The start flag of the first edit agrees with the full compare whenever the
+  // edit is in the pass.
+  always_ff @(posedge clk) begin
+    if (!output_reset && steer_active && head_valid[0] && head_before[0]) begin
+      assert (head_starts == ((head_edit[0].start[OFS_W-1:4] == steer_pos_beat) &&
+                              (head_edit[0].start[3:0] >= steer_lo[3:0])));
     end
   end
 
