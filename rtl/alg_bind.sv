@@ -70,20 +70,44 @@ module alg_bind
   } request_t;
 
   // drain after reset, and the cycle count for deadlines
-  logic [10:0] drain_count;
+  (* keep *) logic [10:0] drain_count;
+  logic [10:0] drain_next;
   logic        drained;
 
+  // The grant to the converters is formed from copies of the drain, tag and
+  // skid flags, because granting also steers the tag search and every tag's
+  // busy flag, and the converters' pool flags wait for the grant. Each copy
+  // has a block of its own with the keep attribute, because synthesis merges
+  // equal flops, and the flags that they copy keep theirs for the same
+  // reason.
+  (* keep *) logic grant_drained;
+  (* keep *) logic grant_free_any;
+  (* keep *) logic grant_skid_valid;
+
   assign drained = drain_count[10];
+  assign drain_next = drain_count + 11'd1;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_count <= '0;
+    end else if (!drained) begin
+      drain_count <= drain_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      drain_count <= '0;
       now <= '0;
     end else begin
-      if (!drained) begin
-        drain_count <= drain_count + 11'd1;
-      end
       now <= now + 16'd1;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_drained <= 1'b0;
+    end else if (!drained) begin
+      grant_drained <= drain_next[10];
     end
   end
 
@@ -142,7 +166,7 @@ module alg_bind
   logic [NUM_TAGS-1:0] answered;
   logic [NUM_TAGS-1:0] free_onehot;
   logic [TAG_W-1:0]    free_tag;
-  logic                free_any;
+  (* keep *) logic     free_any;
   free_t               free_kept;
   free_t               free_taken;
   logic                granting;
@@ -155,17 +179,34 @@ module alg_bind
     free_taken = lowest_free(busy | free_onehot);
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_free_any <= 1'b1;
+    end else if (granting) begin
+      grant_free_any <= free_taken.any;
+    end else begin
+      grant_free_any <= free_kept.any;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       free_any <= 1'b1;
+    end else if (granting) begin
+      free_any <= free_taken.any;
+    end else begin
+      free_any <= free_kept.any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       free_tag <= '0;
       free_onehot <= NUM_TAGS'(1);
     end else if (granting) begin
-      free_any <= free_taken.any;
       free_tag <= free_taken.tag;
       free_onehot <= free_taken.onehot;
     end else begin
-      free_any <= free_kept.any;
       free_tag <= free_kept.tag;
       free_onehot <= free_kept.onehot;
     end
@@ -173,7 +214,7 @@ module alg_bind
 
   // arbiter
   logic          head_valid;
-  logic          skid_valid;
+  (* keep *) logic skid_valid;
   request_t      head;
   request_t      skid;
   logic [CW-1:0] turn;
@@ -200,7 +241,7 @@ module alg_bind
     end
     granting = asking && drained && free_any && !skid_valid;
     for (int c = 0; c < P; c++) begin
-      grant[c] = granting && (winner == CW'(c));
+      grant[c] = asking && grant_drained && grant_free_any && !grant_skid_valid && (winner == CW'(c));
     end
     granted.tag = free_tag;
     granted.flow = req_flow[winner];
@@ -230,12 +271,28 @@ module alg_bind
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
-      skid_valid <= 1'b0;
     end else if (head_free) begin
       head_valid <= skid_valid || granting;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+    end else if (head_free) begin
       skid_valid <= 1'b0;
     end else if (granting) begin
       skid_valid <= 1'b1;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_skid_valid <= 1'b0;
+    end else if (head_free) begin
+      grant_skid_valid <= 1'b0;
+    end else if (granting) begin
+      grant_skid_valid <= 1'b1;
     end
   end
 
@@ -376,6 +433,14 @@ module alg_bind
           parked[t] <= 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~reset) begin
+      assert (grant_drained == drained);
+      assert (grant_free_any == free_any);
+      assert (grant_skid_valid == skid_valid);
     end
   end
 

@@ -58,8 +58,9 @@ module alg_conv
   output logic                 format_bytes,
   output logic                 format_port_kind,
   output logic                 format_bar,
-  input  logic                 formatted,
-  input  logic [2:0]           formatted_record,
+  output logic                 format_separator,
+  input  logic                 format_next_valid,
+  input  logic [2:0]           format_next_record,
   input  logic [FLEN_W-1:0]    formatted_len,
   input  logic [FIELD_BYTES*4-1:0] formatted_code,
   input  logic [15:0]          formatted_sum,
@@ -119,7 +120,14 @@ module alg_conv
   // muxes, so no pick flop sees a large load.
   localparam int PICKS = 4;
 
-  (* keep *) logic [R-1:0] meta_pick [PICKS];
+  // The summary picks sit by the record bits that they steer, far from the
+  // summary move. Each copy registers the pick and, apart, whether the move
+  // was made, and turns its pick after the flops, so the move reaches one
+  // flop of each copy and no enable. The turned pick is kept as a net, so
+  // that synthesis does not fold the turn into every record bit.
+  (* keep *) logic [R-1:0]     meta_base [PICKS];
+  (* keep *) logic             meta_step [PICKS];
+  (* keep *) logic [R-1:0]     meta_pick [PICKS];
   (* keep *) logic [R-1:0] text_pick [PICKS];
   (* keep *) logic [W-1:0] request_pick [2];
   logic [R-1:0]            done;
@@ -208,6 +216,7 @@ module alg_conv
     format_bytes = 1'b0;
     format_port_kind = 1'b0;
     format_bar = 1'b0;
+    format_separator = 1'b0;
     for (int i = 0; i < R; i++) begin
       hit[i] = rsp_valid && (state[i] == ST_WAIT) && sent[i] && (tag[i] == rsp_tag);
       in_time[i] = hit[i] && !expired[i];
@@ -217,6 +226,8 @@ module alg_conv
         format_bytes = format_bytes || ((kind[i] != KIND_EPSV) && (kind[i] != KIND_SDP_M));
         format_port_kind = format_port_kind || format_port[i];
         format_bar = format_bar || (kind[i] == KIND_EPRT);
+        // joined per record, so the formatter need not join three late flags
+        format_separator = format_separator || (kind[i] == KIND_PORT) || (kind[i] == KIND_PASV) || format_port[i];
       end
     end
   end
@@ -273,11 +284,35 @@ module alg_conv
   // A response in time and found asks the shared formatter for the text.
   assign format_valid = (in_time != '0) && rsp_ok;
 
+  // The formatter names the record of a text a cycle before the text
+  // reaches its output registers. The name is decoded here into the records'
+  // write enables, and matched with the summary pointer for both outcomes of
+  // this cycle's move, so a text's arrival reaches the summary move and the
+  // text clock gates straight from flops.
+  logic [R-1:0] format_hot;
+  logic         head_match_stay;
+  logic         head_match_step;
+  (* keep *) logic meta_moved;
+  logic         meta_present;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      format_hot <= '0;
+      head_match_stay <= 1'b0;
+      head_match_step <= 1'b0;
+    end else begin
+      for (int i = 0; i < R; i++) begin
+        format_hot[i] <= format_next_valid && (format_next_record == 3'(i));
+      end
+      head_match_stay <= format_next_valid && (format_next_record == meta_ptr[2:0]);
+      head_match_step <= format_next_valid && (format_next_record == 3'(meta_ptr[2:0] + 3'd1));
+    end
+  end
+
   // Edit summary. The oldest record moves out once it is resolved, and a
   // record leaving the formatter or failing its parse in this cycle is taken
   // straight from there, so the output adds no cycle. The move depends only
   // on the skid flag, not on em_ready.
-  logic         head_present;
   logic         head_done;
   logic         head_formatted;
   logic         head_rejected;
@@ -294,11 +329,10 @@ module alg_conv
   logic         summary_valid;
   logic         summary_skid_valid;
 
-  assign head_present = meta_ptr != write_ptr;
-  assign head_done = (meta_pick[0] & done) != '0;
-  assign head_formatted = formatted && (formatted_record == meta_ptr[2:0]);
-  assign head_rejected = (meta_pick[0] & rejected) != '0;
-  assign head_ready = head_present && (head_done || head_formatted || head_rejected);
+  assign head_done = done[meta_ptr[2:0]];
+  assign head_formatted = meta_moved ? head_match_step : head_match_stay;
+  assign head_rejected = rejected[meta_ptr[2:0]];
+  assign head_ready = meta_present && (head_done || head_formatted || head_rejected);
   assign meta_room = !summary_skid_valid;
   assign meta_take = head_ready && meta_room;
   assign meta_load = !summary_valid || em_ready;
@@ -505,14 +539,19 @@ module alg_conv
   end
 
   // Pointers. The take, the moves out and the grant arrive late, so the full
-  // flag compares the counts of this cycle and lets them in last.
+  // flag compares the counts of this cycle and lets them in last. A take
+  // needs a pool that is not full, so with a take every count is one below
+  // its limit at most. The grant comes from the binding link and is the
+  // latest, so it picks between the two outcomes of each take.
   logic       request_take;
   logic [3:0] meta_count;
   logic [3:0] text_count;
   logic [3:0] request_count;
-  logic       meta_full;
-  logic       text_full;
-  logic       request_full;
+  logic       pool_full [2];
+  logic       request_full [2];
+  logic       full_kept [2];
+  logic       full_granted [2];
+  logic       full_next;
   logic       ready_stay;
   logic       ready_after;
 
@@ -522,14 +561,18 @@ module alg_conv
   assign request_count = write_ptr - request_ptr;
 
   always_comb begin
+    pool_full[0] = (!meta_take && (meta_count == 4'd8)) || (!text_push && (text_count == 4'd8));
+    pool_full[1] = (!meta_take && (meta_count >= 4'd7)) || (!text_push && (text_count >= 4'd7));
+    request_full[0] = !request_skip && (request_count == 4'(W));
+    request_full[1] = !request_skip && (request_count >= 4'(W - 1));
+    for (int k = 0; k < 2; k++) begin
+      full_kept[k] = pool_full[k] || request_full[k];
+      full_granted[k] = pool_full[k] || (request_full[k] && !request_valid);
+    end
     if (take) begin
-      meta_full = meta_take ? (meta_count == 4'd8) : (meta_count == 4'd7);
-      text_full = text_push ? (text_count == 4'd8) : (text_count == 4'd7);
-      request_full = request_take ? (request_count == 4'(W)) : (request_count == 4'(W - 1));
+      full_next = grant ? full_granted[1] : full_kept[1];
     end else begin
-      meta_full = !meta_take && (meta_count == 4'd8);
-      text_full = !text_push && (text_count == 4'd8);
-      request_full = !request_take && (request_count == 4'(W));
+      full_next = grant ? full_granted[0] : full_kept[0];
     end
   end
 
@@ -542,6 +585,7 @@ module alg_conv
     if (reset) begin
       write_ptr <= '0;
       text_present <= 1'b0;
+      meta_present <= 1'b0;
       meta_ptr <= '0;
       text_ptr <= '0;
       request_ptr <= '0;
@@ -550,20 +594,39 @@ module alg_conv
     end else begin
       write_ptr <= write_ptr + 4'(take);
       text_present <= take || (text_push ? (text_count != 4'd1) : text_present);
+      meta_present <= take || (meta_take ? (meta_count != 4'd1) : meta_present);
       meta_ptr <= meta_ptr + 4'(meta_take);
       text_ptr <= text_ptr + 4'(text_push);
       request_ptr <= request_ptr + 4'(request_take);
       request_valid <= request_take ? ready_after : ready_stay;
-      full <= meta_full || text_full || request_full;
+      full <= full_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      meta_moved <= 1'b0;
+    end else begin
+      meta_moved <= meta_take;
     end
   end
 
   for (genvar copy = 0; copy < PICKS; copy++) begin : g_pick
+    assign meta_pick[copy] = meta_step[copy] ? {meta_base[copy][R-2:0], meta_base[copy][R-1]} : meta_base[copy];
+
     (* keep *) always_ff @(posedge clk) begin
       if (reset) begin
-        meta_pick[copy] <= R'(1);
-      end else if (meta_take) begin
-        meta_pick[copy] <= {meta_pick[copy][R-2:0], meta_pick[copy][R-1]};
+        meta_base[copy] <= R'(1);
+      end else begin
+        meta_base[copy] <= meta_pick[copy];
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        meta_step[copy] <= 1'b0;
+      end else begin
+        meta_step[copy] <= meta_take;
       end
     end
 
@@ -681,7 +744,7 @@ module alg_conv
     assign granted = request_valid && grant && (request_index == 3'(i));
     assign armed_now = arm_valid && (arm_record == 3'(i)) && (state_q == ST_WAIT);
     assign expire_now = expiry && expiry_pick[i];
-    assign format_write = formatted && (formatted_record == 3'(i));
+    assign format_write = format_hot[i];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -824,6 +887,8 @@ module alg_conv
     if (~reset) begin
       assert (!(parsed && !parsed_ok && (state[parsed_record] != ST_DONE)));
       assert (text_present == (write_ptr != text_ptr));
+      assert (meta_present == (write_ptr != meta_ptr));
+      assert (head_formatted == ((format_hot & meta_pick[0]) != '0));
     end
   end
 

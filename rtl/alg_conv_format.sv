@@ -18,11 +18,12 @@ module alg_conv_format
   input  logic                     in_bytes,
   input  logic                     in_port_kind,
   input  logic                     in_bar,
+  input  logic                     in_separator,
   input  logic [31:0]              in_addr,
   input  logic [15:0]              in_port,
 
-  output logic [NUM_CONV-1:0]      out_valid,
-  output logic [3*NUM_CONV-1:0]    out_record,
+  output logic [NUM_CONV-1:0]      next_valid,
+  output logic [2:0]               next_record,
   output logic [FLEN_W-1:0]        out_len,
   output logic [FIELD_BYTES*4-1:0] out_code,
   output logic [15:0]              out_sum
@@ -44,8 +45,9 @@ module alg_conv_format
   endfunction
 
   // Decimal digits of 256 times a byte, as a table. The port is this plus its
-  // low byte. The digits are added column by column here, and the decimal
-  // carries are resolved in the next stage.
+  // low byte. The table's digits are registered as they are, because the
+  // response register sits at the pins, and the next stage adds the low
+  // byte's digits column by column and resolves the decimal carries.
   function automatic logic [19:0] decimal_of(input int value);
     logic [19:0] digits;
     int          rest;
@@ -150,7 +152,7 @@ module alg_conv_format
   logic        s0_bar;
   logic [11:0] s0_byte [6];
   logic [1:0]  s0_count [6];
-  logic [4:0]  s0_port_column [5];
+  logic [19:0] s0_port_high;
   logic [19:0] in_port_high;
   logic [2:0]  s0_port_len;
   logic        s0_has_separator;
@@ -184,7 +186,6 @@ module alg_conv_format
   // port.
   logic [1:0]  in_count [6];
   logic [2:0]  in_port_len;
-  logic        in_has_separator;
   logic [5:0]  in_odd_start;
   logic [3:0]  in_run;
   logic [3:0]  in_units_even;
@@ -201,7 +202,6 @@ module alg_conv_format
     in_count[4] = digit_count(in_port[15:8]);
     in_count[5] = digit_count(in_port[7:0]);
     in_port_len = port_length(in_port);
-    in_has_separator = in_comma || in_bar || in_port_kind;
     for (int i = 0; i < 4; i++) begin
       two_digit[i] = (in_addr[31-8*i -: 8] >= 8'd10) && (in_addr[31-8*i -: 8] < 8'd100);
     end
@@ -273,7 +273,7 @@ module alg_conv_format
     s0_record <= in_record;
     s0_port <= in_port_kind;
     s0_bar <= in_bar;
-    s0_has_separator <= in_has_separator;
+    s0_has_separator <= in_separator;
     s0_odd_start <= in_odd_start;
     s0_run_last <= in_run[3];
     s0_units_even_last <= in_units_even[3];
@@ -284,11 +284,7 @@ module alg_conv_format
       s0_byte[i] <= in_digits[i];
       s0_outer[i] <= in_digits[i][3:0] + 4'(in_digits[i][9:8]);
     end
-    for (int d = 0; d < 3; d++) begin
-      s0_port_column[d] <= 5'(in_port_high[4*d +: 4]) + 5'(in_digits[5][4*d +: 4]);
-    end
-    s0_port_column[3] <= 5'(in_port_high[15:12]);
-    s0_port_column[4] <= 5'(in_port_high[19:16]);
+    s0_port_high <= in_port_high;
     s0_port_len <= in_port_len;
     s0_count <= in_count;
   end
@@ -366,24 +362,37 @@ module alg_conv_format
   end
 
   // Stage 1 port digits: the column sums of the digits of 256 times the high
-  // byte and of the low byte, with the decimal carries found ahead.
+  // byte and of the low byte. Each column's digit is formed with and without
+  // a carry in, while the carries are found ahead from the columns that are
+  // 10 or more and those that are exactly 9, and the carry picks last.
   logic [19:0] port_digits;
 
   always_comb begin
     logic [4:0] column [5];
+    logic [3:0] plain [5];
+    logic [3:0] plus [5];
+    logic [4:0] column_carry;
+    logic [4:0] column_nine;
     logic [4:0] carry;
+    for (int d = 0; d < 3; d++) begin
+      column[d] = 5'(s0_port_high[4*d +: 4]) + 5'(s0_byte[5][4*d +: 4]);
+    end
+    column[3] = 5'(s0_port_high[15:12]);
+    column[4] = 5'(s0_port_high[19:16]);
     for (int d = 0; d < 5; d++) begin
-      column[d] = s0_port_column[d];
+      column_carry[d] = column[d] >= 5'd10;
+      column_nine[d] = column[d] == 5'd9;
+      plain[d] = column_carry[d] ? 4'(column[d] - 5'd10) : 4'(column[d]);
+      plus[d] = (column[d] >= 5'd9) ? 4'(column[d] - 5'd9) : 4'(column[d] + 5'd1);
     end
     carry[0] = 1'b0;
-    carry[1] = column[0] >= 5'd10;
-    carry[2] = (column[1] >= 5'd10) || ((column[1] == 5'd9) && carry[1]);
-    carry[3] = (column[2] >= 5'd10) || ((column[2] == 5'd9) && ((column[1] >= 5'd10) || ((column[1] == 5'd9) && carry[1])));
-    carry[4] = (column[3] == 5'd9) && carry[3];
+    carry[1] = column_carry[0];
+    carry[2] = column_carry[1] || (column_nine[1] && column_carry[0]);
+    carry[3] = column_carry[2] || (column_nine[2] && column_carry[1])
+            || (column_nine[2] && column_nine[1] && column_carry[0]);
+    carry[4] = column_nine[3] && carry[3];
     for (int d = 0; d < 5; d++) begin
-      logic [4:0] total;
-      total = column[d] + 5'(carry[d]);
-      port_digits[4*d +: 4] = (total >= 5'd10) ? 4'(total - 5'd10) : 4'(total);
+      port_digits[4*d +: 4] = carry[d] ? plus[d] : plain[d];
     end
   end
 
@@ -633,25 +642,13 @@ module alg_conv_format
 
   assign joined = (FIELD_BYTES*4)'(s2_join0123) | (FIELD_BYTES*4)'({60'd0, s2_join45} << {s2_start45, 2'b00});
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      out_valid <= '0;
-    end else begin
-      out_valid <= s2_valid;
-    end
-  end
+  // The converter that asked is told from the last stage, a cycle ahead of
+  // the text, and keeps its own registered record select.
+  assign next_valid = s2_valid;
+  assign next_record = s2_record;
 
   logic [8:0] out_low [2];
   logic [8:0] out_high [2];
-
-  // Each converter gets its own kept copy of the record, because the
-  // converter compares it with its summary pointer and the formatter sits
-  // apart from the converters.
-  for (genvar conv = 0; conv < NUM_CONV; conv++) begin : g_out_record
-    (* keep *) always_ff @(posedge clk) begin
-      out_record[3*conv +: 3] <= s2_record;
-    end
-  end
 
   always_ff @(posedge clk) begin
     out_len <= s2_len;

@@ -563,14 +563,20 @@ module alg_conv_parse
   assign cut_fail = cut_valid && cut_error;
   assign part_fail = part_valid && part_error;
 
-  // The report leaves as a one-hot record vector from flops, formed from the
-  // stage inputs of this cycle, because it steers the converter's summary
-  // pointer. A first step with bad characters follows every take, so its
-  // fail comes from the take itself.
+  // The report leaves as a record vector from flops, formed from the stage
+  // inputs of this cycle, because it steers the converter's summary pointer.
+  // A first step with bad characters follows every take, so its fail comes
+  // from the take itself. That fail is registered apart from the stage
+  // fails and without their priority, because the text's characters come
+  // from the dispatch and arrive late. Two records can then be reported in
+  // one cycle, and the converter retires both.
   logic       part_fail_next;
   logic       cut_fail_next;
   logic       step_fail_next;
-  logic [7:0] fail_hit_next;
+  logic [7:0] stage_hit_next;
+  logic [7:0] take_hit_next;
+  logic [7:0] stage_hit;
+  logic [7:0] take_hit;
 
   assign part_fail_next = cut_valid && part_error_next;
   assign cut_fail_next = stepping && step_error;
@@ -578,38 +584,35 @@ module alg_conv_parse
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      fail_hit_next[i] = (part_fail_next && (cut_record == 3'(i)))
-                      || (!part_fail_next && cut_fail_next && (record == 3'(i)))
-                      || (!part_fail_next && !cut_fail_next && step_fail_next && (in_record == 3'(i)));
+      stage_hit_next[i] = (part_fail_next && (cut_record == 3'(i)))
+                       || (!part_fail_next && cut_fail_next && (record == 3'(i)));
+      take_hit_next[i] = step_fail_next && (in_record == 3'(i));
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fail_hit <= '0;
+      stage_hit <= '0;
+      take_hit <= '0;
     end else begin
-      fail_hit <= fail_hit_next;
+      stage_hit <= stage_hit_next;
+      take_hit <= take_hit_next;
     end
   end
+
+  assign fail_hit = stage_hit | take_hit;
 
   // the registered forms against the stage registers they replace
   logic [2:0] fail_record;
 
-  always_comb begin
-    if (part_fail) begin
-      fail_record = part_record;
-    end else if (cut_fail) begin
-      fail_record = cut_record;
-    end else begin
-      fail_record = record;
-    end
-  end
+  assign fail_record = part_fail ? part_record : cut_record;
 
   always_ff @(posedge clk) begin
     if (~reset) begin
       assert (in_ready == !busy);
       assert (loop_open == !busy);
-      assert (fail_hit == ((part_fail || cut_fail || step_fail) ? (8'd1 << fail_record) : 8'd0));
+      assert (stage_hit == ((part_fail || cut_fail) ? (8'd1 << fail_record) : 8'd0));
+      assert (take_hit == (step_fail ? (8'd1 << record) : 8'd0));
     end
   end
 

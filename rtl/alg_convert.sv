@@ -71,8 +71,9 @@ module alg_convert
   logic [P-1:0]      format_bytes;
   logic [P-1:0]      format_port_kind;
   logic [P-1:0]      format_bar;
-  logic [P-1:0]      formatted;
-  logic [3*P-1:0]    formatted_record;
+  logic [P-1:0]      format_separator;
+  logic [P-1:0]      text_next_valid;
+  logic [2:0]        text_next_record;
   logic [FLEN_W-1:0] formatted_len;
   logic [FIELD_BYTES*4-1:0] formatted_code;
   logic [15:0]       formatted_sum;
@@ -118,8 +119,9 @@ module alg_convert
       .format_bytes(format_bytes[c]),
       .format_port_kind(format_port_kind[c]),
       .format_bar  (format_bar[c]),
-      .formatted   (formatted[c]),
-      .formatted_record(formatted_record[3*c +: 3]),
+      .format_separator(format_separator[c]),
+      .format_next_valid(text_next_valid[c]),
+      .format_next_record(text_next_record),
       .formatted_len(formatted_len),
       .formatted_code(formatted_code),
       .formatted_sum(formatted_sum),
@@ -150,10 +152,11 @@ module alg_convert
     .in_bytes    (|format_bytes),
     .in_port_kind(|format_port_kind),
     .in_bar      (|format_bar),
+    .in_separator(|format_separator),
     .in_addr     (rsp_addr),
     .in_port     (rsp_port),
-    .out_valid   (formatted),
-    .out_record  (formatted_record),
+    .next_valid  (text_next_valid),
+    .next_record (text_next_record),
     .out_len     (formatted_len),
     .out_code    (formatted_code),
     .out_sum     (formatted_sum)

@@ -118,18 +118,33 @@ module alg_dispatch
   endfunction
 
   // The full flag is registered from the count of the next cycle, because
-  // the take is the scanner's stall and reaches all of its stages.
-  logic            rec_full;
+  // the take is the scanner's stall and reaches all of its stages. The take
+  // that leaves for the scanner has a full flag of its own, kept apart from
+  // the one that steers the buffer, so the stall starts from a lightly
+  // loaded flop. Both have the keep attribute and a block of their own,
+  // because synthesis merges equal flops.
+  (* keep *) logic rec_full;
+  (* keep *) logic rec_full_stall;
+  logic            buffer_take;
   logic [NB_W:0]   b_count_next;
 
-  assign rec_take = rec_valid & ~rec_full;
-  assign b_count_next = b_count + {{NB_W{1'b0}}, rec_take} - {{NB_W{1'b0}}, adv1} - {{NB_W{1'b0}}, adv2};
+  assign rec_take = rec_valid & ~rec_full_stall;
+  assign buffer_take = rec_valid & ~rec_full;
+  assign b_count_next = b_count + {{NB_W{1'b0}}, buffer_take} - {{NB_W{1'b0}}, adv1} - {{NB_W{1'b0}}, adv2};
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       rec_full <= 1'b0;
     end else begin
       rec_full <= b_count_next >= (NB_W+1)'(NB);
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      rec_full_stall <= 1'b0;
+    end else begin
+      rec_full_stall <= b_count_next >= (NB_W+1)'(NB);
     end
   end
 
@@ -186,7 +201,7 @@ module alg_dispatch
         b_sent[nb_next(b_head, 1)] <= 1'b0;
         b_done[nb_next(b_head, 1)] <= 1'b0;
       end
-      if (rec_take) begin
+      if (buffer_take) begin
         b_valid[b_tail] <= 1'b1;
         b_tail <= nb_next(b_tail, 1);
       end
@@ -209,7 +224,7 @@ module alg_dispatch
 
     alg_clock_gate u_gate (
       .clk    (clk),
-      .enable (rec_take & (b_tail == NB_W'(k))),
+      .enable (buffer_take & (b_tail == NB_W'(k))),
       .scan_en(scan_en),
       .gclk   (e_clk)
     );
@@ -703,6 +718,7 @@ module alg_dispatch
       assert (!(q_push & (q_count == DQ_W'(STORE)) & ~q_pop));
       assert (!(valid_q & ~out_valid));
       assert (rec_full == (b_count >= (NB_W+1)'(NB)));
+      assert (rec_full_stall == rec_full);
       assert (valid_next == ((out_load | (out_valid & ~pop)) & (behind_next < 8'd128)));
     end
   end

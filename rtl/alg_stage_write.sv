@@ -79,7 +79,9 @@ module alg_stage_write (
 
   // segment length, for the end of an oversize segment
   // The length before a beat is counted in words of 16 bytes, so the last
-  // beat's byte count only fills the low bits or selects the next word.
+  // beat's byte count only fills the low bits or selects the next word. The
+  // count plus one is a register of its own, because the beat's flags come
+  // late from ingress and should only select.
   logic        oversize;
   logic [11:0] seg_words;
   logic [11:0] next_words;
@@ -87,7 +89,6 @@ module alg_stage_write (
   logic        os_end_form;
   logic        os_end_now;
 
-  assign next_words = seg_words + 12'd1;
   assign os_end_form = seg_end & (oversize | b_beyond);
 
   always_comb begin
@@ -104,13 +105,16 @@ module alg_stage_write (
     if (reset) begin
       oversize <= 1'b0;
       seg_words <= 12'd0;
+      next_words <= 12'd1;
     end else if (b_valid) begin
       if (b_eop | b_abort) begin
         oversize <= 1'b0;
         seg_words <= 12'd0;
+        next_words <= 12'd1;
       end else begin
         oversize <= oversize | b_beyond;
         seg_words <= next_words;
+        next_words <= next_words + 12'd1;
       end
     end
   end
