@@ -350,6 +350,66 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
      - 176,650
      - 25,784
+   * - cts-round8
+     - place-round8c's database (01faed2), scripts of 01faed2
+     - clock tree with balance and repair
+     - -134.4 (-263.9 before repair)
+     - -0.5
+     - -63.0 (slow), -57.1 (fast)
+     - 
+     - 
+     - + tree, 535 pads, 21,773 hold buffers
+     - 
+   * - route-round8
+     - cts-round8's database, setup repair capped at five passes
+     - global route
+     - -109.9 before repair
+     - -13.3 before repair
+     - -81.7 (slow), -72.9 (fast) before repair
+     - 0
+     - 
+     - 
+     - 
+   * - place-back9
+     - b3c5d1d (delta unit and re-serializer of the ninth round)
+     - detailed placement
+     - -187.1
+     - -51.5
+     - not repaired
+     - 
+     - 
+     - 176,418
+     - 25,774
+   * - place-conv9
+     - 2dd2a76 (converter group and dispatcher of the ninth round)
+     - detailed placement
+     - -227.7
+     - -92.1
+     - not repaired
+     - 
+     - 
+     - 178,467
+     - 26,038
+   * - place-round9a
+     - fc0daed (scanner round and the Content-Length fix)
+     - detailed placement
+     - -169.1
+     - -43.4
+     - not repaired
+     - 
+     - 
+     - 176,676
+     - 25,783
+   * - place-round9b
+     - eae4ca4, merged as a289931 (the whole ninth round, the landing's RTL)
+     - detailed placement
+     - -157.0
+     - -46.5
+     - not repaired
+     - 
+     - 
+     - 176,243
+     - 25,734
    * - cts-bal1
      - cts-integ3's tree, balance of 9e2ee29 in three rounds without trunk pads
      - clock tree
@@ -381,7 +441,7 @@ not give. Areas are standard cells without fill, taps and decap.
      - 724 gate copies, tree + 292 pads
      - 
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2, clone1, cts-bal2r and clone1r (cts-balance.rst), route-integ3 (route-integ3.rst), route-integ3d (route-integ3d.rst), place-conv5 and place-round5 (place-round5.rst), place-size1, place-round6 and place-round7 (place-round6.rst), crossings1, ir-grid0 and ir-grid1 (checks-integ3d.rst), cts-round6 and route-round6 (route-round6.rst), place-round8a and place-round8b (place-round8.rst), rtl-place6, rtl-units8, rtl-nomem8 and place-round8c (rtl-check8.rst), the size runs (size.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2, clone1, cts-bal2r and clone1r (cts-balance.rst), route-integ3 (route-integ3.rst), route-integ3d (route-integ3d.rst), place-conv5 and place-round5 (place-round5.rst), place-size1, place-round6 and place-round7 (place-round6.rst), crossings1, ir-grid0 and ir-grid1 (checks-integ3d.rst), cts-round6 and route-round6 (route-round6.rst), place-round8a and place-round8b (place-round8.rst), rtl-place6, rtl-units8, rtl-nomem8 and place-round8c (rtl-check8.rst), cts-round8, route-round8, crossings2, place-back9, place-conv9, place-round9a and place-round9b (round9.rst), the size runs (size.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.
