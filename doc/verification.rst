@@ -454,6 +454,46 @@ scanner's wait-phase resume, which were missed before.
 Mutants
 -------
 
+On commit a289931 (the ninth timing round with the Content-Length rule and its
+cases) the check caught 30 of 30 mutants over all modules (100%, bar 85%) and
+17 of 20 in control logic (85%, bar 70%), run mut-round9 in a scratch copy.
+The survivors ``c_go & dec_now`` in ``alg_scan`` and the ``wb_valid`` entry in
+``alg_flow`` are argued below. The third is new with the Content-Length fix.
+
+The body length flag after a blank-line load (``body_le_len`` in
+``alg_scan``, the load value ``c_go ? body_le_next[0] : body_le_now[0]``
+stuck at 0) was caught before by the BYE messages with a Content-Length of
+000000. A six-digit value now takes the long-body path, so those messages no
+longer reach this load. The flag is read only while stage C is in the body
+region. A message enters the body region at its blank line only when the
+lanes saw a Content-Length line whose value is not ``0``, and a value of one
+or more characters is also a Content-Length field for the scanner, so its
+blank line loads the body end from the value and not from the blank line. A
+message without Content-Length goes to the after region in the same register
+update that brings its blank line into stage C. The one input that loads the
+flag at a blank line in the body region is a Content-Length line with an empty
+value, which the specification does not define. A scratch copy with the fault,
+built without the RTL's assertions as the check's netlist has none, passes sip
+and scratch runs of sixteen BYE messages without Content-Length whose blank
+line ends at each lane of a beat (followed by the end of the segment, a text
+line, keep-alive CR LFs or a second message, also with egress stalls and
+source gaps). It fails a scratch run of the same messages with an empty
+Content-Length, which the real RTL rewrites as the model expects. That run is
+not in the bench until the specification gives a rule for an empty value.
+
+On commit fc0daed (the scanner's round alone) the draw had a fourth survivor,
+the split flag of the held descriptor (``held_split_valid`` in ``alg_delta``,
+``sd_valid && sd_ready`` stuck at 0 in its clear condition). The flag is set
+only while ``held_valid`` is 1, ``held_valid`` falls only at an issue, which
+clears the flag in the same cycle, and ``sd_ready`` is ``!held_valid``, so the
+term is 1 only while the flag is already 0. A scratch SBY proof on
+``alg_delta`` alone (smtbmc with z3, k-induction of depth 3, clock gates taken
+as wires, the module's own assertions removed) proved ``!held_split_valid ||
+held_valid`` and ``!(sd_valid && sd_ready) || !held_split_valid`` from the
+first cycle after ``summary_reset``, and it failed at step 2 with
+``held_valid`` taken out of the set condition. The fault is therefore
+equivalent.
+
 The sign-off mutant check (``signoff run signoff/eslate_alg.toml --only
 mutants``) on commit 0b49013 (the sixth timing round and its cases) caught 29
 of 30 mutants over all modules (96.7%, bar 85%) and 18 of 20 in control logic
@@ -543,10 +583,6 @@ cases the check caught 30 and 17. The runs that catch the mutants that survived 
        (``g_done[3].u_fsum_add`` in ``alg_dispatch``)
      - Three PORT texts whose field sum is 0xffff, each in four segments in a
        row, in ftp
-   * - The body length flag after a blank-line load (``body_le_len`` in
-       ``alg_scan``)
-     - BYE messages with a Content-Length of 000000 whose blank line ends at
-       each lane of the next-to-last beat, in sip
 
 The owner-check case works as follows. The carry unit holds an age drop back
 in the cycle after an owner check has dropped the same slot, so that the slot
@@ -722,11 +758,13 @@ the counts, but fewer drops wait at once and the merge mutant can escape.
 Not covered
 -----------
 
-A Content-Length text that is not all digits is not covered by a case. The
-model takes it as no Content-Length (an empty body). The scanner, from reading
-its RTL, takes a text of more than five bytes as a body past the segment's end
-whatever its characters, and a shorter one with a non-digit as no body end.
-The specification does not yet say which is right.
+A Content-Length value that is empty or has a non-digit is not covered by a
+case, because the specification gives no outcome for it. The model takes each
+as a message without Content-Length, so its body is empty and it is
+rewritten. The RTL agrees for an empty value, but it passes a message whose
+value has a non-digit (``abc``, or ``0`` followed by a space) unchanged, as a
+body that does not lie in the segment. Scratch runs of sixteen BYE messages
+with each of these two values fail on the RTL at the first Via.
 
 The twelve runs took 43 s on a loaded machine, against the 40 s that the
 mutant and gate checks expect (35.7 s on a lighter one).
