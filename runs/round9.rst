@@ -74,8 +74,13 @@ Unlike the sixth round, global-route parasitics cost no setup against the
 tree's placement estimate at the worst endpoint (-109.9 against -134.4 ps),
 but TNS grew from 0.5 to 13.3 ns, as many paths lose a little each. The slew
 and capacitance repair fixed 161 slew and 1 capacitance misses with 332
-buffers. The setup repair's first passes stood at -96.0 ps (the egress gate
-again); the stage's end figures follow below when the stage has ended.
+buffers. Setup repair ended its five passes at -96.0 ps with 16 endpoints
+failing, the worst again the egress gate's enable. Hold repair found 6,142
+failing endpoints and had placed 1,283 buffers (worst -52.5 ps at SS, on scan
+inputs) when the run was stopped by hand after 1 hour 50 minutes in the
+stage, so that the landing's clean-clone CI could have the machine. No
+database of this stage was written, and the port balance and the antenna step
+did not run.
 
 Crossings on the tree (run crossings2)
 --------------------------------------
