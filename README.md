@@ -109,7 +109,7 @@ Open (each with its figure in signoff/pending or below):
 | Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -157.0 ps, TNS -46.5 ns after repair and detailed placement (placement parasitics), 739 endpoints under -20 ps | place-round9b (landing's RTL and synthesis) |
 | Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | with the balance step and repair: latency 572.0 to 658.7 ps at SS, port registers within 47.0 ps; setup -134.4 ps (TNS -0.5 ns), hold -63.0 ps (SS) and -57.1 ps (FF) after 21,773 hold buffers | cts-round8 (01faed2) |
 | Clock-pin slew | 60 ps | 478 of 38,739 clock pins over at the typical corner, worst 431.2 ps (444.2 ps at SS), on a tree that was not repaired | route-integ3d (4c4f4cd) |
-| Global route | no overflow | overflow 0, 31.9% of the derated resources; setup -109.9 ps before repair | route-round8 (01faed2) |
+| Global route | no overflow | overflow 0, 31.9% of the derated resources; setup -109.9 ps before repair and -96.0 ps after five repair passes; hold repair stopped by hand | route-round8 (01faed2) |
 | Routing | M1 to M7, DRC clean | 8,804 router violations after two detailed-routing iterations (3 hours 2 minutes, 47.6 GB); the deck on 160 of 800 windows: 257 markers in 8 rules | route-integ3d (4c4f4cd) |
 | Throughput | at least 16 bytes a cycle | 15.66 | sign-off bench check (a289931) |
 | Latency | at most 14 cycles | 14 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | sign-off bench check (a289931) |
