@@ -1113,6 +1113,8 @@ module alg_reser
   // that start comes late through the first-beat decision.
   logic [2:0] first_free;
   logic [2:0] first_single;
+  logic [POS_W-1:0] steer_words;
+  logic       start_single;
 
   assign first_free = pick_add(free_pick, free_end_part);
   assign first_single = pick_add(first_free, 2'(steer_words));
@@ -1185,7 +1187,6 @@ module alg_reser
   logic     steer_start;
   logic     head_first_gone;
   logic     head_single;
-  logic     start_single;
   logic     steer_chain;
 
   logic             steer_active;
@@ -1210,7 +1211,6 @@ module alg_reser
   logic             steer_prepass_done;
   logic             steer_len_known;
   logic [POS_W-1:0] steer_len;
-  logic [POS_W-1:0] steer_words;
   logic [POS_W-1:0] steer_tail_start;
   logic [1:0]       steer_tail_last;
   logic             tail_loaded;
