@@ -25,7 +25,12 @@ in runs/route-integ3d.rst.
 Not signed off. Each figure below names the run and commit it comes from. The
 RTL of this landing is the ninth timing round (scanner merged as fc0daed, the
 other units as a289931) with the scanner's Content-Length fix (a047a2b), and
-the bench cases of a047a2b. CI_FIGURES
+the bench cases of a047a2b. `.ci/run` of commit e323a1c, which has this RTL,
+synthesis and cases, passed from a clean clone in 38 minutes (6 passed, 0
+failed) beside no other run. Later commits change only the README.
+place-round9b's RTL (eae4ca4) differs from this landing's only by two
+declarations moved in the re-serializer (e323a1c), which the four-state reset
+check's elaboration needed.
 
 RTL freeze stands at commit 121dc23, and every RTL change since names the
 report that asked for it: the placed unit paths for the eighth and ninth
@@ -100,7 +105,9 @@ Open (each with its figure in signoff/pending or below):
   specification does not yet settle;
 - the twelve runs take 43 to 49 s on a loaded machine against 40 s, since the
   sip run grew with the Content-Length cases;
-- CI_TIME
+- CI took 38 minutes on this landing against the aim of 20, because synthesis
+  (14 minutes) and global placement (11 minutes) run one after the other on
+  the flow step.
 
 ## Targets and results
 
@@ -115,8 +122,8 @@ Open (each with its figure in signoff/pending or below):
 | Latency | at most 14 cycles | 14 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | sign-off bench check (a289931) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 147,850 cells without buffers and ties, at P = 2 | sign-off size check (landing's synthesis, run place-round9b) |
 | Bench | every run passes | 12 of 12 | sign-off bench check (a289931) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 90% (18 of 20) | `.ci/run` (d7332ec) |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | `.ci/run` (d7332ec) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 85% (17 of 20) | `.ci/run` (e323a1c) |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `.ci/run` (e323a1c) |
 | Utilization | 50% | 51.1% after detailed placement; 52.8% on the routed layout | place-round9b; route-integ3d (4c4f4cd) |
 | SLVT share | at most 25% of instances | 12.0% after detailed placement; 12.1% on the routed layout | place-round9b; route-integ3d (4c4f4cd) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.34%, 73 groups, 24.5 um | route-integ3d (4c4f4cd) |
