@@ -88,8 +88,7 @@ if {[setting GATE_CLONE_FANOUT] > 0} {
 
 # Both corners are loaded, and setup binds at the slow one. Hold waits for the
 # clock tree. Repair works from the worst endpoint down and stops after the
-# share of violating endpoints and the passes that the settings give. With
-# 20% of the endpoints it had reported no progress after 35 minutes at this size.
+# share of violating endpoints and the passes that the settings give.
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -52,7 +52,10 @@ export SPARE_REGS_FLOPS = 4
 # the run records.
 export GATE_CLONE_FANOUT = 0
 export SETUP_SLACK_MARGIN = 0
-export REPAIR_TNS_PCT = 0
+# Repair works every failing endpoint. With 0 it worked only the worst one and
+# left -157.0 ps and 739 endpoints under -20 ps on the ninth round's RTL, where
+# 100 reached -7.4 ps in ten minutes more (runs place-round9b, place-tns10).
+export REPAIR_TNS_PCT = 100
 export REPAIR_MAX_PASSES = 50
 
 # reports
