@@ -196,6 +196,10 @@ if {$::env(CTS_REPAIR_PASSES) > 0} {
 } else {
   write_lines $report [list "cts: setup repair skipped (CTS_REPAIR_PASSES 0)"]
 }
+set added [repair_scan_input_hold $::env(CTS_HOLD_MARGIN) $::env(SCAN_HOLD_BUFFER) $::env(SCAN_HOLD_ROUNDS) \
+  -placement]
+write_lines $report [list "cts: $added scan input hold buffers"]
+
 # The buffer cap ends hold repair with RSZ-0060, which is an error, so that
 # one is caught and the misses left go on to the next stage.
 if {$::env(CTS_HOLD_BUFFER_PERCENT) > 0} {

@@ -413,3 +413,50 @@ proc balance_clock_tree {clock_name master_name group_master_name percentile ste
   }
   return $lines
 }
+
+# scan input hold
+# Chains are stitched by location, so neighbours in a chain often sit under
+# different clock gates, and the timer's hold repair left about 2,500 SI pins
+# short by up to 60 ps after the tree. Those pins only shift, so each gets a
+# string of buffers of its own right at the pin, sized from its slack, a round
+# at a time. The caller legalizes the new buffers.
+proc repair_scan_input_hold {margin master_name rounds parasitics} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set short {}
+    foreach corner {slow fast} {
+      set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max $margin]
+      foreach path $paths {
+        set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+        if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "SI"} continue
+        set need [expr {$margin - [get_property $path slack]}]
+        if {![dict exists $short $iterm] || [dict get $short $iterm] < $need} {
+          dict set short $iterm $need
+        }
+      }
+    }
+    if {![dict size $short]} break
+    dict for {iterm need} $short {
+      lassign [[$iterm getInst] getLocation] x y
+      set count [expr {max(1, int($need / 16.0))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set net [$iterm getNet]
+        set buffer [odb::dbInst_create $block $master scan_hold_buffer_$added]
+        set hold_net [odb::dbNet_create $block scan_hold_$added]
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $hold_net
+        $iterm connect $hold_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+      }
+    }
+    puts "scan hold: round $round, [dict size $short] SI pins short of $margin ps, $added buffers in all"
+    estimate_parasitics $parasitics
+  }
+  return $added
+}

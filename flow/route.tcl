@@ -64,6 +64,10 @@ if {$::env(ROUTE_REPAIR_PASSES) > 0} {
 } else {
   write_lines $report [list "groute: setup repair skipped (ROUTE_REPAIR_PASSES 0)"]
 }
+set added [repair_scan_input_hold $::env(ROUTE_HOLD_MARGIN) $::env(SCAN_HOLD_BUFFER) $::env(SCAN_HOLD_ROUNDS) \
+  -global_routing]
+write_lines $report [list "groute: $added scan input hold buffers"]
+
 # The buffer cap ends hold repair with RSZ-0060, which is an error, so that
 # one is caught and the misses left go on to the next stage.
 if {$::env(ROUTE_HOLD_BUFFER_PERCENT) > 0} {
