@@ -1,0 +1,110 @@
+Placement repair of every endpoint, scan input hold, and the tenth round
+========================================================================
+
+Placement repair (run place-tns10)
+----------------------------------
+
+The placement stage's setup repair ran with ``REPAIR_TNS_PCT`` at 0, which
+tells ``repair_timing`` to work only the worst endpoint. On place-round9b it
+reported ``Repairing 1 out of 1622 (0.00%) violating endpoints``, resized
+1,003 cells on that one path, stopped at -156.4 ps, and left every other
+failing endpoint as placed. The tree stage, which repairs every endpoint, had
+already shown on cts-round8 that almost all of them can be mended by sizing
+and buffering.
+
+Run place-tns10 repeated place-round9b's repair and detailed placement from
+the same stitched database (commit eae4ca4's RTL and synthesis), four threads,
+with ``REPAIR_TNS_PCT`` at 100 and the pass cap unchanged at 50::
+
+    [INFO RSZ-0099] Repairing 1622 out of 1622 (100.00%) violating endpoints...
+        final |  14 |  632 |  39 |  0 |  33 | +0.0% |  0.077 | -32000.0 |  0.0 |  0 | u_front.u_scan.rb_begin\[24\]$_DFF_P_/D
+    setup WNS -7.4 ps, TNS -66.3 ps (slow corner, placement parasitics)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-round9b (worst endpoint only)
+     - place-tns10 (every endpoint)
+   * - Setup WNS, TNS after repair
+     - -156.4 ps, -44.5 ns
+     - +0.1 ps, 0
+   * - Setup WNS, TNS after detailed placement
+     - -157.0 ps, -46.5 ns
+     - -7.4 ps, -66.3 ps
+   * - Endpoints under -20 ps
+     - 739
+     - 0
+   * - Placed cells, area
+     - 176,243, 25,733.9 um2
+     - 176,264, 25,740.1 um2
+   * - SLVT share, utilization
+     - 12.0%, 51.1%
+     - 11.6%, 51.1%
+   * - Repair stage
+     - 422 s
+     - about 16 minutes
+
+The worst paths after detailed placement are ten capture bytes of the
+scanner's second capture unit behind ``rec_valid`` (-7.4 to -5.1 ps, ten
+levels), so the RTL's placed timing now sits within the specification's 5% of
+the period. Repair added no area to speak of. The stage now runs with
+``REPAIR_TNS_PCT`` at 100 (commit df6e1aa). CI stops at the stitched
+database, so its time does not change.
+
+The committed flow then ran ``make place`` on four threads from a clean build
+of commit 950e208 (run place-tns10b), whose RTL differs from eae4ca4 only by
+two declarations moved in the re-serializer, so synthesis gave another netlist
+and another placement. It came out the same way, so the result is not a good
+draw of one placement::
+
+    worst slack max -387.4        (before repair)
+    [INFO RSZ-0099] Repairing 1662 out of 1662 (100.00%) violating endpoints...
+    worst slack max 0.2           (after repair)
+    setup WNS -7.5 ps, TNS -27.4 ps (slow corner, placement parasitics)
+
+Its worst paths are a converter's parse stage (``u_parse.code`` to
+``stage_hit``, -7.5 ps, 15 levels) and single paths in the scanner and the
+dispatcher, all within 8 ps. It has 176,636 cells (25,778.6 um2), 11.4% SLVT
+and 51.1% utilization, and the stages took 846 s for synthesis, 552 s for
+global placement, 985 s for repair and 297 s for detailed placement.
+
+Scan input hold (probe hold-si1)
+--------------------------------
+
+Hold repair after the tree left most of its misses on scan inputs. A scratch
+session read cts-round8's database with both corners and placement parasitics
+and grouped the failing hold endpoints by pin::
+
+    fast: 3107 hold endpoints failing
+      SI            2567  worst -57.1
+      wd_in          310  worst -49.5   (SRAM write data)
+      D               92  worst -22.7
+      out_data        84  worst -7.1    (and 49 more on the pinhole, flow and proto outputs)
+    slow: 1185 hold endpoints failing
+      SI            1177  worst -63.0
+      D                8  worst -29.1
+
+The worst SI path hops from ``u_back.u_reser.partial[7]``, under the
+re-serializer's partial-word gate (clock at 325 ps at FF), to
+``u_front.u_scan.u_stage_write.wr_ptr[8]`` on an ungated leaf (418 ps). The
+chains are stitched by location, so such hops between gated and ungated
+branches are common, and the timer's hold repair had put a single buffer on
+that net. The new procedure ``repair_scan_input_hold`` gives each short SI pin
+its own string of BUFx2 (RVT) at the pin, one per 16 ps of shortfall against
+the 10 ps margin, and repeats on new timing::
+
+    scan hold: round 1, 5103 SI pins short of 10 ps, 5887 buffers in all
+    scan hold: round 2, 2263 SI pins short of 10 ps, 8150 buffers in all
+    scan hold: round 3, 957 SI pins short of 10 ps, 9107 buffers in all
+    scan hold: round 4, 20 SI pins short of 10 ps, 9127 buffers in all
+    after slow: setup WNS -145.8 ps TNS -557.6 ps, hold WNS -29.3 ps TNS -172.8 ps
+    after fast: setup WNS 63.5 ps TNS 0.0 ps, hold WNS -49.5 ps TNS -7269.8 ps
+
+Every SI miss is gone, setup is unchanged, and the step took 9 minutes with
+its legalization. The misses left are the SRAM write-data inputs, some D pins
+and the output ports' hold budgets. The 9,127 buffers add about 1% to the
+standard-cell area. The probe's setup figure (-145.8 ps) is read with the SDC
+of the stage's input and differs from the stage's own -134.4 ps. The tree and
+global-route stages now run the procedure ahead of the timer's hold repair
+(commit 950e208).
