@@ -204,7 +204,12 @@ Global placement then runs routability-driven at a target density of 0.55,
 after one ``repair_design`` on the first placement. Its timing-driven mode is
 switched off by ``PLACE_TIMING_DRIVEN`` in ``flow/settings.mk``, because at this
 size the resizer's rebuffering inside it did not finish its first pass in
-three tries of 15 to 53 minutes. Timing is left to the repair stage.
+three tries of 15 to 53 minutes. Timing is left to the repair stage, which
+sizes, swaps Vt, buffers and clones on every failing endpoint at the slow
+corner, for up to 50 passes. Repairing only the worst endpoint, as the flow
+did before, stopped on one path and left the rest as placed (-157.0 ps and 739
+endpoints under -20 ps on run place-round9b, against -7.4 ps and none on
+place-tns10).
 
 Each SRAM channel that macro pins face gets a soft placement blockage from the
 core's south edge to the top of the taller of its two macros, seven in all.
@@ -363,15 +368,12 @@ APB bridge gets one pclk spare flop.
 Results
 -------
 
-The latest placement is run place-round6 (runs/place-round6.rst), of the RTL
-of commit 121dc23 on a die of 393.6 x 200.9 um with the channel blockages:
-setup WNS -184.0 ps and TNS -124.5 ns after repair and detailed placement,
-162,519 standard cells (24,085 um2), 11.6% SLVT and 51.0% utilization, with a
-global-route overflow estimate of 656. Run place-integ3
-(runs/place-integ3.rst) placed the RTL of commit 4c4f4cd at -270.3 ps. Run place-chan (runs/place-chan.rst)
-placed the RTL of d822b8f with the blockages at -505.4 ps and an estimate of
-490, and run place-integ2 (runs/place-integ2.rst) the same RTL without them at
--541.4 ps and 16,490.
+The latest placement is run place-tns10b (runs/round10.rst), of commit
+950e208 on a die of 405.2 x 203.0 um: setup WNS -7.5 ps and TNS -27.4 ps after
+repair and detailed placement, against the specification's aim of 44 ps,
+with 176,636 standard cells (25,779 um2), 11.4% SLVT and 51.1% utilization.
+Earlier placements of older RTL, with repair of the worst endpoint only, are
+recorded in the runs table.
 The first full placement of the P = 2 netlist, run place-p2 (163,143 cells),
 gave these results at the slow corner, with placement parasitics:
 
@@ -394,10 +396,10 @@ gave these results at the slow corner, with placement parasitics:
      - synthesis 725 s, floorplan to scan flops 220 s, global placement 534 s,
        spares and chains 104 s, repair 423 s, detailed placement and reports 282 s
 
-The setup aim of -44 ps is missed by about 400 ps on paths of 15 to 26 levels
-in the scanner's record select, the delta unit's pipeline, the re-serializer's
-staging pointers and the converter to re-serializer text hand-off, which need
-register stages in the RTL. The reports are in ``build/eslate_alg/reports/``:
+That first placement missed the setup aim by about 400 ps on paths of 15 to
+26 levels in the scanner's record select, the delta unit's pipeline, the
+re-serializer's staging pointers and the converter to re-serializer text
+hand-off, which later RTL rounds staged. The reports are in ``build/eslate_alg/reports/``:
 ``place_timing.txt``, ``place_paths.txt``, ``place_area.txt``,
 ``place_congestion.rpt``, ``scan_chains.txt`` and ``place.png``.
 
@@ -455,6 +457,16 @@ each round, for up to five rounds. It took the slow-corner spread from 175 to
 repaired at the slow and fast corners together. Setup repair is capped at 50
 passes, as at placement, since on paths that no sizing can mend it would run
 for hours at this size.
+
+Hold repair comes after setup repair. The chains are stitched by location, so
+a chain often hops from a register under a clock gate to an ungated one, and
+the timer's hold repair left about 2,500 SI pins up to 60 ps short on
+cts-round8's tree. Each SI pin that is short of the hold margin therefore first
+gets a string of BUFx2 of its own at the pin, one for each 16 ps of shortfall,
+re-timed after each round (``repair_scan_input_hold``). On cts-round8's tree
+that took 9,127 buffers in four rounds and cleared every SI miss without any
+change in setup (probe hold-si1). The same step runs at global route, ahead of
+hold repair there.
 
 Registers on port paths must lie within 5% of the period (44.5 ps) of their
 clock's mean arrival at every corner. On run full-1 the ingress registers near
