@@ -108,3 +108,58 @@ standard-cell area. The probe's setup figure (-145.8 ps) is read with the SDC
 of the stage's input and differs from the stage's own -134.4 ps. The tree and
 global-route stages now run the procedure ahead of the timer's hold repair
 (commit 950e208).
+
+Tree of place-tns10 (run cts-tns10)
+-----------------------------------
+
+place-tns10's database went through the tree stage of commit 950e208 (with the
+scan input hold step) on four threads in a scratch copy of the repository. It
+took 71 minutes (4,250 s), against 111 minutes for cts-round8, because setup
+repair found 1,369 failing endpoints, most of them within a few ps::
+
+    balance clk: round 5, 7 branches padded, 512 pad buffers in all
+    cts before repair slow: setup WNS -218.8 ps TNS -31020.1 ps, hold WNS -77.6 ps TNS -78751.2 ps
+    cts: 25359 scan input hold buffers
+    [INFO RSZ-0032] Inserted 5596 hold buffers.
+    cts slow: setup WNS -77.6 ps TNS -248.3 ps, hold WNS 10.5 ps TNS 0.0 ps
+    cts fast: setup WNS 128.4 ps TNS 0.0 ps, hold WNS 5.7 ps TNS 0.0 ps
+    cts slow clk: 30787 registers, latency 542.3 to 612.6 ps, mean 572.3 ps, port registers within 26.2 ps of the mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-round8 (01faed2)
+     - cts-tns10 (eae4ca4)
+   * - Setup WNS, TNS at SS before repair
+     - -263.9 ps, -91.8 ns
+     - -218.8 ps, -31.0 ns
+   * - Setup WNS, TNS at SS after repair
+     - -134.4 ps, -0.5 ns
+     - -77.6 ps, -0.25 ns (17 endpoints)
+   * - Hold WNS at SS, FF after repair
+     - -63.0 ps, -57.1 ps
+     - +10.5 ps, +5.7 ps
+   * - Hold buffers
+     - 21,773
+     - 25,359 at scan inputs and 5,596 from the timer
+   * - Register latency at SS, port registers from the mean
+     - 572.0 to 658.7 ps, 47.0 ps
+     - 542.3 to 612.6 ps, 26.2 ps
+   * - Design area, utilization
+     - 
+     - 44,289 um2 with the SRAMs, 56%
+
+Hold is met at both corners after the tree for the first time, and the port
+registers stay well inside the rule of 44.45 ps. The hold buffers cost about
+3,000 um2, 4 points of utilization. The scan step ran ahead of the timer's
+repair here and found 16,139 SI pins short of the 10 ps margin before any
+other hold buffer went in, so it did most of the hold work; a chain order that
+keeps hops under one clock gate, or a smaller margin on SI pins, would need
+fewer. The three worst of the 17 setup misses left are the input-to-gate
+paths that cts-round8 showed, and together they hold 207 of the 248 ps of
+TNS::
+
+    -77.6  in_valid  -> u_front.u_ingress.u_entry1_gate.u_icg
+    -71.7  out_ready -> u_back.u_reser.u_egress_gate.u_icg
+    -58.1  in_valid  -> u_front.u_ingress.u_entry0_gate.u_icg
