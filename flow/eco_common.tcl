@@ -424,6 +424,11 @@ proc repair_scan_input_hold {margin master_name rounds parasitics} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set added 0
+  # Names go on from those of an earlier stage.
+  set index 0
+  while {[$block findInst scan_hold_buffer_$index] ne "NULL"} {
+    incr index
+  }
   for {set round 1} {$round <= $rounds} {incr round} {
     set short {}
     foreach corner {slow fast} {
@@ -442,10 +447,10 @@ proc repair_scan_input_hold {margin master_name rounds parasitics} {
     dict for {iterm need} $short {
       lassign [[$iterm getInst] getLocation] x y
       set count [expr {max(1, int($need / 16.0))}]
-      for {set index 0} {$index < $count} {incr index} {
+      for {set step 0} {$step < $count} {incr step} {
         set net [$iterm getNet]
-        set buffer [odb::dbInst_create $block $master scan_hold_buffer_$added]
-        set hold_net [odb::dbNet_create $block scan_hold_$added]
+        set buffer [odb::dbInst_create $block $master scan_hold_buffer_$index]
+        set hold_net [odb::dbNet_create $block scan_hold_$index]
         $iterm disconnect
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $hold_net
@@ -453,6 +458,7 @@ proc repair_scan_input_hold {margin master_name rounds parasitics} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         incr added
+        incr index
       }
     }
     puts "scan hold: round $round, [dict size $short] SI pins short of $margin ps, $added buffers in all"
