@@ -51,6 +51,11 @@ module alg_ingress
   localparam int ENTRY_W = 128 + 1 + 1 + 4 + 10 + 1 + 1;
 
   // skid buffer
+  // The two entries are written in turn and read in turn, so an entry only
+  // ever loads from the input. The entry that the next push will write loads
+  // in every cycle while the buffer has room, which keeps in_valid and the
+  // pass decision off the entry clock gates. The count says which entries
+  // hold beats.
   logic [ENTRY_W-1:0] entry0;
   logic [ENTRY_W-1:0] entry1;
   logic [1:0]         count;
@@ -58,9 +63,13 @@ module alg_ingress
   logic               pop;
   logic [1:0]         count_next;
   logic [ENTRY_W-1:0] in_entry;
+  logic               write_sel;
+  logic               write_sel_next;
+  logic [1:0]         entry_load;
 
   assign in_entry = {in_data, in_sop, in_eop, in_bytes, in_flow, in_dir, in_proto};
   assign push = in_valid & in_ready;
+  assign write_sel_next = write_sel ^ push;
 
   always_comb begin
     count_next = count;
@@ -75,48 +84,71 @@ module alg_ingress
     if (reset) begin
       count <= 2'd0;
       in_ready <= 1'b0;
+      write_sel <= 1'b0;
+      entry_load <= 2'b01;
     end else begin
       count <= count_next;
       in_ready <= init_done & (count_next < 2'd2);
+      write_sel <= write_sel_next;
+      entry_load[0] <= (count_next < 2'd2) & ~write_sel_next;
+      entry_load[1] <= (count_next < 2'd2) & write_sel_next;
     end
   end
 
   logic entry0_clk;
   logic entry1_clk;
-  logic entry0_load;
-
-  assign entry0_load = pop | (push & (count == 2'd0));
 
   alg_clock_gate u_entry0_gate (
     .clk    (clk),
-    .enable (entry0_load),
+    .enable (entry_load[0]),
     .scan_en(scan_en),
     .gclk   (entry0_clk)
   );
 
   alg_clock_gate u_entry1_gate (
     .clk    (clk),
-    .enable (push & ((count == 2'd2) | ((count == 2'd1) & ~pop))),
+    .enable (entry_load[1]),
     .scan_en(scan_en),
     .gclk   (entry1_clk)
   );
 
-  // With two beats held the load is a pop, and with fewer entry1 holds
-  // nothing, so the count alone picks the source.
   always_ff @(posedge entry0_clk) begin
-    entry0 <= (count == 2'd2) ? entry1 : in_entry;
+    entry0 <= in_entry;
   end
 
   always_ff @(posedge entry1_clk) begin
     entry1 <= in_entry;
   end
 
-  // framing bits of the second entry
-  logic entry1_sop;
-  logic entry1_eop;
+  // head pick
+  // The read select steers every entry bit, so it is kept in copies that
+  // each steer a share of the bits.
+  localparam int READ_COPIES = 4;
 
-  assign entry1_sop = entry1[ENTRY_W-129];
-  assign entry1_eop = entry1[ENTRY_W-130];
+  (* keep *) logic [READ_COPIES-1:0] read_sel;
+  logic [ENTRY_W-1:0]                head_entry;
+  logic                              other_sop;
+  logic                              other_eop;
+
+  for (genvar copy = 0; copy < READ_COPIES; copy++) begin : g_read_sel
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        read_sel[copy] <= 1'b0;
+      end else begin
+        read_sel[copy] <= read_sel[copy] ^ pop;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < ENTRY_W; b++) begin
+      head_entry[b] = read_sel[b % READ_COPIES] ? entry1[b] : entry0[b];
+    end
+  end
+
+  // framing bits of the entry behind the head
+  assign other_sop = read_sel[0] ? entry0[ENTRY_W-129] : entry1[ENTRY_W-129];
+  assign other_eop = read_sel[0] ? entry0[ENTRY_W-130] : entry1[ENTRY_W-130];
 
   // head beat
   logic         head_valid;
@@ -129,7 +161,7 @@ module alg_ingress
   logic         head_proto;
 
   assign head_valid = (count != 2'd0);
-  assign {head_data, head_sop, head_eop, head_bytes, head_flow, head_dir, head_proto} = entry0;
+  assign {head_data, head_sop, head_eop, head_bytes, head_flow, head_dir, head_proto} = head_entry;
 
   // framing state
   logic       open;
@@ -158,6 +190,8 @@ module alg_ingress
   logic       head_new_word;
   logic       head_closes;
   logic       head_needs_ctx;
+  (* keep *) logic head_opens;
+  (* keep *) logic head_first;
 
   // Staging room comes from registers. The read pointer is taken in a cycle
   // late and the check allows one more word than this cycle may reserve, so
@@ -235,12 +269,12 @@ module alg_ingress
 
   // A first beat waiting with no segment open loads them every cycle, which
   // leaves the same values when it passes, because the reserve pointer moves
-  // only on a pass.
+  // only on a pass. The enable is a registered head flag.
   logic seg_clk;
 
   alg_clock_gate u_seg_gate (
     .clk    (clk),
-    .enable (head_valid & head_sop & ~open),
+    .enable (head_opens),
     .scan_en(scan_en),
     .gclk   (seg_clk)
   );
@@ -256,14 +290,12 @@ module alg_ingress
 
   // beat out
   // A first beat inside an open segment can only leave as an abort, so the
-  // fields are picked by the head and the open flag alone and only
-  // beat_valid waits for the room checks. The fields are don't-care while
-  // beat_valid is low.
-  logic head_first;
+  // fields are picked by the registered head flags alone and only beat_valid
+  // waits for the room checks. The fields are don't-care while beat_valid is
+  // low, which is also when the flags may differ from the head's framing.
   logic head_abort;
 
-  assign head_first = head_sop & ~open;
-  assign head_abort = head_sop & open;
+  assign head_abort = head_abort_kind;
 
   assign beat_valid = abort_now | pass_now;
   assign beat_data = head_data;
@@ -289,6 +321,7 @@ module alg_ingress
   // pins arrive late in the cycle. With no beat at the head the flags that
   // carry no valid term are don't-care.
   typedef struct packed {
+    logic opens;
     logic first_wait;
     logic in_order;
     logic abort_kind;
@@ -301,6 +334,7 @@ module alg_ingress
   function automatic head_flags_t flags_of(input logic valid, input logic sop, input logic eop,
                                            input logic open_after, input logic half_after);
     head_flags_t flags;
+    flags.opens = valid & sop & ~open_after;
     flags.first_wait = valid & sop & ~eop & ~open_after;
     flags.in_order = valid & (sop ? ~open_after : open_after);
     flags.abort_kind = valid & sop & open_after;
@@ -333,8 +367,8 @@ module alg_ingress
       half_next = head_eop ? 1'b0 : ~(head_sop ? 1'b0 : half);
     end
     head_kept = pop ? (count == 2'd2) : (count != 2'd0);
-    head_sop_kept = pop ? entry1_sop : head_sop;
-    head_eop_kept = pop ? entry1_eop : head_eop;
+    head_sop_kept = pop ? other_sop : head_sop;
+    head_eop_kept = pop ? other_eop : head_eop;
     take_input = in_ready & ((count == 2'd0) | (pop & (count == 2'd1)));
     flags_kept = flags_of(head_kept, head_sop_kept, head_eop_kept, open_next, half_next);
     flags_input = flags_of(1'b1, in_sop, in_eop, open_next, half_next);
@@ -343,6 +377,7 @@ module alg_ingress
     // without a beat. in_valid therefore only gates the valid terms of the
     // input flags, in the last gate before the register.
     flags_next = take_input ? flags_input : flags_kept;
+    flags_next.opens = take_input ? (in_valid & flags_input.opens) : flags_kept.opens;
     flags_next.first_wait = take_input ? (in_valid & flags_input.first_wait) : flags_kept.first_wait;
     flags_next.in_order = take_input ? (in_valid & flags_input.in_order) : flags_kept.in_order;
     flags_next.abort_kind = take_input ? (in_valid & flags_input.abort_kind) : flags_kept.abort_kind;
@@ -369,13 +404,37 @@ module alg_ingress
     end
   end
 
+  // The segment field gate and the beat's field selects each get a copy of
+  // the flag.
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      head_opens <= 1'b0;
+    end else begin
+      head_opens <= flags_next.opens;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      head_first <= 1'b0;
+    end else begin
+      head_first <= flags_next.opens;
+    end
+  end
+
   assign ctx_read_next = first_wait;
   assign ctx_read_row = head_flow[9:2];
 
   always_ff @(posedge clk) begin
     if (~reset & init_done) begin
-      assert (!take_input | ~(flags_kept.first_wait | flags_kept.in_order | flags_kept.abort_kind | flags_kept.stray));
+      assert (!take_input | ~(flags_kept.opens | flags_kept.first_wait | flags_kept.in_order | flags_kept.abort_kind | flags_kept.stray));
       assert (first_wait == (head_valid & head_sop & ~head_eop & ~open));
+      assert (head_opens == (head_valid & head_sop & ~open));
+      assert (head_first == head_opens);
+      assert (write_sel == (read_sel[0] ^ count[0]));
+      for (int copy = 1; copy < READ_COPIES; copy++) begin
+        assert (read_sel[copy] == read_sel[0]);
+      end
       assert (head_in_order == (head_valid & (head_sop ? ~open : open)));
       assert (head_abort_kind == (head_valid & head_sop & open));
       assert (head_stray == (head_valid & ~head_sop & ~open));
