@@ -2938,23 +2938,19 @@ module alg_reser
     end
   end
 
-  // The egress registers load through a clock gate, so out_ready, which comes
-  // late from the pin, reaches one gate enable instead of a select on every bit.
-  logic egress_clk;
+  // out_ready holds the egress registers through their D select. A clock gate
+  // is clocked well ahead of its registers after the tree, and an input into
+  // its enable would lose that lead.
+  logic egress_load;
 
-  alg_clock_gate u_egress_gate (
-    .clk    (clk),
-    .enable (!out_valid || out_ready || output_reset),
-    .scan_en(scan_en),
-    .gclk   (egress_clk)
-  );
+  assign egress_load = !out_valid || out_ready;
 
-  always_ff @(posedge egress_clk) begin
+  always_ff @(posedge clk) begin
     if (output_reset) begin
       egress_sop <= 1'b0;
       egress_eop <= 1'b0;
       egress_bytes <= 4'd0;
-    end else begin
+    end else if (egress_load) begin
       if (skid_valid) begin
         egress_sop <= egress_skid.sop;
         egress_eop <= egress_skid.eop;
@@ -2971,11 +2967,13 @@ module alg_reser
   // qualify them. The skid register follows the pushed beat until it is full, so
   // out_ready does not reach it. The flow, direction and protocol load the same
   // way, so the first-beat decision, which waits for fin_valid, does not reach them.
-  always_ff @(posedge egress_clk) begin
-    egress_data <= skid_valid ? egress_skid.data : push_beat.data;
-    egress_flow <= skid_valid ? egress_skid.flow : push_beat.flow;
-    egress_dir <= skid_valid ? egress_skid.dir : push_beat.dir;
-    egress_proto <= skid_valid ? egress_skid.proto : push_beat.proto;
+  always_ff @(posedge clk) begin
+    if (egress_load) begin
+      egress_data <= skid_valid ? egress_skid.data : push_beat.data;
+      egress_flow <= skid_valid ? egress_skid.flow : push_beat.flow;
+      egress_dir <= skid_valid ? egress_skid.dir : push_beat.dir;
+      egress_proto <= skid_valid ? egress_skid.proto : push_beat.proto;
+    end
   end
 
   always_ff @(posedge merge_clk) begin
