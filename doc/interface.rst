@@ -161,9 +161,11 @@ Ports
 
 A transfer happens in every cycle in which valid and ready are both high. Every
 port is driven or captured by a flop at the block edge. The re-serializer's
-egress registers and the delta unit's pinhole message register load through
-clock gates, so ``out_ready`` and ``pinhole_ready`` also drive the enables of
-those gates. ``out_data`` bytes past ``out_bytes`` in a last beat are zero.
+egress registers hold through a select in their D path, so ``out_ready`` reaches
+only flop D pins, and the ingress entries load from registered enables, so
+``in_valid`` does too. The delta unit's pinhole message register loads through a
+clock gate, so ``pinhole_ready`` also drives that gate's enable. ``out_data``
+bytes past ``out_bytes`` in a last beat are zero.
 
 Ingress and egress
 ------------------
