@@ -1781,6 +1781,7 @@ module alg_scan
       logic [16:0]       end_at;
       logic [50:0]       view;
       logic [16:0]       view_long;
+      logic [16:0]       view_nonnegative;
       logic [2:0]        flags;
       x_valid[i] = (i == 0) ? (c_end_count != 2'd0) : (c_end_count == 2'd2);
       two = ~c_proto_field & ((c_end_slot[i] == 3'd1) | (c_end_slot[i] == 3'd3));
@@ -1860,6 +1861,16 @@ module alg_scan
         view = eng_lv[open_view_x][50:0];
       end
       flags = {|(end_at & view[50:34]), |(end_at & view[33:17]), |(end_at & view[16:0])};
+      // A Content-Length field is taken also when it is empty, so that its
+      // value fails the digit test. Its view of a length of 0 or more is
+      // ORed from registers, ahead of the select.
+      if (here) begin
+        view_nonnegative = trig_above[t] | trig_zero[t];
+      end else if (resume_view_x) begin
+        view_nonnegative = c_resume_lv[50:34] | c_resume_lv[33:17];
+      end else begin
+        view_nonnegative = eng_lv[open_view_x][50:34] | eng_lv[open_view_x][33:17];
+      end
       // a field that starts in the beat is never longer than 23 bytes
       x_long[i] = ~here & |(end_at & view_long);
       if (here) begin
@@ -1874,7 +1885,7 @@ module alg_scan
       x_flags[i] = flags;
       x_record[i] = x_valid[i] & x_ok[i] & (x_slot[i] != 3'd4)
                   & (flags[2] | (flags[1] & ~c_proto_field & (x_slot[i] != 3'd1)));
-      x_cl[i] = x_valid[i] & x_ok[i] & flags[2] & (x_slot[i] == 3'd4);
+      x_cl[i] = x_valid[i] & x_ok[i] & |(end_at & view_nonnegative) & (x_slot[i] == 3'd4);
     end
   end
 
@@ -2132,8 +2143,14 @@ module alg_scan
   end
 
   // place k (0 the highest) holds text byte k - 5 + cl_len, or zero
+  // An empty value has no digit. A length that is 0 modulo 8 and not empty
+  // is long, and the long flag decides for it.
   always_comb begin
     case (cl1_len)
+      3'd0: begin
+        cl_chars = 40'd0;
+        cl_char_ok = 5'd0;
+      end
       3'd1: begin
         cl_chars = {cl_slice[7:0], 32'd0};
         cl_char_ok = {cl_is_digit[0], 4'b1111};
