@@ -314,8 +314,8 @@ acknowledge each pass a synchronizer.
      - RO
      - 0
      - SIP messages not rewritten because they span segments (a Content-Length
-       of more than five digits counts as spanning) or follow the first in a
-       segment
+       value that is not one to five digits counts as spanning) or follow the
+       first in a segment
 
 Counters wrap at 2^32, and a read is exact up to the increments of the last two
 cycles. Writes to read-only registers are ignored without error, and a write

@@ -141,7 +141,7 @@ or one that does not parse, is left as it is.
    * - Content-Length
      - SIP header
      - ``Content-Length:`` or ``l:``, space
-     - decimal length, one to five digits
+     - one to five decimal digits (for other values, see SIP messages)
      - CR
      - no
 
@@ -175,15 +175,24 @@ next start line. Only the first complete message of a segment is rewritten;
 fields of later messages in the same segment pass unchanged and are counted as
 unsupported.
 
-The Content-Length value is read as a decimal number of one to five digits. A
-value with more digits (leading zeros count) or a body that would end past the
-segment's end means that the message does not lie in one segment. Because a
-segment of more than 4,096 bytes is never rewritten, every value of 4,096 or
-more puts the body's end past the segment. A message without Content-Length has
-an empty body, so it ends at its blank line. The delta unit computes the new
-Content-Length from the body's length change at finalize, and the re-serializer
-writes it in by position, in decimal without leading zeros, also when the body
-keeps its length (``00146`` becomes ``146``).
+The Content-Length value is one to five decimal digits followed by CR, and
+leading zeros count as digits. A Content-Length line with any other value (an
+empty one, one with a byte that is not a digit, or six digits or more) means
+that the message does not lie in one segment, just as a body that would end past
+the segment's end does. Such a message is not rewritten. Its fields are counted
+in ``FIELDS_UNCHANGED`` and the message in ``SIP_UNSUPPORTED``, the rest of the
+segment is taken as its body, and the flow's next segment is scanned from its
+next start line. The compact form ``l:`` follows the same rule. For example, a
+message with ``Content-Length: 0`` and a space before the CR passes unchanged,
+and so does a well-formed message that follows it in the same segment, because
+that message lies in the body. Because a segment of more than 4,096 bytes is
+never rewritten, every value of 4,096 or more puts the body's end past the
+segment. A message without Content-Length has an empty body, so it ends at its
+blank line.
+
+The delta unit computes the new Content-Length from the body's length change at
+finalize, and the re-serializer writes it in by position, in decimal without
+leading zeros, also when the body keeps its length (``00146`` becomes ``146``).
 
 Flow entry
 ----------

@@ -168,9 +168,23 @@ Runs
        one more, an oversize one of 4,097 bytes, values of 4,095, 4,096 and
        4,097 with short bodies, and leading zeros (000146, 0000000146 and
        values of 24 and 30 digits, not rewritten, and 00146, written back in
-       three digits, also when the body keeps its length). Each group is sent
-       in the full and the compact form and ends with reads of
-       ``FIELDS_UNCHANGED`` and ``SIP_UNSUPPORTED``
+       three digits, also when the body keeps its length). Values that are
+       not one to five digits before the CR follow: an empty one, ``abc``,
+       ``12a`` and ``0`` with a space before the CR (the empty one and ``0``
+       with the space also as ``l:``), each on an INVITE whose Via, Contact,
+       ``c=`` and ``m=`` would otherwise be rewritten, and an empty value
+       followed in its segment by a whole INFO message, with the flow's next
+       segment holding body text and a BYE that is rewritten. None of these
+       INVITE or INFO messages is rewritten. Each group except the 4,095- and
+       4,096-byte segments is sent in the full and the compact form, and each
+       ends with reads of ``FIELDS_UNCHANGED`` and ``SIP_UNSUPPORTED``. The
+       sign-off bench check on the RTL of commit 2987e61, which rewrites a
+       message with an empty value, fails this run with 18 errors. The three
+       INVITEs with an empty value leave rewritten with unexpected pinhole
+       messages (the first wrong byte is in the Via), and so do the ``c=`` and
+       ``m=`` of the INFO behind one of them. The BYE after the INFO leaves
+       with its sequence number 2 high, and both counters read low at both of
+       their checks. The non-digit values pass on that RTL
      - SIP messages; design review case of the split INVITE
    * - ``test=carry``
      - PORT, 227 and EPRT lines split in the keyword and in the field in both
@@ -757,14 +771,6 @@ the counts, but fewer drops wait at once and the merge mutant can escape.
 
 Not covered
 -----------
-
-A Content-Length value that is empty or has a non-digit is not covered by a
-case, because the specification gives no outcome for it. The model takes each
-as a message without Content-Length, so its body is empty and it is
-rewritten. The RTL agrees for an empty value, but it passes a message whose
-value has a non-digit (``abc``, or ``0`` followed by a space) unchanged, as a
-body that does not lie in the segment. Scratch runs of sixteen BYE messages
-with each of these two values fail on the RTL at the first Via.
 
 The twelve runs took 43 s on a loaded machine, against the 40 s that the
 mutant and gate checks expect (35.7 s on a lighter one).

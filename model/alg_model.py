@@ -336,15 +336,16 @@ def sip_header_field(line, position):
 
 
 def content_length_field(line, position):
-    """Returns (start, end, value), with value None for a length of more than five digits."""
+    """Returns (start, end, value), with value None unless one to five digits run up to the CR."""
     low = line.lower()
     for prefix in (b"content-length: ", b"l: "):
         if low.startswith(prefix):
             end = line.find(b"\r", len(prefix))
+            if end < 0:
+                return position + len(prefix), position + len(line), None
             text = line[len(prefix):end]
-            if end > len(prefix) and text.isdigit():
-                value = int(text) if len(text) <= LENGTH_DIGITS else None
-                return position + len(prefix), position + end, value
+            valid = 1 <= len(text) <= LENGTH_DIGITS and text.isdigit()
+            return position + len(prefix), position + end, int(text) if valid else None
     return None
 
 
@@ -398,7 +399,8 @@ def parse_message(payload, position):
         position = lf + 1
     message.body_start = position
     if message.length and message.length[2] is None:
-        # a length of six or more digits, leading zeros too, is taken as a body past the segment
+        # a value that is not one to five digits before the CR (leading zeros count) is taken as a body
+        # past the segment
         message.body_end = len(payload) + 1
     else:
         message.body_end = position + (message.length[2] if message.length else 0)

@@ -810,6 +810,7 @@ def run_sip():
         sip_counters(case)
 
     content_length_cases(case, rng)
+    malformed_length_cases(case, rng)
     case.regs()
     return case
 
@@ -891,6 +892,32 @@ def content_length_cases(case, rng):
         message = length_message(case, rng, flow, 146, length, compact, grow=grow)
         case.send(Connection(flow, SIP).segment(0, message))
         flow += 1
+    sip_counters(case)
+
+
+def malformed_length_cases(case, rng):
+    # values that are not one to five digits before the CR, each on a message whose fields would
+    # otherwise be rewritten
+    flow = 280
+    for compact, length in ((False, b""), (False, b"abc"), (False, b"12a"), (False, b"0 "),
+                            (True, b""), (True, b"0 ")):
+        message = length_message(case, rng, flow, 146, length, compact)
+        case.send(Connection(flow, SIP).segment(0, message))
+        flow += 1
+    sip_counters(case)
+
+    # An empty value followed in its segment by a whole message. That message lies in the body that runs
+    # past the segment, so it passes unchanged, and the flow's next segment is scanned from the start line
+    # of its BYE.
+    connection = Connection(flow, SIP)
+    address = "10.%d.%d.100" % (flow >> 8, flow & 255)
+    headers = [b"Via: SIP/2.0/UDP %s:5070;branch=z9hG4bK9" % address.encode(),
+               b"Contact: <sip:alice@%s:5072>" % address.encode()]
+    info = sip_message(b"INFO sip:bob@example.com SIP/2.0", headers, short_body(60, address, 42000, rng))
+    case.send(connection.segment(0, length_message(case, rng, flow, 146, b"", False) + info))
+    bye = sip_message(b"BYE sip:bob@example.com SIP/2.0",
+                      [b"Via: SIP/2.0/UDP %s:5074;branch=z9hG4bK10" % address.encode()])
+    case.send(connection.segment(0, b"a=rest of the body\r\n" + bye))
     sip_counters(case)
 
 
