@@ -225,10 +225,11 @@ Runs
        direction 0, a retransmitted SYN-ACK, a SYN that clears the entry and a
        first edit at 0x90000000, a retransmission and a duplicate
        acknowledgment within four bytes below flow 35's boundary of
-       0x40000006 read from bank 3, and 2,733 segments of +192 bytes that take
-       delta_after to its limit and past it (the bench steps the sequence number
-       of one stored segment). Reaching the 20-bit limit takes about 87,000
-       cycles at the egress rate, so this is the longest run
+       0x40000006 read from bank 3, and 2,733 segments that each rewrite
+       their first eight fields (the per-segment limit at P = 2) and grow by
+       96 bytes, which take delta_after to about 262,000 (the bench steps the
+       sequence number of one stored segment). This is the longest run, and
+       it does not reach the 20-bit limit
      - Flow entry; design review case of the second segment that reads the
        entry early
    * - ``test=bind``
@@ -468,11 +469,13 @@ scanner's wait-phase resume, which were missed before.
 Mutants
 -------
 
-On commit a289931 (the ninth timing round with the Content-Length rule and its
-cases) the check caught 30 of 30 mutants over all modules (100%, bar 85%) and
-17 of 20 in control logic (85%, bar 70%), run mut-round9 in a scratch copy.
-The survivors ``c_go & dec_now`` in ``alg_scan`` and the ``wb_valid`` entry in
-``alg_flow`` are argued below. The third is new with the Content-Length fix.
+On commit ded0433 (the tenth round's gate enables and the rule for a malformed
+Content-Length value, with its cases) the check caught 30 of 30 mutants over
+all modules (100%, bar 85%) and 17 of 20 in control logic (85%, bar 70%), run
+mut-int10 in a scratch copy, with the same three survivors as on
+commit a289931 (run mut-round9). The survivors ``c_go & dec_now`` in
+``alg_scan`` and the ``wb_valid`` entry in ``alg_flow`` are argued below. The
+third came with the Content-Length fix of the ninth round and is still open.
 
 The body length flag after a blank-line load (``body_le_len`` in
 ``alg_scan``, the load value ``c_go ? body_le_next[0] : body_le_now[0]``
@@ -484,16 +487,16 @@ lanes saw a Content-Length line whose value is not ``0``, and a value of one
 or more characters is also a Content-Length field for the scanner, so its
 blank line loads the body end from the value and not from the blank line. A
 message without Content-Length goes to the after region in the same register
-update that brings its blank line into stage C. The one input that loads the
-flag at a blank line in the body region is a Content-Length line with an empty
-value, which the specification does not define. A scratch copy with the fault,
-built without the RTL's assertions as the check's netlist has none, passes sip
-and scratch runs of sixteen BYE messages without Content-Length whose blank
-line ends at each lane of a beat (followed by the end of the segment, a text
-line, keep-alive CR LFs or a second message, also with egress stalls and
-source gaps). It fails a scratch run of the same messages with an empty
-Content-Length, which the real RTL rewrites as the model expects. That run is
-not in the bench until the specification gives a rule for an empty value.
+update that brings its blank line into stage C. On commit a289931 the one
+input found that loads the flag at a blank line in the body region was a
+Content-Length line with an empty value: a scratch copy with the fault passed
+sip and scratch runs of sixteen BYE messages without Content-Length whose blank
+line ends at each lane of a beat, and failed the same messages with an empty
+Content-Length. The specification now makes an empty value a malformed
+Content-Length, and the scanner takes it as a field whose digits fail, so its
+blank line no longer loads the flag either, and the mutant survives the sip
+run's empty-value cases. No other input that reaches this load has been found,
+but no proof shows it unreachable, so the survivor stays open.
 
 On commit fc0daed (the scanner's round alone) the draw had a fourth survivor,
 the split flag of the held descriptor (``held_split_valid`` in ``alg_delta``,
@@ -772,8 +775,19 @@ the counts, but fewer drops wait at once and the merge mutant can escape.
 Not covered
 -----------
 
-The twelve runs took 43 s on a loaded machine, against the 40 s that the
-mutant and gate checks expect (35.7 s on a lighter one).
+No run reaches the flow delta's 20-bit limit, so a rewrite that is left
+unchanged because it would overflow the delta, and ``DELTA_OVERFLOWS``, are
+exercised by no case (the counter reads 0 in every run). At P = 2 a segment
+rewrites at most eight fields, and each grows by at most 12 bytes, so the
+limit of 524,287 takes about 5,500 growing segments. A scratch variant of the
+seqmap run with eight PORT lines a segment and 5,460 steps reached
+``DELTA_OVERFLOWS`` of 2 and passed on commit 2987e61's RTL, but it takes
+106,503 cycles (about 22 s), and the twelve runs are already over their 40 s.
+
+The twelve runs took 42 to 43 s in the sign-off bench check on commit
+ded0433's cases, against the 40 s that the mutant and gate checks expect. A
+callgrind profile of the ftp run gave about 510,000 instructions a clk cycle, 95% of them in
+the design's own evaluation, and seqmap (79,203 cycles) is the longest run.
 
 A segment whose last summary is that of a field that does not parse can leave
 more than 14 cycles after its last beat. The parser rejects a field with a
