@@ -163,3 +163,40 @@ TNS::
     -77.6  in_valid  -> u_front.u_ingress.u_entry1_gate.u_icg
     -71.7  out_ready -> u_back.u_reser.u_egress_gate.u_icg
     -58.1  in_valid  -> u_front.u_ingress.u_entry0_gate.u_icg
+
+Tenth round: gate enables and the Content-Length rule
+-----------------------------------------------------
+
+The tenth round was started on place-round9b's report, before place-tns10
+showed that the placed kinds need no RTL. Its changes for placed kinds (kept
+copies of high-fanout control registers in the scanner, the re-serializer,
+the delta unit, the converters and the flow unit) were checked by the bench
+and mutants in their branches, but they are not merged, because with every
+endpoint repaired none of their kinds fails any more, and the RTL is frozen.
+Three changes have a failing report behind them and are merged:
+
+* the ingress writes and reads its two skid entries in turn, and both entry
+  gates load from registered enables, so ``in_valid`` reaches only D pins
+  (cts-tns10: ``in_valid`` into the entry gates at -77.6 and -58.1 ps);
+* the re-serializer holds its egress registers through the D select in place
+  of a clock gate, so ``out_ready`` reaches only D pins (cts-tns10: -71.7 ps
+  into the gate's enable);
+* the scanner takes an empty Content-Length value as the field, so its digit
+  test fails, which the rule for a malformed value in the specification now
+  asks (section SIP messages), with seven new sip cases that fail on the old
+  RTL with 18 errors.
+
+The branch with the ingress change and others of the front units was placed
+(place-front10, four threads, placement repair of the worst endpoint only) and
+its tree built by the committed tree stage (run ctsfront10). After repair the
+worst setup path is ``out_ready`` into the egress gate (-64.9 ps, which the
+re-serializer change removes), then two scanner paths from ``look_init``
+(-41.5 and -40.0 ps), and neither ``in_valid`` path is among them. Hold is met
+at both corners (+10.9 ps SS, +7.9 ps FF) after 24,817 scan input hold buffers
+and 6,238 more from the timer.
+
+The bench passes on the merged RTL with its figures unchanged (15.66 bytes a
+cycle, latency 14, parse-fail latency 22, runs 42 s), the four-state reset
+check passes, and the mutants give 30 of 30 and 17 of 20 with the same
+survivors (run mut-int10). The ingress and egress changes were benched alone
+first, 12 of 12 each.
