@@ -200,3 +200,22 @@ cycle, latency 14, parse-fail latency 22, runs 42 s), the four-state reset
 check passes, and the mutants give 30 of 30 and 17 of 20 with the same
 survivors (run mut-int10). The ingress and egress changes were benched alone
 first, 12 of 12 each.
+
+Placement of the tenth round (run place-round10)
+------------------------------------------------
+
+Commit b031f30 (the ingress and egress changes, before the scanner's
+Content-Length change) ran ``make place`` on four threads from a clean build.
+Synthesis gave 147,874 cells without buffers and ties (sign-off size check,
+bar 150,000)::
+
+    worst slack max -673.7        (before repair)
+    worst slack max 0.0           (after repair)
+    setup WNS -3.2 ps, TNS -11.0 ps (slow corner, placement parasitics)
+
+The worst path is the scanner's stage D pick (``c_end_hot`` to ``e_cand``, 19
+levels), and no endpoint is under -20 ps. The design has 176,914 cells
+(25,804.3 um2), 11.2% SLVT and 51.2% utilization. Synthesis took 785 s, global
+placement 505 s, repair 579 s and detailed placement 333 s. The landing's RTL
+adds the scanner's Content-Length change (commit 55da26e) to this one, and was
+not placed.
