@@ -219,3 +219,30 @@ levels), and no endpoint is under -20 ps. The design has 176,914 cells
 placement 505 s, repair 579 s and detailed placement 333 s. The landing's RTL
 adds the scanner's Content-Length change (commit 55da26e) to this one, and was
 not placed.
+
+Global route of cts-tns10 (run route-tns10)
+-------------------------------------------
+
+The global-route stage ran on eight threads from cts-tns10's database. The
+first try stopped when the scan hold step met the tree stage's buffer names
+(``invalid command name "NULL"`` from ``dbInst_create``), fixed in f686403.
+The second stopped in the timer's hold repair right after that step::
+
+    scan hold: round 1, 1134 SI pins short of 5 ps, 1181 buffers in all
+    scan hold: round 2, 304 SI pins short of 5 ps, 1485 buffers in all
+    scan hold: round 3, 114 SI pins short of 5 ps, 1599 buffers in all
+    [ERROR EST-0104] inconsistent parasitics state
+
+because the step makes its buffers in odb, so their nets had no guides. The
+step now runs inside an incremental global route of its own (commit
+66ad85d). Both tries agree up to there::
+
+    groute: overflow 0      (32.10% of 9,408,137 resources, 2,134,933 um)
+    groute before repair slow: setup WNS -80.6 ps TNS -8506.4 ps, hold WNS -13.6 ps TNS -82.6 ps
+    groute before repair fast: setup WNS 142.9 ps TNS 0.0 ps, hold WNS -34.8 ps TNS -10862.7 ps
+    [INFO RSZ-0038] Inserted 343 buffers in 178 nets.     (slew repair)
+    final | ... | -79.216 | ... | 8 | u_front.u_ingress.u_entry1_gate.u_icg/ENA   (setup repair)
+
+Global-route parasitics cost the worst endpoint 3 ps against the tree's
+estimate (-80.6 against -77.6 ps), and setup repair ended at -79.2 ps with
+eight endpoints left, all inputs into gate enables.
