@@ -465,8 +465,10 @@ cts-round8's tree. Each SI pin that is short of the hold margin therefore first
 gets a string of BUFx2 of its own at the pin, one for each 16 ps of shortfall,
 re-timed after each round (``repair_scan_input_hold``). On cts-round8's tree
 that took 9,127 buffers in four rounds and cleared every SI miss without any
-change in setup (probe hold-si1). The same step runs at global route, ahead of
-hold repair there.
+change in setup (probe hold-si1). At global route the step is not used: its
+buffers are made in odb, outside the resizer, and the incremental global route
+then stops on the parasitics (EST-0104, run route-tns10), so hold there is
+left to the timer's repair.
 
 Registers on port paths must lie within 5% of the period (44.5 ps) of their
 clock's mean arrival at every corner. On run full-1 the ingress registers near

@@ -32,8 +32,8 @@ export CTS_CLUSTER_DIAMETER := 40
 export CTS_SETUP_MARGIN := 10
 export CTS_HOLD_MARGIN := 10
 export CTS_HOLD_BUFFER_PERCENT := 20
-# Scan inputs get their own hold buffers ahead of the timer's hold repair, a
-# string at each pin, for up to six rounds.
+# Scan inputs get their own hold buffers after the tree, ahead of the timer's
+# hold repair, a string at each pin, for up to six rounds.
 export SCAN_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 export SCAN_HOLD_ROUNDS := 6
 # The tree is balanced again from the timer's arrivals, with BUFx4 pads of
@@ -134,7 +134,7 @@ $(eval $(call stage_hash,cts,flow/cts.tcl $(BACKEND_TCL),detail_place,\
 $(eval $(call stage_hash,route,flow/route.tcl $(BACKEND_TCL),cts,\
   $(ROUTE_THREADS) $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) \
   $(ROUTE_HOLD_MARGIN) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) $(ROUTE_REPAIR_DESIGN) $(ROUTE_REPAIR_PASSES) \
-  $(ROUTE_REPAIR_TNS) $(ROUTE_HOLD_BUFFER_PERCENT) $(SCAN_HOLD_BUFFER) $(SCAN_HOLD_ROUNDS)))
+  $(ROUTE_REPAIR_TNS) $(ROUTE_HOLD_BUFFER_PERCENT)))
 $(eval $(call stage_hash,droute,flow/droute.tcl $(BACKEND_TCL),route,\
   $(ROUTE_THREADS) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) $(ROUTE_STALL_ITERATIONS)))
 $(eval $(call stage_hash,eco,flow/eco_timing.tcl $(BACKEND_TCL),droute,\

@@ -64,18 +64,6 @@ if {$::env(ROUTE_REPAIR_PASSES) > 0} {
 } else {
   write_lines $report [list "groute: setup repair skipped (ROUTE_REPAIR_PASSES 0)"]
 }
-
-# The scan hold buffers are made in odb, behind the resizer's back, so their
-# nets get guides in an incremental route of their own before hold repair,
-# which otherwise stops on the parasitics (EST-0104).
-global_route -start_incremental
-set added [repair_scan_input_hold $::env(ROUTE_HOLD_MARGIN) $::env(SCAN_HOLD_BUFFER) $::env(SCAN_HOLD_ROUNDS) \
-  -global_routing]
-detailed_placement
-global_route -end_incremental -congestion_report_file [report_file 6_congestion_scan_hold.rpt]
-estimate_parasitics -global_routing
-write_lines $report [list "groute: $added scan input hold buffers"]
-
 # The buffer cap ends hold repair with RSZ-0060, which is an error, so that
 # one is caught and the misses left go on to the next stage.
 if {$::env(ROUTE_HOLD_BUFFER_PERCENT) > 0} {
