@@ -233,9 +233,14 @@ The second stopped in the timer's hold repair right after that step::
     scan hold: round 3, 114 SI pins short of 5 ps, 1599 buffers in all
     [ERROR EST-0104] inconsistent parasitics state
 
-because the step makes its buffers in odb, so their nets had no guides. The
-step now runs inside an incremental global route of its own (commit
-66ad85d). Both tries agree up to there::
+because the step makes its buffers in odb, so their nets had no guides. A
+third try ran the step inside an incremental global route of its own (commit
+66ad85d), and the same error came from ``global_route -end_incremental``, so
+the estimator does not accept nets that are made outside the resizer. The
+step is taken out of the route stage again, and hold at global route is left
+to the timer's repair, as before this landing. Making the buffers with
+``insert_buffer`` would keep the estimator informed, but it has not been
+tried. All three tries agree up to the step::
 
     groute: overflow 0      (32.10% of 9,408,137 resources, 2,134,933 um)
     groute before repair slow: setup WNS -80.6 ps TNS -8506.4 ps, hold WNS -13.6 ps TNS -82.6 ps
@@ -245,4 +250,5 @@ step now runs inside an incremental global route of its own (commit
 
 Global-route parasitics cost the worst endpoint 3 ps against the tree's
 estimate (-80.6 against -77.6 ps), and setup repair ended at -79.2 ps with
-eight endpoints left, all inputs into gate enables.
+eight endpoints left, all inputs into gate enables. No repaired global-route
+database was written, and the stage was not run again in this landing.

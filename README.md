@@ -28,7 +28,8 @@ enables (commits b4c31cf, 4e2aa8f) and the rule for a malformed Content-Length
 value (55da26e, ded0433). `.ci/run` of commit 2e14390, which has this RTL,
 flow settings for placement and cases, passed from a clean clone in 36 minutes
 (6 passed, 0 failed), beside a global route and a clock-tree run. Later commits
-change only the global-route script, the README and the run records.
+change only the global-route script and its settings (outside CI), the
+physical design notes, the README and the run records.
 
 The main finding of this landing is that the placement stage's timing repair
 worked only the single worst endpoint (`REPAIR_TNS_PCT` of 0). With every
@@ -75,9 +76,10 @@ Closed:
   (cts-round10) was still running when this README was written;
 - global routing of cts-tns10's tree: overflow 0 at 32.1% of the derated
   resources (2,134,933 um), setup -80.6 ps and hold -13.6 ps (SS) and
-  -34.8 ps (FF) before repair (route-tns10). Its repair was still running when
-  this README was written, after two tries that stopped in the new scan hold
-  step (runs/round10.rst);
+  -34.8 ps (FF) before repair, and setup -79.2 ps after setup repair
+  (route-tns10). Three tries stopped in the scan hold step that this landing
+  had added to the stage, which is taken out again, so no repaired database
+  was written (runs/round10.rst);
 - the first full pass to the GDS and the whole sign-off run on it (run
   route-integ3d, commit 4c4f4cd's RTL, runs/route-integ3d.rst);
 - the crossings check: the configuration's [[crossing]] entries cover all 67
@@ -91,8 +93,8 @@ Open (each with its figure in signoff/pending or below):
 - detailed routing of this landing's RTL has not run. It needs the whole
   machine for about three hours for two iterations (route-integ3d: 8,804
   violations left), so `ROUTE_END_ITERATION` stops after iteration 1 and the
-  timing ECO is off. The global-route database of the ninth round's tree is
-  kept outside the repository for the next detailed route;
+  timing ECO is off. Global routing with repair has to run again on this
+  landing's tree before it;
 - the first full pass's sign-off misses (DRC, LVS shorts, electrical, slack,
   clock-pin slew) stand in signoff/pending with their figures; its layout is of
   an older RTL on an unrepaired tree;
