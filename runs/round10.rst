@@ -252,3 +252,43 @@ Global-route parasitics cost the worst endpoint 3 ps against the tree's
 estimate (-80.6 against -77.6 ps), and setup repair ended at -79.2 ps with
 eight endpoints left, all inputs into gate enables. No repaired global-route
 database was written, and the stage was not run again in this landing.
+
+Tree of the tenth round (run cts-round10)
+-----------------------------------------
+
+place-round10's database (commit b031f30) went through ``make cts`` of the
+same commit on four threads, right after its placement, in 68 minutes
+(4,078 s)::
+
+    cts before repair slow: setup WNS -308.5 ps TNS -51496.4 ps, hold WNS -76.4 ps TNS -68266.9 ps
+    cts: 25033 scan input hold buffers
+    [INFO RSZ-0032] Inserted 5388 hold buffers.
+    cts slow: setup WNS -6.8 ps TNS -6.8 ps, hold WNS 10.4 ps TNS 0.0 ps
+    cts fast: setup WNS 163.1 ps TNS 0.0 ps, hold WNS 7.0 ps TNS 0.0 ps
+    cts slow clk: 30796 registers, latency 524.4 to 596.4 ps, mean 549.3 ps, port registers within 15.7 ps of the mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-tns10 (eae4ca4)
+     - cts-round10 (b031f30)
+   * - Setup WNS, TNS at SS after repair
+     - -77.6 ps, -0.25 ns
+     - -6.8 ps, -6.8 ps (one endpoint)
+   * - Hold WNS at SS, FF after repair
+     - +10.5 ps, +5.7 ps
+     - +10.4 ps, +7.0 ps
+   * - Hold buffers
+     - 25,359 at scan inputs, 5,596 from the timer
+     - 25,033 at scan inputs, 5,388 from the timer
+   * - Port registers from the mean at SS
+     - 26.2 ps
+     - 15.7 ps
+
+With ``in_valid`` and ``out_ready`` on D pins, the only endpoint left is the
+enable of the re-serializer's steering-length gate
+(``u_reser.edit_mem[540]`` to ``u_steer_length_gate``, -6.8 ps), another
+deep path into a gate enable. The next worst are a scanner path from
+``look_init`` (+0.2 ps) and ``rb_tail`` (+7.8 ps). Global routing of this tree
+was not run in this landing.

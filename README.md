@@ -36,9 +36,10 @@ worked only the single worst endpoint (`REPAIR_TNS_PCT` of 0). With every
 failing endpoint repaired, the ninth round's RTL places at -7.4 ps instead of
 -157.0 ps (runs place-tns10 and place-tns10b), and the tenth round's at
 -3.2 ps with no endpoint under -20 ps (place-round10), inside the aim of 44 ps.
-The tree stage then leaves only inputs that reach clock-gate enables, which
-the tenth round moves to D pins, and hold is met after the tree for the first
-time, with scan inputs given hold buffers of their own (cts-tns10).
+The tree stage then left only inputs that reach clock-gate enables (cts-tns10,
+-77.6 ps), which the tenth round moves to D pins, and on its RTL the tree
+stage ends at -6.8 ps on one endpoint with hold met at both corners, scan
+inputs having hold buffers of their own (cts-round10).
 
 RTL freeze stands at commit 121dc23, and every RTL change since names the
 report that asked for it: the placed unit paths for the eighth and ninth
@@ -72,8 +73,10 @@ Closed:
   hold buffers and repair: on the ninth round's RTL setup -77.6 ps with
   0.25 ns of TNS, all of it in inputs into clock-gate enables that this
   landing's RTL removes, hold +10.5 ps (SS) and +5.7 ps (FF), port registers
-  26.2 ps from the mean (cts-tns10). The tree of this landing's placement
-  (cts-round10) was still running when this README was written;
+  26.2 ps from the mean (cts-tns10). On this landing's gate enables
+  (b031f30, cts-round10) setup is -6.8 ps on one endpoint, a deep path into
+  a re-serializer gate enable, hold +10.4 ps (SS) and +7.0 ps (FF), port
+  registers 15.7 ps from the mean;
 - global routing of cts-tns10's tree: overflow 0 at 32.1% of the derated
   resources (2,134,933 um), setup -80.6 ps and hold -13.6 ps (SS) and
   -34.8 ps (FF) before repair, and setup -79.2 ps after setup repair
@@ -127,7 +130,7 @@ Open (each with its figure in signoff/pending or below):
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty; placed within 5% of the period | setup WNS -3.2 ps, TNS -11.0 ps after repair and detailed placement (placement parasitics), no endpoint under -20 ps | place-round10 (b031f30) |
-| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | with the balance step, scan input hold buffers and repair: latency 542.3 to 612.6 ps at SS, port registers within 26.2 ps; setup -77.6 ps (TNS -0.25 ns, inputs into gate enables), hold +10.5 ps (SS) and +5.7 ps (FF) after 30,955 hold buffers | cts-tns10 (eae4ca4's RTL, 950e208's flow) |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | with the balance step, scan input hold buffers and repair: latency 524.4 to 596.4 ps at SS, port registers within 15.7 ps; setup -6.8 ps on one endpoint, hold +10.4 ps (SS) and +7.0 ps (FF) after 30,421 hold buffers | cts-round10 (b031f30) |
 | Clock-pin slew | 60 ps | 478 of 38,739 clock pins over at the typical corner, worst 431.2 ps (444.2 ps at SS), on a tree that was not repaired | route-integ3d (4c4f4cd) |
 | Global route | no overflow | overflow 0, 32.1% of the derated resources; before repair setup -80.6 ps (TNS -8.5 ns), hold -13.6 ps (SS) and -34.8 ps (FF) | route-tns10 (cts-tns10's tree, 950e208's flow) |
 | Routing | M1 to M7, DRC clean | 8,804 router violations after two detailed-routing iterations (3 hours 2 minutes, 47.6 GB); the deck on 160 of 800 windows: 257 markers in 8 rules | route-integ3d (4c4f4cd) |
