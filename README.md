@@ -13,8 +13,8 @@ pclk at 5 ns, and revision B1 is a metal-only respin of it.
 
 ![placed layout](runs/layout.png)
 
-The landing's flow after detailed placement (run place-tns10b, commit
-950e208): the eleven SRAMs in one row along the south edge (blue), the
+The tenth round's RTL after detailed placement (run place-round10, commit
+b031f30): the eleven SRAMs in one row along the south edge (blue), the
 keep-out at the southeast corner (red), the M8/M9 straps, the spare groups
 (orange) and flops in green. Die 405.2 x 203.0 um. Soft blockages keep the
 logic out of the channels that the SRAM pins face. The routed layout of the
@@ -29,7 +29,10 @@ value (55da26e, ded0433). `.ci/run` of commit 2e14390, which has this RTL,
 flow settings for placement and cases, passed from a clean clone in 36 minutes
 (6 passed, 0 failed), beside a global route and a clock-tree run. Later commits
 change only the global-route script and its settings (outside CI), the
-physical design notes, the README and the run records.
+physical design notes, the README and the run records. The placement and tree
+of this landing's gate enables (runs place-round10 and cts-round10) are of
+commit b031f30, which the scanner's Content-Length change (55da26e) follows
+and which was not placed again.
 
 The main finding of this landing is that the placement stage's timing repair
 worked only the single worst endpoint (`REPAIR_TNS_PCT` of 0). With every
