@@ -49,7 +49,11 @@ the same amount. Segments that must pass exactly as received are compared on
 every byte. Binding requests are matched by content against the model's list
 (a few, such as fields of a SIP message that is not rewritten, are allowed but
 not required), and pinhole messages must arrive in the model's order. Register
-reads are compared with the model at quiet points, where every output has left.
+reads are compared with the model at quiet points, where every output has left
+and nothing has moved at the ports for 16 cycles. The end of a run waits 64
+quiet cycles before its last checks, so that a late extra output still shows.
+A background read is not compared when it overlaps ``rst_n`` or the clear
+after it, which ends in the first cycle with ``in_ready`` high.
 
 The port rules are checked in every cycle:
 
@@ -225,11 +229,14 @@ Runs
        direction 0, a retransmitted SYN-ACK, a SYN that clears the entry and a
        first edit at 0x90000000, a retransmission and a duplicate
        acknowledgment within four bytes below flow 35's boundary of
-       0x40000006 read from bank 3, and 2,733 segments that each rewrite
-       their first eight fields (the per-segment limit at P = 2) and grow by
-       96 bytes, which take delta_after to about 262,000 (the bench steps the
-       sequence number of one stored segment). This is the longest run, and
-       it does not reach the 20-bit limit
+       0x40000006 read from bank 3, and a ramp of delta_after to 262,272.
+       The ramp is 2,729 segments of eight PORT lines, each line rewritten
+       and grown by 12 bytes (the bench steps the sequence number of one
+       stored segment), and then five segments of sixteen lines (two growing,
+       one shrinking and two growing), of which the first eight are
+       rewritten (the per-segment limit at P = 2) and the rest pass and are
+       counted. This is the longest run, and it does not reach the 20-bit
+       limit
      - Flow entry; design review case of the second segment that reads the
        entry early
    * - ``test=bind``
@@ -314,6 +321,79 @@ they do not fail the run. The figure is held to 14 by a goal of the sign-off
 configuration, and the miss stands in signoff/pending with its figure. The six
 segments with 64 and 80 bytes after a field with a letter or a mark fail the run
 if they miss the bound.
+
+Run time
+--------
+
+The mutant and gate-level checks repeat every run many times, so the twelve
+runs are kept short. The sign-off bench check on the RTL of commit 5f51b20 and
+these cases gave these cycles and seconds, 194,599 cycles and 28.9 s in all
+against the 40 s that the checks allow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Seconds
+   * - ``test=workload``
+     - 6,548
+     - 1.24
+   * - ``test=ftp``
+     - 4,417
+     - 0.57
+   * - ``test=sip``
+     - 8,832
+     - 1.27
+   * - ``test=carry``
+     - 19,327
+     - 2.31
+   * - ``test=seqmap``
+     - 54,490
+     - 6.89
+   * - ``test=bind``
+     - 9,276
+     - 1.64
+   * - ``test=backpressure,seed=1``
+     - 12,004
+     - 1.69
+   * - ``test=dense``
+     - 11,048
+     - 1.98
+   * - ``test=reset_clk``
+     - 30,345
+     - 5.46
+   * - ``test=reset_apb``
+     - 4,237
+     - 0.65
+   * - ``test=reset_both,seed=1``
+     - 22,724
+     - 3.98
+   * - ``test=backpressure,seed=2``
+     - 11,351
+     - 1.29
+
+The seconds follow the machine's other load. The runs cost about 150 us a
+cycle on a free core and up to 190 us beside the routing jobs, where the runs
+of this bench and of the one before these cuts, taken in turn on the same
+cores, gave 36.4 s and 43.7 s in all.
+
+The cycles that were cut checked nothing. The seqmap ramp sends only the eight
+fields that a segment may rewrite, because egress limits the ramp, so each
+ramp segment leaves in about 19 cycles instead of 28 with the same growth. The
+carry run waits for aged slots only as long as the ``CARRY_AGE`` bound of the
+interface specification needs, with about 100 cycles to spare. The segments
+of the ftp run that end close to a field that does not parse wait 40 cycles
+instead of 100 to be sent alone, which still finds the engine empty. The
+reset rounds of reset_clk send their next train 1,060 cycles after the reset,
+about 40 cycles after the binding drain ends. Quiet points need 16 quiet cycles,
+the sweeps of ``rst_n`` go on as soon as ``in_ready`` rises after the clear,
+and dense pauses egress for 800 cycles, which still holds the first beat that
+waits for staging room for about 270 cycles.
+
+The binding drain after power-up still costs each run except workload and
+reset_clk about 650 idle cycles before its first binding, and the clear after
+each of the 92 sweep resets costs 266 cycles.
 
 Behaviour the testbench assumes
 -------------------------------
@@ -426,7 +506,10 @@ arm of every ``if`` and ``?:`` and each ``case`` item, counts every instance of 
 module as one, and leaves out constant functions and code that parameters switch
 off. Its bar is 90% of each. On commits 0b49013 and 6bd3db2 it gives 99.7% of
 the lines (5,651 of 5,668) and 99.3% of the branches (1,905 of 1,918) in
-clean-clone runs of ``.ci/run``, and on commit dd08de6 it gave 99.5% and 99.1%. On the RTL of commit
+clean-clone runs of ``.ci/run``, and on commit dd08de6 it gave 99.5% and 99.1%.
+With the shorter runs described under Run time, on the RTL of commit 5f51b20,
+it gives 6,126 of 6,142 lines (99.7%) and 2,056 of 2,075 branches (99.1%). On
+the RTL of commit
 4c4f4cd and the previous cases it gave 5,231 of 5,259 lines and 1,759 of 1,777
 branches, and the 18 branches that no run reached then are listed below by
 module.
@@ -476,6 +559,9 @@ mut-int10 in a scratch copy, with the same three survivors as on
 commit a289931 (run mut-round9). The survivors ``c_go & dec_now`` in
 ``alg_scan`` and the ``wb_valid`` entry in ``alg_flow`` are argued below. The
 third came with the Content-Length fix of the ninth round and is still open.
+With the shorter runs described under Run time, on the RTL of commit 5f51b20,
+the check caught 30 of 30 and 17 of 20 again, with the same three survivors.
+That check took 2,600 s.
 
 The body length flag after a blank-line load (``body_le_len`` in
 ``alg_scan``, the load value ``c_go ? body_le_next[0] : body_le_now[0]``
@@ -772,6 +858,106 @@ when ``CARRY_AGE`` is written after a zero, as it does in this RTL. The
 specification leaves that phase open. With another phase the run still checks
 the counts, but fewer drops wait at once and the merge mutant can escape.
 
+Delta overflow proof
+--------------------
+
+No bench run reaches the 20-bit limit of delta_after, so the overflow rule of
+the flow entry (eslate-alg specification, Flow entry, and the
+``DELTA_OVERFLOWS`` register of the interface specification) is checked by a
+bounded property check of the delta unit instead. ``make prove-delta`` runs
+SymbiYosys on ``formal/delta_overflow.sby`` with the engine ``abc bmc3``, one
+task after another on one thread. The wrapper ``alg_delta_overflow_check``
+drives ``alg_delta`` and ``alg_regs`` from reset. The flow table is a model of
+two entries that starts from any entry the rules can leave (a half is either
+all zero, or has a change that is not zero and a delta before the boundary
+inside 20 bits) and answers each read two cycles later with every write made
+before the read's cycle. The descriptor and its records are free values, and
+the wrapper holds a reference of the rules that it updates at each segment's
+finalize. The clock gates are a behavioural model of the kit's cell, so the
+proof runs with both clock phases as steps. A task passes only when no
+assertion fails up to its depth. A failed, undecided or timed-out task fails
+the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - What it asserts
+     - Depth
+   * - ``decisions``
+     - For a segment after its boundary whose length changes, the overflow
+       event (``DELTA_OVERFLOWS``) exactly when delta_after plus the change
+       leaves 20 bits or the change leaves 12 bits, and never below that. The
+       flow-table write exactly when the rules make one, the rewritten and
+       unchanged field counts, the finalized length and edit flag, and the
+       ``DELTA_OVERFLOWS`` value read over the register port after the
+       segment
+     - 36 steps (18 clk cycles from the start, the reset in cycles 0 and 1,
+       the counter read in cycle 16)
+   * - ``entry``
+     - The written entry: boundary one above the segment's sequence number,
+       the new delta_after and the change, with the other half kept, and all
+       zero for a SYN without ACK
+     - 36 steps
+   * - ``numbers``
+     - The sequence number leaves with the delta that the entry held before
+       the segment (so an overflowing segment keeps its old translation), and
+       the acknowledgment with the other direction's delta
+     - 36 steps
+   * - ``messages``
+     - Pinhole messages only for rewritten fields, in field order, and none
+       for a segment left unedited
+     - 36 steps
+   * - ``retransmission``
+     - The assertions of ``decisions`` without the counter read, also for a
+       segment before its boundary, which the rules edit without a change to
+       the entry and without an overflow
+     - 36 steps
+
+Each task checks one segment with at most one record, on either of two flows,
+with egress and the pinhole port always ready. It leaves out segments with a
+Content-Length, carried tails, malformed and oversize segments, fields on a SYN
+without ACK (whose translation is not compared, because the rules leave the
+order of the clear and the read open), the checksum and the Content-Length
+text. It does not reach the forwarding of a write to the next segment of the
+same flow, which seqmap and the pipeline model cover at small deltas, or
+revision B1. The 12-bit limit of the change cannot be reached through the
+unit's inputs, because the unit sums the length changes of a segment in 10
+bits. The units' own assertions are left out, because they do not hold in the
+cycle before the reset acts, and the units' registers and undefined values
+start at zero.
+
+The proof is not decided yet. On the RTL of commit 5f51b20 the solver needs a
+minute or more for each step from the first finalize on (step 19), so no task
+reaches its depth within the target's 600 s, and ``make prove-delta`` fails as
+undecided. Alone on one core, ``decisions`` passed step 19 after about 100 s
+and had not finished step 20 six minutes later, and
+``retransmission`` passed step 19 and had not finished step 20 after 420 s.
+Both were stopped there without a failure, and ``entry``, ``numbers`` and
+``messages`` have not been run to any depth. Earlier forms of the wrapper, with
+two or three segments, more records and free offers and ready signals, did not
+get past step 19 within several minutes either. An unbounded run of
+``decisions`` with ``abc pdr`` proved 9 of its 23 assertions in 7 minutes (the
+checks of the wrapper's own inputs, no overflow event, write or field count
+outside a finalize, and the answer of the register port) and left the rest
+open. An earlier pdr run showed that a counter read in cycle 12 came before
+the finalize had ended, which the wrapper's assertion on the number of checked
+segments caught, so the read was moved to cycle 16.
+
+The check does fail on a bad input. A scratch copy of the RTL whose 20-bit
+compare flags an overflow from a new delta_after of 524,287 on, one value
+early, failed ``decisions`` (with the counter read in cycle 12) in 34 s, where
+abc found the overflow event assertion false in frame 19.
+
+By reading the RTL, the unit also tests a retransmission for overflow: a
+segment before its boundary whose delta before the boundary plus its change
+leaves 20 bits passes unedited and counts in ``DELTA_OVERFLOWS``
+(``stage3_overflow_before`` in ``alg_delta``). The reference model and the
+flow-entry model edit such a segment and count nothing, and the specification
+says only that a change which would take delta_after past 20 bits is not made.
+The case needs a delta within a segment's change of the limit, so no bench run
+reaches it, and the ``retransmission`` task is meant to decide it but has not.
+
 Not covered
 -----------
 
@@ -782,12 +968,14 @@ rewrites at most eight fields, and each grows by at most 12 bytes, so the
 limit of 524,287 takes about 5,500 growing segments. A scratch variant of the
 seqmap run with eight PORT lines a segment and 5,460 steps reached
 ``DELTA_OVERFLOWS`` of 2 and passed on commit 2987e61's RTL, but it takes
-106,503 cycles (about 22 s), and the twelve runs are already over their 40 s.
+106,503 cycles (about 22 s), which the run time cannot afford. The delta
+overflow proof above takes the rule on the delta unit alone, and it is not
+decided yet.
 
-The twelve runs took 42 to 43 s in the sign-off bench check on commit
-ded0433's cases, against the 40 s that the mutant and gate checks expect. A
-callgrind profile of the ftp run gave about 510,000 instructions a clk cycle, 95% of them in
-the design's own evaluation, and seqmap (79,203 cycles) is the longest run.
+By reading the RTL, a SYN without ACK that carries fields leaves them
+unedited (``stage3_edits_base`` in ``alg_delta``), where the model rewrites
+them before it clears the entry. No case sends such a segment, and the proof
+leaves it out.
 
 A segment whose last summary is that of a field that does not parse can leave
 more than 14 cycles after its last beat. The parser rejects a field with a

@@ -7,8 +7,8 @@ import struct
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from alg_model import (ACK, CONTACT, EPRT, EPSV, FIN, FTP, MASK32, PASV, PORT, RST, SDP_C, SDP_M, SIP, SYN,
-                       VIA, Engine, NatTable, Segment, tcp_header)
+from alg_model import (ACK, CONTACT, EPRT, EPSV, FIELD_LIMIT, FIN, FTP, MASK32, PASV, PORT, RST, SDP_C, SDP_M,
+                       SIP, SYN, VIA, Engine, NatTable, Segment, tcp_header)
 
 MAGIC = 0x414C4743
 
@@ -41,6 +41,10 @@ SYN_BURST_WAIT = 1540
 # the case (a case sent alone meets it at even offsets, the carry run at odd ones), so it is sent at both.
 SYN_SWEEP_WAIT = 1110
 
+# Idle cycles before a segment that must find the engine empty. The segments of the ftp run that end close
+# to a field that does not parse leave at most 22 cycles after their last beat and are at most 11 beats long.
+SENT_ALONE_WAIT = 40
+
 # Cycles from the last beat of a train of growing segments to the reset, one round for each, the train's
 # length and the latency of its first binding. On this RTL the train's six flow-table writes come 71 to 85
 # cycles after its last beat, the first four two cycles apart, and the flow unit's reset starts five cycles
@@ -48,6 +52,10 @@ SYN_SWEEP_WAIT = 1110
 RESET_WRITE_DELAYS = tuple(range(67, 75))
 RESET_WRITE_TRAIN = 6
 RESET_WRITE_LATENCY = 60
+
+# Cycles from a reset round's reset to its next train. The engine sends no binding request for 1,024 cycles
+# after rst_n rises, and the train's first request comes about 16 cycles after its first beat.
+RESET_ROUND_CYCLES = 1060
 
 # keyword text that starts a field or a carry at a line start, none of it ending a line
 OPEN_TEXTS = (b"PORT", b"227", b"EPRT |1|", b"229 (", b"PORT 1,2,")
@@ -586,7 +594,7 @@ def run_ftp():
     for direction, line in ((0, b"PORT 10,0,0,1a,4,1\r\n"), (1, b"227 Entering Passive Mode (10,0,0,7,4,1x).\r\n"),
                             (0, b"EPRT |1|10.0.0.5:6000|\r\n")):
         for after in (0, 16, 48, 64, 80):
-            case.wait(100)
+            case.wait(SENT_ALONE_WAIT)
             case.send(server.segment(direction, filler(24, tail_rng) + line + filler(after, tail_rng)))
             case.engine.egress[-1].flags = EGRESS_LATENCY if after >= 64 else EGRESS_PARSE_FAIL
 
@@ -598,7 +606,7 @@ def run_ftp():
                             (1, b"227 Entering Passive Mode (10,0,0,7,4,300).\r\n"),
                             (0, b"EPRT |1|10.0.0.5|65536|\r\n")):
         for after in (0, 16, 48):
-            case.wait(100)
+            case.wait(SENT_ALONE_WAIT)
             case.send(server.segment(direction, filler(24, tail_rng) + line + filler(after, tail_rng)))
             case.engine.egress[-1].flags = EGRESS_PARSE_FAIL
 
@@ -644,7 +652,7 @@ def run_ftp():
         case.send(flow.segment(0, payload))
         case.engine.egress[-1].flags = EGRESS_PINHOLE_BOUND | (before << 8)
     case.send(Connection(8).segment(0, filler(30, rng)))
-    case.wait(600)
+    case.wait(250)
     case.cfg(CFG_PINHOLE_READY, 100)
 
     # PORT texts whose ones' complement sum is 0xffff, so that the field sum's adder has every low bit
@@ -1055,7 +1063,7 @@ def run_carry():
     flow = Connection(23)
     line = port_line(ip("10.0.23.1"), 0x50D)
     case.send(flow.segment(0, filler(30, rng) + line[:10]))
-    case.wait(600)
+    case.wait(300)
     case.engine.age_out()
     case.send(flow.segment(0, line[10:] + port_line(ip("10.0.23.2"), 0x50E)))
     case.apb_write(CARRY_AGE, 0x100)
@@ -1140,15 +1148,17 @@ def run_carry():
             line = port_line(ip("10.9.%d.%d" % (index, entry)), 0x900 + 4 * index + entry)
             case.send(connection.segment(0, b"\r\n" + line[:10]))
             rests.append((connection, line[10:]))
-    case.wait(300)
+    case.wait(100)
     for connection, rest in rests:
         case.send(connection.segment(0, rest + filler(10, row_rng)))
 
     # All 128 slots are held before the first of them ages, so the aged-slot search then goes over every
-    # slot number. The age unit of 512 cycles is longer than the writes take.
+    # slot number. The age unit of 512 cycles is longer than the writes take. The last slot goes at most
+    # three units after its write, plus two cycles for each other slot of its step, which is about 1,800
+    # cycles after the last head.
     case.apb_write(CARRY_AGE, 8)
     hold_slots(case, rng, 500, 128, 3)
-    case.wait(2400)
+    case.wait(1900)
     case.engine.age_out()
     case.regs()
 
@@ -1166,7 +1176,10 @@ def run_carry():
     case.wait_anchor(SYN_BURST_WAIT)
     for connection in restarts:
         case.send(connection.segment(0, b"", flags=SYN, ack=0))
-    case.wait(2400)
+
+    # Every slot of this case was written in the first unit, so the last one goes by about 2,200 cycles
+    # after the CARRY_AGE write.
+    case.wait(700)
     case.engine.age_out()
     case.apb_write(CARRY_AGE, 0x100)
     case.regs()
@@ -1240,18 +1253,22 @@ def run_seqmap():
     case.send(flow.segment(0, filler(20, rng)))
     case.regs()
 
-    # delta overflow: +192 a segment until delta_after would leave 20 bits
+    # A long ramp of delta_after. Each field grows by 12 bytes, and a ramp segment holds only the fields
+    # that the 4P limit lets it rewrite, since egress is the limit here. At P = 2 the ramp ends near
+    # 262,000, and at P = 4 the last segments would overflow the 20 bits. The last five segments have
+    # sixteen fields each, so the ones past the limit pass there too.
     flow = Connection(32, seq=(0x1000, 0x2000))
     grow = (32, 0, PORT, ip("1.1.1.1"), 0x101)
     case.nat.set(grow, address=ip("255.255.255.255"), port=0xFFFF)
     shrink = (32, 0, PORT, ip("255.255.255.254"), 0xFFFF)
     case.nat.set(shrink, address=ip("1.1.1.2"), port=0x101)
+    ramp_payload = port_line(ip("1.1.1.1"), 0x101) * FIELD_LIMIT
     grow_payload = port_line(ip("1.1.1.1"), 0x101) * 16
     shrink_payload = port_line(ip("255.255.255.254"), 0xFFFF) * 16
     start = flow.next[0]
     steps = (1 << 19) // 192 - 1
-    case.repeat(lambda i: flow.segment(0, grow_payload, seq=start + i * len(grow_payload)), steps)
-    flow.next[0] = start + steps * len(grow_payload)
+    case.repeat(lambda i: flow.segment(0, ramp_payload, seq=start + i * len(ramp_payload)), steps)
+    flow.next[0] = start + steps * len(ramp_payload)
     case.send(flow.segment(0, grow_payload))
     case.send(flow.segment(0, grow_payload))
     case.send(flow.segment(0, shrink_payload))
@@ -1465,8 +1482,9 @@ def run_dense():
     shared = [Connection(136 + index) for index in range(4)]
     for connection in shared[::2]:
         case.send(connection.segment(1, filler(12, rng) + b"NOOPx"))
+    # The first beat waits for staging room about 530 cycles into the pause.
     case.drain()
-    case.cfg(CFG_OUT_PAUSE, 1200)
+    case.cfg(CFG_OUT_PAUSE, 800)
     for index in range(2):
         case.send(Connection(134 + index).segment(0, filler(3980, rng)))
     for round_index in range(4):
@@ -1577,7 +1595,7 @@ def run_reset_clk():
         case.wait_reset()
         case.anchor()
         case.send(flow.segment(0, filler(20, rng), seq=flow.next[0] + 0x10000))
-        case.wait_anchor(1150)
+        case.wait_anchor(RESET_ROUND_CYCLES)
     case.regs()
 
     # rst_n in every clk cycle of an APB transfer, reads at even offsets and writes at odd ones

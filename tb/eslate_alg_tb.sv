@@ -12,6 +12,8 @@ module eslate_alg_tb;
   localparam int DRAIN_CYCLES = 1024;
   localparam int LATENCY_BOUND = 14;
   localparam int STALL_LIMIT = 4000;
+  localparam int QUIET_CYCLES = 16;
+  localparam int END_QUIET_CYCLES = 64;
   localparam int TAG_SLACK = 16;
   localparam logic [31:0] ID_VALUE = 32'h414C4701;
 
@@ -223,6 +225,7 @@ module eslate_alg_tb;
   int          plow_edges = 0;
   longint      rise_cycle = 0;
   bit          clk_busy = 1'b1;
+  bit          tables_cleared = 1'b0;
   bit          reset_pending = 1'b0;
   bit          reset_fired = 1'b0;
   int          reset_kind = 0;
@@ -621,7 +624,13 @@ module eslate_alg_tb;
         fail($sformatf("binding request %0d cycles after rst_n rose, inside the drain time",
                        cycle - rise_cycle));
     end
-    clk_busy = !rst_n || cycle < rise_cycle + CLEAR_CYCLES + 40 || reset_pending;
+
+    // The clear is over once in_ready first rises after rst_n, and register accesses complete from then on.
+    if (!rst_n)
+      tables_cleared = 1'b0;
+    else if (in_ready && cycle > rise_cycle)
+      tables_cleared = 1'b1;
+    clk_busy = !rst_n || !tables_cleared || reset_pending;
   end
 
   // The bridge answers every access with one pready cycle inside its access phase, so pready is checked
@@ -894,12 +903,14 @@ module eslate_alg_tb;
     wait (jobs_done != done);
   endtask
 
-  task automatic drain();
+  // Register reads wait for QUIET_CYCLES with nothing in flight. The end of a run waits longer, so that a
+  // late extra output still shows before the last checks.
+  task automatic drain(int length);
     int quiet;
     quiet = 0;
-    while (quiet < 64) begin
+    while (quiet < length) begin
       @(posedge clk);
-      if (received_ordinal >= sent_ordinal && pending.size() == 0 && !bind_req_valid && pinhole_quiet > 64
+      if (received_ordinal >= sent_ordinal && pending.size() == 0 && !bind_req_valid && pinhole_quiet > length
           && !egress_flush)
         quiet++;
       else
@@ -939,7 +950,7 @@ module eslate_alg_tb;
         end
         OP_DRAIN: begin
           drive_idle();
-          drain();
+          drain(QUIET_CYCLES);
         end
         OP_APB_WRITE, OP_APB_READ: begin
           drive_idle();
@@ -1733,7 +1744,7 @@ module eslate_alg_tb;
   // end of run
 
   task automatic finish_run();
-    drain();
+    drain(END_QUIET_CYCLES);
     if (record != egress_count)
       fail($sformatf("%0d of %0d egress records received", record, egress_count));
     if (pinhole_index != pinhole_count)
