@@ -198,6 +198,7 @@ COMMON_TCL := $(COMMON)
 include flow/backend.mk
 include flow/b1.mk
 include flow/signoff.mk
+include flow/prove.mk
 
 model:
 	$(MAKE) -C murphi
