@@ -247,3 +247,86 @@ flop ``spare_2_flop`` (-49.1 ps), whose leaf buffer under the register tree
 takes 106 ps, and the delta unit's ``held_sd`` scan inputs (-34.7 ps and
 -33.6 ps), the endpoints that the route stage's hold repair could not mend.
 The timing ECO stage did not run (``ECO_TIMING`` of 0).
+
+Sign-off of the routed layout (run signoff-round11d)
+----------------------------------------------------
+
+The sign-off run on route-round11d's final database, GDS and netlists ran as
+five groups side by side, each ``signoff run signoff/eslate_alg.toml --only
+GROUPS`` with an output folder of its own (decks; timing; logic and layout;
+function; power and drop), with the configuration and limits of commit
+5f51b20 and the power sources written from this layout. It took about an hour
+where the whole run took over two on route-integ3d. The split leaves the goals
+check without the bench's figures, and the lock check had no lock folder
+beside the snapshot, so neither is judged here; the bench, coverage and
+mutants ran in CI on the same RTL's successor (f5ea45e) instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, structure, equiv, placement, grid, macros
+     - PASS
+   * - gatesim
+     - PASS, 24 of 24 (synthesized and final netlists, three random starts
+       and all ones)
+   * - crossings
+     - PASS, 7 of 7
+   * - power
+     - PASS, 123.0 mW over the workload (SRAMs 62.6 mW, clock 21.3 mW,
+       sequential 23.9 mW, leakage 1.8 mW)
+   * - ir
+     - PASS for the drop itself, 2.05% (14.3 mV); the item fails only because
+       the pending row of route-integ3d's 3.02% no longer has a miss under it,
+       and the row is removed
+   * - drc
+     - open: markers in 15 rules on 173 of 861 windows, most of them M4 bends
+       and spacing near (240, 150) um
+   * - lvs
+     - open: 2,950 shorts
+   * - rtl
+     - FAIL: 11,596 of 30,378 registers, 64 SRAM inputs and out_bytes[3:0]
+       differ from the RTL, as on every layout since rtl-nomem8
+   * - record
+     - FAIL: runs/signoff.csv has no row yet, which only a whole run with
+       ``--record`` writes
+   * - antenna, frozen, levels, faults, rebuilt
+     - not applicable (no antenna rules in the kit, nothing frozen or listed)
+
+Timing at each corner from sign-off's own extraction (worst slack, ps)::
+
+    func  SS  setup -22.5  hold  +3.9
+    func  TT  setup +105.6 hold -27.3
+    shift SS  setup +6451.8 hold +3.9
+    shift TT  setup +6577.5 hold -27.2
+    shift FF  setup +6645.1 hold -47.7
+
+The project's post-layout scripts on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - Clock-path slew, func and shift at SS, TT and FF
+     - FAIL: 355, 221 and 190 of 40,904 clock pins over 60 ps (both modes
+       alike), worst 255.0 ps at SS at ``clkbuf_leaf_15_u_back.u_delta.held_clk/A``
+   * - SLVT share
+     - PASS: 21,957 of 216,236 standard cells (10.15%)
+   * - Spare cells
+     - PASS: 5,263 cells in 74 groups, 2.20% of the standard-cell area,
+       farthest core point 23.4 um from a complete group
+   * - Final layout
+     - FAIL: utilization 55.9% against 55%; 589 ports on their edges and the
+       keep-out clear pass
+   * - Scan flush
+     - PASS: all eight chains (seven of 4,399 to 4,401 flops on clk, one of
+       71 on pclk)
+
+The tree under the delta unit's ``held_clk`` gate has the worst clock slew
+and the scan inputs with the worst hold, so it is the first thing to mend in
+the tree stage: a gated subtree with eleven leaves on one BUFx12 after
+``clkbuf_0``, whose leaves reach 255 ps of input slew once routed. Not run:
+B1's layout patch and its sign-off, which need another detailed-routing
+session of the whole machine, and the timing ECO.

@@ -84,8 +84,9 @@ Closed:
   at SS on extracted parasitics, hold +3.9 ps at SS (route-round11d);
 - on route-round11d's layout the sign-off checks structure, equiv, gatesim
   (24 of 24 on the synthesized and final netlists), crossings (every
-  crossing listed, 7 of 7), placement, grid, macros and power pass, and the
-  project's SLVT share (10.15%) and spare-cell (2.20%, 23.4 um) scripts pass;
+  crossing listed, 7 of 7), placement, grid, macros, power (123.0 mW) and ir
+  (2.05% drop) pass, and the project's SLVT share (10.15%), spare-cell
+  (2.20%, 23.4 um) and scan flush (all eight chains) scripts pass;
 - the project's own post-layout scripts, each seen to fail on its bad case in
   CI, and coverage in CI (99.7% of lines, 99.1% of branches).
 
@@ -148,9 +149,10 @@ Open (each with its figure in signoff/pending or below):
 | Utilization | 50%, at most 55% in the layout script | 51.2% after detailed placement; 55.9% on the routed layout with the tree's hold buffers (FAIL) | place-round10; route-round11d (b031f30) |
 | SLVT share | at most 25% of instances | 11.2% after detailed placement; 10.15% on the routed layout | place-round10; route-round11d (b031f30) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.20%, 74 groups, 23.4 um | route-round11d (b031f30) |
-| Static IR drop | at most 3% a rail, from a 40 um bump grid | 3.02% on VSS (FAIL) with the M8/M9 straps at 21.6 um; 1.95% VSS and 1.72% VDD (PASS) with them at 10.8 um on the same layout | route-integ3d, ir-grid1 (4c4f4cd) |
+| Static IR drop | at most 3% a rail, from a 40 um bump grid | 2.05% (14.3 mV, PASS) with the M8/M9 straps at 10.8 um | route-round11d (b031f30) |
+| Power | from the workload's activity on the final netlist | 123.0 mW at the signed-off period (SRAMs 62.6 mW, clock 21.3 mW, leakage 1.8 mW) | route-round11d (b031f30) |
 | LVS | clean | 2,950 shorts (metal traced to the cells' pins; the kit has no LVS deck) | route-round11d (b031f30) |
-| Scan | eight chains, flush through each | all eight chains flush | route-integ3d (4c4f4cd) |
+| Scan | eight chains, flush through each | all eight chains flush (seven of 4,399 to 4,401 flops on clk, one of 71 on pclk) | route-round11d (b031f30) |
 
 ## Using the repository
 
