@@ -291,6 +291,16 @@ mutants ran in CI on the same RTL's successor (f5ea45e) instead.
    * - record
      - FAIL: runs/signoff.csv has no row yet, which only a whole run with
        ``--record`` writes
+   * - slack
+     - open: setup -22.5 ps (func, SS), hold -27.3 ps (TT) and -47.7 ps (FF)
+   * - parasitics, corners
+     - PASS
+   * - routing, electrical, clocks, sdc, constrained, exceptions
+     - had not reported when this record was written; sign-off's own STA
+       reports show 869 pins over the slew limit at SS in shift, worst
+       9.29 ns at ``u_back.u_delta.u_pinhole_gate.u_icg/SE`` on the
+       scan-enable buffer tree, and one driver over the capacitance limit
+       (24.5 fF against 23.04)
    * - antenna, frozen, levels, faults, rebuilt
      - not applicable (no antenna rules in the kit, nothing frozen or listed)
 
@@ -300,7 +310,12 @@ Timing at each corner from sign-off's own extraction (worst slack, ps)::
     func  TT  setup +105.6 hold -27.3
     shift SS  setup +6451.8 hold +3.9
     shift TT  setup +6577.5 hold -27.2
+    func  FF  setup +158.6 hold -47.7
     shift FF  setup +6645.1 hold -47.7
+
+Setup misses on 75 of 63,295 endpoints at SS (0.61 ns in all), and hold on
+17 endpoints at TT and 176 at FF (0.98 ns in all), the worst of them
+``scan_in[1]`` into ``spare_2_flop``. The parasitics and corners checks pass.
 
 The project's post-layout scripts on the same database:
 

@@ -43,7 +43,9 @@ the slow corner (+3.9 ps) and missed by 49.1 ps at the fast one, on scan
 inputs under a gated clock leaf whose slew is also the worst of the tree.
 The router stopped after iteration 0 with 59,579 violations, so DRC and LVS
 fail. The sign-off run on this layout ran as five groups side by side
-(runs/round11.rst).
+(runs/round11.rst); its routing, electrical, clocks, sdc, constrained and
+exceptions checks had not reported when this landing was written, and their
+figures in signoff/pending come from sign-off's own timing reports.
 
 RTL freeze stands at commit 121dc23, and every RTL change since names the
 report that asked for it: the placed unit paths for the eighth and ninth
