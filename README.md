@@ -30,7 +30,7 @@ testbench's runs and adds a bounded proof of the flow delta's overflow rule.
 `.ci/run` of commit f5ea45e, which has this RTL, the new cases and the flow
 settings, passed from a clean clone in 33 minutes (6 passed, 0 failed),
 beside the sign-off runs of the routed layout. Later commits change only the
-run records, the README and the power sources file that the final layout
+run records, the README, signoff/pending and the power sources file that the final layout
 writes.
 
 The routed layout of this landing is of commit b031f30's RTL (the tenth
