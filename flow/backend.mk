@@ -32,6 +32,16 @@ export CTS_CLUSTER_DIAMETER := 40
 export CTS_SETUP_MARGIN := 10
 export CTS_HOLD_MARGIN := 10
 export CTS_HOLD_BUFFER_PERCENT := 20
+# Clock nets whose loads see more than 50 ps at the slow corner on placement
+# estimates are split behind new buffers, which leaves room below the 60 ps
+# limit for the routed wires (route-round11d read up to 255 ps on routed wires
+# where the tree stage had estimated 96.9 ps).
+export CTS_SLEW_LIMIT := 50
+export CTS_SLEW_ROUNDS := 4
+# scan_en reaches every clock gate and second-level enable buffer, 270 loads
+# across the die from its port. Its tree and scan_mode's are built after the
+# clock tree with at most eight loads a buffer.
+export SCAN_CONTROL_FANOUT := 8
 # Scan inputs get their own hold buffers after the tree, ahead of the timer's
 # hold repair, a string at each pin, for up to six rounds.
 export SCAN_HOLD_BUFFER := BUFx2_ASAP7_75t_R
@@ -67,6 +77,9 @@ export ROUTE_REPAIR_DESIGN := 1
 export ROUTE_REPAIR_PASSES := 20
 export ROUTE_REPAIR_TNS := 20
 export ROUTE_HOLD_BUFFER_PERCENT := 2
+# On route-round11 the hold repair's TNS stopped improving near iteration
+# 1,100, and it then spent 40 minutes on one scan input that no move mended.
+export ROUTE_HOLD_ITERATIONS := 1200
 # At full size each detailed-routing iteration takes over an hour and all of
 # the machine's 47 GB, so the first pass stops after iterations 0 and 1 (the
 # router counts from 0 and ends after the one named here).
@@ -128,13 +141,15 @@ BACKEND_TCL := flow/eco_common.tcl $(COMMON_TCL)
 
 $(eval $(call stage_hash,cts,flow/cts.tcl $(BACKEND_TCL),detail_place,\
   $(NUM_CORES) $(ESLATE_DONT_USE) $(CTS_MAX_SLEW) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
-  $(CTS_CLUSTER_DIAMETER) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(CTS_HOLD_BUFFER_PERCENT) \
-  $(CTS_REPAIR_PASSES) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_PERCENTILE) \
-  $(CTS_BALANCE_STEP) $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_ROUNDS) $(SCAN_HOLD_BUFFER) $(SCAN_HOLD_ROUNDS)))
-$(eval $(call stage_hash,route,flow/route.tcl $(BACKEND_TCL),cts,\
+  $(CTS_CLUSTER_DIAMETER) $(CTS_SLEW_LIMIT) $(CTS_SLEW_ROUNDS) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) \
+  $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_PERCENTILE) $(CTS_BALANCE_STEP) $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_ROUNDS)))
+$(eval $(call stage_hash,cts_repair,flow/cts_repair.tcl $(BACKEND_TCL),cts,\
+  $(NUM_CORES) $(ESLATE_DONT_USE) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(CTS_HOLD_BUFFER_PERCENT) \
+  $(CTS_REPAIR_PASSES) $(SCAN_CONTROL_FANOUT) $(SCAN_HOLD_BUFFER) $(SCAN_HOLD_ROUNDS)))
+$(eval $(call stage_hash,route,flow/route.tcl $(BACKEND_TCL),cts_repair,\
   $(ROUTE_THREADS) $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) \
   $(ROUTE_HOLD_MARGIN) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) $(ROUTE_REPAIR_DESIGN) $(ROUTE_REPAIR_PASSES) \
-  $(ROUTE_REPAIR_TNS) $(ROUTE_HOLD_BUFFER_PERCENT)))
+  $(ROUTE_REPAIR_TNS) $(ROUTE_HOLD_BUFFER_PERCENT) $(ROUTE_HOLD_ITERATIONS)))
 $(eval $(call stage_hash,droute,flow/droute.tcl $(BACKEND_TCL),route,\
   $(ROUTE_THREADS) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) $(ROUTE_STALL_ITERATIONS)))
 $(eval $(call stage_hash,eco,flow/eco_timing.tcl $(BACKEND_TCL),droute,\
@@ -151,10 +166,16 @@ $(eval $(call stage_hash,views,flow/views.tcl $(BACKEND_TCL) $(ESLATE_HANDOFF_SD
 # Clock tree
 cts: $(OUT)/5_cts.odb
 
-$(OUT)/5_cts.odb: $(HASH)/cts.sha | $(OUT)/4_place.odb
+$(OUT)/5_1_cts_tree.odb: $(HASH)/cts.sha | $(OUT)/4_place.odb
 	@mkdir -p $(LOGS) $(REPORTS)
 	ESLATE_INPUT=$(ROOT)/$(OUT)/4_place.odb ESLATE_OUTPUT=$(ROOT)/$@ \
-	  timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_1_cts_tree.log
+	@test -s $@
+
+$(OUT)/5_cts.odb: $(HASH)/cts_repair.sha | $(OUT)/5_1_cts_tree.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	ESLATE_INPUT=$(ROOT)/$(OUT)/5_1_cts_tree.odb ESLATE_OUTPUT=$(ROOT)/$@ \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/5_cts.log
 	@test -s $@
 
 # Routing

@@ -1,4 +1,4 @@
-# Clock tree, SRAM clock hook-up and timing repair after the tree
+# Clock tree, SRAM clock hook-up, tree balance and port register balance
 
 source $::env(ESLATE_ROOT)/flow/common.tcl
 source $::env(ESLATE_ROOT)/flow/eco_common.tcl
@@ -7,7 +7,7 @@ set started [clock seconds]
 load_stage
 set_backend_rc
 set_dont_use $::env(ESLATE_DONT_USE)
-set report [report_file 5_cts.rpt]
+set report [report_file 5_1_cts_tree.rpt]
 file delete $report
 set block [ord::get_db_block]
 
@@ -168,6 +168,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_lines $report [report_clock_arrivals "cts tree"]
 
+# clock net slew
+set added [repair_clock_slew $::env(CTS_SLEW_LIMIT) $::env(CTS_BUFFERS) $::env(CTS_SLEW_ROUNDS) -placement]
+write_lines $report [list "cts: $added clock slew buffers"]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # tree balance
 # A round count of zero keeps the builder's own balance.
 if {$::env(CTS_BALANCE_ROUNDS) > 0} {
@@ -177,58 +184,16 @@ if {$::env(CTS_BALANCE_ROUNDS) > 0} {
   detailed_placement
   estimate_parasitics -placement
 }
-write_lines $report [report_stage "cts before repair" {slow fast}]
-write_lines $report [report_clock_arrivals "cts before repair"]
-
 # port registers
 balance_port_registers $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_ROUNDS) -placement
 
-# timing repair
-# Setup and hold are repaired at both corners at once. The fakeram inputs need
-# 50 ps of hold at every corner, so most hold buffers go in front of them.
-# Setup repair is capped, because on paths that no sizing can mend it would
-# run for hours at this size.
-# A pass count of zero skips setup repair and a buffer share of zero skips
-# hold repair, for a first pass that only has to reach the GDS.
-if {$::env(CTS_REPAIR_PASSES) > 0} {
-  repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 \
-    -max_passes $::env(CTS_REPAIR_PASSES) -verbose
-} else {
-  write_lines $report [list "cts: setup repair skipped (CTS_REPAIR_PASSES 0)"]
-}
-set added [repair_scan_input_hold $::env(CTS_HOLD_MARGIN) $::env(SCAN_HOLD_BUFFER) $::env(SCAN_HOLD_ROUNDS) \
-  -placement]
-write_lines $report [list "cts: $added scan input hold buffers"]
-
-# The buffer cap ends hold repair with RSZ-0060, which is an error, so that
-# one is caught and the misses left go on to the next stage.
-if {$::env(CTS_HOLD_BUFFER_PERCENT) > 0} {
-  if {[catch {
-    repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
-      -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose
-  } message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
-    }
-    puts "hold repair stopped at its buffer cap"
-  }
-} else {
-  write_lines $report [list "cts: hold repair skipped (CTS_HOLD_BUFFER_PERCENT 0)"]
-}
+global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 # reports
-write_lines $report [report_stage cts {slow fast}]
-write_lines $report [report_clock_arrivals cts]
-foreach corner {slow fast} {
-  tee -file $report -append [list report_clock_skew -setup -scenes $corner]
-  tee -file $report -append [list report_clock_skew -hold -scenes $corner]
-}
-tee -file $report -append {report_checks -scenes slow -path_delay max -group_path_count 3 -format full_clock_expanded}
-tee -file $report -append {report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded}
-tee -file $report -append {report_design_area}
+write_lines $report [report_stage "cts before repair" {slow fast}]
+write_lines $report [report_clock_arrivals "cts before repair"]
 save_stage
-save_layout_image [report_file 5_cts.png]
-write_lines $report [list [format "cts: %d s" [expr {[clock seconds] - $started}]]]
+write_lines $report [list [format "cts tree: %d s" [expr {[clock seconds] - $started}]]]

@@ -291,11 +291,11 @@ proc clock_pad {iterm master index} {
   $buffer setPlacementStatus PLACED
 }
 
-proc clock_pad_group {iterms master index} {
+proc clock_pad_group {iterms master index {stem clock_pad}} {
   set block [ord::get_db_block]
   set net [[lindex $iterms 0] getNet]
-  set buffer [odb::dbInst_create $block $master clock_pad_buffer_$index]
-  set pad_net [odb::dbNet_create $block clock_pad_$index]
+  set buffer [odb::dbInst_create $block $master ${stem}_buffer_$index]
+  set pad_net [odb::dbNet_create $block ${stem}_$index]
   $pad_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $pad_net
@@ -463,6 +463,107 @@ proc repair_scan_input_hold {margin master_name rounds parasitics} {
     }
     puts "scan hold: round $round, [dict size $short] SI pins short of $margin ps, $added buffers in all"
     estimate_parasitics $parasitics
+  }
+  return $added
+}
+
+# clock net slew
+# Behind some clock gates the builder leaves one buffer driving leaf buffers
+# far apart. On route-round11d a BUFx12 drove eleven leaves under the delta
+# unit's held_clk gate, and a leaf input saw 255 ps. Each clock net with a
+# load over the limit at the slow corner has its loads split in two across the
+# longer side of their box (split_loads, below), each half behind a buffer of
+# its own at its centre, a round at a time. The caller legalizes the new
+# buffers.
+proc repair_clock_slew {limit master_name rounds parasitics} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set over {}
+    set unnamed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set sta_net [get_nets -quiet [$net getName]]
+      if {$sta_net eq ""} {
+        incr unnamed
+        continue
+      }
+      set worst 0
+      set loads {}
+      foreach pin [get_pins -quiet -of_objects $sta_net] {
+        if {[get_property $pin direction] ne "input"} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lappend loads [sta::sta_to_db_pin $pin]
+      }
+      if {$worst > $limit && [llength $loads] > 1} {
+        lappend over $loads
+      }
+    }
+    if {$unnamed} {
+      error "clock slew: $unnamed clock nets not found by name in the timer"
+    }
+    if {![llength $over]} break
+    foreach loads $over {
+      foreach group [split_loads $loads [expr {([llength $loads] + 1) / 2}]] {
+        clock_pad_group $group $master $added clock_slew
+        incr added
+      }
+    }
+    puts "clock slew: round $round, [llength $over] clock nets over $limit ps, $added buffers in all"
+    estimate_parasitics $parasitics
+  }
+  return $added
+}
+
+# constant nets
+# The timer holds scan_en and scan_mode constant in both modes, so repair
+# never buffers them, and the scan-enable net from its port buffer reached
+# every clock gate and second-level enable buffer across the die (a slew of
+# 9.29 ns at a clock gate's SE on route-round11d). The loads of such a net are
+# split in halves across the longer side of their box until each part has at
+# most the fanout, and each part gets a buffer at its centre, level by level
+# until the net itself drives at most the fanout.
+proc split_loads {loads fanout} {
+  if {[llength $loads] <= $fanout} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads x $xs y $ys {
+    lappend keyed [list [expr {$axis ? $y : $x}] $iterm]
+  }
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+    [split_loads [lrange $sorted $half end] $fanout]]
+}
+
+proc buffer_constant_net {net master_name fanout stem} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set added 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $fanout} break
+    foreach group [split_loads $loads $fanout] {
+      clock_pad_group $group $master $added $stem
+      [[[$block findInst ${stem}_buffer_$added] findITerm Y] getNet] setSigType SIGNAL
+      incr added
+    }
   }
   return $added
 }

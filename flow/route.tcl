@@ -70,7 +70,8 @@ if {$::env(ROUTE_HOLD_BUFFER_PERCENT) > 0} {
   if {[catch {
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
       -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
-      -max_passes [expr {max(1, $::env(ROUTE_REPAIR_PASSES))}] -verbose
+      -max_passes [expr {max(1, $::env(ROUTE_REPAIR_PASSES))}] \
+      -max_iterations $::env(ROUTE_HOLD_ITERATIONS) -verbose
   } message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
