@@ -342,7 +342,8 @@ last flop. Every SE then joins ``scan_en`` through a two-level tree of BUFx4f
 cells, each driving 32 loads in chain order, so that each buffer serves flops
 that lie together. The timer holds ``scan_en`` constant in both modes and
 repair leaves constant nets alone, which is why the tree is built here. SDFH has only QN, so the chains invert at every flop. The chain
-order is written to ``reports/scan_chains.txt``.
+order is written to ``reports/scan_chains.txt``, and the order after the tree
+(see below) to ``reports/scan_order.txt``.
 
 Spare cells
 -----------
@@ -414,8 +415,11 @@ These stages are in ``flow/backend.mk`` and start from ``4_place.odb``.
    * - Stage
      - Script
      - Database
-   * - Clock trees, SRAM clock pins, repair at both corners
+   * - Clock trees, SRAM clock pins, clock-net slew, balance
      - ``flow/cts.tcl``
+     - ``5_1_cts_tree.odb``
+   * - Chain order by clock leaf, test control trees, repair at both corners
+     - ``flow/cts_repair.tcl``
      - ``5_cts.odb``
    * - Global route, repair on its parasitics
      - ``flow/route.tcl``
@@ -444,6 +448,22 @@ its own from the net that drives the register leaf nearest to it. A buffer goes
 right at each clock pin. The SDC is then read again with ``clock_tree_built``
 set, so that the port budgets count from the built tree.
 
+The builder leaves some clock nets slow: the kit's ICGx1 gates driving the
+root buffer of their own subtree, leaf nets behind gates that spread over up
+to 120 um, and trunk nets whose driver stands far from its loads. On
+route-round11d one leaf input under the delta unit's ``held_clk`` gate read
+255 ps on routed wires. Before the balance, every clock net with a load over
+50 ps at the slow corner on placement estimates is mended by the first of
+these that fits, for up to four rounds. A gate whose own output is within
+10 ps of the limit takes the next ICG size. A net whose driver is farther from
+its loads than they spread gets one BUFx12 between them. Any other net has its
+loads split in two across the longer side of their box, each half behind a
+BUFx12 of its own. The 10 ps below the limit are left for the routed wires. On
+the tree of run place-round12 (probe slew12) this took the clock nets over
+50 ps from 93 to 1 with 140 buffers and 25 larger gates. The buffer at each
+clock pin is a BUFx12, since the root's BUFx24 read 61.6 ps at its input
+behind the port's BUFx2 driver.
+
 The builder balances the gated branches against the ungated register tree from
 its own delay estimate, and on this design it missed by up to 100 ps (runs
 cts-integ3 and cts-bal2, runs/cts-balance.rst). We therefore balance the tree
@@ -458,10 +478,28 @@ repaired at the slow and fast corners together. Setup repair is capped at 50
 passes, as at placement, since on paths that no sizing can mend it would run
 for hours at this size.
 
-Hold repair comes after setup repair. The chains are stitched by location, so
-a chain often hops from a register under a clock gate to an ungated one, and
-the timer's hold repair left about 2,500 SI pins up to 60 ps short on
-cts-round8's tree. Each SI pin that is short of the hold margin therefore first
+The chains are stitched by location before the tree, so a chain often hops
+from a register under a clock gate to an ungated one, and on cts-tns10 16,139
+SI pins were short of the hold margin before any other repair. Once the tree
+is built, the second tree stage orders each chain again. Within each half of a
+chain (north on the west side, south on the east side) the flops of one clock
+leaf follow each other in their old order, and the leaves come in the order of
+their flops' mean place in the old chain, so the chain keeps its course and its
+ends. A synchronizer's first stage keeps its place right before its second
+stage. Each chain keeps its flops, its scan pins and its SE nets. On run
+place-round12's stitched database the chain wire grew from 62.5 to 114 mm
+(Manhattan, before the tree), and all eight chains flush in simulation.
+
+The timer holds ``scan_en`` and ``scan_mode`` constant in both modes, so no
+repair buffers them. ``scan_en`` drives every clock gate's test enable and the
+second level of the enable tree, 239 clock gates and 31 buffers across the die
+from its port, and route-round11d read 9.29 ns of slew at one clock gate. After
+the chain order, the net past each port gets a tree of BUFx4f with at most
+eight loads a buffer, its loads split in halves across the longer side of their
+box.
+
+Hold repair comes after setup repair. The timer's hold repair left about 2,500
+SI pins up to 60 ps short on cts-round8's tree. Each SI pin that is short of the hold margin therefore first
 gets a string of BUFx2 of its own at the pin, one for each 16 ps of shortfall,
 re-timed after each round (``repair_scan_input_hold``). On cts-round8's tree
 that took 9,127 buffers in four rounds and cleared every SI miss without any
@@ -484,7 +522,9 @@ Signals are routed on M2 to M7 and clocks on M4 to M7, with the global router's
 capacity reduced by 0.5 on M2 and 0.4, 0.3, 0.2, 0.15 and 0.15 on M3 to M7.
 Repair runs again on global-route parasitics, capped at 20 passes and at the
 worst 20% of the violating endpoints for setup, and at buffers for 2% of the
-instances for hold. The hold misses left then go to the ECO stage. The kit has neither antenna rules
+instances and 1,200 iterations for hold, since on route-round11 the hold
+repair stopped improving near iteration 1,100 and then spent 40 minutes on one
+scan input. The hold misses left then go to the ECO stage. The kit has neither antenna rules
 nor a diode cell, so antenna repair is skipped and ``check_antennas`` runs after
 detailed routing. The make rule stops detailed routing once its violation count
 has not reached a new low for ten iterations after the twentieth. The database

@@ -44,7 +44,9 @@ clock_tree_synthesis \
 # clock ports
 # The board drives each clock port through a weak buffer, and the tree's root
 # can stand far from the pin, which left the root wire slow. A buffer goes
-# right at each clock pin, ahead of the whole tree.
+# right at each clock pin, ahead of the whole tree. It is a BUFx12 rather than
+# the root's BUFx24, whose input read 61.6 ps behind the port's BUFx2 driver at
+# the slow corner.
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -54,7 +56,7 @@ foreach clock [all_clocks] {
     set box [$bterm getBBox]
     set x [expr {min(max([to_um [expr {([$box xMin] + [$box xMax]) / 2}]], $core_x0), $core_x1)}]
     set y [expr {min(max([to_um [expr {([$box yMin] + [$box yMax]) / 2}]], $core_y0), $core_y1)}]
-    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [[$bterm getNet] getName] \
+    insert_buffer -buffer_cell $::env(CTS_BUFFERS) -net [[$bterm getNet] getName] \
       -location [list $x $y] -buffer_name ${name}_port_buffer -net_name ${name}_port
   }
 }
@@ -169,8 +171,8 @@ estimate_parasitics -placement
 write_lines $report [report_clock_arrivals "cts tree"]
 
 # clock net slew
-set added [repair_clock_slew $::env(CTS_SLEW_LIMIT) $::env(CTS_BUFFERS) $::env(CTS_SLEW_ROUNDS) -placement]
-write_lines $report [list "cts: $added clock slew buffers"]
+lassign [repair_clock_slew $::env(CTS_SLEW_LIMIT) $::env(CTS_BUFFERS) $::env(CTS_SLEW_ROUNDS) -placement] added resized
+write_lines $report [list "cts: $added clock slew buffers, $resized clock gates resized"]
 global_connect
 detailed_placement
 estimate_parasitics -placement

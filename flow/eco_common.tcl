@@ -389,6 +389,7 @@ proc balance_clock_tree {clock_name master_name group_master_name percentile ste
     # Registers that hang on a trunk net beside later branches can only be
     # padded as a group, by a buffer of their own.
     dict for {node children} $::clock_children {
+      if {$node ne "root" && [dict get $::clock_deficit $node] eq ""} continue
       set own [expr {$node eq "root" ? 0 : max([dict get $::clock_deficit $node], 0)}]
       set early {}
       foreach child $children {
@@ -468,19 +469,54 @@ proc repair_scan_input_hold {margin master_name rounds parasitics} {
 }
 
 # clock net slew
-# Behind some clock gates the builder leaves one buffer driving leaf buffers
-# far apart. On route-round11d a BUFx12 drove eleven leaves under the delta
-# unit's held_clk gate, and a leaf input saw 255 ps. Each clock net with a
-# load over the limit at the slow corner has its loads split in two across the
-# longer side of their box (split_loads, below), each half behind a buffer of
-# its own at its centre, a round at a time. The caller legalizes the new
-# buffers.
+# The builder leaves some clock nets slow: the kit's ICGx1 gates driving the
+# root buffer of their own subtree, leaf nets behind gates that span up to
+# 120 um, and trunk nets whose driver stands far from its loads. On
+# route-round11d a leaf input under the delta unit's held_clk gate read
+# 255 ps. Each clock net with a load over the limit at the slow corner is
+# mended by the first of these that fits, a round at a time: a gate whose own
+# output is near the limit takes the next ICG size; a net whose driver is
+# farther from its loads than they spread gets one buffer between them; any
+# other net has its loads split in two across the longer side of their box,
+# each half behind a buffer of its own. The caller legalizes the new buffers.
+set ::icg_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+
+proc load_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $centre_x $centre_y $spread]
+}
+
+proc clock_slew_buffer {driver loads master index} {
+  clock_pad_group $loads $master $index clock_slew
+  lassign [load_box $loads] centre_x centre_y spread
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set distance [expr {abs($driver_x - $centre_x) + abs($driver_y - $centre_y)}]
+  if {$distance > $spread} {
+    set share [expr {0.5 * (1.0 - double($spread) / $distance)}]
+    [[ord::get_db_block] findInst clock_slew_buffer_$index] setLocation \
+      [expr {round($centre_x + $share * ($driver_x - $centre_x))}] \
+      [expr {round($centre_y + $share * ($driver_y - $centre_y))}]
+  }
+}
+
 proc repair_clock_slew {limit master_name rounds parasitics} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
+  set db [ord::get_db]
+  set master [$db findMaster $master_name]
   set added 0
+  set resized 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set over {}
+    set mended 0
     set unnamed 0
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} continue
@@ -490,30 +526,52 @@ proc repair_clock_slew {limit master_name rounds parasitics} {
         continue
       }
       set worst 0
+      set driver_slew 0
+      set driver NULL
       set loads {}
       foreach pin [get_pins -quiet -of_objects $sta_net] {
-        if {[get_property $pin direction] ne "input"} continue
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-        lappend loads [sta::sta_to_db_pin $pin]
+        set direction [get_property $pin direction]
+        if {$direction eq "output"} {
+          set driver [sta::sta_to_db_pin $pin]
+          set driver_slew [get_property $pin slew_max]
+        } elseif {$direction eq "input"} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+          lappend loads [sta::sta_to_db_pin $pin]
+        }
       }
-      if {$worst > $limit && [llength $loads] > 1} {
-        lappend over $loads
+      if {$worst <= $limit || $driver eq "NULL" || ![llength $loads]} continue
+      set inst [$driver getInst]
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(ICGx\d)_(.*)$} $name -> size library]} {
+        set next [lindex $::icg_sizes [expr {[lsearch $::icg_sizes $size] + 1}]]
+        if {$driver_slew > $limit - 10 && $next ne ""} {
+          $inst swapMaster [$db findMaster ${next}_$library]
+          incr resized
+          incr mended
+          continue
+        }
       }
+      lassign [load_box $loads] centre_x centre_y spread
+      lassign [$inst getLocation] driver_x driver_y
+      if {[llength $loads] == 1 || abs($driver_x - $centre_x) + abs($driver_y - $centre_y) > $spread} {
+        set groups [list $loads]
+      } else {
+        set groups [split_loads $loads [expr {([llength $loads] + 1) / 2}]]
+      }
+      foreach group $groups {
+        clock_slew_buffer $driver $group $master $added
+        incr added
+      }
+      incr mended
     }
     if {$unnamed} {
       error "clock slew: $unnamed clock nets not found by name in the timer"
     }
-    if {![llength $over]} break
-    foreach loads $over {
-      foreach group [split_loads $loads [expr {([llength $loads] + 1) / 2}]] {
-        clock_pad_group $group $master $added clock_slew
-        incr added
-      }
-    }
-    puts "clock slew: round $round, [llength $over] clock nets over $limit ps, $added buffers in all"
+    if {!$mended} break
+    puts "clock slew: round $round, $mended clock nets over $limit ps, $added buffers and $resized gates resized in all"
     estimate_parasitics $parasitics
   }
-  return $added
+  return [list $added $resized]
 }
 
 # constant nets
