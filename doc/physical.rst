@@ -454,13 +454,17 @@ to 120 um, and trunk nets whose driver stands far from its loads. On
 route-round11d one leaf input under the delta unit's ``held_clk`` gate read
 255 ps on routed wires. Before the balance, every clock net with a load over
 50 ps at the slow corner on placement estimates is mended by the first of
-these that fits, for up to four rounds. A gate whose own output is within
+these that fits, in one round. A gate whose own output is within
 10 ps of the limit takes the next ICG size. A net whose driver is farther from
 its loads than they spread gets one BUFx12 between them. Any other net has its
 loads split in two across the longer side of their box, each half behind a
 BUFx12 of its own. The 10 ps below the limit are left for the routed wires. On
-the tree of run place-round12 (probe slew12) this took the clock nets over
-50 ps from 93 to 1 with 140 buffers and 25 larger gates. The buffer at each
+the tree of run place-round12 (probe slew12) the first round mended 88 of the
+93 clock nets over 50 ps with 130 buffers and 25 larger gates. Further rounds
+mend the rest, but on cts-round12a four rounds strung up to five new buffers
+in a row on the re-serializer's ``merge_clk`` branches, whose registers spread
+over 185 um, and made them 100 ps late against the balance target, so one
+round is kept. The buffer at each
 clock pin is a BUFx12, since the root's BUFx24 read 61.6 ps at its input
 behind the port's BUFx2 driver.
 

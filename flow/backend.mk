@@ -33,11 +33,13 @@ export CTS_SETUP_MARGIN := 10
 export CTS_HOLD_MARGIN := 10
 export CTS_HOLD_BUFFER_PERCENT := 20
 # Clock nets whose loads see more than 50 ps at the slow corner on placement
-# estimates are split behind new buffers, which leaves room below the 60 ps
-# limit for the routed wires (route-round11d read up to 255 ps on routed wires
-# where the tree stage had estimated 96.9 ps).
+# estimates are mended, which leaves room below the 60 ps limit for the routed
+# wires (route-round11d read up to 255 ps on routed wires where the tree stage
+# had estimated 96.9 ps). One round only: on cts-round12a four rounds strung up
+# to five new buffers in a row on the re-serializer's merge_clk branches and
+# made them 100 ps late.
 export CTS_SLEW_LIMIT := 50
-export CTS_SLEW_ROUNDS := 4
+export CTS_SLEW_ROUNDS := 1
 # scan_en reaches every clock gate and second-level enable buffer, 270 loads
 # across the die from its port. Its tree and scan_mode's are built after the
 # clock tree with at most eight loads a buffer.
