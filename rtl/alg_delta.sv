@@ -1400,7 +1400,6 @@ module alg_delta
 
   logic signed [31:0] stage2_delta_own;
   logic signed [20:0] stage2_new_after;
-  logic signed [20:0] stage2_new_before;
   logic               stage2_after_own;
   flow_half_t         stage2_half_new;
   flow_entry_t        stage2_entry_new;
@@ -1422,9 +1421,7 @@ module alg_delta
 
   logic [45:0] seq_before_pair;
   logic [45:0] ack_before_pair;
-  logic [45:0] new_before_pair;
   logic [22:0] ack_after_term;
-  logic [20:0] new_before_low;
 
   // high part after a signed carry of -1, 0 or 1 out of bit 20
   function automatic logic [10:0] ack_high_pick(input logic [1:0] carry, input logic [10:0] same,
@@ -1455,16 +1452,15 @@ module alg_delta
                                23'(stage2_half_own.change));
     ack_before_pair = sub_pair({2'b00, stage2_ack[20:0]}, 23'(stage2_half_other.change),
                                23'(stage2_half_other.delta_after));
-    new_before_pair = sub_pair(23'(stage2_half_own.delta_after), 23'(stage2_total), 23'(stage2_half_own.change));
     ack_after_term = ~23'(stage2_half_other.delta_after);
   end
 
-  // The six sums of this stage use Kogge-Stone trees, whose nodes drive two
+  // The five sums of this stage use Kogge-Stone trees, whose nodes drive two
   // loads each, because the read data arrives late and the wider trees of the
   // shared adder needed buffers at every level. A carry in is folded into the
   // generate of bit 0. The nets are kept so that the mapper cannot fold them.
   localparam int TREE_W = 23;
-  localparam int TREE_COUNT = 6;
+  localparam int TREE_COUNT = 5;
 
   logic [TREE_W-1:0]     tree_a [TREE_COUNT];
   logic [TREE_W-1:0]     tree_b [TREE_COUNT];
@@ -1485,12 +1481,9 @@ module alg_delta
     tree_a[3] = ack_before_pair[45:23];
     tree_b[3] = ack_before_pair[22:0];
     tree_carry_in[3] = 1'b1;
-    tree_a[4] = new_before_pair[45:23];
-    tree_b[4] = new_before_pair[22:0];
-    tree_carry_in[4] = 1'b1;
-    tree_a[5] = 23'(stage2_half_own.delta_after);
-    tree_b[5] = 23'(stage2_total);
-    tree_carry_in[5] = 1'b0;
+    tree_a[4] = 23'(stage2_half_own.delta_after);
+    tree_b[4] = 23'(stage2_total);
+    tree_carry_in[4] = 1'b0;
   end
 
   for (genvar adder = 0; adder < TREE_COUNT; adder++) begin : g_tree
@@ -1531,12 +1524,10 @@ module alg_delta
   assign stage2_seq_low_before = tree_sum[1][18:0];
   assign ack_low_after = tree_sum[2];
   assign ack_low_before = tree_sum[3];
-  assign new_before_low = tree_sum[4][20:0];
-  assign new_after_sum = tree_sum[5][20:0];
+  assign new_after_sum = tree_sum[4][20:0];
 
   always_comb begin
     stage2_new_after = new_after_sum;
-    stage2_new_before = new_before_low;
     stage2_half_new.boundary = stage2_boundary;
     stage2_half_new.delta_after = stage2_new_after[19:0];
     stage2_half_new.change = stage2_total[11:0];
@@ -1596,7 +1587,6 @@ module alg_delta
   logic               stage3_after_own;
   logic               stage3_overflow;
   logic               stage3_overflow_after;
-  logic               stage3_overflow_before;
   logic               stage3_total_nonzero;
   logic [OFS_W-1:0]   stage3_len_base;
   logic [OFS_W-1:0]   stage3_len_edit;
@@ -1655,14 +1645,12 @@ module alg_delta
     stage3_after_own <= stage2_after_own;
     stage3_overflow_after <= (stage2_new_after[20] != stage2_new_after[19]) ||
                              (stage2_total > 13'sd2047) || (stage2_total < -13'sd2048);
-    stage3_overflow_before <= (stage2_new_before[20] != stage2_new_before[19]) ||
-                              (stage2_total > 13'sd2047) || (stage2_total < -13'sd2048);
     stage3_total_nonzero <= stage2_total != 13'sd0;
     stage3_entry_new <= stage2_entry_new;
     stage3_len_base <= stage2_len_base;
     stage3_len_edit <= stage2_len_edit;
     stage3_sum_pair <= stage2_sum_pair;
-    stage3_edits_base <= !stage2_malformed && !stage2_oversize && !stage2_syn_noack && !stage2_cl_bad;
+    stage3_edits_base <= !stage2_malformed && !stage2_oversize && !stage2_cl_bad;
     stage3_sum_off <= stage2_sum_off;
     stage3_cl_valid <= stage2_cl_valid;
     stage3_cl_bad <= stage2_cl_bad;
@@ -1737,10 +1725,10 @@ module alg_delta
   end
 
   assign stage3_seq_out = stage3_after_copy[0] ? stage3_seq_after : stage3_seq_before;
-  assign stage3_edits_sum = stage3_edits_base &&
-                            !(stage3_after_copy[1] ? stage3_overflow_after : stage3_overflow_before);
+  // A segment before its boundary changes no delta, so it never overflows.
+  assign stage3_edits_sum = stage3_edits_base && !(stage3_after_copy[1] && stage3_overflow_after);
 
-  assign stage3_overflow = stage3_after_own ? stage3_overflow_after : stage3_overflow_before;
+  assign stage3_overflow = stage3_after_own && stage3_overflow_after;
 
   logic [15:0] stage3_sum_added;
 
