@@ -1239,6 +1239,13 @@ def run_seqmap():
     case.send(flow.segment(0, filler(30, rng) + port_line(ip("10.0.31.3"), 0x403)))
     case.send(Segment(31, 0, FTP, edited.data))
 
+    # A SYN without ACK that carries fields has them rewritten like any other segment. The bindings keep
+    # the text width, so the SYN makes no length change for the clear to race with.
+    flow = Connection(36, seq=(0x6000, 0x960000))
+    case.send(flow.segment(0, port_line(ip("10.0.36.1"), 0x401) + filler(12, rng), flags=SYN, ack=0))
+    case.send(flow.segment(0, filler(16, rng) + port_line(ip("10.0.36.2"), 0x402)))
+    case.send(flow.segment(1, filler(10, rng) + pasv_line(ip("10.0.36.3"), 0x403), flags=SYN | ACK))
+
     # A retransmission and a duplicate ack within 4 bytes below a boundary of 0x40000006 tell boundary
     # bit 2 apart. Flow 35 is in bank 3, and the wait lets the edit's write leave the buffer, so both
     # read the bank itself.
@@ -1253,10 +1260,9 @@ def run_seqmap():
     case.send(flow.segment(0, filler(20, rng)))
     case.regs()
 
-    # A long ramp of delta_after. Each field grows by 12 bytes, and a ramp segment holds only the fields
-    # that the 4P limit lets it rewrite, since egress is the limit here. At P = 2 the ramp ends near
-    # 262,000, and at P = 4 the last segments would overflow the 20 bits. The last five segments have
-    # sixteen fields each, so the ones past the limit pass there too.
+    # A ramp of delta_after to the 20-bit limit. Each field grows by 12 bytes, and a ramp segment holds
+    # only the fields that the 4P limit lets it rewrite, since egress is the limit here. Five segments of
+    # sixteen fields near the end also send fields past the limit.
     flow = Connection(32, seq=(0x1000, 0x2000))
     grow = (32, 0, PORT, ip("1.1.1.1"), 0x101)
     case.nat.set(grow, address=ip("255.255.255.255"), port=0xFFFF)
@@ -1265,15 +1271,31 @@ def run_seqmap():
     ramp_payload = port_line(ip("1.1.1.1"), 0x101) * FIELD_LIMIT
     grow_payload = port_line(ip("1.1.1.1"), 0x101) * 16
     shrink_payload = port_line(ip("255.255.255.254"), 0xFFFF) * 16
+    step = 12 * FIELD_LIMIT
+    delta_max = (1 << 19) - 1
+    steps = (delta_max - 12) // step
+    assert steps * step + step > delta_max
     start = flow.next[0]
-    steps = (1 << 19) // 192 - 1
-    case.repeat(lambda i: flow.segment(0, ramp_payload, seq=start + i * len(ramp_payload)), steps)
-    flow.next[0] = start + steps * len(ramp_payload)
+    resent = flow.segment(0, ramp_payload, seq=start + len(ramp_payload), advance=False)
+    case.repeat(lambda i: flow.segment(0, ramp_payload, seq=start + i * len(ramp_payload)), steps - 3)
+    flow.next[0] = start + (steps - 3) * len(ramp_payload)
     case.send(flow.segment(0, grow_payload))
     case.send(flow.segment(0, grow_payload))
     case.send(flow.segment(0, shrink_payload))
     case.send(flow.segment(0, grow_payload))
     case.send(flow.segment(0, grow_payload))
+
+    # One more field leaves delta_after less than a ramp segment's growth below the limit, so the next
+    # ramp segment overflows and leaves unedited. A copy of the second ramp segment is then resent below
+    # the boundary. The rules leave the entry alone for it, so no overflow is tested, and it is rewritten
+    # with the delta before the boundary although that delta plus its growth is past 20 bits. A
+    # shrinking segment after the boundary fits again.
+    case.send(flow.segment(0, port_line(ip("1.1.1.1"), 0x101) + filler(10, rng)))
+    assert case.engine.entry(32)[0].delta_after == steps * step + 12
+    case.send(flow.segment(0, ramp_payload))
+    assert case.engine.count["DELTA_OVERFLOWS"] == 1
+    case.send(Segment(32, 0, FTP, resent.data))
+    case.send(flow.segment(0, port_line(ip("255.255.255.254"), 0xFFFF) * FIELD_LIMIT))
     case.regs()
     return case
 
