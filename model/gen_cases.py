@@ -819,8 +819,23 @@ def run_sip():
 
     content_length_cases(case, rng)
     malformed_length_cases(case, rng)
+    three_ends_in_beat(case)
     case.regs()
     return case
+
+
+def three_ends_in_beat(case):
+    """A Content-Length end between two other field ends in one beat, and the blank line in the last beat."""
+    # The Via field ends at lane 0, and the Content-Length and Contact lines follow in the same beat, each
+    # with a one-byte field that does not parse. The blank line and a five-byte body fill the last beat,
+    # and the message is rewritten without a change.
+    flow = Connection(400, SIP)
+    start = b"INVITE sip:bob@example.com SIP/2.0\r\n"
+    via = b"v: SIP/2.0/UDP x"
+    pad = -(20 + len(start) + 5 + len(via)) % 16 + 16
+    message = (start + b"X: " + b"a" * pad + b"\r\n" + via + b";\r\nl: 5\r\nm: @x\r\n\r\nv=0\r\n")
+    case.send(flow.segment(0, message))
+    sip_counters(case)
 
 
 def sip_counters(case):
