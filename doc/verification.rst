@@ -188,7 +188,10 @@ Runs
        messages (the first wrong byte is in the Via), and so do the ``c=`` and
        ``m=`` of the INFO behind one of them. The BYE after the INFO leaves
        with its sequence number 2 high, and both counters read low at both of
-       their checks. The non-digit values pass on that RTL
+       their checks. The non-digit values pass on that RTL. The run ends with
+       an INVITE whose Via field ends at lane 0 of a beat that also holds a
+       ``l: 5`` line and a Contact line with one-byte fields, and whose blank
+       line and five-byte body fill the last beat
      - SIP messages; design review case of the split INVITE
    * - ``test=carry``
      - PORT, 227 and EPRT lines split in the keyword and in the field in both
@@ -227,16 +230,21 @@ Runs
        flow right behind, retransmissions before the boundary, acknowledgments
        after and before the boundary, edits in direction 1 acknowledged by
        direction 0, a retransmitted SYN-ACK, a SYN that clears the entry and a
-       first edit at 0x90000000, a retransmission and a duplicate
-       acknowledgment within four bytes below flow 35's boundary of
-       0x40000006 read from bank 3, and a ramp of delta_after to 262,272.
-       The ramp is 2,729 segments of eight PORT lines, each line rewritten
-       and grown by 12 bytes (the bench steps the sequence number of one
-       stored segment), and then five segments of sixteen lines (two growing,
-       one shrinking and two growing), of which the first eight are
-       rewritten (the per-segment limit at P = 2) and the rest pass and are
-       counted. This is the longest run, and it does not reach the 20-bit
-       limit
+       first edit at 0x90000000, a SYN without ACK whose PORT field is
+       rewritten (flow 36) and a SYN-ACK whose 227 reply is rewritten, a
+       retransmission and a duplicate acknowledgment within four bytes below
+       flow 35's boundary of 0x40000006 read from bank 3, and a ramp of
+       delta_after to the 20-bit limit. The ramp is 5,458 segments of eight
+       PORT lines, each line rewritten and grown by 12 bytes (the bench steps
+       the sequence number of one stored segment), then five segments of
+       sixteen lines (two growing, one shrinking and two growing), of which
+       the first eight are rewritten (the per-segment limit at P = 2) and the
+       rest pass and are counted, which leaves delta_after at 524,256. One
+       more field takes it to 524,268, so the next ramp segment would pass
+       524,287 and leaves unedited and counted in ``DELTA_OVERFLOWS``. A copy
+       of the second ramp segment is then resent below the boundary and is
+       rewritten with the delta before the boundary, and a shrinking segment
+       after the boundary fits again. This is the longest run
      - Flow entry; design review case of the second segment that reads the
        entry early
    * - ``test=bind``
@@ -326,9 +334,9 @@ Run time
 --------
 
 The mutant and gate-level checks repeat every run many times, so the twelve
-runs are kept short. The sign-off bench check on the RTL of commit 5f51b20 and
-these cases gave these cycles and seconds, 194,599 cycles and 28.9 s in all
-against the 40 s that the checks allow:
+runs are kept short. The sign-off bench check (run so-bench, on the RTL of
+commit 0cfccbd and the cases of commit 0b55717) gave these cycles and seconds,
+246,657 cycles and 37.1 s in all against the 40 s that the checks allow:
 
 .. list-table::
    :header-rows: 1
@@ -338,45 +346,51 @@ against the 40 s that the checks allow:
      - Seconds
    * - ``test=workload``
      - 6,548
-     - 1.24
+     - 1.13
    * - ``test=ftp``
      - 4,417
-     - 0.57
+     - 0.83
    * - ``test=sip``
-     - 8,832
-     - 1.27
+     - 8,967
+     - 1.63
    * - ``test=carry``
      - 19,327
-     - 2.31
+     - 3.21
    * - ``test=seqmap``
-     - 54,490
-     - 6.89
+     - 106,413
+     - 16.04
    * - ``test=bind``
      - 9,276
-     - 1.64
+     - 1.38
    * - ``test=backpressure,seed=1``
      - 12,004
-     - 1.69
+     - 1.37
    * - ``test=dense``
      - 11,048
-     - 1.98
+     - 1.80
    * - ``test=reset_clk``
      - 30,345
-     - 5.46
+     - 3.54
    * - ``test=reset_apb``
      - 4,237
-     - 0.65
+     - 0.76
    * - ``test=reset_both,seed=1``
      - 22,724
-     - 3.98
+     - 4.00
    * - ``test=backpressure,seed=2``
      - 11,351
-     - 1.29
+     - 1.47
 
-The seconds follow the machine's other load. The runs cost about 150 us a
-cycle on a free core and up to 190 us beside the routing jobs, where the runs
-of this bench and of the one before these cuts, taken in turn on the same
-cores, gave 36.4 s and 43.7 s in all.
+The seconds follow the machine's other load, which stood at a load average
+of 13 on the 15 cores during that run. The runs cost about 150 us a cycle on a
+free core and up to 190 us beside the routing jobs. The cases before the ramp
+reached the delta limit took 194,599 cycles and 28.9 s on a free core (RTL of
+commit 5f51b20), and 33.2 s on this machine in run so-bench0, just before
+so-bench. The ramp to the 20-bit limit adds 2,729 segments and about 52,000
+cycles to seqmap. Each ramp segment takes about 19 cycles whether it grows or
+shrinks (a scratch variant with a shrinking ramp to the negative limit took
+106,436 cycles for the run), so no cheaper ramp was found. At 150 us a cycle
+the twelve runs take about 37 s, which leaves about 3 s of the 40.
 
 The cycles that were cut checked nothing. The seqmap ramp sends only the eight
 fields that a segment may rewrite, because egress limits the ramp, so each
@@ -466,6 +480,11 @@ take the following behaviour. Each is exercised by the run named.
    * - A SYN without ACK on a flow with edits
      - The cases send it below the boundary with a zero delta before the
        boundary, so the order of the clear and the translation does not matter
+     - seqmap
+   * - A SYN without ACK whose fields change its length
+     - Not sent. The rules would write the entry that the SYN also clears,
+       and they do not say which comes first, so the SYN's fields are bound
+       to texts of the same width
      - seqmap
    * - A write abandoned by ``presetn``
      - The register holds either the old or the new value
@@ -565,24 +584,27 @@ That check took 2,600 s.
 
 The body length flag after a blank-line load (``body_le_len`` in
 ``alg_scan``, the load value ``c_go ? body_le_next[0] : body_le_now[0]``
-stuck at 0) was caught before by the BYE messages with a Content-Length of
-000000. A six-digit value now takes the long-body path, so those messages no
-longer reach this load. The flag is read only while stage C is in the body
-region. A message enters the body region at its blank line only when the
-lanes saw a Content-Length line whose value is not ``0``, and a value of one
-or more characters is also a Content-Length field for the scanner, so its
-blank line loads the body end from the value and not from the blank line. A
-message without Content-Length goes to the after region in the same register
-update that brings its blank line into stage C. On commit a289931 the one
-input found that loads the flag at a blank line in the body region was a
-Content-Length line with an empty value: a scratch copy with the fault passed
-sip and scratch runs of sixteen BYE messages without Content-Length whose blank
-line ends at each lane of a beat, and failed the same messages with an empty
-Content-Length. The specification now makes an empty value a malformed
-Content-Length, and the scanner takes it as a field whose digits fail, so its
-blank line no longer loads the flag either, and the mutant survives the sip
-run's empty-value cases. No other input that reaches this load has been found,
-but no proof shows it unreachable, so the survivor stays open.
+stuck at 0) is now caught by sip. The flag is read only while stage D holds a
+beat in the body region (``m1_complete`` and ``sip_body_keep``), and a message
+enters the body region at its blank line only when the lanes saw a
+Content-Length line whose value is not ``0``. The blank line loads this value
+only when the scanner took no Content-Length field, so the fault needs a
+Content-Length line that the lanes see and the scanner does not. The lanes
+pass on the first and the last field end of a beat (``first_hot`` and
+``last_hot`` in ``alg_scan_lanes``) and drop any end between them. The sip run
+therefore ends with an INVITE whose Via field ends at lane 0, with ``l: 5``
+and ``m: @x`` in the same beat, so the Content-Length end is the middle one,
+and whose blank line and body of 5 bytes fill the last beat. The scanner then
+loads the body end from the blank line in the body region, and in the next
+cycle the segment's end reads the flag. The two one-byte fields do not parse,
+so the message leaves unchanged either way and the RTL matches the model on
+it. A scratch build with the fault (and with the RTL assertion that checks
+the flag removed, as the check's mutants have no assertions) fails sip at
+both reads of ``SIP_UNSUPPORTED`` (``APB read 06c: 00000033, expected
+00000032``), because the message is taken as incomplete. The case relies on
+the dropped field end, which is a weakness of its own (Not covered below). Once
+the lanes keep every end, the load is reached again only by a Content-Length
+line that the scanner misses for another reason, and none is known.
 
 On commit fc0daed (the scanner's round alone) the draw had a fourth survivor,
 the split flag of the held descriptor (``held_split_valid`` in ``alg_delta``,
@@ -787,7 +809,7 @@ of ``wb_valid[1]`` at 0 when there is no drain, so the second entry is never
 set. That is the third fault argued below, not a lost reset, and coverage
 agrees, because the register behind the second entry never loads in any run.
 
-Four older survivors were worked through by hand and change no output for
+Four survivors were worked through by hand and change no output for
 any input that the interface allows. The check leaves each one undecided, and
 they stay listed. The arguments are these:
 
@@ -799,19 +821,32 @@ they stay listed. The arguments are these:
   therefore equals ``~c_end_ok & c_proto & K``, and ORed with ``c_end_ok`` it
   gives the mutant's value. Where ``c_proto`` is 0 the term is 0 either way.
 * ``c_go & dec_now`` stuck at 1 as the enable of ``c_resume_dist``
-  (``alg_scan``). The value is read only while a resumed FTP decision beat is
-  in stage C, and it differs only if that beat waits there. C and D wait only
-  on ``e_stall``, ``desc_full`` or the SIP end hold. The first two rise only in
-  the cycle after the beat in D emitted a record or pushed a descriptor. The
-  beat in D ahead of a decision beat is a header beat of the same segment,
-  which does neither.
+  (``alg_scan``). That enable loads every register of its block
+  (``c_resume_dist``, ``c_resume_rot``, ``c_resume_take``, ``c_resume_lv``,
+  ``c_resume_start``, ``c_done_start``, ``c_src_n``, ``c_src_tail_cr``,
+  ``c_fp_lf``, ``c_fp_payload``, and ``c_tail_sum``, which holds through
+  ``tail_sum_d`` anyway). Each is read only while the resumed decision beat is
+  in stage D (``c_resume`` or ``done_load`` set, and the held done record is
+  copied into ``e_cand[0]`` there), so the fault shows only if that beat waits
+  in D. D waits on ``e_stall``, ``desc_full`` or the SIP end hold. A splice
+  needs an FTP segment (``bb_splice_ok``), so the hold, which needs a SIP beat,
+  is out. In the decision cycle the beat in D is either empty or a header beat
+  of the same segment, which emits no record and pushes no descriptor.
+  ``e_valid`` is replaced by the beat's emits at every ``d_go`` and otherwise
+  only drains, so ``e_stall`` is low in the next cycle. ``desc_full`` is
+  registered from the count of held descriptors, and without a push it can
+  only stay or fall, so it is low in the next cycle too.
 * The second entry of the flow-table write buffer never set (``wb_valid`` in
-  ``alg_flow``). The delta unit issues at most every other cycle, and its
-  writes follow the issue through stages that move every cycle, so reads and
-  writes are each at least two cycles apart. A buffered write is held only in
-  a cycle with a read of its bank, so it drains in the next cycle, which is
-  the earliest cycle of the next write. The bank clear ends before the first
-  segment.
+  ``alg_flow``). The fault shows only when a write arrives while the first
+  entry holds and does not drain. The delta unit issues at most every other
+  cycle (``issue_room`` needs ``!issued_last``), its read goes out in the
+  cycle after the issue, and its write follows the issue through stage
+  registers that load every cycle, so reads and writes are each at least two
+  cycles apart. The first entry holds only in a cycle with a read of its bank
+  or during the bank clear. After a read it drains in the next cycle, in which
+  no write can come, because the write that filled the entry came in the
+  cycle before. The clear runs with the delta unit's stages reset and in_ready
+  low, so no write comes during it.
 * ``advance && merge_valid`` stuck at 1 in ``tail_write`` (``alg_reser``). An
   extra write comes either from a valid tail pass held in the merge stage
   while egress stalls, which writes the row and buffer beat that it writes
@@ -819,6 +854,14 @@ they stay listed. The arguments are these:
   steer waited in tail mode, which writes the row and buffer beat that the
   waiting beat's pass writes next. Tail reads wait while a tail pass is in any
   of the three stages after steering.
+
+A scratch build with the ``c_go & dec_now`` fault and one with the
+``wb_valid`` fault, each with the RTL's own assertions kept, passed the eleven
+runs that pass on the RTL and failed seqmap with the same 10 errors as the RTL
+(its two failing cases). A scratch probe on the RTL
+counted, over the twelve runs, 279 resumed decision beats in stage D, none of
+them held, and 4 cycles in which the write buffer held an entry, none of them
+with a second write.
 
 The context queue's room flag (``ctx_space``) is never low, so a fault that
 drops it from ``ctx_room`` changes nothing. A row enters the queue in the
@@ -861,12 +904,13 @@ the counts, but fewer drops wait at once and the merge mutant can escape.
 Delta overflow proof
 --------------------
 
-No bench run reaches the 20-bit limit of delta_after, so the overflow rule of
-the flow entry (eslate-alg specification, Flow entry, and the
-``DELTA_OVERFLOWS`` register of the interface specification) is checked by a
-bounded property check of the delta unit instead. ``make prove-delta`` runs
-SymbiYosys on ``formal/delta_overflow.sby`` with the engine ``abc bmc3``, one
-task after another on one thread. The wrapper ``alg_delta_overflow_check``
+The seqmap run reaches the 20-bit limit of delta_after on one flow and at one
+value, so the overflow rule of the flow entry (eslate-alg specification, Flow
+entry, and the ``DELTA_OVERFLOWS`` register of the interface specification)
+is also checked by a bounded property check of the delta unit.
+``make prove-delta`` runs SymbiYosys on ``formal/delta_overflow.sby`` with the
+engine ``abc bmc3``, one task after another on one thread. The wrapper
+``alg_delta_overflow_check``
 drives ``alg_delta`` and ``alg_regs`` from reset. The flow table is a model of
 two entries that starts from any entry the rules can leave (a half is either
 all zero, or has a change that is not zero and a delta before the boundary
@@ -949,33 +993,89 @@ compare flags an overflow from a new delta_after of 524,287 on, one value
 early, failed ``decisions`` (with the counter read in cycle 12) in 34 s, where
 abc found the overflow event assertion false in frame 19.
 
-By reading the RTL, the unit also tests a retransmission for overflow: a
-segment before its boundary whose delta before the boundary plus its change
-leaves 20 bits passes unedited and counts in ``DELTA_OVERFLOWS``
-(``stage3_overflow_before`` in ``alg_delta``). The reference model and the
-flow-entry model edit such a segment and count nothing, and the specification
-says only that a change which would take delta_after past 20 bits is not made.
-The case needs a delta within a segment's change of the limit, so no bench run
-reaches it, and the ``retransmission`` task is meant to decide it but has not.
+The unit also tests a segment before its boundary for overflow
+(``stage3_overflow_before`` in ``alg_delta``), which the rules do not. The
+seqmap run now sends such a segment, and the RTL fails it (Not covered below).
 
 Not covered
 -----------
 
-No run reaches the flow delta's 20-bit limit, so a rewrite that is left
-unchanged because it would overflow the delta, and ``DELTA_OVERFLOWS``, are
-exercised by no case (the counter reads 0 in every run). At P = 2 a segment
-rewrites at most eight fields, and each grows by at most 12 bytes, so the
-limit of 524,287 takes about 5,500 growing segments. A scratch variant of the
-seqmap run with eight PORT lines a segment and 5,460 steps reached
-``DELTA_OVERFLOWS`` of 2 and passed on commit 2987e61's RTL, but it takes
-106,503 cycles (about 22 s), which the run time cannot afford. The delta
-overflow proof above takes the rule on the delta unit alone, and it is not
-decided yet.
+Two cases of seqmap fail on the RTL of commit 0cfccbd, and the run stands in
+signoff/pending with its 10 errors until the RTL is fixed. In both the
+specification gives the outcome, and the model follows it.
 
-By reading the RTL, a SYN without ACK that carries fields leaves them
-unedited (``stage3_edits_base`` in ``alg_delta``), where the model rewrites
-them before it clears the entry. No case sends such a segment, and the proof
-leaves it out.
+* A SYN without ACK that carries fields. The eslate-alg specification lists
+  when a field is left unchanged (Fields, and SIP messages), and so does
+  ``FIELDS_UNCHANGED`` in the interface specification (Registers). A SYN is
+  not among the causes, and the Flow entry section only has a SYN without ACK
+  clear the entry and both context entries. The SYN on flow 36 carries a PORT
+  line whose binding keeps the text width, so it makes no length change that
+  could race with the clear. The RTL leaves the field unedited, sends no
+  pinhole message and counts the field as unchanged, because
+  ``stage3_edits_base`` in ``alg_delta`` is low for every SYN without ACK
+  (``segment 18 (record 18, flow 36) beat 1`` and ``pinhole 10 to 10
+  missing``, then ``FIELDS_REWRITTEN`` 15 against 16).
+* A segment resent below the boundary whose delta before the boundary plus
+  its change is past 20 bits. The Flow entry section says that a change which
+  would take delta_after outside 20 bits is not made, and that a segment
+  before its boundary is edited in the same way but leaves the entry as it
+  was. Such a segment makes no change to the entry, and the rules settled by
+  the formal models test overflow on the new delta_after, which it does not
+  have. ``DELTA_OVERFLOWS`` counts segments left unedited because the delta
+  would overflow. The model, the flow-entry Murphi model and the
+  ``retransmission`` task of the proof all edit such a segment and count
+  nothing. In seqmap the resent copy of the second ramp segment grows by 96
+  bytes below a boundary whose delta before it is 524,256. The RTL passes it
+  unedited (``segment 5491 (record 34, flow 32): 164 bytes, expected 260``) and
+  counts it (``DELTA_OVERFLOWS`` 2 against 1), because
+  ``stage3_overflow_before`` tests it. If "edited in the same way" were read to
+  include the overflow test, the RTL would be right and the three models
+  wrong, so the Flow entry section should say in so many words that a segment
+  before its boundary is never tested for overflow.
+
+The ramp segment after the boundary that would take delta_after to 524,364
+leaves unedited on the RTL as the rules say, so the overflow after the
+boundary now has a bench case. Its count is part of the ``DELTA_OVERFLOWS``
+read that the resent segment makes wrong.
+
+Because seqmap fails with no mutant on, the coverage and mutant checks stop
+before they measure anything (``run test=seqmap of eslate_alg_tb does not
+pass``, runs so-cov and so-mut-probe). They cannot run on this branch until
+the RTL is fixed, and they stand in signoff/pending. The figures under
+Coverage and Mutants for this branch come from a scratch copy without the two
+cases.
+
+Field lines shorter than 13 bytes lose fields on the RTL. The lanes pass on
+two triggers and two field ends of each beat, the first and the last
+(``first_hot`` and ``last_hot`` in ``alg_scan_lanes``), and a field that began
+in an earlier beat loses its text when the beat's triggers restart its engine
+(``x_clob`` in ``alg_scan``). The specification allows such lines (Latency and
+throughput) and lets only the rate drop. Scratch probes on the RTL of commit
+0cfccbd, each segment sent alone, gave these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - RTL against the model
+   * - Twelve empty PORT lines (``PORT`` and a space), seven bytes each
+     - 10 fields found (``FIELDS_OVER_LIMIT`` 2 against 4)
+   * - A PORT line whose CR falls at lane 0, 1 or 2, then two empty PORT lines
+       in the same beat
+     - The PORT field leaves unedited without a binding request and counts as
+       unchanged
+   * - SIP headers whose Via, Contact and Content-Length fields end in one
+       beat, the Via and Contact fields one byte long
+     - One of the two fields counted in ``FIELDS_UNCHANGED``
+   * - The same with the Content-Length end between the other two
+     - No Content-Length is taken. A ``c=`` field in the body is still
+       rewritten, but a message whose ``c=`` grows by 7 leaves with
+       ``l: 19`` where the model writes 26
+
+The last row passes where no body field changes length, which the sip run's
+last case uses to reach the body length flag. No bench case sends the other
+rows, because each fails on this RTL and a second failing run would hide more
+of the bench once the coverage and mutant checks run again.
 
 A segment whose last summary is that of a field that does not parse can leave
 more than 14 cycles after its last beat. The parser rejects a field with a
