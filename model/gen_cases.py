@@ -1287,13 +1287,15 @@ def run_seqmap():
     grow_payload = port_line(ip("1.1.1.1"), 0x101) * 16
     shrink_payload = port_line(ip("255.255.255.254"), 0xFFFF) * 16
     step = 12 * FIELD_LIMIT
+    sixteen = 12 * min(16, FIELD_LIMIT)
     delta_max = (1 << 19) - 1
-    steps = (delta_max - 12) // step
-    assert steps * step + step > delta_max
+    steps = (delta_max - 12 - 3 * sixteen) // step
+    ramp_end = steps * step + 3 * sixteen
+    assert ramp_end + step > delta_max
     start = flow.next[0]
     resent = flow.segment(0, ramp_payload, seq=start + len(ramp_payload), advance=False)
-    case.repeat(lambda i: flow.segment(0, ramp_payload, seq=start + i * len(ramp_payload)), steps - 3)
-    flow.next[0] = start + (steps - 3) * len(ramp_payload)
+    case.repeat(lambda i: flow.segment(0, ramp_payload, seq=start + i * len(ramp_payload)), steps)
+    flow.next[0] = start + steps * len(ramp_payload)
     case.send(flow.segment(0, grow_payload))
     case.send(flow.segment(0, grow_payload))
     case.send(flow.segment(0, shrink_payload))
@@ -1306,7 +1308,7 @@ def run_seqmap():
     # with the delta before the boundary although that delta plus its growth is past 20 bits. A
     # shrinking segment after the boundary fits again.
     case.send(flow.segment(0, port_line(ip("1.1.1.1"), 0x101) + filler(10, rng)))
-    assert case.engine.entry(32)[0].delta_after == steps * step + 12
+    assert case.engine.entry(32)[0].delta_after == ramp_end + 12
     case.send(flow.segment(0, ramp_payload))
     assert case.engine.count["DELTA_OVERFLOWS"] == 1
     case.send(Segment(32, 0, FTP, resent.data))
