@@ -527,7 +527,10 @@ off. Its bar is 90% of each. On commits 0b49013 and 6bd3db2 it gives 99.7% of
 the lines (5,651 of 5,668) and 99.3% of the branches (1,905 of 1,918) in
 clean-clone runs of ``.ci/run``, and on commit dd08de6 it gave 99.5% and 99.1%.
 With the shorter runs described under Run time, on the RTL of commit 5f51b20,
-it gives 6,126 of 6,142 lines (99.7%) and 2,056 of 2,075 branches (99.1%). On
+it gives 6,126 of 6,142 lines (99.7%) and 2,056 of 2,075 branches (99.1%).
+On this branch the check stops at seqmap, which fails on the RTL (run so-cov).
+A scratch copy of commit 0b55717 without the two failing seqmap cases gave the
+same 6,126 lines and 2,056 branches (run so-cov-copy). On
 the RTL of commit
 4c4f4cd and the previous cases it gave 5,231 of 5,259 lines and 1,759 of 1,777
 branches, and the 18 branches that no run reached then are listed below by
@@ -571,13 +574,23 @@ scanner's wait-phase resume, which were missed before.
 Mutants
 -------
 
+On this branch the check stops before its first mutant, because seqmap fails
+on the RTL of commit 0cfccbd (Not covered). A scratch copy of commit 0b55717
+without the two failing seqmap cases (the SYN on flow 36 and the resent ramp
+segment) gave 30 of 30 mutants caught over all modules (100%, bar 85%) and
+18 of 20 in control logic (90%, bar 70%), run so-mut, in 1,385 s on two
+threads. The body length flag of the blank-line load (mutant 98) is caught by
+sip. The two survivors are the ``wb_valid`` entry in ``alg_flow`` (102) and
+``c_go & dec_now`` in ``alg_scan`` (110), which are argued below to change no
+output for any input.
+
 On commit ded0433 (the tenth round's gate enables and the rule for a malformed
 Content-Length value, with its cases) the check caught 30 of 30 mutants over
 all modules (100%, bar 85%) and 17 of 20 in control logic (85%, bar 70%), run
 mut-int10 in a scratch copy, with the same three survivors as on
 commit a289931 (run mut-round9). The survivors ``c_go & dec_now`` in
 ``alg_scan`` and the ``wb_valid`` entry in ``alg_flow`` are argued below. The
-third came with the Content-Length fix of the ninth round and is still open.
+third came with the Content-Length fix of the ninth round and is caught now.
 With the shorter runs described under Run time, on the RTL of commit 5f51b20,
 the check caught 30 of 30 and 17 of 20 again, with the same three survivors.
 That check took 2,600 s.
