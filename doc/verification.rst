@@ -858,8 +858,8 @@ they stay listed. The arguments are these:
   cycles apart. The first entry holds only in a cycle with a read of its bank
   or during the bank clear. After a read it drains in the next cycle, in which
   no write can come, because the write that filled the entry came in the
-  cycle before. The clear runs with the delta unit's stages reset and in_ready
-  low, so no write comes during it.
+  cycle before. During the clear in_ready is low and the delta unit's stages
+  have held nothing since the reset, so no write comes then.
 * ``advance && merge_valid`` stuck at 1 in ``tail_write`` (``alg_reser``). An
   extra write comes either from a valid tail pass held in the merge stage
   while egress stalls, which writes the row and buffer beat that it writes
