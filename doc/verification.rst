@@ -390,7 +390,10 @@ so-bench. The ramp to the 20-bit limit adds 2,729 segments and about 52,000
 cycles to seqmap. Each ramp segment takes about 19 cycles whether it grows or
 shrinks (a scratch variant with a shrinking ramp to the negative limit took
 106,436 cycles for the run), so no cheaper ramp was found. At 150 us a cycle
-the twelve runs take about 37 s, which leaves about 3 s of the 40.
+the twelve runs take about 37 s, which leaves about 3 s of the 40. The same
+check on commit f2e23ea (run so-bench-final, the same cycles) took
+44.5 s, with seqmap at 20.8 s, at a load average near 9, so beside other jobs
+the runs can pass 40 s. No free core was available to measure on.
 
 The cycles that were cut checked nothing. The seqmap ramp sends only the eight
 fields that a segment may rewrite, because egress limits the ramp, so each
