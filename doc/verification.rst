@@ -484,10 +484,10 @@ take the following behaviour. Each is exercised by the run named.
      - The cases send it below the boundary with a zero delta before the
        boundary, so the order of the clear and the translation does not matter
      - seqmap
-   * - A SYN without ACK whose fields change its length
-     - Not sent. The rules would write the entry that the SYN also clears,
-       and they do not say which comes first, so the SYN's fields are bound
-       to texts of the same width
+   * - A SYN without ACK that carries fields
+     - The cases bind its fields to texts of the same width. A length change
+       would have the rules write the entry that the SYN also clears, and
+       they do not say which comes first
      - seqmap
    * - A write abandoned by ``presetn``
      - The register holds either the old or the new value
