@@ -242,8 +242,11 @@ A change that would take delta_after outside 20 bits or change outside 12 bits
 (signed) is not made. The segment then leaves with every field unchanged and the
 event is counted. A segment that is not after its boundary is a retransmission
 of an older one, and it is edited in the same way but leaves the entry as it
-was. A SYN without ACK clears the whole entry and both context entries of the
-flow. A SYN with ACK, such as a retransmitted SYN-ACK, changes neither.
+was. It changes no delta, so it is never tested for overflow. A SYN without
+ACK clears the whole entry and both context entries of the flow. Its own
+fields are rewritten against the cleared entry, so its numbers leave as they
+came, and a length change in them is not recorded. A SYN with ACK, such as a
+retransmitted SYN-ACK, changes neither.
 
 The entry is read when the segment reaches the head of the in-order finalize
 queue, so every earlier segment's write is either in the table or in the flow

@@ -531,9 +531,9 @@ the lines (5,651 of 5,668) and 99.3% of the branches (1,905 of 1,918) in
 clean-clone runs of ``.ci/run``, and on commit dd08de6 it gave 99.5% and 99.1%.
 With the shorter runs described under Run time, on the RTL of commit 5f51b20,
 it gives 6,126 of 6,142 lines (99.7%) and 2,056 of 2,075 branches (99.1%).
-On this branch the check stops at seqmap, which fails on the RTL (run so-cov).
-A scratch copy of commit 0b55717 without the two failing seqmap cases gave the
-same 6,126 lines and 2,056 branches (run so-cov-copy). On
+With the two gap cases in seqmap and the delta unit that meets them (commit
+5741df4 and the cases of 0b55717), it gives 6,118 of 6,134 lines (99.7%) and
+2,054 of 2,073 branches (99.1%), run so-mut. On
 the RTL of commit
 4c4f4cd and the previous cases it gave 5,231 of 5,259 lines and 1,759 of 1,777
 branches, and the 18 branches that no run reached then are listed below by
@@ -577,13 +577,11 @@ scanner's wait-phase resume, which were missed before.
 Mutants
 -------
 
-On this branch the check stops before its first mutant, because seqmap fails
-on the RTL of commit 0cfccbd (Not covered). A scratch copy of commit 0b55717
-without the two failing seqmap cases (the SYN on flow 36 and the resent ramp
-segment) gave 30 of 30 mutants caught over all modules (100%, bar 85%) and
-18 of 20 in control logic (90%, bar 70%), run so-mut, in 1,385 s on two
-threads. The body length flag of the blank-line load (mutant 98) is caught by
-sip. The two survivors are the ``wb_valid`` entry in ``alg_flow`` (102) and
+With the gap cases and the delta unit that meets them (run so-mut, 589 s) the
+check caught 30 of 30 mutants over all modules (100%, bar 85%) and 18 of 20 in
+control logic (90%, bar 70%). A scratch copy of commit 0b55717 without the two
+gap cases had given the same 30 and 18 in 1,385 s on two threads. The body
+length flag of the blank-line load (mutant 98) is caught by sip. The two survivors are the ``wb_valid`` entry in ``alg_flow`` (102) and
 ``c_go & dec_now`` in ``alg_scan`` (110), which are argued below to change no
 output for any input.
 
@@ -1009,16 +1007,16 @@ compare flags an overflow from a new delta_after of 524,287 on, one value
 early, failed ``decisions`` (with the counter read in cycle 12) in 34 s, where
 abc found the overflow event assertion false in frame 19.
 
-The unit also tests a segment before its boundary for overflow
-(``stage3_overflow_before`` in ``alg_delta``), which the rules do not. The
-seqmap run now sends such a segment, and the RTL fails it (Not covered below).
+Up to commit 0cfccbd the unit also tested a segment before its boundary for
+overflow, which the rules do not. The seqmap run now sends such a segment, and
+the unit passes it since commit 5741df4 (Gap cases below).
 
-Not covered
------------
+Gap cases
+---------
 
-Two cases of seqmap fail on the RTL of commit 0cfccbd, and the run stands in
-signoff/pending with its 10 errors until the RTL is fixed. In both the
-specification gives the outcome, and the model follows it.
+Two cases of seqmap failed on the RTL of commit 0cfccbd with 10 errors. In
+both the specification gives the outcome, and the model follows it. Commit
+5741df4 changed the delta unit to meet both, and seqmap passes since.
 
 * A SYN without ACK that carries fields. The eslate-alg specification lists
   when a field is left unchanged (Fields, and SIP messages), and so does
@@ -1026,9 +1024,9 @@ specification gives the outcome, and the model follows it.
   not among the causes, and the Flow entry section only has a SYN without ACK
   clear the entry and both context entries. The SYN on flow 36 carries a PORT
   line whose binding keeps the text width, so it makes no length change that
-  could race with the clear. The RTL leaves the field unedited, sends no
-  pinhole message and counts the field as unchanged, because
-  ``stage3_edits_base`` in ``alg_delta`` is low for every SYN without ACK
+  could race with the clear. The old RTL left the field unedited, sent no
+  pinhole message and counted the field as unchanged, because
+  ``stage3_edits_base`` in ``alg_delta`` was low for every SYN without ACK
   (``segment 18 (record 18, flow 36) beat 1`` and ``pinhole 10 to 10
   missing``, then ``FIELDS_REWRITTEN`` 15 against 16).
 * A segment resent below the boundary whose delta before the boundary plus
@@ -1041,25 +1039,17 @@ specification gives the outcome, and the model follows it.
   would overflow. The model, the flow-entry Murphi model and the
   ``retransmission`` task of the proof all edit such a segment and count
   nothing. In seqmap the resent copy of the second ramp segment grows by 96
-  bytes below a boundary whose delta before it is 524,256. The RTL passes it
-  unedited (``segment 5491 (record 34, flow 32): 164 bytes, expected 260``) and
-  counts it (``DELTA_OVERFLOWS`` 2 against 1), because
-  ``stage3_overflow_before`` tests it. If "edited in the same way" were read to
-  include the overflow test, the RTL would be right and the three models
-  wrong, so the Flow entry section should say in so many words that a segment
-  before its boundary is never tested for overflow.
+  bytes below a boundary whose delta before it is 524,256. The old RTL passed
+  it unedited (``segment 5491 (record 34, flow 32): 164 bytes, expected 260``)
+  and counted it (``DELTA_OVERFLOWS`` 2 against 1). The Flow entry section now
+  says that a segment before its boundary is never tested for overflow.
 
 The ramp segment after the boundary that would take delta_after to 524,364
-leaves unedited on the RTL as the rules say, so the overflow after the
-boundary now has a bench case. Its count is part of the ``DELTA_OVERFLOWS``
-read that the resent segment makes wrong.
+leaves unedited as the rules say, so the overflow after the boundary has a
+bench case too.
 
-Because seqmap fails with no mutant on, the coverage and mutant checks stop
-before they measure anything (``run test=seqmap of eslate_alg_tb does not
-pass``, runs so-cov and so-mut-probe). They cannot run on this branch until
-the RTL is fixed, and they stand in signoff/pending. The figures under
-Coverage and Mutants for this branch come from a scratch copy without the two
-cases.
+Not covered
+-----------
 
 Field lines shorter than 13 bytes lose fields on the RTL. The lanes pass on
 two triggers and two field ends of each beat, the first and the last
