@@ -1028,7 +1028,10 @@ both the specification gives the outcome, and the model follows it. Commit
   pinhole message and counted the field as unchanged, because
   ``stage3_edits_base`` in ``alg_delta`` was low for every SYN without ACK
   (``segment 18 (record 18, flow 36) beat 1`` and ``pinhole 10 to 10
-  missing``, then ``FIELDS_REWRITTEN`` 15 against 16).
+  missing``, then ``FIELDS_REWRITTEN`` 15 against 16). The model refuses a
+  SYN without ACK on a flow whose delta is not zero, so no case checks that
+  such a SYN leaves with its numbers as they came, as the Flow entry section
+  now says.
 * A segment resent below the boundary whose delta before the boundary plus
   its change is past 20 bits. The Flow entry section says that a change which
   would take delta_after outside 20 bits is not made, and that a segment
