@@ -5,11 +5,11 @@ module alg_delta_overflow_check
   parameter int SEGMENTS = 2,
   parameter int FIELDS = 2,
   parameter int READ_CYCLE = 20,
-  parameter bit RETRANSMISSIONS = 1'b0,
-  // groups of assertions: decisions, written entry, sequence and acknowledgment, pinholes, counter
-  parameter bit [4:0] CHECKS = 5'b11111
+  parameter bit RETRANSMISSIONS = 1'b0
 )
-();
+(
+  input logic clk
+);
 
   localparam int RECORDS = SEGMENTS * FIELDS;
   localparam int RECORD_W = $clog2(RECORDS + 1);
@@ -20,14 +20,7 @@ module alg_delta_overflow_check
   localparam logic signed [31:0] CHANGE_MAX = 32'sd2047;
   localparam logic signed [31:0] CHANGE_MIN = -32'sd2048;
 
-  // clock and reset
-  (* gclk *) logic global_clock;
-  logic clk = 1'b0;
-
-  always_ff @(posedge global_clock) begin
-    clk <= !clk;
-  end
-
+  // reset
   logic [5:0] cycles = 6'd0;
   logic       reset;
   logic       running;
@@ -48,7 +41,7 @@ module alg_delta_overflow_check
   logic [1:0][FLOW_W-1:0]    flow_id;
   flow_entry_t [1:0]         table_start;
 
-  always_ff @(posedge global_clock) begin
+  always_ff @(posedge clk) begin
     descriptor_choice <= descriptor_choice;
     record_choice <= record_choice;
     flow_id <= flow_id;
@@ -414,9 +407,7 @@ module alg_delta_overflow_check
         assert (fe_wr_valid == write_expected);
         if (write_expected) begin
           assert (fe_wr_flow == desc.flow);
-          if (CHECKS[1]) begin
-            assert (fe_wr_data == entry_expected);
-          end
+          assert (fe_wr_data == entry_expected);
         end
         assert (field_rewritten == rewritten_expected);
         assert (field_unchanged == unchanged_expected);
@@ -440,7 +431,7 @@ module alg_delta_overflow_check
         assert (fin.dir == desc.dir);
         assert (fin.edits_on == edits_on);
         assert (fin.out_len == length_expected);
-        if (CHECKS[2] && !syn_clear) begin
+        if (!syn_clear) begin
           assert (fin.seq == seq_expected);
           assert (fin.ack == ack_expected);
         end
@@ -480,7 +471,7 @@ module alg_delta_overflow_check
   end
 
   always_ff @(posedge clk) begin
-    if (CHECKS[3] && !reset && pinhole_valid) begin
+    if (!reset && pinhole_valid) begin
       assert (messages_sent < messages_due);
       assert (pinhole == message_expected[(messages_sent < RECORD_W'(RECORDS)) ? messages_sent : '0]);
     end
@@ -500,6 +491,23 @@ module alg_delta_overflow_check
   always_ff @(posedge clk) begin
     if (cycles == 6'(READ_CYCLE - 2)) begin
       assert (checked == SEGMENT_W'(SEGMENTS));
+    end
+  end
+
+  // The run ends two cycles after the counter read, with every segment, record and message handed over
+  // and the unit idle. The quiet task shows that an idle unit that is offered nothing stays idle with
+  // its outputs low, so the assertions above hold in every later cycle too.
+  logic unit_idle;
+
+`include "alg_delta_idle.svh"
+
+  always_ff @(posedge clk) begin
+    if (cycles == 6'(READ_CYCLE + 2)) begin
+      assert (descriptors_sent == SEGMENT_W'(SEGMENTS));
+      assert (records_taken == record_start[SEGMENTS]);
+      assert (check_pipe == '0);
+      assert (messages_sent == messages_due);
+      assert (unit_idle);
     end
   end
 
@@ -524,7 +532,7 @@ module alg_delta_overflow_check
   end
 
   always_ff @(posedge clk) begin
-    if (CHECKS[4] && cycles == 6'(READ_CYCLE + 1)) begin
+    if (cycles == 6'(READ_CYCLE + 1)) begin
       assert (reg_ack);
       assert (!reg_error);
       assert (reg_rdata == read_expected);
@@ -532,15 +540,37 @@ module alg_delta_overflow_check
   end
 
   // reachability
+  logic              previous_wrote;
+  logic [FLOW_W-1:0] previous_flow;
+  logic              previous_dir;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      previous_wrote <= 1'b0;
+    end else if (check_now) begin
+      previous_wrote <= write_expected && !syn_clear;
+      previous_flow <= desc.flow;
+      previous_dir <= desc.dir;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       cover (check_now && overflow && new_after > DELTA_MAX);
       cover (check_now && overflow && new_after < DELTA_MIN);
       cover (check_now && write_expected && !syn_clear && new_after == DELTA_MAX);
       cover (check_now && write_expected && !syn_clear && new_after == DELTA_MIN);
-      cover (check_now && !after && total != 32'sd0);
       cover (cycles == 6'(READ_CYCLE + 1) && reg_rdata != 32'd0);
       cover (check_now && check_pipe_segment[3] == SEGMENT_W'(SEGMENTS - 1));
+      if (RETRANSMISSIONS) begin
+        cover (check_now && !after && total != 32'sd0);
+      end
+      // A segment right behind a write of its own flow and direction takes the entry from the bypass.
+      if (SEGMENTS > 1) begin
+        cover (check_now && previous_wrote && desc.flow == previous_flow && desc.dir == previous_dir && overflow);
+        cover (u_delta.stage1_valid && u_delta.stage3_write && u_delta.stage3_flow == u_delta.stage1_flow);
+        cover (u_delta.stage1_valid && u_delta.fe_wr_valid && u_delta.fe_wr_flow == u_delta.stage1_flow);
+      end
     end
   end
 
