@@ -5,7 +5,7 @@
 
 PROVE := $(BUILD)/formal
 PROVE_TIMEOUT := 900
-DELTA_TASKS := single pair retransmission quiet reach
+DELTA_TASKS := single pair gap retransmission quiet pair_reach gap_reach
 DELTA_EARLY := $(PROVE)/delta_early
 
 # The early compare flags a new delta_after of 524,287, one below the limit.
@@ -35,7 +35,7 @@ prove-delta:
 	  status=1; \
 	else \
 	  ( cd $(DELTA_EARLY)/formal && timeout $(PROVE_TIMEOUT) sby -f --prefix $(ROOT)/$(DELTA_EARLY)/run \
-	    delta_overflow.sby single ) > $(DELTA_EARLY)/run.log 2>&1; \
+	    delta_overflow.sby single ) > $(DELTA_EARLY)/run.log 2>&1 || true; \
 	  result=$$(cat $(DELTA_EARLY)/run_single/status 2>/dev/null || true); \
 	  grep -E "summary: (  failed|Elapsed clock)" $(DELTA_EARLY)/run.log || true; \
 	  echo "prove-delta: single with the early compare $${result:-no status} (FAIL expected)"; \

@@ -5,7 +5,9 @@ module alg_delta_overflow_check
   parameter int SEGMENTS = 2,
   parameter int FIELDS = 2,
   parameter int READ_CYCLE = 20,
-  parameter bit RETRANSMISSIONS = 1'b0
+  parameter bit RETRANSMISSIONS = 1'b0,
+  // cycles between a descriptor's take and the offer of the next one
+  parameter int GAP = 0
 )
 (
   input logic clk
@@ -106,7 +108,9 @@ module alg_delta_overflow_check
     end
   end
 
-  // Descriptors come in order, each as soon as the unit takes it.
+  // Descriptors come in order, each GAP cycles after the unit takes the one before.
+  logic [3:0] gap_left;
+
   logic                 sd_valid;
   logic                 sd_ready;
   seg_desc_t            sd;
@@ -114,7 +118,7 @@ module alg_delta_overflow_check
   logic [SEGMENT_W-1:0] descriptor_index;
 
   assign descriptor_index = (descriptors_sent < SEGMENT_W'(SEGMENTS)) ? descriptors_sent : '0;
-  assign sd_valid = running && (descriptors_sent < SEGMENT_W'(SEGMENTS));
+  assign sd_valid = running && (descriptors_sent < SEGMENT_W'(SEGMENTS)) && (gap_left == 4'd0);
   assign sd = descriptor_choice[descriptor_index];
 
   always_ff @(posedge clk) begin
@@ -122,6 +126,16 @@ module alg_delta_overflow_check
       descriptors_sent <= '0;
     end else if (sd_valid && sd_ready) begin
       descriptors_sent <= descriptors_sent + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gap_left <= 4'd0;
+    end else if (sd_valid && sd_ready) begin
+      gap_left <= 4'(GAP);
+    end else if (gap_left != 4'd0) begin
+      gap_left <= gap_left - 4'd1;
     end
   end
 
@@ -568,8 +582,12 @@ module alg_delta_overflow_check
       // A segment right behind a write of its own flow and direction takes the entry from the bypass.
       if (SEGMENTS > 1) begin
         cover (check_now && previous_wrote && desc.flow == previous_flow && desc.dir == previous_dir && overflow);
-        cover (u_delta.stage1_valid && u_delta.stage3_write && u_delta.stage3_flow == u_delta.stage1_flow);
-        cover (u_delta.stage1_valid && u_delta.fe_wr_valid && u_delta.fe_wr_flow == u_delta.stage1_flow);
+        if (GAP == 0) begin
+          cover (u_delta.stage1_valid && u_delta.stage3_write && u_delta.stage3_flow == u_delta.stage1_flow);
+          cover (u_delta.stage1_valid && u_delta.fe_wr_valid && u_delta.fe_wr_flow == u_delta.stage1_flow);
+        end else begin
+          cover (u_delta.stage1_valid && u_delta.write1_valid && u_delta.write1_flow == u_delta.stage1_flow);
+        end
       end
     end
   end
