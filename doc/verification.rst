@@ -864,99 +864,184 @@ Delta overflow proof
 No bench run reaches the 20-bit limit of delta_after, so the overflow rule of
 the flow entry (eslate-alg specification, Flow entry, and the
 ``DELTA_OVERFLOWS`` register of the interface specification) is checked by a
-bounded property check of the delta unit instead. ``make prove-delta`` runs
-SymbiYosys on ``formal/delta_overflow.sby`` with the engine ``abc bmc3``, one
-task after another on one thread. The wrapper ``alg_delta_overflow_check``
-drives ``alg_delta`` and ``alg_regs`` from reset. The flow table is a model of
-two entries that starts from any entry the rules can leave (a half is either
-all zero, or has a change that is not zero and a delta before the boundary
-inside 20 bits) and answers each read two cycles later with every write made
-before the read's cycle. The descriptor and its records are free values, and
+property check of the delta unit instead. ``make prove-delta`` runs
+SymbiYosys on ``formal/delta_overflow.sby``, one task after another on one
+thread. The wrapper ``alg_delta_overflow_check`` drives ``alg_delta`` and
+``alg_regs`` from reset. The flow table is a model of two entries that starts
+from any entry the rules can leave (a half is either all zero, or has a change
+that is not zero and a delta before the boundary inside 20 bits) and answers
+each read two cycles later with every write made before the read's cycle. The
+descriptors and their records are free values, chosen once for the run, and
 the wrapper holds a reference of the rules that it updates at each segment's
-finalize. The clock gates are a behavioural model of the kit's cell, so the
-proof runs with both clock phases as steps. A task passes only when no
-assertion fails up to its depth. A failed, undecided or timed-out task fails
-the target.
+finalize. The registers of the two units that have no reset start from any
+value.
+
+At every finalize the wrapper asserts the overflow event exactly when
+delta_after plus the change leaves 20 bits or the change leaves 12 bits, and
+the flow-table write exactly when the rules make one, with the entry that they
+write (boundary one above the sequence number, the new delta_after and the
+change, the other half kept, and all zero for a SYN without ACK). It also
+asserts the rewritten and unchanged field counts, the finalized length and
+edit flag, the sequence number with the delta that the entry held before the
+segment (so an overflowing segment keeps its old translation), the
+acknowledgment with the other direction's delta, and the pinhole messages,
+which come in field order and only for rewritten fields. Outside a finalize it
+asserts that there is no event, write, field count or finalized segment.
+``DELTA_OVERFLOWS`` is read over the register port two cycles after the last
+finalize and compared with the reference's count. Two cycles after that read
+the run ends, and the wrapper asserts that every descriptor, record and
+pinhole message has been handed over and that the unit is idle. Idle means out
+of reset, with no descriptor held, no finalize stage valid, no flow-table read
+or write in flight, an empty finalized queue, no message waiting and no event
+(``formal/alg_delta_idle.svh``).
 
 .. list-table::
    :header-rows: 1
 
    * - Task
-     - What it asserts
-     - Depth
-   * - ``decisions``
-     - For a segment after its boundary whose length changes, the overflow
-       event (``DELTA_OVERFLOWS``) exactly when delta_after plus the change
-       leaves 20 bits or the change leaves 12 bits, and never below that. The
-       flow-table write exactly when the rules make one, the rewritten and
-       unchanged field counts, the finalized length and edit flag, and the
-       ``DELTA_OVERFLOWS`` value read over the register port after the
-       segment
-     - 36 steps (18 clk cycles from the start, the reset in cycles 0 and 1,
-       the counter read in cycle 16)
-   * - ``entry``
-     - The written entry: boundary one above the segment's sequence number,
-       the new delta_after and the change, with the other half kept, and all
-       zero for a SYN without ACK
-     - 36 steps
-   * - ``numbers``
-     - The sequence number leaves with the delta that the entry held before
-       the segment (so an overflowing segment keeps its old translation), and
-       the acknowledgment with the other direction's delta
-     - 36 steps
-   * - ``messages``
-     - Pinhole messages only for rewritten fields, in field order, and none
-       for a segment left unedited
-     - 36 steps
+     - Run
+     - Engine and depth
+   * - ``single``
+     - One segment of at most one record, counter read in cycle 16
+     - ``abc bmc3``, 19 cycles
+   * - ``pair``
+     - Two segments of at most two records each, the second offered right
+       after the unit takes the first, counter read in cycle 24
+     - ``abc bmc3``, 27 cycles
+   * - ``gap``
+     - Two segments of at most one record each, the second offered three
+       cycles after the unit takes the first, counter read in cycle 24
+     - ``abc bmc3``, 27 cycles
    * - ``retransmission``
-     - The assertions of ``decisions`` without the counter read, also for a
-       segment before its boundary, which the rules edit without a change to
-       the entry and without an overflow
-     - 36 steps
+     - As ``single``, with a segment that may lie before its boundary
+     - ``abc bmc3``, 19 cycles
+   * - ``quiet``
+     - The delta unit alone, idle in the first cycle with every other
+       register free, offered nothing, with free read data and ready signals.
+       It asserts that the unit stays idle and keeps fe_rd_valid,
+       fe_wr_valid, fin_valid, pinhole_valid and its event outputs low.
+     - ``abc pdr``, unbounded
+   * - ``pair_reach``, ``gap_reach``
+     - The cover statements of the ``pair`` and ``gap`` runs
+     - ``smtbmc yices``, 27 cycles
 
-Each task checks one segment with at most one record, on either of two flows,
-with egress and the pinhole port always ready. It leaves out segments with a
-Content-Length, carried tails, malformed and oversize segments, fields on a SYN
-without ACK (whose translation is not compared, because the rules leave the
-order of the clear and the read open), the checksum and the Content-Length
-text. It does not reach the forwarding of a write to the next segment of the
-same flow, which seqmap and the pipeline model cover at small deltas, or
-revision B1. The 12-bit limit of the change cannot be reached through the
-unit's inputs, because the unit sums the length changes of a segment in 10
-bits. The units' own assertions are left out, because they do not hold in the
-cycle before the reset acts, and the units' registers and undefined values
-start at zero.
+In every task but ``retransmission``, a segment whose length changes lies
+after its boundary.
 
-The proof is not decided yet. On the RTL of commit 5f51b20 the solver needs a
-minute or more for each step from the first finalize on (step 19), so no task
-reaches its depth within the target's 600 s, and ``make prove-delta`` fails as
-undecided. Alone on one core, ``decisions`` passed step 19 after about 100 s
-and had not finished step 20 six minutes later, and
-``retransmission`` passed step 19 and had not finished step 20 after 420 s.
-Both were stopped there without a failure, and ``entry``, ``numbers`` and
-``messages`` have not been run to any depth. Earlier forms of the wrapper, with
-two or three segments, more records and free offers and ready signals, did not
-get past step 19 within several minutes either. An unbounded run of
-``decisions`` with ``abc pdr`` proved 9 of its 23 assertions in 7 minutes (the
-checks of the wrapper's own inputs, no overflow event, write or field count
-outside a finalize, and the answer of the register port) and left the rest
-open. An earlier pdr run showed that a counter read in cycle 12 came before
-the finalize had ended, which the wrapper's assertion on the number of checked
-segments caught, so the read was moved to cycle 16.
+The runs are short, but the check has no bound. The depth of each bounded
+task reaches the end of its run, so every cycle up to there is checked. From
+then on the wrapper offers nothing, because every descriptor and record has
+been handed over, and no finalize can come. The ``quiet`` task proves that an
+idle unit that is offered nothing stays idle and keeps its outputs low in
+every later cycle, whatever it reads. Outside a finalize the wrapper asserts
+just that, and its other assertions name cycles inside the run, so the bounded
+tasks and ``quiet`` together cover every cycle of the runs that they
+describe.
 
-The check does fail on a bad input. A scratch copy of the RTL whose 20-bit
-compare flags an overflow from a new delta_after of 524,287 on, one value
-early, failed ``decisions`` (with the counter read in cycle 12) in 34 s, where
-abc found the overflow event assertion false in frame 19.
+The cover statements show that the runs reach the cases that matter: an
+overflow above 524,287 and one below -524,288, a write of delta_after at each
+limit, a ``DELTA_OVERFLOWS`` read that is not zero, the finalize of the last
+segment, and a segment right behind a write of its own flow and direction
+that overflows on the entry taken from the bypass. ``pair_reach`` also reaches
+the bypass from the write in stage 3 and from the write on its way to the flow
+unit, and ``gap_reach`` the bypass from the second write-back register. A
+cover that is not reached fails its task.
 
-By reading the RTL, the unit also tests a retransmission for overflow: a
-segment before its boundary whose delta before the boundary plus its change
-leaves 20 bits passes unedited and counts in ``DELTA_OVERFLOWS``
-(``stage3_overflow_before`` in ``alg_delta``). The reference model and the
-flow-entry model edit such a segment and count nothing, and the specification
-says only that a change which would take delta_after past 20 bits is not made.
-The case needs a delta within a segment's change of the limit, so no bench run
-reaches it, and the ``retransmission`` task is meant to decide it but has not.
+The ring, the finalized queue, the pinhole queue and the descriptor and base
+registers of the delta unit, and the counters of the register block, load
+through the kit's clock gate. Its behavioural model
+(``formal/alg_clock_gate_model.sv``) is a latch that is open while the clock
+is low and an AND of the clock with the latch. Taken as it is, the model needs
+both clock phases as solver steps. In that form the proof, on commit 5f51b20,
+passed step 19, the first finalize, but had not finished step 20 after six
+minutes, and ``make prove-delta`` failed as undecided. In these tasks every
+state element runs on the rising edge of clk and nothing else depends on the
+clock, so a gate's enable can only change at that edge, and a flop behind the
+gate loads at exactly those edges at which the enable (or scan_en) was high.
+The proof therefore puts each gated flop on clk with that enable. The script
+``formal/clock_gate_enables.py`` makes the change on the flattened netlist (59
+gates and 198 flops). It stops, which fails the task, when the clock reaches
+anything but flop and memory clock pins, the gates' latches and ANDs and the
+triggers of assertions, when a gated clock reaches anything but flop clock
+pins, or when a latch is not part of a gate. The proof rests on the model
+being true to the kit's cell, which it does not check, and it ties scan_en
+low.
+
+``make prove-delta`` on commit e7e8b84, run from a clean export of the commit
+on one core beside other jobs, took 386 s in all and gave these results. The
+times are those of SymbiYosys's status files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Result
+     - Time
+   * - ``single``
+     - PASS
+     - 35 s
+   * - ``pair``
+     - PASS
+     - 139 s
+   * - ``gap``
+     - PASS
+     - 59 s
+   * - ``retransmission``
+     - FAIL in cycle 11 (below)
+     - 32 s
+   * - ``quiet``
+     - PASS
+     - 12 s
+   * - ``pair_reach``
+     - PASS, every cover reached
+     - 62 s
+   * - ``gap_reach``
+     - PASS, every cover reached
+     - 55 s
+   * - ``single`` with the early compare
+     - FAIL in cycle 9, as it must
+     - 25 s
+
+The ``retransmission`` task fails, and it stays in the target as a listed
+miss, so ``make prove-delta`` fails on this RTL. A segment before its boundary
+whose delta before the boundary plus its change leaves 20 bits is passed
+unedited and counted by the RTL (``stage3_overflow_before`` in ``alg_delta``).
+The specification tests overflow on the new delta_after, and a segment before
+its boundary is edited in the same way as others but leaves the entry as it
+was, so it changes no delta_after. The wrapper's reference, the reference
+model (``model/alg_model.py``) and the flow-entry model
+(``murphi/flow_entry.m``) therefore edit such a segment and count nothing. In
+the counterexample of the run above, the half of the segment's direction holds
+boundary 0x90810010, delta_after 523,966 and change -316, so the delta before
+the boundary is 524,282. The segment has sequence number 0x11000000, below the
+boundary, and one field that grows by 9 bytes, which gives 524,291 before the
+boundary. At its finalize in cycle 11 the unit pulses ``delta_overflow``,
+counts the field as unchanged and leaves the segment unedited, where the rules
+rewrite the field, translate the sequence number to 0x1107FFFA and count
+nothing. The task fails until the RTL drops the test before the boundary or
+the specification takes it up.
+
+The target also runs ``single`` on a copy of the RTL whose 20-bit compare
+flags a new delta_after from 524,287 on, one value early (the edit is
+``DELTA_EARLY_EDIT`` in ``flow/prove.mk``), and it fails unless that run ends
+in FAIL. It fails as well when the edit no longer matches the RTL. In the run
+above the copy failed the overflow event assertion at the finalize in cycle 9,
+for an entry half with delta_after 524,287 and a segment after its boundary
+whose length does not change.
+
+The runs cover at most two segments of at most two records on either of two
+flows, with egress and the pinhole port always ready. They leave out segments
+with a Content-Length, carried tails, malformed and oversize segments, fields
+on a SYN without ACK (whose translation is not compared, because the rules
+leave the order of the clear and the read open), the checksum and the
+Content-Length text, back pressure from egress and the pinhole port, a third
+segment in flight, records that resolve late and revision B1. A form of the
+wrapper in which a free choice could hold back every descriptor and record
+offer up to cycle 10 passed 15 of its 27 steps in 196 s and was stopped, so
+``gap`` takes one fixed distance instead. The 12-bit limit of the change
+cannot be reached through the unit's inputs, because the unit sums the length
+changes of a segment in 10 bits. The units' own assertions are left out,
+because they do not hold in the cycle before the reset acts.
 
 Not covered
 -----------
@@ -969,8 +1054,8 @@ limit of 524,287 takes about 5,500 growing segments. A scratch variant of the
 seqmap run with eight PORT lines a segment and 5,460 steps reached
 ``DELTA_OVERFLOWS`` of 2 and passed on commit 2987e61's RTL, but it takes
 106,503 cycles (about 22 s), which the run time cannot afford. The delta
-overflow proof above takes the rule on the delta unit alone, and it is not
-decided yet.
+overflow proof above takes the rule on the delta unit alone, for runs of at
+most two segments, and its ``retransmission`` task fails on this RTL.
 
 By reading the RTL, a SYN without ACK that carries fields leaves them
 unedited (``stage3_edits_base`` in ``alg_delta``), where the model rewrites
