@@ -963,9 +963,11 @@ The proof therefore puts each gated flop on clk with that enable. The script
 gates and 198 flops). It stops, which fails the task, when the clock reaches
 anything but flop and memory clock pins, the gates' latches and ANDs and the
 triggers of assertions, when a gated clock reaches anything but flop clock
-pins, or when a latch is not part of a gate. The proof rests on the model
-being true to the kit's cell, which it does not check, and it ties scan_en
-low.
+pins, or when a latch is not part of a gate. On a scratch copy of the model
+without the latch (``GCLK = CLK & (ENA | SE)``) it stopped with ``clock
+reaches $and $996 port A``, and ``single`` ended in ERROR. The proof rests on
+the model being true to the kit's cell, which it does not check, and it ties
+scan_en low.
 
 ``make prove-delta`` on commit e7e8b84, run from a clean export of the commit
 on one core beside other jobs, took 386 s in all and gave these results. The

@@ -48,9 +48,7 @@ def parse(lines):
             _, port, signal = text.split(" ", 2)
             cell["ports"][port.lstrip("\\")] = (signal, number)
         elif cell is None and line.startswith("  connect "):
-            sides = tokens(text[len("connect "):])
-            if len(sides) == 2:
-                connects.append(tuple(sides))
+            connects.append(tokens(text[len("connect "):]))
     return cells, connects
 
 
@@ -68,9 +66,9 @@ def main(source, target, clock):
             signal = alias[signal]
         return signal
 
-    for left, right in connects:
-        if find(left) != find(right):
-            alias[find(left)] = find(right)
+    for sides in connects:
+        if len(sides) == 2 and find(sides[0]) != find(sides[1]):
+            alias[find(sides[0])] = find(sides[1])
     for cell in cells:
         for port, (signal, number) in cell["ports"].items():
             cell["ports"][port] = (find(signal), number)
@@ -99,6 +97,9 @@ def main(source, target, clock):
 
     # The clock and each latch output may reach only clock pins and the gates.
     latch_names = {cell["name"] for cell in latches.values()}
+    for sides in connects:
+        if len(sides) != 2 and any(find(token) in clocks | set(latches) | set(gates) for token in sides):
+            fail(f"clock or gate signal in a part of a connection: {' '.join(sides)}")
     for cell in cells:
         for port, (signal, _) in cell["ports"].items():
             for token in tokens(signal):
