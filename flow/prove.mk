@@ -4,8 +4,8 @@
 # after they are set. SymbiYosys reads the file list relative to formal/.
 
 PROVE := $(BUILD)/formal
-PROVE_TIMEOUT := 900
-DELTA_TASKS := single pair gap retransmission quiet pair_reach gap_reach
+PROVE_TIMEOUT := 1200
+DELTA_TASKS := single pair gap triple retransmission quiet pair_reach gap_reach triple_reach
 DELTA_EARLY := $(PROVE)/delta_early
 
 # The early compare flags a new delta_after of 524,287, one below the limit.

@@ -7,7 +7,9 @@ module alg_delta_overflow_check
   parameter int READ_CYCLE = 20,
   parameter bit RETRANSMISSIONS = 1'b0,
   // cycles between a descriptor's take and the offer of the next one
-  parameter int GAP = 0
+  parameter int GAP = 0,
+  // bypass sources that the run reaches: the write in stage 3, on its way to the flow unit, one cycle later
+  parameter bit [2:0] BYPASSES = 3'b000
 )
 (
   input logic clk
@@ -582,12 +584,21 @@ module alg_delta_overflow_check
       // A segment right behind a write of its own flow and direction takes the entry from the bypass.
       if (SEGMENTS > 1) begin
         cover (check_now && previous_wrote && desc.flow == previous_flow && desc.dir == previous_dir && overflow);
-        if (GAP == 0) begin
-          cover (u_delta.stage1_valid && u_delta.stage3_write && u_delta.stage3_flow == u_delta.stage1_flow);
-          cover (u_delta.stage1_valid && u_delta.fe_wr_valid && u_delta.fe_wr_flow == u_delta.stage1_flow);
-        end else begin
-          cover (u_delta.stage1_valid && u_delta.write1_valid && u_delta.write1_flow == u_delta.stage1_flow);
-        end
+      end
+      if (BYPASSES[0]) begin
+        cover (u_delta.stage1_valid && u_delta.stage3_write && u_delta.stage3_flow == u_delta.stage1_flow);
+      end
+      if (BYPASSES[1]) begin
+        cover (u_delta.stage1_valid && u_delta.fe_wr_valid && u_delta.fe_wr_flow == u_delta.stage1_flow);
+      end
+      if (BYPASSES[2]) begin
+        cover (u_delta.stage1_valid && !u_delta.stage3_write && !u_delta.fe_wr_valid && u_delta.write1_valid &&
+               u_delta.write1_flow == u_delta.stage1_flow);
+      end
+      // With three segments the read can meet two writes of its flow, and the younger one must win.
+      if (SEGMENTS > 2) begin
+        cover (u_delta.stage1_valid && u_delta.stage3_write && u_delta.stage3_flow == u_delta.stage1_flow &&
+               u_delta.write1_valid && u_delta.write1_flow == u_delta.stage1_flow);
       end
     end
   end
