@@ -864,17 +864,18 @@ Delta overflow proof
 No bench run reaches the 20-bit limit of delta_after, so the overflow rule of
 the flow entry (eslate-alg specification, Flow entry, and the
 ``DELTA_OVERFLOWS`` register of the interface specification) is checked by a
-property check of the delta unit instead. ``make prove-delta`` runs
-SymbiYosys on ``formal/delta_overflow.sby``, one task after another on one
-thread. The wrapper ``alg_delta_overflow_check`` drives ``alg_delta`` and
-``alg_regs`` from reset. The flow table is a model of two entries that starts
-from any entry the rules can leave (a half is either all zero, or has a change
-that is not zero and a delta before the boundary inside 20 bits) and answers
-each read two cycles later with every write made before the read's cycle. The
-descriptors and their records are free values, chosen once for the run, and
-the wrapper holds a reference of the rules that it updates at each segment's
-finalize. The registers of the two units that have no reset start from any
-value.
+property check of the delta unit instead. ``make prove-delta`` runs SymbiYosys
+on ``formal/delta_overflow.sby``, one task after another on one thread. A task
+that fails, is undecided or leaves no status fails the target, and so do all
+tasks still open after 1,200 s, when the target stops them. The wrapper
+``alg_delta_overflow_check`` drives ``alg_delta`` and ``alg_regs`` from reset.
+The flow table is a model of two entries that starts from any entry the rules
+can leave (a half is either all zero, or has a change that is not zero and a
+delta before the boundary inside 20 bits) and answers each read two cycles
+later with every write made before the read's cycle. The descriptors and their
+records are free values, chosen once for the run, and the wrapper holds a
+reference of the rules that it updates at each segment's finalize. The
+registers of the two units that have no reset start from any value.
 
 At every finalize the wrapper asserts the overflow event exactly when
 delta_after plus the change leaves 20 bits or the change leaves 12 bits, and
@@ -912,6 +913,10 @@ or write in flight, an empty finalized queue, no message waiting and no event
      - Two segments of at most one record each, the second offered three
        cycles after the unit takes the first, counter read in cycle 24
      - ``abc bmc3``, 27 cycles
+   * - ``triple``
+     - Three segments of at most one record each, each offered right after
+       the unit takes the one before, counter read in cycle 28
+     - ``abc bmc3``, 31 cycles
    * - ``retransmission``
      - As ``single``, with a segment that may lie before its boundary
      - ``abc bmc3``, 19 cycles
@@ -921,9 +926,9 @@ or write in flight, an empty finalized queue, no message waiting and no event
        It asserts that the unit stays idle and keeps fe_rd_valid,
        fe_wr_valid, fin_valid, pinhole_valid and its event outputs low.
      - ``abc pdr``, unbounded
-   * - ``pair_reach``, ``gap_reach``
-     - The cover statements of the ``pair`` and ``gap`` runs
-     - ``smtbmc yices``, 27 cycles
+   * - ``pair_reach``, ``gap_reach``, ``triple_reach``
+     - The cover statements of the ``pair``, ``gap`` and ``triple`` runs
+     - ``smtbmc yices``, 27, 27 and 31 cycles
 
 In every task but ``retransmission``, a segment whose length changes lies
 after its boundary.
@@ -944,8 +949,10 @@ limit, a ``DELTA_OVERFLOWS`` read that is not zero, the finalize of the last
 segment, and a segment right behind a write of its own flow and direction
 that overflows on the entry taken from the bypass. ``pair_reach`` also reaches
 the bypass from the write in stage 3 and from the write on its way to the flow
-unit, and ``gap_reach`` the bypass from the second write-back register. A
-cover that is not reached fails its task.
+unit, and ``gap_reach`` the bypass from the second write-back register alone.
+``triple_reach`` reaches a read that meets two writes of its flow, one in
+stage 3 and one in the second write-back register, where the younger must
+win. A cover that is not reached fails its task.
 
 The ring, the finalized queue, the pinhole queue and the descriptor and base
 registers of the delta unit, and the counters of the register block, load
@@ -969,8 +976,8 @@ reaches $and $996 port A``, and ``single`` ended in ERROR. The proof rests on
 the model being true to the kit's cell, which it does not check, and it ties
 scan_en low.
 
-``make prove-delta`` on commit e7e8b84, run from a clean export of the commit
-on one core beside other jobs, took 386 s in all and gave these results. The
+``make prove-delta`` on commit a493844, run from a clean export of the commit
+on one core beside other jobs, took 554 s in all and gave these results. The
 times are those of SymbiYosys's status files.
 
 .. list-table::
@@ -981,25 +988,31 @@ times are those of SymbiYosys's status files.
      - Time
    * - ``single``
      - PASS
-     - 35 s
+     - 31 s
    * - ``pair``
      - PASS
-     - 139 s
+     - 141 s
    * - ``gap``
      - PASS
-     - 59 s
+     - 57 s
+   * - ``triple``
+     - PASS
+     - 133 s
    * - ``retransmission``
      - FAIL in cycle 11 (below)
-     - 32 s
+     - 29 s
    * - ``quiet``
      - PASS
-     - 12 s
+     - 10 s
    * - ``pair_reach``
      - PASS, every cover reached
-     - 62 s
+     - 56 s
    * - ``gap_reach``
      - PASS, every cover reached
-     - 55 s
+     - 52 s
+   * - ``triple_reach``
+     - PASS, every cover reached
+     - 64 s
    * - ``single`` with the early compare
      - FAIL in cycle 9, as it must
      - 25 s
@@ -1031,19 +1044,20 @@ above the copy failed the overflow event assertion at the finalize in cycle 9,
 for an entry half with delta_after 524,287 and a segment after its boundary
 whose length does not change.
 
-The runs cover at most two segments of at most two records on either of two
-flows, with egress and the pinhole port always ready. They leave out segments
-with a Content-Length, carried tails, malformed and oversize segments, fields
-on a SYN without ACK (whose translation is not compared, because the rules
-leave the order of the clear and the read open), the checksum and the
-Content-Length text, back pressure from egress and the pinhole port, a third
-segment in flight, records that resolve late and revision B1. A form of the
-wrapper in which a free choice could hold back every descriptor and record
-offer up to cycle 10 passed 15 of its 27 steps in 196 s and was stopped, so
-``gap`` takes one fixed distance instead. The 12-bit limit of the change
-cannot be reached through the unit's inputs, because the unit sums the length
-changes of a segment in 10 bits. The units' own assertions are left out,
-because they do not hold in the cycle before the reset acts.
+The runs cover at most three segments on either of two flows, with at most two
+records a segment in ``pair`` and one in the others, and with egress and the
+pinhole port always ready. They leave out segments with a Content-Length,
+carried tails, malformed and oversize segments, fields on a SYN without ACK
+(whose translation is not compared, because the rules leave the order of the
+clear and the read open), the checksum and the Content-Length text, back
+pressure from egress and the pinhole port, records that resolve late and
+revision B1. A form of the wrapper in which a free choice could hold back
+every descriptor and record offer up to cycle 8 had checked 16 of its 27 steps
+after 196 s and was stopped, so ``gap`` takes one fixed distance instead. The 12-bit
+limit of the change cannot be reached through the unit's inputs, because the
+unit sums the length changes of a segment in 10 bits. The units' own
+assertions are left out, because they do not hold in the cycle before the
+reset acts.
 
 Not covered
 -----------
@@ -1057,7 +1071,7 @@ seqmap run with eight PORT lines a segment and 5,460 steps reached
 ``DELTA_OVERFLOWS`` of 2 and passed on commit 2987e61's RTL, but it takes
 106,503 cycles (about 22 s), which the run time cannot afford. The delta
 overflow proof above takes the rule on the delta unit alone, for runs of at
-most two segments, and its ``retransmission`` task fails on this RTL.
+most three segments, and its ``retransmission`` task fails on this RTL.
 
 By reading the RTL, a SYN without ACK that carries fields leaves them
 unedited (``stage3_edits_base`` in ``alg_delta``), where the model rewrites

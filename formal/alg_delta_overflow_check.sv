@@ -8,7 +8,8 @@ module alg_delta_overflow_check
   parameter bit RETRANSMISSIONS = 1'b0,
   // cycles between a descriptor's take and the offer of the next one
   parameter int GAP = 0,
-  // bypass sources that the run reaches: the write in stage 3, on its way to the flow unit, one cycle later
+  // bypass sources that the run must reach (bit 0 the write in stage 3, bit 1 the write on its way to the
+  // flow unit, bit 2 the same write a cycle later)
   parameter bit [2:0] BYPASSES = 3'b000
 )
 (
