@@ -1052,8 +1052,10 @@ carried tails, malformed and oversize segments, fields on a SYN without ACK
 clear and the read open), the checksum and the Content-Length text, back
 pressure from egress and the pinhole port, records that resolve late and
 revision B1. A form of the wrapper in which a free choice could hold back
-every descriptor and record offer up to cycle 8 had checked 16 of its 27 steps
-after 196 s and was stopped, so ``gap`` takes one fixed distance instead. The 12-bit
+every descriptor and record offer up to cycle 10 had checked 14 of its 27
+steps after 229 s, and one that held back only descriptors up to cycle 8 had
+checked 16 after 196 s. Both were stopped, so ``gap`` takes one fixed distance
+instead. The 12-bit
 limit of the change cannot be reached through the unit's inputs, because the
 unit sums the length changes of a segment in 10 bits. The units' own
 assertions are left out, because they do not hold in the cycle before the
