@@ -920,18 +920,24 @@ or write in flight, an empty finalized queue, no message waiting and no event
    * - ``retransmission``
      - As ``single``, with a segment that may lie before its boundary
      - ``abc bmc3``, 19 cycles
+   * - ``retransmission_inside``
+     - As ``retransmission``, with the delta before the boundary plus the
+       change of a segment before its boundary inside 20 bits
+     - ``abc bmc3``, 19 cycles
    * - ``quiet``
      - The delta unit alone, idle in the first cycle with every other
        register free, offered nothing, with free read data and ready signals.
        It asserts that the unit stays idle and keeps fe_rd_valid,
        fe_wr_valid, fin_valid, pinhole_valid and its event outputs low.
      - ``abc pdr``, unbounded
-   * - ``pair_reach``, ``gap_reach``, ``triple_reach``
-     - The cover statements of the ``pair``, ``gap`` and ``triple`` runs
-     - ``smtbmc yices``, 27, 27 and 31 cycles
+   * - ``pair_reach``, ``gap_reach``, ``triple_reach``,
+       ``retransmission_inside_reach``
+     - The cover statements of the ``pair``, ``gap``, ``triple`` and
+       ``retransmission_inside`` runs
+     - ``smtbmc yices``, 27, 27, 31 and 19 cycles
 
-In every task but ``retransmission``, a segment whose length changes lies
-after its boundary.
+In every task but the two retransmission tasks, a segment whose length
+changes lies after its boundary.
 
 The runs are short, but the check has no bound. The depth of each bounded
 task reaches the end of its run, so every cycle up to there is checked. From
@@ -952,7 +958,8 @@ the bypass from the write in stage 3 and from the write on its way to the flow
 unit, and ``gap_reach`` the bypass from the second write-back register alone.
 ``triple_reach`` reaches a read that meets two writes of its flow, one in
 stage 3 and one in the second write-back register, where the younger must
-win. A cover that is not reached fails its task.
+win. ``retransmission_inside_reach`` reaches a segment before its boundary
+whose length changes. A cover that is not reached fails its task.
 
 The ring, the finalized queue, the pinhole queue and the descriptor and base
 registers of the delta unit, and the counters of the register block, load
@@ -1034,7 +1041,10 @@ boundary. At its finalize in cycle 11 the unit pulses ``delta_overflow``,
 counts the field as unchanged and leaves the segment unedited, where the rules
 rewrite the field, translate the sequence number to 0x1107FFFA and count
 nothing. The task fails until the RTL drops the test before the boundary or
-the specification takes it up.
+the specification takes it up. ``retransmission_inside`` sets that case aside
+and passes, so apart from it the unit treats a segment before its boundary as
+the rules do: it edits the segment, translates it with the delta before the
+boundary, leaves the entry alone and counts nothing.
 
 The target also runs ``single`` on a copy of the RTL whose 20-bit compare
 flags a new delta_after from 524,287 on, one value early (the edit is

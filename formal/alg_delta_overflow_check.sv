@@ -6,6 +6,8 @@ module alg_delta_overflow_check
   parameter int FIELDS = 2,
   parameter int READ_CYCLE = 20,
   parameter bit RETRANSMISSIONS = 1'b0,
+  // segments before their boundary keep the delta before it plus their change inside 20 bits
+  parameter bit BEFORE_INSIDE = 1'b0,
   // cycles between a descriptor's take and the offer of the next one
   parameter int GAP = 0,
   // bypass sources that the run must reach (bit 0 the write in stage 3, bit 1 the write on its way to the
@@ -402,8 +404,13 @@ module alg_delta_overflow_check
 
   // Without RETRANSMISSIONS, every segment with a length change lies after its boundary.
   always_comb begin
+    logic signed [31:0] new_before;
+    new_before = 32'(own.delta_after) - 32'(own.change) + total;
     if (!RETRANSMISSIONS && !reset && check_now) begin
       assume (after || (total == 32'sd0));
+    end
+    if (BEFORE_INSIDE && !reset && check_now && !after) begin
+      assume ((new_before <= DELTA_MAX) && (new_before >= DELTA_MIN));
     end
   end
 
