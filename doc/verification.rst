@@ -983,8 +983,8 @@ reaches $and $996 port A``, and ``single`` ended in ERROR. The proof rests on
 the model being true to the kit's cell, which it does not check, and it ties
 scan_en low.
 
-``make prove-delta`` on commit a493844, run from a clean export of the commit
-on one core beside other jobs, took 554 s in all and gave these results. The
+``make prove-delta`` on commit 9fa23be, run from a clean export of the commit
+on one core beside other jobs, took 595 s in all and gave these results. The
 times are those of SymbiYosys's status files.
 
 .. list-table::
@@ -998,31 +998,37 @@ times are those of SymbiYosys's status files.
      - 31 s
    * - ``pair``
      - PASS
-     - 141 s
+     - 123 s
    * - ``gap``
      - PASS
-     - 57 s
+     - 52 s
    * - ``triple``
      - PASS
-     - 133 s
+     - 127 s
    * - ``retransmission``
      - FAIL in cycle 11 (below)
-     - 29 s
+     - 26 s
+   * - ``retransmission_inside``
+     - PASS
+     - 32 s
    * - ``quiet``
      - PASS
-     - 10 s
+     - 11 s
    * - ``pair_reach``
      - PASS, every cover reached
-     - 56 s
+     - 60 s
    * - ``gap_reach``
      - PASS, every cover reached
-     - 52 s
+     - 56 s
    * - ``triple_reach``
      - PASS, every cover reached
      - 64 s
+   * - ``retransmission_inside_reach``
+     - PASS, every cover reached
+     - 44 s
    * - ``single`` with the early compare
      - FAIL in cycle 9, as it must
-     - 25 s
+     - 21 s
 
 The ``retransmission`` task fails, and it stays in the target as a listed
 miss, so ``make prove-delta`` fails on this RTL. A segment before its boundary
@@ -1034,17 +1040,17 @@ was, so it changes no delta_after. The wrapper's reference, the reference
 model (``model/alg_model.py``) and the flow-entry model
 (``murphi/flow_entry.m``) therefore edit such a segment and count nothing. In
 the counterexample of the run above, the half of the segment's direction holds
-boundary 0x90810010, delta_after 523,966 and change -316, so the delta before
-the boundary is 524,282. The segment has sequence number 0x11000000, below the
-boundary, and one field that grows by 9 bytes, which gives 524,291 before the
+boundary 0x24030000, delta_after 524,283 and change 4, so the delta before the
+boundary is 524,279. The segment has sequence number 0x04030000, below the
+boundary, and one field that grows by 22 bytes, which gives 524,301 before the
 boundary. At its finalize in cycle 11 the unit pulses ``delta_overflow``,
 counts the field as unchanged and leaves the segment unedited, where the rules
-rewrite the field, translate the sequence number to 0x1107FFFA and count
+rewrite the field, translate the sequence number to 0x040AFFF7 and count
 nothing. The task fails until the RTL drops the test before the boundary or
 the specification takes it up. ``retransmission_inside`` sets that case aside
-and passes, so apart from it the unit treats a segment before its boundary as
-the rules do: it edits the segment, translates it with the delta before the
-boundary, leaves the entry alone and counts nothing.
+and passes, so apart from it the unit treats a segment before its boundary in
+that run as the rules do: it edits the segment, translates it with the delta
+before the boundary, leaves the entry alone and counts nothing.
 
 The target also runs ``single`` on a copy of the RTL whose 20-bit compare
 flags a new delta_after from 524,287 on, one value early (the edit is
