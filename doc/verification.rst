@@ -974,14 +974,14 @@ clock, so a gate's enable can only change at that edge, and a flop behind the
 gate loads at exactly those edges at which the enable (or scan_en) was high.
 The proof therefore puts each gated flop on clk with that enable. The script
 ``formal/clock_gate_enables.py`` makes the change on the flattened netlist (59
-gates and 198 flops). It stops, which fails the task, when the clock reaches
-anything but flop and memory clock pins, the gates' latches and ANDs and the
-triggers of assertions, when a gated clock reaches anything but flop clock
-pins, or when a latch is not part of a gate. On a scratch copy of the model
-without the latch (``GCLK = CLK & (ENA | SE)``) it stopped with ``clock
-reaches $and $996 port A``, and ``single`` ended in ERROR. The proof rests on
-the model being true to the kit's cell, which it does not check, and it ties
-scan_en low.
+gates and 198 flops with both units, 42 and 130 in ``quiet``). It stops, which
+fails the task, when the clock reaches anything but flop and memory clock
+pins, the gates' latches and ANDs and the triggers of assertions, when a gated
+clock reaches anything but flop clock pins, or when a latch is not part of a
+gate. On a scratch copy of the model without the latch (``GCLK = CLK & (ENA |
+SE)``) it stopped with ``clock reaches $and $996 port A``, and ``single``
+ended in ERROR. The proof rests on the model being true to the kit's cell,
+which it does not check, and it ties scan_en low.
 
 ``make prove-delta`` on commit 9fa23be, run from a clean export of the commit
 on one core beside other jobs, took 595 s in all and gave these results. The
