@@ -867,7 +867,7 @@ the flow entry (eslate-alg specification, Flow entry, and the
 property check of the delta unit instead. ``make prove-delta`` runs SymbiYosys
 on ``formal/delta_overflow.sby``, one task after another on one thread. A task
 that fails, is undecided or leaves no status fails the target, and so do all
-tasks still open after 1,200 s, when the target stops them. The wrapper
+tasks still open after 1,800 s, when the target stops them. The wrapper
 ``alg_delta_overflow_check`` drives ``alg_delta`` and ``alg_regs`` from reset.
 The flow table is a model of two entries that starts from any entry the rules
 can leave (a half is either all zero, or has a change that is not zero and a
@@ -917,6 +917,11 @@ or write in flight, an empty finalized queue, no message waiting and no event
      - Three segments of at most one record each, each offered right after
        the unit takes the one before, counter read in cycle 28
      - ``abc bmc3``, 31 cycles
+   * - ``late``
+     - Two segments of at most one record each, whose records a free choice
+       can hold back in every cycle up to cycle 5, so that a record can come
+       after its descriptor
+     - ``abc bmc3``, 27 cycles
    * - ``retransmission``
      - As ``single``, with a segment that may lie before its boundary
      - ``abc bmc3``, 19 cycles
@@ -930,11 +935,11 @@ or write in flight, an empty finalized queue, no message waiting and no event
        It asserts that the unit stays idle and keeps fe_rd_valid,
        fe_wr_valid, fin_valid, pinhole_valid and its event outputs low.
      - ``abc pdr``, unbounded
-   * - ``pair_reach``, ``gap_reach``, ``triple_reach``,
+   * - ``pair_reach``, ``gap_reach``, ``triple_reach``, ``late_reach``,
        ``retransmission_inside_reach``
-     - The cover statements of the ``pair``, ``gap``, ``triple`` and
-       ``retransmission_inside`` runs
-     - ``smtbmc yices``, 27, 27, 31 and 19 cycles
+     - The cover statements of the ``pair``, ``gap``, ``triple``, ``late``
+       and ``retransmission_inside`` runs
+     - ``smtbmc yices``, 27, 27, 31, 27 and 19 cycles
 
 In every task but the two retransmission tasks, a segment whose length
 changes lies after its boundary.
@@ -958,8 +963,9 @@ the bypass from the write in stage 3 and from the write on its way to the flow
 unit, and ``gap_reach`` the bypass from the second write-back register alone.
 ``triple_reach`` reaches a read that meets two writes of its flow, one in
 stage 3 and one in the second write-back register, where the younger must
-win. ``retransmission_inside_reach`` reaches a segment before its boundary
-whose length changes. A cover that is not reached fails its task.
+win. ``late_reach`` reaches a descriptor that the unit takes before the record
+of its segment, and ``retransmission_inside_reach`` a segment before its
+boundary whose length changes. A cover that is not reached fails its task.
 
 The ring, the finalized queue, the pinhole queue and the descriptor and base
 registers of the delta unit, and the counters of the register block, load
@@ -1066,12 +1072,13 @@ pinhole port always ready. They leave out segments with a Content-Length,
 carried tails, malformed and oversize segments, fields on a SYN without ACK
 (whose translation is not compared, because the rules leave the order of the
 clear and the read open), the checksum and the Content-Length text, back
-pressure from egress and the pinhole port, records that resolve late and
-revision B1. A form of the wrapper in which a free choice could hold back
-every descriptor and record offer up to cycle 10 had checked 14 of its 27
-steps after 229 s, and one that held back only descriptors up to cycle 8 had
-checked 16 after 196 s. Both were stopped, so ``gap`` takes one fixed distance
-instead. The 12-bit
+pressure from egress and the pinhole port, records that resolve after cycle 6
+and revision B1. A form of the wrapper in which a free choice could hold back
+every descriptor and record offer up to cycle 9 had checked 14 of its 27 steps
+after 229 s, and one that held back only descriptors up to cycle 7 had checked
+16 after 196 s. Both were stopped, so ``gap`` takes one fixed distance
+instead. With the records held back up to cycle 7, ``late`` passed in 522 s,
+which is too long for the target, so it holds them up to cycle 5. The 12-bit
 limit of the change cannot be reached through the unit's inputs, because the
 unit sums the length changes of a segment in 10 bits. The units' own
 assertions are left out, because they do not hold in the cycle before the

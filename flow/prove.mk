@@ -4,9 +4,9 @@
 # after they are set. SymbiYosys reads the file list relative to formal/.
 
 PROVE := $(BUILD)/formal
-PROVE_TIMEOUT := 1200
-DELTA_TASKS := single pair gap triple retransmission retransmission_inside quiet pair_reach gap_reach \
-  triple_reach retransmission_inside_reach
+PROVE_TIMEOUT := 1800
+DELTA_TASKS := single pair gap triple late retransmission retransmission_inside quiet pair_reach gap_reach \
+  triple_reach late_reach retransmission_inside_reach
 DELTA_EARLY := $(PROVE)/delta_early
 
 # The early compare flags a new delta_after of 524,287, one below the limit.

@@ -12,10 +12,13 @@ module alg_delta_overflow_check
   parameter int GAP = 0,
   // bypass sources that the run must reach (bit 0 the write in stage 3, bit 1 the write on its way to the
   // flow unit, bit 2 the same write a cycle later)
-  parameter bit [2:0] BYPASSES = 3'b000
+  parameter bit [2:0] BYPASSES = 3'b000,
+  // converters may hold back their offers up to this cycle
+  parameter int HOLD_END = 0
 )
 (
-  input logic clk
+  input logic                clk,
+  input logic [NUM_CONV-1:0] hold
 );
 
   localparam int RECORDS = SEGMENTS * FIELDS;
@@ -144,8 +147,11 @@ module alg_delta_overflow_check
     end
   end
 
-  // Edit summaries come in field order from the converters in turn, each offered as soon as it exists.
+  // Edit summaries come in field order from the converters in turn. Up to HOLD_END a free choice in each
+  // cycle can hold back the start of a converter's offer, which then stays until the unit takes it, so a
+  // record can come after its descriptor. Later offers start as soon as the record exists.
   logic [NUM_CONV-1:0] em_valid;
+  logic [NUM_CONV-1:0] em_open;
   logic [NUM_CONV-1:0] em_ready;
   edit_meta_t          em [NUM_CONV];
   logic [RECORD_W-1:0] records_taken;
@@ -157,12 +163,21 @@ module alg_delta_overflow_check
     for (int c = 0; c < NUM_CONV; c++) begin
       next_record[c] = records_taken + RECORD_W'((TURN_W'(c) >= turn) ? TURN_W'(c) - turn
                                                                        : TURN_W'(c + NUM_CONV) - turn);
-      em_valid[c] = running && (next_record[c] < record_start[SEGMENTS]);
+      em_valid[c] = running && (next_record[c] < record_start[SEGMENTS]) &&
+                    !((cycles < 6'(HOLD_END)) && hold[c] && !em_open[c]);
       em[c] = record_choice[(next_record[c] < RECORD_W'(RECORDS)) ? next_record[c] : '0];
     end
   end
 
   assign taken = em_valid & em_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      em_open <= '0;
+    end else begin
+      em_open <= em_valid & ~em_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -602,6 +617,9 @@ module alg_delta_overflow_check
       if (BYPASSES[2]) begin
         cover (u_delta.stage1_valid && !u_delta.stage3_write && !u_delta.fe_wr_valid && u_delta.write1_valid &&
                u_delta.write1_flow == u_delta.stage1_flow);
+      end
+      if (HOLD_END > 0) begin
+        cover (descriptors_sent != '0 && records_taken < record_start[1]);
       end
       // With three segments the read can meet two writes of its flow, and the younger one must win.
       if (SEGMENTS > 2) begin
