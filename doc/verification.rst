@@ -989,8 +989,8 @@ SE)``) it stopped with ``clock reaches $and $996 port A``, and ``single``
 ended in ERROR. The proof rests on the model being true to the kit's cell,
 which it does not check, and it ties scan_en low.
 
-``make prove-delta`` on commit 9fa23be, run from a clean export of the commit
-on one core beside other jobs, took 595 s in all and gave these results. The
+``make prove-delta`` on commit f361483, run from a clean export of the commit
+on one core beside other jobs, took 839 s in all and gave these results. The
 times are those of SymbiYosys's status files.
 
 .. list-table::
@@ -1001,40 +1001,46 @@ times are those of SymbiYosys's status files.
      - Time
    * - ``single``
      - PASS
-     - 31 s
+     - 37 s
    * - ``pair``
      - PASS
-     - 123 s
+     - 131 s
    * - ``gap``
      - PASS
-     - 52 s
+     - 58 s
    * - ``triple``
      - PASS
-     - 127 s
+     - 117 s
+   * - ``late``
+     - PASS
+     - 202 s
    * - ``retransmission``
      - FAIL in cycle 11 (below)
-     - 26 s
+     - 30 s
    * - ``retransmission_inside``
      - PASS
-     - 32 s
+     - 37 s
    * - ``quiet``
      - PASS
      - 11 s
    * - ``pair_reach``
      - PASS, every cover reached
-     - 60 s
+     - 59 s
    * - ``gap_reach``
      - PASS, every cover reached
-     - 56 s
+     - 54 s
    * - ``triple_reach``
      - PASS, every cover reached
-     - 64 s
+     - 58 s
+   * - ``late_reach``
+     - PASS, every cover reached
+     - 42 s
    * - ``retransmission_inside_reach``
      - PASS, every cover reached
-     - 44 s
+     - 40 s
    * - ``single`` with the early compare
      - FAIL in cycle 9, as it must
-     - 21 s
+     - 25 s
 
 The ``retransmission`` task fails, and it stays in the target as a listed
 miss, so ``make prove-delta`` fails on this RTL. A segment before its boundary
@@ -1046,17 +1052,18 @@ was, so it changes no delta_after. The wrapper's reference, the reference
 model (``model/alg_model.py``) and the flow-entry model
 (``murphi/flow_entry.m``) therefore edit such a segment and count nothing. In
 the counterexample of the run above, the half of the segment's direction holds
-boundary 0x24030000, delta_after 524,283 and change 4, so the delta before the
-boundary is 524,279. The segment has sequence number 0x04030000, below the
-boundary, and one field that grows by 22 bytes, which gives 524,301 before the
-boundary. At its finalize in cycle 11 the unit pulses ``delta_overflow``,
-counts the field as unchanged and leaves the segment unedited, where the rules
-rewrite the field, translate the sequence number to 0x040AFFF7 and count
-nothing. The task fails until the RTL drops the test before the boundary or
-the specification takes it up. ``retransmission_inside`` sets that case aside
-and passes, so apart from it the unit treats a segment before its boundary in
-that run as the rules do: it edits the segment, translates it with the delta
-before the boundary, leaves the entry alone and counts nothing.
+boundary 0x500093CC, delta_after -524,158 and change 117, so the delta before
+the boundary is -524,275. The segment has sequence number 0x2000834D, below
+the boundary, and one field that shrinks by 20 bytes, which gives -524,295
+before the boundary. At its finalize in cycle 11 the unit pulses
+``delta_overflow``, counts the field as unchanged and leaves the segment
+unedited, where the rules rewrite the field, translate the sequence number to
+0x1FF8835A and count nothing. The task fails until the RTL drops the test
+before the boundary or the specification takes it up.
+``retransmission_inside`` sets that case aside and passes, so apart from it
+the unit treats a segment before its boundary in that run as the rules do: it
+edits the segment, translates it with the delta before the boundary, leaves
+the entry alone and counts nothing.
 
 The target also runs ``single`` on a copy of the RTL whose 20-bit compare
 flags a new delta_after from 524,287 on, one value early (the edit is
