@@ -175,6 +175,8 @@ module alg_ingress
   logic [7:0] seg_base_word;
   logic [8:0] reserve_ptr;
   logic [8:0] reserve_plus;
+  logic [7:0] reserve_last;
+  logic [7:0] first_word;
   logic [8:0] stage_used;
   logic       staging_room;
   logic       new_word;
@@ -187,8 +189,6 @@ module alg_ingress
   logic       head_in_order;
   logic       head_abort_kind;
   logic       head_stray;
-  logic       head_new_word;
-  logic       head_closes;
   logic       head_needs_ctx;
   (* keep *) logic head_opens;
   (* keep *) logic head_first;
@@ -202,7 +202,7 @@ module alg_ingress
 
   assign stage_used = reserve_ptr - rd_ptr_q;
   assign staging_room = staging_room_q;
-  assign new_word = head_new_word;
+  assign new_word = ~half;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -215,29 +215,35 @@ module alg_ingress
   end
 
   // The pass decision reaches every register of the ingress, the flow unit's
-  // beat buffer and the staging writer, so it only combines registered head
-  // flags with the room flags.
-  assign room = ~(head_new_word & ~staging_room) & ~(head_closes & ~word_close_room) &
+  // beat buffer and the staging writer, so it only combines registered flags
+  // with the room flags. A beat in a high half closes a staging word.
+  assign room = ~(new_word & ~staging_room) & ~(half & ~word_close_room) &
                 ~(head_needs_ctx & ~ctx_room);
 
-  // An abort closes a half word, so it needs the same room as a closing beat.
-  assign abort_now = f_room & head_abort_kind & word_close_room;
+  assign abort_now = f_room & head_abort_kind;
   assign stray_now = head_stray;
   assign pass_now = f_room & head_in_order & room;
   assign pop = stray_now | pass_now;
   assign stray = stray_now;
 
   // reserve_plus holds reserve_ptr + 1, so the pass decision only picks
-  // between registers and never enters an incrementer.
+  // between registers and never enters an incrementer. reserve_last holds the
+  // word of the last low-half beat, where a beat in a high half goes.
   always_ff @(posedge clk) begin
     if (reset) begin
       reserve_ptr <= 9'd0;
       reserve_plus <= 9'd1;
+      reserve_last <= 8'hff;
     end else if (pass_now & new_word) begin
       reserve_ptr <= reserve_plus;
       reserve_plus <= reserve_ptr + 9'd2;
+      reserve_last <= reserve_ptr[7:0];
     end
   end
+
+  // Beats are staged back to back across segments, so the word of a first
+  // beat follows from its half alone.
+  assign first_word = new_word ? reserve_ptr[7:0] : reserve_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -247,10 +253,9 @@ module alg_ingress
     end else begin
       if (abort_now) begin
         open <= 1'b0;
-        half <= 1'b0;
       end else if (pass_now) begin
         open <= ~head_eop;
-        half <= head_eop ? 1'b0 : ~(head_sop ? 1'b0 : half);
+        half <= ~half;
         if (head_sop) begin
           index <= 9'd1;
         end else if (~index[8]) begin
@@ -285,7 +290,7 @@ module alg_ingress
     seg_proto <= head_proto;
     seg_hdr_len <= head_hdr_len;
     seg_flags <= head_flags;
-    seg_base_word <= reserve_ptr[7:0];
+    seg_base_word <= first_word;
   end
 
   // beat out
@@ -309,7 +314,7 @@ module alg_ingress
   assign beat_proto = head_first ? head_proto : seg_proto;
   assign beat_hdr_len = head_first ? head_hdr_len : seg_hdr_len;
   assign beat_flags = head_first ? head_flags : seg_flags;
-  assign beat_base_word = head_first ? reserve_ptr[7:0] : seg_base_word;
+  assign beat_base_word = head_first ? first_word : seg_base_word;
   assign beat_new_word = new_word & ~head_abort;
 
   // head flags and the context read at the head
@@ -326,27 +331,22 @@ module alg_ingress
     logic in_order;
     logic abort_kind;
     logic stray;
-    logic new_word;
-    logic closes;
     logic needs_ctx;
   } head_flags_t;
 
   function automatic head_flags_t flags_of(input logic valid, input logic sop, input logic eop,
-                                           input logic open_after, input logic half_after);
+                                           input logic open_after);
     head_flags_t flags;
     flags.opens = valid & sop & ~open_after;
     flags.first_wait = valid & sop & ~eop & ~open_after;
     flags.in_order = valid & (sop ? ~open_after : open_after);
     flags.abort_kind = valid & sop & open_after;
     flags.stray = valid & ~sop & ~open_after;
-    flags.new_word = sop | ~half_after;
-    flags.closes = (sop | ~half_after) & eop;
     flags.needs_ctx = sop & ~eop;
     return flags;
   endfunction
 
   logic        open_next;
-  logic        half_next;
   logic        head_kept;
   logic        head_sop_kept;
   logic        head_eop_kept;
@@ -358,20 +358,17 @@ module alg_ingress
 
   always_comb begin
     open_next = open;
-    half_next = half;
     if (abort_now) begin
       open_next = 1'b0;
-      half_next = 1'b0;
     end else if (pass_now) begin
       open_next = ~head_eop;
-      half_next = head_eop ? 1'b0 : ~(head_sop ? 1'b0 : half);
     end
     head_kept = pop ? (count == 2'd2) : (count != 2'd0);
     head_sop_kept = pop ? other_sop : head_sop;
     head_eop_kept = pop ? other_eop : head_eop;
     take_input = in_ready & ((count == 2'd0) | (pop & (count == 2'd1)));
-    flags_kept = flags_of(head_kept, head_sop_kept, head_eop_kept, open_next, half_next);
-    flags_input = flags_of(1'b1, in_sop, in_eop, open_next, half_next);
+    flags_kept = flags_of(head_kept, head_sop_kept, head_eop_kept, open_next);
+    flags_input = flags_of(1'b1, in_sop, in_eop, open_next);
     // When the input is taken nothing else is left for the head, so the kept
     // flags with a valid term are low then, and the others are don't-care
     // without a beat. in_valid therefore only gates the valid terms of the
@@ -390,16 +387,12 @@ module alg_ingress
       head_in_order <= 1'b0;
       head_abort_kind <= 1'b0;
       head_stray <= 1'b0;
-      head_new_word <= 1'b1;
-      head_closes <= 1'b0;
       head_needs_ctx <= 1'b0;
     end else begin
       first_wait <= flags_next.first_wait;
       head_in_order <= flags_next.in_order;
       head_abort_kind <= flags_next.abort_kind;
       head_stray <= flags_next.stray;
-      head_new_word <= flags_next.new_word;
-      head_closes <= flags_next.closes;
       head_needs_ctx <= flags_next.needs_ctx;
     end
   end
@@ -438,8 +431,6 @@ module alg_ingress
       assert (head_in_order == (head_valid & (head_sop ? ~open : open)));
       assert (head_abort_kind == (head_valid & head_sop & open));
       assert (head_stray == (head_valid & ~head_sop & ~open));
-      assert (!head_valid || (head_new_word == (head_sop | ~half)));
-      assert (!head_valid || (head_closes == ((head_sop | ~half) & head_eop)));
       assert (!head_valid || (head_needs_ctx == (head_sop & ~head_eop)));
     end
   end

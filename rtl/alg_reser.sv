@@ -79,7 +79,7 @@ module alg_reser
     logic [FLOW_W-1:0] flow;
     logic              dir;
     logic              proto;
-    logic [OFS_W-1:0]  in_words;
+    logic [OFS_W-1:0]  in_beats;
     logic [OFS_W-1:0]  tail_start;
     logic [OFS_W-1:0]  out_len;
     logic [31:0]       seq;
@@ -297,21 +297,21 @@ module alg_reser
 
   assign segment_tail_slot = segment_head ^ segment_count[0];
 
-  // The word count and tail start are worked out from fin a cycle early. The
+  // The beat count and tail start are worked out from fin a cycle early. The
   // delta unit fills the input length and tails at issue, several cycles before
   // the segment is offered, and a push never follows a push, so fin shows the
   // same segment in the cycle before every push.
-  logic [OFS_W-1:0] copy_in_words;
+  logic [OFS_W-1:0] copy_in_beats;
   logic [OFS_W-1:0] copy_tail_start;
 
   always_ff @(posedge clk) begin
-    copy_in_words <= (fin.in_len + OFS_W'(31)) >> 5;
+    copy_in_beats <= (fin.in_len + OFS_W'(15)) >> 4;
     copy_tail_start <= fin.in_len - OFS_W'((fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0);
   end
 
   always_ff @(posedge clk) begin
     if (!segment_reset && segment_push) begin
-      assert (copy_in_words == ((fin.in_len + OFS_W'(31)) >> 5));
+      assert (copy_in_beats == ((fin.in_len + OFS_W'(15)) >> 4));
       assert (copy_tail_start == (fin.in_len - OFS_W'((fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0)));
     end
   end
@@ -320,7 +320,7 @@ module alg_reser
     segment_new.flow = fin.flow;
     segment_new.dir = fin.dir;
     segment_new.proto = fin.proto;
-    segment_new.in_words = copy_in_words;
+    segment_new.in_beats = copy_in_beats;
     segment_new.out_len = fin.out_len;
     segment_new.seq = fin.seq;
     segment_new.ack = fin.ack;
@@ -1035,9 +1035,10 @@ module alg_reser
   logic [8:0]   word_free;
   logic [8:0]   word_next_read;
   logic [8:0]   word_after_read;
-  // one-hot pointer to the oldest word, and two copies for the first-beat path
+  // one-hot pointer to the oldest word, and two copies for the first-beat path,
+  // each with a low-half and a high-half pick
   logic [2:0]   free_pick;
-  (* keep *) logic [5:0] first_pick;
+  (* keep *) logic [11:0] first_pick;
   logic [1:0]   load_slot;
   logic         read_pending;
   logic [1:0]   word_freed_now;
@@ -1049,6 +1050,8 @@ module alg_reser
   logic [1:0]   words_claimed_now;
   logic         word0_valid;
   logic         word1_valid;
+  logic         read_go;
+  logic         read_open;
 
   // Words loaded and words read but not yet freed are counted in registers of
   // their own. The words that a pass frees are worked out in the next cycle from
@@ -1060,13 +1063,33 @@ module alg_reser
   assign free_pick_now = pick_add(free_pick, word_freed_now);
   assign word0_valid = words_held_now != 2'd0;
   assign word1_valid = words_held_now[1];
+
+  // A word whose low half is written can be read, and stg_wr_ptr counts beats,
+  // so a word is readable once the count passes its low half. A word read
+  // before its high half arrived is stale. It is the newest word held, no
+  // later word can be read until its high half is written, and it is read
+  // again into its own slot, ahead of any other read, once it is.
+  logic       stale;
+  logic [1:0] stale_slot;
+  logic [7:0] stale_addr;
+  logic       refresh_ready;
+  logic       refresh_pending;
+  logic       refresh_go;
+  logic       stale_only;
+
   // The select stage builds its window from the held words, so no word is read
   // while that stage holds a pass that does not move on. A word freed by a pass
   // is then replaced at the earliest two cycles after the pass left the stage.
-  assign stg_rd_valid = !stg_write_slot && (word_next_read != stg_wr_ptr) &&
-                        (words_claimed_now != 2'(WORD_DEPTH)) && !(select_valid && !advance);
-  assign stg_rd_addr = word_next_read[7:0];
+  assign read_go = !stg_write_slot && !(select_valid && !advance);
+  assign refresh_go = read_go && refresh_ready && !refresh_pending;
+  assign stg_rd_valid = refresh_go || (read_go && !stale && ({word_next_read[7:0], 1'b0} != stg_wr_ptr) &&
+                                       (words_claimed_now != 2'(WORD_DEPTH)));
+  assign stg_rd_addr = refresh_ready ? stale_addr : word_next_read[7:0];
   assign stg_rd_ptr = word_free;
+  assign read_open = stg_wr_ptr == {word_next_read[7:0], 1'b1};
+  assign stale_only = stale && (words_held_now == 2'd1);
+
+  logic read_open_q;
 
   always_ff @(posedge clk) begin
     if (steer_reset) begin
@@ -1075,11 +1098,18 @@ module alg_reser
       word_after_read <= 9'd1;
       load_slot <= '0;
       read_pending <= 1'b0;
+      read_open_q <= 1'b0;
+      refresh_pending <= 1'b0;
+      refresh_ready <= 1'b0;
+      stale <= 1'b0;
       words_held <= '0;
       words_claimed <= '0;
     end else begin
-      read_pending <= stg_rd_valid;
-      if (stg_rd_valid) begin
+      read_pending <= stg_rd_valid && !refresh_go;
+      read_open_q <= read_open;
+      refresh_pending <= refresh_go;
+      refresh_ready <= stale && !refresh_go && !refresh_pending && (stg_wr_ptr != {stale_addr, 1'b1});
+      if (stg_rd_valid && !refresh_go) begin
         // The next address is counted ahead, so a read only moves it on.
         word_next_read <= word_after_read;
         word_after_read <= word_after_read + 1'b1;
@@ -1087,11 +1117,36 @@ module alg_reser
       if (read_pending) begin
         load_slot <= slot_add(load_slot, 2'd1);
       end
+      if (read_pending && read_open_q) begin
+        stale <= 1'b1;
+      end else if (refresh_pending) begin
+        stale <= 1'b0;
+      end
       words_held <= words_held_now + {1'b0, read_pending};
-      words_claimed <= words_claimed_now + {1'b0, stg_rd_valid};
+      words_claimed <= words_claimed_now + {1'b0, stg_rd_valid && !refresh_go};
       // The free pointer to the front moves one cycle after the free. This only
       // delays the front's room.
       word_free <= word_free + 9'(word_freed_now);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending && read_open_q) begin
+      stale_slot <= load_slot;
+    end
+    if (stg_rd_valid && !refresh_go) begin
+      stale_addr <= word_next_read[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!steer_reset && stale) begin
+      assert (word_next_read[7:0] == stale_addr + 8'd1);
+      assert (load_slot == slot_add(stale_slot, 2'd1));
+      assert (words_held_now != 2'd0);
+    end
+    if (!steer_reset && read_pending) begin
+      assert (!stale);
     end
   end
 
@@ -1106,38 +1161,43 @@ module alg_reser
   // The first-beat path needs the oldest word in the cycle after a free. A pass
   // keeps the select and pick stages busy for two cycles, so in the two cycles
   // before a first beat only a one-beat segment that left by that path can have
-  // freed words, and the copies take only those frees. Each copy is a block of
-  // its own with keep, which stops synthesis from merging the copies back into
-  // one flop.
+  // freed words, and the copies take only those frees. A one-beat segment in a
+  // low half frees nothing, because the next segment starts in its word. Each
+  // copy is a block of its own with keep, which stops synthesis from merging the
+  // copies back into one flop.
   // Both candidates are added up before the one-beat start picks one, because
   // that start comes late through the first-beat decision.
   logic [2:0] first_free;
   logic [2:0] first_single;
   logic [POS_W-1:0] steer_words;
+  logic       steer_kept;
+  logic       steer_half;
   logic       start_single;
 
   assign first_free = pick_add(free_pick, free_end_part);
-  assign first_single = pick_add(first_free, 2'(steer_words));
+  assign first_single = pick_add(first_free, {1'b0, steer_half});
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_first_pick
     (* keep *) always_ff @(posedge clk) begin
       if (steer_reset) begin
-        first_pick[3*copy +: 3] <= 3'b001;
+        first_pick[6*copy +: 6] <= 6'b000001;
       end else if (start_single) begin
-        first_pick[3*copy +: 3] <= first_single;
+        first_pick[6*copy +: 6] <= steer_half ? {3'b000, first_single} : {first_single, 3'b000};
       end else begin
-        first_pick[3*copy +: 3] <= first_free;
+        first_pick[6*copy +: 6] <= steer_half ? {first_free, 3'b000} : {3'b000, first_free};
       end
     end
   end
 
+  // The stale word is read again whenever a refresh is due, and the refresh
+  // data goes back to its own slot.
   for (genvar slot = 0; slot < WORD_DEPTH; slot++) begin : g_word
     logic         word_clk;
     logic [255:0] word_q;
 
     alg_clock_gate u_word_gate (
       .clk    (clk),
-      .enable (read_pending && (load_slot == 2'(slot))),
+      .enable ((read_pending && (load_slot == 2'(slot))) || (refresh_pending && (stale_slot == 2'(slot)))),
       .scan_en(scan_en),
       .gclk   (word_clk)
     );
@@ -1257,6 +1317,17 @@ module alg_reser
 
   logic                    oversize_loaded;
   logic signed [POS_W-4:0] steer_last_beat;
+  logic                    half_next;
+  logic [POS_W-4:0]        next_span;
+  logic [POS_W-4:0]        oversize_span;
+
+  // A segment starts in the high half of its first word (steer_half) when the
+  // one before ended in a low half. Its span counts beats from the low half of
+  // its first word to its end, so the last word is shared with the next
+  // segment when the span is odd (steer_kept).
+  assign half_next = steer_start ? steer_half : steer_kept;
+  assign next_span = (POS_W-3)'(next_segment.in_beats) + (POS_W-3)'(half_next);
+  assign oversize_span = (POS_W-3)'((oversize_len[oversize_head] + 16'd15) >> 4) + (POS_W-3)'(steer_half);
 
   always_ff @(posedge steer_length_clk) begin
     if (oversize_arrive) begin
@@ -1264,7 +1335,8 @@ module alg_reser
       steer_len_known <= oversize_loaded;
       steer_len <= oversize_len[oversize_head];
       steer_last_beat <= last_beat(oversize_len[oversize_head]);
-      steer_words <= (oversize_len[oversize_head] + 16'd31) >> 5;
+      steer_words <= POS_W'(oversize_span >> 1) + POS_W'(oversize_span[0]);
+      steer_kept <= oversize_span[0];
     end else begin
       oversize_loaded <= 1'b0;
       steer_last_beat <= last_beat(POS_W'(next_segment.out_len));
@@ -1274,7 +1346,8 @@ module alg_reser
       steer_tail_in_slot <= next_segment.tail_in_slot;
       steer_len_known <= !next_segment.oversize;
       steer_len <= POS_W'(next_segment.out_len);
-      steer_words <= POS_W'(next_segment.in_words);
+      steer_words <= POS_W'(next_span >> 1) + POS_W'(next_span[0]);
+      steer_kept <= next_span[0];
       steer_tail_start <= POS_W'(next_segment.tail_start);
       steer_tail_last <= 2'((next_segment.tail_out_len - 7'd1) >> 4);
     end
@@ -1408,8 +1481,10 @@ module alg_reser
   assign steer_needs_tail = (a_in && head_edit[0].from_tail) || (b_in && head_edit[1].from_tail);
 
   // Steering needs every edit that can start in the beat, so it waits for the next
-  // one unless a known edit already runs past the beat.
-  assign steer_known = steer_tail_mode || steer_prepass_done || (head_valid[0] && !(a_in && a_done)) ||
+  // one unless a known edit already runs past the beat. No edit starts in the
+  // first beat, which the header fills, so that beat never waits, and it needs
+  // only the word that holds it.
+  assign steer_known = steer_tail_mode || steer_prepass_done || steer_at_first || (head_valid[0] && !(a_in && a_done)) ||
                     (head_valid[1] && !(b_in && b_done)) || head_valid[2];
   assign split_third = a_in && a_done && b_in && b_done && c_in;
   assign split_shrink = a_in && a_starts && head_edit[0].shrink && b_in && b_done && head_edit[1].shrink;
@@ -1433,8 +1508,13 @@ module alg_reser
   assign steer_out_last = !steer_tail_mode && steer_beat_end && steer_len_known && end_reaches_len;
   assign steer_to_tail = steer_out_last && steer_trim;
   assign steer_last = steer_tail_mode ? (steer_tail_beat == steer_tail_last) : (steer_out_last && !steer_to_tail);
-  assign source_word = steer_source >> 5;
-  assign steer_avail = word0_valid && (word1_valid || (steer_len_known && steer_word_last));
+  // source in word steps from the low half of the segment's first word
+  logic [POS_W-1:0] source_abs;
+
+  assign source_abs = steer_source + {11'd0, steer_half, 4'd0};
+  assign source_word = source_abs >> 5;
+  assign steer_avail = word0_valid && (word1_valid || steer_at_first || (steer_len_known && steer_word_last)) &&
+                       !(stale_only && steer_half && steer_at_first);
   assign steer_go = steer_active && steer_known && steer_avail && advance && (!steer_needs_tail || tail_loaded) &&
                     !(steer_at_second && !segment_csum_ready[segment_head]);
 
@@ -1487,32 +1567,37 @@ module alg_reser
 
   // Words freed by this cycle's pass, for the next cycle: a pass within a
   // segment frees the words that the source moved past, and the last pass or a
-  // one-beat segment that already left frees the rest of the segment.
+  // one-beat segment that already left frees the rest of the segment. A
+  // segment whose first beat left from the high half of its first word frees
+  // that word as steering starts at its second beat.
   logic       free_move;
   logic       free_end;
   logic [1:0] free_end_count;
   logic [1:0] free_source;
+  logic       steer_begin;
+
+  assign steer_begin = steer_start && !(head_first_gone && head_single);
 
   always_ff @(posedge clk) begin
     if (steer_reset) begin
       free_move <= 1'b0;
       free_end <= 1'b0;
     end else begin
-      free_move <= steer_go && !steer_last;
+      free_move <= (steer_go && !steer_last) || steer_begin;
       free_end <= (steer_go && steer_last) || start_single;
     end
   end
 
   always_ff @(posedge clk) begin
-    free_end_count <= start_single ? 2'(steer_words) : 2'(steer_words - source_word);
-    free_source <= steer_source[6:5];
+    free_end_count <= start_single ? {1'b0, steer_half} : 2'(steer_words - source_word - POS_W'(steer_kept));
+    free_source <= steer_begin ? 2'd0 : source_abs[6:5];
   end
 
   always_comb begin
     if (free_end) begin
       word_freed_now = free_end_count;
     end else if (free_move) begin
-      word_freed_now = 2'(steer_source[6:5] - free_source);
+      word_freed_now = 2'(source_abs[6:5] - free_source);
     end else begin
       word_freed_now = 2'd0;
     end
@@ -1520,15 +1605,19 @@ module alg_reser
 
   assign free_end_part = free_end ? free_end_count : 2'd0;
 
-  // first 16 bytes of the oldest word, for the first-beat path
+  // first 16 bytes of the next segment, from either half of the oldest word,
+  // for the first-beat path
   logic [127:0] first_bytes;
 
   always_comb begin
     first_bytes = '0;
     for (int part = 0; part < 2; part++) begin
       for (int slot = 0; slot < WORD_DEPTH; slot++) begin
-        if (first_pick[3*part + slot]) begin
+        if (first_pick[6*part + slot]) begin
           first_bytes[64*part +: 64] = first_bytes[64*part +: 64] | word_mem[slot][64*part +: 64];
+        end
+        if (first_pick[6*part + 3 + slot]) begin
+          first_bytes[64*part +: 64] = first_bytes[64*part +: 64] | word_mem[slot][128 + 64*part +: 64];
         end
       end
     end
@@ -1999,7 +2088,7 @@ module alg_reser
   assign fast_new = (segment_count == 2'd0) && fin_valid && !prepass_busy;
   assign fast_head = steer_start && !segment_head_done[segment_head];
   assign fast = (fast_new || fast_head) && !steer_active && !select_valid && !pick_valid && !merge_valid &&
-                word0_valid && advance;
+                word0_valid && advance && !(stale_only && steer_half);
   assign head_first_gone = segment_head_done[segment_head] || (fast && fast_head);
   assign head_single = !steer_segment.oversize && (steer_segment.out_len <= OFS_W'(16)) && (steer_segment.tail_out_len == '0);
   assign next_load = steer_start || (steer_go && steer_last && steer_chain);
@@ -2118,6 +2207,24 @@ module alg_reser
   assign segment_pop = (steer_go && steer_last) || start_single;
   assign oversize_pop = segment_pop && (start_single ? steer_segment.oversize : steer_oversize);
 
+  // half of the word in which the steering segment, or the next one to start,
+  // begins
+  always_ff @(posedge clk) begin
+    if (steer_reset) begin
+      steer_half <= 1'b0;
+    end else if (start_single) begin
+      steer_half <= !steer_half;
+    end else if (steer_go && steer_last) begin
+      steer_half <= steer_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!steer_reset && start_single) begin
+      assert (steer_segment.in_beats == OFS_W'(1));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (steer_reset) begin
       segment_head <= 1'b0;
@@ -2138,7 +2245,7 @@ module alg_reser
       if (prepass_finish) begin
         segment_prepass_done[prepass_entry] <= 1'b1;
       end
-      if (steer_start && !(head_first_gone && head_single)) begin
+      if (steer_begin) begin
         steer_active <= 1'b1;
       end else if (steer_go && steer_last && !steer_chain) begin
         steer_active <= 1'b0;
@@ -2274,7 +2381,7 @@ module alg_reser
   // oversize length arrives.
   always_ff @(posedge clk) begin
     if (next_load) begin
-      steer_word_last <= next_segment.in_words <= OFS_W'(1);
+      steer_word_last <= next_span <= (POS_W-3)'(2);
     end else if (oversize_arrive) begin
       steer_word_last <= 1'b0;
     end else begin
@@ -2597,7 +2704,7 @@ module alg_reser
 
   for (genvar copy = 0; copy < 4; copy++) begin : g_select_offset
     (* keep *) always_ff @(posedge select_clk) begin
-      select_offset[5*copy +: 5] <= steer_source[4:0];
+      select_offset[5*copy +: 5] <= source_abs[4:0];
     end
   end
 
@@ -2996,6 +3103,13 @@ module alg_reser
     end
   end
 
+  // The header fills the first beat, so no edit starts there.
+  always_ff @(posedge clk) begin
+    if (!output_reset && edit_push) begin
+      assert (edit_new.start >= OFS_W'(16));
+    end
+  end
+
   // No field shrinks by more than 12 bytes (23 to 11), so one shrinking edit a pass
   // keeps every source byte of the pass inside the 32-byte window.
   always_ff @(posedge clk) begin
@@ -3063,8 +3177,10 @@ module alg_reser
     end
     if (!output_reset && fast) begin
       assert (8'(word_free + 9'(word_freed_now)) == (fast_new ? fin.base_word : segment_base[segment_head]));
-      assert (first_pick[2:0] == free_pick_now);
-      assert (first_pick[5:3] == free_pick_now);
+      for (int copy = 0; copy < 2; copy++) begin
+        assert ((first_pick[6*copy +: 3] | first_pick[6*copy + 3 +: 3]) == free_pick_now);
+        assert ((first_pick[6*copy + 3 +: 3] != 3'b000) == steer_half);
+      end
     end
   end
 

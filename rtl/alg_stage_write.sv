@@ -1,4 +1,9 @@
-// Staging writer, pairing beats into 32-byte words with one word of queue
+// Staging writer. Beats are packed into 32-byte words across segment ends, so
+// a segment can start in the high half of a word, and every high-half beat
+// closes its word. A segment's last beat in a low half waits a cycle for the
+// next segment's first beat and is written alone if none comes, with its high
+// half written later on its own. wr_ptr counts beats written, so the reader can
+// tell a word whose high half is still missing.
 module alg_stage_write (
   input  logic         clk,
   input  logic         reset,
@@ -27,40 +32,67 @@ module alg_stage_write (
 );
 
   logic         half_valid;
+  logic         half_end;
+  logic         half_os;
   logic [127:0] half_data;
   logic         queue_valid;
   logic [3:0]   queue_pick;
   logic [255:0] queue_data;
   logic [7:0]   queue_addr;
+  logic         queue_pair;
   logic         queue_os_end;
   logic [7:0]   form_ptr;
+  logic         os_end_form;
 
   // forming a word
+  // A high-half beat closes its word, with the held low beat or alone when
+  // that beat was flushed. A held segment end is flushed in the first cycle
+  // without a beat. The high macro is written with the low-only word too,
+  // which is harmless because that half is written again later.
   logic         form;
-  logic [255:0] form_data;
+  logic         form_high;
+  logic         form_pair;
+  logic         form_os;
+  logic         flush;
   logic         seg_end;
+  logic [255:0] form_data;
 
   assign seg_end = b_valid & (b_eop | b_abort);
+  assign flush = ~b_valid & half_valid & half_end;
+  assign form_data = {b_data, half_data};
 
   always_comb begin
     form = 1'b0;
-    form_data = {b_data, half_data};
-    if (b_valid & b_abort) begin
-      form = half_valid;
-      form_data = {128'd0, half_data};
-    end else if (b_valid & b_new_word) begin
-      form = b_eop;
-      form_data = {128'd0, b_data};
-    end else if (b_valid) begin
+    form_high = 1'b0;
+    form_pair = 1'b0;
+    form_os = 1'b0;
+    if (b_valid & ~b_abort & ~b_new_word) begin
       form = 1'b1;
+      form_high = 1'b1;
+      form_pair = half_valid;
+      form_os = (half_valid & half_os) | os_end_form;
+    end else if (flush) begin
+      form = 1'b1;
+      form_os = half_os;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       half_valid <= 1'b0;
-    end else if (b_valid) begin
-      half_valid <= ~b_abort & b_new_word & ~b_eop;
+      half_end <= 1'b0;
+      half_os <= 1'b0;
+    end else if (b_valid & b_abort) begin
+      half_end <= half_valid;
+      half_os <= half_valid & os_end_form;
+    end else if (b_valid & b_new_word) begin
+      half_valid <= 1'b1;
+      half_end <= b_eop;
+      half_os <= os_end_form;
+    end else if (b_valid | flush) begin
+      half_valid <= 1'b0;
+      half_end <= 1'b0;
+      half_os <= 1'b0;
     end
   end
 
@@ -86,7 +118,6 @@ module alg_stage_write (
   logic [11:0] seg_words;
   logic [11:0] next_words;
   logic [15:0] end_bytes;
-  logic        os_end_form;
   logic        os_end_now;
 
   assign os_end_form = seg_end & (oversize | b_beyond);
@@ -133,11 +164,15 @@ module alg_stage_write (
   logic         out_valid;
   logic [7:0]   out_addr;
   logic [255:0] out_data;
+  logic         out_pair;
   logic         out_os_end;
   logic         load_queue;
   logic         load_form;
   logic         load_out;
+  logic         os_end_loose;
 
+  // An oversize end on an abort with no beat held writes nothing of its own.
+  assign os_end_loose = os_end_form & b_abort & ~half_valid;
   assign load_queue = ~write_slot & queue_valid;
   assign load_form = ~write_slot & ~queue_valid & form;
   assign load_out = load_queue | load_form;
@@ -151,7 +186,7 @@ module alg_stage_write (
       out_os_end <= 1'b0;
     end else begin
       out_valid <= load_out;
-      out_os_end <= load_queue ? (queue_os_end | (os_end_form & ~form)) : (load_form & os_end_form);
+      out_os_end <= load_queue ? (queue_os_end | os_end_loose) : (load_form & form_os);
     end
   end
 
@@ -166,6 +201,7 @@ module alg_stage_write (
 
   always_ff @(posedge out_clk) begin
     out_addr <= queue_pick[0] ? queue_addr : form_ptr;
+    out_pair <= queue_pick[0] ? queue_pair : form_pair;
     for (int q = 0; q < 4; q++) begin
       out_data[64*q +: 64] <= queue_pick[q] ? queue_data[64*q +: 64] : form_data[64*q +: 64];
     end
@@ -177,20 +213,21 @@ module alg_stage_write (
   logic queue_in;
 
   assign queue_in = form & ~load_form;
-  assign os_end_late = os_end_form & ~form & queue_valid & ~load_queue;
+  assign os_end_late = os_end_loose & queue_valid & ~load_queue;
 
+  // A low-only word keeps its address, because its high half follows.
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_valid <= 1'b0;
       queue_os_end <= 1'b0;
       form_ptr <= 8'd0;
     end else begin
-      if (form) begin
+      if (form_high) begin
         form_ptr <= form_ptr + 8'd1;
       end
       if (queue_in) begin
         queue_valid <= 1'b1;
-        queue_os_end <= os_end_form;
+        queue_os_end <= form_os;
       end else if (load_queue) begin
         queue_valid <= 1'b0;
         queue_os_end <= 1'b0;
@@ -235,10 +272,13 @@ module alg_stage_write (
   always_ff @(posedge queue_clk) begin
     queue_data <= form_data;
     queue_addr <= form_ptr;
+    queue_pair <= form_pair;
   end
 
-  // The end is reported in the cycle after its last word is written.
-  assign os_end_now = (out_valid & out_os_end) | (os_end_form & ~form & ~queue_valid);
+  // beat count
+  // A write starts at the beat that wr_ptr counts to, so the staging macros
+  // take the low half only when that count is even.
+  assign os_end_now = (out_valid & out_os_end) | (os_end_loose & ~queue_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -246,7 +286,7 @@ module alg_stage_write (
       os_end_valid <= 1'b0;
     end else begin
       if (wr_valid) begin
-        wr_ptr <= wr_ptr + 9'd1;
+        wr_ptr <= wr_ptr + (out_pair ? 9'd2 : 9'd1);
       end
       os_end_valid <= os_end_now;
     end
@@ -256,6 +296,9 @@ module alg_stage_write (
     if (~reset) begin
       assert (!(queue_in & queue_valid & ~load_queue));
       assert (!(word_close_room & queue_valid & write_slot));
+      assert (!(wr_valid & (wr_addr != wr_ptr[8:1])));
+      assert (!(wr_valid & out_pair & wr_ptr[0]));
+      assert (!(b_valid & ~b_abort & b_new_word & half_valid));
     end
   end
 

@@ -1,9 +1,10 @@
-// Staging buffer: 256 words of 32 bytes on two macros side by side
+// Staging buffer: 256 words of 32 bytes on two macros side by side, low half in u_low
 module alg_staging (
   input  logic         clk,
   input  logic         reset,
   output logic         write_slot,
   input  logic         wr_valid,
+  input  logic         wr_high_only,
   input  logic [7:0]   wr_addr,
   input  logic [255:0] wr_data,
   input  logic         rd_valid,
@@ -24,18 +25,21 @@ module alg_staging (
 
   assign write_slot = ~phase;
 
-  logic       enable;
-  logic       write;
+  logic       read;
+  logic       write_low;
+  logic       write_high;
   logic [7:0] addr;
 
-  assign write = wr_valid & ~phase;
-  assign enable = write | (rd_valid & phase);
+  // A write that starts in the high half leaves the low macro alone.
+  assign read = rd_valid & phase;
+  assign write_high = wr_valid & ~phase;
+  assign write_low = write_high & ~wr_high_only;
   assign addr = phase ? rd_addr : wr_addr;
 
   alg_sram_256x128 u_low (
     .clk   (clk),
-    .enable(enable),
-    .write (write),
+    .enable(write_low | read),
+    .write (write_low),
     .addr  (addr),
     .wdata (wr_data[127:0]),
     .rdata (rd_data[127:0])
@@ -43,8 +47,8 @@ module alg_staging (
 
   alg_sram_256x128 u_high (
     .clk   (clk),
-    .enable(enable),
-    .write (write),
+    .enable(write_high | read),
+    .write (write_high),
     .addr  (addr),
     .wdata (wr_data[255:128]),
     .rdata (rd_data[255:128])

@@ -173,15 +173,16 @@ module eslate_alg
   logic [8:0]   stg_rd_ptr;
 
   alg_staging u_staging (
-    .clk       (clk),
-    .reset     (reset[RESET_STAGING]),
-    .write_slot(stg_write_slot),
-    .wr_valid  (stg_wr_valid),
-    .wr_addr   (stg_wr_addr),
-    .wr_data   (stg_wr_data),
-    .rd_valid  (stg_rd_valid),
-    .rd_addr   (stg_rd_addr),
-    .rd_data   (stg_rd_data)
+    .clk         (clk),
+    .reset       (reset[RESET_STAGING]),
+    .write_slot  (stg_write_slot),
+    .wr_valid    (stg_wr_valid),
+    .wr_high_only(stg_wr_ptr[0]),
+    .wr_addr     (stg_wr_addr),
+    .wr_data     (stg_wr_data),
+    .rd_valid    (stg_rd_valid),
+    .rd_addr     (stg_rd_addr),
+    .rd_data     (stg_rd_data)
   );
 
   // flow-table read-modify-write port
