@@ -1574,6 +1574,7 @@ module alg_reser
   logic       free_end;
   logic [1:0] free_end_count;
   logic [1:0] free_source;
+  logic [1:0] free_source_less;
   logic       steer_begin;
 
   assign steer_begin = steer_start && !(head_first_gone && head_single);
@@ -1591,13 +1592,18 @@ module alg_reser
   always_ff @(posedge clk) begin
     free_end_count <= start_single ? {1'b0, steer_half} : 2'(steer_words - source_word - POS_W'(steer_kept));
     free_source <= steer_begin ? 2'd0 : source_abs[6:5];
+    free_source_less <= steer_begin ? 2'd3 : 2'(source_abs[6:5] - 2'd1);
   end
 
   always_comb begin
     if (free_end) begin
       word_freed_now = free_end_count;
     end else if (free_move) begin
-      word_freed_now = 2'(source_abs[6:5] - free_source);
+      // The high-half start only carries into bit 5, so both results are
+      // formed without it and the carry picks one, which keeps the adder off
+      // the read decision.
+      word_freed_now = (steer_source[4] && steer_half) ? 2'(steer_source[6:5] - free_source_less)
+                                                       : 2'(steer_source[6:5] - free_source);
     end else begin
       word_freed_now = 2'd0;
     end
