@@ -405,11 +405,11 @@ Pipeline
    * - Re-serializer
      - ``alg_reser``
      - Staging reads in 32-byte words into three staged words, a 32-byte
-       window over them, the splice of up to two edits a beat, header patch,
-       tail copy and splice, egress skid buffer. Staging is read every other
-       cycle, so two words would leave no slack at 16 bytes a cycle once a
-       shrinking edit needs 28 bytes past the pointer, and the third word
-       covers that.
+       window over them that can start in either half of a word, the splice
+       of up to two edits a beat, header patch, tail copy and splice, egress
+       skid buffer. Staging is read every other cycle, so two words would
+       leave no slack at 16 bytes a cycle once a shrinking edit needs 28 bytes
+       past the pointer, and the third word covers that.
    * - Delta and pinhole unit
      - ``alg_delta``
      - In-order finalize, flow-entry read-modify-write, sequence and
@@ -458,12 +458,38 @@ Memories
        hold the scanner's state record, 256 bits a slot in one row of each
    * - Staging
      - 2 x fakeram_256x128
-     - one circular buffer of 256 words of 32 bytes, the two macros side by
-       side, write and read cycles alternating
+     - one circular buffer of 256 words of 32 bytes, the low half of each word
+       in one macro and the high half in the other, write and read cycles
+       alternating
 
 Each macro is behind ``alg_sram_256x128`` or ``alg_sram_256x64``. The macros
 have no reset, so the flow unit clears the flow and context tables after reset.
 A macro's read data is valid only in the cycle after the read.
+
+Staging
+~~~~~~~
+
+Staging holds the segments back to back, one 16-byte beat after the other and
+without padding at segment ends, so that a write slot and a read slot each
+carry 32 bytes at the full rate. A segment that follows one ending in a low
+half starts in the high half of that word. For example, a 3-beat segment that
+starts in word 10 fills both halves of word 10 and the low half of word 11,
+and the next segment starts in the high half of word 11. At 16 bytes a cycle
+the writes and the reads each need every slot of their own, and a read slot
+that the re-serializer cannot take is not made up later.
+
+A segment's last beat in a low half waits a cycle for the next segment's first
+beat. If none comes, the writer writes that word with its low half alone and
+writes the high half by itself when the beat arrives. The write pointer counts
+beats, so the re-serializer can read such a word for the segment that ends in
+it. It reads the word again once the high half is written, before any later
+word, and a first beat taken from that high half waits for the second read.
+
+The re-serializer follows the half in which each segment starts from the one
+before and its beat count, and it frees a shared word only when the next
+segment has moved past it. No edit starts in a segment's first beat, which
+the header fills, so steering never waits for edits or for a second word
+there.
 
 Clocks, reset and test
 ----------------------
