@@ -368,6 +368,12 @@ module alg_delta_overflow_check
     other = desc.dir ? model_entry[desc_slot].dir0 : model_entry[desc_slot].dir1;
     syn_clear = syn_without_ack(desc);
 
+    // A SYN without ACK is rewritten against the cleared entry.
+    if (syn_clear) begin
+      own = '0;
+      other = '0;
+    end
+
     // A carried tail moves the segment back, and the boundary test uses the moved-back number.
     start = desc.seq - (desc.tail_in ? 32'(desc.tail_in_len) : 32'd0);
     after = (own.change == 12'sd0) || (start >= own.boundary);
@@ -387,7 +393,7 @@ module alg_delta_overflow_check
     overflow = !syn_clear && after && (total != 32'sd0) &&
                ((new_after > DELTA_MAX) || (new_after < DELTA_MIN) || (total > CHANGE_MAX) || (total < CHANGE_MIN));
     write_expected = syn_clear || (after && (total != 32'sd0) && !overflow);
-    edits_on = !syn_clear && !overflow;
+    edits_on = !overflow;
 
     written.boundary = start + 32'd1;
     written.delta_after = new_after[19:0];
@@ -459,9 +465,7 @@ module alg_delta_overflow_check
     end
   end
 
-  // With egress always ready, a segment leaves the finalized queue in the cycle of its check. The
-  // translation of a SYN without ACK depends on the order of the clear and the read, which the rules
-  // leave open, so only its other fields are compared.
+  // With egress always ready, a segment leaves the finalized queue in the cycle of its check.
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (fin_valid == check_now);
@@ -470,10 +474,8 @@ module alg_delta_overflow_check
         assert (fin.dir == desc.dir);
         assert (fin.edits_on == edits_on);
         assert (fin.out_len == length_expected);
-        if (!syn_clear) begin
-          assert (fin.seq == seq_expected);
-          assert (fin.ack == ack_expected);
-        end
+        assert (fin.seq == seq_expected);
+        assert (fin.ack == ack_expected);
       end
     end
   end
