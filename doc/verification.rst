@@ -485,9 +485,9 @@ take the following behaviour. Each is exercised by the run named.
        boundary, so the order of the clear and the translation does not matter
      - seqmap
    * - A SYN without ACK that carries fields
-     - The cases bind its fields to texts of the same width. A length change
-       would have the rules write the entry that the SYN also clears, and
-       they do not say which comes first
+     - The cases bind its fields to texts of the same width, so no case
+       checks that a length change in them is not recorded, as the Flow entry
+       section says
      - seqmap
    * - A write abandoned by ``presetn``
      - The register holds either the old or the new value
@@ -1046,9 +1046,9 @@ SE)``) it stopped with ``clock reaches $and $996 port A``, and ``single``
 ended in ERROR. The proof rests on the model being true to the kit's cell,
 which it does not check, and it ties scan_en low.
 
-``make prove-delta`` on commit f361483, run from a clean export of the commit
-on one core beside other jobs, took 839 s in all and gave these results. The
-times are those of SymbiYosys's status files.
+``make prove-delta`` on commit 2d10b3a, in a worktree on one core beside other
+jobs, took 860 s in all and gave these results. The times are those of
+SymbiYosys's status files.
 
 .. list-table::
    :header-rows: 1
@@ -1058,69 +1058,62 @@ times are those of SymbiYosys's status files.
      - Time
    * - ``single``
      - PASS
-     - 37 s
+     - 33 s
    * - ``pair``
      - PASS
-     - 131 s
+     - 130 s
    * - ``gap``
      - PASS
-     - 58 s
+     - 54 s
    * - ``triple``
      - PASS
-     - 117 s
+     - 143 s
    * - ``late``
      - PASS
-     - 202 s
+     - 190 s
    * - ``retransmission``
-     - FAIL in cycle 11 (below)
-     - 30 s
+     - PASS
+     - 34 s
    * - ``retransmission_inside``
      - PASS
-     - 37 s
+     - 31 s
    * - ``quiet``
      - PASS
      - 11 s
    * - ``pair_reach``
      - PASS, every cover reached
-     - 59 s
+     - 58 s
    * - ``gap_reach``
      - PASS, every cover reached
-     - 54 s
+     - 55 s
    * - ``triple_reach``
      - PASS, every cover reached
-     - 58 s
+     - 63 s
    * - ``late_reach``
      - PASS, every cover reached
-     - 42 s
+     - 52 s
    * - ``retransmission_inside_reach``
      - PASS, every cover reached
-     - 40 s
+     - 43 s
    * - ``single`` with the early compare
-     - FAIL in cycle 9, as it must
-     - 25 s
+     - FAIL, as it must
+     - 24 s
 
-The ``retransmission`` task fails, and it stays in the target as a listed
-miss, so ``make prove-delta`` fails on this RTL. A segment before its boundary
-whose delta before the boundary plus its change leaves 20 bits is passed
-unedited and counted by the RTL (``stage3_overflow_before`` in ``alg_delta``).
-The specification tests overflow on the new delta_after, and a segment before
-its boundary is edited in the same way as others but leaves the entry as it
-was, so it changes no delta_after. The wrapper's reference, the reference
-model (``model/alg_model.py``) and the flow-entry model
-(``murphi/flow_entry.m``) therefore edit such a segment and count nothing. In
-the counterexample of the run above, the half of the segment's direction holds
-boundary 0x500093CC, delta_after -524,158 and change 117, so the delta before
-the boundary is -524,275. The segment has sequence number 0x2000834D, below
-the boundary, and one field that shrinks by 20 bytes, which gives -524,295
-before the boundary. At its finalize in cycle 11 the unit pulses
-``delta_overflow``, counts the field as unchanged and leaves the segment
-unedited, where the rules rewrite the field, translate the sequence number to
-0x1FF8835A and count nothing. The task fails until the RTL drops the test
-before the boundary or the specification takes it up.
-``retransmission_inside`` sets that case aside and passes, so apart from it
-the unit treats a segment before its boundary in that run as the rules do: it
-edits the segment, translates it with the delta before the boundary, leaves
-the entry alone and counts nothing.
+On commit f361483, before the delta unit's change of commit 5741df4, the
+``retransmission`` task failed in cycle 11. A segment before its boundary
+whose delta before the boundary plus its change leaves 20 bits was passed
+unedited and counted by the RTL, where the specification tests overflow on the
+new delta_after and a segment before its boundary changes no delta_after. In
+that counterexample the half of the segment's direction held boundary
+0x500093CC, delta_after -524,158 and change 117, so the delta before the
+boundary was -524,275. The segment had sequence number 0x2000834D, below the
+boundary, and one field that shrinks by 20 bytes, which gives -524,295 before
+the boundary. At its finalize the unit pulsed ``delta_overflow`` and left the
+segment unedited, where the rules rewrite the field, translate the sequence
+number to 0x1FF8835A and count nothing. Since commit 5741df4 the unit never
+tests a segment before its boundary, and the task passes. The wrapper's
+reference then also rewrites a SYN without ACK against the cleared entry and
+compares its numbers, as the Flow entry section now says.
 
 The target also runs ``single`` on a copy of the RTL whose 20-bit compare
 flags a new delta_after from 524,287 on, one value early (the edit is
@@ -1133,9 +1126,8 @@ whose length does not change.
 The runs cover at most three segments on either of two flows, with at most two
 records a segment in ``pair`` and one in the others, and with egress and the
 pinhole port always ready. They leave out segments with a Content-Length,
-carried tails, malformed and oversize segments, fields on a SYN without ACK
-(whose translation is not compared, because the rules leave the order of the
-clear and the read open), the checksum and the Content-Length text, back
+carried tails, malformed and oversize segments, a SYN without ACK whose fields
+change its length, the checksum and the Content-Length text, back
 pressure from egress and the pinhole port, records that resolve after cycle 6
 and revision B1. A form of the wrapper in which a free choice could hold back
 every descriptor and record offer up to cycle 9 had checked 14 of its 27 steps
