@@ -88,6 +88,7 @@ package alg_pkg;
     logic [TLEN_W-1:0] tail_out_len;
     logic [FCNT_W-1:0] num_fields;
     logic [FCNT_W-1:0] first_cancel;
+    logic [FCNT_W-1:0] num_dropped;
     logic cl_valid;
     logic [OFS_W-1:0] cl_offset;
     logic [2:0] cl_len;

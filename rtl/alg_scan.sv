@@ -60,6 +60,8 @@ module alg_scan
   output logic [43:0]       rec_sum,
   output logic [31:0]       rec_sum_sub,
   input  logic              rec_take,
+  input  logic              rec_alone,
+  output logic              rec_drop,
   output logic              desc_push,
   output seg_desc_t         desc_out,
   output logic [27:0]       desc_st_raw,
@@ -71,6 +73,8 @@ module alg_scan
   output logic [1:0]        desc_fc_mode,
   output logic [1:0]        desc_extra,
   output logic [1:0]        desc_extra_m1,
+  output logic              desc_drop_held,
+  output logic              desc_drop_now,
   input  logic              desc_full,
 
   // event counts of this cycle
@@ -2563,10 +2567,15 @@ module alg_scan
   // stage D.
   logic [4:0] fc_now;
   logic [1:0] fc_mode_now;
+  logic [4:0] open_drops;
+  logic [4:0] end_kept;
   logic       late_tail_out;
   logic       late_cl_valid;
   logic [1:0] late_fc_mode;
   logic [4:0] late_first_cancel;
+
+  // fields counted without the records dropped before the push
+  assign end_kept = end_records - open_drops;
 
   always_comb begin
     fc_mode_now = 2'd0;
@@ -2576,7 +2585,7 @@ module alg_scan
       fc_now = m1_complete ? end_m1 : 5'd0;
       fc_mode_now = m1_complete ? 2'd2 : 2'd0;
     end else begin
-      fc_now = end_records;
+      fc_now = end_kept;
       fc_mode_now = 2'd1;
     end
   end
@@ -2625,8 +2634,9 @@ module alg_scan
     desc_out.tail_out = late_tail_out;
     desc_out.tail_out_slot = free_slot;
     desc_out.tail_out_len = co_tail[TLEN_W-1:0];
-    desc_out.num_fields = end_records;
+    desc_out.num_fields = end_kept;
     desc_out.first_cancel = late_first_cancel;
+    desc_out.num_dropped = open_drops;
     desc_out.cl_valid = late_cl_valid;
     desc_out.cl_offset = cl_start;
     desc_out.cl_len = cl_len;
@@ -3297,6 +3307,56 @@ module alg_scan
   end
 
 
+  // Records that do not parse
+  // An FTP record whose text does not parse is dropped as the dispatch takes
+  // it, so its segment's finalize never waits for a converter. The dispatch
+  // voids its buffer entry in the next cycle. A record is dropped only into
+  // an empty buffer, so drops and hand-offs stay in record order, and only
+  // while its descriptor can still be corrected: before the push, or in the
+  // first cycle after the push that its own beat made. The beats after an
+  // oversize segment's push end without one, so nothing is dropped there.
+  logic verdict_fail;
+  logic fresh;
+  logic last_push;
+  logic drop_held;
+  logic drop_open;
+
+  alg_scan_verdict u_verdict (
+    .kind(rec_out.kind),
+    .len (rec_out.len),
+    .text(rec_out.text),
+    .fail(verdict_fail)
+  );
+
+  assign rec_drop = rec_take & ~e_proto[0] & verdict_fail & rec_alone & ~oversize_sent & (~last_push | fresh);
+  assign drop_open = rec_drop & ~last_push;
+
+  // Drops before the push are taken off the descriptor at the push. A drop
+  // in the push cycle and one in the cycle after are sent with the late
+  // fields, in the same cycle as the last beat's record count.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fresh <= 1'b0;
+      last_push <= 1'b0;
+      open_drops <= 5'd0;
+      drop_held <= 1'b0;
+    end else begin
+      fresh <= d_go;
+      if (d_go | d_finish) begin
+        last_push <= desc_push;
+      end
+      if (desc_push) begin
+        open_drops <= 5'd0;
+      end else if (drop_open) begin
+        open_drops <= open_drops + 5'd1;
+      end
+      drop_held <= desc_push & drop_open;
+    end
+  end
+
+  assign desc_drop_held = drop_held;
+  assign desc_drop_now = rec_drop & last_push;
+
   // The tail sum registered at the decision matches the record read in stage
   // D, and every exact load condition lies inside its clock gate's enable.
   always_ff @(posedge clk) begin
@@ -3318,6 +3378,8 @@ module alg_scan
       assert (!(body_end_valid & (body_le_len != (body_end <= c_end_len))));
       assert (!(body_end_valid & (body_eq_len != (body_end == c_end_len))));
       assert (!(d_go & (eng_start_now[0] | eng_start_now[1] | resume | done_load) & ~cap_hint));
+      assert (!(rec_drop & last_push & ~fresh));
+      assert (!(desc_push & (open_drops > end_records)));
     end
   end
 

@@ -1,0 +1,139 @@
+// Parse verdict of an FTP field record, as the converter's parser would give it
+// We test the text's shape all at once: the characters the kind allows, no
+// empty part, the count of separators, the digits of each number and its
+// range. The result only counts for the FTP kinds (PORT, EPRT, 227, 229).
+module alg_scan_verdict
+  import alg_pkg::*;
+(
+  input  field_kind_e              kind,
+  input  logic [FLEN_W-1:0]        len,
+  input  logic [FIELD_BYTES*8-1:0] text,
+  output logic                     fail
+);
+
+  localparam int N = FIELD_BYTES;
+
+  function automatic logic byte_above(input logic [3:0] hundreds, input logic [3:0] tens, input logic [3:0] ones);
+    return (hundreds > 4'd2) || ((hundreds == 4'd2) && ((tens > 4'd5) || ((tens == 4'd5) && (ones > 4'd5))));
+  endfunction
+
+  function automatic logic port_above(input logic [3:0] d4, input logic [3:0] d3, input logic [3:0] d2,
+                                      input logic [3:0] d1, input logic [3:0] d0);
+    return (d4 > 4'd6)
+        || ((d4 == 4'd6) && ((d3 > 4'd5)
+        || ((d3 == 4'd5) && ((d2 > 4'd5)
+        || ((d2 == 4'd5) && ((d1 > 4'd3)
+        || ((d1 == 4'd3) && (d0 > 4'd5))))))));
+  endfunction
+
+  // kind forms
+  logic comma_form;
+  logic bar_form;
+  logic port_form;
+
+  assign comma_form = (kind == KIND_PORT) || (kind == KIND_PASV);
+  assign bar_form = kind == KIND_EPRT;
+  assign port_form = kind == KIND_EPSV;
+
+  // byte classes within the field
+  logic [N-1:0] in_field;
+  logic [N-1:0] digit;
+  logic [N-1:0] mark;
+  logic [N-1:0] comma;
+  logic [N-1:0] dot;
+  logic [N-1:0] bar;
+  logic [N-1:0] foreign;
+  logic [3:0]   value [N];
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      logic [7:0] ch;
+      ch = text[8*i +: 8];
+      in_field[i] = FLEN_W'(i) < len;
+      digit[i] = in_field[i] && (ch[7:4] == 4'h3) && (ch[3:0] <= 4'd9);
+      mark[i] = in_field[i] && !digit[i];
+      comma[i] = in_field[i] && (ch == 8'h2C);
+      dot[i] = in_field[i] && (ch == 8'h2E);
+      bar[i] = in_field[i] && (ch == 8'h7C);
+      foreign[i] = mark[i] && !(comma_form && comma[i]) && !(bar_form && (dot[i] || bar[i]));
+      value[i] = ch[3:0];
+    end
+  end
+
+  // bars before each position, for the address and port parts of EPRT
+  logic [N-1:0] after_bar;
+
+  always_comb begin
+    after_bar[0] = 1'b0;
+    for (int i = 1; i < N; i++) begin
+      after_bar[i] = after_bar[i-1] || bar[i-1];
+    end
+  end
+
+  // Separators of the main kind: five commas, or three dots. Two marks in a
+  // row fail anyway, so each pair of positions holds one at most and the
+  // pairs are counted instead.
+  logic [N-1:0]       main_mark;
+  logic [(N+1)/2-1:0] main_pair;
+  logic [3:0]         main_count;
+
+  always_comb begin
+    logic [1:0] third [4];
+    main_mark = comma_form ? comma : (bar_form ? dot : '0);
+    for (int j = 0; j < (N + 1) / 2; j++) begin
+      main_pair[j] = main_mark[2*j] || ((2 * j + 1 < N) && main_mark[(2*j+1 < N) ? 2*j+1 : 2*j]);
+    end
+    for (int group = 0; group < 4; group++) begin
+      third[group] = 2'(main_pair[3*group]) + 2'(main_pair[3*group+1]) + 2'(main_pair[3*group+2]);
+    end
+    main_count = (4'(third[0]) + 4'(third[1])) + (4'(third[2]) + 4'(third[3]));
+  end
+
+  // shape and number tests
+  logic shape_bad;
+  logic number_bad;
+
+  always_comb begin
+    shape_bad = (len == '0) || (len > FLEN_W'(N)) || (|foreign) || mark[0];
+    shape_bad = shape_bad || (comma_form && (main_count != 4'd5)) || (bar_form && (main_count != 4'd3));
+    shape_bad = shape_bad || (bar_form && !(|bar));
+    for (int i = 0; i < N; i++) begin
+      // an empty part: two marks in a row, or a mark last
+      if (i < N - 1) begin
+        shape_bad = shape_bad || (mark[i] && mark[i+1]) || (mark[i] && !in_field[i+1]);
+      end else begin
+        shape_bad = shape_bad || mark[i];
+      end
+      shape_bad = shape_bad || (bar_form && (bar[i] || dot[i]) && after_bar[i]);
+    end
+
+    // Bytes take at most three digits and ports five, so any three digits in
+    // a row in a byte part, or five in a port part, are the whole number or
+    // part of one that fails already. An EPRT port starts after the eight
+    // bytes of the shortest address and its bar, and a 229 port at the field
+    // start, so only those starts are tested for ports.
+    number_bad = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      logic byte_part;
+      logic port_part;
+      byte_part = comma_form || (bar_form && !after_bar[i]);
+      port_part = (i == 0) ? port_form : (bar_form && after_bar[i]);
+      if (i + 3 < N) begin
+        number_bad = number_bad || (byte_part && (&digit[i +: 4]));
+      end
+      if (i + 2 < N) begin
+        number_bad = number_bad || (byte_part && (&digit[i +: 3]) && byte_above(value[i], value[i+1], value[i+2]));
+      end
+      if ((i == 0 || i >= 8) && (i + 5 < N)) begin
+        number_bad = number_bad || (port_part && (&digit[i +: 6]));
+      end
+      if ((i == 0 || i >= 8) && (i + 4 < N)) begin
+        number_bad = number_bad || (port_part && (&digit[i +: 5])
+                                    && port_above(value[i], value[i+1], value[i+2], value[i+3], value[i+4]));
+      end
+    end
+  end
+
+  assign fail = shape_bad || number_bad;
+
+endmodule
