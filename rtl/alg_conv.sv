@@ -156,6 +156,7 @@ module alg_conv
     .in_kind     (fr_rec.kind),
     .in_len      (fr_rec.len),
     .in_text     (fr_rec.text),
+    .in_fail     (fr_rec.fails),
     .in_record   (write_ptr[2:0]),
     .out_valid   (parsed),
     .out_record  (parsed_record),

@@ -98,9 +98,11 @@ package alg_pkg;
     logic [15:0] cl_sum;
   } seg_desc_t;
 
-  // Field record, scanner to converter
+  // Field record, scanner to converter. fails is the parse verdict of the
+  // text, formed in the scanner.
   typedef struct packed {
     field_kind_e kind;
+    logic fails;
     logic [FLOW_W-1:0] flow;
     logic dir;
     logic [OFS_W-1:0] offset;

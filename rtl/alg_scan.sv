@@ -3286,6 +3286,16 @@ module alg_scan
     e_q1 = e_cand[e_pick1];
   end
 
+  // parse verdict of the waiting record
+  logic verdict_fail;
+
+  alg_scan_verdict u_verdict (
+    .kind(field_kind_e'(kind_of(e_proto[0], e_slot[0]))),
+    .len (e_len[0]),
+    .text(eng_text[e_eng[0]]),
+    .fail(verdict_fail)
+  );
+
   // spliced prefix and field sum of the waiting record, folded by the dispatch
   always_comb begin
     rec_valid = e_valid[0];
@@ -3296,6 +3306,7 @@ module alg_scan
     rec_out.offset = e_start[0][12:0] + {6'd0, e_shift[0]};
     rec_out.len = e_len[0];
     rec_out.text = eng_text[e_eng[0]];
+    rec_out.fails = verdict_fail;
     if (e_resumed[0]) begin
       rec_prefix = {16'd0, 12'd0, e_fp[0]};
     end else begin
@@ -3308,25 +3319,17 @@ module alg_scan
 
 
   // Records that do not parse
-  // An FTP record whose text does not parse is dropped as the dispatch takes
-  // it, so its segment's finalize never waits for a converter. The dispatch
+  // Every record carries its verdict, and an FTP record whose text does not
+  // parse is dropped as the dispatch takes it, so its segment's finalize never waits for a converter. The dispatch
   // voids its buffer entry in the next cycle. A record is dropped only into
   // an empty buffer, so drops and hand-offs stay in record order, and only
   // while its descriptor can still be corrected: before the push, or in the
   // first cycle after the push that its own beat made. The beats after an
   // oversize segment's push end without one, so nothing is dropped there.
-  logic verdict_fail;
   logic fresh;
   logic last_push;
   logic drop_held;
   logic drop_open;
-
-  alg_scan_verdict u_verdict (
-    .kind(rec_out.kind),
-    .len (rec_out.len),
-    .text(rec_out.text),
-    .fail(verdict_fail)
-  );
 
   assign rec_drop = rec_take & ~e_proto[0] & verdict_fail & rec_alone & ~oversize_sent & (~last_push | fresh);
   assign drop_open = rec_drop & ~last_push;

@@ -1,7 +1,8 @@
-// Parse verdict of an FTP field record, as the converter's parser would give it
-// We test the text's shape all at once: the characters the kind allows, no
-// empty part, the count of separators, the digits of each number and its
-// range. The result only counts for the FTP kinds (PORT, EPRT, 227, 229).
+// Parse verdict of a field record, as the model of the specification gives it
+// We test the text's shape all at once: the characters that the kind allows,
+// no empty part, the count of separators, and the digits and range of each
+// number. The scanner drops FTP records that fail, and every record carries
+// the verdict, which is the converter's parse result.
 module alg_scan_verdict
   import alg_pkg::*;
 (
@@ -26,14 +27,19 @@ module alg_scan_verdict
         || ((d1 == 4'd3) && (d0 > 4'd5))))))));
   endfunction
 
-  // kind forms
+  // Kind forms: six bytes with commas, a dotted address with a port after a
+  // bar (EPRT, required) or a colon (Via, Contact, optional), or a port alone.
   logic comma_form;
-  logic bar_form;
+  logic dotted_form;
+  logic bar_port;
+  logic colon_port;
   logic port_form;
 
   assign comma_form = (kind == KIND_PORT) || (kind == KIND_PASV);
-  assign bar_form = kind == KIND_EPRT;
-  assign port_form = kind == KIND_EPSV;
+  assign bar_port = kind == KIND_EPRT;
+  assign colon_port = (kind == KIND_VIA) || (kind == KIND_CONTACT);
+  assign dotted_form = bar_port || colon_port || (kind == KIND_SDP_C);
+  assign port_form = (kind == KIND_EPSV) || (kind == KIND_SDP_M);
 
   // byte classes within the field
   logic [N-1:0] in_field;
@@ -41,7 +47,7 @@ module alg_scan_verdict
   logic [N-1:0] mark;
   logic [N-1:0] comma;
   logic [N-1:0] dot;
-  logic [N-1:0] bar;
+  logic [N-1:0] port_mark;
   logic [N-1:0] foreign;
   logic [3:0]   value [N];
 
@@ -54,19 +60,19 @@ module alg_scan_verdict
       mark[i] = in_field[i] && !digit[i];
       comma[i] = in_field[i] && (ch == 8'h2C);
       dot[i] = in_field[i] && (ch == 8'h2E);
-      bar[i] = in_field[i] && (ch == 8'h7C);
-      foreign[i] = mark[i] && !(comma_form && comma[i]) && !(bar_form && (dot[i] || bar[i]));
+      port_mark[i] = in_field[i] && ((bar_port && (ch == 8'h7C)) || (colon_port && (ch == 8'h3A)));
+      foreign[i] = mark[i] && !(comma_form && comma[i]) && !(dotted_form && dot[i]) && !port_mark[i];
       value[i] = ch[3:0];
     end
   end
 
-  // bars before each position, for the address and port parts of EPRT
-  logic [N-1:0] after_bar;
+  // port marks before each position, for the address and port parts
+  logic [N-1:0] after_port_mark;
 
   always_comb begin
-    after_bar[0] = 1'b0;
+    after_port_mark[0] = 1'b0;
     for (int i = 1; i < N; i++) begin
-      after_bar[i] = after_bar[i-1] || bar[i-1];
+      after_port_mark[i] = after_port_mark[i-1] || port_mark[i-1];
     end
   end
 
@@ -79,7 +85,7 @@ module alg_scan_verdict
 
   always_comb begin
     logic [1:0] third [4];
-    main_mark = comma_form ? comma : (bar_form ? dot : '0);
+    main_mark = comma_form ? comma : (dotted_form ? dot : '0);
     for (int j = 0; j < (N + 1) / 2; j++) begin
       main_pair[j] = main_mark[2*j] || ((2 * j + 1 < N) && main_mark[(2*j+1 < N) ? 2*j+1 : 2*j]);
     end
@@ -95,8 +101,8 @@ module alg_scan_verdict
 
   always_comb begin
     shape_bad = (len == '0) || (len > FLEN_W'(N)) || (|foreign) || mark[0];
-    shape_bad = shape_bad || (comma_form && (main_count != 4'd5)) || (bar_form && (main_count != 4'd3));
-    shape_bad = shape_bad || (bar_form && !(|bar));
+    shape_bad = shape_bad || (comma_form && (main_count != 4'd5)) || (dotted_form && (main_count != 4'd3));
+    shape_bad = shape_bad || (bar_port && !(|port_mark));
     for (int i = 0; i < N; i++) begin
       // an empty part: two marks in a row, or a mark last
       if (i < N - 1) begin
@@ -104,20 +110,20 @@ module alg_scan_verdict
       end else begin
         shape_bad = shape_bad || mark[i];
       end
-      shape_bad = shape_bad || (bar_form && (bar[i] || dot[i]) && after_bar[i]);
+      shape_bad = shape_bad || ((port_mark[i] || dot[i]) && after_port_mark[i]);
     end
 
     // Bytes take at most three digits and ports five, so any three digits in
     // a row in a byte part, or five in a port part, are the whole number or
-    // part of one that fails already. An EPRT port starts after the eight
-    // bytes of the shortest address and its bar, and a 229 port at the field
-    // start, so only those starts are tested for ports.
+    // part of one that fails already. A port after an address starts after
+    // the eight bytes of the shortest address and its mark, and a port alone
+    // at the field start, so only those starts are tested for ports.
     number_bad = 1'b0;
     for (int i = 0; i < N; i++) begin
       logic byte_part;
       logic port_part;
-      byte_part = comma_form || (bar_form && !after_bar[i]);
-      port_part = (i == 0) ? port_form : (bar_form && after_bar[i]);
+      byte_part = comma_form || (dotted_form && !after_port_mark[i]);
+      port_part = (i == 0) ? port_form : after_port_mark[i];
       if (i + 3 < N) begin
         number_bad = number_bad || (byte_part && (&digit[i +: 4]));
       end
