@@ -155,7 +155,7 @@ module alg_conv
     .in_ready    (parse_ready),
     .in_kind     (fr_rec.kind),
     .in_len      (fr_rec.len),
-    .in_text     (fr_rec.text),
+    .in_text_code(fr_rec.code),
     .in_fail     (fr_rec.fails),
     .in_record   (write_ptr[2:0]),
     .out_valid   (parsed),

@@ -1,12 +1,11 @@
 // Field text parser of one converter.
-// The text is turned into one 4-bit code a byte when the record arrives. Each
-// step then reads the next two numbers from the front of the codes, checks
-// them against the field kind, and shifts the codes past them, so a record
-// takes one step per number pair. A third step is always the last, so the next
-// record can load in it and a PORT field takes three cycles. Two more stages
-// turn the digits into values and collect the field, and the result leaves in
-// arrival order. The record brings its parse verdict from the scanner, so the
-// steps only read numbers, and a field that fails is reported as it is taken.
+// The record brings its text as one 4-bit code a byte, with its parse verdict
+// from the scanner. Each step reads the next two numbers from the front of the
+// codes and shifts the codes past them, so a record takes one step per number
+// pair. A third step is always the last, so the next record can load in it and
+// a PORT field takes three cycles. Two more stages turn the digits into values
+// and collect the field, and the result leaves in arrival order. A field that
+// fails is reported as it is taken.
 module alg_conv_parse
   import alg_pkg::*;
 (
@@ -17,7 +16,7 @@ module alg_conv_parse
   output logic                     in_ready,
   input  field_kind_e              in_kind,
   input  logic [FLEN_W-1:0]        in_len,
-  input  logic [FIELD_BYTES*8-1:0] in_text,
+  input  logic [FIELD_BYTES*4-1:0] in_text_code,
   input  logic                     in_fail,
   input  logic [2:0]               in_record,
 
@@ -32,14 +31,6 @@ module alg_conv_parse
 
   localparam int N = FIELD_BYTES;
 
-  // byte codes: digits are their value
-  localparam logic [3:0] CODE_COMMA = 4'hA;
-  localparam logic [3:0] CODE_DOT   = 4'hB;
-  localparam logic [3:0] CODE_BAR   = 4'hC;
-  localparam logic [3:0] CODE_COLON = 4'hD;
-  localparam logic [3:0] CODE_END   = 4'hE;
-  localparam logic [3:0] CODE_NONE  = 4'hF;
-
   function automatic logic is_mark(input logic [3:0] value);
     return (value >= CODE_COMMA) && (value <= CODE_END);
   endfunction
@@ -49,15 +40,7 @@ module alg_conv_parse
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      logic [7:0] ch;
-      ch = in_text[8*i +: 8];
-      case (ch)
-        8'h2C: in_code[i] = CODE_COMMA;
-        8'h2E: in_code[i] = CODE_DOT;
-        8'h7C: in_code[i] = CODE_BAR;
-        8'h3A: in_code[i] = CODE_COLON;
-        default: in_code[i] = ((ch >= 8'h30) && (ch <= 8'h39)) ? ch[3:0] : CODE_NONE;
-      endcase
+      in_code[i] = in_text_code[4*i +: 4];
       if (FLEN_W'(i) == in_len) begin
         in_code[i] = CODE_END;
       end else if (FLEN_W'(i) > in_len) begin

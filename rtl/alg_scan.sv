@@ -3286,13 +3286,20 @@ module alg_scan
     e_q1 = e_cand[e_pick1];
   end
 
-  // parse verdict of the waiting record
-  logic verdict_fail;
+  // character codes and parse verdict of the waiting record
+  logic [FIELD_BYTES*4-1:0] rec_code;
+  logic                     verdict_fail;
+
+  always_comb begin
+    for (int i = 0; i < FIELD_BYTES; i++) begin
+      rec_code[4*i +: 4] = char_code(eng_text[e_eng[0]][8*i +: 8]);
+    end
+  end
 
   alg_scan_verdict u_verdict (
     .kind(field_kind_e'(kind_of(e_proto[0], e_slot[0]))),
     .len (e_len[0]),
-    .text(eng_text[e_eng[0]]),
+    .code(rec_code),
     .fail(verdict_fail)
   );
 
@@ -3305,7 +3312,7 @@ module alg_scan
     rec_out.dir = e_dir[0];
     rec_out.offset = e_start[0][12:0] + {6'd0, e_shift[0]};
     rec_out.len = e_len[0];
-    rec_out.text = eng_text[e_eng[0]];
+    rec_out.code = rec_code;
     rec_out.fails = verdict_fail;
     if (e_resumed[0]) begin
       rec_prefix = {16'd0, 12'd0, e_fp[0]};

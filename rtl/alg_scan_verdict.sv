@@ -8,7 +8,7 @@ module alg_scan_verdict
 (
   input  field_kind_e              kind,
   input  logic [FLEN_W-1:0]        len,
-  input  logic [FIELD_BYTES*8-1:0] text,
+  input  logic [FIELD_BYTES*4-1:0] code,
   output logic                     fail
 );
 
@@ -53,16 +53,14 @@ module alg_scan_verdict
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      logic [7:0] ch;
-      ch = text[8*i +: 8];
+      value[i] = code[4*i +: 4];
       in_field[i] = FLEN_W'(i) < len;
-      digit[i] = in_field[i] && (ch[7:4] == 4'h3) && (ch[3:0] <= 4'd9);
+      digit[i] = in_field[i] && (value[i] <= 4'd9);
       mark[i] = in_field[i] && !digit[i];
-      comma[i] = in_field[i] && (ch == 8'h2C);
-      dot[i] = in_field[i] && (ch == 8'h2E);
-      port_mark[i] = in_field[i] && ((bar_port && (ch == 8'h7C)) || (colon_port && (ch == 8'h3A)));
+      comma[i] = in_field[i] && (value[i] == CODE_COMMA);
+      dot[i] = in_field[i] && (value[i] == CODE_DOT);
+      port_mark[i] = in_field[i] && ((bar_port && (value[i] == CODE_BAR)) || (colon_port && (value[i] == CODE_COLON)));
       foreign[i] = mark[i] && !(comma_form && comma[i]) && !(dotted_form && dot[i]) && !port_mark[i];
-      value[i] = ch[3:0];
     end
   end
 
