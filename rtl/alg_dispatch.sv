@@ -500,8 +500,25 @@ module alg_dispatch
   assign dh_mode = desc_fc_mode;
   assign dh_extra = dh_patch ? desc_extra : 2'd0;
   assign dh_extra_m1 = dh_patch ? desc_extra_m1 : 2'd0;
+  // A drop in the cycle after the push comes late, so both counts are
+  // formed, kept as nets, and the drop picks between them.
+  (* keep *) logic [14:0] dh_count_kept;
+  (* keep *) logic [14:0] dh_count_dropped;
+  queued_t     dh_kept;
+  queued_t     dh_dropped;
+
   assign late_drops = {1'b0, desc_drop_held} + {1'b0, desc_drop_now};
-  assign dh_entry = add_extra(with_late(dh_raw, late_desc), dh_mode, dh_extra, dh_extra_m1, late_drops);
+  assign dh_kept = add_extra(with_late(dh_raw, late_desc), dh_mode, dh_extra, dh_extra_m1, {1'b0, desc_drop_held});
+  assign dh_dropped = add_extra(with_late(dh_raw, late_desc), dh_mode, dh_extra, dh_extra_m1,
+                                {1'b0, desc_drop_held} + 2'd1);
+  assign dh_count_kept = {dh_kept.desc.num_dropped, dh_kept.desc.num_fields, dh_kept.desc.first_cancel};
+  assign dh_count_dropped = {dh_dropped.desc.num_dropped, dh_dropped.desc.num_fields, dh_dropped.desc.first_cancel};
+
+  always_comb begin
+    dh_entry = dh_kept;
+    {dh_entry.desc.num_dropped, dh_entry.desc.num_fields, dh_entry.desc.first_cancel} =
+      desc_drop_now ? dh_count_dropped : dh_count_kept;
+  end
 
   // queue control
   // The pointers are one-hot, and the read pointer has copies that split the
@@ -639,7 +656,25 @@ module alg_dispatch
   logic [7:0]  out_records;
 
   assign out_next = q_any ? q_oldest : (dh_valid ? dh_entry : push_entry);
-  assign out_fixed = add_extra(with_late(out_entry, late_desc), dh_mode, dh_extra, dh_extra_m1, late_drops);
+  (* keep *) logic [14:0] fixed_count_kept;
+  (* keep *) logic [14:0] fixed_count_dropped;
+  queued_t     fixed_kept;
+  queued_t     fixed_dropped;
+
+  assign fixed_kept = add_extra(with_late(out_entry, late_desc), dh_mode, dh_extra, dh_extra_m1,
+                                {1'b0, desc_drop_held});
+  assign fixed_dropped = add_extra(with_late(out_entry, late_desc), dh_mode, dh_extra, dh_extra_m1,
+                                   {1'b0, desc_drop_held} + 2'd1);
+  assign fixed_count_kept = {fixed_kept.desc.num_dropped, fixed_kept.desc.num_fields,
+                             fixed_kept.desc.first_cancel};
+  assign fixed_count_dropped = {fixed_dropped.desc.num_dropped, fixed_dropped.desc.num_fields,
+                                fixed_dropped.desc.first_cancel};
+
+  always_comb begin
+    out_fixed = fixed_kept;
+    {out_fixed.desc.num_dropped, out_fixed.desc.num_fields, out_fixed.desc.first_cancel} =
+      desc_drop_now ? fixed_count_dropped : fixed_count_kept;
+  end
   assign late_next = out_free ? out_next.desc : late_desc;
 
   always_comb begin
@@ -701,12 +736,14 @@ module alg_dispatch
   // reaches it. A drop in the cycle after a direct load is counted only
   // when its entry is voided, so the late compare is also made with it and
   // the drop picks, which lets the descriptor go a cycle earlier.
-  logic [7:0] behind_free;
-  logic [7:0] behind_late;
-  logic [7:0] behind_late_drop;
-  logic [7:0] behind_hold;
-  logic       late_valid;
-  logic       valid_next;
+  logic [7:0]      behind_free;
+  logic [7:0]      behind_late;
+  logic [7:0]      behind_late_drop;
+  logic [7:0]      behind_hold;
+  (* keep *) logic late_valid_kept;
+  (* keep *) logic late_valid_dropped;
+  logic            late_valid;
+  logic            valid_next;
 
   assign out_records_next = count_next[7:0];
   assign handed_next = handed + {7'd0, adv1} + {7'd0, adv2} + {7'd0, cancel};
@@ -715,7 +752,9 @@ module alg_dispatch
   assign behind_late = handed_next - out_fixed.records;
   assign behind_late_drop = handed_next + 8'd1 - out_fixed.records;
   assign behind_hold = handed_next - out_records;
-  assign late_valid = desc_drop_now ? ~behind_late_drop[7] : ~behind_late[7];
+  assign late_valid_kept = ~behind_late[7];
+  assign late_valid_dropped = ~behind_late_drop[7];
+  assign late_valid = desc_drop_now ? late_valid_dropped : late_valid_kept;
   assign valid_next = out_free ? ((q_any | dh_valid | desc_push) & ~behind_free[7])
                                : (late_q ? late_valid : ~behind_hold[7]);
 

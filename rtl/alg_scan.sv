@@ -3261,6 +3261,19 @@ module alg_scan
     end
   end
 
+  // The first record's engine has a register of its own for the text select
+  // of the codes, because the verdict behind them reaches the dispatch's
+  // descriptor counts in the same cycle.
+  (* keep *) logic e_code_eng;
+
+  (* keep *) always_ff @(posedge e0_clk) begin
+    if (d_go) begin
+      e_code_eng <= cand[0] ? e_held.eng : (cand[1] ? x_w0.eng : x_w1.eng);
+    end else begin
+      e_code_eng <= e_cand[e_pick1].eng;
+    end
+  end
+
   always_comb begin
     for (int copy = 0; copy < 4; copy++) begin
       e_q0_part[copy] = waiting_t'(({$bits(waiting_t){e_pick_copy[3*copy]}} & e_cand[0])
@@ -3292,7 +3305,7 @@ module alg_scan
 
   always_comb begin
     for (int i = 0; i < FIELD_BYTES; i++) begin
-      rec_code[4*i +: 4] = char_code(eng_text[e_eng[0]][8*i +: 8]);
+      rec_code[4*i +: 4] = char_code(eng_text[e_code_eng][8*i +: 8]);
     end
   end
 
@@ -3390,6 +3403,7 @@ module alg_scan
       assert (!(d_go & (eng_start_now[0] | eng_start_now[1] | resume | done_load) & ~cap_hint));
       assert (!(rec_drop & last_push & ~fresh));
       assert (!(desc_push & (open_drops > end_records)));
+      assert (!(e_valid[0] & (e_code_eng != e_eng[0])));
     end
   end
 
