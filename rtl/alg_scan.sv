@@ -3299,14 +3299,20 @@ module alg_scan
     e_q1 = e_cand[e_pick1];
   end
 
-  // character codes and parse verdict of the waiting record
+  // Character codes and parse verdict of the waiting record. The codes of
+  // both engines are formed from their registers and the engine only picks,
+  // which keeps the encoder off the verdict's path.
+  logic [FIELD_BYTES*4-1:0] eng_code [2];
   logic [FIELD_BYTES*4-1:0] rec_code;
   logic                     verdict_fail;
 
   always_comb begin
-    for (int i = 0; i < FIELD_BYTES; i++) begin
-      rec_code[4*i +: 4] = char_code(eng_text[e_code_eng][8*i +: 8]);
+    for (int e = 0; e < 2; e++) begin
+      for (int i = 0; i < FIELD_BYTES; i++) begin
+        eng_code[e][4*i +: 4] = char_code(eng_text[e][8*i +: 8]);
+      end
     end
+    rec_code = eng_code[e_code_eng];
   end
 
   alg_scan_verdict u_verdict (
