@@ -93,51 +93,48 @@ module alg_scan_verdict
     main_count = (4'(third[0]) + 4'(third[1])) + (4'(third[2]) + 4'(third[3]));
   end
 
-  // shape and number tests
-  logic shape_bad;
-  logic number_bad;
+  // Shape and number tests, one bit a position, reduced at the end as
+  // trees. An empty part is two marks in a row, or a mark first or last.
+  // Bytes take at most three digits and ports five, so any three digits in a
+  // row in a byte part, or five in a port part, are the whole number or part
+  // of one that fails already. A port after an address starts after the
+  // eight bytes of the shortest address and its mark, and a port alone at the
+  // field start, so only those starts are tested for ports.
+  logic         whole_bad;
+  logic [N-1:0] empty_bad;
+  logic [N-1:0] order_bad;
+  logic [N-1:0] byte_bad;
+  logic [N-1:0] port_bad;
 
   always_comb begin
-    shape_bad = (len == '0) || (len > FLEN_W'(N)) || (|foreign) || mark[0];
-    shape_bad = shape_bad || (comma_form && (main_count != 4'd5)) || (dotted_form && (main_count != 4'd3));
-    shape_bad = shape_bad || (bar_port && !(|port_mark));
-    for (int i = 0; i < N; i++) begin
-      // an empty part: two marks in a row, or a mark last
-      if (i < N - 1) begin
-        shape_bad = shape_bad || (mark[i] && mark[i+1]) || (mark[i] && !in_field[i+1]);
-      end else begin
-        shape_bad = shape_bad || mark[i];
-      end
-      shape_bad = shape_bad || ((port_mark[i] || dot[i]) && after_port_mark[i]);
-    end
-
-    // Bytes take at most three digits and ports five, so any three digits in
-    // a row in a byte part, or five in a port part, are the whole number or
-    // part of one that fails already. A port after an address starts after
-    // the eight bytes of the shortest address and its mark, and a port alone
-    // at the field start, so only those starts are tested for ports.
-    number_bad = 1'b0;
+    whole_bad = (len == '0) || (len > FLEN_W'(N)) || mark[0]
+             || (comma_form && (main_count != 4'd5)) || (dotted_form && (main_count != 4'd3))
+             || (bar_port && !(|port_mark));
     for (int i = 0; i < N; i++) begin
       logic byte_part;
       logic port_part;
       byte_part = comma_form || (dotted_form && !after_port_mark[i]);
       port_part = (i == 0) ? port_form : after_port_mark[i];
+      empty_bad[i] = mark[i] && ((i == N - 1) || !in_field[(i < N - 1) ? i + 1 : i] || mark[(i < N - 1) ? i + 1 : i]);
+      order_bad[i] = (port_mark[i] || dot[i]) && after_port_mark[i];
+      byte_bad[i] = 1'b0;
+      port_bad[i] = 1'b0;
       if (i + 3 < N) begin
-        number_bad = number_bad || (byte_part && (&digit[i +: 4]));
+        byte_bad[i] = byte_bad[i] || (byte_part && (&digit[i +: 4]));
       end
       if (i + 2 < N) begin
-        number_bad = number_bad || (byte_part && (&digit[i +: 3]) && byte_above(value[i], value[i+1], value[i+2]));
+        byte_bad[i] = byte_bad[i] || (byte_part && (&digit[i +: 3]) && byte_above(value[i], value[i+1], value[i+2]));
       end
       if ((i == 0 || i >= 8) && (i + 5 < N)) begin
-        number_bad = number_bad || (port_part && (&digit[i +: 6]));
+        port_bad[i] = port_bad[i] || (port_part && (&digit[i +: 6]));
       end
       if ((i == 0 || i >= 8) && (i + 4 < N)) begin
-        number_bad = number_bad || (port_part && (&digit[i +: 5])
-                                    && port_above(value[i], value[i+1], value[i+2], value[i+3], value[i+4]));
+        port_bad[i] = port_bad[i] || (port_part && (&digit[i +: 5])
+                                      && port_above(value[i], value[i+1], value[i+2], value[i+3], value[i+4]));
       end
     end
   end
 
-  assign fail = shape_bad || number_bad;
+  assign fail = whole_bad || (|foreign) || (|empty_bad) || (|order_bad) || (|byte_bad) || (|port_bad);
 
 endmodule
