@@ -2,8 +2,9 @@
 // alg_scan_lanes marks where fields start and end in each beat. Here stage C
 // decides whether the segment takes a carried tail, stage D gives each field
 // one of two capture engines and builds the records, the descriptor, the
-// context entry and any new carry, and stage E hands the records on. Spliced
-// sums are kept in the byte parity of the spliced segment.
+// context entry and any new carry, and stage E hands the records on with
+// their parse verdict. Spliced sums are kept in the byte parity of the
+// spliced segment.
 module alg_scan
   import alg_pkg::*;
 (
@@ -3343,15 +3344,15 @@ module alg_scan
     rec_sum_sub[31:16] = (e_resumed[0] & e_q0.tfp_bar) ? ~(e_q0.bar_high ? 16'h7c00 : 16'h007c) : 16'd0;
   end
 
-
   // Records that do not parse
   // Every record carries its verdict, and an FTP record whose text does not
-  // parse is dropped as the dispatch takes it, so its segment's finalize never waits for a converter. The dispatch
-  // voids its buffer entry in the next cycle. A record is dropped only into
-  // an empty buffer, so drops and hand-offs stay in record order, and only
-  // while its descriptor can still be corrected: before the push, or in the
-  // first cycle after the push that its own beat made. The beats after an
-  // oversize segment's push end without one, so nothing is dropped there.
+  // parse is dropped as the dispatch takes it, so its segment's finalize
+  // never waits for a converter. The dispatch voids its buffer entry in the
+  // next cycle. A record is dropped only into an empty buffer, so drops and
+  // hand-offs stay in record order, and only while its descriptor can still
+  // be corrected: before the push, or in the first cycle after the push that
+  // its own beat made. The beats after an oversize segment's push end without
+  // one, so nothing is dropped there.
   logic fresh;
   logic last_push;
   logic drop_held;
