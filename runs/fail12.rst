@@ -164,6 +164,10 @@ Checks
    * - Coverage (``--only coverage``, e86e4c9)
      - PASS, 99.74% of lines and 99.09% of branches, and no new line or branch
        among the ones not reached
+   * - Goals (``--only design,bench,goals``, 890eb0d)
+     - ``bench_parse_fail_latency_cycles`` 14 passes (at most 14). The check
+       fails because its pending row has no miss under it now, and on
+       ``bench_bytes_per_cycle`` 15.66 against 16, which stays pending
    * - Mutants (``--only mutants``, acaee9a)
      - PASS, 30 of 30 over all modules and 16 of 20 in control logic (17 of
        20 before), 1,481 s on two cores, with one new survivor (below)
