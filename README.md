@@ -111,9 +111,12 @@ Open (each with its figure in signoff/pending or below):
   (25,033 on cts-round10's tree) because the chains are stitched by location
   and hop between gated and ungated clock branches;
 - the rtl check fails on the full design (11,596 of 30,378 registers differ
-  on route-round11d's netlist, 64 SRAM inputs and out_bytes[3:0]); group
-  checks fail for the front group and the scanner alone (rtl-groups9), and
-  the cause is not found;
+  on route-round11d's netlist, 64 SRAM inputs and out_bytes[3:0]), and the
+  synthesized netlist fails in the same way. Most of it comes from the names
+  of array flops, which the check takes by element and synthesis by flat
+  index, so the scanner alone drops from 4,922 to 223 differing registers
+  when its arrays are named by element. That synthesis merges kept copies,
+  so it is not in the flow, and the rest is not found (runs/rtl-check12.rst);
 - B1's layout patch and its sign-off have not run; B1's RTL patch and its
   synthesis ran on this RTL (route11's build), the layout patch needs another
   detailed-routing session of the whole machine;
