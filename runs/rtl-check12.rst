@@ -1,12 +1,14 @@
-The rtl check and the names of array registers (runs rtl-synth12, rtl-units12, rtl-keep12, rtl-map12, rtl-mapfull12)
-=====================================================================================================================
+The rtl check and the names of array registers (runs rtl-synth12, rtl-units12, rtl-keep12, rtl-map12, rtl-mapfull12, rtl-rename12)
+====================================================================================================================================
 
 The rtl check still fails on the full design, while equivalence of the
 synthesized and final netlists and gate-level simulation of the bench pass.
 This round we looked for the cause on the synthesized netlist, one unit at a
 time, and found most of it in the names that synthesis gives the flops of
-unpacked arrays. No RTL or flow change is made yet, and the pending rows stay
-open.
+unpacked arrays. Renaming the array flops of the flow's netlist by element
+brings the full design from 11,600 differing registers to 145 and passes the
+outputs and SRAM inputs. No RTL or flow change is made yet, and the pending
+rows stay open.
 
 The synthesized netlist fails as the routed one does (run rtl-synth12)
 -----------------------------------------------------------------------
@@ -181,19 +183,67 @@ the merge that the eighth round removed (runs/rtl-check8.rst). The netlist
 of rtl-mapfull12 has 15 flops fewer, and 6 flops named after the delta unit's
 kept ``lookup_end`` copies against 12 with the flow's synthesis. A fix has to
 give the flops of unpacked arrays their RTL names while keeping
-``--no-implicit-memories``, for example a rename of the array flops after
-synthesis from the arrays' sizes, and then find the rest of the scanner's
-miss.
+``--no-implicit-memories``.
+
+Array flops renamed after the flow's synthesis (run rtl-rename12)
+-----------------------------------------------------------------
+
+We kept the flow's netlist of rtl-synth12, with its kept copies, and renamed
+the flops and nets of its arrays in a copy of it. The sizes come from the
+check's way of reading the RTL (``read_slang`` with implicit memories,
+``flatten``, ``memory_collect``), which gives 29 memories with their
+``MEMID``, ``WIDTH`` and ``SIZE``. A name at flat index N of an array of S
+elements of W bits becomes element S - 1 - N / W, bit N mod W, so
+``u_regs.increment[0]`` becomes ``u_regs.increment[11][0]`` and
+``u_front.u_scan.e_valid[0]`` becomes ``u_front.u_scan.e_valid[1]``. That
+changed 2,007 names in 27 arrays::
+
+    FAIL  rtl          5 of 8 items passed, 1559 s
+        fail pending/macros: nothing fails under the pending row eslate_alg:rtl:macros: remove the row
+        fail pending/outputs: nothing fails under the pending row eslate_alg:rtl:outputs: remove the row
+        fail registers: 145 of 31364 registers' next states differ from the RTL: u_front.u_scan.e_pick1[0], ...
+        note: 6 registers of the RTL have no partner: u_front.u_scan.e_cand[2][37], u_front.u_scan.e_cand[1][37], ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's netlist
+     - Registers that differ
+     - Outputs that differ
+     - SRAM inputs that differ
+     - Without partner (RTL, netlist)
+   * - as synthesized (rtl-synth12)
+     - 11,600 of 30,295
+     - 2 of 314
+     - 80 of 1,465
+     - 1,224, 1,011
+   * - array names by element (rtl-rename12)
+     - 145 of 31,364
+     - 0 of 314
+     - 0 of 1,465
+     - 6, 0
+
+So the names alone account for all but 145 registers, and the netlist's
+function is unchanged, because only names changed. Of the 145, 128 are the
+dispatch's record buffer (``u_front.u_dispatch.b_rec``), 10 the scanner's
+first pick (``e_pick1``, ``e_pick_copy``), 5 the lanes' ``c_field_open`` and
+2 the scanner's held records (``h_keep``, ``e_cand[0]``), and 122 registers
+are undecided. The second capture unit's bytes, which failed in rtl-map12 and
+rtl-mapfull12, pass here. The first pick and its cone are the next place to
+look. A rename step of this kind, after synthesis and before the floorplan,
+is the candidate flow change. It is not in the flow yet, because the stage
+scripts and constraints that name array registers have not been checked
+against the new names, and no placement ran on such a netlist.
 
 Not run or not finished
 -----------------------
 
 - No RTL or flow change is committed, so the bench, gate-level simulation and
-  placement were not run on another netlist. The netlists of rtl-map12 and
-  rtl-mapfull12 were neither simulated nor placed.
-- The check's list of points in rtl-mapfull12 also has 121 undecided
-  registers, which are not among the 330. Its report has no note on how they
-  were judged.
+  placement were not run on another netlist. The netlists of rtl-map12,
+  rtl-mapfull12 and rtl-rename12 were neither simulated nor placed.
+- The check's lists of points also have undecided registers (121 in
+  rtl-mapfull12, 122 in rtl-rename12), which are not among those that
+  differ. Its report has no note on how they were judged.
 - Our own equivalence of the RTL and the scanner's netlist (yosys
   ``equiv_make`` with the flops named after their instances, then
   ``equiv_simple`` and ``equiv_induct``) did not finish. ``equiv_induct``

@@ -114,9 +114,10 @@ Open (each with its figure in signoff/pending or below):
   on route-round11d's netlist, 64 SRAM inputs and out_bytes[3:0]), and the
   synthesized netlist fails in the same way. Most of it comes from the names
   of array flops, which the check takes by element and synthesis by flat
-  index, so the scanner alone drops from 4,922 to 223 differing registers
-  when its arrays are named by element. That synthesis merges kept copies,
-  so it is not in the flow, and the rest is not found (runs/rtl-check12.rst);
+  index. With the array flops of the synthesized netlist renamed by element,
+  145 of 31,364 registers differ and the outputs and SRAM inputs pass. The
+  rename is not in the flow yet, and the rest, in the scanner's first pick
+  and the dispatch's record buffer, is not found (runs/rtl-check12.rst);
 - B1's layout patch and its sign-off have not run; B1's RTL patch and its
   synthesis ran on this RTL (route11's build), the layout patch needs another
   detailed-routing session of the whole machine;
