@@ -246,8 +246,9 @@ Not run or not finished
   differ. Its report has no note on how they were judged.
 - Our own equivalence of the RTL and the scanner's netlist (yosys
   ``equiv_make`` with the flops named after their instances, then
-  ``equiv_simple`` and ``equiv_induct``) did not finish. ``equiv_induct``
-  passed 11 GB and was stopped, so there is no own check that stands in for
-  the rtl check, and none ran on the full design.
+  ``equiv_simple`` and ``equiv_induct``) did not finish. ``equiv_simple`` ran
+  for about two hours on the scanner and ``equiv_induct`` passed 11 GB, and
+  both were stopped, so there is no own check that stands in for the rtl
+  check, and none ran on the full design.
 - The front group without the scanner, the back group and the converter
   group were not checked again on this RTL (rtl-groups9 passed them).
