@@ -610,6 +610,12 @@ def run_ftp():
             case.send(server.segment(direction, filler(24, tail_rng) + line + filler(after, tail_rng)))
             case.engine.egress[-1].flags = EGRESS_PARSE_FAIL
 
+    # Two failing 229 lines whose ends both fall in the segment's last beat, so that the scanner drops two
+    # records of one beat.
+    case.wait(SENT_ALONE_WAIT)
+    case.send(server.segment(1, filler(16, random.Random(213)) + b"229 (|||1a|)\r\n" + b"229 (|||6a|)\r\n"))
+    case.engine.egress[-1].flags = EGRESS_PARSE_FAIL
+
     # header options, a bad input checksum kept as bad
     options = Connection(3)
     case.send(options.segment(0, filler(10, rng) + port_line(ip("10.0.3.1"), 0x777) + filler(10, rng),
