@@ -321,12 +321,13 @@ egress. Every 2-beat segment behind a 93-beat one must meet the bound of 14
 cycles, or the run fails.
 
 The ftp run prints ``parse_fail_latency_cycles``, the worst latency, counted
-the same way, over its 27 segments that end 0, 16 or 48 bytes after a field
+the same way, over its 28 segments that end 0, 16 or 48 bytes after a field
 that does not parse. In nine of them the field holds a letter or a mark that
-its kind never takes, and in the other eighteen it holds a number out of range
-or the wrong count of numbers. The RTL misses the bound on these segments, so
-they do not fail the run. The figure is held to 14 by a goal of the sign-off
-configuration, and the miss stands in signoff/pending with its figure. The six
+its kind never takes, in eighteen it holds a number out of range or the wrong
+count of numbers, and the last one has two failing 229 lines that both end in
+its last beat. These segments do not fail the run when they miss the bound.
+The figure is held to 14 by a goal of the sign-off configuration, and a miss
+stands in signoff/pending with its figure. The six
 segments with 64 and 80 bytes after a field with a letter or a mark fail the run
 if they miss the bound.
 
@@ -1219,8 +1220,18 @@ last case uses to reach the body length flag. No bench case sends the other
 rows, because each fails on this RTL and a second failing run would hide more
 of the bench once the coverage and mutant checks run again.
 
-A segment whose last summary is that of a field that does not parse can leave
-more than 14 cycles after its last beat. The parser rejects a field with a
+Since the scanner forms a parse verdict for each record (runs/fail12.rst), a
+failing FTP record is dropped as the dispatch takes it, and the finalize does
+not wait for its converter. On the merged RTL the ftp run's figure is 19
+cycles (run so-final), from its last segment: the scanner drops a failing
+record only when it is the first of its beat, so the second failing 229 line
+goes to its converter, and the segment waits for its parse as every such
+segment did before the verdict. Without that segment the figure is 14 (run
+fail12). SIP records are never dropped, and no run measures the latency after
+a SIP field that does not parse.
+
+Before the verdict, a segment whose last summary was that of a field that does
+not parse could leave more than 14 cycles after its last beat. The parser rejects a field with a
 character or mark that its kind never takes in its first step, and the
 converter sends its summary from that report. The rest of the wait lies in the
 front and the finalize. The record reaches its converter 8 cycles after the
@@ -1255,9 +1266,8 @@ these on the cases of commit 481c724:
      - 21
      - 19
 
-The ftp run measures all of these segments (``parse_fail_latency_cycles``, 22
-in the clean-clone ``.ci/run`` of commit 0b49013), and the miss stands in
-signoff/pending. Segments with 64 or more bytes after a field of the second
+The ftp run measured all of these segments (``parse_fail_latency_cycles``, 22
+in the clean-clone ``.ci/run`` of commit 0b49013). Segments with 64 or more bytes after a field of the second
 kind are not in the bench, so the length after which the bound holds for them
 is not measured.
 
