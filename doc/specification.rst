@@ -242,8 +242,11 @@ A change that would take delta_after outside 20 bits or change outside 12 bits
 (signed) is not made. The segment then leaves with every field unchanged and the
 event is counted. A segment that is not after its boundary is a retransmission
 of an older one, and it is edited in the same way but leaves the entry as it
-was. A SYN without ACK clears the whole entry and both context entries of the
-flow. A SYN with ACK, such as a retransmitted SYN-ACK, changes neither.
+was. It changes no delta, so it is never tested for overflow. A SYN without
+ACK clears the whole entry and both context entries of the flow. Its own
+fields are rewritten against the cleared entry, so its numbers leave as they
+came, and a length change in them is not recorded. A SYN with ACK, such as a
+retransmitted SYN-ACK, changes neither.
 
 The entry is read when the segment reaches the head of the in-order finalize
 queue, so every earlier segment's write is either in the table or in the flow
@@ -364,6 +367,28 @@ ready. The bound is 14 cycles, and the pipeline spends 13 of them.
    * - Egress skid buffer
      - 1
 
+A segment whose last beat holds a field record spends one cycle more, because
+the dispatch completes the descriptor's field count in the cycle after the
+push. An FTP field that does not parse adds at most that one cycle, wherever it
+lies in the segment. The scanner forms the parse verdict of every record as the
+dispatch takes it (see Pipeline) and drops an FTP record that fails, so the
+finalize never waits for a converter to reject it. For example, a segment that
+ends just after the line ``PORT 10,0,0,1,4,256`` CR LF leaves 14 cycles after
+its last beat.
+
+A dropped record is counted in ``FIELDS_UNCHANGED`` when its segment is
+finalized, and it still counts toward the ``4P`` fields of its segment. The
+scanner drops a record only when the dispatch holds no other record and the
+descriptor can still take the drop off its count, which is before the push or
+in the first cycle after it. A failing record that is not dropped goes to its
+converter, which rejects it as it takes it, and its segment can then miss the
+bound. These records are not dropped:
+
+* the second record of a beat that is the segment's last (two field lines that
+  end in the same beat),
+* a record that finds the dispatch still holding an earlier one,
+* any SIP record, and any record of an oversize segment after its push.
+
 Throughput is 16 bytes per cycle while at most P address fields start in any 64
 bytes. One line holds at most one field, and the usual field lines are 18 bytes
 or longer, so at most four fields start in 64 bytes and one binding request a
@@ -389,13 +414,15 @@ Pipeline
        each beat's context index, and the clear after reset (256 cycles, with
        ``in_ready`` low).
    * - Scanner
-     - ``alg_scan``
+     - ``alg_scan``, ``alg_scan_verdict``
      - 16 byte lanes, keyword and field search against the previous beat,
-       parity sums, staging writes, carry state.
+       parity sums, staging writes, carry state, and the parse verdict of each
+       record, which drops the FTP records that fail.
    * - Converters
      - ``alg_conv`` (P copies), ``alg_conv_format`` (one, shared), ``alg_bind``,
        ``alg_add3``
-     - Field queues of 8 records, parsing, binding requests with tags from a
+     - Field queues of 8 records, reading the numbers of each text whose
+       verdict is a pass, binding requests with tags from a
        shared pool of 64, and summaries and texts in field order, each from an
        output register with a skid register behind it, so that the back's
        ready reaches only the output register's clock gate and valid flags.
@@ -405,11 +432,11 @@ Pipeline
    * - Re-serializer
      - ``alg_reser``
      - Staging reads in 32-byte words into three staged words, a 32-byte
-       window over them, the splice of up to two edits a beat, header patch,
-       tail copy and splice, egress skid buffer. Staging is read every other
-       cycle, so two words would leave no slack at 16 bytes a cycle once a
-       shrinking edit needs 28 bytes past the pointer, and the third word
-       covers that.
+       window over them that can start in either half of a word, the splice
+       of up to two edits a beat, header patch, tail copy and splice, egress
+       skid buffer. Staging is read every other cycle, so two words would
+       leave no slack at 16 bytes a cycle once a shrinking edit needs 28 bytes
+       past the pointer, and the third word covers that.
    * - Delta and pinhole unit
      - ``alg_delta``
      - In-order finalize, flow-entry read-modify-write, sequence and
@@ -423,10 +450,18 @@ Pipeline
 The units are grouped as ``alg_front`` (ingress, flow unit, scanner and the
 field dispatch), ``alg_convert`` (converters and binding arbiter) and
 ``alg_back`` (delta unit and re-serializer). The records between them are
-defined in ``alg_pkg``. Field records are dealt to the converters in turn, so
-field order is recovered by reading the converters in the same turn. The
+defined in ``alg_pkg``. A field record carries its text as 4-bit character
+codes (``char_code``) and its parse verdict (``fails``), which is the
+converter's parse result, so a converter rejects a failing field as it takes
+it. Field records are dealt to the converters in turn, so field order is
+recovered by reading the converters in the same turn. The
 dispatch has an output register for each converter, and an output register for
-the segment descriptors that a holding register and a queue of 6 feed. The
+the segment descriptors that a holding register and a queue of 6 feed. A
+dropped record is written into the dispatch's record buffer like any other, and
+its entry is voided in the next cycle, before any converter can take it. It
+then counts as handed, and the descriptor's ``num_fields`` and
+``first_cancel`` leave it out, while ``num_dropped`` counts it for the delta
+unit's ``FIELDS_UNCHANGED`` count. The
 delta unit takes the descriptor from flops, except in the cycle after a
 descriptor goes straight into the output register, when its ``tail_out``,
 ``first_cancel``, ``cl_valid`` and payload sums pass one select from the
@@ -458,12 +493,38 @@ Memories
        hold the scanner's state record, 256 bits a slot in one row of each
    * - Staging
      - 2 x fakeram_256x128
-     - one circular buffer of 256 words of 32 bytes, the two macros side by
-       side, write and read cycles alternating
+     - one circular buffer of 256 words of 32 bytes, the low half of each word
+       in one macro and the high half in the other, write and read cycles
+       alternating
 
 Each macro is behind ``alg_sram_256x128`` or ``alg_sram_256x64``. The macros
 have no reset, so the flow unit clears the flow and context tables after reset.
 A macro's read data is valid only in the cycle after the read.
+
+Staging
+~~~~~~~
+
+Staging holds the segments back to back, one 16-byte beat after the other and
+without padding at segment ends, so that a write slot and a read slot each
+carry 32 bytes at the full rate. A segment that follows one ending in a low
+half starts in the high half of that word. For example, a 3-beat segment that
+starts in word 10 fills both halves of word 10 and the low half of word 11,
+and the next segment starts in the high half of word 11. At 16 bytes a cycle
+the writes and the reads each need every slot of their own, and a read slot
+that the re-serializer cannot take is not made up later.
+
+A segment's last beat in a low half waits a cycle for the next segment's first
+beat. If none comes, the writer writes that word with its low half alone and
+writes the high half by itself when the beat arrives. The write pointer counts
+beats, so the re-serializer can read such a word for the segment that ends in
+it. It reads the word again once the high half is written, before any later
+word, and a first beat taken from that high half waits for the second read.
+
+The re-serializer follows the half in which each segment starts from the one
+before and its beat count, and it frees a shared word only when the next
+segment has moved past it. No edit starts in a segment's first beat, which
+the header fills, so steering never waits for edits or for a second word
+there.
 
 Clocks, reset and test
 ----------------------

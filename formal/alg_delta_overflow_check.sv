@@ -6,10 +6,20 @@ module alg_delta_overflow_check
   parameter int FIELDS = 2,
   parameter int READ_CYCLE = 20,
   parameter bit RETRANSMISSIONS = 1'b0,
-  // groups of assertions: decisions, written entry, sequence and acknowledgment, pinholes, counter
-  parameter bit [4:0] CHECKS = 5'b11111
+  // segments before their boundary keep the delta before it plus their change inside 20 bits
+  parameter bit BEFORE_INSIDE = 1'b0,
+  // cycles between a descriptor's take and the offer of the next one
+  parameter int GAP = 0,
+  // bypass sources that the run must reach (bit 0 the write in stage 3, bit 1 the write on its way to the
+  // flow unit, bit 2 the same write a cycle later)
+  parameter bit [2:0] BYPASSES = 3'b000,
+  // converters may hold back their offers up to this cycle
+  parameter int HOLD_END = 0
 )
-();
+(
+  input logic                clk,
+  input logic [NUM_CONV-1:0] hold
+);
 
   localparam int RECORDS = SEGMENTS * FIELDS;
   localparam int RECORD_W = $clog2(RECORDS + 1);
@@ -20,14 +30,7 @@ module alg_delta_overflow_check
   localparam logic signed [31:0] CHANGE_MAX = 32'sd2047;
   localparam logic signed [31:0] CHANGE_MIN = -32'sd2048;
 
-  // clock and reset
-  (* gclk *) logic global_clock;
-  logic clk = 1'b0;
-
-  always_ff @(posedge global_clock) begin
-    clk <= !clk;
-  end
-
+  // reset
   logic [5:0] cycles = 6'd0;
   logic       reset;
   logic       running;
@@ -48,7 +51,7 @@ module alg_delta_overflow_check
   logic [1:0][FLOW_W-1:0]    flow_id;
   flow_entry_t [1:0]         table_start;
 
-  always_ff @(posedge global_clock) begin
+  always_ff @(posedge clk) begin
     descriptor_choice <= descriptor_choice;
     record_choice <= record_choice;
     flow_id <= flow_id;
@@ -113,7 +116,9 @@ module alg_delta_overflow_check
     end
   end
 
-  // Descriptors come in order, each as soon as the unit takes it.
+  // Descriptors come in order, each GAP cycles after the unit takes the one before.
+  logic [3:0] gap_left;
+
   logic                 sd_valid;
   logic                 sd_ready;
   seg_desc_t            sd;
@@ -121,7 +126,7 @@ module alg_delta_overflow_check
   logic [SEGMENT_W-1:0] descriptor_index;
 
   assign descriptor_index = (descriptors_sent < SEGMENT_W'(SEGMENTS)) ? descriptors_sent : '0;
-  assign sd_valid = running && (descriptors_sent < SEGMENT_W'(SEGMENTS));
+  assign sd_valid = running && (descriptors_sent < SEGMENT_W'(SEGMENTS)) && (gap_left == 4'd0);
   assign sd = descriptor_choice[descriptor_index];
 
   always_ff @(posedge clk) begin
@@ -132,8 +137,21 @@ module alg_delta_overflow_check
     end
   end
 
-  // Edit summaries come in field order from the converters in turn, each offered as soon as it exists.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gap_left <= 4'd0;
+    end else if (sd_valid && sd_ready) begin
+      gap_left <= 4'(GAP);
+    end else if (gap_left != 4'd0) begin
+      gap_left <= gap_left - 4'd1;
+    end
+  end
+
+  // Edit summaries come in field order from the converters in turn. Up to HOLD_END a free choice in each
+  // cycle can hold back the start of a converter's offer, which then stays until the unit takes it, so a
+  // record can come after its descriptor. Later offers start as soon as the record exists.
   logic [NUM_CONV-1:0] em_valid;
+  logic [NUM_CONV-1:0] em_open;
   logic [NUM_CONV-1:0] em_ready;
   edit_meta_t          em [NUM_CONV];
   logic [RECORD_W-1:0] records_taken;
@@ -145,12 +163,21 @@ module alg_delta_overflow_check
     for (int c = 0; c < NUM_CONV; c++) begin
       next_record[c] = records_taken + RECORD_W'((TURN_W'(c) >= turn) ? TURN_W'(c) - turn
                                                                        : TURN_W'(c + NUM_CONV) - turn);
-      em_valid[c] = running && (next_record[c] < record_start[SEGMENTS]);
+      em_valid[c] = running && (next_record[c] < record_start[SEGMENTS]) &&
+                    !((cycles < 6'(HOLD_END)) && hold[c] && !em_open[c]);
       em[c] = record_choice[(next_record[c] < RECORD_W'(RECORDS)) ? next_record[c] : '0];
     end
   end
 
   assign taken = em_valid & em_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      em_open <= '0;
+    end else begin
+      em_open <= em_valid & ~em_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -341,6 +368,12 @@ module alg_delta_overflow_check
     other = desc.dir ? model_entry[desc_slot].dir0 : model_entry[desc_slot].dir1;
     syn_clear = syn_without_ack(desc);
 
+    // A SYN without ACK is rewritten against the cleared entry.
+    if (syn_clear) begin
+      own = '0;
+      other = '0;
+    end
+
     // A carried tail moves the segment back, and the boundary test uses the moved-back number.
     start = desc.seq - (desc.tail_in ? 32'(desc.tail_in_len) : 32'd0);
     after = (own.change == 12'sd0) || (start >= own.boundary);
@@ -360,7 +393,7 @@ module alg_delta_overflow_check
     overflow = !syn_clear && after && (total != 32'sd0) &&
                ((new_after > DELTA_MAX) || (new_after < DELTA_MIN) || (total > CHANGE_MAX) || (total < CHANGE_MIN));
     write_expected = syn_clear || (after && (total != 32'sd0) && !overflow);
-    edits_on = !syn_clear && !overflow;
+    edits_on = !overflow;
 
     written.boundary = start + 32'd1;
     written.delta_after = new_after[19:0];
@@ -392,8 +425,13 @@ module alg_delta_overflow_check
 
   // Without RETRANSMISSIONS, every segment with a length change lies after its boundary.
   always_comb begin
+    logic signed [31:0] new_before;
+    new_before = 32'(own.delta_after) - 32'(own.change) + total;
     if (!RETRANSMISSIONS && !reset && check_now) begin
       assume (after || (total == 32'sd0));
+    end
+    if (BEFORE_INSIDE && !reset && check_now && !after) begin
+      assume ((new_before <= DELTA_MAX) && (new_before >= DELTA_MIN));
     end
   end
 
@@ -414,9 +452,7 @@ module alg_delta_overflow_check
         assert (fe_wr_valid == write_expected);
         if (write_expected) begin
           assert (fe_wr_flow == desc.flow);
-          if (CHECKS[1]) begin
-            assert (fe_wr_data == entry_expected);
-          end
+          assert (fe_wr_data == entry_expected);
         end
         assert (field_rewritten == rewritten_expected);
         assert (field_unchanged == unchanged_expected);
@@ -429,9 +465,7 @@ module alg_delta_overflow_check
     end
   end
 
-  // With egress always ready, a segment leaves the finalized queue in the cycle of its check. The
-  // translation of a SYN without ACK depends on the order of the clear and the read, which the rules
-  // leave open, so only its other fields are compared.
+  // With egress always ready, a segment leaves the finalized queue in the cycle of its check.
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (fin_valid == check_now);
@@ -440,10 +474,8 @@ module alg_delta_overflow_check
         assert (fin.dir == desc.dir);
         assert (fin.edits_on == edits_on);
         assert (fin.out_len == length_expected);
-        if (CHECKS[2] && !syn_clear) begin
-          assert (fin.seq == seq_expected);
-          assert (fin.ack == ack_expected);
-        end
+        assert (fin.seq == seq_expected);
+        assert (fin.ack == ack_expected);
       end
     end
   end
@@ -480,7 +512,7 @@ module alg_delta_overflow_check
   end
 
   always_ff @(posedge clk) begin
-    if (CHECKS[3] && !reset && pinhole_valid) begin
+    if (!reset && pinhole_valid) begin
       assert (messages_sent < messages_due);
       assert (pinhole == message_expected[(messages_sent < RECORD_W'(RECORDS)) ? messages_sent : '0]);
     end
@@ -500,6 +532,23 @@ module alg_delta_overflow_check
   always_ff @(posedge clk) begin
     if (cycles == 6'(READ_CYCLE - 2)) begin
       assert (checked == SEGMENT_W'(SEGMENTS));
+    end
+  end
+
+  // The run ends two cycles after the counter read, with every segment, record and message handed over
+  // and the unit idle. The quiet task shows that an idle unit that is offered nothing stays idle with
+  // its outputs low, so the assertions above hold in every later cycle too.
+  logic unit_idle;
+
+`include "alg_delta_idle.svh"
+
+  always_ff @(posedge clk) begin
+    if (cycles == 6'(READ_CYCLE + 2)) begin
+      assert (descriptors_sent == SEGMENT_W'(SEGMENTS));
+      assert (records_taken == record_start[SEGMENTS]);
+      assert (check_pipe == '0);
+      assert (messages_sent == messages_due);
+      assert (unit_idle);
     end
   end
 
@@ -524,7 +573,7 @@ module alg_delta_overflow_check
   end
 
   always_ff @(posedge clk) begin
-    if (CHECKS[4] && cycles == 6'(READ_CYCLE + 1)) begin
+    if (cycles == 6'(READ_CYCLE + 1)) begin
       assert (reg_ack);
       assert (!reg_error);
       assert (reg_rdata == read_expected);
@@ -532,15 +581,53 @@ module alg_delta_overflow_check
   end
 
   // reachability
+  logic              previous_wrote;
+  logic [FLOW_W-1:0] previous_flow;
+  logic              previous_dir;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      previous_wrote <= 1'b0;
+    end else if (check_now) begin
+      previous_wrote <= write_expected && !syn_clear;
+      previous_flow <= desc.flow;
+      previous_dir <= desc.dir;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       cover (check_now && overflow && new_after > DELTA_MAX);
       cover (check_now && overflow && new_after < DELTA_MIN);
       cover (check_now && write_expected && !syn_clear && new_after == DELTA_MAX);
       cover (check_now && write_expected && !syn_clear && new_after == DELTA_MIN);
-      cover (check_now && !after && total != 32'sd0);
       cover (cycles == 6'(READ_CYCLE + 1) && reg_rdata != 32'd0);
       cover (check_now && check_pipe_segment[3] == SEGMENT_W'(SEGMENTS - 1));
+      if (RETRANSMISSIONS) begin
+        cover (check_now && !after && total != 32'sd0);
+      end
+      // A segment right behind a write of its own flow and direction takes the entry from the bypass.
+      if (SEGMENTS > 1) begin
+        cover (check_now && previous_wrote && desc.flow == previous_flow && desc.dir == previous_dir && overflow);
+      end
+      if (BYPASSES[0]) begin
+        cover (u_delta.stage1_valid && u_delta.stage3_write && u_delta.stage3_flow == u_delta.stage1_flow);
+      end
+      if (BYPASSES[1]) begin
+        cover (u_delta.stage1_valid && u_delta.fe_wr_valid && u_delta.fe_wr_flow == u_delta.stage1_flow);
+      end
+      if (BYPASSES[2]) begin
+        cover (u_delta.stage1_valid && !u_delta.stage3_write && !u_delta.fe_wr_valid && u_delta.write1_valid &&
+               u_delta.write1_flow == u_delta.stage1_flow);
+      end
+      if (HOLD_END > 0) begin
+        cover (descriptors_sent != '0 && records_taken < record_start[1]);
+      end
+      // With three segments the read can meet two writes of its flow, and the younger one must win.
+      if (SEGMENTS > 2) begin
+        cover (u_delta.stage1_valid && u_delta.stage3_write && u_delta.stage3_flow == u_delta.stage1_flow &&
+               u_delta.write1_valid && u_delta.write1_flow == u_delta.stage1_flow);
+      end
     end
   end
 

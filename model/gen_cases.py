@@ -610,6 +610,12 @@ def run_ftp():
             case.send(server.segment(direction, filler(24, tail_rng) + line + filler(after, tail_rng)))
             case.engine.egress[-1].flags = EGRESS_PARSE_FAIL
 
+    # Two failing 229 lines whose ends both fall in the segment's last beat, so that the scanner drops two
+    # records of one beat.
+    case.wait(SENT_ALONE_WAIT)
+    case.send(server.segment(1, filler(16, random.Random(213)) + b"229 (|||1a|)\r\n" + b"229 (|||6a|)\r\n"))
+    case.engine.egress[-1].flags = EGRESS_PARSE_FAIL
+
     # header options, a bad input checksum kept as bad
     options = Connection(3)
     case.send(options.segment(0, filler(10, rng) + port_line(ip("10.0.3.1"), 0x777) + filler(10, rng),
@@ -819,8 +825,23 @@ def run_sip():
 
     content_length_cases(case, rng)
     malformed_length_cases(case, rng)
+    three_ends_in_beat(case)
     case.regs()
     return case
+
+
+def three_ends_in_beat(case):
+    """A Content-Length end between two other field ends in one beat, and the blank line in the last beat."""
+    # The Via field ends at lane 0, and the Content-Length and Contact lines follow in the same beat, each
+    # with a one-byte field that does not parse. The blank line and a five-byte body fill the last beat,
+    # and the message is rewritten without a change.
+    flow = Connection(400, SIP)
+    start = b"INVITE sip:bob@example.com SIP/2.0\r\n"
+    via = b"v: SIP/2.0/UDP x"
+    pad = -(20 + len(start) + 5 + len(via)) % 16 + 16
+    message = (start + b"X: " + b"a" * pad + b"\r\n" + via + b";\r\nl: 5\r\nm: @x\r\n\r\nv=0\r\n")
+    case.send(flow.segment(0, message))
+    sip_counters(case)
 
 
 def sip_counters(case):
@@ -1239,6 +1260,13 @@ def run_seqmap():
     case.send(flow.segment(0, filler(30, rng) + port_line(ip("10.0.31.3"), 0x403)))
     case.send(Segment(31, 0, FTP, edited.data))
 
+    # A SYN without ACK that carries fields has them rewritten like any other segment. The bindings keep
+    # the text width, so the SYN makes no length change for the clear to race with.
+    flow = Connection(36, seq=(0x6000, 0x960000))
+    case.send(flow.segment(0, port_line(ip("10.0.36.1"), 0x401) + filler(12, rng), flags=SYN, ack=0))
+    case.send(flow.segment(0, filler(16, rng) + port_line(ip("10.0.36.2"), 0x402)))
+    case.send(flow.segment(1, filler(10, rng) + pasv_line(ip("10.0.36.3"), 0x403), flags=SYN | ACK))
+
     # A retransmission and a duplicate ack within 4 bytes below a boundary of 0x40000006 tell boundary
     # bit 2 apart. Flow 35 is in bank 3, and the wait lets the edit's write leave the buffer, so both
     # read the bank itself.
@@ -1253,10 +1281,9 @@ def run_seqmap():
     case.send(flow.segment(0, filler(20, rng)))
     case.regs()
 
-    # A long ramp of delta_after. Each field grows by 12 bytes, and a ramp segment holds only the fields
-    # that the 4P limit lets it rewrite, since egress is the limit here. At P = 2 the ramp ends near
-    # 262,000, and at P = 4 the last segments would overflow the 20 bits. The last five segments have
-    # sixteen fields each, so the ones past the limit pass there too.
+    # A ramp of delta_after to the 20-bit limit. Each field grows by 12 bytes, and a ramp segment holds
+    # only the fields that the 4P limit lets it rewrite, since egress is the limit here. Five segments of
+    # sixteen fields near the end also send fields past the limit.
     flow = Connection(32, seq=(0x1000, 0x2000))
     grow = (32, 0, PORT, ip("1.1.1.1"), 0x101)
     case.nat.set(grow, address=ip("255.255.255.255"), port=0xFFFF)
@@ -1265,8 +1292,14 @@ def run_seqmap():
     ramp_payload = port_line(ip("1.1.1.1"), 0x101) * FIELD_LIMIT
     grow_payload = port_line(ip("1.1.1.1"), 0x101) * 16
     shrink_payload = port_line(ip("255.255.255.254"), 0xFFFF) * 16
+    step = 12 * FIELD_LIMIT
+    sixteen = 12 * min(16, FIELD_LIMIT)
+    delta_max = (1 << 19) - 1
+    steps = (delta_max - 12 - 3 * sixteen) // step
+    ramp_end = steps * step + 3 * sixteen
+    assert ramp_end + step > delta_max
     start = flow.next[0]
-    steps = (1 << 19) // 192 - 1
+    resent = flow.segment(0, ramp_payload, seq=start + len(ramp_payload), advance=False)
     case.repeat(lambda i: flow.segment(0, ramp_payload, seq=start + i * len(ramp_payload)), steps)
     flow.next[0] = start + steps * len(ramp_payload)
     case.send(flow.segment(0, grow_payload))
@@ -1274,6 +1307,18 @@ def run_seqmap():
     case.send(flow.segment(0, shrink_payload))
     case.send(flow.segment(0, grow_payload))
     case.send(flow.segment(0, grow_payload))
+
+    # One more field leaves delta_after less than a ramp segment's growth below the limit, so the next
+    # ramp segment overflows and leaves unedited. A copy of the second ramp segment is then resent below
+    # the boundary. The rules leave the entry alone for it, so no overflow is tested, and it is rewritten
+    # with the delta before the boundary although that delta plus its growth is past 20 bits. A
+    # shrinking segment after the boundary fits again.
+    case.send(flow.segment(0, port_line(ip("1.1.1.1"), 0x101) + filler(10, rng)))
+    assert case.engine.entry(32)[0].delta_after == ramp_end + 12
+    case.send(flow.segment(0, ramp_payload))
+    assert case.engine.count["DELTA_OVERFLOWS"] == 1
+    case.send(Segment(32, 0, FTP, resent.data))
+    case.send(flow.segment(0, port_line(ip("255.255.255.254"), 0xFFFF) * FIELD_LIMIT))
     case.regs()
     return case
 
