@@ -580,8 +580,78 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
      - 724 gate copies, tree + 292 pads
      - 
+   * - place-round12
+     - 0cfccbd
+     - detailed placement
+     - -4.4
+     - -0.05
+     - not repaired
+     - 
+     - 
+     - 177,038
+     - 25,844
+   * - order12
+     - place-round12's chains, second tree stage of ec47b1e with repairs off, no tree
+     - chain order probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - chain wire 62.5 to 114 mm
+     - 
+   * - cts-round12a
+     - place-round12's database, tree stage of ec47b1e (slew step by halves, four rounds)
+     - clock tree, stopped in the balance
+     - 
+     - 
+     - 
+     - 
+     - 
+     - + 1,256 slew buffers
+     - 
+   * - slew12
+     - place-round12's tree before the slew step, slew step of 9846c3f in a scratch session
+     - clock-net slew probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 93 slow nets to 1, 140 buffers, 25 larger gates
+     - 
+   * - cts-round12b
+     - place-round12's database, tree stage of 9846c3f (four rounds)
+     - clock tree with balance, repair stopped
+     - -283.9
+     - -60.6
+     - -126.7 (slow), -84.8 (fast) before repair
+     - 
+     - 
+     - + 174 slew buffers
+     - 
+   * - cts-round12
+     - place-round12's database, tree stages of 7de84f1 (one round)
+     - clock tree with balance, chain order and repair
+     - -19.0
+     - -0.12
+     - +21.5 (slow), +9.8 (fast)
+     - 
+     - 
+     - + 3,309 scan hold and 1,019 timer hold buffers
+     - 28,099
+   * - route-round12
+     - cts-round12's database, global-route stage of 7de84f1
+     - global route with repair
+     - -7.0
+     - -0.01
+     - +16.2 (slow), +4.6 (fast)
+     - 0
+     - 
+     - 192,071
+     - 27,834
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2, clone1, cts-bal2r and clone1r (cts-balance.rst), route-integ3 (route-integ3.rst), route-integ3d (route-integ3d.rst), place-conv5 and place-round5 (place-round5.rst), place-size1, place-round6 and place-round7 (place-round6.rst), crossings1, ir-grid0 and ir-grid1 (checks-integ3d.rst), cts-round6 and route-round6 (route-round6.rst), place-round8a and place-round8b (place-round8.rst), rtl-place6, rtl-units8, rtl-nomem8 and place-round8c (rtl-check8.rst), cts-round8, route-round8, crossings2, place-back9, place-conv9, place-round9a and place-round9b (round9.rst), place-tns10, place-tns10b, hold-si1, cts-tns10, ctsfront10, place-round10, route-tns10 and cts-round10 (round10.rst), route-round11, route-round11d, thru11, thru11-place and holdprobe11 (round11.rst), thru12 and synth-thru12 (thru12.rst), fail12-base and fail12 (fail12.rst), rtl-synth12, rtl-units12, rtl-keep12, rtl-map12, rtl-mapfull12 and rtl-rename12 (rtl-check12.rst), the size runs (size.rst). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2, clone1, cts-bal2r and clone1r (cts-balance.rst), route-integ3 (route-integ3.rst), route-integ3d (route-integ3d.rst), place-conv5 and place-round5 (place-round5.rst), place-size1, place-round6 and place-round7 (place-round6.rst), crossings1, ir-grid0 and ir-grid1 (checks-integ3d.rst), cts-round6 and route-round6 (route-round6.rst), place-round8a and place-round8b (place-round8.rst), rtl-place6, rtl-units8, rtl-nomem8 and place-round8c (rtl-check8.rst), cts-round8, route-round8, crossings2, place-back9, place-conv9, place-round9a and place-round9b (round9.rst), place-tns10, place-tns10b, hold-si1, cts-tns10, ctsfront10, place-round10, route-tns10 and cts-round10 (round10.rst), route-round11, route-round11d, thru11, thru11-place and holdprobe11 (round11.rst), thru12 and synth-thru12 (thru12.rst), fail12-base and fail12 (fail12.rst), rtl-synth12, rtl-units12, rtl-keep12, rtl-map12, rtl-mapfull12 and rtl-rename12 (rtl-check12.rst), place-round12, order12, cts-round12a, slew12, cts-round12b, cts-round12 and route-round12 (round12.rst), the size runs (size.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.

@@ -154,3 +154,82 @@ reaches the copy. The second kind is the binding response into the
 converters' record value gates (-143.1 ps): the gates' clock pins arrive
 474 ps after the edge, 160 ps before the registers that launch into them, and
 the path crosses from the binding unit to the converters.
+
+Global route of cts-round12 (run route-round12)
+-----------------------------------------------
+
+cts-round12's database went through the global-route stage of this round
+(``make groute``, twelve threads), with the hold repair capped at 1,200
+iterations. It took 3,073 s, against 7,687 s for route-round11 on eight
+threads. The stage's own lines::
+
+    groute: overflow 0
+    groute before repair slow: setup WNS -75.8 ps TNS -6930.8 ps, hold WNS 16.2 ps TNS 0.0 ps
+    groute before repair fast: setup WNS 49.9 ps TNS 0.0 ps, hold WNS -2.9 ps TNS -11.6 ps
+    [INFO RSZ-0038] Inserted 198 buffers in 95 nets.
+    [INFO RSZ-0051] Resized 819 instances: 117 up, 0 up match, 0 down, 702 VT
+    [INFO RSZ-0032] Inserted 137 hold buffers.
+    groute after repair: overflow 0
+    groute slow: setup WNS -7.0 ps TNS -14.6 ps, hold WNS 16.2 ps TNS 0.0 ps
+    groute fast: setup WNS 162.0 ps TNS 0.0 ps, hold WNS 4.6 ps TNS 0.0 ps
+
+The project's scripts on the stage's database (``make check-layout``,
+``check-slvt``, ``check-spares`` and ``check-scan-flush`` with the database
+named)::
+
+    PASS utilization: 53.7% (cells 27833.9 um2, SRAMs 14747.0 um2, core less keep-out 79266.1 um2), limit 55%
+    PASS slvt: 22287 of 192071 standard cells are SLVT (11.60%, limit 25%)
+    PASS spares: 5191 cells in 73 groups (1 incomplete), 2.30% of the standard-cell area, farthest core point 24.6 um from a complete group, 0 failures
+    check_scan_flush: PASS
+
+The scan flush first stopped in Verilator on the ICGx2 gates that the slew step
+made, for which the project's clock gate models had no module; every size
+from x1 to x5 has one now. One spare group, at (184.0, 94.6) um, lacks its
+gates in the spare check, whose cause was not looked into, and the other
+groups still reach every core point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-round11 (cts-round10, b031f30)
+     - route-round12 (cts-round12, 0cfccbd's RTL)
+   * - Overflow, usage, wire
+     - 0, 31.3%, 2,089,044 um
+     - 0, 32.1%, 2,106,678 um
+   * - Setup WNS, TNS at SS before repair
+     - -176.1 ps, -12.2 ns
+     - -75.8 ps, -6.9 ns
+   * - Hold WNS at SS, FF before repair
+     - -29.0 ps, -50.4 ps
+     - +16.2 ps, -2.9 ps
+   * - Setup WNS, TNS at SS after repair
+     - -26.1 ps, -129.4 ps
+     - -7.0 ps, -14.6 ps
+   * - Hold WNS at SS, FF after repair
+     - -7.4 ps, -40.1 ps
+     - +16.2 ps, +4.6 ps
+   * - Hold buffers of the stage
+     - 1,573
+     - 137
+   * - Standard cells, utilization
+     - 216,236, 55.9% (on the routed layout)
+     - 192,071, 53.7%
+   * - Stage time
+     - 7,687 s on eight threads
+     - 3,073 s on twelve threads
+
+.. image:: round12-congestion.png
+
+The congestion map from the global route shows no overflow. The densest areas
+are in the logic around (75, 140) um and (240, 145) um, where route-round11d's
+detailed routing left most of its M4 markers, and at the channel mouths above
+the SRAM row.
+
+Setup and hold now meet at both corners within 7 ps after the global route,
+with no overflow, so this database is ready for detailed routing. That takes
+the whole machine for one to three hours and was not started, because it
+could not end with its sign-off run before this landing. The database is of
+0cfccbd's RTL; the RTL of this landing (throughput, the parse verdict and the
+delta unit's rules) was placed on its own (run place-integ12) and has no tree
+yet.
