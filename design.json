@@ -29,7 +29,6 @@
     "rtl/alg_scan_capture.sv",
     "rtl/alg_scan_lanes.sv",
     "rtl/alg_scan_sum.sv",
-    "rtl/alg_scan_verdict.sv",
     "rtl/alg_sram_256x128.sv",
     "rtl/alg_sram_256x64.sv",
     "rtl/alg_stage_write.sv",

@@ -367,28 +367,6 @@ ready. The bound is 14 cycles, and the pipeline spends 13 of them.
    * - Egress skid buffer
      - 1
 
-A segment whose last beat holds a field record spends one cycle more, because
-the dispatch completes the descriptor's field count in the cycle after the
-push. An FTP field that does not parse adds at most that one cycle, wherever it
-lies in the segment. The scanner forms the parse verdict of every record as the
-dispatch takes it (see Pipeline) and drops an FTP record that fails, so the
-finalize never waits for a converter to reject it. For example, a segment that
-ends just after the line ``PORT 10,0,0,1,4,256`` CR LF leaves 14 cycles after
-its last beat.
-
-A dropped record is counted in ``FIELDS_UNCHANGED`` when its segment is
-finalized, and it still counts toward the ``4P`` fields of its segment. The
-scanner drops a record only when the dispatch holds no other record and the
-descriptor can still take the drop off its count, which is before the push or
-in the first cycle after it. A failing record that is not dropped goes to its
-converter, which rejects it as it takes it, and its segment can then miss the
-bound. These records are not dropped:
-
-* the second record of a beat that is the segment's last (two field lines that
-  end in the same beat),
-* a record that finds the dispatch still holding an earlier one,
-* any SIP record, and any record of an oversize segment after its push.
-
 Throughput is 16 bytes per cycle while at most P address fields start in any 64
 bytes. One line holds at most one field, and the usual field lines are 18 bytes
 or longer, so at most four fields start in 64 bytes and one binding request a
@@ -414,15 +392,13 @@ Pipeline
        each beat's context index, and the clear after reset (256 cycles, with
        ``in_ready`` low).
    * - Scanner
-     - ``alg_scan``, ``alg_scan_verdict``
+     - ``alg_scan``
      - 16 byte lanes, keyword and field search against the previous beat,
-       parity sums, staging writes, carry state, and the parse verdict of each
-       record, which drops the FTP records that fail.
+       parity sums, staging writes, carry state.
    * - Converters
      - ``alg_conv`` (P copies), ``alg_conv_format`` (one, shared), ``alg_bind``,
        ``alg_add3``
-     - Field queues of 8 records, reading the numbers of each text whose
-       verdict is a pass, binding requests with tags from a
+     - Field queues of 8 records, parsing, binding requests with tags from a
        shared pool of 64, and summaries and texts in field order, each from an
        output register with a skid register behind it, so that the back's
        ready reaches only the output register's clock gate and valid flags.
@@ -450,18 +426,10 @@ Pipeline
 The units are grouped as ``alg_front`` (ingress, flow unit, scanner and the
 field dispatch), ``alg_convert`` (converters and binding arbiter) and
 ``alg_back`` (delta unit and re-serializer). The records between them are
-defined in ``alg_pkg``. A field record carries its text as 4-bit character
-codes (``char_code``) and its parse verdict (``fails``), which is the
-converter's parse result, so a converter rejects a failing field as it takes
-it. Field records are dealt to the converters in turn, so field order is
-recovered by reading the converters in the same turn. The
+defined in ``alg_pkg``. Field records are dealt to the converters in turn, so
+field order is recovered by reading the converters in the same turn. The
 dispatch has an output register for each converter, and an output register for
-the segment descriptors that a holding register and a queue of 6 feed. A
-dropped record is written into the dispatch's record buffer like any other, and
-its entry is voided in the next cycle, before any converter can take it. It
-then counts as handed, and the descriptor's ``num_fields`` and
-``first_cancel`` leave it out, while ``num_dropped`` counts it for the delta
-unit's ``FIELDS_UNCHANGED`` count. The
+the segment descriptors that a holding register and a queue of 6 feed. The
 delta unit takes the descriptor from flops, except in the cycle after a
 descriptor goes straight into the output register, when its ``tail_out``,
 ``first_cancel``, ``cl_valid`` and payload sums pass one select from the

@@ -1,11 +1,12 @@
 // Field text parser of one converter.
-// The record brings its text as one 4-bit code a byte, with its parse verdict
-// from the scanner. Each step reads the next two numbers from the front of the
-// codes and shifts the codes past them, so a record takes one step per number
-// pair. A third step is always the last, so the next record can load in it and
-// a PORT field takes three cycles. Two more stages turn the digits into values
-// and collect the field, and the result leaves in arrival order. A field that
-// fails is reported as it is taken.
+// The text is turned into one 4-bit code a byte when the record arrives. Each
+// step then reads the next two numbers from the front of the codes, checks
+// them against the field kind, and shifts the codes past them, so a record
+// takes one step per number pair. A third step is always the last, so the next
+// record can load in it and a PORT field takes three cycles. Two more stages
+// turn the digits into values and collect the field, and the result leaves in
+// arrival order. A field that fails is also reported from the first stage that
+// holds its error, so its summary need not wait for the last step.
 module alg_conv_parse
   import alg_pkg::*;
 (
@@ -16,8 +17,7 @@ module alg_conv_parse
   output logic                     in_ready,
   input  field_kind_e              in_kind,
   input  logic [FLEN_W-1:0]        in_len,
-  input  logic [FIELD_BYTES*4-1:0] in_text_code,
-  input  logic                     in_fail,
+  input  logic [FIELD_BYTES*8-1:0] in_text,
   input  logic [2:0]               in_record,
 
   output logic                     out_valid,
@@ -31,16 +31,78 @@ module alg_conv_parse
 
   localparam int N = FIELD_BYTES;
 
+  // byte codes: digits are their value
+  localparam logic [3:0] CODE_COMMA = 4'hA;
+  localparam logic [3:0] CODE_DOT   = 4'hB;
+  localparam logic [3:0] CODE_BAR   = 4'hC;
+  localparam logic [3:0] CODE_COLON = 4'hD;
+  localparam logic [3:0] CODE_END   = 4'hE;
+  localparam logic [3:0] CODE_NONE  = 4'hF;
+
   function automatic logic is_mark(input logic [3:0] value);
     return (value >= CODE_COMMA) && (value <= CODE_END);
   endfunction
 
   // codes of the arriving text, with the end of the field as a mark
   logic [3:0] in_code [N+1];
+  logic       in_bad;
+
+  // Marks that the kind never takes. The steps would reject them too, but
+  // only when they reach them, so they are rejected here with the bad
+  // characters and the field fails in its first step.
+  logic foreign_comma;
+  logic foreign_dot;
+  logic foreign_bar;
+  logic foreign_colon;
 
   always_comb begin
+    foreign_comma = 1'b1;
+    foreign_dot = 1'b1;
+    foreign_bar = 1'b1;
+    foreign_colon = 1'b1;
+    case (in_kind)
+      KIND_PORT, KIND_PASV: begin
+        foreign_comma = 1'b0;
+      end
+      KIND_EPRT: begin
+        foreign_dot = 1'b0;
+        foreign_bar = 1'b0;
+      end
+      KIND_SDP_C: begin
+        foreign_dot = 1'b0;
+      end
+      KIND_VIA, KIND_CONTACT: begin
+        foreign_dot = 1'b0;
+        foreign_colon = 1'b0;
+      end
+      default: ;
+    endcase
+  end
+
+  // The bad flag is tested on the characters themselves rather than on their
+  // codes, because it feeds the early fail report straight from the take.
+  logic [N-1:0] char_ok;
+
+  always_comb begin
+    in_bad = (in_len == '0) || (in_len > FLEN_W'(N));
     for (int i = 0; i < N; i++) begin
-      in_code[i] = in_text_code[4*i +: 4];
+      logic [7:0] ch;
+      ch = in_text[8*i +: 8];
+      char_ok[i] = ((ch >= 8'h30) && (ch <= 8'h39))
+                || ((ch == 8'h2C) && !foreign_comma)
+                || ((ch == 8'h2E) && !foreign_dot)
+                || ((ch == 8'h7C) && !foreign_bar)
+                || ((ch == 8'h3A) && !foreign_colon);
+      if ((FLEN_W'(i) < in_len) && !char_ok[i]) begin
+        in_bad = 1'b1;
+      end
+      case (ch)
+        8'h2C: in_code[i] = CODE_COMMA;
+        8'h2E: in_code[i] = CODE_DOT;
+        8'h7C: in_code[i] = CODE_BAR;
+        8'h3A: in_code[i] = CODE_COLON;
+        default: in_code[i] = ((ch >= 8'h30) && (ch <= 8'h39)) ? ch[3:0] : CODE_NONE;
+      endcase
       if (FLEN_W'(i) == in_len) begin
         in_code[i] = CODE_END;
       end else if (FLEN_W'(i) > in_len) begin
@@ -63,18 +125,25 @@ module alg_conv_parse
   // one step: the first mark ends lane 0, the next mark ends lane 1
   logic [7:0]  mark;
   logic [5:0]  first;
+  logic        first_found;
   logic [3:0]  term1;
   logic [3:0]  lane0_digit [5];
   logic [3:0]  lane1_digit [3];
   logic [7:3]  second;
+  logic        second_fit;
   logic        lane1;
   logic        port0;
+  logic        allow0;
+  logic        allow1;
+  logic [3:0]  expect0;
+  logic [3:0]  expect1;
   logic        colon1;
   logic        step_error;
   logic        step_last;
   logic [3:0]  shifted [N+1];
   logic        end0;
   logic        end1;
+  logic        term0_ok;
 
   always_comb begin
     logic seen;
@@ -87,6 +156,7 @@ module alg_conv_parse
       first[q] = mark[q] && !seen;
       seen = seen || mark[q];
     end
+    first_found = seen;
 
     // lane 0: up to five digits before the first mark
     for (int s = 1; s <= 5; s++) begin
@@ -110,6 +180,7 @@ module alg_conv_parse
       end
     end
     second = '0;
+    second_fit = 1'b0;
     term1 = '0;
     for (int s = 1; s <= 3; s++) begin
       lane1_digit[s-1] = '0;
@@ -118,6 +189,7 @@ module alg_conv_parse
       for (int n = 1; n <= 3; n++) begin
         if (pair[q][n]) begin
           second[q+n+1] = 1'b1;
+          second_fit = 1'b1;
           term1 = term1 | code[q+n+1];
           for (int s = 1; s <= n; s++) begin
             lane1_digit[s-1] = lane1_digit[s-1] | code[q+n+1-s];
@@ -140,26 +212,60 @@ module alg_conv_parse
     end
     lane1 = !end0;
 
-    // where the port goes, and whether lane 1 may end a Via or Contact address
-    // with a colon
+    // expected terminators by kind and number index
     port0 = 1'b0;
+    allow0 = 1'b1;
+    allow1 = step != 2'd2;
+    expect0 = CODE_DOT;
+    expect1 = CODE_DOT;
     colon1 = 1'b0;
     case (kind)
-      KIND_PORT, KIND_PASV, KIND_SDP_C: ;
+      KIND_PORT, KIND_PASV: begin
+        allow1 = 1'b1;
+        expect0 = CODE_COMMA;
+        expect1 = (step == 2'd2) ? CODE_END : CODE_COMMA;
+      end
       KIND_EPRT: begin
         port0 = step == 2'd2;
+        expect0 = (step == 2'd2) ? CODE_END : CODE_DOT;
+        expect1 = (step == 2'd1) ? CODE_BAR : CODE_DOT;
       end
       KIND_EPSV, KIND_SDP_M: begin
         port0 = 1'b1;
+        allow0 = step == 2'd0;
+        allow1 = 1'b0;
+        expect0 = CODE_END;
+      end
+      KIND_SDP_C: begin
+        allow0 = step != 2'd2;
+        expect1 = (step == 2'd1) ? CODE_END : CODE_DOT;
       end
       default: begin
         port0 = step == 2'd2;
+        expect0 = (step == 2'd2) ? CODE_END : CODE_DOT;
+        expect1 = (step == 2'd1) ? CODE_END : CODE_DOT;
         colon1 = step == 2'd1;
       end
     endcase
 
-    // The verdict is read in the first step and carried to the field's last.
-    step_error = (step == 2'd0) && bad;
+    term0_ok = 1'b0;
+    for (int q = 0; q < 6; q++) begin
+      term0_ok = term0_ok || (first[q] && (code[q] == expect0));
+    end
+
+    // A port has one to five digits. A byte needs no test of its own, because
+    // a lane 1 number always follows it and is looked for only after a first
+    // mark at 1 to 3.
+    // The check of the second terminator is made in the next stage, from
+    // registers, because the terminator is the deepest result of the step.
+    step_error = ((step == 2'd0) && bad)
+              || !allow0
+              || (port0 && (!first_found || first[0]))
+              || !term0_ok
+              || (lane1 && (!allow1 || !second_fit));
+    // An error does not end the loop early, which keeps the kind checks off
+    // the loop control. The error is carried to the field's last step, and
+    // the stage registers report it before then.
     step_last = end0 || end1 || (step == 2'd2);
 
     // Codes after the second mark, for the next step. A step reads the first
@@ -219,7 +325,7 @@ module alg_conv_parse
   always_ff @(posedge clk) begin
     code <= loop_open ? in_code : shifted;
     step <= loop_open ? 2'd0 : step + 2'd1;
-    bad <= in_fail;
+    bad <= in_bad;
     if (loop_open) begin
       kind <= in_kind;
       record <= in_record;
@@ -236,6 +342,7 @@ module alg_conv_parse
   logic        cut_lane1;
   logic        cut_colon1;
   logic [3:0]  cut_term1;
+  logic [3:0]  cut_expect1;
   logic [3:0]  cut_digit0 [5];
   logic [3:0]  cut_digit1 [3];
 
@@ -256,6 +363,7 @@ module alg_conv_parse
     cut_lane1 <= lane1;
     cut_colon1 <= colon1;
     cut_term1 <= term1;
+    cut_expect1 <= expect1;
     cut_digit0 <= lane0_digit;
     cut_digit1 <= lane1_digit;
   end
@@ -273,12 +381,11 @@ module alg_conv_parse
   logic [7:0]  part_low1;
 
   // Ten and a hundred times a digit, as tables, so that each number is one
-  // three-operand add. Codes above 9 only occur in fields that fail, whose
-  // values are not used, so the tables leave them out.
+  // three-operand add. Codes above 9 only occur in fields that fail.
   function automatic logic [9:0] times(input logic [3:0] d, input logic [6:0] factor);
     logic [9:0] value;
     value = '0;
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < 16; k++) begin
       value = value | ({10{d == 4'(k)}} & 10'(factor * k));
     end
     return value;
@@ -295,7 +402,8 @@ module alg_conv_parse
     .sum     (low0)
   );
 
-  // Lane 1 is always a byte, so its value is needed modulo 256 only.
+  // Lane 1 is always a byte, and its range is checked on the digits, so
+  // its value is needed modulo 256 only.
   alg_add3 #(.WIDTH(8)) u_low1 (
     .a       (8'(times(cut_digit1[2], 7'd100))),
     .b       (8'(times(cut_digit1[1], 7'd10))),
@@ -317,6 +425,39 @@ module alg_conv_parse
     return value;
   endfunction
 
+  // Range checks on the digits, so that a number out of range fails the
+  // field with the terminator check and not a stage later. Thousands of 66 or
+  // more make a port above 65535 whatever the rest, and 65 does with a rest of
+  // 536 or more.
+  function automatic logic thousands_above(input logic [3:0] upper, input logic [3:0] lower);
+    return (upper <= 4'd9) && (lower <= 4'd9) && ((upper > 4'd6) || ((upper == 4'd6) && (lower >= 4'd6)));
+  endfunction
+
+  function automatic logic rest_above(input logic [3:0] hundreds, input logic [3:0] tens, input logic [3:0] ones);
+    return (hundreds > 4'd5) || ((hundreds == 4'd5) && ((tens > 4'd3) || ((tens == 4'd3) && (ones >= 4'd6))));
+  endfunction
+
+  function automatic logic byte_above(input logic [3:0] hundreds, input logic [3:0] tens, input logic [3:0] ones);
+    return (hundreds > 4'd2) || ((hundreds == 4'd2) && ((tens > 4'd5) || ((tens == 4'd5) && (ones > 4'd5))));
+  endfunction
+
+  logic cut_range0;
+  logic cut_range1;
+
+  assign cut_range0 = cut_port
+                    ? (thousands_above(cut_digit0[4], cut_digit0[3])
+                       || ((cut_digit0[4] == 4'd6) && (cut_digit0[3] == 4'd5)
+                           && rest_above(cut_digit0[2], cut_digit0[1], cut_digit0[0])))
+                    : byte_above(cut_digit0[2], cut_digit0[1], cut_digit0[0]);
+  assign cut_range1 = cut_lane1 && byte_above(cut_digit1[2], cut_digit1[1], cut_digit1[0]);
+
+  logic part_error_next;
+
+  assign part_error_next = cut_error
+                        || (cut_lane1 && (cut_term1 != cut_expect1) && !(cut_colon1 && (cut_term1 == CODE_COLON)))
+                        || cut_range0
+                        || cut_range1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       part_valid <= 1'b0;
@@ -329,7 +470,7 @@ module alg_conv_parse
     part_last <= cut_last;
     part_step <= cut_step;
     part_record <= cut_record;
-    part_error <= cut_error;
+    part_error <= part_error_next;
     part_has_port <= cut_colon1 && cut_lane1 && (cut_term1 == CODE_COLON);
     part_port <= cut_port;
     part_low0 <= low0;
@@ -408,29 +549,69 @@ module alg_conv_parse
   assign out_port = sum_port;
   assign out_has_port = sum_has_port;
 
-  // The fail report leaves as a record vector from flops, one cycle after
-  // the take, because it steers the converter's summary pointer.
-  logic       step_fail;
-  logic [7:0] take_hit;
+  // Early fail. Every stage passes its error on to the field's last step, so
+  // a fail reported here always ends in a result that is not ok. When two
+  // stages hold errors of different records, the older record is reported,
+  // and the younger one shows again in a later stage. Every error of a step is
+  // in its part stage flag, which is never held back, so a field is reported
+  // at the latest a cycle before its result.
+  logic step_fail;
+  logic cut_fail;
+  logic part_fail;
 
   assign step_fail = stepping && (step == 2'd0) && bad;
+  assign cut_fail = cut_valid && cut_error;
+  assign part_fail = part_valid && part_error;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      take_hit <= '0;
-    end else begin
-      for (int i = 0; i < 8; i++) begin
-        take_hit[i] <= load && in_fail && (in_record == 3'(i));
-      end
+  // The report leaves as a record vector from flops, formed from the stage
+  // inputs of this cycle, because it steers the converter's summary pointer.
+  // A first step with bad characters follows every take, so its fail comes
+  // from the take itself. That fail is registered apart from the stage
+  // fails and without their priority, because the text's characters come
+  // from the dispatch and arrive late. Two records can then be reported in
+  // one cycle, and the converter retires both.
+  logic       part_fail_next;
+  logic       cut_fail_next;
+  logic       step_fail_next;
+  logic [7:0] stage_hit_next;
+  logic [7:0] take_hit_next;
+  logic [7:0] stage_hit;
+  logic [7:0] take_hit;
+
+  assign part_fail_next = cut_valid && part_error_next;
+  assign cut_fail_next = stepping && step_error;
+  assign step_fail_next = load && in_bad;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      stage_hit_next[i] = (part_fail_next && (cut_record == 3'(i)))
+                       || (!part_fail_next && cut_fail_next && (record == 3'(i)));
+      take_hit_next[i] = step_fail_next && (in_record == 3'(i));
     end
   end
 
-  assign fail_hit = take_hit;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_hit <= '0;
+      take_hit <= '0;
+    end else begin
+      stage_hit <= stage_hit_next;
+      take_hit <= take_hit_next;
+    end
+  end
+
+  assign fail_hit = stage_hit | take_hit;
+
+  // the registered forms against the stage registers they replace
+  logic [2:0] fail_record;
+
+  assign fail_record = part_fail ? part_record : cut_record;
 
   always_ff @(posedge clk) begin
     if (~reset) begin
       assert (in_ready == !busy);
       assert (loop_open == !busy);
+      assert (stage_hit == ((part_fail || cut_fail) ? (8'd1 << fail_record) : 8'd0));
       assert (take_hit == (step_fail ? (8'd1 << record) : 8'd0));
     end
   end

@@ -918,7 +918,7 @@ module alg_delta
     stage0_split_parity <= snapshot_split.delta[0];
     stage0_cl_value <= $signed({2'b00, held_sd.cl_value}) + 18'(signed'(held_body_delta));
     stage0_changed <= FCNT_W'(changed_count);
-    stage0_fields <= held_sd.num_fields + held_sd.num_dropped;
+    stage0_fields <= held_sd.num_fields;
     stage0_pinhole_start <= pinhole_segment_ptr;
     stage0_pinhole_all <= pinhole_all;
     stage0_pinhole_keep <= pinhole_keep;

@@ -17,10 +17,6 @@ module alg_dispatch
   input  logic [43:0]         rec_sum,
   input  logic [31:0]         rec_sum_sub,
   output logic                rec_take,
-  // the taken record does not parse and is dropped, and whether the buffer
-  // holds no other record
-  input  logic                rec_drop,
-  output logic                rec_alone,
 
   // descriptors, with the count of records emitted up to their segment; the
   // late fields of desc_in (tail_out, first_cancel, cl_valid) and desc_fc_mode
@@ -36,8 +32,6 @@ module alg_dispatch
   input  logic [1:0]          desc_fc_mode,
   input  logic [1:0]          desc_extra,
   input  logic [1:0]          desc_extra_m1,
-  input  logic                desc_drop_held,
-  input  logic                desc_drop_now,
   output logic                desc_full,
 
   output logic [NUM_CONV-1:0] fr_valid,
@@ -119,24 +113,6 @@ module alg_dispatch
   logic                adv1;
   logic                adv2;
 
-  // A dropped record is written like any other and its entry is voided in
-  // the next cycle, which moves the tail back over it. The voided entry
-  // still counts in b_count for that cycle, so the full flag may stay high a
-  // cycle too long. A drop counts as handed when it is voided.
-  logic                cancel;
-  logic [NB_W-1:0]     b_last;
-  logic [NB_W-1:0]     b_write;
-  logic [NB-1:0]       b_live;
-
-  assign b_write = cancel ? b_last : b_tail;
-  assign rec_alone = (b_count == '0) | ((b_count == (NB_W+1)'(1)) & cancel);
-
-  always_comb begin
-    for (int k = 0; k < NB; k++) begin
-      b_live[k] = b_valid[k] & ~(cancel & (b_last == NB_W'(k)));
-    end
-  end
-
   function automatic logic [NB_W-1:0] nb_next(input logic [NB_W-1:0] x, input int step);
     return NB_W'((int'(x) + step) % NB);
   endfunction
@@ -154,8 +130,7 @@ module alg_dispatch
 
   assign rec_take = rec_valid & ~rec_full_stall;
   assign buffer_take = rec_valid & ~rec_full;
-  assign b_count_next = b_count + {{NB_W{1'b0}}, buffer_take} - {{NB_W{1'b0}}, adv1} - {{NB_W{1'b0}}, adv2}
-                      - {{NB_W{1'b0}}, cancel};
+  assign b_count_next = b_count + {{NB_W{1'b0}}, buffer_take} - {{NB_W{1'b0}}, adv1} - {{NB_W{1'b0}}, adv2};
 
   (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
@@ -183,7 +158,7 @@ module alg_dispatch
   always_comb begin
     for (int c = 0; c < NUM_CONV; c++) begin
       take_c[c] = fr_valid[c] & fr_ready[c];
-      load_c[c] = b_live[c_ptr[c]] & ~b_sent[c_ptr[c]] & (~fr_valid[c] | fr_ready[c]);
+      load_c[c] = b_valid[c_ptr[c]] & ~b_sent[c_ptr[c]] & (~fr_valid[c] | fr_ready[c]);
     end
     // the oldest entries leave once taken, two at most a cycle
     adv1 = b_valid[b_head] & b_done[b_head];
@@ -199,7 +174,6 @@ module alg_dispatch
       b_tail <= '0;
       b_count <= '0;
       handed <= 8'd0;
-      cancel <= 1'b0;
       fr_valid <= '0;
       for (int c = 0; c < NUM_CONV; c++) begin
         c_ptr[c] <= NB_W'(c % NB);
@@ -227,18 +201,13 @@ module alg_dispatch
         b_sent[nb_next(b_head, 1)] <= 1'b0;
         b_done[nb_next(b_head, 1)] <= 1'b0;
       end
-      if (cancel) begin
-        b_valid[b_last] <= 1'b0;
-      end
       if (buffer_take) begin
-        b_valid[b_write] <= 1'b1;
-        b_last <= b_write;
+        b_valid[b_tail] <= 1'b1;
+        b_tail <= nb_next(b_tail, 1);
       end
-      b_tail <= buffer_take ? nb_next(b_write, 1) : b_write;
       b_head <= adv2 ? nb_next(b_head, 2) : (adv1 ? nb_next(b_head, 1) : b_head);
       b_count <= b_count_next;
-      handed <= handed + {7'd0, adv1} + {7'd0, adv2} + {7'd0, cancel};
-      cancel <= rec_drop;
+      handed <= handed + {7'd0, adv1} + {7'd0, adv2};
     end
   end
 
@@ -255,7 +224,7 @@ module alg_dispatch
 
     alg_clock_gate u_gate (
       .clk    (clk),
-      .enable (buffer_take & (b_write == NB_W'(k))),
+      .enable (buffer_take & (b_tail == NB_W'(k))),
       .scan_en(scan_en),
       .gclk   (e_clk)
     );
@@ -386,20 +355,17 @@ module alg_dispatch
     logic [7:0] records;
   } queued_t;
 
-  // Last beat's records added to a descriptor's counts, and the late drops
-  // taken off them. The record count keeps the drops, because they count as
-  // handed.
+  // last beat's records added to a descriptor's counts
   function automatic queued_t add_extra(input queued_t entry, input logic [1:0] mode, input logic [1:0] extra,
-                                        input logic [1:0] extra_m1, input logic [1:0] dropped);
+                                        input logic [1:0] extra_m1);
     queued_t out;
     out = entry;
-    out.desc.num_fields = entry.desc.num_fields + {3'd0, extra} - {3'd0, dropped};
+    out.desc.num_fields = entry.desc.num_fields + {3'd0, extra};
     if (mode == 2'd1) begin
-      out.desc.first_cancel = entry.desc.first_cancel + {3'd0, extra} - {3'd0, dropped};
+      out.desc.first_cancel = entry.desc.first_cancel + {3'd0, extra};
     end else if (mode == 2'd2) begin
       out.desc.first_cancel = entry.desc.first_cancel + {3'd0, extra_m1};
     end
-    out.desc.num_dropped = entry.desc.num_dropped + {3'd0, dropped};
     out.records = entry.records + {6'd0, extra};
     return out;
   endfunction
@@ -481,7 +447,6 @@ module alg_dispatch
   logic [1:0]  dh_mode;
   logic [1:0]  dh_extra;
   logic [1:0]  dh_extra_m1;
-  logic [1:0]  late_drops;
   queued_t     dh_entry;
   logic        dh_clk;
 
@@ -500,25 +465,7 @@ module alg_dispatch
   assign dh_mode = desc_fc_mode;
   assign dh_extra = dh_patch ? desc_extra : 2'd0;
   assign dh_extra_m1 = dh_patch ? desc_extra_m1 : 2'd0;
-  // A drop in the cycle after the push comes late, so both counts are
-  // formed, kept as nets, and the drop picks between them.
-  (* keep *) logic [14:0] dh_count_kept;
-  (* keep *) logic [14:0] dh_count_dropped;
-  queued_t     dh_kept;
-  queued_t     dh_dropped;
-
-  assign late_drops = {1'b0, desc_drop_held} + {1'b0, desc_drop_now};
-  assign dh_kept = add_extra(with_late(dh_raw, late_desc), dh_mode, dh_extra, dh_extra_m1, {1'b0, desc_drop_held});
-  assign dh_dropped = add_extra(with_late(dh_raw, late_desc), dh_mode, dh_extra, dh_extra_m1,
-                                {1'b0, desc_drop_held} + 2'd1);
-  assign dh_count_kept = {dh_kept.desc.num_dropped, dh_kept.desc.num_fields, dh_kept.desc.first_cancel};
-  assign dh_count_dropped = {dh_dropped.desc.num_dropped, dh_dropped.desc.num_fields, dh_dropped.desc.first_cancel};
-
-  always_comb begin
-    dh_entry = dh_kept;
-    {dh_entry.desc.num_dropped, dh_entry.desc.num_fields, dh_entry.desc.first_cancel} =
-      desc_drop_now ? dh_count_dropped : dh_count_kept;
-  end
+  assign dh_entry = add_extra(with_late(dh_raw, late_desc), dh_mode, dh_extra, dh_extra_m1);
 
   // queue control
   // The pointers are one-hot, and the read pointer has copies that split the
@@ -641,7 +588,7 @@ module alg_dispatch
   queued_t     out_entry;
   queued_t     out_next;
   queued_t     out_fixed;
-  logic [22:0] count_next;
+  logic [17:0] count_next;
   logic [7:0]  out_records_next;
   logic [7:0]  handed_next;
   logic [7:0]  behind_next;
@@ -652,40 +599,19 @@ module alg_dispatch
   seg_desc_t   out_late;
   logic [4:0]  out_num_fields;
   logic [4:0]  out_first_cancel;
-  logic [4:0]  out_num_dropped;
   logic [7:0]  out_records;
 
   assign out_next = q_any ? q_oldest : (dh_valid ? dh_entry : push_entry);
-  (* keep *) logic [14:0] fixed_count_kept;
-  (* keep *) logic [14:0] fixed_count_dropped;
-  queued_t     fixed_kept;
-  queued_t     fixed_dropped;
-
-  assign fixed_kept = add_extra(with_late(out_entry, late_desc), dh_mode, dh_extra, dh_extra_m1,
-                                {1'b0, desc_drop_held});
-  assign fixed_dropped = add_extra(with_late(out_entry, late_desc), dh_mode, dh_extra, dh_extra_m1,
-                                   {1'b0, desc_drop_held} + 2'd1);
-  assign fixed_count_kept = {fixed_kept.desc.num_dropped, fixed_kept.desc.num_fields,
-                             fixed_kept.desc.first_cancel};
-  assign fixed_count_dropped = {fixed_dropped.desc.num_dropped, fixed_dropped.desc.num_fields,
-                                fixed_dropped.desc.first_cancel};
-
-  always_comb begin
-    out_fixed = fixed_kept;
-    {out_fixed.desc.num_dropped, out_fixed.desc.num_fields, out_fixed.desc.first_cancel} =
-      desc_drop_now ? fixed_count_dropped : fixed_count_kept;
-  end
+  assign out_fixed = add_extra(with_late(out_entry, late_desc), dh_mode, dh_extra, dh_extra_m1);
   assign late_next = out_free ? out_next.desc : late_desc;
 
   always_comb begin
     if (out_free) begin
-      count_next = {out_next.desc.num_dropped, out_next.desc.num_fields, out_next.desc.first_cancel,
-                    out_next.records};
+      count_next = {out_next.desc.num_fields, out_next.desc.first_cancel, out_next.records};
     end else if (late_q) begin
-      count_next = {out_fixed.desc.num_dropped, out_fixed.desc.num_fields, out_fixed.desc.first_cancel,
-                    out_fixed.records};
+      count_next = {out_fixed.desc.num_fields, out_fixed.desc.first_cancel, out_fixed.records};
     end else begin
-      count_next = {out_num_dropped, out_num_fields, out_first_cancel, out_records};
+      count_next = {out_num_fields, out_first_cancel, out_records};
     end
   end
 
@@ -715,7 +641,7 @@ module alg_dispatch
   end
 
   always_ff @(posedge count_clk) begin
-    {out_num_dropped, out_num_fields, out_first_cancel, out_records} <= count_next;
+    {out_num_fields, out_first_cancel, out_records} <= count_next;
   end
 
   always_comb begin
@@ -726,37 +652,26 @@ module alg_dispatch
     out_entry.desc.psum_spliced = out_late.psum_spliced;
     out_entry.desc.num_fields = out_num_fields;
     out_entry.desc.first_cancel = out_first_cancel;
-    out_entry.desc.num_dropped = out_num_dropped;
     out_entry.records = out_records;
   end
 
   // sd_valid is set once every record counted in the descriptor has been
   // handed, judged on the counts of the next cycle. The count of each case
   // is compared apart and the free flag picks last, because the back's ready
-  // reaches it. A drop in the cycle after a direct load is counted only
-  // when its entry is voided, so the late compare is also made with it and
-  // the drop picks, which lets the descriptor go a cycle earlier.
-  logic [7:0]      behind_free;
-  logic [7:0]      behind_late;
-  logic [7:0]      behind_late_drop;
-  logic [7:0]      behind_hold;
-  (* keep *) logic late_valid_kept;
-  (* keep *) logic late_valid_dropped;
-  logic            late_valid;
-  logic            valid_next;
+  // reaches it.
+  logic [7:0] behind_free;
+  logic [7:0] behind_late;
+  logic [7:0] behind_hold;
+  logic       valid_next;
 
   assign out_records_next = count_next[7:0];
-  assign handed_next = handed + {7'd0, adv1} + {7'd0, adv2} + {7'd0, cancel};
-  assign behind_next = handed_next + {7'd0, late_q & ~out_free & desc_drop_now} - out_records_next;
+  assign handed_next = handed + {7'd0, adv1} + {7'd0, adv2};
+  assign behind_next = handed_next - out_records_next;
   assign behind_free = handed_next - out_next.records;
   assign behind_late = handed_next - out_fixed.records;
-  assign behind_late_drop = handed_next + 8'd1 - out_fixed.records;
   assign behind_hold = handed_next - out_records;
-  assign late_valid_kept = ~behind_late[7];
-  assign late_valid_dropped = ~behind_late_drop[7];
-  assign late_valid = desc_drop_now ? late_valid_dropped : late_valid_kept;
   assign valid_next = out_free ? ((q_any | dh_valid | desc_push) & ~behind_free[7])
-                               : (late_q ? late_valid : ~behind_hold[7]);
+                               : (late_q ? ~behind_late[7] : ~behind_hold[7]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -805,9 +720,6 @@ module alg_dispatch
       assert (rec_full == (b_count >= (NB_W+1)'(NB)));
       assert (rec_full_stall == rec_full);
       assert (valid_next == ((out_load | (out_valid & ~pop)) & (behind_next < 8'd128)));
-      assert (!(rec_drop & ~buffer_take));
-      assert (!(rec_drop & ~rec_alone));
-      assert (!(late_q & pop & ((late_drops != 2'd0))));
     end
   end
 

@@ -195,8 +195,6 @@ module alg_front
   logic [43:0] rec_sum;
   logic [31:0] rec_sum_sub;
   logic        rec_take;
-  logic        rec_alone;
-  logic        rec_drop;
   logic        desc_push;
   seg_desc_t   desc_out;
   logic [27:0] desc_st_raw;
@@ -208,8 +206,6 @@ module alg_front
   logic [1:0]  desc_fc_mode;
   logic [1:0]  desc_extra;
   logic [1:0]  desc_extra_m1;
-  logic        desc_drop_held;
-  logic        desc_drop_now;
   logic        desc_full;
   logic [1:0]  ev_over_limit;
   logic        ev_seg_error;
@@ -261,8 +257,6 @@ module alg_front
     .rec_sum           (rec_sum),
     .rec_sum_sub       (rec_sum_sub),
     .rec_take          (rec_take),
-    .rec_alone         (rec_alone),
-    .rec_drop          (rec_drop),
     .desc_push         (desc_push),
     .desc_out          (desc_out),
     .desc_st_raw       (desc_st_raw),
@@ -274,8 +268,6 @@ module alg_front
     .desc_fc_mode      (desc_fc_mode),
     .desc_extra        (desc_extra),
     .desc_extra_m1     (desc_extra_m1),
-    .desc_drop_held    (desc_drop_held),
-    .desc_drop_now     (desc_drop_now),
     .desc_full         (desc_full),
     .ev_over_limit     (ev_over_limit),
     .ev_seg_error      (ev_seg_error),
@@ -295,8 +287,6 @@ module alg_front
     .rec_sum     (rec_sum),
     .rec_sum_sub (rec_sum_sub),
     .rec_take    (rec_take),
-    .rec_drop    (rec_drop),
-    .rec_alone   (rec_alone),
     .desc_push   (desc_push),
     .desc_in     (desc_out),
     .desc_st_raw (desc_st_raw),
@@ -308,8 +298,6 @@ module alg_front
     .desc_fc_mode(desc_fc_mode),
     .desc_extra  (desc_extra),
     .desc_extra_m1(desc_extra_m1),
-    .desc_drop_held(desc_drop_held),
-    .desc_drop_now(desc_drop_now),
     .desc_full   (desc_full),
     .fr_valid    (fr_valid),
     .fr_ready    (fr_ready),

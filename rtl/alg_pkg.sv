@@ -88,7 +88,6 @@ package alg_pkg;
     logic [TLEN_W-1:0] tail_out_len;
     logic [FCNT_W-1:0] num_fields;
     logic [FCNT_W-1:0] first_cancel;
-    logic [FCNT_W-1:0] num_dropped;
     logic cl_valid;
     logic [OFS_W-1:0] cl_offset;
     logic [2:0] cl_len;
@@ -98,37 +97,14 @@ package alg_pkg;
     logic [15:0] cl_sum;
   } seg_desc_t;
 
-  // 4-bit codes of a field's characters: digits are their value, and every
-  // character that no field takes is CODE_NONE
-  localparam logic [3:0] CODE_COMMA = 4'hA;
-  localparam logic [3:0] CODE_DOT   = 4'hB;
-  localparam logic [3:0] CODE_BAR   = 4'hC;
-  localparam logic [3:0] CODE_COLON = 4'hD;
-  localparam logic [3:0] CODE_END   = 4'hE;
-  localparam logic [3:0] CODE_NONE  = 4'hF;
-
-  function automatic logic [3:0] char_code(input logic [7:0] ch);
-    logic [3:0] code;
-    case (ch)
-      8'h2C: code = CODE_COMMA;
-      8'h2E: code = CODE_DOT;
-      8'h7C: code = CODE_BAR;
-      8'h3A: code = CODE_COLON;
-      default: code = ((ch >= 8'h30) && (ch <= 8'h39)) ? ch[3:0] : CODE_NONE;
-    endcase
-    return code;
-  endfunction
-
-  // Field record, scanner to converter, with the text as character codes.
-  // fails is the parse verdict of the text, formed in the scanner.
+  // Field record, scanner to converter
   typedef struct packed {
     field_kind_e kind;
-    logic fails;
     logic [FLOW_W-1:0] flow;
     logic dir;
     logic [OFS_W-1:0] offset;
     logic [FLEN_W-1:0] len;
-    logic [FIELD_BYTES*4-1:0] code;
+    logic [FIELD_BYTES*8-1:0] text;
     logic [15:0] prefix;
     logic [15:0] fsum;
   } field_rec_t;

@@ -2,9 +2,8 @@
 // alg_scan_lanes marks where fields start and end in each beat. Here stage C
 // decides whether the segment takes a carried tail, stage D gives each field
 // one of two capture engines and builds the records, the descriptor, the
-// context entry and any new carry, and stage E hands the records on with
-// their parse verdict. Spliced sums are kept in the byte parity of the
-// spliced segment.
+// context entry and any new carry, and stage E hands the records on. Spliced
+// sums are kept in the byte parity of the spliced segment.
 module alg_scan
   import alg_pkg::*;
 (
@@ -61,8 +60,6 @@ module alg_scan
   output logic [43:0]       rec_sum,
   output logic [31:0]       rec_sum_sub,
   input  logic              rec_take,
-  input  logic              rec_alone,
-  output logic              rec_drop,
   output logic              desc_push,
   output seg_desc_t         desc_out,
   output logic [27:0]       desc_st_raw,
@@ -74,8 +71,6 @@ module alg_scan
   output logic [1:0]        desc_fc_mode,
   output logic [1:0]        desc_extra,
   output logic [1:0]        desc_extra_m1,
-  output logic              desc_drop_held,
-  output logic              desc_drop_now,
   input  logic              desc_full,
 
   // event counts of this cycle
@@ -2568,15 +2563,10 @@ module alg_scan
   // stage D.
   logic [4:0] fc_now;
   logic [1:0] fc_mode_now;
-  logic [4:0] open_drops;
-  logic [4:0] end_kept;
   logic       late_tail_out;
   logic       late_cl_valid;
   logic [1:0] late_fc_mode;
   logic [4:0] late_first_cancel;
-
-  // fields counted without the records dropped before the push
-  assign end_kept = end_records - open_drops;
 
   always_comb begin
     fc_mode_now = 2'd0;
@@ -2586,7 +2576,7 @@ module alg_scan
       fc_now = m1_complete ? end_m1 : 5'd0;
       fc_mode_now = m1_complete ? 2'd2 : 2'd0;
     end else begin
-      fc_now = end_kept;
+      fc_now = end_records;
       fc_mode_now = 2'd1;
     end
   end
@@ -2635,9 +2625,8 @@ module alg_scan
     desc_out.tail_out = late_tail_out;
     desc_out.tail_out_slot = free_slot;
     desc_out.tail_out_len = co_tail[TLEN_W-1:0];
-    desc_out.num_fields = end_kept;
+    desc_out.num_fields = end_records;
     desc_out.first_cancel = late_first_cancel;
-    desc_out.num_dropped = open_drops;
     desc_out.cl_valid = late_cl_valid;
     desc_out.cl_offset = cl_start;
     desc_out.cl_len = cl_len;
@@ -3262,19 +3251,6 @@ module alg_scan
     end
   end
 
-  // The first record's engine has a register of its own for the text select
-  // of the codes, because the verdict behind them reaches the dispatch's
-  // descriptor counts in the same cycle.
-  (* keep *) logic e_code_eng;
-
-  (* keep *) always_ff @(posedge e0_clk) begin
-    if (d_go) begin
-      e_code_eng <= cand[0] ? e_held.eng : (cand[1] ? x_w0.eng : x_w1.eng);
-    end else begin
-      e_code_eng <= e_cand[e_pick1].eng;
-    end
-  end
-
   always_comb begin
     for (int copy = 0; copy < 4; copy++) begin
       e_q0_part[copy] = waiting_t'(({$bits(waiting_t){e_pick_copy[3*copy]}} & e_cand[0])
@@ -3300,29 +3276,6 @@ module alg_scan
     e_q1 = e_cand[e_pick1];
   end
 
-  // Character codes and parse verdict of the waiting record. The codes of
-  // both engines are formed from their registers and the engine only picks,
-  // which keeps the encoder off the verdict's path.
-  logic [FIELD_BYTES*4-1:0] eng_code [2];
-  logic [FIELD_BYTES*4-1:0] rec_code;
-  logic                     verdict_fail;
-
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      for (int i = 0; i < FIELD_BYTES; i++) begin
-        eng_code[e][4*i +: 4] = char_code(eng_text[e][8*i +: 8]);
-      end
-    end
-    rec_code = eng_code[e_code_eng];
-  end
-
-  alg_scan_verdict u_verdict (
-    .kind(field_kind_e'(kind_of(e_proto[0], e_slot[0]))),
-    .len (e_len[0]),
-    .code(rec_code),
-    .fail(verdict_fail)
-  );
-
   // spliced prefix and field sum of the waiting record, folded by the dispatch
   always_comb begin
     rec_valid = e_valid[0];
@@ -3332,8 +3285,7 @@ module alg_scan
     rec_out.dir = e_dir[0];
     rec_out.offset = e_start[0][12:0] + {6'd0, e_shift[0]};
     rec_out.len = e_len[0];
-    rec_out.code = rec_code;
-    rec_out.fails = verdict_fail;
+    rec_out.text = eng_text[e_eng[0]];
     if (e_resumed[0]) begin
       rec_prefix = {16'd0, 12'd0, e_fp[0]};
     end else begin
@@ -3344,48 +3296,6 @@ module alg_scan
     rec_sum_sub[31:16] = (e_resumed[0] & e_q0.tfp_bar) ? ~(e_q0.bar_high ? 16'h7c00 : 16'h007c) : 16'd0;
   end
 
-  // Records that do not parse
-  // Every record carries its verdict, and an FTP record whose text does not
-  // parse is dropped as the dispatch takes it, so its segment's finalize
-  // never waits for a converter. The dispatch voids its buffer entry in the
-  // next cycle. A record is dropped only into an empty buffer, so drops and
-  // hand-offs stay in record order, and only while its descriptor can still
-  // be corrected: before the push, or in the first cycle after the push that
-  // its own beat made. The beats after an oversize segment's push end without
-  // one, so nothing is dropped there.
-  logic fresh;
-  logic last_push;
-  logic drop_held;
-  logic drop_open;
-
-  assign rec_drop = rec_take & ~e_proto[0] & verdict_fail & rec_alone & ~oversize_sent & (~last_push | fresh);
-  assign drop_open = rec_drop & ~last_push;
-
-  // Drops before the push are taken off the descriptor at the push. A drop
-  // in the push cycle and one in the cycle after are sent with the late
-  // fields, in the same cycle as the last beat's record count.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      fresh <= 1'b0;
-      last_push <= 1'b0;
-      open_drops <= 5'd0;
-      drop_held <= 1'b0;
-    end else begin
-      fresh <= d_go;
-      if (d_go | d_finish) begin
-        last_push <= desc_push;
-      end
-      if (desc_push) begin
-        open_drops <= 5'd0;
-      end else if (drop_open) begin
-        open_drops <= open_drops + 5'd1;
-      end
-      drop_held <= desc_push & drop_open;
-    end
-  end
-
-  assign desc_drop_held = drop_held;
-  assign desc_drop_now = rec_drop & last_push;
 
   // The tail sum registered at the decision matches the record read in stage
   // D, and every exact load condition lies inside its clock gate's enable.
@@ -3408,9 +3318,6 @@ module alg_scan
       assert (!(body_end_valid & (body_le_len != (body_end <= c_end_len))));
       assert (!(body_end_valid & (body_eq_len != (body_end == c_end_len))));
       assert (!(d_go & (eng_start_now[0] | eng_start_now[1] | resume | done_load) & ~cap_hint));
-      assert (!(rec_drop & last_push & ~fresh));
-      assert (!(desc_push & (open_drops > end_records)));
-      assert (!(e_valid[0] & (e_code_eng != e_eng[0])));
     end
   end
 
