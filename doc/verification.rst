@@ -1220,18 +1220,15 @@ last case uses to reach the body length flag. No bench case sends the other
 rows, because each fails on this RTL and a second failing run would hide more
 of the bench once the coverage and mutant checks run again.
 
-Since the scanner forms a parse verdict for each record (runs/fail12.rst), a
-failing FTP record is dropped as the dispatch takes it, and the finalize does
-not wait for its converter. On the merged RTL the ftp run's figure is 19
-cycles (run so-final), from its last segment: the scanner drops a failing
-record only when it is the first of its beat, so the second failing 229 line
-goes to its converter, and the segment waits for its parse as every such
-segment did before the verdict. Without that segment the figure is 14 (run
-fail12). SIP records are never dropped, and no run measures the latency after
-a SIP field that does not parse.
+A trial RTL with a parse verdict formed in the scanner (runs/fail12.rst)
+dropped a failing FTP record as the dispatch takes it, so that the finalize
+does not wait for its converter. It gave 14 cycles on the cases without the
+last segment and 19 with it, because it drops a failing record only when it
+is the first of its beat. It placed at -152.4 ps (run place-integ12) and is not
+merged.
 
-Before the verdict, a segment whose last summary was that of a field that does
-not parse could leave more than 14 cycles after its last beat. The parser rejects a field with a
+A segment whose last summary is that of a field that does not parse can leave
+more than 14 cycles after its last beat. The parser rejects a field with a
 character or mark that its kind never takes in its first step, and the
 converter sends its summary from that report. The rest of the wait lies in the
 front and the finalize. The record reaches its converter 8 cycles after the

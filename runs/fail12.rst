@@ -240,3 +240,22 @@ Not checked here:
 * The architecture review that the plan asks for when the architecture
   changes was not held, so the design review has no row for the parse verdict
   in the scanner.
+
+Placement of the merged RTL (run place-integ12)
+-----------------------------------------------
+
+The branch was merged with the throughput change (runs/thru12.rst) and the
+delta unit's rule fixes, and the merged RTL was placed through ``make place``
+on four threads (146,950 cells without buffers and ties in the size check)::
+
+    setup WNS -152.4 ps, TNS -47912.1 ps (slow corner, placement parasitics)
+    -152.4   20     u_front.u_scan.u_lanes.c_trig_hot[0]$_DFF_P_/QN              u_front.u_scan.p_slot[0]$_DFF_P_/D
+    -149.9   24     u_front.u_scan.look_init[6]$_SDFFCE_PP0P_/QN                 u_front.u_scan.u_lanes.c_end_lane[7]$_DFF_P_/D
+    -143.8   16     u_front.u_scan.c_resume$_SDFF_PP0_/QN                        u_front.u_scan.rb_open_n[2]$_SDFF_PN0_/D
+
+place-round12 had placed the RTL before this branch at -4.4 ps, and every one
+of the worst paths now lies in the scanner and its lanes, so the verdict was
+taken out of the merge again (the revert of the merge). The ftp run's last
+case, two failing 229 lines that end in one beat, was added at the same time
+for a mutant of this branch, and on the branch it gave 19 cycles, because
+only the first failing record of a beat is dropped.
