@@ -369,10 +369,13 @@ APB bridge gets one pclk spare flop.
 Results
 -------
 
-The latest placement is run place-tns10b (runs/round10.rst), of commit
-950e208 on a die of 405.2 x 203.0 um: setup WNS -7.5 ps and TNS -27.4 ps after
-repair and detailed placement, against the specification's aim of 44 ps,
-with 176,636 standard cells (25,779 um2), 11.4% SLVT and 51.1% utilization.
+The latest placements are runs place-round12 (runs/round12.rst), of commit
+0cfccbd's RTL: setup WNS -4.4 ps and TNS -46.3 ps after repair and detailed
+placement, against the specification's aim of 44 ps, with 177,038 standard
+cells (25,844 um2), 11.6% SLVT and 51.2% utilization, and place-integ12b, of
+commit 579ce75's RTL on a die of 405.6 x 203.0 um: setup WNS -37.6 ps and TNS
+-94.6 ps, with 177,715 standard cells (25,946 um2), 11.2% SLVT and 51.3%
+utilization.
 Earlier placements of older RTL, with repair of the worst endpoint only, are
 recorded in the runs table.
 The first full placement of the P = 2 netlist, run place-p2 (163,143 cells),
@@ -572,6 +575,9 @@ then took route-integ3's saved global route through two detailed-routing
 iterations in 3 hours 2 minutes, with 8,804 violations left, and on through
 fill, the GDS, the views and the whole sign-off run. Detailed routing has run
 to a clean end only on the smaller route-trial database (runs/backend.rst).
+Run route-round12 (runs/round12.rst) took the tree with the slew step and the
+chain order through global routing and repair in 51 minutes, with no overflow
+and setup and hold within 7 ps at both corners.
 
 Checks
 ------

@@ -233,3 +233,50 @@ could not end with its sign-off run before this landing. The database is of
 0cfccbd's RTL; the RTL of this landing (throughput, the parse verdict and the
 delta unit's rules) was placed on its own (run place-integ12) and has no tree
 yet.
+
+Placement of this landing's RTL (runs place-integ12 and place-integ12b)
+-----------------------------------------------------------------------
+
+The RTL changes of this round were merged and placed through ``make place`` on
+four threads, beside the runs above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-round12 (0cfccbd)
+     - place-integ12 (with the parse verdict)
+     - place-integ12b (579ce75)
+   * - Setup WNS, TNS at SS after repair
+     - -4.4 ps, -46.3 ps
+     - -152.4 ps, -47.9 ns
+     - -37.6 ps, -94.6 ps
+   * - Cells without buffers and ties (size check)
+     - 148,230
+     - 146,950
+     - 148,733
+   * - Standard cells, area
+     - 177,038, 25,844 um2
+     - 175,646, 25,567 um2
+     - 177,715, 25,946 um2
+   * - SLVT share, utilization
+     - 11.6%, 51.2%
+     - 12.0%, 51.2%
+     - 11.2%, 51.3%
+
+place-integ12 had the staging change, the delta unit's rule fixes and the
+parse verdict of runs/fail12.rst. Its worst paths all lie in the scanner and
+its lanes (``c_trig_hot`` into ``p_slot``, ``look_init`` into ``c_end_lane``
+and ``c_count_copy``, ``c_resume`` into ``rb_open_n``), so the verdict was
+taken out again. place-integ12b, without it, places within the
+specification's aim of -44 ps::
+
+    setup WNS -37.6 ps, TNS -94.6 ps (slow corner, placement parasitics)
+    -37.6    19     u_front.u_scan.u_lanes.c_count_copy[0]$_DFF_P_/QN            u_front.u_scan.desc_extra_m1[0]$_SDFFE_PP0P_/D
+    -16.4    23     u_front.u_scan.init_sel_p$_DFF_P_/QN                         u_front.u_scan.u_lanes.c_end_lane[4]$_DFF_P_/D
+    -11.7    23     u_front.u_scan.init_sel_p$_DFF_P_/QN                         u_front.u_scan.u_lanes.c_end_lane[6]$_DFF_P_/D
+
+Its three worst paths are again in the scanner's lanes, which this round did
+not change, so they move with the placement of the rest: place-round12 had
+them within 5 ps. The re-serializer's paths are not among its worst. The die
+is 405.6 x 203.0 um. The tree and routing of this RTL have not run.

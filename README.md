@@ -13,103 +13,117 @@ pclk at 5 ns, and revision B1 is a metal-only respin of it.
 
 ![placed layout](runs/layout.png)
 
-The tenth round's RTL after detailed placement (run place-round10, commit
-b031f30): the eleven SRAMs in one row along the south edge (blue), the
+The RTL of this landing after detailed placement (run place-integ12b, commit
+579ce75): the eleven SRAMs in one row along the south edge (blue), the
 keep-out at the southeast corner (red), the M8/M9 straps, the spare groups
-(orange) and flops in green. Die 405.2 x 203.0 um. Soft blockages keep the
-logic out of the channels that the SRAM pins face. The same placement after
-the tree and routing (run route-round11d) is in runs/round11.rst.
+(orange) and flops in green. Die 405.6 x 203.0 um. Soft blockages keep the
+logic out of the channels that the SRAM pins face. The tree and global route
+of the RTL before it (run route-round12) are in runs/round12.rst.
 
 ## Status
 
-Not signed off. Each figure below names the run and commit it comes from. The
-RTL of this landing is that of the last one: the ninth timing round with the
-tenth round's two gate enables (commits b4c31cf, 4e2aa8f) and the rule for a
-malformed Content-Length value (55da26e, ded0433). This landing shortens the
-testbench's runs and adds a bounded proof of the flow delta's overflow rule.
-`.ci/run` of commit f5ea45e, which has this RTL, the new cases and the flow
-settings, passed from a clean clone in 33 minutes (6 passed, 0 failed),
-beside the sign-off runs of the routed layout. Later commits change only the
-run records, the README, signoff/pending and the power sources file that the final layout
-writes.
+Not signed off. Each figure below names the run and commit it comes from.
 
-The routed layout of this landing is of commit b031f30's RTL (the tenth
-round's gate enables without the scanner's Content-Length change), with the
-flow of commit 5f51b20: cts-round10's tree, global routing with repair
-(route-round11) and one iteration of detailed routing, fill and the GDS
-(route-round11d). On extracted parasitics its setup WNS is -22.5 ps at the
-slow corner, inside the specification's 5% of the period, and hold is met at
-the slow corner (+3.9 ps) and missed by 49.1 ps at the fast one, on scan
-inputs under a gated clock leaf whose slew is also the worst of the tree.
-The router stopped after iteration 0 with 59,579 violations, so DRC and LVS
-fail. The sign-off run on this layout ran as five groups side by side
-(runs/round11.rst); its routing, electrical, clocks, sdc, constrained and
-exceptions checks had not reported when this landing was written, and their
-figures in signoff/pending come from sign-off's own timing reports.
+The RTL of this landing (commit 579ce75) is the tenth round's RTL with the
+rule for a malformed Content-Length value (ded0433) and two changes of this
+round, each with a failing report behind it. Staging is packed beat by beat
+and the re-serializer takes a segment that starts in the high half of a word
+(28c82b0, 49a2f5a), for the throughput goal, which the workload run now meets
+at 16.000 bytes a cycle with a latency of 13 cycles. The delta unit no longer
+tests a segment before its boundary for overflow and rewrites the fields of a
+SYN without ACK (5741df4), as the specification's Flow entry section gives,
+which two new seqmap cases and the delta overflow proof had shown. The
+testbench reaches the flow delta's 20-bit limit, and `make prove-delta` now
+decides every task (runs of up to three segments) and passes. A parse verdict
+in the scanner met the parse-fail latency on its own cases but placed at
+-152.4 ps, and it is not merged (runs/fail12.rst). `.ci/run` of commit
+579ce75, which has this RTL and its cases, passed from a clean clone in 33
+minutes (6 passed, 0 failed); later commits change only the run records, the
+documents, the README and the text of signoff/pending rows.
+
+The flow of this landing builds the tree in two stages. The first mends slow
+clock nets ahead of the balance, and the second orders each chain again by
+clock leaf and gives `scan_en` a tree of its own before repair
+(runs/round12.rst). On commit 0cfccbd's RTL (run place-round12, the RTL before
+this round's changes) the new tree needed 4,328 hold buffers where cts-round10
+needed 30,421, and global routing with repair (route-round12, 51 minutes)
+ended with no overflow, setup -7.0 ps and hold +16.2 ps (SS) and +4.6 ps (FF)
+on global-route parasitics, at 53.7% utilization. That database is ready for
+detailed routing, which was not started: it takes the whole machine for one to
+three hours and could not end with its sign-off run before this landing.
+
+The last routed layout is still route-round11d (commit b031f30's RTL, the flow
+of 5f51b20, one detailed-routing iteration), and the sign-off figures of the
+layout checks below come from it (runs/round11.rst). Its router stopped with
+59,579 violations, so DRC and LVS fail there, and its hold and clock slew
+misses come from the tree that this round replaced.
 
 RTL freeze stands at commit 121dc23, and every RTL change since names the
 report that asked for it: the placed unit paths for the eighth and ninth
-rounds, the tree-stage paths for the tenth round's gate enables, the
-crossings check for the reset synchronizer, and the SIP rules for the
-Content-Length changes. A trial of beat-packed staging for the throughput
-goal (15.727 bytes a cycle) was not merged, because it reaches neither goal
-and costs a mutant and 1,214 cells. The placed standard-cell area is 25,804
-um2 (176,914 cells, run place-round10), and 29,506 um2 on the routed layout
-with the tree and its hold buffers (route-round11d); with the SRAMs' 14,747
-um2 the floorplan's 50% core is 400.9 x 198.7 um and the die 405.2 x 203.0
-um (82,275 um2). The die grows with the RTL until the goal on `die_area_um2`
-joins the limits.
+rounds, the tree-stage paths for the tenth round's gate enables, the crossings
+check for the reset synchronizer, the SIP rules for the Content-Length
+changes, the throughput goal for the staging change and the gap cases and
+proof for the delta unit. The placed standard-cell area of this RTL is 25,946
+um2 (177,715 cells, run place-integ12b), and it was 27,834 um2 after global
+routing of the new tree on the RTL before it (route-round12). With the SRAMs'
+14,747 um2 the floorplan's 50% core is 401.3 x 198.7 um and the die 405.6 x
+203.0 um (82,363 um2, place-integ12b). The die follows the synthesized area
+until the goal on `die_area_um2` joins the limits.
 
 Closed:
 - the specification, interface specification, design-review table and the
   two Murphi models (`make model`, 21 runs as expected);
-- the full RTL at P = 2 (runs/synthesis.rst): 147,874 synthesized cells
-  without buffers and ties, under the bar of 150,000 (sign-off size check on
-  place-round10's synthesis);
-- the reference model and the twelve-run testbench; every run passes, and
-  the runs take 28.9 s together on a free core against 40 s (194,599 cycles,
-  doc/verification.rst, Run time). The Content-Length rule is complete: one
-  to five digits before the CR, and any other value puts the message outside
-  one segment (runs/round10.rst);
-- placement timing: setup WNS -3.2 ps and TNS -11.0 ps after repair and
-  detailed placement (place-round10), against the aim of -44 ps;
+- the full RTL at P = 2 (runs/synthesis.rst), under the size bar of 150,000
+  synthesized cells without buffers and ties (148,733 on this landing's
+  synthesis, run place-integ12b);
+- the reference model and the twelve-run testbench; every run passes (12 of 12
+  in the clean-clone `.ci/run` of commit 579ce75, 35.7 s together under its
+  load against 40 s). The workload run gives 16.000 bytes a cycle and a
+  latency of 13 cycles (runs/thru12.rst), and seqmap reaches the flow delta's
+  20-bit limit on both sides of a boundary (doc/verification.rst, Gap cases);
+- the delta overflow proof: `make prove-delta` passes all thirteen tasks in
+  860 s on this landing's delta unit and register block (commit 2d10b3a),
+  and fails on a copy of the RTL with the compare moved by one
+  (doc/verification.rst, Delta overflow proof);
+- placement timing of this RTL: setup WNS -37.6 ps and TNS -94.6 ps after
+  repair and detailed placement (place-integ12b), against the aim of -44 ps,
+  with the three worst paths in the scanner's lanes;
 - constraints for `func` and `shift`, and the flow through synthesis,
   floorplan, power grid, scan, global placement, spares, chains, repair,
-  detailed placement, the clock tree with its balance, port register balance,
-  scan input hold buffers and repair, global routing with repair, detailed
-  routing, fill, the GDS and the hand-off views, each stage run on this
-  commit b031f30's netlist (runs/round10.rst, runs/round11.rst);
-- global routing of the tenth round's tree (b031f30): overflow 0 at 31.3% of the derated
-  resources, setup -26.1 ps and hold -7.4 ps (SS) after repair
-  (route-round11);
-- routed setup timing within the specification's 5% of the period: -22.5 ps
-  at SS on extracted parasitics, hold +3.9 ps at SS (route-round11d);
+  detailed placement, the clock tree with its slew step and balance, port
+  register balance, the chain order, the test control trees, scan input hold
+  buffers and repair, global routing with repair, detailed routing, fill,
+  the GDS and the hand-off views (runs/round10.rst, runs/round11.rst,
+  runs/round12.rst);
+- hold after the tree and after global routing at both corners on the new
+  tree: +21.5 ps (SS) and +9.8 ps (FF) after the tree stages (cts-round12),
+  +16.2 ps and +4.6 ps after global routing (route-round12), and setup
+  -7.0 ps there, with overflow 0 at 32.1% of the derated resources;
+- utilization on the new tree: 53.7% after global routing against the layout
+  script's 55% (route-round12), with the SLVT share at 11.6%, the spares at
+  2.30% and 24.6 um, and all eight chains flushing on that database;
 - on route-round11d's layout the sign-off checks structure, equiv, gatesim
-  (24 of 24 on the synthesized and final netlists), crossings (every
-  crossing listed, 7 of 7), placement, grid, macros, power (123.0 mW) and ir
-  (2.05% drop) pass, and the project's SLVT share (10.15%), spare-cell
-  (2.20%, 23.4 um) and scan flush (all eight chains) scripts pass;
+  (24 of 24 on the synthesized and final netlists), crossings (7 of 7),
+  placement, grid, macros, power (123.0 mW) and ir (2.05% drop) pass, and so
+  do the project's SLVT share, spare-cell and scan flush scripts;
 - the project's own post-layout scripts, each seen to fail on its bad case in
   CI, and coverage in CI (99.7% of lines, 99.1% of branches).
 
 Open (each with its figure in signoff/pending or below):
-- detailed routing stopped after its first iteration on this pass, to leave
-  time for the sign-off run (route-round11d: 59,579 router violations), so
-  the deck finds markers in 15 rules on 173 of 861 windows (M4 bends and
-  spacing near (240, 150) um among them) and LVS finds 2,950 shorts. Two
-  iterations take about three hours of the whole machine;
-- hold at the fast corner: -49.1 ps on extracted parasitics, on scan inputs
-  (the spare flop `spare_2_flop` under a slow register-tree leaf and the delta
-  unit's `held_sd` flops under its `held_clk` gate). The route stage's hold
-  repair spent 40 minutes and 1,573 buffers without mending them, and the
-  timing ECO is off;
-- clock-pin slew: 355 of 40,904 clock pins over 60 ps at SS and 221 at the
-  typical corner, worst 255.0 ps at a leaf buffer under the delta unit's
-  `held_clk` gate (route-round11d, project clock-slew script);
-- utilization 55.9% on the routed layout against the layout script's 55%
-  (project layout script), with about 3,000 um2 of scan input hold buffers
-  (25,033 on cts-round10's tree) because the chains are stitched by location
-  and hop between gated and ungated clock branches;
+- detailed routing of the new tree has not run, so DRC, LVS, the routed
+  timing, the clock-pin slew and the utilization on a routed layout are those
+  of route-round11d: 59,579 router violations after one iteration, markers in
+  15 rules of the deck on 173 of 861 windows, 2,950 LVS shorts, hold -49.1 ps
+  at FF on scan inputs, 355 clock pins over 60 ps at SS and 221 at TT, and
+  55.9% utilization. Two detailed-routing iterations take about three hours
+  of the whole machine;
+- the scan-enable tree's slew on route-round11d (869 pins over the limit in
+  shift, worst 9.29 ns at a clock gate's SE), which the new `scan_en` tree is
+  built to remove but which has not been measured on a routed layout;
+- latency after a field that does not parse: 22 cycles against 14
+  (`bench_parse_fail_latency_cycles`). The parse verdict of runs/fail12.rst
+  meets 14 on the earlier cases but places at -152.4 ps, and even on its own
+  RTL the segment with two failing lines in one beat waits 19 cycles;
 - the rtl check fails on the full design (11,596 of 30,378 registers differ
   on route-round11d's netlist, 64 SRAM inputs and out_bytes[3:0]), and the
   synthesized netlist fails in the same way. Most of it comes from the names
@@ -118,47 +132,47 @@ Open (each with its figure in signoff/pending or below):
   145 of 31,364 registers differ and the outputs and SRAM inputs pass. The
   rename is not in the flow yet, and the rest, in the scanner's first pick
   and the dispatch's record buffer, is not found (runs/rtl-check12.rst);
-- B1's layout patch and its sign-off have not run; B1's RTL patch and its
-  synthesis ran on this RTL (route11's build), the layout patch needs another
-  detailed-routing session of the whole machine;
-- throughput: 15.66 bytes a cycle against 16. Every stall of the workload
-  window is the staging writer, and beat-packed staging (a trial, not
-  merged) reaches 15.727 with the re-serializer's staging reads as the next
-  limit (runs/round11.rst);
-- latency after a field that does not parse: up to 22 cycles against 14
-  (`bench_parse_fail_latency_cycles`); meeting it needs a fail verdict
-  formed in the scanner (runs/round11.rst);
-- verification gaps that doc/verification.rst lists: no run reaches the flow
-  delta's 20-bit limit, and the bounded proof of the overflow rule
-  (`make prove-delta`) is undecided past step 19, so the rule has no complete
-  check; the RTL and the model differ on an overflowing segment before the
-  boundary and on a SYN without ACK that carries fields, which no case sends;
-  three mutant survivors in control logic;
-- CI took 33 minutes on this landing against the aim of 20, because synthesis
-  and global placement run one after the other on the flow step.
+- B1's layout patch and its sign-off have not run. Its RTL patch still
+  applies to this RTL, and the layout patch needs A0's final database;
+- the timing ECO is off, and `make signoff` has not run as one command;
+  the record check needs such a whole run (`--record`);
+- weaknesses that doc/verification.rst lists: field lines shorter than 13
+  bytes lose fields in the scanner's lanes, which keep the first and last
+  trigger and field end of each beat (probes only, no case, because each
+  would fail on this RTL); no case sends a SYN without ACK whose fields change
+  its length; the proof covers at most three segments and no back pressure;
+  two mutant survivors in control logic (`wb_valid` and `c_go & dec_now`),
+  argued to be equivalent without a proof;
+- throughput margin: in the workload window the descriptor queue reaches 5
+  of its 6 entries and the re-serializer loses 33 read slots, and no run
+  holds a first beat until a stale staging word is read again
+  (runs/thru12.rst);
+- CI took 33 minutes (1,985 s) in the rehearsal of this landing against the
+  aim of 20, because synthesis and global placement run one after the other
+  on the flow step.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty; placed within 5% of the period | setup WNS -3.2 ps, TNS -11.0 ps after repair and detailed placement (placement parasitics), no endpoint under -20 ps | place-round10 (b031f30) |
-| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | with the balance step, scan input hold buffers and repair: latency 524.4 to 596.4 ps at SS, port registers within 15.7 ps; setup -6.8 ps on one endpoint, hold +10.4 ps (SS) and +7.0 ps (FF) after 30,421 hold buffers | cts-round10 (b031f30) |
-| Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate | route-round11d (b031f30) |
-| Global route | no overflow | overflow 0, 31.3% of the derated resources; after repair setup -26.1 ps (TNS -0.13 ns), hold -7.4 ps (SS) and -40.1 ps (FF) | route-round11 (cts-round10's tree, b031f30; 5f51b20's flow) |
-| Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration (82 minutes on 14 threads, 47.7 GB); the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
-| Throughput | at least 16 bytes a cycle | 15.66 | sign-off bench check (ded0433) |
-| Latency | at most 14 cycles | 14 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | sign-off bench check (ded0433) |
-| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 147,874 cells without buffers and ties, at P = 2 | sign-off size check (b031f30's synthesis, run place-round10) |
-| Bench | every run passes, 40 s together | 12 of 12, in 28.9 s (194,599 cycles) | sign-off bench check (1f40431's cases) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 85% (17 of 20) | `.ci/run` (f5ea45e) |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `.ci/run` (f5ea45e) |
-| Utilization | 50%, at most 55% in the layout script | 51.2% after detailed placement; 55.9% on the routed layout with the tree's hold buffers (FAIL) | place-round10; route-round11d (b031f30) |
-| SLVT share | at most 25% of instances | 11.2% after detailed placement; 10.15% on the routed layout | place-round10; route-round11d (b031f30) |
-| Spare cells | at least 2% of standard-cell area, 30 um reach | 2.20%, 74 groups, 23.4 um | route-round11d (b031f30) |
+| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty; placed within 5% of the period | setup WNS -37.6 ps, TNS -94.6 ps after repair and detailed placement (placement parasitics); -4.4 ps on the RTL before this landing's changes (place-round12) | place-integ12b (579ce75) |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | slew step, balance, chain order, scan input hold buffers and repair: latency 569.4 to 654.7 ps at SS, port registers within 17.2 ps; setup -19.0 ps (TNS -0.12 ns), hold +21.5 ps (SS) and +9.8 ps (FF) after 4,328 hold buffers; 9 clock nets over 50 ps at SS on placement estimates, 2 over 60 | cts-round12 (0cfccbd's RTL, 7de84f1's flow) |
+| Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
+| Global route | no overflow | overflow 0, 32.1% of the derated resources; after repair setup -7.0 ps (TNS -0.01 ns), hold +16.2 ps (SS) and +4.6 ps (FF) | route-round12 (cts-round12's tree) |
+| Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
+| Throughput | at least 16 bytes a cycle | 16.000 | `.ci/run` (579ce75) |
+| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | `.ci/run` (579ce75) |
+| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 148,733 cells without buffers and ties, at P = 2 | sign-off size check (579ce75's synthesis, run place-integ12b) |
+| Bench | every run passes, 40 s together | 12 of 12, 35.7 s together under the load of `.ci/run` | `.ci/run` (579ce75) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 90% (18 of 20) | `.ci/run` (579ce75) |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `.ci/run` (579ce75) |
+| Utilization | 50%, at most 55% in the layout script | 51.3% after detailed placement; 53.7% after global routing of the new tree; 55.9% on the routed layout of the old tree (FAIL) | place-integ12b (579ce75); route-round12; route-round11d (b031f30) |
+| SLVT share | at most 25% of instances | 11.6% after global routing of the new tree; 10.15% on the routed layout | route-round12; route-round11d (b031f30) |
+| Spare cells | at least 2% of standard-cell area, 30 um reach | 2.30%, 73 groups, 24.6 um after global routing; 2.20%, 74 groups, 23.4 um on the routed layout | route-round12; route-round11d (b031f30) |
 | Static IR drop | at most 3% a rail, from a 40 um bump grid | 2.05% (14.3 mV, PASS) with the M8/M9 straps at 10.8 um | route-round11d (b031f30) |
 | Power | from the workload's activity on the final netlist | 123.0 mW at the signed-off period (SRAMs 62.6 mW, clock 21.3 mW, leakage 1.8 mW) | route-round11d (b031f30) |
 | LVS | clean | 2,950 shorts (metal traced to the cells' pins; the kit has no LVS deck) | route-round11d (b031f30) |
-| Scan | eight chains, flush through each | all eight chains flush (seven of 4,399 to 4,401 flops on clk, one of 71 on pclk) | route-round11d (b031f30) |
+| Scan | eight chains, flush through each | all eight chains flush after the chain order by leaf (seven of 4,399 to 4,401 flops on clk, one of 71 on pclk) | route-round12 |
 
 ## Using the repository
 
@@ -172,13 +186,13 @@ package) for `make model`.
 | `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) beside the flow through global placement with the floorplan and constraint checks and the project scripts' bad cases, then the early sign-off on the placed database |
 | `make ci-flow` | synthesis through the stitched chains (`ci-place`), then the constraint and floorplan checks (`ci-checks`) |
 | `make place` | the flow through repair and detailed placement, with the layout picture |
-| `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make views` | clock trees with their balance, global routing, detailed routing (each in a session of its own), the timing ECO on the routed database, fill and GDS, and the hand-off views (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) |
+| `make cts` (two stages), `make groute`, `make route`, `make eco`, `make finish`, `make views` | clock trees with their balance, global routing, detailed routing (each in a session of its own), the timing ECO on the routed database, fill and GDS, and the hand-off views (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) |
 | `make signoff` | every result from a clean checkout, the project's post-layout scripts and the whole sign-off run |
 | `make b1`, `make signoff-b1` | revision B1: patched RTL, its synthesis, the metal-only patch on A0's final database, and its sign-off |
 | `make check-backend`, `make check-signoff` | the project's post-layout scripts on the final layout (`-bad` targets run their bad cases) |
 | `make unit-paths` | the failing setup paths of a placed database, or of a synthesized netlist without wires, grouped by unit |
 | `make model` | the Murphi models of the flow-entry rules and the read-modify-write pipeline (outside CI) |
-| `make prove-delta` | the bounded proof of the flow delta's overflow rule (outside CI; undecided within its time limit) |
+| `make prove-delta` | the proof of the flow delta's overflow rule, for runs of up to three segments (outside CI, about 15 minutes) |
 
 `build/` holds every result. It may be a link to a cache folder, and every
 stage is redone when the content of its inputs changes.
