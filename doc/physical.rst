@@ -493,9 +493,12 @@ chain (north on the west side, south on the east side) the flops of one clock
 leaf follow each other in their old order, and the leaves come in the order of
 their flops' mean place in the old chain, so the chain keeps its course and its
 ends. A synchronizer's first stage keeps its place right before its second
-stage. Each chain keeps its flops, its scan pins and its SE nets. On run
-place-round12's stitched database the chain wire grew from 62.5 to 114 mm
-(Manhattan, before the tree), and all eight chains flush in simulation.
+stage. Each chain keeps its flops, its scan pins and its SE nets. On
+cts-round12 the chain wire grew from 64.2 to 126.2 mm (Manhattan), the
+fast-corner hold TNS before any hold buffer fell from -141.7 to -40.7 ns,
+2,203 SI pins were left short of the margin, and the tree stages needed
+4,328 hold buffers in all where cts-round10 needed 30,421. All eight chains
+flush in simulation after global routing (route-round12).
 
 The timer holds ``scan_en`` and ``scan_mode`` constant in both modes, so no
 repair buffers them. ``scan_en`` drives every clock gate's test enable and the
