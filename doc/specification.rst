@@ -34,7 +34,7 @@ Names
    * - Modes
      - ``func``, and ``shift`` (scan shift, clk and pclk both at 10 ns)
    * - Converter count P
-     - 4 (accepted range 2 to 6)
+     - 2 (accepted range 2 to 6)
 
 Segments
 --------
@@ -73,13 +73,24 @@ acknowledgment numbers translated and its checksum adjusted for them, and its
 payload unchanged. The scanner stops at an oversize segment's 4,097th byte, and
 the fields that end before it are counted as unchanged.
 
+A malformed segment is not scanned and leaves its flow's context entry as it
+was. The exception is a SYN without ACK of more than one beat whose data offset
+is 5 or more. It sets both context entries of its flow to a line start and
+frees their carry slots, as a well-formed one does, but leaves the flow entry
+as it was. An oversize segment other than a SYN without ACK leaves its context
+entry at "inside a line" on FTP and at "inside a SIP message that is not
+rewritten" on SIP (states 1 and 2 under Context and carry), whatever its last
+byte.
+
 Fields
 ------
 
 Keywords are matched at the start of a line, with letters in either case. A line
 ends with LF, and a field line ends with CR LF. One line holds at most one
 field. The field is the text that is replaced, and a field longer than 23 bytes,
-or one that does not parse, is left as it is.
+or one that does not parse, is left as it is. An empty field text gets no
+binding and is left as it is. It counts in ``FIELDS_UNCHANGED`` for PORT, 227
+and 229 only, because for the other kinds the line holds no field.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +156,9 @@ or one that does not parse, is left as it is.
      - CR
      - no
 
+Content-Length is not a field. It gets no binding and counts neither in the field
+counters nor toward the ``4P`` limit.
+
 Address parts are decimal numbers from 0 to 255 and ports from 0 to 65535, with
 one to three or one to five digits. The converter sends the parsed address and
 port in its binding request (0 where the text has none, as for the 229 reply and
@@ -155,14 +169,18 @@ original had it. The longest text is 23 bytes (``255,255,255,255,255,255``).
 A binding that fails (``bind_rsp_ok`` low), times out, or would overflow the
 flow's delta leaves its field unchanged. Timeouts expire one record a cycle in
 each converter, the lowest timed-out record first. A response that arrives for
-that record in the cycle in which it would expire wins, and the converter's
-next timed-out record then expires a cycle later. A field of the pinhole kinds whose
+that record in the cycle in which it would expire frees its tag instead of
+parking it, and the converter's next timed-out record then expires a cycle
+later. The field is left unchanged either way, because a response is in time
+only up to its deadline (interface specification, Binding link), however late
+its record expires. A field of the pinhole kinds whose
 rewrite is made gives one pinhole-create message with the response's address and
 port, in field order, when its segment is finalized.
 
-Each segment may have at most ``4P`` fields rewritten (16 at P = 4). Later
+Each segment may have at most ``4P`` fields rewritten (8 at P = 2). Later
 fields pass unchanged and are counted, so a segment never waits for converter
-records that only its own departure frees.
+records that only its own departure frees. The ``4P`` limit counts every field
+found in scope, in order, including fields that do not parse.
 
 SIP messages
 ~~~~~~~~~~~~
@@ -171,7 +189,9 @@ A SIP message is rewritten only when its start line, headers and whole body (by
 Content-Length) lie in one segment. A start line is a line that begins with
 ``SIP/2.0``, space, or ends with space, ``SIP/2.0``, CR LF. The end of the body
 counts as a line end. A segment that begins inside a message is scanned from the
-next start line. Only the first complete message of a segment is rewritten;
+next start line. In state 2 the segment's first line can be the next start
+line, and in state 1 it is the rest of a line.
+Only the first complete message of a segment is rewritten;
 fields of later messages in the same segment pass unchanged and are counted as
 unsupported.
 
@@ -246,7 +266,8 @@ was. It changes no delta, so it is never tested for overflow. A SYN without
 ACK clears the whole entry and both context entries of the flow. Its own
 fields are rewritten against the cleared entry, so its numbers leave as they
 came, and a length change in them is not recorded. A SYN with ACK, such as a
-retransmitted SYN-ACK, changes neither.
+retransmitted SYN-ACK, clears nothing and is translated, edited and recorded
+like any other segment.
 
 The entry is read when the segment reaches the head of the in-order finalize
 queue, so every earlier segment's write is either in the table or in the flow
@@ -269,17 +290,25 @@ scanner's end state directly.
 
 Carries are made for FTP only, since a SIP message that spans segments is not
 rewritten. A segment that ends inside an undecided FTP line (one whose bytes so
-far start a keyword, or whose field has begun and not ended) is trimmed at that
+far start a keyword, whose field has begun and not ended, or that starts with a
+keyword and has not reached its LF) is trimmed at that
 line's start when the tail is at most 64 bytes and a slot is free. The tail and
 the scanner's state record wait in the slot, with the tail's sequence range. The
 next segment of that flow and direction whose sequence number equals the end of
 the tail takes the tail in front of its payload, and its sequence number moves
-back by the tail length. Any other segment of that flow and direction, a SYN, a
-FIN or RST, or the age drops the slot. A segment that finds its context pointing
+back by the tail length. Any other segment of that flow and direction with
+payload, a SYN without ACK, or the age drops the slot. A SYN, FIN or RST with
+payload never takes a tail and is never trimmed. It drops a slot held for its
+flow and direction, and its payload is then scanned as the rest of the dropped
+line. A segment that finds its context pointing
 at a slot whose tail it does not take is not trimmed itself, so a retransmission
 can never loop. With no free slot the segment passes untrimmed and the carry
-overflow event is counted. Carries cost no ingress cycles, because the scanner
-resumes from the saved state instead of scanning the tail again.
+overflow event is counted. A carry costs the scanner no cycles, because it
+resumes from the saved state instead of scanning the tail again. It costs the
+re-serializer one egress cycle for each trimmed segment (the tail copy) and four
+for each segment that takes a tail (the tail read). Egress runs at the ingress
+rate and cannot make these cycles up, so sustained carries hold ingress and
+lower the throughput below 16 bytes a cycle.
 
 Rules settled by the formal models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,8 +396,11 @@ ready. The bound is 14 cycles, and the pipeline spends 13 of them.
    * - Egress skid buffer
      - 1
 
-Throughput is 16 bytes per cycle while at most P address fields start in any 64
-bytes. One line holds at most one field, and the usual field lines are 18 bytes
+Throughput is 16 bytes per cycle, counted at ingress for bindings that keep the
+text's length, while at most P (2 as built) address fields start in any 64
+bytes and carries are rare (see Context and carry). A segment that grows costs
+its extra egress beats.
+One line holds at most one field, and the usual field lines are 18 bytes
 or longer, so at most four fields start in 64 bytes and one binding request a
 cycle serves every P from 2 to 6. Shorter field lines are legal (a 229 reply
 can be 13 bytes), and the rate then holds only while the P limit does.
@@ -417,7 +449,7 @@ Pipeline
      - ``alg_delta``
      - In-order finalize, flow-entry read-modify-write, sequence and
        acknowledgment translation, Content-Length, checksum fold, pinhole
-       queue of 8 messages (4P at P above 2, so that one segment's fields always fit).
+       queue of 8 messages (4P, so that one segment's fields always fit).
    * - Registers
      - ``alg_regs``, ``alg_apb_bridge``
      - Register block in the clk domain, and the APB bridge with a four-phase
