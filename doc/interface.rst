@@ -159,8 +159,10 @@ Ports
      - south
      - chain 7 is on pclk, chains 0 to 6 on clk
 
-A transfer happens in every cycle in which valid and ready are both high. Every
-port is driven or captured by a flop at the block edge. The re-serializer's
+A transfer happens in every cycle in which valid and ready are both high.
+``bind_req_*`` and ``pinhole_*`` keep their values while valid is high and ready
+low, as egress does.
+Every port is driven or captured by a flop at the block edge. The re-serializer's
 egress registers hold through a select in their D path, so ``out_ready`` reaches
 only flop D pins, and the ingress entries load from registered enables, so
 ``in_valid`` does too. The delta unit's pinhole message register loads through a
@@ -196,10 +198,13 @@ response from before a reset can meet a new tag.
 
 A response is in time when it arrives at most ``BIND_TIMEOUT`` cycles after its
 request's transfer, each request keeping the deadline set at its own transfer.
+A response that arrives later is late, also while its converter has not yet
+expired the record because it expires a lower one first.
 ``BIND_FAILS`` counts only responses that were in time. A late response counts
-once in ``BIND_TIMEOUTS`` (for its request) and once in ``STALE_RESPONSES``. The
-tag given out is the lowest free one, a tag counting as free from the third
-cycle after its response arrives, and the converters are served in turn. A
+once in ``BIND_TIMEOUTS`` (for its request) and once in ``STALE_RESPONSES``. A
+request takes the lowest tag free when it enters the two-entry request queue, a
+tag counting as free from the third cycle after its response arrives, and the
+converters are served in turn. A
 write to ``BIND_TIMEOUT`` applies to requests transferred from the third cycle
 after it takes effect.
 
@@ -207,7 +212,7 @@ Pinhole
 -------
 
 Messages leave in field order, one for each rewritten field of the kinds PORT,
-EPRT, 227, 229 and SDP media. The queue holds 8 messages (4P at P above 2). A
+EPRT, 227, 229 and SDP media. The queue holds 8 messages (4P at P = 2). A
 message takes its entry with the summary of its rewritten field and keeps it
 until it is sent, or dropped at its segment's finalize. When the queue is full,
 the summary of the next such field waits, and with it its segment's finalize and
@@ -218,7 +223,10 @@ Registers
 
 All registers are 32 bits, in the clk domain, reached through the APB bridge.
 An access takes at least four pclk cycles, because the request and the
-acknowledge each pass a synchronizer.
+acknowledge each pass a synchronizer. From about four clk and two pclk cycles
+after ``rst_n`` falls until about 36 clk and two pclk cycles after it rises, an
+access completes in three pclk cycles with ``pslverr``, because the bridge then
+answers it on the pclk side.
 
 .. list-table::
    :header-rows: 1
@@ -243,12 +251,14 @@ acknowledge each pass a synchronizer.
      - BIND_TIMEOUT
      - RW
      - 0x400
-     - bits 15 to 0, binding time-out in clk cycles, 0 for none
+     - bits 15 to 0, binding time-out in clk cycles, 0 for none. Bits 31 to 16
+       ignore writes and read zero
    * - 0x00C
      - CARRY_AGE
      - RW
      - 0x100
-     - bits 15 to 0, carry age unit, 0 for none. A slot is dropped between 2
+     - bits 15 to 0, carry age unit, 0 for none. Bits 31 to 16 ignore writes
+       and read zero. A slot is dropped between 2
        and 3 times ``CARRY_AGE`` x 64 cycles after it was written, and up
        to two cycles later for each other slot that ages out at the same
        step, because aged slots are dropped one every two cycles
@@ -273,7 +283,7 @@ acknowledge each pass a synchronizer.
      - FIELDS_OVER_LIMIT
      - RO
      - 0
-     - fields past the 4P limit of their segment
+     - fields past the 4P limit of their segment (8 fields at P = 2)
    * - 0x050
      - BIND_FAILS
      - RO
