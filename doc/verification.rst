@@ -79,7 +79,8 @@ The port rules are checked in every cycle:
      - ``out_*``, ``bind_req_*`` and ``pinhole_*`` stay unchanged while valid is
        high and ready is low
    * - Lowest free tag
-     - A request's tag is the lowest free one. Every lower tag must be waiting for
+     - A request's tag is the lowest one free at its grant (interface
+       specification, Binding link). Every lower tag must be waiting for
        its response, or have had it no more than 16 cycles before the transfer
        four requests back, which is earlier than the request can have been
        granted
@@ -417,7 +418,8 @@ Behaviour the testbench assumes
 -------------------------------
 
 Where the specifications leave a choice open, the model and the testbench
-take the following behaviour. Each is exercised by the run named.
+take the following behaviour. Each is exercised by the run named. A row that
+names a section of a specification follows the rule given there.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +428,7 @@ take the following behaviour. Each is exercised by the run named.
      - Assumed behaviour
      - Run
    * - Writes to the upper bits of ``BIND_TIMEOUT`` and ``CARRY_AGE``
-     - Ignored, and they read zero
+     - Interface specification, Registers
      - reset_clk
    * - Counter of a field that does not parse, or of a field in a SIP message
        that is not rewritten
@@ -438,8 +440,7 @@ take the following behaviour. Each is exercised by the run named.
      - Not a field, not counted
      - ftp
    * - Fields that count toward the 4P limit
-     - Every field found in scope, in order, including ones that will not
-       parse. Content-Length is not a field
+     - Specification, Fields
      - dense
    * - Binding requests for fields of a SIP message that is not rewritten, and
        for fields of an oversize segment
@@ -463,10 +464,8 @@ take the following behaviour. Each is exercised by the run named.
      - Those that end in its first 4,096 bytes count in ``FIELDS_UNCHANGED``
      - sip
    * - An FTP line undecided at the segment end
-     - A line start that is a prefix of ``PORT``, ``EPRT |1|``, ``227`` or
-       ``229`` (with the space), or a line that starts with one. Splits in the
-       cases are inside the keyword or the field, or between a field's end and
-       its line end
+     - Specification, Context and carry. Splits in the cases are inside the
+       keyword or the field, or between a field's end and its line end
      - carry
    * - A trimmed tail and the delta
      - The trim is not a length change. A segment that takes a tail uses its
@@ -478,8 +477,8 @@ take the following behaviour. Each is exercised by the run named.
        cases keep its first line free of keywords and end it at a line end
      - carry
    * - A FIN or RST with payload that drops a held tail
-     - Its payload is scanned as the rest of the dropped line. The cases end
-       that line before any keyword
+     - Specification, Context and carry. The cases end that line before any
+       keyword
      - carry
    * - A SYN without ACK on a flow with edits
      - The cases send it below the boundary with a zero delta before the
@@ -498,7 +497,7 @@ take the following behaviour. Each is exercised by the run named.
        and zero
      - reset_clk
    * - Request and pinhole outputs while not ready
-     - Held, like egress
+     - Interface specification, Ports
      - backpressure
    * - First APB access after ``presetn`` rises, while the synchronizer still
        holds the bridge in reset
@@ -508,9 +507,7 @@ take the following behaviour. Each is exercised by the run named.
      - Never high, because the bridge answers each access with one ready cycle
      - every run
    * - Grant of a binding request
-     - Not earlier than the transfer of the request four before it (the request
-       queue holds two, and two more stages are allowed for), and a response
-       frees its tag within 16 cycles
+     - Interface specification, Binding link
      - bind, backpressure, workload
    * - An FTP line that ends in LF without CR, also when its field was carried
      - Not a field line, so it is neither rewritten nor counted
@@ -1302,14 +1299,12 @@ bytes), so more than four fields can start in 64 bytes. The ftp run checks the
 result of such a segment but not its rate. The change field's 12-bit limit
 (which 16 fields of at most 12 bytes of growth cannot reach) is not exercised.
 
-Carries are not free at egress. Every trimmed segment costs the re-serializer
-one egress cycle (the tail copy), and every segment that takes a tail costs
-four (the tail read). A probe of the dense run's window with one carry in every
+Carries are not free at egress (specification, Context and carry). A probe
+of the dense run's window with one carry in every
 eleven two-beat segments held ``in_ready`` low for 10 cycles in 239 beats,
 because egress runs at the ingress rate and cannot make those cycles up. The
-window therefore carries only two tails, and sustained carries at line rate are
-an open item against the specification's statement that carries cost no ingress
-cycles.
+window therefore carries only two tails, and sustained carries at line rate
+miss the throughput goal.
 
 SYNs without ACK sent back to back, each on a flow that holds a slot in both
 directions, freed only their own direction's slot on commit d822b8f, because
@@ -1336,5 +1331,5 @@ scratch run of the bench, because no run fills the four-entry context queue.
 That is a coverage gap of the front, not yet closed.
 
 The lowest-free tag check allows 16 cycles from a response at the pins to its
-tag being free again, because the specification gives no figure for that path.
-A tag that leaked for fewer cycles would pass.
+tag being free again, where the interface specification frees it from the
+third cycle (Binding link). A tag that leaked for fewer cycles would pass.
