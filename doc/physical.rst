@@ -192,6 +192,13 @@ facing pair). A facing pair thus gets 8 + 107.00 x 534 / 2,809 = 28.34 um. Each 
 and on the core edge in y, which is a multiple of 2.16 um, so its pins lie on
 the M4 tracks in either orientation. Rows stop 1.08 um from every macro.
 
+The kit gives each macro one timing and power view (``fakeram_256x128.lib``,
+``fakeram_256x64.lib``), at the typical corner (0.7 V, 25 C). The flow
+(``flow/common.tcl``) and the sign-off read these views at both the slow and
+the fast corner, and the SDCs derate the macros' delays by 10% in place of the 5% OCV.
+Setup and hold on paths that start or end at a macro, and the SRAM and total
+power, are therefore estimates.
+
 Pins
 ----
 

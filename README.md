@@ -23,6 +23,10 @@ of the RTL before it (run route-round12) are in runs/round12.rst.
 ## Status
 
 Not signed off. Each figure below names the run and commit it comes from.
+Setup and hold on paths that start or end at an SRAM, and the SRAM and total
+power, are estimates. The kit has one view of its SRAMs, at the typical corner
+(0.7 V, 25 C), and the flow and the sign-off read it at both the slow and the
+fast corner, with a 10% derate on the macros' delays in place of the 5% OCV.
 
 The RTL of this landing (commit 579ce75) is the tenth round's RTL with the
 rule for a malformed Content-Length value (ded0433) and two changes of this
@@ -143,6 +147,12 @@ Open (each with its figure in signoff/pending or below):
   its length; the proof covers at most three segments and no back pressure;
   two mutant survivors in control logic (`wb_valid` and `c_go & dec_now`),
   argued to be equivalent without a proof;
+- sustained carries at line rate miss the throughput target, because each
+  carry costs the re-serializer egress cycles (specification, Context and
+  carry). A probe of the dense run's window with a carry in one of every
+  eleven two-beat segments held `in_ready` low for 10 cycles in 239 beats
+  (verification notes, Not covered). The workload run meets 16 bytes a cycle
+  because its carries are rare;
 - throughput margin: in the workload window the descriptor queue reaches 5
   of its 6 entries and the re-serializer loses 33 read slots, and no run
   holds a first beat until a stale staging word is read again
@@ -160,7 +170,7 @@ Open (each with its figure in signoff/pending or below):
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
 | Global route | no overflow | overflow 0, 32.1% of the derated resources; after repair setup -7.0 ps (TNS -0.01 ns), hold +16.2 ps (SS) and +4.6 ps (FF) | route-round12 (cts-round12's tree) |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
-| Throughput | at least 16 bytes a cycle | 16.000 | `.ci/run` (579ce75) |
+| Throughput | at least 16 bytes a cycle | 16.000 on the workload run, whose carries are rare; sustained carries miss (Open) | `.ci/run` (579ce75) |
 | Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | `.ci/run` (579ce75) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 148,733 cells without buffers and ties, at P = 2 | sign-off size check (579ce75's synthesis, run place-integ12b) |
 | Bench | every run passes, 40 s together | 12 of 12, 35.7 s together under the load of `.ci/run` | `.ci/run` (579ce75) |
@@ -170,7 +180,7 @@ Open (each with its figure in signoff/pending or below):
 | SLVT share | at most 25% of instances | 11.6% after global routing of the new tree; 10.15% on the routed layout | route-round12; route-round11d (b031f30) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.30%, 73 groups, 24.6 um after global routing; 2.20%, 74 groups, 23.4 um on the routed layout | route-round12; route-round11d (b031f30) |
 | Static IR drop | at most 3% a rail, from a 40 um bump grid | 2.05% (14.3 mV, PASS) with the M8/M9 straps at 10.8 um | route-round11d (b031f30) |
-| Power | from the workload's activity on the final netlist | 123.0 mW at the signed-off period (SRAMs 62.6 mW, clock 21.3 mW, leakage 1.8 mW) | route-round11d (b031f30) |
+| Power | from the workload's activity on the final netlist | 123.0 mW at the signed-off period, an estimate (SRAMs 62.6 mW on their typical-corner view, clock 21.3 mW, leakage 1.8 mW) | route-round11d (b031f30) |
 | LVS | clean | 2,950 shorts (metal traced to the cells' pins; the kit has no LVS deck) | route-round11d (b031f30) |
 | Scan | eight chains, flush through each | all eight chains flush after the chain order by leaf (seven of 4,399 to 4,401 flops on clk, one of 71 on pclk) | route-round12 |
 
