@@ -536,9 +536,12 @@ instances and 1,200 iterations for hold, since on route-round11 the hold
 repair stopped improving near iteration 1,100 and then spent 40 minutes on one
 scan input. The hold misses left then go to the ECO stage. The kit has neither antenna rules
 nor a diode cell, so antenna repair is skipped and ``check_antennas`` runs after
-detailed routing. The make rule stops detailed routing once its violation count
-has not reached a new low for ten iterations after the twentieth. The database
-is written before extraction, which drops the router's patches.
+detailed routing. The detailed router runs to its own limit of 64 iterations
+and stops early once no violation is left. The make rule stops it, and fails
+the stage, once its violation count has not reached a new low for ten
+iterations after the twentieth. The same watch runs over the incremental routes
+of the timing ECO and of B1's layout patch. The database is written before
+extraction, which drops the router's patches.
 
 The timing ECO extracts the routed design and repairs hold and then setup on
 those parasitics, capped at ten passes each and at buffers for 1% of the
@@ -550,12 +553,11 @@ spare gates get their supplies, fails on any supply pin left on no net, and
 streams the GDS with KLayout. The SRAMs have no layout in the kit and stay empty
 cells in the GDS.
 
-Two settings in ``flow/backend.mk`` fit the flow to a session on this machine.
-``ROUTE_END_ITERATION`` stops detailed routing after iterations 0 and 1,
-because each iteration of the full design takes over an hour and all of the
-machine's memory. ``ECO_TIMING`` of 0 passes the routed database to the
-finishing stage unchanged, since the ECO's own incremental route would need
-another such session. Both must be raised once the design is close to clean.
+Each detailed-routing iteration of the full design takes up to an hour and
+most of the machine's memory, so a clean-checkout route can take several
+hours. ``ECO_TIMING`` of 0 passes the routed database to the finishing stage
+unchanged, which saves the ECO's own incremental route while the flow is being
+worked on.
 
 For a first pass that only has to reach the GDS, ``CTS_REPAIR_PASSES`` and
 ``ROUTE_REPAIR_PASSES`` of 0 skip setup repair after the tree and at global

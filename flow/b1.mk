@@ -29,16 +29,16 @@ b1-synth: b1-rtl
 	  || cp $(B1_SYNTH_BUILD)/eslate_alg/1_synth.v $(B1)/1_synth.v
 
 # layout patch on A0's routed database
-$(eval $(call stage_hash,b1_eco,flow/eco_b1.tcl flow/eco_common.tcl $(COMMON_TCL) $(B1)/1_synth.v,finish,$(ROUTE_THREADS) $(ROUTE_END_ITERATION)))
+$(eval $(call stage_hash,b1_eco,flow/eco_b1.tcl flow/eco_common.tcl $(COMMON_TCL) $(B1)/1_synth.v,finish,\
+  $(ROUTE_THREADS) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) $(ROUTE_STALL_ITERATIONS)))
 
 b1: b1-synth
 	$(MAKE) --no-print-directory $(B1)/6_final.gds
 
 $(B1)/6_final.odb $(B1)/6_final.gds &: $(HASH)/b1_eco.sha | $(OUT)/6_final.odb
 	@mkdir -p $(LOGS) $(REPORTS)
-	ESLATE_INPUT=$(ROOT)/$(OUT)/6_final.odb ESLATE_OUTPUT=$(ROOT)/$(B1)/6_final.odb \
-	  timeout $(ROUTE_TIMEOUT) $(ROUTE_OPENROAD) flow/eco_b1.tcl > $(LOGS)/b1_eco.log 2>&1 \
-	  || { tail -20 $(LOGS)/b1_eco.log; exit 1; }
+	$(call watched_route,$(LOGS)/b1_eco.log,ESLATE_INPUT=$(ROOT)/$(OUT)/6_final.odb ESLATE_OUTPUT=$(ROOT)/$(B1)/6_final.odb \
+	  timeout $(ROUTE_TIMEOUT) $(ROUTE_OPENROAD) flow/eco_b1.tcl)
 	@grep "^b1:" $(LOGS)/b1_eco.log
 	@test -s $(B1)/6_final.gds
 

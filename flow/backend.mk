@@ -82,17 +82,18 @@ export ROUTE_HOLD_BUFFER_PERCENT := 2
 # On route-round11 the hold repair's TNS stopped improving near iteration
 # 1,100, and it then spent 40 minutes on one scan input that no move mended.
 export ROUTE_HOLD_ITERATIONS := 1200
-# At full size each detailed-routing iteration takes over an hour and all of
-# the machine's 47 GB, so the first pass stops after iterations 0 and 1 (the
-# router counts from 0 and ends after the one named here).
-export ROUTE_END_ITERATION := 1
+# The router runs to its own limit of 64 iterations, so that it can end
+# clean. It stops earlier at no violations, and the stall watch below stops a
+# route that no longer improves. Each iteration at full size takes up to an
+# hour and most of the machine's 47 GB.
+export ROUTE_END_ITERATION := 64
 
 # timing ECO
 # Repair on extracted parasitics of the routed design, capped as at global
-# route, with an incremental route of the nets it touched.
-# ECO_TIMING = 0 passes the routed database on unchanged: on the first pass the
-# ECO's own detailed route would take another session of the whole machine.
-export ECO_TIMING := 0
+# route, with an incremental route of the nets it touched. It runs by default
+# to mend the setup and hold misses that extraction finds after detailed
+# routing. ECO_TIMING = 0 passes the routed database on unchanged.
+export ECO_TIMING := 1
 export ECO_HOLD_MARGIN := 5
 export ECO_HOLD_BUFFER_PERCENT := 1
 export ECO_REPAIR_PASSES := 10
@@ -116,6 +117,16 @@ define ROUTE_WATCH
 END { exit stopped }
 endef
 export ROUTE_WATCH
+
+# A route in the background under the watch: log, command.
+define watched_route
+	: > $(1)
+	$(2) > $(1) 2>&1 & \
+	pid=$$!; \
+	tail --pid=$$pid -n +1 -f $(1) | \
+	  gawk -v pid=$$pid -v start=$(ROUTE_STALL_START) -v stall=$(ROUTE_STALL_ITERATIONS) "$$ROUTE_WATCH"; \
+	wait $$pid
+endef
 
 # finish
 export FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
@@ -156,7 +167,8 @@ $(eval $(call stage_hash,droute,flow/droute.tcl $(BACKEND_TCL),route,\
   $(ROUTE_THREADS) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) $(ROUTE_STALL_ITERATIONS)))
 $(eval $(call stage_hash,eco,flow/eco_timing.tcl $(BACKEND_TCL),droute,\
   $(ECO_TIMING) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER_PERCENT) $(ECO_REPAIR_PASSES) $(ROUTE_REPAIR_TNS) \
-  $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_END_ITERATION)))
+  $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) \
+  $(ROUTE_STALL_ITERATIONS)))
 $(eval $(call stage_hash,finish,flow/finish.tcl $(BACKEND_TCL),eco,\
   $(NUM_CORES) $(FILL_CELLS) $(LEF_FILES) $(GDS_FILES) $(IMAGE_RESOLUTION)))
 $(eval $(call stage_hash,views,flow/views.tcl $(BACKEND_TCL) $(ESLATE_HANDOFF_SDC),finish,\
@@ -213,8 +225,8 @@ ifeq ($(ECO_TIMING),0)
 	cp $(OUT)/6_2_droute.odb $@
 	@echo "eco: skipped (ECO_TIMING = 0), $@ is the routed database" | tee $(LOGS)/6_eco.log
 else
-	ESLATE_INPUT=$(ROOT)/$(OUT)/6_2_droute.odb ESLATE_OUTPUT=$(ROOT)/$@ \
-	  timeout $(ROUTE_TIMEOUT) $(ROUTE_OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(LOGS)/6_eco.log
+	$(call watched_route,$(LOGS)/6_eco.log,ESLATE_INPUT=$(ROOT)/$(OUT)/6_2_droute.odb ESLATE_OUTPUT=$(ROOT)/$@ \
+	  timeout $(ROUTE_TIMEOUT) $(ROUTE_OPENROAD) flow/eco_timing.tcl)
 endif
 	@test -s $@
 
