@@ -65,7 +65,7 @@
   "bench": {
     "top": "eslate_alg_tb",
     "files": [
-      "tb/eslate_alg_tb.sv"
+      "build/eslate_alg_b1/tb/eslate_alg_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -76,7 +76,7 @@
       "+test=workload",
       "+test=ftp",
       "+test=sip",
-      "+test=carry",
+      "+test=b1_carry",
       "+test=seqmap",
       "+test=bind",
       "+test=backpressure +seed=1",
@@ -84,7 +84,7 @@
       "+test=reset_clk",
       "+test=reset_apb",
       "+test=reset_both +seed=1",
-      "+test=backpressure +seed=2"
+      "+test=b1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -57,9 +57,71 @@ with an error where a site is not found exactly once. The netlist part was run
 on the placed database of the current RTL, where it found all sites and 11
 spares within 21 um of them; its routing part has not run yet.
 
+Testbench
+---------
+
+B1 keeps A0's testbench and changes it through the same patch, so that
+``make b1-rtl`` writes B1's copy to ``build/eslate_alg_b1/tb``. STATUS reads
+0x1 or 0x3 in B1. The bench takes the expected value from the case file,
+where the case gives it, and a read at a time that the case does not give
+(the random reads of the back-pressure runs) may return either, except that
+once 0x3 has been read it must stay until STATUS is written or rst_n is
+asserted. The patch also adds two commands to the bench: a register write that
+the source starts without waiting for it, and a STATUS read that counts each
+of the two values over a sweep.
+
+B1's cases are written by ``model/gen_cases_b1.py`` from the reference model
+with B1's two changes: the serial-number compare (``s`` is after ``B`` when
+``s - B`` modulo 2^32 is below 2^31) and the sticky bit. B1 runs A0's cases
+with two changes. ``b1_carry`` is A0's carry run with B1's STATUS, which reads
+0x3 from its first overflow on. ``b1`` holds B1's own cases and takes the
+place of A0's second back-pressure seed, since the bench takes twelve runs at
+most and neither change is on the back-pressure paths.
+
+The boundary cases of ``b1`` put an edit on each side of the wrap and send
+segments and acknowledgments on each side of the compare's turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow
+     - Boundary
+     - Segments that leave otherwise on A0
+   * - 200 (seq and ack test)
+     - 0xFFFFFFA1, then moved by an edit at 0x3E
+     - the next segment at 0x20, a probe at boundary + 2^31 - 1, the
+       acknowledgment of the wrapped data, the edit past the wrap (A0 takes
+       it as a retransmission) and the segment and acknowledgment after it
+   * - 201 (direction 1)
+     - 0xA1
+     - probes and acknowledgments at boundary + 2^31 and + 2^31 + 0x100
+   * - 202
+     - 0x7FFFFFA1
+     - a probe at boundary + 2^31; the segment that crosses 2^31 leaves alike
+
+Probes at boundary + 2^31 - 1 on flows 201 and 202 and at boundary + 2^31 on
+flow 200 leave alike in both revisions and check that B1 keeps A0's answer
+there. The status cases hold all 128 slots with ``CARRY_AGE`` at 0, so that
+every segment that ends inside a PORT line overflows. They read 0x3 after an
+overflow and again after a read, after a write to SEGMENTS and BIND_TIMEOUT
+and after writes that end with ``pslverr``. A write to STATUS with data 0x2 or
+0xFFFFFFFF clears the bit, and rst_n clears it too.
+
+A write and an overflow in one cycle cannot be told from a write just before
+the overflow at the ports, so the same-cycle rule is an assertion on the
+bit's next state in the patched ``alg_regs.sv``. The bench sweeps the
+overflowing segment from 12 cycles ahead of the write's start to 30 cycles
+after it, one cycle a step, and needs both values among the 43 reads. With
+the patch's ``alg_regs.sv`` changed so that the clear wins, the assertion
+fails in the sweep (run b1-bench13-mutant), so the sweep reaches that cycle.
+
 Status
 ------
 
-The RTL patch, the B1 design description and the B1 sign-off configuration
-are written. The layout script waits for A0's routed database, which does not
-exist yet, so no B1 database, equivalence run or XOR against A0 has been made.
+The RTL patch, the testbench patch, B1's cases, the B1 design description and
+the B1 sign-off configuration are written. B1's function sign-off
+(``signoff run signoff/eslate_alg_b1.toml --only design,bench``) passes all
+twelve runs (b1-bench13), and B1's bench fails on A0's RTL in ``b1`` and
+``b1_carry`` (b1-bench13-a0, runs/b1-bench13.rst). The layout script waits
+for A0's routed database, so no B1 database, equivalence run or XOR against
+A0 has been made.

@@ -6,21 +6,23 @@
 
 B1 := $(BUILD)/eslate_alg_b1
 B1_RTL := $(addprefix $(B1)/,$(RTL_FILES))
+B1_BENCH := tb/eslate_alg_tb.sv
 B1_SYNTH_BUILD := $(BUILD)/b1_synth
 
 .PHONY: b1 b1-rtl b1-synth signoff-b1
 
-# RTL
+# RTL and testbench
 # The sources are copied and patched afresh each time, and a file is replaced
 # only where its content changes, so that the stages behind it go by content.
 b1-rtl:
-	@rm -rf $(B1)/patched && mkdir -p $(B1)/patched/rtl $(B1)/rtl
+	@rm -rf $(B1)/patched && mkdir -p $(B1)/patched/rtl $(B1)/patched/tb $(B1)/rtl $(B1)/tb
 	@cp $(RTL_FILES) $(B1)/patched/rtl/
+	@cp $(B1_BENCH) $(B1)/patched/tb/
 	@patch -s -p1 -d $(B1)/patched < eco/b1.patch
-	@for file in $(notdir $(RTL_FILES)); do \
-	  cmp -s $(B1)/patched/rtl/$$file $(B1)/rtl/$$file || cp $(B1)/patched/rtl/$$file $(B1)/rtl/$$file; \
+	@for file in $(RTL_FILES) $(B1_BENCH); do \
+	  cmp -s $(B1)/patched/$$file $(B1)/$$file || cp $(B1)/patched/$$file $(B1)/$$file; \
 	done
-	@echo "b1-rtl: $(words $(RTL_FILES)) sources in $(B1)/rtl, patched by eco/b1.patch"
+	@echo "b1-rtl: $(words $(RTL_FILES)) sources and the testbench in $(B1), patched by eco/b1.patch"
 
 # synthesis, in a build of its own with A0's settings
 b1-synth: b1-rtl
