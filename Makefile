@@ -206,10 +206,12 @@ model:
 # Sign-off
 # The feed points for the drop analysis follow the final layout's M9 straps, so
 # they are written again from it, into the file that the configuration
-# includes. The project's own checks and the whole sign-off run each go on
-# after a failure, and the target fails if any failed.
+# includes. B1 keeps A0's straps and reads the same file. A0's checks and
+# sign-off run, then B1's layout, checks and sign-off. Each goes on after a
+# failure, and the target fails if any failed.
 POWER_SOURCES := signoff/power_sources.toml
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_JOBS := $(NUM_CORES)
 PROJECT_CHECKS := check-backend check-signoff
 
 .PHONY: power-sources
@@ -226,7 +228,13 @@ signoff:
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	if $(MAKE) --no-print-directory b1; then \
+	  $(MAKE) --no-print-directory check-b1 || { echo "signoff: check-b1 failed"; status=1; }; \
+	  $(MAKE) --no-print-directory signoff-b1 || status=1; \
+	else \
+	  echo "signoff: B1's layout failed, so its checks and sign-off did not run"; status=1; \
+	fi; \
 	exit $$status
 
 clean:

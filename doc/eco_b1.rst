@@ -55,7 +55,17 @@ database after B1's synthesis. It finds every site by instance name and cell
 kind, takes each spare from the nearest group that still has one, and stops
 with an error where a site is not found exactly once. The netlist part was run
 on the placed database of the current RTL, where it found all sites and 11
-spares within 21 um of them; its routing part has not run yet.
+spares within 21 um of them; its routing part has not run yet. The changed
+nets are routed again under the same stall watch as A0's detailed route, and
+the script writes the box of each rerouted net to ``6_final.area`` for the XOR
+against A0.
+
+``make signoff`` builds B1 after A0's sign-off and judges it in three steps:
+``make b1`` (patched RTL, synthesis and the layout patch), ``make check-b1``
+(scan flush, the four-state reset check on B1's RTL, utilization, pin sides
+and keep-out, SLVT share, spare cells and the XOR against A0) and
+``make signoff-b1`` (the signoff command with ``signoff/eslate_alg_b1.toml``).
+The target fails if any of them fails.
 
 Testbench
 ---------

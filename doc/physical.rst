@@ -616,10 +616,12 @@ Sign-off scripts
 ----------------
 
 The signoff command judges timing, DRC, LVS, power and the rest of the
-layout. Three scripts of our own cover what it does not measure. Each has a
-target in ``flow/signoff.mk`` and a bad case in ``tests/cases/`` that its
-``-bad`` target must see rejected. ``make check-signoff`` runs the three
-checks and ``make check-signoff-bad`` runs the bad cases.
+layout. Three scripts of our own cover what it does not measure, and a fourth
+compares B1's layout with A0's. Each has a target in ``flow/signoff.mk`` and a
+bad case in ``tests/cases/`` that its ``-bad`` target must see rejected.
+``make check-signoff`` runs the first three checks on A0, ``make check-b1``
+runs them with the XOR and the SLVT and spare checks on B1, and
+``make check-signoff-bad`` runs the four bad cases.
 
 Scan flush
 ~~~~~~~~~~
@@ -805,3 +807,18 @@ bad case ``tests/cases/layout_bad.def`` holds two SRAMs that fill 65.6% of a
 small core, a cell, an M2 wire and an M3 fill shape in the keep-out, and
 ``in_valid`` on the east edge. ``make check-layout-bad`` requires a failure
 line for each.
+
+XOR against A0
+~~~~~~~~~~~~~~
+
+``scripts/check_xor.py`` XORs B1's GDS against A0's, layer by layer, in
+KLayout. B1's layout patch writes ``6_final.area`` beside its database, with
+the box of each net that it rerouted: the net's terminals in B1 and the pins
+that it lost from A0. A difference passes only within 2 um
+(``XOR_MARGIN``) of one of these boxes, since the router may take a detour or
+move a nearby wire while it connects the patched nets. The cells and their
+places below M1 are held to A0's by the sign-off's frozen check. The bad case
+``tests/cases/xor_start.def`` and ``xor_patched_bad.def`` move one wire inside
+its area box and one outside it, and ``make check-xor-bad`` needs the first
+to pass and the second to fail. The check has not run on a routed patch yet,
+so the margin is untried.

@@ -66,6 +66,7 @@ proc move_pin {inst pin net} {
     $iterm disconnect
     $old setDoNotTouch $held
     lappend ::changed_nets $old
+    lappend ::lost_pins([$old getName]) $inst
   }
   $iterm connect $net
   lappend ::changed_nets $net
@@ -234,6 +235,35 @@ global_route -end_incremental
 detailed_route -output_drc [report_file b1_route_drc.rpt] \
   -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 global_connect
+
+# patched area
+# Each rerouted net gives the box of its terminals, with the pins that it lost,
+# for the XOR against A0.
+set area [open [file rootname $::env(ESLATE_OUTPUT)].area w]
+puts $area "# box of each net that the B1 patch rerouted, in um"
+foreach net $changed_nets {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  if {[info exists lost_pins([$net getName])]} {
+    foreach inst $lost_pins([$net getName]) {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      lappend boxes [$pin getBBox]
+    }
+  }
+  set x0 [lmap box $boxes {$box xMin}]
+  set y0 [lmap box $boxes {$box yMin}]
+  set x1 [lmap box $boxes {$box xMax}]
+  set y1 [lmap box $boxes {$box yMax}]
+  puts $area [format "%.3f %.3f %.3f %.3f" [to_um [tcl::mathfunc::min {*}$x0]] [to_um [tcl::mathfunc::min {*}$y0]] \
+    [to_um [tcl::mathfunc::max {*}$x1]] [to_um [tcl::mathfunc::max {*}$y1]]]
+}
+close $area
 
 set instances 0
 foreach inst [$block getInsts] {

@@ -4,11 +4,11 @@
 # expect_failure from the top-level Makefile and flow/backend.mk, so it is
 # included after them.
 
-.PHONY: check-signoff check-signoff-bad check-scan-flush check-reset-x check-layout \
-        check-scan-flush-bad check-reset-x-bad check-layout-bad
+.PHONY: check-signoff check-signoff-bad check-scan-flush check-reset-x check-layout check-xor \
+        check-scan-flush-bad check-reset-x-bad check-layout-bad check-xor-bad
 
 check-signoff: check-scan-flush check-reset-x check-layout
-check-signoff-bad: check-scan-flush-bad check-reset-x-bad check-layout-bad
+check-signoff-bad: check-scan-flush-bad check-reset-x-bad check-layout-bad check-xor-bad
 
 # A script check must reject its bad case with every line of the case's
 # expect file: name, command, expect file.
@@ -28,12 +28,13 @@ endef
 # lengths come from the netlist and must equal the stitch report's.
 SCAN_FLUSH_DB ?= $(OUT)/6_final.odb
 SCAN_STITCH_REPORT ?= $(REPORTS)/scan_chains.txt
+SCAN_FLUSH_WORK ?= $(BUILD)/scan_flush
 SCAN_FLUSH_TIMEOUT := 3600
 
 check-scan-flush: $(SCAN_FLUSH_DB)
 	@mkdir -p $(LOGS)
 	@timeout $(SCAN_FLUSH_TIMEOUT) $(PYTHON_EXE) scripts/check_scan_flush.py --input $(SCAN_FLUSH_DB) \
-	  --work $(BUILD)/scan_flush $(if $(SCAN_STITCH_REPORT),--stitch-report $(SCAN_STITCH_REPORT)) \
+	  --work $(SCAN_FLUSH_WORK) $(if $(SCAN_STITCH_REPORT),--stitch-report $(SCAN_STITCH_REPORT)) \
 	  --openroad "$(OPENROAD)" --jobs $(NUM_CORES) > $(LOGS)/check_scan_flush.log 2>&1 \
 	  || { grep -E "^(PASS|FAIL|check_scan_flush)" $(LOGS)/check_scan_flush.log || tail -20 $(LOGS)/check_scan_flush.log; exit 1; }
 	@grep -E "^(PASS|FAIL|check_scan_flush)" $(LOGS)/check_scan_flush.log
@@ -47,11 +48,13 @@ check-scan-flush-bad:
 # Reset
 # Each reset is held for the specification's minimum in cycles of its own clock.
 RESET_CLOCKS := rst_n:clk:5 presetn:pclk:4
+RESET_DESIGN ?= design.json
+RESET_WORK ?= $(BUILD)/reset_x
 RESET_TIMEOUT := 1800
 
 check-reset-x:
 	@mkdir -p $(LOGS)
-	@timeout $(RESET_TIMEOUT) $(PYTHON_EXE) scripts/check_reset_x.py --design design.json --work $(BUILD)/reset_x \
+	@timeout $(RESET_TIMEOUT) $(PYTHON_EXE) scripts/check_reset_x.py --design $(RESET_DESIGN) --work $(RESET_WORK) \
 	  $(addprefix --reset-clock ,$(RESET_CLOCKS)) > $(LOGS)/check_reset_x.log 2>&1 \
 	  || { grep -E "^(PASS|FAIL|check_reset_x)" $(LOGS)/check_reset_x.log || tail -20 $(LOGS)/check_reset_x.log; exit 1; }
 	@grep -E "^(PASS|FAIL|check_reset_x)" $(LOGS)/check_reset_x.log
@@ -80,3 +83,28 @@ check-layout-bad:
 	    || { echo "check-layout-bad: no line matches '$$line'"; exit 1; }; \
 	done
 	@echo "check-layout-bad: every rule rejects the bad layout"
+
+# XOR
+# B1's layout against A0's. A difference passes only within XOR_MARGIN of the
+# box of a net that the layout patch rerouted, which the patch writes. The
+# margin allows for detours and for the router's repair of nearby wires, and
+# has not been tried on a routed patch yet.
+XOR_START ?= $(OUT)/6_final.gds
+XOR_PATCHED ?= $(B1)/6_final.gds
+XOR_AREA ?= $(B1)/6_final.area
+XOR_MARGIN := 2
+XOR_TIMEOUT := 3600
+
+check-xor: $(XOR_START) $(XOR_PATCHED)
+	@mkdir -p $(LOGS)
+	@timeout $(XOR_TIMEOUT) $(PYTHON_EXE) scripts/check_xor.py --start $(XOR_START) --patched $(XOR_PATCHED) \
+	  --area $(XOR_AREA) --margin $(XOR_MARGIN) > $(LOGS)/check_xor.log 2>&1 \
+	  || { grep -E "^(PASS|FAIL|check_xor)" $(LOGS)/check_xor.log || tail -20 $(LOGS)/check_xor.log; exit 1; }
+	@grep -E "^(PASS|FAIL|check_xor)" $(LOGS)/check_xor.log
+
+check-xor-bad:
+	$(call expect_lines,check_xor_bad,\
+	  timeout 600 $(PYTHON_EXE) scripts/check_xor.py --start tests/cases/xor_start.def \
+	    --patched tests/cases/xor_patched_bad.def --area tests/cases/xor_bad.area --margin 0.5 \
+	    --lef $(firstword $(LEF_FILES)),\
+	  tests/cases/xor_bad.expect)

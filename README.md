@@ -187,8 +187,8 @@ package) for `make model`.
 | `make ci-flow` | synthesis through the stitched chains (`ci-place`), then the constraint and floorplan checks (`ci-checks`) |
 | `make place` | the flow through repair and detailed placement, with the layout picture |
 | `make cts` (two stages), `make groute`, `make route`, `make eco`, `make finish`, `make views` | clock trees with their balance, global routing, detailed routing (each in a session of its own), the timing ECO on the routed database, fill and GDS, and the hand-off views (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) |
-| `make signoff` | every result from a clean checkout, the project's post-layout scripts and the whole sign-off run |
-| `make b1`, `make signoff-b1` | revision B1: patched RTL, its synthesis, the metal-only patch on A0's final database, and its sign-off |
+| `make signoff` | every result of both revisions from a clean checkout: A0's layout, post-layout scripts and whole sign-off run, then B1's |
+| `make b1`, `make check-b1`, `make signoff-b1` | revision B1: patched RTL and testbench, its synthesis and the metal-only patch on A0's final database; the post-layout scripts and the XOR against A0 on it; its sign-off |
 | `make check-backend`, `make check-signoff` | the project's post-layout scripts on the final layout (`-bad` targets run their bad cases) |
 | `make unit-paths` | the failing setup paths of a placed database, or of a synthesized netlist without wires, grouped by unit |
 | `make model` | the Murphi models of the flow-entry rules and the read-modify-write pipeline (outside CI) |
