@@ -1,8 +1,8 @@
-# Revision B1: patched RTL, its synthesis, the metal-only layout patch and its sign-off
+# Revision B1: patched RTL, its synthesis, the metal-only layout patch, its checks and its sign-off
 
-# This file uses the top-level Makefile's BUILD, OUT, ROOT, OPENROAD,
-# ROUTE_OPENROAD, STAGE_TIMEOUT, RTL_FILES and stage_hash, so it is included after
-# flow/backend.mk.
+# This file uses the top-level Makefile's BUILD, OUT, ROOT, RTL_FILES,
+# SIGNOFF_JOBS and stage_hash, and flow/backend.mk's ROUTE_OPENROAD,
+# ROUTE_TIMEOUT and watched_route, so it is included after flow/backend.mk.
 
 B1 := $(BUILD)/eslate_alg_b1
 B1_RTL := $(addprefix $(B1)/,$(RTL_FILES))
