@@ -1294,9 +1294,10 @@ argument is under Mutants). A lost reset of the flow unit's write buffer in
 the form that takes its next value is caught only from an all-ones start,
 since the bench starts from zeros.
 
-The bench runs revision A0 only. A boundary test across sequence wrap, where
-A0's unsigned compare and B1's serial-number compare differ, is kept out of the
-cases, and so is B1's carry-overflow status bit. The shortest field lines are
+The boundary test across sequence wrap and B1's carry-overflow status bit are
+covered by B1's own bench, a patched copy of this one with its own cases
+(doc/eco_b1.rst, Testbench). The same-cycle rule of the status bit is held by
+an assertion in B1's RTL, since the ports cannot show that cycle. The shortest field lines are
 shorter than 18 bytes for the 229 reply and SDP media (``229 (|||1|)`` is 13
 bytes), so more than four fields can start in 64 bytes. The ftp run checks the
 result of such a segment but not its rate. The change field's 12-bit limit

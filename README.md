@@ -132,10 +132,14 @@ Open (each with its figure in signoff/pending or below):
   145 of 31,364 registers differ and the outputs and SRAM inputs pass. The
   rename is not in the flow yet, and the rest, in the scanner's first pick
   and the dispatch's record buffer, is not found (runs/rtl-check12.rst);
-- B1's layout patch and its sign-off have not run. Its RTL patch still
-  applies to this RTL, and the layout patch needs A0's final database;
-- the timing ECO is off, and `make signoff` has not run as one command;
-  the record check needs such a whole run (`--record`);
+- B1's layout patch, its post-layout checks and its sign-off have not run,
+  since the layout patch needs A0's final database. B1's function sign-off
+  (design and bench) passes its twelve runs, and its two new runs fail on
+  A0's RTL where the revisions differ (runs/b1-bench13.rst);
+- detailed routing now runs to the router's 64 iterations under the stall
+  watch, and the timing ECO is on, but neither has run on the full design,
+  and `make signoff` has not run as one command; the record check needs such
+  a whole run (`--record`);
 - weaknesses that doc/verification.rst lists: field lines shorter than 13
   bytes lose fields in the scanner's lanes, which keep the first and last
   trigger and field end of each beat (probes only, no case, because each
