@@ -132,6 +132,7 @@ The RTL patch, the testbench patch, B1's cases, the B1 design description and
 the B1 sign-off configuration are written. B1's function sign-off
 (``signoff run signoff/eslate_alg_b1.toml --only design,bench``) passes all
 twelve runs (b1-bench13), and B1's bench fails on A0's RTL in ``b1`` and
-``b1_carry`` (b1-bench13-a0, runs/b1-bench13.rst). The layout script waits
+``b1_carry`` (b1-bench13-a0, runs/b1-bench13.rst). B1's coverage, mutants
+and four-state reset check pass on the same RTL. The layout script waits
 for A0's routed database, so no B1 database, equivalence run or XOR against
 A0 has been made.

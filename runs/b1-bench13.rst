@@ -59,5 +59,30 @@ that the sweep brings the write's clear and the overflow into one cycle.
      - pass
      - pass
 
-Not run: coverage, mutants and gate-level simulation of B1, which need B1's
-synthesis and layout.
+B1's other checks without a layout
+----------------------------------
+
+On the same RTL and bench, B1's coverage and mutants (``signoff run --only
+coverage`` and ``--only mutants``, each with ``-j 2``) and the project's
+four-state reset check on B1's RTL (``make check-reset-x`` with B1's design
+description) pass. ``make b1-synth`` with two threads took 430 s and gave
+165,811 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - coverage
+     - 99.7% of lines (6,178 of 6,196), 99.0% of branches (2,092 of 2,113),
+       every line of the patched ``alg_regs.sv`` and ``alg_boundary_select.sv``
+       reached
+   * - mutants
+     - 30 of 30 over all modules, 18 of 20 in control logic (1,261 s), with
+       A0's two survivors (``wb_valid`` and ``c_go & dec_now``); the drawn
+       mutant of B1's select (``x ^ low_ge`` inverted) is caught by the ftp run
+   * - four-state reset
+     - PASS: six control outputs known after each reset, alone and together
+
+Not run: gate-level simulation, equivalence and every layout check of B1,
+which need B1's layout.
