@@ -543,9 +543,12 @@ instances and 1,200 iterations for hold, since on route-round11 the hold
 repair stopped improving near iteration 1,100 and then spent 40 minutes on one
 scan input. The hold misses left then go to the ECO stage. The kit has neither antenna rules
 nor a diode cell, so antenna repair is skipped and ``check_antennas`` runs after
-detailed routing. The make rule stops detailed routing once its violation count
-has not reached a new low for ten iterations after the twentieth. The database
-is written before extraction, which drops the router's patches.
+detailed routing. The detailed router runs to its own limit of 64 iterations
+and stops early once no violation is left. The make rule stops it, and fails
+the stage, once its violation count has not reached a new low for ten
+iterations after the twentieth. The same watch runs over the incremental routes
+of the timing ECO and of B1's layout patch. The database is written before
+extraction, which drops the router's patches.
 
 The timing ECO extracts the routed design and repairs hold and then setup on
 those parasitics, capped at ten passes each and at buffers for 1% of the
@@ -557,12 +560,11 @@ spare gates get their supplies, fails on any supply pin left on no net, and
 streams the GDS with KLayout. The SRAMs have no layout in the kit and stay empty
 cells in the GDS.
 
-Two settings in ``flow/backend.mk`` fit the flow to a session on this machine.
-``ROUTE_END_ITERATION`` stops detailed routing after iterations 0 and 1,
-because each iteration of the full design takes over an hour and all of the
-machine's memory. ``ECO_TIMING`` of 0 passes the routed database to the
-finishing stage unchanged, since the ECO's own incremental route would need
-another such session. Both must be raised once the design is close to clean.
+Each detailed-routing iteration of the full design takes up to an hour and
+most of the machine's memory, so a clean-checkout route can take several
+hours. ``ECO_TIMING`` of 0 passes the routed database to the finishing stage
+unchanged, which saves the ECO's own incremental route while the flow is being
+worked on.
 
 For a first pass that only has to reach the GDS, ``CTS_REPAIR_PASSES`` and
 ``ROUTE_REPAIR_PASSES`` of 0 skip setup repair after the tree and at global
@@ -621,10 +623,12 @@ Sign-off scripts
 ----------------
 
 The signoff command judges timing, DRC, LVS, power and the rest of the
-layout. Three scripts of our own cover what it does not measure. Each has a
-target in ``flow/signoff.mk`` and a bad case in ``tests/cases/`` that its
-``-bad`` target must see rejected. ``make check-signoff`` runs the three
-checks and ``make check-signoff-bad`` runs the bad cases.
+layout. Three scripts of our own cover what it does not measure, and a fourth
+compares B1's layout with A0's. Each has a target in ``flow/signoff.mk`` and a
+bad case in ``tests/cases/`` that its ``-bad`` target must see rejected.
+``make check-signoff`` runs the first three checks on A0, ``make check-b1``
+runs them with the XOR and the SLVT and spare checks on B1, and
+``make check-signoff-bad`` runs the four bad cases.
 
 Scan flush
 ~~~~~~~~~~
@@ -810,3 +814,18 @@ bad case ``tests/cases/layout_bad.def`` holds two SRAMs that fill 65.6% of a
 small core, a cell, an M2 wire and an M3 fill shape in the keep-out, and
 ``in_valid`` on the east edge. ``make check-layout-bad`` requires a failure
 line for each.
+
+XOR against A0
+~~~~~~~~~~~~~~
+
+``scripts/check_xor.py`` XORs B1's GDS against A0's, layer by layer, in
+KLayout. B1's layout patch writes ``6_final.area`` beside its database, with
+the box of each net that it rerouted: the net's terminals in B1 and the pins
+that it lost from A0. A difference passes only within 2 um
+(``XOR_MARGIN``) of one of these boxes, since the router may take a detour or
+move a nearby wire while it connects the patched nets. The cells and their
+places below M1 are held to A0's by the sign-off's frozen check. The bad case
+``tests/cases/xor_start.def`` and ``xor_patched_bad.def`` move one wire inside
+its area box and one outside it, and ``make check-xor-bad`` needs the first
+to pass and the second to fail. The check has not run on a routed patch yet,
+so the margin is untried.

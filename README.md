@@ -136,10 +136,14 @@ Open (each with its figure in signoff/pending or below):
   145 of 31,364 registers differ and the outputs and SRAM inputs pass. The
   rename is not in the flow yet, and the rest, in the scanner's first pick
   and the dispatch's record buffer, is not found (runs/rtl-check12.rst);
-- B1's layout patch and its sign-off have not run. Its RTL patch still
-  applies to this RTL, and the layout patch needs A0's final database;
-- the timing ECO is off, and `make signoff` has not run as one command;
-  the record check needs such a whole run (`--record`);
+- B1's layout patch, its post-layout checks and its sign-off have not run,
+  since the layout patch needs A0's final database. B1's function sign-off
+  (design and bench) passes its twelve runs, and its two new runs fail on
+  A0's RTL where the revisions differ (runs/b1-bench13.rst);
+- detailed routing now runs to the router's 64 iterations under the stall
+  watch, and the timing ECO is on, but neither has run on the full design,
+  and `make signoff` has not run as one command; the record check needs such
+  a whole run (`--record`);
 - weaknesses that doc/verification.rst lists: field lines shorter than 13
   bytes lose fields in the scanner's lanes, which keep the first and last
   trigger and field end of each beat (probes only, no case, because each
@@ -197,8 +201,8 @@ package) for `make model`.
 | `make ci-flow` | synthesis through the stitched chains (`ci-place`), then the constraint and floorplan checks (`ci-checks`) |
 | `make place` | the flow through repair and detailed placement, with the layout picture |
 | `make cts` (two stages), `make groute`, `make route`, `make eco`, `make finish`, `make views` | clock trees with their balance, global routing, detailed routing (each in a session of its own), the timing ECO on the routed database, fill and GDS, and the hand-off views (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) |
-| `make signoff` | every result from a clean checkout, the project's post-layout scripts and the whole sign-off run |
-| `make b1`, `make signoff-b1` | revision B1: patched RTL, its synthesis, the metal-only patch on A0's final database, and its sign-off |
+| `make signoff` | every result of both revisions from a clean checkout: A0's layout, post-layout scripts and whole sign-off run, then B1's |
+| `make b1`, `make check-b1`, `make signoff-b1` | revision B1: patched RTL and testbench, its synthesis and the metal-only patch on A0's final database; the post-layout scripts and the XOR against A0 on it; its sign-off |
 | `make check-backend`, `make check-signoff` | the project's post-layout scripts on the final layout (`-bad` targets run their bad cases) |
 | `make unit-paths` | the failing setup paths of a placed database, or of a synthesized netlist without wires, grouped by unit |
 | `make model` | the Murphi models of the flow-entry rules and the read-modify-write pipeline (outside CI) |
