@@ -277,9 +277,11 @@ Runs
        stretch ends inside a line, and egress pauses while two 3,980-byte
        segments nearly fill staging, followed by two-beat segments of four
        flows on one context row that leave a PORT keyword in a carry slot every
-       other round
+       other round. The run ends with one-beat malformed segments in
+       consecutive cycles into an empty engine, first two (flows 600 and 601)
+       and then three, each of which must leave once
      - Design review cases of the dense segment and of six converters against
-       one request a cycle; context rows at line rate
+       one request a cycle; context rows at line rate; Segments
    * - ``test=reset_clk``
      - Reset values, addresses that complete with ``pslverr``, writes to
        read-only registers, upper bits of the two RW registers; ``rst_n`` alone

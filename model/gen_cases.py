@@ -1581,6 +1581,15 @@ def run_dense():
     for (flow, direction), payload in carried.items():
         case.send(flows[flow - 96].segment(direction, payload))
     case.regs()
+
+    # One-beat malformed segments in consecutive cycles into an empty engine, each to leave once. The
+    # second one's finalize comes in the cycle in which the first leaves the queue.
+    case.send(Segment(600, 0, SIP, b"\x5a"))
+    case.send(Segment(601, 1, FTP, b"\xa5"))
+    case.drain()
+    for flow, length in ((602, 1), (603, 8), (604, 16)):
+        case.send(Segment(flow, flow % 2, FTP, bytes(range(0x30, 0x30 + length))))
+    case.regs()
     return case
 
 
