@@ -222,7 +222,11 @@ Runs
        two-beat segments of the four flows of twelve context rows, back to
        back, each leaving a PORT line in a slot, and twice 20 SYNs without ACK,
        one every five cycles, whose owner checks meet the age sweep of their
-       own slots, started 1,110 and 1,111 cycles after the ``CARRY_AGE`` write
+       own slots, started 1,110 and 1,111 cycles after the ``CARRY_AGE`` write.
+       Last come nine segments that drop a held ``PORT 1,2`` tail because
+       their sequence number misses its end and whose first line is a PORT
+       field, sent right behind the trimmed segment, 1 to 40 idle cycles after
+       it or once it has left, and one resent from the trimmed line's start
      - Context and carry; design review cases of the lost tail, the shared
        context row and the carry that never ends
    * - ``test=seqmap``
@@ -475,10 +479,6 @@ take the following behaviour. Each is exercised by the run named.
        moved-back sequence number for the boundary test and for the new
        boundary
      - carry, workload
-   * - State after a slot is dropped and the next segment does not take it
-     - That segment starts mid-line, so its first line is never a field. The
-       cases keep its first line free of keywords and end it at a line end
-     - carry
    * - A FIN or RST with payload that drops a held tail
      - Its payload is scanned as the rest of the dropped line. The cases end
        that line before any keyword

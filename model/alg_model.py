@@ -605,13 +605,17 @@ class Engine:
         blocked = self.context.get(key) == "dropped"
         # a segment without payload leaves the slot, except that a SYN without ACK frees both below
         slot = self.slots.pop(key, None) if payload else None
+        restart = False
         if slot is not None:
             if not control and seq == slot.end:
                 tail = slot.tail
             else:
                 self.count["CARRY_DROPS"] += 1
                 blocked = True
-        state = "line" if tail else ("mid" if blocked else self.context.get(key, "line"))
+                # A sequence number that misses the tail's end starts at a line start. A FIN or RST at the
+                # tail's end takes its payload as the rest of the dropped line.
+                restart = seq != slot.end
+        state = "line" if tail or restart else ("mid" if blocked else self.context.get(key, "line"))
         spliced = tail + payload
         start = (seq - len(tail)) & MASK32
 

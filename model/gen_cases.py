@@ -1208,7 +1208,29 @@ def run_carry():
     syn_train(case, rng)
     owner_checks_in_sweep(case, rng, SYN_SWEEP_WAIT, 860)
     owner_checks_in_sweep(case, rng, SYN_SWEEP_WAIT + 1, 920)
+    mismatch_drops(case)
     return case
+
+
+def mismatch_drops(case):
+    """Segments that drop a held tail for a sequence mismatch and hold a field on their first line."""
+    # Flow 40 sends the second segment right behind the trimmed one, the other flows after 1 to 40 idle
+    # cycles or once the first has left. Flow 990 resends from the trimmed line's start, which is where
+    # the receiver's acknowledgment stands.
+    spacings = [(40, 0, None), (981, 0, 0), (982, 0, 1), (983, 1, 3), (984, 0, 7), (985, 0, 15), (986, 1, 39),
+                (987, 0, "drain"), (990, 0, "resend")]
+    for flow, direction, spacing in spacings:
+        connection = Connection(flow, seq=(1000, 1000))
+        case.send(connection.segment(direction, b"NOOP\r\nPORT 1,2"))
+        if spacing == "drain":
+            case.drain()
+        elif spacing == "resend":
+            case.send(connection.segment(direction, b"PORT 1,2,3,4,5,6\r\n", seq=1006))
+            continue
+        elif spacing is not None:
+            case.wait(spacing)
+        case.send(connection.segment(direction, b"PORT 5,6,7,8,9,10\r\n", seq=5000))
+    case.regs()
 
 
 def run_seqmap():
