@@ -226,7 +226,12 @@ Runs
        Last come nine segments that drop a held ``PORT 1,2`` tail because
        their sequence number misses its end and whose first line is a PORT
        field, sent right behind the trimmed segment, 1 to 40 idle cycles after
-       it or once it has left, and one resent from the trimmed line's start
+       it or once it has left, and one resent from the trimmed line's start.
+       Then segments that take a tail and end inside the same line, which must
+       be trimmed again: ``NOOP`` CR LF ``227 E``, ``nter`` and the rest of the
+       reply, each sent once the one before has left and again back to back,
+       a PORT line carried through four segments, and a 227 reply whose second
+       tail would be 68 bytes, so that its segment passes whole
      - Context and carry; design review cases of the lost tail, the shared
        context row and the carry that never ends
    * - ``test=seqmap``

@@ -1209,7 +1209,26 @@ def run_carry():
     owner_checks_in_sweep(case, rng, SYN_SWEEP_WAIT, 860)
     owner_checks_in_sweep(case, rng, SYN_SWEEP_WAIT + 1, 920)
     mismatch_drops(case)
+    tails_trimmed_again(case)
     return case
+
+
+def tails_trimmed_again(case):
+    """Segments that take a tail and end inside the same undecided line, so they are trimmed again."""
+    # Flow 991 waits for each segment to leave, flow 992 sends the same back to back, and flow 993 carries
+    # a PORT line through four segments. On flow 994 the line would leave a 68-byte tail, so the second
+    # segment passes whole and the rest of the line is not a field.
+    pieces = {991: (b"NOOP\r\n227 E", b"nter", b"ing Passive Mode (1,2,3,4,5,6).\r\n"),
+              992: (b"NOOP\r\n227 E", b"nter", b"ing Passive Mode (1,2,3,4,5,6).\r\n"),
+              993: (b"NOOP\r\nPO", b"RT 1,", b"2,3,4,", b"5,6\r\nNOOP\r\n"),
+              994: (b"NOOP\r\n227 E", b"ntering" + b"x" * 56, b"(1,2,3,4,5,6).\r\n")}
+    for flow, parts in pieces.items():
+        connection = Connection(flow)
+        for part in parts:
+            case.send(connection.segment(0, part))
+            if flow == 991:
+                case.drain()
+    case.regs()
 
 
 def mismatch_drops(case):
