@@ -223,7 +223,11 @@ Runs
        back, each leaving a PORT line in a slot, and twice 20 SYNs without ACK,
        one every five cycles, whose owner checks meet the age sweep of their
        own slots, started 1,110 and 1,111 cycles after the ``CARRY_AGE`` write.
-       Last come nine segments that drop a held ``PORT 1,2`` tail because
+       Four 229 replies then take their tail behind a segment of their flow
+       without payload (an ACK, sent back to back and again with each segment
+       leaving first, a bare FIN and a bare RST), with a trim of another flow
+       between the trim and that segment, and their checksums must verify.
+       Then come nine segments that drop a held ``PORT 1,2`` tail because
        their sequence number misses its end and whose first line is a PORT
        field, sent right behind the trimmed segment, 1 to 40 idle cycles after
        it or once it has left, and one resent from the trimmed line's start.

@@ -1208,9 +1208,31 @@ def run_carry():
     syn_train(case, rng)
     owner_checks_in_sweep(case, rng, SYN_SWEEP_WAIT, 860)
     owner_checks_in_sweep(case, rng, SYN_SWEEP_WAIT + 1, 920)
+
+    # Cases whose pinhole messages all come before those of the cases behind them
+    tails_behind_empty_segments(case)
     mismatch_drops(case)
     tails_trimmed_again(case)
     return case
+
+
+def tails_behind_empty_segments(case):
+    """A tail taken behind a segment without payload of its flow, with another flow's trim in between."""
+    # The checksum of the segment that takes the tail must use that tail's own sums and not those of the
+    # latest trim. Flow 240 sends its segments back to back, flow 241 lets each leave first, and flows 242
+    # and 243 put a bare FIN and a bare RST in front of the tail's taker.
+    for flow, other, flags, alone in ((240, 995, ACK, False), (241, 996, ACK, True), (242, 997, ACK | FIN, False),
+                                      (243, 998, ACK | RST, False)):
+        connection = Connection(flow)
+        segments = [connection.segment(0, b"NOOP\r\n229 Entering Ext"),
+                    Connection(other).segment(0, b"NOOP\r\nPORT 1,2,3"),
+                    connection.segment(0, b"", flags=flags, advance=False),
+                    connection.segment(0, b"ended Passive Mode (|||000|)\r\n229 (|||65535|)\r\n")]
+        for segment in segments:
+            case.send(segment)
+            if alone:
+                case.drain()
+    case.regs()
 
 
 def tails_trimmed_again(case):
