@@ -191,7 +191,13 @@ Runs
        their checks. The non-digit values pass on that RTL. The run ends with
        an INVITE whose Via field ends at lane 0 of a beat that also holds a
        ``l: 5`` line and a Contact line with one-byte fields, and whose blank
-       line and five-byte body fill the last beat
+       line and five-byte body fill the last beat. Then each of six segments
+       holds a 200 OK whose ``c=`` field grows by five and an INVITE behind it
+       whose ``c=`` and ``m=`` fields must pass unchanged and be counted, with
+       first bodies of 5 to 200 bytes (flow 300 gives a Content-Length of 23
+       over a 24-byte body). Last come two later messages with no fields at
+       all, one with Via and Contact lines in its body and one with ``c=`` and
+       ``m=`` lines among its headers
      - SIP messages; design review case of the split INVITE
    * - ``test=carry``
      - PORT, 227 and EPRT lines split in the keyword and in the field in both

@@ -826,8 +826,37 @@ def run_sip():
     content_length_cases(case, rng)
     malformed_length_cases(case, rng)
     three_ends_in_beat(case)
+    later_messages(case, rng)
     case.regs()
     return case
+
+
+def later_messages(case, rng):
+    """A second message behind a complete first one in a segment, which must pass unchanged."""
+    # The first body is 23 to 200 bytes long, and only its c= field changes, by five bytes. Flow 300 sends
+    # a 23-byte Content-Length over a 24-byte body, whose end falls before the last LF.
+    second = sip_message(b"INVITE sip:b@x SIP/2.0", [], b"v=0\r\nc=IN IP4 10.0.0.2\r\nm=audio 4000 RTP/AVP 0\r\n",
+                         length=46)
+    for index, (flow, length) in enumerate(((300, 23), (340, 5), (341, 40), (342, 64), (343, 100), (344, 200))):
+        address = "10.0.%d.1" % (index * 40)
+        case.nat.set((flow, 1, SDP_C, ip(address), 0), address=ip("192.168.%d.100" % (index * 40)), latency=1)
+        body = b"v=0\r\nc=IN IP4 " + address.encode() + b"\r\n"
+        if length < 23:
+            body = body[:5] + sdp_filler(length - 5, rng)
+        elif length > 24:
+            body += sdp_filler(length - len(body), rng)
+        first = sip_message(b"SIP/2.0 200 OK", [], body, length=length)
+        case.send(Connection(flow, SIP).segment(1, first + second))
+
+    # Lines of a later message that would be fields in another part of a message: Via and Contact in its
+    # body, c= and m= in its headers
+    first = sip_message(b"SIP/2.0 200 OK", [], length=b"0")
+    body = b"v=0\r\nVia: SIP/2.0/UDP 1.2.3.4\r\nContact: <sip:x@5.6.7.8>\r\n"
+    later = sip_message(b"INVITE sip:b@x SIP/2.0", [], body)
+    case.send(Connection(345, SIP).segment(0, b"SIP/2.0 200 OK\r\n\r\n" + later))
+    later = sip_message(b"INVITE sip:b@x SIP/2.0", [b"c=IN IP4 1.2.3.4", b"m=audio 4000 RTP/AVP 0"])
+    case.send(Connection(346, SIP).segment(0, first + later))
+    sip_counters(case)
 
 
 def three_ends_in_beat(case):
