@@ -147,7 +147,9 @@ Runs
        or 48 bytes after a field whose numbers are out of range or of the wrong
        count (a PORT address octet or port byte of 256, PORT with five or with
        seven numbers, a 227 number of 300, an EPRT port of 65536), and three
-       PORT texts whose field sum is 0xffff, each in four segments in a row
+       PORT texts whose field sum is 0xffff, each in four segments in a row.
+       The run ends with the short field lines of Not covered, whose last
+       segments must all leave
      - Field table; design review case of growth across a staging word
    * - ``test=sip``
      - One-segment INVITE whose ``c=`` and ``m=`` change length, compact forms
@@ -197,7 +199,8 @@ Runs
        first bodies of 5 to 200 bytes (flow 300 gives a Content-Length of 23
        over a 24-byte body). Last come two later messages with no fields at
        all, one with Via and Contact lines in its body and one with ``c=`` and
-       ``m=`` lines among its headers
+       ``m=`` lines among its headers, and the short field lines of Not
+       covered
      - SIP messages; design review case of the split INVITE
    * - ``test=carry``
      - PORT, 227 and EPRT lines split in the keyword and in the field in both
@@ -1205,37 +1208,46 @@ bench case too.
 Not covered
 -----------
 
-Field lines shorter than 13 bytes lose fields on the RTL. The lanes pass on
-two triggers and two field ends of each beat, the first and the last
-(``first_hot`` and ``last_hot`` in ``alg_scan_lanes``), and a field that began
-in an earlier beat loses its text when the beat's triggers restart its engine
-(``x_clob`` in ``alg_scan``). The specification allows such lines (Latency and
-throughput) and lets only the rate drop. Scratch probes on the RTL of commit
-0cfccbd, each segment sent alone, gave these results:
+Field lines shorter than 13 bytes lose fields on the RTL of commit 579ce75,
+and a segment with several of them in its last beat can stop the engine. The
+specification allows such lines (Latency and throughput) and lets only the
+rate drop. The lanes pass on two triggers and two field ends of each beat, the
+first and the last (``first_hot`` and ``last_hot`` in ``alg_scan_lanes``), and
+a field that began in an earlier beat loses its text when the beat's triggers
+restart its engine (``x_clob`` in ``alg_scan``). The ftp and sip runs end with
+these cases, which fail on that RTL and stand in tb/pending:
 
 .. list-table::
    :header-rows: 1
 
    * - Input
      - RTL against the model
-   * - Twelve empty PORT lines (``PORT`` and a space), seven bytes each
-     - 10 fields found (``FIELDS_OVER_LIMIT`` 2 against 4)
+     - Run
+   * - Twelve empty PORT lines (``PORT`` and a space, seven bytes each) behind
+       a line of twelve letters
+     - 11 fields found (``FIELDS_OVER_LIMIT`` 3 against 4)
+     - sip
    * - A PORT line whose CR falls at lane 0, 1 or 2, then two empty PORT lines
-       in the same beat
-     - The PORT field leaves unedited without a binding request and counts as
-       unchanged
-   * - SIP headers whose Via, Contact and Content-Length fields end in one
-       beat, the Via and Contact fields one byte long
-     - One of the two fields counted in ``FIELDS_UNCHANGED``
-   * - The same with the Content-Length end between the other two
-     - No Content-Length is taken. A ``c=`` field in the body is still
-       rewritten, but a message whose ``c=`` grows by 7 leaves with
-       ``l: 19`` where the model writes 26
+     - The PORT field leaves unedited without a binding request
+     - ftp
+   * - An EPRT line, then a PORT line whose LF falls in the segment's last beat
+       with two empty PORT lines, then two segments of other flows without
+       fields
+     - The EPRT field gets its binding and the PORT field none, and none of
+       the three segments leaves, so the run stops after 4,000 cycles without
+       port activity
+     - ftp
+   * - A 180 Ringing whose Contact (``m:``), Via and Content-Length (``l:``)
+       lines are short and whose body is a 6-byte ``l: 5`` line
+     - The Via field gets no binding request and leaves unchanged
+     - sip
 
-The last row passes where no body field changes length, which the sip run's
-last case uses to reach the body length flag. No bench case sends the other
-rows, because each fails on this RTL and a second failing run would hide more
-of the bench once the coverage and mutant checks run again.
+A scratch probe on the RTL of commit 0cfccbd found a fifth case: SIP headers
+whose Content-Length field ends in one beat between a Via and a Contact field
+of one byte each. No Content-Length is taken then, so a message whose ``c=``
+grows by 7 leaves with ``l: 19`` where the model writes 26. It has no bench
+case. It passes where no body field changes length, which the sip run's case
+of three field ends in one beat uses to reach the body length flag.
 
 A trial RTL with a parse verdict formed in the scanner (runs/fail12.rst)
 dropped a failing FTP record as the dispatch takes it, so that the finalize

@@ -28,6 +28,7 @@ RESET_CLK, RESET_APB, RESET_BOTH = 1, 2, 3
 ID, STATUS, BIND_TIMEOUT, CARRY_AGE = 0x000, 0x004, 0x008, 0x00C
 SEGMENTS = 0x040
 FIELDS_UNCHANGED = 0x048
+FIELDS_OVER_LIMIT = 0x04C
 SIP_UNSUPPORTED = 0x06C
 
 # Cycles from the CARRY_AGE write to the SYN burst of the carry run. The slots written in the first age
@@ -671,7 +672,25 @@ def run_ftp():
                          port=1000 + copy)
             case.send(flow.segment(0, filler(11 + 3 * copy, rng) + port_line(address, port) + filler(10, rng)))
     case.regs()
+    short_field_lines(case)
+    case.regs()
     return case
+
+
+def short_field_lines(case):
+    """A PORT line whose LF falls in the last beat with two empty PORT lines, which must not stop the engine."""
+    # The PORT line's CR falls at lanes 0 to 2 of a beat. Last, the PORT line's LF and both empty lines fall
+    # in the last beat, behind an EPRT line, and two segments without fields follow. Each segment with
+    # fields here would let the one before it go on, so this one must come last.
+    for lane in range(3):
+        line = port_line(ip("1.2.3.%d" % (lane + 5)), 0x506)
+        payload = b"j" * (10 + lane) + b"\r\n" + line + b"PORT \r\n" * 2
+        assert (20 + 12 + lane + line.index(b"\r")) % 16 == lane
+        case.send(Connection(1015 + lane).segment(0, payload))
+    payload = b"jjjjj\r\n" + eprt_line(ip("1.2.3.4"), 5) + port_line(ip("1.2.3.4"), 0x506) + b"PORT \r\n" * 2
+    case.send(Connection(1020, seq=(100, 700000)).segment(0, payload))
+    case.send(Connection(1021).segment(0, b"NOOP plain line here\r\n"))
+    case.send(Connection(1022, SIP).segment(0, b"SIP/2.0 200 OK\r\nContent-Length: 0\r\n\r\n"))
 
 
 def run_sip():
@@ -827,6 +846,14 @@ def run_sip():
     malformed_length_cases(case, rng)
     three_ends_in_beat(case)
     later_messages(case, rng)
+
+    # A Via field that ends in a beat with a Contact field and the Content-Length, all short
+    message = (b"SIP/2.0 180 Ringing\r\nm: <sip:alice@255.7.0.56>\r\n"
+               b"Via: SIP/2.0/UDP 255.4.3.115;received=1.2.3.4\r\nl: 6\r\n\r\nl: 5\r\n")
+    case.send(Connection(347, SIP).segment(1, message))
+
+    # Twelve empty PORT lines are twelve fields, all of which fail to parse or pass the limit.
+    case.send(Connection(348).segment(0, b"x" * 12 + b"\r\n" + b"PORT \r\n" * 12))
     case.regs()
     return case
 

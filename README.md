@@ -138,8 +138,8 @@ Open (each with its figure in signoff/pending or below):
   the record check needs such a whole run (`--record`);
 - weaknesses that doc/verification.rst lists: field lines shorter than 13
   bytes lose fields in the scanner's lanes, which keep the first and last
-  trigger and field end of each beat (probes only, no case, because each
-  would fail on this RTL); no case sends a SYN without ACK whose fields change
+  trigger and field end of each beat, and can stop the engine (the last
+  cases of the ftp and sip runs, which fail, tb/pending); no case sends a SYN without ACK whose fields change
   its length; the proof covers at most three segments and no back pressure;
   two mutant survivors in control logic (`wb_valid` and `c_go & dec_now`),
   argued to be equivalent without a proof;
