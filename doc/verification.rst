@@ -108,7 +108,8 @@ the bench with the pulse one cycle shorter failed runs bind, reset_clk and
 reset_both on the first rule above.
 
 Each run has a watchdog in cycles, written into its case file, and a second one
-that stops the run when no port has moved for 4,000 cycles. The bench stops
+that stops the run when no port has moved for 4,000 cycles. A run stopped by
+either still prints the figures it has measured. The bench stops
 with ``BENCH FAIL`` after 30 errors. The last line of a passing run is
 ``BENCH PASS``.
 

@@ -575,12 +575,14 @@ module eslate_alg_tb;
         || (pinhole_valid && pinhole_ready) || !rst_n)
       last_progress = cycle;
     if (checks_on && cycle > last_progress + STALL_LIMIT) begin
+      print_figures();
       $display("BENCH FAIL no port activity for %0d cycles at cycle %0d: command at word %0d, egress record %0d of %0d, %0d segments in, %0d out, %0d responses pending, in_ready %0d out_valid %0d bind_req_valid %0d pinhole_valid %0d",
                STALL_LIMIT, cycle, current_pc, record, egress_count, sent_ordinal, received_ordinal, pending.size(),
                in_ready, out_valid, bind_req_valid, pinhole_valid);
       $finish;
     end
     if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      print_figures();
       $display("BENCH FAIL watchdog at cycle %0d: command at word %0d, egress record %0d of %0d, %0d responses pending",
                cycle, current_pc, record, egress_count, pending.size());
       $finish;
@@ -1743,16 +1745,8 @@ module eslate_alg_tb;
 
   // end of run
 
-  task automatic finish_run();
-    drain(END_QUIET_CYCLES);
-    if (record != egress_count)
-      fail($sformatf("%0d of %0d egress records received", record, egress_count));
-    if (pinhole_index != pinhole_count)
-      fail($sformatf("%0d of %0d pinhole entries received", pinhole_index, pinhole_count));
-    foreach (request_remaining[key])
-      if (request_remaining[key] != 0)
-        fail($sformatf("%0d binding requests never sent: flow %0d dir %0d kind %0d addr %08h port %0d",
-                       request_remaining[key], key[61:52], key[51], key[50:48], key[47:16], key[15:0]));
+  // A run that stops on a watchdog still prints what it measured before.
+  task automatic print_figures();
     if (measure) begin
       real throughput;
       throughput = window_end_cycle > window_start_cycle
@@ -1767,6 +1761,19 @@ module eslate_alg_tb;
     // worst latency is a figure of its own, held to the bound by a goal, so that the run still passes.
     if (parse_fail_latency >= 0)
       $display("FIGURE parse_fail_latency_cycles %0d", parse_fail_latency);
+  endtask
+
+  task automatic finish_run();
+    drain(END_QUIET_CYCLES);
+    if (record != egress_count)
+      fail($sformatf("%0d of %0d egress records received", record, egress_count));
+    if (pinhole_index != pinhole_count)
+      fail($sformatf("%0d of %0d pinhole entries received", pinhole_index, pinhole_count));
+    foreach (request_remaining[key])
+      if (request_remaining[key] != 0)
+        fail($sformatf("%0d binding requests never sent: flow %0d dir %0d kind %0d addr %08h port %0d",
+                       request_remaining[key], key[61:52], key[51], key[50:48], key[47:16], key[15:0]));
+    print_figures();
     $display("run %s: %0d segments out, %0d binding requests, %0d pinholes, %0d cycles", test_name,
              received_ordinal, requests_seen, pinhole_index, cycle);
     if (errors == 0)
