@@ -88,7 +88,9 @@ The port rules are checked in every cycle:
        has been high for 7 pclk cycles
    * - Back-to-back window
      - Where a run marks one, the source offers a beat in every cycle and
-       ``in_ready`` must never be low
+       ``in_ready`` must never be low, except in workload's window with
+       carries, where it may be low for one cycle a trimmed segment and four
+       a segment that takes a tail
    * - Pinhole queue
      - Where a run marks it, a segment with a pinhole field starts at egress with
        at most 8 earlier pinhole messages waiting
@@ -128,10 +130,20 @@ Runs
        binding drain after reset, then 24 groups each hold a 93-beat segment
        followed by a 2-beat one, a dense segment of sixteen 18-byte PORT lines,
        four back-to-back segments of one flow, a carried PORT line and a SIP
-       INVITE. Bindings keep the text width, so no segment grows. It is the
-       power workload.
-     - Throughput and latency rules; design review cases of the short segment
-       behind a long one and the carried line that costs ingress cycles
+       INVITE. Bindings keep the text width, so no segment grows. A
+       back-to-back window of 550 FTP segments of 60 to 570 bytes on 16 flows
+       follows, in both directions. Each field line (PORT only in every other
+       segment, every FTP kind in the rest) is followed by ``NOOP``, a space,
+       30 to 60 letters and CR LF, so at most two fields start in any 64
+       bytes, and the NAT answers in one cycle with the address and port it
+       was asked. The grouped traffic and this window make up the measured
+       window. A second back-to-back window then sends the same traffic with
+       100 to 200 letters a line and 30% of the segments ending inside a PORT
+       line that the next segment of their flow and direction completes
+       (175 trims and 175 takes). It is the power workload.
+     - Throughput and latency rules, and the egress cost of carries (Not
+       covered); design review cases of the short segment behind a long one
+       and the carried line that costs ingress cycles
    * - ``test=ftp``
      - Every FTP kind in both directions with pinholes, ``PORT
        10,0,0,1,4,1`` growing by 8 at byte 40, the 23-to-11-byte shrink at two
@@ -335,8 +347,8 @@ Figures
 -------
 
 The workload run prints two figures. ``bytes_per_cycle`` is 16 times the
-ingress beats accepted between the start and the end of the grouped traffic,
-divided by the cycles between them. The source offers a beat in every one of
+ingress beats accepted between the start of the grouped traffic and the end
+of the back-to-back window behind it, divided by the cycles between them. The source offers a beat in every one of
 those cycles, so any cycle with ``in_ready`` low lowers it. ``max_latency_cycles``
 is the worst latency over every segment of the run, counted from the latest of
 the cycle in which the segment's last beat is accepted, the cycle after the
@@ -1334,12 +1346,14 @@ result of such a segment but not its rate. The change field's 12-bit limit
 
 Carries are not free at egress. Every trimmed segment costs the re-serializer
 one egress cycle (the tail copy), and every segment that takes a tail costs
-four (the tail read). A probe of the dense run's window with one carry in every
-eleven two-beat segments held ``in_ready`` low for 10 cycles in 239 beats,
-because egress runs at the ingress rate and cannot make those cycles up. The
-window therefore carries only two tails, and sustained carries at line rate are
-an open item against the specification's statement that carries cost no ingress
-cycles.
+four (the tail read). Egress runs at the ingress rate and cannot make those
+cycles up, so sustained carries at line rate are an open item against the
+specification's statement that carries cost no ingress cycles. The dense run's
+window therefore carries only two tails. The workload run's window with
+carries allows that cost and no more, and on the RTL of commit 579ce75 it holds
+``in_ready`` low for 1,467 cycles against the 875 allowed. The window before
+it, without carries, holds it low for 528 cycles in 13,399 beats, and the
+measured rate is 15.538 bytes a cycle. Both fail and stand in tb/pending.
 
 SYNs without ACK sent back to back, each on a flow that holds a slot in both
 directions, freed only their own direction's slot on commit d822b8f, because

@@ -514,6 +514,8 @@ class Engine:
         self.context = {}
         self.slots = {}
         self.count = dict.fromkeys(COUNTERS, 0)
+        self.trims = 0
+        self.takes = 0
         self.bind_timeout = 0x400
         self.carry_age = 0x100
 
@@ -714,7 +716,9 @@ class Engine:
         limit = len(spliced) if trim_at is None else trim_at
         assert position <= limit
         out_payload += spliced[position:limit]
+        self.takes += bool(tail)
         if trim_at is not None:
+            self.trims += 1
             self.slots[key] = Slot(spliced[trim_at:], (seq + len(payload)) & MASK32)
             self.context[key] = "slot"
         elif payload:

@@ -157,9 +157,9 @@ class Case:
     def mark(self, which):
         self.stim += [(OP_MARK << 24) | which]
 
-    def rate(self, enable):
-        """Between rate(True) and rate(False) the source offers a beat every cycle and none may be held."""
-        self.stim += [(OP_RATE << 24) | int(enable)]
+    def rate(self, enable, held=0):
+        """Between rate(True) and rate(False) the source offers a beat every cycle and at most held are held."""
+        self.stim += [(OP_RATE << 24) | (held << 1) | int(enable)]
 
     def anchor(self):
         """Notes the cycle in which the source gets here, for wait_anchor."""
@@ -535,10 +535,60 @@ def run_workload():
         message = sip_message(b"INVITE sip:bob@example.com SIP/2.0",
                               invite_headers(b"10.%d.5.2:5060" % group, b"10.%d.5.3:5062" % group), body)
         case.send(sip.segment(0, message))
+
+    # Field lines that stay within the P limit at line rate, with no ingress cycle held
+    case.rate(True)
+    sustained_fields(case, random.Random(111), range(940, 956), 30, 60, 0.0)
+    case.rate(False)
     case.mark(2)
     case.cfg(CFG_MEASURE, 1)
     case.regs()
+
+    # The same with longer filler lines and carries. A trim may cost one ingress cycle and a take four.
+    trims, takes = case.engine.trims, case.engine.takes
+    window = len(case.stim)
+    case.rate(True)
+    sustained_fields(case, random.Random(112), range(960, 976), 100, 200, 0.3)
+    case.stim[window] |= (case.engine.trims - trims + 4 * (case.engine.takes - takes)) << 1
+    case.rate(False)
+    case.regs()
     return case
+
+
+def sustained_fields(case, rng, flows, shortest, longest, carry_share):
+    """550 FTP segments of 60 to 570 bytes, each field line followed by a NOOP line of letters."""
+    # The NAT answers in one cycle with the address and port that it was asked, so no segment changes length.
+    # Half the segments hold PORT lines only, the others every FTP kind.
+    connections = {flow: Connection(flow) for flow in flows}
+    rests = {}
+    for index in range(550):
+        flow = rng.choice(flows)
+        direction = rng.randint(0, 1)
+        kinds = (PORT,) if index % 2 else (PORT, EPRT, PASV, EPSV)
+        target = rng.randint(60, 570)
+        payload = rests.pop((flow, direction), b"")
+        while len(payload) < target:
+            kind = rng.choice(kinds)
+            address = ip("10.%d.%d.%d" % (flow & 255, rng.randint(0, 255), rng.randint(1, 254)))
+            port = rng.randint(1024, 65535)
+            line = {PORT: port_line, EPRT: eprt_line, PASV: pasv_line}.get(kind)
+            line = line(address, port) if line else epsv_line(port)
+            key_address = 0 if kind == EPSV else address
+            case.nat.offer((flow, direction, kind, key_address, port), address=key_address, port=port, latency=1)
+            letters = bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(rng.randint(shortest, longest)))
+            payload += line + b"NOOP " + letters + b"\r\n"
+        if rng.random() < carry_share:
+            address = ip("10.%d.%d.%d" % (flow & 255, rng.randint(0, 255), rng.randint(1, 254)))
+            port = rng.randint(1024, 65535)
+            case.nat.offer((flow, direction, PORT, address, port), address=address, port=port, latency=1)
+            line = port_line(address, port)
+            split = rng.randint(1, len(line) - 1)
+            payload += line[:split]
+            rests[(flow, direction)] = line[split:]
+        case.send(connections[flow].segment(direction, payload))
+        assert len(case.engine.egress[-1].data) == len(payload) + 20 or carry_share
+    for (flow, direction), rest in sorted(rests.items()):
+        case.send(connections[flow].segment(direction, rest + b"NOOP\r\n"))
 
 
 def run_ftp():

@@ -3,7 +3,7 @@
 
 module eslate_alg_tb;
 
-  localparam int MEMORY_WORDS = 1 << 18;
+  localparam int MEMORY_WORDS = 1 << 19;
   localparam logic [31:0] MAGIC = 32'h414C4743;
   localparam int MAX_ERRORS = 30;
   localparam int CLK_RESET_CYCLES = 5;
@@ -269,6 +269,7 @@ module eslate_alg_tb;
   bit          rate_window = 1'b0;
   int          rate_holds = 0;
   int          rate_beats = 0;
+  int          rate_allowed = 0;
   int          max_latency = 0;
   int          parse_fail_latency = -1;
   int          worst_ordinal = -1;
@@ -1045,18 +1046,20 @@ module eslate_alg_tb;
             @(posedge clk);
         end
         OP_RATE: begin
-          if (arg != 0) begin
+          if (arg[0]) begin
             rate_window = 1'b1;
             rate_holds = 0;
             rate_beats = 0;
+            rate_allowed = arg >> 1;
           end else begin
             rate_window = 1'b0;
-            $display("back-to-back window: %0d beats accepted, %0d cycles held", rate_beats, rate_holds);
+            $display("back-to-back window: %0d beats accepted, %0d cycles held, %0d allowed", rate_beats, rate_holds,
+                     rate_allowed);
             if (rate_beats == 0)
               fail("back-to-back window saw no ingress beat");
-            if (rate_holds != 0)
-              fail($sformatf("ingress held for %0d cycles in a back-to-back window of %0d beats", rate_holds,
-                             rate_beats));
+            if (rate_holds > rate_allowed)
+              fail($sformatf("ingress held for %0d cycles in a back-to-back window of %0d beats, %0d allowed",
+                             rate_holds, rate_beats, rate_allowed));
           end
         end
         OP_PRESET: begin
