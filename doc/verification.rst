@@ -16,6 +16,22 @@ specification, Rules settled by the formal models). A segment without payload
 leaves a held slot alone, except for a SYN without ACK, and a FIN or RST that
 frees a slot leaves its context entry at a line start.
 
+For retransmissions the model keeps more in each half of the flow entry than
+the specification's 128-bit entry holds: the edit before the boundary (an
+older boundary and its change) and the end of the last new segment. A segment
+that starts below that end is a resend. A resend before the boundary is
+scanned from a line start and edited as a new segment would be, but leaves the
+entry alone, and a resend after the boundary passes unedited and untrimmed.
+These are the resend rules that the flow-entry model applies (Protocol models,
+Decisions for the specification), and the older boundary removes its case a
+(Protocol models, Counterexamples). They give the right output for the
+retransmission faults that the specification lists under Known weaknesses, so
+the seqmap cases of those faults fail on the RTL of commit 579ce75 and stand in
+tb/pending. The end of the last new segment counts only bytes that went out,
+so a held tail is not taken as sent. Because of the resend rule, the cases
+continue each flow's sequence numbers from one segment to the next within a
+run.
+
 Testbench
 ---------
 
@@ -276,10 +292,16 @@ Runs
        the first eight are rewritten (the per-segment limit at P = 2) and the
        rest pass and are counted, which leaves delta_after at 524,256. One
        more field takes it to 524,268, so the next ramp segment would pass
-       524,287 and leaves unedited and counted in ``DELTA_OVERFLOWS``. A copy
-       of the second ramp segment is then resent below the boundary and is
-       rewritten with the delta before the boundary, and a shrinking segment
-       after the boundary fits again. This is the longest run
+       524,287 and leaves unedited and counted in ``DELTA_OVERFLOWS``. A
+       shrinking segment after the boundary fits again, and a copy of the
+       second ramp segment is then resent below both boundaries and rewritten
+       with the delta before the older one. The run ends with the
+       retransmission cases of the protocol models' testbench table, each on
+       its own flow: the first of two edited segments resent, acknowledgments
+       of 1001 and 1023 after two edits, a resend after the slot of the next
+       segment's tail aged out, and a line that went out raw after that age
+       resent in its two segments, followed by a segment that shows the entry
+       unchanged. This is the longest run
      - Flow entry; design review case of the second segment that reads the
        entry early
    * - ``test=bind``
@@ -504,6 +526,10 @@ take the following behaviour. Each is exercised by the run named.
        ``229`` (with the space), or a line that starts with one. Splits in the
        cases are inside the keyword or the field, or between a field's end and
        its line end
+     - carry
+   * - End of the last new segment when the segment is trimmed
+     - The end of the bytes that went out, so a segment that starts at the
+       held tail's start is new
      - carry
    * - A trimmed tail and the delta
      - The trim is not a length change. A segment that takes a tail uses its
@@ -1209,7 +1235,7 @@ both the specification gives the outcome, and the model follows it. Commit
   would overflow. The model, the flow-entry Murphi model and the
   ``retransmission`` task of the proof all edit such a segment and count
   nothing. In seqmap the resent copy of the second ramp segment grows by 96
-  bytes below a boundary whose delta before it is 524,256. The old RTL passed
+  bytes below both boundaries of its half, where the delta is 524,256. The old RTL passed
   it unedited (``segment 5491 (record 34, flow 32): 164 bytes, expected 260``)
   and counted it (``DELTA_OVERFLOWS`` 2 against 1). The Flow entry section now
   says that a segment before its boundary is never tested for overflow.

@@ -445,15 +445,44 @@ def scan_sip(payload, state):
 
 @dataclass
 class Half:
+    """One direction of the flow entry, with the edit before the boundary and the end of the last new segment."""
     boundary: int = 0
     delta_after: int = 0
     change: int = 0
+    older_boundary: int = 0
+    older_change: int = 0
+    next_seq: int = 0
 
     def after(self, sequence):
         return self.change == 0 or (sequence & MASK32) >= self.boundary
 
+    def after_older(self, sequence):
+        return self.older_change == 0 or (sequence & MASK32) >= self.older_boundary
+
     def delta(self, sequence):
-        return self.delta_after if self.after(sequence) else self.delta_after - self.change
+        if self.after(sequence):
+            return self.delta_after
+        if self.after_older(sequence):
+            return self.delta_after - self.change
+        return self.delta_after - self.change - self.older_change
+
+    def resend(self, sequence):
+        return (sequence & MASK32) < self.next_seq
+
+    def edit(self, start, delta):
+        """The boundary of a new edit at start, with the one before it kept as the older boundary."""
+        boundary = (start + 1) & MASK32
+        older_change = self.change if (boundary - self.boundary) & MASK32 < 1 << 20 else 0
+        return Half(boundary, self.delta_after + delta, delta, self.boundary, older_change, self.next_seq)
+
+    def translate_ack(self, ack):
+        """An acknowledgment of this direction's data, tested at each boundary with the delta before it."""
+        if self.change == 0 or (ack - (self.delta_after - self.change)) & MASK32 >= self.boundary:
+            return (ack - self.delta_after) & MASK32
+        before = self.delta_after - self.change
+        if self.older_change == 0 or (ack - (before - self.older_change)) & MASK32 >= self.older_boundary:
+            return (ack - before) & MASK32
+        return (ack - before + self.older_change) & MASK32
 
 
 @dataclass
@@ -600,6 +629,8 @@ class Engine:
                     self.nat.lookup(request_key)
                     self.requests.append(Request(request_key, index, True, self.epoch))
             self.context[key] = "line" if payload.endswith(b"\n") else "mid"
+            if not own.resend(seq):
+                own.next_seq = (seq + len(payload)) & MASK32
             return self.finish(segment, header, payload, seq, ack, flags, own, other, in_sum)
 
         # carried tail
@@ -617,6 +648,11 @@ class Engine:
                 # A sequence number that misses the tail's end starts at a line start. A FIN or RST at the
                 # tail's end takes its payload as the rest of the dropped line.
                 restart = seq != slot.end
+        # A resend before the boundary is scanned from a line start and edited as a new segment would be.
+        # A resend after it went out unedited the first time, so it is neither edited nor trimmed.
+        resend = own.resend(seq) and not (flags & SYN and not flags & ACK)
+        restart |= resend and not own.after(seq)
+        passed = resend and own.after(seq)
         state = "line" if tail or restart else ("mid" if blocked else self.context.get(key, "line"))
         spliced = tail + payload
         start = (seq - len(tail)) & MASK32
@@ -635,6 +671,8 @@ class Engine:
             scoped = rewritten.fields if rewritten else []
             length_field = rewritten.length if rewritten else None
             body = (rewritten.body_start, rewritten.body_end) if rewritten else None
+        if passed:
+            scoped, trim_at, unsupported, length_field = [], None, [], None
 
         for message in unsupported:
             self.count["SIP_UNSUPPORTED"] += 1
@@ -685,7 +723,7 @@ class Engine:
         if delta and own.after(start):
             new_delta = own.delta_after + delta
             if signed_fits(new_delta, 20) and signed_fits(delta, 12):
-                halves[direction] = Half((start + 1) & MASK32, new_delta, delta)
+                halves[direction] = own = own.edit(start, delta)
             else:
                 self.count["DELTA_OVERFLOWS"] += 1
                 self.count["FIELDS_UNCHANGED"] += len(edits)
@@ -716,6 +754,9 @@ class Engine:
         limit = len(spliced) if trim_at is None else trim_at
         assert position <= limit
         out_payload += spliced[position:limit]
+        # next_seq counts the bytes that went out, so a held tail is not taken as sent
+        if not resend:
+            own.next_seq = (start + (len(spliced) if trim_at is None else trim_at)) & MASK32
         self.takes += bool(tail)
         if trim_at is not None:
             self.trims += 1
@@ -731,6 +772,7 @@ class Engine:
         if flags & SYN and not flags & ACK:
             assert own.delta(start) == 0, "SYN translation depends on the order of clear and read"
             self.entries[flow] = [Half(), Half()]
+            self.entries[flow][direction].next_seq = (seq + 1) & MASK32
             for either in (0, 1):
                 self.drop_slot((flow, either))
                 self.context[(flow, either)] = "line"
@@ -743,8 +785,7 @@ class Engine:
         if not translated:
             seq = (seq + own.delta(seq)) & MASK32
         if flags & ACK:
-            before = (ack - (other.delta_after - other.change)) & MASK32
-            ack = (ack - other.delta(before)) & MASK32
+            ack = other.translate_ack(ack)
         header[4:12] = struct.pack(">II", seq, ack)
         header[16:18] = b"\0\0"
         data = bytes(header) + payload

@@ -71,6 +71,7 @@ class Case:
         self.groups = {}
         self.compress = compress
         self.cycles = 2000
+        stream_ends.clear()
 
     # commands
 
@@ -266,11 +267,16 @@ def strip(data):
 
 # traffic builders
 
+# Sequence numbers reached on each flow in the current run. A flow taken up again by a new connection
+# continues its stream, because numbers below the last new segment's end are a resend to the engine.
+stream_ends = {}
+
+
 class Connection:
-    def __init__(self, flow, proto=FTP, seq=(1000, 700000)):
+    def __init__(self, flow, proto=FTP, seq=None):
         self.flow = flow
         self.proto = proto
-        self.next = list(seq)
+        self.next = list(stream_ends.get(flow, (1000, 700000)) if seq is None else seq)
 
     def segment(self, direction, payload, flags=ACK, seq=None, ack=None, options=b"", error=0,
                 advance=True):
@@ -279,6 +285,7 @@ class Connection:
         header = tcp_header(self.flow, direction, seq, ack, payload, flags, options, error)
         if advance:
             self.next[direction] = (seq + len(payload) + (1 if flags & (SYN | FIN) else 0)) & MASK32
+            stream_ends.setdefault(self.flow, [1000, 700000])[direction] = self.next[direction]
         return Segment(self.flow, direction, self.proto, header + payload)
 
 
@@ -1361,22 +1368,23 @@ def tails_trimmed_again(case):
 
 def mismatch_drops(case):
     """Segments that drop a held tail for a sequence mismatch and hold a field on their first line."""
-    # Flow 40 sends the second segment right behind the trimmed one, the other flows after 1 to 40 idle
-    # cycles or once the first has left. Flow 990 resends from the trimmed line's start, which is where
-    # the receiver's acknowledgment stands.
-    spacings = [(40, 0, None), (981, 0, 0), (982, 0, 1), (983, 1, 3), (984, 0, 7), (985, 0, 15), (986, 1, 39),
+    # The second segment's sequence number is 4,000 past the first one's. Flow 980 sends it right behind
+    # the trimmed segment, the other flows after 1 to 40 idle cycles or once the first has left. Flow 990
+    # resends from the trimmed line's start, which is where the receiver's acknowledgment stands.
+    spacings = [(980, 0, None), (981, 0, 0), (982, 0, 1), (983, 1, 3), (984, 0, 7), (985, 0, 15), (986, 1, 39),
                 (987, 0, "drain"), (990, 0, "resend")]
     for flow, direction, spacing in spacings:
-        connection = Connection(flow, seq=(1000, 1000))
+        connection = Connection(flow)
+        first = connection.next[direction]
         case.send(connection.segment(direction, b"NOOP\r\nPORT 1,2"))
         if spacing == "drain":
             case.drain()
         elif spacing == "resend":
-            case.send(connection.segment(direction, b"PORT 1,2,3,4,5,6\r\n", seq=1006))
+            case.send(connection.segment(direction, b"PORT 1,2,3,4,5,6\r\n", seq=first + 6))
             continue
         elif spacing is not None:
             case.wait(spacing)
-        case.send(connection.segment(direction, b"PORT 5,6,7,8,9,10\r\n", seq=5000))
+        case.send(connection.segment(direction, b"PORT 5,6,7,8,9,10\r\n", seq=first + 4000))
     case.regs()
 
 
@@ -1478,18 +1486,75 @@ def run_seqmap():
     case.send(flow.segment(0, grow_payload))
 
     # One more field leaves delta_after less than a ramp segment's growth below the limit, so the next
-    # ramp segment overflows and leaves unedited. A copy of the second ramp segment is then resent below
-    # the boundary. The rules leave the entry alone for it, so no overflow is tested, and it is rewritten
-    # with the delta before the boundary although that delta plus its growth is past 20 bits. A
-    # shrinking segment after the boundary fits again.
+    # ramp segment overflows and leaves unedited. A shrinking segment after the boundary fits again. A copy
+    # of the second ramp segment is then resent below both boundaries. The rules leave the entry alone for
+    # it, so no overflow is tested, and it is rewritten with the delta before the older boundary (524,256)
+    # although that delta plus its growth is past 20 bits.
     case.send(flow.segment(0, port_line(ip("1.1.1.1"), 0x101) + filler(10, rng)))
     assert case.engine.entry(32)[0].delta_after == ramp_end + 12
     case.send(flow.segment(0, ramp_payload))
     assert case.engine.count["DELTA_OVERFLOWS"] == 1
-    case.send(Segment(32, 0, FTP, resent.data))
     case.send(flow.segment(0, port_line(ip("255.255.255.254"), 0xFFFF) * FIELD_LIMIT))
+    assert case.engine.entry(32)[0].delta(seq_of(resent.data)) + step > delta_max
+    case.send(Segment(32, 0, FTP, resent.data))
     case.regs()
+    resends_after_edits(case)
     return case
+
+
+def resends_after_edits(case):
+    """Resends and acknowledgments that meet an older edit of their flow, with the client in direction 0."""
+    # A 19-byte PORT line becomes 22 bytes and a 26-byte one 22, and the NAT answers at once.
+    def field(flow, index, long):
+        address, port = (ip("192.168.100.%d" % (200 + index)), 0x401) if long else (ip("10.1.1.%d" % index), 0x401)
+        new_address = ip("10.20.30.%d" % (40 + index)) if long else ip("100.100.1.%d" % index)
+        case.nat.set((flow, 0, PORT, address, port), address=new_address, port=port, latency=1)
+        line = port_line(address, port)
+        assert len(line) == (26 if long else 19)
+        return line
+
+    # Stale boundary: S1 and S2 grow by 3 each, and S1 resent takes the delta before S1, not before S2.
+    flow = Connection(60, seq=(1001, 5001))
+    first = flow.segment(0, field(60, 1, False))
+    case.send(first)
+    case.send(flow.segment(0, field(60, 2, False)))
+    case.send(Segment(60, 0, FTP, first.data))
+
+    # Stale acknowledgment: S1 and S2 shrink by 4 each, and server acknowledgments of 1001 and 1023
+    flow = Connection(61, seq=(1001, 5001))
+    case.send(flow.segment(0, field(61, 1, True)))
+    case.send(flow.segment(0, field(61, 2, True)))
+    case.send(flow.segment(1, b"", ack=1001, advance=False))
+    case.send(flow.segment(1, b"", ack=1023, advance=False))
+
+    # Rescan and late edit: S1 shrinks by 4, and S2 ends with the first 10 bytes of a PORT line, which age
+    # out of their carry slot. On flow 62 S1 is resent, which must come out as its first copy did. On flow
+    # 63 the rest of the line goes out raw, and S2 and S3 resent must go out raw too and leave the entry
+    # alone, which the segment after them shows.
+    case.apb_write(CARRY_AGE, 1)
+    held = {}
+    for flow_index in (62, 63):
+        flow = Connection(flow_index, seq=(1001, 5001))
+        address = ip("192.168.100.%d" % (150 + flow_index))
+        case.nat.set((flow_index, 0, PORT, address, 0x402), address=ip("10.20.30.%d" % flow_index), latency=1)
+        line = port_line(address, 0x402)
+        s1 = flow.segment(0, field(flow_index, 1, True))
+        s2 = flow.segment(0, b"NOOP\r\n" + line[:10])
+        case.send(s1)
+        case.send(s2)
+        held[flow_index] = (flow, s1, s2, line[10:])
+    case.wait(300)
+    case.engine.age_out()
+    flow, s1, s2, rest = held[62]
+    case.send(Segment(62, 0, FTP, s1.data))
+    flow, s1, s2, rest = held[63]
+    s3 = flow.segment(0, rest)
+    case.send(s3)
+    case.send(Segment(63, 0, FTP, s2.data))
+    case.send(Segment(63, 0, FTP, s3.data))
+    case.send(flow.segment(0, b"NOOP\r\n"))
+    case.apb_write(CARRY_AGE, 0x100)
+    case.regs()
 
 
 def run_bind():
