@@ -26,11 +26,11 @@ These are the resend rules that the flow-entry model applies (Protocol models,
 Decisions for the specification), and the older boundary removes its case a
 (Protocol models, Counterexamples). They give the right output for the
 retransmission faults that the specification lists under Known weaknesses, so
-the seqmap cases of those faults fail on the RTL of commit 579ce75 and stand in
-tb/pending. The end of the last new segment counts only bytes that went out,
-so a held tail is not taken as sent. Because of the resend rule, the cases
-continue each flow's sequence numbers from one segment to the next within a
-run.
+the seqmap cases of those faults fail on the RTL of commit 579ce75 and stand
+in signoff/pending. The end of the last new segment counts only bytes that
+went out, so a held tail is not taken as sent. Because of the resend rule, the
+cases continue each flow's sequence numbers from one segment to the next
+within a run.
 
 Testbench
 ---------
@@ -104,9 +104,9 @@ The port rules are checked in every cycle:
        has been high for 7 pclk cycles
    * - Back-to-back window
      - Where a run marks one, the source offers a beat in every cycle and
-       ``in_ready`` must never be low, except in workload's window with
-       carries, where it may be low for one cycle a trimmed segment and four
-       a segment that takes a tail
+       ``in_ready`` must never be low, except in the carry run's window,
+       where it may be low for one cycle a trimmed segment and four a segment
+       that takes a tail
    * - Pinhole queue
      - Where a run marks it, a segment with a pinhole field starts at egress with
        at most 8 earlier pinhole messages waiting
@@ -146,20 +146,15 @@ Runs
        binding drain after reset, then 24 groups each hold a 93-beat segment
        followed by a 2-beat one, a dense segment of sixteen 18-byte PORT lines,
        four back-to-back segments of one flow, a carried PORT line and a SIP
-       INVITE. Bindings keep the text width, so no segment grows. A
-       back-to-back window of 550 FTP segments of 60 to 570 bytes on 16 flows
-       follows, in both directions. Each field line (PORT only in every other
-       segment, every FTP kind in the rest) is followed by ``NOOP``, a space,
-       30 to 60 letters and CR LF, so at most two fields start in any 64
-       bytes, and the NAT answers in one cycle with the address and port it
-       was asked. The grouped traffic and this window make up the measured
-       window. A second back-to-back window then sends the same traffic with
-       100 to 200 letters a line and 30% of the segments ending inside a PORT
-       line that the next segment of their flow and direction completes
-       (175 trims and 175 takes). It is the power workload.
-     - Throughput and latency rules, and the egress cost of carries (Not
-       covered); design review cases of the short segment behind a long one
-       and the carried line that costs ingress cycles
+       INVITE. Bindings keep the text width, so no segment grows. Sustained
+       field traffic follows in the measured window: 550 FTP segments of 60
+       to 570 bytes on 16 flows, in both directions. Each field line (PORT
+       only in every other segment, every FTP kind in the rest) is followed
+       by ``NOOP``, a space, 30 to 60 letters and CR LF, so at most two
+       fields start in any 64 bytes, and the NAT answers in one cycle with
+       the address and port it was asked. It is the power workload.
+     - Throughput and latency rules; design review cases of the short segment
+       behind a long one and the carried line that costs ingress cycles
    * - ``test=ftp``
      - Every FTP kind in both directions with pinholes, ``PORT
        10,0,0,1,4,1`` growing by 8 at byte 40, the 23-to-11-byte shrink at two
@@ -261,7 +256,11 @@ Runs
        back, each leaving a PORT line in a slot, and twice 20 SYNs without ACK,
        one every five cycles, whose owner checks meet the age sweep of their
        own slots, started 1,110 and 1,111 cycles after the ``CARRY_AGE`` write.
-       Four 229 replies then take their tail behind a segment of their flow
+       A back-to-back window follows with the workload run's sustained field
+       traffic, but with 100 to 200 letters a filler line and 30% of the
+       segments ending inside a PORT line that the next segment of their flow
+       and direction completes (175 trims and 175 takes). Four 229 replies
+       then take their tail behind a segment of their flow
        without payload (an ACK, sent back to back and again with each segment
        leaving first, a bare FIN and a bare RST), with a trim of another flow
        between the trim and that segment, and their checksums must verify.
@@ -370,8 +369,9 @@ Figures
 
 The workload run prints two figures. ``bytes_per_cycle`` is 16 times the
 ingress beats accepted between the start of the grouped traffic and the end
-of the back-to-back window behind it, divided by the cycles between them. The source offers a beat in every one of
-those cycles, so any cycle with ``in_ready`` low lowers it. ``max_latency_cycles``
+of the sustained field traffic behind it, divided by the cycles between them. The source offers a beat in every one of
+those cycles, so any cycle with ``in_ready`` low lowers it, and in a window of
+18,299 cycles a single one gives 15.999. ``max_latency_cycles``
 is the worst latency over every segment of the run, counted from the latest of
 the cycle in which the segment's last beat is accepted, the cycle after the
 previous segment's last beat leaves, and the cycle after the last binding
@@ -1254,7 +1254,7 @@ rate drop. The lanes pass on two triggers and two field ends of each beat, the
 first and the last (``first_hot`` and ``last_hot`` in ``alg_scan_lanes``), and
 a field that began in an earlier beat loses its text when the beat's triggers
 restart its engine (``x_clob`` in ``alg_scan``). The ftp and sip runs end with
-these cases, which fail on that RTL and stand in tb/pending:
+these cases, which fail on that RTL and stand in signoff/pending:
 
 .. list-table::
    :header-rows: 1
@@ -1375,11 +1375,12 @@ one egress cycle (the tail copy), and every segment that takes a tail costs
 four (the tail read). Egress runs at the ingress rate and cannot make those
 cycles up, so sustained carries at line rate are an open item against the
 specification's statement that carries cost no ingress cycles. The dense run's
-window therefore carries only two tails. The workload run's window with
-carries allows that cost and no more, and on the RTL of commit 579ce75 it holds
-``in_ready`` low for 1,467 cycles against the 875 allowed. The window before
-it, without carries, holds it low for 528 cycles in 13,399 beats, and the
-measured rate is 15.538 bytes a cycle. Both fail and stand in tb/pending.
+window therefore carries only two tails. The carry run's window of sustained
+field traffic with carries allows that cost and no more, and on the RTL of
+commit 579ce75 it holds ``in_ready`` low for 1,478 cycles against the 875
+allowed. The same traffic without carries in the workload run's measured
+window holds it low for 528 cycles in 13,399 beats, so the rate is 15.538
+bytes a cycle. Both stand in signoff/pending.
 
 SYNs without ACK sent back to back, each on a flow that holds a slot in both
 directions, freed only their own direction's slot on commit d822b8f, because

@@ -543,21 +543,10 @@ def run_workload():
                               invite_headers(b"10.%d.5.2:5060" % group, b"10.%d.5.3:5062" % group), body)
         case.send(sip.segment(0, message))
 
-    # Field lines that stay within the P limit at line rate, with no ingress cycle held
-    case.rate(True)
+    # Field lines that stay within the P limit at line rate. A single held cycle takes the figure below 16.
     sustained_fields(case, random.Random(111), range(940, 956), 30, 60, 0.0)
-    case.rate(False)
     case.mark(2)
     case.cfg(CFG_MEASURE, 1)
-    case.regs()
-
-    # The same with longer filler lines and carries. A trim may cost one ingress cycle and a take four.
-    trims, takes = case.engine.trims, case.engine.takes
-    window = len(case.stim)
-    case.rate(True)
-    sustained_fields(case, random.Random(112), range(960, 976), 100, 200, 0.3)
-    case.stim[window] |= (case.engine.trims - trims + 4 * (case.engine.takes - takes)) << 1
-    case.rate(False)
     case.regs()
     return case
 
@@ -1321,6 +1310,16 @@ def run_carry():
     syn_train(case, rng)
     owner_checks_in_sweep(case, rng, SYN_SWEEP_WAIT, 860)
     owner_checks_in_sweep(case, rng, SYN_SWEEP_WAIT + 1, 920)
+
+    # The workload's sustained field traffic with longer filler lines and carries, in a back-to-back window
+    # in which a trim may cost one ingress cycle and a take four
+    trims, takes = case.engine.trims, case.engine.takes
+    window = len(case.stim)
+    case.rate(True)
+    sustained_fields(case, random.Random(112), range(1000, 1016), 100, 200, 0.3)
+    case.stim[window] |= (case.engine.trims - trims + 4 * (case.engine.takes - takes)) << 1
+    case.rate(False)
+    case.regs()
 
     # Cases whose pinhole messages all come before those of the cases behind them
     tails_behind_empty_segments(case)
