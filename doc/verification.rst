@@ -171,9 +171,7 @@ Runs
        or 48 bytes after a field whose numbers are out of range or of the wrong
        count (a PORT address octet or port byte of 256, PORT with five or with
        seven numbers, a 227 number of 300, an EPRT port of 65536), and three
-       PORT texts whose field sum is 0xffff, each in four segments in a row.
-       The run ends with the short field lines of Not covered, whose last
-       segments must all leave
+       PORT texts whose field sum is 0xffff, each in four segments in a row
      - Field table; design review case of growth across a staging word
    * - ``test=sip``
      - One-segment INVITE whose ``c=`` and ``m=`` change length, compact forms
@@ -224,7 +222,7 @@ Runs
        over a 24-byte body). Last come two later messages with no fields at
        all, one with Via and Contact lines in its body and one with ``c=`` and
        ``m=`` lines among its headers, and the short field lines of Not
-       covered
+       covered, the last of which must not stop the engine
      - SIP messages; design review case of the split INVITE
    * - ``test=carry``
      - PORT, 227 and EPRT lines split in the keyword and in the field in both
@@ -1253,33 +1251,28 @@ specification allows such lines (Latency and throughput) and lets only the
 rate drop. The lanes pass on two triggers and two field ends of each beat, the
 first and the last (``first_hot`` and ``last_hot`` in ``alg_scan_lanes``), and
 a field that began in an earlier beat loses its text when the beat's triggers
-restart its engine (``x_clob`` in ``alg_scan``). The ftp and sip runs end with
-these cases, which fail on that RTL and stand in signoff/pending:
+restart its engine (``x_clob`` in ``alg_scan``). The sip run ends with these
+cases, which fail on that RTL and stand in signoff/pending:
 
 .. list-table::
    :header-rows: 1
 
    * - Input
      - RTL against the model
-     - Run
    * - Twelve empty PORT lines (``PORT`` and a space, seven bytes each) behind
        a line of twelve letters
      - 11 fields found (``FIELDS_OVER_LIMIT`` 3 against 4)
-     - sip
    * - A PORT line whose CR falls at lane 0, 1 or 2, then two empty PORT lines
      - The PORT field leaves unedited without a binding request
-     - ftp
    * - An EPRT line, then a PORT line whose LF falls in the segment's last beat
        with two empty PORT lines, then two segments of other flows without
        fields
      - The EPRT field gets its binding and the PORT field none, and none of
        the three segments leaves, so the run stops after 4,000 cycles without
        port activity
-     - ftp
    * - A 180 Ringing whose Contact (``m:``), Via and Content-Length (``l:``)
        lines are short and whose body is a 6-byte ``l: 5`` line
      - The Via field gets no binding request and leaves unchanged
-     - sip
 
 A scratch probe on the RTL of commit 0cfccbd found a fifth case: SIP headers
 whose Content-Length field ends in one beat between a Via and a Contact field

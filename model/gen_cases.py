@@ -718,8 +718,6 @@ def run_ftp():
                          port=1000 + copy)
             case.send(flow.segment(0, filler(11 + 3 * copy, rng) + port_line(address, port) + filler(10, rng)))
     case.regs()
-    short_field_lines(case)
-    case.regs()
     return case
 
 
@@ -900,6 +898,8 @@ def run_sip():
 
     # Twelve empty PORT lines are twelve fields, all of which fail to parse or pass the limit.
     case.send(Connection(348).segment(0, b"x" * 12 + b"\r\n" + b"PORT \r\n" * 12))
+    case.regs()
+    short_field_lines(case)
     case.regs()
     return case
 

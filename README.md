@@ -139,8 +139,8 @@ Open (each with its figure in signoff/pending or below):
 - weaknesses that doc/verification.rst lists: field lines shorter than 13
   bytes lose fields in the scanner's lanes, which keep the first and last
   trigger and field end of each beat, and can stop the engine (the last
-  cases of the ftp and sip runs, which fail, signoff/pending); no case
-  sends a SYN without ACK whose fields change its length; the proof covers at most three segments and no back pressure;
+  cases of the sip run, which fail, signoff/pending); no case sends a SYN
+  without ACK whose fields change its length; the proof covers at most three segments and no back pressure;
   two mutant survivors in control logic (`wb_valid` and `c_go & dec_now`),
   argued to be equivalent without a proof;
 - throughput margin: in the workload window the descriptor queue reaches 5
