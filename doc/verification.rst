@@ -392,9 +392,10 @@ Run time
 --------
 
 The mutant and gate-level checks repeat every run many times, so the twelve
-runs are kept short. The sign-off bench check (run so-bench, on the RTL of
-commit 0cfccbd and the cases of commit 0b55717) gave these cycles and seconds,
-246,657 cycles and 37.1 s in all against the 40 s that the checks allow:
+runs are kept short. The sign-off bench check (run so-bench13b, on the RTL of
+commit 579ce75 and the cases of commit b9686f3, three runs at a time) took
+33.2 s in all against the 40 s that the checks allow, at a load average of 5
+to 7 on the 15 cores:
 
 .. list-table::
    :header-rows: 1
@@ -403,55 +404,60 @@ commit 0cfccbd and the cases of commit 0b55717) gave these cycles and seconds,
      - Cycles
      - Seconds
    * - ``test=workload``
-     - 6,548
-     - 1.13
+     - 20,345
+     - 2.80
    * - ``test=ftp``
-     - 4,417
-     - 0.83
+     - 4,445
+     - 0.45
    * - ``test=sip``
-     - 8,967
-     - 1.63
+     - 13,258 (stopped)
+     - 1.39
    * - ``test=carry``
-     - 19,327
-     - 3.21
+     - 38,842 (stopped)
+     - 4.64
    * - ``test=seqmap``
-     - 106,413
-     - 16.04
+     - 107,403
+     - 12.59
    * - ``test=bind``
      - 9,276
-     - 1.38
+     - 0.94
    * - ``test=backpressure,seed=1``
-     - 12,004
-     - 1.37
+     - 11,998
+     - 1.33
    * - ``test=dense``
-     - 11,048
-     - 1.80
+     - 11,650
+     - 1.56
    * - ``test=reset_clk``
-     - 30,345
-     - 3.54
+     - 30,322
+     - 3.75
    * - ``test=reset_apb``
      - 4,237
-     - 0.76
+     - 0.36
    * - ``test=reset_both,seed=1``
-     - 22,724
-     - 4.00
+     - 22,701
+     - 2.48
    * - ``test=backpressure,seed=2``
-     - 11,351
-     - 1.47
+     - 11,329
+     - 1.00
 
-The seconds follow the machine's other load, which stood at a load average
-of 13 on the 15 cores during that run. The runs cost about 150 us a cycle on a
-free core and up to 190 us beside the routing jobs. The cases before the ramp
-reached the delta limit took 194,599 cycles and 28.9 s on a free core (RTL of
-commit 5f51b20), and 33.2 s on this machine in run so-bench0, just before
-so-bench. The ramp to the 20-bit limit adds 2,729 segments and about 52,000
+Four runs fail there on cases whose faults that RTL still has (signoff/pending).
+Two of them stop early: sip when the engine stalls, 4,000 cycles after its last
+port activity and about 4,000 cycles later than it ends once the fault is
+mended, and carry at the bench's limit of 30 errors in its last checks, a few
+hundred cycles before its end. The runs cost about 115 us a cycle at that load.
+The same check on the cases before commit 01ec4cb (run so-bench13a, commit
+b937859) took 28.2 s for about 246,000 cycles at a load average near 2. The
+new cases add about 40,000 cycles, most of them the 550 segments of
+sustained field traffic in workload (13,399 beats) and their copy with carries
+in carry (15,397 beats), so the runs should take about 33 s on a free core.
+That was not measured, because no free core was available. Beside heavier
+load the runs can pass 40 s, as an earlier check at a load average near 9
+showed (44.5 s on commit f2e23ea, run so-bench-final).
+
+The seqmap ramp to the 20-bit limit adds 2,729 segments and about 52,000
 cycles to seqmap. Each ramp segment takes about 19 cycles whether it grows or
 shrinks (a scratch variant with a shrinking ramp to the negative limit took
-106,436 cycles for the run), so no cheaper ramp was found. At 150 us a cycle
-the twelve runs take about 37 s, which leaves about 3 s of the 40. The same
-check on commit f2e23ea (run so-bench-final, the same cycles) took
-44.5 s, with seqmap at 20.8 s, at a load average near 9, so beside other jobs
-the runs can pass 40 s. No free core was available to measure on.
+106,436 cycles for the run), so no cheaper ramp was found.
 
 The cycles that were cut checked nothing. The seqmap ramp sends only the eight
 fields that a segment may rewrite, because egress limits the ramp, so each

@@ -110,6 +110,14 @@ Closed:
   CI, and coverage in CI (99.7% of lines, 99.1% of branches).
 
 Open (each with its figure in signoff/pending or below):
+- bench cases of faults that this RTL still has fail in four runs: dense
+  (two one-beat malformed segments back to back), carry (a tail taken behind
+  a segment without payload, a slot dropped for a sequence mismatch, a
+  segment that takes a tail and ends in the same line, and the egress cost
+  of sustained carries), sip (a second message in a segment, short field
+  lines, one of which stops the engine) and seqmap (retransmissions after an
+  edit), and sustained field traffic holds the workload window at 15.538
+  bytes a cycle (so-bench13b);
 - detailed routing of the new tree has not run, so DRC, LVS, the routed
   timing, the clock-pin slew and the utilization on a routed layout are those
   of route-round11d: 59,579 router violations after one iteration, markers in
@@ -160,10 +168,10 @@ Open (each with its figure in signoff/pending or below):
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
 | Global route | no overflow | overflow 0, 32.1% of the derated resources; after repair setup -7.0 ps (TNS -0.01 ns), hold +16.2 ps (SS) and +4.6 ps (FF) | route-round12 (cts-round12's tree) |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
-| Throughput | at least 16 bytes a cycle | 16.000 | `.ci/run` (579ce75) |
+| Throughput | at least 16 bytes a cycle | 16.000 on the cases of 579ce75; 15.538 with 550 segments of sustained field traffic in the window (FAIL) | `.ci/run` (579ce75); so-bench13b (579ce75's RTL, cases of b9686f3) |
 | Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | `.ci/run` (579ce75) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 148,733 cells without buffers and ties, at P = 2 | sign-off size check (579ce75's synthesis, run place-integ12b) |
-| Bench | every run passes, 40 s together | 12 of 12, 35.7 s together under the load of `.ci/run` | `.ci/run` (579ce75) |
+| Bench | every run passes, 40 s together | 12 of 12, 35.7 s together under the load of `.ci/run`; 8 of 12 and 33.2 s with the cases of b9686f3 (FAIL) | `.ci/run` (579ce75); so-bench13b (579ce75's RTL) |
 | Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 90% (18 of 20) | `.ci/run` (579ce75) |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `.ci/run` (579ce75) |
 | Utilization | 50%, at most 55% in the layout script | 51.3% after detailed placement; 53.7% after global routing of the new tree; 55.9% on the routed layout of the old tree (FAIL) | place-integ12b (579ce75); route-round12; route-round11d (b031f30) |
