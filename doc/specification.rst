@@ -252,6 +252,102 @@ The entry is read when the segment reaches the head of the in-order finalize
 queue, so every earlier segment's write is either in the table or in the flow
 unit's write buffer, which a read of the same flow takes its data from.
 
+Planned entry for retransmissions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The entry below is not implemented in this revision. It is the planned mend of
+the retransmission faults under Known weaknesses, and until it is built the RTL,
+the testbench, the proof and the models follow the 128-bit entry above.
+
+Each direction gets a 128-bit half, so the entry grows to 256 bits and the flow
+table to eight macros, two side by side in each bank, read and written
+together. The half keeps the newest boundary as it is now, and adds the edit
+before it and the end of the last new segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits (in each 128-bit half)
+     - Name
+     - Meaning
+   * - 127 to 96
+     - next_seq
+     - sequence number after the last new segment of this direction
+   * - 95 to 64
+     - boundary
+     - first sequence number that takes the delta after
+   * - 63 to 44
+     - delta_after
+     - signed byte change of this direction after the boundary
+   * - 43 to 32
+     - change
+     - signed byte change of the segment at the boundary
+   * - 31 to 12
+     - older_gap
+     - boundary minus the older boundary
+   * - 11 to 0
+     - older_change
+     - signed byte change of the segment at the older boundary
+
+A sequence number takes ``delta_after`` after the boundary,
+``delta_after - change`` between the older boundary and the boundary, and
+``delta_after - change - older_change`` before the older boundary. A zero
+``older_change`` means there is no older boundary, as a zero change does for
+the boundary. An acknowledgment is tested at each boundary of the other
+direction with the delta before that boundary, as it is now at the one
+boundary.
+
+A segment whose sequence number is before ``next_seq`` is a resend, and any
+other segment is new.
+
+* A new segment sets ``next_seq`` to the end of its own payload. When its
+  length changes and it is after the boundary, the boundary and its change
+  become the older ones (``older_gap`` is the new boundary minus the old one,
+  and ``older_change`` is set to 0 when the gap does not fit in 20 bits), and
+  boundary, delta_after and change are written as now.
+* A resend before the boundary is scanned from a line start, and it is edited
+  and trimmed as a new segment would be, but leaves the entry as it was.
+* A resend after the boundary went out unedited the first time. It is neither
+  edited nor trimmed, and it leaves the entry, its context entry and any carry
+  slot as they were.
+* A SYN without ACK clears the half and sets ``next_seq`` one above its own
+  sequence number.
+
+The scanner needs both tests before it starts. The flow unit therefore also
+reads the entry at the segment's first beat and hands the scanner two flags,
+resend and before the boundary, with the carry lookup. That read misses the
+writes of segments still between the scanner and the finalize, so a copy that
+arrives before its first copy has been finalized is taken as new, which a
+resend after a time-out never is. The finalize decides edits and writes from
+its own read at the head of the queue. Each new test is built like the
+boundary test, as a kept low compare and a top-bit select, so that B1 changes
+its select as well.
+
+With the client in direction 0, a 26-byte PORT line that becomes 22 bytes and
+a 19-byte one that becomes 22, the planned entry gives these outputs:
+
+* S1 seq 1001 and S2 seq 1020, 19 bytes each. The entry holds boundary 1021,
+  change 3, older_gap 19, older_change 3 and delta_after 6, and S1 resent
+  leaves at 1001 with its 22 bytes.
+* S1 seq 1001 and S2 seq 1027, 26 bytes each. A server acknowledgment of 1001
+  leaves as 1001, and one of 1023 as 1027.
+* S1 seq 1001 (26 bytes), then S2 seq 1027 (a NOOP line and the first 10 bytes
+  of a 26-byte PORT line), trimmed, with its slot aged out. S1 resent lies
+  before the boundary, is scanned from a line start and leaves at 1001 with
+  the same 22 bytes as its first copy.
+* Then S3 seq 1043, the rest of the line, leaves raw at 1039. S2 and S3
+  resent leave at 1023 and 1039 with all 32 bytes unchanged, and the entry
+  stays as it was.
+
+The planned entry leaves these cases open. A third edited segment of one
+direction merges the two oldest boundaries, so a resend from before the oldest
+of three edits still in flight takes the wrong delta. A carried line whose
+edited copy is lost and whose first segment is resent alone still goes out
+raw at its second lone resend. A resend before the boundary whose first copy
+went out unedited only because its binding failed is edited this time. A
+segment that reaches the engine after a later segment of its direction (lost
+or reordered before the engine) is taken as a resend.
+
 Context and carry
 -----------------
 
@@ -328,6 +424,10 @@ has a bench case that records its outcome.
   that the segment is a retransmission.
 * A SIP message that spans segments is not rewritten, so its addresses pass
   untranslated and no pinhole is created for its media.
+
+The planned entry under Flow entry closes the first, third and fourth of these
+for up to two edited segments of a direction in flight, and it is not built
+yet.
 
 Checksum
 --------
