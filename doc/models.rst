@@ -14,7 +14,7 @@ with one named error, and the target fails on any other outcome, on a time-out
 or when rumur is missing. It is not part of CI.
 
 Every figure below comes from one ``make -C murphi model`` run with rumur
-2025.02.02 on two threads. The run took 5 min 49 s in all, generation and
+2025.02.02 on two threads. The run took 5 min 2 s in all, generation and
 compilation included.
 
 Flow-entry model
@@ -93,6 +93,17 @@ the client sends no segment that ends a field line while an edited line is
 unacknowledged (case a), and after a splice it resends the carried line only
 whole (case b).
 
+The planned entry of the specification (Flow entry) is modelled by the
+constant ``TWO_BOUNDARIES``. The half then keeps the older boundary and its
+change, a new edit after the boundary moves the boundary and its change there,
+and a number or acknowledgment before the older boundary also takes off the
+older change. The runs ``flow_planned_a0`` and ``flow_planned_b1`` apply it to
+the sender of the main runs without the case a limit, with every check on, and
+pass. Their covers show sequence numbers and acknowledgments before the older
+boundary. The stream has two field lines, so these runs cannot show a third
+edit in flight, and case b stays excluded. ``flow_case_a`` and
+``flow_case_a_ack`` are the same sender with one boundary.
+
 The model leaves out data and edits in direction 1, more than one field in a
 segment, lines longer than two bytes, the limit of 4P fields a segment, binding
 failures and time-outs, SIP and Content-Length, reordering in the network, and
@@ -164,27 +175,29 @@ states explored before it vary from run to run.
 ========================  =======  ==========  ==========  =======
 Run                       Outcome  States      Rules       Seconds
 ========================  =======  ==========  ==========  =======
-flow_a0                   pass     519,072     3,605,496   10.7
-flow_b1                   pass     1,384,192   9,614,656   29.6
-flow_a0_no_change_term    pass     519,072     3,605,496   8.8
-flow_a0_wrap              error    2,056       5,293       0.0
-flow_case_a               error    161,503     515,645     0.8
-flow_case_a_ack           error    38,598      120,385     0.2
-flow_case_b               error    295,048     1,218,938   1.7
-flow_case_b_selective     error    153,605     582,955     1.0
-flow_case_c               error    39,008      121,625     0.2
-flow_case_d               error    1,938       4,870       0.0
-flow_rescan_off           error    20,186      63,990      0.1
-flow_resent_edited        error    107,232     371,908     0.7
-pipe_three                pass     4,654,316   16,070,880  119.6
-pipe_two_reverse          pass     746,096     1,987,220   30.8
-pipe_no_bypass            error    5,976       13,078      0.1
-pipe_gap_one              error    10,596      22,092      0.1
-pipe_overtake             error    9,357       19,262      0.2
-pipe_no_capture_merge     error    1,259       2,202       0.0
-pipe_no_merge             error    525         867         0.0
-pipe_no_forward           error    2,207       4,300       0.1
-pipe_no_syn_forward       error    69,367      166,376     1.0
+flow_a0                   pass     519,072     3,605,496   7.1
+flow_b1                   pass     1,384,192   9,614,656   19.7
+flow_a0_no_change_term    pass     519,072     3,605,496   7.3
+flow_planned_a0           pass     1,262,064   9,129,624   21.1
+flow_planned_b1           pass     3,365,504   24,345,664  61.1
+flow_a0_wrap              error    2,647       7,109       0.0
+flow_case_a               error    163,171     521,709     0.7
+flow_case_a_ack           error    38,818      121,091     0.2
+flow_case_b               error    299,307     1,238,132   1.2
+flow_case_b_selective     error    159,338     607,721     0.7
+flow_case_c               error    38,195      119,074     0.1
+flow_case_d               error    1,454       3,452       0.0
+flow_rescan_off           error    19,871      62,916      0.1
+flow_resent_edited        error    113,798     396,485     0.4
+pipe_three                pass     4,654,316   16,070,880  82.2
+pipe_two_reverse          pass     746,096     1,987,220   22.6
+pipe_no_bypass            error    805         1,412       0.0
+pipe_gap_one              error    7,483       15,129      0.1
+pipe_overtake             error    9,073       19,034      0.1
+pipe_no_capture_merge     error    5,289       10,099      0.1
+pipe_no_merge             error    4,389       8,482       0.0
+pipe_no_forward           error    2,697       5,191       0.0
+pipe_no_syn_forward       error    34,713      73,208      0.3
 ========================  =======  ==========  ==========  =======
 
 The ``pipe_no_*``, ``pipe_gap_one`` and ``pipe_overtake`` runs each take one

@@ -257,7 +257,9 @@ Planned entry for retransmissions
 
 The entry below is not implemented in this revision. It is the planned mend of
 the retransmission faults under Known weaknesses, and until it is built the RTL,
-the testbench, the proof and the models follow the 128-bit entry above.
+the testbench and the proof follow the 128-bit entry above. The flow-entry
+model checks its rules in two runs of its own (Protocol models, Flow-entry
+model).
 
 Each direction gets a 128-bit half, so the entry grows to 256 bits and the flow
 table to eight macros, two side by side in each bank, read and written
@@ -308,8 +310,7 @@ other segment is new.
 * A resend before the boundary is scanned from a line start, and it is edited
   and trimmed as a new segment would be, but leaves the entry as it was.
 * A resend after the boundary went out unedited the first time. It is neither
-  edited nor trimmed, and it leaves the entry, its context entry and any carry
-  slot as they were.
+  edited nor trimmed, and it leaves the entry as it was.
 * A SYN without ACK clears the half and sets ``next_seq`` one above its own
   sequence number.
 

@@ -18,6 +18,13 @@ flow_b1.expect := pass
 flow_a0_no_change_term := REVISION=0 ISN_FIRST=1 ISN_LAST=6 CHANGE_ZERO_TERM=false
 flow_a0_no_change_term.expect := pass
 
+# flow entry: planned entry with two boundaries a direction, with two edits in
+# flight
+flow_planned_a0 := REVISION=0 ISN_FIRST=1 ISN_LAST=6 TWO_BOUNDARIES=true ONE_EDIT_IN_FLIGHT=false
+flow_planned_a0.expect := pass
+flow_planned_b1 := TWO_BOUNDARIES=true ONE_EDIT_IN_FLIGHT=false
+flow_planned_b1.expect := pass
+
 # flow entry: counterexamples on record
 flow_a0_wrap := REVISION=0 ISN_FIRST=8 ISN_LAST=15
 flow_a0_wrap.expect := data: two different bytes sent at one number
@@ -60,7 +67,7 @@ pipe_no_forward.expect := context: scanner starts from a stale state
 pipe_no_syn_forward := CAPACITY=2 REVERSE_ENTRY=true SYN_FORWARD=false
 pipe_no_syn_forward.expect := context: scanner starts from a stale state
 
-FLOW_RUNS := flow_a0 flow_b1 flow_a0_no_change_term flow_a0_wrap flow_case_a \
+FLOW_RUNS := flow_a0 flow_b1 flow_a0_no_change_term flow_planned_a0 flow_planned_b1 flow_a0_wrap flow_case_a \
   flow_case_a_ack flow_case_b flow_case_b_selective flow_case_c flow_case_d \
   flow_rescan_off flow_resent_edited
 PIPE_RUNS := pipe_three pipe_two_reverse pipe_no_bypass pipe_gap_one pipe_overtake \

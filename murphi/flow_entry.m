@@ -11,6 +11,7 @@ const
   CHANGE_ZERO_TERM: true;
   RESCAN_BEFORE_BOUNDARY: true;
   RESENT_AFTER_BOUNDARY_PLAIN: true;
+  TWO_BOUNDARIES: false;
 
   -- sender behaviour, where the rules are known to fail
   ONE_EDIT_IN_FLIGHT: true;
@@ -88,6 +89,8 @@ var
   boundary: seq_t;
   delta_after: delta_t;
   change: change_t;
+  older_boundary: seq_t;
+  older_change: change_t;
   context: context_t;
   slot_owner: owner_t;
   slot_start: seq_t;
@@ -208,6 +211,19 @@ begin
   return (CHANGE_ZERO_TERM & change = 0) | seq_ge(s, boundary);
 end;
 
+-- Delta of a number that is not after the boundary. With two boundaries a
+-- number before the older one also takes off the older change.
+function delta_before(s: seq_t): -4..4;
+begin
+  -- The runs with one boundary count every such number as a hit.
+  cover "delta: number before the older boundary"
+    !TWO_BOUNDARIES | (older_change != 0 & !seq_ge(s, older_boundary));
+  if TWO_BOUNDARIES & older_change != 0 & !seq_ge(s, older_boundary) then
+    return delta_after - change - older_change;
+  end;
+  return delta_after - change;
+end;
+
 -- checker for the receiver's stream
 function held_offset(): offset_t;
 begin
@@ -318,6 +334,8 @@ begin
   boundary := 0;
   delta_after := 0;
   change := 0;
+  older_change := 0;
+  undefine older_boundary;
   if context = CTX_SLOT then
     free_slot();
   end;
@@ -338,7 +356,7 @@ begin
   if after(s) then
     return seq_add(s, delta_after);
   else
-    return seq_add(s, delta_after - change);
+    return seq_add(s, delta_before(s));
   end;
 end;
 
@@ -442,12 +460,16 @@ begin
   if is_after then
     shift := delta_after;
   else
-    shift := delta_after - change;
+    shift := delta_before(s);
   end;
   if total != 0 then
     if is_after then
       if delta_after + total >= DELTA_MIN & delta_after + total <= DELTA_MAX
          & total >= CHANGE_MIN & total <= CHANGE_MAX then
+        if TWO_BOUNDARIES & change != 0 then
+          older_boundary := boundary;
+          older_change := change;
+        end;
         boundary := seq_add(s, 1);
         delta_after := delta_after + total;
         change := total;
@@ -548,6 +570,13 @@ begin
   before_value := seq_add(a, change - delta_after);
   if (CHANGE_ZERO_TERM & change = 0) | seq_ge(before_value, boundary) then
     return seq_add(a, -delta_after);
+  end;
+  cover "ack: acknowledgment before the older boundary"
+    !TWO_BOUNDARIES | (older_change != 0
+                       & !seq_ge(seq_add(a, change + older_change - delta_after), older_boundary));
+  if TWO_BOUNDARIES & older_change != 0
+     & !seq_ge(seq_add(a, change + older_change - delta_after), older_boundary) then
+    return seq_add(a, change + older_change - delta_after);
   else
     return seq_add(a, change - delta_after);
   end;
@@ -971,6 +1000,8 @@ ruleset first: 0..1 do
         boundary := 0;
         delta_after := 0;
         change := 0;
+        older_change := 0;
+        undefine older_boundary;
         context := CTX_LINE_START;
         slot_owner := OWNER_NONE;
         undefine slot_start;
