@@ -211,10 +211,10 @@ counts them.
      - Cost
      - Risks
    * - Planned entry for retransmissions (specification, Flow entry): a
-       256-bit flow entry with an older boundary and its change and a
-       next-sequence number for each direction, a second read of the entry at
-       the first beat, and the resend rules taken from the flow-entry model.
-       Not implemented in this revision.
+       128-bit half for each direction in a macro of its own, with an older
+       boundary and its change and a next-sequence number, a second read of
+       the own half at the first beat, and the resend rules taken from the
+       flow-entry model. Not implemented in this revision.
      - A resend of the first of two edited segments leaves shifted by the
        second one's change, and so does a stale acknowledgment. A resend after
        its slot aged out goes out raw over its edited first copy, and a line
@@ -222,20 +222,21 @@ counts them.
        Each corrupts the stream after an ordinary loss.
      - SRAM: 131,072 bits more, four more fakeram_256x128 (5,618 um2 of macro
        area, about 11,200 um2 more core at 50% utilization). Cells, estimated
-       from the base netlist: the present entry costs eight flops a bit on its
-       read, bypass and write path (1,024 flops for 128 bits), so the 128 new
-       bits take about 1,000 flops and 500 mux cells, and two more boundary
-       tests (113 cells each), the translation adders, the next-sequence
-       update and the early read with its compares about 800 more, some 2,300
-       in all against a margin of 1,267 under the size limit for every fault
-       of the round. Timing: the older-boundary tests sit on the late read
-       data in finalize stage 2 like the present tests, stage 3 picks among
-       three sequence and acknowledgment values, and the early read's flags
-       are registered before the scanner's first stage.
+       from the base netlist, where the 128-bit entry's read, forward and
+       write path holds 1,024 flops: reading 224 bits (the own half and the
+       other half without next_seq) and writing 128 takes about 290 more flops
+       and 450 more mux cells, and two more boundary tests (113 cells each),
+       the older-boundary and translation adders, the next-sequence update and
+       resend test, and the first-beat read with its two compares about 1,250
+       more, some 2,000 in all against a margin of 1,267 under the size limit
+       for every fault of the round. Timing: the older-boundary tests sit on
+       the late read data in finalize stage 2 like the present tests, stage 3
+       picks among three sequence and acknowledgment values, and the
+       first-beat flags are registered before the scanner's first stage.
      - It does not fit the size limit without savings elsewhere, and the four
-       macros change the SRAM row of a laid-out floorplan. Back-to-back
+       macros lengthen the SRAM row of a laid-out floorplan. Back-to-back
        two-beat segments of flows in one bank need three bank cycles in two
-       (early read, finalize read, next-sequence write), so line rate on them
-       must be shown before the RTL. B1 changes two more boundary selects and
-       the new tests. A segment lost or reordered before the engine is taken
-       as a resend.
+       (first-beat read, finalize read, next-sequence write), so line rate on
+       them must be shown before the RTL. B1 changes two more boundary selects
+       and the new tests. A segment lost or reordered before the engine is
+       taken as a resend.

@@ -261,10 +261,12 @@ the testbench and the proof follow the 128-bit entry above. The flow-entry
 model checks its rules in two runs of its own (Protocol models, Flow-entry
 model).
 
-Each direction gets a 128-bit half, so the entry grows to 256 bits and the flow
-table to eight macros, two side by side in each bank, read and written
-together. The half keeps the newest boundary as it is now, and adds the edit
-before it and the end of the last new segment.
+Each direction gets a 128-bit half in a macro of its own, so the flow table
+grows to eight macros, one for each direction in each bank at the same row. The
+half keeps the newest boundary as it is now, and adds the edit before it and
+the end of the last new segment. A finalize reads its own half and the other
+direction's half without next_seq, and writes its own half only, except that a
+SYN without ACK clears both.
 
 .. list-table::
    :header-rows: 1
@@ -287,9 +289,12 @@ before it and the end of the last new segment.
    * - 31 to 12
      - older_gap
      - boundary minus the older boundary
-   * - 11 to 0
+   * - 11 to 1
      - older_change
      - signed byte change of the segment at the older boundary
+   * - 0
+     - seen
+     - next_seq holds the end of a new segment
 
 A sequence number takes ``delta_after`` after the boundary,
 ``delta_after - change`` between the older boundary and the boundary, and
@@ -300,22 +305,22 @@ direction with the delta before that boundary, as it is now at the one
 boundary.
 
 A segment whose sequence number is before ``next_seq`` is a resend, and any
-other segment is new.
+other segment is new. While ``seen`` is clear every segment is new.
 
-* A new segment sets ``next_seq`` to the end of its own payload. When its
-  length changes and it is after the boundary, the boundary and its change
-  become the older ones (``older_gap`` is the new boundary minus the old one,
-  and ``older_change`` is set to 0 when the gap does not fit in 20 bits), and
-  boundary, delta_after and change are written as now.
+* A new segment with payload sets ``next_seq`` to the end of its own payload
+  and sets ``seen``. When its length changes and it is after the boundary, the
+  boundary and its change become the older ones (``older_gap`` is the new
+  boundary minus the old one, and ``older_change`` is set to 0 when the gap
+  does not fit in 20 bits), and boundary, delta_after and change are written
+  as now.
 * A resend before the boundary is scanned from a line start, and it is edited
   and trimmed as a new segment would be, but leaves the entry as it was.
 * A resend after the boundary went out unedited the first time. It is neither
   edited nor trimmed, and it leaves the entry as it was.
-* A SYN without ACK clears the half and sets ``next_seq`` one above its own
-  sequence number.
+* A SYN without ACK clears both halves, ``seen`` included.
 
 The scanner needs both tests before it starts. The flow unit therefore also
-reads the entry at the segment's first beat and hands the scanner two flags,
+reads the segment's own half at its first beat and hands the scanner two flags,
 resend and before the boundary, with the carry lookup. That read misses the
 writes of segments still between the scanner and the finalize, so a copy that
 arrives before its first copy has been finalized is taken as new, which a
