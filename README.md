@@ -136,6 +136,12 @@ Open (each with its figure in signoff/pending or below):
   applies to this RTL, and the layout patch needs A0's final database;
 - the timing ECO is off, and `make signoff` has not run as one command;
   the record check needs such a whole run (`--record`);
+- retransmissions after an edit are still mistranslated (the specification's
+  Known weaknesses): the planned flow entry with two boundaries and a
+  next-sequence number a direction (specification, Flow entry) passes the
+  flow-entry model's two runs of it but is not built, because it needs four
+  more flow-table macros and an estimated 2,000 cells against a size margin
+  of 1,267;
 - weaknesses that doc/verification.rst lists: field lines shorter than 13
   bytes lose fields in the scanner's lanes, which keep the first and last
   trigger and field end of each beat (probes only, no case, because each
