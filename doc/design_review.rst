@@ -197,8 +197,9 @@ Formal models
 Architecture changes
 --------------------
 
-A change of the architecture after the first layout is written here before its
-RTL, with its reason, its cost and its risks, and goes through the same review.
+A change of the architecture after the first layout is written here with its
+reason, its cost and its risks, and gets the same review as the plan before
+its RTL is written.
 Cell counts are synthesized cells without buffers and ties, as the size check
 counts them.
 
