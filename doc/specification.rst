@@ -348,8 +348,9 @@ a 19-byte one that becomes 22, the planned entry gives these outputs:
 The planned entry leaves these cases open. A third edited segment of one
 direction merges the two oldest boundaries, so a resend from before the oldest
 of three edits still in flight takes the wrong delta. A carried line whose
-edited copy is lost and whose first segment is resent alone still goes out
-raw at its second lone resend. A resend before the boundary whose first copy
+edited copy is lost still goes out raw when its segments are resent one at a
+time, at the first segment's second lone resend or at the second segment
+resent alone. A resend before the boundary whose first copy
 went out unedited only because its binding failed is edited this time. A
 segment that reaches the engine after a later segment of its direction (lost
 or reordered before the engine) is taken as a resend.
