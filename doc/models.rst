@@ -14,7 +14,7 @@ with one named error, and the target fails on any other outcome, on a time-out
 or when rumur is missing. It is not part of CI.
 
 Every figure below comes from one ``make -C murphi model`` run with rumur
-2025.02.02 on two threads. The run took 5 min 2 s in all, generation and
+2025.02.02 on two threads. The run took 5 min 53 s in all, generation and
 compilation included.
 
 Flow-entry model
@@ -87,8 +87,8 @@ late SYN-ACK after an edit, a reset and a full close.
 Besides the rules of the specification, the model applies two rules that its
 counterexamples call for (see below). A segment at or before the boundary is
 scanned from a line start. A resent segment that lies after the boundary passes
-unedited and untrimmed, which needs the sequence number after the last new
-segment of each direction. The main runs exclude the two known weaknesses:
+unedited and untrimmed, which needs the sequence number after the last byte
+that went out in each direction. The main runs exclude the two known weaknesses:
 the client sends no segment that ends a field line while an edited line is
 unacknowledged (case a), and after a splice it resends the carried line only
 whole (case b).
@@ -175,29 +175,30 @@ states explored before it vary from run to run.
 ========================  =======  ==========  ==========  =======
 Run                       Outcome  States      Rules       Seconds
 ========================  =======  ==========  ==========  =======
-flow_a0                   pass     519,072     3,605,496   7.1
-flow_b1                   pass     1,384,192   9,614,656   19.7
-flow_a0_no_change_term    pass     519,072     3,605,496   7.3
-flow_planned_a0           pass     1,262,064   9,129,624   21.1
-flow_planned_b1           pass     3,365,504   24,345,664  61.1
-flow_a0_wrap              error    2,647       7,109       0.0
-flow_case_a               error    163,171     521,709     0.7
-flow_case_a_ack           error    38,818      121,091     0.2
-flow_case_b               error    299,307     1,238,132   1.2
-flow_case_b_selective     error    159,338     607,721     0.7
-flow_case_c               error    38,195      119,074     0.1
-flow_case_d               error    1,454       3,452       0.0
-flow_rescan_off           error    19,871      62,916      0.1
-flow_resent_edited        error    113,798     396,485     0.4
-pipe_three                pass     4,654,316   16,070,880  82.2
-pipe_two_reverse          pass     746,096     1,987,220   22.6
-pipe_no_bypass            error    805         1,412       0.0
-pipe_gap_one              error    7,483       15,129      0.1
-pipe_overtake             error    9,073       19,034      0.1
-pipe_no_capture_merge     error    5,289       10,099      0.1
-pipe_no_merge             error    4,389       8,482       0.0
-pipe_no_forward           error    2,697       5,191       0.0
-pipe_no_syn_forward       error    34,713      73,208      0.3
+flow_a0                   pass     527,664     3,660,936   8.5
+flow_b1                   pass     1,407,104   9,762,496   23.2
+flow_a0_no_change_term    pass     527,664     3,660,936   7.9
+flow_planned_a0           pass     1,268,256   9,169,368   22.3
+flow_planned_b1           pass     3,382,016   24,451,648  65.6
+flow_a0_wrap              error    2,538       6,781       0.0
+flow_case_a               error    153,763     488,874     0.6
+flow_case_a_ack           error    39,106      121,984     0.2
+flow_case_b               error    297,005     1,225,365   1.3
+flow_case_b_selective     error    169,392     650,949     0.8
+flow_case_c               error    39,937      124,460     0.2
+flow_case_d               error    1,831       4,542       0.0
+flow_rescan_off           error    19,067      60,217      0.1
+flow_resent_edited        error    112,198     390,637     0.5
+flow_resend_keeps_next    error    582,370     2,681,539   3.2
+pipe_three                pass     4,654,316   16,070,880  88.5
+pipe_two_reverse          pass     746,096     1,987,220   25.6
+pipe_no_bypass            error    359         564         0.0
+pipe_gap_one              error    8,423       17,121      0.1
+pipe_overtake             error    437         689         0.0
+pipe_no_capture_merge     error    2,544       4,615       0.0
+pipe_no_merge             error    4,401       8,335       0.1
+pipe_no_forward           error    2,499       5,234       0.0
+pipe_no_syn_forward       error    109,372     265,267     1.1
 ========================  =======  ==========  ==========  =======
 
 The ``pipe_no_*``, ``pipe_gap_one`` and ``pipe_overtake`` runs each take one
@@ -292,6 +293,17 @@ untrimmed. The engine must keep that sequence number for each direction, which
 the 128-bit flow entry has no room for. The main runs apply the rule. Without
 the storage, the specification must list this as a third weakness.
 
+Resend that sends new bytes (``flow_resend_keeps_next``). The next sequence
+number counts only the bytes that went out, so that a segment which starts at
+a held tail's start is new and can be edited whole. Then a resend must move
+the number too. The first line grows to three bytes at 2-4 (boundary 3, delta
+1), and the second segment goes out as byte 2 at 5 with byte 3 held, so the
+number is 5. The client resends the second segment, which lies after the
+boundary and passes raw, and its byte 3 goes out at 6 for the first time. If
+the number stays at 5, the carried line resent from byte 3 is taken as new and
+rewritten over that raw byte. The rule taken from this is that every segment
+moves the number to the end of the bytes it sends when that lies past it.
+
 SYN and the other direction (``pipe_no_syn_forward``). A segment of flow 8,
 direction 1 sets its context entry. A SYN of flow 8 follows, and a direction 1
 segment of flow 8 starts two cycles after the SYN's last beat. Its read comes
@@ -323,7 +335,9 @@ The rules did not settle the following, and the models apply them:
    ``change = 0`` term as the sequence test.
 #. A segment at or before the boundary is scanned from a line start.
 #. A resent segment after the boundary passes unedited and untrimmed, which
-   needs the next sequence number of each direction.
+   needs the next sequence number of each direction. That number is the end
+   of every byte that has gone out: a trimmed segment's bytes end where its
+   tail starts, and a resend that sends bytes past the number moves it.
 #. Overflow is tested on the new delta_after (20 bits) and on the change
    (12 bits). A segment that would overflow either passes unedited and is
    counted.

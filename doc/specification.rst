@@ -264,7 +264,7 @@ model).
 Each direction gets a 128-bit half in a macro of its own, so the flow table
 grows to eight macros, one for each direction in each bank at the same row. The
 half keeps the newest boundary as it is now, and adds the edit before it and
-the end of the last new segment. A finalize reads its own half and the other
+the end of the bytes that have gone out. A finalize reads its own half and the other
 direction's half without next_seq, and writes its own half only, except that a
 SYN without ACK clears both.
 
@@ -276,7 +276,7 @@ SYN without ACK clears both.
      - Meaning
    * - 127 to 96
      - next_seq
-     - sequence number after the last new segment of this direction
+     - sequence number after the last byte of this direction that went out
    * - 95 to 64
      - boundary
      - first sequence number that takes the delta after
@@ -294,7 +294,7 @@ SYN without ACK clears both.
      - signed byte change of the segment at the older boundary
    * - 0
      - seen
-     - next_seq holds the end of a new segment
+     - next_seq holds a value
 
 A sequence number takes ``delta_after`` after the boundary,
 ``delta_after - change`` between the older boundary and the boundary, and
@@ -307,16 +307,21 @@ boundary.
 A segment whose sequence number is before ``next_seq`` is a resend, and any
 other segment is new. While ``seen`` is clear every segment is new.
 
-* A new segment with payload sets ``next_seq`` to the end of its own payload
-  and sets ``seen``. When its length changes and it is after the boundary, the
+* A segment that sends a byte past ``next_seq`` moves it to the end of the
+  bytes that it sends and sets ``seen``. A trimmed segment's bytes end where
+  its tail starts, so a segment that starts there is new, while a resend that
+  sends a held or dropped tail's bytes raw moves ``next_seq`` past them.
+* When a new segment's length changes and it is after the boundary, the
   boundary and its change become the older ones (``older_gap`` is the new
   boundary minus the old one, and ``older_change`` is set to 0 when the gap
   does not fit in 20 bits), and boundary, delta_after and change are written
   as now.
 * A resend before the boundary is scanned from a line start, and it is edited
-  and trimmed as a new segment would be, but leaves the entry as it was.
+  and trimmed as a new segment would be, but leaves the entry as it was apart
+  from ``next_seq``.
 * A resend after the boundary went out unedited the first time. It is neither
-  edited nor trimmed, and it leaves the entry as it was.
+  edited nor trimmed, its fields get no binding request and are not counted,
+  and it leaves the entry as it was apart from ``next_seq``.
 * A SYN without ACK clears both halves, ``seen`` included.
 
 The scanner needs both tests before it starts. The flow unit therefore also

@@ -44,6 +44,8 @@ flow_rescan_off := RESCAN_BEFORE_BOUNDARY=false
 flow_rescan_off.expect := data: two different bytes sent at one number
 flow_resent_edited := RESENT_AFTER_BOUNDARY_PLAIN=false
 flow_resent_edited.expect := data: two different bytes sent at one number
+flow_resend_keeps_next := RESEND_MOVES_NEXT_SEQ=false
+flow_resend_keeps_next.expect := data: two different bytes sent at one number
 
 # pipeline: main runs
 pipe_three :=
@@ -69,7 +71,7 @@ pipe_no_syn_forward.expect := context: scanner starts from a stale state
 
 FLOW_RUNS := flow_a0 flow_b1 flow_a0_no_change_term flow_planned_a0 flow_planned_b1 flow_a0_wrap flow_case_a \
   flow_case_a_ack flow_case_b flow_case_b_selective flow_case_c flow_case_d \
-  flow_rescan_off flow_resent_edited
+  flow_rescan_off flow_resent_edited flow_resend_keeps_next
 PIPE_RUNS := pipe_three pipe_two_reverse pipe_no_bypass pipe_gap_one pipe_overtake \
   pipe_no_capture_merge pipe_no_merge pipe_no_forward pipe_no_syn_forward
 

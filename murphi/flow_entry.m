@@ -12,6 +12,7 @@ const
   RESCAN_BEFORE_BOUNDARY: true;
   RESENT_AFTER_BOUNDARY_PLAIN: true;
   TWO_BOUNDARIES: false;
+  RESEND_MOVES_NEXT_SEQ: true;
 
   -- sender behaviour, where the rules are known to fail
   ONE_EDIT_IN_FLIGHT: true;
@@ -530,8 +531,17 @@ begin
     end;
   end;
 
-  if RESENT_AFTER_BOUNDARY_PLAIN & !resent then
-    next_seq := seq_of(payload_end);
+  -- next_seq is the end of every byte that went out, so a held tail is not
+  -- taken as sent, and a resend that sends a byte for the first time moves it
+  if RESENT_AFTER_BOUNDARY_PLAIN then
+    if trim then
+      t := seq_of(trim_at);
+    else
+      t := seq_of(payload_end);
+    end;
+    if !resent | (RESEND_MOVES_NEXT_SEQ & !serial_ge(next_seq, t)) then
+      next_seq := t;
+    end;
   end;
 
   -- context entry
