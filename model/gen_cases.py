@@ -28,6 +28,7 @@ RESET_CLK, RESET_APB, RESET_BOTH = 1, 2, 3
 ID, STATUS, BIND_TIMEOUT, CARRY_AGE = 0x000, 0x004, 0x008, 0x00C
 SEGMENTS = 0x040
 FIELDS_UNCHANGED = 0x048
+FIELDS_OVER_LIMIT = 0x04C
 SIP_UNSUPPORTED = 0x06C
 
 # Cycles from the CARRY_AGE write to the SYN burst of the carry run. The slots written in the first age
@@ -70,6 +71,7 @@ class Case:
         self.groups = {}
         self.compress = compress
         self.cycles = 2000
+        stream_ends.clear()
 
     # commands
 
@@ -156,9 +158,9 @@ class Case:
     def mark(self, which):
         self.stim += [(OP_MARK << 24) | which]
 
-    def rate(self, enable):
-        """Between rate(True) and rate(False) the source offers a beat every cycle and none may be held."""
-        self.stim += [(OP_RATE << 24) | int(enable)]
+    def rate(self, enable, held=0):
+        """Between rate(True) and rate(False) the source offers a beat every cycle and at most held are held."""
+        self.stim += [(OP_RATE << 24) | (held << 1) | int(enable)]
 
     def anchor(self):
         """Notes the cycle in which the source gets here, for wait_anchor."""
@@ -265,11 +267,16 @@ def strip(data):
 
 # traffic builders
 
+# Sequence numbers reached on each flow in the current run. A flow taken up again by a new connection
+# continues its stream, because numbers below the last new segment's end are a resend to the engine.
+stream_ends = {}
+
+
 class Connection:
-    def __init__(self, flow, proto=FTP, seq=(1000, 700000)):
+    def __init__(self, flow, proto=FTP, seq=None):
         self.flow = flow
         self.proto = proto
-        self.next = list(seq)
+        self.next = list(stream_ends.get(flow, (1000, 700000)) if seq is None else seq)
 
     def segment(self, direction, payload, flags=ACK, seq=None, ack=None, options=b"", error=0,
                 advance=True):
@@ -278,6 +285,7 @@ class Connection:
         header = tcp_header(self.flow, direction, seq, ack, payload, flags, options, error)
         if advance:
             self.next[direction] = (seq + len(payload) + (1 if flags & (SYN | FIN) else 0)) & MASK32
+            stream_ends.setdefault(self.flow, [1000, 700000])[direction] = self.next[direction]
         return Segment(self.flow, direction, self.proto, header + payload)
 
 
@@ -534,10 +542,49 @@ def run_workload():
         message = sip_message(b"INVITE sip:bob@example.com SIP/2.0",
                               invite_headers(b"10.%d.5.2:5060" % group, b"10.%d.5.3:5062" % group), body)
         case.send(sip.segment(0, message))
+
+    # Field lines that stay within the P limit at line rate. A single held cycle takes the figure below 16.
+    sustained_fields(case, random.Random(111), range(940, 956), 30, 60, 0.0)
     case.mark(2)
     case.cfg(CFG_MEASURE, 1)
     case.regs()
     return case
+
+
+def sustained_fields(case, rng, flows, shortest, longest, carry_share):
+    """550 FTP segments of 60 to 570 bytes, each field line followed by a NOOP line of letters."""
+    # The NAT answers in one cycle with the address and port that it was asked, so no segment changes length.
+    # Half the segments hold PORT lines only, the others every FTP kind.
+    connections = {flow: Connection(flow) for flow in flows}
+    rests = {}
+    for index in range(550):
+        flow = rng.choice(flows)
+        direction = rng.randint(0, 1)
+        kinds = (PORT,) if index % 2 else (PORT, EPRT, PASV, EPSV)
+        target = rng.randint(60, 570)
+        payload = rests.pop((flow, direction), b"")
+        while len(payload) < target:
+            kind = rng.choice(kinds)
+            address = ip("10.%d.%d.%d" % (flow & 255, rng.randint(0, 255), rng.randint(1, 254)))
+            port = rng.randint(1024, 65535)
+            line = {PORT: port_line, EPRT: eprt_line, PASV: pasv_line}.get(kind)
+            line = line(address, port) if line else epsv_line(port)
+            key_address = 0 if kind == EPSV else address
+            case.nat.offer((flow, direction, kind, key_address, port), address=key_address, port=port, latency=1)
+            letters = bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(rng.randint(shortest, longest)))
+            payload += line + b"NOOP " + letters + b"\r\n"
+        if rng.random() < carry_share:
+            address = ip("10.%d.%d.%d" % (flow & 255, rng.randint(0, 255), rng.randint(1, 254)))
+            port = rng.randint(1024, 65535)
+            case.nat.offer((flow, direction, PORT, address, port), address=address, port=port, latency=1)
+            line = port_line(address, port)
+            split = rng.randint(1, len(line) - 1)
+            payload += line[:split]
+            rests[(flow, direction)] = line[split:]
+        case.send(connections[flow].segment(direction, payload))
+        assert len(case.engine.egress[-1].data) == len(payload) + 20 or carry_share
+    for (flow, direction), rest in sorted(rests.items()):
+        case.send(connections[flow].segment(direction, rest + b"NOOP\r\n"))
 
 
 def run_ftp():
@@ -672,6 +719,22 @@ def run_ftp():
             case.send(flow.segment(0, filler(11 + 3 * copy, rng) + port_line(address, port) + filler(10, rng)))
     case.regs()
     return case
+
+
+def short_field_lines(case):
+    """A PORT line whose LF falls in the last beat with two empty PORT lines, which must not stop the engine."""
+    # The PORT line's CR falls at lanes 0 to 2 of a beat. Last, the PORT line's LF and both empty lines fall
+    # in the last beat, behind an EPRT line, and two segments without fields follow. Each segment with
+    # fields here would let the one before it go on, so this one must come last.
+    for lane in range(3):
+        line = port_line(ip("1.2.3.%d" % (lane + 5)), 0x506)
+        payload = b"j" * (10 + lane) + b"\r\n" + line + b"PORT \r\n" * 2
+        assert (20 + 12 + lane + line.index(b"\r")) % 16 == lane
+        case.send(Connection(1015 + lane).segment(0, payload))
+    payload = b"jjjjj\r\n" + eprt_line(ip("1.2.3.4"), 5) + port_line(ip("1.2.3.4"), 0x506) + b"PORT \r\n" * 2
+    case.send(Connection(1020, seq=(100, 700000)).segment(0, payload))
+    case.send(Connection(1021).segment(0, b"NOOP plain line here\r\n"))
+    case.send(Connection(1022, SIP).segment(0, b"SIP/2.0 200 OK\r\nContent-Length: 0\r\n\r\n"))
 
 
 def run_sip():
@@ -826,8 +889,47 @@ def run_sip():
     content_length_cases(case, rng)
     malformed_length_cases(case, rng)
     three_ends_in_beat(case)
+    later_messages(case, rng)
+
+    # A Via field that ends in a beat with a Contact field and the Content-Length, all short
+    message = (b"SIP/2.0 180 Ringing\r\nm: <sip:alice@255.7.0.56>\r\n"
+               b"Via: SIP/2.0/UDP 255.4.3.115;received=1.2.3.4\r\nl: 6\r\n\r\nl: 5\r\n")
+    case.send(Connection(347, SIP).segment(1, message))
+
+    # Twelve empty PORT lines are twelve fields, all of which fail to parse or pass the limit.
+    case.send(Connection(348).segment(0, b"x" * 12 + b"\r\n" + b"PORT \r\n" * 12))
+    case.regs()
+    short_field_lines(case)
     case.regs()
     return case
+
+
+def later_messages(case, rng):
+    """A second message behind a complete first one in a segment, which must pass unchanged."""
+    # The first body is 23 to 200 bytes long, and only its c= field changes, by five bytes. Flow 300 sends
+    # a 23-byte Content-Length over a 24-byte body, whose end falls before the last LF.
+    second = sip_message(b"INVITE sip:b@x SIP/2.0", [], b"v=0\r\nc=IN IP4 10.0.0.2\r\nm=audio 4000 RTP/AVP 0\r\n",
+                         length=46)
+    for index, (flow, length) in enumerate(((300, 23), (340, 5), (341, 40), (342, 64), (343, 100), (344, 200))):
+        address = "10.0.%d.1" % (index * 40)
+        case.nat.set((flow, 1, SDP_C, ip(address), 0), address=ip("192.168.%d.100" % (index * 40)), latency=1)
+        body = b"v=0\r\nc=IN IP4 " + address.encode() + b"\r\n"
+        if length < 23:
+            body = body[:5] + sdp_filler(length - 5, rng)
+        elif length > 24:
+            body += sdp_filler(length - len(body), rng)
+        first = sip_message(b"SIP/2.0 200 OK", [], body, length=length)
+        case.send(Connection(flow, SIP).segment(1, first + second))
+
+    # Lines of a later message that would be fields in another part of a message: Via and Contact in its
+    # body, c= and m= in its headers
+    first = sip_message(b"SIP/2.0 200 OK", [], length=b"0")
+    body = b"v=0\r\nVia: SIP/2.0/UDP 1.2.3.4\r\nContact: <sip:x@5.6.7.8>\r\n"
+    later = sip_message(b"INVITE sip:b@x SIP/2.0", [], body)
+    case.send(Connection(345, SIP).segment(0, b"SIP/2.0 200 OK\r\n\r\n" + later))
+    later = sip_message(b"INVITE sip:b@x SIP/2.0", [b"c=IN IP4 1.2.3.4", b"m=audio 4000 RTP/AVP 0"])
+    case.send(Connection(346, SIP).segment(0, first + later))
+    sip_counters(case)
 
 
 def three_ends_in_beat(case):
@@ -1208,7 +1310,81 @@ def run_carry():
     syn_train(case, rng)
     owner_checks_in_sweep(case, rng, SYN_SWEEP_WAIT, 860)
     owner_checks_in_sweep(case, rng, SYN_SWEEP_WAIT + 1, 920)
+
+    # The workload's sustained field traffic with longer filler lines and carries, in a back-to-back window
+    # in which a trim may cost one ingress cycle and a take four
+    trims, takes = case.engine.trims, case.engine.takes
+    window = len(case.stim)
+    case.rate(True)
+    sustained_fields(case, random.Random(112), range(1000, 1016), 100, 200, 0.3)
+    case.stim[window] |= (case.engine.trims - trims + 4 * (case.engine.takes - takes)) << 1
+    case.rate(False)
+    case.regs()
+
+    # Cases whose pinhole messages all come before those of the cases behind them
+    tails_behind_empty_segments(case)
+    mismatch_drops(case)
+    tails_trimmed_again(case)
     return case
+
+
+def tails_behind_empty_segments(case):
+    """A tail taken behind a segment without payload of its flow, with another flow's trim in between."""
+    # The checksum of the segment that takes the tail must use that tail's own sums and not those of the
+    # latest trim. Flow 240 sends its segments back to back, flow 241 lets each leave first, and flows 242
+    # and 243 put a bare FIN and a bare RST in front of the tail's taker.
+    for flow, other, flags, alone in ((240, 995, ACK, False), (241, 996, ACK, True), (242, 997, ACK | FIN, False),
+                                      (243, 998, ACK | RST, False)):
+        connection = Connection(flow)
+        segments = [connection.segment(0, b"NOOP\r\n229 Entering Ext"),
+                    Connection(other).segment(0, b"NOOP\r\nPORT 1,2,3"),
+                    connection.segment(0, b"", flags=flags, advance=False),
+                    connection.segment(0, b"ended Passive Mode (|||000|)\r\n229 (|||65535|)\r\n")]
+        for segment in segments:
+            case.send(segment)
+            if alone:
+                case.drain()
+    case.regs()
+
+
+def tails_trimmed_again(case):
+    """Segments that take a tail and end inside the same undecided line, so they are trimmed again."""
+    # Flow 991 waits for each segment to leave, flow 992 sends the same back to back, and flow 993 carries
+    # a PORT line through four segments. On flow 994 the line would leave a 68-byte tail, so the second
+    # segment passes whole and the rest of the line is not a field.
+    pieces = {991: (b"NOOP\r\n227 E", b"nter", b"ing Passive Mode (1,2,3,4,5,6).\r\n"),
+              992: (b"NOOP\r\n227 E", b"nter", b"ing Passive Mode (1,2,3,4,5,6).\r\n"),
+              993: (b"NOOP\r\nPO", b"RT 1,", b"2,3,4,", b"5,6\r\nNOOP\r\n"),
+              994: (b"NOOP\r\n227 E", b"ntering" + b"x" * 56, b"(1,2,3,4,5,6).\r\n")}
+    for flow, parts in pieces.items():
+        connection = Connection(flow)
+        for part in parts:
+            case.send(connection.segment(0, part))
+            if flow == 991:
+                case.drain()
+    case.regs()
+
+
+def mismatch_drops(case):
+    """Segments that drop a held tail for a sequence mismatch and hold a field on their first line."""
+    # The second segment's sequence number is 4,000 past the first one's. Flow 980 sends it right behind
+    # the trimmed segment, the other flows after 1 to 40 idle cycles or once the first has left. Flow 990
+    # resends from the trimmed line's start, which is where the receiver's acknowledgment stands.
+    spacings = [(980, 0, None), (981, 0, 0), (982, 0, 1), (983, 1, 3), (984, 0, 7), (985, 0, 15), (986, 1, 39),
+                (987, 0, "drain"), (990, 0, "resend")]
+    for flow, direction, spacing in spacings:
+        connection = Connection(flow)
+        first = connection.next[direction]
+        case.send(connection.segment(direction, b"NOOP\r\nPORT 1,2"))
+        if spacing == "drain":
+            case.drain()
+        elif spacing == "resend":
+            case.send(connection.segment(direction, b"PORT 1,2,3,4,5,6\r\n", seq=first + 6))
+            continue
+        elif spacing is not None:
+            case.wait(spacing)
+        case.send(connection.segment(direction, b"PORT 5,6,7,8,9,10\r\n", seq=first + 4000))
+    case.regs()
 
 
 def run_seqmap():
@@ -1309,18 +1485,75 @@ def run_seqmap():
     case.send(flow.segment(0, grow_payload))
 
     # One more field leaves delta_after less than a ramp segment's growth below the limit, so the next
-    # ramp segment overflows and leaves unedited. A copy of the second ramp segment is then resent below
-    # the boundary. The rules leave the entry alone for it, so no overflow is tested, and it is rewritten
-    # with the delta before the boundary although that delta plus its growth is past 20 bits. A
-    # shrinking segment after the boundary fits again.
+    # ramp segment overflows and leaves unedited. A shrinking segment after the boundary fits again. A copy
+    # of the second ramp segment is then resent below both boundaries. The rules leave the entry alone for
+    # it, so no overflow is tested, and it is rewritten with the delta before the older boundary (524,256)
+    # although that delta plus its growth is past 20 bits.
     case.send(flow.segment(0, port_line(ip("1.1.1.1"), 0x101) + filler(10, rng)))
     assert case.engine.entry(32)[0].delta_after == ramp_end + 12
     case.send(flow.segment(0, ramp_payload))
     assert case.engine.count["DELTA_OVERFLOWS"] == 1
-    case.send(Segment(32, 0, FTP, resent.data))
     case.send(flow.segment(0, port_line(ip("255.255.255.254"), 0xFFFF) * FIELD_LIMIT))
+    assert case.engine.entry(32)[0].delta(seq_of(resent.data)) + step > delta_max
+    case.send(Segment(32, 0, FTP, resent.data))
     case.regs()
+    resends_after_edits(case)
     return case
+
+
+def resends_after_edits(case):
+    """Resends and acknowledgments that meet an older edit of their flow, with the client in direction 0."""
+    # A 19-byte PORT line becomes 22 bytes and a 26-byte one 22, and the NAT answers at once.
+    def field(flow, index, long):
+        address, port = (ip("192.168.100.%d" % (200 + index)), 0x401) if long else (ip("10.1.1.%d" % index), 0x401)
+        new_address = ip("10.20.30.%d" % (40 + index)) if long else ip("100.100.1.%d" % index)
+        case.nat.set((flow, 0, PORT, address, port), address=new_address, port=port, latency=1)
+        line = port_line(address, port)
+        assert len(line) == (26 if long else 19)
+        return line
+
+    # Stale boundary: S1 and S2 grow by 3 each, and S1 resent takes the delta before S1, not before S2.
+    flow = Connection(60, seq=(1001, 5001))
+    first = flow.segment(0, field(60, 1, False))
+    case.send(first)
+    case.send(flow.segment(0, field(60, 2, False)))
+    case.send(Segment(60, 0, FTP, first.data))
+
+    # Stale acknowledgment: S1 and S2 shrink by 4 each, and server acknowledgments of 1001 and 1023
+    flow = Connection(61, seq=(1001, 5001))
+    case.send(flow.segment(0, field(61, 1, True)))
+    case.send(flow.segment(0, field(61, 2, True)))
+    case.send(flow.segment(1, b"", ack=1001, advance=False))
+    case.send(flow.segment(1, b"", ack=1023, advance=False))
+
+    # Rescan and late edit: S1 shrinks by 4, and S2 ends with the first 10 bytes of a PORT line, which age
+    # out of their carry slot. On flow 62 S1 is resent, which must come out as its first copy did. On flow
+    # 63 the rest of the line goes out raw, and S2 and S3 resent must go out raw too and leave the entry
+    # alone, which the segment after them shows.
+    case.apb_write(CARRY_AGE, 1)
+    held = {}
+    for flow_index in (62, 63):
+        flow = Connection(flow_index, seq=(1001, 5001))
+        address = ip("192.168.100.%d" % (150 + flow_index))
+        case.nat.set((flow_index, 0, PORT, address, 0x402), address=ip("10.20.30.%d" % flow_index), latency=1)
+        line = port_line(address, 0x402)
+        s1 = flow.segment(0, field(flow_index, 1, True))
+        s2 = flow.segment(0, b"NOOP\r\n" + line[:10])
+        case.send(s1)
+        case.send(s2)
+        held[flow_index] = (flow, s1, s2, line[10:])
+    case.wait(300)
+    case.engine.age_out()
+    flow, s1, s2, rest = held[62]
+    case.send(Segment(62, 0, FTP, s1.data))
+    flow, s1, s2, rest = held[63]
+    s3 = flow.segment(0, rest)
+    case.send(s3)
+    case.send(Segment(63, 0, FTP, s2.data))
+    case.send(Segment(63, 0, FTP, s3.data))
+    case.send(flow.segment(0, b"NOOP\r\n"))
+    case.apb_write(CARRY_AGE, 0x100)
+    case.regs()
 
 
 def run_bind():
@@ -1580,6 +1813,15 @@ def run_dense():
     case.rate(False)
     for (flow, direction), payload in carried.items():
         case.send(flows[flow - 96].segment(direction, payload))
+    case.regs()
+
+    # One-beat malformed segments in consecutive cycles into an empty engine, each to leave once. The
+    # second one's finalize comes in the cycle in which the first leaves the queue.
+    case.send(Segment(600, 0, SIP, b"\x5a"))
+    case.send(Segment(601, 1, FTP, b"\xa5"))
+    case.drain()
+    for flow, length in ((602, 1), (603, 8), (604, 16)):
+        case.send(Segment(flow, flow % 2, FTP, bytes(range(0x30, 0x30 + length))))
     case.regs()
     return case
 
