@@ -473,9 +473,12 @@ take the following behaviour. Each is exercised by the run named.
        moved-back sequence number for the boundary test and for the new
        boundary
      - carry, workload
-   * - State after a slot is dropped and the next segment does not take it
+   * - A segment whose context points at a slot that aged out, or that
+       another flow has taken since
      - That segment starts mid-line, so its first line is never a field. The
-       cases keep its first line free of keywords and end it at a line end
+       cases keep its first line free of keywords and end it at a line end. A
+       segment that drops its slot for a sequence mismatch starts at a line
+       start instead, as the specification's rules from the formal models give
      - carry
    * - A FIN or RST with payload that drops a held tail
      - Its payload is scanned as the rest of the dropped line. The cases end

@@ -25,6 +25,7 @@ module alg_carry
   output logic              look_load,
   output logic              look_owned,
   output logic              look_seq_hit,
+  output logic              look_seq_hit_next,
   output logic              look_live,
   output logic [SLOT_W-1:0] look_slot_kept,
 
@@ -516,10 +517,15 @@ module alg_carry
     key_seq_q <= look_seq;
   end
 
+  logic seq_hit_now;
+
+  assign seq_hit_now = record_next[FLOW_W+32:FLOW_W+1] == key_seq;
+  assign look_seq_hit_next = look_load ? seq_hit_now : look_seq_hit;
+
   always_ff @(posedge kept_clk) begin
     look_record <= record_next;
     look_owned <= record_next[FLOW_W:0] == key_owner;
-    look_seq_hit <= record_next[FLOW_W+32:FLOW_W+1] == key_seq;
+    look_seq_hit <= seq_hit_now;
   end
 
   function automatic logic hits(input logic [SLOT_W-1:0] slot, input logic a, input logic [SLOT_W-1:0] a_slot,

@@ -323,6 +323,7 @@ module alg_scan
   logic [SLOT_W-1:0] look_slot;
   logic              look_owned;
   logic              look_seq_hit;
+  logic              look_seq_hit_next;
   logic [31:0]       look_seq;
   carry_rec_t        look_rec;
   logic [255:0]      look_next;
@@ -573,6 +574,7 @@ module alg_scan
   logic        init_sel_p;
   logic        init_sel_look;
   logic        init_cancel;
+  logic        init_fresh;
   logic [1:0]  init_opk;
   logic        init_bar;
   logic        init_kw;
@@ -603,6 +605,7 @@ module alg_scan
     .look_wait     (look_init.wait_on),
     .look_prefix   (look_init.prefix),
     .init_cancel   (init_cancel),
+    .init_fresh    (init_fresh),
     .init_opk      (init_opk),
     .init_bar      (init_bar),
     .init_kw       (init_kw),
@@ -744,10 +747,20 @@ module alg_scan
   // The lanes read it only at the first payload beat, so it is not zeroed
   // elsewhere, and the lookup's side of the select is decoded a stage early.
   line_init_t src_init;
+  logic       init_from_p;
   logic       init_from_look;
+  logic       init_miss_p;
+  logic       init_miss_look;
+  logic       p_hit_next;
 
+  // A segment whose sequence number misses its slot's tail end starts a line
+  // at its first payload byte (init_fresh) and takes none of the carried
+  // state. Both sequence compares are taken as stage B loads, so that the
+  // lanes see flops: the lookup's from the record as it loads, and the
+  // predecessor's from the end that it may write in this cycle (p_hit_next).
   always_ff @(posedge bb_clk) begin
-    init_from_look <= ~a_bypass & a_ctx[7];
+    init_from_p <= a_bypass & p_hit_next;
+    init_from_look <= ~a_bypass & a_ctx[7] & look_seq_hit_next;
   end
 
   // The field, wait and prefix state reach the lanes from both sources with
@@ -755,19 +768,25 @@ module alg_scan
   // the lanes pick the beat's state in one AND-OR. Those selects are set only
   // at a first payload beat.
   always_ff @(posedge bb_clk) begin
-    init_sel_p <= a_fp & a_bypass;
-    init_sel_look <= a_fp & ~a_bypass & a_ctx[7];
+    init_sel_p <= a_fp & a_bypass & p_hit_next;
+    init_sel_look <= a_fp & ~a_bypass & a_ctx[7] & look_seq_hit_next;
+    init_miss_p <= a_fp & a_bypass & ~p_hit_next;
+    init_miss_look <= a_fp & ~a_bypass & a_ctx[7] & ~look_seq_hit_next;
   end
 
   always_comb begin
-    src_init = line_init_t'(({$bits(line_init_t){bb_bypass}} & p_init)
+    src_init = line_init_t'(({$bits(line_init_t){init_from_p}} & p_init)
                             | ({$bits(line_init_t){init_from_look}} & look_init));
     init_opk = src_init.opk;
     init_bar = src_init.bar;
     init_kw = src_init.kw;
   end
 
-  assign init_cancel = src_points & ~splice;
+  // A slot that the segment could take but for its sequence number leaves
+  // the first line to init_fresh. Any other slot not taken (aged, given to
+  // another flow, or met by a FIN, RST or SYN) cancels the first line.
+  assign init_fresh = (init_miss_p & p_points) | init_miss_look;
+  assign init_cancel = src_points & ~(src_valid & bb_splice_ok);
   // a SIP segment looks for a start line from its first byte
   assign init_region = R_SKIP;
 
@@ -2533,6 +2552,13 @@ module alg_scan
   // a segment that is cut or has no payload leaves its entry as it found it
   assign pass = ~c_syn & (c_abort | (~has_payload & ~c_index[8] & ~oversize_sent));
 
+  // The bypass compare for init_fresh, as stage B loads. A predecessor in
+  // stage D then closes in the same cycle and writes p_seq_end.
+  logic [31:0] p_seq_next;
+
+  assign p_seq_next = (c_valid & ctx_close) ? (pass ? c_src_seq_end : tail_seq_end) : p_seq_end;
+  assign p_hit_next = look_seq == p_seq_next;
+
   always_comb begin
     if (c_syn) begin
       end_ctx = CTX_START;
@@ -2946,6 +2972,7 @@ module alg_scan
     .look_load     (look_load),
     .look_owned    (look_owned),
     .look_seq_hit  (look_seq_hit),
+    .look_seq_hit_next(look_seq_hit_next),
     .look_live     (look_live),
     .look_slot_kept(look_slot),
     .free_avail    (free_avail),
@@ -3303,6 +3330,8 @@ module alg_scan
     if (~reset) begin
       assert (!(d_go & c_dec & c_splice & (c_tail_sum != src_rec.tail_sum)));
       assert (!(alloc & ~c_co_beat));
+      assert (!(c_go & dec_now & bb_fp & bb_bypass & (init_miss_p == (seg_seq_c == p_seq_end))));
+      assert (!(c_go & dec_now & bb_fp & ~bb_bypass & bb_ctx[7] & (init_miss_look == look_seq_hit)));
       assert (!(cl_fire & ~cl_hint));
       assert (first_x == ((c_resume | c_done_res) ? ~eng_next : eng_next));
       assert (open_x == (c_resume ? eng_next : eng_last));

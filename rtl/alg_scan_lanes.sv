@@ -38,6 +38,7 @@ module alg_scan_lanes
   input  logic [1:0]   look_wait,
   input  logic [3:0]   look_prefix,
   input  logic         init_cancel,
+  input  logic         init_fresh,
   input  logic [1:0]   init_opk,
   input  logic         init_bar,
   input  logic         init_kw,
@@ -573,6 +574,52 @@ module alg_scan_lanes
     end
   end
 
+  // A segment that drops its slot for a sequence mismatch starts a line at
+  // its first payload byte (init_fresh), and its first keyword is taken here
+  // like the rest of a carried prefix. A keyword from lane 12 that runs past
+  // the beat is matched in the next beat.
+  localparam pat_t P_KW [4] = '{P_PORT, P_EPRT, P_227, P_229};
+  localparam int KW_LEN [4] = '{5, 8, 4, 4};
+
+  // The keyword's slot, and for PORT and EPRT the lane of its last byte and
+  // the lanes after it, are formed here, so that the line start only adds one
+  // term to each of the carried prefix's results in stage C.
+  logic        fresh_hit;
+  logic [2:0]  fresh_slot;
+  logic [15:0] fresh_at;
+  logic [15:0] fresh_after;
+
+  always_comb begin
+    fresh_hit = 1'b0;
+    fresh_slot = 3'd0;
+    fresh_at = 16'd0;
+    fresh_after = 16'd0;
+    for (int k = 0; k < 4; k++) begin
+      for (int l = 0; l < 16; l += 4) begin
+        logic m;
+        int   last;
+        // lane l of this beat, or lane 12 of the beat before
+        last = (l + KW_LEN[k] <= 16) ? l + KW_LEN[k] - 1 : -1;
+        if (l == 12 && 12 + KW_LEN[k] > 16) begin
+          m = h_fp_hot[12] & pmatch(win, 12 + KW_LEN[k] - 1, P_KW[k], KW_LEN[k]);
+          last = 12 + KW_LEN[k] - 1 - 16;
+        end else if (last >= 0) begin
+          m = a_fp_hot[l] & pmatch(win, 16 + l + KW_LEN[k] - 1, P_KW[k], KW_LEN[k]);
+        end else begin
+          m = 1'b0;
+        end
+        fresh_hit = fresh_hit | m;
+        fresh_slot = fresh_slot | ({3{m}} & 3'(k));
+        if ((k < 2) && (last >= 0)) begin
+          fresh_at[last] = fresh_at[last] | m;
+          for (int j = last + 1; j < 16; j++) begin
+            fresh_after[j] = fresh_after[j] | m;
+          end
+        end
+      end
+    end
+  end
+
   // scans that do not depend on the previous beat's state
   logic [15:0]   first_piece;
   logic [15:0]   started_b [NS];
@@ -799,6 +846,18 @@ module alg_scan_lanes
     b_cl_zero <= cl_zero;
   end
 
+  logic        b_fresh_hit;
+  logic [2:0]  b_fresh_slot;
+  logic [15:0] b_fresh_at;
+  logic [15:0] b_fresh_after;
+
+  always_ff @(posedge b_clk) begin
+    b_fresh_hit <= fresh_hit;
+    b_fresh_slot <= fresh_slot;
+    b_fresh_at <= fresh_at;
+    b_fresh_after <= fresh_after;
+  end
+
   // copies of the first payload beat flag, each in a block of its own with
   // the keep attribute, because synthesis merges equal flops
   (* keep *) always_ff @(posedge b_clk) b_fp_region <= a_fp_beat;
@@ -867,6 +926,15 @@ module alg_scan_lanes
     end
   end
 
+  // a line started at the first payload byte, and its keyword's rest in the
+  // next beat
+  // The beat before a first payload beat is of the same segment and not a
+  // first payload beat, so pend_fresh is clear there and needs no gate.
+  logic s_fresh;
+  logic pend_fresh;
+
+  assign s_fresh = init_fresh | pend_fresh;
+
   always_comb begin
     rest_hit = 1'b0;
     rest_slot = 3'd0;
@@ -880,6 +948,10 @@ module alg_scan_lanes
       rest_at = rest_at | ({16{hit}} & lane_at[REST_LEN[c] - 1]);
       rest_after = rest_after | ({16{hit}} & lane_above[REST_LEN[c] - 1]);
     end
+    rest_hit = rest_hit | (s_fresh & b_fresh_hit);
+    rest_slot = rest_slot | ({3{s_fresh}} & b_fresh_slot);
+    rest_at = rest_at | ({16{s_fresh}} & b_fresh_at);
+    rest_after = rest_after | ({16{s_fresh}} & b_fresh_after);
   end
 
   logic [15:0]   trig [NS];
@@ -1382,6 +1454,7 @@ module alg_scan_lanes
       assert (!(|(op_at & rest_piece)));
       assert (!(init_sel_p | init_sel_look) | b_fp_field);
       assert (!(init_sel_p & init_sel_look));
+      assert (!(b_fp_beat & pend_fresh));
       assert (!(rest_hit & (rest_slot != 3'd2) & (rest_slot != 3'd3) & |(rest_at & rest_piece)));
     end
   end
@@ -1442,6 +1515,14 @@ module alg_scan_lanes
         wait_open <= wait_next & ~{2{cancel & b_first_piece[15]}};
         region <= region_next;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pend_fresh <= 1'b0;
+    end else if (run & b_valid) begin
+      pend_fresh <= b_fp_beat & s_fresh & ~cancel & (b_fp_lane == 4'd12);
     end
   end
 
