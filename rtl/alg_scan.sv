@@ -520,6 +520,8 @@ module alg_scan
   logic [3:0]        p_code;
   logic [SLOT_W-1:0] p_carry_slot;
   line_init_t        p_init;
+  logic              p_rec_look;
+  logic              rec_bypass;
   carry_rec_t        rec_reg;
 
   // ---------------------------------------------------------------- lanes
@@ -1234,10 +1236,10 @@ module alg_scan
   // the carried record, from the predecessor or from the state macros
   carry_rec_t src_rec;
 
-  // The record select has a copy of the bypass flag for each quarter of the
-  // fields used here (bits 63 up, above the fields read a stage earlier),
-  // because it is wide. Each copy has a block of its own with the keep
-  // attribute, because synthesis merges equal flops.
+  // The record select has a copy of the record's bypass flag (rec_bypass)
+  // for each quarter of the fields used here (bits 63 up, above the fields
+  // read a stage earlier), because it is wide. Each copy has a block of its
+  // own with the keep attribute, because synthesis merges equal flops.
   logic bypass_load;
 
   assign bypass_load = c_go & ~bb_sop & dec_now;
@@ -1245,12 +1247,12 @@ module alg_scan
   // Copies 2 and 3 also clear or set at a segment's first beat, so that no two
   // copies are equal. The record is read only at the decision beat, after the
   // load, so the value between segments is unused.
-  (* keep *) always_ff @(posedge clk) if (bypass_load) c_bypass_rec[0] <= bb_bypass;
-  (* keep *) always_ff @(posedge clk) if (bypass_load) c_bypass_rec[1] <= bb_bypass;
+  (* keep *) always_ff @(posedge clk) if (bypass_load) c_bypass_rec[0] <= rec_bypass;
+  (* keep *) always_ff @(posedge clk) if (bypass_load) c_bypass_rec[1] <= rec_bypass;
 
   (* keep *) always_ff @(posedge clk) begin
     if (bypass_load) begin
-      c_bypass_rec[2] <= bb_bypass;
+      c_bypass_rec[2] <= rec_bypass;
     end else if (c_go & bb_sop) begin
       c_bypass_rec[2] <= 1'b0;
     end
@@ -1258,7 +1260,7 @@ module alg_scan
 
   (* keep *) always_ff @(posedge clk) begin
     if (bypass_load) begin
-      c_bypass_rec[3] <= bb_bypass;
+      c_bypass_rec[3] <= rec_bypass;
     end else if (c_go & bb_sop) begin
       c_bypass_rec[3] <= 1'b1;
     end
@@ -2559,6 +2561,15 @@ module alg_scan
   assign p_seq_next = (c_valid & ctx_close) ? (pass ? c_src_seq_end : tail_seq_end) : p_seq_end;
   assign p_hit_next = look_seq == p_seq_next;
 
+  // A segment without payload that passes a looked-up slot on leaves its
+  // state record in the lookup's register (p_rec_look), which no later
+  // lookup reloads before its successor of the flow has read it. The record
+  // register then holds the latest carry of any flow, so the successor reads
+  // the lookup's register.
+  always_ff @(posedge bb_clk) begin
+    rec_bypass <= a_bypass & ~((c_valid & ctx_close) ? (pass & ~c_bypass_rec[0]) : p_rec_look);
+  end
+
   always_comb begin
     if (c_syn) begin
       end_ctx = CTX_START;
@@ -2684,12 +2695,14 @@ module alg_scan
       tail_ctx <= CTX_START;
       p_points <= 1'b0;
       p_carried <= 1'b0;
+      p_rec_look <= 1'b0;
     end else begin
       ctx_wr_valid <= ctx_write;
       // the slot held for a successor may age out while it waits
       if (ctx_write) begin
         tail_ctx <= end_ctx;
         p_points <= pass ? c_found : co;
+        p_rec_look <= pass & ~c_bypass_rec[0];
         p_carried <= (pass ? (c_src_valid & ~c_released) : co)
                    & ~(age_drop & (age_slot == (pass ? c_tail_slot : free_slot)));
       end else if (age_drop & (age_slot == p_carry_slot)) begin
@@ -2885,12 +2898,12 @@ module alg_scan
     next_rec_fo = rb_valid ? (rb_start - rb_ls_pos) : rec_reg.fo;
     next_rec_cr = rb_valid ? rb_cr : rec_reg.tail_cr;
     next_rec_tail_sum = rb_valid ? swap_bytes(rb_tail_fold, rb_swap) : rec_reg.tail_sum;
-    src_n = bb_bypass ? next_rec_n : look_rec.n;
-    src_fo = bb_bypass ? next_rec_fo : look_rec.fo;
+    src_n = rec_bypass ? next_rec_n : look_rec.n;
+    src_fo = rec_bypass ? next_rec_fo : look_rec.fo;
   end
 
   assign use_tail_d = c_go ? (dec_now & splice) : c_use_tail;
-  assign tail_sum_d = (c_go & dec_now) ? (bb_bypass ? next_rec_tail_sum : look_rec.tail_sum) : c_tail_sum;
+  assign tail_sum_d = (c_go & dec_now) ? (rec_bypass ? next_rec_tail_sum : look_rec.tail_sum) : c_tail_sum;
 
   always_ff @(posedge clk) begin
     if (c_go & dec_now) begin
@@ -2900,7 +2913,7 @@ module alg_scan
       c_resume_lv <= len_view(8'(src_n) - 8'(bb_hdr_len[3:0]));
       c_resume_start <= {8'd0, bb_hdr_len} - {9'd0, src_n};
       c_done_start <= {8'd0, bb_hdr_len} + {8'd0, src_fo} - {7'd0, src_tail_len};
-      c_src_tail_cr <= bb_bypass ? next_rec_cr : look_rec.tail_cr;
+      c_src_tail_cr <= rec_bypass ? next_rec_cr : look_rec.tail_cr;
       c_tail_sum <= tail_sum_d;
       c_fp_lf <= bb_lf[bb_hdr_len[3:0]];
       c_fp_payload <= bb_payload[bb_hdr_len[3:0]];
