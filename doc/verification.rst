@@ -539,6 +539,13 @@ names a section of a specification follows the rule given there.
        moved-back sequence number for the boundary test and for the new
        boundary
      - carry, workload
+   * - A segment whose context points at a slot that aged out, or that
+       another flow has taken since
+     - That segment starts mid-line, so its first line is never a field. The
+       cases keep its first line free of keywords and end it at a line end. A
+       segment that drops its slot for a sequence mismatch starts at a line
+       start instead, as the specification's rules from the formal models give
+     - carry
    * - A FIN or RST with payload that drops a held tail
      - Specification, Context and carry. The cases end that line before any
        keyword

@@ -323,6 +323,7 @@ module alg_scan
   logic [SLOT_W-1:0] look_slot;
   logic              look_owned;
   logic              look_seq_hit;
+  logic              look_seq_hit_next;
   logic [31:0]       look_seq;
   carry_rec_t        look_rec;
   logic [255:0]      look_next;
@@ -519,6 +520,8 @@ module alg_scan
   logic [3:0]        p_code;
   logic [SLOT_W-1:0] p_carry_slot;
   line_init_t        p_init;
+  logic              p_rec_look;
+  logic              rec_bypass;
   carry_rec_t        rec_reg;
 
   // ---------------------------------------------------------------- lanes
@@ -573,6 +576,7 @@ module alg_scan
   logic        init_sel_p;
   logic        init_sel_look;
   logic        init_cancel;
+  logic        init_fresh;
   logic [1:0]  init_opk;
   logic        init_bar;
   logic        init_kw;
@@ -603,6 +607,7 @@ module alg_scan
     .look_wait     (look_init.wait_on),
     .look_prefix   (look_init.prefix),
     .init_cancel   (init_cancel),
+    .init_fresh    (init_fresh),
     .init_opk      (init_opk),
     .init_bar      (init_bar),
     .init_kw       (init_kw),
@@ -744,10 +749,20 @@ module alg_scan
   // The lanes read it only at the first payload beat, so it is not zeroed
   // elsewhere, and the lookup's side of the select is decoded a stage early.
   line_init_t src_init;
+  logic       init_from_p;
   logic       init_from_look;
+  logic       init_miss_p;
+  logic       init_miss_look;
+  logic       p_hit_next;
 
+  // A segment whose sequence number misses its slot's tail end starts a line
+  // at its first payload byte (init_fresh) and takes none of the carried
+  // state. Both sequence compares are taken as stage B loads, so that the
+  // lanes see flops: the lookup's from the record as it loads, and the
+  // predecessor's from the end that it may write in this cycle (p_hit_next).
   always_ff @(posedge bb_clk) begin
-    init_from_look <= ~a_bypass & a_ctx[7];
+    init_from_p <= a_bypass & p_hit_next;
+    init_from_look <= ~a_bypass & a_ctx[7] & look_seq_hit_next;
   end
 
   // The field, wait and prefix state reach the lanes from both sources with
@@ -755,19 +770,25 @@ module alg_scan
   // the lanes pick the beat's state in one AND-OR. Those selects are set only
   // at a first payload beat.
   always_ff @(posedge bb_clk) begin
-    init_sel_p <= a_fp & a_bypass;
-    init_sel_look <= a_fp & ~a_bypass & a_ctx[7];
+    init_sel_p <= a_fp & a_bypass & p_hit_next;
+    init_sel_look <= a_fp & ~a_bypass & a_ctx[7] & look_seq_hit_next;
+    init_miss_p <= a_fp & a_bypass & ~p_hit_next;
+    init_miss_look <= a_fp & ~a_bypass & a_ctx[7] & ~look_seq_hit_next;
   end
 
   always_comb begin
-    src_init = line_init_t'(({$bits(line_init_t){bb_bypass}} & p_init)
+    src_init = line_init_t'(({$bits(line_init_t){init_from_p}} & p_init)
                             | ({$bits(line_init_t){init_from_look}} & look_init));
     init_opk = src_init.opk;
     init_bar = src_init.bar;
     init_kw = src_init.kw;
   end
 
-  assign init_cancel = src_points & ~splice;
+  // A slot that the segment could take but for its sequence number leaves
+  // the first line to init_fresh. Any other slot not taken (aged, given to
+  // another flow, or met by a FIN, RST or SYN) cancels the first line.
+  assign init_fresh = (init_miss_p & p_points) | init_miss_look;
+  assign init_cancel = src_points & ~(src_valid & bb_splice_ok);
   // a SIP segment looks for a start line from its first byte
   assign init_region = R_SKIP;
 
@@ -1215,10 +1236,10 @@ module alg_scan
   // the carried record, from the predecessor or from the state macros
   carry_rec_t src_rec;
 
-  // The record select has a copy of the bypass flag for each quarter of the
-  // fields used here (bits 63 up, above the fields read a stage earlier),
-  // because it is wide. Each copy has a block of its own with the keep
-  // attribute, because synthesis merges equal flops.
+  // The record select has a copy of the record's bypass flag (rec_bypass)
+  // for each quarter of the fields used here (bits 63 up, above the fields
+  // read a stage earlier), because it is wide. Each copy has a block of its
+  // own with the keep attribute, because synthesis merges equal flops.
   logic bypass_load;
 
   assign bypass_load = c_go & ~bb_sop & dec_now;
@@ -1226,12 +1247,12 @@ module alg_scan
   // Copies 2 and 3 also clear or set at a segment's first beat, so that no two
   // copies are equal. The record is read only at the decision beat, after the
   // load, so the value between segments is unused.
-  (* keep *) always_ff @(posedge clk) if (bypass_load) c_bypass_rec[0] <= bb_bypass;
-  (* keep *) always_ff @(posedge clk) if (bypass_load) c_bypass_rec[1] <= bb_bypass;
+  (* keep *) always_ff @(posedge clk) if (bypass_load) c_bypass_rec[0] <= rec_bypass;
+  (* keep *) always_ff @(posedge clk) if (bypass_load) c_bypass_rec[1] <= rec_bypass;
 
   (* keep *) always_ff @(posedge clk) begin
     if (bypass_load) begin
-      c_bypass_rec[2] <= bb_bypass;
+      c_bypass_rec[2] <= rec_bypass;
     end else if (c_go & bb_sop) begin
       c_bypass_rec[2] <= 1'b0;
     end
@@ -1239,7 +1260,7 @@ module alg_scan
 
   (* keep *) always_ff @(posedge clk) begin
     if (bypass_load) begin
-      c_bypass_rec[3] <= bb_bypass;
+      c_bypass_rec[3] <= rec_bypass;
     end else if (c_go & bb_sop) begin
       c_bypass_rec[3] <= 1'b1;
     end
@@ -2533,6 +2554,22 @@ module alg_scan
   // a segment that is cut or has no payload leaves its entry as it found it
   assign pass = ~c_syn & (c_abort | (~has_payload & ~c_index[8] & ~oversize_sent));
 
+  // The bypass compare for init_fresh, as stage B loads. A predecessor in
+  // stage D then closes in the same cycle and writes p_seq_end.
+  logic [31:0] p_seq_next;
+
+  assign p_seq_next = (c_valid & ctx_close) ? (pass ? c_src_seq_end : tail_seq_end) : p_seq_end;
+  assign p_hit_next = look_seq == p_seq_next;
+
+  // A segment without payload that passes a looked-up slot on leaves its
+  // state record in the lookup's register (p_rec_look), which no later
+  // lookup reloads before its successor of the flow has read it. The record
+  // register then holds the latest carry of any flow, so the successor reads
+  // the lookup's register.
+  always_ff @(posedge bb_clk) begin
+    rec_bypass <= a_bypass & ~((c_valid & ctx_close) ? (pass & ~c_bypass_rec[0]) : p_rec_look);
+  end
+
   always_comb begin
     if (c_syn) begin
       end_ctx = CTX_START;
@@ -2658,12 +2695,14 @@ module alg_scan
       tail_ctx <= CTX_START;
       p_points <= 1'b0;
       p_carried <= 1'b0;
+      p_rec_look <= 1'b0;
     end else begin
       ctx_wr_valid <= ctx_write;
       // the slot held for a successor may age out while it waits
       if (ctx_write) begin
         tail_ctx <= end_ctx;
         p_points <= pass ? c_found : co;
+        p_rec_look <= pass & ~c_bypass_rec[0];
         p_carried <= (pass ? (c_src_valid & ~c_released) : co)
                    & ~(age_drop & (age_slot == (pass ? c_tail_slot : free_slot)));
       end else if (age_drop & (age_slot == p_carry_slot)) begin
@@ -2859,12 +2898,12 @@ module alg_scan
     next_rec_fo = rb_valid ? (rb_start - rb_ls_pos) : rec_reg.fo;
     next_rec_cr = rb_valid ? rb_cr : rec_reg.tail_cr;
     next_rec_tail_sum = rb_valid ? swap_bytes(rb_tail_fold, rb_swap) : rec_reg.tail_sum;
-    src_n = bb_bypass ? next_rec_n : look_rec.n;
-    src_fo = bb_bypass ? next_rec_fo : look_rec.fo;
+    src_n = rec_bypass ? next_rec_n : look_rec.n;
+    src_fo = rec_bypass ? next_rec_fo : look_rec.fo;
   end
 
   assign use_tail_d = c_go ? (dec_now & splice) : c_use_tail;
-  assign tail_sum_d = (c_go & dec_now) ? (bb_bypass ? next_rec_tail_sum : look_rec.tail_sum) : c_tail_sum;
+  assign tail_sum_d = (c_go & dec_now) ? (rec_bypass ? next_rec_tail_sum : look_rec.tail_sum) : c_tail_sum;
 
   always_ff @(posedge clk) begin
     if (c_go & dec_now) begin
@@ -2874,7 +2913,7 @@ module alg_scan
       c_resume_lv <= len_view(8'(src_n) - 8'(bb_hdr_len[3:0]));
       c_resume_start <= {8'd0, bb_hdr_len} - {9'd0, src_n};
       c_done_start <= {8'd0, bb_hdr_len} + {8'd0, src_fo} - {7'd0, src_tail_len};
-      c_src_tail_cr <= bb_bypass ? next_rec_cr : look_rec.tail_cr;
+      c_src_tail_cr <= rec_bypass ? next_rec_cr : look_rec.tail_cr;
       c_tail_sum <= tail_sum_d;
       c_fp_lf <= bb_lf[bb_hdr_len[3:0]];
       c_fp_payload <= bb_payload[bb_hdr_len[3:0]];
@@ -2946,6 +2985,7 @@ module alg_scan
     .look_load     (look_load),
     .look_owned    (look_owned),
     .look_seq_hit  (look_seq_hit),
+    .look_seq_hit_next(look_seq_hit_next),
     .look_live     (look_live),
     .look_slot_kept(look_slot),
     .free_avail    (free_avail),
@@ -3303,6 +3343,8 @@ module alg_scan
     if (~reset) begin
       assert (!(d_go & c_dec & c_splice & (c_tail_sum != src_rec.tail_sum)));
       assert (!(alloc & ~c_co_beat));
+      assert (!(c_go & dec_now & bb_fp & bb_bypass & (init_miss_p == (seg_seq_c == p_seq_end))));
+      assert (!(c_go & dec_now & bb_fp & ~bb_bypass & bb_ctx[7] & (init_miss_look == look_seq_hit)));
       assert (!(cl_fire & ~cl_hint));
       assert (first_x == ((c_resume | c_done_res) ? ~eng_next : eng_next));
       assert (open_x == (c_resume ? eng_next : eng_last));
