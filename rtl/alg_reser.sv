@@ -2248,6 +2248,11 @@ module alg_reser
         segment_prepass_done[segment_tail_slot] <= 1'b0;
         segment_head_done[segment_tail_slot] <= fast_new && fast;
       end
+      // A one-beat head can leave by the first-beat path before its prepass
+      // is done, and it then waits as a head whose first beat is gone.
+      if (fast && fast_head) begin
+        segment_head_done[segment_head] <= 1'b1;
+      end
       if (prepass_finish) begin
         segment_prepass_done[prepass_entry] <= 1'b1;
       end
