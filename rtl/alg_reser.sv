@@ -103,6 +103,7 @@ module alg_reser
     shift_t                  shift_after;
     logic [OFS_W-1:0]        source_end;
     logic                    shrink;
+    logic [4:0]              window_limit;
     logic                    from_tail;
     logic [5:0]              tail_offset;
     logic [5:0]              tail_base;
@@ -713,6 +714,7 @@ module alg_reser
     edit_new.from_tail = edit_from_tail;
     edit_new.source_end = edit_source_end;
     edit_new.shrink = edit_shrink;
+    edit_new.window_limit = edit_shrink ? 5'(5'd16 + 5'(edit_change)) : 5'd16;
     edit_new.tag = prepass_tag;
     edit_new.tail_offset = edit_tail_offset;
     edit_new.start = edit_start;
@@ -1513,7 +1515,22 @@ module alg_reser
 
   assign source_abs = steer_source + {11'd0, steer_half, 4'd0};
   assign source_word = source_abs >> 5;
-  assign steer_avail = word0_valid && (word1_valid || steer_at_first || (steer_len_known && steer_word_last)) &&
+
+  // Staging is read only in alternate cycles, at exactly the line rate, so a
+  // pass that waits for a word it does not need costs a read slot for good.
+  // A pass reads at most 15 bytes past the source, and further by the bytes
+  // that a shrinking edit in it drops, so it needs the second word only when
+  // the source offset is past 16 or past the window limit of such an edit
+  // (16 less the bytes dropped). A word read in the cycle before is loaded by
+  // the time the select stage builds the window.
+  logic first_word_enough;
+  logic second_word_ready;
+
+  assign first_word_enough = (source_abs[4:0] <= 5'd16) && !(a_in && (source_abs[4:0] > head_edit[0].window_limit)) &&
+                             !(b_in && (source_abs[4:0] > head_edit[1].window_limit));
+  assign second_word_ready = word1_valid || read_pending;
+  assign steer_avail = word0_valid && (second_word_ready || first_word_enough || steer_at_first ||
+                                       (steer_len_known && steer_word_last)) &&
                        !(stale_only && steer_half && steer_at_first);
   assign steer_go = steer_active && steer_known && steer_avail && advance && (!steer_needs_tail || tail_loaded) &&
                     !(steer_at_second && !segment_csum_ready[segment_head]);
@@ -3126,6 +3143,8 @@ module alg_reser
   always_ff @(posedge clk) begin
     if (!output_reset && edit_push) begin
       assert (edit_new.source_end - edit_new.start + OFS_W'(edit_new.shift_before) <= OFS_W'(edit_new.stop - edit_new.start) + OFS_W'(12));
+      assert (edit_new.source_end - edit_new.start + OFS_W'(edit_new.shift_before) <=
+              OFS_W'(edit_new.stop - edit_new.start) + OFS_W'(5'd16 - edit_new.window_limit));
     end
   end
 
