@@ -16,6 +16,22 @@ specification, Rules settled by the formal models). A segment without payload
 leaves a held slot alone, except for a SYN without ACK, and a FIN or RST that
 frees a slot leaves its context entry at a line start.
 
+For retransmissions the model keeps more in each half of the flow entry than
+the specification's 128-bit entry holds: the edit before the boundary (an
+older boundary and its change) and the end of the last new segment. A segment
+that starts below that end is a resend. A resend before the boundary is
+scanned from a line start and edited as a new segment would be, but leaves the
+entry alone, and a resend after the boundary passes unedited and untrimmed.
+These are the resend rules that the flow-entry model applies (Protocol models,
+Decisions for the specification), and the older boundary removes its case a
+(Protocol models, Counterexamples). They give the right output for the
+retransmission faults that the specification lists under Known weaknesses, so
+the seqmap cases of those faults fail on the RTL of commit 579ce75 and stand
+in signoff/pending. The end of the last new segment counts only bytes that
+went out, so a held tail is not taken as sent. Because of the resend rule, the
+cases continue each flow's sequence numbers from one segment to the next
+within a run.
+
 Testbench
 ---------
 
@@ -88,7 +104,9 @@ The port rules are checked in every cycle:
        has been high for 7 pclk cycles
    * - Back-to-back window
      - Where a run marks one, the source offers a beat in every cycle and
-       ``in_ready`` must never be low
+       ``in_ready`` must never be low, except in the carry run's window,
+       where it may be low for one cycle a trimmed segment and four a segment
+       that takes a tail
    * - Pinhole queue
      - Where a run marks it, a segment with a pinhole field starts at egress with
        at most 8 earlier pinhole messages waiting
@@ -108,7 +126,8 @@ the bench with the pulse one cycle shorter failed runs bind, reset_clk and
 reset_both on the first rule above.
 
 Each run has a watchdog in cycles, written into its case file, and a second one
-that stops the run when no port has moved for 4,000 cycles. The bench stops
+that stops the run when no port has moved for 4,000 cycles. A run stopped by
+either still prints the figures it has measured. The bench stops
 with ``BENCH FAIL`` after 30 errors. The last line of a passing run is
 ``BENCH PASS``.
 
@@ -127,8 +146,13 @@ Runs
        binding drain after reset, then 24 groups each hold a 93-beat segment
        followed by a 2-beat one, a dense segment of sixteen 18-byte PORT lines,
        four back-to-back segments of one flow, a carried PORT line and a SIP
-       INVITE. Bindings keep the text width, so no segment grows. It is the
-       power workload.
+       INVITE. Bindings keep the text width, so no segment grows. Sustained
+       field traffic follows in the measured window: 550 FTP segments of 60
+       to 570 bytes on 16 flows, in both directions. Each field line (PORT
+       only in every other segment, every FTP kind in the rest) is followed
+       by ``NOOP``, a space, 30 to 60 letters and CR LF, so at most two
+       fields start in any 64 bytes, and the NAT answers in one cycle with
+       the address and port it was asked. It is the power workload.
      - Throughput and latency rules; design review cases of the short segment
        behind a long one and the carried line that costs ingress cycles
    * - ``test=ftp``
@@ -191,7 +215,14 @@ Runs
        their checks. The non-digit values pass on that RTL. The run ends with
        an INVITE whose Via field ends at lane 0 of a beat that also holds a
        ``l: 5`` line and a Contact line with one-byte fields, and whose blank
-       line and five-byte body fill the last beat
+       line and five-byte body fill the last beat. Then each of six segments
+       holds a 200 OK whose ``c=`` field grows by five and an INVITE behind it
+       whose ``c=`` and ``m=`` fields must pass unchanged and be counted, with
+       first bodies of 5 to 200 bytes (flow 300 gives a Content-Length of 23
+       over a 24-byte body). Last come two later messages with no fields at
+       all, one with Via and Contact lines in its body and one with ``c=`` and
+       ``m=`` lines among its headers, and the short field lines of Not
+       covered, the last of which must not stop the engine
      - SIP messages; design review case of the split INVITE
    * - ``test=carry``
      - PORT, 227 and EPRT lines split in the keyword and in the field in both
@@ -222,7 +253,24 @@ Runs
        two-beat segments of the four flows of twelve context rows, back to
        back, each leaving a PORT line in a slot, and twice 20 SYNs without ACK,
        one every five cycles, whose owner checks meet the age sweep of their
-       own slots, started 1,110 and 1,111 cycles after the ``CARRY_AGE`` write
+       own slots, started 1,110 and 1,111 cycles after the ``CARRY_AGE`` write.
+       A back-to-back window follows with the workload run's sustained field
+       traffic, but with 100 to 200 letters a filler line and 30% of the
+       segments ending inside a PORT line that the next segment of their flow
+       and direction completes (175 trims and 175 takes). Four 229 replies
+       then take their tail behind a segment of their flow
+       without payload (an ACK, sent back to back and again with each segment
+       leaving first, a bare FIN and a bare RST), with a trim of another flow
+       between the trim and that segment, and their checksums must verify.
+       Then come nine segments that drop a held ``PORT 1,2`` tail because
+       their sequence number misses its end and whose first line is a PORT
+       field, sent right behind the trimmed segment, 1 to 40 idle cycles after
+       it or once it has left, and one resent from the trimmed line's start.
+       Then segments that take a tail and end inside the same line, which must
+       be trimmed again: ``NOOP`` CR LF ``227 E``, ``nter`` and the rest of the
+       reply, each sent once the one before has left and again back to back,
+       a PORT line carried through four segments, and a 227 reply whose second
+       tail would be 68 bytes, so that its segment passes whole
      - Context and carry; design review cases of the lost tail, the shared
        context row and the carry that never ends
    * - ``test=seqmap``
@@ -241,10 +289,16 @@ Runs
        the first eight are rewritten (the per-segment limit at P = 2) and the
        rest pass and are counted, which leaves delta_after at 524,256. One
        more field takes it to 524,268, so the next ramp segment would pass
-       524,287 and leaves unedited and counted in ``DELTA_OVERFLOWS``. A copy
-       of the second ramp segment is then resent below the boundary and is
-       rewritten with the delta before the boundary, and a shrinking segment
-       after the boundary fits again. This is the longest run
+       524,287 and leaves unedited and counted in ``DELTA_OVERFLOWS``. A
+       shrinking segment after the boundary fits again, and a copy of the
+       second ramp segment is then resent below both boundaries and rewritten
+       with the delta before the older one. The run ends with the
+       retransmission cases of the protocol models' testbench table, each on
+       its own flow: the first of two edited segments resent, acknowledgments
+       of 1001 and 1023 after two edits, a resend after the slot of the next
+       segment's tail aged out, and a line that went out raw after that age
+       resent in its two segments, followed by a segment that shows the entry
+       unchanged. This is the longest run
      - Flow entry; design review case of the second segment that reads the
        entry early
    * - ``test=bind``
@@ -277,9 +331,11 @@ Runs
        stretch ends inside a line, and egress pauses while two 3,980-byte
        segments nearly fill staging, followed by two-beat segments of four
        flows on one context row that leave a PORT keyword in a carry slot every
-       other round
+       other round. The run ends with one-beat malformed segments in
+       consecutive cycles into an empty engine, first two (flows 600 and 601)
+       and then three, each of which must leave once
      - Design review cases of the dense segment and of six converters against
-       one request a cycle; context rows at line rate
+       one request a cycle; context rows at line rate; Segments
    * - ``test=reset_clk``
      - Reset values, addresses that complete with ``pslverr``, writes to
        read-only registers, upper bits of the two RW registers; ``rst_n`` alone
@@ -310,9 +366,10 @@ Figures
 -------
 
 The workload run prints two figures. ``bytes_per_cycle`` is 16 times the
-ingress beats accepted between the start and the end of the grouped traffic,
-divided by the cycles between them. The source offers a beat in every one of
-those cycles, so any cycle with ``in_ready`` low lowers it. ``max_latency_cycles``
+ingress beats accepted between the start of the grouped traffic and the end
+of the sustained field traffic behind it, divided by the cycles between them. The source offers a beat in every one of
+those cycles, so any cycle with ``in_ready`` low lowers it, and in a window of
+18,299 cycles a single one gives 15.999. ``max_latency_cycles``
 is the worst latency over every segment of the run, counted from the latest of
 the cycle in which the segment's last beat is accepted, the cycle after the
 previous segment's last beat leaves, and the cycle after the last binding
@@ -335,9 +392,10 @@ Run time
 --------
 
 The mutant and gate-level checks repeat every run many times, so the twelve
-runs are kept short. The sign-off bench check (run so-bench, on the RTL of
-commit 0cfccbd and the cases of commit 0b55717) gave these cycles and seconds,
-246,657 cycles and 37.1 s in all against the 40 s that the checks allow:
+runs are kept short. The sign-off bench check (run so-bench13b, on the RTL of
+commit 579ce75 and the cases of commit b9686f3, three runs at a time) took
+33.2 s in all against the 40 s that the checks allow, at a load average of 5
+to 7 on the 15 cores:
 
 .. list-table::
    :header-rows: 1
@@ -346,55 +404,60 @@ commit 0cfccbd and the cases of commit 0b55717) gave these cycles and seconds,
      - Cycles
      - Seconds
    * - ``test=workload``
-     - 6,548
-     - 1.13
+     - 20,345
+     - 2.80
    * - ``test=ftp``
-     - 4,417
-     - 0.83
+     - 4,445
+     - 0.45
    * - ``test=sip``
-     - 8,967
-     - 1.63
+     - 13,258 (stopped)
+     - 1.39
    * - ``test=carry``
-     - 19,327
-     - 3.21
+     - 38,842 (stopped)
+     - 4.64
    * - ``test=seqmap``
-     - 106,413
-     - 16.04
+     - 107,403
+     - 12.59
    * - ``test=bind``
      - 9,276
-     - 1.38
+     - 0.94
    * - ``test=backpressure,seed=1``
-     - 12,004
-     - 1.37
+     - 11,998
+     - 1.33
    * - ``test=dense``
-     - 11,048
-     - 1.80
+     - 11,650
+     - 1.56
    * - ``test=reset_clk``
-     - 30,345
-     - 3.54
+     - 30,322
+     - 3.75
    * - ``test=reset_apb``
      - 4,237
-     - 0.76
+     - 0.36
    * - ``test=reset_both,seed=1``
-     - 22,724
-     - 4.00
+     - 22,701
+     - 2.48
    * - ``test=backpressure,seed=2``
-     - 11,351
-     - 1.47
+     - 11,329
+     - 1.00
 
-The seconds follow the machine's other load, which stood at a load average
-of 13 on the 15 cores during that run. The runs cost about 150 us a cycle on a
-free core and up to 190 us beside the routing jobs. The cases before the ramp
-reached the delta limit took 194,599 cycles and 28.9 s on a free core (RTL of
-commit 5f51b20), and 33.2 s on this machine in run so-bench0, just before
-so-bench. The ramp to the 20-bit limit adds 2,729 segments and about 52,000
+Four runs fail there on cases whose faults that RTL still has (signoff/pending).
+Two of them stop early: sip when the engine stalls, 4,000 cycles after its last
+port activity and about 4,000 cycles later than it ends once the fault is
+mended, and carry at the bench's limit of 30 errors in its last checks, a few
+hundred cycles before its end. The runs cost about 115 us a cycle at that load.
+The same check on the cases before commit 01ec4cb (run so-bench13a, commit
+b937859) took 28.2 s for about 246,000 cycles at a load average near 2. The
+new cases add about 40,000 cycles, most of them the 550 segments of
+sustained field traffic in workload (13,399 beats) and their copy with carries
+in carry (15,397 beats), so the runs should take about 33 s on a free core.
+That was not measured, because no free core was available. Beside heavier
+load the runs can pass 40 s, as an earlier check at a load average near 9
+showed (44.5 s on commit f2e23ea, run so-bench-final).
+
+The seqmap ramp to the 20-bit limit adds 2,729 segments and about 52,000
 cycles to seqmap. Each ramp segment takes about 19 cycles whether it grows or
 shrinks (a scratch variant with a shrinking ramp to the negative limit took
-106,436 cycles for the run), so no cheaper ramp was found. At 150 us a cycle
-the twelve runs take about 37 s, which leaves about 3 s of the 40. The same
-check on commit f2e23ea (run so-bench-final, the same cycles) took
-44.5 s, with seqmap at 20.8 s, at a load average near 9, so beside other jobs
-the runs can pass 40 s. No free core was available to measure on.
+106,436 cycles for the run), so no cheaper ramp was found.
 
 The cycles that were cut checked nothing. The seqmap ramp sends only the eight
 fields that a segment may rewrite, because egress limits the ramp, so each
@@ -468,15 +531,15 @@ take the following behaviour. Each is exercised by the run named.
        cases are inside the keyword or the field, or between a field's end and
        its line end
      - carry
+   * - End of the last new segment when the segment is trimmed
+     - The end of the bytes that went out, so a segment that starts at the
+       held tail's start is new
+     - carry
    * - A trimmed tail and the delta
      - The trim is not a length change. A segment that takes a tail uses its
        moved-back sequence number for the boundary test and for the new
        boundary
      - carry, workload
-   * - State after a slot is dropped and the next segment does not take it
-     - That segment starts mid-line, so its first line is never a field. The
-       cases keep its first line free of keywords and end it at a line end
-     - carry
    * - A FIN or RST with payload that drops a held tail
      - Its payload is scanned as the rest of the dropped line. The cases end
        that line before any keyword
@@ -1176,7 +1239,7 @@ both the specification gives the outcome, and the model follows it. Commit
   would overflow. The model, the flow-entry Murphi model and the
   ``retransmission`` task of the proof all edit such a segment and count
   nothing. In seqmap the resent copy of the second ramp segment grows by 96
-  bytes below a boundary whose delta before it is 524,256. The old RTL passed
+  bytes below both boundaries of its half, where the delta is 524,256. The old RTL passed
   it unedited (``segment 5491 (record 34, flow 32): 164 bytes, expected 260``)
   and counted it (``DELTA_OVERFLOWS`` 2 against 1). The Flow entry section now
   says that a segment before its boundary is never tested for overflow.
@@ -1188,37 +1251,41 @@ bench case too.
 Not covered
 -----------
 
-Field lines shorter than 13 bytes lose fields on the RTL. The lanes pass on
-two triggers and two field ends of each beat, the first and the last
-(``first_hot`` and ``last_hot`` in ``alg_scan_lanes``), and a field that began
-in an earlier beat loses its text when the beat's triggers restart its engine
-(``x_clob`` in ``alg_scan``). The specification allows such lines (Latency and
-throughput) and lets only the rate drop. Scratch probes on the RTL of commit
-0cfccbd, each segment sent alone, gave these results:
+Field lines shorter than 13 bytes lose fields on the RTL of commit 579ce75,
+and a segment with several of them in its last beat can stop the engine. The
+specification allows such lines (Latency and throughput) and lets only the
+rate drop. The lanes pass on two triggers and two field ends of each beat, the
+first and the last (``first_hot`` and ``last_hot`` in ``alg_scan_lanes``), and
+a field that began in an earlier beat loses its text when the beat's triggers
+restart its engine (``x_clob`` in ``alg_scan``). The sip run ends with these
+cases, which fail on that RTL and stand in signoff/pending:
 
 .. list-table::
    :header-rows: 1
 
    * - Input
      - RTL against the model
-   * - Twelve empty PORT lines (``PORT`` and a space), seven bytes each
-     - 10 fields found (``FIELDS_OVER_LIMIT`` 2 against 4)
+   * - Twelve empty PORT lines (``PORT`` and a space, seven bytes each) behind
+       a line of twelve letters
+     - 11 fields found (``FIELDS_OVER_LIMIT`` 3 against 4)
    * - A PORT line whose CR falls at lane 0, 1 or 2, then two empty PORT lines
-       in the same beat
-     - The PORT field leaves unedited without a binding request and counts as
-       unchanged
-   * - SIP headers whose Via, Contact and Content-Length fields end in one
-       beat, the Via and Contact fields one byte long
-     - One of the two fields counted in ``FIELDS_UNCHANGED``
-   * - The same with the Content-Length end between the other two
-     - No Content-Length is taken. A ``c=`` field in the body is still
-       rewritten, but a message whose ``c=`` grows by 7 leaves with
-       ``l: 19`` where the model writes 26
+     - The PORT field leaves unedited without a binding request
+   * - An EPRT line, then a PORT line whose LF falls in the segment's last beat
+       with two empty PORT lines, then two segments of other flows without
+       fields
+     - The EPRT field gets its binding and the PORT field none, and none of
+       the three segments leaves, so the run stops after 4,000 cycles without
+       port activity
+   * - A 180 Ringing whose Contact (``m:``), Via and Content-Length (``l:``)
+       lines are short and whose body is a 6-byte ``l: 5`` line
+     - The Via field gets no binding request and leaves unchanged
 
-The last row passes where no body field changes length, which the sip run's
-last case uses to reach the body length flag. No bench case sends the other
-rows, because each fails on this RTL and a second failing run would hide more
-of the bench once the coverage and mutant checks run again.
+A scratch probe on the RTL of commit 0cfccbd found a fifth case: SIP headers
+whose Content-Length field ends in one beat between a Via and a Contact field
+of one byte each. No Content-Length is taken then, so a message whose ``c=``
+grows by 7 leaves with ``l: 19`` where the model writes 26. It has no bench
+case. It passes where no body field changes length, which the sip run's case
+of three field ends in one beat uses to reach the body length flag.
 
 A trial RTL with a parse verdict formed in the scanner (runs/fail12.rst)
 dropped a failing FTP record as the dispatch takes it, so that the finalize
@@ -1304,12 +1371,15 @@ result of such a segment but not its rate. The change field's 12-bit limit
 
 Carries are not free at egress. Every trimmed segment costs the re-serializer
 one egress cycle (the tail copy), and every segment that takes a tail costs
-four (the tail read). A probe of the dense run's window with one carry in every
-eleven two-beat segments held ``in_ready`` low for 10 cycles in 239 beats,
-because egress runs at the ingress rate and cannot make those cycles up. The
-window therefore carries only two tails, and sustained carries at line rate are
-an open item against the specification's statement that carries cost no ingress
-cycles.
+four (the tail read). Egress runs at the ingress rate and cannot make those
+cycles up, so sustained carries at line rate are an open item against the
+specification's statement that carries cost no ingress cycles. The dense run's
+window therefore carries only two tails. The carry run's window of sustained
+field traffic with carries allows that cost and no more, and on the RTL of
+commit 579ce75 it holds ``in_ready`` low for 1,478 cycles against the 875
+allowed. The same traffic without carries in the workload run's measured
+window holds it low for 528 cycles in 13,399 beats, so the rate is 15.538
+bytes a cycle. Both stand in signoff/pending.
 
 SYNs without ACK sent back to back, each on a flow that holds a slot in both
 directions, freed only their own direction's slot on commit d822b8f, because
