@@ -2484,10 +2484,12 @@ module alg_reser
   logic         tail_match;
 
   // A trimmed beat in the merge stage is captured by the time the pass reaches the
-  // tail shift, so its slot already counts.
+  // tail shift, so its slot already counts. The same holds for the second row of
+  // a read, which is captured in the cycle after tail_reading falls, so a splice
+  // pass can go as soon as the read has ended.
   assign tail_match = (merge_tail_write ? (merge_pass.tail_slot == steer_tail_in_slot)
                                      : (tail_buf_valid && (tail_buf_slot == steer_tail_in_slot))) &&
-                      !select_tail_write && !pick_tail_write && !tail_reading && (tail_capture == 2'b00);
+                      !select_tail_write && !pick_tail_write && !tail_reading;
   // The slot compare for the steering decision is made a cycle early, on the
   // values that the merge stage, the tail buffer and the segment will have.
   // Only the busy flags of the tail are read in the cycle itself.
@@ -2518,8 +2520,7 @@ module alg_reser
     end
   end
 
-  assign tail_loaded = slot_hit_late && !select_tail_write && !pick_tail_write && !tail_reading &&
-                       (tail_capture == 2'b00);
+  assign tail_loaded = slot_hit_late && !select_tail_write && !pick_tail_write && !tail_reading;
 
   always_ff @(posedge clk) begin
     if (!output_reset) begin
