@@ -371,7 +371,10 @@ Throughput is 16 bytes per cycle while at most P address fields start in any 64
 bytes. One line holds at most one field, and the usual field lines are 18 bytes
 or longer, so at most four fields start in 64 bytes and one binding request a
 cycle serves every P from 2 to 6. Shorter field lines are legal (a 229 reply
-can be 13 bytes), and the rate then holds only while the P limit does.
+can be 13 bytes), and the rate then holds only while the P limit does. The
+scanner's two capture engines take the triggers of a beat two at a time, so a
+beat with three triggers, or with two behind a field or held record from an
+earlier beat, takes two cycles more than it has triggers.
 
 Pipeline
 --------

@@ -221,8 +221,14 @@ Runs
        first bodies of 5 to 200 bytes (flow 300 gives a Content-Length of 23
        over a 24-byte body). Last come two later messages with no fields at
        all, one with Via and Contact lines in its body and one with ``c=`` and
-       ``m=`` lines among its headers, and the short field lines of Not
-       covered, the last of which must not stop the engine
+       ``m=`` lines among its headers. The run ends with field lines shorter
+       than 13 bytes, whose beats hold more triggers than the scanner's two
+       engines take at once: twelve empty PORT lines (``PORT`` and a space,
+       twelve fields), a 180 Ringing whose short Contact, Via and
+       Content-Length lines end in one beat, PORT lines whose CR falls at
+       lane 0, 1 or 2 with two empty PORT lines behind them, and an EPRT and a
+       PORT line whose LF falls in the segment's last beat with two empty PORT
+       lines, followed by two segments without fields that must still leave
      - SIP messages; design review case of the split INVITE
    * - ``test=carry``
      - PORT, 227 and EPRT lines split in the keyword and in the field in both
@@ -677,12 +683,13 @@ loads the body end from the blank line in the body region, and in the next
 cycle the segment's end reads the flag. The two one-byte fields do not parse,
 so the message leaves unchanged either way and the RTL matches the model on
 it. A scratch build with the fault (and with the RTL assertion that checks
-the flag removed, as the check's mutants have no assertions) fails sip at
+the flag removed, as the check's mutants have no assertions) failed sip at
 both reads of ``SIP_UNSUPPORTED`` (``APB read 06c: 00000033, expected
-00000032``), because the message is taken as incomplete. The case relies on
-the dropped field end, which is a weakness of its own (Not covered below). Once
-the lanes keep every end, the load is reached again only by a Content-Length
-line that the scanner misses for another reason, and none is known.
+00000032``), because the message is taken as incomplete. The case relied on
+the dropped field end. The lanes now pass on every field end of a beat,
+taking a crowded beat in passes, so no known input reaches that load, and
+the mutant is expected to survive. The mutant check has not run on that
+RTL.
 
 On commit fc0daed (the scanner's round alone) the draw had a fourth survivor,
 the split flag of the held descriptor (``held_split_valid`` in ``alg_delta``,
@@ -1251,41 +1258,11 @@ bench case too.
 Not covered
 -----------
 
-Field lines shorter than 13 bytes lose fields on the RTL of commit 579ce75,
-and a segment with several of them in its last beat can stop the engine. The
-specification allows such lines (Latency and throughput) and lets only the
-rate drop. The lanes pass on two triggers and two field ends of each beat, the
-first and the last (``first_hot`` and ``last_hot`` in ``alg_scan_lanes``), and
-a field that began in an earlier beat loses its text when the beat's triggers
-restart its engine (``x_clob`` in ``alg_scan``). The sip run ends with these
-cases, which fail on that RTL and stand in signoff/pending:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Input
-     - RTL against the model
-   * - Twelve empty PORT lines (``PORT`` and a space, seven bytes each) behind
-       a line of twelve letters
-     - 11 fields found (``FIELDS_OVER_LIMIT`` 3 against 4)
-   * - A PORT line whose CR falls at lane 0, 1 or 2, then two empty PORT lines
-     - The PORT field leaves unedited without a binding request
-   * - An EPRT line, then a PORT line whose LF falls in the segment's last beat
-       with two empty PORT lines, then two segments of other flows without
-       fields
-     - The EPRT field gets its binding and the PORT field none, and none of
-       the three segments leaves, so the run stops after 4,000 cycles without
-       port activity
-   * - A 180 Ringing whose Contact (``m:``), Via and Content-Length (``l:``)
-       lines are short and whose body is a 6-byte ``l: 5`` line
-     - The Via field gets no binding request and leaves unchanged
-
-A scratch probe on the RTL of commit 0cfccbd found a fifth case: SIP headers
-whose Content-Length field ends in one beat between a Via and a Contact field
-of one byte each. No Content-Length is taken then, so a message whose ``c=``
-grows by 7 leaves with ``l: 19`` where the model writes 26. It has no bench
-case. It passes where no body field changes length, which the sip run's case
-of three field ends in one beat uses to reach the body length flag.
+SIP headers whose Content-Length field ends in one beat between a Via and a
+Contact field of one byte each, in a message whose ``c=`` grows, have no bench
+case. The RTL of commit 579ce75 took no Content-Length there and wrote the old
+value, and a scratch case of four such messages passes on the RTL that takes
+crowded beats in passes.
 
 A trial RTL with a parse verdict formed in the scanner (runs/fail12.rst)
 dropped a failing FTP record as the dispatch takes it, so that the finalize

@@ -568,6 +568,10 @@ module alg_scan
   logic        body_end_valid;
   logic [12:0] body_end;
   logic [1:0]  body_end_seg;
+  logic        c_crowd;
+  logic        c_more;
+  logic        c_pass_later;
+  logic        d_go;
 
   logic        init_ls;
   logic        init_sel_p;
@@ -609,6 +613,7 @@ module alg_scan
     .init_region   (init_region),
     .body_end_valid(body_end_valid & (body_end_seg == f_seg_now)),
     .body_end      (body_end),
+    .d_go          (d_go),
     .b_payload     (bb_payload),
     .b_lf_flags    (bb_lf),
     .b_line_start  (bb_ls),
@@ -649,7 +654,10 @@ module alg_scan
     .c_bar_end     (c_bar_end),
     .c_kw_open     (c_kw_open),
     .b_region_next (bb_region_next),
-    .c_stat_open   (c_stat_open)
+    .c_stat_open   (c_stat_open),
+    .c_crowd       (c_crowd),
+    .c_more        (c_more),
+    .c_pass_later  (c_pass_later)
   );
 
   logic [10:0] even_b [9];
@@ -833,12 +841,15 @@ module alg_scan
   assign resume_d = dec_now & splice & (src_phase == PH_FIELD) & ~src_done;
   assign done_d = dec_now & splice & (src_phase == PH_FIELD) & src_done;
 
+  // The later passes of a crowded beat take no resumed or carried field.
   for (genvar copy = 1; copy < 4; copy++) begin : g_resume_copy
     (* keep *) always_ff @(posedge clk) begin
       if (reset) begin
         c_resume_copy[copy] <= 1'b0;
       end else if (run) begin
         c_resume_copy[copy] <= resume_d;
+      end else if (d_go) begin
+        c_resume_copy[copy] <= 1'b0;
       end
     end
   end
@@ -848,6 +859,8 @@ module alg_scan
       c_done_res <= 1'b0;
     end else if (run) begin
       c_done_res <= done_d;
+    end else if (d_go) begin
+      c_done_res <= 1'b0;
     end
   end
 
@@ -1182,10 +1195,11 @@ module alg_scan
 
 
   // D runs when the pipeline runs, or once for a SIP segment's last beat that
-  // then holds the pipeline until its Content-Length value is known.
+  // then holds the pipeline until its Content-Length value is known. A
+  // crowded beat holds the pipeline too, while D skips it once and then takes
+  // it in passes, and only its last pass ends the segment.
   logic        d_hold;
   logic        d_done;
-  logic        d_go;
   logic        d_end;
   logic        d_finish;
   logic        queue_stall;
@@ -1193,14 +1207,14 @@ module alg_scan
   logic [12:0] beat_pos;
   logic        e_stall;
 
-  assign d_end = c_eop | c_abort;
+  assign d_end = (c_eop | c_abort) & ~c_more;
   assign beat_pos = {1'b0, c_index[7:0], 4'd0};
   assign queue_stall = e_stall | desc_full;
   assign d_hold = c_valid & d_end & c_proto & ~c_abort & ~c_index[8]
                 & (c_blank | (c_end_count != 2'd0) | sip_busy | d_done);
-  assign d_go = c_valid & ~d_done & ~queue_stall;
+  assign d_go = c_valid & ~d_done & ~queue_stall & ~c_crowd;
   assign d_finish = d_done & ~sip_busy & ~queue_stall;
-  assign run = ~queue_stall & ~(d_hold & ~d_finish);
+  assign run = ~queue_stall & ~(d_hold & ~d_finish) & ~c_crowd & ~c_more;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1655,8 +1669,8 @@ module alg_scan
   logic       open_view_x;
 
   always_comb begin
-    resume_n = run ? resume_d : c_resume;
-    done_n = run ? done_d : c_done_res;
+    resume_n = run ? resume_d : (c_resume & ~d_go);
+    done_n = run ? done_d : (c_done_res & ~d_go);
     eng_next_n = d_go ? eng_next_d : eng_next;
     eng_last_n = d_go ? eng_last_d : eng_last;
   end
@@ -1796,9 +1810,9 @@ module alg_scan
         here = 1'b0;
       end
       x_eng[i] = here ? t_eng_x[t] : open_x;
-      // A field that started before this beat keeps its engine's values from
-      // before the beat, even when a later trigger restarts that engine; its
-      // text is then lost, and the field leaves as one that does not parse.
+      // A field that started before this beat keeps its engine. No trigger
+      // of the beat restarts that engine, because such a beat is crowded and
+      // taken in passes (x_clob is checked below).
       x_start[i] = here ? eng_start_pos[x_eng[i]] : (resume_x ? resume_start : eng_start[x_eng[i]]);
       x_clob[i] = ~here & ((t_valid_x[0] & (t_eng_x[0] == x_eng[i])) | (t_valid_x[1] & (t_eng_x[1] == x_eng[i])));
       x_slot[i] = here ? c_trig_slot[t] : (resume_x ? {1'b0, c_resume_slot} : eng_slot[x_eng[i]]);
@@ -2502,7 +2516,7 @@ module alg_scan
     if (reset) begin
       ev_carry_overflow <= 1'b0;
     end else begin
-      ev_carry_overflow <= d_go & co_want & ~free_avail;
+      ev_carry_overflow <= d_go & ~c_more & co_want & ~free_avail;
     end
   end
 
@@ -2638,7 +2652,7 @@ module alg_scan
 
   logic close_now;
 
-  assign close_now = (d_go & ~d_hold) | d_finish;
+  assign close_now = (d_go & ~d_hold & ~c_more) | d_finish;
   assign desc_push = (close_now & seg_close) | (d_go & os_start & ~seg_close);
   assign desc_records = all_now;
   assign desc_patch = ~d_done;
@@ -3028,7 +3042,7 @@ module alg_scan
       n_eng[i] = x_eng[src];
       n_slot[i] = x_slot[src];
       n_start[i] = x_start[src];
-      n_len[i] = (x_long[src] | (~c_proto & c_end_bad[src]) | x_clob[src]) ? 5'd24 : x_len[src][4:0];
+      n_len[i] = (x_long[src] | (~c_proto & c_end_bad[src])) ? 5'd24 : x_len[src][4:0];
       n_resumed[i] = x_resumed[src];
       n_begin[i] = x_begin[src];
       de = x_fsum[src][25:13];
@@ -3318,6 +3332,9 @@ module alg_scan
       assert (!(body_end_valid & (body_le_len != (body_end <= c_end_len))));
       assert (!(body_end_valid & (body_eq_len != (body_end == c_end_len))));
       assert (!(d_go & (eng_start_now[0] | eng_start_now[1] | resume | done_load) & ~cap_hint));
+      assert (!(d_go & x_valid[0] & x_clob[0]));
+      assert (!(d_go & x_valid[1] & x_clob[1]));
+      assert (!(d_go & (emit[0] & emit[1] & emit[2])));
     end
   end
 

@@ -44,6 +44,8 @@ module alg_scan_lanes
   input  logic [1:0]   init_region,
   input  logic         body_end_valid,
   input  logic [12:0]  body_end,
+  // stage D takes the beat in stage C's register in this cycle
+  input  logic         d_go,
 
   // stage B results used before stage C
   output logic [15:0]  b_payload,
@@ -94,7 +96,12 @@ module alg_scan_lanes
   output logic         c_kw_open,
   // the SIP region after the beat now in stage C, before its register
   output logic [1:0]   b_region_next,
-  output logic         c_stat_open
+  output logic         c_stat_open,
+  // a crowded beat in stage C's register, to be skipped once and then taken
+  // in passes; another pass of the beat follows; a pass after the first
+  output logic         c_crowd,
+  output logic         c_more,
+  output logic         c_pass_later
 );
 
   // class flags
@@ -1234,7 +1241,94 @@ module alg_scan_lanes
   logic [2:0]  hit_first_slot;
   logic [2:0]  trig_first_slot;
 
-  assign rest_piece = ~b_first_piece;
+  // Passes of a crowded beat
+  // Stage D takes two triggers and two field ends of a beat, and two field
+  // texts can be live at once, one in each engine. A beat with three
+  // triggers, or with two and a field or held record from before it, is
+  // crowded. Stage D skips it while its triggers and ends are kept here, and
+  // then takes them in passes, each up to the line end after its first
+  // trigger. A pass so holds one trigger and at most one older field, and no
+  // field runs on into the next pass, which leaves the engines' distances
+  // stepping by a beat as usual. In a pass the live events of stage B are
+  // masked and the kept events of the pass go through the later-piece logic
+  // below. The lanes and slots of a pass are formed a cycle ahead.
+  logic        repass;
+  logic        pass_first;
+  logic        pass_load;
+  logic [15:0] first_events;
+  logic [15:0] st_trig;
+  logic [15:0] st_end;
+  logic [2:0]  st_tslot [4];
+  logic [2:0]  st_eslot [4];
+  logic [2:0]  st_fp_tslot;
+  logic [2:0]  st_fp_eslot;
+  logic        st_fp_trig;
+  logic        st_fp_end;
+  logic [15:0] pass_lanes;
+  logic [15:0] pass_from;
+  logic [2:0]  pass_tslot;
+  logic [2:0]  pass_eslot [2];
+  logic [15:0] next_lanes;
+  logic [15:0] next_from;
+  logic [2:0]  next_tslot;
+  logic [2:0]  next_eslot [2];
+  logic [15:0] pass_trig;
+  logic [15:0] pass_end;
+  logic        pass_left;
+
+  // slot of an event from the kept slots of its group of four lanes, which
+  // holds at most one trigger and one end
+  function automatic logic [2:0] group_slot(input logic [15:0] hot, input logic [2:0] slots [4]);
+    logic [2:0] n;
+    n = 3'd0;
+    for (int g = 0; g < 4; g++) begin
+      n = n | ({3{|hot[4*g +: 4]}} & slots[g]);
+    end
+    return n;
+  endfunction
+
+  assign pass_first = c_crowd & ~repass;
+  assign pass_load = (c_crowd & repass) | (c_more & d_go);
+  assign pass_left = |((st_trig | st_end) & pass_from);
+
+  always_comb begin
+    logic [15:0] from;
+    logic [15:0] trig_hot;
+    logic [15:0] upto_lf;
+    logic [15:0] ends;
+    logic [15:0] end_first;
+    logic [15:0] end_last;
+    from = pass_first ? 16'hffff : pass_from;
+    trig_hot = first_hot(st_trig & from);
+    upto_lf = prefix_or(first_hot(c_lf & prefix_or(trig_hot)));
+    next_lanes = from & ~{upto_lf[14:0], 1'b0};
+    next_from = from & ~next_lanes;
+    ends = st_end & next_lanes;
+    end_first = first_hot(ends);
+    end_last = last_hot(ends);
+    // the first piece's trigger and end are the beat's first
+    next_tslot = (pass_first & st_fp_trig) ? st_fp_tslot : group_slot(trig_hot, st_tslot);
+    next_eslot[0] = (pass_first & st_fp_end) ? st_fp_eslot : group_slot(end_first, st_eslot);
+    next_eslot[1] = (pass_first & st_fp_end & (end_first == end_last)) ? st_fp_eslot
+                                                                         : group_slot(end_last, st_eslot);
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_first | pass_load) begin
+      pass_lanes <= next_lanes;
+      pass_from <= next_from;
+      pass_tslot <= next_tslot;
+      pass_eslot <= next_eslot;
+    end
+  end
+
+  always_comb begin
+    pass_trig = st_trig & pass_lanes & {16{repass}};
+    pass_end = st_end & pass_lanes & {16{repass}};
+  end
+
+  assign rest_piece = ~(b_first_piece | {16{repass}});
+  assign first_events = b_first_piece & ~{16{repass}};
 
   always_comb begin
     fend_rest = 16'd0;
@@ -1265,13 +1359,16 @@ module alg_scan_lanes
           trig_rest_slot[j] = trig_rest_slot[j] | 3'(k);
         end
       end
-      hit_first_slots[k] = |(hits[k] & b_first_piece);
-      trig_first_slots[k] = |(trig[k] & b_first_piece);
-      hit_first_any = hit_first_any | (hits[k] & b_first_piece);
-      trig_first_any = trig_first_any | (trig[k] & b_first_piece);
+      hit_first_slots[k] = |(hits[k] & first_events);
+      trig_first_slots[k] = |(trig[k] & first_events);
+      hit_first_any = hit_first_any | (hits[k] & first_events);
+      trig_first_any = trig_first_any | (trig[k] & first_events);
       hit_first_slot = hit_first_slot | ({3{hit_first_slots[k]}} & 3'(k));
       trig_first_slot = trig_first_slot | ({3{trig_first_slots[k]}} & 3'(k));
     end
+    fend_rest = fend_rest | pass_end;
+    hit_rest_any = hit_rest_any | pass_end;
+    trig_rest = trig_rest | pass_trig;
   end
 
   // results of the later pieces alone
@@ -1284,9 +1381,11 @@ module alg_scan_lanes
   logic [3:0]  before_rest;
   logic        t_rest_any;
   logic        e_rest_any;
+  logic        t_rest_three;
 
   always_comb begin
     logic [15:0] t_upto;
+    logic [15:0] t_two_upto;
     logic [15:0] e_upto;
     logic [15:0] e_above;
     t_rest_first = first_hot(trig_rest);
@@ -1299,6 +1398,8 @@ module alg_scan_lanes
     t_rest_any = t_upto[15];
     e_rest_any = e_upto[15];
     t_rest_count = ~t_upto[15] ? 2'd0 : ((|(trig_rest & {t_upto[14:0], 1'b0})) ? 2'd2 : 2'd1);
+    t_two_upto = prefix_or(trig_rest & {t_upto[14:0], 1'b0});
+    t_rest_three = |(trig_rest & {t_two_upto[14:0], 1'b0});
     e_rest_count = ~e_upto[15] ? 2'd0 : ((|(fend_rest & {e_upto[14:0], 1'b0})) ? 2'd2 : 2'd1);
     // before the first end: no end at or below; before the last end: an
     // end above, or no end at all
@@ -1344,10 +1445,10 @@ module alg_scan_lanes
     t_hot_v[1][1] = t_rest_last;
     e_hot_v[1][0] = e_rest_first;
     e_hot_v[1][1] = e_rest_last;
-    t_slot_v[1][0] = slot_at(t_rest_first, trig_rest_slot);
-    t_slot_v[1][1] = slot_at(t_rest_last, trig_rest_slot);
-    e_slot_v[1][0] = slot_at(e_rest_first, fend_rest_slot);
-    e_slot_v[1][1] = slot_at(e_rest_last, fend_rest_slot);
+    t_slot_v[1][0] = slot_at(t_rest_first, trig_rest_slot) | ({3{repass}} & pass_tslot);
+    t_slot_v[1][1] = slot_at(t_rest_last, trig_rest_slot) | ({3{repass}} & pass_tslot);
+    e_slot_v[1][0] = slot_at(e_rest_first, fend_rest_slot) | ({3{repass}} & pass_eslot[0]);
+    e_slot_v[1][1] = slot_at(e_rest_last, fend_rest_slot) | ({3{repass}} & pass_eslot[1]);
     trig_count_v[1] = t_rest_count;
     end_count_v[1] = e_rest_count;
     trig_before_v[1] = before_rest;
@@ -1378,11 +1479,47 @@ module alg_scan_lanes
       assert ((trig_first_slots & (trig_first_slots - 5'd1)) == 5'd0);
       assert ((trig_first_any & (trig_first_any - 16'd1)) == 16'd0);
       assert (!(t_first_any & |(hit_first_any & ~(prefix_or(trig_first_any) & ~trig_first_any))));
-      assert (!((bar_hit[1] | bar_hit[3]) & |(fp_hot & rest_piece)));
-      assert (!(|(op_at & rest_piece)));
+      assert (!((bar_hit[1] | bar_hit[3]) & |(fp_hot & ~b_first_piece)));
+      assert (!(|(op_at & ~b_first_piece)));
       assert (!(init_sel_p | init_sel_look) | b_fp_field);
       assert (!(init_sel_p & init_sel_look));
-      assert (!(rest_hit & (rest_slot != 3'd2) & (rest_slot != 3'd3) & |(rest_at & rest_piece)));
+      assert (!(rest_hit & (rest_slot != 3'd2) & (rest_slot != 3'd3) & |(rest_at & ~b_first_piece)));
+    end
+  end
+
+  // A crowded beat. A record held from the beat before, a carried field
+  // that ended and a field still open all come from a line whose field has
+  // begun, so the state notes whether the last piece of the beat holds a
+  // trigger, or continues such a line.
+  logic       hold_state;
+  logic       s_hold;
+  logic [1:0] crowd_v;
+
+  always_comb begin
+    logic hold_first;
+    hold_first = b_fp_beat ? init_kw : hold_state;
+    s_hold = b_fp_beat ? (init_kw & ~cancel) : hold_state;
+    crowd_v[1] = t_rest_three | ((t_rest_count == 2'd2) & ~b_fp_beat & hold_state);
+    crowd_v[0] = t_first_any ? ((t_rest_count == 2'd2) | (hold_first & t_rest_any))
+                             : (t_rest_three | (hold_first & (t_rest_count == 2'd2)));
+  end
+
+  // the kept events, with the first piece's unless the carried state is
+  // cancelled
+  logic [15:0] st_trig_next;
+  logic [15:0] st_end_next;
+
+  assign st_trig_next = trig_rest | (trig_first_any & {16{~cancel}});
+  assign st_end_next = fend_rest | (e_first_piece & {16{~cancel}});
+
+  // Each group of four lanes of a crowded beat has at most one trigger and
+  // one end, which the pass slots rely on.
+  always_ff @(posedge clk) begin
+    if (~reset & run & b_valid & crowd_v[cancel]) begin
+      for (int w = 0; w < 4; w++) begin
+        assert ((st_trig_next[4*w +: 4] & (st_trig_next[4*w +: 4] - 4'd1)) == 4'd0);
+        assert ((st_end_next[4*w +: 4] & (st_end_next[4*w +: 4] - 4'd1)) == 4'd0);
+      end
     end
   end
 
@@ -1427,10 +1564,12 @@ module alg_scan_lanes
       lok_state <= 1'b1;
       stat_pend <= 1'b0;
       stat_open_prev <= 1'b0;
+      hold_state <= 1'b0;
     end else if (run) begin
       c_valid <= b_valid;
       if (b_valid) begin
         prev_cr15 <= b_dl[0][15];
+        hold_state <= (|b_seen_end) | ((s_hold | (t_first_any & ~cancel)) & b_first_piece[15]);
         kw_state <= kw_next;
         lok_state <= s_lok | (b_lf != 16'd0);
         stat_pend <= pend_now | (s_stat_pend & (b_lf == 16'd0));
@@ -1442,6 +1581,29 @@ module alg_scan_lanes
         wait_open <= wait_next & ~{2{cancel & b_first_piece[15]}};
         region <= region_next;
       end
+    end
+  end
+
+  // c_crowd holds from the crowded beat's load to its first pass, and
+  // repass from the cycle that forms the first pass to the load of the last.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      c_crowd <= 1'b0;
+      c_more <= 1'b0;
+      c_pass_later <= 1'b0;
+      repass <= 1'b0;
+    end else if (run) begin
+      c_crowd <= b_valid & crowd_v[cancel];
+      c_more <= 1'b0;
+      c_pass_later <= 1'b0;
+      repass <= 1'b0;
+    end else if (pass_first) begin
+      repass <= 1'b1;
+    end else if (pass_load) begin
+      c_crowd <= 1'b0;
+      c_more <= pass_left;
+      c_pass_later <= ~c_crowd;
+      repass <= pass_left;
     end
   end
 
@@ -1464,16 +1626,28 @@ module alg_scan_lanes
     .gclk   (c_clk)
   );
 
+  // The triggers and field ends load again at each pass.
+  logic cp_clk;
+
+  alg_clock_gate u_cp_gate (
+    .clk    (clk),
+    .enable ((run & b_valid) | pass_load),
+    .scan_en(scan_en),
+    .gclk   (cp_clk)
+  );
+
   logic [15:0] c_end_ok_mask;
   logic [15:0] c_end_open_mask;
   logic [15:0] c_bad_mask;
   logic [15:0] c_chk_mask;
   logic [15:0] c_lane_ok;
   logic [15:0] c_lane_m1;
+  logic        lf_any_q;
+  logic        blank_q;
+  logic [1:0]  sl_after_q;
+  logic        bar_end_q;
 
-  always_ff @(posedge c_clk) begin
-    c_payload <= b_pay;
-    c_lf <= b_lf;
+  always_ff @(posedge cp_clk) begin
     c_end_count <= end_count_v[cancel];
     c_trig_before <= trig_before_v[cancel];
     for (int i = 0; i < 2; i++) begin
@@ -1485,23 +1659,46 @@ module alg_scan_lanes
       c_end_lane[i] <= lane_of(e_hot_v[cancel][i]);
       c_end_slot[i] <= e_slot_v[cancel][i];
     end
+  end
+
+  always_ff @(posedge c_clk) begin
+    c_payload <= b_pay;
+    c_lf <= b_lf;
+    st_trig <= st_trig_next;
+    st_end <= st_end_next;
+    for (int w = 0; w < 4; w++) begin
+      st_tslot[w] <= trig_rest_slot[4*w] | trig_rest_slot[4*w+1] | trig_rest_slot[4*w+2] | trig_rest_slot[4*w+3];
+      st_eslot[w] <= fend_rest_slot[4*w] | fend_rest_slot[4*w+1] | fend_rest_slot[4*w+2] | fend_rest_slot[4*w+3];
+    end
+    st_fp_tslot <= trig_first_slot;
+    st_fp_eslot <= hit_first_slot;
+    st_fp_trig <= t_first_any & ~cancel;
+    st_fp_end <= e_first_any & ~cancel;
     c_end_ok_mask <= end_ok_mask;
     c_end_open_mask <= end_open_mask;
     c_bad_mask <= ~ok01 & ~last_pay;
     c_chk_mask <= last_pay;
     c_lane_ok <= lane_ok;
     c_lane_m1 <= lane_m1;
-    c_lf_any <= b_lf != 16'd0;
+    lf_any_q <= b_lf != 16'd0;
     c_lf_ok <= |(first_hot(b_lf) & crlf);
-    c_blank <= head_blank != 16'd0;
+    blank_q <= head_blank != 16'd0;
     c_blank_lane <= lane_of(first_hot(head_blank));
-    c_sl_after <= ((sl_after == 16'd0) ? 2'd0 : (sl_after_two ? 2'd2 : 2'd1)) + {1'b0, pend_done};
+    sl_after_q <= ((sl_after == 16'd0) ? 2'd0 : (sl_after_two ? 2'd2 : 2'd1)) + {1'b0, pend_done};
     c_stat_open <= (stat_open_lanes != 16'd0) | (~b_fp_beat & stat_open_prev & (b_lf == 16'd0));
     c_end_prefix <= b_end_prefix;
     c_end_bar <= b_end_bar;
     c_end_opk <= b_end_opk;
-    c_bar_end <= bar_hit[1] | bar_hit[3];
+    bar_end_q <= bar_hit[1] | bar_hit[3];
   end
+
+  // A crowded beat's line end and carried bar end count in its first pass,
+  // its start lines too, and its blank line in its last pass, after every
+  // Content-Length field of the beat.
+  assign c_lf_any = lf_any_q & ~c_pass_later;
+  assign c_bar_end = bar_end_q & ~c_pass_later;
+  assign c_sl_after = sl_after_q & {2{~c_pass_later}};
+  assign c_blank = blank_q & ~c_more;
 
   // flags of the first and last end and trigger, from their one-hot lanes
   always_comb begin
@@ -1519,9 +1716,9 @@ module alg_scan_lanes
 
   // Each copy, and the count itself, has a block of its own with the keep
   // attribute, because synthesis merges equal flops.
-  (* keep *) always_ff @(posedge c_clk) c_trig_count <= trig_count_v[cancel];
-  (* keep *) always_ff @(posedge c_clk) c_count_copy[0] <= trig_count_v[cancel];
-  (* keep *) always_ff @(posedge c_clk) c_count_copy[1] <= trig_count_v[cancel];
-  (* keep *) always_ff @(posedge c_clk) c_count_copy[2] <= trig_count_v[cancel];
+  (* keep *) always_ff @(posedge cp_clk) c_trig_count <= trig_count_v[cancel];
+  (* keep *) always_ff @(posedge cp_clk) c_count_copy[0] <= trig_count_v[cancel];
+  (* keep *) always_ff @(posedge cp_clk) c_count_copy[1] <= trig_count_v[cancel];
+  (* keep *) always_ff @(posedge cp_clk) c_count_copy[2] <= trig_count_v[cancel];
 
 endmodule

@@ -114,9 +114,8 @@ Open (each with its figure in signoff/pending or below):
   (two one-beat malformed segments back to back), carry (a tail taken behind
   a segment without payload, a slot dropped for a sequence mismatch, a
   segment that takes a tail and ends in the same line, and the egress cost
-  of sustained carries), sip (a second message in a segment, short field
-  lines, one of which stops the engine) and seqmap (retransmissions after an
-  edit), and sustained field traffic holds the workload window at 15.538
+  of sustained carries), sip (a second message in a segment) and seqmap
+  (retransmissions after an edit), and sustained field traffic holds the workload window at 15.538
   bytes a cycle (so-bench13b);
 - detailed routing of the new tree has not run, so DRC, LVS, the routed
   timing, the clock-pin slew and the utilization on a routed layout are those
@@ -144,10 +143,7 @@ Open (each with its figure in signoff/pending or below):
   applies to this RTL, and the layout patch needs A0's final database;
 - the timing ECO is off, and `make signoff` has not run as one command;
   the record check needs such a whole run (`--record`);
-- weaknesses that doc/verification.rst lists: field lines shorter than 13
-  bytes lose fields in the scanner's lanes, which keep the first and last
-  trigger and field end of each beat, and can stop the engine (the last
-  cases of the sip run, which fail, signoff/pending); no case sends a SYN
+- weaknesses that doc/verification.rst lists: no case sends a SYN
   without ACK whose fields change its length; the proof covers at most three segments and no back pressure;
   two mutant survivors in control logic (`wb_valid` and `c_go & dec_now`),
   argued to be equivalent without a proof;
