@@ -1375,11 +1375,13 @@ four (the tail read). Egress runs at the ingress rate and cannot make those
 cycles up, so sustained carries at line rate are an open item against the
 specification's statement that carries cost no ingress cycles. The dense run's
 window therefore carries only two tails. The carry run's window of sustained
-field traffic with carries allows that cost and no more, and on the RTL of
-commit 579ce75 it holds ``in_ready`` low for 1,478 cycles against the 875
-allowed. The same traffic without carries in the workload run's measured
-window holds it low for 528 cycles in 13,399 beats, so the rate is 15.538
-bytes a cycle. Both stand in signoff/pending.
+field traffic with carries allows that cost and no more, and it holds
+``in_ready`` low for 619 cycles against the 875 allowed (fn-reser13). The same
+traffic without carries holds no cycle on its own (a scratch copy of the
+case), but in the workload run's measured window it follows the mixed groups
+without a gap, and the backlog that their 24 carries leave holds ``in_ready``
+low for 10 cycles, so the rate is 15.991 bytes a cycle. That figure stands in
+signoff/pending.
 
 SYNs without ACK sent back to back, each on a flow that holds a slot in both
 directions, freed only their own direction's slot on commit d822b8f, because

@@ -110,14 +110,15 @@ Closed:
   CI, and coverage in CI (99.7% of lines, 99.1% of branches).
 
 Open (each with its figure in signoff/pending or below):
-- bench cases of faults that this RTL still has fail in four runs: dense
-  (two one-beat malformed segments back to back), carry (a tail taken behind
-  a segment without payload, a slot dropped for a sequence mismatch, a
-  segment that takes a tail and ends in the same line, and the egress cost
-  of sustained carries), sip (a second message in a segment, short field
-  lines, one of which stops the engine) and seqmap (retransmissions after an
-  edit), and sustained field traffic holds the workload window at 15.538
-  bytes a cycle (so-bench13b);
+- bench cases of faults that this RTL still has fail in three runs: carry (a
+  tail taken behind a segment without payload, a slot dropped for a sequence
+  mismatch, and a segment that takes a tail and ends in the same line), sip
+  (a second message in a segment, short field lines, one of which stops the
+  engine) and seqmap (retransmissions after an edit). The workload window
+  gives 15.991 bytes a cycle, because its sustained field traffic follows
+  the mixed groups without a gap and the backlog of their carries is never
+  drained (fn-reser13, the sign-off bench check on the RTL of 5bcf892, 12
+  runs in 32.8 s);
 - detailed routing of the new tree has not run, so DRC, LVS, the routed
   timing, the clock-pin slew and the utilization on a routed layout are those
   of route-round11d: 59,579 router violations after one iteration, markers in
@@ -151,8 +152,11 @@ Open (each with its figure in signoff/pending or below):
   without ACK whose fields change its length; the proof covers at most three segments and no back pressure;
   two mutant survivors in control logic (`wb_valid` and `c_go & dec_now`),
   argued to be equivalent without a proof;
-- throughput margin: in the workload window the descriptor queue reaches 5
-  of its 6 entries and the re-serializer loses 33 read slots, and no run
+- throughput margin: staging is read at exactly the line rate, so every
+  cycle that the re-serializer loses at line rate is lost for good. In the
+  workload window it loses 20 read slots with a segment in hand and waits 24
+  cycles for carried tails (a scratch probe of commit 5bcf892), the
+  descriptor queue reached 5 of its 6 entries on commit 49a2f5a, and no run
   holds a first beat until a stale staging word is read again
   (runs/thru12.rst);
 - CI took 33 minutes (1,985 s) in the rehearsal of this landing against the
