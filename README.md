@@ -28,39 +28,47 @@ power, are estimates. The kit has one view of its SRAMs, at the typical corner
 (0.7 V, 25 C), and the flow and the sign-off read it at both the slow and the
 fast corner, with a 10% derate on the macros' delays in place of the 5% OCV.
 
-The RTL of this landing (commit 579ce75) is the tenth round's RTL with the
-rule for a malformed Content-Length value (ded0433) and two changes of this
-round, each with a failing report behind it. Staging is packed beat by beat
-and the re-serializer takes a segment that starts in the high half of a word
-(28c82b0, 49a2f5a), for the throughput goal, which the workload run now meets
-at 16.000 bytes a cycle with a latency of 13 cycles. The delta unit no longer
-tests a segment before its boundary for overflow and rewrites the fields of a
-SYN without ACK (5741df4), as the specification's Flow entry section gives,
-which two new seqmap cases and the delta overflow proof had shown. The
-testbench reaches the flow delta's 20-bit limit, and `make prove-delta` now
-decides every task (runs of up to three segments) and passes. A parse verdict
-in the scanner met the parse-fail latency on its own cases but placed at
--152.4 ps, and it is not merged (runs/fail12.rst). `.ci/run` of commit
-579ce75, which has this RTL and its cases, passed from a clean clone in 33
-minutes (6 passed, 0 failed); later commits change only the run records, the
-documents, the README and the text of signoff/pending rows.
+The RTL of this landing (commit 3d8a371) mends five of the eight function
+faults that the new bench cases show, each case failing before its mend:
+a segment that drops its slot for a sequence mismatch is scanned from a line
+start (dfe3f97); a segment that takes its tail behind a payload-less one takes
+its carried record and tail sum from that one's lookup (ea4ccfd); a beat with
+more triggers than the scanner's engines hold is taken in passes, so short
+field lines lose no field and no segment stops (3bdef0f); a one-beat segment
+that leaves before its prepass is sent once (eaa631e); and the re-serializer's
+steering no longer waits for a staging word it does not need, and a splice
+pass goes as soon as the tail is read (977bfba, 5bcf892). The workload run
+gives 15.991 bytes a cycle against 16 (the carry backlog ahead of its
+sustained window, signoff/pending) and a latency of 13 cycles. Three faults
+stay open with failing cases in signoff/pending: a segment that takes a tail
+and ends inside the same line is not trimmed again (carry run), a second SIP
+message is taken as a short first body (sip run), and retransmissions after
+an edit are mistranslated (seqmap run), whose planned flow entry with two
+boundaries a direction is written into the specification but not built. The
+function sign-off of this commit (run fn-integ13) passes design and leaves
+the bench OPEN on exactly those three runs. `.ci/run` of commit 3d8a371 is
+given below with its figures.
 
-The flow of this landing builds the tree in two stages. The first mends slow
-clock nets ahead of the balance, and the second orders each chain again by
-clock leaf and gives `scan_en` a tree of its own before repair
-(runs/round12.rst). On commit 0cfccbd's RTL (run place-round12, the RTL before
-this round's changes) the new tree needed 4,328 hold buffers where cts-round10
-needed 30,421, and global routing with repair (route-round12, 51 minutes)
-ended with no overflow, setup -7.0 ps and hold +16.2 ps (SS) and +4.6 ps (FF)
-on global-route parasitics, at 53.7% utilization. That database is ready for
-detailed routing, which was not started: it takes the whole machine for one to
-three hours and could not end with its sign-off run before this landing.
+Detailed routing now runs to the router's own limit of 64 iterations under
+the stall watch, and the timing ECO is on (flow settings, routing). On the
+RTL of commit 579ce75 at eight threads (runs/round13.rst) the flow placed at
+-42.6 ps (place-phys13), the tree stages ended at -40.5 ps with hold +16.9 ps
+(SS) and +8.6 ps (FF) (cts-phys13), and global routing with repair ended with
+no overflow, setup -23.3 ps and hold +17.0 ps and +1.5 ps (route-phys13).
+Detailed routing of that database (route-phys13d) gave 59,811 violations
+after iteration 0 in 72 minutes and 8,605 after iteration 1 in 102 minutes,
+at a peak of 47.7 GB, and was stopped in iteration 2 to free the memory for
+this landing's checks. No routed layout of this flow exists, so the layout
+checks below still come from route-round11d (commit b031f30's RTL, one
+detailed-routing iteration of the old tree, runs/round11.rst).
 
-The last routed layout is still route-round11d (commit b031f30's RTL, the flow
-of 5f51b20, one detailed-routing iteration), and the sign-off figures of the
-layout checks below come from it (runs/round11.rst). Its router stopped with
-59,579 violations, so DRC and LVS fail there, and its hold and clock slew
-misses come from the tree that this round replaced.
+`make signoff` now builds and judges both revisions: A0, then B1's RTL patch,
+synthesis, layout patch, its own sign-off and the project's post-layout
+scripts on B1 (runs/b1-bench13.rst). B1's bench exercises both of its
+changes (a boundary across 2^31 and 2^32, and the sticky carry-overflow bit
+with the set winning, held by an assertion), and its new runs fail on A0's
+RTL where the revisions differ. B1's layout steps need A0's final database
+and have not run.
 
 RTL freeze stands at commit 121dc23, and every RTL change since names the
 report that asked for it: the placed unit paths for the eighth and ninth
@@ -80,18 +88,19 @@ Closed:
 - the full RTL at P = 2 (runs/synthesis.rst), under the size bar of 150,000
   synthesized cells without buffers and ties (148,733 on this landing's
   synthesis, run place-integ12b);
-- the reference model and the twelve-run testbench; every run passes (12 of 12
-  in the clean-clone `.ci/run` of commit 579ce75, 35.7 s together under its
-  load against 40 s). The workload run gives 16.000 bytes a cycle and a
-  latency of 13 cycles (runs/thru12.rst), and seqmap reaches the flow delta's
-  20-bit limit on both sides of a boundary (doc/verification.rst, Gap cases);
+- the reference model and the twelve-run testbench, with a case for each
+  function fault found since the last landing. Nine of the twelve runs pass
+  on this RTL (run fn-integ13), and the three that fail are the open faults
+  below. Seqmap reaches the flow delta's 20-bit limit on both sides of a
+  boundary (doc/verification.rst, Gap cases);
 - the delta overflow proof: `make prove-delta` passes all thirteen tasks in
   860 s on this landing's delta unit and register block (commit 2d10b3a),
   and fails on a copy of the RTL with the compare moved by one
   (doc/verification.rst, Delta overflow proof);
-- placement timing of this RTL: setup WNS -37.6 ps and TNS -94.6 ps after
-  repair and detailed placement (place-integ12b), against the aim of -44 ps,
-  with the three worst paths in the scanner's lanes;
+- placement timing of commit 579ce75's RTL: setup WNS -37.6 ps and TNS
+  -94.6 ps after repair and detailed placement (place-integ12b, four
+  threads), -42.6 ps at eight threads (place-phys13), with the worst paths in
+  the scanner's lanes. This landing's RTL has not been placed;
 - constraints for `func` and `shift`, and the flow through synthesis,
   floorplan, power grid, scan, global placement, spares, chains, repair,
   detailed placement, the clock tree with its slew step and balance, port
@@ -114,14 +123,24 @@ Closed:
   CI, and coverage in CI (99.7% of lines, 99.1% of branches).
 
 Open (each with its figure in signoff/pending or below):
-- bench cases of faults that this RTL still has fail in four runs: dense
-  (two one-beat malformed segments back to back), carry (a tail taken behind
-  a segment without payload, a slot dropped for a sequence mismatch, a
-  segment that takes a tail and ends in the same line, and the egress cost
-  of sustained carries), sip (a second message in a segment) and seqmap
-  (retransmissions after an edit), and sustained field traffic holds the workload window at 15.538
-  bytes a cycle (so-bench13b);
-- detailed routing of the new tree has not run, so DRC, LVS, the routed
+- three function faults, each with a failing case (signoff/pending): a
+  segment that takes a tail and ends inside the same line is not trimmed
+  again (carry run; the mend needs the re-serializer to copy the old tail
+  into the new one); a second SIP message is taken as the first one's short
+  body, and lines of later messages get binding requests (sip run; a mend
+  that holds the body at the blank line synthesized at 149,900 cells and is
+  not merged); retransmissions after an edit (seqmap run, below);
+- throughput: 15.991 bytes a cycle on the workload run (fn-integ13), because
+  the backlog of the mixed groups' carries ahead of the sustained window
+  cannot drain at line rate. The sustained traffic alone gives 16.000 on a
+  scratch copy of the case;
+- this landing's RTL has not been synthesized in the flow, placed or timed
+  beyond the units' paths without wires; the scanner's worst unit path
+  without wires moved from 143.1 ps to between 108 and 157 ps of slack in
+  the separate syntheses of its changes, within the spread that unchanged
+  logic shows from one synthesis to the next;
+- no detailed routing of the new tree has ended (route-phys13d stopped in
+  its third iteration at 8,605 violations), so DRC, LVS, the routed
   timing, the clock-pin slew and the utilization on a routed layout are those
   of route-round11d: 59,579 router violations after one iteration, markers in
   15 rules of the deck on 173 of 861 windows, 2,950 LVS shorts, hold -49.1 ps
@@ -148,9 +167,11 @@ Open (each with its figure in signoff/pending or below):
   (design and bench) passes its twelve runs, and its two new runs fail on
   A0's RTL where the revisions differ (runs/b1-bench13.rst);
 - detailed routing now runs to the router's 64 iterations under the stall
-  watch, and the timing ECO is on, but neither has run on the full design,
-  and `make signoff` has not run as one command; the record check needs such
-  a whole run (`--record`);
+  watch, and the timing ECO is on, but no route has run to its end and the
+  ECO has not run on the full design, so the handed-off flow has not been
+  seen to end with a routed layout (two iterations took 174 minutes and
+  47.7 GB at eight threads, route-phys13d). `make signoff` has not run as one
+  command; the record check needs such a whole run (`--record`);
 - retransmissions after an edit are still mistranslated (the specification's
   Known weaknesses): the planned flow entry with two boundaries and a
   next-sequence number a direction (specification, Flow entry) passes the
@@ -163,10 +184,9 @@ Open (each with its figure in signoff/pending or below):
   argued to be equivalent without a proof;
 - sustained carries at line rate miss the throughput target, because each
   carry costs the re-serializer egress cycles (specification, Context and
-  carry). A probe of the dense run's window with a carry in one of every
-  eleven two-beat segments held `in_ready` low for 10 cycles in 239 beats
-  (verification notes, Not covered). The workload run meets 16 bytes a cycle
-  because its carries are rare;
+  carry). The carry run's window of sustained traffic with carries holds
+  `in_ready` low for 619 cycles where the stated cost of one a trim and four
+  a take allows 875 (fn-integ13);
 - throughput margin: in the workload window the descriptor queue reaches 5
   of its 6 entries and the re-serializer loses 33 read slots, and no run
   holds a first beat until a stale staging word is read again
