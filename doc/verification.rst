@@ -1262,6 +1262,32 @@ bench case too.
 Not covered
 -----------
 
+Three faults of the RTL fail their cases and stand in signoff/pending. A
+segment that takes a tail and ends inside the same line is not trimmed
+again, because the new tail would have to join the old tail, which only the
+re-serializer's tail buffer holds, to the segment's own payload (carry run).
+A second SIP message is taken as the first one's body when that body is 5
+to 100 bytes, and lines of a later message that match any kind get binding
+requests (sip run). Retransmissions after an edit are translated with one
+boundary a direction (seqmap run).
+
+The reference model differs from the RTL where no case reaches. A malformed
+SYN without ACK of more than one beat with a data offset of 5 or more resets
+both context entries in the RTL and changes nothing in the model. For an
+oversize segment the model sets the context state from the last LF and
+leaves a SIP flow mid-line, where the RTL leaves state 1 on FTP and state 2
+on SIP. An oversize SYN without ACK does not clear the flow entry in the
+RTL, against the specification's Flow entry section. The model refuses
+binding latencies near the time-out, so a response late by one cycle is not
+tested. Fields of later SIP messages past the segment's field limit count in
+FIELDS_OVER_LIMIT in the RTL and in FIELDS_UNCHANGED in the model (scratch
+runs, not a case), and the lanes take ``m= 1`` as a media field without a
+media name. With every field end now passed on, no known input reaches the
+``body_le_len`` load, so that mutant is expected to survive. The reference
+model's resend rule does not move the next sequence number on a resend and
+sets it on a SYN, where the planned flow entry keeps a seen bit. No present
+case changes with either.
+
 SIP headers whose Content-Length field ends in one beat between a Via and a
 Contact field of one byte each, in a message whose ``c=`` grows, have no bench
 case. The RTL of commit 579ce75 took no Content-Length there and wrote the old
