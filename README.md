@@ -84,7 +84,8 @@ until the goal on `die_area_um2` joins the limits.
 
 Closed:
 - the specification, interface specification, design-review table and the
-  two Murphi models (`make model`, 21 runs as expected);
+  two Murphi models (`make model`, 24 runs, each ending as expected, the
+  planned flow entry with two boundaries among them);
 - the full RTL at P = 2 (runs/synthesis.rst), under the size bar of 150,000
   synthesized cells without buffers and ties (148,733 on this landing's
   synthesis, run place-integ12b);
