@@ -46,8 +46,10 @@ message is taken as a short first body (sip run), and retransmissions after
 an edit are mistranslated (seqmap run), whose planned flow entry with two
 boundaries a direction is written into the specification but not built. The
 function sign-off of this commit (run fn-integ13) passes design and leaves
-the bench OPEN on exactly those three runs. `.ci/run` of commit 3d8a371 is
-given below with its figures.
+the bench OPEN on exactly those three runs. `.ci/run` of commit 878665c,
+which has this RTL, its cases and the pending rows for coverage and mutants,
+passed from a clean clone in 1,003 s (6 passed, 0 failed), inside the aim of
+20 minutes; later commits change only the README.
 
 Detailed routing now runs to the router's own limit of 64 iterations under
 the stall watch, and the timing ECO is on (flow settings, routing). On the
@@ -192,9 +194,8 @@ Open (each with its figure in signoff/pending or below):
   of its 6 entries and the re-serializer loses 33 read slots, and no run
   holds a first beat until a stale staging word is read again
   (runs/thru12.rst);
-- CI took 33 minutes (1,985 s) in the rehearsal of this landing against the
-  aim of 20, because synthesis and global placement run one after the other
-  on the flow step.
+- coverage and mutants are not measured on this RTL, because both need
+  every bench run to pass (signoff/pending).
 
 ## Targets and results
 
@@ -205,12 +206,12 @@ Open (each with its figure in signoff/pending or below):
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
 | Global route | no overflow | overflow 0, 32.1% of the derated resources; after repair setup -7.0 ps (TNS -0.01 ns), hold +16.2 ps (SS) and +4.6 ps (FF) | route-round12 (cts-round12's tree) |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
-| Throughput | at least 16 bytes a cycle | 16.000 on the cases of 579ce75; 15.538 with 550 segments of sustained field traffic in the window (FAIL) | `.ci/run` (579ce75); so-bench13b (579ce75's RTL, cases of b9686f3) |
-| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | `.ci/run` (579ce75) |
-| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 148,733 cells without buffers and ties, at P = 2 | sign-off size check (579ce75's synthesis, run place-integ12b) |
-| Bench | every run passes, 40 s together | 12 of 12, 35.7 s together under the load of `.ci/run`; 8 of 12 and 33.2 s with the cases of b9686f3 (FAIL) | `.ci/run` (579ce75); so-bench13b (579ce75's RTL) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 90% (18 of 20) | `.ci/run` (579ce75) |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `.ci/run` (579ce75) |
+| Throughput | at least 16 bytes a cycle | 15.991 on the workload run, whose sustained window follows the carry backlog of the mixed groups (FAIL); the carry run's sustained carries hold `in_ready` low for 619 cycles against the 875 that the stated cost allows | fn-integ13 (3d8a371) |
+| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | fn-integ13 (3d8a371) |
+| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 148,733 cells without buffers and ties, at P = 2, on 579ce75; this landing's RTL is not counted by the size check yet (the units' own syntheses gave 147,989 to 148,414) | sign-off size check (579ce75's synthesis, run place-integ12b) |
+| Bench | every run passes, 40 s together | 9 of 12 pass; carry, sip and seqmap fail on the three open faults (signoff/pending); 44 s together for the item under a load of about 8 | fn-integ13 (3d8a371) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75 | `.ci/run` (3d8a371; 579ce75) |
+| Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | `.ci/run` (3d8a371; 579ce75) |
 | Utilization | 50%, at most 55% in the layout script | 51.3% after detailed placement; 53.7% after global routing of the new tree; 55.9% on the routed layout of the old tree (FAIL) | place-integ12b (579ce75); route-round12; route-round11d (b031f30) |
 | SLVT share | at most 25% of instances | 11.6% after global routing of the new tree; 10.15% on the routed layout | route-round12; route-round11d (b031f30) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.30%, 73 groups, 24.6 um after global routing; 2.20%, 74 groups, 23.4 um on the routed layout | route-round12; route-round11d (b031f30) |
