@@ -54,13 +54,13 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 
 # The netlist depends on the SDC only through the clock period, which
 # config.mk pins, so the SDC is not an input of synthesis.
-$(eval $(call stage_hash,synth,$(RTL_FILES) flow/config.mk,,\
+$(eval $(call stage_hash,yosys,$(RTL_FILES) flow/config.mk,,\
   $(RTL_FILES) $(SYNTH_CORNER) $(SYNTH_DONT_USE) $(ESLATE_SYNTH_ARGS) $(NUM_CORES)))
 
 synth: $(OUT)/1_synth.v
 
 # ORFS's own rules go by dates, so its work area is cleared first.
-$(OUT)/1_synth.v: $(HASH)/synth.sha
+$(OUT)/1_2_yosys.v: $(HASH)/yosys.sha
 	rm -rf $(ORFS_WORK)
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); env -u MAKEFLAGS -u MFLAGS timeout $(STAGE_TIMEOUT) \
@@ -72,6 +72,20 @@ $(OUT)/1_synth.v: $(HASH)/synth.sha
 	  echo "synth: $$(( $$(date +%s) - start )) s" | tee $(LOGS)/1_synth.time
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_REPORTS)/synth_stat.txt $(OUT)/1_synth_stat.txt
+
+# Array names
+# Synthesis with --no-implicit-memories names the flops of an unpacked array
+# by flat index, and the rtl check names them by element, so they are renamed
+# here. The sizes come from the RTL read with implicit memories. Only names
+# change, and every later stage reads the renamed netlist.
+$(eval $(call stage_hash,synth,flow/array_sizes.tcl flow/array_names.py,yosys,))
+
+$(OUT)/1_synth.v: $(HASH)/synth.sha $(OUT)/1_2_yosys.v
+	@mkdir -p $(LOGS)
+	ESLATE_PLATFORM=$(FLOW_HOME)/platforms/asap7 ESLATE_RTL="$(RTL_FILES)" ESLATE_OUTPUT=$(OUT)/1_synth_arrays.il \
+	  timeout 600 yosys -q -c flow/array_sizes.tcl > $(LOGS)/1_synth_arrays.log 2>&1 \
+	  || { tail -20 $(LOGS)/1_synth_arrays.log; exit 1; }
+	$(PYTHON_EXE) flow/array_names.py $(OUT)/1_synth_arrays.il $(OUT)/1_2_yosys.v $@ | tee -a $(LOGS)/1_synth_arrays.log | tail -2
 
 # Floorplan and placement stages
 # Each reads the previous stage's database and writes its own.

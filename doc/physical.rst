@@ -16,6 +16,9 @@ figures below come from run place-p2 (P = 2).
      - Database
    * - Synthesis
      - ``flow/config.mk`` (ORFS)
+     - ``1_2_yosys.v``
+   * - Array flops named by element
+     - ``flow/array_sizes.tcl``, ``flow/array_names.py``
      - ``1_synth.v``
    * - Outline, rows, tracks, keep-out, tie cells
      - ``flow/floorplan.tcl``
@@ -50,6 +53,14 @@ figures below come from run place-p2 (P = 2).
    * - Detailed placement and reports
      - ``flow/detail_place.tcl``
      - ``4_place.odb``
+
+Synthesis keeps unpacked arrays as plain flops (``--no-implicit-memories``),
+so that kept copies stay apart, and yosys then names each flop by its flat
+index in one vector with element 0 at the top. The rtl check reads the same
+array as a memory and names it by element, so ``increment[0]`` of a 12-element
+array of 5 bits is its ``increment[11][0]``. The rename step reads the RTL with
+implicit memories to get each array's size and gives every flop and net of
+the array its element name. Only names change (run rtl-rename13).
 
 The databases are in ``build/eslate_alg/``. Each stage runs again when the
 content of its script, ``flow/common.tcl``, ``flow/settings.mk``, the functional
