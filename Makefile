@@ -54,7 +54,7 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 
 # The netlist depends on the SDC only through the clock period, which
 # config.mk pins, so the SDC is not an input of synthesis.
-$(eval $(call stage_hash,yosys,$(RTL_FILES) flow/config.mk,,\
+$(eval $(call stage_hash,yosys,$(RTL_FILES) flow/config.mk flow/fsm_codes.tcl,,\
   $(RTL_FILES) $(SYNTH_CORNER) $(SYNTH_DONT_USE) $(ESLATE_SYNTH_ARGS) $(NUM_CORES)))
 
 synth: $(OUT)/1_synth.v

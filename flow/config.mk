@@ -11,6 +11,7 @@ export SYNTH_HDL_FRONTEND = slang
 # memory passes merge an array into one wide word and drop its keep, which
 # merges kept copies and leaves flops that the rtl check cannot pair with the RTL.
 export SYNTH_SLANG_ARGS = --no-implicit-memories
+export SYNTH_CANONICALIZE_TCL = $(ESLATE_ROOT)/flow/fsm_codes.tcl
 
 # SRAM views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
