@@ -60,7 +60,9 @@ index in one vector with element 0 at the top. The rtl check reads the same
 array as a memory and names it by element, so ``increment[0]`` of a 12-element
 array of 5 bits is its ``increment[11][0]``. The rename step reads the RTL with
 implicit memories to get each array's size and gives every flop and net of
-the array its element name. Only names change (run rtl-rename13).
+the array its element name. Only names change (run rtl-rename13). Before
+synthesis, ``flow/fsm_codes.tcl`` marks state registers without a reset so
+that yosys keeps their codes (run rtl-codes13).
 
 The databases are in ``build/eslate_alg/``. Each stage runs again when the
 content of its script, ``flow/common.tcl``, ``flow/settings.mk``, the functional

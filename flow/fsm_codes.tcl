@@ -1,11 +1,11 @@
 # State registers without a reset keep the RTL's codes
 #
 # Sourced by ORFS after the RTL is read. Yosys recodes every state machine
-# that it finds, one-hot by default, and a state register without a reset
-# (the scanner's e_pick1) then powers up in codes that the RTL's register has
-# no match for, so it differs from the RTL and so does all that it steers. We
-# find such registers on a copy of the design and mark them so that fsm leaves
-# them as written. State machines with a reset are still recoded.
+# that it finds, one-hot by default. A state register without a reset (the
+# scanner's e_pick1) then powers up in codes that the RTL has no match for,
+# and the rtl check could not pair it on the full design. We find such
+# registers on a copy of the design and mark them so that fsm leaves them as
+# written. State machines with a reset are still recoded.
 design -save read
 
 yosys proc
