@@ -968,16 +968,20 @@ module alg_scan
   assign bb_pos = {1'b0, bb_index[7:0], 4'd0};
   assign c_swap_reg = c_swap_copy[3];
 
-  // the even and odd word sums before the lane of a one-hot, picked by AND-OR
+  // The even and odd word sums before the lane of a one-hot, picked by AND-OR.
+  // The sums before word 0 are zero, so the lanes that would pick them are
+  // left out.
   function automatic logic [21:0] hot_words(input logic [15:0] hot, input logic [10:0] ev [9],
                                             input logic [10:0] od [9]);
     logic [10:0] e;
     logic [10:0] o;
     e = 11'd0;
     o = 11'd0;
-    for (int j = 0; j < 16; j++) begin
+    for (int j = 1; j < 16; j++) begin
       e = e | ({11{hot[j]}} & ev[(j + 1) >> 1]);
-      o = o | ({11{hot[j]}} & od[j >> 1]);
+      if (j > 1) begin
+        o = o | ({11{hot[j]}} & od[j >> 1]);
+      end
     end
     return {e, o};
   endfunction
@@ -1395,11 +1399,12 @@ module alg_scan
   logic [12:0] t_part_o [2];
 
   // The lanes give the word picks of each trigger one-hot, which keeps the
-  // lane arithmetic off the sums.
+  // lane arithmetic off the sums. The sum before word 0 is zero and is not
+  // picked.
   function automatic logic [10:0] pick_word(input logic [10:0] words [9], input logic [8:0] hot);
     logic [10:0] w;
     w = 11'd0;
-    for (int m = 0; m < 9; m++) begin
+    for (int m = 1; m < 9; m++) begin
       w = w | ({11{hot[m]}} & words[m]);
     end
     return w;
@@ -2473,6 +2478,7 @@ module alg_scan
   waiting_t h_keep;
   waiting_t dw;
   waiting_t e_cand [3];
+  waiting_t e_choice [3];
   logic [1:0] e_pick1;
   logic [1:0] h_sel;
 
@@ -2858,7 +2864,7 @@ module alg_scan
   end
 
   always_comb begin
-    rb_held = waiting_t'(({$bits(waiting_t){rb_pick_w1}} & e_cand[2]) | ({$bits(waiting_t){rb_pick_w0}} & e_cand[1])
+    rb_held = waiting_t'(({$bits(waiting_t){rb_pick_w1}} & e_choice[2]) | ({$bits(waiting_t){rb_pick_w0}} & e_choice[1])
                          | ({$bits(waiting_t){rb_pick_q}} & h_keep));
     rb_eng = rb_done ? rb_held.eng : rb_open_eng;
     rb_start = rb_held.start[5:0];
@@ -3154,9 +3160,9 @@ module alg_scan
 
   always_comb begin
     case (h_sel)
-      2'd1: h_q = e_cand[1];
-      2'd2: h_q = e_cand[2];
-      2'd3: h_q = e_cand[0];
+      2'd1: h_q = e_choice[1];
+      2'd2: h_q = e_choice[2];
+      2'd3: h_q = e_choice[0];
       default: h_q = h_keep;
     endcase
   end
@@ -3282,6 +3288,16 @@ module alg_scan
     h_keep <= h_q;
   end
 
+  // The new records always take tfp_sub, so the candidates are read with it
+  // as a constant and not from its flops.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      e_choice[k] = e_cand[k];
+    end
+    e_choice[1].tfp_sub = 1'b1;
+    e_choice[2].tfp_sub = 1'b1;
+  end
+
   // The first pick has a copy for each group of the record's fields, because
   // it steers every bit that the dispatch buffers, and each copy is one-hot
   // so that the record leaves through one AND-OR. Each copy has a block of
@@ -3307,9 +3323,9 @@ module alg_scan
 
   always_comb begin
     for (int copy = 0; copy < 4; copy++) begin
-      e_q0_part[copy] = waiting_t'(({$bits(waiting_t){e_pick_copy[3*copy]}} & e_cand[0])
-                                  | ({$bits(waiting_t){e_pick_copy[3*copy+1]}} & e_cand[1])
-                                  | ({$bits(waiting_t){e_pick_copy[3*copy+2]}} & e_cand[2]));
+      e_q0_part[copy] = waiting_t'(({$bits(waiting_t){e_pick_copy[3*copy]}} & e_choice[0])
+                                  | ({$bits(waiting_t){e_pick_copy[3*copy+1]}} & e_choice[1])
+                                  | ({$bits(waiting_t){e_pick_copy[3*copy+2]}} & e_choice[2]));
     end
     e_q0 = e_q0_part[0];
     e_q0.fp = e_q0_part[1].fp;
@@ -3327,7 +3343,7 @@ module alg_scan
     e_q0.dir = e_q0_part[3].dir;
     e_q0.proto = e_q0_part[3].proto;
     e_q0.base = e_q0_part[3].base;
-    e_q1 = e_cand[e_pick1];
+    e_q1 = e_choice[e_pick1];
   end
 
   // spliced prefix and field sum of the waiting record, folded by the dispatch

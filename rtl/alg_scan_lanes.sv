@@ -767,7 +767,7 @@ module alg_scan_lanes
   logic [15:0]   b_ls;
   logic [15:0]   b_lf;
   logic [15:0]   b_first_piece;
-  logic [15:0]   b_last_piece;
+  logic [14:0]   b_last_piece;
   logic [15:0]   b_started [NS];
   logic [15:0]   b_trig [NS];
   logic [15:0]   b_trig_fp [NS];
@@ -822,7 +822,8 @@ module alg_scan_lanes
     b_ls_hot <= ls & ~above_or(ls);
     b_lf <= lf;
     b_first_piece <= first_piece;
-    for (int j = 0; j < 16; j++) begin
+    // Lane 15 is always in the beat's last piece, so it has no flop.
+    for (int j = 0; j < 15; j++) begin
       b_last_piece[j] <= ~|(ls >> (j + 1));
     end
     b_started <= started_b;
@@ -1029,7 +1030,7 @@ module alg_scan_lanes
       hit = (b_dl[k] & started) | (fp_hot & b_first_piece & {16{bar_hit[k]}});
       hits[k] = hit;
       // a field end in the beat's last piece closes the line's field
-      ended = |(hit & b_last_piece);
+      ended = |(hit & {1'b1, b_last_piece});
       if (WAIT_SLOTS[k]) begin
         field_next[k] = (b_seen_end[k] | (s_field[k] & b_first_piece[15]) | (waiting & b_op_fp_end[k])
                          | ((k == 3) & op_inj & b_first_piece[15]))
