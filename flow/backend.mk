@@ -6,9 +6,11 @@
 # threads
 # Detailed routing gets twelve of the machine's fifteen threads, since at full
 # size it needs the machine to itself for memory; the other stages get the flow's four.
+# Its memory (about 46 GB) does not grow with the thread count, only its time
+# falls (run probe14).
 ROUTE_THREADS := 12
 ROUTE_OPENROAD := openroad -no_init -exit -threads $(ROUTE_THREADS)
-ROUTE_TIMEOUT := 10800
+ROUTE_TIMEOUT := 21600
 
 # kit views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
