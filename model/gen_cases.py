@@ -929,6 +929,18 @@ def later_messages(case, rng):
     case.send(Connection(345, SIP).segment(0, b"SIP/2.0 200 OK\r\n\r\n" + later))
     later = sip_message(b"INVITE sip:b@x SIP/2.0", [b"c=IN IP4 1.2.3.4", b"m=audio 4000 RTP/AVP 0"])
     case.send(Connection(346, SIP).segment(0, first + later))
+
+    # Start lines that begin right at a short body's end inside a line. On flow 349 the body ends at
+    # lane 0 of the beat after the blank line. On flows 350 and 351 it ends at lane 14 of the blank
+    # line's own beat, and the start line runs on into the next beat.
+    first = sip_message(b"SIP/2.0 200 OK", [], b"v=0\r\nab")
+    later = sip_message(b"SIP/2.0 180 Ringing", [b"c=IN IP4 1.2.3.4"],
+                        b"m=audio 4000 RTP/AVP 0\r\nVia: SIP/2.0/UDP 1.2.3.4\r\n")
+    case.send(Connection(349, SIP).segment(1, first + later))
+    first = sip_message(b"SIP/2.0 200 OK", [], b"ab", compact=True)
+    for flow, start in ((350, b"INVITE sip:b@x SIP/2.0"), (351, b"SIP/2.0 180 Ringing")):
+        later = sip_message(start, [b"Via: SIP/2.0/UDP 1.2.3.4"], b"v=0\r\nc=IN IP4 1.2.3.4\r\n")
+        case.send(Connection(flow, SIP).segment(0, first + later))
     sip_counters(case)
 
 
