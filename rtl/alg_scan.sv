@@ -574,7 +574,11 @@ module alg_scan
   logic        c_crowd;
   logic        c_more;
   logic        c_pass_later;
+  logic        c_body_hold;
+  logic        c_fix_count;
+  logic        be_fix;
   logic        d_go;
+  logic [15:0] be_past;
 
   logic        init_ls;
   logic        init_sel_p;
@@ -618,7 +622,10 @@ module alg_scan
     .init_region   (init_region),
     .body_end_valid(body_end_valid & (body_end_seg == f_seg_now)),
     .body_end      (body_end),
+    .be_past       (be_past),
     .d_go          (d_go),
+    .be_fix        (be_fix),
+    .be_fix_lane   (body_end[3:0]),
     .b_payload     (bb_payload),
     .b_lf_flags    (bb_lf),
     .b_line_start  (bb_ls),
@@ -662,8 +669,25 @@ module alg_scan
     .c_stat_open   (c_stat_open),
     .c_crowd       (c_crowd),
     .c_more        (c_more),
-    .c_pass_later  (c_pass_later)
+    .c_pass_later  (c_pass_later),
+    .c_body_hold   (c_body_hold),
+    .c_fix_count   (c_fix_count)
   );
+
+  // The body end is matched again for the beat in stage B's register, since
+  // the value is often converted only after the beat has passed stage A. A
+  // body that ends with the segment ends at no lane.
+  always_comb begin
+    logic known;
+    logic beat_at;
+    logic beat_past;
+    known = body_end_valid & (body_end_seg == bb_seg) & ~bb_abort;
+    beat_at = (bb_index == body_end[12:4]) & (~bb_eop | (body_end[3:0] <= bb_last));
+    beat_past = bb_index > body_end[12:4];
+    for (int j = 0; j < 16; j++) begin
+      be_past[j] = known & (beat_past | (beat_at & (4'(j) >= body_end[3:0])));
+    end
+  end
 
   logic [10:0] even_b [9];
   logic [10:0] odd_b [9];
@@ -1220,9 +1244,12 @@ module alg_scan
 
 
   // D runs when the pipeline runs, or once for a SIP segment's last beat that
-  // then holds the pipeline until its Content-Length value is known. A
-  // crowded beat holds the pipeline too, while D skips it once and then takes
-  // it in passes, and only its last pass ends the segment.
+  // then holds the pipeline until its Content-Length value is known. The
+  // first message's blank line holds it in the same way after a value that
+  // may be below 100, so that no beat passes stage C before the body's end
+  // is known to the lanes. A crowded beat holds the pipeline too, while D
+  // skips it once and then takes it in passes, and only its last pass ends
+  // the segment.
   logic        d_hold;
   logic        d_done;
   logic        d_end;
@@ -1235,10 +1262,10 @@ module alg_scan
   assign d_end = (c_eop | c_abort) & ~c_more;
   assign beat_pos = {1'b0, c_index[7:0], 4'd0};
   assign queue_stall = e_stall | desc_full;
-  assign d_hold = c_valid & d_end & c_proto & ~c_abort & ~c_index[8]
-                & (c_blank | (c_end_count != 2'd0) | sip_busy | d_done);
+  assign d_hold = c_valid & c_proto & ~c_abort & ~c_index[8]
+                & ((d_end & (c_blank | (c_end_count != 2'd0) | sip_busy | d_done)) | c_body_hold);
   assign d_go = c_valid & ~d_done & ~queue_stall & ~c_crowd;
-  assign d_finish = d_done & ~sip_busy & ~queue_stall;
+  assign d_finish = d_done & ~sip_busy & ~queue_stall & ~be_fix;
   assign run = ~queue_stall & ~(d_hold & ~d_finish) & ~c_crowd & ~c_more;
 
   always_ff @(posedge clk) begin
@@ -2765,11 +2792,29 @@ module alg_scan
     end
   end
 
+  // A body that ends inside its blank line's beat leaves the lanes' state
+  // after that beat wrong, since the beat passed stage C before the end was
+  // known. While the beat holds the pipeline, the state is set again from
+  // the beat's start lines past the end, once, before the next beat enters
+  // stage C.
+  logic fix_done;
+
+  assign be_fix = d_done & c_body_hold & body_end_valid & (body_end_seg == c_seg) & (body_end[12:4] == c_index)
+                & (~c_eop | (body_end[3:0] <= c_last)) & ~fix_done;
+
+  always_ff @(posedge clk) begin
+    if (reset | run) begin
+      fix_done <= 1'b0;
+    end else if (be_fix) begin
+      fix_done <= 1'b1;
+    end
+  end
+
   // events
   logic [1:0] unsupported;
 
   always_comb begin
-    unsupported = d_go ? c_sl_after : 2'd0;
+    unsupported = d_go ? c_sl_after : {1'b0, be_fix & c_fix_count};
     if (close_now & seg_close & incomplete) begin
       unsupported = unsupported + 2'd1;
     end

@@ -45,8 +45,14 @@ module alg_scan_lanes
   input  logic [1:0]   init_region,
   input  logic         body_end_valid,
   input  logic [12:0]  body_end,
+  // lanes of the beat in stage B's register at or past the body end
+  input  logic [15:0]  be_past,
   // stage D takes the beat in stage C's register in this cycle
   input  logic         d_go,
+  // the body ends at this lane of the held beat in stage C's register, and
+  // the state after that beat is set again
+  input  logic         be_fix,
+  input  logic [3:0]   be_fix_lane,
 
   // stage B results used before stage C
   output logic [15:0]  b_payload,
@@ -102,7 +108,12 @@ module alg_scan_lanes
   // in passes; another pass of the beat follows; a pass after the first
   output logic         c_crowd,
   output logic         c_more,
-  output logic         c_pass_later
+  output logic         c_pass_later,
+  // the first message's blank line, after a Content-Length that may be
+  // below 100
+  output logic         c_body_hold,
+  // a whole start line past the body end in that beat
+  output logic         c_fix_count
 );
 
   // class flags
@@ -438,6 +449,7 @@ module alg_scan_lanes
   logic [15:0] op [NS];
   logic [15:0] dl [NS];
   logic [15:0] stat;
+  logic [15:0] stat_raw;
   logic [15:0] req;
   logic [15:0] blank;
   logic [15:0] lf;
@@ -480,7 +492,8 @@ module alg_scan_lanes
       ke[2][j] = lane_ftp[j] ? (pmatch(win, e, P_227, 4) & anchor[e-3]) : (pmatch(win, e, P_SDPM, 2) & anchor[e-1]);
       ke[3][j] = lane_ftp[j] ? (pmatch(win, e, P_229, 4) & anchor[e-3]) : contact;
       ke[4][j] = lane_sip[j] & length;
-      stat[j] = lane_sip[j] & pmatch(win, e, P_STAT, 8) & anchor[e-7];
+      stat_raw[j] = lane_sip[j] & pmatch(win, e, P_STAT, 8);
+      stat[j] = stat_raw[j] & anchor[e-7];
       req[j] = lane_sip[j] & pmatch(win, e, P_REQ, 10);
       blank[j] = lane_sip[j] & a_flags[j][F_LF] & win[(e-1)*NF + int'(F_CR)] & anchor[e-1];
       lf[j] = a_flags[j][F_LF];
@@ -512,6 +525,22 @@ module alg_scan_lanes
         k2 = b_trig4[14 + j];
       end
       cl_zero[j] = lane_sip[j] & a_flags[j][F_CR] & win[(15 + j) * NF + int'(F_D0)] & k2;
+    end
+  end
+
+  // A Content-Length value of one digit but 0, of two digits, or with a
+  // leading 0 and more after it, seen at its second byte or its CR.
+  logic cl_small;
+
+  always_comb begin
+    cl_small = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      logic k2;
+      logic k3;
+      k2 = (j >= 2) ? ke[4][(j >= 2) ? j - 2 : 0] : b_trig4[14 + j];
+      k3 = (j >= 3) ? ke[4][(j >= 3) ? j - 3 : 0] : b_trig4[13 + j];
+      cl_small = cl_small | (lane_sip[j] & ((a_flags[j][F_CR] & k3)
+                                           | (k2 & (a_flags[j][F_CR] ^ win[(15 + j) * NF + int'(F_D0)]))));
     end
   end
 
@@ -643,7 +672,6 @@ module alg_scan_lanes
   logic [15:0]   blank_skip_incl_m;
   logic [15:0]   blank_head_incl;
   logic [15:0]   blank_skip_incl;
-  logic [15:0]   be_incl;
 
   // The running ORs of stage B are the carries of prefix adders
   // (alg_prefix_add) with kept levels, because the mapper otherwise folds
@@ -754,7 +782,6 @@ module alg_scan_lanes
     blank_head_incl = prefix_or(blank);
     blank_skip_incl = prefix_or(blank & {sl_incl[14:0], 1'b0});
     blank_skip_incl_m = prefix_or(blank & {sl_incl_m[14:0], 1'b0});
-    be_incl = prefix_or(a_be);
   end
 
   logic          b_valid;
@@ -778,6 +805,7 @@ module alg_scan_lanes
   logic [NS-1:0] b_op_fp_end;
   logic [15:0]   b_sl;
   logic [15:0]   b_stat;
+  logic [15:0]   b_stat_raw;
   logic [15:0]   b_sl_m;
   logic [15:0]   b_sl_incl_m;
   logic [15:0]   b_blank_skip_incl_m;
@@ -785,7 +813,6 @@ module alg_scan_lanes
   logic [15:0]   b_sl_incl;
   logic [15:0]   b_blank_head_incl;
   logic [15:0]   b_blank_skip_incl;
-  logic [15:0]   b_be_incl;
   logic [3:0]    b_end_prefix;
   logic          b_end_bar;
   logic [1:0]    b_end_opk;
@@ -794,6 +821,7 @@ module alg_scan_lanes
   logic          b_fp_rp;
   logic [16:0]   b_rest_ok;
   logic [15:0]   b_cl_zero;
+  logic          b_cl_small;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -836,6 +864,7 @@ module alg_scan_lanes
     b_op_fp_end <= op_fp_end;
     b_sl <= sl;
     b_stat <= stat;
+    b_stat_raw <= stat_raw;
     b_sl_m <= sl_m;
     b_sl_incl_m <= sl_incl_m;
     b_blank_skip_incl_m <= blank_skip_incl_m;
@@ -843,7 +872,6 @@ module alg_scan_lanes
     b_sl_incl <= sl_incl;
     b_blank_head_incl <= blank_head_incl;
     b_blank_skip_incl <= blank_skip_incl;
-    b_be_incl <= be_incl;
     b_end_prefix <= end_prefix;
     b_end_bar <= end_bar;
     b_end_opk <= end_opk;
@@ -852,6 +880,7 @@ module alg_scan_lanes
     b_fp_rp <= fp_rp;
     b_rest_ok <= rest_ok;
     b_cl_zero <= cl_zero;
+    b_cl_small <= cl_small;
   end
 
   logic        b_fresh_hit;
@@ -1077,6 +1106,16 @@ module alg_scan_lanes
 
   assign s_nz = ~b_fp_region & nz_state;
 
+  // A Content-Length below 100 seen in the segment so far. The first
+  // message's blank line then holds the pipeline until the body's end is
+  // known, because that end may lie in the beats that follow the blank line
+  // through this stage while the value is converted. Later values count too,
+  // which costs a hold only after a short first message.
+  logic small_state;
+  logic s_small;
+
+  assign s_small = ~b_fp_region & small_state;
+
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       logic sl_before;
@@ -1122,9 +1161,9 @@ module alg_scan_lanes
     for (int j = 0; j < 16; j++) begin
       logic nz_before;
       nz_before = s_nz | ((j > 0) & nz_incl[(j > 0) ? j - 1 : 0]);
-      in_after[j] = (s_region == R_AFTER) | (in_body[j] & (b_be_incl[j] | ~nz_before));
+      in_after[j] = (s_region == R_AFTER) | (in_body[j] & (be_past[j] | ~nz_before));
     end
-    after_end = (s_region == R_AFTER) | (body_end_r & (b_be_incl[15] | ~(s_nz | nz_incl[15])));
+    after_end = (s_region == R_AFTER) | (body_end_r & (be_past[15] | ~(s_nz | nz_incl[15])));
     if (after_end) begin
       region_next = R_AFTER;
     end else if (body_end_r) begin
@@ -1145,8 +1184,98 @@ module alg_scan_lanes
 
   assign cancel = b_fp_beat & init_cancel;
 
-  // Region gating applies to SIP: header fields in the headers, body fields
-  // in the body, and every field after the first message, to be cancelled.
+  logic [15:0] head_blank;
+  logic [15:0] sl_after;
+  logic [15:0] sl_after_upto;
+
+  assign head_blank = b_blank & in_head & ~in_body;
+  // A body end that stage A missed starts a line too, and the response
+  // start line that may begin there is found from the unanchored match. The
+  // lanes past the end in the beat before are kept for a match that ends in
+  // this beat.
+  logic [7:0]  prev_past;
+  logic [15:0] be_start;
+  logic [15:0] stat_late;
+  logic [15:0] sl_ev;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      be_start[j] = be_past[j] & ~((j > 0) ? be_past[(j > 0) ? j - 1 : 0] : prev_past[7]);
+    end
+    for (int j = 0; j < 16; j++) begin
+      if (j >= 7) begin
+        stat_late[j] = b_stat_raw[j] & be_start[(j >= 7) ? j - 7 : 0];
+      end else begin
+        stat_late[j] = b_stat_raw[j] & prev_past[j+1] & ~prev_past[j];
+      end
+    end
+    sl_ev = sl_e | stat_late;
+  end
+
+  // lanes after such a start line, which is the beat's only one
+  logic [15:0] late_before;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      late_before[j] = (|stat_late) & ((j >= 8) ? be_past[(j >= 8) ? j - 8 : 0] : prev_past[(j < 8) ? j : 0]);
+    end
+  end
+
+  // A start line that begins "SIP/2.0" counts once its line has ended.
+  logic        stat_pend;
+  logic        s_stat_pend;
+  logic        stat_open_prev;
+  logic [15:0] stat_open_lanes;
+  logic        pend_now;
+  logic        pend_done;
+
+  always_comb begin
+    stat_open_lanes = (b_stat | stat_late) & (s_lok ? 16'hffff : ~b_first_piece) & ~lf_later & b_pay;
+    s_stat_pend = ~b_fp_beat & stat_pend;
+    pend_now = |(stat_open_lanes & in_after);
+    pend_done = s_stat_pend & (b_lf != 16'd0);
+  end
+
+  assign sl_after = sl_ev & ~stat_open_lanes & in_after;
+
+  // Parts of the later messages. Only the first Content-Length is converted,
+  // so a later message is taken to run from its start line to the next one:
+  // headers up to its blank line, then body. A start line whose line goes on
+  // into the next beat holds no field in this one, and opens the headers
+  // from the next beat on. The lanes read the beat's start lines before the
+  // first message's end too, which keeps the late region flags off the
+  // running ORs. Those lanes up to the next start line are then taken as
+  // later headers, which only matters for text that follows a message
+  // without a start line of its own.
+  logic        later_state;
+  logic [15:0] fix_sl_q;
+  logic        fix_open_q;
+  logic        fix_sl;
+  logic        later_body_state;
+  logic        s_later;
+  logic        s_later_body;
+  logic [15:0] later_head;
+  logic [15:0] later_body;
+  logic [15:0] blank_since;
+
+  assign s_later = (s_region == R_AFTER) & later_state;
+  assign s_later_body = later_body_state;
+  assign blank_since = seg_or(b_blank | {15'd0, s_later_body & ~sl_ev[0]}, sl_ev);
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic in_later;
+      logic blank_before;
+      in_later = s_later | (in_after[j] & (((j > 0) & sl_incl_e[(j > 0) ? j - 1 : 0]) | late_before[j]));
+      blank_before = (j > 0) ? blank_since[(j > 0) ? j - 1 : 0] : s_later_body;
+      later_head[j] = in_later & ~blank_before;
+      later_body[j] = in_later & blank_before;
+    end
+  end
+
+  // Region gating applies to SIP: header fields in the headers and body
+  // fields in the body, of the first message and of the later ones, whose
+  // fields are cancelled.
   logic b_ftp;
 
   always_ff @(posedge b_clk) begin
@@ -1161,32 +1290,11 @@ module alg_scan_lanes
       body_slot = trig[0][j] | trig[2][j];
       lane_m1[j] = (in_head[j] | in_body[j]) & ~in_after[j];
       lane_ok[j] = b_ftp
-                 | (header_slot & ((in_head[j] & ~in_body[j]) | in_after[j]))
+                 | (header_slot & ((in_head[j] & ~in_body[j]) | later_head[j]))
                  | (trig[4][j] & in_head[j] & ~in_body[j] & ~in_after[j])
-                 | (body_slot & (in_body[j] | in_after[j]));
+                 | (body_slot & ((in_body[j] & ~in_after[j]) | later_body[j]));
     end
   end
-
-  logic [15:0] head_blank;
-  logic [15:0] sl_after;
-
-  assign head_blank = b_blank & in_head & ~in_body;
-  // A start line that begins "SIP/2.0" counts once its line has ended.
-  logic        stat_pend;
-  logic        s_stat_pend;
-  logic        stat_open_prev;
-  logic [15:0] stat_open_lanes;
-  logic        pend_now;
-  logic        pend_done;
-
-  always_comb begin
-    stat_open_lanes = b_stat & (s_lok ? 16'hffff : ~b_first_piece) & ~lf_later & b_pay;
-    s_stat_pend = ~b_fp_beat & stat_pend;
-    pend_now = |(stat_open_lanes & in_after);
-    pend_done = s_stat_pend & (b_lf != 16'd0);
-  end
-
-  assign sl_after = sl_e & ~stat_open_lanes & in_after;
 
   // first and last event of each kind as one-hot lanes
   function automatic logic [15:0] first_hot(input logic [15:0] v);
@@ -1287,7 +1395,7 @@ module alg_scan_lanes
     for (int j = 0; j < 16; j++) begin
       ok01[j] = (j < 15) & b_lf[(j < 15) ? j + 1 : 15];
       last_pay[j] = b_pay[j] & ((j == 15) | ~b_pay[(j < 15) ? j + 1 : 15]);
-      be_later[j] = b_be_incl[15] & ~b_be_incl[j];
+      be_later[j] = be_past[15] & ~be_past[j];
     end
   end
 
@@ -1611,7 +1719,6 @@ module alg_scan_lanes
   // two or more start lines: one with another below it
   logic [15:0] sl_after_sum;
   logic        sl_after_out;
-  logic [15:0] sl_after_upto;
   logic        sl_after_two;
 
   alg_prefix_add #(.WIDTH(16)) u_sl_after_run (
@@ -1639,6 +1746,10 @@ module alg_scan_lanes
       stat_pend <= 1'b0;
       stat_open_prev <= 1'b0;
       hold_state <= 1'b0;
+      later_state <= 1'b0;
+      later_body_state <= 1'b0;
+      small_state <= 1'b0;
+      prev_past <= 8'd0;
     end else if (run) begin
       c_valid <= b_valid;
       if (b_valid) begin
@@ -1651,9 +1762,21 @@ module alg_scan_lanes
         pend_prefix <= (b_fp_beat & ~cancel & (b_fp_lane == 4'd12) & (s_prefix >= 4'd5) & (s_prefix <= 4'd7))
                      ? s_prefix : 4'd0;
         nz_state <= s_nz | nz_incl[15];
+        later_state <= s_later | sl_after_upto[15] | pend_now;
+        later_body_state <= blank_since[15];
+        small_state <= s_small | b_cl_small;
+        prev_past <= be_past[15:8];
         field_open <= field_next & ~{NS{cancel & b_first_piece[15]}};
         wait_open <= wait_next & ~{2{cancel & b_first_piece[15]}};
         region <= region_next;
+      end
+    end else if (be_fix) begin
+      region <= R_AFTER;
+      later_state <= fix_sl;
+      later_body_state <= 1'b0;
+      stat_pend <= stat_pend | (fix_sl & fix_open_q);
+      for (int i = 0; i < 8; i++) begin
+        prev_past[i] <= 4'(8 + i) >= be_fix_lane;
       end
     end
   end
@@ -1726,6 +1849,7 @@ module alg_scan_lanes
   logic [15:0] c_lane_m1;
   logic        lf_any_q;
   logic        blank_q;
+  logic        body_hold_q;
   logic [1:0]  sl_after_q;
   logic        bar_end_q;
 
@@ -1765,6 +1889,9 @@ module alg_scan_lanes
     lf_any_q <= b_lf != 16'd0;
     c_lf_ok <= |(first_hot(b_lf) & crlf);
     blank_q <= head_blank != 16'd0;
+    body_hold_q <= (head_blank != 16'd0) & (s_small | b_cl_small);
+    fix_sl_q <= sl_ev | b_stat_raw;
+    fix_open_q <= |(stat_open_lanes | (b_stat_raw & ~lf_later & b_pay));
     c_blank_lane <= lane_of(first_hot(head_blank));
     sl_after_q <= ((sl_after == 16'd0) ? 2'd0 : (sl_after_two ? 2'd2 : 2'd1)) + {1'b0, pend_done};
     c_stat_open <= (stat_open_lanes != 16'd0) | (~b_fp_beat & stat_open_prev & (b_lf == 16'd0));
@@ -1781,6 +1908,20 @@ module alg_scan_lanes
   assign c_bar_end = bar_end_q & ~c_pass_later;
   assign c_sl_after = sl_after_q & {2{~c_pass_later}};
   assign c_blank = blank_q & ~c_more;
+  assign c_body_hold = body_hold_q & ~c_more;
+
+  // Past a body end in its blank line's beat there is room for one start
+  // line at most, and a start line still open at the beat's end is the
+  // beat's last.
+  always_comb begin
+    logic [15:0] past;
+    for (int j = 0; j < 16; j++) begin
+      past[j] = 4'(j) >= be_fix_lane;
+    end
+    fix_sl = |(fix_sl_q & past);
+  end
+
+  assign c_fix_count = fix_sl & ~fix_open_q;
 
   // flags of the first and last end and trigger, from their one-hot lanes
   always_comb begin
