@@ -518,7 +518,10 @@ cycle serves every P from 2 to 6. Shorter field lines are legal (a 229 reply
 can be 13 bytes), and the rate then holds only while the P limit does. The
 scanner's two capture engines take the triggers of a beat two at a time, so a
 beat with three triggers, or with two behind a field or held record from an
-earlier beat, takes two cycles more than it has triggers.
+earlier beat, takes two cycles more than it has triggers. The first SIP
+message's blank line holds the scanner until its Content-Length value is
+converted when that value is below 100, because the body's end can then
+fall in the beats right behind the blank line.
 
 Pipeline
 --------

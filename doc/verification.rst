@@ -222,7 +222,11 @@ Runs
        first bodies of 5 to 200 bytes (flow 300 gives a Content-Length of 23
        over a 24-byte body). Last come two later messages with no fields at
        all, one with Via and Contact lines in its body and one with ``c=`` and
-       ``m=`` lines among its headers. The run ends with field lines shorter
+       ``m=`` lines among its headers, and three whose start line begins right
+       at a short body's end inside a line: a 180 Ringing at lane 0 of the
+       beat after the blank line (flow 349), and an INVITE and a 180 Ringing
+       at lane 14 of the blank line's own beat, which run on into the next
+       beat (flows 350 and 351). The run ends with field lines shorter
        than 13 bytes, whose beats hold more triggers than the scanner's two
        engines take at once: twelve empty PORT lines (``PORT`` and a space,
        twelve fields), a 180 Ringing whose short Contact, Via and
@@ -1262,14 +1266,31 @@ bench case too.
 Not covered
 -----------
 
-Three faults of the RTL fail their cases and stand in signoff/pending. A
+Two faults of the RTL fail their cases and stand in signoff/pending. A
 segment that takes a tail and ends inside the same line is not trimmed
 again, because the new tail would have to join the old tail, which only the
 re-serializer's tail buffer holds, to the segment's own payload (carry run).
-A second SIP message is taken as the first one's body when that body is 5
-to 100 bytes, and lines of a later message that match any kind get binding
-requests (sip run). Retransmissions after an edit are translated with one
-boundary a direction (seqmap run).
+Retransmissions after an edit are translated with one boundary a direction
+(seqmap run).
+
+A body field whose line is cut by the body's end before its CR, with more
+of the segment behind the body, is not rewritten, while the model rewrites
+it. Scratch cases of a ``c=`` line cut after its address, with an INVITE
+behind it, failed on the RTL of commits 3db978f and b9128ac alike, with
+first bodies of 22 and of 142 bytes. No run holds such a case.
+
+The RTL converts only the first message's Content-Length, so it takes a
+later message to run from its start line to the next one, with its headers
+up to its blank line and its body after it. The model ends a later
+message's body by its own Content-Length. They differ where a later body is
+shorter than the text that follows it before the next start line, or where
+a later value is not one to five digits. A field in that text gets a binding
+request and counts in ``FIELDS_UNCHANGED`` in the RTL only, and a start line
+inside a later body counts in ``SIP_UNSUPPORTED`` in the RTL only. A scratch
+case of each (a ``c=`` line behind an INVITE with a Content-Length of 0, and a
+BYE inside an INVITE's 60-byte body) showed these counts on the RTL of
+commit b9128ac. No run
+holds such text.
 
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets
