@@ -1289,8 +1289,7 @@ request and counts in ``FIELDS_UNCHANGED`` in the RTL only, and a start line
 inside a later body counts in ``SIP_UNSUPPORTED`` in the RTL only. A scratch
 case of each (a ``c=`` line behind an INVITE with a Content-Length of 0, and a
 BYE inside an INVITE's 60-byte body) showed these counts on the RTL of
-commit b9128ac. No run
-holds such text.
+commit b9128ac. No run holds such text.
 
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets

@@ -47,7 +47,8 @@ Results
 ``signoff run --only design,bench`` (runs fn-main15 on 3db978f with the old
 case file, and fn-sip15 on b9128ac). The cells are the size check's count
 without buffers and ties, after ``make synth`` on three threads of each
-commit's RTL (synth-sip15-base and synth-sip15). The last column is the worst
+commit's RTL (synth-sip15-base and synth-sip15). Two threads gave the same
+counts for both commits. The last column is the worst
 setup slack without wires of ``flow/unit_paths.tcl`` on each netlist.
 
 .. list-table::
