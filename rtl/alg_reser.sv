@@ -81,6 +81,7 @@ module alg_reser
     logic              proto;
     logic [OFS_W-1:0]  in_beats;
     logic [OFS_W-1:0]  tail_start;
+    logic [TLEN_W-1:0] tail_lead;
     logic [OFS_W-1:0]  out_len;
     logic [31:0]       seq;
     logic [31:0]       ack;
@@ -302,18 +303,30 @@ module alg_reser
   // delta unit fills the input length and tails at issue, several cycles before
   // the segment is offered, and a push never follows a push, so fin shows the
   // same segment in the cycle before every push.
-  logic [OFS_W-1:0] copy_in_beats;
-  logic [OFS_W-1:0] copy_tail_start;
+  // A segment that took a tail and leaves with none of its payload has a
+  // joined tail: the one it took (tail_lead bytes, from the tail buffer) and
+  // then its whole payload, whose copy starts at the header's end.
+  logic [OFS_W-1:0]  copy_in_beats;
+  logic [OFS_W-1:0]  copy_tail_start;
+  logic [TLEN_W-1:0] copy_tail_lead;
+  logic              fin_join;
+
+  assign fin_join = fin.tail_in && fin.tail_out && !fin.passthrough &&
+                    (fin.in_len < OFS_W'(fin.hdr_len) + OFS_W'(fin.tail_out_len));
 
   always_ff @(posedge clk) begin
     copy_in_beats <= (fin.in_len + OFS_W'(15)) >> 4;
-    copy_tail_start <= fin.in_len - OFS_W'((fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0);
+    copy_tail_start <= fin_join ? OFS_W'(fin.hdr_len)
+                                : fin.in_len - OFS_W'((fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0);
+    copy_tail_lead <= fin_join ? fin.tail_in_len : '0;
   end
 
   always_ff @(posedge clk) begin
     if (!segment_reset && segment_push) begin
       assert (copy_in_beats == ((fin.in_len + OFS_W'(15)) >> 4));
-      assert (copy_tail_start == (fin.in_len - OFS_W'((fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0)));
+      assert (copy_tail_start == (fin_join ? OFS_W'(fin.hdr_len)
+                                           : fin.in_len - OFS_W'((fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0)));
+      assert (copy_tail_lead == (fin_join ? fin.tail_in_len : '0));
     end
   end
 
@@ -331,6 +344,7 @@ module alg_reser
     segment_new.tail_in_slot = fin.tail_in_slot;
     segment_new.tail_out_len = (fin.tail_out && !fin.passthrough) ? fin.tail_out_len : '0;
     segment_new.tail_start = copy_tail_start;
+    segment_new.tail_lead = copy_tail_lead;
     segment_new.tail_out_slot = fin.tail_out_slot;
     segment_new.tag = segment_tag_next;
   end
@@ -835,7 +849,8 @@ module alg_reser
     tail_phase_next = prepass_tail_phase;
     if (segment_push) begin
       cl_pending_next = fin.cl_valid && fin.edits_on && !fin.passthrough;
-      tail_pending_next = segment_new.tail_in;
+      // A joined tail leaves in the copy, so the prepass places no tail.
+      tail_pending_next = segment_new.tail_in && (segment_new.tail_lead == '0);
       tail_phase_next = 2'd0;
     end else begin
       if (cl_now && edit_room) begin
@@ -1255,6 +1270,8 @@ module alg_reser
   logic             steer_tail_mode;
   logic             steer_tag;
   logic [1:0]       steer_tail_beat;
+  logic [TLEN_W-1:0] steer_lead;
+  logic [4:0]       lead_now;
   // Passes start and end on beat boundaries, so only the beat numbers of the
   // pass start and end are registered.
   logic [POS_W-1:4] steer_pos_beat_q;
@@ -1480,7 +1497,10 @@ module alg_reser
   assign b_in = head_valid[1] && head_before[1];
   assign b_done = head_done[1];
   assign c_in = head_valid[2] && head_before[2];
-  assign steer_needs_tail = (a_in && head_edit[0].from_tail) || (b_in && head_edit[1].from_tail);
+  // The passes of a segment with a joined tail wait for the tail that it
+  // took, which its copy reads from the tail buffer.
+  assign steer_needs_tail = (a_in && head_edit[0].from_tail) || (b_in && head_edit[1].from_tail) ||
+                            ((steer_lead != '0) && !steer_tail_mode);
 
   // Steering needs every edit that can start in the beat, so it waits for the next
   // one unless a known edit already runs past the beat. No edit starts in the
@@ -1538,7 +1558,10 @@ module alg_reser
   // source pointer of the next pass, picked by the pops
   logic [POS_W-1:0] candidate [8];
 
-  assign candidate[0] = steer_source + POS_W'(16);
+  // A beat of a joined tail takes lead_now bytes from the tail buffer, and the
+  // source moves on only by the staged bytes that it took.
+  assign lead_now = (steer_lead >= TLEN_W'(16)) ? 5'd16 : 5'(steer_lead);
+  assign candidate[0] = steer_source + POS_W'(5'd16 - lead_now);
   assign candidate[1] = steer_tail_start;
   assign candidate[2] = POS_W'(head_edit[1].source_end);
   assign candidate[3] = POS_W'(head_edit[2].source_end);
@@ -2322,6 +2345,7 @@ module alg_reser
       steer_lo <= 5'd0;
       steer_shift <= '0;
       steer_tail_beat <= 2'd0;
+      steer_lead <= next_segment.tail_lead;
       steer_pos_beat_q <= '0;
       steer_at_first <= 1'b1;
       steer_at_second <= 1'b0;
@@ -2332,6 +2356,7 @@ module alg_reser
       steer_lo <= 5'd0;
       steer_shift <= '0;
       steer_tail_beat <= 2'd0;
+      steer_lead <= steer_segment.tail_lead;
       steer_at_first <= !head_first_gone;
       steer_at_second <= head_first_gone;
       if (head_first_gone) begin
@@ -2346,6 +2371,7 @@ module alg_reser
     end else begin
       if (steer_tail_mode) begin
         steer_tail_beat <= steer_tail_beat + 1'b1;
+        steer_lead <= steer_lead - TLEN_W'(lead_now);
       end
       if (steer_beat_end) begin
         steer_pos_beat_q <= steer_end_beat_q;
@@ -2625,6 +2651,7 @@ module alg_reser
   logic signed [7:0]       select_b_start;
   logic signed [7:0]       select_b_stop;
   logic [4:0]              select_base_pre;
+  logic [4:0]              select_lead;
   logic [4:0]              select_base_mid;
   logic [4:0]              select_base_post;
   // The tail shift has a copy for every four output bytes.
@@ -2711,7 +2738,8 @@ module alg_reser
     select_a_stop <= 8'(head_edit[0].stop - OFS_W'(steer_pos));
     select_b_start <= 8'(head_edit[1].start - OFS_W'(steer_pos));
     select_b_stop <= 8'(head_edit[1].stop - OFS_W'(steer_pos));
-    select_base_pre <= steer_tail_mode ? 5'd0 : 5'(steer_pos[4:0] - steer_shift[4:0] - steer_source[4:0]);
+    select_base_pre <= steer_tail_mode ? 5'(5'd0 - lead_now) : 5'(steer_pos[4:0] - steer_shift[4:0] - steer_source[4:0]);
+    select_lead <= steer_tail_mode ? lead_now : 5'd0;
     select_base_mid <= 5'(steer_pos[4:0] - head_edit[0].shift_after[4:0] - steer_source[4:0]);
     select_base_post <= 5'(steer_pos[4:0] - head_edit[1].shift_after[4:0] - steer_source[4:0]);
     select_text_a <= head_text[0];
@@ -2740,9 +2768,16 @@ module alg_reser
   logic [5:0] tail_shift_next;
 
   // Two tail pieces are never next to each other, so the first head alone picks
-  // the shift.
-  assign tail_shift_next = head_edit[0].from_tail ? 6'(head_edit[0].tail_base + steer_pos[5:0])
-                                                  : 6'(head_edit[1].tail_base + steer_pos[5:0]);
+  // the shift. A beat of a joined tail takes the same beat of the old one.
+  always_comb begin
+    if (steer_tail_mode) begin
+      tail_shift_next = {steer_tail_beat, 4'd0};
+    end else if (head_edit[0].from_tail) begin
+      tail_shift_next = 6'(head_edit[0].tail_base + steer_pos[5:0]);
+    end else begin
+      tail_shift_next = 6'(head_edit[1].tail_base + steer_pos[5:0]);
+    end
+  end
 
   for (genvar copy = 0; copy < 4; copy++) begin : g_tail_shift
     (* keep *) always_ff @(posedge select_clk) begin
@@ -2849,17 +2884,19 @@ module alg_reser
       logic              in_b;
       logic              after_a;
       logic              after_b;
+      logic              lead;
       byte_position = 8'(index);
       in_a = select_a && (byte_position >= select_a_start) && (byte_position < select_a_stop);
       in_b = select_b && (byte_position >= select_b_start) && (byte_position < select_b_stop);
       after_a = select_a && (byte_position >= select_a_stop);
       after_b = select_b && (byte_position >= select_b_stop);
+      lead = 5'(index) < select_lead;
       lane_post[index] = !in_a && !in_b && after_b;
       lane_mid[index] = !in_a && !in_b && !after_b && after_a;
-      lane_pre[index] = !in_a && !in_b && !after_b && !after_a;
+      lane_pre[index] = !in_a && !in_b && !after_b && !after_a && !lead;
       lane_text[8*index +: 8] = ({8{in_a}} & from_a[8*index +: 8]) |
                                 ({8{in_b && !in_a}} & from_b[8*index +: 8]);
-      lane_from_tail[index] = (in_a && select_a_tail) || (in_b && !in_a && select_b_tail);
+      lane_from_tail[index] = (in_a && select_a_tail) || (in_b && !in_a && select_b_tail) || lead;
     end
     // header patch
     for (int index = 0; index < 16; index++) begin

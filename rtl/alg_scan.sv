@@ -126,11 +126,13 @@ module alg_scan
     return plain[16] ? plus_one : plain[15:0];
   endfunction
 
-  // ones' complement fold of 256 e + o, given as {2'b0, e13, o13}
-  function automatic logic [15:0] fold_split(input logic [27:0] x);
-    logic [17:0] t;
-    t = {2'd0, x[20:13], 8'd0} + {13'd0, x[25:21]} + {5'd0, x[12:0]};
-    return add_fold(t[15:0], {14'd0, t[17:16]});
+  // ones' complement carry-save step, returned as {carry, sum}
+  function automatic logic [31:0] ones_csa(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    logic [15:0] sum;
+    logic [15:0] major;
+    sum = a ^ b ^ c;
+    major = (a & b) | (a & c) | (b & c);
+    return {major[14:0], major[15], sum};
   endfunction
 
   // ones' complement fold of a 28-bit binary sum
@@ -1161,11 +1163,20 @@ module alg_scan
   logic        c_co_beat;
 
   assign bb_malformed = bb_abort | (bb_hdr_len < 6'd20) | (bb_end_len < 13'd20) | ({7'd0, bb_hdr_len} > bb_end_len);
-  assign next_ls_valid = ~bb_sop & (c_ls_valid | (bb_ls != 16'd0));
-  assign next_ls_pos = (bb_ls != 16'd0) ? bb_pos + {9'd0, ls_lane} : c_ls_pos;
-  assign next_co_tail = bb_end_len - next_ls_pos;
   assign next_found = ~bb_sop & (dec_now ? src_points : c_found);
   assign next_splice = ~bb_sop & (dec_now ? splice : c_splice);
+
+  // A segment that took a tail and has no line start of its own ends in the
+  // carried line, which starts at the tail's first byte. Its new tail is the
+  // old one joined to the whole payload.
+  logic              next_join;
+  logic [TLEN_W-1:0] next_tail_len;
+
+  assign next_join = ~(c_ls_valid | (bb_ls != 16'd0));
+  assign next_tail_len = dec_now ? src_tail_len : c_tail_len;
+  assign next_ls_valid = ~bb_sop & (c_ls_valid | (bb_ls != 16'd0) | next_splice);
+  assign next_ls_pos = (bb_ls != 16'd0) ? bb_pos + {9'd0, ls_lane} : c_ls_pos;
+  assign next_co_tail = next_join ? bb_end_len - {7'd0, bb_hdr_len} + {6'd0, next_tail_len} : bb_end_len - next_ls_pos;
 
   always_ff @(posedge c_clk) begin
     c_has_payload <= ~bb_abort & (bb_hdr_len >= 6'd20) & (bb_end_len > {7'd0, bb_hdr_len});
@@ -2654,8 +2665,12 @@ module alg_scan
     late_first_cancel <= fc_now;
   end
 
+  // A joined carry leaves no payload, so its line sum cancels the tail's.
+  logic c_join;
+
+  assign c_join = c_splice & ~c_ls_valid;
   assign desc_st_raw = c_st_after;
-  assign desc_sp_line = c_sp_ls;
+  assign desc_sp_line = c_join ? {12'd0, ~base} : c_sp_ls;
   assign desc_sp_all = c_sp_after;
   assign desc_sp_base = base;
   assign desc_fc_mode = late_fc_mode;
@@ -2811,6 +2826,7 @@ module alg_scan
   logic        rb_pick_w0;
   logic        rb_pick_q;
   logic        rb_q_bad;
+  logic        rb_join;
   waiting_t    rb_held;
 
   always_ff @(posedge clk) begin
@@ -2820,6 +2836,14 @@ module alg_scan
       rb_valid <= alloc;
     end
   end
+
+  // The line start of a joined carry lies before the payload, in the tail
+  // it took, and no payload sum comes before it.
+  logic [5:0]  end_ls_pos;
+  logic [27:0] end_ls_sum;
+
+  assign end_ls_pos = c_join ? 6'(c_hdr_len - 6'(c_tail_len)) : c_ls_pos[5:0];
+  assign end_ls_sum = c_join ? 28'd0 : c_sp_ls;
 
   logic rb_clk;
 
@@ -2846,7 +2870,8 @@ module alg_scan
     rb_pick_q <= ~x_hold[0] & ~x_hold[1];
     rb_q_bad <= h_bad_now;
     rb_cr <= c_data[8*c_last +: 8] == 8'h0d;
-    rb_ls_pos <= c_ls_pos[5:0];
+    rb_ls_pos <= end_ls_pos[5:0];
+    rb_join <= c_join;
     rb_seq_end <= tail_seq_end;
     rb_tail_len <= co_tail[6:0];
     rb_open_phase <= open_phase;
@@ -2854,10 +2879,10 @@ module alg_scan
     rb_code <= (open_phase == PH_WAIT) ? {2'd0, c_end_opk} : c_end_prefix;
     rb_bar <= c_end_bar & (open_phase == PH_FIELD);
     rb_open_n <= (open_len > 8'sd23) ? 5'd24 : open_len[4:0];
-    rb_tail <= c_sp_after - c_sp_ls;
-    rb_ls_sum <= c_sp_ls;
+    rb_tail <= c_sp_after - end_ls_sum;
+    rb_ls_sum <= end_ls_sum;
     rb_begin <= held_any ? (x_hold[1] ? x_begin[1] : (x_hold[0] ? x_begin[0] : h_q.begin_v)) : open_sum;
-    rb_swap <= c_ls_pos[0] ^ (c_splice & c_tail_len[0]);
+    rb_swap <= end_ls_pos[0] ^ (c_splice & c_tail_len[0]);
     rb_flow <= c_flow;
     rb_dir <= c_dir;
     rb_carry_slot <= free_slot;
@@ -2865,7 +2890,7 @@ module alg_scan
 
   always_comb begin
     rb_held = waiting_t'(({$bits(waiting_t){rb_pick_w1}} & e_choice[2]) | ({$bits(waiting_t){rb_pick_w0}} & e_choice[1])
-                         | ({$bits(waiting_t){rb_pick_q}} & h_keep));
+                         | ({$bits(waiting_t){rb_pick_q}} & e_choice[0]));
     rb_eng = rb_done ? rb_held.eng : rb_open_eng;
     rb_start = rb_held.start[5:0];
     rb_fsum = rb_held.fsum;
@@ -2886,12 +2911,22 @@ module alg_scan
   logic [15:0] rb_tail_fold;
   logic [27:0] rb_prefix_diff;
   logic [15:0] rb_prefix_fold;
+  logic [15:0] rb_join_sum;
+  logic [31:0] rb_tail_terms;
+  logic [31:0] rb_prefix_terms;
+
+  // A joined carry adds the tail that it took to both sums. That tail's sum
+  // is read from c_tail_sum, which no later segment loads before the record
+  // register has taken the new record.
+  assign rb_join_sum = rb_join ? c_tail_sum : 16'd0;
+  assign rb_tail_terms = ones_csa(rb_tail[15:0], {4'd0, rb_tail[27:16]}, rb_join_sum);
+  assign rb_prefix_terms = ones_csa(rb_prefix_diff[15:0], {4'd0, rb_prefix_diff[27:16]}, rb_join_sum);
 
   // The record's folds use prefix adders, because the tail sum's fold lies
   // on the successor's path to its descriptor base.
   alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_tail_fold (
-    .a        (rb_tail[15:0]),
-    .b        ({4'd0, rb_tail[27:16]}),
+    .a        (rb_tail_terms[15:0]),
+    .b        (rb_tail_terms[31:16]),
     .carry_in (1'b0),
     .sum      (rb_tail_fold),
     .carry_out()
@@ -2906,8 +2941,8 @@ module alg_scan
   );
 
   alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_prefix_fold (
-    .a        (rb_prefix_diff[15:0]),
-    .b        ({4'd0, rb_prefix_diff[27:16]}),
+    .a        (rb_prefix_terms[15:0]),
+    .b        (rb_prefix_terms[31:16]),
     .carry_in (1'b0),
     .sum      (rb_prefix_fold),
     .carry_out()
@@ -2940,6 +2975,31 @@ module alg_scan
     end
   end
 
+  // A field that began in the tail that a joined carry took keeps its
+  // prefix. When it has ended, its sum is made up as its record would have
+  // left: this segment's part, the carried sum, less the prefix and less a
+  // bar that ended the old tail.
+  logic        rb_resumed;
+  logic [15:0] rb_old_prefix;
+  logic [17:0] rb_field_part;
+  logic [31:0] rb_field_first;
+  logic [31:0] rb_field_second;
+  logic [31:0] rb_field_third;
+  logic [15:0] rb_field_sum;
+
+  always_comb begin
+    rb_resumed = rb_done ? rb_held.resumed : eng_resumed[rb_eng];
+    rb_old_prefix = rb_done ? rb_held.fp : eng_fp[rb_eng];
+    rb_field_part = {2'd0, rb_fsum[20:13], 8'd0} + {13'd0, rb_fsum[25:21]} + {5'd0, rb_fsum[12:0]};
+    rb_field_first = ones_csa(rb_field_part[15:0], {14'd0, rb_field_part[17:16]},
+                              rb_held.resumed ? rb_held.tfp : 16'd0);
+    rb_field_second = ones_csa(rb_field_first[15:0], rb_field_first[31:16],
+                               (rb_held.resumed & rb_held.tfp_sub) ? ~rb_held.fp : 16'd0);
+    rb_field_third = ones_csa(rb_field_second[15:0], rb_field_second[31:16],
+                              (rb_held.resumed & rb_held.tfp_bar) ? ~(rb_held.bar_high ? 16'h7c00 : 16'h007c) : 16'd0);
+    rb_field_sum = add_fold(rb_field_third[15:0], rb_field_third[31:16]);
+  end
+
   logic rec_clk;
 
   alg_clock_gate u_rec_gate (
@@ -2962,9 +3022,9 @@ module alg_scan
     rec_reg.bar <= rb_bar;
     rec_reg.tail_cr <= rb_cr;
     rec_reg.fo <= rb_start - rb_ls_pos;
-    rec_reg.field_sum <= swap_bytes(fold_split(rb_fsum), rb_swap);
+    rec_reg.field_sum <= swap_bytes(rb_field_sum, rb_swap);
     rec_reg.tail_sum <= swap_bytes(rb_tail_fold, rb_swap);
-    rec_reg.field_prefix <= swap_bytes(rb_prefix_fold, rb_swap);
+    rec_reg.field_prefix <= rb_resumed ? rb_old_prefix : swap_bytes(rb_prefix_fold, rb_swap);
     for (int i = 0; i < 23; i++) begin
       rec_reg.text[4*i +: 4] <= pack_char(eng_text[rb_eng][8*i +: 8]);
     end
@@ -3125,8 +3185,8 @@ module alg_scan
 
   // the held record at the segment's end, for a carry of its line
   always_comb begin
-    held_any = (h_valid & ~h_res) | x_hold[0] | x_hold[1];
-    held_slot = x_hold[1] ? x_slot[1][1:0] : (x_hold[0] ? x_slot[0][1:0] : h_q.slot[1:0]);
+    held_any = (h_valid & ~h_res) | x_hold[0] | x_hold[1] | done_hold;
+    held_slot = x_hold[1] ? x_slot[1][1:0] : (x_hold[0] ? x_slot[0][1:0] : (done_hold ? c_resume_slot : h_q.slot[1:0]));
   end
 
   always_comb begin

@@ -524,6 +524,9 @@ module alg_scan_lanes
   logic        fp_cr;
   logic        fp_rp;
   logic [16:0] rest_ok;
+  logic [16:0] rest_part;
+  logic        bars_part;
+  logic [2:0]  part_len;
 
   // At most one prefix matches at the last byte, so the codes are ORed.
   always_comb begin
@@ -578,6 +581,34 @@ module alg_scan_lanes
       if (12 + REST_LEN[c] > 16) begin
         rest_ok[c] = rest_ok[c] | (h_fp_hot[12] & pmatch(win, 12 + REST_LEN[c] - 1, P_REST[c], REST_LEN[c]));
       end
+    end
+    // a whole payload that only begins such a rest or opener, for a joined
+    // carry
+    for (int c = 0; c < 17; c++) begin
+      rest_part[c] = 1'b0;
+      for (int l = 0; l < 16; l += 4) begin
+        for (int m = 1; (m < REST_LEN[c]) && (l + m <= 16); m++) begin
+          rest_part[c] = rest_part[c] | (ftp & a_fp_hot[l] & a_eop & (a_last == 4'(l + m - 1))
+                                         & pmatch(win, 16 + l + m - 1, P_REST[c], m));
+        end
+      end
+      for (int m = 5; m < REST_LEN[c]; m++) begin
+        rest_part[c] = rest_part[c] | (ftp & h_fp_hot[12] & a_eop & (a_last == 4'(m - 5))
+                                       & pmatch(win, 12 + m - 1, P_REST[c], m));
+      end
+    end
+    bars_part = 1'b0;
+    part_len = 3'd0;
+    for (int l = 0; l < 16; l += 4) begin
+      for (int m = 1; m < 3; m++) begin
+        bars_part = bars_part | (ftp & a_fp_hot[l] & a_eop & (a_last == 4'(l + m - 1)) & pmatch(win, 16 + l + m - 1, P_BARS, m));
+      end
+      if (a_fp_hot[l]) begin
+        part_len = 3'(a_last - 4'(l) + 4'd1);
+      end
+    end
+    if (h_fp_hot[12]) begin
+      part_len = 3'(a_last + 4'd5);
     end
   end
 
@@ -793,6 +824,9 @@ module alg_scan_lanes
   logic          b_fp_cr;
   logic          b_fp_rp;
   logic [16:0]   b_rest_ok;
+  logic [16:0]   b_rest_part;
+  logic          b_bars_part;
+  logic [2:0]    b_part_len;
   logic [15:0]   b_cl_zero;
 
   always_ff @(posedge clk) begin
@@ -851,6 +885,9 @@ module alg_scan_lanes
     b_fp_cr <= fp_cr;
     b_fp_rp <= fp_rp;
     b_rest_ok <= rest_ok;
+    b_rest_part <= rest_part;
+    b_bars_part <= bars_part;
+    b_part_len <= part_len;
     b_cl_zero <= cl_zero;
   end
 
@@ -960,6 +997,30 @@ module alg_scan_lanes
     rest_slot = rest_slot | ({3{s_fresh}} & b_fresh_slot);
     rest_at = rest_at | ({16{s_fresh}} & b_fresh_at);
     rest_after = rest_after | ({16{s_fresh}} & b_fresh_after);
+  end
+
+  // A carried prefix or opener that the whole payload continues without
+  // completing it is still open at the segment's end, one code on per byte.
+  // The rests of 2 and 22 that take a 9 lead to 229, one code past 227.
+  logic [3:0] join_prefix;
+  logic [1:0] join_opk;
+
+  always_comb begin
+    logic join_hit;
+    logic join_nine;
+    join_hit = 1'b0;
+    join_nine = 1'b0;
+    for (int c = 0; c < 17; c++) begin
+      logic hit;
+      hit = (s_prefix == 4'(REST_CODE[c])) & b_rest_part[c];
+      join_hit = join_hit | hit;
+      if ((c == 12) || (c == 14)) begin
+        join_nine = join_nine | (hit & (b_part_len == 3'(REST_LEN[c] - 1)));
+      end
+    end
+    join_prefix = join_hit ? s_prefix + 4'(b_part_len) + {3'd0, join_nine} : 4'd0;
+    join_opk = (b_fp_beat & b_bars_part & s_wait[1] & (init_opk != 2'd0) & ({1'b0, init_opk} + b_part_len <= 3'd3))
+             ? init_opk + 2'(b_part_len) : 2'd0;
   end
 
   logic [15:0]   trig [NS];
@@ -1768,9 +1829,9 @@ module alg_scan_lanes
     c_blank_lane <= lane_of(first_hot(head_blank));
     sl_after_q <= ((sl_after == 16'd0) ? 2'd0 : (sl_after_two ? 2'd2 : 2'd1)) + {1'b0, pend_done};
     c_stat_open <= (stat_open_lanes != 16'd0) | (~b_fp_beat & stat_open_prev & (b_lf == 16'd0));
-    c_end_prefix <= b_end_prefix;
+    c_end_prefix <= b_end_prefix | join_prefix;
     c_end_bar <= b_end_bar;
-    c_end_opk <= b_end_opk;
+    c_end_opk <= b_end_opk | join_opk;
     bar_end_q <= bar_hit[1] | bar_hit[3];
   end
 
