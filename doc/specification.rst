@@ -404,7 +404,10 @@ line's start when the tail is at most 64 bytes and a slot is free. The tail and
 the scanner's state record wait in the slot, with the tail's sequence range. The
 next segment of that flow and direction whose sequence number equals the end of
 the tail takes the tail in front of its payload, and its sequence number moves
-back by the tail length. Any other segment of that flow and direction with
+back by the tail length. If that segment has no line start of its own and
+ends inside the line, the line begins in the tail, so its new tail is the old
+one followed by its whole payload, and it leaves with no payload. Any other
+segment of that flow and direction with
 payload, a SYN without ACK, or the age drops the slot. A SYN, FIN or RST with
 payload never takes a tail and is never trimmed. It drops a slot held for its
 flow and direction, and its payload is then scanned as the rest of the dropped
@@ -414,7 +417,9 @@ can never loop. With no free slot the segment passes untrimmed and the carry
 overflow event is counted. A carry costs the scanner no cycles, because it
 resumes from the saved state instead of scanning the tail again. It costs the
 re-serializer one egress cycle for each trimmed segment (the tail copy) and four
-for each segment that takes a tail (the tail read). Egress runs at the ingress
+for each segment that takes a tail (the tail read). A segment that is trimmed
+again copies the old tail too, at about one more cycle for each 16 bytes of it
+or part of them. Egress runs at the ingress
 rate and cannot make these cycles up, so sustained carries hold ingress and
 lower the throughput below 16 bytes a cycle.
 

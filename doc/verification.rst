@@ -276,8 +276,11 @@ Runs
        Then segments that take a tail and end inside the same line, which must
        be trimmed again: ``NOOP`` CR LF ``227 E``, ``nter`` and the rest of the
        reply, each sent once the one before has left and again back to back,
-       a PORT line carried through four segments, and a 227 reply whose second
-       tail would be 68 bytes, so that its segment passes whole
+       a PORT line carried through four segments, a 227 reply whose second
+       tail would be 68 bytes, so that its segment passes whole, and five
+       lines whose middle segment holds only the dot after a 227 reply's
+       field, one bar of a 229 opener, the middle of an EPRT address, the end
+       of a PORT field with its CR, or the ``29`` of a 229 keyword
      - Context and carry; design review cases of the lost tail, the shared
        context row and the carry that never ends
    * - ``test=seqmap``
@@ -1262,11 +1265,8 @@ bench case too.
 Not covered
 -----------
 
-Three faults of the RTL fail their cases and stand in signoff/pending. A
-segment that takes a tail and ends inside the same line is not trimmed
-again, because the new tail would have to join the old tail, which only the
-re-serializer's tail buffer holds, to the segment's own payload (carry run).
-A second SIP message is taken as the first one's body when that body is 5
+Two faults of the RTL fail their cases and stand in signoff/pending. A
+second SIP message is taken as the first one's body when that body is 5
 to 100 bytes, and lines of a later message that match any kind get binding
 requests (sip run). Retransmissions after an edit are translated with one
 boundary a direction (seqmap run).
@@ -1390,6 +1390,17 @@ case), but in the workload run's measured window it follows the mixed groups
 without a gap, and the backlog that their 24 carries leave holds ``in_ready``
 low for 10 cycles, so the rate is 15.991 bytes a cycle. That figure stands in
 signoff/pending.
+
+The stated cost holds for short tails only, and no bench run measures longer
+ones. A scratch window on the RTL of commit 41551ab, with 16 flows each
+sending 227 replies over two segments back to back behind 150-byte filler
+lines, held ``in_ready`` low for
+4.3 cycles a trim and take with 8-byte tails, and for 5.1, 6.0 and 6.9 with
+tails of 24, 40 and 56 bytes, against the five allowed. The same window with
+one byte of the reply in a third segment, which is trimmed again, cost 6.4,
+7.3, 8.1 and 9.0 more cycles for each such segment, against the five that
+its trim and take are allowed, because its tail copy holds the old tail as
+well (specification, Context and carry).
 
 SYNs without ACK sent back to back, each on a flow that holds a slot in both
 directions, freed only their own direction's slot on commit d822b8f, because

@@ -1351,16 +1351,23 @@ def tails_trimmed_again(case):
     """Segments that take a tail and end inside the same undecided line, so they are trimmed again."""
     # Flow 991 waits for each segment to leave, flow 992 sends the same back to back, and flow 993 carries
     # a PORT line through four segments. On flow 994 the line would leave a 68-byte tail, so the second
-    # segment passes whole and the rest of the line is not a field.
+    # segment passes whole and the rest of the line is not a field. Flows 1016 to 1020 join a done 227
+    # field, a 229 opener, an EPRT field, a PORT field that ends before its LF and a 229 keyword that the
+    # second segment takes on from 2 to 229.
     pieces = {991: (b"NOOP\r\n227 E", b"nter", b"ing Passive Mode (1,2,3,4,5,6).\r\n"),
               992: (b"NOOP\r\n227 E", b"nter", b"ing Passive Mode (1,2,3,4,5,6).\r\n"),
               993: (b"NOOP\r\nPO", b"RT 1,", b"2,3,4,", b"5,6\r\nNOOP\r\n"),
-              994: (b"NOOP\r\n227 E", b"ntering" + b"x" * 56, b"(1,2,3,4,5,6).\r\n")}
+              994: (b"NOOP\r\n227 E", b"ntering" + b"x" * 56, b"(1,2,3,4,5,6).\r\n"),
+              1016: (b"NOOP\r\n227 Entering Passive Mode (1,2,3,4,5,6)", b".", b"\r\nNOOP\r\n"),
+              1017: (b"NOOP\r\n229 Entering Extended Passive Mode (", b"|", b"||2121|)\r\n"),
+              1018: (b"NOOP\r\nEPRT |1|10.", b"0.0", b".1|2121|\r\n"),
+              1019: (b"NOOP\r\nPORT 1,2,3", b",4,5,6\r", b"\nNOOP\r\n"),
+              1020: (b"NOOP\r\n2", b"29", b" Entering Extended Passive Mode (|||2122|)\r\n")}
     for flow, parts in pieces.items():
         connection = Connection(flow)
         for part in parts:
             case.send(connection.segment(0, part))
-            if flow == 991:
+            if flow in (991, 1016, 1019):
                 case.drain()
     case.regs()
 
