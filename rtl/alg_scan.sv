@@ -1171,12 +1171,23 @@ module alg_scan
   // old one joined to the whole payload.
   logic              next_join;
   logic [TLEN_W-1:0] next_tail_len;
+  logic [12:0]       line_co_tail;
+  logic [12:0]       join_co_tail;
+  logic              line_co_fits;
+  logic              join_co_fits;
 
   assign next_join = ~(c_ls_valid | (bb_ls != 16'd0));
   assign next_tail_len = dec_now ? src_tail_len : c_tail_len;
   assign next_ls_valid = ~bb_sop & (c_ls_valid | (bb_ls != 16'd0) | next_splice);
   assign next_ls_pos = (bb_ls != 16'd0) ? bb_pos + {9'd0, ls_lane} : c_ls_pos;
-  assign next_co_tail = next_join ? bb_end_len - {7'd0, bb_hdr_len} + {6'd0, next_tail_len} : bb_end_len - next_ls_pos;
+  assign line_co_tail = bb_end_len - next_ls_pos;
+  assign join_co_tail = bb_end_len - {7'd0, bb_hdr_len} + {6'd0, next_tail_len};
+  assign next_co_tail = next_join ? join_co_tail : line_co_tail;
+
+  // Both tail lengths are tested before the join select, which then picks a
+  // single bit.
+  assign line_co_fits = (line_co_tail != 13'd0) & (line_co_tail <= 13'd64);
+  assign join_co_fits = join_co_tail <= 13'd64;
 
   always_ff @(posedge c_clk) begin
     c_has_payload <= ~bb_abort & (bb_hdr_len >= 6'd20) & (bb_end_len > {7'd0, bb_hdr_len});
@@ -1185,7 +1196,7 @@ module alg_scan
     c_co_tail <= next_co_tail;
     c_co_beat <= (bb_eop | bb_abort) & ~bb_proto & ~bb_malformed & ~bb_index[8] & ~bb_lf[bb_last]
                & ~(bb_flags[FLAG_FIN] | bb_flags[FLAG_SYN] | bb_flags[FLAG_RST])
-               & ~(next_found & ~next_splice) & next_ls_valid & (next_co_tail != 13'd0) & (next_co_tail <= 13'd64);
+               & ~(next_found & ~next_splice) & next_ls_valid & (next_join ? join_co_fits : line_co_fits);
   end
 
   always_ff @(posedge c_clk) begin
@@ -2496,6 +2507,7 @@ module alg_scan
   // carry out of an FTP line that the segment end leaves undecided
   logic [27:0]       open_sum;
   logic signed [7:0] open_len;
+  logic              held_field;
   logic              held_any;
   logic [1:0]        held_slot;
   logic [1:0]        co_phase;
@@ -2881,7 +2893,9 @@ module alg_scan
     rb_open_n <= (open_len > 8'sd23) ? 5'd24 : open_len[4:0];
     rb_tail <= c_sp_after - end_ls_sum;
     rb_ls_sum <= end_ls_sum;
-    rb_begin <= held_any ? (x_hold[1] ? x_begin[1] : (x_hold[0] ? x_begin[0] : h_q.begin_v)) : open_sum;
+    // A carried done record keeps the prefix of its own record, so its begin
+    // sum is never read.
+    rb_begin <= held_field ? (x_hold[1] ? x_begin[1] : (x_hold[0] ? x_begin[0] : h_q.begin_v)) : open_sum;
     rb_swap <= end_ls_pos[0] ^ (c_splice & c_tail_len[0]);
     rb_flow <= c_flow;
     rb_dir <= c_dir;
@@ -2979,26 +2993,34 @@ module alg_scan
   // prefix. When it has ended, its sum is made up as its record would have
   // left: this segment's part, the carried sum, less the prefix and less a
   // bar that ended the old tail.
+  // The six terms (256 e + o as three) go through one carry-save tree and
+  // one adder, because the record mux already lies in front of them.
   logic        rb_resumed;
   logic [15:0] rb_old_prefix;
-  logic [17:0] rb_field_part;
-  logic [31:0] rb_field_first;
-  logic [31:0] rb_field_second;
+  logic [31:0] rb_field_part;
+  logic [31:0] rb_field_carried;
   logic [31:0] rb_field_third;
+  logic [31:0] rb_field_fourth;
   logic [15:0] rb_field_sum;
 
   always_comb begin
     rb_resumed = rb_done ? rb_held.resumed : eng_resumed[rb_eng];
     rb_old_prefix = rb_done ? rb_held.fp : eng_fp[rb_eng];
-    rb_field_part = {2'd0, rb_fsum[20:13], 8'd0} + {13'd0, rb_fsum[25:21]} + {5'd0, rb_fsum[12:0]};
-    rb_field_first = ones_csa(rb_field_part[15:0], {14'd0, rb_field_part[17:16]},
-                              rb_held.resumed ? rb_held.tfp : 16'd0);
-    rb_field_second = ones_csa(rb_field_first[15:0], rb_field_first[31:16],
-                               (rb_held.resumed & rb_held.tfp_sub) ? ~rb_held.fp : 16'd0);
-    rb_field_third = ones_csa(rb_field_second[15:0], rb_field_second[31:16],
-                              (rb_held.resumed & rb_held.tfp_bar) ? ~(rb_held.bar_high ? 16'h7c00 : 16'h007c) : 16'd0);
-    rb_field_sum = add_fold(rb_field_third[15:0], rb_field_third[31:16]);
+    rb_field_part = ones_csa({rb_fsum[20:13], 8'd0}, {11'd0, rb_fsum[25:21]}, {3'd0, rb_fsum[12:0]});
+    rb_field_carried = ones_csa(rb_held.resumed ? rb_held.tfp : 16'd0,
+                                (rb_held.resumed & rb_held.tfp_sub) ? ~rb_held.fp : 16'd0,
+                                (rb_held.resumed & rb_held.tfp_bar) ? ~(rb_held.bar_high ? 16'h7c00 : 16'h007c) : 16'd0);
+    rb_field_third = ones_csa(rb_field_part[15:0], rb_field_part[31:16], rb_field_carried[15:0]);
+    rb_field_fourth = ones_csa(rb_field_third[15:0], rb_field_third[31:16], rb_field_carried[31:16]);
   end
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_field_fold (
+    .a        (rb_field_fourth[15:0]),
+    .b        (rb_field_fourth[31:16]),
+    .carry_in (1'b0),
+    .sum      (rb_field_sum),
+    .carry_out()
+  );
 
   logic rec_clk;
 
@@ -3185,7 +3207,8 @@ module alg_scan
 
   // the held record at the segment's end, for a carry of its line
   always_comb begin
-    held_any = (h_valid & ~h_res) | x_hold[0] | x_hold[1] | done_hold;
+    held_field = (h_valid & ~h_res) | x_hold[0] | x_hold[1];
+    held_any = held_field | done_hold;
     held_slot = x_hold[1] ? x_slot[1][1:0] : (x_hold[0] ? x_slot[0][1:0] : (done_hold ? c_resume_slot : h_q.slot[1:0]));
   end
 
