@@ -1,8 +1,8 @@
 // Field text parser of one converter.
-// The text is turned into one 4-bit code a byte when the record arrives. Each
-// step then reads the next two numbers from the front of the codes, checks
-// them against the field kind, and shifts the codes past them, so a record
-// takes one step per number pair. A third step is always the last, so the next
+// The text arrives as one 4-bit code a byte, and the field's end is marked in
+// the codes when the record arrives. Each step then reads the next two
+// numbers from the front of the codes, checks them against the field kind,
+// and shifts the codes past them, so a record takes one step per number pair. A third step is always the last, so the next
 // record can load in it and a PORT field takes three cycles. Two more stages
 // turn the digits into values and collect the field, and the result leaves in
 // arrival order. A field that fails is also reported from the first stage that
@@ -17,7 +17,7 @@ module alg_conv_parse
   output logic                     in_ready,
   input  field_kind_e              in_kind,
   input  logic [FLEN_W-1:0]        in_len,
-  input  logic [FIELD_BYTES*8-1:0] in_text,
+  input  logic [FIELD_BYTES*4-1:0] in_text,
   input  logic [2:0]               in_record,
 
   output logic                     out_valid,
@@ -30,14 +30,6 @@ module alg_conv_parse
 );
 
   localparam int N = FIELD_BYTES;
-
-  // byte codes: digits are their value
-  localparam logic [3:0] CODE_COMMA = 4'hA;
-  localparam logic [3:0] CODE_DOT   = 4'hB;
-  localparam logic [3:0] CODE_BAR   = 4'hC;
-  localparam logic [3:0] CODE_COLON = 4'hD;
-  localparam logic [3:0] CODE_END   = 4'hE;
-  localparam logic [3:0] CODE_NONE  = 4'hF;
 
   function automatic logic is_mark(input logic [3:0] value);
     return (value >= CODE_COMMA) && (value <= CODE_END);
@@ -79,30 +71,24 @@ module alg_conv_parse
     endcase
   end
 
-  // The bad flag is tested on the characters themselves rather than on their
-  // codes, because it feeds the early fail report straight from the take.
+  // The bad flag is tested on the arriving codes rather than on the marked
+  // ones, because it feeds the early fail report straight from the take.
   logic [N-1:0] char_ok;
 
   always_comb begin
     in_bad = (in_len == '0) || (in_len > FLEN_W'(N));
     for (int i = 0; i < N; i++) begin
-      logic [7:0] ch;
-      ch = in_text[8*i +: 8];
-      char_ok[i] = ((ch >= 8'h30) && (ch <= 8'h39))
-                || ((ch == 8'h2C) && !foreign_comma)
-                || ((ch == 8'h2E) && !foreign_dot)
-                || ((ch == 8'h7C) && !foreign_bar)
-                || ((ch == 8'h3A) && !foreign_colon);
+      logic [3:0] ch;
+      ch = in_text[4*i +: 4];
+      char_ok[i] = (ch <= 4'd9)
+                || ((ch == CODE_COMMA) && !foreign_comma)
+                || ((ch == CODE_DOT) && !foreign_dot)
+                || ((ch == CODE_BAR) && !foreign_bar)
+                || ((ch == CODE_COLON) && !foreign_colon);
       if ((FLEN_W'(i) < in_len) && !char_ok[i]) begin
         in_bad = 1'b1;
       end
-      case (ch)
-        8'h2C: in_code[i] = CODE_COMMA;
-        8'h2E: in_code[i] = CODE_DOT;
-        8'h7C: in_code[i] = CODE_BAR;
-        8'h3A: in_code[i] = CODE_COLON;
-        default: in_code[i] = ((ch >= 8'h30) && (ch <= 8'h39)) ? ch[3:0] : CODE_NONE;
-      endcase
+      in_code[i] = ch;
       if (FLEN_W'(i) == in_len) begin
         in_code[i] = CODE_END;
       end else if (FLEN_W'(i) > in_len) begin

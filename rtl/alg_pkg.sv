@@ -34,6 +34,27 @@ package alg_pkg;
     KIND_CONTACT = 3'd7
   } field_kind_e;
 
+  // Field text codes, one a byte. The parser needs no other characters, so
+  // every other byte takes CODE_NONE and fails to parse.
+  localparam logic [3:0] CODE_COMMA = 4'hA;
+  localparam logic [3:0] CODE_DOT   = 4'hB;
+  localparam logic [3:0] CODE_BAR   = 4'hC;
+  localparam logic [3:0] CODE_COLON = 4'hD;
+  localparam logic [3:0] CODE_END   = 4'hE;
+  localparam logic [3:0] CODE_NONE  = 4'hF;
+
+  function automatic logic [3:0] char_code(input logic [7:0] c);
+    logic [3:0] v;
+    case (c)
+      8'h2C: v = CODE_COMMA;
+      8'h2E: v = CODE_DOT;
+      8'h7C: v = CODE_BAR;
+      8'h3A: v = CODE_COLON;
+      default: v = ((c >= 8'h30) && (c <= 8'h39)) ? c[3:0] : CODE_NONE;
+    endcase
+    return v;
+  endfunction
+
   // TCP flag bits in header byte 13
   localparam int FLAG_FIN = 0;
   localparam int FLAG_SYN = 1;
@@ -97,14 +118,14 @@ package alg_pkg;
     logic [15:0] cl_sum;
   } seg_desc_t;
 
-  // Field record, scanner to converter
+  // Field record, scanner to converter, with its text as codes
   typedef struct packed {
     field_kind_e kind;
     logic [FLOW_W-1:0] flow;
     logic dir;
     logic [OFS_W-1:0] offset;
     logic [FLEN_W-1:0] len;
-    logic [FIELD_BYTES*8-1:0] text;
+    logic [FIELD_BYTES*4-1:0] text;
     logic [15:0] prefix;
     logic [15:0] fsum;
   } field_rec_t;

@@ -177,37 +177,6 @@ module alg_scan
     return {long, above, zero, short};
   endfunction
 
-  // carry text is kept at four bits a byte, which holds every character an
-  // FTP address field can have; any other byte comes back as one that fails
-  // to parse
-  function automatic logic [3:0] pack_char(input logic [7:0] c);
-    logic [3:0] v;
-    if ((c >= "0") && (c <= "9")) begin
-      v = c[3:0];
-    end else if (c == ",") begin
-      v = 4'd10;
-    end else if (c == ".") begin
-      v = 4'd11;
-    end else if (c == "|") begin
-      v = 4'd12;
-    end else begin
-      v = 4'd15;
-    end
-    return v;
-  endfunction
-
-  function automatic logic [7:0] unpack_char(input logic [3:0] v);
-    logic [7:0] c;
-    case (v)
-      4'd10: c = ",";
-      4'd11: c = ".";
-      4'd12: c = "|";
-      4'd13, 4'd14, 4'd15: c = "?";
-      default: c = {4'h3, v};
-    endcase
-    return c;
-  endfunction
-
   function automatic logic [2:0] kind_of(input logic proto, input logic [2:0] slot);
     logic [2:0] k;
     if (~proto) begin
@@ -1408,7 +1377,7 @@ module alg_scan
     eng_fp[1] = eng_q1.fp;
     eng_tfp[1] = eng_q1.tfp;
   end
-  logic [183:0] eng_text [2];
+  logic [91:0] eng_text [2];
 
   // A resumed field comes first in the beat, so the triggers of this beat
   // take the engines after it.
@@ -1416,7 +1385,6 @@ module alg_scan
   logic        first_eng;
   logic        open_eng;
   logic [13:0] resume_start;
-  logic [183:0] resume_text;
 
   // the go signal only enables registers, so that the stall stays off the datapath
   // A carried line whose field had ended comes back as a whole record, held
@@ -1433,12 +1401,6 @@ module alg_scan
   // before the field, and less a bar that ended the tail. Its terms travel
   // with the record and the dispatch adds them into its fold, because ones'
   // complement folds can be taken once over all terms.
-  always_comb begin
-    for (int i = 0; i < 23; i++) begin
-      resume_text[8*i +: 8] = unpack_char(src_rec.text[4*i +: 4]);
-    end
-  end
-
   logic        t_valid [2];
   logic        t_eng [2];
   logic [13:0] t_start [2];
@@ -1660,13 +1622,22 @@ module alg_scan
 
   assign cap_hint = (c_valid & (c_trig_count != 2'd0)) | resume | done_load;
 
+  // The engines keep field text as codes, so the beat is coded once for both.
+  logic [63:0] c_codes;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      c_codes[4*j +: 4] = char_code(c_data[8*j +: 8]);
+    end
+  end
+
   alg_scan_capture u_capture0 (
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),
     .run            (d_go),
     .hint           (cap_hint),
-    .data           (c_data),
+    .codes          (c_codes),
     .payload        (c_payload),
     .trig_lane      (c_trig_lane),
     .trig_hit       (cap_trig[0]),
@@ -1677,7 +1648,7 @@ module alg_scan
     .held_take      (eng_take[0]),
     .held_far       (eng_far[0]),
     .preload        (cap_preload[0]),
-    .preload_text   (resume_text),
+    .preload_text   (src_rec.text),
     .text           (eng_text[0])
   );
 
@@ -1687,7 +1658,7 @@ module alg_scan
     .scan_en        (scan_en),
     .run            (d_go),
     .hint           (cap_hint),
-    .data           (c_data),
+    .codes          (c_codes),
     .payload        (c_payload),
     .trig_lane      (c_trig_lane),
     .trig_hit       (cap_trig[1]),
@@ -1698,7 +1669,7 @@ module alg_scan
     .held_take      (eng_take[1]),
     .held_far       (eng_far[1]),
     .preload        (cap_preload[1]),
-    .preload_text   (resume_text),
+    .preload_text   (src_rec.text),
     .text           (eng_text[1])
   );
 
@@ -2214,20 +2185,20 @@ module alg_scan
     cl_long[1] <= ~x_flags[1][0];
   end
 
-  logic [39:0] cl_slice;
+  logic [19:0] cl_slice;
   logic [4:0]  cl_is_digit;
-  logic [39:0] cl_chars;
+  logic [19:0] cl_chars;
   logic [4:0]  cl_char_ok;
   logic [3:0]  cl_digit [5];
   logic        cl_all_digits;
   logic        cl_digits_ok;
   logic [3:0]  cl_digit_q [5];
 
-  assign cl_slice = cl1_eng ? eng_text[1][39:0] : eng_text[0][39:0];
+  assign cl_slice = cl1_eng ? eng_text[1][19:0] : eng_text[0][19:0];
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      cl_is_digit[i] = (cl_slice[8*i +: 8] >= "0") & (cl_slice[8*i +: 8] <= "9");
+      cl_is_digit[i] = cl_slice[4*i +: 4] <= 4'd9;
     end
   end
 
@@ -2237,23 +2208,23 @@ module alg_scan
   always_comb begin
     case (cl1_len)
       3'd0: begin
-        cl_chars = 40'd0;
+        cl_chars = 20'd0;
         cl_char_ok = 5'd0;
       end
       3'd1: begin
-        cl_chars = {cl_slice[7:0], 32'd0};
+        cl_chars = {cl_slice[3:0], 16'd0};
         cl_char_ok = {cl_is_digit[0], 4'b1111};
       end
       3'd2: begin
-        cl_chars = {cl_slice[15:0], 24'd0};
+        cl_chars = {cl_slice[7:0], 12'd0};
         cl_char_ok = {cl_is_digit[1:0], 3'b111};
       end
       3'd3: begin
-        cl_chars = {cl_slice[23:0], 16'd0};
+        cl_chars = {cl_slice[11:0], 8'd0};
         cl_char_ok = {cl_is_digit[2:0], 2'b11};
       end
       3'd4: begin
-        cl_chars = {cl_slice[31:0], 8'd0};
+        cl_chars = {cl_slice[15:0], 4'd0};
         cl_char_ok = {cl_is_digit[3:0], 1'b1};
       end
       default: begin
@@ -2265,7 +2236,7 @@ module alg_scan
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      cl_digit[k] = cl_chars[8*k +: 4];
+      cl_digit[k] = cl_chars[4*k +: 4];
     end
     cl_all_digits = &cl_char_ok;
   end
@@ -3092,9 +3063,7 @@ module alg_scan
     rec_reg.field_sum <= swap_bytes(rb_field_sum, rb_swap);
     rec_reg.tail_sum <= swap_bytes(rb_tail_fold, rb_swap);
     rec_reg.field_prefix <= rb_resumed ? rb_old_prefix : swap_bytes(rb_prefix_fold, rb_swap);
-    for (int i = 0; i < 23; i++) begin
-      rec_reg.text[4*i +: 4] <= pack_char(eng_text[rb_eng][8*i +: 8]);
-    end
+    rec_reg.text <= eng_text[rb_eng];
   end
 
   logic              rec_written;

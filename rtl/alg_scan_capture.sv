@@ -1,6 +1,6 @@
 // The capture engine takes the 23 bytes from a field's start position out of
-// each beat as it passes, rotated so that text byte i always comes from
-// rotated lane i mod 16. The beat is rotated for each trigger and for the
+// each beat as it passes, as 4-bit codes, rotated so that text byte i always
+// comes from rotated lane i mod 16. The beat is rotated for each trigger and for the
 // resumed and the held field, straight from registers, and the late engine
 // and resume choices only select among the rotated bytes. The text sits
 // behind one clock gate on a shallow condition and holds with a mux, because
@@ -12,7 +12,7 @@ module alg_scan_capture (
   input  logic              run,
   input  logic              hint,
 
-  input  logic [127:0]      data,
+  input  logic [63:0]       codes,
   input  logic [15:0]       payload,
 
   // how the engine is fed in this beat: by one of the two triggers, by a
@@ -28,9 +28,9 @@ module alg_scan_capture (
   input  logic [22:0]       held_take,
   input  logic              held_far,
   input  logic              preload,
-  input  logic [183:0]      preload_text,
+  input  logic [91:0]       preload_text,
 
-  output logic [183:0]      text
+  output logic [91:0]       text
 );
 
   logic active;
@@ -52,13 +52,13 @@ module alg_scan_capture (
   end
 
   // rotate so that lane (i + rot) mod 16 lands on i
-  function automatic logic [143:0] rotate(input logic [127:0] d, input logic [15:0] m, input logic [3:0] rot);
-    logic [127:0] rd;
-    logic [15:0]  rm;
+  function automatic logic [79:0] rotate(input logic [63:0] d, input logic [15:0] m, input logic [3:0] rot);
+    logic [63:0] rd;
+    logic [15:0] rm;
     for (int i = 0; i < 16; i++) begin
       logic [3:0] src;
       src = 4'(i) + rot;
-      rd[8*i +: 8] = d[8*src +: 8];
+      rd[4*i +: 4] = d[4*src +: 4];
       rm[i] = m[src];
     end
     return {rm, rd};
@@ -67,15 +67,15 @@ module alg_scan_capture (
   // The resumed and the held field each have a rotation of their own, so
   // that the resume flag only picks bytes and never steers a rotation. A
   // preload without a start takes no byte of this beat.
-  logic [127:0] rdata [4];
+  logic [63:0]  rdata [4];
   logic [15:0]  rmask [4];
   logic [22:0]  fill_cand [4];
 
   always_comb begin
-    {rmask[0], rdata[0]} = rotate(data, payload, rot_trig[0]);
-    {rmask[1], rdata[1]} = rotate(data, payload, rot_trig[1]);
-    {rmask[2], rdata[2]} = rotate(data, payload, resume_rot);
-    {rmask[3], rdata[3]} = rotate(data, payload, held_rot);
+    {rmask[0], rdata[0]} = rotate(codes, payload, rot_trig[0]);
+    {rmask[1], rdata[1]} = rotate(codes, payload, rot_trig[1]);
+    {rmask[2], rdata[2]} = rotate(codes, payload, resume_rot);
+    {rmask[3], rdata[3]} = rotate(codes, payload, held_rot);
     for (int i = 0; i < 23; i++) begin
       fill_cand[0][i] = take_trig[0][i] & rmask[0][i % 16];
       fill_cand[1][i] = take_trig[1][i] & rmask[1][i % 16];
@@ -120,22 +120,22 @@ module alg_scan_capture (
   for (genvar i = 0; i < 23; i++) begin : g_byte
     logic       fill;
     logic       write;
-    logic [7:0] byte_in;
-    logic [7:0] value;
+    logic [3:0] byte_in;
+    logic [3:0] value;
 
     assign fill = (pick_1 & fill_cand[1][i]) | (pick_0 & fill_cand[0][i]) | (pick_resume & fill_cand[2][i])
                 | (pick_held & fill_cand[3][i]);
-    assign byte_in = ({8{pick_1}} & rdata[1][8*(i % 16) +: 8]) | ({8{pick_0}} & rdata[0][8*(i % 16) +: 8])
-                   | ({8{pick_resume}} & rdata[2][8*(i % 16) +: 8]) | ({8{pick_held}} & rdata[3][8*(i % 16) +: 8]);
+    assign byte_in = ({4{pick_1}} & rdata[1][4*(i % 16) +: 4]) | ({4{pick_0}} & rdata[0][4*(i % 16) +: 4])
+                   | ({4{pick_resume}} & rdata[2][4*(i % 16) +: 4]) | ({4{pick_held}} & rdata[3][4*(i % 16) +: 4]);
     assign write = run & (fill | preload);
 
     always_ff @(posedge text_clk) begin
       if (write) begin
-        value <= fill ? byte_in : preload_text[8*i +: 8];
+        value <= fill ? byte_in : preload_text[4*i +: 4];
       end
     end
 
-    assign text[8*i +: 8] = value;
+    assign text[4*i +: 4] = value;
   end
 
 endmodule
