@@ -55,6 +55,34 @@ package alg_pkg;
     return v;
   endfunction
 
+  // Ones' complement sums. Partial sums are reduced by carry-save adders
+  // whose carry out of bit 15 wraps to bit 0, since 2^16 is 1 modulo 0xffff,
+  // and one end-around-carry prefix adder (alg_prefix_add) finishes them. The
+  // result is 0 only when every operand is 0, as with an end-around fold of
+  // the binary sum.
+
+  // carry-save step, returned as {carry, sum}
+  function automatic logic [31:0] ones_csa(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    logic [15:0] sum;
+    logic [15:0] major;
+    sum = a ^ b ^ c;
+    major = (a & b) | (a & c) | (b & c);
+    return {major[14:0], major[15], sum};
+  endfunction
+
+  // A field's sum as 256 e + o plus a 16-bit sum, given as {sum16, 2'b0, e13,
+  // o13}, and a resumed field's two subtracted terms, reduced to a carry and a
+  // sum word. 256 e is e[12:8] + 256 e[7:0] modulo 0xffff.
+  function automatic logic [31:0] reduce_field(input logic [43:0] x, input logic [31:0] sub);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] third;
+    first = ones_csa({x[20:13], 8'd0}, {11'd0, x[25:21]}, {3'd0, x[12:0]});
+    second = ones_csa(x[43:28], sub[15:0], sub[31:16]);
+    third = ones_csa(first[15:0], first[31:16], second[15:0]);
+    return ones_csa(third[15:0], third[31:16], second[31:16]);
+  endfunction
+
   // TCP flag bits in header byte 13
   localparam int FLAG_FIN = 0;
   localparam int FLAG_SYN = 1;

@@ -126,15 +126,6 @@ module alg_scan
     return plain[16] ? plus_one : plain[15:0];
   endfunction
 
-  // ones' complement carry-save step, returned as {carry, sum}
-  function automatic logic [31:0] ones_csa(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
-    logic [15:0] sum;
-    logic [15:0] major;
-    sum = a ^ b ^ c;
-    major = (a & b) | (a & c) | (b & c);
-    return {major[14:0], major[15], sum};
-  endfunction
-
   // ones' complement fold of a 28-bit binary sum
   function automatic logic [15:0] fold(input logic [27:0] x);
     return add_fold(x[15:0], {4'd0, x[27:16]});
@@ -3013,26 +3004,20 @@ module alg_scan
   // one adder, because the record mux already lies in front of them.
   logic        rb_resumed;
   logic [15:0] rb_old_prefix;
-  logic [31:0] rb_field_part;
-  logic [31:0] rb_field_carried;
-  logic [31:0] rb_field_third;
-  logic [31:0] rb_field_fourth;
+  logic [31:0] rb_field_terms;
   logic [15:0] rb_field_sum;
 
   always_comb begin
     rb_resumed = rb_done ? rb_held.resumed : eng_resumed[rb_eng];
     rb_old_prefix = rb_done ? rb_held.fp : eng_fp[rb_eng];
-    rb_field_part = ones_csa({rb_fsum[20:13], 8'd0}, {11'd0, rb_fsum[25:21]}, {3'd0, rb_fsum[12:0]});
-    rb_field_carried = ones_csa(rb_held.resumed ? rb_held.tfp : 16'd0,
-                                (rb_held.resumed & rb_held.tfp_sub) ? ~rb_held.fp : 16'd0,
-                                (rb_held.resumed & rb_held.tfp_bar) ? ~(rb_held.bar_high ? 16'h7c00 : 16'h007c) : 16'd0);
-    rb_field_third = ones_csa(rb_field_part[15:0], rb_field_part[31:16], rb_field_carried[15:0]);
-    rb_field_fourth = ones_csa(rb_field_third[15:0], rb_field_third[31:16], rb_field_carried[31:16]);
+    rb_field_terms = reduce_field({rb_held.resumed ? rb_held.tfp : 16'd0, rb_fsum},
+                                   {(rb_held.resumed & rb_held.tfp_bar) ? ~(rb_held.bar_high ? 16'h7c00 : 16'h007c) : 16'd0,
+                                    (rb_held.resumed & rb_held.tfp_sub) ? ~rb_held.fp : 16'd0});
   end
 
   alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_field_fold (
-    .a        (rb_field_fourth[15:0]),
-    .b        (rb_field_fourth[31:16]),
+    .a        (rb_field_terms[15:0]),
+    .b        (rb_field_terms[31:16]),
     .carry_in (1'b0),
     .sum      (rb_field_sum),
     .carry_out()
