@@ -230,11 +230,12 @@ counts them.
        the older-boundary and translation adders, the next-sequence update and
        resend test, and the first-beat read with its two compares about 1,250
        more, some 2,000 in all against a margin of 1,267 under the size limit
-       for every fault of the round. Timing: the older-boundary tests sit on
+       for every fault of the round, and of 5,903 since field text travels as
+       4-bit codes (synth-fit15c). Timing: the older-boundary tests sit on
        the late read data in finalize stage 2 like the present tests, stage 3
        picks among three sequence and acknowledgment values, and the
        first-beat flags are registered before the scanner's first stage.
-     - It does not fit the size limit without savings elsewhere, and the four
+     - It did not fit the size limit at the first margin, and the four
        macros lengthen the SRAM row of a laid-out floorplan. Back-to-back
        two-beat segments of flows in one bank need three bank cycles in two
        (first-beat read, finalize read, next-sequence write), so line rate on

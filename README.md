@@ -51,6 +51,13 @@ which has this RTL, its cases and the pending rows for coverage and mutants,
 passed from a clean clone in 1,003 s (6 passed, 0 failed), inside the aim of
 20 minutes; later commits change only the README.
 
+Since then the carry and SIP faults are mended (runs/carry15.rst,
+runs/sip15.rst), and the field text travels from the scanner's capture
+engines to the parsers as 4-bit codes, which brings both mends together
+under the size limit (runs/fit15.rst). On commit 8fa32ee eleven of the twelve
+bench runs pass and seqmap fails alone (run fn-fit15c), and the synthesis
+counts 144,097 cells without buffers and ties (synth-fit15c).
+
 Detailed routing now runs to the router's own limit of 64 iterations under
 the stall watch, and the timing ECO is on (flow settings, routing). On the
 RTL of commit 579ce75 at eight threads (runs/round13.rst) the flow placed at
@@ -90,12 +97,14 @@ Closed:
   planned flow entry with two boundaries among them);
 - the full RTL at P = 2 (runs/synthesis.rst), under the size bar of 150,000
   synthesized cells without buffers and ties (148,733 on this landing's
-  synthesis, run place-integ12b);
+  synthesis, run place-integ12b, and 144,097 with the carry and SIP mends on
+  commit 8fa32ee, run synth-fit15c);
 - the reference model and the twelve-run testbench, with a case for each
   function fault found since the last landing. Nine of the twelve runs pass
-  on this RTL (run fn-integ13), and the three that fail are the open faults
-  below. Seqmap reaches the flow delta's 20-bit limit on both sides of a
-  boundary (doc/verification.rst, Gap cases);
+  on this RTL (run fn-integ13), and eleven on commit 8fa32ee (run
+  fn-fit15c), where seqmap fails on the open fault below. Seqmap reaches
+  the flow delta's 20-bit limit on both sides of a boundary
+  (doc/verification.rst, Gap cases);
 - the delta overflow proof: `make prove-delta` passes all thirteen tasks in
   860 s on this landing's delta unit and register block (commit 2d10b3a),
   and fails on a copy of the RTL with the compare moved by one
@@ -126,13 +135,9 @@ Closed:
   CI, and coverage in CI (99.7% of lines, 99.1% of branches).
 
 Open (each with its figure in signoff/pending or below):
-- three function faults, each with a failing case (signoff/pending): a
-  segment that takes a tail and ends inside the same line is not trimmed
-  again (carry run; the mend needs the re-serializer to copy the old tail
-  into the new one); a second SIP message is taken as the first one's short
-  body, and lines of later messages get binding requests (sip run; a mend
-  that holds the body at the blank line synthesized at 149,900 cells and is
-  not merged); retransmissions after an edit (seqmap run, below);
+- one function fault with a failing case (signoff/pending): retransmissions
+  after an edit (seqmap run, below). The carry and SIP faults that failed on
+  this landing are mended on commit 8fa32ee (run fn-fit15c);
 - throughput: 15.991 bytes a cycle on the workload run (fn-integ13), because
   the backlog of the mixed groups' carries ahead of the sustained window
   cannot drain at line rate. The sustained traffic alone gives 16.000 on a
@@ -180,7 +185,7 @@ Open (each with its figure in signoff/pending or below):
   next-sequence number a direction (specification, Flow entry) passes the
   flow-entry model's two runs of it but is not built, because it needs four
   more flow-table macros and an estimated 2,000 cells against a size margin
-  of 1,267;
+  of 5,903 (synth-fit15c);
 - weaknesses that doc/verification.rst lists: no case sends a SYN
   without ACK whose fields change its length; the proof covers at most three segments and no back pressure;
   two mutant survivors in control logic (`wb_valid` and `c_go & dec_now`),
@@ -208,8 +213,8 @@ Open (each with its figure in signoff/pending or below):
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
 | Throughput | at least 16 bytes a cycle | 15.991 on the workload run, whose sustained window follows the carry backlog of the mixed groups (FAIL); the carry run's sustained carries hold `in_ready` low for 619 cycles against the 875 that the stated cost allows | fn-integ13 (3d8a371) |
 | Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | fn-integ13 (3d8a371) |
-| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 148,733 cells without buffers and ties, at P = 2, on 579ce75; this landing's RTL is not counted by the size check yet (the units' own syntheses gave 147,989 to 148,414) | sign-off size check (579ce75's synthesis, run place-integ12b) |
-| Bench | every run passes, 40 s together | 9 of 12 pass; carry, sip and seqmap fail on the three open faults (signoff/pending); 44 s together for the item under a load of about 8 | fn-integ13 (3d8a371) |
+| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 144,097 cells without buffers and ties, at P = 2, with the carry and SIP mends and field text as codes | sign-off size check (synth-fit15c, 8fa32ee) |
+| Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 49 s together | fn-fit15c (8fa32ee) |
 | Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75 | `.ci/run` (3d8a371; 579ce75) |
 | Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | `.ci/run` (3d8a371; 579ce75) |
 | Utilization | 50%, at most 55% in the layout script | 51.3% after detailed placement; 53.7% after global routing of the new tree; 55.9% on the routed layout of the old tree (FAIL) | place-integ12b (579ce75); route-round12; route-round11d (b031f30) |
