@@ -126,13 +126,6 @@ module alg_scan
     return plain[16] ? plus_one : plain[15:0];
   endfunction
 
-  // ones' complement fold of 256 e + o, given as {2'b0, e13, o13}
-  function automatic logic [15:0] fold_split(input logic [27:0] x);
-    logic [17:0] t;
-    t = {2'd0, x[20:13], 8'd0} + {13'd0, x[25:21]} + {5'd0, x[12:0]};
-    return add_fold(t[15:0], {14'd0, t[17:16]});
-  endfunction
-
   // ones' complement fold of a 28-bit binary sum
   function automatic logic [15:0] fold(input logic [27:0] x);
     return add_fold(x[15:0], {4'd0, x[27:16]});
@@ -173,37 +166,6 @@ module alg_scan
       short[m] = len <= 8'sd5;
     end
     return {long, above, zero, short};
-  endfunction
-
-  // carry text is kept at four bits a byte, which holds every character an
-  // FTP address field can have; any other byte comes back as one that fails
-  // to parse
-  function automatic logic [3:0] pack_char(input logic [7:0] c);
-    logic [3:0] v;
-    if ((c >= "0") && (c <= "9")) begin
-      v = c[3:0];
-    end else if (c == ",") begin
-      v = 4'd10;
-    end else if (c == ".") begin
-      v = 4'd11;
-    end else if (c == "|") begin
-      v = 4'd12;
-    end else begin
-      v = 4'd15;
-    end
-    return v;
-  endfunction
-
-  function automatic logic [7:0] unpack_char(input logic [3:0] v);
-    logic [7:0] c;
-    case (v)
-      4'd10: c = ",";
-      4'd11: c = ".";
-      4'd12: c = "|";
-      4'd13, 4'd14, 4'd15: c = "?";
-      default: c = {4'h3, v};
-    endcase
-    return c;
   endfunction
 
   function automatic logic [2:0] kind_of(input logic proto, input logic [2:0] slot);
@@ -1185,11 +1147,31 @@ module alg_scan
   logic        c_co_beat;
 
   assign bb_malformed = bb_abort | (bb_hdr_len < 6'd20) | (bb_end_len < 13'd20) | ({7'd0, bb_hdr_len} > bb_end_len);
-  assign next_ls_valid = ~bb_sop & (c_ls_valid | (bb_ls != 16'd0));
-  assign next_ls_pos = (bb_ls != 16'd0) ? bb_pos + {9'd0, ls_lane} : c_ls_pos;
-  assign next_co_tail = bb_end_len - next_ls_pos;
   assign next_found = ~bb_sop & (dec_now ? src_points : c_found);
   assign next_splice = ~bb_sop & (dec_now ? splice : c_splice);
+
+  // A segment that took a tail and has no line start of its own ends in the
+  // carried line, which starts at the tail's first byte. Its new tail is the
+  // old one joined to the whole payload.
+  logic              next_join;
+  logic [TLEN_W-1:0] next_tail_len;
+  logic [12:0]       line_co_tail;
+  logic [12:0]       join_co_tail;
+  logic              line_co_fits;
+  logic              join_co_fits;
+
+  assign next_join = ~(c_ls_valid | (bb_ls != 16'd0));
+  assign next_tail_len = dec_now ? src_tail_len : c_tail_len;
+  assign next_ls_valid = ~bb_sop & (c_ls_valid | (bb_ls != 16'd0) | next_splice);
+  assign next_ls_pos = (bb_ls != 16'd0) ? bb_pos + {9'd0, ls_lane} : c_ls_pos;
+  assign line_co_tail = bb_end_len - next_ls_pos;
+  assign join_co_tail = bb_end_len - {7'd0, bb_hdr_len} + {6'd0, next_tail_len};
+  assign next_co_tail = next_join ? join_co_tail : line_co_tail;
+
+  // Both tail lengths are tested before the join select, which then picks a
+  // single bit.
+  assign line_co_fits = (line_co_tail != 13'd0) & (line_co_tail <= 13'd64);
+  assign join_co_fits = join_co_tail <= 13'd64;
 
   always_ff @(posedge c_clk) begin
     c_has_payload <= ~bb_abort & (bb_hdr_len >= 6'd20) & (bb_end_len > {7'd0, bb_hdr_len});
@@ -1198,7 +1180,7 @@ module alg_scan
     c_co_tail <= next_co_tail;
     c_co_beat <= (bb_eop | bb_abort) & ~bb_proto & ~bb_malformed & ~bb_index[8] & ~bb_lf[bb_last]
                & ~(bb_flags[FLAG_FIN] | bb_flags[FLAG_SYN] | bb_flags[FLAG_RST])
-               & ~(next_found & ~next_splice) & next_ls_valid & (next_co_tail != 13'd0) & (next_co_tail <= 13'd64);
+               & ~(next_found & ~next_splice) & next_ls_valid & (next_join ? join_co_fits : line_co_fits);
   end
 
   always_ff @(posedge c_clk) begin
@@ -1386,7 +1368,7 @@ module alg_scan
     eng_fp[1] = eng_q1.fp;
     eng_tfp[1] = eng_q1.tfp;
   end
-  logic [183:0] eng_text [2];
+  logic [91:0] eng_text [2];
 
   // A resumed field comes first in the beat, so the triggers of this beat
   // take the engines after it.
@@ -1394,7 +1376,6 @@ module alg_scan
   logic        first_eng;
   logic        open_eng;
   logic [13:0] resume_start;
-  logic [183:0] resume_text;
 
   // the go signal only enables registers, so that the stall stays off the datapath
   // A carried line whose field had ended comes back as a whole record, held
@@ -1411,12 +1392,6 @@ module alg_scan
   // before the field, and less a bar that ended the tail. Its terms travel
   // with the record and the dispatch adds them into its fold, because ones'
   // complement folds can be taken once over all terms.
-  always_comb begin
-    for (int i = 0; i < 23; i++) begin
-      resume_text[8*i +: 8] = unpack_char(src_rec.text[4*i +: 4]);
-    end
-  end
-
   logic        t_valid [2];
   logic        t_eng [2];
   logic [13:0] t_start [2];
@@ -1638,13 +1613,22 @@ module alg_scan
 
   assign cap_hint = (c_valid & (c_trig_count != 2'd0)) | resume | done_load;
 
+  // The engines keep field text as codes, so the beat is coded once for both.
+  logic [63:0] c_codes;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      c_codes[4*j +: 4] = char_code(c_data[8*j +: 8]);
+    end
+  end
+
   alg_scan_capture u_capture0 (
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),
     .run            (d_go),
     .hint           (cap_hint),
-    .data           (c_data),
+    .codes          (c_codes),
     .payload        (c_payload),
     .trig_lane      (c_trig_lane),
     .trig_hit       (cap_trig[0]),
@@ -1655,7 +1639,7 @@ module alg_scan
     .held_take      (eng_take[0]),
     .held_far       (eng_far[0]),
     .preload        (cap_preload[0]),
-    .preload_text   (resume_text),
+    .preload_text   (src_rec.text),
     .text           (eng_text[0])
   );
 
@@ -1665,7 +1649,7 @@ module alg_scan
     .scan_en        (scan_en),
     .run            (d_go),
     .hint           (cap_hint),
-    .data           (c_data),
+    .codes          (c_codes),
     .payload        (c_payload),
     .trig_lane      (c_trig_lane),
     .trig_hit       (cap_trig[1]),
@@ -1676,7 +1660,7 @@ module alg_scan
     .held_take      (eng_take[1]),
     .held_far       (eng_far[1]),
     .preload        (cap_preload[1]),
-    .preload_text   (resume_text),
+    .preload_text   (src_rec.text),
     .text           (eng_text[1])
   );
 
@@ -2192,20 +2176,20 @@ module alg_scan
     cl_long[1] <= ~x_flags[1][0];
   end
 
-  logic [39:0] cl_slice;
+  logic [19:0] cl_slice;
   logic [4:0]  cl_is_digit;
-  logic [39:0] cl_chars;
+  logic [19:0] cl_chars;
   logic [4:0]  cl_char_ok;
   logic [3:0]  cl_digit [5];
   logic        cl_all_digits;
   logic        cl_digits_ok;
   logic [3:0]  cl_digit_q [5];
 
-  assign cl_slice = cl1_eng ? eng_text[1][39:0] : eng_text[0][39:0];
+  assign cl_slice = cl1_eng ? eng_text[1][19:0] : eng_text[0][19:0];
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      cl_is_digit[i] = (cl_slice[8*i +: 8] >= "0") & (cl_slice[8*i +: 8] <= "9");
+      cl_is_digit[i] = cl_slice[4*i +: 4] <= 4'd9;
     end
   end
 
@@ -2215,23 +2199,23 @@ module alg_scan
   always_comb begin
     case (cl1_len)
       3'd0: begin
-        cl_chars = 40'd0;
+        cl_chars = 20'd0;
         cl_char_ok = 5'd0;
       end
       3'd1: begin
-        cl_chars = {cl_slice[7:0], 32'd0};
+        cl_chars = {cl_slice[3:0], 16'd0};
         cl_char_ok = {cl_is_digit[0], 4'b1111};
       end
       3'd2: begin
-        cl_chars = {cl_slice[15:0], 24'd0};
+        cl_chars = {cl_slice[7:0], 12'd0};
         cl_char_ok = {cl_is_digit[1:0], 3'b111};
       end
       3'd3: begin
-        cl_chars = {cl_slice[23:0], 16'd0};
+        cl_chars = {cl_slice[11:0], 8'd0};
         cl_char_ok = {cl_is_digit[2:0], 2'b11};
       end
       3'd4: begin
-        cl_chars = {cl_slice[31:0], 8'd0};
+        cl_chars = {cl_slice[15:0], 4'd0};
         cl_char_ok = {cl_is_digit[3:0], 1'b1};
       end
       default: begin
@@ -2243,7 +2227,7 @@ module alg_scan
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      cl_digit[k] = cl_chars[8*k +: 4];
+      cl_digit[k] = cl_chars[4*k +: 4];
     end
     cl_all_digits = &cl_char_ok;
   end
@@ -2512,6 +2496,7 @@ module alg_scan
   // carry out of an FTP line that the segment end leaves undecided
   logic [27:0]       open_sum;
   logic signed [7:0] open_len;
+  logic              held_field;
   logic              held_any;
   logic [1:0]        held_slot;
   logic [1:0]        co_phase;
@@ -2681,8 +2666,12 @@ module alg_scan
     late_first_cancel <= fc_now;
   end
 
+  // A joined carry leaves no payload, so its line sum cancels the tail's.
+  logic c_join;
+
+  assign c_join = c_splice & ~c_ls_valid;
   assign desc_st_raw = c_st_after;
-  assign desc_sp_line = c_sp_ls;
+  assign desc_sp_line = c_join ? {12'd0, ~base} : c_sp_ls;
   assign desc_sp_all = c_sp_after;
   assign desc_sp_base = base;
   assign desc_fc_mode = late_fc_mode;
@@ -2856,6 +2845,7 @@ module alg_scan
   logic        rb_pick_w0;
   logic        rb_pick_q;
   logic        rb_q_bad;
+  logic        rb_join;
   waiting_t    rb_held;
 
   always_ff @(posedge clk) begin
@@ -2865,6 +2855,14 @@ module alg_scan
       rb_valid <= alloc;
     end
   end
+
+  // The line start of a joined carry lies before the payload, in the tail
+  // it took, and no payload sum comes before it.
+  logic [5:0]  end_ls_pos;
+  logic [27:0] end_ls_sum;
+
+  assign end_ls_pos = c_join ? 6'(c_hdr_len - 6'(c_tail_len)) : c_ls_pos[5:0];
+  assign end_ls_sum = c_join ? 28'd0 : c_sp_ls;
 
   logic rb_clk;
 
@@ -2891,7 +2889,8 @@ module alg_scan
     rb_pick_q <= ~x_hold[0] & ~x_hold[1];
     rb_q_bad <= h_bad_now;
     rb_cr <= c_data[8*c_last +: 8] == 8'h0d;
-    rb_ls_pos <= c_ls_pos[5:0];
+    rb_ls_pos <= end_ls_pos[5:0];
+    rb_join <= c_join;
     rb_seq_end <= tail_seq_end;
     rb_tail_len <= co_tail[6:0];
     rb_open_phase <= open_phase;
@@ -2899,10 +2898,12 @@ module alg_scan
     rb_code <= (open_phase == PH_WAIT) ? {2'd0, c_end_opk} : c_end_prefix;
     rb_bar <= c_end_bar & (open_phase == PH_FIELD);
     rb_open_n <= (open_len > 8'sd23) ? 5'd24 : open_len[4:0];
-    rb_tail <= c_sp_after - c_sp_ls;
-    rb_ls_sum <= c_sp_ls;
-    rb_begin <= held_any ? (x_hold[1] ? x_begin[1] : (x_hold[0] ? x_begin[0] : h_q.begin_v)) : open_sum;
-    rb_swap <= c_ls_pos[0] ^ (c_splice & c_tail_len[0]);
+    rb_tail <= c_sp_after - end_ls_sum;
+    rb_ls_sum <= end_ls_sum;
+    // A carried done record keeps the prefix of its own record, so its begin
+    // sum is never read.
+    rb_begin <= held_field ? (x_hold[1] ? x_begin[1] : (x_hold[0] ? x_begin[0] : h_q.begin_v)) : open_sum;
+    rb_swap <= end_ls_pos[0] ^ (c_splice & c_tail_len[0]);
     rb_flow <= c_flow;
     rb_dir <= c_dir;
     rb_carry_slot <= free_slot;
@@ -2910,7 +2911,7 @@ module alg_scan
 
   always_comb begin
     rb_held = waiting_t'(({$bits(waiting_t){rb_pick_w1}} & e_choice[2]) | ({$bits(waiting_t){rb_pick_w0}} & e_choice[1])
-                         | ({$bits(waiting_t){rb_pick_q}} & h_keep));
+                         | ({$bits(waiting_t){rb_pick_q}} & e_choice[0]));
     rb_eng = rb_done ? rb_held.eng : rb_open_eng;
     rb_start = rb_held.start[5:0];
     rb_fsum = rb_held.fsum;
@@ -2931,12 +2932,22 @@ module alg_scan
   logic [15:0] rb_tail_fold;
   logic [27:0] rb_prefix_diff;
   logic [15:0] rb_prefix_fold;
+  logic [15:0] rb_join_sum;
+  logic [31:0] rb_tail_terms;
+  logic [31:0] rb_prefix_terms;
+
+  // A joined carry adds the tail that it took to both sums. That tail's sum
+  // is read from c_tail_sum, which no later segment loads before the record
+  // register has taken the new record.
+  assign rb_join_sum = rb_join ? c_tail_sum : 16'd0;
+  assign rb_tail_terms = ones_csa(rb_tail[15:0], {4'd0, rb_tail[27:16]}, rb_join_sum);
+  assign rb_prefix_terms = ones_csa(rb_prefix_diff[15:0], {4'd0, rb_prefix_diff[27:16]}, rb_join_sum);
 
   // The record's folds use prefix adders, because the tail sum's fold lies
   // on the successor's path to its descriptor base.
   alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_tail_fold (
-    .a        (rb_tail[15:0]),
-    .b        ({4'd0, rb_tail[27:16]}),
+    .a        (rb_tail_terms[15:0]),
+    .b        (rb_tail_terms[31:16]),
     .carry_in (1'b0),
     .sum      (rb_tail_fold),
     .carry_out()
@@ -2951,8 +2962,8 @@ module alg_scan
   );
 
   alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_prefix_fold (
-    .a        (rb_prefix_diff[15:0]),
-    .b        ({4'd0, rb_prefix_diff[27:16]}),
+    .a        (rb_prefix_terms[15:0]),
+    .b        (rb_prefix_terms[31:16]),
     .carry_in (1'b0),
     .sum      (rb_prefix_fold),
     .carry_out()
@@ -2985,6 +2996,33 @@ module alg_scan
     end
   end
 
+  // A field that began in the tail that a joined carry took keeps its
+  // prefix. When it has ended, its sum is made up as its record would have
+  // left: this segment's part, the carried sum, less the prefix and less a
+  // bar that ended the old tail.
+  // The six terms (256 e + o as three) go through one carry-save tree and
+  // one adder, because the record mux already lies in front of them.
+  logic        rb_resumed;
+  logic [15:0] rb_old_prefix;
+  logic [31:0] rb_field_terms;
+  logic [15:0] rb_field_sum;
+
+  always_comb begin
+    rb_resumed = rb_done ? rb_held.resumed : eng_resumed[rb_eng];
+    rb_old_prefix = rb_done ? rb_held.fp : eng_fp[rb_eng];
+    rb_field_terms = reduce_field({rb_held.resumed ? rb_held.tfp : 16'd0, rb_fsum},
+                                   {(rb_held.resumed & rb_held.tfp_bar) ? ~(rb_held.bar_high ? 16'h7c00 : 16'h007c) : 16'd0,
+                                    (rb_held.resumed & rb_held.tfp_sub) ? ~rb_held.fp : 16'd0});
+  end
+
+  alg_prefix_add #(.WIDTH(16), .END_AROUND(1'b1)) u_field_fold (
+    .a        (rb_field_terms[15:0]),
+    .b        (rb_field_terms[31:16]),
+    .carry_in (1'b0),
+    .sum      (rb_field_sum),
+    .carry_out()
+  );
+
   logic rec_clk;
 
   alg_clock_gate u_rec_gate (
@@ -3007,12 +3045,10 @@ module alg_scan
     rec_reg.bar <= rb_bar;
     rec_reg.tail_cr <= rb_cr;
     rec_reg.fo <= rb_start - rb_ls_pos;
-    rec_reg.field_sum <= swap_bytes(fold_split(rb_fsum), rb_swap);
+    rec_reg.field_sum <= swap_bytes(rb_field_sum, rb_swap);
     rec_reg.tail_sum <= swap_bytes(rb_tail_fold, rb_swap);
-    rec_reg.field_prefix <= swap_bytes(rb_prefix_fold, rb_swap);
-    for (int i = 0; i < 23; i++) begin
-      rec_reg.text[4*i +: 4] <= pack_char(eng_text[rb_eng][8*i +: 8]);
-    end
+    rec_reg.field_prefix <= rb_resumed ? rb_old_prefix : swap_bytes(rb_prefix_fold, rb_swap);
+    rec_reg.text <= eng_text[rb_eng];
   end
 
   logic              rec_written;
@@ -3170,8 +3206,9 @@ module alg_scan
 
   // the held record at the segment's end, for a carry of its line
   always_comb begin
-    held_any = (h_valid & ~h_res) | x_hold[0] | x_hold[1];
-    held_slot = x_hold[1] ? x_slot[1][1:0] : (x_hold[0] ? x_slot[0][1:0] : h_q.slot[1:0]);
+    held_field = (h_valid & ~h_res) | x_hold[0] | x_hold[1];
+    held_any = held_field | done_hold;
+    held_slot = x_hold[1] ? x_slot[1][1:0] : (x_hold[0] ? x_slot[0][1:0] : (done_hold ? c_resume_slot : h_q.slot[1:0]));
   end
 
   always_comb begin
