@@ -1,0 +1,57 @@
+The layout of 3db978f's RTL, its rtl check, and the function sign-off of the SIP mend (runs rtl-phys15, place-phys15, cts-phys15, route-phys15, route-phys15d, fn-main15b)
+=====================================================================================================================================================================
+
+We took commit 3db978f (the RTL of the previous landing with its six
+constant registers written as constants) through the flow at eight threads,
+with detailed routing at twelve. The flow's settings are those of e702486.
+
+Synthesis and the rtl check (rtl-phys15)
+----------------------------------------
+
+``make synth`` took 891 s, and the array rename changed 1,645 names in 27 of
+29 arrays. The size check counts 149,625 cells without buffers and ties
+(167,070 in all, 30,978 registers), 375 under the limit of 150,000.
+
+The rtl check ran on this synthesized netlist through a scratch copy of the
+configuration whose ``odb`` names the floorplan database, since the check
+reads the netlist from a database (``--only rtl -j 2``, 1,841 s)::
+
+    PASS  rtl          7 of 7 items passed, 1841 s
+        note: compared only with scan_en = 0, scan_mode = 0
+        note: not a full proof: 24 of 95606 compare points rest on 20000 random cycles (u_back.u_delta.fin_mem[273], ...)
+
+Every register, output and SRAM input is paired, against 135 registers that
+differed on 76d8596 (runs/rtl-check13.rst). The check has not run on a
+placed or routed netlist of this RTL, so the rtl rows of signoff/pending stay
+until the final layout is checked.
+
+Placement (place-phys15)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - global placement
+     - 653
+   * - spares and chains
+     - 158
+   * - repair
+     - 1,252
+   * - detailed placement
+     - 392
+
+Repair began at -534.4 ps over 1,855 endpoints and ended at -0.003 ps. After
+detailed placement::
+
+    setup WNS -2.9 ps, TNS -13.3 ps (slow corner, placement parasitics)
+    standard cells 179085 (31056 flops, 5263 spares), 26120.0 um2
+    SLVT 20336, 11.4% of the standard cells
+    utilization 51.3%
+
+The six worst paths (-2.9 to -1.0 ps) end in the scanner, the delta unit's
+held body delta and the dispatch, with 17 to 21 levels. place-phys13 gave
+-42.6 ps on 579ce75's RTL at the same thread count, but the RTL differs by
+the mends of 3d8a371 and the constant bits, so the two runs do not tell what
+gained the time. The picture is runs/layout.png.
