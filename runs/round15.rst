@@ -55,3 +55,38 @@ held body delta and the dispatch, with 17 to 21 levels. place-phys13 gave
 -42.6 ps on 579ce75's RTL at the same thread count, but the RTL differs by
 the mends of 3d8a371 and the constant bits, so the two runs do not tell what
 gained the time. The picture is runs/layout.png.
+
+Clock tree (cts-phys15)
+-----------------------
+
+The tree stage built the clock tree, balanced it and ordered the chains by
+leaf; the repair stage then added the scan input hold buffers, repaired
+setup and repaired hold. Before the repair stage setup read -363.1 ps at SS
+with the tree's real latencies, and hold -95.1 ps (SS) and -60.9 ps (FF).
+Setup repair ended at -78.5 ps, and hold repair then lost 45 ps of it::
+
+    scan hold: round 3, 125 SI pins short of 10 ps, 3613 buffers in all
+    [INFO RSZ-0046] Found 3485 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5781 hold buffers.
+    cts slow: setup WNS -123.7 ps TNS -4642.0 ps, hold WNS 10.1 ps TNS 0.0 ps
+    cts fast: setup WNS 128.4 ps TNS 0.0 ps, hold WNS 7.0 ps TNS 0.0 ps
+    cts slow clk: 30985 registers, latency 511.1 to 640.6 ps, mean 565.8 ps, port registers within 41.6 ps of the mean
+
+cts-phys13 ended at -40.5 ps (TNS -0.21 ns) with 3,161 scan input hold
+buffers. Here the register arrivals spread over 129.5 ps at SS against
+88.9 ps there, and the port registers lie within 41.6 ps of the mean, over
+the flow's own 30 ps and inside sign-off's 44.45 ps. The worst path,
+``pend_prefix[3]`` into ``c_end_lane[4]`` in the scanner's lanes, starts at a
+leaf 653 ps late, 87 ps after the mean. We did not find out why the balance
+step left the spread wider than on cts-phys13; the register tree's balance
+and the hold repair's share of the lost setup are the next things to read.
+
+Function sign-off of the SIP mend (fn-main15b)
+----------------------------------------------
+
+After the SIP mend was merged (d688a7f), ``signoff run --only
+lock,design,bench,coverage,mutants`` gave lock and design PASS and bench
+OPEN at 14 of 16 items, with carry (19 errors) and seqmap (15 errors)
+failing under their rows, and the runs took 59 s in all. Coverage and
+mutants stopped at the carry run, as their rows say. The carry mend and the
+field codes came after it (runs/fit15.rst).
