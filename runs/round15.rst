@@ -1,5 +1,5 @@
-The layout of 3db978f's RTL, its rtl check, and the function sign-off of the SIP mend (runs rtl-phys15, place-phys15, cts-phys15, route-phys15, route-phys15d, fn-main15b)
-=====================================================================================================================================================================
+The layout of 3db978f's RTL, its rtl check, and the function sign-off of the SIP mend (runs rtl-phys15, place-phys15, cts-phys15, route-phys15, fn-main15b, place-main15)
+=========================================================================================================================================================================
 
 We took commit 3db978f (the RTL of the previous landing with its six
 constant registers written as constants) through the flow at eight threads,
@@ -51,10 +51,11 @@ detailed placement::
     utilization 51.3%
 
 The six worst paths (-2.9 to -1.0 ps) end in the scanner, the delta unit's
-held body delta and the dispatch, with 17 to 21 levels. place-phys13 gave
+held body delta and the dispatch, with 17 to 21 levels (picture:
+runs/place-phys15.png). place-phys13 gave
 -42.6 ps on 579ce75's RTL at the same thread count, but the RTL differs by
 the mends of 3d8a371 and the constant bits, so the two runs do not tell what
-gained the time. The picture is runs/layout.png.
+gained the time.
 
 Clock tree (cts-phys15)
 -----------------------
@@ -90,3 +91,57 @@ OPEN at 14 of 16 items, with carry (19 errors) and seqmap (15 errors)
 failing under their rows, and the runs took 59 s in all. Coverage and
 mutants stopped at the carry run, as their rows say. The carry mend and the
 field codes came after it (runs/fit15.rst).
+
+Global route (route-phys15)
+---------------------------
+
+Pin access took 13 minutes at twelve threads. Global routing then needed 31
+extra iterations against overflow, where route-integ3 and route-round6 took
+14 and 15, and ended with none::
+
+    Total          9457806       3988386           42.17%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2739371 um
+
+That is 28% more wire than route-phys13 (2,142,533 um) and 42.2% of the
+derated resources against 32.1% on route-round12. We have not read where
+the extra wire lies; the 9,394 hold buffers of the tree stages, against
+about 4,300 before, are the first suspect. The timing on global-route parasitics shows
+the detours, the clock nets' among them::
+
+    groute before repair slow: setup WNS -645.2 ps TNS -473150.4 ps, hold WNS -368.2 ps TNS -125258.3 ps
+    groute before repair fast: setup WNS -329.4 ps TNS -6684.0 ps, hold WNS -254.2 ps TNS -152494.7 ps
+
+route-phys13 read -49.9 ps of setup at this point. The route stage's
+design repair had passed 53,000 of its nets and then stalled for over ten
+minutes when this landing stopped the run, so no repaired figure and no
+detailed route exist for this tree. A hold miss of 368 ps at the slow
+corner comes from the clock, not the data, so the next run must read the
+clock nets' global routes and the congestion map before it is routed again;
+we did not read them in this session.
+
+Placement of this landing's RTL (place-main15)
+----------------------------------------------
+
+Once the SIP mend, the carry mend and the field codes were merged, we placed
+c48bc0c (the RTL of 4242a86) with the same flow at eight threads, beside the
+global route above. Synthesis took 789 s, and the size check counts 144,097
+cells without buffers and ties (160,888 in all, 30,324 registers), as
+synth-fit15c did on three threads. After repair and detailed placement::
+
+    setup WNS -72.9 ps, TNS -1486.4 ps (slow corner, placement parasitics)
+    standard cells 172675 (30402 flops, 5263 spares), 25329.7 um2
+    SLVT 20822, 12.1% of the standard cells
+    utilization 51.3%
+
+Repair began with 2,170 failing endpoints and ended at -75.0 ps. The worst
+paths are new ones of the carry mend and the field codes in the scanner::
+
+    -72.9    16     u_front.u_scan.ctx_wr_valid$_SDFF_PP0_/QN   u_front.u_scan.u_stage_write.queue_os_end$_SDFFE_PP0P_/D
+    -71.2    20     u_front.u_scan.eng_q0[32]$_DFF_P_/QN        u_front.u_scan.e_cand[2][81]$_DFF_P_/D
+    -53.5    20     u_front.u_scan.eng_q0[32]$_DFF_P_/QN        u_front.u_scan.cl_cand1[25]$_DFF_P_/D
+
+This misses the specification's bar of 5% of the period after placement
+(44.45 ps), so the scanner's paths from ``ctx_wr_valid`` into the staging
+write and from ``eng_q0`` into the stage E candidates are the next RTL work
+before this RTL is routed. The picture is runs/layout.png. The tree and the
+routes have not run on this RTL.
