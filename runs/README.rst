@@ -862,7 +862,7 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
    * - route-phys15
      - cts-phys15's database, twelve threads
-     - global route (31 extra iterations), stopped in repair
+     - global route (31 extra iterations), stopped in its repair
      - -645.2 (before repair)
      - -473.2
      - -368.2 (slow), -254.2 (fast), before repair

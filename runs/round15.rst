@@ -112,8 +112,8 @@ the detours, the clock nets' among them::
     groute before repair fast: setup WNS -329.4 ps TNS -6684.0 ps, hold WNS -254.2 ps TNS -152494.7 ps
 
 route-phys13 read -49.9 ps of setup at this point. The route stage's
-design repair had passed 53,000 of its nets and then stalled for over ten
-minutes when this landing stopped the run, so no repaired figure and no
+design repair was still running, past 53,000 of its nets, when
+this landing stopped the run, so no repaired figure and no
 detailed route exist for this tree. A hold miss of 368 ps at the slow
 corner comes from the clock, not the data, so the next run must read the
 clock nets' global routes and the congestion map before it is routed again;

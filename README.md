@@ -64,8 +64,8 @@ timer's hold repair (cts-phys15). Global routing of that tree ended without
 overflow after 31 extra iterations, with 2,739,371 um of wire at 42.2% of the derated
 resources, 28% more wire than route-phys13. On its parasitics setup read
 -645.2 ps and hold -368.2 ps at SS before repair, against -49.9 ps of setup
-on route-phys13, so the detours reach the clock nets. The repair stalled and
-was stopped with the landing, and no detailed route of this tree ran.
+on route-phys13, so the detours reach the clock nets. The repair was still
+running when this landing stopped it, and no detailed route of this tree ran.
 This landing's own RTL, placed with the same flow, misses the placement bar
 at -72.9 ps (TNS -1.49 ns) on new scanner paths of the carry mend and the
 field codes (place-main15, runs/round15.rst).
@@ -228,7 +228,7 @@ Open (each with its figure in signoff/pending or below):
 | Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty; placed within 5% of the period | setup WNS -72.9 ps, TNS -1.49 ns after repair and detailed placement (placement parasitics, FAIL); -2.9 ps (TNS -13.3 ps) on 3db978f's RTL before the mends (place-phys15) | place-main15 (c48bc0c) |
 | Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | slew step, balance, chain order, scan input hold buffers and repair: latency 511.1 to 640.6 ps at SS, port registers within 41.6 ps of the mean; setup -123.7 ps (TNS -4.64 ns), hold +10.1 ps (SS) and +7.0 ps (FF) after 3,613 scan input and 5,781 other hold buffers. On the RTL of 0cfccbd: setup -19.0 ps, port registers within 17.2 ps (cts-round12) | cts-phys15 (3db978f) |
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
-| Global route | no overflow | overflow 0 after 31 extra iterations, 42.2% of the derated resources, 2,739,371 um of wire; before repair setup -645.2 ps and hold -368.2 ps at SS (FAIL), and the repair stalled and was stopped. On the RTL of 0cfccbd: overflow 0 at 32.1%, setup -7.0 ps after repair (route-round12) | route-phys15 (3db978f); route-round12 |
+| Global route | no overflow | overflow 0 after 31 extra iterations, 42.2% of the derated resources, 2,739,371 um of wire; before repair setup -645.2 ps and hold -368.2 ps at SS (FAIL), and the repair was still running when stopped. On the RTL of 0cfccbd: overflow 0 at 32.1%, setup -7.0 ps after repair (route-round12) | route-phys15 (3db978f); route-round12 |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
 | Throughput | at least 16 bytes a cycle | 15.991 on the workload run, whose sustained window follows the carry backlog of the mixed groups (FAIL); the carry run's sustained carries hold `in_ready` low for 619 cycles against the 875 that the stated cost allows | fn-integ13 (3d8a371) |
 | Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | fn-integ13 (3d8a371) |
