@@ -102,13 +102,11 @@ Closed:
   two Murphi models (`make model`, 24 runs, each ending as expected, the
   planned flow entry with two boundaries among them);
 - the full RTL at P = 2 (runs/synthesis.rst), under the size bar of 150,000
-  synthesized cells without buffers and ties (148,733 on this landing's
-  synthesis, run place-integ12b, and 144,097 with the carry and SIP mends on
-  commit 8fa32ee, run synth-fit15c);
+  synthesized cells without buffers and ties (144,097 on this landing's
+  synthesis, runs synth-fit15c at three threads and place-main15 at eight);
 - the reference model and the twelve-run testbench, with a case for each
-  function fault found since the last landing. Nine of the twelve runs pass
-  on this RTL (run fn-integ13), and eleven on commit 8fa32ee (run
-  fn-fit15c), where seqmap fails on the open fault below. Seqmap reaches
+  function fault found. Eleven of the twelve runs pass on this landing's
+  RTL (run fn-fit15c), and seqmap fails on the open fault below. Seqmap reaches
   the flow delta's 20-bit limit on both sides of a boundary
   (doc/verification.rst, Gap cases);
 - the delta overflow proof: `make prove-delta` passes all thirteen tasks in
@@ -146,9 +144,8 @@ Closed:
 
 Open (each with its figure in signoff/pending or below):
 - one function fault with a failing case (signoff/pending): retransmissions
-  after an edit (seqmap run, below). The carry and SIP faults that failed on
-  this landing are mended on commit 8fa32ee (run fn-fit15c);
-- throughput: 15.991 bytes a cycle on the workload run (fn-integ13), because
+  after an edit (seqmap run, below);
+- throughput: 15.991 bytes a cycle on the workload run (fn-fit15c), because
   the backlog of the mixed groups' carries ahead of the sustained window
   cannot drain at line rate. The sustained traffic alone gives 16.000 on a
   scratch copy of the case;
@@ -230,8 +227,8 @@ Open (each with its figure in signoff/pending or below):
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
 | Global route | no overflow | overflow 0 after 31 extra iterations, 42.2% of the derated resources, 2,739,371 um of wire; before repair setup -645.2 ps and hold -368.2 ps at SS (FAIL), and the repair was still running when stopped. On the RTL of 0cfccbd: overflow 0 at 32.1%, setup -7.0 ps after repair (route-round12) | route-phys15 (3db978f); route-round12 |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
-| Throughput | at least 16 bytes a cycle | 15.991 on the workload run, whose sustained window follows the carry backlog of the mixed groups (FAIL); the carry run's sustained carries hold `in_ready` low for 619 cycles against the 875 that the stated cost allows | fn-integ13 (3d8a371) |
-| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | fn-integ13 (3d8a371) |
+| Throughput | at least 16 bytes a cycle | 15.991 on the workload run, whose sustained window follows the carry backlog of the mixed groups (FAIL); the carry run's sustained carries hold `in_ready` low for 619 cycles against the 875 that the stated cost allows | fn-fit15c (8fa32ee); the carry window fn-integ13 (3d8a371) |
+| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | fn-fit15c (8fa32ee) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 144,097 cells without buffers and ties, at P = 2, with the carry and SIP mends and field text as codes | sign-off size check (synth-fit15c, 8fa32ee) |
 | Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 49 s together | fn-fit15c (8fa32ee) |
 | Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75 | `.ci/run` (3d8a371; 579ce75) |
