@@ -3,7 +3,10 @@ The layout of 3db978f's RTL, its rtl check, and the function sign-off of the SIP
 
 We took commit 3db978f (the RTL of the previous landing with its six
 constant registers written as constants) through the flow at eight threads,
-with detailed routing at twelve. The flow's settings are those of e702486.
+with the route stage at twelve, and the flow's settings of e702486. The run
+reached the repair after global routing, where this landing stopped it.
+Once the SIP mend, the carry mend and the field codes were merged, we placed
+that RTL with the same flow (place-main15).
 
 Synthesis and the rtl check (rtl-phys15)
 ----------------------------------------
