@@ -46,7 +46,7 @@ need. Eleven of the twelve bench runs pass (fn-fit15c). The seqmap run fails
 on retransmissions after an edit, whose planned flow entry with two
 boundaries a direction is written into the specification but not built. The
 workload run gives 15.991 bytes a cycle against 16 and a latency of 13 cycles.
-`.ci/run` of 4242a86 passed from a clean clone in 2,046 s on a machine
+`.ci/run` of 9d66f48 passed from a clean clone in 1,844 s on a machine
 shared with the layout run (6 passed, 0 failed), with the coverage and
 mutant items open because seqmap fails. Later commits change only the
 README, the run records and the reasons of pending rows.
