@@ -188,7 +188,8 @@ SIP messages
 A SIP message is rewritten only when its start line, headers and whole body (by
 Content-Length) lie in one segment. A start line is a line that begins with
 ``SIP/2.0``, space, or ends with space, ``SIP/2.0``, CR LF. The end of the body
-counts as a line end. A segment that begins inside a message is scanned from the
+counts as a line end. A body line that the body's end cuts before its CR holds
+no field. A segment that begins inside a message is scanned from the
 next start line. In state 2 the segment's first line can be the next start
 line, and in state 1 it is the rest of a line.
 Only the first complete message of a segment is rewritten;
@@ -411,7 +412,7 @@ segment of that flow and direction with
 payload, a SYN without ACK, or the age drops the slot. A SYN, FIN or RST with
 payload never takes a tail and is never trimmed. It drops a slot held for its
 flow and direction, and its payload is then scanned as the rest of the dropped
-line. A segment that finds its context pointing
+line, whatever its sequence number. A segment that finds its context pointing
 at a slot whose tail it does not take is not trimmed itself, so a retransmission
 can never loop. With no free slot the segment passes untrimmed and the carry
 overflow event is counted. A carry costs the scanner no cycles, because it
