@@ -50,12 +50,14 @@ export SCAN_CONTROL_FANOUT := 8
 # hold repair, a string at each pin, for up to six rounds.
 export SCAN_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 export SCAN_HOLD_ROUNDS := 6
-# The tree is balanced again from the timer's arrivals, with BUFx4 pads of
-# about 20 ps at the slow corner, to the 97% point of the register arrivals.
-# Groups of registers on a trunk net get a BUFx12 of their own.
+# The tree is balanced again from the timer's arrivals, with BUFx4 pads, to
+# the 97% point of the register arrivals, and the SRAM clock pins are padded to
+# the same point. Groups of registers on a trunk net get a BUFx12 of their own.
+# The pads measured 20 to 41 ps each at the slow corner on cts-phys15's worst
+# path, about 30 on average, and a step of 20 overshot where a chain was needed.
 export CTS_BALANCE_BUFFER := BUFx4_ASAP7_75t_L
 export CTS_BALANCE_PERCENTILE := 97
-export CTS_BALANCE_STEP := 20
+export CTS_BALANCE_STEP := 30
 export CTS_BALANCE_TOLERANCE := 15
 export CTS_BALANCE_ROUNDS := 5
 # Port registers are held within 30 ps of the mean arrival at the slow corner,

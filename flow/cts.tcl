@@ -185,7 +185,13 @@ if {$::env(CTS_BALANCE_ROUNDS) > 0} {
   global_connect
   detailed_placement
   estimate_parasitics -placement
+  write_lines $report [pad_sram_clocks $::clock_balance_target $::env(CTS_BALANCE_BUFFER) \
+    $::env(CTS_BALANCE_STEP) $::env(CTS_BALANCE_TOLERANCE) $::env(CTS_BALANCE_ROUNDS) -placement]
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
 }
+
 # port registers
 balance_port_registers $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_ROUNDS) -placement
 

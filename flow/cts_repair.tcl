@@ -217,6 +217,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 write_lines $report [report_stage "cts after scan order" {fast}]
+write_lines $report [report_clock_arrivals "cts after scan order"]
 
 # timing repair
 # Setup and hold are repaired at both corners at once. The fakeram inputs need
@@ -231,6 +232,7 @@ if {$::env(CTS_REPAIR_PASSES) > 0} {
 } else {
   write_lines $report [list "cts: setup repair skipped (CTS_REPAIR_PASSES 0)"]
 }
+write_lines $report [report_clock_arrivals "cts after setup repair"]
 set added [repair_scan_input_hold $::env(CTS_HOLD_MARGIN) $::env(SCAN_HOLD_BUFFER) $::env(SCAN_HOLD_ROUNDS) \
   -placement]
 write_lines $report [list "cts: $added scan input hold buffers"]

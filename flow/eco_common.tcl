@@ -409,6 +409,66 @@ proc balance_clock_tree {clock_name master_name group_master_name percentile ste
     if {!$pads} break
     estimate_parasitics $parasitics
   }
+  set ::clock_balance_target $target
+  foreach line $lines {
+    puts $line
+  }
+  return $lines
+}
+
+# SRAM clock balance
+# The SRAMs hang on the register tree through a buffer of their own, beside
+# the nearest register leaf, and the tree balance pads registers only. On
+# cts-phys15 four of the eleven SRAMs were clocked 140 to 200 ps ahead of the
+# balanced registers, which takes that much from every path into them. Each
+# SRAM gets pads up to the registers' target, a round at a time from the
+# timer's slow-corner arrivals. A pad goes at the input of the SRAM's own clock
+# buffer, where its wire is short; one at the clock pin itself added up to
+# 150 ps, since the pin's cap and wire load it.
+proc sram_clock_arrival {inst} {
+  set pin [get_pins [$inst getName]/clk]
+  set vertex [lindex [$pin vertices] 0]
+  set arrival ""
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+    set arrival [expr {1e12 * [dict get $corners slow]}]
+  }
+  if {$arrival eq ""} {
+    error "sram clock: no arrival at [$inst getName]/clk"
+  }
+  return $arrival
+}
+
+proc pad_sram_clocks {target master_name step tolerance rounds parasitics} {
+  set master [[ord::get_db] findMaster $master_name]
+  set lines {}
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set padded 0
+    foreach inst [macros] {
+      set arrival [sram_clock_arrival $inst]
+      set count [expr {int(floor(($target - $arrival + $step - $tolerance) / $step))}]
+      lappend lines [format "sram clock: round %d, %s at %.1f ps, %d pads" $round [$inst getName] $arrival \
+        [expr {max($count, 0)}]]
+      set driver ""
+      foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "sram clock: [$inst getName] is not driven by a buffer of its own"
+      }
+      for {set pad 0} {$pad < $count} {incr pad} {
+        clock_pad_group [list [$driver findITerm A]] $master $added sram_clock_pad
+        incr added
+        incr padded
+      }
+    }
+    if {!$padded} break
+    estimate_parasitics $parasitics
+  }
+  lappend lines "sram clock: $added pads in all, target [format %.1f $target] ps"
   foreach line $lines {
     puts $line
   }
