@@ -281,7 +281,10 @@ The entry below is not implemented in this revision. It is the planned mend of
 the retransmission faults under Known weaknesses, and until it is built the RTL,
 the testbench and the proof follow the 128-bit entry above. The flow-entry
 model checks its rules in two runs of its own (Protocol models, Flow-entry
-model).
+model). It cannot be built within the block's memory budget of ten 256x128
+macros and one 256x64 (Memories), which every macro already serves: it needs
+128 more bits for each flow, four more 256x128 macros, and the spare rows of
+the carry state macros hold a quarter of that.
 
 Each direction gets a 128-bit half in a macro of its own, so the flow table
 grows to eight macros, one for each direction in each bank at the same row. The
