@@ -337,7 +337,10 @@ Runs
        over the limit, then malformed segments (12 bytes, data offset 4, header longer
        than the segment, cut short by a new first beat), a stray beat, an
        oversize segment on a flow with a delta, a 4,096-byte segment, and three
-       oversize segments back to back (4,500, 5,620 and 4,220 bytes). Last, a
+       oversize segments back to back (4,500, 5,620 and 4,220 bytes). An
+       oversize SYN without ACK on a flow whose delta is 3 in both directions
+       is followed by a segment of each direction that leaves as it came.
+       Last, a
        back-to-back window of 120 two-beat segments over 16 flows (flows 96 to
        111, four to a context row, SIP on every fifth), in which 90 neighbours
        share a context row, 19 follow their own flow and direction, and two
@@ -564,9 +567,8 @@ names a section of a specification follows the rule given there.
        keyword
      - carry
    * - A SYN without ACK on a flow with edits
-     - The cases send it below the boundary with a zero delta before the
-       boundary, so the order of the clear and the translation does not matter
-     - seqmap
+     - Specification, Flow entry
+     - seqmap, dense
    * - A SYN without ACK that carries fields
      - The cases bind its fields to texts of the same width, so no case
        checks that a length change in them is not recorded, as the Flow entry
@@ -1243,10 +1245,9 @@ both the specification gives the outcome, and the model follows it. Commit
   pinhole message and counted the field as unchanged, because
   ``stage3_edits_base`` in ``alg_delta`` was low for every SYN without ACK
   (``segment 18 (record 18, flow 36) beat 1`` and ``pinhole 10 to 10
-  missing``, then ``FIELDS_REWRITTEN`` 15 against 16). The model refuses a
-  SYN without ACK on a flow whose delta is not zero, so no case checks that
-  such a SYN leaves with its numbers as they came, as the Flow entry section
-  now says.
+  missing``, then ``FIELDS_REWRITTEN`` 15 against 16). The oversize SYN
+  without ACK of the dense run (flow 880) leaves with its numbers as they
+  came on a flow whose delta is not zero.
 * A segment resent below the boundary whose delta before the boundary plus
   its change is past 20 bits. The Flow entry section says that a change which
   would take delta_after outside 20 bits is not made, and that a segment
@@ -1296,8 +1297,7 @@ SYN without ACK of more than one beat with a data offset of 5 or more resets
 both context entries in the RTL and changes nothing in the model. For an
 oversize segment the model sets the context state from the last LF and
 leaves a SIP flow mid-line, where the RTL leaves state 1 on FTP and state 2
-on SIP. An oversize SYN without ACK does not clear the flow entry in the
-RTL, against the specification's Flow entry section. The model refuses
+on SIP. The model refuses
 binding latencies near the time-out, so a response late by one cycle is not
 tested. Fields of later SIP messages past the segment's field limit count in
 FIELDS_OVER_LIMIT in the RTL and in FIELDS_UNCHANGED in the model (scratch

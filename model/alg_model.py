@@ -606,14 +606,18 @@ class Engine:
         seq, ack = struct.unpack(">II", data[4:12])
         flags = data[13]
         control = flags & (SYN | FIN | RST)
+        restart_flow = bool(flags & SYN and not flags & ACK)
         key = (flow, direction)
+        if restart_flow:
+            # a SYN without ACK is translated and edited against the cleared entry
+            self.entries[flow] = [Half(), Half()]
         halves = self.entry(flow)
         own, other = halves[direction], halves[1 - direction]
 
         # oversize: header fields only
         if len(data) > SEGMENT_MAX:
             self.count["SEGMENT_ERRORS"] += 1
-            assert key not in self.slots
+            assert restart_flow or key not in self.slots
             if segment.proto == FTP:
                 found_fields = scan_ftp(payload, "line")[0]
             else:
@@ -629,7 +633,9 @@ class Engine:
                     self.nat.lookup(request_key)
                     self.requests.append(Request(request_key, index, True, self.epoch))
             self.context[key] = "line" if payload.endswith(b"\n") else "mid"
-            if not own.resend(seq):
+            if restart_flow:
+                self.restart(flow, direction, seq)
+            elif not own.resend(seq):
                 own.next_seq = (seq + len(payload)) & MASK32
             return self.finish(segment, header, payload, seq, ack, flags, own, other, in_sum)
 
@@ -650,7 +656,7 @@ class Engine:
                 restart = seq != slot.end
         # A resend before the boundary is scanned from a line start and edited as a new segment would be.
         # A resend after it went out unedited the first time, so it is neither edited nor trimmed.
-        resend = own.resend(seq) and not (flags & SYN and not flags & ACK)
+        resend = own.resend(seq) and not restart_flow
         restart |= resend and not own.after(seq)
         passed = resend and own.after(seq)
         state = "line" if tail or restart else ("mid" if blocked else self.context.get(key, "line"))
@@ -768,18 +774,19 @@ class Engine:
             # a FIN or RST that frees a slot leaves the entry at a line start
             self.context[key] = "line"
 
-        # SYN without ACK starts the flow again
-        if flags & SYN and not flags & ACK:
-            assert own.delta(start) == 0, "SYN translation depends on the order of clear and read"
-            self.entries[flow] = [Half(), Half()]
-            self.entries[flow][direction].next_seq = (seq + 1) & MASK32
-            for either in (0, 1):
-                self.drop_slot((flow, either))
-                self.context[(flow, either)] = "line"
-            halves = self.entries[flow]
+        if restart_flow:
+            self.restart(flow, direction, seq)
 
         return self.finish(segment, header, bytes(out_payload), out_seq, ack, flags, None, other, in_sum,
                            translated=True)
+
+    def restart(self, flow, direction, seq):
+        """A SYN without ACK clears the flow entry, a length change of its own included, and both slots."""
+        self.entries[flow] = [Half(), Half()]
+        self.entries[flow][direction].next_seq = (seq + 1) & MASK32
+        for either in (0, 1):
+            self.drop_slot((flow, either))
+            self.context[(flow, either)] = "line"
 
     def finish(self, segment, header, payload, seq, ack, flags, own, other, in_sum, translated=False):
         if not translated:

@@ -1748,6 +1748,7 @@ def run_dense():
     case.send(Connection(92).segment(0, filler(5600, rng)))
     case.send(Connection(91).segment(0, filler(4200, rng)))
     case.regs()
+    oversize_syn(case)
 
     # Egress at a fifth of the rate while long and short segments arrive, so staging and the context queue
     # fill and ingress waits for room. Every segment ends inside a line, and the next one of its flow
@@ -1843,6 +1844,21 @@ def run_dense():
         case.send(Segment(flow, flow % 2, FTP, bytes(range(0x30, 0x30 + length))))
     case.regs()
     return case
+
+
+def oversize_syn(case):
+    """An oversize SYN without ACK clears the flow entry like any other."""
+    # Both directions of flow 880 first grow by 3 bytes, so that segments after the edit would move.
+    flow = Connection(880, seq=(1001, 9001))
+    case.nat.set((880, 0, PORT, ip("1.2.3.4"), 0x53C), address=ip("10.20.30.4"))
+    case.nat.set((880, 1, PASV, ip("1.2.3.5"), 0x53D), address=ip("10.20.30.5"))
+    case.send(flow.segment(0, port_line(ip("1.2.3.4"), 0x53C)))
+    case.send(flow.segment(1, pasv_line(ip("1.2.3.5"), 0x53D)))
+    restart = Connection(880, seq=(50000, 60000))
+    case.send(restart.segment(0, filler(4181, random.Random(880)), flags=SYN, ack=0))
+    case.send(restart.segment(0, b"NOOP\r\n"))
+    case.send(restart.segment(1, b"NOOP\r\n"))
+    case.regs()
 
 
 def run_reset_clk():

@@ -1750,9 +1750,9 @@ module alg_delta
                                   : stage3_sum_off;
     // A write needs the segment after the boundary, so it reads the overflow of
     // that case without the boundary select.
-    stage3_write = stage3_valid && !stage3_malformed && !stage3_oversize &&
-                   (stage3_syn_noack || (!stage3_cl_bad && !stage3_overflow_after && stage3_total_nonzero &&
-                                         stage3_after_own));
+    stage3_write = stage3_valid && !stage3_malformed &&
+                   (stage3_syn_noack || (!stage3_oversize && !stage3_cl_bad && !stage3_overflow_after &&
+                                         stage3_total_nonzero && stage3_after_own));
   end
 
   always_ff @(posedge clk) begin
