@@ -337,10 +337,14 @@ Runs
        over the limit, then malformed segments (12 bytes, data offset 4, header longer
        than the segment, cut short by a new first beat), a stray beat, an
        oversize segment on a flow with a delta, a 4,096-byte segment, and three
-       oversize segments back to back (4,500, 5,620 and 4,220 bytes). An
-       oversize SYN without ACK on a flow whose delta is 3 in both directions
-       is followed by a segment of each direction that leaves as it came.
-       Last, a
+       oversize segments back to back (4,500, 5,620 and 4,220 bytes). Oversize
+       FTP segments of 4,320 and 4,349 bytes on flows at a line start, ending
+       inside a line or with CR LF, are each followed at once, after they
+       have left or behind another flow by a segment whose first PORT line is
+       the rest of a line, an oversize SIP segment on a flow that ended inside
+       a line is followed by a message that is rewritten, and an oversize SYN
+       without ACK on a flow whose delta is 3 in both directions is followed
+       by a segment of each direction that leaves as it came. Last, a
        back-to-back window of 120 two-beat segments over 16 flows (flows 96 to
        111, four to a context row, SIP on every fifth), in which 90 neighbours
        share a context row, 19 follow their own flow and direction, and two
@@ -1294,10 +1298,8 @@ commit b9128ac. No run holds such text.
 
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets
-both context entries in the RTL and changes nothing in the model. For an
-oversize segment the model sets the context state from the last LF and
-leaves a SIP flow mid-line, where the RTL leaves state 1 on FTP and state 2
-on SIP. The model refuses
+both context entries in the RTL and changes nothing in the model. The model
+refuses
 binding latencies near the time-out, so a response late by one cycle is not
 tested. Fields of later SIP messages past the segment's field limit count in
 FIELDS_OVER_LIMIT in the RTL and in FIELDS_UNCHANGED in the model (scratch

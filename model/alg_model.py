@@ -632,7 +632,8 @@ class Engine:
                     request_key = (flow, direction, found.kind, parsed[0], parsed[1])
                     self.nat.lookup(request_key)
                     self.requests.append(Request(request_key, index, True, self.epoch))
-            self.context[key] = "line" if payload.endswith(b"\n") else "mid"
+            # whatever its last byte, the entry is left inside a line (FTP) or inside a message (SIP)
+            self.context[key] = "mid" if segment.proto == FTP else "skip"
             if restart_flow:
                 self.restart(flow, direction, seq)
             elif not own.resend(seq):

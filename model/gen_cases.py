@@ -1748,6 +1748,7 @@ def run_dense():
     case.send(Connection(92).segment(0, filler(5600, rng)))
     case.send(Connection(91).segment(0, filler(4200, rng)))
     case.regs()
+    oversize_context(case)
     oversize_syn(case)
 
     # Egress at a fifth of the rate while long and short segments arrive, so staging and the context queue
@@ -1844,6 +1845,33 @@ def run_dense():
         case.send(Segment(flow, flow % 2, FTP, bytes(range(0x30, 0x30 + length))))
     case.regs()
     return case
+
+
+def oversize_context(case):
+    """Oversize segments leave their context entry inside a line on FTP and inside a message on SIP."""
+    # Each FTP flow starts at a line start and sends 4,300 or 4,329 bytes of NOOP lines, which end inside
+    # a line or with CR LF. Its next segment follows at once, after the first has left, or behind another
+    # flow's segment, and its first PORT line is the rest of a line. The SIP flow ends inside a line
+    # outside any message first, and after its oversize segment a whole message is rewritten.
+    rng = random.Random(870)
+    lines = b"".join(b"NOOP " + bytes(rng.choice(b"abcdefghij") for _ in range(30)) + b"\r\n" for _ in range(117))
+    follow = port_line(ip("10.4.4.4"), 0x404) + port_line(ip("10.3.3.3"), 0x303)
+    for flow, size, spacing in ((870, 4300, None), (871, 4329, None), (872, 4300, "drain"), (873, 4329, "drain"),
+                                (874, 4300, "other")):
+        connection = Connection(flow)
+        case.send(connection.segment(0, lines[:size]))
+        if spacing == "drain":
+            case.drain()
+        elif spacing == "other":
+            case.send(Connection(869).segment(0, filler(30, rng)))
+        case.send(connection.segment(0, follow))
+    sip = Connection(875, SIP)
+    case.send(sip.segment(0, b"hello there"))
+    case.send(sip.segment(0, lines[:4300]))
+    message = sip_message(b"INVITE sip:bob@example.com SIP/2.0", invite_headers(b"10.8.75.1:5060",
+                                                                                  b"10.8.75.2:5060"))
+    case.send(sip.segment(0, message))
+    case.regs()
 
 
 def oversize_syn(case):

@@ -1107,6 +1107,9 @@ module alg_scan
     end else if (c_go & ((bb_eop & ~bb_sop) | bb_abort)) begin
       if (bb_syn) begin
         tail_ls <= 1'b1;
+      end else if (~bb_abort & bb_index[8]) begin
+        // an oversize segment ends inside a line on FTP and inside a message on SIP
+        tail_ls <= bb_proto;
       end else if (~bb_abort & (bb_payload != 16'd0)) begin
         // For SIP, as the end state written later: a line start also after a
         // body that ends with the segment, inside a message not known to be
