@@ -411,8 +411,10 @@ one followed by its whole payload, and it leaves with no payload. Any other
 segment of that flow and direction with
 payload, a SYN without ACK, or the age drops the slot. A SYN, FIN or RST with
 payload never takes a tail and is never trimmed. It drops a slot held for its
-flow and direction, and its payload is then scanned as the rest of the dropped
-line, whatever its sequence number. A segment that finds its context pointing
+flow and direction. The payload of a SYN with ACK, a FIN or an RST is then
+scanned as the rest of the dropped line, whatever its sequence number. A SYN
+without ACK clears both context entries of its flow ahead of its own payload,
+which then starts at a line start. A segment that finds its context pointing
 at a slot whose tail it does not take is not trimmed itself, so a retransmission
 can never loop. With no free slot the segment passes untrimmed and the carry
 overflow event is counted. A carry costs the scanner no cycles, because it

@@ -284,7 +284,14 @@ Runs
        tail would be 68 bytes, so that its segment passes whole, and five
        lines whose middle segment holds only the dot after a 227 reply's
        field, one bar of a 229 opener, the middle of an EPRT address, the end
-       of a PORT field with its CR, or the ``29`` of a 229 keyword
+       of a PORT field with its CR, or the ``29`` of a 229 keyword. Then
+       SYNs without ACK whose payload is a PORT line that must be rewritten,
+       on flows left inside a line or holding a ``PORT 1,2,3`` tail, sent
+       right behind that segment or behind another flow's, at the tail's end
+       or at another sequence number, a SYN-ACK, a FIN and an RST at another
+       number whose first PORT line continues the dropped line, and a SIP SYN
+       without ACK whose message is rewritten after its flow ended inside a
+       line
      - Context and carry; design review cases of the lost tail, the shared
        context row and the carry that never ends
    * - ``test=seqmap``
@@ -566,9 +573,8 @@ names a section of a specification follows the rule given there.
        segment that drops its slot for a sequence mismatch starts at a line
        start instead, as the specification's rules from the formal models give
      - carry
-   * - A FIN or RST with payload that drops a held tail
-     - Specification, Context and carry. The cases end that line before any
-       keyword
+   * - A SYN, FIN or RST with payload that drops a held tail
+     - Specification, Context and carry
      - carry
    * - A SYN without ACK on a flow with edits
      - Specification, Flow entry

@@ -652,13 +652,15 @@ class Engine:
             else:
                 self.count["CARRY_DROPS"] += 1
                 blocked = True
-                # A sequence number that misses the tail's end starts at a line start. A FIN or RST at the
-                # tail's end takes its payload as the rest of the dropped line.
-                restart = seq != slot.end
+                # A sequence number that misses the tail's end starts at a line start. A SYN with ACK, a
+                # FIN or an RST takes its payload as the rest of the dropped line, whatever its number.
+                restart = not control
         # A resend before the boundary is scanned from a line start and edited as a new segment would be.
         # A resend after it went out unedited the first time, so it is neither edited nor trimmed.
         resend = own.resend(seq) and not restart_flow
         restart |= resend and not own.after(seq)
+        # the payload of a SYN without ACK is the first data of a new connection
+        restart |= restart_flow
         passed = resend and own.after(seq)
         state = "line" if tail or restart else ("mid" if blocked else self.context.get(key, "line"))
         spliced = tail + payload

@@ -1337,6 +1337,7 @@ def run_carry():
     tails_behind_empty_segments(case)
     mismatch_drops(case)
     tails_trimmed_again(case)
+    control_payload_starts(case)
     return case
 
 
@@ -1403,6 +1404,38 @@ def mismatch_drops(case):
         elif spacing is not None:
             case.wait(spacing)
         case.send(connection.segment(direction, b"PORT 5,6,7,8,9,10\r\n", seq=first + 4000))
+    case.regs()
+
+
+def control_payload_starts(case):
+    """Payload of a SYN without ACK at a line start, and of a SYN-ACK, FIN or RST as the rest of the line."""
+    # Each flow first leaves its direction 0 inside a line: flows 230 and 231 with a NOOP line and plain
+    # text, the others with a PORT line held in a slot. A SYN without ACK then starts at a line start,
+    # so its PORT line is rewritten, whether it follows at once, behind another flow's segment, at the
+    # tail's end or at another number. A SYN-ACK, FIN or RST at another number continues the dropped line,
+    # so only its second PORT line is rewritten. The SIP flow ends inside a line outside any message, and
+    # its SYN carries a whole message.
+    syn_line = port_line(ip("10.2.30.7"), 0x707)
+    rest_lines = port_line(ip("10.2.30.8"), 0x708) + port_line(ip("10.2.30.9"), 0x709)
+    cases = ((230, False, None, SYN, False), (231, False, None, SYN, True), (232, True, "end", SYN, False),
+             (233, True, "end", SYN, True), (234, True, 4000, SYN, False), (235, True, 4000, SYN, True),
+             (236, True, 4000, SYN | ACK, False), (237, True, 4000, ACK | FIN, True),
+             (238, True, 4000, ACK | RST, False))
+    for flow, held, at, flags, behind in cases:
+        connection = Connection(flow)
+        first = connection.next[0]
+        head = b"NOOP\r\nPORT 1,2,3" if held else b"NOOP\r\nhello there"
+        case.send(connection.segment(0, head))
+        if behind:
+            case.send(Connection(229).segment(0, filler(20, random.Random(flow))))
+        seq = first + len(head) if at == "end" else 4000
+        payload = syn_line if flags == SYN else rest_lines
+        case.send(connection.segment(0, payload, flags=flags, seq=seq, ack=0 if flags == SYN else None))
+    sip = Connection(239, SIP)
+    case.send(sip.segment(0, b"NOOP\r\nhello there"))
+    message = sip_message(b"INVITE sip:bob@example.com SIP/2.0", invite_headers(b"10.2.39.1:5060",
+                                                                                  b"10.2.39.2:5060"))
+    case.send(sip.segment(0, message, flags=SYN, seq=4000, ack=0))
     case.regs()
 
 

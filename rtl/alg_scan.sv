@@ -324,6 +324,7 @@ module alg_scan
   logic [7:0]   a_ctx;
   logic         a_ctx_ls;
   logic         a_bypass;
+  logic         a_use_tail;
   logic [7:0]   a_ctx_other;
   logic         a_other;
 
@@ -390,18 +391,21 @@ module alg_scan
     if (f_sop) begin
       a_ctx <= f_proto ? CTX_SKIP : CTX_MID;
       a_bypass <= 1'b0;
+      a_use_tail <= 1'b0;
       a_ctx_other <= 8'd0;
       a_other <= 1'b0;
     end else if (f_index == 9'd1) begin
       a_ctx <= ctx_now;
       a_bypass <= seg_bypass;
+      a_use_tail <= seg_bypass & ~f_syn;
       a_ctx_other <= ctx_other;
       a_other <= seg_other;
     end
   end
 
   // The line start test of the context entry is formed as the entry loads,
-  // because it reaches every anchor of stage B.
+  // because it reaches every anchor of stage B. A SYN without ACK starts at a
+  // line start whatever its entry holds.
   function automatic logic ctx_line_start(input logic proto, input logic [7:0] ctx);
     return proto ? (ctx != CTX_MID) : (ctx == CTX_START);
   endfunction
@@ -410,9 +414,9 @@ module alg_scan
     if (f_sop) begin
       a_ctx_ls <= ctx_line_start(f_proto, f_proto ? CTX_SKIP : CTX_MID);
     end else if (f_index == 9'd1) begin
-      a_ctx_ls <= ctx_line_start(f_proto, ctx_now);
+      a_ctx_ls <= ctx_line_start(f_proto, ctx_now) | f_syn;
     end else begin
-      a_ctx_ls <= ctx_line_start(f_proto, a_ctx);
+      a_ctx_ls <= ctx_line_start(f_proto, a_ctx) | f_syn;
     end
   end
 
@@ -673,7 +677,7 @@ module alg_scan
   // segment start state for stage B (the beat in stage A's register)
   // A SIP segment starts at a line start unless the last one ended inside a
   // line outside any message.
-  assign init_ls = a_bypass ? tail_ls : a_ctx_ls;
+  assign init_ls = a_use_tail ? tail_ls : a_ctx_ls;
 
   // ---------------------------------------------------------------- stage C
 
@@ -749,14 +753,19 @@ module alg_scan
   logic       init_miss_look;
   logic       p_hit_next;
 
+  logic a_syn;
+
+  assign a_syn = a_flags[FLAG_SYN] & ~a_flags[FLAG_ACK];
+
   // A segment whose sequence number misses its slot's tail end starts a line
   // at its first payload byte (init_fresh) and takes none of the carried
-  // state. Both sequence compares are taken as stage B loads, so that the
+  // state. A SYN without ACK takes neither, because its line start comes from
+  // init_ls. Both sequence compares are taken as stage B loads, so that the
   // lanes see flops: the lookup's from the record as it loads, and the
   // predecessor's from the end that it may write in this cycle (p_hit_next).
   always_ff @(posedge bb_clk) begin
-    init_from_p <= a_bypass & p_hit_next;
-    init_from_look <= ~a_bypass & a_ctx[7] & look_seq_hit_next;
+    init_from_p <= a_use_tail & p_hit_next;
+    init_from_look <= ~a_bypass & ~a_syn & a_ctx[7] & look_seq_hit_next;
   end
 
   // The field, wait and prefix state reach the lanes from both sources with
@@ -764,10 +773,10 @@ module alg_scan
   // the lanes pick the beat's state in one AND-OR. Those selects are set only
   // at a first payload beat.
   always_ff @(posedge bb_clk) begin
-    init_sel_p <= a_fp & a_bypass & p_hit_next;
-    init_sel_look <= a_fp & ~a_bypass & a_ctx[7] & look_seq_hit_next;
-    init_miss_p <= a_fp & a_bypass & ~p_hit_next;
-    init_miss_look <= a_fp & ~a_bypass & a_ctx[7] & ~look_seq_hit_next;
+    init_sel_p <= a_fp & a_use_tail & p_hit_next;
+    init_sel_look <= a_fp & ~a_bypass & ~a_syn & a_ctx[7] & look_seq_hit_next;
+    init_miss_p <= a_fp & a_use_tail & ~p_hit_next;
+    init_miss_look <= a_fp & ~a_bypass & ~a_syn & a_ctx[7] & ~look_seq_hit_next;
   end
 
   always_comb begin
@@ -780,9 +789,9 @@ module alg_scan
 
   // A slot that the segment could take but for its sequence number leaves
   // the first line to init_fresh. Any other slot not taken (aged, given to
-  // another flow, or met by a FIN, RST or SYN) cancels the first line.
+  // another flow, or met by a FIN, RST or SYN with ACK) cancels the first line.
   assign init_fresh = (init_miss_p & p_points) | init_miss_look;
-  assign init_cancel = src_points & ~(src_valid & bb_splice_ok);
+  assign init_cancel = src_points & ~(src_valid & bb_splice_ok) & ~bb_syn;
   // a SIP segment looks for a start line from its first byte
   assign init_region = R_SKIP;
 
@@ -3458,8 +3467,8 @@ module alg_scan
     if (~reset) begin
       assert (!(d_go & c_dec & c_splice & (c_tail_sum != src_rec.tail_sum)));
       assert (!(alloc & ~c_co_beat));
-      assert (!(c_go & dec_now & bb_fp & bb_bypass & (init_miss_p == (seg_seq_c == p_seq_end))));
-      assert (!(c_go & dec_now & bb_fp & ~bb_bypass & bb_ctx[7] & (init_miss_look == look_seq_hit)));
+      assert (!(c_go & dec_now & bb_fp & bb_bypass & ~bb_syn & (init_miss_p == (seg_seq_c == p_seq_end))));
+      assert (!(c_go & dec_now & bb_fp & ~bb_bypass & ~bb_syn & bb_ctx[7] & (init_miss_look == look_seq_hit)));
       assert (!(cl_fire & ~cl_hint));
       assert (first_x == ((c_resume | c_done_res) ? ~eng_next : eng_next));
       assert (open_x == (c_resume ? eng_next : eng_last));
