@@ -291,7 +291,11 @@ Runs
        or at another sequence number, a SYN-ACK, a FIN and an RST at another
        number whose first PORT line continues the dropped line, and a SIP SYN
        without ACK whose message is rewritten after its flow ended inside a
-       line
+       line. Last, two-beat segments without a line end, cut short by a new
+       first beat while their flow holds a ``PORT 1,2`` tail, at sequence
+       number 77 or at the tail's end and cut by another flow or by the flow's
+       own next segment, which takes the tail, and one followed by a resend
+       from the line's start, which drops the slot and starts at a line start
      - Context and carry; design review cases of the lost tail, the shared
        context row and the carry that never ends
    * - ``test=seqmap``
@@ -1304,8 +1308,16 @@ commit b9128ac. No run holds such text.
 
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets
-both context entries in the RTL and changes nothing in the model. The model
-refuses
+both context entries in the RTL and changes nothing in the model. The scanner
+learns that a segment is cut short only at the new first beat, so it scans
+the beats before it. A field that ends there gets a binding request and counts
+in ``FIELDS_UNCHANGED`` (and ``BIND_FAILS`` when the binding fails) in the RTL
+only, although the segment leaves as received and its context entry and slot
+stay as they were. A scratch case of a cut segment that holds a whole PORT
+line gave the request and both counts, on the RTL of commit f826b9b and on
+this one. The cut segments of the carry run hold no line end. From its first
+payload beat to its end a cut segment holds its flow's slot
+released, so the slot's age does not advance in those cycles. The model refuses
 binding latencies near the time-out, so a response late by one cycle is not
 tested. Fields of later SIP messages past the segment's field limit count in
 FIELDS_OVER_LIMIT in the RTL and in FIELDS_UNCHANGED in the model (scratch

@@ -1338,6 +1338,7 @@ def run_carry():
     mismatch_drops(case)
     tails_trimmed_again(case)
     control_payload_starts(case)
+    cut_segments_keep_slots(case)
     return case
 
 
@@ -1436,6 +1437,32 @@ def control_payload_starts(case):
     message = sip_message(b"INVITE sip:bob@example.com SIP/2.0", invite_headers(b"10.2.39.1:5060",
                                                                                   b"10.2.39.2:5060"))
     case.send(sip.segment(0, message, flags=SYN, seq=4000, ack=0))
+    case.regs()
+
+
+def cut_segments_keep_slots(case):
+    """Segments cut short by a new first beat, which leave a held slot and the context entry alone."""
+    # Each flow holds the start of a PORT line in a slot. A two-beat segment of the flow without a line
+    # end, at sequence number 77 or at the tail's end, is cut short by the first beat of another flow, or
+    # by the flow's own next segment on flows 218 and 219. The segment at the tail's end then takes the
+    # tail, so the whole line is rewritten. On flow 220 a resend from the line's start follows instead,
+    # which drops the slot for its number and starts at a line start.
+    for flow, at, cutter in ((216, 77, True), (217, "end", True), (218, 77, False), (219, "end", False),
+                             (220, 77, True)):
+        connection = Connection(flow)
+        first = connection.next[0]
+        head = b"NOOP\r\nPORT 1,2"
+        case.send(connection.segment(0, head))
+        seq = first + len(head) if at == "end" else at
+        cut = connection.segment(0, b"NOOPxxxxxxxx", seq=seq, advance=False)
+        assert len(cut.data) == 32
+        case.send(Segment(flow, 0, FTP, cut.data, cut=True))
+        if cutter:
+            case.send(Connection(228).segment(0, filler(20, random.Random(flow))))
+        if flow == 220:
+            case.send(connection.segment(0, b"PORT 1,2,3,4,5,6\r\n", seq=first + 6))
+        else:
+            case.send(connection.segment(0, b",3,4,5,6\r\n" + port_line(ip("10.3.%d.9" % flow), 0x909)))
     case.regs()
 
 

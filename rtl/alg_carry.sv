@@ -43,6 +43,10 @@ module alg_carry
   input  logic              release_valid,
   input  logic [SLOT_W-1:0] release_slot,
 
+  // slot taken back by a segment cut short after its release
+  input  logic              keep_valid,
+  input  logic [SLOT_W-1:0] keep_slot,
+
   // A SYN without ACK frees the other direction's slot once its record
   // shows that the slot still belongs to that flow and direction.
   input  logic              check_valid,
@@ -61,8 +65,10 @@ module alg_carry
 
   // Allocations and releases take effect a cycle after the scanner decides
   // them, which keeps its decision paths off the slot flops. A slot being
-  // given out is left out of the free search meanwhile.
+  // given out is left out of the free search meanwhile. A slot taken back
+  // goes the way of an allocation but keeps its age.
   logic                 alloc_q;
+  logic                 alloc_keep;
   logic [SLOT_W-1:0]    alloc_slot_q;
   logic                 rel_q;
   logic [SLOT_W-1:0]    rel_slot_q;
@@ -85,10 +91,14 @@ module alg_carry
   logic              search_alloc;
   logic [SLOT_W-1:0] search_slot;
 
-  (* keep *) always_ff @(posedge clk) alloc_q <= ~reset & alloc;
-  (* keep *) always_ff @(posedge clk) alloc_slot_q <= free_slot;
-  (* keep *) always_ff @(posedge clk) search_alloc <= ~reset & alloc;
-  (* keep *) always_ff @(posedge clk) search_slot <= free_slot;
+  (* keep *) always_ff @(posedge clk) alloc_q <= ~reset & (alloc | keep_valid);
+  (* keep *) always_ff @(posedge clk) alloc_slot_q <= keep_valid ? keep_slot : free_slot;
+  (* keep *) always_ff @(posedge clk) search_alloc <= ~reset & (alloc | keep_valid);
+  (* keep *) always_ff @(posedge clk) search_slot <= keep_valid ? keep_slot : free_slot;
+
+  always_ff @(posedge clk) begin
+    alloc_keep <= keep_valid;
+  end
 
   // Owner checks wait in a queue of four, because a SYN can come every two
   // cycles and each check needs a free macro cycle. Each check then passes a
@@ -256,7 +266,7 @@ module alg_carry
       free_avail <= 1'b0;
       free_slot <= '0;
     end else begin
-      free_avail <= free_any & ~alloc;
+      free_avail <= free_any & ~alloc & ~keep_valid;
       free_slot <= free_first;
     end
   end
@@ -281,7 +291,7 @@ module alg_carry
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
-      if (alloc_q & (alloc_slot_q == SLOT_W'(i))) begin
+      if (alloc_q & ~alloc_keep & (alloc_slot_q == SLOT_W'(i))) begin
         age[i] <= 2'd0;
       end else if (tick & in_use[i] & (age[i] != 2'd3)) begin
         age[i] <= age[i] + 2'd1;

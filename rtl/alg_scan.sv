@@ -2733,9 +2733,24 @@ module alg_scan
   // context entry and carry bookkeeping at the segment's end
   logic ctx_write;
   logic alloc;
+  logic slot_keep;
+  logic close_drop;
 
   assign ctx_write = close_now & ctx_close;
   assign alloc = close_now & co;
+
+  // The decision releases a slot before the segment is known to be cut
+  // short, so a cut segment gives the slot back here, and a drop is counted
+  // only once the segment ends whole.
+  assign slot_keep = ctx_write & pass & c_released;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      close_drop <= 1'b0;
+    end else begin
+      close_drop <= ctx_write & c_released & ~c_splice & ~pass;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -2751,7 +2766,7 @@ module alg_scan
         tail_ctx <= end_ctx;
         p_points <= pass ? c_found : co;
         p_rec_look <= pass & ~c_bypass_rec[0];
-        p_carried <= (pass ? (c_src_valid & ~c_released) : co)
+        p_carried <= (pass ? c_src_valid : co)
                    & ~(age_drop & (age_slot == (pass ? c_tail_slot : free_slot)));
       end else if (age_drop & (age_slot == p_carry_slot)) begin
         p_carried <= 1'b0;
@@ -3109,6 +3124,8 @@ module alg_scan
     .rec_wr_data   ({{(256 - REC_W){1'b0}}, rec_reg}),
     .release_valid (slot_release),
     .release_slot  (src_carry_slot),
+    .keep_valid    (slot_keep),
+    .keep_slot     (c_tail_slot),
     .check_valid   (check_valid),
     .check_slot    (bb_other ? p_carry_slot : bb_ctx_other[6:0]),
     .check_owner   ({~bb_dir, bb_flow}),
@@ -3117,7 +3134,7 @@ module alg_scan
     .age_slot      (age_slot)
   );
 
-  assign ev_carry_drop = {1'b0, age_drop} + {1'b0, slot_release & ~splice} + {1'b0, check_drop};
+  assign ev_carry_drop = {1'b0, age_drop} + {1'b0, close_drop} + {1'b0, check_drop};
 
   // ---------------------------------------------------------------- stage E
 
