@@ -1315,9 +1315,7 @@ in ``FIELDS_UNCHANGED`` (and ``BIND_FAILS`` when the binding fails) in the RTL
 only, although the segment leaves as received and its context entry and slot
 stay as they were. A scratch case of a cut segment that holds a whole PORT
 line gave the request and both counts, on the RTL of commit f826b9b and on
-this one. The cut segments of the carry run hold no line end. From its first
-payload beat to its end a cut segment holds its flow's slot
-released, so the slot's age does not advance in those cycles. The model refuses
+this one. The cut segments of the carry run hold no line end. The model refuses
 binding latencies near the time-out, so a response late by one cycle is not
 tested. Fields of later SIP messages past the segment's field limit count in
 FIELDS_OVER_LIMIT in the RTL and in FIELDS_UNCHANGED in the model (scratch

@@ -289,11 +289,13 @@ module alg_carry
     end
   end
 
+  // Free slots age too, so that a slot taken back has the age that it would
+  // have had if it had stayed in use.
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
       if (alloc_q & ~alloc_keep & (alloc_slot_q == SLOT_W'(i))) begin
         age[i] <= 2'd0;
-      end else if (tick & in_use[i] & (age[i] != 2'd3)) begin
+      end else if (tick & (age[i] != 2'd3)) begin
         age[i] <= age[i] + 2'd1;
       end
     end
