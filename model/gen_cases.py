@@ -1437,7 +1437,6 @@ def control_payload_starts(case):
     message = sip_message(b"INVITE sip:bob@example.com SIP/2.0", invite_headers(b"10.2.39.1:5060",
                                                                                   b"10.2.39.2:5060"))
     case.send(sip.segment(0, message, flags=SYN, seq=4000, ack=0))
-    case.regs()
 
 
 def cut_segments_keep_slots(case):
@@ -1931,7 +1930,6 @@ def oversize_context(case):
     message = sip_message(b"INVITE sip:bob@example.com SIP/2.0", invite_headers(b"10.8.75.1:5060",
                                                                                   b"10.8.75.2:5060"))
     case.send(sip.segment(0, message))
-    case.regs()
 
 
 def oversize_syn(case):
