@@ -1315,9 +1315,17 @@ in ``FIELDS_UNCHANGED`` (and ``BIND_FAILS`` when the binding fails) in the RTL
 only, although the segment leaves as received and its context entry and slot
 stay as they were. A scratch case of a cut segment that holds a whole PORT
 line gave the request and both counts, on the RTL of commit f826b9b and on
-this one. The cut segments of the carry run hold no line end. The model refuses
-binding latencies near the time-out, so a response late by one cycle is not
-tested. Fields of later SIP messages past the segment's field limit count in
+this one. The cut segments of the carry run hold no line end. A SIP segment
+that starts inside a line (state 1) with the rest of a start line and then
+that message's headers and body is taken by the RTL as a message that is not
+rewritten, so its fields get binding requests and count in
+``FIELDS_UNCHANGED``, and the entry is left at state 2. The model finds no message there and leaves
+state 0. A scratch case (``hello``, then an INVITE with Via, Contact, ``c=``
+and ``m=``, on one flow) gave four requests and counts on the RTL of commit
+f826b9b and on this one, and random scratch traffic then also differed in the
+state that such a segment hands on. No run holds such a segment. The model
+refuses binding latencies near the time-out, so a response late by one cycle
+is not tested. Fields of later SIP messages past the segment's field limit count in
 FIELDS_OVER_LIMIT in the RTL and in FIELDS_UNCHANGED in the model (scratch
 runs, not a case), and the lanes take ``m= 1`` as a media field without a
 media name. With every field end now passed on, no known input reaches the
