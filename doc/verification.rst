@@ -284,7 +284,18 @@ Runs
        tail would be 68 bytes, so that its segment passes whole, and five
        lines whose middle segment holds only the dot after a 227 reply's
        field, one bar of a 229 opener, the middle of an EPRT address, the end
-       of a PORT field with its CR, or the ``29`` of a 229 keyword
+       of a PORT field with its CR, or the ``29`` of a 229 keyword. Then
+       SYNs without ACK whose payload is a PORT line that must be rewritten,
+       on flows left inside a line or holding a ``PORT 1,2,3`` tail, sent
+       right behind that segment or behind another flow's, at the tail's end
+       or at another sequence number, a SYN-ACK, a FIN and an RST at another
+       number whose first PORT line continues the dropped line, and a SIP SYN
+       without ACK whose message is rewritten after its flow ended inside a
+       line. Last, two-beat segments without a line end, cut short by a new
+       first beat while their flow holds a ``PORT 1,2`` tail, at sequence
+       number 77 or at the tail's end and cut by another flow or by the flow's
+       own next segment, which takes the tail, and one followed by a resend
+       from the line's start, which drops the slot and starts at a line start
      - Context and carry; design review cases of the lost tail, the shared
        context row and the carry that never ends
    * - ``test=seqmap``
@@ -337,7 +348,14 @@ Runs
        over the limit, then malformed segments (12 bytes, data offset 4, header longer
        than the segment, cut short by a new first beat), a stray beat, an
        oversize segment on a flow with a delta, a 4,096-byte segment, and three
-       oversize segments back to back (4,500, 5,620 and 4,220 bytes). Last, a
+       oversize segments back to back (4,500, 5,620 and 4,220 bytes). Oversize
+       FTP segments of 4,320 and 4,349 bytes on flows at a line start, ending
+       inside a line or with CR LF, are each followed at once, after they
+       have left or behind another flow by a segment whose first PORT line is
+       the rest of a line, an oversize SIP segment on a flow that ended inside
+       a line is followed by a message that is rewritten, and an oversize SYN
+       without ACK on a flow whose delta is 3 in both directions is followed
+       by a segment of each direction that leaves as it came. Last, a
        back-to-back window of 120 two-beat segments over 16 flows (flows 96 to
        111, four to a context row, SIP on every fifth), in which 90 neighbours
        share a context row, 19 follow their own flow and direction, and two
@@ -559,14 +577,12 @@ names a section of a specification follows the rule given there.
        segment that drops its slot for a sequence mismatch starts at a line
        start instead, as the specification's rules from the formal models give
      - carry
-   * - A FIN or RST with payload that drops a held tail
-     - Specification, Context and carry. The cases end that line before any
-       keyword
+   * - A SYN, FIN or RST with payload that drops a held tail
+     - Specification, Context and carry
      - carry
    * - A SYN without ACK on a flow with edits
-     - The cases send it below the boundary with a zero delta before the
-       boundary, so the order of the clear and the translation does not matter
-     - seqmap
+     - Specification, Flow entry
+     - seqmap, dense
    * - A SYN without ACK that carries fields
      - The cases bind its fields to texts of the same width, so no case
        checks that a length change in them is not recorded, as the Flow entry
@@ -1243,10 +1259,9 @@ both the specification gives the outcome, and the model follows it. Commit
   pinhole message and counted the field as unchanged, because
   ``stage3_edits_base`` in ``alg_delta`` was low for every SYN without ACK
   (``segment 18 (record 18, flow 36) beat 1`` and ``pinhole 10 to 10
-  missing``, then ``FIELDS_REWRITTEN`` 15 against 16). The model refuses a
-  SYN without ACK on a flow whose delta is not zero, so no case checks that
-  such a SYN leaves with its numbers as they came, as the Flow entry section
-  now says.
+  missing``, then ``FIELDS_REWRITTEN`` 15 against 16). The oversize SYN
+  without ACK of the dense run (flow 880) leaves with its numbers as they
+  came on a flow whose delta is not zero.
 * A segment resent below the boundary whose delta before the boundary plus
   its change is past 20 bits. The Flow entry section says that a change which
   would take delta_after outside 20 bits is not made, and that a segment
@@ -1293,13 +1308,24 @@ commit b9128ac. No run holds such text.
 
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets
-both context entries in the RTL and changes nothing in the model. For an
-oversize segment the model sets the context state from the last LF and
-leaves a SIP flow mid-line, where the RTL leaves state 1 on FTP and state 2
-on SIP. An oversize SYN without ACK does not clear the flow entry in the
-RTL, against the specification's Flow entry section. The model refuses
-binding latencies near the time-out, so a response late by one cycle is not
-tested. Fields of later SIP messages past the segment's field limit count in
+both context entries in the RTL and changes nothing in the model. The scanner
+learns that a segment is cut short only at the new first beat, so it scans
+the beats before it. A field that ends there gets a binding request and counts
+in ``FIELDS_UNCHANGED`` (and ``BIND_FAILS`` when the binding fails) in the RTL
+only, although the segment leaves as received and its context entry and slot
+stay as they were. A scratch case of a cut segment that holds a whole PORT
+line gave the request and both counts, on the RTL of commit f826b9b and on
+this one. The cut segments of the carry run hold no line end. A SIP segment
+that starts inside a line (state 1) with the rest of a start line and then
+that message's headers and body is taken by the RTL as a message that is not
+rewritten, so its fields get binding requests and count in
+``FIELDS_UNCHANGED``, and the entry is left at state 2. The model finds no message there and leaves
+state 0. A scratch case (``hello``, then an INVITE with Via, Contact, ``c=``
+and ``m=``, on one flow) gave four requests and counts on the RTL of commit
+f826b9b and on this one, and random scratch traffic then also differed in the
+state that such a segment hands on. No run holds such a segment. The model
+refuses binding latencies near the time-out, so a response late by one cycle
+is not tested. Fields of later SIP messages past the segment's field limit count in
 FIELDS_OVER_LIMIT in the RTL and in FIELDS_UNCHANGED in the model (scratch
 runs, not a case), and the lanes take ``m= 1`` as a media field without a
 media name. With every field end now passed on, no known input reaches the

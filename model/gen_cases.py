@@ -1337,6 +1337,8 @@ def run_carry():
     tails_behind_empty_segments(case)
     mismatch_drops(case)
     tails_trimmed_again(case)
+    control_payload_starts(case)
+    cut_segments_keep_slots(case)
     return case
 
 
@@ -1403,6 +1405,63 @@ def mismatch_drops(case):
         elif spacing is not None:
             case.wait(spacing)
         case.send(connection.segment(direction, b"PORT 5,6,7,8,9,10\r\n", seq=first + 4000))
+    case.regs()
+
+
+def control_payload_starts(case):
+    """Payload of a SYN without ACK at a line start, and of a SYN-ACK, FIN or RST as the rest of the line."""
+    # Each flow first leaves its direction 0 inside a line: flows 230 and 231 with a NOOP line and plain
+    # text, the others with a PORT line held in a slot. A SYN without ACK then starts at a line start,
+    # so its PORT line is rewritten, whether it follows at once, behind another flow's segment, at the
+    # tail's end or at another number. A SYN-ACK, FIN or RST at another number continues the dropped line,
+    # so only its second PORT line is rewritten. The SIP flow ends inside a line outside any message, and
+    # its SYN carries a whole message.
+    syn_line = port_line(ip("10.2.30.7"), 0x707)
+    rest_lines = port_line(ip("10.2.30.8"), 0x708) + port_line(ip("10.2.30.9"), 0x709)
+    cases = ((230, False, None, SYN, False), (231, False, None, SYN, True), (232, True, "end", SYN, False),
+             (233, True, "end", SYN, True), (234, True, 4000, SYN, False), (235, True, 4000, SYN, True),
+             (236, True, 4000, SYN | ACK, False), (237, True, 4000, ACK | FIN, True),
+             (238, True, 4000, ACK | RST, False))
+    for flow, held, at, flags, behind in cases:
+        connection = Connection(flow)
+        first = connection.next[0]
+        head = b"NOOP\r\nPORT 1,2,3" if held else b"NOOP\r\nhello there"
+        case.send(connection.segment(0, head))
+        if behind:
+            case.send(Connection(229).segment(0, filler(20, random.Random(flow))))
+        seq = first + len(head) if at == "end" else 4000
+        payload = syn_line if flags == SYN else rest_lines
+        case.send(connection.segment(0, payload, flags=flags, seq=seq, ack=0 if flags == SYN else None))
+    sip = Connection(239, SIP)
+    case.send(sip.segment(0, b"NOOP\r\nhello there"))
+    message = sip_message(b"INVITE sip:bob@example.com SIP/2.0", invite_headers(b"10.2.39.1:5060",
+                                                                                  b"10.2.39.2:5060"))
+    case.send(sip.segment(0, message, flags=SYN, seq=4000, ack=0))
+
+
+def cut_segments_keep_slots(case):
+    """Segments cut short by a new first beat, which leave a held slot and the context entry alone."""
+    # Each flow holds the start of a PORT line in a slot. A two-beat segment of the flow without a line
+    # end, at sequence number 77 or at the tail's end, is cut short by the first beat of another flow, or
+    # by the flow's own next segment on flows 218 and 219. The segment at the tail's end then takes the
+    # tail, so the whole line is rewritten. On flow 220 a resend from the line's start follows instead,
+    # which drops the slot for its number and starts at a line start.
+    for flow, at, cutter in ((216, 77, True), (217, "end", True), (218, 77, False), (219, "end", False),
+                             (220, 77, True)):
+        connection = Connection(flow)
+        first = connection.next[0]
+        head = b"NOOP\r\nPORT 1,2"
+        case.send(connection.segment(0, head))
+        seq = first + len(head) if at == "end" else at
+        cut = connection.segment(0, b"NOOPxxxxxxxx", seq=seq, advance=False)
+        assert len(cut.data) == 32
+        case.send(Segment(flow, 0, FTP, cut.data, cut=True))
+        if cutter:
+            case.send(Connection(228).segment(0, filler(20, random.Random(flow))))
+        if flow == 220:
+            case.send(connection.segment(0, b"PORT 1,2,3,4,5,6\r\n", seq=first + 6))
+        else:
+            case.send(connection.segment(0, b",3,4,5,6\r\n" + port_line(ip("10.3.%d.9" % flow), 0x909)))
     case.regs()
 
 
@@ -1748,6 +1807,8 @@ def run_dense():
     case.send(Connection(92).segment(0, filler(5600, rng)))
     case.send(Connection(91).segment(0, filler(4200, rng)))
     case.regs()
+    oversize_context(case)
+    oversize_syn(case)
 
     # Egress at a fifth of the rate while long and short segments arrive, so staging and the context queue
     # fill and ingress waits for room. Every segment ends inside a line, and the next one of its flow
@@ -1843,6 +1904,47 @@ def run_dense():
         case.send(Segment(flow, flow % 2, FTP, bytes(range(0x30, 0x30 + length))))
     case.regs()
     return case
+
+
+def oversize_context(case):
+    """Oversize segments leave their context entry inside a line on FTP and inside a message on SIP."""
+    # Each FTP flow starts at a line start and sends 4,300 or 4,329 bytes of NOOP lines, which end inside
+    # a line or with CR LF. Its next segment follows at once, after the first has left, or behind another
+    # flow's segment, and its first PORT line is the rest of a line. The SIP flow ends inside a line
+    # outside any message first, and after its oversize segment a whole message is rewritten.
+    rng = random.Random(870)
+    lines = b"".join(b"NOOP " + bytes(rng.choice(b"abcdefghij") for _ in range(30)) + b"\r\n" for _ in range(117))
+    follow = port_line(ip("10.4.4.4"), 0x404) + port_line(ip("10.3.3.3"), 0x303)
+    for flow, size, spacing in ((870, 4300, None), (871, 4329, None), (872, 4300, "drain"), (873, 4329, "drain"),
+                                (874, 4300, "other")):
+        connection = Connection(flow)
+        case.send(connection.segment(0, lines[:size]))
+        if spacing == "drain":
+            case.drain()
+        elif spacing == "other":
+            case.send(Connection(869).segment(0, filler(30, rng)))
+        case.send(connection.segment(0, follow))
+    sip = Connection(875, SIP)
+    case.send(sip.segment(0, b"hello there"))
+    case.send(sip.segment(0, lines[:4300]))
+    message = sip_message(b"INVITE sip:bob@example.com SIP/2.0", invite_headers(b"10.8.75.1:5060",
+                                                                                  b"10.8.75.2:5060"))
+    case.send(sip.segment(0, message))
+
+
+def oversize_syn(case):
+    """An oversize SYN without ACK clears the flow entry like any other."""
+    # Both directions of flow 880 first grow by 3 bytes, so that segments after the edit would move.
+    flow = Connection(880, seq=(1001, 9001))
+    case.nat.set((880, 0, PORT, ip("1.2.3.4"), 0x53C), address=ip("10.20.30.4"))
+    case.nat.set((880, 1, PASV, ip("1.2.3.5"), 0x53D), address=ip("10.20.30.5"))
+    case.send(flow.segment(0, port_line(ip("1.2.3.4"), 0x53C)))
+    case.send(flow.segment(1, pasv_line(ip("1.2.3.5"), 0x53D)))
+    restart = Connection(880, seq=(50000, 60000))
+    case.send(restart.segment(0, filler(4181, random.Random(880)), flags=SYN, ack=0))
+    case.send(restart.segment(0, b"NOOP\r\n"))
+    case.send(restart.segment(1, b"NOOP\r\n"))
+    case.regs()
 
 
 def run_reset_clk():
