@@ -31,6 +31,9 @@ export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
 export CTS_BUFFERS := BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE := 20
 export CTS_CLUSTER_DIAMETER := 40
+# A clock gate whose registers lie in groups more than 50 um apart gets a copy
+# for each group, ahead of the tree (0 leaves the gates alone).
+export CTS_GATE_GAP := 50
 export CTS_SETUP_MARGIN := 10
 export CTS_HOLD_MARGIN := 10
 export CTS_HOLD_BUFFER_PERCENT := 20
@@ -158,7 +161,7 @@ BACKEND_TCL := flow/eco_common.tcl $(COMMON_TCL)
 
 $(eval $(call stage_hash,cts,flow/cts.tcl $(BACKEND_TCL),detail_place,\
   $(NUM_CORES) $(ESLATE_DONT_USE) $(CTS_MAX_SLEW) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
-  $(CTS_CLUSTER_DIAMETER) $(CTS_SLEW_LIMIT) $(CTS_SLEW_ROUNDS) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) \
+  $(CTS_CLUSTER_DIAMETER) $(CTS_GATE_GAP) $(CTS_SLEW_LIMIT) $(CTS_SLEW_ROUNDS) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) \
   $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_PERCENTILE) $(CTS_BALANCE_STEP) $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_ROUNDS)))
 $(eval $(call stage_hash,cts_repair,flow/cts_repair.tcl $(BACKEND_TCL),cts,\
   $(NUM_CORES) $(ESLATE_DONT_USE) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(CTS_HOLD_BUFFER_PERCENT) \

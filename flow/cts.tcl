@@ -28,6 +28,13 @@ foreach inst [macros] {
 }
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
 
+# clock gates
+if {$::env(CTS_GATE_GAP) > 0} {
+  write_lines $report [list [split_clock_gates $::env(CTS_GATE_GAP)]]
+  global_connect
+  detailed_placement
+}
+
 # tree
 # The kit's slew limit of 320 ps would let the builder leave long trunk wires,
 # so it is characterized to a tighter slew, which keeps clock pins near the

@@ -416,6 +416,89 @@ proc balance_clock_tree {clock_name master_name group_master_name percentile ste
   return $lines
 }
 
+# clock gate split
+# Synthesis gives each enable one gate, and the placer puts it near its enable
+# logic. Some gates drive registers in two groups far apart: on cts16 the flow
+# unit's forward gate drove 114 registers at the flow table and 31 at the
+# scanner, 80 um apart, and the tree under it reached the far group through a
+# chain of slew buffers, 130 ps after the mean. Such a gate is split at each gap
+# wider than the limit along the wider side of its registers, and each group
+# gets a copy of the gate at its centroid.
+proc split_at_gaps {iterms gap} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set widest 0
+  set cut 0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set step [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+    if {$step > $widest} {
+      set widest $step
+      set cut $index
+    }
+  }
+  set iterms [lmap point $sorted {lindex $point 0}]
+  if {$widest <= [to_dbu $gap]} {
+    return [list $iterms]
+  }
+  return [concat [split_at_gaps [lrange $iterms 0 $cut-1] $gap] [split_at_gaps [lrange $iterms $cut end] $gap]]
+}
+
+proc move_to_centroid {inst iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_clock_gates {gap} {
+  set block [ord::get_db_block]
+  set gates [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+  set split 0
+  set copies 0
+  foreach gate $gates {
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    set loads [lmap iterm [$gclk getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set groups [split_at_gaps $loads $gap]
+    if {[llength $groups] < 2} continue
+    move_to_centroid $gate [lindex $groups 0]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gclk getName]_split_$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      move_to_centroid $copy $group
+      incr copies
+    }
+    incr split
+  }
+  return "cts: $split clock gates split at gaps over $gap um, $copies copies added"
+}
+
 # SRAM clock balance
 # The SRAMs hang on the register tree through a buffer of their own, beside
 # the nearest register leaf, and the tree balance pads registers only. On
