@@ -48,9 +48,6 @@ export SPARE_AREA_PCT = 2.5
 export SPARE_REGS_FLOPS = 4
 
 # timing repair
-# Clock gates are not split yet (GATE_CLONE_FANOUT 0): the trial at 32 is in
-# the run records.
-export GATE_CLONE_FANOUT = 0
 export SETUP_SLACK_MARGIN = 0
 # Repair works every failing endpoint. With 0 it worked only the worst one and
 # left -157.0 ps and 739 endpoints under -20 ps on the ninth round's RTL, where
