@@ -534,17 +534,18 @@ module alg_scan
   logic        c_kw_open;
   logic [1:0]  bb_region_next;
   logic        c_stat_open;
-  logic        body_end_valid;
-  logic [12:0] body_end;
-  logic [1:0]  body_end_seg;
   logic        c_crowd;
   logic        c_more;
   logic        c_pass_later;
-  logic        c_body_hold;
-  logic        c_fix_count;
-  logic        be_fix;
   logic        d_go;
-  logic [15:0] be_past;
+  logic        bb_msg_open;
+  logic        bb_end_exact;
+  logic        c_end_cr [2];
+  logic        c_cut;
+  logic        c_cut_cr;
+  logic        c_cr_any;
+  logic        c_open;
+  logic        c_exact;
 
   logic        init_ls;
   logic        init_sel_p;
@@ -586,12 +587,7 @@ module alg_scan
     .init_bar      (init_bar),
     .init_kw       (init_kw),
     .init_region   (init_region),
-    .body_end_valid(body_end_valid & (body_end_seg == f_seg_now)),
-    .body_end      (body_end),
-    .be_past       (be_past),
     .d_go          (d_go),
-    .be_fix        (be_fix),
-    .be_fix_lane   (body_end[3:0]),
     .b_payload     (bb_payload),
     .b_lf_flags    (bb_lf),
     .b_line_start  (bb_ls),
@@ -632,28 +628,19 @@ module alg_scan
     .c_bar_end     (c_bar_end),
     .c_kw_open     (c_kw_open),
     .b_region_next (bb_region_next),
+    .b_msg_open    (bb_msg_open),
+    .b_end_exact   (bb_end_exact),
+    .c_end_cr      (c_end_cr),
+    .c_cut         (c_cut),
+    .c_cut_cr      (c_cut_cr),
+    .c_cr_any      (c_cr_any),
+    .c_open        (c_open),
+    .c_exact       (c_exact),
     .c_stat_open   (c_stat_open),
     .c_crowd       (c_crowd),
     .c_more        (c_more),
-    .c_pass_later  (c_pass_later),
-    .c_body_hold   (c_body_hold),
-    .c_fix_count   (c_fix_count)
+    .c_pass_later  (c_pass_later)
   );
-
-  // The body end is matched again for the beat in stage B's register, since
-  // the value is often converted only after the beat has passed stage A. A
-  // body that ends with the segment ends at no lane.
-  always_comb begin
-    logic known;
-    logic beat_at;
-    logic beat_past;
-    known = body_end_valid & (body_end_seg == bb_seg) & ~bb_abort;
-    beat_at = (bb_index == body_end[12:4]) & (~bb_eop | (body_end[3:0] <= bb_last));
-    beat_past = bb_index > body_end[12:4];
-    for (int j = 0; j < 16; j++) begin
-      be_past[j] = known & (beat_past | (beat_at & (4'(j) >= body_end[3:0])));
-    end
-  end
 
   logic [10:0] even_b [9];
   logic [10:0] odd_b [9];
@@ -1121,14 +1108,10 @@ module alg_scan
         tail_ls <= bb_proto;
       end else if (~bb_abort & (bb_payload != 16'd0)) begin
         // For SIP, as the end state written later: a line start also after a
-        // body that ends with the segment, inside a message not known to be
-        // complete, or after a segment that only skipped.
+        // body that ends with the segment, inside a message still open, or
+        // after a segment that only skipped.
         tail_ls <= bb_lf[bb_last]
-                 | (bb_proto & ((body_end_valid & (body_end_seg == bb_seg)
-                                 & (body_end == bb_pos + {9'd0, bb_last} + 13'd1))
-                                | (((bb_region_next == R_HEAD) | (bb_region_next == R_BODY))
-                                   & ~(body_end_valid & (body_end_seg == bb_seg)
-                                       & (body_end <= bb_pos + {9'd0, bb_last} + 13'd1)))
+                 | (bb_proto & (bb_end_exact | bb_msg_open
                                 | ((bb_region_next == R_SKIP) & ((bb_bypass ? tail_ctx : bb_ctx) == CTX_SKIP))))
                  | (bb_flags[FLAG_FIN] | bb_flags[FLAG_RST])
                  & (dec_now ? src_valid & dec_pl : c_src_valid & c_released);
@@ -1238,12 +1221,11 @@ module alg_scan
 
 
   // D runs when the pipeline runs, or once for a SIP segment's last beat that
-  // then holds the pipeline until its Content-Length value is known. The
-  // first message's blank line holds it in the same way after a value that
-  // may be below 100, so that no beat passes stage C before the body's end
-  // is known to the lanes. A crowded beat holds the pipeline too, while D
-  // skips it once and then takes it in passes, and only its last pass ends
-  // the segment.
+  // then holds the pipeline until its Content-Length value is known. A
+  // blank line in that beat needs no hold, because the descriptor takes its
+  // body start directly. A
+  // crowded beat holds the pipeline too, while D skips it once and then
+  // takes it in passes, and only its last pass ends the segment.
   logic        d_hold;
   logic        d_done;
   logic        d_end;
@@ -1257,9 +1239,9 @@ module alg_scan
   assign beat_pos = {1'b0, c_index[7:0], 4'd0};
   assign queue_stall = e_stall | desc_full;
   assign d_hold = c_valid & c_proto & ~c_abort & ~c_index[8]
-                & ((d_end & (c_blank | (c_end_count != 2'd0) | sip_busy | d_done)) | c_body_hold);
+                & d_end & ((c_end_count != 2'd0) | sip_busy | d_done);
   assign d_go = c_valid & ~d_done & ~queue_stall & ~c_crowd;
-  assign d_finish = d_done & ~sip_busy & ~queue_stall & ~be_fix;
+  assign d_finish = d_done & ~sip_busy & ~queue_stall;
   assign run = ~queue_stall & ~(d_hold & ~d_finish) & ~c_crowd & ~c_more;
 
   always_ff @(posedge clk) begin
@@ -1991,7 +1973,7 @@ module alg_scan
   logic       d01;
   logic       h_sip;
   logic       h_body;
-  logic       sip_body_keep;
+  logic       h_cr;
   logic       h_m1;
   logic       d_res;
   logic       d_rel;
@@ -1999,16 +1981,14 @@ module alg_scan
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      // SIP fields wait for their line's end too. A line that the segment
-      // cuts counts only as the last line of a complete body, so at the
-      // segment's end a body field leaves unless its message is known to go
-      // on.
-      x_now[i] = x_record[i] & (c_end_ok[i] | (c_end_open[i] & c_proto_field & ~x_slot[i][0] & sip_body_keep));
-      x_hold[i] = x_record[i] & c_end_open[i] & ~(c_proto_field & ~x_slot[i][0] & sip_body_keep);
+      // SIP fields wait for their line's end too, which a body end can
+      // also be when the line has its CR before it.
+      x_now[i] = x_record[i] & c_end_ok[i];
+      x_hold[i] = x_record[i] & c_end_open[i];
     end
     // h_01: the byte after a CR delimiter is still to come
-    h_res = h_valid & ~c_sop & (c_lf_any | (h_sip & h_body & sip_body_keep));
-    h_rel = h_res & (h_sip | c_lf_ok);
+    h_res = h_valid & ~c_sop & (c_lf_any | (h_sip & c_cut));
+    h_rel = h_res & (h_sip ? (~c_cut | h_cr | c_cut_cr) : c_lf_ok);
     h_bad_now = h_bad | (h_01 & ~(c_lf[0] & c_payload[0]));
     // the carried record's line ends at the first payload byte, or later
     d01 = ~c_resume_slot[1] & c_src_tail_cr;
@@ -2097,7 +2077,6 @@ module alg_scan
 
   logic        cl_seen;
   logic        cl_have;
-  logic        cl_done;
   logic        cl_stage1;
   logic        cl_stage2;
   logic [12:0] cl_start;
@@ -2309,49 +2288,34 @@ module alg_scan
 
   // ---------------------------------------------------------------- SIP body
 
+  // The lanes end every body by its own Content-Length. Here the value
+  // and the body's start only wait for the descriptor.
   logic        body_started;
   logic [12:0] body_start;
-  logic        body_wait;
   logic [12:0] blank_start;
 
   assign blank_start = beat_pos + {9'd0, c_blank_lane} + 13'd1;
-  assign sip_busy = cl_stage1 | cl_stage2 | body_wait;
+  assign sip_busy = cl_stage1 | cl_stage2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       cl_seen <= 1'b0;
       cl_have <= 1'b0;
-      cl_done <= 1'b0;
       body_started <= 1'b0;
-      body_wait <= 1'b0;
-      body_end_valid <= 1'b0;
     end else begin
       if (d_go & c_sop) begin
         cl_seen <= 1'b0;
         cl_have <= 1'b0;
-        cl_done <= 1'b0;
         body_started <= 1'b0;
-        body_wait <= 1'b0;
-        body_end_valid <= 1'b0;
       end else begin
         if (cl_fire) begin
           cl_seen <= 1'b1;
         end
         if (cl_stage2) begin
           cl_have <= cl_long_q | cl_digits_ok;
-          cl_done <= 1'b1;
         end
-        if (d_go & c_blank & ~body_started) begin
+        if (d_go & c_blank) begin
           body_started <= 1'b1;
-          if (cl_seen | cl_fire) begin
-            body_wait <= 1'b1;
-          end else begin
-            body_end_valid <= 1'b1;
-          end
-        end
-        if (body_wait & cl_done) begin
-          body_wait <= 1'b0;
-          body_end_valid <= cl_have;
         end
       end
     end
@@ -2361,57 +2325,6 @@ module alg_scan
     if (d_go & c_blank & ~body_started) begin
       assert (blank_start >= 13'd2);
       body_start <= blank_start;
-      body_end_seg <= c_seg;
-      if (~(cl_seen | cl_fire)) begin
-        body_end <= blank_start;
-      end
-    end else if (body_wait & cl_done) begin
-      body_end <= body_start + cl_value[12:0];
-    end
-  end
-
-  // The body end is compared with the beat's length a cycle early, because
-  // the compare sat in front of the segment end's context and descriptor
-  // logic. Each candidate of both registers is compared, and the load
-  // conditions only select.
-  logic [12:0] body_sum;
-  logic        body_load_blank;
-  logic        body_load_sum;
-  logic [2:0]  body_le_next;
-  logic [2:0]  body_le_now;
-  logic [2:0]  body_eq_next;
-  logic [2:0]  body_eq_now;
-  logic        body_le_len;
-  logic        body_eq_len;
-
-  alg_prefix_add #(.WIDTH(13)) u_body_sum (
-    .a        (body_start),
-    .b        (cl_value[12:0]),
-    .carry_in (1'b0),
-    .sum      (body_sum),
-    .carry_out()
-  );
-
-  assign body_load_blank = d_go & c_blank & ~body_started & ~(cl_seen | cl_fire);
-  assign body_load_sum = ~(d_go & c_blank & ~body_started) & body_wait & cl_done;
-
-  always_comb begin
-    body_le_next = {body_end <= bb_end_len, body_sum <= bb_end_len, blank_start <= bb_end_len};
-    body_le_now = {body_end <= c_end_len, body_sum <= c_end_len, blank_start <= c_end_len};
-    body_eq_next = {body_end == bb_end_len, body_sum == bb_end_len, blank_start == bb_end_len};
-    body_eq_now = {body_end == c_end_len, body_sum == c_end_len, blank_start == c_end_len};
-  end
-
-  always_ff @(posedge clk) begin
-    if (body_load_blank) begin
-      body_le_len <= c_go ? body_le_next[0] : body_le_now[0];
-      body_eq_len <= c_go ? body_eq_next[0] : body_eq_now[0];
-    end else if (body_load_sum) begin
-      body_le_len <= c_go ? body_le_next[1] : body_le_now[1];
-      body_eq_len <= c_go ? body_eq_next[1] : body_eq_now[1];
-    end else begin
-      body_le_len <= c_go ? body_le_next[2] : body_le_now[2];
-      body_eq_len <= c_go ? body_eq_next[2] : body_eq_now[2];
     end
   end
 
@@ -2573,7 +2486,6 @@ module alg_scan
 
   // SIP message state at the end
   logic       m1_complete;
-  logic       boundary;
   logic [7:0] end_ctx;
   logic       incomplete;
   logic [4:0] end_records;
@@ -2581,11 +2493,7 @@ module alg_scan
 
   assign end_records = d_done ? seg_now : seg_base;
   assign end_m1 = d_done ? m1_now : m1_base;
-  assign m1_complete = (c_region == R_AFTER)
-                     | ((c_region == R_BODY) & body_end_valid & body_le_len);
-  assign boundary = (c_region != R_SKIP) & body_end_valid & body_eq_len;
-  assign sip_body_keep = c_proto_field & d_end & (c_region == R_BODY)
-                       & ~(body_end_valid & ~body_le_len);
+  assign m1_complete = c_region == R_AFTER;
 
   // a message whose start line the segment cuts is no message
   assign incomplete = c_proto & ~malformed & ((c_region == R_HEAD) | (c_region == R_BODY)) & ~m1_complete
@@ -2627,9 +2535,8 @@ module alg_scan
       end_ctx = CTX_START;
     end else if (c_proto) begin
       // inside a line outside any message, unless the segment only skipped
-      end_ctx = boundary ? CTX_START
-              : ((~last_lf & ~(((c_region == R_HEAD) | (c_region == R_BODY)) & ~m1_complete)
-                  & ~((c_init_ctx == CTX_SKIP) & (c_region == R_SKIP))) ? CTX_MID : CTX_SKIP);
+      end_ctx = c_exact ? CTX_START
+              : ((~last_lf & ~c_open & ~((c_init_ctx == CTX_SKIP) & (c_region == R_SKIP))) ? CTX_MID : CTX_SKIP);
     end else begin
       end_ctx = last_lf ? CTX_START : CTX_MID;
     end
@@ -2716,7 +2623,7 @@ module alg_scan
     desc_out.cl_offset = cl_start;
     desc_out.cl_len = cl_len;
     desc_out.cl_value = cl_value;
-    desc_out.body_start = body_start;
+    desc_out.body_start = (c_blank & ~body_started) ? blank_start : body_start;
     desc_out.cl_prefix = cl_prefix;
     desc_out.cl_sum = cl_sum;
   end
@@ -2808,29 +2715,11 @@ module alg_scan
     end
   end
 
-  // A body that ends inside its blank line's beat leaves the lanes' state
-  // after that beat wrong, since the beat passed stage C before the end was
-  // known. While the beat holds the pipeline, the state is set again from
-  // the beat's start lines past the end, once, before the next beat enters
-  // stage C.
-  logic fix_done;
-
-  assign be_fix = d_done & c_body_hold & body_end_valid & (body_end_seg == c_seg) & (body_end[12:4] == c_index)
-                & (~c_eop | (body_end[3:0] <= c_last)) & ~fix_done;
-
-  always_ff @(posedge clk) begin
-    if (reset | run) begin
-      fix_done <= 1'b0;
-    end else if (be_fix) begin
-      fix_done <= 1'b1;
-    end
-  end
-
   // events
   logic [1:0] unsupported;
 
   always_comb begin
-    unsupported = d_go ? c_sl_after : {1'b0, be_fix & c_fix_count};
+    unsupported = d_go ? c_sl_after : 2'd0;
     if (close_now & seg_close & incomplete) begin
       unsupported = unsupported + 2'd1;
     end
@@ -3297,12 +3186,14 @@ module alg_scan
       end else if (x_hold[0] | x_hold[1]) begin
         h_sip <= c_proto;
         h_body <= ~(x_hold[1] ? x_slot[1][0] : x_slot[0][0]);
+        h_cr <= x_hold[1] ? c_end_cr[1] : c_end_cr[0];
         h_m1 <= x_hold[1] ? x_m1[1] : x_m1[0];
         h_01 <= ~c_proto & (x_hold[1] ? c_end_chk[1] : c_end_chk[0]);
         h_bad <= 1'b0;
       end else begin
         h_01 <= 1'b0;
         h_bad <= h_bad_now;
+        h_cr <= h_cr | c_cr_any;
       end
     end
   end
@@ -3498,8 +3389,6 @@ module alg_scan
       assert (!(c_valid & co & held_any & (c_end_prefix != 4'd0)));
       assert (!(c_valid & (c_end_bar | (c_end_opk != 2'd0) | (c_end_prefix != 4'd0)) & c_proto));
       assert (!(c_valid & x_valid[1] & (x_long[1] != (x_len[1] > 8'sd23))));
-      assert (!(body_end_valid & (body_le_len != (body_end <= c_end_len))));
-      assert (!(body_end_valid & (body_eq_len != (body_end == c_end_len))));
       assert (!(d_go & (eng_start_now[0] | eng_start_now[1] | resume | done_load) & ~cap_hint));
       assert (!(d_go & x_valid[0] & x_clob[0]));
       assert (!(d_go & x_valid[1] & x_clob[1]));

@@ -43,16 +43,8 @@ module alg_scan_lanes
   input  logic         init_bar,
   input  logic         init_kw,
   input  logic [1:0]   init_region,
-  input  logic         body_end_valid,
-  input  logic [12:0]  body_end,
-  // lanes of the beat in stage B's register at or past the body end
-  input  logic [15:0]  be_past,
   // stage D takes the beat in stage C's register in this cycle
   input  logic         d_go,
-  // the body ends at this lane of the held beat in stage C's register, and
-  // the state after that beat is set again
-  input  logic         be_fix,
-  input  logic [3:0]   be_fix_lane,
 
   // stage B results used before stage C
   output logic [15:0]  b_payload,
@@ -103,17 +95,24 @@ module alg_scan_lanes
   output logic         c_kw_open,
   // the SIP region after the beat now in stage C, before its register
   output logic [1:0]   b_region_next,
+  // after the beat now in stage C: a message is still open, and a body
+  // ended right behind the beat's last payload byte
+  output logic         b_msg_open,
+  output logic         b_end_exact,
+  // a field end's line holds a CR before a body end that cuts it
+  output logic         c_end_cr [2],
+  // a body end cuts the beat's first line, and that line has a CR before it
+  output logic         c_cut,
+  output logic         c_cut_cr,
+  output logic         c_cr_any,
+  output logic         c_open,
+  output logic         c_exact,
   output logic         c_stat_open,
   // a crowded beat in stage C's register, to be skipped once and then taken
   // in passes; another pass of the beat follows; a pass after the first
   output logic         c_crowd,
   output logic         c_more,
-  output logic         c_pass_later,
-  // the first message's blank line, after a Content-Length that may be
-  // below 100
-  output logic         c_body_hold,
-  // a whole start line past the body end in that beat
-  output logic         c_fix_count
+  output logic         c_pass_later
 );
 
   // class flags
@@ -356,12 +355,12 @@ module alg_scan_lanes
     end
   end
 
-  // body end, which also starts a line
-  logic [15:0] be_here;
+  // decimal digits, for the Content-Length values
+  logic [15:0] digit;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      be_here[j] = body_end_valid & payload[j] & ({f_index[7:0], 4'(j)} + 13'd0 == body_end);
+      digit[j] = payload[j] & (f_data[8*j+4 +: 4] == 4'h3) & (f_data[8*j +: 4] <= 4'd9);
     end
   end
 
@@ -372,13 +371,15 @@ module alg_scan_lanes
   logic [3:0]    a_fp_lane;
   logic          a_proto;
   logic [15:0]   a_pay;
-  logic [15:0]   a_be;
+  logic [15:0]   a_digit;
+  logic [3:0]    a_nibble [16];
+  logic [15:0]   h_digit;
+  logic [3:0]    h_nibble [16];
   logic [NF-1:0] a_flags [16];
   logic [NF-1:0] h_flags [16];
   logic          h_fp_beat;
   logic [15:0]   a_fp_hot;
   logic [15:0]   h_fp_hot;
-  logic [15:0]   h_be;
   logic          h2_lf15;
 
   always_ff @(posedge clk) begin
@@ -405,7 +406,12 @@ module alg_scan_lanes
     a_fp_lane <= f_hdr_len[3:0];
     a_proto <= f_proto;
     a_pay <= payload;
-    a_be <= be_here;
+    a_digit <= digit;
+    for (int j = 0; j < 16; j++) begin
+      a_nibble[j] <= f_data[8*j +: 4];
+    end
+    h_digit <= a_digit;
+    h_nibble <= a_nibble;
     a_flags <= flags;
     // The history needs no clear at a segment's first beat: while that beat
     // is in stage A, every match and line start also needs a payload flag of
@@ -418,7 +424,6 @@ module alg_scan_lanes
       a_fp_hot[j] <= fp_beat & (f_hdr_len[3:0] == 4'(j));
       h_fp_hot[j] <= ~f_sop & a_fp_beat & (f_hdr_len[3:0] == 4'(j));
     end
-    h_be <= f_sop ? 16'd0 : a_be;
     h2_lf15 <= ~f_sop & h_flags[15][F_LF];
   end
 
@@ -433,13 +438,13 @@ module alg_scan_lanes
       win[p*NF +: NF] = h_flags[p];
       win[(p+16)*NF +: NF] = a_flags[p];
     end
-    anchor[0] = h2_lf15 | h_be[0] | (h_fp_hot[0] & init_ls);
+    anchor[0] = h2_lf15 | (h_fp_hot[0] & init_ls);
     for (int p = 1; p < 16; p++) begin
-      anchor[p] = h_flags[p-1][F_LF] | h_be[p] | (h_fp_hot[p] & init_ls);
+      anchor[p] = h_flags[p-1][F_LF] | (h_fp_hot[p] & init_ls);
     end
-    anchor[16] = h_flags[15][F_LF] | a_be[0] | (a_fp_hot[0] & init_ls);
+    anchor[16] = h_flags[15][F_LF] | (a_fp_hot[0] & init_ls);
     for (int p = 17; p < 32; p++) begin
-      anchor[p] = a_flags[p-17][F_LF] | a_be[p-16] | (a_fp_hot[p-16] & init_ls);
+      anchor[p] = a_flags[p-17][F_LF] | (a_fp_hot[p-16] & init_ls);
     end
     ls = anchor[31:16] & a_pay;
   end
@@ -512,35 +517,51 @@ module alg_scan_lanes
     end
   end
 
-  // A Content-Length of "0": the CR two bytes after the keyword's space.
-  logic [15:0] cl_zero;
+  // Content-Length values. A value ends at the first byte after the
+  // keyword that is not a digit, or at a sixth digit. It holds when that
+  // byte is a CR behind one to five digits. The first end of the beat
+  // takes the five digits in front of it, right-aligned, from the window.
   logic [15:0] b_trig4;
+  logic [15:0] cl_end;
+  logic [15:0] cl_good;
+  logic [15:0] cl_hot;
+  logic [3:0]  cl_digit [5];
 
   always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      logic k2;
-      if (j >= 2) begin
-        k2 = ke[4][j-2];
-      end else begin
-        k2 = b_trig4[14 + j];
+    logic [31:0] wd;
+    logic [31:0] kw;
+    wd = {a_digit, h_digit};
+    kw = {ke[4], b_trig4};
+    for (int e = 0; e < 16; e++) begin
+      logic digits;
+      cl_end[e] = 1'b0;
+      cl_good[e] = 1'b0;
+      digits = 1'b1;
+      for (int n = 0; n <= 5; n++) begin
+        if (n > 0) begin
+          digits = digits & wd[16 + e - n];
+        end
+        cl_end[e] = cl_end[e] | (kw[15 + e - n] & digits & (~a_digit[e] | (n == 5)));
+        if (n > 0) begin
+          cl_good[e] = cl_good[e] | (kw[15 + e - n] & digits & a_flags[e][F_CR]);
+        end
       end
-      cl_zero[j] = lane_sip[j] & a_flags[j][F_CR] & win[(15 + j) * NF + int'(F_D0)] & k2;
+      cl_end[e] = cl_end[e] & lane_sip[e] & a_pay[e];
     end
-  end
-
-  // A Content-Length value of one digit but 0, of two digits, or with a
-  // leading 0 and more after it, seen at its second byte or its CR.
-  logic cl_small;
-
-  always_comb begin
-    cl_small = 1'b0;
-    for (int j = 0; j < 16; j++) begin
-      logic k2;
-      logic k3;
-      k2 = (j >= 2) ? ke[4][(j >= 2) ? j - 2 : 0] : b_trig4[14 + j];
-      k3 = (j >= 3) ? ke[4][(j >= 3) ? j - 3 : 0] : b_trig4[13 + j];
-      cl_small = cl_small | (lane_sip[j] & ((a_flags[j][F_CR] & k3)
-                                           | (k2 & (a_flags[j][F_CR] ^ win[(15 + j) * NF + int'(F_D0)]))));
+    cl_hot = first_hot(cl_end);
+    for (int i = 0; i < 5; i++) begin
+      cl_digit[i] = 4'd0;
+      for (int e = 0; e < 16; e++) begin
+        logic digits;
+        logic [3:0] nib;
+        digits = 1'b1;
+        for (int m = 1; m <= i + 1; m++) begin
+          digits = digits & wd[16 + e - m];
+        end
+        nib = (16 + e - 1 - i >= 16) ? a_nibble[(16 + e - 1 - i >= 16) ? e - 1 - i : 0]
+                                     : h_nibble[(16 + e - 1 - i >= 16) ? 0 : 15 + e - i];
+        cl_digit[i] = cl_digit[i] | ({4{cl_hot[e] & digits}} & nib);
+      end
     end
   end
 
@@ -854,8 +875,10 @@ module alg_scan_lanes
   logic [16:0]   b_rest_part;
   logic          b_bars_part;
   logic [2:0]    b_part_len;
-  logic [15:0]   b_cl_zero;
-  logic          b_cl_small;
+  logic [15:0]   b_cl_hot;
+  logic          b_cl_any;
+  logic          b_cl_good;
+  logic [3:0]    b_cl_digit [5];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -916,8 +939,10 @@ module alg_scan_lanes
     b_rest_part <= rest_part;
     b_bars_part <= bars_part;
     b_part_len <= part_len;
-    b_cl_zero <= cl_zero;
-    b_cl_small <= cl_small;
+    b_cl_hot <= cl_hot;
+    b_cl_any <= cl_end != 16'd0;
+    b_cl_good <= |(cl_hot & cl_good);
+    b_cl_digit <= cl_digit;
   end
 
   logic        b_fresh_hit;
@@ -952,7 +977,11 @@ module alg_scan_lanes
   logic [15:0] lf_later;
   logic [15:0] ok01;
   logic [15:0] last_pay;
-  logic [15:0] be_later;
+  logic [15:0] cut_zone;
+  logic [15:0] cr_to_end;
+  logic [15:0] lf_to_end;
+  logic [15:0] be_after;
+  logic [15:0] cr_from;
 
   logic [NS-1:0] field_open;
   logic [1:0]    wait_open;
@@ -1150,13 +1179,7 @@ module alg_scan_lanes
     blank_skip_incl_e = s_lok ? b_blank_skip_incl : b_blank_skip_incl_m;
   end
 
-  // SIP message region of each lane. A message whose headers hold no
-  // Content-Length other than 0 has an empty body, so it ends at its blank
-  // line.
-  logic        nz_state;
-  logic        s_nz;
-  logic [15:0] nz_lane;
-  logic [15:0] nz_incl;
+  // SIP message region of each lane
   logic [15:0] in_head;
   logic [15:0] in_body;
   logic [15:0] in_after;
@@ -1164,18 +1187,6 @@ module alg_scan_lanes
   logic        head_end;
   logic        body_end_r;
   logic        after_end;
-
-  assign s_nz = ~b_fp_region & nz_state;
-
-  // A Content-Length below 100 seen in the segment so far. The first
-  // message's blank line then holds the pipeline until the body's end is
-  // known, because that end may lie in the beats that follow the blank line
-  // through this stage while the value is converted. Later values count too,
-  // which costs a hold only after a short first message.
-  logic small_state;
-  logic s_small;
-
-  assign s_small = ~b_fp_region & small_state;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -1194,37 +1205,180 @@ module alg_scan_lanes
                | ((s_region == R_SKIP) & blank_skip_incl_e[15]);
   end
 
-  // a Content-Length line end in the first message's headers, not "0"
+  // Every message's body ends by its own Content-Length, so the lanes read
+  // each message's first value and count its body down. A beat holds one
+  // body end at most: the end of a body that runs into the beat, or that of
+  // a body whose blank line is in the beat, which comes from the message of
+  // the entering region. The value of the beat's own Content-Length end is
+  // taken directly when it is below 16, and otherwise only reaches the
+  // count, which the next beat reads.
+  logic        value_state;
+  logic        value_over_state;
+  logic        value_small_state;
+  logic [11:0] value_state_num;
+  logic        body_on_state;
+  logic [12:0] body_left;
+  logic        prev_any;
+  logic        prev_whole;
+  logic        s_value;
+  logic        s_body_on;
+  logic        s_prev_whole;
+  logic        s_prev_any;
+  logic [7:0]  s_prev_past;
+
+  assign s_value = ~b_fp_region & value_state;
+  assign s_body_on = ~b_fp_region & body_on_state;
+  assign s_prev_whole = ~b_fp_region & prev_whole;
+  assign s_prev_any = ~b_fp_region & prev_any;
+  assign s_prev_past = b_fp_region ? 8'd0 : prev_past;
+
+  // the beat's value, small and whole
+  logic        v_over;
+  logic        v_small_ok;
+  logic [3:0]  v_small;
+  logic [11:0] v_whole;
+
   always_comb begin
-    logic [15:0] cl_line;
-    for (int j = 0; j < 16; j++) begin
-      cl_line[j] = b_started[4][j] | (b_first_piece[j] & s_field[4]);
-    end
-    nz_lane = b_dl[4] & cl_line & ~b_cl_zero & in_head & ~in_body;
+    v_over = (b_cl_digit[4] != 4'd0) | (b_cl_digit[3] > 4'd4)
+           | ((b_cl_digit[3] == 4'd4) & ((b_cl_digit[2] != 4'd0)
+                                         | ((b_cl_digit[1] == 4'd9) & (b_cl_digit[0] >= 4'd6))));
+    v_small_ok = (b_cl_digit[4] == 4'd0) & (b_cl_digit[3] == 4'd0) & (b_cl_digit[2] == 4'd0)
+               & ((b_cl_digit[1] == 4'd0) | ((b_cl_digit[1] == 4'd1) & (b_cl_digit[0] <= 4'd5)));
+    v_small = b_cl_digit[1][0] ? b_cl_digit[0] + 4'd10 : b_cl_digit[0];
+    v_whole = 12'(b_cl_digit[3]) * 12'd1000 + 12'(b_cl_digit[2]) * 12'd100 + 12'(b_cl_digit[1]) * 12'd10
+            + 12'(b_cl_digit[0]);
   end
 
-  // The running ORs of stage C on the carried state's paths are prefix
-  // adders with kept levels too.
-  logic [15:0] nz_sum;
-  logic        nz_out;
+  // start lines before each lane, with those that a body end's successor
+  // line begins with
+  logic [7:0]  prev_past;
+  logic [15:0] be_start;
+  logic [15:0] stat_late;
+  logic [15:0] sl_ev;
+  logic [15:0] late_before;
+  logic [15:0] sl_bef;
+  logic [15:0] end_mask;
 
-  alg_prefix_add #(.WIDTH(16)) u_nz_run (
-    .a        (16'hffff),
-    .b        (nz_lane),
-    .carry_in (1'b0),
-    .sum      (nz_sum),
-    .carry_out(nz_out)
-  );
-
-  assign nz_incl = carries(nz_sum, nz_out, nz_lane, 16'd0);
+  // Parts of the later messages: headers from the start line up to the
+  // blank line, then the body up to its own end. A start line whose line
+  // goes on into the next beat holds no field in this one, and opens the
+  // headers from the next beat on. The lanes read the beat's start lines
+  // before the first message's end too, which keeps the late region flags
+  // off the running ORs.
+  logic        later_state;
+  logic        later_body_state;
+  logic        s_later;
+  logic        s_later_body;
+  logic [15:0] later_pre;
+  logic [15:0] later_head_pre;
+  logic [15:0] later_head;
+  logic [15:0] later_body;
+  logic [15:0] blank_since;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      logic nz_before;
-      nz_before = s_nz | ((j > 0) & nz_incl[(j > 0) ? j - 1 : 0]);
-      in_after[j] = (s_region == R_AFTER) | (in_body[j] & (be_past[j] | ~nz_before));
+      be_start[j] = (j > 0) ? end_mask[j] & ~end_mask[(j > 0) ? j - 1 : 0] : s_prev_whole;
     end
-    after_end = (s_region == R_AFTER) | (body_end_r & (be_past[15] | ~(s_nz | nz_incl[15])));
+    for (int j = 0; j < 16; j++) begin
+      if (j >= 7) begin
+        stat_late[j] = b_stat_raw[j] & be_start[(j >= 7) ? j - 7 : 0];
+      end else begin
+        stat_late[j] = b_stat_raw[j] & s_prev_past[j+1] & ~s_prev_past[j];
+      end
+    end
+    sl_ev = sl_e | stat_late;
+    for (int j = 0; j < 16; j++) begin
+      late_before[j] = (|stat_late) & ((j >= 8) ? (end_mask[(j >= 8) ? j - 8 : 0] | s_prev_any)
+                                                : s_prev_past[(j < 8) ? j : 0]);
+      sl_bef[j] = ((j > 0) & sl_incl_e[(j > 0) ? j - 1 : 0]) | late_before[j];
+    end
+  end
+
+  assign s_later = (s_region == R_AFTER) & later_state;
+  assign s_later_body = later_body_state;
+  assign blank_since = seg_or(b_blank | {15'd0, s_later_body & ~sl_ev[0]}, sl_ev);
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic blank_before;
+      blank_before = (j > 0) ? blank_since[(j > 0) ? j - 1 : 0] : s_later_body;
+      later_pre[j] = (s_region == R_AFTER) & (s_later | sl_bef[j]);
+      later_head_pre[j] = later_pre[j] & ~blank_before;
+    end
+  end
+
+  // the value of the message whose headers hold the beat's Content-Length end
+  logic [15:0] m1_head;
+  logic        value_take;
+  logic [15:0] blank_lanes;
+  logic [15:0] blank_hot;
+  logic        blank_any;
+  logic [3:0]  blank_lane;
+  logic        use_state;
+  logic        val_over;
+  logic        val_small;
+  logic [3:0]  val_low;
+  logic [11:0] val_whole;
+  logic        owner_m1;
+
+  assign m1_head = in_head & ~in_body;
+  assign owner_m1 = s_region != R_AFTER;
+
+  always_comb begin
+    value_take = b_cl_any & |(b_cl_hot & (m1_head | later_head_pre)) & ~(s_value & ~|(b_cl_hot & sl_bef));
+    blank_lanes = owner_m1 ? (b_blank & m1_head) : (b_blank & later_head_pre);
+    blank_hot = first_hot(blank_lanes);
+    blank_any = blank_lanes != 16'd0;
+    blank_lane = lane_of(blank_hot);
+    use_state = s_value & ~value_take;
+    val_over = value_take ? (~b_cl_good | v_over) : (use_state & value_over_state);
+    val_small = value_take ? v_small_ok : (~use_state | value_small_state);
+    val_low = value_take ? v_small : (use_state ? value_state_num[3:0] : 4'd0);
+    val_whole = value_take ? v_whole : (use_state ? value_state_num : 12'd0);
+  end
+
+  // the body end of the beat, as the lanes at and past it
+  logic [15:0] val_le;
+  logic [15:0] mask_blank;
+  logic [15:0] mask_left;
+  logic        whole_blank;
+  logic        whole_left;
+  logic        end_in;
+  logic        end_whole;
+  logic        body_on_next;
+  logic [12:0] body_left_next;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      val_le[c] = val_small & ~val_over & (val_low <= 4'(c));
+    end
+    for (int j = 0; j < 16; j++) begin
+      mask_blank[j] = 1'b0;
+      for (int b = 0; b < j; b++) begin
+        mask_blank[j] = mask_blank[j] | (blank_hot[b] & val_le[j-b-1]);
+      end
+      mask_left[j] = s_body_on & (body_left[12:4] == 9'd0) & (4'(j) >= body_left[3:0]);
+    end
+    whole_blank = 1'b0;
+    for (int b = 0; b < 16; b++) begin
+      whole_blank = whole_blank | (blank_hot[b] & val_small & ~val_over & (val_low == 4'(15 - b)));
+    end
+    whole_left = s_body_on & (body_left == 13'd16);
+    end_mask = mask_blank | mask_left;
+    end_whole = whole_blank | whole_left;
+    // an end past the segment's last byte is no end
+    end_in = |(end_mask & (b_pay | {b_pay[14:0], 1'b0})) | (end_whole & b_pay[15]);
+    body_on_next = blank_any ? ~val_over & ~(mask_blank != 16'd0) & ~whole_blank
+                             : s_body_on & ~(mask_left != 16'd0) & ~whole_left;
+    body_left_next = blank_any ? 13'(blank_lane) + 13'(val_whole) - 13'd15 : body_left - 13'd16;
+  end
+
+  // the first message
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      in_after[j] = (s_region == R_AFTER) | (in_body[j] & owner_m1 & end_mask[j]);
+    end
+    after_end = (s_region == R_AFTER) | (body_end_r & owner_m1 & end_in);
     if (after_end) begin
       region_next = R_AFTER;
     end else if (body_end_r) begin
@@ -1233,6 +1387,25 @@ module alg_scan_lanes
       region_next = R_HEAD;
     end else begin
       region_next = R_SKIP;
+    end
+  end
+
+  // later messages, which end at a later body end until the next start line
+  logic [15:0] mask_later;
+  logic [15:0] sl_since_end;
+  logic [15:0] in_later;
+
+  assign mask_later = end_mask & {16{~owner_m1}};
+  assign sl_since_end = prefix_or(sl_ev & mask_later);
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic blank_before;
+      blank_before = (j > 0) ? blank_since[(j > 0) ? j - 1 : 0] : s_later_body;
+      in_later[j] = mask_later[j] ? (in_after[j] & (j > 0) & sl_since_end[(j > 0) ? j - 1 : 0])
+                                  : (s_later | (in_after[j] & sl_bef[j]));
+      later_head[j] = in_later[j] & ~blank_before;
+      later_body[j] = in_later[j] & blank_before;
     end
   end
 
@@ -1250,37 +1423,6 @@ module alg_scan_lanes
   logic [15:0] sl_after_upto;
 
   assign head_blank = b_blank & in_head & ~in_body;
-  // A body end that stage A missed starts a line too, and the response
-  // start line that may begin there is found from the unanchored match. The
-  // lanes past the end in the beat before are kept for a match that ends in
-  // this beat.
-  logic [7:0]  prev_past;
-  logic [15:0] be_start;
-  logic [15:0] stat_late;
-  logic [15:0] sl_ev;
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      be_start[j] = be_past[j] & ~((j > 0) ? be_past[(j > 0) ? j - 1 : 0] : prev_past[7]);
-    end
-    for (int j = 0; j < 16; j++) begin
-      if (j >= 7) begin
-        stat_late[j] = b_stat_raw[j] & be_start[(j >= 7) ? j - 7 : 0];
-      end else begin
-        stat_late[j] = b_stat_raw[j] & prev_past[j+1] & ~prev_past[j];
-      end
-    end
-    sl_ev = sl_e | stat_late;
-  end
-
-  // lanes after such a start line, which is the beat's only one
-  logic [15:0] late_before;
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      late_before[j] = (|stat_late) & ((j >= 8) ? be_past[(j >= 8) ? j - 8 : 0] : prev_past[(j < 8) ? j : 0]);
-    end
-  end
 
   // A start line that begins "SIP/2.0" counts once its line has ended.
   logic        stat_pend;
@@ -1289,6 +1431,7 @@ module alg_scan_lanes
   logic [15:0] stat_open_lanes;
   logic        pend_now;
   logic        pend_done;
+  logic        later_next;
 
   always_comb begin
     stat_open_lanes = (b_stat | stat_late) & (s_lok ? 16'hffff : ~b_first_piece) & ~lf_later & b_pay;
@@ -1299,49 +1442,34 @@ module alg_scan_lanes
 
   assign sl_after = sl_ev & ~stat_open_lanes & in_after;
 
-  // Parts of the later messages. Only the first Content-Length is converted,
-  // so a later message is taken to run from its start line to the next one:
-  // headers up to its blank line, then body. A start line whose line goes on
-  // into the next beat holds no field in this one, and opens the headers
-  // from the next beat on. The lanes read the beat's start lines before the
-  // first message's end too, which keeps the late region flags off the
-  // running ORs. Those lanes up to the next start line are then taken as
-  // later headers, which only matters for text that follows a message
-  // without a start line of its own.
-  logic        later_state;
-  logic [15:0] fix_sl_q;
-  logic        fix_open_q;
-  logic        fix_sl;
-  logic        later_body_state;
-  logic        s_later;
-  logic        s_later_body;
-  logic [15:0] later_head;
-  logic [15:0] later_body;
-  logic [15:0] blank_since;
-
-  assign s_later = (s_region == R_AFTER) & later_state;
-  assign s_later_body = later_body_state;
-  assign blank_since = seg_or(b_blank | {15'd0, s_later_body & ~sl_ev[0]}, sl_ev);
-
+  // a message still open after the beat, and a body end right behind its
+  // last payload byte
   always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      logic in_later;
-      logic blank_before;
-      in_later = s_later | (in_after[j] & (((j > 0) & sl_incl_e[(j > 0) ? j - 1 : 0]) | late_before[j]));
-      blank_before = (j > 0) ? blank_since[(j > 0) ? j - 1 : 0] : s_later_body;
-      later_head[j] = in_later & ~blank_before;
-      later_body[j] = in_later & blank_before;
+    if (~owner_m1 & end_in) begin
+      later_next = |((sl_after | (stat_open_lanes & in_after)) & mask_later);
+    end else begin
+      later_next = s_later | sl_after_upto[15] | pend_now;
     end
   end
 
-  // Region gating applies to SIP: header fields in the headers and body
-  // fields in the body, of the first message and of the later ones, whose
-  // fields are cancelled.
   logic b_ftp;
 
   always_ff @(posedge b_clk) begin
     b_ftp <= ftp;
   end
+
+  // A body end with no LF behind it in the beat cuts the open line.
+  logic cut_open;
+
+  assign cut_open = ~b_ftp & end_in & ~|(b_lf & end_mask);
+
+  assign b_msg_open = (region_next == R_HEAD) | (region_next == R_BODY) | later_next;
+  assign b_end_exact = end_in & ~|(end_mask & b_pay);
+
+
+  // Region gating applies to SIP: header fields in the headers and body
+  // fields in the body, of the first message and of the later ones, whose
+  // fields are cancelled.
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -1456,7 +1584,6 @@ module alg_scan_lanes
     for (int j = 0; j < 16; j++) begin
       ok01[j] = (j < 15) & b_lf[(j < 15) ? j + 1 : 15];
       last_pay[j] = b_pay[j] & ((j == 15) | ~b_pay[(j < 15) ? j + 1 : 15]);
-      be_later[j] = be_past[15] & ~be_past[j];
     end
   end
 
@@ -1774,8 +1901,28 @@ module alg_scan_lanes
   // but LF makes the field text run on to the last CR, so the field stays a
   // field that does not parse. A SIP field line ends at its LF, or at the
   // body's end.
-  assign end_ok_mask = b_ftp ? (lf_later & lf_next_ok) : (lf_later | be_later);
-  assign end_open_mask = b_ftp ? lf_later : (lf_later | be_later);
+  // A body end cuts the line that it falls in, and a field ends there only
+  // when its line has a CR before the end. Lanes past the end up to the
+  // next LF hold no field end.
+  always_comb begin
+    logic [15:0] lf_past;
+    logic [15:0] cr_keep;
+    logic [15:0] lf_keep;
+    lf_past = prefix_or(b_lf & end_mask);
+    cr_keep = b_dl[0] & ~end_mask & b_pay;
+    lf_keep = b_lf & ~end_mask;
+    for (int j = 0; j < 16; j++) begin
+      cut_zone[j] = end_mask[j] & ~((j > 0) & lf_past[(j > 0) ? j - 1 : 0]);
+      cr_to_end[j] = |(cr_keep >> j);
+      lf_to_end[j] = (j < 15) & |(lf_keep >> (j + 1));
+      be_after[j] = end_in & ~end_mask[j];
+      cr_from[j] = |((b_dl[0] & b_pay) >> j);
+    end
+  end
+
+  assign end_ok_mask = b_ftp ? (lf_later & lf_next_ok)
+                     : (~cut_zone & ((end_mask & lf_later) | (~end_mask & (lf_to_end | (be_after & cr_to_end)))));
+  assign end_open_mask = b_ftp ? lf_later : (cut_zone | lf_later | be_after);
 
   // two or more start lines: one with another below it
   logic [15:0] sl_after_sum;
@@ -1799,7 +1946,6 @@ module alg_scan_lanes
       field_open <= '0;
       wait_open <= 2'd0;
       region <= R_HEAD;
-      nz_state <= 1'b0;
       prev_cr15 <= 1'b0;
       pend_prefix <= 4'd0;
       kw_state <= 1'b0;
@@ -1809,8 +1955,11 @@ module alg_scan_lanes
       hold_state <= 1'b0;
       later_state <= 1'b0;
       later_body_state <= 1'b0;
-      small_state <= 1'b0;
       prev_past <= 8'd0;
+      prev_any <= 1'b0;
+      prev_whole <= 1'b0;
+      value_state <= 1'b0;
+      body_on_state <= 1'b0;
     end else if (run) begin
       c_valid <= b_valid;
       if (b_valid) begin
@@ -1822,22 +1971,16 @@ module alg_scan_lanes
         stat_open_prev <= (stat_open_lanes != 16'd0) | (~b_fp_beat & stat_open_prev & (b_lf == 16'd0));
         pend_prefix <= (b_fp_beat & ~cancel & (b_fp_lane == 4'd12) & (s_prefix >= 4'd5) & (s_prefix <= 4'd7))
                      ? s_prefix : 4'd0;
-        nz_state <= s_nz | nz_incl[15];
-        later_state <= s_later | sl_after_upto[15] | pend_now;
+        later_state <= later_next;
         later_body_state <= blank_since[15];
-        small_state <= s_small | b_cl_small;
-        prev_past <= be_past[15:8];
-        field_open <= field_next & ~{NS{cancel & b_first_piece[15]}};
-        wait_open <= wait_next & ~{2{cancel & b_first_piece[15]}};
+        prev_past <= end_mask[15:8];
+        prev_any <= end_in;
+        prev_whole <= end_whole;
+        value_state <= (value_take | use_state) & ~blank_any & ~(|sl_ev & ~value_take);
+        body_on_state <= body_on_next;
+        field_open <= field_next & ~{NS{(cancel & b_first_piece[15]) | cut_open}};
+        wait_open <= wait_next & ~{2{(cancel & b_first_piece[15]) | cut_open}};
         region <= region_next;
-      end
-    end else if (be_fix) begin
-      region <= R_AFTER;
-      later_state <= fix_sl;
-      later_body_state <= 1'b0;
-      stat_pend <= stat_pend | (fix_sl & fix_open_q);
-      for (int i = 0; i < 8; i++) begin
-        prev_past[i] <= 4'(8 + i) >= be_fix_lane;
       end
     end
   end
@@ -1910,7 +2053,7 @@ module alg_scan_lanes
   logic [15:0] c_lane_m1;
   logic        lf_any_q;
   logic        blank_q;
-  logic        body_hold_q;
+  logic [15:0] c_cr_mask;
   logic [1:0]  sl_after_q;
   logic        bar_end_q;
 
@@ -1950,9 +2093,18 @@ module alg_scan_lanes
     lf_any_q <= b_lf != 16'd0;
     c_lf_ok <= |(first_hot(b_lf) & crlf);
     blank_q <= head_blank != 16'd0;
-    body_hold_q <= (head_blank != 16'd0) & (s_small | b_cl_small);
-    fix_sl_q <= sl_ev | b_stat_raw;
-    fix_open_q <= |(stat_open_lanes | (b_stat_raw & ~lf_later & b_pay));
+    if (value_take) begin
+      value_state_num <= v_whole;
+      value_over_state <= ~b_cl_good | v_over;
+      value_small_state <= v_whole < 12'd16;
+    end
+    body_left <= body_left_next;
+    c_open <= b_msg_open;
+    c_exact <= b_end_exact;
+    c_cut <= end_in & ~|(b_lf & ~end_mask & b_pay);
+    c_cut_cr <= |(b_dl[0] & ~end_mask & b_pay);
+    c_cr_any <= |(b_dl[0] & b_pay);
+    c_cr_mask <= cr_from;
     c_blank_lane <= lane_of(first_hot(head_blank));
     sl_after_q <= ((sl_after == 16'd0) ? 2'd0 : (sl_after_two ? 2'd2 : 2'd1)) + {1'b0, pend_done};
     c_stat_open <= (stat_open_lanes != 16'd0) | (~b_fp_beat & stat_open_prev & (b_lf == 16'd0));
@@ -1969,20 +2121,6 @@ module alg_scan_lanes
   assign c_bar_end = bar_end_q & ~c_pass_later;
   assign c_sl_after = sl_after_q & {2{~c_pass_later}};
   assign c_blank = blank_q & ~c_more;
-  assign c_body_hold = body_hold_q & ~c_more;
-
-  // Past a body end in its blank line's beat there is room for one start
-  // line at most, and a start line still open at the beat's end is the
-  // beat's last.
-  always_comb begin
-    logic [15:0] past;
-    for (int j = 0; j < 16; j++) begin
-      past[j] = 4'(j) >= be_fix_lane;
-    end
-    fix_sl = |(fix_sl_q & past);
-  end
-
-  assign c_fix_count = fix_sl & ~fix_open_q;
 
   // flags of the first and last end and trigger, from their one-hot lanes
   always_comb begin
@@ -1995,6 +2133,7 @@ module alg_scan_lanes
       c_end_open[i] = ~|(c_end_hot[i] & c_end_open_mask);
       c_end_bad[i] = first_slots & |(c_end_hot[i] & c_bad_mask);
       c_end_chk[i] = first_slots & |(c_end_hot[i] & c_chk_mask);
+      c_end_cr[i] = |(c_end_hot[i] & c_cr_mask);
     end
   end
 
