@@ -175,7 +175,25 @@ Runs
        PORT texts whose field sum is 0xffff, each in four segments in a row
      - Field table; design review case of growth across a staging word
    * - ``test=sip``
-     - One-segment INVITE whose ``c=`` and ``m=`` change length, compact forms
+     - A back-to-back window first, once the 1,024 cycles after reset without
+       binding requests have passed: 160 whole SIP messages on 16 flows in
+       both directions, each a 200 OK or a BYE with ``Subject:`` lines of 20
+       to 70 letters between its Via, Contact and Content-Length lines and a
+       body of 0 to 99 bytes (``v=0`` and ``a=`` lines, from 80 bytes on an
+       ``s=`` and a ``c=`` line), with field starts at least 32 bytes apart
+       and bindings that keep the text. Ingress must not be held for a single
+       cycle. Then later messages behind a 200 OK with a Content-Length of 0,
+       each ending at its own Content-Length: an INVITE with an empty body and
+       a ``c=`` line behind it, one with a 5-byte body and a ``c=`` and an
+       ``m=`` line behind it, one whose 60-byte body holds a BYE start line,
+       and one with an ``m=`` line and a BYE behind it. The text behind the
+       bodies is in no message, so only the last BYE's Via counts. Then 27
+       bodies whose last line (``c=IN IP4 10.0.0.7``, ``m=audio 4007`` or
+       ``m=audio 4007 RTP/AVP``) is cut by the body's end before its CR, with
+       no ``s=`` line and with ones of 32 and 112 bytes, each followed by
+       nothing, an INVITE or CR LF ``t=0 0`` CR LF. Each of these lines has a
+       binding of another width, and none may get a request or a count.
+       Then a one-segment INVITE whose ``c=`` and ``m=`` change length, compact forms
        with Content-Length going from three to four digits, a response in the
        other direction, an 1,800-byte INVITE over two segments (unchanged and
        counted) followed by an ACK that is rewritten, two messages in one
@@ -183,7 +201,7 @@ Runs
        messages whose new Content-Length runs from 530 to 4,040 (the last in a
        4,096-byte output segment), letters inside a ``c=`` address and an
        ``m=`` port, a body whose last line is a long ``m=`` line without
-       CR LF, an INVITE with six 8-byte media lines (``m=a N``), two fields
+       CR LF (no field, because the body's end cuts it before its CR), an INVITE with six 8-byte media lines (``m=a N``), two fields
        to a beat, and sixteen BYE messages whose blank line ends at each
        lane of the next-to-last beat, with keep-alive CR LFs in the last beat,
        sent three times: with a Content-Length of 000000 (six digits, so not
@@ -218,7 +236,8 @@ Runs
        ``l: 5`` line and a Contact line with one-byte fields, and whose blank
        line and five-byte body fill the last beat. Then each of six segments
        holds a 200 OK whose ``c=`` field grows by five and an INVITE behind it
-       whose ``c=`` and ``m=`` fields must pass unchanged and be counted, with
+       whose ``c=`` field must pass unchanged and be counted, while its
+       Content-Length of 46 cuts its ``m=`` line before the CR, with
        first bodies of 5 to 200 bytes (flow 300 gives a Content-Length of 23
        over a 24-byte body). Last come two later messages with no fields at
        all, one with Via and Contact lines in its body and one with ``c=`` and
@@ -1288,23 +1307,16 @@ One fault of the RTL fails its case and stands in signoff/pending.
 Retransmissions after an edit are translated with one boundary a direction
 (seqmap run).
 
-A body field whose line is cut by the body's end before its CR, with more
-of the segment behind the body, is not rewritten, while the model rewrites
-it. Scratch cases of a ``c=`` line cut after its address, with an INVITE
-behind it, failed on the RTL of commits 3db978f and b9128ac alike, with
-first bodies of 22 and of 142 bytes. No run holds such a case.
-
-The RTL converts only the first message's Content-Length, so it takes a
-later message to run from its start line to the next one, with its headers
-up to its blank line and its body after it. The model ends a later
-message's body by its own Content-Length. They differ where a later body is
-shorter than the text that follows it before the next start line, or where
-a later value is not one to five digits. A field in that text gets a binding
-request and counts in ``FIELDS_UNCHANGED`` in the RTL only, and a start line
-inside a later body counts in ``SIP_UNSUPPORTED`` in the RTL only. A scratch
-case of each (a ``c=`` line behind an INVITE with a Content-Length of 0, and a
-BYE inside an INVITE's 60-byte body) showed these counts on the RTL of
-commit b9128ac. No run holds such text.
+The sip run fails on the RTL of commit 3c66077 (run fn-h17-sip) on three
+faults, and stands in signoff/pending. A first SIP message with a
+Content-Length below 100 holds ingress for about two cycles while its value
+is converted, 318 cycles in the window of 160 such messages. The RTL
+converts only the first message's Content-Length, so it takes a later
+message to run from its start line to the next one, and text behind a later
+body gets binding requests and counts. A body line that the body's end cuts
+before its CR gets a binding request and is rewritten when the body is 17 or
+22 bytes long, or when the field ends at a space (the long ``m=`` line of
+flow 217).
 
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets

@@ -409,7 +409,8 @@ def parse_message(payload, position):
     while position < end:
         lf = payload.find(b"\n", position, end)
         line_end = end if lf < 0 else lf + 1
-        if lf >= 0 or message.complete:
+        # a line that the body's end cuts before its CR holds no field
+        if lf >= 0 or (message.complete and b"\r" in payload[position:line_end]):
             found = sdp_field(payload[position:line_end], position)
             if found:
                 message.fields.append(found)

@@ -742,6 +742,12 @@ def run_sip():
     rng = random.Random(303)
     prologue(case)
 
+    # No binding request is taken for 1,024 cycles after reset, which would hold the window below.
+    case.wait(1024)
+    short_length_rate(case, random.Random(313))
+    later_message_bodies(case)
+    cut_body_lines(case)
+
     # one-segment INVITE, body fields change length, Content-Length follows
     flow = Connection(200, SIP)
     case.nat.set((200, 0, SDP_C, ip("10.0.0.1"), 0), address=ip("192.168.200.100"))
@@ -846,8 +852,8 @@ def run_sip():
                           invite_headers(b"10.0.15.2:5060", b"10.0.15.3:5060"), body)
     case.send(flow.segment(0, message))
 
-    # The last body line is a media line without CR LF. Its port ends a few beats before the body, so the
-    # field waits for the body's end as its line end.
+    # The last body line is a media line without CR LF. Its port ends a few beats before the body, and the
+    # body's end then cuts the line before its CR, so the line holds no field and passes unchanged.
     flow = Connection(217, SIP)
     case.nat.set((217, 0, SDP_M, 0, 49172), port=4)
     body = (b"v=0\r\nc=IN IP4 10.0.17.1\r\nt=0 0\r\n"
@@ -907,7 +913,8 @@ def run_sip():
 def later_messages(case, rng):
     """A second message behind a complete first one in a segment, which must pass unchanged."""
     # The first body is 23 to 200 bytes long, and only its c= field changes, by five bytes. Flow 300 sends
-    # a 23-byte Content-Length over a 24-byte body, whose end falls before the last LF.
+    # a 23-byte Content-Length over a 24-byte body, whose end falls before the last LF. The second message's
+    # Content-Length of 46 cuts its m= line before the CR, so only its c= field counts.
     second = sip_message(b"INVITE sip:b@x SIP/2.0", [], b"v=0\r\nc=IN IP4 10.0.0.2\r\nm=audio 4000 RTP/AVP 0\r\n",
                          length=46)
     for index, (flow, length) in enumerate(((300, 23), (340, 5), (341, 40), (342, 64), (343, 100), (344, 200))):
@@ -941,6 +948,95 @@ def later_messages(case, rng):
     for flow, start in ((350, b"INVITE sip:b@x SIP/2.0"), (351, b"SIP/2.0 180 Ringing")):
         later = sip_message(start, [b"Via: SIP/2.0/UDP 1.2.3.4"], b"v=0\r\nc=IN IP4 1.2.3.4\r\n")
         case.send(Connection(flow, SIP).segment(0, first + later))
+    sip_counters(case)
+
+
+def later_message_bodies(case):
+    """Later messages that end at their own Content-Length, with text behind them that is in no message."""
+    # The c= and m= lines behind the INVITE's body, and the BYE line inside it, are no fields and no start
+    # line. Each of them has a binding, so a request for it shows in the output too. On flow 355 a third
+    # message follows the second one's body, and its Via counts as a field of an unsupported message.
+    first = sip_message(b"SIP/2.0 200 OK", [], length=b"0")
+    payloads = [
+        (352, sip_message(b"INVITE sip:b@x SIP/2.0", [], length=b"0") + b"c=IN IP4 10.0.0.5\r\n"),
+        (353, sip_message(b"INVITE sip:b@x SIP/2.0", [], b"v=0\r\n")
+         + b"c=IN IP4 10.0.0.6\r\nm=audio 4000 RTP/AVP 0\r\n"),
+        (354, sip_message(b"INVITE sip:b@x SIP/2.0", [], b"v=0\r\nBYE sip:c@y SIP/2.0\r\na=" + b"x" * 30 + b"\r\n")),
+        (355, sip_message(b"INVITE sip:b@x SIP/2.0", [], b"v=0\r\n") + b"m=audio 4002 RTP/AVP 0\r\n"
+         + sip_message(b"BYE sip:c@y SIP/2.0", [b"Via: SIP/2.0/UDP 10.0.0.9:5060;branch=z9hG4bK5"])),
+    ]
+    assert len(payloads[2][1]) - payloads[2][1].index(b"\r\n\r\n") - 4 == 60
+    for flow, _ in payloads:
+        case.nat.set((flow, 0, SDP_C, ip("10.0.0.5"), 0), address=ip("192.168.100.100"), latency=1)
+        case.nat.set((flow, 0, SDP_C, ip("10.0.0.6"), 0), address=ip("192.168.100.100"), latency=1)
+        case.nat.set((flow, 0, SDP_M, 0, 4000), port=40000, latency=1)
+        case.nat.set((flow, 0, SDP_M, 0, 4002), port=40000, latency=1)
+    for flow, payload in payloads:
+        case.send(Connection(flow, SIP).segment(0, first + payload))
+    sip_counters(case)
+
+
+def cut_body_lines(case):
+    """Body lines that the body's end cuts before their CR, with short and long bodies and three endings."""
+    # Every cut line would be a field if its line went on to CR LF, and the NAT has a binding of another
+    # width for each, so a request or a rewrite shows at egress. The 17- and 22-byte bodies end in the
+    # beats behind the blank line, the others some beats later.
+    flow = 356
+    behind = (b"", sip_message(b"INVITE sip:b@x SIP/2.0", [], length=b"0"), b"\r\nt=0 0\r\n")
+    lines = (b"c=IN IP4 10.0.0.7", b"m=audio 4007", b"m=audio 4007 RTP/AVP")
+    for session in (b"", b"s=" + b"y" * 30 + b"\r\n", b"s=" + b"y" * 110 + b"\r\n"):
+        for line in lines:
+            for ending in behind:
+                body = b"v=0\r\n" + session + line
+                case.nat.set((flow, 0, SDP_C, ip("10.0.0.7"), 0), address=ip("192.168.100.100"), port=40000,
+                             latency=1)
+                case.nat.set((flow, 0, SDP_M, 0, 4007), address=ip("192.168.100.100"), port=40000, latency=1)
+                message = sip_message(b"SIP/2.0 200 OK", [], body)
+                case.send(Connection(flow, SIP).segment(0, message + ending))
+                flow += 1
+    sip_counters(case)
+
+
+def short_length_rate(case, rng):
+    """Whole SIP messages with a Content-Length below 100, back to back, in which ingress is never held."""
+    # 16 flows in both directions. The NAT answers in one cycle with the address and port that it was
+    # asked, so no segment changes length, and field starts are at least 32 bytes apart.
+    letters = lambda shortest, longest: bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz")
+                                              for _ in range(rng.randint(shortest, longest)))
+    connections = [Connection(420 + index, SIP) for index in range(16)]
+    case.drain()
+    case.rate(True)
+    for index in range(160):
+        connection = rng.choice(connections)
+        flow, direction = connection.flow, rng.randint(0, 1)
+        host = rng.randint(1, 254)
+        via = b"10.1.%d.9" % host
+        contact = b"10.2.3.%d" % rng.randint(1, 254)
+        length = rng.randint(0, 99)
+        if length >= 80:
+            address = b"10.3.%d.%d" % (host, rng.randint(1, 254))
+            fields = b"v=0\r\ns=" + letters(20, 30) + b"\r\nc=IN IP4 " + address + b"\r\n"
+            body = fields + sdp_filler(length - len(fields), rng) if len(fields) <= length else sdp_filler(length, rng)
+            case.nat.offer((flow, direction, SDP_C, ip(address.decode()), 0), address=ip(address.decode()), port=0,
+                           latency=1)
+        elif length >= 5:
+            body = b"v=0\r\n" + sdp_filler(length - 5, rng)
+        else:
+            body = sdp_filler(length, rng)
+        assert len(body) == length
+        start = b"SIP/2.0 200 OK" if index % 2 else b"BYE sip:bob@example.com SIP/2.0"
+        headers = [b"Subject: " + letters(20, 60),
+                   b"Via: SIP/2.0/UDP " + via + b":5060;branch=z9hG4bK" + letters(8, 30),
+                   b"Subject: " + letters(40, 70), b"Contact: <sip:alice@" + contact + b">",
+                   b"Subject: " + letters(40, 70), b"Content-Length: %d" % length, b"Subject: " + letters(40, 70)]
+        message = b"\r\n".join([start] + headers) + b"\r\n\r\n" + body
+        case.nat.offer((flow, direction, VIA, ip(via.decode()), 5060), address=ip(via.decode()), port=5060,
+                       latency=1)
+        case.nat.offer((flow, direction, CONTACT, ip(contact.decode()), 0), address=ip(contact.decode()), port=0,
+                       latency=1)
+        case.send(connection.segment(direction, message))
+        assert len(case.engine.egress[-1].data) == len(message) + 20
+    case.rate(False)
     sip_counters(case)
 
 
