@@ -287,7 +287,11 @@ Runs
        A back-to-back window follows with the workload run's sustained field
        traffic, but with 100 to 200 letters a filler line and 30% of the
        segments ending inside a PORT line that the next segment of their flow
-       and direction completes (175 trims and 175 takes). Four 229 replies
+       and direction completes (175 trims and 175 takes). A second window
+       sends 120 such segments on 16 other flows, each ending inside a 227
+       reply with a tail of 24 to 56 bytes that the flow's next segment of
+       that direction completes (120 trims and 120 takes, so 600 held cycles
+       allowed). Four 229 replies
        then take their tail behind a segment of their flow
        without payload (an ACK, sent back to back and again with each segment
        leaving first, a bare FIN and a bare RST), with a trim of another flow
@@ -1317,6 +1321,12 @@ body gets binding requests and counts. A body line that the body's end cuts
 before its CR gets a binding request and is rewritten when the body is 17 or
 22 bytes long, or when the field ends at a space (the long ``m=`` line of
 flow 217).
+
+The carry run fails on the same RTL (run fn-h17-carry) and stands in
+signoff/pending. In its second back-to-back window, where every segment
+ends inside a 227 reply with a tail of 24 to 56 bytes, ingress is held for
+776 cycles of the 600 that the carry cost allows (one egress cycle a trim
+and four a take, 120 of each).
 
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets

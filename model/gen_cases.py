@@ -551,13 +551,14 @@ def run_workload():
     return case
 
 
-def sustained_fields(case, rng, flows, shortest, longest, carry_share):
-    """550 FTP segments of 60 to 570 bytes, each field line followed by a NOOP line of letters."""
+def sustained_fields(case, rng, flows, shortest, longest, carry_share, count=550, tails=None):
+    """FTP segments of 60 to 570 bytes, each field line followed by a NOOP line of letters."""
+    # With tails, every carried line is a 227 reply cut with that many bytes left in the segment.
     # The NAT answers in one cycle with the address and port that it was asked, so no segment changes length.
     # Half the segments hold PORT lines only, the others every FTP kind.
     connections = {flow: Connection(flow) for flow in flows}
     rests = {}
-    for index in range(550):
+    for index in range(count):
         flow = rng.choice(flows)
         direction = rng.randint(0, 1)
         kinds = (PORT,) if index % 2 else (PORT, EPRT, PASV, EPSV)
@@ -576,9 +577,14 @@ def sustained_fields(case, rng, flows, shortest, longest, carry_share):
         if rng.random() < carry_share:
             address = ip("10.%d.%d.%d" % (flow & 255, rng.randint(0, 255), rng.randint(1, 254)))
             port = rng.randint(1024, 65535)
-            case.nat.offer((flow, direction, PORT, address, port), address=address, port=port, latency=1)
-            line = port_line(address, port)
-            split = rng.randint(1, len(line) - 1)
+            kind = PORT if tails is None else PASV
+            case.nat.offer((flow, direction, kind, address, port), address=address, port=port, latency=1)
+            if tails is None:
+                line = port_line(address, port)
+                split = rng.randint(1, len(line) - 1)
+            else:
+                line = pasv_line(address, port)
+                split = rng.randint(tails[0], min(tails[1], len(line) - 1))
             payload += line[:split]
             rests[(flow, direction)] = line[split:]
         case.send(connections[flow].segment(direction, payload))
@@ -1425,6 +1431,17 @@ def run_carry():
     window = len(case.stim)
     case.rate(True)
     sustained_fields(case, random.Random(112), range(1000, 1016), 100, 200, 0.3)
+    case.stim[window] |= (case.engine.trims - trims + 4 * (case.engine.takes - takes)) << 1
+    case.rate(False)
+    case.regs()
+
+    # Every segment ends inside a 227 reply with a tail of 24 to 56 bytes, which the flow's next segment
+    # of that direction completes
+    trims, takes = case.engine.trims, case.engine.takes
+    window = len(case.stim)
+    case.rate(True)
+    sustained_fields(case, random.Random(113), range(260, 276), 100, 200, 1.0, count=120, tails=(24, 56))
+    assert case.engine.trims - trims == 120
     case.stim[window] |= (case.engine.trims - trims + 4 * (case.engine.takes - takes)) << 1
     case.rate(False)
     case.regs()
