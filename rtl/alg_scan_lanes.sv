@@ -1396,12 +1396,27 @@ module alg_scan_lanes
   logic [15:0] in_later;
 
   assign mask_later = end_mask & {16{~owner_m1}};
-  assign sl_since_end = prefix_or(sl_ev & mask_later);
+  // A start line inside a later body is body text. The blank line that
+  // opens such a body is found without this mask, which only matters for a
+  // second start line before it in the beat.
+  logic [15:0] later_in_body;
+  logic [15:0] sl_live;
+  logic [15:0] blank_live;
+
+  always_comb begin
+    logic [15:0] after_blank;
+    after_blank = prefix_or(blank_hot) << 1;
+    later_in_body = {16{~owner_m1}} & ~mask_later & ({16{s_later & s_later_body}} | after_blank);
+    sl_live = sl_ev & ~later_in_body;
+  end
+
+  assign blank_live = seg_or(b_blank | {15'd0, s_later_body & ~sl_live[0]}, sl_live);
+  assign sl_since_end = prefix_or(sl_live & mask_later);
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       logic blank_before;
-      blank_before = (j > 0) ? blank_since[(j > 0) ? j - 1 : 0] : s_later_body;
+      blank_before = (j > 0) ? blank_live[(j > 0) ? j - 1 : 0] : s_later_body;
       in_later[j] = mask_later[j] ? (in_after[j] & (j > 0) & sl_since_end[(j > 0) ? j - 1 : 0])
                                   : (s_later | (in_after[j] & sl_bef[j]));
       later_head[j] = in_later[j] & ~blank_before;
@@ -1440,7 +1455,7 @@ module alg_scan_lanes
     pend_done = s_stat_pend & (b_lf != 16'd0);
   end
 
-  assign sl_after = sl_ev & ~stat_open_lanes & in_after;
+  assign sl_after = sl_live & ~stat_open_lanes & in_after;
 
   // a message still open after the beat, and a body end right behind its
   // last payload byte
@@ -1972,7 +1987,7 @@ module alg_scan_lanes
         pend_prefix <= (b_fp_beat & ~cancel & (b_fp_lane == 4'd12) & (s_prefix >= 4'd5) & (s_prefix <= 4'd7))
                      ? s_prefix : 4'd0;
         later_state <= later_next;
-        later_body_state <= blank_since[15];
+        later_body_state <= blank_live[15];
         prev_past <= end_mask[15:8];
         prev_any <= end_in;
         prev_whole <= end_whole;
