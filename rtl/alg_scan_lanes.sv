@@ -1218,6 +1218,10 @@ module alg_scan_lanes
   logic [11:0] value_state_num;
   logic        body_on_state;
   logic [12:0] body_left;
+  // the lanes at and past the running body's end in the next beat, decoded
+  // as the count loads
+  logic [15:0] left_lanes;
+  logic        left_whole;
   logic        prev_any;
   logic        prev_whole;
   logic        s_value;
@@ -1257,7 +1261,9 @@ module alg_scan_lanes
   logic [15:0] sl_ev;
   logic [15:0] late_before;
   logic [15:0] sl_bef;
+  logic [15:0] sl_bef_left;
   logic [15:0] end_mask;
+  logic [15:0] mask_left;
 
   // Parts of the later messages: headers from the start line up to the
   // blank line, then the body up to its own end. A start line whose line
@@ -1294,6 +1300,27 @@ module alg_scan_lanes
     end
   end
 
+  // The same, with start lines behind a body that runs into the beat only.
+  // A later message's headers and blank line are found from these, because
+  // a start line behind a body end of the beat's own blank line belongs to
+  // a second body end, which the lanes do not find.
+  always_comb begin
+    logic [15:0] start_left;
+    logic [15:0] late_left;
+    for (int j = 0; j < 16; j++) begin
+      start_left[j] = (j > 0) ? mask_left[j] & ~mask_left[(j > 0) ? j - 1 : 0] : s_prev_whole;
+    end
+    for (int j = 0; j < 16; j++) begin
+      late_left[j] = (j >= 7) ? b_stat_raw[j] & start_left[(j >= 7) ? j - 7 : 0]
+                              : b_stat_raw[j] & s_prev_past[j+1] & ~s_prev_past[j];
+    end
+    for (int j = 0; j < 16; j++) begin
+      sl_bef_left[j] = ((j > 0) & sl_incl_e[(j > 0) ? j - 1 : 0])
+                     | ((|late_left) & ((j >= 8) ? (mask_left[(j >= 8) ? j - 8 : 0] | s_prev_any)
+                                                 : s_prev_past[(j < 8) ? j : 0]));
+    end
+  end
+
   assign s_later = (s_region == R_AFTER) & later_state;
   assign s_later_body = later_body_state;
   assign blank_since = seg_or(b_blank | {15'd0, s_later_body & ~sl_ev[0]}, sl_ev);
@@ -1302,7 +1329,7 @@ module alg_scan_lanes
     for (int j = 0; j < 16; j++) begin
       logic blank_before;
       blank_before = (j > 0) ? blank_since[(j > 0) ? j - 1 : 0] : s_later_body;
-      later_pre[j] = (s_region == R_AFTER) & (s_later | sl_bef[j]);
+      later_pre[j] = (s_region == R_AFTER) & (s_later | sl_bef_left[j]);
       later_head_pre[j] = later_pre[j] & ~blank_before;
     end
   end
@@ -1325,7 +1352,7 @@ module alg_scan_lanes
   assign owner_m1 = s_region != R_AFTER;
 
   always_comb begin
-    value_take = b_cl_any & |(b_cl_hot & (m1_head | later_head_pre)) & ~(s_value & ~|(b_cl_hot & sl_bef));
+    value_take = b_cl_any & |(b_cl_hot & (m1_head | later_head_pre)) & ~(s_value & ~|(b_cl_hot & sl_bef_left));
     blank_lanes = owner_m1 ? (b_blank & m1_head) : (b_blank & later_head_pre);
     blank_hot = first_hot(blank_lanes);
     blank_any = blank_lanes != 16'd0;
@@ -1340,7 +1367,6 @@ module alg_scan_lanes
   // the body end of the beat, as the lanes at and past it
   logic [15:0] val_le;
   logic [15:0] mask_blank;
-  logic [15:0] mask_left;
   logic        whole_blank;
   logic        whole_left;
   logic        end_in;
@@ -1357,13 +1383,13 @@ module alg_scan_lanes
       for (int b = 0; b < j; b++) begin
         mask_blank[j] = mask_blank[j] | (blank_hot[b] & val_le[j-b-1]);
       end
-      mask_left[j] = s_body_on & (body_left[12:4] == 9'd0) & (4'(j) >= body_left[3:0]);
+      mask_left[j] = s_body_on & left_lanes[j];
     end
     whole_blank = 1'b0;
     for (int b = 0; b < 16; b++) begin
       whole_blank = whole_blank | (blank_hot[b] & val_small & ~val_over & (val_low == 4'(15 - b)));
     end
-    whole_left = s_body_on & (body_left == 13'd16);
+    whole_left = s_body_on & left_whole;
     end_mask = mask_blank | mask_left;
     end_whole = whole_blank | whole_left;
     // an end past the segment's last byte is no end
@@ -2114,6 +2140,10 @@ module alg_scan_lanes
       value_small_state <= v_whole < 12'd16;
     end
     body_left <= body_left_next;
+    for (int j = 0; j < 16; j++) begin
+      left_lanes[j] <= (body_left_next[12:4] == 9'd0) & (4'(j) >= body_left_next[3:0]);
+    end
+    left_whole <= body_left_next == 13'd16;
     c_open <= b_msg_open;
     c_exact <= b_end_exact;
     c_cut <= end_in & ~|(b_lf & ~end_mask & b_pay);
