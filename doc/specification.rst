@@ -195,7 +195,12 @@ next start line. In state 2 the segment's first line can be the next start
 line, and in state 1 it is the rest of a line.
 Only the first complete message of a segment is rewritten;
 fields of later messages in the same segment pass unchanged and are counted as
-unsupported.
+unsupported. Every message's body ends by its own Content-Length, so text
+between a later message's body end and the next start line lies in no message
+and holds no field. The context entry that a SIP segment leaves follows its
+last message (states under Context and carry): 0 when that message's body ends
+with the segment, 2 when the segment ends inside that message or at a line
+start behind it, and 1 when it ends inside a line behind it.
 
 The Content-Length value is one to five decimal digits followed by CR, and
 leading zeros count as digits. A Content-Length line with any other value (an
@@ -530,10 +535,7 @@ cycle serves every P from 2 to 6. Shorter field lines are legal (a 229 reply
 can be 13 bytes), and the rate then holds only while the P limit does. The
 scanner's two capture engines take the triggers of a beat two at a time, so a
 beat with three triggers, or with two behind a field or held record from an
-earlier beat, takes two cycles more than it has triggers. The first SIP
-message's blank line holds the scanner until its Content-Length value is
-converted when that value is below 100, because the body's end can then
-fall in the beats right behind the blank line.
+earlier beat, takes two cycles more than it has triggers.
 
 Pipeline
 --------

@@ -716,31 +716,6 @@ With the shorter runs described under Run time, on the RTL of commit 5f51b20,
 the check caught 30 of 30 and 17 of 20 again, with the same three survivors.
 That check took 2,600 s.
 
-The body length flag after a blank-line load (``body_le_len`` in
-``alg_scan``, the load value ``c_go ? body_le_next[0] : body_le_now[0]``
-stuck at 0) is now caught by sip. The flag is read only while stage D holds a
-beat in the body region (``m1_complete`` and ``sip_body_keep``), and a message
-enters the body region at its blank line only when the lanes saw a
-Content-Length line whose value is not ``0``. The blank line loads this value
-only when the scanner took no Content-Length field, so the fault needs a
-Content-Length line that the lanes see and the scanner does not. The lanes
-pass on the first and the last field end of a beat (``first_hot`` and
-``last_hot`` in ``alg_scan_lanes``) and drop any end between them. The sip run
-therefore ends with an INVITE whose Via field ends at lane 0, with ``l: 5``
-and ``m: @x`` in the same beat, so the Content-Length end is the middle one,
-and whose blank line and body of 5 bytes fill the last beat. The scanner then
-loads the body end from the blank line in the body region, and in the next
-cycle the segment's end reads the flag. The two one-byte fields do not parse,
-so the message leaves unchanged either way and the RTL matches the model on
-it. A scratch build with the fault (and with the RTL assertion that checks
-the flag removed, as the check's mutants have no assertions) failed sip at
-both reads of ``SIP_UNSUPPORTED`` (``APB read 06c: 00000033, expected
-00000032``), because the message is taken as incomplete. The case relied on
-the dropped field end. The lanes now pass on every field end of a beat,
-taking a crowded beat in passes, so no known input reaches that load, and
-the mutant is expected to survive. The mutant check has not run on that
-RTL.
-
 On commit fc0daed (the scanner's round alone) the draw had a fourth survivor,
 the split flag of the held descriptor (``held_split_valid`` in ``alg_delta``,
 ``sd_valid && sd_ready`` stuck at 0 in its clear condition). The flag is set
@@ -944,17 +919,12 @@ of ``wb_valid[1]`` at 0 when there is no drain, so the second entry is never
 set. That is the third fault argued below, not a lost reset, and coverage
 agrees, because the register behind the second entry never loads in any run.
 
-Four survivors were worked through by hand and change no output for
-any input that the interface allows. The check leaves each one undecided, and
-they stay listed. The arguments are these:
+Four survivors were worked through by hand and changed no output for any
+input that the interface allowed. The check leaves each one undecided. One of
+them, ``c_end_open`` in a term of ``x_now`` (``alg_scan``), went with that
+term when SIP body ends moved into the lanes. The arguments for the others
+are these:
 
-* ``c_end_open`` stuck at 1 in ``x_now`` (``alg_scan``). For a SIP beat the
-  lanes compute ``end_open`` as the exact negation of ``end_ok``. ``c_proto``
-  is registered from the same beat in the same cycles, because the valid
-  chains of the scanner and of the lanes are copies with the same reset and
-  enable. Where ``c_proto`` is 1, the term ``c_end_open & c_proto & K``
-  therefore equals ``~c_end_ok & c_proto & K``, and ORed with ``c_end_ok`` it
-  gives the mutant's value. Where ``c_proto`` is 0 the term is 0 either way.
 * ``c_go & dec_now`` stuck at 1 as the enable of ``c_resume_dist``
   (``alg_scan``). That enable loads every register of its block
   (``c_resume_dist``, ``c_resume_rot``, ``c_resume_take``, ``c_resume_lv``,
@@ -1311,17 +1281,6 @@ One fault of the RTL fails its case and stands in signoff/pending.
 Retransmissions after an edit are translated with one boundary a direction
 (seqmap run).
 
-The sip run fails on the RTL of commit 3c66077 (run fn-h17-sip) on three
-faults, and stands in signoff/pending. A first SIP message with a
-Content-Length below 100 holds ingress for about two cycles while its value
-is converted, 318 cycles in the window of 160 such messages. The RTL
-converts only the first message's Content-Length, so it takes a later
-message to run from its start line to the next one, and text behind a later
-body gets binding requests and counts. A body line that the body's end cuts
-before its CR gets a binding request and is rewritten when the body is 17 or
-22 bytes long, or when the field ends at a space (the long ``m=`` line of
-flow 217).
-
 The carry run fails on the same RTL (run fn-h17-carry) and stands in
 signoff/pending. In its second back-to-back window, where every segment
 ends inside a 227 reply with a tail of 24 to 56 bytes, ingress is held for
@@ -1350,11 +1309,15 @@ refuses binding latencies near the time-out, so a response late by one cycle
 is not tested. Fields of later SIP messages past the segment's field limit count in
 FIELDS_OVER_LIMIT in the RTL and in FIELDS_UNCHANGED in the model (scratch
 runs, not a case), and the lanes take ``m= 1`` as a media field without a
-media name. With every field end now passed on, no known input reaches the
-``body_le_len`` load, so that mutant is expected to survive. The reference
+media name. The reference
 model's resend rule does not move the next sequence number on a resend and
 sets it on a SYN, where the planned flow entry keeps a seen bit. No present
 case changes with either.
+
+The lanes find one body end in a beat. A second one is lost when a later
+message with no header line starts and ends its headers in the beat of the
+body end before it, which needs its start line and blank line within 16
+bytes. No case holds such a message, and it was not tried.
 
 SIP headers whose Content-Length field ends in one beat between a Via and a
 Contact field of one byte each, in a message whose ``c=`` grows, have no bench
