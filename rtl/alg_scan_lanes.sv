@@ -1304,9 +1304,10 @@ module alg_scan_lanes
   // A later message's headers and blank line are found from these, because
   // a start line behind a body end of the beat's own blank line belongs to
   // a second body end, which the lanes do not find.
+  logic [15:0] late_left;
+
   always_comb begin
     logic [15:0] start_left;
-    logic [15:0] late_left;
     for (int j = 0; j < 16; j++) begin
       start_left[j] = (j > 0) ? mask_left[j] & ~mask_left[(j > 0) ? j - 1 : 0] : s_prev_whole;
     end
@@ -1323,7 +1324,12 @@ module alg_scan_lanes
 
   assign s_later = (s_region == R_AFTER) & later_state;
   assign s_later_body = later_body_state;
-  assign blank_since = seg_or(b_blank | {15'd0, s_later_body & ~sl_ev[0]}, sl_ev);
+  // Blank lines since a start line, from those start lines too, so that a
+  // later blank line's own body end does not feed back into finding it.
+  logic [15:0] sl_ev_left;
+
+  assign sl_ev_left = sl_e | late_left;
+  assign blank_since = seg_or(b_blank | {15'd0, s_later_body & ~sl_ev_left[0]}, sl_ev_left);
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
