@@ -565,6 +565,25 @@ module alg_scan_lanes
     end
   end
 
+  // The value, decoded here so that stage C only shifts it to the blank
+  // line: above 4095 or without its CR, whole, and for each k up to 31
+  // whether it is at most k.
+  logic        cl_over;
+  logic [11:0] cl_whole;
+  logic [31:0] cl_within;
+
+  always_comb begin
+    logic [6:0] low;
+    cl_over = ~|(cl_hot & cl_good) | (cl_digit[4] != 4'd0) | (cl_digit[3] > 4'd4)
+            | ((cl_digit[3] == 4'd4) & ((cl_digit[2] != 4'd0) | ((cl_digit[1] == 4'd9) & (cl_digit[0] >= 4'd6))));
+    cl_whole = 12'(cl_digit[3]) * 12'd1000 + 12'(cl_digit[2]) * 12'd100 + 12'(cl_digit[1]) * 12'd10
+             + 12'(cl_digit[0]);
+    low = 7'(cl_digit[1]) * 7'd10 + 7'(cl_digit[0]);
+    for (int k = 0; k < 32; k++) begin
+      cl_within[k] = ~cl_over & (cl_digit[3] == 4'd0) & (cl_digit[2] == 4'd0) & (low <= 7'(k));
+    end
+  end
+
   // carry hooks: a keyword prefix or a bar at the segment's last byte, and the
   // rest of a keyword at the first payload byte
   logic [3:0]  end_prefix;
@@ -877,8 +896,12 @@ module alg_scan_lanes
   logic [2:0]    b_part_len;
   logic [15:0]   b_cl_hot;
   logic          b_cl_any;
-  logic          b_cl_good;
-  logic [3:0]    b_cl_digit [5];
+  logic          b_cl_over;
+  logic [11:0]   b_cl_whole;
+  logic [31:0]   b_cl_within;
+  logic [15:0]   b_blank_first;
+  logic [15:0]   b_blank_sl;
+  logic [15:0]   b_blank_sl_m;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -941,8 +964,13 @@ module alg_scan_lanes
     b_part_len <= part_len;
     b_cl_hot <= cl_hot;
     b_cl_any <= cl_end != 16'd0;
-    b_cl_good <= |(cl_hot & cl_good);
-    b_cl_digit <= cl_digit;
+    b_cl_over <= cl_over;
+    b_cl_whole <= cl_whole;
+    b_cl_within <= cl_within;
+    // the first message's blank line in the headers and after a start line
+    b_blank_first <= blank & ~{blank_head_incl[14:0], 1'b0};
+    b_blank_sl <= blank & {sl_incl[14:0], 1'b0} & ~{blank_skip_incl[14:0], 1'b0};
+    b_blank_sl_m <= blank & {sl_incl_m[14:0], 1'b0} & ~{blank_skip_incl_m[14:0], 1'b0};
   end
 
   logic        b_fresh_hit;
@@ -1214,7 +1242,7 @@ module alg_scan_lanes
   // count, which the next beat reads.
   logic        value_state;
   logic        value_over_state;
-  logic        value_small_state;
+  logic [31:0] value_within_state;
   logic [11:0] value_state_num;
   logic        body_on_state;
   logic [12:0] body_left;
@@ -1236,22 +1264,35 @@ module alg_scan_lanes
   assign s_prev_any = ~b_fp_region & prev_any;
   assign s_prev_past = b_fp_region ? 8'd0 : prev_past;
 
-  // the beat's value, small and whole
-  logic        v_over;
-  logic        v_small_ok;
-  logic [3:0]  v_small;
-  logic [11:0] v_whole;
-
-  always_comb begin
-    v_over = (b_cl_digit[4] != 4'd0) | (b_cl_digit[3] > 4'd4)
-           | ((b_cl_digit[3] == 4'd4) & ((b_cl_digit[2] != 4'd0)
-                                         | ((b_cl_digit[1] == 4'd9) & (b_cl_digit[0] >= 4'd6))));
-    v_small_ok = (b_cl_digit[4] == 4'd0) & (b_cl_digit[3] == 4'd0) & (b_cl_digit[2] == 4'd0)
-               & ((b_cl_digit[1] == 4'd0) | ((b_cl_digit[1] == 4'd1) & (b_cl_digit[0] <= 4'd5)));
-    v_small = b_cl_digit[1][0] ? b_cl_digit[0] + 4'd10 : b_cl_digit[0];
-    v_whole = 12'(b_cl_digit[3]) * 12'd1000 + 12'(b_cl_digit[2]) * 12'd100 + 12'(b_cl_digit[1]) * 12'd10
-            + 12'(b_cl_digit[0]);
-  end
+  // A body end from a blank line in the beat, as the lanes at and past it,
+  // whether it falls right behind the beat, and the lanes at and past it in
+  // the next beat and the same right behind that one. The value comes as
+  // whether it is at most k, for k up to 31, and is zero there when it is
+  // too large; a body that does not end in the beat reaches at least 16
+  // minus the blank lane, so the next beat's lanes need no other bound.
+  function automatic logic [33:0] blank_body_end(input logic [15:0] hot, input logic [31:0] reach);
+    logic [15:0] mask;
+    logic        whole;
+    logic [15:0] next;
+    logic        next_whole;
+    whole = 1'b0;
+    next_whole = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      mask[j] = 1'b0;
+      next[j] = 1'b0;
+      for (int b = 0; b < j; b++) begin
+        mask[j] = mask[j] | (hot[b] & reach[j-b-1]);
+      end
+      for (int b = 0; b < 16; b++) begin
+        next[j] = next[j] | (hot[b] & reach[j+15-b] & ((b == 15) | ~reach[(b < 15) ? 14 - b : 0]));
+      end
+    end
+    for (int b = 0; b < 16; b++) begin
+      whole = whole | (hot[b] & reach[15-b] & ((b == 15) | ~reach[(b < 15) ? 14 - b : 0]));
+      next_whole = next_whole | (hot[b] & reach[31-b] & ~reach[30-b]);
+    end
+    return {next_whole, next, whole, mask};
+  endfunction
 
   // start lines before each lane, with those that a body end's successor
   // line begins with
@@ -1349,31 +1390,42 @@ module alg_scan_lanes
   logic [3:0]  blank_lane;
   logic        use_state;
   logic        val_over;
-  logic        val_small;
-  logic [3:0]  val_low;
   logic [11:0] val_whole;
   logic        owner_m1;
+  logic [15:0] blank_m1;
 
   assign m1_head = in_head & ~in_body;
   assign owner_m1 = s_region != R_AFTER;
 
+  // The first message's blank line comes from stage B's candidates, which
+  // equal the first blank line in its header lanes.
   always_comb begin
-    value_take = b_cl_any & |(b_cl_hot & (m1_head | later_head_pre)) & ~(s_value & ~|(b_cl_hot & sl_bef_left));
-    blank_lanes = owner_m1 ? (b_blank & m1_head) : (b_blank & later_head_pre);
-    blank_hot = first_hot(blank_lanes);
-    blank_any = blank_lanes != 16'd0;
-    blank_lane = lane_of(blank_hot);
-    use_state = s_value & ~value_take;
-    val_over = value_take ? (~b_cl_good | v_over) : (use_state & value_over_state);
-    val_small = value_take ? v_small_ok : (~use_state | value_small_state);
-    val_low = value_take ? v_small : (use_state ? value_state_num[3:0] : 4'd0);
-    val_whole = value_take ? v_whole : (use_state ? value_state_num : 12'd0);
+    case (s_region)
+      R_HEAD: blank_m1 = b_blank_first;
+      R_SKIP: blank_m1 = s_lok ? b_blank_sl : b_blank_sl_m;
+      default: blank_m1 = 16'd0;
+    endcase
   end
 
-  // the body end of the beat, as the lanes at and past it
-  logic [15:0] val_le;
+  always_comb begin
+    value_take = b_cl_any & |(b_cl_hot & (m1_head | later_head_pre)) & ~(s_value & ~|(b_cl_hot & sl_bef_left));
+    blank_lanes = b_blank & later_head_pre;
+    blank_hot = owner_m1 ? blank_m1 : first_hot(blank_lanes);
+    blank_any = blank_hot != 16'd0;
+    blank_lane = lane_of(blank_hot);
+    use_state = s_value & ~value_take;
+    val_over = value_take ? b_cl_over : (use_state & value_over_state);
+    val_whole = value_take ? b_cl_whole : (use_state ? value_state_num : 12'd0);
+  end
+
+  // the body end of the beat, as the lanes at and past it, found for the
+  // beat's own value and for the carried one before the choice between them
+  logic [33:0] blank_end_take;
+  logic [33:0] blank_end_state;
   logic [15:0] mask_blank;
   logic        whole_blank;
+  logic [15:0] left_next;
+  logic        left_whole_next;
   logic        whole_left;
   logic        end_in;
   logic        end_whole;
@@ -1381,20 +1433,10 @@ module alg_scan_lanes
   logic [12:0] body_left_next;
 
   always_comb begin
-    for (int c = 0; c < 16; c++) begin
-      val_le[c] = val_small & ~val_over & (val_low <= 4'(c));
-    end
-    for (int j = 0; j < 16; j++) begin
-      mask_blank[j] = 1'b0;
-      for (int b = 0; b < j; b++) begin
-        mask_blank[j] = mask_blank[j] | (blank_hot[b] & val_le[j-b-1]);
-      end
-      mask_left[j] = s_body_on & left_lanes[j];
-    end
-    whole_blank = 1'b0;
-    for (int b = 0; b < 16; b++) begin
-      whole_blank = whole_blank | (blank_hot[b] & val_small & ~val_over & (val_low == 4'(15 - b)));
-    end
+    blank_end_take = blank_body_end(blank_hot, b_cl_within);
+    blank_end_state = blank_body_end(blank_hot, s_value ? value_within_state : 32'hffff_ffff);
+    {left_whole_next, left_next, whole_blank, mask_blank} = value_take ? blank_end_take : blank_end_state;
+    mask_left = {16{s_body_on}} & left_lanes;
     whole_left = s_body_on & left_whole;
     end_mask = mask_blank | mask_left;
     end_whole = whole_blank | whole_left;
@@ -2141,15 +2183,17 @@ module alg_scan_lanes
     c_lf_ok <= |(first_hot(b_lf) & crlf);
     blank_q <= head_blank != 16'd0;
     if (value_take) begin
-      value_state_num <= v_whole;
-      value_over_state <= ~b_cl_good | v_over;
-      value_small_state <= v_whole < 12'd16;
+      value_state_num <= b_cl_whole;
+      value_over_state <= b_cl_over;
+      value_within_state <= b_cl_within;
     end
+    // The next beat's end lanes come from the blank line's shifted value, or
+    // from the count before its step, and not from the new count.
     body_left <= body_left_next;
     for (int j = 0; j < 16; j++) begin
-      left_lanes[j] <= (body_left_next[12:4] == 9'd0) & (4'(j) >= body_left_next[3:0]);
+      left_lanes[j] <= blank_any ? left_next[j] : (body_left[12:4] == 9'd1) & (4'(j) >= body_left[3:0]);
     end
-    left_whole <= body_left_next == 13'd16;
+    left_whole <= blank_any ? left_whole_next : body_left == 13'd32;
     c_open <= b_msg_open;
     c_exact <= b_end_exact;
     c_cut <= end_in & ~|(b_lf & ~end_mask & b_pay);
