@@ -278,7 +278,8 @@ answers it on the pclk side.
      - 0
      - fields left as they were (parse error, binding failed or timed out,
        delta overflow, SIP message not rewritten, field in the first 4,096
-       bytes of an oversize segment)
+       bytes of an oversize segment, field before the cut of a segment cut
+       short)
    * - 0x04C
      - FIELDS_OVER_LIMIT
      - RO

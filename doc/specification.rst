@@ -73,8 +73,11 @@ acknowledgment numbers translated and its checksum adjusted for them, and its
 payload unchanged. The scanner stops at an oversize segment's 4,097th byte, and
 the fields that end before it are counted as unchanged.
 
-A malformed segment is not scanned and leaves its flow's context entry, and a
-carry slot that the entry points to, as they were. The exception is a SYN
+A malformed segment is not scanned, except that a segment cut short by a new
+first beat is scanned up to the cut: the fields that end there get binding
+requests and are counted as unchanged. A malformed segment leaves its flow's
+context entry, and a carry slot that the entry points to, as they were. The
+exception is a SYN
 without ACK of more than one beat whose data offset
 is 5 or more. It sets both context entries of its flow to a line start and
 frees their carry slots, as a well-formed one does, but leaves the flow entry

@@ -1308,14 +1308,10 @@ commit b9128ac. No run holds such text.
 
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets
-both context entries in the RTL and changes nothing in the model. The scanner
-learns that a segment is cut short only at the new first beat, so it scans
-the beats before it. A field that ends there gets a binding request and counts
-in ``FIELDS_UNCHANGED`` (and ``BIND_FAILS`` when the binding fails) in the RTL
-only, although the segment leaves as received and its context entry and slot
-stay as they were. A scratch case of a cut segment that holds a whole PORT
-line gave the request and both counts, on the RTL of commit f826b9b and on
-this one. The cut segments of the carry run hold no line end. A SIP segment
+both context entries in the RTL and changes nothing in the model. The model does
+not scan a segment cut short by a new first beat, which the specification
+scans up to the cut, and the cut segments of the carry run hold no line end,
+so no case compares the fields before a cut. A SIP segment
 that starts inside a line (state 1) with the rest of a start line and then
 that message's headers and body is taken by the RTL as a message that is not
 rewritten, so its fields get binding requests and count in
