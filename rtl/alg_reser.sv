@@ -2486,7 +2486,11 @@ module alg_reser
 
   // Trimmed tail beats are kept here as they are written to their slot, so the
   // next segment of the flow, which takes that tail, needs no read. Another slot is
-  // read from the macros once the writes before it are done.
+  // read from the macros once the writes before it are done. The queued segment's
+  // slot is read ahead, while the steering segment moves through its payload, once
+  // that segment no longer needs the buffer. The buffer is then claimed for the
+  // queued segment, and the steering segment's own trimmed beats go to the macros
+  // alone.
   logic [511:0]      tail_buf;
   logic [SLOT_W-1:0] tail_buf_slot;
   logic              tail_buf_valid;
@@ -2499,6 +2503,16 @@ module alg_reser
   logic              select_tail_write;
   logic              pick_tail_write;
   logic              merge_tail_write;
+  logic              select_tail_keep;
+  logic              pick_tail_keep;
+  logic              merge_tail_keep;
+  logic              tail_claim;
+  logic              head_read_go;
+  logic              ahead_read_go;
+  logic              head_tail_pending;
+  logic [SLOT_W-1:0] tail_read_slot;
+  logic [SLOT_W-1:0] tail_go_slot;
+  segment_t          queued_segment;
 
   logic         tail_write;
   logic [7:0]   tail_write_addr;
@@ -2513,9 +2527,9 @@ module alg_reser
   // tail shift, so its slot already counts. The same holds for the second row of
   // a read, which is captured in the cycle after tail_reading falls, so a splice
   // pass can go as soon as the read has ended.
-  assign tail_match = (merge_tail_write ? (merge_pass.tail_slot == steer_tail_in_slot)
-                                     : (tail_buf_valid && (tail_buf_slot == steer_tail_in_slot))) &&
-                      !select_tail_write && !pick_tail_write && !tail_reading;
+  assign tail_match = (merge_tail_keep ? (merge_pass.tail_slot == steer_tail_in_slot)
+                                    : (tail_buf_valid && (tail_buf_slot == steer_tail_in_slot))) &&
+                      !select_tail_keep && !pick_tail_keep && !tail_reading;
   // The slot compare for the steering decision is made a cycle early, on the
   // values that the merge stage, the tail buffer and the segment will have.
   // Only the busy flags of the tail are read in the cycle itself.
@@ -2528,11 +2542,11 @@ module alg_reser
   logic              hit_current;
   logic              hit_next;
 
-  assign write_first_beat = tail_write && (merge_pass.tail_beat == 2'd0);
-  assign merge_tail_next = advance ? pick_tail_write : merge_tail_write;
+  assign write_first_beat = tail_write && merge_tail_keep && (merge_pass.tail_beat == 2'd0);
+  assign merge_tail_next = advance ? pick_tail_keep : merge_tail_keep;
   assign merge_slot_next = advance ? pick_pass.tail_slot : merge_pass.tail_slot;
   assign buf_valid_next = tail_read_go || write_first_beat || tail_buf_valid;
-  assign buf_slot_next = tail_read_go ? steer_tail_in_slot : (write_first_beat ? merge_pass.tail_slot : tail_buf_slot);
+  assign buf_slot_next = tail_read_go ? tail_go_slot : (write_first_beat ? merge_pass.tail_slot : tail_buf_slot);
   assign hit_current = merge_tail_next ? (merge_slot_next == steer_tail_in_slot)
                                        : (buf_valid_next && (buf_slot_next == steer_tail_in_slot));
   assign hit_next = merge_tail_next ? (merge_slot_next == next_segment.tail_in_slot)
@@ -2546,7 +2560,7 @@ module alg_reser
     end
   end
 
-  assign tail_loaded = slot_hit_late && !select_tail_write && !pick_tail_write && !tail_reading;
+  assign tail_loaded = slot_hit_late && !select_tail_keep && !pick_tail_keep && !tail_reading;
 
   always_ff @(posedge clk) begin
     if (!output_reset) begin
@@ -2555,8 +2569,38 @@ module alg_reser
   end
   assign tail_busy = steer_tail_mode || select_tail_write || pick_tail_write || merge_tail_write ||
                      select_uses_tail;
-  assign tail_read_go = steer_active && !steer_tail_mode && steer_tail_in && !tail_match &&
+
+  // The steering segment needs the buffer until its prepass is done and no tail
+  // piece of it is left in the edit queue, and a joined tail needs it until its
+  // copy.
+  assign head_tail_pending = steer_tail_in &&
+                             (!steer_prepass_done || (steer_lead != '0) ||
+                              (head_valid[0] && head_edit[0].from_tail) || (head_valid[1] && head_edit[1].from_tail) ||
+                              (head_valid[2] && head_edit[2].from_tail));
+  assign head_read_go = steer_active && !steer_tail_mode && head_tail_pending && !tail_match &&
                         !tail_reading && (tail_capture == 2'b00) && !tail_busy;
+
+  // The read ahead leaves out a slot that the steering segment will write, which
+  // that segment's own trimmed beats bring into the buffer instead.
+  assign queued_segment = segment_mem[!segment_head];
+  assign ahead_read_go = steer_active && steer_chain && queued_segment.tail_in && !head_tail_pending &&
+                         !(tail_buf_valid && (tail_buf_slot == queued_segment.tail_in_slot)) &&
+                         !(steer_trim && (queued_segment.tail_in_slot == steer_segment.tail_out_slot)) &&
+                         !tail_reading && (tail_capture == 2'b00) && !tail_busy;
+  assign tail_read_go = head_read_go || ahead_read_go;
+  assign tail_go_slot = head_read_go ? steer_tail_in_slot : queued_segment.tail_in_slot;
+
+  // The claim holds from the read ahead until the queued segment starts, so
+  // every tail pass of the steering segment sees it.
+  always_ff @(posedge clk) begin
+    if (output_reset) begin
+      tail_claim <= 1'b0;
+    end else if (ahead_read_go) begin
+      tail_claim <= 1'b1;
+    end else if (next_load) begin
+      tail_claim <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (output_reset) begin
@@ -2576,7 +2620,7 @@ module alg_reser
       end
       if (tail_read_go) begin
         tail_buf_valid <= 1'b1;
-      end else if (tail_write && (merge_pass.tail_beat == 2'd0)) begin
+      end else if (write_first_beat) begin
         tail_buf_valid <= 1'b1;
       end
     end
@@ -2584,14 +2628,15 @@ module alg_reser
 
   always_ff @(posedge clk) begin
     if (tail_read_go) begin
-      tail_buf_slot <= steer_tail_in_slot;
-    end else if (tail_write && (merge_pass.tail_beat == 2'd0)) begin
+      tail_buf_slot <= tail_go_slot;
+      tail_read_slot <= tail_go_slot;
+    end else if (write_first_beat) begin
       tail_buf_slot <= merge_pass.tail_slot;
     end
   end
 
   // rows {slot, 0} hold beats 0 and 2, rows {slot, 1} beats 1 and 3
-  assign tail_read_addr = {steer_tail_in_slot, tail_row};
+  assign tail_read_addr = {tail_read_slot, tail_row};
 
   // Rows {slot, 0} come back first with beats 0 and 2, rows {slot, 1} next with
   // beats 1 and 3. Each beat has its own gate.
@@ -2604,7 +2649,7 @@ module alg_reser
 
     alg_clock_gate u_tail_gate (
       .clk    (clk),
-      .enable (tail_capture_now || (tail_write && (merge_pass.tail_beat == 2'(beat)))),
+      .enable (tail_capture_now || (tail_write && merge_tail_keep && (merge_pass.tail_beat == 2'(beat)))),
       .scan_en(scan_en),
       .gclk   (tail_clk)
     );
@@ -2693,10 +2738,12 @@ module alg_reser
       select_valid <= 1'b0;
       select_uses_tail <= 1'b0;
       select_tail_write <= 1'b0;
+      select_tail_keep <= 1'b0;
     end else if (advance) begin
       select_valid <= steer_go;
       select_uses_tail <= steer_go && steer_needs_tail;
       select_tail_write <= steer_go && steer_tail_mode;
+      select_tail_keep <= steer_go && steer_tail_mode && !tail_claim;
     end
   end
 
@@ -2946,9 +2993,11 @@ module alg_reser
     if (output_reset) begin
       pick_valid <= 1'b0;
       pick_tail_write <= 1'b0;
+      pick_tail_keep <= 1'b0;
     end else if (advance) begin
       pick_valid <= select_valid;
       pick_tail_write <= select_tail_write;
+      pick_tail_keep <= select_tail_keep;
     end
   end
 
@@ -3003,9 +3052,11 @@ module alg_reser
     if (output_reset) begin
       merge_valid <= 1'b0;
       merge_tail_write <= 1'b0;
+      merge_tail_keep <= 1'b0;
     end else if (advance) begin
       merge_valid <= pick_valid;
       merge_tail_write <= pick_tail_write;
+      merge_tail_keep <= pick_tail_keep;
     end
   end
 
