@@ -2523,17 +2523,20 @@ module alg_reser
   logic [7:0]   tail_read_addr;
   logic         tail_match;
 
-  // A trimmed beat in the merge stage is captured by the time the pass reaches the
-  // tail shift, so its slot already counts. The same holds for the second row of
-  // a read, which is captured in the cycle after tail_reading falls, so a splice
-  // pass can go as soon as the read has ended.
-  assign tail_match = (merge_tail_keep ? (merge_pass.tail_slot == steer_tail_in_slot)
-                                    : (tail_buf_valid && (tail_buf_slot == steer_tail_in_slot))) &&
-                      !select_tail_keep && !pick_tail_keep && !tail_reading;
+  // A trimmed beat in the pick stage is in the merge stage by the time the pass
+  // reaches the tail shift, which takes it from there, so its slot already
+  // counts. The second row of a read is captured in the cycle after
+  // tail_reading falls, so a splice pass can go as soon as the read has ended.
+  assign tail_match = (pick_tail_keep ? (pick_pass.tail_slot == steer_tail_in_slot) :
+                       merge_tail_keep ? (merge_pass.tail_slot == steer_tail_in_slot)
+                                       : (tail_buf_valid && (tail_buf_slot == steer_tail_in_slot))) &&
+                      !select_tail_keep && !tail_reading;
   // The slot compare for the steering decision is made a cycle early, on the
-  // values that the merge stage, the tail buffer and the segment will have.
-  // Only the busy flags of the tail are read in the cycle itself.
+  // values that the pick and merge stages, the tail buffer and the segment will
+  // have. Only the busy flags of the tail are read in the cycle itself.
   logic              slot_hit_late;
+  logic              pick_tail_next;
+  logic [SLOT_W-1:0] pick_slot_next;
   logic              merge_tail_next;
   logic [SLOT_W-1:0] merge_slot_next;
   logic              buf_valid_next;
@@ -2547,9 +2550,13 @@ module alg_reser
   assign merge_slot_next = advance ? pick_pass.tail_slot : merge_pass.tail_slot;
   assign buf_valid_next = tail_read_go || write_first_beat || tail_buf_valid;
   assign buf_slot_next = tail_read_go ? tail_go_slot : (write_first_beat ? merge_pass.tail_slot : tail_buf_slot);
-  assign hit_current = merge_tail_next ? (merge_slot_next == steer_tail_in_slot)
+  assign pick_tail_next = advance ? select_tail_keep : pick_tail_keep;
+  assign pick_slot_next = advance ? select_pass.tail_slot : pick_pass.tail_slot;
+  assign hit_current = pick_tail_next ? (pick_slot_next == steer_tail_in_slot) :
+                       merge_tail_next ? (merge_slot_next == steer_tail_in_slot)
                                        : (buf_valid_next && (buf_slot_next == steer_tail_in_slot));
-  assign hit_next = merge_tail_next ? (merge_slot_next == next_segment.tail_in_slot)
+  assign hit_next = pick_tail_next ? (pick_slot_next == next_segment.tail_in_slot) :
+                    merge_tail_next ? (merge_slot_next == next_segment.tail_in_slot)
                                     : (buf_valid_next && (buf_slot_next == next_segment.tail_in_slot));
 
   always_ff @(posedge clk) begin
@@ -2560,11 +2567,15 @@ module alg_reser
     end
   end
 
-  assign tail_loaded = slot_hit_late && !select_tail_keep && !pick_tail_keep && !tail_reading;
+  assign tail_loaded = slot_hit_late && !select_tail_keep && !tail_reading;
 
+  // Tail passes of two segments are never in neighbouring stages, because a
+  // segment's header pass comes between them, so the merge stage holds an
+  // earlier beat of the same tail or none.
   always_ff @(posedge clk) begin
     if (!output_reset) begin
       assert (tail_loaded == tail_match);
+      assert (!(pick_tail_keep && merge_tail_keep && (pick_pass.tail_slot != merge_pass.tail_slot)));
     end
   end
   assign tail_busy = steer_tail_mode || select_tail_write || pick_tail_write || merge_tail_write ||
@@ -2662,7 +2673,8 @@ module alg_reser
       end
     end
 
-    assign tail_buf[128*beat +: 128] = tail_q;
+    // The tail shift sees a beat in the merge stage ahead of its capture.
+    assign tail_buf[128*beat +: 128] = (merge_tail_keep && (merge_pass.tail_beat == 2'(beat))) ? merge_data : tail_q;
   end
 
   alg_sram_256x128 carry_tail0 (
