@@ -574,7 +574,8 @@ Pipeline
      - ``alg_reser``
      - Staging reads in 32-byte words into three staged words, a 32-byte
        window over them that can start in either half of a word, the splice
-       of up to two edits a beat, header patch, tail copy and splice, egress
+       of up to two edits a beat, header patch, tail copy and splice, a read
+       of the queued segment's tail while the segment ahead is steered, egress
        skid buffer. Staging is read every other cycle, so two words would
        leave no slack at 16 bytes a cycle once a shrinking edit needs 28 bytes
        past the pointer, and the third word covers that.

@@ -1322,12 +1322,6 @@ before its CR gets a binding request and is rewritten when the body is 17 or
 22 bytes long, or when the field ends at a space (the long ``m=`` line of
 flow 217).
 
-The carry run fails on the same RTL (run fn-h17-carry) and stands in
-signoff/pending. In its second back-to-back window, where every segment
-ends inside a 227 reply with a tail of 24 to 56 bytes, ingress is held for
-776 cycles of the 600 that the carry cost allows (one egress cycle a trim
-and four a take, 120 of each).
-
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets
 both context entries in the RTL and changes nothing in the model. The model does
@@ -1441,30 +1435,33 @@ bytes), so more than four fields can start in 64 bytes. The ftp run checks the
 result of such a segment but not its rate. The change field's 12-bit limit
 (which 16 fields of at most 12 bytes of growth cannot reach) is not exercised.
 
-Carries are not free at egress. Every trimmed segment costs the re-serializer
-one egress cycle (the tail copy), and every segment that takes a tail costs
-four (the tail read). Egress runs at the ingress rate and cannot make those
-cycles up, so sustained carries at line rate are an open item against the
-throughput requirement (specification, Context and carry). The dense run's
-window therefore carries only two tails. The carry run's window of sustained
-field traffic with carries allows that cost and no more, and it holds
-``in_ready`` low for 619 cycles against the 875 allowed (fn-reser13). The same
-traffic without carries holds no cycle on its own (a scratch copy of the
-case), but in the workload run's measured window it follows the mixed groups
-without a gap, and the backlog that their 24 carries leave holds ``in_ready``
-low for 10 cycles, so the rate is 15.991 bytes a cycle. That figure stands in
-signoff/pending.
+Carries are not free at egress. Egress runs at the ingress rate and cannot
+make up a cycle that the re-serializer spends on a tail copy or waits for a
+tail, so sustained carries hold ``in_ready`` (specification, Context and
+carry). The dense run's window therefore carries only two tails. The carry
+run has two back-to-back windows that allow the stated cost and no more. In
+the first, 30% of 550 segments end inside a PORT line, and ``in_ready`` is
+low for 159 cycles against the 875 allowed. In the second, every one of 120
+segments ends inside a 227 reply with a tail of 24 to 56 bytes, and
+``in_ready`` is low for 335 cycles against 600 (both fn-merge17). The
+workload run's measured window follows the mixed groups and their 24
+back-to-back carries without a gap, and it gives 16.000 bytes a cycle with
+no held cycle (fn-merge17).
 
-The stated cost holds for short tails only, and no bench run measures longer
-ones. A scratch window on the RTL of commit 41551ab, with 16 flows each
-sending 227 replies over two segments back to back behind 150-byte filler
-lines, held ``in_ready`` low for
-4.3 cycles a trim and take with 8-byte tails, and for 5.1, 6.0 and 6.9 with
-tails of 24, 40 and 56 bytes, against the five allowed. The same window with
-one byte of the reply in a third segment, which is trimmed again, cost 6.4,
-7.3, 8.1 and 9.0 more cycles for each such segment, against the five that
-its trim and take are allowed, because its tail copy holds the old tail as
-well (specification, Context and carry).
+The tail copy takes one pass for each 16 bytes of the tail or part of them, so
+a trim alone costs more than one cycle once its tail is longer than 16 bytes.
+The read of a taken tail is made while the segment ahead is steered, and it
+costs cycles only behind a segment that is too short to cover it, so in the
+windows above the takes pay for the longer copies. No bench window has trims
+without takes. Scratch windows on the RTL of commit b3c4985, of 550 segments
+on 16 flows with 100 to 200 letters a filler line, held ``in_ready`` low for
+1,264 cycles where every segment ends inside a 227 reply with a tail of 24 to
+56 bytes (550 trims and 518 takes allow 2,622), and for 36 cycles where 30%
+end inside a PORT line (713 allowed). A scratch window of 600 segments in
+which every 227 reply is cut in three, so that the middle segment is trimmed
+again and leaves with no payload, held it for 1,539 cycles, where 410 trims,
+390 takes and the old tails of the 200 segments trimmed again allow about
+2,270.
 
 SYNs without ACK sent back to back, each on a flow that holds a slot in both
 directions, freed only their own direction's slot on commit d822b8f, because
