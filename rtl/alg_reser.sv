@@ -2602,14 +2602,17 @@ module alg_reser
   assign tail_go_slot = head_read_go ? steer_tail_in_slot : queued_segment.tail_in_slot;
 
   // The claim holds from the read ahead until the queued segment starts, so
-  // every tail pass of the steering segment sees it.
+  // every tail pass of the steering segment sees it. A read ahead in the cycle
+  // in which the queued segment starts is that segment's own read, and it
+  // claims nothing, because the new steering segment's trimmed beats must
+  // reach the buffer for a successor that takes them.
   always_ff @(posedge clk) begin
     if (output_reset) begin
       tail_claim <= 1'b0;
-    end else if (ahead_read_go) begin
-      tail_claim <= 1'b1;
     end else if (next_load) begin
       tail_claim <= 1'b0;
+    end else if (ahead_read_go) begin
+      tail_claim <= 1'b1;
     end
   end
 
