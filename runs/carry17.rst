@@ -1,0 +1,111 @@
+Carry cost at egress (runs fn-base17 to fn-claim17, synth-claim17)
+=================================================================
+
+Cause
+-----
+
+Every held ingress cycle in the carry windows was a lost egress cycle. We
+counted the re-serializer's steering state in each cycle of the window with a
+scratch copy of the testbench (not committed). The scratch case had 550
+segments on 16 flows, each ending inside a 227 reply with a tail of 24 to 56
+bytes and 100 to 200 letters a filler line. On main (37f4091) it held
+``in_ready`` for 3,721 cycles, where 550 trims and 518 takes allow 2,622::
+
+    PROBE cycles 19803 held 3721 push 15756 | tailcopy 1475 body 15790 | wait tail 2474 | tail reads 491
+
+Of those cycles 1,475 were tail copy passes and 2,474 were passes waiting for
+a taken tail, about five for each of the 491 reads from the tail macros.
+A taken slot was read only once its segment was steering and once the
+trimmed beats of the segment ahead had left the merge stage, because those
+beats were captured in the one tail buffer. The splice pass then waited for
+the two row reads and their capture.
+
+The workload run lost two egress cycles in each of its 24 groups, one for the
+tail copy and one in which the splice pass of the back-to-back taker waited
+while the last trimmed beat was in the pick stage. The backlog of those 48
+cycles reached ``in_ready`` for 10 cycles, hence 15.991 bytes a cycle.
+
+Change
+------
+
+* Commit 52284a6 reads the queued segment's slot while the steering segment
+  moves through its payload, once that segment no longer needs the buffer
+  (prepass done, no tail piece in the edit queue, no joined tail) and no tail
+  write is in flight. The buffer is then claimed, and the steering segment's
+  trimmed beats go to the macros only. A slot that the steering segment will
+  write is not read ahead.
+* Commit b3c4985 lets the tail shift take a beat in the merge stage ahead of
+  its capture, and counts a trimmed beat in the pick stage in the slot match.
+* Commit 511eb14 mends a fault of 52284a6. A read ahead in the cycle in which
+  the queued segment starts set the claim for the new steering segment, whose
+  trimmed beats then missed the buffer, and a successor of its flow and
+  direction spliced the slot's old content::
+
+      ERROR at 5589.144 ns (cycle 6287): segment 272 (record 272, flow 1009) beat 1:
+        got 2c3134322c303145203732320000450b, expected 2c3134322c30312054524f500000450b
+
+  The bench passed on 52284a6 and b3c4985 (fn-ahead17, fn-bypass17). Only a
+  scratch random carry case found it, in 3 of 16 seeds.
+
+Commit 460bb9f merges the carry-cost window of h17-bench, which held
+``in_ready`` for 776 cycles against 600 on 3c66077.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - main (37f4091)
+     - 511eb14 with the merged cases
+   * - Workload bytes_per_cycle, max_latency_cycles
+     - 15.991, 13 (fn-base17)
+     - 16.000, 13 (fn-claim17)
+   * - Carry window, 30% PORT carries (held, allowed)
+     - 619 of 875 (fn-base17)
+     - 159 of 875 (fn-claim17)
+   * - Carry window, every segment in a 227 reply (held, allowed)
+     - 776 of 600 on 3c66077 (fn-h17-carry)
+     - 335 of 600 (fn-claim17)
+   * - Scratch, 227 tails of 24 to 56 bytes (held, allowed)
+     - 3,721 of 2,622
+     - 1,264 of 2,622
+   * - Scratch, 30% PORT carries (held, allowed)
+     - 381 of 713
+     - 36 of 713
+   * - Scratch, middle segment trimmed again (held, about allowed)
+     - 2,504 of 2,270
+     - 1,539 of 2,270
+   * - Cells without buffers and ties
+     - 144,097 (synth-fit15c)
+     - 145,216 (synth-claim17; 145,635 on b3c4985, synth-bypass17)
+
+Bench (``signoff run --only design,bench``): on main and on b3c4985 every run
+passes but seqmap (fn-base17, fn-bypass17). With the merged cases (fn-merge17,
+fn-claim17) the sip run fails too, on the SIP cases of the merged branch and
+under its own pending row, and the carry run passes, so its pending row and
+the ``bench_bytes_per_cycle`` row go. The goals check passes
+``bench_bytes_per_cycle`` without its row (fn-goals17, fn-claim17). The 16
+scratch random carry seeds and the scratch cases above pass on 511eb14.
+
+Timing without wires (``make unit-paths`` on synth-claim17, slow corner, bound
++150 ps): the re-serializer's worst path is +111.3 ps (``steer_half`` to
+``word_after_read``, 18 levels). The only new logic under the bound is the
+slot match (``edit_mem`` to ``slot_hit_late``, +145.0 ps, 20 levels). The
+design's worst is the scanner's +80.5 ps, which the change does not touch.
+
+Open and not checked
+--------------------
+
+A trim costs one egress cycle for each 16 bytes of its tail or part of them
+(its copy passes), not one, so a trim whose tail is longer than 16 bytes costs
+more than the specification states when no take pays for it. The windows stay
+within the stated total because the takes now cost almost nothing. No bench
+window has trims without takes.
+
+No bench case catches the fault of 52284a6. Random carry mixes added to the
+carry run with seven seeds did not meet its timing, so none was committed.
+
+Not run: mutants, coverage, gatesim, equivalence, placement and every later
+stage. The README's bench and size rows still give the figures of fn-fit15c.
