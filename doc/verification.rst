@@ -1443,17 +1443,17 @@ run has two back-to-back windows that allow the stated cost and no more. In
 the first, 30% of 550 segments end inside a PORT line, and ``in_ready`` is
 low for 159 cycles against the 875 allowed. In the second, every one of 120
 segments ends inside a 227 reply with a tail of 24 to 56 bytes, and
-``in_ready`` is low for 335 cycles against 600 (both fn-merge17). The
+``in_ready`` is low for 335 cycles against 600 (both fn-claim17). The
 workload run's measured window follows the mixed groups and their 24
 back-to-back carries without a gap, and it gives 16.000 bytes a cycle with
-no held cycle (fn-merge17).
+no held cycle (fn-claim17).
 
 The tail copy takes one pass for each 16 bytes of the tail or part of them, so
 a trim alone costs more than one cycle once its tail is longer than 16 bytes.
 The read of a taken tail is made while the segment ahead is steered, and it
 costs cycles only behind a segment that is too short to cover it, so in the
 windows above the takes pay for the longer copies. No bench window has trims
-without takes. Scratch windows on the RTL of commit b3c4985, of 550 segments
+without takes. Scratch windows on the RTL of commit 511eb14, of 550 segments
 on 16 flows with 100 to 200 letters a filler line, held ``in_ready`` low for
 1,264 cycles where every segment ends inside a 227 reply with a tail of 24 to
 56 bytes (550 trims and 518 takes allow 2,622), and for 36 cycles where 30%

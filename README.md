@@ -46,7 +46,7 @@ need. Eleven of the twelve bench runs pass (fn-fit15c). The seqmap run fails
 on retransmissions after an edit, whose planned flow entry with two
 boundaries a direction is written into the specification but not built. The
 workload run gives 16.000 bytes a cycle and a latency of 13 cycles
-(fn-merge17, 460bb9f).
+(fn-claim17, 511eb14).
 `.ci/run` of 9d66f48 passed from a clean clone in 1,844 s on a machine
 shared with the layout run (6 passed, 0 failed), with the coverage and
 mutant items open because seqmap fails. Later commits change only the
@@ -224,7 +224,7 @@ Open (each with its figure in signoff/pending or below):
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
 | Global route | no overflow | overflow 0 after 31 extra iterations, 42.2% of the derated resources, 2,739,371 um of wire; before repair setup -645.2 ps and hold -368.2 ps at SS (FAIL), and the repair was still running when stopped. On the RTL of 0cfccbd: overflow 0 at 32.1%, setup -7.0 ps after repair (route-round12) | route-phys15 (3db978f); route-round12 |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
-| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's two windows of sustained carries hold `in_ready` low for 159 cycles against the 875 that the stated cost allows and for 335 against 600 (every segment ending inside a 227 reply) | fn-merge17 (460bb9f) |
+| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's two windows of sustained carries hold `in_ready` low for 159 cycles against the 875 that the stated cost allows and for 335 against 600 (every segment ending inside a 227 reply) | fn-claim17 (511eb14) |
 | Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | fn-fit15c (8fa32ee) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 144,097 cells without buffers and ties, at P = 2, with the carry and SIP mends and field text as codes | sign-off size check (synth-fit15c, 8fa32ee) |
 | Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 49 s together | fn-fit15c (8fa32ee) |
