@@ -1448,20 +1448,24 @@ workload run's measured window follows the mixed groups and their 24
 back-to-back carries without a gap, and it gives 16.000 bytes a cycle with
 no held cycle (fn-claim17).
 
-The tail copy takes one pass for each 16 bytes of the tail or part of them, so
-a trim alone costs more than one cycle once its tail is longer than 16 bytes.
-The read of a taken tail is made while the segment ahead is steered, and it
-costs cycles only behind a segment that is too short to cover it, so in the
-windows above the takes pay for the longer copies. No bench window has trims
-without takes. Scratch windows on the RTL of commit 511eb14, of 550 segments
-on 16 flows with 100 to 200 letters a filler line, held ``in_ready`` low for
-1,264 cycles where every segment ends inside a 227 reply with a tail of 24 to
-56 bytes (550 trims and 518 takes allow 2,622), and for 36 cycles where 30%
-end inside a PORT line (713 allowed). A scratch window of 600 segments in
-which every 227 reply is cut in three, so that the middle segment is trimmed
-again and leaves with no payload, held it for 1,539 cycles, where 410 trims,
-390 takes and the old tails of the 200 segments trimmed again allow about
-2,270.
+The tail copy takes one pass for each 16 bytes of the tail or part of them.
+Those passes take the egress cycles of the bytes that the trimmed segment no
+longer sends, so a trim costs at most one cycle, whatever its tail, and the
+take then sends the tail's bytes. The read of a taken tail is made while the
+segment ahead is steered, and it costs cycles only behind a segment that is
+too short to cover it. No bench window has trims without takes. Scratch
+windows of 120 trims without a take, on the RTL of commit 511eb14, held
+``in_ready`` for no cycle with tails of up to 64 bytes in segments of 60 to
+570 bytes, and for at most 70 cycles of the 120 allowed where each segment's
+whole payload was its tail, and longer tails held it no longer. Scratch
+windows on the RTL of commit 511eb14, of 550 segments on 16 flows with 100 to
+200 letters a filler line, held ``in_ready`` low for 1,264 cycles where every
+segment ends inside a 227 reply with a tail of 24 to 56 bytes (550 trims and
+518 takes allow 2,622), and for 36 cycles where 30% end inside a PORT line
+(713 allowed). A scratch window of 600 segments in which every 227 reply is
+cut in three, so that the middle segment is trimmed again and leaves with no
+payload, held it for 1,539 cycles, where 410 trims, 390 takes and the old
+tails of the 200 segments trimmed again allow about 2,270.
 
 SYNs without ACK sent back to back, each on a flow that holds a slot in both
 directions, freed only their own direction's slot on commit d822b8f, because

@@ -98,14 +98,78 @@ design's worst is the scanner's +80.5 ps, which the change does not touch.
 Open and not checked
 --------------------
 
-A trim costs one egress cycle for each 16 bytes of its tail or part of them
-(its copy passes), not one, so a trim whose tail is longer than 16 bytes costs
-more than the specification states when no take pays for it. The windows stay
-within the stated total because the takes now cost almost nothing. No bench
-window has trims without takes.
-
 No bench case catches the fault of 52284a6. Random carry mixes added to the
 carry run with seven seeds did not meet its timing, so none was committed.
 
 Not run: mutants, coverage, gatesim, equivalence, placement and every later
 stage. The README's bench and size rows still give the figures of fn-fit15c.
+
+Trims without takes (scratch probe-trim17, fn-trim17a)
+------------------------------------------------------
+
+The record above counted a trim's copy passes, one for each 16 bytes of its
+tail or part of them, as its cost, so a trim with a tail of more than 16 bytes
+looked dearer than the specification's one cycle when no take paid for it. We
+built a scratch copy of the testbench (not committed) that sends
+back-to-back windows of 120 trims each, every segment on its own flow and
+direction so that nothing takes a tail inside the window, and counts the
+steering passes. On 511eb14's RTL none of these windows held ``in_ready``,
+whatever the tail::
+
+    PROBE cycles 3575 held 0 out 3039 | body 3038 tail 464 trims 116 idle 62 wait 11
+
+That window had tails of 49 to 64 bytes and 464 copy passes. The copy passes
+take the egress cycles of the bytes that the trimmed segment no longer sends,
+so a trim costs only the part of the copy's last pass that the shorter output
+does not free, which is at most one cycle. The take then sends the tail's
+bytes, up to four beats, which is the specification's cost of a take. No RTL
+change is needed, and none was made.
+
+The one-cycle rounding shows where a segment's whole payload is the tail. A
+segment with a 40-byte header and a tail of 1 to 8 bytes past a multiple of 16
+takes one cycle more at egress than at ingress, and one of 9 to 16 bytes past
+it takes none. Those windows held ``in_ready`` for 32 to 70 cycles against
+120, and longer tails held it no longer. The same windows with complete filler
+lines in place of the cut replies held it for none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scratch window, 120 trims and no take (held, allowed)
+     - Tails 1 to 16
+     - 17 to 32
+     - 33 to 48
+     - 49 to 64
+     - 1 to 64
+   * - Payload of 60 to 570 bytes, four seeds
+     - 0 of 120
+     - 0 of 120
+     - 0 of 120
+     - 0 of 120
+     - 0 of 120
+   * - Payload of 1 to 60 bytes and the tail, one seed
+     - 0 of 120
+     - 0 of 120
+     - 0 of 120
+     - 0 of 120
+     - 0 of 120
+   * - Payload that is only the tail, three seeds
+     - 61 to 70 of 120
+     - 56 to 61 of 120
+     - 46 to 60 of 120
+     - 32 to 43 of 120
+     - 43 to 63 of 120
+
+A short segment sent right behind a trim with a tail of 8, 16, 17, 32, 33, 48,
+49 or 64 bytes left within 13 cycles, so the copy passes overlap its own
+finalize. A scratch random carry mix (one to 40 flows, tails of 1 to 64 bytes,
+a quarter of the takes trimmed again, some tails dropped for a lost segment,
+a back-to-back window of 400 segments and then 300 with egress stalls and
+binding latencies of up to 30 cycles) passed the model's check in all 16
+seeds, and its windows held ``in_ready`` for 699 to 999 cycles against 1,153
+to 1,406 allowed.
+
+The bench run fn-trim17a on 86430b0 gives the figures of fn-claim17. Every run
+passes but seqmap and sip, which fail on their known faults under their own
+pending rows. Synthesis and the unit paths were not run again, because the
+RTL did not change.
