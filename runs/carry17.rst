@@ -169,6 +169,37 @@ binding latencies of up to 30 cycles) passed the model's check in all 16
 seeds, and its windows held ``in_ready`` for 699 to 999 cycles against 1,153
 to 1,406 allowed.
 
+A second scratch mix of 16 seeds with short segments (payloads of 0 to 80
+bytes and two fifths of the takes trimmed again) passed in 15 seeds, and its
+windows held ``in_ready`` for 942 to 1,164 cycles against 1,118 to 1,410. In
+seed 8 one 227 field was found and counted in ``FIELDS_UNCHANGED``, and it got
+no binding request and no pinhole::
+
+    ERROR at 8337.043 ns (cycle 9378): pinhole 440 to 440 missing: the first is flow 600 kind 2 addr 0a58b8f4 port 54333
+    ERROR at 11446.765 ns (cycle 12876): 1 binding requests never sent: flow 600 dir 0 kind 2 addr 0a58b8f4 port 54333
+
+The output bytes matched, because the scratch NAT answers with the address and
+port that it was asked. We cut the case down to five segments, and it fails
+with idle time between them too:
+
+#. flow 600, ``NOOP`` CR LF ``227 Entering Passive Mode (10,88,184,244,212,61``,
+   trimmed inside the field,
+#. flow 600, ``)``, trimmed again with the field done,
+#. flow 605, ``PORT 10,89,239,133,144,48`` CR, trimmed with its field done and
+   its CR seen,
+#. flow 600, ``.`` CR, trimmed again with its CR seen,
+#. flow 600, LF and a PORT line, which takes the tail.
+
+It fails in the same way with the field's ``)`` in the first segment and the
+dot and the CR in two more, the other flow's trim coming before the CR. It
+passes when the other flow's tail does not end in CR, when flow 600's last
+piece does not end in CR, or when ``).`` CR comes in one segment ahead of the
+other flow's trim. So a segment trimmed again whose piece ends in CR, behind
+another flow's trim whose tail ends in CR after a done field, loses its done
+field. The fault is on the scanner's side of
+the carry, not in the re-serializer, and it is not mended here. No bench case
+has it.
+
 The bench run fn-trim17a on 86430b0 gives the figures of fn-claim17. Every run
 passes but seqmap and sip, which fail on their known faults under their own
 pending rows. Synthesis and the unit paths were not run again, because the
