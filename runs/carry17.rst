@@ -200,7 +200,7 @@ field. The fault is on the scanner's side of
 the carry, not in the re-serializer, and it is not mended here. No bench case
 has it.
 
-The bench run fn-trim17a on 86430b0 gives the figures of fn-claim17. Every run
-passes but seqmap and sip, which fail on their known faults under their own
-pending rows. Synthesis and the unit paths were not run again, because the
-RTL did not change.
+The bench runs fn-trim17a on 86430b0 and fn-trim17b on 7ab9a61 give the
+figures of fn-claim17. Every run passes but seqmap and sip, which fail on
+their known faults under their own pending rows. Synthesis and the unit paths
+were not run again, because the RTL did not change.
