@@ -318,7 +318,13 @@ Runs
        first beat while their flow holds a ``PORT 1,2`` tail, at sequence
        number 77 or at the tail's end and cut by another flow or by the flow's
        own next segment, which takes the tail, and one followed by a resend
-       from the line's start, which drops the slot and starts at a line start
+       from the line's start, which drops the slot and starts at a line start.
+       The run ends with 600 random segments of flows 64 to 67 in both
+       directions, back to back (seed 3). Each holds up to three field or
+       filler lines, 60% end inside a field line of any FTP kind, and the
+       next segment of that flow and direction completes the line or, in 15%
+       of them, only part of it, so that it is trimmed again. Three in ten
+       bindings change the text's width
      - Context and carry; design review cases of the lost tail, the shared
        context row and the carry that never ends
    * - ``test=seqmap``

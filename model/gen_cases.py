@@ -593,6 +593,57 @@ def sustained_fields(case, rng, flows, shortest, longest, carry_share, count=550
         case.send(connections[flow].segment(direction, rest + b"NOOP\r\n"))
 
 
+def random_field_line(case, rng, flow, direction, tag):
+    """One FTP field line of a random kind, whose binding keeps the text's width or changes it."""
+    kind = rng.choice((PORT, PORT, EPRT, PASV, EPSV))
+    address = ip("10.%d.%d.%d" % (tag, rng.randint(0, 255), rng.randint(1, 254)))
+    port = rng.randint(1024, 65535)
+    line = {PORT: port_line, EPRT: eprt_line, PASV: pasv_line}.get(kind)
+    line = line(address, port) if line else epsv_line(port)
+    key_address = 0 if kind == EPSV else address
+    if rng.random() < 0.7:
+        case.nat.offer((flow, direction, kind, key_address, port), address=key_address, port=port,
+                       latency=rng.randint(1, 12))
+    else:
+        new_address = ip("%d.%d.%d.%d" % tuple(rng.randint(1, 254) for _ in range(4)))
+        case.nat.offer((flow, direction, kind, key_address, port), address=0 if kind == EPSV else new_address,
+                       port=rng.randint(1, 65535), latency=rng.randint(1, 12))
+    return line
+
+
+def random_carries(case, rng, flows, count, carry_share, part_share, longest):
+    """Back-to-back FTP segments of a few flows in both directions, most of them ending inside a field line."""
+    # The flow's next segment of that direction completes the line, or with part_share only part of it, so
+    # that it is trimmed again.
+    tag = 200
+    connections = {flow: Connection(flow) for flow in flows}
+    rests = {}
+    for index in range(count):
+        flow = rng.choice(flows)
+        direction = rng.randint(0, 1)
+        payload = rests.pop((flow, direction), b"")
+        if len(payload) > 1 and rng.random() < part_share:
+            split = rng.randint(1, len(payload) - 1)
+            rests[(flow, direction)] = payload[split:]
+            payload = payload[:split]
+        else:
+            for line in range(rng.randint(0, 3)):
+                if rng.random() < 0.5:
+                    payload += random_field_line(case, rng, flow, direction, tag)
+                else:
+                    payload += filler(rng.randint(2, longest), rng)
+            if rng.random() < carry_share:
+                line = random_field_line(case, rng, flow, direction, tag)
+                split = rng.randint(1, len(line) - 1)
+                payload += line[:split]
+                rests[(flow, direction)] = line[split:]
+        if not payload:
+            payload = filler(rng.randint(8, longest), rng)
+        case.send(connections[flow].segment(direction, payload))
+    for (flow, direction), rest in sorted(rests.items()):
+        case.send(connections[flow].segment(direction, rest + b"NOOP\r\n"))
+
+
 def run_ftp():
     case = Case("ftp", latency=12)
     rng = random.Random(202)
@@ -1166,7 +1217,7 @@ def malformed_length_cases(case, rng):
     sip_counters(case)
 
 
-def run_carry():
+def run_carry(mix_seed=3):
     case = Case("carry", latency=10)
     rng = random.Random(404)
     prologue(case)
@@ -1452,6 +1503,10 @@ def run_carry():
     tails_trimmed_again(case)
     control_payload_starts(case)
     cut_segments_keep_slots(case)
+
+    # random carries of four flows, back to back
+    random_carries(case, random.Random(mix_seed), range(64, 68), 600, 0.6, 0.15, 150)
+    case.regs()
     return case
 
 
