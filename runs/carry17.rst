@@ -204,3 +204,8 @@ The bench runs fn-trim17a on 86430b0 and fn-trim17b on 7ab9a61 give the
 figures of fn-claim17. Every run passes but seqmap and sip, which fail on
 their known faults under their own pending rows. Synthesis and the unit paths
 were not run again, because the RTL did not change.
+
+Commit 4642720 merges the random carry mix of h17-bench2 (bbea70c) into the
+carry run, which passes with it (fn-trim17c). That branch had no trim-only
+window yet. Every other run gives what it gave on fn-trim17a, and the runs
+take 54 s in all, over the bench's 40 s.
