@@ -324,7 +324,11 @@ Runs
        filler lines, 60% end inside a field line of any FTP kind, and the
        next segment of that flow and direction completes the line or, in 15%
        of them, only part of it, so that it is trimmed again. Three in ten
-       bindings change the text's width
+       bindings change the text's width. A last back-to-back window sends one
+       segment for each direction of flows 72 to 103, each ending inside a
+       PORT line or a 227 reply with a tail of 17 to 64 bytes, so the window
+       has 64 trims and no take and allows 64 held cycles. The segments that
+       take these tails follow once the window has drained
      - Context and carry; design review cases of the lost tail, the shared
        context row and the carry that never ends
    * - ``test=seqmap``

@@ -1507,7 +1507,54 @@ def run_carry(mix_seed=3):
     # random carries of four flows, back to back
     random_carries(case, random.Random(mix_seed), range(64, 68), 600, 0.6, 0.15, 150)
     case.regs()
+
+    # Segments of 32 flows in both directions that are trimmed, in a back-to-back window in which a trim
+    # may cost one ingress cycle, and their successors after it
+    trims_without_takes(case, random.Random(114), range(72, 104))
+    case.regs()
     return case
+
+
+def trims_without_takes(case, rng, flows):
+    """Back-to-back segments that each leave a PORT or 227 tail of 17 to 64 bytes, taken only after the window."""
+    # Each flow and direction sends one segment in the window, so no segment of it takes a tail. The 227
+    # replies get more text ahead of the field where the tail needs a longer line.
+    keys = [(flow, direction) for flow in flows for direction in (0, 1)]
+    rng.shuffle(keys)
+    connections = {flow: Connection(flow) for flow in flows}
+    rests = {}
+    trims, takes = case.engine.trims, case.engine.takes
+    window = len(case.stim)
+    case.rate(True)
+    for index, (flow, direction) in enumerate(keys):
+        tail = 17 + index % 48
+        target = rng.randint(60, 570)
+        payload = b""
+        while len(payload) < target:
+            address = ip("10.%d.%d.%d" % (flow & 255, rng.randint(0, 255), rng.randint(1, 254)))
+            port = rng.randint(1024, 65535)
+            case.nat.offer((flow, direction, PORT, address, port), address=address, port=port, latency=1)
+            letters = bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(rng.randint(100, 200)))
+            payload += port_line(address, port) + b"NOOP " + letters + b"\r\n"
+        address = ip("10.%d.%d.%d" % (flow & 255, rng.randint(0, 255), rng.randint(1, 254)))
+        port = rng.randint(1024, 65535)
+        line = port_line(address, port)
+        if tail < len(line) and rng.random() < 0.5:
+            kind = PORT
+        else:
+            kind = PASV
+            line = pasv_line(address, port)
+            if tail >= len(line):
+                line = line.replace(b"Mode (", b"Mode " + b"x" * (tail + 1 - len(line)) + b" (")
+        case.nat.offer((flow, direction, kind, address, port), address=address, port=port, latency=1)
+        case.send(connections[flow].segment(direction, payload + line[:tail]))
+        rests[(flow, direction)] = line[tail:]
+    assert case.engine.trims - trims == len(keys) and case.engine.takes == takes
+    case.stim[window] |= (case.engine.trims - trims) << 1
+    case.rate(False)
+    case.drain()
+    for (flow, direction), rest in sorted(rests.items()):
+        case.send(connections[flow].segment(direction, rest + b"NOOP\r\n"))
 
 
 def tails_behind_empty_segments(case):
