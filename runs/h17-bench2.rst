@@ -1,0 +1,96 @@
+Random carry mix and a window of trims without takes (runs fn-base2, fn-bench2)
+===============================================================================
+
+We added two groups to the end of the carry run, written from the
+specification's Context and carry and Latency and throughput sections. Both
+runs are ``signoff run signoff/eslate_alg.toml --only design,bench``: fn-base2
+on main (86430b0) and fn-bench2 on commit 87e3bb9 (main's RTL with both
+groups). The bench allows twelve runs at most, so the mix is part of the carry
+run and not a run of its own.
+
+Random carry mix
+----------------
+
+600 back-to-back FTP segments of flows 64 to 67 in both directions
+(``random_carries``, seed 3). Each holds up to three field or filler lines,
+60% end inside a field line of any FTP kind, 15% of the successors complete
+only part of the line and are trimmed again, and three bindings in ten change
+the text's width. We ran the carry run with scratch copies of the case against
+the testbench built on the RTL of b3c4985 (``rtl/`` checked out into a scratch
+folder) and on main's. On b3c4985 the mix fails in seeds 3 and 11 of the
+first twelve. Seed 3 fails twice, in the fault that 511eb14 mends::
+
+    ERROR at 38727.508 ns (cycle 43563): segment 1960 (record 1960, flow 66) beat 1:
+      got 2c3030322c30312054524f500000c4b2, expected 676e697265746e45203732320000c4b2
+    ERROR at 43522.774 ns (cycle 48957): segment 2502 (record 2502, flow 66) beat 1:
+      got 2c3030322c30312054524f320000cbec, expected 2c3030322c30312054524f500000cbec
+
+The first splices ``PORT`` text in place of ``227 Entering``, and the
+second does the reverse. The rest of the carry run passes on b3c4985. A
+standalone scratch copy of the mix (300 segments) failed on b3c4985 in 8
+of 40 seeds, so the mix only shows the fault when the timing is right, and a
+later RTL change that moves the timing can hide it.
+
+Trims without takes
+-------------------
+
+A back-to-back window holds one segment for each direction of flows 72 to
+103, each ending inside a PORT line or a 227 reply with a tail of 17 to 64
+bytes (every length, with 227 text padded ahead of the field for the longest
+tails). There are 64 trims and no take, so the window allows 64 held cycles.
+The successors come once the window has drained. On main::
+
+    back-to-back window: 1878 beats accepted, 0 cycles held, 64 allowed
+
+The window cannot see a small cost, because staging absorbs several hundred
+cycles of egress backlog before ingress is held. We compared the end cycle of
+two standalone scratch cases (not committed), one with the window's segments
+trimmed and one with the tail replaced by a filler line of the same length.
+The trimmed case ended 22 cycles later for 64 trims and 57 cycles later for
+128, about 0.35 to 0.45 egress cycles a trim, while each trimmed segment also
+sends 17 to 64 fewer bytes. The stated cost of one cycle a trim therefore
+holds on this traffic, and no pending row is needed.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - main, cases of 86430b0 (fn-base2)
+     - main, cases of 87e3bb9 (fn-bench2)
+     - b3c4985, cases of 87e3bb9 (scratch)
+   * - carry run
+     - pass, 1,925 segments, 43,230 cycles
+     - pass, 2,658 segments, 52,803 cycles
+     - fail, 4 errors (segments 1960 and 2502)
+   * - window of trims without takes (held, allowed)
+     - none
+     - 0 of 64
+     - 0 of 64
+   * - bench seconds (all runs)
+     - 50
+     - 56
+     -
+
+Both sign-off runs fail sip and seqmap only, each under its own pending row.
+
+Open and not checked
+--------------------
+
+Seed 12 of the same mix fails on main, and so do seeds 1, 7 and 11 with 15%
+replaced by 25%. In seed 12 a 229 reply on flow 64 is carried through four
+segments: the field ends in the second (``962|)``), the third is only the
+CR, and the fourth starts with the LF and is trimmed again inside a new 227
+reply. The reference model rewrites the field, while the RTL sends no binding
+request and counts it in ``FIELDS_UNCHANGED``::
+
+    ERROR at 38862.636 ns (cycle 43715): pinhole 2128 to 2128 missing: the first is flow 64 kind 3 addr 00000000 port 15962
+
+The same four segments sent one at a time, or back to back on a flow of their
+own, pass, so the fault depends on timing that we did not narrow down. No
+bench case holds it, and we have not found its cause.
+
+Not run: mutants, coverage, gatesim and every later stage. The README's bench
+row still gives the figures of fn-fit15c.
