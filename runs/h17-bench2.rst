@@ -79,8 +79,9 @@ Both sign-off runs fail sip and seqmap only, each under its own pending row.
 Open and not checked
 --------------------
 
-Seed 12 of the same mix fails on main, and so do seeds 1, 7 and 11 with 15%
-replaced by 25%. In seed 12 a 229 reply on flow 64 is carried through four
+Seed 12 of the same mix fails on main, and so do seeds 1, 7 and 11 of a
+standalone scratch mix of 600 segments with 80% carries, 25% partial
+successors and filler lines of at most 80 bytes. In seed 12 a 229 reply on flow 64 is carried through four
 segments: the field ends in the second (``962|)``), the third is only the
 CR, and the fourth starts with the LF and is trimmed again inside a new 227
 reply. The reference model rewrites the field, while the RTL sends no binding
