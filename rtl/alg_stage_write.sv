@@ -52,7 +52,6 @@ module alg_stage_write (
   logic         form;
   logic         form_high;
   logic         form_pair;
-  logic         form_os;
   logic         flush;
   logic         seg_end;
   logic [255:0] form_data;
@@ -65,15 +64,12 @@ module alg_stage_write (
     form = 1'b0;
     form_high = 1'b0;
     form_pair = 1'b0;
-    form_os = 1'b0;
     if (b_valid & ~b_abort & ~b_new_word) begin
       form = 1'b1;
       form_high = 1'b1;
       form_pair = half_valid;
-      form_os = (half_valid & half_os) | os_end_form;
     end else if (flush) begin
       form = 1'b1;
-      form_os = half_os;
     end
   end
 
@@ -118,7 +114,6 @@ module alg_stage_write (
   logic [11:0] seg_words;
   logic [11:0] next_words;
   logic [15:0] end_bytes;
-  logic        os_end_now;
 
   assign os_end_form = seg_end & (oversize | b_beyond);
 
@@ -169,10 +164,7 @@ module alg_stage_write (
   logic         load_queue;
   logic         load_form;
   logic         load_out;
-  logic         os_end_loose;
 
-  // An oversize end on an abort with no beat held writes nothing of its own.
-  assign os_end_loose = os_end_form & b_abort & ~half_valid;
   assign load_queue = ~write_slot & queue_valid;
   assign load_form = ~write_slot & ~queue_valid & form;
   assign load_out = load_queue | load_form;
@@ -183,10 +175,8 @@ module alg_stage_write (
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
-      out_os_end <= 1'b0;
     end else begin
       out_valid <= load_out;
-      out_os_end <= load_queue ? (queue_os_end | os_end_loose) : (load_form & form_os);
     end
   end
 
@@ -207,19 +197,14 @@ module alg_stage_write (
     end
   end
 
-  // An oversize end that forms no word goes with the word still queued, or
-  // is reported at once when there is none.
-  logic os_end_late;
   logic queue_in;
 
   assign queue_in = form & ~load_form;
-  assign os_end_late = os_end_loose & queue_valid & ~load_queue;
 
   // A low-only word keeps its address, because its high half follows.
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_valid <= 1'b0;
-      queue_os_end <= 1'b0;
       form_ptr <= 8'd0;
     end else begin
       if (form_high) begin
@@ -227,12 +212,8 @@ module alg_stage_write (
       end
       if (queue_in) begin
         queue_valid <= 1'b1;
-        queue_os_end <= form_os;
       end else if (load_queue) begin
         queue_valid <= 1'b0;
-        queue_os_end <= 1'b0;
-      end else if (os_end_late) begin
-        queue_os_end <= 1'b1;
       end
     end
   end
@@ -278,18 +259,72 @@ module alg_stage_write (
   // beat count
   // A write starts at the beat that wr_ptr counts to, so the staging macros
   // take the low half only when that count is even.
-  assign os_end_now = (out_valid & out_os_end) | (os_end_loose & ~queue_valid);
-
   always_ff @(posedge clk) begin
     if (reset) begin
       wr_ptr <= 9'd0;
-      os_end_valid <= 1'b0;
-    end else begin
-      if (wr_valid) begin
-        wr_ptr <= wr_ptr + (out_pair ? 9'd2 : 9'd1);
-      end
-      os_end_valid <= os_end_now;
+    end else if (wr_valid) begin
+      wr_ptr <= wr_ptr + (out_pair ? 9'd2 : 9'd1);
     end
+  end
+
+  // oversize end flags
+  // An oversize end goes with the word that it forms, or with the word still
+  // queued. An abort with no beat held forms no word, and its end is then
+  // reported at once when nothing is queued.
+  // b_valid carries the ingress's pass decision, which reaches here from
+  // across the block late in the cycle. The next flags are therefore formed
+  // for a beat and for no beat, each kept as a net so that synthesis does not
+  // fold b_valid back into them, and b_valid picks between the two last.
+  typedef struct packed {
+    logic queued;
+    logic out;
+    logic report;
+  } os_flags_t;
+
+  function automatic os_flags_t os_flags_of(input logic valid);
+    logic      high;
+    logic      flush_now;
+    logic      form_now;
+    logic      end_now;
+    logic      os_now;
+    logic      loose_now;
+    os_flags_t flags;
+    high = valid & ~b_abort & ~b_new_word;
+    flush_now = ~valid & half_valid & half_end;
+    form_now = high | flush_now;
+    end_now = valid & (b_eop | b_abort) & (oversize | b_beyond);
+    if (high) begin
+      os_now = (half_valid & half_os) | end_now;
+    end else begin
+      os_now = flush_now & half_os;
+    end
+    loose_now = end_now & b_abort & ~half_valid;
+    if (form_now & (write_slot | queue_valid)) begin
+      flags.queued = os_now;
+    end else if (load_queue) begin
+      flags.queued = 1'b0;
+    end else begin
+      flags.queued = queue_os_end | (loose_now & queue_valid);
+    end
+    if (load_queue) begin
+      flags.out = queue_os_end | loose_now;
+    end else begin
+      flags.out = ~write_slot & ~queue_valid & form_now & os_now;
+    end
+    flags.report = (out_valid & out_os_end) | (loose_now & ~queue_valid);
+    return reset ? '0 : flags;
+  endfunction
+
+  (* keep *) os_flags_t os_beat;
+  (* keep *) os_flags_t os_idle;
+
+  always_comb begin
+    os_beat = os_flags_of(1'b1);
+    os_idle = os_flags_of(1'b0);
+  end
+
+  always_ff @(posedge clk) begin
+    {queue_os_end, out_os_end, os_end_valid} <= b_valid ? os_beat : os_idle;
   end
 
   always_ff @(posedge clk) begin
