@@ -1810,14 +1810,33 @@ module alg_scan
   // both engines, and the open engine only picks.
   logic [12:0] engine_e [2];
   logic [12:0] engine_o [2];
-  logic        open_plain;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       engine_e[e] = c_en_before - eng_nsum[e][25:13];
       engine_o[e] = c_on_before - eng_nsum[e][12:0];
     end
-    open_plain = resume_x | eng_resumed[open_x];
+  end
+
+  // Whether such a field's sums leave out the engine's start sums picks
+  // every sum bit, and synthesis moves the pick ahead of the adders. It is
+  // therefore registered from the next resume flag, open engine and engine
+  // flags, as open_copy is, and not read through the engine registers.
+  logic open_plain;
+  logic eng_resumed_n [2];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      eng_resumed_n[e] = (d_go & eng_start_now[e]) ? new_resumed[e] : eng_resumed[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_plain <= eng_resumed_n[0];
+    end else begin
+      open_plain <= resume_n | eng_resumed_n[resume_n ? eng_next_n : eng_last_n];
+    end
   end
 
   // flags of a field length: above 0, 0, at most 5
@@ -3490,6 +3509,7 @@ module alg_scan
       assert (first_x == ((c_resume | c_done_res) ? ~eng_next : eng_next));
       assert (open_x == (c_resume ? eng_next : eng_last));
       assert (open_len_x == open_x);
+      assert (open_plain == (resume_x | eng_resumed[open_x]));
       assert (!(c_valid & x_valid[0] & (x_flags[0] != len_flags(x_len[0]))));
       assert (!(c_valid & x_valid[1] & (x_flags[1] != len_flags(x_len[1]))));
       assert (!(c_valid & x_valid[0] & (x_long[0] != (x_len[0] > 8'sd23))));
