@@ -1819,11 +1819,14 @@ module alg_scan
   end
 
   // Whether such a field's sums leave out the engine's start sums picks
-  // every sum bit, and synthesis moves the pick ahead of the adders. It is
-  // therefore registered from the next resume flag, open engine and engine
-  // flags, as open_copy is, and not read through the engine registers.
-  logic open_plain;
-  logic eng_resumed_n [2];
+  // every sum bit, so it is registered from the next resume flag, open
+  // engine and engine flags, as open_copy is, and not read through the
+  // engine registers.
+  logic       open_plain;
+  logic       eng_resumed_n [2];
+  logic [1:0] open_pick;
+
+  assign open_pick = {~open_plain & open_len_x, ~open_plain & ~open_len_x};
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -1857,6 +1860,7 @@ module alg_scan
       logic [25:0]       fsum_trig [2];
       logic [25:0]       fsum_plain;
       logic [25:0]       fsum_eng [2];
+      logic [25:0]       fsum_open;
       logic signed [7:0] len_trig [2];
       logic signed [7:0] len_eng [2];
       logic signed [7:0] len_resume;
@@ -1907,19 +1911,17 @@ module alg_scan
         finish_e = {2'd0, finish_even};
         finish_o = {2'd0, finish_odd};
       end
-      // every candidate sum is formed, and the start and engine only select
+      // Every candidate sum is formed, and the start and engine only select.
+      // The open engine's sums are picked by AND and OR, because synthesis
+      // moves a mux between sums with a common term ahead of one shared adder.
       for (int c = 0; c < 2; c++) begin
         fsum_trig[c] = {finish_e - t_part_e[c], finish_o - t_part_o[c]};
         fsum_eng[c] = {engine_e[c] + finish_e, engine_o[c] + finish_o};
       end
       fsum_plain = {c_en_before + finish_e, c_on_before + finish_o};
-      if (here) begin
-        x_fsum[i] = fsum_trig[t];
-      end else if (open_plain) begin
-        x_fsum[i] = fsum_plain;
-      end else begin
-        x_fsum[i] = fsum_eng[open_len_x];
-      end
+      fsum_open = ({26{open_pick[0]}} & fsum_eng[0]) | ({26{open_pick[1]}} & fsum_eng[1])
+                | ({26{open_plain}} & fsum_plain);
+      x_fsum[i] = here ? fsum_trig[t] : fsum_open;
       // A field that starts in this beat has its length straight from the two
       // lanes. Every candidate length and its flags are formed from
       // registers, and the start and engine only select them.
