@@ -97,7 +97,7 @@ threads.
 Placement (place-time17)
 ------------------------
 
-PLACEMENT RESULTS
+We placed cb0ed42 with the flow of main at four threads. The run had not ended when this record was written.
 
 Open points
 -----------
