@@ -97,14 +97,60 @@ threads.
 Placement (place-time17)
 ------------------------
 
-We placed cb0ed42 with the flow of main at four threads. The run had not ended when this record was written.
+We placed cb0ed42 with the flow of main at four threads. Repair began with
+2,200 failing endpoints at -384.1 ps and ended at -37.3 ps after 1,095 s, and
+detailed placement took 368 s. After repair and detailed placement::
+
+    setup WNS -35.0 ps, TNS -85.0 ps (slow corner, placement parasitics)
+    standard cells 174364 (30405 flops, 5191 spares), 25541.3 um2
+    SLVT 21264, 12.2% of the standard cells
+    utilization 51.3%
+
+That is within the bar of 44.45 ps. The worst paths are now others of the
+scanner's stage D, and ``make unit-paths`` finds a single endpoint under
+-20 ps::
+
+    -35.0    22     u_front.u_scan.open_view_x$_DFF_P_/QN                        u_front.u_scan.p_slot[1]$_DFF_P_/D
+    -14.0    21     u_front.u_scan.u_lanes.b_line_start[15]$_DFF_P_/QN           u_front.u_scan.c_co_beat$_DFF_P_/D
+    -6.3     20     u_front.u_scan.open_view_x$_DFF_P_/QN                        u_front.u_scan.p_slot[0]$_DFF_P_/D
+
+The mended endpoints, read with report_checks on the placed database
+(placement parasitics, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - place-main15
+     - place-time17
+   * - ``queue_os_end``, from ``ctx_wr_valid``
+     - -72.9 ps
+     - +101.6 ps
+   * - ``queue_os_end``, worst
+     - -72.9 ps
+     - +88.7 ps (from the ingress's ``staging_room``)
+   * - ``out_os_end``
+     - -43.6 ps
+     - +169.9 ps
+   * - ``os_end_valid``
+     - -41.2 ps
+     - +295.2 ps
+   * - ``e_cand``, worst
+     - -71.2 ps (``e_cand[2][81]``, from ``eng_q0[32]``)
+     - -1.3 ps (``e_cand[2][95]``, from the lanes' ``c_end_hot``)
+   * - ``cl_cand1``, worst
+     - -53.5 ps (from ``eng_q0[32]``)
+     - +10.4 ps (from ``c_end_hot``)
 
 Open points
 -----------
 
 - The tree and the routes have not run on this RTL. After the tree of
-  main's RTL the worst path was -85.3 ps at ``queue_os_end``, 12 ps worse than
-  after placement.
+  main's RTL the worst path was 12 ps worse than after placement. The same
+  loss on the new worst path (``open_view_x`` into ``p_slot``, -35.0 ps)
+  would come near the bar or past it. That path was better than -23.9 ps on
+  place-main15, and this change does not touch its logic, so it moved with
+  the placement and the added cells.
 - ``queue_os_end`` is still mapped with an enable, because synthesis finds
   its hold term through the kept nets, so ``b_valid`` meets three gates there
   and two at ``out_os_end``.
