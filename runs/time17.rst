@@ -11,9 +11,17 @@ the scanner::
     -43.6    16     u_front.u_scan.ctx_wr_valid$_SDFF_PP0_/QN   u_front.u_scan.u_stage_write.out_os_end$_SDFF_PP0_/D
     -41.2    16     u_front.u_scan.ctx_wr_valid$_SDFF_PP0_/QN   u_front.u_scan.u_stage_write.os_end_valid$_SDFF_PP0_/D
 
-Both are short in the synthesized netlist (+360.8 ps and +186.6 ps without
-wires on main's RTL) and long on the die, so we restructured the logic at
-their ends rather than shortening their logic depth.
+Both have ample slack in the synthesized netlist (+360.8 ps and +186.6 ps
+without wires, on a synthesis of 37f4091 in this worktree) and lose it in
+wires on the die, so we moved the late signal of each to the last gates
+before its flops.
+
+Note that our branch starts from 37f4091, whose RTL and flow differ from
+c48bc0c, the RTL of place-main15: the context-entry mends in the scanner,
+carry and delta units, the clock gate split ahead of the tree and the repair
+without the fanout clone of clock gates. Part of the change between
+place-main15 and place-time17 may therefore come from those commits, and
+main's own RTL at 37f4091 has not been placed.
 
 Staging writer's oversize end flags
 -----------------------------------
@@ -66,7 +74,7 @@ endpoints).
    :header-rows: 1
 
    * - Item
-     - main (place-main15)
+     - main (37f4091; cells of place-main15)
      - 3da8cd3 and dbfb6de
      - cb0ed42
    * - Bench
