@@ -1810,14 +1810,36 @@ module alg_scan
   // both engines, and the open engine only picks.
   logic [12:0] engine_e [2];
   logic [12:0] engine_o [2];
-  logic        open_plain;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       engine_e[e] = c_en_before - eng_nsum[e][25:13];
       engine_o[e] = c_on_before - eng_nsum[e][12:0];
     end
-    open_plain = resume_x | eng_resumed[open_x];
+  end
+
+  // Whether such a field's sums leave out the engine's start sums picks
+  // every sum bit, so it is registered from the next resume flag, open
+  // engine and engine flags, as open_copy is, and not read through the
+  // engine registers.
+  logic       open_plain;
+  logic       eng_resumed_n [2];
+  logic [1:0] open_pick;
+
+  assign open_pick = {~open_plain & open_len_x, ~open_plain & ~open_len_x};
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      eng_resumed_n[e] = (d_go & eng_start_now[e]) ? new_resumed[e] : eng_resumed[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_plain <= eng_resumed_n[0];
+    end else begin
+      open_plain <= resume_n | eng_resumed_n[resume_n ? eng_next_n : eng_last_n];
+    end
   end
 
   // flags of a field length: above 0, 0, at most 5
@@ -1838,6 +1860,7 @@ module alg_scan
       logic [25:0]       fsum_trig [2];
       logic [25:0]       fsum_plain;
       logic [25:0]       fsum_eng [2];
+      logic [25:0]       fsum_open;
       logic signed [7:0] len_trig [2];
       logic signed [7:0] len_eng [2];
       logic signed [7:0] len_resume;
@@ -1888,19 +1911,17 @@ module alg_scan
         finish_e = {2'd0, finish_even};
         finish_o = {2'd0, finish_odd};
       end
-      // every candidate sum is formed, and the start and engine only select
+      // Every candidate sum is formed, and the start and engine only select.
+      // The open engine's sums are picked by AND and OR, because synthesis
+      // moves a mux between sums with a common term ahead of one shared adder.
       for (int c = 0; c < 2; c++) begin
         fsum_trig[c] = {finish_e - t_part_e[c], finish_o - t_part_o[c]};
         fsum_eng[c] = {engine_e[c] + finish_e, engine_o[c] + finish_o};
       end
       fsum_plain = {c_en_before + finish_e, c_on_before + finish_o};
-      if (here) begin
-        x_fsum[i] = fsum_trig[t];
-      end else if (open_plain) begin
-        x_fsum[i] = fsum_plain;
-      end else begin
-        x_fsum[i] = fsum_eng[open_len_x];
-      end
+      fsum_open = ({26{open_pick[0]}} & fsum_eng[0]) | ({26{open_pick[1]}} & fsum_eng[1])
+                | ({26{open_plain}} & fsum_plain);
+      x_fsum[i] = here ? fsum_trig[t] : fsum_open;
       // A field that starts in this beat has its length straight from the two
       // lanes. Every candidate length and its flags are formed from
       // registers, and the start and engine only select them.
@@ -3490,6 +3511,7 @@ module alg_scan
       assert (first_x == ((c_resume | c_done_res) ? ~eng_next : eng_next));
       assert (open_x == (c_resume ? eng_next : eng_last));
       assert (open_len_x == open_x);
+      assert (open_plain == (resume_x | eng_resumed[open_x]));
       assert (!(c_valid & x_valid[0] & (x_flags[0] != len_flags(x_len[0]))));
       assert (!(c_valid & x_valid[1] & (x_flags[1] != len_flags(x_len[1]))));
       assert (!(c_valid & x_valid[0] & (x_long[0] != (x_len[0] > 8'sd23))));
