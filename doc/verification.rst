@@ -318,7 +318,17 @@ Runs
        first beat while their flow holds a ``PORT 1,2`` tail, at sequence
        number 77 or at the tail's end and cut by another flow or by the flow's
        own next segment, which takes the tail, and one followed by a resend
-       from the line's start, which drops the slot and starts at a line start
+       from the line's start, which drops the slot and starts at a line start.
+       The run ends with 600 random segments of flows 64 to 67 in both
+       directions, back to back (seed 3). Each holds up to three field or
+       filler lines, 60% end inside a field line of any FTP kind, and the
+       next segment of that flow and direction completes the line or, in 15%
+       of them, only part of it, so that it is trimmed again. Three in ten
+       bindings change the text's width. A last back-to-back window sends one
+       segment for each direction of flows 72 to 103, each ending inside a
+       PORT line or a 227 reply with a tail of 17 to 64 bytes, so the window
+       has 64 trims and no take and allows 64 held cycles. The segments that
+       take these tails follow once the window has drained
      - Context and carry; design review cases of the lost tail, the shared
        context row and the carry that never ends
    * - ``test=seqmap``
@@ -1281,22 +1291,12 @@ One fault of the RTL fails its case and stands in signoff/pending.
 Retransmissions after an edit are translated with one boundary a direction
 (seqmap run).
 
-The carry run fails on the same RTL (run fn-h17-carry) and stands in
-signoff/pending. In its second back-to-back window, where every segment
-ends inside a 227 reply with a tail of 24 to 56 bytes, ingress is held for
-776 cycles of the 600 that the carry cost allows (one egress cycle a trim
-and four a take, 120 of each).
-
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets
-both context entries in the RTL and changes nothing in the model. The scanner
-learns that a segment is cut short only at the new first beat, so it scans
-the beats before it. A field that ends there gets a binding request and counts
-in ``FIELDS_UNCHANGED`` (and ``BIND_FAILS`` when the binding fails) in the RTL
-only, although the segment leaves as received and its context entry and slot
-stay as they were. A scratch case of a cut segment that holds a whole PORT
-line gave the request and both counts, on the RTL of commit f826b9b and on
-this one. The cut segments of the carry run hold no line end. A SIP segment
+both context entries in the RTL and changes nothing in the model. The model does
+not scan a segment cut short by a new first beat, which the specification
+scans up to the cut, and the cut segments of the carry run hold no line end,
+so no case compares the fields before a cut. A SIP segment
 that starts inside a line (state 1) with the rest of a start line and then
 that message's headers and body is taken by the RTL as a message that is not
 rewritten, so its fields get binding requests and count in
@@ -1408,30 +1408,37 @@ bytes), so more than four fields can start in 64 bytes. The ftp run checks the
 result of such a segment but not its rate. The change field's 12-bit limit
 (which 16 fields of at most 12 bytes of growth cannot reach) is not exercised.
 
-Carries are not free at egress. Every trimmed segment costs the re-serializer
-one egress cycle (the tail copy), and every segment that takes a tail costs
-four (the tail read). Egress runs at the ingress rate and cannot make those
-cycles up, so sustained carries at line rate are an open item against the
-throughput requirement (specification, Context and carry). The dense run's
-window therefore carries only two tails. The carry run's window of sustained
-field traffic with carries allows that cost and no more, and it holds
-``in_ready`` low for 619 cycles against the 875 allowed (fn-reser13). The same
-traffic without carries holds no cycle on its own (a scratch copy of the
-case), but in the workload run's measured window it follows the mixed groups
-without a gap, and the backlog that their 24 carries leave holds ``in_ready``
-low for 10 cycles, so the rate is 15.991 bytes a cycle. That figure stands in
-signoff/pending.
+Carries are not free at egress. Egress runs at the ingress rate and cannot
+make up a cycle that the re-serializer spends on a tail copy or waits for a
+tail, so sustained carries hold ``in_ready`` (specification, Context and
+carry). The dense run's window therefore carries only two tails. The carry
+run has two back-to-back windows that allow the stated cost and no more. In
+the first, 30% of 550 segments end inside a PORT line, and ``in_ready`` is
+low for 159 cycles against the 875 allowed. In the second, every one of 120
+segments ends inside a 227 reply with a tail of 24 to 56 bytes, and
+``in_ready`` is low for 335 cycles against 600 (both fn-claim17). The
+workload run's measured window follows the mixed groups and their 24
+back-to-back carries without a gap, and it gives 16.000 bytes a cycle with
+no held cycle (fn-claim17).
 
-The stated cost holds for short tails only, and no bench run measures longer
-ones. A scratch window on the RTL of commit 41551ab, with 16 flows each
-sending 227 replies over two segments back to back behind 150-byte filler
-lines, held ``in_ready`` low for
-4.3 cycles a trim and take with 8-byte tails, and for 5.1, 6.0 and 6.9 with
-tails of 24, 40 and 56 bytes, against the five allowed. The same window with
-one byte of the reply in a third segment, which is trimmed again, cost 6.4,
-7.3, 8.1 and 9.0 more cycles for each such segment, against the five that
-its trim and take are allowed, because its tail copy holds the old tail as
-well (specification, Context and carry).
+The tail copy takes one pass for each 16 bytes of the tail or part of them.
+Those passes take the egress cycles of the bytes that the trimmed segment no
+longer sends, so a trim costs at most one cycle, whatever its tail, and the
+take then sends the tail's bytes. The read of a taken tail is made while the
+segment ahead is steered, and it costs cycles only behind a segment that is
+too short to cover it. No bench window has trims without takes. Scratch
+windows of 120 trims without a take, on the RTL of commit 511eb14, held
+``in_ready`` for no cycle with tails of up to 64 bytes in segments of 60 to
+570 bytes, and for at most 70 cycles of the 120 allowed where each segment's
+whole payload was its tail, and longer tails held it no longer. Scratch
+windows on the RTL of commit 511eb14, of 550 segments on 16 flows with 100 to
+200 letters a filler line, held ``in_ready`` low for 1,264 cycles where every
+segment ends inside a 227 reply with a tail of 24 to 56 bytes (550 trims and
+518 takes allow 2,622), and for 36 cycles where 30% end inside a PORT line
+(713 allowed). A scratch window of 600 segments in which every 227 reply is
+cut in three, so that the middle segment is trimmed again and leaves with no
+payload, held it for 1,539 cycles, where 410 trims, 390 takes and the old
+tails of the 200 segments trimmed again allow about 2,270.
 
 SYNs without ACK sent back to back, each on a flow that holds a slot in both
 directions, freed only their own direction's slot on commit d822b8f, because

@@ -593,6 +593,57 @@ def sustained_fields(case, rng, flows, shortest, longest, carry_share, count=550
         case.send(connections[flow].segment(direction, rest + b"NOOP\r\n"))
 
 
+def random_field_line(case, rng, flow, direction, tag):
+    """One FTP field line of a random kind, whose binding keeps the text's width or changes it."""
+    kind = rng.choice((PORT, PORT, EPRT, PASV, EPSV))
+    address = ip("10.%d.%d.%d" % (tag, rng.randint(0, 255), rng.randint(1, 254)))
+    port = rng.randint(1024, 65535)
+    line = {PORT: port_line, EPRT: eprt_line, PASV: pasv_line}.get(kind)
+    line = line(address, port) if line else epsv_line(port)
+    key_address = 0 if kind == EPSV else address
+    if rng.random() < 0.7:
+        case.nat.offer((flow, direction, kind, key_address, port), address=key_address, port=port,
+                       latency=rng.randint(1, 12))
+    else:
+        new_address = ip("%d.%d.%d.%d" % tuple(rng.randint(1, 254) for _ in range(4)))
+        case.nat.offer((flow, direction, kind, key_address, port), address=0 if kind == EPSV else new_address,
+                       port=rng.randint(1, 65535), latency=rng.randint(1, 12))
+    return line
+
+
+def random_carries(case, rng, flows, count, carry_share, part_share, longest):
+    """Back-to-back FTP segments of a few flows in both directions, most of them ending inside a field line."""
+    # The flow's next segment of that direction completes the line, or with part_share only part of it, so
+    # that it is trimmed again.
+    tag = 200
+    connections = {flow: Connection(flow) for flow in flows}
+    rests = {}
+    for index in range(count):
+        flow = rng.choice(flows)
+        direction = rng.randint(0, 1)
+        payload = rests.pop((flow, direction), b"")
+        if len(payload) > 1 and rng.random() < part_share:
+            split = rng.randint(1, len(payload) - 1)
+            rests[(flow, direction)] = payload[split:]
+            payload = payload[:split]
+        else:
+            for line in range(rng.randint(0, 3)):
+                if rng.random() < 0.5:
+                    payload += random_field_line(case, rng, flow, direction, tag)
+                else:
+                    payload += filler(rng.randint(2, longest), rng)
+            if rng.random() < carry_share:
+                line = random_field_line(case, rng, flow, direction, tag)
+                split = rng.randint(1, len(line) - 1)
+                payload += line[:split]
+                rests[(flow, direction)] = line[split:]
+        if not payload:
+            payload = filler(rng.randint(8, longest), rng)
+        case.send(connections[flow].segment(direction, payload))
+    for (flow, direction), rest in sorted(rests.items()):
+        case.send(connections[flow].segment(direction, rest + b"NOOP\r\n"))
+
+
 def run_ftp():
     case = Case("ftp", latency=12)
     rng = random.Random(202)
@@ -1166,7 +1217,7 @@ def malformed_length_cases(case, rng):
     sip_counters(case)
 
 
-def run_carry():
+def run_carry(mix_seed=3):
     case = Case("carry", latency=10)
     rng = random.Random(404)
     prologue(case)
@@ -1452,7 +1503,58 @@ def run_carry():
     tails_trimmed_again(case)
     control_payload_starts(case)
     cut_segments_keep_slots(case)
+
+    # random carries of four flows, back to back
+    random_carries(case, random.Random(mix_seed), range(64, 68), 600, 0.6, 0.15, 150)
+    case.regs()
+
+    # Segments of 32 flows in both directions that are trimmed, in a back-to-back window in which a trim
+    # may cost one ingress cycle, and their successors after it
+    trims_without_takes(case, random.Random(114), range(72, 104))
+    case.regs()
     return case
+
+
+def trims_without_takes(case, rng, flows):
+    """Back-to-back segments that each leave a PORT or 227 tail of 17 to 64 bytes, taken only after the window."""
+    # Each flow and direction sends one segment in the window, so no segment of it takes a tail. The 227
+    # replies get more text ahead of the field where the tail needs a longer line.
+    keys = [(flow, direction) for flow in flows for direction in (0, 1)]
+    rng.shuffle(keys)
+    connections = {flow: Connection(flow) for flow in flows}
+    rests = {}
+    trims, takes = case.engine.trims, case.engine.takes
+    window = len(case.stim)
+    case.rate(True)
+    for index, (flow, direction) in enumerate(keys):
+        tail = 17 + index % 48
+        target = rng.randint(60, 570)
+        payload = b""
+        while len(payload) < target:
+            address = ip("10.%d.%d.%d" % (flow & 255, rng.randint(0, 255), rng.randint(1, 254)))
+            port = rng.randint(1024, 65535)
+            case.nat.offer((flow, direction, PORT, address, port), address=address, port=port, latency=1)
+            letters = bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(rng.randint(100, 200)))
+            payload += port_line(address, port) + b"NOOP " + letters + b"\r\n"
+        address = ip("10.%d.%d.%d" % (flow & 255, rng.randint(0, 255), rng.randint(1, 254)))
+        port = rng.randint(1024, 65535)
+        line = port_line(address, port)
+        if tail < len(line) and rng.random() < 0.5:
+            kind = PORT
+        else:
+            kind = PASV
+            line = pasv_line(address, port)
+            if tail >= len(line):
+                line = line.replace(b"Mode (", b"Mode " + b"x" * (tail + 1 - len(line)) + b" (")
+        case.nat.offer((flow, direction, kind, address, port), address=address, port=port, latency=1)
+        case.send(connections[flow].segment(direction, payload + line[:tail]))
+        rests[(flow, direction)] = line[tail:]
+    assert case.engine.trims - trims == len(keys) and case.engine.takes == takes
+    case.stim[window] |= (case.engine.trims - trims) << 1
+    case.rate(False)
+    case.drain()
+    for (flow, direction), rest in sorted(rests.items()):
+        case.send(connections[flow].segment(direction, rest + b"NOOP\r\n"))
 
 
 def tails_behind_empty_segments(case):
