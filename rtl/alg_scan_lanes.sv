@@ -566,18 +566,15 @@ module alg_scan_lanes
   end
 
   // The value, decoded here so that stage C only shifts it to the blank
-  // line: above 4095 or without its CR, whole, and for each k up to 31
-  // whether it is at most k.
+  // line: above 4095 or without its CR, and for each k up to 31 whether it
+  // is at most k. Its whole value is formed in stage C, off the body end.
   logic        cl_over;
-  logic [11:0] cl_whole;
   logic [31:0] cl_within;
 
   always_comb begin
     logic [6:0] low;
     cl_over = ~|(cl_hot & cl_good) | (cl_digit[4] != 4'd0) | (cl_digit[3] > 4'd4)
             | ((cl_digit[3] == 4'd4) & ((cl_digit[2] != 4'd0) | ((cl_digit[1] == 4'd9) & (cl_digit[0] >= 4'd6))));
-    cl_whole = 12'(cl_digit[3]) * 12'd1000 + 12'(cl_digit[2]) * 12'd100 + 12'(cl_digit[1]) * 12'd10
-             + 12'(cl_digit[0]);
     low = 7'(cl_digit[1]) * 7'd10 + 7'(cl_digit[0]);
     for (int k = 0; k < 32; k++) begin
       cl_within[k] = ~cl_over & (cl_digit[3] == 4'd0) & (cl_digit[2] == 4'd0) & (low <= 7'(k));
@@ -897,7 +894,7 @@ module alg_scan_lanes
   logic [15:0]   b_cl_hot;
   logic          b_cl_any;
   logic          b_cl_over;
-  logic [11:0]   b_cl_whole;
+  logic [3:0]    b_cl_digit [4];
   logic [31:0]   b_cl_within;
   logic [15:0]   b_blank_first;
   logic [15:0]   b_blank_sl;
@@ -965,7 +962,9 @@ module alg_scan_lanes
     b_cl_hot <= cl_hot;
     b_cl_any <= cl_end != 16'd0;
     b_cl_over <= cl_over;
-    b_cl_whole <= cl_whole;
+    for (int i = 0; i < 4; i++) begin
+      b_cl_digit[i] <= cl_digit[i];
+    end
     b_cl_within <= cl_within;
     // the first message's blank line in the headers and after a start line
     b_blank_first <= blank & ~{blank_head_incl[14:0], 1'b0};
@@ -1270,6 +1269,11 @@ module alg_scan_lanes
   // whether it is at most k, for k up to 31, and is zero there when it is
   // too large; a body that does not end in the beat reaches at least 16
   // minus the blank lane, so the next beat's lanes need no other bound.
+  logic [11:0] b_cl_whole;
+
+  assign b_cl_whole = 12'(b_cl_digit[3]) * 12'd1000 + 12'(b_cl_digit[2]) * 12'd100
+                    + 12'(b_cl_digit[1]) * 12'd10 + 12'(b_cl_digit[0]);
+
   function automatic logic [33:0] blank_body_end(input logic [15:0] hot, input logic [31:0] reach);
     logic [15:0] mask;
     logic        whole;
