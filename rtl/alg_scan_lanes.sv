@@ -852,9 +852,44 @@ module alg_scan_lanes
     blank_skip_incl_m = prefix_or(blank & {sl_incl_m[14:0], 1'b0});
   end
 
+  // the first blank line after each lane, for a later message whose start
+  // line follows a body end
+  logic [15:0] blank_after [15];
+
+  always_comb begin
+    for (int p = 0; p < 15; p++) begin
+      logic [15:0] past;
+      past = blank & ~((16'd2 << p) - 16'd1);
+      blank_after[p] = past & ~{prefix_or(past)[14:0], 1'b0};
+    end
+  end
+
+  // The lanes before the value's end, whether a start line lies there, and
+  // whether a blank line lies between each lane, or the last start line
+  // there, and the end. A lane at or past the end reads as one.
+  logic [15:0] cl_before;
+  logic [15:0] cl_blank_to;
+  logic [1:0]  cl_sl_before;
+  logic [1:0]  cl_since;
+
+  always_comb begin
+    logic [15:0] blanks;
+    logic [15:0] blank_to;
+    cl_before = ~prefix_or(cl_hot);
+    blanks = blank & cl_before;
+    blank_to = blanks | above_or(blanks);
+    cl_blank_to = ~cl_before | blank_to;
+    cl_sl_before[0] = |(sl & cl_before);
+    cl_sl_before[1] = |(sl_m & cl_before);
+    cl_since[0] = &(~(sl & cl_before) | blank_to);
+    cl_since[1] = &(~(sl_m & cl_before) | blank_to);
+  end
+
   logic          b_valid;
   logic          b_fp_beat;
   logic          b_fp_region;
+  logic          b_fp_lok;
+  logic          b_fp_body;
   logic          b_fp_field;
   logic          b_anchored;
   logic [3:0]    b_fp_lane;
@@ -897,6 +932,11 @@ module alg_scan_lanes
   logic [3:0]    b_cl_digit [4];
   logic [31:0]   b_cl_within;
   logic [15:0]   b_blank_first;
+  logic [15:0]   b_blank_after [15];
+  logic [15:0]   b_cl_before;
+  logic [15:0]   b_cl_blank_to;
+  logic [1:0]    b_cl_sl_before;
+  logic [1:0]    b_cl_since;
   logic [15:0]   b_blank_sl;
   logic [15:0]   b_blank_sl_m;
 
@@ -970,6 +1010,11 @@ module alg_scan_lanes
     b_blank_first <= blank & ~{blank_head_incl[14:0], 1'b0};
     b_blank_sl <= blank & {sl_incl[14:0], 1'b0} & ~{blank_skip_incl[14:0], 1'b0};
     b_blank_sl_m <= blank & {sl_incl_m[14:0], 1'b0} & ~{blank_skip_incl_m[14:0], 1'b0};
+    b_blank_after <= blank_after;
+    b_cl_before <= cl_before;
+    b_cl_blank_to <= cl_blank_to;
+    b_cl_sl_before <= cl_sl_before;
+    b_cl_since <= cl_since;
   end
 
   logic        b_fresh_hit;
@@ -987,6 +1032,8 @@ module alg_scan_lanes
   // copies of the first payload beat flag, each in a block of its own with
   // the keep attribute, because synthesis merges equal flops
   (* keep *) always_ff @(posedge b_clk) b_fp_region <= a_fp_beat;
+  (* keep *) always_ff @(posedge b_clk) b_fp_lok <= a_fp_beat;
+  (* keep *) always_ff @(posedge b_clk) b_fp_body <= a_fp_beat;
   (* keep *) always_ff @(posedge b_clk) b_fp_field <= a_fp_beat;
 
   assign b_trig4 = b_trig[4];
@@ -1019,8 +1066,8 @@ module alg_scan_lanes
   logic [3:0]    s_prefix;
 
   // the state entering this beat, or the segment's own at its first payload beat
-  // The first payload beat flag has copies for the region and field state
-  // selects, which fan out widely.
+  // The first payload beat flag has copies for the region, line start,
+  // body and field state selects, which fan out widely.
   assign s_field = ({NS{init_sel_p}} & p_field) | ({NS{init_sel_look}} & look_field)
                  | ({NS{~b_fp_field}} & field_open);
   assign s_wait = ({2{init_sel_p}} & p_wait) | ({2{init_sel_look}} & look_wait) | ({2{~b_fp_field}} & wait_open);
@@ -1200,7 +1247,7 @@ module alg_scan_lanes
   logic [15:0] blank_skip_incl_e;
 
   always_comb begin
-    s_lok = b_fp_region ? b_anchored : lok_state;
+    s_lok = b_fp_lok ? b_anchored : lok_state;
     sl_e = s_lok ? b_sl : b_sl_m;
     sl_incl_e = s_lok ? b_sl_incl : b_sl_incl_m;
     blank_skip_incl_e = s_lok ? b_blank_skip_incl : b_blank_skip_incl_m;
@@ -1257,11 +1304,11 @@ module alg_scan_lanes
   logic        s_prev_any;
   logic [7:0]  s_prev_past;
 
-  assign s_value = ~b_fp_region & value_state;
-  assign s_body_on = ~b_fp_region & body_on_state;
-  assign s_prev_whole = ~b_fp_region & prev_whole;
-  assign s_prev_any = ~b_fp_region & prev_any;
-  assign s_prev_past = b_fp_region ? 8'd0 : prev_past;
+  assign s_value = ~b_fp_body & value_state;
+  assign s_body_on = ~b_fp_body & body_on_state;
+  assign s_prev_whole = ~b_fp_body & prev_whole;
+  assign s_prev_any = ~b_fp_body & prev_any;
+  assign s_prev_past = b_fp_body ? 8'd0 : prev_past;
 
   // A body end from a blank line in the beat, as the lanes at and past it,
   // whether it falls right behind the beat, and the lanes at and past it in
@@ -1385,6 +1432,59 @@ module alg_scan_lanes
     end
   end
 
+  // A later message's blank line is the first one after its first start
+  // line, which is either one of stage B or one that a body end begins
+  // (late_left). Only a message that has no start line in the beat yet and
+  // is not in its body can also take the beat's first blank line, when the
+  // late start line's lanes of sl_bef_left reach it first. Start lines and
+  // blank lines never share a lane.
+  logic [15:0] blank_later;
+  logic [15:0] lanes_after_left;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      lanes_after_left[j] = (j >= 8) ? (mask_left[(j >= 8) ? j - 8 : 0] | s_prev_any) : s_prev_past[(j < 8) ? j : 0];
+    end
+  end
+
+  always_comb begin
+    logic [15:0] late_lanes;
+    logic [15:0] from_prev;
+    logic [15:0] from_edge;
+    logic [15:0] blank_late;
+    logic [15:0] lanes_after;
+    logic        late_first;
+    logic        first_early;
+    lanes_after = lanes_after_left;
+    from_prev = 16'd0;
+    from_edge = 16'd0;
+    for (int p = 0; p < 7; p++) begin
+      from_prev = from_prev | ({16{late_left[p]}} & b_blank_after[p]);
+    end
+    for (int p = 8; p < 15; p++) begin
+      from_edge = from_edge | ({16{late_left[p]}} & b_blank_after[p]);
+    end
+    // one late start line from the beat before, at lane 7 after a body
+    // that ended with it, and one after the running body's end
+    if (late_left[6:0] != 7'd0) begin
+      blank_late = from_prev;
+    end else if (late_left[7]) begin
+      blank_late = b_blank_after[7];
+    end else begin
+      blank_late = from_edge;
+    end
+    late_first = |(late_left & ~sl_incl_e);
+    first_early = ~s_later & ~s_later_body & (late_left != 16'd0) & |(b_blank_first & lanes_after & ~sl_incl_e)
+                & ~|(late_left & b_blank_head_incl);
+    if ((s_later & ~s_later_body) | first_early) begin
+      blank_later = b_blank_first;
+    end else if (late_first) begin
+      blank_later = blank_late;
+    end else begin
+      blank_later = s_lok ? b_blank_sl : b_blank_sl_m;
+    end
+  end
+
   // the value of the message whose headers hold the beat's Content-Length end
   logic [15:0] m1_head;
   logic        value_take;
@@ -1411,15 +1511,53 @@ module alg_scan_lanes
     endcase
   end
 
+  // Whether a later message takes the value: later_head_pre and
+  // sl_bef_left at the value's end lane, from stage B's flags for the start
+  // lines there and the late start lines of this beat. The blank lines since
+  // the last start line before the end are those since each start line
+  // there, all together.
+  logic value_later;
+  logic value_after_sl;
+  logic value_take_lanes;
+
   always_comb begin
-    value_take = b_cl_any & |(b_cl_hot & (m1_head | later_head_pre)) & ~(s_value & ~|(b_cl_hot & sl_bef_left));
-    blank_lanes = b_blank & later_head_pre;
-    blank_hot = owner_m1 ? blank_m1 : first_hot(blank_lanes);
+    logic       sl_before;
+    logic       late_before;
+    logic       since;
+    logic       blank_before;
+    logic       late_lanes;
+    late_lanes = |(b_cl_hot & ((|late_left) ? lanes_after_left : 16'd0));
+    value_after_sl = (s_lok ? b_cl_sl_before[0] : b_cl_sl_before[1]) | late_lanes;
+    late_before = |(late_left & b_cl_before);
+    sl_before = s_lok ? b_cl_sl_before[0] : b_cl_sl_before[1];
+    if (~sl_before & ~late_before) begin
+      since = (s_later_body & ~(sl_e[0] | late_left[0])) | |(b_blank & b_cl_before);
+    end else begin
+      since = (s_lok ? b_cl_since[0] : b_cl_since[1]) & &(~late_left | b_cl_blank_to);
+    end
+    blank_before = b_cl_hot[0] ? s_later_body : since;
+    value_later = (s_region == R_AFTER) & (s_later | value_after_sl) & ~blank_before;
+    value_take_lanes = b_cl_any & |(b_cl_hot & (m1_head | later_head_pre)) & ~(s_value & ~|(b_cl_hot & sl_bef_left));
+  end
+
+  always_comb begin
+    value_take = b_cl_any & (|(b_cl_hot & m1_head) | value_later) & ~(s_value & ~value_after_sl);
+    blank_lanes = owner_m1 ? (b_blank & m1_head) : (b_blank & later_head_pre);
+    blank_hot = owner_m1 ? blank_m1 : blank_later;
     blank_any = blank_hot != 16'd0;
     blank_lane = lane_of(blank_hot);
     use_state = s_value & ~value_take;
     val_over = value_take ? b_cl_over : (use_state & value_over_state);
     val_whole = value_take ? b_cl_whole : (use_state ? value_state_num : 12'd0);
+  end
+
+  // The blank line from the candidates is the first one in the owner's
+  // header lanes.
+  always_ff @(posedge clk) begin
+    if (~reset & run & b_valid) begin
+      assert (blank_hot == first_hot(blank_lanes));
+      assert (value_take == value_take_lanes);
+    end
   end
 
   // the body end of the beat, as the lanes at and past it, found for the
