@@ -1246,11 +1246,43 @@ module alg_scan_lanes
   logic [15:0] sl_incl_e;
   logic [15:0] blank_skip_incl_e;
 
+  // The selected line start flag is registered as the flags that it
+  // selects from load, so that its many lane selects start at a flop. Each
+  // copy has a block of its own with the keep attribute.
+  logic lok_next;
+  logic lok_sel;
+  logic lok_copy;
+
   always_comb begin
-    s_lok = b_fp_lok ? b_anchored : lok_state;
-    sl_e = s_lok ? b_sl : b_sl_m;
-    sl_incl_e = s_lok ? b_sl_incl : b_sl_incl_m;
-    blank_skip_incl_e = s_lok ? b_blank_skip_incl : b_blank_skip_incl_m;
+    logic fp_next;
+    logic anchored_next;
+    logic state_next;
+    fp_next = (run & a_valid) ? a_fp_beat : b_fp_lok;
+    anchored_next = (run & a_valid) ? |(ls & a_fp_hot) : b_anchored;
+    if (reset) begin
+      state_next = 1'b1;
+    end else if (run & b_valid) begin
+      state_next = s_lok | (b_lf != 16'd0);
+    end else begin
+      state_next = lok_state;
+    end
+    lok_next = fp_next ? anchored_next : state_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) lok_sel <= lok_next;
+  (* keep *) always_ff @(posedge clk) lok_copy <= lok_next;
+
+  always_ff @(posedge clk) begin
+    if (~reset & run & b_valid) begin
+      assert (lok_sel == (b_fp_lok ? b_anchored : lok_state));
+    end
+  end
+
+  always_comb begin
+    s_lok = lok_copy;
+    sl_e = lok_sel ? b_sl : b_sl_m;
+    sl_incl_e = lok_sel ? b_sl_incl : b_sl_incl_m;
+    blank_skip_incl_e = lok_sel ? b_blank_skip_incl : b_blank_skip_incl_m;
   end
 
   // SIP message region of each lane
