@@ -75,7 +75,11 @@ export CTS_REPAIR_PASSES := 50
 
 # routing
 export ROUTE_CLOCK_BOTTOM_LAYER := M4
-export ROUTE_LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15
+# The global router runs short on the horizontal layers over the re-serializer
+# while the vertical ones stay under half full, so M4 and M6, which carry no
+# cell pins, give the detailed router's reserve back to the global router. M2
+# keeps half for pin access (runs gr0 and adjC50).
+export ROUTE_LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.1 M5 0.2 M6 0.0 M7 0.15
 export ROUTE_SETUP_MARGIN := 0
 export ROUTE_HOLD_MARGIN := 5
 # On the first full pass, setup repair on global-route parasitics took over an
