@@ -1,5 +1,5 @@
-SIP bodies by their own Content-Length, with no hold (runs fn-base17, fn-sip17a to fn-sip17e, size-base17, size-e4a, size-sip17)
-===================================================================================================================================
+SIP bodies by their own Content-Length, with no hold (runs fn-base17, fn-sip17a to fn-sip17l, size-base17, size-e4a, size-sip17, size-sip17k)
+==============================================================================================================================================
 
 Cause
 -----
@@ -98,15 +98,122 @@ later message behind, and cut ``c=`` and ``m=`` lines with and without a CR
 before the end all matched the model with the cut-line rule (0 errors),
 against 30 errors on main.
 
+Timing of the body end
+----------------------
+
+Synthesis of 29d9bcf reported 20 combinational loops in the lanes, and
+timing cut them at random. A later message's blank line was still found
+from the blank lines since each start line, and those start lines took in
+the ones that the beat's own body end begins, which in turn came from that
+blank line and the value choice. The blank lines since a start line now
+count only start lines of stage B and those behind a running body, as the
+headers already did (650c0f9). Yosys reports no loop in the lanes since.
+
+The rest moves work out of stage C (70270ae, 77ddeae, f56d394, 9360f82):
+
+* Stage B registers the value as over its range (above 4095 or without
+  its CR) and, for k up to 31, whether it is at most k. Stage C shifts
+  both the beat's value and the carried one to the blank line before it
+  chooses between them, for the end lanes of this beat, the end right
+  behind it, and the end lanes of the next beat. A running body's next end
+  lanes come from the count before its step, not from the adder.
+* Stage B registers the first message's blank line for the header and
+  skip regions, the first blank line after each lane, and for the value's
+  end lane whether start and blank lines lie before it. Stage C takes a
+  later message's blank line as the first one after its first start line,
+  from stage B's start lines or from one behind a body end, and decides
+  whether a later message takes the value at that one lane.
+* The first payload beat flag has copies for the line start and body
+  selects, and the line start select is registered from the flags that it
+  selects.
+
+Assertions hold the blank line, the value choice and the line start
+select to the lane searches that they replace, and the bench runs with
+them on. A mutant that took the beat's first blank line for a later
+message, and one that inverted the blank line test of the value choice,
+each failed the sip run on these assertions (scratch builds, not
+committed).
+
+We timed scanner-only synthesis runs while working (scratch, outside the
+repository, same ORFS script and corner, timed without wires with a clock
+constraint only; the last two hold the merged main), then the full netlist with ``make NUM_CORES=4 synth`` and
+``ESLATE_SLACK_BOUND=150 make unit-paths`` on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Scanner worst slack (ps), levels, path
+   * - scanner only, 29d9bcf
+     - -413.4, 41, ``b_fp_region`` to ``left_lanes``
+   * - scanner only, 650c0f9
+     - -53.4, 25, ``b_anchored`` to ``c_wait_open``
+   * - scanner only, 70270ae
+     - -36.8, 27, ``a_use_tail`` to ``b_cl_whole`` (the value's multiply in
+       stage B, moved back in 77ddeae)
+   * - scanner only, the blank line candidates of f56d394 alone
+     - +8.7, 25, ``b_fp_region`` to ``sl_after_q``
+   * - scanner only, f56d394
+     - +61.2, 20, ``c_prev15`` to ``e_cand`` (the lanes +73.1, 25 levels,
+       ``b_fp_lok`` to ``c_field_open``)
+
+On the full netlist (no wires, slow corner, kinds under 150 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, commit
+     - Scanner worst slack (ps), levels, path
+     - Other units' worst (ps)
+     - Cells (buffers and ties aside)
+   * - size-base17, 3c66077 (main before)
+     - +119.1, 21, ``rb_pick_w1`` to ``rec_reg``
+     - reser +137.8, delta +144.9, dispatch +149.2
+     - 144,035
+   * - size-sip17, 29d9bcf
+     - -481.5, 42, ``b_fp_region`` to ``left_lanes``, 26 kinds below 0
+     - dispatch +87.6, delta +93.4, reser +97.9, bind +110.6
+     - 146,570
+   * - unit-paths-sip17h, 77ddeae
+     - +7.6, 26, ``b_fp_region`` to ``c_field_open``
+     - dispatch +55.5, delta +71.3, reser +80.4, bind +137.1
+     - not run
+   * - unit-paths-sip17k, size-sip17k, 9360f82
+     - +42.0, 22, ``c_region`` to ``c_end_ok_mask``; then ``lok_sel`` to
+       ``c_lane_ok`` +45.3 (25 levels), ``c_region`` to ``c_end_open_mask``
+       +52.9, none below 0
+     - reser +74.4, delta +106.4, dispatch +109.4
+     - 148,046
+
+The netlists of 77ddeae and 9360f82 hold the merged main (carry fix and
+h17-time), so their other units are not those of 29d9bcf. The scanner's
+paths under 150 ps went from 470 endpoints to 495, all above +42 ps.
+
+Every commit ran ``signoff run --only design,bench``: fn-sip17f on
+70270ae (carry and seqmap fail, as on 29d9bcf), fn-sip17g on the merge of
+main (33cb938), fn-sip17h on 77ddeae, fn-sip17i on the blank line
+candidates alone (not committed), fn-sip17j on f56d394, fn-sip17k on 9360f82, and fn-sip17l on the merge of main after it
+(b46d91d, no RTL change). From
+fn-sip17g on, design passes and every bench run but seqmap passes, with
+16 bytes a cycle and 13 cycles of latency.
+
 Not met or not checked
 ----------------------
 
-Timing is not met. The SIP region chain of stage C now runs from the
-segment's first-beat flag and the body count through the body end, the
-region, the later-message flags and the field-end masks into the state
-flops and ``tail_ls``, 42 levels at -481.5 ps without wires. The planned
-second step, precomputing the end masks in stage B and registering the
-select flags so that stage C only selects, was not done. Placement, gate
-simulation, coverage and mutants were not run. The lanes find one body end
-in a beat, so a second end is lost when a later message without a header
-line starts and ends its headers in the beat of the body end before it.
+The scanner's worst slack is +42.0 ps without wires, against +119.1 ps on
+main and the +100 ps that was asked, so timing is still short by 58 to 77
+ps. The worst paths now start at the carried region and the line start
+select and run through the blank line choice, the body end and the field
+end masks or lane gates, 22 to 25 levels. The region decode and its fanout
+could be registered in the same way as the line start select, and the end
+lane tests (``end_in``, the LF past the end) shifted from stage B flags like
+the end lanes; neither was tried. The reser and dispatch figures of this
+netlist lie below main's too and were not looked into. Placement, gate simulation, coverage and mutants were not
+run. No bench case reaches a later message whose start line follows a
+body end and whose blank line is in the same beat, so that part of the
+blank line choice is held only by its assertion and by reasoning: a mutant
+that ignored those start lines passed every run. A mutant that dropped the
+blank line test of a later message's value choice passed the sip run too.
+The lanes find one body end in a beat, so a second end is lost when a
+later message without a header line starts and ends its headers in the
+beat of the body end before it.
