@@ -204,3 +204,19 @@ shortage, which neither of the placer's estimates did here.
 
 Not run: the repair on any of these routes, detailed routing, and a look at
 which paths the remaining 200 ps are on (clock or data).
+
+Placement of e7eabd2 (place-main17)
+-----------------------------------
+
+With the carry mends and the two scanner paths of runs/time17.rst merged, we
+placed commit e7eabd2 with the flow at six threads. After repair and
+detailed placement::
+
+    setup WNS -4.0 ps, TNS -18.7 ps (slow corner, placement parasitics)
+    standard cells 176712 (30417 flops, 5263 spares), 25776.7 um2
+    SLVT 21280, 12.0% of the standard cells
+    utilization 51.2%
+
+The worst paths are the scanner's lanes into the engine's ``eng_lv`` and
+``c_done_start``, 14 to 21 levels, all within 5 ps. This is inside the bar
+of 5% of the period, where place-main15 missed it at -72.9 ps.
