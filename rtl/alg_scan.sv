@@ -2935,7 +2935,9 @@ module alg_scan
     rb_pick_w1 <= x_hold[1];
     rb_pick_w0 <= x_hold[0] & ~x_hold[1];
     rb_pick_q <= ~x_hold[0] & ~x_hold[1];
-    rb_q_bad <= h_bad_now;
+    // A done record resumed at this beat has its own test (d_bad), because
+    // h_bad and h_01 still hold the last held record of any flow.
+    rb_q_bad <= done_load ? d_bad : h_bad_now;
     rb_cr <= c_data[8*c_last +: 8] == 8'h0d;
     rb_ls_pos <= end_ls_pos[5:0];
     rb_join <= c_join;
