@@ -1503,6 +1503,7 @@ def run_carry(mix_seed=3):
     tails_trimmed_again(case)
     control_payload_starts(case)
     cut_segments_keep_slots(case)
+    done_fields_behind_other_trims(case)
 
     # random carries of four flows, back to back
     random_carries(case, random.Random(mix_seed), range(64, 68), 600, 0.6, 0.15, 150)
@@ -1598,6 +1599,41 @@ def tails_trimmed_again(case):
             case.send(connection.segment(0, part))
             if flow in (991, 1016, 1019):
                 case.drain()
+    case.regs()
+
+
+def done_fields_behind_other_trims(case):
+    """Carried FTP lines whose field is done before a later piece ends in CR, behind another flow's trim."""
+    # The main flow's line is trimmed again after its field has ended, and a piece of it that ends in CR is
+    # trimmed once more behind another flow's segment that is trimmed after a done PORT field and its CR.
+    # The main flow's field must still get its binding request and pinhole. Flows 432 and 440 send a 227
+    # reply in five segments, 432 once each has left and 440 back to back. Flow 448 puts the field's end in
+    # its first segment and waits 30 idle cycles between segments, and on flow 456 the other flow's trim
+    # comes behind the CR. Flows 464 and 472 carry a 229 reply through four segments, the field ending in
+    # the second, the third only the CR and the fourth trimmed again inside a new 227 reply.
+    pasv = b"NOOP\r\n227 Entering Passive Mode (10,88,184,244,212,61"
+    epsv = b"NOOP\r\n229 Entering Extended Passive Mode (|||15"
+    port = b"\n" + port_line(ip("10.88.184.245"), 0x2163)
+    reply = (b"\n227 Entering Passive Mode (10,", b"88,184,244,212,62).\r\n")
+    shapes = ((432, (pasv, b")", None, b".\r", port), "drain"),
+              (440, (pasv, b")", None, b".\r", port), None),
+              (448, (pasv + b")", b".", None, b"\r", port), 30),
+              (456, (pasv, b")", b".\r", None, port), None),
+              (464, (epsv, b"962|)", None, b"\r") + reply, None),
+              (472, (epsv, b"962|)", None, b"\r") + reply, "drain"))
+    for flow, pieces, spacing in shapes:
+        connection = Connection(flow)
+        other = Connection(flow + 5)
+        for piece in pieces:
+            if piece is None:
+                case.send(other.segment(0, b"NOOP\r\nPORT 10,89,239,133,144,48\r"))
+            else:
+                case.send(connection.segment(0, piece))
+            if spacing == "drain":
+                case.drain()
+            elif spacing:
+                case.wait(spacing)
+        case.send(other.segment(0, b"\nNOOP\r\n"))
     case.regs()
 
 
