@@ -90,8 +90,63 @@ request and counts it in ``FIELDS_UNCHANGED``::
     ERROR at 38862.636 ns (cycle 43715): pinhole 2128 to 2128 missing: the first is flow 64 kind 3 addr 00000000 port 15962
 
 The same four segments sent one at a time, or back to back on a flow of their
-own, pass, so the fault depends on timing that we did not narrow down. No
-bench case holds it, and we have not found its cause.
+own, pass, so the fault depends on timing that we did not narrow down. The
+cases below hold it, and we have not found its cause.
 
 Not run: mutants, coverage, gatesim and every later stage. The README's bench
 row still gives the figures of fn-fit15c.
+
+Done fields behind another flow's trim (runs fn-bench3a, fn-bench3b)
+--------------------------------------------------------------------
+
+The carry run now ends its directed cases with six carried FTP lines whose
+field is done before a later piece of the line ends in CR and is trimmed
+again. Each has another flow's segment that is trimmed after a done PORT field
+and its CR (``NOOP`` CR LF ``PORT 10,89,239,133,144,48`` CR). The five-segment
+form of carry17 goes on flows 432 (each segment after the previous has left)
+and 440 (back to back). Flow 448 puts the ``)`` in the first segment and the
+dot and the CR in two more, with 30 idle cycles between segments. On flow 456
+the other flow's trim comes behind the CR. Flows 464 (back to back) and 472
+(each after the previous has left) carry the 229 reply of seed 12 through four
+segments, with the other flow's trim ahead of the lone CR and a new 227 reply
+completed in a fifth segment. By the specification's Context and carry the
+field must get its binding request and be rewritten, and the reference model
+does so for all six.
+
+On main's RTL (e7eabd2, cases of 5c6461c) the carry run fails with 21 errors
+in fn-bench3a. Every case fails but flow 456, which passes, as carry17 found for
+that order::
+
+    ERROR at 38550.597 ns (cycle 43364): pinhole 2069 to 2069 missing: the first is flow 432 kind 2 addr 2f23ff9f port 32610
+    ERROR at 38557.709 ns (cycle 43372): segment 1929 (record 1929, flow 432) beat 2: got 31282065646f4d206576697373615020, expected 34282065646f4d206576697373615020
+    ERROR at 38840.411 ns (cycle 43690): pinhole 2081 to 2081 missing: the first is flow 464 kind 3 addr cb0071d0 port 28307
+    ERROR at 39345.000 ns (cycle 44258): register FIELDS_REWRITTEN read 00000837 (pslverr 0), expected 0000083c
+    ERROR at 39375.000 ns (cycle 44292): register FIELDS_UNCHANGED read 00000029 (pslverr 0), expected 00000024
+    ERROR at 48211.360 ns (cycle 54231): 1 binding requests never sent: flow 464 dir 0 kind 3 addr 00000000 port 15962
+
+The bench's NAT gives these bindings other addresses and ports, so the output
+bytes differ as well. With the carry run's pending row (fn-bench3b) the bench
+is open, the carry, seqmap and sip runs failing under their own rows and every
+other run passing. The bench time moves by several seconds between runs of the
+same cases, so the table's seconds show no cost of the six cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - main, cases of a1dffd2 (fn-base2 to fn-trim17c)
+     - main, cases of 5c6461c (fn-bench3a)
+   * - carry run
+     - pass, 2,658 segments
+     - fail, 21 errors (flows 432, 440, 448, 464 and 472)
+   * - carry run segments
+     - 2,658
+     - 2,696
+   * - bench seconds (all runs, signoff's note)
+     - 54 (fn-trim17c), 56 (fn-bench2)
+     - 48 (fn-bench3a), 53 (fn-bench3b)
+
+Flow 456 shows no fault on main, so it only guards the order that passes. The
+229 form is sent here only with another flow's trim ahead of the CR, and seed
+12's mix, in which it failed without one, was not run again. Not run: mutants,
+coverage, gatesim and every later stage. No RTL changed.
