@@ -209,3 +209,83 @@ Commit 4642720 merges the random carry mix of h17-bench2 (bbea70c) into the
 carry run, which passes with it (fn-trim17c). That branch had no trim-only
 window yet. Every other run gives what it gave on fn-trim17a, and the runs
 take 54 s in all, over the bench's 40 s.
+
+Done field lost behind another flow's trim (probe-lost, fn-lost2, synth-lost)
+-----------------------------------------------------------------------------
+
+A scratch copy of the testbench with a monitor on the carry record (not
+committed) showed that the field was lost at the carry of flow 600's fourth
+segment, which was written with the field length 24, so its successor
+released the field as unparsable::
+
+    PROBE 1629 DGO flow 605 h01 0 hbad 0 hbadnow 0 done_load 0 xhold 01 co 1
+    PROBE 1665 DGO flow 600 h01 1 hbad 0 hbadnow 1 done_load 0 xhold 00 co 0
+    PROBE 1666 DGO flow 600 h01 0 hbad 1 hbadnow 1 done_load 1 xhold 00 co 1
+    PROBE 1667 RB flow 600 slot 2 done 1 cr 1 phase 3 n 24 fo 27 pickq 1
+
+The held record's CR test (``h_01``, "the byte after a CR delimiter is still
+to come") and its result (``h_bad``) are single registers in stage D. Flow
+605's PORT field, held at its CR at the segment's end, left ``h_01`` set, and
+the next beat of any segment then set ``h_bad``, which only a new hold clears.
+A segment that resumes a done record and is trimmed again before the LF
+(``done_hold``) took the record's badness for its carry from ``h_bad_now``,
+so it took another flow's stale result. The candidate record in stage E
+already used the done record's own test (``d_bad``) in that cycle, which is
+why the field was whole when its LF came in the same segment. The fault needs
+the last held record in the scanner to be a PORT or EPRT field held at its CR
+at a segment end, of any flow, ahead of the done record's resume. The 229 form
+of seed 12 is the same fault, with the other flow's trim between the field's
+end and the lone CR.
+
+Commit db4707c loads the carry's flag as stage E does, ``done_load ? d_bad :
+h_bad_now``. Commit cc920fb merges the six cases of h17-bench3 (5c6461c,
+18e3a1e), and 9539301 removes the carry run's pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - main (e7eabd2)
+     - db4707c, cases of 5c6461c
+   * - carry run with the merged cases
+     - fail, 21 errors (build of main's RTL, scratch)
+     - pass (fn-lost2)
+   * - scratch reduced cases, five 227 forms and the 229 form with the trim
+       ahead of the CR, back to back and drained
+     - 6 fail
+     - 6 pass
+   * - scratch carry run, mix seeds 1 to 16
+     - seed 12 fails (6 errors)
+     - 16 pass
+   * - scratch mix of 600 segments, 80% carries, 25% partial, lines of at
+       most 80 bytes, seeds 1 to 16
+     - seeds 1, 7, 11 and 13 fail
+     - 16 pass
+   * - Cells without buffers and ties
+     - 147,799 (size-main17 of phys17)
+     - 147,655 (size-lost)
+
+Bench (fn-lost2): every run passes but sip and seqmap, which fail on their
+known faults under their own rows, and the workload gives 16.000 bytes a
+cycle and 13 cycles of latency. The carry run's windows hold ``in_ready`` for
+159 of 875, 335 of 600 and 0 of 64 cycles, as on fn-claim17. On main with
+these cases (fn-base, before the merge) the same two runs fail.
+
+Contrary to the notes above, the scratch five-segment form with flow 600's
+fourth piece ending in the dot alone, and CR LF in the fifth, also failed on
+main, which fits the cause. The size figure moves by synthesis alone: the
+change adds one select of two flops, and main itself now synthesizes to
+147,799 cells, not the 145,216 of synth-claim17.
+
+Timing without wires (``make unit-paths`` on synth-lost, slow corner, bound
++150 ps) finds three path kinds, all in the scanner, the worst +133.8 ps
+(``c_trig_hot`` to ``rb_begin``, 22 levels). ``rb_q_bad`` is not among them:
+its new select reads ``c_done_res``, ``c_resume_slot``, ``c_src_tail_cr``,
+``c_fp_lf`` and ``c_fp_payload``, all flops. We did not run unit-paths on
+main's netlist for this record, so the list is not compared path by path.
+
+The flag ``rb_q_bad`` now repeats the length that stage E already gives the
+candidate record in the carry cycle, so a mutant of it alone may survive. We
+kept the flag rather than rely on stage E loading in every carry cycle, which
+the comments state and an assertion (``alloc`` only with ``c_co_beat``) covers
+only in part. Not run: mutants, coverage, gatesim and every later stage.
