@@ -1,4 +1,4 @@
-SIP bodies by their own Content-Length, with no hold (runs fn-base17, fn-sip17a to fn-sip17l, size-base17, size-e4a, size-sip17, size-sip17k)
+SIP bodies by their own Content-Length, with no hold (runs fn-base17, fn-sip17a to fn-sip17m, size-base17, size-e4a, size-sip17, size-sip17k)
 ==============================================================================================================================================
 
 Cause
@@ -193,7 +193,8 @@ Every commit ran ``signoff run --only design,bench``: fn-sip17f on
 70270ae (carry and seqmap fail, as on 29d9bcf), fn-sip17g on the merge of
 main (33cb938), fn-sip17h on 77ddeae, fn-sip17i on the blank line
 candidates alone (not committed), fn-sip17j on f56d394, fn-sip17k on 9360f82, and fn-sip17l on the merge of main after it
-(b46d91d, no RTL change). From
+(b46d91d, no RTL change), and fn-sip17m on the last merge of main,
+which brings the lost done field's mend into stage D of the scanner. From
 fn-sip17g on, design passes and every bench run but seqmap passes, with
 16 bytes a cycle and 13 cycles of latency.
 
@@ -208,7 +209,8 @@ end masks or lane gates, 22 to 25 levels. The region decode and its fanout
 could be registered in the same way as the line start select, and the end
 lane tests (``end_in``, the LF past the end) shifted from stage B flags like
 the end lanes; neither was tried. The reser and dispatch figures of this
-netlist lie below main's too and were not looked into. Placement, gate simulation, coverage and mutants were not
+netlist lie below main's too and were not looked into. The last merge of
+main changes one register of stage D (``rb_q_bad``) and was not synthesized. Placement, gate simulation, coverage and mutants were not
 run. No bench case reaches a later message whose start line follows a
 body end and whose blank line is in the same beat, so that part of the
 blank line choice is held only by its assertion and by reasoning: a mutant
