@@ -198,7 +198,7 @@ other flow's trim. So a segment trimmed again whose piece ends in CR, behind
 another flow's trim whose tail ends in CR after a done field, loses its done
 field. The fault is on the scanner's side of
 the carry, not in the re-serializer, and it is not mended here. The carry
-run now holds it (h17-bench2 record, Done fields behind another flow's trim).
+run now holds it (runs/bench17b.rst, Done fields behind another flow's trim).
 
 The bench runs fn-trim17a on 86430b0 and fn-trim17b on 7ab9a61 give the
 figures of fn-claim17. Every run passes but seqmap and sip, which fail on
