@@ -220,3 +220,21 @@ detailed placement::
 The worst paths are the scanner's lanes into the engine's ``eng_lv`` and
 ``c_done_start``, 14 to 21 levels, all within 5 ps. This is inside the bar
 of 5% of the period, where place-main15 missed it at -72.9 ps.
+
+Tree stages of e7eabd2 (cts-main17)
+-----------------------------------
+
+The tree stages of place-main17, at six threads, split 25 gates into 25 more
+copies and padded seven SRAM clock pins. The tree is the tightest so far::
+
+    cts before repair slow: setup WNS -338.3 ps TNS -53224.5 ps, hold WNS -102.6 ps TNS -96011.1 ps
+    cts before repair fast: setup WNS 139.9 ps TNS 0.0 ps, hold WNS -68.6 ps TNS -146691.5 ps
+    cts before repair slow clk: 30346 registers, latency 570.0 to 636.9 ps, mean 598.3 ps, port registers within 19.1 ps of the mean
+
+Setup before repair is 127 ps worse than gate16's, although the registers'
+latency spreads over 66.9 ps against 100.0. The repair worked on clock-gate
+enables first (the dispatcher's ``g_dq[1]`` gate, then the lanes'
+``c_field_open``) and had reached -133.5 ps when we stopped it to free the
+machine for the landing checks, so no tree database of this RTL was saved.
+Which gates' clock pins sit early in the tree, and how far the split copies
+moved from their enable drivers, was not read.
