@@ -1246,9 +1246,18 @@ module alg_reser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (os_end_valid) begin
-      oversize_len[oversize_head ^ oversize_count[0]] <= os_end_len;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_oversize
+    logic len_clk;
+
+    alg_clock_gate u_gate (
+      .clk    (clk),
+      .enable (os_end_valid && ((oversize_head ^ oversize_count[0]) == 1'(entry))),
+      .scan_en(scan_en),
+      .gclk   (len_clk)
+    );
+
+    always_ff @(posedge len_clk) begin
+      oversize_len[entry] <= os_end_len;
     end
   end
 
@@ -2005,10 +2014,19 @@ module alg_reser
   text_sums_t spare_sums;
   text_sums_t picked_sums;
 
-  always_ff @(posedge clk) begin
-    if (!spare_valid) begin
-      spare_sums <= conv_sums[turn_copy[4*TURN_W +: TURN_W]];
-    end
+  // The spare and its sums load while the spare is empty, and spare_valid is a
+  // register, so it can open their clock gate.
+  logic spare_clk;
+
+  alg_clock_gate u_spare_gate (
+    .clk    (clk),
+    .enable (!spare_valid),
+    .scan_en(scan_en),
+    .gclk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_sums <= conv_sums[turn_copy[4*TURN_W +: TURN_W]];
   end
 
   always_comb begin
@@ -2082,10 +2100,8 @@ module alg_reser
     held <= held_new;
   end
 
-  always_ff @(posedge clk) begin
-    if (!spare_valid) begin
-      spare <= incoming;
-    end
+  always_ff @(posedge spare_clk) begin
+    spare <= incoming;
   end
 
   logic [NUM_CONV-1:0] et_offered;
