@@ -93,9 +93,10 @@ the re-serializer went from 40,204 to 38,508 cells (-1,696), the scanner from
 42,918 to 42,288 (-630) and the delta unit from 17,405 to 17,550 (+145), and
 the rest moved by less than 60. The scanner and delta unit are unchanged, so
 their shifts are the run-to-run spread of the mapping, and roughly 1,700 of
-the saving belongs to the change. The re-serializer's cut is mostly in the
-window and text picks fed by the spare record, where the mapper no longer
-merges the hold path into the pick.
+the saving belongs to the change. Within the re-serializer the cut is spread
+over the cones of the window and text pick registers (``pick_window``,
+``pick_text``, ``pick_tail``) as well as the hold muxes themselves. Why the
+gated spare shrinks those cones was not looked into.
 
 Checks
 ------
