@@ -126,5 +126,6 @@ Not done
 * ``out_data`` keeps its hold mux, because ``out_ready`` arrives late and was
   moved off the egress gate's enable for timing.
 * No placement was run, so the gates' effect on the clock tree and on placed
-  timing is not known. The scan flush and the gate-level simulation were not
-  run.
+  timing is not known. The scan flush, the gate-level simulation and the rtl,
+  equiv and structure checks were not run (structure needs the final layout,
+  which this branch does not have).
