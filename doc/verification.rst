@@ -1147,9 +1147,10 @@ SE)``) it stopped with ``clock reaches $and $996 port A``, and ``single``
 ended in ERROR. The proof rests on the model being true to the kit's cell,
 which it does not check, and it ties scan_en low.
 
-``make prove-delta`` on commit 2d10b3a, in a worktree on one core beside other
-jobs, took 860 s in all and gave these results. The times are those of
-SymbiYosys's status files.
+``make prove-delta`` on commit 3f40552, whose delta unit and register block
+are those of 3db11ff, in a worktree on one core beside other jobs, took about
+870 s in all and gave these results. The times are those of SymbiYosys's
+status files.
 
 .. list-table::
    :header-rows: 1
@@ -1159,46 +1160,46 @@ SymbiYosys's status files.
      - Time
    * - ``single``
      - PASS
-     - 33 s
+     - 32 s
    * - ``pair``
      - PASS
-     - 130 s
+     - 115 s
    * - ``gap``
      - PASS
-     - 54 s
+     - 49 s
    * - ``triple``
      - PASS
-     - 143 s
+     - 168 s
    * - ``late``
      - PASS
-     - 190 s
+     - 214 s
    * - ``retransmission``
      - PASS
-     - 34 s
+     - 29 s
    * - ``retransmission_inside``
      - PASS
-     - 31 s
+     - 34 s
    * - ``quiet``
      - PASS
      - 11 s
    * - ``pair_reach``
      - PASS, every cover reached
-     - 58 s
+     - 61 s
    * - ``gap_reach``
      - PASS, every cover reached
-     - 55 s
+     - 57 s
    * - ``triple_reach``
      - PASS, every cover reached
-     - 63 s
+     - 54 s
    * - ``late_reach``
      - PASS, every cover reached
-     - 52 s
+     - 46 s
    * - ``retransmission_inside_reach``
      - PASS, every cover reached
      - 43 s
    * - ``single`` with the early compare
      - FAIL, as it must
-     - 24 s
+     - 22 s
 
 On commit f361483, before the delta unit's change of commit 5741df4, the
 ``retransmission`` task failed in cycle 11. A segment before its boundary
