@@ -2560,6 +2560,7 @@ module alg_reser
   logic              write_first_beat;
   logic              hit_current;
   logic              hit_next;
+  pass_t             select_pass;
 
   assign write_first_beat = tail_write && merge_tail_keep && (merge_pass.tail_beat == 2'd0);
   assign merge_tail_next = advance ? pick_tail_keep : merge_tail_keep;
@@ -2717,7 +2718,6 @@ module alg_reser
   // ---------------------------------------------------------------------------
   // pass registers
 
-  pass_t                   select_pass;
   logic                    select_a;
   logic                    select_b;
   logic                    select_a_tail;

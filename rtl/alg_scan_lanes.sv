@@ -1335,6 +1335,7 @@ module alg_scan_lanes
   logic        s_prev_whole;
   logic        s_prev_any;
   logic [7:0]  s_prev_past;
+  logic [7:0]  prev_past;
 
   assign s_value = ~b_fp_body & value_state;
   assign s_body_on = ~b_fp_body & body_on_state;
@@ -1379,7 +1380,6 @@ module alg_scan_lanes
 
   // start lines before each lane, with those that a body end's successor
   // line begins with
-  logic [7:0]  prev_past;
   logic [15:0] be_start;
   logic [15:0] stat_late;
   logic [15:0] sl_ev;
