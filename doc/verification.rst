@@ -1148,7 +1148,7 @@ ended in ERROR. The proof rests on the model being true to the kit's cell,
 which it does not check, and it ties scan_en low.
 
 ``make prove-delta`` on commit 3f40552, whose delta unit and register block
-are those of 3db11ff, in a worktree on one core beside other jobs, took about
+are those of 5088e1c, in a worktree on one core beside other jobs, took about
 870 s in all and gave these results. The times are those of SymbiYosys's
 status files.
 

@@ -238,3 +238,21 @@ enables first (the dispatcher's ``g_dq[1]`` gate, then the lanes'
 machine for the landing checks, so no tree database of this RTL was saved.
 Which gates' clock pins sit early in the tree, and how far the split copies
 moved from their enable drivers, was not read.
+
+Placement with the SIP mend (place-main17b)
+-------------------------------------------
+
+Commit 2dfbb0d adds the SIP body-end mend of runs/sip17.rst to e7eabd2's RTL
+(and the carried done field of db4707c). Placed with the flow at five
+threads::
+
+    setup WNS -14.5 ps, TNS -124.7 ps (slow corner, placement parasitics)
+    standard cells 177916 (30760 flops, 5263 spares), 26008.8 um2
+    SLVT 22164, 12.5% of the standard cells
+    utilization 51.3%
+
+The worst path is the lanes' ``b_fp_region`` into the scanner's ``tail_ls``
+(21 levels), then the capture engines' byte values from ``c_data``. The
+landing commit 5088e1c differs from 2dfbb0d by the re-serializer's two
+clock-gated registers of runs/size17.rst and two declarations moved, and
+was not placed.

@@ -13,12 +13,11 @@ pclk at 5 ns, and revision B1 is a metal-only respin of it.
 
 ![placed layout](runs/layout.png)
 
-The RTL of this landing after detailed placement (run place-main15,
-commit c48bc0c): the eleven SRAMs in one row along the south edge (blue),
-the keep-out at the southeast corner (red), the M8/M9 straps, the spare
-groups (orange) and flops in green. Die 405.6 x 203.0 um. Soft blockages
-keep the logic out of the channels that the SRAM pins face. The tree and
-global route of the RTL before the mends are in runs/round15.rst.
+The RTL of commit 2dfbb0d after detailed placement (run place-main17b): the
+eleven SRAMs in one row along the south edge (blue), the keep-out at the
+southeast corner (red), the M8/M9 straps, the spare groups (orange) and flops
+in green. Die 405.6 x 203.0 um. Soft blockages keep the logic out of the
+channels that the SRAM pins face.
 
 ## Status
 
@@ -28,209 +27,178 @@ power, are estimates. The kit has one view of its SRAMs, at the typical corner
 (0.7 V, 25 C), and the flow and the sign-off read it at both the slow and the
 fast corner, with a 10% derate on the macros' delays in place of the 5% OCV.
 
-The RTL of this landing (commit 4242a86) mends six of the eight function
-faults that the bench cases show, and the re-serializer's lost read slots of
-a seventh, the throughput fault, each case failing before its mend. Since
-the previous landing, a second SIP message is no longer taken as the first
-one's short body, and lines of later messages take only their own kinds
-(b9128ac, runs/sip15.rst), and a segment that took a tail and ends inside
-the same line is trimmed again, its new tail the old one and its whole
-payload (41551ab, d4e817a, runs/carry15.rst). Field text now travels from the
-scanner's capture engines to the parsers as 4-bit codes (7c2bf7e,
-runs/fit15.rst), which brings both mends under the size limit at 144,097
-cells (synth-fit15c). The earlier mends stand: a sequence mismatch scans from
-a line start, a tail behind a payload-less segment takes its own record and
-tail sum, crowded beats are taken in passes, a one-beat segment leaves once,
-and the re-serializer's steering does not wait for a staging word it does not
-need. Eleven of the twelve bench runs pass (fn-fit15c). The seqmap run fails
-on retransmissions after an edit, whose planned flow entry with two
-boundaries a direction is written into the specification but not built. The
-workload run gives 16.000 bytes a cycle and a latency of 13 cycles
-(fn-claim17, 511eb14).
-`.ci/run` of 9d66f48 passed from a clean clone in 1,844 s on a machine
-shared with the layout run (6 passed, 0 failed), with the coverage and
-mutant items open because seqmap fails. Later commits change only the
-README, the run records and the reasons of pending rows.
+The RTL of this landing is commit 5088e1c. Since the previous landing:
 
-The layout of this landing is of commit 3db978f's RTL, the previous
-landing's RTL with six constant registers written as constants, which was
-started before the SIP, carry and field-code changes were made. It does not
-have them, so its figures are those of the RTL before this landing's mends
-(runs/round15.rst). On it the rtl check passes all seven items on the
-synthesized netlist (rtl-phys15), where 135 registers differed before. The
-flow at eight threads placed at -2.9 ps (TNS -13.3 ps, place-phys15). The
-tree stages ended at -123.7 ps (TNS -4.64 ns) with hold +10.1 ps (SS) and
-+7.0 ps (FF), after 3,613 scan input hold buffers and 5,781 more from the
-timer's hold repair (cts-phys15). Global routing of that tree ended without
-overflow after 31 extra iterations, with 2,739,371 um of wire at 42.2% of the derated
-resources, 28% more wire than route-phys13. On its parasitics setup read
--645.2 ps and hold -368.2 ps at SS before repair, against -49.9 ps of setup
-on route-phys13, so the detours reach the clock nets. The repair was still
-running when this landing stopped it, and no detailed route of this tree ran.
-This landing's own RTL, placed with the same flow, misses the placement bar
-at -72.9 ps (TNS -1.49 ns) on new scanner paths of the carry mend and the
-field codes (place-main15, runs/round15.rst).
+- Carries cost what the specification states. The re-serializer reads a
+  queued segment's carried tail while the segment ahead moves on, and takes a
+  trimmed beat in its merge stage through a bypass (52284a6, b3c4985,
+  511eb14, runs/carry17.rst). The workload run gives 16.000 bytes a cycle
+  (15.991 before). The carry run's windows hold `in_ready` for 159 cycles
+  against the 875 allowed, 335 against 600 with every segment ending inside
+  a 227 reply (776 before), and 0 against 64 with trims alone.
+- A field finished in a carried tail and trimmed again took another flow's
+  CR test, so it lost its binding when another flow's trim came between
+  (db4707c). Six carry cases and a random carry mix in the carry run hold
+  this and the read-ahead fault that the mix found during the change.
+- SIP bodies end by their own Content-Length in the scanner's lanes, with no
+  hold (e4a5f7d, 72e5548, 29d9bcf, 650c0f9, 70270ae, f56d394, 9360f82,
+  runs/sip17.rst). A first message with a Content-Length below 100 no longer
+  holds ingress (318 held cycles in the sip run's window of 160 such
+  messages before, none after). A later message ends at its own body end,
+  so text behind it is in no message, and a start line inside a later body
+  is body text. A body line that the body's end cuts before its CR holds no
+  field, as the specification says.
+- The two scanner paths that missed the placement bar are retimed (3da8cd3,
+  dbfb6de, cb0ed42, runs/time17.rst): commit e7eabd2 places at -4.0 ps
+  (TNS -18.7 ps, place-main17), against -72.9 ps on the previous landing's
+  RTL.
+- The specification says that a segment cut short by a new first beat is
+  scanned up to the cut, as the design does (37f4091).
+- Two wide registers of the re-serializer (its spare record with its sums,
+  and the oversize lengths) load through clock gates on registered enables
+  instead of hold muxes (6545c7b, runs/size17.rst), about 1,700 cells less.
 
-Detailed routing runs to the router's own limit of 64 iterations under the
-stall watch, with a time-out of six hours at twelve threads, and the timing
-ECO is on (flow settings, routing). No detailed route of the new tree has
-ended yet, so the layout checks below still come from route-round11d (commit
-b031f30's RTL, one detailed-routing iteration of the old tree,
-runs/round11.rst).
+Function sign-off of the landing RTL (run ci17, the `.ci/run` rehearsal of
+5088e1c from a clean clone): design passes, and eleven of the twelve bench
+runs pass; seqmap fails on the open fault under its pending row, so coverage
+and mutants stay open. The workload run
+gives 16.000 bytes a cycle and a latency of 13 cycles; a field that does not
+parse still delays its segment by 22 cycles against 14. Size: 147,775 cells
+without buffers and ties against 150,000 (size-land17, the sign-off size check
+on ci17's synthesis of 5088e1c at ten threads). `.ci/run` passed from a clean
+clone in 1,910 s (6 passed, 0 failed); later commits change only the README,
+the run records and the reasons of pending rows.
 
-`make signoff` now builds and judges both revisions: A0, then B1's RTL patch,
+Layout. No layout of this landing's RTL has been routed. The tree stages of
+the previous landing's placement, with the SRAM clock pins padded to the
+balance target and clock gates split where their registers lie more than
+50 um apart, ended at -85.3 ps of setup and +16.8 ps (SS) and +6.9 ps (FF) of
+hold (gate16, c48bc0c). Its global route needed 37 extra iterations and two
+hours, and the detours cost 537 ps of setup (route-gate16). One pass of the
+router overflows only on the horizontal layers, 80% of it in one patch over
+the re-serializer, while the vertical layers stay under half full (gr0). With
+M4 and M6 giving their reserve to the global router, the same tree routes
+without overflow after 15 iterations in 18 minutes, at -285.9 ps before
+repair (adjC50, runs/round17.rst), and the flow now takes those settings.
+Commit e7eabd2 was then placed at -4.0 ps (place-main17). Its tree stages
+built a tree of 570.0 to 636.9 ps at the slow corner with the port registers
+within 19.1 ps of the mean, but read -338.3 ps of setup before repair, most
+of it at clock-gate enables, and the repair had reached -133.5 ps when we
+stopped it to free the machine (cts-main17). Commit 2dfbb0d, with the SIP
+mend, places at -14.5 ps (TNS -124.7 ps, place-main17b).
+Detailed routing has never ended on the full design, so the layout checks
+below still come from route-round11d (commit b031f30's RTL, one
+detailed-routing iteration of an old tree, runs/round11.rst).
+
+`make signoff` builds and judges both revisions: A0, then B1's RTL patch,
 synthesis, layout patch, its own sign-off and the project's post-layout
-scripts on B1 (runs/b1-bench13.rst). B1's bench exercises both of its
-changes (a boundary across 2^31 and 2^32, and the sticky carry-overflow bit
-with the set winning, held by an assertion), and its new runs fail on A0's
-RTL where the revisions differ. B1's layout steps need A0's final database
-and have not run.
+scripts on B1 (runs/b1-bench13.rst). B1's layout steps need A0's final
+database and have not run.
 
 RTL freeze stands at commit 121dc23, and every RTL change since names the
-report that asked for it: the placed unit paths for the eighth and ninth
-rounds, the tree-stage paths for the tenth round's gate enables, the crossings
-check for the reset synchronizer, the SIP rules for the Content-Length
-changes, the throughput goal for the staging change and the gap cases and
-proof for the delta unit, the bench cases for the SIP and carry mends, and
-the size check for the field codes. The placed standard-cell area of this
-landing's RTL is 25,329.7 um2 (172,675 cells, run place-main15). With the SRAMs' 14,747 um2 the
-floorplan's 50% core is 401.3 x 198.7 um and the die 405.6 x 203.0 um
-(82,363 um2, place-integ12b). The die follows the synthesized area
-until the goal on `die_area_um2` joins the limits.
+report that asked for it: the placed unit paths, the tree-stage paths, the
+crossings check, the SIP rules, the throughput goal, the gap cases and proof
+for the delta unit, the bench cases for the function faults, and the size
+check. The die follows the synthesized area (405.6 x 203.0 um at a 50% core,
+place-integ12b) until the goal on `die_area_um2` joins the limits.
 
 Closed:
 - the specification, interface specification, design-review table and the
-  two Murphi models (`make model`, 24 runs, each ending as expected, the
-  planned flow entry with two boundaries among them);
+  two Murphi models (`make model`, 24 runs, each ending as expected);
 - the full RTL at P = 2 (runs/synthesis.rst), under the size bar of 150,000
-  synthesized cells without buffers and ties (144,097 on this landing's
-  synthesis, runs synth-fit15c at three threads and place-main15 at eight);
+  synthesized cells without buffers and ties (147,775 on 5088e1c, size-land17);
+- throughput: 16.000 bytes a cycle on the workload run, and the carry cost
+  that the specification states in all three carry windows (run ci17,
+  5088e1c);
 - the reference model and the twelve-run testbench, with a case for each
-  function fault found. Eleven of the twelve runs pass on this landing's
-  RTL (run fn-fit15c), and seqmap fails on the open fault below. Seqmap reaches
-  the flow delta's 20-bit limit on both sides of a boundary
-  (doc/verification.rst, Gap cases);
+  function fault found;
 - the delta overflow proof: `make prove-delta` passes all thirteen tasks in
-  860 s on this landing's delta unit and register block (commit 2d10b3a),
-  and fails on a copy of the RTL with the compare moved by one
-  (doc/verification.rst, Delta overflow proof);
-- placement timing of commit 3db978f's RTL, the previous landing's with its
-  constant bits written as constants: setup WNS -2.9 ps and TNS -13.3 ps
-  after repair and detailed placement at eight threads (place-phys15);
+  about 870 s on the delta unit of this landing (commit 3f40552, whose delta
+  unit and register block are those of 5088e1c) and fails on a copy with the
+  compare moved by one (doc/verification.rst, Delta overflow proof);
+- placement timing: -14.5 ps (TNS -124.7 ps) after repair and detailed
+  placement at five threads on commit 2dfbb0d, the landing RTL without the
+  re-serializer's two clock-gated registers (place-main17b), inside 5% of
+  the period;
 - constraints for `func` and `shift`, and the flow through synthesis,
   floorplan, power grid, scan, global placement, spares, chains, repair,
-  detailed placement, the clock tree with its slew step and balance, port
-  register balance, the chain order, the test control trees, scan input hold
-  buffers and repair, global routing with repair, detailed routing, fill,
-  the GDS and the hand-off views (runs/round10.rst, runs/round11.rst,
-  runs/round12.rst);
-- hold after the tree and after global routing at both corners on the new
-  tree: +21.5 ps (SS) and +9.8 ps (FF) after the tree stages (cts-round12),
-  +16.2 ps and +4.6 ps after global routing (route-round12), and setup
-  -7.0 ps there, with overflow 0 at 32.1% of the derated resources;
-- utilization on the new tree: 53.7% after global routing against the layout
-  script's 55% (route-round12), with the SLVT share at 11.6%, the spares at
-  2.30% and 24.6 um, and all eight chains flushing on that database;
-- on route-round11d's layout the sign-off checks structure, equiv, gatesim
-  (24 of 24 on the synthesized and final netlists), crossings (7 of 7),
-  placement, grid, macros, power (123.0 mW) and ir (2.05% drop) pass, and so
-  do the project's SLVT share, spare-cell and scan flush scripts;
-- the rtl check on the synthesized netlist of commit 3db978f: all seven
-  items pass, with the array flops named by element, the first pick in its
-  RTL codes and the constant bits written as constants (rtl-phys15,
-  runs/round15.rst). The check has not run on a placed or routed netlist of
-  it, nor on this landing's RTL;
+  detailed placement, the clock tree with its slew step, gate split, balance
+  and SRAM pads, port register balance, the chain order, the test control
+  trees, scan input hold buffers and repair, global routing with repair,
+  detailed routing, fill, the GDS and the hand-off views (runs/round10.rst
+  to runs/round17.rst);
+- on route-round11d's layout the sign-off checks structure, equiv, gatesim,
+  crossings, placement, grid, macros, power (123.0 mW) and ir (2.05% drop)
+  pass, and so do the project's SLVT share, spare-cell and scan flush
+  scripts;
+- the rtl check on the synthesized netlist of commit 3db978f (rtl-phys15);
 - the project's own post-layout scripts, each seen to fail on its bad case in
-  CI, and coverage in CI (99.7% of lines, 99.1% of branches).
+  CI.
 
 Open (each with its figure in signoff/pending or below):
-- one function fault with a failing case (signoff/pending): retransmissions
-  after an edit (seqmap run, below);
-- placement timing of this landing's RTL: -72.9 ps (TNS -1.49 ns) after
-  repair and detailed placement, against the bar of 5% of the period
-  (44.45 ps), on the scanner's paths from `ctx_wr_valid` into the staging
-  write and from `eng_q0` into the stage E candidates, which the carry mend
-  and the field codes brought (place-main15). Its tree and routes have not
-  run;
-- no detailed routing of the new tree has ended (route-phys13d stopped in
-  its third iteration at 8,605 violations, and the route stage of
-  3db978f's tree was still repairing after its global route when this
-  landing stopped it, runs/round15.rst), so DRC, LVS, the routed timing, the clock-pin slew and the utilization on a routed
-  layout are those of route-round11d: 59,579 router violations after one
-  iteration, markers in 15 rules of the deck on 173 of 861 windows, 2,950
-  LVS shorts, hold -49.1 ps at FF on scan inputs, 355 clock pins over 60 ps
-  at SS and 221 at TT, and 55.9% utilization. The pending rows of the slack
-  and electrical checks still name route-round11d's endpoints and figures;
-- the scan-enable tree's slew on route-round11d (869 pins over the limit in
-  shift, worst 9.29 ns at a clock gate's SE), which the new `scan_en` tree is
-  built to remove but which has not been measured on a routed layout;
+- retransmissions after an edit (seqmap run, 15 errors): the flow entry
+  with two boundaries and a next-sequence number a direction, which the
+  specification plans and the flow-entry model passes, needs 128 more bits a
+  flow, four more 256x128 flow-table macros, and the requirements' SRAM list
+  (ten 256x128 and one 256x64) is used up. The specification's Known
+  weaknesses says so. This item cannot be built inside the block's memory
+  budget;
+- limits of the SIP mend that no case reaches (runs/sip17.rst): the lanes
+  find one body end a beat, so a second one is lost when a later message
+  without a header line starts and ends its headers in the beat of the body
+  end before it; one stage C branch (a later start line behind a body end
+  with its blank line in the same beat) and the blank-line test of the later
+  value choice have no bench case, and a mutant of each passed the sip run,
+  so they rest on assertions;
+- `.ci/run` takes 1,910 s against the aim of 20 minutes;
+- coverage and mutants are not measured on this RTL, because both need
+  every bench run to pass (signoff/pending);
 - latency after a field that does not parse: 22 cycles against 14
   (`bench_parse_fail_latency_cycles`). The parse verdict of runs/fail12.rst
-  meets 14 on the earlier cases but places at -152.4 ps, and even on its own
-  RTL the segment with two failing lines in one beat waits 19 cycles;
-- the rtl check has run on no layout since the array rename and the
-  constant bits (signoff/pending): route-round11d's netlist gives 11,596 of
-  30,378 registers, 64 SRAM inputs and out_bytes[3:0] against the RTL;
-- B1's layout patch, its post-layout checks and its sign-off have not run,
-  since the layout patch needs A0's final database. B1's function sign-off
-  (design and bench) passes its twelve runs, and its two new runs fail on
-  A0's RTL where the revisions differ (runs/b1-bench13.rst);
-- detailed routing runs to the router's 64 iterations under the stall
-  watch with a six-hour time-out, and the timing ECO is on, but no route
-  has run to its end and the ECO has not run on the full design, so the
-  handed-off flow has not been seen to end with a routed layout (two
-  iterations took 174 minutes and 47.7 GB at eight threads, route-phys13d;
-  the router's memory does not grow with its threads, probe14). `make
-  signoff` has not run as one command; the record check needs such a whole
-  run (`--record`);
-- retransmissions after an edit are still mistranslated (the specification's
-  Known weaknesses): the planned flow entry with two boundaries and a
-  next-sequence number a direction (specification, Flow entry) passes the
-  flow-entry model's two runs of it but is not built, because it needs four
-  more flow-table macros and an estimated 2,000 cells against a size margin
-  of 5,903 (synth-fit15c);
-- weaknesses that doc/verification.rst lists: no case sends a SYN
-  without ACK whose fields change its length; the proof covers at most
-  three segments and no back pressure; two mutant survivors in control
-  logic (`wb_valid` and `c_go & dec_now`), argued to be equivalent without a
-  proof; a SIP body field whose line the body end cuts before its CR, with
-  more of the segment behind it, is not rewritten, and no run has a case
-  of it; a later SIP message's body ends at the next start line, where the
-  reference model ends it at its own Content-Length; a carried field's
-  colon reaches the parser as its own code (no FTP kind accepts one);
-- sustained carries at line rate miss the throughput target, because each
-  carry costs the re-serializer egress cycles (specification, Context and
-  carry). The carry run's window of sustained traffic with carries holds
-  `in_ready` low for 619 cycles where the stated cost of one a trim and four
-  a take allows 875 (fn-integ13);
-- throughput margin: in the workload window the descriptor queue reaches 5
-  of its 6 entries and the re-serializer loses 33 read slots, and no run
-  holds a first beat until a stale staging word is read again
-  (runs/thru12.rst);
-- coverage and mutants are not measured on this RTL, because both need
-  every bench run to pass and seqmap fails (signoff/pending);
-- carries with longer tails cost more than the specification states: a
-  scratch probe gave 5.1 to 6.9 egress cycles for a pair with a tail of 24
-  to 56 bytes, and 6.4 to 9.0 for a segment trimmed again, against one a
-  trim and four a take; no bench run holds such traffic
-  (runs/carry15.rst).
+  met 14 on its earlier cases but placed at -152.4 ps;
+- no detailed route of the current tree has ended, so DRC, LVS, the routed
+  timing, the clock-pin slew and the routed utilization are those of
+  route-round11d (59,579 router violations after one iteration, 2,950 LVS
+  shorts, hold -49.1 ps at FF, 355 clock pins over 60 ps at SS, 55.9%
+  utilization), and their pending rows still name route-round11d's items.
+  Two detailed-routing iterations took 174 minutes and 47.7 GB at eight
+  threads (route-phys13d), so a routed run needs a session of its own after
+  synthesis through global routing (about four hours);
+- the global route still loses about 200 ps to detours over the
+  re-serializer (adjC50), and the placer's congestion estimates do not see
+  the horizontal shortage there (runs/round17.rst);
+- the scan-enable tree's slew on a routed layout (869 pins over the limit in
+  shift on route-round11d), which the `scan_en` tree is built to remove;
+- the rtl check has run on no layout since the array rename;
+- B1's layout patch, its post-layout checks and its sign-off, which need
+  A0's final database. B1's function sign-off passes its twelve runs
+  (runs/b1-bench13.rst);
+- `make signoff` has not run as one command, and the record check needs
+  such a run (`--record`);
+- the bench takes 64 s in ci17 against its aim of 40 s;
+- weaknesses (doc/verification.rst lists the earlier ones): the proof covers
+  at most three segments and no back pressure; no case sends a SYN without
+  ACK whose fields change its length; a mutant of the carry's bad-field
+  flag may survive, since stage E already carries the same test; the random
+  carry mix shows the read-ahead fault only with some seeds; the model does
+  not scan a segment cut short.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty; placed within 5% of the period | setup WNS -72.9 ps, TNS -1.49 ns after repair and detailed placement (placement parasitics, FAIL); -2.9 ps (TNS -13.3 ps) on 3db978f's RTL before the mends (place-phys15) | place-main15 (c48bc0c) |
-| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | slew step, balance, chain order, scan input hold buffers and repair: latency 511.1 to 640.6 ps at SS, port registers within 41.6 ps of the mean; setup -123.7 ps (TNS -4.64 ns), hold +10.1 ps (SS) and +7.0 ps (FF) after 3,613 scan input and 5,781 other hold buffers. On the RTL of 0cfccbd: setup -19.0 ps, port registers within 17.2 ps (cts-round12) | cts-phys15 (3db978f) |
+| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty; placed within 5% of the period | setup WNS -14.5 ps, TNS -124.7 ps after repair and detailed placement (placement parasitics); -4.0 ps (TNS -18.7 ps) on e7eabd2 before the SIP mend (place-main17) | place-main17b (2dfbb0d) |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | slew step, gate split, balance and SRAM pads: latency 570.0 to 636.9 ps at SS, port registers within 19.1 ps of the mean; setup -338.3 ps and hold -102.6 ps (SS) before repair, stopped in repair at -133.5 ps (cts-main17, e7eabd2). Repaired on c48bc0c: setup -85.3 ps (TNS -2.38 ns), hold +16.8 ps (SS) and +6.9 ps (FF) | cts-main17 (e7eabd2); gate16 (c48bc0c) |
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
-| Global route | no overflow | overflow 0 after 31 extra iterations, 42.2% of the derated resources, 2,739,371 um of wire; before repair setup -645.2 ps and hold -368.2 ps at SS (FAIL), and the repair was still running when stopped. On the RTL of 0cfccbd: overflow 0 at 32.1%, setup -7.0 ps after repair (route-round12) | route-phys15 (3db978f); route-round12 |
+| Global route | no overflow | overflow 0 after 15 extra iterations in 18 minutes at three threads with the flow's new layer adjustments, 2,286,308 um of wire, setup -285.9 ps and hold -108.7 ps before repair (FAIL until repaired); 37 iterations, two hours and -624.5 ps with the old ones (route-gate16) | adjC50 (c48bc0c) |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
-| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's two windows of sustained carries hold `in_ready` low for 159 cycles against the 875 that the stated cost allows and for 335 against 600 (every segment ending inside a 227 reply) | fn-claim17 (511eb14) |
-| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`) | fn-fit15c (8fa32ee) |
-| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 144,097 cells without buffers and ties, at P = 2, with the carry and SIP mends and field text as codes | sign-off size check (synth-fit15c, 8fa32ee) |
-| Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 49 s together | fn-fit15c (8fa32ee) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75 | `.ci/run` (3d8a371; 579ce75) |
-| Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | `.ci/run` (3d8a371; 579ce75) |
-| Utilization | 50%, at most 55% in the layout script | 51.3% after detailed placement; 53.7% after global routing of the new tree; 55.9% on the routed layout of the old tree (FAIL) | place-main15 (c48bc0c); route-round12; route-round11d (b031f30) |
+| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's window of short-bodied messages holds it for none | ci17 (5088e1c) |
+| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | ci17 (5088e1c) |
+| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 147,775 cells without buffers and ties, at P = 2 | sign-off size check (size-land17, 5088e1c) |
+| Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 64 s together | ci17 (5088e1c) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75 | ci17 (5088e1c); `.ci/run` of 579ce75 |
+| Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | ci17 (5088e1c); `.ci/run` of 579ce75 |
+| Utilization | 50%, at most 55% in the layout script | 51.3% after detailed placement; 53.7% after global routing of the round-12 tree; 55.9% on the routed layout of the old tree (FAIL) | place-main17b (2dfbb0d); route-round12; route-round11d (b031f30) |
 | SLVT share | at most 25% of instances | 11.6% after global routing of the new tree; 10.15% on the routed layout | route-round12; route-round11d (b031f30) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.30%, 73 groups, 24.6 um after global routing; 2.20%, 74 groups, 23.4 um on the routed layout | route-round12; route-round11d (b031f30) |
 | Static IR drop | at most 3% a rail, from a 40 um bump grid | 2.05% (14.3 mV, PASS) with the M8/M9 straps at 10.8 um | route-round11d (b031f30) |
