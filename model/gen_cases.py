@@ -953,6 +953,8 @@ def run_sip():
     malformed_length_cases(case, rng)
     three_ends_in_beat(case)
     later_messages(case, rng)
+    late_start_blank_lines(case)
+    values_behind_later_blank_lines(case)
 
     # A Via field that ends in a beat with a Contact field and the Content-Length, all short
     message = (b"SIP/2.0 180 Ringing\r\nm: <sip:alice@255.7.0.56>\r\n"
@@ -1005,6 +1007,38 @@ def later_messages(case, rng):
     for flow, start in ((350, b"INVITE sip:b@x SIP/2.0"), (351, b"SIP/2.0 180 Ringing")):
         later = sip_message(start, [b"Via: SIP/2.0/UDP 1.2.3.4"], b"v=0\r\nc=IN IP4 1.2.3.4\r\n")
         case.send(Connection(flow, SIP).segment(0, first + later))
+    sip_counters(case)
+
+
+def late_start_blank_lines(case):
+    """Status lines that start at a later body's end inside a line, with their blank line in one beat."""
+    # The INVITE's body ends inside a line at lanes 9 to 15 of a beat or at the beat's end, so the status
+    # line behind it starts at no line start. It has no header line, and its blank line ends in the beat
+    # in which its first eight bytes end. Its body is empty, so the Via and c= lines behind it lie in no
+    # message and must get no request or count.
+    first = sip_message(b"SIP/2.0 200 OK", [], length=b"0")
+    for index, length in enumerate(range(18, 26)):
+        later = sip_message(b"INVITE sip:b@x SIP/2.0", [], (b"v=0\r\na=" + b"x" * length)[:length])
+        status = b"SIP/2.0 x\r\n\r\n"
+        end = 20 + len(first + later)
+        assert end % 16 in (9 + index, 0) and (end + 7) // 16 == (end + len(status) - 1) // 16
+        payload = first + later + status + b"Via: SIP/2.0/UDP 10.0.0.9\r\nc=IN IP4 10.0.0.5\r\n"
+        case.send(Connection(384 + index, SIP).segment(0, payload))
+    sip_counters(case)
+
+
+def values_behind_later_blank_lines(case):
+    """A Content-Length line behind the blank line of a later message that has none, in the same beat."""
+    # The INVITE has no Content-Length, so its body is empty and the l: and c= lines behind it lie in no
+    # message. The blank line ends at lanes 8 and 9 and at lanes 0 to 9 of the next beat, and the value
+    # ends six bytes later, as the first value of its beat.
+    first = sip_message(b"SIP/2.0 200 OK", [], length=b"0")
+    for index, pad in enumerate((1, 2) + tuple(range(9, 19))):
+        later = b"INVITE sip:b@x SIP/2.0\r\nX: " + b"p" * pad + b"\r\n\r\n"
+        blank = 20 + len(first + later) - 1
+        assert blank // 16 == (blank + 6) // 16
+        payload = first + later + b"l: 30\r\nc=IN IP4 10.0.0.5\r\na=" + b"z" * 20 + b"\r\n"
+        case.send(Connection(440 + index, SIP).segment(0, payload))
     sip_counters(case)
 
 
