@@ -1538,6 +1538,7 @@ def run_carry(mix_seed=3):
     control_payload_starts(case)
     cut_segments_keep_slots(case)
     done_fields_behind_other_trims(case)
+    cr_tails_without_lf(case, random.Random(115))
 
     # random carries of four flows, back to back
     random_carries(case, random.Random(mix_seed), range(64, 68), 600, 0.6, 0.15, 150)
@@ -1668,6 +1669,29 @@ def done_fields_behind_other_trims(case):
             elif spacing:
                 case.wait(spacing)
         case.send(other.segment(0, b"\nNOOP\r\n"))
+    case.regs()
+
+
+def cr_tails_without_lf(case, rng):
+    """A PORT line carried after its CR, whose next segment does not start with LF and is trimmed again."""
+    # The PORT line does not end in CR LF, so its field is left unchanged. The same segment then ends
+    # inside a 227 reply whose field ended at least one beat before the segment's last byte, so the
+    # field is carried as a done record that was held in stage D, and it must be rewritten with its
+    # pinhole once the next segment ends the line.
+    flow = 104
+    for fill in (0, 3, 6, 9, 12):
+        for pad in (16, 18):
+            connection = Connection(flow)
+            port = port_line(ip("10.0.104.%d" % flow), 0x600 + flow)
+            pasv = pasv_line(ip("10.0.105.%d" % flow), 0x700 + flow)
+            close = pasv.index(b")") + 1
+            payload = b"x\r\n" + filler(fill, rng) + pasv[:close] + b"z" * pad
+            assert close + pad <= 64 and (20 + len(payload) - pad - 1) // 16 < (20 + len(payload) - 1) // 16
+            case.send(connection.segment(0, b"NOOP\r\n" + port[:-1]))
+            case.send(connection.segment(0, payload))
+            case.send(connection.segment(0, pasv[close:] + b"NOOP\r\n"))
+            case.drain()
+            flow += 1
     case.regs()
 
 
