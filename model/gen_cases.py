@@ -1539,6 +1539,7 @@ def run_carry(mix_seed=3):
     cut_segments_keep_slots(case)
     done_fields_behind_other_trims(case)
     cr_tails_without_lf(case, random.Random(115))
+    reads_ahead_at_start(case)
 
     # random carries of four flows, back to back
     random_carries(case, random.Random(mix_seed), range(64, 68), 600, 0.6, 0.15, 150)
@@ -1692,6 +1693,31 @@ def cr_tails_without_lf(case, rng):
             case.send(connection.segment(0, pasv[close:] + b"NOOP\r\n"))
             case.drain()
             flow += 1
+    case.regs()
+
+
+def reads_ahead_at_start(case):
+    """A tail read ahead in the cycle in which its segment starts, which is then trimmed into the same slot."""
+    # Flow X first leaves a PORT line in the lowest free slot and flow A one in the next. Once both have
+    # left, A's next segment takes its tail and ends within two beats, so the read ahead of X's tail
+    # comes in the cycle in which X's segment starts. That segment takes the slot, frees it and is trimmed
+    # again inside a 227 reply, into the same slot, and X's last segment must take the new tail and not
+    # the one that was read ahead.
+    flow = 120
+    for cut in (3, 10, 17):
+        for fill in (6, 8, 10, 12):
+            first, second = Connection(flow), Connection(flow + 1)
+            line = port_line(ip("10.0.120.%d" % flow), 0x800 + flow)
+            other = port_line(ip("10.0.121.%d" % flow), 0x900 + flow)
+            reply = pasv_line(ip("10.0.122.%d" % flow), 0xA00 + flow)
+            case.send(second.segment(0, b"NOOP\r\n" + other[:6]))
+            case.send(first.segment(0, b"NOOP\r\n" + line[:cut]))
+            case.drain()
+            case.send(first.segment(0, line[cut:] + b"NOOP" + b"x" * (fill - 6) + b"\r\n"))
+            case.send(second.segment(0, other[6:] + b"NOOP" + b"x" * 14 + b"\r\n" + reply[:30]))
+            case.send(second.segment(0, reply[30:] + b"NOOP\r\n"))
+            case.drain()
+            flow += 2
     case.regs()
 
 
