@@ -245,7 +245,14 @@ Runs
        at a short body's end inside a line: a 180 Ringing at lane 0 of the
        beat after the blank line (flow 349), and an INVITE and a 180 Ringing
        at lane 14 of the blank line's own beat, which run on into the next
-       beat (flows 350 and 351). The run ends with field lines shorter
+       beat (flows 350 and 351). Eight status lines without a header line
+       then start at a later INVITE's body end inside a line, at lanes 9 to
+       15 of a beat or at its end, so that their blank line falls in the
+       beat in which their first eight bytes end (flows 384 to 391), and
+       twelve later INVITEs without a Content-Length have ``l: 30`` right
+       behind their blank line in the same beat (flows 440 to 451). The Via
+       and ``c=`` lines behind these empty bodies lie in no message and must
+       get no request or count. The run ends with field lines shorter
        than 13 bytes, whose beats hold more triggers than the scanner's two
        engines take at once: twelve empty PORT lines (``PORT`` and a space,
        twelve fields), a 180 Ringing whose short Contact, Via and
@@ -319,6 +326,14 @@ Runs
        number 77 or at the tail's end and cut by another flow or by the flow's
        own next segment, which takes the tail, and one followed by a resend
        from the line's start, which drops the slot and starts at a line start.
+       Then ten PORT lines are carried after their CR, and the next segment
+       starts with a letter, so the field is left unchanged, and ends 16 or
+       18 bytes after the closing parenthesis of a 227 reply that the third
+       segment completes (flows 104 to 113). Last before the random segments,
+       twelve segments each take a short tail and end within two beats,
+       right behind them a segment of another flow takes its own tail and
+       is trimmed again into the slot that it took, and that flow's next
+       segment takes the new tail (flows 120 to 143).
        The run ends with 600 random segments of flows 64 to 67 in both
        directions, back to back (seed 3). Each holds up to three field or
        filler lines, 60% end inside a field line of any FTP kind, and the
@@ -1318,7 +1333,31 @@ case changes with either.
 The lanes find one body end in a beat. A second one is lost when a later
 message with no header line starts and ends its headers in the beat of the
 body end before it, which needs its start line and blank line within 16
-bytes. No case holds such a message, and it was not tried.
+bytes. No case holds such a message. A scratch case (run tb18, not
+committed) put ``SIP/2.0 x`` CR LF CR LF right at a later INVITE's body end
+at lanes 1 to 3 of a beat, with a ``c=`` line behind it. The RTL of commit
+5088e1c took that line as body text of the status line's message and sent a
+binding request for it (``unexpected binding request: flow 500 dir 0 kind
+4``), where the model finds it in no message.
+
+The sip run reaches the two parts of the later blank line and value choice
+that stage C takes from start lines behind a body end (``late_first``) and
+from the blank lines before the value (``value_later``). A scratch build
+with ``late_first`` held at 0 fails sip on flows 384 to 391, and one
+without the blank-line test of ``value_later`` fails on flows 440 to 451,
+both on the lanes' assertions and, with the assertions taken out, on
+unexpected binding requests and ``FIELDS_UNCHANGED``. Both passed the sip
+run before these cases (runs/tb18.rst).
+
+The carry's bad-field flag (``rb_q_bad`` in stage D of the scanner) only
+forces the carried record's length to 24, and stage E loads the same test
+into the length of the held record (``e_held``) in the same cycle, because
+every carry comes with ``d_go`` (a SIP segment's ``d_finish`` never carries).
+The flag is read only in the cycle after the carry, when that record is
+still in ``e_cand``. Held at 0 it therefore changes no output for any
+input, and a scratch build of it passes carry, ftp, workload, dense and
+backpressure. Loaded with 1, with ``h_bad_now`` alone or with ``d_bad``
+alone it can force a good record, and each fails carry.
 
 SIP headers whose Content-Length field ends in one beat between a Via and a
 Contact field of one byte each, in a message whose ``c=`` grows, have no bench

@@ -143,13 +143,12 @@ Open (each with its figure in signoff/pending or below):
   (ten 256x128 and one 256x64) is used up. The specification's Known
   weaknesses says so. This item cannot be built inside the block's memory
   budget;
-- limits of the SIP mend that no case reaches (runs/sip17.rst): the lanes
-  find one body end a beat, so a second one is lost when a later message
-  without a header line starts and ends its headers in the beat of the body
-  end before it; one stage C branch (a later start line behind a body end
-  with its blank line in the same beat) and the blank-line test of the later
-  value choice have no bench case, and a mutant of each passed the sip run,
-  so they rest on assertions;
+- a limit of the SIP mend (runs/sip17.rst, runs/tb18.rst): the lanes find
+  one body end a beat, so a second one is lost when a later message without
+  a header line starts and ends its headers in the beat of the body end
+  before it. A scratch case of such a status line at lanes 1 to 3 gives a
+  binding request for a `c=` line that lies in no message. No bench case
+  holds it;
 - `.ci/run` takes 1,910 s against the aim of 20 minutes;
 - coverage and mutants are not measured on this RTL, because both need
   every bench run to pass (signoff/pending);
@@ -178,10 +177,10 @@ Open (each with its figure in signoff/pending or below):
 - the bench takes 64 s in ci17 against its aim of 40 s;
 - weaknesses (doc/verification.rst lists the earlier ones): the proof covers
   at most three segments and no back pressure; no case sends a SYN without
-  ACK whose fields change its length; a mutant of the carry's bad-field
-  flag may survive, since stage E already carries the same test; the random
-  carry mix shows the read-ahead fault only with some seeds; the model does
-  not scan a segment cut short.
+  ACK whose fields change its length; the carry's bad-field flag held at 0
+  changes no output, since stage E carries the same test in the same cycle
+  (eslate-alg verification, Not covered); the model does not scan a segment
+  cut short.
 
 ## Targets and results
 
