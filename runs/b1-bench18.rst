@@ -1,9 +1,9 @@
 B1's bench on the RTL of 5088e1c (runs fn-b1c18, fn-b1c18-d2e416f, fn-b1c18-serialack, fn-b1c18-pending)
 ==========================================================================================================
 
-All four runs are ``signoff run signoff/eslate_alg_b1.toml --only design,bench
--j 3`` after ``make b1-rtl``. fn-b1c18 is B1's function check on main's RTL of
-5088e1c with the cases of 333bc76. ``seqmap`` fails as it does on A0,
+All four runs are ``signoff run signoff/eslate_alg_b1.toml --only design,bench``
+after ``make b1-rtl``, the last three with ``-j 3``. fn-b1c18 is B1's function
+check on main's RTL of 5088e1c with the cases of 333bc76. ``seqmap`` fails as it does on A0,
 ``b1_carry`` passes and ``b1`` fails with three errors, all in beat 0::
 
     segment 4 (record 4, flow 200) beat 0: got ffff10503d000000000000301600c804,
@@ -38,10 +38,10 @@ The RTL is not the source. The A0 modules that the patch touches or feeds
 ``alg_status_mux``) are the same at d2e416f and 5088e1c, the patched copies
 are byte for byte the same, and ``eco/b1.patch`` has not changed since
 31b44eb. fn-b1c18-d2e416f ran this branch's bench and cases on d2e416f's
-``rtl/`` in a scratch copy and gives the same three errors in ``b1``. Its ``sip``, ``b1_carry`` and
-``dense`` runs fail too, on cases written after d2e416f (the first error of
-``dense`` is flow 870, a case of 10db21a). Those three were not looked at
-further.
+``rtl/`` in a scratch copy and gives the same three errors in ``b1``. Its
+``sip``, ``b1_carry`` and ``dense`` runs fail too, on cases written after
+d2e416f (the first error of ``dense`` is flow 870, a case of 10db21a). Those
+three were not looked at further.
 
 The model is the source. e13ea13 gave ``Half`` its own ``translate_ack`` for
 the retransmission rules, with unsigned compares, where the acknowledgment
