@@ -130,14 +130,11 @@ Status
 
 The RTL patch, the testbench patch, B1's cases, the B1 design description and
 the B1 sign-off configuration are written. B1's function sign-off
-(``signoff run signoff/eslate_alg_b1.toml --only design,bench``) passed all
-twelve runs on the RTL of d2e416f (b1-bench13), and B1's bench fails on A0's
-RTL in ``b1`` and ``b1_carry`` (b1-bench13-a0, runs/b1-bench13.rst). On the
-RTL of 5088e1c it fails in ``seqmap`` as A0 does, and in ``b1`` on three
-acknowledgment numbers (flows 200 and 201). There the RTL gives the
-serial-number answer, and the cases, written again since, expect A0's,
-because the model's acknowledgment test does not use B1's compare
-(fn-b1c18, runs/b1-bench18.rst). B1's coverage, mutants
+(``signoff run signoff/eslate_alg_b1.toml --only design,bench``) passes
+every run on the RTL of 5088e1c except ``seqmap``, which fails on the
+retransmission cases as A0's does (fn-b1c18b, runs/b1-bench18.rst). B1's
+bench fails on A0's RTL in ``b1`` and ``b1_carry`` (b1-bench13-a0,
+runs/b1-bench13.rst). B1's coverage, mutants
 and four-state reset check passed on the RTL of d2e416f and have not run
 since. The layout script waits
 for A0's routed database, so no B1 database, equivalence run or XOR against

@@ -22,6 +22,18 @@ class SerialHalf(Half):
         # 32-bit serial-number compare: s is after B when s - B, modulo 2^32, is below 2^31
         return self.change == 0 or ((sequence - self.boundary) & MASK32) < 1 << 31
 
+    def after_older(self, sequence):
+        return self.older_change == 0 or ((sequence - self.older_boundary) & MASK32) < 1 << 31
+
+    def translate_ack(self, ack):
+        # each boundary is tested with the delta before it, as in A0, but by serial number
+        before = self.delta_after - self.change
+        if self.change == 0 or ((ack - before - self.boundary) & MASK32) < 1 << 31:
+            return (ack - self.delta_after) & MASK32
+        if self.older_change == 0 or ((ack - (before - self.older_change) - self.older_boundary) & MASK32) < 1 << 31:
+            return (ack - before) & MASK32
+        return (ack - before + self.older_change) & MASK32
+
 
 class EngineB1(Engine):
     """The engine with B1's boundary compare and its sticky carry-overflow bit in STATUS."""

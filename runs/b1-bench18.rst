@@ -69,10 +69,24 @@ segments. On the same RTL ``b1`` passes::
     STATUS after a write and an overflow: 15 reads 00000001, 28 reads 00000003
     BENCH PASS
 
-The RTL is frozen, and the model was not changed here either. The row
-``eslate_alg_b1:bench:run/test=b1`` in ``signoff/pending`` gives the figure
-and the cause. fn-b1c18-pending is fn-b1c18 with the row added. ``b1`` is
-shown as open with the row's text and the same three errors.
+fn-b1c18-pending is fn-b1c18 with a pending row for ``b1`` added, which
+showed it as open with the same three errors.
+
+Mend
+----
+
+``SerialHalf`` now makes the acknowledgment test and the older-boundary test
+serial too, and ``model/gen_cases_b1.py`` wrote the cases again: ``b1.hex``
+is 31b44eb's again, ``b1_carry.hex`` is unchanged, and the generator reports
+11 of 197 segments. fn-b1c18b is B1's function check on this, with ``-j 3``::
+
+    PASS  design       14 of 14 items passed, 19 s
+    OPEN  bench        15 of 16 items passed, 136 s
+
+``b1`` passes, and ``seqmap`` fails with A0's 15 errors under a pending row
+of its own for B1 (A0's row is keyed by A0's design name and does not cover
+B1). The pending row for ``b1`` is gone. The bench time was read while the
+tree stage ran on eight threads beside it.
 
 .. list-table::
    :header-rows: 1
@@ -107,14 +121,15 @@ shown as open with the row's text and the same three errors.
      - 3 errors, open under its row
      - 15 errors
      - pass
+   * - fn-b1c18b
+     - 5088e1c
+     - the mended model
+     - pass
+     - 15 errors, open under B1's row
+     - pass
 
 Open and unchecked
 ------------------
-
-``b1`` stays a listed miss until ``model/gen_cases_b1.py`` gives B1's model
-a serial acknowledgment test and the cases are written again. B1's sign-off
-also fails on ``seqmap``, because its row in ``signoff/pending`` is keyed
-``eslate_alg`` and does not cover ``eslate_alg_b1``.
 
 Two more gaps in B1's model were seen and not followed up. ``EngineB1.entry``
 rebuilds each new ``Half`` from its boundary, delta and change alone, so

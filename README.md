@@ -170,9 +170,9 @@ Open (each with its figure in signoff/pending or below):
   shift on route-round11d), which the `scan_en` tree is built to remove;
 - the rtl check has run on no layout since the array rename;
 - B1's layout patch, its post-layout checks and its sign-off, which need
-  A0's final database. B1's function sign-off fails in `b1`, whose cases
-  expect A0's acknowledgment compare where the RTL gives B1's, and in
-  `seqmap` as on A0 (runs/b1-bench18.rst);
+  A0's final database. B1's function check passes every run but `seqmap`,
+  which fails as on A0 under its own pending row (fn-b1c18b,
+  runs/b1-bench18.rst);
 - `make signoff` has not run as one command, and the record check needs
   such a run (`--record`);
 - the bench takes 64 s in ci17 against its aim of 40 s;
