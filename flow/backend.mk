@@ -4,11 +4,11 @@
 # OPENROAD, STAGE_TIMEOUT, COMMON_TCL and stage_hash, so it is included after them.
 
 # threads
-# Detailed routing gets twelve of the machine's fifteen threads, since at full
-# size it needs the machine to itself for memory; the other stages get the flow's four.
-# Its memory (about 46 GB) does not grow with the thread count, only its time
-# falls (run probe14).
-ROUTE_THREADS := 12
+# Routing gets fourteen of the machine's fifteen threads, since at full size
+# the detailed router needs the machine to itself for memory; the other stages
+# get the flow's four. Its memory (about 46 GB) does not grow with the thread
+# count, only its time falls (run probe14).
+ROUTE_THREADS := 14
 ROUTE_OPENROAD := openroad -no_init -exit -threads $(ROUTE_THREADS)
 ROUTE_TIMEOUT := 21600
 
