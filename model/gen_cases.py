@@ -953,6 +953,8 @@ def run_sip():
     malformed_length_cases(case, rng)
     three_ends_in_beat(case)
     later_messages(case, rng)
+    late_start_blank_lines(case)
+    values_behind_later_blank_lines(case)
 
     # A Via field that ends in a beat with a Contact field and the Content-Length, all short
     message = (b"SIP/2.0 180 Ringing\r\nm: <sip:alice@255.7.0.56>\r\n"
@@ -1005,6 +1007,38 @@ def later_messages(case, rng):
     for flow, start in ((350, b"INVITE sip:b@x SIP/2.0"), (351, b"SIP/2.0 180 Ringing")):
         later = sip_message(start, [b"Via: SIP/2.0/UDP 1.2.3.4"], b"v=0\r\nc=IN IP4 1.2.3.4\r\n")
         case.send(Connection(flow, SIP).segment(0, first + later))
+    sip_counters(case)
+
+
+def late_start_blank_lines(case):
+    """Status lines that start at a later body's end inside a line, with their blank line in one beat."""
+    # The INVITE's body ends inside a line at lanes 9 to 15 of a beat or at the beat's end, so the status
+    # line behind it starts at no line start. It has no header line, and its blank line ends in the beat
+    # in which its first eight bytes end. Its body is empty, so the Via and c= lines behind it lie in no
+    # message and must get no request or count.
+    first = sip_message(b"SIP/2.0 200 OK", [], length=b"0")
+    for index, length in enumerate(range(18, 26)):
+        later = sip_message(b"INVITE sip:b@x SIP/2.0", [], (b"v=0\r\na=" + b"x" * length)[:length])
+        status = b"SIP/2.0 x\r\n\r\n"
+        end = 20 + len(first + later)
+        assert end % 16 in (9 + index, 0) and (end + 7) // 16 == (end + len(status) - 1) // 16
+        payload = first + later + status + b"Via: SIP/2.0/UDP 10.0.0.9\r\nc=IN IP4 10.0.0.5\r\n"
+        case.send(Connection(384 + index, SIP).segment(0, payload))
+    sip_counters(case)
+
+
+def values_behind_later_blank_lines(case):
+    """A Content-Length line behind the blank line of a later message that has none, in the same beat."""
+    # The INVITE has no Content-Length, so its body is empty and the l: and c= lines behind it lie in no
+    # message. The blank line ends at lanes 8 and 9 and at lanes 0 to 9 of the next beat, and the value
+    # ends six bytes later, as the first value of its beat.
+    first = sip_message(b"SIP/2.0 200 OK", [], length=b"0")
+    for index, pad in enumerate((1, 2) + tuple(range(9, 19))):
+        later = b"INVITE sip:b@x SIP/2.0\r\nX: " + b"p" * pad + b"\r\n\r\n"
+        blank = 20 + len(first + later) - 1
+        assert blank // 16 == (blank + 6) // 16
+        payload = first + later + b"l: 30\r\nc=IN IP4 10.0.0.5\r\na=" + b"z" * 20 + b"\r\n"
+        case.send(Connection(440 + index, SIP).segment(0, payload))
     sip_counters(case)
 
 
@@ -1504,6 +1538,8 @@ def run_carry(mix_seed=3):
     control_payload_starts(case)
     cut_segments_keep_slots(case)
     done_fields_behind_other_trims(case)
+    cr_tails_without_lf(case, random.Random(115))
+    reads_ahead_at_start(case)
 
     # random carries of four flows, back to back
     random_carries(case, random.Random(mix_seed), range(64, 68), 600, 0.6, 0.15, 150)
@@ -1634,6 +1670,54 @@ def done_fields_behind_other_trims(case):
             elif spacing:
                 case.wait(spacing)
         case.send(other.segment(0, b"\nNOOP\r\n"))
+    case.regs()
+
+
+def cr_tails_without_lf(case, rng):
+    """A PORT line carried after its CR, whose next segment does not start with LF and is trimmed again."""
+    # The PORT line does not end in CR LF, so its field is left unchanged. The same segment then ends
+    # inside a 227 reply whose field ended at least one beat before the segment's last byte, so the
+    # field is carried as a done record that was held in stage D, and it must be rewritten with its
+    # pinhole once the next segment ends the line.
+    flow = 104
+    for fill in (0, 3, 6, 9, 12):
+        for pad in (16, 18):
+            connection = Connection(flow)
+            port = port_line(ip("10.0.104.%d" % flow), 0x600 + flow)
+            pasv = pasv_line(ip("10.0.105.%d" % flow), 0x700 + flow)
+            close = pasv.index(b")") + 1
+            payload = b"x\r\n" + filler(fill, rng) + pasv[:close] + b"z" * pad
+            assert close + pad <= 64 and (20 + len(payload) - pad - 1) // 16 < (20 + len(payload) - 1) // 16
+            case.send(connection.segment(0, b"NOOP\r\n" + port[:-1]))
+            case.send(connection.segment(0, payload))
+            case.send(connection.segment(0, pasv[close:] + b"NOOP\r\n"))
+            case.drain()
+            flow += 1
+    case.regs()
+
+
+def reads_ahead_at_start(case):
+    """A tail read ahead in the cycle in which its segment starts, which is then trimmed into the same slot."""
+    # Flow X first leaves a PORT line in the lowest free slot and flow A one in the next. Once both have
+    # left, A's next segment takes its tail and ends within two beats, so the read ahead of X's tail
+    # comes in the cycle in which X's segment starts. That segment takes the slot, frees it and is trimmed
+    # again inside a 227 reply, into the same slot, and X's last segment must take the new tail and not
+    # the one that was read ahead.
+    flow = 120
+    for cut in (3, 10, 17):
+        for fill in (6, 8, 10, 12):
+            first, second = Connection(flow), Connection(flow + 1)
+            line = port_line(ip("10.0.120.%d" % flow), 0x800 + flow)
+            other = port_line(ip("10.0.121.%d" % flow), 0x900 + flow)
+            reply = pasv_line(ip("10.0.122.%d" % flow), 0xA00 + flow)
+            case.send(second.segment(0, b"NOOP\r\n" + other[:6]))
+            case.send(first.segment(0, b"NOOP\r\n" + line[:cut]))
+            case.drain()
+            case.send(first.segment(0, line[cut:] + b"NOOP" + b"x" * (fill - 6) + b"\r\n"))
+            case.send(second.segment(0, other[6:] + b"NOOP" + b"x" * 14 + b"\r\n" + reply[:30]))
+            case.send(second.segment(0, reply[30:] + b"NOOP\r\n"))
+            case.drain()
+            flow += 2
     case.regs()
 
 
