@@ -64,3 +64,37 @@ buffers (+1.1% area). 2,624 scan input hold buffers went in::
 Setup ends 11 ps outside 5% of the period, and hold is met at both corners
 with the flow's 10 ps margin. The port registers sit within 17.4 ps of the
 mean.
+
+Global route (route-main18)
+---------------------------
+
+The route stage ran on fourteen threads. Pin access took 11.5 minutes, and
+the global router needed six extra iterations, about eight minutes, to end
+without overflow, with the layer adjustments of adjC50
+(runs/round18-congestion.png)::
+
+    Total         10270829       2942952           28.65%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2060077 um
+    groute before repair slow: setup WNS -97.3 ps TNS -15367.9 ps, hold WNS 1.5 ps TNS 0.0 ps
+    groute before repair fast: setup WNS 189.5 ps TNS 0.0 ps, hold WNS -18.0 ps TNS -613.4 ps
+
+Setup before repair is -97.3 ps, against -285.9 ps on gate16's tree with the
+same adjustments (adjC50) and -624.5 ps with the old ones (route-gate16), and
+the wire is 2,060,077 um against 2,286,308. The map still shows the hottest
+patch over the re-serializer, at about x 230 to 260 um and y 110 to 140 um,
+with no overflow.
+
+The route stage's repair_design mended 43 nets with 87 buffers. Setup repair
+on the global-route parasitics then worked 865 endpoints and stood at
+-82.5 ps (TNS -52.5 ns at its own count) after about 410 moves; we stopped the
+run there, 70 minutes into the stage, so that the landing checks had the
+machine, and no database of the stage was written. Detailed routing of this
+RTL has not started.
+
+Not run
+-------
+
+Detailed routing, the timing ECO, fill, GDS, the hand-off views, every
+layout sign-off check and B1's layout patch. Placement and the tree stages
+were not repeated at other thread counts, so we cannot say how much of the
+-66.1 ps at placement is the thread count's scatter.

@@ -13,7 +13,7 @@ pclk at 5 ns, and revision B1 is a metal-only respin of it.
 
 ![placed layout](runs/layout.png)
 
-The RTL of commit 2dfbb0d after detailed placement (run place-main17b): the
+The RTL of commit 5088e1c after detailed placement (run place-main18): the
 eleven SRAMs in one row along the south edge (blue), the keep-out at the
 southeast corner (red), the M8/M9 straps, the spare groups (orange) and flops
 in green. Die 405.6 x 203.0 um. Soft blockages keep the logic out of the
@@ -27,65 +27,49 @@ power, are estimates. The kit has one view of its SRAMs, at the typical corner
 (0.7 V, 25 C), and the flow and the sign-off read it at both the slow and the
 fast corner, with a 10% derate on the macros' delays in place of the 5% OCV.
 
-The RTL of this landing is commit 5088e1c. Since the previous landing:
+The RTL of this landing is commit 5088e1c, as at the previous landing. Since
+then:
 
-- Carries cost what the specification states. The re-serializer reads a
-  queued segment's carried tail while the segment ahead moves on, and takes a
-  trimmed beat in its merge stage through a bypass (52284a6, b3c4985,
-  511eb14, runs/carry17.rst). The workload run gives 16.000 bytes a cycle
-  (15.991 before). The carry run's windows hold `in_ready` for 159 cycles
-  against the 875 allowed, 335 against 600 with every segment ending inside
-  a 227 reply (776 before), and 0 against 64 with trims alone.
-- A field finished in a carried tail and trimmed again took another flow's
-  CR test, so it lost its binding when another flow's trim came between
-  (db4707c). Six carry cases and a random carry mix in the carry run hold
-  this and the read-ahead fault that the mix found during the change.
-- SIP bodies end by their own Content-Length in the scanner's lanes, with no
-  hold (e4a5f7d, 72e5548, 29d9bcf, 650c0f9, 70270ae, f56d394, 9360f82,
-  runs/sip17.rst). A first message with a Content-Length below 100 no longer
-  holds ingress (318 held cycles in the sip run's window of 160 such
-  messages before, none after). A later message ends at its own body end,
-  so text behind it is in no message, and a start line inside a later body
-  is body text. A body line that the body's end cuts before its CR holds no
-  field, as the specification says.
-- The two scanner paths that missed the placement bar are retimed (3da8cd3,
-  dbfb6de, cb0ed42, runs/time17.rst): commit e7eabd2 places at -4.0 ps
-  (TNS -18.7 ps, place-main17), against -72.9 ps on the previous landing's
-  RTL.
-- The specification says that a segment cut short by a new first beat is
-  scanned up to the cut, as the design does (37f4091).
-- Two wide registers of the re-serializer (its spare record with its sums,
-  and the oversize lengths) load through clock gates on registered enables
-  instead of hold muxes (6545c7b, runs/size17.rst), about 1,700 cells less.
+- The bench has cases for the design branches that no case reached: SIP
+  status lines that start at a later body's end with their blank line in
+  the same beat, a Content-Length line behind a later blank line, carried
+  PORT lines trimmed again behind a done 227 field, and tails read ahead in
+  the cycle in which their segment starts (runs/tb18.rst). Each kills a
+  mutant that passed every run before, and the last fails on the RTL before
+  the read-ahead mend in all twelve shapes, whatever the random mix. A
+  mutant that holds the carry's bad-field flag at 0 changes no output, for
+  the reason that runs/tb18.rst gives.
+- B1's model compared acknowledgment numbers with A0's unsigned test, so
+  B1's `b1` run expected A0's answer on three acknowledgments across the
+  boundary. The model now uses the serial-number compare there too, and B1's
+  function check passes every run but `seqmap`, which fails as on A0 under
+  its own pending row (fn-b1c18b, runs/b1-bench18.rst). `b1_carry` is
+  written again from the current carry run.
+- The landing RTL was laid out through the tree stages and global route
+  (runs/round18.rst, figures below). Splitting every clock gate down to
+  leaf level was tried against the gate enables' misses and not kept.
 
-Function sign-off of the landing RTL (run ci17, the `.ci/run` rehearsal of
-5088e1c from a clean clone): design passes, and eleven of the twelve bench
+Function sign-off of the landing (run ci18, the `.ci/run` rehearsal of
+bbccd9c from a clean clone): design passes, and eleven of the twelve bench
 runs pass; seqmap fails on the open fault under its pending row, so coverage
-and mutants stay open. The workload run
-gives 16.000 bytes a cycle and a latency of 13 cycles; a field that does not
-parse still delays its segment by 22 cycles against 14. Size: 147,775 cells
-without buffers and ties against 150,000 (size-land17, the sign-off size check
-on ci17's synthesis of 5088e1c at ten threads). `.ci/run` passed from a clean
-clone in 1,910 s (6 passed, 0 failed); later commits change only the README,
-the run records and the reasons of pending rows.
+and mutants stay open. The workload run gives 16.000 bytes a cycle and a
+latency of 13 cycles; a field that does not parse still delays its segment
+by 22 cycles against 14. The bench took 68 s. Size: 147,775 cells without
+buffers and ties against 150,000 (size-land17 on the same RTL). `.ci/run`
+passed in 2,233 s (6 passed, 0 failed) while the tree stage ran on eight
+threads beside it; later commits change only the README, the run records
+and the reasons of pending rows.
 
-Layout. No layout of this landing's RTL has been routed. The tree stages of
-the previous landing's placement, with the SRAM clock pins padded to the
-balance target and clock gates split where their registers lie more than
-50 um apart, ended at -85.3 ps of setup and +16.8 ps (SS) and +6.9 ps (FF) of
-hold (gate16, c48bc0c). Its global route needed 37 extra iterations and two
-hours, and the detours cost 537 ps of setup (route-gate16). One pass of the
-router overflows only on the horizontal layers, 80% of it in one patch over
-the re-serializer, while the vertical layers stay under half full (gr0). With
-M4 and M6 giving their reserve to the global router, the same tree routes
-without overflow after 15 iterations in 18 minutes, at -285.9 ps before
-repair (adjC50, runs/round17.rst), and the flow now takes those settings.
-Commit e7eabd2 was then placed at -4.0 ps (place-main17). Its tree stages
-built a tree of 570.0 to 636.9 ps at the slow corner with the port registers
-within 19.1 ps of the mean, but read -338.3 ps of setup before repair, most
-of it at clock-gate enables, and the repair had reached -133.5 ps when we
-stopped it to free the machine (cts-main17). Commit 2dfbb0d, with the SIP
-mend, places at -14.5 ps (TNS -124.7 ps, place-main17b).
+Layout. The landing RTL was placed at eight threads at -66.1 ps (TNS
+-2.03 ns, place-main18), on the lanes' Content-Length window test. Its tree
+stages built a tree of 537.6 to 622.3 ps at the slow corner with the port
+registers within 17.4 ps of the mean, and the repair ended at -55.6 ps of
+setup (TNS -3.65 ns) with hold met, +14.2 ps (SS) and +8.9 ps (FF)
+(cts-main18). The global route ended without overflow after six extra
+iterations, 2,060,077 um of wire, at -97.3 ps of setup and -18.0 ps of hold
+(FF) before its repair (route-main18, runs/round18.rst). Its setup repair
+had reached -82.5 ps after 70 minutes when we stopped it for this landing,
+so no global-route database of this RTL is saved.
 Detailed routing has never ended on the full design, so the layout checks
 below still come from route-round11d (commit b031f30's RTL, one
 detailed-routing iteration of an old tree, runs/round11.rst).
@@ -116,10 +100,6 @@ Closed:
   about 870 s on the delta unit of this landing (commit 3f40552, whose delta
   unit and register block are those of 5088e1c) and fails on a copy with the
   compare moved by one (doc/verification.rst, Delta overflow proof);
-- placement timing: -14.5 ps (TNS -124.7 ps) after repair and detailed
-  placement at five threads on commit 2dfbb0d, the landing RTL without the
-  re-serializer's two clock-gated registers (place-main17b), inside 5% of
-  the period;
 - constraints for `func` and `shift`, and the flow through synthesis,
   floorplan, power grid, scan, global placement, spares, chains, repair,
   detailed placement, the clock tree with its slew step, gate split, balance
@@ -149,9 +129,15 @@ Open (each with its figure in signoff/pending or below):
   before it. A scratch case of such a status line at lanes 1 to 3 gives a
   binding request for a `c=` line that lies in no message. No bench case
   holds it;
-- `.ci/run` takes 1,910 s against the aim of 20 minutes;
+- `.ci/run` takes 1,910 s alone (ci17) and 2,233 s beside the tree stage
+  (ci18) against the aim of 20 minutes;
 - coverage and mutants are not measured on this RTL, because both need
   every bench run to pass (signoff/pending);
+- placement timing of the landing RTL at the flow's eight threads: -66.1 ps
+  (TNS -2.03 ns, place-main18), outside 5% of the period, on the lanes'
+  Content-Length window test (`b_cl_within`, 28 levels from `a_use_tail`).
+  The same RTL less two clock-gated registers placed at -14.5 ps on five
+  threads (place-main17b), so the figure moves with the thread count;
 - latency after a field that does not parse: 22 cycles against 14
   (`bench_parse_fail_latency_cycles`). The parse verdict of runs/fail12.rst
   met 14 on its earlier cases but placed at -152.4 ps;
@@ -161,11 +147,15 @@ Open (each with its figure in signoff/pending or below):
   shorts, hold -49.1 ps at FF, 355 clock pins over 60 ps at SS, 55.9%
   utilization), and their pending rows still name route-round11d's items.
   Two detailed-routing iterations took 174 minutes and 47.7 GB at eight
-  threads (route-phys13d), so a routed run needs a session of its own after
-  synthesis through global routing (about four hours);
-- the global route still loses about 200 ps to detours over the
-  re-serializer (adjC50), and the placer's congestion estimates do not see
-  the horizontal shortage there (runs/round17.rst);
+  threads (route-phys13d). This session's run of the landing RTL took 70
+  minutes to placement, 111 minutes for the tree stages and 20 minutes for
+  the global route, and its repair was still running after 70 minutes more
+  (runs/round18.rst), so a routed run needs a session that starts from the
+  tree or global-route database;
+- setup after the tree stages, -55.6 ps (cts-main18), and before the
+  global route's repair, -97.3 ps (route-main18), outside 5% of the
+  period. The hottest patch of the global route is still over the
+  re-serializer, without overflow (runs/round18.rst);
 - the scan-enable tree's slew on a routed layout (869 pins over the limit in
   shift on route-round11d), which the `scan_en` tree is built to remove;
 - the rtl check has run on no layout since the array rename;
@@ -175,7 +165,7 @@ Open (each with its figure in signoff/pending or below):
   runs/b1-bench18.rst);
 - `make signoff` has not run as one command, and the record check needs
   such a run (`--record`);
-- the bench takes 64 s in ci17 against its aim of 40 s;
+- the bench takes 68 s in ci18 against its aim of 40 s;
 - weaknesses (doc/verification.rst lists the earlier ones): the proof covers
   at most three segments and no back pressure; no case sends a SYN without
   ACK whose fields change its length; the carry's bad-field flag held at 0
@@ -187,18 +177,18 @@ Open (each with its figure in signoff/pending or below):
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty; placed within 5% of the period | setup WNS -14.5 ps, TNS -124.7 ps after repair and detailed placement (placement parasitics); -4.0 ps (TNS -18.7 ps) on e7eabd2 before the SIP mend (place-main17) | place-main17b (2dfbb0d) |
-| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | slew step, gate split, balance and SRAM pads: latency 570.0 to 636.9 ps at SS, port registers within 19.1 ps of the mean; setup -338.3 ps and hold -102.6 ps (SS) before repair, stopped in repair at -133.5 ps (cts-main17, e7eabd2). Repaired on c48bc0c: setup -85.3 ps (TNS -2.38 ns), hold +16.8 ps (SS) and +6.9 ps (FF) | cts-main17 (e7eabd2); gate16 (c48bc0c) |
+| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty; placed within 5% of the period | setup WNS -66.1 ps, TNS -2.03 ns after repair and detailed placement at eight threads (placement parasitics, FAIL); -14.5 ps (TNS -124.7 ps) on 2dfbb0d at five threads (place-main17b) | place-main18 (5088e1c) |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | slew step, gate split, balance and SRAM pads: latency 537.6 to 622.3 ps at SS, port registers within 17.4 ps of the mean; setup -347.6 ps and hold -65.8 ps (SS) before repair, setup -55.6 ps (TNS -3.65 ns) and hold +14.2 ps (SS) and +8.9 ps (FF) after it | cts-main18 (5088e1c) |
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
-| Global route | no overflow | overflow 0 after 15 extra iterations in 18 minutes at three threads with the flow's new layer adjustments, 2,286,308 um of wire, setup -285.9 ps and hold -108.7 ps before repair (FAIL until repaired); 37 iterations, two hours and -624.5 ps with the old ones (route-gate16) | adjC50 (c48bc0c) |
+| Global route | no overflow | overflow 0 after 6 extra iterations, 2,060,077 um of wire, setup -97.3 ps and hold -18.0 ps (FF) before repair (FAIL until repaired); the repair was stopped at -82.5 ps for the landing | route-main18 (5088e1c) |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
-| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's window of short-bodied messages holds it for none | ci17 (5088e1c) |
-| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | ci17 (5088e1c) |
+| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's window of short-bodied messages holds it for none | ci18 (5088e1c) |
+| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | ci18 (5088e1c) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 147,775 cells without buffers and ties, at P = 2 | sign-off size check (size-land17, 5088e1c) |
-| Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 64 s together | ci17 (5088e1c) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75 | ci17 (5088e1c); `.ci/run` of 579ce75 |
-| Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | ci17 (5088e1c); `.ci/run` of 579ce75 |
-| Utilization | 50%, at most 55% in the layout script | 51.3% after detailed placement; 53.7% after global routing of the round-12 tree; 55.9% on the routed layout of the old tree (FAIL) | place-main17b (2dfbb0d); route-round12; route-round11d (b031f30) |
+| Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 68 s together | ci18 (5088e1c) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75 | ci18 (5088e1c); `.ci/run` of 579ce75 |
+| Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | ci18 (5088e1c); `.ci/run` of 579ce75 |
+| Utilization | 50%, at most 55% in the layout script | 51.4% after detailed placement; 53.7% after global routing of the round-12 tree; 55.9% on the routed layout of the old tree (FAIL) | place-main18 (5088e1c); route-round12; route-round11d (b031f30) |
 | SLVT share | at most 25% of instances | 11.6% after global routing of the new tree; 10.15% on the routed layout | route-round12; route-round11d (b031f30) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.30%, 73 groups, 24.6 um after global routing; 2.20%, 74 groups, 23.4 um on the routed layout | route-round12; route-round11d (b031f30) |
 | Static IR drop | at most 3% a rail, from a 40 um bump grid | 2.05% (14.3 mV, PASS) with the M8/M9 straps at 10.8 um | route-round11d (b031f30) |
