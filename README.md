@@ -45,8 +45,8 @@ then:
   function check passes every run but `seqmap`, which fails as on A0 under
   its own pending row (fn-b1c18b, runs/b1-bench18.rst). `b1_carry` is
   written again from the current carry run.
-- The landing RTL was laid out through the tree stages and global route
-  (runs/round18.rst, figures below). Splitting every clock gate down to
+- The landing RTL was laid out through the tree stages and into the global
+  route's repair (runs/round18.rst, figures below). Splitting every clock gate down to
   leaf level was tried against the gate enables' misses and not kept.
 
 Function sign-off of the landing (run ci18, the `.ci/run` rehearsal of
@@ -147,7 +147,7 @@ Open (each with its figure in signoff/pending or below):
   shorts, hold -49.1 ps at FF, 355 clock pins over 60 ps at SS, 55.9%
   utilization), and their pending rows still name route-round11d's items.
   Two detailed-routing iterations took 174 minutes and 47.7 GB at eight
-  threads (route-phys13d). This session's run of the landing RTL took 70
+  threads (route-phys13d). The run of the landing RTL (round18) took 56
   minutes to placement, 111 minutes for the tree stages and 20 minutes for
   the global route, and its repair was still running after 70 minutes more
   (runs/round18.rst), so a routed run needs a session that starts from the
