@@ -1003,7 +1003,7 @@ not give. Areas are standard cells without fill, taps and decap.
    * - route-main18
      - cts-main18's database, fourteen threads
      - global route, stopped in repair
-     - -97.3 before repair, -82.5 when stopped
+     - -97.3 before repair, -82.0 when stopped
      - -15.4 before repair
      - -18.0 before repair
      - 0

@@ -86,9 +86,9 @@ with no overflow.
 
 The route stage's repair_design mended 43 nets with 87 buffers. Setup repair
 on the global-route parasitics then worked 865 endpoints and stood at
--82.5 ps (TNS -52.5 ns at its own count) after about 410 moves; we stopped the
-run there, 70 minutes into the stage, so that the landing checks had the
-machine, and no database of the stage was written. Detailed routing of this
+-82.0 ps (TNS -50.5 ns at its own count) after about 750 moves; we stopped the
+run there, 55 minutes into the stage, for the landing, and no database of the
+stage was written. Detailed routing of this
 RTL has not started.
 
 Not run

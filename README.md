@@ -68,8 +68,8 @@ setup (TNS -3.65 ns) with hold met, +14.2 ps (SS) and +8.9 ps (FF)
 (cts-main18). The global route ended without overflow after six extra
 iterations, 2,060,077 um of wire, at -97.3 ps of setup and -18.0 ps of hold
 (FF) before its repair (route-main18, runs/round18.rst). Its setup repair
-had reached -82.5 ps after 70 minutes when we stopped it for this landing,
-so no global-route database of this RTL is saved.
+had reached -82.0 ps when we stopped the stage, 55 minutes in, for this
+landing, so no global-route database of this RTL is saved.
 Detailed routing has never ended on the full design, so the layout checks
 below still come from route-round11d (commit b031f30's RTL, one
 detailed-routing iteration of an old tree, runs/round11.rst).
@@ -149,7 +149,7 @@ Open (each with its figure in signoff/pending or below):
   Two detailed-routing iterations took 174 minutes and 47.7 GB at eight
   threads (route-phys13d). The run of the landing RTL (round18) took 56
   minutes to placement, 111 minutes for the tree stages and 20 minutes for
-  the global route, and its repair was still running after 70 minutes more
+  the global route, and its repair was still running 35 minutes later
   (runs/round18.rst), so a routed run needs a session that starts from the
   tree or global-route database;
 - setup after the tree stages, -55.6 ps (cts-main18), and before the
@@ -180,7 +180,7 @@ Open (each with its figure in signoff/pending or below):
 | Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty; placed within 5% of the period | setup WNS -66.1 ps, TNS -2.03 ns after repair and detailed placement at eight threads (placement parasitics, FAIL); -14.5 ps (TNS -124.7 ps) on 2dfbb0d at five threads (place-main17b) | place-main18 (5088e1c) |
 | Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | slew step, gate split, balance and SRAM pads: latency 537.6 to 622.3 ps at SS, port registers within 17.4 ps of the mean; setup -347.6 ps and hold -65.8 ps (SS) before repair, setup -55.6 ps (TNS -3.65 ns) and hold +14.2 ps (SS) and +8.9 ps (FF) after it | cts-main18 (5088e1c) |
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
-| Global route | no overflow | overflow 0 after 6 extra iterations, 2,060,077 um of wire, setup -97.3 ps and hold -18.0 ps (FF) before repair (FAIL until repaired); the repair was stopped at -82.5 ps for the landing | route-main18 (5088e1c) |
+| Global route | no overflow | overflow 0 after 6 extra iterations, 2,060,077 um of wire, setup -97.3 ps and hold -18.0 ps (FF) before repair (FAIL until repaired); the repair was stopped at -82.0 ps for the landing | route-main18 (5088e1c) |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
 | Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's window of short-bodied messages holds it for none | ci18 (5088e1c) |
 | Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | ci18 (5088e1c) |
