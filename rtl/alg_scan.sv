@@ -515,6 +515,7 @@ module alg_scan
   logic [15:0] c_trig_hot [2];
   logic [3:0]  c_trig_before;
   logic [2:0]  c_end_slot [2];
+  logic        c_end_cl;
   logic        c_end_ok [2];
   logic        c_end_open [2];
   logic        c_end_bad [2];
@@ -610,6 +611,7 @@ module alg_scan
     .c_trig_hot    (c_trig_hot),
     .c_trig_before (c_trig_before),
     .c_end_slot    (c_end_slot),
+    .c_end_cl      (c_end_cl),
     .c_end_ok      (c_end_ok),
     .c_end_open    (c_end_open),
     .c_end_bad     (c_end_bad),
@@ -1220,12 +1222,15 @@ module alg_scan
   // ---------------------------------------------------------------- stage D
 
 
-  // D runs when the pipeline runs, or once for a SIP segment's last beat that
-  // then holds the pipeline until its Content-Length value is known. A
-  // blank line in that beat needs no hold, because the descriptor takes its
-  // body start directly. A
-  // crowded beat holds the pipeline too, while D skips it once and then
-  // takes it in passes, and only its last pass ends the segment.
+  // D runs when the pipeline runs, or once for a SIP segment's last beat in
+  // which a Content-Length field ends, and the pipeline then holds until the
+  // value is known. The lanes register that end from the field's slot, which
+  // keeps the field end logic off run. Other field ends in that beat need no
+  // hold, because the descriptor is patched with the beat's records a cycle
+  // after it closes, and neither does a blank line, because the descriptor
+  // takes its body start directly. A crowded beat holds the pipeline too,
+  // while D skips it once and then takes it in passes, and only its last
+  // pass ends the segment.
   logic        d_hold;
   logic        d_done;
   logic        d_end;
@@ -1239,7 +1244,7 @@ module alg_scan
   assign beat_pos = {1'b0, c_index[7:0], 4'd0};
   assign queue_stall = e_stall | desc_full;
   assign d_hold = c_valid & c_proto & ~c_abort & ~c_index[8]
-                & d_end & ((c_end_count != 2'd0) | sip_busy | d_done);
+                & d_end & (c_end_cl | sip_busy | d_done);
   assign d_go = c_valid & ~d_done & ~queue_stall & ~c_crowd;
   assign d_finish = d_done & ~sip_busy & ~queue_stall;
   assign run = ~queue_stall & ~(d_hold & ~d_finish) & ~c_crowd & ~c_more;
@@ -3401,6 +3406,7 @@ module alg_scan
       assert (!(c_go & dec_now & bb_fp & bb_bypass & ~bb_syn & (init_miss_p == (seg_seq_c == p_seq_end))));
       assert (!(c_go & dec_now & bb_fp & ~bb_bypass & ~bb_syn & bb_ctx[7] & (init_miss_look == look_seq_hit)));
       assert (!(cl_fire & ~cl_hint));
+      assert (!(c_valid & cl_new & ~c_end_cl));
       assert (first_x == ((c_resume | c_done_res) ? ~eng_next : eng_next));
       assert (open_x == (c_resume ? eng_next : eng_last));
       assert (open_len_x == open_x);

@@ -76,6 +76,8 @@ module alg_scan_lanes
   // bit 2 t + i: trigger t lies before field end i
   output logic [3:0]   c_trig_before,
   output logic [2:0]   c_end_slot [2],
+  // a Content-Length field ends in the beat or pass
+  output logic         c_end_cl,
   output logic         c_end_ok [2],
   output logic         c_end_open [2],
   output logic         c_end_bad [2],
@@ -2071,6 +2073,7 @@ module alg_scan_lanes
   logic [1:0]  trig_count_v [2];
   logic [1:0]  end_count_v [2];
   logic [3:0]  trig_before_v [2];
+  logic        cl_end_v [2];
 
   always_comb begin
     t_hot_v[1][0] = t_rest_first;
@@ -2101,6 +2104,11 @@ module alg_scan_lanes
     trig_before_v[0][1] = t_first_any | (e_rest_any ? before_rest[1] : (~e_first_any & t_rest_any));
     trig_before_v[0][2] = t_rest_any ? (~e_first_any & before_rest[2]) : t_first_any;
     trig_before_v[0][3] = t_rest_any ? (e_rest_any ? before_rest[3] : ~e_first_any) : t_first_any;
+
+    for (int v = 0; v < 2; v++) begin
+      cl_end_v[v] = ((end_count_v[v] != 2'd0) & (e_slot_v[v][0] == 3'd4))
+                  | ((end_count_v[v] == 2'd2) & (e_slot_v[v][1] == 3'd4));
+    end
   end
 
   // The first piece results rest on these properties of a line, and the
@@ -2322,6 +2330,7 @@ module alg_scan_lanes
 
   always_ff @(posedge cp_clk) begin
     c_end_count <= end_count_v[cancel];
+    c_end_cl <= cl_end_v[cancel];
     c_trig_before <= trig_before_v[cancel];
     for (int i = 0; i < 2; i++) begin
       c_trig_hot[i] <= t_hot_v[cancel][i];
