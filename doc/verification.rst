@@ -1330,15 +1330,30 @@ model's resend rule does not move the next sequence number on a resend and
 sets it on a SYN, where the planned flow entry keeps a seen bit. No present
 case changes with either.
 
-The lanes find one body end in a beat. A second one is lost when a later
-message with no header line starts and ends its headers in the beat of the
-body end before it, which needs its start line and blank line within 16
-bytes. No case holds such a message. A scratch case (run tb18, not
-committed) put ``SIP/2.0 x`` CR LF CR LF right at a later INVITE's body end
-at lanes 1 to 3 of a beat, with a ``c=`` line behind it. The RTL of commit
-5088e1c took that line as body text of the status line's message and sent a
-binding request for it (``unexpected binding request: flow 500 dir 0 kind
-4``), where the model finds it in no message.
+The lanes count one body end a beat down from a Content-Length value, and
+find a second one from a blank line. A message that starts behind a body end
+in the same beat has no room there for a Content-Length line and its blank
+line, which take 18 bytes at least, so when its blank line lies in the beat
+its body is empty and ends there. No committed case holds such a beat.
+Scratch cases (``f3sweep``, ``f3blank`` and ``f3more``, not committed) put
+``SIP/2.0 x`` CR LF CR LF or ``x SIP/2.0`` CR LF CR LF right behind a later
+INVITE's body and behind a first message's body, with the body's last byte at
+every lane of a beat, and a status line with its blank line behind a message
+whose empty body ends at every lane, each followed by ``m=`` and ``c=``
+lines. The RTL of commit 5088e1c sent binding requests for those lines
+exactly where the second message's blank line fell in the beat of the first
+end, with that end's last byte at lanes 0 to 2 (0 to 3 for the 12-byte forms
+``SIP/2.0`` SP CR LF CR LF and SP ``SIP/2.0`` CR LF CR LF). The present RTL
+sends none, as the model, and a segment that ends at such a second blank
+line hands on state 0, as in the model.
+
+A SIP segment in which a message ends and lines without a start line follow,
+the last of them ending with its LF, hands on state 2 in the RTL and state 0
+in the model, by the code of both. A next segment without a line end then
+keeps state 2 in the RTL and leaves state 1 in the model, so a third
+segment's first line is read as a start line by the RTL only. Scratch case ``f3more`` gave binding requests for
+such a third segment's Via line at every lane on the RTL of commit 5088e1c and
+on the present RTL.
 
 The sip run reaches the two parts of the later blank line and value choice
 that stage C takes from start lines behind a body end (``late_first``) and

@@ -1312,12 +1312,14 @@ module alg_scan_lanes
   end
 
   // Every message's body ends by its own Content-Length, so the lanes read
-  // each message's first value and count its body down. A beat holds one
-  // body end at most: the end of a body that runs into the beat, or that of
-  // a body whose blank line is in the beat, which comes from the message of
-  // the entering region. The value of the beat's own Content-Length end is
-  // taken directly when it is below 16, and otherwise only reaches the
-  // count, which the next beat reads.
+  // each message's first value and count its body down. The count gives one
+  // body end a beat: the end of a body that runs into the beat, or that of a
+  // body whose blank line is in the beat, which comes from the message of
+  // the entering region. A message that starts behind that end in the same
+  // beat and ends there has an empty body, and the later regions below find
+  // its end from its blank line. The value of the beat's own Content-Length
+  // end is taken directly when it is below 16, and otherwise only reaches
+  // the count, which the next beat reads.
   logic        value_state;
   logic        value_over_state;
   logic [31:0] value_within_state;
@@ -1426,8 +1428,8 @@ module alg_scan_lanes
 
   // The same, with start lines behind a body that runs into the beat only.
   // A later message's headers and blank line are found from these, because
-  // a start line behind a body end of the beat's own blank line belongs to
-  // a second body end, which the lanes do not find.
+  // a start line behind a body end of the beat's own blank line begins a
+  // message whose end, if it lies in the beat, the later regions find.
   logic [15:0] late_left;
 
   always_comb begin
@@ -1640,7 +1642,7 @@ module alg_scan_lanes
 
   // later messages, which end at a later body end until the next start line
   logic [15:0] mask_later;
-  logic [15:0] sl_since_end;
+  logic [15:0] open_past;
   logic [15:0] in_later;
 
   assign mask_later = end_mask & {16{~owner_m1}};
@@ -1659,14 +1661,27 @@ module alg_scan_lanes
   end
 
   assign blank_live = seg_or(b_blank | {15'd0, s_later_body & ~sl_live[0]}, sl_live);
-  assign sl_since_end = prefix_or(sl_live & mask_later);
+
+  // A message that starts past the beat's body end has no room for a
+  // Content-Length line and a blank line in the rest of the beat, which take
+  // 18 bytes at least, so its body is empty and ends at its blank line. Past
+  // the first end, a lane is in a message when the last start line or blank
+  // line below it is a start line past that end. Only the generate side of
+  // the segment OR takes the end mask, since events below the end generate
+  // nothing.
+  logic [15:0] sl_past;
+  logic [15:0] blank_above;
+
+  assign sl_past = sl_live & end_mask;
+  assign open_past = seg_or(sl_past, sl_ev | (b_blank & b_pay));
+  assign blank_above = above_or(b_blank & b_pay);
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       logic blank_before;
       blank_before = (j > 0) ? blank_live[(j > 0) ? j - 1 : 0] : s_later_body;
-      in_later[j] = mask_later[j] ? (in_after[j] & (j > 0) & sl_since_end[(j > 0) ? j - 1 : 0])
-                                  : (s_later | (in_after[j] & sl_bef[j]));
+      in_later[j] = end_mask[j] ? (in_after[j] & (j > 0) & open_past[(j > 0) ? j - 1 : 0])
+                                : (s_later | (in_after[j] & sl_bef[j]));
       later_head[j] = in_later[j] & ~blank_before;
       later_body[j] = in_later[j] & blank_before;
     end
@@ -1708,8 +1723,8 @@ module alg_scan_lanes
   // a message still open after the beat, and a body end right behind its
   // last payload byte
   always_comb begin
-    if (~owner_m1 & end_in) begin
-      later_next = |((sl_after | (stat_open_lanes & in_after)) & mask_later);
+    if (end_in) begin
+      later_next = |(sl_past & ~blank_above);
     end else begin
       later_next = s_later | sl_after_upto[15] | pend_now;
     end
@@ -1727,7 +1742,12 @@ module alg_scan_lanes
   assign cut_open = ~b_ftp & end_in & ~|(b_lf & end_mask);
 
   assign b_msg_open = (region_next == R_HEAD) | (region_next == R_BODY) | later_next;
-  assign b_end_exact = end_in & ~|(end_mask & b_pay);
+  // The segment also ends right behind a body end when its last byte ends a
+  // blank line with a start line past the first end below it. When an
+  // earlier blank line closed that message, the segment still ends outside
+  // any message at a line start, which needs the same end state.
+  assign b_end_exact = end_in & (~|(end_mask & b_pay)
+                                 | (|(b_blank & last_pay) & |(sl_past & b_pay & ~last_pay)));
 
 
   // Region gating applies to SIP: header fields in the headers and body
