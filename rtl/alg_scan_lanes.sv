@@ -1668,11 +1668,12 @@ module alg_scan_lanes
   // the first end, a lane is in a message when the last start line or blank
   // line below it is a start line past that end. Only the generate side of
   // the segment OR takes the end mask, since events below the end generate
-  // nothing.
+  // nothing. Past the end no start line lies in a later body, so the start
+  // lines are taken before that test.
   logic [15:0] sl_past;
   logic [15:0] blank_above;
 
-  assign sl_past = sl_live & end_mask;
+  assign sl_past = sl_ev & end_mask;
   assign open_past = seg_or(sl_past, sl_ev | (b_blank & b_pay));
   assign blank_above = above_or(b_blank & b_pay);
 
