@@ -89,6 +89,10 @@ export ROUTE_HOLD_MARGIN := 5
 export ROUTE_REPAIR_DESIGN := 1
 export ROUTE_REPAIR_PASSES := 20
 export ROUTE_REPAIR_TNS := 20
+# On route-main18 setup repair had worked 865 endpoints from -97.3 ps to
+# -82.0 ps in about 750 moves and 55 minutes, most of the gain in the first
+# few hundred, so it is capped by moves as well.
+export ROUTE_SETUP_ITERATIONS := 300
 export ROUTE_HOLD_BUFFER_PERCENT := 2
 # On route-round11 the hold repair's TNS stopped improving near iteration
 # 1,100, and it then spent 40 minutes on one scan input that no move mended.
@@ -173,7 +177,7 @@ $(eval $(call stage_hash,cts_repair,flow/cts_repair.tcl $(BACKEND_TCL),cts,\
 $(eval $(call stage_hash,route,flow/route.tcl $(BACKEND_TCL),cts_repair,\
   $(ROUTE_THREADS) $(ROUTE_CLOCK_BOTTOM_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) \
   $(ROUTE_HOLD_MARGIN) $(PORT_SKEW_LIMIT) $(PORT_SKEW_ROUNDS) $(ROUTE_REPAIR_DESIGN) $(ROUTE_REPAIR_PASSES) \
-  $(ROUTE_REPAIR_TNS) $(ROUTE_HOLD_BUFFER_PERCENT) $(ROUTE_HOLD_ITERATIONS)))
+  $(ROUTE_REPAIR_TNS) $(ROUTE_SETUP_ITERATIONS) $(ROUTE_HOLD_BUFFER_PERCENT) $(ROUTE_HOLD_ITERATIONS)))
 $(eval $(call stage_hash,droute,flow/droute.tcl $(BACKEND_TCL),route,\
   $(ROUTE_THREADS) $(ROUTE_END_ITERATION) $(ROUTE_STALL_START) $(ROUTE_STALL_ITERATIONS)))
 $(eval $(call stage_hash,eco,flow/eco_timing.tcl $(BACKEND_TCL),droute,\

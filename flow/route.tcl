@@ -60,7 +60,8 @@ estimate_parasitics -global_routing
 balance_port_registers $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_ROUNDS) -global_routing
 if {$::env(ROUTE_REPAIR_PASSES) > 0} {
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) \
-    -repair_tns $::env(ROUTE_REPAIR_TNS) -max_passes $::env(ROUTE_REPAIR_PASSES) -verbose
+    -repair_tns $::env(ROUTE_REPAIR_TNS) -max_passes $::env(ROUTE_REPAIR_PASSES) \
+    -max_iterations $::env(ROUTE_SETUP_ITERATIONS) -verbose
 } else {
   write_lines $report [list "groute: setup repair skipped (ROUTE_REPAIR_PASSES 0)"]
 }
