@@ -182,7 +182,15 @@ Runs
        body of 0 to 99 bytes (``v=0`` and ``a=`` lines, from 80 bytes on an
        ``s=`` and a ``c=`` line), with field starts at least 32 bytes apart
        and bindings that keep the text. Ingress must not be held for a single
-       cycle. Then later messages behind a 200 OK with a Content-Length of 0,
+       cycle. A second window follows at once: 60 whole messages on flows 560
+       to 575 in both directions, each a 200 OK or a BYE with a Via line,
+       ``Subject:`` lines of 20 to 70 letters and a body of 100 to 300 bytes
+       of ``v=0`` and ``a=`` lines that ends with a ``c=IN IP4 10.7.x.y``
+       line, so that the end of a ``c=`` field falls in nearly every
+       segment's last beat. The NAT answers each request in one cycle with
+       the address that it was asked, and ingress must not be held from the
+       window's first beat to its last. A window that accepts no beat fails
+       the run. Then later messages behind a 200 OK with a Content-Length of 0,
        each ending at its own Content-Length: an INVITE with an empty body and
        a ``c=`` line behind it, one with a 5-byte body and a ``c=`` and an
        ``m=`` line behind it, one whose 60-byte body holds a BYE start line,
@@ -248,9 +256,17 @@ Runs
        beat (flows 350 and 351). Eight status lines without a header line
        then start at a later INVITE's body end inside a line, at lanes 9 to
        15 of a beat or at its end, so that their blank line falls in the
-       beat in which their first eight bytes end (flows 384 to 391), and
-       twelve later INVITEs without a Content-Length have ``l: 30`` right
-       behind their blank line in the same beat (flows 440 to 451). The Via
+       beat in which their first eight bytes end (flows 384 to 391).
+       Thirty-four more begin at the line end that ends a later INVITE's
+       body: bodies of 40 to 55 bytes that end at each of the 16 lanes
+       of a beat, once with ``SIP/2.0 x`` and once with ``x SIP/2.0``
+       (flows 500 to 531), and two empty bodies that end at their blank line
+       at lanes 1 and 2, one with ``Content-Length: 0`` and one without
+       (flows 532 and 533). These status lines are 13 bytes long, so behind a
+       body end at lanes 0 to 2 their blank line ends in the same beat, and a
+       ``c=`` and a Via line follow them. Twelve later INVITEs without a
+       Content-Length have ``l: 30`` right behind their blank line in the
+       same beat (flows 440 to 451). The Via
        and ``c=`` lines behind these empty bodies lie in no message and must
        get no request or count. The run ends with field lines shorter
        than 13 bytes, whose beats hold more triggers than the scanner's two
@@ -1333,12 +1349,19 @@ case changes with either.
 The lanes find one body end in a beat. A second one is lost when a later
 message with no header line starts and ends its headers in the beat of the
 body end before it, which needs its start line and blank line within 16
-bytes. No case holds such a message. A scratch case (run tb18, not
-committed) put ``SIP/2.0 x`` CR LF CR LF right at a later INVITE's body end
-at lanes 1 to 3 of a beat, with a ``c=`` line behind it. The RTL of commit
-5088e1c took that line as body text of the status line's message and sent a
-binding request for it (``unexpected binding request: flow 500 dir 0 kind
-4``), where the model finds it in no message.
+bytes. The sip run holds such messages on flows 500 to 533. The RTL of
+commit 5088e1c takes the ``c=`` line behind them as body text of the status
+line's message when the body end before it falls at lanes 0 to 2, and sends
+a binding request for it, where the model finds it in no message. The run
+fails there on the eight segments of flows 502 to 504, 518 to 520, 532 and
+533 (``unexpected binding request: flow 502 dir 0 kind 4 addr 0a000007``),
+and ``FIELDS_UNCHANGED`` reads 8 high from then on (run tb38a, the sip run
+by hand).
+
+The same run shows that the RTL of commit 5088e1c does not keep line rate
+when a segment's last beat holds the end of a ``c=`` field. Its second
+back-to-back window is held for 55 cycles in 1,910 beats, once in each of 55
+of its 60 segments, a few beats after the segment before it ended.
 
 The sip run reaches the two parts of the later blank line and value choice
 that stage C takes from start lines behind a body end (``late_first``) and

@@ -802,6 +802,7 @@ def run_sip():
     # No binding request is taken for 1,024 cycles after reset, which would hold the window below.
     case.wait(1024)
     short_length_rate(case, random.Random(313))
+    media_end_rate(case, random.Random(317))
     later_message_bodies(case)
     cut_body_lines(case)
 
@@ -954,6 +955,7 @@ def run_sip():
     three_ends_in_beat(case)
     later_messages(case, rng)
     late_start_blank_lines(case)
+    status_lines_at_body_ends(case)
     values_behind_later_blank_lines(case)
 
     # A Via field that ends in a beat with a Contact field and the Content-Length, all short
@@ -1128,6 +1130,77 @@ def short_length_rate(case, rng):
         case.send(connection.segment(direction, message))
         assert len(case.engine.egress[-1].data) == len(message) + 20
     case.rate(False)
+    sip_counters(case)
+
+
+def media_end_rate(case, rng):
+    """Whole SIP messages whose bodies of 100 to 300 bytes end with a c= line, back to back at line rate."""
+    # Each segment's last beat or the one before it holds the end of its c= field, and the next segment
+    # follows in the next cycle. The NAT answers in one cycle with the address that it was asked, so no
+    # segment changes length, and field starts are more than 32 bytes apart.
+    letters = lambda shortest, longest: bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz")
+                                              for _ in range(rng.randint(shortest, longest)))
+    connections = [Connection(560 + index, SIP) for index in range(16)]
+    case.drain()
+    case.rate(True)
+    for index in range(60):
+        connection = connections[index % 16]
+        flow, direction = connection.flow, (index // 16 + index) % 2
+        via = b"10.1.%d.9" % rng.randint(1, 254)
+        address = b"10.7.%d.%d" % (rng.randint(0, 255), rng.randint(0, 255))
+        media = b"c=IN IP4 " + address + b"\r\n"
+        length = rng.randint(100, 300)
+        lines = b"v=0\r\n"
+        while len(lines) + len(media) < length:
+            left = length - len(lines) - len(media)
+            size = left if left <= 60 else min(rng.randint(10, 60), left - 10)
+            lines += b"a=" + letters(size - 4, size - 4) + b"\r\n"
+        body = lines + media
+        assert len(body) == length
+        start = b"SIP/2.0 200 OK" if index % 2 else b"BYE sip:bob@example.com SIP/2.0"
+        headers = [b"Subject: " + letters(20, 70),
+                   b"Via: SIP/2.0/UDP " + via + b":5060;branch=z9hG4bK" + letters(8, 30),
+                   b"Subject: " + letters(20, 70), b"Content-Length: %d" % length, b"Subject: " + letters(20, 70)]
+        message = b"\r\n".join([start] + headers) + b"\r\n\r\n" + body
+        case.nat.offer((flow, direction, VIA, ip(via.decode()), 5060), address=ip(via.decode()), port=5060,
+                       latency=1)
+        case.nat.offer((flow, direction, SDP_C, ip(address.decode()), 0), address=ip(address.decode()), port=0,
+                       latency=1)
+        requests = len(case.engine.requests)
+        case.send(connection.segment(direction, message))
+        assert len(case.engine.egress[-1].data) == len(message) + 20
+        assert len(case.engine.requests) == requests + 2
+    case.rate(False)
+    sip_counters(case)
+
+
+def status_lines_at_body_ends(case):
+    """A status line with no header line right behind a later message's body end, at every lane."""
+    # The INVITE's body ends at lanes 0 to 15 of a beat and the status line behind it is 13 bytes long, so
+    # at the low lanes its blank line ends in the same beat. That message has an empty body, so the c= and
+    # Via lines behind it lie in no message. Each has a binding of another width, so a request or a rewrite
+    # shows at egress. The last two INVITEs have a zero-length body and end at their blank line.
+    first = sip_message(b"SIP/2.0 200 OK", [], length=b"0")
+    behind = b"c=IN IP4 10.0.0.7\r\nVia: SIP/2.0/UDP 10.0.0.8\r\n"
+    laters = []
+    for status in (b"SIP/2.0 x", b"x SIP/2.0"):
+        for length in range(40, 56):
+            body = b"v=0\r\na=" + b"x" * (length - 9) + b"\r\n"
+            laters.append((sip_message(b"INVITE sip:b@x SIP/2.0", [], body), status))
+    for lane, status, length_line in ((1, b"SIP/2.0 x", b"Content-Length: 0\r\n"), (2, b"x SIP/2.0", b"")):
+        make = lambda pad: b"INVITE sip:b@" + b"x" * pad + b" SIP/2.0\r\n" + length_line + b"\r\n"
+        pad = next(pad for pad in range(16) if (20 + len(first) + len(make(pad)) - 1) % 16 == lane)
+        laters.append((make(pad), status))
+    lanes = []
+    for index, (later, status) in enumerate(laters):
+        flow = 500 + index
+        case.nat.set((flow, 0, SDP_C, ip("10.0.0.7"), 0), address=ip("192.168.100.100"), latency=1)
+        case.nat.set((flow, 0, VIA, ip("10.0.0.8"), 0), address=ip("192.168.100.101"), port=5070, latency=1)
+        lanes.append((20 + len(first + later) - 1) % 16)
+        requests = len(case.engine.requests)
+        case.send(Connection(flow, SIP).segment(0, first + later + status + b"\r\n\r\n" + behind))
+        assert len(case.engine.requests) == requests
+    assert sorted(lanes[:16]) == sorted(lanes[16:32]) == list(range(16)) and lanes[32:] == [1, 2], lanes
     sip_counters(case)
 
 

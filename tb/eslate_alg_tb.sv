@@ -270,6 +270,9 @@ module eslate_alg_tb;
   int          rate_holds = 0;
   int          rate_beats = 0;
   int          rate_allowed = 0;
+  longint      rate_first_hold = -1;
+  int          rate_first_segment = 0;
+  int          rate_first_flow = 0;
   int          max_latency = 0;
   int          parse_fail_latency = -1;
   int          worst_ordinal = -1;
@@ -596,6 +599,11 @@ module eslate_alg_tb;
       if (in_ready) begin
         rate_beats++;
       end else begin
+        if (rate_holds == 0) begin
+          rate_first_hold = cycle;
+          rate_first_segment = sent_ordinal;
+          rate_first_flow = int'(in_flow);
+        end
         rate_holds++;
         if (trace)
           $display("%0d: ingress held, segment %0d sop %0d flow %0d", cycle, sent_ordinal, in_sop, in_flow);
@@ -1058,8 +1066,9 @@ module eslate_alg_tb;
             if (rate_beats == 0)
               fail("back-to-back window saw no ingress beat");
             if (rate_holds > rate_allowed)
-              fail($sformatf("ingress held for %0d cycles in a back-to-back window of %0d beats, %0d allowed",
-                             rate_holds, rate_beats, rate_allowed));
+              fail($sformatf("ingress held for %0d cycles in a back-to-back window of %0d beats, %0d allowed, first at cycle %0d on segment %0d (flow %0d)",
+                             rate_holds, rate_beats, rate_allowed, rate_first_hold, rate_first_segment,
+                             rate_first_flow));
           end
         end
         OP_PRESET: begin
