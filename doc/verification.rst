@@ -186,10 +186,10 @@ Runs
        to 575 in both directions, each a 200 OK or a BYE with a Via line,
        ``Subject:`` lines of 20 to 70 letters and a body of 100 to 300 bytes
        of ``v=0`` and ``a=`` lines that ends with a ``c=IN IP4 10.7.x.y``
-       line, so that the end of a ``c=`` field falls in nearly every
-       segment's last beat. The NAT answers each request in one cycle with
-       the address that it was asked, and ingress must not be held from the
-       window's first beat to its last. A window that accepts no beat fails
+       line, so that the CR that ends the ``c=`` field falls in the last
+       beat of 56 of the segments. The NAT answers each request in one
+       cycle with the address that it was asked, and ingress must not be
+       held from the window's first beat to its last. A window that accepts no beat fails
        the run. Then later messages behind a 200 OK with a Content-Length of 0,
        each ending at its own Content-Length: an INVITE with an empty body and
        a ``c=`` line behind it, one with a 5-byte body and a ``c=`` and an
@@ -1359,9 +1359,11 @@ and ``FIELDS_UNCHANGED`` reads 8 high from then on (run tb38a, the sip run
 by hand).
 
 The same run shows that the RTL of commit 5088e1c does not keep line rate
-when a segment's last beat holds the end of a ``c=`` field. Its second
-back-to-back window is held for 55 cycles in 1,910 beats, once in each of 55
-of its 60 segments, a few beats after the segment before it ended.
+behind a segment whose last beat holds the CR that ends a ``c=`` field. Its
+second back-to-back window is held for 55 cycles in 1,910 beats, once in the
+segment behind each such segment, seven cycles after the last beat of the
+one before it, and never behind the four segments whose last beat holds only
+the LF.
 
 The sip run reaches the two parts of the later blank line and value choice
 that stage C takes from start lines behind a body end (``late_first``) and

@@ -1135,9 +1135,10 @@ def short_length_rate(case, rng):
 
 def media_end_rate(case, rng):
     """Whole SIP messages whose bodies of 100 to 300 bytes end with a c= line, back to back at line rate."""
-    # Each segment's last beat or the one before it holds the end of its c= field, and the next segment
-    # follows in the next cycle. The NAT answers in one cycle with the address that it was asked, so no
-    # segment changes length, and field starts are more than 32 bytes apart.
+    # The CR that ends the c= field falls in the last beat unless the segment's length leaves the LF
+    # alone there, and the next segment follows in the next cycle. The NAT answers in one cycle with the
+    # address that it was asked, so no segment changes length, and field starts are more than 32 bytes
+    # apart.
     letters = lambda shortest, longest: bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz")
                                               for _ in range(rng.randint(shortest, longest)))
     connections = [Connection(560 + index, SIP) for index in range(16)]
