@@ -1355,15 +1355,15 @@ line's message when the body end before it falls at lanes 0 to 2, and sends
 a binding request for it, where the model finds it in no message. The run
 fails there on the eight segments of flows 502 to 504, 518 to 520, 532 and
 533 (``unexpected binding request: flow 502 dir 0 kind 4 addr 0a000007``),
-and ``FIELDS_UNCHANGED`` reads 8 high from then on (run tb38a, the sip run
-by hand).
+and ``FIELDS_UNCHANGED`` reads 8 high from then on (sign-off bench check,
+run tb38_bench).
 
 The same run shows that the RTL of commit 5088e1c does not keep line rate
 behind a segment whose last beat holds the CR that ends a ``c=`` field. Its
-second back-to-back window is held for 55 cycles in 1,910 beats, once in the
-segment behind each such segment, seven cycles after the last beat of the
-one before it, and never behind the four segments whose last beat holds only
-the LF.
+second back-to-back window is held for 55 cycles in 1,910 beats. A traced
+run of sip by hand (tb38a) shows one held cycle in the segment behind each
+such segment, seven cycles after the last beat of the one before it, and
+none behind the four segments whose last beat holds only the LF.
 
 The sip run reaches the two parts of the later blank line and value choice
 that stage C takes from start lines behind a body end (``late_first``) and
