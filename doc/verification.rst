@@ -189,8 +189,9 @@ Runs
        line, so that the CR that ends the ``c=`` field falls in the last
        beat of 56 of the segments. The NAT answers each request in one
        cycle with the address that it was asked, and ingress must not be
-       held from the window's first beat to its last. A window that accepts no beat fails
-       the run. Then later messages behind a 200 OK with a Content-Length of 0,
+       held from the window's first beat to its last. A window that accepts
+       no beat fails the run. Then later messages behind a 200 OK with a
+       Content-Length of 0,
        each ending at its own Content-Length: an INVITE with an empty body and
        a ``c=`` line behind it, one with a 5-byte body and a ``c=`` and an
        ``m=`` line behind it, one whose 60-byte body holds a BYE start line,
