@@ -182,7 +182,16 @@ Runs
        body of 0 to 99 bytes (``v=0`` and ``a=`` lines, from 80 bytes on an
        ``s=`` and a ``c=`` line), with field starts at least 32 bytes apart
        and bindings that keep the text. Ingress must not be held for a single
-       cycle. Then later messages behind a 200 OK with a Content-Length of 0,
+       cycle. A second window follows at once: 60 whole messages on flows 560
+       to 575 in both directions, each a 200 OK or a BYE with a Via line,
+       ``Subject:`` lines of 20 to 70 letters and a body of 100 to 300 bytes
+       of ``v=0`` and ``a=`` lines that ends with a ``c=IN IP4 10.7.x.y``
+       line, so that the CR that ends the ``c=`` field falls in the last
+       beat of 56 of the segments. The NAT answers each request in one
+       cycle with the address that it was asked, and ingress must not be
+       held from the window's first beat to its last. A window that accepts
+       no beat fails the run. Then later messages behind a 200 OK with a
+       Content-Length of 0,
        each ending at its own Content-Length: an INVITE with an empty body and
        a ``c=`` line behind it, one with a 5-byte body and a ``c=`` and an
        ``m=`` line behind it, one whose 60-byte body holds a BYE start line,
@@ -248,9 +257,17 @@ Runs
        beat (flows 350 and 351). Eight status lines without a header line
        then start at a later INVITE's body end inside a line, at lanes 9 to
        15 of a beat or at its end, so that their blank line falls in the
-       beat in which their first eight bytes end (flows 384 to 391), and
-       twelve later INVITEs without a Content-Length have ``l: 30`` right
-       behind their blank line in the same beat (flows 440 to 451). The Via
+       beat in which their first eight bytes end (flows 384 to 391).
+       Thirty-four more begin at the line end that ends a later INVITE's
+       body: bodies of 40 to 55 bytes that end at each of the 16 lanes
+       of a beat, once with ``SIP/2.0 x`` and once with ``x SIP/2.0``
+       (flows 500 to 531), and two empty bodies that end at their blank line
+       at lanes 1 and 2, one with ``Content-Length: 0`` and one without
+       (flows 532 and 533). These status lines are 13 bytes long, so behind a
+       body end at lanes 0 to 2 their blank line ends in the same beat, and a
+       ``c=`` and a Via line follow them. Twelve later INVITEs without a
+       Content-Length have ``l: 30`` right behind their blank line in the
+       same beat (flows 440 to 451). The Via
        and ``c=`` lines behind these empty bodies lie in no message and must
        get no request or count. The run ends with field lines shorter
        than 13 bytes, whose beats hold more triggers than the scanner's two
@@ -1334,26 +1351,27 @@ The lanes count one body end a beat down from a Content-Length value, and
 find a second one from a blank line. A message that starts behind a body end
 in the same beat has no room there for a Content-Length line and its blank
 line, which take 18 bytes at least, so when its blank line lies in the beat
-its body is empty and ends there. No committed case holds such a beat.
-Scratch cases (``f3sweep``, ``f3blank`` and ``f3more``, not committed) put
-``SIP/2.0 x`` CR LF CR LF or ``x SIP/2.0`` CR LF CR LF right behind a later
-INVITE's body and behind a first message's body, with the body's last byte at
-every lane of a beat, and a status line with its blank line behind a message
-whose empty body ends at every lane, each followed by ``m=`` and ``c=``
-lines. The RTL of commit 5088e1c sent binding requests for those lines
-exactly where the second message's blank line fell in the beat of the first
-end, with that end's last byte at lanes 0 to 2 (0 to 3 for the 12-byte forms
-``SIP/2.0`` SP CR LF CR LF and SP ``SIP/2.0`` CR LF CR LF). The present RTL
-sends none, as the model, and a segment that ends at such a second blank
-line hands on state 0, as in the model.
+its body is empty and ends there. The sip run holds such messages behind
+body ends at every lane of a beat (flows 500 to 533), and the lines behind
+them lie in no message.
 
 A SIP segment in which a message ends and lines without a start line follow,
 the last of them ending with its LF, hands on state 2 in the RTL and state 0
-in the model, by the code of both. A next segment without a line end then
-keeps state 2 in the RTL and leaves state 1 in the model, so a third
-segment's first line is read as a start line by the RTL only. Scratch case ``f3more`` gave binding requests for
-such a third segment's Via line at every lane on the RTL of commit 5088e1c and
-on the present RTL.
+in the model. A next segment without a line end then keeps state 2 in the
+RTL and leaves state 1 in the model, so a third segment's first line is read
+as a start line by the RTL only, and its fields get binding requests. A
+scratch case (``f3more``, not committed) shows it with the line end at every
+lane, and no run holds such a segment.
+
+A SIP segment whose last beat holds the end of a Content-Length field still
+holds ingress while the value is converted, which the throughput goal does
+not allow. A scratch window of 400 whole messages without a body, each
+ending with ``Content-Length: 0`` CR LF CR LF, held ingress for 1,131 cycles
+in 6,463 beats (scratch case ``sipcl0``, run probe19-cl0, not committed). No
+run holds such a window. The window check of the sip run
+counts held cycles only while the source keeps ``in_valid`` high from one
+segment to the next, as it does in every window today, so a hold during a
+source gap would go unseen.
 
 The sip run reaches the two parts of the later blank line and value choice
 that stage C takes from start lines behind a body end (``late_first``) and
