@@ -25,6 +25,18 @@ flow_planned_a0.expect := pass
 flow_planned_b1 := TWO_BOUNDARIES=true ONE_EDIT_IN_FLIGHT=false
 flow_planned_b1.expect := pass
 
+# flow entry: the planned rules in a retransmission record that the flow takes
+# at its first record event, kept, lost only while nothing is in flight, or
+# lost at any time
+flow_record_a0 := REVISION=0 ISN_FIRST=1 ISN_LAST=6 TWO_BOUNDARIES=true ONE_EDIT_IN_FLIGHT=false RECORDS=true
+flow_record_a0.expect := pass
+flow_record_b1 := TWO_BOUNDARIES=true ONE_EDIT_IN_FLIGHT=false RECORDS=true
+flow_record_b1.expect := pass
+flow_record_quiet := TWO_BOUNDARIES=true ONE_EDIT_IN_FLIGHT=false RECORDS=true RECORD_EVICTION=true QUIET_EVICTION=true
+flow_record_quiet.expect := pass
+flow_record_evicted := TWO_BOUNDARIES=true ONE_EDIT_IN_FLIGHT=false RECORDS=true RECORD_EVICTION=true
+flow_record_evicted.expect := data: two different bytes sent at one number
+
 # flow entry: counterexamples on record
 flow_a0_wrap := REVISION=0 ISN_FIRST=8 ISN_LAST=15
 flow_a0_wrap.expect := data: two different bytes sent at one number
@@ -69,7 +81,8 @@ pipe_no_forward.expect := context: scanner starts from a stale state
 pipe_no_syn_forward := CAPACITY=2 REVERSE_ENTRY=true SYN_FORWARD=false
 pipe_no_syn_forward.expect := context: scanner starts from a stale state
 
-FLOW_RUNS := flow_a0 flow_b1 flow_a0_no_change_term flow_planned_a0 flow_planned_b1 flow_a0_wrap flow_case_a \
+FLOW_RUNS := flow_a0 flow_b1 flow_a0_no_change_term flow_planned_a0 flow_planned_b1 flow_record_a0 flow_record_b1 \
+  flow_record_quiet flow_record_evicted flow_a0_wrap flow_case_a \
   flow_case_a_ack flow_case_b flow_case_b_selective flow_case_c flow_case_d \
   flow_rescan_off flow_resent_edited flow_resend_keeps_next
 PIPE_RUNS := pipe_three pipe_two_reverse pipe_no_bypass pipe_gap_one pipe_overtake \

@@ -14,6 +14,12 @@ const
   TWO_BOUNDARIES: false;
   RESEND_MOVES_NEXT_SEQ: true;
 
+  -- retransmission record: held from the flow's first record event, and lost
+  -- to another flow at any time or only while nothing is in flight
+  RECORDS: false;
+  RECORD_EVICTION: false;
+  QUIET_EVICTION: false;
+
   -- sender behaviour, where the rules are known to fail
   ONE_EDIT_IN_FLIGHT: true;
   WHOLE_LINE_RESEND: true;
@@ -97,6 +103,7 @@ var
   slot_start: seq_t;
   slot_end: seq_t;
   next_seq: seq_t;
+  record_valid: boolean;
 
   -- channels
   to_rx: array [0..CHANNEL-1] of segment_t;
@@ -210,6 +217,13 @@ end;
 function after(s: seq_t): boolean;
 begin
   return (CHANGE_ZERO_TERM & change = 0) | seq_ge(s, boundary);
+end;
+
+-- Without a record the engine has only the flow entry, and applies the rules
+-- of the one-boundary entry.
+function has_record(): boolean;
+begin
+  return !RECORDS | record_valid;
 end;
 
 -- Delta of a number that is not after the boundary. With two boundaries a
@@ -329,7 +343,10 @@ end;
 -- engine, segments of direction 0
 procedure engine_syn();
 begin
-  if RESENT_AFTER_BOUNDARY_PLAIN then
+  if RECORDS then
+    record_valid := false;
+    undefine next_seq;
+  elsif RESENT_AFTER_BOUNDARY_PLAIN then
     next_seq := seq_add(isn, 1);
   end;
   boundary := 0;
@@ -384,13 +401,20 @@ var
   m: segment_t;
   n: out_count_t;
   t: seq_t;
+  held: boolean;
+  event: boolean;
 begin
   s := seq_of(first);
   payload_first := first;
   payload_end := first + count;
   no_trim := false;
   line_start_known := context = CTX_LINE_START;
-  resent := RESENT_AFTER_BOUNDARY_PLAIN & !serial_ge(s, next_seq);
+  held := has_record();
+  resent := RESENT_AFTER_BOUNDARY_PLAIN & held & !serial_ge(s, next_seq);
+
+  -- A new segment that starts inside a line, drops a slot, is trimmed, cannot
+  -- be trimmed, overflows or records an edit takes the record.
+  event := context = CTX_MID_LINE;
 
   -- carry slot
   if context = CTX_SLOT then
@@ -402,6 +426,7 @@ begin
     else
       cover "carry: slot dropped by another segment" true;
       no_trim := true;
+      event := true;
     end;
     free_slot();
     context := CTX_LINE_START;
@@ -409,7 +434,7 @@ begin
   end;
 
   is_after := after(s);
-  if RESCAN_BEFORE_BOUNDARY & !is_after then
+  if RESCAN_BEFORE_BOUNDARY & held & !is_after then
     line_start_known := true;
   end;
 
@@ -450,8 +475,12 @@ begin
        & !no_trim & slot_owner = OWNER_NONE then
       trim := true;
       trim_at := line_first(last_line);
+      event := true;
     else
       cover "carry: no free slot" is_field(last_line) & known & !no_trim & slot_owner = OWNER_OTHER;
+      if is_field(last_line) & known & !no_trim & slot_owner = OWNER_OTHER then
+        event := true;
+      end;
       mid_line := true;
     end;
   end;
@@ -474,6 +503,7 @@ begin
         boundary := seq_add(s, 1);
         delta_after := delta_after + total;
         change := total;
+        event := true;
         for i: line_t do
           if edit[i] then
             edited_line[i] := true;
@@ -482,6 +512,7 @@ begin
       else
         cover "delta: change not made, delta would overflow" true;
         edits_on := false;
+        event := true;
       end;
     else
       cover "delta: retransmission before the boundary edited" true;
@@ -533,7 +564,11 @@ begin
 
   -- next_seq is the end of every byte that went out, so a held tail is not
   -- taken as sent, and a resend that sends a byte for the first time moves it
-  if RESENT_AFTER_BOUNDARY_PLAIN then
+  cover "record: taken by a flow without one" !RECORDS | (!resent & event & !held);
+  if RECORDS & !resent & event then
+    record_valid := true;
+  end;
+  if RESENT_AFTER_BOUNDARY_PLAIN & has_record() then
     if trim then
       t := seq_of(trim_at);
     else
@@ -996,6 +1031,23 @@ begin
   context := CTX_MID_LINE;
 end;
 
+-- Nothing is in flight and the receiver holds every byte that was sent.
+function quiet(): boolean;
+begin
+  return to_rx_count = 0 & to_tx_count = 0 & tx_state = TX_OPEN & rx_state = RX_OPEN
+         & tx_una = seg_start(tx_next) & held_offset() = tx_una;
+end;
+
+rule "another flow takes the record"
+  RECORDS & RECORD_EVICTION & record_valid & (!QUIET_EVICTION | quiet())
+==>
+begin
+  record_valid := false;
+  older_change := 0;
+  undefine older_boundary;
+  undefine next_seq;
+end;
+
 ruleset first: 0..1 do
   ruleset last: 0..1 do
     ruleset start: ISN_FIRST..ISN_LAST do
@@ -1017,6 +1069,7 @@ ruleset first: 0..1 do
         undefine slot_start;
         undefine slot_end;
         undefine next_seq;
+        record_valid := false;
         undefine to_rx;
         to_rx_count := 0;
         undefine to_tx;
@@ -1039,6 +1092,9 @@ end;
 
 invariant "slot: context entry and owner agree"
   (context = CTX_SLOT) = (slot_owner = OWNER_FLOW);
+
+invariant "record: an older boundary only with a record"
+  !RECORDS | record_valid | older_change = 0;
 
 invariant "slot: range of one tail"
   slot_owner = OWNER_FLOW -> seq_add(slot_start, 1) = slot_end;
