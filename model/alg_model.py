@@ -24,6 +24,7 @@ TAIL_MAX = 64
 SEGMENT_MAX = 4096
 LENGTH_DIGITS = 5
 CARRY_SLOTS = 128
+RECORD_ROWS = 128
 MASK32 = 0xFFFFFFFF
 
 FTP, SIP = 0, 1
@@ -446,13 +447,14 @@ def scan_sip(payload, state):
 
 @dataclass
 class Half:
-    """One direction of the flow entry, with the edit before the boundary and the end of the last new segment."""
+    """One direction of the flow entry, and the fields of its retransmission record while it holds one."""
     boundary: int = 0
     delta_after: int = 0
     change: int = 0
     older_boundary: int = 0
     older_change: int = 0
     next_seq: int = 0
+    held: bool = False
 
     def after(self, sequence):
         return self.change == 0 or (sequence & MASK32) >= self.boundary
@@ -467,14 +469,29 @@ class Half:
             return self.delta_after - self.change
         return self.delta_after - self.change - self.older_change
 
-    def resend(self, sequence):
+    def before_next(self, sequence):
         return (sequence & MASK32) < self.next_seq
+
+    def resend(self, sequence):
+        return self.held and self.before_next(sequence)
+
+    def advance(self, end, resend):
+        """A new segment sets next_seq to the end of the bytes that went out, and a resend moves it there
+        when that lies past it."""
+        if self.held and not (resend and self.before_next((end - 1) & MASK32)):
+            self.next_seq = end & MASK32
+
+    def release(self):
+        """The record went to another flow or was cleared, which leaves the flow entry alone."""
+        self.older_boundary = self.older_change = self.next_seq = 0
+        self.held = False
 
     def edit(self, start, delta):
         """The boundary of a new edit at start, with the one before it kept as the older boundary."""
         boundary = (start + 1) & MASK32
         older_change = self.change if (boundary - self.boundary) & MASK32 < 1 << 20 else 0
-        return Half(boundary, self.delta_after + delta, delta, self.boundary, older_change, self.next_seq)
+        return type(self)(boundary, self.delta_after + delta, delta, self.boundary, older_change, self.next_seq,
+                          self.held)
 
     def translate_ack(self, ack):
         """An acknowledgment of this direction's data, tested at each boundary with the delta before it."""
@@ -541,6 +558,7 @@ class Engine:
 
     def reset(self):
         self.entries = {}
+        self.records = {}
         self.context = {}
         self.slots = {}
         self.count = dict.fromkeys(COUNTERS, 0)
@@ -567,6 +585,22 @@ class Engine:
 
     def entry(self, flow):
         return self.entries.setdefault(flow, [Half(), Half()])
+
+    def take_record(self, flow, direction):
+        """Record row flow[6:0] of the direction's macro, with tag flow[9:7], goes to this flow."""
+        row = (direction, flow % RECORD_ROWS)
+        owner = self.records.get(row)
+        if owner is not None and owner != flow // RECORD_ROWS:
+            self.entry(owner * RECORD_ROWS + row[1])[direction].release()
+        self.records[row] = flow // RECORD_ROWS
+        self.entry(flow)[direction].held = True
+
+    def drop_records(self, flow):
+        for direction in (0, 1):
+            row = (direction, flow % RECORD_ROWS)
+            if self.records.get(row) == flow // RECORD_ROWS:
+                del self.records[row]
+            self.entry(flow)[direction].release()
 
     def drop_slot(self, key):
         if self.slots.pop(key, None) is not None:
@@ -636,14 +670,20 @@ class Engine:
             # whatever its last byte, the entry is left inside a line (FTP) or inside a message (SIP)
             self.context[key] = "mid" if segment.proto == FTP else "skip"
             if restart_flow:
-                self.restart(flow, direction, seq)
-            elif not own.resend(seq):
-                own.next_seq = (seq + len(payload)) & MASK32
+                self.restart(flow)
+            else:
+                # a later copy shorter than 4,096 bytes would be rewritten, so a new one takes the record
+                resend = own.resend(seq)
+                if payload and not resend:
+                    self.take_record(flow, direction)
+                own.advance(seq + len(payload), resend)
             return self.finish(segment, header, payload, seq, ack, flags, own, other, in_sum)
 
         # carried tail
         tail = b""
-        blocked = self.context.get(key) == "dropped"
+        start_state = self.context.get(key, "line")
+        unchanged = self.count["FIELDS_UNCHANGED"] + self.count["FIELDS_OVER_LIMIT"]
+        blocked = start_state == "dropped"
         # a segment without payload leaves the slot, except that a SYN without ACK frees both below
         slot = self.slots.pop(key, None) if payload else None
         restart = False
@@ -730,11 +770,15 @@ class Engine:
             length_edit = (length_field[0], length_field[1], b"%d" % (length_field[2] + body_delta))
             delta += len(length_edit[2]) - (length_field[1] - length_field[0])
         out_seq = (start + own.delta(start)) & MASK32
+        edited = False
+        overflow = False
         if delta and own.after(start):
             new_delta = own.delta_after + delta
             if signed_fits(new_delta, 20) and signed_fits(delta, 12):
                 halves[direction] = own = own.edit(start, delta)
+                edited = True
             else:
+                overflow = True
                 self.count["DELTA_OVERFLOWS"] += 1
                 self.count["FIELDS_UNCHANGED"] += len(edits)
                 edits = []
@@ -746,6 +790,7 @@ class Engine:
                                              self.epoch))
 
         # trim and splice
+        wanted = trim_at is not None
         if trim_at is not None and not blocked and not control:
             if len(spliced) - trim_at > TAIL_MAX:
                 trim_at = None
@@ -764,9 +809,17 @@ class Engine:
         limit = len(spliced) if trim_at is None else trim_at
         assert position <= limit
         out_payload += spliced[position:limit]
+        # A new segment takes its record when it starts inside a line or drops a slot, records an edit,
+        # overflows, is trimmed or could not be, or leaves a field unchanged. Its first copy may then differ
+        # from what a later copy would give.
+        event = not tail and (start_state not in ("line", "slot") or slot is not None)
+        event |= edited or overflow or wanted
+        event |= self.count["FIELDS_UNCHANGED"] + self.count["FIELDS_OVER_LIMIT"] != unchanged
+        if payload and event and not resend and not restart_flow:
+            self.take_record(flow, direction)
+
         # next_seq counts the bytes that went out, so a held tail is not taken as sent
-        if not resend:
-            own.next_seq = (start + (len(spliced) if trim_at is None else trim_at)) & MASK32
+        own.advance(start + (len(spliced) if trim_at is None else trim_at), resend)
         self.takes += bool(tail)
         if trim_at is not None:
             self.trims += 1
@@ -779,15 +832,16 @@ class Engine:
             self.context[key] = "line"
 
         if restart_flow:
-            self.restart(flow, direction, seq)
+            self.restart(flow)
 
         return self.finish(segment, header, bytes(out_payload), out_seq, ack, flags, None, other, in_sum,
                            translated=True)
 
-    def restart(self, flow, direction, seq):
-        """A SYN without ACK clears the flow entry, a length change of its own included, and both slots."""
+    def restart(self, flow):
+        """A SYN without ACK clears the flow entry, a length change of its own included, its records and both
+        slots."""
+        self.drop_records(flow)
         self.entries[flow] = [Half(), Half()]
-        self.entries[flow][direction].next_seq = (seq + 1) & MASK32
         for either in (0, 1):
             self.drop_slot((flow, either))
             self.context[(flow, either)] = "line"

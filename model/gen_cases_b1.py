@@ -25,6 +25,9 @@ class SerialHalf(Half):
     def after_older(self, sequence):
         return self.older_change == 0 or ((sequence - self.older_boundary) & MASK32) < 1 << 31
 
+    def before_next(self, sequence):
+        return ((sequence - self.next_seq) & MASK32) >= 1 << 31
+
     def translate_ack(self, ack):
         # each boundary is tested with the delta before it, as in A0, but by serial number
         before = self.delta_after - self.change
