@@ -211,34 +211,35 @@ counts them.
      - Reason
      - Cost
      - Risks
-   * - Planned entry for retransmissions (specification, Flow entry): a
-       128-bit half for each direction in a macro of its own, with an older
-       boundary and its change and a next-sequence number, a second read of
-       the own half at the first beat, and the resend rules taken from the
-       flow-entry model. Not implemented in this revision.
+   * - Planned entry for retransmissions (specification, Flow entry): the
+       flow entry unchanged, and a retransmission record (next sequence
+       number, a copy of the boundary, the older boundary and its change) for
+       each flow and direction that had an edit or a carry, in rows 128 to 255
+       of the two carry state macros, one row for the flows that share index
+       bits 6 to 0 in each direction. It is read in the carry lookup cycle,
+       travels with the descriptor to the finalize and is written there. Not
+       implemented in this revision.
      - A resend of the first of two edited segments leaves shifted by the
        second one's change, and so does a stale acknowledgment. A resend after
        its slot aged out goes out raw over its edited first copy, and a line
        that first went out raw is edited on its resend and moves the boundary.
-       Each corrupts the stream after an ordinary loss.
-     - SRAM: 131,072 bits more, four more fakeram_256x128 (5,618 um2 of macro
-       area, about 11,200 um2 more core at 50% utilization). Cells, estimated
-       from the base netlist, where the 128-bit entry's read, forward and
-       write path holds 1,024 flops: reading 224 bits (the own half and the
-       other half without next_seq) and writing 128 takes about 290 more flops
-       and 450 more mux cells, and two more boundary tests (113 cells each),
-       the older-boundary and translation adders, the next-sequence update and
-       resend test, and the first-beat read with its two compares about 1,250
-       more, some 2,000 in all against a margin of 1,267 under the size limit
-       for every fault of the round, and of 5,903 since field text travels as
-       4-bit codes (synth-fit15c). Timing: the older-boundary tests sit on
-       the late read data in finalize stage 2 like the present tests, stage 3
-       picks among three sequence and acknowledgment values, and the
-       first-beat flags are registered before the scanner's first stage.
-     - It did not fit the size limit at the first margin, and the four
-       macros lengthen the SRAM row of a laid-out floorplan. Back-to-back
-       two-beat segments of flows in one bank need three bank cycles in two
-       (first-beat read, finalize read, next-sequence write), so line rate on
-       them must be shown before the RTL. B1 changes two more boundary selects
-       and the new tests. A segment lost or reordered before the engine is
-       taken as a resend.
+       Each corrupts the stream after an ordinary loss. A wider entry for every
+       flow would need 128 Kbit more, and the macro list has 32 Kbit unused.
+     - SRAM: none, rows that no unit uses. Cells, estimated by hand and
+       not synthesized: the copy of the records in each of about 11
+       descriptors between the lookup and the finalize (122 bits each, about
+       1,340 flops and as many merge muxes), the two flag tests (113 cells
+       each), the older-boundary and translation adders, the next-sequence
+       update and resend test (about 1,250), and the record write register,
+       the second write enable and the clear of the rows (about 200), some
+       4,400 in all against the margin of 5,903 (synth-fit15c). Timing: the
+       lookup address gains one select on the late context entry, and the
+       flag tests sit on the state macros' read data ahead of the scanner's
+       start state, where the slot record already arrives.
+     - The cell estimate takes three quarters of the margin. Flows of one group
+       take the record from each other, so busy SIP flows fall back to the
+       present rules. The lookup address and the flag tests are on paths that
+       already carry late data. B1 changes the new tests' selects as well.
+       The pipeline model does not yet include the record reads, the merge or
+       the writes, and must before the RTL. A segment lost or reordered before
+       the engine is taken as a resend.

@@ -14,8 +14,8 @@ with one named error, and the target fails on any other outcome, on a time-out
 or when rumur is missing. It is not part of CI.
 
 Every figure below comes from one ``make -C murphi model`` run with rumur
-2025.02.02 on two threads. The run took 5 min 53 s in all, generation and
-compilation included.
+2025.02.02 on two threads, on a machine shared with a layout run. The run took
+11 min 6 s in all, generation and compilation included.
 
 Flow-entry model
 ----------------
@@ -104,6 +104,35 @@ boundary. The stream has two field lines, so these runs cannot show a third
 edit in flight, and case b stays excluded. ``flow_case_a`` and
 ``flow_case_a_ack`` are the same sender with one boundary.
 
+The retransmission record of the specification (Flow entry, Planned entry for
+retransmissions) is modelled by the constant ``RECORDS`` together with
+``TWO_BOUNDARIES``. The older boundary, its change and the next sequence
+number then count only while the flow holds its record. A SYN clears the
+record, and a new segment takes it when it starts inside a line or drops a
+slot, records an edit, would overflow, is trimmed, or ends inside a field line
+with no free slot. Without the record the engine applies the rules of the
+128-bit entry, with no resend test, no line-start scan before the boundary and
+one boundary. At an edit the older boundary comes from the entry, whether the
+record was held before or not. ``flow_record_a0`` and ``flow_record_b1`` give
+the sender of the ``flow_planned_*`` runs the record and pass with the same
+state counts as those runs, because the first segment always records an edit,
+so the flow holds its record from its first data on. ``RECORD_EVICTION`` adds
+a rule by which another flow takes the record at any time, which clears those
+fields. With ``QUIET_EVICTION`` the rule fires only while both channels are
+empty and the receiver holds every byte that was sent, and
+``flow_record_quiet`` passes with it. Without that limit
+``flow_record_evicted`` ends with an error (see Counterexamples).
+
+The record runs leave out the widths of the record's fields, the 20-bit
+limit between the two boundaries, the eight flows that share a record row
+(the eviction rule stands for them), and the cycles of the record's read and
+write. The
+engine takes each segment in one step, so a flag read before an earlier
+segment's write reaches the record is not modelled. The pipeline model does
+not include the record rows either: their read in the carry lookup cycle, the
+copy that travels to the finalize with the merge of later writes, and the
+record writes.
+
 The model leaves out data and edits in direction 1, more than one field in a
 segment, lines longer than two bytes, the limit of 4P fields a segment, binding
 failures and time-outs, SIP and Content-Length, reordering in the network, and
@@ -175,30 +204,34 @@ states explored before it vary from run to run.
 ========================  =======  ==========  ==========  =======
 Run                       Outcome  States      Rules       Seconds
 ========================  =======  ==========  ==========  =======
-flow_a0                   pass     527,664     3,660,936   8.5
-flow_b1                   pass     1,407,104   9,762,496   23.2
-flow_a0_no_change_term    pass     527,664     3,660,936   7.9
-flow_planned_a0           pass     1,268,256   9,169,368   22.3
-flow_planned_b1           pass     3,382,016   24,451,648  65.6
-flow_a0_wrap              error    2,538       6,781       0.0
-flow_case_a               error    153,763     488,874     0.6
-flow_case_a_ack           error    39,106      121,984     0.2
-flow_case_b               error    297,005     1,225,365   1.3
-flow_case_b_selective     error    169,392     650,949     0.8
-flow_case_c               error    39,937      124,460     0.2
-flow_case_d               error    1,831       4,542       0.0
-flow_rescan_off           error    19,067      60,217      0.1
-flow_resent_edited        error    112,198     390,637     0.5
-flow_resend_keeps_next    error    582,370     2,681,539   3.2
-pipe_three                pass     4,654,316   16,070,880  88.5
-pipe_two_reverse          pass     746,096     1,987,220   25.6
-pipe_no_bypass            error    359         564         0.0
-pipe_gap_one              error    8,423       17,121      0.1
-pipe_overtake             error    437         689         0.0
-pipe_no_capture_merge     error    2,544       4,615       0.0
-pipe_no_merge             error    4,401       8,335       0.1
-pipe_no_forward           error    2,499       5,234       0.0
-pipe_no_syn_forward       error    109,372     265,267     1.1
+flow_a0                   pass     527,664     3,660,936   9.1
+flow_b1                   pass     1,407,104   9,762,496   26.4
+flow_a0_no_change_term    pass     527,664     3,660,936   9.7
+flow_planned_a0           pass     1,268,256   9,169,368   28.7
+flow_planned_b1           pass     3,382,016   24,451,648  65.9
+flow_record_a0            pass     1,268,256   9,169,368   28.6
+flow_record_b1            pass     3,382,016   24,451,648  78.0
+flow_record_quiet         pass     3,440,256   24,805,440  84.7
+flow_record_evicted       error    53,072      167,022     0.3
+flow_a0_wrap              error    2,696       7,256       0.0
+flow_case_a               error    157,796     502,862     1.0
+flow_case_a_ack           error    36,117      112,606     0.2
+flow_case_b               error    297,504     1,228,523   2.0
+flow_case_b_selective     error    168,135     645,043     1.0
+flow_case_c               error    36,308      113,216     0.2
+flow_case_d               error    1,722       4,214       0.0
+flow_rescan_off           error    20,063      63,599      0.1
+flow_resent_edited        error    114,885     400,558     0.7
+flow_resend_keeps_next    error    576,572     2,649,114   3.9
+pipe_three                pass     4,654,316   16,070,880  120.2
+pipe_two_reverse          pass     746,096     1,987,220   27.6
+pipe_no_bypass            error    6,045       13,456      0.1
+pipe_gap_one              error    479         794         0.0
+pipe_overtake             error    9,323       19,182      0.1
+pipe_no_capture_merge     error    4,181       7,972       0.1
+pipe_no_merge             error    4,339       8,472       0.1
+pipe_no_forward           error    172         262         0.0
+pipe_no_syn_forward       error    8,127       17,229      0.1
 ========================  =======  ==========  ==========  =======
 
 The ``pipe_no_*``, ``pipe_gap_one`` and ``pipe_overtake`` runs each take one
@@ -304,6 +337,19 @@ the number stays at 5, the carried line resent from byte 3 is taken as new and
 rewritten over that raw byte. The rule taken from this is that every segment
 moves the number to the end of the bytes it sends when that lies past it.
 
+Record lost (``flow_record_evicted``). The first line shrinks to one byte at
+1 (boundary 2), which takes the record, and the second segment goes out as
+byte 2 with its head held. The slot ages out, which leaves the context entry
+mid-line, and another flow takes the record. The client resends the first
+segment. Without the record it is not known to lie before the boundary, so
+the scanner takes it as the rest of a line and it goes out raw at 1 where F'
+was sent. This is the trace of ``flow_rescan_off``, reached by losing the
+record instead of the rule. A lost record brings back the faults of the
+128-bit entry for its flow until the flow's next record event, and the
+specification gives the load at which records are lost. In
+``flow_record_quiet`` the record is lost only while nothing is in flight, and
+every check holds.
+
 SYN and the other direction (``pipe_no_syn_forward``). A segment of flow 8,
 direction 1 sets its context entry. A SYN of flow 8 follows, and a direction 1
 segment of flow 8 starts two cycles after the SYN's last beat. Its read comes
@@ -399,6 +445,13 @@ rescan      S1 1001, 26 bytes, rewritten. S2 1027, 16 bytes (NOOP, PORT head)
             with a short slot age so the slot ages out. S1 again: out seq
             1001, the same 22 bytes as the first copy. The rules as written
             send the 26 bytes unchanged at 1001.
+record      S1 seq 1001 and S2 seq 1020, 19 bytes each, PORT, on flow 64,
+lost        then an edited segment of flow 192, which shares flow 64's
+            direction 0 record row. S1 again: out seq 1004, 22 bytes, as the
+            128-bit entry gives (1001 while flow 64 holds its record).
+record      As rescan, on flow 65, up to the age, then an edited segment of
+lost,       flow 193. S1 again: out seq 1001 with its 26 bytes unchanged, as
+rescan      the 128-bit entry gives.
 late edit   As rescan up to the age, then S3 1043, 16 bytes: out seq 1039,
             unchanged. Resent S2 and S3 (1027, 16, and 1043, 16): out seq 1023
             and 1039, all 32 bytes unchanged, entry unchanged. The rules as

@@ -16,10 +16,13 @@ specification, Rules settled by the formal models). A segment without payload
 leaves a held slot alone, except for a SYN without ACK, and a FIN or RST that
 frees a slot leaves its context entry at a line start.
 
-For retransmissions the model keeps more in each half of the flow entry than
-the specification's 128-bit entry holds: the edit before the boundary (an
-older boundary and its change) and the end of the last new segment. A segment
-that starts below that end is a resend. A resend before the boundary is
+For retransmissions the model follows the planned retransmission record of
+the specification (Flow entry, Planned entry for retransmissions). A flow and
+direction that holds its record has the edit before the boundary (an older
+boundary and its change) and the end of the bytes that went out, and one
+without it follows the rules of the 128-bit entry. The model gives each record
+row to the last flow of its group that took it, as the planned arrangement
+does. A segment that starts below that end is a resend. A resend before the boundary is
 scanned from a line start and edited as a new segment would be, but leaves the
 entry alone, and a resend after the boundary passes unedited and untrimmed.
 These are the resend rules that the flow-entry model applies (Protocol models,
@@ -367,10 +370,12 @@ Runs
        second ramp segment is then resent below both boundaries and rewritten
        with the delta before the older one. The run ends with the
        retransmission cases of the protocol models' testbench table, each on
-       its own flow: the first of two edited segments resent, acknowledgments
-       of 1001 and 1023 after two edits, a resend after the slot of the next
-       segment's tail aged out, and a line that went out raw after that age
-       resent in its two segments, followed by a segment that shows the entry
+       its own flow: the first of two edited segments resent, the same after
+       another flow took the record (flows 64 and 192), acknowledgments of
+       1001 and 1023 after two edits, a resend after the slot of the next
+       segment's tail aged out, the same after another flow took the record
+       (flows 65 and 193), and a line that went out raw after that age resent
+       in its two segments, followed by a segment that shows the entry
        unchanged. This is the longest run
      - Flow entry; design review case of the second segment that reads the
        entry early
