@@ -240,6 +240,7 @@ counts them.
        take the record from each other, so busy SIP flows fall back to the
        present rules. The lookup address and the flag tests are on paths that
        already carry late data. B1 changes the new tests' selects as well.
-       The pipeline model does not yet include the record reads, the merge or
-       the writes, and must before the RTL. A segment lost or reordered before
-       the engine is taken as a resend.
+       The pipeline model checks the record read, the kept copy and the
+       writes at two segments, without trims, owner checks and the hold, so
+       the line-rate claim rests on the access count. A segment lost or
+       reordered before the engine is taken as a resend.

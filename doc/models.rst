@@ -15,7 +15,7 @@ or when rumur is missing. It is not part of CI.
 
 Every figure below comes from one ``make -C murphi model`` run with rumur
 2025.02.02 on two threads, on a machine shared with a layout run. The run took
-11 min 6 s in all, generation and compilation included.
+15 min 20 s in all, generation and compilation included.
 
 Flow-entry model
 ----------------
@@ -128,10 +128,9 @@ limit between the two boundaries, the eight flows that share a record row
 (the eviction rule stands for them), and the cycles of the record's read and
 write. The
 engine takes each segment in one step, so a flag read before an earlier
-segment's write reaches the record is not modelled. The pipeline model does
-not include the record rows either: their read in the carry lookup cycle, the
-copy that travels to the finalize with the merge of later writes, and the
-record writes.
+segment's write reaches the record is not modelled. The pipeline model has the
+record's read, the copy that travels to the finalize and the record writes
+(see Pipeline model).
 
 The model leaves out data and edits in direction 1, more than one field in a
 segment, lines longer than two bytes, the limit of 4P fields a segment, binding
@@ -185,6 +184,31 @@ write to its bank, that read data meets a row write, that a head waits for its
 binding with a later segment of its flow queued, and that both kinds of
 forwarding occur.
 
+With the constant ``RECORDS`` the model also has the retransmission records of
+the specification (Flow entry, Planned entry for retransmissions). Each state
+macro holds one record row, which flows 8 and 9 share, as two flows with equal
+index bits 6 to 0 would. Direction 0 uses the first macro and direction 1 the
+second, and a record is a valid bit, a tag and a one-bit value. In the cycle
+after a first beat both macros are read at that row (the carry lookup), and
+the data returns a cycle later into a copy that the segment keeps, together
+with any record write of that cycle. The copy takes every later record write
+up to the segment's finalize, which computes the new rows from it: a segment
+that changes its entry takes the record of its direction, one that holds its
+record moves its value, and a SYN clears the rows that its flow holds. Record
+writes wait for a cycle without a lookup, in segment order for each macro, and
+a segment leaves the queue only after its record writes. The checks add that
+every finalize sees the latest records and that the idle rows hold every
+update, and covers confirm that read data meets a record write and that a
+record is taken from the other flow. ``pipe_record_two`` (with the liveness
+check) and ``pipe_record_reverse`` (with flow 8's direction 1, so that a SYN
+clears rows in both macros) pass. The record runs leave out the state-record
+writes of trimmed segments, the owner checks of SYNs, the second read of a
+segment whose context entry holds a slot, and the hold of a first beat while
+writes wait. They show that the kept copy is right, not that records keep line
+rate, which rests on the access count in the specification. In a trial run the
+reverse entry with the liveness check finished its 8.4 million states in about
+175 s and was still proving liveness at 300 s.
+
 The model leaves out the carry buffer and slot records, the other five entries
 of the row, bank conflicts between two flows of one bank, the field-record
 pool, egress and the table clear after reset. The run with three segments in
@@ -201,44 +225,49 @@ The seconds are the verifier's own run time, without generation and
 compilation. A failing run stops at its first error, and with two threads the
 states explored before it vary from run to run.
 
-========================  =======  ==========  ==========  =======
-Run                       Outcome  States      Rules       Seconds
-========================  =======  ==========  ==========  =======
-flow_a0                   pass     527,664     3,660,936   9.1
-flow_b1                   pass     1,407,104   9,762,496   26.4
-flow_a0_no_change_term    pass     527,664     3,660,936   9.7
-flow_planned_a0           pass     1,268,256   9,169,368   28.7
-flow_planned_b1           pass     3,382,016   24,451,648  65.9
-flow_record_a0            pass     1,268,256   9,169,368   28.6
-flow_record_b1            pass     3,382,016   24,451,648  78.0
-flow_record_quiet         pass     3,440,256   24,805,440  84.7
-flow_record_evicted       error    53,072      167,022     0.3
-flow_a0_wrap              error    2,696       7,256       0.0
-flow_case_a               error    157,796     502,862     1.0
-flow_case_a_ack           error    36,117      112,606     0.2
-flow_case_b               error    297,504     1,228,523   2.0
-flow_case_b_selective     error    168,135     645,043     1.0
-flow_case_c               error    36,308      113,216     0.2
-flow_case_d               error    1,722       4,214       0.0
-flow_rescan_off           error    20,063      63,599      0.1
-flow_resent_edited        error    114,885     400,558     0.7
-flow_resend_keeps_next    error    576,572     2,649,114   3.9
-pipe_three                pass     4,654,316   16,070,880  120.2
-pipe_two_reverse          pass     746,096     1,987,220   27.6
-pipe_no_bypass            error    6,045       13,456      0.1
-pipe_gap_one              error    479         794         0.0
-pipe_overtake             error    9,323       19,182      0.1
-pipe_no_capture_merge     error    4,181       7,972       0.1
-pipe_no_merge             error    4,339       8,472       0.1
-pipe_no_forward           error    172         262         0.0
-pipe_no_syn_forward       error    8,127       17,229      0.1
-========================  =======  ==========  ==========  =======
+============================  =======  ==========  ==========  =======
+Run                           Outcome  States      Rules       Seconds
+============================  =======  ==========  ==========  =======
+flow_a0                       pass     527,664     3,660,936   8.8
+flow_b1                       pass     1,407,104   9,762,496   24.1
+flow_a0_no_change_term        pass     527,664     3,660,936   9.0
+flow_planned_a0               pass     1,268,256   9,169,368   24.9
+flow_planned_b1               pass     3,382,016   24,451,648  80.0
+flow_record_a0                pass     1,268,256   9,169,368   24.9
+flow_record_b1                pass     3,382,016   24,451,648  73.1
+flow_record_quiet             pass     3,440,256   24,805,440  77.2
+flow_record_evicted           error    52,270      164,478     0.2
+flow_a0_wrap                  error    2,692       7,248       0.0
+flow_case_a                   error    157,923     503,430     0.8
+flow_case_a_ack               error    39,836      124,146     0.2
+flow_case_b                   error    297,556     1,228,704   1.6
+flow_case_b_selective         error    171,447     659,705     1.3
+flow_case_c                   error    38,467      119,936     0.2
+flow_case_d                   error    1,532       3,668       0.0
+flow_rescan_off               error    20,192      64,012      0.1
+flow_resent_edited            error    109,525     380,429     0.7
+flow_resend_keeps_next        error    583,302     2,685,442   4.5
+pipe_three                    pass     4,654,316   16,070,880  110.0
+pipe_two_reverse              pass     746,096     1,987,220   30.3
+pipe_record_two               pass     630,592     1,626,224   32.4
+pipe_record_reverse           pass     8,390,744   22,328,136  153.5
+pipe_no_bypass                error    7,135       15,492      0.1
+pipe_gap_one                  error    7,185       14,635      0.1
+pipe_overtake                 error    10,022      20,529      0.1
+pipe_no_capture_merge         error    4,265       8,176       0.1
+pipe_no_merge                 error    4,280       8,656       0.1
+pipe_no_forward               error    2,372       4,796       0.0
+pipe_no_syn_forward           error    35,017      73,697      0.4
+pipe_record_no_capture_merge  error    46,065      101,922     0.6
+pipe_record_no_merge          error    9,420       19,657      0.1
+============================  =======  ==========  ==========  =======
 
-The ``pipe_no_*``, ``pipe_gap_one`` and ``pipe_overtake`` runs each take one
-rule out of the pipeline (the bypass, the two-cycle read spacing, in-order
-issue, the merge at read data, the merge of later writes, same-entry
-forwarding, SYN forwarding) and show that the checks catch its loss. All run
-with two segments.
+The ``pipe_no_*``, ``pipe_gap_one``, ``pipe_overtake`` and
+``pipe_record_no_*`` runs each take one rule out of the pipeline (the bypass,
+the two-cycle read spacing, in-order issue, the merge at read data, the merge
+of later writes, same-entry forwarding, SYN forwarding, and the two merges of
+record writes into the kept copy) and show that the checks catch its loss. All
+run with two segments.
 
 Counterexamples
 ---------------
@@ -349,6 +378,15 @@ record instead of the rule. A lost record brings back the faults of the
 specification gives the load at which records are lost. In
 ``flow_record_quiet`` the record is lost only while nothing is in flight, and
 every check holds.
+
+Record write after the lookup (``pipe_record_no_merge``). A segment of flow 8,
+direction 0, changes its entry and takes the record at its finalize. A second
+segment of flow 8 had read the record row in its lookup cycle before that
+write reached the macro, and without the merge of later writes it is
+finalized with the row as it was. ``pipe_record_no_capture_merge`` fails in
+the same way on a write in the cycle in which the read data returns. The kept
+copy therefore takes the record write of its capture cycle and every later
+one, as the context row's copy does.
 
 SYN and the other direction (``pipe_no_syn_forward``). A segment of flow 8,
 direction 1 sets its context entry. A SYN of flow 8 follows, and a direction 1

@@ -290,8 +290,9 @@ The arrangement below is not implemented in this revision. It is the planned
 mend of the retransmission faults under Known weaknesses. Until it is built the
 RTL and the proof follow the 128-bit entry above, while the reference model
 already follows this arrangement, so the testbench cases of those faults fail
-on the RTL. The flow-entry model checks it in separate runs (Protocol models,
-Flow-entry model).
+on the RTL. The flow-entry model checks its rules in separate runs, and the
+pipeline model checks the copy of the records that travels to the finalize
+(Protocol models, Flow-entry model and Pipeline model).
 
 To handle retransmissions, a direction needs two things that its half of the
 entry lacks, the end of the bytes that have gone out and the edit before the

@@ -65,6 +65,13 @@ pipe_three.expect := pass
 pipe_two_reverse := CAPACITY=2 REVERSE_ENTRY=true CHECK_DRAIN=true
 pipe_two_reverse.expect := pass
 
+# pipeline: retransmission records in the carry state macros, read in the
+# lookup cycle and kept to the finalize
+pipe_record_two := CAPACITY=2 RECORDS=true CHECK_DRAIN=true
+pipe_record_two.expect := pass
+pipe_record_reverse := CAPACITY=2 RECORDS=true REVERSE_ENTRY=true
+pipe_record_reverse.expect := pass
+
 # pipeline: rules taken out one at a time
 pipe_no_bypass := CAPACITY=2 FLOW_BYPASS=false
 pipe_no_bypass.expect := flow: read misses an earlier segment's update
@@ -80,13 +87,18 @@ pipe_no_forward := CAPACITY=2 SAME_ENTRY_FORWARD=false
 pipe_no_forward.expect := context: scanner starts from a stale state
 pipe_no_syn_forward := CAPACITY=2 REVERSE_ENTRY=true SYN_FORWARD=false
 pipe_no_syn_forward.expect := context: scanner starts from a stale state
+pipe_record_no_capture_merge := CAPACITY=2 RECORDS=true RECORD_MERGE_AT_CAPTURE=false
+pipe_record_no_capture_merge.expect := record: finalize uses a stale record
+pipe_record_no_merge := CAPACITY=2 RECORDS=true RECORD_MERGE_LATER=false
+pipe_record_no_merge.expect := record: finalize uses a stale record
 
 FLOW_RUNS := flow_a0 flow_b1 flow_a0_no_change_term flow_planned_a0 flow_planned_b1 flow_record_a0 flow_record_b1 \
   flow_record_quiet flow_record_evicted flow_a0_wrap flow_case_a \
   flow_case_a_ack flow_case_b flow_case_b_selective flow_case_c flow_case_d \
   flow_rescan_off flow_resent_edited flow_resend_keeps_next
-PIPE_RUNS := pipe_three pipe_two_reverse pipe_no_bypass pipe_gap_one pipe_overtake \
-  pipe_no_capture_merge pipe_no_merge pipe_no_forward pipe_no_syn_forward
+PIPE_RUNS := pipe_three pipe_two_reverse pipe_record_two pipe_record_reverse pipe_no_bypass pipe_gap_one \
+  pipe_overtake pipe_no_capture_merge pipe_no_merge pipe_no_forward pipe_no_syn_forward \
+  pipe_record_no_capture_merge pipe_record_no_merge
 
 # Each verifier runs two threads, so the runs go one after another.
 .NOTPARALLEL:

@@ -11,6 +11,11 @@ const
   IN_ORDER_ISSUE: true;
   ISSUE_GAP: 2;
 
+  -- retransmission records in the carry state macros
+  RECORDS: false;
+  RECORD_MERGE_AT_CAPTURE: true;
+  RECORD_MERGE_LATER: true;
+
   -- size of the run
   CAPACITY: 3;
   REVERSE_ENTRY: false;
@@ -34,6 +39,17 @@ type
   count_t: 0..CAPACITY;
   row_t: array [entry_t] of value_t;
 
+  -- Record rows of the two state macros, one for each direction, at the row
+  -- that flows 8 and 9 share here as two flows with equal low index bits do.
+  macro_t: 0..1;
+  record_t: record
+    valid: boolean;
+    tag: flow_t;
+    value: value_t;
+  end;
+  records_t: array [macro_t] of record_t;
+  record_state_t: enum {REC_DUE, REC_ISSUED, REC_DONE, REC_USED};
+
   kind_t: enum {KIND_PLAIN, KIND_UPDATE, KIND_SYN};
   read_t: enum {READ_ISSUED, READ_DONE};
   final_t: enum {FINAL_WAIT, FINAL_READ, FINAL_DATA, FINAL_WRITE, FINAL_DONE};
@@ -56,6 +72,11 @@ type
     read_value: value_t;
     new_value: value_t;
     write: boolean;
+    rec: record_state_t;
+    rec_read: records_t;
+    rec_kept: records_t;
+    rec_pending: array [macro_t] of boolean;
+    rec_data: records_t;
   end;
 
 var
@@ -72,9 +93,13 @@ var
   buffer_value: value_t;
   since_issue: 0..3;
 
+  -- record rows of the state macros
+  record_row: records_t;
+
   -- checker state
   latest_context: row_t;
   latest_flow: array [flow_t] of value_t;
+  latest_record: records_t;
 
 function flow_of(e: entry_t): flow_t;
 begin
@@ -85,6 +110,16 @@ end;
 function writes_entry(s: segment_t; e: entry_t): boolean;
 begin
   return s.entry = e | (s.kind = KIND_SYN & flow_of(s.entry) = flow_of(e));
+end;
+
+function dir_of(e: entry_t): macro_t;
+begin
+  if e = 1 then return 1; else return 0; end;
+end;
+
+function holds(r: record_t; f: flow_t): boolean;
+begin
+  return r.valid & r.tag = f;
 end;
 
 function finish_for(s: segment_t; e: entry_t): value_t;
@@ -139,7 +174,84 @@ var
   write_bank: flow_t;
   value: value_t;
   s: segment_t;
+  record_read: boolean;
+  record_write: array [macro_t] of boolean;
+  record_data: records_t;
+  record_writer: array [macro_t] of index_t;
+  f: flow_t;
+  d: macro_t;
+  record_capture_write: boolean;
+  record_from_other: boolean;
 begin
+  -- Record port of both state macros. The lookup a cycle after the first beat
+  -- reads the row of both, and a record write waits for a cycle without it,
+  -- in segment order for each macro.
+  record_read := false;
+  record_capture_write := false;
+  record_from_other := false;
+  for m: macro_t do
+    record_write[m] := false;
+  end;
+  if RECORDS then
+    for i: index_t do
+      if i < count & segment[i].rec = REC_DUE then
+        record_read := true;
+      end;
+    end;
+    if !record_read then
+      for m: macro_t do
+        for i: index_t do
+          if i < count & !record_write[m] & segment[i].rec_pending[m] then
+            record_write[m] := true;
+            record_writer[m] := i;
+            record_data[m] := segment[i].rec_data[m];
+          end;
+        end;
+        if record_write[m] then
+          record_row[m] := record_data[m];
+          segment[record_writer[m]].rec_pending[m] := false;
+          undefine segment[record_writer[m]].rec_data[m];
+        end;
+      end;
+    end;
+
+    -- read data a cycle after the lookup, and kept copies taking the writes
+    for i: index_t do
+      if i < count then
+        if segment[i].rec = REC_ISSUED then
+          segment[i].rec_kept := segment[i].rec_read;
+          undefine segment[i].rec_read;
+          for m: macro_t do
+            if record_write[m] then
+              record_capture_write := true;
+              if RECORD_MERGE_AT_CAPTURE then
+                segment[i].rec_kept[m] := record_data[m];
+              end;
+            end;
+          end;
+          segment[i].rec := REC_DONE;
+        elsif segment[i].rec = REC_DONE then
+          for m: macro_t do
+            if record_write[m] & RECORD_MERGE_LATER then
+              segment[i].rec_kept[m] := record_data[m];
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    -- lookup
+    for i: index_t do
+      if i < count & segment[i].rec = REC_DUE then
+        segment[i].rec_read := record_row;
+        segment[i].rec := REC_ISSUED;
+      end;
+    end;
+  end;
+
+  -- Both record covers are counted in every cycle of a run without records.
+  cover "record: read data meets a write of its row" !RECORDS | record_capture_write;
+
   -- context port, where the first beat's read goes before the row write
   port_write := false;
   found := false;
@@ -253,6 +365,50 @@ begin
       if segment[i].write then
         latest_flow[flow_of(segment[i].entry)] := segment[i].new_value;
       end;
+
+      -- The record rows come from the copy that the segment keeps, and its
+      -- writes go to the record port.
+      if RECORDS then
+        assert segment[i].rec = REC_DONE "record: finalize before its record read";
+        assert segment[i].rec_kept = latest_record "record: finalize uses a stale record";
+        f := flow_of(segment[i].entry);
+        d := dir_of(segment[i].entry);
+        switch segment[i].kind
+        case KIND_PLAIN:
+          if holds(segment[i].rec_kept[d], f) then
+            segment[i].rec_pending[d] := true;
+            segment[i].rec_data[d] := segment[i].rec_kept[d];
+            segment[i].rec_data[d].value := (segment[i].rec_kept[d].value + 1) % NUM_VALUES;
+          end;
+        case KIND_UPDATE:
+          if segment[i].rec_kept[d].valid & segment[i].rec_kept[d].tag != f then
+            record_from_other := true;
+          end;
+          segment[i].rec_pending[d] := true;
+          segment[i].rec_data[d].valid := true;
+          segment[i].rec_data[d].tag := f;
+          if holds(segment[i].rec_kept[d], f) then
+            segment[i].rec_data[d].value := (segment[i].rec_kept[d].value + 1) % NUM_VALUES;
+          else
+            segment[i].rec_data[d].value := 1;
+          end;
+        case KIND_SYN:
+          for m: macro_t do
+            if holds(segment[i].rec_kept[m], f) then
+              segment[i].rec_pending[m] := true;
+              undefine segment[i].rec_data[m];
+              segment[i].rec_data[m].valid := false;
+            end;
+          end;
+        end;
+        for m: macro_t do
+          if segment[i].rec_pending[m] then
+            latest_record[m] := segment[i].rec_data[m];
+          end;
+        end;
+        undefine segment[i].rec_kept;
+        segment[i].rec := REC_USED;
+      end;
       segment[i].final := FINAL_WRITE;
     end;
   end;
@@ -262,6 +418,8 @@ begin
       segment[i].final := FINAL_DATA;
     end;
   end;
+
+  cover "record: taken from another flow" !RECORDS | record_from_other;
 
   -- finalize read at the head of the queue
   head_found := false;
@@ -371,6 +529,14 @@ begin
     s.context_written := false;
     s.final := FINAL_WAIT;
     s.write := false;
+    if RECORDS then
+      s.rec := REC_DUE;
+    else
+      s.rec := REC_USED;
+    end;
+    for m: macro_t do
+      s.rec_pending[m] := false;
+    end;
     segment[count] := s;
     count := count + 1;
   end;
@@ -381,7 +547,8 @@ begin
 
   -- retire
   if count > 0 then
-    if segment[0].context_written & segment[0].final = FINAL_DONE then
+    if segment[0].context_written & segment[0].final = FINAL_DONE
+       & !segment[0].rec_pending[0] & !segment[0].rec_pending[1] then
       remove_front();
     end;
   end;
@@ -455,6 +622,12 @@ begin
   undefine buffer_flow;
   undefine buffer_value;
   since_issue := 3;
+  for m: macro_t do
+    undefine record_row[m];
+    record_row[m].valid := false;
+    undefine latest_record[m];
+    latest_record[m].valid := false;
+  end;
 end;
 
 invariant "context: idle table holds every update"
@@ -462,6 +635,9 @@ invariant "context: idle table holds every update"
 
 invariant "flow: idle table holds every update"
   count = 0 -> flow_table = latest_flow;
+
+invariant "record: idle rows hold every update"
+  count = 0 -> record_row = latest_record;
 
 invariant "context: at most one row write waits for the port"
   (exists i: index_t do i < count & segment[i].scanned & !segment[i].context_written

@@ -116,13 +116,14 @@ Closed:
   CI.
 
 Open (each with its figure in signoff/pending or below):
-- retransmissions after an edit (seqmap run, 15 errors): the flow entry
-  with two boundaries and a next-sequence number a direction, which the
-  specification plans and the flow-entry model passes, needs 128 more bits a
-  flow, four more 256x128 flow-table macros, and the requirements' SRAM list
-  (ten 256x128 and one 256x64) is used up. The specification's Known
-  weaknesses says so. This item cannot be built inside the block's memory
-  budget;
+- retransmissions after an edit (seqmap run, 16 errors with the present
+  cases, run bench-f1a): the specification now plans a retransmission record
+  for each flow and direction with a recent edit or carry, in rows 128 to 255
+  of the two carry state macros, which no unit uses, so it fits the
+  requirements' SRAM list. The flow-entry and pipeline models pass it and the
+  reference model follows it, and its RTL is not written. A flow whose record
+  another flow of its group has taken keeps the faults that the
+  specification's Known weaknesses lists;
 - a limit of the SIP mend (runs/sip17.rst, runs/tb18.rst): the lanes find
   one body end a beat, so a second one is lost when a later message without
   a header line starts and ends its headers in the beat of the body end
