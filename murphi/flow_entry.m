@@ -562,12 +562,14 @@ begin
     end;
   end;
 
-  -- next_seq is the end of every byte that went out, so a held tail is not
-  -- taken as sent, and a resend that sends a byte for the first time moves it
+  -- record taken
   cover "record: taken by a flow without one" !RECORDS | (!resent & event & !held);
   if RECORDS & !resent & event then
     record_valid := true;
   end;
+
+  -- next_seq is the end of every byte that went out, so a held tail is not
+  -- taken as sent, and a resend that sends a byte for the first time moves it
   if RESENT_AFTER_BOUNDARY_PLAIN & has_record() then
     if trim then
       t := seq_of(trim_at);
