@@ -14,8 +14,8 @@ with one named error, and the target fails on any other outcome, on a time-out
 or when rumur is missing. It is not part of CI.
 
 Every figure below comes from one ``make -C murphi model`` run with rumur
-2025.02.02 on two threads. The run took 5 min 53 s in all, generation and
-compilation included.
+2025.02.02 on two threads, on a machine shared with a layout run. The run took
+15 min 20 s in all, generation and compilation included.
 
 Flow-entry model
 ----------------
@@ -104,6 +104,34 @@ boundary. The stream has two field lines, so these runs cannot show a third
 edit in flight, and case b stays excluded. ``flow_case_a`` and
 ``flow_case_a_ack`` are the same sender with one boundary.
 
+The retransmission record of the specification (Flow entry, Planned entry for
+retransmissions) is modelled by the constant ``RECORDS`` together with
+``TWO_BOUNDARIES``. The older boundary, its change and the next sequence
+number then count only while the flow holds its record. A SYN clears the
+record, and a new segment takes it when it starts inside a line or drops a
+slot, records an edit, would overflow, is trimmed, or ends inside a field line
+with no free slot. Without the record the engine applies the rules of the
+128-bit entry, with no resend test, no line-start scan before the boundary and
+one boundary. At an edit the older boundary comes from the entry, whether the
+record was held before or not. ``flow_record_a0`` and ``flow_record_b1`` give
+the sender of the ``flow_planned_*`` runs the record and pass with the same
+state counts as those runs, because the first segment always records an edit,
+so the flow holds its record from its first data on. ``RECORD_EVICTION`` adds
+a rule by which another flow takes the record at any time, which clears those
+fields. With ``QUIET_EVICTION`` the rule fires only while both channels are
+empty and the receiver holds every byte that was sent, and
+``flow_record_quiet`` passes with it. Without that limit
+``flow_record_evicted`` ends with an error (see Counterexamples).
+
+The record runs leave out the widths of the record's fields, the 20-bit
+limit between the two boundaries, the eight flows that share a record row
+(the eviction rule stands for them), and the cycles of the record's read and
+write. The
+engine takes each segment in one step, so a flag read before an earlier
+segment's write reaches the record is not modelled. The pipeline model has the
+record's read, the copy that travels to the finalize and the record writes
+(see Pipeline model).
+
 The model leaves out data and edits in direction 1, more than one field in a
 segment, lines longer than two bytes, the limit of 4P fields a segment, binding
 failures and time-outs, SIP and Content-Length, reordering in the network, and
@@ -156,6 +184,31 @@ write to its bank, that read data meets a row write, that a head waits for its
 binding with a later segment of its flow queued, and that both kinds of
 forwarding occur.
 
+With the constant ``RECORDS`` the model also has the retransmission records of
+the specification (Flow entry, Planned entry for retransmissions). Each state
+macro holds one record row, which flows 8 and 9 share, as two flows with equal
+index bits 6 to 0 would. Direction 0 uses the first macro and direction 1 the
+second, and a record is a valid bit, a tag and a one-bit value. In the cycle
+after a first beat both macros are read at that row (the carry lookup), and
+the data returns a cycle later into a copy that the segment keeps, together
+with any record write of that cycle. The copy takes every later record write
+up to the segment's finalize, which computes the new rows from it: a segment
+that changes its entry takes the record of its direction, one that holds its
+record moves its value, and a SYN clears the rows that its flow holds. Record
+writes wait for a cycle without a lookup, in segment order for each macro, and
+a segment leaves the queue only after its record writes. The checks add that
+every finalize sees the latest records and that the idle rows hold every
+update, and covers confirm that read data meets a record write and that a
+record is taken from the other flow. ``pipe_record_two`` (with the liveness
+check) and ``pipe_record_reverse`` (with flow 8's direction 1, so that a SYN
+clears rows in both macros) pass. The record runs leave out the state-record
+writes of trimmed segments, the owner checks of SYNs, the second read of a
+segment whose context entry holds a slot, and the hold of a first beat while
+writes wait. They show that the kept copy is right, not that records keep line
+rate, which rests on the access count in the specification. In a trial run the
+reverse entry with the liveness check finished its 8.4 million states in about
+175 s and was still proving liveness at 300 s.
+
 The model leaves out the carry buffer and slot records, the other five entries
 of the row, bank conflicts between two flows of one bank, the field-record
 pool, egress and the table clear after reset. The run with three segments in
@@ -172,40 +225,49 @@ The seconds are the verifier's own run time, without generation and
 compilation. A failing run stops at its first error, and with two threads the
 states explored before it vary from run to run.
 
-========================  =======  ==========  ==========  =======
-Run                       Outcome  States      Rules       Seconds
-========================  =======  ==========  ==========  =======
-flow_a0                   pass     527,664     3,660,936   8.5
-flow_b1                   pass     1,407,104   9,762,496   23.2
-flow_a0_no_change_term    pass     527,664     3,660,936   7.9
-flow_planned_a0           pass     1,268,256   9,169,368   22.3
-flow_planned_b1           pass     3,382,016   24,451,648  65.6
-flow_a0_wrap              error    2,538       6,781       0.0
-flow_case_a               error    153,763     488,874     0.6
-flow_case_a_ack           error    39,106      121,984     0.2
-flow_case_b               error    297,005     1,225,365   1.3
-flow_case_b_selective     error    169,392     650,949     0.8
-flow_case_c               error    39,937      124,460     0.2
-flow_case_d               error    1,831       4,542       0.0
-flow_rescan_off           error    19,067      60,217      0.1
-flow_resent_edited        error    112,198     390,637     0.5
-flow_resend_keeps_next    error    582,370     2,681,539   3.2
-pipe_three                pass     4,654,316   16,070,880  88.5
-pipe_two_reverse          pass     746,096     1,987,220   25.6
-pipe_no_bypass            error    359         564         0.0
-pipe_gap_one              error    8,423       17,121      0.1
-pipe_overtake             error    437         689         0.0
-pipe_no_capture_merge     error    2,544       4,615       0.0
-pipe_no_merge             error    4,401       8,335       0.1
-pipe_no_forward           error    2,499       5,234       0.0
-pipe_no_syn_forward       error    109,372     265,267     1.1
-========================  =======  ==========  ==========  =======
+============================  =======  ==========  ==========  =======
+Run                           Outcome  States      Rules       Seconds
+============================  =======  ==========  ==========  =======
+flow_a0                       pass     527,664     3,660,936   8.8
+flow_b1                       pass     1,407,104   9,762,496   24.1
+flow_a0_no_change_term        pass     527,664     3,660,936   9.0
+flow_planned_a0               pass     1,268,256   9,169,368   24.9
+flow_planned_b1               pass     3,382,016   24,451,648  80.0
+flow_record_a0                pass     1,268,256   9,169,368   24.9
+flow_record_b1                pass     3,382,016   24,451,648  73.1
+flow_record_quiet             pass     3,440,256   24,805,440  77.2
+flow_record_evicted           error    52,270      164,478     0.2
+flow_a0_wrap                  error    2,692       7,248       0.0
+flow_case_a                   error    157,923     503,430     0.8
+flow_case_a_ack               error    39,836      124,146     0.2
+flow_case_b                   error    297,556     1,228,704   1.6
+flow_case_b_selective         error    171,447     659,705     1.3
+flow_case_c                   error    38,467      119,936     0.2
+flow_case_d                   error    1,532       3,668       0.0
+flow_rescan_off               error    20,192      64,012      0.1
+flow_resent_edited            error    109,525     380,429     0.7
+flow_resend_keeps_next        error    583,302     2,685,442   4.5
+pipe_three                    pass     4,654,316   16,070,880  110.0
+pipe_two_reverse              pass     746,096     1,987,220   30.3
+pipe_record_two               pass     630,592     1,626,224   32.4
+pipe_record_reverse           pass     8,390,744   22,328,136  153.5
+pipe_no_bypass                error    7,135       15,492      0.1
+pipe_gap_one                  error    7,185       14,635      0.1
+pipe_overtake                 error    10,022      20,529      0.1
+pipe_no_capture_merge         error    4,265       8,176       0.1
+pipe_no_merge                 error    4,280       8,656       0.1
+pipe_no_forward               error    2,372       4,796       0.0
+pipe_no_syn_forward           error    35,017      73,697      0.4
+pipe_record_no_capture_merge  error    46,065      101,922     0.6
+pipe_record_no_merge          error    9,420       19,657      0.1
+============================  =======  ==========  ==========  =======
 
-The ``pipe_no_*``, ``pipe_gap_one`` and ``pipe_overtake`` runs each take one
-rule out of the pipeline (the bypass, the two-cycle read spacing, in-order
-issue, the merge at read data, the merge of later writes, same-entry
-forwarding, SYN forwarding) and show that the checks catch its loss. All run
-with two segments.
+The ``pipe_no_*``, ``pipe_gap_one``, ``pipe_overtake`` and
+``pipe_record_no_*`` runs each take one rule out of the pipeline (the bypass,
+the two-cycle read spacing, in-order issue, the merge at read data, the merge
+of later writes, same-entry forwarding, SYN forwarding, and the two merges of
+record writes into the kept copy) and show that the checks catch its loss. All
+run with two segments.
 
 Counterexamples
 ---------------
@@ -304,6 +366,28 @@ the number stays at 5, the carried line resent from byte 3 is taken as new and
 rewritten over that raw byte. The rule taken from this is that every segment
 moves the number to the end of the bytes it sends when that lies past it.
 
+Record lost (``flow_record_evicted``). The first line shrinks to one byte at
+1 (boundary 2), which takes the record, and the second segment goes out as
+byte 2 with its head held. The slot ages out, which leaves the context entry
+mid-line, and another flow takes the record. The client resends the first
+segment. Without the record it is not known to lie before the boundary, so
+the scanner takes it as the rest of a line and it goes out raw at 1 where F'
+was sent. This is the trace of ``flow_rescan_off``, reached by losing the
+record instead of the rule. A lost record brings back the faults of the
+128-bit entry for its flow until the flow's next record event, and the
+specification gives the load at which records are lost. In
+``flow_record_quiet`` the record is lost only while nothing is in flight, and
+every check holds.
+
+Record write after the lookup (``pipe_record_no_merge``). A segment of flow 8,
+direction 0, changes its entry and takes the record at its finalize. A second
+segment of flow 8 had read the record row in its lookup cycle before that
+write reached the macro, and without the merge of later writes it is
+finalized with the row as it was. ``pipe_record_no_capture_merge`` fails in
+the same way on a write in the cycle in which the read data returns. The kept
+copy therefore takes the record write of its capture cycle and every later
+one, as the context row's copy does.
+
 SYN and the other direction (``pipe_no_syn_forward``). A segment of flow 8,
 direction 1 sets its context entry. A SYN of flow 8 follows, and a direction 1
 segment of flow 8 starts two cycles after the SYN's last beat. Its read comes
@@ -399,6 +483,13 @@ rescan      S1 1001, 26 bytes, rewritten. S2 1027, 16 bytes (NOOP, PORT head)
             with a short slot age so the slot ages out. S1 again: out seq
             1001, the same 22 bytes as the first copy. The rules as written
             send the 26 bytes unchanged at 1001.
+record      S1 seq 1001 and S2 seq 1020, 19 bytes each, PORT, on flow 64,
+lost        then an edited segment of flow 192, which shares flow 64's
+            direction 0 record row. S1 again: out seq 1004, 22 bytes, as the
+            128-bit entry gives (1001 while flow 64 holds its record).
+record      As rescan, on flow 65, up to the age, then an edited segment of
+lost,       flow 193. S1 again: out seq 1001 with its 26 bytes unchanged, as
+rescan      the 128-bit entry gives.
 late edit   As rescan up to the age, then S3 1043, 16 bytes: out seq 1039,
             unchanged. Resent S2 and S3 (1027, 16, and 1043, 16): out seq 1023
             and 1039, all 32 bytes unchanged, entry unchanged. The rules as
