@@ -13,7 +13,7 @@ pclk at 5 ns, and revision B1 is a metal-only respin of it.
 
 ![placed layout](runs/layout.png)
 
-The RTL of commit 5088e1c after detailed placement (run place-main18): the
+The RTL of commit 39784bb after detailed placement (run place-main19): the
 eleven SRAMs in one row along the south edge (blue), the keep-out at the
 southeast corner (red), the M8/M9 straps, the spare groups (orange) and flops
 in green. Die 405.6 x 203.0 um. Soft blockages keep the logic out of the
@@ -27,52 +27,34 @@ power, are estimates. The kit has one view of its SRAMs, at the typical corner
 (0.7 V, 25 C), and the flow and the sign-off read it at both the slow and the
 fast corner, with a 10% derate on the macros' delays in place of the 5% OCV.
 
-The RTL of this landing is commit 5088e1c, as at the previous landing. Since
-then:
+The RTL of this landing is commit 39784bb. Since 5088e1c:
 
-- The bench has cases for the design branches that no case reached: SIP
-  status lines that start at a later body's end with their blank line in
-  the same beat, a Content-Length line behind a later blank line, carried
-  PORT lines trimmed again behind a done 227 field, and tails read ahead in
-  the cycle in which their segment starts (runs/tb18.rst). Each kills a
-  mutant that passed every run before, and the last fails on the RTL before
-  the read-ahead mend in all twelve shapes, whatever the random mix. A
-  mutant that holds the carry's bad-field flag at 0 changes no output, for
-  the reason that runs/tb18.rst gives.
-- B1's model compared acknowledgment numbers with A0's unsigned test, so
-  B1's `b1` run expected A0's answer on three acknowledgments across the
-  boundary. The model now uses the serial-number compare there too, and B1's
-  function check passes every run but `seqmap`, which fails as on A0 under
-  its own pending row (fn-b1c18b, runs/b1-bench18.rst). `b1_carry` is
-  written again from the current carry run.
-- The landing RTL was laid out through the tree stages and into the global
-  route's repair (runs/round18.rst, figures below). Splitting every clock gate down to
-  leaf level was tried against the gate enables' misses and not kept.
+- Stage D of the scanner holds a SIP segment's last beat only when a
+  Content-Length field ends there, from a flag that the lanes register in
+  stage C, so a `c=` field that ends in the last beat no longer holds
+  ingress. The lanes find a second body end in a beat, so a message without
+  a Content-Length that starts and ends in the beat of the body end before it
+  closes at its blank line. The sip run has cases of both, which fail on
+  5088e1c with 13 errors (run tb38_bench) and pass here (runs/round19.rst).
+- The specification plans the retransmission mend as a record in rows 128 to
+  255 of the two carry state macros, which no unit uses, beside the 128-bit
+  flow entry, so it fits the requirements' SRAM list. Both Murphi models pass
+  it, the reference model follows it, and the seqmap run has two more cases
+  where a record is lost. Its RTL is not written.
 
-Function sign-off of the landing (run ci18, the `.ci/run` rehearsal of
-bbccd9c from a clean clone): design passes, and eleven of the twelve bench
-runs pass; seqmap fails on the open fault under its pending row, so coverage
-and mutants stay open. The workload run gives 16.000 bytes a cycle and a
-latency of 13 cycles; a field that does not parse still delays its segment
-by 22 cycles against 14. The bench took 68 s. Size: 147,775 cells without
-buffers and ties against 150,000 (size-land17 on the same RTL). `.ci/run`
-passed in 2,233 s (6 passed, 0 failed) while the tree stage ran on eight
-threads beside it; later commits change only the README, the run records
-and the reasons of pending rows.
+Function sign-off of the landing (run ci19, the `.ci/run` rehearsal of
+3a48936 from a clean clone, whose RTL, bench, cases and models are those of
+this landing): design passes, and eleven of the twelve bench runs pass;
+seqmap fails on the open fault under its pending row, so coverage and
+mutants stay open. The workload run gives 16.000 bytes a cycle and a latency
+of 13 cycles; a field that does not parse still delays its segment by 22
+cycles against 14. The bench runs took 48 s. `.ci/run` passed in 1,698 s (6
+passed, 0 failed) while the tree stage ran on eight threads beside it; later
+commits change only documents, run records and pending rows. B1's function
+check on this RTL passes every run but seqmap (fn-b1c19). Size: 147,125
+synthesized cells without buffers and ties against 150,000 (size19).
 
-Layout. The landing RTL was placed at eight threads at -66.1 ps (TNS
--2.03 ns, place-main18), on the lanes' Content-Length window test. Its tree
-stages built a tree of 537.6 to 622.3 ps at the slow corner with the port
-registers within 17.4 ps of the mean, and the repair ended at -55.6 ps of
-setup (TNS -3.65 ns) with hold met, +14.2 ps (SS) and +8.9 ps (FF)
-(cts-main18). The global route ended without overflow after six extra
-iterations, 2,060,077 um of wire, at -97.3 ps of setup and -18.0 ps of hold
-(FF) before its repair (route-main18, runs/round18.rst). Its setup repair
-had reached -82.0 ps when we stopped the stage, 55 minutes in, for this
-landing, so no global-route database of this RTL is saved.
-Detailed routing has never ended on the full design, so the layout checks
-below still come from route-round11d (commit b031f30's RTL, one
-detailed-routing iteration of an old tree, runs/round11.rst).
+LAYOUT_STATUS
 
 `make signoff` builds and judges both revisions: A0, then B1's RTL patch,
 synthesis, layout patch, its own sign-off and the project's post-layout
@@ -90,7 +72,7 @@ Closed:
 - the specification, interface specification, design-review table and the
   two Murphi models (`make model`, 24 runs, each ending as expected);
 - the full RTL at P = 2 (runs/synthesis.rst), under the size bar of 150,000
-  synthesized cells without buffers and ties (147,775 on 5088e1c, size-land17);
+  synthesized cells without buffers and ties (147,125 on 39784bb, size19);
 - throughput: 16.000 bytes a cycle on the workload run, and the carry cost
   that the specification states in all three carry windows (run ci17,
   5088e1c);
@@ -116,29 +98,25 @@ Closed:
   CI.
 
 Open (each with its figure in signoff/pending or below):
-- retransmissions after an edit (seqmap run, 16 errors with the present
-  cases, run bench-f1a): the specification now plans a retransmission record
+- retransmissions after an edit (seqmap run, 16 errors, ci19): the specification now plans a retransmission record
   for each flow and direction with a recent edit or carry, in rows 128 to 255
   of the two carry state macros, which no unit uses, so it fits the
   requirements' SRAM list. The flow-entry and pipeline models pass it and the
   reference model follows it, and its RTL is not written. A flow whose record
   another flow of its group has taken keeps the faults that the
   specification's Known weaknesses lists;
-- a limit of the SIP mend (runs/sip17.rst, runs/tb18.rst): the lanes find
-  one body end a beat, so a second one is lost when a later message without
-  a header line starts and ends its headers in the beat of the body end
-  before it. A scratch case of such a status line at lanes 1 to 3 gives a
-  binding request for a `c=` line that lies in no message. No bench case
-  holds it;
-- `.ci/run` takes 1,910 s alone (ci17) and 2,233 s beside the tree stage
-  (ci18) against the aim of 20 minutes;
+- throughput behind a SIP segment whose last beat holds the end of a
+  Content-Length field: stage D still holds ingress while the value
+  converts, 1,131 cycles in a scratch window of 6,463 beats of header-only
+  messages (probe19-cl0, eslate-alg verification, Not covered). No bench
+  run holds such a window;
+- a SIP segment whose message ends before lines without a start line hands
+  on state 2 where the model hands on 0, so a third segment's first line can
+  be taken as a start line (scratch case `f3more`; no bench case);
+- `.ci/run` takes 1,698 s beside the tree stage (ci19) against the aim of 20
+  minutes;
 - coverage and mutants are not measured on this RTL, because both need
   every bench run to pass (signoff/pending);
-- placement timing of the landing RTL at the flow's eight threads: -66.1 ps
-  (TNS -2.03 ns, place-main18), outside 5% of the period, on the lanes'
-  Content-Length window test (`b_cl_within`, 28 levels from `a_use_tail`).
-  The same RTL less two clock-gated registers placed at -14.5 ps on five
-  threads (place-main17b), so the figure moves with the thread count;
 - latency after a field that does not parse: 22 cycles against 14
   (`bench_parse_fail_latency_cycles`). The parse verdict of runs/fail12.rst
   met 14 on its earlier cases but placed at -152.4 ps;
@@ -162,11 +140,11 @@ Open (each with its figure in signoff/pending or below):
 - the rtl check has run on no layout since the array rename;
 - B1's layout patch, its post-layout checks and its sign-off, which need
   A0's final database. B1's function check passes every run but `seqmap`,
-  which fails as on A0 under its own pending row (fn-b1c18b,
-  runs/b1-bench18.rst);
+  which fails as on A0 under its own pending row (fn-b1c19,
+  runs/round19.rst);
 - `make signoff` has not run as one command, and the record check needs
   such a run (`--record`);
-- the bench takes 68 s in ci18 against its aim of 40 s;
+- the bench runs take 48 s in ci19 against their aim of 40 s;
 - weaknesses (doc/verification.rst lists the earlier ones): the proof covers
   at most three segments and no back pressure; no case sends a SYN without
   ACK whose fields change its length; the carry's bad-field flag held at 0
@@ -183,12 +161,12 @@ Open (each with its figure in signoff/pending or below):
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
 | Global route | no overflow | overflow 0 after 6 extra iterations, 2,060,077 um of wire, setup -97.3 ps and hold -18.0 ps (FF) before repair (FAIL until repaired); the repair was stopped at -82.0 ps for the landing | route-main18 (5088e1c) |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
-| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's window of short-bodied messages holds it for none | ci18 (5088e1c) |
-| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | ci18 (5088e1c) |
-| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 147,775 cells without buffers and ties, at P = 2 | sign-off size check (size-land17, 5088e1c) |
-| Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 68 s together | ci18 (5088e1c) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75 | ci18 (5088e1c); `.ci/run` of 579ce75 |
-| Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | ci18 (5088e1c); `.ci/run` of 579ce75 |
+| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's two windows (short bodies, and bodies that end in a `c=` line) hold it for none; a scratch window of header-only messages is held 1,131 cycles in 6,463 beats (probe19-cl0, FAIL) | ci19 (39784bb); probe19-cl0 |
+| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | ci19 (39784bb) |
+| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 147,125 cells without buffers and ties, at P = 2 | sign-off size check (size19, 39784bb) |
+| Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 48 s together | ci19 (39784bb) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75 | ci19 (39784bb); `.ci/run` of 579ce75 |
+| Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | ci19 (39784bb); `.ci/run` of 579ce75 |
 | Utilization | 50%, at most 55% in the layout script | 51.4% after detailed placement; 53.7% after global routing of the round-12 tree; 55.9% on the routed layout of the old tree (FAIL) | place-main18 (5088e1c); route-round12; route-round11d (b031f30) |
 | SLVT share | at most 25% of instances | 11.6% after global routing of the new tree; 10.15% on the routed layout | route-round12; route-round11d (b031f30) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.30%, 73 groups, 24.6 um after global routing; 2.20%, 74 groups, 23.4 um on the routed layout | route-round12; route-round11d (b031f30) |
