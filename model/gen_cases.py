@@ -1090,12 +1090,15 @@ def cut_body_lines(case):
     sip_counters(case)
 
 
+def random_letters(rng, shortest, longest):
+    return bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(rng.randint(shortest, longest)))
+
+
 def short_length_rate(case, rng):
     """Whole SIP messages with a Content-Length below 100, back to back, in which ingress is never held."""
     # 16 flows in both directions. The NAT answers in one cycle with the address and port that it was
     # asked, so no segment changes length, and field starts are at least 32 bytes apart.
-    letters = lambda shortest, longest: bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz")
-                                              for _ in range(rng.randint(shortest, longest)))
+    letters = lambda shortest, longest: random_letters(rng, shortest, longest)
     connections = [Connection(420 + index, SIP) for index in range(16)]
     case.drain()
     case.rate(True)
@@ -1139,8 +1142,7 @@ def media_end_rate(case, rng):
     # alone there, and the next segment follows in the next cycle. The NAT answers in one cycle with the
     # address that it was asked, so no segment changes length, and field starts are more than 32 bytes
     # apart.
-    letters = lambda shortest, longest: bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz")
-                                              for _ in range(rng.randint(shortest, longest)))
+    letters = lambda shortest, longest: random_letters(rng, shortest, longest)
     connections = [Connection(560 + index, SIP) for index in range(16)]
     case.drain()
     case.rate(True)
