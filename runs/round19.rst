@@ -96,3 +96,48 @@ of the period, against -66.1 ps for 5088e1c at the same thread count
     utilization 51.3%
 
 The layout picture (runs/layout.png) is this database.
+
+Tree stages (cts-main19)
+------------------------
+
+The tree took 26 minutes and the chain order and repair 104 minutes at
+eight threads. Before repair the slow corner read -269.5 ps (TNS -64.8 ns),
+again mostly at clock gate enables, with hold at -96.6 ps (SS) and -73.0 ps
+(FF). The setup repair worked all 1,952 failing endpoints and ended at
+-115.7 ps on its own count (363 left, 3,057 cells resized, 1,209 buffers),
+and the hold repair put in 5,869 buffers, 2,820 of them the scan input
+strings::
+
+    cts slow: setup WNS -116.5 ps TNS -4723.8 ps, hold WNS 11.5 ps TNS 0.0 ps
+    cts fast: setup WNS 163.0 ps TNS 0.0 ps, hold WNS 8.5 ps TNS 0.0 ps
+    cts slow clk: 30690 registers, latency 498.9 to 594.0 ps, mean 544.4 ps, port registers within 17.1 ps of the mean
+    Design area 42888 um^2 54% utilization.
+
+The worst paths end at the re-serializer's steering gates, from
+``steer_half`` into ``u_steer_gate.u_icg_split_1`` (-116.5 ps) and
+``u_steer_length_gate.u_icg`` (-107.3 ps). The gate's copy is clocked early
+in the tree, so the enable loses the subtree's depth under it, as on
+cts-main18. That run ended at -55.6 ps with hold met, so the tree stages
+of this RTL end 61 ps worse, on paths that neither mend touched. Hold is met
+at both corners with the flow's 10 ps margin.
+
+Global route (route-main19)
+---------------------------
+
+The route stage ran on fourteen threads. Pin access took 10 minutes, and
+the global router ended without overflow after its extra iterations
+(runs/round19-congestion.png). The map still shows the hottest patch over
+the re-serializer::
+
+    Total         10266763       2923904           28.48%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2045462 um
+    groute before repair slow: setup WNS -89.4 ps TNS -14786.4 ps, hold WNS -6.9 ps TNS -20.1 ps
+    groute before repair fast: setup WNS 176.6 ps TNS 0.0 ps, hold WNS -11.3 ps TNS -1424.0 ps
+
+Setup reads better at global route than after the tree, which the route
+stage's parasitics give. Its repair mended 39 slew violations with 63
+buffers. The setup repair, capped at 300 moves, worked 145 of the 728
+failing endpoints and ended at -82.4 ps on its own count, last on the lanes'
+``b_cl_within[17]``.
+
+ROUTE_STATUS
