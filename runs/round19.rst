@@ -140,4 +140,19 @@ buffers. The setup repair, capped at 300 moves, worked 145 of the 728
 failing endpoints and ended at -82.4 ps on its own count, last on the lanes'
 ``b_cl_within[17]``.
 
-ROUTE_STATUS
+The hold repair then put in 357 buffers, and the stage ended after 49
+minutes without overflow and with hold met at both corners::
+
+    groute after repair: overflow 0
+    groute slow: setup WNS -83.0 ps TNS -13151.9 ps, hold WNS 5.5 ps TNS 0.0 ps
+    groute fast: setup WNS 176.6 ps TNS 0.0 ps, hold WNS 2.5 ps TNS 0.0 ps
+
+Not run
+-------
+
+Detailed routing, the timing ECO, fill, GDS, the hand-off views, every
+layout sign-off check and B1's layout patch. The global route ended at
+19:14, and a detailed-routing iteration takes about an hour on fourteen
+threads with most of the machine's memory, so it was not started before
+this landing. Placement and the tree stages were not repeated at other
+thread counts.

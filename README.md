@@ -54,7 +54,21 @@ commits change only documents, run records and pending rows. B1's function
 check on this RTL passes every run but seqmap (fn-b1c19). Size: 147,125
 synthesized cells without buffers and ties against 150,000 (size19).
 
-LAYOUT_STATUS
+Layout. The landing RTL was laid out again from synthesis at eight threads
+(runs/round19.rst). It placed at -37.7 ps (TNS -0.29 ns, place-main19),
+inside 5% of the period, against -66.1 ps for 5088e1c. Its tree stages
+built a tree of 498.9 to 594.0 ps at the slow corner with the port
+registers within 17.1 ps of the mean, and the repair ended at -116.5 ps of
+setup (TNS -4.72 ns) with hold met, +11.5 ps (SS) and +8.5 ps (FF)
+(cts-main19), the worst paths at the re-serializer's steering gate
+enables. The global route ended without overflow, 2,045,462 um of wire, at
+-89.4 ps before its repair and -83.0 ps (TNS -13.15 ns) after it, with hold
+met at +5.5 ps (SS) and +2.5 ps (FF) (route-main19). The run took 52
+minutes to placement, 130 minutes for the tree stages and 49 for the
+global route. Detailed routing of this RTL has not started, so the layout
+checks below still come from route-round11d, the last layout whose
+detailed routing ended (commit b031f30's RTL, one iteration of an old tree,
+runs/round11.rst).
 
 `make signoff` builds and judges both revisions: A0, then B1's RTL patch,
 synthesis, layout patch, its own sign-off and the project's post-layout
@@ -126,15 +140,14 @@ Open (each with its figure in signoff/pending or below):
   shorts, hold -49.1 ps at FF, 355 clock pins over 60 ps at SS, 55.9%
   utilization), and their pending rows still name route-round11d's items.
   Two detailed-routing iterations took 174 minutes and 47.7 GB at eight
-  threads (route-phys13d). The run of the landing RTL (round18) took 56
-  minutes to placement, 111 minutes for the tree stages and 20 minutes for
-  the global route, and its repair was still running 35 minutes later
-  (runs/round18.rst), so a routed run needs a session that starts from the
-  tree or global-route database;
-- setup after the tree stages, -55.6 ps (cts-main18), and before the
-  global route's repair, -97.3 ps (route-main18), outside 5% of the
-  period. The hottest patch of the global route is still over the
-  re-serializer, without overflow (runs/round18.rst);
+  threads (route-phys13d). The landing RTL took 231 minutes to the end of
+  the global route (round19), so a routed run needs a session that starts
+  from the global-route database;
+- setup after the tree stages, -116.5 ps (cts-main19), and after the
+  global route's repair, -83.0 ps (route-main19), outside 5% of the period.
+  The tree stages' worst paths end at the re-serializer's steering gate
+  enables, and the hottest patch of the global route is still over the
+  re-serializer, without overflow (runs/round19.rst);
 - the scan-enable tree's slew on a routed layout (869 pins over the limit in
   shift on route-round11d), which the `scan_en` tree is built to remove;
 - the rtl check has run on no layout since the array rename;
@@ -156,10 +169,10 @@ Open (each with its figure in signoff/pending or below):
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty; placed within 5% of the period | setup WNS -66.1 ps, TNS -2.03 ns after repair and detailed placement at eight threads (placement parasitics, FAIL); -14.5 ps (TNS -124.7 ps) on 2dfbb0d at five threads (place-main17b) | place-main18 (5088e1c) |
-| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | slew step, gate split, balance and SRAM pads: latency 537.6 to 622.3 ps at SS, port registers within 17.4 ps of the mean; setup -347.6 ps and hold -65.8 ps (SS) before repair, setup -55.6 ps (TNS -3.65 ns) and hold +14.2 ps (SS) and +8.9 ps (FF) after it | cts-main18 (5088e1c) |
+| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty; placed within 5% of the period | setup WNS -37.7 ps, TNS -0.29 ns after repair and detailed placement at eight threads (placement parasitics, PASS); -83.0 ps after the global route's repair (FAIL) | place-main19, route-main19 (39784bb) |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | slew step, gate split, balance and SRAM pads: latency 498.9 to 594.0 ps at SS, port registers within 17.1 ps of the mean; setup -269.5 ps and hold -96.6 ps (SS) before repair, setup -116.5 ps (TNS -4.72 ns) and hold +11.5 ps (SS) and +8.5 ps (FF) after it | cts-main19 (39784bb) |
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
-| Global route | no overflow | overflow 0 after 6 extra iterations, 2,060,077 um of wire, setup -97.3 ps and hold -18.0 ps (FF) before repair (FAIL until repaired); the repair was stopped at -82.0 ps for the landing | route-main18 (5088e1c) |
+| Global route | no overflow | overflow 0, 2,045,462 um of wire; setup -89.4 ps and hold -11.3 ps (FF) before repair, setup -83.0 ps and hold +5.5 ps (SS) and +2.5 ps (FF) after it | route-main19 (39784bb) |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
 | Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's two windows (short bodies, and bodies that end in a `c=` line) hold it for none; a scratch window of header-only messages is held 1,131 cycles in 6,463 beats (probe19-cl0, FAIL) | ci19 (39784bb); probe19-cl0 |
 | Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | ci19 (39784bb) |
@@ -167,7 +180,7 @@ Open (each with its figure in signoff/pending or below):
 | Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 48 s together | ci19 (39784bb) |
 | Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75 | ci19 (39784bb); `.ci/run` of 579ce75 |
 | Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | ci19 (39784bb); `.ci/run` of 579ce75 |
-| Utilization | 50%, at most 55% in the layout script | 51.4% after detailed placement; 53.7% after global routing of the round-12 tree; 55.9% on the routed layout of the old tree (FAIL) | place-main18 (5088e1c); route-round12; route-round11d (b031f30) |
+| Utilization | 50%, at most 55% in the layout script | 51.3% after detailed placement; 54% after the tree stages; 55.9% on the routed layout of the old tree (FAIL) | place-main19, cts-main19 (39784bb); route-round11d (b031f30) |
 | SLVT share | at most 25% of instances | 11.6% after global routing of the new tree; 10.15% on the routed layout | route-round12; route-round11d (b031f30) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.30%, 73 groups, 24.6 um after global routing; 2.20%, 74 groups, 23.4 um on the routed layout | route-round12; route-round11d (b031f30) |
 | Static IR drop | at most 3% a rail, from a 40 um bump grid | 2.05% (14.3 mV, PASS) with the M8/M9 straps at 10.8 um | route-round11d (b031f30) |
