@@ -87,11 +87,13 @@ Closed:
   two Murphi models (`make model`, 24 runs, each ending as expected);
 - the full RTL at P = 2 (runs/synthesis.rst), under the size bar of 150,000
   synthesized cells without buffers and ties (147,125 on 39784bb, size19);
-- throughput: 16.000 bytes a cycle on the workload run, and the carry cost
-  that the specification states in all three carry windows (run ci17,
-  5088e1c);
+- throughput on the bench: 16.000 bytes a cycle on the workload run, the
+  carry cost that the specification states in all three carry windows, and
+  no held cycle in the sip run's two line-rate windows (run ci19, 39784bb).
+  A Content-Length end in a SIP segment's last beat still holds ingress
+  (Open below);
 - the reference model and the twelve-run testbench, with a case for each
-  function fault found;
+  function fault found except the two SIP weaknesses under Open;
 - the delta overflow proof: `make prove-delta` passes all thirteen tasks in
   about 870 s on the delta unit of this landing (commit 3f40552, whose delta
   unit and register block are those of 5088e1c) and fails on a copy with the
