@@ -446,8 +446,12 @@ Runs
        transfer (reads at even offsets, writes at odd ones), each followed by an
        access in the first pclk cycle after ``rst_n`` rises; eight resets during
        the flow-table writes of a train of growing segments, each followed by a
-       segment on that flow; a first segment on flow 1023 at sequence and
-       acknowledgment 0xFFFFFFFF
+       segment on that flow; ``rst_n`` while egress is stopped and sixteen
+       two-beat segments (flows 140 to 155) wait behind it, so that the flow
+       unit's context row queue holds entries, followed after the clear by a
+       back-to-back window of 96 two-beat segments (flows 150 to 165) in which
+       ingress may not be held for a cycle; a first segment on flow 1023 at
+       sequence and acknowledgment 0xFFFFFFFF
      - Clocks, reset and test; registers
    * - ``test=reset_apb``
      - ``presetn`` alone at 4 cycles in each of 10 pclk cycles of an APB read
@@ -959,6 +963,18 @@ check's draw has none where the cases aim:
    * - ``wb_valid`` taking its next value in reset
      - From an all-ones start only: the first segment of reset_clk, on flow
        1023 at 0xFFFFFFFF
+   * - The context row queue's count holding its value in reset
+       (``q_count <= 3'd0`` removed, ``alg_flow``)
+     - The reset of reset_clk that comes while the queue holds entries, and
+       the back-to-back window after its clear. A scratch build with the
+       fault, on the RTL of commit 39784bb, held ingress for 470 cycles in
+       that window of 191 beats, where the RTL holds it for none. With the
+       count instead reset to 1, 2 or 3, the window was held for 31, 141 and
+       470 cycles. The count that the fault keeps is the queue's fill when
+       the reset comes, so a reset of an empty queue cannot show it, and
+       from Verilator's start of zeros neither can the reset at power-up.
+       The four-state reset check passes on a scratch copy with the fault: it
+       drives no traffic, so the unknown count reaches no control output
 
 The survivor that the check names as the value after ``if (reset) begin``
 stuck at 0 in the logic of ``wb_valid`` holds, in the netlist, the write enable

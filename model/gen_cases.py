@@ -54,6 +54,12 @@ RESET_WRITE_DELAYS = tuple(range(67, 75))
 RESET_WRITE_TRAIN = 6
 RESET_WRITE_LATENCY = 60
 
+# Egress pause and reset delay of the reset_clk round that resets the context row queue while it holds
+# entries. The source offers the round's sixteen segments from the start of the pause, and egress starts
+# again 100 cycles after the reset, before the clear ends, so the window behind the clear finds it running.
+QUEUE_RESET_PAUSE = 300
+QUEUE_RESET_DELAY = 200
+
 # Cycles from a reset round's reset to its next train. The engine sends no binding request for 1,024 cycles
 # after rst_n rises, and the train's first request comes about 16 cycles after its first beat.
 RESET_ROUND_CYCLES = 1060
@@ -2430,6 +2436,26 @@ def run_reset_clk():
         case.anchor()
         case.send(flow.segment(0, filler(20, rng), seq=flow.next[0] + 0x10000))
         case.wait_anchor(RESET_ROUND_CYCLES)
+    case.regs()
+
+    # rst_n while egress is stopped and sixteen two-beat segments wait behind it, so that segments hold
+    # entries of the flow unit's context row queue when the reset comes (two entries on the RTL of commit
+    # 39784bb, from a probe of the count that is not part of the bench). After the clear, back-to-back
+    # two-beat segments must pass with no held cycle, which needs all four entries: a count that kept its
+    # value through the reset holds ingress, and at a full queue stops it.
+    case.drain()
+    case.cfg(CFG_OUT_PAUSE, QUEUE_RESET_PAUSE)
+    case.reset(RESET_CLK, QUEUE_RESET_DELAY)
+    for index in range(16):
+        case.send(Connection(140 + index).segment(index % 2, filler(1 + index % 12, rng)))
+    case.wait_reset()
+    case.wait_clear(False)
+    case.rate(True)
+    for index in range(96):
+        segment = Connection(150 + index % 16).segment((index // 16) % 2, filler(1 + index % 12, rng))
+        assert 16 < len(segment.data) <= 32
+        case.send(segment)
+    case.rate(False)
     case.regs()
 
     # rst_n in every clk cycle of an APB transfer, reads at even offsets and writes at odd ones
