@@ -41,17 +41,24 @@ The RTL of this landing is commit 39784bb. Since 5088e1c:
   flow entry, so it fits the requirements' SRAM list. Both Murphi models pass
   it, the reference model follows it, and the seqmap run has two more cases
   where a record is lost. Its RTL is not written.
+- The reset_clk run (cases of commit fd9e347) resets the flow unit's context
+  row queue while it holds entries, with egress stopped and two-beat
+  segments waiting, and then sends a back-to-back window of 96 two-beat
+  segments in which ingress may not be held. A scratch build without the
+  reset of the queue's count (`q_count` in `alg_flow`) passed every run
+  before and fails it now, with 470 held cycles in the window (mut-q20,
+  runs/round20.rst). The RTL is unchanged.
 
-Function sign-off of the landing (run ci19, the `.ci/run` rehearsal of
-3a48936 from a clean clone, whose RTL, bench, cases and models are those of
+Function sign-off of the landing (run ci20, the `.ci/run` rehearsal of
+fd9e347 from a clean clone, whose RTL, bench, cases and models are those of
 this landing): design passes, and eleven of the twelve bench runs pass;
 seqmap fails on the open fault under its pending row, so coverage and
 mutants stay open. The workload run gives 16.000 bytes a cycle and a latency
 of 13 cycles; a field that does not parse still delays its segment by 22
-cycles against 14. The bench runs took 48 s. `.ci/run` passed in 1,698 s (6
-passed, 0 failed) while the tree stage ran on eight threads beside it; later
-commits change only documents, run records and pending rows. B1's function
-check on this RTL passes every run but seqmap (fn-b1c19). Size: 147,125
+cycles against 14. The bench runs took 48 s. `.ci/run` passed in 1,528 s (6
+passed, 0 failed) with nothing else running; later commits change only
+documents, run records and pending rows. B1's function check with these
+cases passes every run but seqmap (b1bench20). Size: 147,125
 synthesized cells without buffers and ties against 150,000 (size19).
 
 Layout. The landing RTL was laid out again from synthesis at eight threads
@@ -89,7 +96,7 @@ Closed:
   synthesized cells without buffers and ties (147,125 on 39784bb, size19);
 - throughput on the bench: 16.000 bytes a cycle on the workload run, the
   carry cost that the specification states in all three carry windows, and
-  no held cycle in the sip run's two line-rate windows (run ci19, 39784bb).
+  no held cycle in the sip run's two line-rate windows (run ci20, 39784bb).
   A Content-Length end in a SIP segment's last beat still holds ingress
   (Open below);
 - the reference model and the twelve-run testbench, with a case for each
@@ -114,7 +121,7 @@ Closed:
   CI.
 
 Open (each with its figure in signoff/pending or below):
-- retransmissions after an edit (seqmap run, 16 errors, ci19): the specification now plans a retransmission record
+- retransmissions after an edit (seqmap run, 16 errors, ci20): the specification now plans a retransmission record
   for each flow and direction with a recent edit or carry, in rows 128 to 255
   of the two carry state macros, which no unit uses, so it fits the
   requirements' SRAM list. The flow-entry and pipeline models pass it and the
@@ -129,8 +136,7 @@ Open (each with its figure in signoff/pending or below):
 - a SIP segment whose message ends before lines without a start line hands
   on state 2 where the model hands on 0, so a third segment's first line can
   be taken as a start line (scratch case `f3more`; no bench case);
-- `.ci/run` takes 1,698 s beside the tree stage (ci19) against the aim of 20
-  minutes;
+- `.ci/run` takes 1,528 s (ci20) against the aim of 20 minutes;
 - coverage and mutants are not measured on this RTL, because both need
   every bench run to pass (signoff/pending);
 - latency after a field that does not parse: 22 cycles against 14
@@ -159,7 +165,7 @@ Open (each with its figure in signoff/pending or below):
   runs/round19.rst);
 - `make signoff` has not run as one command, and the record check needs
   such a run (`--record`);
-- the bench runs take 48 s in ci19 against their aim of 40 s;
+- the bench runs take 48 s in ci20 against their aim of 40 s;
 - weaknesses (doc/verification.rst lists the earlier ones): the proof covers
   at most three segments and no back pressure; no case sends a SYN without
   ACK whose fields change its length; the carry's bad-field flag held at 0
@@ -176,12 +182,12 @@ Open (each with its figure in signoff/pending or below):
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
 | Global route | no overflow | overflow 0, 2,045,462 um of wire; setup -89.4 ps and hold -11.3 ps (FF) before repair, setup -83.0 ps and hold +5.5 ps (SS) and +2.5 ps (FF) after it | route-main19 (39784bb) |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
-| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's two windows (short bodies, and bodies that end in a `c=` line) hold it for none; a scratch window of header-only messages is held 1,131 cycles in 6,463 beats (probe19-cl0, FAIL) | ci19 (39784bb); probe19-cl0 |
-| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | ci19 (39784bb) |
+| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's two windows (short bodies, and bodies that end in a `c=` line) hold it for none; a scratch window of header-only messages is held 1,131 cycles in 6,463 beats (probe19-cl0, FAIL) | ci20 (39784bb); probe19-cl0 |
+| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | ci20 (39784bb) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 147,125 cells without buffers and ties, at P = 2 | sign-off size check (size19, 39784bb) |
-| Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 48 s together | ci19 (39784bb) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75 | ci19 (39784bb); `.ci/run` of 579ce75 |
-| Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | ci19 (39784bb); `.ci/run` of 579ce75 |
+| Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 48 s together | ci20 (39784bb, cases of fd9e347) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75; a scratch build with the lost reset of the context row queue's count fails reset_clk (mut-q20) | ci20 (39784bb); `.ci/run` of 579ce75 |
+| Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | ci20 (39784bb); `.ci/run` of 579ce75 |
 | Utilization | 50%, at most 55% in the layout script | 51.3% after detailed placement; 54% after the tree stages; 55.9% on the routed layout of the old tree (FAIL) | place-main19, cts-main19 (39784bb); route-round11d (b031f30) |
 | SLVT share | at most 25% of instances | 11.6% after global routing of the new tree; 10.15% on the routed layout | route-round12; route-round11d (b031f30) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.30%, 73 groups, 24.6 um after global routing; 2.20%, 74 groups, 23.4 um on the routed layout | route-round12; route-round11d (b031f30) |
