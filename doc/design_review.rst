@@ -211,14 +211,16 @@ counts them.
      - Reason
      - Cost
      - Risks
-   * - Planned entry for retransmissions (specification, Flow entry): the
+   * - Shared retransmission records (specification, Flow entry, Retransmissions): the
        flow entry unchanged, and a retransmission record (next sequence
        number, a copy of the boundary, the older boundary and its change) for
        each flow and direction that had an edit or a carry, in rows 128 to 255
        of the two carry state macros, one row for the flows that share index
        bits 6 to 0 in each direction. It is read in the carry lookup cycle,
        travels with the descriptor to the finalize and is written there. Not
-       implemented in this revision.
+       built, because a record that another flow of its group takes brings
+       the faults back, and the values for every flow do not fit the
+       memories.
      - A resend of the first of two edited segments leaves shifted by the
        second one's change, and so does a stale acknowledgment. A resend after
        its slot aged out goes out raw over its edited first copy, and a line

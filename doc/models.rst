@@ -104,8 +104,8 @@ boundary. The stream has two field lines, so these runs cannot show a third
 edit in flight, and case b stays excluded. ``flow_case_a`` and
 ``flow_case_a_ack`` are the same sender with one boundary.
 
-The retransmission record of the specification (Flow entry, Planned entry for
-retransmissions) is modelled by the constant ``RECORDS`` together with
+The shared record rows that the specification weighs for these values (Flow
+entry, Retransmissions) are modelled by the constant ``RECORDS`` together with
 ``TWO_BOUNDARIES``. The older boundary, its change and the next sequence
 number then count only while the flow holds its record. A SYN clears the
 record, and a new segment takes it when it starts inside a line or drops a
@@ -184,8 +184,8 @@ write to its bank, that read data meets a row write, that a head waits for its
 binding with a later segment of its flow queued, and that both kinds of
 forwarding occur.
 
-With the constant ``RECORDS`` the model also has the retransmission records of
-the specification (Flow entry, Planned entry for retransmissions). Each state
+With the constant ``RECORDS`` the model also has the shared record rows that
+the specification weighs (Flow entry, Retransmissions). Each state
 macro holds one record row, which flows 8 and 9 share, as two flows with equal
 index bits 6 to 0 would. Direction 0 uses the first macro and direction 1 the
 second, and a record is a valid bit, a tag and a one-bit value. In the cycle
@@ -484,12 +484,13 @@ rescan      S1 1001, 26 bytes, rewritten. S2 1027, 16 bytes (NOOP, PORT head)
             1001, the same 22 bytes as the first copy. The rules as written
             send the 26 bytes unchanged at 1001.
 record      S1 seq 1001 and S2 seq 1020, 19 bytes each, PORT, on flow 64,
-lost        then an edited segment of flow 192, which shares flow 64's
-            direction 0 record row. S1 again: out seq 1004, 22 bytes, as the
-            128-bit entry gives (1001 while flow 64 holds its record).
+lost        then an edited segment of flow 192, which has the same bits 6 to
+            0. S1 again: out seq 1001, 22 bytes. A record row that flow 192
+            takes from flow 64 gives 1004, as the 128-bit entry does.
 record      As rescan, on flow 65, up to the age, then an edited segment of
-lost,       flow 193. S1 again: out seq 1001 with its 26 bytes unchanged, as
-rescan      the 128-bit entry gives.
+lost,       flow 193. S1 again: out seq 1001, the same 22 bytes as its first
+rescan      copy. A record row that flow 193 takes gives the 26 bytes
+            unchanged, as the 128-bit entry does.
 late edit   As rescan up to the age, then S3 1043, 16 bytes: out seq 1039,
             unchanged. Resent S2 and S3 (1027, 16, and 1043, 16): out seq 1023
             and 1039, all 32 bytes unchanged, entry unchanged. The rules as

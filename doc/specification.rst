@@ -283,83 +283,35 @@ The entry is read when the segment reaches the head of the in-order finalize
 queue, so every earlier segment's write is either in the table or in the flow
 unit's write buffer, which a read of the same flow takes its data from.
 
-Planned entry for retransmissions
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Retransmissions
+~~~~~~~~~~~~~~~
 
-The arrangement below is not implemented in this revision. It is the planned
-mend of the retransmission faults under Known weaknesses. Until it is built the
-RTL and the proof follow the 128-bit entry above, while the reference model
-already follows this arrangement, so the testbench cases of those faults fail
-on the RTL. The flow-entry model checks its rules in separate runs, and the
-pipeline model checks the copy of the records that travels to the finalize
-(Protocol models, Flow-entry model and Pipeline model).
-
-To handle retransmissions, a direction needs two things that its half of the
-entry lacks, the end of the bytes that have gone out and the edit before the
-boundary, and the scanner needs the resend and boundary tests before it starts
-on the payload. That is 64 bits more for each flow and direction, 128 Kbit in
-all, and the only storage that no unit uses is rows 128 to 255 of the two carry
-state macros (32 Kbit, because the 128 slots use rows 0 to 127). Narrower
-fields do not close the gap. Even a 16-bit next_seq offset for every flow and
-direction takes all 32 Kbit and leaves nothing for the older boundary, and the
-scanner's tests would then need the flow table at the first beat, a third
-access a segment that back-to-back two-beat segments of one bank cannot give.
-We therefore keep the flow entry as it is and put the rest in a retransmission
-record, which a flow and direction holds while its retransmissions are likely
-to matter.
-
-The spare rows hold 256 records, one in each row. Direction 0 uses the first
-state macro and direction 1 the second, both at row ``128 + flow[6:0]``, and
-the tag is ``flow[9:7]``, so the eight flows whose indices share bits 6 to 0
-share one record in each direction. A flow and direction holds its record when
-the row is valid and its tag matches.
+The 128-bit entry keeps one boundary a direction and no count of the bytes
+that have gone out, so this revision sends some retransmissions at the wrong
+numbers or edits them a second time (Known weaknesses). The right output of a
+resend is its first copy, at the same numbers, and that needs three more values
+for each flow and direction:
 
 .. list-table::
    :header-rows: 1
 
-   * - Bits (of the 128-bit row)
-     - Name
+   * - Name
      - Meaning
-   * - 127
-     - valid
-     - the row holds a record
-   * - 126 to 124
-     - tag
-     - bits 9 to 7 of the flow that holds it
-   * - 123
-     - edited
-     - the entry's change is not zero, so the boundary copy holds a value
-   * - 122 to 91
-     - next_seq
+   * - next_seq
      - sequence number after the last byte of this direction that went out
-   * - 90 to 59
-     - boundary
-     - copy of the entry's boundary, for the scanner's tests
-   * - 58 to 27
-     - older_boundary
+   * - older_boundary
      - first sequence number that takes the delta between the two boundaries
-   * - 26 to 15
-     - older_change
+   * - older_change
      - signed byte change of the segment at the older boundary
-   * - 14 to 0
-     -
-     - unused
 
-A direction that holds its record follows the rules below. One that does not
-follows the rules of the 128-bit entry, as this revision does. It has no resend
-test and no older boundary, and it is scanned from its context entry.
-
-A sequence number takes ``delta_after`` after the boundary,
+With them a sequence number takes ``delta_after`` after the boundary,
 ``delta_after - change`` between the older boundary and the boundary, and
 ``delta_after - change - older_change`` before the older boundary. A zero
 ``older_change`` means there is no older boundary, as a zero change does for
 the boundary. An acknowledgment is tested at each boundary of the other
 direction with the delta before that boundary, as it is now at the one
-boundary, and only at the one boundary when the other direction does not hold
-its record.
-
-A segment whose sequence number is before ``next_seq`` is a resend, and any
-other segment is new.
+boundary. A segment whose sequence number is before ``next_seq`` is a resend,
+and any other segment is new.
 
 * A new segment sets ``next_seq`` to the end of the bytes that it sends, and a
   resend that sends a byte past ``next_seq`` moves it there. A trimmed
@@ -371,101 +323,44 @@ other segment is new.
   when the new boundary minus the old one does not fit in 20 bits), and
   boundary, delta_after and change are written as now.
 * A resend before the boundary is scanned from a line start, and it is edited
-  and trimmed as a new segment would be, but leaves the entry and the record as
-  they were apart from ``next_seq``.
+  and trimmed as a new segment would be, but leaves the entry as it was apart
+  from ``next_seq``.
 * A resend after the boundary went out unedited the first time. It is neither
   edited nor trimmed, its fields get no binding request and are not counted,
   and it leaves the entry as it was apart from ``next_seq``.
 
-A new segment with payload takes the record of its flow and direction, whatever
-the row held before, when a later copy of it could leave otherwise than this
-one. That is when it starts inside a line (context state 1 or 2, a slot dropped
-by the age, or a slot that it drops itself), records an edit or would overflow,
-ends inside an undecided line whether it is trimmed or not, leaves a field
-unchanged for any reason, or is oversize. The new record gets ``next_seq`` from
-the segment and the boundary copy from the entry. When the segment records an
-edit, the older boundary comes from the entry's boundary and change before the
-edit, so it is right even when the record was taken only at this edit. Any
-other record that is newly taken has no older boundary. A resend never takes a
-record. A SYN without ACK clears the records of both directions of its flow
-where it holds them, and the clear after reset also clears rows 128 to 255 of
-both state macros, in its first 128 cycles.
+A direction starts to keep the three values at the first new segment with
+payload whose later copy could leave otherwise than this one: one that starts
+inside a line (context state 1 or 2, a slot dropped by the age, or a slot that
+it drops itself), records an edit or would overflow, ends inside an undecided
+line whether it is trimmed or not, leaves a field unchanged for any reason, or
+is oversize. Until then the rules of the 128-bit entry give the same outputs.
+A SYN without ACK clears the values of both directions. The reference model
+(eslate-alg verification) follows these rules for every flow and direction,
+and the testbench's cases of the faults fail on this revision's RTL.
 
-The flow table keeps its accesses. The record is read in the carry lookup
-cycle, which today reads a slot row whenever the flow unit holds a segment's
-second beat. When the context entry holds no slot number, that late entry
-selects row ``128 + flow[6:0]`` instead of the slot's row, and the one read
-returns the records of both directions. A segment that takes its start state
-from the scanner (Context and carry) makes no slot lookup, and its lookup cycle
-reads the record in the same way. The scanner forms two flags from the record
-of the segment's direction in the next cycle, resend and before the boundary,
-and takes them with the context state. Each of these tests is built like the
-boundary test, as a kept low compare and a top-bit select, so that B1 changes
-its select as well. A segment whose context entry holds a slot reads its record
-in the following cycle, ahead of waiting writes. It needs no flag at its start,
-because a segment that takes the tail is new and after the boundary, and one
-that does not is scanned from a line start and not trimmed (Context and carry),
-so its flags only hold back its binding requests.
+The values do not fit in the memories of the requirements, and this revision
+does not build them. The scanner needs the resend and boundary tests before it
+starts on the payload, so the values must be read in the flow unit's lookup
+cycle and cannot join the flow entry, whose bank gives a segment only its read
+and its write at the finalize. The half of the entry cannot shrink either,
+since B1 tests the 32-bit boundary and the overflow rule keeps 20 bits of
+delta_after and 12 of change. The only storage that no unit uses is rows 128 to
+255 of the two carry state macros, 32 Kbit or 16 bits for each of the 2,048
+flows and directions. Even with fewer than 32 KB of a direction in flight, so
+that each number can be kept as 16 low bits or as an offset, next_seq takes 16
+bits, the older boundary at least 13 (a segment is up to 4,096 bytes) and
+older_change at least 8 (eight fields of at most 12 bytes each, and the
+Content-Length). That is at least 37 bits, more than twice the spare bits, and
+the older boundary with its change does not fit alone. Giving every flow and
+direction these values takes at least two more 256x128 macros.
 
-The read records travel with the segment's descriptor to the finalize (hit,
-next_seq, older_boundary and older_change of its direction, and hit,
-older_boundary and older_change of the other, 122 bits), and each record write
-to the same row after the read is merged into that copy, as for the context
-row. The older boundary is kept whole rather than as a gap below the boundary,
-so that its tests at the finalize need no subtraction on the flow entry's late
-read data. The finalize reads and writes the flow entry as now, and writes the
-record row of its direction when the segment takes the record or moves
-``next_seq``. The macro has no write mask, so the write covers the whole row,
-and the two state macros get separate write enables. Writes wait for a cycle in
-which their macro is not read. With two-beat segments the lookup takes one
-cycle in two and a segment writes at most one record, so the records keep line
-rate. Carries (a trim, a take or a drop) and the owner checks of a SYN add
-accesses, and when more than one write waits the flow unit holds the next first
-beat for a cycle. A trim or a take costs more egress cycles than that (Context
-and carry), so among back-to-back two-beat segments only a dropped slot or an
-owner check lowers the rate, by a cycle each.
-
-With the client in direction 0, a 26-byte PORT line that becomes 22 bytes and a
-19-byte one that becomes 22, and each flow holding its records, the arrangement
-gives these outputs:
-
-* S1 seq 1001 and S2 seq 1020, 19 bytes each. The entry holds boundary 1021,
-  change 3 and delta_after 6, the record older_boundary 1002 and older_change
-  3, and S1 resent leaves at 1001 with its 22 bytes.
-* S1 seq 1001 and S2 seq 1027, 26 bytes each. A server acknowledgment of 1001
-  leaves as 1001, and one of 1023 as 1027.
-* S1 seq 1001 (26 bytes), then S2 seq 1027 (a NOOP line and the first 10 bytes
-  of a 26-byte PORT line), trimmed, with its slot aged out. S1 resent lies
-  before the boundary, is scanned from a line start and leaves at 1001 with the
-  same 22 bytes as its first copy.
-* Then S3 seq 1043, the rest of the line, leaves raw at 1039. S2 and S3 resent
-  leave at 1023 and 1039 with all 32 bytes unchanged, and the entry stays as it
-  was.
-
-A record is lost when another flow of its group takes the row in the same
-direction, and from then until the flow's next record event its resends and
-acknowledgments get the outputs of this revision. For example, if flow 188
-takes the direction 0 row of flow 60 between S2 and the resend of the first
-case above, S1 leaves at 1004 again. The arrangement therefore closes the
-faults for a flow and direction while no other flow of its group takes the row
-between its edit or carry and the resend or acknowledgment. FTP control flows
-take records only at field lines and carries, so a group seldom contends. SIP
-flows take one at almost every message, and busy SIP flows of one group take it
-from each other. A loss while nothing is in flight changes no output (Protocol
-models, Flow-entry model).
-
-The arrangement leaves these cases open as well. A third edited segment of one
-direction merges the two oldest boundaries, so a resend from before the oldest
-of three edits still in flight takes the wrong delta. A carried line whose
-edited copy is lost still goes out raw when its segments are resent one at a
-time, at the first segment's second lone resend or at the second segment resent
-alone. A resend before the boundary whose first copy went out unedited only
-because its binding failed is edited this time. A segment that reaches the
-engine after a later segment of its direction (lost or reordered before the
-engine) is taken as a resend. The flags are read before the writes of the
-segments still between the scanner and the finalize, so a copy that arrives
-before its first copy has been finalized is taken as new, which a resend after
-a time-out never is.
+The spare rows can hold one full record for each of 256 rows, shared by the
+eight flows whose indices have the same bits 6 to 0 in each direction. The
+Murphi models check that arrangement (Protocol models, Flow-entry model and
+Pipeline model). It is no mend, because a flow whose record another flow of its
+group takes before a resend or an acknowledgment gets the outputs of the
+128-bit entry again, and busy SIP flows of one group take it from each other.
 
 Context and carry
 -----------------
@@ -540,8 +435,7 @@ Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 These faults are shown by the models or were found by working cases through
-the rules. They are kept in this revision, as in common ALG practice, and each
-has a bench case that records its outcome.
+the rules, and this revision has them. Each has a bench case.
 
 * One boundary a direction. When two edited segments are in flight and the
   first is lost, its retransmission is translated with the second one's delta
@@ -559,9 +453,14 @@ has a bench case that records its outcome.
 * A SIP message that spans segments is not rewritten, so its addresses pass
   untranslated and no pinhole is created for its media.
 
-The planned retransmission record under Flow entry closes the first, third and
-fourth of these for up to two edited segments of a direction in flight, for
-each flow and direction that holds its record, and it is not built yet.
+The rules under Retransmissions give the right output for the first, third
+and fourth of these with up to two edited segments of a direction in flight,
+and the seqmap run expects that output, so its cases of them fail. The rules
+need storage that the memories lack (Retransmissions). A third edit in flight
+merges the two oldest boundaries, so a resend from before the oldest of three
+still takes the wrong delta. The carried line of the second needs the tail
+kept after it is taken, until the line is acknowledged. No rule for it is
+written, and its bench cases expect this revision's output.
 
 Checksum
 --------
@@ -700,8 +599,7 @@ Memories
      - 128 slots. The two tail macros hold four 16-byte beats of tail a slot
        (row ``{slot, beat[0]}`` of macro ``beat[1]``). The two state macros
        hold the scanner's state record, 256 bits a slot in one row of each
-       (rows 0 to 127). Rows 128 to 255 are unused in this revision (Planned
-       entry for retransmissions)
+       (rows 0 to 127). Rows 128 to 255 are unused (Retransmissions)
    * - Staging
      - 2 x fakeram_256x128
      - one circular buffer of 256 words of 32 bytes, the low half of each word

@@ -16,22 +16,20 @@ specification, Rules settled by the formal models). A segment without payload
 leaves a held slot alone, except for a SYN without ACK, and a FIN or RST that
 frees a slot leaves its context entry at a line start.
 
-For retransmissions the model follows the planned retransmission record of
-the specification (Flow entry, Planned entry for retransmissions). A flow and
-direction that holds its record has the edit before the boundary (an older
-boundary and its change) and the end of the bytes that went out, and one
-without it follows the rules of the 128-bit entry. The model gives each record
-row to the last flow of its group that took it, as the planned arrangement
-does. A segment that starts below that end is a resend. A resend before the boundary is
-scanned from a line start and edited as a new segment would be, but leaves the
-entry alone, and a resend after the boundary passes unedited and untrimmed.
-These are the resend rules that the flow-entry model applies (Protocol models,
-Decisions for the specification), and the older boundary removes its case a
-(Protocol models, Counterexamples). They give the right output for the
-retransmission faults that the specification lists under Known weaknesses, so
-the seqmap cases of those faults fail on the RTL of commit 579ce75 and stand
-in signoff/pending. The end of the last new segment counts only bytes that
-went out, so a held tail is not taken as sent. Because of the resend rule, the
+For retransmissions the model follows the rules of the specification (Flow
+entry, Retransmissions) for every flow and direction. A direction that keeps
+its values has the edit before the boundary (an older boundary and its change)
+and the end of the bytes that went out, and no other flow can take them. A
+segment that starts below that end is a resend. A resend before the boundary
+is scanned from a line start and edited as a new segment would be, but leaves
+the entry alone, and a resend after the boundary passes unedited and
+untrimmed. These are the resend rules that the flow-entry model applies
+(Protocol models, Decisions for the specification), and the older boundary
+removes its case a (Protocol models, Counterexamples). They give the right
+output for the first, third and fourth retransmission faults that the
+specification lists under Known weaknesses, so the seqmap cases of those faults
+fail on the RTL and stand in signoff/pending. The end of the last new segment
+counts only bytes that went out, so a held tail is not taken as sent. Because of the resend rule, the
 cases continue each flow's sequence numbers from one segment to the next
 within a run.
 
@@ -387,11 +385,12 @@ Runs
        second ramp segment is then resent below both boundaries and rewritten
        with the delta before the older one. The run ends with the
        retransmission cases of the protocol models' testbench table, each on
-       its own flow: the first of two edited segments resent, the same after
-       another flow took the record (flows 64 and 192), acknowledgments of
+       its own flow: the first of two edited segments resent, the same with
+       an edit of a flow with the same bits 6 to 0 in between (flows 64 and
+       192), acknowledgments of
        1001 and 1023 after two edits, a resend after the slot of the next
-       segment's tail aged out, the same after another flow took the record
-       (flows 65 and 193), and a line that went out raw after that age resent
+       segment's tail aged out, the same with such an edit after the
+       age (flows 65 and 193), and a line that went out raw after that age resent
        in its two segments, followed by a segment that shows the entry
        unchanged. This is the longest run
      - Flow entry; design review case of the second segment that reads the

@@ -24,7 +24,6 @@ TAIL_MAX = 64
 SEGMENT_MAX = 4096
 LENGTH_DIGITS = 5
 CARRY_SLOTS = 128
-RECORD_ROWS = 128
 MASK32 = 0xFFFFFFFF
 
 FTP, SIP = 0, 1
@@ -558,7 +557,6 @@ class Engine:
 
     def reset(self):
         self.entries = {}
-        self.records = {}
         self.context = {}
         self.slots = {}
         self.count = dict.fromkeys(COUNTERS, 0)
@@ -587,19 +585,11 @@ class Engine:
         return self.entries.setdefault(flow, [Half(), Half()])
 
     def take_record(self, flow, direction):
-        """Record row flow[6:0] of the direction's macro, with tag flow[9:7], goes to this flow."""
-        row = (direction, flow % RECORD_ROWS)
-        owner = self.records.get(row)
-        if owner is not None and owner != flow // RECORD_ROWS:
-            self.entry(owner * RECORD_ROWS + row[1])[direction].release()
-        self.records[row] = flow // RECORD_ROWS
+        """The flow and direction hold a record of their own, which no other flow can take."""
         self.entry(flow)[direction].held = True
 
     def drop_records(self, flow):
         for direction in (0, 1):
-            row = (direction, flow % RECORD_ROWS)
-            if self.records.get(row) == flow // RECORD_ROWS:
-                del self.records[row]
             self.entry(flow)[direction].release()
 
     def drop_slot(self, key):

@@ -2014,15 +2014,15 @@ def resends_after_edits(case):
     case.send(flow.segment(0, field(60, 2, False)))
     case.send(Segment(60, 0, FTP, first.data))
 
-    # Record lost: flow 192 shares flow 64's direction 0 record row, and its edit takes the row between
-    # flow 64's second edit and the resend, which then leaves as this revision's entry sends it.
+    # Another flow between the edits and the resend: flow 192 has flow 64's bits 6 to 0, and its edit
+    # comes between flow 64's second edit and the resend, which must still leave where its first copy did.
     flow = Connection(64, seq=(1001, 5001))
     first = flow.segment(0, field(64, 1, False))
     case.send(first)
     case.send(flow.segment(0, field(64, 2, False)))
     case.send(Connection(192, seq=(3001, 7001)).segment(0, field(192, 1, False)))
     case.send(Segment(64, 0, FTP, first.data))
-    assert seq_of(case.engine.egress[-1].data) == 1004
+    assert seq_of(case.engine.egress[-1].data) == 1001
 
     # Stale acknowledgment: S1 and S2 shrink by 4 each, and server acknowledgments of 1001 and 1023
     flow = Connection(61, seq=(1001, 5001))
@@ -2034,8 +2034,8 @@ def resends_after_edits(case):
     # Rescan and late edit: S1 shrinks by 4, and S2 ends with the first 10 bytes of a PORT line, which age
     # out of their carry slot. On flow 62 S1 is resent, which must come out as its first copy did. On flow
     # 63 the rest of the line goes out raw, and S2 and S3 resent must go out raw too and leave the entry
-    # alone, which the segment after them shows. On flow 65 an edit of flow 193 takes the record row
-    # after the age, and S1 resent is scanned as the rest of a line and leaves raw.
+    # alone, which the segment after them shows. On flow 65 an edit of flow 193, which has flow 65's
+    # bits 6 to 0, comes after the age, and S1 resent must still come out as its first copy did.
     case.apb_write(CARRY_AGE, 1)
     held = {}
     for flow_index in (62, 63, 65):
@@ -2046,17 +2046,18 @@ def resends_after_edits(case):
         s1 = flow.segment(0, field(flow_index, 1, True))
         s2 = flow.segment(0, b"NOOP\r\n" + line[:10])
         case.send(s1)
+        first_copy = case.engine.egress[-1].data
         case.send(s2)
-        held[flow_index] = (flow, s1, s2, line[10:])
+        held[flow_index] = (flow, s1, s2, line[10:], first_copy)
     case.wait(300)
     case.engine.age_out()
-    flow, s1, s2, rest = held[62]
+    flow, s1, s2, rest, first_copy = held[62]
     case.send(Segment(62, 0, FTP, s1.data))
     case.send(Connection(193, seq=(3001, 7001)).segment(0, field(193, 1, True)))
-    flow, s1, s2, rest = held[65]
+    flow, s1, s2, rest, first_copy = held[65]
     case.send(Segment(65, 0, FTP, s1.data))
-    assert seq_of(case.engine.egress[-1].data) == 1001 and strip(case.engine.egress[-1].data) == strip(s1.data)
-    flow, s1, s2, rest = held[63]
+    assert case.engine.egress[-1].data == first_copy
+    flow, s1, s2, rest, first_copy = held[63]
     s3 = flow.segment(0, rest)
     case.send(s3)
     case.send(Segment(63, 0, FTP, s2.data))
