@@ -191,7 +191,13 @@ Runs
        beat of 56 of the segments. The NAT answers each request in one
        cycle with the address that it was asked, and ingress must not be
        held from the window's first beat to its last. A window that accepts
-       no beat fails the run. Then later messages behind a 200 OK with a
+       no beat fails the run. A third window follows with 700 whole 200 OK
+       and BYE messages without a body on flows 580 to 595 in both
+       directions, each with a Via line, one ``Subject:`` line of 20 to 70
+       letters and a Contact line and ending with ``Content-Length: 0``
+       CR LF CR LF, so that the CR that ends the Content-Length field falls
+       in the last beat of 579 segments. Ingress must not be held there
+       either. Then later messages behind a 200 OK with a
        Content-Length of 0,
        each ending at its own Content-Length: an INVITE with an empty body and
        a ``c=`` line behind it, one with a 5-byte body and a ``c=`` and an
@@ -1340,9 +1346,10 @@ bench case too.
 Not covered
 -----------
 
-One fault of the RTL fails its case and stands in signoff/pending.
-Retransmissions after an edit are translated with one boundary a direction
-(seqmap run).
+Two faults of the RTL fail their cases. Retransmissions after an edit are
+translated with one boundary a direction (seqmap run, in signoff/pending),
+and a SIP segment whose last beat holds the end of a Content-Length field
+holds ingress (sip run, described below).
 
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets
@@ -1387,8 +1394,12 @@ A SIP segment whose last beat holds the end of a Content-Length field still
 holds ingress while the value is converted, which the throughput goal does
 not allow. A scratch window of 400 whole messages without a body, each
 ending with ``Content-Length: 0`` CR LF CR LF, held ingress for 1,131 cycles
-in 6,463 beats (scratch case ``sipcl0``, run probe19-cl0, not committed). No
-run holds such a window. The window check of the sip run
+in 6,463 beats (scratch case ``sipcl0``, run probe19-cl0, not committed).
+The sip run's third window holds 700 such messages, and on the RTL of commit
+5dd6004 it is held for 1,977 cycles in 10,042 beats (run tb-cl-a0, and the
+same on B1 in run tb-cl-b1). A trace of that run shows three held cycles
+behind each segment whose Content-Length field ends in its last beat and two
+behind each of the others. The window check of the sip run
 counts held cycles only while the source keeps ``in_valid`` high from one
 segment to the next, as it does in every window today, so a hold during a
 source gap would go unseen.

@@ -809,6 +809,7 @@ def run_sip():
     case.wait(1024)
     short_length_rate(case, random.Random(313))
     media_end_rate(case, random.Random(317))
+    empty_body_rate(case, random.Random(331))
     later_message_bodies(case)
     cut_body_lines(case)
 
@@ -1100,6 +1101,35 @@ def random_letters(rng, shortest, longest):
     return bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(rng.randint(shortest, longest)))
 
 
+def via_line(via, letters):
+    return b"Via: SIP/2.0/UDP " + via + b":5060;branch=z9hG4bK" + letters(8, 30)
+
+
+def send_unchanged(case, connection, direction, index, headers, body, bindings):
+    """A 200 OK or a BYE whose fields the NAT answers in one cycle with the address and port that it was asked."""
+    for kind, address, port in bindings:
+        case.nat.offer((connection.flow, direction, kind, ip(address.decode()), port), address=ip(address.decode()),
+                       port=port, latency=1)
+    start = b"SIP/2.0 200 OK" if index % 2 else b"BYE sip:bob@example.com SIP/2.0"
+    message = b"\r\n".join([start] + headers) + b"\r\n\r\n" + body
+    requests = len(case.engine.requests)
+    case.send(connection.segment(direction, message))
+    assert len(case.engine.egress[-1].data) == len(message) + 20
+    assert len(case.engine.requests) == requests + len(bindings)
+    return message
+
+
+def sip_window(case, first_flow, count):
+    """Gives each message of a back-to-back window its index, connection and direction, 16 flows in turn."""
+    connections = [Connection(first_flow + index, SIP) for index in range(16)]
+    case.drain()
+    case.rate(True)
+    for index in range(count):
+        yield index, connections[index % 16], (index // 16 + index) % 2
+    case.rate(False)
+    sip_counters(case)
+
+
 def short_length_rate(case, rng):
     """Whole SIP messages with a Content-Length below 100, back to back, in which ingress is never held."""
     # 16 flows in both directions. The NAT answers in one cycle with the address and port that it was
@@ -1110,34 +1140,28 @@ def short_length_rate(case, rng):
     case.rate(True)
     for index in range(160):
         connection = rng.choice(connections)
-        flow, direction = connection.flow, rng.randint(0, 1)
+        direction = rng.randint(0, 1)
         host = rng.randint(1, 254)
         via = b"10.1.%d.9" % host
         contact = b"10.2.3.%d" % rng.randint(1, 254)
         length = rng.randint(0, 99)
+        bindings = []
         if length >= 80:
             address = b"10.3.%d.%d" % (host, rng.randint(1, 254))
             fields = b"v=0\r\ns=" + letters(20, 30) + b"\r\nc=IN IP4 " + address + b"\r\n"
             body = fields + sdp_filler(length - len(fields), rng) if len(fields) <= length else sdp_filler(length, rng)
-            case.nat.offer((flow, direction, SDP_C, ip(address.decode()), 0), address=ip(address.decode()), port=0,
-                           latency=1)
+            bindings = [(SDP_C, address, 0)]
         elif length >= 5:
             body = b"v=0\r\n" + sdp_filler(length - 5, rng)
         else:
             body = sdp_filler(length, rng)
         assert len(body) == length
-        start = b"SIP/2.0 200 OK" if index % 2 else b"BYE sip:bob@example.com SIP/2.0"
-        headers = [b"Subject: " + letters(20, 60),
-                   b"Via: SIP/2.0/UDP " + via + b":5060;branch=z9hG4bK" + letters(8, 30),
+        headers = [b"Subject: " + letters(20, 60), via_line(via, letters),
                    b"Subject: " + letters(40, 70), b"Contact: <sip:alice@" + contact + b">",
                    b"Subject: " + letters(40, 70), b"Content-Length: %d" % length, b"Subject: " + letters(40, 70)]
-        message = b"\r\n".join([start] + headers) + b"\r\n\r\n" + body
-        case.nat.offer((flow, direction, VIA, ip(via.decode()), 5060), address=ip(via.decode()), port=5060,
-                       latency=1)
-        case.nat.offer((flow, direction, CONTACT, ip(contact.decode()), 0), address=ip(contact.decode()), port=0,
-                       latency=1)
-        case.send(connection.segment(direction, message))
-        assert len(case.engine.egress[-1].data) == len(message) + 20
+        bindings.append((VIA, via, 5060))
+        bindings.append((CONTACT, contact, 0))
+        send_unchanged(case, connection, direction, index, headers, body, bindings)
     case.rate(False)
     sip_counters(case)
 
@@ -1149,12 +1173,7 @@ def media_end_rate(case, rng):
     # address that it was asked, so no segment changes length, and field starts are more than 32 bytes
     # apart.
     letters = lambda shortest, longest: random_letters(rng, shortest, longest)
-    connections = [Connection(560 + index, SIP) for index in range(16)]
-    case.drain()
-    case.rate(True)
-    for index in range(60):
-        connection = connections[index % 16]
-        flow, direction = connection.flow, (index // 16 + index) % 2
+    for index, connection, direction in sip_window(case, 560, 60):
         via = b"10.1.%d.9" % rng.randint(1, 254)
         address = b"10.7.%d.%d" % (rng.randint(0, 255), rng.randint(0, 255))
         media = b"c=IN IP4 " + address + b"\r\n"
@@ -1166,21 +1185,27 @@ def media_end_rate(case, rng):
             lines += b"a=" + letters(size - 4, size - 4) + b"\r\n"
         body = lines + media
         assert len(body) == length
-        start = b"SIP/2.0 200 OK" if index % 2 else b"BYE sip:bob@example.com SIP/2.0"
-        headers = [b"Subject: " + letters(20, 70),
-                   b"Via: SIP/2.0/UDP " + via + b":5060;branch=z9hG4bK" + letters(8, 30),
+        headers = [b"Subject: " + letters(20, 70), via_line(via, letters),
                    b"Subject: " + letters(20, 70), b"Content-Length: %d" % length, b"Subject: " + letters(20, 70)]
-        message = b"\r\n".join([start] + headers) + b"\r\n\r\n" + body
-        case.nat.offer((flow, direction, VIA, ip(via.decode()), 5060), address=ip(via.decode()), port=5060,
-                       latency=1)
-        case.nat.offer((flow, direction, SDP_C, ip(address.decode()), 0), address=ip(address.decode()), port=0,
-                       latency=1)
-        requests = len(case.engine.requests)
-        case.send(connection.segment(direction, message))
-        assert len(case.engine.egress[-1].data) == len(message) + 20
-        assert len(case.engine.requests) == requests + 2
-    case.rate(False)
-    sip_counters(case)
+        send_unchanged(case, connection, direction, index, headers, body, [(VIA, via, 5060), (SDP_C, address, 0)])
+
+
+def empty_body_rate(case, rng):
+    """Whole SIP messages without a body, each ending with Content-Length: 0, back to back at line rate."""
+    # The CR that ends the Content-Length field falls in the segment's last beat unless that beat holds
+    # three bytes or fewer. One filler line keeps the segments short and their lengths spread over every
+    # last-beat width.
+    letters = lambda shortest, longest: random_letters(rng, shortest, longest)
+    last_beat_ends = 0
+    for index, connection, direction in sip_window(case, 580, 700):
+        via = b"10.1.%d.9" % rng.randint(1, 254)
+        contact = b"10.2.3.%d" % rng.randint(1, 254)
+        headers = [via_line(via, letters), b"Subject: " + letters(20, 70), b"Contact: <sip:alice@" + contact + b">",
+                   b"Content-Length: 0"]
+        message = send_unchanged(case, connection, direction, index, headers, b"",
+                                 [(VIA, via, 5060), (CONTACT, contact, 0)])
+        last_beat_ends += (len(message) + 20) % 16 not in (1, 2, 3)
+    assert last_beat_ends > 500
 
 
 def status_lines_at_body_ends(case):
