@@ -512,6 +512,13 @@ scanner's two capture engines take the triggers of a beat two at a time, so a
 beat with three triggers, or with two behind a field or held record from an
 earlier beat, takes two cycles more than it has triggers.
 
+A Content-Length field costs no ingress cycle, also when it ends in the
+segment's last beat. The segment closes with that beat while the value is
+still converting, and the dispatch completes the descriptor up to three cycles
+later (see Pipeline). Back-to-back segments of three beats that each rewrite a
+Content-Length are the exception, because the back end takes four cycles for
+each of them.
+
 Pipeline
 --------
 
@@ -574,7 +581,13 @@ delta unit takes the descriptor from flops, except in the cycle after a
 descriptor goes straight into the output register, when its ``tail_out``,
 ``first_cancel``, ``cl_valid`` and payload sums pass one select from the
 registers that complete them. The scanner registers those late fields, so the
-dispatch completes them a cycle after the push. Each converter sends its
+dispatch completes them a cycle after the push. The Content-Length offset,
+length, value and sums come from the scanner's two conversion stages, which
+finish three cycles after the beat in which the field ends. A segment that
+closes before then is pushed with the number of cycles left, and the dispatch
+writes these fields, and the digit check into ``cl_valid``, wherever the
+descriptor waits in that cycle. Until then the descriptor does not go to the
+delta unit, which reads them at its finalize. Each converter sends its
 summaries and its texts from output registers of its own. All offsets
 in the records count in the spliced segment: header, then any carried tail, then
 this segment's staged payload.

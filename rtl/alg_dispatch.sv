@@ -1,7 +1,8 @@
 // The dispatch hands record n to converter n mod NUM_CONV, and lets a
-// segment's descriptor go only after every record counted in it. Records wait
-// in the scanner's last stage, which stops the scanner while the buffer is
-// full. Records and descriptors both leave from registers, and their ones'
+// segment's descriptor go only once every record counted in it has been
+// handed on and its Content-Length value has arrived. Records wait in the
+// scanner's last stage, which stops the scanner while the buffer is full.
+// Records and descriptors both leave from registers, and their ones'
 // complement sums are folded on the way.
 module alg_dispatch
   import alg_pkg::*;
@@ -20,7 +21,8 @@ module alg_dispatch
 
   // descriptors, with the count of records emitted up to their segment; the
   // late fields of desc_in (tail_out, first_cancel, cl_valid) and desc_fc_mode
-  // belong to the previous cycle's push
+  // belong to the previous cycle's push, and the other Content-Length fields
+  // with desc_cl_ok to the push whose desc_cl_delay ends in this cycle
   input  logic                desc_push,
   input  seg_desc_t           desc_in,
   input  logic [27:0]         desc_st_raw,
@@ -28,10 +30,11 @@ module alg_dispatch
   input  logic [27:0]         desc_sp_all,
   input  logic [15:0]         desc_sp_base,
   input  logic [7:0]          desc_records,
-  input  logic                desc_patch,
   input  logic [1:0]          desc_fc_mode,
   input  logic [1:0]          desc_extra,
   input  logic [1:0]          desc_extra_m1,
+  input  logic [1:0]          desc_cl_delay,
+  input  logic                desc_cl_ok,
   output logic                desc_full,
 
   output logic [NUM_CONV-1:0] fr_valid,
@@ -318,6 +321,15 @@ module alg_dispatch
   // their registers, and sd_valid is held low while the last beat's
   // records are outstanding. Any other descriptor waits a cycle in a holding
   // register and then moves into the output register or the queue.
+  //
+  // A segment can close before its Content-Length value has converted, and
+  // desc_cl_delay then gives the cycles until the scanner's conversion
+  // registers hold it. The descriptor takes the value where it waits in that
+  // cycle (holding register, queue entry or output register), and sd_valid
+  // stays low until it has. Each place keeps a one-hot count of the cycles
+  // left, shifted every cycle and handed on with the descriptor, so that the
+  // arrival is a flop. The delta unit reads these fields only from its own
+  // descriptor register, so the wait costs no logic on its side.
   localparam int DQ = 6;
   localparam int STORE = DQ - 1;
   localparam int DQ_W = 3;
@@ -408,6 +420,34 @@ module alg_dispatch
     return out;
   endfunction
 
+  // Content-Length fields that can complete after the push, cl_valid aside
+  typedef struct packed {
+    logic [OFS_W-1:0] offset;
+    logic [2:0]       len;
+    logic [15:0]      value;
+    logic [15:0]      prefix;
+    logic [15:0]      sum;
+  } cl_part_t;
+
+  function automatic cl_part_t cl_of(input seg_desc_t desc);
+    return {desc.cl_offset, desc.cl_len, desc.cl_value, desc.cl_prefix, desc.cl_sum};
+  endfunction
+
+  function automatic queued_t with_cl(input queued_t entry, input cl_part_t part, input logic valid);
+    queued_t out;
+    out = entry;
+    out.desc.cl_valid = valid;
+    {out.desc.cl_offset, out.desc.cl_len, out.desc.cl_value, out.desc.cl_prefix, out.desc.cl_sum} = part;
+    return out;
+  endfunction
+
+  // cycles left as one-hot bits, bit 0 set in the cycle of the arrival
+  logic [2:0] push_due;
+  cl_part_t   cl_arrived;
+
+  assign push_due = {desc_cl_delay == 2'd3, desc_cl_delay == 2'd2, desc_cl_delay == 2'd1};
+  assign cl_arrived = cl_of(desc_in);
+
   queued_t push_entry;
 
   assign push_entry.desc = desc_in;
@@ -416,10 +456,8 @@ module alg_dispatch
   // holding register
   logic        dh_valid;
   queued_t     dh_raw;
-  logic        dh_patch;
-  logic [1:0]  dh_mode;
-  logic [1:0]  dh_extra;
-  logic [1:0]  dh_extra_m1;
+  logic [2:0]  dh_due;
+  queued_t     dh_late;
   queued_t     dh_entry;
   logic        dh_clk;
 
@@ -432,13 +470,11 @@ module alg_dispatch
 
   always_ff @(posedge dh_clk) begin
     dh_raw <= push_entry;
-    dh_patch <= desc_patch;
+    dh_due <= push_due;
   end
 
-  assign dh_mode = desc_fc_mode;
-  assign dh_extra = dh_patch ? desc_extra : 2'd0;
-  assign dh_extra_m1 = dh_patch ? desc_extra_m1 : 2'd0;
-  assign dh_entry = add_extra(with_late(dh_raw, late_desc), dh_mode, dh_extra, dh_extra_m1);
+  assign dh_late = add_extra(with_late(dh_raw, late_desc), desc_fc_mode, desc_extra, desc_extra_m1);
+  assign dh_entry = dh_due[0] ? with_cl(dh_late, cl_arrived, dh_late.desc.cl_valid & desc_cl_ok) : dh_late;
 
   // queue control
   // The pointers are one-hot, and the read pointer has copies that split the
@@ -448,8 +484,9 @@ module alg_dispatch
   logic [DQ_W-1:0]  q_count;
   logic             q_any;
   logic             out_valid;
+  logic [2:0]       out_due;
+  logic             out_wait;
   logic             valid_q;
-  logic             fix_q;
   logic             late_q;
   logic             pop;
   logic             out_free;
@@ -460,7 +497,7 @@ module alg_dispatch
   logic [DQ_W:0]    held;
   logic [DQ_W:0]    held_kept;
 
-  assign sd_valid = valid_q & ~(fix_q & (desc_extra != 2'd0));
+  assign sd_valid = valid_q & ~(late_q & (desc_extra != 2'd0)) & ~out_wait;
   assign q_any = (q_count != '0);
   assign pop = sd_valid & sd_ready;
   assign out_free = ~out_valid | pop;
@@ -474,14 +511,12 @@ module alg_dispatch
   always_ff @(posedge clk) begin
     if (reset) begin
       dh_valid <= 1'b0;
-      fix_q <= 1'b0;
       late_q <= 1'b0;
       wr_hot <= STORE'(1);
       q_count <= '0;
       out_valid <= 1'b0;
     end else begin
       dh_valid <= desc_push & ~direct;
-      fix_q <= direct & desc_patch;
       late_q <= direct;
       if (q_push) begin
         wr_hot <= {wr_hot[STORE-2:0], wr_hot[STORE-1]};
@@ -520,24 +555,67 @@ module alg_dispatch
   end
 
   // queue entries
-  queued_t q_entry [STORE];
+  // The Content-Length fields of an entry have registers of their own, which
+  // also load when the entry's value arrives. An entry's wait ends when it
+  // leaves, because the output register takes the wait over. A waiting entry
+  // was written two cycles ago at most, so the queue is far from full and no
+  // write meets it. The arrival flag then picks the fields, which keeps the
+  // write, and with it the back's ready, off their select.
+  queued_t          q_entry [STORE];
+  logic [1:0]       q_due [STORE];
+  logic [STORE-1:0] q_now;
 
   for (genvar k = 0; k < STORE; k++) begin : g_dq
-    logic    d_clk;
-    queued_t q;
+    logic       d_clk;
+    logic       cl_clk;
+    logic       write;
+    queued_t    q;
+    cl_part_t   q_cl;
+    logic       q_cl_valid;
+    logic [1:0] due;
+
+    assign write = q_push & wr_hot[k];
+    assign q_due[k] = due;
+    assign q_now[k] = due[0];
 
     alg_clock_gate u_gate (
       .clk    (clk),
-      .enable (q_push & wr_hot[k]),
+      .enable (write),
       .scan_en(scan_en),
       .gclk   (d_clk)
+    );
+
+    alg_clock_gate u_cl_gate (
+      .clk    (clk),
+      .enable (write | due[0]),
+      .scan_en(scan_en),
+      .gclk   (cl_clk)
     );
 
     always_ff @(posedge d_clk) begin
       q <= dh_entry;
     end
 
-    assign q_entry[k] = q;
+    always_ff @(posedge cl_clk) begin
+      q_cl <= due[0] ? cl_arrived : cl_of(dh_entry.desc);
+      q_cl_valid <= due[0] ? (q_cl_valid & desc_cl_ok) : dh_entry.desc.cl_valid;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        due <= 2'd0;
+      end else begin
+        due <= ({2{write}} & dh_due[2:1]) | ({2{~(q_pop & rd_hot[0][k])}} & {1'b0, due[1]});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (~reset) begin
+        assert (!(write & (due != 2'd0)));
+      end
+    end
+
+    assign q_entry[k] = with_cl(q, q_cl, q_cl_valid);
   end
 
   // oldest entry, as an AND-OR pick over the one-hot read pointer
@@ -554,10 +632,29 @@ module alg_dispatch
     end
   end
 
+  // wait of the descriptor that the output register takes
+  logic [1:0] q_oldest_due;
+  logic [2:0] next_due;
+
+  always_comb begin
+    q_oldest_due = 2'd0;
+    for (int k = 0; k < STORE; k++) begin
+      q_oldest_due = q_oldest_due | ({2{rd_hot[0][k]}} & q_due[k]);
+    end
+    if (q_any) begin
+      next_due = {2'd0, q_oldest_due[1]};
+    end else if (dh_valid) begin
+      next_due = {1'b0, dh_due[2:1]};
+    end else begin
+      next_due = push_due;
+    end
+  end
+
   // output register
   // The descriptor fields load whenever the register is free, and hold
   // nothing of use then unless out_valid is set. The late fields and the
-  // counts also load in the cycle after a direct load.
+  // counts also load in the cycle after a direct load, and the Content-Length
+  // fields when their value arrives.
   queued_t     out_entry;
   queued_t     out_next;
   queued_t     out_fixed;
@@ -567,16 +664,24 @@ module alg_dispatch
   logic [7:0]  behind_next;
   logic        out_clk;
   logic        count_clk;
+  logic        out_cl_clk;
+  logic        out_valid_clk;
   seg_desc_t   out_desc;
   seg_desc_t   late_next;
   seg_desc_t   out_late;
   logic [4:0]  out_num_fields;
   logic [4:0]  out_first_cancel;
   logic [7:0]  out_records;
+  logic        out_now;
+  cl_part_t    out_cl;
+  logic        out_cl_valid;
+  logic        cl_valid_base;
+  logic        cl_valid_now;
 
   assign out_next = q_any ? q_oldest : (dh_valid ? dh_entry : push_entry);
-  assign out_fixed = add_extra(with_late(out_entry, late_desc), dh_mode, dh_extra, dh_extra_m1);
+  assign out_fixed = add_extra(with_late(out_entry, late_desc), desc_fc_mode, desc_extra, desc_extra_m1);
   assign late_next = out_free ? out_next.desc : late_desc;
+  assign out_now = out_due[0];
 
   always_comb begin
     if (out_free) begin
@@ -602,13 +707,26 @@ module alg_dispatch
     .gclk   (count_clk)
   );
 
+  alg_clock_gate u_out_cl_gate (
+    .clk    (clk),
+    .enable (out_free | out_now),
+    .scan_en(scan_en),
+    .gclk   (out_cl_clk)
+  );
+
+  alg_clock_gate u_out_valid_gate (
+    .clk    (clk),
+    .enable (out_free | late_q | out_now),
+    .scan_en(scan_en),
+    .gclk   (out_valid_clk)
+  );
+
   always_ff @(posedge out_clk) begin
     out_desc <= out_next.desc;
   end
 
   always_ff @(posedge count_clk) begin
     out_late.tail_out <= late_next.tail_out;
-    out_late.cl_valid <= late_next.cl_valid;
     out_late.psum_orig <= late_next.psum_orig;
     out_late.psum_spliced <= late_next.psum_spliced;
   end
@@ -617,15 +735,50 @@ module alg_dispatch
     {out_num_fields, out_first_cancel, out_records} <= count_next;
   end
 
+  // A queue entry whose value arrives as it moves in is completed here, and
+  // the holding register's entry on its way. A waiting descriptor keeps
+  // sd_valid low, so the register is never free while it waits, and the
+  // arrival flags pick the fields without out_free.
+  always_ff @(posedge out_cl_clk) begin
+    out_cl <= (out_now | (q_any & q_oldest_due[0])) ? cl_arrived : cl_of(out_next.desc);
+  end
+
   always_comb begin
-    out_entry.desc = out_desc;
+    if (out_free) begin
+      cl_valid_base = out_next.desc.cl_valid;
+      cl_valid_now = q_any & q_oldest_due[0];
+    end else begin
+      cl_valid_base = late_q ? late_desc.cl_valid : out_cl_valid;
+      cl_valid_now = out_now;
+    end
+  end
+
+  always_ff @(posedge out_valid_clk) begin
+    out_cl_valid <= cl_valid_base & (desc_cl_ok | ~cl_valid_now);
+  end
+
+  // The wait flag is a register of its own, which keeps sd_valid as shallow
+  // as before.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_due <= 3'd0;
+      out_wait <= 1'b0;
+    end else if (out_free) begin
+      out_due <= {3{out_load}} & next_due;
+      out_wait <= out_load & (next_due != 3'd0);
+    end else begin
+      out_due <= {1'b0, out_due[2:1]};
+      out_wait <= out_due[2:1] != 2'd0;
+    end
+  end
+
+  always_comb begin
+    out_entry = with_cl('{desc: out_desc, records: out_records}, out_cl, out_cl_valid);
     out_entry.desc.tail_out = out_late.tail_out;
-    out_entry.desc.cl_valid = out_late.cl_valid;
     out_entry.desc.psum_orig = out_late.psum_orig;
     out_entry.desc.psum_spliced = out_late.psum_spliced;
     out_entry.desc.num_fields = out_num_fields;
     out_entry.desc.first_cancel = out_first_cancel;
-    out_entry.records = out_records;
   end
 
   // sd_valid is set once every record counted in the descriptor has been
@@ -685,6 +838,13 @@ module alg_dispatch
     end
   end
 
+  // A value arrives three cycles after the beat that ended its field, and no
+  // two segments share that beat, so at most one waiting descriptor takes
+  // its value in a cycle.
+  logic [STORE+1:0] arrivals;
+
+  assign arrivals = {dh_valid & dh_due[0], q_now, out_now};
+
   always_ff @(posedge clk) begin
     if (~reset) begin
       assert (!(desc_push & desc_full));
@@ -693,6 +853,9 @@ module alg_dispatch
       assert (rec_full == (b_count >= (NB_W+1)'(NB)));
       assert (rec_full_stall == rec_full);
       assert (valid_next == ((out_load | (out_valid & ~pop)) & (behind_next < 8'd128)));
+      assert ((arrivals & (arrivals - 1'b1)) == '0);
+      assert (!(out_wait & ~out_valid));
+      assert (out_wait == (out_due != 3'd0));
     end
   end
 

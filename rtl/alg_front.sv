@@ -202,10 +202,11 @@ module alg_front
   logic [27:0] desc_sp_all;
   logic [15:0] desc_sp_base;
   logic [7:0]  desc_records;
-  logic        desc_patch;
   logic [1:0]  desc_fc_mode;
   logic [1:0]  desc_extra;
   logic [1:0]  desc_extra_m1;
+  logic [1:0]  desc_cl_delay;
+  logic        desc_cl_ok;
   logic        desc_full;
   logic [1:0]  ev_over_limit;
   logic        ev_seg_error;
@@ -264,10 +265,11 @@ module alg_front
     .desc_sp_all       (desc_sp_all),
     .desc_sp_base      (desc_sp_base),
     .desc_records      (desc_records),
-    .desc_patch        (desc_patch),
     .desc_fc_mode      (desc_fc_mode),
     .desc_extra        (desc_extra),
     .desc_extra_m1     (desc_extra_m1),
+    .desc_cl_delay     (desc_cl_delay),
+    .desc_cl_ok        (desc_cl_ok),
     .desc_full         (desc_full),
     .ev_over_limit     (ev_over_limit),
     .ev_seg_error      (ev_seg_error),
@@ -294,10 +296,11 @@ module alg_front
     .desc_sp_all (desc_sp_all),
     .desc_sp_base(desc_sp_base),
     .desc_records(desc_records),
-    .desc_patch  (desc_patch),
     .desc_fc_mode(desc_fc_mode),
     .desc_extra  (desc_extra),
     .desc_extra_m1(desc_extra_m1),
+    .desc_cl_delay(desc_cl_delay),
+    .desc_cl_ok  (desc_cl_ok),
     .desc_full   (desc_full),
     .fr_valid    (fr_valid),
     .fr_ready    (fr_ready),

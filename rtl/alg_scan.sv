@@ -67,10 +67,11 @@ module alg_scan
   output logic [27:0]       desc_sp_all,
   output logic [15:0]       desc_sp_base,
   output logic [7:0]        desc_records,
-  output logic              desc_patch,
   output logic [1:0]        desc_fc_mode,
   output logic [1:0]        desc_extra,
   output logic [1:0]        desc_extra_m1,
+  output logic [1:0]        desc_cl_delay,
+  output logic              desc_cl_ok,
   input  logic              desc_full,
 
   // event counts of this cycle
@@ -1222,42 +1223,21 @@ module alg_scan
   // ---------------------------------------------------------------- stage D
 
 
-  // D runs when the pipeline runs, or once for a SIP segment's last beat in
-  // which a Content-Length field ends, and the pipeline then holds until the
-  // value is known. The lanes register that end from the field's slot, which
-  // keeps the field end logic off run. Other field ends in that beat need no
-  // hold, because the descriptor is patched with the beat's records a cycle
-  // after it closes, and neither does a blank line, because the descriptor
-  // takes its body start directly. A crowded beat holds the pipeline too,
-  // while D skips it once and then takes it in passes, and only its last
-  // pass ends the segment.
-  logic        d_hold;
-  logic        d_done;
+  // D runs when the pipeline runs. A crowded beat holds the pipeline, while D
+  // skips it once and then takes it in passes. A segment closes with the
+  // last pass of its last beat, also when a Content-Length field ends there,
+  // and the dispatch puts the value into the descriptor once it has
+  // converted.
   logic        d_end;
-  logic        d_finish;
   logic        queue_stall;
-  logic        sip_busy;
   logic [12:0] beat_pos;
   logic        e_stall;
 
   assign d_end = (c_eop | c_abort) & ~c_more;
   assign beat_pos = {1'b0, c_index[7:0], 4'd0};
   assign queue_stall = e_stall | desc_full;
-  assign d_hold = c_valid & c_proto & ~c_abort & ~c_index[8]
-                & d_end & (c_end_cl | sip_busy | d_done);
-  assign d_go = c_valid & ~d_done & ~queue_stall & ~c_crowd;
-  assign d_finish = d_done & ~sip_busy & ~queue_stall;
-  assign run = ~queue_stall & ~(d_hold & ~d_finish) & ~c_crowd & ~c_more;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      d_done <= 1'b0;
-    end else if (d_finish) begin
-      d_done <= 1'b0;
-    end else if (d_go & d_hold) begin
-      d_done <= 1'b1;
-    end
-  end
+  assign d_go = c_valid & ~queue_stall & ~c_crowd;
+  assign run = ~queue_stall & ~c_crowd & ~c_more;
 
   // the carried record, from the predecessor or from the state macros
   carry_rec_t src_rec;
@@ -2102,14 +2082,15 @@ module alg_scan
   // ---------------------------------------------------------------- Content-Length
 
   logic        cl_seen;
-  logic        cl_have;
   logic        cl_stage1;
   logic        cl_stage2;
-  logic [12:0] cl_start;
+  logic        cl_written;
+  logic [12:0] cl_offset;
   logic [2:0]  cl_len;
   logic [15:0] cl_prefix;
   logic [15:0] cl_sum;
   logic [15:0] cl_value;
+  logic        cl_ok;
   logic        cl_fire;
   logic        cl_pick;
   logic        cl_new;
@@ -2118,8 +2099,8 @@ module alg_scan
   assign cl_new = (x_cl[0] | x_cl[1]) & x_m1[cl_pick] & ~(cl_seen & ~c_sop);
   assign cl_fire = d_go & cl_new;
 
-  // The gate opens on any beat with a field end, and the registers hold with
-  // a mux on cl_fire, which is too deep for a gate enable.
+  // The gate opens on any beat with a field end, because cl_fire is too deep
+  // for a gate enable.
   logic cl_clk;
   logic cl_hint;
 
@@ -2132,10 +2113,8 @@ module alg_scan
     .gclk   (cl_clk)
   );
 
-  // Both field ends of the beat are registered, and the fire and pick only
-  // set a two-bit select that names the one taken; cl_keep takes it over at
-  // the next beat with a field end. The stage after the fire reads the
-  // candidates directly, because the select then always names one of them.
+  // Both field ends of the beat are registered with the pick, and the stage
+  // after the fire takes the picked one before a later beat loads them again.
   typedef struct packed {
     logic        eng;
     logic [12:0] start;
@@ -2144,42 +2123,20 @@ module alg_scan
     logic [25:0] fsum;
   } cl_field_t;
 
-  cl_field_t  cl_cand0;
-  cl_field_t  cl_cand1;
-  cl_field_t  cl_keep;
-  cl_field_t  cl_now;
-  logic [1:0] cl_sel;
-  logic       cl1_eng;
-  logic [2:0] cl1_len;
-
-  always_comb begin
-    case (cl_sel)
-      2'd1: cl_now = cl_cand0;
-      2'd2: cl_now = cl_cand1;
-      default: cl_now = cl_keep;
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      cl_sel <= 2'd0;
-    end else if (cl_hint) begin
-      cl_sel <= ~cl_fire ? 2'd0 : (cl_pick ? 2'd2 : 2'd1);
-    end
-  end
+  cl_field_t cl_cand0;
+  cl_field_t cl_cand1;
+  cl_field_t cl_picked;
+  logic      cl_pick_q;
 
   always_ff @(posedge cl_clk) begin
     cl_cand0 <= '{eng: x_eng[0], start: x_start[0][12:0], len: x_len[0][2:0], begin_v: x_begin[0],
                   fsum: x_fsum[0]};
     cl_cand1 <= '{eng: x_eng[1], start: x_start[1][12:0], len: x_len[1][2:0], begin_v: x_begin[1],
                   fsum: x_fsum[1]};
-    cl_keep <= cl_now;
+    cl_pick_q <= cl_pick;
   end
 
-  assign cl_start = cl_now.start;
-  assign cl_len = cl_now.len;
-  assign cl1_eng = cl_sel[1] ? cl_cand1.eng : cl_cand0.eng;
-  assign cl1_len = cl_sel[1] ? cl_cand1.len : cl_cand0.len;
+  assign cl_picked = cl_pick_q ? cl_cand1 : cl_cand0;
 
   // digits, right-aligned to five places
   // A Content-Length value has 1 to 5 digits, which are text bytes 0 to 4,
@@ -2202,7 +2159,7 @@ module alg_scan
   logic        cl_digits_ok;
   logic [3:0]  cl_digit_q [5];
 
-  assign cl_slice = cl1_eng ? eng_text[1][19:0] : eng_text[0][19:0];
+  assign cl_slice = cl_picked.eng ? eng_text[1][19:0] : eng_text[0][19:0];
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
@@ -2214,7 +2171,7 @@ module alg_scan
   // An empty value has no digit. A length that is 0 modulo 8 and not empty
   // is long, and the long flag decides for it.
   always_comb begin
-    case (cl1_len)
+    case (cl_picked.len)
       3'd0: begin
         cl_chars = 20'd0;
         cl_char_ok = 5'd0;
@@ -2253,15 +2210,20 @@ module alg_scan
     if (reset) begin
       cl_stage1 <= 1'b0;
       cl_stage2 <= 1'b0;
+      cl_written <= 1'b0;
     end else begin
       cl_stage1 <= cl_fire;
       cl_stage2 <= cl_stage1;
+      cl_written <= cl_stage2;
     end
   end
 
   // The digits and the field's sums are picked in the first stage, when the
   // text is complete, and the value and the folds are formed in the second.
-  // The descriptor waits for both stages.
+  // The second stage's registers keep the result until the next field
+  // converts. That field fires after the segment has closed, so the result
+  // is still there three cycles after the close, the latest that the
+  // dispatch reads it.
   logic cl1_clk;
   logic cl2_clk;
 
@@ -2281,13 +2243,17 @@ module alg_scan
 
   logic [27:0] cl_begin_q;
   logic [25:0] cl_fsum_q;
+  logic [12:0] cl_start_q;
+  logic [2:0]  cl_len_q;
 
   always_ff @(posedge cl1_clk) begin
-    cl_begin_q <= cl_sel[1] ? cl_cand1.begin_v : cl_cand0.begin_v;
-    cl_fsum_q <= cl_sel[1] ? cl_cand1.fsum : cl_cand0.fsum;
+    cl_begin_q <= cl_picked.begin_v;
+    cl_fsum_q <= cl_picked.fsum;
+    cl_start_q <= cl_picked.start;
+    cl_len_q <= cl_picked.len;
     cl_digit_q <= cl_digit;
     cl_digits_ok <= cl_all_digits;
-    cl_long_q <= cl_sel[1] ? cl_long[1] : cl_long[0];
+    cl_long_q <= cl_pick_q ? cl_long[1] : cl_long[0];
   end
 
   logic [16:0] cl_high;
@@ -2310,6 +2276,9 @@ module alg_scan
     cl_prefix <= fold(cl_begin_q);
     cl_sum <= fold(({15'd0, cl_fsum_q[25:13]} << 8) + {15'd0, cl_fsum_q[12:0]});
     cl_value <= cl_over ? 16'd4095 : {4'd0, cl_total[11:0]};
+    cl_offset <= cl_start_q;
+    cl_len <= cl_len_q;
+    cl_ok <= cl_long_q | cl_digits_ok;
   end
 
   // ---------------------------------------------------------------- SIP body
@@ -2321,24 +2290,18 @@ module alg_scan
   logic [12:0] blank_start;
 
   assign blank_start = beat_pos + {9'd0, c_blank_lane} + 13'd1;
-  assign sip_busy = cl_stage1 | cl_stage2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       cl_seen <= 1'b0;
-      cl_have <= 1'b0;
       body_started <= 1'b0;
     end else begin
       if (d_go & c_sop) begin
         cl_seen <= 1'b0;
-        cl_have <= 1'b0;
         body_started <= 1'b0;
       end else begin
         if (cl_fire) begin
           cl_seen <= 1'b1;
-        end
-        if (cl_stage2) begin
-          cl_have <= cl_long_q | cl_digits_ok;
         end
         if (d_go & c_blank) begin
           body_started <= 1'b1;
@@ -2514,11 +2477,7 @@ module alg_scan
   logic       m1_complete;
   logic [7:0] end_ctx;
   logic       incomplete;
-  logic [4:0] end_records;
-  logic [4:0] end_m1;
 
-  assign end_records = d_done ? seg_now : seg_base;
-  assign end_m1 = d_done ? m1_now : m1_base;
   assign m1_complete = c_region == R_AFTER;
 
   // a message whose start line the segment cuts is no message
@@ -2575,22 +2534,53 @@ module alg_scan
   // payload sums leave unfolded, and the dispatch folds them into registers
   // of its own. Either way its output register sees flops and nothing of
   // stage D.
+  //
+  // The Content-Length fields come from the second conversion stage. A
+  // segment that closes before that stage holds its value pushes with
+  // desc_cl_delay, the cycles until it does, and the dispatch then takes the
+  // fields from desc_out and ANDs desc_cl_ok into cl_valid. The delay starts
+  // from the lanes' flag c_end_cl, because cl_fire is too deep for the
+  // dispatch's registers. A Content-Length end that does not fire waits too,
+  // and desc_cl_ok, which needs a result written in the cycle before, then
+  // clears its cl_valid.
   logic [4:0] fc_now;
   logic [1:0] fc_mode_now;
   logic       late_tail_out;
   logic       late_cl_valid;
   logic [1:0] late_fc_mode;
   logic [4:0] late_first_cancel;
+  logic       cl_rewrite;
+  logic       cl_mine;
+  logic [1:0] cl_delay;
+
+  assign cl_rewrite = c_proto & ~malformed & ~os_start & m1_complete;
+  assign cl_mine = cl_seen & ~c_sop;
+
+  // a conversion in flight is the segment's own once it has fired
+  always_comb begin
+    if (c_end_cl & ~cl_mine) begin
+      cl_delay = 2'd3;
+    end else if (cl_mine & cl_stage1) begin
+      cl_delay = 2'd2;
+    end else if (cl_mine & cl_stage2) begin
+      cl_delay = 2'd1;
+    end else begin
+      cl_delay = 2'd0;
+    end
+  end
+
+  assign desc_cl_delay = cl_rewrite ? cl_delay : 2'd0;
+  assign desc_cl_ok = cl_ok & cl_written;
 
   always_comb begin
     fc_mode_now = 2'd0;
     if (malformed | os_start) begin
       fc_now = 5'd0;
     end else if (c_proto) begin
-      fc_now = m1_complete ? end_m1 : 5'd0;
+      fc_now = m1_complete ? m1_base : 5'd0;
       fc_mode_now = m1_complete ? 2'd2 : 2'd0;
     end else begin
-      fc_now = end_records;
+      fc_now = seg_base;
       fc_mode_now = 2'd1;
     end
   end
@@ -2602,7 +2592,7 @@ module alg_scan
       late_fc_mode <= 2'd0;
     end else begin
       late_tail_out <= co;
-      late_cl_valid <= c_proto & ~malformed & ~os_start & m1_complete & cl_have;
+      late_cl_valid <= cl_rewrite & ((cl_delay != 2'd0) | (cl_mine & cl_ok));
       late_fc_mode <= fc_mode_now;
     end
   end
@@ -2643,10 +2633,10 @@ module alg_scan
     desc_out.tail_out = late_tail_out;
     desc_out.tail_out_slot = free_slot;
     desc_out.tail_out_len = co_tail[TLEN_W-1:0];
-    desc_out.num_fields = end_records;
+    desc_out.num_fields = seg_base;
     desc_out.first_cancel = late_first_cancel;
     desc_out.cl_valid = late_cl_valid;
-    desc_out.cl_offset = cl_start;
+    desc_out.cl_offset = cl_offset;
     desc_out.cl_len = cl_len;
     desc_out.cl_value = cl_value;
     desc_out.body_start = (c_blank & ~body_started) ? blank_start : body_start;
@@ -2656,10 +2646,9 @@ module alg_scan
 
   logic close_now;
 
-  assign close_now = (d_go & ~d_hold & ~c_more) | d_finish;
+  assign close_now = d_go & ~c_more;
   assign desc_push = (close_now & seg_close) | (d_go & os_start & ~seg_close);
   assign desc_records = all_now;
-  assign desc_patch = ~d_done;
   assign desc_extra = pend_seg;
   assign desc_extra_m1 = pend_m1;
 
