@@ -1346,10 +1346,9 @@ bench case too.
 Not covered
 -----------
 
-Two faults of the RTL fail their cases. Retransmissions after an edit are
-translated with one boundary a direction (seqmap run, in signoff/pending),
-and a SIP segment whose last beat holds the end of a Content-Length field
-holds ingress (sip run, described below).
+One fault of the RTL fails its cases and stands in signoff/pending.
+Retransmissions after an edit are translated with one boundary a direction
+and no count of the bytes that went out (seqmap run).
 
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets
@@ -1371,7 +1370,8 @@ FIELDS_OVER_LIMIT in the RTL and in FIELDS_UNCHANGED in the model (scratch
 runs, not a case), and the lanes take ``m= 1`` as a media field without a
 media name. The reference
 model's resend rule does not move the next sequence number on a resend and
-sets it on a SYN, where the planned flow entry keeps a seen bit. No present
+sets it on a SYN, where the shared record rows of the specification keep a
+valid bit. No present
 case changes with either.
 
 The lanes count one body end a beat down from a Content-Length value, and
@@ -1390,16 +1390,13 @@ as a start line by the RTL only, and its fields get binding requests. A
 scratch case (``f3more``, not committed) shows it with the line end at every
 lane, and no run holds such a segment.
 
-A SIP segment whose last beat holds the end of a Content-Length field still
-holds ingress while the value is converted, which the throughput goal does
-not allow. A scratch window of 400 whole messages without a body, each
-ending with ``Content-Length: 0`` CR LF CR LF, held ingress for 1,131 cycles
-in 6,463 beats (scratch case ``sipcl0``, run probe19-cl0, not committed).
-The sip run's third window holds 700 such messages, and on the RTL of commit
-5dd6004 it is held for 1,977 cycles in 10,042 beats (run tb-cl-a0, and the
-same on B1 in run tb-cl-b1). A trace of that run shows three held cycles
-behind each segment whose Content-Length field ends in its last beat and two
-behind each of the others. The window check of the sip run
+A SIP segment whose last beat holds the end of a Content-Length field held
+ingress while the value converted up to commit 39784bb. The sip run's third
+window holds 700 such messages, and on the RTL of commit 5dd6004 it is held
+for 1,977 cycles in 10,042 beats (run tb-cl-a0, and the same on B1 in run
+tb-cl-b1), three cycles behind each segment whose Content-Length field ends
+in its last beat and two behind each of the others. The RTL of commit a8da6ac
+holds it for none (run bench21). The window check of the sip run
 counts held cycles only while the source keeps ``in_valid`` high from one
 segment to the next, as it does in every window today, so a hold during a
 source gap would go unseen.
@@ -1416,7 +1413,7 @@ run before these cases (runs/tb18.rst).
 The carry's bad-field flag (``rb_q_bad`` in stage D of the scanner) only
 forces the carried record's length to 24, and stage E loads the same test
 into the length of the held record (``e_held``) in the same cycle, because
-every carry comes with ``d_go`` (a SIP segment's ``d_finish`` never carries).
+every carry comes with ``d_go``.
 The flag is read only in the cycle after the carry, when that record is
 still in ``e_cand``. Held at 0 it therefore changes no output for any
 input, and a scratch build of it passes carry, ftp, workload, dense and

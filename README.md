@@ -27,39 +27,36 @@ power, are estimates. The kit has one view of its SRAMs, at the typical corner
 (0.7 V, 25 C), and the flow and the sign-off read it at both the slow and the
 fast corner, with a 10% derate on the macros' delays in place of the 5% OCV.
 
-The RTL of this landing is commit 39784bb. Since 5088e1c:
+The RTL of this landing is commit a8da6ac. Since 39784bb:
 
-- Stage D of the scanner holds a SIP segment's last beat only when a
-  Content-Length field ends there, from a flag that the lanes register in
-  stage C, so a `c=` field that ends in the last beat no longer holds
-  ingress. The lanes find a second body end in a beat, so a message without
-  a Content-Length that starts and ends in the beat of the body end before it
-  closes at its blank line. The sip run has cases of both, which fail on
-  5088e1c with 13 errors (run tb38_bench) and pass here (runs/round19.rst).
-- The specification plans the retransmission mend as a record in rows 128 to
-  255 of the two carry state macros, which no unit uses, beside the 128-bit
-  flow entry, so it fits the requirements' SRAM list. Both Murphi models pass
-  it, the reference model follows it, and the seqmap run has two more cases
-  where a record is lost. Its RTL is not written.
-- The reset_clk run (cases of commit fd9e347) resets the flow unit's context
-  row queue while it holds entries, with egress stopped and two-beat
-  segments waiting, and then sends a back-to-back window of 96 two-beat
-  segments in which ingress may not be held. A scratch build without the
-  reset of the queue's count (`q_count` in `alg_flow`) passed every run
-  before and fails it now, with 470 held cycles in the window (mut-q20,
-  runs/round20.rst). The RTL is unchanged.
+- A Content-Length field that ends in a SIP segment's last beat no longer
+  holds stage D of the scanner. Every segment closes with its last beat, the
+  value converts in the two stages behind it, and the dispatch writes it into
+  the descriptor where that waits, one to three cycles later, holding the
+  descriptor back from the delta unit until then. The sip run has a third
+  line-rate window, 700 header-only 200 OK and BYE messages that end in
+  `Content-Length: 0` on 16 flows, in which ingress may not be held. It fails
+  on 39784bb with ingress held 1,977 cycles in 10,042 beats (tb-cl-a0, and
+  the same on B1) and passes here (bench21, b1bench21, runs/round21.rst).
+- The reference model keeps the retransmission values (next_seq, the older
+  boundary and its change) for every flow and direction, and no other flow
+  can take them, so the seqmap cases with an edit of another flow of the same
+  index bits in between now expect the right output (flow 64's S1 resent at
+  1001, flow 65's as its rewritten first copy). seqmap fails with 21 errors
+  on this RTL. The specification (Flow entry, Retransmissions) shows that
+  these values do not fit the memories of the requirements: they need at
+  least 37 bits more a flow and direction, and 16 are spare. The shared
+  record rows that were planned there are no mend, since another flow can
+  take a row before the resend.
 
-Function sign-off of the landing (run ci20, the `.ci/run` rehearsal of
-fd9e347 from a clean clone, whose RTL, bench, cases and models are those of
-this landing): design passes, and eleven of the twelve bench runs pass;
-seqmap fails on the open fault under its pending row, so coverage and
-mutants stay open. The workload run gives 16.000 bytes a cycle and a latency
-of 13 cycles; a field that does not parse still delays its segment by 22
-cycles against 14. The bench runs took 48 s. `.ci/run` passed in 1,528 s (6
-passed, 0 failed) with nothing else running; later commits change only
-documents, run records and pending rows. B1's function check with these
-cases passes every run but seqmap (b1bench20). Size: 147,125
-synthesized cells without buffers and ties against 150,000 (size19).
+Function sign-off of the landing (run bench21 on the RTL and cases of this
+landing): design passes, and eleven of the twelve bench runs pass; seqmap
+fails on the open fault under its pending row, so coverage and mutants stay
+open. The workload run gives 16.000 bytes a cycle and a latency of 13
+cycles; a field that does not parse still delays its segment by 22 cycles
+against 14. CI_RUN_SENTENCE B1's function check with these cases passes
+every run but seqmap (b1bench21). Size: 148,326 synthesized cells without
+buffers and ties against 150,000 (size-cl, commit a8da6ac's RTL).
 
 Layout. The landing RTL was laid out again from synthesis at eight threads
 (runs/round19.rst). It placed at -37.7 ps (TNS -0.29 ns, place-main19),
@@ -93,12 +90,12 @@ Closed:
 - the specification, interface specification, design-review table and the
   two Murphi models (`make model`, 24 runs, each ending as expected);
 - the full RTL at P = 2 (runs/synthesis.rst), under the size bar of 150,000
-  synthesized cells without buffers and ties (147,125 on 39784bb, size19);
+  synthesized cells without buffers and ties (148,326 on a8da6ac, size-cl);
 - throughput on the bench: 16.000 bytes a cycle on the workload run, the
   carry cost that the specification states in all three carry windows, and
-  no held cycle in the sip run's two line-rate windows (run ci20, 39784bb).
-  A Content-Length end in a SIP segment's last beat still holds ingress
-  (Open below);
+  no held cycle in the sip run's three line-rate windows, among them
+  header-only messages that end in a Content-Length field (run bench21,
+  a8da6ac);
 - the reference model and the twelve-run testbench, with a case for each
   function fault found except the two SIP weaknesses under Open;
 - the delta overflow proof: `make prove-delta` passes all thirteen tasks in
@@ -121,18 +118,16 @@ Closed:
   CI.
 
 Open (each with its figure in signoff/pending or below):
-- retransmissions after an edit (seqmap run, 16 errors, ci20): the specification now plans a retransmission record
-  for each flow and direction with a recent edit or carry, in rows 128 to 255
-  of the two carry state macros, which no unit uses, so it fits the
-  requirements' SRAM list. The flow-entry and pipeline models pass it and the
-  reference model follows it, and its RTL is not written. A flow whose record
-  another flow of its group has taken keeps the faults that the
-  specification's Known weaknesses lists;
-- throughput behind a SIP segment whose last beat holds the end of a
-  Content-Length field: stage D still holds ingress while the value
-  converts, 1,131 cycles in a scratch window of 6,463 beats of header-only
-  messages (probe19-cl0, eslate-alg verification, Not covered). No bench
-  run holds such a window;
+- retransmissions after an edit (seqmap run, 21 errors, bench21): the
+  right output needs next_seq, an older boundary and its change for every
+  flow and direction, at least 37 bits more each, and the memories of the
+  requirements have 16 bits a flow and direction spare (specification, Flow
+  entry, Retransmissions). The mend needs a larger memory list, at least two
+  more 256x128 macros, which the requirements do not give. The reference
+  model and the seqmap run expect the right output, also when another flow
+  of the same index bits edits in between. The carried line whose edited
+  copy is lost (Known weaknesses) has no rule yet, and its seqmap cases
+  expect this revision's output;
 - a SIP segment whose message ends before lines without a start line hands
   on state 2 where the model hands on 0, so a third segment's first line can
   be taken as a start line (scratch case `f3more`; no bench case);
@@ -182,8 +177,8 @@ Open (each with its figure in signoff/pending or below):
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
 | Global route | no overflow | overflow 0, 2,045,462 um of wire; setup -89.4 ps and hold -11.3 ps (FF) before repair, setup -83.0 ps and hold +5.5 ps (SS) and +2.5 ps (FF) after it | route-main19 (39784bb) |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
-| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's two windows (short bodies, and bodies that end in a `c=` line) hold it for none; a scratch window of header-only messages is held 1,131 cycles in 6,463 beats (probe19-cl0, FAIL) | ci20 (39784bb); probe19-cl0 |
-| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | ci20 (39784bb) |
+| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's three windows (short bodies, bodies that end in a `c=` line, and 700 header-only messages that end in `Content-Length: 0`) hold it for none | bench21 (a8da6ac) |
+| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | bench21 (a8da6ac) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 147,125 cells without buffers and ties, at P = 2 | sign-off size check (size19, 39784bb) |
 | Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 48 s together | ci20 (39784bb, cases of fd9e347) |
 | Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75; a scratch build with the lost reset of the context row queue's count fails reset_clk (mut-q20) | ci20 (39784bb); `.ci/run` of 579ce75 |
