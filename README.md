@@ -54,7 +54,7 @@ landing): design passes, and eleven of the twelve bench runs pass; seqmap
 fails on the open fault under its pending row, so coverage and mutants stay
 open. The workload run gives 16.000 bytes a cycle and a latency of 13
 cycles; a field that does not parse still delays its segment by 22 cycles
-against 14. CI_RUN_SENTENCE B1's function check with these cases passes
+against 14. The bench runs took 56 s in bench21, on a machine shared with a layout run. B1's function check with these cases passes
 every run but seqmap (b1bench21). Size: 148,326 synthesized cells without
 buffers and ties against 150,000 (size-cl, commit a8da6ac's RTL).
 
