@@ -54,9 +54,12 @@ landing): design passes, and eleven of the twelve bench runs pass; seqmap
 fails on the open fault under its pending row, so coverage and mutants stay
 open. The workload run gives 16.000 bytes a cycle and a latency of 13
 cycles; a field that does not parse still delays its segment by 22 cycles
-against 14. The bench runs took 56 s in bench21, on a machine shared with a layout run. B1's function check with these cases passes
-every run but seqmap (b1bench21). Size: 148,326 synthesized cells without
-buffers and ties against 150,000 (size-cl, commit a8da6ac's RTL).
+against 14. `.ci/run` passed in 1,796 s (6 passed, 0 failed) from a clean
+clone of commit 6aa4387 with an empty HOME (run ci21), beside a layout run,
+and its bench runs took 61 s; later commits change only documents, run
+records and pending rows. B1's function check with these cases passes every
+run but seqmap (b1bench21). Size: 148,326 synthesized cells without buffers
+and ties against 150,000 (size-cl, commit a8da6ac's RTL).
 
 Layout. The landing RTL was laid out again from synthesis at eight threads
 (runs/round19.rst). It placed at -37.7 ps (TNS -0.29 ns, place-main19),
@@ -131,7 +134,8 @@ Open (each with its figure in signoff/pending or below):
 - a SIP segment whose message ends before lines without a start line hands
   on state 2 where the model hands on 0, so a third segment's first line can
   be taken as a start line (scratch case `f3more`; no bench case);
-- `.ci/run` takes 1,528 s (ci20) against the aim of 20 minutes;
+- `.ci/run` takes 1,796 s (ci21, beside a layout run; 1,528 s alone in ci20)
+  against the aim of 20 minutes;
 - coverage and mutants are not measured on this RTL, because both need
   every bench run to pass (signoff/pending);
 - latency after a field that does not parse: 22 cycles against 14
@@ -160,7 +164,8 @@ Open (each with its figure in signoff/pending or below):
   runs/round19.rst);
 - `make signoff` has not run as one command, and the record check needs
   such a run (`--record`);
-- the bench runs take 48 s in ci20 against their aim of 40 s;
+- the bench runs take 61 s in ci21 (56 s in bench21) against their aim of
+  40 s;
 - weaknesses (doc/verification.rst lists the earlier ones): the proof covers
   at most three segments and no back pressure; no case sends a SYN without
   ACK whose fields change its length; the carry's bad-field flag held at 0
@@ -180,9 +185,9 @@ Open (each with its figure in signoff/pending or below):
 | Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's three windows (short bodies, bodies that end in a `c=` line, and 700 header-only messages that end in `Content-Length: 0`) hold it for none | bench21 (a8da6ac) |
 | Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | bench21 (a8da6ac) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 147,125 cells without buffers and ties, at P = 2 | sign-off size check (size19, 39784bb) |
-| Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 48 s together | ci20 (39784bb, cases of fd9e347) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75; a scratch build with the lost reset of the context row queue's count fails reset_clk (mut-q20) | ci20 (39784bb); `.ci/run` of 579ce75 |
-| Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | ci20 (39784bb); `.ci/run` of 579ce75 |
+| Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 61 s together | ci21 (a8da6ac) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75; a scratch build with the lost reset of the context row queue's count fails reset_clk (mut-q20) | ci21 (a8da6ac); `.ci/run` of 579ce75 |
+| Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | ci21 (a8da6ac); `.ci/run` of 579ce75 |
 | Utilization | 50%, at most 55% in the layout script | 51.3% after detailed placement; 54% after the tree stages; 55.9% on the routed layout of the old tree (FAIL) | place-main19, cts-main19 (39784bb); route-round11d (b031f30) |
 | SLVT share | at most 25% of instances | 11.6% after global routing of the new tree; 10.15% on the routed layout | route-round12; route-round11d (b031f30) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.30%, 73 groups, 24.6 um after global routing; 2.20%, 74 groups, 23.4 um on the routed layout | route-round12; route-round11d (b031f30) |
