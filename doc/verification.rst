@@ -197,7 +197,14 @@ Runs
        letters and a Contact line and ending with ``Content-Length: 0``
        CR LF CR LF, so that the CR that ends the Content-Length field falls
        in the last beat of 579 segments. Ingress must not be held there
-       either. Then later messages behind a 200 OK with a
+       either. A fourth window of 700 three-beat segments on flows 768 to
+       783 in both directions follows, each a whole message of 23 to 28
+       bytes without a field. It holds a start line (``SIP/2.0 200 OK``,
+       ``SIP/2.0 180 x``, ``ACK sip:a SIP/2.0`` or ``BYE a SIP/2.0``), the
+       line ``l: N`` and a body of N = 0 to 3 letters, so every segment has
+       its Content-Length rewritten without a change of length, and ingress
+       may not be held in this window either. Then later messages behind a
+       200 OK with a
        Content-Length of 0,
        each ending at its own Content-Length: an INVITE with an empty body and
        a ``c=`` line behind it, one with a 5-byte body and a ``c=`` and an

@@ -810,6 +810,7 @@ def run_sip():
     short_length_rate(case, random.Random(313))
     media_end_rate(case, random.Random(317))
     empty_body_rate(case, random.Random(331))
+    three_beat_rate(case, random.Random(337))
     later_message_bodies(case)
     cut_body_lines(case)
 
@@ -1119,14 +1120,18 @@ def send_unchanged(case, connection, direction, index, headers, body, bindings):
     return message
 
 
-def sip_window(case, first_flow, count):
-    """Gives each message of a back-to-back window its index, connection and direction, 16 flows in turn."""
-    connections = [Connection(first_flow + index, SIP) for index in range(16)]
+def rate_window(case, first_flow, count, proto):
+    """Gives each segment of a back-to-back window its index, connection and direction, 16 flows in turn."""
+    connections = [Connection(first_flow + index, proto) for index in range(16)]
     case.drain()
     case.rate(True)
     for index in range(count):
         yield index, connections[index % 16], (index // 16 + index) % 2
     case.rate(False)
+
+
+def sip_window(case, first_flow, count):
+    yield from rate_window(case, first_flow, count, SIP)
     sip_counters(case)
 
 
@@ -1206,6 +1211,22 @@ def empty_body_rate(case, rng):
                                  [(VIA, via, 5060), (CONTACT, contact, 0)])
         last_beat_ends += (len(message) + 20) % 16 not in (1, 2, 3)
     assert last_beat_ends > 500
+
+
+def three_beat_rate(case, rng):
+    """Three-beat SIP segments back to back, each a whole message without fields, at line rate."""
+    # Every message rewrites its Content-Length, whose value has no leading zero and keeps its length.
+    starts = (b"SIP/2.0 200 OK", b"SIP/2.0 180 x", b"ACK sip:a SIP/2.0", b"BYE a SIP/2.0")
+    for index, connection, direction in sip_window(case, 768, 700):
+        start = rng.choice(starts)
+        length = rng.randint(0, min(3, 18 - len(start)))
+        message = sip_message(start, [], random_letters(rng, length, length), compact=True)
+        assert 23 <= len(message) <= 28
+        unsupported = case.engine.count["SIP_UNSUPPORTED"]
+        requests = len(case.engine.requests)
+        case.send(connection.segment(direction, message))
+        assert len(case.engine.egress[-1].data) == len(message) + 20
+        assert len(case.engine.requests) == requests and case.engine.count["SIP_UNSUPPORTED"] == unsupported
 
 
 def status_lines_at_body_ends(case):
