@@ -173,8 +173,15 @@ Runs
        or 48 bytes after a field whose numbers are out of range or of the wrong
        count (a PORT address octet or port byte of 256, PORT with five or with
        seven numbers, a 227 number of 300, an EPRT port of 65536), and three
-       PORT texts whose field sum is 0xffff, each in four segments in a row
-     - Field table; design review case of growth across a staging word
+       PORT texts whose field sum is 0xffff, each in four segments in a row.
+       A back-to-back window follows with 700 three-beat segments on flows
+       832 to 847 in both directions, each with a 20-byte payload that is a
+       ``PORT 10,1,2,x,5,6`` line in every other segment and ``NOOP``, a
+       space and 13 letters in the others. Field starts are therefore 80
+       bytes apart, the NAT answers in one cycle with the address and port
+       that it was asked, and ingress must not be held for a single cycle
+     - Field table and throughput rule; design review case of growth
+       across a staging word
    * - ``test=sip``
      - A back-to-back window first, once the 1,024 cycles after reset without
        binding requests have passed: 160 whole SIP messages on 16 flows in

@@ -781,7 +781,25 @@ def run_ftp():
                          port=1000 + copy)
             case.send(flow.segment(0, filler(11 + 3 * copy, rng) + port_line(address, port) + filler(10, rng)))
     case.regs()
+    three_beat_port_rate(case, random.Random(223))
+    case.regs()
     return case
+
+
+def three_beat_port_rate(case, rng):
+    """Three-beat FTP segments back to back, every other one a PORT line, at line rate."""
+    # Field starts are 80 stream bytes apart, and the NAT answers in one cycle with the address and port
+    # that it was asked, so no segment changes length.
+    for index, connection, direction in rate_window(case, 832, 700, FTP):
+        if index % 2:
+            payload = b"NOOP " + random_letters(rng, 13, 13) + b"\r\n"
+        else:
+            address = ip("10.1.2.%d" % rng.randint(10, 99))
+            case.nat.offer((connection.flow, direction, PORT, address, 0x506), address=address, port=0x506, latency=1)
+            payload = port_line(address, 0x506)
+        assert len(payload) == 20
+        case.send(connection.segment(direction, payload))
+        assert len(case.engine.egress[-1].data) == 40
 
 
 def short_field_lines(case):
