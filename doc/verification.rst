@@ -179,9 +179,16 @@ Runs
        ``PORT 10,1,2,x,5,6`` line in every other segment and ``NOOP``, a
        space and 13 letters in the others. Field starts are therefore 80
        bytes apart, the NAT answers in one cycle with the address and port
-       that it was asked, and ingress must not be held for a single cycle
-     - Field table and throughput rule; design review case of growth
-       across a staging word
+       that it was asked, and ingress must not be held for a single cycle.
+       The run ends with 64 SIP messages in direction 0 on flows 340 to 403,
+       each sent 0 to 6 idle cycles after the one before has left. Behind
+       the start line each has no field, a Via line, or a Via and a Contact
+       line (answered in 1 to 3 cycles), and then a ``Subject:`` line whose
+       length puts the CR of the closing ``Content-Length: 0`` at one of the
+       16 lanes of its beat. Every one of them must leave within the bound of
+       14 cycles, counted as under Figures, or the run fails
+     - Field table, throughput and latency rules; design review case of
+       growth across a staging word
    * - ``test=sip``
      - A back-to-back window first, once the 1,024 cycles after reset without
        binding requests have passed: 160 whole SIP messages on 16 flows in

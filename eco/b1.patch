@@ -64,9 +64,9 @@ diff -ru a/tb/eslate_alg_tb.sv b/tb/eslate_alg_tb.sv
    localparam int OP_WAIT_ANCHOR = 18;
 +  localparam int OP_APB_POST = 19;
 +  localparam int OP_STATUS_SAMPLE = 20;
+   localparam int OP_WAIT_EGRESS = 21;
  
    localparam int SEG_CUT = 1;
-   localparam int SEG_STRAY = 2;
 @@ -68,6 +70,7 @@
    localparam int JOB_SWEEP_CLK = 4;
    localparam int JOB_SWEEP_APB = 5;

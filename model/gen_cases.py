@@ -15,6 +15,8 @@ MAGIC = 0x414C4743
 OP_SEG, OP_WAIT, OP_DRAIN, OP_APB_WRITE, OP_APB_READ, OP_REGS, OP_CFG, OP_RESET = range(1, 9)
 OP_WAIT_RESET, OP_SWEEP, OP_WAIT_CLEAR, OP_MARK, OP_APB_RANDOM, OP_PRESET, OP_END, OP_RATE = range(9, 17)
 OP_ANCHOR, OP_WAIT_ANCHOR = 17, 18
+# 19 and 20 are revision B1's
+OP_WAIT_EGRESS = 21
 
 SEG_CUT, SEG_STRAY, SEG_LINE_RATE = 1, 2, 4
 EGRESS_EXACT, EGRESS_LATENCY, EGRESS_PINHOLE_BOUND, EGRESS_PARSE_FAIL = 1, 2, 4, 8
@@ -176,6 +178,11 @@ class Case:
         """Waits until the given number of cycles has passed since the last anchor."""
         self.stim += [(OP_WAIT_ANCHOR << 24) | cycles]
         self.cycles += cycles
+
+    def wait_egress(self, idle):
+        """Waits until the last segment sent has left, and then idle more cycles."""
+        self.stim += [(OP_WAIT_EGRESS << 24) | idle]
+        self.cycles += 40 + idle
 
     def apb_random(self, enable):
         self.stim += [(OP_APB_RANDOM << 24) | int(enable)]
@@ -782,6 +789,7 @@ def run_ftp():
             case.send(flow.segment(0, filler(11 + 3 * copy, rng) + port_line(address, port) + filler(10, rng)))
     case.regs()
     three_beat_port_rate(case, random.Random(223))
+    sip_length_ends(case, random.Random(227))
     case.regs()
     return case
 
@@ -800,6 +808,38 @@ def three_beat_port_rate(case, rng):
         assert len(payload) == 20
         case.send(connection.segment(direction, payload))
         assert len(case.engine.egress[-1].data) == 40
+
+
+def sip_length_ends(case, rng):
+    """SIP messages sent alone whose Content-Length CR falls at each lane, which must leave within the bound."""
+    # Behind the start line come no field, a Via, or a Via and a Contact, and then a Subject line whose
+    # length places the CR of the closing Content-Length: 0. From lane 13 on the blank line ends in the
+    # next beat. Each segment follows 0 to 6 idle cycles after the one before has left.
+    for index in range(64):
+        flow = Connection(340 + index, SIP)
+        lane = 15 - index // 4
+        group = index % 4
+        start = b"BYE sip:bob@example.com SIP/2.0" if (group + lane) % 2 else b"SIP/2.0 200 OK"
+        headers = []
+        if group >= 2:
+            via = "10.1.%d.9" % (index + 1)
+            case.nat.set((flow.flow, 0, VIA, ip(via), 5060), address=ip("10.8.%d.9" % (index + 1)), port=5062,
+                         latency=rng.randint(1, 3))
+            headers.append(b"Via: SIP/2.0/UDP %s:5060;branch=z9hG4bK%d" % (via.encode(), index))
+        if group == 3:
+            contact = "10.2.3.%d" % (index + 1)
+            case.nat.set((flow.flow, 0, CONTACT, ip(contact), 0), address=ip("10.9.3.%d" % (index + 1)),
+                         latency=rng.randint(1, 3))
+            headers.append(b"Contact: <sip:alice@%s>" % contact.encode())
+        before = len(sip_message(start, headers + [b"Subject: "], length=b"0")) - 4
+        letters = 4 + (lane - 24 - before) % 16
+        headers.append(b"Subject: " + random_letters(rng, letters, letters))
+        message = sip_message(start, headers, length=b"0")
+        assert (20 + len(message) - 4) % 16 == lane
+        case.wait_egress(index % 7)
+        case.send(flow.segment(0, message))
+        case.engine.egress[-1].flags = EGRESS_LATENCY
+        assert len(case.engine.egress[-1].data) == len(message) + 20
 
 
 def short_field_lines(case):

@@ -36,6 +36,7 @@ module eslate_alg_tb;
   localparam int OP_RATE = 16;
   localparam int OP_ANCHOR = 17;
   localparam int OP_WAIT_ANCHOR = 18;
+  localparam int OP_WAIT_EGRESS = 21;
 
   localparam int SEG_CUT = 1;
   localparam int SEG_STRAY = 2;
@@ -929,6 +930,14 @@ module eslate_alg_tb;
     end
   endtask
 
+  // The last beat may leave at this very edge before the egress checker has counted it, so its transfer
+  // ends the wait too, and the next beat can then be offered in the cycle after it.
+  task automatic wait_egress();
+    while (received_ordinal < sent_ordinal && !abort_ingress
+           && !(received_ordinal == sent_ordinal - 1 && out_valid && out_ready && out_eop))
+      @(posedge clk);
+  endtask
+
   initial begin : source
     int pc;
     int op;
@@ -1052,6 +1061,11 @@ module eslate_alg_tb;
           drive_idle();
           while (cycle < anchor_cycle + longint'(arg) && !abort_ingress)
             @(posedge clk);
+        end
+        OP_WAIT_EGRESS: begin
+          drive_idle();
+          wait_egress();
+          wait_cycles(arg);
         end
         OP_RATE: begin
           if (arg[0]) begin
