@@ -475,7 +475,9 @@ module alg_reser
   // prepass: edit texts in turn order, Content-Length and carried tail merged in
 
   (* keep *) logic   prepass_busy;
-  (* keep *) logic   prepass_ready_busy;
+  (* keep *) logic   prepass_open;
+  logic              prepass_last;
+  logic              prepass_done_now;
   logic              prepass_entry;
   logic [TURN_W-1:0] et_turn;
   logic [FCNT_W-1:0] prepass_count;
@@ -752,25 +754,32 @@ module alg_reser
 
   assign et_ready = et_ready_copy;
 
+  // A segment is taken while the prepass is idle, and also in the cycle that
+  // makes the last edit of the segment before, so the prepasses of back-to-back
+  // segments leave no idle cycle between them. That edit is known a cycle
+  // ahead (prepass_last), and only the edit room can stop it.
   assign prepass_finish = prepass_busy && !records_left && !prepass_cl_pending && !prepass_tail_pending;
-  assign fin_ready = !prepass_ready_busy && (segment_count != 2'd2);
+  assign prepass_done_now = prepass_finish || (prepass_last && edit_room);
+  assign fin_ready = prepass_open && (segment_count != 2'd2);
   assign segment_push = fin_valid && fin_ready;
 
   // ready to each converter for the next cycle
   logic              busy_next;
+  logic              unread_kept;
   logic              unread_next;
   logic              spare_next;
   logic [TURN_W-1:0] turn_next;
 
   always_comb begin
     busy_next = prepass_busy;
-    unread_next = records_unread;
+    unread_kept = records_unread;
     spare_next = spare_valid;
     turn_next = et_turn;
     if (et_take) begin
       turn_next = (et_turn == TURN_W'(NUM_CONV - 1)) ? '0 : et_turn + 1'b1;
-      unread_next = (prepass_taken + 1'b1) != prepass_count;
+      unread_kept = (prepass_taken + 1'b1) != prepass_count;
     end
+    unread_next = unread_kept;
     if (spare_valid && held_open) begin
       spare_next = 1'b0;
     end else if (et_take && !held_open) begin
@@ -780,37 +789,22 @@ module alg_reser
       busy_next = 1'b1;
       unread_next = fin.num_fields != '0;
       spare_next = 1'b0;
-    end else if (prepass_finish) begin
+    end else if (prepass_done_now) begin
       busy_next = 1'b0;
     end
   end
 
   // Each converter's ready is a flop of its own, in a block with keep, next to
-  // that converter. It also needs the converter's text offered in this cycle and
-  // no finish in the cycle before, so that the registered sums describe the text
-  // taken. A segment pushed without a finish just before had its offsets loaded
-  // a cycle early, from the same fin.
-  logic prepass_busy_last;
-  logic text_wait;
-
-  assign text_wait = prepass_busy_last && !prepass_busy;
-
+  // that converter. It also needs the converter's text offered in this cycle, so
+  // that the registered sums describe the text taken.
   for (genvar conv = 0; conv < NUM_CONV; conv++) begin : g_et_ready
     (* keep *) always_ff @(posedge clk) begin
       if (segment_reset) begin
         et_ready_copy[conv] <= 1'b0;
       end else begin
         et_ready_copy[conv] <= busy_next && unread_next && !spare_next && (turn_next == TURN_W'(conv)) &&
-                               et_valid[conv] && !text_wait;
+                               et_valid[conv];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (segment_reset) begin
-      prepass_busy_last <= 1'b0;
-    end else begin
-      prepass_busy_last <= prepass_busy;
     end
   end
 
@@ -842,6 +836,9 @@ module alg_reser
   logic       in_tail_next;
   logic       effective_next;
   logic       at_hdr_next;
+  logic       nothing_left_next;
+  logic       one_left_next;
+  logic       room_next;
 
   always_comb begin
     cl_pending_next = prepass_cl_pending;
@@ -878,6 +875,15 @@ module alg_reser
     in_tail_next = held_open ? held_new.in_tail : held.in_tail;
     effective_next = held_open ? held_new.effective : held.effective;
     at_hdr_next = held_open ? held_new.at_hdr : held.at_hdr;
+    // A single text, Content-Length or tail piece left that nothing else holds
+    // back. The Content-Length sums are not ready in the cycle after a push.
+    nothing_left_next = !records_left_next && !cl_pending_next && !tail_pending_next;
+    one_left_next = (held_valid_kept && !spare_next && !unread_next && !cl_pending_next && !tail_pending_next) ||
+                    (!records_left_next && cl_pending_next && !tail_pending_next && !segment_push) ||
+                    (!records_left_next && !cl_pending_next && tail_pending_next && (tail_phase_next != 2'd1));
+    // The room is counted without this cycle's pops, which come late from
+    // steering. It can only hold a push back by a cycle.
+    room_next = (edit_count != 2'(EDIT_DEPTH)) && !((edit_count == 2'(EDIT_DEPTH - 1)) && edit_push);
   end
 
   always_ff @(posedge clk) begin
@@ -903,19 +909,39 @@ module alg_reser
     end
   end
 
-  // The delta unit's ready takes a copy of the busy flag of its own, because
-  // the flag also steers the whole prepass.
-  (* keep *) always_ff @(posedge clk) begin
+  // The delta unit's ready is a register of its own, because the busy flag
+  // steers the whole prepass. A push never follows a push, so fin shows the
+  // same segment in the cycle before every push.
+  always_ff @(posedge clk) begin
     if (segment_reset) begin
-      prepass_ready_busy <= 1'b0;
+      prepass_last <= 1'b0;
     end else begin
-      prepass_ready_busy <= busy_next;
+      prepass_last <= !segment_push && busy_next && one_left_next;
     end
   end
 
+  (* keep *) always_ff @(posedge clk) begin
+    if (segment_reset) begin
+      prepass_open <= 1'b1;
+    end else begin
+      prepass_open <= !segment_push && (!busy_next || nothing_left_next || (one_left_next && room_next));
+    end
+  end
+
+  // An open prepass ends its segment in this cycle, if it has one.
   always_ff @(posedge clk) begin
     if (!segment_reset) begin
-      assert (prepass_ready_busy == prepass_busy);
+      assert (!prepass_last || prepass_busy);
+      if (prepass_open && prepass_busy) begin
+        assert (prepass_finish || (prepass_last && edit_room));
+      end
+      if (prepass_last && edit_room && held_valid) begin
+        assert (text_take && !spare_valid && !records_unread && !prepass_cl_pending && !prepass_tail_pending);
+      end
+      if (prepass_last && edit_room && !held_valid) begin
+        assert (!records_left && edit_push && ((cl_now && !prepass_tail_pending) ||
+                                               ((tail_whole || tail_second) && !prepass_cl_pending)));
+      end
     end
   end
 
@@ -924,7 +950,7 @@ module alg_reser
       prepass_busy <= 1'b0;
     end else if (segment_push) begin
       prepass_busy <= 1'b1;
-    end else if (prepass_finish) begin
+    end else if (prepass_done_now) begin
       prepass_busy <= 1'b0;
     end
   end
@@ -990,13 +1016,18 @@ module alg_reser
 
   assign prepass_wait = prepass_first && prepass_cl_pending;
 
-  // Segment values of the prepass follow fin while the prepass is idle, and hold
-  // from the push to the finish.
-  logic prepass_clk;
+  // Segment values of the prepass follow fin in every cycle that can take a
+  // segment, and hold from the push until its last edit.
+  logic              prepass_clk;
+  logic [TLEN_W-1:0] fin_tail_len;
+  logic [7:0]        fin_tail_end;
+
+  assign fin_tail_len = segment_new.tail_in ? fin.tail_in_len : '0;
+  assign fin_tail_end = 8'(fin.hdr_len) + 8'(fin_tail_len);
 
   alg_clock_gate u_prepass_gate (
     .clk    (clk),
-    .enable (!prepass_busy),
+    .enable (prepass_open),
     .scan_en(scan_en),
     .gclk   (prepass_clk)
   );
@@ -1011,9 +1042,9 @@ module alg_reser
     prepass_cl_new <= fin.cl_new_len;
     prepass_cl_code <= 20'(text_codes({{(TEXT_BYTES*8-40){1'b0}}, fin.cl_text}));
     prepass_hdr <= OFS_W'(fin.hdr_len);
-    tail_end <= OFS_W'(8'(fin.hdr_len) + 8'(segment_new.tail_in ? fin.tail_in_len : '0));
-    tail_round <= OFS_W'(8'(fin.hdr_len) + 8'(segment_new.tail_in ? fin.tail_in_len : '0) + 8'd15);
-    prepass_tail_len <= segment_new.tail_in ? fin.tail_in_len : '0;
+    tail_end <= OFS_W'(fin_tail_end);
+    tail_round <= OFS_W'(fin_tail_end + 8'd15);
+    prepass_tail_len <= fin_tail_len;
     prepass_tag <= segment_tag_next;
     fold_header <= fin.csum;
     fold_text <= fin_text_sum;
@@ -1021,17 +1052,24 @@ module alg_reser
     fold_ack <= fin.ack;
   end
 
+  // The text sums follow fin while no text is left unread, also after reset.
+  always_ff @(posedge clk) begin
+    if (segment_reset) begin
+      records_unread <= 1'b0;
+    end else begin
+      records_unread <= unread_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (segment_push) begin
       prepass_taken <= '0;
-      records_unread <= fin.num_fields != '0;
       prepass_shift <= '0;
       prepass_shift_source <= segment_new.tail_in ? -shift_t'(fin.tail_in_len) : '0;
     end else begin
       if (et_take) begin
         prepass_taken <= prepass_taken + 1'b1;
       end
-      records_unread <= unread_next;
       if (edit_room && tail_field && held_ends_in_tail) begin
         prepass_piece_len <= held_rest;
         prepass_piece_start <= held_rest_start;
@@ -1813,15 +1851,43 @@ module alg_reser
     end
   end
 
+  // The first text of a segment is taken in the cycle after its push, when the
+  // prepass values may still be those of the segment before. The texts are
+  // therefore summed with copies of the offsets of their own, which follow fin
+  // until the pushed segment has a text left to take and hold from then on.
+  // fin shows that segment in the cycle before its push too.
+  logic              sum_clk;
+  logic [5:0]        sum_hdr_len;
+  logic [7:0]        sum_tail_end_low;
+  logic [OFS_W-1:0]  sum_cl_offset;
+  logic [TLEN_W-1:0] sum_tail_len;
+  logic [OFS_W-1:0]  sum_hdr;
+  logic [OFS_W-1:0]  sum_tail_end;
+
+  alg_clock_gate u_sum_gate (
+    .clk    (clk),
+    .enable (!unread_kept),
+    .scan_en(scan_en),
+    .gclk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_hdr_len <= fin.hdr_len;
+    sum_tail_end_low <= fin_tail_end;
+    sum_cl_offset <= fin.cl_offset;
+    sum_tail_len <= fin_tail_len;
+  end
+
+  assign sum_hdr = OFS_W'(sum_hdr_len);
+  assign sum_tail_end = OFS_W'(sum_tail_end_low);
+
   // Each converter's text is summed with the segment's offsets straight from
   // its output register, and the sums are registered, so a take only picks
   // registered sums. A converter is ready only if its text was offered in the
   // cycle before, and with two or more converters a taken one loses the turn,
-  // so the text taken is the one that was summed. The offsets are settled then
-  // too, because no converter is ready in the cycle after a finish. The sums use
-  // prefix adders, because the mapper chained them into ripples. The tail ends
-  // within 127 bytes, so the tail compares of a field that starts in it need
-  // eight bits.
+  // so the text taken is the one that was summed. The sums use prefix adders,
+  // because the mapper chained them into ripples. The tail ends within 127
+  // bytes, so the tail compares of a field that starts in it need eight bits.
   text_sums_t conv_sums [NUM_CONV];
   text_sums_t conv_sums_now [NUM_CONV];
 
@@ -1861,8 +1927,8 @@ module alg_reser
       take_old = OFS_W'(et[conv].old_len);
       take_new = OFS_W'(et[conv].new_len);
       take_offset_low = OFS_W'(take_offset[7:0]);
-      take_tail_low = OFS_W'(tail_end[7:0]);
-      take_hdr_low = OFS_W'(prepass_hdr[7:0]);
+      take_tail_low = OFS_W'(sum_tail_end[7:0]);
+      take_hdr_low = OFS_W'(sum_hdr[7:0]);
       // field end less the tail end, and its negative
       cut_pair = carry_save(take_offset_low, take_old, ~take_tail_low);
       rest_pair = carry_save(take_tail_low, ~take_offset_low, ~take_old);
@@ -1871,13 +1937,13 @@ module alg_reser
       cut_change_first = carry_save(take_new, take_tail_low, ~take_offset_low);
       cut_change_pair = carry_save(cut_change_first[2*OFS_W-1:OFS_W], cut_change_first[OFS_W-1:0], ~take_old);
       stop_round_pair = carry_save(take_offset, take_new, OFS_W'(15));
-      hdr_round_pair = carry_save(prepass_hdr, take_new, OFS_W'(15));
-      source_end_pair = carry_save(take_offset, take_old, ~OFS_W'(prepass_tail_len));
+      hdr_round_pair = carry_save(sum_hdr, take_new, OFS_W'(15));
+      source_end_pair = carry_save(take_offset, take_old, ~OFS_W'(sum_tail_len));
     end
 
     alg_prefix_add #(.WIDTH(7)) u_lead_add (
       .a        (take_offset[6:0]),
-      .b        (~prepass_hdr[6:0]),
+      .b        (~sum_hdr[6:0]),
       .carry_in (1'b1),
       .sum      (take_lead),
       .carry_out()
@@ -1886,14 +1952,14 @@ module alg_reser
     /* verilator lint_off PINCONNECTEMPTY */
     alg_prefix_add #(.WIDTH(OFS_W)) u_in_tail_add (
       .a        (take_offset),
-      .b        (~tail_end),
+      .b        (~sum_tail_end),
       .carry_in (1'b1),
       .sum      (),
       .carry_out(take_offset_ge_tail)
     );
 
     alg_prefix_add #(.WIDTH(OFS_W)) u_after_cl_add (
-      .a        (prepass_cl_offset),
+      .a        (sum_cl_offset),
       .b        (~take_offset),
       .carry_in (1'b1),
       .sum      (),
@@ -1958,7 +2024,7 @@ module alg_reser
     );
 
     alg_prefix_add #(.WIDTH(OFS_W)) u_hdr_stop_add (
-      .a        (prepass_hdr),
+      .a        (sum_hdr),
       .b        (take_new),
       .carry_in (1'b0),
       .sum      (take_hdr_stop),
@@ -1985,7 +2051,7 @@ module alg_reser
       sums.lead = take_lead;
       sums.in_tail = !take_offset_ge_tail;
       sums.after_cl = !take_cl_ge_offset;
-      sums.at_hdr = take_offset == prepass_hdr;
+      sums.at_hdr = take_offset == sum_hdr;
       sums.cut = take_past_tail[8] ? 7'd0 : take_past_tail[6:0];
       sums.ends_in_tail = take_past_tail[8];
       sums.rest = take_rest;
@@ -2105,7 +2171,6 @@ module alg_reser
   end
 
   logic [NUM_CONV-1:0] et_offered;
-  logic                text_waited;
 
   always_ff @(posedge clk) begin
     if (!segment_reset) begin
@@ -2123,14 +2188,13 @@ module alg_reser
 
   always_ff @(posedge clk) begin
     et_offered <= et_valid;
-    text_waited <= text_wait;
   end
 
   always_ff @(posedge clk) begin
     if (!segment_reset) begin
       for (int conv = 0; conv < NUM_CONV; conv++) begin
         assert (et_ready_copy[conv] == (prepass_busy && records_unread && !spare_valid && (et_turn == TURN_W'(conv)) &&
-                                        et_offered[conv] && !text_waited));
+                                        et_offered[conv]));
       end
       for (int copy = 0; copy < 5; copy++) begin
         assert (turn_copy[TURN_W*copy +: TURN_W] == et_turn);
@@ -2285,6 +2349,9 @@ module alg_reser
     if (!steer_reset && start_single) begin
       assert (steer_segment.in_beats == OFS_W'(1));
     end
+    if (!steer_reset && segment_push && prepass_done_now) begin
+      assert (prepass_entry != segment_tail_slot);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -2309,7 +2376,7 @@ module alg_reser
       if (fast && fast_head) begin
         segment_head_done[segment_head] <= 1'b1;
       end
-      if (prepass_finish) begin
+      if (prepass_done_now) begin
         segment_prepass_done[prepass_entry] <= 1'b1;
       end
       if (steer_begin) begin
