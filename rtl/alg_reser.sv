@@ -765,21 +765,19 @@ module alg_reser
 
   // ready to each converter for the next cycle
   logic              busy_next;
-  logic              unread_kept;
   logic              unread_next;
   logic              spare_next;
   logic [TURN_W-1:0] turn_next;
 
   always_comb begin
     busy_next = prepass_busy;
-    unread_kept = records_unread;
+    unread_next = records_unread;
     spare_next = spare_valid;
     turn_next = et_turn;
     if (et_take) begin
       turn_next = (et_turn == TURN_W'(NUM_CONV - 1)) ? '0 : et_turn + 1'b1;
-      unread_kept = (prepass_taken + 1'b1) != prepass_count;
+      unread_next = (prepass_taken + 1'b1) != prepass_count;
     end
-    unread_next = unread_kept;
     if (spare_valid && held_open) begin
       spare_next = 1'b0;
     end else if (et_take && !held_open) begin
@@ -795,15 +793,24 @@ module alg_reser
   end
 
   // Each converter's ready is a flop of its own, in a block with keep, next to
-  // that converter. It also needs the converter's text offered in this cycle, so
-  // that the registered sums describe the text taken.
+  // that converter. It also needs the converter's text offered in this cycle and
+  // the sums of the text made with the segment's offsets (text_wait), so that
+  // the registered sums describe the text taken. The offsets of the sums follow
+  // fin only while no text is left to take, so they miss the cycle before a
+  // push that comes right behind the last text of the segment before, and its
+  // first text is taken a cycle later.
+  logic unread_last;
+  logic text_wait;
+
+  assign text_wait = segment_push && unread_last;
+
   for (genvar conv = 0; conv < NUM_CONV; conv++) begin : g_et_ready
     (* keep *) always_ff @(posedge clk) begin
       if (segment_reset) begin
         et_ready_copy[conv] <= 1'b0;
       end else begin
         et_ready_copy[conv] <= busy_next && unread_next && !spare_next && (turn_next == TURN_W'(conv)) &&
-                               et_valid[conv];
+                               et_valid[conv] && !text_wait;
       end
     end
   end
@@ -1056,8 +1063,10 @@ module alg_reser
   always_ff @(posedge clk) begin
     if (segment_reset) begin
       records_unread <= 1'b0;
+      unread_last <= 1'b0;
     end else begin
       records_unread <= unread_next;
+      unread_last <= records_unread;
     end
   end
 
@@ -1851,11 +1860,11 @@ module alg_reser
     end
   end
 
-  // The first text of a segment is taken in the cycle after its push, when the
-  // prepass values may still be those of the segment before. The texts are
-  // therefore summed with copies of the offsets of their own, which follow fin
-  // until the pushed segment has a text left to take and hold from then on.
-  // fin shows that segment in the cycle before its push too.
+  // The first text of a segment is taken as early as the cycle after its push,
+  // when the prepass values may still be those of the segment before. The
+  // texts are therefore summed with copies of the offsets of their own, which
+  // follow fin while no text is left to take and hold from then on. fin shows
+  // the pushed segment in the cycle before its push too.
   logic              sum_clk;
   logic [5:0]        sum_hdr_len;
   logic [7:0]        sum_tail_end_low;
@@ -1866,7 +1875,7 @@ module alg_reser
 
   alg_clock_gate u_sum_gate (
     .clk    (clk),
-    .enable (!unread_kept),
+    .enable (!records_unread),
     .scan_en(scan_en),
     .gclk   (sum_clk)
   );
@@ -2171,6 +2180,7 @@ module alg_reser
   end
 
   logic [NUM_CONV-1:0] et_offered;
+  logic                text_waited;
 
   always_ff @(posedge clk) begin
     if (!segment_reset) begin
@@ -2188,13 +2198,14 @@ module alg_reser
 
   always_ff @(posedge clk) begin
     et_offered <= et_valid;
+    text_waited <= text_wait;
   end
 
   always_ff @(posedge clk) begin
     if (!segment_reset) begin
       for (int conv = 0; conv < NUM_CONV; conv++) begin
         assert (et_ready_copy[conv] == (prepass_busy && records_unread && !spare_valid && (et_turn == TURN_W'(conv)) &&
-                                        et_offered[conv]));
+                                        et_offered[conv] && !text_waited));
       end
       for (int copy = 0; copy < 5; copy++) begin
         assert (turn_copy[TURN_W*copy +: TURN_W] == et_turn);
