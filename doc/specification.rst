@@ -515,9 +515,31 @@ earlier beat, takes two cycles more than it has triggers.
 A Content-Length field costs no ingress cycle, also when it ends in the
 segment's last beat. The segment closes with that beat while the value is
 still converting, and the dispatch completes the descriptor up to three cycles
-later (see Pipeline). Back-to-back segments of three beats that each rewrite a
-Content-Length are the exception, because the back end takes four cycles for
-each of them.
+later (see Pipeline).
+
+The re-serializer turns the edits of a finalized segment (the texts of its
+fields, its Content-Length and the pieces of a carried tail) into steering
+entries in a prepass, one a cycle, and takes the next segment in the cycle of
+the last edit. A segment with E edits holds the prepass for E + 1 cycles, and
+for at least 2. Its first text is taken in the cycle after its push, or a
+cycle later when the segment before took its last text in the cycle before
+the push, so back-to-back segments with texts take E + 2. The delta unit
+issues a finalize at most every other cycle.
+
+Segments with fields that follow each other closely miss the rate. A segment
+with a field is finalized 20 cycles after the dispatch queues its descriptor,
+because the field's summary reaches the delta unit 18 cycles after that when
+the NAT answers in one cycle. The dispatch holds 6 descriptors behind it and the delta unit holds the
+waiting one, so when six segments or more end in those 20 cycles the
+dispatch's queue fills and the scanner holds ingress. Back-to-back segments
+of three beats miss 16 bytes a cycle when every other one holds a PORT field
+(``in_ready`` low in 261 of 2,360 cycles, 14.2 bytes a cycle) and when every
+one does (297 of 2,396, 14.0), and four-beat segments with a PORT field
+between two-beat ones without a field miss it too (174 of 2,273, 14.8). The
+figures come from scratch windows of 700 segments on 16 flows on the RTL of
+commit bc2d4cb (f2-b, f2-e and f2-m). Back-to-back segments of three beats
+with a Content-Length and no field, and segments of four beats or more with
+one field each, keep the rate.
 
 Pipeline
 --------

@@ -1350,6 +1350,63 @@ One fault of the RTL fails its cases and stands in signoff/pending.
 Retransmissions after an edit are translated with one boundary a direction
 and no count of the bytes that went out (seqmap run).
 
+The segment rate of the back end was measured with scratch windows, not bench
+cases, on the RTL of commit bc2d4cb and on commit 0b8c6c8 before it. Each
+window sends 700 segments back to back on 16 flows in both directions, with
+``out_ready`` high and the NAT answering in one cycle with the address and
+port that it was asked. The table gives the cycles with ``in_ready`` low
+while the source offered a beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Beats
+     - 0b8c6c8
+     - bc2d4cb
+   * - f2-a: three-beat SIP messages, a start line, ``l: N`` and N body bytes
+     - 2,099
+     - 673
+     - 0
+   * - f2-d: four-beat SIP messages with a Via field and ``l: N``
+     - 2,799
+     - 1,366
+     - 0
+   * - f2-k: four-beat segments, each with a PORT field
+     - 2,799
+     - 677
+     - 0
+   * - f2-l: four-beat segments with a PORT field and three-beat ones without, in turn
+     - 2,449
+     - 0
+     - 0
+   * - f2-b: three-beat segments, every other one with a PORT field
+     - 2,099
+     - 344
+     - 261
+   * - f2-e: three-beat segments, each with a PORT field
+     - 2,099
+     - 1,373
+     - 297
+   * - f2-m: four-beat segments with a PORT field and two-beat ones without, in turn
+     - 2,099
+     - 343
+     - 174
+
+The last three miss the rate because the dispatch's queue fills behind each
+segment with a field (specification, Latency and throughput). A two-beat
+segment holds a field only with a carried tail, because a 20-byte header
+leaves 12 bytes and the shortest field line, a 229 reply, needs 13 with its
+CR LF.
+
+A scratch window (f2-t) of 480 three-beat FTP segments on 16 flows, each taking
+the tail of a PORT line cut after 9 bytes and ending inside the next one, held
+``in_ready`` low in 2,617 cycles on both commits, where the carry cost of the
+specification (Context and carry) allows 2,272 for its 480 trims and 448
+takes. A take there waits until the tail copy of the segment before has left
+the three stages behind steering before its read starts, and costs about one
+cycle more than the stated four.
+
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets
 both context entries in the RTL and changes nothing in the model. The model does

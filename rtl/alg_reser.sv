@@ -1059,7 +1059,7 @@ module alg_reser
     fold_ack <= fin.ack;
   end
 
-  // The text sums follow fin while no text is left unread, also after reset.
+  // texts left to take, cleared by reset for the offsets of the text sums
   always_ff @(posedge clk) begin
     if (segment_reset) begin
       records_unread <= 1'b0;
