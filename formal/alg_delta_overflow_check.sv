@@ -246,6 +246,7 @@ module alg_delta_overflow_check
     .sd_valid        (sd_valid),
     .sd_ready        (sd_ready),
     .sd              (sd),
+    .sd_cl_due       (1'b0),
     .em_valid        (em_valid),
     .em_ready        (em_ready),
     .em              (em),

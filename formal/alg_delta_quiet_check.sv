@@ -35,6 +35,7 @@ module alg_delta_quiet_check
     .sd_valid        (1'b0),
     .sd_ready        (sd_ready),
     .sd              (sd),
+    .sd_cl_due       (1'b0),
     .em_valid        ('0),
     .em_ready        (em_ready),
     .em              (em),

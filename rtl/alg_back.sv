@@ -10,6 +10,7 @@ module alg_back
   input  logic                sd_valid,
   output logic                sd_ready,
   input  seg_desc_t           sd,
+  input  logic                sd_cl_due,
   input  logic                os_end_valid,
   input  logic [15:0]         os_end_len,
 
@@ -82,6 +83,7 @@ module alg_back
     .sd_valid        (sd_valid),
     .sd_ready        (sd_ready),
     .sd              (sd),
+    .sd_cl_due       (sd_cl_due),
     .em_valid        (em_valid),
     .em_ready        (em_ready),
     .em              (em),

@@ -17,6 +17,7 @@ module alg_delta
   input  logic      sd_valid,
   output logic      sd_ready,
   input  seg_desc_t sd,
+  input  logic      sd_cl_due,
 
   input  logic [NUM_CONV-1:0] em_valid,
   output logic [NUM_CONV-1:0] em_ready,
@@ -759,8 +760,19 @@ module alg_delta
 
   // The descriptor register follows the input while nothing is held, so its gate
   // enable is a register. It keeps the descriptor a cycle past its issue, when its
-  // fields go to the queue.
-  logic held_clk;
+  // fields go to the queue. The Content-Length value and sums have a gate of
+  // their own, which also opens in the cycle after the unit takes a descriptor
+  // flagged with sd_cl_due, because sd carries that descriptor's value then.
+  // Such a segment issues a cycle later at the earliest, since a Content-Length
+  // segment waits for its split point.
+  logic        held_clk;
+  logic        held_cl_clk;
+  logic        held_cl_due;
+  seg_desc_t   held_raw;
+  logic        held_cl_valid;
+  logic [15:0] held_cl_value;
+  logic [15:0] held_cl_prefix;
+  logic [15:0] held_cl_sum;
 
   alg_clock_gate u_held_gate (
     .clk    (clk),
@@ -769,8 +781,44 @@ module alg_delta
     .gclk   (held_clk)
   );
 
+  alg_clock_gate u_held_cl_gate (
+    .clk    (clk),
+    .enable (!held_valid || held_cl_due),
+    .scan_en(scan_en),
+    .gclk   (held_cl_clk)
+  );
+
   always_ff @(posedge held_clk) begin
-    held_sd <= sd;
+    held_raw <= sd;
+  end
+
+  always_ff @(posedge held_cl_clk) begin
+    held_cl_valid <= sd.cl_valid;
+    held_cl_value <= sd.cl_value;
+    held_cl_prefix <= sd.cl_prefix;
+    held_cl_sum <= sd.cl_sum;
+  end
+
+  always_comb begin
+    held_sd = held_raw;
+    held_sd.cl_valid = held_cl_valid;
+    held_sd.cl_value = held_cl_value;
+    held_sd.cl_prefix = held_cl_prefix;
+    held_sd.cl_sum = held_cl_sum;
+  end
+
+  always_ff @(posedge clk) begin
+    if (summary_reset) begin
+      held_cl_due <= 1'b0;
+    end else begin
+      held_cl_due <= sd_valid && sd_ready && sd_cl_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!summary_reset) begin
+      assert (!(held_cl_due && issue));
+    end
   end
 
   logic [9:0] body_difference;

@@ -1,9 +1,11 @@
 // The dispatch hands record n to converter n mod NUM_CONV, and lets a
 // segment's descriptor go only once every record counted in it has been
-// handed on and its Content-Length value has arrived. Records wait in the
-// scanner's last stage, which stops the scanner while the buffer is full.
-// Records and descriptors both leave from registers, and their ones'
-// complement sums are folded on the way.
+// handed on. A Content-Length value that converts after its segment has
+// closed is written into the descriptor wherever it waits then, which can
+// be the delta unit's register. Records wait in the scanner's last stage,
+// which stops the scanner while the buffer is full. Records and descriptors
+// both leave from registers, and their ones' complement sums are folded on
+// the way.
 module alg_dispatch
   import alg_pkg::*;
 (
@@ -20,9 +22,10 @@ module alg_dispatch
   output logic                rec_take,
 
   // descriptors, with the count of records emitted up to their segment; the
-  // late fields of desc_in (tail_out, first_cancel, cl_valid) and desc_fc_mode
-  // belong to the previous cycle's push, and the other Content-Length fields
-  // with desc_cl_ok to the push whose desc_cl_delay ends in this cycle
+  // late fields of desc_in (tail_out, first_cancel and the Content-Length
+  // flag, offset and length) and desc_fc_mode belong to the previous cycle's
+  // push, and the Content-Length value and sums with desc_cl_ok to the push
+  // whose desc_cl_delay ends in this cycle
   input  logic                desc_push,
   input  seg_desc_t           desc_in,
   input  logic [27:0]         desc_st_raw,
@@ -43,7 +46,8 @@ module alg_dispatch
 
   output logic                sd_valid,
   input  logic                sd_ready,
-  output seg_desc_t           sd
+  output seg_desc_t           sd,
+  output logic                sd_cl_due
 );
 
   localparam int TURN_W = (NUM_CONV > 4) ? 3 : ((NUM_CONV > 2) ? 2 : 1);
@@ -311,9 +315,9 @@ module alg_dispatch
   // Descriptor queue with its oldest descriptor in an output register that
   // drives sd. A descriptor is pushed with the record counts from before its
   // last beat, and that beat's records are added in the next cycle. The late
-  // fields (tail_out, first_cancel, cl_valid) come from the scanner's
-  // registers in the cycle after the push, and the payload sums from the
-  // fold registers here.
+  // fields (tail_out, first_cancel and the Content-Length flag, offset and
+  // length) come from the scanner's registers in the cycle after the push,
+  // and the payload sums from the fold registers here.
   //
   // A descriptor that finds the output register free and nothing older goes
   // straight into it, and its late fields and counts are completed there in
@@ -324,12 +328,15 @@ module alg_dispatch
   //
   // A segment can close before its Content-Length value has converted, and
   // desc_cl_delay then gives the cycles until the scanner's conversion
-  // registers hold it. The descriptor takes the value where it waits in that
-  // cycle (holding register, queue entry or output register), and sd_valid
-  // stays low until it has. Each place keeps a one-hot count of the cycles
-  // left, shifted every cycle and handed on with the descriptor, so that the
-  // arrival is a flop. The delta unit reads these fields only from its own
-  // descriptor register, so the wait costs no logic on its side.
+  // registers hold it, two at most. The descriptor does not wait for the
+  // value. It takes it where it is in that cycle, and each place keeps a
+  // one-hot count of the cycles left, shifted every cycle and handed on with
+  // the descriptor, so that the arrival is a flop. A descriptor that goes
+  // straight into the output register and on at once is in the delta unit's
+  // register when its value arrives. sd_cl_due tells the delta unit so as it
+  // takes the descriptor, and sd carries the value in the next cycle. The
+  // delta unit issues a Content-Length segment no sooner than a cycle after
+  // it takes it, so the value is always there.
   localparam int DQ = 6;
   localparam int STORE = DQ - 1;
   localparam int DQ_W = 3;
@@ -415,6 +422,8 @@ module alg_dispatch
     out.desc.tail_out = late.tail_out;
     out.desc.first_cancel = late.first_cancel;
     out.desc.cl_valid = late.cl_valid;
+    out.desc.cl_offset = late.cl_offset;
+    out.desc.cl_len = late.cl_len;
     out.desc.psum_orig = late.psum_orig;
     out.desc.psum_spliced = late.psum_spliced;
     return out;
@@ -422,30 +431,35 @@ module alg_dispatch
 
   // Content-Length fields that can complete after the push, cl_valid aside
   typedef struct packed {
-    logic [OFS_W-1:0] offset;
-    logic [2:0]       len;
-    logic [15:0]      value;
-    logic [15:0]      prefix;
-    logic [15:0]      sum;
+    logic [15:0] value;
+    logic [15:0] prefix;
+    logic [15:0] sum;
   } cl_part_t;
 
   function automatic cl_part_t cl_of(input seg_desc_t desc);
-    return {desc.cl_offset, desc.cl_len, desc.cl_value, desc.cl_prefix, desc.cl_sum};
+    return {desc.cl_value, desc.cl_prefix, desc.cl_sum};
+  endfunction
+
+  function automatic seg_desc_t desc_with_cl(input seg_desc_t desc, input cl_part_t part, input logic valid);
+    seg_desc_t out;
+    out = desc;
+    out.cl_valid = valid;
+    {out.cl_value, out.cl_prefix, out.cl_sum} = part;
+    return out;
   endfunction
 
   function automatic queued_t with_cl(input queued_t entry, input cl_part_t part, input logic valid);
     queued_t out;
     out = entry;
-    out.desc.cl_valid = valid;
-    {out.desc.cl_offset, out.desc.cl_len, out.desc.cl_value, out.desc.cl_prefix, out.desc.cl_sum} = part;
+    out.desc = desc_with_cl(entry.desc, part, valid);
     return out;
   endfunction
 
   // cycles left as one-hot bits, bit 0 set in the cycle of the arrival
-  logic [2:0] push_due;
+  logic [1:0] push_due;
   cl_part_t   cl_arrived;
 
-  assign push_due = {desc_cl_delay == 2'd3, desc_cl_delay == 2'd2, desc_cl_delay == 2'd1};
+  assign push_due = {desc_cl_delay == 2'd2, desc_cl_delay == 2'd1};
   assign cl_arrived = cl_of(desc_in);
 
   queued_t push_entry;
@@ -456,7 +470,7 @@ module alg_dispatch
   // holding register
   logic        dh_valid;
   queued_t     dh_raw;
-  logic [2:0]  dh_due;
+  logic [1:0]  dh_due;
   queued_t     dh_late;
   queued_t     dh_entry;
   logic        dh_clk;
@@ -484,8 +498,8 @@ module alg_dispatch
   logic [DQ_W-1:0]  q_count;
   logic             q_any;
   logic             out_valid;
-  logic [2:0]       out_due;
-  logic             out_wait;
+  logic [1:0]       out_due;
+  logic             back_now;
   logic             valid_q;
   logic             late_q;
   logic             pop;
@@ -497,7 +511,7 @@ module alg_dispatch
   logic [DQ_W:0]    held;
   logic [DQ_W:0]    held_kept;
 
-  assign sd_valid = valid_q & ~(late_q & (desc_extra != 2'd0)) & ~out_wait;
+  assign sd_valid = valid_q & ~(late_q & (desc_extra != 2'd0));
   assign q_any = (q_count != '0);
   assign pop = sd_valid & sd_ready;
   assign out_free = ~out_valid | pop;
@@ -556,13 +570,11 @@ module alg_dispatch
 
   // queue entries
   // The Content-Length fields of an entry have registers of their own, which
-  // also load when the entry's value arrives. An entry's wait ends when it
-  // leaves, because the output register takes the wait over. A waiting entry
-  // was written two cycles ago at most, so the queue is far from full and no
-  // write meets it. The arrival flag then picks the fields, which keeps the
-  // write, and with it the back's ready, off their select.
+  // also load when the entry's value arrives, in the cycle after the write.
+  // A waiting entry was written in the cycle before, so the queue is far
+  // from full and no write meets it. The arrival flag then picks the fields,
+  // which keeps the write, and with it the back's ready, off their select.
   queued_t          q_entry [STORE];
-  logic [1:0]       q_due [STORE];
   logic [STORE-1:0] q_now;
 
   for (genvar k = 0; k < STORE; k++) begin : g_dq
@@ -572,11 +584,10 @@ module alg_dispatch
     queued_t    q;
     cl_part_t   q_cl;
     logic       q_cl_valid;
-    logic [1:0] due;
+    logic       due;
 
     assign write = q_push & wr_hot[k];
-    assign q_due[k] = due;
-    assign q_now[k] = due[0];
+    assign q_now[k] = due;
 
     alg_clock_gate u_gate (
       .clk    (clk),
@@ -587,7 +598,7 @@ module alg_dispatch
 
     alg_clock_gate u_cl_gate (
       .clk    (clk),
-      .enable (write | due[0]),
+      .enable (write | due),
       .scan_en(scan_en),
       .gclk   (cl_clk)
     );
@@ -597,21 +608,21 @@ module alg_dispatch
     end
 
     always_ff @(posedge cl_clk) begin
-      q_cl <= due[0] ? cl_arrived : cl_of(dh_entry.desc);
-      q_cl_valid <= due[0] ? (q_cl_valid & desc_cl_ok) : dh_entry.desc.cl_valid;
+      q_cl <= due ? cl_arrived : cl_of(dh_entry.desc);
+      q_cl_valid <= due ? (q_cl_valid & desc_cl_ok) : dh_entry.desc.cl_valid;
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        due <= 2'd0;
+        due <= 1'b0;
       end else begin
-        due <= ({2{write}} & dh_due[2:1]) | ({2{~(q_pop & rd_hot[0][k])}} & {1'b0, due[1]});
+        due <= write & dh_due[1];
       end
     end
 
     always_ff @(posedge clk) begin
       if (~reset) begin
-        assert (!(write & (due != 2'd0)));
+        assert (!(write & due));
       end
     end
 
@@ -633,18 +644,18 @@ module alg_dispatch
   end
 
   // wait of the descriptor that the output register takes
-  logic [1:0] q_oldest_due;
-  logic [2:0] next_due;
+  // A queue entry's value arrives while it is still in the queue, or in the
+  // cycle in which it moves on, when the output register takes it along.
+  logic       q_oldest_now;
+  logic [1:0] next_due;
+
+  assign q_oldest_now = |(rd_hot[0] & q_now);
 
   always_comb begin
-    q_oldest_due = 2'd0;
-    for (int k = 0; k < STORE; k++) begin
-      q_oldest_due = q_oldest_due | ({2{rd_hot[0][k]}} & q_due[k]);
-    end
     if (q_any) begin
-      next_due = {2'd0, q_oldest_due[1]};
+      next_due = 2'd0;
     end else if (dh_valid) begin
-      next_due = {1'b0, dh_due[2:1]};
+      next_due = {1'b0, dh_due[1]};
     end else begin
       next_due = push_due;
     end
@@ -727,6 +738,8 @@ module alg_dispatch
 
   always_ff @(posedge count_clk) begin
     out_late.tail_out <= late_next.tail_out;
+    out_late.cl_offset <= late_next.cl_offset;
+    out_late.cl_len <= late_next.cl_len;
     out_late.psum_orig <= late_next.psum_orig;
     out_late.psum_spliced <= late_next.psum_spliced;
   end
@@ -736,17 +749,17 @@ module alg_dispatch
   end
 
   // A queue entry whose value arrives as it moves in is completed here, and
-  // the holding register's entry on its way. A waiting descriptor keeps
-  // sd_valid low, so the register is never free while it waits, and the
-  // arrival flags pick the fields without out_free.
+  // the holding register's entry on its way. The register can be free in
+  // the cycle of its own arrival, when the descriptor leaves with the value
+  // on sd.
   always_ff @(posedge out_cl_clk) begin
-    out_cl <= (out_now | (q_any & q_oldest_due[0])) ? cl_arrived : cl_of(out_next.desc);
+    out_cl <= (~out_free | (q_any & q_oldest_now)) ? cl_arrived : cl_of(out_next.desc);
   end
 
   always_comb begin
     if (out_free) begin
       cl_valid_base = out_next.desc.cl_valid;
-      cl_valid_now = q_any & q_oldest_due[0];
+      cl_valid_now = q_any & q_oldest_now;
     end else begin
       cl_valid_base = late_q ? late_desc.cl_valid : out_cl_valid;
       cl_valid_now = out_now;
@@ -757,24 +770,29 @@ module alg_dispatch
     out_cl_valid <= cl_valid_base & (desc_cl_ok | ~cl_valid_now);
   end
 
-  // The wait flag is a register of its own, which keeps sd_valid as shallow
-  // as before.
+  // A descriptor that leaves a cycle before its value arrives hands the
+  // wait to the delta unit.
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_due <= 3'd0;
-      out_wait <= 1'b0;
-    end else if (out_free) begin
-      out_due <= {3{out_load}} & next_due;
-      out_wait <= out_load & (next_due != 3'd0);
+      out_due <= 2'd0;
+      back_now <= 1'b0;
     end else begin
-      out_due <= {1'b0, out_due[2:1]};
-      out_wait <= out_due[2:1] != 2'd0;
+      if (out_free) begin
+        out_due <= {2{out_load}} & next_due;
+      end else begin
+        out_due <= {1'b0, out_due[1]};
+      end
+      back_now <= pop & out_due[1];
     end
   end
+
+  assign sd_cl_due = out_due[1];
 
   always_comb begin
     out_entry = with_cl('{desc: out_desc, records: out_records}, out_cl, out_cl_valid);
     out_entry.desc.tail_out = out_late.tail_out;
+    out_entry.desc.cl_offset = out_late.cl_offset;
+    out_entry.desc.cl_len = out_late.cl_len;
     out_entry.desc.psum_orig = out_late.psum_orig;
     out_entry.desc.psum_spliced = out_late.psum_spliced;
     out_entry.desc.num_fields = out_num_fields;
@@ -811,8 +829,11 @@ module alg_dispatch
   // registers. A count that the last beat changes holds sd_valid low then.
   // The select into sd has two copies of the late flag of its own, one for
   // the flags and first_cancel, which the delta unit decodes at once, and one
-  // for the sums. Each copy has a block of its own with the keep attribute,
-  // because synthesis merges equal flops.
+  // for the sums and the Content-Length offset and length. Each copy has a
+  // block of its own with the keep attribute, because synthesis merges equal
+  // flops. A Content-Length value that arrives for the output register, or
+  // for the descriptor that the delta unit took in the cycle before, is
+  // shown on sd with its digit check.
   logic [1:0] late_sd;
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_late_sd
@@ -835,15 +856,20 @@ module alg_dispatch
     if (late_sd[1]) begin
       sd.psum_orig = late_desc.psum_orig;
       sd.psum_spliced = late_desc.psum_spliced;
+      sd.cl_offset = late_desc.cl_offset;
+      sd.cl_len = late_desc.cl_len;
+    end
+    if (out_now | back_now) begin
+      sd = desc_with_cl(sd, cl_arrived, (sd.cl_valid | back_now) & desc_cl_ok);
     end
   end
 
-  // A value arrives three cycles after the beat that ended its field, and no
+  // A value arrives two cycles after the beat that ended its field, and no
   // two segments share that beat, so at most one waiting descriptor takes
   // its value in a cycle.
-  logic [STORE+1:0] arrivals;
+  logic [STORE+2:0] arrivals;
 
-  assign arrivals = {dh_valid & dh_due[0], q_now, out_now};
+  assign arrivals = {dh_valid & dh_due[0], q_now, out_now, back_now};
 
   always_ff @(posedge clk) begin
     if (~reset) begin
@@ -854,8 +880,7 @@ module alg_dispatch
       assert (rec_full_stall == rec_full);
       assert (valid_next == ((out_load | (out_valid & ~pop)) & (behind_next < 8'd128)));
       assert ((arrivals & (arrivals - 1'b1)) == '0);
-      assert (!(out_wait & ~out_valid));
-      assert (out_wait == (out_due != 3'd0));
+      assert (!((out_due != 2'd0) & ~out_valid));
     end
   end
 

@@ -40,6 +40,7 @@ module alg_front
   output logic                sd_valid,
   input  logic                sd_ready,
   output seg_desc_t           sd,
+  output logic                sd_cl_due,
   output logic                os_end_valid,
   output logic [15:0]         os_end_len,
 
@@ -307,7 +308,8 @@ module alg_front
     .fr_rec      (fr_rec),
     .sd_valid    (sd_valid),
     .sd_ready    (sd_ready),
-    .sd          (sd)
+    .sd          (sd),
+    .sd_cl_due   (sd_cl_due)
   );
 
   // events

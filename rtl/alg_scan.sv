@@ -2083,7 +2083,6 @@ module alg_scan
 
   logic        cl_seen;
   logic        cl_stage1;
-  logic        cl_stage2;
   logic        cl_written;
   logic [12:0] cl_offset;
   logic [2:0]  cl_len;
@@ -2142,13 +2141,15 @@ module alg_scan
   // A Content-Length value has 1 to 5 digits, which are text bytes 0 to 4,
   // and the pick is a case on the length over that slice. A longer field is
   // still taken (x_cl), and its long flag puts the body end past the segment.
-  logic        cl_long [2];
-  logic        cl_long_q;
+  logic cl_long [2];
+  logic cl_long_now;
 
   always_ff @(posedge cl_clk) begin
     cl_long[0] <= ~x_flags[0][0];
     cl_long[1] <= ~x_flags[1][0];
   end
+
+  assign cl_long_now = cl_pick_q ? cl_long[1] : cl_long[0];
 
   logic [19:0] cl_slice;
   logic [4:0]  cl_is_digit;
@@ -2156,8 +2157,6 @@ module alg_scan
   logic [4:0]  cl_char_ok;
   logic [3:0]  cl_digit [5];
   logic        cl_all_digits;
-  logic        cl_digits_ok;
-  logic [3:0]  cl_digit_q [5];
 
   assign cl_slice = cl_picked.eng ? eng_text[1][19:0] : eng_text[0][19:0];
 
@@ -2209,23 +2208,19 @@ module alg_scan
   always_ff @(posedge clk) begin
     if (reset) begin
       cl_stage1 <= 1'b0;
-      cl_stage2 <= 1'b0;
       cl_written <= 1'b0;
     end else begin
       cl_stage1 <= cl_fire;
-      cl_stage2 <= cl_stage1;
-      cl_written <= cl_stage2;
+      cl_written <= cl_stage1;
     end
   end
 
-  // The digits and the field's sums are picked in the first stage, when the
-  // text is complete, and the value and the folds are formed in the second.
-  // The second stage's registers keep the result until the next field
-  // converts. That field fires after the segment has closed, so the result
-  // is still there three cycles after the close, the latest that the
-  // dispatch reads it.
+  // value, digit check and folded sums
+  // The conversion takes one stage behind the fire, when the text is
+  // complete. Its registers keep the result until the next field converts.
+  // That field fires after the segment has closed, so the result is still
+  // there two cycles after the close, the latest that the dispatch reads it.
   logic cl1_clk;
-  logic cl2_clk;
 
   alg_clock_gate u_cl1_gate (
     .clk    (clk),
@@ -2234,51 +2229,32 @@ module alg_scan
     .gclk   (cl1_clk)
   );
 
-  alg_clock_gate u_cl2_gate (
-    .clk    (clk),
-    .enable (cl_stage2),
-    .scan_en(scan_en),
-    .gclk   (cl2_clk)
-  );
-
-  logic [27:0] cl_begin_q;
-  logic [25:0] cl_fsum_q;
-  logic [12:0] cl_start_q;
-  logic [2:0]  cl_len_q;
-
-  always_ff @(posedge cl1_clk) begin
-    cl_begin_q <= cl_picked.begin_v;
-    cl_fsum_q <= cl_picked.fsum;
-    cl_start_q <= cl_picked.start;
-    cl_len_q <= cl_picked.len;
-    cl_digit_q <= cl_digit;
-    cl_digits_ok <= cl_all_digits;
-    cl_long_q <= cl_pick_q ? cl_long[1] : cl_long[0];
-  end
-
-  logic [16:0] cl_high;
-  logic [16:0] cl_low;
-  logic [17:0] cl_total;
-
-  assign cl_high = 17'(cl_digit_q[0]) * 17'd10000 + 17'(cl_digit_q[1]) * 17'd1000;
-  assign cl_low = 17'(cl_digit_q[2]) * 17'd100 + 17'(cl_digit_q[3]) * 17'd10 + 17'(cl_digit_q[4]);
-  assign cl_total = {1'b0, cl_high} + {1'b0, cl_low};
-
   // A value of 4,096 or more ends every body past the segment, so it is held
   // at 4,095, which keeps body_start + cl_value from wrapping (body_start is
-  // 2 to 4,096). The test reads the digits beside the sum, not its top bits.
-  logic cl_over;
+  // 2 to 4,096). The test reads the digits beside the sum, and only the low
+  // twelve bits of the sum are kept, so the ten-thousands digit, which is
+  // zero below the limit, is left out of it.
+  logic [11:0] cl_total;
+  logic        cl_over;
+  logic [16:0] cl_fsum_sum;
 
-  assign cl_over = cl_long_q | (cl_digit_q[0] != 4'd0) | (cl_digit_q[1] > 4'd4)
-                 | ((cl_digit_q[1] == 4'd4) & ((cl_digit_q[2] != 4'd0) | ((cl_digit_q[3] == 4'd9) & (cl_digit_q[4] >= 4'd6))));
+  assign cl_total = 12'(cl_digit[1]) * 12'd1000 + 12'(cl_digit[2]) * 12'd100 + 12'(cl_digit[3]) * 12'd10
+                  + 12'(cl_digit[4]);
+  assign cl_over = cl_long_now | (cl_digit[0] != 4'd0) | (cl_digit[1] > 4'd4)
+                 | ((cl_digit[1] == 4'd4) & ((cl_digit[2] != 4'd0) | ((cl_digit[3] == 4'd9) & (cl_digit[4] >= 4'd6))));
 
-  always_ff @(posedge cl2_clk) begin
-    cl_prefix <= fold(cl_begin_q);
-    cl_sum <= fold(({15'd0, cl_fsum_q[25:13]} << 8) + {15'd0, cl_fsum_q[12:0]});
-    cl_value <= cl_over ? 16'd4095 : {4'd0, cl_total[11:0]};
-    cl_offset <= cl_start_q;
-    cl_len <= cl_len_q;
-    cl_ok <= cl_long_q | cl_digits_ok;
+  // The field sum's high part weighs 256, which in ones' complement is its
+  // low byte moved up plus its top bits moved down.
+  assign cl_fsum_sum = {1'b0, cl_picked.fsum[20:13], 8'd0} + {12'd0, cl_picked.fsum[25:21]}
+                     + {4'd0, cl_picked.fsum[12:0]};
+
+  always_ff @(posedge cl1_clk) begin
+    cl_prefix <= fold(cl_picked.begin_v);
+    cl_sum <= fold({11'd0, cl_fsum_sum});
+    cl_value <= cl_over ? 16'd4095 : {4'd0, cl_total};
+    cl_offset <= cl_picked.start;
+    cl_len <= cl_picked.len;
+    cl_ok <= cl_long_now | cl_all_digits;
   end
 
   // ---------------------------------------------------------------- SIP body
@@ -2535,12 +2511,14 @@ module alg_scan
   // of its own. Either way its output register sees flops and nothing of
   // stage D.
   //
-  // The Content-Length fields come from the second conversion stage. A
-  // segment that closes before that stage holds its value pushes with
-  // desc_cl_delay, the cycles until it does, and the dispatch then takes the
-  // fields from desc_out and ANDs desc_cl_ok into cl_valid. The delay starts
-  // from the lanes' flag c_end_cl, because cl_fire is too deep for the
-  // dispatch's registers. A Content-Length end that does not fire waits too,
+  // The Content-Length offset and length are late fields too, taken from
+  // the candidate registers when the field fired with the last beat. The
+  // value and its sums come from the conversion registers. A segment that
+  // closes before they hold its value pushes with desc_cl_delay, the cycles
+  // until they do, and in that cycle the dispatch takes the value from
+  // desc_out and ANDs desc_cl_ok into cl_valid. The delay starts from the
+  // lanes' flag c_end_cl, because cl_fire is too deep for the dispatch's
+  // registers. A Content-Length end that does not fire counts a delay too,
   // and desc_cl_ok, which needs a result written in the cycle before, then
   // clears its cl_valid.
   logic [4:0] fc_now;
@@ -2559,10 +2537,8 @@ module alg_scan
   // a conversion in flight is the segment's own once it has fired
   always_comb begin
     if (c_end_cl & ~cl_mine) begin
-      cl_delay = 2'd3;
-    end else if (cl_mine & cl_stage1) begin
       cl_delay = 2'd2;
-    end else if (cl_mine & cl_stage2) begin
+    end else if (cl_mine & cl_stage1) begin
       cl_delay = 2'd1;
     end else begin
       cl_delay = 2'd0;
@@ -2636,8 +2612,8 @@ module alg_scan
     desc_out.num_fields = seg_base;
     desc_out.first_cancel = late_first_cancel;
     desc_out.cl_valid = late_cl_valid;
-    desc_out.cl_offset = cl_offset;
-    desc_out.cl_len = cl_len;
+    desc_out.cl_offset = cl_stage1 ? cl_picked.start : cl_offset;
+    desc_out.cl_len = cl_stage1 ? cl_picked.len : cl_len;
     desc_out.cl_value = cl_value;
     desc_out.body_start = (c_blank & ~body_started) ? blank_start : body_start;
     desc_out.cl_prefix = cl_prefix;

@@ -201,6 +201,7 @@ module eslate_alg
   logic                sd_valid;
   logic                sd_ready;
   seg_desc_t           sd;
+  logic                sd_cl_due;
   logic                os_end_valid;
   logic [15:0]         os_end_len;
 
@@ -238,6 +239,7 @@ module eslate_alg
     .sd_valid        (sd_valid),
     .sd_ready        (sd_ready),
     .sd              (sd),
+    .sd_cl_due       (sd_cl_due),
     .os_end_valid    (os_end_valid),
     .os_end_len      (os_end_len),
     .events          (ev_front)
@@ -290,6 +292,7 @@ module eslate_alg
     .sd_valid        (sd_valid),
     .sd_ready        (sd_ready),
     .sd              (sd),
+    .sd_cl_due       (sd_cl_due),
     .os_end_valid    (os_end_valid),
     .os_end_len      (os_end_len),
     .em_valid        (em_valid),
