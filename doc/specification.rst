@@ -480,24 +480,39 @@ Latency is counted to the cycle in which the first beat of a segment is valid at
 egress, from the latest of three cycles: the one in which its last beat is
 accepted, the one after the previous segment's last beat leaves, and the one
 after the last binding response of its fields arrives. It is counted with egress
-ready. The bound is 14 cycles, and the pipeline spends 13 of them.
+ready. The bound is 14 cycles. The pipeline spends 13 of them, and 14 on a
+segment whose Content-Length is rewritten, because the delta unit issues such a
+segment no sooner than a cycle after it takes the descriptor, once it has
+marked the records that lie before the Content-Length digits. This holds
+wherever the Content-Length field ends, also in the segment's last beat. A
+segment whose first message is whole and whose last beat ends the
+Content-Length field of a later message takes 14 cycles too, because its
+descriptor is marked for a value before the scanner knows that the field is
+not taken.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
+     - With a rewritten Content-Length
    * - Ingress skid buffer
+     - 1
      - 1
    * - Flow unit
      - 1
+     - 1
    * - Scanner on the last beat
+     - 3
      - 3
    * - Descriptor register and finalize (flow read at the head of the queue, seq and ack, Content-Length, checksum fold)
      - 6
+     - 7
    * - Header patch on the preloaded first word
      - 1
+     - 1
    * - Egress skid buffer
+     - 1
      - 1
 
 Throughput is 16 bytes per cycle, counted at ingress for bindings that keep the
@@ -514,10 +529,10 @@ earlier beat, takes two cycles more than it has triggers.
 
 A Content-Length field costs no ingress cycle, also when it ends in the
 segment's last beat. The segment closes with that beat while the value is
-still converting, and the dispatch completes the descriptor up to three cycles
-later (see Pipeline). Back-to-back segments of three beats that each rewrite a
-Content-Length are the exception, because the back end takes four cycles for
-each of them.
+still converting, and the value reaches the descriptor at most two cycles
+later, wherever the descriptor is then (see Pipeline). Back-to-back segments
+of three beats that each rewrite a Content-Length are the exception, because
+the back end takes four cycles for each of them.
 
 Pipeline
 --------
@@ -579,18 +594,52 @@ dispatch has an output register for each converter, and an output register for
 the segment descriptors that a holding register and a queue of 6 feed. The
 delta unit takes the descriptor from flops, except in the cycle after a
 descriptor goes straight into the output register, when its ``tail_out``,
-``first_cancel``, ``cl_valid`` and payload sums pass one select from the
-registers that complete them. The scanner registers those late fields, so the
-dispatch completes them a cycle after the push. The Content-Length offset,
-length, value and sums come from the scanner's two conversion stages, which
-finish three cycles after the beat in which the field ends. A segment that
-closes before then is pushed with the number of cycles left, and the dispatch
-writes these fields, and the digit check into ``cl_valid``, wherever the
-descriptor waits in that cycle. Until then the descriptor does not go to the
-delta unit, which reads them at its finalize. Each converter sends its
-summaries and its texts from output registers of its own. All offsets
-in the records count in the spliced segment: header, then any carried tail, then
-this segment's staged payload.
+``first_cancel``, ``cl_valid``, Content-Length offset and length and its
+payload sums pass one select from the registers that complete them. The
+scanner registers those late fields, so the dispatch completes them a cycle
+after the push. Each converter sends its summaries and its texts from output
+registers of its own. All offsets in the records count in the spliced
+segment: header, then any carried tail, then this segment's staged payload.
+
+The Content-Length value and its sums come from the scanner's conversion
+stage, whose registers hold them two cycles after the beat in which the field
+ends. A segment that closes before then is pushed with the number of cycles
+left, and its descriptor goes on without waiting. The value and sums, with
+the digit check ANDed into ``cl_valid``, are written wherever the descriptor
+is when they arrive: the dispatch's holding register, a queue entry, its
+output register, or the delta unit's descriptor register, which a flag
+beside the descriptor (``sd_cl_due``) tells to take them in the next cycle.
+The delta unit marks the records before the Content-Length from the offset,
+which comes with the descriptor, and first reads the value when it issues
+the segment, a cycle after it takes the descriptor at the earliest, so the
+value is always there in time. For a segment whose Content-Length field
+ends in its last beat, with the pipeline empty, the cycles counted from the
+one in which the last beat is accepted are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Content-Length
+     - Descriptor
+   * - 5
+     - field end in stage D of the scanner
+     - pushed with two cycles left
+   * - 6
+     - conversion stage, offset and length from the candidate registers
+     - in the dispatch's output register, taken by the delta unit
+   * - 7
+     - value and sums in the conversion registers
+     - in the delta unit's descriptor register, which takes them
+   * - 8
+     -
+     - issued, with the value into finalize stage 0
+   * - 9 to 13
+     -
+     - finalize stages 0 to 4
+   * - 14
+     -
+     - first beat valid at egress
 
 Memories
 --------

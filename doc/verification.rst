@@ -1395,11 +1395,50 @@ ingress while the value converted up to commit 39784bb. The sip run's third
 window holds 700 such messages, and on the RTL of commit 5dd6004 it is held
 for 1,977 cycles in 10,042 beats (run tb-cl-a0, and the same on B1 in run
 tb-cl-b1), three cycles behind each segment whose Content-Length field ends
-in its last beat and two behind each of the others. The RTL of commit a8da6ac
-holds it for none (run bench21). The window check of the sip run
+in its last beat and two behind each of the others. The present RTL holds it
+for none (run bench-f3, and b1bench-f3 on B1). The window check of the sip run
 counts held cycles only while the source keeps ``in_valid`` high from one
 segment to the next, as it does in every window today, so a hold during a
 source gap would go unseen.
+
+The Content-Length value reaches its descriptor two cycles after the segment
+closes at the latest, also when the descriptor is already in the delta unit's
+register, and the delta unit first reads it a cycle after it takes the
+descriptor (specification, Pipeline). A segment with a rewritten
+Content-Length therefore leaves 14 cycles after its last beat, wherever the
+field ends. A scratch stimulus outside the repository (run cl-lanes-f3) sent
+1,008 SIP segments, each alone after the one before had left, with 0 to 6
+idle cycles before it and the NAT answering in 1 to 3 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segments
+     - Count
+     - Latency (cycles)
+   * - ``Content-Length: 0`` last, with no field, a Via field, or a Via and a
+       Contact field, the CR behind the value at each lane 0 to 15
+     - 64
+     - 14
+   * - The same with bodies of 0 to 30 bytes and the compact form ``l:``
+     - 768
+     - 14
+   * - Values that do not convert (``1a``, six or more digits, a space before
+       the CR, none), a second Content-Length, or a Content-Length of a
+       second message, each ending at every lane near the segment's end
+     - 176
+     - 13 or 14
+
+The three groups pass through the delta unit's late take of the value
+(``held_cl_due``) 18, 108 and 30 times, and in the third the digit check
+clears ``cl_valid`` 39 times as the value arrives in the dispatch's output
+register or the delta unit's register. No bench run does either, because its
+SIP segments that close with their Content-Length are sent back to back, and
+their descriptors wait in the dispatch while the value arrives. Scratch
+builds without the late take, or without the value on ``sd`` in that cycle,
+fail the first group on the checksum, and one that issues a Content-Length
+segment without waiting for its split point fails the delta unit's assertion
+that no segment issues while its value is due.
 
 The sip run reaches the two parts of the later blank line and value choice
 that stage C takes from start lines behind a body end (``late_first``) and
