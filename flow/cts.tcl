@@ -33,6 +33,14 @@ if {$::env(CTS_GATE_GAP) > 0} {
   write_lines $report [list [split_clock_gates $::env(CTS_GATE_GAP)]]
   global_connect
   detailed_placement
+
+  # A copy shares its gate's enable net, which then runs more than 50 um to
+  # the copy. Unbuffered, that wire took a converter's skid flop from 127 to
+  # 305 ps (cts-main22), so the enable nets are repaired before the tree.
+  estimate_parasitics -placement
+  repair_design
+  global_connect
+  detailed_placement
 }
 
 # tree
