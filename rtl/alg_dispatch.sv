@@ -324,7 +324,8 @@ module alg_dispatch
   // the next cycle. In that cycle sd shows the late fields straight from
   // their registers, and sd_valid is held low while the last beat's
   // records are outstanding. Any other descriptor waits a cycle in a holding
-  // register and then moves into the output register or the queue.
+  // register and then moves into the output register or the queue, or stays
+  // while the queue is full.
   //
   // A segment can close before its Content-Length value has converted, and
   // desc_cl_delay then gives the cycles until the scanner's conversion
@@ -337,8 +338,8 @@ module alg_dispatch
   // takes the descriptor, and sd carries the value in the next cycle. The
   // delta unit issues a Content-Length segment no sooner than a cycle after
   // it takes it, so the value is always there.
-  localparam int DQ = 6;
-  localparam int STORE = DQ - 1;
+  localparam int DQ = 7;
+  localparam int STORE = DQ - 2;
   localparam int DQ_W = 3;
   localparam int PICK_COPIES = 4;
 
@@ -468,12 +469,65 @@ module alg_dispatch
   assign push_entry.records = desc_records;
 
   // holding register
+  // A descriptor leaves the holding register in the cycle after its push
+  // unless the queue is full and the output register stays. It then keeps
+  // its late fields, counts and Content-Length fields in registers of their
+  // own, since the wires that complete it belong to the last push alone. The
+  // full flag counts it with the queue, so no push meets a kept descriptor.
+  typedef struct packed {
+    logic        tail_out;
+    logic [4:0]  first_cancel;
+    logic [4:0]  num_fields;
+    logic [7:0]  records;
+    logic [OFS_W-1:0] cl_offset;
+    logic [2:0]  cl_len;
+    logic [15:0] psum_orig;
+    logic [15:0] psum_spliced;
+    logic        cl_valid;
+    cl_part_t    cl;
+  } completed_t;
+
+  function automatic completed_t completed_of(input queued_t entry);
+    completed_t out;
+    out.tail_out = entry.desc.tail_out;
+    out.first_cancel = entry.desc.first_cancel;
+    out.num_fields = entry.desc.num_fields;
+    out.records = entry.records;
+    out.cl_offset = entry.desc.cl_offset;
+    out.cl_len = entry.desc.cl_len;
+    out.psum_orig = entry.desc.psum_orig;
+    out.psum_spliced = entry.desc.psum_spliced;
+    out.cl_valid = entry.desc.cl_valid;
+    out.cl = cl_of(entry.desc);
+    return out;
+  endfunction
+
+  function automatic queued_t with_completed(input queued_t entry, input completed_t fields);
+    queued_t out;
+    out = entry;
+    out.desc.tail_out = fields.tail_out;
+    out.desc.first_cancel = fields.first_cancel;
+    out.desc.num_fields = fields.num_fields;
+    out.records = fields.records;
+    out.desc.cl_offset = fields.cl_offset;
+    out.desc.cl_len = fields.cl_len;
+    out.desc.psum_orig = fields.psum_orig;
+    out.desc.psum_spliced = fields.psum_spliced;
+    out.desc = desc_with_cl(out.desc, fields.cl, fields.cl_valid);
+    return out;
+  endfunction
+
   logic        dh_valid;
+  logic        dh_first;
+  logic        dh_stay;
   queued_t     dh_raw;
+  completed_t  dh_kept;
   logic [1:0]  dh_due;
   queued_t     dh_late;
+  queued_t     dh_base;
   queued_t     dh_entry;
   logic        dh_clk;
+  logic        dh_kept_clk;
 
   alg_clock_gate u_dh_gate (
     .clk    (clk),
@@ -482,13 +536,34 @@ module alg_dispatch
     .gclk   (dh_clk)
   );
 
+  alg_clock_gate u_dh_kept_gate (
+    .clk    (clk),
+    .enable (dh_stay),
+    .scan_en(scan_en),
+    .gclk   (dh_kept_clk)
+  );
+
   always_ff @(posedge dh_clk) begin
     dh_raw <= push_entry;
-    dh_due <= push_due;
+  end
+
+  always_ff @(posedge dh_kept_clk) begin
+    dh_kept <= completed_of(dh_entry);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dh_first <= 1'b0;
+      dh_due <= 2'd0;
+    end else begin
+      dh_first <= desc_push;
+      dh_due <= desc_push ? push_due : {1'b0, dh_due[1]};
+    end
   end
 
   assign dh_late = add_extra(with_late(dh_raw, late_desc), desc_fc_mode, desc_extra, desc_extra_m1);
-  assign dh_entry = dh_due[0] ? with_cl(dh_late, cl_arrived, dh_late.desc.cl_valid & desc_cl_ok) : dh_late;
+  assign dh_base = dh_first ? dh_late : with_completed(dh_raw, dh_kept);
+  assign dh_entry = dh_due[0] ? with_cl(dh_base, cl_arrived, dh_base.desc.cl_valid & desc_cl_ok) : dh_base;
 
   // queue control
   // The pointers are one-hot, and the read pointer has copies that split the
@@ -518,7 +593,8 @@ module alg_dispatch
   assign direct = desc_push & out_free & ~q_any & ~dh_valid;
   assign out_load = out_free & (q_any | dh_valid | desc_push);
   assign q_pop = out_free & q_any;
-  assign q_push = dh_valid & ~(out_free & ~q_any);
+  assign dh_stay = dh_valid & ~out_free & (q_count == DQ_W'(STORE));
+  assign q_push = dh_valid & ~(out_free & ~q_any) & ~dh_stay;
   assign held = {1'b0, q_count} + {{DQ_W{1'b0}}, out_valid} + {{DQ_W{1'b0}}, dh_valid};
   assign held_kept = held - {{DQ_W{1'b0}}, pop};
 
@@ -530,7 +606,7 @@ module alg_dispatch
       q_count <= '0;
       out_valid <= 1'b0;
     end else begin
-      dh_valid <= desc_push & ~direct;
+      dh_valid <= (desc_push & ~direct) | dh_stay;
       late_q <= direct;
       if (q_push) begin
         wr_hot <= {wr_hot[STORE-2:0], wr_hot[STORE-1]};
@@ -874,6 +950,7 @@ module alg_dispatch
   always_ff @(posedge clk) begin
     if (~reset) begin
       assert (!(desc_push & desc_full));
+      assert (!(desc_push & dh_stay));
       assert (!(q_push & (q_count == DQ_W'(STORE)) & ~q_pop));
       assert (!(valid_q & ~out_valid));
       assert (rec_full == (b_count >= (NB_W+1)'(NB)));
