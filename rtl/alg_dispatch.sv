@@ -474,46 +474,11 @@ module alg_dispatch
   // its late fields, counts and Content-Length fields in registers of their
   // own, since the wires that complete it belong to the last push alone. The
   // full flag counts it with the queue, so no push meets a kept descriptor.
-  typedef struct packed {
-    logic        tail_out;
-    logic [4:0]  first_cancel;
-    logic [4:0]  num_fields;
-    logic [7:0]  records;
-    logic [OFS_W-1:0] cl_offset;
-    logic [2:0]  cl_len;
-    logic [15:0] psum_orig;
-    logic [15:0] psum_spliced;
-    logic        cl_valid;
-    cl_part_t    cl;
-  } completed_t;
-
-  function automatic completed_t completed_of(input queued_t entry);
-    completed_t out;
-    out.tail_out = entry.desc.tail_out;
-    out.first_cancel = entry.desc.first_cancel;
-    out.num_fields = entry.desc.num_fields;
-    out.records = entry.records;
-    out.cl_offset = entry.desc.cl_offset;
-    out.cl_len = entry.desc.cl_len;
-    out.psum_orig = entry.desc.psum_orig;
-    out.psum_spliced = entry.desc.psum_spliced;
-    out.cl_valid = entry.desc.cl_valid;
-    out.cl = cl_of(entry.desc);
-    return out;
-  endfunction
-
-  function automatic queued_t with_completed(input queued_t entry, input completed_t fields);
+  function automatic queued_t with_kept(input queued_t entry, input queued_t kept);
     queued_t out;
-    out = entry;
-    out.desc.tail_out = fields.tail_out;
-    out.desc.first_cancel = fields.first_cancel;
-    out.desc.num_fields = fields.num_fields;
-    out.records = fields.records;
-    out.desc.cl_offset = fields.cl_offset;
-    out.desc.cl_len = fields.cl_len;
-    out.desc.psum_orig = fields.psum_orig;
-    out.desc.psum_spliced = fields.psum_spliced;
-    out.desc = desc_with_cl(out.desc, fields.cl, fields.cl_valid);
+    out = with_cl(with_late(entry, kept.desc), cl_of(kept.desc), kept.desc.cl_valid);
+    out.desc.num_fields = kept.desc.num_fields;
+    out.records = kept.records;
     return out;
   endfunction
 
@@ -521,7 +486,7 @@ module alg_dispatch
   logic        dh_first;
   logic        dh_stay;
   queued_t     dh_raw;
-  completed_t  dh_kept;
+  queued_t     dh_kept;
   logic [1:0]  dh_due;
   queued_t     dh_late;
   queued_t     dh_base;
@@ -548,7 +513,7 @@ module alg_dispatch
   end
 
   always_ff @(posedge dh_kept_clk) begin
-    dh_kept <= completed_of(dh_entry);
+    dh_kept <= dh_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -562,7 +527,7 @@ module alg_dispatch
   end
 
   assign dh_late = add_extra(with_late(dh_raw, late_desc), desc_fc_mode, desc_extra, desc_extra_m1);
-  assign dh_base = dh_first ? dh_late : with_completed(dh_raw, dh_kept);
+  assign dh_base = dh_first ? dh_late : with_kept(dh_raw, dh_kept);
   assign dh_entry = dh_due[0] ? with_cl(dh_base, cl_arrived, dh_base.desc.cl_valid & desc_cl_ok) : dh_base;
 
   // queue control
