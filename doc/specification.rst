@@ -541,20 +541,33 @@ cycle later when the segment before took its last text in the cycle before
 the push, so back-to-back segments with texts take E + 2. The delta unit
 issues a finalize at most every other cycle.
 
-Segments with fields that follow each other closely miss the rate. A segment
-with a field is finalized 20 cycles after the dispatch queues its descriptor,
-because the field's summary reaches the delta unit 18 cycles after that when
-the NAT answers in one cycle. The dispatch holds 6 descriptors behind it and the delta unit holds the
-waiting one, so when six segments or more end in those 20 cycles the
-dispatch's queue fills and the scanner holds ingress. Back-to-back segments
-of three beats miss 16 bytes a cycle when every other one holds a PORT field
-(``in_ready`` low in 261 of 2,360 cycles, 14.2 bytes a cycle) and when every
-one does (297 of 2,396, 14.0), and four-beat segments with a PORT field
-between two-beat ones without a field miss it too (174 of 2,273, 14.8). The
-figures come from scratch windows of 700 segments on 16 flows on the RTL of
-commit bc2d4cb (f2-b, f2-e and f2-m). Back-to-back segments of three beats
-with a Content-Length and no field, and segments of four beats or more with
-one field each, keep the rate.
+Segments with fields that follow each other closely need room for their
+descriptors. A segment with a field is finalized 20 cycles after the dispatch
+queues its descriptor, because the field's summary reaches the delta unit 18
+cycles after that when the NAT answers in one cycle. While the delta unit
+holds that descriptor, the dispatch holds up to 7 more in its output
+register, a queue of 5 and the holding register, which keeps its descriptor
+while the queue is full. When more segments end in those 20 cycles, the
+scanner holds ingress. Back-to-back segments of three beats with a PORT field
+in each or in every other one, and four-beat segments with a PORT field
+between two-beat ones without a field, keep the rate (the ftp run's window in
+runs bench-f4b and b1bench-f4 on commit 48b42e0, scratch windows f4-e and
+f4-m on de7f5d1).
+
+Shorter segments behind a field segment still miss 16 bytes a cycle.
+Three-beat segments with a PORT field, each followed by two-beat segments
+without a field, end eight to ten segments in those 20 cycles. With one
+two-beat segment behind each, ``in_ready`` is low in 348 cycles while the
+window's 1,749 beats enter (13.3 bytes a cycle), with two behind each in 385
+cycles for 1,633 beats (12.9), and with five behind each in 348 cycles for
+1,520 beats (13.0). The figures come from scratch windows of 700 segments on
+16 flows (f4-f, f4-ff and f4-f5) on the RTL of commit de7f5d1. Two-beat
+segments arrive one every two cycles, so a train of them behind a field
+segment needs about 10 places in the dispatch, and a scratch build with a
+queue of 8 in place of 5 keeps the rate in all three windows. Back-to-back
+segments of three beats with a Content-Length and no field, and four-beat
+SIP segments with a Via field and a Content-Length, keep the rate (f4-a and
+f4-d).
 
 Pipeline
 --------
@@ -613,14 +626,16 @@ field dispatch), ``alg_convert`` (converters and binding arbiter) and
 defined in ``alg_pkg``. Field records are dealt to the converters in turn, so
 field order is recovered by reading the converters in the same turn. The
 dispatch has an output register for each converter, and an output register for
-the segment descriptors that a holding register and a queue of 6 feed. The
+the segment descriptors that a holding register and a queue of 5 feed. The
 delta unit takes the descriptor from flops, except in the cycle after a
 descriptor goes straight into the output register, when its ``tail_out``,
 ``first_cancel``, ``cl_valid``, Content-Length offset and length and its
 payload sums pass one select from the registers that complete them. The
 scanner registers those late fields, so the dispatch completes them a cycle
-after the push. Each converter sends its summaries and its texts from output
-registers of its own. All offsets in the records count in the spliced
+after the push. A descriptor in the holding register stays there while the
+queue is full, and keeps the fields completed in that cycle, with its
+Content-Length value once it arrives, in registers of its own. Each converter
+sends its summaries and its texts from output registers of its own. All offsets in the records count in the spliced
 segment: header, then any carried tail, then this segment's staged payload.
 
 The Content-Length value and its sums come from the scanner's conversion

@@ -1372,59 +1372,69 @@ Retransmissions after an edit are translated with one boundary a direction
 and no count of the bytes that went out (seqmap run).
 
 The segment rate of the back end was measured with scratch windows, not bench
-cases, on the RTL of commit bc2d4cb and on commit 0b8c6c8 before it. Each
-window sends 700 segments back to back on 16 flows in both directions, with
-``out_ready`` high and the NAT answering in one cycle with the address and
-port that it was asked. The table gives the cycles with ``in_ready`` low
-while the source offered a beat.
+cases, on the RTL of commit de7f5d1. Each window sends 700 segments back to
+back on 16 flows in both directions, with ``out_ready`` high and the NAT
+answering in one cycle with the address and port that it was asked. The table
+gives the cycles with ``in_ready`` low while the source offered a beat.
 
 .. list-table::
    :header-rows: 1
 
    * - Window
      - Beats
-     - 0b8c6c8
-     - bc2d4cb
-   * - f2-a: three-beat SIP messages, a start line, ``l: N`` and N body bytes
+     - Held cycles
+   * - f4-a: three-beat SIP messages, a start line, ``l: N`` and N body bytes
      - 2,099
-     - 673
      - 0
-   * - f2-d: four-beat SIP messages with a Via field and ``l: N``
+   * - f4-d: four-beat SIP messages with a Via field and ``l: N``
      - 2,799
-     - 1,366
      - 0
-   * - f2-k: four-beat segments, each with a PORT field
-     - 2,799
-     - 677
-     - 0
-   * - f2-l: four-beat segments with a PORT field and three-beat ones without, in turn
-     - 2,449
-     - 0
-     - 0
-   * - f2-b: three-beat segments, every other one with a PORT field
+   * - f4-b: three-beat segments, every other one with a PORT field
      - 2,099
-     - 344
-     - 261
-   * - f2-e: three-beat segments, each with a PORT field
+     - 0
+   * - f4-e: three-beat segments, each with a PORT field
      - 2,099
-     - 1,373
-     - 297
-   * - f2-m: four-beat segments with a PORT field and two-beat ones without, in turn
+     - 0
+   * - f4-m: four-beat segments with a PORT field and two-beat ones without, in turn
      - 2,099
-     - 343
-     - 174
+     - 0
+   * - f4-f: three-beat segments with a PORT field and two-beat ones without, in turn
+     - 1,749
+     - 348
+   * - f4-ff: a three-beat segment with a PORT field, then two two-beat ones without
+     - 1,633
+     - 385
+   * - f4-f5: a three-beat segment with a PORT field, then five two-beat ones without
+     - 1,520
+     - 348
 
-The last three miss the rate because the dispatch's queue fills behind each
-segment with a field (specification, Latency and throughput). A two-beat
-segment holds a field only with a carried tail, because a 20-byte header
-leaves 12 bytes and the shortest field line, a 229 reply, needs 13 with its
-CR LF.
+The last three miss the rate because the dispatch fills behind each segment
+with a field (specification, Latency and throughput). Scratch builds with a
+queue of 7 entries in place of 5 hold f4-f and f4-ff for no cycle and f4-f5
+for 116, and one with 8 holds none of them. Those builds were simulated and
+not synthesized. The four-beat windows with a PORT field in each (f2-k) and
+with three-beat segments without a field between them (f2-l) were last run on
+commit bc2d4cb, where neither was held, and were not run on de7f5d1. A
+two-beat segment holds a field only with a carried tail, because a 20-byte
+header leaves 12 bytes and the shortest field line, a 229 reply, needs 13
+with its CR LF.
+
+The holding register keeps its descriptor in every bench run that fills the
+dispatch (ftp, sip, carry, seqmap, dense and both backpressure runs), but in
+none of them while a Content-Length value is still due, as a probe in a
+scratch build counted. A scratch window (f4-x4) of 700 three-beat PORT
+segments, two-beat FTP segments and three-beat SIP messages ending in ``l: N``,
+in the order PORT, two-beat, two-beat, SIP, keeps it 174 cycles with a value
+due and 87 in which the value arrives there, and every segment leaves right
+(``in_ready`` low in 348 cycles for 1,749 beats). A scratch build that ignores
+the kept fields fails the ftp run, and one whose full flag allows a push more
+fails the assertion that no push meets a kept descriptor.
 
 A scratch window (f2-t) of 480 three-beat FTP segments on 16 flows, each taking
 the tail of a PORT line cut after 9 bytes and ending inside the next one, held
-``in_ready`` low in 2,617 cycles on both commits, where the carry cost of the
-specification (Context and carry) allows 2,272 for its 480 trims and 448
-takes. A take there waits until the tail copy of the segment before has left
+``in_ready`` low in 2,608 cycles on commit de7f5d1 (2,617 on commits 0b8c6c8
+and bc2d4cb), where the carry cost of the specification (Context and carry)
+allows 2,272 for its 480 trims and 448 takes. A take there waits until the tail copy of the segment before has left
 the three stages behind steering before its read starts, and costs about one
 cycle more than the stated four.
 
