@@ -324,7 +324,8 @@ module alg_dispatch
   // the next cycle. In that cycle sd shows the late fields straight from
   // their registers, and sd_valid is held low while the last beat's
   // records are outstanding. Any other descriptor waits a cycle in a holding
-  // register and then moves into the output register or the queue.
+  // register and then moves into the output register or the queue, or stays
+  // while the queue is full.
   //
   // A segment can close before its Content-Length value has converted, and
   // desc_cl_delay then gives the cycles until the scanner's conversion
@@ -337,8 +338,8 @@ module alg_dispatch
   // takes the descriptor, and sd carries the value in the next cycle. The
   // delta unit issues a Content-Length segment no sooner than a cycle after
   // it takes it, so the value is always there.
-  localparam int DQ = 6;
-  localparam int STORE = DQ - 1;
+  localparam int DQ = 7;
+  localparam int STORE = DQ - 2;
   localparam int DQ_W = 3;
   localparam int PICK_COPIES = 4;
 
@@ -468,12 +469,30 @@ module alg_dispatch
   assign push_entry.records = desc_records;
 
   // holding register
+  // A descriptor leaves the holding register in the cycle after its push
+  // unless the queue is full and the output register stays. It then keeps
+  // its late fields, counts and Content-Length fields in registers of their
+  // own, since the wires that complete it belong to the last push alone. The
+  // full flag counts it with the queue, so no push meets a kept descriptor.
+  function automatic queued_t with_kept(input queued_t entry, input queued_t kept);
+    queued_t out;
+    out = with_cl(with_late(entry, kept.desc), cl_of(kept.desc), kept.desc.cl_valid);
+    out.desc.num_fields = kept.desc.num_fields;
+    out.records = kept.records;
+    return out;
+  endfunction
+
   logic        dh_valid;
+  logic        dh_first;
+  logic        dh_stay;
   queued_t     dh_raw;
+  queued_t     dh_kept;
   logic [1:0]  dh_due;
   queued_t     dh_late;
+  queued_t     dh_base;
   queued_t     dh_entry;
   logic        dh_clk;
+  logic        dh_kept_clk;
 
   alg_clock_gate u_dh_gate (
     .clk    (clk),
@@ -482,13 +501,34 @@ module alg_dispatch
     .gclk   (dh_clk)
   );
 
+  alg_clock_gate u_dh_kept_gate (
+    .clk    (clk),
+    .enable (dh_stay),
+    .scan_en(scan_en),
+    .gclk   (dh_kept_clk)
+  );
+
   always_ff @(posedge dh_clk) begin
     dh_raw <= push_entry;
-    dh_due <= push_due;
+  end
+
+  always_ff @(posedge dh_kept_clk) begin
+    dh_kept <= dh_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dh_first <= 1'b0;
+      dh_due <= 2'd0;
+    end else begin
+      dh_first <= desc_push;
+      dh_due <= desc_push ? push_due : {1'b0, dh_due[1]};
+    end
   end
 
   assign dh_late = add_extra(with_late(dh_raw, late_desc), desc_fc_mode, desc_extra, desc_extra_m1);
-  assign dh_entry = dh_due[0] ? with_cl(dh_late, cl_arrived, dh_late.desc.cl_valid & desc_cl_ok) : dh_late;
+  assign dh_base = dh_first ? dh_late : with_kept(dh_raw, dh_kept);
+  assign dh_entry = dh_due[0] ? with_cl(dh_base, cl_arrived, dh_base.desc.cl_valid & desc_cl_ok) : dh_base;
 
   // queue control
   // The pointers are one-hot, and the read pointer has copies that split the
@@ -518,7 +558,8 @@ module alg_dispatch
   assign direct = desc_push & out_free & ~q_any & ~dh_valid;
   assign out_load = out_free & (q_any | dh_valid | desc_push);
   assign q_pop = out_free & q_any;
-  assign q_push = dh_valid & ~(out_free & ~q_any);
+  assign dh_stay = dh_valid & ~out_free & (q_count == DQ_W'(STORE));
+  assign q_push = dh_valid & ~(out_free & ~q_any) & ~dh_stay;
   assign held = {1'b0, q_count} + {{DQ_W{1'b0}}, out_valid} + {{DQ_W{1'b0}}, dh_valid};
   assign held_kept = held - {{DQ_W{1'b0}}, pop};
 
@@ -530,7 +571,7 @@ module alg_dispatch
       q_count <= '0;
       out_valid <= 1'b0;
     end else begin
-      dh_valid <= desc_push & ~direct;
+      dh_valid <= (desc_push & ~direct) | dh_stay;
       late_q <= direct;
       if (q_push) begin
         wr_hot <= {wr_hot[STORE-2:0], wr_hot[STORE-1]};
@@ -874,6 +915,7 @@ module alg_dispatch
   always_ff @(posedge clk) begin
     if (~reset) begin
       assert (!(desc_push & desc_full));
+      assert (!(desc_push & dh_stay));
       assert (!(q_push & (q_count == DQ_W'(STORE)) & ~q_pop));
       assert (!(valid_q & ~out_valid));
       assert (rec_full == (b_count >= (NB_W+1)'(NB)));
