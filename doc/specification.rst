@@ -551,8 +551,8 @@ while the queue is full. When more segments end in those 20 cycles, the
 scanner holds ingress. Back-to-back segments of three beats with a PORT field
 in each or in every other one, and four-beat segments with a PORT field
 between two-beat ones without a field, keep the rate (the ftp run's window in
-runs bench-f4b and b1bench-f4 on commit 48b42e0, scratch windows f4-e and
-f4-m on de7f5d1).
+runs bench-f4c and b1bench-f4c on the RTL of commit 48b42e0, scratch windows
+f4-e and f4-m on de7f5d1).
 
 Shorter segments behind a field segment still miss 16 bytes a cycle.
 Three-beat segments with a PORT field, each followed by two-beat segments
@@ -563,8 +563,10 @@ cycles for 1,633 beats (12.9), and with five behind each in 348 cycles for
 1,520 beats (13.0). The figures come from scratch windows of 700 segments on
 16 flows (f4-f, f4-ff and f4-f5) on the RTL of commit de7f5d1. Two-beat
 segments arrive one every two cycles, so a train of them behind a field
-segment needs about 10 places in the dispatch, and a scratch build with a
-queue of 8 in place of 5 keeps the rate in all three windows. Back-to-back
+segment needs more than 10 places in the dispatch. A scratch build with a
+queue of 8 in place of 5 keeps the rate in all three windows but synthesizes
+over the size bar, and still holds ingress when twenty two-beat segments
+follow each field segment. Back-to-back
 segments of three beats with a Content-Length and no field, and four-beat
 SIP segments with a Via field and a Content-Length, keep the rate (f4-a and
 f4-d).

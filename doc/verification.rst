@@ -304,7 +304,13 @@ Runs
        Content-Length lines end in one beat, PORT lines whose CR falls at
        lane 0, 1 or 2 with two empty PORT lines behind them, and an EPRT and a
        PORT line whose LF falls in the segment's last beat with two empty PORT
-       lines, followed by two segments without fields that must still leave
+       lines, followed by two segments without fields that must still leave.
+       Last, three times, a four-beat 200 OK with a Via field on flow 880
+       whose binding answers after 40 cycles is followed back to back by
+       twelve of the fourth window's three-beat messages on flows 881 to 884,
+       so that the dispatch fills and its holding register keeps descriptors
+       whose Content-Length value is still converting. A scratch build that
+       drops the value from the kept descriptor fails the run there.
      - SIP messages; design review case of the split INVITE
    * - ``test=carry``
      - PORT, 227 and EPRT lines split in the keyword and in the field in both
@@ -1411,32 +1417,47 @@ gives the cycles with ``in_ready`` low while the source offered a beat.
 The last three miss the rate because the dispatch fills behind each segment
 with a field (specification, Latency and throughput). Scratch builds with a
 queue of 7 entries in place of 5 hold f4-f and f4-ff for no cycle and f4-f5
-for 116, and one with 8 holds none of them. Those builds were simulated and
-not synthesized. The four-beat windows with a PORT field in each (f2-k) and
-with three-beat segments without a field between them (f2-l) were last run on
-commit bc2d4cb, where neither was held, and were not run on de7f5d1. A
-two-beat segment holds a field only with a carried tail, because a 20-byte
-header leaves 12 bytes and the shortest field line, a 229 reply, needs 13
-with its CR LF.
+for 116, and one with 8 holds none of them. The build with 8 synthesizes to
+151,319 cells without buffers and ties, over the size bar (size-dq10, a
+scratch copy of commit 48b42e0), and the one with 7 was not synthesized. A
+window with twenty two-beat segments without a field behind each three-beat
+PORT segment (f4-f20, 714 segments) holds ``in_ready`` low in 272 cycles for
+1,461 beats on de7f5d1, and still in 68 with a queue of 8. The four-beat
+windows with a PORT field in each (f2-k) and with three-beat segments without
+a field between them (f2-l) were last run on commit bc2d4cb, where neither
+was held, and were not run on de7f5d1. A two-beat segment holds a field only
+with a carried tail, because a 20-byte header leaves 12 bytes and the
+shortest field line, a 229 reply, needs 13 with its CR LF.
+
+A probe in a scratch build followed a PORT segment of the ftp run's window.
+Counted from the cycle of its descriptor push, the record leaves the scanner
+at 1 and enters its converter at 3, after the dispatch's buffer and output
+register. The parse of six numbers ends at 9, the request is granted at 10
+and leaves at 11, the NAT answers at 12 and the converter sees the response
+at 13. The formatter's text is ready at 17, the delta unit takes the
+summary at 18, and it takes the next descriptor at 21, a cycle after the
+issue.
 
 The holding register keeps its descriptor in every bench run that fills the
-dispatch (ftp, sip, carry, seqmap, dense and both backpressure runs), but in
-none of them while a Content-Length value is still due, as a probe in a
-scratch build counted. A scratch window (f4-x4) of 700 three-beat PORT
-segments, two-beat FTP segments and three-beat SIP messages ending in ``l: N``,
-in the order PORT, two-beat, two-beat, SIP, keeps it 174 cycles with a value
-due and 87 in which the value arrives there, and every segment leaves right
+dispatch (ftp, sip, carry, seqmap, dense and both backpressure runs), as a
+probe in a scratch build counted on commit 48b42e0. Only the sip run's last
+case keeps it while a Content-Length value is due (6 cycles, 3 of them with
+the arrival). A scratch window (f4-x4) of 700 three-beat PORT segments,
+two-beat FTP segments and three-beat SIP messages ending in ``l: N``, in the
+order PORT, two-beat, two-beat, SIP, keeps it 174 cycles with a value due and
+87 in which the value arrives there, and every segment leaves right
 (``in_ready`` low in 348 cycles for 1,749 beats). A scratch build that ignores
-the kept fields fails the ftp run, and one whose full flag allows a push more
-fails the assertion that no push meets a kept descriptor.
+the kept fields fails the ftp run, one that drops the kept value fails the
+sip run, and one whose full flag allows a push more fails the assertion that
+no push meets a kept descriptor.
 
 A scratch window (f2-t) of 480 three-beat FTP segments on 16 flows, each taking
 the tail of a PORT line cut after 9 bytes and ending inside the next one, held
 ``in_ready`` low in 2,608 cycles on commit de7f5d1 (2,617 on commits 0b8c6c8
 and bc2d4cb), where the carry cost of the specification (Context and carry)
-allows 2,272 for its 480 trims and 448 takes. A take there waits until the tail copy of the segment before has left
-the three stages behind steering before its read starts, and costs about one
-cycle more than the stated four.
+allows 2,272 for its 480 trims and 448 takes. A take there waits until the
+tail copy of the segment before has left the three stages behind steering
+before its read starts, and costs about one cycle more than the stated four.
 
 The reference model differs from the RTL where no case reaches. A malformed
 SYN without ACK of more than one beat with a data offset of 5 or more resets

@@ -1034,7 +1034,31 @@ def run_sip():
     case.regs()
     short_field_lines(case)
     case.regs()
+    values_behind_late_binding(case, random.Random(349))
+    case.regs()
     return case
+
+
+def values_behind_late_binding(case, rng):
+    """Three-beat messages ending in a Content-Length, back to back behind a Via field whose binding is late."""
+    # The binding answers after 40 cycles, so the dispatch fills behind the Via segment and its holding
+    # register keeps descriptors whose Content-Length value is still converting.
+    via_flow = Connection(880, SIP)
+    flows = [Connection(881 + index, SIP) for index in range(4)]
+    starts = (b"SIP/2.0 200 OK", b"SIP/2.0 180 x", b"ACK sip:a SIP/2.0", b"BYE a SIP/2.0")
+    for round_index in range(3):
+        address = "10.1.3.%d" % (round_index + 1)
+        case.nat.offer((880, 0, VIA, ip(address), 0), address=ip("203.0.113.%d" % (round_index + 7)), port=0,
+                       latency=40)
+        case.send(via_flow.segment(0, sip_message(b"SIP/2.0 2", [b"v: SIP/2.0/UDP " + address.encode()],
+                                                  compact=True)))
+        for index in range(12):
+            start = starts[index % 4]
+            length = rng.randint(0, min(3, 18 - len(start)))
+            message = sip_message(start, [], random_letters(rng, length, length), compact=True)
+            assert 23 <= len(message) <= 28
+            case.send(flows[index % 4].segment(index % 2, message))
+        sip_counters(case)
 
 
 def later_messages(case, rng):

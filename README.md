@@ -138,11 +138,12 @@ Open (each with its figure in signoff/pending or below):
   two-beat segment without a field behind each reach 13.3 bytes a cycle, with
   two behind each 12.9 (scratch windows f4-f and f4-ff on de7f5d1;
   specification, Latency and throughput). Three-beat segments with a PORT
-  field in each or in every other one keep the rate. In simulation a queue
-  of 7 entries in place of 5 keeps the rate in both windows, and one of 8
-  with five two-beat segments behind each. Neither was synthesized; each
-  entry adds about 275 flops, and the RTL of 48b42e0 synthesizes to 149,136
-  cells without buffers and ties, 864 under the bar (size-f4);
+  field in each or in every other one keep the rate. A queue of 8 entries in
+  place of 5 keeps the rate in both windows in simulation but synthesizes to
+  151,319 cells, over the bar (size-dq10, a scratch copy of 48b42e0), and
+  still holds ingress with twenty two-beat segments behind each field
+  segment. The RTL of 48b42e0 synthesizes to 149,136 cells without buffers
+  and ties (size-f4);
 - a SIP segment whose message ends before lines without a start line hands
   on state 2 where the model hands on 0, so a third segment's first line can
   be taken as a start line (scratch case `f3more`; no bench case);
@@ -195,7 +196,7 @@ Open (each with its figure in signoff/pending or below):
 | Global route | no overflow | overflow 0, 2,045,462 um of wire; setup -89.4 ps and hold -11.3 ps (FF) before repair, setup -83.0 ps and hold +5.5 ps (SS) and +2.5 ps (FF) after it | route-main19 (39784bb) |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
 | Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's three windows (short bodies, bodies that end in a `c=` line, and 700 header-only messages that end in `Content-Length: 0`) hold it for none | bench21 (a8da6ac) |
-| Throughput, short segments with fields | at least 16 bytes a cycle | back-to-back three-beat segments with a PORT field in each or in every other one, and four-beat PORT segments between two-beat ones: no held cycle; three-beat PORT segments with a two-beat segment without a field behind each: 13.3 bytes a cycle (`in_ready` low in 348 cycles for 1,749 beats), with two behind each 12.9 (FAIL) | bench-f4b and b1bench-f4 (ftp run's window, 48b42e0); scratch windows f4-e, f4-m, f4-f, f4-ff (de7f5d1) |
+| Throughput, short segments with fields | at least 16 bytes a cycle | back-to-back three-beat segments with a PORT field in each or in every other one, and four-beat PORT segments between two-beat ones: no held cycle; three-beat PORT segments with a two-beat segment without a field behind each: 13.3 bytes a cycle (`in_ready` low in 348 cycles for 1,749 beats), with two behind each 12.9 (FAIL) | bench-f4c and b1bench-f4c (ftp run's window, RTL of 48b42e0); scratch windows f4-e, f4-m, f4-f, f4-ff (de7f5d1) |
 | Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | bench21 (a8da6ac) |
 | Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 147,125 cells without buffers and ties, at P = 2 | sign-off size check (size19, 39784bb) |
 | Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 61 s together | ci21 (a8da6ac) |
