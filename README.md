@@ -198,7 +198,7 @@ Open (each with its figure in signoff/pending or below):
 | Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's three windows (short bodies, bodies that end in a `c=` line, and 700 header-only messages that end in `Content-Length: 0`) hold it for none | bench21 (a8da6ac) |
 | Throughput, short segments with fields | at least 16 bytes a cycle | back-to-back three-beat segments with a PORT field in each or in every other one, and four-beat PORT segments between two-beat ones: no held cycle; three-beat PORT segments with a two-beat segment without a field behind each: 13.3 bytes a cycle (`in_ready` low in 348 cycles for 1,749 beats), with two behind each 12.9 (FAIL) | bench-f4c and b1bench-f4c (ftp run's window, RTL of 48b42e0); scratch windows f4-e, f4-m, f4-f, f4-ff (de7f5d1) |
 | Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | bench21 (a8da6ac) |
-| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 147,125 cells without buffers and ties, at P = 2 | sign-off size check (size19, 39784bb) |
+| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 149,136 cells without buffers and ties, at P = 2 | sign-off size check (size-f4, RTL of 48b42e0) |
 | Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 61 s together | ci21 (a8da6ac) |
 | Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75; a scratch build with the lost reset of the context row queue's count fails reset_clk (mut-q20) | ci21 (a8da6ac); `.ci/run` of 579ce75 |
 | Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | ci21 (a8da6ac); `.ci/run` of 579ce75 |
