@@ -560,16 +560,15 @@ without a field, end eight to ten segments in those 20 cycles. With one
 two-beat segment behind each, ``in_ready`` is low in 348 cycles while the
 window's 1,749 beats enter (13.3 bytes a cycle), with two behind each in 385
 cycles for 1,633 beats (12.9), and with five behind each in 348 cycles for
-1,520 beats (13.0). The figures come from scratch windows of 700 segments on
-16 flows (f4-f, f4-ff and f4-f5) on the RTL of commit de7f5d1. Two-beat
+1,520 beats (13.0). The figures come from scratch windows of 700 and 702
+segments on 16 flows (f4-f, f4-ff and f4-f5) on the RTL of commit de7f5d1. Two-beat
 segments arrive one every two cycles, so a train of them behind a field
 segment needs more than 10 places in the dispatch. A scratch build with a
 queue of 8 in place of 5 keeps the rate in all three windows but synthesizes
 over the size bar, and still holds ingress when twenty two-beat segments
-follow each field segment. Back-to-back
-segments of three beats with a Content-Length and no field, and four-beat
-SIP segments with a Via field and a Content-Length, keep the rate (f4-a and
-f4-d).
+follow each field segment. Back-to-back segments of three beats with a
+Content-Length and no field, and four-beat SIP segments with a Via field and
+a Content-Length, keep the rate (f4-a and f4-d).
 
 Pipeline
 --------
