@@ -463,6 +463,13 @@ These stages are in ``flow/backend.mk`` and start from ``4_place.odb``.
      - ``flow/eco_b1.tcl``
      - ``build/eslate_alg_b1/6_final.odb``
 
+Before the tree, a clock gate whose registers lie in groups more than 50 um
+apart gets a copy for each further group, placed at that group's centre. A
+copy shares its gate's enable net, which then runs unbuffered to it, so
+``repair_design`` runs right after the split. On run cts-split22 it put 57
+buffers in 24 such nets, and the worst slack before the tree repair went from
+-335.0 ps to -223.9 ps.
+
 The trees are built of BUFx12 in LVT, characterized to 60 ps of slew at the
 slow corner, with clock wires estimated on M5. The SRAM clock pins come off the
 net before the tree, since the builder would give them a macro tree of their
