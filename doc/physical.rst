@@ -220,11 +220,12 @@ pins are on M4 and north and south pins on M5, at least four tracks apart. After
 a first global placement the pins are placed again along their own edges to
 follow the cells.
 
-Global placement then runs routability-driven at a target density of 0.55,
-after one ``repair_design`` on the first placement. Its timing-driven mode is
-switched off by ``PLACE_TIMING_DRIVEN`` in ``flow/settings.mk``, because at this
-size the resizer's rebuffering inside it did not finish its first pass in
-three tries of 15 to 53 minutes. Timing is left to the repair stage, which
+Global placement then runs timing-driven and routability-driven at a target
+density of 0.55, after one ``repair_design`` on the first placement. Its two
+timing-driven passes rebuffer the nets and took 57 minutes on the netlist of
+commit 592e757, but they hand the repair stage a placement at -188.4 ps (TNS
+-50.1 ns) in place of -840.3 ps (TNS -468.6 ns), and the repair then ends at
+-40.2 ps against -186.4 ps (runs place-td23 and place-main23). The repair stage
 sizes, swaps Vt, buffers and clones on every failing endpoint at the slow
 corner, for up to 50 passes. Repairing only the worst endpoint, as the flow
 did before, stopped on one path and left the rest as placed (-157.0 ps and 739

@@ -43,9 +43,8 @@ apply_pin_plan
 estimate_parasitics -placement
 repair_design
 
-# At this size the timing-driven passes stall in the resizer's rebuffering
-# (over 30 minutes without progress in dbNetITermItr::size), so the setting
-# can turn them off and leave timing to the repair stage.
+# The timing-driven passes rebuffer every net once a pass, about 25 minutes
+# each at this size, and the setting can turn them off for a quick trial.
 if {[setting PLACE_TIMING_DRIVEN]} {
   global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY]
 } else {
