@@ -112,7 +112,7 @@ define stage_rule
 $(eval name := $(call field,$(1),1))
 $(eval previous := $(call field,$(1),2))
 $(eval output := $(call field,$(1),3))
-$(call stage_hash,$(name),flow/$(name).tcl $(COMMON),$(previous),$(NUM_CORES))
+$(call stage_hash,$(name),flow/$(name).tcl $(COMMON),$(previous),$(NUM_CORES) $(PLACE_TIMING_DRIVEN))
 
 $(OUT)/$(output): $(HASH)/$(name).sha $(call output_of,$(previous))
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -188,14 +188,15 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: every rule rejects the broken floorplan"
 
 # CI: through global placement, with spares placed and chains stitched, then
-# the checks on that database.
+# the checks on that database. Both place without the timing-driven passes,
+# which the checks do not judge, so the value is part of the stages' inputs.
 ci-flow: ci-place ci-checks
 
 ci-place:
-	$(MAKE) --no-print-directory $(OUT)/4_4_scan_stitch.odb
+	$(MAKE) --no-print-directory $(OUT)/4_4_scan_stitch.odb PLACE_TIMING_DRIVEN=0
 
 ci-checks:
-	$(MAKE) --no-print-directory check CHECK_DB=$(OUT)/4_4_scan_stitch.odb CHECK_LEGAL=0
+	$(MAKE) --no-print-directory check CHECK_DB=$(OUT)/4_4_scan_stitch.odb CHECK_LEGAL=0 PLACE_TIMING_DRIVEN=0
 	$(MAKE) --no-print-directory check-floorplan-bad
 
 # CI: the project's post-layout scripts on their bad cases, and the

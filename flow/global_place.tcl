@@ -44,8 +44,9 @@ estimate_parasitics -placement
 repair_design
 
 # The timing-driven passes rebuffer every net once a pass, about 25 minutes
-# each at this size, and the setting can turn them off for a quick trial.
-if {[setting PLACE_TIMING_DRIVEN]} {
+# each at this size. CI turns them off from make's command line, since its
+# checks judge the floorplan, pins, taps and chains and not the timing.
+if {$::env(PLACE_TIMING_DRIVEN)} {
   global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY]
 } else {
   global_placement -routability_driven -density [setting PLACE_DENSITY]

@@ -41,7 +41,7 @@ export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
 export PLACE_DENSITY = 0.55
 # Timing-driven: on 592e757's netlist its two passes took 57 minutes, and the
 # repair stage then ended at -40.2 ps against -186.4 ps without them (runs
-# place-td23 and place-main23).
+# place-td23 and place-main23). CI places with 0 (make ci-place).
 export PLACE_TIMING_DRIVEN = 1
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
