@@ -225,7 +225,9 @@ density of 0.55, after one ``repair_design`` on the first placement. Its two
 timing-driven passes rebuffer the nets and took 57 minutes on the netlist of
 commit 592e757, but they hand the repair stage a placement at -188.4 ps (TNS
 -50.1 ns) in place of -840.3 ps (TNS -468.6 ns), and the repair then ends at
--40.2 ps against -186.4 ps (runs place-td23 and place-main23). The repair stage
+-40.2 ps against -186.4 ps (runs place-td23 and place-main23). CI places
+without them (``make ci-place``), since its checks do not judge timing, and
+the setting is one of every placement stage's inputs. The repair stage
 sizes, swaps Vt, buffers and clones on every failing endpoint at the slow
 corner, for up to 50 passes. Repairing only the worst endpoint, as the flow
 did before, stopped on one path and left the rest as placed (-157.0 ps and 739

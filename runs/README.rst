@@ -1040,8 +1040,108 @@ not give. Areas are standard cells without fill, taps and decap.
      - 
      - 
      - 
+   * - place-main22
+     - 0b8c6c8 (RTL of a8da6ac, eight threads)
+     - detailed placement
+     - -23.6
+     - -0.08
+     - 
+     - 
+     - 
+     - 177,661
+     - 25,988
+   * - cts-main22
+     - place-main22's database
+     - tree stages
+     - -59.6
+     - -1.84
+     - +6.5
+     - 
+     - 
+     - 
+     - 
+   * - cts-split22
+     - place-main22's database, split gates' enables repaired
+     - tree, before repair
+     - -223.9
+     - -45.73
+     - -75.2
+     - 
+     - 
+     - 
+     - 
+   * - route-main22
+     - cts-main22's database, fourteen threads
+     - global route with repair
+     - -73.8
+     - -6.93
+     - +4.3
+     - 0
+     - 
+     - 
+     - 
+   * - place-int23a
+     - 0baad4a (eight threads)
+     - detailed placement
+     - -97.3
+     - -3.85
+     - 
+     - 
+     - 
+     - 178,948
+     - 26,134
+   * - place-main23
+     - 592e757 (eight threads, placement not timing-driven)
+     - detailed placement
+     - -186.4
+     - -62.44
+     - 
+     - 
+     - 
+     - 179,314
+     - 26,223
+   * - cts-main23
+     - place-main23's database
+     - tree stages
+     - -130.8
+     - -25.67
+     - +6.6
+     - 
+     - 
+     - 
+     - 
+   * - route-main23
+     - cts-main23's database, fourteen threads
+     - global route with repair
+     - -158.2
+     - -43.91
+     - -56.0
+     - 0
+     - 
+     - 
+     - 
+   * - place-td23
+     - 592e757 with PLACE_TIMING_DRIVEN set, the flow of fd7f7d8 (eight threads)
+     - detailed placement
+     - -40.2
+     - -0.46
+     - 
+     - 
+     - 
+     - 177,198
+     - 25,772
+   * - cts-td23
+     - place-td23's database
+     - tree, setup repair stopped
+     - -111.5 (repair's count)
+     - 
+     - -61.7 before repair
+     - 
+     - 
+     - 
+     - 
 
-Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2, clone1, cts-bal2r and clone1r (cts-balance.rst), route-integ3 (route-integ3.rst), route-integ3d (route-integ3d.rst), place-conv5 and place-round5 (place-round5.rst), place-size1, place-round6 and place-round7 (place-round6.rst), crossings1, ir-grid0 and ir-grid1 (checks-integ3d.rst), cts-round6 and route-round6 (route-round6.rst), place-round8a and place-round8b (place-round8.rst), rtl-place6, rtl-units8, rtl-nomem8 and place-round8c (rtl-check8.rst), cts-round8, route-round8, crossings2, place-back9, place-conv9, place-round9a and place-round9b (round9.rst), place-tns10, place-tns10b, hold-si1, cts-tns10, ctsfront10, place-round10, route-tns10 and cts-round10 (round10.rst), route-round11, route-round11d, thru11, thru11-place and holdprobe11 (round11.rst), thru12 and synth-thru12 (thru12.rst), fail12-base and fail12 (fail12.rst), rtl-synth12, rtl-units12, rtl-keep12, rtl-map12, rtl-mapfull12 and rtl-rename12 (rtl-check12.rst), rtl-base13, rtl-rename13, rtl-codes13 and rtl-retimed13 (rtl-check13.rst), place-round12, order12, cts-round12a, slew12, cts-round12b, cts-round12, route-round12, place-integ12 and place-integ12b (round12.rst), the size runs (size.rst), b1-bench13, b1-bench13-a0 and b1-bench13-mutant (b1-bench13.rst), place-phys13, cts-phys13, route-phys13, route-phys13d and fn-integ13 (round13.rst), fn-main15, fn-sip15, synth-sip15-base and synth-sip15 (sip15.rst), probe14 (round14.rst), fn-base15, fn-try15, fn-carry15b, synth-base15, synth-carry15a and synth-carry15b (carry15.rst), fn-fit15, fn-fit15b, fn-fit15c, synth-fit15a, synth-fit15b and synth-fit15c (fit15.rst), rtl-phys15, place-phys15, cts-phys15, route-phys15, fn-main15b and place-main15 (round15.rst), fn-ctx-base, fn-ctx-before, fn-ctx4, fn-ctx5 and fn-ctx6 (ctx16.rst), fn-base17, fn-ahead17, fn-bypass17, fn-merge17, fn-goals17, fn-claim17, synth-bypass17 and synth-claim17 (carry17.rst), cts16, gate16, route-gate16, gr0, gpl-ref, gpl-rc85, gpl-grt, pad1, pad2, cugr-cts, adjA, adjB, adjA50, adjC50, place-main17, cts-main17 and place-main17b (round17.rst), size-base17 and size-spare17 (size17.rst), size-land17 and ci17 (README.md), fn-time17a, fn-time17b, size-time17b and place-time17 (time17.rst), fn-sip17a to fn-sip17m, size-e4a, size-sip17, size-sip17k, unit-paths-sip17h and unit-paths-sip17k (sip17.rst), fn-h17-base, fn-h17-sip and fn-h17-carry (bench17.rst), fn-base2, fn-bench2, fn-bench3a and fn-bench3b (bench17b.rst), fn-trim17a to fn-trim17c, fn-lost2 and size-main17 (carry17.rst), fn-tb18base, fn-tb18a and fn-tb18b (tb18.rst), fn-b1c18, fn-b1c18-d2e416f, fn-b1c18-serialack, fn-b1c18-pending and fn-b1c18b (b1-bench18.rst), place-main18, icg17, split18, cts-split18, cts-main18 and route-main18 (round18.rst), ci18 (README.md), tb38_bench, tb38_f2f3_bench, bench19, fn-b1c19, probe19-cl0, size19, place-main19, cts-main19 and route-main19 (round19.rst), ci19 (README.md). The
+Records: synth-p4 and synth-p2 (synthesis.rst), place-p4 (place-p4.rst), place-p2 (place-p2.rst), route-trial and cts-full (backend.rst), place-full1, x600 and cts-full1 (full-1.rst), place-integ (place-integ.rst), place-d50 (place-d50.rst), route-full1 (route-full1.rst), place-integ2, place-d50b and cts-integ2 (place-integ2.rst), place-chan (place-chan.rst), route-chan and the tree variants (route-chan.rst), place-integ3 and cts-integ3 (place-integ3.rst), cts-bal1, cts-bal2, clone1, cts-bal2r and clone1r (cts-balance.rst), route-integ3 (route-integ3.rst), route-integ3d (route-integ3d.rst), place-conv5 and place-round5 (place-round5.rst), place-size1, place-round6 and place-round7 (place-round6.rst), crossings1, ir-grid0 and ir-grid1 (checks-integ3d.rst), cts-round6 and route-round6 (route-round6.rst), place-round8a and place-round8b (place-round8.rst), rtl-place6, rtl-units8, rtl-nomem8 and place-round8c (rtl-check8.rst), cts-round8, route-round8, crossings2, place-back9, place-conv9, place-round9a and place-round9b (round9.rst), place-tns10, place-tns10b, hold-si1, cts-tns10, ctsfront10, place-round10, route-tns10 and cts-round10 (round10.rst), route-round11, route-round11d, thru11, thru11-place and holdprobe11 (round11.rst), thru12 and synth-thru12 (thru12.rst), fail12-base and fail12 (fail12.rst), rtl-synth12, rtl-units12, rtl-keep12, rtl-map12, rtl-mapfull12 and rtl-rename12 (rtl-check12.rst), rtl-base13, rtl-rename13, rtl-codes13 and rtl-retimed13 (rtl-check13.rst), place-round12, order12, cts-round12a, slew12, cts-round12b, cts-round12, route-round12, place-integ12 and place-integ12b (round12.rst), the size runs (size.rst), b1-bench13, b1-bench13-a0 and b1-bench13-mutant (b1-bench13.rst), place-phys13, cts-phys13, route-phys13, route-phys13d and fn-integ13 (round13.rst), fn-main15, fn-sip15, synth-sip15-base and synth-sip15 (sip15.rst), probe14 (round14.rst), fn-base15, fn-try15, fn-carry15b, synth-base15, synth-carry15a and synth-carry15b (carry15.rst), fn-fit15, fn-fit15b, fn-fit15c, synth-fit15a, synth-fit15b and synth-fit15c (fit15.rst), rtl-phys15, place-phys15, cts-phys15, route-phys15, fn-main15b and place-main15 (round15.rst), fn-ctx-base, fn-ctx-before, fn-ctx4, fn-ctx5 and fn-ctx6 (ctx16.rst), fn-base17, fn-ahead17, fn-bypass17, fn-merge17, fn-goals17, fn-claim17, synth-bypass17 and synth-claim17 (carry17.rst), cts16, gate16, route-gate16, gr0, gpl-ref, gpl-rc85, gpl-grt, pad1, pad2, cugr-cts, adjA, adjB, adjA50, adjC50, place-main17, cts-main17 and place-main17b (round17.rst), size-base17 and size-spare17 (size17.rst), size-land17 and ci17 (README.md), fn-time17a, fn-time17b, size-time17b and place-time17 (time17.rst), fn-sip17a to fn-sip17m, size-e4a, size-sip17, size-sip17k, unit-paths-sip17h and unit-paths-sip17k (sip17.rst), fn-h17-base, fn-h17-sip and fn-h17-carry (bench17.rst), fn-base2, fn-bench2, fn-bench3a and fn-bench3b (bench17b.rst), fn-trim17a to fn-trim17c, fn-lost2 and size-main17 (carry17.rst), fn-tb18base, fn-tb18a and fn-tb18b (tb18.rst), fn-b1c18, fn-b1c18-d2e416f, fn-b1c18-serialack, fn-b1c18-pending and fn-b1c18b (b1-bench18.rst), place-main18, icg17, split18, cts-split18, cts-main18 and route-main18 (round18.rst), ci18 (README.md), tb38_bench, tb38_f2f3_bench, bench19, fn-b1c19, probe19-cl0, size19, place-main19, cts-main19 and route-main19 (round19.rst), ci19 (README.md), tb-a0, tb-b1, bench-f2, bench-f3, bench-f4b, bench-int1, bench-int2, bench-int3, size-int1, size-main23, place-main22, cts-main22, cts-split22, route-main22, place-int23a, place-main23, cts-main23, route-main23, place-td23, cts-td23, ci22 and ci23 (round22.rst). The
 place-p4 netlist is ORFS's synthesis of the RTL at 07:07, between the first
 commit of the units and the next; its stages were run one by one outside
 make while the RTL changed.

@@ -13,7 +13,7 @@ pclk at 5 ns, and revision B1 is a metal-only respin of it.
 
 ![placed layout](runs/layout.png)
 
-The RTL of commit 39784bb after detailed placement (run place-main19): the
+The RTL of this landing after detailed placement (run place-main23): the
 eleven SRAMs in one row along the south edge (blue), the keep-out at the
 southeast corner (red), the M8/M9 straps, the spare groups (orange) and flops
 in green. Die 405.6 x 203.0 um. Soft blockages keep the logic out of the
@@ -27,55 +27,57 @@ power, are estimates. The kit has one view of its SRAMs, at the typical corner
 (0.7 V, 25 C), and the flow and the sign-off read it at both the slow and the
 fast corner, with a 10% derate on the macros' delays in place of the 5% OCV.
 
-The RTL of this landing is commit a8da6ac. Since 39784bb:
+The RTL of this landing is that of commit 00b1834 (merged at 592e757). It
+mends three faults of a8da6ac, each with a bench case that fails there
+(runs tb-a0 and tb-b1, runs/round22.rst):
 
-- A Content-Length field that ends in a SIP segment's last beat no longer
-  holds stage D of the scanner. Every segment closes with its last beat, the
-  value converts in the two stages behind it, and the dispatch writes it into
-  the descriptor where that waits, one to three cycles later, holding the
-  descriptor back from the delta unit until then. The sip run has a third
-  line-rate window, 700 header-only 200 OK and BYE messages that end in
-  `Content-Length: 0` on 16 flows, in which ingress may not be held. It fails
-  on 39784bb with ingress held 1,977 cycles in 10,042 beats (tb-cl-a0, and
-  the same on B1) and passes here (bench21, b1bench21, runs/round21.rst).
-- The reference model keeps the retransmission values (next_seq, the older
-  boundary and its change) for every flow and direction, and no other flow
-  can take them, so the seqmap cases with an edit of another flow of the same
-  index bits in between now expect the right output (flow 64's S1 resent at
-  1001, flow 65's as its rewritten first copy). seqmap fails with 21 errors
-  on this RTL. The specification (Flow entry, Retransmissions) shows that
-  these values do not fit the memories of the requirements: they need at
-  least 37 bits more a flow and direction, and 16 are spare. The shared
-  record rows that were planned there are no mend, since another flow can
-  take a row before the resend.
+- The re-serializer's prepass takes the next segment in the cycle of the
+  last edit of the one before, so a segment with E edits holds it for E + 1
+  cycles (E + 2 for back-to-back segments with texts). The sip run's fourth
+  line-rate window, 700 back-to-back three-beat messages that rewrite their
+  Content-Length, holds ingress for no cycle.
+- A Content-Length value no longer holds its descriptor back. The scanner
+  converts it in one stage and the value is written wherever the descriptor
+  is when it arrives, so a segment with a rewritten Content-Length leaves 14
+  cycles after its last beat. The ftp run's 64 SIP segments sent alone, with
+  the CR of `Content-Length: 0` at each lane, check it.
+- The dispatch's holding register keeps its descriptor while the queue is
+  full, which gives the dispatch a seventh place. The ftp run's window of 700
+  three-beat segments with a PORT field in every other one holds ingress for
+  no cycle.
 
-Function sign-off of the landing (run bench21 on the RTL and cases of this
-landing): design passes, and eleven of the twelve bench runs pass; seqmap
-fails on the open fault under its pending row, so coverage and mutants stay
-open. The workload run gives 16.000 bytes a cycle and a latency of 13
-cycles; a field that does not parse still delays its segment by 22 cycles
-against 14. `.ci/run` passed in 1,796 s (6 passed, 0 failed) from a clean
-clone of commit 6aa4387 with an empty HOME (run ci21), beside a layout run,
-and its bench runs took 61 s; later commits change only documents, run
-records and pending rows. B1's function check with these cases passes every
-run but seqmap (b1bench21). Size: 148,326 synthesized cells without buffers
-and ties against 150,000 (size-cl, commit a8da6ac's RTL).
+Function sign-off of the landing (runs bench-int3 and b1bench-int3 on the RTL
+and cases of this landing): design passes, and eleven of the twelve bench runs
+pass on A0 and on B1; seqmap fails on the open retransmission fault under its
+pending row, so coverage and mutants stay open. The workload run gives 16.000
+bytes a cycle and a latency of 13 cycles; a field that does not parse still
+delays its segment by 22 cycles against 14. `.ci/run` passed in 1,236 s (6
+passed, 0 failed) from a clean clone of commit 3578626 with an empty HOME (run
+ci23), beside two layout runs, and its bench level took 73 s; later commits
+change only documents, run records and the layout picture. Size: 149,136
+synthesized cells without buffers and ties against 150,000 (size-main23, the
+layout's own synthesis of this RTL).
 
-Layout. The landing RTL was laid out again from synthesis at eight threads
-(runs/round19.rst). It placed at -37.7 ps (TNS -0.29 ns, place-main19),
-inside 5% of the period, against -66.1 ps for 5088e1c. Its tree stages
-built a tree of 498.9 to 594.0 ps at the slow corner with the port
-registers within 17.1 ps of the mean, and the repair ended at -116.5 ps of
-setup (TNS -4.72 ns) with hold met, +11.5 ps (SS) and +8.5 ps (FF)
-(cts-main19), the worst paths at the re-serializer's steering gate
-enables. The global route ended without overflow, 2,045,462 um of wire, at
--89.4 ps before its repair and -83.0 ps (TNS -13.15 ns) after it, with hold
-met at +5.5 ps (SS) and +2.5 ps (FF) (route-main19). The run took 52
-minutes to placement, 130 minutes for the tree stages and 49 for the
-global route. Detailed routing of this RTL has not started, so the layout
-checks below still come from route-round11d, the last layout whose
-detailed routing ended (commit b031f30's RTL, one iteration of an old tree,
-runs/round11.rst).
+Layout. The RTL of this landing was laid out from synthesis at eight threads
+(runs/round22.rst) with the flow as it stood before the timing-driven
+placement, and was not routed in detail. It placed at -186.4 ps (TNS -62.4 ns,
+place-main23), outside 5% of the period, where a8da6ac's netlist had placed at
+-23.6 ps (place-main22) on the same flow: without the timing-driven passes the
+scanner's record registers landed 52 um from the logic that feeds them. Its
+tree stages ended at -130.8 ps of setup (TNS -25.7 ns) with hold met, +16.8 ps
+(SS) and +6.6 ps (FF), on a tree of 509.3 to 590.4 ps at the slow corner with
+the port registers within 22.0 ps of the mean (cts-main23). The global route
+ended without overflow after 16 extra iterations, with 2,356,586 um of wire,
+at -318.9 ps before its repair and -158.2 ps (TNS -43.9 ns) after it, with
+hold at -25.4 ps (SS) and -56.0 ps (FF), the worst on a scan input that the
+capped hold repair left (route-main23). The flow now places timing-driven: on
+the same netlist that placement ended at -40.2 ps (TNS -0.46 ns, place-td23),
+inside 5% of the period, and its tree stages read -165.6 ps before repair
+against -296.6 ps. Their setup repair was stopped at -111.5 ps after 3,100
+moves so that the session could land (cts-td23), and hold repair did not run.
+No detailed route of this RTL has started, so the layout checks below still
+come from route-round11d, the last layout whose detailed routing ended (commit
+b031f30's RTL, one iteration of an old tree, runs/round11.rst).
 
 `make signoff` builds and judges both revisions: A0, then B1's RTL patch,
 synthesis, layout patch, its own sign-off and the project's post-layout
@@ -93,18 +95,22 @@ Closed:
 - the specification, interface specification, design-review table and the
   two Murphi models (`make model`, 24 runs, each ending as expected);
 - the full RTL at P = 2 (runs/synthesis.rst), under the size bar of 150,000
-  synthesized cells without buffers and ties (148,326 on a8da6ac, size-cl);
+  synthesized cells without buffers and ties (149,136 on this landing's RTL,
+  size-main23);
 - throughput on the bench: 16.000 bytes a cycle on the workload run, the
-  carry cost that the specification states in all three carry windows, and
-  no held cycle in the sip run's three line-rate windows, among them
-  header-only messages that end in a Content-Length field (run bench21,
-  a8da6ac);
+  carry cost that the specification states in all three carry windows, no
+  held cycle in the sip run's four line-rate windows, among them header-only
+  messages that end in a Content-Length field and three-beat messages that
+  rewrite only their Content-Length, and none in the ftp run's window of
+  three-beat segments with a PORT field in every other one (run bench-int3);
+- latency of 14 cycles at most for segments with a rewritten Content-Length,
+  wherever its CR falls (ftp run, bench-int3);
 - the reference model and the twelve-run testbench, with a case for each
   function fault found except the two SIP weaknesses under Open;
 - the delta overflow proof: `make prove-delta` passes all thirteen tasks in
-  about 870 s on the delta unit of this landing (commit 3f40552, whose delta
-  unit and register block are those of 5088e1c) and fails on a copy with the
-  compare moved by one (doc/verification.rst, Delta overflow proof);
+  about 7 minutes on the delta unit of this landing (commit b2dda51, whose
+  delta unit is that of 00b1834) and fails on a copy with the compare moved
+  by one (doc/verification.rst, Delta overflow proof);
 - constraints for `func` and `shift`, and the flow through synthesis,
   floorplan, power grid, scan, global placement, spares, chains, repair,
   detailed placement, the clock tree with its slew step, gate split, balance
@@ -121,16 +127,22 @@ Closed:
   CI.
 
 Open (each with its figure in signoff/pending or below):
-- retransmissions after an edit (seqmap run, 21 errors, bench21): the
-  right output needs next_seq, an older boundary and its change for every
-  flow and direction, at least 37 bits more each, and the memories of the
-  requirements have 16 bits a flow and direction spare (specification, Flow
-  entry, Retransmissions). The mend needs a larger memory list, at least two
-  more 256x128 macros, which the requirements do not give. The reference
-  model and the seqmap run expect the right output, also when another flow
-  of the same index bits edits in between. The carried line whose edited
-  copy is lost (Known weaknesses) has no rule yet, and its seqmap cases
-  expect this revision's output;
+- retransmissions after an edit (seqmap run, 21 errors on A0 and B1,
+  bench-int3 and b1bench-int3). A resend before the older of two edits in
+  flight leaves at the newer edit's delta, a stale acknowledgment is
+  mistranslated the same way, and a resend whose first copy went out
+  unedited, or whose slot aged out, is scanned and edited again. The rules of
+  the specification (Flow entry, Retransmissions) give the right output with
+  next_seq, an older boundary and its change for every flow and direction,
+  at least 37 bits each. No arrangement of the eleven macros has been found
+  that holds them: only rows 128 to 255 of the two carry state macros are
+  unused, 16 bits a flow and direction, and every other row and bit carries
+  the function. Flops for 2,048 flows and directions would pass the size bar
+  many times over, and storage shared between flows gives a wrong output
+  whenever another flow takes it first. No RTL of the rules exists. The
+  reference model and the seqmap run expect the right output; the carried
+  line whose edited copy is lost has no rule yet, and its seqmap cases expect
+  this revision's output;
 - throughput of short back-to-back segments with fields: a segment with a
   field is finalized 20 cycles after the dispatch queues its descriptor, and
   the dispatch holds 7 descriptors behind it, so two-beat segments behind
@@ -147,8 +159,8 @@ Open (each with its figure in signoff/pending or below):
 - a SIP segment whose message ends before lines without a start line hands
   on state 2 where the model hands on 0, so a third segment's first line can
   be taken as a start line (scratch case `f3more`; no bench case);
-- `.ci/run` takes 1,796 s (ci21, beside a layout run; 1,528 s alone in ci20)
-  against the aim of 20 minutes;
+- `.ci/run` takes 1,236 s (ci23, beside two layout runs; 1,162 s in ci22
+  beside one) against the aim of 20 minutes;
 - coverage and mutants are not measured on this RTL, because both need
   every bench run to pass (signoff/pending);
 - latency after a field that does not parse: 22 cycles against 14
@@ -160,50 +172,59 @@ Open (each with its figure in signoff/pending or below):
   shorts, hold -49.1 ps at FF, 355 clock pins over 60 ps at SS, 55.9%
   utilization), and their pending rows still name route-round11d's items.
   Two detailed-routing iterations took 174 minutes and 47.7 GB at eight
-  threads (route-phys13d). The landing RTL took 231 minutes to the end of
-  the global route (round19), so a routed run needs a session that starts
-  from the global-route database;
-- setup after the tree stages, -116.5 ps (cts-main19), and after the
-  global route's repair, -83.0 ps (route-main19), outside 5% of the period.
-  The tree stages' worst paths end at the re-serializer's steering gate
-  enables, and the hottest patch of the global route is still over the
-  re-serializer, without overflow (runs/round19.rst);
+  threads (route-phys13d). Detailed routing needs a session that starts
+  from a global-route database, which this landing's layout did not leave
+  with timing near closure;
+- setup on the landing RTL's layout: -130.8 ps after the tree stages (cts-
+  main23) and -158.2 ps after the global route's repair, with hold -56.0 ps at
+  FF (route-main23), outside 5% of the period, on the placement without the
+  timing-driven passes. The timing-driven placement (place-td23, -40.2 ps)
+  read -165.6 ps after its tree and its repair was stopped at -111.5 ps (cts-
+  td23). Of the endpoints below -50 ps after a tree, 13 of 232 were clock gate
+  enables on a8da6ac's layout, whose gates are clocked about 220 ps ahead of
+  the registers that launch their enables (cts-split22);
 - the scan-enable tree's slew on a routed layout (869 pins over the limit in
   shift on route-round11d), which the `scan_en` tree is built to remove;
 - the rtl check has run on no layout since the array rename;
 - B1's layout patch, its post-layout checks and its sign-off, which need
   A0's final database. B1's function check passes every run but `seqmap`,
-  which fails as on A0 under its own pending row (fn-b1c19,
-  runs/round19.rst);
+  which fails as on A0 under its own pending row (b1bench-int3,
+  runs/round22.rst);
 - `make signoff` has not run as one command, and the record check needs
   such a run (`--record`);
-- the bench runs take 61 s in ci21 (56 s in bench21) against their aim of
-  40 s;
+- the bench runs take 73 s in ci23 (57 s in ci22) against their aim of 40 s;
 - weaknesses (doc/verification.rst lists the earlier ones): the proof covers
   at most three segments and no back pressure; no case sends a SYN without
   ACK whose fields change its length; the carry's bad-field flag held at 0
   changes no output, since stage E carries the same test in the same cycle
   (eslate-alg verification, Not covered); the model does not scan a segment
-  cut short.
+  cut short; a segment with a rewritten Content-Length leaves at exactly 14
+  cycles, with no cycle to spare; no bench run reaches the digit check that
+  clears a late Content-Length value on arrival; in a scratch window of
+  three-beat segments that each take and trim a tail, each take costs about
+  one cycle more than the four that the specification states (2,608 held
+  cycles against 2,272, window f2-t); the edit queue's room check ignores a
+  pop in the same cycle, which can delay a push by one cycle; in the ftp
+  run's three-beat window the PORT lines fall only on the eight even flows.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty; placed within 5% of the period | setup WNS -37.7 ps, TNS -0.29 ns after repair and detailed placement at eight threads (placement parasitics, PASS); -83.0 ps after the global route's repair (FAIL) | place-main19, route-main19 (39784bb) |
-| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | slew step, gate split, balance and SRAM pads: latency 498.9 to 594.0 ps at SS, port registers within 17.1 ps of the mean; setup -269.5 ps and hold -96.6 ps (SS) before repair, setup -116.5 ps (TNS -4.72 ns) and hold +11.5 ps (SS) and +8.5 ps (FF) after it | cts-main19 (39784bb) |
+| Clock | clk 889 ps at SS, 5% OCV, 25 ps setup uncertainty; placed within 5% of the period | setup WNS -40.2 ps, TNS -0.46 ns after timing-driven placement, repair and detailed placement (placement parasitics, PASS); -186.4 ps without the timing-driven passes (FAIL); -158.2 ps after the global route's repair on that placement (FAIL) | place-td23, place-main23, route-main23 (592e757) |
+| Clock tree | clock-pin slew 60 ps at the typical corner; port registers within 5% of the period of the mean | slew step, gate split with its enables repaired, balance and SRAM pads: latency 509.3 to 590.4 ps at SS, port registers within 22.0 ps of the mean; setup -296.6 ps and hold -97.4 ps (SS) before repair, setup -130.8 ps (TNS -25.7 ns) and hold +16.8 ps (SS) and +6.6 ps (FF) after it, on the placement without the timing-driven passes; on the timing-driven placement -165.6 ps before repair and -111.5 ps where its repair was stopped | cts-main23, cts-td23 (592e757) |
 | Clock-pin slew | 60 ps | 221 of 40,904 clock pins over at the typical corner (355 at SS), worst 249.1 ps (255.0 ps at SS), under the delta unit's `held_clk` gate, on the old tree | route-round11d (b031f30) |
-| Global route | no overflow | overflow 0, 2,045,462 um of wire; setup -89.4 ps and hold -11.3 ps (FF) before repair, setup -83.0 ps and hold +5.5 ps (SS) and +2.5 ps (FF) after it | route-main19 (39784bb) |
+| Global route | no overflow | overflow 0 after 16 extra iterations, 2,356,586 um of wire; setup -318.9 ps and hold -70.9 ps (FF) before repair, setup -158.2 ps (TNS -43.9 ns) and hold -25.4 ps (SS) and -56.0 ps (FF) after it (FAIL) | route-main23 (592e757) |
 | Routing | M1 to M7, DRC clean | 59,579 router violations after one detailed-routing iteration of the old tree; the deck on 173 of 861 windows: markers in 15 rules. Two iterations gave 8,804 on an older layout (route-integ3d) | route-round11d (b031f30) |
-| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 159 cycles against the 875 that the stated cost allows, 335 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's three windows (short bodies, bodies that end in a `c=` line, and 700 header-only messages that end in `Content-Length: 0`) hold it for none | bench21 (a8da6ac) |
-| Throughput, short segments with fields | at least 16 bytes a cycle | back-to-back three-beat segments with a PORT field in each or in every other one, and four-beat PORT segments between two-beat ones: no held cycle; three-beat PORT segments with a two-beat segment without a field behind each: 13.3 bytes a cycle (`in_ready` low in 348 cycles for 1,749 beats), with two behind each 12.9 (FAIL) | bench-f4c and b1bench-f4c (ftp run's window, RTL of 48b42e0); scratch windows f4-e, f4-m, f4-f, f4-ff (de7f5d1) |
-| Latency | at most 14 cycles | 13 on the workload run; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | bench21 (a8da6ac) |
-| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 149,136 cells without buffers and ties, at P = 2 | sign-off size check (size-f4, RTL of 48b42e0) |
-| Bench | every run passes, 40 s together | 11 of 12 pass; seqmap fails on the open fault (signoff/pending); 61 s together | ci21 (a8da6ac) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75; a scratch build with the lost reset of the context row queue's count fails reset_clk (mut-q20) | ci21 (a8da6ac); `.ci/run` of 579ce75 |
-| Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | ci21 (a8da6ac); `.ci/run` of 579ce75 |
-| Utilization | 50%, at most 55% in the layout script | 51.3% after detailed placement; 54% after the tree stages; 55.9% on the routed layout of the old tree (FAIL) | place-main19, cts-main19 (39784bb); route-round11d (b031f30) |
-| SLVT share | at most 25% of instances | 11.6% after global routing of the new tree; 10.15% on the routed layout | route-round12; route-round11d (b031f30) |
+| Throughput | at least 16 bytes a cycle | 16.000 on the workload run; the carry run's windows hold `in_ready` low for 134 cycles against the 875 that the stated cost allows, 329 against 600 with every segment ending inside a 227 reply, and 0 against 64 with trims alone; the sip run's four windows (short bodies, bodies that end in a `c=` line, 700 header-only messages that end in `Content-Length: 0`, and 700 three-beat messages that rewrite their Content-Length) and the ftp run's window of 700 three-beat segments with a PORT field in every other one hold it for none | bench-int3 (592e757) |
+| Throughput, short segments with fields | at least 16 bytes a cycle | three-beat PORT segments with a two-beat segment without a field behind each: 13.3 bytes a cycle (`in_ready` low in 348 cycles for 1,749 beats), with two behind each 12.9, with five 13.0 (FAIL) | scratch windows f4-f, f4-ff, f4-f5 (de7f5d1, whose dispatch is that of 00b1834 but for the field select of 48b42e0) |
+| Latency | at most 14 cycles | 13 on the workload run; 14 for the ftp run's 64 SIP segments with a rewritten Content-Length; 22 after a field that does not parse (ftp run, `bench_parse_fail_latency_cycles`, FAIL) | bench-int3 (592e757) |
+| Size | about 50,000 cells planned, at most 150,000 synthesized (buffers and ties aside) | 149,136 cells without buffers and ties, at P = 2 | sign-off size check (size-main23, RTL of 00b1834) |
+| Bench | every run passes, 40 s together | 11 of 12 pass on A0 and on B1; seqmap fails on the open fault (signoff/pending); 73 s together beside two layout runs | ci23 (3578626) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | not measured on this RTL, since the check needs every run to pass; 100% (30 of 30) and 90% (18 of 20) on 579ce75; a scratch build with the lost reset of the context row queue's count fails reset_clk (mut-q20) | ci23 (3578626); `.ci/run` of 579ce75 |
+| Coverage | 90% of lines and branches | not measured on this RTL, for the same reason; 99.7% of lines and 99.1% of branches on 579ce75 | ci23 (3578626); `.ci/run` of 579ce75 |
+| Utilization | 50%, at most 55% in the layout script | 50.9% after timing-driven placement; 54% after the tree stages; 55.9% on the routed layout of the old tree (FAIL) | place-td23, cts-main23 (592e757); route-round11d (b031f30) |
+| SLVT share | at most 25% of instances | 6.3% after timing-driven placement; 11.9% without it; 10.15% on the routed layout of the old tree | place-td23, place-main23 (592e757); route-round11d (b031f30) |
 | Spare cells | at least 2% of standard-cell area, 30 um reach | 2.30%, 73 groups, 24.6 um after global routing; 2.20%, 74 groups, 23.4 um on the routed layout | route-round12; route-round11d (b031f30) |
 | Static IR drop | at most 3% a rail, from a 40 um bump grid | 2.05% (14.3 mV, PASS) with the M8/M9 straps at 10.8 um | route-round11d (b031f30) |
 | Power | from the workload's activity on the final netlist | 123.0 mW at the signed-off period, an estimate (SRAMs 62.6 mW on their typical-corner view, clock 21.3 mW, leakage 1.8 mW) | route-round11d (b031f30) |
